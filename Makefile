@@ -1,0 +1,18 @@
+# reach-lzo build and test
+
+BUILD ?= build
+SEED ?= 1
+SPEED ?= 8
+
+.PHONY: all test lint model-test decoder-test sim synth pack-check model release clean
+
+all: test
+
+include $(sort $(wildcard mk/*.mk))
+
+# run what CI runs
+test: lint model-test decoder-test unit-test sim synth pack-check
+	@echo "make test: all stages finished"
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,664 @@
+reach-lzo specification
+=======================
+
+reach-lzo is an eight-stream LZO1X page compressor for the LFE5U-85F in the
+CABGA381 package. The host sends 4 KiB pages over a ten-lane source-synchronous
+LVDS link, and each page comes back on a second ten-lane link as a standard
+LZO1X stream, or raw when the stream would be longer than the threshold
+register. The design closes on speed grade 8 first and then on grade 7 with the
+same pins, clocks and rates.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Clock
+   * - Page engine: page buffer, issue, lookup pipeline, match compare, zero-run path
+     - ``page_engine``
+     - 8
+     - ``core_clk`` (buffer write port on ``rx_clk``)
+   * - Output unit: token emit, packer, abort and raw fallback, output buffer
+     - ``output_unit``
+     - 8
+     - ``core_clk`` (buffer read port on ``tx_clk``)
+   * - Shared hash banks, tags, arbiter, crossbar, sweep
+     - ``hash_banks``
+     - 1
+     - ``core_clk``
+   * - Slot handshake between receiver and engine
+     - ``slot_sync``
+     - 8
+     - ``rx_clk`` and ``core_clk``
+   * - Link receiver: I/O cells, training, deskew, framing, CRC, dispatcher
+     - ``link_rx``
+     - 1
+     - ``rx_clk``
+   * - Completion queue and link transmitter
+     - ``completion_queue``, ``link_tx``
+     - 1
+     - ``core_clk`` and ``tx_clk``
+   * - Registers, SPI, counters, clock, reset and link supervisor
+     - ``control``
+     - 1
+     - ``osc_clk``
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Drives
+   * - ``osc_clk``
+     - 25 MHz oscillator pin
+     - 25 MHz
+     - SPI, registers, counters, reset and link supervisor
+   * - ``core_clk``
+     - PLL from ``osc_clk``
+     - 75 MHz
+     - engines, output units, hash banks, completion queue write side
+   * - ``rx_eclk``
+     - forwarded receive clock through ECLKSYNCB
+     - 250 MHz
+     - IDDRX2F only
+   * - ``rx_clk``
+     - CLKDIVF of ``rx_eclk``, divide by 2
+     - 125 MHz
+     - training, deskew, framing, dispatcher, CRC, page buffer write ports
+   * - ``tx_eclk``
+     - PLL from ``osc_clk``
+     - 250 MHz
+     - ODDRX2F only
+   * - ``tx_clk``
+     - CLKDIVF of ``tx_eclk``, divide by 2
+     - 125 MHz
+     - framing, credits, output buffer read ports
+
+``rx_clk`` stops whenever the host's clock stops, so nothing that must survive a
+link loss lives in its domain. A unit port on a divided clock takes ``rx_clk``
+or ``tx_clk``, never an edge clock.
+
+Link
+----
+
+Lanes and words
+^^^^^^^^^^^^^^^
+
+Each direction has ten data lanes and a forwarded clock. A lane carries
+500 Mb/s, two bits per cycle of the 250 MHz forwarded clock. The sender
+forwards its clock through the same DDR output cell as the data, as the pattern
+1010, so clock edges line up with data transitions, and the receiver places
+each lane's sampling point with its delay taps. The I/O cells gear each lane 4:1, so the link moves
+one 40-bit word per cycle of the 125 MHz word clock (625 MB/s).
+
+Lane ``i`` carries word bits ``4i`` to ``4i+3``, bit ``4i`` first in time. A
+word carries five bytes, byte ``k`` in bits ``8k`` to ``8k+7``, byte 0 first in
+the byte stream.
+
+Control words
+^^^^^^^^^^^^^
+
+Outside frames only training and control words are legal. A control word has
+an 8-bit code in bits 39:32, a 24-bit payload in bits 31:8 and a CRC-8 in bits
+7:0. The CRC-8 uses the polynomial 0x07 with initial value 0, over the bytes
+in bits 39:32, 31:24, 23:16 and 15:8 in that order. A control word with a bad
+CRC-8 is dropped and counted. Any other word outside a frame is a framing loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Payload, host to device
+     - Payload, device to host
+   * - 0x5C
+     - ``IDLE``
+     - bit 0: host accepts completions (XON)
+     - bits 11:0: cumulative credit count
+   * - 0xFB
+     - ``START``
+     - bits 7:0: frame type
+     - bits 7:0: frame type
+   * - 0x3C
+     - ``LINKUP``
+     - not sent
+     - bits 11:0: cumulative credit count, bits 23:12: accepted header count
+
+Frame types are 0x01 (request, host to device), 0x02 (completion, device to
+host) and 0x03 (resync, device to host).
+
+Training word
+^^^^^^^^^^^^^
+
+A training word has every one of its ten nibbles equal to
+``{locked, sequence[2:0]}``, where ``sequence`` advances by one each word and
+``locked`` says that the sender's own receiver is trained. Training words are
+recognized only outside frames. Nibble alignment is found where successive
+nibbles of a lane advance by exactly one, and lane alignment where all ten
+lanes show the same sequence value.
+
+Frames
+^^^^^^
+
+A frame is a ``START`` word, a byte stream packed five bytes to a word with
+zero padding in the last word, and an end word. The end word has the code in
+bits 39:32 and the CRC-32 of the payload bytes (header excluded) in bits 31:0.
+The end code is 0xE0 for a good frame and 0xE1 when the sender found an error
+while the payload was being sent.
+
+A request frame is a ``START`` word, a 16-byte request header, 4,096 payload
+bytes and the end word, 825 words in all (1 + 823 + 1).
+
+.. list-table:: Request header (multi-byte fields little-endian)
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 3
+     - page identifier
+   * - 4
+     - opcode, 0x01 compress
+   * - 5
+     - reserved, 0
+   * - 6 to 7
+     - payload length, 4,096
+   * - 8 to 13
+     - reserved, 0
+   * - 14 to 15
+     - CRC-16 of bytes 0 to 13
+
+The header check is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value
+0xFFFF, no reflection, no final XOR). A request header with a bad CRC-16, or
+with a payload length other than 4,096, is a framing loss and the page is not
+accepted. A header with a good check is accepted, and from then on the page
+gets exactly one completion.
+
+A completion frame is a ``START`` word, a 16-byte completion header, the
+payload given by its length and the end word.
+
+.. list-table:: Completion header (multi-byte fields little-endian)
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 3
+     - page identifier
+   * - 4
+     - status
+   * - 5
+     - engine number
+   * - 6 to 7
+     - payload length, 0 to 4,096
+   * - 8 to 11
+     - CRC-32 of the uncompressed page as received
+   * - 12 to 13
+     - reserved, 0
+   * - 14 to 15
+     - CRC-16 of bytes 0 to 13
+
+.. list-table:: Completion status
+   :header-rows: 1
+
+   * - Value
+     - Meaning
+     - Payload
+   * - 0x00
+     - compressed
+     - LZO1X stream
+   * - 0x01
+     - raw, the stream would pass the threshold
+     - the 4,096 page bytes
+   * - 0x10
+     - parity error in a page or output buffer
+     - none
+   * - 0x11
+     - the request end word's CRC-32 did not match the payload
+     - none
+   * - 0x12
+     - the page was cut by a clock or framing loss
+     - none
+   * - 0x13
+     - unknown opcode
+     - none
+
+An end code of 0xE1 on a completion overrides its header status, so a parity
+error found while the payload streams out still fails the page. CRC-32 is the
+IEEE 802.3 CRC (reflected polynomial 0xEDB88320, initial value and final XOR
+0xFFFFFFFF), the same as zlib's ``crc32``.
+
+Credits and flow control
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The device has sixteen page slots, two in each engine. The credit count is
+the number of slots that have become free since the last core reset, the
+sixteen free after the reset included, modulo 4,096. Every device ``IDLE`` and
+``LINKUP`` word carries it, so a lost or corrupted idle word loses no credit.
+The host may send a page while the pages it has sent since that reset are
+fewer than the count. ``LINKUP`` also carries the number of request headers
+accepted since the core reset, modulo 4,096, and the host takes it as its count
+of pages sent. The transmitter starts a completion frame only while the host's
+last ``IDLE`` word had XON set.
+
+Link states and resynchronization
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each side sends training words while its own receiver is untrained, or while
+the peer's training words say the peer is untrained. A receiver is trained when
+its lanes are nibble- and lane-aligned and it has seen 16 consecutive good
+training words. When both sides are trained the device sends ``LINKUP`` and a
+resync frame and then idles. The resync frame holds one ``ENTRY`` word per page
+that the device will still complete, with code 0x7C in bits 39:32 and the
+page identifier in bits 31:0.
+The host fails every outstanding page not listed. A count of accepted headers,
+as first planned, cannot describe pages that complete out of order, so the
+device lists identifiers instead.
+
+A clock loss, a framing loss, a bad request header or training words from the
+host inside normal operation take the receiver back to training. A
+completion frame cut by a link event is sent again in full after the resync.
+
+Engine rules
+------------
+
+The engine and the model implement exactly the sequential algorithm below. The
+RTL's speculative pipeline must produce the same output for every page.
+
+Hash
+^^^^
+
+For position ``p`` let ``v`` be the little-endian 32-bit word of bytes ``p`` to
+``p+3``. The hash is ``(v ^ (v >> 11) ^ (v >> 21)) & 0x7FF``.
+
+Parse
+^^^^^
+
+Each stream has a table of 2,048 entries that is empty at the start of every
+page. Position ``p`` runs from 0 to 4,092 (the last position with four bytes)::
+
+    literal_start = 0
+    p = 0
+    while p <= 4092:
+        if p >= 1 and bytes p-1 to p+3 are all zero:
+            length = number of zero bytes from p, at most 4096 - p
+            emit literals(literal_start, p), then match(length, distance 1)
+            p = p + length ; literal_start = p
+            continue                       # no lookup, no insert
+        h = hash(p)
+        candidate = table[h] ; table[h] = p
+        if candidate is valid and bytes candidate to candidate+3 equal bytes p to p+3:
+            length = 4, extended while p + length < 4096 and
+                     byte candidate+length equals byte p+length
+            emit literals(literal_start, p), then match(length, p - candidate)
+            p = p + length ; literal_start = p
+        else:
+            p = p + 1 + ((p - literal_start) >> 5)
+    emit literals(literal_start, 4096), then the end marker
+
+Only positions that are looked up are inserted. Positions inside a match and
+positions skipped after a miss are neither looked up nor inserted.
+
+Encoding
+^^^^^^^^
+
+The stream uses only the literal run, M2, M3 and end-of-stream instructions of
+LZO1X. A literal run of ``t`` bytes (``t`` at least 1) is encoded as follows,
+and followed by its bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Encoding
+   * - first instruction of the stream and ``t`` at most 238
+     - one byte ``17 + t``
+   * - ``t`` at most 3
+     - OR ``t`` into the low two bits of the byte two back (the last match's distance byte)
+   * - ``t`` at most 18
+     - one byte ``t - 3``
+   * - otherwise
+     - byte 0, then one 0 byte per 255 while the rest ``t - 18`` is above 255, then the rest
+
+A match of length ``L`` (at least 4) at distance ``d`` (1 to 4,095) is encoded
+with ``d1 = d - 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Encoding
+   * - ``L`` at most 8 and ``d`` at most 2,048 (M2)
+     - ``((L - 1) << 5) | ((d1 & 7) << 2)``, then ``d1 >> 3``
+   * - ``L`` at most 33 (M3)
+     - ``32 | (L - 2)``, then ``(d1 & 63) << 2``, then ``d1 >> 6``
+   * - otherwise (M3)
+     - byte 32, one 0 byte per 255 while the rest ``L - 33`` is above 255, the rest, then the two distance bytes
+
+The end marker is the three bytes 17, 0, 0. The first byte of a stream is
+always ``17 + t`` for a first run of ``t`` from 1 to 238, or 0 for a longer
+one, so it is never 17, which the Linux decompressor would read as an LZO-RLE
+version marker. Position 0 can never start a match, so every stream starts with
+a literal run.
+
+Threshold and raw fallback
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The threshold register holds 0 to 4,096, and a write above 4,096 stores 4,096.
+The value is latched into the slot when the page's header is accepted. A page
+is sent compressed when its complete stream, end marker included, is at most
+the latched threshold, and raw otherwise. A threshold of 0 sends every page
+raw. The RTL aborts a page as soon as a lower bound on the final stream length
+passes the threshold. The bound is the bytes already written, plus a held
+match token, plus the pending literal run with its length code, plus the
+3-byte end marker. It never decreases, so an early abort gives the same
+decision as the finished stream.
+
+Page slots
+----------
+
+Each engine has two slots, and the dispatcher claims, fills and the engine
+compresses and releases them in strict alternation, 0, 1, 0, 1. A slot is four
+512x36 block RAMs, two copies of the page, each split into even and odd 32-bit
+words with one parity bit per byte (even parity, so each byte and its parity
+bit have an even number of ones). Copy A serves the sequential scan, the
+current side of match extension and the literal and raw copies. Copy B serves
+candidate reads and the candidate side of match extension.
+
+The slot state (free, claimed, complete, compressing) is a level owned in
+``core_clk`` and synchronized into ``rx_clk``. Two events cross from the
+receiver per page, each a four-phase request and acknowledge whose reset
+state is idle. The claim event is sent when the header is accepted and
+carries the page identifier and the opcode. The complete event is sent after
+the end word and carries the CRC-32 and the receive status. The engine reads a
+slot only when it is complete. When the receive domain is reset or loses its
+clock, every claimed slot that has not completed is completed on the core side
+with status 0x12.
+
+Shared hash banks
+-----------------
+
+Sixteen 1Kx18 true dual-port banks hold the entries. An entry is
+``{stream[2:0], tag[2:0], position[11:0]}``. Stream ``s`` uses bank
+``hash[3:0] ^ (2 * s)`` and row ``{s, hash[10:4]}``, so each stream owns 128
+rows in every bank and no stream's output depends on another's traffic.
+
+A lookup is granted in the cycle it is requested, when its bank has a port
+free. Each bank grants at most two lookups a cycle less the ports booked for
+inserts and sweep writes, round-robin over the eight streams. The result is
+returned ``RESULT_LATENCY`` (3) cycles after the grant. It hits when the entry's
+stream and tag match the stream's current tag. A granted lookup books a port of
+its bank exactly ``INSERT_DELAY`` (8) cycles after the grant, at least the
+grant-to-decision latency of the engine, and the engine then says whether the
+insert is kept or squashed. A squashed insert leaves the port idle.
+
+A lookup granted in cycle ``t`` reads the bank at the end of cycle ``t``. An
+insert granted in cycle ``u`` is written at the end of cycle ``u + 8``. A read
+and a write of one address in the same cycle return undefined data, so the
+engine forwards from its own positions granted in cycles ``t - 8`` to
+``t - 1``, the youngest older kept position with the same hash taking
+precedence over the bank. Streams never share rows, so forwarding is per
+stream.
+
+Each stream has a current 3-bit page tag, which advances when the stream ends
+a page. A sweep walks every row of every bank on ports that are neither
+granted nor booked, and erases an entry whose tag differs from its stream's
+current tag. The erase is cancelled when the row is looked up in the cycle of
+the erase, or an insert to the row is booked or written between the sweep's
+read and its write. A cancelled row is visited again, and a pass finishes only
+when every row has been read and, where stale, erased. A stream may not start
+a page with tag ``t`` until a full pass has started and finished after its last
+page with tag ``t`` ended. After ``rst_n`` or a core reset every entry is
+cleared, 512 cycles on both ports of the sixteen banks, before the first credit
+is sent, because the bank contents survive a reset. The table then behaves
+exactly as if it were cleared before every page.
+
+Unit interfaces
+---------------
+
+These ports join the units inside ``core_clk`` unless noted. Buses indexed by
+stream are packed arrays ``[7:0]``.
+
+.. list-table:: ``hash_banks``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``lookup_valid``
+     - in
+     - 1 per stream
+     - registered request
+   * - ``lookup_hash``
+     - in
+     - 11 per stream
+     - hash of the position
+   * - ``lookup_position``
+     - in
+     - 12 per stream
+     - the position, stored for its insert
+   * - ``lookup_grant``
+     - out
+     - 1 per stream
+     - the request is taken this cycle (combinational from the request)
+   * - ``result_valid``, ``result_hit``, ``result_position``
+     - out
+     - 1, 1, 12 per stream
+     - ``RESULT_LATENCY`` cycles after the grant
+   * - ``insert_keep``
+     - in
+     - 1 per stream
+     - ``INSERT_DELAY`` cycles after a grant: 1 writes the insert, 0 leaves the port idle
+   * - ``page_end``
+     - in
+     - 1 per stream
+     - pulse: the stream's page is finished and its tag advances
+   * - ``table_ready``
+     - out
+     - 1 per stream
+     - the stream may start its next page
+   * - ``clear_done``
+     - out
+     - 1
+     - the post-reset clear has finished
+   * - ``conflict``
+     - out
+     - 1 per stream
+     - a request was not granted this cycle
+
+.. list-table:: ``page_engine`` slot side (from ``slot_sync``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``slot_complete``
+     - in
+     - 2
+     - level: the slot holds a complete page
+   * - ``slot_page_id``
+     - in
+     - 2 x 32
+     - page identifier
+   * - ``slot_crc``
+     - in
+     - 2 x 32
+     - CRC-32 of the page as received
+   * - ``slot_threshold``
+     - in
+     - 2 x 13
+     - threshold latched at the claim
+   * - ``slot_status``
+     - in
+     - 2 x 8
+     - 0 for a good page, otherwise the error status of the completion
+   * - ``slot_release``
+     - in to ``slot_sync``, from ``output_unit``
+     - 2
+     - pulse: the output unit has read the slot for the last time
+   * - ``page_write_*``
+     - in
+     - enable, slot, pair address (9), data (64)
+     - ``rx_clk`` write port. Data bits 31:0 are the even word ``2a`` and bits 63:32 the odd word ``2a+1`` of pair ``a``, byte 0 of each word in bits 7:0. Both copies are written.
+
+.. list-table:: ``page_engine`` to ``output_unit``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``command_valid``, ``command_ready``
+     - out, in
+     - 1, 1
+     - valid and ready handshake
+   * - ``command_last``
+     - out
+     - 1
+     - the final literal run of the page, no match follows
+   * - ``command_literal_start``, ``command_literal_length``
+     - out
+     - 13, 13
+     - literal run before the match, length may be 0
+   * - ``command_match_length``, ``command_match_distance``
+     - out
+     - 13, 12
+     - the match
+   * - ``page_start``
+     - out
+     - 1
+     - pulse with the slot, page identifier, CRC, threshold and status of the next page
+   * - ``abort``
+     - in
+     - 1
+     - the stream passed the threshold: the engine drops the rest of the page
+   * - ``page_error``
+     - out
+     - 1
+     - pulse: a parity error was read in the current page, no further command follows
+   * - ``literal_read_*``
+     - in/out
+     - request, slot, word address (10), grant, data (64), parity error
+     - reads two words ``w`` and ``w+1`` of copy A, data two cycles after the grant
+
+.. list-table:: ``output_unit`` to ``completion_queue``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``completion_valid``, ``completion_ready``
+     - out, in
+     - 1, 1
+     - valid and ready handshake
+   * - ``completion_page_id``, ``completion_status``, ``completion_length``, ``completion_crc``, ``completion_slot``
+     - out
+     - 32, 8, 13, 32, 1
+     - the completion
+   * - ``output_slot_free``
+     - in
+     - 2
+     - pulse: the transmitter has sent the slot's end word
+   * - ``output_read_*``
+     - in/out
+     - enable, slot, address (9), data (64), parity error
+     - ``tx_clk`` read port, data one cycle after the enable
+
+.. list-table:: Top-level ports of ``reach_lzo_top``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Standard
+     - Meaning
+   * - ``osc_clk``
+     - in
+     - LVCMOS33
+     - 25 MHz oscillator
+   * - ``rst_n``
+     - in
+     - LVCMOS33
+     - board reset, active low
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - LVCMOS33
+     - register port, SPI mode 0
+   * - ``spi_miso``
+     - out
+     - LVCMOS33
+     - register port, high impedance while ``spi_cs_n`` is high
+   * - ``irq_n``
+     - out
+     - LVCMOS33
+     - interrupt, active low
+   * - ``rx_lane_clk``
+     - in
+     - LVDS
+     - forwarded receive clock, 250 MHz, on a PCLK pair of bank 7
+   * - ``rx_lane[9:0]``
+     - in
+     - LVDS
+     - receive lanes, bank 7
+   * - ``tx_lane_clk``
+     - out
+     - LVDS
+     - forwarded transmit clock, 250 MHz
+   * - ``tx_lane[9:0]``
+     - out
+     - LVDS
+     - transmit lanes, banks 2 and 3
+
+Each LVDS port names the true pin of its pair. The resync snapshot joins the
+core side to the transmitter. Each engine reports its two input slots
+(occupied from the claim until the release) and its two output slots
+(occupied from the end of compression until the transmitter frees them), each
+with its page identifier. An output slot is marked occupied no later than the
+input slot of the same page is released, so a page is never missing from a
+snapshot. The accepted header count and the credit count are kept in
+``core_clk`` and cross to ``tx_clk`` as Gray counts.
+
+Resets
+------
+
+``rst_n`` resets every domain. Each domain also has a soft reset in the
+control register. Every reset is asserted asynchronously and released
+synchronously in its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - receive
+     - Training restarts. Claimed slots that have not completed complete with status 0x12. Slots already complete are compressed and sent normally.
+   * - core
+     - Every page in the engines is lost. The hash table is cleared. The completion queue and the transmitter are reset together with the core, and the link resynchronizes, listing no page that was in an engine.
+   * - transmit
+     - The completion queue and the core side of every crossing to ``tx_clk`` are reset together. Output slots keep their pages, which are sent again after the resync.
+   * - oscillator (``rst_n``)
+     - Everything.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Throughput and latency
+----------------------
+
+A request frame is 1 + 823 + 1 = 825 words, 6.60 us at 125 MHz. At 120,000
+pages a second the request link is 825 x 120,000 / 125,000,000 = 79.2% busy.
+Each engine then has 8 / 120,000 = 66.7 us, 5,000 ``core_clk`` cycles, per
+page, which is 4,096 / 5,000 = 0.82 bytes a cycle.
+
+A page's latency is bounded by the wait behind one page in its engine, its own
+compression, the wait for up to eight completion frames ahead of it and its own
+frame. With every page within 4,700 cycles (62.7 us) and full-size frames of
+6.6 us that is 62.7 + 62.7 + 8 x 6.6 + 6.6 = 184.8 us, inside the 200 us
+limit.
