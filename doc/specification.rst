@@ -347,6 +347,22 @@ one, so it is never 17, which the Linux decompressor would read as an LZO-RLE
 version marker. Position 0 can never start a match, so every stream starts with
 a literal run.
 
+Lookup pipeline
+^^^^^^^^^^^^^^^
+
+The engine issues positions in order, at most one a cycle, assuming every
+older position is a literal, so the next position is always known. A lookup
+sees every older insert, from the bank or forwarded from the stream's own
+positions still in flight. Decisions are made in order. A match at ``p`` of
+length ``L`` squashes every younger position inside the match. A position at
+or after ``p + L`` is kept when it was issued with the skip step that a
+restart at ``p + L`` would use and took no forwarded value from a squashed
+position. From the first younger position that fails this test, every younger
+position is squashed as well, so a kept position is never decided ahead of an
+older one that is issued again. Issue resumes at the oldest needed position not
+still kept in flight. An insert is written only for a position that was decided
+and not squashed.
+
 Threshold and raw fallback
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# Place and route the whole design
+# usage: flow/pnr.sh NETLIST_JSON LPF OUT_DIR [extra nextpnr options]
+set -euo pipefail
+
+netlist=$1
+constraints=$2
+out=$3
+shift 3
+speed=${SPEED:-8}
+seed=${SEED:-1}
+mkdir -p "$out"
+
+echo "pnr: grade $speed, seed $seed, started $(date -u +%H:%M:%S)"
+nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
+  --json "$netlist" --lpf "$constraints" --placer static \
+  --report "$out/report.json" --detailed-timing-report \
+  --placed-svg "$out/placed.svg" --textcfg "$out/reach_lzo.config" \
+  --log "$out/pnr.log" --quiet "$@" || true
+echo "pnr: finished $(date -u +%H:%M:%S)"
+
+# a missing report is a failure, whatever nextpnr returned
+test -s "$out/report.json" || { echo "pnr: FAIL: no report in $out"; exit 1; }

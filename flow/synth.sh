@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# Whole-design synthesis
+# usage: flow/synth.sh OUT_DIR SOURCE...
+set -euo pipefail
+
+out=$1
+shift
+mkdir -p "$out"
+
+# keep the hierarchy for per-unit figures, then flatten for placement
+echo "synth: reading $# sources"
+yosys -l "$out/synth.log" -q -p "
+  read_verilog -sv $*
+  synth_ecp5 -top reach_lzo_top -noflatten -nowidelut
+  tee -q -o $out/hierarchy_stat.txt stat
+  flatten
+  opt_clean
+  tee -q -o $out/stat.txt stat
+  write_json $out/reach_lzo.json
+"
+
+# fail on a netlist without logic rather than report zeros
+test -s "$out/reach_lzo.json"
+luts=$(awk '/LUT4/ {print $NF; exit}' "$out/stat.txt")
+if [ -z "$luts" ]; then
+  echo "synth: FAIL: no LUT4 count in $out/stat.txt"
+  exit 1
+fi
+echo "synth: $luts LUT4 in the flattened netlist"
+grep -E "TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|IDDRX2F|ODDRX2F|DELAYF" "$out/stat.txt" | sed 's/^ */synth: /'

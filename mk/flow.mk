@@ -1,0 +1,39 @@
+# Synthesis, pin check, pack, place and route
+
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR = $(BUILD)/pnr-grade$(SPEED)-seed$(SEED)
+NETLIST := $(SYNTH_DIR)/reach_lzo.json
+
+.PHONY: synth pins pack-check pnr bitstream pins-selftest
+
+$(NETLIST): $(RTL_SOURCES) flow/synth.sh
+	flow/synth.sh $(SYNTH_DIR) $(RTL_SOURCES)
+
+synth: $(NETLIST)
+
+pins: $(NETLIST)
+	python3 flow/check_pins.py $(LPF) $(NETLIST)
+
+# a wrong pin must be caught
+pins-selftest: $(NETLIST)
+	@mkdir -p $(BUILD)/pins
+	sed 's/SITE "C18"/SITE "E16"/' $(LPF) > $(BUILD)/pins/moved.lpf
+	@if python3 flow/check_pins.py $(BUILD)/pins/moved.lpf $(NETLIST) > $(BUILD)/pins/moved.txt; then \
+	  echo "pins-selftest: FAIL: an LVDS output moved to a C pin was accepted"; exit 1; \
+	else echo "pins-selftest: a misplaced LVDS output is rejected"; fi
+
+pack-check: $(NETLIST) pins pins-selftest
+	@mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(NETLIST) --lpf $(LPF) \
+	  --pack-only --log $(BUILD)/pack/pack.log --quiet
+	@grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|TRELLIS_IO)" $(BUILD)/pack/pack.log | head -8
+	@echo "pack-check: packed for LFE5U-85F CABGA381 grade $(SPEED)"
+
+pnr: $(NETLIST)
+	flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)
+	python3 flow/check_pins.py $(LPF) $(NETLIST) $(PNR_DIR)/reach_lzo.config
+	python3 flow/check_timing.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log
+
+bitstream: pnr
+	ecppack --input $(PNR_DIR)/reach_lzo.config --bit $(PNR_DIR)/reach_lzo.bit
+	@echo "bitstream: $(PNR_DIR)/reach_lzo.bit"

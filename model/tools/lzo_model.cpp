@@ -1,0 +1,355 @@
+// Model command-line front end
+#include <algorithm>
+#include <cstdio>
+#include <cstdlib>
+#include <exception>
+#include <fstream>
+#include <map>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "reach_lzo/corpus.hpp"
+#include "reach_lzo/cycles.hpp"
+#include "reach_lzo/model.hpp"
+
+using namespace reach_lzo;
+
+static int usage() {
+  std::fprintf(stderr,
+               "usage: lzo_model compress [--page K] IN OUT\n"
+               "       lzo_model commands [--page K] IN\n"
+               "       lzo_model completion --id N --threshold N [--engine E] [--status S] [--page K] IN OUT\n"
+               "       lzo_model report [--threshold N]... [--grant G]... [--decision D]... [--result-latency R]\n"
+               "                        [--squash-all] [--seed S]"
+" [--revision TEXT] CORPUS.bin...\n");
+  return 2;
+}
+
+static std::vector<uint8_t> read_page(const std::string& path, long index) {
+  std::ifstream in(path, std::ios::binary);
+  if (!in) throw std::runtime_error("cannot read " + path);
+  std::vector<uint8_t> bytes((std::istreambuf_iterator<char>(in)), std::istreambuf_iterator<char>());
+  if (index < 0 && bytes.size() != PAGE_BYTES)
+    throw std::runtime_error(path + " holds " + std::to_string(bytes.size()) +
+                             " bytes, not one 4096-byte page (use --page K for a corpus)");
+  size_t start = static_cast<size_t>(std::max(index, 0L)) * PAGE_BYTES;
+  if (start + PAGE_BYTES > bytes.size()) throw std::runtime_error(path + " has no page " + std::to_string(index));
+  return std::vector<uint8_t>(bytes.begin() + start, bytes.begin() + start + PAGE_BYTES);
+}
+
+static void write_file(const std::string& path, const std::vector<uint8_t>& bytes) {
+  std::ofstream out(path, std::ios::binary);
+  out.write(reinterpret_cast<const char*>(bytes.data()), static_cast<std::streamsize>(bytes.size()));
+  if (!out) throw std::runtime_error("cannot write " + path);
+}
+
+struct Options {
+  std::vector<std::string> files;
+  std::vector<unsigned> thresholds;
+  std::vector<double> grants;
+  std::vector<unsigned> decisions;
+  unsigned result_latency = 3;
+  bool squash_all = false;
+  long page = -1;
+  long id = -1;
+  unsigned engine = 0;
+  unsigned status = 0;
+  uint64_t seed = 1;
+  std::string revision = "not given";
+  std::string command;
+};
+
+static Options parse_options(int argc, char** argv) {
+  Options options;
+  options.command = "lzo_model";
+  for (int i = 1; i < argc; ++i) {
+    if (std::string(argv[i]) == "--revision") {
+      ++i;
+      continue;
+    }
+    options.command += std::string(" ") + argv[i];
+  }
+  for (int i = 2; i < argc; ++i) {
+    std::string arg = argv[i];
+    auto value = [&]() -> std::string {
+      if (i + 1 >= argc) throw std::invalid_argument(arg + " needs a value");
+      return argv[++i];
+    };
+    if (arg == "--threshold") options.thresholds.push_back(static_cast<unsigned>(std::stoul(value())));
+    else if (arg == "--grant") options.grants.push_back(std::stod(value()));
+    else if (arg == "--decision") options.decisions.push_back(static_cast<unsigned>(std::stoul(value())));
+    else if (arg == "--page") options.page = std::stol(value());
+    else if (arg == "--id") options.id = std::stol(value());
+    else if (arg == "--engine") options.engine = static_cast<unsigned>(std::stoul(value(), nullptr, 0));
+    else if (arg == "--status") options.status = static_cast<unsigned>(std::stoul(value(), nullptr, 0));
+    else if (arg == "--result-latency") options.result_latency = static_cast<unsigned>(std::stoul(value()));
+    else if (arg == "--squash-all") options.squash_all = true;
+    else if (arg == "--seed") options.seed = std::stoull(value());
+    else if (arg == "--revision") options.revision = value();
+    else if (!arg.empty() && arg[0] == '-') throw std::invalid_argument("unknown option " + arg);
+    else options.files.push_back(arg);
+  }
+  return options;
+}
+
+// Report
+
+struct ClassTotals {
+  unsigned pages = 0;
+  uint64_t input = 0;
+  uint64_t stream = 0;
+  uint64_t sent = 0;
+  unsigned raw = 0;
+};
+
+struct CycleTotals {
+  unsigned pages = 0;
+  uint64_t cycles = 0;
+  unsigned worst = 0;
+  std::string worst_page;
+  unsigned over_cap = 0;
+  unsigned over_budget = 0;
+  CycleStats sum;
+};
+
+static void add(CycleStats& sum, const CycleStats& s) {
+  sum.issued += s.issued;
+  sum.kept += s.kept;
+  sum.squashed += s.squashed;
+  sum.lookups += s.lookups;
+  sum.inserts += s.inserts;
+  sum.matches += s.matches;
+  sum.zero_runs += s.zero_runs;
+  sum.restarts += s.restarts;
+  sum.grant_stalls += s.grant_stalls;
+  sum.literal_bytes += s.literal_bytes;
+  sum.literal_reads += s.literal_reads;
+  sum.extension_reads += s.extension_reads;
+  sum.copy_a_reads += s.copy_a_reads;
+}
+
+static std::string fixed(double value, int digits) {
+  char text[64];
+  std::snprintf(text, sizeof text, "%.*f", digits, value);
+  return text;
+}
+
+static std::string grouped(uint64_t value) {
+  std::string digits = std::to_string(value);
+  for (int at = static_cast<int>(digits.size()) - 3; at > 0; at -= 3) digits.insert(at, ",");
+  return digits;
+}
+
+static std::string base_name(const std::string& path) {
+  size_t slash = path.find_last_of('/');
+  return slash == std::string::npos ? path : path.substr(slash + 1);
+}
+
+static int report(const Options& options) {
+  std::vector<unsigned> thresholds = options.thresholds;
+  if (thresholds.empty()) thresholds.push_back(THRESHOLD_RESET);
+  std::vector<double> grants = options.grants;
+  if (grants.empty()) grants = {1.0, 0.91, 0.86};
+  std::vector<unsigned> decisions = options.decisions;
+  if (decisions.empty()) decisions = {6, 8};
+  if (options.files.empty()) throw std::invalid_argument("report needs at least one corpus");
+
+  // load the corpora
+  struct Page {
+    std::string page_class;
+    std::string label;
+    const std::vector<uint8_t>* bytes;
+  };
+  std::vector<std::vector<CorpusPage>> corpora;
+  std::vector<std::string> comments;
+  for (const std::string& path : options.files) {
+    corpora.push_back(read_corpus(path));
+    std::ifstream classes(classes_path(path));
+    std::string line;
+    if (std::getline(classes, line) && line.rfind("# generated by ", 0) == 0)
+      comments.push_back(line.substr(15, line.find(", do not edit") - 15));
+    std::fprintf(stderr, "report: read %zu pages from %s\n", corpora.back().size(), path.c_str());
+  }
+  std::vector<Page> pages;
+  std::vector<std::string> class_order;
+  for (size_t c = 0; c < corpora.size(); ++c)
+    for (size_t i = 0; i < corpora[c].size(); ++i) {
+      const CorpusPage& page = corpora[c][i];
+      std::string label = base_name(options.files[c]) + " page " + std::to_string(i);
+      if (!page.name.empty()) label += " (" + page.name + ")";
+      pages.push_back({page.page_class, label, &page.bytes});
+      if (std::find(class_order.begin(), class_order.end(), page.page_class) == class_order.end())
+        class_order.push_back(page.page_class);
+    }
+
+  // compress every page once
+  std::vector<unsigned> stream_lengths;
+  for (const Page& page : pages) stream_lengths.push_back(static_cast<unsigned>(compress_page(page.bytes->data()).size()));
+  std::fprintf(stderr, "report: compressed %zu pages\n", pages.size());
+
+  std::printf("# Model report\n\n");
+  std::printf("This run record holds the compression ratio, raw fallback share and engine cycle "
+              "estimate that the bit-exact model gives over generated corpora. The cycle estimate "
+              "is described in the model's README, section Cycle estimate.\n\n");
+  std::printf("Revision: %s\n\n", options.revision.c_str());
+  std::printf("The corpora and the tables were made with these commands, run from the repository "
+              "root with the tools in `build/model/` (`make model-report` runs them all):\n\n");
+  for (const std::string& comment : comments) std::printf("    %s\n", comment.c_str());
+  std::printf("    %s\n\n", options.command.c_str());
+
+  // tabulate compression per threshold
+  std::printf("## Compression\n\n");
+  std::printf("Stream ratio is input bytes over LZO1X stream bytes. Sent ratio is input bytes over "
+              "payload bytes after the raw fallback, so it never falls below 1.\n\n");
+  for (unsigned threshold : thresholds) {
+    std::map<std::string, ClassTotals> totals;
+    ClassTotals overall;
+    for (size_t i = 0; i < pages.size(); ++i) {
+      bool raw = stream_lengths[i] > std::min(threshold, PAGE_BYTES);
+      for (ClassTotals* t : {&totals[pages[i].page_class], &overall}) {
+        ++t->pages;
+        t->input += PAGE_BYTES;
+        t->stream += stream_lengths[i];
+        t->sent += raw ? PAGE_BYTES : stream_lengths[i];
+        t->raw += raw;
+      }
+    }
+    std::printf("### Threshold %s\n\n", grouped(threshold).c_str());
+    std::printf("| Class | Pages | Stream bytes | Sent bytes | Stream ratio | Sent ratio | Raw pages | Raw share |\n");
+    std::printf("|---|---:|---:|---:|---:|---:|---:|---:|\n");
+    auto row = [](const std::string& name, const ClassTotals& t) {
+      std::printf("| %s | %s | %s | %s | %s | %s | %s | %s%% |\n", name.c_str(), grouped(t.pages).c_str(),
+                  grouped(t.stream).c_str(), grouped(t.sent).c_str(),
+                  fixed(double(t.input) / double(t.stream), 3).c_str(),
+                  fixed(double(t.input) / double(t.sent), 3).c_str(), grouped(t.raw).c_str(),
+                  fixed(100.0 * t.raw / t.pages, 1).c_str());
+    };
+    for (const std::string& name : class_order) row(name, totals[name]);
+    row("all", overall);
+    std::printf("\n");
+  }
+
+  // estimate cycles for every setting
+  unsigned cycle_threshold = thresholds.front();
+  std::printf("## Cycle estimate\n\n");
+  std::printf("Cycles are `core_clk` cycles of one engine per page at threshold %s, with grant "
+              "probability g and decision latency D. The budget is 5,000 cycles a page and the "
+              "per-page cap of the latency bound is 4,700. A raw page ends at its abort, and its "
+              "512-cycle raw copy is taken as overlapped with the next page.\n\n",
+              grouped(cycle_threshold).c_str());
+  std::printf("| Class | g | D | Mean | Worst | Bytes per cycle | Over 4,700 | Over 5,000 | Worst page |\n");
+  std::printf("|---|---:|---:|---:|---:|---:|---:|---:|---|\n");
+  std::map<std::string, CycleTotals> reference;
+  std::vector<std::string> findings;
+  for (double grant : grants)
+    for (unsigned decision : decisions) {
+      CycleParams params;
+      params.grant = grant;
+      params.decision = decision;
+      params.threshold = cycle_threshold;
+      params.result_latency = options.result_latency;
+      params.squash_all = options.squash_all;
+      std::map<std::string, CycleTotals> totals;
+      for (size_t i = 0; i < pages.size(); ++i) {
+        CycleStats s = estimate_cycles(pages[i].bytes->data(), params, mix_seed(options.seed, i));
+        CycleTotals& t = totals[pages[i].page_class];
+        ++t.pages;
+        t.cycles += s.cycles;
+        if (s.cycles > t.worst) {
+          t.worst = s.cycles;
+          t.worst_page = pages[i].label;
+        }
+        t.over_cap += s.cycles > 4700;
+        t.over_budget += s.cycles > 5000;
+        add(t.sum, s);
+      }
+      for (const std::string& name : class_order) {
+        const CycleTotals& t = totals[name];
+        double mean = double(t.cycles) / t.pages;
+        std::printf("| %s | %s | %u | %s | %s | %s | %s | %s | %s |\n", name.c_str(), fixed(grant, 2).c_str(),
+                    decision, grouped(static_cast<uint64_t>(mean + 0.5)).c_str(), grouped(t.worst).c_str(),
+                    fixed(PAGE_BYTES / mean, 2).c_str(), grouped(t.over_cap).c_str(),
+                    grouped(t.over_budget).c_str(), t.worst_page.c_str());
+        if (mean > 5000)
+          findings.push_back(name + " pages average " + grouped(static_cast<uint64_t>(mean + 0.5)) +
+                             " cycles at g = " + fixed(grant, 2) + " and D = " + std::to_string(decision) +
+                             ", above the 5,000-cycle budget.");
+        else if (t.over_cap)
+          findings.push_back(grouped(t.over_cap) + " of " + grouped(t.pages) + " " + name +
+                             " pages exceed the 4,700-cycle cap at g = " + fixed(grant, 2) +
+                             " and D = " + std::to_string(decision) + " (worst " + grouped(t.worst) + ").");
+      }
+      if (grant == grants.front() && decision == decisions.front()) reference = totals;
+      std::fprintf(stderr, "report: cycle estimate done for g = %.2f, D = %u\n", grant, decision);
+    }
+  std::printf("\n");
+
+  // tabulate work per page
+  std::printf("### Work per page\n\n");
+  std::printf("Mean counts per page at g = %s and D = %u. Issued positions are kept or squashed. "
+              "Extension reads count both page copies, and copy A reads are the scan, literal, "
+              "zero-run and current-side extension reads.\n\n",
+              fixed(grants.front(), 2).c_str(), decisions.front());
+  std::printf("| Class | Issued | Kept | Squashed | Inserts | Matches | Zero runs | Restarts | Literal bytes | Literal reads | Extension reads | Copy A reads |\n");
+  std::printf("|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|\n");
+  for (const std::string& name : class_order) {
+    const CycleTotals& t = reference[name];
+    auto mean = [&](unsigned value) { return fixed(double(value) / t.pages, 0); };
+    std::printf("| %s | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s |\n", name.c_str(),
+                mean(t.sum.issued).c_str(), mean(t.sum.kept).c_str(), mean(t.sum.squashed).c_str(),
+                mean(t.sum.inserts).c_str(), mean(t.sum.matches).c_str(), mean(t.sum.zero_runs).c_str(),
+                mean(t.sum.restarts).c_str(), mean(t.sum.literal_bytes).c_str(),
+                mean(t.sum.literal_reads).c_str(), mean(t.sum.extension_reads).c_str(),
+                mean(t.sum.copy_a_reads).c_str());
+  }
+  std::printf("\n## Findings\n\n");
+  if (findings.empty())
+    std::printf("Every class stays within the 4,700-cycle cap at every grant probability and decision latency.\n");
+  for (const std::string& finding : findings) std::printf("- %s\n", finding.c_str());
+  return 0;
+}
+
+int main(int argc, char** argv) {
+  if (argc < 2) return usage();
+  std::string verb = argv[1];
+  try {
+    Options options = parse_options(argc, argv);
+
+    if (verb == "compress" && options.files.size() == 2) {
+      std::vector<uint8_t> page = read_page(options.files[0], options.page);
+      std::vector<uint8_t> stream = compress_page(page.data());
+      write_file(options.files[1], stream);
+      std::printf("lzo_model: %s: %zu stream bytes\n", options.files[1].c_str(), stream.size());
+      return 0;
+    }
+
+    if (verb == "commands" && options.files.size() == 1) {
+      std::vector<uint8_t> page = read_page(options.files[0], options.page);
+      for (const Command& c : parse_page(page.data()))
+        std::printf("%4u %4u %4u %4u%s\n", c.literal_start, c.literal_length, c.match_length,
+                    c.match_distance, c.last ? " last" : "");
+      return 0;
+    }
+
+    if (verb == "completion" && options.files.size() == 2 && options.id >= 0 &&
+        !options.thresholds.empty()) {
+      std::vector<uint8_t> page = read_page(options.files[0], options.page);
+      Completion done = complete_page(static_cast<uint32_t>(options.id), page.data(),
+                                      options.thresholds.front(), static_cast<uint8_t>(options.engine),
+                                      static_cast<uint8_t>(options.status));
+      std::vector<uint8_t> bytes(done.header.begin(), done.header.end());
+      bytes.insert(bytes.end(), done.payload.begin(), done.payload.end());
+      write_file(options.files[1], bytes);
+      std::printf("lzo_model: %s: status 0x%02X, %u payload bytes\n", options.files[1].c_str(),
+                  done.status, done.length);
+      return 0;
+    }
+
+    if (verb == "report") return report(options);
+  } catch (const std::exception& error) {
+    std::fprintf(stderr, "lzo_model: %s\n", error.what());
+    return 1;
+  }
+  return usage();
+}

@@ -1,0 +1,124 @@
+# reach-lzo model
+
+The model is the bit-exact reference for the page engine, the output unit and the completion format. It parses a 4,096-byte page with the sequential algorithm of the specification, section Engine rules, encodes the commands as an LZO1X stream and wraps the result in a completion. The RTL must give the same command stream and the same bytes for every page. The library is plain C++17 with no dependencies, and liblzo2 is linked only into the unit tests.
+
+## Building
+
+Every product goes under `$(BUILD)/model/` (`build/model/` by default).
+
+| Target | Result |
+|---|---|
+| `make model-lib` | the library `libreach_lzo_model.a` |
+| `make model-tools` | the command-line tool `lzo_model` and the corpus generator `corpus_gen` |
+| `make model-test` | regenerates the committed cases and compares them with `tests/cases/`, checks the command-line tool and runs `model_tests`, which ends with `N passed, N failed` |
+| `make model-report` | regenerates `runs/model-report.md` over 10,000 fullrate pages and the boundary pages, in about 15 seconds (not run in CI) |
+| `make model-cases` | rewrites `tests/cases/` from the generator, after a deliberate change to the generator |
+
+Other makefiles use these variables.
+
+| Variable | Value |
+|---|---|
+| `MODEL_LIB` | `$(BUILD)/model/libreach_lzo_model.a` |
+| `MODEL_INCLUDE` | `model/include` |
+| `MODEL_CLI` | `$(BUILD)/model/lzo_model` |
+| `CORPUS_GEN` | `$(BUILD)/model/corpus_gen` |
+
+A testbench links the model as follows:
+
+    g++ -O2 -std=c++17 -I$(MODEL_INCLUDE) bench.cpp $(MODEL_LIB)
+
+The unit tests need the Debian package `liblzo2-dev`.
+
+## Library
+
+The engine and completion functions are declared in `reach_lzo/model.hpp`, the cycle estimate in `reach_lzo/cycles.hpp` and the generator in `reach_lzo/corpus.hpp`, all in namespace `reach_lzo`.
+
+| Function | Result |
+|---|---|
+| `crc32(data, size, crc)` | IEEE CRC-32, chained like zlib's `crc32` |
+| `crc16_ccitt(data, size)` | CRC-16/CCITT-FALSE of a header |
+| `crc8(data, size)` | CRC-8 (polynomial 0x07, initial value 0) of a control word |
+| `page_hash(page, position)` | the 11-bit hash of the four bytes at the position |
+| `parse_page(page, stats)` | the command stream from the engine to the output unit |
+| `encode_commands(page, commands)` | the LZO1X stream of a command list |
+| `compress_page(page, stats)` | `encode_commands(page, parse_page(page))` |
+| `complete_page(id, page, threshold, engine, status)` | the completion header and payload |
+| `request_header(id)`, `completion_header(...)` | 16-byte headers with their CRC-16 |
+| `control_word(code, payload)`, `control_word_ok(word)` | 40-bit control words with their CRC-8 |
+| `request_frame(id, page)`, `completion_frame(completion)` | frames as 40-bit link words |
+| `estimate_cycles(page, params, seed)` | the engine cycle estimate below |
+
+A `Command` holds one literal run and the match after it. The last command of a page has `last` set, and its run reaches the end of the page with the match fields at 0. A zero run is a match at distance 1, exactly as the engine hands it to the output unit. A first command always has literals, because position 0 cannot start a match.
+
+`complete_page` sends the page compressed when the stream, end marker included, is at most the threshold, and raw otherwise. A threshold above 4,096 is taken as 4,096, as the register stores it. A nonzero receive status gives a completion with that status and no payload. The header's CRC-32 is always that of the page bytes passed in, which for a page cut by a link loss is whatever the receiver holds.
+
+## Command-line tools
+
+    lzo_model compress [--page K] IN OUT
+    lzo_model commands [--page K] IN
+    lzo_model completion --id N --threshold N [--engine E] [--status S] [--page K] IN OUT
+    lzo_model report [--threshold N]... [--grant G]... [--decision D]... [--result-latency R]
+                     [--squash-all] [--seed S] CORPUS.bin...
+
+`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) and `--squash-all` change the squash rule of the estimate, for comparison only.
+
+## Corpus generator
+
+    corpus_gen --seed S --class zero|text|pointer|random --count N OUT.bin
+    corpus_gen --seed S --mix fullrate|hammer --count N OUT.bin
+    corpus_gen --seed S --boundary [--threshold N]... OUT.bin
+
+The pages are written back to back to `OUT.bin`, and `OUT.classes` lists one page a line: its class, then its name if it has one. A first line starting with `#` records the command. A page depends only on the seed, its class and its index, and the generator uses its own splitmix64 sequence, so the output is the same on every host.
+
+| Class | Content |
+|---|---|
+| `zero` | 70% entirely zero, the rest zero with one to six short fields of random bytes |
+| `text` | generated text: a 3,000-word vocabulary made of syllables, drawn with Zipf frequencies (exponent 1.1), with suffixes, repeated phrases, numbers, punctuation, capitals, lines of 60 to 80 characters and paragraphs |
+| `pointer` | 512 little-endian 8-byte pointers with common high bytes and up to 10% null pointers. A page scatters them over a 1 to 8 MB region (45% of pages, a 5-byte match every 8 bytes) or a 32 to 512 MB region (35%, a 4-byte match or none), or allocates them in order with strides of 8 to 128 bytes (20%) |
+| `random` | uniform random bytes |
+
+| Mix | Content |
+|---|---|
+| `fullrate` | each page drawn as text (40%), pointer (25%), zero (15%) or random (20%) |
+| `hammer` | text and pointer pages, half each, every page different from every other |
+
+The boundary set holds the pages below, each checked against the model when it is made. The generator retries with new random bytes when a hash collision spoils a page, and stops with an error if none of 1,000 tries gives the intended commands.
+
+| Page | Content |
+|---|---|
+| `long-literal` | one literal run of 4,096 bytes |
+| `long-match` | a 2,032-byte match at distance 2,048, whose length code holds several zero bytes |
+| `period-16` | 16 random bytes repeated, a 4,080-byte match at distance 16 |
+| `distance-1` | a 299-byte match at distance 1 over a nonzero byte, found by the table rather than the zero-run path |
+| `distance-max` | a 4-byte match at distance 4,092 |
+| `distance-2048-2049` | 8-byte matches at distances 2,048 (M2) and 2,049 (M3), and a 9-byte match at 2,049 |
+| `match-lengths` | matches of 289, 288, 34, 33, 9, 8, 5 and 4 bytes |
+| `literal-runs` | runs after a match of 1 to 5, 17 to 20, 32, 64, 201, 270, 279 and 603 bytes, and a final run of 273 |
+| `final-run-N` | a final run of 1, 2, 3 or 274 bytes after one long match |
+| `first-run-N` | a first run of 1, 237 or 245 bytes |
+| `zero-prefix` | 1,000 zero bytes followed by text |
+| `stream-N` | a text, pointer or zero head and a random tail, with a stream of N bytes for N one below, at and one above each threshold (2,048, 3,584, 4,077, 4,095 and 4,096 unless `--threshold` gives others), or within 3 bytes of it where no page hits it exactly |
+
+Some encodings cannot come out of the parse. The longest distance is 4,092, because a match starts at 4,092 at the latest. After a miss the scan looks up only certain offsets from the literal start (0 to 32, then 34, 36 and so on, with 237, 245, 270 and 279 among them), so a first run of exactly 238 or 239 and a run of exactly 273 or 274 before a match never occur. The unit tests cover these values with hand-built command lists through `encode_commands`.
+
+## Cycle estimate
+
+`estimate_cycles` replays the sequential parse through a model of the speculative lookup pipeline and counts `core_clk` cycles for one engine. It is an estimate for planning, and the engine's real figures come from the RTL.
+
+| Step | Cost in the estimate |
+|---|---|
+| Start of a page | a 2-cycle start-up read before the first issue |
+| Issue | one position a cycle, granted with probability g from a seeded draw, otherwise a stall cycle |
+| Decision | D cycles after the grant, in order, at most one a cycle |
+| Match up to 5 bytes | decided in the decision cycle |
+| Longer match | a 2-cycle start-up read and 8 bytes a cycle beyond the fifth byte before the decision |
+| Zero run | taken at issue without a grant, 8 bytes a cycle, issue waits for it |
+| Restart | a 2-cycle start-up read before issue resumes |
+| Final literal run | a 2-cycle start-up read, 8 bytes a cycle, and one cycle for the end marker |
+| Raw page | ends at the abort decision, and the 512-cycle raw copy overlaps the next page |
+
+Issue assumes every older position is a literal. When a match or zero run is decided, the positions inside it are squashed. The positions after it stay in flight only while they are exactly the positions that a restart at the match end would issue, with the skip step counted from the new literal start. From the first one that differs, it and every younger position are squashed. A kept position is squashed as well when it has the hash of a squashed one and its lookup result (3 cycles after its grant, the specification's `RESULT_LATENCY`) was formed before the squash was known, because it may have forwarded from that position. Issue then resumes after the youngest kept position, and a restart is charged only when that differs from where issue was heading.
+
+A raw page is aborted at the first decision after which the stream's lower bound passes the threshold. The bound is the stream bytes of the decided commands, plus the pending literal run up to the decided position with its length code, plus the end marker. The unit tests check that this early decision always agrees with the finished stream.
+
+The page's figure is the larger of the pipeline's cycles and the reads that page copy A must serve. Those reads are the scan windows (one read per new 8 bytes on a sequential stream, one per jump), the literal copies (one start-up read and one read per 8 bytes of each run), the zero runs and the current side of match extension. The estimate does not model bank conflicts beyond g, output-buffer back-pressure or the completion queue.
