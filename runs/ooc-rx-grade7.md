@@ -1,0 +1,29 @@
+# Receiver timing out of context, grade 7
+
+The grade-8 run of `runs/ooc-rx-grade8.md` was repeated on speed grade 7 with the same sources, target and script.
+
+    SPEED=7 SEED=1 flow/ooc.sh link_rx 166 build/link_rx/ooc-g7-s1 rtl/pkg/lzo_pkg.sv rtl/link/rx_lane.sv rtl/link/rx_training.sv rtl/link/rx_framer.sv rtl/link/link_rx.sv
+
+## Result
+
+| Seed | rx_clk achieved | Target | Result |
+|---|---:|---:|---|
+| 1 | 170.2 MHz | 166 MHz | met |
+| 2 | 167.9 MHz | 166 MHz | met |
+| 3 | 167.3 MHz | 166 MHz | met |
+
+    Info: Max frequency for clock 'rx_clk': 170.18 MHz (PASS at 166.00 MHz)
+    ooc: TRELLIS_COMB 3477/83640
+    ooc: TRELLIS_FF 2044/83640
+
+The netlist is the grade-8 netlist, so the unit's size is unchanged. The worst path is the same five-LUT CRC-32 data term as on grade 8. The margin over 166 MHz is small (1% to 3%), while the margin over the 125 MHz of `rx_clk` is 34% to 36%.
+
+## Failed run
+
+The sources of grade-8 step 8 gave 129.2 MHz on grade 7 (seed 1), against 168.6 MHz on grade 8. A run at a 125 MHz target gave the same 129.2 MHz, 3% over the real clock. The worst path ran from the training controller's state register through five LUTs into the enables of the per-lane tap counters, with nets of 1.1 to 1.5 ns between the controller and the lanes. Alone, the same training controller reached 153.6 MHz on grade 7.
+
+The per-lane work was then moved out of the controller's case statement. Ticks registered one cycle ahead of each controller step now start the eye records, tap counters and move strobes, and lane summaries (eye too narrow, slip choice, moves pending) are registered. After that change grade 7 reached 173.6 MHz, and after grade-8 step 10 it reached the figures above.
+
+## Not checked
+
+As on grade 8, the I/O cells and their routes into the fabric are not part of this run.
