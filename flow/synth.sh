@@ -21,7 +21,7 @@ yosys -l "$out/synth.log" -q -p "
 
 # fail on a netlist without logic rather than report zeros
 test -s "$out/reach_lzo.json"
-luts=$(awk '/LUT4/ {print $NF; exit}' "$out/stat.txt")
+luts=$(awk '/ LUT4$/ {print $1; exit}' "$out/stat.txt")
 if [ -z "$luts" ]; then
   echo "synth: FAIL: no LUT4 count in $out/stat.txt"
   exit 1

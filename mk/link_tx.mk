@@ -1,0 +1,48 @@
+# Completion queue, resync snapshot and link transmitter
+
+LINK_TX_BUILD := $(BUILD)/link_tx
+LINK_TX_SOURCES := rtl/pkg/lzo_pkg.sv rtl/common/sync_bit.sv rtl/link/completion_queue.sv \
+  rtl/link/resync_snapshot.sv rtl/link/tx_gearbox.sv rtl/link/link_tx.sv rtl/link/tx_phy.sv
+LINK_TX_SIM_SOURCES := $(filter-out rtl/link/tx_phy.sv,$(LINK_TX_SOURCES))
+LINK_TX_TB := tb/link_tx/tb_link_tx.sv tb/link_tx/tb_link_tx.cpp
+LINK_TX_SEED ?= 1
+
+.PHONY: link-tx-test link-tx-phy-check link-tx-ooc unit-test
+
+$(LINK_TX_BUILD)/Vtb_link_tx: $(LINK_TX_SIM_SOURCES) $(LINK_TX_TB)
+	@mkdir -p $(LINK_TX_BUILD)
+	verilator --cc --exe --build -j 0 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
+	  --top-module tb_link_tx -Mdir $(LINK_TX_BUILD)/obj -o ../Vtb_link_tx $(LINK_TX_SIM_SOURCES) $(LINK_TX_TB)
+
+# the I/O cells run on the ECP5 models and are checked in the netlist
+LINK_TX_PHY_MODELS := sim/ecp5/ODDRX2F.v sim/ecp5/CLKDIVF.v sim/ecp5/ECLKSYNCB.v
+
+$(LINK_TX_BUILD)/Vtx_phy: rtl/link/tx_phy.sv $(LINK_TX_PHY_MODELS) tb/link_tx/tb_tx_phy.cpp
+	@mkdir -p $(LINK_TX_BUILD)
+	verilator --cc --exe --build -j 0 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
+	  --top-module tx_phy -Mdir $(LINK_TX_BUILD)/phy-obj -o ../Vtx_phy rtl/pkg/lzo_pkg.sv rtl/link/tx_phy.sv \
+	  $(LINK_TX_PHY_MODELS) tb/link_tx/tb_tx_phy.cpp
+
+link-tx-phy-check: $(LINK_TX_BUILD)/Vtx_phy rtl/link/tx_phy.sv tb/link_tx/check_tx_phy.py
+	$(LINK_TX_BUILD)/Vtx_phy
+	@mkdir -p $(LINK_TX_BUILD)/phy
+	yosys -q -l $(LINK_TX_BUILD)/phy/synth.log -p "read_verilog -sv rtl/pkg/lzo_pkg.sv rtl/link/tx_phy.sv; \
+	  synth_ecp5 -top tx_phy -json $(LINK_TX_BUILD)/phy/tx_phy.json"
+	python3 tb/link_tx/check_tx_phy.py $(LINK_TX_BUILD)/phy/tx_phy.json
+
+link-tx-test: $(LINK_TX_BUILD)/Vtb_link_tx link-tx-phy-check
+	$(LINK_TX_BUILD)/Vtb_link_tx +seed=$(LINK_TX_SEED)
+
+unit-test: link-tx-test
+
+# The transmitter at the tightened transmit clock, the queue at the core
+# side's figure (both of its clocks are held to it) and the snapshot at the
+# transmit figure
+link-tx-ooc:
+	@status=0; \
+	flow/ooc.sh link_tx 166 $(LINK_TX_BUILD)/ooc $(LINK_TX_SOURCES) || status=1; \
+	flow/ooc.sh completion_queue 100 $(LINK_TX_BUILD)/ooc-queue $(LINK_TX_SOURCES) || status=1; \
+	flow/ooc.sh resync_snapshot 166 $(LINK_TX_BUILD)/ooc-snapshot $(LINK_TX_SOURCES) || status=1; \
+	exit $$status

@@ -1,0 +1,261 @@
+// Completion queue
+module completion_queue (
+  input  logic                                                  core_clk,
+  input  logic                                                  core_reset,
+  input  logic                                                  core_crossing_reset,
+  input  logic [lzo_pkg::STREAMS-1:0]                           completion_valid,
+  output logic [lzo_pkg::STREAMS-1:0]                           completion_ready,
+  input  logic [lzo_pkg::STREAMS-1:0][31:0]                     completion_page_id,
+  input  logic [lzo_pkg::STREAMS-1:0][7:0]                      completion_status,
+  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::LENGTH_BITS-1:0] completion_length,
+  input  logic [lzo_pkg::STREAMS-1:0][31:0]                     completion_crc,
+  input  logic [lzo_pkg::STREAMS-1:0]                           completion_slot,
+  output logic [lzo_pkg::STREAMS-1:0][lzo_pkg::SLOTS-1:0]       output_slot_free,
+
+  input  logic                                                  tx_clk,
+  input  logic                                                  tx_crossing_reset,
+  input  logic                                                  tx_core_reset,
+  output logic                                                  tx_entry_valid,
+  output logic [2:0]                                            tx_entry_engine,
+  output logic                                                  tx_entry_slot,
+  output logic [31:0]                                           tx_entry_page_id,
+  output logic [7:0]                                            tx_entry_status,
+  output logic [lzo_pkg::LENGTH_BITS-1:0]                       tx_entry_length,
+  output logic [31:0]                                           tx_entry_crc,
+  input  logic                                                  tx_entry_done
+);
+
+  localparam int ENTRIES     = lzo_pkg::STREAMS * lzo_pkg::SLOTS;
+  localparam int RECORD_BITS = 32 + 8 + lzo_pkg::LENGTH_BITS + 32;
+
+  // Records are indexed by {engine, slot} and written in core_clk. The
+  // transmit side reads them without a synchronizer, because a record is
+  // stable from the write pointer update that announces it until its slot
+  // is freed.
+  logic [RECORD_BITS-1:0] records [ENTRIES];
+  logic [3:0]             order   [ENTRIES];
+
+  logic [ENTRIES-1:0] held;
+  logic [ENTRIES-1:0] queued;
+  logic [ENTRIES-1:0] freed;
+  logic [4:0]         write_pointer;
+  logic [4:0]         write_gray;
+  logic [4:0]         read_gray_synced;
+  logic [4:0]         read_pointer_synced;
+  logic               transmit_alive;
+  logic               transmit_alive_synced;
+  logic [2:0]         priority_start;
+
+  function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int bit_index = 3; bit_index >= 0; bit_index--)
+      binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
+    gray_to_binary = binary;
+  endfunction
+
+  always_ff @(posedge core_clk or posedge core_crossing_reset) begin
+    if (core_crossing_reset) read_pointer_synced <= '0;
+    else                     read_pointer_synced <= gray_to_binary(read_gray_synced);
+  end
+
+  // Pick the work of this cycle
+  logic                        open;
+  logic [ENTRIES-1:0]          pending;
+  logic                        repost;
+  logic [3:0]                  repost_index;
+  logic                        repost_now;
+  logic [lzo_pkg::STREAMS-1:0] grant;
+  logic [lzo_pkg::STREAMS-1:0] grant_after_post;
+  logic [lzo_pkg::STREAMS-1:0] grant_held;
+  logic [2:0]                  grant_engine;
+  logic [2:0]                  engine_after_post;
+  logic [2:0]                  engine_held;
+  logic                        post;
+  logic [2:0]                  post_engine;
+  logic [4:0]                  write_pointer_next;
+
+  // Round-robin pick from a start engine
+  function automatic logic [lzo_pkg::STREAMS+2:0] pick(input logic [lzo_pkg::STREAMS-1:0] request,
+                                                      input logic [2:0] start);
+    logic [2:0] candidate;
+    pick = '0;
+    for (int offset = lzo_pkg::STREAMS - 1; offset >= 0; offset--) begin
+      candidate = start + 3'(offset);
+      if (request[candidate]) pick = {candidate, lzo_pkg::STREAMS'(1) << candidate};
+    end
+  endfunction
+
+  // Grant, open flag and repost choice are registered, so the handshake and
+  // the record multiplexer start from flops. Both possible next grants are
+  // picked in parallel and the handshake only selects between them.
+  assign repost_now       = open && repost;
+  assign completion_ready = (open && !repost) ? grant : '0;
+  assign post             = |(completion_ready & completion_valid);
+  assign post_engine      = grant_engine;
+
+  assign {engine_after_post, grant_after_post} = pick(completion_valid & ~grant, grant_engine + 3'd1);
+  assign {engine_held, grant_held}             = pick(completion_valid, priority_start);
+
+  assign pending = held & ~queued & ~freed;
+  assign write_pointer_next = write_pointer + {4'd0, post || repost_now};
+
+  always_ff @(posedge core_clk or posedge core_crossing_reset) begin
+    if (core_crossing_reset) begin
+      open         <= 1'b0;
+      grant        <= '0;
+      grant_engine <= '0;
+      repost       <= 1'b0;
+      repost_index <= '0;
+    end else begin
+      // The read pointer seen here only lags, so the room test is safe.
+      open         <= transmit_alive_synced &&
+                      !((write_pointer_next[4] != read_pointer_synced[4]) &&
+                        (write_pointer_next[3:0] == read_pointer_synced[3:0]));
+      grant        <= post ? grant_after_post : grant_held;
+      grant_engine <= post ? engine_after_post : engine_held;
+      // pause a cycle after each repost, so that pending sees it queued
+      repost       <= !repost_now && |pending;
+      for (int index = ENTRIES - 1; index >= 0; index--)
+        if (pending[index]) repost_index <= 4'(index);
+    end
+  end
+
+  // Write records and the posting order
+  logic [3:0] post_index;
+  assign post_index = {post_engine, completion_slot[post_engine]};
+
+  always_ff @(posedge core_clk) begin
+    if (post)
+      records[post_index] <= {completion_crc[post_engine], completion_length[post_engine],
+                              completion_status[post_engine], completion_page_id[post_engine]};
+    if (post)
+      order[write_pointer[3:0]] <= post_index;
+    else if (repost_now)
+      order[write_pointer[3:0]] <= repost_index;
+  end
+
+  // Track records until their slot is freed
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      held           <= '0;
+      priority_start <= '0;
+    end else begin
+      held <= held & ~freed;
+      if (post) begin
+        held[post_index] <= 1'b1;
+        priority_start   <= grant_engine + 3'd1;
+      end
+    end
+  end
+
+  // A transmit reset empties the queue but keeps the records, so every
+  // record not yet freed is queued again in index order.
+  always_ff @(posedge core_clk or posedge core_crossing_reset) begin
+    if (core_crossing_reset) begin
+      queued        <= '0;
+      write_pointer <= '0;
+      write_gray    <= '0;
+    end else begin
+      queued <= queued & ~freed;
+      if (post)       queued[post_index]   <= 1'b1;
+      if (repost_now) queued[repost_index] <= 1'b1;
+      write_pointer <= write_pointer_next;
+      write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  // Cross the pointers
+  logic [4:0] read_pointer;
+  logic [4:0] read_gray;
+  logic [4:0] write_gray_synced;
+  logic [4:0] write_pointer_synced;
+
+  sync_bit #(.WIDTH(5)) sync_read_gray (
+    .clk   (core_clk),
+    .reset (core_crossing_reset),
+    .in    (read_gray),
+    .out   (read_gray_synced)
+  );
+
+  sync_bit sync_transmit_alive (
+    .clk   (core_clk),
+    .reset (core_crossing_reset),
+    .in    (transmit_alive),
+    .out   (transmit_alive_synced)
+  );
+
+  sync_bit #(.WIDTH(5)) sync_write_gray (
+    .clk   (tx_clk),
+    .reset (tx_crossing_reset),
+    .in    (write_gray),
+    .out   (write_gray_synced)
+  );
+
+  always_ff @(posedge tx_clk or posedge tx_crossing_reset) begin
+    if (tx_crossing_reset) write_pointer_synced <= '0;
+    else                   write_pointer_synced <= gray_to_binary(write_gray_synced);
+  end
+
+  // Present the head record
+  logic [3:0]             head_index;
+  logic [RECORD_BITS-1:0] head_record;
+
+  assign head_index       = order[read_pointer[3:0]];
+  assign head_record      = records[head_index];
+  assign tx_entry_engine  = head_index[3:1];
+  assign tx_entry_slot    = head_index[0];
+  assign tx_entry_page_id = head_record[31:0];
+  assign tx_entry_status  = head_record[39:32];
+  assign tx_entry_length  = head_record[40 +: lzo_pkg::LENGTH_BITS];
+  assign tx_entry_crc     = head_record[RECORD_BITS-1 -: 32];
+
+  // Pop the head once its end word is sent. The valid flag is registered
+  // from the next read pointer, so it is never stale after a pop.
+  logic [4:0] read_pointer_next;
+
+  assign read_pointer_next = read_pointer + {4'd0, tx_entry_done && tx_entry_valid};
+
+  always_ff @(posedge tx_clk or posedge tx_crossing_reset) begin
+    if (tx_crossing_reset) begin
+      read_pointer   <= '0;
+      read_gray      <= '0;
+      transmit_alive <= 1'b0;
+      tx_entry_valid <= 1'b0;
+    end else begin
+      transmit_alive <= 1'b1;
+      read_pointer   <= read_pointer_next;
+      read_gray      <= read_pointer_next ^ (read_pointer_next >> 1);
+      tx_entry_valid <= transmit_alive && (read_pointer_next != write_pointer_synced);
+    end
+  end
+
+  // The slot-free toggles are reset only with the core, so a free already
+  // sent when a transmit reset arrives still reaches its output unit.
+  logic [ENTRIES-1:0] free_toggle;
+  logic [ENTRIES-1:0] free_toggle_synced;
+  logic [ENTRIES-1:0] free_toggle_seen;
+
+  always_ff @(posedge tx_clk or posedge tx_core_reset) begin
+    if (tx_core_reset)
+      free_toggle <= '0;
+    else if (tx_entry_done && tx_entry_valid)
+      free_toggle[head_index] <= ~free_toggle[head_index];
+  end
+
+  sync_bit #(.WIDTH(ENTRIES)) sync_free_toggle (
+    .clk   (core_clk),
+    .reset (core_reset),
+    .in    (free_toggle),
+    .out   (free_toggle_synced)
+  );
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) free_toggle_seen <= '0;
+    else            free_toggle_seen <= free_toggle_synced;
+  end
+
+  assign freed            = free_toggle_synced ^ free_toggle_seen;
+  assign output_slot_free = freed;
+
+endmodule

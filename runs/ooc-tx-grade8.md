@@ -1,0 +1,67 @@
+# Transmitter, completion queue and registers out of context, grade 8
+
+These runs place and route the transmit path and the register block alone on the LFE5U-85F, CABGA381, speed grade 8, with the static placer and seed 1 unless noted. The transmitter is held to 166 MHz against its 125 MHz clock. The queue is held to 100 MHz on both of its clocks, which covers its core side at the 75 MHz `core_clk` with the same margin, and the register block to 33 MHz against its 25 MHz clock. You can repeat every figure below with `make link-tx-ooc` and `make control-ooc`.
+
+```
+flow/ooc.sh link_tx 166 build/link_tx/ooc $(LINK_TX_SOURCES)
+flow/ooc.sh completion_queue 100 build/link_tx/ooc-queue $(LINK_TX_SOURCES)
+flow/ooc.sh resync_snapshot 166 build/link_tx/ooc-snapshot $(LINK_TX_SOURCES)
+flow/ooc.sh control 33 build/control/ooc $(CONTROL_SOURCES)
+```
+
+## Results
+
+| Unit | Clock | Target MHz | Achieved MHz | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---|---|---|---|---|---|---|
+| `link_tx` with `tx_gearbox` | `tx_clk` | 166 | 168.5 | 2,156 | 55 | 32 | 789 |
+| `completion_queue` | `core_clk` | 100 | 120.8 | 875 | 15 | 23 | 168 |
+| `completion_queue` | `tx_clk` | 100 | 213.9 | | | | |
+| `resync_snapshot` | both | 166 | 351.6 and 1,412 | 857 | 0 | 0 | 1,073 |
+| `control` | `osc_clk` | 33 | 119.8 | 550 | 183 | 0 | 912 |
+
+```
+Info: Max frequency for clock 'tx_clk': 168.52 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'core_clk': 120.82 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock  'osc_clk': 119.82 MHz (PASS at 33.00 MHz)
+```
+
+The transmitter also met 166 MHz on seeds 2 and 3 (166.9 and 178.3 MHz), so the margin is small but not a single lucky placement. The snapshot's tx-side figure is meaningless on its own, because its read multiplexer ends at an output port. To time that multiplexer and the queue's head record against the transmitter, the three units were also run together through the testbench top (`flow/ooc.sh tb_link_tx 125 build/link_tx/ooc-path ...`). Both clocks were held to 125 MHz there, and it reached 136.1 MHz on `tx_clk` and 127.1 MHz on `core_clk` with 3,889 LUT4.
+
+## Area against the plan
+
+The plan allows 2,200 LUTs for the transmitter and the completion queue and 2,000 for the registers. The register block uses 550 LUT4 and 183 carry cells and is inside its figure. The transmit path is not. Together with the resync snapshot it uses 3,888 LUT4, 70 carry cells and 55 distributed RAM cells, 77% over the figure. The target stays as it is and is listed as missed.
+
+Most of the excess is in four structures that the specification's interfaces require. The figures are estimated from their widths:
+
+- the snapshot's 32-way read of 32-bit page identifiers (about 850 LUT4), which the plan did not have, because the resync frame once carried only a count;
+- the 8-way selection of the 85-bit completion record in the queue (about 600 LUT4);
+- the 8-way selection of the 65-bit output buffer read data (about 450 LUT4);
+- the 8-byte CRC-32 that keeps up with the 64-bit reads (about 500 LUT4).
+
+The run uses `-nowidelut`, as the whole-design flow does, so every multiplexer is built from LUT4 alone.
+
+## Changes that decided the figures
+
+The first transmitter reached 70.2 MHz. The payload CRC was written as 64 chained bit steps and fed straight from the read-data multiplexer, and synthesis kept it as a chain about fifteen LUTs deep. Every CRC is now built from parity masks derived from the serial form, and the read data is registered before the CRC and the payload FIFO.
+
+The gearbox first accepted words of 1 to 8 bytes at any fill level, so its input select came from an adder on the frame length. Bytes past the payload are now zeroed as the last word is read, and the gearbox always takes whole words into a two-word window with a 3-bit offset.
+
+The snapshot scan first isolated the lowest pending entry with a two's complement carry chain, which became the worst path at 152.8 MHz. The transmitter now visits the 32 entries in order while it computes the resync CRC and copies the occupied ones to a small list, so the resync frame reads the list back with a counter.
+
+The completion queue's core side first reached 83.2 MHz. The round-robin grant was chosen from the same cycle's requests and drove the record multiplexer. The grant, the open flag and the repost choice are now registered, and both candidate grants are picked in parallel.
+
+| Step | Worst clock | Before | After |
+|---|---|---|---|
+| CRC masks, registered read data | `tx_clk` | 70.2 | 94.6 |
+| Whole-word gearbox, precomputed length terms | `tx_clk` | 94.6 | 141.0 |
+| Read occupancy counter, registered frame-ready and last-word flags | `tx_clk` | 141.0 | 172.1 |
+| List instead of carry-chain scan, registered frame clears | `tx_clk` | 152.8 | 170.1 |
+| CRC word term registered, data state flag registered (seeds 1, 2, 3) | `tx_clk` | 161.8 | 168.5, 166.9, 178.3 |
+| Registered grant, open flag and repost choice | `core_clk` (queue) | 83.2 | 120.8 |
+| Registered head valid in the queue (joined run at 125 MHz) | `tx_clk` | 118.9 | 136.1 |
+
+Each registered flag costs a cycle between completion frames. Frames now start 838 cycles apart for 4,096-byte payloads (825 words), 13 cycles of gap, which the testbench checks against a limit of 15.
+
+## Not checked
+
+`tx_phy` was synthesized and simulated but not placed, because its I/O cells need the pin constraints of the whole design. Hold time and the crossing paths between `core_clk` and `tx_clk` are not reported by these runs.
