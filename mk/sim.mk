@@ -1,0 +1,59 @@
+# Top-level Verilator testbench
+
+SIM_DIR := $(BUILD)/sim
+SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
+SIM_DUT ?= $(RTL_SOURCES)
+SIM_EXTRA_CPP ?=
+SIM_OBJ ?= $(SIM_DIR)/obj
+SIM_BIN := $(SIM_OBJ)/bench
+SIM_TB_SOURCES := $(sort $(wildcard tb/top/*.cpp))
+SIM_TB_HEADERS := $(wildcard tb/top/*.hpp)
+SIM_SCENARIOS := smoke classes threshold flow errors clockstop resets
+DECODER_LIB := $(BUILD)/decoder/libreach_lzo_decoder.a
+FULLRATE_PAGES ?= 2000
+
+# X handling makes every uninitialized flop random, so reset is really tested.
+SIM_VERILATOR_FLAGS := --cc --exe --build --build-jobs 0 -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique --top-module reach_lzo_top \
+  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2 OBJCACHE="
+
+.PHONY: sim sim-selftest fullrate hammer
+
+$(SIM_BIN): $(SIM_DUT) $(SIM_MODELS) $(SIM_TB_SOURCES) $(SIM_TB_HEADERS) $(SIM_EXTRA_CPP) $(MODEL_LIB) $(DECODER_LIB)
+	@mkdir -p $(SIM_OBJ)
+	@echo "sim: building the bench on $(words $(SIM_DUT)) design sources"
+	verilator $(SIM_VERILATOR_FLAGS) --Mdir $(SIM_OBJ) -o bench \
+	  -CFLAGS "-O2 -std=c++17 -I$(abspath tb/top) -I$(abspath $(MODEL_INCLUDE)) -I$(abspath decoder/include)" \
+	  -LDFLAGS "$(abspath $(MODEL_LIB)) $(abspath $(DECODER_LIB))" \
+	  $(SIM_DUT) $(SIM_MODELS) $(abspath $(SIM_TB_SOURCES) $(SIM_EXTRA_CPP)) > $(SIM_OBJ)/build.log 2>&1 \
+	  || { tail -n 40 $(SIM_OBJ)/build.log; exit 1; }
+
+# one scenario, its log kept in the build folder and its lines tagged, since CI runs them side by side
+sim-%: $(SIM_BIN)
+	@echo "sim: scenario $* started"
+	@( $(SIM_BIN) --scenario $* --seed $(SEED); echo $$? > $(SIM_DIR)/$*.rc ) 2>&1 \
+	  | tee $(SIM_DIR)/$*.log | sed -u "s/^/[$*] /"
+	@test "$$(cat $(SIM_DIR)/$*.rc)" = 0 || { echo "sim: scenario $* FAILED (log $(SIM_DIR)/$*.log)"; exit 1; }
+	@echo "sim: scenario $* passed"
+
+sim: $(addprefix sim-,$(SIM_SCENARIOS))
+	@echo "sim: all $(words $(SIM_SCENARIOS)) scenarios passed"
+
+# the checker must reject a completion with one corrupted payload byte
+sim-selftest: $(SIM_BIN)
+	@( $(SIM_BIN) --scenario classes --seed $(SEED) --corrupt-completion; echo $$? > $(SIM_DIR)/selftest.rc ) \
+	  > $(SIM_DIR)/selftest.log 2>&1
+	@grep "FAIL" $(SIM_DIR)/selftest.log | head -n 3
+	@if test "$$(cat $(SIM_DIR)/selftest.rc)" != 0 && grep -q "differs from the model\|round trip failed" $(SIM_DIR)/selftest.log; \
+	then echo "sim-selftest: the corrupted completion was rejected"; \
+	else echo "sim-selftest: FAIL: the corrupted completion was not caught"; exit 1; fi
+
+fullrate: $(SIM_BIN)
+	( $(SIM_BIN) --scenario fullrate --seed $(SEED) --pages $(FULLRATE_PAGES); echo $$? > $(SIM_DIR)/fullrate.rc ) 2>&1 \
+	  | tee $(SIM_DIR)/fullrate.log
+	@test "$$(cat $(SIM_DIR)/fullrate.rc)" = 0
+
+hammer: $(SIM_BIN)
+	( $(SIM_BIN) --scenario hammer --seed $(SEED) --pages $(FULLRATE_PAGES); echo $$? > $(SIM_DIR)/hammer.rc ) 2>&1 \
+	  | tee $(SIM_DIR)/hammer.log
+	@test "$$(cat $(SIM_DIR)/hammer.rc)" = 0

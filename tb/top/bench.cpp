@@ -1,0 +1,381 @@
+// Top-level bench: clocks, pins and the register port
+#include "bench.hpp"
+
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+
+#include "Vreach_lzo_top.h"
+#include "registers.hpp"
+#include "verilated.h"
+#include "verilated_syms.h"
+
+namespace tb {
+
+void (*bench_attach)(Bench&) = nullptr;
+
+namespace {
+
+constexpr Time OSC_HALF_PERIOD = 20 * NS;
+constexpr Time OSC_PERIOD = 2 * OSC_HALF_PERIOD;
+constexpr Time PLL_LOCK_DELAY = 10 * US;
+constexpr Time TAP_STEP = 25 * PS;
+constexpr Time TRANSITION_WINDOW = 100 * PS;
+constexpr double HOST_HALF_PERIOD = 2.0 * NS;
+constexpr Time SPI_HALF_PERIOD = 100 * NS;
+
+const VerilatedVar* find_var(const VerilatedScope* scope, const char* name) {
+  auto* vars = scope->varsp();
+  if (!vars) return nullptr;
+  auto found = vars->find(name);
+  return found == vars->end() ? nullptr : &found->second;
+}
+
+uint8_t* var_byte(const VerilatedScope* scope, const char* name) {
+  const VerilatedVar* var = find_var(scope, name);
+  return var ? static_cast<uint8_t*>(var->datap()) : nullptr;
+}
+
+auto wall_start = std::chrono::steady_clock::now();
+
+}  // namespace
+
+Bench::Bench(const Options& bench_options)
+    : host(bench_options.seed), options(bench_options), random(bench_options.seed * 7919 + 13) {
+  context_ = std::make_unique<VerilatedContext>();
+  const char* arguments[] = {"bench", "+verilator+rand+reset+2"};
+  context_->commandArgs(2, arguments);
+  context_->randReset(2);
+  context_->randSeed(int(options.seed & 0x7FFFFFFF));
+  top_ = std::make_unique<Vreach_lzo_top>(context_.get());
+
+  // idle pins with the board reset held
+  top_->osc_clk = 0;
+  top_->rst_n = 0;
+  top_->spi_sck = 0;
+  top_->spi_cs_n = 1;
+  top_->spi_mosi = 0;
+  top_->rx_lane_clk = 0;
+  top_->rx_lane = 0;
+  top_->eval();
+  find_primitives();
+
+  // Skew each lane from lane 0 by whole words and a fraction of a bit, and
+  // lane 0 from the forwarded clock by a fraction of a bit.
+  std::uniform_real_distribution<double> fraction(0.0, 1.0);
+  std::uniform_real_distribution<double> signed_fraction(-1.0, 1.0);
+  int words = int(std::floor(options.max_skew_words));
+  std::uniform_int_distribution<int> whole(-words, words);
+  Time reference = Time(fraction(random) * HOST_HALF_PERIOD);
+  lane_skew_.push_back(reference);
+  for (unsigned lane = 1; lane < 10; ++lane) {
+    Time skew = reference + Time(whole(random)) * 8 * NS + Time(signed_fraction(random) * HOST_HALF_PERIOD);
+    lane_skew_.push_back(skew);
+  }
+  std::printf("bench: lane skew (ps):");
+  for (Time skew : lane_skew_) std::printf(" %lld", (long long)(skew / PS));
+  std::printf("\n");
+  host_half_period_ = HOST_HALF_PERIOD;
+  host_next_ = 3 * NS;
+  if (bench_attach) bench_attach(*this);
+}
+
+Bench::~Bench() { top_->final(); }
+
+// ---------------------------------------------------------------- primitives
+
+void Bench::find_primitives() {
+  std::vector<std::pair<std::string, const uint8_t*>> delays;
+  std::vector<const uint8_t*> delay_taps;
+  for (const auto& entry : *context_->scopeNameMap()) {
+    const VerilatedScope* scope = entry.second;
+    if (find_var(scope, "clkop_drive")) {
+      Pll pll;
+      pll.name = entry.first;
+      pll.lock = var_byte(scope, "lock_drive");
+      pll.reset = var_byte(scope, "reset_seen");
+      pll.input = var_byte(scope, "input_seen");
+      int64_t input_divider = *var_byte(scope, "clki_divider");
+      int64_t feedback_divider = *var_byte(scope, "feedback_divider");
+      int64_t dividers[4] = {*var_byte(scope, "op_divider"), *var_byte(scope, "os_divider"),
+                             *var_byte(scope, "os2_divider"), *var_byte(scope, "os3_divider")};
+      const char* drives[4] = {"clkop_drive", "clkos_drive", "clkos2_drive", "clkos3_drive"};
+      unsigned enables = *var_byte(scope, "output_enables");
+      unsigned feedback = *var_byte(scope, "feedback_output") & 3;
+      std::printf("bench: PLL %s CLKI_DIV %lld CLKFB_DIV %lld feedback output %u:", pll.name.c_str(),
+                  (long long)input_divider, (long long)feedback_divider, feedback);
+      for (unsigned output = 0; output < 4; ++output) {
+        if (!(enables & (1u << output))) continue;
+        PllOutput clock;
+        clock.drive = var_byte(scope, drives[output]);
+        clock.numerator = OSC_PERIOD * input_divider * dividers[output];
+        clock.denominator = 2 * feedback_divider * dividers[feedback];
+        std::printf(" output %u %.3f MHz", output,
+                    1e6 / (2.0 * double(clock.numerator) / double(clock.denominator) / double(PS)));
+        pll.outputs.push_back(clock);
+      }
+      std::printf("\n");
+      plls_.push_back(pll);
+    }
+    if (find_var(scope, "tap") && find_var(scope, "pin_seen")) {
+      delays.push_back({entry.first, var_byte(scope, "pin_seen")});
+      delay_taps.push_back(var_byte(scope, "tap"));
+    }
+  }
+
+  // map each input delay to its pin by driving one pin at a time
+  lane_tap_.assign(10, nullptr);
+  for (unsigned lane = 0; lane <= 10; ++lane) {
+    top_->rx_lane = lane < 10 ? (1u << lane) : 0;
+    top_->rx_lane_clk = lane == 10;
+    top_->eval();
+    for (size_t index = 0; index < delays.size(); ++index) {
+      if (!*delays[index].second) continue;
+      if (lane < 10) lane_tap_[lane] = delay_taps[index];
+      else clock_tap_ = delay_taps[index];
+    }
+  }
+  top_->rx_lane = 0;
+  top_->rx_lane_clk = 0;
+  top_->eval();
+  unsigned mapped = 0;
+  for (auto* tap : lane_tap_) mapped += tap != nullptr;
+  std::printf("bench: %zu PLLs, %zu input delays, %u on data lanes, %s on the forwarded clock\n",
+              plls_.size(), delays.size(), mapped, clock_tap_ ? "one" : "none");
+  if (plls_.empty()) report.fail(0, "no EHXPLLL instance found in the design");
+}
+
+void Bench::pll_update() {
+  for (Pll& pll : plls_) {
+    if (pll.input && *pll.input != uint8_t(osc_level_)) {
+      report.fail(now_, "PLL " + pll.name + " is not fed from osc_clk, which the bench assumes");
+      pll.input = nullptr;
+    }
+    if (pll.reset && *pll.reset) {
+      pll.locked = false;
+      pll.lock_at = -1;
+      *pll.lock = 0;
+      for (PllOutput& clock : pll.outputs) *clock.drive = 0;
+      continue;
+    }
+    if (pll.locked) continue;
+    if (pll.lock_at < 0) pll.lock_at = now_ + PLL_LOCK_DELAY;
+    if (now_ < pll.lock_at) continue;
+    pll.locked = true;
+    *pll.lock = 1;
+    for (PllOutput& clock : pll.outputs) {
+      clock.start = now_;
+      clock.edges = 0;
+      clock.next = now_ + clock.numerator / clock.denominator;
+    }
+  }
+}
+
+// ---------------------------------------------------------------- forwarded clock and lanes
+
+unsigned Bench::lane_bit(unsigned lane, int64_t bit) {
+  if (bit < 0) return 0;
+  int64_t word = bit >> 2;
+  while (host_word_base_ + int64_t(host_words_.size()) <= word) host_words_.push_back(host.next_word(now_));
+  while (host_words_.size() > 64 && host_word_base_ + 32 < word) {
+    host_words_.pop_front();
+    ++host_word_base_;
+  }
+  if (word < host_word_base_) return 0;
+  return unsigned(host_words_[size_t(word - host_word_base_)] >> (4 * lane + (bit & 3))) & 1u;
+}
+
+void Bench::host_clock_edge() {
+  int64_t edge = host_edges_++;
+  top_->rx_lane_clk = (edge & 1) == 0;
+
+  // Drive each lane with the bit its sampling point falls on, found from the
+  // lane skew and the delay taps, and a random bit near a transition.
+  Time clock_delay = clock_tap_ ? Time(*clock_tap_ & 0x7F) * TAP_STEP : 0;
+  unsigned lanes = 0;
+  for (unsigned lane = 0; lane < 10; ++lane) {
+    Time data_delay = lane_tap_[lane] ? Time(*lane_tap_[lane] & 0x7F) * TAP_STEP : 0;
+    double offset = double(clock_delay - data_delay - lane_skew_[lane]) / host_half_period_;
+    double whole = std::floor(offset);
+    double fraction = offset - whole;
+    double distance = std::min(fraction, 1.0 - fraction) * host_half_period_;
+    unsigned bit;
+    if (distance < double(TRANSITION_WINDOW)) bit = unsigned(random() & 1);
+    else bit = lane_bit(lane, edge + int64_t(whole));
+    lanes |= bit << lane;
+  }
+  top_->rx_lane = lanes;
+
+  // next edge with offset and slow drift
+  double ppm = options.host_ppm +
+               options.drift_ppm * std::sin(2.0 * M_PI * to_us(now_) / options.drift_period_us);
+  host_half_period_ = HOST_HALF_PERIOD * (1.0 - ppm * 1e-6);
+  host_next_ = now_ + Time(std::llround(host_half_period_));
+}
+
+void Bench::stop_host_clock(Time duration) {
+  std::printf("t=%.3f us bench: forwarded clock stopped for %.1f us\n", to_us(now_), to_us(duration));
+  host.host_clock_stopped(now_);
+  host_next_ = now_ + duration;
+}
+
+// ---------------------------------------------------------------- register port
+
+std::shared_ptr<SpiTransfer> Bench::spi_queue(bool write, unsigned address, uint32_t data) {
+  auto transfer = std::make_shared<SpiTransfer>();
+  transfer->write = write;
+  transfer->address = address;
+  transfer->data = data;
+  spi_queue_.push_back(transfer);
+  if (spi_next_ < 0) spi_next_ = now_ + 1;
+  return transfer;
+}
+
+void Bench::spi_event() {
+  if (!spi_active_) {
+    if (spi_queue_.empty()) {
+      spi_next_ = -1;
+      return;
+    }
+    spi_active_ = spi_queue_.front();
+    spi_queue_.pop_front();
+    spi_frame_ = (uint64_t((spi_active_->write ? 0x80u : 0u) | (spi_active_->address & 0x7F)) << 32) |
+                 (spi_active_->write ? spi_active_->data : 0u);
+    spi_step_ = 0;
+  }
+
+  // mode 0, MOSI set on the falling edge and MISO sampled on the rising edge
+  int step = spi_step_++;
+  if (step == 0) {
+    top_->spi_cs_n = 0;
+    top_->spi_sck = 0;
+    top_->spi_mosi = unsigned(spi_frame_ >> 39) & 1u;
+  } else if (step < 80 && (step & 1)) {
+    int bit = (step - 1) / 2;
+    if (bit >= 8) spi_active_->result = (spi_active_->result << 1) | (top_->spi_miso & 1u);
+    top_->spi_sck = 1;
+  } else if (step < 80) {
+    top_->spi_sck = 0;
+    top_->spi_mosi = unsigned(spi_frame_ >> (39 - step / 2)) & 1u;
+  } else if (step == 80) {
+    top_->spi_sck = 0;
+    top_->spi_mosi = 0;
+  } else {
+    top_->spi_cs_n = 1;
+    spi_active_->done = true;
+    spi_active_->finished = now_;
+    spi_active_.reset();
+    spi_next_ = now_ + 2 * SPI_HALF_PERIOD;
+    return;
+  }
+  spi_next_ = now_ + SPI_HALF_PERIOD;
+}
+
+uint32_t Bench::spi_read(unsigned address) {
+  auto transfer = spi_queue(false, address);
+  run_until([&] { return transfer->done; }, 100 * US, "register read");
+  return transfer->result;
+}
+
+void Bench::spi_write(unsigned address, uint32_t data) {
+  auto transfer = spi_queue(true, address, data);
+  run_until([&] { return transfer->done; }, 100 * US, "register write");
+}
+
+void Bench::write_threshold(unsigned value) {
+  Time start = now_;
+  unsigned before = host.threshold_now();
+  spi_write(REG_THRESHOLD, value);
+  unsigned stored = value > 4096 ? 4096 : value;
+  host.threshold_write(start, now_ + 2 * US, before, stored);
+  std::printf("t=%.3f us bench: threshold %u written\n", to_us(now_), stored);
+}
+
+bool Bench::irq_asserted() const { return top_->irq_n == 0; }
+
+// ---------------------------------------------------------------- scheduler
+
+void Bench::sample_transmit() {
+  bool clock = top_->tx_lane_clk & 1u;
+  if (clock == tx_clock_last_) return;
+  tx_clock_last_ = clock;
+  host.receive_bits(top_->tx_lane & 0x3FFu, now_);
+}
+
+void Bench::start() {
+  reset_release_ = 1 * US;
+  run_for(2 * US);
+  std::printf("t=%.3f us bench: rst_n released\n", to_us(now_));
+}
+
+void Bench::step() {
+  // earliest pending event
+  Time next = osc_next_;
+  for (const Pll& pll : plls_)
+    if (pll.locked)
+      for (const PllOutput& clock : pll.outputs) next = std::min(next, clock.next);
+  next = std::min(next, host_next_);
+  if (spi_next_ >= 0) next = std::min(next, spi_next_);
+  if (reset_release_ > now_) next = std::min(next, reset_release_);
+  now_ = next;
+
+  // apply every event of this instant, then evaluate once
+  bool osc_edge = false;
+  if (osc_next_ == now_) {
+    osc_level_ = !osc_level_;
+    top_->osc_clk = osc_level_;
+    osc_next_ += OSC_HALF_PERIOD;
+    osc_edge = true;
+  }
+  for (Pll& pll : plls_) {
+    if (!pll.locked) continue;
+    for (PllOutput& clock : pll.outputs) {
+      if (clock.next != now_) continue;
+      *clock.drive ^= 1;
+      ++clock.edges;
+      clock.next = clock.start + (clock.edges + 1) * clock.numerator / clock.denominator;
+    }
+  }
+  if (host_next_ == now_) host_clock_edge();
+  if (spi_next_ == now_) spi_event();
+  if (reset_release_ == now_) top_->rst_n = 1;
+  context_->time(uint64_t(now_ / PS));
+  top_->eval();
+
+  if (osc_edge) pll_update();
+  sample_transmit();
+  if (after_eval) after_eval(now_);
+
+  // progress and time-outs
+  if (now_ - last_progress_ >= 100 * US) {
+    last_progress_ = now_;
+    double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+    std::printf("[%.0f s] ", wall);
+    host.print_progress(now_);
+    host.check_timeouts(now_, 2000 * US);
+  }
+  if (to_us(now_) > options.time_limit_us) {
+    report.fail(now_, "simulated time limit reached");
+    std::printf("%u passed, %u failed\n", report.passed, report.failed);
+    std::exit(1);
+  }
+}
+
+void Bench::run_for(Time duration) {
+  Time end = now_ + duration;
+  while (now_ < end) step();
+}
+
+bool Bench::run_until(const std::function<bool()>& done, Time timeout, const std::string& what) {
+  Time end = now_ + timeout;
+  while (!done()) {
+    if (now_ >= end) {
+      report.fail(now_, "time-out after " + std::to_string(to_us(timeout)) + " us waiting for " + what);
+      return false;
+    }
+    step();
+  }
+  return true;
+}
+
+}  // namespace tb

@@ -1,0 +1,133 @@
+// Top-level bench: clocks, pins and the register port
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "host_link.hpp"
+
+class VerilatedContext;
+class Vreach_lzo_top;
+
+namespace tb {
+
+struct Options {
+  std::string scenario = "classes";
+  uint64_t seed = 1;
+  double host_ppm = 100.0;
+  double drift_ppm = 50.0;
+  double drift_period_us = 200.0;
+  double max_skew_words = 3.0;
+  double time_limit_us = 20000.0;
+  unsigned pages = 0;
+  std::string cases = "tests/cases";
+  bool corrupt_completion = false;
+};
+
+struct SpiTransfer {
+  bool write = false;
+  unsigned address = 0;
+  uint32_t data = 0;
+  uint32_t result = 0;
+  bool done = false;
+  Time finished = -1;
+};
+
+class Bench;
+
+// Optional model attached to a bench when it is built, for bring-up without the design.
+extern void (*bench_attach)(Bench&);
+
+class Bench {
+ public:
+  explicit Bench(const Options& options);
+  ~Bench();
+
+  // time
+  Time now() const { return now_; }
+  void step();
+  void run_for(Time duration);
+  bool run_until(const std::function<bool()>& done, Time timeout, const std::string& what);
+
+  // board reset and the register port
+  void start();
+  std::shared_ptr<SpiTransfer> spi_queue(bool write, unsigned address, uint32_t data = 0);
+  uint32_t spi_read(unsigned address);
+  void spi_write(unsigned address, uint32_t data);
+  void write_threshold(unsigned value);
+  bool irq_asserted() const;
+
+  // forwarded clock
+  void stop_host_clock(Time duration);
+
+  HostLink host;
+  Options options;
+  std::mt19937_64 random;
+  std::function<void(Time)> after_eval;
+  VerilatedContext* context() { return context_.get(); }
+
+ private:
+  struct PllOutput {
+    uint8_t* drive = nullptr;
+    int64_t numerator = 0;
+    int64_t denominator = 1;
+    int64_t edges = 0;
+    Time start = 0;
+    Time next = 0;
+  };
+  struct Pll {
+    std::string name;
+    uint8_t* lock = nullptr;
+    const uint8_t* reset = nullptr;
+    const uint8_t* input = nullptr;
+    bool locked = false;
+    Time lock_at = -1;
+    std::vector<PllOutput> outputs;
+  };
+
+  void find_primitives();
+  void pll_update();
+  void host_clock_edge();
+  unsigned lane_bit(unsigned lane, int64_t bit);
+  void spi_event();
+  void sample_transmit();
+
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vreach_lzo_top> top_;
+  Time now_ = 0;
+  Time last_progress_ = 0;
+
+  // oscillator and PLLs
+  Time osc_next_ = 0;
+  bool osc_level_ = false;
+  std::vector<Pll> plls_;
+  Time reset_release_ = -1;
+
+  // forwarded clock and lanes
+  Time host_next_ = 0;
+  int64_t host_edges_ = 0;
+  double host_half_period_ = 0.0;
+  Time host_stopped_until_ = -1;
+  std::vector<Time> lane_skew_;
+  std::vector<const uint8_t*> lane_tap_;
+  const uint8_t* clock_tap_ = nullptr;
+  std::deque<uint64_t> host_words_;
+  int64_t host_word_base_ = 0;
+
+  // transmit side
+  bool tx_clock_last_ = false;
+
+  // register port
+  std::deque<std::shared_ptr<SpiTransfer>> spi_queue_;
+  std::shared_ptr<SpiTransfer> spi_active_;
+  int spi_step_ = 0;
+  uint64_t spi_frame_ = 0;
+  Time spi_next_ = -1;
+};
+
+}  // namespace tb

@@ -1,0 +1,401 @@
+// Top-level scenarios
+#include <algorithm>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <set>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "bench.hpp"
+#include "reach_lzo/corpus.hpp"
+#include "reach_lzo/model.hpp"
+#include "registers.hpp"
+
+using namespace tb;
+
+namespace {
+
+const char* const CLASSES[] = {"zero", "text", "pointer", "random"};
+
+// committed test pages of one file in the cases folder
+std::vector<reach_lzo::CorpusPage> case_pages(Bench& bench, const std::string& name) {
+  try {
+    return reach_lzo::read_corpus(bench.options.cases + "/" + name + ".bin");
+  } catch (const std::exception& error) {
+    report.fail(bench.now(), "cannot read test pages " + name + ": " + error.what());
+    return {};
+  }
+}
+
+std::vector<uint8_t> corpus_page(const std::string& kind, uint64_t seed, uint64_t index) {
+  return reach_lzo::make_page(kind, seed, index);
+}
+
+void check(bool condition, Time now, const std::string& what) {
+  if (condition) {
+    report.pass();
+    std::printf("t=%.3f us check: %s\n", to_us(now), what.c_str());
+  } else {
+    report.fail(now, what);
+  }
+}
+
+// wait until every page queued so far has an outcome
+void drain(Bench& bench, Time timeout) {
+  bench.run_until([&] { return bench.host.queued() == 0 && bench.host.outstanding() == 0; }, timeout,
+                  "every page to complete");
+  bench.host.print_progress(bench.now());
+}
+
+// the specification allows 1 ms to retrain
+void wait_link_up(Bench& bench, unsigned link_ups_before, const std::string& what) {
+  Time from = bench.now();
+  if (!bench.run_until([&] { return bench.host.link_ups() > link_ups_before; }, 1500 * US, what)) return;
+  Time took = bench.now() - from;
+  char text[160];
+  std::snprintf(text, sizeof text, "%s after %.1f us, within 1 ms", what.c_str(), to_us(took));
+  check(took <= 1000 * US, bench.now(), text);
+}
+
+void clear_interrupts(Bench& bench) {
+  bench.spi_write(REG_INTERRUPT_STATUS, 0xFFFFFFFF);
+  bench.run_for(1 * US);
+}
+
+void bring_up(Bench& bench) {
+  bench.start();
+  uint32_t identification = bench.spi_read(REG_IDENTIFICATION);
+  char text[80];
+  std::snprintf(text, sizeof text, "identification register reads 0x%08x", identification);
+  check(identification == IDENTIFICATION_VALUE, bench.now(), text);
+  bench.spi_write(REG_INTERRUPT_MASK, 0);
+  bench.spi_write(REG_CONTROL, CONTROL_LINK_ENABLE);
+  Time from = bench.now();
+  bench.run_until([&] { return bench.host.link_up(); }, 1500 * US, "first link up");
+  std::printf("t=%.3f us bench: link up %.1f us after the link was enabled\n", to_us(bench.now()),
+              to_us(bench.now() - from));
+  clear_interrupts(bench);
+}
+
+// ---------------------------------------------------------------- CI scenarios
+
+void scenario_classes(Bench& bench) {
+  // one burst of eight pages per class, so each lands on an idle engine
+  for (const char* kind : CLASSES) {
+    for (unsigned index = 0; index < 8; ++index)
+      bench.host.queue_page(corpus_page(kind, bench.options.seed, index), kind);
+    drain(bench, 2000 * US);
+  }
+
+  for (const char* kind : CLASSES) {
+    const auto& engines = bench.host.engines_by_class();
+    auto found = engines.find(kind);
+    unsigned count = found == engines.end() ? 0 : unsigned(found->second.size());
+    check(count == 8, bench.now(), std::string("class ") + kind + " compressed on " + std::to_string(count) +
+                                       " of 8 engines");
+  }
+
+  // committed test pages
+  for (const char* name : {"boundary", "zero", "text", "pointer", "random", "hammer"})
+    for (const auto& page : case_pages(bench, name)) bench.host.queue_page(page.bytes, page.page_class);
+  drain(bench, 6000 * US);
+
+  // counters against the host's totals
+  unsigned completed = bench.host.completed();
+  uint32_t pages_in = bench.spi_read(REG_PAGES_IN);
+  uint32_t pages_out = bench.spi_read(REG_PAGES_OUT);
+  uint32_t raw = bench.spi_read(REG_RAW_FALLBACKS);
+  check(pages_in == bench.host.sent_pages(), bench.now(),
+        "pages-in counter " + std::to_string(pages_in) + " equals pages sent " +
+            std::to_string(bench.host.sent_pages()));
+  check(pages_out == completed, bench.now(),
+        "pages-out counter " + std::to_string(pages_out) + " equals completions " + std::to_string(completed));
+  check(raw == bench.host.raw_completions(), bench.now(),
+        "raw-fallback counter " + std::to_string(raw) + " equals raw completions " +
+            std::to_string(bench.host.raw_completions()));
+}
+
+void scenario_smoke(Bench& bench) {
+  // one page of each class alone, then one of each together
+  for (const char* kind : CLASSES) {
+    bench.host.queue_page(corpus_page(kind, bench.options.seed, 900), kind);
+    drain(bench, 400 * US);
+  }
+  for (const char* kind : CLASSES) bench.host.queue_page(corpus_page(kind, bench.options.seed, 901), kind);
+  drain(bench, 600 * US);
+}
+
+void scenario_threshold(Bench& bench) {
+  const unsigned values[] = {0, 4096, reach_lzo::THRESHOLD_RESET};
+  unsigned index = 0;
+  for (unsigned value : values) {
+    bench.write_threshold(value);
+    uint32_t read_back = bench.spi_read(REG_THRESHOLD) & 0x1FFF;
+    check(read_back == value, bench.now(), "threshold reads back " + std::to_string(read_back));
+    for (const char* kind : CLASSES)
+      for (unsigned copy = 0; copy < 2; ++copy)
+        bench.host.queue_page(corpus_page(kind, bench.options.seed + 1, index++), kind);
+    drain(bench, 2000 * US);
+  }
+
+  // threshold sweep on the pages whose streams end near it
+  std::vector<reach_lzo::CorpusPage> near;
+  for (const auto& page : case_pages(bench, "boundary"))
+    if (page.name.rfind("stream-", 0) == 0) near.push_back(page);
+  for (unsigned value : {1u, 2048u, 4077u, 4095u, 4096u}) {
+    bench.write_threshold(value);
+    for (const auto& page : near) bench.host.queue_page(page.bytes, "boundary");
+    drain(bench, 3000 * US);
+  }
+
+  // a write above the range stores 4096
+  bench.spi_write(REG_THRESHOLD, 5000);
+  uint32_t clamped = bench.spi_read(REG_THRESHOLD) & 0x1FFF;
+  check(clamped == 4096, bench.now(), "threshold write of 5000 reads back " + std::to_string(clamped));
+  bench.write_threshold(reach_lzo::THRESHOLD_RESET);
+
+  // Write in mid-traffic. Pages whose header went out within the write's
+  // settling window are checked against both values.
+  for (unsigned count = 0; count < 24; ++count) {
+    const char* kind = CLASSES[1 + count % 3];
+    bench.host.queue_page(corpus_page(kind, bench.options.seed + 2, count), kind);
+  }
+  unsigned sent_before = bench.host.sent_pages();
+  bench.run_until([&] { return bench.host.sent_pages() >= sent_before + 8; }, 1000 * US, "eight pages sent");
+  bench.write_threshold(1024);
+  drain(bench, 3000 * US);
+  bench.write_threshold(reach_lzo::THRESHOLD_RESET);
+}
+
+void scenario_flow(Bench& bench) {
+  // credit starvation, every credit used 30 us late
+  bench.host.set_credit_hold(30 * US);
+  for (unsigned count = 0; count < 12; ++count)
+    bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, 100 + count), CLASSES[count % 4]);
+  drain(bench, 3000 * US);
+  bench.host.set_credit_hold(0);
+
+  // transmit back-pressure
+  for (unsigned count = 0; count < 20; ++count)
+    bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, 200 + count), CLASSES[count % 4]);
+  unsigned completed_before = bench.host.completed();
+  bench.run_until([&] { return bench.host.completed() >= completed_before + 4; }, 1000 * US,
+                  "four completions");
+  bench.host.set_xon(false);
+  std::printf("t=%.3f us bench: host sends XOFF\n", to_us(bench.now()));
+  bench.run_until([&] { return bench.host.xoff_sent(); }, 20 * US, "XOFF sent");
+  bench.run_for(8 * US);
+  unsigned completed_at_xoff = bench.host.completed();
+  bench.run_for(150 * US);
+  check(bench.host.completed() == completed_at_xoff, bench.now(),
+        "no completion during 150 us of XOFF");
+  bench.host.set_xon(true);
+  std::printf("t=%.3f us bench: host sends XON\n", to_us(bench.now()));
+  drain(bench, 3000 * US);
+}
+
+void scenario_errors(Bench& bench) {
+  std::string kind = "text";
+  unsigned index = 300;
+  auto good_pages = [&](unsigned count) {
+    for (unsigned page = 0; page < count; ++page)
+      bench.host.queue_page(corpus_page(kind, bench.options.seed, index++), kind);
+  };
+
+  // bad request header CRC
+  good_pages(3);
+  unsigned link_ups = bench.host.link_ups();
+  bench.host.queue_page(corpus_page(kind, bench.options.seed, index++), kind, Corruption::header_crc);
+  good_pages(3);
+  wait_link_up(bench, link_ups, "link up after a bad header CRC");
+  drain(bench, 2000 * US);
+  check(bench.irq_asserted(), bench.now(), "irq_n asserted after a framing loss");
+  clear_interrupts(bench);
+  check(!bench.irq_asserted(), bench.now(), "irq_n released after the interrupt status is cleared");
+
+  // corrupted payload, completed with status 0x11 and no link event
+  link_ups = bench.host.link_ups();
+  good_pages(2);
+  bench.host.queue_page(corpus_page(kind, bench.options.seed, index++), kind, Corruption::payload);
+  good_pages(2);
+  drain(bench, 2000 * US);
+  check(bench.host.link_ups() == link_ups, bench.now(), "a payload CRC error causes no link event");
+
+  // flipped start word
+  link_ups = bench.host.link_ups();
+  good_pages(2);
+  bench.host.queue_page(corpus_page(kind, bench.options.seed, index++), kind, Corruption::start_word);
+  good_pages(2);
+  wait_link_up(bench, link_ups, "link up after a flipped start word");
+  drain(bench, 2000 * US);
+
+  uint32_t crc_errors = bench.spi_read(REG_LINK_CRC_ERRORS);
+  uint32_t framing = bench.spi_read(REG_FRAMING_LOSSES);
+  check(crc_errors == 1, bench.now(), "link CRC error counter reads " + std::to_string(crc_errors));
+  check(framing >= 2, bench.now(), "framing loss counter reads " + std::to_string(framing));
+}
+
+void scenario_clock_stop(Bench& bench) {
+  // stop in the header, in the payload and at the end word of a frame
+  struct Stop {
+    const char* where;
+    size_t word;
+  };
+  const Stop stops[] = {{"header", 3}, {"payload", 400}, {"end word", 824}};
+  unsigned index = 400;
+  for (const Stop& stop : stops) {
+    for (unsigned count = 0; count < 12; ++count)
+      bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, index++), CLASSES[count % 4]);
+    unsigned link_ups = bench.host.link_ups();
+    unsigned sent = bench.host.sent_pages();
+    bench.run_until([&] { return bench.host.sent_pages() >= sent + 5 && bench.host.frame_position() == stop.word; },
+                    1000 * US, std::string("a frame at its ") + stop.where);
+    std::printf("t=%.3f us bench: stop at word %zu of a frame\n", to_us(bench.now()), stop.word);
+    bench.stop_host_clock(20 * US);
+    bench.run_for(20 * US);
+    wait_link_up(bench, link_ups, std::string("link up after the clock returned from a stop at the ") + stop.where);
+    drain(bench, 3000 * US);
+  }
+  uint32_t losses = bench.spi_read(REG_CLOCK_LOSSES);
+  check(losses == 3, bench.now(), "clock loss counter reads " + std::to_string(losses));
+}
+
+void scenario_resets(Bench& bench) {
+  struct Domain {
+    const char* name;
+    uint32_t bit;
+  };
+  const Domain domains[] = {{"receive", CONTROL_RESET_RECEIVE},
+                            {"core", CONTROL_RESET_CORE},
+                            {"transmit", CONTROL_RESET_TRANSMIT}};
+  unsigned index = 600;
+  for (const Domain& domain : domains) {
+    for (unsigned count = 0; count < 12; ++count)
+      bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, index++), CLASSES[count % 4]);
+    unsigned completed = bench.host.completed();
+    bench.run_until([&] { return bench.host.completed() >= completed + 3; }, 1000 * US, "three completions");
+
+    // Reset in mid-traffic. Pages whose last byte left the host before the
+    // reset write ended must still complete normally, except after a core reset.
+    unsigned link_ups = bench.host.link_ups();
+    bool core = std::strcmp(domain.name, "core") == 0;
+    std::printf("t=%.3f us bench: %s soft reset\n", to_us(bench.now()), domain.name);
+    bench.host.expect_disturbance(bench.now() + 40 * US);
+    bench.spi_write(REG_CONTROL, CONTROL_LINK_ENABLE | domain.bit);
+    if (core) bench.host.allow_loss_of_outstanding();
+    else bench.host.allow_cut(bench.now() - 1 * US);
+    bench.run_for(2 * US);
+    if (core) bench.host.allow_loss_of_outstanding();
+
+    // release, with a register read and a page queued right behind it
+    bench.spi_queue(true, REG_CONTROL, CONTROL_LINK_ENABLE);
+    auto read = bench.spi_queue(false, REG_IDENTIFICATION);
+    bench.host.queue_page(corpus_page("text", bench.options.seed, index++), "text");
+
+    // Send the pages from before the reset again, which would hit any table
+    // entry that survived it.
+    for (unsigned count = 0; count < 8; ++count)
+      bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, index - 13 + count),
+                            CLASSES[count % 4]);
+    bench.run_until([&] { return read->done; }, 100 * US, "register read after the reset");
+    char text[96];
+    std::snprintf(text, sizeof text, "identification reads 0x%08x right after the %s reset", read->result,
+                  domain.name);
+    check(read->result == IDENTIFICATION_VALUE, bench.now(), text);
+    wait_link_up(bench, link_ups, std::string("link up after the ") + domain.name + " reset");
+    drain(bench, 3000 * US);
+  }
+}
+
+// ---------------------------------------------------------------- release scenarios
+
+void scenario_full_rate(Bench& bench, const std::string& mix) {
+  unsigned count = bench.options.pages ? bench.options.pages : 2000;
+  std::vector<reach_lzo::CorpusPage> pages = reach_lzo::make_mix(mix, bench.options.seed, count);
+  bench.host.set_pacing(Time(double(US) * 1e6 / 120000.0));
+  Time first = bench.now();
+  for (const auto& page : pages) bench.host.queue_page(page.bytes, page.page_class);
+  drain(bench, Time(count) * 20 * US);
+  double seconds = to_us(bench.now() - first) * 1e-6;
+  std::printf("offered 120000 pages/s for %u pages, completions at %.0f pages/s between the first and "
+              "the last, run %.3f ms\n", count, bench.host.completion_rate(), seconds * 1e3);
+  uint32_t conflicts = bench.spi_read(REG_BANK_CONFLICTS);
+  std::printf("bank conflict cycles (register): %u\n", conflicts);
+
+  // the specification's rate and latency limit
+  double worst = 0.0;
+  for (const auto& entry : bench.host.totals()) worst = std::max(worst, entry.second.latency_max_us);
+  char text[96];
+  std::snprintf(text, sizeof text, "largest latency %.1f us is within 200 us", worst);
+  check(worst <= 200.0, bench.now(), text);
+  std::snprintf(text, sizeof text, "completion rate %.0f pages/s holds 120000 within 1%%",
+                bench.host.completion_rate());
+  check(bench.host.completion_rate() >= 118800.0, bench.now(), text);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Options options;
+  for (int index = 1; index < argc; ++index) {
+    std::string argument = argv[index];
+    auto value = [&]() -> std::string {
+      if (index + 1 >= argc) {
+        std::fprintf(stderr, "missing value after %s\n", argument.c_str());
+        std::exit(2);
+      }
+      return argv[++index];
+    };
+    if (argument == "--scenario") options.scenario = value();
+    else if (argument == "--seed") options.seed = std::stoull(value());
+    else if (argument == "--pages") options.pages = unsigned(std::stoul(value()));
+    else if (argument == "--cases") options.cases = value();
+    else if (argument == "--ppm") options.host_ppm = std::stod(value());
+    else if (argument == "--drift-ppm") options.drift_ppm = std::stod(value());
+    else if (argument == "--time-limit-us") options.time_limit_us = std::stod(value());
+    else if (argument == "--corrupt-completion") options.corrupt_completion = true;
+    else if (argument.rfind("+verilator", 0) == 0) continue;
+    else {
+      std::fprintf(stderr, "unknown argument %s\n", argument.c_str());
+      return 2;
+    }
+  }
+  static const std::set<std::string> known = {"smoke", "classes", "threshold", "flow", "errors",
+                                              "clockstop", "resets", "fullrate", "hammer"};
+  if (!known.count(options.scenario)) {
+    std::fprintf(stderr, "unknown scenario %s\n", options.scenario.c_str());
+    return 2;
+  }
+
+  // drifting clocks in the flow scenario
+  if (options.scenario == "flow") {
+    options.host_ppm = -250.0;
+    options.drift_ppm = 200.0;
+    options.drift_period_us = 60.0;
+  }
+  if (options.scenario == "fullrate" || options.scenario == "hammer")
+    options.time_limit_us = std::max(options.time_limit_us, 100000.0);
+
+  std::printf("scenario %s, seed %llu\n", options.scenario.c_str(), (unsigned long long)options.seed);
+  Bench bench(options);
+  if (options.corrupt_completion) bench.host.corrupt_completion = 3;
+  bring_up(bench);
+
+  if (options.scenario == "smoke") scenario_smoke(bench);
+  else if (options.scenario == "classes") scenario_classes(bench);
+  else if (options.scenario == "threshold") scenario_threshold(bench);
+  else if (options.scenario == "flow") scenario_flow(bench);
+  else if (options.scenario == "errors") scenario_errors(bench);
+  else if (options.scenario == "clockstop") scenario_clock_stop(bench);
+  else if (options.scenario == "resets") scenario_resets(bench);
+  else scenario_full_rate(bench, options.scenario == "fullrate" ? "fullrate" : "hammer");
+
+  // every page accounted for
+  check(bench.host.queued() == 0 && bench.host.outstanding() == 0, bench.now(),
+        "every page has exactly one outcome");
+  bench.host.print_summary(bench.now(), 75.0);
+  std::printf("%u passed, %u failed\n", report.passed, report.failed);
+  return report.failed ? 1 : 0;
+}

@@ -1,0 +1,29 @@
+# Full-rate and hammer runs
+
+These runs used the working tree of `runs/sim-bringup.md`, with its posting fix to `output_unit` in a scratch copy. They are a preview and do not replace the release runs, which must be made from a clean checkout with `make fullrate` and `make hammer`.
+
+Both runs offered 2,000 pages at 120,000 pages a second (one request frame started every 8.333 us, as credits allowed), seed 1, with the host clock 100 ppm fast and drifting by 50 ppm over 200 us. Every completion matched the model byte for byte, every compressed payload decoded to its page, and no page failed. Each run took about 80 seconds.
+
+| Run | Corpus | Completion rate (pages/s) | Largest latency (us) | Bank conflict cycles | Result |
+|---|---|---:|---:|---:|---|
+| fullrate | 40% text, 25% pointer, 15% zero, 20% random | 119,970 | 113.6 | 356,784 | pass |
+| hammer | text and pointer, every page different | 119,943 | 107.2 | 864,997 | pass |
+
+The completion rate is counted from the first completion to the last and must be within 1% of the offered load. Latency runs from the last request byte to the completion's end word and must stay within 200 us. It leaves out time that a page waited in the host's queue for a credit, so the rate check is what shows an engine falling behind.
+
+## Per class
+
+| Run | Class | Pages | Raw | Stream ratio | Mean latency (us) | Largest latency (us) | Slowest page | Bytes per core cycle |
+|---|---|---:|---:|---:|---:|---:|---:|---:|
+| fullrate | pointer | 486 | 0 | 0.516 | 66.4 | 113.6 | 70146 | 0.837 |
+| fullrate | random | 413 | 413 | 1.000 | 22.1 | 68.8 | 71206 | 2.567 |
+| fullrate | text | 796 | 0 | 0.664 | 68.7 | 101.8 | 71219 | 0.801 |
+| fullrate | zero | 305 | 0 | 0.016 | 12.8 | 54.4 | 71233 | 4.638 |
+| hammer | pointer | 999 | 0 | 0.515 | 74.6 | 103.6 | 71048 | 0.836 |
+| hammer | text | 1,001 | 0 | 0.664 | 77.4 | 107.2 | 71152 | 0.803 |
+
+Bytes per core cycle is 4,096 over the core cycles between one engine's completions, counted from the later page's last request byte. It includes waits for the transmit link, so it understates the engines' own rate. The per-page cycle count inside the engine is not visible at the pins and was not measured.
+
+## Earlier hammer run
+
+A hammer run on the working tree before the last engine and output unit changes completed 117,316 pages a second, 2.2% below the offered load. The host's queue grew to 176 pages at 15.6 ms while the largest latency stayed at 156.6 us. That run failed the rate check, which shows that the check catches engines that fall behind even when latency looks healthy.
