@@ -503,7 +503,9 @@ module rx_framer (
         page_write_enable[frame_engine] <= 1'b1;
       if (write_valid && write_address == 9'd511) writing <= 1'b0;
       if (accept_now) writing <= 1'b1;
-      if (loss_now) writing <= 1'b0;
+      // A loss after the end word leaves the frame's last pairs to finish,
+      // because that page completes normally.
+      if (loss_now && state == FRAME) writing <= 1'b0;
       page_write_slot    <= frame_slot;
       page_write_address <= write_address;
       page_write_data    <= write_data;
