@@ -1,0 +1,48 @@
+# Page engine: unit testbench and out-of-context timing
+
+ENGINE_DIR := $(BUILD)/engine
+ENGINE_SOURCES := rtl/pkg/lzo_pkg.sv rtl/engine/page_buffer_ram.sv rtl/engine/page_buffer.sv \
+  rtl/engine/command_fifo.sv rtl/engine/page_engine.sv
+ENGINE_TB := $(ENGINE_DIR)/obj/Vpage_engine
+ENGINE_MODEL_LIB := $(BUILD)/model/libreach_lzo_model.a
+ENGINE_VERILATOR_FLAGS := --cc --exe --build -j 4 -O2 --public-flat-rw -Wno-fatal -Wno-lint \
+  --top-module page_engine -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model/include"
+
+.PHONY: engine-test engine-test-long engine-ooc engine-selftest
+
+$(ENGINE_TB): $(ENGINE_SOURCES) tb/engine/engine_tb.cpp $(ENGINE_MODEL_LIB)
+	@mkdir -p $(ENGINE_DIR)
+	verilator $(ENGINE_VERILATOR_FLAGS) --Mdir $(ENGINE_DIR)/obj $(ENGINE_SOURCES) \
+	  tb/engine/engine_tb.cpp $(abspath $(ENGINE_MODEL_LIB)) > $(ENGINE_DIR)/verilator.log 2>&1 || \
+	  { tail -30 $(ENGINE_DIR)/verilator.log; exit 1; }
+
+engine-test: $(ENGINE_TB)
+	$(ENGINE_TB) --seed $(SEED)
+
+unit-test: engine-test
+
+engine-test-long: $(ENGINE_TB)
+	$(ENGINE_TB) --seed $(SEED) --long
+
+engine-ooc: $(ENGINE_SOURCES)
+	flow/ooc.sh page_engine 100 $(ENGINE_DIR)/ooc $(ENGINE_SOURCES)
+
+# The bench must catch an engine that never forwards from its own positions.
+ENGINE_SELFTEST_DIR := $(ENGINE_DIR)/selftest
+ENGINE_PLANTED_RTL := $(ENGINE_SELFTEST_DIR)/page_engine.sv
+
+engine-selftest: $(ENGINE_SOURCES) tb/engine/engine_tb.cpp $(ENGINE_MODEL_LIB)
+	@mkdir -p $(ENGINE_SELFTEST_DIR)
+	sed 's/forward_match\[index\] <= flight_valid/forward_match[index] <= 1'"'"'b0 \&\& flight_valid/' \
+	  rtl/engine/page_engine.sv > $(ENGINE_PLANTED_RTL)
+	@if cmp -s rtl/engine/page_engine.sv $(ENGINE_PLANTED_RTL); then \
+	  echo "engine-selftest: FAIL: the planted bug did not apply"; exit 1; fi
+	verilator $(ENGINE_VERILATOR_FLAGS) --Mdir $(ENGINE_SELFTEST_DIR)/obj \
+	  $(filter-out rtl/engine/page_engine.sv,$(ENGINE_SOURCES)) $(ENGINE_PLANTED_RTL) \
+	  tb/engine/engine_tb.cpp $(abspath $(ENGINE_MODEL_LIB)) > $(ENGINE_SELFTEST_DIR)/verilator.log 2>&1 || \
+	  { tail -30 $(ENGINE_SELFTEST_DIR)/verilator.log; exit 1; }
+	@if $(ENGINE_SELFTEST_DIR)/obj/Vpage_engine --seed $(SEED) > $(ENGINE_SELFTEST_DIR)/run.txt 2>&1; then \
+	  tail -3 $(ENGINE_SELFTEST_DIR)/run.txt; \
+	  echo "engine-selftest: FAIL: the bench passed an engine without forwarding"; exit 1; \
+	else grep -m 3 "FAIL" $(ENGINE_SELFTEST_DIR)/run.txt; tail -1 $(ENGINE_SELFTEST_DIR)/run.txt; \
+	  echo "engine-selftest: the bench rejects an engine without forwarding"; fi

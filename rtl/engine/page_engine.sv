@@ -1,0 +1,1064 @@
+// Page engine
+module page_engine (
+  input  logic             core_clk,
+  input  logic             core_reset,
+  input  logic             rx_clk,
+
+  // slots
+  input  logic [1:0]       slot_complete,
+  input  logic [1:0][31:0] slot_page_id,
+  input  logic [1:0][31:0] slot_crc,
+  input  logic [1:0][12:0] slot_threshold,
+  input  logic [1:0][7:0]  slot_status,
+
+  // page buffer write port
+  input  logic             page_write_enable,
+  input  logic             page_write_slot,
+  input  logic [8:0]       page_write_address,
+  input  logic [63:0]      page_write_data,
+
+  // hash banks
+  output logic             lookup_valid,
+  output logic [10:0]      lookup_hash,
+  output logic [11:0]      lookup_position,
+  input  logic             lookup_grant,
+  input  logic             result_valid,
+  input  logic             result_hit,
+  input  logic [11:0]      result_position,
+  output logic             insert_keep,
+  output logic             page_end,
+  input  logic             table_ready,
+
+  // output unit
+  output logic             page_start,
+  output logic             page_start_slot,
+  output logic [31:0]      page_start_id,
+  output logic [31:0]      page_start_crc,
+  output logic [12:0]      page_start_threshold,
+  output logic [7:0]       page_start_status,
+  input  logic             abort,
+  output logic             page_error,
+  output logic             command_valid,
+  input  logic             command_ready,
+  output logic             command_last,
+  output logic [12:0]      command_literal_start,
+  output logic [12:0]      command_literal_length,
+  output logic [12:0]      command_match_length,
+  output logic [11:0]      command_match_distance,
+  input  logic             literal_read_request,
+  input  logic             literal_read_slot,
+  input  logic [9:0]       literal_read_address,
+  output logic             literal_read_grant,
+  output logic [63:0]      literal_read_data,
+  output logic             literal_read_parity_error
+);
+
+  // Issue stops while the queue holds more than this, which leaves room for
+  // every command that the positions already in flight can still produce.
+  localparam int QUEUE_ROOM = 6;
+
+  // A page waits this many cycles after page_end before it trusts table_ready.
+  localparam int SETTLE_CYCLES = 3;
+
+  function automatic logic parity_fails(input logic [63:0] pair, input logic [7:0] parity);
+    parity_fails = 1'b0;
+    for (int index = 0; index < 8; index++)
+      if (^{parity[index], pair[8 * index +: 8]}) parity_fails = 1'b1;
+  endfunction
+
+  function automatic logic [7:0] zero_flags(input logic [63:0] pair);
+    for (int index = 0; index < 8; index++) zero_flags[index] = pair[8 * index +: 8] == 8'h00;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Declarations shared between the sections
+
+  logic        scan_active;
+  logic        scan_slot;
+  logic        final_pending;
+  logic        stop_page;
+  logic        parity_fault;
+
+  logic        flush;
+  logic        finish;
+  logic        restart;
+  logic [11:0] restart_target;
+  logic [11:0] restart_literal_start;
+  logic        literal_start_update;
+  logic [11:0] literal_start_update_value;
+
+  logic        request_valid;
+  logic        request_zero;
+  logic [11:0] request_position;
+  logic [10:0] request_hash;
+  logic [63:0] request_bytes;
+  logic        request_advance;
+
+  logic        extend_busy;
+  logic        extend_reading;
+  logic        extend_read;
+  logic        extend_streaming;
+  logic        extend_done;
+  logic [12:0] extend_current;
+  logic [11:0] extend_source;
+  logic [12:0] extend_end;
+
+  logic [12:0] expected;
+  logic [12:0] expected_next;
+  logic [12:0] literal_start_next;
+  logic [12:0] literal_start;
+  logic        literal_start_moved;
+
+  logic        youngest_valid;
+  logic [11:0] youngest;
+
+  logic [4:0]  queue_count;
+  logic        queue_not_empty;
+
+  logic [1:0][63:0] read_a_data;
+  logic [1:0][7:0]  read_a_parity;
+  logic [1:0][63:0] read_a_even_data;
+  logic [63:0]      scan_a_even_data;
+  logic [1:0][63:0] read_b_data;
+  logic [1:0][7:0]  read_b_parity;
+  logic [63:0]      scan_a_data;
+  logic [7:0]       scan_a_parity;
+  logic [63:0]      scan_b_data;
+  logic [7:0]       scan_b_parity;
+
+  //--------------------------------------------------------------------------
+  // Page sequencing
+
+  logic        next_slot;
+  logic [1:0]  slot_taken;
+  logic [1:0]  settle;
+  logic        tracker_empty;
+  logic        idle_ready;
+  logic        start_candidate;
+  logic        start_error;
+  logic        start_scan;
+  logic        push_final;
+
+  assign idle_ready      = !scan_active && !queue_not_empty && tracker_empty && !extend_busy &&
+                           settle == '0;
+  assign start_candidate = idle_ready && slot_complete[next_slot] && !slot_taken[next_slot];
+  assign start_error     = start_candidate && slot_status[next_slot] != 8'h00;
+  assign start_scan      = start_candidate && slot_status[next_slot] == 8'h00 && table_ready;
+  assign push_final      = final_pending && !stop_page;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      scan_active          <= 1'b0;
+      scan_slot            <= 1'b0;
+      next_slot            <= 1'b0;
+      slot_taken           <= '0;
+      settle               <= '0;
+      final_pending        <= 1'b0;
+      page_start           <= 1'b0;
+      page_start_slot      <= 1'b0;
+      page_start_id        <= '0;
+      page_start_crc       <= '0;
+      page_start_threshold <= '0;
+      page_start_status    <= '0;
+      page_end             <= 1'b0;
+      page_error           <= 1'b0;
+    end else begin
+      page_start <= start_error || start_scan;
+      page_end   <= 1'b0;
+      page_error <= 1'b0;
+
+      // forget a slot once its page has left it
+      for (int slot = 0; slot < 2; slot++)
+        if (!slot_complete[slot]) slot_taken[slot] <= 1'b0;
+
+      if (settle != '0) settle <= settle - 1'b1;
+
+      // take the next slot in turn
+      if (start_error || start_scan) begin
+        slot_taken[next_slot] <= 1'b1;
+        next_slot             <= !next_slot;
+        page_start_slot       <= next_slot;
+        page_start_id         <= slot_page_id[next_slot];
+        page_start_crc        <= slot_crc[next_slot];
+        page_start_threshold  <= slot_threshold[next_slot];
+        page_start_status     <= slot_status[next_slot];
+      end
+      if (start_scan) begin
+        scan_active <= 1'b1;
+        scan_slot   <= next_slot;
+      end
+
+      // end the scan
+      if (stop_page) begin
+        scan_active   <= 1'b0;
+        final_pending <= 1'b0;
+        page_end      <= 1'b1;
+        page_error    <= parity_fault;
+        settle        <= 2'(SETTLE_CYCLES);
+      end else if (push_final) begin
+        scan_active   <= 1'b0;
+        final_pending <= 1'b0;
+        page_end      <= 1'b1;
+        settle        <= 2'(SETTLE_CYCLES);
+      end else if (finish) begin
+        final_pending <= 1'b1;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Page buffer and read arbitration
+
+  logic        window_wants_read;
+  logic [8:0]  window_read_row;
+  logic        window_read_grant;
+  logic        literal_here;
+  logic        literal_turn;
+  logic        candidate_read;
+  logic [9:0]  candidate_word;
+  logic [1:0]      read_a_enable;
+  logic [1:0][8:0] read_a_even_row;
+  logic [1:0][8:0] read_a_odd_row;
+  logic [1:0]      read_a_odd_first;
+  logic [1:0]      read_b_enable;
+  logic [1:0][8:0] read_b_even_row;
+  logic [1:0][8:0] read_b_odd_row;
+  logic [1:0]      read_b_odd_first;
+
+  // Word w is in the even block at row (w + 1) / 2 and in the odd block at
+  // row w / 2. The rows are formed before the requester is selected, so the
+  // increment stays off the arbitration path. The window only reads pairs
+  // that start on an even word.
+  logic [8:0]  literal_even_row;
+  logic [8:0]  extend_current_even_row;
+  logic [8:0]  extend_source_even_row;
+  logic [8:0]  candidate_even_row;
+
+  assign literal_even_row        = 9'((literal_read_address + 10'd1) >> 1);
+  assign extend_current_even_row = 9'((extend_current[11:2] + 10'd1) >> 1);
+  assign extend_source_even_row  = 9'((extend_source[11:2] + 10'd1) >> 1);
+  assign candidate_even_row      = 9'((candidate_word + 10'd1) >> 1);
+
+  // The extension owns both copies while it reads. Otherwise the output
+  // unit and the window fill take turns on copy A of the scanned slot.
+  assign extend_read        = extend_busy && extend_reading && !extend_current[12] && scan_active;
+  assign literal_here       = scan_active && literal_read_slot == scan_slot;
+  assign literal_read_grant = literal_read_request &&
+                              (!literal_here || (!extend_read && (!window_wants_read || literal_turn)));
+  assign window_read_grant  = window_wants_read && !extend_read && !(literal_here && literal_read_grant);
+
+  for (genvar slot = 0; slot < 2; slot++) begin : read_ports
+    logic literal_slot;
+    logic scan_here;
+
+    assign literal_slot = literal_read_grant && literal_read_slot == slot[0];
+    assign scan_here    = scan_active && scan_slot == slot[0];
+
+    assign read_a_enable[slot]    = literal_slot || (scan_here && (extend_read || window_read_grant));
+    assign read_a_even_row[slot]  = literal_slot ? literal_even_row :
+                                    extend_read  ? extend_current_even_row : window_read_row;
+    assign read_a_odd_row[slot]   = literal_slot ? literal_read_address[9:1] :
+                                    extend_read  ? extend_current[11:3] : window_read_row;
+    assign read_a_odd_first[slot] = literal_slot ? literal_read_address[0] :
+                                    extend_read  && extend_current[2];
+    assign read_b_enable[slot]    = scan_here && (extend_read || candidate_read);
+    assign read_b_even_row[slot]  = extend_read ? extend_source_even_row : candidate_even_row;
+    assign read_b_odd_row[slot]   = extend_read ? extend_source[11:3] : candidate_word[9:1];
+    assign read_b_odd_first[slot] = extend_read ? extend_source[2] : candidate_word[0];
+  end
+
+  page_buffer buffer (
+    .rx_clk              (rx_clk),
+    .write_enable        (page_write_enable),
+    .write_slot          (page_write_slot),
+    .write_address       (page_write_address),
+    .write_data          (page_write_data),
+    .core_clk            (core_clk),
+    .read_a_enable       (read_a_enable),
+    .read_a_even_row     (read_a_even_row),
+    .read_a_odd_row      (read_a_odd_row),
+    .read_a_odd_first    (read_a_odd_first),
+    .read_a_data         (read_a_data),
+    .read_a_parity       (read_a_parity),
+    .read_a_even_data    (read_a_even_data),
+    .read_b_enable       (read_b_enable),
+    .read_b_even_row     (read_b_even_row),
+    .read_b_odd_row      (read_b_odd_row),
+    .read_b_odd_first    (read_b_odd_first),
+    .read_b_data         (read_b_data),
+    .read_b_parity       (read_b_parity)
+  );
+
+  assign scan_a_data      = read_a_data[scan_slot];
+  assign scan_a_parity    = read_a_parity[scan_slot];
+  assign scan_a_even_data = read_a_even_data[scan_slot];
+  assign scan_b_data      = read_b_data[scan_slot];
+  assign scan_b_parity    = read_b_parity[scan_slot];
+
+  // return literal data two cycles after the grant
+  logic literal_stage;
+  logic literal_stage_slot;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      literal_stage      <= 1'b0;
+      literal_stage_slot <= 1'b0;
+      literal_turn       <= 1'b0;
+    end else begin
+      literal_stage      <= literal_read_grant;
+      literal_stage_slot <= literal_read_slot;
+      if (literal_here && literal_read_request && !literal_read_grant) literal_turn <= 1'b1;
+      else if (literal_here && literal_read_grant)                      literal_turn <= 1'b0;
+    end
+  end
+
+  logic [7:0] literal_parity;
+
+  always_ff @(posedge core_clk) begin
+    if (literal_stage) begin
+      literal_read_data <= read_a_data[literal_stage_slot];
+      literal_parity    <= read_a_parity[literal_stage_slot];
+    end
+  end
+
+  assign literal_read_parity_error = parity_fails(literal_read_data, literal_parity);
+
+  //--------------------------------------------------------------------------
+  // Scan window on copy A
+
+  logic             issue_active;
+  logic             issue_live;
+  logic [12:0]      issue_position;
+  logic [11:0]      window_offset;
+  logic [11:0]      issue_literal_start;
+  logic [9:0]       window_base;
+  logic [2:0][63:0] window_pair;
+  logic [2:0]       window_valid;
+  logic [2:0]       window_pending;
+  logic [2:0]       fill_target;
+  logic             fill_parity;
+  logic             fill_check;
+  logic [63:0]      fill_data;
+  logic [7:0]       fill_parity_bits;
+  logic             restart_pending;
+  logic [11:0]      restart_pending_target;
+  logic [11:0]      restart_pending_literal_start;
+
+  logic [11:0]      issue_step;
+  logic [12:0]      issue_next;
+  logic             offset_small;
+  logic             upper_half;
+  logic             covered;
+  logic             jump_now;
+  logic             shift_now;
+  logic [2:0]       fill_need;
+  logic [1:0]       fill_index;
+  logic [127:0]     source_bytes;
+  logic [15:0]      source_zero;
+  logic [63:0]      current_bytes;
+  logic [4:0]       current_zero;
+  logic             zero_entry;
+  logic [10:0]      current_hash;
+  logic             issue_room;
+  logic             issue;
+  logic [11:0]      position_before;
+
+  // A position past the last lookup is never issued, so the scan simply
+  // stops there and the decision finds the end of the page.
+  assign issue_live      = issue_active && issue_position <= 13'(lzo_pkg::LAST_LOOKUP);
+  assign issue_step      = 12'd1 + ((issue_position[11:0] - issue_literal_start) >> 5);
+  assign issue_next      = issue_position + {1'b0, issue_step};
+  assign offset_small    = window_offset[11:4] == '0;
+  assign upper_half      = window_offset[3];
+  assign covered         = issue_live && offset_small &&
+                           (upper_half ? window_valid[1] && window_valid[2]
+                                       : window_valid[0] && window_valid[1]);
+  assign position_before = issue_position[11:0] - 12'd1;
+
+  // The window keeps moving past the last lookup, which costs a few spare
+  // reads but keeps the end test off the copy A arbitration.
+  assign jump_now  = issue_active && !offset_small;
+  assign shift_now = issue_active && offset_small && upper_half && window_valid[1] && window_valid[2];
+
+  // fill the lowest missing pair first
+  assign fill_need         = ~window_valid & ~window_pending;
+  assign fill_index        = fill_need[0] ? 2'd0 : fill_need[1] ? 2'd1 : 2'd2;
+  assign window_wants_read = scan_active && !final_pending && !shift_now &&
+                             (jump_now || fill_need != '0);
+  assign window_read_row   = jump_now ? position_before[11:3] : window_base[9:1] + {7'd0, fill_index};
+
+  // pick the nine bytes from p - 1
+  assign source_bytes = upper_half ? {window_pair[2], window_pair[1]}
+                                   : {window_pair[1], window_pair[0]};
+  assign source_zero  = {zero_flags(source_bytes[127:64]), zero_flags(source_bytes[63:0])};
+
+  always_comb begin
+    for (int index = 0; index < 8; index++)
+      current_bytes[8 * index +: 8] = source_bytes[8 * (32'(window_offset[2:0]) + 1 + index) +: 8];
+    for (int index = 0; index < 5; index++)
+      current_zero[index] = source_zero[32'(window_offset[2:0]) + index];
+  end
+
+  assign zero_entry   = issue_position[11:0] != '0 && &current_zero;
+  assign current_hash = 11'(current_bytes[31:0] ^ (current_bytes[31:0] >> 11) ^
+                            (current_bytes[31:0] >> 21));
+
+  assign issue_room = queue_count <= 5'(QUEUE_ROOM);
+  assign issue      = covered && scan_active && !final_pending && !extend_streaming && issue_room &&
+                      (!request_valid || request_advance);
+
+  // hold the window pairs, moving them down a place when the window slides
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      window_base    <= '0;
+      window_valid   <= '0;
+      window_pending <= '0;
+      fill_target    <= '0;
+      fill_check     <= 1'b0;
+      fill_parity    <= 1'b0;
+    end else begin
+      fill_target      <= '0;
+      fill_check       <= fill_target != '0;
+      fill_data        <= scan_a_even_data;
+      fill_parity_bits <= scan_a_parity;
+      fill_parity      <= fill_check && parity_fails(fill_data, fill_parity_bits);
+
+      if (start_scan || !scan_active) begin
+        window_base    <= 10'h3FE;
+        window_valid   <= '0;
+        window_pending <= '0;
+      end else if (jump_now) begin
+        window_base    <= {position_before[11:3], 1'b0};
+        window_valid   <= '0;
+        window_pending <= window_read_grant ? 3'b001 : 3'b000;
+        fill_target    <= window_read_grant ? 3'b001 : 3'b000;
+      end else if (shift_now) begin
+        // no fill is asked for while the window slides
+        window_base    <= window_base + 10'd2;
+        window_valid   <= {1'b0, window_valid[2:1]};
+        window_pending <= {1'b0, window_pending[2:1]};
+      end else begin
+        for (int index = 0; index < 3; index++)
+          if (fill_target[index]) begin
+            window_valid[index]   <= 1'b1;
+            window_pending[index] <= 1'b0;
+          end
+        if (window_read_grant) begin
+          fill_target[fill_index]    <= 1'b1;
+          window_pending[fill_index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (shift_now) begin
+      window_pair[0] <= window_pair[1];
+      window_pair[1] <= window_pair[2];
+    end else begin
+      for (int index = 0; index < 3; index++)
+        if (fill_target[index]) window_pair[index] <= scan_a_even_data;
+    end
+  end
+
+  // track the issue position and its literal start
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      issue_active                  <= 1'b0;
+      issue_position                <= '0;
+      window_offset                 <= '0;
+      issue_literal_start           <= '0;
+      restart_pending               <= 1'b0;
+      restart_pending_target        <= '0;
+      restart_pending_literal_start <= '0;
+    end else begin
+      if (start_scan) begin
+        issue_active <= 1'b1;
+      end else if (!scan_active || stop_page || flush || finish || final_pending) begin
+        issue_active <= 1'b0;
+      end else if (restart_pending) begin
+        issue_active <= 1'b1;
+      end
+
+      if (restart && scan_active && !stop_page) begin
+        restart_pending               <= 1'b1;
+        restart_pending_target        <= restart_target;
+        restart_pending_literal_start <= restart_literal_start;
+      end else begin
+        restart_pending <= 1'b0;
+      end
+
+      if (start_scan) begin
+        issue_position      <= '0;
+        window_offset       <= 12'd7;
+        issue_literal_start <= '0;
+      end else if (restart_pending) begin
+        issue_position      <= {1'b0, restart_pending_target};
+        window_offset       <= restart_pending_target - 12'd1 - {window_base, 2'b00};
+        issue_literal_start <= restart_pending_literal_start;
+      end else begin
+        if (jump_now)       window_offset <= {9'd0, position_before[2:0]};
+        else if (issue)     window_offset <= window_offset + issue_step - (shift_now ? 12'd8 : 12'd0);
+        else if (shift_now) window_offset <= window_offset - 12'd8;
+        if (issue)                issue_position      <= issue_next;
+        if (literal_start_update) issue_literal_start <= literal_start_update_value;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Lookup request
+
+  assign lookup_valid    = request_valid && !request_zero;
+  assign lookup_hash     = request_hash;
+  assign lookup_position = request_position;
+  assign request_advance = request_valid && (request_zero || lookup_grant);
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      request_valid  <= 1'b0;
+      request_zero   <= 1'b0;
+      youngest_valid <= 1'b0;
+      youngest       <= '0;
+    end else if (stop_page || flush || finish || !scan_active) begin
+      request_valid  <= 1'b0;
+      youngest_valid <= 1'b0;
+    end else if (issue) begin
+      request_valid  <= 1'b1;
+      request_zero   <= zero_entry;
+      youngest_valid <= 1'b1;
+      youngest       <= issue_position[11:0];
+    end else if (request_advance) begin
+      request_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (issue) begin
+      request_position <= issue_position[11:0];
+      request_hash     <= current_hash;
+      request_bytes    <= current_bytes;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Positions in flight, indexed by cycles since the grant
+
+  logic [14:1]       flight_valid;
+  logic [14:1]       flight_lookup;
+  logic [14:1]       flight_kept;
+  logic [10:1]       flight_squashed;
+  logic [10:1][11:0] flight_position;
+  logic [10:1][10:0] flight_hash;
+  logic [3:1]        flight_zero;
+  logic [5:1][63:0]  flight_bytes;
+
+  logic              decide_keep;
+  logic              decide_any;
+  logic              squash_young;
+  logic              squash_all;
+
+  assign tracker_empty = !request_valid && flight_valid[10:1] == '0;
+  assign insert_keep   = flight_valid[8] && flight_lookup[8] && flight_kept[8];
+
+  // A flush squashes every position younger than the one being decided.
+  assign squash_young = flush || finish;
+  assign squash_all   = stop_page;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      flight_valid    <= '0;
+      flight_lookup   <= '0;
+      flight_kept     <= '0;
+      flight_squashed <= '0;
+    end else begin
+      flight_valid    <= {flight_valid[13:1], request_advance};
+      flight_lookup   <= {flight_lookup[13:1], request_advance && !request_zero};
+      flight_kept     <= {flight_kept[13:7], decide_any && decide_keep, flight_kept[5:1], 1'b0};
+      flight_squashed <= {flight_squashed[9:7],
+                          flight_squashed[6] || (decide_any && !decide_keep) || squash_all,
+                          flight_squashed[5:1] | {5{squash_young || squash_all}},
+                          squash_young || squash_all || !scan_active};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    flight_position <= {flight_position[9:1], request_position};
+    flight_hash     <= {flight_hash[9:1], request_hash};
+    flight_zero     <= {flight_zero[2:1], request_zero};
+    flight_bytes    <= {flight_bytes[4:1], request_bytes};
+  end
+
+  //--------------------------------------------------------------------------
+  // Forwarding from the stream's own positions granted in the last eight cycles
+
+  logic [7:0]  forward_match;
+  logic [7:0]  forward_live;
+  logic        forward_valid3;
+  logic [11:0] forward_position3;
+  logic [3:0]  forward_distance3;
+
+  always_ff @(posedge core_clk) begin
+    for (int index = 0; index < 8; index++)
+      forward_match[index] <= flight_valid[index + 2] && flight_lookup[index + 2] &&
+                              !flight_squashed[index + 2] && flight_hash[index + 2] == flight_hash[1];
+  end
+
+  // let the youngest older position win
+  always_comb begin
+    forward_live = forward_match;
+    for (int index = 0; index < 8; index++)
+      if (flight_squashed[index + 3]) forward_live[index] = 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    forward_valid3    <= forward_live != '0;
+    forward_position3 <= '0;
+    forward_distance3 <= '0;
+    for (int index = 7; index >= 0; index--)
+      if (forward_live[index]) begin
+        forward_position3 <= flight_position[index + 3];
+        forward_distance3 <= 4'(index + 1);
+      end
+  end
+
+  //--------------------------------------------------------------------------
+  // Candidate read on copy B and the short compare
+
+  logic        candidate_valid3;
+  logic [11:0] candidate_position3;
+
+  logic        candidate_valid4;
+  logic [11:0] candidate_position4;
+  logic        candidate_blind4;
+  logic        candidate_read4;
+  logic        forward_valid4;
+  logic [3:0]  forward_distance4;
+
+  logic        candidate_valid5;
+  logic [11:0] candidate_position5;
+  logic        candidate_blind5;
+  logic        forward_valid5;
+  logic [3:0]  forward_distance5;
+  logic [63:0] candidate_data5;
+  logic [7:0]  candidate_bits5;
+  logic        candidate_check5;
+  logic        candidate_parity6;
+
+  logic        decide_match;
+  logic        decide_extend;
+  logic [3:0]  decide_length;
+  logic        decide_blind;
+  logic [11:0] decide_candidate;
+  logic        decide_forward_valid;
+  logic [3:0]  decide_forward_distance;
+  logic [11:0] decide_step;
+
+  assign candidate_valid3    = flight_zero[3] || forward_valid3 || (result_valid && result_hit);
+  assign candidate_position3 = flight_zero[3] ? flight_position[3] - 12'd1 :
+                               forward_valid3 ? forward_position3 : result_position;
+  assign candidate_read      = flight_valid[3] && !flight_squashed[3] && candidate_valid3 && !extend_read;
+  assign candidate_word      = candidate_position3[11:2];
+
+  always_ff @(posedge core_clk) begin
+    candidate_valid4    <= candidate_valid3;
+    candidate_position4 <= candidate_position3;
+    candidate_blind4    <= candidate_valid3 && extend_read;
+    candidate_read4     <= candidate_read;
+    forward_valid4      <= forward_valid3 && !flight_zero[3];
+    forward_distance4   <= forward_distance3;
+
+    candidate_valid5    <= candidate_valid4;
+    candidate_position5 <= candidate_position4;
+    candidate_blind5    <= candidate_blind4;
+    forward_valid5      <= forward_valid4;
+    forward_distance5   <= forward_distance4;
+    candidate_data5  <= scan_b_data;
+    candidate_bits5  <= scan_b_parity;
+    candidate_check5 <= candidate_read4;
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) candidate_parity6 <= 1'b0;
+    else            candidate_parity6 <= candidate_check5 && parity_fails(candidate_data5, candidate_bits5);
+  end
+
+  // compare up to eight bytes, as many as the candidate read holds
+  logic [7:0]  compare_equal;
+  logic [7:0]  compare_usable;
+  logic [3:0]  compare_lead;
+  logic [3:0]  compare_available;
+  logic [11:0] page_left5;
+  logic [11:0] step5;
+
+  assign page_left5 = ~flight_position[5];
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      compare_usable[index] = 32'(candidate_position5[1:0]) + index <= 7 &&
+                              (page_left5[11:3] != '0 || 3'(index) <= page_left5[2:0]);
+      compare_equal[index]  = compare_usable[index] &&
+          candidate_data5[8 * (32'(candidate_position5[1:0]) + index) +: 8] ==
+          flight_bytes[5][8 * index +: 8];
+    end
+    compare_lead = 4'd0;
+    for (int index = 7; index >= 0; index--)
+      if (!compare_equal[index]) compare_lead = 4'(index);
+    if (compare_equal == 8'hFF) compare_lead = 4'd8;
+    compare_available = 4'd8 - 4'(candidate_position5[1:0]);
+  end
+
+  assign step5 = 12'd1 + ((flight_position[5] - literal_start[11:0]) >> 5);
+
+  // Sums and distances for the decision are formed a cycle early. The issue
+  // distance uses the youngest position of the previous cycle, which can only
+  // be lower, so a stale value at worst asks for a restart that was not needed.
+  logic [12:0] decide_tail;
+  logic [12:0] decide_ahead;
+  logic        decide_ahead_valid;
+  logic [11:0] decide_distance;
+  logic [12:0] decide_after_match;
+  logic [12:0] decide_after_literal;
+
+  always_ff @(posedge core_clk) begin
+    decide_match            <= candidate_valid5 && !candidate_blind5 && compare_lead >= 4'd4;
+    // extend when all usable bytes are equal and the page goes on past them
+    decide_extend           <= compare_lead == compare_available &&
+                               (page_left5[11:3] != '0 || 4'(page_left5[2:0]) >= compare_available);
+    decide_length           <= compare_lead;
+    decide_blind            <= candidate_valid5 && candidate_blind5;
+    decide_candidate        <= candidate_position5;
+    decide_forward_valid    <= forward_valid5;
+    decide_forward_distance <= forward_distance5;
+    decide_step             <= step5;
+    decide_tail             <= 13'(lzo_pkg::LAST_LOOKUP) - 13'(flight_position[5]);
+    decide_ahead            <= 13'(youngest) - 13'(flight_position[5]);
+    decide_ahead_valid      <= youngest_valid && youngest >= flight_position[5];
+    decide_distance         <= flight_position[5] - candidate_position5;
+  end
+
+  always_comb begin
+    decide_after_match   = 13'(flight_position[6]) + 13'(decide_length);
+    decide_after_literal = 13'(flight_position[6]) +
+                           ((literal_start_moved || extend_done) ? 13'd1 : 13'(decide_step));
+  end
+
+  //--------------------------------------------------------------------------
+  // In-order decision
+
+  logic        extend_start;
+  logic [11:0] extend_position;
+  logic [11:0] extend_candidate;
+  logic        push;
+  logic [51:0] push_data;
+  logic [11:0] decide_position;
+  logic        source_kept;
+  logic        expected_moved;
+
+  assign decide_position = flight_position[6];
+
+  always_comb begin
+    source_kept = 1'b0;
+    for (int distance = 1; distance <= 8; distance++)
+      if (decide_forward_distance == 4'(distance)) source_kept = flight_kept[6 + distance];
+  end
+
+  function automatic logic [51:0] command_word(input logic [12:0] run_start,
+                                               input logic [12:0] run_length,
+                                               input logic [12:0] length,
+                                               input logic [11:0] distance,
+                                               input logic last);
+    command_word = {last, distance, length, run_length, run_start};
+  endfunction
+
+  // settle a finished extension a cycle after its last compare
+  logic        completing;
+  logic        completion_end;
+  logic        completion_ahead;
+
+  assign completing       = extend_done && scan_active && !final_pending;
+  assign completion_end   = extend_end > 13'(lzo_pkg::LAST_LOOKUP);
+  assign completion_ahead = youngest_valid && 13'(youngest) >= extend_end;
+
+  always_comb begin : decide
+    logic        pending;
+    logic        entry;
+    logic        bad;
+    logic        below;
+    logic        equal;
+    logic        keep_short;
+    logic        keep_literal;
+    logic        entry_restart;
+    logic        step_one;
+    logic        entry_end;
+    logic        entry_ahead;
+
+    pending = extend_busy && !extend_done;
+    entry   = flight_valid[6] && !flight_squashed[6] && scan_active && !final_pending &&
+                !(completing && completion_end);
+    bad       = (decide_forward_valid && !source_kept) || decide_blind ||
+                (completing && decide_match && !decide_extend);
+    below     = (completing || pending) ? 13'(decide_position) < extend_end
+                                        : 13'(decide_position) < expected;
+    equal    = completing ? 13'(decide_position) == extend_end : 13'(decide_position) == expected;
+    step_one = literal_start_moved || extend_done;
+
+    // keep the expected position, squash positions inside a match, restart elsewhere
+    decide_any    = entry;
+    entry_restart = entry && !pending && !below && (!equal || bad);
+    decide_keep   = entry && !pending && !below && equal && !bad;
+    keep_short    = decide_keep && decide_match && !decide_extend;
+    keep_literal  = decide_keep && !decide_match;
+    extend_start  = decide_keep && decide_match && decide_extend;
+
+    entry_end   = keep_short ? 13'(decide_length) > decide_tail
+                             : (step_one ? decide_tail == '0 : 13'(decide_step) > decide_tail);
+    entry_ahead = decide_ahead_valid &&
+                  (keep_short ? decide_ahead >= 13'(decide_length)
+                              : (step_one ? decide_ahead != '0 : decide_ahead >= 13'(decide_step)));
+
+    expected_moved = completing || keep_short || keep_literal;
+    expected_next  = keep_short   ? decide_after_match :
+                     keep_literal ? decide_after_literal :
+                     completing   ? extend_end : expected;
+    literal_start_update       = completing || keep_short;
+    literal_start_next         = keep_short ? decide_after_match : completing ? extend_end : literal_start;
+    literal_start_update_value = literal_start_next[11:0];
+
+    // end the scan, or resume issue where the parse goes next
+    finish  = 1'b0;
+    restart = entry_restart;
+    if (keep_short || keep_literal) begin
+      finish  = entry_end;
+      restart = !entry_end && !entry_ahead;
+    end else if (completing && !extend_start && !entry_restart) begin
+      finish  = completion_end;
+      restart = !completion_end && !completion_ahead;
+    end
+    flush = restart || (entry && pending && 13'(decide_position) >= extend_end);
+
+    restart_target        = expected_next[11:0];
+    restart_literal_start = literal_start_next[11:0];
+
+    // push one command a cycle: a finished extension, a short match or the final run
+    push      = 1'b0;
+    push_data = '0;
+    if (push_final) begin
+      push      = 1'b1;
+      push_data = command_word(literal_start, 13'(lzo_pkg::PAGE_BYTES) - literal_start, 13'd0, 12'd0,
+                               1'b1);
+    end else if (completing) begin
+      push      = 1'b1;
+      push_data = command_word(literal_start, 13'(extend_position) - literal_start,
+                               extend_end - 13'(extend_position), extend_position - extend_candidate, 1'b0);
+    end else if (keep_short) begin
+      push      = 1'b1;
+      push_data = command_word(literal_start, 13'(decide_position) - literal_start, 13'(decide_length),
+                               decide_distance, 1'b0);
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      expected            <= '0;
+      literal_start       <= '0;
+      literal_start_moved <= 1'b0;
+    end else if (start_scan) begin
+      expected            <= '0;
+      literal_start       <= '0;
+      literal_start_moved <= 1'b0;
+    end else begin
+      if (expected_moved) expected <= expected_next;
+      literal_start_moved <= literal_start_update;
+      literal_start       <= literal_start_next;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Match extension on both copies
+
+  // The first read settles most matches. Only when it shows more equal bytes
+  // does the extension stream, and then issue stops until the length is known.
+  logic        extend_probe;
+  logic        extend_generation;
+  logic [1:0]  extend_current_offset;
+  logic [1:0]  extend_source_offset;
+  logic [3:0]  extend_chunk;
+  logic [3:0]  extend_left;
+  logic        extend_last;
+
+  logic        extend_data_valid;
+  logic        extend_data_generation;
+  logic [1:0]  extend_data_current_offset;
+  logic [1:0]  extend_data_source_offset;
+  logic [3:0]  extend_data_chunk;
+  logic [3:0]  extend_data_left;
+  logic        extend_data_last;
+  logic [63:0] extend_data_current;
+  logic [63:0] extend_data_source;
+  logic [7:0]  extend_data_current_parity;
+  logic [7:0]  extend_data_source_parity;
+
+  logic        extend_compare_valid;
+  logic        extend_compare_generation;
+  logic [7:0]  extend_compare_equal;
+  logic [3:0]  extend_compare_usable;
+  logic        extend_compare_page_end;
+  logic [3:0]  extend_compare_lead;
+
+  logic        extend_read_valid;
+  logic        extend_read_generation;
+  logic [1:0]  extend_read_current_offset;
+  logic [1:0]  extend_read_source_offset;
+  logic [3:0]  extend_read_chunk;
+  logic [3:0]  extend_read_left;
+  logic        extend_read_last;
+  logic        extend_parity;
+
+  assign extend_current_offset = extend_current[1:0];
+  assign extend_source_offset  = extend_source[1:0];
+  assign extend_chunk          = 4'd8 - 4'((extend_current_offset > extend_source_offset) ?
+                                           extend_current_offset : extend_source_offset);
+  assign extend_left           = (13'd4096 - extend_current) >= 13'd8 ? 4'd8 : 4'(13'd4096 - extend_current);
+  assign extend_last           = (13'd4096 - extend_current) <= 13'(extend_chunk);
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      extend_busy          <= 1'b0;
+      extend_probe         <= 1'b0;
+      extend_reading       <= 1'b0;
+      extend_streaming     <= 1'b0;
+      extend_done          <= 1'b0;
+      extend_generation    <= 1'b0;
+      extend_read_valid    <= 1'b0;
+      extend_data_valid    <= 1'b0;
+      extend_compare_valid <= 1'b0;
+      extend_parity        <= 1'b0;
+    end else begin
+      extend_done   <= 1'b0;
+      extend_parity <= 1'b0;
+
+      // step the read addresses
+      extend_read_valid <= extend_read;
+      if (extend_read) begin
+        extend_current <= extend_current + 13'(extend_chunk);
+        extend_source  <= extend_source + 12'(extend_chunk);
+        if (extend_probe) extend_reading <= 1'b0;
+      end
+
+      // check the parity of the data
+      extend_data_valid <= extend_read_valid;
+      if (extend_data_valid)
+        extend_parity <= parity_fails(extend_data_current, extend_data_current_parity) ||
+                         parity_fails(extend_data_source, extend_data_source_parity);
+
+      // move the data on to the compare
+      extend_compare_valid <= extend_data_valid;
+
+      // count the equal bytes and stop at the first difference
+      if (extend_compare_valid && extend_compare_generation == extend_generation && extend_busy) begin
+        extend_end <= extend_end + 13'(extend_compare_lead);
+        if (extend_compare_lead < extend_compare_usable || extend_compare_page_end) begin
+          extend_done      <= 1'b1;
+          extend_busy      <= 1'b0;
+          extend_reading   <= 1'b0;
+          extend_streaming <= 1'b0;
+        end else if (extend_probe) begin
+          extend_probe     <= 1'b0;
+          extend_reading   <= 1'b1;
+          extend_streaming <= 1'b1;
+        end
+      end
+
+      if (extend_start) begin
+        extend_busy       <= 1'b1;
+        extend_probe      <= 1'b1;
+        extend_reading    <= 1'b1;
+        extend_streaming  <= 1'b0;
+        extend_generation <= !extend_generation;
+        extend_current    <= 13'(decide_position) + 13'(decide_length);
+        extend_source     <= decide_candidate + 12'(decide_length);
+        extend_end        <= 13'(decide_position) + 13'(decide_length);
+        extend_position   <= decide_position;
+        extend_candidate  <= decide_candidate;
+      end
+
+      if (stop_page || !scan_active) begin
+        extend_busy      <= 1'b0;
+        extend_reading   <= 1'b0;
+        extend_streaming <= 1'b0;
+        extend_done      <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    extend_read_generation     <= extend_generation;
+    extend_read_current_offset <= extend_current_offset;
+    extend_read_source_offset  <= extend_source_offset;
+    extend_read_chunk          <= extend_chunk;
+    extend_read_left           <= extend_left;
+    extend_read_last           <= extend_last;
+
+    extend_data_generation     <= extend_read_generation;
+    extend_data_current_offset <= extend_read_current_offset;
+    extend_data_source_offset  <= extend_read_source_offset;
+    extend_data_chunk          <= extend_read_chunk;
+    extend_data_left           <= extend_read_left;
+    extend_data_last           <= extend_read_last;
+    extend_data_current        <= scan_a_data;
+    extend_data_source         <= scan_b_data;
+    extend_data_current_parity <= scan_a_parity;
+    extend_data_source_parity  <= scan_b_parity;
+
+    extend_compare_generation <= extend_data_generation;
+    extend_compare_usable     <= extend_data_chunk <= extend_data_left ? extend_data_chunk
+                                                                        : extend_data_left;
+    extend_compare_page_end   <= extend_data_last;
+    for (int index = 0; index < 8; index++)
+      extend_compare_equal[index] <= 4'(index) < extend_data_chunk && 4'(index) < extend_data_left &&
+          extend_data_current[8 * (32'(extend_data_current_offset) + index) +: 8] ==
+          extend_data_source[8 * (32'(extend_data_source_offset) + index) +: 8];
+  end
+
+  always_comb begin
+    extend_compare_lead = 4'd0;
+    for (int index = 7; index >= 0; index--)
+      if (!extend_compare_equal[index]) extend_compare_lead = 4'(index);
+    if (extend_compare_equal == 8'hFF) extend_compare_lead = 4'd8;
+  end
+
+  //--------------------------------------------------------------------------
+  // Parity and abort
+
+  assign parity_fault = scan_active && (fill_parity || candidate_parity6 || extend_parity);
+  assign stop_page    = scan_active && (parity_fault || abort);
+
+  //--------------------------------------------------------------------------
+  // Command queue
+
+  logic [51:0] queue_head;
+  logic        queue_pop;
+
+  assign queue_pop = command_valid && command_ready;
+
+  command_fifo #(.WIDTH(52), .DEPTH_BITS(4)) commands (
+    .clk       (core_clk),
+    .reset     (core_reset),
+    .clear     (stop_page),
+    .push      (push && !stop_page),
+    .push_data (push_data),
+    .pop       (queue_pop),
+    .head      (queue_head),
+    .not_empty (queue_not_empty),
+    .count     (queue_count)
+  );
+
+  assign command_valid          = queue_not_empty;
+  assign command_literal_start  = queue_head[12:0];
+  assign command_literal_length = queue_head[25:13];
+  assign command_match_length   = queue_head[38:26];
+  assign command_match_distance = queue_head[50:39];
+  assign command_last           = queue_head[51];
+
+endmodule

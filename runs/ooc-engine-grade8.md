@@ -1,0 +1,90 @@
+# Page engine, out of context, grade 8
+
+Each run below was made with
+
+    flow/ooc.sh page_engine 100 build/engine/ooc rtl/pkg/lzo_pkg.sv rtl/engine/page_buffer_ram.sv \
+      rtl/engine/page_buffer.sv rtl/engine/command_fifo.sv rtl/engine/page_engine.sv
+
+(`make engine-ooc`, seed 1; the other seeds with `SEED=n` and their own output folder), LFE5U-85F, CABGA381, speed grade 8. The target is 100 MHz, a third above the 75 MHz `core_clk`. The hash bank ports are module ports, so the lookup grant and the result arrive from outside the unit. The plan allows 25,600 LUTs for eight engines, about 3,200 each, and 8 block RAMs each.
+
+## Results
+
+| Run | Change | core_clk by seed 1 / 2 / 3 (4 / 5) | LUT4 | FF | DP16KD | RAMW |
+|---|---|---|---|---|---|---|
+| 1 | first complete engine | 78.3, missed | 3,353 | 1,522 | 8 | 13 |
+| 2 | decision operands formed at slot 5 | 93.7, missed | 3,437 | 1,561 | 8 | 13 |
+| 3 | parity checked after the reader's register | 102.4 | 3,445 | 1,658 | 8 | 13 |
+| 4 | end of scan tested on the registered position | 99.1, missed | 3,464 | 1,659 | 8 | 13 |
+| 5 | scan window on even words, fills bypass the pair swap | 106.7 / 105.4 / 104.0 | 3,534 | 1,659 | 8 | 13 |
+| 6 | zero-run positions no longer stop issue | 107.8 / 98.7 missed / 103.0 | 3,534 | 1,656 | 8 | 13 |
+| 7 | window moves past the last lookup, end test off the arbitration | 108.3 / 113.1 / 101.9 | 3,545 | 1,656 | 8 | 13 |
+| 8 | zero flags taken from the window registers | 104.9 / 118.7 / 117.0 | 3,575 | 1,640 | 8 | 13 |
+| 9 | signals renamed, same logic | 117.9 / 116.8 / 115.7 | 3,575 | 1,640 | 8 | 13 |
+| 10 | layout only | 99.0 missed / 106.8 / 109.7 | 3,584 | 1,640 | 8 | 13 |
+| 11 | block rows formed before the requester select | 109.7 / 114.3 / 104.7 (117.1 / 125.7) | 3,621 | 1,640 | 8 | 13 |
+
+Run 11 is the current source. It meets 100 MHz on all five seeds tried, with 4.7% margin on the worst. The engine uses 3,621 LUT4 cells against about 3,200 in the plan, 13% over. The eight block RAMs are the two page slots, each with copy A and copy B split into even and odd words, and Yosys maps each 512x36 buffer to one DP16KD. The 13 TRELLIS_RAMW cells hold the 16-entry command queue.
+
+Runs 9 and 10 show the spread that comes from the netlist alone. Renaming signals or moving lines changes Yosys's internal names, and with them the mapping and the placement, by up to 10 MHz at one seed.
+
+## Run 1
+
+The decision loop failed at 12.77 ns. A finished extension selected the next expected position, the kept position then added its length, and the sum was compared with the youngest issued position and with the last lookup before it gated the issue registers.
+
+    clk-to-q  0.40  0.40 Source page_end ... .Q
+    logic     0.35  3.53 ... page_engine.sv:740  (entry test against the expected position)
+    logic     0.33  8.82 ... page_engine.sv:779  (expected_next > LAST_LOOKUP)
+    setup     0.00 12.77 Source fe_position_TRELLIS_FF_Q_5.CE
+
+The sums for the decision (position plus length, position plus step, distance to the last lookup, distance to the youngest issued position, match distance) are now registered at slot 5, so the decision cycle only compares registers. The youngest position used there is a cycle old and can only be lower, so at worst it asks for a restart that was not needed. The issue registers no longer take the flush as an enable.
+
+## Run 2
+
+The DP16KD output (4.10 ns clock to output) fed the byte parity tree directly.
+
+    clk-to-q  4.10  4.10 Source buffer.slots[0].copy_a_even.memory.0.0.DOA7
+    logic     0.18 10.55 Source e1_valid_LUT4_B.F
+    setup     0.00 10.67 Source e1_valid_LUT4_B_Z_TRELLIS_FF_DI.DI
+
+Every reader now registers the data with its raw parity bits and checks them a cycle later. A parity error still stops the page before any decision that used the word, because the decision of a position comes at least one cycle after its candidate check and several after its window check.
+
+## Runs 3 to 8
+
+Run 3 met with the issue step adder feeding the end-of-scan test (9.77 ns). Moving that test onto the registered position (run 4) exposed the block output through the pair swap and the slot select into the window's zero flags (10.09 ns, 4.26 ns of it the block). Run 5 starts the scan window on an even word, so window fills skip the swap. Run 6 let zero-run positions flow like any other candidate, which made pointer pages 11% faster but failed seed 2 on the path from the issue position through the end test into the copy A arbitration. Run 7 took the end test off that path, and run 8 took the zero flags from the window registers instead of the block output.
+
+## Runs 10 and 11
+
+Run 10 failed seed 1 at 10.10 ns, from the window state through the copy A arbitration and the literal grant into the even-row adder of the block address. Run 11 forms each requester's even row before the select, and window reads, which always start on an even word, need no adder at all. The worst path of run 11 at seed 1 is the decision flush into the request register (9.11 ns, 2.80 ns logic and 6.32 ns routing), and at seed 3 the copy A arbitration into the odd row (9.55 ns, 7.36 ns of it routing).
+
+    clk-to-q  0.40  0.40 Source flight_position_TRELLIS_FF_Q_75.Q
+    setup     0.00  9.11 Source request_zero_TRELLIS_FF_Q.CE
+
+## Cycles per page
+
+The unit testbench (`make engine-test`, seed 1, and `--long` with seed 7 for the larger counts) gives these cycles from `page_start` to `page_end`, with the output unit taking a command on 75% of cycles. "Grant 0.90" refuses a lookup on 10% of cycles at random, which is close to the 86% to 91% grant rate of the plan's eight-stream model. The burst plans are harsher than that (about 0.66 and 0.48 effective) and only stress the pipeline.
+
+| Class (generated, 150 pages each) | no stalls | grant 0.90 | grant 0.90, worst page |
+|---|---|---|---|
+| text | 4,391 | 4,858 | 5,012 |
+| pointer | 4,137 | 4,572 | 4,669 |
+| zero | 751 | 744 | 1,040 |
+| random | 473 | 480 | 491 |
+
+Text pages take about 4,860 cycles at a 90% grant rate, which is under the 5,000-cycle budget and above the 4,700-cycle cap of the latency bound. Pointer pages fit both. The fullrate mix (40% text, 25% pointer, 15% zero, 20% random) averages about 3,300 cycles, or 1.2 bytes a cycle.
+
+## Cycle costs
+
+| Item | Cost |
+|---|---|
+| Decision latency, grant to decision | 6 cycles (the insert slot follows 2 cycles later) |
+| Issued position, kept or squashed | 1 cycle plus bank refusals |
+| Match resolved by the candidate read (up to 8 bytes, as many as the read holds) | 1 cycle per position issued inside it, no restart |
+| Match resolved by the first extension read | the same, or a restart when issue has not reached p + L when the length is known (11 cycles after the grant of p) |
+| Longer match | issue stops, 5 to 8 bytes a cycle after a 4-cycle start, then a restart at p + L |
+| Restart | 3 cycles from the decision to the next grant when the window holds the target, 6 when two pairs must be fetched first, so 9 or 12 cycles from the grant of the failing position |
+
+On a text page at seed 1 without stalls there were 68 restarts: 37 after a match settled by the extension, 17 after a match that issue had not yet passed, 7 for a forwarded position that was squashed, 5 for a wrong skip step and 2 others.
+
+## Not checked
+
+The `rx_clk` write port has no clock constraint in this flow, so nextpnr reports only `core_clk`. The write side has no register on the engine side and is timed in the full design. Grade 7 has not been run.
