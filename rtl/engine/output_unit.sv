@@ -1,0 +1,923 @@
+// Output unit
+module output_unit (
+  input  logic                  core_clk,
+  input  logic                  core_reset,
+  input  logic                  tx_clk,
+  input  logic                  tx_reset,
+
+  input  logic                  page_start,
+  input  logic                  page_start_slot,
+  input  logic [31:0]           page_start_id,
+  input  logic [31:0]           page_start_crc,
+  input  logic [12:0]           page_start_threshold,
+  input  logic [7:0]            page_start_status,
+  input  logic                  page_error,
+  // verilator lint_off SYMRSVDWORD
+  output logic                  abort,
+  // verilator lint_on SYMRSVDWORD
+
+  input  logic                  command_valid,
+  output logic                  command_ready,
+  input  logic                  command_last,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [12:0]           command_literal_start,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [12:0]           command_literal_length,
+  input  logic [12:0]           command_match_length,
+  input  logic [11:0]           command_match_distance,
+
+  output logic                  literal_read_request,
+  output logic                  literal_read_slot,
+  output logic [9:0]            literal_read_address,
+  input  logic                  literal_read_grant,
+  input  logic [63:0]           literal_read_data,
+  input  logic                  literal_read_parity_error,
+
+  output logic [1:0]            slot_release,
+
+  output logic                  completion_valid,
+  input  logic                  completion_ready,
+  output logic [31:0]           completion_page_id,
+  output logic [7:0]            completion_status,
+  output logic [12:0]           completion_length,
+  output logic [31:0]           completion_crc,
+  output logic                  completion_slot,
+  input  logic [1:0]            output_slot_free,
+  input  logic                  completion_repost,
+
+  input  logic                  output_read_enable,
+  input  logic                  output_read_slot,
+  input  logic [8:0]            output_read_address,
+  output logic [63:0]           output_read_data,
+  output logic                  output_read_parity_error,
+
+  output logic [1:0]            output_slot_occupied,
+  output logic [1:0][31:0]      output_slot_page_id,
+
+  output logic                  count_page_out,
+  output logic                  count_raw_fallback,
+  output logic                  count_parity_error,
+  output logic [12:0]           count_bytes_out
+);
+
+  // Code of one length or match token: a lead byte, a run of zero bytes and
+  // up to three tail bytes.
+  typedef struct packed {
+    logic [4:0] length;
+    logic [7:0] lead;
+    logic [3:0] zeros;
+    logic [1:0] tail_count;
+    logic [7:0] tail0;
+    logic [7:0] tail1;
+    logic [7:0] tail2;
+  } code_t;
+
+  // end marker 17 0 0 and the empty code
+  localparam code_t END_CODE = {5'd3, 8'd17, 4'd0, 2'd2, 24'd0};
+  localparam code_t NO_CODE  = '0;
+
+  // Split a long count into its zero bytes and last byte. With x = a * 256 + b
+  // the quotient by 255 is a, or a + 1 when a + b reaches 255, and the rest
+  // is then a + b - 255, which is a + b + 1 in eight bits.
+  function automatic logic [11:0] split_long(input logic [11:0] excess);
+    logic [8:0] sum;
+    logic       wrap;
+    sum        = {5'b0, excess[11:8]} + {1'b0, excess[7:0]};
+    wrap       = sum[8] || &sum[7:0];
+    split_long = {excess[11:8] + {3'b0, wrap}, sum[7:0] + {6'b0, wrap, !wrap}};
+  endfunction
+
+  function automatic code_t literal_code(input logic [12:0] count, input logic first);
+    code_t       result;
+    logic [11:0] split;
+    logic [11:0] excess;
+    result = '0;
+    excess = count[11:0] - 12'd19;
+    split  = split_long(excess);
+    if (count == 13'd0 || (!first && count <= 13'd3)) begin
+      result = '0;
+    end else if (first ? count <= 13'd238 : count <= 13'd18) begin
+      result.length = 5'd1;
+      result.lead   = count[7:0] + (first ? 8'd17 : 8'd253);
+    end else begin
+      result.zeros      = split[11:8];
+      result.tail0      = split[7:0];
+      result.tail_count = 2'd1;
+      result.length     = 5'd2 + {1'b0, split[11:8]};
+    end
+    literal_code = result;
+  endfunction
+
+  function automatic code_t match_code(input logic [12:0] length, input logic [11:0] distance);
+    code_t       result;
+    logic [11:0] offset;
+    logic [11:0] split;
+    logic [11:0] excess;
+    result = '0;
+    offset = distance - 12'd1;
+    excess = length[11:0] - 12'd34;
+    split  = split_long(excess);
+    if (length <= 13'd8 && distance <= 12'd2048) begin
+      result.lead       = {length[2:0] - 3'd1, offset[2:0], 2'b00};
+      result.tail0      = offset[10:3];
+      result.tail_count = 2'd1;
+      result.length     = 5'd2;
+    end else if (length <= 13'd33) begin
+      result.lead       = {3'b001, length[4:0] - 5'd2};
+      result.tail0      = {offset[5:0], 2'b00};
+      result.tail1      = {2'b00, offset[11:6]};
+      result.tail_count = 2'd2;
+      result.length     = 5'd3;
+    end else begin
+      result.lead       = 8'd32;
+      result.zeros      = split[11:8];
+      result.tail0      = split[7:0];
+      result.tail1      = {offset[5:0], 2'b00};
+      result.tail2      = {2'b00, offset[11:6]};
+      result.tail_count = 2'd3;
+      result.length     = 5'd4 + {1'b0, split[11:8]};
+    end
+    match_code = result;
+  endfunction
+
+  // A run of one to three literals after a match goes into the low bits of
+  // the byte two back, which is the first distance byte of the match.
+  function automatic code_t merge_run(input code_t token, input logic [1:0] count);
+    code_t result;
+    result = token;
+    case (token.tail_count)
+      2'd1:    result.lead  = token.lead  | {6'b0, count};
+      2'd2:    result.tail0 = token.tail0 | {6'b0, count};
+      default: result.tail1 = token.tail1 | {6'b0, count};
+    endcase
+    merge_run = result;
+  endfunction
+
+  // Output slot states
+  localparam logic [2:0] SLOT_FREE     = 3'd0;
+  localparam logic [2:0] SLOT_COMPRESS = 3'd1;
+  localparam logic [2:0] SLOT_RAW_WAIT = 3'd2;
+  localparam logic [2:0] SLOT_RAW      = 3'd3;
+  localparam logic [2:0] SLOT_DONE     = 3'd4;
+  localparam logic [2:0] SLOT_POSTED   = 3'd5;
+
+  // Job phases, one bit each in the pending mask
+  localparam int PHASE_HEAD    = 0;
+  localparam int PHASE_LENGTH  = 1;
+  localparam int PHASE_LITERAL = 2;
+  localparam int PHASE_END     = 3;
+
+  //--------------------------------------------------------------------------
+  // Page queue
+
+  // At most two pages wait here, because a page holds its input slot until
+  // it owns an output slot and the engine has only two input slots.
+  logic [1:0]       queue_valid;
+  logic [1:0]       queue_slot;
+  logic [1:0][31:0] queue_id;
+  logic [1:0][31:0] queue_crc;
+  logic [1:0][12:0] queue_threshold;
+  logic [1:0][7:0]  queue_status;
+  logic [1:0]       queue_error;
+  logic             queue_pop;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      queue_valid     <= '0;
+      queue_slot      <= '0;
+      queue_id        <= '0;
+      queue_crc       <= '0;
+      queue_threshold <= '0;
+      queue_status    <= '0;
+      queue_error     <= '0;
+    end else begin
+      // mark the youngest waiting page
+      if (page_error) begin
+        if (queue_valid[1])      queue_error[1] <= 1'b1;
+        else if (queue_valid[0]) queue_error[0] <= 1'b1;
+      end
+
+      // shift out the head
+      if (queue_pop) begin
+        queue_valid[0]     <= queue_valid[1];
+        queue_slot[0]      <= queue_slot[1];
+        queue_id[0]        <= queue_id[1];
+        queue_crc[0]       <= queue_crc[1];
+        queue_threshold[0] <= queue_threshold[1];
+        queue_status[0]    <= queue_status[1];
+        queue_error[0]     <= queue_error[1];
+        queue_valid[1]     <= 1'b0;
+      end
+
+      // append a new page behind the survivors
+      if (page_start) begin
+        if (!queue_valid[0] || (queue_pop && !queue_valid[1])) begin
+          queue_valid[0]     <= 1'b1;
+          queue_slot[0]      <= page_start_slot;
+          queue_id[0]        <= page_start_id;
+          queue_crc[0]       <= page_start_crc;
+          queue_threshold[0] <= page_start_threshold;
+          queue_status[0]    <= page_start_status;
+          queue_error[0]     <= 1'b0;
+        end else begin
+          queue_valid[1]     <= 1'b1;
+          queue_slot[1]      <= page_start_slot;
+          queue_id[1]        <= page_start_id;
+          queue_crc[1]       <= page_start_crc;
+          queue_threshold[1] <= page_start_threshold;
+          queue_status[1]    <= page_start_status;
+          queue_error[1]     <= 1'b0;
+        end
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Output slot records
+
+  logic [1:0][2:0]  slot_state;
+  logic [1:0][31:0] slot_id;
+  logic [1:0][31:0] slot_crc;
+  logic [1:0][7:0]  slot_status;
+  logic [1:0][12:0] slot_length;
+  logic [1:0]       slot_input;
+  logic [1:0]       slot_counted;
+  logic             assign_pointer;
+  logic             post_pointer;
+
+  //--------------------------------------------------------------------------
+  // Command pipeline registers
+
+  logic        p0_valid;
+  logic        p0_first;
+  logic        p0_last;
+  logic [11:0] p0_start;
+  logic [12:0] p0_literal;
+  logic [12:0] p0_match_length;
+  logic [11:0] p0_distance;
+
+  logic        p1_valid;
+  logic        p1_first;
+  logic        p1_last;
+  logic [11:0] p1_start;
+  logic [12:0] p1_literal;
+  code_t       p1_length_code;
+  code_t       p1_token;
+  logic [13:0] p1_grow;
+  logic        p1_summed;
+  logic        p1_checked;
+  logic        p1_exceed;
+
+  logic        held_valid;
+  code_t       held_token;
+  logic [13:0] committed;
+  logic [13:0] bound;
+  logic        exceed;
+  logic        p1_load;
+  logic [12:0] final_length;
+
+  //--------------------------------------------------------------------------
+  // Compressor control
+
+  logic        active;
+  logic        active_output;
+  logic        active_input;
+  logic [12:0] active_threshold;
+  logic        last_accepted;
+  logic        first_command;
+  logic        engine_open;
+  logic        discard;
+
+  logic        activate;
+  logic        activate_raw;
+  logic        activate_error;
+  logic [7:0]  activate_status;
+  logic        compress_abort;
+  logic        compress_error;
+  logic        compress_done;
+  logic        kill;
+  logic        command_taken;
+  logic        last_taken;
+  logic        engine_abort;
+
+  // start the next page once its output slot is free
+  assign activate = !active && queue_valid[0] && !page_error &&
+                    slot_state[assign_pointer] == SLOT_FREE;
+  assign queue_pop = activate;
+  assign activate_status = queue_status[0] != 8'h00 ? queue_status[0] : lzo_pkg::STATUS_PARITY;
+  assign activate_error  = queue_status[0] != 8'h00 || queue_error[0];
+  assign activate_raw    = !activate_error && queue_threshold[0] < 13'd3;
+
+  // Ready stays low in the abort cycle, so the engine never sees a transfer
+  // and an abort together.
+  assign command_ready = (discard && !abort) || (active && !last_accepted && !p0_valid);
+  assign command_taken = command_valid && command_ready;
+  assign last_taken    = command_taken && command_last;
+
+  // Tell the engine only while it still works on this page, so an abort can
+  // never reach the page after it.
+  assign engine_abort = engine_open && !last_taken && !page_error &&
+                        (activate ? (activate_raw && !queue_valid[1])
+                                  : ((compress_abort || compress_error) && !queue_valid[0]));
+
+  assign kill = compress_abort || compress_error;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      active           <= 1'b0;
+      active_output    <= 1'b0;
+      active_input     <= 1'b0;
+      active_threshold <= '0;
+      last_accepted    <= 1'b0;
+      first_command    <= 1'b0;
+      engine_open      <= 1'b0;
+      discard          <= 1'b0;
+      abort            <= 1'b0;
+    end else begin
+      abort <= engine_abort;
+
+      // follow the engine's current page
+      if (page_start)                                   engine_open <= 1'b1;
+      else if (last_taken || engine_abort || page_error) engine_open <= 1'b0;
+
+      // drop what the engine sends between an abort and its next page
+      if (page_start)        discard <= 1'b0;
+      else if (engine_abort) discard <= 1'b1;
+
+      if (command_taken && !discard) begin
+        first_command <= 1'b0;
+        if (command_last) last_accepted <= 1'b1;
+      end
+
+      // A threshold above 4,096 counts as 4,096, as the register stores it,
+      // so a compressed stream always fits its slot.
+      if (activate && !activate_error && !activate_raw) begin
+        active           <= 1'b1;
+        active_output    <= assign_pointer;
+        active_input     <= queue_slot[0];
+        active_threshold <= queue_threshold[0] > 13'd4096 ? 13'd4096 : queue_threshold[0];
+        last_accepted    <= 1'b0;
+        first_command    <= 1'b1;
+      end else if (kill || compress_done) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Command pipeline: capture, code, check and hold
+
+  code_t       p0_length_code;
+  code_t       p0_token;
+
+  assign p0_length_code = literal_code(p0_literal, p0_first);
+  assign p0_token       = p0_last ? NO_CODE : match_code(p0_match_length, p0_distance);
+
+  // The bound only grows, so passing the threshold early gives the same
+  // answer as the finished stream. The codes, their sum and the test each
+  // take a cycle, so the abort that follows starts from a register.
+  assign bound  = committed + p1_grow + 14'd3;
+  assign exceed = bound > {1'b0, active_threshold};
+  assign compress_abort = active && p1_valid && p1_checked && p1_exceed;
+
+  logic [3:0] job_pending;
+
+  assign p1_load = p1_valid && p1_checked && !p1_exceed && !compress_error &&
+                   job_pending == 4'b0000;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      p0_valid        <= 1'b0;
+      p0_first        <= 1'b0;
+      p0_last         <= 1'b0;
+      p0_start        <= '0;
+      p0_literal      <= '0;
+      p0_match_length <= '0;
+      p0_distance     <= '0;
+      p1_valid        <= 1'b0;
+      p1_first        <= 1'b0;
+      p1_last         <= 1'b0;
+      p1_start        <= '0;
+      p1_literal      <= '0;
+      p1_length_code  <= '0;
+      p1_token        <= '0;
+      p1_grow         <= '0;
+      p1_summed       <= 1'b0;
+      p1_checked      <= 1'b0;
+      p1_exceed       <= 1'b0;
+      held_valid      <= 1'b0;
+      held_token      <= '0;
+      committed       <= '0;
+      final_length    <= '0;
+    end else begin
+      // capture a command
+      if (command_taken && !discard) begin
+        p0_valid        <= 1'b1;
+        p0_first        <= first_command;
+        p0_last         <= command_last;
+        p0_start        <= command_literal_start[11:0];
+        p0_literal      <= command_literal_length;
+        p0_match_length <= command_match_length;
+        p0_distance     <= command_match_distance;
+      end else if (p0_valid && (!p1_valid || p1_load)) begin
+        p0_valid <= 1'b0;
+      end
+
+      // code its literal run and match
+      if (p0_valid && (!p1_valid || p1_load)) begin
+        p1_valid       <= 1'b1;
+        p1_summed      <= 1'b0;
+        p1_checked     <= 1'b0;
+        p1_first       <= p0_first;
+        p1_last        <= p0_last;
+        p1_start       <= p0_start;
+        p1_literal     <= p0_literal;
+        p1_length_code <= p0_length_code;
+        p1_token       <= p0_token;
+      end else if (p1_load) begin
+        p1_valid <= 1'b0;
+      end else if (p1_valid && !p1_summed) begin
+        p1_summed <= 1'b1;
+        p1_grow   <= {9'b0, p1_length_code.length} + {1'b0, p1_literal} + {9'b0, p1_token.length};
+      end else if (p1_valid) begin
+        p1_checked <= 1'b1;
+        p1_exceed  <= exceed;
+      end
+
+      // hold the match until the next run is known
+      if (p1_load) begin
+        committed    <= committed + p1_grow;
+        held_valid   <= !p1_last;
+        held_token   <= p1_token;
+        final_length <= bound[12:0];
+      end
+
+      if (kill) begin
+        p0_valid <= 1'b0;
+        p1_valid <= 1'b0;
+      end
+
+      if (activate) begin
+        committed  <= '0;
+        held_valid <= 1'b0;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Job sequencer: head token, length code, literals, end marker
+
+  code_t       job_head;
+  code_t       job_length_code;
+  logic [1:0]  job_stage;
+  logic [3:0]  job_zeros;
+  logic [9:0]  job_word;
+  logic [1:0]  job_offset;
+  logic [12:0] job_remaining;
+  logic [1:0]  merge_count;
+
+  logic        phase_head;
+  logic        phase_length;
+  logic        phase_literal;
+  logic        phase_end;
+  // verilator lint_off UNUSEDSIGNAL
+  code_t       current_code;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        literal_finished;
+  logic [3:0]  literal_room;
+  logic [3:0]  literal_count;
+  logic        literal_want;
+  logic        literal_taken;
+  logic        emit_code;
+  logic        phase_finished;
+
+  // Code stages. A code without zero bytes goes out as one item. A longer
+  // one goes out as its lead with up to seven zeros, then eight zeros at a
+  // time, then its tail.
+  localparam logic [1:0] STAGE_LEAD  = 2'd0;
+  localparam logic [1:0] STAGE_ZEROS = 2'd1;
+  localparam logic [1:0] STAGE_TAIL  = 2'd2;
+
+  logic        code_short;
+  logic [3:0]  first_zeros;
+  logic [3:0]  zeros_left;
+  logic        code_finished;
+  logic [31:0] code_data;
+  logic [3:0]  code_count;
+
+  assign phase_head    = job_pending[PHASE_HEAD];
+  assign phase_length  = !phase_head && job_pending[PHASE_LENGTH];
+  assign phase_literal = !phase_head && !job_pending[PHASE_LENGTH] && job_pending[PHASE_LITERAL];
+  assign phase_end     = job_pending == 4'b1000;
+
+  assign current_code = phase_head ? job_head : phase_length ? job_length_code : END_CODE;
+  assign code_short   = current_code.zeros == 4'd0;
+  assign first_zeros  = current_code.zeros > 4'd7 ? 4'd7 : current_code.zeros;
+  assign zeros_left   = job_stage == STAGE_LEAD ? current_code.zeros - first_zeros : job_zeros;
+
+  always_comb begin
+    code_finished = 1'b0;
+    if (code_short) begin
+      code_data     = {current_code.tail2, current_code.tail1, current_code.tail0, current_code.lead};
+      code_count    = {2'b00, current_code.tail_count} + 4'd1;
+      code_finished = 1'b1;
+    end else if (job_stage == STAGE_LEAD) begin
+      code_data  = {24'b0, current_code.lead};
+      code_count = first_zeros + 4'd1;
+    end else if (job_stage == STAGE_ZEROS) begin
+      code_data  = '0;
+      code_count = job_zeros > 4'd8 ? 4'd8 : job_zeros;
+    end else begin
+      code_data     = {8'b0, current_code.tail2, current_code.tail1, current_code.tail0};
+      code_count    = {2'b00, current_code.tail_count};
+      code_finished = 1'b1;
+    end
+  end
+
+  assign literal_room     = 4'd8 - {2'b00, job_offset};
+  assign literal_finished = job_remaining <= {9'b0, literal_room};
+  assign literal_count    = literal_finished ? job_remaining[3:0] : literal_room;
+
+  assign literal_want   = active && phase_literal;
+  assign emit_code      = active && (phase_head || phase_length || phase_end);
+  assign phase_finished = (emit_code && code_finished) || (literal_taken && literal_finished);
+
+  assign merge_count = (!p1_first && p1_literal <= 13'd3) ? p1_literal[1:0] : 2'd0;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      job_pending     <= '0;
+      job_head        <= '0;
+      job_length_code <= '0;
+      job_stage       <= STAGE_LEAD;
+      job_zeros       <= '0;
+      job_word        <= '0;
+      job_offset      <= '0;
+      job_remaining   <= '0;
+    end else if (kill) begin
+      job_pending <= '0;
+    end else if (p1_load) begin
+      job_pending     <= {p1_last, p1_literal != 13'd0, p1_length_code.length != 5'd0, held_valid};
+      job_head        <= merge_run(held_token, merge_count);
+      job_length_code <= p1_length_code;
+      job_stage       <= STAGE_LEAD;
+      job_word        <= p1_start[11:2];
+      job_offset      <= p1_start[1:0];
+      job_remaining   <= p1_literal;
+    end else begin
+      // step through the current code
+      if (emit_code) begin
+        job_zeros <= zeros_left - (job_stage == STAGE_ZEROS ? code_count : 4'd0);
+        if (code_finished)
+          job_stage <= STAGE_LEAD;
+        else if (job_stage == STAGE_LEAD)
+          job_stage <= zeros_left != 4'd0 ? STAGE_ZEROS : STAGE_TAIL;
+        else if (job_zeros <= 4'd8)
+          job_stage <= STAGE_TAIL;
+      end
+
+      // step through the literal run
+      if (literal_taken) begin
+        job_word      <= job_word + 10'd2;
+        job_offset    <= 2'd0;
+        job_remaining <= job_remaining - {9'b0, literal_count};
+      end
+
+      // retire the phase
+      if (phase_finished) begin
+        if (phase_head)         job_pending[PHASE_HEAD]    <= 1'b0;
+        else if (phase_length)  job_pending[PHASE_LENGTH]  <= 1'b0;
+        else if (phase_literal) job_pending[PHASE_LITERAL] <= 1'b0;
+        else                    job_pending[PHASE_END]     <= 1'b0;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Item pipeline, two cycles to match the literal read latency
+
+  logic        s1_valid, s2_valid, s3_valid;
+  logic        s1_literal, s2_literal;
+  logic        s1_final, s2_final, s3_final;
+  logic [31:0] s1_data, s2_data;
+  logic [63:0] s3_data;
+  logic [1:0]  s1_offset, s2_offset, s3_offset;
+  logic [3:0]  s1_count, s2_count, s3_count;
+  logic        s3_parity_error;
+  logic        r1_valid, r2_valid;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      s1_valid        <= 1'b0;
+      s2_valid        <= 1'b0;
+      s3_valid        <= 1'b0;
+      s1_literal      <= 1'b0;
+      s2_literal      <= 1'b0;
+      s1_final        <= 1'b0;
+      s2_final        <= 1'b0;
+      s3_final        <= 1'b0;
+      s1_data         <= '0;
+      s2_data         <= '0;
+      s3_data         <= '0;
+      s1_offset       <= '0;
+      s2_offset       <= '0;
+      s3_offset       <= '0;
+      s1_count        <= '0;
+      s2_count        <= '0;
+      s3_count        <= '0;
+      s3_parity_error <= 1'b0;
+    end else begin
+      // issue a code item or a granted literal read
+      s1_valid   <= !kill && (emit_code || literal_taken);
+      s1_literal <= phase_literal;
+      s1_final   <= phase_end;
+      s1_data    <= code_data;
+      s1_offset  <= phase_literal ? job_offset : 2'd0;
+      s1_count   <= phase_literal ? literal_count : code_count;
+
+      s2_valid   <= !kill && s1_valid;
+      s2_literal <= s1_literal;
+      s2_final   <= s1_final;
+      s2_data    <= s1_data;
+      s2_offset  <= s1_offset;
+      s2_count   <= s1_count;
+
+      // capture the literal data as it arrives
+      s3_valid        <= !kill && s2_valid;
+      s3_final        <= s2_final;
+      s3_data         <= s2_literal ? literal_read_data : {32'b0, s2_data};
+      s3_offset       <= s2_offset;
+      s3_count        <= s2_count;
+      s3_parity_error <= s2_literal && literal_read_parity_error;
+    end
+  end
+
+  assign compress_error = active && ((s3_valid && s3_parity_error) ||
+                                     (page_error && !queue_valid[0]));
+
+  //--------------------------------------------------------------------------
+  // Packer
+
+  logic        packer_write_enable;
+  logic [8:0]  packer_write_address;
+  logic [63:0] packer_write_data;
+
+  output_packer packer (
+    .core_clk      (core_clk),
+    .core_reset    (core_reset),
+    .clear         (activate || kill),
+    .item_valid    (s3_valid && !s3_parity_error),
+    .item_data     (s3_data),
+    .item_offset   (s3_offset),
+    .item_count    (s3_count),
+    .item_final    (s3_final),
+    .write_enable  (packer_write_enable),
+    .write_address (packer_write_address),
+    .write_data    (packer_write_data),
+    .done          (compress_done)
+  );
+
+  //--------------------------------------------------------------------------
+  // Raw copy
+
+  logic        raw_busy;
+  logic        raw_output;
+  logic        raw_input;
+  logic [9:0]  raw_issued;
+  logic        raw_error;
+  logic [8:0]  r1_address, r2_address;
+  logic        raw_write_enable;
+  logic [8:0]  raw_write_address;
+  logic [63:0] raw_write_data;
+  logic        raw_want;
+  logic        raw_taken;
+  logic        raw_start;
+  logic        raw_pick;
+  logic        raw_done;
+
+  assign raw_pick  = slot_state[0] != SLOT_RAW_WAIT;
+  assign raw_start = !raw_busy && (slot_state[0] == SLOT_RAW_WAIT || slot_state[1] == SLOT_RAW_WAIT);
+  assign raw_want  = raw_busy && !raw_issued[9] && !raw_error;
+  assign raw_done  = raw_busy && (raw_issued[9] || raw_error) && !r1_valid && !r2_valid &&
+                     !raw_write_enable;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      raw_busy          <= 1'b0;
+      raw_output        <= 1'b0;
+      raw_input         <= 1'b0;
+      raw_issued        <= '0;
+      raw_error         <= 1'b0;
+      r1_valid          <= 1'b0;
+      r2_valid          <= 1'b0;
+      r1_address        <= '0;
+      r2_address        <= '0;
+      raw_write_enable  <= 1'b0;
+      raw_write_address <= '0;
+      raw_write_data    <= '0;
+    end else begin
+      // take the waiting page
+      if (raw_start) begin
+        raw_busy   <= 1'b1;
+        raw_output <= raw_pick;
+        raw_input  <= slot_input[raw_pick];
+        raw_issued <= '0;
+        raw_error  <= 1'b0;
+      end else if (raw_done) begin
+        raw_busy <= 1'b0;
+      end
+
+      // read eight bytes a cycle
+      if (raw_taken) raw_issued <= raw_issued + 10'd1;
+      r1_valid   <= raw_taken;
+      r1_address <= raw_issued[8:0];
+      r2_valid   <= r1_valid;
+      r2_address <= r1_address;
+
+      // write them into the same word of the output slot
+      raw_write_enable  <= r2_valid && !literal_read_parity_error;
+      raw_write_address <= r2_address;
+      raw_write_data    <= literal_read_data;
+      if (r2_valid && literal_read_parity_error) raw_error <= 1'b1;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Literal read port shared by the compressor and the raw copy
+
+  logic prefer_raw;
+  logic select_raw;
+
+  // Alternate while both ask, so a compressor read that the engine holds
+  // back never stops the raw copy.
+  assign select_raw           = raw_want && (!literal_want || prefer_raw);
+  assign literal_read_request = literal_want || raw_want;
+  assign literal_read_slot    = select_raw ? raw_input : active_input;
+  assign literal_read_address = select_raw ? {raw_issued[8:0], 1'b0} : job_word;
+  assign raw_taken            = select_raw && literal_read_grant;
+  assign literal_taken        = !select_raw && literal_want && literal_read_grant;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset)                     prefer_raw <= 1'b0;
+    else if (raw_want && literal_want) prefer_raw <= !prefer_raw;
+  end
+
+  //--------------------------------------------------------------------------
+  // Output buffer
+
+  logic [1:0]       buffer_write_enable;
+  logic [1:0][8:0]  buffer_write_address;
+  logic [1:0][63:0] buffer_write_data;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (raw_write_enable && raw_output == 1'(slot)) begin
+        buffer_write_enable[slot]  = 1'b1;
+        buffer_write_address[slot] = raw_write_address;
+        buffer_write_data[slot]    = raw_write_data;
+      end else begin
+        buffer_write_enable[slot]  = packer_write_enable && active_output == 1'(slot);
+        buffer_write_address[slot] = packer_write_address;
+        buffer_write_data[slot]    = packer_write_data;
+      end
+    end
+  end
+
+  output_buffer buffer (
+    .core_clk          (core_clk),
+    .write_enable      (buffer_write_enable),
+    .write_address     (buffer_write_address),
+    .write_data        (buffer_write_data),
+    .tx_clk            (tx_clk),
+    .tx_reset          (tx_reset),
+    .read_enable       (output_read_enable),
+    .read_slot         (output_read_slot),
+    .read_address      (output_read_address),
+    .read_data         (output_read_data),
+    .read_parity_error (output_read_parity_error)
+  );
+
+  //--------------------------------------------------------------------------
+  // Output slot records, completions and input slot release
+
+  logic posting;
+  logic counting;
+  logic repost;
+
+  // The repost request is a reset of the transmit crossing, asserted without
+  // regard to this clock, so it is synchronized before use.
+  sync_bit sync_repost (
+    .clk   (core_clk),
+    .reset (core_reset),
+    .in    (completion_repost),
+    .out   (repost)
+  );
+
+  assign posting  = completion_valid && completion_ready;
+  assign counting = posting && !slot_counted[post_pointer];
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      slot_state         <= '0;
+      slot_id            <= '0;
+      slot_crc           <= '0;
+      slot_status        <= '0;
+      slot_length        <= '0;
+      slot_input         <= '0;
+      slot_counted       <= '0;
+      assign_pointer     <= 1'b0;
+      post_pointer       <= 1'b0;
+      slot_release       <= '0;
+      count_page_out     <= 1'b0;
+      count_raw_fallback <= 1'b0;
+      count_parity_error <= 1'b0;
+      count_bytes_out    <= '0;
+    end else begin
+      slot_release <= '0;
+
+      // claim a free slot for the next page
+      if (activate) begin
+        assign_pointer              <= !assign_pointer;
+        slot_id[assign_pointer]     <= queue_id[0];
+        slot_crc[assign_pointer]    <= queue_crc[0];
+        slot_input[assign_pointer]  <= queue_slot[0];
+        slot_length[assign_pointer] <= '0;
+        slot_counted[assign_pointer] <= 1'b0;
+        if (activate_error) begin
+          slot_state[assign_pointer]  <= SLOT_DONE;
+          slot_status[assign_pointer] <= activate_status;
+          slot_release[queue_slot[0]] <= 1'b1;
+        end else if (activate_raw) begin
+          slot_state[assign_pointer] <= SLOT_RAW_WAIT;
+        end else begin
+          slot_state[assign_pointer] <= SLOT_COMPRESS;
+        end
+      end
+
+      // finish a compressed page
+      if (compress_error) begin
+        slot_state[active_output]   <= SLOT_DONE;
+        slot_status[active_output]  <= lzo_pkg::STATUS_PARITY;
+        slot_length[active_output]  <= '0;
+        slot_release[active_input]  <= 1'b1;
+      end else if (compress_abort) begin
+        slot_state[active_output]   <= SLOT_RAW_WAIT;
+      end else if (compress_done) begin
+        slot_state[active_output]   <= SLOT_DONE;
+        slot_status[active_output]  <= lzo_pkg::STATUS_COMPRESSED;
+        slot_length[active_output]  <= final_length;
+        slot_release[active_input]  <= 1'b1;
+      end
+
+      // raw copy start and finish
+      if (raw_start) slot_state[raw_pick] <= SLOT_RAW;
+      if (raw_done) begin
+        slot_state[raw_output]  <= SLOT_DONE;
+        slot_status[raw_output] <= raw_error ? lzo_pkg::STATUS_PARITY : lzo_pkg::STATUS_RAW;
+        slot_length[raw_output] <= raw_error ? 13'd0 : 13'd4096;
+        slot_release[raw_input] <= 1'b1;
+      end
+
+      // post completions in page order, counting each page once
+      count_page_out     <= counting;
+      count_raw_fallback <= counting && completion_status == lzo_pkg::STATUS_RAW;
+      count_parity_error <= counting && completion_status == lzo_pkg::STATUS_PARITY;
+      count_bytes_out    <= counting ? completion_length : 13'd0;
+      if (posting) begin
+        slot_state[post_pointer]   <= SLOT_POSTED;
+        slot_counted[post_pointer] <= 1'b1;
+        post_pointer               <= !post_pointer;
+      end
+
+      // The transmit side lost its queue, so post the unsent pages again,
+      // oldest first.
+      if (repost) begin
+        for (int slot = 0; slot < 2; slot++)
+          if (slot_state[slot] == SLOT_POSTED) slot_state[slot] <= SLOT_DONE;
+        post_pointer <= slot_state[assign_pointer] != SLOT_FREE || slot_state[!assign_pointer] == SLOT_FREE
+                        ? assign_pointer : !assign_pointer;
+      end
+
+      // reuse a slot once the transmitter has sent it
+      for (int slot = 0; slot < 2; slot++)
+        if (output_slot_free[slot] && slot_state[slot] == SLOT_POSTED)
+          slot_state[slot] <= SLOT_FREE;
+    end
+  end
+
+  // no completion is offered while the transmit side is being reset
+  assign completion_valid   = slot_state[post_pointer] == SLOT_DONE && !repost && !completion_repost;
+  assign completion_page_id = slot_id[post_pointer];
+  assign completion_status  = slot_status[post_pointer];
+  assign completion_length  = slot_length[post_pointer];
+  assign completion_crc     = slot_crc[post_pointer];
+  assign completion_slot    = post_pointer;
+
+  // snapshot for the resync frame
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++)
+      output_slot_occupied[slot] = slot_state[slot] == SLOT_DONE || slot_state[slot] == SLOT_POSTED;
+  end
+  assign output_slot_page_id = slot_id;
+
+endmodule

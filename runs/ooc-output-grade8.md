@@ -1,0 +1,84 @@
+# Output unit out of context, grade 8
+
+The output unit was placed and routed alone on the LFE5U-85F, CABGA381, speed grade 8, with nextpnr-ecp5 0.11.1 and Yosys 0.69. The core clock is checked at 100 MHz against its 75 MHz requirement. The transmit read side is checked at 165 MHz against its 125 MHz requirement.
+
+You run both steps with `make output-ooc`. The first step is the shared script on the bare unit:
+
+    flow/ooc.sh output_unit 100 build/output/ooc rtl/pkg/lzo_pkg.sv rtl/common/sync_bit.sv \
+      rtl/engine/output_buffer.sv rtl/engine/output_packer.sv rtl/engine/output_unit.sv
+
+The script gives every clock the same target, and in the bare unit the read data leaves through ports that nextpnr does not time. The second step therefore wraps the unit in `tb/output/output_unit_ooc.sv`, which adds the transmitter's flops on the read port, and gives each clock its own target:
+
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --json build/output/ooc-clocks/output_unit_ooc.json \
+      --out-of-context --placer static --pre-pack tb/output/ooc_clocks.py --report build/output/ooc-clocks/report.json
+    python3 tb/output/check_clocks.py build/output/ooc-clocks/report.json core_clk=100 tx_clk=165
+
+Per-clock targets are set by `ctx.addClock()` in a pre-pack Python script. An LPF `FREQUENCY PORT` line was tried too, but with `--lpf` nextpnr requires every port of the unit to be constrained and stops otherwise, so it is not used. The check script fails when a named clock is missing from the report, so a clock without flop-to-flop paths never passes.
+
+## Final figures
+
+| Run | Seed | core_clk (target 100 MHz) | tx_clk (target 165 MHz) |
+|---|---|---|---|
+| bare unit, `flow/ooc.sh` | 1 | 128.7 MHz | 187.1 MHz (checked at 100 MHz only) |
+| unit with read flops | 1 | 124.1 MHz | 177.7 MHz |
+| unit with read flops | 2 | 125.9 MHz | 176.1 MHz |
+| unit with read flops | 3 | 128.6 MHz | 177.5 MHz |
+| unit with read flops | 4 | 128.3 MHz | 176.2 MHz |
+
+| Resource | One unit | Eight units | Plan for eight units |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4 and carry halves) | 2,073 | 16,584 | 7,200 |
+| TRELLIS_FF | 1,295 | 10,360 | not planned |
+| DP16KD | 4 | 32 | 32 |
+
+The block RAM count matches the plan. The logic is 2.3 times the plan's 7,200 LUTs. Yosys reports 1,717 LUT4 and 131 CCU2C for the unit, shared out roughly as follows: the packer 340, the output buffer's parity and read select 200, the length and match codes with the stream length sum 280, the code item generator and the item capture 200, the raw copy write select 110, and about 600 for the page queue, slot records, completion select, sequencer and command pipeline. No further reduction was tried.
+
+Worst core path, bare unit, seed 1 (the literal run's length code, through the split of a long count into zero bytes):
+
+    clk-to-q  0.40  0.40 Source p0_literal_TRELLIS_FF_Q_10.Q
+    logic     0.35  1.48 Source literal_code$func$rtl/engine/output_unit.sv:373$348.$result_LUT4_Z_17_B_LUT4_C_Z_CCU2C_S1_COUT_
+    ...
+    logic     0.18  7.66 Source literal_code$func$rtl/engine/output_unit.sv:373$348.$result_LUT4_Z_21.F
+    setup     0.00  7.77 Source p1_length_code_TRELLIS_FF_Q_7.DI
+    3.42 ns logic, 4.36 ns routing
+
+Worst transmit path, unit with read flops, seed 1 (block RAM output through the slot select):
+
+    clk-to-q  4.26  4.26 Source unit.buffer.gen_slot[1].even_memory.0.0.DOB12
+    logic     0.18  5.51 Source output_read_data_LUT4_Z_9.F
+    setup     0.00  5.63 Source read_data_TRELLIS_FF_Q_27.DI
+    4.44 ns logic, 1.19 ns routing
+
+## Runs that changed the design
+
+| Step | Run | Grade, seeds | core_clk | tx_clk | Change that followed |
+|---|---|---|---|---|---|
+| 1 | bare unit, first version | 8, 1 | 97.6 MHz, missed | no interior path | threshold test registered |
+| 2 | bare unit | 8, 1 | 108.8 MHz | no interior path | read flops added around the unit |
+| 3 | with read flops | 8, 1 | 116.6 MHz | 105.6 MHz, missed | parity flag moved a cycle after the data |
+| 4 | with read flops | 8, 1 | 120.1 MHz | 147.0 MHz, missed | parity checked from a copy in flops |
+| 5 | with read flops | 8, 1 | 115.8 MHz | 159.3 MHz, missed | both slots copied, no select before the flops |
+| 6 | with read flops | 8, 1 to 4 | 107.0 to 114.0 MHz | 163.8 to 180.1 MHz, seed 4 missed | packer and code items rebuilt to save logic |
+| 7 | with read flops | 8, 1 to 4 | 105.1 to 115.9 MHz | 162.0 to 175.3 MHz, seeds 3 and 4 missed | none for timing |
+| 8 | with read flops | 8, 1 to 4 | 114.8 to 121.3 MHz | 168.2 to 179.2 MHz | grade 7 tried |
+| 8 | with read flops | 7, 1 | 101.9 MHz | 133.7 MHz | flag select moved after the XOR |
+| 9 | with read flops | 7, 1 and 8, 1 | 97.8 and 113.4 MHz | 134.2 and 174.8 MHz | byte checks straight into flops |
+| 10 | with read flops | 8, 1 and 2 | 117.2 and 117.6 MHz | 139.4 and 145.8 MHz, missed | reverted, byte checks from the copy |
+| 11 | with read flops | 8, 1 to 4 | 111.2 to 117.1 MHz | 174.2 to 180.3 MHz | stream length sum given its own cycle |
+| 12 | with read flops | 8, 1 to 4 | 120.6 to 137.0 MHz | 167.2 to 179.0 MHz | repost request synchronized |
+| 13 | with read flops | 8, 1 to 4 | 125.0 to 135.0 MHz | 170.0 to 180.1 MHz | threshold clamped to 4,096 |
+| 14 | with read flops, final | 8, 1 to 4 | 124.1 to 128.6 MHz | 176.1 to 177.7 MHz | none |
+
+The first version used 1,988 LUT4 in Yosys and the final one 1,717. Between steps 7 and 8 only a redundant term in the page queue was removed, so the transmit margin at 165 MHz lies within the spread between placements.
+
+In step 1 the threshold comparison drove the kill of the whole compressor pipeline in the same cycle, so the adder, the compare and a fan-out of about 200 flops sat on one 10.2 ns path. The comparison now ends in a flop, and the abort starts from it one cycle later.
+
+In step 3 the parity check sat behind the block RAM's 4.1 ns clock-to-output, the slot select and a seven-level XOR and OR chain, 9.5 ns in all, which fails even at 125 MHz. The read data still arrives one cycle after the enable, but the parity flag was moved a cycle later. The check first used a selected copy of the word (steps 4 and 5). In step 5 the slot select between the block RAM and the copy flops cost 1.7 ns of routing, so both slots are now copied and the slot is selected after the check.
+
+While the packer was rebuilt after step 6, one version with a size cast inside a constant index synthesized wrongly. Yosys 0.69 ignores the cast in `item_data[8 * 3'(lane - 1) +: 8]` and drops the bytes as out of range, while Verilator wraps the index, so the Verilator testbench passed. The same testbench on the Yosys netlist (`make output-netlist-test`) failed at once. The lanes now wrap with a plain modulo. One intermediate run of the bare unit (110.0 MHz, 2,120 TRELLIS_COMB) used the wrong netlist and is not counted.
+
+In step 8 on grade 7 the parity flag path ran from the copy flops through the eight-level XOR and OR chain that Yosys builds for the check, 7.5 ns, and left no time for the transmitter. Selecting the slot after a per-slot OR (step 9) did not shorten it. Checking each byte straight from the block RAM into flops (step 10) put the XOR behind the block RAM's clock-to-output and lost 30 MHz, so it was reverted. Since step 11 each byte is checked from the copy into a flop, and the flag comes two cycles after its data. The grade 7 core clock then missed 100 MHz on the path from the command through the match code and the stream length sum. From step 12 on, the sum takes its own cycle in the command pipeline, and the pipeline refills in the cycle it hands a command on, so the rate per command is unchanged. Step 13 only adds the two-flop synchronizer on the repost request, which the top level drives from a reset that is asserted without regard to the core clock, and step 14 clamps a threshold above 4,096 to 4,096, so a compressed stream can never outgrow its slot.
+
+## Not checked
+
+The grade 7 figures are in the grade 7 record. The transmit path after the unit's read port, through the transmitter's eight-engine select, is not part of this run. With the block RAM's clock-to-output at 4.3 ns and one slot select, 2.4 ns of the 8 ns period remain for that select and its routing.
