@@ -235,7 +235,7 @@ module link_tx (
   logic        return_valid;
   logic        return_last;
   logic [63:0] return_data;
-  logic        return_parity_error;
+  logic        parity_check_valid;
   logic [63:0] read_data;
   logic [63:0] last_mask;
 
@@ -519,7 +519,7 @@ module link_tx (
       return_valid        <= 1'b0;
       return_last         <= 1'b0;
       return_data         <= '0;
-      return_parity_error <= 1'b0;
+      parity_check_valid <= 1'b0;
       output_read_enable  <= '0;
       output_read_slot    <= 1'b0;
       output_read_address <= '0;
@@ -557,7 +557,7 @@ module link_tx (
       return_valid        <= read_return;
       return_last         <= read_return_last;
       return_data         <= read_return_last ? read_data & last_mask : read_data;
-      return_parity_error <= output_read_parity_error[frame_engine];
+      parity_check_valid <= return_valid;
       output_read_enable  <= issue ? lzo_pkg::STREAMS'(1) << frame_engine : '0;
       output_read_slot    <= frame_slot;
       if (issue) begin
@@ -569,7 +569,6 @@ module link_tx (
       if (return_valid) begin
         returns_done   <= return_last;
         fifo_write     <= fifo_write + 4'd1;
-        if (return_parity_error) payload_error <= 1'b1;
       end
       if (fifo_pop) begin
         fifo_read <= fifo_read + 4'd1;
@@ -577,6 +576,9 @@ module link_tx (
         feed_done <= words_fed == words_total - 10'd1;
       end
       fifo_count <= fifo_count + {4'd0, return_valid} - {4'd0, fifo_pop};
+
+      // The parity flag of a word arrives a cycle after the word itself.
+      if (parity_check_valid && output_read_parity_error[frame_engine]) payload_error <= 1'b1;
     end
   end
 

@@ -226,9 +226,14 @@ int read_engine = 0;
 int read_slot = 0;
 int read_address = 0;
 
+// the output buffer's parity flag follows its data by two cycles
+uint8_t parity_flags[2] = {0, 0};
+
 void tx_read_port() {
   for (int word = 0; word < 16; word++) top->output_read_data[word] = 0;
-  top->output_read_parity_error = 0;
+  top->output_read_parity_error = parity_flags[1];
+  parity_flags[1] = parity_flags[0];
+  parity_flags[0] = 0;
   if (!read_pending) return;
   const Page& page = engines[read_engine].slot[read_slot].page;
   uint64_t data = 0;
@@ -239,7 +244,7 @@ void tx_read_port() {
   }
   top->output_read_data[2 * read_engine] = uint32_t(data);
   top->output_read_data[2 * read_engine + 1] = uint32_t(data >> 32);
-  if (page.parity_word == read_address) top->output_read_parity_error = 1 << read_engine;
+  if (page.parity_word == read_address) parity_flags[0] = uint8_t(1 << read_engine);
 }
 
 // link word decoder
