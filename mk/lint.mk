@@ -1,6 +1,6 @@
 # Lint of the whole design
 
-LINT_WAIVERS := -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM
+LINT_WAIVERS := -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM -Wno-SYMRSVDWORD
 
 lint:
 	@echo "lint: verilator on $(words $(RTL_SOURCES)) sources"

@@ -11,7 +11,16 @@ module gray_count_sync #(
   output logic [WIDTH-1:0] target_count
 );
 
+  // Start at the reset value in the cycle simulator, as the device's global
+  // reset does, because another domain samples this flop before its own
+  // clock first runs.
+`ifdef VERILATOR
+  // verilator lint_off PROCASSINIT
+  logic [WIDTH-1:0] gray = '0;
+  // verilator lint_on PROCASSINIT
+`else
   logic [WIDTH-1:0] gray;
+`endif
   logic [WIDTH-1:0] gray_synced;
 
   // count in binary, register the Gray copy

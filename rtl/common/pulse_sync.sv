@@ -8,7 +8,16 @@ module pulse_sync (
   output logic target_pulse
 );
 
+  // Start at the reset value in the cycle simulator, as the device's global
+  // reset does, because another domain samples this flop before its own
+  // clock first runs.
+`ifdef VERILATOR
+  // verilator lint_off PROCASSINIT
+  logic toggle = 1'b0;
+  // verilator lint_on PROCASSINIT
+`else
   logic toggle;
+`endif
   logic toggle_synced;
   logic toggle_seen;
 

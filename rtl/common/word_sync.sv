@@ -13,8 +13,18 @@ module word_sync #(
 
   // The held word is stable from the request edge until the acknowledge
   // returns, so the target may sample it without its own synchronizer.
+  // Start at the reset value in the cycle simulator, as the device's global
+  // reset does, because another domain samples this flop before its own
+  // clock first runs.
+`ifdef VERILATOR
+  // verilator lint_off PROCASSINIT
+  logic [WIDTH-1:0] held = RESET_VALUE;
+  logic             request = 1'b0;
+  // verilator lint_on PROCASSINIT
+`else
   logic [WIDTH-1:0] held;
   logic             request;
+`endif
   logic             acknowledge_synced;
   logic             request_synced;
   logic             acknowledge;
