@@ -34,15 +34,27 @@ Units
      - ``slot_sync``
      - 8
      - ``rx_clk`` and ``core_clk``
-   * - Link receiver: I/O cells, training, deskew, framing, CRC, dispatcher
+   * - Receive I/O cells: ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F
+     - ``rx_phy``
+     - 1
+     - ``rx_eclk`` and ``rx_clk``
+   * - Link receiver: training, deskew, framing, CRC, dispatcher
      - ``link_rx``
      - 1
      - ``rx_clk``
-   * - Completion queue and link transmitter
-     - ``completion_queue``, ``link_tx``
+   * - Receive clock monitor and start-up
+     - ``link_supervisor``
+     - 1
+     - ``osc_clk``
+   * - Completion queue, resync snapshot and link transmitter
+     - ``completion_queue``, ``resync_snapshot``, ``link_tx``
      - 1
      - ``core_clk`` and ``tx_clk``
-   * - Registers, SPI, counters, clock, reset and link supervisor
+   * - Transmit I/O cells: ECLKSYNCB, CLKDIVF, ODDRX2F
+     - ``tx_phy``
+     - 1
+     - ``tx_eclk`` and ``tx_clk``
+   * - Registers, SPI, counters, clock and reset supervisor
      - ``control``
      - 1
      - ``osc_clk``
@@ -103,14 +115,26 @@ Lane ``i`` carries word bits ``4i`` to ``4i+3``, bit ``4i`` first in time. A
 word carries five bytes, byte ``k`` in bits ``8k`` to ``8k+7``, byte 0 first in
 the byte stream.
 
+The receiver delays each data lane in a DELAYF of 128 taps of 25 ps and gears
+it in an IDDRX2F. DIRECTION 0 adds delay and LOADN reloads DEL_VALUE, which is
+0. The IDDRX2F output Q0 is the earliest bit, so it carries word bit ``4i``.
+Training then aligns each lane by a bit slip of 0 to 3 bits and a delay of 0
+to 7 words. The word delay compares 3-bit training sequences, so each lane must
+arrive between 3 words ahead of lane 0 and 4 words behind it, counted after the
+bit slip. A lane outside that range aliases by 8 words.
+
 Control words
 ^^^^^^^^^^^^^
 
 Outside frames only training and control words are legal. A control word has
 an 8-bit code in bits 39:32, a 24-bit payload in bits 31:8 and a CRC-8 in bits
 7:0. The CRC-8 uses the polynomial 0x07 with initial value 0, over the bytes
-in bits 39:32, 31:24, 23:16 and 15:8 in that order. A control word with a bad
-CRC-8 is dropped and counted. Any other word outside a frame is a framing loss.
+in bits 39:32, 31:24, 23:16 and 15:8 in that order. Outside frames, a word
+with the code of ``IDLE`` or ``START`` and a bad CRC-8 is dropped and counted.
+Any other word that is not a training word, and a word with a good CRC-8 and an
+unknown code or frame type, is a framing loss. A start word with a flipped bit
+is therefore either a framing loss itself or dropped, and then its first header
+word is one.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +167,9 @@ A training word has every one of its ten nibbles equal to
 ``locked`` says that the sender's own receiver is trained. Training words are
 recognized only outside frames. Nibble alignment is found where successive
 nibbles of a lane advance by exactly one, and lane alignment where all ten
-lanes show the same sequence value.
+lanes show the same sequence value. While the transmit domain is in reset the
+transmitter sends the all-zero word, which is the training word with sequence
+0 and ``locked`` at 0.
 
 Frames
 ^^^^^^
@@ -173,13 +199,29 @@ bytes and the end word, 825 words in all (1 + 823 + 1).
    * - 8 to 13
      - reserved, 0
    * - 14 to 15
-     - CRC-16 of bytes 0 to 13
+     - CRC-16 of bytes 0 to 13, low byte first
 
 The header check is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value
 0xFFFF, no reflection, no final XOR). A request header with a bad CRC-16, or
 with a payload length other than 4,096, is a framing loss and the page is not
 accepted. A header with a good check is accepted, and from then on the page
-gets exactly one completion.
+gets exactly one completion. The receiver decodes the request's end word as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End word
+     - Outcome
+   * - 0xE0 and a CRC-32 that matches the payload
+     - the page is compressed (receive status 0x00)
+   * - 0xE0 and a CRC-32 that does not match, or 0xE1
+     - status 0x11
+   * - any other code
+     - framing loss, and the page completes with status 0x12
+
+Status 0x13 is set on the core side from the opcode that travels with the
+claim. A receive status of 0x11 or 0x12 takes priority over it.
 
 A completion frame is a ``START`` word, a 16-byte completion header, the
 payload given by its length and the end word.
@@ -198,11 +240,11 @@ payload given by its length and the end word.
    * - 6 to 7
      - payload length, 0 to 4,096
    * - 8 to 11
-     - CRC-32 of the uncompressed page as received
+     - CRC-32 of the page as received, 0 for status 0x12
    * - 12 to 13
      - reserved, 0
    * - 14 to 15
-     - CRC-16 of bytes 0 to 13
+     - CRC-16 of bytes 0 to 13, low byte first
 
 .. list-table:: Completion status
    :header-rows: 1
@@ -245,7 +287,9 @@ The host may send a page while the pages it has sent since that reset are
 fewer than the count. ``LINKUP`` also carries the number of request headers
 accepted since the core reset, modulo 4,096, and the host takes it as its count
 of pages sent. The transmitter starts a completion frame only while the host's
-last ``IDLE`` word had XON set.
+last ``IDLE`` word had XON set. XON is sampled only before the ``START`` word of
+a completion frame, so a frame once started runs to its end word, and the
+resync frame does not wait for XON.
 
 Link states and resynchronization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -253,17 +297,78 @@ Link states and resynchronization
 Each side sends training words while its own receiver is untrained, or while
 the peer's training words say the peer is untrained. A receiver is trained when
 its lanes are nibble- and lane-aligned and it has seen 16 consecutive good
-training words. When both sides are trained the device sends ``LINKUP`` and a
-resync frame and then idles. The resync frame holds one ``ENTRY`` word per page
-that the device will still complete, with code 0x7C in bits 39:32 and the
-page identifier in bits 31:0.
-The host fails every outstanding page not listed. A count of accepted headers,
-as first planned, cannot describe pages that complete out of order, so the
-device lists identifiers instead.
+training words. The device's receiver counts the link as up from the first
+good ``IDLE`` or ``START`` word after it is trained. Until then the host's
+training words set the host's trained state from their ``locked`` bit, and
+after it a training word is a framing loss.
+
+.. list-table:: Receiver training
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - wait for host training words
+     - 2,048 ``rx_clk`` cycles (16.4 us)
+   * - each tap
+     - 8 settling words and 64 test words
+   * - tap scan
+     - 128 taps x 75 cycles = 9,600 cycles (76.8 us)
+   * - smallest eye accepted
+     - 16 taps
+   * - good training words needed
+     - 16 in a row within 256 words
+   * - one full attempt
+     - 12,412 cycles (99.3 us)
+
+A failure at any step restarts the whole attempt. The link supervisor detects
+a stopped forwarded clock within 0.73 us (0.52 to 0.64 us in simulation).
+``rx_clk`` stops while the divider is held in reset, so the supervisor finds a
+returning clock by releasing the divider and probing for ``rx_clk`` activity.
+It then runs the start-up sequence once more on the running clock (ECLKSYNCB
+STOP high, CLKDIVF and IDDRX2F reset, reset released, STOP released) before it
+releases the receive reset. After the clock returns, the supervisor takes up to
+285 ``osc_clk`` cycles (11.4 us) and training up to 99.3 us, 110.7 us in all
+(106.7 us in simulation), so about nine attempts fit in the 1 ms limit.
+
+When both sides are trained the device sends ``LINKUP`` and a resync frame and
+then idles. The resync frame holds one ``ENTRY`` word per page that the device
+will still complete, with code 0x7C in bits 39:32 and the page identifier in
+bits 31:0. The host fails every outstanding page not listed. A count of
+accepted headers, as first planned, cannot describe pages that complete out of
+order, so the device lists identifiers instead.
+
+The transmitter keeps sending training words with ``locked`` at 1 while it takes
+the snapshot. It then sends ``LINKUP``, a ``START`` word with frame type 0x03,
+the ``ENTRY`` words, the end word and ``IDLE`` words. The header count in
+``LINKUP`` is captured in the same ``core_clk`` cycle as the snapshot, so
+``LINKUP`` and the list describe the same moment. The snapshot has 32 entries
+in a fixed order.
+
+.. list-table:: Resync snapshot entries
+   :header-rows: 1
+
+   * - Entry
+     - Holds
+   * - ``2 x engine + slot``
+     - input slot ``slot`` of engine ``engine``
+   * - ``16 + 2 x engine + slot``
+     - output slot ``slot`` of engine ``engine``
+
+Occupied entries are listed in entry order. A page that is in both an input
+and an output slot is listed twice, and the host ignores the duplicate. The
+end word has code 0xE0 and the CRC-32 of all five bytes of every ``ENTRY``
+word, bits 7:0 first and the code byte last. An empty list gives a CRC-32 of
+0x00000000.
 
 A clock loss, a framing loss, a bad request header or training words from the
 host inside normal operation take the receiver back to training. A
 completion frame cut by a link event is sent again in full after the resync.
+The completion queue keeps one record per engine and output slot until the
+transmitter frees the slot after its end word. After a transmit reset every
+record not yet freed is queued once more, in index order (``2 x engine +
+slot``), ahead of new completions. The slot-free toggles from ``tx_clk`` to
+``core_clk`` are reset only by a core reset, so a free already sent when a
+transmit reset arrives still reaches its output unit.
 
 Engine rules
 ------------
@@ -303,7 +408,8 @@ page. Position ``p`` runs from 0 to 4,092 (the last position with four bytes)::
     emit literals(literal_start, 4096), then the end marker
 
 Only positions that are looked up are inserted. Positions inside a match and
-positions skipped after a miss are neither looked up nor inserted.
+positions skipped after a miss are neither looked up nor inserted. The last
+position looked up is 4,092, so no match has a distance above 4,092.
 
 Encoding
 ^^^^^^^^
@@ -347,6 +453,11 @@ one, so it is never 17, which the Linux decompressor would read as an LZO-RLE
 version marker. Position 0 can never start a match, so every stream starts with
 a literal run.
 
+Because of the skip step, the parse never gives a first literal run of exactly
+238 or 239 bytes or a run of 273 or 274 bytes before a match. These lengths sit
+on the boundaries of the literal encodings, so the model's unit tests cover them
+with hand-made command lists.
+
 Lookup pipeline
 ^^^^^^^^^^^^^^^
 
@@ -367,14 +478,14 @@ Threshold and raw fallback
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The threshold register holds 0 to 4,096, and a write above 4,096 stores 4,096.
-The value is latched into the slot when the page's header is accepted. A page
-is sent compressed when its complete stream, end marker included, is at most
-the latched threshold, and raw otherwise. A threshold of 0 sends every page
-raw. The RTL aborts a page as soon as a lower bound on the final stream length
-passes the threshold. The bound is the bytes already written, plus a held
-match token, plus the pending literal run with its length code, plus the
-3-byte end marker. It never decreases, so an early abort gives the same
-decision as the finished stream.
+The value is latched into the slot when the page's header is accepted, and the
+model treats a threshold above 4,096 as 4,096. A page is sent compressed when
+its complete stream, end marker included, is at most the latched threshold, and
+raw otherwise. A threshold of 0 sends every page raw. The RTL aborts a page as
+soon as a lower bound on the final stream length passes the threshold. The
+bound is the bytes already written, plus a held match token, plus the pending
+literal run with its length code, plus the 3-byte end marker. It never
+decreases, so an early abort gives the same decision as the finished stream.
 
 Page slots
 ----------
@@ -390,12 +501,16 @@ candidate reads and the candidate side of match extension.
 The slot state (free, claimed, complete, compressing) is a level owned in
 ``core_clk`` and synchronized into ``rx_clk``. Two events cross from the
 receiver per page, each a four-phase request and acknowledge whose reset
-state is idle. The claim event is sent when the header is accepted and
-carries the page identifier and the opcode. The complete event is sent after
-the end word and carries the CRC-32 and the receive status. The engine reads a
-slot only when it is complete. When the receive domain is reset or loses its
-clock, every claimed slot that has not completed is completed on the core side
-with status 0x12.
+state is idle. The claim event is sent when the header is accepted, 8
+``rx_clk`` cycles after the start word, and carries the slot index, the page
+identifier and the opcode. The core ignores a claim for a slot that is not free
+or not next in turn. The complete event carries the CRC-32 and the receive
+status. The last payload pair reaches the write port 4 cycles after the end
+word, and the complete event follows 4 cycles after that write, so the engine,
+which reads a slot only when it is complete, never reads an unwritten pair. The
+receiver computes the CRC-32 on the packed 8-byte pairs, one pair a cycle. When
+the receive domain is reset or loses its clock, every claimed slot that has not
+completed is completed on the core side with status 0x12.
 
 Shared hash banks
 -----------------
@@ -488,6 +603,110 @@ stream are packed arrays ``[7:0]``.
      - out
      - 1 per stream
      - a request was not granted this cycle
+
+.. list-table:: ``rx_phy``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``rx_lane_clk``, ``rx_lane``
+     - in
+     - 1, 10
+     - the receive pins
+   * - ``eclk_stop``, ``divider_reset``
+     - in
+     - 1, 1
+     - ECLKSYNCB STOP, and the CLKDIVF and IDDRX2F reset, from ``link_supervisor`` in ``osc_clk``
+   * - ``delay_load_n``, ``delay_move``, ``delay_direction``
+     - in
+     - 10 each
+     - DELAYF controls from ``link_rx`` in ``rx_clk``
+   * - ``delay_limit``
+     - out
+     - 10
+     - DELAYF CFLAG, not used
+   * - ``rx_clk``
+     - out
+     - 1
+     - the 125 MHz word clock
+   * - ``rx_nibbles``
+     - out
+     - 40
+     - lane ``i`` in bits ``4i`` to ``4i+3``, bit ``4i`` earliest, not yet aligned
+
+.. list-table:: ``link_rx`` to ``slot_sync`` (``rx_clk``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``claim_ready``
+     - in
+     - 1 per engine
+     - the core is up, no claim is in flight and the engine's next slot is free
+   * - ``next_slot``, ``engine_idle``
+     - in
+     - 1, 1 per engine
+     - index of the engine's next slot, and both slots free
+   * - ``claim``
+     - out
+     - 1 per engine
+     - pulse: a header was accepted for this engine
+   * - ``claim_page_id``, ``claim_opcode``
+     - out
+     - 32, 8
+     - shared by the engines, valid with ``claim``
+   * - ``complete_ready``
+     - in
+     - 1 per engine
+     - the core is up and no complete event is in flight
+   * - ``complete``
+     - out
+     - 1 per engine
+     - pulse: the page's end word was checked or its frame was cut
+   * - ``complete_slot``, ``complete_crc``, ``complete_status``
+     - out
+     - 1, 32, 8
+     - shared by the engines, valid with ``complete``
+
+.. list-table:: ``slot_sync`` core side
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``receive_down``
+     - in
+     - 1
+     - level from ``link_supervisor`` in ``osc_clk``, synchronized inside: every claimed slot completes with status 0x12
+   * - ``threshold``
+     - in
+     - 13
+     - the threshold register in ``core_clk``, latched at the claim
+   * - ``slot_start``
+     - in
+     - 2
+     - complete to compressing, may be tied to 0
+   * - ``slot_occupied``
+     - out
+     - 2
+     - level to the resync snapshot: the slot is claimed and not yet released
+   * - ``claim_pulse``
+     - out
+     - 1
+     - pulse: a claim was taken, counted as an accepted header
+   * - ``release_pulse``
+     - out
+     - 2
+     - pulse, one bit per slot: the slot is free again, counted as a credit
+   * - ``slot_complete``, ``slot_page_id``, ``slot_crc``, ``slot_threshold``, ``slot_status``, ``slot_release``
+     - out, in
+     -
+     - to ``page_engine`` and from ``output_unit``, as in the next table
 
 .. list-table:: ``page_engine`` slot side (from ``slot_sync``)
    :header-rows: 1
@@ -584,10 +803,54 @@ stream are packed arrays ``[7:0]``.
      - in
      - 2
      - pulse: the transmitter has sent the slot's end word
+   * - ``completion_repost``
+     - in
+     - 1
+     - the reset of the crossing between ``core_clk`` and ``tx_clk``, synchronized inside. No completion is offered while it is high, and slots posted and not freed are offered again when it ends
+   * - ``output_slot_occupied``, ``output_slot_page_id``
+     - out
+     - 2, 2 x 32
+     - to the resync snapshot: the slot holds a finished page from the end of compression until it is freed
+   * - ``count_page_out``, ``count_raw_fallback``, ``count_parity_error``, ``count_bytes_out``
+     - out
+     - 1, 1, 1, 13
+     - per posted page, not used by the top level, whose counters count frames at the transmitter
    * - ``output_read_*``
      - in/out
      - enable, slot, address (9), data (64), parity error
-     - ``tx_clk`` read port, data one cycle after the enable
+     - ``tx_clk`` read port, data one cycle after the enable, reset by ``tx_reset``
+
+.. list-table:: ``resync_snapshot``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``input_occupied``, ``input_page_id``
+     - in
+     - 16, 16 x 32
+     - ``slot_occupied`` and ``slot_page_id`` of every engine, index ``2 x engine + slot``
+   * - ``output_occupied``, ``output_page_id``
+     - in
+     - 16, 16 x 32
+     - ``output_slot_occupied`` and ``output_slot_page_id`` of every engine
+   * - ``header_count``
+     - in
+     - 12
+     - accepted headers since the core reset, counted from ``claim_pulse``
+   * - ``tx_request``, ``tx_acknowledge``
+     - in, out
+     - 1, 1
+     - ``tx_clk`` four-phase handshake. The snapshot and the header count are captured in one ``core_clk`` cycle when the request is seen, and held until it drops
+   * - ``tx_occupied``, ``tx_header_count``
+     - out
+     - 32, 12
+     - the captured entries and count, stable while the request is high
+   * - ``tx_index``, ``tx_page_id``
+     - in, out
+     - 5, 32
+     - page identifier of one captured entry
 
 .. list-table:: Top-level ports of ``reach_lzo_top``
    :header-rows: 1
@@ -633,21 +896,38 @@ stream are packed arrays ``[7:0]``.
      - LVDS
      - transmit lanes, banks 2 and 3
 
-Each LVDS port names the true pin of its pair. The resync snapshot joins the
-core side to the transmitter. Each engine reports its two input slots
-(occupied from the claim until the release) and its two output slots
-(occupied from the end of compression until the transmitter frees them), each
-with its page identifier. An output slot is marked occupied no later than the
-input slot of the same page is released, so a page is never missing from a
-snapshot. The accepted header count and the credit count are kept in
-``core_clk`` and cross to ``tx_clk`` as Gray counts.
+Each LVDS port names the true pin of its pair. Sites, banks and timing are
+given in the interface description, section Ports and pins. An output slot is
+marked occupied no later than the input slot of the same page is released, so
+a page is never missing from a snapshot. The credit count is kept in
+``core_clk`` and crosses to ``tx_clk`` as a Gray count that steps once a cycle,
+and the accepted header count crosses with the snapshot.
+
+Registers
+---------
+
+The registers, the SPI port and the counters live in ``osc_clk``. The transfer
+format, the register map and the meaning of each counter are given in the
+interface description, section SPI register port. Counters and the crossings
+that feed them are reset only by ``rst_n``, so a domain reset neither clears
+nor disturbs them.
 
 Resets
 ------
 
 ``rst_n`` resets every domain. Each domain also has a soft reset in the
-control register. Every reset is asserted asynchronously and released
-synchronously in its own domain.
+control register, which is a level, so the domain stays in reset until its bit
+is written back to 0. Every reset is asserted asynchronously and released
+synchronously in its own domain. The soft receive reset acts through the link
+supervisor, which holds the receive domain in reset while the bit is 1 and then
+runs the clock start-up sequence of the section Link states and
+resynchronization.
+
+After ``rst_n`` the reset supervisor starts the transmit clock. It holds the
+divider, and with it every ODDRX2F, in reset until the transmit PLL locks. It
+then stops the edge clock while it releases the divider, so that the divider
+and the ODDRX2F cells start on the same edge, and it holds the transmit domain
+in reset until the sequence has finished.
 
 .. list-table::
    :header-rows: 1
@@ -673,8 +953,22 @@ pages a second the request link is 825 x 120,000 / 125,000,000 = 79.2% busy.
 Each engine then has 8 / 120,000 = 66.7 us, 5,000 ``core_clk`` cycles, per
 page, which is 4,096 / 5,000 = 0.82 bytes a cycle.
 
+The transmitter starts a completion frame once the frame's header CRC-16 is
+done and either six payload words are buffered or the whole payload has been
+read. Full-size completion frames, 825 words like the request frames, then
+start 838 ``tx_clk`` cycles apart, a gap of 13 cycles, so each takes 6.70 us
+of the transmit link. If every page went out raw, 120,000 pages a second would
+keep the transmit link 838 x 120,000 / 125,000,000 = 80.4% busy.
+
 A page's latency is bounded by the wait behind one page in its engine, its own
 compression, the wait for up to eight completion frames ahead of it and its own
 frame. With every page within 4,700 cycles (62.7 us) and full-size frames of
-6.6 us that is 62.7 + 62.7 + 8 x 6.6 + 6.6 = 184.8 us, inside the 200 us
+6.70 us that is 62.7 + 62.7 + 8 x 6.70 + 6.70 = 185.7 us, inside the 200 us
 limit.
+
+The model's cycle estimate follows the pipeline rules above. Positions issue
+speculatively, a match squashes the positions inside it and every position from
+the first one off the restart path on, and a forwarded value squashes a
+position only when it was formed before the squash. The raw copy of one page
+overlaps the next page, and the single read port of copy A is shared by the
+scan and the literal and raw copies.

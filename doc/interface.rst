@@ -1,0 +1,810 @@
+reach-lzo interface
+===================
+
+The device has three external interfaces. Pages arrive from the host on a
+ten-lane LVDS receive link in bank 7, completions go back on a ten-lane LVDS
+transmit link in banks 2 and 3, and the host reads and writes registers over an
+SPI port in bank 1. A 25 MHz oscillator, a board reset and an interrupt line
+complete the pin list. Frame formats, completion statuses and the engine rules
+are defined in the specification and are only referred to here.
+
+Ports and pins
+--------------
+
+Every port of ``reach_lzo_top`` is listed below with its site in the CABGA381
+package. Banks 2, 3 and 7 run at a VCCIO of 2.5 V and banks 0 and 1 at 3.3 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 7 9 6 10 7 41
+
+   * - Port
+     - Dir
+     - Site
+     - Complement
+     - Bank
+     - Standard
+     - VCCIO
+     - Meaning
+   * - ``osc_clk``
+     - in
+     - B11
+     -
+     - 0
+     - LVCMOS33
+     - 3.3 V
+     - 25 MHz oscillator, on the PCLKT0_0 clock input
+   * - ``irq_n``
+     - out
+     - E6
+     -
+     - 0
+     - LVCMOS33, 8 mA
+     - 3.3 V
+     - interrupt, active low, push-pull
+   * - ``spi_sck``
+     - in
+     - A12
+     -
+     - 1
+     - LVCMOS33
+     - 3.3 V
+     - register port clock, SPI mode 0
+   * - ``spi_cs_n``
+     - in
+     - A13
+     -
+     - 1
+     - LVCMOS33, pull-up
+     - 3.3 V
+     - register port select, active low
+   * - ``spi_mosi``
+     - in
+     - B13
+     -
+     - 1
+     - LVCMOS33
+     - 3.3 V
+     - register port data from the host
+   * - ``spi_miso``
+     - out
+     - C13
+     -
+     - 1
+     - LVCMOS33, 8 mA
+     - 3.3 V
+     - register port data to the host, high impedance while ``spi_cs_n`` is high
+   * - ``rst_n``
+     - in
+     - D13
+     -
+     - 1
+     - LVCMOS33, pull-up
+     - 3.3 V
+     - board reset, active low
+   * - ``rx_lane_clk``
+     - in
+     - G3
+     - F3
+     - 7
+     - LVDS, 100 ohm
+     - 2.5 V
+     - forwarded receive clock, 250 MHz, on the PCLKT7_1 clock pair
+   * - ``rx_lane[0]``
+     - in
+     - A4
+     - A5
+     - 7
+     - LVDS, 100 ohm
+     - 2.5 V
+     - receive lane 0
+   * - ``rx_lane[1]``
+     - in
+     - B5
+     - C5
+     - 7
+     - LVDS, 100 ohm
+     - 2.5 V
+     - receive lane 1 (C/D pair)
+   * - ``rx_lane[2]``
+     - in
+     - C4
+     - B4
+     - 7
+     - LVDS, 100 ohm
+     - 2.5 V
+     - receive lane 2
+   * - ``rx_lane[3]``
+     - in
+     - A3
+     - B3
+     - 7
+     - LVDS, 100 ohm
+     - 2.5 V
+     - receive lane 3 (C/D pair)
+   * - ``rx_lane[4]``
+     - in
+     - E4
+     - D5
+     - 7
+     - LVDS, 100 ohm
+     - 2.5 V
+     - receive lane 4
+   * - ``rx_lane[5]``
+     - in
+     - C3
+     - D3
+     - 7
+     - LVDS, 100 ohm
+     - 2.5 V
+     - receive lane 5 (C/D pair)
+   * - ``rx_lane[6]``
+     - in
+     - F4
+     - E3
+     - 7
+     - LVDS, 100 ohm
+     - 2.5 V
+     - receive lane 6
+   * - ``rx_lane[7]``
+     - in
+     - E5
+     - F5
+     - 7
+     - LVDS, 100 ohm
+     - 2.5 V
+     - receive lane 7 (C/D pair)
+   * - ``rx_lane[8]``
+     - in
+     - A2
+     - B1
+     - 7
+     - LVDS, 100 ohm
+     - 2.5 V
+     - receive lane 8
+   * - ``rx_lane[9]``
+     - in
+     - C1
+     - D1
+     - 7
+     - LVDS, 100 ohm
+     - 2.5 V
+     - receive lane 9
+   * - ``tx_lane_clk``
+     - out
+     - K16
+     - K17
+     - 2
+     - LVDS
+     - 2.5 V
+     - forwarded transmit clock, 250 MHz
+   * - ``tx_lane[0]``
+     - out
+     - C18
+     - D17
+     - 2
+     - LVDS
+     - 2.5 V
+     - transmit lane 0
+   * - ``tx_lane[1]``
+     - out
+     - D18
+     - E17
+     - 2
+     - LVDS
+     - 2.5 V
+     - transmit lane 1
+   * - ``tx_lane[2]``
+     - out
+     - F17
+     - G18
+     - 2
+     - LVDS
+     - 2.5 V
+     - transmit lane 2
+   * - ``tx_lane[3]``
+     - out
+     - H18
+     - H17
+     - 2
+     - LVDS
+     - 2.5 V
+     - transmit lane 3
+   * - ``tx_lane[4]``
+     - out
+     - C20
+     - D19
+     - 2
+     - LVDS
+     - 2.5 V
+     - transmit lane 4
+   * - ``tx_lane[5]``
+     - out
+     - E20
+     - F19
+     - 2
+     - LVDS
+     - 2.5 V
+     - transmit lane 5
+   * - ``tx_lane[6]``
+     - out
+     - G19
+     - H20
+     - 2
+     - LVDS
+     - 2.5 V
+     - transmit lane 6
+   * - ``tx_lane[7]``
+     - out
+     - J19
+     - K19
+     - 2
+     - LVDS
+     - 2.5 V
+     - transmit lane 7
+   * - ``tx_lane[8]``
+     - out
+     - L20
+     - M20
+     - 3
+     - LVDS
+     - 2.5 V
+     - transmit lane 8
+   * - ``tx_lane[9]``
+     - out
+     - L16
+     - L17
+     - 3
+     - LVDS
+     - 2.5 V
+     - transmit lane 9
+
+Each LVDS port is named by the true pin of its pair, and the constraint file
+places only that pin. The complement is the B pin of an A/B pair, or the D pin
+of a C/D pair, at the same row and column of the Trellis database for this
+package. The receive pairs have the 100 ohm on-chip termination enabled, so the
+board needs no termination at the device. The transmit pairs are A/B pairs,
+which have the true LVDS output drivers, and the host's receiver terminates
+them. Pull-ups on ``spi_cs_n`` and ``rst_n`` keep the port deselected and the
+device out of reset when the host does not drive them.
+
+No user pin is driven before configuration has finished, so the board holds
+``irq_n`` high with a pull-up. The device configures from an SPI flash on the
+dedicated bank 8 configuration pins, which carry no design port. The flash
+holds a golden image and the primary image in the ECP5 dual-boot arrangement,
+so a primary image that fails to load is replaced by the golden image. Both
+images use this pinout, which is frozen at release 1.0.
+
+Link timing
+-----------
+
+Lanes and forwarded clock
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each direction has ten data lanes and a forwarded clock. A lane carries
+500 Mb/s, two bits in each cycle of the 250 MHz forwarded clock. The sender
+drives each lane and its clock through the same DDR output cell, with the clock
+as the bit pattern 1010, so clock edges coincide with data transitions
+(edge-aligned at the sender) and the clock is high during the first bit of each
+nibble. One 40-bit link word crosses every 8 ns. The mapping of word bits to
+lanes and of bytes to words is given in the specification, section Lanes and
+words.
+
+Training
+^^^^^^^^
+
+The device's receiver places the sampling point of each lane itself. Each data
+lane passes through a DELAYF of 128 taps of 25 ps (3,175 ps in all, 1.59 unit
+intervals) before its IDDRX2F, and the forwarded clock is not delayed. Training
+scans every tap, takes the widest run of taps on which the lane's training
+nibbles advance correctly, and sets the lane to the middle of that run. It then
+chooses a bit slip of 0 to 3 bits for each lane and a delay of 0 to 7 words that
+lines the lanes up on the training sequence. The taps chosen can be read from
+the lane tap registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - wait for host training words, after the receive reset ends or after a framing loss
+     - 2,048 ``rx_clk`` cycles (16.4 us)
+   * - tap scan, 8 settling words and 64 test words per tap
+     - 9,600 cycles (76.8 us)
+   * - smallest eye accepted
+     - 16 taps (400 ps)
+   * - verification
+     - 16 consecutive good training words within 256 words
+   * - one full attempt
+     - 12,412 cycles (99.3 us)
+   * - detection of a stopped forwarded clock
+     - within 0.73 us
+   * - clock start-up after the forwarded clock returns
+     - up to 285 ``osc_clk`` cycles (11.4 us)
+   * - link up after the forwarded clock returns
+     - 110.7 us at most, so about 9 attempts fit in the 1 ms limit
+
+A failed step, an eye narrower than 16 taps or a framing loss restarts the
+attempt from the wait. You must therefore send training words without a break
+while your own receiver is untrained and while the device's training words have
+``locked`` at 0. A training word whose sequence does not advance by one is a
+framing loss. When both sides are trained, send ``IDLE`` words, and send no
+request frame until you have received ``LINKUP``.
+
+Each lane must arrive between 3 words (24 ns) ahead of lane 0 and 4 words
+(32 ns) behind it, counted in whole words after the bit slip. The word delay
+compares 3-bit sequence values, so a lane outside that range aliases by 8
+words. Training still passes, because training words repeat every 8 words, but
+every request header then fails its CRC-16. Board skew is far below this limit,
+so it constrains only the host's transmitter.
+
+Timing budgets
+^^^^^^^^^^^^^^
+
+Figures marked assumed are not measured on this board. The DDR cell figures are
+the worked examples at 400 MHz in the ECP5 and ECP5-5G High-Speed I/O Interface
+technical note, sections Receive Aligned Interface and DDR Clock to Out
+Constraints for Transmit Interfaces, used here unscaled at 250 MHz.
+
+.. list-table:: Receive lane budget
+   :header-rows: 1
+
+   * - Term
+     - Figure
+     - Basis
+   * - unit interval at 500 Mb/s
+     - 2,000 ps
+     - specification
+   * - host output skew, data against forwarded clock, ±160 ps
+     - 320 ps
+     - assumed, aligned transmit example
+   * - host clock jitter not shared by clock and data
+     - 100 ps peak to peak
+     - assumed
+   * - intersymbol interference on the board
+     - 100 ps
+     - assumed
+   * - capture window of the DELAYF and IDDRX2F path
+     - 688 ps
+     - assumed, aligned receive example (valid-after to hold-after)
+   * - eye left for the sampling point
+     - 792 ps (31 taps)
+     - 2,000 - 320 - 100 - 100 - 688
+   * - margin on each side of the chosen tap
+     - 15 taps (375 ps)
+     - half the eye, whole taps
+   * - margin at the smallest eye that training accepts
+     - 7 taps (175 ps)
+     - 16-tap eye, centre at its eighth tap
+
+Static skew between a lane and the forwarded clock, from the board, the host's
+output cells or the clock's insertion delay, moves the lane's eye but does not
+narrow it. The scan covers 3,175 ps, so an eye up to 3,175 - 2,000 = 1,175 ps
+wide always lies wholly inside it, whatever the static skew. Drift of the clock
+and data paths with temperature and voltage after training is not
+characterized. It must stay within the margin above, because the receiver does
+not retrain while the link is up. Drift beyond it shows as link CRC errors or
+framing losses, and a framing loss retrains.
+
+.. list-table:: Transmit lane budget
+   :header-rows: 1
+
+   * - Term
+     - Figure
+     - Basis
+   * - unit interval at 500 Mb/s
+     - 2,000 ps
+     - specification
+   * - device output skew, data against ``tx_lane_clk``, ±160 ps
+     - 320 ps
+     - assumed, aligned transmit example
+   * - jitter of the transmit edge clock from ``osc_clk`` and the PLL
+     - 100 ps peak to peak
+     - assumed
+   * - intersymbol interference on the board
+     - 100 ps
+     - assumed
+   * - eye at the host's pins
+     - 1,480 ps
+     - 2,000 - 320 - 100 - 100
+   * - static skew between the lanes of bank 2 and bank 3
+     - not characterized
+     - removed by the host's per-lane training
+
+The host's receiver must train on this eye as the device's receiver does, with
+a delay range above one unit interval and the lane skew tolerance given above.
+
+The SPI port has no clock of its own inside the device. ``spi_sck``,
+``spi_cs_n`` and ``spi_mosi`` pass together through a two-flop synchronizer in
+``osc_clk``, and the port acts on a rising edge of ``spi_sck`` 2 to 3
+``osc_clk`` cycles (80 to 120 ns) after it. At the 5 MHz limit each bit lasts
+200 ns, which is 25 MHz / 5 MHz = 5 samples, and each half period 2.5 samples.
+
+.. list-table:: SPI budget
+   :header-rows: 1
+
+   * - Parameter
+     - Limit or figure
+     - Basis
+   * - ``spi_sck`` frequency
+     - at most 5 MHz
+     - specification
+   * - ``spi_sck`` high time and low time
+     - at least 60 ns each
+     - one ``osc_clk`` period (40 ns) with margin, so every level is sampled
+   * - ``spi_cs_n`` low before the first rising edge of ``spi_sck``
+     - at least 40 ns
+     - one ``osc_clk`` period
+   * - ``spi_cs_n`` low after the last rising edge of ``spi_sck``
+     - at least 40 ns
+     - one ``osc_clk`` period, so the port sees the 40th edge
+   * - ``spi_cs_n`` high between transfers
+     - at least 80 ns
+     - two ``osc_clk`` periods, so the port sees the end of the transfer
+   * - ``spi_mosi`` sampling point
+     - 0 to 40 ns after the rising edge of ``spi_sck``
+     - the ``osc_clk`` edge that first sees ``spi_sck`` high
+   * - ``spi_mosi`` setup before the rising edge
+     - 5 ns
+     - assumed skew between ``spi_sck`` and ``spi_mosi``
+   * - ``spi_mosi`` hold after the rising edge
+     - 45 ns
+     - 40 ns sampling window and the assumed 5 ns skew
+   * - ``spi_miso`` change after the rising edge
+     - 80 to 130 ns
+     - 2 to 3 ``osc_clk`` cycles and an assumed 10 ns output delay
+   * - ``spi_miso`` change against the falling edge at 5 MHz
+     - 20 ns before to 30 ns after
+     - falling edge 100 ns after the rising edge
+   * - ``spi_miso`` setup at the host's next rising edge
+     - 60 ns
+     - 200 - 130 ns, less an assumed 10 ns host setup
+   * - ``spi_miso`` hold after the host's rising edge
+     - at least 80 ns
+     - 2 ``osc_clk`` cycles
+   * - first transfer after ``rst_n`` rises
+     - at least 200 ns later
+     - reset release and the synchronizer, 4 ``osc_clk`` cycles and margin
+
+A host that changes ``spi_mosi`` on the falling edge of ``spi_sck`` leaves 55 ns
+of hold margin at 5 MHz. ``spi_miso`` changes near the falling edge, as mode 0
+expects, but it follows the rising edge that the port saw, not the falling edge
+itself. At a lower frequency it still changes 80 to 130 ns after the rising
+edge. The port would work up to about 7 MHz (a 140 ns period), so the 5 MHz
+limit leaves 60 ns of margin.
+
+``rst_n`` is asserted asynchronously and has no glitch filter, so a low pulse of
+any width resets the device. Hold it low for at least 80 ns and keep it free of
+glitches. ``irq_n`` is driven from a flip-flop in ``osc_clk``. It falls one
+``osc_clk`` cycle after an unmasked bit of the interrupt status register is
+set, and it rises within 0.2 us of the 40th rising edge of ``spi_sck`` in
+the write that clears the last unmasked bit.
+
+SPI register port
+-----------------
+
+A transfer is one command, framed by ``spi_cs_n`` low, in SPI mode 0
+(``spi_sck`` idle low, data sampled on the rising edge). You send an 8-bit
+command, with bit 7 set for a write and the register address in bits 6:0, and
+then 32 data bits, everything most significant bit first. On a read,
+``spi_miso`` carries the register from the first data bit on, bit 31 first, and
+0 during the command byte. On a write, ``spi_miso`` carries 0. A write takes
+effect at the 40th rising edge of ``spi_sck``. A transfer cut short writes
+nothing, and rising edges after the 40th are ignored. ``spi_miso`` is high
+impedance while ``spi_cs_n`` is high and while ``rst_n`` holds the register
+block in reset.
+
+A read is served from a copy latched in ``osc_clk`` in one cycle, when the port
+sees the 8th rising edge of ``spi_sck``, so all 32 bits belong to one moment.
+The registers live in ``osc_clk``, which only ``rst_n`` resets, so the port
+answers during a reset of any other domain and no access waits for another
+clock. A register fed from a domain in reset keeps its last value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 7 7 10 54
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - identification
+     - 31:0
+     - R
+     - 0x4C5A4F31
+     - "LZO1" in ASCII
+   * - 0x01
+     - control
+     - 0
+     - R/W
+     - 1
+     - link enable, stored and read back (see the note below the table)
+   * -
+     -
+     - 1
+     - R/W
+     - 0
+     - receive reset: the receive domain stays in reset while the bit is 1
+   * -
+     -
+     - 2
+     - R/W
+     - 0
+     - core reset: the core domain, the completion queue and the transmit domain stay in reset while the bit is 1
+   * -
+     -
+     - 3
+     - R/W
+     - 0
+     - transmit reset: the completion queue and the transmit domain stay in reset while the bit is 1
+   * - 0x02
+     - threshold
+     - 12:0
+     - R/W
+     - 3,584
+     - longest compressed stream in bytes, latched into each page when its header is accepted. A write above 4,096 stores 4,096
+   * - 0x03
+     - status
+     - 0
+     - R
+     - live
+     - forwarded receive clock present
+   * -
+     -
+     - 1
+     - R
+     - live
+     - receiver trained
+   * -
+     -
+     - 2
+     - R
+     - live
+     - host trained (the host's training words show ``locked``, or it sends ``IDLE`` or ``START``)
+   * -
+     -
+     - 3
+     - R
+     - live
+     - link up: the transmitter has sent ``LINKUP`` and the resync frame and is in normal operation
+   * -
+     -
+     - 4
+     - R
+     - live
+     - hash table clear finished after ``rst_n`` or a core reset
+   * -
+     -
+     - 5, 6, 7
+     - R
+     - live
+     - receive, core and transmit domain in reset
+   * -
+     -
+     - 8, 9
+     - R
+     - live
+     - core PLL locked, transmit PLL locked
+   * - 0x04
+     - interrupt status
+     - 4:0
+     - R/W1C
+     - 0
+     - bit 0 link down, 1 link up (falling and rising edges of status bit 3), 2 parity error, 3 framing loss, 4 clock loss. Write 1 to clear a bit
+   * - 0x05
+     - interrupt mask
+     - 4:0
+     - R/W
+     - 0x1F
+     - 1 masks the interrupt status bit of the same number
+   * - 0x08
+     - pages in
+     - 31:0
+     - R
+     - 0
+     - request headers accepted
+   * - 0x09
+     - pages out
+     - 31:0
+     - R
+     - 0
+     - completion frames sent in full, end word included
+   * - 0x0A
+     - raw fallbacks
+     - 31:0
+     - R
+     - 0
+     - completion frames sent with status 0x01 and end code 0xE0
+   * - 0x0B
+     - parity errors
+     - 31:0
+     - R
+     - 0
+     - completion frames sent with status 0x10 or end code 0xE1
+   * - 0x0C
+     - link CRC errors
+     - 31:0
+     - R
+     - 0
+     - request pages that end with status 0x11
+   * - 0x0D
+     - framing losses
+     - 31:0
+     - R
+     - 0
+     - framing losses of the receiver, including bad request headers and requests that found no free slot
+   * - 0x0E
+     - clock losses
+     - 31:0
+     - R
+     - 0
+     - losses of the forwarded receive clock after the link supervisor had found it running
+   * - 0x0F
+     - bank conflict cycles
+     - 31:0
+     - R
+     - 0
+     - ``core_clk`` cycles in which at least one stream's lookup was not granted
+   * - 0x10
+     - bytes in
+     - 31:0
+     - R
+     - 0
+     - 4,096 times pages in
+   * - 0x11
+     - bytes out
+     - 31:0
+     - R
+     - 0
+     - payload bytes of the completion frames counted in pages out
+   * - 0x12
+     - control CRC errors
+     - 31:0
+     - R
+     - 0
+     - ``IDLE`` and ``START`` words dropped for a bad CRC-8
+   * - 0x20 + n
+     - lane tap n
+     - 6:0
+     - R
+     - 0
+     - DELAYF tap of receive lane n (n = 0 to 9), 0 to 127
+
+Unlisted addresses and unlisted bits read 0, and writes to them and to
+read-only registers are ignored. The control register is written whole, so
+write every bit each time. Bit 0 of the control register is meant to enable
+the link, but it is not connected in this release and writing 0 has no effect.
+Counters are 32 bits wide, wrap, and are reset only by ``rst_n``.
+
+Completions and end codes
+-------------------------
+
+Completion statuses, end codes and the CRC-32 field are defined in the
+specification, sections Frames and Link states and resynchronization. The
+points below are those that you see only at the link.
+
+- Every request whose header was accepted gets exactly one completion frame,
+  unless a link event intervenes and the next resync frame does not list it.
+- Completions of pages on one engine come in the order of their requests,
+  except that completions posted again after a transmit reset go out in slot
+  index order. Completions of pages on different engines come in any order.
+- An end code 0xE1 on a completion overrides its header's status. The page
+  failed with a parity error found while its payload was being sent, and the
+  parity error counter counts it.
+- The resync frame always ends with code 0xE0 and the CRC-32 of its entry
+  words. An empty list gives a CRC-32 of 0.
+- A request end word with a code other than 0xE0 and 0xE1 is a framing loss,
+  and its page completes with status 0x12.
+
+Contention and ordering
+-----------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where the outcome depends on timing that you cannot see at the pins,
+it says that the order is free, and a test must accept either result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Where requests meet
+     - Outcome
+   * - two streams request one hash bank in one cycle
+     - Each bank grants up to two lookups a cycle, on ports not taken by an insert or sweep erase due in that cycle or reserved for a waiting sweep read, to the first requesters in round-robin order after the stream granted last. A refused stream stalls at issue and asks again. Every ``core_clk`` cycle in which any stream is refused counts once in the bank conflict register, whatever the cause. Streams never share rows, so a refusal changes timing and never a completion.
+   * - a sweep visit and a lookup or insert on one row
+     - The lookup or insert wins. A sweep reads a row only after 8 cycles without a granted lookup of that row, and only in a cycle in which no stream requests the bank, unless it has waited 16 cycles, when it reserves one port for a cycle. Its erase is cancelled by a lookup of the row granted between its read and its write, or requested in the cycle of the write, and the row is visited again. A sweep never changes a lookup's result, so at the pins it shows only in the conflict count.
+   * - a threshold write with pages in flight
+     - Each page uses the threshold that is in ``core_clk`` when its claim arrives there, within 0.3 us after its ``START`` word reaches the pins. A write reaches ``core_clk`` 0.15 to 0.52 us after its 40th rising edge of ``spi_sck``. A page whose header was accepted before that edge uses the old value, and a page whose ``START`` word arrives more than 1 us after it uses the new value. For pages in between the order is free. A claimed page never changes its threshold.
+   * - a link event during a completion frame
+     - The transmitter stops the frame at once and sends training words. The output slot is freed only in the cycle its end word is sent with the link up, so the cut page stays in its slot, is listed in the resync frame, and its frame is sent again in full after the resync. A frame whose end word went out before the event is not sent again and is not listed.
+   * - XON cleared during a completion frame
+     - The frame runs to its end word. XON is sampled only before the ``START`` word of a completion frame, and the resync frame does not wait for it.
+   * - a receive loss against a page being received
+     - A page whose header was accepted and whose end word was not yet checked completes with status 0x12, no payload and a CRC-32 field of 0. After a framing loss the receiver completes it. After a clock stop the core side completes it when the link supervisor reports the loss, within 0.73 us. For a clock stop within 0.25 us after the page's end word reached the pins, the order is free and the page completes either normally or with 0x12.
+   * - a receive loss against complete pages
+     - Pages whose end word was checked are compressed and sent normally, and each is listed in the resync frame while it is in a slot.
+   * - a request when no slot is free
+     - The header is a framing loss and the page is not accepted. This breaks the credit rule and is counted as a framing loss.
+   * - which engine takes a page
+     - An engine with both slots free goes first, otherwise the next engine in turn whose next slot is free. The choice depends on timing, so the engine number in the completion header is free. The payload does not depend on it.
+   * - two pages finishing in the same cycle on different engines
+     - The completion queue takes one completion a ``core_clk`` cycle, round-robin from the engine after the one that posted last, so a completion waits behind at most seven others. Frames go out in the queue's order. The pages of one engine are posted in request order.
+   * - a counter read while it counts
+     - The 32 bits are coherent. The value may lag the events by the crossing latency in the next table.
+   * - a register access during a domain reset
+     - It is answered normally and never waits. The status register shows the reset, and a register fed from the domain in reset keeps its last value. During ``rst_n`` the port itself is in reset and ignores transfers.
+   * - a soft reset written while another is held
+     - Each domain follows its own bit. A core or transmit reset both hold the completion queue, the transmitter and every crossing between ``core_clk`` and ``tx_clk``, and these leave reset only when both bits are 0. The receive reset is independent of the other two.
+   * - an interrupt event and a write that clears its bit, in one ``osc_clk`` cycle
+     - The bit stays set.
+   * - credits and the header count at ``LINKUP``
+     - The header count is captured in the same ``core_clk`` cycle as the resync list. The credit count is the cumulative count as the transmitter saw it when it built the ``LINKUP`` word, which can only be newer. No header is accepted between the snapshot and ``LINKUP``, because you send no request before ``LINKUP``, so the credit count less the header count never exceeds the free slots.
+
+A register read latches its value 80 to 120 ns after the 8th rising edge of
+``spi_sck``. The value includes every event older than that by the lag below.
+
+.. list-table:: Crossing lag of register values
+   :header-rows: 1
+
+   * - Registers
+     - Source clock
+     - Lag at most
+   * - pages in, bytes in, link CRC errors, framing losses, control CRC errors
+     - ``rx_clk``
+     - 0.13 us
+   * - pages out, raw fallbacks, parity errors
+     - ``tx_clk``
+     - 0.13 us
+   * - bytes out
+     - ``tx_clk``
+     - 0.42 us
+   * - bank conflict cycles
+     - ``core_clk``
+     - 0.10 us
+   * - clock losses
+     - ``osc_clk``
+     - 0.08 us after the loss is detected
+   * - lane taps
+     - ``rx_clk``
+     - 0.42 us
+   * - status bits
+     - their own domains
+     - 0.08 us
+
+The event counters cross as toggles sampled in ``osc_clk``, so two events of
+one kind within one ``osc_clk`` period (40 ns) can cancel each other. Only
+control CRC errors can come that close, so that counter can read low during a
+burst of corrupted control words.
+
+Resets at the ports
+-------------------
+
+What each domain's reset does alone is given in the specification, section
+Resets. A soft reset takes effect 0.16 to 0.20 us after the 40th rising edge
+of ``spi_sck`` in the write that sets its bit. The core and transmit domains
+leave reset 0.17 to 0.23 us after the 40th rising edge of the write that clears
+the bit, and the receive domain after the clock start-up that follows. The
+table adds what you see at the link and when the first access can follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Reset
+     - At the link
+     - First access after it ends
+   * - receive (control bit 1, or a stopped forwarded clock)
+     - Within 0.1 us after the receive domain enters reset (after a clock stop, when the loss is detected), the transmitter cuts any completion frame and sends training words with ``locked`` at 0. After the reset ends, the clock start-up takes up to 11.4 us and training up to 99.3 us. When both sides are trained, the device sends ``LINKUP``, the resync frame and then ``IDLE`` words. The resync frame lists every page in a slot, pages cut by the reset included, and their completions (status 0x12 for the cut ones) follow.
+     - Registers at once. Requests after ``LINKUP``. Words sent while the receiver trains are ignored.
+   * - core (control bit 2)
+     - The transmit domain is reset with the core, so the link carries the all-zero training word (sequence 0, ``locked`` 0) while the bit is 1, and then training words. Your training words make the device's receiver retrain too. Every page in the engines is lost. The hash table is cleared in 512 ``core_clk`` cycles (6.8 us) after the release, and only then does the credit count become 16. ``LINKUP`` carries the header and credit counts since the release, and the resync frame lists no page from before the reset. A page whose header was accepted while the reset was asserted may be kept or dropped, and the resync frame says which.
+     - Registers at once. Requests after ``LINKUP``. A request that arrives while the core is in reset finds no free slot and is a framing loss.
+   * - transmit (control bit 3)
+     - The link carries the all-zero training word while the bit is 1, and then training words, and both directions retrain. The engines keep compressing. ``LINKUP`` carries counts that the reset did not change, and the resync frame lists every page still in a slot. Completions posted before the reset and not yet freed are posted again in the order of their slot index (2 x engine + slot), and later ones follow in posting order.
+     - Registers at once. Requests after ``LINKUP``.
+   * - ``rst_n``
+     - Everything is reset. ``spi_miso`` is high impedance and ``irq_n`` high while ``rst_n`` is low. ``tx_lane_clk`` stops while ``rst_n`` is low and for about 2.7 us after it rises, while the transmit clock restarts, and the transmit domain leaves reset about 3.4 us after ``rst_n`` rises. The link then carries training words until both sides are trained, followed by ``LINKUP`` with a header count of 0 and 16 credits and an empty resync frame.
+     - Registers 0.2 us after ``rst_n`` rises, with every register at its reset value. Requests after ``LINKUP``.
