@@ -1,0 +1,27 @@
+# Planted-fault runs and the constraint check
+
+MUTATION_TABLE := tests/mutation/faults.tsv
+MUTATION_CHECKS := $(sort $(shell awk -F'\t' 'NR > 1 && $$8 != "equivalent" {print $$7}' $(MUTATION_TABLE) 2>/dev/null))
+FLOW_SETTINGS := Makefile $(sort $(wildcard mk/*.mk)) $(sort $(wildcard flow/*.sh)) flow/check_timing.py
+MUTATION_SEED ?= 1
+MUTATION_COUNT ?= 1
+MUTATION_FILES ?= rtl/engine/page_engine.sv
+
+.PHONY: constraints-check mutation-test mutation-check mutation-draw
+
+constraints-check:
+	python3 flow/check_constraints.py lpf $(LPF) doc/specification.rst doc/interface.rst
+	python3 flow/check_constraints.py flow doc/specification.rst $(FLOW_SETTINGS)
+
+mutation-check:
+	python3 flow/mutate.py --table $(MUTATION_TABLE) check
+
+# The table's own checks run first on the unplanted tree, so a fault is only
+# counted as caught by a check that passes without it. Each row then runs in
+# its own copy under $(BUILD)/mutation, three at a time.
+mutation-test: mutation-check $(MUTATION_CHECKS)
+	python3 flow/mutate.py --table $(MUTATION_TABLE) run --build $(BUILD) --checks-passed --parallel 3 --jobs 4
+
+mutation-draw:
+	python3 flow/mutate.py --table $(MUTATION_TABLE) draw --seed $(MUTATION_SEED) \
+	  --count $(MUTATION_COUNT) --files $(MUTATION_FILES)
