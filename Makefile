@@ -11,7 +11,7 @@ all: test
 include $(sort $(wildcard mk/*.mk))
 
 # run what CI runs
-test: lint model-test decoder-test unit-test sim synth pack-check
+test: lint constraints-check model-test decoder-test unit-test sim synth pack-check mutation-test
 	@echo "make test: all stages finished"
 
 clean:

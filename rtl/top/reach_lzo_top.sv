@@ -15,7 +15,7 @@ module reach_lzo_top (
   output logic [9:0] tx_lane
 );
 
-  localparam int STREAMS = lzo_pkg::STREAMS;
+  localparam int ENGINES = lzo_pkg::STREAMS;
   localparam int SLOTS   = lzo_pkg::SLOTS;
   localparam int LANES   = lzo_pkg::LANES;
 
@@ -49,7 +49,16 @@ module reach_lzo_top (
     .PHASESTEP    (1'b0),
     .PHASELOADREG (1'b0),
     .PLLWAKESYNC  (1'b0),
-    .ENCLKOP      (1'b0)
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOS        (),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .CLKINTFB     (),
+    .INTLOCK      (),
+    .REFCLK       ()
   );
 
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "250" *)
@@ -74,7 +83,16 @@ module reach_lzo_top (
     .PHASESTEP    (1'b0),
     .PHASELOADREG (1'b0),
     .PLLWAKESYNC  (1'b0),
-    .ENCLKOP      (1'b0)
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOS        (),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .CLKINTFB     (),
+    .INTLOCK      (),
+    .REFCLK       ()
   );
 
   // Registers and resets
@@ -107,13 +125,13 @@ module reach_lzo_top (
   logic [15:0] clock_losses_seen;
 
   logic clear_done;
-  logic [STREAMS-1:0] conflict;
+  logic [ENGINES-1:0] conflict;
   logic tx_link_up;
   logic frame_sent;
   logic [lzo_pkg::LENGTH_BITS-1:0] frame_sent_length;
   logic frame_sent_raw;
   logic frame_sent_error;
-  logic [STREAMS-1:0] claim;
+  logic [ENGINES-1:0] claim;
 
   control registers (
     .osc_clk              (osc_clk),
@@ -208,17 +226,17 @@ module reach_lzo_top (
     .rx_nibbles      (rx_nibbles)
   );
 
-  logic [STREAMS-1:0] claim_ready;
-  logic [STREAMS-1:0] engine_idle;
-  logic [STREAMS-1:0] next_slot;
-  logic [STREAMS-1:0] complete_ready;
-  logic [STREAMS-1:0] complete;
+  logic [ENGINES-1:0] claim_ready;
+  logic [ENGINES-1:0] engine_idle;
+  logic [ENGINES-1:0] next_slot;
+  logic [ENGINES-1:0] complete_ready;
+  logic [ENGINES-1:0] complete;
   logic [31:0]        claim_page_id;
   logic [7:0]         claim_opcode;
   logic               complete_slot;
   logic [31:0]        complete_crc;
   logic [7:0]         complete_status;
-  logic [STREAMS-1:0] page_write_enable;
+  logic [ENGINES-1:0] page_write_enable;
   logic               page_write_slot;
   logic [8:0]         page_write_address;
   logic [63:0]        page_write_data;
@@ -259,67 +277,67 @@ module reach_lzo_top (
   assign rx_link_crc_error = |complete && complete_status == lzo_pkg::STATUS_LINK_CRC;
 
   // Engines
-  logic [STREAMS-1:0]                        lookup_valid;
-  logic [STREAMS-1:0][lzo_pkg::HASH_BITS-1:0] lookup_hash;
-  logic [STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] lookup_position;
-  logic [STREAMS-1:0]                        lookup_grant;
-  logic [STREAMS-1:0]                        result_valid;
-  logic [STREAMS-1:0]                        result_hit;
-  logic [STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] result_position;
-  logic [STREAMS-1:0]                        insert_keep;
-  logic [STREAMS-1:0]                        page_end;
-  logic [STREAMS-1:0]                        table_ready;
+  logic [ENGINES-1:0]                        lookup_valid;
+  logic [ENGINES-1:0][lzo_pkg::HASH_BITS-1:0] lookup_hash;
+  logic [ENGINES-1:0][lzo_pkg::POSITION_BITS-1:0] lookup_position;
+  logic [ENGINES-1:0]                        lookup_grant;
+  logic [ENGINES-1:0]                        result_valid;
+  logic [ENGINES-1:0]                        result_hit;
+  logic [ENGINES-1:0][lzo_pkg::POSITION_BITS-1:0] result_position;
+  logic [ENGINES-1:0]                        insert_keep;
+  logic [ENGINES-1:0]                        page_end;
+  logic [ENGINES-1:0]                        table_ready;
 
-  logic [STREAMS-1:0]                        completion_valid;
-  logic [STREAMS-1:0]                        completion_ready;
-  logic [STREAMS-1:0][31:0]                  completion_page_id;
-  logic [STREAMS-1:0][7:0]                   completion_status;
-  logic [STREAMS-1:0][lzo_pkg::LENGTH_BITS-1:0] completion_length;
-  logic [STREAMS-1:0][31:0]                  completion_crc;
-  logic [STREAMS-1:0]                        completion_slot;
-  logic [STREAMS-1:0][SLOTS-1:0]             output_slot_free;
+  logic [ENGINES-1:0]                        completion_valid;
+  logic [ENGINES-1:0]                        completion_ready;
+  logic [ENGINES-1:0][31:0]                  completion_page_id;
+  logic [ENGINES-1:0][7:0]                   completion_status;
+  logic [ENGINES-1:0][lzo_pkg::LENGTH_BITS-1:0] completion_length;
+  logic [ENGINES-1:0][31:0]                  completion_crc;
+  logic [ENGINES-1:0]                        completion_slot;
+  logic [ENGINES-1:0][SLOTS-1:0]             output_slot_free;
 
-  logic [STREAMS-1:0]                        output_read_enable;
+  logic [ENGINES-1:0]                        output_read_enable;
   logic                                      output_read_slot;
   logic [8:0]                                output_read_address;
-  logic [STREAMS-1:0][63:0]                  output_read_data;
-  logic [STREAMS-1:0]                        output_read_parity_error;
+  logic [ENGINES-1:0][63:0]                  output_read_data;
+  logic [ENGINES-1:0]                        output_read_parity_error;
 
-  logic [STREAMS-1:0]                        claim_pulse;
-  logic [STREAMS-1:0][SLOTS-1:0]             release_pulse;
+  logic [ENGINES-1:0]                        claim_pulse;
+  logic [ENGINES-1:0][SLOTS-1:0]             release_pulse;
 
-  logic [STREAMS-1:0][SLOTS-1:0] engine_slot_complete;
-  logic [STREAMS-1:0][SLOTS-1:0][31:0] engine_slot_page_id;
-  logic [STREAMS-1:0][SLOTS-1:0][31:0] engine_slot_crc;
-  logic [STREAMS-1:0][SLOTS-1:0][lzo_pkg::LENGTH_BITS-1:0] engine_slot_threshold;
-  logic [STREAMS-1:0][SLOTS-1:0][7:0] engine_slot_status;
-  logic [STREAMS-1:0][SLOTS-1:0] engine_slot_occupied;
-  logic [STREAMS-1:0][SLOTS-1:0] engine_slot_release;
-  logic [STREAMS-1:0][SLOTS-1:0] engine_output_slot_occupied;
-  logic [STREAMS-1:0][SLOTS-1:0][31:0] engine_output_slot_page_id;
-  logic [STREAMS-1:0] engine_page_start;
-  logic [STREAMS-1:0] engine_page_start_slot;
-  logic [STREAMS-1:0][31:0] engine_page_start_id;
-  logic [STREAMS-1:0][31:0] engine_page_start_crc;
-  logic [STREAMS-1:0][12:0] engine_page_start_threshold;
-  logic [STREAMS-1:0][7:0] engine_page_start_status;
-  logic [STREAMS-1:0] engine_abort;
-  logic [STREAMS-1:0] engine_page_error;
-  logic [STREAMS-1:0] engine_command_valid;
-  logic [STREAMS-1:0] engine_command_ready;
-  logic [STREAMS-1:0] engine_command_last;
-  logic [STREAMS-1:0][12:0] engine_command_literal_start;
-  logic [STREAMS-1:0][12:0] engine_command_literal_length;
-  logic [STREAMS-1:0][12:0] engine_command_match_length;
-  logic [STREAMS-1:0][11:0] engine_command_match_distance;
-  logic [STREAMS-1:0] engine_literal_read_request;
-  logic [STREAMS-1:0] engine_literal_read_slot;
-  logic [STREAMS-1:0][9:0] engine_literal_read_address;
-  logic [STREAMS-1:0] engine_literal_read_grant;
-  logic [STREAMS-1:0][63:0] engine_literal_read_data;
-  logic [STREAMS-1:0] engine_literal_read_parity_error;
+  logic [ENGINES-1:0][SLOTS-1:0] engine_slot_complete;
+  logic [ENGINES-1:0][SLOTS-1:0][31:0] engine_slot_page_id;
+  logic [ENGINES-1:0][SLOTS-1:0][31:0] engine_slot_crc;
+  logic [ENGINES-1:0][SLOTS-1:0][lzo_pkg::LENGTH_BITS-1:0] engine_slot_threshold;
+  logic [ENGINES-1:0][SLOTS-1:0][7:0] engine_slot_status;
+  logic [ENGINES-1:0][SLOTS-1:0] engine_slot_occupied;
+  logic [ENGINES-1:0][SLOTS-1:0] engine_slot_release;
+  logic [ENGINES-1:0][SLOTS-1:0] engine_output_slot_occupied;
+  logic [ENGINES-1:0][SLOTS-1:0][31:0] engine_output_slot_page_id;
+  logic [ENGINES-1:0] engine_page_start;
+  logic [ENGINES-1:0] engine_page_start_slot;
+  logic [ENGINES-1:0][31:0] engine_page_start_id;
+  logic [ENGINES-1:0][31:0] engine_page_start_crc;
+  logic [ENGINES-1:0][12:0] engine_page_start_threshold;
+  logic [ENGINES-1:0][7:0] engine_page_start_status;
+  logic [ENGINES-1:0] engine_abort;
+  logic [ENGINES-1:0] engine_page_error;
+  logic [ENGINES-1:0] engine_command_valid;
+  logic [ENGINES-1:0] engine_command_ready;
+  logic [ENGINES-1:0] engine_command_last;
+  logic [ENGINES-1:0][12:0] engine_command_literal_start;
+  logic [ENGINES-1:0][12:0] engine_command_literal_length;
+  logic [ENGINES-1:0][12:0] engine_command_match_length;
+  logic [ENGINES-1:0][11:0] engine_command_match_distance;
+  logic [ENGINES-1:0] engine_literal_read_request;
+  logic [ENGINES-1:0] engine_literal_read_slot;
+  logic [ENGINES-1:0][9:0] engine_literal_read_address;
+  logic [ENGINES-1:0] engine_literal_read_grant;
+  logic [ENGINES-1:0][63:0] engine_literal_read_data;
+  logic [ENGINES-1:0] engine_literal_read_parity_error;
 
-  for (genvar stream = 0; stream < STREAMS; stream++) begin : engines
+  for (genvar stream = 0; stream < ENGINES; stream++) begin : engines
     slot_sync slots (
       .rx_clk             (rx_clk),
       .rx_reset           (rx_reset),
@@ -478,11 +496,11 @@ module reach_lzo_top (
     else if (clear_done)     clear_seen <= 1'b1;
   end
 
-  event_count_sync #(.WIDTH(12), .EVENTS(STREAMS*SLOTS)) credit_sync (
+  event_count_sync #(.WIDTH(12), .EVENTS(ENGINES*SLOTS)) credit_sync (
     .source_clk    (core_clk),
     .source_reset  (core_reset),
     .source_events (release_pulse),
-    .source_bulk   (clear_done && !clear_seen ? 5'(STREAMS*SLOTS) : 5'd0),
+    .source_bulk   (clear_done && !clear_seen ? 5'(ENGINES*SLOTS) : 5'd0),
     .target_clk    (tx_clk),
     .target_reset  (tx_reset),
     .target_count  (credit_count)
