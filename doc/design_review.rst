@@ -20,89 +20,89 @@ test is not yet written says so.
      - high
      - Positions issued behind a match have their inserts land before the squash is known, so a later lookup matches where the sequential algorithm emits literals, and how many land depends on other streams' stalls.
      - The insert slot is a fixed ``INSERT_DELAY`` after the grant, at least the decision latency, and a squashed position leaves its port idle.
-     - TBD
+     - ``make engine-test``, group dense matches (every insert checked against the sequential lookups and 8 cycles after its grant, under three stall plans). ``make model``, run lookup_pipeline, and ``make model-bad``, run pipeline_squashed_insert.
    * - DR-02
      - high
      - A sweep read of a row just before a fresh insert to it sees the old tag and erases the new entry.
      - The erase is cancelled when an insert to the row is booked or written between the sweep's read and its write.
-     - TBD
+     - ``make hash-test``, check "inserts racing the sweep at every phase keep their entries", and ``make hash-mutant``, mutant no-cancel. ``make model-bad``, run pipeline_erase_after_insert.
    * - DR-03
      - high
      - Pointer-array pages cost 10 to 11 cycles per 8 bytes with squash-all and a six-cycle match, below 0.82 bytes a cycle with bank stalls.
      - Selective squash, match lengths up to 5 resolved in the decision cycle, sweep on free ports, and a hammer run with different pages on every stream.
-     - TBD
+     - ``make hammer``, check "completion rate ... holds 120000 within 1%" (preview in runs/sim-fullrate.md). runs/model-report.md, cycle estimate, and ``make model-test``, check "5-byte match every 8 bytes takes 8 cycles per 8 bytes".
    * - DR-04
      - high
      - At threshold 4,096 a random page never aborts and its 4,116-byte stream overflows the slot, and at 2,048 a 2,050-byte stream goes out compressed.
      - The abort bound counts the held token, the run's length code and the end marker, and never decreases.
-     - TBD
+     - ``make output-test``, groups thresholds and near (status, length and payload against the model at thresholds 0 to 8,191). ``make model-test``, group threshold decisions. ``make sim``, scenario threshold.
    * - DR-05
      - high
      - A receive reset after a link loss drops descriptor toggles, so the core sees an event never sent or the dispatcher overwrites a page in use.
      - Slot state is a level owned in ``core_clk``, events are four-phase handshakes with an idle reset state.
-     - TBD
+     - ``make link-rx-test``, checks "claim cut N cycles after its strobe", "complete event cut N cycles after its strobe" and "clock stop at frame word N" (12 phases, two busy slots). ``make sim``, scenarios clockstop and resets. ``make model``, run slot_protocol.
    * - DR-06
      - high
      - A frame lost before its header is accepted never returns its credit, and sixteen such losses deadlock the link.
      - Credits are cumulative counts, and the link-up word carries the accepted header count.
-     - TBD
+     - ``make sim``, scenarios errors (bad header CRC, flipped start word) and clockstop (stop in the header). ``make link-rx-test``, checks "bad header CRC: framing loss, no claim" and the two start word cases. ``make model-bad``, run slot_sent_count_kept.
    * - DR-07
      - high
      - A core soft reset drops the completion queue's write pointer while the read side holds 13, so stale completions go out.
      - A core or transmit reset resets both ends of the shared crossings together and is a link event.
-     - TBD
+     - ``make link-tx-test``, tests "core reset alone in mid-traffic", "transmit reset alone in mid-traffic" (no page delivered twice) and "access in the first cycle after a reset ends". ``make sim``, scenario resets. ``make output-test``, groups transmit-reset and core-reset.
    * - DR-08
      - medium
      - The scan of a random page overtakes the arriving data and compares bytes of the previous page.
      - The slot is claimed at the header and completed at the end word, and the engine reads only complete slots.
-     - TBD
+     - ``make engine-test``, every group (a slot is marked complete two cycles after its last pair write, and an early scan fails the model compare). ``make link-rx-test``, check "eight pages to eight idle engines, data and CRC". ``make sim``, scenarios classes and flow (host clock 250 ppm slow).
    * - DR-09
      - medium
      - After a reset the tags restart while the bank contents survive, so stale rows produce matches the model never makes.
      - Every entry is cleared after a reset before the first credit, and a tag is reused only after a full sweep pass.
-     - TBD
+     - ``make hash-test``, checks "reset in mid-traffic clears the table and grants nothing until clear_done" and "24 pages per stream reuse tags with no alias hit". ``make sim``, scenario resets. ``make model-bad``, runs pipeline_tag_reuse, pipeline_waiting_tag_live and pipeline_wait_before_last_insert.
    * - DR-10
      - medium
      - The latency sum left out the page's own frame.
-     - The budget adds it and rests on a cap of 4,700 cycles a page, 184.8 us in all.
-     - TBD
+     - The budget adds it and rests on a cap of 4,700 cycles a page, 185.7 us in all.
+     - ``make fullrate`` and ``make hammer``, check "largest latency ... is within 200 us" (preview in runs/sim-fullrate.md). Not yet covered: a check of the 4,700-cycle cap, which pointer and text pages pass at g = 0.86 in runs/model-report.md.
    * - DR-11
      - medium
      - Two 512x36 blocks give only a 5-byte window at some offsets, and no cost counted the extra read.
      - One read guarantees a 5-byte window, sequential streams keep the last pair, and the start-up read is charged.
-     - TBD
+     - ``make engine-test``, every group (each lookup's hash is checked against the bytes at its position, at all four word offsets, and every command against the model). runs/model-report.md, cycle estimate, with the start-up read charged. The reader is tested only inside the engine.
    * - DR-12
      - low
      - A threshold write while pages are in flight makes the raw-or-compressed choice depend on timing.
      - The threshold is latched into the slot at the claim.
-     - TBD
+     - ``make link-rx-test``, check "threshold latched at the claim". ``make sim``, scenario threshold (a write in mid-traffic, with pages in the settling window checked against both values).
    * - DR-13
      - low
      - The crossbar alone is about 4,900 LUTs against 4,500 for the whole hash unit.
      - About 6,000 LUTs is expected, and the grade-7 limit applies to measured grade-8 figures.
-     - TBD
+     - runs/ooc-hash-grade8.md, Summary, which measures about 16,400 LUT4 against the 6,000 expected. Not yet covered: a grade-7 run of the unit and of the whole design.
    * - DR-14
      - high
      - Pages that fall back late take the 512-cycle raw copy on top of their scan and pass 5,000 cycles.
      - The raw copy of one page overlaps the scan of the next, which has its own input and output slots.
-     - TBD
+     - ``make output-test``, group overlap (late fallbacks back to back, fails if no raw copy overlaps the next page). Not yet covered: a limit on the cycles of such pages, which the group only prints.
    * - DR-15
      - high
      - A completion lost on the return link, or flushed by a reset, is never reported, and the host waits for it forever. A count of accepted headers cannot describe pages that finish out of order.
      - After every link event the device lists the identifiers of the pages it will still complete, and the host fails every other outstanding page.
-     - TBD
+     - ``make sim``, scenarios errors, clockstop and resets (the host fails every unlisted page and rejects a listed page or completion it does not expect). ``make link-tx-test``, test "cut frame resent after resync". ``make model``, run slot_protocol.
    * - DR-16
      - high
      - A single bit error in a header or payload returns a good completion for the wrong page or with wrong data, and a flipped credit count grants slots that are not free.
      - A CRC-16 on every header, a CRC-32 of the payload in every end word and a CRC-8 on every control word. A bad header is a framing loss and a bad payload an error completion.
-     - TBD
+     - ``make link-rx-test``, checks "bad control CRC dropped and counted", "bad header CRC: framing loss, no claim" and "payload CRC error 0x11, ...". ``make sim``, scenario errors. ``make model-test``, check "control word CRC-8 catches every single-bit error".
    * - DR-17
      - high
      - A sweep erase on a row looked up in the same cycle gives an undefined read, and an erase cancelled by an insert that is later squashed leaves a stale entry behind a finished pass.
      - The erase is also cancelled by a lookup of its row in the same cycle, a cancelled row is revisited, and a pass finishes only when every stale entry is erased.
-     - TBD
+     - ``make hash-test``, checks "a lookup in the erase cycle cancels the erase and the row is revisited" and "a squashed insert cancels the erase, the row is revisited and erased before the pass ends". ``make hash-mutant``, mutant no-lookup-cancel. ``make model-bad``, run pipeline_erase_on_lookup.
    * - DR-18
      - high
      - A kept younger position is decided before a reissued older one, so the in-order rule breaks (page with ``xyabQababcR`` and later ``xyabababcS``).
-     - Once a position is squashed every younger one is squashed too, and issue resumes at the oldest needed position.
-     - TBD
+     - Positions inside the match are squashed. From the first younger position off the restart path, every younger one is squashed too, and issue resumes at the oldest needed position.
+     - ``make engine-test``, group squash case (the finding's page under four stall plans, inserts and commands against the sequential parse). ``make model-bad``, run pipeline_younger_kept.
