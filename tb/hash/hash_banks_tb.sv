@@ -1,0 +1,54 @@
+// Hash bank testbench top
+import lzo_pkg::STREAMS;
+import lzo_pkg::BANKS;
+import lzo_pkg::HASH_BITS;
+import lzo_pkg::POSITION_BITS;
+import lzo_pkg::BANK_ROW_BITS;
+module hash_banks_tb
+(
+  input  logic                                  core_clk,
+  input  logic                                  core_reset,
+  input  logic [STREAMS-1:0]                    lookup_valid,
+  input  logic [STREAMS-1:0][HASH_BITS-1:0]     lookup_hash,
+  input  logic [STREAMS-1:0][POSITION_BITS-1:0] lookup_position,
+  output logic [STREAMS-1:0]                    lookup_grant,
+  output logic [STREAMS-1:0]                    result_valid,
+  output logic [STREAMS-1:0]                    result_hit,
+  output logic [STREAMS-1:0][POSITION_BITS-1:0] result_position,
+  input  logic [STREAMS-1:0]                    insert_keep,
+  input  logic [STREAMS-1:0]                    page_end,
+  output logic [STREAMS-1:0]                    table_ready,
+  output logic                                  clear_done,
+  output logic [STREAMS-1:0]                    conflict,
+
+  // internal state for the checks
+  input  logic [BANK_ROW_BITS-1:0]              debug_row,
+  output logic [BANKS-1:0][17:0]                debug_entry,
+  output logic                                  debug_pass_finish,
+  output logic [STREAMS-1:0][15:0]              debug_tag_state,
+  output logic [BANKS-1:0][1:0][1:0]            debug_slot_state,
+  output logic [BANKS-1:0][1:0][BANK_ROW_BITS-1:0] debug_slot_row,
+  output logic [BANKS-1:0][1:0][3:0]            debug_slot_count,
+  output logic [BANKS-1:0][1:0][3:0]            debug_slot_age,
+  output logic [BANKS-1:0][1:0]                 debug_slot_stale,
+  output logic [BANKS-1:0][1:0]                 debug_ram_write,
+  output logic [BANKS-1:0][1:0][BANK_ROW_BITS-1:0] debug_ram_address
+);
+
+  hash_banks unit (.*);
+
+  assign debug_pass_finish = unit.pass_finish;
+  assign debug_tag_state   = unit.tag_state;
+
+  for (genvar k = 0; k < BANKS; k++) begin : peek
+    assign debug_entry[k]       = unit.banks[k].bank.ram.memory[debug_row];
+    assign debug_slot_state[k]  = unit.banks[k].bank.slot_state;
+    assign debug_slot_row[k]    = unit.banks[k].bank.slot_row;
+    assign debug_slot_count[k]  = unit.banks[k].bank.slot_count;
+    assign debug_slot_age[k]    = unit.banks[k].bank.slot_age;
+    assign debug_slot_stale[k]  = unit.banks[k].bank.slot_stale;
+    assign debug_ram_write[k]   = unit.banks[k].bank.ram_write_q;
+    assign debug_ram_address[k] = unit.banks[k].bank.ram_address;
+  end
+
+endmodule

@@ -1,0 +1,232 @@
+# Hash banks, out-of-context timing on grade 8
+
+The hash bank unit is timed out of context at 100 MHz, about a third above the 75 MHz
+`core_clk`, on the LFE5U-85F in CABGA381 at speed grade 8, seed 1. Each run
+below uses `flow/ooc.sh` with its default placer and router.
+
+Out of context, nextpnr times no path that starts or ends at a port, so the
+unit alone would hide the grant path, which runs from the engines' request
+registers to the banks and back. Most runs therefore time the unit inside
+`hash_banks_timing` (tb/hash/hash_banks_timing.sv), a ring of registers on
+every port that stands in for the engines' request and capture registers.
+The ring adds 345 flip-flops to the counts below. `make hash-ooc` runs the
+ring and `make hash-ooc-unit` runs the unit alone.
+
+## Summary
+
+| Run | RTL | Achieved | LUT4 | CCU2C | FF | DP16KD | Worst path |
+|---|---|---|---|---|---|---|---|
+| 1 | address to the RAM straight from the grant | 72.5 MHz | 17,923 | 101 | 7,045 | 16 | request, arbiter, row multiplexer, RAM address |
+| 2 | every RAM input registered | not routed | 16,599 | 101 | 7,893 | 16 | stopped after 31 min of routing |
+| 3 | arbiter selects registered, row multiplexer after the register | 75.4 MHz | 16,416 | 101 | 7,757 | 16 | pass done flags, tag state, `table_ready` |
+| 4 | pass done flags registered | 89.7 MHz | 16,362 | 101 | 7,776 | 16 | request, arbiter, grant, `conflict` |
+| 4u | run 4 RTL, unit alone | 89.6 MHz | 16,370 | 101 | 7,431 | 16 | RAM output, tag compare, result multiplexer |
+| 5 | arbiter count with `$onehot`, refusals gathered per bank | 82.3 MHz | 16,341 | 357 | 7,776 | 16 | request, arbiter carry chain, round-robin pointer |
+| 6 | as run 5, results pre-selected in each bank | 80.7 MHz | 16,319 | 357 | 7,776 | 16 | request, arbiter carry chain, round-robin pointer |
+| 7 | as run 6, count back to plain logic | 89.2 MHz | 16,669 | 101 | 7,776 | 16 | request, arbiter, round-robin pointer |
+
+The plan budgets 4,500 LUTs for this unit and expects about 6,000. The
+measured unit needs 16,300 to 16,700 LUT4s. By count of multiplexer inputs, the crossbar accounts for about
+7,000 of them: the 32 ports each select a 10-bit row and a 15-bit insert from
+eight streams, and each stream selects a 13-bit result from 32 ports. Each
+bank then adds about 150 LUTs of round-robin arbiter and about 300 of sweep
+(two slots with their row watch, the erase compare and the staleness test).
+The flow maps to LUT4 only (`-nowidelut`), and a trial synthesis with wide
+LUTs gave 17,031 LUT4 plus 1,714 PFUMX and 586 L6MUX21, so wide LUTs do not
+help.
+
+## Run 1
+
+Command:
+
+    flow/ooc.sh hash_banks_timing 100 build/hash/ooc-timing rtl/pkg/lzo_pkg.sv \
+      rtl/hash/hash_bank_ram.sv rtl/hash/hash_bank.sv rtl/hash/hash_banks.sv \
+      tb/hash/hash_banks_timing.sv
+
+The first version read the RAM at the end of the grant cycle, as the
+specification describes it, so the row multiplexer fed the DP16KD address
+pins directly. Routing took 28 minutes.
+
+    ooc: core_clk: 72.5 MHz against 100.0 MHz MISSED
+    ooc: DP16KD 16/208
+    ooc: TRELLIS_COMB 18195/83640
+    ooc: TRELLIS_FF 7045/83640
+
+The worst path (13.80 ns) has 11 LUTs, 1.98 ns of logic and 11.22 ns of
+routing:
+
+    clk-to-q   0.40   0.40 hash_q_TRELLIS_FF_Q_3.Q
+    routing    1.94   2.34 -> unit.banks[9].bank.select_LUT4_Z_6_...C
+    routing    2.81   5.33 -> unit.banks[9].bank.select_LUT4_Z_6_...C
+    ...        (six more arbiter LUTs in bank 10)
+    routing    0.48  10.17 -> unit.banks[10].bank.booked_row_TRELLIS_FF_Q_37_DI_LUT4_Z.B
+    routing    1.20  11.54 -> unit.banks[10].bank.ram.address_b_LUT4_Z_4_D_LUT4_Z.D
+    routing    1.38  13.59 -> unit.banks[10].bank.ram.memory.0.0.ADA12
+    setup      0.20  13.80
+
+The request decode and the round-robin select take seven LUTs, and the row
+multiplexer and the port's address choice take three more before the RAM's
+address setup. Every RAM input was therefore moved behind a register.
+
+## Run 2
+
+Every RAM input was registered, so the RAM reads and writes a cycle after
+the grant or booking. Both move together, so the order of reads and writes
+at the ports is unchanged. The read data now leaves the RAM in the cycle
+before the result, so the tag compare and the result multiplexer follow the
+DP16KD's 4.1 ns clock-to-output directly. Placement estimated 68.5 MHz. The
+route was stopped after 31 minutes with 18,000 arcs left, because run 3 had
+by then moved the row multiplexer as well.
+
+## Run 3
+
+The arbiter's one-hot selects are registered, and the row and tag
+multiplexers run in the next cycle from a registered copy of each stream's
+row bits, straight into the RAM address. The grant cycle now ends at
+flip-flops (the select registers, the booking pipeline and the engines'
+capture registers). Routing took 21 minutes.
+
+    ooc: core_clk: 75.4 MHz against 100.0 MHz MISSED
+    ooc: DP16KD 16/208
+    ooc: TRELLIS_COMB 16688/83640
+    ooc: TRELLIS_FF 7757/83640
+
+The worst path (13.26 ns, 11 LUTs, 10.89 ns of routing) starts at a bank's
+RAM write register, runs through the sweep's pass-done logic of banks 3, 7
+and 12, and ends at `table_ready` after the tag state update:
+
+    clk-to-q   0.40   0.40 unit.banks[3].bank.ram.write_a_TRELLIS_FF_Q_...Q
+    routing    2.55   3.62 -> unit.banks[3].bank....D
+    routing    1.36   5.16 -> unit.banks[7].bank....A
+    routing    2.40   8.57 -> unit.banks[12].bank....D
+    routing    0.99   9.74 -> unit.tag_state_next_LUT4_Z_40_D_LUT4_Z.D
+    ...        (four more LUTs of tag state)
+    routing    0.12  13.26 -> unit.table_ready_TRELLIS_FF_Q_6.DI
+
+The sixteen banks' pass-done flags were combined and used in the same cycle.
+Each bank now registers its flag and the top registers their AND, and a
+short guard ignores the flags for the first cycles of a pass, which a
+two-cycle-late finish makes safe (a tag only becomes clean later).
+
+## Run 4
+
+    ooc: core_clk: 89.7 MHz against 100.0 MHz MISSED
+    ooc: DP16KD 16/208
+    ooc: TRELLIS_COMB 16634/83640
+    ooc: TRELLIS_FF 7776/83640
+
+Routing took 11 minutes. The worst path (11.14 ns, 12 LUTs, 8.59 ns of
+routing) is the grant path itself, from the request register through the
+arbiters of banks 3 and 11 and the grant gathering to the `conflict`
+register:
+
+    clk-to-q   0.40   0.40 valid_q_TRELLIS_FF_Q.Q
+    routing    0.61   1.01 -> unit.banks[3].bank.last_granted_..._LUT4_Z.C
+    routing    1.51   2.70 -> unit.banks[3].bank.select_LUT4_Z_15_..._LUT4_.D
+    routing    0.74   3.62 -> unit.banks[11].bank.select_LUT4_Z_6_..._LUT.D
+    ...        (five more arbiter LUTs in bank 11)
+    routing    0.49   7.44 -> grant_LUT4_Z_6_D_LUT4_Z_1_D_LUT4_Z_2.D
+    routing    1.43   9.05 -> grant_LUT4_Z_6_D_LUT4_Z_1.B
+    routing    0.55   9.78 -> grant_LUT4_Z_6.D
+    routing    0.88  10.85 -> conflict_out_LUT4_Z_7.D
+    routing    0.12  11.14 -> conflict_TRELLIS_FF_Q_4.DI
+
+Seven LUTs sit in the arbiter, three gather the grant from the sixteen banks
+and one more forms `conflict` from the grant. The arbiter was rewritten so
+that each "served before" term is one LUT of the request decode and two
+mask bits, followed by a flat zero-or-one count, and each bank now reports
+its refused requests so that `conflict` is gathered in parallel with the
+grant instead of after it.
+
+## Run 4, unit alone
+
+    flow/ooc.sh hash_banks 100 build/hash/ooc-unit rtl/pkg/lzo_pkg.sv \
+      rtl/hash/hash_bank_ram.sv rtl/hash/hash_bank.sv rtl/hash/hash_banks.sv
+
+    ooc: core_clk: 89.6 MHz against 100.0 MHz MISSED
+    ooc: DP16KD 16/208
+    ooc: TRELLIS_COMB 16642/83640
+    ooc: TRELLIS_FF 7431/83640
+
+Without the register ring the grant path is not timed, and the worst path
+(11.17 ns, 8 LUTs, 5.63 ns of routing) runs from a DP16KD output through the
+tag compare and the result multiplexer to `result_hit`:
+
+    clk-to-q   4.10   4.10 banks[9].bank.ram.memory.0.0.DOA15
+    routing    0.82   4.92 -> banks[8].bank.lookup_tag_2_LUT4_D_1_..._LUT4_.A
+    ...        (four more compare LUTs)
+    routing    1.85   8.43 -> banks[8].bank.lookup_tag_2_LUT4_D_1_Z_LUT4_D_Z_LUT4_D.D
+    routing    0.46   9.07 -> result_hit_TRELLIS_FF_Q_1_DI_..._LUT4_B.D
+    routing    0.98  10.87 -> result_hit_TRELLIS_FF_Q_6_DI_LUT4_Z.C
+    routing    0.12  11.17 -> result_hit_TRELLIS_FF_Q_6.DI
+
+The DP16KD without its output register needs 4.1 ns from clock to data, so
+only about five LUTs fit behind it. The compare came out as a chain of five
+LUTs, and the result gathering was written as a running OR over the 32
+ports, which Yosys builds as a chain.
+
+## Runs 5 and 6
+
+Both runs were worse than run 4 (82.3 and 80.7 MHz), and both worst paths
+run from a request register through a carry chain in the arbiter to the
+round-robin pointer's enable:
+
+    clk-to-q   0.40   0.40 -> hash_q_TRELLIS_FF_Q_80.Q
+    routing    1.63   3.37 -> unit.banks[13].bank.select_..._A_CCU2C_CIN_A1_.D
+    routing    0.00   5.98 -> unit.banks[13].bank.select_..._A_CCU2C_CIN_A1_.FCI
+    ...        (eleven more LUTs)
+    routing    0.50  12.39 -> unit.banks[9].bank.last_granted_..._LUT4_Z.CE
+    setup      0.00  12.39
+
+Yosys builds `$onehot` as a population count, which maps to CCU2C carry
+cells (357 instead of 101), so the "exactly one ahead" count became deeper
+rather than flatter. Run 6 also moved the per-stream result selection into
+the banks and replaced the running ORs over banks with reductions, but the
+arbiter path hid any effect of that. The count was put back to the
+saturating form of run 4, which keeps the one-LUT terms of run 5.
+
+## Run 7
+
+Run 7 times the current RTL. Routing took 15 minutes.
+
+    ooc: core_clk: 89.2 MHz against 100.0 MHz MISSED
+    ooc: DP16KD 16/208
+    ooc: TRELLIS_COMB 16941/83640
+    ooc: TRELLIS_FF 7776/83640
+
+The carry cells are gone and the figure is back at run 4's level. The worst
+path (11.21 ns, 13 LUTs, 8.48 ns of routing) now ends at the enable of the
+round-robin pointer, after the arbiter and the choice of the last granted
+stream:
+
+    clk-to-q   0.40   0.40 -> hash_q_TRELLIS_FF_Q_2.Q
+    routing    0.87   1.27 -> unit.banks[5].bank.select_..._LUT4_Z.D
+    routing    1.45   2.89 -> unit.banks[9].bank.select_..._LUT4_Z.C
+    ...        (nine more arbiter LUTs in banks 4 and 0)
+    routing    0.34  10.42 -> unit.banks[4].bank.last_granted_TRELLIS_FF_DI_CE_LUT4_Z.D
+    routing    0.61  11.21 -> unit.banks[4].bank.last_granted_TRELLIS_FF_DI.CE
+
+The next step, not yet made or run, is to advance the pointer from the
+registered selects a cycle later, which takes the pointer update off the
+grant path at the cost of one cycle of lag in the round-robin order.
+
+## Where the unit stands
+
+The unit misses 100 MHz in every run. The best figures, 89.7 MHz in the
+ring (run 4) and 89.2 MHz on the current RTL (run 7), clear the 75 MHz
+`core_clk` by about 19%. Routing makes up 75%
+to 80% of each worst path, because the crossbar spreads every request and
+result across sixteen RAM columns, and each router1 run takes 10 to 28
+minutes to resolve the congestion. Two paths limit the unit:
+
+- The grant path from the engines' request registers through the decode and
+  round-robin arbiter to the grant, about 10 LUTs. It is combinational by
+  contract, and the engines add their own logic after the grant in the full
+  design.
+- The RAM read path, where the DP16KD's 4.1 ns clock-to-output leaves room
+  for about five LUTs of tag compare and result selection before the result
+  register.
+
+A registered grant (granting a cycle after the request) or a fourth result
+cycle would remove each of these, but both change the specification's
+timing and were not made.
