@@ -13,7 +13,7 @@ mkdir -p "$out"
 
 echo "pnr: grade $speed, seed $seed, started $(date -u +%H:%M:%S)"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
-  --json "$netlist" --lpf "$constraints" --placer static \
+  --json "$netlist" --lpf "$constraints" --placer static --router router2 \
   --report "$out/report.json" --detailed-timing-report \
   --placed-svg "$out/placed.svg" --textcfg "$out/reach_lzo.config" \
   --log "$out/pnr.log" --quiet "$@" || true
