@@ -17,7 +17,7 @@ SIM_VERILATOR_FLAGS := --cc --exe --build --build-jobs 0 -Wno-fatal -Wno-lint -W
   --x-assign unique --x-initial unique --top-module reach_lzo_top \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2 OBJCACHE="
 
-.PHONY: sim sim-selftest fullrate hammer
+.PHONY: sim sim-selftest fullrate hammer saturate
 
 $(SIM_BIN): $(SIM_DUT) $(SIM_MODELS) $(SIM_TB_SOURCES) $(SIM_TB_HEADERS) $(SIM_EXTRA_CPP) $(MODEL_LIB) $(DECODER_LIB)
 	@mkdir -p $(SIM_OBJ)
@@ -57,3 +57,9 @@ hammer: $(SIM_BIN)
 	( $(SIM_BIN) --scenario hammer --seed $(SEED) --pages $(FULLRATE_PAGES); echo $$? > $(SIM_DIR)/hammer.rc ) 2>&1 \
 	  | tee $(SIM_DIR)/hammer.log
 	@test "$$(cat $(SIM_DIR)/hammer.rc)" = 0
+
+# hammer pages offered at 140,000 a second, above the target
+saturate: $(SIM_BIN)
+	( $(SIM_BIN) --scenario hammer --seed $(SEED) --pages $(FULLRATE_PAGES) --offered-rate 140000; echo $$? > $(SIM_DIR)/saturate.rc ) 2>&1 \
+	  | tee $(SIM_DIR)/saturate.log
+	@test "$$(cat $(SIM_DIR)/saturate.rc)" = 0

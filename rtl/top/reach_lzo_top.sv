@@ -96,6 +96,11 @@ module reach_lzo_top (
   );
 
   // Registers and resets
+  logic osc_reset_local;
+  logic core_reset_local;
+  logic core_crossing_reset_local;
+  logic tx_reset_local;
+  logic rx_reset_local;
   logic osc_reset;
   logic core_reset;
   logic core_crossing_reset;
@@ -147,10 +152,10 @@ module reach_lzo_top (
     .rx_clk               (rx_clk),
     .core_pll_lock        (core_pll_lock),
     .tx_pll_lock          (tx_pll_lock),
-    .osc_reset            (osc_reset),
-    .core_reset           (core_reset),
-    .core_crossing_reset  (core_crossing_reset),
-    .tx_reset             (tx_reset),
+    .osc_reset            (osc_reset_local),
+    .core_reset           (core_reset_local),
+    .core_crossing_reset  (core_crossing_reset_local),
+    .tx_reset             (tx_reset_local),
     .tx_core_reset        (tx_core_reset),
     .tx_eclk_stop         (tx_eclk_stop),
     .tx_divider_reset     (tx_divider_reset),
@@ -178,6 +183,14 @@ module reach_lzo_top (
 
   assign spi_miso = spi_miso_enable ? spi_miso_data : 1'bz;
 
+  // Drive the large domain resets on global networks. The core reset alone
+  // reaches about 15,000 flip-flops, far too many for general routing.
+  DCCA osc_reset_global           (.CLKI(osc_reset_local),           .CE(1'b1), .CLKO(osc_reset));
+  DCCA core_reset_global          (.CLKI(core_reset_local),          .CE(1'b1), .CLKO(core_reset));
+  DCCA core_crossing_reset_global (.CLKI(core_crossing_reset_local), .CE(1'b1), .CLKO(core_crossing_reset));
+  DCCA tx_reset_global            (.CLKI(tx_reset_local),            .CE(1'b1), .CLKO(tx_reset));
+  DCCA rx_reset_global            (.CLKI(rx_reset_local),            .CE(1'b1), .CLKO(rx_reset));
+
   // turn the supervisor's loss count into one pulse a loss
   always_ff @(posedge osc_clk or posedge osc_reset) begin
     if (osc_reset) clock_losses_seen <= '0;
@@ -197,7 +210,7 @@ module reach_lzo_top (
     .osc_reset            (osc_reset),
     .soft_receive_reset   (soft_rx_reset),
     .rx_clk               (rx_clk),
-    .rx_reset             (rx_reset),
+    .rx_reset             (rx_reset_local),
     .eclk_stop            (rx_eclk_stop),
     .divider_reset        (rx_divider_reset),
     .receive_down         (receive_down),

@@ -25,6 +25,7 @@ struct Options {
   double max_skew_words = 3.0;
   double time_limit_us = 20000.0;
   unsigned pages = 0;
+  double offered_rate = 120000.0;
   std::string cases = "tests/cases";
   bool corrupt_completion = false;
 };

@@ -314,13 +314,14 @@ void scenario_resets(Bench& bench) {
 void scenario_full_rate(Bench& bench, const std::string& mix) {
   unsigned count = bench.options.pages ? bench.options.pages : 2000;
   std::vector<reach_lzo::CorpusPage> pages = reach_lzo::make_mix(mix, bench.options.seed, count);
-  bench.host.set_pacing(Time(double(US) * 1e6 / 120000.0));
+  double offered = bench.options.offered_rate;
+  bench.host.set_pacing(Time(double(US) * 1e6 / offered));
   Time first = bench.now();
   for (const auto& page : pages) bench.host.queue_page(page.bytes, page.page_class);
   drain(bench, Time(count) * 20 * US);
   double seconds = to_us(bench.now() - first) * 1e-6;
-  std::printf("offered 120000 pages/s for %u pages, completions at %.0f pages/s between the first and "
-              "the last, run %.3f ms\n", count, bench.host.completion_rate(), seconds * 1e3);
+  std::printf("offered %.0f pages/s for %u pages, completions at %.0f pages/s between the first and "
+              "the last, run %.3f ms\n", offered, count, bench.host.completion_rate(), seconds * 1e3);
   uint32_t conflicts = bench.spi_read(REG_BANK_CONFLICTS);
   std::printf("bank conflict cycles (register): %u\n", conflicts);
 
@@ -330,9 +331,18 @@ void scenario_full_rate(Bench& bench, const std::string& mix) {
   char text[96];
   std::snprintf(text, sizeof text, "largest latency %.1f us is within 200 us", worst);
   check(worst <= 200.0, bench.now(), text);
-  std::snprintf(text, sizeof text, "completion rate %.0f pages/s holds 120000 within 1%%",
-                bench.host.completion_rate());
-  check(bench.host.completion_rate() >= 118800.0, bench.now(), text);
+  // At exactly the target load the measured rate can only fall short by the
+  // edges of its window, so 1% is allowed there. Above it the device must
+  // complete at least 120,000 pages a second outright.
+  if (offered > 120000.0) {
+    std::snprintf(text, sizeof text, "completion rate %.0f pages/s under %.0f offered reaches 120000",
+                  bench.host.completion_rate(), offered);
+    check(bench.host.completion_rate() >= 120000.0, bench.now(), text);
+  } else {
+    std::snprintf(text, sizeof text, "completion rate %.0f pages/s holds 120000 within 1%%",
+                  bench.host.completion_rate());
+    check(bench.host.completion_rate() >= 118800.0, bench.now(), text);
+  }
 }
 
 }  // namespace
@@ -351,6 +361,7 @@ int main(int argc, char** argv) {
     if (argument == "--scenario") options.scenario = value();
     else if (argument == "--seed") options.seed = std::stoull(value());
     else if (argument == "--pages") options.pages = unsigned(std::stoul(value()));
+    else if (argument == "--offered-rate") options.offered_rate = std::stod(value());
     else if (argument == "--cases") options.cases = value();
     else if (argument == "--ppm") options.host_ppm = std::stod(value());
     else if (argument == "--drift-ppm") options.drift_ppm = std::stod(value());
