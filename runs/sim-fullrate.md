@@ -1,5 +1,39 @@
 # Full-rate and hammer runs
 
+## Runs on commit 9f863a9
+
+These runs used the RTL of commit 9f863a9, with `make fullrate`, `make
+hammer` and `make saturate` (the last added in commit bd9987f, whose RTL
+differs only by the global buffers on the domain resets, which the cycle
+simulator passes straight through). Each offered 2,000 pages, seed 1, with the
+host clock 100 ppm fast and drifting by 50 ppm over 200 us. Every completion
+matched the model byte for byte, every compressed payload decoded to its page,
+and no page failed. The runs assume `core_clk` at 75 MHz, which the routed
+design does not yet reach (runs/pnr-grade8.md).
+
+| Run | Corpus | Offered (pages/s) | Completed (pages/s) | Largest latency (us) | Bank conflict cycles | Result |
+|---|---|---:|---:|---:|---:|---|
+| fullrate | 40% text, 25% pointer, 15% zero, 20% random | 120,000 | 119,967 | 117.0 | 357,367 | pass |
+| hammer | text and pointer, every page different | 120,000 | 119,975 | 104.6 | not read | pass |
+| saturate | as hammer | 140,000 | 120,338 | 139.9 | not read | pass |
+
+At exactly the target load the measured rate can only fall short by the edges
+of its window, so the fullrate and hammer checks allow 1%. The saturation run
+offers more than the target and requires 120,000 pages a second outright. The
+hammer corpus completes at 120,338 pages a second there, a margin of 0.3%, so
+text and pointer pages alone leave the engines almost no headroom.
+
+| Run | Class | Pages | Raw | Stream ratio | Mean latency (us) | Largest latency (us) | Bytes per core cycle |
+|---|---|---:|---:|---:|---:|---:|---:|
+| fullrate | pointer | 486 | 0 | 0.516 | 66.4 | 116.9 | 0.837 |
+| fullrate | random | 413 | 413 | 1.000 | 22.3 | 70.6 | 2.573 |
+| fullrate | text | 796 | 0 | 0.664 | 69.0 | 117.0 | 0.801 |
+| fullrate | zero | 305 | 0 | 0.016 | 12.8 | 53.5 | 4.645 |
+| hammer | pointer | 999 | 0 | 0.515 | 74.0 | 100.4 | 0.836 |
+| hammer | text | 1,001 | 0 | 0.664 | 77.1 | 104.6 | 0.802 |
+
+## Earlier preview
+
 These runs used the working tree of `runs/sim-bringup.md`, with its posting fix to `output_unit` in a scratch copy. They are a preview and do not replace the release runs, which must be made from a clean checkout with `make fullrate` and `make hammer`.
 
 Both runs offered 2,000 pages at 120,000 pages a second (one request frame started every 8.333 us, as credits allowed), seed 1, with the host clock 100 ppm fast and drifting by 50 ppm over 200 us. Every completion matched the model byte for byte, every compressed payload decoded to its page, and no page failed. Each run took about 80 seconds.
