@@ -521,7 +521,7 @@ clock. A register fed from a domain in reset keeps its last value.
      - 0
      - R/W
      - 1
-     - link enable, stored and read back (see the note below the table)
+     - link enable. Writing 0 holds the receive side in reset, as the soft receive reset does, so the link drops and stays in training.
    * -
      -
      - 1
@@ -675,8 +675,7 @@ clock. A register fed from a domain in reset keeps its last value.
 
 Unlisted addresses and unlisted bits read 0, and writes to them and to
 read-only registers are ignored. The control register is written whole, so
-write every bit each time. Bit 0 of the control register is meant to enable
-the link, but it is not connected in this release and writing 0 has no effect.
+write every bit each time.
 Counters are 32 bits wide, wrap, and are reset only by ``rst_n``.
 
 Completions and end codes

@@ -109,6 +109,7 @@ module reach_lzo_top (
   logic tx_eclk_stop;
   logic tx_divider_reset;
   logic soft_rx_reset;
+  logic link_enable;
   logic spi_miso_data;
   logic spi_miso_enable;
   logic [lzo_pkg::LENGTH_BITS-1:0] core_threshold;
@@ -159,7 +160,7 @@ module reach_lzo_top (
     .tx_core_reset        (tx_core_reset),
     .tx_eclk_stop         (tx_eclk_stop),
     .tx_divider_reset     (tx_divider_reset),
-    .link_enable          (),
+    .link_enable          (link_enable),
     .soft_rx_reset        (soft_rx_reset),
     .rx_clock_present     (rx_clock_present),
     .clock_loss           (clock_loss_event),
@@ -208,7 +209,7 @@ module reach_lzo_top (
   link_supervisor supervisor (
     .osc_clk              (osc_clk),
     .osc_reset            (osc_reset),
-    .soft_receive_reset   (soft_rx_reset),
+    .soft_receive_reset   (soft_rx_reset || !link_enable),
     .rx_clk               (rx_clk),
     .rx_reset             (rx_reset_local),
     .eclk_stop            (rx_eclk_stop),
