@@ -2,7 +2,7 @@
 
 This run record holds the compression ratio, raw fallback share and engine cycle estimate that the bit-exact model gives over generated corpora. The cycle estimate is described in the model's README, section Cycle estimate.
 
-Revision: uncommitted working tree
+Revision: 92ccdd088565c6cc03f9886abe0229587379c2f4
 
 The corpora and the tables were made with these commands, run from the repository root with the tools in `build/model/` (`make model-report` runs them all):
 
