@@ -26,7 +26,9 @@ pack-check: $(NETLIST) pins pins-selftest
 	@mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(NETLIST) --lpf $(LPF) \
 	  --pack-only --log $(BUILD)/pack/pack.log --quiet
-	@grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|TRELLIS_IO)" $(BUILD)/pack/pack.log | head -8
+	@grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|TRELLIS_IO|DCCA):" $(BUILD)/pack/pack.log \
+	  > $(BUILD)/pack/utilisation.txt || { echo "pack-check: FAIL: no utilisation in the pack log"; exit 1; }
+	@sed 's/^Info:\s*/pack-check: /' $(BUILD)/pack/utilisation.txt
 	@echo "pack-check: packed for LFE5U-85F CABGA381 grade $(SPEED)"
 
 pnr: $(NETLIST)

@@ -78,7 +78,27 @@ clean checkout.
 
 ## Known issues
 
+Every missed target, failing or missing check and unbuilt part is listed
+here with its reason.
+
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met. See runs/pnr-grade8.md for the achieved frequency per clock and the cause. |
+| Timing closure on grade 8 | Not met. The routed figures per clock and the cause are in runs/pnr-grade8.md. The grant path from the engines' request registers through the bank arbiters and back is combinational across the device by the specification's lookup timing. |
 | Grade 7 | Not built. It follows grade-8 closure. |
+| Hash banks out of context | 89.2 MHz against the 100 MHz aim, a third above `core_clk` (runs/ooc-hash-grade8.md). The grant path is about ten LUTs and the RAM read path leaves about five LUTs after the DP16KD's clock-to-output. A registered grant or a fourth result cycle would change the specification's timing and was not made. |
+| Unit sizes against the estimates | Recorded, not padded or cut. Hash banks about 16,700 LUT4 against 4,500 (about 6,000 expected), output units 16,600 against 7,200 for eight, transmitter and queue 3,900 against 2,200, engines about 3,600 each against 3,200. The whole design maps to 61,788 LUT4 and 3,725 carry cells. |
+| Engine cycles per page | Text pages average 4,858 cycles at a 90% grant rate, above the 4,700-cycle cap of the latency derivation, and the slowest reaches 5,012 (runs/ooc-engine-grade8.md). The saturation run still completes hammer pages at 120,338 a second with the largest latency 139.9 us, a margin of 0.3% (runs/sim-fullrate.md). |
+| Cycle model against the RTL | The model estimates 3,993 cycles for a text page without stalls where the RTL takes 4,391. The difference has not been traced. |
+| Hold timing | Not checked. nextpnr-ecp5 0.11 reports no hold analysis. |
+| Clock crossings in the routed design | Listed and synchronized in the RTL, but their routed delays are not bounded by any check yet. |
+| Line coverage | Not measured. The release needs 90% of RTL lines. |
+| Netlist smoke test and four-state run of the top level | Not run. The receiver and the output unit have netlist tests, and the receiver has an Icarus four-state check. |
+| Bitstream | Not packed from a routed design, because `make bitstream` stops at the timing check. CI packs the netlist with `--pack-only`. |
+| Resync snapshot timing | The protocol model requires the snapshot to wait until no slot handshake is in flight, and the RTL does not wait (runs/murphi-protocol.md). A claim crossing at that moment could complete a page that the host has already failed. |
+| Training word rounds | The protocol model shows that leftover locked training words of one training could finish the next. The RTL relies on the leftover tail being shorter than the 16 good words that lock a receiver. |
+| Event counters | Two events of one kind within one `osc_clk` period cancel in the pulse crossing, so both are lost. Only control-word CRC errors can come that close. |
+| SPI across a reset release | A transfer in progress when `rst_n` releases is counted from its middle. The interface description asks for a 0.2 us gap. |
+| Output unit on grade 7 | The read side reaches 140 to 151 MHz out of context against the 165 MHz aim (runs/ooc-output-grade7.md). |
+| Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
+| Release runs | Not yet made from a clean checkout. |
+| Configuration flash | The dual-boot image arrangement is a board and programming matter and is not exercised here. |
