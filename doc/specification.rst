@@ -171,6 +171,11 @@ lanes show the same sequence value. While the transmit domain is in reset the
 transmitter sends the all-zero word, which is the training word with sequence
 0 and ``locked`` at 0.
 
+The word carries no round number, so locked words left over from one training
+can finish the next. The locked words that one training leaves in flight or
+still to be sent must therefore be fewer than the 16 good words that lock a
+receiver.
+
 Frames
 ^^^^^^
 
@@ -341,8 +346,12 @@ The transmitter keeps sending training words with ``locked`` at 1 while it takes
 the snapshot. It then sends ``LINKUP``, a ``START`` word with frame type 0x03,
 the ``ENTRY`` words, the end word and ``IDLE`` words. The header count in
 ``LINKUP`` is captured in the same ``core_clk`` cycle as the snapshot, so
-``LINKUP`` and the list describe the same moment. The snapshot has 32 entries
-in a fixed order.
+``LINKUP`` and the list describe the same moment. The snapshot is taken only
+when the claim and complete handshakes of every engine are idle and the
+receiver owes no complete event for a cut frame. Otherwise a claim still
+crossing lands after the snapshot, and its page completes after the host has
+failed it. The RTL does not yet wait for this and takes the snapshot as soon as
+its request is seen. The snapshot has 32 entries in a fixed order.
 
 .. list-table:: Resync snapshot entries
    :header-rows: 1
@@ -464,15 +473,73 @@ Lookup pipeline
 The engine issues positions in order, at most one a cycle, assuming every
 older position is a literal, so the next position is always known. A lookup
 sees every older insert, from the bank or forwarded from the stream's own
-positions still in flight. Decisions are made in order. A match at ``p`` of
-length ``L`` squashes every younger position inside the match. A position at
-or after ``p + L`` is kept when it was issued with the skip step that a
-restart at ``p + L`` would use and took no forwarded value from a squashed
-position. From the first younger position that fails this test, every younger
-position is squashed as well, so a kept position is never decided ahead of an
-older one that is issued again. Issue resumes at the oldest needed position not
-still kept in flight. An insert is written only for a position that was decided
-and not squashed.
+positions still in flight. Decisions are made in order, 6 cycles after the
+grant. In the decision cycle the candidate ``c`` is compared over the two words
+of copy B that hold it, which is up to ``8 - c mod 4`` bytes, and a longer match
+is extended by further reads of both copies.
+
+A decided position is kept only when all of the following hold:
+
+* it is the next position of the sequential parse,
+* the position it took a forwarded value from, if any, was kept,
+* its candidate read was not taken by a match extension.
+
+A position below the next sequential position lies inside a match and is
+squashed with no restart. Any other failure squashes every younger position as
+well, and issue restarts at the next sequential position. While a match
+extension is unfinished, positions past the end confirmed so far are flushed.
+An insert is written only for a kept position.
+
+A zero run is handled like a match with candidate ``p - 1``, with no lookup
+and no insert, and it does not stop issue. The command queue holds 16 commands,
+and issue stops while more than 6 are waiting.
+
+.. list-table:: Engine costs in ``core_clk`` cycles
+   :header-rows: 1
+
+   * - Event
+     - Cost
+   * - issued position, kept or squashed
+     - 1, plus 1 for each refusal by its bank
+   * - match settled by the candidate read (up to ``8 - c mod 4`` bytes)
+     - 1 for each position issued inside it, no restart
+   * - match settled by the first extension read
+     - known 11 cycles after the grant of ``p``, and a restart only if issue has not reached ``p + L``
+   * - longer match
+     - issue stops, the extension runs at 5 to 8 bytes a cycle, then a restart at ``p + L``
+   * - restart
+     - 3 from the decision to the next grant, or 6 when the scan window must be fetched again
+   * - grant to decision
+     - 6
+   * - grant to insert slot (``INSERT_DELAY``)
+     - 8
+
+Page sequence
+^^^^^^^^^^^^^
+
+The engine sends ``page_start`` only after every command of the previous page
+has left its command queue. ``page_end`` pulses in the cycle after the final
+command is queued. The next page starts no earlier than 3 cycles after
+``page_end`` and only when no grant of the previous page is still in flight,
+and ``table_ready`` is sampled at that point. A page with a non-zero receive
+status gets ``page_start`` only, with no commands and no ``page_end``, and the
+engine does not wait for ``table_ready`` for it.
+
+The engine acts on ``abort`` only while it scans the page, and an abort that
+arrives after the final command is queued is ignored (the output unit drops that
+command). On an abort, positions not yet decided get ``insert_keep`` at 0 and
+positions already kept still get 1. The command queue is cleared, and
+``page_end`` follows one cycle later.
+
+Parity is checked a cycle after each read. A failed engine read of the scanned
+slot ends the page, even a speculative read whose data would not have been
+used. ``page_error`` and ``page_end`` then pulse together and the command queue
+is cleared.
+
+The literal read grant is combinational. Data and parity flag are valid two
+cycles after the grant and hold until the next read. On the scanned slot a
+match extension is served first, and the output unit and the window fill take
+turns.
 
 Threshold and raw fallback
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -486,6 +553,17 @@ soon as a lower bound on the final stream length passes the threshold. The
 bound is the bytes already written, plus a held match token, plus the pending
 literal run with its length code, plus the 3-byte end marker. It never
 decreases, so an early abort gives the same decision as the finished stream.
+A threshold below 3 aborts the page as soon as it starts.
+
+The output unit sends ``abort`` as a one-cycle pulse, only while the engine is
+still on that page, and holds ``command_ready`` low in that cycle. Commands that
+arrive between an abort and the next ``page_start`` are accepted and dropped.
+The unit then copies the page from copy A into the output slot and checks the
+parity of copy A itself. ``page_error`` applies to the most recent
+``page_start``, and one that arrives after an abort is ignored. The raw copy of
+one page overlaps the compression of the next, which the two input and two
+output slots allow. The unit alternates its literal reads between the
+compressor and the raw copy.
 
 Page slots
 ----------
@@ -510,7 +588,25 @@ word, and the complete event follows 4 cycles after that write, so the engine,
 which reads a slot only when it is complete, never reads an unwritten pair. The
 receiver computes the CRC-32 on the packed 8-byte pairs, one pair a cycle. When
 the receive domain is reset or loses its clock, every claimed slot that has not
-completed is completed on the core side with status 0x12.
+completed is completed on the core side with status 0x12, and the receive
+clock counts as back only when no slot is left claimed. An engine takes a slot
+again only after it has seen the slot's ``slot_complete`` low.
+
+A frame's complete event is raised only after its claim handshake has
+finished. The receive side of ``slot_sync`` is not reset with the core, so a
+request raised before a core reset is seen again after it. The core therefore
+acknowledges and discards claim and complete events from its reset until the
+next ``LINKUP`` word. The RTL does not yet do either. The receiver raises a
+complete event whenever ``complete_ready`` is high, and ``slot_sync`` acts on
+events from the first cycle after a core reset. The link supervisor does not
+look at the slot states before it counts the receive clock as back.
+
+The output unit has two output slots, used in strict alternation. Every
+completion takes one, a zero-length error completion included, and completions
+are posted in page order. The output slot is marked occupied in the same cycle
+as the input slot of the page is released, so a page is never missing from a
+snapshot. Bytes past the end of the stream in its last word are written as
+zero.
 
 Shared hash banks
 -----------------
@@ -518,37 +614,79 @@ Shared hash banks
 Sixteen 1Kx18 true dual-port banks hold the entries. An entry is
 ``{stream[2:0], tag[2:0], position[11:0]}``. Stream ``s`` uses bank
 ``hash[3:0] ^ (2 * s)`` and row ``{s, hash[10:4]}``, so each stream owns 128
-rows in every bank and no stream's output depends on another's traffic.
+rows in every bank and no stream's output depends on another's traffic. An
+erased entry in a row of stream ``s`` is ``{~s, 0, 0}``. The all-zero word
+cannot serve, because it is a valid entry at position 0 for stream 0 and tag 0.
 
 A lookup is granted in the cycle it is requested, when its bank has a port
-free. Each bank grants at most two lookups a cycle less the ports booked for
-inserts and sweep writes, round-robin over the eight streams. The result is
-returned ``RESULT_LATENCY`` (3) cycles after the grant. It hits when the entry's
-stream and tag match the stream's current tag. A granted lookup books a port of
-its bank exactly ``INSERT_DELAY`` (8) cycles after the grant, at least the
-grant-to-decision latency of the engine, and the engine then says whether the
-insert is kept or squashed. A squashed insert leaves the port idle.
+free. Each bank grants at most two lookups a cycle, round-robin over the eight
+streams from the one after the stream granted last, on ports that are neither
+booked for an insert or erase due in that cycle nor reserved for the sweep. The
+result is returned ``RESULT_LATENCY`` (3) cycles after the grant. It hits when
+the entry holds the stream and the tag the stream had at the grant. A granted
+lookup books a port of its bank exactly ``INSERT_DELAY`` (8) cycles after the
+grant, 2 cycles after the engine's decision, and the engine then says whether
+the insert is kept or squashed. A squashed insert leaves the port idle. An
+insert is written with the tag taken at its grant, because the stream's tag can
+advance before the insert lands. ``conflict`` is held low until ``clear_done``,
+and ``table_ready`` is registered.
 
-A lookup granted in cycle ``t`` reads the bank at the end of cycle ``t``. An
-insert granted in cycle ``u`` is written at the end of cycle ``u + 8``. A read
-and a write of one address in the same cycle return undefined data, so the
-engine forwards from its own positions granted in cycles ``t - 8`` to
-``t - 1``, the youngest older kept position with the same hash taking
-precedence over the bank. Streams never share rows, so forwarding is per
-stream.
+Every bank read and write takes place one cycle after its grant or booking, so
+the order seen at the ports is kept. A lookup granted in cycle ``t`` reads the
+bank at the end of cycle ``t + 1``, and an insert granted in cycle ``u`` is
+written at the end of cycle ``u + 9``. A read and a write of one address in the
+same cycle return undefined data, so the engine forwards from its own positions
+granted in cycles ``t - 8`` to ``t - 1``, the youngest older kept position with
+the same hash taking precedence over the bank. Streams never share rows, so
+forwarding is per stream. The window would also cover grants of the stream's
+previous page, whose inserts can be written in the cycle of the read. The
+engine avoids this by starting a page only when no grant of its previous page
+is in flight.
 
-Each stream has a current 3-bit page tag, which advances when the stream ends
-a page. A sweep walks every row of every bank on ports that are neither
-granted nor booked, and erases an entry whose tag differs from its stream's
-current tag. The erase is cancelled when the row is looked up in the cycle of
-the erase, or an insert to the row is booked or written between the sweep's
-read and its write. A cancelled row is visited again, and a pass finishes only
-when every row has been read and, where stale, erased. A stream may not start
-a page with tag ``t`` until a full pass has started and finished after its last
-page with tag ``t`` ended. After ``rst_n`` or a core reset every entry is
-cleared, 512 cycles on both ports of the sixteen banks, before the first credit
-is sent, because the bank contents survive a reset. The table then behaves
-exactly as if it were cleared before every page.
+Each stream has a current 3-bit page tag, which advances with its ``page_end``.
+An entry is stale when it belongs to the row's stream and does not have both
+the stream's current tag and ``table_ready``. While a stream waits for
+``table_ready``, every entry in its rows is therefore stale. Comparing the tag
+alone is not enough, because a stream's tag can come round to ``t`` again while
+a pass is running, and the pass would then keep the entries of the earlier page
+with tag ``t``.
+
+A sweep walks every row of every bank, with two rows in progress in each bank.
+It reads a row only after watching it for ``INSERT_DELAY`` cycles with no
+lookup granted to it, so no insert granted before the read can land between the
+read and the erase. It reads only in a cycle in which its bank has no lookup
+request and the port is not booked. After waiting 16 cycles it reserves a port
+for one cycle, which lookups then lose, so a bank under constant requests
+cannot starve the sweep. The read books its port ``INSERT_DELAY`` cycles later
+for the erase, and a read that finds nothing stale gives that booking back.
+
+.. list-table:: Sweep erase cancelled
+   :header-rows: 1
+
+   * - Event
+     - Reason
+   * - a lookup of the row granted between the sweep's read and its erase
+     - the lookup's insert would be erased (the only inserts that can land in between come from such lookups)
+   * - a lookup request for the row in the erase cycle, granted or not
+     - a read of the row in the cycle of its write returns undefined data
+
+A cancelled row that was stale is watched and visited again. A bank's pass
+finishes only when every row has been read and, where stale, erased. Passes run
+back to back, and the end of a pass is seen 2 cycles late. A pass counts for a
+tag only if it starts at least ``INSERT_DELAY + 1`` cycles after the
+``page_end`` of the page that last used the tag, so that every insert of that
+page is written before the pass begins. A stream may start a page with tag
+``t`` only after such a pass has finished, and ``table_ready`` reports this.
+
+After ``rst_n`` or a core reset every entry is cleared, 512 cycles on both
+ports of the sixteen banks, before the first credit is sent, because the bank
+contents survive a reset. The table then behaves exactly as if it were cleared
+before every page.
+
+In the hash bank testbench (``make hash-test``), random load on all eight
+streams gave each stream a grant on 84.8% to 86.4% of the cycles in which it
+requested. With all eight streams on one bank each stream was granted on 12.1%
+and waited at most 12 cycles.
 
 Unit interfaces
 ---------------
@@ -602,7 +740,7 @@ stream are packed arrays ``[7:0]``.
    * - ``conflict``
      - out
      - 1 per stream
-     - a request was not granted this cycle
+     - a request was not granted this cycle, held low until ``clear_done``
 
 .. list-table:: ``rx_phy``
    :header-rows: 1
@@ -770,19 +908,19 @@ stream are packed arrays ``[7:0]``.
    * - ``page_start``
      - out
      - 1
-     - pulse with the slot, page identifier, CRC, threshold and status of the next page
+     - pulse with the slot, page identifier, CRC, threshold and status of the next page, sent once the previous page's commands have left the queue
    * - ``abort``
      - in
      - 1
-     - the stream passed the threshold: the engine drops the rest of the page
+     - one-cycle pulse while the engine is on the page: the stream passed the threshold and the engine drops the rest of the page
    * - ``page_error``
      - out
      - 1
-     - pulse: a parity error was read in the current page, no further command follows
+     - pulse with ``page_end``: a parity error was read in the current page, no further command follows
    * - ``literal_read_*``
      - in/out
      - request, slot, word address (10), grant, data (64), parity error
-     - reads two words ``w`` and ``w+1`` of copy A, data two cycles after the grant
+     - reads two words ``w`` and ``w+1`` of copy A. The grant is combinational, the request need not be held until granted, and data and parity flag come two cycles after the grant and hold until the next read
 
 .. list-table:: ``output_unit`` to ``completion_queue``
    :header-rows: 1
@@ -806,7 +944,7 @@ stream are packed arrays ``[7:0]``.
    * - ``completion_repost``
      - in
      - 1
-     - the reset of the crossing between ``core_clk`` and ``tx_clk``, synchronized inside. No completion is offered while it is high, and slots posted and not freed are offered again when it ends
+     - tied low at the top level. While it is high no completion is offered, and slots posted and not freed are offered again when it ends
    * - ``output_slot_occupied``, ``output_slot_page_id``
      - out
      - 2, 2 x 32
@@ -814,11 +952,18 @@ stream are packed arrays ``[7:0]``.
    * - ``count_page_out``, ``count_raw_fallback``, ``count_parity_error``, ``count_bytes_out``
      - out
      - 1, 1, 1, 13
-     - per posted page, not used by the top level, whose counters count frames at the transmitter
+     - one-cycle pulses per posted page (``count_bytes_out`` is the length in that cycle and 0 otherwise), not used by the top level, whose counters count frames at the transmitter
    * - ``output_read_*``
      - in/out
      - enable, slot, address (9), data (64), parity error
-     - ``tx_clk`` read port, data one cycle after the enable, reset by ``tx_reset``
+     - ``tx_clk`` read port, data one cycle after the enable and parity error one cycle after its data, reset by ``tx_reset``
+
+The parity flag of ``output_read_*`` trails its data by a cycle, because the
+block RAM's clock-to-output leaves no time for the check in the data cycle. The
+transmitter checks the flag a cycle after the word it belongs to.
+``completion_repost`` is tied low because the completion queue keeps its own
+record for each output slot and queues the unsent ones again after a transmit
+reset. Each completion not yet freed is then queued once.
 
 .. list-table:: ``resync_snapshot``
    :header-rows: 1
@@ -897,9 +1042,7 @@ stream are packed arrays ``[7:0]``.
      - transmit lanes, banks 2 and 3
 
 Each LVDS port names the true pin of its pair. Sites, banks and timing are
-given in the interface description, section Ports and pins. An output slot is
-marked occupied no later than the input slot of the same page is released, so
-a page is never missing from a snapshot. The credit count is kept in
+given in the interface description, section Ports and pins. The credit count is kept in
 ``core_clk`` and crosses to ``tx_clk`` as a Gray count that steps once a cycle,
 and the accepted header count crosses with the snapshot.
 
@@ -966,9 +1109,99 @@ frame. With every page within 4,700 cycles (62.7 us) and full-size frames of
 6.70 us that is 62.7 + 62.7 + 8 x 6.70 + 6.70 = 185.7 us, inside the 200 us
 limit.
 
-The model's cycle estimate follows the pipeline rules above. Positions issue
-speculatively, a match squashes the positions inside it and every position from
-the first one off the restart path on, and a forwarded value squashes a
-position only when it was formed before the squash. The raw copy of one page
+The model's cycle estimate uses a simpler form of the lookup pipeline.
+Positions issue speculatively, a match squashes the positions inside it and
+every position from the first one off the restart path on, and a forwarded
+value squashes a position only when it was formed before the squash. The
+estimate settles a match of up to 5 bytes in the decision cycle, extends a
+longer one in 2 cycles plus one for each further 8 bytes, and restarts in 2
+cycles. These figures are lower than those of the engine costs table, and the
+estimate has not been brought in line with them. The raw copy of one page
 overlaps the next page, and the single read port of copy A is shared by the
 scan and the literal and raw copies.
+
+Protocol and pipeline models
+----------------------------
+
+Two Murphi models check the rules of this specification where requests meet.
+``make model`` runs them and must pass, and ``make model-bad`` runs one broken
+variant per rule, each of which must end in a counterexample. The runs are
+recorded in runs/murphi-protocol.md and runs/murphi-pipeline.md.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Covers
+     - Size
+     - Checks
+   * - ``formal/murphi/slot_protocol.m``
+     - claim and complete events, completion queue, transmitter, credits and resynchronization, with the host
+     - one engine with two input and two output slots, 3 identifiers, 3 pages, any 3 faults
+     - slot ownership, credit count, each page in at most one slot, completions accepted only for outstanding pages, deadlock, and that every state can finish
+   * - ``formal/murphi/lookup_pipeline.m``
+     - lookup, forwarding, squash, insert, sweep and tags, cycle by cycle
+     - two streams, two banks, 6-position pages, 1-bit hash, 2 tags, 3 pages a stream, at most one stall
+     - every decision against the sequential parse, no insert slot before its decision, no read of a row written in the same cycle, and that every page can finish
+
+The four runs of ``make model`` take 18 s to 123 s each, with 1.6 to 6.5
+million states. A protocol run with 4 pages (7.4 million states, 130 s) and a
+pipeline run with two stalls (35.2 million states, 244 s, made before the
+liveness property was added) are kept outside it.
+The broken variants reproduce the failing cases of the design review, and the
+models pass with each fix. An ``INSERT_DELAY`` below the decision latency also
+fails.
+
+The protocol model leaves out page data, CRCs, XON, the supervisor's timing, a
+host reset and more than one engine. Training is a single step in which both
+ends become trained and every word in flight is dropped. The pipeline model
+leaves out the zero-run path, page bytes and match extension, the post-reset
+clear, the sweep's port reservation and more than one row a stream in a bank.
+It books the sweep erase 2 cycles after the read and cancels it on an insert
+between read and erase, which the RTL reaches with the watch and the lookup
+cancel of the section Shared hash banks.
+
+The models found the following rules, which are given in the sections named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Section
+     - RTL
+   * - the resync snapshot waits for idle slot handshakes and no owed complete event
+     - Link states and resynchronization
+     - not yet, the snapshot is taken as soon as its request is seen
+   * - events are discarded after a core reset until the next ``LINKUP`` word
+     - Page slots
+     - not yet, ``slot_sync`` acts on events from the first cycle after its reset
+   * - the claim event carries the slot index
+     - Page slots
+     - done
+   * - a complete event waits for its claim handshake to finish
+     - Page slots
+     - not yet, the receiver raises it whenever ``complete_ready`` is high
+   * - claimed slots complete with status 0x12 while the receive domain is down, and the receive clock counts as back only when no slot is left claimed
+     - Page slots
+     - the first part is done, and the link supervisor does not look at the slot states
+   * - the leftover tail of locked training words stays shorter than the 16 good words that lock a receiver
+     - Training word
+     - relied on, the word carries no round number
+   * - unsent completions are queued again after a transmit reset
+     - Link states and resynchronization
+     - done by the completion queue's own records (the model has the output unit post them)
+   * - every entry of a stream between pages is stale
+     - Shared hash banks
+     - done
+   * - a tag's wait starts when the last insert of its page is written
+     - Shared hash banks
+     - done
+   * - an insert carries the tag taken at its grant
+     - Shared hash banks
+     - done
+   * - forwarding covers the previous page's grants in the window
+     - Shared hash banks
+     - avoided, no page starts while a grant of the previous page is in flight
+   * - the sweep never reads a row written in the same cycle
+     - Shared hash banks
+     - done by the watch before each read

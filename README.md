@@ -95,6 +95,9 @@ here with its reason.
 | Netlist smoke test and four-state run of the top level | Not run. The receiver and the output unit have netlist tests, and the receiver has an Icarus four-state check. |
 | Bitstream | Not packed from a routed design, because `make bitstream` stops at the timing check. CI packs the netlist with `--pack-only`. |
 | Resync snapshot timing | The protocol model requires the snapshot to wait until no slot handshake is in flight, and the RTL does not wait (runs/murphi-protocol.md). A claim crossing at that moment could complete a page that the host has already failed. |
+| Core reset against slot events | The protocol model requires the core side of each slot handshake to discard claim and complete events after a core reset until the next LINKUP. The RTL acts on them from the first cycle after the reset. |
+| Complete event after its claim | The protocol model requires a frame's complete event to wait for its claim handshake. The receiver relies on the timing margin of a frame cut just after its header, which has not been proven. |
+| Receive clock return | The protocol model counts the receive clock as back only when no slot is left claimed. The link supervisor does not look at the slot states. |
 | Training word rounds | The protocol model shows that leftover locked training words of one training could finish the next. The RTL relies on the leftover tail being shorter than the 16 good words that lock a receiver. |
 | Event counters | Two events of one kind within one `osc_clk` period cancel in the pulse crossing, so both are lost. Only control-word CRC errors can come that close. |
 | SPI across a reset release | A transfer in progress when `rst_n` releases is counted from its middle. The interface description asks for a 0.2 us gap. |
