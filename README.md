@@ -63,18 +63,27 @@ each run record.
   `make decoder-test`).
 - The model reports compression ratio and fallback share over 10,000
   generated pages: a stream ratio of 1.67 and 20.2% raw pages at the default
-  threshold of 3,584 (runs/model-report.md).
+  threshold of 3,584 (runs/model-report.md, commit 92ccdd0).
+- In Verilator at a 75 MHz `core_clk`, the full-rate mixed corpus completes
+  119,967 pages a second at 120,000 offered with the largest latency 117.0
+  us, the hammer corpus 119,975 with 104.6 us, and the hammer corpus offered
+  at 140,000 completes 120,338 pages a second with 139.9 us
+  (runs/sim-fullrate.md, RTL of commit 9f863a9).
 - Both Murphi models pass, and each reviewed failure case is shown as a
   counterexample with its fix removed (runs/murphi-protocol.md,
   runs/murphi-pipeline.md).
 - Every port has its pin, bank and I/O standard, checked against the Trellis
-  database (`make pack-check`).
+  database (`make pack-check`), and the netlist packs for the device.
+- Planted faults in the engine, hash banks, output unit, receiver, pin
+  constraints and flow settings are each caught (`make mutation-test`,
+  tests/mutation/faults.tsv).
 
 ### Open
 
-See the known issues below. The main open items are timing closure of the
-whole device on grade 8, the grade-7 build, and the release runs from a
-clean checkout.
+The design does not yet route on grade 8, so no clock is met on the device
+and grade 7 has not been started (runs/pnr-grade8.md, commit bd9987f). The
+units alone meet their out-of-context aims except the hash banks. Everything
+open is in the known issues below.
 
 ## Known issues
 
@@ -83,17 +92,17 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met. The routed figures per clock and the cause are in runs/pnr-grade8.md. The grant path from the engines' request registers through the bank arbiters and back is combinational across the device by the specification's lookup timing. |
+| Timing closure on grade 8 | Not met. Four seeds placed, and none finished routing: the router's overuse stalls between 11,000 and 13,600 wires with 87% of the logic cells in use. The placer estimates `core_clk` at 31.6 to 36.2 MHz, `rx_clk` at 79 to 88 MHz and `tx_clk` at 76 to 99 MHz (runs/pnr-grade8.md). The likely `core_clk` limit is the grant round trip between the engines and the banks, which the specification's lookup timing puts in one cycle. |
 | Grade 7 | Not built. It follows grade-8 closure. |
 | Hash banks out of context | 89.2 MHz against the 100 MHz aim, a third above `core_clk` (runs/ooc-hash-grade8.md). The grant path is about ten LUTs and the RAM read path leaves about five LUTs after the DP16KD's clock-to-output. A registered grant or a fourth result cycle would change the specification's timing and was not made. |
-| Unit sizes against the estimates | Recorded, not padded or cut. Hash banks about 16,700 LUT4 against 4,500 (about 6,000 expected), output units 16,600 against 7,200 for eight, transmitter and queue 3,900 against 2,200, engines about 3,600 each against 3,200. The whole design maps to 61,788 LUT4 and 3,725 carry cells. |
+| Unit sizes against the estimates | Recorded, not padded or cut (runs/pnr-grade8.md). In LUT equivalents: hash banks 17,268 against 4,500 (about 6,000 expected), output units 15,928 against 7,200, transmitter, queue and snapshot 4,000 against 2,200, engines 26,480 against 25,600. The whole design is 69,551 against 52,000. |
 | Engine cycles per page | Text pages average 4,858 cycles at a 90% grant rate, above the 4,700-cycle cap of the latency derivation, and the slowest reaches 5,012 (runs/ooc-engine-grade8.md). The saturation run still completes hammer pages at 120,338 a second with the largest latency 139.9 us, a margin of 0.3% (runs/sim-fullrate.md). |
 | Cycle model against the RTL | The model estimates 3,993 cycles for a text page without stalls where the RTL takes 4,391. The difference has not been traced. |
 | Hold timing | Not checked. nextpnr-ecp5 0.11 reports no hold analysis. |
 | Clock crossings in the routed design | Listed and synchronized in the RTL, but their routed delays are not bounded by any check yet. |
 | Line coverage | Not measured. The release needs 90% of RTL lines. |
 | Netlist smoke test and four-state run of the top level | Not run. The receiver and the output unit have netlist tests, and the receiver has an Icarus four-state check. |
-| Bitstream | Not packed from a routed design, because `make bitstream` stops at the timing check. CI packs the netlist with `--pack-only`. |
+| Bitstream | Not packed, because no routed design exists. CI packs the netlist with `--pack-only`. |
 | Resync snapshot timing | The protocol model requires the snapshot to wait until no slot handshake is in flight, and the RTL does not wait (runs/murphi-protocol.md). A claim crossing at that moment could complete a page that the host has already failed. |
 | Core reset against slot events | The protocol model requires the core side of each slot handshake to discard claim and complete events after a core reset until the next LINKUP. The RTL acts on them from the first cycle after the reset. |
 | Complete event after its claim | The protocol model requires a frame's complete event to wait for its claim handshake. The receiver relies on the timing margin of a frame cut just after its header, which has not been proven. |
@@ -105,3 +114,6 @@ here with its reason.
 | Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
 | Release runs | Not yet made from a clean checkout. |
 | Configuration flash | The dual-boot image arrangement is a board and programming matter and is not exercised here. |
+
+Figures in this guide come from the runs named with them. The commit of each
+run is given in its record in runs/.
