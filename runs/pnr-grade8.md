@@ -5,8 +5,9 @@ placed with `flow/pnr.sh`, as `make pnr SEED=n` runs it (nextpnr-ecp5 0.11.1, `-
 --speed 8 --placer static --router router2`, no allow-fail or
 allow-unconstrained option) on seeds 1 to 4 side by side, one process each.
 Every seed placed. None of them finished routing: the router's overuse fell
-from about 35,000 wires to between 11,000 and 13,600 and then stopped
-falling. No routed timing report exists, so the figures below are the
+from about 100,000 wires to a least value between 10,000 and 13,000 and then
+rose again, and the runs were stopped after 18 to 26 iterations (about 55
+minutes of routing). No routed timing report exists, so the figures below are the
 placer's estimates. Timing closure on grade 8 is not met.
 
 ## Utilization
@@ -32,12 +33,12 @@ receiver. No unit was padded or cut to match the estimates.
 
 ## Placement
 
-| Seed | Placement time (s) | core_clk (MHz) | rx_clk (MHz) | tx_clk (MHz) | osc_clk (MHz) | Router overuse, last iteration |
-|---:|---:|---:|---:|---:|---:|---|
-| 1 | 919 | 34.10 | 79.43 | 90.80 | 104.13 | 11,154 wires at iteration 14 |
-| 2 | 673 | 36.17 | 87.63 | 81.81 | 97.93 | 12,130 wires at iteration 16 |
-| 3 | 915 | 31.58 | 81.02 | 76.18 | 121.43 | 13,591 wires at iteration 9 |
-| 4 | 687 | 33.32 | 81.02 | 99.33 | 112.85 | 13,015 wires at iteration 15 |
+| Seed | Placement time (s) | core_clk (MHz) | rx_clk (MHz) | tx_clk (MHz) | osc_clk (MHz) | Least overuse (wires) | Overuse when stopped |
+|---:|---:|---:|---:|---:|---:|---:|---|
+| 1 | 919 | 34.10 | 79.43 | 90.80 | 104.13 | 9,997 | 14,922 at iteration 26 |
+| 2 | 673 | 36.17 | 87.63 | 81.81 | 97.93 | 10,347 | 15,802 at iteration 26 |
+| 3 | 915 | 31.58 | 81.02 | 76.18 | 121.43 | 13,028 | 16,663 at iteration 18 |
+| 4 | 687 | 33.32 | 81.02 | 99.33 | 112.85 | 10,945 | 18,366 at iteration 23 |
 
 The targets are 75 MHz for `core_clk`, 125 MHz for `rx_clk` and `tx_clk`
 and 25 MHz for `osc_clk`. Log excerpt, seed 2:
@@ -48,6 +49,7 @@ and 25 MHz for `osc_clk`. Log excerpt, seed 2:
     Info: Max frequency for clock '$glbnet$osc_clk$TRELLIS_IO_IN': 97.93 MHz (PASS at 25.00 MHz)
     Info:     iter=1 wires=1230057 overused=100037 overuse=119487 archfail=NA
     Info:     iter=16 wires=1356434 overused=12130 overuse=12385 archfail=NA
+    Info:     iter=26 wires=1379324 overused=15802 overuse=16221 archfail=NA
 
 ![Placement density, seed 2](pictures/placement-grade8-seed2.png)
 
