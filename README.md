@@ -92,7 +92,7 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met. Four seeds placed, and none finished routing: the router's overuse fell to between 10,000 and 13,000 wires and then rose again, with 87% of the logic cells in use. The placer estimates `core_clk` at 31.6 to 36.2 MHz, `rx_clk` at 79 to 88 MHz and `tx_clk` at 76 to 99 MHz (runs/pnr-grade8.md). The likely `core_clk` limit is the grant round trip between the engines and the banks, which the specification's lookup timing puts in one cycle. |
+| Timing closure on grade 8 | Not met. Four seeds placed, and none finished routing: the router's overuse fell to between 10,000 and 13,000 wires and then rose again, with 87% of the logic cells in use. The placer estimates `core_clk` at 31.6 to 36.2 MHz, `rx_clk` at 79 to 88 MHz and `tx_clk` at 76 to 99 MHz (runs/pnr-grade8.md). A placement-only run with the grant registered raised the `core_clk` estimate only to 40.9 MHz, so most of the loss comes from spreading every unit over a device that is 87% full. |
 | Grade 7 | Not built. It follows grade-8 closure. |
 | Hash banks out of context | 89.2 MHz against the 100 MHz aim, a third above `core_clk` (runs/ooc-hash-grade8.md). The grant path is about ten LUTs and the RAM read path leaves about five LUTs after the DP16KD's clock-to-output. A registered grant or a fourth result cycle would change the specification's timing and was not made. |
 | Unit sizes against the estimates | Recorded, not padded or cut (runs/pnr-grade8.md). In LUT equivalents: hash banks 17,268 against 4,500 (about 6,000 expected), output units 15,928 against 7,200, transmitter, queue and snapshot 4,000 against 2,200, engines 26,480 against 25,600. The whole design is 69,551 against 52,000. |

@@ -85,23 +85,29 @@ Two causes are clear from these runs and the units' own records.
   run from every engine to every bank.
 - The `core_clk` estimate of 31.6 to 36.2 MHz is less than half of what any
   unit reaches alone (engine 104.7 to 125.7 MHz, output unit 124 to 129 MHz,
-  hash banks 89.2 MHz in a register ring). Because no routed path report
-  exists, the path is not named by the tool. The specification grants a
-  lookup in the cycle of its request, so the path from an engine's request
-  register through a bank's arbiter to the grant and back into the engine's
-  issue logic crosses the device twice in one cycle. That path is the likely
-  limit, and it is the one that no out-of-context run can time, because
-  nextpnr times no path that starts or ends at a port.
+  hash banks 89.2 MHz in a register ring). No routed path report exists, so
+  the tool names no path. The specification grants a lookup in the cycle of
+  its request, so the path from an engine's request register through a
+  bank's arbiter and back into the engine's issue logic crosses the device
+  twice in one cycle. A placement-only run tested that path: with the grant
+  registered on its way back to the engines (wrong in function, timing only,
+  in a scratch copy of commit bd9987f, seed 2), the estimate rose only from
+  36.17 to 40.93 MHz, with `rx_clk` 88.50 and `tx_clk` 88.75 MHz. The grant
+  round trip is therefore one limit but not the main one. The deepest
+  `core_clk` logic in the netlist lies inside the engines (the copy A row
+  select and its carry chain), which meet 100 MHz alone, so most of the loss
+  comes from each unit being spread over a device that is 87% full.
 
 ## What follows
 
-A registered grant with a short request queue per stream in the hash bank
-unit would cut the round trip, with the insert slot still fixed at a known
-number of cycles after the grant. Together with smaller crossbars (for
-example grouping the sixteen banks into four clusters of four, each reached
-by two streams' ports) this changes the specification's lookup timing and
-needs the same review and model check as the original plan. Neither was
-attempted here. The receive page-buffer write path and the transmit read
+The device has to be emptied before any path can close. The hash bank
+crossbar and the output units are the two units far above their estimates,
+and smaller crossbars (for example four clusters of four banks, each reached
+by two streams' ports) and a leaner packer would go furthest. A registered
+grant with a short request queue per stream would then remove the round
+trip, with the insert slot still a fixed number of cycles after the grant.
+Both change the specification's lookup timing and need the same review and
+model check as the original plan. Neither was attempted here. The receive page-buffer write path and the transmit read
 path also run across the device in one cycle and would each take one more
 register stage.
 
