@@ -330,7 +330,7 @@ module link_tx (
   logic [39:0] training_word;
 
   assign training_word = {10{locked, sequence_number}};
-  assign state_next    = link_good ? state_decoded : TRAIN;
+  assign state_next    = state_t'(link_good ? state_decoded : TRAIN);
   assign word_next     = link_good ? word_decoded : training_word;
 
   always_comb begin

@@ -124,6 +124,7 @@ module reach_lzo_top (
   logic host_xon;
   logic rx_framing_loss;
   logic rx_control_crc_error;
+  logic rx_link_crc_error;
   logic rx_dispatch_error;
   logic [LANES-1:0][6:0] lane_tap;
   logic [15:0] clock_losses;
@@ -254,7 +255,6 @@ module reach_lzo_top (
   logic               page_write_slot;
   logic [8:0]         page_write_address;
   logic [63:0]        page_write_data;
-  logic               rx_link_crc_error;
 
   link_rx receiver (
     .rx_clk             (rx_clk),
