@@ -8,10 +8,12 @@ SPEED ?= 8
 
 all: test
 
-include $(sort $(wildcard mk/*.mk))
+# the source lists come first, because rules take their prerequisites as read
+include mk/rtl.mk
+include $(filter-out mk/rtl.mk,$(sort $(wildcard mk/*.mk)))
 
 # run what CI runs
-test: lint constraints-check model-test decoder-test unit-test sim synth pack-check mutation-test
+test: lint constraints-check model-test decoder-test unit-test sim xcheck-top xcheck-top-selftest netlist-ram-test netlist-ram-selftest synth pack-check mutation-test
 	@echo "make test: all stages finished"
 
 clean:

@@ -23,9 +23,10 @@ model` also needs Debian's rumur. The test command, which CI runs through
     make test
 
 It lints the RTL, checks the constraints and flow settings, runs the model
-and decoder tests, every unit testbench and the top-level testbench through
-the pins, synthesizes the whole design, checks the pin plan, packs the
-netlist for the device and runs the planted-fault table. Build products go to
+and decoder tests, every unit testbench, the top-level testbench through the
+pins and a four-state run of the top level, synthesizes the whole design,
+checks the pin plan, packs the netlist for the device and runs the
+planted-fault table. Build products go to
 build/, which you can make a link to a cache folder.
 
 | Target | What it does | In CI |
@@ -38,10 +39,14 @@ build/, which you can make a link to a cache folder.
 | `make sim` | seven top-level scenarios through the pins | yes |
 | `make synth` | Yosys `synth_ecp5` of the whole design | yes |
 | `make pack-check` | pin plan check, a planted pin fault, nextpnr pack | yes |
+| `make xcheck-top` | Icarus four-state run of the top level through reset | yes |
+| `make netlist-ram-test` | block RAM netlist model against the RTL memories | yes |
 | `make mutation-test` | planted faults in copies of the design, each must be caught | yes |
 | `make model` | Murphi protocol and pipeline models | no |
 | `make model-report` | compression and cycle estimate over 10,000 pages | no |
-| `make fullrate`, `make hammer` | full-rate Verilator runs | no |
+| `make fullrate`, `make hammer`, `make saturate` | full-rate Verilator runs | no |
+| `make coverage` | line coverage of the RTL under the top-level bench | no |
+| `make netlist-smoke` | smoke scenario on the synthesized netlist (about 17 minutes) | no |
 | `make ooc` | out-of-context timing of each unit | no |
 | `make pnr SEED=n SPEED=8` | place and route, pin and timing check | no |
 | `make release-pnr` | place and route on seeds 1 to 4 (use `-j4`) | no |
@@ -72,6 +77,10 @@ each run record.
 - Both Murphi models pass, and each reviewed failure case is shown as a
   counterexample with its fix removed (runs/murphi-protocol.md,
   runs/murphi-pipeline.md).
+- The top-level bench covers 94.3% of the RTL's lines (runs/coverage.md,
+  commit b5c1073), a four-state Icarus run shows no unknown control signal
+  after reset (runs/xcheck-top.md), and the smoke scenario passes on the
+  synthesized netlist (runs/netlist-smoke.md, commit 6bf1f39).
 - Every port has its pin, bank and I/O standard, checked against the Trellis
   database (`make pack-check`), and the netlist packs for the device.
 - Planted faults in the engine, hash banks, output unit, receiver, pin
@@ -100,8 +109,8 @@ here with its reason.
 | Cycle model against the RTL | The model estimates 3,993 cycles for a text page without stalls where the RTL takes 4,391. The difference has not been traced. |
 | Hold timing | Not checked. nextpnr-ecp5 0.11 reports no hold analysis. |
 | Clock crossings in the routed design | Listed and synchronized in the RTL, but their routed delays are not bounded by any check yet. |
-| Line coverage | Not measured. The release needs 90% of RTL lines. |
-| Netlist smoke test and four-state run of the top level | Not run. The receiver and the output unit have netlist tests, and the receiver has an Icarus four-state check. |
+| Line coverage | 94.3% of all RTL lines under the top-level bench. A transmit reset with a posted but unsent completion, a framing loss after a header was accepted and a parity error while compressing are never reached there (runs/coverage.md). The unit benches other than the hash banks write no coverage data yet. |
+| Four-state run of the hash banks as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
 | Bitstream | Not packed, because no routed design exists. CI packs the netlist with `--pack-only`. |
 | Resync snapshot timing | The protocol model requires the snapshot to wait until no slot handshake is in flight, and the RTL does not wait (runs/murphi-protocol.md). A claim crossing at that moment could complete a page that the host has already failed. |
 | Core reset against slot events | The protocol model requires the core side of each slot handshake to discard claim and complete events after a core reset until the next LINKUP. The RTL acts on them from the first cycle after the reset. |
