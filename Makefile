@@ -13,8 +13,14 @@ include mk/rtl.mk
 include $(filter-out mk/rtl.mk,$(sort $(wildcard mk/*.mk)))
 
 # run what CI runs
-test: lint constraints-check model-test decoder-test unit-test sim xcheck-top xcheck-top-selftest netlist-ram-test netlist-ram-selftest synth pack-check mutation-test
-	@echo "make test: all stages finished"
+TEST_STAGES := lint constraints-check model-test decoder-test unit-test sim xcheck-top xcheck-top-selftest \
+  netlist-ram-test netlist-ram-selftest synth pack-check mutation-test
+
+test: $(TEST_STAGES)
+	@echo "make test: all $(words $(TEST_STAGES)) stages finished"
+
+test-stage-count:
+	@echo $(words $(TEST_STAGES))
 
 clean:
 	rm -rf $(BUILD)/*
