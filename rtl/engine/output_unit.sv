@@ -72,36 +72,45 @@ module output_unit (
     logic [7:0] tail2;
   } code_t;
 
-  // end marker 17 0 0 and the empty code
+  // end marker 17 0 0
   localparam code_t END_CODE = {5'd3, 8'd17, 4'd0, 2'd2, 24'd0};
-  localparam code_t NO_CODE  = '0;
 
-  // Split a long count into its zero bytes and last byte. With x = a * 256 + b
-  // the quotient by 255 is a, or a + 1 when a + b reaches 255, and the rest
-  // is then a + b - 255, which is a + b + 1 in eight bits.
-  function automatic logic [11:0] split_long(input logic [11:0] excess);
-    logic [8:0] sum;
-    logic       wrap;
-    sum        = {5'b0, excess[11:8]} + {1'b0, excess[7:0]};
-    wrap       = sum[8] || &sum[7:0];
-    split_long = {excess[11:8] + {3'b0, wrap}, sum[7:0] + {6'b0, wrap, !wrap}};
+  // Compare with a constant a nibble at a time. Yosys maps a wide compare
+  // to a carry chain, and each nibble compare folds into one LUT.
+  function automatic logic at_most(input logic [15:0] value, input logic [15:0] limit);
+    at_most = value[15:12] < limit[15:12] ||
+              (value[15:12] == limit[15:12] && (value[11:8] < limit[11:8] ||
+              (value[11:8] == limit[11:8] && (value[7:4] < limit[7:4] ||
+              (value[7:4] == limit[7:4] && value[3:0] <= limit[3:0])))));
   endfunction
 
+  // Split count - base into zero bytes and a last byte. With count =
+  // high * 256 + low, count - base is high * 255 + (high + low - base), so
+  // the quotient by 255 is high, or high - 1 when high + low falls short of
+  // base, and the last byte is the rest plus one, taken in eight bits.
+  function automatic logic [11:0] split_long(input logic [12:0] count, input logic [8:0] base);
+    logic [8:0] sum;
+    logic       borrow;
+    sum        = {1'b0, count[7:0]} + {4'b0, count[12:8]};
+    borrow     = at_most({7'b0, sum}, {7'b0, base - 9'd1});
+    split_long = {count[11:8] - {3'b0, borrow},
+                  sum[7:0] + (borrow ? 8'(9'd256 - base) : 8'(9'd257 - base))};
+  endfunction
+
+  // Bytes past the tail count are never sent, so they are left unmasked.
   function automatic code_t literal_code(input logic [12:0] count, input logic first);
     code_t       result;
     logic [11:0] split;
-    logic [11:0] excess;
-    result = '0;
-    excess = count[11:0] - 12'd19;
-    split  = split_long(excess);
-    if (count == 13'd0 || (!first && count <= 13'd3)) begin
-      result = '0;
-    end else if (first ? count <= 13'd238 : count <= 13'd18) begin
+    result       = '0;
+    split        = split_long(count, 9'd19);
+    result.tail0 = split[7:0];
+    if (count == 13'd0 || (!first && count[12:2] == 11'd0)) begin
+      result.length = 5'd0;
+    end else if (first ? at_most({3'b0, count}, 16'd238) : at_most({3'b0, count}, 16'd18)) begin
       result.length = 5'd1;
       result.lead   = count[7:0] + (first ? 8'd17 : 8'd253);
     end else begin
       result.zeros      = split[11:8];
-      result.tail0      = split[7:0];
       result.tail_count = 2'd1;
       result.length     = 5'd2 + {1'b0, split[11:8]};
     end
@@ -112,20 +121,19 @@ module output_unit (
     code_t       result;
     logic [11:0] offset;
     logic [11:0] split;
-    logic [11:0] excess;
-    result = '0;
-    offset = distance - 12'd1;
-    excess = length[11:0] - 12'd34;
-    split  = split_long(excess);
-    if (length <= 13'd8 && distance <= 12'd2048) begin
+    result       = '0;
+    offset       = distance - 12'd1;
+    split        = split_long(length, 9'd34);
+    result.tail1 = {2'b00, offset[11:6]};
+    result.tail2 = {2'b00, offset[11:6]};
+    if (at_most({3'b0, length}, 16'd8) && at_most({4'b0, distance}, 16'd2048)) begin
       result.lead       = {length[2:0] - 3'd1, offset[2:0], 2'b00};
       result.tail0      = offset[10:3];
       result.tail_count = 2'd1;
       result.length     = 5'd2;
-    end else if (length <= 13'd33) begin
+    end else if (at_most({3'b0, length}, 16'd33)) begin
       result.lead       = {3'b001, length[4:0] - 5'd2};
       result.tail0      = {offset[5:0], 2'b00};
-      result.tail1      = {2'b00, offset[11:6]};
       result.tail_count = 2'd2;
       result.length     = 5'd3;
     end else begin
@@ -133,7 +141,6 @@ module output_unit (
       result.zeros      = split[11:8];
       result.tail0      = split[7:0];
       result.tail1      = {offset[5:0], 2'b00};
-      result.tail2      = {2'b00, offset[11:6]};
       result.tail_count = 2'd3;
       result.length     = 5'd4 + {1'b0, split[11:8]};
     end
@@ -171,7 +178,9 @@ module output_unit (
   // Page queue
 
   // At most two pages wait here, because a page holds its input slot until
-  // it owns an output slot and the engine has only two input slots.
+  // it owns an output slot and the engine has only two input slots. Pages
+  // take the two entries in turn, as they take the output slots, so the head
+  // is the entry of the next output slot and nothing shifts.
   logic [1:0]       queue_valid;
   logic [1:0]       queue_slot;
   logic [1:0][31:0] queue_id;
@@ -180,6 +189,24 @@ module output_unit (
   logic [1:0][7:0]  queue_status;
   logic [1:0]       queue_error;
   logic             queue_pop;
+  logic             queue_entry;
+  logic             queue_youngest;
+  logic             assign_pointer;
+
+  logic             head_slot;
+  logic [12:0]      head_threshold;
+  logic [7:0]       head_status;
+  logic             head_error;
+
+  // A page that finds both entries taken replaces the younger one.
+  assign queue_entry    = assign_pointer ^ queue_valid[assign_pointer] ^
+                          (queue_valid[!assign_pointer] && queue_pop);
+  assign queue_youngest = assign_pointer ^ queue_valid[!assign_pointer];
+
+  assign head_slot      = queue_slot[assign_pointer];
+  assign head_threshold = queue_threshold[assign_pointer];
+  assign head_status    = queue_status[assign_pointer];
+  assign head_error     = queue_error[assign_pointer];
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -191,42 +218,24 @@ module output_unit (
       queue_status    <= '0;
       queue_error     <= '0;
     end else begin
-      // mark the youngest waiting page
-      if (page_error) begin
-        if (queue_valid[1])      queue_error[1] <= 1'b1;
-        else if (queue_valid[0]) queue_error[0] <= 1'b1;
-      end
+      for (int entry = 0; entry < 2; entry++) begin
+        // mark the youngest waiting page
+        if (page_error && queue_youngest == 1'(entry) && queue_valid[entry])
+          queue_error[entry] <= 1'b1;
 
-      // shift out the head
-      if (queue_pop) begin
-        queue_valid[0]     <= queue_valid[1];
-        queue_slot[0]      <= queue_slot[1];
-        queue_id[0]        <= queue_id[1];
-        queue_crc[0]       <= queue_crc[1];
-        queue_threshold[0] <= queue_threshold[1];
-        queue_status[0]    <= queue_status[1];
-        queue_error[0]     <= queue_error[1];
-        queue_valid[1]     <= 1'b0;
-      end
+        // release the head
+        if (queue_pop && assign_pointer == 1'(entry))
+          queue_valid[entry] <= 1'b0;
 
-      // append a new page behind the survivors
-      if (page_start) begin
-        if (!queue_valid[0] || (queue_pop && !queue_valid[1])) begin
-          queue_valid[0]     <= 1'b1;
-          queue_slot[0]      <= page_start_slot;
-          queue_id[0]        <= page_start_id;
-          queue_crc[0]       <= page_start_crc;
-          queue_threshold[0] <= page_start_threshold;
-          queue_status[0]    <= page_start_status;
-          queue_error[0]     <= 1'b0;
-        end else begin
-          queue_valid[1]     <= 1'b1;
-          queue_slot[1]      <= page_start_slot;
-          queue_id[1]        <= page_start_id;
-          queue_crc[1]       <= page_start_crc;
-          queue_threshold[1] <= page_start_threshold;
-          queue_status[1]    <= page_start_status;
-          queue_error[1]     <= 1'b0;
+        // append a new page behind the survivors
+        if (page_start && queue_entry == 1'(entry)) begin
+          queue_valid[entry]     <= 1'b1;
+          queue_slot[entry]      <= page_start_slot;
+          queue_id[entry]        <= page_start_id;
+          queue_crc[entry]       <= page_start_crc;
+          queue_threshold[entry] <= page_start_threshold;
+          queue_status[entry]    <= page_start_status;
+          queue_error[entry]     <= 1'b0;
         end
       end
     end
@@ -242,7 +251,6 @@ module output_unit (
   logic [1:0][12:0] slot_length;
   logic [1:0]       slot_input;
   logic [1:0]       slot_counted;
-  logic             assign_pointer;
   logic             post_pointer;
 
   //--------------------------------------------------------------------------
@@ -263,14 +271,18 @@ module output_unit (
   logic [12:0] p1_literal;
   code_t       p1_length_code;
   code_t       p1_token;
-  logic [13:0] p1_grow;
+  logic [13:0] p1_bound;
   logic        p1_summed;
   logic        p1_checked;
   logic        p1_exceed;
 
   logic        held_valid;
   code_t       held_token;
-  logic [13:0] committed;
+  logic [13:0] base;
+  logic [5:0]  code_bytes;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [14:0] margin;
+  // verilator lint_on UNUSEDSIGNAL
   logic [13:0] bound;
   logic        exceed;
   logic        p1_load;
@@ -301,12 +313,12 @@ module output_unit (
   logic        engine_abort;
 
   // start the next page once its output slot is free
-  assign activate = !active && queue_valid[0] && !page_error &&
+  assign activate = !active && |queue_valid && !page_error &&
                     slot_state[assign_pointer] == SLOT_FREE;
   assign queue_pop = activate;
-  assign activate_status = queue_status[0] != 8'h00 ? queue_status[0] : lzo_pkg::STATUS_PARITY;
-  assign activate_error  = queue_status[0] != 8'h00 || queue_error[0];
-  assign activate_raw    = !activate_error && queue_threshold[0] < 13'd3;
+  assign activate_status = head_status != 8'h00 ? head_status : lzo_pkg::STATUS_PARITY;
+  assign activate_error  = head_status != 8'h00 || head_error;
+  assign activate_raw    = !activate_error && at_most({3'b0, head_threshold}, 16'd2);
 
   // Ready stays low in the abort cycle, so the engine never sees a transfer
   // and an abort together.
@@ -317,8 +329,8 @@ module output_unit (
   // Tell the engine only while it still works on this page, so an abort can
   // never reach the page after it.
   assign engine_abort = engine_open && !last_taken && !page_error &&
-                        (activate ? (activate_raw && !queue_valid[1])
-                                  : ((compress_abort || compress_error) && !queue_valid[0]));
+                        (activate ? (activate_raw && !(&queue_valid))
+                                  : ((compress_abort || compress_error) && !(|queue_valid)));
 
   assign kill = compress_abort || compress_error;
 
@@ -349,13 +361,11 @@ module output_unit (
         if (command_last) last_accepted <= 1'b1;
       end
 
-      // A threshold above 4,096 counts as 4,096, as the register stores it,
-      // so a compressed stream always fits its slot.
       if (activate && !activate_error && !activate_raw) begin
         active           <= 1'b1;
         active_output    <= assign_pointer;
-        active_input     <= queue_slot[0];
-        active_threshold <= queue_threshold[0] > 13'd4096 ? 13'd4096 : queue_threshold[0];
+        active_input     <= head_slot;
+        active_threshold <= head_threshold;
         last_accepted    <= 1'b0;
         first_command    <= 1'b1;
       end else if (kill || compress_done) begin
@@ -369,15 +379,25 @@ module output_unit (
 
   code_t       p0_length_code;
   code_t       p0_token;
+  code_t       p0_match;
 
   assign p0_length_code = literal_code(p0_literal, p0_first);
-  assign p0_token       = p0_last ? NO_CODE : match_code(p0_match_length, p0_distance);
+  assign code_bytes     = {1'b0, p1_length_code.length} + {1'b0, p1_token.length};
+  assign p0_match       = match_code(p0_match_length, p0_distance);
+
+  // The last run has no match, and only its length is read.
+  assign p0_token = {p0_last ? 5'd0 : p0_match.length, p0_match[37:0]};
 
   // The bound only grows, so passing the threshold early gives the same
   // answer as the finished stream. The codes, their sum and the test each
   // take a cycle, so the abort that follows starts from a register.
-  assign bound  = committed + p1_grow + 14'd3;
-  assign exceed = bound > {1'b0, active_threshold};
+  assign bound  = base + {1'b0, p1_literal} + {8'b0, code_bytes};
+  assign margin = {2'b0, active_threshold} - {1'b0, p1_bound};
+
+  // A threshold above 4,096 counts as 4,096, as the register stores it, so
+  // a compressed stream always fits its slot. The bound is tested against
+  // both instead of clamping the threshold.
+  assign exceed = margin[14] || !at_most({2'b0, p1_bound}, 16'd4096);
   assign compress_abort = active && p1_valid && p1_checked && p1_exceed;
 
   logic [3:0] job_pending;
@@ -401,13 +421,13 @@ module output_unit (
       p1_literal      <= '0;
       p1_length_code  <= '0;
       p1_token        <= '0;
-      p1_grow         <= '0;
+      p1_bound        <= '0;
       p1_summed       <= 1'b0;
       p1_checked      <= 1'b0;
       p1_exceed       <= 1'b0;
       held_valid      <= 1'b0;
       held_token      <= '0;
-      committed       <= '0;
+      base            <= 14'd3;
       final_length    <= '0;
     end else begin
       // capture a command
@@ -438,7 +458,7 @@ module output_unit (
         p1_valid <= 1'b0;
       end else if (p1_valid && !p1_summed) begin
         p1_summed <= 1'b1;
-        p1_grow   <= {9'b0, p1_length_code.length} + {1'b0, p1_literal} + {9'b0, p1_token.length};
+        p1_bound  <= bound;
       end else if (p1_valid) begin
         p1_checked <= 1'b1;
         p1_exceed  <= exceed;
@@ -446,10 +466,10 @@ module output_unit (
 
       // hold the match until the next run is known
       if (p1_load) begin
-        committed    <= committed + p1_grow;
+        base         <= p1_bound;
         held_valid   <= !p1_last;
         held_token   <= p1_token;
-        final_length <= bound[12:0];
+        final_length <= p1_bound[12:0];
       end
 
       if (kill) begin
@@ -458,7 +478,7 @@ module output_unit (
       end
 
       if (activate) begin
-        committed  <= '0;
+        base       <= 14'd3;
         held_valid <= 1'b0;
       end
     end
@@ -472,6 +492,7 @@ module output_unit (
   logic [1:0]  job_stage;
   logic [3:0]  job_zeros;
   logic [9:0]  job_word;
+  logic [9:0]  next_pair;
   logic [1:0]  job_offset;
   logic [12:0] job_remaining;
   logic [1:0]  merge_count;
@@ -500,10 +521,10 @@ module output_unit (
 
   logic        code_short;
   logic [3:0]  first_zeros;
-  logic [3:0]  zeros_left;
   logic        code_finished;
   logic [31:0] code_data;
   logic [3:0]  code_count;
+  logic [1:0]  code_offset;
 
   assign phase_head    = job_pending[PHASE_HEAD];
   assign phase_length  = !phase_head && job_pending[PHASE_LENGTH];
@@ -512,37 +533,40 @@ module output_unit (
 
   assign current_code = phase_head ? job_head : phase_length ? job_length_code : END_CODE;
   assign code_short   = current_code.zeros == 4'd0;
-  assign first_zeros  = current_code.zeros > 4'd7 ? 4'd7 : current_code.zeros;
-  assign zeros_left   = job_stage == STAGE_LEAD ? current_code.zeros - first_zeros : job_zeros;
+  assign first_zeros  = current_code.zeros[3] ? 4'd7 : current_code.zeros;
+
+  // The code goes out as lead and tails in one word. The lead stage keeps
+  // only the lead, the zero stage keeps nothing, and the tail stage starts
+  // the item at byte 1.
+  assign code_data = {{24{code_short || job_stage == STAGE_TAIL}} &
+                      {current_code.tail2, current_code.tail1, current_code.tail0},
+                      {8{job_stage != STAGE_ZEROS}} & current_code.lead};
+  assign code_offset = {1'b0, job_stage == STAGE_TAIL};
 
   always_comb begin
     code_finished = 1'b0;
     if (code_short) begin
-      code_data     = {current_code.tail2, current_code.tail1, current_code.tail0, current_code.lead};
       code_count    = {2'b00, current_code.tail_count} + 4'd1;
       code_finished = 1'b1;
     end else if (job_stage == STAGE_LEAD) begin
-      code_data  = {24'b0, current_code.lead};
       code_count = first_zeros + 4'd1;
     end else if (job_stage == STAGE_ZEROS) begin
-      code_data  = '0;
-      code_count = job_zeros > 4'd8 ? 4'd8 : job_zeros;
+      code_count = job_zeros;
     end else begin
-      code_data     = {8'b0, current_code.tail2, current_code.tail1, current_code.tail0};
       code_count    = {2'b00, current_code.tail_count};
       code_finished = 1'b1;
     end
   end
 
   assign literal_room     = 4'd8 - {2'b00, job_offset};
-  assign literal_finished = job_remaining <= {9'b0, literal_room};
+  assign literal_finished = job_remaining[12:4] == 9'd0 && job_remaining[3:0] <= literal_room;
   assign literal_count    = literal_finished ? job_remaining[3:0] : literal_room;
 
   assign literal_want   = active && phase_literal;
   assign emit_code      = active && (phase_head || phase_length || phase_end);
   assign phase_finished = (emit_code && code_finished) || (literal_taken && literal_finished);
 
-  assign merge_count = (!p1_first && p1_literal <= 13'd3) ? p1_literal[1:0] : 2'd0;
+  assign merge_count = (!p1_first && p1_literal[12:2] == 11'd0) ? p1_literal[1:0] : 2'd0;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -565,20 +589,21 @@ module output_unit (
       job_offset      <= p1_start[1:0];
       job_remaining   <= p1_literal;
     end else begin
-      // step through the current code
+      // Step through the current code. At most fifteen zeros follow the
+      // lead and seven go with it, so the zero stage takes one cycle.
       if (emit_code) begin
-        job_zeros <= zeros_left - (job_stage == STAGE_ZEROS ? code_count : 4'd0);
+        if (job_stage == STAGE_LEAD) job_zeros <= current_code.zeros - 4'd7;
         if (code_finished)
           job_stage <= STAGE_LEAD;
         else if (job_stage == STAGE_LEAD)
-          job_stage <= zeros_left != 4'd0 ? STAGE_ZEROS : STAGE_TAIL;
-        else if (job_zeros <= 4'd8)
+          job_stage <= current_code.zeros[3] ? STAGE_ZEROS : STAGE_TAIL;
+        else
           job_stage <= STAGE_TAIL;
       end
 
       // step through the literal run
       if (literal_taken) begin
-        job_word      <= job_word + 10'd2;
+        job_word      <= {next_pair[8:0], job_word[0]};
         job_offset    <= 2'd0;
         job_remaining <= job_remaining - {9'b0, literal_count};
       end
@@ -597,10 +622,11 @@ module output_unit (
   // Item pipeline, two cycles to match the literal read latency
 
   logic        s1_valid, s2_valid, s3_valid;
-  logic        s1_literal, s2_literal;
+  logic        s1_literal, s2_literal, s3_literal;
   logic        s1_final, s2_final, s3_final;
   logic [31:0] s1_data, s2_data;
-  logic [63:0] s3_data;
+  logic [31:0] s3_data;
+  logic [63:0] literal_data;
   logic [1:0]  s1_offset, s2_offset, s3_offset;
   logic [3:0]  s1_count, s2_count, s3_count;
   logic        s3_parity_error;
@@ -613,6 +639,7 @@ module output_unit (
       s3_valid        <= 1'b0;
       s1_literal      <= 1'b0;
       s2_literal      <= 1'b0;
+      s3_literal      <= 1'b0;
       s1_final        <= 1'b0;
       s2_final        <= 1'b0;
       s3_final        <= 1'b0;
@@ -632,7 +659,7 @@ module output_unit (
       s1_literal <= phase_literal;
       s1_final   <= phase_end;
       s1_data    <= code_data;
-      s1_offset  <= phase_literal ? job_offset : 2'd0;
+      s1_offset  <= phase_literal ? job_offset : code_offset;
       s1_count   <= phase_literal ? literal_count : code_count;
 
       s2_valid   <= !kill && s1_valid;
@@ -642,18 +669,26 @@ module output_unit (
       s2_offset  <= s1_offset;
       s2_count   <= s1_count;
 
-      // capture the literal data as it arrives
+      // pass the code word along the literal read latency
       s3_valid        <= !kill && s2_valid;
       s3_final        <= s2_final;
-      s3_data         <= s2_literal ? literal_read_data : {32'b0, s2_data};
+      s3_literal      <= s2_literal;
+      s3_data         <= s2_data;
       s3_offset       <= s2_offset;
       s3_count        <= s2_count;
       s3_parity_error <= s2_literal && literal_read_parity_error;
     end
   end
 
+  // The literal data is captured once for the packer and the raw copy,
+  // because each read belongs to one of them.
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) literal_data <= '0;
+    else            literal_data <= literal_read_data;
+  end
+
   assign compress_error = active && ((s3_valid && s3_parity_error) ||
-                                     (page_error && !queue_valid[0]));
+                                     (page_error && !(|queue_valid)));
 
   //--------------------------------------------------------------------------
   // Packer
@@ -667,7 +702,9 @@ module output_unit (
     .core_reset    (core_reset),
     .clear         (activate || kill),
     .item_valid    (s3_valid && !s3_parity_error),
-    .item_data     (s3_data),
+    .item_literal  (s3_literal),
+    .literal_data  (literal_data),
+    .code_data     (s3_data),
     .item_offset   (s3_offset),
     .item_count    (s3_count),
     .item_final    (s3_final),
@@ -688,7 +725,6 @@ module output_unit (
   logic [8:0]  r1_address, r2_address;
   logic        raw_write_enable;
   logic [8:0]  raw_write_address;
-  logic [63:0] raw_write_data;
   logic        raw_want;
   logic        raw_taken;
   logic        raw_start;
@@ -714,7 +750,6 @@ module output_unit (
       r2_address        <= '0;
       raw_write_enable  <= 1'b0;
       raw_write_address <= '0;
-      raw_write_data    <= '0;
     end else begin
       // take the waiting page
       if (raw_start) begin
@@ -728,7 +763,7 @@ module output_unit (
       end
 
       // read eight bytes a cycle
-      if (raw_taken) raw_issued <= raw_issued + 10'd1;
+      if (raw_taken) raw_issued <= next_pair;
       r1_valid   <= raw_taken;
       r1_address <= raw_issued[8:0];
       r2_valid   <= r1_valid;
@@ -737,7 +772,6 @@ module output_unit (
       // write them into the same word of the output slot
       raw_write_enable  <= r2_valid && !literal_read_parity_error;
       raw_write_address <= r2_address;
-      raw_write_data    <= literal_read_data;
       if (r2_valid && literal_read_parity_error) raw_error <= 1'b1;
     end
   end
@@ -754,6 +788,10 @@ module output_unit (
   assign literal_read_request = literal_want || raw_want;
   assign literal_read_slot    = select_raw ? raw_input : active_input;
   assign literal_read_address = select_raw ? {raw_issued[8:0], 1'b0} : job_word;
+
+  // Only one of the two reads is granted in a cycle, so both step their
+  // pair address from the one on the port.
+  assign next_pair = {1'b0, literal_read_address[9:1]} + 10'd1;
   assign raw_taken            = select_raw && literal_read_grant;
   assign literal_taken        = !select_raw && literal_want && literal_read_grant;
 
@@ -774,7 +812,7 @@ module output_unit (
       if (raw_write_enable && raw_output == 1'(slot)) begin
         buffer_write_enable[slot]  = 1'b1;
         buffer_write_address[slot] = raw_write_address;
-        buffer_write_data[slot]    = raw_write_data;
+        buffer_write_data[slot]    = literal_data;
       end else begin
         buffer_write_enable[slot]  = packer_write_enable && active_output == 1'(slot);
         buffer_write_address[slot] = packer_write_address;
@@ -813,6 +851,39 @@ module output_unit (
     .out   (repost)
   );
 
+  logic        record_status_write;
+  logic        record_length_write;
+  logic [7:0]  record_status;
+  logic [12:0] record_length;
+
+  // The compressor side never finishes a page in the cycle a page starts,
+  // so it writes one status and length at a time. The raw copy writes its
+  // own slot beside it.
+  assign record_status_write = (activate && activate_error) || compress_error ||
+                               (compress_done && !compress_abort);
+  assign record_length_write = activate || compress_error || (compress_done && !compress_abort);
+  assign record_status = activate       ? activate_status :
+                         compress_error ? lzo_pkg::STATUS_PARITY : lzo_pkg::STATUS_COMPRESSED;
+  assign record_length = activate || compress_error ? 13'd0 : final_length;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      slot_status <= '0;
+      slot_length <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        // record the finished page
+        if (raw_done && raw_output == 1'(slot)) begin
+          slot_status[slot] <= raw_error ? lzo_pkg::STATUS_PARITY : lzo_pkg::STATUS_RAW;
+          slot_length[slot] <= raw_error ? 13'd0 : 13'd4096;
+        end else if ((activate ? assign_pointer : active_output) == 1'(slot)) begin
+          if (record_status_write) slot_status[slot] <= record_status;
+          if (record_length_write) slot_length[slot] <= record_length;
+        end
+      end
+    end
+  end
+
   assign posting  = completion_valid && completion_ready;
   assign counting = posting && !slot_counted[post_pointer];
 
@@ -821,8 +892,6 @@ module output_unit (
       slot_state         <= '0;
       slot_id            <= '0;
       slot_crc           <= '0;
-      slot_status        <= '0;
-      slot_length        <= '0;
       slot_input         <= '0;
       slot_counted       <= '0;
       assign_pointer     <= 1'b0;
@@ -835,47 +904,41 @@ module output_unit (
     end else begin
       slot_release <= '0;
 
-      // claim a free slot for the next page
-      if (activate) begin
-        assign_pointer              <= !assign_pointer;
-        slot_id[assign_pointer]     <= queue_id[0];
-        slot_crc[assign_pointer]    <= queue_crc[0];
-        slot_input[assign_pointer]  <= queue_slot[0];
-        slot_length[assign_pointer] <= '0;
-        slot_counted[assign_pointer] <= 1'b0;
-        if (activate_error) begin
-          slot_state[assign_pointer]  <= SLOT_DONE;
-          slot_status[assign_pointer] <= activate_status;
-          slot_release[queue_slot[0]] <= 1'b1;
-        end else if (activate_raw) begin
-          slot_state[assign_pointer] <= SLOT_RAW_WAIT;
-        end else begin
-          slot_state[assign_pointer] <= SLOT_COMPRESS;
+      // release the input slot of a finished page
+      if (activate && activate_error) slot_release[head_slot]  <= 1'b1;
+      if (compress_error || (compress_done && !compress_abort)) slot_release[active_input] <= 1'b1;
+      if (raw_done) slot_release[raw_input] <= 1'b1;
+
+      // hand out the output slots in turn
+      if (activate) assign_pointer <= !assign_pointer;
+
+      for (int slot = 0; slot < 2; slot++) begin
+        // claim a free slot for the next page
+        if (activate && assign_pointer == 1'(slot)) begin
+          slot_id[slot]      <= queue_id[slot];
+          slot_crc[slot]     <= queue_crc[slot];
+          slot_input[slot]   <= queue_slot[slot];
+          slot_counted[slot] <= 1'b0;
+          if (activate_error) begin
+            slot_state[slot]  <= SLOT_DONE;
+          end else if (activate_raw) begin
+            slot_state[slot] <= SLOT_RAW_WAIT;
+          end else begin
+            slot_state[slot] <= SLOT_COMPRESS;
+          end
         end
-      end
 
-      // finish a compressed page
-      if (compress_error) begin
-        slot_state[active_output]   <= SLOT_DONE;
-        slot_status[active_output]  <= lzo_pkg::STATUS_PARITY;
-        slot_length[active_output]  <= '0;
-        slot_release[active_input]  <= 1'b1;
-      end else if (compress_abort) begin
-        slot_state[active_output]   <= SLOT_RAW_WAIT;
-      end else if (compress_done) begin
-        slot_state[active_output]   <= SLOT_DONE;
-        slot_status[active_output]  <= lzo_pkg::STATUS_COMPRESSED;
-        slot_length[active_output]  <= final_length;
-        slot_release[active_input]  <= 1'b1;
-      end
+        // finish a compressed page
+        if (active_output == 1'(slot)) begin
+          if (compress_error || (compress_done && !compress_abort))
+            slot_state[slot] <= SLOT_DONE;
+          else if (compress_abort)
+            slot_state[slot] <= SLOT_RAW_WAIT;
+        end
 
-      // raw copy start and finish
-      if (raw_start) slot_state[raw_pick] <= SLOT_RAW;
-      if (raw_done) begin
-        slot_state[raw_output]  <= SLOT_DONE;
-        slot_status[raw_output] <= raw_error ? lzo_pkg::STATUS_PARITY : lzo_pkg::STATUS_RAW;
-        slot_length[raw_output] <= raw_error ? 13'd0 : 13'd4096;
-        slot_release[raw_input] <= 1'b1;
+        // raw copy start and finish
+        if (raw_start && raw_pick == 1'(slot)) slot_state[slot] <= SLOT_RAW;
+        if (raw_done && raw_output == 1'(slot)) slot_state[slot] <= SLOT_DONE;
       end
 
       // post completions in page order, counting each page once
