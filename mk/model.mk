@@ -14,7 +14,7 @@ MODEL_CXXFLAGS := -O2 -std=c++17 -Wall -Wextra -I$(MODEL_INCLUDE)
 MODEL_HEADERS := $(wildcard model/include/reach_lzo/*.hpp model/src/*.hpp)
 MODEL_OBJECTS := $(patsubst model/src/%.cpp,$(MODEL_DIR)/obj/%.o,$(wildcard model/src/*.cpp))
 
-.PHONY: model-lib model-tools model-test model-report model-cases
+.PHONY: model-lib model-tools model-test model-report model-cases model-cycle-compare
 
 # library
 $(MODEL_DIR)/obj/%.o: model/src/%.cpp $(MODEL_HEADERS)
@@ -88,3 +88,24 @@ model-report: $(MODEL_CLI) $(CORPUS_GEN)
 	  $(MODEL_REPORT_DIR)/fullrate.bin $(MODEL_REPORT_DIR)/boundary.bin > $(MODEL_REPORT_DIR)/model-report.md
 	cp $(MODEL_REPORT_DIR)/model-report.md runs/model-report.md
 	@echo "model-report: wrote runs/model-report.md"
+
+# engine cycles against the estimate, outside CI
+CYCLE_COMPARE_DIR := $(MODEL_DIR)/cycle-compare
+CYCLE_COMPARE_SEED := 7
+CYCLE_COMPARE_LIMIT := 2
+
+model-cycle-compare: $(ENGINE_TB) $(MODEL_CLI) $(CORPUS_GEN)
+	@mkdir -p $(CYCLE_COMPARE_DIR)
+	@echo "model-cycle-compare: running the engine bench, seed $(CYCLE_COMPARE_SEED), long run"
+	$(ENGINE_TB) --seed $(CYCLE_COMPARE_SEED) --long --profile $(CYCLE_COMPARE_DIR)/engine.tsv \
+	  > $(CYCLE_COMPARE_DIR)/engine.log || { tail -5 $(CYCLE_COMPARE_DIR)/engine.log; exit 1; }
+	@tail -1 $(CYCLE_COMPARE_DIR)/engine.log
+	@set -e; for class in text pointer zero random; do \
+	  echo "model-cycle-compare: estimating $$class pages"; \
+	  $(CORPUS_GEN) --seed $$(($(CYCLE_COMPARE_SEED) + 100)) --class $$class --count 600 $(CYCLE_COMPARE_DIR)/$$class.bin; \
+	  $(MODEL_CLI) cycles --no-abort --rtl-deviations $(CYCLE_COMPARE_DIR)/$$class.bin > $(CYCLE_COMPARE_DIR)/$$class.built.g100.tsv; \
+	  $(MODEL_CLI) cycles --no-abort --rtl-deviations --grant 0.90 $(CYCLE_COMPARE_DIR)/$$class.bin > $(CYCLE_COMPARE_DIR)/$$class.built.g090.tsv; \
+	  $(MODEL_CLI) cycles --no-abort $(CYCLE_COMPARE_DIR)/$$class.bin > $(CYCLE_COMPARE_DIR)/$$class.spec.g100.tsv; \
+	  $(MODEL_CLI) cycles --no-abort --grant 0.90 $(CYCLE_COMPARE_DIR)/$$class.bin > $(CYCLE_COMPARE_DIR)/$$class.spec.g090.tsv; \
+	done
+	python3 model/tools/compare_cycles.py --limit $(CYCLE_COMPARE_LIMIT) $(CYCLE_COMPARE_DIR)

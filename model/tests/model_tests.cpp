@@ -412,21 +412,42 @@ static void test_corpus() {
 
 static void test_cycles() {
   group("cycle estimate");
-  // Zero page: start-up read in cycles 0 and 1, lookup of position 0 in
-  // cycle 2, zero run from position 1 in cycles 3 to 514, end marker in 515.
+  // Zero page: window reads in cycles 0 and 1, position 0 granted in cycle 4,
+  // the zero run from position 1 decided in cycle 11 and probed in cycle 12.
+  // The run then streams from cycle 16 at 5 and 7 bytes a read, and its last
+  // read in cycle 695 ends the page 6 cycles later. Positions 2 to 12 are
+  // issued behind the run before the stream stops issue, and are squashed.
   Bytes zero(PAGE_BYTES, 0);
   CycleStats z = estimate_cycles(zero.data(), CycleParams(), 1);
-  check(z.cycles == 516 && z.issued == 2 && z.zero_runs == 1, "zero page takes 516 cycles (" + std::to_string(z.cycles) + ")");
+  check(z.cycles == 701 && z.issued == 13 && z.kept == 2 && z.zero_runs == 1 && z.restarts == 0,
+        "zero page takes 701 cycles (" + std::to_string(z.cycles) + ")");
 
-  // Records of 3 random and 5 common bytes: a 5-byte match every 8 bytes
-  // costs 8 issued positions, 4 of them squashed, and no restart.
+  // Records of 3 random and 5 common bytes: each 5-byte match fills its
+  // candidate read and is settled by the probe, with issue already past it.
   Rng rng(3);
   Bytes records(PAGE_BYTES);
   for (unsigned i = 0; i < PAGE_BYTES; ++i)
     records[i] = static_cast<uint8_t>(i % 8 < 3 ? 1 + rng.below(255) : 0x40 + i % 8);
   CycleStats r = estimate_cycles(records.data(), CycleParams(), 1);
-  check(r.cycles >= 4096 && r.cycles <= 4120 && r.matches == 511 && r.squashed >= 4 * 510,
+  check(r.cycles >= 4100 && r.cycles <= 4130 && r.matches == 511 && r.restart_extension == 0 &&
+            r.restart_short == 0,
         "5-byte match every 8 bytes takes 8 cycles per 8 bytes (" + std::to_string(r.cycles) + ")");
+
+  // Records of 2 random and 6 common bytes: the candidate read settles each
+  // 6-byte match. The engine as built restarts after each one, because its
+  // issue check sees the youngest position of the cycle before.
+  Rng six_rng(5);
+  Bytes six(PAGE_BYTES);
+  for (unsigned i = 0; i < PAGE_BYTES; ++i)
+    six[i] = static_cast<uint8_t>(i % 8 == 0 || i % 8 == 7 ? 1 + six_rng.below(255) : 0x40 + i % 8);
+  CycleStats settled = estimate_cycles(six.data(), CycleParams(), 1);
+  CycleParams built;
+  built.rtl_deviations = true;
+  CycleStats restarted = estimate_cycles(six.data(), built, 1);
+  check(settled.restarts == 0 && settled.cycles <= 4110 && settled.matches == 511,
+        "6-byte matches settled by the candidate read cost no restart (" + std::to_string(settled.cycles) + ")");
+  check(restarted.restart_short >= 500 && restarted.cycles > settled.cycles + 1000,
+        "the engine's stale issue check restarts after them (" + std::to_string(restarted.cycles) + ")");
 
   bool consistent = true;
   bool deterministic = true;

@@ -21,8 +21,10 @@ static int usage() {
                "       lzo_model commands [--page K] IN\n"
                "       lzo_model completion --id N --threshold N [--engine E] [--status S] [--page K] IN OUT\n"
                "       lzo_model report [--threshold N]... [--grant G]... [--decision D]... [--result-latency R]\n"
-               "                        [--squash-all] [--seed S]"
-" [--revision TEXT] CORPUS.bin...\n");
+               "                        [--squash-all] [--literal-load L] [--rtl-deviations] [--seed S]"
+" [--revision TEXT] CORPUS.bin...\n"
+               "       lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--literal-load L]\n"
+               "                        [--rtl-deviations] [--steps] [--seed S] CORPUS.bin\n");
   return 2;
 }
 
@@ -51,6 +53,10 @@ struct Options {
   std::vector<unsigned> decisions;
   unsigned result_latency = 3;
   bool squash_all = false;
+  bool no_abort = false;
+  bool steps = false;
+  bool rtl_deviations = false;
+  double literal_load = 0.15;
   long page = -1;
   long id = -1;
   unsigned engine = 0;
@@ -85,6 +91,10 @@ static Options parse_options(int argc, char** argv) {
     else if (arg == "--status") options.status = static_cast<unsigned>(std::stoul(value(), nullptr, 0));
     else if (arg == "--result-latency") options.result_latency = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--squash-all") options.squash_all = true;
+    else if (arg == "--no-abort") options.no_abort = true;
+    else if (arg == "--steps") options.steps = true;
+    else if (arg == "--rtl-deviations") options.rtl_deviations = true;
+    else if (arg == "--literal-load") options.literal_load = std::stod(value());
     else if (arg == "--seed") options.seed = std::stoull(value());
     else if (arg == "--revision") options.revision = value();
     else if (!arg.empty() && arg[0] == '-') throw std::invalid_argument("unknown option " + arg);
@@ -250,6 +260,8 @@ static int report(const Options& options) {
       params.threshold = cycle_threshold;
       params.result_latency = options.result_latency;
       params.squash_all = options.squash_all;
+      params.literal_load = options.literal_load;
+      params.rtl_deviations = options.rtl_deviations;
       std::map<std::string, CycleTotals> totals;
       for (size_t i = 0; i < pages.size(); ++i) {
         CycleStats s = estimate_cycles(pages[i].bytes->data(), params, mix_seed(options.seed, i));
@@ -310,6 +322,39 @@ static int report(const Options& options) {
   return 0;
 }
 
+// Per-page cycle estimate, one line a page
+static int cycles(const Options& options) {
+  if (options.files.size() != 1) throw std::invalid_argument("cycles needs one corpus");
+  std::vector<CorpusPage> pages = read_corpus(options.files[0]);
+  CycleParams params;
+  params.grant = options.grants.empty() ? 1.0 : options.grants.front();
+  params.decision = options.decisions.empty() ? 6 : options.decisions.front();
+  params.threshold = options.thresholds.empty() ? THRESHOLD_RESET : options.thresholds.front();
+  params.abort = !options.no_abort;
+  params.result_latency = options.result_latency;
+  params.squash_all = options.squash_all;
+  params.literal_load = options.literal_load;
+  params.rtl_deviations = options.rtl_deviations;
+  std::printf("page\tclass\tcycles\tissued\tlookups\tkept\tgrant_stalls\trestarts\tposition\tsource\tblind"
+              "\tafter_extension\tshort\tliteral\textension\tscan_reads\textension_reads\traw\n");
+  static const char* const event_names[] = {"literal", "short", "probe", "probe-restart", "streamed"};
+  static const char* const retry_names[] = {"-", "position", "source", "blind", "after-extension"};
+  if (options.steps) std::printf("step\tpage\tposition\tgrant\tzero\tevent\tretry\n");
+  for (size_t i = 0; i < pages.size(); ++i) {
+    std::vector<StepTiming> timings;
+    CycleStats s = estimate_cycles(pages[i].bytes.data(), params, mix_seed(options.seed, i),
+                                   options.steps ? &timings : nullptr);
+    for (const StepTiming& t : timings)
+      std::printf("step\t%zu\t%u\t%u\t%d\t%s\t%s\n", i, t.position, t.grant, t.zero ? 1 : 0,
+                  event_names[static_cast<int>(t.event)], retry_names[static_cast<int>(t.retry)]);
+    std::printf("%zu\t%s\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%d\n", i,
+                pages[i].page_class.c_str(), s.cycles, s.issued, s.lookups, s.kept, s.grant_stalls, s.restarts,
+                s.restart_position, s.restart_source, s.restart_blind, s.restart_after_extension, s.restart_short,
+                s.restart_literal, s.restart_extension, s.scan_reads, s.extension_reads, s.raw ? 1 : 0);
+  }
+  return 0;
+}
+
 int main(int argc, char** argv) {
   if (argc < 2) return usage();
   std::string verb = argv[1];
@@ -347,6 +392,7 @@ int main(int argc, char** argv) {
     }
 
     if (verb == "report") return report(options);
+    if (verb == "cycles") return cycles(options);
   } catch (const std::exception& error) {
     std::fprintf(stderr, "lzo_model: %s\n", error.what());
     return 1;

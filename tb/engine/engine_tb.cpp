@@ -145,6 +145,44 @@ class Banks {
   }
 };
 
+// Cycle profile of one page, counted from page_start to page_end
+struct Profile {
+  unsigned issues = 0;
+  unsigned zero_issues = 0;
+  unsigned grants = 0;
+  unsigned refusals = 0;
+  unsigned kept = 0;
+  unsigned restarts = 0;
+  unsigned restart_source = 0;      // the forwarded position was squashed
+  unsigned restart_blind = 0;       // the candidate read was taken by an extension
+  unsigned restart_late_short = 0;  // a short match decided while an extension completes
+  unsigned restart_position = 0;    // the decided position is not the next sequential one
+  unsigned restart_short = 0;       // issue has not reached the end of a short match
+  unsigned restart_literal = 0;     // issue has not reached the next position after a literal
+  unsigned restart_extension = 0;   // issue has not reached the end of an extended match
+  unsigned extensions = 0;
+  unsigned streams = 0;
+  unsigned idle_cycles = 0;         // issue stopped by a flush or restart
+  unsigned window_cycles = 0;       // issue waits for the scan window
+  unsigned stream_cycles = 0;       // issue stops for a streaming extension
+  unsigned queue_cycles = 0;        // issue stops for the command queue
+  unsigned refusal_cycles = 0;      // issue waits for a refused lookup
+  unsigned jumps = 0;
+  unsigned window_reads = 0;
+  unsigned literal_wins = 0;        // a literal read took copy A from the window
+  uint64_t last_issue = 0;
+  uint64_t finish = 0;
+  uint64_t page_end = 0;
+};
+
+struct RestartRecord {
+  uint64_t cycle;
+  const char* cause;
+  unsigned position;
+  unsigned target;
+  unsigned youngest;
+};
+
 struct PageRecord {
   size_t index = 0;
   bool started = false;
@@ -161,6 +199,8 @@ struct PageRecord {
   std::vector<unsigned> expected_lookups;
   std::vector<unsigned> kept;
   std::string error;
+  Profile profile;
+  std::vector<RestartRecord> restarts;
 };
 
 class Bench {
@@ -194,6 +234,7 @@ class Bench {
 
  private:
   void tick();
+  void profile_cycle(PageRecord& record, bool grant);
   void write_pair(unsigned slot, unsigned address, const uint8_t* bytes);
   void flip_bit(unsigned slot, bool copy_b, unsigned word, unsigned bit);
   uint64_t& stored_word(unsigned slot, bool copy_b, unsigned word);
@@ -211,6 +252,76 @@ void Bench::tick() {
   top->rx_clk = 0;
   top->eval();
   ++cycle;
+}
+
+void Bench::profile_cycle(PageRecord& record, bool grant) {
+  auto* r = top->rootp;
+  Profile& p = record.profile;
+  uint64_t now = cycle - record.start_cycle;
+  bool scan = r->page_engine__DOT__scan_active && !r->page_engine__DOT__final_pending;
+
+  // issue and grants
+  if (r->page_engine__DOT__issue) {
+    ++p.issues;
+    if (r->page_engine__DOT__zero_entry) ++p.zero_issues;
+    p.last_issue = now;
+  }
+  if (grant) ++p.grants;
+  if (top->lookup_valid && !grant) ++p.refusals;
+  if (top->insert_keep) ++p.kept;
+
+  // why issue waits
+  if (scan && !r->page_engine__DOT__issue) {
+    bool live = r->page_engine__DOT__issue_live;
+    if (!r->page_engine__DOT__issue_active) {
+      if (r->page_engine__DOT__issue_position <= 4092 || r->page_engine__DOT__restart_pending) ++p.idle_cycles;
+    } else if (live && !r->page_engine__DOT__covered) {
+      ++p.window_cycles;
+    } else if (live && r->page_engine__DOT__extend_streaming) {
+      ++p.stream_cycles;
+    } else if (live && !r->page_engine__DOT__issue_room) {
+      ++p.queue_cycles;
+    } else if (live) {
+      ++p.refusal_cycles;
+    }
+  }
+  if (r->page_engine__DOT__jump_now && r->page_engine__DOT__scan_active) ++p.jumps;
+  if (r->page_engine__DOT__window_read_grant) ++p.window_reads;
+  if (r->page_engine__DOT__window_wants_read && !r->page_engine__DOT__window_read_grant &&
+      r->page_engine__DOT__literal_read_grant && r->page_engine__DOT__literal_here)
+    ++p.literal_wins;
+
+  // extensions
+  if (r->page_engine__DOT__extend_start) ++p.extensions;
+  if (r->page_engine__DOT__extend_compare_valid && r->page_engine__DOT__extend_probe && r->page_engine__DOT__extend_busy &&
+      r->page_engine__DOT__extend_compare_generation == r->page_engine__DOT__extend_generation &&
+      r->page_engine__DOT__extend_compare_lead >= r->page_engine__DOT__extend_compare_usable &&
+      !r->page_engine__DOT__extend_compare_page_end)
+    ++p.streams;
+
+  // restarts and their causes
+  if (r->page_engine__DOT__finish && !p.finish) p.finish = now;
+  if (r->page_engine__DOT__restart && r->page_engine__DOT__scan_active && !r->page_engine__DOT__stop_page) {
+    const char* cause = "other";
+    unsigned* counter = nullptr;
+    if (r->page_engine__DOT__decide__DOT__entry_restart) {
+      if (!r->page_engine__DOT__decide__DOT__equal) cause = "position", counter = &p.restart_position;
+      else if (r->page_engine__DOT__decide_forward_valid && !r->page_engine__DOT__source_kept)
+        cause = "source", counter = &p.restart_source;
+      else if (r->page_engine__DOT__decide_blind) cause = "blind", counter = &p.restart_blind;
+      else cause = "late-short", counter = &p.restart_late_short;
+    } else if (r->page_engine__DOT__decide__DOT__keep_short) {
+      cause = "short", counter = &p.restart_short;
+    } else if (r->page_engine__DOT__decide__DOT__keep_literal) {
+      cause = "literal", counter = &p.restart_literal;
+    } else if (r->page_engine__DOT__completing) {
+      cause = "extension", counter = &p.restart_extension;
+    }
+    ++p.restarts;
+    if (counter) ++*counter;
+    record.restarts.push_back({now, cause, r->page_engine__DOT__decide_position, r->page_engine__DOT__restart_target,
+                               r->page_engine__DOT__youngest_valid ? r->page_engine__DOT__youngest : 0u});
+  }
 }
 
 void Bench::write_pair(unsigned slot, unsigned address, const uint8_t* bytes) {
@@ -490,6 +601,7 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
     }
 
     // page end: tag advances, the table is swept before the next page
+    if (top->page_end && current >= 0) records[current].profile.page_end = cycle - records[current].start_cycle;
     if (top->page_end) {
       if (current < 0) {
         global_errors.push_back("page_end outside a page");
@@ -533,6 +645,7 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
         global_errors.push_back("command queue overflow");
       if (r->page_engine__DOT__extend_start) ++events.extensions;
     }
+    if (current >= 0 && records[current].scanning) profile_cycle(records[current], grant);
     if (trace && current >= 0) {
       auto* r = top->rootp;
       std::printf("%6llu fe %d p %4u off %3u | R %d p %4u g %d | s6 v%d sq%d p %4u exp %4u ls %4u | m%d x%d L%d c%4u f%d b%d | keep %d fl %d rs %d push %d ext %d/%d end %u | ik %d\n",
@@ -711,6 +824,8 @@ int main(int argc, char** argv) {
   std::string only;
   uint64_t seed = 1;
   std::string cases_dir = "tests/cases";
+  std::string profile_path;
+  double literal_load = -1.0;
   for (int i = 1; i < argc; ++i) {
     std::string arg = argv[i];
     if (arg == "--long") long_mode = true;
@@ -718,6 +833,8 @@ int main(int argc, char** argv) {
     else if (arg == "--cases" && i + 1 < argc) cases_dir = argv[++i];
     else if (arg == "--only" && i + 1 < argc) only = argv[++i];
     else if (arg == "--trace") trace = true;
+    else if (arg == "--profile" && i + 1 < argc) profile_path = argv[++i];
+    else if (arg == "--literal-load" && i + 1 < argc) literal_load = std::strtod(argv[++i], nullptr);
   }
   unsigned scale = long_mode ? 50 : 4;
   Random rng(seed);
@@ -757,6 +874,7 @@ int main(int argc, char** argv) {
       page.name = std::string(page_class) + " " + std::to_string(index);
       page.bytes = reach_lzo::make_page(page_class, seed + 100, index);
       page.stalls = plans[index % 4];
+      if (literal_load >= 0) page.stalls.literal = literal_load;
       pages.push_back(page);
     }
     groups.push_back({std::string("class ") + page_class, pages});
@@ -861,6 +979,23 @@ int main(int argc, char** argv) {
     groups.erase(std::remove_if(groups.begin(), groups.end(), [&](auto& g) { return g.first != group_name; }),
                  groups.end());
   }
+  // per-page cycle profile and restart list, on request
+  FILE* profile = nullptr;
+  FILE* restart_list = nullptr;
+  if (!profile_path.empty()) {
+    profile = std::fopen(profile_path.c_str(), "w");
+    restart_list = std::fopen((profile_path + ".restarts").c_str(), "w");
+    if (!profile || !restart_list) {
+      std::printf("engine: FAIL: cannot write %s\n", profile_path.c_str());
+      return 1;
+    }
+    std::fprintf(profile, "group\tpage\tplan\tcycles\tpage_end\tfinish\tlast_issue\tissues\tzero_issues\tgrants"
+                          "\trefusals\tkept\trestarts\tsource\tblind\tlate_short\tposition\tshort\tliteral"
+                          "\textension\textensions\tstreams\tidle\twindow\tstream\tqueue\trefused\tjumps"
+                          "\twindow_reads\tliteral_wins\n");
+    std::fprintf(restart_list, "group\tpage\tplan\tcycle\tcause\tposition\ttarget\tyoungest\n");
+  }
+
   unsigned passed = 0, failed = 0;
   std::map<std::string, std::pair<uint64_t, unsigned>> cycles_by_class;
   std::map<std::string, uint64_t> worst_by_class;
@@ -892,6 +1027,28 @@ int main(int argc, char** argv) {
         worst_by_class[page_class] = std::max(worst_by_class[page_class], cycles);
       }
     }
+    if (profile)
+      for (size_t i = 0; i < records.size(); ++i) {
+        const PageRecord& r = records[i];
+        const TestPage& page = group.second[i];
+        if (page.fault != Fault::none || !r.finished || !r.scanning) continue;
+        const Profile& p = r.profile;
+        std::fprintf(profile,
+                     "%s\t%s\t%s\t%llu\t%llu\t%llu\t%llu\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u"
+                     "\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\n",
+                     group.first.c_str(), page.name.c_str(), page.stalls.name,
+                     static_cast<unsigned long long>(r.end_cycle - r.start_cycle),
+                     static_cast<unsigned long long>(p.page_end), static_cast<unsigned long long>(p.finish),
+                     static_cast<unsigned long long>(p.last_issue), p.issues, p.zero_issues, p.grants,
+                     p.refusals, p.kept, p.restarts, p.restart_source, p.restart_blind, p.restart_late_short,
+                     p.restart_position, p.restart_short, p.restart_literal, p.restart_extension, p.extensions,
+                     p.streams, p.idle_cycles, p.window_cycles, p.stream_cycles, p.queue_cycles,
+                     p.refusal_cycles, p.jumps, p.window_reads, p.literal_wins);
+        for (const RestartRecord& restart : r.restarts)
+          std::fprintf(restart_list, "%s\t%s\t%s\t%llu\t%s\t%u\t%u\t%u\n", group.first.c_str(), page.name.c_str(),
+                       page.stalls.name, static_cast<unsigned long long>(restart.cycle), restart.cause,
+                       restart.position, restart.target, restart.youngest);
+      }
     unsigned ending_in_match = 0;
     for (const auto& r : records)
       if (!r.expected.empty() && r.expected.back().literal_length == 0) ++ending_in_match;
@@ -906,6 +1063,12 @@ int main(int argc, char** argv) {
   for (const auto& error : bench.global_errors) {
     std::printf("engine: FAIL: %s\n", error.c_str());
     ++failed;
+  }
+
+  if (profile) {
+    std::fclose(profile);
+    std::fclose(restart_list);
+    std::printf("engine: wrote the cycle profile to %s and %s.restarts\n", profile_path.c_str(), profile_path.c_str());
   }
 
   std::printf("engine: cycles per page from page_start to page_end\n");

@@ -2,6 +2,7 @@
 #pragma once
 
 #include <cstdint>
+#include <vector>
 
 namespace reach_lzo {
 
@@ -10,9 +11,10 @@ struct CycleParams {
   unsigned decision = 6;
   unsigned result_latency = 3;
   bool squash_all = false;
-  unsigned restart_read = 2;
-  unsigned extension_read = 2;
+  double literal_load = 0.15;
   unsigned threshold = 3584;
+  bool abort = true;
+  bool rtl_deviations = false;
 };
 
 struct CycleStats {
@@ -28,6 +30,13 @@ struct CycleStats {
   unsigned matches = 0;
   unsigned zero_runs = 0;
   unsigned restarts = 0;
+  unsigned restart_position = 0;
+  unsigned restart_source = 0;
+  unsigned restart_blind = 0;
+  unsigned restart_after_extension = 0;
+  unsigned restart_short = 0;
+  unsigned restart_literal = 0;
+  unsigned restart_extension = 0;
   unsigned grant_stalls = 0;
   unsigned literal_bytes = 0;
   unsigned literal_reads = 0;
@@ -37,7 +46,23 @@ struct CycleStats {
   bool raw = false;
 };
 
-// Cycles one engine spends on a page. The grant draws come from seed.
-CycleStats estimate_cycles(const uint8_t* page, const CycleParams& params, uint64_t seed);
+// How a step of the sequential parse was settled
+enum class StepEvent { literal, short_match, probe_match, probe_restart, streamed_match };
+
+// A failed first decision of a step, before it was issued again
+enum class Retry { none, position, source, blind, after_extension };
+
+struct StepTiming {
+  unsigned position;
+  unsigned grant;
+  bool zero;
+  StepEvent event;
+  Retry retry;
+};
+
+// Cycles one engine spends on a page. The grant draws come from seed. When
+// timings is given, it receives the grant cycle of every kept step.
+CycleStats estimate_cycles(const uint8_t* page, const CycleParams& params, uint64_t seed,
+                           std::vector<StepTiming>* timings = nullptr);
 
 }  // namespace reach_lzo

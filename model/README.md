@@ -46,7 +46,7 @@ The engine and completion functions are declared in `reach_lzo/model.hpp`, the c
 | `request_header(id)`, `completion_header(...)` | 16-byte headers with their CRC-16 |
 | `control_word(code, payload)`, `control_word_ok(word)` | 40-bit control words with their CRC-8 |
 | `request_frame(id, page)`, `completion_frame(completion)` | frames as 40-bit link words |
-| `estimate_cycles(page, params, seed)` | the engine cycle estimate below |
+| `estimate_cycles(page, params, seed, timings)` | the engine cycle estimate below, with the grant cycle of each parse step when `timings` is given |
 
 A `Command` holds one literal run and the match after it. The last command of a page has `last` set, and its run reaches the end of the page with the match fields at 0. A zero run is a match at distance 1, exactly as the engine hands it to the output unit. A first command always has literals, because position 0 cannot start a match.
 
@@ -58,9 +58,11 @@ A `Command` holds one literal run and the match after it. The last command of a 
     lzo_model commands [--page K] IN
     lzo_model completion --id N --threshold N [--engine E] [--status S] [--page K] IN OUT
     lzo_model report [--threshold N]... [--grant G]... [--decision D]... [--result-latency R]
-                     [--squash-all] [--seed S] CORPUS.bin...
+                     [--squash-all] [--literal-load L] [--rtl-deviations] [--seed S] CORPUS.bin...
+    lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--literal-load L]
+                     [--rtl-deviations] [--steps] [--seed S] CORPUS.bin
 
-`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) and `--squash-all` change the squash rule of the estimate, for comparison only.
+`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default), and `--rtl-deviations` adds the restarts in which the engine departs from the specification (section Cycle estimate below).
 
 ## Corpus generator
 
@@ -103,22 +105,21 @@ Some encodings cannot come out of the parse. The longest distance is 4,092, beca
 
 ## Cycle estimate
 
-`estimate_cycles` replays the sequential parse through a model of the speculative lookup pipeline and counts `core_clk` cycles for one engine. It is an estimate for planning, and the engine's real figures come from the RTL.
+`estimate_cycles` replays the sequential parse through the lookup pipeline of the specification, section Engine rules, one `core_clk` cycle at a time, and counts the cycles of one engine from `page_start` to `page_end`. Grants are drawn with probability g each cycle from the seed.
 
-| Step | Cost in the estimate |
+| Event | Cost in the estimate |
 |---|---|
-| Start of a page | a 2-cycle start-up read before the first issue |
-| Issue | one position a cycle, granted with probability g from a seeded draw, otherwise a stall cycle |
-| Decision | D cycles after the grant, in order, at most one a cycle |
-| Match up to 5 bytes | decided in the decision cycle |
-| Longer match | a 2-cycle start-up read and 8 bytes a cycle beyond the fifth byte before the decision |
-| Zero run | taken at issue without a grant, 8 bytes a cycle, issue waits for it |
-| Restart | a 2-cycle start-up read before issue resumes |
-| Final literal run | a 2-cycle start-up read, 8 bytes a cycle, and one cycle for the end marker |
-| Raw page | ends at the abort decision, and the 512-cycle raw copy overlaps the next page |
+| Start of a page | two window reads, so the first position is granted in cycle 4 |
+| Issued position, kept or squashed | 1 cycle, plus one for each refused grant |
+| Literal | the next position by the skip step, with no restart while issue has passed it |
+| Match settled by the candidate read (up to `8 - c mod 4` bytes) | 1 cycle for each position issued inside it, no restart |
+| Match or zero run filling its candidate read | a probe read 1 cycle after the decision, settled 11 cycles after the grant of p, and a restart only if issue has not reached p + L |
+| Longer match or zero run | issue stops 4 cycles after the probe, the extension reads 5 to 8 bytes a cycle, and issue restarts at p + L when the last compare is known |
+| Restart | 3 cycles from the decision to the next grant, 6 when the scan window must jump |
+| End of the page | `page_end` 2 cycles after the last decision |
 
-Issue assumes every older position is a literal. When a match or zero run is decided, the positions inside it are squashed. The positions after it stay in flight only while they are exactly the positions that a restart at the match end would issue, with the skip step counted from the new literal start. From the first one that differs, it and every younger position are squashed. A kept position is squashed as well when it has the hash of a squashed one and its lookup result (3 cycles after its grant, the specification's `RESULT_LATENCY`) was formed before the squash was known, because it may have forwarded from that position. Issue then resumes after the youngest kept position, and a restart is charged only when that differs from where issue was heading.
+Decisions come D cycles after the grant. A position takes its candidate from the youngest older position granted up to D + 2 cycles before it that is not squashed 2 cycles after its grant, and from the bank otherwise. It is restarted when that position is squashed later, when the decided position is not the next one of the parse, and when an extension read took its candidate read 3 cycles after its grant. The scan window holds three 8-byte pairs of copy A, and its fills give way to extension reads and take turns with the output unit's literal reads. For D other than 6 only the decision moves, and the forwarding, candidate read and extension timing stay as they are.
 
-A raw page is aborted at the first decision after which the stream's lower bound passes the threshold. The bound is the stream bytes of the decided commands, plus the pending literal run up to the decided position with its length code, plus the end marker. The unit tests check that this early decision always agrees with the finished stream.
+The specification lets issue run on to the end of a match settled by the candidate read. The engine as built restarts there whenever the youngest issued position of the previous cycle is short of p + L, and it restarts a short match that is decided in the cycle in which an extension completes. The estimate follows the specification, and `rtl_deviations` (`--rtl-deviations`) adds both restarts to give the engine's own cycles. On generated text pages they cost the engine about 130 cycles a page.
 
-The page's figure is the larger of the pipeline's cycles and the reads that page copy A must serve. Those reads are the scan windows (one read per new 8 bytes on a sequential stream, one per jump), the literal copies (one start-up read and one read per 8 bytes of each run), the zero runs and the current side of match extension. The estimate does not model bank conflicts beyond g, output-buffer back-pressure or the completion queue.
+A raw page is aborted at the first decision after which the stream's lower bound passes the threshold, and `page_end` follows 2 cycles later. The bound is the stream bytes of the decided commands, plus the pending literal run up to the decided position with its length code, plus the end marker. The unit tests check that this early decision always agrees with the finished stream. The estimate does not model bank conflicts beyond g, back-pressure from the output unit or the completion queue.
