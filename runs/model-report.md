@@ -2,7 +2,7 @@
 
 This run record holds the compression ratio, raw fallback share and engine cycle estimate that the bit-exact model gives over generated corpora. The cycle estimate is described in the model's README, section Cycle estimate.
 
-Revision: 92ccdd088565c6cc03f9886abe0229587379c2f4
+Revision: e09728945f7028010033cc32949ba37b88816d5a
 
 The corpora and the tables were made with these commands, run from the repository root with the tools in `build/model/` (`make model-report` runs them all):
 
@@ -42,36 +42,36 @@ Cycles are `core_clk` cycles of one engine per page at threshold 3,584, with gra
 
 | Class | g | D | Mean | Worst | Bytes per cycle | Over 4,700 | Over 5,000 | Worst page |
 |---|---:|---:|---:|---:|---:|---:|---:|---|
-| pointer | 1.00 | 6 | 4,018 | 4,117 | 1.02 | 0 | 0 | fullrate.bin page 4789 |
-| text | 1.00 | 6 | 3,993 | 4,097 | 1.03 | 0 | 0 | fullrate.bin page 2068 |
-| random | 1.00 | 6 | 179 | 179 | 22.88 | 0 | 0 | fullrate.bin page 4 |
-| zero | 1.00 | 6 | 608 | 1,047 | 6.74 | 0 | 0 | fullrate.bin page 3521 |
-| boundary | 1.00 | 6 | 849 | 3,167 | 4.83 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
-| pointer | 1.00 | 8 | 4,075 | 4,305 | 1.01 | 0 | 0 | fullrate.bin page 3551 |
-| text | 1.00 | 8 | 4,082 | 4,187 | 1.00 | 0 | 0 | fullrate.bin page 2313 |
-| random | 1.00 | 8 | 181 | 181 | 22.63 | 0 | 0 | fullrate.bin page 4 |
-| zero | 1.00 | 8 | 608 | 1,412 | 6.73 | 0 | 0 | fullrate.bin page 3421 |
-| boundary | 1.00 | 8 | 856 | 3,207 | 4.79 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
-| pointer | 0.91 | 6 | 4,402 | 4,581 | 0.93 | 0 | 0 | fullrate.bin page 4572 |
-| text | 0.91 | 6 | 4,349 | 4,486 | 0.94 | 0 | 0 | fullrate.bin page 1813 |
-| random | 0.91 | 6 | 196 | 213 | 20.90 | 0 | 0 | fullrate.bin page 363 |
-| zero | 0.91 | 6 | 609 | 1,047 | 6.73 | 0 | 0 | fullrate.bin page 3521 |
-| boundary | 0.91 | 6 | 907 | 3,452 | 4.51 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
-| pointer | 0.91 | 8 | 4,445 | 4,596 | 0.92 | 0 | 0 | fullrate.bin page 3261 |
-| text | 0.91 | 8 | 4,437 | 4,570 | 0.92 | 0 | 0 | fullrate.bin page 9813 |
-| random | 0.91 | 8 | 198 | 215 | 20.69 | 0 | 0 | fullrate.bin page 363 |
-| zero | 0.91 | 8 | 609 | 1,412 | 6.73 | 0 | 0 | fullrate.bin page 3421 |
-| boundary | 0.91 | 8 | 916 | 3,514 | 4.47 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
-| pointer | 0.86 | 6 | 4,654 | 4,872 | 0.88 | 876 | 0 | fullrate.bin page 7182 |
-| text | 0.86 | 6 | 4,579 | 4,753 | 0.89 | 40 | 0 | fullrate.bin page 9956 |
-| random | 0.86 | 6 | 207 | 226 | 19.79 | 0 | 0 | fullrate.bin page 1317 |
-| zero | 0.86 | 6 | 609 | 1,047 | 6.73 | 0 | 0 | fullrate.bin page 3521 |
-| boundary | 0.86 | 6 | 947 | 3,649 | 4.33 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
-| pointer | 0.86 | 8 | 4,686 | 4,851 | 0.87 | 1,157 | 0 | fullrate.bin page 4572 |
-| text | 0.86 | 8 | 4,665 | 4,814 | 0.88 | 1,053 | 0 | fullrate.bin page 9640 |
-| random | 0.86 | 8 | 209 | 228 | 19.60 | 0 | 0 | fullrate.bin page 1317 |
-| zero | 0.86 | 8 | 609 | 1,412 | 6.72 | 0 | 0 | fullrate.bin page 3421 |
-| boundary | 0.86 | 8 | 954 | 3,713 | 4.29 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
+| pointer | 1.00 | 6 | 4,134 | 4,206 | 0.99 | 0 | 0 | fullrate.bin page 45 |
+| text | 1.00 | 6 | 4,268 | 4,421 | 0.96 | 0 | 0 | fullrate.bin page 5587 |
+| random | 1.00 | 6 | 456 | 467 | 8.99 | 0 | 0 | fullrate.bin page 826 |
+| zero | 1.00 | 6 | 751 | 1,051 | 5.46 | 0 | 0 | fullrate.bin page 6452 |
+| boundary | 1.00 | 6 | 1,055 | 3,393 | 3.88 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
+| pointer | 1.00 | 8 | 5,601 | 6,650 | 0.73 | 2,027 | 2,009 | fullrate.bin page 4899 |
+| text | 1.00 | 8 | 4,645 | 4,916 | 0.88 | 995 | 0 | fullrate.bin page 444 |
+| random | 1.00 | 8 | 458 | 469 | 8.95 | 0 | 0 | fullrate.bin page 826 |
+| zero | 1.00 | 8 | 755 | 1,074 | 5.42 | 0 | 0 | fullrate.bin page 6452 |
+| boundary | 1.00 | 8 | 1,097 | 3,700 | 3.73 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
+| pointer | 0.91 | 6 | 4,518 | 4,605 | 0.91 | 0 | 0 | fullrate.bin page 1037 |
+| text | 0.91 | 6 | 4,625 | 4,783 | 0.89 | 229 | 0 | fullrate.bin page 5395 |
+| random | 0.91 | 6 | 462 | 476 | 8.87 | 0 | 0 | fullrate.bin page 5699 |
+| zero | 0.91 | 6 | 754 | 1,072 | 5.43 | 0 | 0 | fullrate.bin page 6452 |
+| boundary | 0.91 | 6 | 1,104 | 3,712 | 3.71 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
+| pointer | 0.91 | 8 | 5,563 | 6,527 | 0.74 | 2,323 | 2,010 | fullrate.bin page 7395 |
+| text | 0.91 | 8 | 4,935 | 5,208 | 0.83 | 4,011 | 821 | fullrate.bin page 5981 |
+| random | 0.91 | 8 | 464 | 478 | 8.84 | 0 | 0 | fullrate.bin page 5699 |
+| zero | 0.91 | 8 | 759 | 1,099 | 5.40 | 0 | 0 | fullrate.bin page 6452 |
+| boundary | 0.91 | 8 | 1,139 | 3,919 | 3.60 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
+| pointer | 0.86 | 6 | 4,769 | 4,910 | 0.86 | 2,442 | 0 | fullrate.bin page 6013 |
+| text | 0.86 | 6 | 4,852 | 5,027 | 0.84 | 3,996 | 3 | fullrate.bin page 182 |
+| random | 0.86 | 6 | 466 | 482 | 8.80 | 0 | 0 | fullrate.bin page 8801 |
+| zero | 0.86 | 6 | 756 | 1,087 | 5.42 | 0 | 0 | fullrate.bin page 6452 |
+| boundary | 0.86 | 6 | 1,135 | 3,891 | 3.61 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
+| pointer | 0.86 | 8 | 5,613 | 6,569 | 0.73 | 2,487 | 2,076 | fullrate.bin page 2079 |
+| text | 0.86 | 8 | 5,129 | 5,394 | 0.80 | 4,022 | 3,823 | fullrate.bin page 3972 |
+| random | 0.86 | 8 | 468 | 484 | 8.76 | 0 | 0 | fullrate.bin page 8801 |
+| zero | 0.86 | 8 | 761 | 1,112 | 5.38 | 0 | 0 | fullrate.bin page 6452 |
+| boundary | 0.86 | 8 | 1,161 | 4,005 | 3.53 | 0 | 0 | boundary.bin page 15 (zero-prefix) |
 
 ### Work per page
 
@@ -79,15 +79,20 @@ Mean counts per page at g = 1.00 and D = 6. Issued positions are kept or squashe
 
 | Class | Issued | Kept | Squashed | Inserts | Matches | Zero runs | Restarts | Literal bytes | Literal reads | Extension reads | Copy A reads |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|
-| pointer | 3937 | 1585 | 2352 | 1562 | 485 | 22 | 24 | 1077 | 954 | 1225 | 2151 |
-| text | 3888 | 2019 | 1870 | 2019 | 437 | 0 | 49 | 1609 | 647 | 521 | 1454 |
-| random | 176 | 172 | 0 | 172 | 0 | 0 | 0 | 0 | 0 | 0 | 127 |
-| zero | 35 | 35 | 1 | 33 | 1 | 2 | 0 | 37 | 8 | 83 | 605 |
-| boundary | 663 | 482 | 180 | 479 | 32 | 3 | 4 | 1154 | 187 | 236 | 552 |
+| pointer | 4098 | 1585 | 2513 | 1562 | 485 | 22 | 5 | 1077 | 954 | 1022 | 1986 |
+| text | 4037 | 2019 | 2019 | 2019 | 437 | 0 | 40 | 1609 | 647 | 440 | 1427 |
+| random | 173 | 172 | 1 | 172 | 0 | 0 | 0 | 0 | 0 | 0 | 265 |
+| zero | 61 | 35 | 26 | 33 | 1 | 2 | 1 | 37 | 8 | 1351 | 700 |
+| boundary | 645 | 482 | 163 | 479 | 32 | 3 | 5 | 1154 | 187 | 343 | 643 |
 
 ## Findings
 
-- 876 of 2,487 pointer pages exceed the 4,700-cycle cap at g = 0.86 and D = 6 (worst 4,872).
-- 40 of 4,022 text pages exceed the 4,700-cycle cap at g = 0.86 and D = 6 (worst 4,753).
-- 1,157 of 2,487 pointer pages exceed the 4,700-cycle cap at g = 0.86 and D = 8 (worst 4,851).
-- 1,053 of 4,022 text pages exceed the 4,700-cycle cap at g = 0.86 and D = 8 (worst 4,814).
+- pointer pages average 5,601 cycles at g = 1.00 and D = 8, above the 5,000-cycle budget.
+- 995 of 4,022 text pages exceed the 4,700-cycle cap at g = 1.00 and D = 8 (worst 4,916).
+- 229 of 4,022 text pages exceed the 4,700-cycle cap at g = 0.91 and D = 6 (worst 4,783).
+- pointer pages average 5,563 cycles at g = 0.91 and D = 8, above the 5,000-cycle budget.
+- 4,011 of 4,022 text pages exceed the 4,700-cycle cap at g = 0.91 and D = 8 (worst 5,208).
+- 2,442 of 2,487 pointer pages exceed the 4,700-cycle cap at g = 0.86 and D = 6 (worst 4,910).
+- 3,996 of 4,022 text pages exceed the 4,700-cycle cap at g = 0.86 and D = 6 (worst 5,027).
+- pointer pages average 5,613 cycles at g = 0.86 and D = 8, above the 5,000-cycle budget.
+- text pages average 5,129 cycles at g = 0.86 and D = 8, above the 5,000-cycle budget.
