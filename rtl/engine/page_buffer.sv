@@ -11,15 +11,14 @@ module page_buffer (
   input  logic [1:0][8:0]  read_a_even_row,
   input  logic [1:0][8:0]  read_a_odd_row,
   input  logic [1:0]       read_a_odd_first,
-  output logic [1:0][63:0] read_a_data,
-  output logic [1:0][7:0]  read_a_parity,
-  output logic [1:0][63:0] read_a_even_data,
+  output logic [1:0][71:0] read_a_words,
+  output logic [1:0]       read_a_swap,
   input  logic [1:0]       read_b_enable,
   input  logic [1:0][8:0]  read_b_even_row,
   input  logic [1:0][8:0]  read_b_odd_row,
   input  logic [1:0]       read_b_odd_first,
-  output logic [1:0][63:0] read_b_data,
-  output logic [1:0][7:0]  read_b_parity
+  output logic [1:0][71:0] read_b_words,
+  output logic [1:0]       read_b_swap
 );
 
   // add even parity per byte
@@ -30,18 +29,6 @@ module page_buffer (
       stored[9 * byte_index + 8]  = ^word[8 * byte_index +: 8];
     end
     with_parity = stored;
-  endfunction
-
-  function automatic logic [3:0] parity_of(input logic [35:0] stored);
-    for (int byte_index = 0; byte_index < 4; byte_index++)
-      parity_of[byte_index] = stored[9 * byte_index + 8];
-  endfunction
-
-  function automatic logic [31:0] without_parity(input logic [35:0] stored);
-    logic [31:0] word;
-    for (int byte_index = 0; byte_index < 4; byte_index++)
-      word[8 * byte_index +: 8] = stored[9 * byte_index +: 8];
-    without_parity = word;
   endfunction
 
   logic [35:0] even_in;
@@ -61,8 +48,8 @@ module page_buffer (
 
     assign write_here = write_enable && write_slot == slot[0];
 
-    // A pair starting on an odd word reads the even block one row further on
-    // and swaps the halves. The reader forms both rows.
+    // A pair starting on an odd word reads the even block one row further on,
+    // and its halves are swapped. The reader forms both rows and does the swap.
     page_buffer_ram copy_a_even (
       .write_clk (rx_clk), .write_enable (write_here), .write_address (write_address),
       .write_data (even_in), .read_clk (core_clk), .read_enable (read_a_enable[slot]),
@@ -86,19 +73,12 @@ module page_buffer (
       if (read_b_enable[slot]) b_swap <= read_b_odd_first[slot];
     end
 
-    // the same pair unswapped, for readers that only start on even words
-    assign read_a_even_data[slot] = {without_parity(a_odd), without_parity(a_even)};
-
-    assign read_a_data[slot] = a_swap ? {without_parity(a_even), without_parity(a_odd)}
-                                      : {without_parity(a_odd), without_parity(a_even)};
-    assign read_b_data[slot] = b_swap ? {without_parity(b_even), without_parity(b_odd)}
-                                      : {without_parity(b_odd), without_parity(b_even)};
-    // Parity is checked by the reader after its register, to keep the
-    // block's slow output clear of the XOR tree.
-    assign read_a_parity[slot] = a_swap ? {parity_of(a_even), parity_of(a_odd)}
-                                        : {parity_of(a_odd), parity_of(a_even)};
-    assign read_b_parity[slot] = b_swap ? {parity_of(b_even), parity_of(b_odd)}
-                                        : {parity_of(b_odd), parity_of(b_even)};
+    // Pairs leave unswapped with their parity bits. The reader selects the
+    // slot first, so one swap serves both slots.
+    assign read_a_words[slot] = {a_odd, a_even};
+    assign read_a_swap[slot]  = a_swap;
+    assign read_b_words[slot] = {b_odd, b_even};
+    assign read_b_swap[slot]  = b_swap;
   end
 
 endmodule

@@ -66,8 +66,19 @@ module page_engine (
       if (^{parity[index], pair[8 * index +: 8]}) parity_fails = 1'b1;
   endfunction
 
-  function automatic logic [7:0] zero_flags(input logic [63:0] pair);
-    for (int index = 0; index < 8; index++) zero_flags[index] = pair[8 * index +: 8] == 8'h00;
+  // unpack a stored pair, odd word first when swapped
+  function automatic logic [63:0] pair_data(input logic [71:0] words, input logic swap);
+    logic [63:0] straight;
+    for (int index = 0; index < 8; index++)
+      straight[8 * index +: 8] = words[36 * (index / 4) + 9 * (index % 4) +: 8];
+    pair_data = swap ? {straight[31:0], straight[63:32]} : straight;
+  endfunction
+
+  function automatic logic [7:0] pair_parity(input logic [71:0] words, input logic swap);
+    logic [7:0] straight;
+    for (int index = 0; index < 8; index++)
+      straight[index] = words[36 * (index / 4) + 9 * (index % 4) + 8];
+    pair_parity = swap ? {straight[3:0], straight[7:4]} : straight;
   endfunction
 
   //--------------------------------------------------------------------------
@@ -99,6 +110,9 @@ module page_engine (
   logic        extend_read;
   logic        extend_streaming;
   logic        extend_done;
+  logic        extend_read_valid;
+  logic [1:0]  extend_read_current_offset;
+  logic [1:0]  extend_read_source_offset;
   logic [12:0] extend_current;
   logic [11:0] extend_source;
   logic [12:0] extend_end;
@@ -115,16 +129,13 @@ module page_engine (
   logic [4:0]  queue_count;
   logic        queue_not_empty;
 
-  logic [1:0][63:0] read_a_data;
-  logic [1:0][7:0]  read_a_parity;
-  logic [1:0][63:0] read_a_even_data;
+  logic [1:0][71:0] read_a_words;
+  logic [1:0]       read_a_swap;
+  logic [1:0][71:0] read_b_words;
+  logic [1:0]       read_b_swap;
+  logic [71:0]      scan_a_words;
+  logic [71:0]      scan_b_words;
   logic [63:0]      scan_a_even_data;
-  logic [1:0][63:0] read_b_data;
-  logic [1:0][7:0]  read_b_parity;
-  logic [63:0]      scan_a_data;
-  logic [7:0]       scan_a_parity;
-  logic [63:0]      scan_b_data;
-  logic [7:0]       scan_b_parity;
 
   //--------------------------------------------------------------------------
   // Page sequencing
@@ -278,22 +289,20 @@ module page_engine (
     .read_a_even_row     (read_a_even_row),
     .read_a_odd_row      (read_a_odd_row),
     .read_a_odd_first    (read_a_odd_first),
-    .read_a_data         (read_a_data),
-    .read_a_parity       (read_a_parity),
-    .read_a_even_data    (read_a_even_data),
+    .read_a_words        (read_a_words),
+    .read_a_swap         (read_a_swap),
     .read_b_enable       (read_b_enable),
     .read_b_even_row     (read_b_even_row),
     .read_b_odd_row      (read_b_odd_row),
     .read_b_odd_first    (read_b_odd_first),
-    .read_b_data         (read_b_data),
-    .read_b_parity       (read_b_parity)
+    .read_b_words        (read_b_words),
+    .read_b_swap         (read_b_swap)
   );
 
-  assign scan_a_data      = read_a_data[scan_slot];
-  assign scan_a_parity    = read_a_parity[scan_slot];
-  assign scan_a_even_data = read_a_even_data[scan_slot];
-  assign scan_b_data      = read_b_data[scan_slot];
-  assign scan_b_parity    = read_b_parity[scan_slot];
+  // select the scanned slot
+  assign scan_a_words     = read_a_words[scan_slot];
+  assign scan_a_even_data = pair_data(scan_a_words, 1'b0);
+  assign scan_b_words     = read_b_words[scan_slot];
 
   // return literal data two cycles after the grant
   logic literal_stage;
@@ -312,12 +321,17 @@ module page_engine (
     end
   end
 
-  logic [7:0] literal_parity;
+  logic [7:0]  literal_parity;
+  logic [71:0] literal_words;
+  logic        literal_swap;
+
+  assign literal_words = read_a_words[literal_stage_slot];
+  assign literal_swap  = read_a_swap[literal_stage_slot];
 
   always_ff @(posedge core_clk) begin
     if (literal_stage) begin
-      literal_read_data <= read_a_data[literal_stage_slot];
-      literal_parity    <= read_a_parity[literal_stage_slot];
+      literal_read_data <= pair_data(literal_words, literal_swap);
+      literal_parity    <= pair_parity(literal_words, literal_swap);
     end
   end
 
@@ -329,7 +343,10 @@ module page_engine (
   logic             issue_active;
   logic             issue_live;
   logic [12:0]      issue_position;
-  logic [11:0]      window_offset;
+  logic [3:0]       window_offset;
+  logic             window_far;
+  logic [11:0]      restart_offset;
+  logic [7:0]       issue_offset;
   logic [11:0]      issue_literal_start;
   logic [9:0]       window_base;
   logic [2:0][63:0] window_pair;
@@ -340,6 +357,8 @@ module page_engine (
   logic             fill_check;
   logic [63:0]      fill_data;
   logic [7:0]       fill_parity_bits;
+  logic             copy_a_fails;
+  logic             copy_b_fails;
   logic             restart_pending;
   logic [11:0]      restart_pending_target;
   logic [11:0]      restart_pending_literal_start;
@@ -354,9 +373,10 @@ module page_engine (
   logic [2:0]       fill_need;
   logic [1:0]       fill_index;
   logic [127:0]     source_bytes;
-  logic [15:0]      source_zero;
+  logic [11:0][7:0] shift_four_bytes;
+  logic [9:0][7:0]  shift_two_bytes;
   logic [63:0]      current_bytes;
-  logic [4:0]       current_zero;
+  logic [7:0]       previous_byte;
   logic             zero_entry;
   logic [10:0]      current_hash;
   logic             issue_room;
@@ -368,7 +388,7 @@ module page_engine (
   assign issue_live      = issue_active && issue_position <= 13'(lzo_pkg::LAST_LOOKUP);
   assign issue_step      = 12'd1 + ((issue_position[11:0] - issue_literal_start) >> 5);
   assign issue_next      = issue_position + {1'b0, issue_step};
-  assign offset_small    = window_offset[11:4] == '0;
+  assign offset_small    = !window_far;
   assign upper_half      = window_offset[3];
   assign covered         = issue_live && offset_small &&
                            (upper_half ? window_valid[1] && window_valid[2]
@@ -390,22 +410,39 @@ module page_engine (
   // pick the nine bytes from p - 1
   assign source_bytes = upper_half ? {window_pair[2], window_pair[1]}
                                    : {window_pair[1], window_pair[0]};
-  assign source_zero  = {zero_flags(source_bytes[127:64]), zero_flags(source_bytes[63:0])};
 
+  // shift by the offset in three steps, the largest first
   always_comb begin
+    for (int index = 0; index < 12; index++)
+      shift_four_bytes[index] = window_offset[2] ? source_bytes[8 * index + 32 +: 8]
+                                                 : source_bytes[8 * index +: 8];
+    for (int index = 0; index < 10; index++)
+      shift_two_bytes[index] = window_offset[1] ? shift_four_bytes[index + 2] : shift_four_bytes[index];
     for (int index = 0; index < 8; index++)
-      current_bytes[8 * index +: 8] = source_bytes[8 * (32'(window_offset[2:0]) + 1 + index) +: 8];
-    for (int index = 0; index < 5; index++)
-      current_zero[index] = source_zero[32'(window_offset[2:0]) + index];
+      current_bytes[8 * index +: 8] = window_offset[0] ? shift_two_bytes[index + 2]
+                                                       : shift_two_bytes[index + 1];
+    previous_byte = window_offset[0] ? shift_two_bytes[1] : shift_two_bytes[0];
   end
 
-  assign zero_entry   = issue_position[11:0] != '0 && &current_zero;
+  assign zero_entry   = issue_position[11:0] != '0 && {current_bytes[31:0], previous_byte} == '0;
   assign current_hash = 11'(current_bytes[31:0] ^ (current_bytes[31:0] >> 11) ^
                             (current_bytes[31:0] >> 21));
 
   assign issue_room = queue_count <= 5'(QUEUE_ROOM);
   assign issue      = covered && scan_active && !final_pending && !extend_streaming && issue_room &&
                       (!request_valid || request_advance);
+
+  // Every copy A read of the scanned slot is registered unswapped here, and
+  // the extension checks its own reads with the same tree.
+  assign copy_a_fails = parity_fails(fill_data, fill_parity_bits);
+
+  // Keep the fill data out of the reset block. A register left unassigned in
+  // a reset branch becomes a flop enabled by the inverted reset, which puts
+  // the global reset net on general routing.
+  always_ff @(posedge core_clk) begin
+    fill_data        <= scan_a_even_data;
+    fill_parity_bits <= pair_parity(scan_a_words, 1'b0);
+  end
 
   // hold the window pairs, moving them down a place when the window slides
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -419,9 +456,7 @@ module page_engine (
     end else begin
       fill_target      <= '0;
       fill_check       <= fill_target != '0;
-      fill_data        <= scan_a_even_data;
-      fill_parity_bits <= scan_a_parity;
-      fill_parity      <= fill_check && parity_fails(fill_data, fill_parity_bits);
+      fill_parity      <= fill_check && copy_a_fails;
 
       if (start_scan || !scan_active) begin
         window_base    <= 10'h3FE;
@@ -461,12 +496,21 @@ module page_engine (
     end
   end
 
+  // The window only needs the offset of p - 1 below 16 and a flag for any
+  // larger offset, which makes the window jump. A restart forms
+  // target - 1 - 4 * base as target + ~(4 * base) in one adder. An issue from
+  // the upper half always slides the window, so the offset past the slide is
+  // the step plus the low three bits, and a step is at most 128.
+  assign restart_offset = restart_pending_target + ~{window_base, 2'b00};
+  assign issue_offset   = issue_step[7:0] + 8'(window_offset[2:0]);
+
   // track the issue position and its literal start
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       issue_active                  <= 1'b0;
       issue_position                <= '0;
       window_offset                 <= '0;
+      window_far                    <= 1'b0;
       issue_literal_start           <= '0;
       restart_pending               <= 1'b0;
       restart_pending_target        <= '0;
@@ -490,16 +534,24 @@ module page_engine (
 
       if (start_scan) begin
         issue_position      <= '0;
-        window_offset       <= 12'd7;
+        window_offset       <= 4'd7;
+        window_far          <= 1'b0;
         issue_literal_start <= '0;
       end else if (restart_pending) begin
         issue_position      <= {1'b0, restart_pending_target};
-        window_offset       <= restart_pending_target - 12'd1 - {window_base, 2'b00};
+        window_offset       <= restart_offset[3:0];
+        window_far          <= restart_offset[11:4] != '0;
         issue_literal_start <= restart_pending_literal_start;
       end else begin
-        if (jump_now)       window_offset <= {9'd0, position_before[2:0]};
-        else if (issue)     window_offset <= window_offset + issue_step - (shift_now ? 12'd8 : 12'd0);
-        else if (shift_now) window_offset <= window_offset - 12'd8;
+        if (jump_now) begin
+          window_offset <= {1'b0, position_before[2:0]};
+          window_far    <= 1'b0;
+        end else if (issue) begin
+          window_offset <= issue_offset[3:0];
+          window_far    <= issue_offset[7:4] != '0;
+        end else if (shift_now) begin
+          window_offset <= {1'b0, window_offset[2:0]};
+        end
         if (issue)                issue_position      <= issue_next;
         if (literal_start_update) issue_literal_start <= literal_start_update_value;
       end
@@ -551,7 +603,7 @@ module page_engine (
   logic [10:1][11:0] flight_position;
   logic [10:1][10:0] flight_hash;
   logic [3:1]        flight_zero;
-  logic [5:1][63:0]  flight_bytes;
+  logic [4:1][63:0]  flight_bytes;
 
   logic              decide_keep;
   logic              decide_any;
@@ -586,7 +638,7 @@ module page_engine (
     flight_position <= {flight_position[9:1], request_position};
     flight_hash     <= {flight_hash[9:1], request_hash};
     flight_zero     <= {flight_zero[2:1], request_zero};
-    flight_bytes    <= {flight_bytes[4:1], request_bytes};
+    flight_bytes    <= {flight_bytes[3:1], request_bytes};
   end
 
   //--------------------------------------------------------------------------
@@ -594,6 +646,8 @@ module page_engine (
 
   logic [7:0]  forward_match;
   logic [7:0]  forward_live;
+  logic [2:0]  forward_first;
+  logic [7:0][11:0] forward_source;
   logic        forward_valid3;
   logic [11:0] forward_position3;
   logic [3:0]  forward_distance3;
@@ -611,15 +665,19 @@ module page_engine (
       if (flight_squashed[index + 3]) forward_live[index] = 1'b0;
   end
 
+  // The position and distance are only used with forward_valid3.
+  assign forward_source = flight_position[10:3];
+
+  always_comb begin
+    forward_first = 3'd0;
+    for (int index = 7; index >= 0; index--)
+      if (forward_live[index]) forward_first = 3'(index);
+  end
+
   always_ff @(posedge core_clk) begin
     forward_valid3    <= forward_live != '0;
-    forward_position3 <= '0;
-    forward_distance3 <= '0;
-    for (int index = 7; index >= 0; index--)
-      if (forward_live[index]) begin
-        forward_position3 <= flight_position[index + 3];
-        forward_distance3 <= 4'(index + 1);
-      end
+    forward_position3 <= forward_source[forward_first];
+    forward_distance3 <= 4'(forward_first) + 4'd1;
   end
 
   //--------------------------------------------------------------------------
@@ -673,14 +731,62 @@ module page_engine (
     candidate_blind5    <= candidate_blind4;
     forward_valid5      <= forward_valid4;
     forward_distance5   <= forward_distance4;
-    candidate_data5  <= scan_b_data;
-    candidate_bits5  <= scan_b_parity;
+    candidate_data5  <= pair_data(scan_b_words, 1'b0);
+    candidate_bits5  <= pair_parity(scan_b_words, 1'b0);
     candidate_check5 <= candidate_read4;
   end
 
+  assign copy_b_fails = parity_fails(candidate_data5, candidate_bits5);
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) candidate_parity6 <= 1'b0;
-    else            candidate_parity6 <= candidate_check5 && parity_fails(candidate_data5, candidate_bits5);
+    else            candidate_parity6 <= candidate_check5 && copy_b_fails;
+  end
+
+  // The candidate and the extension share one set of byte comparators,
+  // because copy B holds only one of their reads and a candidate whose read
+  // was taken is never used. Byte i of a stored pair read from offset o with
+  // swap s sits in lane (4s + o + i) mod 8, so copy B is rotated by the
+  // difference of the two start lanes and the extension turns the equal
+  // lanes back into byte order.
+  logic [63:0]      compare_current;
+  logic [2:0]       compare_rotation;
+  logic [2:0]       compare_start;
+  logic [2:0]       source_start;
+  logic [2:0]       current_start;
+  logic [7:0][7:0]  rotate_four;
+  logic [7:0][7:0]  rotate_two;
+  logic [7:0][7:0]  rotate_one;
+  logic [7:0]       lane_same;
+  logic [7:0]       compare_same;
+
+  assign source_start  = {read_b_swap[scan_slot], extend_read_source_offset};
+  assign current_start = {read_a_swap[scan_slot], extend_read_current_offset};
+
+  always_ff @(posedge core_clk) begin
+    compare_current  <= extend_read_valid ? scan_a_even_data : flight_bytes[4];
+    compare_rotation <= extend_read_valid ? source_start - current_start
+                                          : {read_b_swap[scan_slot], candidate_position4[1:0]};
+    compare_start    <= current_start;
+  end
+
+  // rotate copy B and compare lane by lane
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++)
+      rotate_four[lane] = compare_rotation[2] ? candidate_data5[8 * ((lane + 4) % 8) +: 8]
+                                              : candidate_data5[8 * lane +: 8];
+    for (int lane = 0; lane < 8; lane++)
+      rotate_two[lane] = compare_rotation[1] ? rotate_four[(lane + 2) % 8] : rotate_four[lane];
+    for (int lane = 0; lane < 8; lane++)
+      rotate_one[lane] = compare_rotation[0] ? rotate_two[(lane + 1) % 8] : rotate_two[lane];
+    for (int lane = 0; lane < 8; lane++)
+      lane_same[lane] = compare_current[8 * lane +: 8] == rotate_one[lane];
+  end
+
+  // turn the lanes of an extension read into byte order
+  always_comb begin
+    for (int index = 0; index < 8; index++)
+      compare_same[index] = lane_same[(32'(compare_start) + index) % 8];
   end
 
   // compare up to eight bytes, as many as the candidate read holds
@@ -697,9 +803,7 @@ module page_engine (
     for (int index = 0; index < 8; index++) begin
       compare_usable[index] = 32'(candidate_position5[1:0]) + index <= 7 &&
                               (page_left5[11:3] != '0 || 3'(index) <= page_left5[2:0]);
-      compare_equal[index]  = compare_usable[index] &&
-          candidate_data5[8 * (32'(candidate_position5[1:0]) + index) +: 8] ==
-          flight_bytes[5][8 * index +: 8];
+      compare_equal[index]  = compare_usable[index] && lane_same[index];
     end
     compare_lead = 4'd0;
     for (int index = 7; index >= 0; index--)
@@ -713,12 +817,17 @@ module page_engine (
   // Sums and distances for the decision are formed a cycle early. The issue
   // distance uses the youngest position of the previous cycle, which can only
   // be lower, so a stale value at worst asks for a restart that was not needed.
-  logic [12:0] decide_tail;
   logic [12:0] decide_ahead;
+  logic [12:0] ahead5;
   logic        decide_ahead_valid;
   logic [11:0] decide_distance;
   logic [12:0] decide_after_match;
   logic [12:0] decide_after_literal;
+  logic        step_one;
+  logic [12:0] step_used;
+
+  // the difference is negative when the youngest position lies behind
+  assign ahead5 = 13'(youngest) - 13'(flight_position[5]);
 
   always_ff @(posedge core_clk) begin
     decide_match            <= candidate_valid5 && !candidate_blind5 && compare_lead >= 4'd4;
@@ -731,16 +840,17 @@ module page_engine (
     decide_forward_valid    <= forward_valid5;
     decide_forward_distance <= forward_distance5;
     decide_step             <= step5;
-    decide_tail             <= 13'(lzo_pkg::LAST_LOOKUP) - 13'(flight_position[5]);
-    decide_ahead            <= 13'(youngest) - 13'(flight_position[5]);
-    decide_ahead_valid      <= youngest_valid && youngest >= flight_position[5];
+    decide_ahead            <= ahead5;
+    decide_ahead_valid      <= youngest_valid && !ahead5[12];
     decide_distance         <= flight_position[5] - candidate_position5;
   end
 
+  // A miss right after a match or a zero run steps by one.
   always_comb begin
+    step_one             = literal_start_moved || extend_done;
+    step_used            = step_one ? 13'd1 : 13'(decide_step);
     decide_after_match   = 13'(flight_position[6]) + 13'(decide_length);
-    decide_after_literal = 13'(flight_position[6]) +
-                           ((literal_start_moved || extend_done) ? 13'd1 : 13'(decide_step));
+    decide_after_literal = 13'(flight_position[6]) + step_used;
   end
 
   //--------------------------------------------------------------------------
@@ -748,7 +858,8 @@ module page_engine (
 
   logic        extend_start;
   logic [11:0] extend_position;
-  logic [11:0] extend_candidate;
+  logic [11:0] extend_distance;
+  logic [12:0] run_end;
   logic        push;
   logic [51:0] push_data;
   logic [11:0] decide_position;
@@ -784,12 +895,12 @@ module page_engine (
     logic        pending;
     logic        entry;
     logic        bad;
+    logic        below_end;
     logic        below;
     logic        equal;
     logic        keep_short;
     logic        keep_literal;
     logic        entry_restart;
-    logic        step_one;
     logic        entry_end;
     logic        entry_ahead;
 
@@ -798,10 +909,9 @@ module page_engine (
                 !(completing && completion_end);
     bad       = (decide_forward_valid && !source_kept) || decide_blind ||
                 (completing && decide_match && !decide_extend);
-    below     = (completing || pending) ? 13'(decide_position) < extend_end
-                                        : 13'(decide_position) < expected;
-    equal    = completing ? 13'(decide_position) == extend_end : 13'(decide_position) == expected;
-    step_one = literal_start_moved || extend_done;
+    below_end = 13'(decide_position) < extend_end;
+    below     = (completing || pending) ? below_end : 13'(decide_position) < expected;
+    equal     = completing ? 13'(decide_position) == extend_end : 13'(decide_position) == expected;
 
     // keep the expected position, squash positions inside a match, restart elsewhere
     decide_any    = entry;
@@ -811,11 +921,10 @@ module page_engine (
     keep_literal  = decide_keep && !decide_match;
     extend_start  = decide_keep && decide_match && decide_extend;
 
-    entry_end   = keep_short ? 13'(decide_length) > decide_tail
-                             : (step_one ? decide_tail == '0 : 13'(decide_step) > decide_tail);
+    entry_end   = keep_short ? decide_after_match > 13'(lzo_pkg::LAST_LOOKUP)
+                             : decide_after_literal > 13'(lzo_pkg::LAST_LOOKUP);
     entry_ahead = decide_ahead_valid &&
-                  (keep_short ? decide_ahead >= 13'(decide_length)
-                              : (step_one ? decide_ahead != '0 : decide_ahead >= 13'(decide_step)));
+                  (keep_short ? decide_ahead >= 13'(decide_length) : decide_ahead >= step_used);
 
     expected_moved = completing || keep_short || keep_literal;
     expected_next  = keep_short   ? decide_after_match :
@@ -835,27 +944,28 @@ module page_engine (
       finish  = completion_end;
       restart = !completion_end && !completion_ahead;
     end
-    flush = restart || (entry && pending && 13'(decide_position) >= extend_end);
+    flush = restart || (entry && pending && !below_end);
 
     restart_target        = expected_next[11:0];
     restart_literal_start = literal_start_next[11:0];
 
     // push one command a cycle: a finished extension, a short match or the final run
-    push      = 1'b0;
-    push_data = '0;
-    if (push_final) begin
-      push      = 1'b1;
-      push_data = command_word(literal_start, 13'(lzo_pkg::PAGE_BYTES) - literal_start, 13'd0, 12'd0,
-                               1'b1);
-    end else if (completing) begin
-      push      = 1'b1;
-      push_data = command_word(literal_start, 13'(extend_position) - literal_start,
-                               extend_end - 13'(extend_position), extend_position - extend_candidate, 1'b0);
-    end else if (keep_short) begin
-      push      = 1'b1;
-      push_data = command_word(literal_start, 13'(decide_position) - literal_start, 13'(decide_length),
-                               decide_distance, 1'b0);
-    end
+    push = push_final || completing || keep_short;
+  end
+
+  // Select the word from registered state alone, in the order final run,
+  // finished extension, short match. It is written only with push.
+  always_comb begin
+    run_end = final_pending ? 13'(lzo_pkg::PAGE_BYTES) :
+              completing    ? 13'(extend_position) : 13'(decide_position);
+    if (final_pending)
+      push_data = command_word(literal_start, run_end - literal_start, 13'd0, 12'd0, 1'b1);
+    else if (completing)
+      push_data = command_word(literal_start, run_end - literal_start, extend_end - 13'(extend_position),
+                               extend_distance, 1'b0);
+    else
+      push_data = command_word(literal_start, run_end - literal_start, 13'(decide_length), decide_distance,
+                               1'b0);
   end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -884,20 +994,15 @@ module page_engine (
   logic [1:0]  extend_current_offset;
   logic [1:0]  extend_source_offset;
   logic [3:0]  extend_chunk;
+  logic        extend_near_end;
   logic [3:0]  extend_left;
   logic        extend_last;
 
   logic        extend_data_valid;
   logic        extend_data_generation;
-  logic [1:0]  extend_data_current_offset;
-  logic [1:0]  extend_data_source_offset;
   logic [3:0]  extend_data_chunk;
   logic [3:0]  extend_data_left;
   logic        extend_data_last;
-  logic [63:0] extend_data_current;
-  logic [63:0] extend_data_source;
-  logic [7:0]  extend_data_current_parity;
-  logic [7:0]  extend_data_source_parity;
 
   logic        extend_compare_valid;
   logic        extend_compare_generation;
@@ -906,10 +1011,7 @@ module page_engine (
   logic        extend_compare_page_end;
   logic [3:0]  extend_compare_lead;
 
-  logic        extend_read_valid;
   logic        extend_read_generation;
-  logic [1:0]  extend_read_current_offset;
-  logic [1:0]  extend_read_source_offset;
   logic [3:0]  extend_read_chunk;
   logic [3:0]  extend_read_left;
   logic        extend_read_last;
@@ -919,8 +1021,12 @@ module page_engine (
   assign extend_source_offset  = extend_source[1:0];
   assign extend_chunk          = 4'd8 - 4'((extend_current_offset > extend_source_offset) ?
                                            extend_current_offset : extend_source_offset);
-  assign extend_left           = (13'd4096 - extend_current) >= 13'd8 ? 4'd8 : 4'(13'd4096 - extend_current);
-  assign extend_last           = (13'd4096 - extend_current) <= 13'(extend_chunk);
+
+  // An extension reads only below the page end, so only its last eight
+  // positions leave fewer than eight bytes.
+  assign extend_near_end       = &extend_current[11:3];
+  assign extend_left           = extend_near_end ? 4'd8 - 4'(extend_current[2:0]) : 4'd8;
+  assign extend_last           = extend_near_end && extend_left <= extend_chunk;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -949,8 +1055,7 @@ module page_engine (
       // check the parity of the data
       extend_data_valid <= extend_read_valid;
       if (extend_data_valid)
-        extend_parity <= parity_fails(extend_data_current, extend_data_current_parity) ||
-                         parity_fails(extend_data_source, extend_data_source_parity);
+        extend_parity <= copy_a_fails || copy_b_fails;
 
       // move the data on to the compare
       extend_compare_valid <= extend_data_valid;
@@ -980,7 +1085,7 @@ module page_engine (
         extend_source     <= decide_candidate + 12'(decide_length);
         extend_end        <= 13'(decide_position) + 13'(decide_length);
         extend_position   <= decide_position;
-        extend_candidate  <= decide_candidate;
+        extend_distance   <= decide_distance;
       end
 
       if (stop_page || !scan_active) begin
@@ -1001,15 +1106,9 @@ module page_engine (
     extend_read_last           <= extend_last;
 
     extend_data_generation     <= extend_read_generation;
-    extend_data_current_offset <= extend_read_current_offset;
-    extend_data_source_offset  <= extend_read_source_offset;
     extend_data_chunk          <= extend_read_chunk;
     extend_data_left           <= extend_read_left;
     extend_data_last           <= extend_read_last;
-    extend_data_current        <= scan_a_data;
-    extend_data_source         <= scan_b_data;
-    extend_data_current_parity <= scan_a_parity;
-    extend_data_source_parity  <= scan_b_parity;
 
     extend_compare_generation <= extend_data_generation;
     extend_compare_usable     <= extend_data_chunk <= extend_data_left ? extend_data_chunk
@@ -1017,8 +1116,7 @@ module page_engine (
     extend_compare_page_end   <= extend_data_last;
     for (int index = 0; index < 8; index++)
       extend_compare_equal[index] <= 4'(index) < extend_data_chunk && 4'(index) < extend_data_left &&
-          extend_data_current[8 * (32'(extend_data_current_offset) + index) +: 8] ==
-          extend_data_source[8 * (32'(extend_data_source_offset) + index) +: 8];
+                                     compare_same[index];
   end
 
   always_comb begin

@@ -22,8 +22,9 @@ Each run below was made with
 | 9 | signals renamed, same logic | 117.9 / 116.8 / 115.7 | 3,575 | 1,640 | 8 | 13 |
 | 10 | layout only | 99.0 missed / 106.8 / 109.7 | 3,584 | 1,640 | 8 | 13 |
 | 11 | block rows formed before the requester select | 109.7 / 114.3 / 104.7 (117.1 / 125.7) | 3,621 | 1,640 | 8 | 13 |
+| 12 | smaller implementation, same ports and cycles | 117.2 / 113.1 / 116.4 | 2,770 | 1,550 | 8 | 13 |
 
-Run 11 is the current source. It meets 100 MHz on all five seeds tried, with 4.7% margin on the worst. The engine uses 3,621 LUT4 cells against about 3,200 in the plan, 13% over. The eight block RAMs are the two page slots, each with copy A and copy B split into even and odd words, and Yosys maps each 512x36 buffer to one DP16KD. The 13 TRELLIS_RAMW cells hold the 16-entry command queue.
+Run 12 is the current source. It meets 100 MHz on the three seeds tried, with 13.1% margin on the worst, and uses 2,770 LUT4 cells against about 3,200 in the plan. Its changes are described in the record "Page engine, smaller implementation". Run 11 met 100 MHz on all five seeds tried, with 4.7% margin on the worst, and used 3,621 LUT4 cells. The eight block RAMs are the two page slots, each with copy A and copy B split into even and odd words, and Yosys maps each 512x36 buffer to one DP16KD. The 13 TRELLIS_RAMW cells hold the 16-entry command queue.
 
 Runs 9 and 10 show the spread that comes from the netlist alone. Renaming signals or moving lines changes Yosys's internal names, and with them the mapping and the placement, by up to 10 MHz at one seed.
 
