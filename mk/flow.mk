@@ -4,7 +4,7 @@ SYNTH_DIR := $(BUILD)/synth
 PNR_DIR = $(BUILD)/pnr-grade$(SPEED)-seed$(SEED)
 NETLIST := $(SYNTH_DIR)/reach_lzo.json
 
-.PHONY: synth pins pack-check pnr bitstream pins-selftest
+.PHONY: synth pins pack-check pnr bitstream pins-selftest resets resets-selftest
 
 $(NETLIST): $(RTL_SOURCES) flow/synth.sh
 	flow/synth.sh $(SYNTH_DIR) $(RTL_SOURCES)
@@ -21,6 +21,19 @@ pins-selftest: $(NETLIST)
 	@if python3 flow/check_pins.py $(BUILD)/pins/moved.lpf $(NETLIST) > $(BUILD)/pins/moved.txt; then \
 	  echo "pins-selftest: FAIL: an LVDS output moved to a C pin was accepted"; exit 1; \
 	else echo "pins-selftest: a misplaced LVDS output is rejected"; fi
+
+# domain resets stay on their global networks
+resets: $(NETLIST)
+	python3 flow/check_resets.py $(NETLIST)
+
+# a register left out of its reset branch must be caught
+resets-selftest:
+	@mkdir -p $(BUILD)/resets
+	yosys -q -p "read_verilog -sv tests/cases/flow/reset_as_enable.sv; synth_ecp5 -top reset_as_enable; \
+	  write_json $(BUILD)/resets/reset_as_enable.json"
+	@if python3 flow/check_resets.py $(BUILD)/resets/reset_as_enable.json core_reset > $(BUILD)/resets/selftest.txt; then \
+	  echo "resets-selftest: FAIL: a flop enabled by core_reset was accepted"; exit 1; \
+	else echo "resets-selftest: a flop enabled by core_reset is rejected"; fi
 
 pack-check: $(NETLIST) pins pins-selftest
 	@mkdir -p $(BUILD)/pack
