@@ -241,11 +241,9 @@ module control (
       link_crc_errors    <= '0;
       framing_losses     <= '0;
       clock_losses       <= '0;
-      bytes_in           <= '0;
       control_crc_errors <= '0;
     end else begin
       pages_in           <= pages_in + 32'(page_in_event);
-      bytes_in           <= bytes_in + (page_in_event ? 32'(lzo_pkg::PAGE_BYTES) : 32'd0);
       pages_out          <= pages_out + 32'(page_out_event);
       raw_pages          <= raw_pages + 32'(raw_event);
       parity_errors      <= parity_errors + 32'(parity_event);
@@ -255,6 +253,10 @@ module control (
       control_crc_errors <= control_crc_errors + 32'(control_crc_event);
     end
   end
+
+  // Every accepted page adds a whole page, so the byte count is the page
+  // count shifted and needs no adder of its own
+  assign bytes_in = pages_in * 32'(lzo_pkg::PAGE_BYTES);
 
   // SPI port
   logic [6:0]  read_address;

@@ -75,15 +75,17 @@ module completion_queue (
   logic [2:0]                  post_engine;
   logic [4:0]                  write_pointer_next;
 
-  // Round-robin pick from a start engine
+  // Round-robin pick from a start engine, the lowest request at or above
+  // the start if there is one and the lowest request otherwise
   function automatic logic [lzo_pkg::STREAMS+2:0] pick(input logic [lzo_pkg::STREAMS-1:0] request,
                                                       input logic [2:0] start);
-    logic [2:0] candidate;
-    pick = '0;
-    for (int offset = lzo_pkg::STREAMS - 1; offset >= 0; offset--) begin
-      candidate = start + 3'(offset);
-      if (request[candidate]) pick = {candidate, lzo_pkg::STREAMS'(1) << candidate};
-    end
+    logic [lzo_pkg::STREAMS-1:0] upper;
+    logic [lzo_pkg::STREAMS-1:0] chosen;
+    upper  = request & (lzo_pkg::STREAMS'('1) << start);
+    chosen = (|upper) ? upper : request;
+    pick   = '0;
+    for (int index = lzo_pkg::STREAMS - 1; index >= 0; index--)
+      if (chosen[index]) pick = {3'(index), lzo_pkg::STREAMS'(1) << index};
   endfunction
 
   // Grant, open flag and repost choice are registered, so the handshake and
@@ -122,13 +124,28 @@ module completion_queue (
   end
 
   // Write records and the posting order
-  logic [3:0] post_index;
-  assign post_index = {post_engine, completion_slot[post_engine]};
+  logic [3:0]             post_index;
+  logic                   post_slot;
+  logic [RECORD_BITS-1:0] post_record;
+
+  // Select the posted record with the one-hot grant, which takes about two
+  // thirds of the LUTs of an 8:1 multiplexer on the engine number.
+  always_comb begin
+    post_slot   = 1'b0;
+    post_record = '0;
+    for (int engine = 0; engine < lzo_pkg::STREAMS; engine++) begin
+      post_slot   = post_slot | (grant[engine] & completion_slot[engine]);
+      post_record = post_record | ({RECORD_BITS{grant[engine]}} &
+                                   {completion_crc[engine], completion_length[engine],
+                                    completion_status[engine], completion_page_id[engine]});
+    end
+  end
+
+  assign post_index = {post_engine, post_slot};
 
   always_ff @(posedge core_clk) begin
     if (post)
-      records[post_index] <= {completion_crc[post_engine], completion_length[post_engine],
-                              completion_status[post_engine], completion_page_id[post_engine]};
+      records[post_index] <= post_record;
     if (post)
       order[write_pointer[3:0]] <= post_index;
     else if (repost_now)

@@ -210,7 +210,8 @@ module link_tx (
   logic [9:0]                      words_total;
   logic [3:0]                      last_count;
   logic                            prepared;
-  logic [111:0]                    header_shift;
+  logic [111:0]                    header_fields;
+  logic [15:0]                     header_pair;
   logic [15:0]                     header_crc;
   logic [2:0]                      header_steps;
   logic                            header_done;
@@ -219,7 +220,16 @@ module link_tx (
   logic                            queue_done_seen;
   logic                            frame_clear;
 
-  assign header_done = header_steps == 3'd7;
+  assign header_done   = header_steps == 3'd7;
+  assign header_fields = {16'd0, frame_page_crc, 3'd0, frame_length, 5'd0, frame_engine, frame_status,
+                          frame_page_id};
+
+  // pick the header pair of this step from the held record
+  always_comb begin
+    header_pair = '0;
+    for (int step = 0; step < 7; step++)
+      if (header_steps == 3'(step)) header_pair = header_fields[16*step +: 16];
+  end
 
   // Payload reader
   logic [9:0]  words_issued;
@@ -242,11 +252,21 @@ module link_tx (
   // Count FIFO words and reads in flight, so that a read is issued only
   // when its word is sure to find room
   logic [4:0] occupancy;
+  logic       transmit_up;
   logic       issue_done;
+
+  // Select the read data with a one-hot copy of the frame's engine, which
+  // takes fewer LUTs than an 8:1 multiplexer on the engine number
+  logic [lzo_pkg::STREAMS-1:0] frame_select;
 
   assign issue      = prepared && !issue_done && (occupancy < 5'd14);
   assign issue_last = words_issued == words_total - 10'd1;
-  assign read_data  = output_read_data[frame_engine];
+
+  always_comb begin
+    read_data = '0;
+    for (int engine = 0; engine < lzo_pkg::STREAMS; engine++)
+      read_data = read_data | ({64{frame_select[engine]}} & output_read_data[engine]);
+  end
 
   // Payload FIFO
   logic [63:0] payload_fifo [16];
@@ -475,6 +495,7 @@ module link_tx (
     if (tx_reset) begin
       prepared       <= 1'b0;
       frame_engine   <= '0;
+      frame_select   <= lzo_pkg::STREAMS'(1);
       frame_slot     <= 1'b0;
       frame_page_id  <= '0;
       frame_status   <= '0;
@@ -483,7 +504,6 @@ module link_tx (
       words_total    <= '0;
       last_count     <= '0;
       last_mask      <= '0;
-      header_shift   <= '0;
       header_crc     <= 16'hFFFF;
       header_steps   <= '0;
     end else if (abort || queue_done) begin
@@ -491,6 +511,7 @@ module link_tx (
     end else if (prepare) begin
       prepared       <= 1'b1;
       frame_engine   <= queue_engine;
+      frame_select   <= lzo_pkg::STREAMS'(1) << queue_engine;
       frame_slot     <= queue_slot;
       frame_page_id  <= queue_page_id;
       frame_status   <= queue_status;
@@ -499,12 +520,10 @@ module link_tx (
       words_total    <= 10'((queue_length + 13'd7) >> 3);
       last_count     <= (queue_length[2:0] == 3'd0) ? 4'd8 : {1'b0, queue_length[2:0]};
       last_mask      <= (queue_length[2:0] == 3'd0) ? '1 : ~(64'hFFFFFFFFFFFFFFFF << (8 * queue_length[2:0]));
-      header_shift   <= {16'd0, queue_crc, 3'd0, queue_length, 5'd0, queue_engine, queue_status, queue_page_id};
       header_crc     <= 16'hFFFF;
       header_steps   <= '0;
     end else if (prepared && !header_done) begin
-      header_crc   <= crc16_pair(header_crc, header_shift[15:0]);
-      header_shift <= header_shift >> 16;
+      header_crc   <= crc16_pair(header_crc, header_pair);
       header_steps <= header_steps + 3'd1;
     end
   end
@@ -518,68 +537,83 @@ module link_tx (
       read_return_last    <= 1'b0;
       return_valid        <= 1'b0;
       return_last         <= 1'b0;
-      return_data         <= '0;
       parity_check_valid <= 1'b0;
       output_read_enable  <= '0;
       output_read_slot    <= 1'b0;
-      output_read_address <= '0;
-      words_issued        <= '0;
-      words_fed           <= '0;
       feed_done           <= 1'b0;
       returns_done        <= 1'b0;
       issue_done          <= 1'b0;
-      occupancy           <= '0;
       payload_error       <= 1'b0;
-      fifo_write          <= '0;
-      fifo_read           <= '0;
-      fifo_count          <= '0;
+      transmit_up         <= 1'b0;
     end else if (frame_clear || prepare) begin
       read_enable         <= 1'b0;
       read_return         <= 1'b0;
       return_valid        <= 1'b0;
       output_read_enable  <= '0;
-      output_read_address <= '0;
-      words_issued        <= '0;
-      words_fed           <= '0;
       feed_done           <= prepare && queue_length == '0;
       returns_done        <= prepare && queue_length == '0;
       issue_done          <= prepare && queue_length == '0;
-      occupancy           <= '0;
       payload_error       <= 1'b0;
-      fifo_write          <= '0;
-      fifo_read           <= '0;
-      fifo_count          <= '0;
+      transmit_up         <= 1'b1;
     end else begin
+      transmit_up         <= 1'b1;
       read_enable         <= issue;
       read_enable_last    <= issue_last;
       read_return         <= read_enable;
       read_return_last    <= read_enable_last;
       return_valid        <= read_return;
       return_last         <= read_return_last;
-      return_data         <= read_return_last ? read_data & last_mask : read_data;
       parity_check_valid <= return_valid;
-      output_read_enable  <= issue ? lzo_pkg::STREAMS'(1) << frame_engine : '0;
+      output_read_enable  <= {lzo_pkg::STREAMS{issue}} & frame_select;
       output_read_slot    <= frame_slot;
+      if (issue) issue_done <= issue_last;
+      if (return_valid) returns_done <= return_last;
+      if (fifo_pop) feed_done <= words_fed == words_total - 10'd1;
+
+      // The parity flag of a word arrives a cycle after the word itself.
+      if (parity_check_valid && |(output_read_parity_error & frame_select)) payload_error <= 1'b1;
+    end
+  end
+
+  // The read counters clear through the flops' synchronous reset, in every
+  // cycle of a reset and the one after it, and at each frame clear.
+  logic counters_clear;
+
+  assign counters_clear = !transmit_up || frame_clear || prepare;
+
+  always_ff @(posedge tx_clk) begin
+    if (counters_clear) begin
+      output_read_address <= '0;
+      words_issued        <= '0;
+      words_fed           <= '0;
+      occupancy           <= '0;
+      fifo_write          <= '0;
+      fifo_read           <= '0;
+      fifo_count          <= '0;
+    end else begin
       if (issue) begin
         output_read_address <= words_issued[8:0];
         words_issued        <= words_issued + 10'd1;
-        issue_done          <= issue_last;
       end
       occupancy <= occupancy + {4'd0, issue} - {4'd0, fifo_pop};
-      if (return_valid) begin
-        returns_done   <= return_last;
-        fifo_write     <= fifo_write + 4'd1;
-      end
+      if (return_valid) fifo_write <= fifo_write + 4'd1;
       if (fifo_pop) begin
         fifo_read <= fifo_read + 4'd1;
         words_fed <= words_fed + 10'd1;
-        feed_done <= words_fed == words_total - 10'd1;
       end
       fifo_count <= fifo_count + {4'd0, return_valid} - {4'd0, fifo_pop};
-
-      // The parity flag of a word arrives a cycle after the word itself.
-      if (parity_check_valid && output_read_parity_error[frame_engine]) payload_error <= 1'b1;
     end
+  end
+
+  // Zero the bytes past the payload with the flops' synchronous reset. The
+  // returned word has no reset of its own, because it is used only under
+  // return_valid.
+  always_ff @(posedge tx_clk) begin
+    for (int byte_index = 0; byte_index < 8; byte_index++)
+      if (!(frame_clear || prepare) && read_return_last && !last_mask[8*byte_index])
+        return_data[8*byte_index +: 8] <= '0;
+      else if (!(frame_clear || prepare))
+        return_data[8*byte_index +: 8] <= read_data[8*byte_index +: 8];
   end
 
   always_ff @(posedge tx_clk) begin
@@ -590,35 +624,50 @@ module link_tx (
   // The resync entries use the byte path too, before LINKUP is sent. A
   // word's data term is applied a cycle after it returns, which is also
   // the first cycle a tail loaded behind it can start, so they never meet.
+  logic crc_restart;
+  logic tail_load;
+  logic tail_entry;
+
+  assign crc_restart = frame_clear || prepare || snap_start;
+  assign tail_entry  = state == SNAPSHOT && snap_step == SNAP_LOAD;
+  assign tail_load   = return_valid && return_last && last_count != 4'd8;
+
   always_ff @(posedge tx_clk or posedge tx_reset) begin
     if (tx_reset) begin
-      payload_crc     <= 32'hFFFFFFFF;
       tail_data       <= '0;
       tail_count      <= '0;
       word_term       <= '0;
       word_term_valid <= 1'b0;
-    end else if (frame_clear || prepare || snap_start) begin
-      payload_crc     <= 32'hFFFFFFFF;
+    end else if (crc_restart) begin
       tail_count      <= '0;
       word_term_valid <= 1'b0;
     end else begin
       word_term       <= crc32_word_data(return_data);
       word_term_valid <= return_valid && !(return_last && last_count != 4'd8);
-      if (state == SNAPSHOT && snap_step == SNAP_LOAD) begin
+      if (tail_entry) begin
         tail_data  <= {24'd0, lzo_pkg::CODE_ENTRY, fetch_id};
         tail_count <= 4'd5;
       end else if (tail_count != 4'd0) begin
-        payload_crc <= crc32_byte(payload_crc, tail_data[7:0]);
         tail_data   <= tail_data >> 8;
         tail_count  <= tail_count - 4'd1;
-      end else if (word_term_valid) begin
-        payload_crc <= crc32_word_state(payload_crc) ^ word_term;
       end
-      if (return_valid && return_last && last_count != 4'd8) begin
+      if (tail_load) begin
         tail_data  <= return_data;
         tail_count <= last_count;
       end
     end
+  end
+
+  // The CRC has no reset, because every use follows a restart. The restart
+  // is synchronous, so it takes the flops' set input instead of a LUT level
+  // in front of every bit.
+  always_ff @(posedge tx_clk) begin
+    if (crc_restart)
+      payload_crc <= 32'hFFFFFFFF;
+    else if (!tail_entry && tail_count != 4'd0)
+      payload_crc <= crc32_byte(payload_crc, tail_data[7:0]);
+    else if (!tail_entry && word_term_valid)
+      payload_crc <= crc32_word_state(payload_crc) ^ word_term;
   end
 
   // Report sent frames

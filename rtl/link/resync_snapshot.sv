@@ -56,9 +56,37 @@ module resync_snapshot (
     .out   (tx_acknowledge)
   );
 
-  // Read the held entries from tx_clk
+  // Read the held entries from tx_clk. The index is decoded to one-hot in a
+  // module of its own, so that the hierarchical synthesis of the design maps
+  // the read to an AND-OR of one-hot selects instead of a 32:1 multiplexer
+  // tree, which takes about a fifth more LUTs.
+  logic [31:0] entry_select;
+
   assign tx_occupied     = occupied;
   assign tx_header_count = header_count_held;
-  assign tx_page_id  = page_id[tx_index];
+
+  snapshot_index_decode index_decode (
+    .index  (tx_index),
+    .select (entry_select)
+  );
+
+  always_comb begin
+    tx_page_id = '0;
+    for (int entry = 0; entry < 32; entry++)
+      tx_page_id = tx_page_id | ({32{entry_select[entry]}} & page_id[entry]);
+  end
+
+endmodule
+
+// Snapshot index decode
+module snapshot_index_decode (
+  input  logic [4:0]  index,
+  output logic [31:0] select
+);
+
+  always_comb begin
+    for (int entry = 0; entry < 32; entry++)
+      select[entry] = index == 5'(entry);
+  end
 
 endmodule

@@ -153,7 +153,7 @@ module rx_framer (
 
   logic [9:0]                word_index;
   logic                      pack_valid;
-  logic [95:0]               pack_buffer;
+  logic [55:0]               pack_buffer;
   logic [2:0]                pack_count;
   logic [95:0]               pack_combined;
   logic [63:0]               pair_data;
@@ -180,7 +180,6 @@ module rx_framer (
   logic [31:0]               payload_crc;
   logic [31:0]               crc_term;
   logic                      crc_term_valid;
-  logic                      crc_term_first;
 
   logic                      end_seen;
   logic                      end_stage;
@@ -213,6 +212,7 @@ module rx_framer (
   logic                      start_frame;
   logic                      end_status_loss;
   logic                      accept_now;
+  logic                      framer_up;
 
   assign link_up = (state == UP) || (state == FRAME);
 
@@ -281,7 +281,6 @@ module rx_framer (
       framing_loss      <= 1'b0;
       control_crc_error <= 1'b0;
       dispatch_error    <= 1'b0;
-      word_index        <= '0;
       pack_valid        <= 1'b0;
       end_seen          <= 1'b0;
       end_stage         <= 1'b0;
@@ -318,12 +317,10 @@ module rx_framer (
           if (start_frame) begin
             state        <= FRAME;
             host_trained <= 1'b1;
-            word_index   <= '0;
           end
         end
 
         FRAME: begin
-          word_index <= word_index + 1'b1;
           pack_valid <= (word_index <= LAST_DATA_WORD);
           if (word_index == END_WORD) begin
             state          <= UP;
@@ -359,34 +356,51 @@ module rx_framer (
 
   always_ff @(posedge rx_clk) pack_word <= word_held;
 
-  assign pack_combined = pack_buffer | ({56'b0, pack_word} << {pack_count, 3'b000});
+  // The buffer holds at most seven bytes between pairs, so it is 56 bits wide
+  assign pack_combined = {40'b0, pack_buffer} | ({56'b0, pack_word} << {pack_count, 3'b000});
 
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
-      pack_buffer <= '0;
       pack_count  <= '0;
       pair_data   <= '0;
       pair_valid  <= 1'b0;
-      pair_number <= '0;
     end else begin
       pair_valid <= 1'b0;
-      if (pair_valid) pair_number <= pair_number + 1'b1;
       if (start_frame) begin
-        pack_buffer <= '0;
         pack_count  <= '0;
-        pair_number <= '0;
       end else if (pack_valid) begin
         if (pack_count >= 3'd3) begin
           pair_data   <= pack_combined[63:0];
           pair_valid  <= 1'b1;
-          pack_buffer <= {64'b0, pack_combined[95:64]};
           pack_count  <= pack_count - 3'd3;
         end else begin
-          pack_buffer <= pack_combined;
           pack_count  <= pack_count + 3'd5;
         end
       end
     end
+  end
+
+  // The frame counters clear through the flops' synchronous reset, in every
+  // cycle of a reset and the one after it, and at each start word
+  always_ff @(posedge rx_clk) begin
+    if (!framer_up || start_frame) begin
+      word_index  <= '0;
+      pair_number <= '0;
+    end else begin
+      if (state == FRAME) word_index  <= word_index + 1'b1;
+      if (pair_valid)     pair_number <= pair_number + 1'b1;
+    end
+  end
+
+  // The buffer is cleared by every start word before a frame packs into it,
+  // so it needs no reset, and the clear takes the flops' synchronous reset.
+  always_ff @(posedge rx_clk) begin
+    if (start_frame)
+      pack_buffer <= '0;
+    else if (pack_valid && pack_count >= 3'd3)
+      pack_buffer <= {24'b0, pack_combined[95:64]};
+    else if (pack_valid)
+      pack_buffer <= pack_combined[55:0];
   end
 
   // check the header in two steps
@@ -513,21 +527,26 @@ module rx_framer (
   end
 
   // accumulate the payload CRC-32
-  // The first payload pair restarts the CRC, so a frame that follows at once
-  // cannot disturb the previous frame's end check.
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
       crc_term       <= '0;
       crc_term_valid <= 1'b0;
-      crc_term_first <= 1'b0;
-      payload_crc    <= '1;
     end else begin
       crc_term       <= crc32_pair('0, pair_data);
       crc_term_valid <= pair_valid && pair_number >= 2;
-      crc_term_first <= pair_number == 2;
-      if (crc_term_valid)
-        payload_crc <= crc32_pair(crc_term_first ? '1 : payload_crc, '0) ^ crc_term;
     end
+  end
+
+  // The first payload pair restarts the CRC a cycle before its term is
+  // added, through the flops' synchronous set. The previous frame's end is
+  // checked at least five cycles earlier, so a frame that follows at once
+  // cannot disturb that check, and every use of the CRC follows a restart,
+  // so it needs no reset.
+  always_ff @(posedge rx_clk) begin
+    if (pair_valid && pair_number == 2)
+      payload_crc <= '1;
+    else if (crc_term_valid)
+      payload_crc <= crc32_pair(payload_crc, '0) ^ crc_term;
   end
 
   // complete the page after its last write
@@ -542,8 +561,10 @@ module rx_framer (
       complete_slot   <= 1'b0;
       complete_crc    <= '0;
       complete_status <= '0;
+      framer_up       <= 1'b0;
     end else begin
-      complete <= '0;
+      complete  <= '0;
+      framer_up <= 1'b1;
       if (pending_valid && pending_delay != 0) pending_delay <= pending_delay - 1'b1;
       if (pending_valid && pending_delay == 0 && complete_ready[pending_engine]) begin
         complete[pending_engine] <= 1'b1;

@@ -27,6 +27,12 @@ module rx_training #(
   localparam int LAST_TAP = 127;
   localparam int LANES    = lzo_pkg::LANES;
 
+  // size the timer for its longest load plus the expiry bit
+  localparam int TIMER_WAITS   = (WAIT_CYCLES > WINDOW_WORDS) ? WAIT_CYCLES : WINDOW_WORDS;
+  localparam int TIMER_STEPS   = (SETTLE_CYCLES > MOVE_SPACING) ? SETTLE_CYCLES : MOVE_SPACING;
+  localparam int TIMER_LONGEST = (TIMER_WAITS > TIMER_STEPS) ? TIMER_WAITS : TIMER_STEPS;
+  localparam int TIMER_BITS    = $clog2(TIMER_LONGEST > 16 ? TIMER_LONGEST : 16) + 1;
+
   typedef enum logic [3:0] {
     WAIT_HOST,
     LOAD_ZERO,
@@ -45,7 +51,7 @@ module rx_training #(
   } state_t;
 
   state_t                 state;
-  logic [16:0]            timer;
+  logic [TIMER_BITS-1:0]  timer;
   logic                   timer_done;
   logic [6:0]             scan_tap;
   logic                   scan_last;
@@ -70,7 +76,9 @@ module rx_training #(
   logic [LANES-1:0][6:0]  best_start;
   logic [LANES-1:0][7:0]  best_length;
   logic [LANES-1:0]       run_beats_best;
-  logic [LANES-1:0][6:0]  moves_left;
+  logic [LANES-1:0][6:0]  centre_tap;
+  logic [6:0]             tap_next;
+  logic                   training_up;
   logic [LANES-1:0]       move_due;
   logic [LANES-1:0][2:0]  lead_now;
   logic [LANES-1:0][2:0]  lane_lead;
@@ -84,7 +92,7 @@ module rx_training #(
   assign trained         = (state == TRAINED);
 
   // The timer counts down to -1, so its top bit alone says that it expired.
-  assign timer_done = timer[16];
+  assign timer_done = timer[TIMER_BITS-1];
 
   // judge each lane after a test window
   always_comb begin
@@ -92,7 +100,9 @@ module rx_training #(
       lane_good[lane] = |check_stable[lane];
   end
 
-  // summarize lanes a cycle early
+  // Summarize lanes a cycle early. A run never grows past the best run,
+  // because the best follows a run that reaches it, so a run beats the best
+  // exactly when the two are equal.
   for (genvar lane = 0; lane < LANES; lane++) begin : summaries
     always_ff @(posedge rx_clk or posedge rx_reset) begin
       if (rx_reset) begin
@@ -105,8 +115,8 @@ module rx_training #(
         slip_choice[lane]    <= check_stable[lane][0] ? 2'd0 :
                                 check_stable[lane][1] ? 2'd1 :
                                 check_stable[lane][2] ? 2'd2 : 2'd3;
-        run_beats_best[lane] <= run_length[lane] >= best_length[lane];
-        move_due[lane]       <= moves_left[lane] != 0;
+        run_beats_best[lane] <= run_length[lane] == best_length[lane];
+        move_due[lane]       <= lane_tap[lane] != centre_tap[lane];
       end
     end
 
@@ -162,54 +172,74 @@ module rx_training #(
     end
   end
 
-  // record eyes and move taps
+  // Every lane steps to the same next tap. A scan step follows the scan
+  // tap, and a centring lane has moved on every earlier centre tick, so its
+  // tap equals the count of those ticks in centre_step.
+  assign tap_next = (step_tick ? scan_tap : centre_step) + 1'b1;
+
+  // Record eyes and move taps. Run and eye records have no reset, because
+  // the scan tick clears them before any test uses them. The clears use the
+  // flops' synchronous reset instead of a LUT in front of each bit.
   for (genvar lane = 0; lane < LANES; lane++) begin : eyes
     always_ff @(posedge rx_clk or posedge rx_reset) begin
       if (rx_reset) begin
         run_start[lane]   <= '0;
-        run_length[lane]  <= '0;
-        best_start[lane]  <= '0;
-        best_length[lane] <= '0;
-        moves_left[lane]  <= '0;
-        lane_tap[lane]    <= '0;
+        centre_tap[lane]  <= '0;
         delay_move[lane]  <= 1'b0;
       end else begin
-        delay_move[lane] <= 1'b0;
+        delay_move[lane] <= !scan_tick && !centre_load_tick &&
+                            ((step_tick && !scan_last) || (centre_tick && move_due[lane]));
 
-        // track runs of good taps
-        if (scan_tick) begin
-          run_length[lane]  <= '0;
-          best_length[lane] <= '0;
-          best_start[lane]  <= '0;
-        end else if (test_tick) begin
-          if (lane_good[lane]) begin
-            run_length[lane] <= run_length[lane] + 1'b1;
-            if (run_length[lane] == 0) run_start[lane] <= scan_tap;
-            if (run_beats_best[lane]) begin
-              best_length[lane] <= run_length[lane] + 1'b1;
-              best_start[lane]  <= (run_length[lane] == 0) ? scan_tap : run_start[lane];
-            end
-          end else begin
-            run_length[lane] <= '0;
-          end
-        end
-
-        // step the delay cells
-        if (scan_tick || centre_load_tick) begin
-          lane_tap[lane] <= '0;
-        end else if (step_tick && !scan_last) begin
-          lane_tap[lane]   <= scan_tap + 1'b1;
-          delay_move[lane] <= 1'b1;
-        end else if (centre_tick && move_due[lane]) begin
-          lane_tap[lane]   <= lane_tap[lane] + 1'b1;
-          delay_move[lane] <= 1'b1;
-        end
+        if (!scan_tick && test_tick && lane_good[lane] && run_length[lane] == 0)
+          run_start[lane] <= scan_tap;
 
         if (centre_load_tick)
-          moves_left[lane] <= best_start[lane] + best_length[lane][7:1];
-        else if (centre_tick && move_due[lane])
-          moves_left[lane] <= moves_left[lane] - 1'b1;
+          centre_tap[lane] <= best_start[lane] + best_length[lane][7:1];
       end
+    end
+
+    // track runs of good taps
+    always_ff @(posedge rx_clk) begin
+      if (scan_tick || (test_tick && !lane_good[lane]))
+        run_length[lane] <= '0;
+      else if (test_tick)
+        run_length[lane] <= run_length[lane] + 1'b1;
+
+      if (scan_tick) begin
+        best_length[lane] <= '0;
+        best_start[lane]  <= '0;
+      end else if (test_tick && lane_good[lane] && run_beats_best[lane]) begin
+        best_length[lane] <= run_length[lane] + 1'b1;
+        best_start[lane]  <= (run_length[lane] == 0) ? scan_tap : run_start[lane];
+      end
+    end
+
+    // step the delay cells, cleared in every cycle of a reset and the one after
+    always_ff @(posedge rx_clk) begin
+      if (!training_up || scan_tick || centre_load_tick)
+        lane_tap[lane] <= '0;
+      else if ((step_tick && !scan_last) || (centre_tick && move_due[lane]))
+        lane_tap[lane] <= tap_next;
+    end
+  end
+
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
+    if (rx_reset) training_up <= 1'b0;
+    else          training_up <= 1'b1;
+  end
+
+  // Set the slips and word delays, cleared through the flops' synchronous
+  // reset in every cycle of a reset and the one after it, and on a restart
+  always_ff @(posedge rx_clk) begin
+    if (!training_up || restart) begin
+      bit_offset <= '0;
+      word_delay <= '0;
+    end else begin
+      if (state == SLIP_TEST && timer_done && all_lanes_good)
+        bit_offset <= slip_choice;
+      if (state == SKEW_SET)
+        for (int lane = 0; lane < LANES; lane++)
+          word_delay[lane] <= lane_lead[lane] - least_lead;
     end
   end
 
@@ -217,7 +247,7 @@ module rx_training #(
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
       state        <= WAIT_HOST;
-      timer        <= 17'(WAIT_CYCLES - 1);
+      timer        <= TIMER_BITS'(WAIT_CYCLES - 1);
       scan_tap     <= '0;
       centre_step  <= '0;
       lane_index   <= '0;
@@ -228,8 +258,6 @@ module rx_training #(
       lane_lead    <= '0;
       lead_queue   <= '0;
       least_lead   <= '0;
-      bit_offset   <= '0;
-      word_delay   <= '0;
     end else begin
       delay_load_n <= '1;
       check_clear  <= 1'b0;
@@ -237,15 +265,13 @@ module rx_training #(
 
       if (restart) begin
         state      <= WAIT_HOST;
-        timer      <= 17'(WAIT_CYCLES - 1);
-        bit_offset <= '0;
-        word_delay <= '0;
+        timer      <= TIMER_BITS'(WAIT_CYCLES - 1);
       end else begin
         case (state)
           // wait for host training words
           WAIT_HOST: if (timer_done) begin
             state        <= LOAD_ZERO;
-            timer        <= 17'd1;
+            timer        <= TIMER_BITS'(1);
             delay_load_n <= '0;
             scan_tap     <= '0;
           end
@@ -254,14 +280,14 @@ module rx_training #(
             delay_load_n <= '0;
             if (timer_done) begin
               state <= SETTLE;
-              timer <= 17'(SETTLE_CYCLES - 1);
+              timer <= TIMER_BITS'(SETTLE_CYCLES - 1);
             end
           end
 
           // test one tap on every lane
           SETTLE: if (timer_done) begin
             state       <= TEST;
-            timer       <= 17'(WINDOW_WORDS - 1);
+            timer       <= TIMER_BITS'(WINDOW_WORDS - 1);
             check_clear <= 1'b1;
           end
 
@@ -271,17 +297,17 @@ module rx_training #(
             state <= CENTRE_LOAD;
           end else begin
             state    <= SETTLE;
-            timer    <= 17'(SETTLE_CYCLES - 1);
+            timer    <= TIMER_BITS'(SETTLE_CYCLES - 1);
             scan_tap <= scan_tap + 1'b1;
           end
 
           // centre each lane in its widest eye
           CENTRE_LOAD: if (any_eye_narrow) begin
             state <= WAIT_HOST;
-            timer <= 17'(WAIT_CYCLES - 1);
+            timer <= TIMER_BITS'(WAIT_CYCLES - 1);
           end else begin
             state        <= CENTRE_MOVE;
-            timer        <= 17'(MOVE_SPACING - 1);
+            timer        <= TIMER_BITS'(MOVE_SPACING - 1);
             centre_step  <= '0;
             delay_load_n <= '0;
           end
@@ -289,9 +315,9 @@ module rx_training #(
           CENTRE_MOVE: if (timer_done) begin
             if (centre_step == 7'(LAST_TAP)) begin
               state <= SLIP_SETTLE;
-              timer <= 17'(SETTLE_CYCLES - 1);
+              timer <= TIMER_BITS'(SETTLE_CYCLES - 1);
             end else begin
-              timer       <= 17'(MOVE_SPACING - 1);
+              timer       <= TIMER_BITS'(MOVE_SPACING - 1);
               centre_step <= centre_step + 1'b1;
             end
           end
@@ -299,18 +325,17 @@ module rx_training #(
           // find each lane's bit slip
           SLIP_SETTLE: if (timer_done) begin
             state       <= SLIP_TEST;
-            timer       <= 17'(WINDOW_WORDS - 1);
+            timer       <= TIMER_BITS'(WINDOW_WORDS - 1);
             check_clear <= 1'b1;
           end
 
           SLIP_TEST: if (timer_done) begin
             if (!all_lanes_good) begin
               state <= WAIT_HOST;
-              timer <= 17'(WAIT_CYCLES - 1);
+              timer <= TIMER_BITS'(WAIT_CYCLES - 1);
             end else begin
               state      <= SKEW_CAPTURE;
-              timer      <= 17'd3;
-              bit_offset <= slip_choice;
+              timer      <= TIMER_BITS'(3);
             end
           end
 
@@ -333,11 +358,9 @@ module rx_training #(
           // delay lanes to the latest one
           SKEW_SET: begin
             state        <= VERIFY;
-            timer        <= 17'd12;
+            timer        <= TIMER_BITS'(12);
             good_count   <= '0;
             verify_count <= '0;
-            for (int lane = 0; lane < LANES; lane++)
-              word_delay[lane] <= lane_lead[lane] - least_lead;
           end
 
           // require consecutive good training words
@@ -349,7 +372,7 @@ module rx_training #(
               state <= TRAINED;
             end else if (verify_count == 9'(VERIFY_LIMIT - 1)) begin
               state <= WAIT_HOST;
-              timer <= 17'(WAIT_CYCLES - 1);
+              timer <= TIMER_BITS'(WAIT_CYCLES - 1);
             end
           end
 
@@ -357,7 +380,7 @@ module rx_training #(
 
           default: begin
             state <= WAIT_HOST;
-            timer <= 17'(WAIT_CYCLES - 1);
+            timer <= TIMER_BITS'(WAIT_CYCLES - 1);
           end
         endcase
       end

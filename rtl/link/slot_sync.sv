@@ -148,9 +148,7 @@ module slot_sync (
       claim_acknowledge    <= 1'b0;
       complete_acknowledge <= 1'b0;
       slot_page_id         <= '0;
-      slot_crc             <= '0;
       slot_threshold       <= '0;
-      slot_status          <= '0;
       slot_bad_opcode      <= '0;
       claim_pulse          <= 1'b0;
       release_pulse        <= '0;
@@ -180,31 +178,51 @@ module slot_sync (
           slot_page_id[slot]    <= claim_page_id_held;
           slot_bad_opcode[slot] <= claim_opcode_held != lzo_pkg::OPCODE_COMPRESS;
           slot_threshold[slot]  <= threshold;
-          slot_status[slot]     <= lzo_pkg::STATUS_COMPRESSED;
         end
-        if (complete_event && complete_slot_held == 1'(slot) && state[slot] == CLAIMED) begin
-          state[slot]    <= COMPLETE;
-          slot_crc[slot] <= complete_crc_held;
-          if (complete_status_held != lzo_pkg::STATUS_COMPRESSED)
-            slot_status[slot] <= complete_status_held;
-          else if (slot_bad_opcode[slot])
-            slot_status[slot] <= lzo_pkg::STATUS_BAD_OPCODE;
-        end
+        if (complete_event && complete_slot_held == 1'(slot) && state[slot] == CLAIMED)
+          state[slot] <= COMPLETE;
       end
 
       // update slot states
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (receive_down_seen && state[slot] == CLAIMED) begin
-          state[slot]       <= COMPLETE;
-          slot_status[slot] <= lzo_pkg::STATUS_LINK_LOST;
-          slot_crc[slot]    <= '0;
-        end
+        if (receive_down_seen && state[slot] == CLAIMED)
+          state[slot] <= COMPLETE;
         if (slot_start[slot] && state[slot] == COMPLETE)
           state[slot] <= COMPRESSING;
         if (slot_release[slot] && (state[slot] == COMPLETE || state[slot] == COMPRESSING)) begin
           state[slot]         <= FREE;
           release_pulse[slot] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // The CRC registers clear synchronously, while core_up is low and for a
+  // lost link, so that both share the flops' set-reset input instead of a LUT
+  // in front of each bit. No slot is claimed in the first cycle after a reset,
+  // so the extra clear in that cycle changes nothing.
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!core_up || (receive_down_seen && state[slot] == CLAIMED))
+        slot_crc[slot] <= '0;
+      else if (complete_event && complete_slot_held == 1'(slot) && state[slot] == CLAIMED)
+        slot_crc[slot] <= complete_crc_held;
+    end
+  end
+
+  // A claim sets the status to 0x00, so it clears with the reset through
+  // the flops' synchronous reset.
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!core_up || (claim_event && claim_slot_held == 1'(slot) && claim_allowed))
+        slot_status[slot] <= lzo_pkg::STATUS_COMPRESSED;
+      else if (receive_down_seen && state[slot] == CLAIMED)
+        slot_status[slot] <= lzo_pkg::STATUS_LINK_LOST;
+      else if (complete_event && complete_slot_held == 1'(slot) && state[slot] == CLAIMED) begin
+        if (complete_status_held != lzo_pkg::STATUS_COMPRESSED)
+          slot_status[slot] <= complete_status_held;
+        else if (slot_bad_opcode[slot])
+          slot_status[slot] <= lzo_pkg::STATUS_BAD_OPCODE;
       end
     end
   end
