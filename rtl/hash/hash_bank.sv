@@ -21,7 +21,7 @@ module hash_bank
   input  logic [lzo_pkg::STREAMS-1:0]                   tag_ready,
 
   input  logic [lzo_pkg::STREAMS-1:0]                   insert_keep,
-  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS+lzo_pkg::POSITION_BITS-1:0] insert_entry,
+  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] insert_position,
 
   output logic [lzo_pkg::STREAMS-1:0]                   stream_hit,
   output logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] stream_position,
@@ -40,13 +40,6 @@ module hash_bank
   localparam logic [1:0] SLOT_WATCH  = 2'd1;
   localparam logic [1:0] SLOT_FLIGHT = 2'd2;
 
-  // An erased entry carries the inverse of its row's stream, so it can never
-  // match a lookup or look stale to the sweep. An all-zero word would read as
-  // a valid entry at position 0 for stream 0 and tag 0.
-  function automatic logic [ENTRY_BITS-1:0] erased_entry(input logic [STREAM_BITS-1:0] row_stream);
-    erased_entry = {~row_stream, {(lzo_pkg::TAG_BITS + lzo_pkg::POSITION_BITS){1'b0}}};
-  endfunction
-
   // Port pipelines. Stage i holds what the port did i cycles ago, and stage
   // lzo_pkg::INSERT_DELAY is the port's booking for this cycle. Stage 1 is rebuilt
   // from the registered grant, so the row multiplexer sits after the register.
@@ -57,7 +50,7 @@ module hash_bank
   logic [1:0]                                release_booking;
   logic [1:0][lzo_pkg::STREAMS-1:0]                   select_1;
   logic [1:0][lzo_pkg::TAG_BITS-1:0]                  lookup_tag_1;
-  logic [1:0][lzo_pkg::TAG_BITS-1:0]                  lookup_tag_2;
+  logic [lzo_pkg::INSERT_DELAY:2][1:0][lzo_pkg::TAG_BITS-1:0] booked_tag;
   logic [ROW_BITS-1:0]                       sweep_row_1;
 
   // RAM write side, registered a cycle after its booking
@@ -67,7 +60,7 @@ module hash_bank
   logic [1:0][ENTRY_BITS-1:0]                ram_data_q;
   logic [1:0][ROW_BITS-1:0]                  ram_address;
   logic [1:0][ENTRY_BITS-1:0]                ram_q;
-  logic [1:0][ENTRY_BITS-1:0]                port_entry;
+  logic [STREAM_BITS+lzo_pkg::TAG_BITS-1:0]  sweep_entry;
   logic [1:0][lzo_pkg::STREAMS-1:0]                   port_select;
   logic [1:0]                                port_hit;
 
@@ -76,12 +69,12 @@ module hash_bank
   logic [1:0]                                reserved;
   logic [3:0]                                starve_count;
 
-  // Sweep walker and slots
+  // Sweep walker and slots. Each slot's timer counts its watch age, then
+  // the cycles since its read.
   logic [ROW_BITS:0]                         walk_row;
   logic [SWEEP_SLOTS-1:0][1:0]               slot_state;
   logic [SWEEP_SLOTS-1:0][ROW_BITS-1:0]      slot_row;
-  logic [SWEEP_SLOTS-1:0][3:0]               slot_age;
-  logic [SWEEP_SLOTS-1:0][3:0]               slot_count;
+  logic [SWEEP_SLOTS-1:0][3:0]               slot_timer;
   logic [SWEEP_SLOTS-1:0]                    slot_port;
   logic [SWEEP_SLOTS-1:0]                    slot_cancel;
   logic [SWEEP_SLOTS-1:0]                    slot_stale;
@@ -101,45 +94,68 @@ module hash_bank
   end
 
   // Count the requesters served before each stream in round-robin order,
-  // saturating at two. Whether stream j comes before stream s depends on
-  // their two mask bits only, so each term is a single LUT.
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::STREAMS-1:0] ahead_request;
-  logic [lzo_pkg::STREAMS-1:0]              none_ahead;
-  logic [lzo_pkg::STREAMS-1:0]              one_ahead;
+  // saturating at two. The masked streams, those after the last grant, come
+  // first. A masked stream counts the masked requests below it, and any other
+  // stream counts all masked requests and the requests below it.
+  logic [lzo_pkg::STREAMS-1:0] masked;
+  logic [lzo_pkg::STREAMS:0]   none_masked;
+  logic [lzo_pkg::STREAMS:0]   one_masked;
+  logic [lzo_pkg::STREAMS:0]   none_plain;
+  logic [lzo_pkg::STREAMS:0]   one_plain;
+  logic [lzo_pkg::STREAMS-1:0] none_ahead;
+  logic [lzo_pkg::STREAMS-1:0] one_ahead;
+
+  always_comb begin
+    logic none_so_far;
+    logic one_so_far;
+    logic none_below;
+    logic one_below;
+    masked      = request & priority_mask;
+    none_so_far = 1'b1;
+    one_so_far  = 1'b0;
+    none_below  = 1'b1;
+    one_below   = 1'b0;
+    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
+      none_masked[s] = none_so_far;
+      one_masked[s]  = one_so_far;
+      none_plain[s]  = none_below;
+      one_plain[s]   = one_below;
+      one_so_far     = masked[s] ? none_so_far : one_so_far;
+      none_so_far    = none_so_far && !masked[s];
+      one_below      = request[s] ? none_below : one_below;
+      none_below     = none_below && !request[s];
+    end
+    none_masked[lzo_pkg::STREAMS] = none_so_far;
+    one_masked[lzo_pkg::STREAMS]  = one_so_far;
+    none_plain[lzo_pkg::STREAMS]  = none_below;
+    one_plain[lzo_pkg::STREAMS]   = one_below;
+  end
 
   always_comb begin
     for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      for (int j = 0; j < lzo_pkg::STREAMS; j++) begin
-        logic ahead;
-        ahead = priority_mask[s] ? (priority_mask[j] && j < s) : (priority_mask[j] || j < s);
-        ahead_request[s][j] = j != s && ahead && lookup_valid[j] && bank_match[j];
-      end
-      none_ahead[s] = 1'b1;
-      one_ahead[s]  = 1'b0;
-      for (int j = 0; j < lzo_pkg::STREAMS; j++)
-        if (ahead_request[s][j]) begin
-          one_ahead[s]  = none_ahead[s];
-          none_ahead[s] = 1'b0;
-        end
+      none_ahead[s] = priority_mask[s] ? none_masked[s] :
+                      none_masked[lzo_pkg::STREAMS] && none_plain[s];
+      one_ahead[s]  = priority_mask[s] ? one_masked[s] :
+                      (one_masked[lzo_pkg::STREAMS] && none_plain[s]) ||
+                      (none_masked[lzo_pkg::STREAMS] && one_plain[s]);
     end
   end
 
   // Grant on ports that are neither booked nor reserved
-  logic [1:0]               port_free;
+  logic [1:0]                        port_free;
   logic [1:0][lzo_pkg::STREAMS-1:0]  select;
-  logic [lzo_pkg::STREAMS-1:0]       first;
-  logic [lzo_pkg::STREAMS-1:0]       second;
+  logic [lzo_pkg::STREAMS-1:0]       served;
 
   always_comb begin
     for (int p = 0; p < 2; p++)
       port_free[p] = lookup_enable && !booked_valid[lzo_pkg::INSERT_DELAY][p] && !reserved[p];
-    first     = request & none_ahead;
-    second    = request & one_ahead;
-    select[0] = port_free[0] ? first : '0;
-    select[1] = port_free[1] ? (port_free[0] ? second : first) : '0;
-    for (int s = 0; s < lzo_pkg::STREAMS; s++)
-      grant[s] = request[s] && ((none_ahead[s] && |port_free) || (one_ahead[s] && &port_free));
-    refused = request & ~grant & {lzo_pkg::STREAMS{lookup_enable}};
+    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
+      served[s]    = (none_ahead[s] && |port_free) || (one_ahead[s] && &port_free);
+      select[0][s] = port_free[0] && request[s] && none_ahead[s];
+      select[1][s] = port_free[1] && request[s] && (port_free[0] ? one_ahead[s] : none_ahead[s]);
+      grant[s]     = request[s] && served[s];
+      refused[s]   = request[s] && !served[s] && lookup_enable;
+    end
   end
 
   // Pick a slot to read. A slot reads only after it has watched its row for
@@ -158,7 +174,7 @@ module hash_bank
     sweep_slot  = '0;
     for (int i = SWEEP_SLOTS - 1; i >= 0; i--) begin
       slot_ready[i] = lookup_enable && slot_state[i] == SLOT_WATCH &&
-                      slot_age[i] >= 4'(lzo_pkg::INSERT_DELAY) && !slot_match[i];
+                      slot_timer[i] >= 4'(lzo_pkg::INSERT_DELAY) && !slot_match[i];
       if (slot_ready[i]) begin
         sweep_ready = 1'b1;
         sweep_slot  = SLOT_BITS'(i);
@@ -210,7 +226,9 @@ module hash_bank
     booked_row[2] <= row_1;
     for (int d = 3; d <= lzo_pkg::INSERT_DELAY; d++)
       booked_row[d] <= booked_row[d-1];
-    lookup_tag_2 <= lookup_tag_1;
+    booked_tag[2] <= lookup_tag_1;
+    for (int d = 3; d <= lzo_pkg::INSERT_DELAY; d++)
+      booked_tag[d] <= booked_tag[d-1];
   end
 
   // Watch each slot's row for the lookups granted two cycles ago
@@ -229,7 +247,8 @@ module hash_bank
 
   // Decide the erase due this cycle. A lookup request for the row cancels it,
   // granted or not, because a read of the row would return undefined data.
-  // The row is registered a cycle ahead so that only one compare is needed.
+  // The row is registered a cycle ahead, and its stream's request is picked
+  // out before the compare, so that only one compare is needed.
   logic [ROW_BITS-STREAM_BITS-1:0] erase_row;
   logic [lzo_pkg::STREAMS-1:0]     erase_stream;
   logic                   row_requested;
@@ -239,19 +258,25 @@ module hash_bank
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < SWEEP_SLOTS; i++)
-      if (slot_state[i] == SLOT_FLIGHT && slot_count[i] == 4'(lzo_pkg::INSERT_DELAY - 1)) begin
+      if (slot_state[i] == SLOT_FLIGHT && slot_timer[i] == 4'(lzo_pkg::INSERT_DELAY - 1)) begin
         erase_row    <= slot_row[i][ROW_BITS-STREAM_BITS-1:0];
         erase_stream <= lzo_pkg::STREAMS'(1) << slot_row[i][ROW_BITS-1 -: STREAM_BITS];
       end
   end
 
   always_comb begin
-    row_requested = 1'b0;
-    for (int s = 0; s < lzo_pkg::STREAMS; s++)
-      if (erase_stream[s] && request[s] && lookup_hash[s][lzo_pkg::HASH_BITS-1:4] == erase_row)
-        row_requested = 1'b1;
+    logic [ROW_BITS-STREAM_BITS-1:0] requested_row;
+    logic                            stream_requests;
+    requested_row   = '0;
+    stream_requests = 1'b0;
+    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
+      requested_row   = requested_row |
+                        ({(ROW_BITS-STREAM_BITS){erase_stream[s]}} & lookup_hash[s][lzo_pkg::HASH_BITS-1:4]);
+      stream_requests = stream_requests || (erase_stream[s] && request[s]);
+    end
+    row_requested = stream_requests && requested_row == erase_row;
     for (int i = 0; i < SWEEP_SLOTS; i++) begin
-      slot_writing[i] = slot_state[i] == SLOT_FLIGHT && slot_count[i] == 4'(lzo_pkg::INSERT_DELAY);
+      slot_writing[i] = slot_state[i] == SLOT_FLIGHT && slot_timer[i] == 4'(lzo_pkg::INSERT_DELAY);
       slot_erase[i]   = slot_writing[i] && slot_stale[i] && !slot_cancel[i] &&
                         !slot_match[i] && !row_requested;
     end
@@ -262,22 +287,26 @@ module hash_bank
   always_comb begin
     release_booking = '0;
     for (int i = 0; i < SWEEP_SLOTS; i++)
-      if (slot_state[i] == SLOT_FLIGHT && slot_count[i] == 4'd4 && !slot_stale[i])
+      if (slot_state[i] == SLOT_FLIGHT && slot_timer[i] == 4'd4 && !slot_stale[i])
         release_booking[slot_port[i]] = 1'b1;
   end
 
-  // Select the booked stream's insert with a one-hot decode
-  logic [1:0][lzo_pkg::STREAMS-1:0]                write_select;
-  logic [1:0][lzo_pkg::TAG_BITS+lzo_pkg::POSITION_BITS-1:0] write_entry;
-  logic [1:0]                             write_keep;
+  // Select the booked stream's insert position with a one-hot decode. The
+  // decode is held low for clears and erases, so their data comes out zero.
+  logic [1:0]                                       write_blank;
+  logic [1:0][lzo_pkg::STREAMS-1:0]                 write_select;
+  logic [1:0][lzo_pkg::POSITION_BITS-1:0]           write_position;
+  logic [1:0]                                       write_keep;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      write_select[p] = lzo_pkg::STREAMS'(1) << booked_row[lzo_pkg::INSERT_DELAY][p][ROW_BITS-1 -: STREAM_BITS];
-      write_entry[p]  = '0;
+      write_blank[p]    = clearing || booked_sweep[lzo_pkg::INSERT_DELAY][p];
+      write_select[p]   = (lzo_pkg::STREAMS'(1) << booked_row[lzo_pkg::INSERT_DELAY][p][ROW_BITS-1 -: STREAM_BITS]) &
+                          {lzo_pkg::STREAMS{!write_blank[p]}};
+      write_position[p] = '0;
       for (int s = 0; s < lzo_pkg::STREAMS; s++)
-        write_entry[p] = write_entry[p] | ({(lzo_pkg::TAG_BITS + lzo_pkg::POSITION_BITS){write_select[p][s]}} & insert_entry[s]);
-      write_keep[p]   = |(write_select[p] & insert_keep);
+        write_position[p] = write_position[p] | ({lzo_pkg::POSITION_BITS{write_select[p][s]}} & insert_position[s]);
+      write_keep[p]     = |(write_select[p] & insert_keep);
     end
   end
 
@@ -297,14 +326,17 @@ module hash_bank
     end
   end
 
+  // An erased entry carries the inverse of its row's stream, so it can never
+  // match a lookup or look stale to the sweep. An all-zero word would read as
+  // a valid entry at position 0 for stream 0 and tag 0.
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 2; p++) begin
       logic [ROW_BITS-1:0] address;
       address = clearing ? {clear_row, 1'(p)} : booked_row[lzo_pkg::INSERT_DELAY][p];
       write_address_q[p] <= address;
-      ram_data_q[p]      <= clearing || booked_sweep[lzo_pkg::INSERT_DELAY][p] ?
-                            erased_entry(address[ROW_BITS-1 -: STREAM_BITS]) :
-                            {address[ROW_BITS-1 -: STREAM_BITS], write_entry[p]};
+      ram_data_q[p]      <= {address[ROW_BITS-1 -: STREAM_BITS] ^ {STREAM_BITS{write_blank[p]}},
+                             booked_tag[lzo_pkg::INSERT_DELAY][p] & {lzo_pkg::TAG_BITS{!write_blank[p]}},
+                             write_position[p]};
     end
   end
 
@@ -339,7 +371,7 @@ module hash_bank
   always_comb begin
     for (int p = 0; p < 2; p++)
       port_hit[p] = ram_q[p][ENTRY_BITS-1 -: STREAM_BITS] == booked_row[2][p][ROW_BITS-1 -: STREAM_BITS] &&
-                    ram_q[p][lzo_pkg::POSITION_BITS +: lzo_pkg::TAG_BITS] == lookup_tag_2[p];
+                    ram_q[p][lzo_pkg::POSITION_BITS +: lzo_pkg::TAG_BITS] == booked_tag[2][p];
     for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
       stream_hit[s]      = (port_select[0][s] && port_hit[0]) || (port_select[1][s] && port_hit[1]);
       stream_position[s] = ({lzo_pkg::POSITION_BITS{port_select[0][s]}} & ram_q[0][lzo_pkg::POSITION_BITS-1:0]) |
@@ -347,17 +379,26 @@ module hash_bank
     end
   end
 
-  always_ff @(posedge core_clk) port_entry <= ram_q;
+  // Keep the stream and tag read by the sweep
+  always_ff @(posedge core_clk)
+    sweep_entry <= ram_q[booked_sweep[2][1]][ENTRY_BITS-1 -: STREAM_BITS+lzo_pkg::TAG_BITS];
 
-  // Advance the round-robin pointer past the last granted stream
+  // Advance the round-robin pointer past the last granted stream. Any
+  // request is granted while a port is free, and the second requester is
+  // granted last when both ports are free.
+  logic                        granted_any;
   logic [lzo_pkg::STREAMS-1:0] last_granted;
 
-  always_comb last_granted = |select[1] ? select[1] : select[0];
+  always_comb begin
+    granted_any  = request_any && |port_free;
+    last_granted = &port_free && !none_plain[lzo_pkg::STREAMS] && !one_plain[lzo_pkg::STREAMS] ?
+                   request & one_ahead : request & none_ahead;
+  end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       priority_mask <= '0;
-    end else if (|last_granted) begin
+    end else if (granted_any) begin
       for (int j = 0; j < lzo_pkg::STREAMS; j++) begin
         priority_mask[j] <= 1'b0;
         for (int i = 0; i < j; i++)
@@ -394,8 +435,8 @@ module hash_bank
     logic [lzo_pkg::TAG_BITS-1:0]    entry_tag;
     port         = booked_sweep[3][1];
     row_stream   = booked_row[3][port][ROW_BITS-1 -: STREAM_BITS];
-    entry_stream = port_entry[port][ENTRY_BITS-1 -: STREAM_BITS];
-    entry_tag    = port_entry[port][lzo_pkg::POSITION_BITS +: lzo_pkg::TAG_BITS];
+    entry_stream = sweep_entry[lzo_pkg::TAG_BITS +: STREAM_BITS];
+    entry_tag    = sweep_entry[lzo_pkg::TAG_BITS-1:0];
     found_stale  = entry_stream == row_stream &&
                    !(entry_tag == current_tag[row_stream] && tag_ready[row_stream]);
   end
@@ -418,8 +459,7 @@ module hash_bank
       walk_row    <= (ROW_BITS + 1)'(ROWS);
       slot_state  <= '0;
       slot_row    <= '0;
-      slot_age    <= '0;
-      slot_count  <= '0;
+      slot_timer  <= '0;
       slot_port   <= '0;
       slot_cancel <= '0;
       slot_stale  <= '0;
@@ -435,18 +475,18 @@ module hash_bank
             if (slot_take[i]) begin
               slot_state[i] <= SLOT_WATCH;
               slot_row[i]   <= walk_row[ROW_BITS-1:0];
-              slot_age[i]   <= '0;
+              slot_timer[i] <= '0;
             end
           end
 
           SLOT_WATCH: begin
             if (slot_match[i])
-              slot_age[i] <= '0;
-            else if (slot_age[i] != 4'hF)
-              slot_age[i] <= slot_age[i] + 1'b1;
+              slot_timer[i] <= '0;
+            else if (slot_timer[i] != 4'hF)
+              slot_timer[i] <= slot_timer[i] + 1'b1;
             if (slot_ready[i] && |sweep_read && sweep_slot == SLOT_BITS'(i)) begin
               slot_state[i]  <= SLOT_FLIGHT;
-              slot_count[i]  <= 4'd1;
+              slot_timer[i]  <= 4'd1;
               slot_port[i]   <= sweep_read[1];
               slot_cancel[i] <= 1'b0;
               slot_stale[i]  <= 1'b0;
@@ -454,15 +494,15 @@ module hash_bank
           end
 
           SLOT_FLIGHT: begin
-            slot_count[i] <= slot_count[i] + 1'b1;
+            slot_timer[i] <= slot_timer[i] + 1'b1;
             if (slot_match[i])
               slot_cancel[i] <= 1'b1;
-            if (slot_count[i] == 4'd3)
+            if (slot_timer[i] == 4'd3)
               slot_stale[i] <= found_stale;
             // revisit a stale row whose erase was cancelled
             if (slot_writing[i]) begin
               slot_state[i] <= slot_stale[i] && !slot_erase[i] ? SLOT_WATCH : SLOT_IDLE;
-              slot_age[i]   <= '0;
+              slot_timer[i] <= '0;
             end
           end
 

@@ -26,10 +26,6 @@ module hash_banks
   localparam int TAGS           = 1 << lzo_pkg::TAG_BITS;
   localparam int HOLD_CYCLES    = lzo_pkg::INSERT_DELAY + 1;
 
-  localparam logic [1:0] TAG_CLEAN   = 2'd0;
-  localparam logic [1:0] TAG_WAITING = 2'd1;
-  localparam logic [1:0] TAG_IN_PASS = 2'd2;
-
   // Clear every row after reset, two rows a cycle in each bank
   logic                      clearing;
   logic [CLEAR_ROW_BITS-1:0] clear_row;
@@ -48,24 +44,17 @@ module hash_banks
     end
   end
 
-  // Delay each stream's tag and position to its insert slot
+  // Delay each stream's position to its insert slot. The banks carry the
+  // tag taken at the grant with their bookings.
   logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS-1:0]                      current_tag;
-  logic [lzo_pkg::INSERT_DELAY:1][lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS-1:0]      tag_line;
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS-1:0]                      granted_tag;
   logic [lzo_pkg::INSERT_DELAY:1][lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] position_line;
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS+lzo_pkg::POSITION_BITS-1:0]        insert_entry;
 
   always_ff @(posedge core_clk) begin
-    tag_line[1]      <= current_tag;
+    granted_tag      <= current_tag;
     position_line[1] <= lookup_position;
-    for (int d = 2; d <= lzo_pkg::INSERT_DELAY; d++) begin
-      tag_line[d]      <= tag_line[d-1];
+    for (int d = 2; d <= lzo_pkg::INSERT_DELAY; d++)
       position_line[d] <= position_line[d-1];
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < lzo_pkg::STREAMS; s++)
-      insert_entry[s] = {tag_line[lzo_pkg::INSERT_DELAY][s], position_line[lzo_pkg::INSERT_DELAY][s]};
   end
 
   // Keep each request's row for the banks' second cycle
@@ -98,13 +87,13 @@ module hash_banks
       .lookup_valid  (lookup_valid),
       .lookup_hash   (lookup_hash),
       .granted_hash  (granted_hash),
-      .granted_tag   (tag_line[1]),
+      .granted_tag   (granted_tag),
       .current_tag   (current_tag),
       .grant         (bank_grant[k]),
       .refused       (bank_refused[k]),
       .tag_ready     (table_ready),
       .insert_keep   (insert_keep),
-      .insert_entry  (insert_entry),
+      .insert_position (position_line[lzo_pkg::INSERT_DELAY]),
       .stream_hit      (stream_hit[k]),
       .stream_position (stream_position[k]),
       .pass_start    (pass_start),
@@ -182,48 +171,53 @@ module hash_banks
 
   always_comb pass_finish = clear_done && all_done && pass_guard == '0 && !pass_start;
 
-  // Track each stream's tags. A tag becomes clean after a pass that started
-  // at least HOLD_CYCLES after its page ended, so inserts still in flight at
-  // the page end are written before that pass begins.
-  logic [lzo_pkg::STREAMS-1:0][TAGS-1:0][1:0] tag_state;
-  logic [lzo_pkg::STREAMS-1:0][TAGS-1:0][1:0] tag_state_next;
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS-1:0]  current_tag_next;
-  logic [lzo_pkg::STREAMS-1:0]                ready_next;
-  logic [lzo_pkg::STREAMS-1:0][3:0]           hold_count;
+  // Track each stream's tags by two counts. The dirty tags are the ones
+  // just below the current tag, the newest of them waiting for a pass and
+  // the older ones in the running pass. A tag becomes clean after a
+  // pass that started at least HOLD_CYCLES after its page ended, so inserts
+  // still in flight at the page end are written before that pass begins.
+  logic [lzo_pkg::STREAMS-1:0][3:0] dirty_count;
+  logic [lzo_pkg::STREAMS-1:0][3:0] waiting_count;
+  logic [lzo_pkg::STREAMS-1:0][3:0] dirty_next;
+  logic [lzo_pkg::STREAMS-1:0][3:0] waiting_next;
+  logic [lzo_pkg::STREAMS-1:0]      ready_next;
+  logic [lzo_pkg::STREAMS-1:0][3:0] hold_count;
 
   always_comb begin
     for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      current_tag_next[s] = page_end[s] ? current_tag[s] + 1'b1 : current_tag[s];
-      ready_next[s]       = 1'b0;
-      for (int t = 0; t < TAGS; t++) begin
-        tag_state_next[s][t] = tag_state[s][t];
-        if (pass_finish && tag_state[s][t] == TAG_IN_PASS)
-          tag_state_next[s][t] = TAG_CLEAN;
-        if (pass_start && tag_state[s][t] == TAG_WAITING && hold_count[s] == '0)
-          tag_state_next[s][t] = TAG_IN_PASS;
-        if (page_end[s] && current_tag[s] == lzo_pkg::TAG_BITS'(t))
-          tag_state_next[s][t] = TAG_WAITING;
-        if (current_tag_next[s] == lzo_pkg::TAG_BITS'(t) && tag_state_next[s][t] == TAG_CLEAN)
-          ready_next[s] = 1'b1;
+      dirty_next[s]   = pass_finish ? waiting_count[s] : dirty_count[s];
+      waiting_next[s] = pass_start && hold_count[s] == '0 ? '0 : waiting_count[s];
+
+      // add the ended page's tag, which is already counted once all are dirty
+      if (page_end[s]) begin
+        if (dirty_next[s] != 4'(TAGS))
+          dirty_next[s] = dirty_next[s] + 1'b1;
+        if (waiting_next[s] != 4'(TAGS))
+          waiting_next[s] = waiting_next[s] + 1'b1;
       end
+
+      ready_next[s] = dirty_next[s] != 4'(TAGS);
     end
   end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      current_tag <= '0;
-      tag_state   <= '0;
-      hold_count  <= '0;
-      table_ready <= '0;
+      current_tag   <= '0;
+      dirty_count   <= '0;
+      waiting_count <= '0;
+      hold_count    <= '0;
+      table_ready   <= '0;
     end else begin
-      current_tag <= current_tag_next;
-      tag_state   <= tag_state_next;
-      table_ready <= ready_next & {lzo_pkg::STREAMS{clear_done || (clearing && &clear_row)}};
+      dirty_count   <= dirty_next;
+      waiting_count <= waiting_next;
+      table_ready   <= ready_next & {lzo_pkg::STREAMS{clear_done || (clearing && &clear_row)}};
       for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-        if (page_end[s])
-          hold_count[s] <= 4'(HOLD_CYCLES);
-        else if (hold_count[s] != '0)
+        if (page_end[s]) begin
+          current_tag[s] <= current_tag[s] + 1'b1;
+          hold_count[s]  <= 4'(HOLD_CYCLES);
+        end else if (hold_count[s] != '0) begin
           hold_count[s] <= hold_count[s] - 1'b1;
+        end
       end
     end
   end

@@ -38,14 +38,24 @@ module hash_banks_tb
   hash_banks unit (.*);
 
   assign debug_pass_finish = unit.pass_finish;
-  assign debug_tag_state   = unit.tag_state;
+
+  // Rebuild each tag's state from the counts: the waiting tags are the
+  // newest below the current tag, the tags in the pass the ones below them
+  for (genvar s = 0; s < STREAMS; s++) begin : tags
+    for (genvar t = 0; t < 8; t++) begin : tag
+      logic [3:0] distance;
+      assign distance = 4'(3'(unit.current_tag[s] - 3'(t) - 3'd1)) + 4'd1;
+      assign debug_tag_state[s][2*t +: 2] = distance <= unit.waiting_count[s] ? 2'd1 :
+                                            distance <= unit.dirty_count[s]   ? 2'd2 : 2'd0;
+    end
+  end
 
   for (genvar k = 0; k < BANKS; k++) begin : peek
     assign debug_entry[k]       = unit.banks[k].bank.ram.memory[debug_row];
     assign debug_slot_state[k]  = unit.banks[k].bank.slot_state;
     assign debug_slot_row[k]    = unit.banks[k].bank.slot_row;
-    assign debug_slot_count[k]  = unit.banks[k].bank.slot_count;
-    assign debug_slot_age[k]    = unit.banks[k].bank.slot_age;
+    assign debug_slot_count[k]  = unit.banks[k].bank.slot_timer;
+    assign debug_slot_age[k]    = unit.banks[k].bank.slot_timer;
     assign debug_slot_stale[k]  = unit.banks[k].bank.slot_stale;
     assign debug_ram_write[k]   = unit.banks[k].bank.ram_write_q;
     assign debug_ram_address[k] = unit.banks[k].bank.ram_address;
