@@ -502,7 +502,7 @@ and issue stops while more than 6 are waiting.
    * - issued position, kept or squashed
      - 1, plus 1 for each refusal by its bank
    * - match settled by the candidate read (up to ``8 - c mod 4`` bytes)
-     - 1 for each position issued inside it, no restart
+     - 1 for each position issued inside it. Issue that has not reached ``p + L`` moves straight to it, and a restart follows only when issue stepped past ``p + L`` without issuing it
    * - match settled by the first extension read
      - known 11 cycles after the grant of ``p``, and a restart only if issue has not reached ``p + L``
    * - longer match

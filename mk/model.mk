@@ -103,9 +103,7 @@ model-cycle-compare: $(ENGINE_TB) $(MODEL_CLI) $(CORPUS_GEN)
 	@set -e; for class in text pointer zero random; do \
 	  echo "model-cycle-compare: estimating $$class pages"; \
 	  $(CORPUS_GEN) --seed $$(($(CYCLE_COMPARE_SEED) + 100)) --class $$class --count 600 $(CYCLE_COMPARE_DIR)/$$class.bin; \
-	  $(MODEL_CLI) cycles --no-abort --rtl-deviations $(CYCLE_COMPARE_DIR)/$$class.bin > $(CYCLE_COMPARE_DIR)/$$class.built.g100.tsv; \
-	  $(MODEL_CLI) cycles --no-abort --rtl-deviations --grant 0.90 $(CYCLE_COMPARE_DIR)/$$class.bin > $(CYCLE_COMPARE_DIR)/$$class.built.g090.tsv; \
-	  $(MODEL_CLI) cycles --no-abort $(CYCLE_COMPARE_DIR)/$$class.bin > $(CYCLE_COMPARE_DIR)/$$class.spec.g100.tsv; \
-	  $(MODEL_CLI) cycles --no-abort --grant 0.90 $(CYCLE_COMPARE_DIR)/$$class.bin > $(CYCLE_COMPARE_DIR)/$$class.spec.g090.tsv; \
+	  $(MODEL_CLI) cycles --no-abort $(CYCLE_COMPARE_DIR)/$$class.bin > $(CYCLE_COMPARE_DIR)/$$class.g100.tsv; \
+	  $(MODEL_CLI) cycles --no-abort --grant 0.90 $(CYCLE_COMPARE_DIR)/$$class.bin > $(CYCLE_COMPARE_DIR)/$$class.g090.tsv; \
 	done
 	python3 model/tools/compare_cycles.py --limit $(CYCLE_COMPARE_LIMIT) $(CYCLE_COMPARE_DIR)

@@ -112,8 +112,6 @@ CycleStats estimate_cycles(const uint8_t* page, const CycleParams& params, uint6
   unsigned request_position = 0;
   bool youngest_valid = false;
   unsigned youngest = 0;
-  bool youngest_valid_before = false;
-  unsigned youngest_before = 0;
 
   // positions in flight and the bank contents
   std::vector<Entry> entries;
@@ -243,7 +241,7 @@ CycleStats estimate_cycles(const uint8_t* page, const CycleParams& params, uint6
         }
       }
       bool forward_lost = head->source >= 0 && !entries[head->source].kept;
-      bad = forward_lost || head->blind || (params.rtl_deviations && completing && match && !extend);
+      bad = forward_lost || head->blind;
       if (equal && !bad && step->kind != StepKind::miss && !match)
         throw std::logic_error("estimate_cycles: a match of the parse has no candidate");
     }
@@ -265,14 +263,12 @@ CycleStats estimate_cycles(const uint8_t* page, const CycleParams& params, uint6
       unsigned p = head->position;
       unsigned advance = keep_short ? length : step_one ? 1 : 1 + ((p - literal_start_before) >> 5);
       expected_next = p + advance;
-      bool seen_valid = params.rtl_deviations ? youngest_valid_before : youngest_valid;
-      unsigned seen = params.rtl_deviations ? youngest_before : youngest;
-      bool ahead = seen_valid && seen >= p && (keep_literal && step_one ? seen != p : seen - p >= advance);
-      if (keep_short && !ahead && !params.rtl_deviations && issue_active) {
+      bool ahead = youngest_valid && youngest >= p &&
+                   (keep_literal && step_one ? youngest != p : youngest - p >= advance);
+      if (keep_short && !ahead && issue_active) {
         // carry issue on to the match end when it has not passed it
-        unsigned next = issue ? issue_position + issue_step : issue_position;
-        ahead = (issue && issue_position == expected_next) || next <= expected_next;
-        redirect = ahead && next < expected_next;
+        ahead = issue_position <= expected_next;
+        redirect = issue_position < expected_next;
       }
       if (params.squash_all && keep_short) ahead = redirect = false;
       finish = expected_next > LAST_POSITION;
@@ -453,8 +449,6 @@ CycleStats estimate_cycles(const uint8_t* page, const CycleParams& params, uint6
     else if (literal_grant) literal_turn = false;
 
     // hold the request and the youngest issued position
-    youngest_valid_before = youngest_valid;
-    youngest_before = youngest;
     if (flush || finish) {
       request_valid = false;
       youngest_valid = false;

@@ -434,20 +434,14 @@ static void test_cycles() {
         "5-byte match every 8 bytes takes 8 cycles per 8 bytes (" + std::to_string(r.cycles) + ")");
 
   // Records of 2 random and 6 common bytes: the candidate read settles each
-  // 6-byte match. The engine as built restarts after each one, because its
-  // issue check sees the youngest position of the cycle before.
+  // 6-byte match, and issue has reached its end by the decision.
   Rng six_rng(5);
   Bytes six(PAGE_BYTES);
   for (unsigned i = 0; i < PAGE_BYTES; ++i)
     six[i] = static_cast<uint8_t>(i % 8 == 0 || i % 8 == 7 ? 1 + six_rng.below(255) : 0x40 + i % 8);
   CycleStats settled = estimate_cycles(six.data(), CycleParams(), 1);
-  CycleParams built;
-  built.rtl_deviations = true;
-  CycleStats restarted = estimate_cycles(six.data(), built, 1);
   check(settled.restarts == 0 && settled.cycles <= 4110 && settled.matches == 511,
         "6-byte matches settled by the candidate read cost no restart (" + std::to_string(settled.cycles) + ")");
-  check(restarted.restart_short >= 500 && restarted.cycles > settled.cycles + 1000,
-        "the engine's stale issue check restarts after them (" + std::to_string(restarted.cycles) + ")");
 
   bool consistent = true;
   bool deterministic = true;

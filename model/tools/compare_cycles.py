@@ -55,48 +55,43 @@ def main():
 
     # compare the means per class and plan
     print()
-    print("| Class | g | Pages | RTL mean | RTL worst | Estimate as built | Difference | Estimate to the specification | Difference |")
-    print("|---|---:|---:|---:|---:|---:|---:|---:|---:|")
+    print("| Class | g | Pages | RTL mean | RTL worst | Estimate mean | Estimate worst | Difference |")
+    print("|---|---:|---:|---:|---:|---:|---:|---:|")
     over = []
     restarts = {}
     for plan, suffix, grant in PLANS:
         for page_class in CLASSES:
-            built_path = f"{args.folder}/{page_class}.built.{suffix}.tsv"
-            spec_path = f"{args.folder}/{page_class}.spec.{suffix}.tsv"
-            built = {number(r, "page", built_path): r for r in read_table(built_path)}
-            spec = {number(r, "page", spec_path): r for r in read_table(spec_path)}
+            estimate_path = f"{args.folder}/{page_class}.{suffix}.tsv"
+            estimate = {number(r, "page", estimate_path): r for r in read_table(estimate_path)}
             pages = sorted(i for (c, i), r in engine.items() if c == page_class and r["plan"] == plan)
             if not pages:
                 fail(f"no {page_class} pages under plan {plan}")
-            rtl_cycles, built_cycles, spec_cycles = [], [], []
+            rtl_cycles, estimate_cycles = [], []
             for index in pages:
-                if index not in built or index not in spec:
+                if index not in estimate:
                     fail(f"{page_class} page {index} is missing from the estimate")
                 rtl_cycles.append(number(engine[(page_class, index)], "cycles", profile_path))
-                built_cycles.append(number(built[index], "cycles", built_path))
-                spec_cycles.append(number(spec[index], "cycles", spec_path))
+                estimate_cycles.append(number(estimate[index], "cycles", estimate_path))
             rtl_mean = sum(rtl_cycles) / len(pages)
-            built_mean = sum(built_cycles) / len(pages)
-            spec_mean = sum(spec_cycles) / len(pages)
-            built_difference = 100 * (built_mean - rtl_mean) / rtl_mean
-            spec_difference = 100 * (spec_mean - rtl_mean) / rtl_mean
+            estimate_mean = sum(estimate_cycles) / len(pages)
+            difference = 100 * (estimate_mean - rtl_mean) / rtl_mean
             print(f"| {page_class} | {grant:.2f} | {len(pages)} | {rtl_mean:,.0f} | {max(rtl_cycles):,} | "
-                  f"{built_mean:,.0f} | {built_difference:+.2f}% | {spec_mean:,.0f} | {spec_difference:+.2f}% |")
-            if abs(built_difference) > args.limit:
-                over.append(f"{page_class} at g = {grant:.2f} differs by {built_difference:+.2f}%")
+                  f"{estimate_mean:,.0f} | {max(estimate_cycles):,} | {difference:+.2f}% |")
+            if abs(difference) > args.limit:
+                over.append(f"{page_class} at g = {grant:.2f} differs by {difference:+.2f}%")
 
             # count restarts by cause without stalls
             if suffix == "g100":
                 totals = []
                 for rtl_key, model_key, label in CAUSES:
                     rtl_count = sum(number(engine[(page_class, i)], rtl_key, profile_path) for i in pages)
-                    model_count = sum(number(built[i], model_key, built_path) for i in pages)
+                    model_count = sum(number(estimate[i], model_key, estimate_path) for i in pages)
                     totals.append((label, rtl_count / len(pages), model_count / len(pages)))
                 restarts[page_class] = totals
 
     # list restarts per page by cause
     print()
-    print("| Class | Cause | RTL restarts a page | Estimate as built |")
+    print("| Class | Cause | RTL restarts a page | Estimate |")
     print("|---|---|---:|---:|")
     for page_class in CLASSES:
         for cause, rtl_count, model_count in restarts[page_class]:

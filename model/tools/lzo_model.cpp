@@ -21,10 +21,9 @@ static int usage() {
                "       lzo_model commands [--page K] IN\n"
                "       lzo_model completion --id N --threshold N [--engine E] [--status S] [--page K] IN OUT\n"
                "       lzo_model report [--threshold N]... [--grant G]... [--decision D]... [--result-latency R]\n"
-               "                        [--squash-all] [--literal-load L] [--rtl-deviations] [--seed S]"
-" [--revision TEXT] CORPUS.bin...\n"
+               "                        [--squash-all] [--literal-load L] [--seed S] [--revision TEXT] CORPUS.bin...\n"
                "       lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--literal-load L]\n"
-               "                        [--rtl-deviations] [--steps] [--seed S] CORPUS.bin\n");
+               "                        [--steps] [--seed S] CORPUS.bin\n");
   return 2;
 }
 
@@ -55,7 +54,6 @@ struct Options {
   bool squash_all = false;
   bool no_abort = false;
   bool steps = false;
-  bool rtl_deviations = false;
   double literal_load = 0.15;
   long page = -1;
   long id = -1;
@@ -93,7 +91,6 @@ static Options parse_options(int argc, char** argv) {
     else if (arg == "--squash-all") options.squash_all = true;
     else if (arg == "--no-abort") options.no_abort = true;
     else if (arg == "--steps") options.steps = true;
-    else if (arg == "--rtl-deviations") options.rtl_deviations = true;
     else if (arg == "--literal-load") options.literal_load = std::stod(value());
     else if (arg == "--seed") options.seed = std::stoull(value());
     else if (arg == "--revision") options.revision = value();
@@ -261,7 +258,6 @@ static int report(const Options& options) {
       params.result_latency = options.result_latency;
       params.squash_all = options.squash_all;
       params.literal_load = options.literal_load;
-      params.rtl_deviations = options.rtl_deviations;
       std::map<std::string, CycleTotals> totals;
       for (size_t i = 0; i < pages.size(); ++i) {
         CycleStats s = estimate_cycles(pages[i].bytes->data(), params, mix_seed(options.seed, i));
@@ -334,7 +330,6 @@ static int cycles(const Options& options) {
   params.result_latency = options.result_latency;
   params.squash_all = options.squash_all;
   params.literal_load = options.literal_load;
-  params.rtl_deviations = options.rtl_deviations;
   std::printf("page\tclass\tcycles\tissued\tlookups\tkept\tgrant_stalls\trestarts\tposition\tsource\tblind"
               "\tafter_extension\tshort\tliteral\textension\tscan_reads\textension_reads\traw\n");
   static const char* const event_names[] = {"literal", "short", "probe", "probe-restart", "streamed"};

@@ -97,6 +97,9 @@ module page_engine (
   logic [11:0] restart_literal_start;
   logic        literal_start_update;
   logic [11:0] literal_start_update_value;
+  logic        redirect;
+  logic [12:0] redirect_target;
+  logic [4:0]  redirect_offset;
 
   logic        request_valid;
   logic        request_zero;
@@ -110,6 +113,8 @@ module page_engine (
   logic        extend_read;
   logic        extend_streaming;
   logic        extend_done;
+  logic        extend_finishing;
+  logic [12:0] extend_end_next;
   logic        extend_read_valid;
   logic [1:0]  extend_read_current_offset;
   logic [1:0]  extend_read_source_offset;
@@ -543,7 +548,10 @@ module page_engine (
         window_far          <= restart_offset[11:4] != '0;
         issue_literal_start <= restart_pending_literal_start;
       end else begin
-        if (jump_now) begin
+        if (redirect) begin
+          window_offset <= redirect_offset[3:0];
+          window_far    <= redirect_offset[4];
+        end else if (jump_now) begin
           window_offset <= {1'b0, position_before[2:0]};
           window_far    <= 1'b0;
         end else if (issue) begin
@@ -552,7 +560,8 @@ module page_engine (
         end else if (shift_now) begin
           window_offset <= {1'b0, window_offset[2:0]};
         end
-        if (issue)                issue_position      <= issue_next;
+        if (redirect)             issue_position      <= redirect_target;
+        else if (issue)           issue_position      <= issue_next;
         if (literal_start_update) issue_literal_start <= literal_start_update_value;
       end
     end
@@ -569,19 +578,27 @@ module page_engine (
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       request_valid  <= 1'b0;
-      request_zero   <= 1'b0;
       youngest_valid <= 1'b0;
-      youngest       <= '0;
     end else if (stop_page || flush || finish || !scan_active) begin
       request_valid  <= 1'b0;
       youngest_valid <= 1'b0;
     end else if (issue) begin
       request_valid  <= 1'b1;
-      request_zero   <= zero_entry;
       youngest_valid <= 1'b1;
-      youngest       <= issue_position[11:0];
     end else if (request_advance) begin
       request_valid <= 1'b0;
+    end
+  end
+
+  // The zero flag and the youngest position are written on issue alone and
+  // read only under their valid flags, which keeps the flush off their enables.
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      request_zero <= 1'b0;
+      youngest     <= '0;
+    end else if (issue) begin
+      request_zero <= zero_entry;
+      youngest     <= issue_position[11:0];
     end
   end
 
@@ -815,19 +832,26 @@ module page_engine (
   assign step5 = 12'd1 + ((flight_position[5] - literal_start[11:0]) >> 5);
 
   // Sums and distances for the decision are formed a cycle early. The issue
-  // distance uses the youngest position of the previous cycle, which can only
-  // be lower, so a stale value at worst asks for a restart that was not needed.
+  // distances take the youngest and the issue position as they stand in the
+  // decision cycle. A decision in between that moves issue also squashes the
+  // decided position, so they are exact whenever they are used.
   logic [12:0] decide_ahead;
-  logic [12:0] ahead5;
+  logic [12:0] youngest_ahead5;
+  logic [12:0] issue_ahead5;
+  logic [4:0]  issued_ahead5;
   logic        decide_ahead_valid;
+  logic [3:0]  decide_issue_ahead;
+  logic        decide_issue_far;
   logic [11:0] decide_distance;
   logic [12:0] decide_after_match;
   logic [12:0] decide_after_literal;
   logic        step_one;
   logic [12:0] step_used;
 
-  // the difference is negative when the youngest position lies behind
-  assign ahead5 = 13'(youngest) - 13'(flight_position[5]);
+  // a difference is negative when the position lies behind
+  assign youngest_ahead5 = 13'(youngest) - 13'(flight_position[5]);
+  assign issue_ahead5    = issue_position - 13'(flight_position[5]);
+  assign issued_ahead5   = 5'(issue_ahead5[3:0]) + 5'(issue_step[3:0]);
 
   always_ff @(posedge core_clk) begin
     decide_match            <= candidate_valid5 && !candidate_blind5 && compare_lead >= 4'd4;
@@ -840,8 +864,11 @@ module page_engine (
     decide_forward_valid    <= forward_valid5;
     decide_forward_distance <= forward_distance5;
     decide_step             <= step5;
-    decide_ahead            <= ahead5;
-    decide_ahead_valid      <= youngest_valid && !ahead5[12];
+    decide_ahead            <= issue ? issue_ahead5 : youngest_ahead5;
+    decide_ahead_valid      <= issue ? !issue_ahead5[12] : youngest_valid && !youngest_ahead5[12];
+    decide_issue_ahead      <= issue ? issued_ahead5[3:0] : issue_ahead5[3:0];
+    decide_issue_far        <= issue_ahead5[12:4] != '0 ||
+                               (issue && (issued_ahead5[4] || issue_step[11:4] != '0));
     decide_distance         <= flight_position[5] - candidate_position5;
   end
 
@@ -901,68 +928,94 @@ module page_engine (
     logic        keep_short;
     logic        keep_literal;
     logic        entry_restart;
-    logic        entry_end;
-    logic        entry_ahead;
+    logic        short_end;
+    logic        short_ahead;
+    logic        literal_end;
+    logic        literal_ahead;
+    logic        entry_open;
+    logic        step_restarts;
+    logic        step_ends;
 
     pending = extend_busy && !extend_done;
     entry   = flight_valid[6] && !flight_squashed[6] && scan_active && !final_pending &&
                 !(completing && completion_end);
-    bad       = (decide_forward_valid && !source_kept) || decide_blind ||
-                (completing && decide_match && !decide_extend);
+    bad       = (decide_forward_valid && !source_kept) || decide_blind;
     below_end = 13'(decide_position) < extend_end;
     below     = (completing || pending) ? below_end : 13'(decide_position) < expected;
     equal     = completing ? 13'(decide_position) == extend_end : 13'(decide_position) == expected;
 
     // keep the expected position, squash positions inside a match, restart elsewhere
     decide_any    = entry;
-    entry_restart = entry && !pending && !below && (!equal || bad);
-    decide_keep   = entry && !pending && !below && equal && !bad;
+    entry_open    = entry && !pending && !below;
+    entry_restart = entry_open && (!equal || bad);
+    decide_keep   = entry_open && equal && !bad;
     keep_short    = decide_keep && decide_match && !decide_extend;
     keep_literal  = decide_keep && !decide_match;
     extend_start  = decide_keep && decide_match && decide_extend;
 
-    entry_end   = keep_short ? decide_after_match > 13'(lzo_pkg::LAST_LOOKUP)
-                             : decide_after_literal > 13'(lzo_pkg::LAST_LOOKUP);
-    entry_ahead = decide_ahead_valid &&
-                  (keep_short ? decide_ahead >= 13'(decide_length) : decide_ahead >= step_used);
+    // Test every outcome of a kept step on registers alone, so that the
+    // compare with the expected position is the last input of the result.
+    short_end     = decide_after_match > 13'(lzo_pkg::LAST_LOOKUP);
+    short_ahead   = (decide_ahead_valid && decide_ahead >= 13'(decide_length)) ||
+                    (!decide_issue_far && decide_issue_ahead <= decide_length);
+    literal_end   = decide_after_literal > 13'(lzo_pkg::LAST_LOOKUP);
+    literal_ahead = decide_ahead_valid && decide_ahead >= step_used;
+    step_restarts = decide_match ? !decide_extend && !short_end && !short_ahead
+                                 : !literal_end && !literal_ahead;
+    step_ends     = decide_match ? !decide_extend && short_end : literal_end;
+
+    // Carry issue on to the end of a short match that it has not reached.
+    // The test leaves out the checks that restart, because the restart then
+    // sets the issue registers again before they are used.
+    redirect = entry_open && decide_match && !decide_extend &&
+               !decide_issue_far && decide_issue_ahead < decide_length;
 
     expected_moved = completing || keep_short || keep_literal;
     expected_next  = keep_short   ? decide_after_match :
                      keep_literal ? decide_after_literal :
                      completing   ? extend_end : expected;
     literal_start_update       = completing || keep_short;
-    literal_start_next         = keep_short ? decide_after_match : completing ? extend_end : literal_start;
+    literal_start_next         = keep_short       ? decide_after_match :
+                                 extend_finishing ? extend_end_next : literal_start;
     literal_start_update_value = literal_start_next[11:0];
 
-    // end the scan, or resume issue where the parse goes next
-    finish  = 1'b0;
-    restart = entry_restart;
-    if (keep_short || keep_literal) begin
-      finish  = entry_end;
-      restart = !entry_end && !entry_ahead;
-    end else if (completing && !extend_start && !entry_restart) begin
-      finish  = completion_end;
-      restart = !completion_end && !completion_ahead;
-    end
-    flush = restart || (entry && pending && !below_end);
+    // End the scan, or resume issue where the parse goes next. An open entry
+    // is kept or restarted, and otherwise a finished extension settles.
+    finish  = entry_open ? equal && !bad && step_ends
+                         : completing && completion_end;
+    restart = entry_open ? entry_restart || step_restarts
+                         : completing && !completion_end && !completion_ahead;
+    flush   = restart || (entry && pending && !below_end);
 
     restart_target        = expected_next[11:0];
     restart_literal_start = literal_start_next[11:0];
 
-    // push one command a cycle: a finished extension, a short match or the final run
-    push = push_final || completing || keep_short;
+    // Push one command a cycle: an extension at its last compare, a short
+    // match or the final run. The extension pushes and moves the literal
+    // start a cycle before it completes, so that a short match decided as it
+    // completes finds the push free and its empty literal run in place.
+    push = push_final || extend_finishing || keep_short;
   end
 
-  // Select the word from registered state alone, in the order final run,
-  // finished extension, short match. It is written only with push.
+  // The window offset of the match end, counted from the window as it stands
+  // after this cycle's jump or slide
+  logic [4:0] redirect_base;
+
+  assign redirect_base   = jump_now  ? {2'b00, position_before[2:0]} :
+                           shift_now ? {2'b00, window_offset[2:0]} : {1'b0, window_offset};
+  assign redirect_offset = redirect_base + 5'(decide_length - decide_issue_ahead);
+  assign redirect_target = decide_after_match;
+
+  // Select the word from registered state, in the order final run, extension,
+  // short match. It is written only with push.
   always_comb begin
     run_end = final_pending ? 13'(lzo_pkg::PAGE_BYTES) :
-              completing    ? 13'(extend_position) : 13'(decide_position);
+              extend_busy   ? 13'(extend_position) : 13'(decide_position);
     if (final_pending)
       push_data = command_word(literal_start, run_end - literal_start, 13'd0, 12'd0, 1'b1);
-    else if (completing)
-      push_data = command_word(literal_start, run_end - literal_start, extend_end - 13'(extend_position),
-                               extend_distance, 1'b0);
+    else if (extend_busy)
+      push_data = command_word(literal_start, run_end - literal_start,
+                               extend_end_next - 13'(extend_position), extend_distance, 1'b0);
     else
       push_data = command_word(literal_start, run_end - literal_start, 13'(decide_length), decide_distance,
                                1'b0);
@@ -1062,8 +1115,8 @@ module page_engine (
 
       // count the equal bytes and stop at the first difference
       if (extend_compare_valid && extend_compare_generation == extend_generation && extend_busy) begin
-        extend_end <= extend_end + 13'(extend_compare_lead);
-        if (extend_compare_lead < extend_compare_usable || extend_compare_page_end) begin
+        extend_end <= extend_end_next;
+        if (extend_finishing) begin
           extend_done      <= 1'b1;
           extend_busy      <= 1'b0;
           extend_reading   <= 1'b0;
@@ -1125,6 +1178,12 @@ module page_engine (
       if (!extend_compare_equal[index]) extend_compare_lead = 4'(index);
     if (extend_compare_equal == 8'hFF) extend_compare_lead = 4'd8;
   end
+
+  // end at the first difference or at the page end
+  assign extend_end_next  = extend_end + 13'(extend_compare_lead);
+  assign extend_finishing = extend_compare_valid && extend_compare_generation == extend_generation &&
+                            extend_busy &&
+                            (extend_compare_lead < extend_compare_usable || extend_compare_page_end);
 
   //--------------------------------------------------------------------------
   // Parity and abort

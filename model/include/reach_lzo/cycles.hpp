@@ -14,7 +14,6 @@ struct CycleParams {
   double literal_load = 0.15;
   unsigned threshold = 3584;
   bool abort = true;
-  bool rtl_deviations = false;
 };
 
 struct CycleStats {

@@ -58,11 +58,11 @@ A `Command` holds one literal run and the match after it. The last command of a 
     lzo_model commands [--page K] IN
     lzo_model completion --id N --threshold N [--engine E] [--status S] [--page K] IN OUT
     lzo_model report [--threshold N]... [--grant G]... [--decision D]... [--result-latency R]
-                     [--squash-all] [--literal-load L] [--rtl-deviations] [--seed S] CORPUS.bin...
+                     [--squash-all] [--literal-load L] [--seed S] CORPUS.bin...
     lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--literal-load L]
-                     [--rtl-deviations] [--steps] [--seed S] CORPUS.bin
+                     [--steps] [--seed S] CORPUS.bin
 
-`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default), and `--rtl-deviations` adds the restarts in which the engine departs from the specification (section Cycle estimate below).
+`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default).
 
 ## Corpus generator
 
@@ -120,6 +120,6 @@ Some encodings cannot come out of the parse. The longest distance is 4,092, beca
 
 Decisions come D cycles after the grant. A position takes its candidate from the youngest older position granted up to D + 2 cycles before it that is not squashed 2 cycles after its grant, and from the bank otherwise. It is restarted when that position is squashed later, when the decided position is not the next one of the parse, and when an extension read took its candidate read 3 cycles after its grant. The scan window holds three 8-byte pairs of copy A, and its fills give way to extension reads and take turns with the output unit's literal reads. For D other than 6 only the decision moves, and the forwarding, candidate read and extension timing stay as they are.
 
-The specification lets issue run on to the end of a match settled by the candidate read. The engine as built restarts there whenever the youngest issued position of the previous cycle is short of p + L, and it restarts a short match that is decided in the cycle in which an extension completes. The estimate follows the specification, and `rtl_deviations` (`--rtl-deviations`) adds both restarts to give the engine's own cycles. On generated text pages they cost the engine about 130 cycles a page.
+A match settled by the candidate read costs no restart when issue has reached its end p + L or is still short of it. In the second case issue moves on to p + L in the cycle after the decision, and the positions already issued inside the match are squashed. Only when issue has stepped past p + L without issuing it is the match restarted. A short match decided in the cycle in which an extension completes is kept like any other.
 
 A raw page is aborted at the first decision after which the stream's lower bound passes the threshold, and `page_end` follows 2 cycles later. The bound is the stream bytes of the decided commands, plus the pending literal run up to the decided position with its length code, plus the end marker. The unit tests check that this early decision always agrees with the finished stream. The estimate does not model bank conflicts beyond g, back-pressure from the output unit or the completion queue.

@@ -127,6 +127,27 @@ The specification keeps a decided position when it is the next of the parse, its
 
 Together they cost 127 cycles a text page at g = 1.00 (2.9%) and 186 at g = 0.90 (3.9%), and less than 0.1% on the other classes. The specification's figure for text pages is therefore 2.9% below the RTL, above the 2% that the comparison accepts, and the estimate as built is within it. Either the RTL should issue on to p + L and take both commands, or the specification's cost table should list both restarts.
 
+## Engine without the departures
+
+The engine RTL now follows the specification in both places. These figures come from an uncommitted working tree on the branch of commit 4739c67, with the commands of the section above run by `make model-cycle-compare`.
+
+A match settled by the candidate read takes its issue distances from the youngest issued position and the issue position as they stand in the decision cycle. Both are formed a cycle earlier, and a decision in between that moves issue also squashes the decided position. When issue has not reached p + L, it moves on to p + L in the cycle after the decision and the positions already issued inside the match are squashed. Only a match whose end issue has stepped past without issuing it is restarted. An extension now pushes its command at its last compare, a cycle before it completes, and so a short match decided in the completion cycle is kept and pushes its own command in that cycle.
+
+The estimate's rule for the first departure was simplified to the engine's. It used to restart a short match also when the position issued in the decision cycle had a skip step that crossed p + L, and it now moves issue to p + L then as well. Of the 4,800 page estimates compared, this changed one, a text page at g = 0.90 that lost a restart and one cycle. `--rtl-deviations` was removed from the model, because no engine has the departures any more, and the "as built" figures above were made with the model of commit 4739c67. `make model-cycle-compare` now compares the RTL with the estimate alone and still fails above 2% for a class.
+
+| Class | g | RTL mean before | RTL worst before | RTL mean now | RTL worst now | Estimate mean | Difference |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| text | 1.00 | 4,391 | 4,510 | 4,263 | 4,376 | 4,263 | -0.01% |
+| pointer | 1.00 | 4,137 | 4,179 | 4,136 | 4,175 | 4,136 | -0.01% |
+| zero | 1.00 | 751 | 1,031 | 751 | 1,029 | 751 | -0.06% |
+| random | 1.00 | 473 | 489 | 473 | 481 | 472 | -0.08% |
+| text | 0.90 | 4,858 | 5,012 | 4,671 | 4,797 | 4,668 | -0.06% |
+| pointer | 0.90 | 4,572 | 4,669 | 4,567 | 4,645 | 4,563 | -0.10% |
+| zero | 0.90 | 744 | 1,040 | 743 | 1,034 | 743 | -0.09% |
+| random | 0.90 | 480 | 491 | 479 | 492 | 478 | -0.20% |
+
+Text pages now average 4,671 cycles at g = 0.90, under the 4,700-cycle cap of the specification's latency derivation. Their restarts after a short match fell from 21.98 to 0.01 a page and the restarts of a short match decided as an extension completes from 5.40 to none. Restarts for a squashed forwarded position rose from 5.06 to 5.39 and those for a position off the issue path from 3.79 to 3.86, as the estimate predicted. Without stalls the estimate gives the RTL's restarts by cause on all 600 pages. With `--literal-load 0` on both, it also gives the RTL's `page_end` cycle exactly on 563 pages, and the other 37 are one cycle early for the reason given above.
+
 ## Not checked
 
 Grant probability is drawn independently each cycle, so bursts of bank conflicts between streams are not modelled. The estimate takes the output unit's literal reads as a request for copy A on 15% of cycles, close to the bench's load, and without them random pages take 461 cycles instead of 472. Back-pressure from the output unit is not modelled, and issue in the bench never waited for the command queue.

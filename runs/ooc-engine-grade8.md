@@ -23,8 +23,10 @@ Each run below was made with
 | 10 | layout only | 99.0 missed / 106.8 / 109.7 | 3,584 | 1,640 | 8 | 13 |
 | 11 | block rows formed before the requester select | 109.7 / 114.3 / 104.7 (117.1 / 125.7) | 3,621 | 1,640 | 8 | 13 |
 | 12 | smaller implementation, same ports and cycles | 117.2 / 113.1 / 116.4 | 2,770 | 1,550 | 8 | 13 |
+| 12, placed again | the source of run 12 with the tools of run 13 | 106.3 / 106.7 / 110.2 (113.9 / 110.6) | 2,775 | 1,550 | 8 | 13 |
+| 13 | no restart after a short match, extension pushes at its last compare | 107.4 / 112.7 / 112.9 (109.8 / 109.7) | 2,876 | 1,555 | 8 | 13 |
 
-Run 12 is the current source. It meets 100 MHz on the three seeds tried, with 13.1% margin on the worst, and uses 2,770 LUT4 cells against about 3,200 in the plan. Its changes are described in the record "Page engine, smaller implementation". Run 11 met 100 MHz on all five seeds tried, with 4.7% margin on the worst, and used 3,621 LUT4 cells. The eight block RAMs are the two page slots, each with copy A and copy B split into even and odd words, and Yosys maps each 512x36 buffer to one DP16KD. The 13 TRELLIS_RAMW cells hold the 16-entry command queue.
+Run 13 is the current source, from an uncommitted working tree on the branch of commit 4739c67. It meets 100 MHz on the five seeds tried, with 7.4% margin on the worst, and uses 2,876 LUT4 cells against about 3,200 in the plan. Its changes are described below. The same tools (Yosys 0.69, nextpnr 0.11.1) placed the source of run 12 again at 106.3 to 113.9 MHz with 2,775 LUT4 cells. Against it, run 13 uses 101 more cells, and its worst seed is 1.1 MHz faster and its mean over the five seeds 1.0 MHz higher. The first figures of run 12 could not be repeated with these tools, and its changes are described in the record "Page engine, smaller implementation". Run 11 met 100 MHz on all five seeds tried, with 4.7% margin on the worst, and used 3,621 LUT4 cells. The eight block RAMs are the two page slots, each with copy A and copy B split into even and odd words, and Yosys maps each 512x36 buffer to one DP16KD. The 13 TRELLIS_RAMW cells hold the 16-entry command queue.
 
 Runs 9 and 10 show the spread that comes from the netlist alone. Renaming signals or moving lines changes Yosys's internal names, and with them the mapping and the placement, by up to 10 MHz at one seed.
 
@@ -60,18 +62,24 @@ Run 10 failed seed 1 at 10.10 ns, from the window state through the copy A arbit
     clk-to-q  0.40  0.40 Source flight_position_TRELLIS_FF_Q_75.Q
     setup     0.00  9.11 Source request_zero_TRELLIS_FF_Q.CE
 
+## Run 13
+
+A match settled by the candidate read no longer restarts when issue has not yet reached its end p + L. The decision takes the youngest issued position and the issue position as they stand in its own cycle, both formed at slot 5. Until run 12 it used the youngest position of the cycle before, which restarted every such match of 6 bytes or more. Issue that is short of p + L moves on to p + L in the next cycle, with the window offset formed from the registered distance. An extension now pushes its command at its last compare, a cycle before it completes, so a short match decided in the completion cycle is kept instead of restarted.
+
+The kept-step outcomes (end of scan, issue ahead) are tested on registers alone and selected by the compares with the expected position last, and the zero flag and the youngest position no longer take the flush as an enable. The worst path at seed 1 runs from the extension end through the entry test into a decision register (9.31 ns, 2.60 ns logic and 6.35 ns routing).
+
 ## Cycles per page
 
-The unit testbench (`make engine-test`, seed 1, and `--long` with seed 7 for the larger counts) gives these cycles from `page_start` to `page_end`, with the output unit taking a command on 75% of cycles. "Grant 0.90" refuses a lookup on 10% of cycles at random, which is close to the 86% to 91% grant rate of the plan's eight-stream model. The burst plans are harsher than that (about 0.66 and 0.48 effective) and only stress the pipeline.
+The unit testbench (`make engine-test`, seed 1, and `--long` with seed 7 for the larger counts) gives these cycles from `page_start` to `page_end`, with the output unit taking a command on 75% of cycles. The figures are those of run 13 (`make model-cycle-compare`, 150 pages a class and plan), and the figures of run 12 follow in parentheses. "Grant 0.90" refuses a lookup on 10% of cycles at random, which is close to the 86% to 91% grant rate of the plan's eight-stream model. The burst plans are harsher than that (about 0.66 and 0.48 effective) and only stress the pipeline.
 
-| Class (generated, 150 pages each) | no stalls | grant 0.90 | grant 0.90, worst page |
-|---|---|---|---|
-| text | 4,391 | 4,858 | 5,012 |
-| pointer | 4,137 | 4,572 | 4,669 |
-| zero | 751 | 744 | 1,040 |
-| random | 473 | 480 | 491 |
+| Class (generated, 150 pages each) | no stalls | no stalls, worst page | grant 0.90 | grant 0.90, worst page |
+|---|---|---|---|---|
+| text | 4,263 (4,391) | 4,376 (4,510) | 4,671 (4,858) | 4,797 (5,012) |
+| pointer | 4,136 (4,137) | 4,175 (4,179) | 4,567 (4,572) | 4,645 (4,669) |
+| zero | 751 (751) | 1,029 (1,031) | 743 (744) | 1,034 (1,040) |
+| random | 473 (473) | 481 (489) | 479 (480) | 492 (491) |
 
-Text pages take about 4,860 cycles at a 90% grant rate, which is under the 5,000-cycle budget and above the 4,700-cycle cap of the latency bound. Pointer pages fit both. The fullrate mix (40% text, 25% pointer, 15% zero, 20% random) averages about 3,300 cycles, or 1.2 bytes a cycle.
+Text pages take about 4,670 cycles at a 90% grant rate, which is under the 5,000-cycle budget and under the 4,700-cycle cap of the latency bound, and their worst page is under the budget. Pointer pages fit both. The fullrate mix (40% text, 25% pointer, 15% zero, 20% random) averages about 3,220 cycles, or 1.3 bytes a cycle.
 
 ## Cycle costs
 
@@ -84,7 +92,7 @@ Text pages take about 4,860 cycles at a 90% grant rate, which is under the 5,000
 | Longer match | issue stops, 5 to 8 bytes a cycle after a 4-cycle start, then a restart at p + L |
 | Restart | 3 cycles from the decision to the next grant when the window holds the target, 6 when two pairs must be fetched first, so 9 or 12 cycles from the grant of the failing position |
 
-On a text page at seed 1 without stalls there were 68 restarts: 37 after a match settled by the extension, 17 after a match that issue had not yet passed, 7 for a forwarded position that was squashed, 5 for a wrong skip step and 2 others.
+On the text pages of the long run without stalls there were 39.4 restarts a page: 28.9 after a match settled by the extension, 5.4 for a forwarded position that was squashed, 3.9 for a wrong skip step, 1.2 for a candidate read taken by an extension and 0.01 after a short match that issue had stepped past.
 
 ## Not checked
 
