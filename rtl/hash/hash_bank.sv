@@ -6,9 +6,6 @@ module hash_bank
 ) (
   input  logic                                 core_clk,
   input  logic                                 core_reset,
-  input  logic                                 lookup_enable,
-  input  logic                                 clearing,
-  input  logic [lzo_pkg::BANK_ROW_BITS-2:0]             clear_row,
 
   input  logic [lzo_pkg::STREAMS-1:0]                   lookup_valid,
   input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-1:0]    lookup_hash,
@@ -39,6 +36,27 @@ module hash_bank
   localparam logic [1:0] SLOT_IDLE   = 2'd0;
   localparam logic [1:0] SLOT_WATCH  = 2'd1;
   localparam logic [1:0] SLOT_FLIGHT = 2'd2;
+
+  // Clear every row after reset, two rows a cycle. Each bank counts for
+  // itself, because one shared counter would reach the address and write
+  // logic of all sixteen banks across the device.
+  logic                lookup_enable;
+  logic                clearing;
+  logic [ROW_BITS-2:0] clear_row;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      clearing      <= 1'b1;
+      clear_row     <= '0;
+      lookup_enable <= 1'b0;
+    end else if (clearing) begin
+      clear_row <= clear_row + 1'b1;
+      if (&clear_row) begin
+        clearing      <= 1'b0;
+        lookup_enable <= 1'b1;
+      end
+    end
+  end
 
   // Port pipelines. Stage i holds what the port did i cycles ago, and stage
   // lzo_pkg::INSERT_DELAY is the port's booking for this cycle. Stage 1 is rebuilt

@@ -26,7 +26,7 @@ module hash_banks
   localparam int TAGS           = 1 << lzo_pkg::TAG_BITS;
   localparam int HOLD_CYCLES    = lzo_pkg::INSERT_DELAY + 1;
 
-  // Clear every row after reset, two rows a cycle in each bank
+  // Follow the banks' own clear for clear_done and the first sweep pass
   logic                      clearing;
   logic [CLEAR_ROW_BITS-1:0] clear_row;
 
@@ -81,9 +81,6 @@ module hash_banks
     ) bank (
       .core_clk      (core_clk),
       .core_reset    (core_reset),
-      .lookup_enable (clear_done),
-      .clearing      (clearing),
-      .clear_row     (clear_row),
       .lookup_valid  (lookup_valid),
       .lookup_hash   (lookup_hash),
       .granted_hash  (granted_hash),
