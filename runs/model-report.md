@@ -2,7 +2,7 @@
 
 This run record holds the compression ratio, raw fallback share and engine cycle estimate that the bit-exact model gives over generated corpora. The cycle estimate is described in the model's README, section Cycle estimate.
 
-Revision: e09728945f7028010033cc32949ba37b88816d5a
+Revision: 75f7034d172846db2e658844138630d614fe2ae6
 
 The corpora and the tables were made with these commands, run from the repository root with the tools in `build/model/` (`make model-report` runs them all):
 

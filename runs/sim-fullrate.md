@@ -1,5 +1,34 @@
 # Full-rate and hammer runs
 
+## Runs on commit 75f7034
+
+The same three targets ran again on commit 75f7034, after the units were
+rebuilt for size and the engine stopped restarting after short matches
+(runs/ooc-engine-grade8.md). The settings are those of the runs below. Every
+completion matched the model, every payload decoded, and no page failed.
+
+| Run | Offered (pages/s) | Completed (pages/s) | Largest latency (us) | Bank conflict cycles | Result |
+|---|---:|---:|---:|---:|---|
+| fullrate | 120,000 | 119,986 | 109.4 | 353,000 | pass |
+| hammer | 120,000 | 119,995 | 85.7 | 860,741 | pass |
+| saturate | 140,000 | 122,478 | 141.6 | 874,133 | pass |
+
+The saturation run now completes 2.1% above the target, against 0.3% on
+commit 9f863a9, because text pages take about 190 cycles fewer.
+
+| Run | Class | Pages | Raw | Stream ratio | Mean latency (us) | Largest latency (us) | Bytes per core cycle |
+|---|---|---:|---:|---:|---:|---:|---:|
+| fullrate | pointer | 486 | 0 | 0.516 | 65.5 | 98.9 | 0.840 |
+| fullrate | random | 413 | 413 | 1.000 | 21.7 | 60.2 | 2.579 |
+| fullrate | text | 796 | 0 | 0.664 | 66.4 | 109.4 | 0.830 |
+| fullrate | zero | 305 | 0 | 0.016 | 13.0 | 60.6 | 4.515 |
+| hammer | pointer | 999 | 0 | 0.515 | 69.5 | 85.7 | 0.821 |
+| hammer | text | 1,001 | 0 | 0.664 | 69.8 | 85.7 | 0.818 |
+
+The rebuilt units were first run on commit 8f87ae6, before the engine change,
+and gave exactly the figures of commit 9f863a9 below, as expected of units
+that keep their port timing.
+
 ## Runs on commit 9f863a9
 
 These runs used the RTL of commit 9f863a9, with `make fullrate`, `make
