@@ -50,6 +50,10 @@ Units
      - ``completion_queue``, ``resync_snapshot``, ``link_tx``
      - 1
      - ``core_clk`` and ``tx_clk``
+   * - Resync snapshot slice: the held page identifiers of one engine
+     - ``snapshot_slice``
+     - 8
+     - ``core_clk`` and ``tx_clk``
    * - Transmit I/O cells: ECLKSYNCB, CLKDIVF, ODDRX2F
      - ``tx_phy``
      - 1
@@ -972,22 +976,26 @@ reset. Each completion not yet freed is then queued once.
      - Dir
      - Width
      - Meaning
-   * - ``input_occupied``, ``input_page_id``
+   * - ``input_occupied``
      - in
-     - 16, 16 x 32
-     - ``slot_occupied`` and ``slot_page_id`` of every engine, index ``2 x engine + slot``
-   * - ``output_occupied``, ``output_page_id``
+     - 16
+     - ``slot_occupied`` of every engine, index ``2 x engine + slot``
+   * - ``output_occupied``
      - in
-     - 16, 16 x 32
-     - ``output_slot_occupied`` and ``output_slot_page_id`` of every engine
+     - 16
+     - ``output_slot_occupied`` of every engine
    * - ``header_count``
      - in
      - 12
      - accepted headers since the core reset, counted from ``claim_pulse``
+   * - ``capture_early``
+     - out
+     - 1
+     - to every ``snapshot_slice``: one-cycle pulse in the cycle before the capture
    * - ``tx_request``, ``tx_acknowledge``
      - in, out
      - 1, 1
-     - ``tx_clk`` four-phase handshake. The snapshot and the header count are captured in one ``core_clk`` cycle when the request is seen, and held until it drops
+     - ``tx_clk`` four-phase handshake. The snapshot, the identifiers in the slices and the header count are captured in one ``core_clk`` cycle when the request is seen, and held until it drops
    * - ``tx_occupied``, ``tx_header_count``
      - out
      - 32, 12
@@ -995,7 +1003,39 @@ reset. Each completion not yet freed is then queued once.
    * - ``tx_index``, ``tx_page_id``
      - in, out
      - 5, 32
-     - page identifier of one captured entry
+     - page identifier of the captured entry that ``tx_index`` gave in the previous cycle
+   * - ``tx_slot_select``, ``tx_engine_select``
+     - out
+     - 2, 8
+     - to the slices: ``{tx_index[4], tx_index[0]}`` to all, and bit ``engine`` of the one-hot ``tx_index[3:1]`` to each
+   * - ``tx_slice_page_id``
+     - in
+     - 8 x 32
+     - the registered word of each slice
+
+.. list-table:: ``snapshot_slice``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``capture_early``
+     - in
+     - 1
+     - from ``resync_snapshot``. The slice registers it and captures its identifiers in the next cycle
+   * - ``input_page_id``, ``output_page_id``
+     - in
+     - 2 x 32, 2 x 32
+     - ``slot_page_id`` and ``output_slot_page_id`` of the slice's engine
+   * - ``tx_slot_select``, ``tx_engine_select``
+     - in
+     - 2, 1
+     - ``{output, slot}`` of the entry, and whether the entry belongs to this engine
+   * - ``tx_page_id``
+     - out
+     - 32
+     - registered in ``tx_clk``: the selected identifier, or 0 when the engine is not selected
 
 .. list-table:: Top-level ports of ``reach_lzo_top``
    :header-rows: 1
@@ -1061,7 +1101,12 @@ Resets
 ``rst_n`` resets every domain. Each domain also has a soft reset in the
 control register, which is a level, so the domain stays in reset until its bit
 is written back to 0. Every reset is asserted asynchronously and released
-synchronously in its own domain. The soft receive reset acts through the link
+synchronously in its own domain. Control state clears as soon as the reset is
+asserted. Data registers that no load reads during a reset clear on the first
+clock edge inside it, through the flops' synchronous set-reset input, so that
+input stays free for their other clears. At a port this is seen only in the
+receiver's slot CRC and status, the lane taps and the transmitter's read
+address, and only while the reset is asserted. The soft receive reset acts through the link
 supervisor, which holds the receive domain in reset while the bit is 1 and then
 runs the clock start-up sequence of the section Link states and
 resynchronization.

@@ -141,7 +141,8 @@ def check_for(path):
     if path.startswith("rtl/control/"):
         return "control-test"
     if path.startswith("rtl/link/"):
-        if name in ("completion_queue.sv", "resync_snapshot.sv", "tx_gearbox.sv", "link_tx.sv", "tx_phy.sv"):
+        if name in ("completion_queue.sv", "resync_snapshot.sv", "snapshot_slice.sv", "tx_gearbox.sv", "link_tx.sv",
+                    "tx_phy.sv"):
             return "link-tx-test"
         return "link-rx-test"
     return None

@@ -2,7 +2,7 @@
 
 LINK_TX_BUILD := $(BUILD)/link_tx
 LINK_TX_SOURCES := rtl/pkg/lzo_pkg.sv rtl/common/sync_bit.sv rtl/link/completion_queue.sv \
-  rtl/link/resync_snapshot.sv rtl/link/tx_gearbox.sv rtl/link/link_tx.sv rtl/link/tx_phy.sv
+  rtl/link/resync_snapshot.sv rtl/link/snapshot_slice.sv rtl/link/tx_gearbox.sv rtl/link/link_tx.sv rtl/link/tx_phy.sv
 LINK_TX_SIM_SOURCES := $(filter-out rtl/link/tx_phy.sv,$(LINK_TX_SOURCES))
 LINK_TX_TB := tb/link_tx/tb_link_tx.sv tb/link_tx/tb_link_tx.cpp
 LINK_TX_SEED ?= 1
@@ -38,11 +38,12 @@ link-tx-test: $(LINK_TX_BUILD)/Vtb_link_tx link-tx-phy-check
 unit-test: link-tx-test
 
 # The transmitter at the tightened transmit clock, the queue at the core
-# side's figure (both of its clocks are held to it) and the snapshot at the
-# transmit figure
+# side's figure (both of its clocks are held to it) and the snapshot and one
+# of its slices at the transmit figure
 link-tx-ooc:
 	@status=0; \
 	flow/ooc.sh link_tx 166 $(LINK_TX_BUILD)/ooc $(LINK_TX_SOURCES) || status=1; \
 	flow/ooc.sh completion_queue 100 $(LINK_TX_BUILD)/ooc-queue $(LINK_TX_SOURCES) || status=1; \
 	flow/ooc.sh resync_snapshot 166 $(LINK_TX_BUILD)/ooc-snapshot $(LINK_TX_SOURCES) || status=1; \
+	flow/ooc.sh snapshot_slice 166 $(LINK_TX_BUILD)/ooc-slice $(LINK_TX_SOURCES) || status=1; \
 	exit $$status

@@ -154,7 +154,7 @@ module link_tx (
   } state_t;
 
   typedef enum logic [2:0] {
-    SNAP_REQUEST, SNAP_VISIT, SNAP_LOAD, SNAP_BYTES, SNAP_DONE
+    SNAP_REQUEST, SNAP_VISIT, SNAP_FETCH, SNAP_LOAD, SNAP_BYTES, SNAP_DONE
   } snap_step_t;
 
   state_t     state;
@@ -177,7 +177,10 @@ module link_tx (
 
   // Visit every snapshot entry in index order before LINKUP, add each
   // occupied one to the CRC and copy it to a list, so that the resync frame
-  // reads the list back one entry a cycle
+  // reads the list back one entry a cycle. The snapshot registers the entry
+  // at its engine and returns it a cycle after the index, so the index of an
+  // occupied entry is held for one more cycle (SNAP_FETCH) before fetch_id
+  // is loaded.
   logic [4:0]  visit_index;
   logic [31:0] fetch_id;
   logic [31:0] entry_list [32];
@@ -446,9 +449,11 @@ module link_tx (
             if (snap_start) snap_step <= SNAP_VISIT;
           end
           SNAP_VISIT:
-            if (snapshot_occupied[visit_index]) snap_step <= SNAP_LOAD;
+            if (snapshot_occupied[visit_index]) snap_step <= SNAP_FETCH;
             else if (visit_index == 5'd31)      snap_step <= SNAP_DONE;
             else                                visit_index <= visit_index + 5'd1;
+          SNAP_FETCH:
+            snap_step <= SNAP_LOAD;
           SNAP_LOAD: begin
             entry_count <= entry_count + 6'd1;
             snap_step   <= SNAP_BYTES;

@@ -1,28 +1,31 @@
 // Resync snapshot
 module resync_snapshot (
-  input  logic              core_clk,
-  input  logic              core_reset,
-  input  logic [15:0]       input_occupied,
-  input  logic [15:0][31:0] input_page_id,
-  input  logic [15:0]       output_occupied,
-  input  logic [15:0][31:0] output_page_id,
-  input  logic [11:0]       header_count,
+  input  logic             core_clk,
+  input  logic             core_reset,
+  input  logic [15:0]      input_occupied,
+  input  logic [15:0]      output_occupied,
+  input  logic [11:0]      header_count,
+  output logic             capture_early,
 
-  input  logic              tx_clk,
-  input  logic              tx_reset,
-  input  logic              tx_request,
-  output logic              tx_acknowledge,
-  output logic [31:0]       tx_occupied,
-  output logic [11:0]       tx_header_count,
-  input  logic [4:0]        tx_index,
-  output logic [31:0]       tx_page_id
+  input  logic             tx_clk,
+  input  logic             tx_reset,
+  input  logic             tx_request,
+  output logic             tx_acknowledge,
+  output logic [31:0]      tx_occupied,
+  output logic [11:0]      tx_header_count,
+  input  logic [4:0]       tx_index,
+  output logic [1:0]       tx_slot_select,
+  output logic [7:0]       tx_engine_select,
+  input  logic [7:0][31:0] tx_slice_page_id,
+  output logic [31:0]      tx_page_id
 );
 
-  logic              request_synced;
-  logic              acknowledge;
-  logic [31:0]       occupied;
-  logic [31:0][31:0] page_id;
-  logic [11:0]       header_count_held;
+  logic        request_synced;
+  logic        request_seen;
+  logic        capture;
+  logic        acknowledge;
+  logic [31:0] occupied;
+  logic [11:0] header_count_held;
 
   sync_bit sync_request (
     .clk   (core_clk),
@@ -31,19 +34,24 @@ module resync_snapshot (
     .out   (request_synced)
   );
 
-  // Capture the header count with the slots, so that LINKUP and the resync
-  // frame describe the same moment. Hold both until the request drops.
+  // Capture the slices, the slots and the header count in one cycle, the one
+  // that raises the acknowledge, so that LINKUP and the resync frame describe
+  // the same moment. The slices register the strobe as this module does.
+  assign capture_early = request_synced && !request_seen;
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
+      request_seen      <= 1'b0;
+      capture           <= 1'b0;
       acknowledge       <= 1'b0;
       occupied          <= '0;
-      page_id           <= '0;
       header_count_held <= '0;
     end else begin
-      acknowledge <= request_synced;
-      if (request_synced && !acknowledge) begin
+      request_seen <= request_synced;
+      capture      <= capture_early;
+      acknowledge  <= request_synced && (acknowledge || capture);
+      if (capture) begin
         occupied          <= {output_occupied, input_occupied};
-        page_id           <= {output_page_id, input_page_id};
         header_count_held <= header_count;
       end
     end
@@ -56,37 +64,25 @@ module resync_snapshot (
     .out   (tx_acknowledge)
   );
 
-  // Read the held entries from tx_clk. The index is decoded to one-hot in a
-  // module of its own, so that the hierarchical synthesis of the design maps
-  // the read to an AND-OR of one-hot selects instead of a 32:1 multiplexer
-  // tree, which takes about a fifth more LUTs.
-  logic [31:0] entry_select;
-
+  // The held entries cross to tx_clk without synchronizers. They last change
+  // in the cycle that raises the acknowledge, the transmitter reads them only
+  // after the synchronized acknowledge, and they hold until the request drops.
   assign tx_occupied     = occupied;
   assign tx_header_count = header_count_held;
 
-  snapshot_index_decode index_decode (
-    .index  (tx_index),
-    .select (entry_select)
-  );
+  // Decode the slot and engine selects
+  assign tx_slot_select = {tx_index[4], tx_index[0]};
 
   always_comb begin
-    tx_page_id = '0;
-    for (int entry = 0; entry < 32; entry++)
-      tx_page_id = tx_page_id | ({32{entry_select[entry]}} & page_id[entry]);
+    for (int engine = 0; engine < 8; engine++)
+      tx_engine_select[engine] = tx_index[3:1] == 3'(engine);
   end
 
-endmodule
-
-// Snapshot index decode
-module snapshot_index_decode (
-  input  logic [4:0]  index,
-  output logic [31:0] select
-);
-
+  // Merge the slice words
   always_comb begin
-    for (int entry = 0; entry < 32; entry++)
-      select[entry] = index == 5'(entry);
+    tx_page_id = '0;
+    for (int engine = 0; engine < 8; engine++)
+      tx_page_id = tx_page_id | tx_slice_page_id[engine];
   end
 
 endmodule

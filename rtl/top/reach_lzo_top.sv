@@ -351,6 +351,12 @@ module reach_lzo_top (
   logic [ENGINES-1:0][63:0] engine_literal_read_data;
   logic [ENGINES-1:0] engine_literal_read_parity_error;
 
+  // Snapshot slices, one beside each engine
+  logic                     snapshot_capture_early;
+  logic [1:0]               snapshot_slot_select;
+  logic [ENGINES-1:0]       snapshot_engine_select;
+  logic [ENGINES-1:0][31:0] snapshot_slice_page_id;
+
   for (genvar stream = 0; stream < ENGINES; stream++) begin : engines
     slot_sync slots (
       .rx_clk             (rx_clk),
@@ -477,6 +483,18 @@ module reach_lzo_top (
       .count_parity_error        (),
       .count_bytes_out           ()
     );
+
+    snapshot_slice snapshot_ids (
+      .core_clk         (core_clk),
+      .core_reset       (core_crossing_reset),
+      .capture_early    (snapshot_capture_early),
+      .input_page_id    (engine_slot_page_id[stream]),
+      .output_page_id   (engine_output_slot_page_id[stream]),
+      .tx_clk           (tx_clk),
+      .tx_slot_select   (snapshot_slot_select),
+      .tx_engine_select (snapshot_engine_select[stream]),
+      .tx_page_id       (snapshot_slice_page_id[stream])
+    );
   end
 
   // Shared hash banks
@@ -569,19 +587,21 @@ module reach_lzo_top (
   resync_snapshot snapshot (
     .core_clk        (core_clk),
     .core_reset      (core_crossing_reset),
-    .input_occupied  (engine_slot_occupied),
-    .input_page_id   (engine_slot_page_id),
-    .output_occupied (engine_output_slot_occupied),
-    .output_page_id  (engine_output_slot_page_id),
-    .header_count    (header_count),
-    .tx_clk          (tx_clk),
-    .tx_reset        (tx_core_reset),
-    .tx_request      (snapshot_request),
-    .tx_acknowledge  (snapshot_acknowledge),
-    .tx_occupied     (snapshot_occupied),
-    .tx_header_count (header_count_tx),
-    .tx_index        (snapshot_index),
-    .tx_page_id      (snapshot_page_id)
+    .input_occupied   (engine_slot_occupied),
+    .output_occupied  (engine_output_slot_occupied),
+    .header_count     (header_count),
+    .capture_early    (snapshot_capture_early),
+    .tx_clk           (tx_clk),
+    .tx_reset         (tx_core_reset),
+    .tx_request       (snapshot_request),
+    .tx_acknowledge   (snapshot_acknowledge),
+    .tx_occupied      (snapshot_occupied),
+    .tx_header_count  (header_count_tx),
+    .tx_index         (snapshot_index),
+    .tx_slot_select   (snapshot_slot_select),
+    .tx_engine_select (snapshot_engine_select),
+    .tx_slice_page_id (snapshot_slice_page_id),
+    .tx_page_id       (snapshot_page_id)
   );
 
   // Transmit link

@@ -55,6 +55,10 @@ module tb_link_tx (
   logic [11:0] snapshot_header_count;
   logic [4:0]  snapshot_index;
   logic [31:0] snapshot_page_id;
+  logic        snapshot_capture_early;
+  logic [1:0]  snapshot_slot_select;
+  logic [7:0]  snapshot_engine_select;
+  logic [7:0][31:0] snapshot_slice_page_id;
 
   completion_queue queue (
     .core_clk            (core_clk),
@@ -82,22 +86,39 @@ module tb_link_tx (
   );
 
   resync_snapshot snapshot (
-    .core_clk        (core_clk),
-    .core_reset      (core_crossing_reset),
-    .input_occupied  (input_occupied),
-    .input_page_id   (input_page_id),
-    .output_occupied (output_occupied),
-    .output_page_id  (output_page_id),
-    .header_count    (header_count),
-    .tx_clk          (tx_clk),
-    .tx_reset        (tx_crossing_reset),
-    .tx_request      (snapshot_request),
-    .tx_acknowledge  (snapshot_acknowledge),
-    .tx_occupied     (snapshot_occupied),
-    .tx_header_count (snapshot_header_count),
-    .tx_index        (snapshot_index),
-    .tx_page_id      (snapshot_page_id)
+    .core_clk         (core_clk),
+    .core_reset       (core_crossing_reset),
+    .input_occupied   (input_occupied),
+    .output_occupied  (output_occupied),
+    .header_count     (header_count),
+    .capture_early    (snapshot_capture_early),
+    .tx_clk           (tx_clk),
+    .tx_reset         (tx_crossing_reset),
+    .tx_request       (snapshot_request),
+    .tx_acknowledge   (snapshot_acknowledge),
+    .tx_occupied      (snapshot_occupied),
+    .tx_header_count  (snapshot_header_count),
+    .tx_index         (snapshot_index),
+    .tx_slot_select   (snapshot_slot_select),
+    .tx_engine_select (snapshot_engine_select),
+    .tx_slice_page_id (snapshot_slice_page_id),
+    .tx_page_id       (snapshot_page_id)
   );
+
+  // Slices as the top level places them, one per engine
+  for (genvar engine = 0; engine < 8; engine++) begin : slices
+    snapshot_slice snapshot_ids (
+      .core_clk         (core_clk),
+      .core_reset       (core_crossing_reset),
+      .capture_early    (snapshot_capture_early),
+      .input_page_id    (input_page_id[64*engine +: 64]),
+      .output_page_id   (output_page_id[64*engine +: 64]),
+      .tx_clk           (tx_clk),
+      .tx_slot_select   (snapshot_slot_select),
+      .tx_engine_select (snapshot_engine_select[engine]),
+      .tx_page_id       (snapshot_slice_page_id[engine])
+    );
+  end
 
   link_tx transmitter (
     .tx_clk                   (tx_clk),
