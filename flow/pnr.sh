@@ -9,11 +9,12 @@ out=$3
 shift 3
 speed=${SPEED:-8}
 seed=${SEED:-1}
+router=${ROUTER:-router1}
 mkdir -p "$out"
 
-echo "pnr: grade $speed, seed $seed, started $(date -u +%H:%M:%S)"
+echo "pnr: grade $speed, seed $seed, $router, started $(date -u +%H:%M:%S)"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
-  --json "$netlist" --lpf "$constraints" --placer static --router router2 \
+  --json "$netlist" --lpf "$constraints" --placer static --router "$router" \
   --report "$out/report.json" --detailed-timing-report \
   --placed-svg "$out/placed.svg" --textcfg "$out/reach_lzo.config" \
   --log "$out/pnr.log" --quiet "$@" || true

@@ -68,12 +68,16 @@ each run record.
   `make decoder-test`).
 - The model reports compression ratio and fallback share over 10,000
   generated pages: a stream ratio of 1.67 and 20.2% raw pages at the default
-  threshold of 3,584 (runs/model-report.md, commit 92ccdd0).
+  threshold of 3,584 (runs/model-report.md, commit 75f7034). Its cycle
+  estimate is within 0.2% of the engine RTL for every page class
+  (`make model-cycle-compare`, runs/model-cycle-estimate.md).
 - In Verilator at a 75 MHz `core_clk`, the full-rate mixed corpus completes
-  119,967 pages a second at 120,000 offered with the largest latency 117.0
-  us, the hammer corpus 119,975 with 104.6 us, and the hammer corpus offered
-  at 140,000 completes 120,338 pages a second with 139.9 us
-  (runs/sim-fullrate.md, RTL of commit 9f863a9).
+  119,986 pages a second at 120,000 offered with the largest latency 109.4
+  us, the hammer corpus 119,995 with 85.7 us, and the hammer corpus offered
+  at 140,000 completes 122,478 pages a second with 141.6 us
+  (runs/sim-fullrate.md, commit 75f7034).
+- Text pages take 4,671 cycles on average at a 90% grant rate, under the
+  4,700-cycle cap of the latency derivation (runs/ooc-engine-grade8.md).
 - Both Murphi models pass, and each reviewed failure case is shown as a
   counterexample with its fix removed (runs/murphi-protocol.md,
   runs/murphi-pipeline.md).
@@ -89,10 +93,12 @@ each run record.
 
 ### Open
 
-The design does not yet route on grade 8, so no clock is met on the device
-and grade 7 has not been started (runs/pnr-grade8.md, commit bd9987f). The
-units alone meet their out-of-context aims except the hash banks. Everything
-open is in the known issues below.
+The design places and routes on grade 8 (runs/pnr-grade8-routed.md, commit
+75f7034, seed 2). `rx_clk` reaches 130.65 MHz and `osc_clk` 104.23 MHz, both
+met, while `core_clk` reaches 46.61 MHz against 75 and `tx_clk` 110.85 MHz
+against 125. Grade 7 has not been started. The units alone meet their
+out-of-context aims except the hash banks. Everything open is in the known
+issues below.
 
 ## Known issues
 
@@ -101,17 +107,16 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met. Four seeds placed, and none finished routing: the router's overuse fell to between 10,000 and 13,000 wires and then rose again, with 87% of the logic cells in use. The placer estimates `core_clk` at 31.6 to 36.2 MHz, `rx_clk` at 79 to 88 MHz and `tx_clk` at 76 to 99 MHz (runs/pnr-grade8.md). A placement-only run with the grant registered raised the `core_clk` estimate only to 40.9 MHz, so most of the loss comes from spreading every unit over a device that is 87% full. |
+| Timing closure on grade 8 | Not met. The routed design (commit 75f7034, seed 2, router1) reaches 46.61 MHz on `core_clk` against 75 and 110.85 MHz on `tx_clk` against 125 (runs/pnr-grade8-routed.md). The `core_clk` path is the lookup grant's round trip from an engine across the device to a bank's arbiter and back to another engine in one cycle, with 17.8 of its 21.5 ns in routing. The `tx_clk` path reads an output buffer's DP16KD without its output register through two selects. Only one seed has been routed on that commit, against the four that sign-off needs. |
 | Grade 7 | Not built. It follows grade-8 closure. |
-| Hash banks out of context | 89.2 MHz against the 100 MHz aim, a third above `core_clk` (runs/ooc-hash-grade8.md). The grant path is about ten LUTs and the RAM read path leaves about five LUTs after the DP16KD's clock-to-output. A registered grant or a fourth result cycle would change the specification's timing and was not made. |
-| Unit sizes against the estimates | Recorded, not padded or cut (runs/pnr-grade8.md). In LUT equivalents: hash banks 17,268 against 4,500 (about 6,000 expected), output units 15,928 against 7,200, transmitter, queue and snapshot 4,000 against 2,200, engines 26,480 against 25,600. The whole design is 69,551 against 52,000. |
-| Engine cycles per page | Text pages average 4,858 cycles at a 90% grant rate, above the 4,700-cycle cap of the latency derivation, and the slowest reaches 5,012 (runs/ooc-engine-grade8.md). The saturation run still completes hammer pages at 120,338 a second with the largest latency 139.9 us, a margin of 0.3% (runs/sim-fullrate.md). |
-| Cycle model against the RTL | The model estimates 3,993 cycles for a text page without stalls where the RTL takes 4,391. The difference has not been traced. |
+| Hash banks out of context | 97.5 MHz on one seed against the 100 MHz aim, a third above `core_clk` (runs/slim-hash.md, earlier 89.2 MHz in runs/ooc-hash-grade8.md). The worst path runs from the DP16KD output through the tag compare and the result gathering. A fourth result cycle would change the specification's timing and was not made. |
+| Unit sizes against the estimates | Recorded, not padded or cut. After the units were rebuilt for size (runs/slim-engine.md, runs/slim-hash.md, runs/slim-output.md, runs/slim-link.md), in LUT equivalents at commit 75f7034: engines 21,144 against 25,600, hash banks 15,275 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, transmitter, queue and snapshot 3,435 against 2,200. The whole design is 55,798 against 52,000, down from 69,551. |
+| Engine cycles per page | Text pages average 4,671 cycles at a 90% grant rate, under the 4,700-cycle cap of the latency derivation, but the slowest of 150 reaches 4,797, so the cap does not hold for every page (runs/ooc-engine-grade8.md). The full-rate runs stay within 200 us, with 141.6 us the largest latency at 140,000 pages a second offered (runs/sim-fullrate.md). |
 | Hold timing | Not checked. nextpnr-ecp5 0.11 reports no hold analysis. |
-| Clock crossings in the routed design | Listed and synchronized in the RTL, but their routed delays are not bounded by any check yet. |
+| Clock crossings in the routed design | Listed and synchronized in the RTL. The routed run reports every crossing's largest delay (6.70 ns from `rx_clk` to `core_clk` at most, runs/pnr-grade8-routed.md), but no check compares them with the crossing budgets yet. |
 | Line coverage | 94.3% of all RTL lines under the top-level bench. A transmit reset with a posted but unsent completion, a framing loss after a header was accepted and a parity error while compressing are never reached there (runs/coverage.md). The unit benches other than the hash banks write no coverage data yet. |
 | Four-state run of the hash banks as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
-| Bitstream | Not packed, because no routed design exists. CI packs the netlist with `--pack-only`. |
+| Bitstream | `ecppack` packs the routed configuration of commit 75f7034 (runs/pnr-grade8-routed.md). No bitstream of a design that meets timing exists. |
 | Resync snapshot timing | The protocol model requires the snapshot to wait until no slot handshake is in flight, and the RTL does not wait (runs/murphi-protocol.md). A claim crossing at that moment could complete a page that the host has already failed. |
 | Core reset against slot events | The protocol model requires the core side of each slot handshake to discard claim and complete events after a core reset until the next LINKUP. The RTL acts on them from the first cycle after the reset. |
 | Complete event after its claim | The protocol model requires a frame's complete event to wait for its claim handshake. The receiver relies on the timing margin of a frame cut just after its header, which has not been proven. |

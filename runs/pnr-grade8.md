@@ -1,5 +1,9 @@
 # First place and route of the whole design, grade 8
 
+The design routes since commit 75f7034, after the changes recorded in
+runs/pnr-grade8-routed.md. This record keeps the first runs, which placed
+but did not route.
+
 The whole design was synthesized from commit bd9987f with `flow/synth.sh` and
 placed with `flow/pnr.sh`, as `make pnr SEED=n` runs it (nextpnr-ecp5 0.11.1, `--85k --package CABGA381
 --speed 8 --placer static --router router2`, no allow-fail or
