@@ -4,7 +4,7 @@ SYNTH_DIR := $(BUILD)/synth
 PNR_DIR = $(BUILD)/pnr-grade$(SPEED)-seed$(SEED)
 NETLIST := $(SYNTH_DIR)/reach_lzo.json
 
-.PHONY: synth pins pack-check pnr bitstream pins-selftest resets resets-selftest
+.PHONY: synth pins pack-check pnr bitstream pins-selftest resets resets-selftest crossings-selftest
 
 $(NETLIST): $(RTL_SOURCES) flow/synth.sh
 	flow/synth.sh $(SYNTH_DIR) $(RTL_SOURCES)
@@ -35,6 +35,12 @@ resets-selftest:
 	  echo "resets-selftest: FAIL: a flop enabled by core_reset was accepted"; exit 1; \
 	else echo "resets-selftest: a flop enabled by core_reset is rejected"; fi
 
+# a crossing slower than a period of its faster clock must be caught
+crossings-selftest:
+	@if python3 flow/check_crossings.py tests/cases/flow/crossings_late.txt > /dev/null; then \
+	  echo "crossings-selftest: FAIL: an 8.70 ns crossing into core_clk from rx_clk was accepted"; exit 1; \
+	else echo "crossings-selftest: a crossing over its bound is rejected"; fi
+
 pack-check: $(NETLIST) pins pins-selftest
 	@mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(NETLIST) --lpf $(LPF) \
@@ -47,6 +53,7 @@ pack-check: $(NETLIST) pins pins-selftest
 pnr: $(NETLIST)
 	flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)
 	python3 flow/check_pins.py $(LPF) $(NETLIST) $(PNR_DIR)/reach_lzo.config
+	python3 flow/check_crossings.py $(PNR_DIR)/pnr.log
 	python3 flow/check_timing.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log
 
 bitstream: pnr
