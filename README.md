@@ -85,6 +85,9 @@ each run record.
   commit b5c1073), a four-state Icarus run shows no unknown control signal
   after reset (runs/xcheck-top.md), and the smoke scenario passes on the
   synthesized netlist (runs/netlist-smoke.md, commit 6bf1f39).
+- Every clock crossing's routed delay is within a period of the faster clock
+  of its pair on both routed seeds of commit 75f7034, 6.88 ns at most
+  (`flow/check_crossings.py`, run by `make pnr`, runs/pnr-grade8-routed.md).
 - Every port has its pin, bank and I/O standard, checked against the Trellis
   database (`make pack-check`), and the netlist packs for the device.
 - Planted faults in the engine, hash banks, output unit, receiver, pin
@@ -107,13 +110,12 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met. The routed design (commit 75f7034, seed 2, router1) reaches 46.61 MHz on `core_clk` against 75 and 110.85 MHz on `tx_clk` against 125 (runs/pnr-grade8-routed.md). The `core_clk` path is the lookup grant's round trip from an engine across the device to a bank's arbiter and back to another engine in one cycle, with 17.8 of its 21.5 ns in routing. The `tx_clk` path reads an output buffer's DP16KD without its output register through two selects. Only one seed has been routed on that commit, against the four that sign-off needs. |
+| Timing closure on grade 8 | Not met. The routed design (commit 75f7034, seed 2, router1) reaches 46.61 MHz on `core_clk` against 75 and 110.85 MHz on `tx_clk` against 125 (runs/pnr-grade8-routed.md). The `core_clk` path is the lookup grant's round trip from an engine across the device to a bank's arbiter and back to another engine in one cycle, with 17.8 of its 21.5 ns in routing. The `tx_clk` path reads an output buffer's DP16KD without its output register through two selects. Seed 4 of that commit routed too, at 45.83, 118.68 and 104.89 MHz for `core_clk`, `rx_clk` and `tx_clk`, so `rx_clk` is met on one of two seeds. |
 | Grade 7 | Not built. It follows grade-8 closure. |
 | Hash banks out of context | 97.5 MHz on one seed against the 100 MHz aim, a third above `core_clk` (runs/slim-hash.md, earlier 89.2 MHz in runs/ooc-hash-grade8.md). The worst path runs from the DP16KD output through the tag compare and the result gathering. A fourth result cycle would change the specification's timing and was not made. |
 | Unit sizes against the estimates | Recorded, not padded or cut. After the units were rebuilt for size (runs/slim-engine.md, runs/slim-hash.md, runs/slim-output.md, runs/slim-link.md), in LUT equivalents at commit 75f7034: engines 21,144 against 25,600, hash banks 15,275 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, transmitter, queue and snapshot 3,435 against 2,200. The whole design is 55,798 against 52,000, down from 69,551. |
 | Engine cycles per page | Text pages average 4,671 cycles at a 90% grant rate, under the 4,700-cycle cap of the latency derivation, but the slowest of 150 reaches 4,797, so the cap does not hold for every page (runs/ooc-engine-grade8.md). The full-rate runs stay within 200 us, with 141.6 us the largest latency at 140,000 pages a second offered (runs/sim-fullrate.md). |
 | Hold timing | Not checked. nextpnr-ecp5 0.11 reports no hold analysis. |
-| Clock crossings in the routed design | Listed and synchronized in the RTL. The routed run reports every crossing's largest delay (6.70 ns from `rx_clk` to `core_clk` at most, runs/pnr-grade8-routed.md), but no check compares them with the crossing budgets yet. |
 | Line coverage | 94.3% of all RTL lines under the top-level bench. A transmit reset with a posted but unsent completion, a framing loss after a header was accepted and a parity error while compressing are never reached there (runs/coverage.md). The unit benches other than the hash banks write no coverage data yet. |
 | Four-state run of the hash banks as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
 | Bitstream | `ecppack` packs the routed configuration of commit 75f7034 (runs/pnr-grade8-routed.md). No bitstream of a design that meets timing exists. |

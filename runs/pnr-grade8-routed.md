@@ -26,8 +26,15 @@ routing 1,304 seconds, 446,213 router iterations over 242,584 arcs.
     ERROR: Max frequency for clock              '$glbnet$core_clk': 46.61 MHz (FAIL at 75.00 MHz)
     Info: Max frequency for clock '$glbnet$osc_clk$TRELLIS_IO_IN': 104.23 MHz (PASS at 25.00 MHz)
 
-`ecppack` packs the routed configuration into a bitstream in 5 seconds. The
-bitstream is not kept.
+Seed 4 of the same commit routed as well, in 1,576 seconds:
+
+| Seed | core_clk (MHz) | rx_clk (MHz) | tx_clk (MHz) | osc_clk (MHz) | Routing (s) |
+|---:|---:|---:|---:|---:|---:|
+| 2 | 46.61 | 130.65 | 110.85 | 104.23 | 1,304 |
+| 4 | 45.83 | 118.68 | 104.89 | 110.17 | 1,576 |
+
+`ecppack` packs the routed configuration of seed 2 into a bitstream in 5
+seconds. The bitstream is not kept.
 
 ### Worst paths
 
@@ -56,8 +63,10 @@ logic and 6.72 ns of routing, met with 0.35 ns to spare.
 
 The routed delays of the paths between domains, as nextpnr reports them
 after routing, are below. Every crossing is synchronized, so none of these is
-a setup path. They are the figures that the crossing budgets must cover, and
-no check compares them with a budget yet.
+a setup path, but each must arrive within a period of the faster clock of
+its pair, or a Gray-coded count can be sampled with two bits in flight.
+`flow/check_crossings.py`, which `make pnr` runs, checks that bound, and both
+routed seeds pass it (seed 2 below, seed 4 at most 6.88 ns).
 
 | From | To | Largest routed delay (ns) |
 |---|---|---:|
