@@ -97,9 +97,9 @@ each run record.
 ### Open
 
 The design places and routes on grade 8 (runs/pnr-grade8-routed.md, commit
-75f7034, seed 2). `rx_clk` reaches 130.65 MHz and `osc_clk` 104.23 MHz, both
-met, while `core_clk` reaches 46.61 MHz against 75 and `tx_clk` 110.85 MHz
-against 125. Grade 7 has not been started. The units alone meet their
+75f7034, seeds 2 and 4). On seed 2 `rx_clk` reaches 130.65 MHz and `osc_clk`
+104.23 MHz, both met, while `core_clk` reaches 46.61 MHz against 75 and
+`tx_clk` 110.85 MHz against 125. Seed 4 misses `rx_clk` at 118.68 MHz. Grade 7 has not been started. The units alone meet their
 out-of-context aims except the hash banks. Everything open is in the known
 issues below.
 
