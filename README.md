@@ -25,6 +25,7 @@ model` also needs Debian's rumur. The test command, which CI runs through
 It lints the RTL, checks the constraints and flow settings, runs the model
 and decoder tests, every unit testbench, the top-level testbench through the
 pins and a four-state run of the top level, synthesizes the whole design,
+checks that no domain reset reaches a clock enable,
 checks the pin plan, packs the netlist for the device and runs the
 planted-fault table. Build products go to
 build/, which you can make a link to a cache folder.
@@ -38,17 +39,20 @@ build/, which you can make a link to a cache folder.
 | `make unit-test` | unit testbenches of the engine, output unit, hash banks, receiver, transmitter and registers | yes |
 | `make sim` | seven top-level scenarios through the pins | yes |
 | `make synth` | Yosys `synth_ecp5` of the whole design | yes |
+| `make resets` | no domain reset enables a flop in the netlist, and a planted case is rejected (`resets-selftest`) | yes |
+| `make crossings-selftest` | the routed crossing check rejects a planted late crossing | yes |
 | `make pack-check` | pin plan check, a planted pin fault, nextpnr pack | yes |
 | `make xcheck-top` | Icarus four-state run of the top level through reset | yes |
 | `make netlist-ram-test` | block RAM netlist model against the RTL memories | yes |
 | `make mutation-test` | planted faults in copies of the design, each must be caught | yes |
 | `make model` | Murphi protocol and pipeline models | no |
 | `make model-report` | compression and cycle estimate over 10,000 pages | no |
+| `make model-cycle-compare` | cycle estimate against the engine RTL, page by page, within 2% per class | no |
 | `make fullrate`, `make hammer`, `make saturate` | full-rate Verilator runs | no |
 | `make coverage` | line coverage of the RTL under the top-level bench | no |
 | `make netlist-smoke` | smoke scenario on the synthesized netlist (about 17 minutes) | no |
 | `make ooc` | out-of-context timing of each unit | no |
-| `make pnr SEED=n SPEED=8` | place and route, pin and timing check | no |
+| `make pnr SEED=n SPEED=8` | place and route with router1, pin, crossing and timing checks | no |
 | `make release-pnr` | place and route on seeds 1 to 4 (use `-j4`) | no |
 | `make results` | every recorded result from committed files | no |
 
