@@ -600,9 +600,11 @@ state is idle. The claim event is sent when the header is accepted, 8
 ``rx_clk`` cycles after the start word, and carries the slot index, the page
 identifier and the opcode. The core ignores a claim for a slot that is not free
 or not next in turn. The complete event carries the CRC-32 and the receive
-status. The last payload pair reaches the write port 4 cycles after the end
-word, and the complete event follows 4 cycles after that write, so the engine,
-which reads a slot only when it is complete, never reads an unwritten pair. The
+status. The last payload pair reaches the framer's write port 4 cycles after
+the end word and the page buffer one cycle later, through a register beside
+each engine, and the complete event follows 3 cycles after that write, so the
+engine, which reads a slot only when it is complete, never reads an unwritten
+pair. The
 receiver computes the CRC-32 on the packed 8-byte pairs, one pair a cycle. When
 the receive domain is reset or loses its clock, every claimed slot that has not
 completed is completed on the core side with status 0x12, and the receive

@@ -358,6 +358,29 @@ module reach_lzo_top (
   logic [ENGINES-1:0][31:0] snapshot_slice_page_id;
 
   for (genvar stream = 0; stream < ENGINES; stream++) begin : engines
+    logic        buffer_write_enable;
+    logic        buffer_write_slot;
+    logic [8:0]  buffer_write_address;
+    logic [63:0] buffer_write_data;
+
+    // register the page writes beside the engine
+    // The extra cycle is safe, because a page's complete request rises 3
+    // rx_clk edges after its last pair is written from here and reaches the
+    // engine only through two core_clk flops.
+    always_ff @(posedge rx_clk or posedge rx_reset) begin
+      if (rx_reset) buffer_write_enable <= 1'b0;
+      else          buffer_write_enable <= page_write_enable[stream];
+    end
+
+    // Keep the block, or synthesis merges the eight engines' copies back
+    // into one register that again drives every page buffer.
+    (* keep *)
+    always_ff @(posedge rx_clk) begin
+      buffer_write_slot    <= page_write_slot;
+      buffer_write_address <= page_write_address;
+      buffer_write_data    <= page_write_data;
+    end
+
     slot_sync slots (
       .rx_clk             (rx_clk),
       .rx_reset           (rx_reset),
@@ -397,10 +420,10 @@ module reach_lzo_top (
       .slot_crc                  (engine_slot_crc[stream]),
       .slot_threshold            (engine_slot_threshold[stream]),
       .slot_status               (engine_slot_status[stream]),
-      .page_write_enable         (page_write_enable[stream]),
-      .page_write_slot           (page_write_slot),
-      .page_write_address        (page_write_address),
-      .page_write_data           (page_write_data),
+      .page_write_enable         (buffer_write_enable),
+      .page_write_slot           (buffer_write_slot),
+      .page_write_address        (buffer_write_address),
+      .page_write_data           (buffer_write_data),
       .lookup_valid              (lookup_valid[stream]),
       .lookup_hash               (lookup_hash[stream]),
       .lookup_position           (lookup_position[stream]),

@@ -24,6 +24,9 @@ constexpr int UI_TAPS = 80;           // 2 ns unit interval at 25 ps a tap
 constexpr int EDGE_TAPS = 6;          // unreliable taps either side of a transition
 constexpr int FRAME_WORDS = 825;
 constexpr int PAGE_BYTES = 4096;
+// A write seen on the framer's port reaches the block RAM two rx_clk edges
+// later, through the register beside each engine and the RAM's write edge.
+constexpr uint64_t WRITE_EDGES = 2;
 
 // checksums
 
@@ -121,6 +124,14 @@ std::vector<uint64_t> frame_words(const Request& request) {
   return words;
 }
 
+struct PendingWrite {
+  uint64_t due = 0;
+  int engine = 0;
+  int slot = 0;
+  unsigned address = 0;
+  uint64_t data = 0;
+};
+
 struct Expectation {
   std::vector<uint8_t> data;
   uint32_t crc = 0;
@@ -190,6 +201,10 @@ class Bench {
       next_osc_ += OSC_HALF;
     }
     top_.eval();
+
+    // drop the writes still in flight when the receive reset clears the enables
+    if (top_.rx_reset) pending_writes_.clear();
+
     if (host_tick) host_cycle();
     if (rx_rise) rx_cycle();
     if (core_rise) core_cycle();
@@ -262,13 +277,18 @@ class Bench {
       move_previous_[lane] = move;
     }
 
-    // page writes
+    // page writes, landing WRITE_EDGES edges after the port
+    rx_edges_++;
+    while (!pending_writes_.empty() && pending_writes_.front().due <= rx_edges_) {
+      const PendingWrite& write = pending_writes_.front();
+      memory_[write.engine][write.slot][write.address] = write.data;
+      writes_[write.engine][write.slot]++;
+      pending_writes_.pop_front();
+    }
     for (int engine = 0; engine < ENGINES; engine++) {
-      if ((top_.page_write_enable >> engine) & 1) {
-        int slot = top_.page_write_slot;
-        memory_[engine][slot][top_.page_write_address] = top_.page_write_data;
-        writes_[engine][slot]++;
-      }
+      if ((top_.page_write_enable >> engine) & 1)
+        pending_writes_.push_back({rx_edges_ + WRITE_EDGES, engine, top_.page_write_slot,
+                                   top_.page_write_address, top_.page_write_data});
     }
     if (__builtin_popcount(top_.page_write_enable) > 1) error("page write to two engines at once");
 
@@ -495,6 +515,8 @@ class Bench {
   std::function<void(uint32_t, int)> on_word_;
   std::array<std::array<std::vector<uint64_t>, 2>, ENGINES> memory_;
   std::array<std::array<int, 2>, ENGINES> writes_{};
+  std::deque<PendingWrite> pending_writes_;
+  uint64_t rx_edges_ = 0;
   std::array<bool, 2 * ENGINES> occupied_previous_{};
   std::array<bool, 2 * ENGINES> complete_previous_{};
   std::array<uint64_t, 2 * ENGINES> release_at_ = [] {
