@@ -975,11 +975,13 @@ stream are packed arrays ``[7:0]``.
    * - ``output_read_*``
      - in/out
      - enable, slot, address (9), data (64), parity error
-     - ``tx_clk`` read port, data one cycle after the enable and parity error one cycle after its data, reset by ``tx_reset``
+     - ``tx_clk`` read port, data two cycles after the enable and parity error one cycle after its data, reset by ``tx_reset``
 
-The parity flag of ``output_read_*`` trails its data by a cycle, because the
-block RAM's clock-to-output leaves no time for the check in the data cycle. The
-transmitter checks the flag a cycle after the word it belongs to.
+The data of ``output_read_*`` is registered once more after the block RAM, so
+the block RAM's clock-to-output and the slot select take separate cycles. The
+parity flag trails its data by a cycle, because each byte is checked from that
+register. The transmitter registers the word and checks the flag in the
+following cycle, together with the registered word.
 ``completion_repost`` is tied low because the completion queue keeps its own
 record for each output slot and queues the unsent ones again after a transmit
 reset. Each completion not yet freed is then queued once.

@@ -69,9 +69,11 @@ module output_buffer (
   logic [1:0][35:0] copied_odd;
   logic [1:0][7:0] byte_error;
 
-  // The parity flag comes two cycles after its data. The block RAM's
-  // clock-to-output leaves no time for the XOR tree at the transmit clock, so
-  // the word is first copied into flops and then checked a byte at a time.
+  // The read data comes from the copy flops, two cycles after the enable, so
+  // the block RAM's clock-to-output and the slot select fall in separate
+  // cycles. Yosys maps no output register into the DP16KD, so the copy sits
+  // in fabric flops. Each byte is checked from the copy, and the parity flag
+  // follows its data by a cycle.
   always_ff @(posedge tx_clk or posedge tx_reset) begin
     if (tx_reset) begin
       selected_slot <= 1'b0;
@@ -99,7 +101,7 @@ module output_buffer (
   end
 
   // select the slot
-  assign read_data = {strip(odd_entry[selected_slot]), strip(even_entry[selected_slot])};
+  assign read_data = {strip(copied_odd[copied_slot]), strip(copied_even[copied_slot])};
   assign read_parity_error = check_done && |byte_error[checked_slot];
 
 endmodule

@@ -240,6 +240,8 @@ module link_tx (
   logic [9:0]  words_fed;
   logic        read_enable;
   logic        read_enable_last;
+  logic        read_staged;
+  logic        read_staged_last;
   logic        read_return;
   logic        read_return_last;
   logic        issue;
@@ -248,7 +250,6 @@ module link_tx (
   logic        return_valid;
   logic        return_last;
   logic [63:0] return_data;
-  logic        parity_check_valid;
   logic [63:0] read_data;
   logic [63:0] last_mask;
 
@@ -538,11 +539,12 @@ module link_tx (
     if (tx_reset) begin
       read_enable         <= 1'b0;
       read_enable_last    <= 1'b0;
+      read_staged         <= 1'b0;
+      read_staged_last    <= 1'b0;
       read_return         <= 1'b0;
       read_return_last    <= 1'b0;
       return_valid        <= 1'b0;
       return_last         <= 1'b0;
-      parity_check_valid <= 1'b0;
       output_read_enable  <= '0;
       output_read_slot    <= 1'b0;
       feed_done           <= 1'b0;
@@ -552,6 +554,7 @@ module link_tx (
       transmit_up         <= 1'b0;
     end else if (frame_clear || prepare) begin
       read_enable         <= 1'b0;
+      read_staged         <= 1'b0;
       read_return         <= 1'b0;
       return_valid        <= 1'b0;
       output_read_enable  <= '0;
@@ -564,19 +567,20 @@ module link_tx (
       transmit_up         <= 1'b1;
       read_enable         <= issue;
       read_enable_last    <= issue_last;
-      read_return         <= read_enable;
-      read_return_last    <= read_enable_last;
+      read_staged         <= read_enable;
+      read_staged_last    <= read_enable_last;
+      read_return         <= read_staged;
+      read_return_last    <= read_staged_last;
       return_valid        <= read_return;
       return_last         <= read_return_last;
-      parity_check_valid <= return_valid;
       output_read_enable  <= {lzo_pkg::STREAMS{issue}} & frame_select;
       output_read_slot    <= frame_slot;
       if (issue) issue_done <= issue_last;
       if (return_valid) returns_done <= return_last;
       if (fifo_pop) feed_done <= words_fed == words_total - 10'd1;
 
-      // The parity flag of a word arrives a cycle after the word itself.
-      if (parity_check_valid && |(output_read_parity_error & frame_select)) payload_error <= 1'b1;
+      // The parity flag of a word arrives with the word's return register.
+      if (return_valid && |(output_read_parity_error & frame_select)) payload_error <= 1'b1;
     end
   end
 

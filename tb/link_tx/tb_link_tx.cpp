@@ -220,31 +220,34 @@ void core_edge() {
   top->eval();
 }
 
-// output buffer read port
-bool read_pending = false;
-int read_engine = 0;
-int read_slot = 0;
-int read_address = 0;
+// output buffer read port, data two cycles after the enable
+struct PortRead {
+  bool pending = false;
+  int engine = 0;
+  int slot = 0;
+  int address = 0;
+};
+PortRead read_taken;
+PortRead read_copied;
 
-// the output buffer's parity flag follows its data by two cycles
-uint8_t parity_flags[2] = {0, 0};
+// the output buffer's parity flag follows its data by a cycle
+uint8_t parity_flag = 0;
 
 void tx_read_port() {
   for (int word = 0; word < 16; word++) top->output_read_data[word] = 0;
-  top->output_read_parity_error = parity_flags[1];
-  parity_flags[1] = parity_flags[0];
-  parity_flags[0] = 0;
-  if (!read_pending) return;
-  const Page& page = engines[read_engine].slot[read_slot].page;
+  top->output_read_parity_error = parity_flag;
+  parity_flag = 0;
+  if (!read_copied.pending) return;
+  const Page& page = engines[read_copied.engine].slot[read_copied.slot].page;
   uint64_t data = 0;
   for (int byte = 0; byte < 8; byte++) {
-    size_t position = size_t(read_address) * 8 + byte;
+    size_t position = size_t(read_copied.address) * 8 + byte;
     uint64_t value = position < page.payload.size() ? page.payload[position] : uint8_t(rng());
     data |= value << (8 * byte);
   }
-  top->output_read_data[2 * read_engine] = uint32_t(data);
-  top->output_read_data[2 * read_engine + 1] = uint32_t(data >> 32);
-  if (page.parity_word == read_address) parity_flags[0] = uint8_t(1 << read_engine);
+  top->output_read_data[2 * read_copied.engine] = uint32_t(data);
+  top->output_read_data[2 * read_copied.engine + 1] = uint32_t(data >> 32);
+  if (page.parity_word == read_copied.address) parity_flag = uint8_t(1 << read_copied.engine);
 }
 
 // link word decoder
@@ -415,10 +418,8 @@ void tx_edge() {
   top->tx_clk = 1;
   top->eval();
   tx_cycle++;
-  read_pending = enable;
-  read_engine = engine;
-  read_slot = slot;
-  read_address = address;
+  read_copied = read_taken;
+  read_taken = PortRead{enable, engine, slot, address};
   tx_read_port();
   top->eval();
   // words sent in reset carry no sequence

@@ -160,7 +160,8 @@ class Bench {
     outstanding_.clear();
     tx_queue_.clear();
     tx_ = TxState();
-    flag_page_[0] = flag_page_[1] = nullptr;
+    flag_page_ = nullptr;
+    read_taken_ = false;
     frees_.clear();
     output_held_[0] = output_held_[1] = false;
   }
@@ -201,7 +202,8 @@ class Bench {
     frees_.clear();
     tx_queue_.clear();
     tx_ = TxState();
-    flag_page_[0] = flag_page_[1] = nullptr;
+    flag_page_ = nullptr;
+    read_taken_ = false;
   }
 
   uint64_t core_cycle() const { return core_cycle_; }
@@ -556,25 +558,27 @@ class Bench {
       return;
     }
 
-    // the parity flag belongs to the word whose data came two cycles earlier
+    // the parity flag belongs to the word whose data came a cycle earlier
     if (dut_->output_read_parity_error) {
-      if (!flag_page_[1]) bench_error("parity error flagged with no read");
-      else if (static_cast<int>(flag_word_[1]) != flag_page_[1]->output_flip_word)
-        fail(*flag_page_[1], "parity error flagged on word " + std::to_string(flag_word_[1]));
-      else flag_page_[1]->read_parity_seen = true;
+      if (!flag_page_) bench_error("parity error flagged with no read");
+      else if (static_cast<int>(flag_word_) != flag_page_->output_flip_word)
+        fail(*flag_page_, "parity error flagged on word " + std::to_string(flag_word_));
+      else flag_page_->read_parity_seen = true;
     }
-    flag_page_[1] = flag_page_[0];
-    flag_word_[1] = flag_word_[0];
-    flag_page_[0] = nullptr;
+    flag_page_ = nullptr;
+
+    // the data comes two cycles after the enable
+    bool data_ready = read_taken_;
+    read_taken_ = was_reading;
 
     if (tx_.page && tx_.draining) {
       if (--tx_.draining == 0) finish_tx();
-    } else if (was_reading && tx_.page) {
+    } else if (data_ready && tx_.page) {
       uint64_t data = dut_->output_read_data;
       for (unsigned i = 0; i < 8; i++) tx_.received.push_back(static_cast<uint8_t>(data >> (8 * i)));
-      flag_page_[0] = tx_.page;
-      flag_word_[0] = static_cast<unsigned>(tx_.received.size() / 8 - 1);
-      if (tx_.received.size() >= tx_.words * 8) tx_.draining = 2;
+      flag_page_ = tx_.page;
+      flag_word_ = static_cast<unsigned>(tx_.received.size() / 8 - 1);
+      if (tx_.received.size() >= tx_.words * 8) tx_.draining = 1;
     } else if (tx_.page && tx_.words == 0) {
       finish_tx();
     }
@@ -654,8 +658,9 @@ class Bench {
   std::vector<std::pair<uint64_t, int>> frees_;
   std::deque<TxItem> tx_queue_;
   TxState tx_;
-  Page* flag_page_[2] = {nullptr, nullptr};
-  unsigned flag_word_[2] = {0, 0};
+  bool read_taken_ = false;
+  Page* flag_page_ = nullptr;
+  unsigned flag_word_ = 0;
 };
 
 //----------------------------------------------------------------------------
