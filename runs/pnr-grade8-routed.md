@@ -36,6 +36,26 @@ Seed 4 of the same commit routed as well, in 1,576 seconds:
 `ecppack` packs the routed configuration of seed 2 into a bitstream in 5
 seconds. The bitstream is not kept.
 
+### Commit 5ead0a8
+
+The same flow ran on commit 5ead0a8, which holds the resync identifiers
+beside each engine, on seeds 1 to 4 side by side. Placement took 12 to 15
+minutes, and three seeds routed.
+
+| Seed | core_clk (MHz) | rx_clk (MHz) | tx_clk (MHz) | osc_clk (MHz) | Routing (s) | Largest crossing delay (ns) |
+|---:|---:|---:|---:|---:|---:|---:|
+| 2 | 42.85 | 121.94 | 112.42 | 96.75 | 2,450 | 7.42 |
+| 3 | 44.72 | 124.19 | 110.18 | 103.79 | 2,297 | 7.21 |
+| 4 | 46.08 | 122.79 | 107.35 | 112.22 | 1,783 | 7.16 |
+
+Seed 1 still had 38,972 arcs to route after 2,803 seconds and was stopped.
+
+The packer reports 58,559 logic cells (70%). The worst path of each clock is
+the same as on commit 75f7034: the grant round trip on `core_clk` (22.36 ns
+on seed 3, 19.26 ns of it routing), the output buffer read on `tx_clk` and
+the page write data on `rx_clk` (8.05 ns on seed 3, 7.17 ns of it routing),
+which now misses on all three routed seeds. Every crossing is within its bound.
+
 ### Worst paths
 
 The `core_clk` path is the lookup grant's round trip, 3.63 ns of logic and
