@@ -90,8 +90,9 @@ each run record.
   after reset (runs/xcheck-top.md), and the smoke scenario passes on the
   synthesized netlist (runs/netlist-smoke.md, commit 6bf1f39).
 - Every clock crossing's routed delay is within a period of the faster clock
-  of its pair on both routed seeds of commit 75f7034, 6.88 ns at most
-  (`flow/check_crossings.py`, run by `make pnr`, runs/pnr-grade8-routed.md).
+  of its pair on all five routed seeds of commits 75f7034 and 5ead0a8, 7.42 ns
+  at most (`flow/check_crossings.py`, run by `make pnr`,
+  runs/pnr-grade8-routed.md).
 - Every port has its pin, bank and I/O standard, checked against the Trellis
   database (`make pack-check`), and the netlist packs for the device.
 - Planted faults in the engine, hash banks, output unit, receiver, pin
@@ -100,12 +101,17 @@ each run record.
 
 ### Open
 
-The design places and routes on grade 8 (runs/pnr-grade8-routed.md, commit
-75f7034, seeds 2 and 4). On seed 2 `rx_clk` reaches 130.65 MHz and `osc_clk`
-104.23 MHz, both met, while `core_clk` reaches 46.61 MHz against 75 and
-`tx_clk` 110.85 MHz against 125. Seed 4 misses `rx_clk` at 118.68 MHz. Grade 7 has not been started. The units alone meet their
-out-of-context aims except the hash banks. Everything open is in the known
-issues below.
+The design places and routes on grade 8 with router1 (runs/pnr-grade8-routed.md).
+Commit 75f7034 routed on seeds 2 and 4 and commit 5ead0a8 on seeds 2, 3 and
+4. `osc_clk` is met on every seed, `rx_clk` on one (130.65 MHz, seed 2 of
+commit 75f7034), and `core_clk` (42.85 to 46.61 MHz against 75) and `tx_clk`
+(104.89 to 112.42 MHz against 125) on none. Commits c7861d2 and 93b51b4 then
+put a register beside each engine on the page write path and one more on the
+output buffer read, the two worst `rx_clk` and `tx_clk` paths. A trial route
+of the read register alone reached 131.98 MHz on `tx_clk`
+(runs/tx-read-register.md). Grade 7 has not been started. The units alone
+meet their out-of-context aims except the hash banks. Everything open is in
+the known issues below.
 
 ## Known issues
 
@@ -114,7 +120,7 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met. The routed design (commit 75f7034, seed 2, router1) reaches 46.61 MHz on `core_clk` against 75 and 110.85 MHz on `tx_clk` against 125 (runs/pnr-grade8-routed.md). The `core_clk` path is the lookup grant's round trip from an engine across the device to a bank's arbiter and back to another engine in one cycle, with 17.8 of its 21.5 ns in routing. The `tx_clk` path reads an output buffer's DP16KD without its output register through two selects. Seed 4 of that commit routed too, at 45.83, 118.68 and 104.89 MHz for `core_clk`, `rx_clk` and `tx_clk`, so `rx_clk` is met on one of two seeds. |
+| Timing closure on grade 8 | Not met. On the routed commits 75f7034 and 5ead0a8 (five routed seeds, runs/pnr-grade8-routed.md) `core_clk` reaches 42.85 to 46.61 MHz against 75. Its path is the lookup grant's round trip from an engine across the device to a bank's arbiter and back to another engine in one cycle, with 17.8 to 19.3 of its 21.5 to 22.4 ns in routing. A registered grant would change the specification's lookup timing. `tx_clk` reached 104.89 to 112.42 MHz on the output buffer read and `rx_clk` 118.68 to 130.65 MHz on the page write fan-out, both addressed by commits c7861d2 and 93b51b4, which are not yet routed on four seeds. |
 | Grade 7 | Not built. It follows grade-8 closure. |
 | Hash banks out of context | 97.5 MHz on one seed against the 100 MHz aim, a third above `core_clk` (runs/slim-hash.md, earlier 89.2 MHz in runs/ooc-hash-grade8.md). The worst path runs from the DP16KD output through the tag compare and the result gathering. A fourth result cycle would change the specification's timing and was not made. |
 | Unit sizes against the estimates | Recorded, not padded or cut. After the units were rebuilt for size (runs/slim-engine.md, runs/slim-hash.md, runs/slim-output.md, runs/slim-link.md), in LUT equivalents at commit 75f7034: engines 21,144 against 25,600, hash banks 15,275 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, transmitter, queue and snapshot 3,435 against 2,200. The whole design is 55,798 against 52,000, down from 69,551. |
