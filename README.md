@@ -76,10 +76,10 @@ each run record.
   estimate is within 0.2% of the engine RTL for every page class
   (`make model-cycle-compare`, runs/model-cycle-estimate.md).
 - In Verilator at a 75 MHz `core_clk`, the full-rate mixed corpus completes
-  119,986 pages a second at 120,000 offered with the largest latency 109.4
-  us, the hammer corpus 119,995 with 85.7 us, and the hammer corpus offered
-  at 140,000 completes 122,478 pages a second with 141.6 us
-  (runs/sim-fullrate.md, commit 75f7034).
+  119,985 pages a second at 120,000 offered with the largest latency 108.9
+  us, the hammer corpus 119,994 with 88.6 us, and the hammer corpus offered
+  at 140,000 completes 122,598 pages a second with 143.1 us
+  (runs/sim-fullrate.md, commit b381d4c).
 - Text pages take 4,671 cycles on average at a 90% grant rate, under the
   4,700-cycle cap of the latency derivation (runs/ooc-engine-grade8.md).
 - Both Murphi models pass, and each reviewed failure case is shown as a
@@ -124,7 +124,7 @@ here with its reason.
 | Grade 7 | Not built. It follows grade-8 closure. |
 | Hash banks out of context | 97.5 MHz on one seed against the 100 MHz aim, a third above `core_clk` (runs/slim-hash.md, earlier 89.2 MHz in runs/ooc-hash-grade8.md). The worst path runs from the DP16KD output through the tag compare and the result gathering. A fourth result cycle would change the specification's timing and was not made. |
 | Unit sizes against the estimates | Recorded, not padded or cut. After the units were rebuilt for size (runs/slim-engine.md, runs/slim-hash.md, runs/slim-output.md, runs/slim-link.md), in LUT equivalents at commit 75f7034: engines 21,144 against 25,600, hash banks 15,275 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, transmitter, queue and snapshot 3,435 against 2,200. The whole design is 55,798 against 52,000, down from 69,551. |
-| Engine cycles per page | Text pages average 4,671 cycles at a 90% grant rate, under the 4,700-cycle cap of the latency derivation, but the slowest of 150 reaches 4,797, so the cap does not hold for every page (runs/ooc-engine-grade8.md). The full-rate runs stay within 200 us, with 141.6 us the largest latency at 140,000 pages a second offered (runs/sim-fullrate.md). |
+| Engine cycles per page | Text pages average 4,671 cycles at a 90% grant rate, under the 4,700-cycle cap of the latency derivation, but the slowest of 150 reaches 4,797, so the cap does not hold for every page (runs/ooc-engine-grade8.md). The full-rate runs stay within 200 us, with 143.1 us the largest latency at 140,000 pages a second offered (runs/sim-fullrate.md). |
 | Hold timing | Not checked. nextpnr-ecp5 0.11 reports no hold analysis. |
 | Line coverage | 94.3% of all RTL lines under the top-level bench. A transmit reset with a posted but unsent completion, a framing loss after a header was accepted and a parity error while compressing are never reached there (runs/coverage.md). The unit benches other than the hash banks write no coverage data yet. |
 | Four-state run of the hash banks as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |

@@ -1,5 +1,22 @@
 # Full-rate and hammer runs
 
+## Runs on commit b381d4c
+
+The three targets ran again on commit b381d4c, whose RTL is that of commit
+93b51b4 with the page write register beside each engine and the extra output
+buffer read stage. Every completion matched the model, every payload decoded,
+and no page failed.
+
+| Run | Offered (pages/s) | Completed (pages/s) | Largest latency (us) | Bank conflict cycles | Result |
+|---|---:|---:|---:|---:|---|
+| fullrate | 120,000 | 119,985 | 108.9 | 352,805 | pass |
+| hammer | 120,000 | 119,994 | 88.6 | 861,036 | pass |
+| saturate | 140,000 | 122,598 | 143.1 | 871,539 | pass |
+
+The read stage adds a cycle to every completion frame and the write
+register moves each page's completion by a few cycles, so the figures differ
+slightly from those below.
+
 ## Runs on commit 75f7034
 
 The same three targets ran again on commit 75f7034, after the units were
