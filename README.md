@@ -85,8 +85,8 @@ each run record.
 - Both Murphi models pass, and each reviewed failure case is shown as a
   counterexample with its fix removed (runs/murphi-protocol.md,
   runs/murphi-pipeline.md).
-- The top-level bench covers 94.3% of the RTL's lines (runs/coverage.md,
-  commit b5c1073), a four-state Icarus run shows no unknown control signal
+- The top-level bench covers 95.0% of the RTL's lines (runs/coverage.md,
+  commit d9151a6), a four-state Icarus run shows no unknown control signal
   after reset (runs/xcheck-top.md), and the smoke scenario passes on the
   synthesized netlist (runs/netlist-smoke.md, commit 6bf1f39).
 - Every clock crossing's routed delay is within a period of the faster clock
@@ -126,7 +126,7 @@ here with its reason.
 | Unit sizes against the estimates | Recorded, not padded or cut. After the units were rebuilt for size (runs/slim-engine.md, runs/slim-hash.md, runs/slim-output.md, runs/slim-link.md), in LUT equivalents at commit 75f7034: engines 21,144 against 25,600, hash banks 15,275 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, transmitter, queue and snapshot 3,435 against 2,200. The whole design is 55,798 against 52,000, down from 69,551. |
 | Engine cycles per page | Text pages average 4,671 cycles at a 90% grant rate, under the 4,700-cycle cap of the latency derivation, but the slowest of 150 reaches 4,797, so the cap does not hold for every page (runs/ooc-engine-grade8.md). The full-rate runs stay within 200 us, with 143.1 us the largest latency at 140,000 pages a second offered (runs/sim-fullrate.md). |
 | Hold timing | Not checked. nextpnr-ecp5 0.11 reports no hold analysis. |
-| Line coverage | 94.3% of all RTL lines under the top-level bench. A transmit reset with a posted but unsent completion, a framing loss after a header was accepted and a parity error while compressing are never reached there (runs/coverage.md). The unit benches other than the hash banks write no coverage data yet. |
+| Line coverage | 95.0% of all RTL lines under the top-level bench (commit d9151a6). In the run on commit b5c1073 a transmit reset with a posted but unsent completion, a framing loss after a header was accepted and a parity error while compressing were never reached (runs/coverage.md). The 36 lines unhit on commit d9151a6 have not yet been traced to cases. The unit benches other than the hash banks write no coverage data yet. |
 | Four-state run of the hash banks as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
 | Bitstream | `ecppack` packs the routed configuration of commit 75f7034 (runs/pnr-grade8-routed.md). No bitstream of a design that meets timing exists. |
 | Resync snapshot timing | The protocol model requires the snapshot to wait until no slot handshake is in flight, and the RTL does not wait (runs/murphi-protocol.md). A claim crossing at that moment could complete a page that the host has already failed. |

@@ -1,5 +1,16 @@
 # Line coverage of the RTL
 
+## Run on commit d9151a6
+
+`make -j4 coverage` and `make coverage-check` ran again on commit d9151a6,
+after the units were rebuilt for size. Every scenario passed. The bench hits
+2,570 of 2,606 counted RTL lines (98.6%), and 2,575 of 2,711 with no line left
+out (95.0%), against 98.0% and 94.3% below. The least covered files are
+rtl/link/rx_training.sv (94.7%) and rtl/link/rx_framer.sv (96.1%). The
+sections below describe the earlier run on commit b5c1073.
+
+## Run on commit b5c1073
+
 The top-level testbench was built with Verilator line coverage and run on the seven CI scenarios (smoke, classes, threshold, flow, errors, clockstop and resets) at seed 1. The RTL, the bench and the ECP5 models were those of commit b5c1073, unchanged in the working tree, with Verilator 5.046. Every scenario passed. The counts were merged with `verilator_coverage` and summarized per file by `flow/coverage_summary.py`. The build and the seven runs took 2 minutes 20 seconds with `make -j8 coverage`.
 
 The testbench hits 2,454 of the 2,503 counted RTL lines (98.0%). With no line left out it hits 2,459 of 2,608 (94.3%). Both figures meet the release bar of 90%.
