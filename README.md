@@ -86,9 +86,10 @@ each run record.
   counterexample with its fix removed (runs/murphi-protocol.md,
   runs/murphi-pipeline.md).
 - The top-level bench covers 95.0% of the RTL's lines (runs/coverage.md,
-  commit d9151a6), a four-state Icarus run shows no unknown control signal
-  after reset (runs/xcheck-top.md), and the smoke scenario passes on the
-  synthesized netlist (runs/netlist-smoke.md, commit 6bf1f39).
+  commit d9151a6), and a four-state Icarus run shows no unknown control
+  signal after reset (runs/xcheck-top.md). The smoke scenario passed on the
+  synthesized netlist of commit 6bf1f39 but fails on the current one (see
+  the known issues).
 - Every clock crossing's routed delay is within a period of the faster clock
   of its pair on all five routed seeds of commits 75f7034 and 5ead0a8, 7.42 ns
   at most (`flow/check_crossings.py`, run by `make pnr`,
@@ -102,16 +103,14 @@ each run record.
 ### Open
 
 The design places and routes on grade 8 with router1 (runs/pnr-grade8-routed.md).
-Commit 75f7034 routed on seeds 2 and 4 and commit 5ead0a8 on seeds 2, 3 and
-4. `osc_clk` is met on every seed, `rx_clk` on one (130.65 MHz, seed 2 of
-commit 75f7034), and `core_clk` (42.85 to 46.61 MHz against 75) and `tx_clk`
-(104.89 to 112.42 MHz against 125) on none. Commits c7861d2 and 93b51b4 then
-put a register beside each engine on the page write path and one more on the
-output buffer read, the two worst `rx_clk` and `tx_clk` paths. A trial route
-of the read register alone reached 131.98 MHz on `tx_clk`
-(runs/tx-read-register.md). Grade 7 has not been started. The units alone
-meet their out-of-context aims except the hash banks. Everything open is in
-the known issues below.
+On commit 93b51b4, which registers the page writes beside each engine and
+the output buffer reads, seed 2 meets `rx_clk` (161.37 MHz), `tx_clk` (129.79
+MHz) and `osc_clk`, and seed 3 meets `rx_clk` (136.57 MHz) and misses
+`tx_clk` by 0.33 MHz (124.67 MHz). `core_clk` reaches 46.34 and 47.26 MHz
+against 75 on those seeds, and 42.85 to 46.61 MHz on the five routed seeds of
+the earlier commits 75f7034 and 5ead0a8. Grade 7 has not been started. The
+units alone meet their out-of-context aims except the hash banks. Everything
+open is in the known issues below.
 
 ## Known issues
 
@@ -120,7 +119,8 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met. On the routed commits 75f7034 and 5ead0a8 (five routed seeds, runs/pnr-grade8-routed.md) `core_clk` reaches 42.85 to 46.61 MHz against 75. Its path is the lookup grant's round trip from an engine across the device to a bank's arbiter and back to another engine in one cycle, with 17.8 to 19.3 of its 21.5 to 22.4 ns in routing. A registered grant would change the specification's lookup timing. `tx_clk` reached 104.89 to 112.42 MHz on the output buffer read and `rx_clk` 118.68 to 130.65 MHz on the page write fan-out, both addressed by commits c7861d2 and 93b51b4, which are not yet routed on four seeds. |
+| Timing closure on grade 8 | Not met. `core_clk` reaches 42.85 to 47.26 MHz against 75 on the seven routed seeds of commits 75f7034, 5ead0a8 and 93b51b4 (runs/pnr-grade8-routed.md). Its path is the lookup grant's round trip from an engine across the device to a bank's arbiter and back to another engine in one cycle, with about 18 of its 21 to 22 ns in routing. A registered grant would change the specification's lookup timing. On commit 93b51b4 `rx_clk` and `tx_clk` are met on seed 2 and `tx_clk` misses by 0.33 MHz on seed 3. Seeds 1 and 4 of that commit had not finished routing when this was written. |
+| Smoke test on the netlist | Fails on commits 5ead0a8, c7861d2 and 51125c3, and passed on commit 6bf1f39 (runs/netlist-smoke.md). Every page gets the model's status, length and header, but the payloads after the first page differ from their first byte, so the netlist's path from the output units to the pins differs from the RTL's. The cause lies in the size work on the output unit, the link units or the resync slices and has not been traced. |
 | Grade 7 | Not built. It follows grade-8 closure. |
 | Hash banks out of context | 97.5 MHz on one seed against the 100 MHz aim, a third above `core_clk` (runs/slim-hash.md, earlier 89.2 MHz in runs/ooc-hash-grade8.md). The worst path runs from the DP16KD output through the tag compare and the result gathering. A fourth result cycle would change the specification's timing and was not made. |
 | Unit sizes against the estimates | Recorded, not padded or cut. After the units were rebuilt for size (runs/slim-engine.md, runs/slim-hash.md, runs/slim-output.md, runs/slim-link.md), in LUT equivalents at commit 75f7034: engines 21,144 against 25,600, hash banks 15,275 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, transmitter, queue and snapshot 3,435 against 2,200. The whole design is 55,798 against 52,000, down from 69,551. |

@@ -2,7 +2,29 @@
 
 `make netlist-smoke` synthesizes the design with `flow/synth.sh`, the script that produces the netlist for place and route, writes that netlist as Verilog, and builds the project's top-level Verilator testbench on it instead of the RTL. It then runs the smoke scenario with seed 1. A flat `synth_ecp5 -top reach_lzo_top -nowidelut` of the whole design was tried first. It took 13.4 minutes against 4 for the flow's script, which synthesizes without flattening and flattens afterwards, and it gave a different netlist (37,269 flip-flops against 38,189), so the flow's script is used. It was run three times with Yosys 0.69, Verilator 5.046 and g++ 14.2, twice on the working tree over commit b5c1073 (the second time in an empty build folder) and once over commit 6bf1f39, which changed the top level and `link_tx`. All three runs passed with the figures below.
 
-## Result
+## Run on commit 51125c3: failed
+
+`make netlist-smoke` failed on commit 51125c3, after the units were rebuilt
+for size. The netlist runs the smoke scenario to its end, and every page gets
+one completion with the model's status, length and header, so the pages are
+received and compressed as on the RTL. The payload of every page after the
+first differs from the model, from its first byte on (a zero page from byte
+13), so the fault lies on the way from the output units to the pins.
+
+    FAIL t=203.148 us: page 69633 (text): completion differs from the model [threshold 3584: expected status 0x00 length 2678, got 0x00 length 2678, header same, first payload difference at byte 0]
+    3 passed, 7 failed
+
+The same failure, with the same pages, came from commits 5ead0a8 and c7861d2
+in clean worktrees. The run below passed on commit 6bf1f39, so the cause lies
+in the size work between the two: the output unit (a92e1b1), the link units
+(a7d911f) and the resync slices (5ead0a8) touch that path. The RTL passes
+every scenario and the output unit's own netlist test passes, so this is a
+difference between the RTL's simulation and the netlist's. It has not been
+traced further.
+
+## Run on commit 6bf1f39
+
+### Result
 
 The smoke scenario passed on the netlist with the same figures as on the RTL. Every completion was compared byte for byte with the model and decoded, as in `make sim`.
 

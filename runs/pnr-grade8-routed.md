@@ -56,6 +56,26 @@ on seed 3, 19.26 ns of it routing), the output buffer read on `tx_clk` and
 the page write data on `rx_clk` (8.05 ns on seed 3, 7.17 ns of it routing),
 which now misses on all three routed seeds. Every crossing is within its bound.
 
+### Commit 93b51b4
+
+Commit 93b51b4 writes each page buffer from a register beside its engine
+(runs/rx-write-register.md) and reads the output buffers through one more
+register (runs/tx-read-register.md). It ran on seeds 1 to 4 side by side.
+Seeds 2 and 3 routed in 883 and 1,043 seconds, and seeds 1 and 4 were still
+routing when this record was written.
+
+| Seed | core_clk (MHz) | rx_clk (MHz) | tx_clk (MHz) | osc_clk (MHz) | Routing (s) | Largest crossing delay (ns) |
+|---:|---:|---:|---:|---:|---:|---:|
+| 2 | 46.34 | 161.37 | 129.79 | 95.91 | 883 | 7.77 |
+| 3 | 47.26 | 136.57 | 124.67 | 105.31 | 1,043 | 7.79 |
+
+The packer reports 58,586 logic cells (70%). The page write path and the
+block RAM read are gone from the worst paths. The `tx_clk` path of seed 3
+now runs from the transmitter's next-state register into the completion
+queue's entry flag (2.21 ns logic, 5.81 ns routing), and the `rx_clk` path of
+seed 2 lies inside the framer (6.20 ns). `core_clk` keeps the grant round
+trip.
+
 ### Worst paths
 
 The `core_clk` path is the lookup grant's round trip, 3.63 ns of logic and
