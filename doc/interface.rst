@@ -275,6 +275,52 @@ holds a golden image and the primary image in the ECP5 dual-boot arrangement,
 so a primary image that fails to load is replaced by the golden image. Both
 images use this pinout, which is frozen at release 1.0.
 
+Configuration flash
+^^^^^^^^^^^^^^^^^^^
+
+The board carries a 128 Mbit (16 MiB) SPI flash on the bank 8 configuration
+pins. ``make flash-image`` packs the routed configuration of ``make pnr`` and
+assembles the flash image ``build/flash/flash.bin`` with Trellis's ``ecpmulti``.
+The same routed configuration serves as the golden image unless you name
+another one with ``GOLDEN_CONFIG``. Each image starts with 256 bytes of 0xFF,
+as the Lattice tools write it.
+
+.. list-table:: Flash layout
+   :header-rows: 1
+
+   * - Address
+     - Contents
+     - Boot address in the image
+   * - 0x000000
+     - primary image, loaded at power-up
+     - 0x400000
+   * - 0x400000
+     - golden image
+     - 0x800000
+   * - 0x800000
+     - second copy of the primary image
+     - 0x000000
+   * - 0xFFFF00
+     - jump command that reads from 0x400000
+     -
+
+At power-up the device loads the primary image from address 0. If that image
+fails its CRC or does not complete, the device follows the jump command at the
+end of the flash and loads the golden image. The boot address of each image is
+the one a PROGRAMN refresh loads next. ``ecpmulti`` places a golden image only
+beside at least two multiboot images, which is why the primary image is
+written twice.
+
+To program a board, erase the flash and write ``flash.bin`` from address 0
+with any SPI flash programmer, either through the device's JTAG port in
+background programming or directly on the flash. The image is 16,777,018 bytes
+long, and the bytes it leaves out at the end of the flash must read 0xFF. The
+flash image script reads every image back out of ``flash.bin``, unpacks it
+with ``ecpunpack`` and compares it with the packed configuration, and it
+checks each boot address and the jump command. ``make flash-selftest``, run in
+CI, shows that check rejecting a flipped byte in the golden image and a jump
+to the primary image.
+
 Link timing
 -----------
 
