@@ -11,262 +11,13 @@ are defined in the specification and are only referred to here.
 Ports and pins
 --------------
 
-Every port of ``reach_lzo_top`` is listed below with its site in the CABGA381
-package. Banks 2, 3 and 7 run at a VCCIO of 2.5 V and banks 0 and 1 at 3.3 V.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 6 7 9 6 10 7 41
-
-   * - Port
-     - Dir
-     - Site
-     - Complement
-     - Bank
-     - Standard
-     - VCCIO
-     - Meaning
-   * - ``osc_clk``
-     - in
-     - B11
-     -
-     - 0
-     - LVCMOS33
-     - 3.3 V
-     - 25 MHz oscillator, on the PCLKT0_0 clock input
-   * - ``irq_n``
-     - out
-     - E6
-     -
-     - 0
-     - LVCMOS33, 8 mA
-     - 3.3 V
-     - interrupt, active low, push-pull
-   * - ``spi_sck``
-     - in
-     - A12
-     -
-     - 1
-     - LVCMOS33
-     - 3.3 V
-     - register port clock, SPI mode 0
-   * - ``spi_cs_n``
-     - in
-     - A13
-     -
-     - 1
-     - LVCMOS33, pull-up
-     - 3.3 V
-     - register port select, active low
-   * - ``spi_mosi``
-     - in
-     - B13
-     -
-     - 1
-     - LVCMOS33
-     - 3.3 V
-     - register port data from the host
-   * - ``spi_miso``
-     - out
-     - C13
-     -
-     - 1
-     - LVCMOS33, 8 mA
-     - 3.3 V
-     - register port data to the host, high impedance while ``spi_cs_n`` is high
-   * - ``rst_n``
-     - in
-     - D13
-     -
-     - 1
-     - LVCMOS33, pull-up
-     - 3.3 V
-     - board reset, active low
-   * - ``rx_lane_clk``
-     - in
-     - G3
-     - F3
-     - 7
-     - LVDS, 100 ohm
-     - 2.5 V
-     - forwarded receive clock, 250 MHz, on the PCLKT7_1 clock pair
-   * - ``rx_lane[0]``
-     - in
-     - A4
-     - A5
-     - 7
-     - LVDS, 100 ohm
-     - 2.5 V
-     - receive lane 0
-   * - ``rx_lane[1]``
-     - in
-     - B5
-     - C5
-     - 7
-     - LVDS, 100 ohm
-     - 2.5 V
-     - receive lane 1 (C/D pair)
-   * - ``rx_lane[2]``
-     - in
-     - C4
-     - B4
-     - 7
-     - LVDS, 100 ohm
-     - 2.5 V
-     - receive lane 2
-   * - ``rx_lane[3]``
-     - in
-     - A3
-     - B3
-     - 7
-     - LVDS, 100 ohm
-     - 2.5 V
-     - receive lane 3 (C/D pair)
-   * - ``rx_lane[4]``
-     - in
-     - E4
-     - D5
-     - 7
-     - LVDS, 100 ohm
-     - 2.5 V
-     - receive lane 4
-   * - ``rx_lane[5]``
-     - in
-     - C3
-     - D3
-     - 7
-     - LVDS, 100 ohm
-     - 2.5 V
-     - receive lane 5 (C/D pair)
-   * - ``rx_lane[6]``
-     - in
-     - F4
-     - E3
-     - 7
-     - LVDS, 100 ohm
-     - 2.5 V
-     - receive lane 6
-   * - ``rx_lane[7]``
-     - in
-     - E5
-     - F5
-     - 7
-     - LVDS, 100 ohm
-     - 2.5 V
-     - receive lane 7 (C/D pair)
-   * - ``rx_lane[8]``
-     - in
-     - A2
-     - B1
-     - 7
-     - LVDS, 100 ohm
-     - 2.5 V
-     - receive lane 8
-   * - ``rx_lane[9]``
-     - in
-     - C1
-     - D1
-     - 7
-     - LVDS, 100 ohm
-     - 2.5 V
-     - receive lane 9
-   * - ``tx_lane_clk``
-     - out
-     - K16
-     - K17
-     - 2
-     - LVDS
-     - 2.5 V
-     - forwarded transmit clock, 250 MHz
-   * - ``tx_lane[0]``
-     - out
-     - C18
-     - D17
-     - 2
-     - LVDS
-     - 2.5 V
-     - transmit lane 0
-   * - ``tx_lane[1]``
-     - out
-     - D18
-     - E17
-     - 2
-     - LVDS
-     - 2.5 V
-     - transmit lane 1
-   * - ``tx_lane[2]``
-     - out
-     - F17
-     - G18
-     - 2
-     - LVDS
-     - 2.5 V
-     - transmit lane 2
-   * - ``tx_lane[3]``
-     - out
-     - H18
-     - H17
-     - 2
-     - LVDS
-     - 2.5 V
-     - transmit lane 3
-   * - ``tx_lane[4]``
-     - out
-     - C20
-     - D19
-     - 2
-     - LVDS
-     - 2.5 V
-     - transmit lane 4
-   * - ``tx_lane[5]``
-     - out
-     - E20
-     - F19
-     - 2
-     - LVDS
-     - 2.5 V
-     - transmit lane 5
-   * - ``tx_lane[6]``
-     - out
-     - G19
-     - H20
-     - 2
-     - LVDS
-     - 2.5 V
-     - transmit lane 6
-   * - ``tx_lane[7]``
-     - out
-     - J19
-     - K19
-     - 2
-     - LVDS
-     - 2.5 V
-     - transmit lane 7
-   * - ``tx_lane[8]``
-     - out
-     - L20
-     - M20
-     - 3
-     - LVDS
-     - 2.5 V
-     - transmit lane 8
-   * - ``tx_lane[9]``
-     - out
-     - L16
-     - L17
-     - 3
-     - LVDS
-     - 2.5 V
-     - transmit lane 9
-
-Each LVDS port is named by the true pin of its pair, and the constraint file
-places only that pin. The complement is the B pin of an A/B pair, or the D pin
-of a C/D pair, at the same row and column of the Trellis database for this
-package. The receive pairs have the 100 ohm on-chip termination enabled, so the
-board needs no termination at the device. The transmit pairs are A/B pairs,
-which have the true LVDS output drivers, and the host's receiver terminates
-them. Pull-ups on ``spi_cs_n`` and ``rst_n`` keep the port deselected and the
-device out of reset when the host does not drive them.
+Every port of ``reach_lzo_top`` is listed with its pin, bank, pair, I/O
+standard and VCCIO in the reach-lzo pin and bank plan. Banks 2, 3 and 7 run at
+a VCCIO of 2.5 V and banks 0 and 1 at 3.3 V. The receive pairs have the 100 ohm
+on-chip termination enabled, so the board needs no termination at the device,
+and the host's receiver terminates the transmit pairs. Pull-ups on
+``spi_cs_n`` and ``rst_n`` keep the port deselected and the device out of
+reset when the host does not drive them.
 
 No user pin is driven before configuration has finished, so the board holds
 ``irq_n`` high with a pull-up. The device configures from an SPI flash on the

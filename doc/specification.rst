@@ -1098,9 +1098,9 @@ reset. Each completion not yet freed is then queued once.
      - LVDS
      - transmit lanes, banks 2 and 3
 
-Each LVDS port names the true pin of its pair. Sites, banks and timing are
-given in the interface description, section Ports and pins. The credit count is kept in
-``core_clk`` and crosses to ``tx_clk`` as a Gray count that steps once a cycle,
+Each LVDS port names the true pin of its pair. Sites, pairs and banks are
+given in the pin and bank plan, and link timing in the interface description,
+section Link timing. The credit count is kept in ``core_clk`` and crosses to ``tx_clk`` as a Gray count that steps once a cycle,
 and the accepted header count crosses with the snapshot.
 
 Registers

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # Constraint and flow setting check
-# usage: check_constraints.py lpf LPF SPECIFICATION INTERFACE
+# usage: check_constraints.py lpf LPF SPECIFICATION PIN_PLAN
 #        check_constraints.py flow SPECIFICATION FILE...
+import json
+import os
 import re
 import sys
 
@@ -81,6 +83,59 @@ def specification_clocks(path):
     return clocks, ports
 
 
+def trellis_pinout():
+    candidates = [os.environ.get("TRELLIS_DB", ""), "/usr/local/share/trellis/database",
+                  "/usr/share/trellis/database"]
+    database = next((path for path in candidates if path and os.path.isdir(path)), None)
+    if database is None:
+        fail("Trellis database not found")
+        return {}, {}
+    iodb = json.load(open(os.path.join(database, "ECP5", "LFE5U-85F", "iodb.json")))
+    metadata = {(m["row"], m["col"], m["pio"]): m for m in iodb["pio_metadata"]}
+    return iodb["packages"]["CABGA381"], metadata
+
+
+def check_banks(plan, pins, standards):
+    # bank, complement and VCCIO columns against the package database
+    pinout, metadata = trellis_pinout()
+    if not pinout:
+        return
+    by_location = {(loc["row"], loc["col"], loc["pio"]): site for site, loc in pinout.items()}
+    banks = {}
+    for row in find_table(plan, ["Bank", "Side", "VCCIO", "Ports", "Package pins used"]):
+        banks[row["Bank"].strip()] = row
+    counted = {}
+    for row in pins:
+        port = name_of(row["Port"])
+        site = row["Site"].strip()
+        if site not in pinout:
+            fail(f"{port} site {site} is not a CABGA381 pin")
+            continue
+        location = pinout[site]
+        bank = str(metadata[(location["row"], location["col"], location["pio"])]["bank"])
+        if row.get("Bank", "").strip() != bank:
+            fail(f"{port} on {site} is in bank {bank}, the pin table has {row.get('Bank', '').strip()!r}")
+        complement = row.get("Complement", "").strip()
+        partner = {"A": "B", "C": "D"}.get(location["pio"])
+        expected = by_location.get((location["row"], location["col"], partner), "") \
+            if standards.get(port) == "LVDS" else ""
+        if complement != expected:
+            fail(f"{port} on {site} has complement {expected or 'none'}, the pin table has {complement or 'none'}")
+        if bank not in banks:
+            fail(f"{port} is in bank {bank}, which the bank table lacks")
+            continue
+        if row.get("VCCIO", "").strip() != banks[bank]["VCCIO"].strip():
+            fail(f"{port} has VCCIO {row.get('VCCIO', '').strip()}, bank {bank} runs at {banks[bank]['VCCIO'].strip()}")
+        ports, used = counted.get(bank, (0, 0))
+        counted[bank] = (ports + 1, used + (2 if expected else 1))
+    for bank, row in sorted(banks.items()):
+        ports, used = counted.get(bank, (0, 0))
+        if row["Ports"].strip() != str(ports) or row["Package pins used"].strip() != str(used):
+            fail(f"bank {bank} has {ports} ports on {used} pins, the bank table has "
+                 f"{row['Ports'].strip()} on {row['Package pins used'].strip()}")
+    print(f"check_constraints: banks, complements and VCCIO of {len(pins)} ports checked against the package")
+
+
 def check_lpf(lpf, specification, interface):
     # read the constraints
     sites, standards, frequencies = {}, {}, {}
@@ -121,6 +176,7 @@ def check_lpf(lpf, specification, interface):
     for port in sorted(set(sites) | set(standards)):
         if port not in listed:
             fail(f"{port} is constrained but missing from the pin table")
+    check_banks(interface, pins, standards)
 
     # clock figures against the specification
     clocks, ports = specification_clocks(specification)
@@ -228,5 +284,5 @@ if len(sys.argv) == 5 and sys.argv[1] == "lpf":
     check_lpf(sys.argv[2], sys.argv[3], sys.argv[4])
 elif len(sys.argv) >= 4 and sys.argv[1] == "flow":
     check_flow(sys.argv[2], sys.argv[3:])
-print("usage: check_constraints.py lpf LPF SPECIFICATION INTERFACE | flow SPECIFICATION FILE...")
+print("usage: check_constraints.py lpf LPF SPECIFICATION PIN_PLAN | flow SPECIFICATION FILE...")
 sys.exit(2)
