@@ -12,6 +12,19 @@ seed=${SEED:-1}
 router=${ROUTER:-router1}
 mkdir -p "$out"
 
+# refuse every option that lets a timing or constraint failure through
+for option in "$@"; do
+  case "$option" in
+    --timing-allow-fail | --lpf-allow-unconstrained | --ignore-rel-clk | --ignore-loops | \
+    --allow-fabric-eclk | --force | -f)
+      echo "pnr: FAIL: $option is never passed to nextpnr"
+      exit 1
+      ;;
+  esac
+done
+
+# Carry on when nextpnr fails on a missed clock or a hold violation, so that
+# the report is kept. The checks after this script fail on both.
 echo "pnr: grade $speed, seed $seed, $router, started $(date -u +%H:%M:%S)"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
   --json "$netlist" --lpf "$constraints" --placer static --router "$router" \

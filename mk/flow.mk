@@ -4,7 +4,7 @@ SYNTH_DIR := $(BUILD)/synth
 PNR_DIR = $(BUILD)/pnr-grade$(SPEED)-seed$(SEED)
 NETLIST := $(SYNTH_DIR)/reach_lzo.json
 
-.PHONY: synth pins pack-check pnr bitstream pins-selftest resets resets-selftest crossings-selftest
+.PHONY: synth pins pack-check pnr bitstream pins-selftest resets resets-selftest crossings-selftest timing-selftest
 
 $(NETLIST): $(RTL_SOURCES) flow/synth.sh
 	flow/synth.sh $(SYNTH_DIR) $(RTL_SOURCES)
@@ -35,11 +35,38 @@ resets-selftest:
 	  echo "resets-selftest: FAIL: a flop enabled by core_reset was accepted"; exit 1; \
 	else echo "resets-selftest: a flop enabled by core_reset is rejected"; fi
 
-# a crossing slower than a period of its faster clock must be caught
+# an unlisted crossing and a crossing over its bound must be caught
 crossings-selftest:
-	@if python3 flow/check_crossings.py tests/cases/flow/crossings_late.txt > /dev/null; then \
+	@mkdir -p $(BUILD)/crossings
+	@python3 flow/check_crossings.py doc/specification.rst tests/cases/flow/routed_met.txt > $(BUILD)/crossings/listed.txt || \
+	  { cat $(BUILD)/crossings/listed.txt; echo "crossings-selftest: FAIL: the listed crossings were rejected"; exit 1; }
+	@echo "crossings-selftest: a log with every crossing listed is accepted"
+	@if python3 flow/check_crossings.py doc/specification.rst tests/cases/flow/crossings_unlisted.txt \
+	  > $(BUILD)/crossings/unlisted.txt || ! grep -q "capture cell the crossing table lacks" $(BUILD)/crossings/unlisted.txt; then \
+	  echo "crossings-selftest: FAIL: a write pointer taken into tx_clk without its synchronizer was accepted"; exit 1; \
+	else echo "crossings-selftest: an unlisted capture cell is rejected"; fi
+	@if python3 flow/check_crossings.py doc/specification.rst tests/cases/flow/crossings_late.txt > $(BUILD)/crossings/late.txt; then \
 	  echo "crossings-selftest: FAIL: an 8.70 ns crossing into core_clk from rx_clk was accepted"; exit 1; \
 	else echo "crossings-selftest: a crossing over its bound is rejected"; fi
+
+# a hold violation and a log cut before the final timing report must be caught
+timing-selftest:
+	@mkdir -p $(BUILD)/timing
+	@python3 flow/check_timing.py tests/cases/flow/timing_met.json tests/cases/flow/routed_met.txt > $(BUILD)/timing/met.txt || \
+	  { cat $(BUILD)/timing/met.txt; echo "timing-selftest: FAIL: a routed log that meets timing was rejected"; exit 1; }
+	@echo "timing-selftest: a routed log that meets every clock and hold is accepted"
+	@if python3 flow/check_timing.py tests/cases/flow/timing_met.json tests/cases/flow/routed_hold.txt \
+	  > $(BUILD)/timing/hold.txt || ! grep -q "hold violations after routing" $(BUILD)/timing/hold.txt; then \
+	  echo "timing-selftest: FAIL: two hold violations were accepted"; exit 1; \
+	else grep "worst hold slack" $(BUILD)/timing/hold.txt; echo "timing-selftest: a hold violation is rejected"; fi
+	@sed '/^Info: Critical path report/,$$d' tests/cases/flow/routed_met.txt > $(BUILD)/timing/cut.log
+	@if python3 flow/check_timing.py tests/cases/flow/timing_met.json $(BUILD)/timing/cut.log \
+	  > $(BUILD)/timing/cut.txt || ! grep -q "final timing report has no" $(BUILD)/timing/cut.txt; then \
+	  echo "timing-selftest: FAIL: a log cut before the final timing report was accepted"; exit 1; \
+	else echo "timing-selftest: a log cut before the final timing report is rejected"; fi
+	@if flow/pnr.sh $(BUILD)/timing/none.json $(LPF) $(BUILD)/timing/pnr --timing-allow-fail > $(BUILD)/timing/option.txt; then \
+	  echo "timing-selftest: FAIL: --timing-allow-fail was passed to nextpnr"; exit 1; \
+	else echo "timing-selftest: --timing-allow-fail is refused"; fi
 
 pack-check: $(NETLIST) pins pins-selftest
 	@mkdir -p $(BUILD)/pack
@@ -53,7 +80,7 @@ pack-check: $(NETLIST) pins pins-selftest
 pnr: $(NETLIST)
 	flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)
 	python3 flow/check_pins.py $(LPF) $(NETLIST) $(PNR_DIR)/reach_lzo.config
-	python3 flow/check_crossings.py $(PNR_DIR)/pnr.log
+	python3 flow/check_crossings.py doc/specification.rst $(PNR_DIR)/pnr.log
 	python3 flow/check_timing.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log
 
 bitstream: pnr

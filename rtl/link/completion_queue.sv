@@ -228,10 +228,18 @@ module completion_queue (
   assign tx_entry_crc     = head_record[RECORD_BITS-1 -: 32];
 
   // Pop the head once its end word is sent. The valid flag is registered
-  // from the next read pointer, so it is never stale after a pop.
-  logic [4:0] read_pointer_next;
+  // from the next read pointer, so it is never stale after a pop. Both
+  // outcomes are compared from flops, and the end strobe, which arrives late
+  // from the transmitter's state decode, only selects between them.
+  logic       pop;
+  logic [4:0] read_pointer_step;
+  logic       valid_after_hold;
+  logic       valid_after_pop;
 
-  assign read_pointer_next = read_pointer + {4'd0, tx_entry_done && tx_entry_valid};
+  assign pop               = tx_entry_done && tx_entry_valid;
+  assign read_pointer_step = read_pointer + 5'd1;
+  assign valid_after_hold  = read_pointer != write_pointer_synced;
+  assign valid_after_pop   = read_pointer_step != write_pointer_synced;
 
   always_ff @(posedge tx_clk or posedge tx_crossing_reset) begin
     if (tx_crossing_reset) begin
@@ -241,9 +249,13 @@ module completion_queue (
       tx_entry_valid <= 1'b0;
     end else begin
       transmit_alive <= 1'b1;
-      read_pointer   <= read_pointer_next;
-      read_gray      <= read_pointer_next ^ (read_pointer_next >> 1);
-      tx_entry_valid <= transmit_alive && (read_pointer_next != write_pointer_synced);
+      if (pop) begin
+        read_pointer <= read_pointer_step;
+        read_gray    <= read_pointer_step ^ (read_pointer_step >> 1);
+      end else begin
+        read_gray    <= read_pointer ^ (read_pointer >> 1);
+      end
+      tx_entry_valid <= transmit_alive && (pop ? valid_after_pop : valid_after_hold);
     end
   end
 
@@ -256,7 +268,7 @@ module completion_queue (
   always_ff @(posedge tx_clk or posedge tx_core_reset) begin
     if (tx_core_reset)
       free_toggle <= '0;
-    else if (tx_entry_done && tx_entry_valid)
+    else if (pop)
       free_toggle[head_index] <= ~free_toggle[head_index];
   end
 

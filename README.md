@@ -90,10 +90,12 @@ each run record.
   signal after reset (runs/xcheck-top.md). The smoke scenario passed on the
   synthesized netlist of commit 6bf1f39 but fails on the current one (see
   the known issues).
-- Every clock crossing's routed delay is within a period of the faster clock
-  of its pair on all five routed seeds of commits 75f7034 and 5ead0a8, 7.42 ns
-  at most (`flow/check_crossings.py`, run by `make pnr`,
-  runs/pnr-grade8-routed.md).
+- Every clock crossing is listed in the specification's crossing table, and
+  `make pnr` fails on a routed crossing whose clock pair or capture cell the
+  table lacks or whose delay exceeds a period of the faster clock. Seven of
+  the eight routed seeds of commits 75f7034, 5ead0a8 and 93b51b4 pass. Seed 4
+  of commit 93b51b4 has an 8.29 ns path from `rx_clk` into `core_clk` against
+  8 ns (runs/signoff-checks.md).
 - Every port has its pin, bank and I/O standard, checked against the Trellis
   database (`make pack-check`), and the netlist packs for the device.
 - Planted faults in the engine, hash banks, output unit, receiver, pin
@@ -125,7 +127,7 @@ here with its reason.
 | Hash banks out of context | 97.5 MHz on one seed against the 100 MHz aim, a third above `core_clk` (runs/slim-hash.md, earlier 89.2 MHz in runs/ooc-hash-grade8.md). The worst path runs from the DP16KD output through the tag compare and the result gathering. A fourth result cycle would change the specification's timing and was not made. |
 | Unit sizes against the estimates | Recorded, not padded or cut. After the units were rebuilt for size (runs/slim-engine.md, runs/slim-hash.md, runs/slim-output.md, runs/slim-link.md), in LUT equivalents at commit 75f7034: engines 21,144 against 25,600, hash banks 15,275 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, transmitter, queue and snapshot 3,435 against 2,200. The whole design is 55,798 against 52,000, down from 69,551. |
 | Engine cycles per page | Text pages average 4,671 cycles at a 90% grant rate, under the 4,700-cycle cap of the latency derivation, but the slowest of 150 reaches 4,797, so the cap does not hold for every page (runs/ooc-engine-grade8.md). The full-rate runs stay within 200 us, with 143.1 us the largest latency at 140,000 pages a second offered (runs/sim-fullrate.md). |
-| Hold timing | Not checked. nextpnr-ecp5 0.11 reports no hold analysis. |
+| Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing on every path within a clock and between related clocks, and prints the violating paths only when there are some. None of the eight routed seeds of commits 75f7034, 5ead0a8 and 93b51b4 has a hold violation, and no hold slack is printed for them. `make pnr` now fails on any hold violation (runs/signoff-checks.md). |
 | Line coverage | 95.0% of all RTL lines under the top-level bench (commit d9151a6). In the run on commit b5c1073 a transmit reset with a posted but unsent completion, a framing loss after a header was accepted and a parity error while compressing were never reached (runs/coverage.md). The 36 lines unhit on commit d9151a6 have not yet been traced to cases. The unit benches other than the hash banks write no coverage data yet. |
 | Four-state run of the hash banks as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
 | Bitstream | `ecppack` packs the routed configuration of commit 75f7034 (runs/pnr-grade8-routed.md). No bitstream of a design that meets timing exists. |

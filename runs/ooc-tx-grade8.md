@@ -62,6 +62,26 @@ The completion queue's core side first reached 83.2 MHz. The round-robin grant w
 
 Each registered flag costs a cycle between completion frames. Frames now start 838 cycles apart for 4,096-byte payloads (825 words), 13 cycles of gap, which the testbench checks against a limit of 15.
 
+## Completion queue valid flag
+
+Seed 3 of commit 93b51b4 missed `tx_clk` by 0.33 MHz in the whole design (124.67 against 125 MHz). Its worst path started at the transmitter's state register, decoded the end of a frame into `queue_done`, crossed into the completion queue as `tx_entry_done`, ran through the carry chain that adds the pop to the read pointer and through the comparison with the synchronized write pointer, and ended at `tx_entry_valid`. It had 2.21 ns of logic and 5.81 ns of routing.
+
+The queue now forms both outcomes of the valid flag and the incremented read pointer from flops, and the pop only selects between them. The read pointer and its Gray copy load on the pop, and the slot free toggle uses the same pop. The queue behaves exactly as before at every port and in every cycle, so the specification is unchanged. The joined run of the transmitter, the queue and the snapshot shows the effect. Before the change its worst `tx_clk` path was this one. After it, the worst path lies inside the transmitter's payload select, and the latest queue register on `tx_clk` (a free toggle) is reached at 5.13 ns.
+
+    before: Info:      setup  0.00  6.77 Source queue.tx_entry_done_LUT4_D_C_TRELLIS_FF_Q.DI
+    after:  Info: Max frequency for clock   'tx_clk': 153.52 MHz (PASS at 125.00 MHz)
+
+| Run (seed 1, grade 8) | Clock | Target MHz | Before (d4b543a) | After | LUT4 before, after |
+|---|---|---|---|---|---|
+| `link_tx` alone | `tx_clk` | 166 | 168.4 | 168.4 | 2,256, 2,256 |
+| `completion_queue` alone | `tx_clk` | 100 | 203.9 | 207.6 | 840, 848 |
+| `completion_queue` alone | `core_clk` | 100 | 159.2 | 154.3 | |
+| `tb_link_tx` joined | `tx_clk` | 125 | 147.8 | 153.5 | 3,950, 3,957 |
+| `tb_link_tx` joined | `core_clk` | 125 | 169.2 | 164.4 | |
+| worst queue endpoint on `tx_clk`, joined | | | 6.77 ns | 5.13 ns | |
+
+The `core_clk` side of the queue was not changed, and its lower figures are a different placement of the same logic. `make link-tx-test` (14 tests) and `make sim` (7 scenarios) pass with the change. The whole design was not placed and routed again, so the seed-3 figure itself has not been remeasured.
+
 ## Not checked
 
-`tx_phy` was synthesized and simulated but not placed, because its I/O cells need the pin constraints of the whole design. Hold time and the crossing paths between `core_clk` and `tx_clk` are not reported by these runs.
+`tx_phy` was synthesized and simulated but not placed, because its I/O cells need the pin constraints of the whole design. nextpnr's hold check ran after routing in every run above and reported no violation. The crossing paths between `core_clk` and `tx_clk` are not bounded by these runs.

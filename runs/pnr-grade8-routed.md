@@ -195,6 +195,7 @@ The flow therefore routes with router1 (`flow/pnr.sh`, `ROUTER` overrides it).
 
 ## Not run
 
-Hold analysis (nextpnr-ecp5 0.11 reports none), a check of the crossing
-delays against their budgets, grade 7, and the release runs from a clean
-checkout.
+Grade 7 and the release runs from a clean checkout. nextpnr-ecp5 0.11.1 did
+check hold after routing on every run above. It prints the violating paths
+only when there are some, and none of these logs has any, so hold is met on
+every routed seed but no hold slack is known (runs/signoff-checks.md).

@@ -117,5 +117,6 @@ register stage.
 
 ## Not run
 
-Hold analysis (nextpnr-ecp5 reports none), routed clock-crossing delays,
-grade 7, the bitstream and the release runs from a clean checkout.
+Routed clock-crossing delays, grade 7, the bitstream and the release runs
+from a clean checkout. None of these runs finished routing, so nextpnr's hold
+check, which runs after routing, never ran.
