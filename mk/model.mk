@@ -8,13 +8,15 @@ MODEL_LIB := $(MODEL_DIR)/libreach_lzo_model.a
 MODEL_CLI := $(MODEL_DIR)/lzo_model
 CORPUS_GEN := $(MODEL_DIR)/corpus_gen
 MODEL_TESTS := $(MODEL_DIR)/model_tests
+CROSSBAR_TESTS := $(MODEL_DIR)/crossbar_tests
 
 MODEL_CXX ?= g++
 MODEL_CXXFLAGS := -O2 -std=c++17 -Wall -Wextra -I$(MODEL_INCLUDE)
 MODEL_HEADERS := $(wildcard model/include/reach_lzo/*.hpp model/src/*.hpp)
 MODEL_OBJECTS := $(patsubst model/src/%.cpp,$(MODEL_DIR)/obj/%.o,$(wildcard model/src/*.cpp))
 
-.PHONY: model-lib model-tools model-test model-report model-cases model-cycle-compare
+.PHONY: model-lib model-tools model-test model-report model-cases model-cycle-compare model-crossbar-test \
+  model-cycles-eight
 
 # library
 $(MODEL_DIR)/obj/%.o: model/src/%.cpp $(MODEL_HEADERS)
@@ -37,6 +39,9 @@ $(CORPUS_GEN): model/tools/corpus_gen.cpp $(MODEL_LIB) $(MODEL_HEADERS)
 $(MODEL_TESTS): model/tests/model_tests.cpp $(MODEL_LIB) $(MODEL_HEADERS)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_LIB) -llzo2 -o $@
 
+$(CROSSBAR_TESTS): model/tests/crossbar_tests.cpp $(MODEL_LIB) $(MODEL_HEADERS)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_LIB) -o $@
+
 model-tools: $(MODEL_CLI) $(CORPUS_GEN)
 
 # committed test inputs
@@ -55,7 +60,7 @@ endef
 model-cases: $(CORPUS_GEN)
 	$(call model_case_commands,tests/cases)
 
-model-test: $(MODEL_TESTS) $(CORPUS_GEN) $(MODEL_CLI)
+model-test: $(MODEL_TESTS) $(CROSSBAR_TESTS) $(CORPUS_GEN) $(MODEL_CLI)
 	@echo "model-test: regenerating the committed cases"
 	@rm -rf $(MODEL_DIR)/cases && mkdir -p $(MODEL_DIR)/cases
 	$(call model_case_commands,$(MODEL_DIR)/cases)
@@ -73,6 +78,10 @@ model-test: $(MODEL_TESTS) $(CORPUS_GEN) $(MODEL_CLI)
 	@test $$(stat -c %s $(MODEL_DIR)/cases/random0.done) -eq 4112 || \
 	  { echo "model-test: FAIL raw completion is not 16 + 4096 bytes"; exit 1; }
 	$(MODEL_TESTS) tests/cases
+	$(CROSSBAR_TESTS)
+
+model-crossbar-test: $(CROSSBAR_TESTS)
+	$(CROSSBAR_TESTS)
 
 # model report, outside CI
 MODEL_REPORT_DIR := $(MODEL_DIR)/report
@@ -107,3 +116,25 @@ model-cycle-compare: $(ENGINE_TB) $(MODEL_CLI) $(CORPUS_GEN)
 	  $(MODEL_CLI) cycles --no-abort --grant 0.90 $(CYCLE_COMPARE_DIR)/$$class.bin > $(CYCLE_COMPARE_DIR)/$$class.g090.tsv; \
 	done
 	python3 model/tools/compare_cycles.py --limit $(CYCLE_COMPARE_LIMIT) $(CYCLE_COMPARE_DIR)
+
+# eight streams on the registered crossbar, outside CI
+CYCLES_EIGHT_DIR := $(MODEL_DIR)/cycles-eight
+CYCLES_EIGHT_PAGES := 4000
+CYCLES_EIGHT_SEED := 1
+
+model-cycles-eight: $(MODEL_CLI) $(CORPUS_GEN) $(CROSSBAR_TESTS)
+	@mkdir -p $(CYCLES_EIGHT_DIR)
+	@echo "model-cycles-eight: checking the crossbar model"
+	$(CROSSBAR_TESTS)
+	@echo "model-cycles-eight: generating $(CYCLES_EIGHT_PAGES) hammer and $(CYCLES_EIGHT_PAGES) fullrate pages"
+	$(CORPUS_GEN) --seed $(CYCLES_EIGHT_SEED) --mix hammer --count $(CYCLES_EIGHT_PAGES) $(CYCLES_EIGHT_DIR)/hammer.bin
+	$(CORPUS_GEN) --seed $(CYCLES_EIGHT_SEED) --mix fullrate --count $(CYCLES_EIGHT_PAGES) $(CYCLES_EIGHT_DIR)/fullrate.bin
+	@echo "model-cycles-eight: running every step at restart latencies 3 and 4"
+	$(MODEL_CLI) eight-report --seed $(CYCLES_EIGHT_SEED) \
+	  --revision "$$(if git status --porcelain -- model mk/model.mk | grep -q .; then echo uncommitted working tree; else git rev-parse HEAD; fi)" \
+	  tests/cases/hammer.bin $(CYCLES_EIGHT_DIR)/hammer.bin $(CYCLES_EIGHT_DIR)/fullrate.bin \
+	  > $(CYCLES_EIGHT_DIR)/model-cycles-eight.md
+	@grep -q '^## Gate' $(CYCLES_EIGHT_DIR)/model-cycles-eight.md || \
+	  { echo "model-cycles-eight: FAIL the report has no gate table"; exit 1; }
+	cp $(CYCLES_EIGHT_DIR)/model-cycles-eight.md runs/model-cycles-eight.md
+	@echo "model-cycles-eight: wrote runs/model-cycles-eight.md"

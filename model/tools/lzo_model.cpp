@@ -10,6 +10,7 @@
 #include <vector>
 
 #include "reach_lzo/corpus.hpp"
+#include "reach_lzo/crossbar.hpp"
 #include "reach_lzo/cycles.hpp"
 #include "reach_lzo/model.hpp"
 
@@ -23,7 +24,10 @@ static int usage() {
                "       lzo_model report [--threshold N]... [--grant G]... [--decision D]... [--result-latency R]\n"
                "                        [--squash-all] [--literal-load L] [--seed S] [--revision TEXT] CORPUS.bin...\n"
                "       lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--literal-load L]\n"
-               "                        [--steps] [--seed S] CORPUS.bin\n");
+               "                        [--steps] [--seed S] CORPUS.bin\n"
+               "       lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--pages N]\n"
+               "                       [--threshold N] [--seed S] CORPUS.bin\n"
+               "       lzo_model eight-report [--pages N] [--threshold N] [--seed S] [--revision TEXT] CORPUS.bin...\n");
   return 2;
 }
 
@@ -54,6 +58,12 @@ struct Options {
   bool squash_all = false;
   bool no_abort = false;
   bool steps = false;
+  unsigned restart = 3;
+  bool hand_back = false;
+  bool skip_drop = false;
+  bool no_sweep = false;
+  long pages = -1;
+  unsigned insert_delay = 0;
   double literal_load = 0.15;
   long page = -1;
   long id = -1;
@@ -91,6 +101,12 @@ static Options parse_options(int argc, char** argv) {
     else if (arg == "--squash-all") options.squash_all = true;
     else if (arg == "--no-abort") options.no_abort = true;
     else if (arg == "--steps") options.steps = true;
+    else if (arg == "--restart") options.restart = static_cast<unsigned>(std::stoul(value()));
+    else if (arg == "--hand-back") options.hand_back = true;
+    else if (arg == "--skip-drop") options.skip_drop = true;
+    else if (arg == "--no-sweep") options.no_sweep = true;
+    else if (arg == "--pages") options.pages = std::stol(value());
+    else if (arg == "--insert-delay") options.insert_delay = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--literal-load") options.literal_load = std::stod(value());
     else if (arg == "--seed") options.seed = std::stoull(value());
     else if (arg == "--revision") options.revision = value();
@@ -328,6 +344,7 @@ static int cycles(const Options& options) {
   params.threshold = options.thresholds.empty() ? THRESHOLD_RESET : options.thresholds.front();
   params.abort = !options.no_abort;
   params.result_latency = options.result_latency;
+  params.insert_delay = options.insert_delay;
   params.squash_all = options.squash_all;
   params.literal_load = options.literal_load;
   std::printf("page\tclass\tcycles\tissued\tlookups\tkept\tgrant_stalls\trestarts\tposition\tsource\tblind"
@@ -349,6 +366,265 @@ static int cycles(const Options& options) {
   }
   return 0;
 }
+
+// Eight streams on the registered crossbar
+
+constexpr unsigned PAGE_CAP = 5238;
+constexpr unsigned MEAN_AIM = 4700;
+constexpr unsigned MEAN_LIMIT = 4995;
+
+struct EightClass {
+  unsigned pages = 0;
+  uint64_t period = 0;
+  unsigned period_worst = 0;
+  size_t worst_page = 0;
+  uint64_t active = 0;
+  unsigned active_worst = 0;
+  uint64_t lookup_heads = 0;
+  uint64_t lookup_grants = 0;
+  uint64_t restarts = 0;
+  uint64_t stale_grants = 0;
+  uint64_t skip_dropped = 0;
+  uint64_t table_wait = 0;
+  double mean() const { return pages ? double(period) / pages : 0.0; }
+};
+
+struct EightFigures {
+  std::map<std::string, EightClass> classes;
+  CrossbarTotals totals;
+};
+
+static const std::vector<std::string> eight_classes = {"zero", "text", "pointer", "random"};
+
+static EightFigures run_eight(const std::vector<CorpusPage>& corpus, long count, const CrossbarParams& params) {
+  size_t used = count < 0 ? corpus.size() : std::min(corpus.size(), static_cast<size_t>(count));
+  if (used < params.streams) throw std::invalid_argument("eight needs at least one page a stream");
+  std::vector<std::vector<const uint8_t*>> lists(params.streams);
+  std::vector<std::vector<size_t>> where(params.streams);
+  for (size_t i = 0; i < used; ++i) {
+    lists[i % params.streams].push_back(corpus[i].bytes.data());
+    where[i % params.streams].push_back(i);
+  }
+  CrossbarRun run = run_crossbar(lists, params);
+  EightFigures figures;
+  figures.totals = run.totals;
+  for (const CrossbarPage& page : run.pages) {
+    size_t index = where[page.stream][page.page];
+    EightClass& c = figures.classes[corpus[index].page_class];
+    unsigned period = page.end + 1 - page.ready;
+    ++c.pages;
+    c.period += period;
+    if (period > c.period_worst) {
+      c.period_worst = period;
+      c.worst_page = index;
+    }
+    c.active += page.stats.cycles;
+    c.active_worst = std::max(c.active_worst, page.stats.cycles);
+    c.lookup_heads += page.lookup_head_cycles;
+    c.lookup_grants += page.lookup_grants;
+    c.restarts += page.stats.restarts;
+    c.stale_grants += page.stale_grants;
+    c.skip_dropped += page.skip_dropped;
+    c.table_wait += page.table_wait;
+  }
+  size_t recorded = 0;
+  for (const auto& entry : figures.classes) recorded += entry.second.pages;
+  if (recorded != used) throw std::logic_error("eight: a page of the corpus was not recorded");
+  return figures;
+}
+
+static CrossbarParams eight_params(const Options& options, unsigned restart, bool hand_back, bool skip_drop) {
+  CrossbarParams params;
+  params.engine.restart_latency = restart;
+  params.engine.threshold = options.thresholds.empty() ? THRESHOLD_RESET : options.thresholds.front();
+  params.engine.literal_load = options.literal_load;
+  params.hand_back = hand_back;
+  params.skip_drop = skip_drop;
+  params.sweep = !options.no_sweep;
+  params.seed = options.seed;
+  return params;
+}
+
+// Judge the page cap on every class and the mean on text and pointer pages
+static bool eight_gate(const EightFigures& figures, bool aim, bool from_start = false) {
+  for (const auto& entry : figures.classes) {
+    const EightClass& c = entry.second;
+    if ((from_start ? c.active_worst : c.period_worst) > PAGE_CAP) return false;
+    double mean = from_start ? double(c.active) / c.pages : c.mean();
+    bool judged = entry.first == "text" || entry.first == "pointer";
+    if (judged && mean > (aim ? MEAN_AIM : MEAN_LIMIT)) return false;
+  }
+  return true;
+}
+
+static void eight_rows(const std::string& label, const EightFigures& figures) {
+  for (const std::string& name : eight_classes) {
+    auto found = figures.classes.find(name);
+    if (found == figures.classes.end()) continue;
+    const EightClass& c = found->second;
+    double mean = c.mean();
+    std::printf("| %s | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s |\n", label.c_str(), name.c_str(),
+                grouped(c.pages).c_str(), grouped(static_cast<uint64_t>(mean + 0.5)).c_str(),
+                grouped(c.period_worst).c_str(),
+                grouped(static_cast<uint64_t>(double(c.active) / c.pages + 0.5)).c_str(),
+                grouped(c.active_worst).c_str(), fixed(double(c.table_wait) / c.pages, 1).c_str(),
+                fixed(c.lookup_heads ? 100.0 * c.lookup_grants / c.lookup_heads : 100.0, 1).c_str(),
+                fixed(PAGE_BYTES / mean, 3).c_str(), fixed(double(c.restarts) / c.pages, 1).c_str());
+  }
+}
+
+static const char* const eight_header =
+    "| Step | Class | Pages | Mean | Slowest | Mean from start | Slowest from start | Table wait a page | "
+    "Grant rate % | Bytes per cycle | Restarts a page |\n"
+    "|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|\n";
+
+static int eight(const Options& options) {
+  if (options.files.size() != 1) throw std::invalid_argument("eight needs one corpus");
+  if (options.restart != 3 && options.restart != 4) throw std::invalid_argument("--restart is 3 or 4");
+  std::vector<CorpusPage> corpus = read_corpus(options.files[0]);
+  CrossbarParams params = eight_params(options, options.restart, options.hand_back, options.skip_drop);
+  EightFigures figures = run_eight(corpus, options.pages, params);
+  std::printf("%s", eight_header);
+  eight_rows(std::string("R = ") + std::to_string(options.restart), figures);
+  const CrossbarTotals& t = figures.totals;
+  std::printf("\ncycles %u, lookup grants %llu, zero grants %llu, refusals %llu, inserts %llu, idle bookings %llu, "
+              "handed back %llu (used %llu), sweep reads %llu, erases %llu, reserved ports %llu, passes %u, "
+              "longest pass %u\n",
+              t.cycles, (unsigned long long)t.lookup_grants, (unsigned long long)t.zero_grants,
+              (unsigned long long)t.refusals, (unsigned long long)t.inserts, (unsigned long long)t.idle_bookings,
+              (unsigned long long)t.handed_back, (unsigned long long)t.handed_back_used,
+              (unsigned long long)t.sweep_reads, (unsigned long long)t.erases,
+              (unsigned long long)t.reserved_ports, t.passes, t.longest_pass);
+  std::printf("gate: %s (aim %s)\n", eight_gate(figures, false) ? "met" : "missed",
+              eight_gate(figures, true) ? "met" : "missed");
+  return 0;
+}
+
+struct EightStep {
+  const char* name;
+  bool hand_back;
+  bool skip_drop;
+};
+
+static int eight_report(const Options& options) {
+  if (options.files.empty()) throw std::invalid_argument("eight-report needs a corpus");
+  static const EightStep steps[] = {
+      {"a, baseline", false, false},
+      {"b, hand-back", true, false},
+      {"c, skip drops", false, true},
+      {"b and c", true, true},
+  };
+  std::printf("<!-- Generated by lzo_model eight-report through make model-cycles-eight. Do not edit. -->\n");
+  std::printf("# Eight-stream crossbar cycle model\n\n");
+  std::printf("Revision: %s\n\nCommand: `%s`\n\n", options.revision.c_str(), options.command.c_str());
+  std::printf("Eight engines run their own pages back to back against the sixteen hash banks behind the "
+              "registered crossbar: queues of 6 with credits, result at the engine 4 cycles and decision "
+              "7 cycles after the grant, inserts booked 10 cycles after the grant. Page i of a corpus goes "
+              "to stream i mod 8. A page's cycles run from the end of the stream's previous page to its own "
+              "`page_end`, so the wait before its start is included, and \"Mean from start\" leaves that wait "
+              "out. The grant rate is lookup grants over cycles with a lookup at the queue head. The gate is "
+              "a slowest page within %s cycles in every class and a mean within %s (aim) and never above %s "
+              "for text and pointer pages.\n\n",
+              grouped(PAGE_CAP).c_str(), grouped(MEAN_AIM).c_str(), grouped(MEAN_LIMIT).c_str());
+  std::vector<std::string> verdicts;
+  for (const std::string& file : options.files) {
+    std::vector<CorpusPage> corpus = read_corpus(file);
+    size_t used = options.pages < 0 ? corpus.size() : std::min(corpus.size(), static_cast<size_t>(options.pages));
+    std::string name = file;
+    std::printf("## `%s`, %s pages\n\n%s", name.c_str(), grouped(used).c_str(), eight_header);
+    std::vector<std::string> totals_rows;
+    for (unsigned restart : {3u, 4u})
+      for (const EightStep& step : steps) {
+        CrossbarParams params = eight_params(options, restart, step.hand_back, step.skip_drop);
+        EightFigures figures = run_eight(corpus, options.pages, params);
+        std::string label = std::string(step.name) + ", R = " + std::to_string(restart);
+        eight_rows(label, figures);
+        const CrossbarTotals& t = figures.totals;
+        double per_stream = double(used) * PAGE_BYTES / (double(t.cycles) * params.streams);
+        char row[512];
+        std::snprintf(row, sizeof row, "| %s | %s | %s | %s | %s | %s | %s | %s | %s |\n", label.c_str(),
+                      grouped(t.cycles).c_str(), fixed(per_stream, 3).c_str(), grouped(t.refusals).c_str(),
+                      grouped(t.idle_bookings).c_str(), grouped(t.handed_back_used).c_str(),
+                      grouped(t.erases).c_str(), grouped(t.reserved_ports).c_str(), grouped(t.longest_pass).c_str());
+        totals_rows.push_back(row);
+        bool met = eight_gate(figures, false);
+        bool aim = eight_gate(figures, true);
+        bool met_start = eight_gate(figures, false, true);
+        bool aim_start = eight_gate(figures, true, true);
+        unsigned worst = 0;
+        unsigned worst_start = 0;
+        double text = 0, pointer = 0;
+        for (const auto& entry : figures.classes) {
+          worst = std::max(worst, entry.second.period_worst);
+          worst_start = std::max(worst_start, entry.second.active_worst);
+        }
+        if (figures.classes.count("text")) text = figures.classes["text"].mean();
+        if (figures.classes.count("pointer")) pointer = figures.classes["pointer"].mean();
+        char verdict[512];
+        std::snprintf(verdict, sizeof verdict, "| `%s` | %s | %s | %s | %s | %s | %s | %s |\n", name.c_str(),
+                      label.c_str(), grouped(worst).c_str(),
+                      text > 0 ? grouped(static_cast<uint64_t>(text + 0.5)).c_str() : "-",
+                      pointer > 0 ? grouped(static_cast<uint64_t>(pointer + 0.5)).c_str() : "-",
+                      met ? (aim ? "met, aim met" : "met, aim missed") : "missed", grouped(worst_start).c_str(),
+                      met_start ? (aim_start ? "met, aim met" : "met, aim missed") : "missed");
+        verdicts.push_back(verdict);
+        std::fprintf(stderr, "eight-report: %s, %s done\n", name.c_str(), label.c_str());
+      }
+    std::printf("\n| Step | Cycles | Bytes per cycle a stream | Refusals | Idle bookings | Handed back and used | "
+                "Sweep erases | Reserved port cycles | Longest pass |\n");
+    std::printf("|---|---:|---:|---:|---:|---:|---:|---:|---:|\n");
+    for (const std::string& row : totals_rows) std::printf("%s", row.c_str());
+    std::printf("\n");
+  }
+  // compare with the single-stream estimate at the old and the new latencies
+  {
+    std::vector<CorpusPage> corpus = read_corpus(options.files.back());
+    size_t used = options.pages < 0 ? corpus.size() : std::min(corpus.size(), static_cast<size_t>(options.pages));
+    std::printf("## Single-stream estimate\n\n");
+    std::printf("The single-stream estimate draws every grant with probability g and has no queue or hop. "
+                "The old timing is a decision 6 cycles and an insert 8 cycles after the grant, the new one "
+                "7 and 10 with the candidate read a cycle later. Pages are the first %s of the last corpus "
+                "above.\n\n",
+                grouped(used).c_str());
+    std::printf("| Timing | g | Class | Mean | Slowest |\n|---|---:|---|---:|---:|\n");
+    for (bool fresh : {false, true})
+      for (double grant : {1.0, 0.9}) {
+        CycleParams params;
+        params.grant = grant;
+        params.threshold = options.thresholds.empty() ? THRESHOLD_RESET : options.thresholds.front();
+        params.literal_load = options.literal_load;
+        if (fresh) {
+          params.decision = 7;
+          params.result_latency = 4;
+          params.insert_delay = 10;
+        }
+        std::map<std::string, std::pair<uint64_t, unsigned>> sums;
+        std::map<std::string, unsigned> counts;
+        for (size_t i = 0; i < used; ++i) {
+          CycleStats stats = estimate_cycles(corpus[i].bytes.data(), params, mix_seed(options.seed, i));
+          auto& sum = sums[corpus[i].page_class];
+          sum.first += stats.cycles;
+          sum.second = std::max(sum.second, stats.cycles);
+          ++counts[corpus[i].page_class];
+        }
+        for (const std::string& name : eight_classes)
+          if (counts[name])
+            std::printf("| %s | %s | %s | %s | %s |\n", fresh ? "new (7, 10)" : "old (6, 8)", fixed(grant, 2).c_str(),
+                        name.c_str(), grouped(static_cast<uint64_t>(double(sums[name].first) / counts[name] + 0.5)).c_str(),
+                        grouped(sums[name].second).c_str());
+      }
+    std::printf("\n");
+  }
+
+  std::printf("## Gate\n\nThe gate is judged on the cycles from the previous page's end, and again on the cycles "
+              "from the page's own start, which leave out the wait for `table_ready`. The means in this table "
+              "are from the previous page's end.\n\n");
+  std::printf("| Corpus | Step | Slowest page | Text mean | Pointer mean | Gate | Slowest from start | Gate from start |\n");
+  std::printf("|---|---|---:|---:|---:|---|---:|---|\n");
+  for (const std::string& verdict : verdicts) std::printf("%s", verdict.c_str());
+  return 0;
+}
+
 
 int main(int argc, char** argv) {
   if (argc < 2) return usage();
@@ -388,6 +664,8 @@ int main(int argc, char** argv) {
 
     if (verb == "report") return report(options);
     if (verb == "cycles") return cycles(options);
+    if (verb == "eight") return eight(options);
+    if (verb == "eight-report") return eight_report(options);
   } catch (const std::exception& error) {
     std::fprintf(stderr, "lzo_model: %s\n", error.what());
     return 1;

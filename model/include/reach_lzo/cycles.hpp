@@ -10,10 +10,18 @@ struct CycleParams {
   double grant = 1.0;
   unsigned decision = 6;
   unsigned result_latency = 3;
+  // grant to booked insert port, 0 for the decision latency plus 2
+  unsigned insert_delay = 0;
   bool squash_all = false;
   double literal_load = 0.15;
   unsigned threshold = 3584;
   bool abort = true;
+
+  // Registered crossbar: requests and credits cross a hop each way, and a
+  // restart reaches its grant restart_latency cycles after the decision.
+  bool hop = false;
+  unsigned restart_latency = 3;
+  unsigned credits = 6;
 };
 
 struct CycleStats {
@@ -37,6 +45,7 @@ struct CycleStats {
   unsigned restart_literal = 0;
   unsigned restart_extension = 0;
   unsigned grant_stalls = 0;
+  unsigned credit_stalls = 0;
   unsigned literal_bytes = 0;
   unsigned literal_reads = 0;
   unsigned extension_reads = 0;

@@ -1,0 +1,80 @@
+// reach-lzo eight-stream crossbar cycle model
+#pragma once
+
+#include <cstddef>
+#include <cstdint>
+#include <vector>
+
+#include "reach_lzo/cycles.hpp"
+
+namespace reach_lzo {
+
+struct CrossbarParams {
+  CycleParams engine = crossbar_engine();
+  bool hand_back = false;
+  bool skip_drop = false;
+  bool sweep = true;
+  unsigned streams = 8;
+  unsigned banks = 16;
+  unsigned ports = 2;
+  unsigned settle = 3;
+  unsigned starve_limit = 16;
+  uint64_t seed = 1;
+
+  // engine timing behind the registered crossbar
+  static CycleParams crossbar_engine() {
+    CycleParams params;
+    params.hop = true;
+    params.result_latency = 4;
+    params.decision = 7;
+    params.insert_delay = 10;
+    params.restart_latency = 3;
+    params.credits = 6;
+    return params;
+  }
+};
+
+struct CrossbarPage {
+  unsigned stream = 0;
+  size_t page = 0;
+  unsigned ready = 0;
+  unsigned start = 0;
+  unsigned end = 0;
+  CycleStats stats;
+  unsigned head_cycles = 0;
+  unsigned lookup_head_cycles = 0;
+  unsigned lookup_grants = 0;
+  unsigned skip_dropped = 0;
+  unsigned epoch_dropped = 0;
+  unsigned stale_grants = 0;
+  unsigned table_wait = 0;
+};
+
+struct CrossbarTotals {
+  unsigned cycles = 0;
+  uint64_t lookup_grants = 0;
+  uint64_t zero_grants = 0;
+  uint64_t refusals = 0;
+  uint64_t inserts = 0;
+  uint64_t idle_bookings = 0;
+  uint64_t handed_back = 0;
+  uint64_t handed_back_used = 0;
+  uint64_t sweep_reads = 0;
+  uint64_t erases = 0;
+  uint64_t reserved_ports = 0;
+  unsigned passes = 0;
+  unsigned longest_pass = 0;
+};
+
+struct CrossbarRun {
+  std::vector<CrossbarPage> pages;
+  CrossbarTotals totals;
+};
+
+// Run every stream through its own list of pages against the shared banks.
+// A stream that reaches the end of its list starts it again, unrecorded,
+// until every stream has finished its list, so the load stays on to the end.
+CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_pages,
+                         const CrossbarParams& params);
+
+}  // namespace reach_lzo

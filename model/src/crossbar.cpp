@@ -1,0 +1,499 @@
+// Eight-stream crossbar cycle model
+#include "reach_lzo/crossbar.hpp"
+
+#include <algorithm>
+#include <deque>
+#include <memory>
+#include <stdexcept>
+#include <vector>
+
+#include "cycle_engine.hpp"
+#include "reach_lzo/corpus.hpp"
+#include "reach_lzo/model.hpp"
+
+namespace reach_lzo {
+
+namespace {
+
+constexpr unsigned RING = 64;
+constexpr unsigned ROWS = 1024;
+constexpr unsigned TAGS = 8;
+
+struct QueueEntry {
+  unsigned position;
+  unsigned hash;
+  bool zero;
+  unsigned epoch;
+};
+
+struct Arrival {
+  unsigned cycle;
+  bool request;
+  QueueEntry entry;
+  bool epoch_change;
+  unsigned epoch;
+  bool skip;
+  unsigned skip_position;
+};
+
+struct CreditReturn {
+  unsigned cycle;
+  unsigned count;
+  unsigned epoch;
+};
+
+struct Booking {
+  unsigned cycle;
+  unsigned stream;
+  unsigned grant;
+  unsigned row;
+  unsigned tag;
+  bool erase;
+  int slot;
+};
+
+enum class SlotState { idle, watch, flight };
+
+struct SweepSlot {
+  SlotState state = SlotState::idle;
+  unsigned row = 0;
+  unsigned timer = 0;
+  bool stale = false;
+  bool cancel = false;
+};
+
+struct Bank {
+  unsigned pointer = 0;
+  bool priority_valid = false;
+  std::vector<uint8_t> written = std::vector<uint8_t>(ROWS, 0);
+  std::vector<uint8_t> tag = std::vector<uint8_t>(ROWS, 0);
+  SweepSlot slots[2];
+  unsigned walk_row = 0;
+  unsigned starve = 0;
+  unsigned reserved = 0;
+  std::vector<Booking> bookings[RING];
+};
+
+struct Stream {
+  std::unique_ptr<CycleEngine> engine;
+  size_t next_page = 0;
+  bool recording = true;
+  long record = -1;
+  unsigned page_start = 0;
+  unsigned epoch_base = 0;
+  unsigned next_epoch = 0;
+  unsigned queue_epoch = 0;
+  unsigned table_wait = 0;
+  std::deque<QueueEntry> queue;
+  std::deque<Arrival> arrivals;
+  std::deque<CreditReturn> credits;
+  unsigned previous_end = 0;
+  unsigned last_epoch_change = 0;
+  bool finish_sent = false;
+  bool started_once = false;
+  unsigned last_grant = 0;
+  bool granted_once = false;
+  unsigned current_tag = 0;
+  std::deque<unsigned> dirty_ends;
+  bool kept[RING] = {};
+};
+
+}  // namespace
+
+CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_pages,
+                         const CrossbarParams& params) {
+  const CycleParams& engine_params = params.engine;
+  const unsigned insert_delay = engine_params.insert_delay;
+  const unsigned hold = insert_delay + 1;
+  if (!engine_params.hop) throw std::invalid_argument("run_crossbar: the engine must run behind the hop");
+  if (stream_pages.size() != params.streams) throw std::invalid_argument("run_crossbar: one page list a stream");
+  if (params.streams > 8 || params.banks != 16 || params.ports != 2)
+    throw std::invalid_argument("run_crossbar: the bank mapping needs sixteen dual-port banks and up to eight streams");
+  if (insert_delay < engine_params.decision + 1 || insert_delay + 2 >= RING)
+    throw std::invalid_argument("run_crossbar: the insert must be decided before its booked port");
+  for (const auto& list : stream_pages)
+    if (list.empty()) throw std::invalid_argument("run_crossbar: a stream has no pages");
+
+  CrossbarRun run;
+  CrossbarTotals& totals = run.totals;
+  std::vector<Stream> streams(params.streams);
+  std::vector<Bank> banks(params.banks);
+  unsigned pass_start = 0;
+  bool pass_running = true;
+  unsigned pass_next = 0;
+  unsigned unfinished = params.streams;
+
+  auto bank_of = [&](unsigned stream, unsigned hash) { return (hash & 15u) ^ ((2 * stream) & 15u); };
+  auto row_of = [&](unsigned stream, unsigned hash) { return (stream << 7) | (hash >> 4); };
+  auto table_ready = [&](const Stream& s) { return s.dirty_ends.size() < TAGS; };
+
+  for (unsigned now = 0; unfinished; ++now) {
+    if (now > 2000000000u) throw std::logic_error("run_crossbar: run does not finish");
+    const unsigned slot_now = now % RING;
+
+    // start a page where the previous one has drained
+    for (unsigned s = 0; s < params.streams; ++s) {
+      Stream& stream = streams[s];
+      if (stream.engine) continue;
+      bool settled = !stream.started_once || now >= stream.previous_end + params.settle;
+      // Wait out the epoch hop and the result latency after the last epoch
+      // change, as the engine does, and check that nothing is left in flight.
+      bool settled_epoch = !stream.started_once || now >= stream.last_epoch_change + 2 + engine_params.result_latency;
+      bool drained = stream.queue.empty() && stream.arrivals.empty();
+      if (settled && settled_epoch && !drained) throw std::logic_error("run_crossbar: a page starts with requests in flight");
+      if (settled && settled_epoch && stream.granted_once && now <= stream.last_grant + engine_params.result_latency)
+        throw std::logic_error("run_crossbar: a page starts with a result in flight");
+      settled = settled && settled_epoch;
+      if (!settled || !drained) continue;
+      if (!table_ready(stream)) {
+        ++stream.table_wait;
+        continue;
+      }
+      if (stream.next_page == stream_pages[s].size()) {
+        if (stream.recording) --unfinished;
+        stream.recording = false;
+        stream.next_page = 0;
+      }
+      size_t index = stream.next_page++;
+      stream.engine = std::make_unique<CycleEngine>(stream_pages[s][index], engine_params,
+                                                    mix_seed(params.seed, (uint64_t(s) << 32) | index), nullptr);
+      stream.page_start = now;
+      stream.finish_sent = false;
+      stream.epoch_base = stream.next_epoch;
+      stream.queue_epoch = stream.epoch_base;
+      stream.credits.clear();
+      if (stream.recording) {
+        CrossbarPage page;
+        page.stream = s;
+        page.page = index;
+        page.ready = stream.started_once ? stream.previous_end + 1 : 0;
+        page.start = now;
+        page.table_wait = stream.table_wait;
+        stream.record = static_cast<long>(run.pages.size());
+        run.pages.push_back(page);
+      } else {
+        stream.record = -1;
+      }
+      stream.started_once = true;
+      stream.table_wait = 0;
+    }
+    if (!unfinished) break;
+
+    // land the hop registers: epoch, request, then skip
+    for (unsigned s = 0; s < params.streams; ++s) {
+      Stream& stream = streams[s];
+      CrossbarPage* page = stream.record >= 0 ? &run.pages[stream.record] : nullptr;
+      unsigned leaving = 0;
+      while (!stream.arrivals.empty() && stream.arrivals.front().cycle == now) {
+        Arrival arrival = stream.arrivals.front();
+        stream.arrivals.pop_front();
+        if (arrival.epoch_change && arrival.epoch != stream.queue_epoch) {
+          if (page) page->epoch_dropped += static_cast<unsigned>(stream.queue.size());
+          stream.queue.clear();
+          stream.queue_epoch = arrival.epoch;
+        }
+        if (arrival.request) {
+          if (arrival.entry.epoch != stream.queue_epoch)
+            throw std::logic_error("run_crossbar: a request arrived apart from its epoch");
+          stream.queue.push_back(arrival.entry);
+          if (stream.queue.size() > engine_params.credits)
+            throw std::logic_error("run_crossbar: a queue holds more entries than its credits");
+        }
+        if (arrival.skip && params.skip_drop) {
+          size_t before = stream.queue.size();
+          stream.queue.erase(std::remove_if(stream.queue.begin(), stream.queue.end(),
+                                            [&](const QueueEntry& entry) {
+                                              return entry.epoch == stream.queue_epoch &&
+                                                     entry.position < arrival.skip_position;
+                                            }),
+                             stream.queue.end());
+          unsigned dropped = static_cast<unsigned>(before - stream.queue.size());
+          leaving += dropped;
+          if (page) page->skip_dropped += dropped;
+        }
+      }
+      if (leaving) stream.credits.push_back({now + 2, leaving, stream.queue_epoch});
+    }
+
+    // count the ports booked for inserts and erases due now
+    std::vector<unsigned> booked(params.banks, 0);
+    std::vector<unsigned> handed(params.banks, 0);
+    for (unsigned b = 0; b < params.banks; ++b) {
+      Bank& bank = banks[b];
+      for (const Booking& booking : bank.bookings[slot_now]) {
+        if (booking.cycle != now) throw std::logic_error("run_crossbar: booking ring overrun");
+        if (booking.erase) {
+          ++booked[b];
+          continue;
+        }
+        Stream& owner = streams[booking.stream];
+        bool keep = owner.kept[booking.grant % RING];
+        owner.kept[booking.grant % RING] = false;
+        if (keep) {
+          ++booked[b];
+          ++totals.inserts;
+          bank.written[booking.row] = 1;
+          bank.tag[booking.row] = static_cast<uint8_t>(booking.tag);
+        } else if (params.hand_back) {
+          ++handed[b];
+          ++totals.handed_back;
+        } else {
+          ++booked[b];
+          ++totals.idle_bookings;
+        }
+      }
+      bank.bookings[slot_now].clear();
+      if (booked[b] > params.ports) throw std::logic_error("run_crossbar: a bank has more bookings than ports");
+    }
+
+    // find every stream's queue head
+    std::vector<int> head_bank(params.streams, -1);
+    std::vector<bool> granted(params.streams, false);
+    std::vector<unsigned> head_row(params.streams, 0);
+    for (unsigned s = 0; s < params.streams; ++s) {
+      Stream& stream = streams[s];
+      if (stream.queue.empty()) continue;
+      const QueueEntry& head = stream.queue.front();
+      CrossbarPage* page = stream.record >= 0 ? &run.pages[stream.record] : nullptr;
+      if (page) ++page->head_cycles;
+      if (head.zero) {
+        granted[s] = true;
+        continue;
+      }
+      head_bank[s] = static_cast<int>(bank_of(s, head.hash));
+      head_row[s] = row_of(s, head.hash);
+      if (page) ++page->lookup_head_cycles;
+    }
+
+    // grant round-robin from the stream after the one granted last
+    std::vector<bool> requested(params.banks, false);
+    std::vector<unsigned> lookups_granted(params.banks, 0);
+    for (unsigned b = 0; b < params.banks; ++b) {
+      Bank& bank = banks[b];
+      unsigned used = booked[b] + bank.reserved;
+      unsigned free = used >= params.ports ? 0 : params.ports - used;
+      unsigned first = bank.priority_valid ? (bank.pointer + 1) % params.streams : 0;
+      int last = -1;
+      for (unsigned k = 0; k < params.streams; ++k) {
+        unsigned s = (first + k) % params.streams;
+        if (head_bank[s] != static_cast<int>(b)) continue;
+        requested[b] = true;
+        if (lookups_granted[b] < free) {
+          granted[s] = true;
+          ++lookups_granted[b];
+          last = static_cast<int>(s);
+        } else {
+          ++totals.refusals;
+        }
+      }
+      if (last >= 0) {
+        bank.pointer = static_cast<unsigned>(last);
+        bank.priority_valid = true;
+      }
+      unsigned free_before_hand_back = params.ports - std::min(params.ports, booked[b] + handed[b] + bank.reserved);
+      if (lookups_granted[b] > free_before_hand_back) totals.handed_back_used += lookups_granted[b] - free_before_hand_back;
+    }
+
+    // take the granted heads out of their queues and book their inserts
+    std::vector<HopInput> inputs(params.streams);
+    for (unsigned s = 0; s < params.streams; ++s) {
+      Stream& stream = streams[s];
+      CrossbarPage* page = stream.record >= 0 ? &run.pages[stream.record] : nullptr;
+      if (granted[s]) {
+        QueueEntry head = stream.queue.front();
+        stream.queue.pop_front();
+        stream.last_grant = now;
+        stream.granted_once = true;
+        stream.kept[now % RING] = false;
+        stream.credits.push_back({now + 2, 1, head.epoch});
+        if (head.zero) {
+          ++totals.zero_grants;
+        } else {
+          ++totals.lookup_grants;
+          if (page) ++page->lookup_grants;
+          unsigned b = bank_of(s, head.hash);
+          unsigned due = now + insert_delay;
+          banks[b].bookings[due % RING].push_back(
+              {due, s, now, row_of(s, head.hash), stream.current_tag, false, -1});
+        }
+        bool current = stream.engine && head.epoch == stream.queue_epoch;
+        if (!current && page) ++page->stale_grants;
+        if (stream.engine) {
+          HopInput& input = inputs[s];
+          input.granted = true;
+          input.zero = head.zero;
+          input.position = head.position;
+          if (head.epoch < stream.epoch_base) throw std::logic_error("run_crossbar: a grant outlived its page");
+          input.epoch = head.epoch - stream.epoch_base;
+        }
+      }
+      while (!stream.credits.empty() && stream.credits.front().cycle < now) stream.credits.pop_front();
+    }
+
+    // walk the sweep on ports that lookups leave free
+    if (params.sweep) {
+      bool all_done = true;
+      for (unsigned b = 0; b < params.banks; ++b) {
+        Bank& bank = banks[b];
+        unsigned used = booked[b] + lookups_granted[b];
+        bool port_free = used < params.ports;
+
+        // watch rows and cancel erases on lookups of the row
+        for (SweepSlot& slot : bank.slots) {
+          bool touched = false;
+          bool asked = false;
+          for (unsigned s = 0; s < params.streams; ++s) {
+            if (head_bank[s] != static_cast<int>(b) || head_row[s] != slot.row) continue;
+            asked = true;
+            touched = touched || granted[s];
+          }
+          if (slot.state == SlotState::watch) {
+            slot.timer = touched ? 0 : std::min(slot.timer + 1, 15u);
+          } else if (slot.state == SlotState::flight) {
+            ++slot.timer;
+            if (touched) slot.cancel = true;
+            if (slot.timer == insert_delay) {
+              bool erase = slot.stale && !slot.cancel && !asked;
+              if (erase) {
+                bank.written[slot.row] = 0;
+                ++totals.erases;
+              }
+              slot.state = slot.stale && !erase ? SlotState::watch : SlotState::idle;
+              slot.timer = 0;
+            }
+          }
+        }
+
+        // read a watched row on a reserved or idle port
+        int ready = -1;
+        for (int i = 1; i >= 0; --i)
+          if (bank.slots[i].state == SlotState::watch && bank.slots[i].timer >= insert_delay) ready = i;
+        bool read = ready >= 0 && (bank.reserved > 0 || (!requested[b] && port_free));
+        if (read) {
+          SweepSlot& slot = bank.slots[ready];
+          unsigned stream = slot.row >> 7;
+          const Stream& owner = streams[stream];
+          slot.state = SlotState::flight;
+          slot.timer = 0;
+          slot.cancel = false;
+          slot.stale = bank.written[slot.row] &&
+                       !(bank.tag[slot.row] == owner.current_tag % TAGS && table_ready(owner));
+          ++totals.sweep_reads;
+          if (slot.stale) {
+            unsigned due = now + insert_delay;
+            bank.bookings[due % RING].push_back({due, stream, now, slot.row, 0, true, ready});
+          }
+        }
+        totals.reserved_ports += bank.reserved;
+
+        // reserve a port after a long wait
+        unsigned next = (now + 1) % RING;
+        unsigned booked_next = 0;
+        for (const Booking& booking : bank.bookings[next]) booked_next += booking.cycle == now + 1;
+        bank.reserved = bank.starve == params.starve_limit - 1 && booked_next < params.ports ? 1 : 0;
+        bank.starve = ready >= 0 && !read ? std::min(bank.starve + 1, params.starve_limit - 1) : 0;
+
+        // hand out the next row of the pass
+        for (SweepSlot& slot : bank.slots)
+          if (slot.state == SlotState::idle && bank.walk_row < ROWS && pass_running) {
+            slot.state = SlotState::watch;
+            slot.row = bank.walk_row++;
+            slot.timer = 0;
+            break;
+          }
+        bool done = bank.walk_row >= ROWS && bank.slots[0].state == SlotState::idle &&
+                    bank.slots[1].state == SlotState::idle;
+        all_done = all_done && done;
+      }
+
+      // finish the pass, clean the tags it covers and start the next
+      if (pass_running && all_done) {
+        pass_running = false;
+        ++totals.passes;
+        totals.longest_pass = std::max(totals.longest_pass, now - pass_start);
+        for (Stream& stream : streams)
+          while (!stream.dirty_ends.empty() && stream.dirty_ends.front() + hold <= pass_start)
+            stream.dirty_ends.pop_front();
+        pass_next = now + 3;
+      }
+      if (!pass_running && now >= pass_next) {
+        pass_running = true;
+        pass_start = now;
+        for (Bank& bank : banks) bank.walk_row = 0;
+      }
+    } else {
+      for (Stream& stream : streams) stream.dirty_ends.clear();
+    }
+
+    // step the engines
+    for (unsigned s = 0; s < params.streams; ++s) {
+      Stream& stream = streams[s];
+      for (const CreditReturn& credit : stream.credits)
+        if (credit.cycle == now && stream.engine && credit.epoch >= stream.epoch_base) {
+          if (inputs[s].credit_count && inputs[s].credit_epoch != credit.epoch - stream.epoch_base)
+            throw std::logic_error("run_crossbar: credits of two epochs in one cycle");
+          inputs[s].credit_count += credit.count;
+          inputs[s].credit_epoch = credit.epoch - stream.epoch_base;
+        }
+      if (!stream.engine) continue;
+      HopOutput output;
+      bool ended = stream.engine->cycle(&inputs[s], &output);
+      for (unsigned grant : output.kept_grants) stream.kept[(stream.page_start + grant) % RING] = true;
+      if (output.request) {
+        Arrival arrival{};
+        arrival.cycle = now + 2;
+        arrival.request = true;
+        arrival.entry = {output.position, output.hash, output.zero, output.epoch + stream.epoch_base};
+        stream.arrivals.push_back(arrival);
+      }
+      if (output.epoch_change) {
+        stream.last_epoch_change = now;
+        stream.finish_sent = output.epoch_delay == 2;
+        Arrival arrival{};
+        arrival.cycle = now + output.epoch_delay;
+        arrival.epoch_change = true;
+        arrival.epoch = stream.engine->epoch() + stream.epoch_base;
+        stream.arrivals.push_back(arrival);
+      }
+      if (output.skip) {
+        Arrival arrival{};
+        arrival.cycle = now + 2;
+        arrival.skip = true;
+        arrival.skip_position = output.skip_position;
+        stream.arrivals.push_back(arrival);
+      }
+      if (ended) {
+        // drop whatever the page left queued, and advance the tag at page_end
+        if (!stream.finish_sent) stream.last_epoch_change = now;
+        Arrival arrival{};
+        arrival.cycle = now + 2;
+        arrival.epoch_change = true;
+        arrival.epoch = stream.epoch_base + stream.engine->epoch() + 1;
+        stream.next_epoch = arrival.epoch + 1;
+        stream.arrivals.push_back(arrival);
+        CycleStats stats = stream.engine->finish();
+        unsigned end = stream.page_start + stats.cycles - 1;
+        stream.engine.reset();
+        stream.previous_end = end;
+        stream.dirty_ends.push_back(end);
+        ++stream.current_tag;
+        if (stream.record >= 0) {
+          CrossbarPage& page = run.pages[stream.record];
+          page.end = end;
+          page.stats = stats;
+        }
+      }
+      std::stable_sort(stream.arrivals.begin(), stream.arrivals.end(),
+                       [](const Arrival& a, const Arrival& b) { return a.cycle < b.cycle; });
+    }
+    totals.cycles = now + 1;
+  }
+
+  // keep only pages that finished while every stream was loaded
+  run.pages.erase(std::remove_if(run.pages.begin(), run.pages.end(),
+                                 [](const CrossbarPage& page) { return page.end == 0; }),
+                  run.pages.end());
+  return run;
+}
+
+}  // namespace reach_lzo

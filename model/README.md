@@ -12,6 +12,8 @@ Every product goes under `$(BUILD)/model/` (`build/model/` by default).
 | `make model-tools` | the command-line tool `lzo_model` and the corpus generator `corpus_gen` |
 | `make model-test` | regenerates the committed cases and compares them with `tests/cases/`, checks the command-line tool and runs `model_tests`, which ends with `N passed, N failed` |
 | `make model-report` | regenerates `runs/model-report.md` over 10,000 fullrate pages and the boundary pages, in about 15 seconds (not run in CI) |
+| `make model-crossbar-test` | runs `crossbar_tests`, the checks of the eight-stream crossbar model (also part of `make model-test`) |
+| `make model-cycles-eight` | regenerates `runs/model-cycles-eight.md`, the eight-stream crossbar model over the hammer and fullrate corpora, in about 5 minutes (not run in CI) |
 | `make model-cases` | rewrites `tests/cases/` from the generator, after a deliberate change to the generator |
 
 Other makefiles use these variables.
@@ -47,6 +49,7 @@ The engine and completion functions are declared in `reach_lzo/model.hpp`, the c
 | `control_word(code, payload)`, `control_word_ok(word)` | 40-bit control words with their CRC-8 |
 | `request_frame(id, page)`, `completion_frame(completion)` | frames as 40-bit link words |
 | `estimate_cycles(page, params, seed, timings)` | the engine cycle estimate below, with the grant cycle of each parse step when `timings` is given |
+| `run_crossbar(stream_pages, params)` | the eight-stream crossbar model below, in `reach_lzo/crossbar.hpp` |
 
 A `Command` holds one literal run and the match after it. The last command of a page has `last` set, and its run reaches the end of the page with the match fields at 0. A zero run is a match at distance 1, exactly as the engine hands it to the output unit. A first command always has literals, because position 0 cannot start a match.
 
@@ -59,10 +62,13 @@ A `Command` holds one literal run and the match after it. The last command of a 
     lzo_model completion --id N --threshold N [--engine E] [--status S] [--page K] IN OUT
     lzo_model report [--threshold N]... [--grant G]... [--decision D]... [--result-latency R]
                      [--squash-all] [--literal-load L] [--seed S] CORPUS.bin...
-    lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--literal-load L]
-                     [--steps] [--seed S] CORPUS.bin
+    lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--result-latency R]
+                     [--insert-delay K] [--literal-load L] [--steps] [--seed S] CORPUS.bin
+    lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--pages N]
+                    [--threshold N] [--seed S] CORPUS.bin
+    lzo_model eight-report [--pages N] [--threshold N] [--seed S] [--revision TEXT] CORPUS.bin...
 
-`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default).
+`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default). `--insert-delay` sets the grant-to-insert delay and with it the forwarding window (the decision latency plus 2 by default). `eight` runs one corpus through the crossbar model below and prints each class's figures and the gate, and `eight-report` runs every recovery step at restart latencies 3 and 4 over each corpus and prints the Markdown report of `make model-cycles-eight`.
 
 ## Corpus generator
 
@@ -123,3 +129,20 @@ Decisions come D cycles after the grant. A position takes its candidate from the
 A match settled by the candidate read costs no restart when issue has reached its end p + L or is still short of it. In the second case issue moves on to p + L in the cycle after the decision, and the positions already issued inside the match are squashed. Only when issue has stepped past p + L without issuing it is the match restarted. A short match decided in the cycle in which an extension completes is kept like any other.
 
 A raw page is aborted at the first decision after which the stream's lower bound passes the threshold, and `page_end` follows 2 cycles later. The bound is the stream bytes of the decided commands, plus the pending literal run up to the decided position with its length code, plus the end marker. The unit tests check that this early decision always agrees with the finished stream. The estimate does not model bank conflicts beyond g, back-pressure from the output unit or the completion queue.
+
+## Crossbar model
+
+`run_crossbar` runs eight engines, each on its own list of pages, against the sixteen shared banks behind the registered lookup crossbar. Every engine is the cycle estimate above, stepped one cycle at a time, so the parse rules, the scan window, forwarding, squashes, the extension and the zero-run path are exactly those of the single-stream estimate. Only the grant changes. The engine's request goes through its request register and the hash unit's arrival register, and the bank grant comes from the hash unit.
+
+| Part | Model |
+|---|---|
+| Request queue | 6 entries a stream with 6 credits. A credit spent on an issue in cycle i comes back for an issue in i + 4 at the earliest. The head is the oldest entry of the queue and the arrival register |
+| Grant | a zero-run head in the cycle it is the head, a lookup head when its bank (`hash[3:0] ^ 2 * stream`) has a port that is neither booked nor reserved, round-robin from the stream after the one granted last, two ports a bank |
+| Result and decision | the candidate at the engine 4 cycles and the decision 7 cycles after the grant. The forwarding window covers the grants of the 10 cycles before |
+| Insert | a port of the bank booked 10 cycles after the grant. A squashed position or a grant of an old epoch leaves it idle, or hands it to the lookups of that cycle with `hand_back` |
+| Restart | the engine's epoch changes in the decision cycle and drops the queue when it arrives, `restart_latency` (3 or 4) cycles later, together with the restart request. Credits start again at 6 |
+| Skip | with `skip_drop`, a kept match at p of length L drops the queued entries below p + L 2 cycles after the decision and returns their credits |
+| Page boundary | a page starts 3 cycles after the previous `page_end`, 6 cycles after the last epoch change and only with `table_ready` |
+| Sweep | two rows in progress a bank, each watched for 10 cycles without a lookup of the row, read on a port left idle in a cycle without a lookup request, with a port reserved after 16 waiting cycles. A stale row books its erase 10 cycles after the read. Tags become free after a pass that starts 11 cycles after the page's end |
+
+The sweep is simplified in three places. A slot sees a grant to its row in the cycle of the grant, where the bank sees it 2 cycles later. The read judges staleness in its own cycle and books the erase only when it finds a stale entry, where the bank books it with the read and releases it 4 cycles later. A new pass starts 3 cycles after the last bank finishes. The output unit's back-pressure and the command queue are not modelled, as in the single-stream estimate.
