@@ -81,11 +81,19 @@ module completion_queue (
                                                       input logic [2:0] start);
     logic [lzo_pkg::STREAMS-1:0] upper;
     logic [lzo_pkg::STREAMS-1:0] chosen;
+    logic [lzo_pkg::STREAMS-1:0] single;
     upper  = request & (lzo_pkg::STREAMS'('1) << start);
     chosen = (|upper) ? upper : request;
     pick   = '0;
+
+    // Set the grant bit by index. Yosys folds a sized constant shifted by the
+    // loop index to 32 bits, which pushed the engine number out of the result.
     for (int index = lzo_pkg::STREAMS - 1; index >= 0; index--)
-      if (chosen[index]) pick = {3'(index), lzo_pkg::STREAMS'(1) << index};
+      if (chosen[index]) begin
+        single        = '0;
+        single[index] = 1'b1;
+        pick          = {3'(index), single};
+      end
   endfunction
 
   // Grant, open flag and repost choice are registered, so the handshake and

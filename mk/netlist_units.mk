@@ -1,0 +1,76 @@
+# Lock-step check of the output path units against their own netlists
+
+UNIT_NETLIST_BUILD := $(BUILD)/netlist-units
+UNIT_NETLIST_NAMES := output_unit link_tx completion_queue snapshot_slice resync_snapshot
+UNIT_NETLIST_COMMON := rtl/pkg/lzo_pkg.sv rtl/common/sync_bit.sv
+UNIT_NETLIST_SOURCES_output_unit := rtl/engine/output_buffer.sv rtl/engine/output_packer.sv rtl/engine/output_unit.sv
+UNIT_NETLIST_SOURCES_link_tx := rtl/link/tx_gearbox.sv rtl/link/link_tx.sv
+UNIT_NETLIST_SOURCES_completion_queue := rtl/link/completion_queue.sv
+UNIT_NETLIST_SOURCES_snapshot_slice := rtl/link/snapshot_slice.sv
+UNIT_NETLIST_SOURCES_resync_snapshot := rtl/link/resync_snapshot.sv
+UNIT_NETLIST_SEED ?= $(SEED)
+
+# Each netlist is made by the flow's synthesis steps, with the hierarchy kept
+# and flattened afterwards, and simulated on the same cell models as the
+# netlist smoke test. The RTL starts from zeros, as the netlist's block RAMs do.
+UNIT_NETLIST_CELLS = $(YOSYS_ECP5)/common_sim.vh $(YOSYS_ECP5)/ccu2c_sim.vh tb/netlist/DP16KD.v
+UNIT_NETLIST_VERILATOR := verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --x-assign 0 --x-initial 0 -CFLAGS -O1
+
+.PHONY: netlist-unit-test netlist-unit-selftest
+
+# synthesize, write the bench and build it for one unit
+define unit_netlist_rules
+$(UNIT_NETLIST_BUILD)/$(1)/netlist.v: $(UNIT_NETLIST_COMMON) $(UNIT_NETLIST_SOURCES_$(1))
+	@mkdir -p $$(@D)
+	@echo "netlist-unit-test: synthesizing $(1)"
+	yosys -q -l $$(@D)/synth.log -p "read_verilog -sv $$^; synth_ecp5 -top $(1) -noflatten -nowidelut; \
+	  flatten; opt_clean; rename $(1) $(1)_netlist; write_json $$(@D)/netlist.json; write_verilog -noattr $$@"
+
+$(UNIT_NETLIST_BUILD)/$(1)/lockstep: $(UNIT_NETLIST_BUILD)/$(1)/netlist.v tb/netlist/lockstep.py tb/netlist/DP16KD.v
+	python3 tb/netlist/lockstep.py $(1) $(UNIT_NETLIST_BUILD)/$(1)/netlist.json $(UNIT_NETLIST_BUILD)/$(1)/lockstep.sv
+	$(UNIT_NETLIST_VERILATOR) --top-module lockstep_$(1) --Mdir $(UNIT_NETLIST_BUILD)/$(1)/obj -o ../lockstep \
+	  -I$$(YOSYS_ECP5) $(UNIT_NETLIST_BUILD)/$(1)/lockstep.sv $(UNIT_NETLIST_COMMON) $(UNIT_NETLIST_SOURCES_$(1)) \
+	  $$< $$(UNIT_NETLIST_CELLS) > $(UNIT_NETLIST_BUILD)/$(1)/build.log 2>&1 \
+	  || { tail -n 30 $(UNIT_NETLIST_BUILD)/$(1)/build.log; exit 1; }
+
+# A run counts only with its closing line, so a crash or a time-out fails too.
+$(UNIT_NETLIST_BUILD)/$(1)/run.log: $(UNIT_NETLIST_BUILD)/$(1)/lockstep
+	@( timeout 600 $$< +seed=$(UNIT_NETLIST_SEED); echo $$$$? > $(UNIT_NETLIST_BUILD)/$(1)/run.rc ) > $$@.new 2>&1; \
+	  grep -v "^- " $$@.new; \
+	  if test "$$$$(cat $(UNIT_NETLIST_BUILD)/$(1)/run.rc)" = 0 && grep -q "^1 passed, 0 failed$$$$" $$@.new; \
+	  then mv $$@.new $$@; else echo "netlist-unit-test: $(1) FAILED (log $$@.new)"; exit 1; fi
+endef
+
+$(foreach unit,$(UNIT_NETLIST_NAMES),$(eval $(call unit_netlist_rules,$(unit))))
+
+netlist-unit-test: $(foreach unit,$(UNIT_NETLIST_NAMES),$(UNIT_NETLIST_BUILD)/$(unit)/run.log)
+	@echo "netlist-unit-test: $(words $^) units match their netlists"
+	@echo "$(words $^) passed, 0 failed"
+
+# The check must catch the completion queue's engine number lost in synthesis,
+# planted by writing the grant as a sized constant shifted by the loop index.
+UNIT_NETLIST_PLANTED := $(UNIT_NETLIST_BUILD)/planted
+
+netlist-unit-selftest: rtl/link/completion_queue.sv $(UNIT_NETLIST_COMMON) tb/netlist/lockstep.py
+	@mkdir -p $(UNIT_NETLIST_PLANTED)
+	sed "s/pick          = {3'(index), single};/pick = {3'(index), lzo_pkg::STREAMS'(1) << index};/" \
+	  rtl/link/completion_queue.sv > $(UNIT_NETLIST_PLANTED)/completion_queue.sv
+	@if cmp -s rtl/link/completion_queue.sv $(UNIT_NETLIST_PLANTED)/completion_queue.sv; then \
+	  echo "netlist-unit-selftest: FAIL: the fault was not planted"; exit 1; fi
+	yosys -q -l $(UNIT_NETLIST_PLANTED)/synth.log -p "read_verilog -sv $(UNIT_NETLIST_COMMON) \
+	  $(UNIT_NETLIST_PLANTED)/completion_queue.sv; synth_ecp5 -top completion_queue -noflatten -nowidelut; \
+	  flatten; opt_clean; rename completion_queue completion_queue_netlist; \
+	  write_json $(UNIT_NETLIST_PLANTED)/netlist.json; write_verilog -noattr $(UNIT_NETLIST_PLANTED)/netlist.v"
+	python3 tb/netlist/lockstep.py completion_queue $(UNIT_NETLIST_PLANTED)/netlist.json $(UNIT_NETLIST_PLANTED)/lockstep.sv
+	$(UNIT_NETLIST_VERILATOR) --top-module lockstep_completion_queue --Mdir $(UNIT_NETLIST_PLANTED)/obj -o ../lockstep \
+	  -I$(YOSYS_ECP5) $(UNIT_NETLIST_PLANTED)/lockstep.sv $(UNIT_NETLIST_COMMON) $(UNIT_NETLIST_PLANTED)/completion_queue.sv \
+	  $(UNIT_NETLIST_PLANTED)/netlist.v $(UNIT_NETLIST_CELLS) > $(UNIT_NETLIST_PLANTED)/build.log 2>&1 \
+	  || { tail -n 30 $(UNIT_NETLIST_PLANTED)/build.log; exit 1; }
+	@( timeout 600 $(UNIT_NETLIST_PLANTED)/lockstep +seed=$(UNIT_NETLIST_SEED); echo $$? > $(UNIT_NETLIST_PLANTED)/run.rc ) \
+	  > $(UNIT_NETLIST_PLANTED)/run.log 2>&1
+	@grep -m 2 "FAIL" $(UNIT_NETLIST_PLANTED)/run.log; grep "tx_entry_engine differs\|passed" $(UNIT_NETLIST_PLANTED)/run.log
+	@if test "$$(cat $(UNIT_NETLIST_PLANTED)/run.rc)" = 0 && grep -q "^0 passed, 1 failed$$" $(UNIT_NETLIST_PLANTED)/run.log \
+	  && grep -q "FAIL: tx_entry_engine differs" $(UNIT_NETLIST_PLANTED)/run.log; \
+	then echo "netlist-unit-selftest: the lost engine number was caught"; \
+	else echo "netlist-unit-selftest: FAIL: the lost engine number passed"; exit 1; fi

@@ -1,0 +1,238 @@
+#!/usr/bin/env python3
+# Lock-step bench writer
+# usage: lockstep.py UNIT NETLIST_JSON OUT_SV
+import json
+import sys
+
+# Clock half periods in ns. Inputs change half a nanosecond after the
+# integer times that carry the clock edges, and outputs are compared a
+# quarter of a nanosecond later.
+CLOCKS = {"core_clk": 5, "tx_clk": 3}
+
+# Stimulus per unit. A rate is the chance per nanosecond that an input takes
+# a new value, and ones is the chance that a new one-bit value is 1. Resets
+# are held for the first 40 ns and then pulsed at their rate. Control levels
+# that must stay up for a frame get low rates.
+UNITS = {
+    "output_unit": {
+        "duration": 300000,
+        "resets": {"core_reset": 0.00002, "tx_reset": 0.00005},
+        "inputs": {
+            "page_start": (0.05, 0.5),
+            "page_error": (0.002, 0.05),
+            "page_start_threshold": (0.05, None),
+            "page_start_status": (0.02, None),
+            "command_valid": (0.3, 0.7),
+            "command_last": (0.3, 0.05),
+            "literal_read_grant": (0.3, 0.7),
+            "literal_read_parity_error": (0.05, 0.01),
+            "completion_ready": (0.2, 0.6),
+            "completion_repost": (0.001, 0.05),
+            "output_slot_free": (0.05, None),
+        },
+        "small": {"page_start_status": 0.9, "page_start_threshold": 0.2, "output_slot_free": 0.7},
+        # the buffer writes its own parity, so only a flipped bit raises the flag
+        "quiet": ["output_read_parity_error"],
+    },
+    "link_tx": {
+        "duration": 400000,
+        "resets": {"tx_reset": 0.00001},
+        "inputs": {
+            "rx_trained": (0.0002, 0.9),
+            "host_trained": (0.0002, 0.9),
+            "host_xon": (0.002, 0.9),
+            "queue_valid": (0.02, 0.8),
+            "queue_length": (0.01, None),
+            "queue_engine": (0.01, None),
+            "queue_slot": (0.01, None),
+            "snapshot_acknowledge": (0.02, 0.5),
+            "snapshot_occupied": (0.001, None),
+            "queue_status": (0.01, None),
+            "output_read_parity_error": (0.002, None),
+        },
+        "small": {"output_read_parity_error": 0.95, "queue_length": 0.1, "queue_status": 0.8},
+    },
+    "completion_queue": {
+        "duration": 300000,
+        "resets": {"core_reset": 0.00001, "core_crossing_reset": 0.00002,
+                   "tx_crossing_reset": 0.00002, "tx_core_reset": 0.00001},
+        "inputs": {
+            "completion_valid": (0.05, None),
+            "completion_slot": (0.05, None),
+            "tx_entry_done": (0.1, 0.3),
+        },
+    },
+    "snapshot_slice": {
+        "duration": 100000,
+        "resets": {"core_reset": 0.0001},
+        "inputs": {
+            "capture_early": (0.1, 0.2),
+            "tx_engine_select": (0.2, 0.5),
+        },
+    },
+    "resync_snapshot": {
+        "duration": 100000,
+        "resets": {"core_reset": 0.0001, "tx_reset": 0.0001},
+        "inputs": {
+            "tx_request": (0.005, 0.5),
+            "input_occupied": (0.01, None),
+            "output_occupied": (0.01, None),
+        },
+    },
+}
+
+
+def main():
+    unit, netlist_json, out_path = sys.argv[1:4]
+    config = UNITS[unit]
+    netlist = json.load(open(netlist_json))
+    module = netlist["modules"].get(f"{unit}_netlist")
+    if module is None:
+        sys.exit(f"lockstep: FAIL: no module {unit}_netlist in {netlist_json}")
+    ports = [(name, port["direction"], len(port["bits"])) for name, port in module["ports"].items()]
+
+    clocks = [name for name, direction, _ in ports if name in CLOCKS and direction == "input"]
+    resets = config["resets"]
+    inputs = [(name, width) for name, direction, width in ports
+              if direction == "input" and name not in clocks and name not in resets]
+    outputs = [(name, width) for name, direction, width in ports if direction == "output"]
+    missing = [name for name in list(resets) + list(config["inputs"])
+               if name not in {port[0] for port in ports}]
+    if any(width > 1024 for _, width in inputs):
+        sys.exit(f"lockstep: FAIL: {unit} has an input wider than the 1,024 bits drawn")
+    if missing or not clocks or not outputs:
+        sys.exit(f"lockstep: FAIL: {unit} ports do not match the stimulus table ({missing})")
+
+    def rate(name):
+        return config["inputs"].get(name, (1.0, 0.5))
+
+    lines = []
+    emit = lines.append
+    emit(f"// Lock-step bench of {unit}, written by tb/netlist/lockstep.py")
+    emit("`timescale 1ns / 10ps")
+    emit(f"module lockstep_{unit};")
+    emit("")
+    for clock in clocks:
+        emit(f"  logic {clock} = 1'b0;")
+        emit(f"  always #{CLOCKS[clock]} {clock} = ~{clock};")
+    for name in resets:
+        emit(f"  logic {name} = 1'b1;")
+        emit(f"  int {name}_hold = 40;")
+    for name, width in inputs:
+        emit(f"  logic [{width - 1}:0] {name} = '0;")
+    for name, width in outputs:
+        emit(f"  logic [{width - 1}:0] rtl_{name};")
+        emit(f"  logic [{width - 1}:0] netlist_{name};")
+        emit(f"  logic [{width - 1}:0] last_{name} = '0;")
+        emit(f"  int changes_{name} = 0;")
+        emit(f"  int differences_{name} = 0;")
+    emit("")
+
+    for kind, prefix in ((unit, "rtl"), (f"{unit}_netlist", "netlist")):
+        connections = [f".{name}({name})" for name, _, _ in ports if name in clocks or name in resets]
+        connections += [f".{name}({name})" for name, _ in inputs]
+        connections += [f".{name}({prefix}_{name})" for name, _ in outputs]
+        emit(f"  {kind} {prefix} (")
+        emit("    " + ",\n    ".join(connections))
+        emit("  );")
+        emit("")
+
+    emit("  // draw a value of any width")
+    emit("  function automatic logic [1023:0] draw();")
+    emit("    for (int part = 0; part < 32; part++) draw[32*part +: 32] = $urandom;")
+    emit("  endfunction")
+    emit("")
+    emit("  function automatic bit chance(input real probability);")
+    emit("    return $urandom % 1000000 < int'(probability * 1000000.0);")
+    emit("  endfunction")
+    emit("")
+    emit("  int unsigned seed = 1;")
+    emit(f"  int duration = {config['duration']};")
+    emit("  int differences = 0;")
+    emit("  int compared = 0;")
+    emit("")
+    emit("  // change the inputs")
+    emit("  task automatic drive();")
+    for name, probability in resets.items():
+        emit(f"    if ({name}_hold > 0) {name}_hold--;")
+        emit(f"    else if (chance({probability})) {name}_hold = 2 + $urandom % 30;")
+        emit(f"    {name} = {name}_hold > 0;")
+    small = config.get("small", {})
+    for name, width in inputs:
+        change, ones = rate(name)
+        emit(f"    if (chance({change})) begin")
+        if width == 1 and ones is not None:
+            emit(f"      {name} = chance({ones});")
+        elif name in small:
+            # mostly small values, so thresholds, statuses and lengths hit their edges
+            emit(f"      {name} = chance({small[name]}) ? {width}'($urandom % 8) : {width}'(draw());")
+        else:
+            emit(f"      {name} = {width}'(draw());")
+        emit("    end")
+    emit("  endtask")
+    emit("")
+    emit("  // compare every output")
+    emit("  task automatic compare();")
+    for name, width in outputs:
+        emit(f"    compared++;")
+        emit(f"    if (rtl_{name} !== netlist_{name}) begin")
+        emit("      differences++;")
+        emit(f"      differences_{name}++;")
+        emit("      if (differences <= 10)")
+        emit(f"        $display(\"t=%0t FAIL: {unit} {name}: RTL %h, netlist %h\", $time, "
+             f"rtl_{name}, netlist_{name});")
+        emit("    end")
+        emit(f"    if (rtl_{name} !== last_{name}) changes_{name}++;")
+        emit(f"    last_{name} = rtl_{name};")
+    emit("  endtask")
+    emit("")
+    emit("  // An output that never moved shows stimulus that missed the unit.")
+    emit("  task automatic report();")
+    emit("    int idle = 0;")
+    quiet = config.get("quiet", [])
+    for name, _ in outputs:
+        emit(f"    if (differences_{name} != 0)")
+        emit(f"      $display(\"lockstep {unit}: FAIL: {name} differs in %0d samples\", differences_{name});")
+        if name in quiet:
+            emit(f"    if (changes_{name} == 0) $display(\"lockstep {unit}: {name} is not driven by this stimulus\");")
+            continue
+        emit(f"    if (changes_{name} == 0) begin")
+        emit(f"      $display(\"lockstep {unit}: FAIL: {name} never changed\");")
+        emit("      idle++;")
+        emit("    end")
+    summary = ", ".join(f"{name} %0d" for name, _ in outputs)
+    arguments = ", ".join(f"changes_{name}" for name, _ in outputs)
+    emit(f"    $display(\"lockstep {unit}: changes {summary}\", {arguments});")
+    emit("    if (idle != 0) differences += 1;")
+    emit("  endtask")
+    emit("")
+    emit("  initial begin")
+    emit("    void'($value$plusargs(\"seed=%d\", seed));")
+    emit("    void'($value$plusargs(\"duration=%d\", duration));")
+    emit("    void'($urandom(seed));")
+    emit(f"    $display(\"lockstep {unit}: seed %0d, %0d ns\", seed, duration);")
+    emit("    #0.5;")
+    emit("    for (int step = 0; step < duration; step++) begin")
+    emit("      drive();")
+    emit("      #0.25;")
+    emit("      compare();")
+    emit("      #0.75;")
+    emit("      if (step % 100000 == 99999)")
+    emit(f"        $display(\"lockstep {unit}: %0d ns, %0d differences\", step + 1, differences);")
+    emit("    end")
+    emit(f"    $display(\"lockstep {unit}: %0d output samples, %0d differences\", compared, differences);")
+    emit("    report();")
+    emit("    if (differences == 0) $display(\"1 passed, 0 failed\");")
+    emit("    else $display(\"0 passed, 1 failed\");")
+    emit("    $finish;")
+    emit("  end")
+    emit("")
+    emit("endmodule")
+
+    with open(out_path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"lockstep: {unit} bench with {len(inputs)} inputs, {len(resets)} resets, {len(outputs)} outputs")
+
+
+if __name__ == "__main__":
+    main()
