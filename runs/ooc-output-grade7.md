@@ -24,6 +24,37 @@ The core clock meets its target on every seed. The transmit side meets the requi
 
 At 125 MHz between 0.9 and 1.4 ns remain for the transmitter's eight-engine select and its routing, which is not enough. The read port has to take a second cycle, with the block RAM's output register in use, before the transmitter closes on grade 7. That changes the read latency of the specification's `output_read_*` port, so it was not done here. No other change for grade 7 was tried.
 
+## Remeasured at commit 5df9872
+
+Both steps were run again on grade 7 on commit 5df9872, after the unit was rebuilt for size and its read data registered, with each seed in its own build folder:
+
+    make output-ooc SPEED=7 SEED=1 BUILD=build/ooc-runs/g7-s1
+    make output-ooc SPEED=7 SEED=2 BUILD=build/ooc-runs/g7-s2
+
+| Run | Seed | core_clk before | core_clk after | tx_clk before | tx_clk after |
+|---|---|---:|---:|---:|---:|
+| bare unit, 100 MHz | 1 | not run | 131.7 MHz | not run | 161.7 MHz |
+| bare unit, 100 MHz | 2 | not run | 132.1 MHz | not run | 161.8 MHz |
+| with read flops, 100 and 165 MHz | 1 | 111.6 MHz | 128.8 MHz | 150.2 MHz | 164.5 MHz, missed |
+| with read flops, 100 and 165 MHz | 2 | 110.8 MHz | 129.3 MHz | 151.3 MHz | 163.3 MHz, missed |
+
+`make output-ooc SPEED=7` fails on both seeds:
+
+    ERROR: Max frequency for clock   'tx_clk': 164.50 MHz (FAIL at 165.02 MHz)
+    check_clocks: tx_clk: 164.5 MHz against 165.0 MHz MISSED
+
+The core clock meets 100 MHz with 29% to spare. The transmit side misses 165 MHz by 0.5 MHz on seed 1 and 1.7 MHz on seed 2 (0.3% and 1.0%), and a 167 MHz figure by 1.5% and 2.2%. It is 31% over the required 125 MHz. The netlist is the grade 8 netlist, so the unit has the same size on both grades.
+
+The worst `tx_clk` path is the DP16KD read port straight into the copy flop, with no LUT between them. The read port alone takes 5.05 ns on port B and 4.85 ns on port A, which leaves about 1.0 ns of a 165 MHz period and 0.9 ns of a 167 MHz period for one route:
+
+    clk-to-q  5.05  5.05 Source unit.buffer.gen_slot[1].odd_memory.0.0.DOB17
+    setup     0.00  6.12 Source unit.buffer.copied_odd_TRELLIS_FF_Q_71.M
+    5.05 ns logic, 1.08 ns routing
+
+No placement can shorten that path much, so the transmit target on grade 7 needs the DP16KD's own output register, which Yosys 0.69 does not map.
+
+The worst `core_clk` path on seed 1 runs from the packer's `head` register through six LUTs of the lane rotation and byte enables into a DP16KD's write data (1.91 ns logic, 5.86 ns routing). On seed 2 it starts at a flop of the completion bookkeeping and runs through the completion slot and ready terms, the activate term and the command pipeline's `s2_final` and `s2_literal` terms into the clock enable of the packer's `head` (six LUTs, 1.71 ns logic, 6.02 ns routing, one net of 1.83 ns).
+
 ## Earlier grade 7 runs
 
 | Step of the grade 8 record | Seeds | core_clk | tx_clk | Cause |

@@ -79,6 +79,30 @@ While the packer was rebuilt after step 6, one version with a size cast inside a
 
 In step 8 on grade 7 the parity flag path ran from the copy flops through the eight-level XOR and OR chain that Yosys builds for the check, 7.5 ns, and left no time for the transmitter. Selecting the slot after a per-slot OR (step 9) did not shorten it. Checking each byte straight from the block RAM into flops (step 10) put the XOR behind the block RAM's clock-to-output and lost 30 MHz, so it was reverted. Since step 11 each byte is checked from the copy into a flop, and the flag comes two cycles after its data. The grade 7 core clock then missed 100 MHz on the path from the command through the match code and the stream length sum. From step 12 on, the sum takes its own cycle in the command pipeline, and the pipeline refills in the cycle it hands a command on, so the rate per command is unchanged. Step 13 only adds the two-flop synchronizer on the repost request, which the top level drives from a reset that is asserted without regard to the core clock, and step 14 clamps a threshold above 4,096 to 4,096, so a compressed stream can never outgrow its slot.
 
+## Remeasured at commit 5df9872
+
+Both steps were run again on commit 5df9872, seeds 1 and 2, with the same tools. The unit had since been rebuilt for size and its read data registered (see the registered output buffer read), so the figures above no longer describe the current unit. Each run had its own build folder, so the seeds could run side by side:
+
+    make output-ooc SPEED=8 SEED=1 BUILD=build/ooc-runs/g8-s1
+    make output-ooc SPEED=8 SEED=2 BUILD=build/ooc-runs/g8-s2
+
+| Run | Seed | core_clk before | core_clk after | tx_clk before | tx_clk after |
+|---|---|---:|---:|---:|---:|
+| bare unit, 100 MHz | 1 | 128.7 MHz | 145.9 MHz | 187.1 MHz | 195.0 MHz |
+| bare unit, 100 MHz | 2 | not run | 138.0 MHz | not run | 189.5 MHz |
+| with read flops, 100 and 165 MHz | 1 | 124.1 MHz | 155.1 MHz | 177.7 MHz | 194.4 MHz |
+| with read flops, 100 and 165 MHz | 2 | 125.9 MHz | 133.5 MHz | 176.1 MHz | 194.4 MHz |
+
+Every clock meets its target on both seeds, and `tx_clk` also clears 167 MHz by 16%. The bare unit now takes 1,488 TRELLIS_COMB and 1,263 TRELLIS_FF (2,073 and 1,295 before) and still 4 DP16KD.
+
+The worst `tx_clk` path on both seeds has no LUT at all. It runs from a DP16KD read port of the output buffer straight into the flop copy of the entry (`copied_even` or `copied_odd`), so 194.4 MHz is the block RAM's own limit rather than a placement result:
+
+    clk-to-q  4.26  4.26 Source unit.buffer.gen_slot[0].even_memory.0.0.DOB2
+    setup     0.00  5.14 Source unit.buffer.copied_even_TRELLIS_FF_Q_20.M
+    4.26 ns logic, 0.88 ns routing
+
+The worst `core_clk` path of the run with read flops starts at the packer's `head` register and runs through the lane rotation and byte enables into the write data of a DP16KD (`buffer_write_data`). It has six LUTs on seed 1 and seven on seed 2, and routing takes three quarters of it (1.65 ns logic and 4.79 ns routing on seed 1, 1.83 and 5.66 ns on seed 2). The bare unit ends on the same path on seed 2. On seed 1 its worst path runs from a flop of the code item stage through five LUTs and a carry chain to a flop of the literal read stage (2.11 ns logic, 4.74 ns routing).
+
 ## Not checked
 
 The grade 7 figures are in the grade 7 record. The transmit path after the unit's read port, through the transmitter's eight-engine select, is not part of this run. With the block RAM's clock-to-output at 4.3 ns and one slot select, 2.4 ns of the 8 ns period remain for that select and its routing.

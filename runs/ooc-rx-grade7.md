@@ -18,6 +18,23 @@ The grade-8 run of `runs/ooc-rx-grade8.md` was repeated on speed grade 7 with th
 
 The netlist is the grade-8 netlist, so the unit's size is unchanged. The worst path is the same five-LUT CRC-32 data term as on grade 8. The margin over 166 MHz is small (1% to 3%), while the margin over the 125 MHz of `rx_clk` is 34% to 36%.
 
+## Remeasured at commit 5df9872
+
+The run was repeated on commit 5df9872, after the link units were rebuilt for size, on seeds 1 and 2 side by side:
+
+    make link-rx-ooc SPEED=7 SEED=1 BUILD=build/ooc-runs/g7-s1
+    make link-rx-ooc SPEED=7 SEED=2 BUILD=build/ooc-runs/g7-s2
+
+| Seed | rx_clk before | rx_clk after | Target | Result |
+|---|---:|---:|---:|---|
+| 1 | 170.2 MHz | 175.8 MHz | 166 MHz | met |
+| 2 | 167.9 MHz | 171.9 MHz | 166 MHz | met |
+
+    ooc: rx_clk: 175.8 MHz against 166.0 MHz met
+    ooc: TRELLIS_COMB 2667/83640
+
+The margin over 166 MHz is now 5.9% and 3.6%, and over the 125 MHz of `rx_clk` 41% and 38%. On both seeds the worst path runs from the packed pair register (`pair_data`) through five LUTs of the payload CRC-32 data term into `crc_term`, with 1.50 ns of logic and 4.19 ns (seed 1) or 4.32 ns (seed 2) of routing, 74% of the path. The netlist is the grade 8 netlist, 2,667 TRELLIS_COMB and 1,999 TRELLIS_FF, so grade 7 adds no logic to the unit.
+
 ## Failed run
 
 The sources of grade-8 step 8 gave 129.2 MHz on grade 7 (seed 1), against 168.6 MHz on grade 8. A run at a 125 MHz target gave the same 129.2 MHz, 3% over the real clock. The worst path ran from the training controller's state register through five LUTs into the enables of the per-lane tap counters, with nets of 1.1 to 1.5 ns between the controller and the lanes. Alone, the same training controller reached 153.6 MHz on grade 7.

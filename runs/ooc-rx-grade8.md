@@ -44,6 +44,24 @@ Steps 2 and 7 add latency only inside a frame. The header is accepted eight cycl
 
 Step 9 was made after a grade-7 run of step 8 reached only 129.2 MHz (see `runs/ooc-rx-grade7.md`).
 
+## Remeasured at commit 5df9872
+
+The receiver was run again on commit 5df9872, after the link units were rebuilt for size, on seeds 1 and 2 side by side:
+
+    make link-rx-ooc SPEED=8 SEED=1 BUILD=build/ooc-runs/g8-s1
+    make link-rx-ooc SPEED=8 SEED=2 BUILD=build/ooc-runs/g8-s2
+
+| Seed | rx_clk before | rx_clk after | Target | Result |
+|---|---:|---:|---:|---|
+| 1 | 201.5 MHz | 202.2 MHz | 166 MHz | met |
+| 2 | 192.1 MHz | 198.5 MHz | 166 MHz | met |
+
+    ooc: rx_clk: 202.2 MHz against 166.0 MHz met
+    ooc: TRELLIS_COMB 2667/83640
+    ooc: TRELLIS_FF 1999/83640
+
+The unit now takes 2,667 TRELLIS_COMB and 1,999 TRELLIS_FF, against 3,477 and 2,044 before. Both worst paths start at the framer's packed pair register (`pair_data`) and pass five LUTs of a CRC XOR tree, with 1.30 ns of logic and 3.65 ns (seed 1) or 3.74 ns (seed 2) of routing, so routing takes 74%. On seed 1 the tree is the header CRC-16 and ends in the header check register, on seed 2 it is the payload CRC-32 data term and ends in `crc_term`.
+
 ## Not checked
 
 These are out-of-context figures without I/O placement, so the routes from the bank 7 I/O cells to the lane registers are not timed here. The run uses the static placer of `flow/ooc.sh` with no I/O constraints, and the full-design runs must confirm the figure. The Yosys netlist was also simulated (`make link-rx-netlist-test`, 31 passed), but with Yosys's generic cells, not the ECP5 mapping.

@@ -82,6 +82,34 @@ The queue now forms both outcomes of the valid flag and the incremented read poi
 
 The `core_clk` side of the queue was not changed, and its lower figures are a different placement of the same logic. `make link-tx-test` (14 tests) and `make sim` (7 scenarios) pass with the change. The whole design was not placed and routed again, so the seed-3 figure itself has not been remeasured.
 
+## Remeasured at commit 5df9872
+
+All four runs of `make link-tx-ooc` were repeated on commit 5df9872, seeds 1 and 2 side by side, each seed in its own build folder:
+
+    make link-tx-ooc SPEED=8 SEED=1 BUILD=build/ooc-runs/g8-s1
+    make link-tx-ooc SPEED=8 SEED=2 BUILD=build/ooc-runs/g8-s2
+
+| Unit | Clock | Target MHz | Before, seed 1 | After, seed 1 | Before, seed 2 | After, seed 2 |
+|---|---|---:|---:|---:|---:|---:|
+| `link_tx` | `tx_clk` | 166 | 168.4 | 168.4 | 166.9 | 177.1 |
+| `completion_queue` | `core_clk` | 100 | 154.3 | 154.3 | not run | 144.7 |
+| `completion_queue` | `tx_clk` | 100 | 207.6 | 207.6 | not run | 205.5 |
+| `resync_snapshot` | `core_clk` | 166 | 351.6 | 707.7 | not run | 697.8 |
+| `resync_snapshot` | `tx_clk` | 166 | 1,412 | 1,282.1 | not run | 1,230.0 |
+| `snapshot_slice` | `core_clk` | 166 | not run | 623.1 | not run | 642.3 |
+
+Every unit meets its target on both seeds. The netlists are unchanged since the registered pop (2,256 TRELLIS_COMB for `link_tx`, 848 for the queue), and the snapshot figures changed when the identifiers moved into the slices (107 and 98 TRELLIS_COMB). The slice has no flop-to-flop path within `tx_clk`, and the snapshot's `tx_clk` figure is only its acknowledge synchronizer, so neither says anything about the transmit read.
+
+The margin of `link_tx` on seed 1 is 1.4%. Its worst path starts at the `words_total` register, runs through the carry chain of `words_total - 10'd1`, which `feed_done` shares, and through three LUTs of the compare with `words_issued` to `issue_last`. One more LUT feeds a flop of the read block (`issue_done` or `read_enable_last`). It has four LUTs and a carry chain, 1.93 ns of logic and 4.01 ns of routing (67%):
+
+    clk-to-q  0.40  0.40 Source issue_last_LUT4_Z_D_LUT4_Z_2_D_CCU2C_S1_S0_CCU2C_S1_A1_TRELLIS_FF_Q.Q
+    routing   1.00  5.64 Net issue_last (76,55) -> (75,59)
+    setup     0.00  5.94 Source issue_last_LUT4_D_Z_TRELLIS_FF_DI.DI
+
+On seed 2 the worst path runs from `return_data` through six LUTs of the payload CRC-32 word term (1.48 ns logic, 4.17 ns routing, 74%).
+
+The queue's worst `core_clk` path starts at a flop of its grant block and runs through three LUTs of the post decode, the write enable of the order RAM, the carry chain of `write_pointer_next` and the room test against `read_pointer_synced` into `open`. It has six LUTs and a carry chain, with 2.21 ns of logic and 4.27 ns (seed 1) or 4.70 ns (seed 2) of routing. Its worst `tx_clk` path reads `head_index` from the order RAM at `read_pointer` and runs through a carry chain and two LUTs into `free_toggle` (1.58 ns logic, 3.23 ns routing).
+
 ## Not checked
 
 `tx_phy` was synthesized and simulated but not placed, because its I/O cells need the pin constraints of the whole design. nextpnr's hold check ran after routing in every run above and reported no violation. The crossing paths between `core_clk` and `tx_clk` are not bounded by these runs.
