@@ -261,7 +261,7 @@ The SPI port has no clock of its own inside the device. ``spi_sck``,
      - 2 ``osc_clk`` cycles
    * - first transfer after ``rst_n`` rises
      - at least 200 ns later
-     - reset release and the synchronizer, 4 ``osc_clk`` cycles and margin
+     - the first ``osc_clk`` edge after the rise must see ``spi_cs_n`` high (40 ns), with margin
 
 A host that changes ``spi_mosi`` on the falling edge of ``spi_sck`` leaves 55 ns
 of hold margin at 5 MHz. ``spi_miso`` changes near the falling edge, as mode 0
@@ -290,6 +290,12 @@ effect at the 40th rising edge of ``spi_sck``. A transfer cut short writes
 nothing, and rising edges after the 40th are ignored. ``spi_miso`` is high
 impedance while ``spi_cs_n`` is high and while ``rst_n`` holds the register
 block in reset.
+
+A transfer whose ``spi_cs_n`` fell before ``rst_n`` rose is ignored to its
+end. It writes nothing and ``spi_miso`` carries 0 for the rest of it, and the
+port answers from the next fall of ``spi_cs_n``. A transfer that starts at
+least 0.2 us after ``rst_n`` rises is served. For one that starts earlier the
+order is free, and it is either served whole or ignored whole.
 
 A read is served from a copy latched in ``osc_clk`` in one cycle, when the port
 sees the 8th rising edge of ``spi_sck``, so all 32 bits belong to one moment.
@@ -531,7 +537,7 @@ it says that the order is free, and a test must accept either result.
    * - a counter read while it counts
      - The 32 bits are coherent. The value may lag the events by the crossing latency in the next table.
    * - a register access during a domain reset
-     - It is answered normally and never waits. The status register shows the reset, and a register fed from the domain in reset keeps its last value. During ``rst_n`` the port itself is in reset and ignores transfers.
+     - It is answered normally and never waits. The status register shows the reset, and a register fed from the domain in reset keeps its last value. During ``rst_n`` the port itself is in reset and ignores transfers, and a transfer still under way when ``rst_n`` rises is ignored to its end.
    * - a soft reset written while another is held
      - Each domain follows its own bit. A core or transmit reset both hold the completion queue, the transmitter and every crossing between ``core_clk`` and ``tx_clk``, and these leave reset only when both bits are 0. The receive reset is independent of the other two.
    * - an interrupt event and a write that clears its bit, in one ``osc_clk`` cycle
@@ -570,10 +576,9 @@ A register read latches its value 80 to 120 ns after the 8th rising edge of
      - their own domains
      - 0.08 us
 
-The event counters cross as toggles sampled in ``osc_clk``, so two events of
-one kind within one ``osc_clk`` period (40 ns) can cancel each other. Only
-control CRC errors can come that close, so that counter can read low during a
-burst of corrupted control words.
+Every event is counted, however close it follows the one before, so a burst
+of corrupted control words reads as its full count in the control CRC error
+register.
 
 Resets at the ports
 -------------------

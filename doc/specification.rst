@@ -328,7 +328,7 @@ so the other paths of a pair are covered by its bound alone.
    * - page accepted, link CRC, framing loss and control CRC events
      - ``rx_clk``
      - ``osc_clk``
-     - ``pulse_sync`` (``page_in_sync``, ``link_crc_sync``, ``framing_sync``, ``control_crc_sync``)
+     - ``event_step_sync`` (``page_in_sync``, ``link_crc_sync``, ``framing_sync``, ``control_crc_sync``)
      - ``registers.page_in_sync.*``, ``registers.link_crc_sync.*``, ``registers.framing_sync.*``, ``registers.control_crc_sync.*``
      - 8.00
    * - lane delay taps
@@ -388,7 +388,7 @@ so the other paths of a pair are covered by its bound alone.
    * - frame sent, raw and parity events
      - ``tx_clk``
      - ``osc_clk``
-     - ``pulse_sync`` (``page_out_sync``, ``raw_sync``, ``parity_sync``)
+     - ``event_step_sync`` (``page_out_sync``, ``raw_sync``, ``parity_sync``)
      - ``registers.page_out_sync.*``, ``registers.raw_sync.*``, ``registers.parity_sync.*``
      - 8.00
    * - payload byte count
@@ -1419,6 +1419,19 @@ interface description, section SPI register port. Counters and the crossings
 that feed them are reset only by ``rst_n``, so a domain reset neither clears
 nor disturbs them.
 
+Each event counter is fed by a 4-bit Gray count in the event's own domain
+(``event_step_sync``). The register adds the difference between two samples
+in ``osc_clk``, so events closer together than an ``osc_clk`` period are all
+counted. A 125 MHz source gives at most six events between two samples, with
+the one that can be in flight at a sample, so four bits leave room. Only
+control CRC errors come that close in practice, as a burst of corrupted
+``IDLE`` words.
+
+The SPI pins are synchronized by flops that no reset clears, so in the first
+``osc_clk`` cycle after the register block leaves reset the port already sees
+the pins as the host drives them. A transfer that began before that is
+ignored until ``spi_cs_n`` is seen high.
+
 Resets
 ------
 
@@ -1456,6 +1469,38 @@ in reset until the sequence has finished.
      - Everything.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+Each reset is applied alone at the top level, once in mid-traffic and once
+followed by an access in the first cycle in which the interface allows one.
+The table names the scenarios of ``make sim`` that do this. Every completion
+in them is checked against the model and every stream is decoded, as in the
+other scenarios. A link request is the access that reaches the receive and
+core domains, and it can follow only the resync frame. The register port is
+in ``osc_clk`` and answers during every domain reset, so after a domain reset
+its access is a read queued right behind the write that ends the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - In mid-traffic
+     - First access after it ends
+   * - ``rst_n``
+     - ``boardreset``: ``rst_n`` is held low for 1 us after three of twelve pages have completed, with pages in the engines, completions queued and frames on both links. Every page not completed is failed by the host, and the pages are sent again.
+     - ``boardreset``: a register read starts in the first ``osc_clk`` cycle after the register block leaves reset and returns the identification, and the control, mask and counter registers read their reset values. The repeated pages go out as soon as the resync frame has arrived.
+   * - core (soft)
+     - ``resets``, core step: bit 2 is set after three of twelve pages have completed and held for 2 us.
+     - ``resets``, core step: a read right behind the write that clears bit 2, and a page queued with it, which is sent as soon as the resync frame has arrived, followed by pages that would match stale table entries.
+   * - transmit (soft)
+     - ``resets``, transmit step, with completion frames in flight, and ``txrepost``, with eight completions posted and held back by XOFF. Every posted completion is sent after the resync.
+     - ``resets``, transmit step: a read right behind the write that clears bit 3, and a page sent as soon as the resync frame has arrived.
+   * - receive (soft)
+     - ``resets``, receive step: bit 1 is set with request and completion frames in flight.
+     - ``resets``, receive step: a read right behind the write that clears bit 1, and a page sent as soon as the resync frame has arrived.
+   * - receive clock loss
+     - ``clockstop``: the forwarded clock stops for 20 us at word 3, 400 and 824 of a request frame, with other pages compressing.
+     - ``clockstop``: the pages still queued at each stop go out as soon as the resync frame has arrived.
 
 Throughput and latency
 ----------------------

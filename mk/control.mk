@@ -2,7 +2,7 @@
 
 CONTROL_BUILD := $(BUILD)/control
 CONTROL_SOURCES := rtl/pkg/lzo_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
-  rtl/common/pulse_sync.sv rtl/common/gray_count_sync.sv rtl/common/word_sync.sv \
+  rtl/common/gray_count_sync.sv rtl/common/event_step_sync.sv rtl/common/word_sync.sv \
   rtl/control/spi_target.sv rtl/control/reset_supervisor.sv rtl/control/control.sv
 CONTROL_SEED ?= 1
 

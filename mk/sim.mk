@@ -8,7 +8,9 @@ SIM_OBJ ?= $(SIM_DIR)/obj
 SIM_BIN := $(SIM_OBJ)/bench
 SIM_TB_SOURCES := $(sort $(wildcard tb/top/*.cpp))
 SIM_TB_HEADERS := $(wildcard tb/top/*.hpp)
-SIM_SCENARIOS := smoke classes threshold flow errors clockstop resets
+SIM_TB_CONFIG := tb/top/bench.vlt
+SIM_SCENARIOS := smoke classes threshold flow errors clockstop resets boardreset txrepost framing parity \
+  training
 DECODER_LIB := $(BUILD)/decoder/libreach_lzo_decoder.a
 FULLRATE_PAGES ?= 2000
 
@@ -19,13 +21,13 @@ SIM_VERILATOR_FLAGS := --cc --exe --build --build-jobs 0 -Wno-fatal -Wno-lint -W
 
 .PHONY: sim sim-selftest fullrate hammer saturate
 
-$(SIM_BIN): $(SIM_DUT) $(SIM_MODELS) $(SIM_TB_SOURCES) $(SIM_TB_HEADERS) $(SIM_EXTRA_CPP) $(MODEL_LIB) $(DECODER_LIB)
+$(SIM_BIN): $(SIM_DUT) $(SIM_MODELS) $(SIM_TB_SOURCES) $(SIM_TB_HEADERS) $(SIM_TB_CONFIG) $(SIM_EXTRA_CPP) $(MODEL_LIB) $(DECODER_LIB)
 	@mkdir -p $(SIM_OBJ)
 	@echo "sim: building the bench on $(words $(SIM_DUT)) design sources"
 	verilator $(SIM_VERILATOR_FLAGS) --Mdir $(SIM_OBJ) -o bench \
 	  -CFLAGS "-O2 -std=c++17 -I$(abspath tb/top) -I$(abspath $(MODEL_INCLUDE)) -I$(abspath decoder/include)" \
 	  -LDFLAGS "$(abspath $(MODEL_LIB)) $(abspath $(DECODER_LIB))" \
-	  $(SIM_DUT) $(SIM_MODELS) $(abspath $(SIM_TB_SOURCES) $(SIM_EXTRA_CPP)) > $(SIM_OBJ)/build.log 2>&1 \
+	  $(SIM_TB_CONFIG) $(SIM_DUT) $(SIM_MODELS) $(abspath $(SIM_TB_SOURCES) $(SIM_EXTRA_CPP)) > $(SIM_OBJ)/build.log 2>&1 \
 	  || { tail -n 40 $(SIM_OBJ)/build.log; exit 1; }
 
 # one scenario, its log kept in the build folder and its lines tagged, since CI runs them side by side

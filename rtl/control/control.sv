@@ -135,47 +135,51 @@ module control (
   );
 
   // Bring events into osc_clk
-  logic page_in_event;
-  logic link_crc_event;
-  logic framing_event;
-  logic control_crc_event;
-  logic page_out_event;
-  logic raw_event;
-  logic parity_event;
+  // A 125 MHz source sends at most six events in one osc_clk period, and a
+  // sample can lag by one more, so four bits are enough.
+  localparam int STEP_BITS = 4;
 
-  pulse_sync page_in_sync (
-    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_pulse (rx_page_accepted),
-    .target_clk (osc_clk), .target_reset (osc_reset), .target_pulse (page_in_event)
+  logic [STEP_BITS-1:0] page_in_steps;
+  logic [STEP_BITS-1:0] link_crc_steps;
+  logic [STEP_BITS-1:0] framing_steps;
+  logic [STEP_BITS-1:0] control_crc_steps;
+  logic [STEP_BITS-1:0] page_out_steps;
+  logic [STEP_BITS-1:0] raw_steps;
+  logic [STEP_BITS-1:0] parity_steps;
+
+  event_step_sync #(.WIDTH(STEP_BITS)) page_in_sync (
+    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (rx_page_accepted),
+    .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (page_in_steps)
   );
 
-  pulse_sync link_crc_sync (
-    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_pulse (rx_link_crc_error),
-    .target_clk (osc_clk), .target_reset (osc_reset), .target_pulse (link_crc_event)
+  event_step_sync #(.WIDTH(STEP_BITS)) link_crc_sync (
+    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (rx_link_crc_error),
+    .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (link_crc_steps)
   );
 
-  pulse_sync framing_sync (
-    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_pulse (rx_framing_loss),
-    .target_clk (osc_clk), .target_reset (osc_reset), .target_pulse (framing_event)
+  event_step_sync #(.WIDTH(STEP_BITS)) framing_sync (
+    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (rx_framing_loss),
+    .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (framing_steps)
   );
 
-  pulse_sync control_crc_sync (
-    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_pulse (rx_control_crc_error),
-    .target_clk (osc_clk), .target_reset (osc_reset), .target_pulse (control_crc_event)
+  event_step_sync #(.WIDTH(STEP_BITS)) control_crc_sync (
+    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (rx_control_crc_error),
+    .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (control_crc_steps)
   );
 
-  pulse_sync page_out_sync (
-    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_pulse (frame_sent),
-    .target_clk (osc_clk), .target_reset (osc_reset), .target_pulse (page_out_event)
+  event_step_sync #(.WIDTH(STEP_BITS)) page_out_sync (
+    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_event (frame_sent),
+    .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (page_out_steps)
   );
 
-  pulse_sync raw_sync (
-    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_pulse (frame_sent && frame_sent_raw),
-    .target_clk (osc_clk), .target_reset (osc_reset), .target_pulse (raw_event)
+  event_step_sync #(.WIDTH(STEP_BITS)) raw_sync (
+    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_event (frame_sent && frame_sent_raw),
+    .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (raw_steps)
   );
 
-  pulse_sync parity_sync (
-    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_pulse (frame_sent && frame_sent_error),
-    .target_clk (osc_clk), .target_reset (osc_reset), .target_pulse (parity_event)
+  event_step_sync #(.WIDTH(STEP_BITS)) parity_sync (
+    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_event (frame_sent && frame_sent_error),
+    .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (parity_steps)
   );
 
   // Count conflict cycles in core_clk
@@ -243,14 +247,14 @@ module control (
       clock_losses       <= '0;
       control_crc_errors <= '0;
     end else begin
-      pages_in           <= pages_in + 32'(page_in_event);
-      pages_out          <= pages_out + 32'(page_out_event);
-      raw_pages          <= raw_pages + 32'(raw_event);
-      parity_errors      <= parity_errors + 32'(parity_event);
-      link_crc_errors    <= link_crc_errors + 32'(link_crc_event);
-      framing_losses     <= framing_losses + 32'(framing_event);
+      pages_in           <= pages_in + 32'(page_in_steps);
+      pages_out          <= pages_out + 32'(page_out_steps);
+      raw_pages          <= raw_pages + 32'(raw_steps);
+      parity_errors      <= parity_errors + 32'(parity_steps);
+      link_crc_errors    <= link_crc_errors + 32'(link_crc_steps);
+      framing_losses     <= framing_losses + 32'(framing_steps);
       clock_losses       <= clock_losses + 32'(clock_loss);
-      control_crc_errors <= control_crc_errors + 32'(control_crc_event);
+      control_crc_errors <= control_crc_errors + 32'(control_crc_steps);
     end
   end
 
@@ -329,8 +333,8 @@ module control (
     irq_events                 = '0;
     irq_events[IRQ_LINK_DOWN]  = link_up_previous && !link_up_synced;
     irq_events[IRQ_LINK_UP]    = !link_up_previous && link_up_synced;
-    irq_events[IRQ_PARITY]     = parity_event;
-    irq_events[IRQ_FRAMING]    = framing_event;
+    irq_events[IRQ_PARITY]     = parity_steps != 0;
+    irq_events[IRQ_FRAMING]    = framing_steps != 0;
     irq_events[IRQ_CLOCK_LOSS] = clock_loss;
   end
 

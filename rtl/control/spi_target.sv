@@ -18,22 +18,31 @@ module spi_target (
   logic cs_n_synced;
   logic mosi_synced;
   logic sck_previous;
+  logic deselect_seen;
   logic rise;
 
   // Oversample the pins
-  sync_bit #(.WIDTH(3), .RESET_VALUE(3'b010)) sync_pins (
+  // The synchronizer runs through the reset, so that in the first cycle after
+  // it the port knows whether the host had already selected it.
+  sync_bit #(.WIDTH(3)) sync_pins (
     .clk   (clk),
-    .reset (reset),
+    .reset (1'b0),
     .in    ({spi_sck, spi_cs_n, spi_mosi}),
     .out   ({sck_synced, cs_n_synced, mosi_synced})
   );
 
+  // ignore a transfer that began before the reset ended
   always_ff @(posedge clk or posedge reset) begin
-    if (reset) sck_previous <= 1'b0;
-    else       sck_previous <= sck_synced;
+    if (reset) begin
+      sck_previous  <= 1'b0;
+      deselect_seen <= 1'b0;
+    end else begin
+      sck_previous  <= sck_synced;
+      deselect_seen <= deselect_seen || cs_n_synced;
+    end
   end
 
-  assign rise = sck_synced && !sck_previous && !cs_n_synced;
+  assign rise = sck_synced && !sck_previous && !cs_n_synced && deselect_seen;
 
   // Shift the command and data in
   logic [5:0]  bit_count;

@@ -82,6 +82,7 @@ uint64_t expected_conflicts = 0;
 int clock_loss_pending = 0;
 uint64_t expected_clock_losses = 0;
 int osc_spacing = 0;
+bool close_events = false;
 
 // Count any crossing reset that is released in one domain before it was
 // seen asserted in the other.
@@ -142,7 +143,7 @@ void clock_edge(Clock& clock) {
           if (kind == 1) top->rx_link_crc_error = 1;
           if (kind == 2) top->rx_framing_loss = 1;
           if (kind == 3) top->rx_control_crc_error = 1;
-          rx_spacing = 20 + rng() % 10;
+          rx_spacing = close_events ? rng() % 2 : 20 + rng() % 10;
           break;
         }
     }
@@ -161,7 +162,7 @@ void clock_edge(Clock& clock) {
       expected_raw += frame.raw;
       expected_parity += frame.error;
       expected_bytes_out += frame.length;
-      tx_spacing = 20 + rng() % 10;
+      tx_spacing = close_events ? rng() % 2 : 20 + rng() % 10;
     }
   } else if (&clock == &core_clock) {
     top->core_conflict = conflicts_on && (rng() % 3 == 0);
@@ -209,13 +210,17 @@ const uint64_t SCK_HALF_PS = 100000;
 int miso_setup_violations = 0;
 int miso_disabled_reads = 0;
 
-uint32_t spi_transfer(bool write, int address, uint32_t data, int cut_after_bits = 40) {
+uint32_t spi_transfer(bool write, int address, uint32_t data, int cut_after_bits = 40, int release_at_bit = -1) {
   uint64_t frame = (uint64_t(write ? 0x80 | address : address & 0x7F) << 32) | data;
   uint32_t read_value = 0;
   top->spi_cs_n = 0;
   top->spi_mosi = (frame >> 39) & 1;
   settle();
   for (int bit = 0; bit < cut_after_bits; bit++) {
+    if (bit == release_at_bit) {
+      top->rst_n = 1;
+      settle();
+    }
     run_ns(SCK_HALF_PS / 1000);
     // sample MISO on the rising edge
     if (bit >= 8) {
@@ -374,6 +379,22 @@ void test_counters() {
               (unsigned long long)expected_pages_out, (unsigned long long)expected_bytes_out);
   write_register(0x04, 0x1F);
   end_test("event counters");
+}
+
+// Only control CRC errors come this close on the link, but every kind must count them.
+void test_close_events() {
+  begin_test("events one or two source cycles apart");
+  close_events = true;
+  for (int kind = 0; kind < 4; kind++) rx_pending[kind] = 16 + rng() % 8;
+  for (int frame = 0; frame < 24; frame++)
+    tx_pending.push_back({int(rng() % 4097), frame % 2 == 0, frame % 3 == 0});
+  run_until([] { return tx_pending.empty() && !rx_pending[0] && !rx_pending[1] && !rx_pending[2] &&
+                        !rx_pending[3]; }, 100000);
+  close_events = false;
+  run_ns(1000);
+  counters_match("after events in consecutive cycles");
+  write_register(0x04, 0x1F);
+  end_test("events one or two source cycles apart");
 }
 
 void test_delay_taps() {
@@ -542,6 +563,42 @@ void test_board_reset() {
   end_test("board reset, access during it and in the first cycle after");
 }
 
+// A transfer already under way when rst_n rises must be ignored to its end.
+void test_transfer_across_reset() {
+  begin_test("transfers in progress when rst_n releases");
+  write_register(0x05, 0x15);
+  top->rst_n = 0;
+  settle();
+  run_ns(200);
+  int disabled_before = miso_disabled_reads;
+  uint32_t value = spi_transfer(false, 0x00, 0, 40, 12);
+  check(value == 0, fmt("a read released at bit 12 returns %llx, want 0", value));
+  miso_disabled_reads = disabled_before;
+
+  // selected before the release, all 40 bits after it
+  top->rst_n = 0;
+  settle();
+  run_ns(200);
+  top->spi_cs_n = 0;
+  settle();
+  run_ns(100);
+  top->rst_n = 1;
+  settle();
+  run_ns(400);
+  spi_transfer(true, 0x05, 0x0A);
+  uint32_t mask = read_register(0x05);
+  check(mask == 0x1F, fmt("a write selected before the release is ignored, mask reads %llx", mask));
+  check(read_register(0x00) == 0x4C5A4F31, "the next transfer is served");
+  write_register(0x05, 0x1F);
+  check(read_register(0x05) == 0x1F, "the next write is served");
+  expected_rx[0] = expected_rx[1] = expected_rx[2] = expected_rx[3] = 0;
+  expected_pages_out = expected_raw = expected_parity = expected_bytes_out = 0;
+  expected_conflicts = 0;
+  expected_clock_losses = 0;
+  check(run_until([] { return !top->core_reset && !top->tx_reset; }, 5000), "domains released");
+  end_test("transfers in progress when rst_n releases");
+}
+
 void test_cut_transfer() {
   begin_test("transfer cut short writes nothing");
   write_register(0x05, 0x15);
@@ -582,6 +639,7 @@ int main(int argc, char** argv) {
   test_threshold();
   test_interrupts();
   test_counters();
+  test_close_events();
   test_delay_taps();
   test_status();
   test_soft_resets();
@@ -589,6 +647,7 @@ int main(int argc, char** argv) {
   test_pll_and_phy();
   test_cut_transfer();
   test_board_reset();
+  test_transfer_across_reset();
 
   std::printf("%d passed, %d failed\n", passed, failed);
   delete top;

@@ -77,6 +77,7 @@ Bench::Bench(const Options& bench_options)
   std::printf("\n");
   host_half_period_ = HOST_HALF_PERIOD;
   host_next_ = 3 * NS;
+  lane_window_.assign(10, TRANSITION_WINDOW);
   if (bench_attach) bench_attach(*this);
 }
 
@@ -117,6 +118,17 @@ void Bench::find_primitives() {
       std::printf("\n");
       plls_.push_back(pll);
     }
+    std::string name = entry.first;
+    if (const VerilatedVar* memory = find_var(scope, "memory")) {
+      if (name.find("copy_a_even") != std::string::npos) {
+        if (memory->vltype() != VLVT_UINT64) report.fail(0, "page buffer memory of " + name + " is not 64-bit");
+        else page_copies_.push_back({name, static_cast<uint64_t*>(memory->datap())});
+      }
+    }
+    if (find_var(scope, "state") && name.find("training") != std::string::npos)
+      training_state_ = var_byte(scope, "state");
+    if (find_var(scope, "osc_reset") && name.find("registers") != std::string::npos)
+      osc_reset_ = var_byte(scope, "osc_reset");
     if (find_var(scope, "tap") && find_var(scope, "pin_seen")) {
       delays.push_back({entry.first, var_byte(scope, "pin_seen")});
       delay_taps.push_back(var_byte(scope, "tap"));
@@ -142,6 +154,8 @@ void Bench::find_primitives() {
   for (auto* tap : lane_tap_) mapped += tap != nullptr;
   std::printf("bench: %zu PLLs, %zu input delays, %u on data lanes, %s on the forwarded clock\n",
               plls_.size(), delays.size(), mapped, clock_tap_ ? "one" : "none");
+  std::printf("bench: %zu page buffer copies, register block reset %s\n", page_copies_.size(),
+              osc_reset_ ? "visible" : "not visible");
   if (plls_.empty()) report.fail(0, "no EHXPLLL instance found in the design");
 }
 
@@ -200,7 +214,7 @@ void Bench::host_clock_edge() {
     double fraction = offset - whole;
     double distance = std::min(fraction, 1.0 - fraction) * host_half_period_;
     unsigned bit;
-    if (distance < double(TRANSITION_WINDOW)) bit = unsigned(random() & 1);
+    if (distance < double(lane_window_[lane])) bit = unsigned(random() & 1);
     else bit = lane_bit(lane, edge + int64_t(whole));
     lanes |= bit << lane;
   }
@@ -211,6 +225,56 @@ void Bench::host_clock_edge() {
                options.drift_ppm * std::sin(2.0 * M_PI * to_us(now_) / options.drift_period_us);
   host_half_period_ = HOST_HALF_PERIOD * (1.0 - ppm * 1e-6);
   host_next_ = now_ + Time(std::llround(host_half_period_));
+}
+
+// ---------------------------------------------------------------- forced faults
+
+void Bench::board_reset(Time low) {
+  std::printf("t=%.3f us bench: rst_n low for %.3f us\n", to_us(now_), to_us(low));
+  top_->rst_n = 0;
+  reset_release_ = now_ + low;
+}
+
+bool Bench::reset_pin_low() const { return top_->rst_n == 0; }
+
+void Bench::set_lane_noise(unsigned lane, Time window) {
+  std::printf("t=%.3f us bench: lane %u random within %lld ps of each transition\n", to_us(now_), lane,
+              (long long)(window / PS));
+  lane_window_[lane] = window;
+}
+
+int Bench::training_step() const {
+  if (!training_state_) {
+    report.fail(now_, "the receiver's training step is not visible to the bench");
+    return -1;
+  }
+  return *training_state_ & 0xF;
+}
+
+bool Bench::register_block_in_reset() const {
+  if (!osc_reset_) {
+    report.fail(now_, "the register block's reset is not visible to the bench");
+    return false;
+  }
+  return *osc_reset_ != 0;
+}
+
+unsigned Bench::flip_page_buffer_bit(const std::vector<uint8_t>& page, unsigned row) {
+  // The even copy holds bytes 8r to 8r+3 of each row, each byte followed by its parity bit.
+  uint64_t stored = 0;
+  for (unsigned index = 0; index < 4; ++index) {
+    uint8_t value = page[8 * row + index];
+    unsigned parity = __builtin_popcount(value) & 1u;
+    stored |= (uint64_t(value) | (uint64_t(parity) << 8)) << (9 * index);
+  }
+  unsigned found = 0;
+  for (auto& copy : page_copies_) {
+    if ((copy.second[row] & 0xFFFFFFFFFull) != stored) continue;
+    copy.second[row] ^= 1u;
+    ++found;
+    std::printf("t=%.3f us bench: data bit 0 of row %u flipped in %s\n", to_us(now_), row, copy.first.c_str());
+  }
+  return found;
 }
 
 void Bench::stop_host_clock(Time duration) {

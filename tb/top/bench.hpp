@@ -63,6 +63,20 @@ class Bench {
   void write_threshold(unsigned value);
   bool irq_asserted() const;
 
+  // board reset in mid-run, and the register block's own reset behind it
+  void board_reset(Time low);
+  bool reset_pin_low() const;
+  bool register_block_in_reset() const;
+
+  // Flip one stored data bit of the page buffer word at this row in the
+  // copy that holds these page bytes. Returns the copies found.
+  unsigned flip_page_buffer_bit(const std::vector<uint8_t>& page, unsigned row);
+
+  // Drive random bits on a lane within this distance of each transition,
+  // and read the receiver's training step.
+  void set_lane_noise(unsigned lane, Time window);
+  int training_step() const;
+
   // forwarded clock
   void stop_host_clock(Time duration);
 
@@ -115,6 +129,10 @@ class Bench {
   double host_half_period_ = 0.0;
   Time host_stopped_until_ = -1;
   std::vector<Time> lane_skew_;
+  const uint8_t* osc_reset_ = nullptr;
+  const uint8_t* training_state_ = nullptr;
+  std::vector<Time> lane_window_;
+  std::vector<std::pair<std::string, uint64_t*>> page_copies_;
   std::vector<const uint8_t*> lane_tap_;
   const uint8_t* clock_tap_ = nullptr;
   std::deque<uint64_t> host_words_;

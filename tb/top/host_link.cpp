@@ -59,8 +59,10 @@ uint32_t HostLink::queue_page(const std::vector<uint8_t>& bytes, const std::stri
   page.kind = kind;
   page.bytes = bytes;
   page.corruption = corruption;
-  if (corruption == Corruption::header_crc || corruption == Corruption::start_word)
+  if (corruption == Corruption::header_crc || corruption == Corruption::start_word ||
+      corruption == Corruption::start_type)
     page.may_lose = true;
+  if (corruption == Corruption::end_code) page.may_cut = true;
   pages_[page.id] = page;
   send_queue_.push_back(page.id);
   return page.id;
@@ -72,6 +74,17 @@ unsigned HostLink::outstanding() const {
     if (entry.second.state == Page::State::sending || entry.second.state == Page::State::outstanding)
       ++count;
   return count;
+}
+
+uint64_t HostLink::payload_bytes() const {
+  uint64_t bytes = 0;
+  for (const auto& entry : totals_) bytes += entry.second.bytes_out;
+  return bytes;
+}
+
+const Page* HostLink::find_page(uint32_t id) const {
+  auto found = pages_.find(id);
+  return found == pages_.end() ? nullptr : &found->second;
 }
 
 unsigned HostLink::raw_completions() const {
@@ -159,6 +172,28 @@ void HostLink::start_frame(Time now) {
     case Corruption::start_word:
       frame_[0] ^= 1ull << 36;
       break;
+    case Corruption::end_code:
+      frame_.back() = (frame_.back() & 0xFFFFFFFFull) | (uint64_t(0xE5) << 32);
+      break;
+    case Corruption::start_type:
+      frame_[0] = reach_lzo::control_word(reach_lzo::CODE_START, reach_lzo::FRAME_COMPLETION);
+      break;
+    case Corruption::opcode: {
+      // header bytes 0 to 15 fill words 1 to 4, five bytes a word
+      std::vector<uint8_t> header(16);
+      for (unsigned index = 0; index < 16; ++index) header[index] = word_byte(frame_[1 + index / 5], index % 5);
+      header[4] = 0x07;
+      uint16_t crc = reach_lzo::crc16_ccitt(header.data(), 14);
+      header[14] = uint8_t(crc);
+      header[15] = uint8_t(crc >> 8);
+      for (unsigned index = 0; index < 16; ++index) {
+        uint64_t& word = frame_[1 + index / 5];
+        unsigned shift = 8 * (index % 5);
+        word = (word & ~(0xFFull << shift)) | (uint64_t(header[index]) << shift);
+      }
+      break;
+    }
+    case Corruption::buffer_parity:
     case Corruption::none:
       break;
   }
@@ -199,7 +234,12 @@ uint64_t HostLink::next_word(Time now) {
   }
   if (xon_sent_ && !xon_) xoff_since_ = now;
   xon_sent_ = xon_;
-  return reach_lzo::control_word(reach_lzo::CODE_IDLE, xon_ ? 1u : 0u);
+  uint64_t idle = reach_lzo::control_word(reach_lzo::CODE_IDLE, xon_ ? 1u : 0u);
+  if (state_ == State::up && bad_idle_words_ > 0) {
+    --bad_idle_words_;
+    return idle ^ 1u;
+  }
+  return idle;
 }
 
 // ---------------------------------------------------------------- receive
@@ -432,7 +472,8 @@ void HostLink::finish_resync(Time now) {
       continue;
     }
     if (found->second.corruption == Corruption::header_crc ||
-        found->second.corruption == Corruption::start_word)
+        found->second.corruption == Corruption::start_word ||
+        found->second.corruption == Corruption::start_type)
       report.fail(now, "resync lists page " + std::to_string(id) + ", whose request was malformed");
   }
   unsigned dropped = 0;
@@ -548,6 +589,10 @@ void HostLink::check_completion(Page& page, const std::vector<uint8_t>& header,
   bool status_ok = false;
   if (status == reach_lzo::STATUS_COMPRESSED || status == reach_lzo::STATUS_RAW)
     status_ok = page.corruption == Corruption::none;
+  else if (status == reach_lzo::STATUS_PARITY)
+    status_ok = page.corruption == Corruption::buffer_parity;
+  else if (status == reach_lzo::STATUS_BAD_OPCODE)
+    status_ok = page.corruption == Corruption::opcode;
   else if (status == reach_lzo::STATUS_LINK_CRC)
     status_ok = page.corruption == Corruption::payload || page.may_cut;
   else if (status == reach_lzo::STATUS_LINK_LOST)

@@ -29,7 +29,7 @@ struct Report {
 
 extern Report report;
 
-enum class Corruption { none, header_crc, payload, start_word };
+enum class Corruption { none, header_crc, payload, start_word, end_code, start_type, opcode, buffer_parity };
 
 struct Page {
   uint32_t id = 0;
@@ -84,6 +84,8 @@ class HostLink {
   void set_paused(bool paused) { paused_ = paused; }
   void set_xon(bool xon) { xon_ = xon; }
   void set_credit_hold(Time hold) { credit_hold_ = hold; }
+  void send_bad_idle(unsigned count) { bad_idle_words_ += count; }
+  unsigned bad_idle_pending() const { return bad_idle_words_; }
   bool xoff_sent() const { return !xon_sent_; }
   size_t frame_position() const { return frame_position_ < frame_.size() ? frame_position_ : 0; }
 
@@ -118,6 +120,8 @@ class HostLink {
   const std::map<std::string, ClassTotals>& totals() const { return totals_; }
   const std::map<std::string, std::set<int>>& engines_by_class() const { return engines_; }
   unsigned raw_completions() const;
+  uint64_t payload_bytes() const;
+  const Page* find_page(uint32_t id) const;
   double completion_rate() const;
 
   // checker self-test: corrupt one payload byte of this completion
@@ -168,6 +172,7 @@ class HostLink {
   Time next_start_ = 0;
   Time credit_hold_ = 0;
   Time credit_seen_ = -1;
+  unsigned bad_idle_words_ = 0;
 
   // credits
   bool counts_valid_ = false;

@@ -309,6 +309,263 @@ void scenario_resets(Bench& bench) {
   }
 }
 
+// rst_n in mid-traffic, then a register read in the first cycle after the
+// register block leaves reset and requests as soon as the link is up
+void scenario_board_reset(Bench& bench) {
+  unsigned index = 700;
+  for (unsigned count = 0; count < 12; ++count)
+    bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, index++), CLASSES[count % 4]);
+  unsigned completed = bench.host.completed();
+  bench.run_until([&] { return bench.host.completed() >= completed + 3; }, 1000 * US, "three completions");
+
+  // Every page not yet completed may be lost, since the device forgets it.
+  unsigned link_ups = bench.host.link_ups();
+  bench.host.expect_disturbance(bench.now() + 60 * US);
+  bench.host.allow_loss_of_outstanding();
+  bench.board_reset(1 * US);
+  bench.run_until([&] { return !bench.reset_pin_low() && !bench.register_block_in_reset(); }, 10 * US,
+                  "the register block to leave reset");
+  unsigned completed_at_release = bench.host.completed();
+  std::printf("t=%.3f us bench: register block out of reset, reads queued\n", to_us(bench.now()));
+  auto identification = bench.spi_queue(false, REG_IDENTIFICATION);
+  auto control = bench.spi_queue(false, REG_CONTROL);
+  auto mask = bench.spi_queue(false, REG_INTERRUPT_MASK);
+  auto pages_in = bench.spi_queue(false, REG_PAGES_IN);
+  bench.run_until([&] { return pages_in->done; }, 100 * US, "register reads after rst_n");
+  char text[120];
+  std::snprintf(text, sizeof text, "identification reads 0x%08x in the first transfer after rst_n",
+                identification->result);
+  check(identification->result == IDENTIFICATION_VALUE, bench.now(), text);
+  std::snprintf(text, sizeof text, "control 0x%x, interrupt mask 0x%x and pages in %u read their reset values",
+                control->result, mask->result, pages_in->result);
+  check(control->result == CONTROL_LINK_ENABLE && mask->result == 0x1F && pages_in->result == 0, bench.now(),
+        text);
+
+  // Pages sent until the host sees the link drop are lost too.
+  bench.run_until([&] { return !bench.host.link_up(); }, 20 * US, "the host to see the link drop");
+  bench.host.allow_loss_of_outstanding();
+  bench.spi_write(REG_INTERRUPT_MASK, 0);
+
+  // Send the earlier pages again, which would hit any table entry that survived.
+  for (unsigned count = 0; count < 8; ++count)
+    bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, index - 12 + count),
+                          CLASSES[count % 4]);
+  wait_link_up(bench, link_ups, "link up after rst_n");
+  drain(bench, 3000 * US);
+
+  uint32_t pages_out = bench.spi_read(REG_PAGES_OUT);
+  unsigned since = bench.host.completed() - completed_at_release;
+  check(pages_out == since, bench.now(),
+        "pages-out counter " + std::to_string(pages_out) + " counts the " + std::to_string(since) +
+            " completions since rst_n");
+}
+
+// transmit reset while completions are posted and held back by XOFF
+void scenario_transmit_repost(Bench& bench) {
+  bench.host.set_xon(false);
+  bench.run_until([&] { return bench.host.xoff_sent(); }, 20 * US, "XOFF sent");
+  unsigned index = 800;
+  unsigned completed = bench.host.completed();
+  unsigned failed = bench.host.failed_pages();
+  for (unsigned count = 0; count < 8; ++count)
+    bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, index++), CLASSES[count % 4]);
+  bench.run_until([&] { return bench.host.queued() == 0 && bench.host.frame_position() == 0; }, 200 * US,
+                  "eight pages sent");
+  bench.run_for(150 * US);
+  check(bench.host.completed() == completed, bench.now(), "no completion went out under XOFF");
+
+  unsigned link_ups = bench.host.link_ups();
+  std::printf("t=%.3f us bench: transmit soft reset with eight completions posted\n", to_us(bench.now()));
+  bench.host.expect_disturbance(bench.now() + 40 * US);
+  bench.spi_write(REG_CONTROL, CONTROL_LINK_ENABLE | CONTROL_RESET_TRANSMIT);
+  bench.run_for(2 * US);
+  bench.spi_write(REG_CONTROL, CONTROL_LINK_ENABLE);
+  wait_link_up(bench, link_ups, "link up after the transmit reset");
+  bench.run_for(20 * US);
+  bench.host.set_xon(true);
+  std::printf("t=%.3f us bench: host sends XON\n", to_us(bench.now()));
+  drain(bench, 1000 * US);
+  check(bench.host.completed() == completed + 8 && bench.host.failed_pages() == failed, bench.now(),
+        "all eight posted completions were sent after the transmit reset");
+
+  // the queue keeps working afterwards
+  for (unsigned count = 0; count < 8; ++count)
+    bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, index++), CLASSES[count % 4]);
+  drain(bench, 1000 * US);
+}
+
+// receive errors inside and outside frames, and their counters
+void scenario_framing(Bench& bench) {
+  std::string kind = "text";
+  unsigned index = 900;
+  auto good_pages = [&](unsigned count) {
+    for (unsigned page = 0; page < count; ++page)
+      bench.host.queue_page(corpus_page(kind, bench.options.seed, index++), kind);
+  };
+
+  // Six corrupted IDLE words in a row, five of them within one osc_clk period.
+  unsigned link_ups = bench.host.link_ups();
+  bench.host.send_bad_idle(6);
+  bench.run_until([&] { return bench.host.bad_idle_pending() == 0; }, 10 * US, "bad IDLE words sent");
+  bench.run_for(2 * US);
+  uint32_t control_crc = bench.spi_read(REG_CONTROL_CRC_ERRORS);
+  check(control_crc == 6, bench.now(),
+        "control CRC error counter reads " + std::to_string(control_crc) + " after six bad IDLE words in a row");
+  check(bench.host.link_ups() == link_ups && bench.host.link_up(), bench.now(),
+        "bad IDLE words cause no link event");
+
+  // an unknown opcode completes with status 0x13 and no link event
+  good_pages(2);
+  uint32_t opcode_page = bench.host.queue_page(corpus_page(kind, bench.options.seed, index++), kind,
+                                               Corruption::opcode);
+  good_pages(2);
+  drain(bench, 1000 * US);
+  const Page* page = bench.host.find_page(opcode_page);
+  check(page && page->state == Page::State::completed && page->status == reach_lzo::STATUS_BAD_OPCODE,
+        bench.now(), "a request with opcode 0x07 completes with status 0x13");
+  check(bench.host.link_ups() == link_ups, bench.now(), "an unknown opcode causes no link event");
+
+  // an unknown end code after an accepted header
+  good_pages(2);
+  uint32_t end_page = bench.host.queue_page(corpus_page(kind, bench.options.seed, index++), kind,
+                                            Corruption::end_code);
+  good_pages(2);
+  wait_link_up(bench, link_ups, "link up after an end word with code 0xe5");
+  drain(bench, 2000 * US);
+  page = bench.host.find_page(end_page);
+  check(page && page->state == Page::State::completed && page->status == reach_lzo::STATUS_LINK_LOST,
+        bench.now(), "a page whose end code is unknown completes with status 0x12");
+
+  // a START word with a good CRC and the completion frame type
+  link_ups = bench.host.link_ups();
+  good_pages(2);
+  bench.host.queue_page(corpus_page(kind, bench.options.seed, index++), kind, Corruption::start_type);
+  good_pages(2);
+  wait_link_up(bench, link_ups, "link up after a START word of frame type 0x02");
+  drain(bench, 2000 * US);
+
+  uint32_t framing = bench.spi_read(REG_FRAMING_LOSSES);
+  check(framing == 2, bench.now(), "framing loss counter reads " + std::to_string(framing));
+  uint32_t bytes_out = bench.spi_read(REG_BYTES_OUT);
+  check(bytes_out == uint32_t(bench.host.payload_bytes()), bench.now(),
+        "bytes-out counter " + std::to_string(bytes_out) + " equals the payload bytes received " +
+            std::to_string(bench.host.payload_bytes()));
+
+  // a write to a counter is ignored
+  uint32_t pages_in = bench.spi_read(REG_PAGES_IN);
+  bench.spi_write(REG_PAGES_IN, ~pages_in);
+  uint32_t again = bench.spi_read(REG_PAGES_IN);
+  check(again == pages_in, bench.now(), "a write to the pages-in counter is ignored");
+}
+
+// a parity error forced into a page buffer while its page compresses
+void scenario_parity(Bench& bench) {
+  const unsigned row = 480;
+  std::vector<uint8_t> bytes = corpus_page("text", bench.options.seed, 1000);
+  uint32_t id = bench.host.queue_page(bytes, "text", Corruption::buffer_parity);
+  bench.run_until([&] {
+    const Page* page = bench.host.find_page(id);
+    return page && page->last_byte_time >= 0;
+  }, 200 * US, "the page's last byte");
+  bench.run_for(2 * US);
+  unsigned copies = bench.flip_page_buffer_bit(bytes, row);
+  check(copies == 1, bench.now(), "row " + std::to_string(row) + " of the page found in " +
+                                      std::to_string(copies) + " page buffer copy");
+  drain(bench, 400 * US);
+  const Page* page = bench.host.find_page(id);
+  check(page && page->state == Page::State::completed && page->status == reach_lzo::STATUS_PARITY &&
+            page->length == 0,
+        bench.now(), "the page with the flipped bit completes with status 0x10 and no payload");
+  uint32_t parity = bench.spi_read(REG_PARITY_ERRORS);
+  check(parity == 1, bench.now(), "parity error counter reads " + std::to_string(parity));
+  uint32_t interrupts = bench.spi_read(REG_INTERRUPT_STATUS);
+  check(interrupts & 0x4, bench.now(), "interrupt status shows the parity error");
+  clear_interrupts(bench);
+
+  // the slot is written afresh by the next page
+  for (unsigned count = 0; count < 16; ++count)
+    bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, 1001 + count), CLASSES[count % 4]);
+  drain(bench, 1000 * US);
+
+  // Under XOFF the last of 24 pages waits behind two posted pages on its
+  // engine, so the error is found while the output unit still holds the page
+  // back. Row 4 is written long before the engine can read it.
+  bench.host.set_xon(false);
+  bench.run_until([&] { return bench.host.xoff_sent(); }, 20 * US, "XOFF sent");
+  for (unsigned count = 0; count < 23; ++count)
+    bench.host.queue_page(corpus_page("text", bench.options.seed, 1100 + count), "text");
+  std::vector<uint8_t> last = corpus_page("text", bench.options.seed, 1123);
+  uint32_t last_id = bench.host.queue_page(last, "text", Corruption::buffer_parity);
+  bench.run_until([&] {
+    const Page* page = bench.host.find_page(last_id);
+    return page && page->state == Page::State::sending && bench.host.frame_position() >= 200;
+  }, 2000 * US, "the last page half sent");
+  copies = bench.flip_page_buffer_bit(last, 4);
+  check(copies == 1, bench.now(), "row 4 of the waiting page found in " + std::to_string(copies) +
+                                      " page buffer copy");
+  bench.run_for(150 * US);
+  bench.host.set_xon(true);
+  drain(bench, 2000 * US);
+  page = bench.host.find_page(last_id);
+  check(page && page->state == Page::State::completed && page->status == reach_lzo::STATUS_PARITY &&
+            page->length == 0,
+        bench.now(), "the waiting page with the flipped bit completes with status 0x10 and no payload");
+  parity = bench.spi_read(REG_PARITY_ERRORS);
+  check(parity == 2, bench.now(), "parity error counter reads " + std::to_string(parity));
+}
+
+// Training steps of rx_training, in the order of its state type.
+constexpr int TRAINING_WAIT = 0;
+constexpr int TRAINING_CENTRE = 5;
+constexpr int TRAINING_SLIP_TEST = 8;
+constexpr int TRAINING_VERIFY = 12;
+
+// one failed training attempt per check, each retried from the wait
+void scenario_training(Bench& bench) {
+  const unsigned lane = 3;
+  auto wait_step = [&](int step, const char* what) {
+    return bench.run_until([&] { return bench.training_step() == step; }, 400 * US, what);
+  };
+  auto wait_retry = [&](const char* what) {
+    bool back = wait_step(TRAINING_WAIT, what);
+    check(back, bench.now(), std::string("training starts again after ") + what);
+  };
+
+  unsigned link_ups = bench.host.link_ups();
+  bench.host.expect_disturbance(bench.now() + 600 * US);
+  bench.spi_write(REG_CONTROL, CONTROL_LINK_ENABLE | CONTROL_RESET_RECEIVE);
+  bench.set_lane_noise(lane, 900 * PS);
+  bench.run_for(2 * US);
+  bench.spi_write(REG_CONTROL, CONTROL_LINK_ENABLE);
+  Time released = bench.now();
+
+  // an eye of 200 ps, 8 taps, is too narrow
+  wait_step(TRAINING_CENTRE, "the end of the tap scan");
+  wait_retry("an eye narrower than 16 taps");
+  bench.set_lane_noise(lane, 100 * PS);
+
+  // a lane that breaks during the slip test
+  wait_step(TRAINING_SLIP_TEST, "the slip test");
+  bench.set_lane_noise(lane, 2 * NS);
+  wait_retry("a failed slip test");
+  bench.set_lane_noise(lane, 100 * PS);
+
+  // words that never run clean for 16 in a row during verification
+  wait_step(TRAINING_VERIFY, "verification");
+  bench.set_lane_noise(lane, 2 * NS);
+  wait_retry("a failed verification");
+  bench.set_lane_noise(lane, 100 * PS);
+
+  wait_link_up(bench, link_ups, "link up after three failed training attempts");
+  char text[96];
+  std::snprintf(text, sizeof text, "link up %.1f us after the receive reset ended, within 1 ms",
+                to_us(bench.now() - released));
+  check(bench.now() - released <= 1000 * US, bench.now(), text);
+  for (unsigned count = 0; count < 8; ++count)
+    bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, 1100 + count), CLASSES[count % 4]);
+  drain(bench, 1000 * US);
+}
+
 // ---------------------------------------------------------------- release scenarios
 
 void scenario_full_rate(Bench& bench, const std::string& mix) {
@@ -373,8 +630,10 @@ int main(int argc, char** argv) {
       return 2;
     }
   }
-  static const std::set<std::string> known = {"smoke", "classes", "threshold", "flow", "errors",
-                                              "clockstop", "resets", "fullrate", "hammer"};
+  static const std::set<std::string> known = {"smoke",     "classes",   "threshold", "flow",
+                                              "errors",    "clockstop", "resets",    "boardreset",
+                                              "txrepost",  "framing",   "parity",    "training",
+                                              "fullrate",  "hammer"};
   if (!known.count(options.scenario)) {
     std::fprintf(stderr, "unknown scenario %s\n", options.scenario.c_str());
     return 2;
@@ -401,6 +660,11 @@ int main(int argc, char** argv) {
   else if (options.scenario == "errors") scenario_errors(bench);
   else if (options.scenario == "clockstop") scenario_clock_stop(bench);
   else if (options.scenario == "resets") scenario_resets(bench);
+  else if (options.scenario == "boardreset") scenario_board_reset(bench);
+  else if (options.scenario == "txrepost") scenario_transmit_repost(bench);
+  else if (options.scenario == "framing") scenario_framing(bench);
+  else if (options.scenario == "parity") scenario_parity(bench);
+  else if (options.scenario == "training") scenario_training(bench);
   else scenario_full_rate(bench, options.scenario == "fullrate" ? "fullrate" : "hammer");
 
   // every page accounted for
