@@ -349,6 +349,18 @@ so the other paths of a pair are covered by its bound alone.
      - ``sync_bit`` (``sync_trained``)
      - ``supervisor.sync_trained.*``
      - 8.00
+   * - any slot still claimed, to the link supervisor
+     - ``core_clk``
+     - ``osc_clk``
+     - ``sync_bit`` (``sync_claimed``)
+     - ``supervisor.sync_claimed.*``
+     - 13.33
+   * - ``osc_reset`` to the supervisor's slot watch
+     - ``osc_clk``
+     - ``core_clk``
+     - ``reset_sync`` (``slot_reset_sync``)
+     - ``supervisor.slot_reset_sync.*``
+     - 13.33
    * - framing loss, control CRC and dispatch error counts of the link supervisor
      - ``rx_clk``
      - ``osc_clk``
@@ -496,9 +508,14 @@ transmitter sends the all-zero word, which is the training word with sequence
 0 and ``locked`` at 0.
 
 The word carries no round number, so locked words left over from one training
-can finish the next. The locked words that one training leaves in flight or
-still to be sent must therefore be fewer than the 16 good words that lock a
-receiver.
+could finish the next. The device therefore counts the host as trained only
+after 16 consecutive training words with ``locked`` at 1, or from the host's
+first good ``IDLE`` or ``START`` word, and a training word with ``locked`` at 0
+clears the count. The locked words that one training leaves in flight or still
+to be sent must be fewer than 16. The device sends locked words for at most 6
+``tx_clk`` cycles after its receiver loses training, the time its trained
+level takes through two synchronizers and the output register, plus the words
+already in the transmit cells.
 
 Frames
 ^^^^^^
@@ -628,8 +645,8 @@ the peer's training words say the peer is untrained. A receiver is trained when
 its lanes are nibble- and lane-aligned and it has seen 16 consecutive good
 training words. The device's receiver counts the link as up from the first
 good ``IDLE`` or ``START`` word after it is trained. Until then the host's
-training words set the host's trained state from their ``locked`` bit, and
-after it a training word is a framing loss.
+training words set the host's trained state as the section Training word
+describes, and after it a training word is a framing loss.
 
 .. list-table:: Receiver training
    :header-rows: 1
@@ -657,7 +674,10 @@ It then runs the start-up sequence once more on the running clock (ECLKSYNCB
 STOP high, CLKDIVF and IDDRX2F reset, reset released, STOP released) before it
 releases the receive reset. After the clock returns, the supervisor takes up to
 285 ``osc_clk`` cycles (11.4 us) and training up to 99.3 us, 110.7 us in all
-(106.7 us in simulation), so about nine attempts fit in the 1 ms limit.
+(106.7 us in simulation), so about nine attempts fit in the 1 ms limit. The
+supervisor waits longer only while a slot claimed before the loss has not yet
+completed (section Page slots), which the core does within a few cycles of
+seeing ``receive_down``.
 
 When both sides are trained the device sends ``LINKUP`` and a resync frame and
 then idles. The resync frame holds one ``ENTRY`` word per page that the device
@@ -671,11 +691,21 @@ the snapshot. It then sends ``LINKUP``, a ``START`` word with frame type 0x03,
 the ``ENTRY`` words, the end word and ``IDLE`` words. The header count in
 ``LINKUP`` is captured in the same ``core_clk`` cycle as the snapshot, so
 ``LINKUP`` and the list describe the same moment. The snapshot is taken only
-when the claim and complete handshakes of every engine are idle and the
-receiver owes no complete event for a cut frame. Otherwise a claim still
-crossing lands after the snapshot, and its page completes after the host has
-failed it. The RTL does not yet wait for this and takes the snapshot as soon as
-its request is seen. The snapshot has 32 entries in a fixed order.
+when no engine has a claim or complete event crossing and the receiver owes no
+complete event. Otherwise a claim still crossing lands after the snapshot, and
+its page completes after the host has failed it. The receiver owes a page's
+complete event from the acceptance of its header until the event is raised, so
+a frame that is still arriving holds the snapshot until its end word, at most
+825 words (6.6 us). Each ``slot_sync`` reports an event as busy from the
+receiver's strobe until the core has acted on it, through one level that
+crosses to ``core_clk`` in two flops.
+
+A header accepted in the last cycles before the snapshot can still be crossing
+when it is taken. The core therefore drops every claim that it sees in the
+cycle of the snapshot and the 7 cycles after it, and such a page is neither
+listed nor counted. The host cannot have sent a header after ``LINKUP`` by
+then, because ``LINKUP`` follows the snapshot by the visit of all 32 entries.
+The snapshot has 32 entries in a fixed order.
 
 .. list-table:: Resync snapshot entries
    :header-rows: 1
@@ -914,18 +944,27 @@ engine, which reads a slot only when it is complete, never reads an unwritten
 pair. The
 receiver computes the CRC-32 on the packed 8-byte pairs, one pair a cycle. When
 the receive domain is reset or loses its clock, every claimed slot that has not
-completed is completed on the core side with status 0x12, and the receive
-clock counts as back only when no slot is left claimed. An engine takes a slot
-again only after it has seen the slot's ``slot_complete`` low.
+completed is completed on the core side with status 0x12. The link supervisor
+counts the receive clock as back only when no slot is left claimed. It reads
+the claimed slots of every engine through a register in ``core_clk`` and two
+flops in ``osc_clk``, and if a slot is still claimed when the clock has been
+found, it holds the receive domain in reset until the slot has completed. An
+engine takes a slot again only after it has seen the slot's ``slot_complete``
+low.
 
 A frame's complete event is raised only after its claim handshake has
-finished. The receive side of ``slot_sync`` is not reset with the core, so a
-request raised before a core reset is seen again after it. The core therefore
-acknowledges and discards claim and complete events from its reset until the
-next ``LINKUP`` word. The RTL does not yet do either. The receiver raises a
-complete event whenever ``complete_ready`` is high, and ``slot_sync`` acts on
-events from the first cycle after a core reset. The link supervisor does not
-look at the slot states before it counts the receive clock as back.
+finished. ``slot_sync`` holds a complete strobe that arrives while the claim
+request is up, or while its acknowledge is still seen, and raises the request
+once the claim handshake has closed. The core therefore never sees a complete
+event ahead of the claim of its slot, or in the same cycle.
+
+The receive side of ``slot_sync`` is not reset with the core, so a request
+raised before a core reset is seen again after it. From its reset until the
+resync snapshot is taken, the core acknowledges claim and complete events and
+drops them, so a dropped claim is neither counted nor listed. The snapshot
+then waits until no event is crossing or owed (section Link states and
+resynchronization), so a complete event left over from before the reset is
+dropped too.
 
 The output unit has two output slots, used in strict alternation. Every
 completion takes one, a zero-length error completion included, and completions
@@ -1126,7 +1165,7 @@ stream are packed arrays ``[7:0]``.
    * - ``complete_ready``
      - in
      - 1 per engine
-     - the core is up and no complete event is in flight
+     - the core is up and no complete event is held or in flight
    * - ``complete``
      - out
      - 1 per engine
@@ -1135,6 +1174,10 @@ stream are packed arrays ``[7:0]``.
      - out
      - 1, 32, 8
      - shared by the engines, valid with ``complete``
+   * - ``complete_owed``
+     - out
+     - 1 per engine
+     - level: a header was accepted for this engine and its ``complete`` pulse has not yet been sent
 
 .. list-table:: ``slot_sync`` core side
    :header-rows: 1
@@ -1147,6 +1190,14 @@ stream are packed arrays ``[7:0]``.
      - in
      - 1
      - level from ``link_supervisor`` in ``osc_clk``, synchronized inside: every claimed slot completes with status 0x12
+   * - ``resync``
+     - in
+     - 1
+     - ``capture`` of ``resync_snapshot``: ends the dropping of events after a core reset, and drops claims for 7 more cycles
+   * - ``events_busy``
+     - out
+     - 1
+     - level to ``resync_snapshot``: an event is owed, crossing or not yet counted
    * - ``threshold``
      - in
      - 13
@@ -1312,14 +1363,22 @@ reset. Each completion not yet freed is then queued once.
      - in
      - 12
      - accepted headers since the core reset, counted from ``claim_pulse``
+   * - ``events_busy``
+     - in
+     - 8
+     - ``events_busy`` of every ``slot_sync``
    * - ``capture_early``
      - out
      - 1
      - to every ``snapshot_slice``: one-cycle pulse in the cycle before the capture
+   * - ``capture``
+     - out
+     - 1
+     - to every ``slot_sync`` as ``resync``: one-cycle pulse in the cycle of the capture
    * - ``tx_request``, ``tx_acknowledge``
      - in, out
      - 1, 1
-     - ``tx_clk`` four-phase handshake. The snapshot, the identifiers in the slices and the header count are captured in one ``core_clk`` cycle when the request is seen, and held until it drops
+     - ``tx_clk`` four-phase handshake. The snapshot, the identifiers in the slices and the header count are captured in one ``core_clk`` cycle, the first after the request is seen in which ``events_busy`` is 0, and held until the request drops
    * - ``tx_occupied``, ``tx_header_count``
      - out
      - 32, 12
@@ -1462,7 +1521,7 @@ in reset until the sequence has finished.
    * - receive
      - Training restarts. Claimed slots that have not completed complete with status 0x12. Slots already complete are compressed and sent normally.
    * - core
-     - Every page in the engines is lost. The hash table is cleared. The completion queue and the transmitter are reset together with the core, and the link resynchronizes, listing no page that was in an engine.
+     - Every page in the engines is lost. The hash table is cleared. The completion queue and the transmitter are reset together with the core, and the link resynchronizes, listing no page that was in an engine. Claim and complete events that reach the core before the resync snapshot are dropped.
    * - transmit
      - The completion queue and the core side of every crossing to ``tx_clk`` are reset together. Output slots keep their pages, which are sent again after the resync.
    * - oscillator (``rst_n``)
@@ -1585,22 +1644,22 @@ The models found the following rules, which are given in the sections named.
      - RTL
    * - the resync snapshot waits for idle slot handshakes and no owed complete event
      - Link states and resynchronization
-     - not yet, the snapshot is taken as soon as its request is seen
+     - done, and claims seen in the 8 cycles from the snapshot are dropped
    * - events are discarded after a core reset until the next ``LINKUP`` word
      - Page slots
-     - not yet, ``slot_sync`` acts on events from the first cycle after its reset
+     - done, until the resync snapshot that ``LINKUP`` carries
    * - the claim event carries the slot index
      - Page slots
      - done
    * - a complete event waits for its claim handshake to finish
      - Page slots
-     - not yet, the receiver raises it whenever ``complete_ready`` is high
+     - done, ``slot_sync`` holds the complete strobe
    * - claimed slots complete with status 0x12 while the receive domain is down, and the receive clock counts as back only when no slot is left claimed
      - Page slots
-     - the first part is done, and the link supervisor does not look at the slot states
+     - done
    * - the leftover tail of locked training words stays shorter than the 16 good words that lock a receiver
      - Training word
-     - relied on, the word carries no round number
+     - done, the device counts the host as trained after 16 consecutive locked words
    * - unsent completions are queued again after a transmit reset
      - Link states and resynchronization
      - done by the completion queue's own records (the model has the output unit post them)

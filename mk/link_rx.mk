@@ -3,7 +3,8 @@
 LINK_RX_BUILD := $(BUILD)/link_rx
 LINK_RX_SOURCES := rtl/pkg/lzo_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
   rtl/common/gray_count_sync.sv rtl/link/rx_lane.sv rtl/link/rx_training.sv \
-  rtl/link/rx_framer.sv rtl/link/link_rx.sv rtl/link/slot_sync.sv rtl/link/link_supervisor.sv
+  rtl/link/rx_framer.sv rtl/link/link_rx.sv rtl/link/slot_sync.sv rtl/link/link_supervisor.sv \
+  rtl/link/resync_snapshot.sv
 LINK_RX_OOC_SOURCES := rtl/pkg/lzo_pkg.sv rtl/link/rx_lane.sv rtl/link/rx_training.sv \
   rtl/link/rx_framer.sv rtl/link/link_rx.sv
 LINK_RX_TB := tb/link_rx/tb_link_rx.sv tb/link_rx/tb_link_rx.cpp

@@ -10,6 +10,8 @@ module link_supervisor #(
   input  logic                  osc_reset,
   input  logic                  soft_receive_reset,
   input  logic                  rx_clk,
+  input  logic                  core_clk,
+  input  logic [15:0]           slot_claimed,
   output logic                  rx_reset,
   output logic                  eclk_stop,
   output logic                  divider_reset,
@@ -33,6 +35,7 @@ module link_supervisor #(
     PROBE,
     STOP_AGAIN,
     RESET_AGAIN,
+    WAIT_SLOTS,
     RUN
   } state_t;
 
@@ -47,6 +50,9 @@ module link_supervisor #(
   logic        activity_previous;
   logic        activity_edge;
   logic        trained_seen;
+  logic        slot_reset;
+  logic        claimed_any;
+  logic        claimed_seen;
 
   // divide rx_clk for the monitor
   reset_sync monitor_reset_sync (
@@ -81,6 +87,25 @@ module link_supervisor #(
 
   assign activity_edge = activity_seen ^ activity_previous;
   assign clock_present = gap < 8'(LOSS_CYCLES);
+
+  // see whether any slot is still claimed
+  reset_sync slot_reset_sync (
+    .clk       (core_clk),
+    .reset_in  (osc_reset),
+    .reset_out (slot_reset)
+  );
+
+  always_ff @(posedge core_clk or posedge slot_reset) begin
+    if (slot_reset) claimed_any <= 1'b0;
+    else            claimed_any <= |slot_claimed;
+  end
+
+  sync_bit sync_claimed (
+    .clk   (osc_clk),
+    .reset (osc_reset),
+    .in    (claimed_any),
+    .out   (claimed_seen)
+  );
 
   // sequence the edge clock start-up
   // A stopped forwarded clock also stops rx_clk, so a missing clock is found
@@ -117,8 +142,9 @@ module link_supervisor #(
           if (activity_edge && edge_count != '1) edge_count <= edge_count + 1'b1;
           if (timer == 0) begin
             if (edge_count >= 8'(PROBE_EDGES) && clock_present) begin
-              if (clean_start) state <= RUN;
-              else             state <= STOP_AGAIN;
+              if (!clean_start)      state <= STOP_AGAIN;
+              else if (claimed_seen) state <= WAIT_SLOTS;
+              else                   state <= RUN;
               timer <= 8'(STEP_CYCLES);
             end else begin
               state       <= DOWN;
@@ -138,6 +164,17 @@ module link_supervisor #(
           clean_start <= 1'b1;
           timer       <= 8'(STEP_CYCLES);
         end
+
+        // A slot claimed before the loss must first complete with status
+        // 0x12, or its page would wait for a complete event that never comes.
+        WAIT_SLOTS:
+          if (!clock_present) begin
+            state       <= DOWN;
+            clean_start <= 1'b0;
+            timer       <= 8'(STEP_CYCLES);
+          end else if (!claimed_seen) begin
+            state <= RUN;
+          end
 
         RUN: if (!clock_present) begin
           state        <= DOWN;

@@ -5,7 +5,9 @@ module resync_snapshot (
   input  logic [15:0]      input_occupied,
   input  logic [15:0]      output_occupied,
   input  logic [11:0]      header_count,
+  input  logic [7:0]       events_busy,
   output logic             capture_early,
+  output logic             capture,
 
   input  logic             tx_clk,
   input  logic             tx_reset,
@@ -21,8 +23,7 @@ module resync_snapshot (
 );
 
   logic        request_synced;
-  logic        request_seen;
-  logic        capture;
+  logic        taken;
   logic        acknowledge;
   logic [31:0] occupied;
   logic [11:0] header_count_held;
@@ -37,17 +38,19 @@ module resync_snapshot (
   // Capture the slices, the slots and the header count in one cycle, the one
   // that raises the acknowledge, so that LINKUP and the resync frame describe
   // the same moment. The slices register the strobe as this module does.
-  assign capture_early = request_synced && !request_seen;
+  // Wait until no engine has a claim or complete event crossing or owed, or
+  // a claim that lands after the snapshot adds a page that is not listed.
+  assign capture_early = request_synced && !taken && events_busy == '0;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      request_seen      <= 1'b0;
+      taken             <= 1'b0;
       capture           <= 1'b0;
       acknowledge       <= 1'b0;
       occupied          <= '0;
       header_count_held <= '0;
     end else begin
-      request_seen <= request_synced;
+      taken        <= request_synced && (taken || capture_early);
       capture      <= capture_early;
       acknowledge  <= request_synced && (acknowledge || capture);
       if (capture) begin

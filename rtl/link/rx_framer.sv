@@ -21,6 +21,7 @@ module rx_framer (
   output logic                               complete_slot,
   output logic [31:0]                        complete_crc,
   output logic [7:0]                         complete_status,
+  output logic [lzo_pkg::STREAMS-1:0]        complete_owed,
   output logic [lzo_pkg::STREAMS-1:0]        page_write_enable,
   output logic                               page_write_slot,
   output logic [8:0]                         page_write_address,
@@ -30,6 +31,7 @@ module rx_framer (
   localparam logic [9:0]  LAST_DATA_WORD = 10'(lzo_pkg::REQUEST_WORDS - 3);
   localparam logic [9:0]  END_WORD       = 10'(lzo_pkg::REQUEST_WORDS - 2);
   localparam logic [15:0] PAGE_LENGTH    = 16'(lzo_pkg::PAGE_BYTES);
+  localparam int          LOCKED_WORDS   = 16;
 
   typedef enum logic [1:0] {OFF, WAIT_PEER, UP, FRAME} state_t;
 
@@ -139,6 +141,7 @@ module rx_framer (
 
   state_t                    state;
   logic                      trained_previous;
+  logic [4:0]                locked_run;
 
   logic [39:0]               word_held;
   logic                      word_training;
@@ -277,6 +280,7 @@ module rx_framer (
       state             <= OFF;
       trained_previous  <= 1'b0;
       host_trained      <= 1'b0;
+      locked_run        <= '0;
       host_xon          <= 1'b0;
       framing_loss      <= 1'b0;
       control_crc_error <= 1'b0;
@@ -305,8 +309,18 @@ module rx_framer (
         OFF: if (trained && !trained_previous) state <= WAIT_PEER;
 
         WAIT_PEER, UP: begin
+          // Count the host as trained after a run of locked training words,
+          // because the word carries no round number and the few locked words
+          // that the host's previous training left in flight must not count.
           if (word_training) begin
-            host_trained <= word_held[3];
+            if (!word_held[3]) begin
+              locked_run   <= '0;
+              host_trained <= 1'b0;
+            end else if (locked_run != 5'(LOCKED_WORDS - 1)) begin
+              locked_run <= locked_run + 1'b1;
+            end else begin
+              host_trained <= 1'b1;
+            end
           end else if (word_is_control && !word_crc_good) begin
             control_crc_error <= 1'b1;
           end else if (word_idle) begin
@@ -343,6 +357,7 @@ module rx_framer (
       if (loss_now) begin
         state        <= OFF;
         host_trained <= 1'b0;
+        locked_run   <= '0;
         host_xon     <= 1'b0;
         pack_valid   <= 1'b0;
       end
@@ -592,6 +607,16 @@ module rx_framer (
         complete_status <= lzo_pkg::STATUS_LINK_LOST;
       end
     end
+  end
+
+  // A page owes its complete event from its acceptance until the event is
+  // raised, through the end word check and the hold-back.
+  always_comb begin
+    for (int engine = 0; engine < lzo_pkg::STREAMS; engine++)
+      complete_owed[engine] =
+        (accepted && state == FRAME && frame_engine == 3'(engine)) ||
+        ((end_seen || end_stage || end_checked) && end_accepted && end_engine == 3'(engine)) ||
+        (pending_valid && pending_engine == 3'(engine));
   end
 
 endmodule

@@ -14,11 +14,13 @@ module slot_sync (
   input  logic [31:0] rx_complete_crc,
   input  logic [7:0]  rx_complete_status,
   output logic        rx_complete_ready,
+  input  logic        rx_complete_owed,
 
   // core side
   input  logic                                                core_clk,
   input  logic                                                core_reset,
   input  logic                                                receive_down,
+  input  logic                                                resync,
   input  logic [lzo_pkg::LENGTH_BITS-1:0]                     threshold,
   input  logic [lzo_pkg::SLOTS-1:0]                           slot_start,
   input  logic [lzo_pkg::SLOTS-1:0]                           slot_release,
@@ -29,7 +31,8 @@ module slot_sync (
   output logic [lzo_pkg::SLOTS-1:0][7:0]                      slot_status,
   output logic [lzo_pkg::SLOTS-1:0]                           slot_occupied,
   output logic                                                claim_pulse,
-  output logic [lzo_pkg::SLOTS-1:0]                           release_pulse
+  output logic [lzo_pkg::SLOTS-1:0]                           release_pulse,
+  output logic                                                events_busy
 );
 
   localparam int SLOTS = lzo_pkg::SLOTS;
@@ -56,6 +59,7 @@ module slot_sync (
   logic                         claim_slot_held;
   logic [SLOTS-1:0]             slot_bad_opcode;
 
+  logic                         complete_waiting;
   logic                         complete_request;
   logic                         complete_acknowledge;
   logic                         complete_request_seen;
@@ -65,9 +69,14 @@ module slot_sync (
   logic [7:0]                   complete_status_held;
 
   logic                         receive_down_seen;
+  logic                         events_pending;
+  logic                         events_pending_seen;
+  logic                         discard;
+  logic [2:0]                   settle_count;
   logic                         claim_event;
   logic                         complete_event;
   logic                         claim_allowed;
+  logic [SLOTS-1:0]             complete_taken;
   logic [SLOTS-1:0]             rx_slot_free;
   logic                         rx_core_up;
   logic                         rx_next_claim;
@@ -95,20 +104,39 @@ module slot_sync (
   assign rx_claim_ready    = rx_core_up && !claim_request && !claim_acknowledge_seen &&
                              rx_slot_free[rx_next_claim];
   assign rx_engine_idle    = &rx_slot_free;
-  assign rx_complete_ready = rx_core_up && !complete_request && !complete_acknowledge_seen;
+  assign rx_complete_ready = rx_core_up && !complete_waiting && !complete_request &&
+                             !complete_acknowledge_seen;
 
   // raise and drop the requests
+  // A complete event waits until the claim handshake has closed, so that the
+  // core never sees it ahead of, or together with, the claim of its slot.
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
       claim_request    <= 1'b0;
+      complete_waiting <= 1'b0;
       complete_request <= 1'b0;
     end else begin
       if (rx_claim && rx_claim_ready)                   claim_request <= 1'b1;
       else if (claim_request && claim_acknowledge_seen) claim_request <= 1'b0;
 
-      if (rx_complete && rx_complete_ready)                      complete_request <= 1'b1;
-      else if (complete_request && complete_acknowledge_seen) complete_request <= 1'b0;
+      if (rx_complete && rx_complete_ready) begin
+        complete_waiting <= 1'b1;
+      end else if (complete_waiting && !claim_request && !claim_acknowledge_seen) begin
+        complete_waiting <= 1'b0;
+        complete_request <= 1'b1;
+      end else if (complete_request && complete_acknowledge_seen) begin
+        complete_request <= 1'b0;
+      end
     end
+  end
+
+  // Tell the core about events it has not yet taken, a complete event that
+  // the receiver still owes included. The strobes keep the level up across
+  // the cycle in which an owed event becomes a request.
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
+    if (rx_reset) events_pending <= 1'b0;
+    else          events_pending <= rx_complete_owed || rx_claim || rx_complete ||
+                                    claim_request || complete_waiting || complete_request;
   end
 
   // The held event data has no reset, so it stays stable under a request
@@ -128,16 +156,26 @@ module slot_sync (
 
   // core side
 
-  sync_bit #(.WIDTH(3)) sync_requests (
+  sync_bit #(.WIDTH(4)) sync_requests (
     .clk   (core_clk),
     .reset (core_reset),
-    .in    ({claim_request, complete_request, receive_down}),
-    .out   ({claim_request_seen, complete_request_seen, receive_down_seen})
+    .in    ({claim_request, complete_request, receive_down, events_pending}),
+    .out   ({claim_request_seen, complete_request_seen, receive_down_seen, events_pending_seen})
   );
 
   assign claim_event    = claim_request_seen && !claim_acknowledge;
   assign complete_event = complete_request_seen && !complete_acknowledge;
-  assign claim_allowed  = state[claim_slot_held] == FREE && claim_slot_held == next_claim;
+  assign claim_allowed  = !discard && !resync && settle_count == '0 &&
+                          state[claim_slot_held] == FREE && claim_slot_held == next_claim;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++)
+      complete_taken[slot] = complete_event && !discard && complete_slot_held == 1'(slot) &&
+                             state[slot] == CLAIMED;
+  end
+
+  // hold the resync snapshot while an event is crossing or owed
+  assign events_busy = events_pending_seen || claim_event || complete_event || claim_pulse;
 
   // own the slot states and answer the requests
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -152,10 +190,23 @@ module slot_sync (
       slot_bad_opcode      <= '0;
       claim_pulse          <= 1'b0;
       release_pulse        <= '0;
+      discard              <= 1'b1;
+      settle_count         <= '0;
     end else begin
       core_up       <= 1'b1;
       claim_pulse   <= 1'b0;
       release_pulse <= '0;
+
+      // The receive side is not reset with the core, so events raised before
+      // a core reset still arrive after it. Acknowledge and drop every event
+      // until the resync snapshot has been taken.
+      if (resync) discard <= 1'b0;
+
+      // A header accepted while the snapshot is taken is not listed and its
+      // claim may still be crossing, so drop claims for as long as a crossing
+      // takes. The host cannot send a new header that soon after LINKUP.
+      if (resync)                 settle_count <= '1;
+      else if (settle_count != 0) settle_count <= settle_count - 1'b1;
 
       // claim the next slot in turn
       if (claim_request_seen && !claim_acknowledge) begin
@@ -179,7 +230,7 @@ module slot_sync (
           slot_bad_opcode[slot] <= claim_opcode_held != lzo_pkg::OPCODE_COMPRESS;
           slot_threshold[slot]  <= threshold;
         end
-        if (complete_event && complete_slot_held == 1'(slot) && state[slot] == CLAIMED)
+        if (complete_taken[slot])
           state[slot] <= COMPLETE;
       end
 
@@ -205,7 +256,7 @@ module slot_sync (
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (!core_up || (receive_down_seen && state[slot] == CLAIMED))
         slot_crc[slot] <= '0;
-      else if (complete_event && complete_slot_held == 1'(slot) && state[slot] == CLAIMED)
+      else if (complete_taken[slot])
         slot_crc[slot] <= complete_crc_held;
     end
   end
@@ -218,7 +269,7 @@ module slot_sync (
         slot_status[slot] <= lzo_pkg::STATUS_COMPRESSED;
       else if (receive_down_seen && state[slot] == CLAIMED)
         slot_status[slot] <= lzo_pkg::STATUS_LINK_LOST;
-      else if (complete_event && complete_slot_held == 1'(slot) && state[slot] == CLAIMED) begin
+      else if (complete_taken[slot]) begin
         if (complete_status_held != lzo_pkg::STATUS_COMPRESSED)
           slot_status[slot] <= complete_status_held;
         else if (slot_bad_opcode[slot])

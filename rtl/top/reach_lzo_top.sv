@@ -130,6 +130,7 @@ module reach_lzo_top (
   logic [15:0] clock_losses;
   logic        clock_loss_event;
   logic [15:0] clock_losses_seen;
+  logic [ENGINES*SLOTS-1:0] slot_claimed;
 
   logic clear_done;
   logic [ENGINES-1:0] conflict;
@@ -212,6 +213,8 @@ module reach_lzo_top (
     .osc_reset            (osc_reset),
     .soft_receive_reset   (soft_rx_reset || !link_enable),
     .rx_clk               (rx_clk),
+    .core_clk             (core_clk),
+    .slot_claimed         (slot_claimed),
     .rx_reset             (rx_reset_local),
     .eclk_stop            (rx_eclk_stop),
     .divider_reset        (rx_divider_reset),
@@ -251,6 +254,7 @@ module reach_lzo_top (
   logic               complete_slot;
   logic [31:0]        complete_crc;
   logic [7:0]         complete_status;
+  logic [ENGINES-1:0] complete_owed;
   logic [ENGINES-1:0] page_write_enable;
   logic               page_write_slot;
   logic [8:0]         page_write_address;
@@ -282,6 +286,7 @@ module reach_lzo_top (
     .complete_slot      (complete_slot),
     .complete_crc       (complete_crc),
     .complete_status    (complete_status),
+    .complete_owed      (complete_owed),
     .page_write_enable  (page_write_enable),
     .page_write_slot    (page_write_slot),
     .page_write_address (page_write_address),
@@ -327,6 +332,8 @@ module reach_lzo_top (
   logic [ENGINES-1:0][SLOTS-1:0][7:0] engine_slot_status;
   logic [ENGINES-1:0][SLOTS-1:0] engine_slot_occupied;
   logic [ENGINES-1:0][SLOTS-1:0] engine_slot_release;
+  logic [ENGINES-1:0] events_busy;
+  logic snapshot_capture;
   logic [ENGINES-1:0][SLOTS-1:0] engine_output_slot_occupied;
   logic [ENGINES-1:0][SLOTS-1:0][31:0] engine_output_slot_page_id;
   logic [ENGINES-1:0] engine_page_start;
@@ -350,6 +357,8 @@ module reach_lzo_top (
   logic [ENGINES-1:0] engine_literal_read_grant;
   logic [ENGINES-1:0][63:0] engine_literal_read_data;
   logic [ENGINES-1:0] engine_literal_read_parity_error;
+
+  assign slot_claimed = engine_slot_occupied & ~engine_slot_complete;
 
   // Snapshot slices, one beside each engine
   logic                     snapshot_capture_early;
@@ -395,9 +404,11 @@ module reach_lzo_top (
       .rx_complete_crc    (complete_crc),
       .rx_complete_status (complete_status),
       .rx_complete_ready  (complete_ready[stream]),
+      .rx_complete_owed   (complete_owed[stream]),
       .core_clk           (core_clk),
       .core_reset         (core_reset),
       .receive_down       (receive_down),
+      .resync             (snapshot_capture),
       .threshold          (core_threshold),
       .slot_start         ('0),
       .slot_release       (engine_slot_release[stream]),
@@ -408,7 +419,8 @@ module reach_lzo_top (
       .slot_status        (engine_slot_status[stream]),
       .slot_occupied      (engine_slot_occupied[stream]),
       .claim_pulse        (claim_pulse[stream]),
-      .release_pulse      (release_pulse[stream])
+      .release_pulse      (release_pulse[stream]),
+      .events_busy        (events_busy[stream])
     );
 
     page_engine engine (
@@ -613,7 +625,9 @@ module reach_lzo_top (
     .input_occupied   (engine_slot_occupied),
     .output_occupied  (engine_output_slot_occupied),
     .header_count     (header_count),
+    .events_busy      (events_busy),
     .capture_early    (snapshot_capture_early),
+    .capture          (snapshot_capture),
     .tx_clk           (tx_clk),
     .tx_reset         (tx_core_reset),
     .tx_request       (snapshot_request),

@@ -18,6 +18,7 @@ namespace {
 constexpr uint64_t RX_HALF = 4000;    // ps, 125 MHz
 constexpr uint64_t CORE_HALF = 6667;  // ps, 75 MHz
 constexpr uint64_t OSC_HALF = 20000;  // ps, 25 MHz
+constexpr uint64_t TX_HALF = 4000;    // ps, 125 MHz, offset from rx_clk
 constexpr int LANES = 10;
 constexpr int ENGINES = 8;
 constexpr int UI_TAPS = 80;           // 2 ns unit interval at 25 ps a tap
@@ -177,7 +178,7 @@ class Bench {
   // clocks
 
   void step() {
-    uint64_t next = std::min({next_rx_, next_core_, next_osc_});
+    uint64_t next = std::min({next_rx_, next_core_, next_osc_, next_tx_});
     now_ = next;
     bool rx_rise = false, core_rise = false, osc_rise = false, host_tick = false;
     if (next_rx_ == next) {
@@ -191,9 +192,13 @@ class Bench {
       next_rx_ += RX_HALF;
     }
     if (next_core_ == next) {
-      top_.core_clk = !top_.core_clk;
+      if (core_clock_on_ || top_.core_clk) top_.core_clk = !top_.core_clk;
       core_rise = top_.core_clk;
       next_core_ += CORE_HALF;
+    }
+    if (next_tx_ == next) {
+      top_.tx_clk = !top_.tx_clk;
+      next_tx_ += TX_HALF;
     }
     if (next_osc_ == next) {
       top_.osc_clk = !top_.osc_clk;
@@ -233,7 +238,9 @@ class Bench {
   void host_cycle() {
     uint64_t word;
     if (host_training_) {
-      word = training_word(true, host_sequence_++);
+      bool locked = host_locked_budget_ != 0;
+      if (locked && host_locked_budget_ > 0) host_locked_budget_--;
+      word = training_word(locked, host_sequence_++);
     } else if (!queue_.empty()) {
       word = queue_.front().word;
       if (queue_.front().page_id != 0 && on_word_) on_word_(queue_.front().page_id, queue_.front().index);
@@ -258,7 +265,7 @@ class Bench {
     } else {
       host_down_cycles_ = 0;
     }
-    if (host_training_ && top_.rx_trained) {
+    if (host_training_ && top_.rx_trained && !host_hold_training_) {
       if (++host_up_cycles_ > 100) host_training_ = false;
     } else {
       host_up_cycles_ = 0;
@@ -307,12 +314,30 @@ class Bench {
       }
     }
     top_.rx_nibbles = nibbles;
+    // Count a frame's writes from its own claim, because a page dropped after
+    // a core reset or a snapshot leaves its writes in a slot that is not
+    // released. The write port shows the frame's slot a cycle after the claim.
+    if (top_.host_trained && !host_trained_previous_) host_trained_rises_++;
+    if (top_.rx_trained && !rx_trained_previous_ && tail_after_training_ >= 0)
+      host_locked_budget_ = tail_after_training_;
+    rx_trained_previous_ = top_.rx_trained;
+    host_trained_previous_ = top_.host_trained;
+    if (claimed_engine_ >= 0) writes_[claimed_engine_][top_.page_write_slot] = 0;
+    claimed_engine_ = -1;
+    if (top_.claim_strobe) {
+      claim_strobe_at_ = now_;
+      claimed_engine_ = __builtin_ctz(top_.claim_strobe);
+    }
     host_react();
   }
 
   // core side
 
   void core_cycle() {
+    if (top_.snapshot_capture) {
+      capture_at_ = now_;
+      captured_complete_ = top_.slot_complete;
+    }
     top_.slot_release = 0;
     top_.slot_start = 0;
     for (int engine = 0; engine < ENGINES; engine++) {
@@ -396,6 +421,9 @@ class Bench {
 
   void osc_cycle() {
     if (top_.receive_down && !receive_down_previous_) receive_down_at_ = now_;
+    unsigned claimed = top_.slot_occupied & ~top_.slot_complete;
+    if (!top_.receive_down && receive_down_previous_ && claimed)
+      error("receive clock counted as back with slots %04x still claimed", claimed);
     receive_down_previous_ = top_.receive_down;
   }
 
@@ -465,6 +493,18 @@ class Bench {
     run_until([&] { return top_.slot_occupied == 0; }, 50.0);
   }
 
+  // Take a resync snapshot as the transmitter does before LINKUP.
+  bool resync(double timeout_us) {
+    top_.snapshot_request = 1;
+    bool acknowledged = run_until([&] { return top_.snapshot_acknowledge; }, timeout_us);
+    snapshot_occupied_ = top_.snapshot_occupied;
+    snapshot_count_ = top_.snapshot_header_count;
+    top_.snapshot_request = 0;
+    bool closed = run_until([&] { return !top_.snapshot_acknowledge; }, 2.0);
+    run_for(0.5);
+    return acknowledged && closed;
+  }
+
   // A core reset empties every slot, so pages in them are dropped.
   void core_reset_pulse() {
     top_.core_reset = 1;
@@ -498,8 +538,21 @@ class Bench {
   Vtb_link_rx top_;
   std::mt19937 random_;
   uint64_t now_ = 0;
-  uint64_t next_rx_ = RX_HALF, next_core_ = CORE_HALF, next_osc_ = OSC_HALF;
+  uint64_t next_rx_ = RX_HALF, next_core_ = CORE_HALF, next_osc_ = OSC_HALF, next_tx_ = 1700;
   bool host_clock_on_ = true;
+  bool core_clock_on_ = true;
+  int host_locked_budget_ = -1;
+  bool host_hold_training_ = false;
+  bool host_trained_previous_ = false;
+  int host_trained_rises_ = 0;
+  int tail_after_training_ = -1;
+  bool rx_trained_previous_ = false;
+  uint64_t claim_strobe_at_ = 0;
+  int claimed_engine_ = -1;
+  uint64_t capture_at_ = 0;
+  unsigned captured_complete_ = 0;
+  unsigned snapshot_occupied_ = 0;
+  unsigned snapshot_count_ = 0;
   bool host_training_ = true;
   bool host_xon_ = true;
   unsigned host_sequence_ = 0;
@@ -589,6 +642,7 @@ int main(int argc, char** argv) {
     }
     bool up = bench.wait_link_up(50.0);
     check(bench, up, "link did not come up");
+    check(bench, bench.resync(5.0), "resync snapshot not taken");
     bench.run_for(2.0);
     check(bench, top.receive_trained && top.clock_present, "supervisor does not report a trained link");
     report(tally, bench, "training, eye centring and deskew", errors, trained && up);
@@ -782,6 +836,43 @@ int main(int argc, char** argv) {
     report(tally, bench, "training word in normal operation", errors, ok);
   }
 
+  // The host's locked words still in flight when the receiver has trained
+  // again, such as the tail of the host's previous training, must not count
+  // the host as trained. The host stops its locked words a few words after
+  // the receiver trains. The switch to unlocked words is a framing loss, so
+  // the receiver trains once more for the next case.
+  {
+    int errors = bench.errors_;
+    bench.host_hold_training_ = true;
+    bench.queue_word(training_word(true, 3));
+    bool ok = true;
+    for (int tail : {0, 3, -1}) {
+      bool dropped = bench.run_until([&] { return !top.rx_trained; }, 5.0);
+      bench.host_locked_budget_ = -1;
+      bench.tail_after_training_ = tail;
+      bench.host_trained_rises_ = 0;
+      bool retrained = bench.run_until([&] { return top.rx_trained; }, 1000.0);
+      bench.run_for(2.0);
+      ok = ok && dropped && retrained;
+      check(bench, dropped && retrained, "receiver did not retrain");
+      if (tail < 0) {
+        check(bench, top.host_trained && bench.host_trained_rises_ == 1,
+              "host not counted as trained after a full run of locked words");
+        std::printf("  locked words without a break: host counted as trained %d times\n", bench.host_trained_rises_);
+      } else {
+        if (bench.host_trained_rises_ != 0)
+          bench.error("locked words in flight with %d more sent counted the host as trained", tail);
+        std::printf("  locked words in flight and %d more, then unlocked: host counted as trained %d times\n", tail,
+                    bench.host_trained_rises_);
+      }
+    }
+    bench.tail_after_training_ = -1;
+    bench.host_hold_training_ = false;
+    bool up = bench.wait_link_up(50.0);
+    check(bench, up, "link did not come up after the host's locked words");
+    report(tally, bench, "locked training words left in flight do not count the host as trained", errors, ok && up);
+  }
+
   // clock stop at every phase of a frame while other slots are busy
   const std::vector<int> phases = {0, 2, 4, 8, 20, 40, 300, 822, 823, 824, 826, 850};
   for (int phase : phases) {
@@ -865,14 +956,23 @@ int main(int argc, char** argv) {
     bench.run_until([&] { return hit; }, 20.0);
     bench.on_word_ = nullptr;
     bool claimed = bench.expected_[page].claimed;
+    uint64_t end_sent = UINT64_MAX;
+    bench.on_word_ = [&](uint32_t id, int index) {
+      if (id == page && index == FRAME_WORDS - 1) end_sent = bench.now_;
+    };
     bench.core_reset_pulse();
     bool emptied = bench.run_until([&] { return top.slot_occupied == 0; }, 1.0);
+    bool resynced = bench.resync(20.0);
+    check(bench, resynced, "resync snapshot not taken after the core reset");
+    check(bench, bench.capture_at_ > end_sent,
+          "snapshot taken while the cut frame still owed its complete event");
+    bench.on_word_ = nullptr;
     bench.run_until([&] { return bench.queue_.empty(); }, 20.0);
     bench.run_for(5.0);
     bench.hold_releases_ = false;
     uint32_t after = bench.queue_page({}, {0x00});
     bool next_ok = bench.wait_page(after, 100.0);
-    bool ok = done && claimed && emptied && next_ok && !bench.expected_[page].completed &&
+    bool ok = done && claimed && emptied && resynced && next_ok && !bench.expected_[page].completed &&
               bench.expected_[after].slot == 0 && top.link_up;
     check(bench, ok, "core reset did not empty the slots or the next page failed");
     report(tally, bench, "core reset in mid-frame drops its pages, next page in slot 0", errors, ok);
@@ -898,6 +998,88 @@ int main(int argc, char** argv) {
     bool ok = completed && up && next_ok && bench.expected_[page].status == 0x12 && top.clock_losses == clock_losses;
     check(bench, ok, "soft receive reset did not end the page with 0x12 and retrain");
     report(tally, bench, "soft receive reset in mid-frame", errors, ok);
+  }
+
+  // Request a resync snapshot at every cycle around a header's acceptance.
+  // A page claimed from a header accepted before the snapshot must be listed
+  // and counted, and complete before the snapshot is taken. A claim still
+  // crossing when it is taken must be dropped, neither listed nor counted.
+  std::printf("link_rx: resync snapshot around a header's acceptance\n");
+  for (int index = 0; index <= 40; index++) {
+    int errors = bench.errors_;
+    bench.hold_releases_ = false;
+    bench.run_until([&] { return bench.queue_.empty() && top.slot_occupied == 0; }, 20.0);
+    unsigned count_before = top.header_count;
+    bench.claim_strobe_at_ = 0;
+    uint32_t page = bench.queue_page({}, {0x00}, true);
+    bool requested = false;
+    bench.on_word_ = [&](uint32_t id, int word) {
+      if (id == page && word == index && !requested) { top.snapshot_request = 1; requested = true; }
+    };
+    bench.run_until([&] { return requested; }, 20.0);
+    bench.on_word_ = nullptr;
+    bool taken = bench.resync(20.0);
+    bench.wait_page(page, 20.0);
+    bench.run_until([&] { return bench.queue_.empty(); }, 20.0);
+    bench.run_for(1.0);
+    const Expectation& record = bench.expected_[page];
+    int entry = 2 * record.engine + record.slot;
+    bool before = bench.claim_strobe_at_ != 0 && bench.claim_strobe_at_ < bench.capture_at_;
+    bool listed = record.claimed && ((bench.snapshot_occupied_ >> entry) & 1);
+    bool counted = bench.snapshot_count_ == ((count_before + 1) & 0xFFF);
+    bool settled = record.claimed ? record.completed : true;
+    check(bench, taken && settled, "snapshot not acknowledged or claimed page not completed");
+    if (listed != counted) bench.error("snapshot lists page %08x %s counting its header", page, listed ? "without" : "while");
+    if (before && record.claimed && !listed)
+      bench.error("page %08x accepted before the snapshot and claimed, but not listed", page);
+    if (!before && listed) bench.error("page %08x accepted after the snapshot but listed", page);
+    if (listed && !((bench.captured_complete_ >> entry) & 1))
+      bench.error("snapshot taken while page %08x still owed its complete event", page);
+    char name[160];
+    std::snprintf(name, sizeof name, "snapshot requested at frame word %d: header %s the snapshot, page %s", index,
+                  before ? "before" : "after", listed ? "listed" : record.claimed ? "claimed, not listed" : "dropped");
+    report(tally, bench, name, errors, taken && settled);
+  }
+
+  // With the core clock held through the whole clock loss, the slot claimed
+  // before the loss cannot yet complete with 0x12, so the supervisor must not
+  // count the receive clock as back.
+  {
+    int errors = bench.errors_;
+    bench.hold_releases_ = false;
+    bench.run_until([&] { return bench.queue_.empty() && top.slot_occupied == 0; }, 20.0);
+    uint32_t page = bench.queue_page({}, {0x12});
+    bool stopped = false;
+    bench.on_word_ = [&](uint32_t id, int index) {
+      if (id == page && index == 300 && !stopped) {
+        bench.host_clock_on_ = false;
+        bench.core_clock_on_ = false;
+        stopped = true;
+      }
+    };
+    bench.run_until([&] { return stopped; }, 20.0);
+    bench.on_word_ = nullptr;
+    bool claimed = bench.expected_[page].claimed;
+    bool detected = bench.run_until([&] { return top.receive_down; }, 5.0);
+    bench.run_for(4.0);
+    bench.host_clock_on_ = true;
+    bench.host_training_ = true;
+    bench.queue_.clear();
+    bench.run_for(20.0);
+    bool held = top.receive_down;
+    bench.core_clock_on_ = true;
+    bool completed = bench.wait_page(page, 10.0);
+    bool released = bench.run_until([&] { return !top.receive_down; }, 10.0);
+    bool up = bench.run_until([&] { return top.rx_trained; }, 1000.0) && bench.wait_link_up(500.0);
+    bench.release_all();
+    uint32_t after = bench.queue_page({}, {0x00});
+    bool next_ok = bench.wait_page(after, 100.0);
+    check(bench, claimed && detected, "page not claimed before the clock stop or loss not seen");
+    check(bench, held, "receive clock counted as back while the core had not completed the claimed slot");
+    check(bench, completed && bench.expected_[page].status == 0x12, "claimed page did not complete with 0x12");
+    check(bench, released && up && next_ok, "link did not come back after the slot completed");
+    report(tally, bench, "core clock held through a clock loss: receive clock back only after the slot completes",
+           errors, claimed && held && completed && up && next_ok);
   }
 
   // every claim completed exactly once

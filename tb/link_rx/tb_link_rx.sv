@@ -3,6 +3,7 @@ module tb_link_rx (
   input  logic                 osc_clk,
   input  logic                 core_clk,
   input  logic                 rx_clk,
+  input  logic                 tx_clk,
   input  logic                 osc_reset,
   input  logic                 core_reset,
   input  logic                 soft_receive_reset,
@@ -39,7 +40,14 @@ module tb_link_rx (
   output logic [127:0]         slot_status,
   output logic [15:0]          slot_occupied,
   output logic [7:0]           claim_pulse,
-  output logic [15:0]          release_pulse
+  output logic [15:0]          release_pulse,
+  output logic [7:0]           claim_strobe,
+  output logic [11:0]          header_count,
+  output logic                 snapshot_capture,
+  input  logic                 snapshot_request,
+  output logic                 snapshot_acknowledge,
+  output logic [31:0]          snapshot_occupied,
+  output logic [11:0]          snapshot_header_count
 );
 
   logic        framing_loss;
@@ -56,6 +64,8 @@ module tb_link_rx (
   logic        complete_slot;
   logic [31:0] complete_crc;
   logic [7:0]  complete_status;
+  logic [7:0]  complete_owed;
+  logic [7:0]  events_busy;
 
   link_rx receiver (
     .rx_clk             (rx_clk),
@@ -83,6 +93,7 @@ module tb_link_rx (
     .complete_slot      (complete_slot),
     .complete_crc       (complete_crc),
     .complete_status    (complete_status),
+    .complete_owed      (complete_owed),
     .page_write_enable  (page_write_enable),
     .page_write_slot    (page_write_slot),
     .page_write_address (page_write_address),
@@ -104,9 +115,11 @@ module tb_link_rx (
       .rx_complete_crc    (complete_crc),
       .rx_complete_status (complete_status),
       .rx_complete_ready  (complete_ready[engine]),
+      .rx_complete_owed   (complete_owed[engine]),
       .core_clk           (core_clk),
       .core_reset         (core_reset),
       .receive_down       (receive_down),
+      .resync             (snapshot_capture),
       .threshold          (threshold),
       .slot_start         (slot_start[2*engine +: 2]),
       .slot_release       (slot_release[2*engine +: 2]),
@@ -117,15 +130,48 @@ module tb_link_rx (
       .slot_status        (slot_status[16*engine +: 16]),
       .slot_occupied      (slot_occupied[2*engine +: 2]),
       .claim_pulse        (claim_pulse[engine]),
-      .release_pulse      (release_pulse[2*engine +: 2])
+      .release_pulse      (release_pulse[2*engine +: 2]),
+      .events_busy        (events_busy[engine])
     );
   end
+
+  assign claim_strobe = claim;
+
+  // count accepted headers as the top level does
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) header_count <= '0;
+    else            header_count <= header_count + 12'($countones(claim_pulse));
+  end
+
+  resync_snapshot snapshot (
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .input_occupied   (slot_occupied),
+    .output_occupied  (16'd0),
+    .header_count     (header_count),
+    .events_busy      (events_busy),
+    .capture_early    (),
+    .capture          (snapshot_capture),
+    .tx_clk           (tx_clk),
+    .tx_reset         (core_reset),
+    .tx_request       (snapshot_request),
+    .tx_acknowledge   (snapshot_acknowledge),
+    .tx_occupied      (snapshot_occupied),
+    .tx_header_count  (snapshot_header_count),
+    .tx_index         (5'd0),
+    .tx_slot_select   (),
+    .tx_engine_select (),
+    .tx_slice_page_id ('0),
+    .tx_page_id       ()
+  );
 
   link_supervisor supervisor (
     .osc_clk              (osc_clk),
     .osc_reset            (osc_reset),
     .soft_receive_reset   (soft_receive_reset),
     .rx_clk               (rx_clk),
+    .core_clk             (core_clk),
+    .slot_claimed         (slot_occupied & ~slot_complete),
     .rx_reset             (rx_reset),
     .eclk_stop            (eclk_stop),
     .divider_reset        (divider_reset),

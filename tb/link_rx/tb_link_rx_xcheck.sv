@@ -5,6 +5,8 @@ module tb_link_rx_xcheck;
   logic          osc_clk = 1'b0;
   logic          core_clk = 1'b0;
   logic          rx_clk = 1'b0;
+  logic          tx_clk = 1'b0;
+  logic          snapshot_request = 1'b0;
   logic          osc_reset = 1'b0;
   logic          core_reset = 1'b0;
   logic          soft_receive_reset = 1'b0;
@@ -43,6 +45,12 @@ module tb_link_rx_xcheck;
   logic [15:0]   slot_occupied;
   logic [7:0]    claim_pulse;
   logic [15:0]   release_pulse;
+  logic [7:0]    claim_strobe;
+  logic [11:0]   header_count;
+  logic          snapshot_capture;
+  logic          snapshot_acknowledge;
+  logic [31:0]   snapshot_occupied;
+  logic [11:0]   snapshot_header_count;
 
   int            failures = 0;
   int            checks = 0;
@@ -52,6 +60,7 @@ module tb_link_rx_xcheck;
   // free-running clocks, rx_clk gated by the start-up sequence as the cells do
   always #20.0 osc_clk = ~osc_clk;
   always #6.667 core_clk = ~core_clk;
+  always #4.0 tx_clk = ~tx_clk;
   always #4.0 rx_clk = (eclk_stop === 1'b0 && divider_reset === 1'b0) ? ~rx_clk : 1'b0;
 
   // report any unknown control output
@@ -60,7 +69,8 @@ module tb_link_rx_xcheck;
     controls = {delay_load_n, delay_move, delay_direction, rx_reset, eclk_stop, divider_reset,
                 receive_down, rx_trained, host_trained, link_up, host_xon, receive_trained,
                 clock_present, page_write_enable, slot_complete, slot_occupied, claim_pulse,
-                release_pulse, clock_losses, framing_losses, control_crc_errors, dispatch_errors};
+                release_pulse, clock_losses, framing_losses, control_crc_errors, dispatch_errors,
+                claim_strobe, snapshot_capture, snapshot_acknowledge};
     checks++;
     if ($isunknown(controls)) begin
       failures++;

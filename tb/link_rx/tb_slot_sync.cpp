@@ -81,6 +81,8 @@ class Bench {
   }
 
   void core_cycle() {
+    top_.resync = resync_due_;
+    resync_due_ = false;
     top_.slot_release = 0;
     for (int slot = 0; slot < 2; slot++) {
       bool occupied = (top_.slot_occupied >> slot) & 1;
@@ -114,6 +116,26 @@ class Bench {
     top_.rx_reset = 0;
     run_rx_cycles(8);
     top_.receive_down = 0;
+  }
+
+  // A core reset is asserted between clock edges and held for a few core
+  // cycles, while the receive side keeps running.
+  void core_reset() {
+    top_.core_reset = 1;
+    top_.eval();
+    run_rx_cycles(4);
+    top_.core_reset = 0;
+    for (int slot = 0; slot < 2; slot++) occupied_[slot] = complete_[slot] = false;
+  }
+
+  // The snapshot that goes with LINKUP lasts one core cycle. The host sends
+  // no header until LINKUP has reached it, far later than the claims that
+  // the core drops after a snapshot.
+  void resync() {
+    resync_due_ = true;
+    run_until([&] { return !resync_due_ && top_.resync; }, 10);
+    run_until([&] { return !top_.resync; }, 10);
+    run_rx_cycles(40);
   }
 
   void claim(uint32_t page_id) {
@@ -158,6 +180,7 @@ class Bench {
   bool occupied_[2] = {false, false};
   bool complete_[2] = {false, false};
   bool release_all_ = false;
+  bool resync_due_ = false;
   std::map<uint32_t, bool> requested_;
   std::map<uint32_t, Record> records_;
   int errors_ = 0;
@@ -173,6 +196,7 @@ int main(int argc, char** argv) {
   int passed = 0, failed = 0;
 
   top.threshold = 100;
+  top.rx_complete_owed = 0;
   top.rx_reset = 1;
   top.core_reset = 1;
   top.receive_down = 1;
@@ -180,6 +204,7 @@ int main(int argc, char** argv) {
   top.rx_reset = 0;
   top.core_reset = 0;
   top.receive_down = 0;
+  bench.resync();
   std::printf("slot_sync: receive reset at every cycle of a claim and of a complete event\n");
 
   // cut claim A at every cycle, then claim B as soon as the slot looks free
@@ -253,6 +278,83 @@ int main(int argc, char** argv) {
     (ok ? passed : failed)++;
     std::printf("%s: complete event cut %d cycles after its strobe, page ended with %02x\n", ok ? "PASS" : "FAIL",
                 1 + offset, cut.status);
+  }
+
+  // Raise each complete event as early as complete_ready allows after its
+  // claim, at every phase of the two clocks. The core must never see the
+  // complete event ahead of the claim, or together with it.
+  std::printf("slot_sync: complete event right behind its claim\n");
+  for (int phase = 0; phase < 10; phase++) {
+    int errors = bench.errors_;
+    uint32_t page = 3000 + phase;
+    bench.run_until([&] { return top.rx_claim_ready; }, 100);
+    bench.run_rx_cycles(phase);
+    int slot = top.rx_next_slot;
+    bench.claim(page);
+    bench.run_rx_cycles(1);
+    bench.run_until([&] { return top.rx_complete_ready; }, 100);
+    bench.complete(slot, 0xFACE0000u + phase, 0x00);
+    bool completed = bench.run_until([&] { return bench.records_[page].completions == 1; }, 100);
+    const Record& record = bench.records_[page];
+    if (!completed)
+      bench.error("page %u left claimed: its complete event was lost behind the claim", page);
+    else if (record.status != 0x00 || record.crc != 0xFACE0000u + phase)
+      bench.error("page %u completed with status %02x and CRC %08x", page, record.status, record.crc);
+    bool emptied = bench.empty_slots();
+    bool ok = bench.errors_ == errors && emptied;
+    (ok ? passed : failed)++;
+    std::printf("%s: complete strobed behind its claim after %d idle cycles, page %s\n", ok ? "PASS" : "FAIL",
+                phase, completed ? "completed" : "left claimed");
+  }
+
+  // A core reset leaves the receive side running, so a request raised before
+  // the reset is still there after it. The core must drop it until the next
+  // resync, and then take new events as usual.
+  std::printf("slot_sync: core reset at every cycle of a claim and of a complete event\n");
+  for (int kind = 0; kind < 2; kind++) {
+    for (int offset = 0; offset < 16; offset++) {
+      int errors = bench.errors_;
+      uint32_t page = 4000 + 100 * kind + 2 * offset, after = page + 1;
+      bench.core_reset();
+      bench.run_rx_cycles(20);
+      bench.resync();
+      bench.run_until([&] { return top.rx_claim_ready; }, 100);
+      int slot = top.rx_next_slot;
+      bench.claim(page);
+      if (kind == 1) {
+        bench.run_until([&] { return bench.records_[page].claims == 1; }, 100);
+        bench.run_until([&] { return top.rx_complete_ready; }, 100);
+        bench.complete(slot, 0xDEAD0000u + offset, 0x00);
+      }
+      bench.run_rx_cycles(1 + offset);
+      int claims = bench.records_[page].claims, completions = bench.records_[page].completions;
+      bench.core_reset();
+      bench.run_rx_cycles(60);
+      const Record& stale = bench.records_[page];
+      if (stale.claims != claims)
+        bench.error("page %u claimed after the core reset by a request raised before it", page);
+      if (stale.completions != completions)
+        bench.error("page %u completed after the core reset by a request raised before it", page);
+      if (top.slot_occupied != 0) bench.error("slot occupied after the core reset");
+      bench.empty_slots();
+      bench.resync();
+      bool ready = bench.run_until([&] { return top.rx_claim_ready; }, 100);
+      int after_slot = top.rx_next_slot;
+      bench.claim(after);
+      bool claimed = bench.run_until([&] { return bench.records_[after].claims == 1; }, 100);
+      bench.run_until([&] { return top.rx_complete_ready; }, 100);
+      bench.complete(after_slot, 0xBEEF0000u + offset, 0x00);
+      bool completed = bench.run_until([&] { return bench.records_[after].completions == 1; }, 100);
+      const Record& next = bench.records_[after];
+      if (!(ready && claimed && completed && after_slot == 0 && next.crc == 0xBEEF0000u + offset))
+        bench.error("page %u after the resync was not claimed in slot 0 and completed", after);
+      bool emptied = bench.empty_slots();
+      bool ok = bench.errors_ == errors && emptied;
+      (ok ? passed : failed)++;
+      std::printf("%s: core reset %d cycles after the %s strobe, stale event %s\n", ok ? "PASS" : "FAIL",
+                  1 + offset, kind == 0 ? "claim" : "complete",
+                  stale.claims == claims && stale.completions == completions ? "dropped" : "taken");
+    }
   }
 
   std::printf("%d passed, %d failed\n", passed, failed);

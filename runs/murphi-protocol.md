@@ -36,13 +36,15 @@ The checks are the following.
 
 ## Decisions the model had to make
 
-- Training is one step. Training takes far longer than a word's flight on the link, so the model finishes training in one step in which both ends are trained and every word still in flight is dropped. An earlier version sent training words as messages with only the locked bit, and it could not finish. A locked word from the tail of a finished training ended the next training before the host had seen it, and the host then got a link-up word in normal operation. The training word of the specification carries nothing that would tell two trainings apart, so the RTL must make sure that the tail of one training is shorter than the 16 good words that lock the next.
+- Training is one step. Training takes far longer than a word's flight on the link, so the model finishes training in one step in which both ends are trained and every word still in flight is dropped. An earlier version sent training words as messages with only the locked bit, and it could not finish. A locked word from the tail of a finished training ended the next training before the host had seen it, and the host then got a link-up word in normal operation. The training word of the specification carries nothing that would tell two trainings apart, so the device counts the host as trained only after 16 consecutive locked training words, and the tail of one training must be shorter than that.
 - The resync snapshot waits until both slot handshakes are idle and the receiver owes no complete event of a cut frame. Otherwise a claim still crossing lands after the snapshot, and the page it adds is missing from the list.
 - The core discards claim and complete events from its own reset until the next link-up word. The receive side of `slot_sync` is not reset with the core, so a request raised before the reset is seen again afterwards.
 - The claim event carries the slot number, and the complete event of a frame is raised only after the claim's handshake has finished.
 - After a transmit reset the output unit posts every occupied output slot again, because the queue that held them was reset.
 - The core completes a claimed slot with status 0x12 while the receive domain is in reset, and the receive clock is taken as back only when no slot is left claimed.
 - The slot levels are read by the receiver without delay. The synchronizer's two cycles are far shorter than the path from a freed slot through the credit count, an idle word and the host to a new request header.
+
+The RTL now follows the snapshot, core reset, claim order, receive clock and training word rules above. The directed tests that replay the counterexamples in the receive link testbenches, with their results before and after the RTL was changed, are in runs/protocol-findings.md.
 
 ## Counterexamples of the broken variants
 
