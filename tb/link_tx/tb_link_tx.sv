@@ -56,6 +56,10 @@ module tb_link_tx (
   logic [4:0]  snapshot_index;
   logic [31:0] snapshot_page_id;
   logic        snapshot_capture_early;
+  // the capture pulse matters only to the slot handshakes, which this bench leaves out
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        snapshot_capture;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  snapshot_slot_select;
   logic [7:0]  snapshot_engine_select;
   logic [7:0][31:0] snapshot_slice_page_id;
@@ -91,7 +95,9 @@ module tb_link_tx (
     .input_occupied   (input_occupied),
     .output_occupied  (output_occupied),
     .header_count     (header_count),
+    .events_busy      ('0),
     .capture_early    (snapshot_capture_early),
+    .capture          (snapshot_capture),
     .tx_clk           (tx_clk),
     .tx_reset         (tx_crossing_reset),
     .tx_request       (snapshot_request),
