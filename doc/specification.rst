@@ -27,7 +27,7 @@ Units
      - 8
      - ``core_clk`` (buffer read port on ``tx_clk``)
    * - Shared hash banks, tags, arbiter, crossbar, sweep
-     - ``hash_banks``
+     - ``hash_unit`` (queues) and ``hash_banks``
      - 1
      - ``core_clk``
    * - Slot handshake between receiver and engine
@@ -825,18 +825,50 @@ Lookup pipeline
 ^^^^^^^^^^^^^^^
 
 The engine issues positions in order, at most one a cycle, assuming every
-older position is a literal, so the next position is always known. A lookup
-sees every older insert, from the bank or forwarded from the stream's own
-positions still in flight. Decisions are made in order, 6 cycles after the
-grant. In the decision cycle the candidate ``c`` is compared over the two words
-of copy B that hold it, which is up to ``8 - c mod 4`` bytes, and a longer match
-is extended by further reads of both copies.
+older position is a literal, so the next position is always known. Every
+position, a zero-run position included, leaves through the engine's request
+register to its queue in ``hash_unit``, and its result comes back in issue
+order. A lookup sees every older insert, from the bank or forwarded from the
+stream's own positions still in flight. Decisions are made in order, 7 cycles
+after the grant. In the decision cycle the candidate ``c`` is compared over the
+two words of copy B that hold it, which is up to ``8 - c mod 4`` bytes, and a
+longer match is extended by further reads of both copies.
+
+.. list-table:: Timing of one position, in ``core_clk`` cycles from its grant ``g``
+   :header-rows: 1
+
+   * - Cycle
+     - Engine
+   * - ``g - 1`` or earlier
+     - the request register holds the position
+   * - ``g + 4``
+     - the result is in the arrival register and copy B is read at the candidate
+   * - ``g + 7``
+     - decision
+   * - ``g + 9``
+     - ``insert_keep`` is in the output register, so it reaches the booked slot at ``g + 10`` (``INSERT_DELAY``)
+
+Issue spends a credit for each position. The engine starts a page with 6
+credits and adds ``credit_count`` whenever ``credit_epoch`` equals its own
+epoch. A credit returns 4 cycles after the request register held its position
+when the position is granted at once, so a stream that is never refused issues
+a position every cycle. A refused position waits at the head of its queue, and
+issue stops only when all 6 credits are spent.
+
+The engine keeps the hash and the eight bytes of every issued position in a
+16-entry store in issue order. An arriving result belongs to the oldest entry
+when its position and epoch match. A result of another epoch, or of an entry
+that a skip removed, is squashed and gets ``insert_keep`` at 0. The forwarding
+window holds the positions whose results arrived in the 10 cycles before, which
+are exactly those granted in cycles ``g - 10`` to ``g - 1``, because a result
+arrives 4 cycles after its grant. A forwarded candidate is compared with the
+bytes its source was issued with, up to 8 of them, instead of a copy B read.
 
 A decided position is kept only when all of the following hold:
 
 * it is the next position of the sequential parse,
 * the position it took a forwarded value from, if any, was kept,
-* its candidate read was not taken by a match extension.
+* its candidate data was not displaced by a match extension.
 
 A position below the next sequential position lies inside a match and is
 squashed with no restart. Any other failure squashes every younger position as
@@ -844,9 +876,23 @@ well, and issue restarts at the next sequential position. While a match
 extension is unfinished, positions past the end confirmed so far are flushed.
 An insert is written only for a kept position.
 
-A zero run is handled like a match with candidate ``p - 1``, with no lookup
-and no insert, and it does not stop issue. The command queue holds 16 commands,
-and issue stops while more than 6 are waiting.
+A restart is formed in its decision cycle ``d``. The engine advances
+``request_epoch``, so its queue is emptied, resets its credits to 6 and drops
+every stored position. When the scan window holds the target, the request
+register holds it in ``d + 2`` and the grant can come in ``d + 3``. Otherwise
+the window reads the target's pair in ``d + 1`` and the request follows in
+``d + 5`` at the earliest. A flush that waits for a match extension also advances the epoch.
+
+A match at ``p`` of length ``L`` that is settled without a restart, by the
+candidate compare or by the end of its extension, sends ``skip_valid`` with
+``skip_position`` at ``p + L`` in the cycle after the decision. The hash unit
+drops the queued positions below it, and the engine removes them from its store
+as well. Positions inside the match that were
+granted before the skip arrived return and are squashed.
+
+A zero run is handled like a match with candidate ``p - 1``, with no insert,
+and its first position is issued and queued like any other. The command queue
+holds 16 commands, and issue stops while more than 6 are waiting.
 
 .. list-table:: Engine costs in ``core_clk`` cycles
    :header-rows: 1
@@ -854,30 +900,38 @@ and issue stops while more than 6 are waiting.
    * - Event
      - Cost
    * - issued position, kept or squashed
-     - 1, plus 1 for each refusal by its bank
+     - 1, and a refusal delays only its grant until the 6 credits are spent
    * - match settled by the candidate read (up to ``8 - c mod 4`` bytes)
      - 1 for each position issued inside it. Issue that has not reached ``p + L`` moves straight to it, and a restart follows only when issue stepped past ``p + L`` without issuing it
    * - match settled by the first extension read
-     - known 11 cycles after the grant of ``p``, and a restart only if issue has not reached ``p + L``
+     - known 12 cycles after the grant of ``p``, and a restart only if issue has not reached ``p + L``
    * - longer match
      - issue stops, the extension runs at 5 to 8 bytes a cycle, then a restart at ``p + L``
    * - restart
      - 3 from the decision to the next grant, or 6 when the scan window must be fetched again
    * - grant to decision
-     - 6
+     - 7
    * - grant to insert slot (``INSERT_DELAY``)
-     - 8
+     - 10
 
 Page sequence
 ^^^^^^^^^^^^^
 
 The engine sends ``page_start`` only after every command of the previous page
 has left its command queue. ``page_end`` pulses in the cycle after the final
-command is queued. The next page starts no earlier than 3 cycles after
-``page_end`` and only when no grant of the previous page is still in flight,
-and ``table_ready`` is sampled at that point. A page with a non-zero receive
-status gets ``page_start`` only, with no commands and no ``page_end``, and the
-engine does not wait for ``table_ready`` for it.
+command is queued. Finishing, aborting or failing a page advances the epoch,
+which empties the stream's queue. The next page starts only when all of the
+following hold:
+
+* at least 3 cycles have passed since ``page_end``, and ``table_ready`` is
+  sampled from its arrival register at that point,
+* 5 cycles have passed since the epoch advanced, so no result of the previous
+  page can still arrive,
+* all 6 credits are back.
+
+A page with a non-zero receive status gets ``page_start`` only, with no
+commands and no ``page_end``, and the engine does not wait for ``table_ready``
+for it.
 
 The engine acts on ``abort`` only while it scans the page, and an abort that
 arrives after the final command is queued is ignored (the output unit drops that
@@ -983,30 +1037,113 @@ rows in every bank and no stream's output depends on another's traffic. An
 erased entry in a row of stream ``s`` is ``{~s, 0, 0}``. The all-zero word
 cannot serve, because it is a valid entry at position 0 for stream 0 and tag 0.
 
-A lookup is granted in the cycle it is requested, when its bank has a port
-free. Each bank grants at most two lookups a cycle, round-robin over the eight
+The banks sit in the hash unit (``hash_unit``) behind one request queue per
+stream. Every input from an engine lands in an arrival register and every
+output leaves from a register, so each wire between an engine and the hash unit
+has a whole cycle. Cycle numbers below count from the grant ``g`` of a
+position.
+
+Request queues
+^^^^^^^^^^^^^^
+
+Each queue holds up to 6 entries (``QUEUE_DEPTH``) in issue order, and the
+engine holds one credit for each (``CREDITS``). You spend a credit for every
+position you issue, zero-run positions included, and you get it back through
+``credit_count`` when the entry leaves the queue by a grant or a skip.
+``credit_count`` is registered, so it reports the entries that left in the
+cycle before, with ``credit_epoch`` the epoch they belonged to.
+
+The head of a queue is its oldest entry, or the arriving request when the queue
+is empty or is flushed in that cycle. A request can therefore be granted in the
+cycle its arrival register holds it, and the credit loop is 4 cycles long.
+
+.. list-table:: Credit loop of a request issued in cycle ``i``
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``i``
+     - the engine's request register holds the position and spends a credit
+   * - ``i + 1``
+     - the arrival register holds it, and it is granted when it is the head and its bank has a port
+   * - ``i + 2``
+     - ``credit_count`` returns the credit
+   * - ``i + 3``
+     - the engine's arrival register holds the credit
+   * - ``i + 4``
+     - the engine may spend it on the position in its request register
+
+Six credits cover the 4-cycle loop, so a stream that is never refused issues
+one position every cycle. The two spare entries absorb refusals.
+
+A zero-run head (``request_zero``) is granted in the cycle it is the head, once
+``clear_done`` is high, and uses no bank port. Every other head asks its bank
+for a port. A refused head stays at the head and asks again in the next cycle.
+
+When ``request_epoch`` arrives with a value other than the one the queue holds,
+every queued entry is dropped and no credit is returned for it. The arriving
+request then enters an empty queue and can be granted in the same cycle. A
+``skip_valid`` drops every entry below ``skip_position``, the request arriving
+with it included, and returns a credit for each. The queue keeps the last skip
+position of its epoch and drops entries against it. Positions rise along the
+queue, so when the newest entry is below the skip position the whole queue goes
+at once. Otherwise the entries below it go one a cycle from the head, and the
+first entry above it becomes the head in the cycle after the last drop. A
+dropped entry is never granted and never returns a result. You must therefore
+issue positions in rising order within an epoch and never issue a position
+below a skip position you have sent in the same epoch.
+
+Grants and results
+^^^^^^^^^^^^^^^^^^
+
+Each bank grants at most two lookup heads a cycle, round-robin over the eight
 streams from the one after the stream granted last, on ports that are neither
-booked for an insert or erase due in that cycle nor reserved for the sweep. The
-result is returned ``RESULT_LATENCY`` (3) cycles after the grant. It hits when
-the entry holds the stream and the tag the stream had at the grant. A granted
-lookup books a port of its bank exactly ``INSERT_DELAY`` (8) cycles after the
-grant, 2 cycles after the engine's decision, and the engine then says whether
-the insert is kept or squashed. A squashed insert leaves the port idle. An
-insert is written with the tag taken at its grant, because the stream's tag can
-advance before the insert lands. ``conflict`` is held low until ``clear_done``,
-and ``table_ready`` is registered.
+booked for an insert or erase due in that cycle nor reserved for the sweep. A
+granted lookup books a port of its bank exactly ``INSERT_DELAY`` (10) cycles
+after the grant, and ``insert_keep`` says in that cycle whether the insert is
+written. A squashed insert leaves the port idle. With ``HAND_BACK`` set (the
+default) that port is free for a lookup head in the same cycle. A port booked
+for a sweep erase is never handed back.
+
+A lookup hits when the entry holds the stream and the tag the stream had at the
+grant. An insert is written with the tag taken at its grant, because the
+stream's tag can advance before the insert lands. Results of one stream return
+in grant order, and results of an old epoch are returned as well.
+
+.. list-table:: Timing of a position granted in cycle ``g``
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - ``g + 1``
+     - bank read, at the end of the cycle
+   * - ``g + 3`` (``HASH_RESULT_LATENCY``)
+     - the result in the hash unit's output registers
+   * - ``g + 4`` (``RESULT_LATENCY``)
+     - the result in the engine's arrival registers
+   * - ``g + 9``
+     - ``insert_keep`` in the engine's output register
+   * - ``g + 10`` (``INSERT_DELAY``)
+     - ``insert_keep`` in the arrival register, and the booked port
+   * - ``g + 11``
+     - the insert written, at the end of the cycle
 
 Every bank read and write takes place one cycle after its grant or booking, so
-the order seen at the ports is kept. A lookup granted in cycle ``t`` reads the
-bank at the end of cycle ``t + 1``, and an insert granted in cycle ``u`` is
-written at the end of cycle ``u + 9``. A read and a write of one address in the
+the order seen at the ports is kept. A read and a write of one address in the
 same cycle return undefined data, so the engine forwards from its own positions
-granted in cycles ``t - 8`` to ``t - 1``, the youngest older kept position with
-the same hash taking precedence over the bank. Streams never share rows, so
+granted in cycles ``g - 10`` to ``g - 1``. Streams never share rows, so
 forwarding is per stream. The window would also cover grants of the stream's
 previous page, whose inserts can be written in the cycle of the read. The
 engine avoids this by starting a page only when no grant of its previous page
 is in flight.
+
+``conflict`` is set for a lookup head that was refused in the cycle before. It
+is held low until ``clear_done``. ``table_ready`` is registered from the
+arriving ``page_end``, so it is up to date in the engine's arrival register 3
+cycles after ``page_end`` left the engine.
+
+Tags and the sweep
+^^^^^^^^^^^^^^^^^^
 
 Each stream has a current 3-bit page tag, which advances with its ``page_end``.
 An entry is stale when it belongs to the row's stream and does not have both
@@ -1020,7 +1157,7 @@ A sweep walks every row of every bank, with two rows in progress in each bank.
 It reads a row only after watching it for ``INSERT_DELAY`` cycles with no
 lookup granted to it, so no insert granted before the read can land between the
 read and the erase. It reads only in a cycle in which its bank has no lookup
-request and the port is not booked. After waiting 16 cycles it reserves a port
+head and the port is not booked. After waiting 16 cycles it reserves a port
 for one cycle, which lookups then lose, so a bank under constant requests
 cannot starve the sweep. The read books its port ``INSERT_DELAY`` cycles later
 for the erase, and a read that finds nothing stale gives that booking back.
@@ -1032,26 +1169,37 @@ for the erase, and a read that finds nothing stale gives that booking back.
      - Reason
    * - a lookup of the row granted between the sweep's read and its erase
      - the lookup's insert would be erased (the only inserts that can land in between come from such lookups)
-   * - a lookup request for the row in the erase cycle, granted or not
+   * - a queue head asking for the row in the erase cycle, granted or not
      - a read of the row in the cycle of its write returns undefined data
 
 A cancelled row that was stale is watched and visited again. A bank's pass
 finishes only when every row has been read and, where stale, erased. Passes run
 back to back, and the end of a pass is seen 2 cycles late. A pass counts for a
-tag only if it starts at least ``INSERT_DELAY + 1`` cycles after the
+tag only if it starts at least ``INSERT_DELAY + 1`` cycles after the arriving
 ``page_end`` of the page that last used the tag, so that every insert of that
 page is written before the pass begins. A stream may start a page with tag
 ``t`` only after such a pass has finished, and ``table_ready`` reports this.
 
-After ``rst_n`` or a core reset every entry is cleared, 512 cycles on both
-ports of the sixteen banks, before the first credit is sent, because the bank
-contents survive a reset. The table then behaves exactly as if it were cleared
-before every page.
+Reset
+^^^^^
 
-In the hash bank testbench (``make hash-test``), random load on all eight
-streams gave each stream a grant on 84.8% to 86.4% of the cycles in which it
-requested. With all eight streams on one bank each stream was granted on 12.1%
-and waited at most 12 cycles.
+A core reset clears the queues, the credits, the arrival and output registers
+and the tags. Every entry is then cleared, 512 cycles on both ports of the
+sixteen banks, because the bank contents survive a reset. ``clear_done`` and
+``table_ready`` rise together at the end of the clear, so you issue nothing
+before it. A request that arrives during the clear waits in its queue and is
+neither granted nor counted as a conflict, and a head waiting at the end of the
+clear is granted in the first cycle of ``clear_done``. The table then behaves
+exactly as if it were cleared before every page.
+
+Grant rate
+^^^^^^^^^^
+
+In the hash unit testbench (``make hash-test``), random load on all eight
+streams with 70% of the inserts kept gave each stream's lookup head a grant on
+89.4% to 90.1% of its cycles, and 84.8% to 86.0% with ``HAND_BACK`` off. With
+all eight streams on one bank the figures were 14.3% and 12.2%, and no head
+waited more than 14 cycles.
 
 Unit interfaces
 ---------------
@@ -1059,41 +1207,49 @@ Unit interfaces
 These ports join the units inside ``core_clk`` unless noted. Buses indexed by
 stream are packed arrays ``[7:0]``.
 
-.. list-table:: ``hash_banks``
+.. list-table:: ``hash_unit``
    :header-rows: 1
 
    * - Port
      - Dir
      - Width
      - Meaning
-   * - ``lookup_valid``
+   * - ``request_valid``, ``request_zero``
      - in
-     - 1 per stream
-     - registered request
-   * - ``lookup_hash``
+     - 1, 1 per stream
+     - a position is issued this cycle, and it is a zero-run position that needs no bank port
+   * - ``request_position``, ``request_hash``
      - in
-     - 11 per stream
-     - hash of the position
-   * - ``lookup_position``
+     - 12, 11 per stream
+     - the position and its hash (the hash is ignored for a zero-run position)
+   * - ``request_epoch``
      - in
-     - 12 per stream
-     - the position, stored for its insert
-   * - ``lookup_grant``
-     - out
-     - 1 per stream
-     - the request is taken this cycle (combinational from the request)
-   * - ``result_valid``, ``result_hit``, ``result_position``
-     - out
-     - 1, 1, 12 per stream
-     - ``RESULT_LATENCY`` cycles after the grant
+     - 2 per stream
+     - level, the stream's restart count. A new value flushes the queue
+   * - ``skip_valid``, ``skip_position``
+     - in
+     - 1, 12 per stream
+     - pulse: drop every entry below the position, the arriving request included
    * - ``insert_keep``
      - in
      - 1 per stream
-     - ``INSERT_DELAY`` cycles after a grant: 1 writes the insert, 0 leaves the port idle
+     - ``g + 9`` in the engine's output register: 1 writes the insert, 0 leaves the port idle
    * - ``page_end``
      - in
      - 1 per stream
      - pulse: the stream's page is finished and its tag advances
+   * - ``credit_count``, ``credit_epoch``
+     - out
+     - 3, 2 per stream
+     - entries that left the queue in the cycle before, 0 to 6, and their epoch
+   * - ``result_valid``, ``result_zero``, ``result_hit``
+     - out
+     - 1 each per stream
+     - ``g + 3``: a result, from a zero-run entry (no hit), and a hit
+   * - ``result_position``, ``result_candidate``, ``result_epoch``
+     - out
+     - 12, 12, 2 per stream
+     - the requested position, the stored position (with a hit) and the request's epoch
    * - ``table_ready``
      - out
      - 1 per stream
@@ -1105,7 +1261,11 @@ stream are packed arrays ``[7:0]``.
    * - ``conflict``
      - out
      - 1 per stream
-     - a request was not granted this cycle, held low until ``clear_done``
+     - a lookup head was refused in the cycle before, held low until ``clear_done``
+
+Every input is registered on arrival and every output leaves from a register.
+The parameter ``HAND_BACK`` (default 1) lets a lookup take a booked port whose
+insert is squashed.
 
 .. list-table:: ``rx_phy``
    :header-rows: 1
@@ -1298,6 +1458,54 @@ stream are packed arrays ``[7:0]``.
      - in/out
      - request, slot, word address (10), grant, data (64), parity error
      - reads two words ``w`` and ``w+1`` of copy A. The grant is combinational, the request need not be held until granted, and data and parity flag come two cycles after the grant and hold until the next read
+
+.. list-table:: ``page_engine`` to ``hash_unit``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``request_valid``, ``request_zero``
+     - out
+     - 1, 1
+     - a position is issued, one a cycle at most, and whether it is a zero-run position
+   * - ``request_position``, ``request_hash``
+     - out
+     - 12, 11
+     - the position and its hash
+   * - ``request_epoch``
+     - out
+     - 2
+     - level, advanced by every restart, flush and page stop
+   * - ``skip_valid``, ``skip_position``
+     - out
+     - 1, 12
+     - pulse: queued positions below ``skip_position`` are no longer needed
+   * - ``insert_keep``
+     - out
+     - 1
+     - in ``g + 9`` for the position granted in ``g``: 1 keeps its insert
+   * - ``page_end``
+     - out
+     - 1
+     - pulse: the page is finished
+   * - ``credit_count``, ``credit_epoch``
+     - in
+     - 3, 2
+     - credits returned, counted only in the engine's current epoch
+   * - ``result_valid``, ``result_zero``, ``result_hit``, ``result_position``, ``result_candidate``, ``result_epoch``
+     - in
+     - 1, 1, 1, 12, 12, 2
+     - the result of a granted position, in issue order, 3 cycles after the grant
+   * - ``table_ready``
+     - in
+     - 1
+     - the next page may start
+
+Every output is driven from a register and every input lands in a register, so
+the engine sees a result 4 cycles after its grant and a credit 2 cycles after
+it.
 
 .. list-table:: ``output_unit`` to ``completion_queue``
    :header-rows: 1
@@ -1578,20 +1786,27 @@ keep the transmit link 838 x 120,000 / 125,000,000 = 80.4% busy.
 
 A page's latency is bounded by the wait behind one page in its engine, its own
 compression, the wait for up to eight completion frames ahead of it and its own
-frame. With every page within 4,700 cycles (62.7 us) and full-size frames of
-6.70 us that is 62.7 + 62.7 + 8 x 6.70 + 6.70 = 185.7 us, inside the 200 us
-limit.
+frame, each frame taking 838 x 8 ns = 6.704 us of the link. The 200 us limit
+therefore leaves each of the two engine pages (200 - 9 x 6.704) / 2 = 69.83 us,
+which is 5,237 ``core_clk`` cycles, and every page must compress within that
+cap. Rounding the frame to 6.70 us would give 5,238 cycles, so the exact figure
+is used. The mean of text pages and of pointer pages must also stay within
+4,995 cycles, the 0.82 bytes a cycle of the requirement, and the design aims at
+4,700 cycles so that bursts of slow pages leave room.
 
-The model's cycle estimate uses a simpler form of the lookup pipeline.
-Positions issue speculatively, a match squashes the positions inside it and
-every position from the first one off the restart path on, and a forwarded
-value squashes a position only when it was formed before the squash. The
-estimate settles a match of up to 5 bytes in the decision cycle, extends a
-longer one in 2 cycles plus one for each further 8 bytes, and restarts in 2
-cycles. These figures are lower than those of the engine costs table, and the
-estimate has not been brought in line with them. The raw copy of one page
-overlaps the next page, and the single read port of copy A is shared by the
-scan and the literal and raw copies.
+The model's eight-stream cycle estimate (``make model-cycles-eight``) runs the
+engine rules of this specification for all eight streams against the sixteen
+banks with the real bank mapping, the request queues and credits, the
+round-robin grant, the booked insert ports and the sweep. On 4,000 hammer pages
+with ``HAND_BACK`` set and a 3-cycle restart it gives text pages 4,609 cycles
+on average and pointer pages 4,463, with the slowest page at 4,783. Without
+hand-back pointer pages average 4,889 cycles and the slowest takes 5,535, past
+the cap, which is why ``HAND_BACK`` is set. The figures and the other steps are
+in runs/model-cycle-eight-streams.md. The estimate counts a page from the end
+of the stream's previous page, and when pages are fed back to back faster than
+120,000 a second, short zero and random pages use up a stream's eight tags
+before the sweep frees them, so the next page waits for ``table_ready``. The
+full-rate runs check every page against the cap at the real rate.
 
 Protocol and pipeline models
 ----------------------------
@@ -1613,26 +1828,29 @@ recorded in runs/murphi-protocol.md and runs/murphi-pipeline.md.
      - one engine with two input and two output slots, 3 identifiers, 3 pages, any 3 faults
      - slot ownership, credit count, each page in at most one slot, completions accepted only for outstanding pages, deadlock, and that every state can finish
    * - ``formal/murphi/lookup_pipeline.m``
-     - lookup, forwarding, squash, insert, sweep and tags, cycle by cycle
-     - two streams, two banks, 6-position pages, 1-bit hash, 2 tags, 3 pages a stream, at most one stall
-     - every decision against the sequential parse, no insert slot before its decision, no read of a row written in the same cycle, and that every page can finish
+     - request queues with credits, the hops, epoch and skip drops, zero-run entries, lookup, forwarding, squash, insert, hand-back, sweep and tags, cycle by cycle
+     - two streams, two banks, 6-position pages, 6 queue entries and credits (4 in one run), 1-bit hash, 2 tags, at most one forced refusal of a queue head
+     - every decision against the sequential parse, no insert slot before its decision, no read of a row written in the same cycle, one grant per port, grants in queue order, no credit wait with the queue empty, and that every stream makes progress within 64 cycles
 
-The four runs of ``make model`` take 18 s to 123 s each, with 1.6 to 6.5
-million states. A protocol run with 4 pages (7.4 million states, 130 s) and a
-pipeline run with two stalls (35.2 million states, 244 s, made before the
-liveness property was added) are kept outside it.
-The broken variants reproduce the failing cases of the design review, and the
-models pass with each fix. An ``INSERT_DELAY`` below the decision latency also
-fails.
+The six runs of ``make model`` take 48 s to 222 s each, with 1.6 to 6.0
+million states, and one run each with 4 credits, without hand-back, with a
+slow sweep and with short latencies. The broken variants reproduce the failing
+cases of the design review, and the models pass with each fix. A forwarding
+window of 9 cycles, an ``INSERT_DELAY`` of 9 and a queue of 3 entries each end
+in a counterexample. The restart's lookup is granted at ``g + 10`` of the
+position whose decision caused it, in the same cycle as that position's booked
+insert, so the forwarding window must cover exactly 10 grant cycles and the
+drops may act only on entries still queued.
 
 The protocol model leaves out page data, CRCs, XON, the supervisor's timing, a
 host reset and more than one engine. Training is a single step in which both
 ends become trained and every word in flight is dropped. The pipeline model
-leaves out the zero-run path, page bytes and match extension, the post-reset
-clear, the sweep's port reservation and more than one row a stream in a bank.
-It books the sweep erase 2 cycles after the read and cancels it on an insert
-between read and erase, which the RTL reaches with the watch and the lookup
-cancel of the section Shared hash banks.
+leaves out page bytes, match extension, aborts and parity errors, the restart
+that must fetch its scan window again, the post-reset clear and more than one
+row a stream in a bank, and it checks progress over 64 cycles in place of a
+liveness property, which did not finish. It books the sweep erase 2 cycles after
+the read and cancels it on an insert between read and erase, which the RTL
+reaches with the watch and the lookup cancel of the section Shared hash banks.
 
 The models found the following rules, which are given in the sections named.
 
