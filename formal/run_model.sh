@@ -8,6 +8,7 @@ expect=$3
 shift 3
 out=${FORMAL_BUILD:-build/formal}
 limit=${MODEL_TIME_LIMIT:-600}
+threads=${MODEL_THREADS:-2}
 
 if ! command -v rumur > /dev/null; then
   echo "model: $name: rumur is not installed"
@@ -29,7 +30,7 @@ done
 
 # generate and build the checker
 echo "model: $name: building the checker ($*)"
-rumur --deadlock-detection stuck --output "$out/$name.c" "$out/$name.m" || exit 1
+rumur --threads "$threads" --deadlock-detection stuck --output "$out/$name.c" "$out/$name.m" || exit 1
 cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || exit 1
 
 # check
