@@ -20,7 +20,7 @@ test is not yet written says so.
      - high
      - Positions issued behind a match have their inserts land before the squash is known, so a later lookup matches where the sequential algorithm emits literals, and how many land depends on other streams' stalls.
      - The insert slot is a fixed ``INSERT_DELAY`` after the grant, at least the decision latency, and a squashed position leaves its port idle.
-     - ``make engine-test``, group dense matches (every insert checked against the sequential lookups and 8 cycles after its grant, under three stall plans). ``make model``, run lookup_pipeline, and ``make model-bad``, run pipeline_squashed_insert.
+     - ``make engine-test``, group dense matches (every insert checked against the sequential lookups and 10 cycles after its grant, under three stall plans). ``make model``, run lookup_pipeline, and ``make model-bad``, run pipeline_squashed_insert.
    * - DR-02
      - high
      - A sweep read of a row just before a fresh insert to it sees the old tag and erases the new entry.
@@ -60,7 +60,7 @@ test is not yet written says so.
      - medium
      - After a reset the tags restart while the bank contents survive, so stale rows produce matches the model never makes.
      - Every entry is cleared after a reset before the first credit, and a tag is reused only after a full sweep pass.
-     - ``make hash-test``, checks "reset in mid-traffic clears the table and grants nothing until clear_done" and "24 pages per stream reuse tags with no alias hit". ``make sim``, scenario resets. ``make model-bad``, runs pipeline_tag_reuse, pipeline_waiting_tag_live and pipeline_wait_before_last_insert.
+     - ``make hash-test``, checks "reset in mid-traffic clears the table and grants nothing until clear_done" and "24 pages per stream reuse tags with no alias hit". ``make sim``, scenario resets. ``make model-bad``, runs pipeline_start_before_ready and pipeline_waiting_tag_live. The variant that let a stream wait for its tag before the last insert of the page landed no longer ends in a counterexample at the registered crossbar's timing and was taken out (runs/murphi-pipeline.md).
    * - DR-10
      - medium
      - The latency sum left out the page's own frame.
@@ -100,9 +100,46 @@ test is not yet written says so.
      - high
      - A sweep erase on a row looked up in the same cycle gives an undefined read, and an erase cancelled by an insert that is later squashed leaves a stale entry behind a finished pass.
      - The erase is also cancelled by a lookup of its row in the same cycle, a cancelled row is revisited, and a pass finishes only when every stale entry is erased.
-     - ``make hash-test``, checks "a lookup in the erase cycle cancels the erase and the row is revisited" and "a squashed insert cancels the erase, the row is revisited and erased before the pass ends". ``make hash-mutant``, mutant no-lookup-cancel. ``make model-bad``, run pipeline_erase_on_lookup.
+     - ``make hash-test``, checks "a lookup in the erase cycle cancels the erase and the row is revisited" and "a squashed insert cancels the erase, the row is revisited and erased before the pass ends". ``make hash-mutant``, mutant no-lookup-cancel. ``make model-bad``, run pipeline_erase_on_head.
    * - DR-18
      - high
      - A kept younger position is decided before a reissued older one, so the in-order rule breaks (page with ``xyabQababcR`` and later ``xyabababcS``).
      - Positions inside the match are squashed. From the first younger position off the restart path, every younger one is squashed too, and issue resumes at the oldest needed position.
-     - ``make engine-test``, group squash case (the finding's page under four stall plans, inserts and commands against the sequential parse). ``make model-bad``, run pipeline_younger_kept.
+     - ``make engine-test``, group squash case (the finding's page under four stall plans, inserts and commands against the sequential parse). A restart now advances the epoch, which drops every younger queued position, so the pipeline model's variant that kept them has no counterpart at the registered crossbar's timing (runs/murphi-pipeline.md).
+
+Registered lookup crossbar
+--------------------------
+
+The change to a registered crossbar with request queues was worked through the
+same way, from the requirements, the revised plan and the specification of the
+design built before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - high
+     - A zero page's position 0 is refused at its bank. A zero-run position timed from its own issue is then decided beside or ahead of it, above the next parse position, and forces a restart while position 0 is still in flight. Pointer pages meet this at most of their zero runs.
+     - A zero-run position enters the queue as an entry that needs no bank port, is granted in turn at the head and returns a zero-run result at the fixed latency, so every decision keeps its place in grant order.
+     - ``make engine-test``, group refusals before zero runs (zero, pointer and zero-run pages with one to three forced refusals of the lookup before each run, byte for byte against the model, fails if no such refusal occurs). ``make hash-test``, check of zero entries in order between lookups, and ``make hash-mutant``, mutant zero-before-clear. ``make model``, run lookup_pipeline, and ``make model-bad``, run pipeline_zero_from_arrival.
+   * - DR-20
+     - high
+     - The two hops add a cycle to every restart loop, and a text page restarts about 39 times, which puts text pages at 4,920 to 5,040 cycles against the 5,000-cycle budget.
+     - The restart request is formed in the decision cycle and sent with the epoch that empties the queue, and it resets the credits, so a restart reaches its grant 3 cycles after the decision. Bookings of squashed positions are handed back to lookups. The eight-stream cycle model measured each step before the RTL.
+     - ``make model-cycles-eight`` (runs/model-cycle-eight-streams.md: text 4,609 and pointer 4,463 cycles a page on 4,000 hammer pages with hand-back, against 4,925 and 4,889 without). ``make hash-test``, grant rate with and without ``HAND_BACK``. ``make fullrate``, ``make hammer`` and ``make saturate`` (runs/sim-fullrate.md).
+   * - DR-21
+     - medium
+     - The gate bounded the mean of a class, but the latency derivation needs every page within its cap, and the slowest text page already took 4,797 cycles against 4,700.
+     - Every page is bounded by 5,237 cycles, the cap that 200 us leaves after one page ahead in its engine, eight frames ahead and its own frame at 6.704 us each. The mean of text and of pointer pages is bounded by 4,995 cycles, with 4,700 as the design aim.
+     - ``make model-cycles-eight``, slowest page per class against the cap. ``make fullrate``, ``make hammer`` and ``make saturate``, which fail on any page over 5,237 engine cycles or a class mean over 4,995, and ``make fullrate-selftest``, which lowers both limits and must fail.
+   * - DR-22
+     - medium
+     - With four queue entries and a credit loop of exactly four cycles, one more register at either end makes the loop five cycles, and a stream that is never refused issues only four positions in five cycles.
+     - Each queue holds 6 entries against a 4-cycle credit loop, and the loop length is stated in the specification and used by the pipeline model, the hash testbench and the cycle model.
+     - ``make engine-test``, group unrefused stream (no credit wait with no refusals, 4,093 positions in consecutive cycles), and ``make hash-test``, one and eight streams issuing every cycle for 20,000 cycles with no credit stall, and ``make hash-mutant``, mutant late-credit. ``make model-test``, crossbar_tests (fails with fewer credits than the loop). ``make model-bad``, run pipeline_queue_below_loop.

@@ -1,16 +1,19 @@
-# Hash bank unit build, test and timing
+# Hash unit build, test and timing
 
-HASH_SOURCES := rtl/hash/hash_bank_ram.sv rtl/hash/hash_bank.sv rtl/hash/hash_banks.sv
+HASH_SOURCES := rtl/hash/hash_bank_ram.sv rtl/hash/hash_bank.sv rtl/hash/hash_banks.sv \
+  rtl/hash/lookup_queue.sv rtl/hash/hash_unit.sv
 HASH_BUILD := $(BUILD)/hash
 HASH_TB_SOURCES := tb/hash/hash_banks_tb.sv
 HASH_TB_MAIN := tb/hash/hash_banks_test.cpp
 HASH_TB_BIN := $(HASH_BUILD)/tb/Vhash_banks_tb
+HASH_TB_PLAIN_BIN := $(HASH_BUILD)/tb-plain/Vhash_banks_tb
 HASH_TEST_ARGS ?= --seed=1
-HASH_MUTANTS := no-cancel no-lookup-cancel
-HASH_VERILATOR_FLAGS := --cc --exe --build -j 8 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+HASH_MUTANTS := no-cancel no-lookup-cancel forget-flushed-arrival skip-no-credit keep-arriving-below-skip \
+  hand-back-kept zero-before-clear old-epoch-result late-credit
+HASH_VERILATOR_FLAGS := --cc --exe --build -j 1 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
   --x-assign unique --x-initial unique -CFLAGS "-O2 -std=c++17" -O2 --top-module hash_banks_tb
 
-.PHONY: hash-test hash-test-long hash-ooc hash-ooc-unit hash-mutant unit-test \
+.PHONY: hash-test hash-test-long hash-ooc hash-mutant unit-test \
   $(addprefix hash-mutant-,$(HASH_MUTANTS))
 
 unit-test: hash-test
@@ -21,27 +24,53 @@ $(HASH_TB_BIN): rtl/pkg/lzo_pkg.sv $(HASH_SOURCES) $(HASH_TB_SOURCES) $(HASH_TB_
 	  rtl/pkg/lzo_pkg.sv $(HASH_SOURCES) $(HASH_TB_SOURCES) $(HASH_TB_MAIN) > $(HASH_BUILD)/tb/build.log
 	@echo "hash-test: built $@"
 
-hash-test: $(HASH_TB_BIN)
+# the same bench with the booking hand-back turned off
+$(HASH_TB_PLAIN_BIN): rtl/pkg/lzo_pkg.sv $(HASH_SOURCES) $(HASH_TB_SOURCES) $(HASH_TB_MAIN) mk/hash.mk
+	@mkdir -p $(HASH_BUILD)/tb-plain
+	verilator $(HASH_VERILATOR_FLAGS) -GHAND_BACK=0 -CFLAGS -DHAND_BACK=0 -Mdir $(HASH_BUILD)/tb-plain \
+	  rtl/pkg/lzo_pkg.sv $(HASH_SOURCES) $(HASH_TB_SOURCES) $(HASH_TB_MAIN) > $(HASH_BUILD)/tb-plain/build.log
+	@echo "hash-test: built $@"
+
+hash-test: $(HASH_TB_BIN) $(HASH_TB_PLAIN_BIN)
 	$(HASH_TB_BIN) $(HASH_TEST_ARGS) +verilator+rand+reset+2
+	$(HASH_TB_PLAIN_BIN) $(HASH_TEST_ARGS) +verilator+rand+reset+2
 
 hash-test-long: $(HASH_TB_BIN)
 	$(HASH_TB_BIN) --long --seed=7 +verilator+rand+reset+2
 
-# The checker must fail on each planted sweep bug: no erase cancel at all,
-# and no cancel for a lookup in the erase cycle
+# Each planted fault must fail the bench: sweep erase cancels, queue flush,
+# skip drops and credits, hand-back, zero entries, result epoch and the
+# credit loop length
+HASH_MUTANT_FILE_no-cancel := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_no-cancel := -e 's/slot_stale\[i\] && !slot_cancel\[i\] &&/slot_stale[i] \&\&/' \
   -e 's/!slot_match\[i\] && !row_requested;/1'"'"'b1;/'
+HASH_MUTANT_FILE_no-lookup-cancel := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_no-lookup-cancel := -e 's/!slot_match\[i\] && !row_requested;/!slot_match[i];/'
+HASH_MUTANT_FILE_forget-flushed-arrival := rtl/hash/lookup_queue.sv
+HASH_MUTANT_SED_forget-flushed-arrival := -e 's/(queue_live || !granted);/(queue_live || !granted) \&\& arrival_epoch == queue_epoch;/'
+HASH_MUTANT_FILE_skip-no-credit := rtl/hash/lookup_queue.sv
+HASH_MUTANT_SED_skip-no-credit := -e 's/dropped_count + lzo_pkg::CREDIT_BITS/lzo_pkg::CREDIT_BITS/'
+HASH_MUTANT_FILE_keep-arriving-below-skip := rtl/hash/lookup_queue.sv
+HASH_MUTANT_SED_keep-arriving-below-skip := -e 's/arrival_dropped = arrival_valid && /arrival_dropped = 1'"'"'b0 \&\& /'
+HASH_MUTANT_FILE_hand-back-kept := rtl/hash/hash_bank.sv
+HASH_MUTANT_SED_hand-back-kept := -e 's/!booked_sweep\[lzo_pkg::INSERT_DELAY\]\[p\] && !write_keep\[p\];/!booked_sweep[lzo_pkg::INSERT_DELAY][p];/'
+HASH_MUTANT_FILE_zero-before-clear := rtl/hash/lookup_queue.sv
+HASH_MUTANT_SED_zero-before-clear := -e 's/zero_grant      = clear_done && /zero_grant      = /'
+HASH_MUTANT_FILE_old-epoch-result := rtl/hash/lookup_queue.sv
+HASH_MUTANT_SED_old-epoch-result := -e 's/epoch_line\[1\] <= arrival_epoch;/epoch_line[1] <= queue_epoch;/'
+HASH_MUTANT_FILE_late-credit := rtl/hash/lookup_queue.sv
+HASH_MUTANT_SED_late-credit := -e 's/credit_count <= granted ?/credit_count <= result_valid ?/'
 
 hash-mutant: $(addprefix hash-mutant-,$(HASH_MUTANTS))
 
 $(addprefix hash-mutant-,$(HASH_MUTANTS)): hash-mutant-%:
 	@mkdir -p $(HASH_BUILD)/mutant-$*/rtl
-	sed $(HASH_MUTANT_SED_$*) rtl/hash/hash_bank.sv > $(HASH_BUILD)/mutant-$*/rtl/hash_bank.sv
-	@if cmp -s rtl/hash/hash_bank.sv $(HASH_BUILD)/mutant-$*/rtl/hash_bank.sv; then \
+	cp $(HASH_SOURCES) $(HASH_BUILD)/mutant-$*/rtl/
+	sed $(HASH_MUTANT_SED_$*) $(HASH_MUTANT_FILE_$*) > $(HASH_BUILD)/mutant-$*/rtl/$(notdir $(HASH_MUTANT_FILE_$*))
+	@if cmp -s $(HASH_MUTANT_FILE_$*) $(HASH_BUILD)/mutant-$*/rtl/$(notdir $(HASH_MUTANT_FILE_$*)); then \
 	  echo "hash-mutant: FAIL: $* planted nothing"; exit 1; fi
 	verilator $(HASH_VERILATOR_FLAGS) -Wno-fatal -Mdir $(HASH_BUILD)/mutant-$*/obj \
-	  rtl/pkg/lzo_pkg.sv rtl/hash/hash_bank_ram.sv $(HASH_BUILD)/mutant-$*/rtl/hash_bank.sv rtl/hash/hash_banks.sv \
+	  rtl/pkg/lzo_pkg.sv $(addprefix $(HASH_BUILD)/mutant-$*/rtl/,$(notdir $(HASH_SOURCES))) \
 	  $(HASH_TB_SOURCES) $(HASH_TB_MAIN) > $(HASH_BUILD)/mutant-$*/build.log 2>&1
 	@if $(HASH_BUILD)/mutant-$*/obj/Vhash_banks_tb --seed=1 > $(HASH_BUILD)/mutant-$*/run.log 2>&1; then \
 	  echo "hash-mutant: FAIL: the testbench passed with mutant $*"; exit 1; \
@@ -49,9 +78,7 @@ $(addprefix hash-mutant-,$(HASH_MUTANTS)): hash-mutant-%:
 	  grep -E "^(FAIL|    ERROR|%Error)" $(HASH_BUILD)/mutant-$*/run.log | head -6; \
 	  echo "hash-mutant: mutant $* caught"; fi
 
-# Out-of-context timing at 100 MHz, inside the register ring and alone
+# Out-of-context timing at 100 MHz. The unit registers every port, so it is
+# timed alone.
 hash-ooc:
-	flow/ooc.sh hash_banks_timing 100 $(HASH_BUILD)/ooc rtl/pkg/lzo_pkg.sv $(HASH_SOURCES) tb/hash/hash_banks_timing.sv
-
-hash-ooc-unit:
-	flow/ooc.sh hash_banks 100 $(HASH_BUILD)/ooc-unit rtl/pkg/lzo_pkg.sv $(HASH_SOURCES)
+	flow/ooc.sh hash_unit 100 $(HASH_BUILD)/ooc-grade$(SPEED) rtl/pkg/lzo_pkg.sv $(HASH_SOURCES)

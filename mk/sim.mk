@@ -19,7 +19,7 @@ SIM_VERILATOR_FLAGS := --cc --exe --build --build-jobs 0 -Wno-fatal -Wno-lint -W
   --x-assign unique --x-initial unique --top-module reach_lzo_top \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2 OBJCACHE="
 
-.PHONY: sim sim-selftest fullrate hammer saturate
+.PHONY: sim sim-selftest fullrate hammer saturate fullrate-selftest
 
 $(SIM_BIN): $(SIM_DUT) $(SIM_MODELS) $(SIM_TB_SOURCES) $(SIM_TB_HEADERS) $(SIM_TB_CONFIG) $(SIM_EXTRA_CPP) $(MODEL_LIB) $(DECODER_LIB)
 	@mkdir -p $(SIM_OBJ)
@@ -65,3 +65,16 @@ saturate: $(SIM_BIN)
 	( $(SIM_BIN) --scenario hammer --seed $(SEED) --pages $(FULLRATE_PAGES) --offered-rate 140000; echo $$? > $(SIM_DIR)/saturate.rc ) 2>&1 \
 	  | tee $(SIM_DIR)/saturate.log
 	@test "$$(cat $(SIM_DIR)/saturate.rc)" = 0
+
+# a short fullrate run with both cycle limits lowered to 3,000 must fail on each
+fullrate-selftest: $(SIM_BIN)
+	@echo "fullrate-selftest: 200 pages with the page cap and the class mean limit at 3000 cycles"
+	@( $(SIM_BIN) --scenario fullrate --seed $(SEED) --pages 200 --page-cycle-cap 3000 --mean-cycle-cap 3000; \
+	  echo $$? > $(SIM_DIR)/fullrate-selftest.rc ) > $(SIM_DIR)/fullrate-selftest.log 2>&1
+	@grep "FAIL\|over the 3000-cycle cap$$" $(SIM_DIR)/fullrate-selftest.log | head -n 8
+	@if test "$$(cat $(SIM_DIR)/fullrate-selftest.rc)" != 0 \
+	  && grep -q "FAIL.* pages over the 3000-cycle cap" $(SIM_DIR)/fullrate-selftest.log \
+	  && grep -q "FAIL.*text pages average .* over the 3000-cycle limit" $(SIM_DIR)/fullrate-selftest.log \
+	  && grep -q "FAIL.*pointer pages average .* over the 3000-cycle limit" $(SIM_DIR)/fullrate-selftest.log; \
+	then echo "fullrate-selftest: the lowered page cap and class mean limit were both reported"; \
+	else echo "fullrate-selftest: FAIL: a lowered cycle limit was not reported (log $(SIM_DIR)/fullrate-selftest.log)"; exit 1; fi

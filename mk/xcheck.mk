@@ -34,15 +34,15 @@ xcheck-top: $(XCHECK_BUILD)/tb_top_xcheck.vvp
 	  || { echo "xcheck-top: FAILED (log $(XCHECK_BUILD)/run.log)"; exit 1; }
 	@echo "xcheck-top: no unknown control signal after reset"
 
-# The same run with every unit but the hash banks as RTL, so that an unknown
+# The same run with every unit but the hash unit as RTL, so that an unknown
 # condition takes the language's else branch there.
 XCHECK_HASH_SOURCES := $(filter rtl/hash/%,$(RTL_SOURCES))
-XCHECK_HASH_DESIGN := $(XCHECK_BUILD)/hash_banks_elaborated.v
+XCHECK_HASH_DESIGN := $(XCHECK_BUILD)/hash_unit_elaborated.v
 
 $(XCHECK_HASH_DESIGN): $(RTL_PACKAGE) $(XCHECK_HASH_SOURCES)
 	@mkdir -p $(@D)
 	yosys -q -l $(XCHECK_BUILD)/hash_elaborate.log -p "read_verilog -sv $(RTL_PACKAGE) $(XCHECK_HASH_SOURCES); \
-	  hierarchy -check -top hash_banks; proc; memory -nomap; write_verilog -noattr $@"
+	  hierarchy -check -top hash_unit; proc; memory -nomap; write_verilog -noattr $@"
 
 $(XCHECK_BUILD)/tb_top_xcheck_rtl.vvp: $(XCHECK_TB) $(RTL_SOURCES) $(XCHECK_HASH_DESIGN) $(XCHECK_MODELS) $(XCHECK_BUILD)/timescale.txt
 	$(XCHECK_COMPILE) -o $@ $(XCHECK_TB) $(filter-out $(XCHECK_HASH_SOURCES),$(RTL_SOURCES)) \

@@ -17,16 +17,24 @@ module page_engine (
   input  logic [8:0]       page_write_address,
   input  logic [63:0]      page_write_data,
 
-  // hash banks
-  output logic             lookup_valid,
-  output logic [10:0]      lookup_hash,
-  output logic [11:0]      lookup_position,
-  input  logic             lookup_grant,
-  input  logic             result_valid,
-  input  logic             result_hit,
-  input  logic [11:0]      result_position,
+  // hash unit
+  output logic             request_valid,
+  output logic             request_zero,
+  output logic [11:0]      request_position,
+  output logic [10:0]      request_hash,
+  output logic [1:0]       request_epoch,
+  output logic             skip_valid,
+  output logic [11:0]      skip_position,
   output logic             insert_keep,
   output logic             page_end,
+  input  logic [2:0]       credit_count,
+  input  logic [1:0]       credit_epoch,
+  input  logic             result_valid,
+  input  logic             result_zero,
+  input  logic             result_hit,
+  input  logic [11:0]      result_position,
+  input  logic [11:0]      result_candidate,
+  input  logic [1:0]       result_epoch,
   input  logic             table_ready,
 
   // output unit
@@ -59,6 +67,13 @@ module page_engine (
 
   // A page waits this many cycles after page_end before it trusts table_ready.
   localparam int SETTLE_CYCLES = 3;
+
+  // A result of the old epoch can arrive up to four cycles after the hash
+  // unit sees the new one, so a page waits this long after the epoch moves.
+  localparam int DRAIN_CYCLES = 5;
+
+  localparam int CREDITS       = lzo_pkg::CREDITS;
+  localparam int PENDING_SLOTS = 16;
 
   function automatic logic parity_fails(input logic [63:0] pair, input logic [7:0] parity);
     parity_fails = 1'b0;
@@ -94,6 +109,7 @@ module page_engine (
   logic        finish;
   logic        restart;
   logic [11:0] restart_target;
+  logic [11:0] restart_offset;
   logic [11:0] restart_literal_start;
   logic        literal_start_update;
   logic [11:0] literal_start_update_value;
@@ -101,12 +117,11 @@ module page_engine (
   logic [12:0] redirect_target;
   logic [4:0]  redirect_offset;
 
-  logic        request_valid;
-  logic        request_zero;
-  logic [11:0] request_position;
-  logic [10:0] request_hash;
   logic [63:0] request_bytes;
-  logic        request_advance;
+  logic        request_load;
+  logic        epoch_advance;
+  logic [2:0]  credits;
+  logic [2:0]  drain;
 
   logic        extend_busy;
   logic        extend_reading;
@@ -143,6 +158,43 @@ module page_engine (
   logic [63:0]      scan_a_even_data;
 
   //--------------------------------------------------------------------------
+  // Arrival registers for the hash unit's outputs
+
+  logic [2:0]  arrived_credit_count;
+  logic [1:0]  arrived_credit_epoch;
+  logic        arrived_valid;
+  logic        arrived_zero;
+  logic        arrived_hit;
+  logic [11:0] arrived_position;
+  logic [11:0] arrived_candidate;
+  logic [1:0]  arrived_epoch;
+  logic        arrived_table_ready;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      arrived_credit_count <= '0;
+      arrived_credit_epoch <= '0;
+      arrived_valid        <= 1'b0;
+      arrived_zero         <= 1'b0;
+      arrived_hit          <= 1'b0;
+      arrived_position     <= '0;
+      arrived_candidate    <= '0;
+      arrived_epoch        <= '0;
+      arrived_table_ready  <= 1'b0;
+    end else begin
+      arrived_credit_count <= credit_count;
+      arrived_credit_epoch <= credit_epoch;
+      arrived_valid        <= result_valid;
+      arrived_zero         <= result_zero;
+      arrived_hit          <= result_hit;
+      arrived_position     <= result_position;
+      arrived_candidate    <= result_candidate;
+      arrived_epoch        <= result_epoch;
+      arrived_table_ready  <= table_ready;
+    end
+  end
+
+  //--------------------------------------------------------------------------
   // Page sequencing
 
   logic        next_slot;
@@ -155,11 +207,12 @@ module page_engine (
   logic        start_scan;
   logic        push_final;
 
+  // A page starts once the old epoch has drained and every credit is home.
   assign idle_ready      = !scan_active && !queue_not_empty && tracker_empty && !extend_busy &&
-                           settle == '0;
+                           settle == '0 && drain == '0 && credits == 3'(CREDITS);
   assign start_candidate = idle_ready && slot_complete[next_slot] && !slot_taken[next_slot];
   assign start_error     = start_candidate && slot_status[next_slot] != 8'h00;
-  assign start_scan      = start_candidate && slot_status[next_slot] == 8'h00 && table_ready;
+  assign start_scan      = start_candidate && slot_status[next_slot] == 8'h00 && arrived_table_ready;
   assign push_final      = final_pending && !stop_page;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -350,7 +403,11 @@ module page_engine (
   logic [12:0]      issue_position;
   logic [3:0]       window_offset;
   logic             window_far;
-  logic [11:0]      restart_offset;
+  logic [11:0]      restart_pending_offset;
+  logic             restart_window_shifted;
+  logic             restart_window_jumped;
+  logic [3:0]       restart_offset_now;
+  logic             restart_far_now;
   logic [7:0]       issue_offset;
   logic [11:0]      issue_literal_start;
   logic [9:0]       window_base;
@@ -374,6 +431,8 @@ module page_engine (
   logic             upper_half;
   logic             covered;
   logic             jump_now;
+  logic             jump_read;
+  logic             shift_read;
   logic             shift_now;
   logic [2:0]       fill_need;
   logic [1:0]       fill_index;
@@ -385,32 +444,54 @@ module page_engine (
   logic             zero_entry;
   logic [10:0]      current_hash;
   logic             issue_room;
+  logic             credit_ready;
   logic             issue;
   logic [11:0]      position_before;
 
+  logic             active_now;
+  logic [12:0]      position_now;
+  logic [3:0]       offset_now;
+  logic             far_now;
+  logic [11:0]      literal_start_now;
+
+  // A restart target is issued from the registered target in the cycle after
+  // the decision. The issue state only takes it a cycle later, so these
+  // select it ahead of the registers while the restart is pending.
+  assign active_now        = issue_active || restart_pending;
+  assign position_now      = restart_pending ? {1'b0, restart_pending_target} : issue_position;
+  assign offset_now        = restart_pending ? restart_offset_now : window_offset;
+  assign far_now           = restart_pending ? restart_far_now : window_far;
+  assign literal_start_now = restart_pending ? restart_pending_literal_start : issue_literal_start;
+
   // A position past the last lookup is never issued, so the scan simply
   // stops there and the decision finds the end of the page.
-  assign issue_live      = issue_active && issue_position <= 13'(lzo_pkg::LAST_LOOKUP);
-  assign issue_step      = 12'd1 + ((issue_position[11:0] - issue_literal_start) >> 5);
-  assign issue_next      = issue_position + {1'b0, issue_step};
-  assign offset_small    = !window_far;
-  assign upper_half      = window_offset[3];
+  assign issue_live      = active_now && position_now <= 13'(lzo_pkg::LAST_LOOKUP);
+  assign issue_step      = 12'd1 + ((position_now[11:0] - literal_start_now) >> 5);
+  assign issue_next      = position_now + {1'b0, issue_step};
+  assign offset_small    = !far_now;
+  assign upper_half      = offset_now[3];
   assign covered         = issue_live && offset_small &&
                            (upper_half ? window_valid[1] && window_valid[2]
                                        : window_valid[0] && window_valid[1]);
-  assign position_before = issue_position[11:0] - 12'd1;
+  assign position_before = position_now[11:0] - 12'd1;
 
   // The window keeps moving past the last lookup, which costs a few spare
   // reads but keeps the end test off the copy A arbitration.
-  assign jump_now  = issue_active && !offset_small;
-  assign shift_now = issue_active && offset_small && upper_half && window_valid[1] && window_valid[2];
+  assign jump_now  = active_now && !offset_small;
+  assign shift_now = active_now && offset_small && upper_half && window_valid[1] && window_valid[2];
 
   // fill the lowest missing pair first
   assign fill_need         = ~window_valid & ~window_pending;
   assign fill_index        = fill_need[0] ? 2'd0 : fill_need[1] ? 2'd1 : 2'd2;
-  assign window_wants_read = scan_active && !final_pending && !shift_now &&
-                             (jump_now || fill_need != '0);
-  assign window_read_row   = jump_now ? position_before[11:3] : window_base[9:1] + {7'd0, fill_index};
+  // A pending restart always reads the pair before its target, and the
+  // window keeps the data only if it jumps. The copy A arbitration then
+  // sees registers alone and not the restart's window offset.
+  assign jump_read         = issue_active && window_far;
+  assign shift_read        = issue_active && !window_far && window_offset[3] && window_valid[1] && window_valid[2];
+  assign window_wants_read = scan_active && !final_pending &&
+                             (restart_pending || (!shift_read && (jump_read || fill_need != '0)));
+  assign window_read_row   = restart_pending || jump_read ? position_before[11:3]
+                                                          : window_base[9:1] + {7'd0, fill_index};
 
   // pick the nine bytes from p - 1
   assign source_bytes = upper_half ? {window_pair[2], window_pair[1]}
@@ -419,23 +500,24 @@ module page_engine (
   // shift by the offset in three steps, the largest first
   always_comb begin
     for (int index = 0; index < 12; index++)
-      shift_four_bytes[index] = window_offset[2] ? source_bytes[8 * index + 32 +: 8]
+      shift_four_bytes[index] = offset_now[2] ? source_bytes[8 * index + 32 +: 8]
                                                  : source_bytes[8 * index +: 8];
     for (int index = 0; index < 10; index++)
-      shift_two_bytes[index] = window_offset[1] ? shift_four_bytes[index + 2] : shift_four_bytes[index];
+      shift_two_bytes[index] = offset_now[1] ? shift_four_bytes[index + 2] : shift_four_bytes[index];
     for (int index = 0; index < 8; index++)
-      current_bytes[8 * index +: 8] = window_offset[0] ? shift_two_bytes[index + 2]
+      current_bytes[8 * index +: 8] = offset_now[0] ? shift_two_bytes[index + 2]
                                                        : shift_two_bytes[index + 1];
-    previous_byte = window_offset[0] ? shift_two_bytes[1] : shift_two_bytes[0];
+    previous_byte = offset_now[0] ? shift_two_bytes[1] : shift_two_bytes[0];
   end
 
-  assign zero_entry   = issue_position[11:0] != '0 && {current_bytes[31:0], previous_byte} == '0;
+  assign zero_entry   = position_now[11:0] != '0 && {current_bytes[31:0], previous_byte} == '0;
   assign current_hash = 11'(current_bytes[31:0] ^ (current_bytes[31:0] >> 11) ^
                             (current_bytes[31:0] >> 21));
 
-  assign issue_room = queue_count <= 5'(QUEUE_ROOM);
-  assign issue      = covered && scan_active && !final_pending && !extend_streaming && issue_room &&
-                      (!request_valid || request_advance);
+  // spend a credit per position, zero-run positions included
+  assign issue_room   = queue_count <= 5'(QUEUE_ROOM);
+  assign credit_ready = credits != '0 || (arrived_credit_epoch == request_epoch && arrived_credit_count != '0);
+  assign issue        = covered && scan_active && !final_pending && !extend_streaming && issue_room && credit_ready;
 
   // Every copy A read of the scanned slot is registered unswapped here, and
   // the extension checks its own reads with the same tree.
@@ -483,7 +565,7 @@ module page_engine (
             window_valid[index]   <= 1'b1;
             window_pending[index] <= 1'b0;
           end
-        if (window_read_grant) begin
+        if (window_read_grant && !restart_pending) begin
           fill_target[fill_index]    <= 1'b1;
           window_pending[fill_index] <= 1'b1;
         end
@@ -502,12 +584,20 @@ module page_engine (
   end
 
   // The window only needs the offset of p - 1 below 16 and a flag for any
-  // larger offset, which makes the window jump. A restart forms
-  // target - 1 - 4 * base as target + ~(4 * base) in one adder. An issue from
-  // the upper half always slides the window, so the offset past the slide is
-  // the step plus the low three bits, and a step is at most 128.
-  assign restart_offset = restart_pending_target + ~{window_base, 2'b00};
-  assign issue_offset   = issue_step[7:0] + 8'(window_offset[2:0]);
+  // larger offset, which makes the window jump. An issue from the upper half
+  // always slides the window, so the offset past the slide is the step plus
+  // the low three bits, and a step is at most 128.
+  assign issue_offset = issue_step[7:0] + 8'(offset_now[2:0]);
+
+  // A restart's offset target - 1 - 4 * base is formed in the decision cycle
+  // against the window of that cycle, and corrected here for a slide in it.
+  // After a jump in that cycle the window is refilled anyway, so the target
+  // is taken as far.
+  assign restart_offset_now = {restart_pending_offset[3] ^ restart_window_shifted, restart_pending_offset[2:0]};
+  assign restart_far_now    = restart_window_jumped ||
+                              (restart_window_shifted ? restart_pending_offset[11:5] != '0 ||
+                                                        restart_pending_offset[4] == restart_pending_offset[3]
+                                                      : restart_pending_offset[11:4] != '0);
 
   // track the issue position and its literal start
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -520,6 +610,9 @@ module page_engine (
       restart_pending               <= 1'b0;
       restart_pending_target        <= '0;
       restart_pending_literal_start <= '0;
+      restart_pending_offset        <= '0;
+      restart_window_shifted        <= 1'b0;
+      restart_window_jumped         <= 1'b0;
     end else begin
       if (start_scan) begin
         issue_active <= 1'b1;
@@ -533,6 +626,9 @@ module page_engine (
         restart_pending               <= 1'b1;
         restart_pending_target        <= restart_target;
         restart_pending_literal_start <= restart_literal_start;
+        restart_pending_offset        <= restart_offset;
+        restart_window_shifted        <= shift_now;
+        restart_window_jumped         <= jump_now;
       end else begin
         restart_pending <= 1'b0;
       end
@@ -542,11 +638,6 @@ module page_engine (
         window_offset       <= 4'd7;
         window_far          <= 1'b0;
         issue_literal_start <= '0;
-      end else if (restart_pending) begin
-        issue_position      <= {1'b0, restart_pending_target};
-        window_offset       <= restart_offset[3:0];
-        window_far          <= restart_offset[11:4] != '0;
-        issue_literal_start <= restart_pending_literal_start;
       end else begin
         if (redirect) begin
           window_offset <= redirect_offset[3:0];
@@ -558,81 +649,197 @@ module page_engine (
           window_offset <= issue_offset[3:0];
           window_far    <= issue_offset[7:4] != '0;
         end else if (shift_now) begin
-          window_offset <= {1'b0, window_offset[2:0]};
+          window_offset <= {1'b0, offset_now[2:0]};
+        end else if (restart_pending) begin
+          window_offset <= offset_now;
+          window_far    <= far_now;
         end
         if (redirect)             issue_position      <= redirect_target;
         else if (issue)           issue_position      <= issue_next;
+        else if (restart_pending) issue_position      <= position_now;
         if (literal_start_update) issue_literal_start <= literal_start_update_value;
+        else if (restart_pending) issue_literal_start <= literal_start_now;
       end
     end
   end
 
   //--------------------------------------------------------------------------
-  // Lookup request
+  // Request, epoch and credits
 
-  assign lookup_valid    = request_valid && !request_zero;
-  assign lookup_hash     = request_hash;
-  assign lookup_position = request_position;
-  assign request_advance = request_valid && (request_zero || lookup_grant);
+  // Every restart, flush and page stop moves to a new epoch, so the hash
+  // unit drops the queued requests of the old one and its credits are void.
+  assign epoch_advance = stop_page || flush || finish;
+  assign request_load  = issue && !epoch_advance;
+
+  logic [2:0] credit_returned;
+
+  assign credit_returned = arrived_credit_epoch == request_epoch ? arrived_credit_count : 3'd0;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      request_valid  <= 1'b0;
-      youngest_valid <= 1'b0;
-    end else if (stop_page || flush || finish || !scan_active) begin
-      request_valid  <= 1'b0;
-      youngest_valid <= 1'b0;
-    end else if (issue) begin
-      request_valid  <= 1'b1;
-      youngest_valid <= 1'b1;
-    end else if (request_advance) begin
-      request_valid <= 1'b0;
-    end
-  end
+      request_valid    <= 1'b0;
+      request_zero     <= 1'b0;
+      request_position <= '0;
+      request_hash     <= '0;
+      request_epoch    <= '0;
+      youngest_valid   <= 1'b0;
+      youngest         <= '0;
+      credits          <= 3'(CREDITS);
+      drain            <= '0;
+    end else begin
+      request_valid <= request_load;
 
-  // The zero flag and the youngest position are written on issue alone and
-  // read only under their valid flags, which keeps the flush off their enables.
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) begin
-      request_zero <= 1'b0;
-      youngest     <= '0;
-    end else if (issue) begin
-      request_zero <= zero_entry;
-      youngest     <= issue_position[11:0];
+      // The request fields and the youngest position are written on issue alone
+      // and read only under their valid flags, which keeps the flush off their
+      // enables.
+      if (issue) begin
+        request_zero     <= zero_entry;
+        request_position <= position_now[11:0];
+        request_hash     <= current_hash;
+        youngest         <= position_now[11:0];
+      end
+
+      if (epoch_advance || !scan_active) youngest_valid <= 1'b0;
+      else if (issue)                    youngest_valid <= 1'b1;
+
+      // count credits in the current epoch only
+      if (epoch_advance) begin
+        request_epoch <= request_epoch + 1'b1;
+        credits       <= 3'(CREDITS);
+        drain         <= 3'(DRAIN_CYCLES);
+      end else begin
+        credits <= credits + credit_returned - 3'(request_load);
+        if (drain != '0) drain <= drain - 1'b1;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (issue) begin
-      request_position <= issue_position[11:0];
-      request_hash     <= current_hash;
-      request_bytes    <= current_bytes;
+    if (issue) request_bytes <= current_bytes;
+  end
+
+  //--------------------------------------------------------------------------
+  // Positions issued and not yet returned
+
+  // Every request is written here as it leaves, with the bytes its decision
+  // compares. Results come back in issue order, so an arriving result
+  // belongs to the oldest entry. A skip removes the entries below its
+  // position, because the hash unit may drop them and their results would
+  // be squashed anyway. The removal lands before any later result can
+  // arrive, since the first one the drop could affect returns four cycles
+  // after the skip reaches the hash unit.
+  logic [PENDING_SLOTS-1:0]       pending_valid;
+  logic [PENDING_SLOTS-1:0][11:0] pending_position;
+  logic [74:0]                    pending_memory [PENDING_SLOTS];
+  logic [3:0]                     pending_write;
+  logic [3:0]                     pending_read;
+  logic                           pending_store;
+  logic [PENDING_SLOTS-1:0]       prune_mask;
+  logic [PENDING_SLOTS-1:0]       pending_pruned;
+  logic [PENDING_SLOTS-1:0]       pending_removed;
+  logic [4:0]                     pruned_count;
+  logic [3:0]                     read_after_prune;
+  logic                           head_valid;
+  logic [11:0]                    head_position;
+  logic [63:0]                    head_bytes;
+  logic [10:0]                    head_hash;
+  logic                           arrival_live;
+
+  // The store is emptied a cycle after the epoch moves, which keeps the
+  // decision off its enables. Nothing is issued in that cycle, and a result
+  // of the old epoch never matches.
+  logic pending_flush;
+
+  assign pending_store = request_valid && !(skip_valid && request_position < skip_position);
+
+  always_ff @(posedge core_clk) begin
+    if (pending_store) pending_memory[pending_write] <= {request_hash, request_bytes};
+  end
+
+  // select by comparison, because an indexed part-select of a packed array
+  // is mapped to a multiplier
+  always_comb begin
+    head_position = '0;
+    for (int slot = 0; slot < PENDING_SLOTS; slot++)
+      if (pending_read == 4'(slot)) head_position = pending_position[slot];
+  end
+
+  assign head_valid              = pending_valid[pending_read];
+  assign {head_hash, head_bytes} = pending_memory[pending_read];
+
+  // A result of another epoch, or of an entry a skip removed, is squashed.
+  assign arrival_live = arrived_valid && arrived_epoch == request_epoch && head_valid &&
+                        head_position == arrived_position;
+
+  // The entries removed in one cycle always run on from the read slot, so
+  // the read slot moves by their count. The count is taken from registers,
+  // and an arriving result adds one unless its entry is pruned as well.
+  always_comb begin
+    pending_pruned = prune_mask & pending_valid;
+    pruned_count   = '0;
+    for (int slot = 0; slot < PENDING_SLOTS; slot++) pruned_count += 5'(pending_pruned[slot]);
+    pending_removed = pending_pruned;
+    if (arrival_live) pending_removed[pending_read] = 1'b1;
+  end
+
+  assign read_after_prune = pending_read + pruned_count[3:0];
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      pending_valid    <= '0;
+      pending_position <= '0;
+      pending_write    <= '0;
+      pending_read     <= '0;
+      prune_mask       <= '0;
+      pending_flush    <= 1'b0;
+    end else if (pending_flush) begin
+      pending_valid <= '0;
+      pending_read  <= pending_write;
+      prune_mask    <= '0;
+      pending_flush <= epoch_advance;
+    end else begin
+      pending_flush <= epoch_advance;
+      for (int slot = 0; slot < PENDING_SLOTS; slot++)
+        prune_mask[slot] <= skip_valid && pending_valid[slot] && pending_position[slot] < skip_position;
+
+      pending_valid <= pending_valid & ~pending_removed;
+      pending_read  <= arrival_live && !pending_pruned[pending_read] ? read_after_prune + 1'b1 : read_after_prune;
+      if (pending_store) begin
+        for (int slot = 0; slot < PENDING_SLOTS; slot++)
+          if (pending_write == 4'(slot)) begin
+            pending_valid[slot]    <= 1'b1;
+            pending_position[slot] <= request_position;
+          end
+        pending_write <= pending_write + 1'b1;
+      end
     end
   end
 
   //--------------------------------------------------------------------------
   // Positions in flight, indexed by cycles since the grant
 
-  logic [14:1]       flight_valid;
-  logic [14:1]       flight_lookup;
-  logic [14:1]       flight_kept;
-  logic [10:1]       flight_squashed;
-  logic [10:1][11:0] flight_position;
-  logic [10:1][10:0] flight_hash;
-  logic [3:1]        flight_zero;
-  logic [4:1][63:0]  flight_bytes;
+  // A result arrives 4 cycles after its grant and is decided 3 cycles later.
+  logic [17:5]       flight_valid;
+  logic [17:5]       flight_lookup;
+  logic [17:8]       flight_kept;
+  logic [15:5]       flight_squashed;
+  logic [15:5][11:0] flight_position;
+  logic [14:5][10:0] flight_hash;
+  logic              flight_zero5;
+  logic [63:0]       flight_bytes5;
+  logic              entering_squashed;
 
   logic              decide_keep;
   logic              decide_any;
   logic              squash_young;
   logic              squash_all;
 
-  assign tracker_empty = !request_valid && flight_valid[10:1] == '0;
-  assign insert_keep   = flight_valid[8] && flight_lookup[8] && flight_kept[8];
+  assign tracker_empty = !request_valid && pending_valid == '0 && flight_valid[11:5] == '0;
 
   // A flush squashes every position younger than the one being decided.
-  assign squash_young = flush || finish;
-  assign squash_all   = stop_page;
+  assign squash_young      = flush || finish;
+  assign squash_all        = stop_page;
+  assign entering_squashed = squash_young || squash_all || !scan_active;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -640,85 +847,99 @@ module page_engine (
       flight_lookup   <= '0;
       flight_kept     <= '0;
       flight_squashed <= '0;
+      insert_keep     <= 1'b0;
     end else begin
-      flight_valid    <= {flight_valid[13:1], request_advance};
-      flight_lookup   <= {flight_lookup[13:1], request_advance && !request_zero};
-      flight_kept     <= {flight_kept[13:7], decide_any && decide_keep, flight_kept[5:1], 1'b0};
-      flight_squashed <= {flight_squashed[9:7],
-                          flight_squashed[6] || (decide_any && !decide_keep) || squash_all,
-                          flight_squashed[5:1] | {5{squash_young || squash_all}},
-                          squash_young || squash_all || !scan_active};
+      flight_valid    <= {flight_valid[16:5], arrival_live};
+      flight_lookup   <= {flight_lookup[16:5], arrival_live && !arrived_zero};
+      flight_kept     <= {flight_kept[16:8], decide_any && decide_keep};
+      flight_squashed <= {flight_squashed[14:8],
+                          flight_squashed[7] || (decide_any && !decide_keep) || squash_all,
+                          flight_squashed[6:5] | {2{squash_young || squash_all}},
+                          entering_squashed};
+      insert_keep     <= flight_valid[8] && flight_lookup[8] && flight_kept[8];
     end
   end
 
   always_ff @(posedge core_clk) begin
-    flight_position <= {flight_position[9:1], request_position};
-    flight_hash     <= {flight_hash[9:1], request_hash};
-    flight_zero     <= {flight_zero[2:1], request_zero};
-    flight_bytes    <= {flight_bytes[3:1], request_bytes};
+    flight_position <= {flight_position[14:5], arrived_position};
+    flight_hash     <= {flight_hash[13:5], head_hash};
+    flight_zero5    <= arrived_zero;
+    flight_bytes5   <= head_bytes;
   end
 
   //--------------------------------------------------------------------------
-  // Forwarding from the stream's own positions granted in the last eight cycles
+  // Forwarding from the stream's own positions granted in the last ten cycles
 
-  logic [7:0]  forward_match;
-  logic [7:0]  forward_live;
-  logic [2:0]  forward_first;
-  logic [7:0][11:0] forward_source;
-  logic        forward_valid3;
-  logic [11:0] forward_position3;
-  logic [3:0]  forward_distance3;
+  // Results arrive at a fixed distance from their grants, so the positions
+  // that arrived in the ten cycles before this one are exactly those granted
+  // in the ten cycles before its grant. A forwarded candidate is compared
+  // with the bytes its source was issued with, kept by arrival cycle.
+  logic [9:0]        forward_match;
+  logic [9:0]        forward_live;
+  logic [9:0]        forward_pick;
+  logic [3:0]        forward_first;
+  logic [11:0]       forward_position5;
+  logic              forward_use5;
+  logic [63:0]       history [16];
+  logic [3:0]        history_slot;
+  logic [63:0]       forward_bytes5;
 
   always_ff @(posedge core_clk) begin
-    for (int index = 0; index < 8; index++)
-      forward_match[index] <= flight_valid[index + 2] && flight_lookup[index + 2] &&
-                              !flight_squashed[index + 2] && flight_hash[index + 2] == flight_hash[1];
+    for (int index = 0; index < 10; index++)
+      forward_match[index] <= flight_valid[index + 5] && flight_lookup[index + 5] &&
+                              !flight_squashed[index + 5] && flight_hash[index + 5] == head_hash;
   end
 
   // let the youngest older position win
   always_comb begin
     forward_live = forward_match;
-    for (int index = 0; index < 8; index++)
-      if (flight_squashed[index + 3]) forward_live[index] = 1'b0;
+    for (int index = 0; index < 10; index++)
+      if (flight_squashed[index + 6]) forward_live[index] = 1'b0;
+    forward_pick = forward_live & ~(forward_live - 10'd1);
+    forward_first     = '0;
+    forward_position5 = '0;
+    for (int index = 0; index < 10; index++)
+      if (forward_pick[index]) begin
+        forward_first     = forward_first | 4'(index);
+        forward_position5 = forward_position5 | flight_position[index + 6];
+      end
   end
 
-  // The position and distance are only used with forward_valid3.
-  assign forward_source = flight_position[10:3];
+  assign forward_use5   = forward_live != '0 && !flight_zero5;
+  assign forward_bytes5 = history[history_slot - 4'd1 - forward_first];
 
-  always_comb begin
-    forward_first = 3'd0;
-    for (int index = 7; index >= 0; index--)
-      if (forward_live[index]) forward_first = 3'(index);
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) history_slot <= '0;
+    else            history_slot <= history_slot + 1'b1;
   end
 
   always_ff @(posedge core_clk) begin
-    forward_valid3    <= forward_live != '0;
-    forward_position3 <= forward_source[forward_first];
-    forward_distance3 <= 4'(forward_first) + 4'd1;
+    history[history_slot] <= flight_bytes5;
   end
 
   //--------------------------------------------------------------------------
   // Candidate read on copy B and the short compare
 
-  logic        candidate_valid3;
-  logic [11:0] candidate_position3;
-
+  // The bank candidate is read as the result arrives, and a forwarded
+  // candidate replaces its data a cycle later.
   logic        candidate_valid4;
   logic [11:0] candidate_position4;
-  logic        candidate_blind4;
-  logic        candidate_read4;
-  logic        forward_valid4;
-  logic [3:0]  forward_distance4;
 
   logic        candidate_valid5;
   logic [11:0] candidate_position5;
   logic        candidate_blind5;
-  logic        forward_valid5;
-  logic [3:0]  forward_distance5;
-  logic [63:0] candidate_data5;
-  logic [7:0]  candidate_bits5;
-  logic        candidate_check5;
-  logic        candidate_parity6;
+  logic        candidate_read5;
+
+  logic        candidate_valid6;
+  logic [11:0] candidate_position6;
+  logic [1:0]  candidate_lane6;
+  logic        candidate_blind6;
+  logic        forward_valid6;
+  logic [3:0]  forward_distance6;
+  logic [63:0] candidate_data6;
+  logic [7:0]  candidate_bits6;
+  logic        candidate_check6;
+  logic        candidate_parity7;
 
   logic        decide_match;
   logic        decide_extend;
@@ -729,35 +950,35 @@ module page_engine (
   logic [3:0]  decide_forward_distance;
   logic [11:0] decide_step;
 
-  assign candidate_valid3    = flight_zero[3] || forward_valid3 || (result_valid && result_hit);
-  assign candidate_position3 = flight_zero[3] ? flight_position[3] - 12'd1 :
-                               forward_valid3 ? forward_position3 : result_position;
-  assign candidate_read      = flight_valid[3] && !flight_squashed[3] && candidate_valid3 && !extend_read;
-  assign candidate_word      = candidate_position3[11:2];
+  assign candidate_valid4    = arrived_zero || arrived_hit;
+  assign candidate_position4 = arrived_zero ? arrived_position - 12'd1 : arrived_candidate;
+  // Read copy B for any arriving result, so that its enable does not wait for
+  // the store, and check the parity only for a result that belongs here.
+  assign candidate_read      = arrived_valid && candidate_valid4 && !extend_read;
+  assign candidate_word      = candidate_position4[11:2];
 
   always_ff @(posedge core_clk) begin
-    candidate_valid4    <= candidate_valid3;
-    candidate_position4 <= candidate_position3;
-    candidate_blind4    <= candidate_valid3 && extend_read;
-    candidate_read4     <= candidate_read;
-    forward_valid4      <= forward_valid3 && !flight_zero[3];
-    forward_distance4   <= forward_distance3;
-
     candidate_valid5    <= candidate_valid4;
     candidate_position5 <= candidate_position4;
-    candidate_blind5    <= candidate_blind4;
-    forward_valid5      <= forward_valid4;
-    forward_distance5   <= forward_distance4;
-    candidate_data5  <= pair_data(scan_b_words, 1'b0);
-    candidate_bits5  <= pair_parity(scan_b_words, 1'b0);
-    candidate_check5 <= candidate_read4;
+    candidate_blind5    <= extend_read;
+    candidate_read5     <= candidate_read && arrival_live;
+
+    candidate_valid6    <= candidate_valid5 || forward_use5;
+    candidate_position6 <= forward_use5 ? forward_position5 : candidate_position5;
+    candidate_lane6     <= forward_use5 ? 2'd0 : candidate_position5[1:0];
+    candidate_blind6    <= candidate_blind5;
+    forward_valid6      <= forward_use5;
+    forward_distance6   <= forward_first + 4'd1;
+    candidate_data6     <= forward_use5 && !extend_read_valid ? forward_bytes5 : pair_data(scan_b_words, 1'b0);
+    candidate_bits6     <= pair_parity(scan_b_words, 1'b0);
+    candidate_check6    <= candidate_read5 && !forward_use5;
   end
 
-  assign copy_b_fails = parity_fails(candidate_data5, candidate_bits5);
+  assign copy_b_fails = parity_fails(candidate_data6, candidate_bits6);
 
   always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) candidate_parity6 <= 1'b0;
-    else            candidate_parity6 <= candidate_check5 && copy_b_fails;
+    if (core_reset) candidate_parity7 <= 1'b0;
+    else            candidate_parity7 <= candidate_check6 && copy_b_fails;
   end
 
   // The candidate and the extension share one set of byte comparators,
@@ -781,17 +1002,17 @@ module page_engine (
   assign current_start = {read_a_swap[scan_slot], extend_read_current_offset};
 
   always_ff @(posedge core_clk) begin
-    compare_current  <= extend_read_valid ? scan_a_even_data : flight_bytes[4];
-    compare_rotation <= extend_read_valid ? source_start - current_start
-                                          : {read_b_swap[scan_slot], candidate_position4[1:0]};
+    compare_current  <= extend_read_valid ? scan_a_even_data : flight_bytes5;
+    compare_rotation <= extend_read_valid ? source_start - current_start :
+                        forward_use5      ? 3'd0 : {read_b_swap[scan_slot], candidate_position5[1:0]};
     compare_start    <= current_start;
   end
 
   // rotate copy B and compare lane by lane
   always_comb begin
     for (int lane = 0; lane < 8; lane++)
-      rotate_four[lane] = compare_rotation[2] ? candidate_data5[8 * ((lane + 4) % 8) +: 8]
-                                              : candidate_data5[8 * lane +: 8];
+      rotate_four[lane] = compare_rotation[2] ? candidate_data6[8 * ((lane + 4) % 8) +: 8]
+                                              : candidate_data6[8 * lane +: 8];
     for (int lane = 0; lane < 8; lane++)
       rotate_two[lane] = compare_rotation[1] ? rotate_four[(lane + 2) % 8] : rotate_four[lane];
     for (int lane = 0; lane < 8; lane++)
@@ -811,34 +1032,34 @@ module page_engine (
   logic [7:0]  compare_usable;
   logic [3:0]  compare_lead;
   logic [3:0]  compare_available;
-  logic [11:0] page_left5;
-  logic [11:0] step5;
+  logic [11:0] page_left6;
+  logic [11:0] step6;
 
-  assign page_left5 = ~flight_position[5];
+  assign page_left6 = ~flight_position[6];
 
   always_comb begin
     for (int index = 0; index < 8; index++) begin
-      compare_usable[index] = 32'(candidate_position5[1:0]) + index <= 7 &&
-                              (page_left5[11:3] != '0 || 3'(index) <= page_left5[2:0]);
+      compare_usable[index] = 32'(candidate_lane6) + index <= 7 &&
+                              (page_left6[11:3] != '0 || 3'(index) <= page_left6[2:0]);
       compare_equal[index]  = compare_usable[index] && lane_same[index];
     end
     compare_lead = 4'd0;
     for (int index = 7; index >= 0; index--)
       if (!compare_equal[index]) compare_lead = 4'(index);
     if (compare_equal == 8'hFF) compare_lead = 4'd8;
-    compare_available = 4'd8 - 4'(candidate_position5[1:0]);
+    compare_available = 4'd8 - 4'(candidate_lane6);
   end
 
-  assign step5 = 12'd1 + ((flight_position[5] - literal_start[11:0]) >> 5);
+  assign step6 = 12'd1 + ((flight_position[6] - literal_start[11:0]) >> 5);
 
   // Sums and distances for the decision are formed a cycle early. The issue
   // distances take the youngest and the issue position as they stand in the
   // decision cycle. A decision in between that moves issue also squashes the
   // decided position, so they are exact whenever they are used.
   logic [12:0] decide_ahead;
-  logic [12:0] youngest_ahead5;
-  logic [12:0] issue_ahead5;
-  logic [4:0]  issued_ahead5;
+  logic [12:0] youngest_ahead6;
+  logic [12:0] issue_ahead6;
+  logic [4:0]  issued_ahead6;
   logic        decide_ahead_valid;
   logic [3:0]  decide_issue_ahead;
   logic        decide_issue_far;
@@ -849,36 +1070,49 @@ module page_engine (
   logic [12:0] step_used;
 
   // a difference is negative when the position lies behind
-  assign youngest_ahead5 = 13'(youngest) - 13'(flight_position[5]);
-  assign issue_ahead5    = issue_position - 13'(flight_position[5]);
-  assign issued_ahead5   = 5'(issue_ahead5[3:0]) + 5'(issue_step[3:0]);
+  assign youngest_ahead6 = 13'(youngest) - 13'(flight_position[6]);
+  assign issue_ahead6    = position_now - 13'(flight_position[6]);
+  assign issued_ahead6   = 5'(issue_ahead6[3:0]) + 5'(issue_step[3:0]);
 
   always_ff @(posedge core_clk) begin
-    decide_match            <= candidate_valid5 && !candidate_blind5 && compare_lead >= 4'd4;
+    decide_match            <= candidate_valid6 && !candidate_blind6 && compare_lead >= 4'd4;
     // extend when all usable bytes are equal and the page goes on past them
     decide_extend           <= compare_lead == compare_available &&
-                               (page_left5[11:3] != '0 || 4'(page_left5[2:0]) >= compare_available);
+                               (page_left6[11:3] != '0 || 4'(page_left6[2:0]) >= compare_available);
     decide_length           <= compare_lead;
-    decide_blind            <= candidate_valid5 && candidate_blind5;
-    decide_candidate        <= candidate_position5;
-    decide_forward_valid    <= forward_valid5;
-    decide_forward_distance <= forward_distance5;
-    decide_step             <= step5;
-    decide_ahead            <= issue ? issue_ahead5 : youngest_ahead5;
-    decide_ahead_valid      <= issue ? !issue_ahead5[12] : youngest_valid && !youngest_ahead5[12];
-    decide_issue_ahead      <= issue ? issued_ahead5[3:0] : issue_ahead5[3:0];
-    decide_issue_far        <= issue_ahead5[12:4] != '0 ||
-                               (issue && (issued_ahead5[4] || issue_step[11:4] != '0));
-    decide_distance         <= flight_position[5] - candidate_position5;
+    decide_blind            <= candidate_valid6 && candidate_blind6;
+    decide_candidate        <= candidate_position6;
+    decide_forward_valid    <= forward_valid6;
+    decide_forward_distance <= forward_distance6;
+    decide_step             <= step6;
+    decide_ahead            <= issue ? issue_ahead6 : youngest_ahead6;
+    decide_ahead_valid      <= issue ? !issue_ahead6[12] : youngest_valid && !youngest_ahead6[12];
+    decide_issue_ahead      <= issue ? issued_ahead6[3:0] : issue_ahead6[3:0];
+    decide_issue_far        <= issue_ahead6[12:4] != '0 ||
+                               (issue && (issued_ahead6[4] || issue_step[11:4] != '0));
+    decide_distance         <= flight_position[6] - candidate_position6;
   end
 
   // A miss right after a match or a zero run steps by one.
   always_comb begin
     step_one             = literal_start_moved || extend_done;
     step_used            = step_one ? 13'd1 : 13'(decide_step);
-    decide_after_match   = 13'(flight_position[6]) + 13'(decide_length);
-    decide_after_literal = 13'(flight_position[6]) + step_used;
+    decide_after_match   = 13'(flight_position[7]) + 13'(decide_length);
+    decide_after_literal = 13'(flight_position[7]) + step_used;
   end
+
+  // form each possible restart offset from registers
+  logic [11:0] window_term;
+  logic [11:0] offset_expected;
+  logic [11:0] offset_after_match;
+  logic [11:0] offset_after_literal;
+  logic [11:0] offset_extend_end;
+
+  assign window_term          = ~{window_base, 2'b00};
+  assign offset_expected      = expected[11:0] + window_term;
+  assign offset_after_match   = decide_after_match[11:0] + window_term;
+  assign offset_after_literal = decide_after_literal[11:0] + window_term;
+  assign offset_extend_end    = extend_end[11:0] + window_term;
 
   //--------------------------------------------------------------------------
   // In-order decision
@@ -892,13 +1126,14 @@ module page_engine (
   logic [11:0] decide_position;
   logic        source_kept;
   logic        expected_moved;
+  logic        match_settled;
 
-  assign decide_position = flight_position[6];
+  assign decide_position = flight_position[7];
 
   always_comb begin
     source_kept = 1'b0;
-    for (int distance = 1; distance <= 8; distance++)
-      if (decide_forward_distance == 4'(distance)) source_kept = flight_kept[6 + distance];
+    for (int distance = 1; distance <= 10; distance++)
+      if (decide_forward_distance == 4'(distance)) source_kept = flight_kept[7 + distance];
   end
 
   function automatic logic [51:0] command_word(input logic [12:0] run_start,
@@ -937,7 +1172,7 @@ module page_engine (
     logic        step_ends;
 
     pending = extend_busy && !extend_done;
-    entry   = flight_valid[6] && !flight_squashed[6] && scan_active && !final_pending &&
+    entry   = flight_valid[7] && !flight_squashed[7] && scan_active && !final_pending &&
                 !(completing && completion_end);
     bad       = (decide_forward_valid && !source_kept) || decide_blind;
     below_end = 13'(decide_position) < extend_end;
@@ -971,6 +1206,7 @@ module page_engine (
                !decide_issue_far && decide_issue_ahead < decide_length;
 
     expected_moved = completing || keep_short || keep_literal;
+    match_settled  = completing || keep_short;
     expected_next  = keep_short   ? decide_after_match :
                      keep_literal ? decide_after_literal :
                      completing   ? extend_end : expected;
@@ -988,6 +1224,9 @@ module page_engine (
     flush   = restart || (entry && pending && !below_end);
 
     restart_target        = expected_next[11:0];
+    restart_offset        = keep_short   ? offset_after_match :
+                            keep_literal ? offset_after_literal :
+                            completing   ? offset_extend_end : offset_expected;
     restart_literal_start = literal_start_next[11:0];
 
     // Push one command a cycle: an extension at its last compare, a short
@@ -1002,7 +1241,7 @@ module page_engine (
   logic [4:0] redirect_base;
 
   assign redirect_base   = jump_now  ? {2'b00, position_before[2:0]} :
-                           shift_now ? {2'b00, window_offset[2:0]} : {1'b0, window_offset};
+                           shift_now ? {2'b00, offset_now[2:0]} : {1'b0, offset_now};
   assign redirect_offset = redirect_base + 5'(decide_length - decide_issue_ahead);
   assign redirect_target = decide_after_match;
 
@@ -1034,6 +1273,18 @@ module page_engine (
       if (expected_moved) expected <= expected_next;
       literal_start_moved <= literal_start_update;
       literal_start       <= literal_start_next;
+    end
+  end
+
+  // Send the end of a settled match, so the hash unit drops the queued
+  // positions inside it.
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      skip_valid    <= 1'b0;
+      skip_position <= '0;
+    end else begin
+      skip_valid <= match_settled && !epoch_advance;
+      if (match_settled) skip_position <= expected_next[11:0];
     end
   end
 
@@ -1188,7 +1439,7 @@ module page_engine (
   //--------------------------------------------------------------------------
   // Parity and abort
 
-  assign parity_fault = scan_active && (fill_parity || candidate_parity6 || extend_parity);
+  assign parity_fault = scan_active && (fill_parity || candidate_parity7 || extend_parity);
   assign stop_page    = scan_active && (parity_fault || abort);
 
   //--------------------------------------------------------------------------

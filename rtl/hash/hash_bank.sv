@@ -2,12 +2,13 @@
 module hash_bank
 #(
   parameter int BANK        = 0,
-  parameter int SWEEP_SLOTS = 2
+  parameter int SWEEP_SLOTS = 2,
+  parameter bit HAND_BACK   = 1'b1
 ) (
   input  logic                                 core_clk,
   input  logic                                 core_reset,
 
-  input  logic [lzo_pkg::STREAMS-1:0]                   lookup_valid,
+  input  logic [lzo_pkg::STREAMS-1:0]                   lookup_request,
   input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-1:0]    lookup_hash,
   output logic [lzo_pkg::STREAMS-1:0]                   grant,
   output logic [lzo_pkg::STREAMS-1:0]                   refused,
@@ -98,16 +99,12 @@ module hash_bank
   logic [SWEEP_SLOTS-1:0]                    slot_stale;
   logic [SWEEP_SLOTS-1:0]                    slot_match;
 
-  // Decode requests for this bank
-  logic [lzo_pkg::STREAMS-1:0] bank_match;
+  // Take the queue heads aimed at this bank
   logic [lzo_pkg::STREAMS-1:0] request;
   logic               request_any;
 
   always_comb begin
-    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      bank_match[s] = lookup_hash[s][3:0] == (4'(BANK) ^ 4'(2 * s));
-      request[s]    = lookup_valid[s] && bank_match[s];
-    end
+    request     = lookup_request;
     request_any = |request;
   end
 
@@ -159,14 +156,21 @@ module hash_bank
     end
   end
 
-  // Grant on ports that are neither booked nor reserved
+  // Grant on ports that are neither booked nor reserved. With HAND_BACK a
+  // port booked for an insert that arrives as not kept is free again.
   logic [1:0]                        port_free;
+  logic [1:0]                        hand_back;
   logic [1:0][lzo_pkg::STREAMS-1:0]  select;
   logic [lzo_pkg::STREAMS-1:0]       served;
+  logic [1:0]                        write_keep;
 
   always_comb begin
-    for (int p = 0; p < 2; p++)
-      port_free[p] = lookup_enable && !booked_valid[lzo_pkg::INSERT_DELAY][p] && !reserved[p];
+    for (int p = 0; p < 2; p++) begin
+      hand_back[p] = HAND_BACK && booked_valid[lzo_pkg::INSERT_DELAY][p] &&
+                     !booked_sweep[lzo_pkg::INSERT_DELAY][p] && !write_keep[p];
+      port_free[p] = lookup_enable && !reserved[p] &&
+                     (!booked_valid[lzo_pkg::INSERT_DELAY][p] || hand_back[p]);
+    end
     for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
       served[s]    = (none_ahead[s] && |port_free) || (one_ahead[s] && &port_free);
       select[0][s] = port_free[0] && request[s] && none_ahead[s];
@@ -314,7 +318,6 @@ module hash_bank
   logic [1:0]                                       write_blank;
   logic [1:0][lzo_pkg::STREAMS-1:0]                 write_select;
   logic [1:0][lzo_pkg::POSITION_BITS-1:0]           write_position;
-  logic [1:0]                                       write_keep;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -329,14 +332,15 @@ module hash_bank
   end
 
   // Register the writes and clears. Reads and writes both reach the RAM a
-  // cycle after their grant or booking, so their order is unchanged.
+  // cycle after their grant or booking, so their order is unchanged. A
+  // handed-back port reads for its new lookup instead.
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       write_slot_q <= '0;
       ram_write_q  <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        write_slot_q[p] <= clearing || booked_valid[lzo_pkg::INSERT_DELAY][p];
+        write_slot_q[p] <= clearing || (booked_valid[lzo_pkg::INSERT_DELAY][p] && !hand_back[p]);
         ram_write_q[p]  <= clearing ||
                            (booked_valid[lzo_pkg::INSERT_DELAY][p] &&
                             (booked_sweep[lzo_pkg::INSERT_DELAY][p] ? erase_now : write_keep[p]));

@@ -1,18 +1,19 @@
 // Shared hash banks
 module hash_banks
 #(
-  parameter int SWEEP_SLOTS = 2
+  parameter int SWEEP_SLOTS = 2,
+  parameter bit HAND_BACK   = 1'b1
 ) (
   input  logic                                core_clk,
   input  logic                                core_reset,
 
-  input  logic [lzo_pkg::STREAMS-1:0]                  lookup_valid,
+  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::BANKS-1:0]       lookup_request,
   input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-1:0]   lookup_hash,
   input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] lookup_position,
   output logic [lzo_pkg::STREAMS-1:0]                  lookup_grant,
 
-  output logic [lzo_pkg::STREAMS-1:0]                  result_valid,
   output logic [lzo_pkg::STREAMS-1:0]                  result_hit,
+  output logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] result_candidate,
   output logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] result_position,
 
   input  logic [lzo_pkg::STREAMS-1:0]                  insert_keep,
@@ -75,13 +76,20 @@ module hash_banks
   logic [lzo_pkg::BANKS-1:0][lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] stream_position;
 
   for (genvar k = 0; k < lzo_pkg::BANKS; k++) begin : banks
+    logic [lzo_pkg::STREAMS-1:0] bank_request;
+
+    for (genvar s = 0; s < lzo_pkg::STREAMS; s++) begin : pick
+      assign bank_request[s] = lookup_request[s][k];
+    end
+
     hash_bank #(
       .BANK        (k),
-      .SWEEP_SLOTS (SWEEP_SLOTS)
+      .SWEEP_SLOTS (SWEEP_SLOTS),
+      .HAND_BACK   (HAND_BACK)
     ) bank (
       .core_clk      (core_clk),
       .core_reset    (core_reset),
-      .lookup_valid  (lookup_valid),
+      .lookup_request (bank_request),
       .lookup_hash   (lookup_hash),
       .granted_hash  (granted_hash),
       .granted_tag   (granted_tag),
@@ -113,20 +121,8 @@ module hash_banks
     end
   end
 
-  // Route port results back to their streams
-  logic [lzo_pkg::RESULT_LATENCY-1:1][lzo_pkg::STREAMS-1:0] grant_line;
-
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) begin
-      grant_line   <= '0;
-      result_valid <= '0;
-    end else begin
-      grant_line[1] <= lookup_grant;
-      for (int d = 2; d < lzo_pkg::RESULT_LATENCY; d++)
-        grant_line[d] <= grant_line[d-1];
-      result_valid <= grant_line[lzo_pkg::RESULT_LATENCY-1];
-    end
-  end
+  // Route port results back to their streams, beside the requested position
+  assign result_position = position_line[lzo_pkg::HASH_RESULT_LATENCY];
 
   logic [lzo_pkg::STREAMS-1:0][lzo_pkg::BANKS-1:0]                     hit_by_bank;
   logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0][lzo_pkg::BANKS-1:0]  position_by_bank;
@@ -140,11 +136,16 @@ module hash_banks
       end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      result_hit[s] <= |hit_by_bank[s];
-      for (int b = 0; b < lzo_pkg::POSITION_BITS; b++)
-        result_position[s][b] <= |position_by_bank[s][b];
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      result_hit       <= '0;
+      result_candidate <= '0;
+    end else begin
+      for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
+        result_hit[s] <= |hit_by_bank[s];
+        for (int b = 0; b < lzo_pkg::POSITION_BITS; b++)
+          result_candidate[s][b] <= |position_by_bank[s][b];
+      end
     end
   end
 

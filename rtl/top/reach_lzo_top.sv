@@ -296,16 +296,24 @@ module reach_lzo_top (
   assign rx_link_crc_error = |complete && complete_status == lzo_pkg::STATUS_LINK_CRC;
 
   // Engines
-  logic [ENGINES-1:0]                        lookup_valid;
-  logic [ENGINES-1:0][lzo_pkg::HASH_BITS-1:0] lookup_hash;
-  logic [ENGINES-1:0][lzo_pkg::POSITION_BITS-1:0] lookup_position;
-  logic [ENGINES-1:0]                        lookup_grant;
-  logic [ENGINES-1:0]                        result_valid;
-  logic [ENGINES-1:0]                        result_hit;
+  logic [ENGINES-1:0]                             request_valid;
+  logic [ENGINES-1:0]                             request_zero;
+  logic [ENGINES-1:0][lzo_pkg::POSITION_BITS-1:0] request_position;
+  logic [ENGINES-1:0][lzo_pkg::HASH_BITS-1:0]     request_hash;
+  logic [ENGINES-1:0][lzo_pkg::EPOCH_BITS-1:0]    request_epoch;
+  logic [ENGINES-1:0]                             skip_valid;
+  logic [ENGINES-1:0][lzo_pkg::POSITION_BITS-1:0] skip_position;
+  logic [ENGINES-1:0]                             insert_keep;
+  logic [ENGINES-1:0]                             page_end;
+  logic [ENGINES-1:0][lzo_pkg::CREDIT_BITS-1:0]   lookup_credit_count;
+  logic [ENGINES-1:0][lzo_pkg::EPOCH_BITS-1:0]    lookup_credit_epoch;
+  logic [ENGINES-1:0]                             result_valid;
+  logic [ENGINES-1:0]                             result_zero;
+  logic [ENGINES-1:0]                             result_hit;
   logic [ENGINES-1:0][lzo_pkg::POSITION_BITS-1:0] result_position;
-  logic [ENGINES-1:0]                        insert_keep;
-  logic [ENGINES-1:0]                        page_end;
-  logic [ENGINES-1:0]                        table_ready;
+  logic [ENGINES-1:0][lzo_pkg::POSITION_BITS-1:0] result_candidate;
+  logic [ENGINES-1:0][lzo_pkg::EPOCH_BITS-1:0]    result_epoch;
+  logic [ENGINES-1:0]                             table_ready;
 
   logic [ENGINES-1:0]                        completion_valid;
   logic [ENGINES-1:0]                        completion_ready;
@@ -436,15 +444,23 @@ module reach_lzo_top (
       .page_write_slot           (buffer_write_slot),
       .page_write_address        (buffer_write_address),
       .page_write_data           (buffer_write_data),
-      .lookup_valid              (lookup_valid[stream]),
-      .lookup_hash               (lookup_hash[stream]),
-      .lookup_position           (lookup_position[stream]),
-      .lookup_grant              (lookup_grant[stream]),
-      .result_valid              (result_valid[stream]),
-      .result_hit                (result_hit[stream]),
-      .result_position           (result_position[stream]),
+      .request_valid             (request_valid[stream]),
+      .request_zero              (request_zero[stream]),
+      .request_position          (request_position[stream]),
+      .request_hash              (request_hash[stream]),
+      .request_epoch             (request_epoch[stream]),
+      .skip_valid                (skip_valid[stream]),
+      .skip_position             (skip_position[stream]),
       .insert_keep               (insert_keep[stream]),
       .page_end                  (page_end[stream]),
+      .credit_count              (lookup_credit_count[stream]),
+      .credit_epoch              (lookup_credit_epoch[stream]),
+      .result_valid              (result_valid[stream]),
+      .result_zero               (result_zero[stream]),
+      .result_hit                (result_hit[stream]),
+      .result_position           (result_position[stream]),
+      .result_candidate          (result_candidate[stream]),
+      .result_epoch              (result_epoch[stream]),
       .table_ready               (table_ready[stream]),
       .page_start                (engine_page_start[stream]),
       .page_start_slot           (engine_page_start_slot[stream]),
@@ -532,22 +548,30 @@ module reach_lzo_top (
     );
   end
 
-  // Shared hash banks
-  hash_banks table_banks (
-    .core_clk        (core_clk),
-    .core_reset      (core_reset),
-    .lookup_valid    (lookup_valid),
-    .lookup_hash     (lookup_hash),
-    .lookup_position (lookup_position),
-    .lookup_grant    (lookup_grant),
-    .result_valid    (result_valid),
-    .result_hit      (result_hit),
-    .result_position (result_position),
-    .insert_keep     (insert_keep),
-    .page_end        (page_end),
-    .table_ready     (table_ready),
-    .clear_done      (clear_done),
-    .conflict        (conflict)
+  // Shared hash unit
+  hash_unit table_unit (
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .request_valid    (request_valid),
+    .request_zero     (request_zero),
+    .request_position (request_position),
+    .request_hash     (request_hash),
+    .request_epoch    (request_epoch),
+    .skip_valid       (skip_valid),
+    .skip_position    (skip_position),
+    .insert_keep      (insert_keep),
+    .page_end         (page_end),
+    .credit_count     (lookup_credit_count),
+    .credit_epoch     (lookup_credit_epoch),
+    .result_valid     (result_valid),
+    .result_zero      (result_zero),
+    .result_hit       (result_hit),
+    .result_position  (result_position),
+    .result_candidate (result_candidate),
+    .result_epoch     (result_epoch),
+    .table_ready      (table_ready),
+    .clear_done       (clear_done),
+    .conflict         (conflict)
   );
 
   // Credit and accepted header counts

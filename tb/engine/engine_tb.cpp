@@ -7,6 +7,7 @@
 #include <algorithm>
 #include <dirent.h>
 #include <fstream>
+#include <functional>
 #include <map>
 #include <memory>
 #include <sstream>
@@ -24,8 +25,10 @@ using reach_lzo::Command;
 namespace {
 
 constexpr unsigned PAGE = 4096;
-constexpr unsigned RESULT_LATENCY = 3;
-constexpr unsigned INSERT_DELAY = 8;
+constexpr unsigned HASH_RESULT_LATENCY = 3;  // grant to the hash unit's output register
+constexpr unsigned INSERT_DELAY = 10;        // grant to the keep in the hash unit's arrival register
+constexpr unsigned QUEUE_DEPTH = 6;
+constexpr unsigned GRANT_HISTORY = 16;
 constexpr uint64_t PAGE_TIMEOUT = 40000;
 
 // splitmix64, seeded per run
@@ -50,6 +53,9 @@ struct StallPlan {
   const char* name = "no stalls";
   double ready = 0.75;    // chance that the output unit takes a command
   double literal = 0.3;   // chance of a literal read request
+  unsigned zero_refusals = 0;  // refusals of each lookup just before a zero-run position
+  bool unrefused = false;      // issue must never wait for a credit
+  unsigned refuse_from = PAGE; // lookups at or above this position are always refused
 };
 
 enum class Fault { none, abort, parity_a, parity_b, bad_status };
@@ -96,6 +102,16 @@ std::vector<unsigned> lookup_positions(const uint8_t* page) {
   return positions;
 }
 
+// a zero-run position follows within the next eight positions
+bool before_zero_run(const uint8_t* page, unsigned position) {
+  for (unsigned p = position + 1; p <= position + 8 && p + 3 < PAGE; ++p) {
+    bool zero = true;
+    for (unsigned i = p - 1; zero && i <= p + 3; ++i) zero = page[i] == 0;
+    if (zero) return true;
+  }
+  return false;
+}
+
 // one element of a packed [1:0] port
 template <typename T>
 void set_field(T& port, unsigned index, unsigned width, uint64_t value) {
@@ -110,38 +126,68 @@ std::string describe(const Command& c) {
   return text;
 }
 
-// Stand-in for the shared hash banks, one stream
-class Banks {
+// Stand-in for one stream of the hash unit: hop registers, request queue,
+// credits, bank table and insert slots
+class HashUnit {
  public:
   struct Entry {
     bool valid = false;
     unsigned tag = 0;
     unsigned position = 0;
   };
-  struct Booking {
-    bool booked = false;
-    unsigned hash = 0;
+  struct Request {
+    bool valid = false;
+    bool zero = false;
     unsigned position = 0;
+    unsigned hash = 0;
+    unsigned epoch = 0;
+  };
+  struct Grant {
+    bool valid = false;
+    bool zero = false;
+    unsigned position = 0;
+    unsigned hash = 0;
+    unsigned epoch = 0;
     unsigned tag = 0;
     int page = -1;
-  };
-  struct Result {
-    bool valid = false;
     bool hit = false;
-    unsigned position = 0;
+    unsigned candidate = 0;
+    uint64_t cycle = 0;
+  };
+  struct Arrival {
+    Request request;
+    bool skip = false;
+    unsigned skip_position = 0;
+    bool keep = false;
+    bool page_end = false;
+  };
+  struct Write {
+    bool valid = false;
+    unsigned hash = 0;
+    Entry entry;
+    int page = -1;
   };
 
   Entry table[2048];
-  Booking booking[INSERT_DELAY];
-  Result result[RESULT_LATENCY];
+  Arrival arrival;
+  std::deque<Request> queue;
+  unsigned queue_epoch = 0;
+  unsigned credit_count = 0;
+  unsigned credit_epoch = 0;
+  Grant grants[GRANT_HISTORY];
+  Write write_now, write_next;
   unsigned tag = 0;
   bool ready = true;
+  bool ready_out = true;
   uint64_t ready_at = 0;
+  unsigned head_refusals = 0;
   std::string error;
 
-  void clear() {
-    for (auto& e : table) e = Entry{};
-    tag = 0;
+  Grant& grant_at(uint64_t cycle) { return grants[cycle % GRANT_HISTORY]; }
+  const Grant* granted(uint64_t cycle, uint64_t now) {
+    if (now < cycle) return nullptr;
+    const Grant& g = grant_at(now - cycle);
+    return g.valid && g.cycle == now - cycle ? &g : nullptr;
   }
 };
 
@@ -166,7 +212,9 @@ struct Profile {
   unsigned window_cycles = 0;       // issue waits for the scan window
   unsigned stream_cycles = 0;       // issue stops for a streaming extension
   unsigned queue_cycles = 0;        // issue stops for the command queue
-  unsigned refusal_cycles = 0;      // issue waits for a refused lookup
+  unsigned credit_cycles = 0;       // issue waits for a credit
+  unsigned issue_run = 0;           // consecutive cycles with an issue
+  unsigned longest_run = 0;
   unsigned jumps = 0;
   unsigned window_reads = 0;
   unsigned literal_wins = 0;        // a literal read took copy A from the window
@@ -230,18 +278,39 @@ class Bench {
     unsigned squashed_source = 0; // restart because the forwarded position was squashed
     unsigned zero_entries = 0;
     unsigned extensions = 0;
+    unsigned skip_drops = 0;       // a skip dropped queued positions
+    unsigned skip_in_flight = 0;   // ... while a position inside the match was granted and in flight
+    unsigned epoch_drops = 0;      // a new epoch dropped queued positions
+    unsigned refused_restarts = 0; // a restart's epoch arrived the cycle after a refusal
+    unsigned finish_queued = 0;    // the scan finished with positions queued or arriving
+    unsigned abort_queued = 0;     // ... aborted
+    unsigned parity_queued = 0;    // ... stopped by a parity error
+    unsigned credit_waits = 0;     // issue waited for a credit on a page that is never refused
+    unsigned longest_run = 0;      // consecutive issue cycles
+    unsigned zero_refusals = 0;    // refusals of a lookup just before a zero run
+    unsigned restart_request[8] = {};  // cycles from a restart decision to its request, 7 meaning more
+    unsigned restart_grant[8] = {};    // ... to its grant
   } events;
+
+  // the restart whose request and grant are being timed
+  struct RestartWatch {
+    bool request = false;
+    bool grant = false;
+    uint64_t cycle = 0;
+    unsigned target = 0;
+    unsigned epoch = 0;
+  } watch;
 
  private:
   void tick();
-  void profile_cycle(PageRecord& record, bool grant);
+  void profile_cycle(PageRecord& record, bool grant, bool refused);
   void write_pair(unsigned slot, unsigned address, const uint8_t* bytes);
   void flip_bit(unsigned slot, bool copy_b, unsigned word, unsigned bit);
   uint64_t& stored_word(unsigned slot, bool copy_b, unsigned word);
 
   std::unique_ptr<Vpage_engine> top;
   Random rng;
-  Banks banks;
+  HashUnit hash;
 };
 
 void Bench::tick() {
@@ -254,7 +323,7 @@ void Bench::tick() {
   ++cycle;
 }
 
-void Bench::profile_cycle(PageRecord& record, bool grant) {
+void Bench::profile_cycle(PageRecord& record, bool grant, bool refused) {
   auto* r = top->rootp;
   Profile& p = record.profile;
   uint64_t now = cycle - record.start_cycle;
@@ -265,9 +334,12 @@ void Bench::profile_cycle(PageRecord& record, bool grant) {
     ++p.issues;
     if (r->page_engine__DOT__zero_entry) ++p.zero_issues;
     p.last_issue = now;
+    p.longest_run = std::max(p.longest_run, ++p.issue_run);
+  } else {
+    p.issue_run = 0;
   }
   if (grant) ++p.grants;
-  if (top->lookup_valid && !grant) ++p.refusals;
+  if (refused) ++p.refusals;
   if (top->insert_keep) ++p.kept;
 
   // why issue waits
@@ -281,8 +353,8 @@ void Bench::profile_cycle(PageRecord& record, bool grant) {
       ++p.stream_cycles;
     } else if (live && !r->page_engine__DOT__issue_room) {
       ++p.queue_cycles;
-    } else if (live) {
-      ++p.refusal_cycles;
+    } else if (live && !r->page_engine__DOT__credit_ready) {
+      ++p.credit_cycles;
     }
   }
   if (r->page_engine__DOT__jump_now && r->page_engine__DOT__scan_active) ++p.jumps;
@@ -380,6 +452,9 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
   int current = -1;          // page being scanned
   int command_page = -1;     // page whose commands are being accepted
   size_t abort_pending = 0;
+  int issue_page = -1;       // page whose positions the hash unit holds
+  unsigned burst_left = 0;
+  uint64_t hash_refused_at = ~0ull;
   bool abort_armed = false;
   uint64_t page_deadline = 0;
   struct LiteralCheck {
@@ -404,7 +479,9 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
 
   size_t done = 0;
   uint64_t batch_start = cycle;
-  while (done < pages.size()) {
+  // run on after the last page so that its last inserts land
+  unsigned tail = 24;
+  while (done < pages.size() || tail-- > 0) {
     if (cycle - batch_start > PAGE_TIMEOUT * (pages.size() + 2)) {
       global_errors.push_back("batch timed out");
       break;
@@ -447,27 +524,35 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
       }
     }
 
-    // bank stand-in: grants and results for this cycle
+    // hash unit stand-in: its output registers in this cycle
     const TestPage* active = current >= 0 ? &pages[current] : nullptr;
     StallPlan stalls = active ? active->stalls : StallPlan{};
-    static unsigned burst_left = 0;
-    if (burst_left == 0 && stalls.burst > 0 && rng.chance(stalls.burst)) burst_left = stalls.burst_length;
-    bool grant = top->lookup_valid && burst_left == 0 && rng.chance(stalls.grant);
-    if (burst_left) --burst_left;
-    top->lookup_grant = grant;
-    // a lookup granted in cycle t returns in cycle t + 3
-    const Banks::Result& returning = banks.result[RESULT_LATENCY - 1];
-    top->result_valid = returning.valid;
-    top->result_hit = returning.hit;
-    top->result_position = returning.position;
-    if (banks.ready_at && cycle >= banks.ready_at) {
-      // sweep: drop every entry of an older page
-      for (auto& e : banks.table)
-        if (e.tag != banks.tag) e.valid = false;
-      banks.ready = true;
-      banks.ready_at = 0;
+    top->credit_count = hash.credit_count;
+    top->credit_epoch = hash.credit_epoch;
+    const HashUnit::Grant* returning = hash.granted(HASH_RESULT_LATENCY, cycle);
+    top->result_valid = returning != nullptr;
+    if (returning) {
+      top->result_zero = returning->zero;
+      top->result_hit = returning->hit;
+      top->result_position = returning->position;
+      top->result_candidate = returning->candidate;
+      top->result_epoch = returning->epoch;
+    } else {
+      // the engine must ignore the fields of an empty result
+      top->result_zero = rng.below(2);
+      top->result_hit = rng.below(2);
+      top->result_position = rng.below(PAGE);
+      top->result_candidate = rng.below(PAGE);
+      top->result_epoch = rng.below(4);
     }
-    top->table_ready = banks.ready;
+    if (hash.ready_at && cycle >= hash.ready_at) {
+      // sweep: drop every entry of an older page
+      for (auto& e : hash.table)
+        if (e.tag != hash.tag) e.valid = false;
+      hash.ready = true;
+      hash.ready_at = 0;
+    }
+    top->table_ready = hash.ready_out;
 
     // output unit stand-in
     StallPlan output = command_page >= 0 ? pages[command_page].stalls : StallPlan{};
@@ -490,40 +575,144 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
     bool literal_granted = top->literal_read_request && top->literal_read_grant;
     if (literal_granted) literal_checks.push_back({cycle + 2, literal_page, literal_word, records[literal_page].flipped});
 
-    // lookups: a read at the end of this cycle sees writes of earlier cycles
-    Banks::Result fresh;
-    Banks::Booking due = banks.booking[INSERT_DELAY - 1];
-    bool keep = top->insert_keep;
-    if (grant) {
-      unsigned h = top->lookup_hash;
-      const Banks::Entry& e = banks.table[h];
-      fresh.valid = true;
-      fresh.hit = e.valid && e.tag == banks.tag;
-      fresh.position = e.position;
-      if (due.booked && keep && due.hash == h) {
-        // a read and a write of one address in one cycle return undefined data
-        fresh.hit = rng.chance(0.5);
-        fresh.position = rng.below(PAGE - 4);
+    // hash unit stand-in: this cycle's bank accesses, queue and grant
+    bool grant = false;
+    bool refused = false;
+    {
+      // the lookup granted last cycle reads its bank at the end of this cycle
+      HashUnit::Grant& reading = hash.grant_at(cycle - 1);
+      if (reading.valid && reading.cycle == cycle - 1 && !reading.zero) {
+        const HashUnit::Entry& e = hash.table[reading.hash];
+        reading.hit = e.valid && e.tag == reading.tag;
+        reading.candidate = e.position;
+        if (hash.write_now.valid && hash.write_now.hash == reading.hash) {
+          // a read and a write of one address in one cycle return undefined data
+          reading.hit = rng.chance(0.5);
+          reading.candidate = rng.below(PAGE - 4);
+        }
       }
-    }
-    if (keep && !due.booked) banks.error = "insert_keep without a granted lookup 8 cycles earlier";
-    if (due.booked && keep) {
-      banks.table[due.hash] = Banks::Entry{true, due.tag, due.position};
-      if (due.page >= 0) records[due.page].kept.push_back(due.position);
-    }
-    for (int i = INSERT_DELAY - 1; i > 0; --i) banks.booking[i] = banks.booking[i - 1];
-    banks.booking[0] = grant ? Banks::Booking{true, top->lookup_hash, top->lookup_position, banks.tag, current}
-                             : Banks::Booking{};
-    // lookup_position must be the position hashed
-    for (int i = RESULT_LATENCY - 1; i > 0; --i) banks.result[i] = banks.result[i - 1];
-    banks.result[0] = fresh;
-    // a corrupted word may be hashed before its parity error stops the page
-    bool corrupted = current >= 0 && (pages[current].fault == Fault::parity_a || pages[current].fault == Fault::parity_b);
-    if (grant && current >= 0 && !corrupted) {
-      const auto& page = pages[current].bytes;
-      unsigned position = top->lookup_position;
-      if (position > PAGE - 4 || reach_lzo::page_hash(page.data(), position) != top->lookup_hash)
-        records[current].error = "lookup hash does not belong to position " + std::to_string(position);
+
+      // write the insert whose keep arrived last cycle
+      if (hash.write_now.valid) {
+        hash.table[hash.write_now.hash] = hash.write_now.entry;
+        if (hash.write_now.page >= 0) records[hash.write_now.page].kept.push_back(hash.write_now.entry.position);
+      }
+      hash.write_now = HashUnit::Write{};
+
+      // the keep for the lookup granted INSERT_DELAY cycles ago
+      HashUnit::Arrival& a = hash.arrival;
+      if (a.keep) {
+        const HashUnit::Grant* booked = hash.granted(INSERT_DELAY, cycle);
+        if (!booked || booked->zero)
+          hash.error = "insert_keep at cycle " + std::to_string(cycle) + " without a lookup granted 10 cycles earlier";
+        else
+          hash.write_now = HashUnit::Write{true, booked->hash, {true, booked->tag, booked->position}, booked->page};
+      }
+
+      // a new epoch drops every queued position without a credit
+      unsigned left = 0;
+      if (a.request.epoch != hash.queue_epoch) {
+        if (!hash.queue.empty()) ++events.epoch_drops;
+        if (hash_refused_at + 1 == cycle) ++events.refused_restarts;
+        hash.queue.clear();
+        hash.queue_epoch = a.request.epoch;
+      }
+
+      // a skip drops the positions below its own, the arriving one included
+      HashUnit::Request arriving = a.request;
+      if (a.skip) {
+        unsigned dropped = 0;
+        for (auto it = hash.queue.begin(); it != hash.queue.end();) {
+          if (it->position < a.skip_position) {
+            it = hash.queue.erase(it);
+            ++dropped;
+          } else {
+            ++it;
+          }
+        }
+        if (arriving.valid && arriving.position < a.skip_position) {
+          arriving.valid = false;
+          ++dropped;
+        }
+        left += dropped;
+        if (dropped) {
+          ++events.skip_drops;
+          for (unsigned age = 1; age <= 3; ++age) {
+            const HashUnit::Grant* flying = hash.granted(age, cycle);
+            if (flying && flying->epoch == hash.queue_epoch && flying->position < a.skip_position) {
+              ++events.skip_in_flight;
+              break;
+            }
+          }
+        }
+      }
+
+      // grant the head, the oldest queued position or else the arriving one
+      if (burst_left == 0 && stalls.burst > 0 && rng.chance(stalls.burst)) burst_left = stalls.burst_length;
+      hash.grant_at(cycle) = HashUnit::Grant{};
+      const HashUnit::Request* head = !hash.queue.empty() ? &hash.queue.front() : arriving.valid ? &arriving : nullptr;
+      if (head) {
+        bool refuse = false;
+        if (!head->zero) {
+          refuse = burst_left > 0 || !rng.chance(stalls.grant) || head->position >= stalls.refuse_from;
+          if (stalls.zero_refusals && issue_page >= 0 && !refuse &&
+              hash.head_refusals < 1 + head->position % stalls.zero_refusals &&
+              before_zero_run(pages[issue_page].bytes.data(), head->position)) {
+            refuse = true;
+            ++events.zero_refusals;
+          }
+        }
+        if (refuse) {
+          refused = true;
+          ++hash.head_refusals;
+          hash_refused_at = cycle;
+        } else {
+          grant = true;
+          hash.head_refusals = 0;
+          hash.grant_at(cycle) = HashUnit::Grant{true, head->zero, head->position, head->hash, hash.queue_epoch,
+                                                 hash.tag, issue_page, false, 0, cycle};
+          // check the hash against the position, except where a corrupted word may be hashed before its parity error
+          bool corrupted = issue_page >= 0 && (pages[issue_page].fault == Fault::parity_a ||
+                                               pages[issue_page].fault == Fault::parity_b);
+          if (!head->zero && issue_page >= 0 && !corrupted) {
+            const auto& page = pages[issue_page].bytes;
+            if (head->position > PAGE - 4 || reach_lzo::page_hash(page.data(), head->position) != head->hash)
+              records[issue_page].error = "lookup hash does not belong to position " + std::to_string(head->position);
+          }
+          if (watch.grant && head->position == watch.target && hash.queue_epoch == watch.epoch) {
+            ++events.restart_grant[std::min<uint64_t>(cycle - watch.cycle, 7)];
+            watch.grant = false;
+          }
+          if (!hash.queue.empty()) hash.queue.pop_front();
+          else arriving.valid = false;
+          ++left;
+        }
+      }
+      if (burst_left) --burst_left;
+      if (arriving.valid) {
+        hash.queue.push_back(arriving);
+        if (hash.queue.size() > QUEUE_DEPTH && hash.error.empty())
+          hash.error = "request without a credit at cycle " + std::to_string(cycle) + ": the queue holds " +
+                       std::to_string(hash.queue.size());
+      }
+      hash.credit_count = left;
+      hash.credit_epoch = hash.queue_epoch;
+
+      // page end: the tag advances and table_ready falls in the next cycle
+      if (a.page_end) {
+        hash.tag = (hash.tag + 1) % 8;
+        hash.ready = false;
+        hash.ready_at = cycle + 12 + rng.below(20);
+      }
+      hash.ready_out = hash.ready;
+
+      // the arrival registers take the engine's output registers
+      a.request = HashUnit::Request{static_cast<bool>(top->request_valid), static_cast<bool>(top->request_zero),
+                                    top->request_position, top->request_hash, top->request_epoch};
+      a.skip = top->skip_valid;
+      a.skip_position = top->skip_position;
+      a.keep = top->insert_keep;
+      a.page_end = top->page_end;
     }
 
     // page start
@@ -547,6 +736,7 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
           r.scanning = true;
           if (command_page >= 0) global_errors.push_back("page_start before the last page's commands were taken");
           current = static_cast<int>(engine_page);
+          issue_page = current;
           command_page = current;
           page_deadline = cycle + PAGE_TIMEOUT;
           if (page.fault == Fault::abort) {
@@ -618,9 +808,6 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
           if (command_page == current) command_page = -1;
         }
         current = -1;
-        banks.tag = (banks.tag + 1) % 8;
-        banks.ready = false;
-        banks.ready_at = cycle + 12 + rng.below(20);
       }
     }
     if (current >= 0 && cycle > page_deadline) {
@@ -631,6 +818,13 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
 
     {
       auto* r = top->rootp;
+      if (watch.request && top->request_valid && top->request_epoch == watch.epoch) {
+        if (top->request_position == watch.target)
+          ++events.restart_request[std::min<uint64_t>(cycle - watch.cycle, 7)];
+        watch.request = false;
+      }
+      if (r->page_engine__DOT__restart && r->page_engine__DOT__scan_active && !r->page_engine__DOT__stop_page)
+        watch = {true, true, cycle, r->page_engine__DOT__restart_target, (r->page_engine__DOT__request_epoch + 1u) % 4};
       if (r->page_engine__DOT__restart && r->page_engine__DOT__scan_active) {
         ++events.restarts;
         if (r->page_engine__DOT__youngest_valid &&
@@ -644,14 +838,46 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
       if (r->page_engine__DOT__queue_count > 16 && global_errors.empty())
         global_errors.push_back("command queue overflow");
       if (r->page_engine__DOT__extend_start) ++events.extensions;
+
+      // a result of the current epoch must belong to the oldest stored position or to a removed one
+      if (r->page_engine__DOT__arrived_valid && r->page_engine__DOT__arrived_epoch == r->page_engine__DOT__request_epoch &&
+          r->page_engine__DOT__head_valid && r->page_engine__DOT__head_position < r->page_engine__DOT__arrived_position &&
+          global_errors.empty())
+        global_errors.push_back("result for position " + std::to_string(r->page_engine__DOT__arrived_position) +
+                                " passed stored position " + std::to_string(r->page_engine__DOT__head_position));
+
+      // page stops with positions still queued in the hash unit
+      if (r->page_engine__DOT__epoch_advance && r->page_engine__DOT__scan_active &&
+          (!hash.queue.empty() || hash.arrival.request.valid || top->request_valid)) {
+        if (!r->page_engine__DOT__stop_page) {
+          if (r->page_engine__DOT__finish) ++events.finish_queued;
+        } else if (r->page_engine__DOT__parity_fault) {
+          ++events.parity_queued;
+        } else {
+          ++events.abort_queued;
+        }
+      }
+
+      // with no refusals the credits must always keep up with issue
+      if (stalls.unrefused && r->page_engine__DOT__covered && r->page_engine__DOT__scan_active &&
+          !r->page_engine__DOT__final_pending && !r->page_engine__DOT__extend_streaming &&
+          r->page_engine__DOT__issue_room && !r->page_engine__DOT__credit_ready) {
+        ++events.credit_waits;
+        if (current >= 0 && records[current].error.empty())
+          records[current].error = "issue waited for a credit at cycle " + std::to_string(cycle) + " with no refusals";
+      }
     }
-    if (current >= 0 && records[current].scanning) profile_cycle(records[current], grant);
+    if (current >= 0 && records[current].scanning) {
+      profile_cycle(records[current], grant, refused);
+      events.longest_run = std::max(events.longest_run, records[current].profile.longest_run);
+    }
     if (trace && current >= 0) {
       auto* r = top->rootp;
-      std::printf("%6llu fe %d p %4u off %3u | R %d p %4u g %d | s6 v%d sq%d p %4u exp %4u ls %4u | m%d x%d L%d c%4u f%d b%d | keep %d fl %d rs %d push %d ext %d/%d end %u | ik %d\n",
+      std::printf("%6llu fe %d p %4u off %3u | R %d p %4u e %u g %d q %zu | s7 v%d sq%d p %4u exp %4u ls %4u | m%d x%d L%d c%4u f%d b%d | keep %d fl %d rs %d push %d ext %d/%d end %u | ik %d\n",
                   (unsigned long long)cycle, r->page_engine__DOT__issue_active, r->page_engine__DOT__issue_position,
                   r->page_engine__DOT__window_offset, r->page_engine__DOT__request_valid, r->page_engine__DOT__request_position,
-                  grant, (r->page_engine__DOT__flight_valid >> 5) & 1, (r->page_engine__DOT__flight_squashed >> 5) & 1,
+                  r->page_engine__DOT__request_epoch, grant, hash.queue.size(),
+                  (r->page_engine__DOT__flight_valid >> 2) & 1, (r->page_engine__DOT__flight_squashed >> 2) & 1,
                   r->page_engine__DOT__decide_position, r->page_engine__DOT__expected, r->page_engine__DOT__literal_start,
                   r->page_engine__DOT__decide_match, r->page_engine__DOT__decide_extend,
                   r->page_engine__DOT__decide_length, r->page_engine__DOT__decide_candidate,
@@ -697,9 +923,9 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
     }
   }
 
-  // let the last inserts land, then compare every page's inserts with the sequential lookups
-  for (int i = 0; i < 16; ++i) tick();
-  if (!banks.error.empty()) global_errors.push_back(banks.error);
+  // compare every page's inserts with the sequential lookups
+  if (!hash.error.empty()) global_errors.push_back(hash.error);
+  hash.error.clear();
   for (size_t i = 0; i < pages.size(); ++i) {
     PageRecord& r = records[i];
     if (pages[i].fault != Fault::none || !r.error.empty() || !r.finished) continue;
@@ -744,6 +970,29 @@ static std::vector<TestPage> load_cases(const std::string& directory) {
     }
   }
   return pages;
+}
+
+// Four fresh bytes and then the four fresh bytes of the block before, so
+// every match is 4 bytes long and settled by its candidate read, and issue
+// never has to restart.
+constexpr unsigned STEADY_RUN = PAGE - 3;
+
+static std::vector<uint8_t> steady_page(Random& rng) {
+  std::vector<uint8_t> page(PAGE);
+  for (unsigned block = 0; block < PAGE / 8; ++block)
+    for (unsigned i = 0; i < 4; ++i) {
+      page[8 * block + i] = static_cast<uint8_t>(1 + rng.below(255));
+      page[8 * block + 4 + i] = block ? page[8 * block - 8 + i] : static_cast<uint8_t>(1 + rng.below(255));
+    }
+  return page;
+}
+
+// The same, ending in a 6-byte match at 4090, which finishes the scan while
+// the two positions after it are still issued.
+static std::vector<uint8_t> short_end_page(Random& rng) {
+  std::vector<uint8_t> page = steady_page(rng);
+  std::copy(page.begin() + PAGE - 14, page.begin() + PAGE - 8, page.begin() + PAGE - 6);
+  return page;
 }
 
 // literal runs of 1 to 4 bytes, each followed by a copy of 4 to 8 bytes
@@ -841,6 +1090,7 @@ int main(int argc, char** argv) {
   std::printf("engine: seed %llu, %s run\n", static_cast<unsigned long long>(seed), long_mode ? "long" : "short");
 
   StallPlan none{1.0, 0.0, 0, "no stalls"};
+  none.unrefused = true;
   StallPlan light{0.9, 0.0, 0, "grant 0.90"};
   StallPlan heavy{0.6, 0.02, 12, "grant 0.60 + bursts"};
   StallPlan bursty{0.86, 0.05, 6, "grant 0.86 + bursts"};
@@ -946,6 +1196,104 @@ int main(int argc, char** argv) {
     groups.push_back({"output back-pressure", pages});
   }
 
+  // Events each of these groups must show, so that a test cannot pass
+  // without reaching the case it was written for.
+  std::map<std::string, std::function<std::string(const Bench::Events&)>> group_checks;
+
+  // refusals of the lookup just before each zero-run position
+  {
+    StallPlan zero_plan{1.0, 0.0, 0, "refusals before zero runs"};
+    zero_plan.zero_refusals = 3;
+    StallPlan zero_light = zero_plan;
+    zero_light.grant = 0.9;
+    zero_light.name = "grant 0.90 + refusals before zero runs";
+    std::vector<TestPage> pages;
+    for (unsigned index = 0; index < 6 * scale; ++index) {
+      const char* classes[] = {"zero", "pointer", "zero runs"};
+      const char* page_class = classes[index % 3];
+      TestPage page;
+      page.bytes = index % 3 == 2 ? zero_run_page(rng, index) : reach_lzo::make_page(page_class, seed + 400, index);
+      page.stalls = index % 2 ? zero_light : zero_plan;
+      page.name = std::string("zero refusals ") + std::to_string(index) + " " + page_class;
+      pages.push_back(page);
+    }
+    groups.push_back({"refusals before zero runs", pages});
+    group_checks["refusals before zero runs"] = [](const Bench::Events& e) {
+      return e.zero_refusals == 0 ? std::string("no lookup before a zero run was refused") : std::string();
+    };
+  }
+
+  // a stream that is never refused issues a position every cycle
+  {
+    std::vector<TestPage> pages;
+    for (unsigned index = 0; index < 2 * scale; ++index) {
+      TestPage page;
+      page.bytes = steady_page(rng);
+      page.stalls = none;
+      page.name = "steady " + std::to_string(index);
+      pages.push_back(page);
+      for (const char* page_class : {"text", "pointer"}) {
+        page.bytes = reach_lzo::make_page(page_class, seed + 500, index);
+        page.name = std::string("unrefused ") + std::to_string(index) + " " + page_class;
+        pages.push_back(page);
+      }
+    }
+    groups.push_back({"unrefused stream", pages});
+    group_checks["unrefused stream"] = [](const Bench::Events& e) {
+      if (e.credit_waits) return std::string("issue waited for a credit");
+      if (e.longest_run < STEADY_RUN)
+        return "longest run of issue cycles is " + std::to_string(e.longest_run) + ", below " +
+               std::to_string(STEADY_RUN);
+      return std::string();
+    };
+  }
+
+  // skips that drop queued positions while others inside the match are in flight
+  {
+    std::vector<TestPage> pages;
+    for (unsigned index = 0; index < 8 * scale; ++index) {
+      TestPage page;
+      page.bytes = index % 2 ? dense_match_page(rng) : reach_lzo::make_page("text", seed + 600, index);
+      page.stalls = plans[2 + index % 2];
+      page.name = std::string("drops ") + std::to_string(index) + (index % 2 ? " dense" : " text");
+      pages.push_back(page);
+    }
+    groups.push_back({"drops across grants", pages});
+    group_checks["drops across grants"] = [](const Bench::Events& e) {
+      if (e.skip_in_flight == 0) return std::string("no skip dropped positions while others were in flight");
+      if (e.refused_restarts == 0) return std::string("no restart arrived just after a refusal");
+      return std::string();
+    };
+  }
+
+  // page ends, aborts and parity errors with positions queued
+  {
+    std::vector<TestPage> pages;
+    for (unsigned index = 0; index < 12 * scale; ++index) {
+      TestPage page;
+      const char* classes[] = {"text", "pointer", "random"};
+      page.bytes = index % 4 == 0 ? short_end_page(rng) : reach_lzo::make_page(classes[index % 3], seed + 700, index);
+      page.stalls = plans[2 + index % 2];
+      // the positions after the last match stay queued until the page ends
+      if (index % 4 == 0) page.stalls.refuse_from = PAGE - 5;
+      switch (index % 4) {
+        case 1: page.fault = Fault::abort; page.abort_after = rng.below(20); break;
+        case 2: page.fault = Fault::parity_b; page.fault_word = rng.below(1024); break;
+        case 3: page.fault = Fault::parity_a; page.fault_word = rng.below(2); break;
+        default: break;
+      }
+      page.name = std::string("queued stop ") + std::to_string(index) + " " + classes[index % 3];
+      pages.push_back(page);
+    }
+    groups.push_back({"stops with queued positions", pages});
+    group_checks["stops with queued positions"] = [](const Bench::Events& e) {
+      if (e.finish_queued == 0) return std::string("no page finished with positions queued");
+      if (e.abort_queued == 0) return std::string("no page was aborted with positions queued");
+      if (e.parity_queued == 0) return std::string("no parity error stopped a page with positions queued");
+      return std::string();
+    };
+  }
+
   // faults: parity in either copy, aborts, error status
   {
     std::vector<TestPage> pages;
@@ -991,12 +1339,13 @@ int main(int argc, char** argv) {
     }
     std::fprintf(profile, "group\tpage\tplan\tcycles\tpage_end\tfinish\tlast_issue\tissues\tzero_issues\tgrants"
                           "\trefusals\tkept\trestarts\tsource\tblind\tlate_short\tposition\tshort\tliteral"
-                          "\textension\textensions\tstreams\tidle\twindow\tstream\tqueue\trefused\tjumps"
-                          "\twindow_reads\tliteral_wins\n");
+                          "\textension\textensions\tstreams\tidle\twindow\tstream\tqueue\tcredit\tjumps"
+                          "\twindow_reads\tliteral_wins\tlongest_run\n");
     std::fprintf(restart_list, "group\tpage\tplan\tcycle\tcause\tposition\ttarget\tyoungest\n");
   }
 
   unsigned passed = 0, failed = 0;
+  unsigned restart_request_total[8] = {}, restart_grant_total[8] = {};
   std::map<std::string, std::pair<uint64_t, unsigned>> cycles_by_class;
   std::map<std::string, uint64_t> worst_by_class;
   for (auto& group : groups) {
@@ -1035,7 +1384,7 @@ int main(int argc, char** argv) {
         const Profile& p = r.profile;
         std::fprintf(profile,
                      "%s\t%s\t%s\t%llu\t%llu\t%llu\t%llu\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u"
-                     "\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\n",
+                     "\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\t%u\n",
                      group.first.c_str(), page.name.c_str(), page.stalls.name,
                      static_cast<unsigned long long>(r.end_cycle - r.start_cycle),
                      static_cast<unsigned long long>(p.page_end), static_cast<unsigned long long>(p.finish),
@@ -1043,7 +1392,7 @@ int main(int argc, char** argv) {
                      p.refusals, p.kept, p.restarts, p.restart_source, p.restart_blind, p.restart_late_short,
                      p.restart_position, p.restart_short, p.restart_literal, p.restart_extension, p.extensions,
                      p.streams, p.idle_cycles, p.window_cycles, p.stream_cycles, p.queue_cycles,
-                     p.refusal_cycles, p.jumps, p.window_reads, p.literal_wins);
+                     p.credit_cycles, p.jumps, p.window_reads, p.literal_wins, p.longest_run);
         for (const RestartRecord& restart : r.restarts)
           std::fprintf(restart_list, "%s\t%s\t%s\t%llu\t%s\t%u\t%u\t%u\n", group.first.c_str(), page.name.c_str(),
                        page.stalls.name, static_cast<unsigned long long>(restart.cycle), restart.cause,
@@ -1052,8 +1401,25 @@ int main(int argc, char** argv) {
     unsigned ending_in_match = 0;
     for (const auto& r : records)
       if (!r.expected.empty() && r.expected.back().literal_length == 0) ++ending_in_match;
-    passed += records.size() - group_failed;
+    if (group_checks.count(group.first)) {
+      std::string missing = group_checks[group.first](bench.events);
+      if (!missing.empty()) {
+        std::printf("engine: FAIL %s: %s\n", group.first.c_str(), missing.c_str());
+        ++group_failed;
+      }
+    }
+    for (unsigned latency = 0; latency < 8; ++latency) {
+      restart_request_total[latency] += bench.events.restart_request[latency];
+      restart_grant_total[latency] += bench.events.restart_grant[latency];
+    }
+    passed += records.size() - std::min<unsigned>(group_failed, records.size());
     failed += group_failed;
+    std::printf("engine: %-26s skip drops %u (%u with a grant in flight), epoch drops %u, restarts after a "
+                "refusal %u, stops with positions queued %u/%u/%u (end/abort/parity), refusals before zero runs %u, "
+                "longest issue run %u\n",
+                "", bench.events.skip_drops, bench.events.skip_in_flight, bench.events.epoch_drops,
+                bench.events.refused_restarts, bench.events.finish_queued, bench.events.abort_queued,
+                bench.events.parity_queued, bench.events.zero_refusals, bench.events.longest_run);
     std::printf("engine: %-26s %4zu pages, %u failed (restarts %u, older position reissued %u, "
                 "squashed source %u, zero entries %u, extensions %u, pages ending in a match %u)\n",
                 group.first.c_str(), records.size(), group_failed, bench.events.restarts, bench.events.reissued,
@@ -1071,6 +1437,11 @@ int main(int argc, char** argv) {
     std::printf("engine: wrote the cycle profile to %s and %s.restarts\n", profile_path.c_str(), profile_path.c_str());
   }
 
+  std::printf("engine: restarts by cycles from the decision to the request register and to the grant\n");
+  for (unsigned latency = 1; latency < 8; ++latency)
+    if (restart_request_total[latency] || restart_grant_total[latency])
+      std::printf("engine:   %u%s cycles: %u requests, %u grants\n", latency, latency == 7 ? " or more" : "",
+                  restart_request_total[latency], restart_grant_total[latency]);
   std::printf("engine: cycles per page from page_start to page_end\n");
   for (const auto& entry : cycles_by_class)
     std::printf("engine:   %-42s mean %6.0f  worst %6llu  (%u pages)\n", entry.first.c_str(),

@@ -1,27 +1,42 @@
-// Hash bank testbench top
+// Hash unit testbench top
 import lzo_pkg::STREAMS;
 import lzo_pkg::BANKS;
 import lzo_pkg::HASH_BITS;
 import lzo_pkg::POSITION_BITS;
 import lzo_pkg::BANK_ROW_BITS;
+import lzo_pkg::EPOCH_BITS;
+import lzo_pkg::CREDIT_BITS;
 module hash_banks_tb
-(
+#(
+  parameter bit HAND_BACK = 1'b1
+) (
   input  logic                                  core_clk,
   input  logic                                  core_reset,
-  input  logic [STREAMS-1:0]                    lookup_valid,
-  input  logic [STREAMS-1:0][HASH_BITS-1:0]     lookup_hash,
-  input  logic [STREAMS-1:0][POSITION_BITS-1:0] lookup_position,
-  output logic [STREAMS-1:0]                    lookup_grant,
-  output logic [STREAMS-1:0]                    result_valid,
-  output logic [STREAMS-1:0]                    result_hit,
-  output logic [STREAMS-1:0][POSITION_BITS-1:0] result_position,
+  input  logic [STREAMS-1:0]                    request_valid,
+  input  logic [STREAMS-1:0]                    request_zero,
+  input  logic [STREAMS-1:0][POSITION_BITS-1:0] request_position,
+  input  logic [STREAMS-1:0][HASH_BITS-1:0]     request_hash,
+  input  logic [STREAMS-1:0][EPOCH_BITS-1:0]    request_epoch,
+  input  logic [STREAMS-1:0]                    skip_valid,
+  input  logic [STREAMS-1:0][POSITION_BITS-1:0] skip_position,
   input  logic [STREAMS-1:0]                    insert_keep,
   input  logic [STREAMS-1:0]                    page_end,
+  output logic [STREAMS-1:0][CREDIT_BITS-1:0]   credit_count,
+  output logic [STREAMS-1:0][EPOCH_BITS-1:0]    credit_epoch,
+  output logic [STREAMS-1:0]                    result_valid,
+  output logic [STREAMS-1:0]                    result_zero,
+  output logic [STREAMS-1:0]                    result_hit,
+  output logic [STREAMS-1:0][POSITION_BITS-1:0] result_position,
+  output logic [STREAMS-1:0][POSITION_BITS-1:0] result_candidate,
+  output logic [STREAMS-1:0][EPOCH_BITS-1:0]    result_epoch,
   output logic [STREAMS-1:0]                    table_ready,
   output logic                                  clear_done,
   output logic [STREAMS-1:0]                    conflict,
 
   // internal state for the checks
+  output logic [STREAMS-1:0]                    debug_grant,
+  output logic [STREAMS-1:0]                    debug_lookup,
+  output logic [BANKS-1:0][1:0]                 debug_hand_back,
   input  logic [BANK_ROW_BITS-1:0]              debug_row,
   output logic [BANKS-1:0][17:0]                debug_entry,
   output logic                                  debug_pass_finish,
@@ -35,30 +50,41 @@ module hash_banks_tb
   output logic [BANKS-1:0][1:0][BANK_ROW_BITS-1:0] debug_ram_address
 );
 
-  hash_banks unit (.*);
+  hash_unit #(
+    .HAND_BACK (HAND_BACK)
+  ) unit (.*);
 
-  assign debug_pass_finish = unit.pass_finish;
+  assign debug_pass_finish = unit.banks.pass_finish;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : queues
+    assign debug_grant[s]  = unit.queues[s].queue.granted;
+    assign debug_lookup[s] = |unit.queues[s].queue.lookup_request;
+  end
 
   // Rebuild each tag's state from the counts: the waiting tags are the
   // newest below the current tag, the tags in the pass the ones below them
   for (genvar s = 0; s < STREAMS; s++) begin : tags
     for (genvar t = 0; t < 8; t++) begin : tag
       logic [3:0] distance;
-      assign distance = 4'(3'(unit.current_tag[s] - 3'(t) - 3'd1)) + 4'd1;
-      assign debug_tag_state[s][2*t +: 2] = distance <= unit.waiting_count[s] ? 2'd1 :
-                                            distance <= unit.dirty_count[s]   ? 2'd2 : 2'd0;
+      assign distance = 4'(3'(unit.banks.current_tag[s] - 3'(t) - 3'd1)) + 4'd1;
+      assign debug_tag_state[s][2*t +: 2] = distance <= unit.banks.waiting_count[s] ? 2'd1 :
+                                            distance <= unit.banks.dirty_count[s]   ? 2'd2 : 2'd0;
     end
   end
 
   for (genvar k = 0; k < BANKS; k++) begin : peek
-    assign debug_entry[k]       = unit.banks[k].bank.ram.memory[debug_row];
-    assign debug_slot_state[k]  = unit.banks[k].bank.slot_state;
-    assign debug_slot_row[k]    = unit.banks[k].bank.slot_row;
-    assign debug_slot_count[k]  = unit.banks[k].bank.slot_timer;
-    assign debug_slot_age[k]    = unit.banks[k].bank.slot_timer;
-    assign debug_slot_stale[k]  = unit.banks[k].bank.slot_stale;
-    assign debug_ram_write[k]   = unit.banks[k].bank.ram_write_q;
-    assign debug_ram_address[k] = unit.banks[k].bank.ram_address;
+    assign debug_entry[k]       = unit.banks.banks[k].bank.ram.memory[debug_row];
+    assign debug_slot_state[k]  = unit.banks.banks[k].bank.slot_state;
+    assign debug_slot_row[k]    = unit.banks.banks[k].bank.slot_row;
+    assign debug_slot_count[k]  = unit.banks.banks[k].bank.slot_timer;
+    assign debug_slot_age[k]    = unit.banks.banks[k].bank.slot_timer;
+    assign debug_slot_stale[k]  = unit.banks.banks[k].bank.slot_stale;
+    assign debug_ram_write[k]   = unit.banks.banks[k].bank.ram_write_q;
+    assign debug_ram_address[k] = unit.banks.banks[k].bank.ram_address;
+    for (genvar p = 0; p < 2; p++) begin : ports
+      assign debug_hand_back[k][p] = unit.banks.banks[k].bank.hand_back[p] &&
+                                     |unit.banks.banks[k].bank.select[p];
+    end
   end
 
 endmodule

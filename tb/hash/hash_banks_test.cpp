@@ -1,4 +1,4 @@
-// Hash bank unit testbench
+// Hash unit testbench
 #include <algorithm>
 #include <array>
 #include <cstdarg>
@@ -7,7 +7,6 @@
 #include <cstdlib>
 #include <cstring>
 #include <deque>
-#include <map>
 #include <memory>
 #include <random>
 #include <string>
@@ -24,9 +23,17 @@ constexpr int kBanks = 16;
 constexpr int kRows = 1024;
 constexpr int kHashes = 2048;
 constexpr int kResultLatency = 3;
-constexpr int kInsertDelay = 8;
+constexpr int kInsertDelay = 10;
+constexpr int kCredits = 6;
+constexpr int kEpochs = 4;
 constexpr int kClearCycles = 512;
 constexpr int kHistory = 16;
+constexpr int kSettleCycles = 3;
+constexpr int kEpochWait = 6;
+#ifndef HAND_BACK
+#define HAND_BACK 1
+#endif
+constexpr bool kHandBack = HAND_BACK != 0;
 
 constexpr int kSlotIdle = 0;
 constexpr int kSlotWatch = 1;
@@ -66,37 +73,81 @@ int bank_of(int stream, int hash) { return (hash & 15) ^ (2 * stream); }
 int row_of(int stream, int hash) { return (stream << 7) | (hash >> 4); }
 int hash_of(int stream, int bank, int row) { return ((row & 127) << 4) | (bank ^ (2 * stream)); }
 
+// One queue entry as the engine issued it
+struct Entry {
+  bool zero = false;
+  int position = 0;
+  int hash = 0;
+  int epoch = 0;
+  int page = 0;
+  int keep = -1;  // -1 random, 0 squash, 1 keep
+  bool directed = false;
+};
+
 struct Expected {
   uint64_t due;
+  bool zero;
+  int position;
+  int epoch;
   bool defined;
   bool hit;
-  int position;
+  int candidate;
 };
 
 struct GrantRecord {
   bool granted = false;
+  bool zero = false;
   int hash = 0;
   int position = 0;
+  int page = 0;
   bool keep = false;
 };
 
-// Engine stand-in: issues one page of lookups at a time
+// Reference of one stream's queue: the arrival registers and the entries
+struct QueueModel {
+  bool arrival_valid = false;
+  Entry arrival;
+  int arrival_epoch = 0;
+  bool skip = false;
+  int skip_position = 0;
+  std::deque<Entry> entries;
+  int epoch = 0;
+  int bound = 0;
+  int credit = 0;
+  int credit_epoch = 0;
+  bool conflict = false;
+
+  // the engine registers of this cycle, taken at the clock edge
+  bool next_valid = false;
+  Entry next_entry;
+  int next_epoch = 0;
+  bool next_skip = false;
+  int next_skip_position = 0;
+};
+
+// Engine stand-in: issues pages of positions against its credits
 struct Engine {
-  enum State { kIdle, kRun, kDrain, kOff };
+  enum State { kIdle, kRun, kDrain, kOff, kDirected };
   State state = kOff;
-  bool valid = false;
-  int hash = 0;
-  int position = 0;
+  int epoch = 0;
+  int credits = kCredits;
+  int page = 0;
+  int pages = 0;
+  int next_position = 0;
   int lookups_left = 0;
   uint64_t last_grant = 0;
   uint64_t page_end_cycle = 0;
-  uint64_t end_at = 0;
+  uint64_t epoch_change_cycle = 0;
   std::vector<int> pool;
-  int pages = 0;
+  std::deque<Entry> script;  // directed requests, one a cycle
 
   // traffic shape
   double issue_probability = 1.0;
   double keep_probability = 0.7;
+  double zero_probability = 0.1;
+  double skip_probability = 0.03;
+  double restart_probability = 0.01;
+  double abort_probability = 0.0005;
   int min_lookups = 20;
   int max_lookups = 300;
   int min_pool = 4;
@@ -106,11 +157,29 @@ struct Engine {
   std::vector<int> fixed_pool;    // used on every page when set
 
   // statistics
-  uint64_t request_cycles = 0;
-  uint64_t grants = 0;
+  uint64_t lookup_cycles = 0;
+  uint64_t lookup_grants = 0;
   uint64_t wait = 0;
   uint64_t longest_wait = 0;
+  uint64_t credit_stalls = 0;
+  uint64_t issued = 0;
+  uint64_t run_cycles = 0;
   uint64_t ready_wait = 0;
+};
+
+// Event counts that show the queue rules were exercised
+struct Coverage {
+  uint64_t flushed = 0;
+  uint64_t flushes_with_entries = 0;
+  uint64_t skip_dropped = 0;
+  uint64_t skip_dropped_arriving = 0;
+  uint64_t held_heads = 0;
+  uint64_t zero_grants = 0;
+  uint64_t zero_between = 0;
+  uint64_t old_epoch_results = 0;
+  uint64_t hand_backs = 0;
+  uint64_t squashed_bookings = 0;
+  uint64_t arrival_grants = 0;
 };
 
 class Bench {
@@ -119,58 +188,40 @@ class Bench {
     context_ = std::make_unique<VerilatedContext>();
     top_ = std::make_unique<Vhash_banks_tb>(context_.get());
     for (auto& table : table_) table.assign(kHashes, -1);
-    override_keep.fill(-1);
   }
 
   ~Bench() { top_->final(); }
 
-  // mismatches found so far
   int errors = 0;
   uint64_t cycle = 0;
-  bool quiet_errors = false;
   std::array<Engine, kStreams> engines;
-
-  // directed requests override the engine stand-ins
-  std::array<bool, kStreams> override_valid{};
-  std::array<int, kStreams> override_hash{};
-  std::array<int, kStreams> override_position{};
-  std::array<int, kStreams> override_keep{};  // -1 random, 0 squash, 1 keep
-  std::array<bool, kStreams> override_granted{};
+  Coverage coverage;
 
   // observations of the last cycle
   std::array<bool, kStreams> granted{};
+  std::array<int, kStreams> granted_position{};
   bool clear_done = false;
   std::array<bool, kStreams> ready{};
   uint64_t pass_finishes = 0;
-
-  // A directed page: the model table starts empty
-  void begin_page(int stream) { table_[stream].assign(kHashes, -1); }
-
-  // End a directed page and wait until the stream may start the next one
-  void end_page(int stream) {
-    Engine& engine = engines[stream];
-    engine.state = Engine::kDrain;
-    engine.end_at = cycle + 1;
-    engine.page_limit = engine.pages + 1;
-    step();
-    step();
-    step();
-    while (!ready[stream]) step();
-  }
   uint64_t stale_erases_checked = 0;
   int watch_bank = -1;
   int watch_row = -1;
   int watch_writes = 0;
 
-  Vhash_banks_tb& top() { return *top_; }
-  std::mt19937_64& rng() { return rng_; }
+  // the last directed grant, for the sweep tests
+  bool directed_granted = false;
+  uint64_t directed_grant_cycle = 0;
+  int phase_bank = -1;
+  int phase_slot = -1;
+  int phase_at_grant = -99;
 
+  Vhash_banks_tb& top() { return *top_; }
   double uniform() { return std::uniform_real_distribution<double>(0.0, 1.0)(rng_); }
   int pick(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng_); }
 
   void error(const char* format, ...) __attribute__((format(printf, 2, 3))) {
     errors++;
-    if (errors <= 20 && !quiet_errors) {
+    if (errors <= 20) {
       va_list args;
       va_start(args, format);
       std::printf("    ERROR at cycle %llu: ", static_cast<unsigned long long>(cycle));
@@ -180,15 +231,16 @@ class Bench {
     }
   }
 
-  // Hold reset for a few cycles, optionally with requests still asserted
+  // Hold reset for a few cycles, optionally with requests still arriving
   void reset(int cycles, bool keep_requests) {
     top_->core_reset = 1;
     for (int i = 0; i < cycles; i++) {
       drive(keep_requests);
       top_->core_clk = 0;
       top_->eval();
-      if (top_->lookup_grant != 0) error("grant during reset");
+      if (top_->debug_grant != 0) error("grant during reset");
       if (top_->table_ready != 0 || top_->clear_done) error("ready during reset");
+      if (top_->result_valid != 0) error("result during reset");
       top_->core_clk = 1;
       top_->eval();
       cycle++;
@@ -200,16 +252,20 @@ class Bench {
     for (auto& table : table_) table.assign(kHashes, -1);
     for (auto& queue : expected_) queue.clear();
     for (auto& row : history_) row.fill(GrantRecord{});
+    for (auto& model : model_) model = QueueModel{};
     for (auto& engine : engines) {
       if (engine.state != Engine::kOff) engine.state = Engine::kIdle;
-      engine.valid = false;
+      engine.epoch = 0;
+      engine.credits = kCredits;
+      engine.script.clear();
       engine.page_end_cycle = cycle;
+      engine.epoch_change_cycle = cycle;
     }
-    override_valid.fill(false);
-    override_keep.fill(-1);
+    for (auto& seen : seen_) seen = Seen{};
     pending_page_end_.fill(false);
     clear_done = false;
     ready.fill(false);
+    last_result_zero_.fill(false);
     reset_release_ = cycle;
   }
 
@@ -235,15 +291,73 @@ class Bench {
     if (!top_->clear_done) error("clear never finished");
     uint64_t length = cycle - reset_release_;
     if (length != kClearCycles)
-      error("clear_done rose %llu cycles after reset, expected %d",
-            static_cast<unsigned long long>(length), kClearCycles);
+      error("clear_done rose %llu cycles after reset, expected %d", static_cast<unsigned long long>(length),
+            kClearCycles);
   }
 
-  // Drain requests and in-flight results
+  // Stop every engine and let queues, results and inserts drain
   void quiesce() {
-    for (auto& engine : engines) engine.state = Engine::kOff;
-    override_valid.fill(false);
-    run(kInsertDelay + kResultLatency + 4);
+    for (auto& engine : engines) {
+      engine.state = Engine::kOff;
+      engine.script.clear();
+    }
+    run(kInsertDelay + kResultLatency + 12);
+    for (int i = 0; i < 2000 && !drained(); i++) step();
+    for (int s = 0; s < kStreams; s++) {
+      if (!model_[s].entries.empty()) error("stream %d queue not empty after drain", s);
+      if (!expected_[s].empty()) error("stream %d results still expected after drain", s);
+    }
+  }
+
+  // Queue a directed request of one stream for the next cycle
+  void issue(int stream, int hash, int position, int keep, bool zero = false) {
+    Engine& engine = engines[stream];
+    engine.state = Engine::kDirected;
+    Entry entry;
+    entry.zero = zero;
+    entry.hash = hash;
+    entry.position = position;
+    entry.keep = keep;
+    entry.directed = true;
+    engine.script.push_back(entry);
+    directed_granted = false;
+  }
+
+  // Issue one directed lookup and wait for its grant
+  bool issue_and_wait(int stream, int hash, int position, int keep, int limit = 200) {
+    issue(stream, hash, position, keep);
+    for (int i = 0; i < limit && !directed_granted; i++) step();
+    return directed_granted;
+  }
+
+  // Begin a directed page: the model table starts empty
+  void begin_page(int stream) {
+    engines[stream].page++;
+    table_[stream].assign(kHashes, -1);
+  }
+
+  // End a directed page and wait until the stream may start the next one
+  void end_page(int stream) {
+    Engine& engine = engines[stream];
+    engine.script.clear();
+    run(kInsertDelay + 2);
+    pending_page_end_[stream] = true;
+    change_epoch(stream);
+    uint64_t end = cycle;
+    step();
+    while (cycle < end + kEpochWait + kSettleCycles || !seen_[stream].ready || !engine_credits_back(stream)) step();
+  }
+
+  bool engine_credits_back(int stream) const { return engines[stream].credits == kCredits; }
+
+  bool drained() const {
+    for (int s = 0; s < kStreams; s++)
+      if (!queue_empty(s) || !expected_[s].empty()) return false;
+    return true;
+  }
+
+  bool queue_empty(int stream) const {
+    return model_[stream].entries.empty() && !model_[stream].arrival_valid && !model_[stream].next_valid;
   }
 
   std::array<int, kBanks> read_row(int row) {
@@ -262,75 +376,239 @@ class Bench {
   bool ram_write(int bank, int port) { return get_bits(top_->debug_ram_write, 2 * bank + port, 1); }
   int ram_address(int bank, int port) { return get_bits(top_->debug_ram_address, 20 * bank + 10 * port, 10); }
   int tag_state(int stream, int tag) { return get_bits(top_->debug_tag_state, 16 * stream + 2 * tag, 2); }
-  int table_entry(int stream, int hash) { return table_[stream][hash]; }
+
+  // the phase of a watched sweep slot: its flight count, 0 about to read, -1 early in its watch
+  int slot_phase(int bank, int slot) {
+    int state = slot_state(bank, slot);
+    if (state == kSlotFlight) return slot_count(bank, slot);
+    if (state == kSlotWatch) return slot_age(bank, slot) >= kInsertDelay - 1 ? 0 : -1;
+    return -99;
+  }
 
  private:
+  // What an engine's arrival registers saw two cycles before the request register
+  struct Seen {
+    bool ready = false;
+    bool clear_done = false;
+  };
+
   std::mt19937_64 rng_;
   std::unique_ptr<VerilatedContext> context_;
   std::unique_ptr<Vhash_banks_tb> top_;
   std::array<std::vector<int>, kStreams> table_;
   std::array<std::deque<Expected>, kStreams> expected_;
   std::array<std::array<GrantRecord, kStreams>, kHistory> history_;
+  std::array<QueueModel, kStreams> model_;
   std::array<bool, kStreams> pending_page_end_{};
+  std::array<std::array<int, 2>, kStreams> credit_pipe_{};
+  std::array<std::array<int, 2>, kStreams> credit_epoch_pipe_{};
+  std::array<std::array<Seen, 2>, kStreams> seen_pipe_{};
+  std::array<Seen, kStreams> seen_{};
+  std::array<bool, kStreams> last_result_zero_{};
   uint64_t reset_release_ = 0;
 
-  // Set the registered request, insert decision and page end of this cycle
+  void change_epoch(int s) {
+    Engine& engine = engines[s];
+    engine.epoch = (engine.epoch + 1) % kEpochs;
+    engine.credits = kCredits;
+    engine.epoch_change_cycle = cycle;
+  }
+
+  int draw_hash(const Engine& engine, int stream) {
+    int hash = engine.pool[pick(0, static_cast<int>(engine.pool.size()) - 1)];
+    if (!engine.target_banks.empty()) {
+      int bank = engine.target_banks[pick(0, static_cast<int>(engine.target_banks.size()) - 1)];
+      hash = (hash & ~15) | (bank ^ (2 * stream));
+    }
+    return hash;
+  }
+
+  // Form the engine's output registers for this cycle
   void drive(bool keep_requests) {
-    uint32_t valid = 0;
-    uint32_t keep = 0;
-    uint32_t page_end = 0;
+    uint32_t valid = 0, zero = 0, skip = 0, keep = 0, page_end = 0;
     for (int s = 0; s < kStreams; s++) {
       Engine& engine = engines[s];
-      bool request = override_valid[s] ? true : engine.valid;
-      int hash = override_valid[s] ? override_hash[s] : engine.hash;
-      int position = override_valid[s] ? override_position[s] : engine.position;
-      if (keep_requests && engine.state != Engine::kOff) request = true;
-      if (request) valid |= 1u << s;
-      set_bits(top_->lookup_hash, 11 * s, 11, hash);
-      set_bits(top_->lookup_position, 12 * s, 12, position);
 
-      // decide the insert of the lookup granted INSERT_DELAY cycles ago
-      const GrantRecord& record = history_[(cycle + kHistory - kInsertDelay) % kHistory][s];
+      // take the credits and table_ready that reached the engine's arrival registers
+      int slot = static_cast<int>(cycle % 2);
+      if (credit_epoch_pipe_[s][slot] == engine.epoch) engine.credits += credit_pipe_[s][slot];
+      credit_pipe_[s][slot] = 0;
+      seen_[s] = seen_pipe_[s][slot];
+      if (engine.credits > kCredits) error("stream %d holds %d credits", s, engine.credits);
+
+      Entry request;
+      bool issue = false;
+      bool skip_now = false;
+      int skip_at = 0;
+      plan(s, keep_requests, request, issue, skip_now, skip_at);
+
+      if (issue) {
+        if (engine.credits <= 0) error("stream %d issued without a credit", s);
+        engine.credits--;
+        engine.issued++;
+        request.epoch = engine.epoch;
+        request.page = engine.page;
+        valid |= 1u << s;
+        if (request.zero) zero |= 1u << s;
+      }
+      set_bits(top_->request_position, 12 * s, 12, request.position);
+      set_bits(top_->request_hash, 11 * s, 11, request.hash);
+      set_bits(top_->request_epoch, 2 * s, 2, engine.epoch);
+      if (skip_now) skip |= 1u << s;
+      set_bits(top_->skip_position, 12 * s, 12, skip_at);
+
+      // the registers reach the arrival registers at the clock edge
+      QueueModel& model = model_[s];
+      model.next_valid = issue;
+      model.next_entry = request;
+      model.next_epoch = engine.epoch;
+      model.next_skip = skip_now;
+      model.next_skip_position = skip_at;
+
+      // send the insert decision of the lookup granted INSERT_DELAY - 1 cycles ago
+      const GrantRecord& record = history_[(cycle + kHistory - (kInsertDelay - 1)) % kHistory][s];
       bool value = record.granted ? record.keep : uniform() < 0.5;
       if (value) keep |= 1u << s;
       if (pending_page_end_[s]) page_end |= 1u << s;
+      pending_page_end_[s] = false;
     }
-    top_->lookup_valid = valid;
+    top_->request_valid = valid;
+    top_->request_zero = zero;
+    top_->skip_valid = skip;
     top_->insert_keep = keep;
     top_->page_end = page_end;
   }
 
-  void observe() {
-    uint32_t valid = top_->lookup_valid;
-    uint32_t grant = top_->lookup_grant;
-    clear_done = top_->clear_done;
+  // Decide one engine's request, skip and page end for this cycle
+  void plan(int s, bool keep_requests, Entry& request, bool& issue, bool& skip_now, int& skip_at) {
+    Engine& engine = engines[s];
+    request.hash = pick(0, kHashes - 1);
+    request.position = pick(0, 4095);
+    skip_at = pick(0, 4095);
+    switch (engine.state) {
+      case Engine::kOff:
+        break;
 
-    // grants and conflicts
-    if (!clear_done && grant) error("grant 0x%02x before clear_done", grant);
-    uint32_t expected_conflict = clear_done ? (valid & ~grant) : 0;
-    if ((grant & ~valid) != 0) error("grant 0x%02x without request 0x%02x", grant, valid);
-    if (top_->conflict != expected_conflict)
-      error("conflict 0x%02x, expected 0x%02x", top_->conflict, expected_conflict);
+      case Engine::kDirected:
+        if (!engine.script.empty()) {
+          request = engine.script.front();
+          engine.script.pop_front();
+          issue = true;
+        }
+        break;
 
-    // results due this cycle
-    for (int s = 0; s < kStreams; s++) {
-      bool result = (top_->result_valid >> s) & 1u;
-      bool due = !expected_[s].empty() && expected_[s].front().due == cycle;
-      if (result != due) {
-        error("stream %d result_valid %d, expected %d", s, result, due);
-        if (due) expected_[s].pop_front();
-        continue;
+      case Engine::kIdle:
+        if (keep_requests && engine.credits > 0) {
+          request.hash = engine.pool.empty() ? request.hash : draw_hash(engine, s);
+          request.position = 0;
+          issue = true;
+          break;
+        }
+        if (engine.page_limit >= 0 && engine.pages >= engine.page_limit) break;
+        if (!seen_[s].clear_done || cycle < engine.page_end_cycle + kSettleCycles + 1 ||
+            cycle < engine.epoch_change_cycle + kEpochWait || engine.credits != kCredits)
+          break;
+        if (!seen_[s].ready) {
+          engine.ready_wait++;
+          break;
+        }
+        begin_page(s);
+        engine.state = Engine::kRun;
+        engine.lookups_left = pick(engine.min_lookups, engine.max_lookups);
+        engine.pool.resize(pick(engine.min_pool, engine.max_pool));
+        for (int& hash : engine.pool) hash = pick(0, kHashes - 1);
+        if (!engine.fixed_pool.empty()) engine.pool = engine.fixed_pool;
+        engine.next_position = pick(0, 20);
+        [[fallthrough]];
+
+      case Engine::kRun: {
+        engine.run_cycles++;
+
+        // restart below the last position, or when the page runs out of positions
+        bool restart = engine.issued > 0 && uniform() < engine.restart_probability;
+        if (engine.next_position > 4000) {
+          restart = true;
+          engine.next_position = pick(0, 100);
+        } else if (restart) {
+          engine.next_position = std::max(0, engine.next_position - pick(1, 8));
+        }
+        if (restart) change_epoch(s);
+
+        // abort: the stream stops its page with entries still queued
+        if (!restart && uniform() < engine.abort_probability) {
+          abort_page(s);
+          break;
+        }
+
+        if (engine.credits <= 0) {
+          engine.credit_stalls++;
+        } else if (restart || uniform() < engine.issue_probability) {
+          issue = true;
+          request.position = engine.next_position;
+          request.zero = uniform() < engine.zero_probability;
+          request.hash = draw_hash(engine, s);
+          engine.next_position += pick(1, 3);
+          if (--engine.lookups_left == 0) engine.state = Engine::kDrain;
+        }
+
+        // skip a match, which may drop the request issued with it
+        if (!restart && uniform() < engine.skip_probability) {
+          skip_now = true;
+          skip_at = std::max(0, engine.next_position - pick(0, 8));
+          if (uniform() < 0.3) skip_at = engine.next_position + pick(0, 3);
+          engine.next_position = std::max(engine.next_position, skip_at);
+        }
+        break;
       }
-      if (!due) continue;
-      Expected want = expected_[s].front();
-      expected_[s].pop_front();
-      if (!want.defined) continue;
-      bool hit = (top_->result_hit >> s) & 1u;
-      int position = get_bits(top_->result_position, 12 * s, 12);
-      if (hit != want.hit)
-        error("stream %d hit %d, expected %d (position %d)", s, hit, want.hit, want.position);
-      else if (hit && position != want.position)
-        error("stream %d position %d, expected %d", s, position, want.position);
+
+      case Engine::kDrain:
+        if (engine.credits == kCredits && cycle >= engine.last_grant + kInsertDelay) {
+          pending_page_end_[s] = true;
+          engine.page_end_cycle = cycle;
+          engine.pages++;
+          change_epoch(s);
+          engine.state = Engine::kIdle;
+        }
+        break;
+    }
+  }
+
+  // Stop the page at once: undecided positions are squashed
+  void abort_page(int s) {
+    Engine& engine = engines[s];
+    for (int age = 1; age < 7; age++) history_[(cycle + kHistory - age) % kHistory][s].keep = false;
+    pending_page_end_[s] = true;
+    engine.page_end_cycle = cycle;
+    engine.pages++;
+    change_epoch(s);
+    engine.state = Engine::kIdle;
+  }
+
+  void observe() {
+    clear_done = top_->clear_done;
+    uint32_t grant = top_->debug_grant;
+    uint32_t lookup = top_->debug_lookup;
+    uint32_t hand_back = get_bits(top_->debug_hand_back, 0, 32);
+
+    if (!clear_done && grant) error("grant 0x%02x before clear_done", grant);
+
+    for (int s = 0; s < kStreams; s++) {
+      QueueModel& model = model_[s];
+
+      // credits and conflict registered from the cycle before
+      int credit = get_bits(top_->credit_count, 3 * s, 3);
+      int credit_epoch = get_bits(top_->credit_epoch, 2 * s, 2);
+      if (credit != model.credit || (credit != 0 && credit_epoch != model.credit_epoch))
+        error("stream %d credit %d epoch %d, expected %d epoch %d", s, credit, credit_epoch, model.credit,
+              model.credit_epoch);
+      bool conflict = (top_->conflict >> s) & 1u;
+      if (conflict != model.conflict) error("stream %d conflict %d, expected %d", s, conflict, model.conflict);
+      int slot = static_cast<int>(cycle % 2);
+      credit_pipe_[s][slot] = credit;
+      credit_epoch_pipe_[s][slot] = credit_epoch;
+      seen_pipe_[s][slot] = Seen{((top_->table_ready >> s) & 1u) != 0, clear_done};
+
+      check_result(s);
     }
 
     if (watch_bank >= 0)
@@ -343,37 +621,171 @@ class Bench {
       check_pass();
     }
 
-    // model reads before this cycle's writes
-    auto& now = history_[cycle % kHistory];
+    // bookings due now, for the hand-back check
     const auto& writing = history_[(cycle + kHistory - kInsertDelay) % kHistory];
-    for (int s = 0; s < kStreams; s++) {
-      now[s] = GrantRecord{};
-      granted[s] = (grant >> s) & 1u;
-      if (!granted[s]) continue;
-      int hash = get_bits(top_->lookup_hash, 11 * s, 11);
-      int position = get_bits(top_->lookup_position, 12 * s, 12);
-      bool same_cycle_write = writing[s].granted && writing[s].keep && writing[s].hash == hash;
-      int entry = table_[s][hash];
-      expected_[s].push_back({cycle + kResultLatency, !same_cycle_write, entry >= 0, entry});
-      bool keep_choice;
-      if (override_valid[s] && override_keep[s] >= 0)
-        keep_choice = override_keep[s] == 1;
-      else
-        keep_choice = uniform() < engines[s].keep_probability;
-      now[s] = {true, hash, position, keep_choice};
-    }
-    for (int s = 0; s < kStreams; s++) {
-      if (writing[s].granted && writing[s].keep) table_[s][writing[s].hash] = writing[s].position;
+    std::array<int, kBanks> squashed{};
+    for (int s = 0; s < kStreams; s++)
+      if (writing[s].granted && !writing[s].zero && !writing[s].keep) squashed[bank_of(s, writing[s].hash)]++;
+    for (int k = 0; k < kBanks; k++) {
+      int used = ((hand_back >> (2 * k)) & 1u) + ((hand_back >> (2 * k + 1)) & 1u);
+      coverage.squashed_bookings += squashed[k];
+      coverage.hand_backs += used;
+      if (used > squashed[k])
+        error("bank %d handed back %d ports with %d squashed bookings due", k, used, squashed[k]);
     }
 
-    for (int s = 0; s < kStreams; s++) ready[s] = (top_->table_ready >> s) & 1u;
+    // the head of each queue and its grant
+    auto& now = history_[cycle % kHistory];
     for (int s = 0; s < kStreams; s++) {
-      if (override_valid[s]) {
-        override_granted[s] = granted[s];
-        if (granted[s]) override_valid[s] = false;
+      QueueModel& model = model_[s];
+      Engine& engine = engines[s];
+      now[s] = GrantRecord{};
+      granted[s] = (grant >> s) & 1u;
+
+      bool flush = model.arrival_epoch != model.epoch;
+      if (flush && !model.entries.empty()) {
+        coverage.flushes_with_entries++;
+        coverage.flushed += model.entries.size();
+        model.entries.clear();
       }
-      advance(s);
+      // an entry goes below the new skip or below the last skip of its epoch
+      auto below = [&](const Entry& entry, bool queued) {
+        return (model.skip && entry.position < model.skip_position) ||
+               ((queued || !flush) && entry.position < model.bound);
+      };
+      bool from_queue = !model.entries.empty();
+      bool head_valid = from_queue || model.arrival_valid;
+      Entry head = from_queue ? model.entries.front() : model.arrival;
+      bool dropped = head_valid && below(head, from_queue);
+      bool all_dropped = from_queue && below(model.entries.back(), true);
+      bool candidate = head_valid && !dropped;
+      bool wants_port = candidate && !head.zero;
+      if (from_queue && dropped && !all_dropped) coverage.held_heads++;
+
+      if (((lookup >> s) & 1u) != wants_port)
+        error("stream %d lookup request %d, expected %d", s, (lookup >> s) & 1u, wants_port);
+      if (granted[s] && !candidate) error("stream %d granted with no head", s);
+      if (candidate && head.zero && clear_done && !granted[s]) error("stream %d zero head not granted", s);
+      if (candidate && head.zero && !clear_done && granted[s]) error("stream %d zero head granted in the clear", s);
+      bool take = granted[s] && candidate;
+      model.conflict = wants_port && !granted[s] && clear_done;
+
+      if (wants_port && clear_done) {
+        engine.lookup_cycles++;
+        if (granted[s]) {
+          engine.lookup_grants++;
+          engine.longest_wait = std::max(engine.longest_wait, engine.wait);
+          engine.wait = 0;
+        } else {
+          engine.wait++;
+        }
+      }
+
+      // record the grant and its expected result
+      int credit = 0;
+      if (take) {
+        credit = 1;
+        if (!from_queue) coverage.arrival_grants++;
+        granted_position[s] = head.position;
+        engine.last_grant = cycle;
+        Expected want{cycle + kResultLatency, head.zero, head.position, model.arrival_epoch, true, false, 0};
+        if (head.zero) {
+          coverage.zero_grants++;
+        } else {
+          bool same_cycle_write = writing[s].granted && !writing[s].zero && writing[s].keep &&
+                                  writing[s].hash == head.hash;
+          int entry = table_[s][head.hash];
+          want.defined = !same_cycle_write;
+          want.hit = entry >= 0;
+          want.candidate = entry;
+        }
+        expected_[s].push_back(want);
+        bool keep_choice = head.keep >= 0 ? head.keep == 1 : uniform() < engine.keep_probability;
+        if (head.epoch != engine.epoch) keep_choice = false;
+        now[s] = {true, head.zero, head.hash, head.position, head.page, keep_choice};
+        if (head.directed) {
+          directed_granted = true;
+          directed_grant_cycle = cycle;
+          if (phase_bank >= 0) phase_at_grant = slot_phase(phase_bank, phase_slot);
+        }
+        if (from_queue) model.entries.pop_front();
+      }
+
+      // skip drops, the arriving entry included: the whole queue when its
+      // newest entry goes, otherwise the head only
+      bool arrival_dropped = model.arrival_valid && below(model.arrival, false);
+      if (!take && from_queue && (all_dropped || dropped)) {
+        int count = all_dropped ? static_cast<int>(model.entries.size()) : 1;
+        for (int i = 0; i < count; i++) model.entries.pop_front();
+        credit += count;
+        coverage.skip_dropped += count;
+      }
+      if (arrival_dropped) {
+        credit++;
+        coverage.skip_dropped++;
+        coverage.skip_dropped_arriving++;
+      }
+      if (model.arrival_valid && !arrival_dropped && !(take && !from_queue)) {
+        model.entries.push_back(model.arrival);
+      }
+      if (model.entries.size() > kCredits) error("stream %d queue holds %zu entries", s, model.entries.size());
+      model.credit = credit;
+      model.credit_epoch = model.arrival_epoch;
+      model.epoch = model.arrival_epoch;
+      if (model.skip)
+        model.bound = model.skip_position;
+      else if (flush)
+        model.bound = 0;
+
+      // the arrival registers take this cycle's engine registers
+      model.arrival_valid = model.next_valid;
+      model.arrival = model.next_entry;
+      model.arrival_epoch = model.next_epoch;
+      model.skip = model.next_skip;
+      model.skip_position = model.next_skip_position;
     }
+
+    // inserts land after this cycle's reads, and only on their own page
+    for (int s = 0; s < kStreams; s++)
+      if (writing[s].granted && !writing[s].zero && writing[s].keep && writing[s].page == engines[s].page)
+        table_[s][writing[s].hash] = writing[s].position;
+
+    for (int s = 0; s < kStreams; s++) ready[s] = (top_->table_ready >> s) & 1u;
+  }
+
+  void check_result(int s) {
+    bool result = (top_->result_valid >> s) & 1u;
+    bool due = !expected_[s].empty() && expected_[s].front().due == cycle;
+    if (result != due) {
+      error("stream %d result_valid %d, expected %d", s, result, due);
+      if (due) expected_[s].pop_front();
+      return;
+    }
+    if (!due) return;
+    Expected want = expected_[s].front();
+    expected_[s].pop_front();
+    bool zero = (top_->result_zero >> s) & 1u;
+    int position = get_bits(top_->result_position, 12 * s, 12);
+    int epoch = get_bits(top_->result_epoch, 2 * s, 2);
+    if (zero != want.zero || position != want.position || epoch != want.epoch) {
+      error("stream %d result zero %d position %d epoch %d, expected %d %d %d", s, zero, position, epoch,
+            want.zero, want.position, want.epoch);
+      return;
+    }
+    if (epoch != engines[s].epoch) coverage.old_epoch_results++;
+    if (!zero && last_result_zero_[s]) coverage.zero_between++;
+    last_result_zero_[s] = zero;
+    bool hit = (top_->result_hit >> s) & 1u;
+    if (zero) {
+      if (hit) error("stream %d zero result with a hit", s);
+      return;
+    }
+    if (!want.defined) return;
+    int candidate = get_bits(top_->result_candidate, 12 * s, 12);
+    if (hit != want.hit)
+      error("stream %d hit %d, expected %d (candidate %d)", s, hit, want.hit, want.candidate);
+    else if (hit && candidate != want.candidate)
+      error("stream %d candidate %d, expected %d", s, candidate, want.candidate);
   }
 
   void check_pass() {
@@ -400,80 +812,6 @@ class Bench {
     top_->debug_row = saved;
     top_->eval();
   }
-
-  int draw_hash(const Engine& engine, int stream) {
-    int hash = engine.pool[pick(0, static_cast<int>(engine.pool.size()) - 1)];
-    if (!engine.target_banks.empty()) {
-      int bank = engine.target_banks[pick(0, static_cast<int>(engine.target_banks.size()) - 1)];
-      hash = (hash & ~15) | (bank ^ (2 * stream));
-    }
-    return hash;
-  }
-
-  // Next registered request of one engine stand-in
-  void advance(int s) {
-    Engine& engine = engines[s];
-    pending_page_end_[s] = false;
-    if (engine.valid) {
-      engine.request_cycles++;
-      if (granted[s]) {
-        engine.grants++;
-        engine.longest_wait = std::max(engine.longest_wait, engine.wait);
-        engine.wait = 0;
-      } else {
-        engine.wait++;
-      }
-    }
-    switch (engine.state) {
-      case Engine::kOff:
-        engine.valid = false;
-        break;
-
-      case Engine::kIdle:
-        engine.valid = false;
-        if (engine.page_limit >= 0 && engine.pages >= engine.page_limit) break;
-        if (cycle <= engine.page_end_cycle || !clear_done) break;
-        if (!ready[s]) {
-          engine.ready_wait++;
-          break;
-        }
-        table_[s].assign(kHashes, -1);
-        engine.state = Engine::kRun;
-        engine.lookups_left = pick(engine.min_lookups, engine.max_lookups);
-        engine.pool.resize(pick(engine.min_pool, engine.max_pool));
-        for (int& hash : engine.pool) hash = pick(0, kHashes - 1);
-        if (!engine.fixed_pool.empty()) engine.pool = engine.fixed_pool;
-        engine.position = pick(0, 4095);
-        [[fallthrough]];
-
-      case Engine::kRun:
-        if (granted[s] && engine.valid) {
-          engine.last_grant = cycle;
-          engine.valid = false;
-          if (--engine.lookups_left == 0) {
-            engine.state = Engine::kDrain;
-            engine.end_at = cycle + kInsertDelay + pick(0, 2);
-            break;
-          }
-        }
-        if (!engine.valid && uniform() < engine.issue_probability) {
-          engine.valid = true;
-          engine.hash = draw_hash(engine, s);
-          engine.position = (engine.position + pick(1, 3)) & 4095;
-        }
-        break;
-
-      case Engine::kDrain:
-        engine.valid = false;
-        if (cycle + 1 >= engine.end_at) {
-          pending_page_end_[s] = true;
-          engine.page_end_cycle = cycle + 1;
-          engine.pages++;
-          engine.state = Engine::kIdle;
-        }
-        break;
-    }
-  }
 };
 
 // Test bookkeeping
@@ -492,15 +830,21 @@ void start(Bench& bench, bool all_engines) {
   for (auto& engine : bench.engines) {
     engine = Engine{};
     engine.state = all_engines ? Engine::kIdle : Engine::kOff;
+    engine.epoch_change_cycle = bench.cycle;
+    engine.page_end_cycle = bench.cycle;
   }
 }
+
+std::string count(const char* name, uint64_t value) { return std::string(name) + " " + std::to_string(value); }
 
 // Random traffic from all eight streams against the model
 void test_random(Bench& bench, uint64_t cycles) {
   std::printf("test: random traffic, 8 streams, %llu cycles\n", static_cast<unsigned long long>(cycles));
   start(bench, true);
   int before = bench.errors;
+  Coverage at_start = bench.coverage;
   uint64_t passes = bench.pass_finishes;
+  for (auto& engine : bench.engines) engine.issue_probability = 0.8;
   for (uint64_t done = 0; done < cycles; done += 10000) {
     bench.run(10000);
     std::printf("  cycle %llu, pages %d %d %d %d %d %d %d %d\n", static_cast<unsigned long long>(done + 10000),
@@ -510,10 +854,31 @@ void test_random(Bench& bench, uint64_t cycles) {
   bench.quiesce();
   int pages = 0;
   for (auto& engine : bench.engines) pages += engine.pages;
+  const Coverage& c = bench.coverage;
+  std::printf("  %s, %s, %s, %s, %s, %s\n", count("flushes with entries", c.flushes_with_entries - at_start.flushes_with_entries).c_str(),
+              count("entries flushed", c.flushed - at_start.flushed).c_str(),
+              count("skip drops", c.skip_dropped - at_start.skip_dropped).c_str(),
+              count("of them arriving", c.skip_dropped_arriving - at_start.skip_dropped_arriving).c_str(),
+              count("heads held behind a drop", c.held_heads - at_start.held_heads).c_str(),
+              count("old-epoch results", c.old_epoch_results - at_start.old_epoch_results).c_str());
+  std::printf("  %s, %s, %s, %s of %llu squashed bookings\n",
+              count("zero grants", c.zero_grants - at_start.zero_grants).c_str(),
+              count("lookups after a zero entry", c.zero_between - at_start.zero_between).c_str(),
+              count("grants on arrival", c.arrival_grants - at_start.arrival_grants).c_str(),
+              count("hand-backs", c.hand_backs - at_start.hand_backs).c_str(),
+              static_cast<unsigned long long>(c.squashed_bookings - at_start.squashed_bookings));
   char detail[128];
   std::snprintf(detail, sizeof detail, "(%d pages, %llu passes)", pages,
                 static_cast<unsigned long long>(bench.pass_finishes - passes));
-  report("random traffic against the model", bench.errors == before && pages > 0, detail);
+  report("random traffic against the table and queue model", bench.errors == before && pages > 0, detail);
+  report("epoch flushes drop queued entries with no credit and old-epoch results still return",
+         bench.errors == before && c.flushes_with_entries > at_start.flushes_with_entries &&
+             c.old_epoch_results > at_start.old_epoch_results);
+  report("skips drop queued and arriving entries below the skip position with credits",
+         bench.errors == before && c.skip_dropped_arriving > at_start.skip_dropped_arriving &&
+             c.skip_dropped > c.skip_dropped_arriving);
+  report("zero entries are granted at the head in order between lookups",
+         bench.errors == before && c.zero_between > at_start.zero_between);
 }
 
 // All streams aimed at the same one or two banks
@@ -537,21 +902,30 @@ void test_hammer(Bench& bench, uint64_t cycles) {
          "(" + std::to_string(pages) + " pages)");
 }
 
-// Full load: grant rate and longest wait of every stream
+// Full load: grant rate of the queue heads and the longest wait of every stream
+double fairness_keep = 0.7;
+
 void test_fairness(Bench& bench, bool same_bank, uint64_t cycles) {
-  std::printf("test: grant rate under full load, %s\n", same_bank ? "all streams on one bank" : "random banks");
+  std::printf("test: grant rate under full load, %s, %.0f%% of inserts kept\n",
+              same_bank ? "all streams on one bank" : "random banks", 100.0 * fairness_keep);
   start(bench, true);
   int before = bench.errors;
   for (auto& engine : bench.engines) {
     engine.min_lookups = engine.max_lookups = 1000000;
     engine.min_pool = engine.max_pool = 2048;
+    engine.zero_probability = 0.0;
+    engine.skip_probability = 0.0;
+    engine.restart_probability = 0.0;
+    engine.abort_probability = 0.0;
+    engine.keep_probability = fairness_keep;
     if (same_bank) engine.target_banks = {9};
   }
   bench.run(50);
   for (auto& engine : bench.engines) {
-    engine.request_cycles = engine.grants = engine.longest_wait = 0;
+    engine.lookup_cycles = engine.lookup_grants = engine.longest_wait = 0;
     engine.wait = 0;
   }
+  uint64_t hand_backs = bench.coverage.hand_backs;
 
   // check every 1,000-cycle window for a starved stream
   bool starved = false;
@@ -559,22 +933,23 @@ void test_fairness(Bench& bench, bool same_bank, uint64_t cycles) {
   for (uint64_t window = 0; window < cycles / 1000; window++) {
     bench.run(1000);
     for (int s = 0; s < kStreams; s++) {
-      if (bench.engines[s].grants == last[s]) starved = true;
-      last[s] = bench.engines[s].grants;
+      if (bench.engines[s].lookup_grants == last[s]) starved = true;
+      last[s] = bench.engines[s].lookup_grants;
     }
   }
   double lowest = 1.0;
   double highest = 0.0;
   for (int s = 0; s < kStreams; s++) {
     const Engine& engine = bench.engines[s];
-    double rate = static_cast<double>(engine.grants) / static_cast<double>(engine.request_cycles);
+    double rate = static_cast<double>(engine.lookup_grants) / static_cast<double>(engine.lookup_cycles);
     lowest = std::min(lowest, rate);
     highest = std::max(highest, rate);
-    std::printf("  stream %d: %llu grants in %llu request cycles, rate %.1f%%, longest wait %llu cycles\n", s,
-                static_cast<unsigned long long>(engine.grants),
-                static_cast<unsigned long long>(engine.request_cycles), 100.0 * rate,
+    std::printf("  stream %d: %llu grants in %llu head cycles, rate %.1f%%, longest wait %llu cycles\n", s,
+                static_cast<unsigned long long>(engine.lookup_grants),
+                static_cast<unsigned long long>(engine.lookup_cycles), 100.0 * rate,
                 static_cast<unsigned long long>(engine.longest_wait));
   }
+  std::printf("  %llu ports handed back\n", static_cast<unsigned long long>(bench.coverage.hand_backs - hand_backs));
   bench.quiesce();
   char detail[160];
   std::snprintf(detail, sizeof detail, "(grant rate %.1f%% to %.1f%%)", 100.0 * lowest, 100.0 * highest);
@@ -583,7 +958,50 @@ void test_fairness(Bench& bench, bool same_bank, uint64_t cycles) {
          !starved && bench.errors == before, detail);
 }
 
-// Find a sweep slot of stream 0 at the wanted phase on a row holding a stale entry
+// DR-22: a stream that is never refused issues a position in every cycle
+void test_full_rate(Bench& bench, uint64_t cycles) {
+  std::printf("test: never-refused streams issue every cycle (DR-22)\n");
+  for (int streams : {1, 8}) {
+    start(bench, false);
+    int before = bench.errors;
+    for (int s = 0; s < streams; s++) {
+      Engine& engine = bench.engines[s];
+      engine.state = Engine::kIdle;
+      engine.min_lookups = engine.max_lookups = 1000000;
+      engine.min_pool = engine.max_pool = 2048;
+      engine.skip_probability = 0.0;
+      engine.restart_probability = 0.0;
+      engine.abort_probability = 0.0;
+      engine.zero_probability = 0.2;
+      engine.keep_probability = 0.0;
+      // each stream owns two banks, and squashed bookings leave the sweep room
+      if (streams > 1) engine.target_banks = {2 * s, 2 * s + 1};
+    }
+    bench.run(100);
+    uint64_t stalls = 0, issued = 0, refusals = 0;
+    for (int s = 0; s < streams; s++) {
+      bench.engines[s].credit_stalls = 0;
+      bench.engines[s].issued = 0;
+      bench.engines[s].lookup_cycles = bench.engines[s].lookup_grants = 0;
+    }
+    bench.run(cycles);
+    for (int s = 0; s < streams; s++) {
+      stalls += bench.engines[s].credit_stalls;
+      issued += bench.engines[s].issued;
+      refusals += bench.engines[s].lookup_cycles - bench.engines[s].lookup_grants;
+    }
+    bench.quiesce();
+    std::printf("  %d stream%s: %llu positions in %llu cycles, %llu credit stalls, %llu refusals\n", streams,
+                streams > 1 ? "s" : "", static_cast<unsigned long long>(issued),
+                static_cast<unsigned long long>(cycles), static_cast<unsigned long long>(stalls),
+                static_cast<unsigned long long>(refusals));
+    std::string name = std::to_string(streams) + (streams > 1 ? " streams" : " stream") +
+                       " on their own banks issue one position every cycle";
+    report(name.c_str(), bench.errors == before && stalls == 0 && issued == cycles * streams);
+  }
+}
+
+// Find a sweep slot of stream 0 one cycle before the wanted phase on a row holding a stale entry
 struct Target {
   int bank = -1;
   int slot = -1;
@@ -599,12 +1017,14 @@ Target find_slot(Bench& bench, int phase, const std::vector<std::vector<bool>>& 
       int entry = bench.read_row(row)[k];
       if ((entry >> 12) != 0) continue;  // only stream 0, tag 0 entries are stale here
       bool match = false;
-      if (phase >= 1 && phase <= kInsertDelay)
-        match = state == kSlotFlight && bench.slot_count(k, i) == phase;
+      if (phase >= 2 && phase <= kInsertDelay)
+        match = state == kSlotFlight && bench.slot_count(k, i) == phase - 1;
+      else if (phase == 1)
+        match = state == kSlotWatch && bench.slot_age(k, i) >= kInsertDelay;
       else if (phase == 0)
-        match = state == kSlotWatch && bench.slot_age(k, i) >= kInsertDelay - 1;
+        match = state == kSlotWatch && bench.slot_age(k, i) >= kInsertDelay - 2 && bench.slot_age(k, i) < kInsertDelay;
       else
-        match = state == kSlotWatch && bench.slot_age(k, i) < kInsertDelay - 1;
+        match = state == kSlotWatch && bench.slot_age(k, i) < kInsertDelay - 2;
       if (match) return {k, i, row};
     }
   return {};
@@ -618,73 +1038,65 @@ void test_sweep_race(Bench& bench) {
 
   // fill stream 0's rows with entries of its first page
   std::vector<std::vector<bool>> stale_rows(kBanks, std::vector<bool>(kRows, false));
+  bench.begin_page(0);
   for (int hash = 0; hash < kHashes; hash++) {
-    bench.override_valid[0] = true;
-    bench.override_hash[0] = hash;
-    bench.override_position[0] = (hash * 7 + 1) & 4095;
-    bench.override_keep[0] = 1;
-    while (bench.override_valid[0]) bench.step();
+    if (!bench.issue_and_wait(0, hash, (hash * 7 + 1) & 4095, 1)) bench.error("fill lookup %d not granted", hash);
     stale_rows[bank_of(0, hash)][row_of(0, hash)] = true;
   }
-  bench.run(kInsertDelay + 1);
-  bench.override_keep[0] = -1;
   bench.end_page(0);
   bench.begin_page(0);
   std::printf("  page 1 ended, stream 0 ready for page 2 at cycle %llu\n",
               static_cast<unsigned long long>(bench.cycle));
 
-  // cover each phase with a kept and a squashed insert
-  // phase 1..8: granted that many cycles after the sweep read (8 = the erase cycle)
-  // phase 0: the slot is about to read, phase -1: the slot has just started watching
-  struct Race {
-    int phase;
-    bool keep;
-    int hits = 0;
-  };
-  std::vector<Race> races;
-  for (int phase = -1; phase <= kInsertDelay; phase++) {
-    races.push_back({phase, true});
-    races.push_back({phase, false});
-  }
+  // cover each phase with a kept and a squashed insert, counted at the phase seen at the grant
+  std::vector<int> kept_hits(kInsertDelay + 2, 0);
+  std::vector<int> squashed_hits(kInsertDelay + 2, 0);
+  auto index = [](int phase) { return phase + 1; };
   std::vector<int> recheck_hash;
   std::vector<uint64_t> recheck_at;
   int erase_cycle_cancels = 0;
   int erase_cycle_lookups = 0;
   int position = 100;
-  uint64_t limit = bench.cycle + 400000;
-  size_t next = 0;
-  int rounds = 0;
-  while (bench.cycle < limit && rounds < 3 * static_cast<int>(races.size())) {
-    Race& race = races[next];
-    Target target = find_slot(bench, race.phase, stale_rows);
-    if (target.bank < 0 || bench.override_valid[0]) {
-      // re-look up earlier kept rows once their erase window is over
-      if (!recheck_at.empty() && bench.cycle >= recheck_at.front() && !bench.override_valid[0]) {
-        bench.override_valid[0] = true;
-        bench.override_hash[0] = recheck_hash.front();
-        bench.override_position[0] = position++ & 4095;
-        bench.override_keep[0] = 0;
-        recheck_hash.erase(recheck_hash.begin());
-        recheck_at.erase(recheck_at.begin());
-      }
+  uint64_t limit = bench.cycle + 600000;
+  int wanted = -1;
+  bool keep = true;
+  auto covered = [&]() {
+    for (int phase = -1; phase <= kInsertDelay; phase++)
+      if (kept_hits[index(phase)] < 2 || squashed_hits[index(phase)] < 2) return false;
+    return true;
+  };
+  while (bench.cycle < limit && !covered()) {
+    // re-look up earlier kept rows once their erase window is over
+    if (!recheck_at.empty() && bench.cycle >= recheck_at.front()) {
+      bench.issue_and_wait(0, recheck_hash.front(), position++ & 4095, 0);
+      recheck_hash.erase(recheck_hash.begin());
+      recheck_at.erase(recheck_at.begin());
+      continue;
+    }
+    Target target = find_slot(bench, wanted, stale_rows);
+    if (target.bank < 0) {
       bench.step();
       continue;
     }
     int hash = hash_of(0, target.bank, target.row);
-    bench.override_valid[0] = true;
-    bench.override_hash[0] = hash;
-    bench.override_position[0] = position++ & 4095;
-    bench.override_keep[0] = race.keep ? 1 : 0;
+    bench.phase_bank = target.bank;
+    bench.phase_slot = target.slot;
+    bench.phase_at_grant = -99;
+    bench.issue(0, hash, position++ & 4095, keep ? 1 : 0);
     bench.step();
-    if (!bench.override_granted[0]) {
-      bench.override_valid[0] = false;
+    bench.step();
+    bench.phase_bank = -1;
+    if (!bench.directed_granted || bench.directed_grant_cycle != bench.cycle - 1) {
+      while (!bench.queue_empty(0)) bench.step();
       continue;
     }
-    race.hits++;
+    int phase = bench.phase_at_grant;
+    if (phase < -1 || phase > kInsertDelay) continue;
+    (keep ? kept_hits : squashed_hits)[index(phase)]++;
     stale_rows[target.bank][target.row] = false;
 
     // a lookup in the erase cycle cancels the erase and sends the row round again
-    if (race.phase == kInsertDelay) {
+    if (phase == kInsertDelay) {
       erase_cycle_lookups++;
       bench.top().eval();
       if (bench.slot_state(target.bank, target.slot) == kSlotWatch &&
@@ -694,23 +1106,21 @@ void test_sweep_race(Bench& bench) {
         bench.error("erase in the lookup's cycle was not cancelled and revisited (bank %d row %d)", target.bank,
                     target.row);
     }
-    if (race.keep) {
+    if (keep) {
       recheck_hash.push_back(hash);
       recheck_at.push_back(bench.cycle + 2 * kInsertDelay + 4);
     }
-    next = (next + 1) % races.size();
-    if (next == 0) rounds++;
+    keep = !keep;
+    if (keep) wanted = wanted == kInsertDelay ? -1 : wanted + 1;
   }
   while (!recheck_at.empty()) {
-    if (!bench.override_valid[0] && bench.cycle >= recheck_at.front()) {
-      bench.override_valid[0] = true;
-      bench.override_hash[0] = recheck_hash.front();
-      bench.override_position[0] = position++ & 4095;
-      bench.override_keep[0] = 0;
+    if (bench.cycle >= recheck_at.front()) {
+      bench.issue_and_wait(0, recheck_hash.front(), position++ & 4095, 0);
       recheck_hash.erase(recheck_hash.begin());
       recheck_at.erase(recheck_at.begin());
+    } else {
+      bench.step();
     }
-    bench.step();
   }
 
   // let passes finish so that cancelled stale rows must be erased
@@ -718,14 +1128,12 @@ void test_sweep_race(Bench& bench) {
   while (bench.pass_finishes < passes + 2 && bench.cycle < limit + 100000) bench.step();
   bench.quiesce();
 
-  bool covered = true;
-  std::string coverage;
-  for (const Race& race : races) {
-    if (race.hits == 0) covered = false;
-    coverage += " " + std::to_string(race.phase) + (race.keep ? "k" : "s") + "=" + std::to_string(race.hits);
-  }
-  std::printf("  phase coverage (k kept, s squashed):%s\n", coverage.c_str());
-  report("inserts racing the sweep at every phase keep their entries", covered && bench.errors == before);
+  std::string text;
+  for (int phase = -1; phase <= kInsertDelay; phase++)
+    text += " " + std::to_string(phase) + "k=" + std::to_string(kept_hits[index(phase)]) + "/s=" +
+            std::to_string(squashed_hits[index(phase)]);
+  std::printf("  phase coverage (k kept, s squashed):%s\n", text.c_str());
+  report("inserts racing the sweep at every phase keep their entries", covered() && bench.errors == before);
   report("a lookup in the erase cycle cancels the erase and the row is revisited",
          erase_cycle_lookups > 0 && erase_cycle_cancels == erase_cycle_lookups,
          "(" + std::to_string(erase_cycle_cancels) + " of " + std::to_string(erase_cycle_lookups) + ")");
@@ -741,12 +1149,8 @@ void test_squashed_cancel(Bench& bench) {
   int bank = 6;
   int row = 100;
   int hash = hash_of(0, bank, row);
-  bench.override_valid[0] = true;
-  bench.override_hash[0] = hash;
-  bench.override_position[0] = 77;
-  bench.override_keep[0] = 1;
-  while (bench.override_valid[0]) bench.step();
-  bench.run(kInsertDelay + 1);
+  bench.begin_page(0);
+  bench.issue_and_wait(0, hash, 77, 1);
   bench.end_page(0);
   bench.begin_page(0);
 
@@ -769,13 +1173,11 @@ void test_squashed_cancel(Bench& bench) {
   bench.watch_row = row;
   bench.watch_writes = 0;
   if (slot >= 0) {
-    bench.override_valid[0] = true;
-    bench.override_hash[0] = hash;
-    bench.override_position[0] = 78;
-    bench.override_keep[0] = 0;
+    bench.issue(0, hash, 78, 0);
     bench.step();
-    if (!bench.override_granted[0]) bench.error("directed lookup was not granted");
-    for (int i = 0; i < kInsertDelay - 4; i++) bench.step();
+    bench.step();
+    if (!bench.directed_granted) bench.error("directed lookup was not granted");
+    for (int i = 0; i < 20 && bench.slot_state(bank, slot) == kSlotFlight; i++) bench.step();
     bench.top().eval();
     cancelled = bench.slot_state(bank, slot) == kSlotWatch && bench.slot_row(bank, slot) == row &&
                 bench.watch_writes == 0;
@@ -805,9 +1207,10 @@ void test_tag_reuse(Bench& bench) {
     engine.max_lookups = 40;
     engine.min_pool = engine.max_pool = 6;
     engine.keep_probability = 1.0;
+    engine.restart_probability = 0.0;
+    engine.abort_probability = 0.0;
+    engine.fixed_pool = {3, 77, 500, 1024, 1500, 2047};
   }
-  // the same six hashes on every page, so an alias would show as a hit
-  for (int s = 0; s < 2; s++) bench.engines[s].fixed_pool = {3, 77, 500, 1024, 1500, 2047};
   uint64_t limit = bench.cycle + 600000;
   while (bench.cycle < limit && (bench.engines[0].pages < 24 || bench.engines[1].pages < 24)) bench.step();
   bench.quiesce();
@@ -817,49 +1220,61 @@ void test_tag_reuse(Bench& bench) {
          "(" + std::to_string(waits) + " cycles waiting for table_ready)");
 }
 
-// Reset in mid-traffic, then pages that would hit entries from before the reset
+// Core reset in mid-traffic, requests in the last clear cycle and the first cycle after it
 void test_reset(Bench& bench) {
-  std::printf("test: reset in mid-traffic (DR-09)\n");
+  std::printf("test: core reset in mid-traffic (DR-09)\n");
   start(bench, true);
   int before = bench.errors;
+  std::vector<int> fixed = {10, 20, 30, 40, 50, 60, 70, 80};
   for (auto& engine : bench.engines) {
     engine.min_pool = engine.max_pool = 8;
     engine.keep_probability = 1.0;
+    engine.fixed_pool = fixed;
   }
-  std::vector<int> fixed = {10, 20, 30, 40, 50, 60, 70, 80};
-  for (auto& engine : bench.engines) engine.fixed_pool = fixed;
+  int first_cycle_grants = 0;
   for (int round = 0; round < 3; round++) {
     bench.run(3000 + bench.pick(0, 2000));
     std::printf("  reset %d at cycle %llu\n", round, static_cast<unsigned long long>(bench.cycle));
 
-    // keep requesting through the reset and the clear, squash whatever is granted after it
+    // requests keep arriving through the reset and into the clear
     bench.reset(bench.pick(1, 5), true);
+    uint64_t release = bench.cycle;
+    for (int s = 4; s < kStreams; s++) bench.issue(s, hash_of(s, 2 * s - 8, 9), 5, 0, s >= 6);
+    bench.run(kClearCycles - 3);
+    for (auto& engine : bench.engines) engine.state = Engine::kOff;
+    bench.run(1);
+
+    // lookups and zero entries arriving in the last clear cycle and in the first cycle after it
+    bench.issue(0, hash_of(0, 1, 5), 10, 0);
+    bench.issue(3, hash_of(3, 4, 5), 10, 0, true);
+    bench.step();
+    bench.issue(1, hash_of(1, 2, 5), 10, 0);
+    bench.issue(2, hash_of(2, 3, 5), 10, 0, true);
+    bench.step();
+    if (bench.top().clear_done != 1 || bench.clear_done) bench.error("clear_done not first seen %d cycles after reset", kClearCycles);
+    bench.step();
+    if (!bench.clear_done) bench.error("clear_done not seen %llu cycles after reset",
+                                       static_cast<unsigned long long>(bench.cycle - release));
+    int grants = 0;
+    for (int s = 0; s < kStreams; s++)
+      if (bench.granted[s]) grants++;
+    first_cycle_grants += grants;
+    std::printf("  clear_done at cycle %llu, %d of 8 waiting requests granted in its first cycle\n",
+                static_cast<unsigned long long>(bench.cycle - 1), grants);
+    if (grants != kStreams)
+      bench.error("a request arriving at the end of the clear was not granted in the first cycle after it");
+    bench.run(20);
     for (auto& engine : bench.engines) {
       engine.state = Engine::kIdle;
       engine.fixed_pool = fixed;
     }
-    uint64_t release = bench.cycle;
-    int early_grants = 0;
-    while (!bench.clear_done && bench.cycle < release + 2000) {
-      for (int s = 0; s < kStreams; s++) {
-        bench.override_valid[s] = true;
-        bench.override_hash[s] = fixed[s];
-        bench.override_keep[s] = 0;
-      }
-      bench.step();
-      for (int s = 0; s < kStreams; s++)
-        if (bench.granted[s] && !bench.clear_done) early_grants++;
-      if (!bench.top().clear_done && bench.top().table_ready) bench.error("table_ready during clear");
-    }
-    if (bench.cycle - release != kClearCycles + 1)
-      bench.error("clear_done seen %llu cycles after reset", static_cast<unsigned long long>(bench.cycle - release));
-    if (early_grants) bench.error("%d grants before clear_done", early_grants);
-    bench.override_valid.fill(false);
-    bench.override_keep.fill(-1);
   }
   bench.run(5000);
   bench.quiesce();
-  report("reset in mid-traffic clears the table and grants nothing until clear_done", bench.errors == before);
+  report("core reset in mid-traffic clears the table and queues and grants nothing until clear_done",
+         bench.errors == before);
+  report("requests arriving at the end of the clear are granted in the first cycle after it",
+         bench.errors == before && first_cycle_grants == 3 * kStreams);
 }
 
 }  // namespace
@@ -870,16 +1285,18 @@ int main(int argc, char** argv) {
   for (int i = 1; i < argc; i++) {
     if (std::strncmp(argv[i], "--seed=", 7) == 0) seed = std::strtoull(argv[i] + 7, nullptr, 10);
     if (std::strcmp(argv[i], "--long") == 0) long_run = true;
+    if (std::strncmp(argv[i], "--keep=", 7) == 0) fairness_keep = std::strtod(argv[i] + 7, nullptr);
   }
-  std::printf("hash_banks testbench, seed %llu%s\n", static_cast<unsigned long long>(seed),
-              long_run ? ", long run" : "");
   Bench bench(seed);
+  std::printf("hash_unit testbench, seed %llu%s, hand-back %s\n", static_cast<unsigned long long>(seed),
+              long_run ? ", long run" : "", kHandBack ? "on" : "off");
   uint64_t scale = long_run ? 10 : 1;
 
   test_random(bench, 60000 * scale);
   test_hammer(bench, 30000 * scale);
   test_fairness(bench, false, 10000 * scale);
   test_fairness(bench, true, 10000 * scale);
+  test_full_rate(bench, 20000 * scale);
   test_sweep_race(bench);
   test_squashed_cancel(bench);
   test_tag_reuse(bench);
@@ -888,6 +1305,12 @@ int main(int argc, char** argv) {
   std::printf("%llu sweep passes checked, %llu entries inspected at pass ends\n",
               static_cast<unsigned long long>(bench.pass_finishes),
               static_cast<unsigned long long>(bench.stale_erases_checked));
+  std::printf("%llu ports handed back to lookups, %llu squashed bookings\n",
+              static_cast<unsigned long long>(bench.coverage.hand_backs),
+              static_cast<unsigned long long>(bench.coverage.squashed_bookings));
+  report(kHandBack ? "booked ports are handed back to lookups only when the insert is squashed"
+                   : "no booked port is handed back with hand-back off",
+         kHandBack ? bench.coverage.hand_backs > 0 : bench.coverage.hand_backs == 0);
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
 }

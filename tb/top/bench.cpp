@@ -4,6 +4,8 @@
 #include <chrono>
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
+#include <string>
 
 #include "Vreach_lzo_top.h"
 #include "registers.hpp"
@@ -34,6 +36,29 @@ const VerilatedVar* find_var(const VerilatedScope* scope, const char* name) {
 uint8_t* var_byte(const VerilatedScope* scope, const char* name) {
   const VerilatedVar* var = find_var(scope, name);
   return var ? static_cast<uint8_t*>(var->datap()) : nullptr;
+}
+
+// a signal of exactly this storage type, or none
+const void* var_typed(const VerilatedScope* scope, const char* name, VerilatedVarType type) {
+  const VerilatedVar* var = find_var(scope, name);
+  if (!var) return nullptr;
+  if (var->vltype() != type) {
+    report.fail(0, std::string("signal ") + name + " of " + scope->name() + " has an unexpected width");
+    return nullptr;
+  }
+  return var->datap();
+}
+
+// generate index in a scope name such as engines[3] or engines__BRA__3__KET__
+int generate_index(const std::string& name, const std::string& block) {
+  for (const std::string& open : {std::string("["), std::string("__BRA__")}) {
+    size_t at = name.find("." + block + open);
+    if (at == std::string::npos) continue;
+    const char* digits = name.c_str() + at + 1 + block.size() + open.size();
+    if (*digits < '0' || *digits > '9') return -1;
+    return std::atoi(digits);
+  }
+  return -1;
 }
 
 auto wall_start = std::chrono::steady_clock::now();
@@ -129,6 +154,26 @@ void Bench::find_primitives() {
       training_state_ = var_byte(scope, "state");
     if (find_var(scope, "osc_reset") && name.find("registers") != std::string::npos)
       osc_reset_ = var_byte(scope, "osc_reset");
+    if (find_var(scope, "page_start") && find_var(scope, "page_end") && find_var(scope, "page_start_id")) {
+      int engine = generate_index(name, "engines");
+      if (engine < 0 || engine >= 64) {
+        report.fail(0, "no engine number in scope " + name);
+      } else {
+        if (unsigned(engine) >= engine_taps_.size()) engine_taps_.resize(engine + 1);
+        EngineTap& tap = engine_taps_[engine];
+        tap.page_start = static_cast<const uint8_t*>(var_typed(scope, "page_start", VLVT_UINT8));
+        tap.page_start_id = static_cast<const uint32_t*>(var_typed(scope, "page_start_id", VLVT_UINT32));
+        tap.page_start_status = static_cast<const uint8_t*>(var_typed(scope, "page_start_status", VLVT_UINT8));
+        tap.page_end = static_cast<const uint8_t*>(var_typed(scope, "page_end", VLVT_UINT8));
+      }
+    }
+    if (find_var(scope, "lookup_grant") && find_var(scope, "refused") && find_var(scope, "lookup_request")) {
+      core_clock_tap_ = static_cast<const uint8_t*>(var_typed(scope, "core_clk", VLVT_UINT8));
+      grant_tap_ = static_cast<const uint8_t*>(var_typed(scope, "lookup_grant", VLVT_UINT8));
+      refused_tap_ = static_cast<const uint8_t*>(var_typed(scope, "refused", VLVT_UINT8));
+      request_tap_ = static_cast<const uint32_t*>(var_typed(scope, "lookup_request", VLVT_WDATA));
+      request_bits_ = find_var(scope, "lookup_request")->entBits();
+    }
     if (find_var(scope, "tap") && find_var(scope, "pin_seen")) {
       delays.push_back({entry.first, var_byte(scope, "pin_seen")});
       delay_taps.push_back(var_byte(scope, "tap"));
@@ -157,6 +202,20 @@ void Bench::find_primitives() {
   std::printf("bench: %zu page buffer copies, register block reset %s\n", page_copies_.size(),
               osc_reset_ ? "visible" : "not visible");
   if (plls_.empty()) report.fail(0, "no EHXPLLL instance found in the design");
+
+  // every engine and the hash unit must be complete, or none is used
+  bool complete = core_clock_tap_ && grant_tap_ && refused_tap_ && request_tap_ && !engine_taps_.empty() &&
+                  request_bits_ % engine_taps_.size() == 0;
+  for (const EngineTap& tap : engine_taps_)
+    complete = complete && tap.page_start && tap.page_start_id && tap.page_start_status && tap.page_end;
+  if (!complete) {
+    if (!engine_taps_.empty() || grant_tap_)
+      std::printf("bench: engine or hash unit signals incomplete, engine pages are not timed\n");
+    engine_taps_.clear();
+    grant_tap_ = nullptr;
+  }
+  std::printf("bench: %zu engines timed, lookup grants %s\n", engine_taps_.size(),
+              grant_tap_ ? "visible" : "not visible");
 }
 
 void Bench::pll_update() {
@@ -366,6 +425,56 @@ void Bench::sample_transmit() {
   host.receive_bits(top_->tx_lane & 0x3FFu, now_);
 }
 
+void Bench::sample_engines() {
+  bool clock = *core_clock_tap_ & 1u;
+  bool rising = clock && !core_clock_last_;
+  core_clock_last_ = clock;
+  if (!rising) return;
+  ++core_cycles_;
+
+  // The page registers hold their pulses for the cycle after this edge, and
+  // the grants and refusals are the ones the next edge will take.
+  unsigned bits = request_bits_ / unsigned(engine_taps_.size());
+  for (unsigned engine = 0; engine < engine_taps_.size(); ++engine) {
+    EngineTap& tap = engine_taps_[engine];
+    if ((*tap.page_end & 1u) && tap.open >= 0) {
+      EnginePage& page = engine_pages_[size_t(tap.open)];
+      page.cycles = core_cycles_ - page.start;
+      page.ended = true;
+      tap.open = -1;
+    }
+    if (*tap.page_start & 1u) {
+      EnginePage page;
+      page.id = *tap.page_start_id;
+      page.engine = engine;
+      page.status = *tap.page_start_status;
+      page.start = core_cycles_;
+      engine_pages_.push_back(page);
+      int index = int(engine_pages_.size() - 1);
+      if (page.status == 0) {
+        tap.open = index;
+        tap.current = index;
+      }
+    }
+
+    unsigned grant = (*grant_tap_ >> engine) & 1u;
+    unsigned refused = (*refused_tap_ >> engine) & 1u;
+    unsigned first = engine * bits;
+    bool request = false;
+    for (unsigned bit = first; bit < first + bits; ++bit)
+      request = request || ((request_tap_[bit / 32] >> (bit % 32)) & 1u);
+    if (!grant && !refused && !request) continue;
+    if (tap.current < 0) {
+      ++unattributed_lookups_;
+      continue;
+    }
+    EnginePage& page = engine_pages_[size_t(tap.current)];
+    page.grants += grant;
+    page.refusals += refused;
+    page.requests += request;
+  }
+}
+
 void Bench::start() {
   reset_release_ = 1 * US;
   run_for(2 * US);
@@ -408,6 +517,7 @@ void Bench::step() {
 
   if (osc_edge) pll_update();
   sample_transmit();
+  if (grant_tap_) sample_engines();
   if (after_eval) after_eval(now_);
 
   // progress and time-outs

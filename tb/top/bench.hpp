@@ -28,6 +28,26 @@ struct Options {
   double offered_rate = 120000.0;
   std::string cases = "tests/cases";
   bool corrupt_completion = false;
+
+  // The page cap is what 200 us leaves for the two pages of one engine after
+  // eight frames ahead and the page's own frame, 838 tx_clk cycles (6.704 us)
+  // each, so (200 - 9 x 6.704) / 2 us at 75 MHz. A class mean of 4,995
+  // cycles is 0.82 bytes a cycle, the rate at 120,000 pages a second.
+  unsigned page_cycle_cap = 5237;
+  double mean_cycle_cap = 4995.0;
+};
+
+// One page as its engine saw it, in core_clk cycles
+struct EnginePage {
+  uint32_t id = 0;
+  unsigned engine = 0;
+  uint8_t status = 0;
+  uint64_t start = 0;
+  uint64_t cycles = 0;
+  bool ended = false;
+  uint64_t grants = 0;
+  uint64_t refusals = 0;
+  uint64_t requests = 0;
 };
 
 struct SpiTransfer {
@@ -80,6 +100,14 @@ class Bench {
   // forwarded clock
   void stop_host_clock(Time duration);
 
+  // Pages timed inside the engines, with the lookup grants and refused
+  // heads of each engine's stream until its next page starts.
+  bool engines_visible() const { return !engine_taps_.empty() && grant_tap_ != nullptr; }
+  unsigned engine_count() const { return unsigned(engine_taps_.size()); }
+  const std::vector<EnginePage>& engine_pages() const { return engine_pages_; }
+  uint64_t core_cycles() const { return core_cycles_; }
+  uint64_t unattributed_lookups() const { return unattributed_lookups_; }
+
   HostLink host;
   Options options;
   std::mt19937_64 random;
@@ -111,6 +139,7 @@ class Bench {
   unsigned lane_bit(unsigned lane, int64_t bit);
   void spi_event();
   void sample_transmit();
+  void sample_engines();
 
   std::unique_ptr<VerilatedContext> context_;
   std::unique_ptr<Vreach_lzo_top> top_;
@@ -140,6 +169,26 @@ class Bench {
 
   // transmit side
   bool tx_clock_last_ = false;
+
+  // engine pages and lookup grants
+  struct EngineTap {
+    const uint8_t* page_start = nullptr;
+    const uint32_t* page_start_id = nullptr;
+    const uint8_t* page_start_status = nullptr;
+    const uint8_t* page_end = nullptr;
+    int open = -1;
+    int current = -1;
+  };
+  std::vector<EngineTap> engine_taps_;
+  const uint8_t* core_clock_tap_ = nullptr;
+  const uint8_t* grant_tap_ = nullptr;
+  const uint8_t* refused_tap_ = nullptr;
+  const uint32_t* request_tap_ = nullptr;
+  unsigned request_bits_ = 0;
+  bool core_clock_last_ = false;
+  uint64_t core_cycles_ = 0;
+  uint64_t unattributed_lookups_ = 0;
+  std::vector<EnginePage> engine_pages_;
 
   // register port
   std::deque<std::shared_ptr<SpiTransfer>> spi_queue_;

@@ -9,3 +9,15 @@ public_flat_rd -module "control" -var "osc_reset"
 
 // disturb one training step at a time
 public_flat_rd -module "rx_training" -var "state"
+
+// time each engine's pages
+public_flat_rd -module "page_engine" -var "page_start"
+public_flat_rd -module "page_engine" -var "page_start_id"
+public_flat_rd -module "page_engine" -var "page_start_status"
+public_flat_rd -module "page_engine" -var "page_end"
+
+// count each stream's lookup grants and refused queue heads
+public_flat_rd -module "hash_unit" -var "core_clk"
+public_flat_rd -module "hash_unit" -var "lookup_request"
+public_flat_rd -module "hash_unit" -var "lookup_grant"
+public_flat_rd -module "hash_unit" -var "refused"

@@ -3,6 +3,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <map>
 #include <set>
 #include <stdexcept>
 #include <string>
@@ -568,13 +569,134 @@ void scenario_training(Bench& bench) {
 
 // ---------------------------------------------------------------- release scenarios
 
+constexpr double DESIGN_AIM_CYCLES = 4700.0;
+
+struct EngineClass {
+  unsigned pages = 0;
+  uint64_t cycles = 0;
+  uint64_t slowest = 0;
+  uint32_t slowest_id = 0;
+  uint64_t grants = 0;
+  uint64_t heads = 0;
+};
+
+// engine cycles, grant rates and the specification's per-page cap
+void report_engine_pages(Bench& bench, const std::vector<uint32_t>& ids) {
+  const Options& options = bench.options;
+  if (!bench.engines_visible()) {
+    report.fail(bench.now(), "the engines' page signals and the hash unit's grants are not visible to the bench");
+    return;
+  }
+
+  // each page's own engine record
+  std::map<uint32_t, const EnginePage*> by_id;
+  unsigned repeated = 0;
+  for (const EnginePage& page : bench.engine_pages()) {
+    if (page.status != 0) continue;
+    if (by_id.count(page.id)) ++repeated;
+    by_id[page.id] = &page;
+  }
+  unsigned missing = 0;
+  unsigned misplaced = 0;
+  unsigned lookups_lost = 0;
+  std::map<std::string, EngineClass> classes;
+  std::vector<std::pair<const EnginePage*, std::string>> over_cap;
+  for (uint32_t id : ids) {
+    const Page* host_page = bench.host.find_page(id);
+    auto found = by_id.find(id);
+    if (!host_page || found == by_id.end() || !found->second->ended) {
+      ++missing;
+      continue;
+    }
+    const EnginePage& page = *found->second;
+    if (host_page->engine != int(page.engine)) ++misplaced;
+    if (page.grants + page.refusals != page.requests) ++lookups_lost;
+    EngineClass& totals = classes[host_page->kind];
+    ++totals.pages;
+    totals.cycles += page.cycles;
+    totals.grants += page.grants;
+    totals.heads += page.grants + page.refusals;
+    if (page.cycles > totals.slowest) {
+      totals.slowest = page.cycles;
+      totals.slowest_id = page.id;
+    }
+    if (page.cycles > options.page_cycle_cap) over_cap.push_back({&page, host_page->kind});
+  }
+  check(missing == 0 && repeated == 0 && misplaced == 0, bench.now(),
+        std::to_string(ids.size()) + " pages each timed once on the engine that completed them (" +
+            std::to_string(missing) + " missing, " + std::to_string(repeated) + " repeated, " +
+            std::to_string(misplaced) + " on another engine)");
+  check(lookups_lost == 0 && bench.unattributed_lookups() == 0, bench.now(),
+        "every cycle with a lookup at a queue head was a grant or a refusal of one page (" +
+            std::to_string(lookups_lost) + " pages differ, " + std::to_string(bench.unattributed_lookups()) +
+            " cycles outside a page)");
+
+  // per class, beside the link figures
+  std::printf("engine cycles run from page_start to page_end in core_clk; engine bytes/cyc is 4096 over the\n"
+              "class mean; grant rate is lookup grants over cycles with a lookup at the stream's queue head\n");
+  std::printf("%-8s %6s %6s %8s %8s %8s %9s %8s %8s %8s %10s %9s %10s %9s %6s\n", "class", "pages", "ratio",
+              "mean(us)", "max(us)", "slowest", "link b/c", "mean cyc", "max cyc", "slowest", "engine b/c",
+              "grants", "head cyc", "grant", "aim");
+  for (const auto& entry : classes) {
+    const EngineClass& engine = entry.second;
+    auto found = bench.host.totals().find(entry.first);
+    ClassTotals link = found == bench.host.totals().end() ? ClassTotals() : found->second;
+    double ratio = link.completed ? double(link.bytes_out) / (4096.0 * link.completed) : 0.0;
+    double latency = link.service_pages ? link.latency_sum_us / link.service_pages : 0.0;
+    double service = link.service_pages ? link.service_sum_cycles / link.service_pages : 0.0;
+    double mean = engine.pages ? double(engine.cycles) / engine.pages : 0.0;
+    double rate = engine.heads ? double(engine.grants) / double(engine.heads) : 0.0;
+    std::printf("%-8s %6u %6.3f %8.1f %8.1f %8u %9.3f %8.0f %8llu %8u %10.3f %9llu %10llu %8.1f%% %6s\n",
+                entry.first.c_str(), engine.pages, ratio, latency, link.latency_max_us, link.slowest_id,
+                service > 0 ? 4096.0 / service : 0.0, mean, (unsigned long long)engine.slowest, engine.slowest_id,
+                mean > 0 ? 4096.0 / mean : 0.0, (unsigned long long)engine.grants,
+                (unsigned long long)engine.heads, 100.0 * rate, mean <= DESIGN_AIM_CYCLES ? "within" : "above");
+  }
+  std::printf("design aim %.0f engine cycles a page on average (not a pass condition)\n", DESIGN_AIM_CYCLES);
+
+  // the specification's cap on every page
+  uint64_t slowest = 0;
+  uint32_t slowest_id = 0;
+  std::string slowest_class;
+  for (const auto& entry : classes)
+    if (entry.second.slowest > slowest) {
+      slowest = entry.second.slowest;
+      slowest_id = entry.second.slowest_id;
+      slowest_class = entry.first;
+    }
+  for (size_t index = 0; index < over_cap.size() && index < 5; ++index)
+    std::printf("page %u (%s) on engine %u took %llu engine cycles, over the %u-cycle cap\n",
+                over_cap[index].first->id, over_cap[index].second.c_str(), over_cap[index].first->engine,
+                (unsigned long long)over_cap[index].first->cycles, options.page_cycle_cap);
+  char text[200];
+  std::snprintf(text, sizeof text, "%zu of %zu pages over the %u-cycle cap, the slowest page %u (%s) at %llu cycles",
+                over_cap.size(), ids.size(), options.page_cycle_cap, slowest_id, slowest_class.c_str(),
+                (unsigned long long)slowest);
+  check(over_cap.empty() && !classes.empty(), bench.now(), text);
+
+  // the class means that set the rate
+  for (const char* kind : {"text", "pointer"}) {
+    auto found = classes.find(kind);
+    if (found == classes.end() || found->second.pages == 0) {
+      report.fail(bench.now(), std::string("no ") + kind + " pages were timed, so their mean is not checked");
+      continue;
+    }
+    double mean = double(found->second.cycles) / found->second.pages;
+    std::snprintf(text, sizeof text, "%s pages average %.0f engine cycles (%.3f bytes a cycle), %s the %.0f-cycle limit",
+                  kind, mean, 4096.0 / mean, mean <= options.mean_cycle_cap ? "within" : "over",
+                  options.mean_cycle_cap);
+    check(mean <= options.mean_cycle_cap, bench.now(), text);
+  }
+}
+
 void scenario_full_rate(Bench& bench, const std::string& mix) {
   unsigned count = bench.options.pages ? bench.options.pages : 2000;
   std::vector<reach_lzo::CorpusPage> pages = reach_lzo::make_mix(mix, bench.options.seed, count);
   double offered = bench.options.offered_rate;
   bench.host.set_pacing(Time(double(US) * 1e6 / offered));
   Time first = bench.now();
-  for (const auto& page : pages) bench.host.queue_page(page.bytes, page.page_class);
+  std::vector<uint32_t> ids;
+  for (const auto& page : pages) ids.push_back(bench.host.queue_page(page.bytes, page.page_class));
   drain(bench, Time(count) * 20 * US);
   double seconds = to_us(bench.now() - first) * 1e-6;
   std::printf("offered %.0f pages/s for %u pages, completions at %.0f pages/s between the first and "
@@ -600,6 +722,7 @@ void scenario_full_rate(Bench& bench, const std::string& mix) {
                   bench.host.completion_rate());
     check(bench.host.completion_rate() >= 118800.0, bench.now(), text);
   }
+  report_engine_pages(bench, ids);
 }
 
 }  // namespace
@@ -624,6 +747,8 @@ int main(int argc, char** argv) {
     else if (argument == "--drift-ppm") options.drift_ppm = std::stod(value());
     else if (argument == "--time-limit-us") options.time_limit_us = std::stod(value());
     else if (argument == "--corrupt-completion") options.corrupt_completion = true;
+    else if (argument == "--page-cycle-cap") options.page_cycle_cap = unsigned(std::stoul(value()));
+    else if (argument == "--mean-cycle-cap") options.mean_cycle_cap = std::stod(value());
     else if (argument.rfind("+verilator", 0) == 0) continue;
     else {
       std::fprintf(stderr, "unknown argument %s\n", argument.c_str());

@@ -1,0 +1,259 @@
+// Lookup request queue of one stream
+module lookup_queue
+#(
+  parameter int STREAM = 0
+) (
+  input  logic                                 core_clk,
+  input  logic                                 core_reset,
+  input  logic                                 clear_done,
+
+  input  logic                                 request_valid,
+  input  logic                                 request_zero,
+  input  logic [lzo_pkg::POSITION_BITS-1:0]    request_position,
+  input  logic [lzo_pkg::HASH_BITS-1:0]        request_hash,
+  input  logic [lzo_pkg::EPOCH_BITS-1:0]       request_epoch,
+  input  logic                                 skip_valid,
+  input  logic [lzo_pkg::POSITION_BITS-1:0]    skip_position,
+  input  logic                                 insert_keep,
+  input  logic                                 page_end,
+
+  output logic [lzo_pkg::CREDIT_BITS-1:0]      credit_count,
+  output logic [lzo_pkg::EPOCH_BITS-1:0]       credit_epoch,
+  output logic                                 result_valid,
+  output logic                                 result_zero,
+  output logic [lzo_pkg::EPOCH_BITS-1:0]       result_epoch,
+
+  output logic [lzo_pkg::BANKS-1:0]            lookup_request,
+  output logic [lzo_pkg::HASH_BITS-1:0]        lookup_hash,
+  output logic [lzo_pkg::POSITION_BITS-1:0]    lookup_position,
+  input  logic                                 lookup_grant,
+  output logic                                 keep_arrived,
+  output logic                                 page_end_arrived
+);
+
+  localparam int INDEX_BITS    = 3;
+  localparam int RING          = 1 << INDEX_BITS;
+
+  // Bank of a hash for this stream, one-hot
+  function automatic logic [lzo_pkg::BANKS-1:0] bank_of(input logic [3:0] hash);
+    bank_of = '0;
+    bank_of[hash ^ 4'(2 * STREAM)] = 1'b1;
+  endfunction
+
+  // Arrival registers
+  logic                               arrival_valid;
+  logic                               arrival_zero;
+  logic [lzo_pkg::POSITION_BITS-1:0]  arrival_position;
+  logic [lzo_pkg::HASH_BITS-1:0]      arrival_hash;
+  logic [lzo_pkg::EPOCH_BITS-1:0]     arrival_epoch;
+  logic                               skip_arrived;
+  logic [lzo_pkg::POSITION_BITS-1:0]  skip_target;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      arrival_valid    <= 1'b0;
+      arrival_zero     <= 1'b0;
+      arrival_position <= '0;
+      arrival_hash     <= '0;
+      arrival_epoch    <= '0;
+      skip_arrived     <= 1'b0;
+      skip_target      <= '0;
+      keep_arrived     <= 1'b0;
+      page_end_arrived <= 1'b0;
+    end else begin
+      arrival_valid    <= request_valid;
+      arrival_zero     <= request_zero;
+      arrival_position <= request_position;
+      arrival_hash     <= request_hash;
+      arrival_epoch    <= request_epoch;
+      skip_arrived     <= skip_valid;
+      skip_target      <= skip_position;
+      keep_arrived     <= insert_keep;
+      page_end_arrived <= page_end;
+    end
+  end
+
+  // Queue storage. The ring holds every queued entry, the oldest at
+  // read_index, and the head registers keep a copy of that oldest entry so
+  // that the arbiter starts from flip-flops. Credits keep it at six entries
+  // or fewer, so the indices never wrap onto each other. Only the entry
+  // after the head is ever read, so the ring fits in distributed RAM.
+  localparam int ENTRY_BITS = 1 + lzo_pkg::POSITION_BITS + lzo_pkg::HASH_BITS;
+
+  logic [ENTRY_BITS-1:0]              ring [RING];
+  logic [INDEX_BITS-1:0]              read_index;
+  logic [INDEX_BITS-1:0]              write_index;
+  logic                               head_valid;
+  logic                               head_zero;
+  logic [lzo_pkg::POSITION_BITS-1:0]  head_position;
+  logic [lzo_pkg::HASH_BITS-1:0]      head_hash;
+  logic [lzo_pkg::BANKS-1:0]          head_banks;
+  logic [lzo_pkg::POSITION_BITS-1:0]  tail_position;
+  logic [lzo_pkg::EPOCH_BITS-1:0]     queue_epoch;
+  logic [lzo_pkg::POSITION_BITS-1:0]  skip_bound;
+
+  // Flush on a new epoch, and drop entries below the skip. The queue keeps
+  // the last skip position of its epoch, and positions rise along the queue,
+  // so a dropped tail means every entry goes, and otherwise only the head is
+  // dropped, one a cycle.
+  logic flush;
+  logic queue_live;
+  logic arrival_dropped;
+  logic head_dropped;
+  logic tail_dropped;
+  logic candidate_valid;
+  logic candidate_zero;
+  logic zero_grant;
+  logic granted;
+
+  always_comb begin
+    flush           = arrival_epoch != queue_epoch;
+    queue_live      = head_valid && !flush;
+    arrival_dropped = arrival_valid && ((skip_arrived && arrival_position < skip_target) ||
+                                        (!flush && arrival_position < skip_bound));
+    head_dropped    = queue_live && ((skip_arrived && head_position < skip_target) ||
+                                     head_position < skip_bound);
+    tail_dropped    = queue_live && ((skip_arrived && tail_position < skip_target) ||
+                                     tail_position < skip_bound);
+    candidate_valid = queue_live ? !head_dropped : arrival_valid && !arrival_dropped;
+    candidate_zero  = queue_live ? head_zero : arrival_zero;
+  end
+
+  // Ask the head's bank, or grant a zero-run head at once
+  always_comb begin
+    if (queue_live)
+      lookup_request = head_banks & {lzo_pkg::BANKS{!head_dropped}};
+    else
+      lookup_request = bank_of(arrival_hash[3:0]) &
+                       {lzo_pkg::BANKS{arrival_valid && !arrival_zero && !arrival_dropped}};
+    lookup_hash     = queue_live ? head_hash : arrival_hash;
+    lookup_position = queue_live ? head_position : arrival_position;
+    zero_grant      = clear_done && candidate_valid && candidate_zero;
+    granted         = lookup_grant || zero_grant;
+  end
+
+  // Read the entry after the head, or the arriving one when there is none
+  logic                               arrival_store;
+  logic                               advance;
+  logic [INDEX_BITS-1:0]              next_index;
+  logic                               next_valid;
+  logic                               next_zero;
+  logic [lzo_pkg::POSITION_BITS-1:0]  next_position;
+  logic [lzo_pkg::HASH_BITS-1:0]      next_hash;
+
+  always_comb begin
+    arrival_store = arrival_valid && !arrival_dropped && (queue_live || !granted);
+    advance       = granted || head_dropped;
+    next_index    = read_index + 1'b1;
+    if (next_index != write_index)
+      {next_zero, next_position, next_hash} = ring[next_index];
+    else
+      {next_zero, next_position, next_hash} = {arrival_zero, arrival_position, arrival_hash};
+    next_valid = next_index != write_index || arrival_store;
+  end
+
+  // Step the queue
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      read_index    <= '0;
+      write_index   <= '0;
+      head_valid    <= 1'b0;
+      head_zero     <= 1'b0;
+      head_position <= '0;
+      head_hash     <= '0;
+      head_banks    <= '0;
+      tail_position <= '0;
+      queue_epoch   <= '0;
+      skip_bound    <= '0;
+    end else begin
+      queue_epoch <= arrival_epoch;
+      if (skip_arrived)
+        skip_bound <= skip_target;
+      else if (flush)
+        skip_bound <= '0;
+
+      write_index <= write_index + INDEX_BITS'(arrival_store);
+      if (arrival_store)
+        tail_position <= arrival_position;
+
+      if (!queue_live || tail_dropped) begin
+        read_index    <= write_index;
+        head_valid    <= arrival_store;
+        head_zero     <= arrival_zero;
+        head_position <= arrival_position;
+        head_hash     <= arrival_hash;
+        head_banks    <= bank_of(arrival_hash[3:0]) & {lzo_pkg::BANKS{!arrival_zero}};
+      end else if (advance) begin
+        read_index    <= next_index;
+        head_valid    <= next_valid;
+        head_zero     <= next_zero;
+        head_position <= next_position;
+        head_hash     <= next_hash;
+        head_banks    <= bank_of(next_hash[3:0]) & {lzo_pkg::BANKS{!next_zero}};
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (arrival_store)
+      ring[write_index] <= {arrival_zero, arrival_position, arrival_hash};
+  end
+
+  // Return a credit for every entry that left by a grant or a skip
+  logic [lzo_pkg::CREDIT_BITS-1:0] dropped_count;
+
+  always_comb begin
+    if (tail_dropped)
+      dropped_count = lzo_pkg::CREDIT_BITS'(INDEX_BITS'(write_index - read_index));
+    else
+      dropped_count = lzo_pkg::CREDIT_BITS'(head_dropped);
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      credit_count <= '0;
+      credit_epoch <= '0;
+    end else begin
+      credit_count <= granted ? lzo_pkg::CREDIT_BITS'(1) :
+                      dropped_count + lzo_pkg::CREDIT_BITS'(arrival_dropped);
+      credit_epoch <= arrival_epoch;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // flag positions that do not rise along the queue
+  always_ff @(posedge core_clk) begin
+    if (granted && (tail_dropped || (queue_live && arrival_dropped)))
+      $error("lookup_queue %0d: a skip dropped entries behind a granted head", STREAM);
+  end
+`endif
+
+  // Carry the grant to the result registers
+  logic [lzo_pkg::HASH_RESULT_LATENCY-1:1]                 valid_line;
+  logic [lzo_pkg::HASH_RESULT_LATENCY-1:1]                 zero_line;
+  logic [lzo_pkg::HASH_RESULT_LATENCY-1:1][lzo_pkg::EPOCH_BITS-1:0] epoch_line;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      valid_line   <= '0;
+      zero_line    <= '0;
+      epoch_line   <= '0;
+      result_valid <= 1'b0;
+      result_zero  <= 1'b0;
+      result_epoch <= '0;
+    end else begin
+      valid_line[1] <= granted;
+      zero_line[1]  <= zero_grant;
+      epoch_line[1] <= arrival_epoch;
+      for (int d = 2; d < lzo_pkg::HASH_RESULT_LATENCY; d++) begin
+        valid_line[d] <= valid_line[d-1];
+        zero_line[d]  <= zero_line[d-1];
+        epoch_line[d] <= epoch_line[d-1];
+      end
+      result_valid <= valid_line[lzo_pkg::HASH_RESULT_LATENCY-1];
+      result_zero  <= zero_line[lzo_pkg::HASH_RESULT_LATENCY-1];
+      result_epoch <= epoch_line[lzo_pkg::HASH_RESULT_LATENCY-1];
+    end
+  end
+
+endmodule

@@ -5,7 +5,7 @@ Each run below was made with
     flow/ooc.sh page_engine 100 build/engine/ooc rtl/pkg/lzo_pkg.sv rtl/engine/page_buffer_ram.sv \
       rtl/engine/page_buffer.sv rtl/engine/command_fifo.sv rtl/engine/page_engine.sv
 
-(`make engine-ooc`, seed 1; the other seeds with `SEED=n` and their own output folder), LFE5U-85F, CABGA381, speed grade 8. The target is 100 MHz, a third above the 75 MHz `core_clk`. The hash bank ports are module ports, so the lookup grant and the result arrive from outside the unit. The plan allows 25,600 LUTs for eight engines, about 3,200 each, and 8 block RAMs each.
+(`make engine-ooc`, seed 1; the other seeds with `SEED=n` and their own output folder), LFE5U-85F, CABGA381, speed grade 8. The target is 100 MHz, a third above the 75 MHz `core_clk`. The hash bank ports are module ports, so the lookup grant and the result arrive from outside the unit. From run 14 on, every port to the hash unit is a register on the engine's side. The plan allows 25,600 LUTs for eight engines, about 3,200 each, and 8 block RAMs each.
 
 ## Results
 
@@ -25,10 +25,48 @@ Each run below was made with
 | 12 | smaller implementation, same ports and cycles | 117.2 / 113.1 / 116.4 | 2,770 | 1,550 | 8 | 13 |
 | 12, placed again | the source of run 12 with the tools of run 13 | 106.3 / 106.7 / 110.2 (113.9 / 110.6) | 2,775 | 1,550 | 8 | 13 |
 | 13 | no restart after a short match, extension pushes at its last compare | 107.4 / 112.7 / 112.9 (109.8 / 109.7) | 2,876 | 1,555 | 8 | 13 |
+| 14 | registered crossbar: credits, request store, arrival-cycle forwarding | 104.9 / 100.8 / 101.0 | 4,051 | 1,666 | 8 | 48 |
 
-Run 13 is the current source, from an uncommitted working tree on the branch of commit 4739c67. It meets 100 MHz on the five seeds tried, with 7.4% margin on the worst, and uses 2,876 LUT4 cells against about 3,200 in the plan. Its changes are described below. The same tools (Yosys 0.69, nextpnr 0.11.1) placed the source of run 12 again at 106.3 to 113.9 MHz with 2,775 LUT4 cells. Against it, run 13 uses 101 more cells, and its worst seed is 1.1 MHz faster and its mean over the five seeds 1.0 MHz higher. The first figures of run 12 could not be repeated with these tools, and its changes are described in the record "Page engine, smaller implementation". Run 11 met 100 MHz on all five seeds tried, with 4.7% margin on the worst, and used 3,621 LUT4 cells. The eight block RAMs are the two page slots, each with copy A and copy B split into even and odd words, and Yosys maps each 512x36 buffer to one DP16KD. The 13 TRELLIS_RAMW cells hold the 16-entry command queue.
+Run 14 is the current source, from an uncommitted working tree on commit d4b543a, and it is described in its own section. Run 13 came from an uncommitted working tree on the branch of commit 4739c67. It meets 100 MHz on the five seeds tried, with 7.4% margin on the worst, and uses 2,876 LUT4 cells against about 3,200 in the plan. Its changes are described below. The same tools (Yosys 0.69, nextpnr 0.11.1) placed the source of run 12 again at 106.3 to 113.9 MHz with 2,775 LUT4 cells. Against it, run 13 uses 101 more cells, and its worst seed is 1.1 MHz faster and its mean over the five seeds 1.0 MHz higher. The first figures of run 12 could not be repeated with these tools, and its changes are described in the record "Page engine, smaller implementation". Run 11 met 100 MHz on all five seeds tried, with 4.7% margin on the worst, and used 3,621 LUT4 cells. The eight block RAMs are the two page slots, each with copy A and copy B split into even and odd words, and Yosys maps each 512x36 buffer to one DP16KD. The 13 TRELLIS_RAMW cells hold the 16-entry command queue.
 
 Runs 9 and 10 show the spread that comes from the netlist alone. Renaming signals or moving lines changes Yosys's internal names, and with them the mapping and the placement, by up to 10 MHz at one seed.
+
+## Run 14
+
+The engine now talks to the hash unit through registers only. Issue spends one of 6 credits per position and never sees a grant, results arrive 4 cycles after their grant, and the decision moved from 6 to 7 cycles after the grant. The engine keeps the hash and the bytes of every issued position in a 16-entry store in issue order, matched to each arriving result by position and epoch, and a skip removes the entries below the end of a settled match. Forwarding now starts when a result arrives and compares a forwarded candidate with the bytes its source was issued with, held by arrival cycle in a 16 x 64 distributed RAM, instead of reading copy B. A restart issues its target from the registered target in the cycle after the decision, so the request register holds it 2 cycles after the decision when the window holds it.
+
+The first complete version reached 57.8 MHz and used two MULT18X18D blocks. Yosys mapped the indexed part-selects of packed arrays (the stored position at the read slot, the forwarded source position) to multipliers:
+
+    logic     3.07 11.03 Source forward_distance6_TRELLIS_FF_Q_DI_MULT18X18D_A0.A2
+
+Both are now written as a select by comparison. The next versions failed on the decision's epoch change into the enables of the store (79.6 MHz), on the restart offset adder into the copy A arbitration (83.9 MHz), on the store's read slot through a 16-way popcount (82.8 MHz) and on the restart offset through `covered` into the issue registers (94.4 MHz). The store is now emptied a cycle after the epoch changes, the copy A arbitration sees registers alone (a pending restart always reads the pair before its target, and the window keeps it only if it jumps), the pruned count is taken from registers with the arriving result added last, and the restart offset is formed in the decision cycle for each possible target against the window of that cycle and corrected for a slide. Copy B is read for any arriving result, and parity counts only for a result that belongs to the engine.
+
+Run 14 meets 100 MHz on the three seeds tried, with 0.8% margin on the worst. The worst path at seed 1 runs from the registered forwarding matches through the youngest-source select and the history RAM into the candidate data register (9.53 ns, 2.89 ns logic and 6.64 ns routing).
+
+    clk-to-q  0.40  0.40 Source forward_match_TRELLIS_FF_Q_6.Q
+    setup     0.00  9.53 Source candidate_data6_TRELLIS_FF_Q_43.DI
+
+The engine grows by 1,175 LUT4 cells (41%) and 111 flip-flops. The store and the history take 35 more TRELLIS_RAMW cells, and the rest is the store's slot compares and select, the skip compares, the forwarding window of 10 arrival cycles and the restart offsets. At about 4,050 cells the engine is above the plan's 3,200, which eight engines turn into about 9,400 more LUTs than planned.
+
+On grade 7 (`SPEED=7`, seed 1) the same source reaches 93.1 MHz against 92.5 MHz for the source of run 13, both under the 100 MHz target and above the 75 MHz `core_clk`. Its worst path is the same forwarding select (10.74 ns).
+
+| Grade 7, seed 1 | core_clk | LUT4 | FF |
+|---|---|---|---|
+| run 13 source | 92.5 MHz, missed | 2,876 | 1,555 |
+| run 14 | 93.1 MHz, missed | 4,051 | 1,666 |
+
+The cycle figures below come from the unit testbench's own stand-in for one stream of the hash unit (6-entry queue with its arrival register, credits with epochs, epoch and skip drops, zero entries through the queue, results at grant + 4, insert slot at grant + 10), seed 7, `--long`, 150 pages a class and plan. `make model-cycle-compare` was not run, because the cycle model does not yet have the new timing.
+
+| Class | no stalls (run 13) | worst page | grant 0.90 (run 13) | worst page |
+|---|---|---|---|---|
+| text | 4,229 (4,263) | 4,314 | 4,640 (4,671) | 4,763 |
+| pointer | 4,126 (4,136) | 4,178 | 4,549 (4,567) | 4,626 |
+| zero | 755 (751) | 1,040 | 746 (743) | 1,047 |
+| random | 475 (473) | 484 | 478 (479) | 487 |
+
+Text pages without stalls now restart 25.0 times a page (39.4 in run 13): 18.3 after an extension, 5.2 for a wrong position, 1.25 for candidate data displaced by an extension and 0.3 for a squashed source. Issue runs further ahead behind the queue, so more extensions end where issue has already been, and forwarding starts 3 cycles later, when more sources are already decided. Of all restarts in the long run, the request register held the target 2 cycles after the decision in 66,251 and 5 cycles after it in 70,644, where the window had to be fetched. Refusals no longer stop issue until the credits are spent, which is why the stalled figures gain more than the decision latency costs.
+
+Not checked: the cycle model's comparison, the engine inside a routed full design, and seeds 4 and 5.
 
 ## Run 1
 
@@ -96,4 +134,4 @@ On the text pages of the long run without stalls there were 39.4 restarts a page
 
 ## Not checked
 
-The `rx_clk` write port has no clock constraint in this flow, so nextpnr reports only `core_clk`. The write side has no register on the engine side and is timed in the full design. Grade 7 has not been run.
+The `rx_clk` write port has no clock constraint in this flow, so nextpnr reports only `core_clk`. The write side has no register on the engine side and is timed in the full design. Grade 7 was run for run 14 and for the source of run 13 only.

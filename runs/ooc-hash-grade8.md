@@ -1,4 +1,4 @@
-# Hash banks, out-of-context timing on grade 8
+# Hash banks, out-of-context timing on grades 8 and 7
 
 The hash bank unit is timed out of context at 100 MHz, about a third above the 75 MHz
 `core_clk`, on the LFE5U-85F in CABGA381 at speed grade 8, seed 1. Each run
@@ -230,3 +230,54 @@ minutes to resolve the congestion. Two paths limit the unit:
 A registered grant (granting a cycle after the request) or a fourth result
 cycle would remove each of these, but both change the specification's
 timing and were not made.
+
+## Run 8: hash unit with request queues, grades 8 and 7
+
+The registered lookup crossbar puts the banks inside `hash_unit`, behind one
+`lookup_queue` a stream. Every port of the unit is registered, so the unit is
+timed alone and the register ring is gone. `make hash-ooc` now times
+`hash_unit` at 100 MHz, and `make hash-ooc SPEED=7` does the same on grade 7,
+both on seed 1 and on the working tree of this change over commit d4b543a.
+
+    make hash-ooc SPEED=8    # build/hash/ooc-grade8
+    make hash-ooc SPEED=7    # build/hash/ooc-grade7
+
+The first queue kept every entry in flip-flops and, on a skip, compared all
+eight ring entries with the skip position and moved the head straight to the
+first survivor. Synthesis gave 22,166 LUT4 and 797 CCU2C against 14,439 and
+101 before, and placement estimated 46.62 MHz on grade 8. The path from the
+compares through the drop count and an 8-way multiplexer into the head
+registers was the obvious cause, so both runs were stopped during routing.
+
+The queue now keeps the last skip position of its epoch and compares only the
+head, the newest entry and the arriving request with it. A dropped newest entry
+empties the queue in one cycle, and otherwise the head is dropped one a cycle.
+Only the entry after the head is ever read, so the ring sits in 48
+TRELLIS_DPR16X4.
+
+    ooc: synthesizing hash_unit
+       16039   LUT4
+         517   CCU2C
+        9855   TRELLIS_FF
+          48   TRELLIS_DPR16X4
+          16   DP16KD
+
+After placement nextpnr estimated:
+
+    grade 8: Info: Max frequency for clock 'core_clk': 51.18 MHz (FAIL at 100.00 MHz)
+    grade 7: Info: Max frequency for clock 'core_clk': 41.78 MHz (FAIL at 100.00 MHz)
+
+| Run | RTL | Grade | Achieved | LUT4 | CCU2C | FF | Worst path |
+|---|---|---|---|---|---|---|---|
+| slim | hash banks in the register ring | 8 | 97.5 MHz routed | 14,439 | 101 | 7,896 | RAM output, tag compare, result gathering |
+| 8a | queue with full skip compare | 8 | 46.62 MHz placed, not routed | 22,166 | 797 | 11,231 | not reported |
+| 8b | queue with held skip bound | 8 | 51.18 MHz placed, routing | 16,039 | 517 | 9,855 | not yet reported |
+| 8b | queue with held skip bound | 7 | 41.78 MHz placed, routing | 16,039 | 517 | 9,855 | not yet reported |
+
+Routing of run 8b had not finished on either grade when this was written, so
+no routed figure or worst path is recorded yet. The loop that every grant
+closes now runs from a queue head through the bank decode, the arbiter, the
+grant gathering over sixteen banks and back into the queue's next head, about
+four LUTs longer than the grant path of run 7. The likely fix is to register
+the gathered grant and let each queue present its second entry while the grant
+is in flight, which takes the queue update off that loop. It was not made.

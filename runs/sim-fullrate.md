@@ -1,5 +1,110 @@
 # Full-rate and hammer runs
 
+## Runs on a working tree over commit ee44092 with the lookup crossbar
+
+These runs were made on a working tree over commit ee44092, holding the
+registered lookup crossbar (`hash_unit`, `lookup_queue` and the reworked
+`page_engine`) as uncommitted changes. The settings are those of the runs on
+commit 9f863a9 below: 2,000 pages, seed 1, the host clock 100 ppm fast and
+drifting by 50 ppm over 200 us. Every completion matched the model, every
+payload decoded, and no page failed.
+
+```
+make fullrate
+make hammer
+make saturate
+make fullrate-selftest
+```
+
+The bench now also times each page inside its engine and counts the hash
+unit's grants, reading RTL signals that tb/top/bench.vlt makes public. Engine
+cycles run from the engine's `page_start` pulse to its `page_end` pulse in
+`core_clk` cycles. The grant rate of a stream is its lookup grants over the
+cycles in which its queue head holds a bank lookup (granted or refused), summed
+over the class's pages. Zero-run heads need no bank port and are left out.
+
+Every page must finish within 5,237 engine cycles. That cap is what 200 us
+leaves for the page ahead in its engine and the page itself once eight
+completion frames ahead and the page's own frame are taken off, at 838
+`tx_clk` cycles (6.704 us) a frame: (200 - 9 x 6.704) / 2 = 69.83 us, or
+5,237 cycles at 75 MHz. The mean of the text pages and that of the pointer
+pages must stay within 4,995 cycles, which is 0.82 bytes a cycle. The design
+aim of 4,700 cycles is printed beside the figures but does not fail a run.
+
+| Run | Offered (pages/s) | Completed (pages/s) | Largest latency (us) | Bank conflict cycles | Result |
+|---|---:|---:|---:|---:|---|
+| fullrate | 120,000 | 120,000 | 86.4 | 149,679 | pass |
+| hammer | 120,000 | 120,007 | 66.9 | 416,284 | pass |
+| saturate | 140,000 | 133,561 | 151.3 | 490,155 | pass |
+
+Link bytes a cycle is the older figure, counted between one engine's
+completions. Engine bytes a cycle is 4,096 over the class's mean engine cycles.
+
+| Run | Class | Pages | Stream ratio | Mean latency (us) | Largest latency (us) | Slowest to complete | Link bytes a cycle | Mean engine cycles | Largest engine cycles | Slowest in the engine | Engine bytes a cycle | Grants | Cycles with a lookup head | Grant rate |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| fullrate | pointer | 486 | 0.516 | 61.8 | 70.1 | 71323 | 0.885 | 4,244 | 4,452 | 71193 | 0.965 | 1,913,767 | 1,974,224 | 96.9% |
+| fullrate | random | 413 | 1.000 | 20.5 | 26.8 | 71329 | 2.663 | 463 | 470 | 70149 | 8.838 | 72,688 | 74,527 | 97.5% |
+| fullrate | text | 796 | 0.664 | 63.8 | 86.4 | 70257 | 0.856 | 4,356 | 4,559 | 70513 | 0.940 | 3,252,665 | 3,358,515 | 96.8% |
+| fullrate | zero | 305 | 0.016 | 12.6 | 19.4 | 70954 | 4.365 | 755 | 1,036 | 71487 | 5.426 | 9,886 | 10,183 | 97.1% |
+| hammer | pointer | 999 | 0.515 | 62.2 | 64.3 | 71001 | 0.878 | 4,366 | 4,537 | 70999 | 0.938 | 3,931,578 | 4,178,977 | 94.1% |
+| hammer | text | 1,001 | 0.664 | 64.7 | 66.9 | 69854 | 0.845 | 4,475 | 4,633 | 69854 | 0.915 | 4,088,745 | 4,354,866 | 93.9% |
+| saturate | pointer | 999 | 0.515 | 111.4 | 151.3 | 71193 | 0.930 | 4,432 | 4,562 | 70432 | 0.924 | 3,931,037 | 4,245,292 | 92.6% |
+| saturate | text | 1,001 | 0.664 | 113.4 | 148.5 | 69851 | 0.894 | 4,535 | 4,681 | 69854 | 0.903 | 4,085,548 | 4,419,177 | 92.5% |
+
+The cycle checks of the three runs printed these lines.
+
+```
+fullrate: check: 0 of 2000 pages over the 5237-cycle cap, the slowest page 70513 (text) at 4559 cycles
+fullrate: check: text pages average 4356 engine cycles (0.940 bytes a cycle), within the 4995-cycle limit
+fullrate: check: pointer pages average 4244 engine cycles (0.965 bytes a cycle), within the 4995-cycle limit
+hammer:   check: 0 of 2000 pages over the 5237-cycle cap, the slowest page 69854 (text) at 4633 cycles
+hammer:   check: text pages average 4475 engine cycles (0.915 bytes a cycle), within the 4995-cycle limit
+hammer:   check: pointer pages average 4366 engine cycles (0.938 bytes a cycle), within the 4995-cycle limit
+saturate: check: 0 of 2000 pages over the 5237-cycle cap, the slowest page 69854 (text) at 4681 cycles
+saturate: check: text pages average 4535 engine cycles (0.903 bytes a cycle), within the 4995-cycle limit
+saturate: check: pointer pages average 4432 engine cycles (0.924 bytes a cycle), within the 4995-cycle limit
+```
+
+Each run also checks that every page was timed exactly once, on the engine
+named in its completion, and that every cycle with a bank lookup at a queue
+head was either a grant or a refusal inside one page. Both held in all three
+runs. Every class mean is also within the 4,700-cycle aim, and the slowest
+page of all, 4,681 cycles in the saturation run, is 556 cycles inside the cap.
+
+Random pages take only about 460 engine cycles, because the engine stops once
+the output passes the threshold and the raw copy that follows is not counted.
+In the saturation run the link figure is slightly above the engine figure for
+pointer and text pages. A completion held back by the link shortens the gap
+to the next completion of the same engine, so the link figure is only a guide.
+
+`make fullrate-selftest` runs 200 fullrate pages with the page cap and the
+class mean limit both lowered to 3,000 cycles (`--page-cycle-cap 3000
+--mean-cycle-cap 3000`) and passes only if the run fails on both. It printed:
+
+```
+FAIL t=1843.376 us: 136 of 200 pages over the 3000-cycle cap, the slowest page 69651 (text) at 4486 cycles
+FAIL t=1843.376 us: text pages average 4360 engine cycles (0.939 bytes a cycle), over the 3000-cycle limit
+FAIL t=1843.376 us: pointer pages average 4239 engine cycles (0.966 bytes a cycle), over the 3000-cycle limit
+fullrate-selftest: the lowered page cap and class mean limit were both reported
+```
+
+The last runs before these were made on commit b381d4c. Four later commits
+also changed the RTL, so the difference is not the crossbar's alone. Bank
+conflict cycles fell by 44% to 58%, the largest latency at the target load
+fell by about 22 us, and the saturation run completes 11.3% above the target,
+against 2.2% before.
+
+| Run | Completed (pages/s), b381d4c | Completed (pages/s), crossbar | Largest latency (us), b381d4c | Largest latency (us), crossbar | Bank conflict cycles, b381d4c | Bank conflict cycles, crossbar |
+|---|---:|---:|---:|---:|---:|---:|
+| fullrate | 119,985 | 120,000 | 108.9 | 86.4 | 352,805 | 149,679 |
+| hammer | 119,994 | 120,007 | 88.6 | 66.9 | 861,036 | 416,284 |
+| saturate | 122,598 | 133,561 | 143.1 | 151.3 | 871,539 | 490,155 |
+
+The largest latency of the saturation run rose by 8.2 us and stays within
+200 us. Its cause was not studied. Engine cycles were not measured on earlier
+commits, so no earlier figure is given for them. The runs assume `core_clk` at
+75 MHz.
+
 ## Runs on commit b381d4c
 
 The three targets ran again on commit b381d4c, whose RTL is that of commit
