@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Constraint and flow setting check
-# usage: check_constraints.py lpf LPF SPECIFICATION PIN_PLAN
-#        check_constraints.py flow SPECIFICATION FILE...
+# usage: check_constraints.py lpf LPF SPECIFICATION CLOCK_PLAN PIN_PLAN
+#        check_constraints.py flow SPECIFICATION CLOCK_PLAN FILE...
 import json
 import os
 import re
@@ -49,7 +49,9 @@ def list_tables(path):
 
 
 def find_table(path, columns):
-    for table in list_tables(path):
+    # path may name several documents, joined by commas
+    tables = [table for part in path.split(",") for table in list_tables(part)]
+    for table in tables:
         if table["rows"] and all(column in table["rows"][0] for column in columns):
             header = table["rows"][0]
             return [dict(zip(header, row)) for row in table["rows"][1:]]
@@ -210,7 +212,7 @@ def logical_lines(path):
     return joined
 
 
-def check_flow(specification, paths):
+def check_flow(specification, clock_plan, paths):
     # device, package and grades from the specification
     text = " ".join(open(specification).read().split())
     device = re.search(r"LFE5U-(\d+)F", text)
@@ -250,7 +252,7 @@ def check_flow(specification, paths):
         fail("no nextpnr-ecp5 command or no default grade found, so nothing was checked")
 
     # clock targets of the timing check against the clock table
-    clocks, _ = specification_clocks(specification)
+    clocks, _ = specification_clocks(f"{specification},{clock_plan}")
     timing = [path for path in paths if path.endswith("check_timing.py")]
     if not timing:
         fail("the timing check is not among the files")
@@ -280,9 +282,9 @@ def check_flow(specification, paths):
     finish("flow")
 
 
-if len(sys.argv) == 5 and sys.argv[1] == "lpf":
-    check_lpf(sys.argv[2], sys.argv[3], sys.argv[4])
-elif len(sys.argv) >= 4 and sys.argv[1] == "flow":
-    check_flow(sys.argv[2], sys.argv[3:])
-print("usage: check_constraints.py lpf LPF SPECIFICATION PIN_PLAN | flow SPECIFICATION FILE...")
+if len(sys.argv) == 6 and sys.argv[1] == "lpf":
+    check_lpf(sys.argv[2], f"{sys.argv[3]},{sys.argv[4]}", sys.argv[5])
+elif len(sys.argv) >= 5 and sys.argv[1] == "flow":
+    check_flow(sys.argv[2], sys.argv[3], sys.argv[4:])
+print("usage: check_constraints.py lpf LPF SPECIFICATION CLOCK_PLAN PIN_PLAN | flow SPECIFICATION CLOCK_PLAN FILE...")
 sys.exit(2)

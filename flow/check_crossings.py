@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # Routed clock crossings against the crossing table
-"""usage: check_crossings.py SPECIFICATION PNR_LOG
+"""usage: check_crossings.py CLOCK_PLAN PNR_LOG
 
-Reads the clock crossing table of the specification and the crossing report
+Reads the clock crossing table of the clock and reset plan and the crossing report
 that nextpnr prints at the end of routing. Fails on a clock pair that the
 table lacks, on a reported path whose capture cell matches no row of its pair,
 on a delay above the bound of its row, on a bound looser than a period of the
@@ -36,7 +36,7 @@ def table_rows(text):
     start = next((index for index, line in enumerate(lines)
                   if line.strip() == ":name: clock-crossings"), None)
     if start is None:
-        raise ValueError("the specification has no table named clock-crossings")
+        raise ValueError("the clock and reset plan has no table named clock-crossings")
     rows = []
     for line in lines[start + 1:]:
         if line and not line.startswith("   "):
@@ -99,7 +99,7 @@ def main():
     except ValueError as error:
         say(f"FAIL: {error}")
         return 1
-    say(f"{len(crossings)} crossings listed in the specification")
+    say(f"{len(crossings)} crossings listed in the clock and reset plan")
 
     # no row may ease the bound of its pair
     failures = 0

@@ -38,14 +38,14 @@ resets-selftest:
 # an unlisted crossing and a crossing over its bound must be caught
 crossings-selftest:
 	@mkdir -p $(BUILD)/crossings
-	@python3 flow/check_crossings.py doc/specification.rst tests/cases/flow/routed_met.txt > $(BUILD)/crossings/listed.txt || \
+	@python3 flow/check_crossings.py doc/clock_reset_plan.rst tests/cases/flow/routed_met.txt > $(BUILD)/crossings/listed.txt || \
 	  { cat $(BUILD)/crossings/listed.txt; echo "crossings-selftest: FAIL: the listed crossings were rejected"; exit 1; }
 	@echo "crossings-selftest: a log with every crossing listed is accepted"
-	@if python3 flow/check_crossings.py doc/specification.rst tests/cases/flow/crossings_unlisted.txt \
+	@if python3 flow/check_crossings.py doc/clock_reset_plan.rst tests/cases/flow/crossings_unlisted.txt \
 	  > $(BUILD)/crossings/unlisted.txt || ! grep -q "capture cell the crossing table lacks" $(BUILD)/crossings/unlisted.txt; then \
 	  echo "crossings-selftest: FAIL: a write pointer taken into tx_clk without its synchronizer was accepted"; exit 1; \
 	else echo "crossings-selftest: an unlisted capture cell is rejected"; fi
-	@if python3 flow/check_crossings.py doc/specification.rst tests/cases/flow/crossings_late.txt > $(BUILD)/crossings/late.txt; then \
+	@if python3 flow/check_crossings.py doc/clock_reset_plan.rst tests/cases/flow/crossings_late.txt > $(BUILD)/crossings/late.txt; then \
 	  echo "crossings-selftest: FAIL: an 8.70 ns crossing into core_clk from rx_clk was accepted"; exit 1; \
 	else echo "crossings-selftest: a crossing over its bound is rejected"; fi
 
@@ -80,9 +80,11 @@ pack-check: $(NETLIST) pins pins-selftest
 pnr: $(NETLIST)
 	flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)
 	python3 flow/check_pins.py $(LPF) $(NETLIST) $(PNR_DIR)/reach_lzo.config
-	python3 flow/check_crossings.py doc/specification.rst $(PNR_DIR)/pnr.log
+	python3 flow/check_crossings.py doc/clock_reset_plan.rst $(PNR_DIR)/pnr.log
 	python3 flow/check_timing.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log
 
-bitstream: pnr
+# packs the routed configuration of make pnr for the same SEED and SPEED
+bitstream:
+	@test -s $(PNR_DIR)/reach_lzo.config || { echo "bitstream: FAIL: no routed configuration in $(PNR_DIR), run make pnr first"; exit 1; }
 	ecppack --input $(PNR_DIR)/reach_lzo.config --bit $(PNR_DIR)/reach_lzo.bit
 	@echo "bitstream: $(PNR_DIR)/reach_lzo.bit"

@@ -10,19 +10,19 @@ MUTATION_FILES ?= rtl/engine/page_engine.sv
 .PHONY: constraints-check mutation-test mutation-check mutation-draw
 
 constraints-check:
-	python3 flow/check_constraints.py lpf $(LPF) doc/specification.rst doc/pin_plan.rst
-	python3 flow/check_constraints.py flow doc/specification.rst $(FLOW_SETTINGS)
+	python3 flow/check_constraints.py lpf $(LPF) doc/specification.rst doc/clock_reset_plan.rst doc/pin_plan.rst
+	python3 flow/check_constraints.py flow doc/specification.rst doc/clock_reset_plan.rst $(FLOW_SETTINGS)
 
 # The pin plan check must reject a wrong complement pin and a wrong bank count.
 .PHONY: pin-plan-selftest
 pin-plan-selftest:
 	@mkdir -p $(BUILD)/pins
 	sed '0,/     - B4$$/s//     - B5/' doc/pin_plan.rst > $(BUILD)/pins/complement.rst
-	@if python3 flow/check_constraints.py lpf $(LPF) doc/specification.rst $(BUILD)/pins/complement.rst \
+	@if python3 flow/check_constraints.py lpf $(LPF) doc/specification.rst doc/clock_reset_plan.rst $(BUILD)/pins/complement.rst \
 	  > $(BUILD)/pins/complement.txt; then echo "pin-plan-selftest: FAIL: a wrong complement passed"; exit 1; fi
 	@grep "has complement" $(BUILD)/pins/complement.txt
 	awk '/^   \* - 2$$/ {bank = 1} bank && /^     - 9$$/ {$$0 = "     - 8"; bank = 0} {print}' doc/pin_plan.rst > $(BUILD)/pins/count.rst
-	@if python3 flow/check_constraints.py lpf $(LPF) doc/specification.rst $(BUILD)/pins/count.rst \
+	@if python3 flow/check_constraints.py lpf $(LPF) doc/specification.rst doc/clock_reset_plan.rst $(BUILD)/pins/count.rst \
 	  > $(BUILD)/pins/count.txt; then echo "pin-plan-selftest: FAIL: a wrong bank count passed"; exit 1; fi
 	@grep "the bank table has" $(BUILD)/pins/count.txt
 	@echo "pin-plan-selftest: both planted faults rejected"

@@ -15,6 +15,7 @@ pnr-seed-%: $(NETLIST)
 ooc: engine-ooc output-ooc hash-ooc link-rx-ooc link-tx-ooc control-ooc
 
 # rebuild every recorded result from committed files
-results: test model model-report fullrate hammer saturate coverage netlist-smoke ooc release-pnr
+results: test model model-report model-cycles-eight fullrate hammer saturate fullrate-selftest coverage \
+  netlist-smoke ooc release-pnr
 
-release: results bitstream
+release: results bitstream flash-image
