@@ -23,12 +23,13 @@ for option in "$@"; do
   esac
 done
 
-# Carry on when nextpnr fails on a missed clock or a hold violation, so that
-# the report is kept. The checks after this script fail on both.
+# The floorplan sets its regions before placement. Carry on when nextpnr
+# fails on a missed clock or a hold violation, so that the report is kept.
+# The checks after this script fail on both.
 echo "pnr: grade $speed, seed $seed, $router, started $(date -u +%H:%M:%S)"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
-  --json "$netlist" --lpf "$constraints" --placer static --router "$router" \
-  --report "$out/report.json" --detailed-timing-report \
+  --json "$netlist" --lpf "$constraints" --pre-place "$(dirname "$0")/floorplan.py" \
+  --placer static --router "$router" --report "$out/report.json" --detailed-timing-report \
   --placed-svg "$out/placed.svg" --textcfg "$out/reach_lzo.config" \
   --log "$out/pnr.log" --quiet "$@" || true
 echo "pnr: finished $(date -u +%H:%M:%S)"
