@@ -13,7 +13,7 @@ HASH_MUTANTS := no-cancel no-lookup-cancel forget-flushed-arrival skip-no-credit
 HASH_VERILATOR_FLAGS := --cc --exe --build -j 1 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
   --x-assign unique --x-initial unique -CFLAGS "-O2 -std=c++17" -O2 --top-module hash_banks_tb
 
-.PHONY: hash-test hash-test-long hash-ooc hash-mutant unit-test \
+.PHONY: hash-test hash-test-long hash-ooc hash-mutant hash-lockstep unit-test \
   $(addprefix hash-mutant-,$(HASH_MUTANTS))
 
 unit-test: hash-test
@@ -47,7 +47,7 @@ HASH_MUTANT_SED_no-cancel := -e 's/slot_stale\[i\] && !slot_cancel\[i\] &&/slot_
 HASH_MUTANT_FILE_no-lookup-cancel := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_no-lookup-cancel := -e 's/!slot_match\[i\] && !row_requested;/!slot_match[i];/'
 HASH_MUTANT_FILE_forget-flushed-arrival := rtl/hash/lookup_queue.sv
-HASH_MUTANT_SED_forget-flushed-arrival := -e 's/(queue_live || !granted);/(queue_live || !granted) \&\& arrival_epoch == queue_epoch;/'
+HASH_MUTANT_SED_forget-flushed-arrival := -e 's/arrival_store = arrival_valid && !arrival_dropped;/arrival_store = arrival_valid \&\& !arrival_dropped \&\& !flush;/'
 HASH_MUTANT_FILE_skip-no-credit := rtl/hash/lookup_queue.sv
 HASH_MUTANT_SED_skip-no-credit := -e 's/dropped_count + lzo_pkg::CREDIT_BITS/lzo_pkg::CREDIT_BITS/'
 HASH_MUTANT_FILE_keep-arriving-below-skip := rtl/hash/lookup_queue.sv
@@ -78,7 +78,41 @@ $(addprefix hash-mutant-,$(HASH_MUTANTS)): hash-mutant-%:
 	  grep -E "^(FAIL|    ERROR|%Error)" $(HASH_BUILD)/mutant-$*/run.log | head -6; \
 	  echo "hash-mutant: mutant $* caught"; fi
 
+# Compare the unit port for port with its own sources at an earlier commit
+# (HASH_REFERENCE_COMMIT, before the grant loop was cut) on the bench's random
+# traffic, with and without hand-back. The reference modules are renamed on
+# the way in, so both versions build into one model.
+HASH_REFERENCE_COMMIT ?= 397ff77
+HASH_REFERENCE ?= $(BUILD)/hash-ref/$(HASH_REFERENCE_COMMIT)
+HASH_LOCKSTEP_BUILD ?= $(HASH_BUILD)/lockstep
+HASH_LOCKSTEP_SEEDS ?= 1 2
+HASH_LOCKSTEP_HAND_BACK ?= 1 0
+
+hash-lockstep:
+	@mkdir -p $(HASH_REFERENCE)
+	@test -f $(HASH_REFERENCE)/hash_unit.sv || for file in $(notdir $(HASH_SOURCES)); do \
+	  git show $(HASH_REFERENCE_COMMIT):rtl/hash/$$file > $(HASH_REFERENCE)/$$file || exit 1; done
+	@test -f $(HASH_REFERENCE)/hash_unit.sv || { echo "hash-lockstep: FAIL: no reference sources in $(HASH_REFERENCE)"; exit 1; }
+	@mkdir -p $(HASH_LOCKSTEP_BUILD)/reference
+	for file in $(notdir $(HASH_SOURCES)); do \
+	  sed -E 's/\b(hash_unit|lookup_queue|hash_banks|hash_bank_ram|hash_bank)\b/\1_reference/g' \
+	    $(HASH_REFERENCE)/$$file > $(HASH_LOCKSTEP_BUILD)/reference/$$file || exit 1; done
+	for back in $(HASH_LOCKSTEP_HAND_BACK); do \
+	  verilator $(HASH_VERILATOR_FLAGS) -Wno-SYNCASYNCNET -GHAND_BACK=$$back -CFLAGS -DHAND_BACK=$$back +define+HASH_LOCKSTEP \
+	    -Mdir $(HASH_LOCKSTEP_BUILD)/hand-back-$$back rtl/pkg/lzo_pkg.sv $(HASH_SOURCES) \
+	    $(addprefix $(HASH_LOCKSTEP_BUILD)/reference/,$(notdir $(HASH_SOURCES))) \
+	    tb/hash/hash_unit_lockstep.sv $(HASH_TB_SOURCES) $(HASH_TB_MAIN) \
+	    > $(HASH_LOCKSTEP_BUILD)/hand-back-$$back.build.log || exit 1; done
+	@for back in $(HASH_LOCKSTEP_HAND_BACK); do for seed in $(HASH_LOCKSTEP_SEEDS); do \
+	  log=$(HASH_LOCKSTEP_BUILD)/hand-back-$$back-seed-$$seed.log; \
+	  $(HASH_LOCKSTEP_BUILD)/hand-back-$$back/Vhash_banks_tb --seed=$$seed +verilator+rand+reset+2 > $$log 2>&1; \
+	  grep -E "^(lockstep|FAIL|PASS: lockstep|    ERROR)" $$log | head -8; \
+	  if ! grep -q "^PASS: lockstep" $$log || grep -q "^FAIL" $$log; then \
+	    echo "hash-lockstep: FAIL: hand-back $$back, seed $$seed (see $$log)"; exit 1; fi; \
+	  echo "hash-lockstep: hand-back $$back, seed $$seed matches the reference"; done; done
+
 # Out-of-context timing at 100 MHz. The unit registers every port, so it is
 # timed alone.
 hash-ooc:
-	flow/ooc.sh hash_unit 100 $(HASH_BUILD)/ooc-grade$(SPEED) rtl/pkg/lzo_pkg.sv $(HASH_SOURCES)
+	flow/ooc.sh hash_unit 100 $(HASH_BUILD)/ooc-grade$(SPEED)-seed$(SEED) \
+	  rtl/pkg/lzo_pkg.sv $(HASH_SOURCES)

@@ -83,8 +83,9 @@ module hash_bank
   logic [1:0][lzo_pkg::STREAMS-1:0]                   port_select;
   logic [1:0]                                port_hit;
 
-  // Round-robin state and sweep port reservation
-  logic [lzo_pkg::STREAMS-1:0]                        priority_mask;
+  // Round-robin state and sweep port reservation. Bit i of ahead[s] is set
+  // when stream i comes before stream s in the current order.
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::STREAMS-1:0]  ahead;
   logic [1:0]                                reserved;
   logic [3:0]                                starve_count;
 
@@ -103,57 +104,38 @@ module hash_bank
   logic [lzo_pkg::STREAMS-1:0] request;
   logic               request_any;
 
-  always_comb begin
-    request     = lookup_request;
-    request_any = |request;
-  end
+  always_comb request = lookup_request;
+
+  // Tell whether any bit and whether two or more bits are set, as a tree of
+  // pairs. A population count would map to carry cells, which are slower here.
+  function automatic logic [1:0] any_many(input logic [lzo_pkg::STREAMS-1:0] bits);
+    logic [lzo_pkg::STREAMS-1:0] any;
+    logic [lzo_pkg::STREAMS-1:0] many;
+    any  = bits;
+    many = '0;
+    for (int width = lzo_pkg::STREAMS / 2; width >= 1; width /= 2)
+      for (int i = 0; i < width; i++) begin
+        many[i] = many[2*i] || many[2*i+1] || (any[2*i] && any[2*i+1]);
+        any[i]  = any[2*i] || any[2*i+1];
+      end
+    any_many = {any[0], many[0]};
+  endfunction
 
   // Count the requesters served before each stream in round-robin order,
-  // saturating at two. The masked streams, those after the last grant, come
-  // first. A masked stream counts the masked requests below it, and any other
-  // stream counts all masked requests and the requests below it.
-  logic [lzo_pkg::STREAMS-1:0] masked;
-  logic [lzo_pkg::STREAMS:0]   none_masked;
-  logic [lzo_pkg::STREAMS:0]   one_masked;
-  logic [lzo_pkg::STREAMS:0]   none_plain;
-  logic [lzo_pkg::STREAMS:0]   one_plain;
+  // saturating at two. The order is held as a matrix, so each count starts
+  // from request and register bits alone.
   logic [lzo_pkg::STREAMS-1:0] none_ahead;
   logic [lzo_pkg::STREAMS-1:0] one_ahead;
-
-  always_comb begin
-    logic none_so_far;
-    logic one_so_far;
-    logic none_below;
-    logic one_below;
-    masked      = request & priority_mask;
-    none_so_far = 1'b1;
-    one_so_far  = 1'b0;
-    none_below  = 1'b1;
-    one_below   = 1'b0;
-    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      none_masked[s] = none_so_far;
-      one_masked[s]  = one_so_far;
-      none_plain[s]  = none_below;
-      one_plain[s]   = one_below;
-      one_so_far     = masked[s] ? none_so_far : one_so_far;
-      none_so_far    = none_so_far && !masked[s];
-      one_below      = request[s] ? none_below : one_below;
-      none_below     = none_below && !request[s];
-    end
-    none_masked[lzo_pkg::STREAMS] = none_so_far;
-    one_masked[lzo_pkg::STREAMS]  = one_so_far;
-    none_plain[lzo_pkg::STREAMS]  = none_below;
-    one_plain[lzo_pkg::STREAMS]   = one_below;
-  end
+  logic                        several;
 
   always_comb begin
     for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      none_ahead[s] = priority_mask[s] ? none_masked[s] :
-                      none_masked[lzo_pkg::STREAMS] && none_plain[s];
-      one_ahead[s]  = priority_mask[s] ? one_masked[s] :
-                      (one_masked[lzo_pkg::STREAMS] && none_plain[s]) ||
-                      (none_masked[lzo_pkg::STREAMS] && one_plain[s]);
+      logic [1:0] count;
+      count         = any_many(request & ahead[s]);
+      none_ahead[s] = !count[1];
+      one_ahead[s]  = count == 2'b10;
     end
+    {request_any, several} = any_many(request);
   end
 
   // Grant on ports that are neither booked nor reserved. With HAND_BACK a
@@ -413,19 +395,29 @@ module hash_bank
 
   always_comb begin
     granted_any  = request_any && |port_free;
-    last_granted = &port_free && !none_plain[lzo_pkg::STREAMS] && !one_plain[lzo_pkg::STREAMS] ?
-                   request & one_ahead : request & none_ahead;
+    last_granted = &port_free && several ? request & one_ahead : request & none_ahead;
+  end
+
+  // Put the streams after the last granted one first, in stream order
+  logic [lzo_pkg::STREAMS-1:0] after_grant;
+
+  always_comb begin
+    for (int j = 0; j < lzo_pkg::STREAMS; j++) begin
+      after_grant[j] = 1'b0;
+      for (int i = 0; i < j; i++)
+        after_grant[j] = after_grant[j] || last_granted[i];
+    end
   end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      priority_mask <= '0;
+      for (int s = 0; s < lzo_pkg::STREAMS; s++)
+        for (int i = 0; i < lzo_pkg::STREAMS; i++)
+          ahead[s][i] <= i < s;
     end else if (granted_any) begin
-      for (int j = 0; j < lzo_pkg::STREAMS; j++) begin
-        priority_mask[j] <= 1'b0;
-        for (int i = 0; i < j; i++)
-          if (last_granted[i]) priority_mask[j] <= 1'b1;
-      end
+      for (int s = 0; s < lzo_pkg::STREAMS; s++)
+        for (int i = 0; i < lzo_pkg::STREAMS; i++)
+          ahead[s][i] <= i != s && (after_grant[i] == after_grant[s] ? i < s : after_grant[i]);
     end
   end
 

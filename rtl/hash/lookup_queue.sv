@@ -73,46 +73,70 @@ module lookup_queue
     end
   end
 
-  // Queue storage. The ring holds every queued entry, the oldest at
-  // read_index, and the head registers keep a copy of that oldest entry so
-  // that the arbiter starts from flip-flops. Credits keep it at six entries
-  // or fewer, so the indices never wrap onto each other. Only the entry
-  // after the head is ever read, so the ring fits in distributed RAM.
+  // Queue storage. The ring holds every stored entry, the oldest at
+  // read_index, and the front registers keep copies of the two oldest with
+  // their bank decoded, so the arbiter starts from flip-flops. A head granted
+  // or dropped in a cycle leaves the storage a cycle later, when the
+  // departure comes from a register, and until then the second front entry
+  // is the head. This keeps the queue update off the grant loop. A request
+  // granted straight from the arrival register is stored and leaves the same
+  // way. Credits keep the queue at six entries, so with the departing one
+  // the indices never wrap onto each other.
   localparam int ENTRY_BITS = 1 + lzo_pkg::POSITION_BITS + lzo_pkg::HASH_BITS;
 
-  logic [ENTRY_BITS-1:0]              ring [RING];
-  logic [INDEX_BITS-1:0]              read_index;
-  logic [INDEX_BITS-1:0]              write_index;
+  logic [ENTRY_BITS-1:0]                   ring [RING];
+  logic [INDEX_BITS-1:0]                   read_index;
+  logic [INDEX_BITS-1:0]                   write_index;
+  logic [INDEX_BITS-1:0]                   stored;
+  logic                                    departing;
+  logic [1:0]                              front_zero;
+  logic [1:0][lzo_pkg::POSITION_BITS-1:0]  front_position;
+  logic [1:0][lzo_pkg::HASH_BITS-1:0]      front_hash;
+  logic [1:0][lzo_pkg::BANKS-1:0]          front_banks;
+  logic [lzo_pkg::POSITION_BITS-1:0]       tail_position;
+  logic [lzo_pkg::EPOCH_BITS-1:0]          queue_epoch;
+  logic [lzo_pkg::POSITION_BITS-1:0]       skip_bound;
+
+  // Present the head, skipping the departing entry
   logic                               head_valid;
   logic                               head_zero;
   logic [lzo_pkg::POSITION_BITS-1:0]  head_position;
   logic [lzo_pkg::HASH_BITS-1:0]      head_hash;
   logic [lzo_pkg::BANKS-1:0]          head_banks;
-  logic [lzo_pkg::POSITION_BITS-1:0]  tail_position;
-  logic [lzo_pkg::EPOCH_BITS-1:0]     queue_epoch;
-  logic [lzo_pkg::POSITION_BITS-1:0]  skip_bound;
+
+  always_comb begin
+    head_valid    = departing ? stored >= INDEX_BITS'(2) : stored != '0;
+    head_zero     = front_zero[departing];
+    head_position = front_position[departing];
+    head_hash     = front_hash[departing];
+    head_banks    = front_banks[departing];
+  end
 
   // Flush on a new epoch, and drop entries below the skip. The queue keeps
   // the last skip position of its epoch, and positions rise along the queue,
   // so a dropped tail means every entry goes, and otherwise only the head is
-  // dropped, one a cycle.
-  logic flush;
-  logic queue_live;
-  logic arrival_dropped;
-  logic head_dropped;
-  logic tail_dropped;
-  logic candidate_valid;
-  logic candidate_zero;
-  logic zero_grant;
-  logic granted;
+  // dropped, one a cycle. Both front entries are compared, so the compares
+  // run beside the head select.
+  logic       flush;
+  logic       queue_live;
+  logic       arrival_dropped;
+  logic [1:0] front_dropped;
+  logic       head_dropped;
+  logic       tail_dropped;
+  logic       candidate_valid;
+  logic       candidate_zero;
+  logic       zero_grant;
+  logic       granted;
 
   always_comb begin
     flush           = arrival_epoch != queue_epoch;
     queue_live      = head_valid && !flush;
     arrival_dropped = arrival_valid && ((skip_arrived && arrival_position < skip_target) ||
                                         (!flush && arrival_position < skip_bound));
-    head_dropped    = queue_live && ((skip_arrived && head_position < skip_target) ||
-                                     head_position < skip_bound);
+    for (int f = 0; f < 2; f++)
+      front_dropped[f] = (skip_arrived && front_position[f] < skip_target) ||
+                         front_position[f] < skip_bound;
+    head_dropped    = queue_live && front_dropped[departing];
     tail_dropped    = queue_live && ((skip_arrived && tail_position < skip_target) ||
                                      tail_position < skip_bound);
     candidate_valid = queue_live ? !head_dropped : arrival_valid && !arrival_dropped;
@@ -132,39 +156,43 @@ module lookup_queue
     granted         = lookup_grant || zero_grant;
   end
 
-  // Read the entry after the head, or the arriving one when there is none
+  // Take the departing entry out of the storage and append the arriving one.
+  // The entry after the new head comes from the ring, or from the arrival
+  // register when the ring has none.
   logic                               arrival_store;
-  logic                               advance;
-  logic [INDEX_BITS-1:0]              next_index;
-  logic                               next_valid;
-  logic                               next_zero;
-  logic [lzo_pkg::POSITION_BITS-1:0]  next_position;
-  logic [lzo_pkg::HASH_BITS-1:0]      next_hash;
+  logic                               restart;
+  logic [INDEX_BITS-1:0]              base_count;
+  logic [ENTRY_BITS-1:0]              third;
+  logic                               second_zero;
+  logic [lzo_pkg::POSITION_BITS-1:0]  second_position;
+  logic [lzo_pkg::HASH_BITS-1:0]      second_hash;
 
   always_comb begin
-    arrival_store = arrival_valid && !arrival_dropped && (queue_live || !granted);
-    advance       = granted || head_dropped;
-    next_index    = read_index + 1'b1;
-    if (next_index != write_index)
-      {next_zero, next_position, next_hash} = ring[next_index];
+    arrival_store = arrival_valid && !arrival_dropped;
+    restart       = !queue_live || tail_dropped;
+    base_count    = stored - INDEX_BITS'(departing);
+    third         = ring[read_index + INDEX_BITS'(2)];
+    if (departing ? stored >= INDEX_BITS'(3) : stored >= INDEX_BITS'(2))
+      {second_zero, second_position, second_hash} = departing ? third :
+                                                    {front_zero[1], front_position[1], front_hash[1]};
     else
-      {next_zero, next_position, next_hash} = {arrival_zero, arrival_position, arrival_hash};
-    next_valid = next_index != write_index || arrival_store;
+      {second_zero, second_position, second_hash} = {arrival_zero, arrival_position, arrival_hash};
   end
 
   // Step the queue
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      read_index    <= '0;
-      write_index   <= '0;
-      head_valid    <= 1'b0;
-      head_zero     <= 1'b0;
-      head_position <= '0;
-      head_hash     <= '0;
-      head_banks    <= '0;
-      tail_position <= '0;
-      queue_epoch   <= '0;
-      skip_bound    <= '0;
+      read_index     <= '0;
+      write_index    <= '0;
+      stored         <= '0;
+      departing      <= 1'b0;
+      front_zero     <= '0;
+      front_position <= '0;
+      front_hash     <= '0;
+      front_banks    <= '0;
+      tail_position  <= '0;
+      queue_epoch    <= '0;
+      skip_bound     <= '0;
     end else begin
       queue_epoch <= arrival_epoch;
       if (skip_arrived)
@@ -176,20 +204,26 @@ module lookup_queue
       if (arrival_store)
         tail_position <= arrival_position;
 
-      if (!queue_live || tail_dropped) begin
-        read_index    <= write_index;
-        head_valid    <= arrival_store;
-        head_zero     <= arrival_zero;
-        head_position <= arrival_position;
-        head_hash     <= arrival_hash;
-        head_banks    <= bank_of(arrival_hash[3:0]) & {lzo_pkg::BANKS{!arrival_zero}};
-      end else if (advance) begin
-        read_index    <= next_index;
-        head_valid    <= next_valid;
-        head_zero     <= next_zero;
-        head_position <= next_position;
-        head_hash     <= next_hash;
-        head_banks    <= bank_of(next_hash[3:0]) & {lzo_pkg::BANKS{!next_zero}};
+      if (restart) begin
+        read_index        <= write_index;
+        stored            <= INDEX_BITS'(arrival_store);
+        departing         <= granted;
+        front_zero[0]     <= arrival_zero;
+        front_position[0] <= arrival_position;
+        front_hash[0]     <= arrival_hash;
+        front_banks[0]    <= bank_of(arrival_hash[3:0]) & {lzo_pkg::BANKS{!arrival_zero}};
+      end else begin
+        read_index        <= read_index + INDEX_BITS'(departing);
+        stored            <= base_count + INDEX_BITS'(arrival_store);
+        departing         <= granted || head_dropped;
+        front_zero[0]     <= head_zero;
+        front_position[0] <= head_position;
+        front_hash[0]     <= head_hash;
+        front_banks[0]    <= head_banks;
+        front_zero[1]     <= second_zero;
+        front_position[1] <= second_position;
+        front_hash[1]     <= second_hash;
+        front_banks[1]    <= bank_of(second_hash[3:0]) & {lzo_pkg::BANKS{!second_zero}};
       end
     end
   end
@@ -204,7 +238,7 @@ module lookup_queue
 
   always_comb begin
     if (tail_dropped)
-      dropped_count = lzo_pkg::CREDIT_BITS'(INDEX_BITS'(write_index - read_index));
+      dropped_count = lzo_pkg::CREDIT_BITS'(base_count);
     else
       dropped_count = lzo_pkg::CREDIT_BITS'(head_dropped);
   end

@@ -54,6 +54,12 @@ module hash_banks_tb
     .HAND_BACK (HAND_BACK)
   ) unit (.*);
 
+`ifdef HASH_LOCKSTEP
+  hash_unit_lockstep #(
+    .HAND_BACK (HAND_BACK)
+  ) lockstep (.*);
+`endif
+
   assign debug_pass_finish = unit.banks.pass_finish;
 
   for (genvar s = 0; s < STREAMS; s++) begin : queues

@@ -239,8 +239,8 @@ timed alone and the register ring is gone. `make hash-ooc` now times
 `hash_unit` at 100 MHz, and `make hash-ooc SPEED=7` does the same on grade 7,
 both on seed 1 and on the working tree of this change over commit d4b543a.
 
-    make hash-ooc SPEED=8    # build/hash/ooc-grade8
-    make hash-ooc SPEED=7    # build/hash/ooc-grade7
+    make hash-ooc SPEED=8    # build/hash/ooc-grade8-seed1
+    make hash-ooc SPEED=7    # build/hash/ooc-grade7-seed1
 
 The first queue kept every entry in flip-flops and, on a skip, compared all
 eight ring entries with the skip position and moved the head straight to the
@@ -271,13 +271,146 @@ After placement nextpnr estimated:
 |---|---|---|---|---|---|---|---|
 | slim | hash banks in the register ring | 8 | 97.5 MHz routed | 14,439 | 101 | 7,896 | RAM output, tag compare, result gathering |
 | 8a | queue with full skip compare | 8 | 46.62 MHz placed, not routed | 22,166 | 797 | 11,231 | not reported |
-| 8b | queue with held skip bound | 8 | 51.18 MHz placed, routing | 16,039 | 517 | 9,855 | not yet reported |
-| 8b | queue with held skip bound | 7 | 41.78 MHz placed, routing | 16,039 | 517 | 9,855 | not yet reported |
+| 8b | queue with held skip bound | 8 | 51.18 MHz placed, not routed | 16,039 | 517 | 9,855 | not reported |
+| 8b | queue with held skip bound | 7 | 51.10 MHz routed | 16,039 | 517 | 9,855 | skip compare, arbiter, grant, queue write index |
 
-Routing of run 8b had not finished on either grade when this was written, so
-no routed figure or worst path is recorded yet. The loop that every grant
-closes now runs from a queue head through the bank decode, the arbiter, the
-grant gathering over sixteen banks and back into the queue's next head, about
-four LUTs longer than the grant path of run 7. The likely fix is to register
-the gathered grant and let each queue present its second entry while the grant
-is in flight, which takes the queue update off that loop. It was not made.
+The grade-7 run of 8b routed in 41 minutes and reached 51.10 MHz, above its
+placement estimate. The grade-8 run was stopped after 39 minutes of routing
+with 17,319 arcs still to route, so its figure is the placement estimate.
+The worst path on grade 7 (19.57 ns, 4.06 ns of logic and 15.51 ns of
+routing) is the loop that every grant closes:
+
+    clk-to-q   0.46   0.46 queues[7].queue.arrival_position_TRELLIS_FF_Q_11.Q
+    logic      0.40   1.87 ..._CCU2C_..._COMB0.FCO            (skip compare, 7 carry cells)
+    logic      0.38   2.57 $nextpnr_CCU2C_43$CCU2_COMB0.F
+    logic      0.21   4.51 queues[7].queue.lookup_position_LUT4_Z_6_B_....F
+    logic      0.21   5.38 banks.banks[9].bank.select_LUT4_Z_12_....F
+    routing    3.77   9.14 -> banks.banks[12].bank.select_...
+    ...        (five more arbiter LUTs in banks 12, 7 and 2)
+    logic      0.21  15.20 queues[7].queue.granted_LUT4_Z.F
+    routing    2.92  18.12 -> queues[7].queue.arrival_store_LUT4_Z.D
+    logic      0.21  19.45 queues[7].queue.write_index_TRELLIS_FF_Q_DI_LUT4_Z_1.F
+    setup      0.00  19.57 queues[7].queue.write_index_TRELLIS_FF_Q_2.DI
+
+The arriving request's skip compare and the head choice take 4.5 ns, the
+arbiter and the grant gathering 10.7 ns, and the queue's reaction to its own
+grant another 4.4 ns, mostly the 2.9 ns net that carries `granted` to every
+head and index register of the queue.
+
+## Run 9: grant taken off the queue update
+
+Three changes shorten the grant loop of run 8b. None of them moves a grant,
+result, credit or booking by a cycle, and the unit's ports behave as before in
+every cycle.
+
+1. Each queue keeps copies of its two oldest entries in registers, each with
+   its bank already decoded to one-hot. The arrival register stays a plain hop
+   register, so a request taken straight from it is still decoded on the way
+   to the banks.
+2. A granted or skip-dropped head leaves the queue storage one cycle late.
+   Until then the queue presents its second entry as the head, so the only
+   logic between the registered departure and the arbiter is a two-way select
+   (three-way with the arrival register). A request granted straight from the
+   arrival register is stored and leaves the same way. Credits, results and
+   the conflict flags still come from the grant of the cycle itself.
+3. Each bank holds its round-robin order as an 8-by-8 matrix of "comes before"
+   bits instead of a priority mask, so the count of requesters ahead of each
+   stream starts from request and register bits alone, and the count is a
+   tree of pairs rather than a prefix chain. The matrix is loaded from the
+   same last-granted stream as the mask was, so the same request wins.
+
+The result path from the DP16KD through the tag compare was not changed.
+
+### Check against the previous unit
+
+`make hash-lockstep` builds the bench with a second unit, a renamed copy of
+the run 8b sources kept in the build folder (`HASH_REFERENCE`), on the same
+inputs, and compares all of the unit's outputs in every cycle out of reset.
+Both settings of `HAND_BACK` and seeds 1 and 2 ran on the final RTL:
+
+    lockstep: 264572 cycles compared, 342983 results, 0 cycles with a difference
+    hash-lockstep: hand-back 1, seed 1 matches the reference
+    lockstep: 264654 cycles compared, 344398 results, 0 cycles with a difference
+    hash-lockstep: hand-back 1, seed 2 matches the reference
+    lockstep: 263833 cycles compared, 335443 results, 0 cycles with a difference
+    hash-lockstep: hand-back 0, seed 1 matches the reference
+    lockstep: 265652 cycles compared, 341034 results, 0 cycles with a difference
+    hash-lockstep: hand-back 0, seed 2 matches the reference
+
+The same figures came out after step 2 alone. With the reference's
+round-robin pointer moved one stream on (the last granted stream keeps its
+priority), the comparison fails:
+
+    make hash-lockstep HASH_REFERENCE=build/hash-ref/rtl-planted HASH_LOCKSTEP_HAND_BACK=1 \
+      HASH_LOCKSTEP_SEEDS=1 HASH_LOCKSTEP_BUILD=build/hash/lockstep-planted
+    16 passed, 0 failed
+    lockstep: 264572 cycles compared, 342983 results, 37422 cycles with a difference
+    hash-lockstep: FAIL: hand-back 1, seed 1
+
+The bench's own checks pass against that change, so the comparison is what
+catches a different arbitration order.
+
+`make hash-test` (both hand-back settings) and all nine `make hash-mutant`
+faults pass and are caught on the final RTL, and `make hash-test` also passed
+after step 2.
+
+### Timing
+
+Each step was synthesized and placed on grade 8, seeds 1 and 2. Routing takes
+25 to 45 minutes on this unit, so only the final RTL was routed.
+
+    make hash-ooc SPEED=8 SEED=1    # and SEED=2, SPEED=7
+
+| Run | RTL | LUT4 | CCU2C | FF | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 8b | before | 16,039 | 517 | 9,855 | 51.18 placed | not run | 41.78 placed, 51.10 routed | not run |
+| 9a | steps 1 and 2 | 16,857 | 613 | 10,199 | 54.43 placed | 58.82 placed | not run | not run |
+| 9b | steps 1 to 3 | 19,054 | 613 | 10,983 | 56.02 placed, 68.83 routed | 55.19 placed, not routed | 44.11 placed, 57.82 routed | 48.16 placed, 59.52 routed |
+
+All figures are in MHz against the 100 MHz target. The routing of run 9a was
+stopped to free the machine for run 9b, so steps 1 and 2 have placement
+estimates only, and the effect of step 3 alone is not measured after routing.
+Its matrix adds 784 flip-flops and about 2,200 LUT4 to the sixteen banks, and
+the placement estimates moved by less than the spread between seeds.
+
+Routed, the final RTL gains 35% on grade 8 over the placement estimate of run
+8b, and 13% and 16% on grade 7 (seeds 1 and 2) over the routed run 8b. It still misses 100 MHz by a
+wide margin, and it clears the 75 MHz `core_clk` on neither grade. The worst
+path on grade 8 (14.53 ns, 2.92 ns of logic and 11.61 ns of routing) runs from
+a front entry of queue 7 through its skip compare, the arbiters of banks 4 and
+10 and the grant gathering of stream 2 into that stream's credit register:
+
+    clk-to-q   0.40   0.40 queues[7].queue.lookup_position_LUT4_Z_6_C_LUT4_Z_D_TRELLIS_FF_Q_1.Q
+    logic      0.35   1.67 ..._CCU2C_..._COMB1.FCO                    (skip compare)
+    logic      0.33   2.23 $nextpnr_CCU2C_..._COMB0.F
+    logic      0.18   3.76 queues[7].queue.restart_..._LUT4_.F        (head select)
+    logic      0.18   4.46 banks.banks[15].bank.after_grant_..._LUT4_.F
+    routing    3.04   7.50 -> banks.banks[4].bank....                   (request to the bank)
+    ...        (four more arbiter LUTs in banks 4 and 10)
+    logic      0.18  12.06 queues[2].queue.zero_grant_LUT4_Z_D.F       (grant gathering)
+    logic      0.18  13.25 queues[2].queue.zero_grant_LUT4_Z.F
+    logic      0.18  14.41 credit_count_TRELLIS_FF_Q_12_DI_..._LUT4_.F
+    setup      0.00  14.53 credit_count_TRELLIS_FF_Q_12_DI_..._TRELLIS_FF_Q.DI
+
+The grade-7 path (17.30 ns, 3.64 ns of logic and 13.65 ns of routing) has the
+same shape, from queue 4's front entry through the arbiters of banks 0 and 3
+to the departure register of queue 0. The queue update is off both paths.
+What is left is the skip compare and head select (about 4.5 ns), the request
+net to the banks (3.0 to 3.3 ns), the arbiter (about 4 ns) and the grant
+gathering (3 to 5 ns). Routing is 80% of each path, because every request
+and every grant crosses the sixteen RAM columns.
+
+### Not done
+
+- The skip compare stays on the loop. The arriving skip position lands in a
+  plain hop register and is compared with both front entries in the same
+  cycle. The compares with the held skip bound could be registered with each
+  front entry, which shortens the head select but not the carry chain of the
+  new skip.
+- The result path from the DP16KD through the tag compare was not
+  touched and does not show on either worst path.
+- The arrival register does not carry a decoded bank, because the hop to the
+  arrival register must have no logic. The decode of an arriving request
+  runs beside the head select.
+- Run 9b on grade 8, seed 2, was stopped after 60 minutes of routing with
+  1,787 arcs still to route, so its figure is the placement estimate.
