@@ -80,7 +80,7 @@ test is not yet written says so.
      - low
      - The crossbar alone is about 4,900 LUTs against 4,500 for the whole hash unit.
      - About 6,000 LUTs is expected, and the grade-7 limit applies to measured grade-8 figures.
-     - runs/ooc-hash-grade8.md, Summary, runs/slim-hash.md and runs/pnr-grade8-routed.md, Utilization, which measure 15,275 LUT equivalents in the routed design against the 6,000 expected (17,268 before the unit was rebuilt for size). Not yet covered: a grade-7 run of the unit and of the whole design.
+     - runs/ooc-hash-grade8.md, Summary, runs/slim-hash.md and runs/pnr-grade8-routed.md, Utilization, which measure 15,275 LUT equivalents in the routed design against the 6,000 expected (17,268 before the unit was rebuilt for size), and runs/release-runs-397ff77.md, which measures 17,088 with the request queues. runs/ooc-hash-grade7.md times the unit alone on grade 7. Not yet covered: a grade-7 run of the whole design.
    * - DR-14
      - high
      - Pages that fall back late take the 512-cycle raw copy on top of their scan and pass 5,000 cycles.

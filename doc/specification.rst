@@ -63,18 +63,20 @@ Units
      - 1
      - ``osc_clk``
 
-The plan's size estimates hold for the engines and the link units but not for
-the hash banks and the output units, whose measured sizes are recorded with
-each routed run. About half of the hash bank unit is the crossbar's
-multiplexers, because a LUT4 holds at most two select-and-data pairs while
-each of the 32 bank ports selects 22 bits from eight streams and each stream
-selects 13 result bits from 32 ports. The rest is the sixteen banks'
-arbiters, sweeps and RAM port logic, about 450 LUTs a bank, so the unit is
-near 15,000 LUTs rather than the 6,000 expected. Each output unit needs about
-1,450 LUTs against 900, most of them in the packer's rotation and byte
-enables, the slot selects with their parity and the length and match codes.
-The whole design fills about
-69% of the device's logic cells, which leaves room to route.
+The plan's size estimates hold for the link units but not for the engines,
+the hash unit and the output units, whose measured sizes are recorded with
+each routed run. About half of the hash unit is the crossbar's multiplexers,
+because a LUT4 holds at most two select-and-data pairs while each of the 32
+bank ports selects 22 bits from eight queue heads and each stream selects 13
+result bits from 32 ports. The rest is the sixteen banks' arbiters, sweeps and
+RAM port logic and the eight request queues, so the unit is near 17,000 LUTs
+rather than the 6,000 expected. Each engine needs about 3,500 LUTs against
+3,200, because it keeps the bytes of every issued position until its result
+returns and a history of the bytes that forwarding compares. Each output unit
+needs about 1,450 LUTs against 900, most of them in the packer's rotation and
+byte enables, the slot selects with their parity and the length and match
+codes. The whole design comes to about 65,000 LUTs, 78% of the device, and
+the packer fills 84% of its logic cells, which slows routing.
 
 Link
 ----

@@ -23,12 +23,16 @@ for option in "$@"; do
   esac
 done
 
-# The floorplan sets its regions before placement. Carry on when nextpnr
-# fails on a missed clock or a hold violation, so that the report is kept.
-# The checks after this script fail on both.
-echo "pnr: grade $speed, seed $seed, $router, started $(date -u +%H:%M:%S)"
+# set the floorplan regions before placement, unless FLOORPLAN=none
+floorplan=${FLOORPLAN:-$(dirname "$0")/floorplan.py}
+floorplan_option=(--pre-place "$floorplan")
+if [ "$floorplan" = none ]; then floorplan_option=(); fi
+
+# Carry on when nextpnr fails on a missed clock or a hold violation, so that
+# the report is kept. The checks after this script fail on both.
+echo "pnr: grade $speed, seed $seed, $router, floorplan $floorplan, started $(date -u +%H:%M:%S)"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
-  --json "$netlist" --lpf "$constraints" --pre-place "$(dirname "$0")/floorplan.py" \
+  --json "$netlist" --lpf "$constraints" "${floorplan_option[@]}" \
   --placer static --router "$router" --report "$out/report.json" --detailed-timing-report \
   --placed-svg "$out/placed.svg" --textcfg "$out/reach_lzo.config" \
   --log "$out/pnr.log" --quiet "$@" || true

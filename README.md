@@ -8,10 +8,12 @@ stream would be longer than the threshold register. The target is 120,000
 pages a second within 200 us of latency on speed grade 8, and then on grade 7
 with the same pins, clocks and rates.
 
-The design is described in doc/specification.rst, the ports, pins, registers
-and timing budgets in doc/interface.rst, and the review of the plan with the
-test that covers each finding in doc/design_review.rst. Run records are in
-runs/.
+The design is described in doc/specification.rst, the ports, registers and
+timing budgets in doc/interface.rst, and the review of the plan with the test
+that covers each finding in doc/design_review.rst. The hand-off documents are
+the pin and bank plan (doc/pin_plan.rst), the clock and reset plan
+(doc/clock_reset_plan.rst) and the floorplan (doc/floorplan.rst). Run records
+are in runs/.
 
 ## Building and testing
 
@@ -22,49 +24,61 @@ model` also needs Debian's rumur. The test command, which CI runs through
 
     make test
 
-It lints the RTL, checks the constraints and flow settings, runs the model
-and decoder tests, every unit testbench, the top-level testbench through the
-pins and a four-state run of the top level, synthesizes the whole design,
-checks that no domain reset reaches a clock enable,
-checks the pin plan, packs the netlist for the device and runs the
-planted-fault table. Build products go to
-build/, which you can make a link to a cache folder.
+It lints the RTL, checks the constraints, the pin plan and the flow settings,
+runs the model and decoder tests, every unit testbench, the top-level
+testbench through the pins and a four-state run of the top level, compares
+the output-path units with their own netlists, synthesizes the whole design,
+checks that no domain reset reaches a clock enable, shows the routed-run
+checks and the flash image check rejecting planted faults, packs the netlist
+for the device and runs the planted-fault table. Build products go to build/,
+which you can make a link to a cache folder.
 
 | Target | What it does | In CI |
 |---|---|---|
 | `make lint` | Verilator lint of the whole design | yes |
-| `make constraints-check` | LPF against the pin table and clock plan, flow settings against the device and grade | yes |
+| `make constraints-check` | LPF against the pin and bank plan, the package database and the clock plan, flow settings against the device and grade | yes |
+| `make pin-plan-selftest` | the pin plan check rejects a wrong complement pin and a wrong bank count | yes |
 | `make model-test` | bit-exact model tests, fixed vectors and the liblzo2 round trip | yes |
 | `make decoder-test` | independent decoder tests and the round trip of every model stream | yes |
 | `make unit-test` | unit testbenches of the engine, output unit, hash banks, receiver, transmitter and registers | yes |
-| `make sim` | seven top-level scenarios through the pins | yes |
+| `make sim` | twelve top-level scenarios through the pins | yes |
 | `make synth` | Yosys `synth_ecp5` of the whole design | yes |
 | `make resets` | no domain reset enables a flop in the netlist, and a planted case is rejected (`resets-selftest`) | yes |
-| `make crossings-selftest` | the routed crossing check rejects a planted late crossing | yes |
+| `make crossings-selftest` | the routed crossing check rejects an unlisted and a late crossing | yes |
+| `make timing-selftest` | the routed timing check rejects a hold violation, a cut log and an allow-fail option | yes |
 | `make pack-check` | pin plan check, a planted pin fault, nextpnr pack | yes |
 | `make xcheck-top` | Icarus four-state run of the top level through reset | yes |
 | `make netlist-ram-test` | block RAM netlist model against the RTL memories | yes |
+| `make netlist-unit-test` | output unit, transmitter, completion queue and snapshot units in lock step with their own netlists, with a planted fault (`netlist-unit-selftest`) | yes |
+| `make flash-selftest` | the flash image check rejects a flipped golden byte and a wrong jump | yes |
 | `make mutation-test` | planted faults in copies of the design, each must be caught | yes |
 | `make model` | Murphi protocol and pipeline models | no |
 | `make model-report` | compression and cycle estimate over 10,000 pages | no |
-| `make model-cycle-compare` | cycle estimate against the engine RTL, page by page, within 2% per class | no |
-| `make fullrate`, `make hammer`, `make saturate` | full-rate Verilator runs | no |
+| `make model-cycle-compare` | single-stream cycle estimate against the engine RTL, page by page, within 2% per class | no |
+| `make model-cycles-eight` | eight streams against the sixteen banks in the cycle model | no |
+| `make fullrate`, `make hammer`, `make saturate` | full-rate Verilator runs, each page checked against the 5,237-cycle cap (`fullrate-selftest` lowers the cap) | no |
 | `make coverage` | line coverage of the RTL under the top-level bench | no |
-| `make netlist-smoke` | smoke scenario on the synthesized netlist (about 17 minutes) | no |
+| `make netlist-smoke` | smoke scenario on the synthesized netlist (about 20 minutes) | no |
 | `make ooc` | out-of-context timing of each unit | no |
-| `make pnr SEED=n SPEED=8` | place and route with router1, pin, crossing and timing checks | no |
+| `make pnr SEED=n SPEED=8` | place and route in the floorplan with router1, then the pin, crossing, timing and hold checks | no |
+| `make bitstream`, `make flash-image` | pack the routed configuration, and assemble and read back the flash image | no |
 | `make release-pnr` | place and route on seeds 1 to 4 (use `-j4`) | no |
-| `make results` | every recorded result from committed files | no |
+| `make results`, `make release` | every recorded result from committed files, and with it the bitstream and flash image | no |
 
 ## Status
 
-Figures below come from the runs named with them, made on the commit given in
-each run record.
+Release 1.0 has not been made. The release runs of commit 397ff77 were made
+from a clean checkout (runs/release-runs-397ff77.md), but place and route had
+not finished on any seed, so that commit has no routed timing, bitstream or
+flash image. Every figure below names the run that made it, and each run
+record gives its commit. Commit 969ee5b, after 397ff77, changes only the hash
+unit's grant loop and keeps its ports cycle for cycle.
 
 ### Met
 
 - The whole product is built in SystemVerilog at full size: eight engines,
-  sixteen shared hash banks, ten lanes each way with DELAYF, IDDRX2F and
+  the hash unit with sixteen shared banks behind a registered crossbar with
+  one request queue per stream, ten lanes each way with DELAYF, IDDRX2F and
   ODDRX2F cells, two PLLs and the SPI register port.
 - The RTL matches the bit-exact model byte for byte on every page of every
   top-level scenario and unit testbench, and every stream round-trips through
@@ -72,47 +86,57 @@ each run record.
   `make decoder-test`).
 - The model reports compression ratio and fallback share over 10,000
   generated pages: a stream ratio of 1.67 and 20.2% raw pages at the default
-  threshold of 3,584 (runs/model-report.md, commit 75f7034). Its cycle
-  estimate is within 0.2% of the engine RTL for every page class
-  (`make model-cycle-compare`, runs/model-cycle-estimate.md).
+  threshold of 3,584 (runs/model-report.md, commit 75f7034).
+- The eight-stream cycle model, run before the crossbar RTL, gives text pages
+  4,609 cycles and pointer pages 4,463 on 4,000 hammer pages, with the slowest
+  page at 4,783 against the 5,237-cycle cap and both means under the 4,700
+  aim (runs/model-cycle-eight-streams.md, commit e71397d).
 - In Verilator at a 75 MHz `core_clk`, the full-rate mixed corpus completes
-  119,985 pages a second at 120,000 offered with the largest latency 108.9
-  us, the hammer corpus 119,994 with 88.6 us, and the hammer corpus offered
-  at 140,000 completes 122,598 pages a second with 143.1 us
-  (runs/sim-fullrate.md, commit b381d4c).
-- Text pages take 4,671 cycles on average at a 90% grant rate, under the
-  4,700-cycle cap of the latency derivation (runs/ooc-engine-grade8.md).
-- Both Murphi models pass, and each reviewed failure case is shown as a
-  counterexample with its fix removed (runs/murphi-protocol.md,
-  runs/murphi-pipeline.md).
-- The top-level bench covers 95.0% of the RTL's lines (runs/coverage.md,
-  commit d9151a6), and a four-state Icarus run shows no unknown control
-  signal after reset (runs/xcheck-top.md). The smoke scenario passed on the
-  synthesized netlist of commit 6bf1f39 but fails on the current one (see
-  the known issues).
-- Every clock crossing is listed in the specification's crossing table, and
-  `make pnr` fails on a routed crossing whose clock pair or capture cell the
-  table lacks or whose delay exceeds a period of the faster clock. Seven of
-  the eight routed seeds of commits 75f7034, 5ead0a8 and 93b51b4 pass. Seed 4
-  of commit 93b51b4 has an 8.29 ns path from `rx_clk` into `core_clk` against
-  8 ns (runs/signoff-checks.md).
-- Every port has its pin, bank and I/O standard, checked against the Trellis
-  database (`make pack-check`), and the netlist packs for the device.
+  120,000 pages a second at 120,000 offered with the largest latency 86.4 us,
+  the hammer corpus 120,007 with 66.9 us, and the hammer corpus offered at
+  140,000 completes 133,561 pages a second with 151.3 us. Every page stays
+  under the 5,237-cycle cap, the slowest at 4,681 engine cycles, and text and
+  pointer pages average 4,356 to 4,535 and 4,244 to 4,432 cycles at grant
+  rates of 92.5% to 96.9% (runs/release-runs-397ff77.md, commit 397ff77).
+- Both Murphi models pass, and each reviewed failure case, the crossbar's
+  included, ends in a counterexample with its fix removed
+  (runs/murphi-protocol.md, runs/murphi-pipeline.md). The four findings of the
+  protocol model are in the RTL, each with a directed test that fails on the
+  earlier RTL (runs/protocol-findings.md).
+- The top-level bench covers 95.9% of all RTL lines (99.2% of the lines with
+  coverage points), and 96.1% with the unit benches (runs/release-runs-397ff77.md).
+  A four-state Icarus run shows no unknown control signal after reset, and
+  the smoke scenario passes on the synthesized netlist (runs/release-runs-397ff77.md,
+  runs/netlist-smoke.md).
+- The output unit, transmitter, completion queue and snapshot units match
+  their own netlists in lock step in CI, which catches the Yosys front-end
+  fault that had made the netlist send engine 0's payload for every page
+  (runs/netlist-smoke.md).
+- Every clock crossing is listed in the clock and reset plan, and `make pnr`
+  fails on a routed crossing whose capture cell the table lacks or whose delay
+  exceeds a period of the faster clock, on any hold violation and on a log
+  without the final timing report (runs/signoff-checks.md).
+- Every port has its pin, bank, pair, I/O standard and VCCIO in the pin and
+  bank plan, checked against the LPF and the Trellis database
+  (`make constraints-check`), and the netlist packs for the device.
+- `make flash-image` assembles the primary and golden images of a routed
+  configuration with `ecpmulti` and reads every image back (doc/interface.rst,
+  section Configuration flash). CI shows the flow and its check on an empty
+  configuration, because no routed configuration of the current design
+  exists yet.
 - Planted faults in the engine, hash banks, output unit, receiver, pin
   constraints and flow settings are each caught (`make mutation-test`,
   tests/mutation/faults.tsv).
 
 ### Open
 
-The design places and routes on grade 8 with router1 (runs/pnr-grade8-routed.md).
-On commit 93b51b4, which registers the page writes beside each engine and
-the output buffer reads, seed 2 meets `rx_clk` (161.37 MHz), `tx_clk` (129.79
-MHz) and `osc_clk`, and seed 3 meets `rx_clk` (136.57 MHz) and misses
-`tx_clk` by 0.33 MHz (124.67 MHz). `core_clk` reaches 46.34 and 47.26 MHz
-against 75 on those seeds, and 42.85 to 46.61 MHz on the five routed seeds of
-the earlier commits 75f7034 and 5ead0a8. Grade 7 has not been started. The
-units alone meet their out-of-context aims except the hash banks. Everything
-open is in the known issues below.
+The registered lookup crossbar is specified, model-checked and built, and the
+RTL passes every unit test, top-level scenario and full-rate run. Timing
+closure is open. The hash unit's own grant loop routes at 68.83 MHz alone on
+grade 8 at best, below the 75 MHz `core_clk`, and the whole design, now 84% of
+the logic cells, had not finished routing after 2.5 hours on any of four seeds
+(runs/pnr-grade8-crossbar.md). Grade 7 has not been started beyond the units
+out of context. Everything open is in the known issues below.
 
 ## Known issues
 
@@ -121,27 +145,23 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met. `core_clk` reaches 42.85 to 47.26 MHz against 75 on the seven routed seeds of commits 75f7034, 5ead0a8 and 93b51b4 (runs/pnr-grade8-routed.md). Its path is the lookup grant's round trip from an engine across the device to a bank's arbiter and back to another engine in one cycle, with about 18 of its 21 to 22 ns in routing. A registered grant would change the specification's lookup timing. On commit 93b51b4 `rx_clk` and `tx_clk` are met on seed 2 and `tx_clk` misses by 0.33 MHz on seed 3. Seeds 1 and 4 of that commit had not finished routing when this was written. |
-| Smoke test on the netlist | Fails on commits 5ead0a8, c7861d2 and 51125c3, and passed on commit 6bf1f39 (runs/netlist-smoke.md). Every page gets the model's status, length and header, but the payloads after the first page differ from their first byte, so the netlist's path from the output units to the pins differs from the RTL's. The cause lies in the size work on the output unit, the link units or the resync slices and has not been traced. |
-| Grade 7 | Not built. It follows grade-8 closure. |
-| Hash banks out of context | 97.5 MHz on one seed against the 100 MHz aim, a third above `core_clk` (runs/slim-hash.md, earlier 89.2 MHz in runs/ooc-hash-grade8.md). The worst path runs from the DP16KD output through the tag compare and the result gathering. A fourth result cycle would change the specification's timing and was not made. |
-| Unit sizes against the estimates | Recorded, not padded or cut. After the units were rebuilt for size (runs/slim-engine.md, runs/slim-hash.md, runs/slim-output.md, runs/slim-link.md), in LUT equivalents at commit 75f7034: engines 21,144 against 25,600, hash banks 15,275 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, transmitter, queue and snapshot 3,435 against 2,200. The whole design is 55,798 against 52,000, down from 69,551. |
-| Engine cycles per page | Text pages average 4,671 cycles at a 90% grant rate, under the 4,700-cycle cap of the latency derivation, but the slowest of 150 reaches 4,797, so the cap does not hold for every page (runs/ooc-engine-grade8.md). The full-rate runs stay within 200 us, with 143.1 us the largest latency at 140,000 pages a second offered (runs/sim-fullrate.md). |
-| Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing on every path within a clock and between related clocks, and prints the violating paths only when there are some. None of the eight routed seeds of commits 75f7034, 5ead0a8 and 93b51b4 has a hold violation, and no hold slack is printed for them. `make pnr` now fails on any hold violation (runs/signoff-checks.md). |
-| Line coverage | 95.0% of all RTL lines under the top-level bench (commit d9151a6). In the run on commit b5c1073 a transmit reset with a posted but unsent completion, a framing loss after a header was accepted and a parity error while compressing were never reached (runs/coverage.md). The 36 lines unhit on commit d9151a6 have not yet been traced to cases. The unit benches other than the hash banks write no coverage data yet. |
-| Four-state run of the hash banks as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
-| Bitstream | `ecppack` packs the routed configuration of commit 75f7034 (runs/pnr-grade8-routed.md). No bitstream of a design that meets timing exists. |
-| Resync snapshot timing | The protocol model requires the snapshot to wait until no slot handshake is in flight, and the RTL does not wait (runs/murphi-protocol.md). A claim crossing at that moment could complete a page that the host has already failed. |
-| Core reset against slot events | The protocol model requires the core side of each slot handshake to discard claim and complete events after a core reset until the next LINKUP. The RTL acts on them from the first cycle after the reset. |
-| Complete event after its claim | The protocol model requires a frame's complete event to wait for its claim handshake. The receiver relies on the timing margin of a frame cut just after its header, which has not been proven. |
-| Receive clock return | The protocol model counts the receive clock as back only when no slot is left claimed. The link supervisor does not look at the slot states. |
-| Training word rounds | The protocol model shows that leftover locked training words of one training could finish the next. The RTL relies on the leftover tail being shorter than the 16 good words that lock a receiver. |
-| Event counters | Two events of one kind within one `osc_clk` period cancel in the pulse crossing, so both are lost. Only control-word CRC errors can come that close. |
-| SPI across a reset release | A transfer in progress when `rst_n` releases is counted from its middle. The interface description asks for a 0.2 us gap. |
-| Output unit on grade 7 | The read side reaches 140 to 151 MHz out of context against the 165 MHz aim (runs/ooc-output-grade7.md). |
+| Timing closure on grade 8 | Not met. Before the crossbar change `core_clk` routed at 42.85 to 47.26 MHz against 75 on seven seeds (runs/pnr-grade8-routed.md). With the registered crossbar no seed has finished routing, and nextpnr's estimates after placement are 37.02 to 43.56 MHz, which have run about a quarter below the routed figures (runs/pnr-grade8-crossbar.md). `rx_clk` and `tx_clk` were met together on seeds 2 and 4 of commit 93b51b4 before the change. The cause is the hash unit's grant loop. Every cycle each stream's queue head goes to its bank's arbiter and the grant comes back to choose the next head, across the whole 17,000-LUT unit, with about 80% of the path in routing. Three attempts were made. The size work and registered unit ports brought the one-cycle grant round trip through the engines to 47.26 MHz at best (runs/pnr-grade8-routed.md). The registered crossbar took the engines off the loop, with hops, request queues and a floorplan (runs/pnr-grade8-crossbar.md). Taking the queue update and the round-robin prefix off the loop lifted the unit alone from 51.10 to 57.82 MHz on grade 7 and to 68.83 MHz on grade 8 (runs/ooc-hash-grade8.md, runs/ooc-hash-grade7.md). The next step is a grant that does not feed the next head in the same cycle, for example two heads a stream or grants out of order, which changes the specification's lookup timing and needs the models and a review again. |
+| Routing effort | At 84% of the logic cells, router1 had not finished after 2.5 hours on any seed of commit 397ff77, with 15,319 to 26,352 overused wires left and falling, against 15 to 40 minutes at 69% before the crossbar change. Without the floorplan two seeds routed about twice as fast in their first half hour, so the regions as drawn slow the router as well (doc/floorplan.rst, section Effect on routing). `FLOORPLAN=none` skips them. |
+| Grade 7 | Not built. Out of context on grade 7 the engine reaches 93.1 MHz, the hash unit 57.82 to 59.52, the receiver 171.9 to 175.8, the transmitter 139.3 to 155.9 against about 166 and the output unit's read side 163.3 to 164.5 against 165 (runs/ooc-*-grade7.md). |
+| Hash unit out of context | 68.83 MHz routed on grade 8 against the 100 MHz aim, and 57.82 to 59.52 MHz on grade 7, below `core_clk` on both (runs/ooc-hash-grade8.md). See the timing closure row. |
+| Unit sizes against the estimates | Recorded, not padded or cut. In LUT equivalents at commit 397ff77: engines 27,880 against 25,600, hash unit 17,088 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, receiver and slot handshakes 3,174 against 5,300, transmitter, queue and snapshot 3,691 against 2,200. The whole design is 64,888 against 52,000, 78% of the LUTs (runs/release-1.0.md). The registered crossbar added 41% to each engine, for the store of issued positions, the forwarded-byte history and the ten-cycle window. Commit 969ee5b adds about 2,200 LUT4 to the hash unit. |
+| Tag waits for back-to-back short pages | The eight-stream cycle model, fed pages back to back faster than 120,000 a second, makes streams wait for `table_ready` after runs of short zero and random pages, because a sweep pass takes 11,300 to 17,800 cycles and a stream reuses a tag only after two (runs/model-cycle-eight-streams.md). The full-rate runs at the real rate show no page over the cap, and the latency derivation does not cover such bursts. More sweep slots or more tags would need the pipeline model and a review again. |
+| Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the new timing. |
+| Pipeline model limits | The pipeline model checks progress over 64 cycles in place of a liveness property, which did not finish. The variant that let a stream wait for its tag before the last insert of a page landed no longer fails at the new timing and was removed. The queue-order, grant-order and page-start checks were never seen to fire, because no broken variant targets them. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline.md). |
+| Resync snapshot and late headers | A header accepted more than 8 `rx_clk` cycles after a snapshot capture is claimed but not listed. The protocol relies on the host cutting such a frame, which is a framing loss and brings a second resync that lists the page. The bench host does not cut frames, so the receiver test reports these cases without failing (runs/protocol-findings.md). |
+| Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
+| Four-state run of the hash unit as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
+| Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). On commit 397ff77 no run has reached the hold analysis, because none finished routing. |
+| Held data crossings | The crossing check bounds a word held under a handshake by one period of the faster clock, like a Gray count. Seed 4 of commit 93b51b4 had an 8.29 ns path from `rx_clk` into `core_clk` on a held claim identifier against that 8 ns bound (runs/signoff-checks.md). No routed crossing delay exists for commit 397ff77. |
+| Output unit on grade 7 | The read side reaches 163.3 to 164.5 MHz out of context against 165, limited by the block RAM's own 5 ns read delay, because Yosys 0.69 maps no DP16KD output register (runs/ooc-output-grade7.md). |
 | Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
-| Release runs | Not yet made from a clean checkout. |
-| Configuration flash | The dual-boot image arrangement is a board and programming matter and is not exercised here. |
+| Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. |
+| Release 1.0 | Not made. The release runs of commit 397ff77 from a clean checkout passed the full-rate, hammer, saturation, coverage, netlist smoke and four-state runs, but place and route had not finished, so no bitstream, flash image or routed figure exists and the pinout is not yet frozen (runs/release-runs-397ff77.md). |
 
 Figures in this guide come from the runs named with them. The commit of each
 run is given in its record in runs/.

@@ -21,8 +21,8 @@ coverage-summary: 2588 of 2607 RTL lines hit, 99.3%
 coverage-summary: both figures meet the 90% bar
 ```
 
-The engine and the hash banks are given as counts only, because both are
-being rewritten. Under the top-level bench `page_engine.sv` hits 474 of 474
+The engine and the hash banks are given as counts only, because the
+registered crossbar replaced both right after this run. Under the top-level bench `page_engine.sv` hits 474 of 474
 lines, `page_buffer.sv`, `page_buffer_ram.sv` and `command_fifo.sv` all of
 theirs (29), `hash_banks.sv` 84 of 84, `hash_bank_ram.sv` 14 of 14 and
 `hash_bank.sv` 248 of 249. The unit benches add no hit in these files.

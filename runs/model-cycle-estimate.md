@@ -155,3 +155,31 @@ Grant probability is drawn independently each cycle, so bursts of bank conflicts
 The abort of a raw page at the threshold has not been compared with the RTL, because the bench never aborts at the threshold. The estimate ends a raw page 2 cycles after the decision that takes the stream's lower bound past the threshold. The output unit sees the bound move only when a command arrives, so on pages with long literal runs the engine may abort later.
 
 For D = 8 the estimate moves only the decision and keeps the forwarding, candidate read and extension slots of the engine. A probe read then takes the candidate read of a position that can be the next of the parse, and pointer pages restart about 100 times a page and average 5,601 cycles in `runs/model-report.md`. A pipeline built for D = 8 would place its reads differently, so those rows are a bound and not a prediction.
+
+## Comparison after the registered crossbar, commit fb2efa7
+
+`make model-cycle-compare` was run again on commit fb2efa7, whose engine sits
+behind the registered crossbar (result at grant + 4, decision at grant + 7,
+restart request 2 cycles after the decision). The single-stream estimate was
+not changed and still models the earlier timing, decision at grant + 6. It
+passed within its 2% limit, 8 passed and 0 failed, with the engine bench's
+long run at 8,012 checks passed.
+
+| Class | g | RTL mean | RTL worst | Estimate mean | Estimate worst | Difference |
+|---|---:|---:|---:|---:|---:|---:|
+| text | 1.00 | 4,229 | 4,314 | 4,263 | 4,375 | +0.79% |
+| pointer | 1.00 | 4,126 | 4,178 | 4,136 | 4,174 | +0.23% |
+| zero | 1.00 | 755 | 1,040 | 751 | 1,030 | -0.53% |
+| random | 1.00 | 475 | 484 | 472 | 482 | -0.42% |
+| text | 0.90 | 4,640 | 4,763 | 4,668 | 4,799 | +0.60% |
+| pointer | 0.90 | 4,549 | 4,626 | 4,563 | 4,659 | +0.32% |
+| zero | 0.90 | 746 | 1,047 | 743 | 1,034 | -0.50% |
+| random | 0.90 | 478 | 487 | 478 | 495 | +0.12% |
+
+The close agreement is partly a coincidence. The RTL now restarts far less
+often than the estimate (text pages 18.3 restarts a page for an issue short of
+an extended match's end, against 28.9 in the estimate), because issue runs
+further ahead of the grants behind the queue, while each restart costs one
+cycle more. The eight-stream model (runs/model-cycle-eight-streams.md) runs
+the new timing, but `model-cycle-compare` still checks the single-stream
+estimate, and it has not been brought to the new timing.
