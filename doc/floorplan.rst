@@ -2,12 +2,13 @@ reach-lzo floorplan
 ===================
 
 The hash unit sits in the middle of the LFE5U-85F, because every engine
-sends its requests there and takes its results back, one hop each way. Four
-engines sit above it and four below, each with its page buffers, its output
-unit and its slot logic. The receiver faces the receive pins of bank 7 on the
-left edge, and the transmitter and the completion queue face banks 2 and 3 on
-the right edge. ``flow/pnr.sh`` runs ``flow/floorplan.py`` before placement,
-and the script gives nextpnr one rectangular region for each of these units.
+sends its requests there and takes its results back, one hop each way. The
+receiver faces the receive pins of bank 7 on the left edge, and the
+transmitter and the completion queue face banks 2 and 3 on the right edge.
+The engines, with their page buffers, output units and slot logic, are left
+to the placer, which puts them around the hash unit. ``flow/pnr.sh`` runs
+``flow/floorplan.py`` before placement, and the script gives nextpnr one
+rectangular region for each of the three placed units.
 
 Regions
 -------
@@ -26,51 +27,38 @@ lower engines the rows at y = 70 and 82.
      - y
    * - hash
      - ``table_unit`` (``hash_unit``: queues, arbiters, banks, sweep)
-     - 26 to 100
-     - 26 to 66
-   * - engine0 to engine3
-     - ``engines[0]`` to ``engines[3]``: engine, output unit, slot handshake, snapshot slice
-     - 1 to 34, 30 to 65, 61 to 96, 92 to 125
-     - 1 to 32 (30 for engines 1 and 2)
-   * - engine4 to engine7
-     - ``engines[4]`` to ``engines[7]``, as above
-     - 1 to 34, 30 to 65, 61 to 96, 92 to 125
-     - 62 to 94 (64 for engines 5 and 6)
+     - 8 to 118
+     - 16 to 78
    * - receiver
      - ``receiver`` (training, framing, dispatcher, CRC)
-     - 1 to 30
-     - 6 to 62
+     - 1 to 40
+     - 4 to 66
    * - transmitter
      - ``transmitter`` and ``queue`` (completion queue)
-     - 96 to 125
-     - 6 to 62
+     - 86 to 125
+     - 4 to 66
 
-Neighbouring regions overlap by a few tiles, so the placer can still trade
-cells along every border. The I/O cells, PLLs and clock cells stay where the
-constraints and the packer put them. The registers, the link supervisor, the
-credit crossing and the resync snapshot are left free, and so are the page
-write registers beside each engine, which the placer can then put between the
-receiver and their engine. The script stops place and route when a region
-matches no cell, so a renamed instance cannot drop the floorplan unnoticed.
+The receiver and transmitter regions overlap the hash region at its sides.
+The I/O cells, PLLs and clock cells stay where the constraints and the
+packer put them. The script stops place and route when a region matches no
+cell, so a renamed instance cannot drop the floorplan unnoticed.
 
-The hash region holds about 24,000 LUTs for a unit of about 17,000, and each
-engine region about 8,700 for about 5,200, which was meant to leave room for
-the router (see the next section for how that turned out).
-No hop between an engine and the hash unit runs further than the hash unit's
-distance to the farthest engine region.
+The hash region holds about 55,000 LUTs for a unit of about 19,500, so the
+placer can spread the crossbar over the three middle block RAM rows.
 
 Effect on routing
 -----------------
 
-On the netlist of the registered crossbar, which fills 84% of the logic
-cells, the regions made routing slower. After half an hour of routing, two
-seeds placed without the regions had about half as many overused wires as
-the four seeds placed in them, and none of the floorplanned seeds finished
-routing in 2.5 hours (runs/pnr-grade8-crossbar.md). The regions pack each unit
-closer than the placer would on its own, and the hash region takes about
-30,700 cells in 3,075 tiles. Until looser regions have been measured against
-no regions on the same seeds, you can skip them with ``FLOORPLAN=none make
-pnr``.
+The first floorplan also gave each engine a region of about 8,700 LUTs above
+or below a hash region of about 24,000. On the netlist of the registered
+crossbar, which fills 84% of the logic cells, those regions made routing
+slower. After half an hour of routing, two seeds placed without them had
+about half as many overused wires as the four seeds placed in them, and none
+of the floorplanned seeds finished routing in 2.5 hours
+(runs/pnr-grade8-crossbar.md). The regions packed each unit closer than the
+placer would on its own, and the hash region took about 30,700 cells in
+3,075 tiles. The engine regions were therefore dropped and the other three
+widened. You can still skip the regions with ``FLOORPLAN=none make pnr``.
 
 Placement
 ---------

@@ -2,21 +2,13 @@
 import re
 
 # Regions in tile columns (x) and rows (y), with the cells each one takes.
-# Neighbouring regions overlap by a few tiles, so the placer can still trade
-# cells along every border. The page write registers beside each engine stay
-# free, so they can sit between the receiver and their engine.
+# The engines are left to the placer, because tight engine regions packed
+# every unit closer than the placer would and slowed routing about twofold.
+# The hash region spans the three middle block RAM rows with room to spread.
 REGIONS = [
-    ("hash", (26, 26, 100, 66), r"^(table_unit|table_banks)\b"),
-    ("engine0", (1, 1, 34, 32), r"^engines\[0\]\.(engine|packer|slots|snapshot_ids)\b"),
-    ("engine1", (30, 1, 65, 30), r"^engines\[1\]\.(engine|packer|slots|snapshot_ids)\b"),
-    ("engine2", (61, 1, 96, 30), r"^engines\[2\]\.(engine|packer|slots|snapshot_ids)\b"),
-    ("engine3", (92, 1, 125, 32), r"^engines\[3\]\.(engine|packer|slots|snapshot_ids)\b"),
-    ("engine4", (1, 62, 34, 94), r"^engines\[4\]\.(engine|packer|slots|snapshot_ids)\b"),
-    ("engine5", (30, 64, 65, 94), r"^engines\[5\]\.(engine|packer|slots|snapshot_ids)\b"),
-    ("engine6", (61, 64, 96, 94), r"^engines\[6\]\.(engine|packer|slots|snapshot_ids)\b"),
-    ("engine7", (92, 62, 125, 94), r"^engines\[7\]\.(engine|packer|slots|snapshot_ids)\b"),
-    ("receiver", (1, 6, 30, 62), r"^receiver\b"),
-    ("transmitter", (96, 6, 125, 62), r"^(transmitter|queue)\b"),
+    ("hash", (8, 16, 118, 78), r"^(table_unit|table_banks)\b"),
+    ("receiver", (1, 4, 40, 66), r"^receiver\b"),
+    ("transmitter", (86, 4, 125, 66), r"^(transmitter|queue)\b"),
 ]
 
 # I/O cells, clock cells and PLLs stay where the constraints and the packer put them
