@@ -98,13 +98,13 @@ coverage-top: $$(COVERAGE_TOP_DATA)
 # unit benches, each built as its own makefile builds it, with line coverage
 COVERAGE_UNIT_FLAGS := --cc --exe --build --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style $(COVERAGE_FLAGS)
 
-$(COVERAGE_DIR)/control/obj/bench: $(CONTROL_SOURCES) tb/control/tb_control.cpp $(COVERAGE_DIR)/control/coverage_writer.sv
+$(COVERAGE_DIR)/control/obj/bench: $$(CONTROL_SOURCES) tb/control/tb_control.cpp $(COVERAGE_DIR)/control/coverage_writer.sv
 	@echo "coverage: building the control unit bench with line coverage"
 	verilator $(COVERAGE_UNIT_FLAGS) -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" --top-module control \
 	  --Mdir $(@D) -o bench $(CONTROL_SOURCES) $(COVERAGE_DIR)/control/coverage_writer.sv $(abspath tb/control/tb_control.cpp) \
 	  > $(dir $(@D))build.log 2>&1 || { tail -n 40 $(dir $(@D))build.log; exit 1; }
 
-$(COVERAGE_DIR)/engine/obj/bench: $(ENGINE_SOURCES) tb/engine/engine_tb.cpp $(ENGINE_MODEL_LIB) \
+$(COVERAGE_DIR)/engine/obj/bench: $$(ENGINE_SOURCES) tb/engine/engine_tb.cpp $$(ENGINE_MODEL_LIB) \
   $(COVERAGE_DIR)/engine/coverage_writer.sv $(COVERAGE_DIR)/engine/inline.vlt
 	@echo "coverage: building the engine unit bench with line coverage"
 	verilator $(COVERAGE_UNIT_FLAGS) -O2 --public-flat-rw --top-module page_engine \
@@ -112,7 +112,7 @@ $(COVERAGE_DIR)/engine/obj/bench: $(ENGINE_SOURCES) tb/engine/engine_tb.cpp $(EN
 	  $(ENGINE_SOURCES) $(COVERAGE_DIR)/engine/coverage_writer.sv $(abspath tb/engine/engine_tb.cpp $(ENGINE_MODEL_LIB)) \
 	  > $(dir $(@D))build.log 2>&1 || { tail -n 40 $(dir $(@D))build.log; exit 1; }
 
-$(COVERAGE_DIR)/output/obj/bench: $(OUTPUT_SOURCES) $(OUTPUT_TB) $(MODEL_LIB) $(COVERAGE_DIR)/output/coverage_writer.sv \
+$(COVERAGE_DIR)/output/obj/bench: $$(OUTPUT_SOURCES) $$(OUTPUT_TB) $$(MODEL_LIB) $(COVERAGE_DIR)/output/coverage_writer.sv \
   $(COVERAGE_DIR)/output/inline.vlt
 	@echo "coverage: building the output unit bench with line coverage"
 	verilator $(COVERAGE_UNIT_FLAGS) --public-flat-rw --top-module output_unit \
@@ -120,7 +120,7 @@ $(COVERAGE_DIR)/output/obj/bench: $(OUTPUT_SOURCES) $(OUTPUT_TB) $(MODEL_LIB) $(
 	  $(COVERAGE_DIR)/output/inline.vlt $(OUTPUT_SOURCES) $(COVERAGE_DIR)/output/coverage_writer.sv $(abspath $(OUTPUT_TB)) \
 	  > $(dir $(@D))build.log 2>&1 || { tail -n 40 $(dir $(@D))build.log; exit 1; }
 
-$(COVERAGE_DIR)/link_rx/obj/bench: $(LINK_RX_SOURCES) $(LINK_RX_TB) $(COVERAGE_DIR)/link_rx/coverage_writer.sv
+$(COVERAGE_DIR)/link_rx/obj/bench: $$(LINK_RX_SOURCES) $$(LINK_RX_TB) $(COVERAGE_DIR)/link_rx/coverage_writer.sv
 	@echo "coverage: building the receiver unit bench with line coverage"
 	verilator $(COVERAGE_UNIT_FLAGS) -O2 -CFLAGS "-O2 -std=c++17" --top-module tb_link_rx --Mdir $(@D) -o bench \
 	  $(LINK_RX_SOURCES) $(filter %.sv,$(LINK_RX_TB)) $(COVERAGE_DIR)/link_rx/coverage_writer.sv \
@@ -133,13 +133,13 @@ $(COVERAGE_DIR)/slot_sync/obj/bench: rtl/pkg/lzo_pkg.sv rtl/common/sync_bit.sv r
 	  rtl/pkg/lzo_pkg.sv rtl/common/sync_bit.sv rtl/link/slot_sync.sv $(COVERAGE_DIR)/slot_sync/coverage_writer.sv \
 	  $(abspath tb/link_rx/tb_slot_sync.cpp) > $(dir $(@D))build.log 2>&1 || { tail -n 40 $(dir $(@D))build.log; exit 1; }
 
-$(COVERAGE_DIR)/link_tx/obj/bench: $(LINK_TX_SIM_SOURCES) $(LINK_TX_TB) $(COVERAGE_DIR)/link_tx/coverage_writer.sv
+$(COVERAGE_DIR)/link_tx/obj/bench: $$(LINK_TX_SIM_SOURCES) $$(LINK_TX_TB) $(COVERAGE_DIR)/link_tx/coverage_writer.sv
 	@echo "coverage: building the transmitter unit bench with line coverage"
 	verilator $(COVERAGE_UNIT_FLAGS) -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" --top-module tb_link_tx \
 	  --Mdir $(@D) -o bench $(LINK_TX_SIM_SOURCES) $(filter %.sv,$(LINK_TX_TB)) $(COVERAGE_DIR)/link_tx/coverage_writer.sv \
 	  $(abspath $(filter %.cpp,$(LINK_TX_TB))) > $(dir $(@D))build.log 2>&1 || { tail -n 40 $(dir $(@D))build.log; exit 1; }
 
-$(COVERAGE_DIR)/hash/obj/bench: rtl/pkg/lzo_pkg.sv $(HASH_SOURCES) $(HASH_TB_SOURCES) $(HASH_TB_MAIN) \
+$(COVERAGE_DIR)/hash/obj/bench: rtl/pkg/lzo_pkg.sv $$(HASH_SOURCES) $$(HASH_TB_SOURCES) $$(HASH_TB_MAIN) \
   $(COVERAGE_DIR)/hash/coverage_writer.sv
 	@echo "coverage: building the hash bank unit bench with line coverage"
 	verilator $(COVERAGE_UNIT_FLAGS) --x-assign unique --x-initial unique -CFLAGS "-O2 -std=c++17" -O2 \
