@@ -499,8 +499,10 @@ when the position is granted at once, so a stream that is never refused issues
 a position every cycle. A refused position waits at the head of its queue, and
 issue stops only when all 6 credits are spent.
 
-The engine keeps the hash and the eight bytes of every issued position in a
-16-entry store in issue order. An arriving result belongs to the oldest entry
+The engine keeps the hash and the eight bytes of every issued position in an
+8-entry store in issue order. With 6 credits, a credit back 2 cycles after
+its grant and the result 4 cycles after it, no more than 8 positions are ever
+stored. An arriving result belongs to the oldest entry
 when its position and epoch match. A result of another epoch, or of an entry
 that a skip removed, is squashed and gets ``insert_keep`` at 0. The forwarding
 window holds the positions whose results arrived in the 10 cycles before, which

@@ -8,7 +8,7 @@ ENGINE_MODEL_LIB := $(BUILD)/model/libreach_lzo_model.a
 ENGINE_VERILATOR_FLAGS := --cc --exe --build -j 4 -O2 --public-flat-rw -Wno-fatal -Wno-lint \
   --top-module page_engine -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model/include"
 
-.PHONY: engine-test engine-test-long engine-ooc engine-selftest
+.PHONY: engine-test engine-test-long engine-ooc engine-selftest engine-lockstep
 
 $(ENGINE_TB): $(ENGINE_SOURCES) tb/engine/engine_tb.cpp $(ENGINE_MODEL_LIB)
 	@mkdir -p $(ENGINE_DIR)
@@ -46,3 +46,39 @@ engine-selftest: $(ENGINE_SOURCES) tb/engine/engine_tb.cpp $(ENGINE_MODEL_LIB)
 	  echo "engine-selftest: FAIL: the bench passed an engine without forwarding"; exit 1; \
 	else grep -m 3 "FAIL" $(ENGINE_SELFTEST_DIR)/run.txt; tail -1 $(ENGINE_SELFTEST_DIR)/run.txt; \
 	  echo "engine-selftest: the bench rejects an engine without forwarding"; fi
+
+# Run the engine beside its own sources at an earlier commit
+# (ENGINE_REFERENCE_COMMIT) on the bench's traffic and compare every output
+# port in every cycle. The reference modules are renamed on the way in and
+# bound into the engine, so the bench and its probes stay as they are.
+# ENGINE_LOCKSTEP_RTL can name another engine source, such as a planted copy.
+ENGINE_REFERENCE_COMMIT ?= 23149ca
+ENGINE_REFERENCE ?= $(BUILD)/engine-ref/$(ENGINE_REFERENCE_COMMIT)
+ENGINE_LOCKSTEP_RTL ?= rtl/engine/page_engine.sv
+ENGINE_LOCKSTEP_BUILD ?= $(ENGINE_DIR)/lockstep
+ENGINE_LOCKSTEP_RUNS ?= 1 2 7-long
+
+engine-lockstep: $(ENGINE_LOCKSTEP_RTL) tb/engine/page_engine_lockstep.sv tb/engine/engine_tb.cpp $(ENGINE_MODEL_LIB)
+	@mkdir -p $(ENGINE_REFERENCE) $(ENGINE_LOCKSTEP_BUILD)/reference
+	@test -f $(ENGINE_REFERENCE)/page_engine.sv || for file in $(ENGINE_SOURCES); do \
+	  git show $(ENGINE_REFERENCE_COMMIT):$$file > $(ENGINE_REFERENCE)/$$(basename $$file) || exit 1; done
+	@test -s $(ENGINE_REFERENCE)/page_engine.sv || { echo "engine-lockstep: FAIL: no reference sources in $(ENGINE_REFERENCE)"; exit 1; }
+	for file in $(notdir $(ENGINE_SOURCES)); do \
+	  sed -E 's/\b(page_engine|page_buffer_ram|page_buffer|command_fifo|lzo_pkg)\b/\1_reference/g' \
+	    $(ENGINE_REFERENCE)/$$file > $(ENGINE_LOCKSTEP_BUILD)/reference/$$file || exit 1; done
+	@echo "engine-lockstep: $(ENGINE_LOCKSTEP_RTL) against commit $(ENGINE_REFERENCE_COMMIT)"
+	verilator $(ENGINE_VERILATOR_FLAGS) -CFLAGS -DENGINE_LOCKSTEP --Mdir $(ENGINE_LOCKSTEP_BUILD)/obj \
+	  $(filter-out rtl/engine/page_engine.sv,$(ENGINE_SOURCES)) $(ENGINE_LOCKSTEP_RTL) \
+	  $(addprefix $(ENGINE_LOCKSTEP_BUILD)/reference/,$(notdir $(ENGINE_SOURCES))) \
+	  tb/engine/page_engine_lockstep.sv tb/engine/engine_tb.cpp $(abspath $(ENGINE_MODEL_LIB)) \
+	  > $(ENGINE_LOCKSTEP_BUILD)/verilator.log 2>&1 || { tail -30 $(ENGINE_LOCKSTEP_BUILD)/verilator.log; exit 1; }
+	@for run in $(ENGINE_LOCKSTEP_RUNS); do \
+	  seed=$${run%-long}; mode=; [ "$$run" = "$$seed" ] || mode=--long; \
+	  log=$(ENGINE_LOCKSTEP_BUILD)/run-$$run.log; \
+	  echo "engine-lockstep: seed $$seed $${mode:-short} run"; \
+	  $(ENGINE_LOCKSTEP_BUILD)/obj/Vpage_engine --seed $$seed $$mode > $$log 2>&1; status=$$?; \
+	  grep -m 3 "^    ERROR lockstep" $$log; \
+	  grep -E "^(lockstep: .* requests|FAIL|PASS: lockstep)|passed, " $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS: lockstep" $$log || grep -q "^FAIL" $$log; then \
+	    echo "engine-lockstep: FAIL: seed $$seed $${mode:-short} run (see $$log)"; exit 1; fi; \
+	  echo "engine-lockstep: seed $$seed $${mode:-short} run matches the reference"; done

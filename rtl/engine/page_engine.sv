@@ -73,7 +73,8 @@ module page_engine (
   localparam int DRAIN_CYCLES = 5;
 
   localparam int CREDITS       = lzo_pkg::CREDITS;
-  localparam int PENDING_SLOTS = 16;
+  localparam int PENDING_SLOTS = 8;
+  localparam int PENDING_BITS  = $clog2(PENDING_SLOTS);
 
   function automatic logic parity_fails(input logic [63:0] pair, input logic [7:0] parity);
     parity_fails = 1'b0;
@@ -117,7 +118,6 @@ module page_engine (
   logic [12:0] redirect_target;
   logic [4:0]  redirect_offset;
 
-  logic [63:0] request_bytes;
   logic        request_load;
   logic        epoch_advance;
   logic [2:0]  credits;
@@ -714,31 +714,35 @@ module page_engine (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (issue) request_bytes <= current_bytes;
-  end
-
   //--------------------------------------------------------------------------
   // Positions issued and not yet returned
 
-  // Every request is written here as it leaves, with the bytes its decision
+  // Every request is kept here from its issue, with the bytes its decision
   // compares. Results come back in issue order, so an arriving result
   // belongs to the oldest entry. A skip removes the entries below its
   // position, because the hash unit may drop them and their results would
   // be squashed anyway. The removal lands before any later result can
   // arrive, since the first one the drop could affect returns four cycles
   // after the skip reaches the hash unit.
+  //
+  // Eight entries are enough with the hash unit's timing. A stored entry
+  // was issued two or more cycles ago, its result arrives four cycles after
+  // its grant, and its credit is back two cycles after the grant. At most
+  // three stored entries were granted two to four cycles ago. The others
+  // held credits two cycles ago, together with any entry granted then, so
+  // they are at most six, or five when there was such a grant.
   logic [PENDING_SLOTS-1:0]       pending_valid;
   logic [PENDING_SLOTS-1:0][11:0] pending_position;
-  logic [74:0]                    pending_memory [PENDING_SLOTS];
-  logic [3:0]                     pending_write;
-  logic [3:0]                     pending_read;
+  logic [86:0]                    pending_memory [2 * PENDING_SLOTS];
+  logic [PENDING_BITS:0]          pending_write;
+  logic [PENDING_BITS:0]          pending_read;
+  logic [PENDING_BITS:0]          memory_write;
   logic                           pending_store;
   logic [PENDING_SLOTS-1:0]       prune_mask;
   logic [PENDING_SLOTS-1:0]       pending_pruned;
   logic [PENDING_SLOTS-1:0]       pending_removed;
-  logic [4:0]                     pruned_count;
-  logic [3:0]                     read_after_prune;
+  logic [PENDING_BITS:0]          pruned_count;
+  logic [PENDING_BITS:0]          read_after_prune;
   logic                           head_valid;
   logic [11:0]                    head_position;
   logic [63:0]                    head_bytes;
@@ -752,20 +756,18 @@ module page_engine (
 
   assign pending_store = request_valid && !(skip_valid && request_position < skip_position);
 
+  // Write the memory row in the issue cycle, at the row the request takes
+  // when it is stored in the next cycle. The memory has twice the rows of
+  // the store, so this row never holds a stored entry, and a request that
+  // is not stored leaves its row to the next one.
+  assign memory_write = pending_write + (PENDING_BITS + 1)'(pending_store);
+
   always_ff @(posedge core_clk) begin
-    if (pending_store) pending_memory[pending_write] <= {request_hash, request_bytes};
+    if (issue) pending_memory[memory_write] <= {position_now[11:0], current_hash, current_bytes};
   end
 
-  // select by comparison, because an indexed part-select of a packed array
-  // is mapped to a multiplier
-  always_comb begin
-    head_position = '0;
-    for (int slot = 0; slot < PENDING_SLOTS; slot++)
-      if (pending_read == 4'(slot)) head_position = pending_position[slot];
-  end
-
-  assign head_valid              = pending_valid[pending_read];
-  assign {head_hash, head_bytes} = pending_memory[pending_read];
+  assign head_valid                             = pending_valid[pending_read[PENDING_BITS-1:0]];
+  assign {head_position, head_hash, head_bytes} = pending_memory[pending_read];
 
   // A result of another epoch, or of an entry a skip removed, is squashed.
   assign arrival_live = arrived_valid && arrived_epoch == request_epoch && head_valid &&
@@ -777,12 +779,12 @@ module page_engine (
   always_comb begin
     pending_pruned = prune_mask & pending_valid;
     pruned_count   = '0;
-    for (int slot = 0; slot < PENDING_SLOTS; slot++) pruned_count += 5'(pending_pruned[slot]);
+    for (int slot = 0; slot < PENDING_SLOTS; slot++) pruned_count += (PENDING_BITS + 1)'(pending_pruned[slot]);
     pending_removed = pending_pruned;
-    if (arrival_live) pending_removed[pending_read] = 1'b1;
+    if (arrival_live) pending_removed[pending_read[PENDING_BITS-1:0]] = 1'b1;
   end
 
-  assign read_after_prune = pending_read + pruned_count[3:0];
+  assign read_after_prune = pending_read + pruned_count;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -803,10 +805,11 @@ module page_engine (
         prune_mask[slot] <= skip_valid && pending_valid[slot] && pending_position[slot] < skip_position;
 
       pending_valid <= pending_valid & ~pending_removed;
-      pending_read  <= arrival_live && !pending_pruned[pending_read] ? read_after_prune + 1'b1 : read_after_prune;
+      pending_read  <= arrival_live && !pending_pruned[pending_read[PENDING_BITS-1:0]] ? read_after_prune + 1'b1
+                                                                                        : read_after_prune;
       if (pending_store) begin
         for (int slot = 0; slot < PENDING_SLOTS; slot++)
-          if (pending_write == 4'(slot)) begin
+          if (pending_write[PENDING_BITS-1:0] == PENDING_BITS'(slot)) begin
             pending_valid[slot]    <= 1'b1;
             pending_position[slot] <= request_position;
           end
@@ -823,7 +826,7 @@ module page_engine (
   logic [17:5]       flight_lookup;
   logic [17:8]       flight_kept;
   logic [15:5]       flight_squashed;
-  logic [15:5][11:0] flight_position;
+  logic [7:5][11:0]  flight_position;
   logic [14:5][10:0] flight_hash;
   logic              flight_zero5;
   logic [63:0]       flight_bytes5;
@@ -861,7 +864,7 @@ module page_engine (
   end
 
   always_ff @(posedge core_clk) begin
-    flight_position <= {flight_position[14:5], arrived_position};
+    flight_position <= {flight_position[6:5], arrived_position};
     flight_hash     <= {flight_hash[13:5], head_hash};
     flight_zero5    <= arrived_zero;
     flight_bytes5   <= head_bytes;
@@ -873,15 +876,18 @@ module page_engine (
   // Results arrive at a fixed distance from their grants, so the positions
   // that arrived in the ten cycles before this one are exactly those granted
   // in the ten cycles before its grant. A forwarded candidate is compared
-  // with the bytes its source was issued with, kept by arrival cycle.
+  // with the bytes its source was issued with, and both are kept with the
+  // source position by arrival cycle.
   logic [9:0]        forward_match;
   logic [9:0]        forward_live;
   logic [9:0]        forward_pick;
   logic [3:0]        forward_first;
+  logic [3:0]        forward_row;
   logic [11:0]       forward_position5;
   logic              forward_use5;
-  logic [63:0]       history [16];
+  logic [75:0]       history [16];
   logic [3:0]        history_slot;
+  logic [3:0]        history_newest;
   logic [63:0]       forward_bytes5;
 
   always_ff @(posedge core_clk) begin
@@ -890,31 +896,40 @@ module page_engine (
                               !flight_squashed[index + 5] && flight_hash[index + 5] == head_hash;
   end
 
-  // let the youngest older position win
+  // Let the youngest older position win. Only slots 6 to 8 take new squash
+  // flags, so a match registered from slot 8 or above already holds the
+  // flag of its source.
   always_comb begin
     forward_live = forward_match;
-    for (int index = 0; index < 10; index++)
+    for (int index = 0; index < 3; index++)
       if (flight_squashed[index + 6]) forward_live[index] = 1'b0;
-    forward_pick = forward_live & ~(forward_live - 10'd1);
-    forward_first     = '0;
-    forward_position5 = '0;
+    forward_pick  = forward_live & ~(forward_live - 10'd1);
+    forward_first = '0;
+    forward_row   = '0;
     for (int index = 0; index < 10; index++)
       if (forward_pick[index]) begin
-        forward_first     = forward_first | 4'(index);
-        forward_position5 = forward_position5 | flight_position[index + 6];
+        forward_first = forward_first | 4'(index);
+        forward_row   = forward_row | (history_newest - 4'(index));
       end
   end
 
-  assign forward_use5   = forward_live != '0 && !flight_zero5;
-  assign forward_bytes5 = history[history_slot - 4'd1 - forward_first];
+  // Each possible row is formed from the slot written in the cycle before,
+  // so that the pick selects a row directly and no subtraction follows it.
+  assign forward_use5                        = forward_live != '0 && !flight_zero5;
+  assign {forward_position5, forward_bytes5} = history[forward_row];
 
   always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) history_slot <= '0;
-    else            history_slot <= history_slot + 1'b1;
+    if (core_reset) begin
+      history_slot   <= '0;
+      history_newest <= 4'hF;
+    end else begin
+      history_slot   <= history_slot + 1'b1;
+      history_newest <= history_slot;
+    end
   end
 
   always_ff @(posedge core_clk) begin
-    history[history_slot] <= flight_bytes5;
+    history[history_slot] <= {flight_position[5], flight_bytes5};
   end
 
   //--------------------------------------------------------------------------
@@ -1067,7 +1082,8 @@ module page_engine (
   logic [12:0] decide_after_match;
   logic [12:0] decide_after_literal;
   logic        step_one;
-  logic [12:0] step_used;
+  logic [12:0] after_one;
+  logic [12:0] after_step;
 
   // a difference is negative when the position lies behind
   assign youngest_ahead6 = 13'(youngest) - 13'(flight_position[6]);
@@ -1093,12 +1109,15 @@ module page_engine (
     decide_distance         <= flight_position[6] - candidate_position6;
   end
 
-  // A miss right after a match or a zero run steps by one.
+  // A miss right after a match or a zero run steps by one. Both steps are
+  // added and tested from registers, and step_one selects last, because it
+  // follows the decision of the cycle before.
   always_comb begin
     step_one             = literal_start_moved || extend_done;
-    step_used            = step_one ? 13'd1 : 13'(decide_step);
+    after_one            = 13'(flight_position[7]) + 13'd1;
+    after_step           = 13'(flight_position[7]) + 13'(decide_step);
     decide_after_match   = 13'(flight_position[7]) + 13'(decide_length);
-    decide_after_literal = 13'(flight_position[7]) + step_used;
+    decide_after_literal = step_one ? after_one : after_step;
   end
 
   // form each possible restart offset from registers
@@ -1193,8 +1212,8 @@ module page_engine (
     short_end     = decide_after_match > 13'(lzo_pkg::LAST_LOOKUP);
     short_ahead   = (decide_ahead_valid && decide_ahead >= 13'(decide_length)) ||
                     (!decide_issue_far && decide_issue_ahead <= decide_length);
-    literal_end   = decide_after_literal > 13'(lzo_pkg::LAST_LOOKUP);
-    literal_ahead = decide_ahead_valid && decide_ahead >= step_used;
+    literal_end   = step_one ? after_one > 13'(lzo_pkg::LAST_LOOKUP) : after_step > 13'(lzo_pkg::LAST_LOOKUP);
+    literal_ahead = decide_ahead_valid && (step_one ? decide_ahead != '0 : decide_ahead >= 13'(decide_step));
     step_restarts = decide_match ? !decide_extend && !short_end && !short_ahead
                                  : !literal_end && !literal_ahead;
     step_ends     = decide_match ? !decide_extend && short_end : literal_end;
@@ -1468,5 +1487,14 @@ module page_engine (
   assign command_match_length   = queue_head[38:26];
   assign command_match_distance = queue_head[50:39];
   assign command_last           = queue_head[51];
+
+`ifndef SYNTHESIS
+  // flag a store into an entry that still waits for its result
+  always_ff @(posedge core_clk) begin
+    if (!pending_flush && pending_store && pending_valid[pending_write[PENDING_BITS-1:0]] &&
+        !pending_removed[pending_write[PENDING_BITS-1:0]])
+      $error("page_engine: the store of issued positions overflowed");
+  end
+`endif
 
 endmodule

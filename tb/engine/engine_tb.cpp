@@ -264,6 +264,9 @@ class Bench {
     top->eval();
   }
 
+  // run the final blocks, which report the lock-step comparison
+  ~Bench() { top->final(); }
+
   // Runs a batch of pages through the engine, both slots in turn.
   void run(std::vector<TestPage>& pages, std::vector<PageRecord>& records);
 
@@ -425,6 +428,22 @@ uint64_t& Bench::stored_word(unsigned slot, bool copy_b, unsigned word) {
 
 void Bench::flip_bit(unsigned slot, bool copy_b, unsigned word, unsigned bit) {
   stored_word(slot, copy_b, word) ^= (1ull << bit);
+#ifdef ENGINE_LOCKSTEP
+  // flip the same bit in the lock-step reference
+  auto* root = top->rootp;
+  bool odd = word & 1;
+  unsigned row = word >> 1;
+  auto& memory = slot == 0
+      ? (copy_b ? (odd ? root->page_engine__DOT__lockstep__DOT__reference__DOT__buffer__DOT__slots__BRA__0__KET____DOT__copy_b_odd__DOT__memory
+                       : root->page_engine__DOT__lockstep__DOT__reference__DOT__buffer__DOT__slots__BRA__0__KET____DOT__copy_b_even__DOT__memory)
+                : (odd ? root->page_engine__DOT__lockstep__DOT__reference__DOT__buffer__DOT__slots__BRA__0__KET____DOT__copy_a_odd__DOT__memory
+                       : root->page_engine__DOT__lockstep__DOT__reference__DOT__buffer__DOT__slots__BRA__0__KET____DOT__copy_a_even__DOT__memory))
+      : (copy_b ? (odd ? root->page_engine__DOT__lockstep__DOT__reference__DOT__buffer__DOT__slots__BRA__1__KET____DOT__copy_b_odd__DOT__memory
+                       : root->page_engine__DOT__lockstep__DOT__reference__DOT__buffer__DOT__slots__BRA__1__KET____DOT__copy_b_even__DOT__memory)
+                : (odd ? root->page_engine__DOT__lockstep__DOT__reference__DOT__buffer__DOT__slots__BRA__1__KET____DOT__copy_a_odd__DOT__memory
+                       : root->page_engine__DOT__lockstep__DOT__reference__DOT__buffer__DOT__slots__BRA__1__KET____DOT__copy_a_even__DOT__memory));
+  memory[row] ^= (1ull << bit);
+#endif
 }
 
 void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) {

@@ -26,10 +26,77 @@ Each run below was made with
 | 12, placed again | the source of run 12 with the tools of run 13 | 106.3 / 106.7 / 110.2 (113.9 / 110.6) | 2,775 | 1,550 | 8 | 13 |
 | 13 | no restart after a short match, extension pushes at its last compare | 107.4 / 112.7 / 112.9 (109.8 / 109.7) | 2,876 | 1,555 | 8 | 13 |
 | 14 | registered crossbar: credits, request store, arrival-cycle forwarding | 104.9 / 100.8 / 101.0 | 4,051 | 1,666 | 8 | 48 |
+| 15 | smaller implementation, same ports and cycles: 8-entry store, positions kept in the RAMs | 104.6 / 100.5 / 104.6 | 3,619 | 1,397 | 8 | 54 |
 
-Run 14 is the current source, from an uncommitted working tree on commit d4b543a, and it is described in its own section. Run 13 came from an uncommitted working tree on the branch of commit 4739c67. It meets 100 MHz on the five seeds tried, with 7.4% margin on the worst, and uses 2,876 LUT4 cells against about 3,200 in the plan. Its changes are described below. The same tools (Yosys 0.69, nextpnr 0.11.1) placed the source of run 12 again at 106.3 to 113.9 MHz with 2,775 LUT4 cells. Against it, run 13 uses 101 more cells, and its worst seed is 1.1 MHz faster and its mean over the five seeds 1.0 MHz higher. The first figures of run 12 could not be repeated with these tools, and its changes are described in the record "Page engine, smaller implementation". Run 11 met 100 MHz on all five seeds tried, with 4.7% margin on the worst, and used 3,621 LUT4 cells. The eight block RAMs are the two page slots, each with copy A and copy B split into even and odd words, and Yosys maps each 512x36 buffer to one DP16KD. The 13 TRELLIS_RAMW cells hold the 16-entry command queue.
+Run 15 is the current source, from an uncommitted working tree on commit 23149ca, and it is described in its own section. Run 14 came from an uncommitted working tree on commit d4b543a. Run 13 came from an uncommitted working tree on the branch of commit 4739c67. It meets 100 MHz on the five seeds tried, with 7.4% margin on the worst, and uses 2,876 LUT4 cells against about 3,200 in the plan. Its changes are described below. The same tools (Yosys 0.69, nextpnr 0.11.1) placed the source of run 12 again at 106.3 to 113.9 MHz with 2,775 LUT4 cells. Against it, run 13 uses 101 more cells, and its worst seed is 1.1 MHz faster and its mean over the five seeds 1.0 MHz higher. The first figures of run 12 could not be repeated with these tools, and its changes are described in the record "Page engine, smaller implementation". Run 11 met 100 MHz on all five seeds tried, with 4.7% margin on the worst, and used 3,621 LUT4 cells. The eight block RAMs are the two page slots, each with copy A and copy B split into even and odd words, and Yosys maps each 512x36 buffer to one DP16KD. The 13 TRELLIS_RAMW cells hold the 16-entry command queue.
 
 Runs 9 and 10 show the spread that comes from the netlist alone. Renaming signals or moving lines changes Yosys's internal names, and with them the mapping and the placement, by up to 10 MHz at one seed.
+
+## Run 15
+
+The engine was made smaller with its ports unchanged in every cycle. Most of the saving is in the store of issued positions and the forwarding window that run 14 added.
+
+The store holds 8 entries instead of 16. A stored entry was issued two or more cycles before, its result arrives four cycles after its grant, and its credit is back two cycles after the grant. So at most three stored entries have their credit back, and the others, with any entry granted two cycles before, hold at most the six credits. Halving the store halves its skip compares, its position registers and its count of pruned entries. The stored position is also kept in the store's distributed RAM with the hash and the bytes, so the head no longer needs a select of the position registers, which remain for the skip compares only. The RAM row is written in the issue cycle from the issue logic's own bytes, which drops the 64-bit request byte register. The RAM has 16 rows, twice the store, so the row written at issue never holds a stored entry. A simulation-only check flags a store into an entry that still waits for its result.
+
+The history of forwarded bytes now keeps each source position with its bytes, so flight positions 8 to 15 and their 10-way select are gone. The squash flags gate only the three youngest forwarding matches, because the older ones already held their flags when the match was registered.
+
+Two changes are for timing alone. With the history 19 cells wide instead of 16, the forwarding path through the read address failed at seed 2 (98.5 MHz). Each possible history row is now formed from the slot written in the cycle before, so the youngest match selects a row with no subtraction after it. A priority loop tried for the same pick came out as a chain of five LUTs (99.3 MHz at seed 1). The literal step of the decision is now added and tested against the last lookup in both forms, one and the registered step, and `step_one` selects last. Before that, seed 2 failed at 97.7 MHz on the path from the step select through its adder and the end compare into the squash flags.
+
+The Yosys figures below come from the synthesis in flow/ooc.sh (`synth_ecp5 -nowidelut`, flattened, the page buffer and the command queue included). LUT equivalent counts a CCU2C as two LUTs, and the rows are cumulative.
+
+| Step | Change | LUT4 | CCU2C | FF | DPR16X4 | LUT equivalent |
+|---|---|---:|---:|---:|---:|---:|
+| 0 | run 14 source | 2,843 | 339 | 1,666 | 48 | 3,521 |
+| 1 | 8-entry store, source positions in the history | 2,517 | 288 | 1,456 | 51 | 3,093 |
+| 2 | head position read from the store's RAM | 2,444 | 288 | 1,456 | 54 | 3,020 |
+| 3 | store RAM written in the issue cycle | 2,450 | 288 | 1,394 | 54 | 3,026 |
+| 4 | history row formed for each pick, literal step added before the select | 2,521 | 301 | 1,398 | 54 | 3,123 |
+| 5 | squash flags gate the three youngest matches only | 2,481 | 300 | 1,397 | 54 | 3,081 |
+
+The engine drops by 440 LUT equivalents (12.5%) and 269 flip-flops and gains 6 TRELLIS_DPR16X4, and nextpnr packs it into 3,619 TRELLIS_COMB cells instead of 4,051. The timing changes of step 4 cost 97 LUT equivalents. In the whole-design synthesis (`make synth`, then flow/unit_utilization.py on build/synth/hierarchy_stat.txt) each engine has 2,502 LUT4, 300 CCU2C, 1,397 FF and 41 TRELLIS_DPR16X4 besides its command queue, against 2,807, 339, 1,666 and 35 for the run 14 source. Eight engines use 3,064 fewer LUT equivalents, and the whole design drops from 67,295 to 64,230.
+
+| Source | Seed 1 | Seed 2 | Seed 3 |
+|---|---:|---:|---:|
+| run 14 | 104.9 MHz | 100.8 MHz | 101.0 MHz |
+| step 2 | 104.6 MHz | 98.5 MHz, missed | not run |
+| step 3 with a priority loop for the pick | 99.3 MHz, missed | 97.7 MHz, missed | 110.1 MHz |
+| step 4 | 107.1 MHz | 101.8 MHz | 102.5 MHz |
+| step 5, run 15 | 104.6 MHz | 100.5 MHz | 104.6 MHz |
+
+Run 15 meets 100 MHz on the three seeds tried, with 0.5% margin on the worst. At seed 1 the worst path is still the forwarding pick through the history into the candidate data register (9.56 ns, 2.70 ns logic and 6.86 ns routing). At seeds 2 and 3 it runs from the decided position through the match-end adder and the end-of-scan compare into the request register and the squash flags, a path that run 14 has as well.
+
+    clk-to-q  0.40  0.40 Source flight_squashed_TRELLIS_FF_Q_5.Q
+    setup     0.00  9.56 Source candidate_data6_TRELLIS_FF_Q_3.DI
+
+    clk-to-q  0.40  0.40 Source flight_position_TRELLIS_FF_Q_3.Q
+    setup     0.00  9.95 Source request_load_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_DI.DI
+
+`make engine-lockstep` builds the run 14 source (commit 23149ca, taken with `git show` into the build folder and renamed) beside the new engine. The copy is bound into the engine, so the unit testbench drives both with the same inputs and its probes stay as they are, and a parity fault planted by the bench is planted in both. All 25 output ports (249 bits) are compared in every cycle out of reset. The bench's own checks must pass as well.
+
+| Run | Cycles compared | Requests | Commands | Cycles with a difference |
+|---|---:|---:|---:|---:|
+| seed 1 | 2,975,431 | 1,892,088 | 171,759 | 0 |
+| seed 2 | 2,950,699 | 1,880,278 | 170,750 | 0 |
+| seed 7, `--long` | 30,648,564 | 19,571,142 | 1,738,260 | 0 |
+
+A copy of the new engine that reads the history one row off (`history_slot` in place of `history_newest`) fails at seed 1 from cycle 3,874 on:
+
+    ERROR lockstep: cycle 3874: ports differ from the reference: request 0/0 406/406 epoch 0/0 skip 0/0 3f8/3f8 keep 0/0 start 0/0 end 0/0 error 0/0 command 1/0 03f8/0430 ...
+    lockstep: 2891697 cycles compared, 1810855 requests, 160202 commands, 2887821 cycles with a difference
+    FAIL: lockstep against the reference engine
+
+That copy also fails the bench's own checks (475 of 841). A copy that waits one cycle longer for the old epoch to drain (`DRAIN_CYCLES` 6) passes the bench, 836 of 836, and fails the lock-step where a page starts a cycle late:
+
+    ERROR lockstep: cycle 2904571: ports differ from the reference: request 0/0 00f/00f epoch 0/0 skip 0/0 000/000 keep 0/0 start 0/1 ...
+    lockstep: 2975407 cycles compared, 1892087 requests, 171759 commands, 10 cycles with a difference
+
+`make engine-test` (836 passed), `make engine-test-long` with seed 7 (8,012 passed) and `make engine-selftest` pass, and the cycles per page are those of run 14. The unit testbench has its own stand-in for the hash unit, so the eight-entry bound was also checked against the hash unit's RTL in the top-level testbench. All 12 scenarios of `make sim` and `make hammer` (2,000 pages) pass, and the simulation-only check never fired. The same check stops the unit testbench at once when the store is cut to 4 entries:
+
+    %Error: page_engine.sv:1496: Assertion failed in TOP.page_engine: page_engine: the store of issued positions overflowed
+
+The planted fault of the mutation table on this file (M001) is still caught by `make engine-test` when run alone with `flow/mutate.py run --id M001`. The rest of `make mutation-test` was not run.
+
+Not checked: the engine inside a routed full design, grade 7, and seeds 4 and 5.
 
 ## Run 14
 
