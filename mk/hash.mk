@@ -51,7 +51,7 @@ HASH_MUTANT_SED_forget-flushed-arrival := -e 's/arrival_store = arrival_valid &&
 HASH_MUTANT_FILE_skip-no-credit := rtl/hash/lookup_queue.sv
 HASH_MUTANT_SED_skip-no-credit := -e 's/dropped_count + lzo_pkg::CREDIT_BITS/lzo_pkg::CREDIT_BITS/'
 HASH_MUTANT_FILE_keep-arriving-below-skip := rtl/hash/lookup_queue.sv
-HASH_MUTANT_SED_keep-arriving-below-skip := -e 's/arrival_dropped = arrival_valid && /arrival_dropped = 1'"'"'b0 \&\& /'
+HASH_MUTANT_SED_keep-arriving-below-skip := -e 's/arrival_dropped *= arrival_valid && /arrival_dropped = 1'"'"'b0 \&\& /'
 HASH_MUTANT_FILE_hand-back-kept := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_hand-back-kept := -e 's/!booked_sweep\[lzo_pkg::INSERT_DELAY\]\[p\] && !write_keep\[p\];/!booked_sweep[lzo_pkg::INSERT_DELAY][p];/'
 HASH_MUTANT_FILE_zero-before-clear := rtl/hash/lookup_queue.sv
@@ -79,10 +79,10 @@ $(addprefix hash-mutant-,$(HASH_MUTANTS)): hash-mutant-%:
 	  echo "hash-mutant: mutant $* caught"; fi
 
 # Compare the unit port for port with its own sources at an earlier commit
-# (HASH_REFERENCE_COMMIT, before the grant loop was cut) on the bench's random
+# (HASH_REFERENCE_COMMIT, the last unit timed in full) on the bench's random
 # traffic, with and without hand-back. The reference modules are renamed on
 # the way in, so both versions build into one model.
-HASH_REFERENCE_COMMIT ?= 397ff77
+HASH_REFERENCE_COMMIT ?= 23149ca
 HASH_REFERENCE ?= $(BUILD)/hash-ref/$(HASH_REFERENCE_COMMIT)
 HASH_LOCKSTEP_BUILD ?= $(HASH_BUILD)/lockstep
 HASH_LOCKSTEP_SEEDS ?= 1 2

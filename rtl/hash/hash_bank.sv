@@ -84,7 +84,9 @@ module hash_bank
   logic [1:0]                                port_hit;
 
   // Round-robin state and sweep port reservation. Bit i of ahead[s] is set
-  // when stream i comes before stream s in the current order.
+  // when stream i comes before stream s in the current order. Only the bits
+  // below the diagonal are held, in order, and the rest are their inverses.
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::STREAMS-1:0]  order;
   logic [lzo_pkg::STREAMS-1:0][lzo_pkg::STREAMS-1:0]  ahead;
   logic [1:0]                                reserved;
   logic [3:0]                                starve_count;
@@ -129,6 +131,9 @@ module hash_bank
   logic                        several;
 
   always_comb begin
+    for (int s = 0; s < lzo_pkg::STREAMS; s++)
+      for (int i = 0; i < lzo_pkg::STREAMS; i++)
+        ahead[s][i] = i < s ? order[s][i] : i > s && !order[i][s];
     for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
       logic [1:0] count;
       count         = any_many(request & ahead[s]);
@@ -413,11 +418,11 @@ module hash_bank
     if (core_reset) begin
       for (int s = 0; s < lzo_pkg::STREAMS; s++)
         for (int i = 0; i < lzo_pkg::STREAMS; i++)
-          ahead[s][i] <= i < s;
+          order[s][i] <= i < s;
     end else if (granted_any) begin
       for (int s = 0; s < lzo_pkg::STREAMS; s++)
         for (int i = 0; i < lzo_pkg::STREAMS; i++)
-          ahead[s][i] <= i != s && (after_grant[i] == after_grant[s] ? i < s : after_grant[i]);
+          order[s][i] <= i < s && (after_grant[i] || !after_grant[s]);
     end
   end
 

@@ -96,6 +96,8 @@ module lookup_queue
   logic [lzo_pkg::POSITION_BITS-1:0]       tail_position;
   logic [lzo_pkg::EPOCH_BITS-1:0]          queue_epoch;
   logic [lzo_pkg::POSITION_BITS-1:0]       skip_bound;
+  logic [1:0]                              front_below;
+  logic                                    tail_below;
 
   // Present the head, skipping the departing entry
   logic                               head_valid;
@@ -115,12 +117,17 @@ module lookup_queue
   // Flush on a new epoch, and drop entries below the skip. The queue keeps
   // the last skip position of its epoch, and positions rise along the queue,
   // so a dropped tail means every entry goes, and otherwise only the head is
-  // dropped, one a cycle. Both front entries are compared, so the compares
-  // run beside the head select.
+  // dropped, one a cycle. The front entries and the tail carry their compare
+  // with the held skip bound in a register, so only the compare with a newly
+  // arrived skip is left on the grant loop.
   logic       flush;
   logic       queue_live;
+  logic       arrival_below_target;
+  logic       arrival_below_bound;
   logic       arrival_dropped;
+  logic [1:0] front_below_target;
   logic [1:0] front_dropped;
+  logic       tail_below_target;
   logic       head_dropped;
   logic       tail_dropped;
   logic       candidate_valid;
@@ -129,18 +136,21 @@ module lookup_queue
   logic       granted;
 
   always_comb begin
-    flush           = arrival_epoch != queue_epoch;
-    queue_live      = head_valid && !flush;
-    arrival_dropped = arrival_valid && ((skip_arrived && arrival_position < skip_target) ||
-                                        (!flush && arrival_position < skip_bound));
-    for (int f = 0; f < 2; f++)
-      front_dropped[f] = (skip_arrived && front_position[f] < skip_target) ||
-                         front_position[f] < skip_bound;
-    head_dropped    = queue_live && front_dropped[departing];
-    tail_dropped    = queue_live && ((skip_arrived && tail_position < skip_target) ||
-                                     tail_position < skip_bound);
-    candidate_valid = queue_live ? !head_dropped : arrival_valid && !arrival_dropped;
-    candidate_zero  = queue_live ? head_zero : arrival_zero;
+    flush                = arrival_epoch != queue_epoch;
+    queue_live           = head_valid && !flush;
+    arrival_below_target = arrival_position < skip_target;
+    arrival_below_bound  = arrival_position < skip_bound;
+    arrival_dropped      = arrival_valid && ((skip_arrived && arrival_below_target) ||
+                                             (!flush && arrival_below_bound));
+    for (int f = 0; f < 2; f++) begin
+      front_below_target[f] = front_position[f] < skip_target;
+      front_dropped[f]      = (skip_arrived && front_below_target[f]) || front_below[f];
+    end
+    tail_below_target = tail_position < skip_target;
+    head_dropped      = queue_live && front_dropped[departing];
+    tail_dropped      = queue_live && ((skip_arrived && tail_below_target) || tail_below);
+    candidate_valid   = queue_live ? !head_dropped : arrival_valid && !arrival_dropped;
+    candidate_zero    = queue_live ? head_zero : arrival_zero;
   end
 
   // Ask the head's bank, or grant a zero-run head at once
@@ -179,6 +189,31 @@ module lookup_queue
       {second_zero, second_position, second_hash} = {arrival_zero, arrival_position, arrival_hash};
   end
 
+  // Compare the next front entries and tail with the next skip bound. The
+  // bound becomes the arriving skip, or zero on a flush, so most of the
+  // compares are already made for the drops above.
+  logic [lzo_pkg::POSITION_BITS-1:0] bound_next;
+  logic                              second_below;
+  logic [1:0]                        front_below_next;
+  logic                              tail_below_next;
+
+  always_comb begin
+    bound_next   = skip_arrived ? skip_target : flush ? '0 : skip_bound;
+    second_below = second_position < bound_next;
+    if (restart) begin
+      front_below_next[0] = skip_arrived ? arrival_below_target : !flush && arrival_below_bound;
+      front_below_next[1] = skip_arrived ? front_below_target[1] : !flush && front_below[1];
+    end else begin
+      front_below_next[0] = skip_arrived ? front_below_target[departing] :
+                            !flush && front_below[departing];
+      front_below_next[1] = second_below;
+    end
+    if (arrival_store)
+      tail_below_next = skip_arrived ? arrival_below_target : !flush && arrival_below_bound;
+    else
+      tail_below_next = skip_arrived ? tail_below_target : !flush && tail_below;
+  end
+
   // Step the queue
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -193,12 +228,13 @@ module lookup_queue
       tail_position  <= '0;
       queue_epoch    <= '0;
       skip_bound     <= '0;
+      front_below    <= '0;
+      tail_below     <= 1'b0;
     end else begin
       queue_epoch <= arrival_epoch;
-      if (skip_arrived)
-        skip_bound <= skip_target;
-      else if (flush)
-        skip_bound <= '0;
+      skip_bound  <= bound_next;
+      front_below <= front_below_next;
+      tail_below  <= tail_below_next;
 
       write_index <= write_index + INDEX_BITS'(arrival_store);
       if (arrival_store)

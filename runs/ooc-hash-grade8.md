@@ -414,3 +414,147 @@ and every grant crosses the sixteen RAM columns.
   runs beside the head select.
 - Run 9b on grade 8, seed 2, was stopped after 60 minutes of routing with
   1,787 arcs still to route, so its figure is the placement estimate.
+
+## Run 10: held skip compares registered, half the order matrix
+
+Two changes, neither of which moves a port event by a cycle:
+
+1. Each front entry and the tail of a queue carry their compare with the held
+   skip bound in a register (`front_below`, `tail_below`), computed from the
+   next entry and the next bound in the cycle before. Most of those compares
+   are already made for the drops of the cycle, so only the entry that comes
+   up from the ring as the second front entry needs a compare of its own. On
+   the grant loop only the compare with a newly arrived skip is left, and each
+   queue has two compares fewer than before.
+2. Each bank holds only the 28 bits of its round-robin order below the
+   diagonal. Bit i of `ahead[s]` above the diagonal is the inverse of bit s of
+   `ahead[i]`, so the inversion folds into the first LUT of each count and
+   the grant order is the same.
+
+A third variant, run 10m, puts the priority mask of run 8b back in place of
+the matrix on top of change 1, to measure what the matrix buys after routing.
+
+### Check against the previous unit
+
+The lock-step reference is now commit 23149ca (the RTL of run 9b), the
+default of `HASH_REFERENCE_COMMIT`. Both settings of `HAND_BACK` and seeds 1
+and 2 ran on the final RTL:
+
+    make hash-lockstep
+    lockstep: 264572 cycles compared, 342983 results, 0 cycles with a difference
+    hash-lockstep: hand-back 1, seed 1 matches the reference
+    lockstep: 264654 cycles compared, 344398 results, 0 cycles with a difference
+    hash-lockstep: hand-back 1, seed 2 matches the reference
+    lockstep: 263833 cycles compared, 335443 results, 0 cycles with a difference
+    hash-lockstep: hand-back 0, seed 1 matches the reference
+    lockstep: 265652 cycles compared, 341034 results, 0 cycles with a difference
+    hash-lockstep: hand-back 0, seed 2 matches the reference
+
+With the held-bound compare of the reference's front entries planted one
+position too high (`front_position[f] <= skip_bound`, in a copy of the
+23149ca sources), the comparison fails while the bench's own checks pass:
+
+    make hash-lockstep HASH_REFERENCE=build/hash-ref/planted HASH_LOCKSTEP_HAND_BACK=1 \
+      HASH_LOCKSTEP_SEEDS=1 HASH_LOCKSTEP_BUILD=build/hash/lockstep-planted
+    16 passed, 0 failed
+    lockstep: 264572 cycles compared, 342983 results, 13629 cycles with a difference
+    hash-lockstep: FAIL: hand-back 1, seed 1
+
+`make hash-test` passes with both hand-back settings (16 passed, 0 failed
+each), and `make hash-mutant` catches all nine faults on the final RTL. The
+`keep-arriving-below-skip` fault now matches the realigned line with
+`arrival_dropped *=`, and plants the same fault as before.
+
+### Timing
+
+    make hash-ooc SPEED=8 SEED=1    # and SEED=2
+
+| Run | RTL | LUT4 | CCU2C | FF | Grade 8, seed 1 | Grade 8, seed 2 |
+|---|---|---|---|---|---|---|
+| 9b | before (23149ca) | 19,054 | 613 | 10,983 | 56.02 placed, 68.83 routed | 55.19 placed, not routed |
+| 10 | changes 1 and 2 | 18,655 | 517 | 10,559 | 56.61 placed, 70.55 routed | 58.57 placed, 73.77 routed |
+| 10m | change 1, priority mask | 16,974 | 517 | 10,223 | 59.47 placed, 69.27 routed | not run |
+
+All figures are in MHz against the 100 MHz target. Change 1 removes 96 carry
+cells and change 2 removes 424 flip-flops and about 400 LUT4. Routing run 10
+on seed 1 took 40 minutes:
+
+    ooc: core_clk: 70.6 MHz against 100.0 MHz MISSED
+    ooc: DP16KD 16/208
+    ooc: TRELLIS_COMB 20367/83640
+    ooc: TRELLIS_FF 10559/83640
+    ooc: TRELLIS_RAMW 48/10455
+
+The worst path (14.17 ns, 3.10 ns of logic and 11.07 ns of routing) has the
+shape of run 9b. It runs from a front entry of queue 4 through the compare
+with the arrived skip, one LUT of head select, the arbiters of banks 0 and 9
+and the grant gathering of stream 1 into a register of that queue that
+synthesis named after `restart`:
+
+    clk-to-q   0.40   0.40 queues[4].queue.ring.0.3_DO_2_LUT4_D_C_TRELLIS_FF_Q_1.Q
+    logic      0.35   1.71 queues[4].queue.front_below_next_..._CCU2C_..._COMB1.FCO   (skip compare)
+    logic      0.33   2.26 $nextpnr_CCU2C_161$CCU2_COMB0.F
+    logic      0.18   3.41 queues[4].queue.front_below_next_..._LUT4_C.F             (head select)
+    logic      0.18   3.78 banks.banks[0].bank.select_..._LUT4_...F
+    routing    3.01   6.80 -> banks.banks[0].bank.select_...                          (request to the bank)
+    ...        (three more arbiter LUTs in banks 0 and 9)
+    logic      0.18   9.95 queues[1].queue.zero_grant_..._LUT4_Z_1.F                (grant gathering)
+    routing    1.54  11.49 -> queues[1].queue.zero_grant_..._LUT4_Z.D
+    logic      0.18  12.84 credit_count_TRELLIS_FF_Q_6_DI_..._LUT4_Z.F
+    routing    1.03  13.88 -> queues[1].queue.restart_LUT4_Z_C_LUT4_C_Z_LUT4_A.D
+    setup      0.00  14.17 queues[1].queue.restart_..._TRELLIS_FF_DI.DI
+
+The request leaves the queue at 3.78 ns against 4.46 ns in run 9b, and the
+request net (3.0 ns), the arbiter and the grant gathering are unchanged. The
+1.7 MHz gain on seed 1 is smaller than the spread between seeds, so it is not
+shown to be more than placement noise.
+
+Seed 2 routed in 86 minutes to 73.77 MHz, where run 9b had not finished
+routing after 60 minutes. Its worst path (13.56 ns, 3.34 ns of logic and
+10.22 ns of routing) starts at the arrived skip of queue 4 and runs through
+the compare with the arriving request, which is not registered, two LUTs of
+request, the arbiters of banks 0 and 4 and the grant into the result line of
+queue 0:
+
+    clk-to-q   0.40   0.40 queues[4].queue.bound_next_LUT4_Z_D_TRELLIS_FF_Q_1.Q
+    logic      0.33   2.17 $nextpnr_CCU2C_...$CCU2_COMB0.F                       (skip compare)
+    logic      0.18   3.99 queues[4].queue.arrival_store_LUT4_Z.F                 (request)
+    routing    2.33   6.32 -> banks.banks[0].bank.select_...                      (request to the bank)
+    ...        (six more arbiter LUTs in banks 0 and 4)
+    logic      0.18  13.44 queues[0].queue.granted_LUT4_Z.F
+    setup      0.00  13.56 queues[0].queue.valid_line_TRELLIS_FF_Q_1.DI
+
+Run 10m, with the priority mask of run 8b in place of the matrix, routed in
+54 minutes on seed 1 to 69.27 MHz, 1.28 MHz below run 10 on the same seed,
+with 1,681 fewer LUT4 and 336 fewer flip-flops. Its worst path (14.44 ns,
+3.46 ns of logic and 10.98 ns of routing) runs from the arrival register of
+queue 2 through its compare with the held skip bound, the arbiters of banks
+0 and 14 and the grant gathering back into queue 2:
+
+    clk-to-q   0.40   0.40 queues[2].queue.arrival_position_TRELLIS_FF_Q_7.Q
+    logic      0.33   2.15 $nextpnr_CCU2C_33$CCU2_COMB0.F                          (bound compare)
+    logic      0.18   4.41 queues[2].queue.arrival_store_LUT4_Z.F                  (request)
+    logic      0.18   5.27 banks.banks[0].bank.last_granted_..._LUT4_...F          (arbiter)
+    ...        (six more arbiter LUTs in banks 0 and 14)
+    logic      0.18  13.55 queues[2].queue.zero_grant_..._LUT4_Z.F                 (grant gathering)
+    setup      0.00  14.44 queues[2].queue.zero_grant_..._TRELLIS_FF_DI.DI
+
+On this one seed the matrix is worth 1.28 MHz, less than 2% of the clock.
+The final RTL keeps it, because a difference that small on one seed decides
+nothing, and dropping it waits for seed 2 of both variants.
+
+### Not done
+
+- Grade 7 was placed on seed 1 (49.86 MHz estimated, against 44.11 for run
+  9b), but its routing had not finished after 45 minutes, with 3,140 arcs
+  still overused, so it has no routed figure here.
+- Run 10m was routed on seed 1 only, so the matrix stays until seed 2 of both
+  variants is routed. A rerun of run 9a on seed 1, which would time step 3 of
+  run 9 on the older queue, was stopped after 14 minutes of routing to make
+  room for run 10m.
+- The compares of the arrival register with the arrived skip and the held
+  bound stay on the loop, because the hop to the arrival register carries no
+  logic. Both run 10m and seed 2 of run 10 start their worst paths there.
+- The banks' row, insert and result multiplexers and the sweep were not
+  changed.
+- The whole design was not synthesized or routed with this unit.
