@@ -70,3 +70,43 @@ $(OUTPUT_NETLIST_SIM): $(OUTPUT_NETLIST) $(OUTPUT_TB) $(MODEL_LIB)
 
 output-netlist-test: $(OUTPUT_NETLIST_SIM)
 	$(OUTPUT_NETLIST_SIM) --seed $(OUTPUT_SEED) --only $(OUTPUT_SMOKE)
+
+# Run the unit beside its own sources at an earlier commit
+# (OUTPUT_REFERENCE_COMMIT) on the testbench's traffic and compare every output
+# port at every edge of both clocks. The reference modules are renamed on the
+# way in and bound into the unit, so the testbench and its probes stay as they
+# are. OUTPUT_LOCKSTEP_RTL can name other unit sources, such as a planted copy.
+OUTPUT_REFERENCE_COMMIT ?= 921c21e
+OUTPUT_REFERENCE ?= $(BUILD)/output-ref/$(OUTPUT_REFERENCE_COMMIT)
+OUTPUT_LOCKSTEP_RTL ?= $(OUTPUT_SOURCES)
+OUTPUT_LOCKSTEP_BUILD ?= $(OUTPUT_DIR)/lockstep
+OUTPUT_LOCKSTEP_RUNS ?= 1 2 3-long
+
+.PHONY: output-lockstep
+
+output-lockstep: $(OUTPUT_LOCKSTEP_RTL) tb/output/output_unit_lockstep.sv $(OUTPUT_TB) $(MODEL_LIB)
+	@mkdir -p $(OUTPUT_REFERENCE) $(OUTPUT_LOCKSTEP_BUILD)/reference
+	@test -f $(OUTPUT_REFERENCE)/output_unit.sv || for file in $(OUTPUT_SOURCES); do \
+	  git show $(OUTPUT_REFERENCE_COMMIT):$$file > $(OUTPUT_REFERENCE)/$$(basename $$file) || exit 1; done
+	@test -s $(OUTPUT_REFERENCE)/output_unit.sv || { echo "output-lockstep: FAIL: no reference sources in $(OUTPUT_REFERENCE)"; exit 1; }
+	for file in $(notdir $(OUTPUT_SOURCES)); do \
+	  sed -E 's/\b(output_unit|output_packer|output_buffer|sync_bit|lzo_pkg)\b/\1_reference/g' \
+	    $(OUTPUT_REFERENCE)/$$file > $(OUTPUT_LOCKSTEP_BUILD)/reference/$$file || exit 1; done
+	@echo "output-lockstep: $(OUTPUT_LOCKSTEP_RTL) against commit $(OUTPUT_REFERENCE_COMMIT)"
+	verilator --cc --exe --build -j 3 --top-module output_unit --public-flat-rw -Wno-fatal \
+	  --Mdir $(OUTPUT_LOCKSTEP_BUILD)/obj -o Voutput_unit \
+	  -CFLAGS "-O2 -std=c++17 -DOUTPUT_LOCKSTEP -I$(abspath $(MODEL_INCLUDE))" \
+	  -LDFLAGS "$(abspath $(MODEL_LIB))" \
+	  $(OUTPUT_LOCKSTEP_RTL) $(addprefix $(OUTPUT_LOCKSTEP_BUILD)/reference/,$(notdir $(OUTPUT_SOURCES))) \
+	  tb/output/output_unit_lockstep.sv $(abspath $(OUTPUT_TB)) \
+	  > $(OUTPUT_LOCKSTEP_BUILD)/verilator.log 2>&1 || { tail -30 $(OUTPUT_LOCKSTEP_BUILD)/verilator.log; exit 1; }
+	@for run in $(OUTPUT_LOCKSTEP_RUNS); do \
+	  seed=$${run%-long}; mode=; [ "$$run" = "$$seed" ] || mode=--long; \
+	  log=$(OUTPUT_LOCKSTEP_BUILD)/run-$$run.log; \
+	  echo "output-lockstep: seed $$seed $${mode:-short} run"; \
+	  $(OUTPUT_LOCKSTEP_BUILD)/obj/Voutput_unit --seed $$seed --cases $(OUTPUT_CASES) $$mode > $$log 2>&1; status=$$?; \
+	  grep -m 3 "^    ERROR lockstep" $$log; \
+	  grep -E "^(lockstep: .* compared|FAIL|PASS: lockstep|[0-9]+ passed, )" $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS: lockstep" $$log || grep -q "^FAIL" $$log; then \
+	    echo "output-lockstep: FAIL: seed $$seed $${mode:-short} run (see $$log)"; exit 1; fi; \
+	  echo "output-lockstep: seed $$seed $${mode:-short} run matches the reference"; done

@@ -59,21 +59,22 @@ module output_buffer (
   end
 
   // remember which slot answers
-  logic            selected_slot;
-  logic            read_done;
-  logic            copy_done;
-  logic            check_done;
-  logic            copied_slot;
-  logic            checked_slot;
+  logic             selected_slot;
+  logic             read_done;
+  logic             copy_done;
+  logic             check_done;
+  logic             copied_slot;
   logic [1:0][35:0] copied_even;
   logic [1:0][35:0] copied_odd;
-  logic [1:0][7:0] byte_error;
+  logic [35:0]      chosen_even;
+  logic [35:0]      chosen_odd;
+  logic [7:0]       byte_error;
 
   // The read data comes from the copy flops, two cycles after the enable, so
   // the block RAM's clock-to-output and the slot select fall in separate
   // cycles. Yosys maps no output register into the DP16KD, so the copy sits
-  // in fabric flops. Each byte is checked from the copy, and the parity flag
-  // follows its data by a cycle.
+  // in fabric flops. Each byte is checked after the slot select, and the
+  // parity flag follows its data by a cycle.
   always_ff @(posedge tx_clk or posedge tx_reset) begin
     if (tx_reset) begin
       selected_slot <= 1'b0;
@@ -81,27 +82,27 @@ module output_buffer (
       copy_done     <= 1'b0;
       check_done    <= 1'b0;
       copied_slot   <= 1'b0;
-      checked_slot  <= 1'b0;
     end else begin
       read_done    <= read_taken;
       copy_done    <= read_done;
       check_done   <= copy_done;
       copied_slot  <= selected_slot;
-      checked_slot <= copied_slot;
       if (read_taken) selected_slot <= read_slot;
     end
   end
+
+  // select the slot from the copy
+  assign chosen_even = copied_even[copied_slot];
+  assign chosen_odd  = copied_odd[copied_slot];
+  assign read_data   = {strip(chosen_odd), strip(chosen_even)};
 
   // copy both slots, so no select sits between the block RAM and the flops
   always_ff @(posedge tx_clk) begin
     copied_even <= even_entry;
     copied_odd  <= odd_entry;
-    for (int slot = 0; slot < 2; slot++)
-      byte_error[slot] <= {check(copied_odd[slot]), check(copied_even[slot])};
+    byte_error  <= {check(chosen_odd), check(chosen_even)};
   end
 
-  // select the slot
-  assign read_data = {strip(copied_odd[copied_slot]), strip(copied_even[copied_slot])};
-  assign read_parity_error = check_done && |byte_error[checked_slot];
+  assign read_parity_error = check_done && |byte_error;
 
 endmodule

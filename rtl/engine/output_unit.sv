@@ -286,7 +286,6 @@ module output_unit (
   logic [13:0] bound;
   logic        exceed;
   logic        p1_load;
-  logic [12:0] final_length;
 
   //--------------------------------------------------------------------------
   // Compressor control
@@ -428,7 +427,6 @@ module output_unit (
       held_valid      <= 1'b0;
       held_token      <= '0;
       base            <= 14'd3;
-      final_length    <= '0;
     end else begin
       // capture a command
       if (command_taken && !discard) begin
@@ -466,10 +464,9 @@ module output_unit (
 
       // hold the match until the next run is known
       if (p1_load) begin
-        base         <= p1_bound;
-        held_valid   <= !p1_last;
-        held_token   <= p1_token;
-        final_length <= p1_bound[12:0];
+        base       <= p1_bound;
+        held_valid <= !p1_last;
+        held_token <= p1_token;
       end
 
       if (kill) begin
@@ -523,6 +520,7 @@ module output_unit (
   logic [3:0]  first_zeros;
   logic        code_finished;
   logic [31:0] code_data;
+  logic [1:0]  code_keep;
   logic [3:0]  code_count;
   logic [1:0]  code_offset;
 
@@ -537,10 +535,10 @@ module output_unit (
 
   // The code goes out as lead and tails in one word. The lead stage keeps
   // only the lead, the zero stage keeps nothing, and the tail stage starts
-  // the item at byte 1.
-  assign code_data = {{24{code_short || job_stage == STAGE_TAIL}} &
-                      {current_code.tail2, current_code.tail1, current_code.tail0},
-                      {8{job_stage != STAGE_ZEROS}} & current_code.lead};
+  // the item at byte 1. The bytes are masked at the packer, where the mask
+  // folds into the literal select.
+  assign code_data = {current_code.tail2, current_code.tail1, current_code.tail0, current_code.lead};
+  assign code_keep = {code_short || job_stage == STAGE_TAIL, job_stage != STAGE_ZEROS};
   assign code_offset = {1'b0, job_stage == STAGE_TAIL};
 
   always_comb begin
@@ -626,6 +624,7 @@ module output_unit (
   logic        s1_final, s2_final, s3_final;
   logic [31:0] s1_data, s2_data;
   logic [31:0] s3_data;
+  logic [1:0]  s1_keep, s2_keep, s3_keep;
   logic [63:0] literal_data;
   logic [1:0]  s1_offset, s2_offset, s3_offset;
   logic [3:0]  s1_count, s2_count, s3_count;
@@ -646,6 +645,9 @@ module output_unit (
       s1_data         <= '0;
       s2_data         <= '0;
       s3_data         <= '0;
+      s1_keep         <= '0;
+      s2_keep         <= '0;
+      s3_keep         <= '0;
       s1_offset       <= '0;
       s2_offset       <= '0;
       s3_offset       <= '0;
@@ -659,6 +661,7 @@ module output_unit (
       s1_literal <= phase_literal;
       s1_final   <= phase_end;
       s1_data    <= code_data;
+      s1_keep    <= code_keep;
       s1_offset  <= phase_literal ? job_offset : code_offset;
       s1_count   <= phase_literal ? literal_count : code_count;
 
@@ -666,6 +669,7 @@ module output_unit (
       s2_literal <= s1_literal;
       s2_final   <= s1_final;
       s2_data    <= s1_data;
+      s2_keep    <= s1_keep;
       s2_offset  <= s1_offset;
       s2_count   <= s1_count;
 
@@ -674,6 +678,7 @@ module output_unit (
       s3_final        <= s2_final;
       s3_literal      <= s2_literal;
       s3_data         <= s2_data;
+      s3_keep         <= s2_keep;
       s3_offset       <= s2_offset;
       s3_count        <= s2_count;
       s3_parity_error <= s2_literal && literal_read_parity_error;
@@ -704,7 +709,7 @@ module output_unit (
     .item_valid    (s3_valid && !s3_parity_error),
     .item_literal  (s3_literal),
     .literal_data  (literal_data),
-    .code_data     (s3_data),
+    .code_data     (s3_data & {{24{s3_keep[1]}}, {8{s3_keep[0]}}}),
     .item_offset   (s3_offset),
     .item_count    (s3_count),
     .item_final    (s3_final),
@@ -864,7 +869,9 @@ module output_unit (
   assign record_length_write = activate || compress_error || (compress_done && !compress_abort);
   assign record_status = activate       ? activate_status :
                          compress_error ? lzo_pkg::STATUS_PARITY : lzo_pkg::STATUS_COMPRESSED;
-  assign record_length = activate || compress_error ? 13'd0 : final_length;
+  // The last load sets the base to the stream length, and no page starts
+  // before the done, so the base still holds it.
+  assign record_length = activate || compress_error ? 13'd0 : base[12:0];
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin

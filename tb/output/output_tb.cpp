@@ -73,6 +73,10 @@ class Bench {
     dut_ = std::make_unique<Voutput_unit>();
     root_ = dut_->rootp;
   }
+#ifdef OUTPUT_LOCKSTEP
+  // run the final blocks, where the lock-step reference reports
+  ~Bench() { dut_->final(); }
+#endif
 
   std::mt19937_64& rng() { return rng_; }
 
@@ -635,6 +639,13 @@ class Bench {
       root_->output_unit__DOT__buffer__DOT__gen_slot__BRA__0__KET____DOT__even_memory[word] ^= 8;
     else
       root_->output_unit__DOT__buffer__DOT__gen_slot__BRA__1__KET____DOT__even_memory[word] ^= 8;
+#ifdef OUTPUT_LOCKSTEP
+    // flip the same bit in the lock-step reference
+    if (slot == 0)
+      root_->output_unit__DOT__lockstep__DOT__reference__DOT__buffer__DOT__gen_slot__BRA__0__KET____DOT__even_memory[word] ^= 8;
+    else
+      root_->output_unit__DOT__lockstep__DOT__reference__DOT__buffer__DOT__gen_slot__BRA__1__KET____DOT__even_memory[word] ^= 8;
+#endif
 #else
     (void)slot;
     (void)word;

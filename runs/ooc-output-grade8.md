@@ -103,6 +103,69 @@ The worst `tx_clk` path on both seeds has no LUT at all. It runs from a DP16KD r
 
 The worst `core_clk` path of the run with read flops starts at the packer's `head` register and runs through the lane rotation and byte enables into the write data of a DP16KD (`buffer_write_data`). It has six LUTs on seed 1 and seven on seed 2, and routing takes three quarters of it (1.65 ns logic and 4.79 ns routing on seed 1, 1.83 and 5.66 ns on seed 2). The bare unit ends on the same path on seed 2. On seed 1 its worst path runs from a flop of the code item stage through five LUTs and a carry chain to a flop of the literal read stage (2.11 ns logic, 4.74 ns routing).
 
+## Trimmed with its ports unchanged
+
+The unit was made smaller with every output port unchanged in every cycle of both clocks, against the sources of commit 921c21e. Three changes remain:
+
+- The parity of a read word is checked after the slot select, on the one word that leaves the unit, instead of on the copies of both slots. The check trees are built once, and 8 check flops replace the 16 of both slots and the slot register that selected them. The flag still follows its data by a cycle.
+- A code word is no longer masked when it is issued. Its two byte masks (lead and tails) travel with it through the item pipeline, and the packer applies them in the LUT that already selects between the literal word and the code word.
+- The length of a finished stream is taken from the base of the stream length sum, which the last command load sets to the same value. No page starts between that load and the done, so the separate 13-bit length register is dropped.
+
+You compare the unit with the reference sources with `make output-lockstep`. The sources of commit 921c21e are taken with `git show` into the build folder, renamed and bound into the unit, so the unit testbench drives both with the same inputs and its probes stay as they are. A bit flipped in the output buffer by the testbench is flipped in both. All 20 output ports (250 bits) are compared at every edge of the core clock and of the transmit clock, from the first cycle on, and the testbench's own checks must pass as well.
+
+| Run | Core edges | Transmit edges | Commands | Completions | Reads | Edges with a difference |
+|---|---:|---:|---:|---:|---:|---:|
+| seed 1 | 635,418 | 1,058,983 | 97,165 | 580 | 212,262 | 0 |
+| seed 2 | 641,720 | 1,069,486 | 100,706 | 580 | 210,765 | 0 |
+| seed 3, `--long` | 1,543,833 | 2,572,957 | 325,139 | 1,140 | 412,542 | 0 |
+
+A copy of the new unit that drives `completion_crc` to zero while `completion_valid` is low passes the testbench (610 of 610), because the testbench reads the checksum only with a completion. The lock-step rejects it from the first page on:
+
+    ERROR lockstep: tx cycle 16: ports differ from the reference: ... completion 0/0 00001000/00001000 00/00 0000/0000 00000000/329a6288 ...
+    lockstep: 635418 core and 1058983 tx cycles compared, 97165 commands, 580 completions, 212262 reads, 634556 core and 1057552 tx edges with a difference
+    FAIL: lockstep against the reference output unit
+
+`make output-test` (610 passed), `make output-test-long` (1,170 passed), `make output-netlist-test` (289 passed), `make netlist-unit-test` (5 units match their netlists), `make lint` and `make resets` pass on the new sources.
+
+| Resource, bare unit | Commit 921c21e | Now |
+|---|---:|---:|
+| LUT4 (Yosys) | 1,326 | 1,292 |
+| CCU2C (Yosys) | 58 | 58 |
+| TRELLIS_FF | 1,263 | 1,247 |
+| TRELLIS_DPR16X4 | 0 | 0 |
+| DP16KD | 4 | 4 |
+| TRELLIS_COMB after packing | 1,488 | 1,454 |
+| Routed arcs, seeds 1 to 3 | 6,188 to 6,231 | 6,091 to 6,103 |
+
+The unit loses 34 LUT4 (2.6%) and 16 flip-flops, so eight units save 272 LUT4 and 128 flip-flops. Most of the logic is set by the two slots and the byte lanes. Going by the names of their outputs, the lane rotation, the half select of the packer and the write select of each slot take about 420 LUT4, the parity of both slots 48, and the read select and its check about 100. Each slot needs its own write data, because the raw copy of one page and the packer of the next can write in the same cycle. One-hot slot states (4 LUT4 fewer, 2 flip-flops more) and a registered write select for the raw copy (3 fewer, 2 more) were tried and left out. Plain compares in place of the nibble compares add 38 CCU2C.
+
+Each seed ran in its own build folder:
+
+    make output-ooc SEED=1 BUILD=build/ooc-new-s1
+
+| Run | Seed | core_clk before | core_clk after | tx_clk before | tx_clk after |
+|---|---|---:|---:|---:|---:|
+| bare unit, 100 MHz | 1 | 145.9 MHz | 151.6 MHz | 195.0 MHz | 187.6 MHz |
+| bare unit, 100 MHz | 2 | 138.0 MHz | 149.7 MHz | 189.5 MHz | 190.5 MHz |
+| bare unit, 100 MHz | 3 | 142.6 MHz | 140.2 MHz | 188.6 MHz | 195.7 MHz |
+| with read flops, 100 and 165 MHz | 1 | 155.1 MHz | 139.1 MHz | 194.4 MHz | 193.8 MHz |
+| with read flops, 100 and 165 MHz | 2 | 133.5 MHz | 152.3 MHz | 194.4 MHz | 194.1 MHz |
+| with read flops, 100 and 165 MHz | 3 | 141.7 MHz | 142.4 MHz | 190.6 MHz | 192.0 MHz |
+
+Every clock meets its target on the three seeds. The worst `tx_clk` path is still a DP16KD read port straight into a copy flop, with no LUT. The worst `core_clk` path with read flops runs from the packer's `head` register through six LUTs of the lane rotation and byte enables into the write data of a DP16KD on seeds 1 and 3. On seed 2 it starts at a control flop and ends, through the byte enables, at the clock enable of a ring byte. Routing still takes three quarters of it:
+
+    clk-to-q  0.40  0.40 Source unit.packer.head_TRELLIS_FF_Q_DI_LUT4_Z_2_C_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    logic     0.18  5.86 Source unit.buffer.gen_slot[1].even_memory.0.0_DIB8_LUT4_Z.F
+    setup     0.18  7.19 Source unit.buffer.gen_slot[1].even_memory.0.0.DIA8
+    1.65 ns logic, 5.53 ns routing
+
+    clk-to-q  0.40  0.40 Source page_error_LUT4_D_C_TRELLIS_FF_Q.Q
+    logic     0.18  5.85 Source unit.packer.byte_enable_LUT4_Z_9.F
+    setup     0.00  6.56 Source unit.buffer.write_data_LUT4_Z_50_D_LUT4_Z_B_TRELLIS_FF_Q_1.CE
+    1.48 ns logic, 5.09 ns routing
+
+Not checked: the congestion map of the whole design was not made again, so the effect on its overused wires is not known, and the placer's wirelength estimate varies more between seeds than between the two sources. Grade 7 was not run. The lock-step covers the testbench's traffic only and is no proof of equivalence.
+
 ## Not checked
 
 The grade 7 figures are in the grade 7 record. The transmit path after the unit's read port, through the transmitter's eight-engine select, is not part of this run. With the block RAM's clock-to-output at 4.3 ns and one slot select, 2.4 ns of the 8 ns period remain for that select and its routing.
