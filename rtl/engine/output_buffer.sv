@@ -62,31 +62,31 @@ module output_buffer (
   logic             selected_slot;
   logic             read_done;
   logic             copy_done;
-  logic             check_done;
   logic             copied_slot;
   logic [1:0][35:0] copied_even;
   logic [1:0][35:0] copied_odd;
   logic [35:0]      chosen_even;
   logic [35:0]      chosen_odd;
-  logic [7:0]       byte_error;
 
   // The read data comes from the copy flops, two cycles after the enable, so
   // the block RAM's clock-to-output and the slot select fall in separate
   // cycles. Yosys maps no output register into the DP16KD, so the copy sits
   // in fabric flops. Each byte is checked after the slot select, and the
-  // parity flag follows its data by a cycle.
+  // parity flag follows its data by a cycle. The flag leaves from a flop,
+  // because the transmitter gathers the flags of all engines across the
+  // device into one enable.
   always_ff @(posedge tx_clk or posedge tx_reset) begin
     if (tx_reset) begin
-      selected_slot <= 1'b0;
-      read_done     <= 1'b0;
-      copy_done     <= 1'b0;
-      check_done    <= 1'b0;
-      copied_slot   <= 1'b0;
+      selected_slot     <= 1'b0;
+      read_done         <= 1'b0;
+      copy_done         <= 1'b0;
+      copied_slot       <= 1'b0;
+      read_parity_error <= 1'b0;
     end else begin
-      read_done    <= read_taken;
-      copy_done    <= read_done;
-      check_done   <= copy_done;
-      copied_slot  <= selected_slot;
+      read_done         <= read_taken;
+      copy_done         <= read_done;
+      copied_slot       <= selected_slot;
+      read_parity_error <= copy_done && |{check(chosen_odd), check(chosen_even)};
       if (read_taken) selected_slot <= read_slot;
     end
   end
@@ -100,9 +100,6 @@ module output_buffer (
   always_ff @(posedge tx_clk) begin
     copied_even <= even_entry;
     copied_odd  <= odd_entry;
-    byte_error  <= {check(chosen_odd), check(chosen_even)};
   end
-
-  assign read_parity_error = check_done && |byte_error;
 
 endmodule
