@@ -58,7 +58,15 @@ of the floorplanned seeds finished routing in 2.5 hours
 (runs/pnr-grade8-crossbar.md). The regions packed each unit closer than the
 placer would on its own, and the hash region took about 30,700 cells in
 3,075 tiles. The engine regions were therefore dropped and the other three
-widened. You can still skip the regions with ``FLOORPLAN=none make pnr``.
+widened.
+
+With the regions of this guide, four seeds of the same netlist had 60,000 to
+91,000 arcs left in the router's queue after half an hour, against 83,000
+and 145,000 without regions on seeds 1 and 2, and seed 4 finished routing in
+2.2 hours (runs/pnr-grade8-congestion.md). The regions also raised the
+placer's estimate for ``core_clk`` by about a fifth. They lowered the estimate
+for ``rx_clk``, which still routed at 144.89 MHz on seed 4. You can skip the
+regions with ``FLOORPLAN=none make pnr``.
 
 Placement
 ---------

@@ -547,7 +547,7 @@ nothing, and dropping it waits for seed 2 of both variants.
 
 - Grade 7 was placed on seed 1 (49.86 MHz estimated, against 44.11 for run
   9b), but its routing had not finished after 45 minutes, with 3,140 arcs
-  still overused, so it has no routed figure here.
+  left in the router's queue, so it has no routed figure here.
 - Run 10m was routed on seed 1 only, so the matrix stays until seed 2 of both
   variants is routed. A rerun of run 9a on seed 1, which would time step 3 of
   run 9 on the older queue, was stopped after 14 minutes of routing to make

@@ -47,8 +47,9 @@ estimate on both compared seeds.
 
 ## Routing
 
-Router1 did not converge in the time available. Overused wires on runs A,
-by router time:
+Router1 did not converge in the time available. The arcs left in its queue
+(the log's "remaining" column, which an earlier version of this record called
+overused wires) on runs A, by router time:
 
 | Seed | 1 hour | 1.5 hours | 2 hours | 2.5 hours |
 |---|---:|---:|---:|---:|
@@ -64,7 +65,7 @@ would be needed. The design before the crossbar change routed in 15 to 40
 minutes at 69% of the logic cells.
 
 The floorplan made routing slower. After 29 to 30 minutes of routing the two
-seeds without it had 74,862 and 83,923 overused wires, where the floorplanned
+seeds without it had 74,862 and 83,923 arcs left to route, where the floorplanned
 seeds had 138,392 to 176,357 after the same router time. The runs without the
 floorplan were stopped at that point to free cores for the release runs, so
 whether they would have finished is not known.

@@ -51,7 +51,7 @@ routing all four, 1.7 hours into routing, when this record was written. The
 clean clone's netlist is byte for byte that of runs A in
 runs/pnr-grade8-crossbar.md, and the placement matched those runs at every
 logged iteration, so the routing state of runs A, an hour ahead, stands for
-these runs: 15,319 to 26,352 overused wires after 2.5 hours, still falling.
+these runs: 15,319 to 26,352 arcs left in router1's queue after 2.5 hours, still falling.
 No routed timing, hold or crossing result exists for this commit.
 
 ## Full-rate runs
