@@ -70,13 +70,20 @@ because a LUT4 holds at most two select-and-data pairs while each of the 32
 bank ports selects 22 bits from eight queue heads and each stream selects 13
 result bits from 32 ports. The rest is the sixteen banks' arbiters, sweeps and
 RAM port logic and the eight request queues, so the unit is near 17,000 LUTs
-rather than the 6,000 expected. Each engine needs about 3,500 LUTs against
-3,200, because it keeps the bytes of every issued position until its result
+rather than the 6,000 expected. Each engine needs about 3,100 LUTs against
+3,200, including the bytes of every issued position kept until its result
 returns and a history of the bytes that forwarding compares. Each output unit
 needs about 1,450 LUTs against 900, most of them in the packer's rotation and
 byte enables, the slot selects with their parity and the length and match
-codes. The whole design comes to about 65,000 LUTs, 78% of the device, and
-the packer fills 84% of its logic cells, which slows routing.
+codes. The whole design comes to about 64,000 LUTs, 77% of the device, and
+the packer fills 83% of its logic cells, which slows routing.
+
+The floorplan differs from the plan. The plan gives each engine a region with
+its page buffers and output unit around the hash unit. On the registered
+crossbar's netlist those regions packed every engine closer than the placer
+would and halved the router's progress, so only the hash unit, the receiver
+and the transmitter have regions, and the engines are placed freely
+(reach-lzo floorplan, section Effect on routing).
 
 Link
 ----
