@@ -166,6 +166,25 @@ Every clock meets its target on the three seeds. The worst `tx_clk` path is stil
 
 Not checked: the congestion map of the whole design was not made again, so the effect on its overused wires is not known, and the placer's wirelength estimate varies more between seeds than between the two sources. Grade 7 was not run. The lock-step covers the testbench's traffic only and is no proof of equivalence.
 
+## Parity flag from a flop
+
+In the routed whole design of commit 921c21e, `tx_clk` missed on seeds 1 to 3
+on the path from an output buffer's parity check flops through the flag's OR,
+across the device and through the transmitter's engine select
+(runs/release-runs-921c21e.md). Commit a86a8c9 forms the flag before its flop,
+a cycle after its data as before, so the unit's port leaves from a register.
+`make output-lockstep` against commit 921c21e passed on seeds 1 and 2 and the
+long run of seed 3 with no difference on either clock, and `make output-test`,
+`make output-netlist-test` and `make netlist-unit-test` passed. Out of
+context on seed 1 (`make output-ooc SEED=1`):
+
+    ooc: core_clk: 153.7 MHz against 100.0 MHz met
+    ooc: tx_clk: 190.4 MHz against 100.0 MHz met
+    check_clocks: core_clk: 144.3 MHz against 100.0 MHz met
+    check_clocks: tx_clk: 185.8 MHz against 165.0 MHz met
+
+Seeds 2 and 3 were not run for this change.
+
 ## Not checked
 
 The grade 7 figures are in the grade 7 record. The transmit path after the unit's read port, through the transmitter's eight-engine select, is not part of this run. With the block RAM's clock-to-output at 4.3 ns and one slot select, 2.4 ns of the 8 ns period remain for that select and its routing.
