@@ -82,6 +82,11 @@ slot handshake's synchronized level through the claim decision into the
 enable of the held claim identifier, which sits beside its engine at the far
 side of the device (7.77 ns, 3.5 to 4.1 ns of it on the last net).
 
+The placement of seed 4, made with `python3 flow/placement_png.py
+build/pnr-grade8-seed4/placed.svg runs/pictures/placement-grade8-921c21e-seed4.png 3`:
+
+![Placement density, commit 921c21e, seed 4](pictures/placement-grade8-921c21e-seed4.png)
+
 ## Full-rate runs
 
 The engine's ports are unchanged cycle for cycle against commit 23149ca, and
