@@ -60,6 +60,7 @@ which you can make a link to a cache folder.
 | `make coverage` | line coverage of the RTL under the top-level bench | no |
 | `make netlist-smoke` | smoke scenario on the synthesized netlist (about 20 minutes) | no |
 | `make ooc` | out-of-context timing of each unit | no |
+| `make engine-lockstep`, `make hash-lockstep`, `make output-lockstep` | the unit beside its own sources at an earlier commit on its bench's traffic, every output compared in every cycle | no |
 | `make pnr SEED=n SPEED=8` | place and route in the floorplan with router1, then the pin, crossing, timing and hold checks | no |
 | `make bitstream`, `make flash-image` | pack the routed configuration, and assemble and read back the flash image | no |
 | `make release-pnr` | place and route on seeds 1 to 4 (use `-j4`) | no |
@@ -67,12 +68,16 @@ which you can make a link to a cache folder.
 
 ## Status
 
-Release 1.0 has not been made. The release runs of commit 397ff77 were made
-from a clean checkout (runs/release-runs-397ff77.md), but place and route had
-not finished on any seed, so that commit has no routed timing, bitstream or
-flash image. Every figure below names the run that made it, and each run
-record gives its commit. Commit 969ee5b, after 397ff77, changes only the hash
-unit's grant loop and keeps its ports cycle for cycle.
+Commit 921c21e is release 1.0. Its release runs were made from a clean
+checkout: place and route on seeds 1 to 4, the full-rate, hammer and
+saturation runs, the models, the netlist smoke test, coverage, the four-state
+run, the bitstream and the flash image (runs/release-runs-921c21e.md). The
+pinout is frozen at this release. `core_clk` misses its 75 MHz target on every
+seed and `tx_clk` misses on three of four, so the release carries the misses
+listed in the known issues. Commits after 921c21e shrink the hash and output
+units and take the `tx_clk` miss off its path, with every unit's ports
+unchanged cycle for cycle. Every figure below names the run that made it, and
+each run record gives its commit.
 
 ### Met
 
@@ -97,17 +102,28 @@ unit's grant loop and keeps its ports cycle for cycle.
   140,000 completes 133,561 pages a second with 151.3 us. Every page stays
   under the 5,237-cycle cap, the slowest at 4,681 engine cycles, and text and
   pointer pages average 4,356 to 4,535 and 4,244 to 4,432 cycles at grant
-  rates of 92.5% to 96.9% (runs/release-runs-397ff77.md, commit 397ff77).
+  rates of 92.5% to 96.9% (runs/release-runs-921c21e.md, commit 921c21e, the
+  same figures as commit 397ff77).
 - Both Murphi models pass, and each reviewed failure case, the crossbar's
   included, ends in a counterexample with its fix removed
   (runs/murphi-protocol.md, runs/murphi-pipeline.md). The four findings of the
   protocol model are in the RTL, each with a directed test that fails on the
   earlier RTL (runs/protocol-findings.md).
 - The top-level bench covers 95.9% of all RTL lines (99.2% of the lines with
-  coverage points), and 96.1% with the unit benches (runs/release-runs-397ff77.md).
-  A four-state Icarus run shows no unknown control signal after reset, and
-  the smoke scenario passes on the synthesized netlist (runs/release-runs-397ff77.md,
+  coverage points), and 96.1% with the unit benches. A four-state Icarus run
+  shows no unknown control signal after reset, and the smoke scenario passes
+  on the synthesized netlist (runs/release-runs-921c21e.md,
   runs/netlist-smoke.md).
+- The whole design routes on grade 8 in 66 to 93 minutes of router time on
+  every seed of commit 921c21e, with no hold violation, every pin where the
+  pin plan puts it and every routed clock crossing within its bound
+  (runs/release-runs-921c21e.md). `rx_clk` and `osc_clk` are met on all four
+  seeds, and `tx_clk` on seed 4, which `make bitstream` and
+  `make flash-image` packed into a bitstream and a read-back flash image.
+- The engine, hash unit and output unit each have a lock-step check against
+  their own sources at an earlier commit, every port compared in every cycle,
+  and each check fails on a planted change (runs/ooc-engine-grade8.md,
+  runs/ooc-hash-grade8.md, runs/ooc-output-grade8.md).
 - The output unit, transmitter, completion queue and snapshot units match
   their own netlists in lock step in CI, which catches the Yosys front-end
   fault that had made the netlist send engine 0's payload for every page
@@ -121,22 +137,21 @@ unit's grant loop and keeps its ports cycle for cycle.
   (`make constraints-check`), and the netlist packs for the device.
 - `make flash-image` assembles the primary and golden images of a routed
   configuration with `ecpmulti` and reads every image back (doc/interface.rst,
-  section Configuration flash). CI shows the flow and its check on an empty
-  configuration, because no routed configuration of the current design
-  exists yet.
+  section Configuration flash), shown on the routed configuration of release
+  1.0 (runs/release-runs-921c21e.md). CI shows the flow and its check on an
+  empty configuration.
 - Planted faults in the engine, hash banks, output unit, receiver, pin
   constraints and flow settings are each caught (`make mutation-test`,
   tests/mutation/faults.tsv).
 
 ### Open
 
-The registered lookup crossbar is specified, model-checked and built, and the
-RTL passes every unit test, top-level scenario and full-rate run. Timing
-closure is open. The hash unit's own grant loop routes at 68.83 MHz alone on
-grade 8 at best, below the 75 MHz `core_clk`, and the whole design, now 84% of
-the logic cells, had not finished routing after 2.5 hours on any of four seeds
-(runs/pnr-grade8-crossbar.md). Grade 7 has not been started beyond the units
-out of context. Everything open is in the known issues below.
+Timing closure on grade 8 is open. `core_clk` routes at 53.84 to 55.40 MHz
+against 75 on the four seeds of release 1.0, limited by the hash unit's own
+grant loop, and `tx_clk` misses on seeds 1 to 3 of that commit on the output
+buffers' parity flag, which commit a86a8c9 sends from a flop. Grade 7 has not
+been started beyond the units out of context. Everything open is in the known
+issues below.
 
 ## Known issues
 
@@ -145,23 +160,25 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met. Before the crossbar change `core_clk` routed at 42.85 to 47.26 MHz against 75 on seven seeds (runs/pnr-grade8-routed.md). With the registered crossbar no seed has finished routing, and nextpnr's estimates after placement are 37.02 to 43.56 MHz, which have run about a quarter below the routed figures (runs/pnr-grade8-crossbar.md). `rx_clk` and `tx_clk` were met together on seeds 2 and 4 of commit 93b51b4 before the change. The cause is the hash unit's grant loop. Every cycle each stream's queue head goes to its bank's arbiter and the grant comes back to choose the next head, across the whole 17,000-LUT unit, with about 80% of the path in routing. Three attempts were made. The size work and registered unit ports brought the one-cycle grant round trip through the engines to 47.26 MHz at best (runs/pnr-grade8-routed.md). The registered crossbar took the engines off the loop, with hops, request queues and a floorplan (runs/pnr-grade8-crossbar.md). Taking the queue update and the round-robin prefix off the loop lifted the unit alone from 51.10 to 57.82 MHz on grade 7 and to 68.83 MHz on grade 8 (runs/ooc-hash-grade8.md, runs/ooc-hash-grade7.md). The next step is a grant that does not feed the next head in the same cycle, for example two heads a stream or grants out of order, which changes the specification's lookup timing and needs the models and a review again. |
-| Routing effort | At 84% of the logic cells, router1 had not finished after 2.5 hours on any seed of commit 397ff77, with 15,319 to 26,352 overused wires left and falling, against 15 to 40 minutes at 69% before the crossbar change. Without the floorplan two seeds routed about twice as fast in their first half hour, so the regions as drawn slow the router as well (doc/floorplan.rst, section Effect on routing). `FLOORPLAN=none` skips them. |
+| Timing closure on grade 8 | Not met. On the four seeds of release 1.0, commit 921c21e, `core_clk` routes at 53.84 to 55.40 MHz against 75 (runs/release-runs-921c21e.md). Seed 4 of commit 23149ca, before the smaller engine, routed at 56.23 MHz (runs/pnr-grade8-congestion.md), and the best routed figure before the crossbar change was 47.26 MHz (runs/pnr-grade8-routed.md). The cause is the hash unit's grant loop. Every cycle each stream's queue head goes to its bank's arbiter and the grant comes back to choose the next head, across the whole 19,000-LUT unit, with 14.2 to 14.7 ns of the 18.0 to 18.6 ns path in routing. Three attempts were made before the release. The size work and registered unit ports brought the one-cycle grant round trip through the engines to 47.26 MHz. The registered crossbar took the engines off the loop, with hops, request queues and a floorplan (runs/pnr-grade8-crossbar.md, runs/pnr-grade8-congestion.md). Taking the queue update and the round-robin prefix off the loop lifted the unit alone from 51.10 to 57.82 MHz on grade 7 and to 68.83 MHz on grade 8 (runs/ooc-hash-grade8.md, runs/ooc-hash-grade7.md). After the release, commit 760c00c registers the front entries' skip compares, and the unit alone routes at 70.55 and 73.77 MHz on seeds 1 and 2 of grade 8, still below the 100 MHz aim, with no whole-design route of that commit yet. The next step is a grant that does not feed the next head in the same cycle, for example two heads a stream or grants out of order, which changes the specification's lookup timing and needs the models and a review again. |
+| Routing effort | Router1 needs 66 to 93 minutes on commit 921c21e at 83% of the logic cells, and 2.2 hours on the one seed of commit 23149ca (87%) that was routed to the end, against 15 to 40 minutes at 69% before the crossbar change. A router2 congestion map shows the overuse spread over the whole device, with the output units about 1.4 times as congested as their size (runs/pnr-grade8-congestion.md). The first floorplan's engine regions halved the router's progress and were dropped (doc/floorplan.rst). Router2 turned back up after five iterations on the one seed tried. |
 | Grade 7 | Not built. Out of context on grade 7 the engine reaches 93.1 MHz, the hash unit 57.82 to 59.52, the receiver 171.9 to 175.8, the transmitter 139.3 to 155.9 against about 166 and the output unit's read side 163.3 to 164.5 against 165 (runs/ooc-*-grade7.md). |
-| Hash unit out of context | 68.83 MHz routed on grade 8 against the 100 MHz aim, and 57.82 to 59.52 MHz on grade 7, below `core_clk` on both (runs/ooc-hash-grade8.md). See the timing closure row. |
-| Unit sizes against the estimates | Recorded, not padded or cut. In LUT equivalents at commit 397ff77: engines 27,880 against 25,600, hash unit 17,088 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, receiver and slot handshakes 3,174 against 5,300, transmitter, queue and snapshot 3,691 against 2,200. The whole design is 64,888 against 52,000, 78% of the LUTs (runs/release-1.0.md). The registered crossbar added 41% to each engine, for the store of issued positions, the forwarded-byte history and the ten-cycle window. Commit 969ee5b adds about 2,200 LUT4 to the hash unit. |
+| Hash unit out of context | 70.55 and 73.77 MHz routed on seeds 1 and 2 of grade 8 at commit 760c00c against the 100 MHz aim, and 57.82 to 59.52 MHz on grade 7 at commit 969ee5b, below `core_clk` on both grades (runs/ooc-hash-grade8.md, runs/ooc-hash-grade7.md). See the timing closure row. |
+| Unit sizes against the estimates | Recorded, not padded or cut. In LUT equivalents at commit 921c21e: engines 24,816 against 25,600, hash unit 19,499 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, receiver and slot handshakes 3,174 against 5,300, transmitter, queue and snapshot 3,686 against 2,200. The whole design is 64,230 against 52,000, 77% of the LUTs (runs/release-runs-921c21e.md). The hash unit is large because of its crossbar, about 7,000 LUTs of multiplexers between eight streams and 32 RAM ports, and its sixteen arbiters and sweeps (runs/ooc-hash-grade8.md). The later commits up to a86a8c9 take the design to 63,777. |
 | Tag waits for back-to-back short pages | The eight-stream cycle model, fed pages back to back faster than 120,000 a second, makes streams wait for `table_ready` after runs of short zero and random pages, because a sweep pass takes 11,300 to 17,800 cycles and a stream reuses a tag only after two (runs/model-cycle-eight-streams.md). The full-rate runs at the real rate show no page over the cap, and the latency derivation does not cover such bursts. More sweep slots or more tags would need the pipeline model and a review again. |
 | Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the new timing. |
 | Pipeline model limits | The pipeline model checks progress over 64 cycles in place of a liveness property, which did not finish. The variant that let a stream wait for its tag before the last insert of a page landed no longer fails at the new timing and was removed. The queue-order, grant-order and page-start checks were never seen to fire, because no broken variant targets them. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline.md). |
 | Resync snapshot and late headers | A header accepted more than 8 `rx_clk` cycles after a snapshot capture is claimed but not listed. The protocol relies on the host cutting such a frame, which is a framing loss and brings a second resync that lists the page. The bench host does not cut frames, so the receiver test reports these cases without failing (runs/protocol-findings.md). |
 | Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
 | Four-state run of the hash unit as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
-| Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). On commit 397ff77 no run has reached the hold analysis, because none finished routing. |
-| Held data crossings | The crossing check bounds a word held under a handshake by one period of the faster clock, like a Gray count. Seed 4 of commit 93b51b4 had an 8.29 ns path from `rx_clk` into `core_clk` on a held claim identifier against that 8 ns bound (runs/signoff-checks.md). No routed crossing delay exists for commit 397ff77. |
+| Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). No seed of release 1.0 has one (runs/release-runs-921c21e.md). |
+| Held data crossings | The crossing check bounds a word held under a handshake by one period of the faster clock, like a Gray count. On release 1.0 the largest such path, from `rx_clk` into `core_clk` on the held claim and completion words, is 6.46 to 7.29 ns against that 8 ns bound (runs/release-runs-921c21e.md). |
 | Output unit on grade 7 | The read side reaches 163.3 to 164.5 MHz out of context against 165, limited by the block RAM's own 5 ns read delay, because Yosys 0.69 maps no DP16KD output register (runs/ooc-output-grade7.md). |
 | Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
 | Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. |
-| Release 1.0 | Not made. The release runs of commit 397ff77 from a clean checkout passed the full-rate, hammer, saturation, coverage, netlist smoke and four-state runs, but place and route had not finished, so no bitstream, flash image or routed figure exists and the pinout is not yet frozen (runs/release-runs-397ff77.md). |
+| Transmit clock on release 1.0 | `tx_clk` misses 125 MHz on seeds 1 to 3 of commit 921c21e (113.28 to 115.77 MHz) on the path from an output buffer's parity check through the flag's OR and the transmitter's engine select into its payload error register, and meets it on seed 4 (129.77 MHz), whose configuration is the release bitstream (runs/release-runs-921c21e.md). Commit a86a8c9 sends the flag from a flop, a cycle after its data as before. |
+| Receive clock margin | `rx_clk` is met on every seed of release 1.0, with 3% to spare on seeds 2 and 3, on the path from a slot handshake's synchronized level through the claim decision into the enable of the held claim identifier beside its engine (runs/release-runs-921c21e.md). |
+| Lock-step checks | The engine, hash unit and output unit lock-step checks compare each unit with its earlier sources on their own bench's traffic. They are not equivalence proofs. The engine's store of issued positions has 8 entries, which the hash unit's credit and result timing bounds, and a simulation-only check stops any bench on an overflow (runs/ooc-engine-grade8.md). |
 
 Figures in this guide come from the runs named with them. The commit of each
 run is given in its record in runs/.
