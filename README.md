@@ -150,7 +150,7 @@ Timing closure on grade 8 is open. `core_clk` routes at 53.84 to 55.40 MHz
 against 75 on the four seeds of release 1.0, limited by the hash unit's own
 grant loop, and `tx_clk` misses on seeds 1 to 3 of that commit on the output
 buffers' parity flag, which commit a86a8c9 sends from a flop. On that commit
-`rx_clk` misses on one of three routed seeds on the slot handshake's claim
+`rx_clk` misses on one of four seeds on the slot handshake's claim
 enable. Grade 7 has not been started beyond the units out of context.
 Everything open is in the known issues below.
 
@@ -161,7 +161,7 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met. On the four seeds of release 1.0, commit 921c21e, `core_clk` routes at 53.84 to 55.40 MHz against 75 (runs/release-runs-921c21e.md). Seed 4 of commit 23149ca, before the smaller engine, routed at 56.23 MHz (runs/pnr-grade8-congestion.md), and the best routed figure before the crossbar change was 47.26 MHz (runs/pnr-grade8-routed.md). The cause is the hash unit's grant loop. Every cycle each stream's queue head goes to its bank's arbiter and the grant comes back to choose the next head, across the whole 19,000-LUT unit, with 14.2 to 14.7 ns of the 18.0 to 18.6 ns path in routing. Three attempts were made before the release. The size work and registered unit ports brought the one-cycle grant round trip through the engines to 47.26 MHz. The registered crossbar took the engines off the loop, with hops, request queues and a floorplan (runs/pnr-grade8-crossbar.md, runs/pnr-grade8-congestion.md). Taking the queue update and the round-robin prefix off the loop lifted the unit alone from 51.10 to 57.82 MHz on grade 7 and to 68.83 MHz on grade 8 (runs/ooc-hash-grade8.md, runs/ooc-hash-grade7.md). After the release, commit 760c00c registers the front entries' skip compares, and the unit alone routes at 70.55 and 73.77 MHz on seeds 1 and 2 of grade 8, still below the 100 MHz aim, and three routed seeds of commit a86a8c9, which includes it, reach 52.48 to 56.81 MHz in the whole design, the best at seed 4 (runs/full-size-runs-a86a8c9.md). The next step is a grant that does not feed the next head in the same cycle, for example two heads a stream or grants out of order, which changes the specification's lookup timing and needs the models and a review again. |
+| Timing closure on grade 8 | Not met. On the four seeds of release 1.0, commit 921c21e, `core_clk` routes at 53.84 to 55.40 MHz against 75 (runs/release-runs-921c21e.md). Seed 4 of commit 23149ca, before the smaller engine, routed at 56.23 MHz (runs/pnr-grade8-congestion.md), and the best routed figure before the crossbar change was 47.26 MHz (runs/pnr-grade8-routed.md). The cause is the hash unit's grant loop. Every cycle each stream's queue head goes to its bank's arbiter and the grant comes back to choose the next head, across the whole 19,000-LUT unit, with 14.2 to 14.7 ns of the 18.0 to 18.6 ns path in routing. Three attempts were made before the release. The size work and registered unit ports brought the one-cycle grant round trip through the engines to 47.26 MHz. The registered crossbar took the engines off the loop, with hops, request queues and a floorplan (runs/pnr-grade8-crossbar.md, runs/pnr-grade8-congestion.md). Taking the queue update and the round-robin prefix off the loop lifted the unit alone from 51.10 to 57.82 MHz on grade 7 and to 68.83 MHz on grade 8 (runs/ooc-hash-grade8.md, runs/ooc-hash-grade7.md). After the release, commit 760c00c registers the front entries' skip compares, and the unit alone routes at 70.55 and 73.77 MHz on seeds 1 and 2 of grade 8, still below the 100 MHz aim, and the four seeds of commit a86a8c9, which includes it, reach 52.48 to 56.81 MHz in the whole design, the best at seed 4 (runs/full-size-runs-a86a8c9.md). The next step is a grant that does not feed the next head in the same cycle, for example two heads a stream or grants out of order, which changes the specification's lookup timing and needs the models and a review again. |
 | Routing effort | Router1 needs 66 to 93 minutes on commit 921c21e at 83% of the logic cells, and 2.2 hours on the one seed of commit 23149ca (87%) that was routed to the end, against 15 to 40 minutes at 69% before the crossbar change. A router2 congestion map shows the overuse spread over the whole device, with the output units about 1.4 times as congested as their size (runs/pnr-grade8-congestion.md). The first floorplan's engine regions halved the router's progress and were dropped (doc/floorplan.rst). Router2 turned back up after five iterations on the one seed tried. |
 | Grade 7 | Not built. Out of context on grade 7 the engine reaches 93.1 MHz, the hash unit 57.82 to 59.52, the receiver 171.9 to 175.8, the transmitter 139.3 to 155.9 against about 166 and the output unit's read side 163.3 to 164.5 against 165 (runs/ooc-*-grade7.md). |
 | Hash unit out of context | 70.55 and 73.77 MHz routed on seeds 1 and 2 of grade 8 at commit 760c00c against the 100 MHz aim, and 57.82 to 59.52 MHz on grade 7 at commit 969ee5b, below `core_clk` on both grades (runs/ooc-hash-grade8.md, runs/ooc-hash-grade7.md). See the timing closure row. |
@@ -177,7 +177,7 @@ here with its reason.
 | Output unit on grade 7 | The read side reaches 163.3 to 164.5 MHz out of context against 165, limited by the block RAM's own 5 ns read delay, because Yosys 0.69 maps no DP16KD output register (runs/ooc-output-grade7.md). |
 | Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
 | Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. |
-| Transmit clock on release 1.0 | `tx_clk` misses 125 MHz on seeds 1 to 3 of commit 921c21e (113.28 to 115.77 MHz) on the path from an output buffer's parity check through the flag's OR and the transmitter's engine select into its payload error register, and meets it on seed 4 (129.77 MHz), whose configuration is the release bitstream (runs/release-runs-921c21e.md). Commit a86a8c9 sends the flag from a flop, a cycle after its data as before, and the three routed seeds of that commit meet `tx_clk` at 128.16 to 138.60 MHz (runs/full-size-runs-a86a8c9.md). |
+| Transmit clock on release 1.0 | `tx_clk` misses 125 MHz on seeds 1 to 3 of commit 921c21e (113.28 to 115.77 MHz) on the path from an output buffer's parity check through the flag's OR and the transmitter's engine select into its payload error register, and meets it on seed 4 (129.77 MHz), whose configuration is the release bitstream (runs/release-runs-921c21e.md). Commit a86a8c9 sends the flag from a flop, a cycle after its data as before, and all four seeds of that commit meet `tx_clk` at 128.16 to 141.82 MHz (runs/full-size-runs-a86a8c9.md). |
 | Receive clock margin | `rx_clk` is met on every seed of release 1.0, with 3% to spare on seeds 2 and 3, and misses on seed 4 of commit a86a8c9 at 121.51 MHz (0.9% to spare on its seed 1). The path runs from a slot handshake's synchronized level through the claim decision into the enable of a held claim identifier beside its engine at the far side of the device, with 4.1 to 4.2 ns on that one net (runs/release-runs-921c21e.md, runs/full-size-runs-a86a8c9.md). A register stage for the claim decision near the held flops changes the slot handshake's timing and was not made. |
 | Lock-step checks | The engine, hash unit and output unit lock-step checks compare each unit with its earlier sources on their own bench's traffic. They are not equivalence proofs. The engine's store of issued positions has 8 entries, which the hash unit's credit and result timing bounds, and a simulation-only check stops any bench on an overflow (runs/ooc-engine-grade8.md). |
 

@@ -48,21 +48,20 @@ doc/floorplan.rst. Placement took about 20 minutes on each seed.
 |---:|---:|---:|---:|---:|---:|---:|
 | 1 | 52.48 | 126.09 | 128.16 | 102.05 | 3,649 | 7.28 |
 | 2 | 55.63 | 141.30 | 131.75 | 112.36 | 5,949 | 6.62 |
-| 3 | still routing, 5,362 arcs queued after 6,186 s | | | | | |
+| 3 | 56.51 | 133.51 | 141.82 | 106.93 | 6,776 | 6.87 |
 | 4 | 56.81 | 121.51, missed | 138.60 | 118.65 | 5,820 | 7.24 |
 
 Figures in MHz.
 
-Seeds 1, 2 and 4 passed the pin check and the routed crossing check (11
-clock pairs, each within its bound), and nextpnr found no hold violation on
-any of them. Seed 3 was still routing when this record was written. `tx_clk`
-is met on every routed seed (128.16 to 138.60 MHz), where three of the four
+Every seed passed the pin check and the routed crossing check (11 clock
+pairs, each within its bound), and nextpnr found no hold violation on any of
+them. `tx_clk` is met on every seed (128.16 to 141.82 MHz), where three of the four
 seeds of commit 921c21e missed it on the parity flag path. Its worst path on
 seed 1 now runs from the transmitter's frame status to the raw-page event
 counter in the register block (7.80 ns, 6.69 ns of it routing), a path that
 commit 921c21e also has.
 
-`core_clk` routes at 52.48 to 56.81 MHz, against 53.84 to 55.40 MHz for
+`core_clk` routes at 52.48 to 56.81 MHz on the four seeds, against 53.84 to 55.40 MHz for
 commit 921c21e. The path is the same grant loop. On seed 1 it runs from
 queue 0's arrival register through its store decision and head select,
 across to the arbiter of bank 10 and back to queue 2, with 15.35 ns of
