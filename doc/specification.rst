@@ -665,6 +665,21 @@ request is up, or while its acknowledge is still seen, and raises the request
 once the claim handshake has closed. The core therefore never sees a complete
 event ahead of the claim of its slot, or in the same cycle.
 
+The claim decision is registered before it reaches the held claim data. In
+the ``rx_clk`` cycle in which ``claim`` meets ``claim_ready``, ``slot_sync``
+records the claim in one flop. In the next cycle it loads the page identifier,
+the opcode and the slot index into the held registers beside the engine and
+raises the claim request, both at one clock edge. The dispatcher keeps ``claim_page_id`` and ``claim_opcode``
+from a claim until its next claim, which comes at least a frame later, and the
+engine's next slot index changes only after the core has seen the request, so
+the held registers take the same values a cycle late. ``claim_ready`` is low
+from the cycle after the claim until the handshake closes, with no gap in the
+cycle of the recorded claim, and a complete event also waits while a claim is
+recorded but not yet requested. Without this register the enable of the 41
+held flops ran from the synchronized slot levels through the ready logic and
+across the device in one 8 ns cycle, and missed ``rx_clk`` on one of four
+routed seeds (runs/full-size-runs-a86a8c9.md).
+
 The receive side of ``slot_sync`` is not reset with the core, so a request
 raised before a core reset is seen again after it. From its reset until the
 resync snapshot is taken, the core acknowledges claim and complete events and
