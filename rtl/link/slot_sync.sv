@@ -50,6 +50,7 @@ module slot_sync (
   logic                         core_up;
   logic [SLOTS-1:0]             slot_free;
 
+  logic                         claim_recorded;
   logic                         claim_request;
   logic                         claim_acknowledge;
   logic                         claim_request_seen;
@@ -101,11 +102,20 @@ module slot_sync (
   );
 
   assign rx_next_slot      = rx_next_claim;
-  assign rx_claim_ready    = rx_core_up && !claim_request && !claim_acknowledge_seen &&
-                             rx_slot_free[rx_next_claim];
+  assign rx_claim_ready    = rx_core_up && !claim_recorded && !claim_request &&
+                             !claim_acknowledge_seen && rx_slot_free[rx_next_claim];
   assign rx_engine_idle    = &rx_slot_free;
   assign rx_complete_ready = rx_core_up && !complete_waiting && !complete_request &&
                              !complete_acknowledge_seen;
+
+  // record the claim decision
+  // The held claim flops sit beside the engine, far from the ready logic, so
+  // they load from this flop alone a cycle after the claim. A receive reset
+  // in that cycle drops the claim before any request is raised.
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
+    if (rx_reset) claim_recorded <= 1'b0;
+    else          claim_recorded <= rx_claim && rx_claim_ready;
+  end
 
   // raise and drop the requests
   // A complete event waits until the claim handshake has closed, so that the
@@ -116,12 +126,13 @@ module slot_sync (
       complete_waiting <= 1'b0;
       complete_request <= 1'b0;
     end else begin
-      if (rx_claim && rx_claim_ready)                   claim_request <= 1'b1;
+      if (claim_recorded)                               claim_request <= 1'b1;
       else if (claim_request && claim_acknowledge_seen) claim_request <= 1'b0;
 
       if (rx_complete && rx_complete_ready) begin
         complete_waiting <= 1'b1;
-      end else if (complete_waiting && !claim_request && !claim_acknowledge_seen) begin
+      end else if (complete_waiting && !claim_recorded && !claim_request &&
+                   !claim_acknowledge_seen) begin
         complete_waiting <= 1'b0;
         complete_request <= 1'b1;
       end else if (complete_request && complete_acknowledge_seen) begin
@@ -131,18 +142,19 @@ module slot_sync (
   end
 
   // Tell the core about events it has not yet taken, a complete event that
-  // the receiver still owes included. The strobes keep the level up across
-  // the cycle in which an owed event becomes a request.
+  // the receiver still owes included. The strobes and the recorded claim
+  // keep the level up across the cycles in which an event becomes a request.
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) events_pending <= 1'b0;
     else          events_pending <= rx_complete_owed || rx_claim || rx_complete ||
-                                    claim_request || complete_waiting || complete_request;
+                                    claim_recorded || claim_request || complete_waiting ||
+                                    complete_request;
   end
 
   // The held event data has no reset, so it stays stable under a request
   // that a receive reset cuts while the core may still be sampling it.
   always_ff @(posedge rx_clk) begin
-    if (rx_claim && rx_claim_ready) begin
+    if (claim_recorded) begin
       claim_page_id_held <= rx_claim_page_id;
       claim_opcode_held  <= rx_claim_opcode;
       claim_slot_held    <= rx_next_claim;
@@ -153,6 +165,31 @@ module slot_sync (
       complete_status_held <= rx_complete_status;
     end
   end
+
+`ifndef SYNTHESIS
+  // flag claim data that moved between the claim and its load
+  // The check waits for the first clock edge, because until then the
+  // recorded claim can hold a random start value in simulation.
+  logic [31:0] recorded_page_id;
+  logic [7:0]  recorded_opcode;
+  logic        recorded_slot;
+  logic        clocked;
+
+  initial clocked = 1'b0;
+
+  always @(posedge rx_clk) begin
+    clocked <= 1'b1;
+    if (rx_claim && rx_claim_ready) begin
+      recorded_page_id <= rx_claim_page_id;
+      recorded_opcode  <= rx_claim_opcode;
+      recorded_slot    <= rx_next_claim;
+    end
+    if (clocked && claim_recorded &&
+        (rx_claim_page_id != recorded_page_id || rx_claim_opcode != recorded_opcode ||
+         rx_next_claim != recorded_slot))
+      $error("slot_sync: claim data changed between the claim and its load");
+  end
+`endif
 
   // core side
 

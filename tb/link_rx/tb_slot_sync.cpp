@@ -18,8 +18,27 @@ constexpr uint64_t CORE_HALF = 6667;  // ps, 75 MHz
 struct Record {
   int claims = 0;
   int completions = 0;
+  int slot = -1;
   uint8_t status = 0xFF;
   uint32_t crc = 0;
+  uint64_t claimed_at = 0;
+  uint64_t completed_at = 0;
+};
+
+// ports in one rx_clk cycle, sampled after its opening edge
+struct RxSample {
+  uint64_t time;
+  bool claim, claim_ready, complete, complete_ready;
+  int next_slot;
+};
+
+// ports in one core_clk cycle, sampled after its opening edge
+struct CoreSample {
+  uint64_t time;
+  bool claim_pulse, events_busy;
+  unsigned occupied, complete;
+  uint32_t page_id[2], crc[2];
+  uint8_t status[2];
 };
 
 class Bench {
@@ -44,6 +63,29 @@ class Bench {
     if (rx_rise) rx_cycle();
     if (core_rise) core_cycle();
     top_.eval();
+    if (tracing_ && rx_rise) trace_rx();
+    if (tracing_ && core_rise) trace_core();
+  }
+
+  void trace_rx() {
+    rx_trace_.push_back({now_, top_.rx_claim != 0, top_.rx_claim_ready != 0, top_.rx_complete != 0,
+                         top_.rx_complete_ready != 0, top_.rx_next_slot});
+  }
+
+  void trace_core() {
+    CoreSample sample{now_, top_.claim_pulse != 0, top_.events_busy != 0, top_.slot_occupied, top_.slot_complete};
+    for (int slot = 0; slot < 2; slot++) {
+      sample.page_id[slot] = static_cast<uint32_t>(top_.slot_page_id >> (32 * slot));
+      sample.crc[slot] = static_cast<uint32_t>(top_.slot_crc >> (32 * slot));
+      sample.status[slot] = (top_.slot_status >> (8 * slot)) & 0xFF;
+    }
+    core_trace_.push_back(sample);
+  }
+
+  void start_trace() {
+    rx_trace_.clear();
+    core_trace_.clear();
+    tracing_ = true;
   }
 
   bool run_until(const std::function<bool()>& condition, int rx_cycles) {
@@ -59,7 +101,8 @@ class Bench {
     while (rx_cycles_ < target) step();
   }
 
-  // strobes last one rx_clk cycle
+  // Strobes last one rx_clk cycle. The claim data stays until the next claim,
+  // as the dispatcher's does, because slot_sync may load it a cycle late.
   void rx_cycle() {
     rx_cycles_++;
     top_.rx_claim = 0;
@@ -67,7 +110,7 @@ class Bench {
     if (claim_due_) {
       top_.rx_claim = 1;
       top_.rx_claim_page_id = claim_id_;
-      top_.rx_claim_opcode = 0x01;
+      top_.rx_claim_opcode = claim_opcode_;
       claim_slot_ = top_.rx_next_slot;
       claim_due_ = false;
     }
@@ -81,6 +124,7 @@ class Bench {
   }
 
   void core_cycle() {
+    core_cycles_++;
     top_.resync = resync_due_;
     resync_due_ = false;
     top_.slot_release = 0;
@@ -91,11 +135,14 @@ class Bench {
       if (occupied && !occupied_[slot]) {
         Record& record = records_[page_id];
         record.claims++;
+        record.slot = slot;
+        record.claimed_at = core_cycles_;
         if (requested_.count(page_id) == 0) error("slot %d claimed page %u that was never requested", slot, page_id);
       }
       if (complete && !complete_[slot]) {
         Record& record = records_[page_id];
         record.completions++;
+        record.completed_at = core_cycles_;
         record.status = (top_.slot_status >> (8 * slot)) & 0xFF;
         record.crc = static_cast<uint32_t>(top_.slot_crc >> (32 * slot));
       }
@@ -138,9 +185,10 @@ class Bench {
     run_rx_cycles(40);
   }
 
-  void claim(uint32_t page_id) {
+  void claim(uint32_t page_id, uint8_t opcode = 0x01) {
     requested_[page_id] = true;
     claim_id_ = page_id;
+    claim_opcode_ = opcode;
     claim_due_ = true;
   }
 
@@ -170,8 +218,10 @@ class Bench {
   uint64_t now_ = 0;
   uint64_t next_rx_ = RX_HALF, next_core_ = CORE_HALF;
   uint64_t rx_cycles_ = 0;
+  uint64_t core_cycles_ = 0;
   bool claim_due_ = false;
   uint32_t claim_id_ = 0;
+  uint8_t claim_opcode_ = 0x01;
   int claim_slot_ = 0;
   bool complete_due_ = false;
   int complete_slot_ = 0;
@@ -183,8 +233,122 @@ class Bench {
   bool resync_due_ = false;
   std::map<uint32_t, bool> requested_;
   std::map<uint32_t, Record> records_;
+  bool tracing_ = false;
+  std::vector<RxSample> rx_trace_;
+  std::vector<CoreSample> core_trace_;
   int errors_ = 0;
 };
+
+double ns(uint64_t time) { return time / 1000.0; }
+
+// What one traced claim showed
+struct ClaimView {
+  bool taken = false;
+  bool resolved = false;
+  size_t claim_cycle = 0;
+  int slot = 0;
+};
+
+// Check a traced claim and its complete event against the registered claim
+// decision. The request itself is internal, so its edge is bounded from the
+// core side. It passes two flops and the core takes the claim (claim_pulse)
+// at the next edge, so it rose between the core edges three and two before
+// the pulse. Only a phase with a core edge between the claim edge and the
+// next rx_clk edge tells the two edges apart, and it counts as resolved.
+ClaimView check_registered_claim(Bench& bench, uint32_t page, uint8_t opcode, uint32_t crc) {
+  const std::vector<RxSample>& rx = bench.rx_trace_;
+  const std::vector<CoreSample>& core = bench.core_trace_;
+  ClaimView view;
+
+  // find the claim cycle
+  size_t claim_cycle = 0;
+  while (claim_cycle < rx.size() && !(rx[claim_cycle].claim && rx[claim_cycle].claim_ready)) claim_cycle++;
+  if (claim_cycle + 2 >= rx.size()) {
+    bench.error("page %u: no claim met claim_ready", page);
+    return view;
+  }
+  view.claim_cycle = claim_cycle;
+  view.slot = rx[claim_cycle].next_slot;
+  uint64_t claim_edge = rx[claim_cycle + 1].time;
+  uint64_t request_edge = rx[claim_cycle + 2].time;
+
+  // find the core cycle that takes the claim
+  size_t taken = 0;
+  while (taken < core.size() && !(core[taken].time > claim_edge && core[taken].claim_pulse)) taken++;
+  if (taken >= core.size() || taken < 3) {
+    bench.error("page %u: the core never took the claim", page);
+    return view;
+  }
+  view.taken = true;
+
+  // expect the request one rx_clk cycle after the claim
+  uint64_t after = core[taken - 3].time, before = core[taken - 2].time;
+  for (const CoreSample& sample : core) view.resolved |= claim_edge < sample.time && sample.time < request_edge;
+  if (!(after < request_edge && request_edge < before))
+    bench.error("page %u: claim request rose between %.3f and %.3f ns, not at %.3f ns one cycle after the claim "
+                "edge at %.3f ns", page, ns(after), ns(before), ns(request_edge), ns(claim_edge));
+
+  // expect claim_ready low with no gap
+  if (rx[claim_cycle + 1].claim_ready)
+    bench.error("page %u: claim_ready high in the cycle after the claim (%.3f ns)", page,
+                ns(rx[claim_cycle + 1].time));
+  for (size_t cycle = claim_cycle + 1; cycle < rx.size(); cycle++) {
+    if (!rx[cycle].claim_ready) continue;
+    if (rx[cycle].time <= core[taken].time)
+      bench.error("page %u: claim_ready high again at %.3f ns, before the core took the claim at %.3f ns", page,
+                  ns(rx[cycle].time), ns(core[taken].time));
+    if (rx[cycle].next_slot == view.slot)
+      bench.error("page %u: claim_ready high again at %.3f ns with the claimed slot %d still next", page,
+                  ns(rx[cycle].time), view.slot);
+    break;
+  }
+
+  // check the held page identifier and slot
+  unsigned bit = 1u << view.slot;
+  if (!(core[taken].occupied & bit) || (core[taken - 1].occupied & bit))
+    bench.error("page %u: slot %d was not claimed in the cycle of claim_pulse", page, view.slot);
+  if (core[taken].page_id[view.slot] != page)
+    bench.error("page %u: slot %d claimed with page %u", page, view.slot, core[taken].page_id[view.slot]);
+
+  // expect events_busy up from the crossing to the claim taken
+  size_t crossing = 0;
+  while (crossing < core.size() && core[crossing].time <= claim_edge) crossing++;
+  for (size_t cycle = crossing + 1; cycle <= taken; cycle++) {
+    if (core[cycle].events_busy) continue;
+    bench.error("page %u: events_busy low at %.3f ns, after the claim edge at %.3f ns and before the claim was "
+                "taken at %.3f ns", page, ns(core[cycle].time), ns(claim_edge), ns(core[taken].time));
+    break;
+  }
+
+  // expect the slot complete only after its claim
+  size_t completed = 0;
+  while (completed < core.size() &&
+         !(core[completed].time > claim_edge && (core[completed].complete & bit))) completed++;
+  if (completed >= core.size()) {
+    bench.error("page %u: slot %d left claimed, its complete event was lost", page, view.slot);
+    return view;
+  }
+  if (completed <= taken)
+    bench.error("page %u: slot %d complete at %.3f ns, not after its claim at %.3f ns", page, view.slot,
+                ns(core[completed].time), ns(core[taken].time));
+  uint8_t status = opcode == 0x01 ? 0x00 : 0x13;
+  const CoreSample& end = core[completed];
+  if (end.page_id[view.slot] != page || end.status[view.slot] != status || end.crc[view.slot] != crc)
+    bench.error("page %u: slot %d completed as page %u, status %02x, CRC %08x", page, view.slot,
+                end.page_id[view.slot], end.status[view.slot], end.crc[view.slot]);
+  return view;
+}
+
+// A slot left claimed by a lost complete event is never released. Clear it
+// with a receive reset, which completes it with 0x12, so that the next case
+// starts from free slots.
+bool release_or_recover(Bench& bench, uint32_t page) {
+  if (bench.empty_slots()) return true;
+  bench.error("slots still occupied after page %u, cleared with a receive reset", page);
+  bench.receive_reset();
+  bench.empty_slots();
+  return false;
+}
 
 }  // namespace
 
@@ -307,6 +471,70 @@ int main(int argc, char** argv) {
                 phase, completed ? "completed" : "left claimed");
   }
 
+  // A claim is recorded for one cycle before its request rises. claim_ready
+  // must stay low from the cycle after the strobe until the core holds the
+  // slot, and a complete event strobed with the claim or after it must reach
+  // the core later than the claim, even for the other slot.
+  std::printf("slot_sync: recorded claim\n");
+  for (int phase = 0; phase < 12; phase++) {
+    int errors = bench.errors_;
+    int lag = phase % 3, idle = phase / 3;
+    uint32_t first = 5000 + 2 * phase, second = first + 1;
+    uint32_t crc = 0x0DD00000u + phase;
+    uint8_t opcode = (phase & 1) ? 0x01 : 0x07;
+
+    // leave the first page claimed
+    bench.run_until([&] { return top.rx_claim_ready; }, 100);
+    int first_slot = top.rx_next_slot;
+    bench.claim(first);
+    bench.run_until([&] { return bench.records_[first].claims == 1; }, 100);
+
+    // claim the second page and strobe the first one's complete lag cycles later
+    bench.run_until([&] { return top.rx_claim_ready; }, 100);
+    bench.run_rx_cycles(idle);
+    int second_slot = top.rx_next_slot;
+    bench.claim(second, opcode);
+    if (lag == 0) bench.complete(first_slot, crc, 0x00);
+    bench.run_rx_cycles(1);
+    int cycles = 0;
+    bool gap = false;
+    while (bench.records_[second].claims == 0 && cycles < 100) {
+      if (lag != 0 && cycles == lag - 1) bench.complete(first_slot, crc, 0x00);
+      bench.run_rx_cycles(1);
+      cycles++;
+      if (top.rx_claim_ready) gap = true;
+    }
+    bool completed = bench.run_until([&] { return bench.records_[first].completions == 1; }, 100);
+
+    // finish the second page, whose opcode decides its status
+    bench.run_until([&] { return top.rx_complete_ready; }, 100);
+    bench.complete(second_slot, crc ^ 0xFFFFu, 0x00);
+    bool second_completed = bench.run_until([&] { return bench.records_[second].completions == 1; }, 100);
+
+    const Record& old_page = bench.records_[first];
+    const Record& new_page = bench.records_[second];
+    if (gap) bench.error("claim_ready rose before the core held the claim of page %u", second);
+    if (new_page.claims != 1 || new_page.slot != second_slot)
+      bench.error("page %u claimed %d times in slot %d, expected once in slot %d", second, new_page.claims,
+                  new_page.slot, second_slot);
+    if (!completed || old_page.status != 0x00 || old_page.crc != crc)
+      bench.error("page %u completed %d times with status %02x and CRC %08x", first, old_page.completions,
+                  old_page.status, old_page.crc);
+    else if (new_page.claims == 1 && old_page.completed_at <= new_page.claimed_at)
+      bench.error("complete event strobed %d cycles after a claim reached the core %s it", lag,
+                  old_page.completed_at == new_page.claimed_at ? "together with" : "ahead of");
+    uint8_t expected = opcode == 0x01 ? 0x00 : 0x13;
+    if (!second_completed || new_page.status != expected || new_page.crc != (crc ^ 0xFFFFu))
+      bench.error("page %u with opcode %02x completed with status %02x, expected %02x", second, opcode,
+                  new_page.status, expected);
+    bool emptied = bench.empty_slots();
+    bool ok = bench.errors_ == errors && emptied;
+    (ok ? passed : failed)++;
+    std::printf("%s: claim after %d idle cycles, complete of the other slot %d cycles behind it, core held it after %d "
+                "cycles\n",
+                ok ? "PASS" : "FAIL", idle, lag, cycles);
+  }
+
   // A core reset leaves the receive side running, so a request raised before
   // the reset is still there after it. The core must drop it until the next
   // resync, and then take new events as usual.
@@ -354,6 +582,72 @@ int main(int argc, char** argv) {
       std::printf("%s: core reset %d cycles after the %s strobe, stale event %s\n", ok ? "PASS" : "FAIL",
                   1 + offset, kind == 0 ? "claim" : "complete",
                   stale.claims == claims && stale.completions == completions ? "dropped" : "taken");
+    }
+  }
+
+  // The claim is recorded in one flop, and the held data and the request follow
+  // a cycle later. Sweep the claim over the phases of the two clocks, and
+  // alternate the slot and the opcode so that stale held values show.
+  std::printf("slot_sync: registered claim decision\n");
+  int resolved = 0;
+  for (int phase = 0; phase < 10; phase++) {
+    int errors = bench.errors_;
+    uint32_t page = 7000 + phase, crc = 0x0DEC0000u + phase;
+    uint8_t opcode = phase % 3 == 1 ? 0x5A : 0x01;
+    bool ready = bench.run_until([&] { return top.rx_claim_ready; }, 100);
+    bench.run_rx_cycles(phase);
+    bench.start_trace();
+    bench.claim(page, opcode);
+    bench.run_until([&] { return bench.records_[page].claims == 1; }, 100);
+    bench.run_until([&] { return top.rx_complete_ready; }, 100);
+    bench.complete(bench.claim_slot_, crc, 0x00);
+    bench.run_until([&] { return bench.records_[page].completions == 1; }, 100);
+    bench.run_rx_cycles(4);
+    bench.tracing_ = false;
+    ClaimView view = check_registered_claim(bench, page, opcode, crc);
+    if (!ready) bench.error("claim_ready never rose before page %u", page);
+    resolved += view.resolved;
+    bool emptied = release_or_recover(bench, page);
+    bool ok = bench.errors_ == errors && emptied;
+    (ok ? passed : failed)++;
+    std::printf("%s: registered claim at phase %d, page %u opcode %02x in slot %d, request edge %s\n",
+                ok ? "PASS" : "FAIL", phase, page, opcode, view.slot, view.resolved ? "resolved" : "not resolved");
+  }
+
+  // Report the sweep itself, because a phase whose window holds both edges
+  // cannot tell a late request from an early one.
+  bool swept = resolved >= 3;
+  (swept ? passed : failed)++;
+  std::printf("%s: registered claim request edge resolved at %d of 10 phases\n", swept ? "PASS" : "FAIL", resolved);
+
+  // A complete strobe right beside the claim must wait while the claim is
+  // recorded and while its handshake is open.
+  std::printf("slot_sync: complete strobe beside a registered claim\n");
+  for (int offset = 0; offset < 3; offset++) {
+    for (int phase = 0; phase < 5; phase++) {
+      int errors = bench.errors_;
+      uint32_t page = 6000 + 10 * offset + phase, crc = 0xC1A10000u + 16 * offset + phase;
+      bool ready = bench.run_until([&] { return top.rx_claim_ready && top.rx_complete_ready; }, 100);
+      bench.run_rx_cycles(phase);
+      int slot = top.rx_next_slot;
+      bench.start_trace();
+      bench.claim(page);
+      if (offset > 0) bench.run_rx_cycles(offset);
+      bench.complete(slot, crc, 0x00);
+      bench.run_until([&] { return bench.records_[page].completions == 1; }, 200);
+      bench.run_rx_cycles(4);
+      bench.tracing_ = false;
+      ClaimView view = check_registered_claim(bench, page, 0x01, crc);
+      size_t strobe = view.claim_cycle + offset;
+      if (view.taken && !(bench.rx_trace_[strobe].complete && bench.rx_trace_[strobe].complete_ready))
+        bench.error("page %u: complete strobe did not meet complete_ready %d cycles after the claim", page, offset);
+      if (!ready) bench.error("claim_ready and complete_ready never rose together before page %u", page);
+      bool completed = bench.records_[page].completions == 1;
+      bool emptied = release_or_recover(bench, page);
+      bool ok = bench.errors_ == errors && emptied;
+      (ok ? passed : failed)++;
+      std::printf("%s: complete strobed %d cycles after a registered claim at phase %d, page %s\n",
+                  ok ? "PASS" : "FAIL", offset, phase, completed ? "completed" : "left claimed");
     }
   }
 

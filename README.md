@@ -76,8 +76,10 @@ pinout is frozen at this release. `core_clk` misses its 75 MHz target on every
 seed and `tx_clk` misses on three of four, so the release carries the misses
 listed in the known issues. Commits after 921c21e shrink the hash and output
 units and take the `tx_clk` miss off its path, with every unit's ports
-unchanged cycle for cycle. Every figure below names the run that made it, and
-each run record gives its commit.
+unchanged cycle for cycle. The one exception is the slot handshake, which
+registers its claim decision and raises the claim request one `rx_clk` cycle
+later (specification, section Page slots). Every figure below names the run
+that made it, and each run record gives its commit.
 
 ### Met
 
@@ -178,7 +180,7 @@ here with its reason.
 | Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
 | Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. |
 | Transmit clock on release 1.0 | `tx_clk` misses 125 MHz on seeds 1 to 3 of commit 921c21e (113.28 to 115.77 MHz) on the path from an output buffer's parity check through the flag's OR and the transmitter's engine select into its payload error register, and meets it on seed 4 (129.77 MHz), whose configuration is the release bitstream (runs/release-runs-921c21e.md). Commit a86a8c9 sends the flag from a flop, a cycle after its data as before, and all four seeds of that commit meet `tx_clk` at 128.16 to 141.82 MHz (runs/full-size-runs-a86a8c9.md). |
-| Receive clock margin | `rx_clk` is met on every seed of release 1.0, with 3% to spare on seeds 2 and 3, and misses on seed 4 of commit a86a8c9 at 121.51 MHz (0.9% to spare on its seed 1). The path runs from a slot handshake's synchronized level through the claim decision into the enable of a held claim identifier beside its engine at the far side of the device, with 4.1 to 4.2 ns on that one net (runs/release-runs-921c21e.md, runs/full-size-runs-a86a8c9.md). A register stage for the claim decision near the held flops changes the slot handshake's timing and was not made. |
+| Receive clock margin | `rx_clk` is met on every seed of release 1.0, with 3% to spare on seeds 2 and 3, and misses on seed 4 of commit a86a8c9 at 121.51 MHz (0.9% to spare on its seed 1). The path runs from a slot handshake's synchronized level through the claim decision into the enable of a held claim identifier beside its engine at the far side of the device, with 4.1 to 4.2 ns on that one net (runs/release-runs-921c21e.md, runs/full-size-runs-a86a8c9.md). The claim decision is now registered, so the enable of the held flops comes straight from a flop, but no full place and route has been run with that change. |
 | Lock-step checks | The engine, hash unit and output unit lock-step checks compare each unit with its earlier sources on their own bench's traffic. They are not equivalence proofs. The engine's store of issued positions has 8 entries, which the hash unit's credit and result timing bounds, and a simulation-only check stops any bench on an overflow (runs/ooc-engine-grade8.md). |
 
 Figures in this guide come from the runs named with them. The commit of each
