@@ -6,9 +6,13 @@ sends its requests there and takes its results back, one hop each way. The
 receiver faces the receive pins of bank 7 on the left edge, and the
 transmitter and the completion queue face banks 2 and 3 on the right edge.
 The engines, with their page buffers, output units and slot logic, are left
-to the placer, which puts them around the hash unit. ``flow/pnr.sh`` runs
+to the placer, which puts them around the hash unit. Inside the hash unit,
+the eight lookup queues and the sixteen bank arbiters share a smaller region
+in its middle, because a queue head reaches every arbiter and every arbiter's
+grant returns to its queue within one cycle. ``flow/pnr.sh`` runs
 ``flow/floorplan.py`` before placement, and the script gives nextpnr one
-rectangular region for each of the three placed units.
+rectangular region for each of the three placed units and one for the lookup
+queues and arbiters. A cell takes the first region that matches it.
 
 Regions
 -------
@@ -25,8 +29,12 @@ lower engines the rows at y = 70 and 82.
      - Cells
      - x
      - y
+   * - lookup
+     - ``table_unit.queues`` and each bank's ``arbiter``
+     - 44 to 87
+     - 33 to 59
    * - hash
-     - ``table_unit`` (``hash_unit``: queues, arbiters, banks, sweep)
+     - the rest of ``table_unit`` (``hash_unit``: banks, bookings, sweep, crossbar)
      - 8 to 118
      - 16 to 78
    * - receiver

@@ -773,6 +773,16 @@ written. A squashed insert leaves the port idle. With ``HAND_BACK`` set (the
 default) that port is free for a lookup head in the same cycle. A port booked
 for a sweep erase is never handed back.
 
+The queue heads, the sixteen arbiters and the grants back to the queues form
+one loop in each cycle, so each arbiter is an instance of its own
+(``bank_arbiter``). The floorplan places the eight queues and the sixteen
+arbiters together in a small region in the middle of the hash unit, while each
+bank's RAM, bookings and sweep stay beside its block RAM. An arbiter takes its
+bank's booking state from flops of the bank and returns its port selects to
+flops of the bank, so only one-way paths cross between the two. Its own copy
+of the hand-back test leaves out the bank's clear, because lookups are
+disabled while a bank clears.
+
 A lookup hits when the entry holds the stream and the tag the stream had at the
 grant. An insert is written with the tag taken at its grant, because the
 stream's tag can advance before the insert lands. Results of one stream return

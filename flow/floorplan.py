@@ -1,15 +1,27 @@
 # Floorplan regions for nextpnr-ecp5
+import os
 import re
 
-# Regions in tile columns (x) and rows (y), with the cells each one takes.
-# The engines are left to the placer, because tight engine regions packed
-# every unit closer than the placer would and slowed routing about twofold.
-# The hash region spans the three middle block RAM rows with room to spread.
+# Regions in tile columns (x) and rows (y), with the cells each one takes. A
+# cell goes to the first region that matches it. The lookup queues and the
+# banks' arbiters form the grant loop, so they share a small region in the
+# middle of the hash unit, where each stream's request reaches every arbiter
+# and each grant returns to its queue in a short wire. The engines are left
+# to the placer, because tight engine regions packed every unit closer than
+# the placer would and slowed routing about twofold. The hash region spans the
+# three middle block RAM rows with room to spread.
+LOOKUP_CELLS = r"(queues\[\d+\]\.queue|banks\.banks\[\d+\]\.bank\.arbiter)\."
+LOOKUP_CORNERS = (44, 33, 87, 59)
 REGIONS = [
+    ("lookup", LOOKUP_CORNERS, r"^table_unit\." + LOOKUP_CELLS),
     ("hash", (8, 16, 118, 78), r"^(table_unit|table_banks)\b"),
     ("receiver", (1, 4, 40, 66), r"^receiver\b"),
     ("transmitter", (86, 4, 125, 66), r"^(transmitter|queue)\b"),
 ]
+
+# time the hash unit alone in its own lookup region
+if os.environ.get("FLOORPLAN_UNIT") == "hash_unit":
+    REGIONS = [("lookup", LOOKUP_CORNERS, r"^" + LOOKUP_CELLS)]
 
 # I/O cells, clock cells and PLLs stay where the constraints and the packer put them
 FIXED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "IDDRX2F",

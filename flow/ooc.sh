@@ -11,14 +11,22 @@ speed=${SPEED:-8}
 seed=${SEED:-1}
 mkdir -p "$out"
 
-# synthesize the unit alone
+# Synthesize the unit alone. A unit with a floorplan is synthesized module by
+# module and then flattened, as the whole design is, so that its cells carry
+# the instance names that the regions match.
 echo "ooc: synthesizing $top"
-yosys -q -l "$out/synth.log" -p "read_verilog -sv $*; synth_ecp5 -top $top -nowidelut -json $out/$top.json"
+if [ -n "${FLOORPLAN:-}" ]; then
+  yosys -q -l "$out/synth.log" -p "read_verilog -sv $*; synth_ecp5 -top $top -noflatten -nowidelut; flatten; opt_clean; write_json $out/$top.json"
+else
+  yosys -q -l "$out/synth.log" -p "read_verilog -sv $*; synth_ecp5 -top $top -nowidelut -json $out/$top.json"
+fi
 
-# place and route without I/O, at the tightened clock
-echo "ooc: placing and routing $top at $freq MHz, grade $speed, seed $seed"
+# place and route without I/O, at the tightened clock, in a floorplan if given
+floorplan_option=()
+if [ -n "${FLOORPLAN:-}" ]; then floorplan_option=(--pre-place "$FLOORPLAN"); fi
+echo "ooc: placing and routing $top at $freq MHz, grade $speed, seed $seed, floorplan ${FLOORPLAN:-none}"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
-  --json "$out/$top.json" --out-of-context --placer static \
+  --json "$out/$top.json" --out-of-context --placer static "${floorplan_option[@]}" \
   --freq "$freq" --report "$out/report.json" --log "$out/pnr.log" --quiet || true
 
 # fail on a missing report, never read it as a pass

@@ -1,7 +1,7 @@
 # Hash unit build, test and timing
 
-HASH_SOURCES := rtl/hash/hash_bank_ram.sv rtl/hash/hash_bank.sv rtl/hash/hash_banks.sv \
-  rtl/hash/lookup_queue.sv rtl/hash/hash_unit.sv
+HASH_SOURCES := rtl/hash/hash_bank_ram.sv rtl/hash/bank_arbiter.sv rtl/hash/hash_bank.sv \
+  rtl/hash/hash_banks.sv rtl/hash/lookup_queue.sv rtl/hash/hash_unit.sv
 HASH_BUILD := $(BUILD)/hash
 HASH_TB_SOURCES := tb/hash/hash_banks_tb.sv
 HASH_TB_MAIN := tb/hash/hash_banks_test.cpp
@@ -9,7 +9,7 @@ HASH_TB_BIN := $(HASH_BUILD)/tb/Vhash_banks_tb
 HASH_TB_PLAIN_BIN := $(HASH_BUILD)/tb-plain/Vhash_banks_tb
 HASH_TEST_ARGS ?= --seed=1
 HASH_MUTANTS := no-cancel no-lookup-cancel forget-flushed-arrival skip-no-credit keep-arriving-below-skip \
-  hand-back-kept zero-before-clear old-epoch-result late-credit
+  hand-back-kept arbiter-hand-back-kept zero-before-clear old-epoch-result late-credit
 HASH_VERILATOR_FLAGS := --cc --exe --build -j 1 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
   --x-assign unique --x-initial unique -CFLAGS "-O2 -std=c++17" -O2 --top-module hash_banks_tb
 
@@ -54,6 +54,8 @@ HASH_MUTANT_FILE_keep-arriving-below-skip := rtl/hash/lookup_queue.sv
 HASH_MUTANT_SED_keep-arriving-below-skip := -e 's/arrival_dropped *= arrival_valid && /arrival_dropped = 1'"'"'b0 \&\& /'
 HASH_MUTANT_FILE_hand-back-kept := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_hand-back-kept := -e 's/!booked_sweep\[lzo_pkg::INSERT_DELAY\]\[p\] && !write_keep\[p\];/!booked_sweep[lzo_pkg::INSERT_DELAY][p];/'
+HASH_MUTANT_FILE_arbiter-hand-back-kept := rtl/hash/bank_arbiter.sv
+HASH_MUTANT_SED_arbiter-hand-back-kept := -e 's/!booked_sweep\[p\] &&$$/!booked_sweep[p];/' -e 's/^ *!insert_keep\[booked_stream\[p\]\];$$//'
 HASH_MUTANT_FILE_zero-before-clear := rtl/hash/lookup_queue.sv
 HASH_MUTANT_SED_zero-before-clear := -e 's/zero_grant      = clear_done && /zero_grant      = /'
 HASH_MUTANT_FILE_old-epoch-result := rtl/hash/lookup_queue.sv
@@ -82,7 +84,7 @@ $(addprefix hash-mutant-,$(HASH_MUTANTS)): hash-mutant-%:
 # (HASH_REFERENCE_COMMIT, the last unit timed in full) on the bench's random
 # traffic, with and without hand-back. The reference modules are renamed on
 # the way in, so both versions build into one model.
-HASH_REFERENCE_COMMIT ?= 23149ca
+HASH_REFERENCE_COMMIT ?= a86a8c9
 HASH_REFERENCE ?= $(BUILD)/hash-ref/$(HASH_REFERENCE_COMMIT)
 HASH_LOCKSTEP_BUILD ?= $(HASH_BUILD)/lockstep
 HASH_LOCKSTEP_SEEDS ?= 1 2
@@ -90,17 +92,18 @@ HASH_LOCKSTEP_HAND_BACK ?= 1 0
 
 hash-lockstep:
 	@mkdir -p $(HASH_REFERENCE)
-	@test -f $(HASH_REFERENCE)/hash_unit.sv || for file in $(notdir $(HASH_SOURCES)); do \
-	  git show $(HASH_REFERENCE_COMMIT):rtl/hash/$$file > $(HASH_REFERENCE)/$$file || exit 1; done
+	@test -f $(HASH_REFERENCE)/hash_unit.sv || for file in $$(git ls-tree --name-only $(HASH_REFERENCE_COMMIT) rtl/hash/); do \
+	  git show $(HASH_REFERENCE_COMMIT):$$file > $(HASH_REFERENCE)/$$(basename $$file) || exit 1; done
 	@test -f $(HASH_REFERENCE)/hash_unit.sv || { echo "hash-lockstep: FAIL: no reference sources in $(HASH_REFERENCE)"; exit 1; }
+	@rm -rf $(HASH_LOCKSTEP_BUILD)/reference
 	@mkdir -p $(HASH_LOCKSTEP_BUILD)/reference
-	for file in $(notdir $(HASH_SOURCES)); do \
-	  sed -E 's/\b(hash_unit|lookup_queue|hash_banks|hash_bank_ram|hash_bank)\b/\1_reference/g' \
-	    $(HASH_REFERENCE)/$$file > $(HASH_LOCKSTEP_BUILD)/reference/$$file || exit 1; done
+	for file in $(HASH_REFERENCE)/*.sv; do \
+	  sed -E 's/\b(hash_unit|lookup_queue|hash_banks|hash_bank_ram|hash_bank|bank_arbiter)\b/\1_reference/g' \
+	    $$file > $(HASH_LOCKSTEP_BUILD)/reference/$$(basename $$file) || exit 1; done
 	for back in $(HASH_LOCKSTEP_HAND_BACK); do \
 	  verilator $(HASH_VERILATOR_FLAGS) -Wno-SYNCASYNCNET -GHAND_BACK=$$back -CFLAGS -DHAND_BACK=$$back +define+HASH_LOCKSTEP \
 	    -Mdir $(HASH_LOCKSTEP_BUILD)/hand-back-$$back rtl/pkg/lzo_pkg.sv $(HASH_SOURCES) \
-	    $(addprefix $(HASH_LOCKSTEP_BUILD)/reference/,$(notdir $(HASH_SOURCES))) \
+	    $(HASH_LOCKSTEP_BUILD)/reference/*.sv \
 	    tb/hash/hash_unit_lockstep.sv $(HASH_TB_SOURCES) $(HASH_TB_MAIN) \
 	    > $(HASH_LOCKSTEP_BUILD)/hand-back-$$back.build.log || exit 1; done
 	@for back in $(HASH_LOCKSTEP_HAND_BACK); do for seed in $(HASH_LOCKSTEP_SEEDS); do \
@@ -111,8 +114,8 @@ hash-lockstep:
 	    echo "hash-lockstep: FAIL: hand-back $$back, seed $$seed (see $$log)"; exit 1; fi; \
 	  echo "hash-lockstep: hand-back $$back, seed $$seed matches the reference"; done; done
 
-# Out-of-context timing at 100 MHz. The unit registers every port, so it is
-# timed alone.
+# Out-of-context timing at 100 MHz in the unit's own lookup region. The unit
+# registers every port, so it is timed alone.
 hash-ooc:
-	flow/ooc.sh hash_unit 100 $(HASH_BUILD)/ooc-grade$(SPEED)-seed$(SEED) \
+	FLOORPLAN=flow/floorplan.py FLOORPLAN_UNIT=hash_unit flow/ooc.sh hash_unit 100 $(HASH_BUILD)/ooc-grade$(SPEED)-seed$(SEED) \
 	  rtl/pkg/lzo_pkg.sv $(HASH_SOURCES)

@@ -83,11 +83,7 @@ module hash_bank
   logic [1:0][lzo_pkg::STREAMS-1:0]                   port_select;
   logic [1:0]                                port_hit;
 
-  // Round-robin state and sweep port reservation. Bit i of ahead[s] is set
-  // when stream i comes before stream s in the current order. Only the bits
-  // below the diagonal are held, in order, and the rest are their inverses.
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::STREAMS-1:0]  order;
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::STREAMS-1:0]  ahead;
+  // Sweep port reservation
   logic [1:0]                                reserved;
   logic [3:0]                                starve_count;
 
@@ -108,63 +104,41 @@ module hash_bank
 
   always_comb request = lookup_request;
 
-  // Tell whether any bit and whether two or more bits are set, as a tree of
-  // pairs. A population count would map to carry cells, which are slower here.
-  function automatic logic [1:0] any_many(input logic [lzo_pkg::STREAMS-1:0] bits);
-    logic [lzo_pkg::STREAMS-1:0] any;
-    logic [lzo_pkg::STREAMS-1:0] many;
-    any  = bits;
-    many = '0;
-    for (int width = lzo_pkg::STREAMS / 2; width >= 1; width /= 2)
-      for (int i = 0; i < width; i++) begin
-        many[i] = many[2*i] || many[2*i+1] || (any[2*i] && any[2*i+1]);
-        any[i]  = any[2*i] || any[2*i+1];
-      end
-    any_many = {any[0], many[0]};
-  endfunction
-
-  // Count the requesters served before each stream in round-robin order,
-  // saturating at two. The order is held as a matrix, so each count starts
-  // from request and register bits alone.
-  logic [lzo_pkg::STREAMS-1:0] none_ahead;
-  logic [lzo_pkg::STREAMS-1:0] one_ahead;
-  logic                        several;
+  // Arbitrate among the queue heads. The arbiter is its own instance, so
+  // the floorplan can place it beside the queues, away from the bank.
+  logic [1:0][lzo_pkg::STREAMS-1:0] select;
+  logic [1:0][STREAM_BITS-1:0]      booked_stream;
+  logic [1:0]                       hand_back;
+  logic [1:0]                       write_keep;
 
   always_comb begin
-    for (int s = 0; s < lzo_pkg::STREAMS; s++)
-      for (int i = 0; i < lzo_pkg::STREAMS; i++)
-        ahead[s][i] = i < s ? order[s][i] : i > s && !order[i][s];
-    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      logic [1:0] count;
-      count         = any_many(request & ahead[s]);
-      none_ahead[s] = !count[1];
-      one_ahead[s]  = count == 2'b10;
-    end
-    {request_any, several} = any_many(request);
+    for (int p = 0; p < 2; p++)
+      booked_stream[p] = booked_row[lzo_pkg::INSERT_DELAY][p][ROW_BITS-1 -: STREAM_BITS];
   end
 
-  // Grant on ports that are neither booked nor reserved. With HAND_BACK a
-  // port booked for an insert that arrives as not kept is free again.
-  logic [1:0]                        port_free;
-  logic [1:0]                        hand_back;
-  logic [1:0][lzo_pkg::STREAMS-1:0]  select;
-  logic [lzo_pkg::STREAMS-1:0]       served;
-  logic [1:0]                        write_keep;
+  bank_arbiter #(
+    .HAND_BACK (HAND_BACK)
+  ) arbiter (
+    .core_clk      (core_clk),
+    .core_reset    (core_reset),
+    .request       (request),
+    .insert_keep   (insert_keep),
+    .lookup_enable (lookup_enable),
+    .reserved      (reserved),
+    .booked_valid  (booked_valid[lzo_pkg::INSERT_DELAY]),
+    .booked_sweep  (booked_sweep[lzo_pkg::INSERT_DELAY]),
+    .booked_stream (booked_stream),
+    .select        (select),
+    .grant         (grant),
+    .refused       (refused),
+    .request_any   (request_any)
+  );
 
+  // Free a port booked for an insert that arrives as not kept
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < 2; p++)
       hand_back[p] = HAND_BACK && booked_valid[lzo_pkg::INSERT_DELAY][p] &&
                      !booked_sweep[lzo_pkg::INSERT_DELAY][p] && !write_keep[p];
-      port_free[p] = lookup_enable && !reserved[p] &&
-                     (!booked_valid[lzo_pkg::INSERT_DELAY][p] || hand_back[p]);
-    end
-    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      served[s]    = (none_ahead[s] && |port_free) || (one_ahead[s] && &port_free);
-      select[0][s] = port_free[0] && request[s] && none_ahead[s];
-      select[1][s] = port_free[1] && request[s] && (port_free[0] ? one_ahead[s] : none_ahead[s]);
-      grant[s]     = request[s] && served[s];
-      refused[s]   = request[s] && !served[s] && lookup_enable;
-    end
   end
 
   // Pick a slot to read. A slot reads only after it has watched its row for
@@ -391,40 +365,6 @@ module hash_bank
   // Keep the stream and tag read by the sweep
   always_ff @(posedge core_clk)
     sweep_entry <= ram_q[booked_sweep[2][1]][ENTRY_BITS-1 -: STREAM_BITS+lzo_pkg::TAG_BITS];
-
-  // Advance the round-robin pointer past the last granted stream. Any
-  // request is granted while a port is free, and the second requester is
-  // granted last when both ports are free.
-  logic                        granted_any;
-  logic [lzo_pkg::STREAMS-1:0] last_granted;
-
-  always_comb begin
-    granted_any  = request_any && |port_free;
-    last_granted = &port_free && several ? request & one_ahead : request & none_ahead;
-  end
-
-  // Put the streams after the last granted one first, in stream order
-  logic [lzo_pkg::STREAMS-1:0] after_grant;
-
-  always_comb begin
-    for (int j = 0; j < lzo_pkg::STREAMS; j++) begin
-      after_grant[j] = 1'b0;
-      for (int i = 0; i < j; i++)
-        after_grant[j] = after_grant[j] || last_granted[i];
-    end
-  end
-
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) begin
-      for (int s = 0; s < lzo_pkg::STREAMS; s++)
-        for (int i = 0; i < lzo_pkg::STREAMS; i++)
-          order[s][i] <= i < s;
-    end else if (granted_any) begin
-      for (int s = 0; s < lzo_pkg::STREAMS; s++)
-        for (int i = 0; i < lzo_pkg::STREAMS; i++)
-          order[s][i] <= i < s && (after_grant[i] || !after_grant[s]);
-    end
-  end
 
   // Reserve a port for a sweep that has waited too long
   always_ff @(posedge core_clk or posedge core_reset) begin
