@@ -11,15 +11,9 @@ speed=${SPEED:-8}
 seed=${SEED:-1}
 mkdir -p "$out"
 
-# Synthesize the unit alone. A unit with a floorplan is synthesized module by
-# module and then flattened, as the whole design is, so that its cells carry
-# the instance names that the regions match.
+# synthesize the unit alone
 echo "ooc: synthesizing $top"
-if [ -n "${FLOORPLAN:-}" ]; then
-  yosys -q -l "$out/synth.log" -p "read_verilog -sv $*; synth_ecp5 -top $top -noflatten -nowidelut; flatten; opt_clean; write_json $out/$top.json"
-else
-  yosys -q -l "$out/synth.log" -p "read_verilog -sv $*; synth_ecp5 -top $top -nowidelut -json $out/$top.json"
-fi
+yosys -q -l "$out/synth.log" -p "read_verilog -sv $*; synth_ecp5 -top $top -nowidelut -json $out/$top.json"
 
 # place and route without I/O, at the tightened clock, in a floorplan if given
 floorplan_option=()

@@ -9,8 +9,13 @@ mkdir -p "$out"
 
 # keep the hierarchy for per-unit figures, then flatten for placement
 echo "synth: reading $# sources"
+# The hash unit is flattened before mapping, so that its grant loop from the
+# queues through the arbiters and back is optimized as one netlist.
 yosys -l "$out/synth.log" -q -p "
   read_verilog -sv $*
+  hierarchy -top reach_lzo_top
+  proc
+  flatten hash_unit
   synth_ecp5 -top reach_lzo_top -noflatten -nowidelut
   tee -q -o $out/hierarchy_stat.txt stat
   flatten
