@@ -50,6 +50,7 @@ struct Booking {
   unsigned tag;
   bool erase;
   int slot;
+  bool discarded = false;
 };
 
 enum class SlotState { idle, watch, flight };
@@ -74,6 +75,14 @@ struct Bank {
   std::vector<Booking> bookings[RING];
 };
 
+struct Request {
+  unsigned stream;
+  bool second;
+  unsigned bank;
+  unsigned row;
+  bool granted;
+};
+
 struct Stream {
   std::unique_ptr<CycleEngine> engine;
   size_t next_page = 0;
@@ -96,6 +105,8 @@ struct Stream {
   unsigned current_tag = 0;
   std::deque<unsigned> dirty_ends;
   bool kept[RING] = {};
+  bool second_pending = false;
+  QueueEntry second_entry{};
 };
 
 }  // namespace
@@ -111,6 +122,8 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
     throw std::invalid_argument("run_crossbar: the bank mapping needs sixteen dual-port banks and up to eight streams");
   if (insert_delay < engine_params.decision + 1 || insert_delay + 2 >= RING)
     throw std::invalid_argument("run_crossbar: the insert must be decided before its booked port");
+  if (params.paired && insert_delay < engine_params.decision + 2)
+    throw std::invalid_argument("run_crossbar: the second of a pair must be decided before its booked port");
   for (const auto& list : stream_pages)
     if (list.empty()) throw std::invalid_argument("run_crossbar: a stream has no pages");
 
@@ -126,6 +139,9 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
   auto bank_of = [&](unsigned stream, unsigned hash) { return (hash & 15u) ^ ((2 * stream) & 15u); };
   auto row_of = [&](unsigned stream, unsigned hash) { return (stream << 7) | (hash >> 4); };
   auto table_ready = [&](const Stream& s) { return s.dirty_ends.size() < TAGS; };
+  std::vector<Request> requests;
+  std::vector<int> head_request, second_request;
+  std::vector<uint8_t> head_zero, second_zero, presented, bank_streams;
 
   for (unsigned now = 0; unfinished; ++now) {
     if (now > 2000000000u) throw std::logic_error("run_crossbar: run does not finish");
@@ -138,8 +154,10 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       bool settled = !stream.started_once || now >= stream.previous_end + params.settle;
       // Wait out the epoch hop and the result latency after the last epoch
       // change, as the engine does, and check that nothing is left in flight.
-      bool settled_epoch = !stream.started_once || now >= stream.last_epoch_change + 2 + engine_params.result_latency;
-      bool drained = stream.queue.empty() && stream.arrivals.empty();
+      // The second of a pair takes one more cycle.
+      unsigned last_result = 2 + engine_params.result_latency + (params.paired ? 1 : 0);
+      bool settled_epoch = !stream.started_once || now >= stream.last_epoch_change + last_result;
+      bool drained = stream.queue.empty() && stream.arrivals.empty() && !stream.second_pending;
       if (settled && settled_epoch && !drained) throw std::logic_error("run_crossbar: a page starts with requests in flight");
       if (settled && settled_epoch && stream.granted_once && now <= stream.last_grant + engine_params.result_latency)
         throw std::logic_error("run_crossbar: a page starts with a result in flight");
@@ -227,8 +245,11 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
           continue;
         }
         Stream& owner = streams[booking.stream];
-        bool keep = owner.kept[booking.grant % RING];
-        owner.kept[booking.grant % RING] = false;
+        bool keep = false;
+        if (!booking.discarded) {
+          keep = owner.kept[booking.grant % RING];
+          owner.kept[booking.grant % RING] = false;
+        }
         if (keep) {
           ++booked[b];
           ++totals.inserts;
@@ -246,26 +267,38 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       if (booked[b] > params.ports) throw std::logic_error("run_crossbar: a bank has more bookings than ports");
     }
 
-    // find every stream's queue head
-    std::vector<int> head_bank(params.streams, -1);
-    std::vector<bool> granted(params.streams, false);
-    std::vector<unsigned> head_row(params.streams, 0);
+    // present the queue heads, and with pairs the entry behind each head
+    requests.clear();
+    head_request.assign(params.streams, -1);
+    second_request.assign(params.streams, -1);
+    head_zero.assign(params.streams, 0);
+    second_zero.assign(params.streams, 0);
+    presented.assign(params.streams, 0);
+    bank_streams.assign(params.banks, 0);
     for (unsigned s = 0; s < params.streams; ++s) {
       Stream& stream = streams[s];
       if (stream.queue.empty()) continue;
-      const QueueEntry& head = stream.queue.front();
       CrossbarPage* page = stream.record >= 0 ? &run.pages[stream.record] : nullptr;
       if (page) ++page->head_cycles;
-      if (head.zero) {
-        granted[s] = true;
-        continue;
+      if (page && !stream.queue.front().zero) ++page->lookup_head_cycles;
+      if (params.paired && now % 2 != s % 2) continue;
+      presented[s] = true;
+      size_t count = params.paired ? std::min<size_t>(2, stream.queue.size()) : 1;
+      for (size_t i = 0; i < count; ++i) {
+        const QueueEntry& entry = stream.queue[i];
+        if (params.events) params.events->push_back({false, now, s, i == 1, entry.zero, entry.position, entry.epoch});
+        if (entry.zero) {
+          (i ? second_zero : head_zero)[s] = true;
+          continue;
+        }
+        if (page) ++page->lookup_requests;
+        (i ? second_request : head_request)[s] = static_cast<int>(requests.size());
+        requests.push_back({s, i == 1, bank_of(s, entry.hash), row_of(s, entry.hash), false});
+        bank_streams[requests.back().bank] |= uint8_t(1u << s);
       }
-      head_bank[s] = static_cast<int>(bank_of(s, head.hash));
-      head_row[s] = row_of(s, head.hash);
-      if (page) ++page->lookup_head_cycles;
     }
 
-    // grant round-robin from the stream after the one granted last
+    // grant round-robin from the stream after the one granted last, head before second
     std::vector<bool> requested(params.banks, false);
     std::vector<unsigned> lookups_granted(params.banks, 0);
     for (unsigned b = 0; b < params.banks; ++b) {
@@ -274,16 +307,19 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       unsigned free = used >= params.ports ? 0 : params.ports - used;
       unsigned first = bank.priority_valid ? (bank.pointer + 1) % params.streams : 0;
       int last = -1;
-      for (unsigned k = 0; k < params.streams; ++k) {
+      for (unsigned k = 0; k < params.streams && bank_streams[b]; ++k) {
         unsigned s = (first + k) % params.streams;
-        if (head_bank[s] != static_cast<int>(b)) continue;
-        requested[b] = true;
-        if (lookups_granted[b] < free) {
-          granted[s] = true;
-          ++lookups_granted[b];
-          last = static_cast<int>(s);
-        } else {
-          ++totals.refusals;
+        if (!(bank_streams[b] >> s & 1)) continue;
+        for (int index : {head_request[s], second_request[s]}) {
+          if (index < 0 || requests[index].bank != b) continue;
+          requested[b] = true;
+          if (lookups_granted[b] < free) {
+            requests[index].granted = true;
+            ++lookups_granted[b];
+            last = static_cast<int>(s);
+          } else {
+            ++totals.refusals;
+          }
         }
       }
       if (last >= 0) {
@@ -294,39 +330,79 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       if (lookups_granted[b] > free_before_hand_back) totals.handed_back_used += lookups_granted[b] - free_before_hand_back;
     }
 
-    // take the granted heads out of their queues and book their inserts
+    // hand a granted entry to its engine
     std::vector<HopInput> inputs(params.streams);
+    auto hand_over = [&](unsigned s, const QueueEntry& entry, bool second) {
+      Stream& stream = streams[s];
+      if (!stream.engine) return;
+      HopInput& input = inputs[s];
+      if (input.granted) throw std::logic_error("run_crossbar: two results for one engine in a cycle");
+      input.granted = true;
+      input.zero = entry.zero;
+      input.position = entry.position;
+      if (entry.epoch < stream.epoch_base) throw std::logic_error("run_crossbar: a grant outlived its page");
+      input.epoch = entry.epoch - stream.epoch_base;
+      if (params.events) params.events->push_back({true, now, s, second, entry.zero, entry.position, entry.epoch});
+    };
+
+    // take the granted entries out of their queues and book their inserts
     for (unsigned s = 0; s < params.streams; ++s) {
       Stream& stream = streams[s];
       CrossbarPage* page = stream.record >= 0 ? &run.pages[stream.record] : nullptr;
-      if (granted[s]) {
-        QueueEntry head = stream.queue.front();
+      if (stream.second_pending) {
+        stream.second_pending = false;
+        hand_over(s, stream.second_entry, true);
+      }
+      bool head_taken = head_zero[s] || (head_request[s] >= 0 && requests[head_request[s]].granted);
+      bool second_granted = second_request[s] >= 0 && requests[second_request[s]].granted;
+      bool second_taken = head_taken && (second_zero[s] || second_granted);
+
+      // A second granted while its head is refused on another bank is lost.
+      // Its booked port stays idle like a squashed insert, and the entry
+      // stays queued.
+      if (second_granted && !head_taken) {
+        const Request& request = requests[second_request[s]];
+        ++totals.discarded;
+        if (page) ++page->discarded_grants;
+        unsigned due = now + insert_delay;
+        banks[request.bank].bookings[due % RING].push_back(
+            {due, s, now, request.row, stream.current_tag, false, -1, true});
+      }
+
+      // The second's result goes out a cycle after the head's, because an
+      // engine takes one result a cycle.
+      unsigned taken = presented[s] ? unsigned(head_taken) + unsigned(second_taken) : 0;
+      unsigned epoch = taken ? stream.queue.front().epoch : 0;
+      for (unsigned i = 0; i < taken; ++i) {
+        QueueEntry entry = stream.queue.front();
         stream.queue.pop_front();
-        stream.last_grant = now;
+        unsigned visible = now + i;
+        stream.last_grant = visible;
         stream.granted_once = true;
-        stream.kept[now % RING] = false;
-        stream.credits.push_back({now + 2, 1, head.epoch});
-        if (head.zero) {
+        stream.kept[visible % RING] = false;
+        if (!params.paired) stream.credits.push_back({now + 2, 1, entry.epoch});
+        if (entry.zero) {
           ++totals.zero_grants;
         } else {
           ++totals.lookup_grants;
           if (page) ++page->lookup_grants;
-          unsigned b = bank_of(s, head.hash);
+          unsigned b = bank_of(s, entry.hash);
           unsigned due = now + insert_delay;
           banks[b].bookings[due % RING].push_back(
-              {due, s, now, row_of(s, head.hash), stream.current_tag, false, -1});
+              {due, s, visible, row_of(s, entry.hash), stream.current_tag, false, -1});
         }
-        bool current = stream.engine && head.epoch == stream.queue_epoch;
+        bool current = stream.engine && entry.epoch == stream.queue_epoch;
         if (!current && page) ++page->stale_grants;
-        if (stream.engine) {
-          HopInput& input = inputs[s];
-          input.granted = true;
-          input.zero = head.zero;
-          input.position = head.position;
-          if (head.epoch < stream.epoch_base) throw std::logic_error("run_crossbar: a grant outlived its page");
-          input.epoch = head.epoch - stream.epoch_base;
+        if (i == 0) {
+          hand_over(s, entry, false);
+        } else {
+          stream.second_pending = true;
+          stream.second_entry = entry;
         }
       }
+
+      // return the credits a cycle later, when the queue learns its grants
+      if (params.paired && taken) stream.credits.push_back({now + 3, taken, epoch});
       while (!stream.credits.empty() && stream.credits.front().cycle < now) stream.credits.pop_front();
     }
 
@@ -342,10 +418,10 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
         for (SweepSlot& slot : bank.slots) {
           bool touched = false;
           bool asked = false;
-          for (unsigned s = 0; s < params.streams; ++s) {
-            if (head_bank[s] != static_cast<int>(b) || head_row[s] != slot.row) continue;
+          for (const Request& request : requests) {
+            if (request.bank != b || request.row != slot.row) continue;
             asked = true;
-            touched = touched || granted[s];
+            touched = touched || request.granted;
           }
           if (slot.state == SlotState::watch) {
             slot.timer = touched ? 0 : std::min(slot.timer + 1, 15u);

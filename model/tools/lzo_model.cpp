@@ -25,8 +25,8 @@ static int usage() {
                "                        [--squash-all] [--literal-load L] [--seed S] [--revision TEXT] CORPUS.bin...\n"
                "       lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--literal-load L]\n"
                "                        [--steps] [--seed S] CORPUS.bin\n"
-               "       lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--pages N]\n"
-               "                       [--threshold N] [--seed S] CORPUS.bin\n"
+               "       lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--paired] [--depth N]\n"
+               "                       [--insert-delay K] [--streams N] [--pages N] [--threshold N] [--seed S] CORPUS.bin\n"
                "       lzo_model eight-report [--pages N] [--threshold N] [--seed S] [--revision TEXT] CORPUS.bin...\n");
   return 2;
 }
@@ -62,6 +62,9 @@ struct Options {
   bool hand_back = false;
   bool skip_drop = false;
   bool no_sweep = false;
+  bool paired = false;
+  unsigned depth = 0;
+  unsigned streams = 8;
   long pages = -1;
   unsigned insert_delay = 0;
   double literal_load = 0.15;
@@ -105,6 +108,9 @@ static Options parse_options(int argc, char** argv) {
     else if (arg == "--hand-back") options.hand_back = true;
     else if (arg == "--skip-drop") options.skip_drop = true;
     else if (arg == "--no-sweep") options.no_sweep = true;
+    else if (arg == "--paired") options.paired = true;
+    else if (arg == "--depth") options.depth = static_cast<unsigned>(std::stoul(value()));
+    else if (arg == "--streams") options.streams = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--pages") options.pages = std::stol(value());
     else if (arg == "--insert-delay") options.insert_delay = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--literal-load") options.literal_load = std::stod(value());
@@ -381,7 +387,10 @@ struct EightClass {
   uint64_t active = 0;
   unsigned active_worst = 0;
   uint64_t lookup_heads = 0;
+  uint64_t lookup_requests = 0;
   uint64_t lookup_grants = 0;
+  uint64_t discarded = 0;
+  uint64_t credit_stalls = 0;
   uint64_t restarts = 0;
   uint64_t stale_grants = 0;
   uint64_t skip_dropped = 0;
@@ -421,7 +430,10 @@ static EightFigures run_eight(const std::vector<CorpusPage>& corpus, long count,
     c.active += page.stats.cycles;
     c.active_worst = std::max(c.active_worst, page.stats.cycles);
     c.lookup_heads += page.lookup_head_cycles;
+    c.lookup_requests += page.lookup_requests;
     c.lookup_grants += page.lookup_grants;
+    c.discarded += page.discarded_grants;
+    c.credit_stalls += page.stats.credit_stalls;
     c.restarts += page.stats.restarts;
     c.stale_grants += page.stale_grants;
     c.skip_dropped += page.skip_dropped;
@@ -433,8 +445,11 @@ static EightFigures run_eight(const std::vector<CorpusPage>& corpus, long count,
   return figures;
 }
 
-static CrossbarParams eight_params(const Options& options, unsigned restart, bool hand_back, bool skip_drop) {
+static CrossbarParams eight_params(const Options& options, unsigned restart, bool hand_back, bool skip_drop,
+                                   bool paired = false, unsigned depth = 6) {
   CrossbarParams params;
+  params.paired = paired;
+  if (paired) params.engine = CrossbarParams::paired_engine(depth);
   params.engine.restart_latency = restart;
   params.engine.threshold = options.thresholds.empty() ? THRESHOLD_RESET : options.thresholds.front();
   params.engine.literal_load = options.literal_load;
@@ -468,8 +483,29 @@ static void eight_rows(const std::string& label, const EightFigures& figures) {
                 grouped(c.period_worst).c_str(),
                 grouped(static_cast<uint64_t>(double(c.active) / c.pages + 0.5)).c_str(),
                 grouped(c.active_worst).c_str(), fixed(double(c.table_wait) / c.pages, 1).c_str(),
-                fixed(c.lookup_heads ? 100.0 * c.lookup_grants / c.lookup_heads : 100.0, 1).c_str(),
+                fixed(c.lookup_requests ? 100.0 * c.lookup_grants / c.lookup_requests : 100.0, 1).c_str(),
                 fixed(PAGE_BYTES / mean, 3).c_str(), fixed(double(c.restarts) / c.pages, 1).c_str());
+  }
+}
+
+// Grant loop detail: requests, grants a cycle, discarded seconds and credit stalls
+static const char* const loop_header =
+    "| Step | Class | Lookup requests a page | Grant rate % | Grants a cycle with a lookup queued | "
+    "Discarded grants a page | Credit stalls a page | Bytes per cycle |\n";
+static const char* const loop_rule = "|---|---|---:|---:|---:|---:|---:|---:|\n";
+
+static void loop_rows(const std::string& label, const EightFigures& figures, const std::string& corpus = "") {
+  for (const std::string& name : eight_classes) {
+    auto found = figures.classes.find(name);
+    if (found == figures.classes.end()) continue;
+    const EightClass& c = found->second;
+    std::printf("|%s %s | %s | %s | %s | %s | %s | %s | %s |\n", corpus.empty() ? "" : (" `" + corpus + "` |").c_str(),
+                label.c_str(), name.c_str(),
+                grouped(static_cast<uint64_t>(double(c.lookup_requests) / c.pages + 0.5)).c_str(),
+                fixed(c.lookup_requests ? 100.0 * c.lookup_grants / c.lookup_requests : 100.0, 1).c_str(),
+                fixed(c.lookup_heads ? double(c.lookup_grants) / c.lookup_heads : 1.0, 3).c_str(),
+                fixed(double(c.discarded) / c.pages, 1).c_str(), fixed(double(c.credit_stalls) / c.pages, 1).c_str(),
+                fixed(PAGE_BYTES / c.mean(), 3).c_str());
   }
 }
 
@@ -482,16 +518,25 @@ static int eight(const Options& options) {
   if (options.files.size() != 1) throw std::invalid_argument("eight needs one corpus");
   if (options.restart != 3 && options.restart != 4) throw std::invalid_argument("--restart is 3 or 4");
   std::vector<CorpusPage> corpus = read_corpus(options.files[0]);
-  CrossbarParams params = eight_params(options, options.restart, options.hand_back, options.skip_drop);
+  CrossbarParams params = eight_params(options, options.restart, options.hand_back, options.skip_drop,
+                                       options.paired, options.depth ? options.depth : 6);
+  if (options.depth) params.engine.credits = options.depth;
+  if (options.insert_delay) params.engine.insert_delay = options.insert_delay;
+  params.streams = options.streams;
   EightFigures figures = run_eight(corpus, options.pages, params);
   std::printf("%s", eight_header);
-  eight_rows(std::string("R = ") + std::to_string(options.restart), figures);
+  std::string label = std::string(options.paired ? "two-cycle loop, " : "") + "R = " + std::to_string(options.restart);
+  eight_rows(label, figures);
+  std::printf("\n%s%s", loop_header, loop_rule);
+  loop_rows(label, figures);
   const CrossbarTotals& t = figures.totals;
-  std::printf("\ncycles %u, lookup grants %llu, zero grants %llu, refusals %llu, inserts %llu, idle bookings %llu, "
+  std::printf("\ncycles %u, lookup grants %llu, zero grants %llu, refusals %llu, discarded %llu, inserts %llu, "
+              "idle bookings %llu, "
               "handed back %llu (used %llu), sweep reads %llu, erases %llu, reserved ports %llu, passes %u, "
               "longest pass %u\n",
               t.cycles, (unsigned long long)t.lookup_grants, (unsigned long long)t.zero_grants,
-              (unsigned long long)t.refusals, (unsigned long long)t.inserts, (unsigned long long)t.idle_bookings,
+              (unsigned long long)t.refusals, (unsigned long long)t.discarded, (unsigned long long)t.inserts,
+              (unsigned long long)t.idle_bookings,
               (unsigned long long)t.handed_back, (unsigned long long)t.handed_back_used,
               (unsigned long long)t.sweep_reads, (unsigned long long)t.erases,
               (unsigned long long)t.reserved_ports, t.passes, t.longest_pass);
@@ -502,17 +547,26 @@ static int eight(const Options& options) {
 
 struct EightStep {
   const char* name;
+  unsigned restart;
   bool hand_back;
   bool skip_drop;
+  bool paired;
+  unsigned depth;
 };
 
 static int eight_report(const Options& options) {
   if (options.files.empty()) throw std::invalid_argument("eight-report needs a corpus");
   static const EightStep steps[] = {
-      {"a, baseline", false, false},
-      {"b, hand-back", true, false},
-      {"c, skip drops", false, true},
-      {"b and c", true, true},
+      {"a, baseline", 3, false, false, false, 6},
+      {"b, hand-back", 3, true, false, false, 6},
+      {"c, skip drops", 3, false, true, false, 6},
+      {"b and c", 3, true, true, false, 6},
+      {"a, baseline", 4, false, false, false, 6},
+      {"b, hand-back", 4, true, false, false, 6},
+      {"c, skip drops", 4, false, true, false, 6},
+      {"b and c", 4, true, true, false, 6},
+      {"two-cycle loop, b and c", 3, true, true, true, 6},
+      {"two-cycle loop, depth 8, b and c", 3, true, true, true, 8},
   };
   std::printf("<!-- Generated by lzo_model eight-report through make model-cycles-eight. Do not edit. -->\n");
   std::printf("# Eight-stream crossbar cycle model\n\n");
@@ -526,50 +580,65 @@ static int eight_report(const Options& options) {
               "a slowest page within %s cycles in every class and a mean within %s (aim) and never above %s "
               "for text and pointer pages.\n\n",
               grouped(PAGE_CAP).c_str(), grouped(MEAN_AIM).c_str(), grouped(MEAN_LIMIT).c_str());
+  std::printf("The two-cycle loop rows pair the requests. Even streams present in even cycles and odd streams "
+              "in odd cycles, each its queue head and the entry behind it, and a queue takes its grants and "
+              "returns their credits a cycle later. The second of a pair reaches its engine a cycle after the "
+              "head, so inserts are booked 11 cycles after the grant. A second granted while its head is "
+              "refused is discarded. In these rows the grant rate is lookup grants over lookup requests, and a "
+              "discarded second counts as refused.\n\n");
   std::vector<std::string> verdicts;
+  struct LoopRun {
+    std::string corpus;
+    std::string label;
+    EightFigures figures;
+  };
+  std::vector<LoopRun> loops;
   for (const std::string& file : options.files) {
     std::vector<CorpusPage> corpus = read_corpus(file);
     size_t used = options.pages < 0 ? corpus.size() : std::min(corpus.size(), static_cast<size_t>(options.pages));
     std::string name = file;
     std::printf("## `%s`, %s pages\n\n%s", name.c_str(), grouped(used).c_str(), eight_header);
     std::vector<std::string> totals_rows;
-    for (unsigned restart : {3u, 4u})
-      for (const EightStep& step : steps) {
-        CrossbarParams params = eight_params(options, restart, step.hand_back, step.skip_drop);
-        EightFigures figures = run_eight(corpus, options.pages, params);
-        std::string label = std::string(step.name) + ", R = " + std::to_string(restart);
-        eight_rows(label, figures);
-        const CrossbarTotals& t = figures.totals;
-        double per_stream = double(used) * PAGE_BYTES / (double(t.cycles) * params.streams);
-        char row[512];
-        std::snprintf(row, sizeof row, "| %s | %s | %s | %s | %s | %s | %s | %s | %s |\n", label.c_str(),
-                      grouped(t.cycles).c_str(), fixed(per_stream, 3).c_str(), grouped(t.refusals).c_str(),
-                      grouped(t.idle_bookings).c_str(), grouped(t.handed_back_used).c_str(),
-                      grouped(t.erases).c_str(), grouped(t.reserved_ports).c_str(), grouped(t.longest_pass).c_str());
-        totals_rows.push_back(row);
-        bool met = eight_gate(figures, false);
-        bool aim = eight_gate(figures, true);
-        bool met_start = eight_gate(figures, false, true);
-        bool aim_start = eight_gate(figures, true, true);
-        unsigned worst = 0;
-        unsigned worst_start = 0;
-        double text = 0, pointer = 0;
-        for (const auto& entry : figures.classes) {
-          worst = std::max(worst, entry.second.period_worst);
-          worst_start = std::max(worst_start, entry.second.active_worst);
-        }
-        if (figures.classes.count("text")) text = figures.classes["text"].mean();
-        if (figures.classes.count("pointer")) pointer = figures.classes["pointer"].mean();
-        char verdict[512];
-        std::snprintf(verdict, sizeof verdict, "| `%s` | %s | %s | %s | %s | %s | %s | %s |\n", name.c_str(),
-                      label.c_str(), grouped(worst).c_str(),
-                      text > 0 ? grouped(static_cast<uint64_t>(text + 0.5)).c_str() : "-",
-                      pointer > 0 ? grouped(static_cast<uint64_t>(pointer + 0.5)).c_str() : "-",
-                      met ? (aim ? "met, aim met" : "met, aim missed") : "missed", grouped(worst_start).c_str(),
-                      met_start ? (aim_start ? "met, aim met" : "met, aim missed") : "missed");
-        verdicts.push_back(verdict);
-        std::fprintf(stderr, "eight-report: %s, %s done\n", name.c_str(), label.c_str());
+    for (const EightStep& step : steps) {
+      unsigned restart = step.restart;
+      CrossbarParams params =
+          eight_params(options, restart, step.hand_back, step.skip_drop, step.paired, step.depth);
+      EightFigures figures = run_eight(corpus, options.pages, params);
+      std::string label = std::string(step.name) + ", R = " + std::to_string(restart);
+      eight_rows(label, figures);
+      if (step.paired || (step.hand_back && step.skip_drop && restart == 3))
+        loops.push_back({name, label, figures});
+      const CrossbarTotals& t = figures.totals;
+      double per_stream = double(used) * PAGE_BYTES / (double(t.cycles) * params.streams);
+      char row[512];
+      std::snprintf(row, sizeof row, "| %s | %s | %s | %s | %s | %s | %s | %s | %s |\n", label.c_str(),
+                    grouped(t.cycles).c_str(), fixed(per_stream, 3).c_str(), grouped(t.refusals).c_str(),
+                    grouped(t.idle_bookings).c_str(), grouped(t.handed_back_used).c_str(),
+                    grouped(t.erases).c_str(), grouped(t.reserved_ports).c_str(), grouped(t.longest_pass).c_str());
+      totals_rows.push_back(row);
+      bool met = eight_gate(figures, false);
+      bool aim = eight_gate(figures, true);
+      bool met_start = eight_gate(figures, false, true);
+      bool aim_start = eight_gate(figures, true, true);
+      unsigned worst = 0;
+      unsigned worst_start = 0;
+      double text = 0, pointer = 0;
+      for (const auto& entry : figures.classes) {
+        worst = std::max(worst, entry.second.period_worst);
+        worst_start = std::max(worst_start, entry.second.active_worst);
       }
+      if (figures.classes.count("text")) text = figures.classes["text"].mean();
+      if (figures.classes.count("pointer")) pointer = figures.classes["pointer"].mean();
+      char verdict[512];
+      std::snprintf(verdict, sizeof verdict, "| `%s` | %s | %s | %s | %s | %s | %s | %s |\n", name.c_str(),
+                    label.c_str(), grouped(worst).c_str(),
+                    text > 0 ? grouped(static_cast<uint64_t>(text + 0.5)).c_str() : "-",
+                    pointer > 0 ? grouped(static_cast<uint64_t>(pointer + 0.5)).c_str() : "-",
+                    met ? (aim ? "met, aim met" : "met, aim missed") : "missed", grouped(worst_start).c_str(),
+                    met_start ? (aim_start ? "met, aim met" : "met, aim missed") : "missed");
+      verdicts.push_back(verdict);
+      std::fprintf(stderr, "eight-report: %s, %s done\n", name.c_str(), label.c_str());
+    }
     std::printf("\n| Step | Cycles | Bytes per cycle a stream | Refusals | Idle bookings | Handed back and used | "
                 "Sweep erases | Reserved port cycles | Longest pass |\n");
     std::printf("|---|---:|---:|---:|---:|---:|---:|---:|---:|\n");
@@ -622,6 +691,14 @@ static int eight_report(const Options& options) {
   std::printf("| Corpus | Step | Slowest page | Text mean | Pointer mean | Gate | Slowest from start | Gate from start |\n");
   std::printf("|---|---|---:|---:|---:|---|---:|---|\n");
   for (const std::string& verdict : verdicts) std::printf("%s", verdict.c_str());
+
+  // set the two-cycle loop beside the current one
+  std::printf("\n## Two-cycle grant loop\n\n");
+  std::printf("The current loop is step b and c at R = 3. Grants a cycle are lookup grants over the cycles "
+              "with a lookup at the queue head, and credit stalls are the cycles in which the engine could "
+              "issue but had no credit.\n\n");
+  std::printf("| Corpus %s|---%s", loop_header, loop_rule);
+  for (const LoopRun& loop : loops) loop_rows(loop.label, loop.figures, loop.corpus);
   return 0;
 }
 

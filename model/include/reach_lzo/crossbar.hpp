@@ -9,11 +9,31 @@
 
 namespace reach_lzo {
 
+// One entry presented to the banks, or one result handed to an engine
+struct CrossbarEvent {
+  bool result = false;
+  unsigned cycle = 0;
+  unsigned stream = 0;
+  bool second = false;
+  bool zero = false;
+  unsigned position = 0;
+  unsigned epoch = 0;
+};
+
 struct CrossbarParams {
   CycleParams engine = crossbar_engine();
   bool hand_back = false;
   bool skip_drop = false;
   bool sweep = true;
+
+  // Paired requests on a two-cycle grant loop: even streams present in even
+  // cycles and odd streams in odd cycles, each its head and the entry behind
+  // it, and a queue learns its grants a cycle later.
+  bool paired = false;
+
+  // record presentations and results
+  std::vector<CrossbarEvent>* events = nullptr;
+
   unsigned streams = 8;
   unsigned banks = 16;
   unsigned ports = 2;
@@ -32,6 +52,15 @@ struct CrossbarParams {
     params.credits = 6;
     return params;
   }
+
+  // The second of a pair reaches its engine a cycle after the grant, so its
+  // insert decision needs one more cycle before the booked port.
+  static CycleParams paired_engine(unsigned depth) {
+    CycleParams params = crossbar_engine();
+    params.insert_delay = 11;
+    params.credits = depth;
+    return params;
+  }
 };
 
 struct CrossbarPage {
@@ -43,7 +72,9 @@ struct CrossbarPage {
   CycleStats stats;
   unsigned head_cycles = 0;
   unsigned lookup_head_cycles = 0;
+  unsigned lookup_requests = 0;
   unsigned lookup_grants = 0;
+  unsigned discarded_grants = 0;
   unsigned skip_dropped = 0;
   unsigned epoch_dropped = 0;
   unsigned stale_grants = 0;
@@ -55,6 +86,7 @@ struct CrossbarTotals {
   uint64_t lookup_grants = 0;
   uint64_t zero_grants = 0;
   uint64_t refusals = 0;
+  uint64_t discarded = 0;
   uint64_t inserts = 0;
   uint64_t idle_bookings = 0;
   uint64_t handed_back = 0;

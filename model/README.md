@@ -13,7 +13,7 @@ Every product goes under `$(BUILD)/model/` (`build/model/` by default).
 | `make model-test` | regenerates the committed cases and compares them with `tests/cases/`, checks the command-line tool and runs `model_tests`, which ends with `N passed, N failed` |
 | `make model-report` | regenerates `runs/model-report.md` over 10,000 fullrate pages and the boundary pages, in about 15 seconds (not run in CI) |
 | `make model-crossbar-test` | runs `crossbar_tests`, the checks of the eight-stream crossbar model (also part of `make model-test`) |
-| `make model-cycles-eight` | regenerates `runs/model-cycles-eight.md`, the eight-stream crossbar model over the hammer and fullrate corpora, in about 5 minutes (not run in CI) |
+| `make model-cycles-eight` | regenerates `runs/model-cycles-eight.md`, the eight-stream crossbar model over the hammer and fullrate corpora, in about 6 minutes (not run in CI) |
 | `make model-cases` | rewrites `tests/cases/` from the generator, after a deliberate change to the generator |
 
 Other makefiles use these variables.
@@ -64,11 +64,11 @@ A `Command` holds one literal run and the match after it. The last command of a 
                      [--squash-all] [--literal-load L] [--seed S] CORPUS.bin...
     lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--result-latency R]
                      [--insert-delay K] [--literal-load L] [--steps] [--seed S] CORPUS.bin
-    lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--pages N]
+    lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--pages N] [--paired] [--depth N] [--streams N]
                     [--threshold N] [--seed S] CORPUS.bin
     lzo_model eight-report [--pages N] [--threshold N] [--seed S] [--revision TEXT] CORPUS.bin...
 
-`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default). `--insert-delay` sets the grant-to-insert delay and with it the forwarding window (the decision latency plus 2 by default). `eight` runs one corpus through the crossbar model below and prints each class's figures and the gate, and `eight-report` runs every recovery step at restart latencies 3 and 4 over each corpus and prints the Markdown report of `make model-cycles-eight`.
+`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default). `--insert-delay` sets the grant-to-insert delay and with it the forwarding window (the decision latency plus 2 by default). `eight` runs one corpus through the crossbar model below and prints each class's figures and the gate. `--paired` selects the two-cycle grant loop with paired requests (runs/model-two-cycle-grant.md), `--depth` sets the queue depth and `--streams` the number of engines, and `eight-report` runs every recovery step at restart latencies 3 and 4 over each corpus and prints the Markdown report of `make model-cycles-eight`.
 
 ## Corpus generator
 

@@ -7,6 +7,8 @@ Command: `lzo_model eight-report --seed 1 tests/cases/hammer.bin build/model/cyc
 
 Eight engines run their own pages back to back against the sixteen hash banks behind the registered crossbar: queues of 6 with credits, result at the engine 4 cycles and decision 7 cycles after the grant, inserts booked 10 cycles after the grant. Page i of a corpus goes to stream i mod 8. A page's cycles run from the end of the stream's previous page to its own `page_end`, so the wait before its start is included, and "Mean from start" leaves that wait out. The grant rate is lookup grants over cycles with a lookup at the queue head. The gate is a slowest page within 5,238 cycles in every class and a mean within 4,700 (aim) and never above 4,995 for text and pointer pages.
 
+The two-cycle loop rows pair the requests. Even streams present in even cycles and odd streams in odd cycles, each its queue head and the entry behind it, and a queue takes its grants and returns their credits a cycle later. The second of a pair reaches its engine a cycle after the head, so inserts are booked 11 cycles after the grant. A second granted while its head is refused is discarded. In these rows the grant rate is lookup grants over lookup requests, and a discarded second counts as refused.
+
 ## `tests/cases/hammer.bin`, 8 pages
 
 | Step | Class | Pages | Mean | Slowest | Mean from start | Slowest from start | Table wait a page | Grant rate % | Bytes per cycle | Restarts a page |
@@ -27,6 +29,10 @@ Eight engines run their own pages back to back against the sixteen hash banks be
 | c, skip drops, R = 4 | pointer | 4 | 4,904 | 4,911 | 4,904 | 4,911 | 0.0 | 83.3 | 0.835 | 3.2 |
 | b and c, R = 4 | text | 4 | 4,607 | 4,635 | 4,607 | 4,635 | 0.0 | 93.2 | 0.889 | 25.5 |
 | b and c, R = 4 | pointer | 4 | 4,435 | 4,440 | 4,435 | 4,440 | 0.0 | 93.0 | 0.924 | 2.5 |
+| two-cycle loop, b and c, R = 3 | text | 4 | 4,723 | 4,755 | 4,723 | 4,755 | 0.0 | 90.9 | 0.867 | 28.5 |
+| two-cycle loop, b and c, R = 3 | pointer | 4 | 4,572 | 4,612 | 4,572 | 4,612 | 0.0 | 90.0 | 0.896 | 2.8 |
+| two-cycle loop, depth 8, b and c, R = 3 | text | 4 | 4,746 | 4,791 | 4,746 | 4,791 | 0.0 | 90.6 | 0.863 | 25.5 |
+| two-cycle loop, depth 8, b and c, R = 3 | pointer | 4 | 4,545 | 4,558 | 4,545 | 4,558 | 0.0 | 90.4 | 0.901 | 2.2 |
 
 | Step | Cycles | Bytes per cycle a stream | Refusals | Idle bookings | Handed back and used | Sweep erases | Reserved port cycles | Longest pass |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
@@ -38,6 +44,8 @@ Eight engines run their own pages back to back against the sixteen hash banks be
 | b, hand-back, R = 4 | 4,658 | 0.879 | 2,511 | 0 | 3,082 | 142 | 0 | 0 |
 | c, skip drops, R = 4 | 5,022 | 0.816 | 5,955 | 17,940 | 0 | 111 | 1 | 0 |
 | b and c, R = 4 | 4,639 | 0.883 | 2,478 | 0 | 3,064 | 106 | 0 | 0 |
+| two-cycle loop, b and c, R = 3 | 4,760 | 0.861 | 2,514 | 0 | 2,860 | 106 | 2 | 0 |
+| two-cycle loop, depth 8, b and c, R = 3 | 4,796 | 0.854 | 2,502 | 0 | 2,970 | 139 | 0 | 0 |
 
 ## `build/model/cycles-eight/hammer.bin`, 4,000 pages
 
@@ -59,6 +67,10 @@ Eight engines run their own pages back to back against the sixteen hash banks be
 | c, skip drops, R = 4 | pointer | 2,032 | 4,851 | 5,250 | 4,847 | 5,246 | 0.0 | 84.0 | 0.844 | 3.5 |
 | b and c, R = 4 | text | 1,968 | 4,635 | 4,850 | 4,631 | 4,846 | 0.0 | 92.2 | 0.884 | 27.6 |
 | b and c, R = 4 | pointer | 2,032 | 4,465 | 4,637 | 4,461 | 4,633 | 0.0 | 92.4 | 0.917 | 3.5 |
+| two-cycle loop, b and c, R = 3 | text | 1,968 | 4,762 | 4,997 | 4,757 | 4,992 | 0.0 | 89.5 | 0.860 | 29.7 |
+| two-cycle loop, b and c, R = 3 | pointer | 2,032 | 4,597 | 4,992 | 4,592 | 4,987 | 0.0 | 89.6 | 0.891 | 3.8 |
+| two-cycle loop, depth 8, b and c, R = 3 | text | 1,968 | 4,760 | 5,005 | 4,755 | 5,000 | 0.0 | 89.5 | 0.861 | 25.8 |
+| two-cycle loop, depth 8, b and c, R = 3 | pointer | 2,032 | 4,588 | 4,960 | 4,583 | 4,955 | 0.0 | 89.5 | 0.893 | 2.2 |
 
 | Step | Cycles | Bytes per cycle a stream | Refusals | Idle bookings | Handed back and used | Sweep erases | Reserved port cycles | Longest pass |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
@@ -70,6 +82,8 @@ Eight engines run their own pages back to back against the sixteen hash banks be
 | b, hand-back, R = 4 | 2,278,940 | 0.899 | 1,352,860 | 0 | 1,425,682 | 2,304,823 | 103 | 15,437 |
 | c, skip drops, R = 4 | 2,447,885 | 0.837 | 2,892,704 | 8,930,608 | 0 | 2,395,528 | 1,080 | 16,577 |
 | b and c, R = 4 | 2,277,750 | 0.899 | 1,352,353 | 0 | 1,423,280 | 2,308,954 | 91 | 16,703 |
+| two-cycle loop, b and c, R = 3 | 2,341,549 | 0.875 | 1,349,053 | 0 | 1,278,244 | 2,226,733 | 59 | 17,811 |
+| two-cycle loop, depth 8, b and c, R = 3 | 2,338,905 | 0.876 | 1,364,642 | 0 | 1,303,687 | 2,226,385 | 69 | 18,323 |
 
 ## `build/model/cycles-eight/fullrate.bin`, 4,000 pages
 
@@ -107,6 +121,14 @@ Eight engines run their own pages back to back against the sixteen hash banks be
 | b and c, R = 4 | text | 1,610 | 4,952 | 15,750 | 4,581 | 4,811 | 367.2 | 93.4 | 0.827 | 27.6 |
 | b and c, R = 4 | pointer | 977 | 4,780 | 14,685 | 4,406 | 4,612 | 369.7 | 93.6 | 0.857 | 3.6 |
 | b and c, R = 4 | random | 812 | 872 | 10,244 | 459 | 471 | 408.6 | 94.0 | 4.698 | 0.0 |
+| two-cycle loop, b and c, R = 3 | zero | 601 | 1,202 | 11,140 | 762 | 1,085 | 435.2 | 91.6 | 3.407 | 1.6 |
+| two-cycle loop, b and c, R = 3 | text | 1,610 | 5,210 | 17,647 | 4,679 | 4,923 | 526.1 | 91.3 | 0.786 | 29.4 |
+| two-cycle loop, b and c, R = 3 | pointer | 977 | 4,945 | 16,591 | 4,515 | 4,784 | 425.0 | 91.2 | 0.828 | 3.8 |
+| two-cycle loop, b and c, R = 3 | random | 812 | 1,026 | 14,090 | 463 | 479 | 558.3 | 93.6 | 3.991 | 0.0 |
+| two-cycle loop, depth 8, b and c, R = 3 | zero | 601 | 1,270 | 12,936 | 762 | 1,080 | 502.5 | 91.5 | 3.226 | 1.6 |
+| two-cycle loop, depth 8, b and c, R = 3 | text | 1,610 | 5,213 | 16,985 | 4,680 | 4,939 | 527.9 | 91.2 | 0.786 | 25.8 |
+| two-cycle loop, depth 8, b and c, R = 3 | pointer | 977 | 4,945 | 16,396 | 4,499 | 4,897 | 441.2 | 91.3 | 0.828 | 2.3 |
+| two-cycle loop, depth 8, b and c, R = 3 | random | 812 | 960 | 11,890 | 461 | 476 | 494.6 | 93.4 | 4.265 | 0.0 |
 
 | Step | Cycles | Bytes per cycle a stream | Refusals | Idle bookings | Handed back and used | Sweep erases | Reserved port cycles | Longest pass |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
@@ -118,6 +140,8 @@ Eight engines run their own pages back to back against the sixteen hash banks be
 | b, hand-back, R = 4 | 1,785,829 | 1.147 | 746,823 | 0 | 731,545 | 1,743,626 | 24 | 14,830 |
 | c, skip drops, R = 4 | 1,864,572 | 1.098 | 1,571,066 | 5,833,141 | 0 | 1,781,127 | 402 | 16,294 |
 | b and c, R = 4 | 1,777,056 | 1.152 | 755,263 | 0 | 732,757 | 1,750,828 | 29 | 14,421 |
+| two-cycle loop, b and c, R = 3 | 1,863,240 | 1.099 | 735,420 | 0 | 639,590 | 1,699,098 | 22 | 15,259 |
+| two-cycle loop, depth 8, b and c, R = 3 | 1,866,658 | 1.097 | 743,659 | 0 | 651,016 | 1,708,705 | 25 | 16,953 |
 
 ## Single-stream estimate
 
@@ -156,6 +180,8 @@ The gate is judged on the cycles from the previous page's end, and again on the 
 | `tests/cases/hammer.bin` | b, hand-back, R = 4 | 4,654 | 4,623 | 4,436 | met, aim met | 4,654 | met, aim met |
 | `tests/cases/hammer.bin` | c, skip drops, R = 4 | 5,018 | 4,934 | 4,904 | met, aim missed | 5,018 | met, aim missed |
 | `tests/cases/hammer.bin` | b and c, R = 4 | 4,635 | 4,607 | 4,435 | met, aim met | 4,635 | met, aim met |
+| `tests/cases/hammer.bin` | two-cycle loop, b and c, R = 3 | 4,755 | 4,723 | 4,572 | met, aim missed | 4,755 | met, aim missed |
+| `tests/cases/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | 4,791 | 4,746 | 4,545 | met, aim missed | 4,791 | met, aim missed |
 | `build/model/cycles-eight/hammer.bin` | a, baseline, R = 3 | 5,535 | 4,925 | 4,889 | missed | 5,531 | missed |
 | `build/model/cycles-eight/hammer.bin` | b, hand-back, R = 3 | 4,800 | 4,614 | 4,465 | met, aim met | 4,796 | met, aim met |
 | `build/model/cycles-eight/hammer.bin` | c, skip drops, R = 3 | 5,373 | 4,908 | 4,849 | missed | 5,369 | missed |
@@ -164,6 +190,8 @@ The gate is judged on the cycles from the previous page's end, and again on the 
 | `build/model/cycles-eight/hammer.bin` | b, hand-back, R = 4 | 4,833 | 4,638 | 4,467 | met, aim met | 4,829 | met, aim met |
 | `build/model/cycles-eight/hammer.bin` | c, skip drops, R = 4 | 5,250 | 4,933 | 4,851 | missed | 5,246 | missed |
 | `build/model/cycles-eight/hammer.bin` | b and c, R = 4 | 4,850 | 4,635 | 4,465 | met, aim met | 4,846 | met, aim met |
+| `build/model/cycles-eight/hammer.bin` | two-cycle loop, b and c, R = 3 | 4,997 | 4,762 | 4,597 | met, aim missed | 4,992 | met, aim missed |
+| `build/model/cycles-eight/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | 5,005 | 4,760 | 4,588 | met, aim missed | 5,000 | met, aim missed |
 | `build/model/cycles-eight/fullrate.bin` | a, baseline, R = 3 | 17,362 | 5,138 | 5,017 | missed | 5,271 | missed |
 | `build/model/cycles-eight/fullrate.bin` | b, hand-back, R = 3 | 16,335 | 4,913 | 4,845 | missed | 4,777 | met, aim met |
 | `build/model/cycles-eight/fullrate.bin` | c, skip drops, R = 3 | 16,638 | 5,153 | 4,995 | missed | 5,244 | missed |
@@ -172,3 +200,36 @@ The gate is judged on the cycles from the previous page's end, and again on the 
 | `build/model/cycles-eight/fullrate.bin` | b, hand-back, R = 4 | 15,699 | 4,942 | 4,796 | missed | 4,804 | met, aim met |
 | `build/model/cycles-eight/fullrate.bin` | c, skip drops, R = 4 | 17,181 | 5,165 | 5,032 | missed | 5,324 | missed |
 | `build/model/cycles-eight/fullrate.bin` | b and c, R = 4 | 15,750 | 4,952 | 4,780 | missed | 4,811 | met, aim met |
+| `build/model/cycles-eight/fullrate.bin` | two-cycle loop, b and c, R = 3 | 17,647 | 5,210 | 4,945 | missed | 4,923 | met, aim met |
+| `build/model/cycles-eight/fullrate.bin` | two-cycle loop, depth 8, b and c, R = 3 | 16,985 | 5,213 | 4,945 | missed | 4,939 | met, aim met |
+
+## Two-cycle grant loop
+
+The current loop is step b and c at R = 3. Grants a cycle are lookup grants over the cycles with a lookup at the queue head, and credit stalls are the cycles in which the engine could issue but had no credit.
+
+| Corpus | Step | Class | Lookup requests a page | Grant rate % | Grants a cycle with a lookup queued | Discarded grants a page | Credit stalls a page | Bytes per cycle |
+|---|---|---|---:|---:|---:|---:|---:|---:|
+| `tests/cases/hammer.bin` | b and c, R = 3 | text | 4,456 | 93.4 | 0.934 | 0.0 | 220.0 | 0.896 |
+| `tests/cases/hammer.bin` | b and c, R = 3 | pointer | 4,298 | 92.7 | 0.927 | 0.0 | 302.0 | 0.922 |
+| `tests/cases/hammer.bin` | two-cycle loop, b and c, R = 3 | text | 4,564 | 90.9 | 0.905 | 112.5 | 389.0 | 0.867 |
+| `tests/cases/hammer.bin` | two-cycle loop, b and c, R = 3 | pointer | 4,411 | 90.0 | 0.898 | 126.0 | 435.2 | 0.896 |
+| `tests/cases/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | text | 4,620 | 90.6 | 0.903 | 130.2 | 340.2 | 0.863 |
+| `tests/cases/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | pointer | 4,399 | 90.4 | 0.903 | 121.5 | 402.0 | 0.901 |
+| `build/model/cycles-eight/hammer.bin` | b and c, R = 3 | text | 4,480 | 92.2 | 0.922 | 0.0 | 263.4 | 0.889 |
+| `build/model/cycles-eight/hammer.bin` | b and c, R = 3 | pointer | 4,276 | 92.3 | 0.923 | 0.0 | 312.0 | 0.918 |
+| `build/model/cycles-eight/hammer.bin` | two-cycle loop, b and c, R = 3 | text | 4,580 | 89.5 | 0.890 | 134.8 | 451.2 | 0.860 |
+| `build/model/cycles-eight/hammer.bin` | two-cycle loop, b and c, R = 3 | pointer | 4,392 | 89.6 | 0.894 | 130.3 | 449.5 | 0.891 |
+| `build/model/cycles-eight/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | text | 4,629 | 89.5 | 0.891 | 136.7 | 378.5 | 0.861 |
+| `build/model/cycles-eight/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | pointer | 4,399 | 89.5 | 0.894 | 131.5 | 434.5 | 0.893 |
+| `build/model/cycles-eight/fullrate.bin` | b and c, R = 3 | zero | 37 | 93.6 | 0.936 | 0.0 | 0.9 | 3.634 |
+| `build/model/cycles-eight/fullrate.bin` | b and c, R = 3 | text | 4,424 | 93.4 | 0.934 | 0.0 | 210.0 | 0.831 |
+| `build/model/cycles-eight/fullrate.bin` | b and c, R = 3 | pointer | 4,219 | 93.6 | 0.936 | 0.0 | 255.8 | 0.855 |
+| `build/model/cycles-eight/fullrate.bin` | b and c, R = 3 | random | 185 | 94.0 | 0.940 | 0.0 | 1.9 | 4.651 |
+| `build/model/cycles-eight/fullrate.bin` | two-cycle loop, b and c, R = 3 | zero | 38 | 91.6 | 0.887 | 0.8 | 3.2 | 3.407 |
+| `build/model/cycles-eight/fullrate.bin` | two-cycle loop, b and c, R = 3 | text | 4,500 | 91.3 | 0.908 | 108.2 | 367.0 | 0.786 |
+| `build/model/cycles-eight/fullrate.bin` | two-cycle loop, b and c, R = 3 | pointer | 4,317 | 91.2 | 0.911 | 106.8 | 371.9 | 0.828 |
+| `build/model/cycles-eight/fullrate.bin` | two-cycle loop, b and c, R = 3 | random | 186 | 93.6 | 0.725 | 2.0 | 5.0 | 3.991 |
+| `build/model/cycles-eight/fullrate.bin` | two-cycle loop, depth 8, b and c, R = 3 | zero | 38 | 91.5 | 0.886 | 0.9 | 1.7 | 3.226 |
+| `build/model/cycles-eight/fullrate.bin` | two-cycle loop, depth 8, b and c, R = 3 | text | 4,548 | 91.2 | 0.908 | 110.7 | 301.0 | 0.786 |
+| `build/model/cycles-eight/fullrate.bin` | two-cycle loop, depth 8, b and c, R = 3 | pointer | 4,313 | 91.3 | 0.913 | 105.2 | 349.8 | 0.828 |
+| `build/model/cycles-eight/fullrate.bin` | two-cycle loop, depth 8, b and c, R = 3 | random | 186 | 93.4 | 0.727 | 2.1 | 3.0 | 4.265 |
