@@ -558,3 +558,63 @@ nothing, and dropping it waits for seed 2 of both variants.
 - The banks' row, insert and result multiplexers and the sweep were not
   changed.
 - The whole design was not synthesized or routed with this unit.
+
+## Run 11: arbiters as instances, a lookup region and the synthesis style
+
+Each bank's arbiter (the request counts, port selects, grants, refusals and
+round-robin order) moved into its own module, `bank_arbiter`, with its own
+hand-back test computed from the bank's booking flops. The bank keeps its
+RAM, bookings and sweep. The floorplan gained a region of 44 by 27 tiles
+(x 44 to 87, y 33 to 59) for the eight queues and sixteen arbiters, so that
+the grant loop no longer spans the row of bank RAMs. Ports are unchanged
+cycle for cycle:
+
+    make hash-lockstep     # reference commit a86a8c9, both hand-back settings, seeds 1 and 2
+    lockstep: 264572 cycles compared, 342983 results, 0 cycles with a difference
+    hash-lockstep: hand-back 1, seed 1 matches the reference
+    ...
+    hash-lockstep: hand-back 0, seed 2 matches the reference
+
+`make hash-test` passes with both hand-back settings and `make hash-mutant`
+catches all ten faults, among them a new one that drops the insert keep from
+the arbiter's own hand-back test. The lock-step target now takes the file
+list of the reference commit, because the new file is not in it.
+
+The whole design maps each module on its own before it flattens the netlist,
+while `flow/ooc.sh` had always synthesized a unit flat. The two differ
+sharply on this unit, so run 11 was timed both ways on seed 1 of grade 8:
+
+| Run | Synthesis | Lookup region | Placed | Routed | Routing time |
+|---|---|---|---:|---:|---:|
+| 10 (commit 760c00c) | flat | no | 56.61 | 70.55 | 40 min |
+| 11a | module by module | no | 43.18 | 53.47 | 4.5 min |
+| 11b | module by module | yes | 51.75 | 61.14 (61.18 on seed 2) | 5.5 and 7 min |
+| 11c | flat | yes | 55.61 | 69.26 | 18 min |
+
+Figures in MHz against the 100 MHz target. Synthesized module by module, the
+unit is 17 MHz slower than flat, because ABC cannot merge the LUTs of the
+queue's request, the arbiter and the grant gathering across module
+boundaries. That is how the whole design has always been synthesized, and
+it explains why the whole design reached only about the module-by-module
+figure (52.48 to 56.81 MHz on commit a86a8c9). The lookup region gains 14%
+over no region in that style, but nothing in the flat style. `flow/synth.sh`
+now flattens `hash_unit` before mapping.
+
+The worst path of run 11c is no longer the grant loop. It runs from a
+queue's arrival register through the request, the arbiter's "any request"
+term and the bank's sweep read decision into the bank's write port flops,
+with the bank at x = 13 far outside the lookup region:
+
+    clk-to-q   0.40   0.40 queues[4].queue.arrival_position_TRELLIS_FF_Q_2.Q
+    routing    1.61   5.96 queues[4].queue.arrival_store (73,41) -> (61,50)
+    logic      0.18   9.14 banks.banks[3].bank.arbiter.granted_any_..._LUT4_Z.F
+    logic      0.18   9.83 banks.banks[3].bank.sweep_read_LUT4_Z.F
+    routing    1.94  12.81 banks.banks[3].bank.sweep_read_LUT4_D_Z[1] (40,55) -> (13,59)
+    routing    1.45  14.44 -> (43,55)
+    setup      0.00  14.44 banks.banks[3].bank.ram.write_a_..._TRELLIS_FF_DI...
+    2.98 ns logic, 11.46 ns routing
+
+The sweep reads only in a cycle without a lookup request at its bank, so its
+decision hangs on the queues' requests of the same cycle, like the grant.
+Both paths are near 14 ns, so neither the region nor the synthesis style
+brings the unit to its 100 MHz aim.
