@@ -74,3 +74,32 @@ netlist-unit-selftest: rtl/link/completion_queue.sv $(UNIT_NETLIST_COMMON) tb/ne
 	  && grep -q "FAIL: tx_entry_engine differs" $(UNIT_NETLIST_PLANTED)/run.log; \
 	then echo "netlist-unit-selftest: the lost engine number was caught"; \
 	else echo "netlist-unit-selftest: FAIL: the lost engine number passed"; exit 1; fi
+
+# Compare the transmitter with its own sources at an earlier commit, taken
+# through the same netlist flow, so that a restructured RTL is shown to keep
+# every output in every cycle of the bench's traffic.
+LINK_TX_REFERENCE_COMMIT ?= d7f6ad3
+LINK_TX_LOCKSTEP_BUILD := $(BUILD)/link-tx-lockstep/$(LINK_TX_REFERENCE_COMMIT)
+LINK_TX_LOCKSTEP_SEEDS ?= 1 2
+
+.PHONY: link-tx-lockstep
+
+link-tx-lockstep: $(UNIT_NETLIST_COMMON) $(UNIT_NETLIST_SOURCES_link_tx) tb/netlist/lockstep.py
+	@mkdir -p $(LINK_TX_LOCKSTEP_BUILD)
+	git show $(LINK_TX_REFERENCE_COMMIT):rtl/link/link_tx.sv > $(LINK_TX_LOCKSTEP_BUILD)/link_tx.sv
+	git show $(LINK_TX_REFERENCE_COMMIT):rtl/link/tx_gearbox.sv > $(LINK_TX_LOCKSTEP_BUILD)/tx_gearbox.sv
+	yosys -q -l $(LINK_TX_LOCKSTEP_BUILD)/synth.log -p "read_verilog -sv $(UNIT_NETLIST_COMMON) \
+	  $(LINK_TX_LOCKSTEP_BUILD)/tx_gearbox.sv $(LINK_TX_LOCKSTEP_BUILD)/link_tx.sv; \
+	  synth_ecp5 -top link_tx -noflatten -nowidelut; flatten; opt_clean; rename link_tx link_tx_netlist; \
+	  write_json $(LINK_TX_LOCKSTEP_BUILD)/netlist.json; write_verilog -noattr $(LINK_TX_LOCKSTEP_BUILD)/netlist.v"
+	python3 tb/netlist/lockstep.py link_tx $(LINK_TX_LOCKSTEP_BUILD)/netlist.json $(LINK_TX_LOCKSTEP_BUILD)/lockstep.sv
+	$(UNIT_NETLIST_VERILATOR) --top-module lockstep_link_tx --Mdir $(LINK_TX_LOCKSTEP_BUILD)/obj -o ../lockstep \
+	  -I$(YOSYS_ECP5) $(LINK_TX_LOCKSTEP_BUILD)/lockstep.sv $(UNIT_NETLIST_COMMON) $(UNIT_NETLIST_SOURCES_link_tx) \
+	  $(LINK_TX_LOCKSTEP_BUILD)/netlist.v $(UNIT_NETLIST_CELLS) > $(LINK_TX_LOCKSTEP_BUILD)/build.log 2>&1 \
+	  || { tail -n 30 $(LINK_TX_LOCKSTEP_BUILD)/build.log; exit 1; }
+	@for seed in $(LINK_TX_LOCKSTEP_SEEDS); do \
+	  timeout 600 $(LINK_TX_LOCKSTEP_BUILD)/lockstep +seed=$$seed > $(LINK_TX_LOCKSTEP_BUILD)/seed-$$seed.log 2>&1; \
+	  grep -E "output samples|FAIL" $(LINK_TX_LOCKSTEP_BUILD)/seed-$$seed.log | head -6; \
+	  if ! grep -q "^1 passed, 0 failed$$" $(LINK_TX_LOCKSTEP_BUILD)/seed-$$seed.log; then \
+	    echo "link-tx-lockstep: FAIL: seed $$seed against $(LINK_TX_REFERENCE_COMMIT)"; exit 1; fi; \
+	  echo "link-tx-lockstep: seed $$seed matches commit $(LINK_TX_REFERENCE_COMMIT)"; done

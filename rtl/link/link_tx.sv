@@ -182,6 +182,7 @@ module link_tx (
   // occupied entry is held for one more cycle (SNAP_FETCH) before fetch_id
   // is loaded.
   logic [4:0]  visit_index;
+  logic [4:0]  visit_next;
   logic [31:0] fetch_id;
   logic [31:0] entry_list [32];
   logic [5:0]  entry_count;
@@ -189,7 +190,6 @@ module link_tx (
   logic        entries_left;
   logic        snap_start;
 
-  assign snapshot_index = visit_index;
   assign entries_left   = entry_read != entry_count;
   assign snap_start     = state == SNAPSHOT && snap_step == SNAP_REQUEST &&
                           snapshot_request && snapshot_acknowledge;
@@ -250,6 +250,7 @@ module link_tx (
   logic        return_valid;
   logic        return_last;
   logic [63:0] return_data;
+  logic [63:0] crc_data;
   logic [63:0] read_data;
   logic [63:0] last_mask;
 
@@ -402,6 +403,37 @@ module link_tx (
     endcase
   end
 
+  // Step the visit index. The index also selects an entry in every snapshot
+  // slice across the device, so the slices take a copy of their own, kept
+  // apart in synthesis, and the state machine's copy stays beside it.
+  logic snap_active;
+
+  always_comb begin
+    snap_active = link_good && state == SNAPSHOT;
+    visit_next  = visit_index;
+    if (snap_active)
+      case (snap_step)
+        SNAP_REQUEST: visit_next = '0;
+        SNAP_VISIT:   if (!snapshot_occupied[visit_index] && visit_index != 5'd31)
+                        visit_next = visit_index + 5'd1;
+        SNAP_BYTES:   if (tail_count == 4'd1 && visit_index != 5'd31)
+                        visit_next = visit_index + 5'd1;
+        default: ;
+      endcase
+  end
+
+  (* keep *)
+  always_ff @(posedge tx_clk or posedge tx_reset) begin
+    if (tx_reset) visit_index <= '0;
+    else          visit_index <= visit_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge tx_clk or posedge tx_reset) begin
+    if (tx_reset) snapshot_index <= '0;
+    else          snapshot_index <= visit_next;
+  end
+
   // Advance the state and send the word. The reset word is the training
   // word with sequence 0, so the count starts at 1.
   always_ff @(posedge tx_clk or posedge tx_reset) begin
@@ -411,7 +443,6 @@ module link_tx (
       snapshot_request  <= 1'b0;
       sequence_number   <= 3'd1;
       tx_word           <= '0;
-      visit_index       <= '0;
       entry_count       <= '0;
       entry_read        <= '0;
       bytes_left        <= '0;
@@ -445,14 +476,12 @@ module link_tx (
         case (snap_step)
           SNAP_REQUEST: begin
             if (!snapshot_request && !snapshot_acknowledge) snapshot_request <= 1'b1;
-            visit_index <= '0;
             entry_count <= '0;
             if (snap_start) snap_step <= SNAP_VISIT;
           end
           SNAP_VISIT:
             if (snapshot_occupied[visit_index]) snap_step <= SNAP_FETCH;
             else if (visit_index == 5'd31)      snap_step <= SNAP_DONE;
-            else                                visit_index <= visit_index + 5'd1;
           SNAP_FETCH:
             snap_step <= SNAP_LOAD;
           SNAP_LOAD: begin
@@ -461,12 +490,8 @@ module link_tx (
           end
           SNAP_BYTES:
             if (tail_count == 4'd1) begin
-              if (visit_index == 5'd31) begin
-                snap_step <= SNAP_DONE;
-              end else begin
-                visit_index <= visit_index + 5'd1;
-                snap_step   <= SNAP_VISIT;
-              end
+              if (visit_index == 5'd31) snap_step <= SNAP_DONE;
+              else                      snap_step <= SNAP_VISIT;
             end
           default: ;
         endcase
@@ -616,13 +641,24 @@ module link_tx (
 
   // Zero the bytes past the payload with the flops' synchronous reset. The
   // returned word has no reset of its own, because it is used only under
-  // return_valid.
+  // return_valid. The FIFO and the CRC each take their own copy, kept apart
+  // in synthesis, so that each copy can be placed beside its own loads.
+  (* keep *)
   always_ff @(posedge tx_clk) begin
     for (int byte_index = 0; byte_index < 8; byte_index++)
       if (!(frame_clear || prepare) && read_return_last && !last_mask[8*byte_index])
         return_data[8*byte_index +: 8] <= '0;
       else if (!(frame_clear || prepare))
         return_data[8*byte_index +: 8] <= read_data[8*byte_index +: 8];
+  end
+
+  (* keep *)
+  always_ff @(posedge tx_clk) begin
+    for (int byte_index = 0; byte_index < 8; byte_index++)
+      if (!(frame_clear || prepare) && read_return_last && !last_mask[8*byte_index])
+        crc_data[8*byte_index +: 8] <= '0;
+      else if (!(frame_clear || prepare))
+        crc_data[8*byte_index +: 8] <= read_data[8*byte_index +: 8];
   end
 
   always_ff @(posedge tx_clk) begin
@@ -651,7 +687,7 @@ module link_tx (
       tail_count      <= '0;
       word_term_valid <= 1'b0;
     end else begin
-      word_term       <= crc32_word_data(return_data);
+      word_term       <= crc32_word_data(crc_data);
       word_term_valid <= return_valid && !(return_last && last_count != 4'd8);
       if (tail_entry) begin
         tail_data  <= {24'd0, lzo_pkg::CODE_ENTRY, fetch_id};
@@ -661,7 +697,7 @@ module link_tx (
         tail_count  <= tail_count - 4'd1;
       end
       if (tail_load) begin
-        tail_data  <= return_data;
+        tail_data  <= crc_data;
         tail_count <= last_count;
       end
     end
