@@ -40,7 +40,7 @@ test is not yet written says so.
      - high
      - A receive reset after a link loss drops descriptor toggles, so the core sees an event never sent or the dispatcher overwrites a page in use.
      - Slot state is a level owned in ``core_clk``, events are four-phase handshakes with an idle reset state.
-     - ``make link-rx-test``, checks "claim cut N cycles after its strobe", "complete event cut N cycles after its strobe" and "clock stop at frame word N" (12 phases, two busy slots). ``make sim``, scenarios clockstop and resets. ``make model``, run slot_protocol.
+     - ``make link-rx-test``, checks "claim cut N cycles after its strobe", "complete event cut N cycles after its strobe" and "clock stop at frame word N" (12 phases, two busy slots), and for the registered claim decision "registered claim at phase N", "complete strobed N cycles after a registered claim" and "claim after N idle cycles, complete of the other slot N cycles behind it". ``make sim``, scenarios clockstop and resets. ``make model``, run slot_protocol.
    * - DR-06
      - high
      - A frame lost before its header is accepted never returns its credit, and sixteen such losses deadlock the link.
