@@ -242,7 +242,7 @@ so the other paths of a pair are covered by its bound alone.
    * - snapshot occupancy, header count and page identifiers
      - ``core_clk``
      - ``tx_clk``
-     - held from the acknowledge until the request drops
+     - held from the acknowledge until the request drops; the transmitter copies the occupancy word into ``occupied_held`` every ``tx_clk`` cycle and the visit reads only the copy, which holds the word from the cycle after the synchronized acknowledge
      - ``transmitter.*``, ``engines[*].snapshot_ids.*``
      - 8.00
    * - output buffer words

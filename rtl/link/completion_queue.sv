@@ -238,11 +238,13 @@ module completion_queue (
   // Pop the head once its end word is sent. The valid flag is registered
   // from the next read pointer, so it is never stale after a pop. Both
   // outcomes are compared from flops, and the end strobe, which arrives late
-  // from the transmitter's state decode, only selects between them.
-  logic       pop;
+  // from the transmitter, only selects between them. The kept nets stop
+  // synthesis from folding the strobe into the compares, which had put
+  // three LUT levels behind it.
+  (* keep *) logic pop;
   logic [4:0] read_pointer_step;
-  logic       valid_after_hold;
-  logic       valid_after_pop;
+  (* keep *) logic valid_after_hold;
+  (* keep *) logic valid_after_pop;
 
   assign pop               = tx_entry_done && tx_entry_valid;
   assign read_pointer_step = read_pointer + 5'd1;

@@ -336,6 +336,7 @@ module link_tx (
   logic        frame_ready;
   logic        frame_ready_early;
   state_t      state_next;
+  logic        at_frame_end;
   logic [39:0] word_next;
   logic [2:0]  sequence_number;
   logic        locked;
@@ -345,7 +346,7 @@ module link_tx (
   assign training        = !link_good || (state == TRAIN) || (state == SNAPSHOT);
   assign frame_ready     = prepared && frame_ready_early;
   assign gear_out_enable = sending_data && link_good;
-  assign queue_done      = (state == FRAME_END) && link_good;
+  assign queue_done      = at_frame_end && link_good;
   assign frame_clear     = abort || queue_done_seen;
 
   // Decode the state first and apply the link level last, because the
@@ -403,6 +404,18 @@ module link_tx (
     endcase
   end
 
+  // The snapshot's occupancy word is held in core_clk from the acknowledge
+  // until the request drops, and its flops sit beside the engines. A tx_clk
+  // copy here keeps the 32-way select of the visit off the far wires. The
+  // copy is taken every cycle, so it holds the word from one cycle after the
+  // synchronized acknowledge, before SNAP_VISIT first reads it.
+  logic [31:0] occupied_held;
+
+  always_ff @(posedge tx_clk or posedge tx_reset) begin
+    if (tx_reset) occupied_held <= '0;
+    else          occupied_held <= snapshot_occupied;
+  end
+
   // Step the visit index. The index also selects an entry in every snapshot
   // slice across the device, so the slices take a copy of their own, kept
   // apart in synthesis, and the state machine's copy stays beside it.
@@ -414,7 +427,7 @@ module link_tx (
     if (snap_active)
       case (snap_step)
         SNAP_REQUEST: visit_next = '0;
-        SNAP_VISIT:   if (!snapshot_occupied[visit_index] && visit_index != 5'd31)
+        SNAP_VISIT:   if (!occupied_held[visit_index] && visit_index != 5'd31)
                         visit_next = visit_index + 5'd1;
         SNAP_BYTES:   if (tail_count == 4'd1 && visit_index != 5'd31)
                         visit_next = visit_index + 5'd1;
@@ -452,6 +465,7 @@ module link_tx (
       queue_done_seen   <= 1'b0;
       prepare           <= 1'b0;
       sending_data      <= 1'b0;
+      at_frame_end      <= 1'b0;
     end else begin
       // clear the frame machinery a cycle after the link drops or the end
       // word goes out, which keeps these wide clears off the state logic
@@ -464,6 +478,7 @@ module link_tx (
       state        <= state_next;
       tx_word      <= word_next;
       sending_data <= state_next == FRAME_DATA;
+      at_frame_end <= state_next == FRAME_END;
       if (training)
         sequence_number <= sequence_number + 3'd1;
 
@@ -480,7 +495,7 @@ module link_tx (
             if (snap_start) snap_step <= SNAP_VISIT;
           end
           SNAP_VISIT:
-            if (snapshot_occupied[visit_index]) snap_step <= SNAP_FETCH;
+            if (occupied_held[visit_index]) snap_step <= SNAP_FETCH;
             else if (visit_index == 5'd31)      snap_step <= SNAP_DONE;
           SNAP_FETCH:
             snap_step <= SNAP_LOAD;
@@ -722,5 +737,24 @@ module link_tx (
   assign frame_sent_length = frame_length;
   assign frame_sent_raw    = frame_status == lzo_pkg::STATUS_RAW && !payload_error;
   assign frame_sent_error  = frame_status == lzo_pkg::STATUS_PARITY || payload_error;
+
+`ifndef SYNTHESIS
+  // The visit reads the occupancy copy, one cycle behind the held word, and
+  // the end-state flag in place of the state decode. Flag any cycle where
+  // either differs from what it stands for.
+  // The check waits for the first clock edge, because until then the flops
+  // can hold random start values in simulation.
+  logic clocked;
+
+  initial clocked = 1'b0;
+
+  always @(posedge tx_clk) begin
+    clocked <= 1'b1;
+    if (clocked && state == SNAPSHOT && snap_step == SNAP_VISIT && occupied_held != snapshot_occupied)
+      $error("link_tx: snapshot occupancy changed during the visit");
+    if (clocked && at_frame_end != (state == FRAME_END))
+      $error("link_tx: end-state flag differs from the state");
+  end
+`endif
 
 endmodule

@@ -51,6 +51,10 @@ UNITS = {
             "output_read_parity_error": (0.002, None),
         },
         "small": {"output_read_parity_error": 0.95, "queue_length": 0.1, "queue_status": 0.8},
+        # The snapshot holds its occupancy word from the acknowledge until
+        # the request drops (specification, table resync_snapshot), so the
+        # bench changes it only while both are low.
+        "guards": {"snapshot_occupied": "!rtl_snapshot_request && !snapshot_acknowledge"},
     },
     "completion_queue": {
         "duration": 300000,
@@ -96,7 +100,7 @@ def main():
     inputs = [(name, width) for name, direction, width in ports
               if direction == "input" and name not in clocks and name not in resets]
     outputs = [(name, width) for name, direction, width in ports if direction == "output"]
-    missing = [name for name in list(resets) + list(config["inputs"])
+    missing = [name for name in list(resets) + list(config["inputs"]) + list(config.get("guards", {}))
                if name not in {port[0] for port in ports}]
     if any(width > 1024 for _, width in inputs):
         sys.exit(f"lockstep: FAIL: {unit} has an input wider than the 1,024 bits drawn")
@@ -158,9 +162,11 @@ def main():
         emit(f"    else if (chance({probability})) {name}_hold = 2 + $urandom % 30;")
         emit(f"    {name} = {name}_hold > 0;")
     small = config.get("small", {})
+    guards = config.get("guards", {})
     for name, width in inputs:
         change, ones = rate(name)
-        emit(f"    if (chance({change})) begin")
+        guard = f"({guards[name]}) && " if name in guards else ""
+        emit(f"    if ({guard}chance({change})) begin")
         if width == 1 and ones is not None:
             emit(f"      {name} = chance({ones});")
         elif name in small:

@@ -1,0 +1,63 @@
+# Transmitter: occupancy copy for the visit and a flopped end-of-frame flag
+
+All four seeds of commit 4132452 missed `tx_clk` (102.39 to 122.53 MHz
+against 125, runs/full-size-runs-4132452.md) on two paths:
+
+- Seeds 2, 3 and 4: the visit index through the 32-way select of the
+  snapshot's occupancy word into the index's next value. The select is placed
+  beside the occupancy flops, which sit with the snapshot near the engines,
+  40 to 50 tiles from the transmitter.
+- Seed 1: the state flop through the `FRAME_END` decode, `queue_done`, the
+  completion queue's pop and three more LUTs into the queue's entry valid
+  flag, eight LUT levels.
+
+The change:
+
+- `link_tx` copies the occupancy word into `occupied_held` on every `tx_clk`
+  edge and the visit reads only the copy. The snapshot holds the word from
+  the acknowledge until the request drops (specification, table
+  `resync_snapshot`), and the visit starts at least one cycle after the
+  synchronized acknowledge, so the copy always holds the captured word when
+  it is read. The clock and reset plan's row for the held snapshot data says
+  so.
+- `queue_done` comes from `at_frame_end`, a flop loaded with
+  `state_next == FRAME_END` beside the state.
+- The completion queue's `pop` and its two compares of the next valid flag
+  are kept nets, so the strobe only selects between two flopped compares.
+- Two simulation-only checks stop a run when the copy differs from the held
+  word during the visit, or the flag from the state decode.
+
+## Runs
+
+All on the working tree over commit a643085 with Verilator 5.046 and Yosys
+0.69.
+
+The transmitter's netlist lock-step (`make netlist-unit-test`) first failed:
+its bench changed `snapshot_occupied` at random, also during a visit, and
+the occupancy check stopped it:
+
+    [273900] %Error: link_tx.sv:754: Assertion failed in lockstep_link_tx.rtl: link_tx: snapshot occupancy changed during the visit
+
+That input breaks the snapshot's contract, so `tb/netlist/lockstep.py` now
+takes a guard per input, and the transmitter's bench changes the occupancy
+word only while its request and the acknowledge are both low. With the guard:
+
+    lockstep link_tx: 4800000 output samples, 0 differences
+    lockstep link_tx: changes queue_done 144, snapshot_request 26, snapshot_index 415, ...
+    1 passed, 0 failed
+
+`make link-tx-lockstep` compares the new transmitter with the netlist of its
+sources at commit d7f6ad3, which read the occupancy word directly, on the
+guarded bench:
+
+    lockstep link_tx: 4800000 output samples, 0 differences
+    link-tx-lockstep: seed 1 matches commit d7f6ad3
+    lockstep link_tx: 4800000 output samples, 0 differences
+    link-tx-lockstep: seed 2 matches commit d7f6ad3
+
+With the flag loaded from `state` in place of `state_next`, a planted lag of
+one cycle, the transmitter's unit bench stops on the flag check:
+
+    %Error: link_tx.sv:756: Assertion failed in TOP.tb_link_tx.transmitter: link_tx: end-state flag differs from the state
+
+`make test` passed in full (all 21 stages).
