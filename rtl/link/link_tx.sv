@@ -406,9 +406,9 @@ module link_tx (
 
   // The snapshot's occupancy word is held in core_clk from the acknowledge
   // until the request drops, and its flops sit beside the engines. A tx_clk
-  // copy here keeps the 32-way select of the visit off the far wires. The
+  // copy here takes the far wires, so the visit's own logic stays local. The
   // copy is taken every cycle, so it holds the word from one cycle after the
-  // synchronized acknowledge, before SNAP_VISIT first reads it.
+  // synchronized acknowledge, before the visit's shift register last loads it.
   logic [31:0] occupied_held;
 
   always_ff @(posedge tx_clk or posedge tx_reset) begin
@@ -419,20 +419,32 @@ module link_tx (
   // Step the visit index. The index also selects an entry in every snapshot
   // slice across the device, so the slices take a copy of their own, kept
   // apart in synthesis, and the state machine's copy stays beside it.
-  logic snap_active;
+  // The visit reads the occupancy of the indexed entry from bit 0 of
+  // occupied_left, a shift register loaded with the copy while the snapshot
+  // is requested and shifted by one whenever the index steps up, so no
+  // 32-way select sits between the index and its next value.
+  logic        snap_active;
+  logic        visit_step;
+  logic [31:0] occupied_left;
 
   always_comb begin
     snap_active = link_good && state == SNAPSHOT;
-    visit_next  = visit_index;
+    visit_step  = 1'b0;
     if (snap_active)
       case (snap_step)
-        SNAP_REQUEST: visit_next = '0;
-        SNAP_VISIT:   if (!occupied_held[visit_index] && visit_index != 5'd31)
-                        visit_next = visit_index + 5'd1;
-        SNAP_BYTES:   if (tail_count == 4'd1 && visit_index != 5'd31)
-                        visit_next = visit_index + 5'd1;
+        SNAP_VISIT: visit_step = !occupied_left[0] && visit_index != 5'd31;
+        SNAP_BYTES: visit_step = tail_count == 4'd1 && visit_index != 5'd31;
         default: ;
       endcase
+    if (snap_active && snap_step == SNAP_REQUEST) visit_next = '0;
+    else if (visit_step)                          visit_next = visit_index + 5'd1;
+    else                                          visit_next = visit_index;
+  end
+
+  always_ff @(posedge tx_clk or posedge tx_reset) begin
+    if (tx_reset)                       occupied_left <= '0;
+    else if (snap_step == SNAP_REQUEST) occupied_left <= occupied_held;
+    else if (visit_step)                occupied_left <= {1'b0, occupied_left[31:1]};
   end
 
   (* keep *)
@@ -495,8 +507,8 @@ module link_tx (
             if (snap_start) snap_step <= SNAP_VISIT;
           end
           SNAP_VISIT:
-            if (occupied_held[visit_index]) snap_step <= SNAP_FETCH;
-            else if (visit_index == 5'd31)      snap_step <= SNAP_DONE;
+            if (occupied_left[0])          snap_step <= SNAP_FETCH;
+            else if (visit_index == 5'd31) snap_step <= SNAP_DONE;
           SNAP_FETCH:
             snap_step <= SNAP_LOAD;
           SNAP_LOAD: begin
@@ -739,9 +751,9 @@ module link_tx (
   assign frame_sent_error  = frame_status == lzo_pkg::STATUS_PARITY || payload_error;
 
 `ifndef SYNTHESIS
-  // The visit reads the occupancy copy, one cycle behind the held word, and
-  // the end-state flag in place of the state decode. Flag any cycle where
-  // either differs from what it stands for.
+  // The visit reads the occupancy copy, one cycle behind the held word,
+  // through the shift register, and the end-state flag in place of the state
+  // decode. Flag any cycle where one differs from what it stands for.
   // The check waits for the first clock edge, because until then the flops
   // can hold random start values in simulation.
   logic clocked;
@@ -752,6 +764,8 @@ module link_tx (
     clocked <= 1'b1;
     if (clocked && state == SNAPSHOT && snap_step == SNAP_VISIT && occupied_held != snapshot_occupied)
       $error("link_tx: snapshot occupancy changed during the visit");
+    if (clocked && state == SNAPSHOT && snap_step == SNAP_VISIT && occupied_left[0] != occupied_held[visit_index])
+      $error("link_tx: the shifted occupancy differs from the indexed entry");
     if (clocked && at_frame_end != (state == FRAME_END))
       $error("link_tx: end-state flag differs from the state");
   end
