@@ -61,6 +61,7 @@ which you can make a link to a cache folder.
 | `make netlist-smoke` | smoke scenario on the synthesized netlist (about 20 minutes) | no |
 | `make ooc` | out-of-context timing of each unit | no |
 | `make engine-lockstep`, `make hash-lockstep`, `make output-lockstep` | the unit beside its own sources at an earlier commit on its bench's traffic, every output compared in every cycle | no |
+| `make link-tx-lockstep` | the transmitter beside the netlist of its sources at commit d7f6ad3 on the lock-step bench's traffic, every output compared in every cycle | no |
 | `make pnr SEED=n SPEED=8` | place and route in the floorplan with router1, then the pin, crossing, timing and hold checks | no |
 | `make bitstream`, `make flash-image` | pack the routed configuration, and assemble and read back the flash image | no |
 | `make release-pnr` | place and route on seeds 1 to 4 (use `-j4`) | no |
@@ -72,14 +73,16 @@ Commit 921c21e is release 1.0. Its release runs were made from a clean
 checkout: place and route on seeds 1 to 4, the full-rate, hammer and
 saturation runs, the models, the netlist smoke test, coverage, the four-state
 run, the bitstream and the flash image (runs/release-runs-921c21e.md). The
-pinout is frozen at this release. `core_clk` misses its 75 MHz target on every
-seed and `tx_clk` misses on three of four, so the release carries the misses
-listed in the known issues. Commits after 921c21e shrink the hash and output
-units and take the `tx_clk` miss off its path, with every unit's ports
-unchanged cycle for cycle. The one exception is the slot handshake, which
-registers its claim decision and raises the claim request one `rx_clk` cycle
-later (specification, section Page slots). Every figure below names the run
-that made it, and each run record gives its commit.
+pinout is frozen at this release. Commits after 921c21e shrink the hash and
+output units, place the lookup queues and the bank arbiters in a region of
+their own, synthesize the hash unit flat, and shorten the transmitter's
+paths, each with the unit's ports unchanged cycle for cycle. The one
+exception is the slot handshake, which registers its claim decision and
+raises the claim request one `rx_clk` cycle later (specification, section
+Page slots). The latest full-size runs are those of commit 2386688
+(runs/full-size-runs-2386688.md) and of commit 12664fa (runs/full-size-runs-12664fa.md). Every
+figure below names the run that made it, and each run record gives its
+commit.
 
 ### Met
 
@@ -93,7 +96,8 @@ that made it, and each run record gives its commit.
   `make decoder-test`).
 - The model reports compression ratio and fallback share over 10,000
   generated pages: a stream ratio of 1.67 and 20.2% raw pages at the default
-  threshold of 3,584 (runs/model-report.md, commit 75f7034).
+  threshold of 3,584 (runs/model-report.md, commit 12664fa, the figures of
+  commit 75f7034).
 - The eight-stream cycle model, run before the crossbar RTL, gives text pages
   4,609 cycles and pointer pages 4,463 on 4,000 hammer pages, with the slowest
   page at 4,783 against the 5,237-cycle cap and both means under the 4,700
@@ -104,28 +108,33 @@ that made it, and each run record gives its commit.
   140,000 completes 133,561 pages a second with 151.3 us. Every page stays
   under the 5,237-cycle cap, the slowest at 4,681 engine cycles, and text and
   pointer pages average 4,356 to 4,535 and 4,244 to 4,432 cycles at grant
-  rates of 92.5% to 96.9% (runs/release-runs-921c21e.md, commit 921c21e, the
-  same figures as commit 397ff77).
+  rates of 92.5% to 96.9% (runs/full-size-runs-12664fa.md, commit 12664fa;
+  the same figures on release 1.0 and on commit 2386688).
 - Both Murphi models pass, and each reviewed failure case, the crossbar's
   included, ends in a counterexample with its fix removed
   (runs/murphi-protocol.md, runs/murphi-pipeline.md). The four findings of the
   protocol model are in the RTL, each with a directed test that fails on the
   earlier RTL (runs/protocol-findings.md).
-- The top-level bench covers 95.9% of all RTL lines (99.2% of the lines with
-  coverage points), and 96.1% with the unit benches. A four-state Icarus run
-  shows no unknown control signal after reset, and the smoke scenario passes
-  on the synthesized netlist (runs/release-runs-921c21e.md,
+- The top-level bench covers 99.3% of the RTL lines with coverage points
+  (96.0% of all lines), and 99.5% (96.2%) with the unit benches, on commit
+  12664fa. A four-state Icarus run shows no unknown control signal after
+  reset, and the smoke scenario passes on the synthesized netlist
+  (runs/full-size-runs-12664fa.md, runs/release-runs-921c21e.md,
   runs/netlist-smoke.md).
-- The whole design routes on grade 8 in 66 to 93 minutes of router time on
-  every seed of commit 921c21e, with no hold violation, every pin where the
-  pin plan puts it and every routed clock crossing within its bound
-  (runs/release-runs-921c21e.md). `rx_clk` and `osc_clk` are met on all four
-  seeds, and `tx_clk` on seed 4, which `make bitstream` and
-  `make flash-image` packed into a bitstream and a read-back flash image.
+- The whole design routes on grade 8 on every seed run, with no hold
+  violation, every pin where the pin plan puts it and every routed clock
+  crossing within its bound. On all four seeds of commit 2386688, `rx_clk`
+  (148.17 to 168.24 MHz), `tx_clk` (125.79 to 136.52) and `osc_clk` are met
+  with hold, and only `core_clk` misses (runs/full-size-runs-2386688.md).
+  `make bitstream` and
+  `make flash-image` packed seed 4 of release 1.0 into a bitstream and a
+  read-back flash image (runs/release-runs-921c21e.md).
 - The engine, hash unit and output unit each have a lock-step check against
   their own sources at an earlier commit, every port compared in every cycle,
   and each check fails on a planted change (runs/ooc-engine-grade8.md,
-  runs/ooc-hash-grade8.md, runs/ooc-output-grade8.md).
+  runs/ooc-hash-grade8.md, runs/ooc-output-grade8.md). The transmitter is
+  compared the same way with the netlist of its sources at commit d7f6ad3
+  (`make link-tx-lockstep`, runs/tx-visit-copy.md).
 - The output unit, transmitter, completion queue and snapshot units match
   their own netlists in lock step in CI, which catches the Yosys front-end
   fault that had made the netlist send engine 0's payload for every page
@@ -148,13 +157,15 @@ that made it, and each run record gives its commit.
 
 ### Open
 
-Timing closure on grade 8 is open. `core_clk` routes at 53.84 to 55.40 MHz
-against 75 on the four seeds of release 1.0, limited by the hash unit's own
-grant loop, and `tx_clk` misses on seeds 1 to 3 of that commit on the output
-buffers' parity flag, which commit a86a8c9 sends from a flop. On that commit
-`rx_clk` misses on one of four seeds on the slot handshake's claim
-enable. Grade 7 has not been started beyond the units out of context.
-Everything open is in the known issues below.
+Timing closure on grade 8 is open. `core_clk` misses 75 MHz on every seed:
+the best routed figure is 71.81 MHz (seed 3 of commit 5cad05c,
+runs/pnr-grade8-flat-hash.md), and the four seeds of commit 12664fa reach
+67.02 to 70.83 MHz, limited by the hash unit's grant loop and the sweep
+decision that hangs on it, and by an engine's command push routed to its
+command queue beside the output unit. The four seeds of commit 2386688 reach
+68.53 to 69.27 MHz with every other clock met, `tx_clk` by only 0.6% and
+0.9% on seeds 3 and 4 (runs/full-size-runs-2386688.md). Grade 7 is routed only to its
+first figures. Everything open is in the known issues below.
 
 ## Known issues
 
@@ -163,25 +174,25 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met. On the four seeds of release 1.0, commit 921c21e, `core_clk` routes at 53.84 to 55.40 MHz against 75 (runs/release-runs-921c21e.md). Seed 4 of commit 23149ca, before the smaller engine, routed at 56.23 MHz (runs/pnr-grade8-congestion.md), and the best routed figure before the crossbar change was 47.26 MHz (runs/pnr-grade8-routed.md). The cause is the hash unit's grant loop. Every cycle each stream's queue head goes to its bank's arbiter and the grant comes back to choose the next head, across the whole 19,000-LUT unit, with 14.2 to 14.7 ns of the 18.0 to 18.6 ns path in routing. Three attempts were made before the release. The size work and registered unit ports brought the one-cycle grant round trip through the engines to 47.26 MHz. The registered crossbar took the engines off the loop, with hops, request queues and a floorplan (runs/pnr-grade8-crossbar.md, runs/pnr-grade8-congestion.md). Taking the queue update and the round-robin prefix off the loop lifted the unit alone from 51.10 to 57.82 MHz on grade 7 and to 68.83 MHz on grade 8 (runs/ooc-hash-grade8.md, runs/ooc-hash-grade7.md). After the release, commit 760c00c registers the front entries' skip compares, and the unit alone routes at 70.55 and 73.77 MHz on seeds 1 and 2 of grade 8, still below the 100 MHz aim, and the four seeds of commit a86a8c9, which includes it, reach 52.48 to 56.81 MHz in the whole design, the best at seed 4 (runs/full-size-runs-a86a8c9.md). The next step is a grant that does not feed the next head in the same cycle, for example two heads a stream or grants out of order, which changes the specification's lookup timing and needs the models and a review again. |
-| Routing effort | Router1 needs 66 to 93 minutes on commit 921c21e at 83% of the logic cells, and 2.2 hours on the one seed of commit 23149ca (87%) that was routed to the end, against 15 to 40 minutes at 69% before the crossbar change. A router2 congestion map shows the overuse spread over the whole device, with the output units about 1.4 times as congested as their size (runs/pnr-grade8-congestion.md). The first floorplan's engine regions halved the router's progress and were dropped (doc/floorplan.rst). Router2 turned back up after five iterations on the one seed tried. |
-| Grade 7 | Not built. Out of context on grade 7 the engine reaches 93.1 MHz, the hash unit 57.82 to 59.52, the receiver 171.9 to 175.8, the transmitter 139.3 to 155.9 against about 166 and the output unit's read side 163.3 to 164.5 against 165 (runs/ooc-*-grade7.md). |
-| Hash unit out of context | 70.55 and 73.77 MHz routed on seeds 1 and 2 of grade 8 at commit 760c00c against the 100 MHz aim, and 57.82 to 59.52 MHz on grade 7 at commit 969ee5b, below `core_clk` on both grades (runs/ooc-hash-grade8.md, runs/ooc-hash-grade7.md). See the timing closure row. |
-| Unit sizes against the estimates | Recorded, not padded or cut. In LUT equivalents at commit 921c21e: engines 24,816 against 25,600, hash unit 19,499 against 4,500 (about 6,000 expected), output units 11,584 against 7,200, receiver and slot handshakes 3,174 against 5,300, transmitter, queue and snapshot 3,686 against 2,200. The whole design is 64,230 against 52,000, 77% of the LUTs (runs/release-runs-921c21e.md). The hash unit is large because of its crossbar, about 7,000 LUTs of multiplexers between eight streams and 32 RAM ports, and its sixteen arbiters and sweeps (runs/ooc-hash-grade8.md). The later commits up to a86a8c9 take the design to 63,777. |
+| Timing closure on grade 8 | Not met: `core_clk` misses 75 MHz on every seed. Five well-founded changes were each routed on several seeds. The size work and registered unit ports brought the one-cycle grant round trip through the engines to 47.26 MHz (runs/pnr-grade8-routed.md). The registered crossbar took the engines off the loop with hops, request queues and a floorplan: 53.84 to 55.40 MHz on release 1.0 and 52.48 to 56.81 MHz on commit a86a8c9 (runs/release-runs-921c21e.md, runs/full-size-runs-a86a8c9.md). The lookup region for the queues and arbiters gave 62.83 to 64.63 MHz (commit 136d242, runs/full-size-runs-136d242.md). Synthesizing the hash unit flat gave 70.42 and 71.81 MHz, the best figure, on seeds 1 and 3 of commit 5cad05c (runs/pnr-grade8-flat-hash.md), and 66.75 to 70.83 MHz on the four seeds each of commits 4132452, 12664fa and 2386688, whose changes touch only the transmitter (runs/full-size-runs-4132452.md, runs/full-size-runs-12664fa.md, runs/full-size-runs-2386688.md). The worst paths are 14.1 to 15.0 ns, 11 to 12 ns of it routing, at 83% of the logic cells. Most run through the grant loop: a queue's entry through its skip compare, its request, a bank's arbiter, and the grant back into another queue, or on through the bank's sweep decision, which waits for the same cycle's requests, into a bank's flops outside the lookup region. The rest run from an engine's match decision to its command push, placed beside the engine's output unit up to 75 tiles away, because the output unit reads the command queue's RAM without a register. Seed 2 of commit 2386688 adds an output unit's completion valid across the device into the completion queue's ten LUT levels of posting and engine grant (14.56 ns). The next steps are a grant that does not feed the next head in the same cycle and a sweep decision taken from registered requests, which change the specification's lookup timing and need the models and a review again, a register between the engine's command queue and its output unit, and a registered completion valid at the completion queue. |
+| Routing effort | Router1 needs 65 to 103 minutes on each seed of commits 4132452, 12664fa and 2386688 at 83% of the logic cells, measured while up to eleven runs shared the machine (runs/full-size-runs-4132452.md, runs/full-size-runs-12664fa.md, runs/full-size-runs-2386688.md), against 15 to 40 minutes at 69% before the crossbar change. A router2 congestion map shows the overuse spread over the whole device, with the output units about 1.4 times as congested as their size (runs/pnr-grade8-congestion.md). The first floorplan's engine regions halved the router's progress and were dropped (doc/floorplan.rst). Router2 turned back up after five iterations on the one seed tried. |
+| Grade 7 | Not closed. Seeds 1 and 2 of commit 12664fa route on grade 7 with `core_clk` at 59.69 and 59.62 MHz, `rx_clk` at 107.55 (missed, on the framer's header acceptance into the held completion CRC's enable) and 129.37, `tx_clk` at 112.45 and 95.30 (missed, on the visit select that commit 2386688 removes) and `osc_clk` met, with no hold violation and every crossing within its bound (runs/full-size-runs-12664fa.md); the earlier first routes had the held claim crossing over its bound (runs/pnr-grade7-first.md). Out of context on grade 7 the engine reaches 93.1 MHz, the hash unit 57.82 to 59.52, the receiver 171.9 to 175.8, the transmitter 139.3 to 155.9 against about 166 and the output unit's read side 163.3 to 164.5 against 165 (runs/ooc-*-grade7.md). |
+| Hash unit out of context | Synthesized flat in its lookup region, the unit alone routes at 69.26 MHz on seed 1 of grade 8 (70.55 and 73.77 MHz without the region at commit 760c00c) against the 100 MHz aim, and at 57.82 to 59.52 MHz on grade 7 at commit 969ee5b, below `core_clk` on both grades (runs/ooc-hash-grade8.md, runs 10 and 11, runs/ooc-hash-grade7.md). See the timing closure row. |
+| Unit sizes against the estimates | Recorded, not padded or cut. In LUT equivalents at commit 2386688: engines 24,816 against 25,600, hash unit 19,570 against 4,500 (about 6,000 expected), output units 11,544 against 7,200, receiver and slot handshakes 3,190 against 5,300, transmitter, queue and snapshot 3,723 against 2,200, control 1,409 against 2,000. The whole design is 64,313 against 52,000, 83% of the logic cells once packed (runs/full-size-runs-2386688.md, runs/full-size-runs-12664fa.md). The hash unit is large because of its crossbar, about 7,000 LUTs of multiplexers between eight streams and 32 RAM ports, and its sixteen arbiters and sweeps (runs/ooc-hash-grade8.md). |
 | Tag waits for back-to-back short pages | The eight-stream cycle model, fed pages back to back faster than 120,000 a second, makes streams wait for `table_ready` after runs of short zero and random pages, because a sweep pass takes 11,300 to 17,800 cycles and a stream reuses a tag only after two (runs/model-cycle-eight-streams.md). The full-rate runs at the real rate show no page over the cap, and the latency derivation does not cover such bursts. More sweep slots or more tags would need the pipeline model and a review again. |
 | Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the new timing. |
 | Pipeline model limits | The pipeline model checks progress over 64 cycles in place of a liveness property, which did not finish. The variant that let a stream wait for its tag before the last insert of a page landed no longer fails at the new timing and was removed. The queue-order, grant-order and page-start checks were never seen to fire, because no broken variant targets them. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline.md). |
 | Resync snapshot and late headers | A header accepted more than 8 `rx_clk` cycles after a snapshot capture is claimed but not listed. The protocol relies on the host cutting such a frame, which is a framing loss and brings a second resync that lists the page. The bench host does not cut frames, so the receiver test reports these cases without failing (runs/protocol-findings.md). |
 | Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
 | Four-state run of the hash unit as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
-| Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). No seed of release 1.0 has one (runs/release-runs-921c21e.md). |
-| Held data crossings | The crossing check bounds a word held under a handshake by one period of the faster clock, like a Gray count. On release 1.0 the largest such path, from `rx_clk` into `core_clk` on the held claim and completion words, is 6.46 to 7.29 ns against that 8 ns bound (runs/release-runs-921c21e.md). |
+| Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). No routed seed of grade 8 since release 1.0 has one, the four of commit 2386688 included, nor the two grade-7 seeds of commit 12664fa (runs/full-size-runs-2386688.md, runs/full-size-runs-12664fa.md). |
+| Held data crossings | The crossing check bounds a word held under a handshake by one period of the faster clock, like a Gray count. On commits 12664fa and 2386688 the largest such paths are 5.46 to 6.55 ns from `rx_clk` into `core_clk` on the held claim and completion words, and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md); commit 4132452, whose visit read the far occupancy word directly, reached 7.01 to 7.96 ns on the latter (runs/full-size-runs-12664fa.md, runs/full-size-runs-4132452.md). On grade 7 the held claim data exceeded the bound by 0.2 to 0.5 ns on the RTL before the registered claim decision (runs/pnr-grade7-first.md). |
 | Output unit on grade 7 | The read side reaches 163.3 to 164.5 MHz out of context against 165, limited by the block RAM's own 5 ns read delay, because Yosys 0.69 maps no DP16KD output register (runs/ooc-output-grade7.md). |
 | Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
 | Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. |
-| Transmit clock on release 1.0 | `tx_clk` misses 125 MHz on seeds 1 to 3 of commit 921c21e (113.28 to 115.77 MHz) on the path from an output buffer's parity check through the flag's OR and the transmitter's engine select into its payload error register, and meets it on seed 4 (129.77 MHz), whose configuration is the release bitstream (runs/release-runs-921c21e.md). Commit a86a8c9 sends the flag from a flop, a cycle after its data as before, and all four seeds of that commit meet `tx_clk` at 128.16 to 141.82 MHz (runs/full-size-runs-a86a8c9.md). |
-| Receive clock margin | `rx_clk` is met on every seed of release 1.0, with 3% to spare on seeds 2 and 3, and misses on seed 4 of commit a86a8c9 at 121.51 MHz (0.9% to spare on its seed 1). The path runs from a slot handshake's synchronized level through the claim decision into the enable of a held claim identifier beside its engine at the far side of the device, with 4.1 to 4.2 ns on that one net (runs/release-runs-921c21e.md, runs/full-size-runs-a86a8c9.md). The claim decision is now registered, so the enable of the held flops comes straight from a flop, but no full place and route has been run with that change. |
-| Lock-step checks | The engine, hash unit and output unit lock-step checks compare each unit with its earlier sources on their own bench's traffic. They are not equivalence proofs. The engine's store of issued positions has 8 entries, which the hash unit's credit and result timing bounds, and a simulation-only check stops any bench on an overflow (runs/ooc-engine-grade8.md). |
+| Transmit clock | Met on all four seeds of commit 2386688 at 125.79 to 136.52 MHz, with only 0.6% and 0.9% to spare on seeds 3 and 4. The worst path of every seed runs from the transmitter's state flops through the visit's step decision into the enable of the visit's shift register, whose flops the placer pulls up to 55 tiles towards the far occupancy word (runs/full-size-runs-2386688.md). Loading the shift register straight from the occupancy word or a tighter transmitter region would keep them local; neither was run. Before it, release 1.0 missed on three seeds on the parity flag, commit a86a8c9 met all four, commit 136d242 missed three and commit 4132452 all four on the visit's 32-way occupancy select and the end-of-frame strobe, and commit 12664fa, with an occupancy copy and a flopped strobe, met seeds 1 and 4 and missed seeds 2 and 3 at 118.12 and 112.46 MHz on the select (runs/release-runs-921c21e.md, runs/full-size-runs-a86a8c9.md, runs/full-size-runs-136d242.md, runs/full-size-runs-4132452.md, runs/full-size-runs-12664fa.md). |
+| Receive clock margin | `rx_clk` is met on every routed seed since the claim decision was registered (commit 05467db): 133.64 to 168.24 MHz on the four seeds each of commits 136d242, 4132452, 12664fa and 2386688 and two of 5cad05c (runs/full-size-runs-2386688.md, runs/full-size-runs-136d242.md, runs/full-size-runs-4132452.md, runs/full-size-runs-12664fa.md, runs/pnr-grade8-flat-hash.md). Before it, seed 4 of commit a86a8c9 missed at 121.51 MHz on the held claim identifier's enable (runs/full-size-runs-a86a8c9.md). |
+| Lock-step checks | The engine, hash unit, output unit and transmitter lock-step checks compare each unit with its earlier sources on their own bench's traffic. They are not equivalence proofs. The transmitter's bench changes the snapshot's occupancy word only while the snapshot handshake is idle, as the snapshot's contract gives, so the visit's copy is not compared under a broken contract; a simulation check stops any bench in which the word changes during a visit (runs/tx-visit-copy.md). The engine's store of issued positions has 8 entries, which the hash unit's credit and result timing bounds, and a simulation-only check stops any bench on an overflow (runs/ooc-engine-grade8.md). |
 
 Figures in this guide come from the runs named with them. The commit of each
 run is given in its record in runs/.

@@ -61,3 +61,33 @@ one cycle, the transmitter's unit bench stops on the flag check:
     %Error: link_tx.sv:756: Assertion failed in TOP.tb_link_tx.transmitter: link_tx: end-state flag differs from the state
 
 `make test` passed in full (all 21 stages).
+
+## Second step: a shift register for the visit (commit 2386688)
+
+The four seeds of commit 12664fa met `tx_clk` on seeds 1 and 4 and missed
+on seeds 2 and 3 (118.12 and 112.46 MHz), each on the visit index through
+the 32-way select of the copy (runs/full-size-runs-12664fa.md). The copy's
+flops, pulled towards the far occupancy word, took the select's LUTs with
+them. The select is now gone from the index loop: `occupied_left` is loaded
+with the copy in every cycle of `SNAP_REQUEST`, the last load in the cycle
+that moves to `SNAP_VISIT` with the index at 0, and shifts right by one
+whenever the index steps up, so bit 0 always holds the occupancy of the
+indexed entry. The visit reads only that bit. A third simulation check stops
+a run in any visit cycle where bit 0 differs from the copy's indexed bit.
+
+On the working tree over commit 12664fa:
+
+    make lint                      lint: clean
+    make link-tx-test              14 passed, 0 failed
+    make netlist-unit-test         (link_tx) 4800000 output samples, 0 differences
+    make link-tx-lockstep          seeds 1 and 2: 4800000 output samples, 0 differences,
+                                   each matches commit d7f6ad3
+
+With the shift planted two bits wide, the unit bench stops on the new check:
+
+    %Error: link_tx.sv:768: Assertion failed in TOP.tb_link_tx.transmitter: link_tx: the shifted occupancy differs from the indexed entry
+
+`.ci/run` passed on commit 2386688 in a clean clone with an empty HOME.
+
+The grade-8 place and route of this step is in runs/full-size-runs-2386688.md:
+`tx_clk` is met on all four seeds.
