@@ -80,9 +80,11 @@ paths, each with the unit's ports unchanged cycle for cycle. The one
 exception is the slot handshake, which registers its claim decision and
 raises the claim request one `rx_clk` cycle later (specification, section
 Page slots). The latest full-size runs are those of commit 2386688
-(runs/full-size-runs-2386688.md) and of commit 12664fa (runs/full-size-runs-12664fa.md). Every
-figure below names the run that made it, and each run record gives its
-commit.
+(runs/full-size-runs-2386688.md) and of commit 12664fa
+(runs/full-size-runs-12664fa.md). The design and flow files on this branch
+are those of commit 2386688; the commits after it change only run records
+and this guide. Every figure below names the run that made it, and each run
+record gives its commit.
 
 ### Met
 
