@@ -176,7 +176,7 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met: `core_clk` misses 75 MHz on every seed. Five well-founded changes were each routed on several seeds. The size work and registered unit ports brought the one-cycle grant round trip through the engines to 47.26 MHz (runs/pnr-grade8-routed.md). The registered crossbar took the engines off the loop with hops, request queues and a floorplan: 53.84 to 55.40 MHz on release 1.0 and 52.48 to 56.81 MHz on commit a86a8c9 (runs/release-runs-921c21e.md, runs/full-size-runs-a86a8c9.md). The lookup region for the queues and arbiters gave 62.83 to 64.63 MHz (commit 136d242, runs/full-size-runs-136d242.md). Synthesizing the hash unit flat gave 70.42 and 71.81 MHz, the best figure, on seeds 1 and 3 of commit 5cad05c (runs/pnr-grade8-flat-hash.md), and 66.75 to 70.83 MHz on the four seeds each of commits 4132452, 12664fa and 2386688, whose changes touch only the transmitter (runs/full-size-runs-4132452.md, runs/full-size-runs-12664fa.md, runs/full-size-runs-2386688.md). The worst paths are 14.1 to 15.0 ns, 11 to 12 ns of it routing, at 83% of the logic cells. Most run through the grant loop: a queue's entry through its skip compare, its request, a bank's arbiter, and the grant back into another queue, or on through the bank's sweep decision, which waits for the same cycle's requests, into a bank's flops outside the lookup region. The rest run from an engine's match decision to its command push, placed beside the engine's output unit up to 75 tiles away, because the output unit reads the command queue's RAM without a register. Seed 2 of commit 2386688 adds an output unit's completion valid across the device into the completion queue's ten LUT levels of posting and engine grant (14.56 ns). The next steps are a grant that does not feed the next head in the same cycle and a sweep decision taken from registered requests, which change the specification's lookup timing and need the models and a review again, a register between the engine's command queue and its output unit, and a registered completion valid at the completion queue. |
+| Timing closure on grade 8 | Not met: `core_clk` misses 75 MHz on every seed. Four well-founded changes were each routed on several seeds. The size work and registered unit ports brought the one-cycle grant round trip through the engines to 47.26 MHz (runs/pnr-grade8-routed.md). The registered crossbar took the engines off the loop with hops, request queues and a floorplan: 53.84 to 55.40 MHz on release 1.0 and 52.48 to 56.81 MHz on commit a86a8c9 (runs/release-runs-921c21e.md, runs/full-size-runs-a86a8c9.md). The lookup region for the queues and arbiters gave 62.83 to 64.63 MHz (commit 136d242, runs/full-size-runs-136d242.md). Synthesizing the hash unit flat gave 70.42 and 71.81 MHz, the best figure, on seeds 1 and 3 of commit 5cad05c (runs/pnr-grade8-flat-hash.md), and 66.75 to 70.83 MHz on the four seeds each of commits 4132452, 12664fa and 2386688, whose changes touch only the transmitter (runs/full-size-runs-4132452.md, runs/full-size-runs-12664fa.md, runs/full-size-runs-2386688.md). The worst paths are 14.1 to 15.0 ns, 11 to 12 ns of it routing, at 83% of the logic cells. Most run through the grant loop: a queue's entry through its skip compare, its request, a bank's arbiter, and the grant back into another queue, or on through the bank's sweep decision, which waits for the same cycle's requests, into a bank's flops outside the lookup region. The rest run from an engine's match decision to its command push, placed beside the engine's output unit up to 75 tiles away, because the output unit reads the command queue's RAM without a register. Seed 2 of commit 2386688 adds an output unit's completion valid across the device into the completion queue's ten LUT levels of posting and engine grant (14.56 ns). The next steps are a grant that does not feed the next head in the same cycle and a sweep decision taken from registered requests, which change the specification's lookup timing and need the models and a review again, a register between the engine's command queue and its output unit, and a registered completion valid at the completion queue. |
 | Routing effort | Router1 needs 65 to 103 minutes on each seed of commits 4132452, 12664fa and 2386688 at 83% of the logic cells, measured while up to eleven runs shared the machine (runs/full-size-runs-4132452.md, runs/full-size-runs-12664fa.md, runs/full-size-runs-2386688.md), against 15 to 40 minutes at 69% before the crossbar change. A router2 congestion map shows the overuse spread over the whole device, with the output units about 1.4 times as congested as their size (runs/pnr-grade8-congestion.md). The first floorplan's engine regions halved the router's progress and were dropped (doc/floorplan.rst). Router2 turned back up after five iterations on the one seed tried. |
 | Grade 7 | Not closed. Seeds 1 and 2 of commit 12664fa route on grade 7 with `core_clk` at 59.69 and 59.62 MHz, `rx_clk` at 107.55 (missed, on the framer's header acceptance into the held completion CRC's enable) and 129.37, `tx_clk` at 112.45 and 95.30 (missed, on the visit select that commit 2386688 removes) and `osc_clk` met, with no hold violation and every crossing within its bound (runs/full-size-runs-12664fa.md); the earlier first routes had the held claim crossing over its bound (runs/pnr-grade7-first.md). Out of context on grade 7 the engine reaches 93.1 MHz, the hash unit 57.82 to 59.52, the receiver 171.9 to 175.8, the transmitter 139.3 to 155.9 against about 166 and the output unit's read side 163.3 to 164.5 against 165 (runs/ooc-*-grade7.md). |
 | Hash unit out of context | Synthesized flat in its lookup region, the unit alone routes at 69.26 MHz on seed 1 of grade 8 (70.55 and 73.77 MHz without the region at commit 760c00c) against the 100 MHz aim, and at 57.82 to 59.52 MHz on grade 7 at commit 969ee5b, below `core_clk` on both grades (runs/ooc-hash-grade8.md, runs 10 and 11, runs/ooc-hash-grade7.md). See the timing closure row. |
