@@ -479,43 +479,70 @@ The engine issues positions in order, at most one a cycle, assuming every
 older position is a literal, so the next position is always known. Every
 position, a zero-run position included, leaves through the engine's request
 register to its queue in ``hash_unit``, and its result comes back in issue
-order. A lookup sees every older insert, from the bank or forwarded from the
-stream's own positions still in flight. Decisions are made in order, 7 cycles
-after the grant. In the decision cycle the candidate ``c`` is compared over the
-two words of copy B that hold it, which is up to ``8 - c mod 4`` bytes, and a
-longer match is extended by further reads of both copies.
+order. The hash unit grants a stream at most two positions together, the head
+of its queue and the entry behind it (the second), and the second's result
+follows the head's by one cycle. A lookup sees every older insert, from the
+bank or forwarded from the stream's own positions still in flight. Decisions
+are made in order, 3 cycles after the result arrives. In the decision cycle
+the candidate ``c`` is compared over the two words of copy B that hold it,
+which is up to ``8 - c mod 4`` bytes, and a longer match is extended by further
+reads of both copies.
 
 .. list-table:: Timing of one position, in ``core_clk`` cycles from its grant ``g``
    :header-rows: 1
 
    * - Cycle
-     - Engine
-   * - ``g - 1`` or earlier
+     - Head
+     - Second
+   * - ``g - 2`` or earlier
+     - the request register holds the position
      - the request register holds the position
    * - ``g + 4``
      - the result is in the arrival register and copy B is read at the candidate
+     -
+   * - ``g + 5``
+     -
+     - the result is in the arrival register and copy B is read at the candidate
    * - ``g + 7``
      - decision
+     -
+   * - ``g + 8``
+     -
+     - decision
    * - ``g + 9``
-     - ``insert_keep`` is in the output register, so it reaches the booked slot at ``g + 10`` (``INSERT_DELAY``)
+     - the insert decision is in the output register
+     -
+   * - ``g + 10``
+     -
+     - the insert decision is in the output register, so both reach the booked slot at ``g + 11`` (``INSERT_DELAY``)
 
-Issue spends a credit for each position. The engine starts a page with 6
+Issue spends a credit for each position. The engine starts a page with 8
 credits and adds ``credit_count`` whenever ``credit_epoch`` equals its own
-epoch. A credit returns 4 cycles after the request register held its position
-when the position is granted at once, so a stream that is never refused issues
-a position every cycle. A refused position waits at the head of its queue, and
-issue stops only when all 6 credits are spent.
+epoch. A credit returns 6 or 7 cycles after the request register held its
+position when the position is granted at once (section Request queues), so a
+stream that is never refused issues a position every cycle. A refused position
+waits at the head of its queue, and issue stops only when all 8 credits are
+spent.
 
-The engine keeps the hash and the eight bytes of every issued position in an
-8-entry store in issue order. With 6 credits, a credit back 2 cycles after
-its grant and the result 4 cycles after it, no more than 8 positions are ever
-stored. An arriving result belongs to the oldest entry
-when its position and epoch match. A result of another epoch, or of an entry
-that a skip removed, is squashed and gets ``insert_keep`` at 0. The forwarding
-window holds the positions whose results arrived in the 10 cycles before, which
-are exactly those granted in cycles ``g - 10`` to ``g - 1``, because a result
-arrives 4 cycles after its grant. A forwarded candidate is compared with the
-bytes its source was issued with, up to 8 of them, instead of a copy B read.
+The engine keeps the hash and the eight bytes of every issued position in a
+16-entry store in issue order. A position stays stored from its issue until
+its result arrives, which is at most 2 cycles after its credit returns, so no
+more than 10 positions are ever stored. An arriving result belongs to the
+oldest entry when its position and epoch match. A result of another epoch, or
+of an entry that a skip removed, is squashed and gets ``insert_keep`` at 0.
+
+A lookup granted in ``g`` reads its bank at the end of ``g + 1``, and an insert
+granted in ``g'`` is written at the end of ``g' + 12``. The stream's own
+positions granted in ``g - 10`` to ``g`` are therefore still in flight when the
+lookup reads, the head granted with a second included. A stream is granted
+only in every second cycle, so nothing of it is granted in ``g - 11``, and
+what was granted in ``g - 12`` or earlier is in the bank. In arrival cycles,
+a head forwards from the positions whose results arrived in the 10 cycles
+before its own, and a second from those in the 11 cycles before its own.
+``result_second`` tells the engine which window applies. A forwarded
+candidate is compared with the bytes its source was issued with, up to 8 of
+them, instead of a copy B read. A second whose hash equals its head's thus
+takes the head's position as its candidate.
 
 A decided position is kept only when all of the following hold:
 
@@ -529,12 +556,22 @@ well, and issue restarts at the next sequential position. While a match
 extension is unfinished, positions past the end confirmed so far are flushed.
 An insert is written only for a kept position.
 
+Every decision leaves the engine 2 cycles after it is made, as ``insert_keep``
+with ``insert_second`` and ``insert_position``, whether the position is kept or
+not. ``insert_second`` names the booking the decision answers, and the hash
+unit writes the position it carries.
+
 A restart is formed in its decision cycle ``d``. The engine advances
-``request_epoch``, so its queue is emptied, resets its credits to 6 and drops
+``request_epoch``, so its queue is emptied, resets its credits to 8 and drops
 every stored position. When the scan window holds the target, the request
-register holds it in ``d + 2`` and the grant can come in ``d + 3``. Otherwise
-the window reads the target's pair in ``d + 1`` and the request follows in
-``d + 5`` at the earliest. A flush that waits for a match extension also advances the epoch.
+register holds it in ``d + 2`` and the hash unit's arrival register in
+``d + 3``. A head is decided in its stream's presentation phase, so its restart
+arrives outside the phase and is granted in ``d + 5``. A second's restart
+arrives in the phase and is granted in ``d + 4``. When the window must read the
+target's pair first, the read is in ``d + 1``, the request follows in
+``d + 5`` at the earliest and the grant in ``d + 7`` after a head's decision
+or ``d + 8`` after a second's. A flush that waits for a match extension also
+advances the epoch.
 
 A match at ``p`` of length ``L`` that is settled without a restart, by the
 candidate compare or by the end of its extension, sends ``skip_valid`` with
@@ -553,19 +590,19 @@ holds 16 commands, and issue stops while more than 6 are waiting.
    * - Event
      - Cost
    * - issued position, kept or squashed
-     - 1, and a refusal delays only its grant until the 6 credits are spent
+     - 1, and a refusal delays only its grant until the 8 credits are spent
    * - match settled by the candidate read (up to ``8 - c mod 4`` bytes)
      - 1 for each position issued inside it. Issue that has not reached ``p + L`` moves straight to it, and a restart follows only when issue stepped past ``p + L`` without issuing it
    * - match settled by the first extension read
-     - known 12 cycles after the grant of ``p``, and a restart only if issue has not reached ``p + L``
+     - known 12 cycles after the grant of ``p`` (13 for a second), and a restart only if issue has not reached ``p + L``
    * - longer match
      - issue stops, the extension runs at 5 to 8 bytes a cycle, then a restart at ``p + L``
    * - restart
-     - 3 from the decision to the next grant, or 6 when the scan window must be fetched again
+     - 5 from a head's decision to the next grant and 4 from a second's, or 7 and 8 when the scan window must be fetched again
    * - grant to decision
-     - 7
+     - 7 for a head, 8 for a second
    * - grant to insert slot (``INSERT_DELAY``)
-     - 10
+     - 11
 
 Page sequence
 ^^^^^^^^^^^^^
@@ -708,22 +745,29 @@ cannot serve, because it is a valid entry at position 0 for stream 0 and tag 0.
 The banks sit in the hash unit (``hash_unit``) behind one request queue per
 stream. Every input from an engine lands in an arrival register and every
 output leaves from a register, so each wire between an engine and the hash unit
-has a whole cycle. Cycle numbers below count from the grant ``g`` of a
-position.
+has a whole cycle. The grant loop between the queues and the banks' arbiters
+holds two registers, one beside the arbiters for the requests and one beside
+the queues for the grants, so each of its wires has a whole cycle too. Cycle
+numbers below count from the grant ``g`` of a position.
 
 Request queues
 ^^^^^^^^^^^^^^
 
-Each queue holds up to 6 entries (``QUEUE_DEPTH``) in issue order, and the
+Each queue holds up to 8 entries (``QUEUE_DEPTH``) in issue order, and the
 engine holds one credit for each (``CREDITS``). You spend a credit for every
 position you issue, zero-run positions included, and you get it back through
 ``credit_count`` when the entry leaves the queue by a grant or a skip.
-``credit_count`` is registered, so it reports the entries that left in the
-cycle before, with ``credit_epoch`` the epoch they belonged to.
+``credit_count`` is registered, so it reports the entries whose departure the
+queue saw in the cycle before, with ``credit_epoch`` the epoch they belonged
+to.
 
-The head of a queue is its oldest entry, or the arriving request when the queue
-is empty or is flushed in that cycle. A request can therefore be granted in the
-cycle its arrival register holds it, and the credit loop is 4 cycles long.
+The streams present to the banks in two phases. A phase bit, 0 after a core
+reset, toggles every cycle, and stream ``s`` presents in the cycles in which it
+equals ``s mod 2``. In such a cycle the queue presents its first two entries,
+the head and the second, each to the bank of its own hash. The arriving request
+counts as an entry in the cycle its arrival register holds it, so a request can
+be presented in its arrival cycle. Off-phase cycles present nothing. A stream's
+grants therefore fall in the cycles after its presentation cycles.
 
 .. list-table:: Credit loop of a request issued in cycle ``i``
    :header-rows: 1
@@ -733,92 +777,132 @@ cycle its arrival register holds it, and the credit loop is 4 cycles long.
    * - ``i``
      - the engine's request register holds the position and spends a credit
    * - ``i + 1``
-     - the arrival register holds it, and it is granted when it is the head and its bank has a port
+     - the arrival register holds it. It is presented in this cycle when the cycle is the stream's phase and it is among the first two entries, and otherwise in ``i + 2`` at the earliest
    * - ``i + 2``
-     - ``credit_count`` returns the credit
+     - the request register beside the bank's arbiter holds it, and the bank grants it (``g``)
    * - ``i + 3``
-     - the engine's arrival register holds the credit
+     - the grant register beside the queue holds the grant, and the entry leaves
    * - ``i + 4``
+     - ``credit_count`` returns the credit
+   * - ``i + 5``
+     - the engine's arrival register holds the credit
+   * - ``i + 6``
      - the engine may spend it on the position in its request register
 
-Six credits cover the 4-cycle loop, so a stream that is never refused issues
-one position every cycle. The two spare entries absorb refusals.
+The loop is 6 cycles when ``i + 1`` is a presentation cycle of the stream and
+7 otherwise. Eight credits cover it, so a stream that is never refused issues
+one position every cycle, and the spare entry absorbs a refusal.
 
-A zero-run head (``request_zero``) is granted in the cycle it is the head, once
-``clear_done`` is high, and uses no bank port. Every other head asks its bank
-for a port. A refused head stays at the head and asks again in the next cycle.
+A zero-run head (``request_zero``) is taken whenever it is presented, once
+``clear_done`` is high, and uses no bank port. A zero-run second is taken
+exactly when its head is taken. Every other entry asks its bank for a port. A
+refused head stays at the head and is presented again in the stream's next
+phase, with the entry behind it.
+
+Banks decide independently, so a second can be granted by its bank while its
+head is refused by another. The queue discards such a grant. The entry stays
+queued and returns no credit and no result, and the port booked for its insert
+gets no insert decision, so it is left idle, or handed back with ``HAND_BACK``,
+in its booking cycle ``g + 11``, exactly as for a squashed insert.
 
 When ``request_epoch`` arrives with a value other than the one the queue holds,
 every queued entry is dropped and no credit is returned for it. The arriving
-request then enters an empty queue and can be granted in the same cycle. A
-``skip_valid`` drops every entry below ``skip_position``, the request arriving
-with it included, and returns a credit for each. The queue keeps the last skip
-position of its epoch and drops entries against it. Positions rise along the
-queue, so when the newest entry is below the skip position the whole queue goes
-at once. Otherwise the entries below it go one a cycle from the head, and the
-first entry above it becomes the head in the cycle after the last drop. A
-dropped entry is never granted and never returns a result. You must therefore
-issue positions in rising order within an epoch and never issue a position
-below a skip position you have sent in the same epoch.
+request then enters an empty queue and can be presented as its head in the same
+cycle. A ``skip_valid`` drops every entry below ``skip_position``, the request
+arriving with it included, and returns a credit for each. The queue keeps the
+last skip position of its epoch and drops entries against it. Positions rise
+along the queue, so when the newest entry is below the skip position the whole
+queue goes at once. Otherwise the entries below it go one a cycle from the
+head. An epoch change or a skip that arrives in an off-phase cycle acts on the
+queue in that cycle and is seen at the next presentation, so a restart request
+that arrives off-phase waits one cycle. A dropped entry is never granted and
+never returns a result. You must therefore issue positions in rising order
+within an epoch and never issue a position below a skip position you have sent
+in the same epoch.
 
 Grants and results
 ^^^^^^^^^^^^^^^^^^
 
-Each bank grants at most two lookup heads a cycle, round-robin over the eight
-streams from the one after the stream granted last, on ports that are neither
-booked for an insert or erase due in that cycle nor reserved for the sweep. A
-granted lookup books a port of its bank exactly ``INSERT_DELAY`` (10) cycles
-after the grant, and ``insert_keep`` says in that cycle whether the insert is
-written. A squashed insert leaves the port idle. With ``HAND_BACK`` set (the
-default) that port is free for a lookup head in the same cycle. A port booked
-for a sweep erase is never handed back.
+The requests of a presentation cycle are registered beside each bank's arbiter,
+one head bit and one second bit for each stream with the row of each, and the
+bank grants in the next cycle ``g``. Each bank grants at most two requests a
+cycle, from the four streams of the phase, on ports that are neither booked
+for an insert or erase due in that cycle nor reserved for the sweep. Within a
+stream the head comes before its second. Between streams the order is
+round-robin, and each bank keeps one order for each phase, which starts from
+the stream after the one of that phase it granted last. A single order would
+nearly always start after a stream of the other phase and could starve two
+streams of one phase for good.
 
-The queue heads, the sixteen arbiters and the grants back to the queues form
-one loop in each cycle, so each arbiter is an instance of its own
-(``bank_arbiter``). The floorplan places the eight queues and the sixteen
-arbiters together in a small region in the middle of the hash unit, while each
-bank's RAM, bookings and sweep stay beside its block RAM. An arbiter takes its
-bank's booking state from flops of the bank and returns its port selects to
-flops of the bank, so only one-way paths cross between the two. Its own copy
-of the hand-back test leaves out the bank's clear, because lookups are
-disabled while a bank clears.
+A granted lookup books a port of its bank exactly ``INSERT_DELAY`` (11) cycles
+after the grant, and the insert decision of its position says in that cycle
+whether the insert is written. The decision names its booking by
+``insert_second``, so a decision only ever lands on the booking of the head or
+the second it was made for. The head's decision arrives a cycle before its
+second's and is held for that cycle. A squashed insert leaves the port idle.
+With ``HAND_BACK`` set (the default) that port is free for a lookup in the same
+cycle. A port booked for a sweep erase is never handed back.
+
+A head and its second with equal hashes are granted on the two ports of one
+bank and booked on one address in one cycle, which the block RAM leaves
+undefined. The bank then writes only the second's insert when the second is
+kept, and otherwise the head's. The second takes the head's position as its
+candidate by forwarding, so when both are kept the second's entry is the one
+the sequential table holds.
+
+The grants are registered beside the queues. The queue sees them in ``g + 1``,
+which is its next presentation cycle, and presents the entries that remain.
+Each arbiter is an instance of its own (``bank_arbiter``). It takes its bank's
+booking state from flops of the bank and returns its port selects to flops of
+the bank, so only one-way paths cross between the two. Its own copy of the
+hand-back test leaves out the bank's clear, because lookups are disabled while
+a bank clears.
 
 A lookup hits when the entry holds the stream and the tag the stream had at the
 grant. An insert is written with the tag taken at its grant, because the
 stream's tag can advance before the insert lands. Results of one stream return
-in grant order, and results of an old epoch are returned as well.
+in grant order, the head's before its second's, and results of an old epoch
+are returned as well. The bank holds a second's port result for one cycle and
+then sends it on the stream's result wires, which are free in that cycle
+because a stream is granted only in every second cycle.
 
 .. list-table:: Timing of a position granted in cycle ``g``
    :header-rows: 1
 
    * - Cycle
      - Event
+   * - ``g - 1``
+     - presented by its queue, in the stream's phase
+   * - ``g``
+     - in the request register beside the arbiter, and granted
    * - ``g + 1``
-     - bank read, at the end of the cycle
+     - the grant register beside the queue, and the bank read, at the end of the cycle
    * - ``g + 3`` (``HASH_RESULT_LATENCY``)
-     - the result in the hash unit's output registers
+     - a head's result in the hash unit's output registers, a second's in ``g + 4``
    * - ``g + 4`` (``RESULT_LATENCY``)
-     - the result in the engine's arrival registers
+     - a head's result in the engine's arrival registers, a second's in ``g + 5``
    * - ``g + 9``
-     - ``insert_keep`` in the engine's output register
-   * - ``g + 10`` (``INSERT_DELAY``)
-     - ``insert_keep`` in the arrival register, and the booked port
-   * - ``g + 11``
+     - a head's insert decision in the engine's output register, a second's in ``g + 10``
+   * - ``g + 10``
+     - a head's insert decision in the arrival register, held for a cycle
+   * - ``g + 11`` (``INSERT_DELAY``)
+     - a second's insert decision in the arrival register, and the booked port
+   * - ``g + 12``
      - the insert written, at the end of the cycle
 
 Every bank read and write takes place one cycle after its grant or booking, so
 the order seen at the ports is kept. A read and a write of one address in the
 same cycle return undefined data, so the engine forwards from its own positions
-granted in cycles ``g - 10`` to ``g - 1``. Streams never share rows, so
-forwarding is per stream. The window would also cover grants of the stream's
-previous page, whose inserts can be written in the cycle of the read. The
-engine avoids this by starting a page only when no grant of its previous page
-is in flight.
+granted in cycles ``g - 10`` to ``g``. Streams never share rows, so forwarding
+is per stream. The window would also cover grants of the stream's previous
+page, whose inserts can be written in the cycle of the read. The engine avoids
+this by starting a page only when no grant of its previous page is in flight.
 
-``conflict`` is set for a lookup head that was refused in the cycle before. It
-is held low until ``clear_done``. ``table_ready`` is registered from the
-arriving ``page_end``, so it is up to date in the engine's arrival register 3
-cycles after ``page_end`` left the engine.
+``conflict`` is set for one cycle for each presentation whose lookup head was
+refused, a cycle after the grant. It is held low until ``clear_done``.
+``table_ready`` is registered from the arriving ``page_end``, so it is up to
+date in the engine's arrival register 3 cycles after ``page_end`` left the
+engine.
 
 Tags and the sweep
 ^^^^^^^^^^^^^^^^^^
@@ -834,11 +918,13 @@ with tag ``t``.
 A sweep walks every row of every bank, with two rows in progress in each bank.
 It reads a row only after watching it for ``INSERT_DELAY`` cycles with no
 lookup granted to it, so no insert granted before the read can land between the
-read and the erase. It reads only in a cycle in which its bank has no lookup
-head and the port is not booked. After waiting 16 cycles it reserves a port
-for one cycle, which lookups then lose, so a bank under constant requests
-cannot starve the sweep. The read books its port ``INSERT_DELAY`` cycles later
-for the erase, and a read that finds nothing stale gives that booking back.
+read and the erase. A discarded second counts as a lookup of its row. The sweep
+decides from the registered requests. It reads only in a cycle in which no
+registered request, head or second, asks for its bank and the port is not
+booked. After waiting 16 cycles it reserves a port for one cycle, which lookups
+then lose, so a bank under constant requests cannot starve the sweep. The read
+books its port ``INSERT_DELAY`` cycles later for the erase, and a read that
+finds nothing stale gives that booking back.
 
 .. list-table:: Sweep erase cancelled
    :header-rows: 1
@@ -847,7 +933,7 @@ for the erase, and a read that finds nothing stale gives that booking back.
      - Reason
    * - a lookup of the row granted between the sweep's read and its erase
      - the lookup's insert would be erased (the only inserts that can land in between come from such lookups)
-   * - a queue head asking for the row in the erase cycle, granted or not
+   * - a registered request, head or second, for the row in the erase cycle, granted or not
      - a read of the row in the cycle of its write returns undefined data
 
 A cancelled row that was stale is watched and visited again. A bank's pass
@@ -861,14 +947,15 @@ page is written before the pass begins. A stream may start a page with tag
 Reset
 ^^^^^
 
-A core reset clears the queues, the credits, the arrival and output registers
-and the tags. Every entry is then cleared, 512 cycles on both ports of the
-sixteen banks, because the bank contents survive a reset. ``clear_done`` and
-``table_ready`` rise together at the end of the clear, so you issue nothing
-before it. A request that arrives during the clear waits in its queue and is
-neither granted nor counted as a conflict, and a head waiting at the end of the
-clear is granted in the first cycle of ``clear_done``. The table then behaves
-exactly as if it were cleared before every page.
+A core reset clears the queues, the credits, the phase, the request and grant
+registers, the arrival and output registers and the tags. Every entry is then
+cleared, 512 cycles on both ports of the sixteen banks, because the bank
+contents survive a reset. ``clear_done`` and ``table_ready`` rise together at
+the end of the clear, so you issue nothing before it. A request that arrives
+during the clear waits in its queue and is neither presented nor counted as a
+conflict, and a head waiting at the end of the clear is presented in the
+first presentation cycle of its stream with ``clear_done`` high. The table
+then behaves exactly as if it were cleared before every page.
 
 Grant rate
 ^^^^^^^^^^
@@ -908,22 +995,22 @@ stream are packed arrays ``[7:0]``.
      - in
      - 1, 12 per stream
      - pulse: drop every entry below the position, the arriving request included
-   * - ``insert_keep``
+   * - ``insert_keep``, ``insert_second``, ``insert_position``
      - in
-     - 1 per stream
-     - ``g + 9`` in the engine's output register: 1 writes the insert, 0 leaves the port idle
+     - 1, 1, 12 per stream
+     - the decision of one result, ``g + 9`` for a head and ``g + 10`` for a second in the engine's output register: 1 writes the position into the booking that ``insert_second`` names, 0 leaves the port idle
    * - ``page_end``
      - in
      - 1 per stream
      - pulse: the stream's page is finished and its tag advances
    * - ``credit_count``, ``credit_epoch``
      - out
-     - 3, 2 per stream
-     - entries that left the queue in the cycle before, 0 to 6, and their epoch
-   * - ``result_valid``, ``result_zero``, ``result_hit``
+     - 4, 2 per stream
+     - entries whose departure the queue saw in the cycle before, 0 to 8, and their epoch
+   * - ``result_valid``, ``result_zero``, ``result_hit``, ``result_second``
      - out
      - 1 each per stream
-     - ``g + 3``: a result, from a zero-run entry (no hit), and a hit
+     - ``g + 3`` for a head and ``g + 4`` for a second: a result, from a zero-run entry (no hit), a hit, and the result of a second
    * - ``result_position``, ``result_candidate``, ``result_epoch``
      - out
      - 12, 12, 2 per stream
@@ -939,7 +1026,7 @@ stream are packed arrays ``[7:0]``.
    * - ``conflict``
      - out
      - 1 per stream
-     - a lookup head was refused in the cycle before, held low until ``clear_done``
+     - pulse: a presented lookup head was refused, held low until ``clear_done``
 
 Every input is registered on arrival and every output leaves from a register.
 The parameter ``HAND_BACK`` (default 1) lets a lookup take a booked port whose
@@ -1160,30 +1247,30 @@ insert is squashed.
      - out
      - 1, 12
      - pulse: queued positions below ``skip_position`` are no longer needed
-   * - ``insert_keep``
+   * - ``insert_keep``, ``insert_second``, ``insert_position``
      - out
-     - 1
-     - in ``g + 9`` for the position granted in ``g``: 1 keeps its insert
+     - 1, 1, 12
+     - 2 cycles after each decision (``g + 9`` for a head, ``g + 10`` for a second): 1 keeps the insert of the position, and whether it was the second of its grant
    * - ``page_end``
      - out
      - 1
      - pulse: the page is finished
    * - ``credit_count``, ``credit_epoch``
      - in
-     - 3, 2
+     - 4, 2
      - credits returned, counted only in the engine's current epoch
-   * - ``result_valid``, ``result_zero``, ``result_hit``, ``result_position``, ``result_candidate``, ``result_epoch``
+   * - ``result_valid``, ``result_zero``, ``result_hit``, ``result_second``, ``result_position``, ``result_candidate``, ``result_epoch``
      - in
-     - 1, 1, 1, 12, 12, 2
-     - the result of a granted position, in issue order, 3 cycles after the grant
+     - 1, 1, 1, 1, 12, 12, 2
+     - the result of a granted position, in issue order, 3 cycles after the grant for a head and 4 for a second
    * - ``table_ready``
      - in
      - 1
      - the next page may start
 
 Every output is driven from a register and every input lands in a register, so
-the engine sees a result 4 cycles after its grant and a credit 2 cycles after
-it.
+the engine sees a head's result 4 cycles after its grant, a second's 5 cycles
+after it, and a credit 3 cycles after it.
 
 .. list-table:: ``output_unit`` to ``completion_queue``
    :header-rows: 1
@@ -1388,19 +1475,25 @@ page, which is 4,096 / 5,000 = 0.82 bytes a cycle.
 The transmitter starts a completion frame once the frame's header CRC-16 is
 done and either six payload words are buffered or the whole payload has been
 read. Full-size completion frames, 825 words like the request frames, then
-start 838 ``tx_clk`` cycles apart, a gap of 13 cycles, so each takes 6.70 us
-of the transmit link. If every page went out raw, 120,000 pages a second would
-keep the transmit link 838 x 120,000 / 125,000,000 = 80.4% busy.
+start 839 ``tx_clk`` cycles apart, a gap of 14 cycles, which the link
+transmitter bench measures on back-to-back frames and checks against this
+figure. Each frame therefore takes 839 x 8 ns = 6.712 us of the transmit link.
+If every page went out raw, 120,000 pages a second would keep the transmit link
+839 x 120,000 / 125,000,000 = 80.5% busy.
 
-A page's latency is bounded by the wait behind one page in its engine, its own
-compression, the wait for up to eight completion frames ahead of it and its own
-frame, each frame taking 838 x 8 ns = 6.704 us of the link. The 200 us limit
-therefore leaves each of the two engine pages (200 - 9 x 6.704) / 2 = 69.83 us,
-which is 5,237 ``core_clk`` cycles, and every page must compress within that
-cap. Rounding the frame to 6.70 us would give 5,238 cycles, so the exact figure
-is used. The mean of text pages and of pointer pages must also stay within
-4,995 cycles, the 0.82 bytes a cycle of the requirement, and the design aims at
-4,700 cycles so that bursts of slow pages leave room.
+A page's compression time is counted from the later of two cycles, the end of
+the previous page in its engine and the cycle in which its own slot became
+complete, to its ``page_end``. A page that was already waiting is thus counted
+from the end of the page before it, and every wait for ``table_ready`` and for
+the old epoch to drain is included. A page's latency is then bounded by the
+previous page in its engine, its own compression, up to eight completion
+frames ahead of it and its own frame. The 200 us limit leaves each of the two engine pages
+(200 - 9 x 6.712) / 2 = 69.80 us, which is 5,234 ``core_clk`` cycles, and every
+page must compress within that cap, counted as above. Each further cycle of
+frame spacing lowers the cap by 3 or 4 cycles (5,232 at 840). The mean of text
+pages and of pointer pages must also stay within 4,995 cycles, the 0.82 bytes
+a cycle of the requirement, and the design aims at 4,700 cycles so that bursts
+of slow pages leave room.
 
 The model's eight-stream cycle estimate (``make model-cycles-eight``) runs the
 engine rules of this specification for all eight streams against the sixteen
