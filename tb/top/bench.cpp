@@ -1,6 +1,7 @@
 // Top-level bench: clocks, pins and the register port
 #include "bench.hpp"
 
+#include <algorithm>
 #include <chrono>
 #include <cmath>
 #include <cstdio>
@@ -165,6 +166,8 @@ void Bench::find_primitives() {
         tap.page_start_id = static_cast<const uint32_t*>(var_typed(scope, "page_start_id", VLVT_UINT32));
         tap.page_start_status = static_cast<const uint8_t*>(var_typed(scope, "page_start_status", VLVT_UINT8));
         tap.page_end = static_cast<const uint8_t*>(var_typed(scope, "page_end", VLVT_UINT8));
+        tap.page_start_slot = static_cast<const uint8_t*>(var_typed(scope, "page_start_slot", VLVT_UINT8));
+        tap.slot_complete = static_cast<const uint8_t*>(var_typed(scope, "slot_complete", VLVT_UINT8));
       }
     }
     if (find_var(scope, "lookup_grant") && find_var(scope, "refused") && find_var(scope, "lookup_request")) {
@@ -207,7 +210,8 @@ void Bench::find_primitives() {
   bool complete = core_clock_tap_ && grant_tap_ && refused_tap_ && request_tap_ && !engine_taps_.empty() &&
                   request_bits_ % engine_taps_.size() == 0;
   for (const EngineTap& tap : engine_taps_)
-    complete = complete && tap.page_start && tap.page_start_id && tap.page_start_status && tap.page_end;
+    complete = complete && tap.page_start && tap.page_start_id && tap.page_start_status && tap.page_end &&
+               tap.page_start_slot && tap.slot_complete;
   if (!complete) {
     if (!engine_taps_.empty() || grant_tap_)
       std::printf("bench: engine or hash unit signals incomplete, engine pages are not timed\n");
@@ -437,18 +441,30 @@ void Bench::sample_engines() {
   unsigned bits = request_bits_ / unsigned(engine_taps_.size());
   for (unsigned engine = 0; engine < engine_taps_.size(); ++engine) {
     EngineTap& tap = engine_taps_[engine];
+
+    // note when each slot became complete
+    uint8_t complete_now = *tap.slot_complete & 3u;
+    for (unsigned slot = 0; slot < 2; ++slot)
+      if (((complete_now >> slot) & 1u) && !((tap.complete_last >> slot) & 1u)) tap.complete_rise[slot] = core_cycles_;
+    tap.complete_last = complete_now;
+
     if ((*tap.page_end & 1u) && tap.open >= 0) {
       EnginePage& page = engine_pages_[size_t(tap.open)];
       page.cycles = core_cycles_ - page.start;
+      page.own_cycles = core_cycles_ - page.own_start;
       page.ended = true;
       tap.open = -1;
+      tap.last_end = core_cycles_;
     }
+
+    // count a waiting page from the end of the page before it
     if (*tap.page_start & 1u) {
       EnginePage page;
       page.id = *tap.page_start_id;
       page.engine = engine;
       page.status = *tap.page_start_status;
-      page.start = core_cycles_;
+      page.own_start = core_cycles_;
+      page.start = std::max(tap.last_end, tap.complete_rise[*tap.page_start_slot & 1u]);
       engine_pages_.push_back(page);
       int index = int(engine_pages_.size() - 1);
       if (page.status == 0) {

@@ -33,7 +33,7 @@ struct Options {
   // eight frames ahead and the page's own frame, 838 tx_clk cycles (6.704 us)
   // each, so (200 - 9 x 6.704) / 2 us at 75 MHz. A class mean of 4,995
   // cycles is 0.82 bytes a cycle, the rate at 120,000 pages a second.
-  unsigned page_cycle_cap = 5237;
+  unsigned page_cycle_cap = 5234;
   double mean_cycle_cap = 4995.0;
 };
 
@@ -43,7 +43,9 @@ struct EnginePage {
   unsigned engine = 0;
   uint8_t status = 0;
   uint64_t start = 0;
+  uint64_t own_start = 0;
   uint64_t cycles = 0;
+  uint64_t own_cycles = 0;
   bool ended = false;
   uint64_t grants = 0;
   uint64_t refusals = 0;
@@ -176,6 +178,11 @@ class Bench {
     const uint32_t* page_start_id = nullptr;
     const uint8_t* page_start_status = nullptr;
     const uint8_t* page_end = nullptr;
+    const uint8_t* page_start_slot = nullptr;
+    const uint8_t* slot_complete = nullptr;
+    uint8_t complete_last = 0;
+    uint64_t complete_rise[2] = {0, 0};
+    uint64_t last_end = 0;
     int open = -1;
     int current = -1;
   };

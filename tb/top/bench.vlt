@@ -15,6 +15,8 @@ public_flat_rd -module "page_engine" -var "page_start"
 public_flat_rd -module "page_engine" -var "page_start_id"
 public_flat_rd -module "page_engine" -var "page_start_status"
 public_flat_rd -module "page_engine" -var "page_end"
+public_flat_rd -module "page_engine" -var "page_start_slot"
+public_flat_rd -module "page_engine" -var "slot_complete"
 
 // count each stream's lookup grants and refused queue heads
 public_flat_rd -module "hash_unit" -var "core_clk"

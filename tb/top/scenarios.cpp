@@ -576,6 +576,8 @@ struct EngineClass {
   uint64_t cycles = 0;
   uint64_t slowest = 0;
   uint32_t slowest_id = 0;
+  uint64_t own_cycles = 0;
+  uint64_t own_slowest = 0;
   uint64_t grants = 0;
   uint64_t heads = 0;
 };
@@ -614,6 +616,8 @@ void report_engine_pages(Bench& bench, const std::vector<uint32_t>& ids) {
     EngineClass& totals = classes[host_page->kind];
     ++totals.pages;
     totals.cycles += page.cycles;
+    totals.own_cycles += page.own_cycles;
+    totals.own_slowest = std::max(totals.own_slowest, page.own_cycles);
     totals.grants += page.grants;
     totals.heads += page.grants + page.refusals;
     if (page.cycles > totals.slowest) {
@@ -632,11 +636,12 @@ void report_engine_pages(Bench& bench, const std::vector<uint32_t>& ids) {
             " cycles outside a page)");
 
   // per class, beside the link figures
-  std::printf("engine cycles run from page_start to page_end in core_clk; engine bytes/cyc is 4096 over the\n"
-              "class mean; grant rate is lookup grants over cycles with a lookup at the stream's queue head\n");
-  std::printf("%-8s %6s %6s %8s %8s %8s %9s %8s %8s %8s %10s %9s %10s %9s %6s\n", "class", "pages", "ratio",
-              "mean(us)", "max(us)", "slowest", "link b/c", "mean cyc", "max cyc", "slowest", "engine b/c",
-              "grants", "head cyc", "grant", "aim");
+  std::printf("engine cycles run to page_end in core_clk from the later of the previous page_end of the engine\n"
+              "and the cycle the page's slot became complete; own cycles run from its page_start; engine b/c is\n"
+              "4096 over the class mean; grant rate is lookup grants over lookup requests presented\n");
+  std::printf("%-8s %6s %6s %8s %8s %8s %9s %8s %8s %8s %8s %8s %10s %9s %10s %9s %6s\n", "class", "pages",
+              "ratio", "mean(us)", "max(us)", "slowest", "link b/c", "mean cyc", "max cyc", "slowest", "own mean",
+              "own max", "engine b/c", "grants", "requests", "grant", "aim");
   for (const auto& entry : classes) {
     const EngineClass& engine = entry.second;
     auto found = bench.host.totals().find(entry.first);
@@ -646,10 +651,12 @@ void report_engine_pages(Bench& bench, const std::vector<uint32_t>& ids) {
     double service = link.service_pages ? link.service_sum_cycles / link.service_pages : 0.0;
     double mean = engine.pages ? double(engine.cycles) / engine.pages : 0.0;
     double rate = engine.heads ? double(engine.grants) / double(engine.heads) : 0.0;
-    std::printf("%-8s %6u %6.3f %8.1f %8.1f %8u %9.3f %8.0f %8llu %8u %10.3f %9llu %10llu %8.1f%% %6s\n",
+    double own_mean = engine.pages ? double(engine.own_cycles) / engine.pages : 0.0;
+    std::printf("%-8s %6u %6.3f %8.1f %8.1f %8u %9.3f %8.0f %8llu %8u %8.0f %8llu %10.3f %9llu %10llu %8.1f%% %6s\n",
                 entry.first.c_str(), engine.pages, ratio, latency, link.latency_max_us, link.slowest_id,
                 service > 0 ? 4096.0 / service : 0.0, mean, (unsigned long long)engine.slowest, engine.slowest_id,
-                mean > 0 ? 4096.0 / mean : 0.0, (unsigned long long)engine.grants,
+                own_mean, (unsigned long long)engine.own_slowest, mean > 0 ? 4096.0 / mean : 0.0,
+                (unsigned long long)engine.grants,
                 (unsigned long long)engine.heads, 100.0 * rate, mean <= DESIGN_AIM_CYCLES ? "within" : "above");
   }
   std::printf("design aim %.0f engine cycles a page on average (not a pass condition)\n", DESIGN_AIM_CYCLES);
