@@ -514,12 +514,18 @@ it says that the order is free, and a test must accept either result.
 
    * - Where requests meet
      - Outcome
-   * - two streams' queue heads ask one hash bank in one cycle
-     - Each bank grants up to two lookup heads a cycle, on ports not taken by an insert or sweep erase due in that cycle or reserved for a waiting sweep read, to the first requesters in round-robin order after the stream granted last. A port booked for an insert that arrives as not kept is free for a head in its booked cycle. A refused head stays at the front of its stream's queue and asks again, and its engine keeps issuing until its six credits are spent. Every ``core_clk`` cycle in which any head is refused counts once in the bank conflict register, one cycle late, whatever the cause. Streams never share rows, so a refusal changes timing and never a completion.
+   * - lookups of several streams on one hash bank
+     - Streams present in two phases, the even streams in even ``core_clk`` cycles and the odd streams in odd ones, so a bank only ever arbitrates the four streams of one phase at a time. Each bank grants up to two requests a cycle, on ports not taken by an insert or sweep erase due in that cycle or reserved for a waiting sweep read, round-robin from the stream after the one of the same phase it granted last, with a stream's head ahead of its second. A port booked for an insert that arrives as not kept is free for a lookup in its booked cycle. A refused head stays at the front of its stream's queue and is presented again two cycles later, and its engine keeps issuing until its eight credits are spent. Every ``core_clk`` cycle in which any presented head is refused counts once in the bank conflict register. Streams never share rows, so a refusal changes timing and never a completion.
+   * - a head and its second on one bank, or the second granted alone
+     - When both are granted they take the two ports of the bank and both read in the same cycle. A second granted while its head is refused at another bank is discarded: it stays queued, returns nothing and its insert port is left idle or handed to another lookup. The second is never decided before its head.
+   * - a head and its second on one row
+     - Both inserts are booked for one address in one cycle. The row ends holding the second's position when the second is kept, the head's when only the head is kept, and its old entry when neither is. This is the entry the sequential table holds, so the completion is that of the model.
+   * - heads and seconds of two streams on one bank in one cycle
+     - Streams never share rows, so they only compete for the two ports. Which stream is served first follows the round-robin order of their phase, and the completions do not depend on it.
    * - a restart or skip of a stream and its queued requests
      - The restart drops every request of the stream still queued, and a skip drops those below its position. A request granted before the drop arrives is returned and squashed by its engine, and its insert port is left idle or handed to another head. Either way the parse and every completion stay those of the sequential model.
    * - a sweep visit and a lookup or insert on one row
-     - The lookup or insert wins. A sweep reads a row only after 10 cycles without a granted lookup of that row, and only in a cycle in which no queue head asks for the bank, unless it has waited 16 cycles, when it reserves one port for a cycle. Its erase is cancelled by a lookup of the row granted between its read and its write, or asked for by a queue head in the cycle of the write, and the row is visited again. A sweep never changes a lookup's result, so at the pins it shows only in the conflict count.
+     - The lookup or insert wins. A sweep reads a row only after 11 cycles without a granted lookup of that row, a discarded second included, and only in a cycle in which no registered request, head or second, asks for the bank, unless it has waited 16 cycles, when it reserves one port for a cycle. Its erase is cancelled by a lookup of the row granted between its read and its write, or by a registered request for the row, head or second, in the cycle of the write, and the row is visited again. A sweep never changes a lookup's result, so at the pins it shows only in the conflict count.
    * - a threshold write with pages in flight
      - Each page uses the threshold that is in ``core_clk`` when its claim arrives there, within 0.3 us after its ``START`` word reaches the pins. A write reaches ``core_clk`` 0.15 to 0.52 us after its 40th rising edge of ``spi_sck``. A page whose header was accepted before that edge uses the old value, and a page whose ``START`` word arrives more than 1 us after it uses the new value. For pages in between the order is free. A claimed page never changes its threshold.
    * - a link event during a completion frame
