@@ -68,6 +68,24 @@ timing-selftest:
 	  echo "timing-selftest: FAIL: --timing-allow-fail was passed to nextpnr"; exit 1; \
 	else echo "timing-selftest: --timing-allow-fail is refused"; fi
 
+# The pinout must stay that of release 1.0, and a moved pin or a changed
+# standard must be caught.
+PINOUT_REFERENCE := tests/cases/pinout-release-1.0.tsv
+
+.PHONY: pinout-check pinout-selftest
+pinout-check:
+	python3 flow/check_pinout.py $(LPF) $(PINOUT_REFERENCE)
+
+pinout-selftest: pinout-check
+	@mkdir -p $(BUILD)/pinout
+	sed 's/SITE "A4";/SITE "A5";/' $(LPF) > $(BUILD)/pinout/moved.lpf
+	@if python3 flow/check_pinout.py $(BUILD)/pinout/moved.lpf $(PINOUT_REFERENCE); then \
+	  echo "pinout-selftest: FAIL: a moved pin passed"; exit 1; fi
+	sed '0,/IO_TYPE=LVDS;/s//IO_TYPE=SUBLVDS;/' $(LPF) > $(BUILD)/pinout/standard.lpf
+	@if python3 flow/check_pinout.py $(BUILD)/pinout/standard.lpf $(PINOUT_REFERENCE); then \
+	  echo "pinout-selftest: FAIL: a changed I/O standard passed"; exit 1; fi
+	@echo "pinout-selftest: both planted faults rejected"
+
 pack-check: $(NETLIST) pins pins-selftest
 	@mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(NETLIST) --lpf $(LPF) \

@@ -18,3 +18,5 @@ Each `.bin` file holds 4,096-byte pages back to back. Its `.classes` file lists 
 `flow/crossings_late.txt` is written by hand with the lines that nextpnr writes after routing, with a crossing from `rx_clk` to `core_clk` longer than the 8 ns period of `rx_clk`. `make crossings-selftest` shows that `flow/check_crossings.py` rejects it.
 
 `flow/routed_met.txt` is the end of a routed nextpnr log, shortened by hand from seed 2 of commit 93b51b4 to one segment and the endpoint of each path, with `core_clk` edited to meet 75 MHz. `flow/timing_met.json` is the matching report. Both checks accept them. `flow/routed_hold.txt` adds two hold violations in nextpnr's format, and `flow/crossings_unlisted.txt` replaces the worst `core_clk` to `tx_clk` path by one that ends at the completion queue's write pointer without its synchronizer. `make timing-selftest` shows that `flow/check_timing.py` rejects the hold violations and the log cut before its final report, and `make crossings-selftest` that `flow/check_crossings.py` rejects the unlisted capture cell.
+
+`pinout-release-1.0.tsv` lists every port of the release 1.0 pinout with its site and I/O settings. It was written by `python3 flow/check_pinout.py LPF tests/cases/pinout-release-1.0.tsv --write` from `constraints/reach_lzo.lpf` of release 1.0 (commit 921c21e). `make pinout-check` compares the current constraints with it, and `make pinout-selftest` shows that a moved pin and a changed standard are rejected.
