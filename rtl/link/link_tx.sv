@@ -406,9 +406,9 @@ module link_tx (
 
   // The snapshot's occupancy word is held in core_clk from the acknowledge
   // until the request drops, and its flops sit beside the engines. A tx_clk
-  // copy here takes the far wires, so the visit's own logic stays local. The
-  // copy is taken every cycle, so it holds the word from one cycle after the
-  // synchronized acknowledge, before the visit's shift register last loads it.
+  // copy here takes the far wires. The copy is taken every cycle, so it holds
+  // the word from one cycle after the synchronized acknowledge, before the
+  // visit's shift register last loads it.
   logic [31:0] occupied_held;
 
   always_ff @(posedge tx_clk or posedge tx_reset) begin
@@ -419,20 +419,30 @@ module link_tx (
   // Step the visit index. The index also selects an entry in every snapshot
   // slice across the device, so the slices take a copy of their own, kept
   // apart in synthesis, and the state machine's copy stays beside it.
-  // The visit reads the occupancy of the indexed entry from bit 0 of
-  // occupied_left, a shift register loaded with the copy while the snapshot
-  // is requested and shifted by one whenever the index steps up, so no
-  // 32-way select sits between the index and its next value.
+  // The visit reads the occupancy of the indexed entry from occupied_left, a
+  // shift register loaded with the copy while the snapshot is requested and
+  // shifted by one for each step of the index, so no 32-way select sits
+  // between the index and its next value.
   logic        snap_active;
   logic        visit_step;
+  logic        visit_load;
+  logic        visit_stepped;
+  logic        visit_occupied;
   logic [31:0] occupied_left;
+
+  // The copy's far wires pull the shift register and the copy together
+  // towards the engines, away from the state machine. Both controls of the
+  // shift register are therefore flops (visit_load mirrors the request step,
+  // visit_stepped is the last step), and the shift lags the index by a cycle,
+  // so the entry just stepped to is read from bit 1.
+  assign visit_occupied = visit_stepped ? occupied_left[1] : occupied_left[0];
 
   always_comb begin
     snap_active = link_good && state == SNAPSHOT;
     visit_step  = 1'b0;
     if (snap_active)
       case (snap_step)
-        SNAP_VISIT: visit_step = !occupied_left[0] && visit_index != 5'd31;
+        SNAP_VISIT: visit_step = !visit_occupied && visit_index != 5'd31;
         SNAP_BYTES: visit_step = tail_count == 4'd1 && visit_index != 5'd31;
         default: ;
       endcase
@@ -442,9 +452,14 @@ module link_tx (
   end
 
   always_ff @(posedge tx_clk or posedge tx_reset) begin
-    if (tx_reset)                       occupied_left <= '0;
-    else if (snap_step == SNAP_REQUEST) occupied_left <= occupied_held;
-    else if (visit_step)                occupied_left <= {1'b0, occupied_left[31:1]};
+    if (tx_reset) visit_stepped <= 1'b0;
+    else          visit_stepped <= visit_step;
+  end
+
+  always_ff @(posedge tx_clk or posedge tx_reset) begin
+    if (tx_reset)           occupied_left <= '0;
+    else if (visit_load)    occupied_left <= occupied_held;
+    else if (visit_stepped) occupied_left <= {1'b0, occupied_left[31:1]};
   end
 
   (* keep *)
@@ -465,6 +480,7 @@ module link_tx (
     if (tx_reset) begin
       state             <= TRAIN;
       snap_step         <= SNAP_REQUEST;
+      visit_load        <= 1'b1;
       snapshot_request  <= 1'b0;
       sequence_number   <= 3'd1;
       tx_word           <= '0;
@@ -499,15 +515,19 @@ module link_tx (
           (state == RESYNC_ENTRY && !entries_left)) begin
         snapshot_request <= 1'b0;
         snap_step        <= SNAP_REQUEST;
+        visit_load       <= 1'b1;
       end else if (state == SNAPSHOT) begin
         case (snap_step)
           SNAP_REQUEST: begin
             if (!snapshot_request && !snapshot_acknowledge) snapshot_request <= 1'b1;
             entry_count <= '0;
-            if (snap_start) snap_step <= SNAP_VISIT;
+            if (snap_start) begin
+              snap_step  <= SNAP_VISIT;
+              visit_load <= 1'b0;
+            end
           end
           SNAP_VISIT:
-            if (occupied_left[0])          snap_step <= SNAP_FETCH;
+            if (visit_occupied)            snap_step <= SNAP_FETCH;
             else if (visit_index == 5'd31) snap_step <= SNAP_DONE;
           SNAP_FETCH:
             snap_step <= SNAP_LOAD;
@@ -752,8 +772,9 @@ module link_tx (
 
 `ifndef SYNTHESIS
   // The visit reads the occupancy copy, one cycle behind the held word,
-  // through the shift register, and the end-state flag in place of the state
-  // decode. Flag any cycle where one differs from what it stands for.
+  // through the shift register, and flops stand in for the decodes of the
+  // end state and the request step. Flag any cycle where one differs from
+  // what it stands for.
   // The check waits for the first clock edge, because until then the flops
   // can hold random start values in simulation.
   logic clocked;
@@ -764,8 +785,10 @@ module link_tx (
     clocked <= 1'b1;
     if (clocked && state == SNAPSHOT && snap_step == SNAP_VISIT && occupied_held != snapshot_occupied)
       $error("link_tx: snapshot occupancy changed during the visit");
-    if (clocked && state == SNAPSHOT && snap_step == SNAP_VISIT && occupied_left[0] != occupied_held[visit_index])
+    if (clocked && state == SNAPSHOT && snap_step == SNAP_VISIT && visit_occupied != occupied_held[visit_index])
       $error("link_tx: the shifted occupancy differs from the indexed entry");
+    if (clocked && visit_load != (snap_step == SNAP_REQUEST))
+      $error("link_tx: the visit load flag differs from the step");
     if (clocked && at_frame_end != (state == FRAME_END))
       $error("link_tx: end-state flag differs from the state");
   end
