@@ -567,19 +567,23 @@ module rx_framer (
   // complete the page after its last write
   // The complete event is held back a few cycles so that the last pair is in
   // the page buffer before the engine can see the slot complete.
+  logic end_recorded;
+  logic loss_recorded;
+
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
-      pending_valid   <= 1'b0;
-      pending_delay   <= '0;
-      pending_engine  <= '0;
-      complete        <= '0;
-      complete_slot   <= 1'b0;
-      complete_crc    <= '0;
-      complete_status <= '0;
-      framer_up       <= 1'b0;
+      pending_valid  <= 1'b0;
+      pending_delay  <= '0;
+      pending_engine <= '0;
+      end_recorded   <= 1'b0;
+      loss_recorded  <= 1'b0;
+      complete       <= '0;
+      framer_up      <= 1'b0;
     end else begin
-      complete  <= '0;
-      framer_up <= 1'b1;
+      complete      <= '0;
+      framer_up     <= 1'b1;
+      end_recorded  <= 1'b0;
+      loss_recorded <= 1'b0;
       if (pending_valid && pending_delay != 0) pending_delay <= pending_delay - 1'b1;
       if (pending_valid && pending_delay == 0 && complete_ready[pending_engine]) begin
         complete[pending_engine] <= 1'b1;
@@ -587,25 +591,42 @@ module rx_framer (
       end
 
       if (end_checked && end_accepted) begin
-        pending_valid   <= 1'b1;
-        pending_delay   <= 2'd3;
-        pending_engine  <= end_engine;
-        complete_slot   <= end_slot;
-        complete_crc    <= end_status_loss ? '0 : ~payload_crc;
-        if (end_status_loss)
-          complete_status <= lzo_pkg::STATUS_LINK_LOST;
-        else if (end_code_good && end_crc == ~payload_crc)
-          complete_status <= lzo_pkg::STATUS_COMPRESSED;
-        else
-          complete_status <= lzo_pkg::STATUS_LINK_CRC;
+        pending_valid  <= 1'b1;
+        pending_delay  <= 2'd3;
+        pending_engine <= end_engine;
+        end_recorded   <= 1'b1;
       end else if (loss_now && accepted && state == FRAME) begin
-        pending_valid   <= 1'b1;
-        pending_delay   <= 2'd3;
-        pending_engine  <= frame_engine;
-        complete_slot   <= frame_slot;
-        complete_crc    <= '0;
-        complete_status <= lzo_pkg::STATUS_LINK_LOST;
+        pending_valid  <= 1'b1;
+        pending_delay  <= 2'd3;
+        pending_engine <= frame_engine;
+        loss_recorded  <= 1'b1;
       end
+    end
+  end
+
+  // The completion word's flops sit beside the engines' slot handshakes,
+  // far from the framing logic, so they load from the two recorded flops a
+  // cycle after the decision. The end word's fields and the frame's slot
+  // hold for longer than that, and the word is read only with the complete
+  // event, which comes three cycles after the load at the earliest.
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
+    if (rx_reset) begin
+      complete_slot   <= 1'b0;
+      complete_crc    <= '0;
+      complete_status <= '0;
+    end else if (end_recorded) begin
+      complete_slot <= end_slot;
+      complete_crc  <= end_status_loss ? '0 : ~payload_crc;
+      if (end_status_loss)
+        complete_status <= lzo_pkg::STATUS_LINK_LOST;
+      else if (end_code_good && end_crc == ~payload_crc)
+        complete_status <= lzo_pkg::STATUS_COMPRESSED;
+      else
+        complete_status <= lzo_pkg::STATUS_LINK_CRC;
+    end else if (loss_recorded) begin
+      complete_slot   <= frame_slot;
+      complete_crc    <= '0;
+      complete_status <= lzo_pkg::STATUS_LINK_LOST;
     end
   end
 
