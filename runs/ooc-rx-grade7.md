@@ -44,3 +44,38 @@ The per-lane work was then moved out of the controller's case statement. Ticks r
 ## Not checked
 
 As on grade 8, the I/O cells and their routes into the fabric are not part of this run.
+
+## Completion word from recorded decisions (commit after 256d9d1)
+
+On the first grade-7 full routes (runs/full-size-runs-12664fa.md, seed 1)
+`rx_clk` missed on the framer's header acceptance and framing-loss logic
+into the clock enable of `complete_crc`, whose flops sit beside the engines'
+slot handshakes. The framer now records the end-word and lost-frame
+decisions in two flops (`end_recorded`, `loss_recorded`) and loads
+`complete_slot`, `complete_crc` and `complete_status` from them a cycle
+later. The `complete` pulse and `complete_owed` keep their cycles, and the
+word is still valid with `complete`, so the port table of the
+specification is unchanged. `slot_sync`'s held completion data loads from
+`complete` and its ready flops through one LUT and was not changed.
+
+`flow/ooc.sh link_rx 166` as run by `make link-rx-ooc`, before on commit
+8b2cc91:
+
+| Seed | Grade 7 before | Grade 7 after | Grade 8 before | Grade 8 after |
+|---:|---:|---:|---:|---:|
+| 1 | 174.7 | 169.3 | 201.2 | 201.8 |
+| 2 | 176.2 | 173.1 | not run | not run |
+
+Figures in MHz, all met against 166 MHz. The unit grows from 2,717 to
+2,752 TRELLIS_COMB. Out of context the completion word's loads are ports,
+so the path that failed in the full route does not appear here. The worst
+paths before and after are the payload CRC-32 data term from `pair_data`
+into `crc_term` and the header CRC-16 into the header check, five LUTs with
+4.2 to 4.4 ns of routing; before, seed 1 ran from the link state through
+`start_frame` into the pack buffer's reset (5.73 ns).
+
+    ooc: rx_clk: 169.3 MHz against 166.0 MHz met
+
+`make link-rx-test` (74 passed), `make link-rx-netlist-test` (74 passed)
+and `make sim` (12 scenarios) pass on this commit. No full route was run,
+so whether `rx_clk` now closes on grade 7 in the full design is not known.

@@ -54,3 +54,53 @@ The queue's worst paths are those of grade 8. On `core_clk` a flop of the grant 
 ## Not checked
 
 As on grade 8, the slice has no path within `tx_clk`, and the snapshot's read multiplexer and the queue's head record were not timed against the transmitter, because the joined run of the three units was not repeated on grade 7. `tx_phy` was not placed.
+
+## Flopped visit controls (commit 256d9d1)
+
+The visit's shift register now takes its load and shift from two flops,
+`visit_load` and `visit_stepped`, and reads bit 1 in the cycle after a step
+(runs/tx-visit-copy.md, third step). The transmitter alone was run before
+and after on grade 7 and grade 8 with `flow/ooc.sh link_tx 166` (the first
+stage of `make link-tx-ooc`), the before figures on commit 8b2cc91:
+
+| Seed | Grade 7 before | Grade 7 after | Grade 8 before | Grade 8 after |
+|---:|---:|---:|---:|---:|
+| 1 | 155.5, missed | 153.9, missed | 179.5 | 186.4 |
+| 2 | 160.3, missed | 163.3, missed | not run | 186.2 |
+| 3 | 166.7 | 161.3, missed | not run | not run |
+
+Figures in MHz against 166 MHz. The unit grows from 2,302 to 2,304
+TRELLIS_COMB. Out of context the occupancy word is an unplaced port, so the
+run cannot show the pull that the change removes, and the spread on grade 7
+is placement noise of a few percent. The completion queue, snapshot and
+slice were run once on grade 7 (seed 1): 100.2 MHz on `core_clk` and
+196.4 MHz on `tx_clk` for the queue, unchanged, so `make link-tx-ooc
+SPEED=7` still fails on the transmitter.
+
+The worst paths on grade 7 are all five or six LUTs with 4.6 to 4.8 ns of
+routing, and no structure is worst on two seeds:
+
+| Run | From | To | Delay (ns) | Routing (ns) |
+|---|---|---|---:|---:|
+| before, seed 1 | head record | tail CRC block | 6.43 | 4.93 |
+| before, seed 2 | head record | head record (same always block) | 6.24 | 4.74 |
+| before, seed 3 | head record, `words_total` | read block, `issue_last` | 6.00 | 3.80 |
+| after, seed 1 | `crc_data` | word data term of the payload CRC | 6.50 | 4.79 |
+| after, seed 2 | gearbox register | `tx_word` through `word_next` | 6.12 | 4.62 |
+| after, seed 3 | head record | tail CRC block | 6.20 | 4.70 |
+
+    ooc: tx_clk: 163.3 MHz against 166.0 MHz MISSED
+
+A second change was tried and dropped: the word data term registered in two
+halves of the word, and the partial-last-word test registered with the
+return. It gave 148.1, 159.4 and 158.6 MHz on seeds 1 to 3 with 14 more
+TRELLIS_COMB, and the worst paths moved to `words_total` into `issue_last`,
+the state into `tx_word` and the state into the tail block's enable. It is
+not committed.
+
+### Not done
+
+The transmitter still misses 166 MHz on grade 7 out of context. Closing it
+needs the head record's derived values (`words_total - 1`, the tail test)
+and the state decode ahead of `word_next` registered a cycle earlier; none
+of this was tried. Grade 8 seeds 3 and 4 and grade 7 seed 4 were not run.

@@ -91,3 +91,51 @@ With the shift planted two bits wide, the unit bench stops on the new check:
 
 The grade-8 place and route of this step is in runs/full-size-runs-2386688.md:
 `tx_clk` is met on all four seeds.
+
+## Third step: the shift register's controls from flops (commit 256d9d1)
+
+On seeds 3 and 4 of commit 2386688 `tx_clk` met by 0.6% and 0.9%, on the
+path from the state flops through the visit's step decision into the clock
+enable of `occupied_left`. The copy `occupied_held` has one wire to each
+far occupancy bit and one to its shift register bit, so the placer pulls
+both registers together to the edge of the transmitter region, and a
+second copy in the chain would follow them. The step decision therefore no
+longer drives the shift register: `visit_load` is a flop that mirrors
+`snap_step == SNAP_REQUEST`, `visit_stepped` holds the last step, and the
+register loads on `visit_load` and shifts on `visit_stepped`, a cycle after
+the index steps. In the cycle after a step the indexed entry is in bit 1,
+so the visit reads `visit_stepped ? occupied_left[1] : occupied_left[0]`.
+The copy and the crossing are unchanged, so the clock and reset plan is too.
+The shifted-occupancy check compares the selected bit, and a new
+simulation check stops a run when `visit_load` differs from the step.
+
+    make link-tx-test              14 passed, 0 failed
+    make link-tx-lockstep          seeds 1 and 2: 4800000 output samples, 0 differences,
+                                   each matches commit d7f6ad3
+    make sim                       all 12 scenarios passed
+
+Planted in copies of the tree, each fault stopped the unit bench on its check:
+
+    (visit_load not cleared at the visit start)
+    %Error: link_tx.sv:790: Assertion failed in TOP.tb_link_tx.transmitter: link_tx: the visit load flag differs from the step
+    (the visit reads bit 0 after a step)
+    %Error: link_tx.sv:789: Assertion failed in TOP.tb_link_tx.transmitter: link_tx: the shifted occupancy differs from the indexed entry
+
+No full place and route was run. To see the pull out of context, a wrapper
+outside the repository placed a 32-bit `core_clk` occupancy register in a
+region at columns 95 to 104 and rows 84 to 90, registered `tx_word` in a
+region at the right edge (columns 120 to 125, rows 4 to 12), and held the
+transmitter's cells in the transmitter region of the floorplan, at 125 MHz
+on grade 8. Before the change it reproduced the full-route path: the step
+logic in the transmitter's lower rows, a LUT placed halfway, and the shift
+register's enable at row 60 beside the copy. After it the worst path is
+elsewhere.
+
+| Seed | Before | After | Worst path before (ns, routing) | Worst path after |
+|---:|---:|---:|---|---|
+| 1 | 145.18 | 167.62 | visit index into the shift register's enable (6.89, 5.43) | shift register bit into the visit step and the index (5.97) |
+| 3 | 143.97 | 174.19 | shift register into its own enable through the step (6.95, 6.01) | `crc_data` into the payload CRC (5.74) |
+
+Figures in MHz. The wrapper is an analysis aid and is not part of the
+flow, and the other loads of the transmitter (the output buffers, the
+completion queue) were not modelled.
