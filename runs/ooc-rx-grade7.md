@@ -45,7 +45,7 @@ The per-lane work was then moved out of the controller's case statement. Ticks r
 
 As on grade 8, the I/O cells and their routes into the fabric are not part of this run.
 
-## Completion word from recorded decisions (commit after 256d9d1)
+## Completion word from recorded decisions (commit b120ef1)
 
 On the first grade-7 full routes (runs/full-size-runs-12664fa.md, seed 1)
 `rx_clk` missed on the framer's header acceptance and framing-loss logic

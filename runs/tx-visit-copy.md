@@ -133,7 +133,7 @@ elsewhere.
 
 | Seed | Before | After | Worst path before (ns, routing) | Worst path after |
 |---:|---:|---:|---|---|
-| 1 | 145.18 | 167.62 | visit index into the shift register's enable (6.89, 5.43) | shift register bit into the visit step and the index (5.97) |
+| 1 | 145.18 | 167.62 | visit index into the shift register's enable (6.89, 5.43) | from a shift register bit, five LUTs (5.97) |
 | 3 | 143.97 | 174.19 | shift register into its own enable through the step (6.95, 6.01) | `crc_data` into the payload CRC (5.74) |
 
 Figures in MHz. The wrapper is an analysis aid and is not part of the
