@@ -633,6 +633,9 @@ void test_fairness() {
   end_test("fair arbitration with eight posters", true);
 }
 
+// the completion frame spacing that the specification's page cap is derived from
+constexpr double FRAME_SPACING = 839.0;
+
 void test_throughput() {
   begin_test("back-to-back full-size frames");
   length_mode = 2;
@@ -647,7 +650,8 @@ void test_throughput() {
   all_engines_busy = false;
   double per_frame = double(last_start_cycle - cycle_before) / frames;
   std::printf("  %d frames, %.1f cycles from start to start against 825 words\n", frames, per_frame);
-  check(per_frame < 840.0, "at most 15 cycles between full-size frames");
+  check(per_frame <= FRAME_SPACING, fmt("full-size frames at most %llu cycles apart, the spacing of the latency cap",
+                                        uint64_t(FRAME_SPACING)));
   check(run_until(drained, 400000), "drained");
   end_test("back-to-back full-size frames", true);
 }
