@@ -525,7 +525,7 @@ it says that the order is free, and a test must accept either result.
    * - a restart or skip of a stream and its queued requests
      - The restart drops every request of the stream still queued, and a skip drops those below its position. A request granted before the drop arrives is returned and squashed by its engine, and its insert port is left idle or handed to another head. Either way the parse and every completion stay those of the sequential model.
    * - a sweep visit and a lookup or insert on one row
-     - The lookup or insert wins. A sweep reads a row only after 11 cycles without a granted lookup of that row, a discarded second included, and only in a cycle in which no registered request, head or second, asks for the bank, unless it has waited 16 cycles, when it reserves one port for a cycle. Its erase is cancelled by a lookup of the row granted between its read and its write, or by a registered request for the row, head or second, in the cycle of the write, and the row is visited again. A sweep never changes a lookup's result, so at the pins it shows only in the conflict count.
+     - The lookup or insert wins. A sweep reads a row only after 12 cycles without a granted lookup of that row, a discarded second included, and only in a cycle in which no registered request, head or second, asks for the bank, unless it has waited 16 cycles, when it reserves one port for a cycle. Its erase is cancelled by a lookup of the row granted between its read and its write, or by a registered request for the row, head or second, in the cycle of the write, and the row is visited again. A sweep never changes a lookup's result, so at the pins it shows only in the conflict count.
    * - a threshold write with pages in flight
      - Each page uses the threshold that is in ``core_clk`` when its claim arrives there, within 0.3 us after its ``START`` word reaches the pins. A write reaches ``core_clk`` 0.15 to 0.52 us after its 40th rising edge of ``spi_sck``. A page whose header was accepted before that edge uses the old value, and a page whose ``START`` word arrives more than 1 us after it uses the new value. For pages in between the order is free. A claimed page never changes its threshold.
    * - a link event during a completion frame

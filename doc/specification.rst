@@ -514,7 +514,7 @@ reads of both copies.
      -
    * - ``g + 10``
      -
-     - the insert decision is in the output register, so both reach the booked slot at ``g + 11`` (``INSERT_DELAY``)
+     - the insert decision is in the output register, so both reach the booked slot at ``g + 12`` (``INSERT_DELAY``)
 
 Issue spends a credit for each position. The engine starts a page with 8
 credits and adds ``credit_count`` whenever ``credit_epoch`` equals its own
@@ -532,13 +532,14 @@ oldest entry when its position and epoch match. A result of another epoch, or
 of an entry that a skip removed, is squashed and gets ``insert_keep`` at 0.
 
 A lookup granted in ``g`` reads its bank at the end of ``g + 1``, and an insert
-granted in ``g'`` is written at the end of ``g' + 12``. The stream's own
-positions granted in ``g - 10`` to ``g`` are therefore still in flight when the
-lookup reads, the head granted with a second included. A stream is granted
-only in every second cycle, so nothing of it is granted in ``g - 11``, and
-what was granted in ``g - 12`` or earlier is in the bank. In arrival cycles,
-a head forwards from the positions whose results arrived in the 10 cycles
-before its own, and a second from those in the 11 cycles before its own.
+granted in ``g'`` is written at the end of ``g' + 13``. The stream's own
+positions granted in ``g - 12`` to ``g`` are therefore still in flight when the
+lookup reads, the head granted with a second included, and the insert of
+``g - 12`` is written in the cycle of the read. A stream is granted only in
+every second cycle, so what it was granted before ``g - 12`` is in the bank.
+In arrival cycles, a head forwards from the positions whose results arrived
+in the 12 cycles before its own, and a second from those in the 13 cycles
+before its own.
 ``result_second`` tells the engine which window applies. A forwarded
 candidate is compared with the bytes its source was issued with, up to 8 of
 them, instead of a copy B read. A second whose hash equals its head's thus
@@ -602,7 +603,7 @@ holds 16 commands, and issue stops while more than 6 are waiting.
    * - grant to decision
      - 7 for a head, 8 for a second
    * - grant to insert slot (``INSERT_DELAY``)
-     - 11
+     - 12
 
 Page sequence
 ^^^^^^^^^^^^^
@@ -803,7 +804,7 @@ Banks decide independently, so a second can be granted by its bank while its
 head is refused by another. The queue discards such a grant. The entry stays
 queued and returns no credit and no result, and the port booked for its insert
 gets no insert decision, so it is left idle, or handed back with ``HAND_BACK``,
-in its booking cycle ``g + 11``, exactly as for a squashed insert.
+in its booking cycle ``g + 12``, exactly as for a squashed insert.
 
 When ``request_epoch`` arrives with a value other than the one the queue holds,
 every queued entry is dropped and no credit is returned for it. The arriving
@@ -834,14 +835,24 @@ the stream after the one of that phase it granted last. A single order would
 nearly always start after a stream of the other phase and could starve two
 streams of one phase for good.
 
-A granted lookup books a port of its bank exactly ``INSERT_DELAY`` (11) cycles
+A granted lookup books a port of its bank exactly ``INSERT_DELAY`` (12) cycles
 after the grant, and the insert decision of its position says in that cycle
 whether the insert is written. The decision names its booking by
 ``insert_second``, so a decision only ever lands on the booking of the head or
-the second it was made for. The head's decision arrives a cycle before its
-second's and is held for that cycle. A squashed insert leaves the port idle.
-With ``HAND_BACK`` set (the default) that port is free for a lookup in the same
-cycle. A port booked for a sweep erase is never handed back.
+the second it was made for. A head's decision arrives 2 cycles before its
+booked cycle and a second's 1 cycle before, and each is held until then. A
+squashed insert leaves the port idle. With ``HAND_BACK`` set (the default) that
+port is free for a lookup in the same cycle. A port booked for a sweep erase is
+never handed back.
+
+The distance is even, so an insert lands in a cycle in which its own phase is
+arbitrated. An odd distance puts every insert in the other phase's cycles, and
+a phase that keeps its inserts then books both ports of a bank in every cycle
+in which the other phase could be granted there. With the even streams on
+random pages and stream 7 on a text page, all on one bank, a distance of 11
+let stream 7 wait up to 647 cycles for a grant, against 19 cycles at 12
+(runs/model-rev3-grant-loop.md). The cost is that a stream can now be refused
+by its own inserts, which a lone stream meets on about 1% of its lookups.
 
 A head and its second with equal hashes are granted on the two ports of one
 bank and booked on one address in one cycle, which the block RAM leaves
@@ -884,16 +895,18 @@ because a stream is granted only in every second cycle.
    * - ``g + 9``
      - a head's insert decision in the engine's output register, a second's in ``g + 10``
    * - ``g + 10``
-     - a head's insert decision in the arrival register, held for a cycle
-   * - ``g + 11`` (``INSERT_DELAY``)
-     - a second's insert decision in the arrival register, and the booked port
-   * - ``g + 12``
+     - a head's insert decision in the arrival register, held for 2 cycles
+   * - ``g + 11``
+     - a second's insert decision in the arrival register, held for a cycle
+   * - ``g + 12`` (``INSERT_DELAY``)
+     - the booked port
+   * - ``g + 13``
      - the insert written, at the end of the cycle
 
 Every bank read and write takes place one cycle after its grant or booking, so
 the order seen at the ports is kept. A read and a write of one address in the
 same cycle return undefined data, so the engine forwards from its own positions
-granted in cycles ``g - 10`` to ``g``. Streams never share rows, so forwarding
+granted in cycles ``g - 12`` to ``g``. Streams never share rows, so forwarding
 is per stream. The window would also cover grants of the stream's previous
 page, whose inserts can be written in the cycle of the read. The engine avoids
 this by starting a page only when no grant of its previous page is in flight.
