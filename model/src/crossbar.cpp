@@ -24,6 +24,7 @@ struct QueueEntry {
   unsigned hash;
   bool zero;
   unsigned epoch;
+  uint64_t id = 0;
 };
 
 struct Arrival {
@@ -51,6 +52,15 @@ struct Booking {
   bool erase;
   int slot;
   bool discarded = false;
+  bool second = false;
+  unsigned position = 0;
+};
+
+struct NamedKeep {
+  unsigned cycle;
+  unsigned position;
+  bool second;
+  bool used;
 };
 
 enum class SlotState { idle, watch, flight };
@@ -66,6 +76,8 @@ struct SweepSlot {
 struct Bank {
   unsigned pointer = 0;
   bool priority_valid = false;
+  unsigned phase_pointer[2] = {0, 0};
+  bool phase_valid[2] = {false, false};
   std::vector<uint8_t> written = std::vector<uint8_t>(ROWS, 0);
   std::vector<uint8_t> tag = std::vector<uint8_t>(ROWS, 0);
   SweepSlot slots[2];
@@ -103,10 +115,19 @@ struct Stream {
   unsigned last_grant = 0;
   bool granted_once = false;
   unsigned current_tag = 0;
+  unsigned started_pages = 0;
   std::deque<unsigned> dirty_ends;
   bool kept[RING] = {};
   bool second_pending = false;
   QueueEntry second_entry{};
+
+  // request register, grant register and insert decisions
+  uint64_t next_id = 0;
+  QueueEntry registered_entry[2] = {};
+  bool grant_valid = false;
+  unsigned grant_count = 0;
+  uint64_t grant_id[2] = {0, 0};
+  std::deque<NamedKeep> keeps;
 };
 
 }  // namespace
@@ -136,15 +157,34 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
   unsigned pass_next = 0;
   unsigned unfinished = params.streams;
 
-  auto bank_of = [&](unsigned stream, unsigned hash) { return (hash & 15u) ^ ((2 * stream) & 15u); };
+  auto bank_of = [&](unsigned stream, unsigned hash) {
+    if (params.shared_bank_streams >> stream & 1) return params.shared_bank;
+    return (hash & 15u) ^ ((2 * stream) & 15u);
+  };
   auto row_of = [&](unsigned stream, unsigned hash) { return (stream << 7) | (hash >> 4); };
   auto table_ready = [&](const Stream& s) { return s.dirty_ends.size() < TAGS; };
   std::vector<Request> requests;
   std::vector<int> head_request, second_request;
   std::vector<uint8_t> head_zero, second_zero, presented, bank_streams;
+  std::vector<Request> next_requests;
+  std::vector<int> next_head_request, next_second_request;
+  std::vector<uint8_t> next_head_zero, next_second_zero, next_presented, next_bank_streams;
+  if (params.registered && !params.paired) throw std::invalid_argument("run_crossbar: the request register needs pairs");
+  if (params.registered) {
+    next_head_request.assign(params.streams, -1);
+    next_second_request.assign(params.streams, -1);
+    next_head_zero.assign(params.streams, 0);
+    next_second_zero.assign(params.streams, 0);
+    next_presented.assign(params.streams, 0);
+    next_bank_streams.assign(params.banks, 0);
+  }
 
   for (unsigned now = 0; unfinished; ++now) {
     if (now > 2000000000u) throw std::logic_error("run_crossbar: run does not finish");
+    if (params.cycle_limit && now >= params.cycle_limit) {
+      run.finished = false;
+      break;
+    }
     const unsigned slot_now = now % RING;
 
     // start a page where the previous one has drained
@@ -155,7 +195,7 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       // Wait out the epoch hop and the result latency after the last epoch
       // change, as the engine does, and check that nothing is left in flight.
       // The second of a pair takes one more cycle.
-      unsigned last_result = 2 + engine_params.result_latency + (params.paired ? 1 : 0);
+      unsigned last_result = 2 + engine_params.result_latency + (params.paired ? 1 : 0) + (params.registered ? 1 : 0);
       bool settled_epoch = !stream.started_once || now >= stream.last_epoch_change + last_result;
       bool drained = stream.queue.empty() && stream.arrivals.empty() && !stream.second_pending;
       if (settled && settled_epoch && !drained) throw std::logic_error("run_crossbar: a page starts with requests in flight");
@@ -163,6 +203,8 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
         throw std::logic_error("run_crossbar: a page starts with a result in flight");
       settled = settled && settled_epoch;
       if (!settled || !drained) continue;
+      unsigned arrival = (stream.started_pages * params.streams + s) * params.page_interval;
+      if (now < arrival) continue;
       if (!table_ready(stream)) {
         ++stream.table_wait;
         continue;
@@ -184,7 +226,7 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
         CrossbarPage page;
         page.stream = s;
         page.page = index;
-        page.ready = stream.started_once ? stream.previous_end + 1 : 0;
+        page.ready = std::max(arrival, stream.started_once ? stream.previous_end + 1 : 0);
         page.start = now;
         page.table_wait = stream.table_wait;
         stream.record = static_cast<long>(run.pages.size());
@@ -193,6 +235,7 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
         stream.record = -1;
       }
       stream.started_once = true;
+      ++stream.started_pages;
       stream.table_wait = 0;
     }
     if (!unfinished) break;
@@ -214,6 +257,7 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
           if (arrival.entry.epoch != stream.queue_epoch)
             throw std::logic_error("run_crossbar: a request arrived apart from its epoch");
           stream.queue.push_back(arrival.entry);
+          stream.queue.back().id = ++stream.next_id;
           if (stream.queue.size() > engine_params.credits)
             throw std::logic_error("run_crossbar: a queue holds more entries than its credits");
         }
@@ -230,13 +274,94 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
           if (page) page->skip_dropped += dropped;
         }
       }
+
+      // take out the entries the grant register names, unless already dropped
+      if (stream.grant_valid) {
+        stream.grant_valid = false;
+        for (unsigned i = 0; i < stream.grant_count; ++i) {
+          auto found = std::find_if(stream.queue.begin(), stream.queue.end(),
+                                    [&](const QueueEntry& entry) { return entry.id == stream.grant_id[i]; });
+          if (found == stream.queue.end()) continue;
+          if (found != stream.queue.begin()) throw std::logic_error("run_crossbar: a grant passed its head");
+          stream.queue.pop_front();
+          ++leaving;
+        }
+      }
       if (leaving) stream.credits.push_back({now + 2, leaving, stream.queue_epoch});
     }
 
     // count the ports booked for inserts and erases due now
     std::vector<unsigned> booked(params.banks, 0);
     std::vector<unsigned> handed(params.banks, 0);
-    for (unsigned b = 0; b < params.banks; ++b) {
+    for (unsigned b = 0; b < params.banks && params.registered; ++b) {
+      Bank& bank = banks[b];
+      std::vector<Booking>& due = bank.bookings[slot_now];
+
+      // A head's keep waits a cycle in the hold register, and a second's
+      // keep is taken from the arrival register. Each booking takes only the
+      // keep of its own kind.
+      std::vector<NamedKeep*> named(due.size(), nullptr);
+      for (size_t i = 0; i < due.size(); ++i) {
+        const Booking& booking = due[i];
+        if (booking.cycle != now) throw std::logic_error("run_crossbar: booking ring overrun");
+        if (booking.erase) continue;
+        for (NamedKeep& keep : streams[booking.stream].keeps)
+          if (!keep.used && keep.second == booking.second && keep.cycle + (booking.second ? 0 : 1) == now)
+            named[i] = &keep;
+      }
+
+      // write only the second's insert when a head and its second share a row
+      std::vector<uint8_t> suppressed(due.size(), 0);
+      for (size_t i = 0; i < due.size(); ++i)
+        for (size_t j = 0; j < due.size(); ++j) {
+          const Booking& head = due[i];
+          const Booking& second = due[j];
+          if (head.erase || second.erase || head.second || !second.second || head.stream != second.stream ||
+              head.row != second.row)
+            continue;
+          ++totals.same_row_pairs;
+          if (named[i] && named[j]) suppressed[i] = 1;
+          if (named[i] && named[j] && !suppressed[i]) ++totals.double_writes;
+        }
+
+      for (size_t i = 0; i < due.size(); ++i) {
+        const Booking& booking = due[i];
+        if (booking.erase) {
+          ++booked[b];
+          continue;
+        }
+        if (named[i]) {
+          named[i]->used = true;
+          if (named[i]->position != booking.position) ++totals.misnamed_keeps;
+          ++booked[b];
+          if (suppressed[i]) {
+            ++totals.suppressed_writes;
+            continue;
+          }
+          ++totals.inserts;
+          bank.written[booking.row] = 1;
+          bank.tag[booking.row] = static_cast<uint8_t>(booking.tag);
+        } else if (params.hand_back) {
+          ++handed[b];
+          ++totals.handed_back;
+        } else {
+          ++booked[b];
+          ++totals.idle_bookings;
+        }
+      }
+      due.clear();
+      if (booked[b] > params.ports) throw std::logic_error("run_crossbar: a bank has more bookings than ports");
+    }
+
+    // count the keeps that found no booking of their own kind
+    for (Stream& stream : streams) {
+      if (!params.registered) break;
+      for (const NamedKeep& keep : stream.keeps)
+        if (!keep.used && keep.cycle + (keep.second ? 0 : 1) == now) ++totals.lost_keeps;
+      while (!stream.keeps.empty() && stream.keeps.front().cycle < now) stream.keeps.pop_front();
+    }
+
+    for (unsigned b = 0; b < params.banks && !params.registered; ++b) {
       Bank& bank = banks[b];
       for (const Booking& booking : bank.bookings[slot_now]) {
         if (booking.cycle != now) throw std::logic_error("run_crossbar: booking ring overrun");
@@ -267,14 +392,33 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       if (booked[b] > params.ports) throw std::logic_error("run_crossbar: a bank has more bookings than ports");
     }
 
+    // Behind the request register the arbiters work on the last cycle's
+    // presentation, and this cycle's presentation waits for the next.
+    if (params.registered) {
+      requests.swap(next_requests);
+      head_request.swap(next_head_request);
+      second_request.swap(next_second_request);
+      head_zero.swap(next_head_zero);
+      second_zero.swap(next_second_zero);
+      presented.swap(next_presented);
+      bank_streams.swap(next_bank_streams);
+    }
+    std::vector<Request>& present_requests = params.registered ? next_requests : requests;
+    std::vector<int>& present_head = params.registered ? next_head_request : head_request;
+    std::vector<int>& present_second = params.registered ? next_second_request : second_request;
+    std::vector<uint8_t>& present_head_zero = params.registered ? next_head_zero : head_zero;
+    std::vector<uint8_t>& present_second_zero = params.registered ? next_second_zero : second_zero;
+    std::vector<uint8_t>& present_streams = params.registered ? next_presented : presented;
+    std::vector<uint8_t>& present_banks = params.registered ? next_bank_streams : bank_streams;
+
     // present the queue heads, and with pairs the entry behind each head
-    requests.clear();
-    head_request.assign(params.streams, -1);
-    second_request.assign(params.streams, -1);
-    head_zero.assign(params.streams, 0);
-    second_zero.assign(params.streams, 0);
-    presented.assign(params.streams, 0);
-    bank_streams.assign(params.banks, 0);
+    present_requests.clear();
+    present_head.assign(params.streams, -1);
+    present_second.assign(params.streams, -1);
+    present_head_zero.assign(params.streams, 0);
+    present_second_zero.assign(params.streams, 0);
+    present_streams.assign(params.streams, 0);
+    present_banks.assign(params.banks, 0);
     for (unsigned s = 0; s < params.streams; ++s) {
       Stream& stream = streams[s];
       if (stream.queue.empty()) continue;
@@ -282,19 +426,20 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       if (page) ++page->head_cycles;
       if (page && !stream.queue.front().zero) ++page->lookup_head_cycles;
       if (params.paired && now % 2 != s % 2) continue;
-      presented[s] = true;
+      present_streams[s] = true;
       size_t count = params.paired ? std::min<size_t>(2, stream.queue.size()) : 1;
       for (size_t i = 0; i < count; ++i) {
         const QueueEntry& entry = stream.queue[i];
+        stream.registered_entry[i] = entry;
         if (params.events) params.events->push_back({false, now, s, i == 1, entry.zero, entry.position, entry.epoch});
         if (entry.zero) {
-          (i ? second_zero : head_zero)[s] = true;
+          (i ? present_second_zero : present_head_zero)[s] = true;
           continue;
         }
         if (page) ++page->lookup_requests;
-        (i ? second_request : head_request)[s] = static_cast<int>(requests.size());
-        requests.push_back({s, i == 1, bank_of(s, entry.hash), row_of(s, entry.hash), false});
-        bank_streams[requests.back().bank] |= uint8_t(1u << s);
+        (i ? present_second : present_head)[s] = static_cast<int>(present_requests.size());
+        present_requests.push_back({s, i == 1, bank_of(s, entry.hash), row_of(s, entry.hash), false});
+        present_banks[present_requests.back().bank] |= uint8_t(1u << s);
       }
     }
 
@@ -305,7 +450,10 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       Bank& bank = banks[b];
       unsigned used = booked[b] + bank.reserved;
       unsigned free = used >= params.ports ? 0 : params.ports - used;
-      unsigned first = bank.priority_valid ? (bank.pointer + 1) % params.streams : 0;
+      unsigned phase = params.registered ? (now + 1) % 2 : 0;
+      unsigned& pointer = params.registered ? bank.phase_pointer[phase] : bank.pointer;
+      bool& priority_valid = params.registered ? bank.phase_valid[phase] : bank.priority_valid;
+      unsigned first = priority_valid ? (pointer + 1) % params.streams : 0;
       int last = -1;
       for (unsigned k = 0; k < params.streams && bank_streams[b]; ++k) {
         unsigned s = (first + k) % params.streams;
@@ -323,8 +471,8 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
         }
       }
       if (last >= 0) {
-        bank.pointer = static_cast<unsigned>(last);
-        bank.priority_valid = true;
+        pointer = static_cast<unsigned>(last);
+        priority_valid = true;
       }
       unsigned free_before_hand_back = params.ports - std::min(params.ports, booked[b] + handed[b] + bank.reserved);
       if (lookups_granted[b] > free_before_hand_back) totals.handed_back_used += lookups_granted[b] - free_before_hand_back;
@@ -338,6 +486,7 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       HopInput& input = inputs[s];
       if (input.granted) throw std::logic_error("run_crossbar: two results for one engine in a cycle");
       input.granted = true;
+      input.second = second;
       input.zero = entry.zero;
       input.position = entry.position;
       if (entry.epoch < stream.epoch_base) throw std::logic_error("run_crossbar: a grant outlived its page");
@@ -366,16 +515,22 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
         if (page) ++page->discarded_grants;
         unsigned due = now + insert_delay;
         banks[request.bank].bookings[due % RING].push_back(
-            {due, s, now, request.row, stream.current_tag, false, -1, true});
+            {due, s, now, request.row, stream.current_tag, false, -1, true, true, stream.registered_entry[1].position});
       }
 
       // The second's result goes out a cycle after the head's, because an
       // engine takes one result a cycle.
       unsigned taken = presented[s] ? unsigned(head_taken) + unsigned(second_taken) : 0;
-      unsigned epoch = taken ? stream.queue.front().epoch : 0;
+      unsigned epoch = taken && !params.registered ? stream.queue.front().epoch : 0;
       for (unsigned i = 0; i < taken; ++i) {
-        QueueEntry entry = stream.queue.front();
-        stream.queue.pop_front();
+        QueueEntry entry;
+        if (params.registered) {
+          entry = stream.registered_entry[i];
+          stream.grant_id[i] = entry.id;
+        } else {
+          entry = stream.queue.front();
+          stream.queue.pop_front();
+        }
         unsigned visible = now + i;
         stream.last_grant = visible;
         stream.granted_once = true;
@@ -389,7 +544,7 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
           unsigned b = bank_of(s, entry.hash);
           unsigned due = now + insert_delay;
           banks[b].bookings[due % RING].push_back(
-              {due, s, visible, row_of(s, entry.hash), stream.current_tag, false, -1});
+              {due, s, visible, row_of(s, entry.hash), stream.current_tag, false, -1, false, i == 1, entry.position});
         }
         bool current = stream.engine && entry.epoch == stream.queue_epoch;
         if (!current && page) ++page->stale_grants;
@@ -402,7 +557,11 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       }
 
       // return the credits a cycle later, when the queue learns its grants
-      if (params.paired && taken) stream.credits.push_back({now + 3, taken, epoch});
+      if (params.registered && taken) {
+        stream.grant_valid = true;
+        stream.grant_count = taken;
+      }
+      if (params.paired && !params.registered && taken) stream.credits.push_back({now + 3, taken, epoch});
       while (!stream.credits.empty() && stream.credits.front().cycle < now) stream.credits.pop_front();
     }
 
@@ -515,6 +674,11 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       HopOutput output;
       bool ended = stream.engine->cycle(&inputs[s], &output);
       for (unsigned grant : output.kept_grants) stream.kept[(stream.page_start + grant) % RING] = true;
+      if (params.registered) {
+        for (const KeptInsert& keep : output.kept_inserts)
+          stream.keeps.push_back({now + 3, keep.position, keep.second, false});
+        totals.kept_decisions += output.kept_inserts.size();
+      }
       if (output.request) {
         Arrival arrival{};
         arrival.cycle = now + 2;
@@ -548,6 +712,7 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
         stream.next_epoch = arrival.epoch + 1;
         stream.arrivals.push_back(arrival);
         CycleStats stats = stream.engine->finish();
+        totals.store_peak = std::max(totals.store_peak, stats.store_peak);
         unsigned end = stream.page_start + stats.cycles - 1;
         stream.engine.reset();
         stream.previous_end = end;

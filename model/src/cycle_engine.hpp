@@ -17,11 +17,18 @@ constexpr unsigned CYCLE_NEVER = std::numeric_limits<unsigned>::max();
 // Inputs from the hash unit's hop registers in one cycle
 struct HopInput {
   bool granted = false;
+  bool second = false;
   bool zero = false;
   unsigned position = 0;
   unsigned epoch = 0;
   unsigned credit_count = 0;
   unsigned credit_epoch = 0;
+};
+
+// Insert decision named by its position and entry kind
+struct KeptInsert {
+  unsigned position;
+  bool second;
 };
 
 // Outputs towards the hash unit in one cycle. A request leaves the engine's
@@ -39,6 +46,7 @@ struct HopOutput {
   bool skip = false;
   unsigned skip_position = 0;
   std::vector<unsigned> kept_grants;
+  std::vector<KeptInsert> kept_inserts;
 };
 
 class CycleEngine {
@@ -64,6 +72,8 @@ class CycleEngine {
     int source = -1;
     bool candidate = false;
     bool blind = false;
+    bool second = false;
+    unsigned epoch = 0;
   };
 
   struct ExtensionRead {
@@ -112,9 +122,10 @@ class CycleEngine {
   bool youngest_valid = false;
   unsigned youngest = 0;
 
-  // credits and epoch behind the hop
+  // credits, epoch and issued positions behind the hop
   unsigned credits;
   unsigned epoch_ = 0;
+  std::deque<unsigned> store;
 
   // positions in flight and the bank contents
   std::vector<Entry> entries;

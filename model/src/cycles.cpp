@@ -117,17 +117,19 @@ bool CycleEngine::cycle(const HopInput* input, HopOutput* output) {
   // forward from the youngest older position not yet squashed
   if (forward_next < entries.size() && entries[forward_next].grant + forward_age == now) {
     Entry& entry = entries[forward_next++];
+    unsigned reach = forward_reach;
+    if (params.kind_window) reach = entry.second ? params.insert_delay : params.insert_delay - 1;
     if (entry.lookup) {
       for (size_t i = forward_next - 1; i-- > 0;) {
         const Entry& older = entries[i];
-        if (older.grant + forward_reach < entry.grant) break;
+        if (older.grant + reach < entry.grant) break;
         if (older.lookup && older.hash == entry.hash && older.squashed_from > now) {
           entry.source = static_cast<int>(i);
           break;
         }
       }
       unsigned inserted = first_insert[entry.hash];
-      entry.candidate = entry.source >= 0 || (inserted != NEVER && inserted + forward_reach < entry.grant);
+      entry.candidate = entry.source >= 0 || (inserted != NEVER && inserted + reach < entry.grant);
     } else {
       entry.candidate = true;
     }
@@ -137,6 +139,7 @@ bool CycleEngine::cycle(const HopInput* input, HopOutput* output) {
   if (read_next < entries.size() && entries[read_next].grant + params.result_latency == now) {
     Entry& entry = entries[read_next++];
     entry.blind = entry.candidate && extend_read;
+    if (params.hop && !store.empty() && store.front() == entry.position && entry.epoch == epoch_) store.pop_front();
   }
 
   // issue one position
@@ -231,7 +234,10 @@ bool CycleEngine::cycle(const HopInput* input, HopOutput* output) {
     ++stats.kept;
     if (head->lookup) {
       ++stats.inserts;
-      if (output) output->kept_grants.push_back(head->grant);
+      if (output) {
+        output->kept_grants.push_back(head->grant);
+        output->kept_inserts.push_back({head->position, head->second});
+      }
       first_insert[head->hash] = std::min(first_insert[head->hash], head->grant);
     }
     if (step->kind == StepKind::match) ++stats.matches;
@@ -302,6 +308,8 @@ bool CycleEngine::cycle(const HopInput* input, HopOutput* output) {
   if (params.hop && input->granted) {
     unsigned hash = input->zero ? 0u : page_hash(page, input->position);
     entries.push_back({input->position, now, hash, !input->zero});
+    entries.back().second = input->second;
+    entries.back().epoch = input->epoch;
     // discard a grant of an older epoch as squashed
     if (input->epoch != epoch_) entries.back().squashed_from = now;
     ++stats.issued;
@@ -436,16 +444,26 @@ bool CycleEngine::cycle(const HopInput* input, HopOutput* output) {
       output->position = issue_position_at_cycle;
       output->hash = zero_entry ? 0u : page_hash(page, issue_position_at_cycle);
       output->epoch = epoch_;
+      store.push_back(issue_position_at_cycle);
     }
     if (flush || finish) {
       ++epoch_;
       credits = params.credits;
       output->epoch_change = true;
       output->epoch_delay = finish ? 2 : params.restart_latency;
+      store.clear();
     } else if (keep_short || extend_start || completing) {
       output->skip = true;
       output->skip_position = keep_short ? expected_next : extend_start ? head_position + length : extend_end;
+      unsigned skip_position = output->skip_position;
+      store.erase(std::remove_if(store.begin(), store.end(), [&](unsigned p) { return p < skip_position; }),
+                  store.end());
     }
+
+    // check the store of issued positions
+    stats.store_peak = std::max(stats.store_peak, static_cast<unsigned>(store.size()));
+    if (params.store && store.size() > params.store)
+      throw std::logic_error("estimate_cycles: the store of issued positions overflowed");
   }
 
   // update the decision registers

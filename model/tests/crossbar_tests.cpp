@@ -17,6 +17,7 @@ using Bytes = std::vector<uint8_t>;
 static unsigned passed = 0;
 static unsigned failed = 0;
 static unsigned credits = 6;
+static unsigned registered_credits = 8;
 
 static bool check(bool ok, const std::string& what) {
   if (ok) {
@@ -41,6 +42,10 @@ static CrossbarParams quiet(unsigned streams) {
 }
 
 static std::string figure(unsigned value) { return std::to_string(value); }
+
+// Bound the wait of an entry on a bank shared by five streams at eight
+// rounds of the four streams of one phase.
+constexpr unsigned WAIT_BOUND = 64;
 
 static void test_one_stream() {
   group("one stream, no other load");
@@ -234,11 +239,193 @@ static void test_paired_contention() {
   }
 }
 
+static CrossbarParams registered(CrossbarParams params) {
+  params.paired = true;
+  params.registered = true;
+  CycleParams engine = CrossbarParams::registered_engine(registered_credits);
+  engine.literal_load = params.engine.literal_load;
+  params.engine = engine;
+  return params;
+}
+
+// first and last presentation of every entry, and its result
+struct EntryLife {
+  unsigned first = 0;
+  unsigned last = 0;
+  bool second = false;
+  bool result = false;
+  unsigned result_cycle = 0;
+  bool result_second = false;
+};
+
+static std::map<unsigned, std::map<uint64_t, EntryLife>> entry_lives(const std::vector<CrossbarEvent>& events) {
+  std::map<unsigned, std::map<uint64_t, EntryLife>> lives;
+  for (const CrossbarEvent& event : events) {
+    uint64_t key = (uint64_t(event.epoch) << 16) | event.position;
+    auto& stream = lives[event.stream];
+    auto found = stream.find(key);
+    if (!event.result) {
+      if (found == stream.end()) {
+        EntryLife life;
+        life.first = event.cycle;
+        stream[key] = life;
+        found = stream.find(key);
+      }
+      found->second.last = event.cycle;
+      found->second.second = event.second;
+    } else if (found != stream.end() && !found->second.result) {
+      found->second.result = true;
+      found->second.result_cycle = event.cycle;
+      found->second.result_second = event.second;
+    }
+  }
+  return lives;
+}
+
+static void test_registered_alone() {
+  group("request register, one stream, no other load");
+  std::vector<Bytes> pages = {make_page("random", 11, 0), make_page("text", 11, 1), make_page("pointer", 11, 2),
+                              make_page("zero", 11, 3)};
+  std::vector<std::vector<const uint8_t*>> lists(1);
+  for (const Bytes& page : pages) lists[0].push_back(page.data());
+  std::vector<CrossbarEvent> events;
+  CrossbarParams params = registered(quiet(1));
+  params.events = &events;
+  CrossbarRun run = run_crossbar(lists, params);
+  check(run.pages.size() == pages.size(), "every page is recorded");
+  check(run.totals.refusals == 0 && run.totals.discarded == 0,
+        "no request is refused or discarded (" + std::to_string(run.totals.refusals + run.totals.discarded) + ")");
+  unsigned stalls = 0;
+  for (const CrossbarPage& page : run.pages) stalls += page.stats.credit_stalls;
+  check(stalls == 0, "issue never waits for a credit with " + figure(registered_credits) + " credits (" +
+                         figure(stalls) + " cycles)");
+
+  // Text and pointer pages issue a position nearly every cycle, so a lookup
+  // is queued in nearly every cycle and each of them must be granted.
+  unsigned grants = run.pages[1].lookup_grants + run.pages[2].lookup_grants;
+  unsigned queued = run.pages[1].lookup_head_cycles + run.pages[2].lookup_head_cycles;
+  unsigned active = run.pages[1].stats.cycles + run.pages[2].stats.cycles;
+  check(grants >= 0.99 * queued && queued >= 0.9 * active,
+        "one position issued and granted a cycle on text and pointer pages (" + figure(grants) + " grants in " +
+            figure(queued) + " cycles with a lookup queued, " + figure(active) + " cycles)");
+  check(run.totals.store_peak <= registered_credits + 2,
+        "the store of issued positions holds at most " + figure(registered_credits + 2) + " (peak " +
+            figure(run.totals.store_peak) + ")");
+
+  // A head is granted the cycle after its last presentation, and its second
+  // reaches the engine a cycle later.
+  unsigned early = 0;
+  unsigned late = 0;
+  for (const auto& stream : entry_lives(events))
+    for (const auto& entry : stream.second) {
+      const EntryLife& life = entry.second;
+      if (!life.result) continue;
+      unsigned expected = life.last + (life.result_second ? 2 : 1);
+      early += life.result_cycle < expected;
+      late += life.result_cycle > expected;
+    }
+  check(early == 0 && late == 0, "a pair presented in cycle P is granted in P + 1 (" + figure(early) + " early, " +
+                                     figure(late) + " late)");
+}
+
+static void test_registered_phases() {
+  group("request register, streams 0, 2, 4, 6 and 7 on one bank");
+  std::vector<Bytes> pages;
+  for (unsigned i = 0; i < 32; ++i) pages.push_back(make_page("pointer", 14, i));
+  std::vector<std::vector<const uint8_t*>> lists(8);
+  for (unsigned i = 0; i < pages.size(); ++i) lists[i % 8].push_back(pages[i].data());
+  std::vector<CrossbarEvent> events;
+  CrossbarParams params = registered(quiet(8));
+  params.shared_bank_streams = 0xD5;
+  params.shared_bank = 0;
+  params.hand_back = true;
+  params.skip_drop = true;
+  params.cycle_limit = 400000;
+  params.events = &events;
+  CrossbarRun run = run_crossbar(lists, params);
+  check(run.finished && run.pages.size() == pages.size(),
+        "every page finishes (" + figure(static_cast<unsigned>(run.pages.size())) + " of " +
+            figure(static_cast<unsigned>(pages.size())) + " in " + figure(run.totals.cycles) + " cycles)");
+
+  std::map<unsigned, unsigned> grants;
+  std::map<unsigned, unsigned> longest;
+  for (const CrossbarEvent& event : events)
+    if (event.result && !event.zero) ++grants[event.stream];
+  for (const auto& stream : entry_lives(events))
+    for (const auto& entry : stream.second)
+      longest[stream.first] = std::max(longest[stream.first], entry.second.last + 1 - entry.second.first);
+  std::string counts;
+  std::string waits;
+  bool every = true;
+  unsigned worst = 0;
+  for (unsigned s : {0u, 2u, 4u, 6u, 7u}) {
+    every = every && grants[s] > 0;
+    worst = std::max(worst, longest[s]);
+    counts += (counts.empty() ? "" : ", ") + figure(grants[s]);
+    waits += (waits.empty() ? "" : ", ") + figure(longest[s]);
+  }
+  check(every && worst <= WAIT_BOUND, "every stream on the bank is granted and no entry waits longer than " +
+                                         figure(WAIT_BOUND) + " cycles (grants " + counts + ", longest waits " +
+                                         waits + ")");
+}
+
+static void test_registered_named() {
+  group("request register, named insert decisions, eight streams on different pages");
+  std::vector<CorpusPage> corpus = make_mix("hammer", 13, 32);
+  std::vector<std::vector<const uint8_t*>> lists(8);
+  for (size_t i = 0; i < corpus.size(); ++i) lists[i % 8].push_back(corpus[i].bytes.data());
+  for (bool hand_back : {false, true}) {
+    std::vector<CrossbarEvent> events;
+    CrossbarParams params;
+    params.hand_back = hand_back;
+    params.skip_drop = hand_back;
+    params.seed = 13;
+    params = registered(params);
+    params.events = &events;
+    CrossbarRun run = run_crossbar(lists, params);
+    const CrossbarTotals& t = run.totals;
+    std::string mode = hand_back ? "with hand-back and skip drops" : "baseline";
+    check(run.pages.size() == corpus.size(), mode + ": every page is recorded");
+    bool parse = true;
+    for (const CrossbarPage& page : run.pages) {
+      PageStats stats;
+      parse_page(lists[page.stream][page.page], &stats);
+      parse = parse && (page.stats.raw || (page.stats.inserts == stats.lookups &&
+                                           page.stats.matches == stats.matches &&
+                                           page.stats.zero_runs == stats.zero_runs));
+    }
+    check(parse, mode + ": kept positions repeat the sequential parse");
+    check(t.discarded > 0, mode + ": seconds are granted while their heads are refused (" +
+                               std::to_string(t.discarded) + ")");
+    check(t.misnamed_keeps == 0, mode + ": a keep never lands on another position's booking (" +
+                                     std::to_string(t.misnamed_keeps) + " of " + std::to_string(t.kept_decisions) +
+                                     ")");
+    check(t.lost_keeps == 0, mode + ": every keep finds the booking of its own kind (" +
+                                 std::to_string(t.lost_keeps) + " lost)");
+    check(t.same_row_pairs > 0 && t.double_writes == 0,
+          mode + ": a head and its second on one row write once (" + std::to_string(t.same_row_pairs) +
+              " pairs, " + std::to_string(t.suppressed_writes) + " head writes suppressed, " +
+              std::to_string(t.double_writes) + " written twice)");
+    check(t.store_peak <= registered_credits + 2, mode + ": the store of issued positions holds at most " +
+                                                       figure(registered_credits + 2) + " (peak " +
+                                                       figure(t.store_peak) + ")");
+
+    // every result comes the cycle after its last presentation, a second's a cycle later
+    unsigned off = 0;
+    for (const auto& stream : entry_lives(events))
+      for (const auto& entry : stream.second) {
+        const EntryLife& life = entry.second;
+        if (life.result && life.result_cycle != life.last + (life.result_second ? 2 : 1)) ++off;
+      }
+    check(off == 0, mode + ": every grant follows its presentation by one cycle (" + figure(off) + " off)");
+  }
+}
+
 int main(int argc, char** argv) {
   for (int i = 1; i < argc; ++i) {
     std::string arg = argv[i];
     if (arg == "--credits" && i + 1 < argc) {
-      credits = static_cast<unsigned>(std::stoul(argv[++i]));
+      credits = registered_credits = static_cast<unsigned>(std::stoul(argv[++i]));
     } else {
       std::fprintf(stderr, "usage: crossbar_tests [--credits N]\n");
       return 2;
@@ -251,6 +438,10 @@ int main(int argc, char** argv) {
     test_contention();
     test_paired_alone();
     test_paired_contention();
+    std::printf("crossbar_tests: request register, queues of %u entries with as many credits\n", registered_credits);
+    test_registered_alone();
+    test_registered_phases();
+    test_registered_named();
   } catch (const std::exception& error) {
     std::printf("  FAIL unexpected exception: %s\n", error.what());
     ++failed;

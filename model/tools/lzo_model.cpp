@@ -25,8 +25,8 @@ static int usage() {
                "                        [--squash-all] [--literal-load L] [--seed S] [--revision TEXT] CORPUS.bin...\n"
                "       lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--literal-load L]\n"
                "                        [--steps] [--seed S] CORPUS.bin\n"
-               "       lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--paired] [--depth N]\n"
-               "                       [--insert-delay K] [--streams N] [--pages N] [--threshold N] [--seed S] CORPUS.bin\n"
+               "       lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--paired] [--registered]\n"
+               "                       [--interval N] [--depth N] [--insert-delay K] [--streams N] [--pages N] [--threshold N] [--seed S] CORPUS.bin\n"
                "       lzo_model eight-report [--pages N] [--threshold N] [--seed S] [--revision TEXT] CORPUS.bin...\n");
   return 2;
 }
@@ -63,6 +63,8 @@ struct Options {
   bool skip_drop = false;
   bool no_sweep = false;
   bool paired = false;
+  bool registered = false;
+  unsigned interval = 0;
   unsigned depth = 0;
   unsigned streams = 8;
   long pages = -1;
@@ -109,6 +111,8 @@ static Options parse_options(int argc, char** argv) {
     else if (arg == "--skip-drop") options.skip_drop = true;
     else if (arg == "--no-sweep") options.no_sweep = true;
     else if (arg == "--paired") options.paired = true;
+    else if (arg == "--registered") options.paired = options.registered = true;
+    else if (arg == "--interval") options.interval = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--depth") options.depth = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--streams") options.streams = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--pages") options.pages = std::stol(value());
@@ -375,7 +379,9 @@ static int cycles(const Options& options) {
 
 // Eight streams on the registered crossbar
 
-constexpr unsigned PAGE_CAP = 5238;
+// (200 us - 9 frames of 839 tx_clk cycles at 125 MHz) / 2 at 75 MHz, rounded down
+constexpr unsigned PAGE_CAP = 5234;
+constexpr unsigned FULL_RATE_INTERVAL = 625;
 constexpr unsigned MEAN_AIM = 4700;
 constexpr unsigned MEAN_LIMIT = 4995;
 
@@ -446,10 +452,12 @@ static EightFigures run_eight(const std::vector<CorpusPage>& corpus, long count,
 }
 
 static CrossbarParams eight_params(const Options& options, unsigned restart, bool hand_back, bool skip_drop,
-                                   bool paired = false, unsigned depth = 6) {
+                                   bool paired = false, unsigned depth = 6, bool registered = false) {
   CrossbarParams params;
   params.paired = paired;
+  params.registered = registered;
   if (paired) params.engine = CrossbarParams::paired_engine(depth);
+  if (registered) params.engine = CrossbarParams::registered_engine(depth);
   params.engine.restart_latency = restart;
   params.engine.threshold = options.thresholds.empty() ? THRESHOLD_RESET : options.thresholds.front();
   params.engine.literal_load = options.literal_load;
@@ -518,14 +526,18 @@ static int eight(const Options& options) {
   if (options.files.size() != 1) throw std::invalid_argument("eight needs one corpus");
   if (options.restart != 3 && options.restart != 4) throw std::invalid_argument("--restart is 3 or 4");
   std::vector<CorpusPage> corpus = read_corpus(options.files[0]);
+  unsigned depth = options.depth ? options.depth : options.registered ? 8 : 6;
   CrossbarParams params = eight_params(options, options.restart, options.hand_back, options.skip_drop,
-                                       options.paired, options.depth ? options.depth : 6);
+                                       options.paired, depth, options.registered);
   if (options.depth) params.engine.credits = options.depth;
+  if (options.registered && options.depth) params.engine.store = options.depth + 2;
+  params.page_interval = options.interval;
   if (options.insert_delay) params.engine.insert_delay = options.insert_delay;
   params.streams = options.streams;
   EightFigures figures = run_eight(corpus, options.pages, params);
   std::printf("%s", eight_header);
-  std::string label = std::string(options.paired ? "two-cycle loop, " : "") + "R = " + std::to_string(options.restart);
+  std::string label = std::string(options.registered ? "request register, " : options.paired ? "two-cycle loop, " : "") +
+                      "R = " + std::to_string(options.restart);
   eight_rows(label, figures);
   std::printf("\n%s%s", loop_header, loop_rule);
   loop_rows(label, figures);
@@ -540,6 +552,12 @@ static int eight(const Options& options) {
               (unsigned long long)t.handed_back, (unsigned long long)t.handed_back_used,
               (unsigned long long)t.sweep_reads, (unsigned long long)t.erases,
               (unsigned long long)t.reserved_ports, t.passes, t.longest_pass);
+  if (options.registered)
+    std::printf("kept decisions %llu, misnamed %llu, lost %llu, same-row pairs %llu, suppressed writes %llu, "
+                "store peak %u\n",
+                (unsigned long long)t.kept_decisions, (unsigned long long)t.misnamed_keeps,
+                (unsigned long long)t.lost_keeps, (unsigned long long)t.same_row_pairs,
+                (unsigned long long)t.suppressed_writes, t.store_peak);
   std::printf("gate: %s (aim %s)\n", eight_gate(figures, false) ? "met" : "missed",
               eight_gate(figures, true) ? "met" : "missed");
   return 0;
@@ -552,6 +570,8 @@ struct EightStep {
   bool skip_drop;
   bool paired;
   unsigned depth;
+  bool registered = false;
+  unsigned interval = 0;
 };
 
 static int eight_report(const Options& options) {
@@ -567,6 +587,8 @@ static int eight_report(const Options& options) {
       {"b and c", 4, true, true, false, 6},
       {"two-cycle loop, b and c", 3, true, true, true, 6},
       {"two-cycle loop, depth 8, b and c", 3, true, true, true, 8},
+      {"request register, b and c", 3, true, true, true, 8, true},
+      {"request register, full rate, b and c", 3, true, true, true, 8, true, FULL_RATE_INTERVAL},
   };
   std::printf("<!-- Generated by lzo_model eight-report through make model-cycles-eight. Do not edit. -->\n");
   std::printf("# Eight-stream crossbar cycle model\n\n");
@@ -577,8 +599,9 @@ static int eight_report(const Options& options) {
               "to stream i mod 8. A page's cycles run from the end of the stream's previous page to its own "
               "`page_end`, so the wait before its start is included, and \"Mean from start\" leaves that wait "
               "out. The grant rate is lookup grants over cycles with a lookup at the queue head. The gate is "
-              "a slowest page within %s cycles in every class and a mean within %s (aim) and never above %s "
-              "for text and pointer pages.\n\n",
+              "a slowest page within %s cycles in every class, which is 200 us less nine completion frames "
+              "of 839 `tx_clk` cycles at 125 MHz, halved and counted at 75 MHz, and a mean within %s (aim) "
+              "and never above %s for text and pointer pages.\n\n",
               grouped(PAGE_CAP).c_str(), grouped(MEAN_AIM).c_str(), grouped(MEAN_LIMIT).c_str());
   std::printf("The two-cycle loop rows pair the requests. Even streams present in even cycles and odd streams "
               "in odd cycles, each its queue head and the entry behind it, and a queue takes its grants and "
@@ -586,6 +609,15 @@ static int eight_report(const Options& options) {
               "head, so inserts are booked 11 cycles after the grant. A second granted while its head is "
               "refused is discarded. In these rows the grant rate is lookup grants over lookup requests, and a "
               "discarded second counts as refused.\n\n");
+  std::printf("The request register rows put a register between the queues and the bank arbiters. A pair "
+              "presented in cycle P is granted in P + 1, the queue learns its grants in P + 2, and credits are "
+              "back at the engine 3 cycles after the grant. Queues and credits are 8 deep, each bank keeps one "
+              "round-robin order per phase, every insert is booked 11 cycles after its grant, a booking is "
+              "written only with the keep decision named for its own position, and the sweep decides from the "
+              "registered requests. The full-rate row starts page i of a corpus no earlier than cycle %s x i "
+              "(120,000 pages a second at 75 MHz), so a page is counted from its arrival, or from the end of "
+              "the stream's previous page when it was already waiting.\n\n",
+              grouped(FULL_RATE_INTERVAL).c_str());
   std::vector<std::string> verdicts;
   struct LoopRun {
     std::string corpus;
@@ -602,7 +634,8 @@ static int eight_report(const Options& options) {
     for (const EightStep& step : steps) {
       unsigned restart = step.restart;
       CrossbarParams params =
-          eight_params(options, restart, step.hand_back, step.skip_drop, step.paired, step.depth);
+          eight_params(options, restart, step.hand_back, step.skip_drop, step.paired, step.depth, step.registered);
+      params.page_interval = step.interval;
       EightFigures figures = run_eight(corpus, options.pages, params);
       std::string label = std::string(step.name) + ", R = " + std::to_string(restart);
       eight_rows(label, figures);

@@ -31,6 +31,24 @@ struct CrossbarParams {
   // it, and a queue learns its grants a cycle later.
   bool paired = false;
 
+  // Request register beside the arbiters, on top of the paired requests: a
+  // pair presented in cycle P is granted in P + 1 and the queue learns its
+  // grants in P + 2. Each bank keeps one round-robin order per phase, and an
+  // insert lands only with the keep decision named for its own booking.
+  bool registered = false;
+
+  // send every lookup of these streams to one bank, for arbiter tests
+  unsigned shared_bank_streams = 0;
+  unsigned shared_bank = 0;
+
+  // stop after this many cycles, 0 to run every page
+  unsigned cycle_limit = 0;
+
+  // Start page k of stream s no earlier than cycle (k x streams + s) x
+  // page_interval, as pages arriving at a fixed rate. 0 feeds every stream
+  // back to back.
+  unsigned page_interval = 0;
+
   // record presentations and results
   std::vector<CrossbarEvent>* events = nullptr;
 
@@ -59,6 +77,16 @@ struct CrossbarParams {
     CycleParams params = crossbar_engine();
     params.insert_delay = 11;
     params.credits = depth;
+    return params;
+  }
+
+  // Behind the request register a credit is back at the engine 3 cycles and
+  // a second's result 5 cycles after the grant, so the store of issued
+  // positions holds the credits plus the pair granted 3 cycles before.
+  static CycleParams registered_engine(unsigned depth = 8) {
+    CycleParams params = paired_engine(depth);
+    params.kind_window = true;
+    params.store = depth + 2;
     return params;
   }
 };
@@ -96,11 +124,21 @@ struct CrossbarTotals {
   uint64_t reserved_ports = 0;
   unsigned passes = 0;
   unsigned longest_pass = 0;
+
+  // named insert decisions behind the request register
+  uint64_t kept_decisions = 0;
+  uint64_t misnamed_keeps = 0;
+  uint64_t lost_keeps = 0;
+  uint64_t same_row_pairs = 0;
+  uint64_t suppressed_writes = 0;
+  uint64_t double_writes = 0;
+  unsigned store_peak = 0;
 };
 
 struct CrossbarRun {
   std::vector<CrossbarPage> pages;
   CrossbarTotals totals;
+  bool finished = true;
 };
 
 // Run every stream through its own list of pages against the shared banks.

@@ -22,6 +22,14 @@ struct CycleParams {
   bool hop = false;
   unsigned restart_latency = 3;
   unsigned credits = 6;
+
+  // A head forwards from the insert_delay - 1 grant cycles before its own
+  // and a second from insert_delay, as with the request register beside the
+  // arbiters. Off, every entry forwards from insert_delay cycles.
+  bool kind_window = false;
+
+  // entries the store of issued positions holds, 0 for no check
+  unsigned store = 0;
 };
 
 struct CycleStats {
@@ -51,6 +59,7 @@ struct CycleStats {
   unsigned extension_reads = 0;
   unsigned zero_reads = 0;
   unsigned scan_reads = 0;
+  unsigned store_peak = 0;
   bool raw = false;
 };
 
