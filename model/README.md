@@ -64,11 +64,11 @@ A `Command` holds one literal run and the match after it. The last command of a 
                      [--squash-all] [--literal-load L] [--seed S] CORPUS.bin...
     lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--result-latency R]
                      [--insert-delay K] [--literal-load L] [--steps] [--seed S] CORPUS.bin
-    lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--pages N] [--paired] [--depth N] [--streams N]
-                    [--threshold N] [--seed S] CORPUS.bin
+    lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--pages N] [--paired] [--registered]
+                    [--interval N] [--depth N] [--streams N] [--threshold N] [--seed S] CORPUS.bin
     lzo_model eight-report [--pages N] [--threshold N] [--seed S] [--revision TEXT] CORPUS.bin...
 
-`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default). `--insert-delay` sets the grant-to-insert delay and with it the forwarding window (the decision latency plus 2 by default). `eight` runs one corpus through the crossbar model below and prints each class's figures and the gate. `--paired` selects the two-cycle grant loop with paired requests (runs/model-two-cycle-grant.md), `--depth` sets the queue depth and `--streams` the number of engines, and `eight-report` runs every recovery step at restart latencies 3 and 4 over each corpus and prints the Markdown report of `make model-cycles-eight`.
+`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default). `--insert-delay` sets the grant-to-insert delay and with it the forwarding window (the decision latency plus 2 by default). `eight` runs one corpus through the crossbar model below and prints each class's figures and the gate. `--paired` selects the two-cycle grant loop with paired requests (runs/model-two-cycle-grant.md), `--registered` adds the request register beside the arbiters (section Request register below, queues of 8 unless `--depth` is given), `--interval N` starts page i of the corpus no earlier than cycle N x i (625 is 120,000 pages a second at 75 MHz), `--depth` sets the queue depth and `--streams` the number of engines, and `eight-report` runs every recovery step at restart latencies 3 and 4 over each corpus and prints the Markdown report of `make model-cycles-eight`.
 
 ## Corpus generator
 
@@ -144,5 +144,22 @@ A raw page is aborted at the first decision after which the stream's lower bound
 | Skip | with `skip_drop`, a kept match at p of length L drops the queued entries below p + L 2 cycles after the decision and returns their credits |
 | Page boundary | a page starts 3 cycles after the previous `page_end`, 6 cycles after the last epoch change and only with `table_ready` |
 | Sweep | two rows in progress a bank, each watched for 10 cycles without a lookup of the row, read on a port left idle in a cycle without a lookup request, with a port reserved after 16 waiting cycles. A stale row books its erase 10 cycles after the read. Tags become free after a pass that starts 11 cycles after the page's end |
+
+### Request register
+
+With `CrossbarParams::registered` (`--registered`) the model follows the two-cycle grant loop with a register between the queues and the bank arbiters. Even streams present in even cycles and odd streams in odd cycles, each its head and the entry behind it (the second). Every other rule of the table above holds unless the table below replaces it.
+
+| Part | Model |
+|---|---|
+| Request queue | 8 entries a stream with 8 credits. A pair presented in cycle P is arbitrated in P + 1 (the grant cycle g), and the queue takes the granted entries out in g + 1, its next presentation. The credit of every entry that leaves, granted or dropped by a skip, is at the engine 2 cycles after it leaves, so 3 cycles after its grant |
+| Grant | the registered requests of the four streams of one phase, round-robin from the stream after the one of that phase granted last (one order a phase in each bank), head before second. A zero-run head is always taken, and a zero-run second exactly when its head is taken. A second granted with its head refused is discarded, stays queued and returns no result |
+| Result and decision | the head's result at the engine 4 cycles and its decision 7 cycles after the grant, the second's one cycle later. A head forwards from the positions whose results arrived in the 10 cycles before its own, and a second from the 11 cycles before, its own head included |
+| Insert | every granted lookup, discarded seconds included, books a port 11 cycles after the grant. The engine's keep carries its position and whether it was a second, reaches the hash unit 3 cycles after the decision, and a head's keep is held one cycle. A booking is written only with a keep of its own kind in its own cycle, and is otherwise idle or handed back. When a head and its second are booked on one row, only the second's insert is written if it is kept |
+| Store of issued positions | an issued position stays in the engine's store until its result arrives, a skip removes it or the epoch moves. The store holds at most the credits plus 2 (10), and the engine stops the run if it would hold more |
+| Restart | arrival 3 cycles after the decision, granted 4 cycles after a second's decision and 5 after a head's, because the head's restart arrives in the other phase |
+| Page boundary | a page starts 8 cycles after the last epoch change (the second's result of a grant in the cycle the epoch arrives) |
+| Sweep | decides from the registered requests of the grant cycle. A discarded second counts as a lookup of its row |
+
+`crossbar_tests` checks these rules with one stream (no credit wait with 8 credits, one position issued and granted a cycle, grants one cycle after their last presentation, the store bound), with streams 0, 2, 4, 6 and 7 sharing one bank (every stream granted and no entry waiting more than 64 cycles), and with eight streams on hammer pages (no keep on another position's booking, none lost, one write for a head and its second on one row). The figures are in runs/model-rev3-grant-loop.md.
 
 The sweep is simplified in three places. A slot sees a grant to its row in the cycle of the grant, where the bank sees it 2 cycles later. The read judges staleness in its own cycle and books the erase only when it finds a stale entry, where the bank books it with the read and releases it 4 cycles later. A new pass starts 3 cycles after the last bank finishes. The output unit's back-pressure and the command queue are not modelled, as in the single-stream estimate.
