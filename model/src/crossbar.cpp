@@ -297,16 +297,16 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       Bank& bank = banks[b];
       std::vector<Booking>& due = bank.bookings[slot_now];
 
-      // A head's keep waits a cycle in the hold register, and a second's
-      // keep is taken from the arrival register. Each booking takes only the
-      // keep of its own kind.
+      // A head's keep waits INSERT_DELAY - 10 cycles in the hold register and
+      // a second's INSERT_DELAY - 11. Each booking takes only the keep of its
+      // own kind.
       std::vector<NamedKeep*> named(due.size(), nullptr);
       for (size_t i = 0; i < due.size(); ++i) {
         const Booking& booking = due[i];
         if (booking.cycle != now) throw std::logic_error("run_crossbar: booking ring overrun");
         if (booking.erase) continue;
         for (NamedKeep& keep : streams[booking.stream].keeps)
-          if (!keep.used && keep.second == booking.second && keep.cycle + (booking.second ? 0 : 1) == now)
+          if (!keep.used && keep.second == booking.second && keep.cycle + (booking.second ? insert_delay - 11 : insert_delay - 10) == now)
             named[i] = &keep;
       }
 
@@ -357,8 +357,8 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
     for (Stream& stream : streams) {
       if (!params.registered) break;
       for (const NamedKeep& keep : stream.keeps)
-        if (!keep.used && keep.cycle + (keep.second ? 0 : 1) == now) ++totals.lost_keeps;
-      while (!stream.keeps.empty() && stream.keeps.front().cycle < now) stream.keeps.pop_front();
+        if (!keep.used && keep.cycle + (keep.second ? insert_delay - 11 : insert_delay - 10) == now) ++totals.lost_keeps;
+      while (!stream.keeps.empty() && stream.keeps.front().cycle + (insert_delay - 10) <= now) stream.keeps.pop_front();
     }
 
     for (unsigned b = 0; b < params.banks && !params.registered; ++b) {

@@ -118,7 +118,8 @@ bool CycleEngine::cycle(const HopInput* input, HopOutput* output) {
   if (forward_next < entries.size() && entries[forward_next].grant + forward_age == now) {
     Entry& entry = entries[forward_next++];
     unsigned reach = forward_reach;
-    if (params.kind_window) reach = entry.second ? params.insert_delay : params.insert_delay - 1;
+    // a stream is granted every second cycle, so an odd distance reaches one grant less
+    if (params.kind_window) reach = (params.insert_delay & ~1u) + (entry.second ? 1 : 0);
     if (entry.lookup) {
       for (size_t i = forward_next - 1; i-- > 0;) {
         const Entry& older = entries[i];

@@ -85,6 +85,7 @@ struct CrossbarParams {
   // positions holds the credits plus the pair granted 3 cycles before.
   static CycleParams registered_engine(unsigned depth = 8) {
     CycleParams params = paired_engine(depth);
+    params.insert_delay = 12;
     params.kind_window = true;
     params.store = depth + 2;
     return params;

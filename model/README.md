@@ -153,8 +153,8 @@ With `CrossbarParams::registered` (`--registered`) the model follows the two-cyc
 |---|---|
 | Request queue | 8 entries a stream with 8 credits. A pair presented in cycle P is arbitrated in P + 1 (the grant cycle g), and the queue takes the granted entries out in g + 1, its next presentation. The credit of every entry that leaves, granted or dropped by a skip, is at the engine 2 cycles after it leaves, so 3 cycles after its grant |
 | Grant | the registered requests of the four streams of one phase, round-robin from the stream after the one of that phase granted last (one order a phase in each bank), head before second. A zero-run head is always taken, and a zero-run second exactly when its head is taken. A second granted with its head refused is discarded, stays queued and returns no result |
-| Result and decision | the head's result at the engine 4 cycles and its decision 7 cycles after the grant, the second's one cycle later. A head forwards from the positions whose results arrived in the 10 cycles before its own, and a second from the 11 cycles before, its own head included |
-| Insert | every granted lookup, discarded seconds included, books a port 11 cycles after the grant. The engine's keep carries its position and whether it was a second, reaches the hash unit 3 cycles after the decision, and a head's keep is held one cycle. A booking is written only with a keep of its own kind in its own cycle, and is otherwise idle or handed back. When a head and its second are booked on one row, only the second's insert is written if it is kept |
+| Result and decision | the head's result at the engine 4 cycles and its decision 7 cycles after the grant, the second's one cycle later. A head forwards from the positions whose results arrived in the 12 cycles before its own, and a second from the 13 cycles before, its own head included |
+| Insert | every granted lookup, discarded seconds included, books a port 12 cycles after the grant, in a cycle in which its own phase is arbitrated. The engine's keep carries its position and whether it was a second, reaches the hash unit 3 cycles after the decision, and is held until the booked cycle, 2 cycles for a head and 1 for a second. A booking is written only with a keep of its own kind in its own cycle, and is otherwise idle or handed back. When a head and its second are booked on one row, only the second's insert is written if it is kept |
 | Store of issued positions | an issued position stays in the engine's store until its result arrives, a skip removes it or the epoch moves. The store holds at most the credits plus 2 (10), and the engine stops the run if it would hold more |
 | Restart | arrival 3 cycles after the decision, granted 4 cycles after a second's decision and 5 after a head's, because the head's restart arrives in the other phase |
 | Page boundary | a page starts 8 cycles after the last epoch change (the second's result of a grant in the cycle the epoch arrives) |
