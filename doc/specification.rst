@@ -1510,17 +1510,19 @@ of slow pages leave room.
 
 The model's eight-stream cycle estimate (``make model-cycles-eight``) runs the
 engine rules of this specification for all eight streams against the sixteen
-banks with the real bank mapping, the request queues and credits, the
-round-robin grant, the booked insert ports and the sweep. On 4,000 hammer pages
-with ``HAND_BACK`` set and a 3-cycle restart it gives text pages 4,609 cycles
-on average and pointer pages 4,463, with the slowest page at 4,783. Without
-hand-back pointer pages average 4,889 cycles and the slowest takes 5,535, past
-the cap, which is why ``HAND_BACK`` is set. The figures and the other steps are
-in runs/model-cycle-eight-streams.md. The estimate counts a page from the end
-of the stream's previous page, and when pages are fed back to back faster than
-120,000 a second, short zero and random pages use up a stream's eight tags
-before the sweep frees them, so the next page waits for ``table_ready``. The
-full-rate runs check every page against the cap at the real rate.
+banks with the real bank mapping, the request queues and credits, the two
+presentation phases with the request and grant registers, the per-phase
+round-robin orders, the booked insert ports and the sweep. At 120,000 pages a
+second on 4,000 hammer pages it gives text pages 4,757 cycles on average and
+pointer pages 4,540, with the slowest page at 5,030, and on the mixed fullrate
+corpus 4,597 and 4,373, with the slowest at 4,898. Both meet the cap and the
+4,995-cycle mean, and text pages on the hammer corpus miss the 4,700-cycle aim
+by 57 cycles. Fed back to back, faster than the requirement, short zero and
+random pages use up a stream's eight tags before the sweep frees them, so the
+next page waits for ``table_ready``, and on the hammer corpus 3 of 4,000 pages
+waited up to 2,147 cycles at the end of a long sweep pass. The figures are in
+runs/model-rev3-grant-loop.md. The full-rate runs check every page against the
+cap at the real rate.
 
 Protocol and pipeline models
 ----------------------------
