@@ -525,10 +525,13 @@ waits at the head of its queue, and issue stops only when all 8 credits are
 spent.
 
 The engine keeps the hash and the eight bytes of every issued position in a
-16-entry store in issue order. A position stays stored from its issue until
-its result arrives, which is at most 2 cycles after its credit returns, so no
-more than 10 positions are ever stored. An arriving result belongs to the
-oldest entry when its position and epoch match. A result of another epoch, or
+9-entry store in issue order. A position stays stored from its issue until
+its result arrives, and its credit can come back before that, so the store
+needs one entry more than the credits. The tightest case is a head that a
+skip drops in its grant cycle, whose credit returns at once while its second
+still waits for a result with every other credit spent. A simulation check
+stops the engine's testbenches if the store ever overflows. An arriving result
+belongs to the oldest entry when its position and epoch match. A result of another epoch, or
 of an entry that a skip removed, is squashed and gets ``insert_keep`` at 0.
 
 A lookup granted in ``g`` reads its bank at the end of ``g + 1``, and an insert
@@ -616,9 +619,11 @@ following hold:
 
 * at least 3 cycles have passed since ``page_end``, and ``table_ready`` is
   sampled from its arrival register at that point,
-* 5 cycles have passed since the epoch advanced, so no result of the previous
-  page can still arrive,
-* all 6 credits are back.
+* 9 cycles have passed since the epoch advanced, so no result of the previous
+  page can still arrive. The hash unit sees the new epoch 2 cycles after it
+  advances, a grant from an older presentation can still follow 2 cycles
+  later, and a second's result arrives 5 cycles after its grant,
+* all 8 credits are back.
 
 A page with a non-zero receive status gets ``page_start`` only, with no
 commands and no ``page_end``, and the engine does not wait for ``table_ready``
