@@ -497,22 +497,22 @@ reads of both copies.
    * - ``g - 2`` or earlier
      - the request register holds the position
      - the request register holds the position
-   * - ``g + 4``
-     - the result is in the arrival register and copy B is read at the candidate
-     -
    * - ``g + 5``
+     - the result is in the arrival register and copy B is read at the candidate
+     -
+   * - ``g + 6``
      -
      - the result is in the arrival register and copy B is read at the candidate
-   * - ``g + 7``
-     - decision
-     -
    * - ``g + 8``
+     - decision
+     -
+   * - ``g + 9``
      -
      - decision
-   * - ``g + 9``
+   * - ``g + 10``
      - the insert decision is in the output register
      -
-   * - ``g + 10``
+   * - ``g + 11``
      -
      - the insert decision is in the output register, so both reach the booked slot at ``g + 12`` (``INSERT_DELAY``)
 
@@ -525,11 +525,11 @@ waits at the head of its queue, and issue stops only when all 8 credits are
 spent.
 
 The engine keeps the hash and the eight bytes of every issued position in a
-9-entry store in issue order. A position stays stored from its issue until
-its result arrives, and its credit can come back before that, so the store
-needs one entry more than the credits. The tightest case is a head that a
-skip drops in its grant cycle, whose credit returns at once while its second
-still waits for a result with every other credit spent. A simulation check
+10-entry store in issue order. A position stays stored from its issue until
+its result arrives, which is 2 cycles after its credit for a head and 3 for a
+second, so up to two granted positions whose credits are back can still be
+stored beside the eight that hold credits. The eight-stream cycle model
+stores at most 10. A simulation check
 stops the engine's testbenches if the store ever overflows. An arriving result
 belongs to the oldest entry when its position and epoch match. A result of another epoch, or
 of an entry that a skip removed, is squashed and gets ``insert_keep`` at 0.
@@ -569,12 +569,12 @@ A restart is formed in its decision cycle ``d``. The engine advances
 ``request_epoch``, so its queue is emptied, resets its credits to 8 and drops
 every stored position. When the scan window holds the target, the request
 register holds it in ``d + 2`` and the hash unit's arrival register in
-``d + 3``. A head is decided in its stream's presentation phase, so its restart
-arrives outside the phase and is granted in ``d + 5``. A second's restart
-arrives in the phase and is granted in ``d + 4``. When the window must read the
+``d + 3``. A head is decided outside its stream's presentation phase, so its
+restart arrives in the phase and is granted in ``d + 4``. A second's restart
+arrives outside the phase and is granted in ``d + 5``. When the window must read the
 target's pair first, the read is in ``d + 1``, the request follows in
-``d + 5`` at the earliest and the grant in ``d + 7`` after a head's decision
-or ``d + 8`` after a second's. A flush that waits for a match extension also
+``d + 5`` at the earliest and the grant in ``d + 8`` after a head's decision
+or ``d + 7`` after a second's. A flush that waits for a match extension also
 advances the epoch.
 
 A match at ``p`` of length ``L`` that is settled without a restart, by the
@@ -598,13 +598,13 @@ holds 16 commands, and issue stops while more than 6 are waiting.
    * - match settled by the candidate read (up to ``8 - c mod 4`` bytes)
      - 1 for each position issued inside it. Issue that has not reached ``p + L`` moves straight to it, and a restart follows only when issue stepped past ``p + L`` without issuing it
    * - match settled by the first extension read
-     - known 12 cycles after the grant of ``p`` (13 for a second), and a restart only if issue has not reached ``p + L``
+     - known 13 cycles after the grant of ``p`` (14 for a second), and a restart only if issue has not reached ``p + L``
    * - longer match
      - issue stops, the extension runs at 5 to 8 bytes a cycle, then a restart at ``p + L``
    * - restart
-     - 5 from a head's decision to the next grant and 4 from a second's, or 7 and 8 when the scan window must be fetched again
+     - 4 from a head's decision to the next grant and 5 from a second's, or 8 and 7 when the scan window must be fetched again
    * - grant to decision
-     - 7 for a head, 8 for a second
+     - 8 for a head, 9 for a second
    * - grant to insert slot (``INSERT_DELAY``)
      - 12
 
@@ -619,10 +619,10 @@ following hold:
 
 * at least 3 cycles have passed since ``page_end``, and ``table_ready`` is
   sampled from its arrival register at that point,
-* 9 cycles have passed since the epoch advanced, so no result of the previous
+* 10 cycles have passed since the epoch advanced, so no result of the previous
   page can still arrive. The hash unit sees the new epoch 2 cycles after it
   advances, a grant from an older presentation can still follow 2 cycles
-  later, and a second's result arrives 5 cycles after its grant,
+  later, and a second's result arrives 6 cycles after its grant,
 * all 8 credits are back.
 
 A page with a non-zero receive status gets ``page_start`` only, with no
@@ -844,8 +844,9 @@ A granted lookup books a port of its bank exactly ``INSERT_DELAY`` (12) cycles
 after the grant, and the insert decision of its position says in that cycle
 whether the insert is written. The decision names its booking by
 ``insert_second``, so a decision only ever lands on the booking of the head or
-the second it was made for. A head's decision arrives 2 cycles before its
-booked cycle and a second's 1 cycle before, and each is held until then. A
+the second it was made for. A head's decision arrives 1 cycle before its
+booked cycle and is held for that cycle, and a second's arrives in the booked
+cycle itself. A
 squashed insert leaves the port idle. With ``HAND_BACK`` set (the default) that
 port is free for a lookup in the same cycle. A port booked for a sweep erase is
 never handed back.
@@ -882,6 +883,12 @@ are returned as well. The bank holds a second's port result for one cycle and
 then sends it on the stream's result wires, which are free in that cycle
 because a stream is granted only in every second cycle.
 
+Each bank's DP16KD is instantiated with its output register on both ports,
+because on grade 7 the block RAM's own clock-to-output delay, 5.05 ns, left too
+little of the cycle for the hit compare and the result gathering across the
+sixteen banks (runs/ooc-hash-rev3.md). The register adds one cycle to every
+result, and the timing below includes it.
+
 .. list-table:: Timing of a position granted in cycle ``g``
    :header-rows: 1
 
@@ -893,18 +900,18 @@ because a stream is granted only in every second cycle.
      - in the request register beside the arbiter, and granted
    * - ``g + 1``
      - the grant register beside the queue, and the bank read, at the end of the cycle
-   * - ``g + 3`` (``HASH_RESULT_LATENCY``)
-     - a head's result in the hash unit's output registers, a second's in ``g + 4``
-   * - ``g + 4`` (``RESULT_LATENCY``)
-     - a head's result in the engine's arrival registers, a second's in ``g + 5``
-   * - ``g + 9``
-     - a head's insert decision in the engine's output register, a second's in ``g + 10``
+   * - ``g + 2``
+     - the entry in the block RAM's output register
+   * - ``g + 4`` (``HASH_RESULT_LATENCY``)
+     - a head's result in the hash unit's output registers, a second's in ``g + 5``
+   * - ``g + 5`` (``RESULT_LATENCY``)
+     - a head's result in the engine's arrival registers, a second's in ``g + 6``
    * - ``g + 10``
-     - a head's insert decision in the arrival register, held for 2 cycles
+     - a head's insert decision in the engine's output register, a second's in ``g + 11``
    * - ``g + 11``
-     - a second's insert decision in the arrival register, held for a cycle
+     - a head's insert decision in the arrival register, held for a cycle
    * - ``g + 12`` (``INSERT_DELAY``)
-     - the booked port
+     - a second's insert decision in the arrival register, and the booked port
    * - ``g + 13``
      - the insert written, at the end of the cycle
 
@@ -1016,7 +1023,7 @@ stream are packed arrays ``[7:0]``.
    * - ``insert_keep``, ``insert_second``, ``insert_position``
      - in
      - 1, 1, 12 per stream
-     - the decision of one result, ``g + 9`` for a head and ``g + 10`` for a second in the engine's output register: 1 writes the position into the booking that ``insert_second`` names, 0 leaves the port idle
+     - the decision of one result, ``g + 10`` for a head and ``g + 11`` for a second in the engine's output register: 1 writes the position into the booking that ``insert_second`` names, 0 leaves the port idle
    * - ``page_end``
      - in
      - 1 per stream
@@ -1028,7 +1035,7 @@ stream are packed arrays ``[7:0]``.
    * - ``result_valid``, ``result_zero``, ``result_hit``, ``result_second``
      - out
      - 1 each per stream
-     - ``g + 3`` for a head and ``g + 4`` for a second: a result, from a zero-run entry (no hit), a hit, and the result of a second
+     - ``g + 4`` for a head and ``g + 5`` for a second: a result, from a zero-run entry (no hit), a hit, and the result of a second
    * - ``result_position``, ``result_candidate``, ``result_epoch``
      - out
      - 12, 12, 2 per stream
@@ -1268,7 +1275,7 @@ insert is squashed.
    * - ``insert_keep``, ``insert_second``, ``insert_position``
      - out
      - 1, 1, 12
-     - 2 cycles after each decision (``g + 9`` for a head, ``g + 10`` for a second): 1 keeps the insert of the position, and whether it was the second of its grant
+     - 2 cycles after each decision (``g + 10`` for a head, ``g + 11`` for a second): 1 keeps the insert of the position, and whether it was the second of its grant
    * - ``page_end``
      - out
      - 1
@@ -1280,14 +1287,14 @@ insert is squashed.
    * - ``result_valid``, ``result_zero``, ``result_hit``, ``result_second``, ``result_position``, ``result_candidate``, ``result_epoch``
      - in
      - 1, 1, 1, 1, 12, 12, 2
-     - the result of a granted position, in issue order, 3 cycles after the grant for a head and 4 for a second
+     - the result of a granted position, in issue order, 4 cycles after the grant for a head and 5 for a second
    * - ``table_ready``
      - in
      - 1
      - the next page may start
 
 Every output is driven from a register and every input lands in a register, so
-the engine sees a head's result 4 cycles after its grant, a second's 5 cycles
+the engine sees a head's result 5 cycles after its grant, a second's 6 cycles
 after it, and a credit 3 cycles after it.
 
 .. list-table:: ``output_unit`` to ``completion_queue``
