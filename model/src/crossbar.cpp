@@ -137,6 +137,7 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
   const CycleParams& engine_params = params.engine;
   const unsigned insert_delay = engine_params.insert_delay;
   const unsigned hold = insert_delay + 1;
+  const unsigned keep_hold = insert_delay - (engine_params.decision + 3);
   if (!engine_params.hop) throw std::invalid_argument("run_crossbar: the engine must run behind the hop");
   if (stream_pages.size() != params.streams) throw std::invalid_argument("run_crossbar: one page list a stream");
   if (params.streams > 8 || params.banks != 16 || params.ports != 2)
@@ -297,16 +298,16 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       Bank& bank = banks[b];
       std::vector<Booking>& due = bank.bookings[slot_now];
 
-      // A head's keep waits INSERT_DELAY - 10 cycles in the hold register and
-      // a second's INSERT_DELAY - 11. Each booking takes only the keep of its
-      // own kind.
+      // A keep reaches the hash unit 3 cycles after its decision and waits in
+      // the hold register until its booking, a second's one cycle less than
+      // a head's. Each booking takes only the keep of its own kind.
       std::vector<NamedKeep*> named(due.size(), nullptr);
       for (size_t i = 0; i < due.size(); ++i) {
         const Booking& booking = due[i];
         if (booking.cycle != now) throw std::logic_error("run_crossbar: booking ring overrun");
         if (booking.erase) continue;
         for (NamedKeep& keep : streams[booking.stream].keeps)
-          if (!keep.used && keep.second == booking.second && keep.cycle + (booking.second ? insert_delay - 11 : insert_delay - 10) == now)
+          if (!keep.used && keep.second == booking.second && keep.cycle + (booking.second ? keep_hold - 1 : keep_hold) == now)
             named[i] = &keep;
       }
 
@@ -357,8 +358,8 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
     for (Stream& stream : streams) {
       if (!params.registered) break;
       for (const NamedKeep& keep : stream.keeps)
-        if (!keep.used && keep.cycle + (keep.second ? insert_delay - 11 : insert_delay - 10) == now) ++totals.lost_keeps;
-      while (!stream.keeps.empty() && stream.keeps.front().cycle + (insert_delay - 10) <= now) stream.keeps.pop_front();
+        if (!keep.used && keep.cycle + (keep.second ? keep_hold - 1 : keep_hold) == now) ++totals.lost_keeps;
+      while (!stream.keeps.empty() && stream.keeps.front().cycle + keep_hold <= now) stream.keeps.pop_front();
     }
 
     for (unsigned b = 0; b < params.banks && !params.registered; ++b) {

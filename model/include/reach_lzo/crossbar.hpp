@@ -80,11 +80,14 @@ struct CrossbarParams {
     return params;
   }
 
-  // Behind the request register a credit is back at the engine 3 cycles and
-  // a second's result 5 cycles after the grant, so the store of issued
-  // positions holds the credits plus the pair granted 3 cycles before.
+  // Behind the request register and the block RAM's output register a credit
+  // is back at the engine 3 cycles after the grant, a head's result 5 cycles
+  // and a second's 6, so the store of issued positions holds the credits plus
+  // the pairs granted in the cycles between.
   static CycleParams registered_engine(unsigned depth = 8) {
     CycleParams params = paired_engine(depth);
+    params.result_latency = 5;
+    params.decision = 8;
     params.insert_delay = 12;
     params.kind_window = true;
     params.store = depth + 2;

@@ -35,10 +35,10 @@ The request register rows put a register between the queues and the bank arbiter
 | two-cycle loop, b and c, R = 3 | pointer | 4 | 4,572 | 4,612 | 4,572 | 4,612 | 0.0 | 90.0 | 0.896 | 2.8 |
 | two-cycle loop, depth 8, b and c, R = 3 | text | 4 | 4,746 | 4,791 | 4,746 | 4,791 | 0.0 | 90.6 | 0.863 | 25.5 |
 | two-cycle loop, depth 8, b and c, R = 3 | pointer | 4 | 4,545 | 4,558 | 4,545 | 4,558 | 0.0 | 90.4 | 0.901 | 2.2 |
-| request register, b and c, R = 3 | text | 4 | 4,758 | 4,796 | 4,758 | 4,796 | 0.0 | 90.5 | 0.861 | 23.8 |
-| request register, b and c, R = 3 | pointer | 4 | 4,588 | 4,638 | 4,588 | 4,638 | 0.0 | 89.8 | 0.893 | 2.2 |
-| request register, full rate, b and c, R = 3 | text | 4 | 4,678 | 4,740 | 4,678 | 4,740 | 0.0 | 92.7 | 0.876 | 23.2 |
-| request register, full rate, b and c, R = 3 | pointer | 4 | 4,368 | 4,511 | 4,368 | 4,511 | 0.0 | 94.5 | 0.938 | 2.2 |
+| request register, b and c, R = 3 | text | 4 | 4,787 | 4,824 | 4,787 | 4,824 | 0.0 | 90.7 | 0.856 | 22.8 |
+| request register, b and c, R = 3 | pointer | 4 | 4,581 | 4,606 | 4,581 | 4,606 | 0.0 | 90.0 | 0.894 | 2.2 |
+| request register, full rate, b and c, R = 3 | text | 4 | 4,698 | 4,775 | 4,698 | 4,775 | 0.0 | 93.2 | 0.872 | 22.8 |
+| request register, full rate, b and c, R = 3 | pointer | 4 | 4,373 | 4,553 | 4,373 | 4,553 | 0.0 | 94.5 | 0.937 | 2.2 |
 
 | Step | Cycles | Bytes per cycle a stream | Refusals | Idle bookings | Handed back and used | Sweep erases | Reserved port cycles | Longest pass |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
@@ -52,8 +52,8 @@ The request register rows put a register between the queues and the bank arbiter
 | b and c, R = 4 | 4,639 | 0.883 | 2,478 | 0 | 3,064 | 106 | 0 | 0 |
 | two-cycle loop, b and c, R = 3 | 4,760 | 0.861 | 2,514 | 0 | 2,860 | 106 | 2 | 0 |
 | two-cycle loop, depth 8, b and c, R = 3 | 4,796 | 0.854 | 2,502 | 0 | 2,970 | 139 | 0 | 0 |
-| request register, b and c, R = 3 | 4,802 | 0.853 | 2,615 | 0 | 3,295 | 33 | 0 | 0 |
-| request register, full rate, b and c, R = 3 | 9,375 | 0.437 | 2,729 | 0 | 3,383 | 1,284 | 0 | 0 |
+| request register, b and c, R = 3 | 4,831 | 0.848 | 2,568 | 0 | 3,331 | 33 | 0 | 0 |
+| request register, full rate, b and c, R = 3 | 9,375 | 0.437 | 2,697 | 0 | 3,458 | 1,269 | 0 | 0 |
 
 ## `build/model/cycles-eight/hammer.bin`, 4,000 pages
 
@@ -79,10 +79,10 @@ The request register rows put a register between the queues and the bank arbiter
 | two-cycle loop, b and c, R = 3 | pointer | 2,032 | 4,597 | 4,992 | 4,592 | 4,987 | 0.0 | 89.6 | 0.891 | 3.8 |
 | two-cycle loop, depth 8, b and c, R = 3 | text | 1,968 | 4,760 | 5,005 | 4,755 | 5,000 | 0.0 | 89.5 | 0.861 | 25.8 |
 | two-cycle loop, depth 8, b and c, R = 3 | pointer | 2,032 | 4,588 | 4,960 | 4,583 | 4,955 | 0.0 | 89.5 | 0.893 | 2.2 |
-| request register, b and c, R = 3 | text | 1,968 | 4,806 | 7,059 | 4,798 | 5,028 | 1.8 | 89.4 | 0.852 | 25.2 |
-| request register, b and c, R = 3 | pointer | 2,032 | 4,596 | 5,078 | 4,590 | 5,072 | 0.2 | 89.7 | 0.891 | 2.2 |
-| request register, full rate, b and c, R = 3 | text | 1,968 | 4,757 | 4,978 | 4,757 | 4,978 | 0.0 | 90.4 | 0.861 | 25.3 |
-| request register, full rate, b and c, R = 3 | pointer | 2,032 | 4,540 | 5,030 | 4,540 | 5,030 | 0.0 | 90.8 | 0.902 | 2.2 |
+| request register, b and c, R = 3 | text | 1,968 | 4,849 | 6,513 | 4,840 | 5,057 | 2.8 | 89.4 | 0.845 | 24.4 |
+| request register, b and c, R = 3 | pointer | 2,032 | 4,601 | 5,326 | 4,593 | 5,100 | 0.8 | 89.7 | 0.890 | 2.0 |
+| request register, full rate, b and c, R = 3 | text | 1,968 | 4,802 | 5,041 | 4,802 | 5,041 | 0.0 | 90.3 | 0.853 | 24.5 |
+| request register, full rate, b and c, R = 3 | pointer | 2,032 | 4,547 | 5,067 | 4,547 | 5,067 | 0.0 | 90.7 | 0.901 | 2.1 |
 
 | Step | Cycles | Bytes per cycle a stream | Refusals | Idle bookings | Handed back and used | Sweep erases | Reserved port cycles | Longest pass |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
@@ -96,8 +96,8 @@ The request register rows put a register between the queues and the bank arbiter
 | b and c, R = 4 | 2,277,750 | 0.899 | 1,352,353 | 0 | 1,423,280 | 2,308,954 | 91 | 16,703 |
 | two-cycle loop, b and c, R = 3 | 2,341,549 | 0.875 | 1,349,053 | 0 | 1,278,244 | 2,226,733 | 59 | 17,811 |
 | two-cycle loop, depth 8, b and c, R = 3 | 2,338,905 | 0.876 | 1,364,642 | 0 | 1,303,687 | 2,226,385 | 69 | 18,323 |
-| request register, b and c, R = 3 | 2,354,563 | 0.870 | 1,364,687 | 0 | 1,513,819 | 2,118,253 | 56 | 17,818 |
-| request register, full rate, b and c, R = 3 | 2,504,375 | 0.818 | 1,220,242 | 0 | 1,357,485 | 2,217,799 | 41 | 19,056 |
+| request register, b and c, R = 3 | 2,365,161 | 0.866 | 1,365,011 | 0 | 1,516,643 | 2,131,384 | 49 | 18,504 |
+| request register, full rate, b and c, R = 3 | 2,504,375 | 0.818 | 1,232,492 | 0 | 1,377,422 | 2,208,597 | 43 | 19,277 |
 
 ## `build/model/cycles-eight/fullrate.bin`, 4,000 pages
 
@@ -143,14 +143,14 @@ The request register rows put a register between the queues and the bank arbiter
 | two-cycle loop, depth 8, b and c, R = 3 | text | 1,610 | 5,213 | 16,985 | 4,680 | 4,939 | 527.9 | 91.2 | 0.786 | 25.8 |
 | two-cycle loop, depth 8, b and c, R = 3 | pointer | 977 | 4,945 | 16,396 | 4,499 | 4,897 | 441.2 | 91.3 | 0.828 | 2.3 |
 | two-cycle loop, depth 8, b and c, R = 3 | random | 812 | 960 | 11,890 | 461 | 476 | 494.6 | 93.4 | 4.265 | 0.0 |
-| request register, b and c, R = 3 | zero | 601 | 1,409 | 13,075 | 765 | 1,084 | 638.1 | 91.3 | 2.907 | 1.6 |
-| request register, b and c, R = 3 | text | 1,610 | 5,425 | 17,702 | 4,720 | 5,049 | 698.4 | 91.2 | 0.755 | 25.3 |
-| request register, b and c, R = 3 | pointer | 977 | 5,046 | 16,667 | 4,508 | 4,928 | 532.4 | 91.5 | 0.812 | 2.2 |
-| request register, b and c, R = 3 | random | 812 | 1,179 | 13,394 | 463 | 483 | 710.1 | 93.3 | 3.473 | 0.0 |
-| request register, full rate, b and c, R = 3 | zero | 601 | 764 | 1,074 | 764 | 1,074 | 0.0 | 94.1 | 5.364 | 1.6 |
-| request register, full rate, b and c, R = 3 | text | 1,610 | 4,597 | 4,898 | 4,597 | 4,898 | 0.0 | 94.2 | 0.891 | 25.3 |
-| request register, full rate, b and c, R = 3 | pointer | 977 | 4,373 | 4,774 | 4,373 | 4,774 | 0.0 | 94.5 | 0.937 | 2.3 |
-| request register, full rate, b and c, R = 3 | random | 812 | 462 | 478 | 462 | 478 | 0.0 | 95.5 | 8.874 | 0.0 |
+| request register, b and c, R = 3 | zero | 601 | 1,326 | 13,506 | 767 | 1,115 | 552.1 | 91.2 | 3.088 | 1.6 |
+| request register, b and c, R = 3 | text | 1,610 | 5,419 | 17,640 | 4,763 | 5,070 | 648.9 | 91.2 | 0.756 | 24.5 |
+| request register, b and c, R = 3 | pointer | 977 | 5,115 | 17,185 | 4,510 | 4,909 | 597.8 | 91.5 | 0.801 | 2.1 |
+| request register, b and c, R = 3 | random | 812 | 1,205 | 12,945 | 464 | 481 | 734.4 | 93.5 | 3.398 | 0.0 |
+| request register, full rate, b and c, R = 3 | zero | 601 | 766 | 1,087 | 766 | 1,087 | 0.0 | 94.3 | 5.347 | 1.6 |
+| request register, full rate, b and c, R = 3 | text | 1,610 | 4,641 | 5,002 | 4,641 | 5,002 | 0.0 | 94.2 | 0.883 | 24.5 |
+| request register, full rate, b and c, R = 3 | pointer | 977 | 4,377 | 4,801 | 4,377 | 4,801 | 0.0 | 94.5 | 0.936 | 2.1 |
+| request register, full rate, b and c, R = 3 | random | 812 | 463 | 481 | 463 | 481 | 0.0 | 95.5 | 8.851 | 0.0 |
 
 | Step | Cycles | Bytes per cycle a stream | Refusals | Idle bookings | Handed back and used | Sweep erases | Reserved port cycles | Longest pass |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
@@ -164,8 +164,8 @@ The request register rows put a register between the queues and the bank arbiter
 | b and c, R = 4 | 1,777,056 | 1.152 | 755,263 | 0 | 732,757 | 1,750,828 | 29 | 14,421 |
 | two-cycle loop, b and c, R = 3 | 1,863,240 | 1.099 | 735,420 | 0 | 639,590 | 1,699,098 | 22 | 15,259 |
 | two-cycle loop, depth 8, b and c, R = 3 | 1,866,658 | 1.097 | 743,659 | 0 | 651,016 | 1,708,705 | 25 | 16,953 |
-| request register, b and c, R = 3 | 1,967,101 | 1.041 | 750,254 | 0 | 780,897 | 1,684,228 | 16 | 18,223 |
-| request register, full rate, b and c, R = 3 | 2,504,375 | 0.818 | 471,078 | 0 | 513,490 | 1,896,495 | 3 | 17,249 |
+| request register, b and c, R = 3 | 1,965,354 | 1.042 | 748,090 | 0 | 786,283 | 1,674,470 | 20 | 18,276 |
+| request register, full rate, b and c, R = 3 | 2,504,375 | 0.818 | 475,380 | 0 | 521,341 | 1,891,870 | 0 | 16,399 |
 
 ## Single-stream estimate
 
@@ -206,8 +206,8 @@ The gate is judged on the cycles from the previous page's end, and again on the 
 | `tests/cases/hammer.bin` | b and c, R = 4 | 4,635 | 4,607 | 4,435 | met, aim met | 4,635 | met, aim met |
 | `tests/cases/hammer.bin` | two-cycle loop, b and c, R = 3 | 4,755 | 4,723 | 4,572 | met, aim missed | 4,755 | met, aim missed |
 | `tests/cases/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | 4,791 | 4,746 | 4,545 | met, aim missed | 4,791 | met, aim missed |
-| `tests/cases/hammer.bin` | request register, b and c, R = 3 | 4,796 | 4,758 | 4,588 | met, aim missed | 4,796 | met, aim missed |
-| `tests/cases/hammer.bin` | request register, full rate, b and c, R = 3 | 4,740 | 4,678 | 4,368 | met, aim met | 4,740 | met, aim met |
+| `tests/cases/hammer.bin` | request register, b and c, R = 3 | 4,824 | 4,787 | 4,581 | met, aim missed | 4,824 | met, aim missed |
+| `tests/cases/hammer.bin` | request register, full rate, b and c, R = 3 | 4,775 | 4,698 | 4,373 | met, aim met | 4,775 | met, aim met |
 | `build/model/cycles-eight/hammer.bin` | a, baseline, R = 3 | 5,535 | 4,925 | 4,889 | missed | 5,531 | missed |
 | `build/model/cycles-eight/hammer.bin` | b, hand-back, R = 3 | 4,800 | 4,614 | 4,465 | met, aim met | 4,796 | met, aim met |
 | `build/model/cycles-eight/hammer.bin` | c, skip drops, R = 3 | 5,373 | 4,908 | 4,849 | missed | 5,369 | missed |
@@ -218,8 +218,8 @@ The gate is judged on the cycles from the previous page's end, and again on the 
 | `build/model/cycles-eight/hammer.bin` | b and c, R = 4 | 4,850 | 4,635 | 4,465 | met, aim met | 4,846 | met, aim met |
 | `build/model/cycles-eight/hammer.bin` | two-cycle loop, b and c, R = 3 | 4,997 | 4,762 | 4,597 | met, aim missed | 4,992 | met, aim missed |
 | `build/model/cycles-eight/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | 5,005 | 4,760 | 4,588 | met, aim missed | 5,000 | met, aim missed |
-| `build/model/cycles-eight/hammer.bin` | request register, b and c, R = 3 | 7,059 | 4,806 | 4,596 | missed | 5,072 | met, aim missed |
-| `build/model/cycles-eight/hammer.bin` | request register, full rate, b and c, R = 3 | 5,030 | 4,757 | 4,540 | met, aim missed | 5,030 | met, aim missed |
+| `build/model/cycles-eight/hammer.bin` | request register, b and c, R = 3 | 6,513 | 4,849 | 4,601 | missed | 5,100 | met, aim missed |
+| `build/model/cycles-eight/hammer.bin` | request register, full rate, b and c, R = 3 | 5,067 | 4,802 | 4,547 | met, aim missed | 5,067 | met, aim missed |
 | `build/model/cycles-eight/fullrate.bin` | a, baseline, R = 3 | 17,362 | 5,138 | 5,017 | missed | 5,271 | missed |
 | `build/model/cycles-eight/fullrate.bin` | b, hand-back, R = 3 | 16,335 | 4,913 | 4,845 | missed | 4,777 | met, aim met |
 | `build/model/cycles-eight/fullrate.bin` | c, skip drops, R = 3 | 16,638 | 5,153 | 4,995 | missed | 5,244 | missed |
@@ -230,8 +230,8 @@ The gate is judged on the cycles from the previous page's end, and again on the 
 | `build/model/cycles-eight/fullrate.bin` | b and c, R = 4 | 15,750 | 4,952 | 4,780 | missed | 4,811 | met, aim met |
 | `build/model/cycles-eight/fullrate.bin` | two-cycle loop, b and c, R = 3 | 17,647 | 5,210 | 4,945 | missed | 4,923 | met, aim met |
 | `build/model/cycles-eight/fullrate.bin` | two-cycle loop, depth 8, b and c, R = 3 | 16,985 | 5,213 | 4,945 | missed | 4,939 | met, aim met |
-| `build/model/cycles-eight/fullrate.bin` | request register, b and c, R = 3 | 17,702 | 5,425 | 5,046 | missed | 5,049 | met, aim missed |
-| `build/model/cycles-eight/fullrate.bin` | request register, full rate, b and c, R = 3 | 4,898 | 4,597 | 4,373 | met, aim met | 4,898 | met, aim met |
+| `build/model/cycles-eight/fullrate.bin` | request register, b and c, R = 3 | 17,640 | 5,419 | 5,115 | missed | 5,070 | met, aim missed |
+| `build/model/cycles-eight/fullrate.bin` | request register, full rate, b and c, R = 3 | 5,002 | 4,641 | 4,377 | met, aim met | 5,002 | met, aim met |
 
 ## Two-cycle grant loop
 
@@ -245,20 +245,20 @@ The current loop is step b and c at R = 3. Grants a cycle are lookup grants over
 | `tests/cases/hammer.bin` | two-cycle loop, b and c, R = 3 | pointer | 4,411 | 90.0 | 0.898 | 126.0 | 435.2 | 0.896 |
 | `tests/cases/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | text | 4,620 | 90.6 | 0.903 | 130.2 | 340.2 | 0.863 |
 | `tests/cases/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | pointer | 4,399 | 90.4 | 0.903 | 121.5 | 402.0 | 0.901 |
-| `tests/cases/hammer.bin` | request register, b and c, R = 3 | text | 4,625 | 90.5 | 0.898 | 126.5 | 373.2 | 0.861 |
-| `tests/cases/hammer.bin` | request register, b and c, R = 3 | pointer | 4,438 | 89.8 | 0.897 | 126.8 | 443.8 | 0.893 |
-| `tests/cases/hammer.bin` | request register, full rate, b and c, R = 3 | text | 4,536 | 92.7 | 0.919 | 93.8 | 279.8 | 0.876 |
-| `tests/cases/hammer.bin` | request register, full rate, b and c, R = 3 | pointer | 4,218 | 94.5 | 0.944 | 64.2 | 223.8 | 0.938 |
+| `tests/cases/hammer.bin` | request register, b and c, R = 3 | text | 4,654 | 90.7 | 0.900 | 122.8 | 372.2 | 0.856 |
+| `tests/cases/hammer.bin` | request register, b and c, R = 3 | pointer | 4,430 | 90.0 | 0.899 | 123.0 | 433.0 | 0.894 |
+| `tests/cases/hammer.bin` | request register, full rate, b and c, R = 3 | text | 4,555 | 93.2 | 0.924 | 90.5 | 262.5 | 0.872 |
+| `tests/cases/hammer.bin` | request register, full rate, b and c, R = 3 | pointer | 4,222 | 94.5 | 0.944 | 63.5 | 225.5 | 0.937 |
 | `build/model/cycles-eight/hammer.bin` | b and c, R = 3 | text | 4,480 | 92.2 | 0.922 | 0.0 | 263.4 | 0.889 |
 | `build/model/cycles-eight/hammer.bin` | b and c, R = 3 | pointer | 4,276 | 92.3 | 0.923 | 0.0 | 312.0 | 0.918 |
 | `build/model/cycles-eight/hammer.bin` | two-cycle loop, b and c, R = 3 | text | 4,580 | 89.5 | 0.890 | 134.8 | 451.2 | 0.860 |
 | `build/model/cycles-eight/hammer.bin` | two-cycle loop, b and c, R = 3 | pointer | 4,392 | 89.6 | 0.894 | 130.3 | 449.5 | 0.891 |
 | `build/model/cycles-eight/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | text | 4,629 | 89.5 | 0.891 | 136.7 | 378.5 | 0.861 |
 | `build/model/cycles-eight/hammer.bin` | two-cycle loop, depth 8, b and c, R = 3 | pointer | 4,399 | 89.5 | 0.894 | 131.5 | 434.5 | 0.893 |
-| `build/model/cycles-eight/hammer.bin` | request register, b and c, R = 3 | text | 4,654 | 89.4 | 0.886 | 137.2 | 422.2 | 0.852 |
-| `build/model/cycles-eight/hammer.bin` | request register, b and c, R = 3 | pointer | 4,401 | 89.7 | 0.895 | 128.0 | 441.0 | 0.891 |
-| `build/model/cycles-eight/hammer.bin` | request register, full rate, b and c, R = 3 | text | 4,610 | 90.4 | 0.895 | 123.0 | 377.2 | 0.861 |
-| `build/model/cycles-eight/hammer.bin` | request register, full rate, b and c, R = 3 | pointer | 4,351 | 90.8 | 0.906 | 112.9 | 390.6 | 0.902 |
+| `build/model/cycles-eight/hammer.bin` | request register, b and c, R = 3 | text | 4,691 | 89.4 | 0.886 | 137.7 | 425.9 | 0.845 |
+| `build/model/cycles-eight/hammer.bin` | request register, b and c, R = 3 | pointer | 4,404 | 89.7 | 0.896 | 127.2 | 441.4 | 0.890 |
+| `build/model/cycles-eight/hammer.bin` | request register, full rate, b and c, R = 3 | text | 4,651 | 90.3 | 0.895 | 124.8 | 384.0 | 0.853 |
+| `build/model/cycles-eight/hammer.bin` | request register, full rate, b and c, R = 3 | pointer | 4,358 | 90.7 | 0.906 | 113.8 | 395.1 | 0.901 |
 | `build/model/cycles-eight/fullrate.bin` | b and c, R = 3 | zero | 37 | 93.6 | 0.936 | 0.0 | 0.9 | 3.634 |
 | `build/model/cycles-eight/fullrate.bin` | b and c, R = 3 | text | 4,424 | 93.4 | 0.934 | 0.0 | 210.0 | 0.831 |
 | `build/model/cycles-eight/fullrate.bin` | b and c, R = 3 | pointer | 4,219 | 93.6 | 0.936 | 0.0 | 255.8 | 0.855 |
@@ -271,11 +271,11 @@ The current loop is step b and c at R = 3. Grants a cycle are lookup grants over
 | `build/model/cycles-eight/fullrate.bin` | two-cycle loop, depth 8, b and c, R = 3 | text | 4,548 | 91.2 | 0.908 | 110.7 | 301.0 | 0.786 |
 | `build/model/cycles-eight/fullrate.bin` | two-cycle loop, depth 8, b and c, R = 3 | pointer | 4,313 | 91.3 | 0.913 | 105.2 | 349.8 | 0.828 |
 | `build/model/cycles-eight/fullrate.bin` | two-cycle loop, depth 8, b and c, R = 3 | random | 186 | 93.4 | 0.727 | 2.1 | 3.0 | 4.265 |
-| `build/model/cycles-eight/fullrate.bin` | request register, b and c, R = 3 | zero | 38 | 91.3 | 0.839 | 0.9 | 2.5 | 2.907 |
-| `build/model/cycles-eight/fullrate.bin` | request register, b and c, R = 3 | text | 4,570 | 91.2 | 0.903 | 110.5 | 338.9 | 0.755 |
-| `build/model/cycles-eight/fullrate.bin` | request register, b and c, R = 3 | pointer | 4,319 | 91.5 | 0.913 | 103.2 | 358.5 | 0.812 |
-| `build/model/cycles-eight/fullrate.bin` | request register, b and c, R = 3 | random | 186 | 93.3 | 0.523 | 2.3 | 4.5 | 3.473 |
-| `build/model/cycles-eight/fullrate.bin` | request register, full rate, b and c, R = 3 | zero | 37 | 94.1 | 0.854 | 0.6 | 1.5 | 5.364 |
-| `build/model/cycles-eight/fullrate.bin` | request register, full rate, b and c, R = 3 | text | 4,437 | 94.2 | 0.932 | 69.3 | 207.7 | 0.891 |
-| `build/model/cycles-eight/fullrate.bin` | request register, full rate, b and c, R = 3 | pointer | 4,184 | 94.5 | 0.943 | 63.6 | 222.7 | 0.937 |
-| `build/model/cycles-eight/fullrate.bin` | request register, full rate, b and c, R = 3 | random | 182 | 95.5 | 0.529 | 1.6 | 2.8 | 8.874 |
+| `build/model/cycles-eight/fullrate.bin` | request register, b and c, R = 3 | zero | 38 | 91.2 | 0.837 | 0.9 | 2.5 | 3.088 |
+| `build/model/cycles-eight/fullrate.bin` | request register, b and c, R = 3 | text | 4,608 | 91.2 | 0.904 | 111.6 | 341.9 | 0.756 |
+| `build/model/cycles-eight/fullrate.bin` | request register, b and c, R = 3 | pointer | 4,321 | 91.5 | 0.913 | 102.8 | 358.6 | 0.801 |
+| `build/model/cycles-eight/fullrate.bin` | request register, b and c, R = 3 | random | 186 | 93.5 | 0.524 | 2.2 | 4.4 | 3.398 |
+| `build/model/cycles-eight/fullrate.bin` | request register, full rate, b and c, R = 3 | zero | 37 | 94.3 | 0.856 | 0.6 | 1.4 | 5.347 |
+| `build/model/cycles-eight/fullrate.bin` | request register, full rate, b and c, R = 3 | text | 4,477 | 94.2 | 0.932 | 70.5 | 211.1 | 0.883 |
+| `build/model/cycles-eight/fullrate.bin` | request register, full rate, b and c, R = 3 | pointer | 4,187 | 94.5 | 0.943 | 64.0 | 224.1 | 0.936 |
+| `build/model/cycles-eight/fullrate.bin` | request register, full rate, b and c, R = 3 | random | 182 | 95.5 | 0.529 | 1.6 | 2.9 | 8.851 |

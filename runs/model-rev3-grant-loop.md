@@ -6,7 +6,11 @@ The crossbar cycle model carries the register between the request queues and the
 
 The first runs booked every insert 11 cycles after its grant. A stream is granted in the cycle after its presentation, so an odd distance puts each insert in a cycle in which the other phase is arbitrated. A phase whose inserts are kept then holds the ports of the other phase's cycles, and the per-phase round-robin orders cannot help. With random pages on streams 0, 2, 4 and 6 (nearly every insert kept) and text on stream 7, all on bank 0, stream 7 waited up to 647 cycles for a grant and the 64 pages took 282,613 cycles. At 12 cycles each phase's inserts land in its own arbitration cycles, every stream waits at most 19 cycles and the same pages take 55,551 cycles. The registered variant now books at 12 (`CrossbarParams::registered_engine`), the head's keep is held 2 cycles and the second's 1, and the forwarding window reaches 12 arrival cycles back from a head and 13 from a second, since the insert of a grant 12 cycles back is written in the cycle of the read.
 
-The cost is that a stream can be refused by its own inserts. One stream alone, with no other load, is refused or discarded on 92 of its 8,301 lookups (1.1%), and waits 66 cycles for a credit over four pages, against none at 11.
+The cost is that a stream can be refused by its own inserts. One stream alone, with no other load, is refused or discarded on 92 of its 8,301 lookups (1.1%), and waits 66 cycles for a credit over four pages, against none at 11. These figures were taken before the block RAM output register below was added.
+
+## Block RAM output register
+
+The hash unit's block RAMs run with their output registers, because their clock-to-output delay limits the unit on grade 7 (runs/ooc-hash-rev3.md). Every result then reaches the engine a cycle later, 5 cycles after the grant for a head and 6 for a second, and decisions come at 8 and 9. The booking stays at 12, a head's keep is held one cycle and a second's is taken in the booked cycle. A head is now decided outside its phase, so its restart is granted 4 cycles after the decision and a second's 5. The store of issued positions peaks at 10. The figures below include the register.
 
 ## Runs
 
@@ -21,32 +25,32 @@ Seed 1, 4,000 hammer and 4,000 fullrate pages, R = 3, hand-back and skip drops o
 
 | Corpus, feed | Class | Mean | Slowest | Slowest from start | Grant rate % | Discarded grants a page | Credit stalls a page |
 |---|---|---:|---:|---:|---:|---:|---:|
-| hammer, back to back | text | 4,806 | 7,059 | 5,028 | 89.4 | 137.2 | 422.2 |
-| hammer, back to back | pointer | 4,596 | 5,078 | 5,072 | 89.7 | 128.0 | 441.0 |
-| hammer, full rate | text | 4,757 | 4,978 | 4,978 | 90.4 | 123.0 | 377.2 |
-| hammer, full rate | pointer | 4,540 | 5,030 | 5,030 | 90.8 | 112.9 | 390.6 |
-| fullrate, back to back | text | 5,425 | 17,702 | 5,049 | 91.2 | 110.5 | 338.9 |
-| fullrate, back to back | pointer | 5,046 | 16,667 | 4,928 | 91.5 | 103.2 | 358.5 |
-| fullrate, full rate | zero | 764 | 1,074 | 1,074 | 94.1 | 0.6 | 1.5 |
-| fullrate, full rate | text | 4,597 | 4,898 | 4,898 | 94.2 | 69.3 | 207.7 |
-| fullrate, full rate | pointer | 4,373 | 4,774 | 4,774 | 94.5 | 63.6 | 222.7 |
-| fullrate, full rate | random | 462 | 478 | 478 | 95.5 | 1.6 | 2.8 |
+| hammer, back to back | text | 4,849 | 6,513 | 5,057 | 89.4 | 137.7 | 425.9 |
+| hammer, back to back | pointer | 4,601 | 5,326 | 5,100 | 89.7 | 127.2 | 441.4 |
+| hammer, full rate | text | 4,802 | 5,041 | 5,041 | 90.3 | 124.8 | 384.0 |
+| hammer, full rate | pointer | 4,547 | 5,067 | 5,067 | 90.7 | 113.8 | 395.1 |
+| fullrate, back to back | text | 5,419 | 17,640 | 5,070 | 91.2 | 111.6 | 341.9 |
+| fullrate, back to back | pointer | 5,115 | 17,185 | 4,909 | 91.5 | 102.8 | 358.6 |
+| fullrate, full rate | zero | 766 | 1,087 | 1,087 | 94.3 | 0.6 | 1.4 |
+| fullrate, full rate | text | 4,641 | 5,002 | 5,002 | 94.2 | 70.5 | 211.1 |
+| fullrate, full rate | pointer | 4,377 | 4,801 | 4,801 | 94.5 | 64.0 | 224.1 |
+| fullrate, full rate | random | 463 | 481 | 481 | 95.5 | 1.6 | 2.9 |
 
 The cap is (200 us - 9 x 839 x 8 ns) / 2 = 69.796 us, 5,234 cycles at 75 MHz, and the report judges every row against it.
 
 | Gate, means within 4,995, slowest within 5,234 | Slowest | Text mean | Pointer mean | Gate | Aim 4,700 |
 |---|---:|---:|---:|---|---|
-| hammer, full rate | 5,030 | 4,757 | 4,540 | met | missed by 57 on text |
-| fullrate, full rate | 4,898 | 4,597 | 4,373 | met | met |
-| hammer, back to back, from start | 5,072 | 4,798 | 4,590 | met | missed |
-| hammer, back to back | 7,059 | 4,806 | 4,596 | missed on 3 pages | missed |
-| fullrate, back to back | 17,702 | 5,425 | 5,046 | missed | missed |
+| hammer, full rate | 5,067 | 4,802 | 4,547 | met | missed by 102 on text |
+| fullrate, full rate | 5,002 | 4,641 | 4,377 | met | met |
+| hammer, back to back, from start | 5,100 | 4,840 | 4,593 | met | missed |
+| hammer, back to back | 6,513 | 4,849 | 4,601 | missed on 5 pages | missed |
+| fullrate, back to back | 17,640 | 5,419 | 5,115 | missed | missed |
 
-At 120,000 pages a second, the rate of the requirement, both corpora meet the gate. Fed back to back, faster than the requirement, pages wait for `table_ready`. On the hammer corpus three of 4,000 pages waited 374 to 2,147 cycles, in two cases two streams together at the end of one sweep pass (pass length up to 17,818 cycles against about 33,000 for seven pages). On the fullrate corpus zero and random pages spend a stream's eight tags faster than a pass frees them, as recorded in runs/model-two-cycle-grant.md. Against the request register at a distance of 11, the text mean rises by 15 cycles back to back and 20 at full rate, and the slowest page at full rate by 33 to 89 cycles.
+At 120,000 pages a second, the rate of the requirement, both corpora meet the gate. Fed back to back, faster than the requirement, pages wait for `table_ready`. On the hammer corpus 5 of 4,000 pages waited 612 to 1,624 cycles, four of them on different streams at the end of one sweep pass (passes take up to 18,504 cycles against about 33,000 for seven pages). On the fullrate corpus zero and random pages spend a stream's eight tags faster than a pass frees them, as recorded in runs/model-two-cycle-grant.md. Against the booking at 12 without the output register, the register adds 45 cycles to the text mean at full rate on the hammer corpus and 44 on the fullrate corpus.
 
 ## Checks
 
-`crossbar_tests` has three groups for the registered variant. One stream alone with 8 credits is refused on under 2% of its lookups, waits for a credit at most two cycles a refusal, is granted a position in nearly every cycle with a lookup queued (8,126 grants in 8,288 cycles), is granted the cycle after its presentation, and its store peaks at 9. Random pages on streams 0, 2, 4 and 6 and text on stream 7, all on bank 0, finish with every stream granted and no entry waiting longer than 64 cycles (19 at most). Eight streams on 32 hammer pages, with and without hand-back, repeat the sequential parse, put no keep on another position's booking, lose none, write a head and its second on one row once, and keep the store within 10. Each check failed on a bug planted in a copy of the model:
+`crossbar_tests` has three groups for the registered variant. One stream alone with 8 credits is refused on under 2% of its lookups (98 of 8,364), waits for a credit at most two cycles a refusal, is granted a position in nearly every cycle with a lookup queued (8,189 grants in 8,365 cycles), is granted the cycle after its presentation, and its store peaks at 10. Random pages on streams 0, 2, 4 and 6 and text on stream 7, all on bank 0, finish with every stream granted and no entry waiting longer than 64 cycles (29 at most). Eight streams on 32 hammer pages, with and without hand-back, repeat the sequential parse, put no keep on another position's booking, lose none, write a head and its second on one row once, and keep the store within 10. Each check failed on a bug planted in a copy of the model:
 
 | Planted bug | Check that fails |
 |---|---|
