@@ -1524,15 +1524,16 @@ The model's eight-stream cycle estimate (``make model-cycles-eight``) runs the
 engine rules of this specification for all eight streams against the sixteen
 banks with the real bank mapping, the request queues and credits, the two
 presentation phases with the request and grant registers, the per-phase
-round-robin orders, the booked insert ports and the sweep. At 120,000 pages a
-second on 4,000 hammer pages it gives text pages 4,757 cycles on average and
-pointer pages 4,540, with the slowest page at 5,030, and on the mixed fullrate
-corpus 4,597 and 4,373, with the slowest at 4,898. Both meet the cap and the
-4,995-cycle mean, and text pages on the hammer corpus miss the 4,700-cycle aim
-by 57 cycles. Fed back to back, faster than the requirement, short zero and
-random pages use up a stream's eight tags before the sweep frees them, so the
-next page waits for ``table_ready``, and on the hammer corpus 3 of 4,000 pages
-waited up to 2,147 cycles at the end of a long sweep pass. The figures are in
+round-robin orders, the booked insert ports, the block RAM output register
+and the sweep. At 120,000 pages a second on 4,000 hammer pages it gives text
+pages 4,802 cycles on average and pointer pages 4,547, with the slowest page at
+5,067, and on the mixed fullrate corpus 4,641 and 4,377, with the slowest at
+5,002. Both meet the cap and the 4,995-cycle mean, and text pages on the hammer
+corpus miss the 4,700-cycle aim by 102 cycles. Fed back to back, faster than
+the requirement, short zero and random pages use up a stream's eight tags
+before the sweep frees them, so the next page waits for ``table_ready``, and
+on the hammer corpus 5 of 4,000 pages waited up to 1,624 cycles at the end of a
+long sweep pass. The figures are in
 runs/model-rev3-grant-loop.md. The full-rate runs check every page against the
 cap at the real rate.
 
