@@ -304,12 +304,15 @@ module reach_lzo_top (
   logic [ENGINES-1:0]                             skip_valid;
   logic [ENGINES-1:0][lzo_pkg::POSITION_BITS-1:0] skip_position;
   logic [ENGINES-1:0]                             insert_keep;
+  logic [ENGINES-1:0]                             insert_second;
+  logic [ENGINES-1:0][lzo_pkg::POSITION_BITS-1:0] insert_position;
   logic [ENGINES-1:0]                             page_end;
   logic [ENGINES-1:0][lzo_pkg::CREDIT_BITS-1:0]   lookup_credit_count;
   logic [ENGINES-1:0][lzo_pkg::EPOCH_BITS-1:0]    lookup_credit_epoch;
   logic [ENGINES-1:0]                             result_valid;
   logic [ENGINES-1:0]                             result_zero;
   logic [ENGINES-1:0]                             result_hit;
+  logic [ENGINES-1:0]                             result_second;
   logic [ENGINES-1:0][lzo_pkg::POSITION_BITS-1:0] result_position;
   logic [ENGINES-1:0][lzo_pkg::POSITION_BITS-1:0] result_candidate;
   logic [ENGINES-1:0][lzo_pkg::EPOCH_BITS-1:0]    result_epoch;
@@ -452,12 +455,15 @@ module reach_lzo_top (
       .skip_valid                (skip_valid[stream]),
       .skip_position             (skip_position[stream]),
       .insert_keep               (insert_keep[stream]),
+      .insert_second             (insert_second[stream]),
+      .insert_position           (insert_position[stream]),
       .page_end                  (page_end[stream]),
       .credit_count              (lookup_credit_count[stream]),
       .credit_epoch              (lookup_credit_epoch[stream]),
       .result_valid              (result_valid[stream]),
       .result_zero               (result_zero[stream]),
       .result_hit                (result_hit[stream]),
+      .result_second             (result_second[stream]),
       .result_position           (result_position[stream]),
       .result_candidate          (result_candidate[stream]),
       .result_epoch              (result_epoch[stream]),
@@ -560,12 +566,15 @@ module reach_lzo_top (
     .skip_valid       (skip_valid),
     .skip_position    (skip_position),
     .insert_keep      (insert_keep),
+    .insert_second    (insert_second),
+    .insert_position  (insert_position),
     .page_end         (page_end),
     .credit_count     (lookup_credit_count),
     .credit_epoch     (lookup_credit_epoch),
     .result_valid     (result_valid),
     .result_zero      (result_zero),
     .result_hit       (result_hit),
+    .result_second    (result_second),
     .result_position  (result_position),
     .result_candidate (result_candidate),
     .result_epoch     (result_epoch),
