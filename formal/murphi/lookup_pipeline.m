@@ -1,24 +1,28 @@
 -- Lookup, queue, insert and sweep pipeline
 
 const
-  STREAMS: 2;
+  STREAMS: 3;
   BANKS: 2;
   PORTS: 2;
+  PHASES: 2;
+  KINDS: 2;
   POSITIONS: 6;
   LAST: POSITIONS - 2;
   MIN_MATCH: 2;
   SKIP_SHIFT: 1;
   TAGS: 2;
   PAGES: 3;
+  OTHER_PAGES: 1;
+  OTHER_CHOICES: 4;
   EPOCHS: 4;
-  QUEUE_DEPTH: 6;
-  CREDITS: 6;
+  QUEUE_DEPTH: 8;
+  CREDITS: 8;
   RESULT_LATENCY: 4;
   DECISION_LATENCY: 7;
   KEEP_LATENCY: 3;
-  INSERT_DELAY: 10;
+  INSERT_DELAY: 11;
   FORWARD_WINDOW: 10;
-  SETTLE_CYCLES: 3;
+  START_WAIT: 7;
   ERASE_DELAY: 2;
   HAND_BACK: 1;
   REFUSALS: 1;
@@ -30,23 +34,29 @@ const
   --   will be written),
   -- 2 keeps a sweep erase when an insert to its row is booked or written
   --   between the sweep's read and its write,
-  -- 4 keeps a sweep erase when its row is the head of a queue in the erase
-  --   cycle,
+  -- 4 keeps a sweep erase when its row is asked for by a registered request
+  --   in the erase cycle,
   -- 5 starts a page without waiting for table_ready,
   -- 7 lets the sweep read a row that an insert writes in the same cycle,
   -- 8 treats the current tag of a stream as live while table_ready is low,
-  -- 9 starts a tag's wait for a sweep pass before the last insert of its
-  --   page has been written (no failure at this timing, because that
-  --   insert lands one cycle after the page end arrives),
-  -- 10 times a zero-run position from its arrival instead of queueing it,
   -- 11 cancels the insert booking of a granted entry that a skip covers,
   -- 12 cancels the insert bookings of granted entries of a flushed epoch,
-  -- 13 hands every booking back to lookups, kept or not.
+  -- 13 hands every booking back to lookups, kept or not,
+  -- 14 keeps one round-robin order in each bank for both phases,
+  -- 15 writes both inserts of a head and its second booked on one row,
+  --   the head's last,
+  -- 16 delivers the result of a discarded second to the engine,
+  -- 17 writes the booking of a discarded second,
+  -- 18 leaves the head granted in the same cycle out of its second's
+  --   forwarding window,
+  -- 19 lets the sweep read a bank that only a second asks for.
   VARIANT: 0;
 
 type
   Stream: 0..STREAMS-1;
   Bank: 0..BANKS-1;
+  Phase: 0..PHASES-1;
+  Kind: 0..KINDS-1;
   Pos: 0..POSITIONS-1;
   Next: 0..POSITIONS;
   Tag: 0..TAGS-1;
@@ -56,14 +66,7 @@ type
   Credit: 0..CREDITS;
   Slot: 0..QUEUE_DEPTH;
   Fill: 0..QUEUE_DEPTH+1;
-  Wait: 0..RESULT_LATENCY+2;
-
-  Entry: record
-    valid: boolean;
-    stream: Stream;
-    tag: Tag;
-    pos: Pos;
-  end;
+  Wait: 0..START_WAIT;
 
   Request: record
     valid: boolean;
@@ -81,7 +84,7 @@ type
     epoch: Epoch;
   end;
 
-  Status: enum { PENDING, KEPT, SQUASHED };
+  Status: enum { PENDING, KEPT, SQUASHED, DISCARDED };
   Grant: record
     valid: boolean;
     pos: Pos;
@@ -93,12 +96,20 @@ type
     candidate_valid: boolean;
     candidate: Pos;
     forwarded: boolean;
-    source_offset: Age;
+    source_age: Age;
+    source_kind: Kind;
     source_squashed: boolean;
   end;
 
   EngineState: enum { RUNNING, WAITING, FINISHED };
   TagState: enum { TAG_FREE, TAG_WAIT_START, TAG_WAIT_FINISH };
+
+  Entry: record
+    valid: boolean;
+    stream: Stream;
+    tag: Tag;
+    pos: Pos;
+  end;
 
   Erase: record
     pending: boolean;
@@ -117,6 +128,7 @@ var
   hash_bit: array [Stream] of array [Pos] of Bit;
   content: array [Stream] of array [Pos] of Bit;
   table: array [Bank] of array [Stream] of Entry;
+  phase: Phase;
 
   -- engines
   engine: array [Stream] of EngineState;
@@ -128,6 +140,7 @@ var
   issue_pos: array [Stream] of Next;
   issue_start: array [Stream] of Pos;
   credits: array [Stream] of Credit;
+  unrefused: array [Stream] of boolean;
   since_stop: array [Stream] of Wait;
   progress: array [Stream] of 0..PROGRESS_LIMIT;
   skip_stage: array [Stream] of Skip;
@@ -148,16 +161,22 @@ var
   skip_in: array [Stream] of Skip;
   page_end_in: array [Stream] of boolean;
 
-  -- hash unit
+  -- queues, request registers and grant registers
   queue: array [Stream] of array [Slot] of Request;
   queue_count: array [Stream] of Fill;
   queue_epoch: array [Stream] of Epoch;
+  presented: array [Stream] of array [Kind] of Request;
+  presented_epoch: array [Stream] of Epoch;
+  taken: array [Stream] of array [Kind] of boolean;
   credit_out: array [Stream] of Credits;
+
+  -- banks
+  round_robin: array [Bank] of array [Phase] of Stream;
+  passed: array [Stream] of array [Bank] of boolean;
+  window: array [Stream] of array [Age] of array [Kind] of Grant;
   ready: array [Stream] of boolean;
   current_tag: array [Stream] of Tag;
   tag_state: array [Stream] of array [Tag] of TagState;
-  window: array [Stream] of array [Age] of Grant;
-  round_robin: array [Bank] of Stream;
 
   -- sweep
   row_done: array [Bank] of array [Stream] of boolean;
@@ -190,9 +209,16 @@ begin
   return content[s][p];
 end;
 
-function bank_of(s: Stream; h: Bit): Bank;
+-- Every stream has one row in each bank, and the bank is the hash bit, so
+-- entries of one stream with equal hashes share a row.
+function bank_of(h: Bit): Bank;
 begin
-  return h ^ s;
+  return h;
+end;
+
+function phase_of(s: Stream): Phase;
+begin
+  return s % PHASES;
 end;
 
 function equal_window(s: Stream; a: Pos; b: Pos): boolean;
@@ -258,10 +284,14 @@ end;
 
 function kept_insert(g: Grant): boolean;
 begin
-  return booked(g) & (g.status = KEPT | (VARIANT = 1 & g.status = SQUASHED));
+  return booked(g) &
+         (g.status = KEPT | (VARIANT = 1 & g.status = SQUASHED) |
+          (VARIANT = 17 & g.status = DISCARDED));
 end;
 
--- A booking whose insert is not kept is handed back in its own cycle.
+-- A booking whose insert is not kept is handed back in its own cycle. The
+-- head of a pair on one row keeps its port when its write gives way to the
+-- second's.
 function holds_port(g: Grant): boolean;
 begin
   if VARIANT = 13 then return false; end;
@@ -269,34 +299,52 @@ begin
   return booked(g);
 end;
 
-function ports_booked(b: Bank): 0..STREAMS;
-var n: 0..STREAMS;
+function ports_booked(b: Bank): 0..STREAMS*KINDS;
+var n: 0..STREAMS*KINDS;
 begin
   n := 0;
   for s: Stream do
-    if holds_port(window[s][INSERT_DELAY]) &
-       bank_of(s, window[s][INSERT_DELAY].hash) = b then
-      n := n + 1;
+    for k: Kind do
+      if holds_port(window[s][INSERT_DELAY][k]) &
+         bank_of(window[s][INSERT_DELAY][k].hash) = b then
+        n := n + 1;
+      end;
     end;
   end;
   return n;
 end;
 
-function inserts_at(b: Bank; age: Age): 0..STREAMS;
-var n: 0..STREAMS;
+function inserts_at(b: Bank; age: Age): 0..STREAMS*KINDS;
+var n: 0..STREAMS*KINDS;
 begin
   n := 0;
   for s: Stream do
-    if booked(window[s][age]) & bank_of(s, window[s][age].hash) = b then n := n + 1; end;
+    for k: Kind do
+      if booked(window[s][age][k]) & bank_of(window[s][age][k].hash) = b then n := n + 1; end;
+    end;
   end;
   return n;
 end;
 
-function insert_written(b: Bank; row: Stream): boolean;
+-- A head and its second booked on one row write only one of the two.
+function writes_insert(s: Stream; k: Kind): boolean;
 var g: Grant;
+var o: Grant;
 begin
-  g := window[row][INSERT_DELAY];
-  return kept_insert(g) & bank_of(row, g.hash) = b;
+  g := window[s][INSERT_DELAY][k];
+  if !kept_insert(g) then return false; end;
+  if k = 0 & VARIANT != 15 then
+    o := window[s][INSERT_DELAY][1];
+    if kept_insert(o) & o.hash = g.hash then return false; end;
+  end;
+  return true;
+end;
+
+function insert_written(b: Bank; row: Stream): boolean;
+begin
+  return exists k: Kind do
+    writes_insert(row, k) & bank_of(window[row][INSERT_DELAY][k].hash) = b
+  endexists;
 end;
 
 function erase_due(b: Bank): boolean;
@@ -304,51 +352,34 @@ begin
   return erase[b].pending & erase[b].countdown = 0;
 end;
 
--- queue head
-
--- The head is the oldest entry of the queue and the arrival register after
--- an epoch change and a skip have dropped theirs. Variant 10 takes a zero
--- entry straight from the arrival register instead.
-function head(s: Stream): Request;
+function asks(s: Stream; k: Kind; b: Bank): boolean;
 var r: Request;
 begin
-  if epoch_in[s] = queue_epoch[s] then
-    for k: Slot do
-      if k < queue_count[s] then
-        if !(skip_in[s].valid & queue[s][k].pos < skip_in[s].pos) then
-          return queue[s][k];
-        end;
-      end;
-    end;
-  end;
-  r := request_in[s];
-  if r.valid & !(skip_in[s].valid & r.pos < skip_in[s].pos) &
-     !(VARIANT = 10 & r.zero) then
-    return r;
-  end;
-  undefine r;
-  r.valid := false;
-  return r;
+  r := presented[s][k];
+  return r.valid & !r.zero & bank_of(hash(s, r.pos)) = b;
 end;
 
-function lookup_head(s: Stream): boolean;
-var r: Request;
+-- The registered requests of the phase that the banks arbitrate this cycle.
+function bank_asked(b: Bank): boolean;
 begin
-  r := head(s);
-  return r.valid & !r.zero;
+  return exists s: Stream do phase_of(s) != phase &
+    (asks(s, 0, b) | (VARIANT != 19 & asks(s, 1, b))) endexists;
 end;
 
 -- squash
 
 -- A squashed position marks every younger position that took its
 -- forwarded value.
-procedure squash(s: Stream; a: Age);
+procedure squash(s: Stream; a: Age; k: Kind);
 begin
-  window[s][a].status := SQUASHED;
+  window[s][a][k].status := SQUASHED;
   for y: Age do
-    if y < a & window[s][y].valid & window[s][y].status = PENDING &
-       window[s][y].forwarded & y + window[s][y].source_offset = a then
-      window[s][y].source_squashed := true;
+    for j: Kind do
+      if window[s][y][j].valid & window[s][y][j].status = PENDING &
+         window[s][y][j].forwarded & window[s][y][j].source_kind = k &
+         y + window[s][y][j].source_age = a then
+        window[s][y][j].source_squashed := true;
+      end;
     end;
   end;
 end;
@@ -361,24 +392,29 @@ begin
   issue_pos[s] := target;
   issue_start[s] := literal_start[s];
   credits[s] := CREDITS;
+  unrefused[s] := true;
 end;
 
 -- The first position at or after the needed one that the engine has issued
 -- in its current epoch and not yet decided, or POSITIONS.
 function first_issued(s: Stream; from: Next; fresh: Request; sent: Epoch): Next;
 var best: Next;
+var g: Grant;
 begin
   best := POSITIONS;
   for a: Age do
-    if a < DECISION_LATENCY & window[s][a].valid & window[s][a].epoch = epoch[s] &
-       window[s][a].pos >= from & window[s][a].pos < best then
-      best := window[s][a].pos;
+    for k: Kind do
+      g := window[s][a][k];
+      if a < DECISION_LATENCY + k & g.valid & g.status != DISCARDED & g.epoch = epoch[s] &
+         g.pos >= from & g.pos < best then
+        best := g.pos;
+      end;
     end;
   end;
   if queue_epoch[s] = epoch[s] then
-    for k: Slot do
-      if k < queue_count[s] then
-        if queue[s][k].pos >= from & queue[s][k].pos < best then best := queue[s][k].pos; end;
+    for j: Slot do
+      if j < queue_count[s] then
+        if queue[s][j].pos >= from & queue[s][j].pos < best then best := queue[s][j].pos; end;
       end;
     end;
   end;
@@ -401,6 +437,7 @@ begin
   if reference_pos[s] != POSITIONS then error "page ended before the sequential parse"; end;
   epoch[s] := (epoch[s] + 1) % EPOCHS;
   credits[s] := CREDITS;
+  unrefused[s] := true;
   since_stop[s] := 0;
   page_end_out[s] := true;
   pages_left[s] := pages_left[s] - 1;
@@ -413,9 +450,10 @@ begin
   undefine needed[s];
 end;
 
--- Every entry is decided DECISION_LATENCY cycles after its grant, in grant
--- order, from the result that arrived RESULT_LATENCY cycles after it.
-procedure decide(s: Stream; fresh: Request; sent: Epoch);
+-- A head is decided DECISION_LATENCY cycles after its grant and its second
+-- one cycle later, from the results that arrived RESULT_LATENCY and
+-- RESULT_LATENCY + 1 cycles after the grant.
+procedure decide(s: Stream; a: Age; k: Kind; fresh: Request; sent: Epoch);
 var g: Grant;
 var p: Pos;
 var r: Reference;
@@ -426,21 +464,22 @@ var next: Next;
 var start: Pos;
 var first: Next;
 begin
-  g := window[s][DECISION_LATENCY];
+  g := window[s][a][k];
   if !g.valid then return; end;
+  if g.status = DISCARDED & VARIANT != 16 then return; end;
 
   -- discard old epochs and positions inside a match
   if engine[s] != RUNNING | g.epoch != epoch[s] then
-    squash(s, DECISION_LATENCY);
+    squash(s, a, k);
     return;
   end;
   p := g.pos;
   if p < needed[s] then
-    squash(s, DECISION_LATENCY);
+    squash(s, a, k);
     return;
   end;
   if p > needed[s] | g.source_squashed then
-    squash(s, DECISION_LATENCY);
+    squash(s, a, k);
     restart(s, needed[s]);
     return;
   end;
@@ -472,7 +511,7 @@ begin
   literal_start[s] := start;
   needed[s] := next;
   reference_pos[s] := next;
-  window[s][DECISION_LATENCY].status := KEPT;
+  window[s][a][k].status := KEPT;
   progress[s] := 0;
 
   if next = POSITIONS then
@@ -508,7 +547,11 @@ procedure start_page(s: Stream);
 begin
   engine[s] := RUNNING;
   progress[s] := 0;
-  page_index[s] := (PAGES - pages_left[s]) % 3;
+  if s = 0 then
+    page_index[s] := (PAGES - pages_left[s]) % 3;
+  else
+    page_index[s] := (OTHER_PAGES - pages_left[s]) % 3;
+  end;
   issue_pos[s] := 0;
   issue_start[s] := 0;
   literal_start[s] := 0;
@@ -546,44 +589,112 @@ end;
 function in_flight(s: Stream): boolean;
 begin
   return request_out[s].valid | request_in[s].valid | queue_count[s] > 0 |
-         exists a: Age do window[s][a].valid endexists;
+         presented[s][0].valid |
+         exists a: Age do exists k: Kind do window[s][a][k].valid endexists endexists;
 end;
 
--- Other streams' traffic can refuse a lookup head for a cycle. The number
--- of refusals in a run is bounded, and one is spent only on a lookup head.
+-- Look up for a granted entry, forwarding from the stream's own grants of
+-- the last FORWARD_WINDOW cycles and, for a second, from its own head.
+-- Undecided entries of a dropped epoch and discarded seconds are passed
+-- over, because they are never inserted.
+procedure look_up(t: Stream; k: Kind; r: Request; e_epoch: Epoch; status: Status);
+var g: Grant;
+var o: Grant;
+var h: Bit;
+var b: Bank;
+var found: boolean;
+var e: Entry;
+begin
+  clear_grant(g);
+  g.valid := true;
+  g.pos := r.pos;
+  g.zero := r.zero;
+  g.epoch := e_epoch;
+  g.tag := current_tag[t];
+  g.status := status;
+  g.forwarded := false;
+  g.source_squashed := false;
+  g.candidate_valid := false;
+  if !g.zero then
+    h := hash(t, r.pos);
+    b := bank_of(h);
+    g.hash := h;
+    found := false;
+    for a := 0 to FORWARD_WINDOW do
+      for j := KINDS - 1 to 0 by -1 do
+        if (a > 0 | (j < k & VARIANT != 18)) & !found then
+          o := window[t][a][j];
+          if booked(o) &
+             (o.status = PENDING | o.status = KEPT | (VARIANT = 1 & o.status = SQUASHED)) &
+             o.hash = h &
+             !(o.tag = current_tag[t] & o.epoch != g.epoch & o.status = PENDING) then
+            found := true;
+            if o.tag = current_tag[t] then
+              g.forwarded := true;
+              g.source_age := a;
+              g.source_kind := j;
+              g.candidate_valid := true;
+              g.candidate := o.pos;
+            end;
+          end;
+        end;
+      end;
+    end;
+    if !found then
+      if insert_written(b, t) then error "lookup read a row written in the same cycle"; end;
+      if erase_due(b) & erase[b].row = t & !erase[b].cancelled then
+        error "lookup read a row erased in the same cycle";
+      end;
+      e := table[b][t];
+      if e.valid & e.stream = t & e.tag = current_tag[t] then
+        g.candidate_valid := true;
+        g.candidate := e.pos;
+      end;
+    end;
+  end;
+  window[t][0][k] := g;
+end;
+
+-- Other streams' traffic can refuse a registered lookup head for a cycle.
+-- The number of refusals in a run is bounded.
 ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
   rule "clock"
     (exists s: Stream do engine[s] != FINISHED | in_flight(s) endexists) &
-    (forall s: Stream do ((refuse_mask >> s) & 1) = 1 -> lookup_head(s) endforall) &
-    (refuse_mask = 0 | refusals_left >= ((refuse_mask >> 0) & 1) + ((refuse_mask >> 1) & 1))
+    (forall s: Stream do ((refuse_mask >> s) & 1) = 1 ->
+       (phase_of(s) != phase & presented[s][0].valid & !presented[s][0].zero) endforall) &
+    (refuse_mask = 0 |
+     refusals_left >= ((refuse_mask >> 0) & 1) + ((refuse_mask >> 1) & 1) + ((refuse_mask >> 2) & 1))
   ==>
   var fresh: array [Stream] of Request;
   var available: Credit;
   var list: array [Slot] of Request;
   var count: Fill;
   var left: array [Stream] of Credit;
-  var heads: array [Stream] of Request;
-  var granted: array [Stream] of boolean;
+  var granted: array [Stream] of array [Kind] of boolean;
+  var head_taken: boolean;
   var free_ports: array [Bank] of 0..PORTS;
-  var accesses: array [Bank] of 0..2*PORTS+2;
+  var sweep_ports: array [Bank] of 0..PORTS;
+  var asked: array [Bank] of boolean;
+  var accesses: array [Bank] of 0..2*STREAMS*KINDS+2;
+  var winner: array [Bank] of boolean;
+  var last: Stream;
   var b: Bank;
   var s: Stream;
-  var p: Pos;
-  var h: Bit;
   var g: Grant;
   var row: Stream;
-  var found: boolean;
   var first: Stream;
+  var arbitrated: Phase;
   var read_row: array [Bank] of boolean;
   var e: Entry;
   var all_done: boolean;
-  var bypass: array [Stream] of Request;
-  var guard_head: array [Stream] of Request;
+  var found: boolean;
   var sent_epoch: array [Stream] of Epoch;
   var sent_skip: array [Stream] of Skip;
   var sent_page_end: array [Stream] of boolean;
   begin
-    refusals_left := refusals_left - ((refuse_mask >> 0) & 1) - ((refuse_mask >> 1) & 1);
+    refusals_left := refusals_left - ((refuse_mask >> 0) & 1) - ((refuse_mask >> 1) & 1) -
+                     ((refuse_mask >> 2) & 1);
+    arbitrated := 1 - phase;
 
     -- Every stream keeps a position or starts a page every PROGRESS_LIMIT
     -- cycles, which stands in for a liveness property.
@@ -597,26 +708,28 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
     -- An insert decision must reach the bank by its booked cycle.
     for t: Stream do
       for a: Age do
-        if a + KEEP_LATENCY > INSERT_DELAY & booked(window[t][a]) &
-           window[t][a].status = PENDING then
-          error "insert decision reaches the bank after its booked cycle";
+        for k: Kind do
+          if a + KEEP_LATENCY > INSERT_DELAY & booked(window[t][a][k]) &
+             window[t][a][k].status = PENDING then
+            error "insert decision reaches the bank after its booked cycle";
+          end;
         end;
       end;
     end;
 
     -- keep what the output registers send this cycle
     for t: Stream do
-      guard_head[t] := head(t);
       sent_epoch[t] := epoch_out[t];
       sent_skip[t] := skip_out[t];
       sent_page_end[t] := page_end_out[t];
     end;
 
-    -- start a page once the last epoch change has settled
+    -- start a page once no result of the last one can arrive
     for t: Stream do
-      if engine[t] = WAITING & since_stop[t] = RESULT_LATENCY + 2 &
-         since_stop[t] >= SETTLE_CYCLES & (ready_in[t] | VARIANT = 5) then
-        if exists a: Age do a < RESULT_LATENCY & window[t][a].valid endexists then
+      if engine[t] = WAITING & since_stop[t] = START_WAIT & (ready_in[t] | VARIANT = 5) then
+        if exists a: Age do exists k: Kind do
+             a < RESULT_LATENCY + k & window[t][a][k].valid &
+             (window[t][a][k].status != DISCARDED | VARIANT = 16) endexists endexists then
           error "page started with a result still to arrive";
         end;
         if request_out[t].valid | request_in[t].valid | queue_count[t] > 0 then
@@ -634,8 +747,8 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
         available := available + credit_in[t].count;
       end;
       if wants_issue(t) then
-        if available = 0 & queue_count[t] = 0 then
-          error "stream waited for a credit with its queue empty";
+        if available = 0 & unrefused[t] then
+          error "stream waited for a credit with no entry refused";
         end;
         if available > 0 then
           fresh[t].valid := true;
@@ -648,87 +761,114 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
       credits[t] := available;
     end;
 
-    -- decide, and load the engine's output registers
+    -- decide heads and seconds, and load the engine's output registers
     for t: Stream do
       skip_out[t] := skip_stage[t];
       clear_skip(skip_stage[t]);
       page_end_out[t] := false;
       epoch_out[t] := epoch[t];
-      if since_stop[t] < RESULT_LATENCY + 2 then since_stop[t] := since_stop[t] + 1; end;
-      decide(t, fresh[t], sent_epoch[t]);
+      if since_stop[t] < START_WAIT then since_stop[t] := since_stop[t] + 1; end;
+      decide(t, DECISION_LATENCY, 0, fresh[t], sent_epoch[t]);
+      decide(t, DECISION_LATENCY + 1, 1, fresh[t], sent_epoch[t]);
     end;
 
-    -- An epoch change empties the queue without credits, and a skip drops
-    -- the entries below its position with a credit each.
+    -- Update each queue: an epoch change empties it without credits, the
+    -- grants of its last presentation take their entries out, and a skip
+    -- drops the entries below its position. Each leaving entry returns a
+    -- credit.
     for t: Stream do
       left[t] := 0;
-      clear_request(bypass[t]);
       count := 0;
-      for k: Slot do clear_request(list[k]); end;
+      for j: Slot do clear_request(list[j]); end;
       if epoch_in[t] = queue_epoch[t] then
-        for k: Slot do
-          if k < queue_count[t] then
-            list[count] := queue[t][k];
+        for j: Slot do
+          if j < queue_count[t] then
+            list[count] := queue[t][j];
             count := count + 1;
           end;
         end;
       else
         if VARIANT = 12 then
           for a: Age do
-            if window[t][a].valid & window[t][a].epoch = queue_epoch[t] then
-              window[t][a].status := SQUASHED;
+            for k: Kind do
+              if window[t][a][k].valid & window[t][a][k].epoch = queue_epoch[t] then
+                window[t][a][k].status := SQUASHED;
+              end;
             end;
           end;
         end;
         queue_epoch[t] := epoch_in[t];
       end;
-      if request_in[t].valid then
-        if VARIANT = 10 & request_in[t].zero then
-          bypass[t] := request_in[t];
-        else
-          if count > QUEUE_DEPTH then error "request queue overflow"; end;
-          list[count] := request_in[t];
-          count := count + 1;
+
+      -- take out the entries granted at the last presentation
+      if phase_of(t) = phase & presented[t][0].valid & presented_epoch[t] = queue_epoch[t] then
+        for k: Kind do
+          if presented[t][k].valid & taken[t][k] then
+            found := false;
+            for j: Slot do
+              if j < count & !found then
+                if list[j].pos = presented[t][k].pos then
+                  if j != 0 then error "a granted entry is not at the front of its queue"; end;
+                  found := true;
+                end;
+              end;
+            end;
+            if found then
+              for j: Slot do
+                if j + 1 < count then list[j] := list[j + 1]; end;
+              end;
+              clear_request(list[count - 1]);
+              count := count - 1;
+              left[t] := left[t] + 1;
+            end;
+          end;
         end;
       end;
-      for k: Slot do clear_request(queue[t][k]); end;
+      if phase_of(t) = phase then
+        for k: Kind do
+          clear_request(presented[t][k]);
+          taken[t][k] := false;
+        end;
+        undefine presented_epoch[t];
+      end;
+
+      -- append the arrival, which is presented in the cycle it arrives
+      if request_in[t].valid then
+        if count > QUEUE_DEPTH then error "request queue overflow"; end;
+        list[count] := request_in[t];
+        count := count + 1;
+      end;
+
+      for j: Slot do clear_request(queue[t][j]); end;
       queue_count[t] := 0;
-      for k: Slot do
-        if k < count then
-          if skip_in[t].valid & list[k].pos < skip_in[t].pos then
+      for j: Slot do
+        if j < count then
+          if skip_in[t].valid & list[j].pos < skip_in[t].pos then
             left[t] := left[t] + 1;
           else
-            queue[t][queue_count[t]] := list[k];
+            queue[t][queue_count[t]] := list[j];
             queue_count[t] := queue_count[t] + 1;
           end;
         end;
       end;
-      if skip_in[t].valid then
-        if VARIANT = 11 then
-          for a: Age do
-            if window[t][a].valid & window[t][a].epoch = queue_epoch[t] &
-               window[t][a].pos < skip_in[t].pos then
-              window[t][a].status := SQUASHED;
+      if queue_count[t] > QUEUE_DEPTH then error "request queue overflow"; end;
+      if skip_in[t].valid & VARIANT = 11 then
+        for a: Age do
+          for k: Kind do
+            if window[t][a][k].valid & window[t][a][k].epoch = queue_epoch[t] &
+               window[t][a][k].pos < skip_in[t].pos then
+              window[t][a][k].status := SQUASHED;
             end;
           end;
         end;
-        if bypass[t].valid & bypass[t].pos < skip_in[t].pos then
-          clear_request(bypass[t]);
-          left[t] := left[t] + 1;
-        end;
-      end;
-      if queue_count[t] > 0 then heads[t] := queue[t][0]; else clear_request(heads[t]); end;
-      if heads[t].valid != guard_head[t].valid |
-         (heads[t].valid & heads[t].pos != guard_head[t].pos) then
-        error "head differs from the one the refusal saw";
       end;
     end;
 
     -- order of each queue
     for t: Stream do
-      for k: Slot do
-        if k > 0 & k < queue_count[t] then
-          if queue[t][k - 1].pos >= queue[t][k].pos then error "queue out of issue order"; end;
+      for j: Slot do
+        if j > 0 & j < queue_count[t] then
+          if queue[t][j - 1].pos >= queue[t][j].pos then error "queue out of issue order"; end;
         end;
       end;
     end;
@@ -737,123 +877,131 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
     for c: Bank do
       free_ports[c] := PORTS - ports_booked(c);
       if erase_due(c) then free_ports[c] := free_ports[c] - 1; end;
+      sweep_ports[c] := free_ports[c];
+      asked[c] := bank_asked(c);
     end;
 
-    -- grant zero heads without a port and lookup heads round-robin per bank
+    -- Any registered request for the row in the erase cycle, granted or
+    -- not, cancels the erase.
+    for c: Bank do
+      if VARIANT != 4 & erase_due(c) & phase_of(erase[c].row) = arbitrated &
+         (asks(erase[c].row, 0, c) | asks(erase[c].row, 1, c)) then
+        erase[c].cancelled := true;
+      end;
+    end;
+
+    -- Grant the registered requests of the other phase, round-robin over
+    -- its streams from the one after the stream of that phase granted last,
+    -- head before second within a stream.
     for t: Stream do
-      granted[t] := heads[t].valid & heads[t].zero;
+      for k: Kind do granted[t][k] := false; end;
     end;
     for c: Bank do
-      first := round_robin[c];
-      for k: Stream do
-        s := (first + k) % STREAMS;
-        if heads[s].valid & !heads[s].zero & ((refuse_mask >> s) & 1) = 0 &
-           bank_of(s, hash(s, heads[s].pos)) = c then
-          if free_ports[c] > 0 then
-            granted[s] := true;
-            free_ports[c] := free_ports[c] - 1;
-            round_robin[c] := (s + 1) % STREAMS;
-          end;
-        end;
+      winner[c] := false;
+      if VARIANT = 14 then
+        first := (round_robin[c][0] + 1) % STREAMS;
+      else
+        first := round_robin[c][arbitrated];
       end;
-    end;
-
-    -- take granted heads out of their queues
-    for t: Stream do
-      if granted[t] then
-        for k: Slot do
-          if k + 1 < queue_count[t] then queue[t][k] := queue[t][k + 1]; end;
-        end;
-        clear_request(queue[t][queue_count[t] - 1]);
-        queue_count[t] := queue_count[t] - 1;
-        left[t] := left[t] + 1;
-      end;
-      if queue_count[t] > QUEUE_DEPTH then error "request queue overflow"; end;
-    end;
-
-    -- Variant 10 grants a zero entry on arrival, which can meet the grant
-    -- of an older lookup that waited in the queue.
-    for t: Stream do
-      if bypass[t].valid then
-        if granted[t] then error "two entries of a stream granted in one cycle"; end;
-        heads[t] := bypass[t];
-        granted[t] := true;
-        left[t] := left[t] + 1;
-      end;
-    end;
-
-    -- Look up, forwarding from the stream's own grants of the last
-    -- FORWARD_WINDOW cycles. Undecided entries of a dropped epoch are
-    -- passed over, because they are never inserted.
-    for t: Stream do
-      if granted[t] then
-        p := heads[t].pos;
-        clear_grant(g);
-        g.valid := true;
-        g.pos := p;
-        g.zero := heads[t].zero;
-        g.epoch := queue_epoch[t];
-        g.tag := current_tag[t];
-        g.status := PENDING;
-        g.forwarded := false;
-        g.source_squashed := false;
-        g.candidate_valid := false;
-        if !g.zero then
-          h := hash(t, p);
-          b := bank_of(t, h);
-          g.hash := h;
-          found := false;
-          for a := 1 to FORWARD_WINDOW do
-            if !found & booked(window[t][a]) &
-               (window[t][a].status != SQUASHED | VARIANT = 1) &
-               window[t][a].hash = h &
-               !(window[t][a].tag = current_tag[t] & window[t][a].epoch != g.epoch &
-                 window[t][a].status = PENDING) then
-              found := true;
-              if window[t][a].tag = current_tag[t] then
-                g.forwarded := true;
-                g.source_offset := a;
-                g.candidate_valid := true;
-                g.candidate := window[t][a].pos;
+      for j: Stream do
+        s := (first + j) % STREAMS;
+        if phase_of(s) = arbitrated then
+          for k: Kind do
+            if asks(s, k, c) & !(k = 0 & ((refuse_mask >> s) & 1) = 1) then
+              if free_ports[c] > 0 then
+                granted[s][k] := true;
+                free_ports[c] := free_ports[c] - 1;
+                winner[c] := true;
+                last := s;
               end;
             end;
           end;
-          if !found then
-            if insert_written(b, t) then error "lookup read a row written in the same cycle"; end;
-            if erase_due(b) & erase[b].row = t & !erase[b].cancelled & (VARIANT = 4) then
-              error "lookup read a row erased in the same cycle";
-            end;
-            e := table[b][t];
-            if e.valid & e.stream = t & e.tag = current_tag[t] then
-              g.candidate_valid := true;
-              g.candidate := e.pos;
+        end;
+      end;
+      if winner[c] then
+        if VARIANT = 14 then
+          round_robin[c][0] := last;
+        else
+          round_robin[c][arbitrated] := (last + PHASES) % STREAMS;
+          while phase_of(round_robin[c][arbitrated]) != arbitrated do
+            round_robin[c][arbitrated] := (round_robin[c][arbitrated] + PHASES) % STREAMS;
+          end;
+        end;
+      end;
+    end;
+
+    -- A stream refused on a bank while another stream of its phase is
+    -- granted there goes first on that bank next time.
+    for t: Stream do
+      if phase_of(t) = arbitrated then
+        for c: Bank do
+          if asks(t, 0, c) then
+            if granted[t][0] then
+              passed[t][c] := false;
+            elsif ((refuse_mask >> t) & 1) = 0 &
+                  exists u: Stream do u != t & phase_of(u) = arbitrated &
+                    (granted[u][0] & asks(u, 0, c) | granted[u][1] & asks(u, 1, c)) endexists then
+              if passed[t][c] then
+                error "a stream was passed over twice in a row by a stream of its phase";
+              end;
+              passed[t][c] := true;
             end;
           end;
         end;
+      end;
+    end;
+
+    -- A zero head is always taken and a zero second with its head. A
+    -- second granted while its head is refused is discarded.
+    for t: Stream do
+      if phase_of(t) = arbitrated & presented[t][0].valid then
+        head_taken := presented[t][0].zero | granted[t][0];
+        taken[t][0] := head_taken;
+        taken[t][1] := head_taken & presented[t][1].valid &
+                       (presented[t][1].zero | granted[t][1]);
+        if !taken[t][0] | (presented[t][1].valid & !taken[t][1]) then
+          unrefused[t] := false;
+        end;
+        if head_taken then
+          look_up(t, 0, presented[t][0], presented_epoch[t], PENDING);
+        end;
+        if taken[t][1] then
+          look_up(t, 1, presented[t][1], presented_epoch[t], PENDING);
+        elsif granted[t][1] then
+          look_up(t, 1, presented[t][1], presented_epoch[t], DISCARDED);
+        end;
 
         -- The page start rule leaves no insert of the previous page to land.
-        if exists a: Age do a > 0 & kept_insert(window[t][a]) &
-           window[t][a].tag != current_tag[t] endexists then
+        if exists a: Age do exists k: Kind do a > 0 & kept_insert(window[t][a][k]) &
+           window[t][a][k].tag != current_tag[t] endexists endexists then
           error "a grant met a pending insert of the previous page";
         end;
 
         -- results of a stream come back in issue order
-        for a: Age do
-          if a > 0 & window[t][a].valid & window[t][a].epoch = g.epoch &
-             window[t][a].pos >= p then
-            error "grant out of issue order";
+        for k: Kind do
+          g := window[t][0][k];
+          if g.valid & (g.status != DISCARDED | VARIANT = 16) then
+            for a: Age do
+              for j: Kind do
+                if a > 0 & window[t][a][j].valid &
+                   (window[t][a][j].status != DISCARDED | VARIANT = 16) &
+                   window[t][a][j].epoch = g.epoch & window[t][a][j].pos >= g.pos then
+                  error "grant out of issue order";
+                end;
+              end;
+            end;
           end;
         end;
-        if window[t][0].valid then error "two grants of a stream in one cycle"; end;
-        window[t][0] := g;
       end;
     end;
 
-    -- Sweep reads use ports neither granted nor booked. A stream's entries
-    -- are live only with its current tag and table_ready.
+    -- The sweep decides from the registered requests and the bookings, not
+    -- from the grants, and reads only in a cycle in which no registered
+    -- request asks for the bank. A stream's entries are live only with its
+    -- current tag and table_ready.
     for c: Bank do
       read_row[c] := false;
-      if sweep_wait = 0 & !erase[c].pending & free_ports[c] > 0 &
+      if sweep_wait = 0 & !erase[c].pending & !asked[c] & sweep_ports[c] > 0 &
          inserts_at(c, INSERT_DELAY - ERASE_DELAY) < PORTS &
          exists r: Stream do !row_done[c][r] endexists then
         row := STREAMS - 1;
@@ -881,18 +1029,14 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
     end;
 
     -- An insert booked or written to a row between the sweep's read and
-    -- its erase cancels the erase, and so does a queue head for the row in
-    -- the erase cycle.
+    -- its erase cancels the erase, and so does any registered request for
+    -- the row in the erase cycle, granted or not.
     for c: Bank do
       if erase[c].pending then
         row := erase[c].row;
         if VARIANT != 2 & (insert_written(c, row) |
-           (booked(window[row][0]) & bank_of(row, window[row][0].hash) = c &
-            !erase_due(c))) then
-          erase[c].cancelled := true;
-        end;
-        if VARIANT != 4 & erase_due(c) & heads[row].valid & !heads[row].zero &
-           bank_of(row, hash(row, heads[row].pos)) = c then
+           (exists k: Kind do booked(window[row][0][k]) &
+              bank_of(window[row][0][k].hash) = c endexists & !erase_due(c))) then
           erase[c].cancelled := true;
         end;
       end;
@@ -905,13 +1049,15 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
       if read_row[c] then accesses[c] := accesses[c] + 1; end;
     end;
     for t: Stream do
-      if booked(window[t][0]) then
-        b := bank_of(t, window[t][0].hash);
-        accesses[b] := accesses[b] + 1;
-      end;
-      if kept_insert(window[t][INSERT_DELAY]) then
-        b := bank_of(t, window[t][INSERT_DELAY].hash);
-        accesses[b] := accesses[b] + 1;
+      for k: Kind do
+        if booked(window[t][0][k]) then
+          b := bank_of(window[t][0][k].hash);
+          accesses[b] := accesses[b] + 1;
+        end;
+        if writes_insert(t, k) then
+          b := bank_of(window[t][INSERT_DELAY][k].hash);
+          accesses[b] := accesses[b] + 1;
+        end;
       end;
     end;
     for c: Bank do
@@ -920,13 +1066,15 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
 
     -- write inserts and erases at the end of the cycle
     for t: Stream do
-      g := window[t][INSERT_DELAY];
-      if kept_insert(g) then
-        b := bank_of(t, g.hash);
-        table[b][t].valid := true;
-        table[b][t].stream := t;
-        table[b][t].tag := g.tag;
-        table[b][t].pos := g.pos;
+      for k := KINDS - 1 to 0 by -1 do
+        g := window[t][INSERT_DELAY][k];
+        if writes_insert(t, k) then
+          b := bank_of(g.hash);
+          table[b][t].valid := true;
+          table[b][t].stream := t;
+          table[b][t].tag := g.tag;
+          table[b][t].pos := g.pos;
+        end;
       end;
     end;
     for c: Bank do
@@ -950,7 +1098,7 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
       for a := INSERT_DELAY to 1 by -1 do
         window[t][a] := window[t][a - 1];
       end;
-      clear_grant(window[t][0]);
+      for k: Kind do clear_grant(window[t][0][k]); end;
     end;
 
     -- advance the tag on an arriving page end
@@ -978,14 +1126,24 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
       for t: Stream do
         for x: Tag do
           if tag_state[t][x] = TAG_WAIT_START &
-             (VARIANT = 9 |
-              forall a: Age do !(booked(window[t][a]) & window[t][a].tag = x) endforall) then
+             forall a: Age do forall k: Kind do
+               !(booked(window[t][a][k]) & window[t][a][k].tag = x) endforall endforall then
             tag_state[t][x] := TAG_WAIT_FINISH;
           end;
         end;
       end;
       for c: Bank do
         for r: Stream do row_done[c][r] := false; end;
+      end;
+    end;
+
+    -- present the first two entries of each queue of this phase
+    for t: Stream do
+      if phase_of(t) = phase then
+        for k: Kind do
+          if k < queue_count[t] then presented[t][k] := queue[t][k]; end;
+        end;
+        if queue_count[t] > 0 then presented_epoch[t] := queue_epoch[t]; end;
       end;
     end;
 
@@ -1006,6 +1164,7 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
       skip_in[t] := sent_skip[t];
       page_end_in[t] := sent_page_end[t];
     end;
+    phase := 1 - phase;
   end;
 end;
 
@@ -1017,28 +1176,38 @@ end;
 
 -- Each stream compresses the same page content on every page, so an entry
 -- left from an earlier page with an aliased tag always looks like a match.
--- Stream 0 takes every page and stream 1 one of four fixed pages.
-ruleset hashes: 0..(1 << POSITIONS) - 1; bytes: 0..(1 << POSITIONS) - 1; other: 0..3 do
+-- Stream 0 takes every page, and streams 1 and 2 take fixed pages: stream 2
+-- shares stream 0's phase and stream 1 has the other. The last position is
+-- never looked up, so it has no hash.
+ruleset hashes: 0..(1 << (LAST + 1)) - 1; bytes: 0..(1 << POSITIONS) - 1;
+        other: 0..OTHER_CHOICES-1 do
   startstate
   begin
     for p: Pos do
       hash_bit[0][p] := (hashes >> p) & 1;
+      if p > LAST then undefine hash_bit[0][p]; end;
       content[0][p] := (bytes >> p) & 1;
-      switch other
+      switch other % 2
       case 0:
         hash_bit[1][p] := 0;
         content[1][p] := 0;
-      case 1:
-        hash_bit[1][p] := p % 2;
-        content[1][p] := 0;
-      case 2:
-        hash_bit[1][p] := (p / 2) % 2;
-        content[1][p] := p % 2;
       else
-        hash_bit[1][p] := 1;
+        hash_bit[1][p] := p % 2;
         content[1][p] := (p / 2) % 2;
       end;
+      switch other / 2
+      case 0:
+        hash_bit[2][p] := 0;
+        content[2][p] := p % 2;
+      case 1:
+        hash_bit[2][p] := 0;
+        content[2][p] := 1 - p / 3;
+      else
+        hash_bit[2][p] := p / 3;
+        content[2][p] := 0;
+      end;
     end;
+    phase := 0;
     sweep_wait := 0;
     for c: Bank do
       for r: Stream do
@@ -1048,16 +1217,20 @@ ruleset hashes: 0..(1 << POSITIONS) - 1; bytes: 0..(1 << POSITIONS) - 1; other: 
       end;
       undefine erase[c];
       erase[c].pending := false;
-      round_robin[c] := 0;
+      for f: Phase do round_robin[c][f] := f; end;
     end;
     refusals_left := REFUSALS;
     for s: Stream do
-      pages_left[s] := PAGES;
+      if s = 0 then pages_left[s] := PAGES; else pages_left[s] := OTHER_PAGES; end;
       current_tag[s] := 0;
       for x: Tag do tag_state[s][x] := TAG_FREE; end;
-      for a: Age do clear_grant(window[s][a]); end;
+      for a: Age do
+        for k: Kind do clear_grant(window[s][a][k]); end;
+      end;
+      for c: Bank do passed[s][c] := false; end;
       epoch[s] := 0;
       credits[s] := CREDITS;
+      unrefused[s] := true;
       since_stop[s] := 0;
       clear_skip(skip_stage[s]);
       clear_request(request_out[s]);
@@ -1071,9 +1244,14 @@ ruleset hashes: 0..(1 << POSITIONS) - 1; bytes: 0..(1 << POSITIONS) - 1; other: 
       epoch_in[s] := 0;
       clear_skip(skip_in[s]);
       page_end_in[s] := false;
-      for k: Slot do clear_request(queue[s][k]); end;
+      for j: Slot do clear_request(queue[s][j]); end;
       queue_count[s] := 0;
       queue_epoch[s] := 0;
+      for k: Kind do
+        clear_request(presented[s][k]);
+        taken[s][k] := false;
+      end;
+      undefine presented_epoch[s];
       credit_out[s].count := 0;
       undefine credit_out[s].epoch;
       ready[s] := true;
@@ -1092,4 +1270,3 @@ invariant "no queue holds more entries than its depth"
   forall s: Stream do
     queue_count[s] <= QUEUE_DEPTH
   endforall;
-
