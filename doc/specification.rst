@@ -1422,7 +1422,7 @@ Protocol and pipeline models
 Two Murphi models check the rules of this specification where requests meet.
 ``make model`` runs them and must pass, and ``make model-bad`` runs one broken
 variant per rule, each of which must end in a counterexample. The runs are
-recorded in runs/murphi-protocol.md and runs/murphi-pipeline.md.
+recorded in runs/murphi-protocol.md and runs/murphi-pipeline-rev3.md.
 
 .. list-table::
    :header-rows: 1
@@ -1436,29 +1436,44 @@ recorded in runs/murphi-protocol.md and runs/murphi-pipeline.md.
      - one engine with two input and two output slots, 3 identifiers, 3 pages, any 3 faults
      - slot ownership, credit count, each page in at most one slot, completions accepted only for outstanding pages, deadlock, and that every state can finish
    * - ``formal/murphi/lookup_pipeline.m``
-     - request queues with credits, the hops, epoch and skip drops, zero-run entries, lookup, forwarding, squash, insert, hand-back, sweep and tags, cycle by cycle
-     - two streams, two banks, 6-position pages, 6 queue entries and credits (4 in one run), 1-bit hash, 2 tags, at most one forced refusal of a queue head
-     - every decision against the sequential parse, no insert slot before its decision, no read of a row written in the same cycle, one grant per port, grants in queue order, no credit wait with the queue empty, and that every stream makes progress within 64 cycles
+     - request queues with credits, the hops, the two presentation phases with head and second, the request and grant registers, a round-robin order per phase, discarded seconds, epoch and skip drops arriving in either phase, zero-run entries, lookup, forwarding, squash, named inserts, the single write for a pair on one row, hand-back, the sweep and tags, cycle by cycle
+     - three streams (two in one phase), two banks, 6-position pages, 8 queue entries and credits, 1-bit hash, 2 tags, the design's delays (``INSERT_DELAY`` 11), at most one forced refusal of a registered head
+     - every decision against the sequential parse, no insert decision after its booked cycle, no read of a row written or erased in the same cycle, no more accesses than ports, results in issue order, no credit wait without a refused entry, no stream refused twice in a row on a bank while a stream of its phase is granted there, and that every stream makes progress within 64 cycles
 
-The six runs of ``make model`` take 48 s to 222 s each, with 1.6 to 6.0
-million states, and one run each with 4 credits, without hand-back, with a
-slow sweep and with short latencies. The broken variants reproduce the failing
-cases of the design review, and the models pass with each fix. A forwarding
-window of 9 cycles, an ``INSERT_DELAY`` of 9 and a queue of 3 entries each end
-in a counterexample. The restart's lookup is granted at ``g + 10`` of the
-position whose decision caused it, in the same cycle as that position's booked
-insert, so the forwarding window must cover exactly 10 grant cycles and the
-drops may act only on entries still queued.
+The protocol run takes 25 s with 1.6 million states. The five pipeline runs
+of ``make model`` take 90 s to 170 s each on two threads, with 2.4 to 4.1
+million states: the design, and one run each with a skip shift of 2 (five
+lookups an epoch), without hand-back, with a slow sweep and with short
+latencies. The short run scales the result, decision and keep delays, the
+booking distance (5) and the window (4), but not the hops, the phases or the
+registers, and the booking distance stays odd, so its grants, decisions, keeps
+and writes come in the same order as at the design's delays. The broken
+variants reproduce the failing cases of the design review, and the models pass
+with each fix. A single round-robin order for both phases lets a stream be
+passed over twice in a row, writing both inserts of a pair on one row or the
+booking of a discarded second fails the data check, a discarded second's
+result breaks the result order, and a forwarding window of 5 cycles, an
+``INSERT_DELAY`` of 10 and 4 credits each end in a counterexample. A restart's
+lookup is granted 12 cycles after the grant of the position whose decision
+caused it, a cycle after that position's insert is written, and the drops may
+act only on entries still queued.
 
 The protocol model leaves out page data, CRCs, XON, the supervisor's timing, a
 host reset and more than one engine. Training is a single step in which both
 ends become trained and every word in flight is dropped. The pipeline model
 leaves out page bytes, match extension, aborts and parity errors, the restart
-that must fetch its scan window again, the post-reset clear and more than one
-row a stream in a bank, and it checks progress over 64 cycles in place of a
-liveness property, which did not finish. It books the sweep erase 2 cycles after
-the read and cancels it on an insert between read and erase, which the RTL
-reaches with the watch and the lookup cancel of the section Shared hash banks.
+that must fetch its scan window again, the post-reset clear, the sweep's port
+reservation, the engine's store of issued positions and more than one row a
+stream in a bank. Streams 1 and 2 run one page each on two fixed patterns. It
+checks progress over 64 cycles in place of a liveness property, and fairness as
+a bounded wait, because its pages are finite and a stream that is passed over
+for good cannot be shown. Its pages issue at most 5 lookups an epoch, so no
+forwarding source is older than 6 cycles and credits of 5 to 8 behave alike.
+The window of 10 cycles and the 8 credits are therefore left to the hash and
+engine unit tests. It books the sweep erase 2 cycles after the read and
+cancels it on an insert between read and erase, which the RTL reaches with the
+watch and the lookup cancel of the section Shared hash banks. The variant that
+keeps such an erase no longer fails in this model and is not run.
 
 The models found the following rules, which are given in the sections named.
 
