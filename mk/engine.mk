@@ -82,3 +82,26 @@ engine-lockstep: $(ENGINE_LOCKSTEP_RTL) tb/engine/page_engine_lockstep.sv tb/eng
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS: lockstep" $$log || grep -q "^FAIL" $$log; then \
 	    echo "engine-lockstep: FAIL: seed $$seed $${mode:-short} run (see $$log)"; exit 1; fi; \
 	  echo "engine-lockstep: seed $$seed $${mode:-short} run matches the reference"; done
+
+# The bench must catch an engine that starts a page while the output unit
+# still holds a command of the page before, planted by leaving the command
+# credits out of the page start.
+ENGINE_START_DIR := $(ENGINE_DIR)/start-selftest
+
+.PHONY: engine-start-selftest
+
+engine-start-selftest: $(ENGINE_SOURCES) tb/engine/engine_tb.cpp $(ENGINE_MODEL_LIB)
+	@mkdir -p $(ENGINE_START_DIR)
+	sed 's/ && commands_home && / \&\& /' rtl/engine/page_engine.sv > $(ENGINE_START_DIR)/page_engine.sv
+	@if cmp -s rtl/engine/page_engine.sv $(ENGINE_START_DIR)/page_engine.sv; then \
+	  echo "engine-start-selftest: FAIL: the planted bug did not apply"; exit 1; fi
+	verilator $(ENGINE_VERILATOR_FLAGS) --Mdir $(ENGINE_START_DIR)/obj \
+	  $(filter-out rtl/engine/page_engine.sv,$(ENGINE_SOURCES)) $(ENGINE_START_DIR)/page_engine.sv \
+	  tb/engine/engine_tb.cpp $(abspath $(ENGINE_MODEL_LIB)) > $(ENGINE_START_DIR)/verilator.log 2>&1 || \
+	  { tail -30 $(ENGINE_START_DIR)/verilator.log; exit 1; }
+	@$(ENGINE_START_DIR)/obj/Vpage_engine --seed $(SEED) > $(ENGINE_START_DIR)/run.txt 2>&1; \
+	  grep -m 3 "FAIL" $(ENGINE_START_DIR)/run.txt; \
+	  if grep -q "FAIL abort on last" $(ENGINE_START_DIR)/run.txt && \
+	     grep -q "FAIL: page_start before the last page's commands were taken" $(ENGINE_START_DIR)/run.txt; \
+	  then echo "engine-start-selftest: the bench rejects a page start with commands still on their way"; \
+	  else echo "engine-start-selftest: FAIL: the bench passed an early page start"; exit 1; fi

@@ -47,3 +47,17 @@ link-tx-ooc:
 	flow/ooc.sh resync_snapshot 166 $(LINK_TX_BUILD)/ooc-snapshot $(LINK_TX_SOURCES) || status=1; \
 	flow/ooc.sh snapshot_slice 166 $(LINK_TX_BUILD)/ooc-slice $(LINK_TX_SOURCES) || status=1; \
 	exit $$status
+
+# The bench must catch a page posted twice. The fault is an output unit that
+# holds its post high until the taken pulse lands, as a held valid would.
+.PHONY: link-tx-selftest
+
+link-tx-selftest: $(LINK_TX_BUILD)/Vtb_link_tx
+	@( timeout 600 $(LINK_TX_BUILD)/Vtb_link_tx +seed=$(LINK_TX_SEED) +held_valid; \
+	  echo $$? > $(LINK_TX_BUILD)/selftest.rc ) > $(LINK_TX_BUILD)/selftest.log 2>&1
+	@grep -m 3 "error:" $(LINK_TX_BUILD)/selftest.log
+	@if test "$$(cat $(LINK_TX_BUILD)/selftest.rc)" != 0 \
+	  && grep -q "FAIL: one engine posting back to back" $(LINK_TX_BUILD)/selftest.log \
+	  && grep -q "FAIL: eight engines posting in one cycle" $(LINK_TX_BUILD)/selftest.log; \
+	then echo "link-tx-selftest: both completion queue tests reject a post held until taken"; \
+	else echo "link-tx-selftest: FAIL: a post held until taken was not caught (log $(LINK_TX_BUILD)/selftest.log)"; exit 1; fi

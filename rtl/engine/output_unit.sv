@@ -15,9 +15,10 @@ module output_unit (
   // verilator lint_off SYMRSVDWORD
   output logic                  abort,
   // verilator lint_on SYMRSVDWORD
+  output logic                  abort_slot,
 
   input  logic                  command_valid,
-  output logic                  command_ready,
+  output logic                  command_taken,
   input  logic                  command_last,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [12:0]           command_literal_start,
@@ -35,8 +36,8 @@ module output_unit (
 
   output logic [1:0]            slot_release,
 
-  output logic                  completion_valid,
-  input  logic                  completion_ready,
+  output logic                  completion_post,
+  input  logic                  completion_taken,
   output logic [31:0]           completion_page_id,
   output logic [7:0]            completion_status,
   output logic [12:0]           completion_length,
@@ -288,6 +289,63 @@ module output_unit (
   logic        p1_load;
 
   //--------------------------------------------------------------------------
+  // Command receive queue
+
+  // The engine sends a command only against a credit and every take here
+  // returns one, so the queue cannot overflow. Eight entries cover the loop
+  // from a take through both hops and back, six cycles, so a command can
+  // still be taken every cycle.
+  localparam int RECEIVE_BITS = 3;
+
+  // Entries are plain vectors, because Yosys reads an array of structs as
+  // a single register.
+  logic                    command_arrived_valid;
+  logic [50:0]             command_arrived;
+  logic [50:0]             receive_entries [0:(1 << RECEIVE_BITS) - 1];
+  logic [RECEIVE_BITS-1:0] receive_write;
+  logic [RECEIVE_BITS-1:0] receive_read;
+  logic [RECEIVE_BITS:0]   receive_count;
+  logic [50:0]             receive_head;
+  logic                    receive_valid;
+  logic                    receive_last;
+  logic [11:0]             receive_distance;
+  logic [12:0]             receive_match_length;
+  logic [12:0]             receive_literal_length;
+  logic [11:0]             receive_literal_start;
+  logic                    command_ready;
+  logic                    command_take;
+
+  // land the engine's command register
+  always_ff @(posedge core_clk) begin
+    command_arrived <= {command_last, command_match_distance, command_match_length,
+                        command_literal_length, command_literal_start[11:0]};
+    if (command_arrived_valid) receive_entries[receive_write] <= command_arrived;
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      command_arrived_valid <= 1'b0;
+      command_taken         <= 1'b0;
+      receive_write         <= '0;
+      receive_read          <= '0;
+      receive_count         <= '0;
+    end else begin
+      command_arrived_valid <= command_valid;
+      command_taken         <= command_take;
+      if (command_arrived_valid) receive_write <= receive_write + 1'b1;
+      if (command_take)          receive_read  <= receive_read + 1'b1;
+      receive_count <= receive_count + (RECEIVE_BITS + 1)'(command_arrived_valid) -
+                       (RECEIVE_BITS + 1)'(command_take);
+    end
+  end
+
+  assign receive_head  = receive_entries[receive_read];
+  assign receive_valid = receive_count != '0;
+
+  assign {receive_last, receive_distance, receive_match_length, receive_literal_length,
+          receive_literal_start} = receive_head;
+
+  //--------------------------------------------------------------------------
   // Compressor control
 
   logic        active;
@@ -307,7 +365,6 @@ module output_unit (
   logic        compress_error;
   logic        compress_done;
   logic        kill;
-  logic        command_taken;
   logic        last_taken;
   logic        engine_abort;
 
@@ -319,11 +376,9 @@ module output_unit (
   assign activate_error  = head_status != 8'h00 || head_error;
   assign activate_raw    = !activate_error && at_most({3'b0, head_threshold}, 16'd2);
 
-  // Ready stays low in the abort cycle, so the engine never sees a transfer
-  // and an abort together.
-  assign command_ready = (discard && !abort) || (active && !last_accepted && !p0_valid);
-  assign command_taken = command_valid && command_ready;
-  assign last_taken    = command_taken && command_last;
+  assign command_ready = discard || (active && !last_accepted && !p0_valid);
+  assign command_take  = receive_valid && command_ready;
+  assign last_taken    = command_take && receive_last;
 
   // Tell the engine only while it still works on this page, so an abort can
   // never reach the page after it.
@@ -344,20 +399,24 @@ module output_unit (
       engine_open      <= 1'b0;
       discard          <= 1'b0;
       abort            <= 1'b0;
+      abort_slot       <= 1'b0;
     end else begin
-      abort <= engine_abort;
+      abort      <= engine_abort;
+      abort_slot <= activate ? head_slot : active_input;
 
       // follow the engine's current page
       if (page_start)                                   engine_open <= 1'b1;
       else if (last_taken || engine_abort || page_error) engine_open <= 1'b0;
 
-      // drop what the engine sends between an abort and its next page
-      if (page_start)        discard <= 1'b0;
-      else if (engine_abort) discard <= 1'b1;
+      // Drop what the engine sent between an abort or a page error and its
+      // next page. The engine starts that page only once every command has
+      // come back as a credit, so none of the old page is left behind it.
+      if (page_start)                      discard <= 1'b0;
+      else if (engine_abort || page_error) discard <= 1'b1;
 
-      if (command_taken && !discard) begin
+      if (command_take && !discard) begin
         first_command <= 1'b0;
-        if (command_last) last_accepted <= 1'b1;
+        if (receive_last) last_accepted <= 1'b1;
       end
 
       if (activate && !activate_error && !activate_raw) begin
@@ -429,14 +488,14 @@ module output_unit (
       base            <= 14'd3;
     end else begin
       // capture a command
-      if (command_taken && !discard) begin
+      if (command_take && !discard) begin
         p0_valid        <= 1'b1;
         p0_first        <= first_command;
-        p0_last         <= command_last;
-        p0_start        <= command_literal_start[11:0];
-        p0_literal      <= command_literal_length;
-        p0_match_length <= command_match_length;
-        p0_distance     <= command_match_distance;
+        p0_last         <= receive_last;
+        p0_start        <= receive_literal_start;
+        p0_literal      <= receive_literal_length;
+        p0_match_length <= receive_match_length;
+        p0_distance     <= receive_distance;
       end else if (p0_valid && (!p1_valid || p1_load)) begin
         p0_valid <= 1'b0;
       end
@@ -846,6 +905,8 @@ module output_unit (
   logic posting;
   logic counting;
   logic repost;
+  logic post_waiting;
+  logic taken_arrived;
 
   // The repost request is a reset of the transmit crossing, asserted without
   // regard to this clock, so it is synchronized before use.
@@ -891,8 +952,38 @@ module output_unit (
     end
   end
 
-  assign posting  = completion_valid && completion_ready;
+  // Post a finished page as a one-cycle pulse, its word held in registers
+  // until the next post. A post is always answered by one taken pulse, and
+  // the next waits for it, so no page reaches the queue twice. No page is
+  // posted while the transmit side is being reset.
+  assign posting  = slot_state[post_pointer] == SLOT_DONE && !post_waiting && !repost && !completion_repost;
   assign counting = posting && !slot_counted[post_pointer];
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      completion_post    <= 1'b0;
+      completion_page_id <= '0;
+      completion_status  <= '0;
+      completion_length  <= '0;
+      completion_crc     <= '0;
+      completion_slot    <= 1'b0;
+      taken_arrived      <= 1'b0;
+      post_waiting       <= 1'b0;
+    end else begin
+      completion_post <= posting;
+      taken_arrived   <= completion_taken;
+      if (posting) begin
+        completion_page_id <= slot_id[post_pointer];
+        completion_status  <= slot_status[post_pointer];
+        completion_length  <= slot_length[post_pointer];
+        completion_crc     <= slot_crc[post_pointer];
+        completion_slot    <= post_pointer;
+      end
+
+      if (posting)            post_waiting <= 1'b1;
+      else if (taken_arrived) post_waiting <= 1'b0;
+    end
+  end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -950,9 +1041,9 @@ module output_unit (
 
       // post completions in page order, counting each page once
       count_page_out     <= counting;
-      count_raw_fallback <= counting && completion_status == lzo_pkg::STATUS_RAW;
-      count_parity_error <= counting && completion_status == lzo_pkg::STATUS_PARITY;
-      count_bytes_out    <= counting ? completion_length : 13'd0;
+      count_raw_fallback <= counting && slot_status[post_pointer] == lzo_pkg::STATUS_RAW;
+      count_parity_error <= counting && slot_status[post_pointer] == lzo_pkg::STATUS_PARITY;
+      count_bytes_out    <= counting ? slot_length[post_pointer] : 13'd0;
       if (posting) begin
         slot_state[post_pointer]   <= SLOT_POSTED;
         slot_counted[post_pointer] <= 1'b1;
@@ -974,14 +1065,6 @@ module output_unit (
           slot_state[slot] <= SLOT_FREE;
     end
   end
-
-  // no completion is offered while the transmit side is being reset
-  assign completion_valid   = slot_state[post_pointer] == SLOT_DONE && !repost && !completion_repost;
-  assign completion_page_id = slot_id[post_pointer];
-  assign completion_status  = slot_status[post_pointer];
-  assign completion_length  = slot_length[post_pointer];
-  assign completion_crc     = slot_crc[post_pointer];
-  assign completion_slot    = post_pointer;
 
   // snapshot for the resync frame
   always_comb begin

@@ -45,9 +45,10 @@ module page_engine (
   output logic [12:0]      page_start_threshold,
   output logic [7:0]       page_start_status,
   input  logic             abort,
+  input  logic             abort_slot,
   output logic             page_error,
   output logic             command_valid,
-  input  logic             command_ready,
+  input  logic             command_taken,
   output logic             command_last,
   output logic [12:0]      command_literal_start,
   output logic [12:0]      command_literal_length,
@@ -148,6 +149,7 @@ module page_engine (
 
   logic [4:0]  queue_count;
   logic        queue_not_empty;
+  logic        commands_home;
 
   logic [1:0][71:0] read_a_words;
   logic [1:0]       read_a_swap;
@@ -207,8 +209,10 @@ module page_engine (
   logic        start_scan;
   logic        push_final;
 
-  // A page starts once the old epoch has drained and every credit is home.
-  assign idle_ready      = !scan_active && !queue_not_empty && tracker_empty && !extend_busy &&
+  // A page starts once the old epoch has drained and every credit is home,
+  // the output unit's command credits included, so the output unit has taken
+  // every command of the page before and can no longer abort it.
+  assign idle_ready      = !scan_active && !queue_not_empty && commands_home && tracker_empty && !extend_busy &&
                            settle == '0 && drain == '0 && credits == 3'(CREDITS);
   assign start_candidate = idle_ready && slot_complete[next_slot] && !slot_taken[next_slot];
   assign start_error     = start_candidate && slot_status[next_slot] != 8'h00;
@@ -1458,16 +1462,28 @@ module page_engine (
   //--------------------------------------------------------------------------
   // Parity and abort
 
+  // Land the abort beside the engine, and act on it only for the slot in scan.
+  logic abort_arrived;
+  logic abort_slot_arrived;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      abort_arrived      <= 1'b0;
+      abort_slot_arrived <= 1'b0;
+    end else begin
+      abort_arrived      <= abort;
+      abort_slot_arrived <= abort_slot;
+    end
+  end
+
   assign parity_fault = scan_active && (fill_parity || candidate_parity7 || extend_parity);
-  assign stop_page    = scan_active && (parity_fault || abort);
+  assign stop_page    = scan_active && (parity_fault || (abort_arrived && abort_slot_arrived == scan_slot));
 
   //--------------------------------------------------------------------------
   // Command queue
 
   logic [51:0] queue_head;
   logic        queue_pop;
-
-  assign queue_pop = command_valid && command_ready;
 
   command_fifo #(.WIDTH(52), .DEPTH_BITS(4)) commands (
     .clk       (core_clk),
@@ -1481,12 +1497,39 @@ module page_engine (
     .count     (queue_count)
   );
 
-  assign command_valid          = queue_not_empty;
-  assign command_literal_start  = queue_head[12:0];
-  assign command_literal_length = queue_head[25:13];
-  assign command_match_length   = queue_head[38:26];
-  assign command_match_distance = queue_head[50:39];
-  assign command_last           = queue_head[51];
+  // Send the head against a credit of the output unit's receive queue. The
+  // command leaves from a register here and each credit lands in one, so
+  // neither crosses to the output unit in the cycle it is made. A command
+  // sent in the cycle the queue is cleared still goes and is dropped there.
+  localparam int COMMAND_CREDITS = 8;
+
+  logic [3:0] command_credits;
+  logic       command_taken_arrived;
+
+  assign queue_pop     = queue_not_empty && command_credits != '0;
+  assign commands_home = command_credits == 4'(COMMAND_CREDITS);
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      command_valid         <= 1'b0;
+      command_taken_arrived <= 1'b0;
+      command_credits       <= 4'(COMMAND_CREDITS);
+    end else begin
+      command_valid         <= queue_pop;
+      command_taken_arrived <= command_taken;
+      command_credits       <= command_credits - 4'(queue_pop) + 4'(command_taken_arrived);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (queue_pop) begin
+      command_literal_start  <= queue_head[12:0];
+      command_literal_length <= queue_head[25:13];
+      command_match_length   <= queue_head[38:26];
+      command_match_distance <= queue_head[50:39];
+      command_last           <= queue_head[51];
+    end
+  end
 
 `ifndef SYNTHESIS
   // flag a store into an entry that still waits for its result

@@ -3,8 +3,8 @@ module completion_queue (
   input  logic                                                  core_clk,
   input  logic                                                  core_reset,
   input  logic                                                  core_crossing_reset,
-  input  logic [lzo_pkg::STREAMS-1:0]                           completion_valid,
-  output logic [lzo_pkg::STREAMS-1:0]                           completion_ready,
+  input  logic [lzo_pkg::STREAMS-1:0]                           completion_post,
+  output logic [lzo_pkg::STREAMS-1:0]                           completion_taken,
   input  logic [lzo_pkg::STREAMS-1:0][31:0]                     completion_page_id,
   input  logic [lzo_pkg::STREAMS-1:0][7:0]                      completion_status,
   input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::LENGTH_BITS-1:0] completion_length,
@@ -59,6 +59,25 @@ module completion_queue (
     else                     read_pointer_synced <= gray_to_binary(read_gray_synced);
   end
 
+  // Land the posts. An output unit holds its word from a post until the
+  // taken pulse has come back, so the word registers here are stable from
+  // the cycle the post pulse lands until the entry is written.
+  logic [lzo_pkg::STREAMS-1:0]                           post_arrived;
+  logic [lzo_pkg::STREAMS-1:0]                           waiting;
+  logic [lzo_pkg::STREAMS-1:0][31:0]                     arrived_page_id;
+  logic [lzo_pkg::STREAMS-1:0][7:0]                      arrived_status;
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::LENGTH_BITS-1:0] arrived_length;
+  logic [lzo_pkg::STREAMS-1:0][31:0]                     arrived_crc;
+  logic [lzo_pkg::STREAMS-1:0]                           arrived_slot;
+
+  always_ff @(posedge core_clk) begin
+    arrived_page_id <= completion_page_id;
+    arrived_status  <= completion_status;
+    arrived_length  <= completion_length;
+    arrived_crc     <= completion_crc;
+    arrived_slot    <= completion_slot;
+  end
+
   // Pick the work of this cycle
   logic                        open;
   logic [ENTRIES-1:0]          pending;
@@ -96,16 +115,17 @@ module completion_queue (
       end
   endfunction
 
-  // Grant, open flag and repost choice are registered, so the handshake and
-  // the record multiplexer start from flops. Both possible next grants are
-  // picked in parallel and the handshake only selects between them.
-  assign repost_now       = open && repost;
-  assign completion_ready = (open && !repost) ? grant : '0;
-  assign post             = |(completion_ready & completion_valid);
-  assign post_engine      = grant_engine;
+  // Grant, open flag and repost choice are registered, so the post and the
+  // record multiplexer start from flops. Both possible next grants are
+  // picked in parallel and the post only selects between them. A grant
+  // always names a waiting engine, because the engine just posted is left
+  // out of the next pick.
+  assign repost_now  = open && repost;
+  assign post        = open && !repost && |(grant & waiting);
+  assign post_engine = grant_engine;
 
-  assign {engine_after_post, grant_after_post} = pick(completion_valid & ~grant, grant_engine + 3'd1);
-  assign {engine_held, grant_held}             = pick(completion_valid, priority_start);
+  assign {engine_after_post, grant_after_post} = pick(waiting & ~grant, grant_engine + 3'd1);
+  assign {engine_held, grant_held}             = pick(waiting, priority_start);
 
   assign pending = held & ~queued & ~freed;
   assign write_pointer_next = write_pointer + {4'd0, post || repost_now};
@@ -142,10 +162,10 @@ module completion_queue (
     post_slot   = 1'b0;
     post_record = '0;
     for (int engine = 0; engine < lzo_pkg::STREAMS; engine++) begin
-      post_slot   = post_slot | (grant[engine] & completion_slot[engine]);
+      post_slot   = post_slot | (grant[engine] & arrived_slot[engine]);
       post_record = post_record | ({RECORD_BITS{grant[engine]}} &
-                                   {completion_crc[engine], completion_length[engine],
-                                    completion_status[engine], completion_page_id[engine]});
+                                   {arrived_crc[engine], arrived_length[engine],
+                                    arrived_status[engine], arrived_page_id[engine]});
     end
   end
 
@@ -160,17 +180,25 @@ module completion_queue (
       order[write_pointer[3:0]] <= repost_index;
   end
 
-  // Track records until their slot is freed
+  // Track records until their slot is freed. A post waits here across a
+  // transmit reset, and its taken pulse goes back once it is queued.
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      held           <= '0;
-      priority_start <= '0;
+      held             <= '0;
+      priority_start   <= '0;
+      post_arrived     <= '0;
+      waiting          <= '0;
+      completion_taken <= '0;
     end else begin
       held <= held & ~freed;
       if (post) begin
         held[post_index] <= 1'b1;
         priority_start   <= grant_engine + 3'd1;
       end
+
+      post_arrived     <= completion_post;
+      waiting          <= (waiting & ~(post ? grant : '0)) | post_arrived;
+      completion_taken <= post ? grant : '0;
     end
   end
 

@@ -315,8 +315,8 @@ module reach_lzo_top (
   logic [ENGINES-1:0][lzo_pkg::EPOCH_BITS-1:0]    result_epoch;
   logic [ENGINES-1:0]                             table_ready;
 
-  logic [ENGINES-1:0]                        completion_valid;
-  logic [ENGINES-1:0]                        completion_ready;
+  logic [ENGINES-1:0]                        completion_post;
+  logic [ENGINES-1:0]                        completion_taken;
   logic [ENGINES-1:0][31:0]                  completion_page_id;
   logic [ENGINES-1:0][7:0]                   completion_status;
   logic [ENGINES-1:0][lzo_pkg::LENGTH_BITS-1:0] completion_length;
@@ -351,9 +351,10 @@ module reach_lzo_top (
   logic [ENGINES-1:0][12:0] engine_page_start_threshold;
   logic [ENGINES-1:0][7:0] engine_page_start_status;
   logic [ENGINES-1:0] engine_abort;
+  logic [ENGINES-1:0] engine_abort_slot;
   logic [ENGINES-1:0] engine_page_error;
   logic [ENGINES-1:0] engine_command_valid;
-  logic [ENGINES-1:0] engine_command_ready;
+  logic [ENGINES-1:0] engine_command_taken;
   logic [ENGINES-1:0] engine_command_last;
   logic [ENGINES-1:0][12:0] engine_command_literal_start;
   logic [ENGINES-1:0][12:0] engine_command_literal_length;
@@ -469,9 +470,10 @@ module reach_lzo_top (
       .page_start_threshold      (engine_page_start_threshold[stream]),
       .page_start_status         (engine_page_start_status[stream]),
       .abort                     (engine_abort[stream]),
+      .abort_slot                (engine_abort_slot[stream]),
       .page_error                (engine_page_error[stream]),
       .command_valid             (engine_command_valid[stream]),
-      .command_ready             (engine_command_ready[stream]),
+      .command_taken             (engine_command_taken[stream]),
       .command_last              (engine_command_last[stream]),
       .command_literal_start     (engine_command_literal_start[stream]),
       .command_literal_length    (engine_command_literal_length[stream]),
@@ -498,8 +500,9 @@ module reach_lzo_top (
       .page_start_status         (engine_page_start_status[stream]),
       .page_error                (engine_page_error[stream]),
       .abort                     (engine_abort[stream]),
+      .abort_slot                (engine_abort_slot[stream]),
       .command_valid             (engine_command_valid[stream]),
-      .command_ready             (engine_command_ready[stream]),
+      .command_taken             (engine_command_taken[stream]),
       .command_last              (engine_command_last[stream]),
       .command_literal_start     (engine_command_literal_start[stream]),
       .command_literal_length    (engine_command_literal_length[stream]),
@@ -512,8 +515,8 @@ module reach_lzo_top (
       .literal_read_data         (engine_literal_read_data[stream]),
       .literal_read_parity_error (engine_literal_read_parity_error[stream]),
       .slot_release              (engine_slot_release[stream]),
-      .completion_valid          (completion_valid[stream]),
-      .completion_ready          (completion_ready[stream]),
+      .completion_post           (completion_post[stream]),
+      .completion_taken          (completion_taken[stream]),
       .completion_page_id        (completion_page_id[stream]),
       .completion_status         (completion_status[stream]),
       .completion_length         (completion_length[stream]),
@@ -622,8 +625,8 @@ module reach_lzo_top (
     .core_clk            (core_clk),
     .core_reset          (core_reset),
     .core_crossing_reset (core_crossing_reset),
-    .completion_valid    (completion_valid),
-    .completion_ready    (completion_ready),
+    .completion_post     (completion_post),
+    .completion_taken    (completion_taken),
     .completion_page_id  (completion_page_id),
     .completion_status   (completion_status),
     .completion_length   (completion_length),

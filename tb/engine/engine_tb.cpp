@@ -58,7 +58,9 @@ struct StallPlan {
   unsigned refuse_from = PAGE; // lookups at or above this position are always refused
 };
 
-enum class Fault { none, abort, parity_a, parity_b, bad_status };
+// abort_last holds the page's last command in the output unit until the next
+// page waits, then aborts on it
+enum class Fault { none, abort, parity_a, parity_b, bad_status, abort_last };
 
 struct TestPage {
   std::string group;
@@ -291,6 +293,7 @@ class Bench {
     unsigned credit_waits = 0;     // issue waited for a credit on a page that is never refused
     unsigned longest_run = 0;      // consecutive issue cycles
     unsigned zero_refusals = 0;    // refusals of a lookup just before a zero run
+    unsigned abort_on_last = 0;    // aborts on a held last command with the next page waiting
     unsigned restart_request[8] = {};  // cycles from a restart decision to its request, 7 meaning more
     unsigned restart_grant[8] = {};    // ... to its grant
   } events;
@@ -471,6 +474,15 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
   int current = -1;          // page being scanned
   int command_page = -1;     // page whose commands are being accepted
   size_t abort_pending = 0;
+  // output unit stand-in: its arrival register, receive queue and take register
+  struct Arrival {
+    bool valid = false;
+    Command command;
+  } command_arrival;
+  std::deque<Command> receive_queue;
+  bool take_register = false;
+  int held_page = -1;           // page whose last command the unit holds back
+  uint64_t held_since = 0;
   int issue_page = -1;       // page whose positions the hash unit holds
   unsigned burst_left = 0;
   uint64_t hash_refused_at = ~0ull;
@@ -573,13 +585,41 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
     }
     top->table_ready = hash.ready_out;
 
-    // output unit stand-in
+    // output unit stand-in: takes from its receive queue, each take credited
+    // from its take register a cycle later, and aborts name the page's slot
     StallPlan output = command_page >= 0 ? pages[command_page].stalls : StallPlan{};
-    top->command_ready = rng.chance(output.ready);
+    top->command_taken = take_register;
+    bool take = !receive_queue.empty() && rng.chance(output.ready);
+    bool open_page = command_page >= 0 && !records[command_page].aborted && !records[command_page].errored;
     top->__SYM__abort = 0;
-    if (abort_armed && command_page >= 0 && records[command_page].accepted >= abort_pending && rng.chance(0.3)) {
+    top->abort_slot = command_page >= 0 ? command_page % 2 : rng.below(2);
+    if (abort_armed && open_page && records[command_page].accepted >= abort_pending && rng.chance(0.3)) {
       top->__SYM__abort = 1;
       abort_armed = false;
+    }
+    if (held_page < 0 && open_page && pages[command_page].fault == Fault::abort_last && !receive_queue.empty() &&
+        receive_queue.front().last) {
+      held_page = command_page;
+      held_since = cycle;
+    }
+    bool abort_held = false;
+    if (held_page >= 0) {
+      size_t next = static_cast<size_t>(held_page) + 1;
+      bool next_waiting = next < pages.size() && slots[next % 2].page == static_cast<int>(next) &&
+                          slots[next % 2].complete;
+      uint64_t held = cycle - held_since;
+      if (held >= 40 && (next_waiting || held > 3000)) {
+        // abort and drop the last command in one cycle, as the unit may
+        top->__SYM__abort = 1;
+        top->abort_slot = held_page % 2;
+        records[held_page].aborted = true;
+        abort_held = true;
+        take = true;
+        if (next_waiting) ++events.abort_on_last;
+        held_page = -1;
+      } else {
+        take = false;
+      }
     }
     int literal_page = -1;
     unsigned literal_slot = rng.below(2);
@@ -753,7 +793,8 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
         } else {
           if (top->page_start_status != 0) r.error = "page_start status wrong";
           r.scanning = true;
-          if (command_page >= 0) global_errors.push_back("page_start before the last page's commands were taken");
+          if (command_page >= 0 && !records[command_page].aborted && !records[command_page].errored)
+            global_errors.push_back("page_start before the last page's commands were taken");
           current = static_cast<int>(engine_page);
           issue_page = current;
           command_page = current;
@@ -765,22 +806,27 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
         }
         ++engine_page;
       }
+      // every command of the page before must have been taken by now
+      if (!receive_queue.empty() || command_arrival.valid)
+        global_errors.push_back("page_start with " + std::to_string(receive_queue.size() + command_arrival.valid) +
+                                " commands of the page before still on their way");
     }
 
-    // commands
-    if (top->command_valid && top->command_ready) {
-      Command got;
-      got.literal_start = top->command_literal_start;
-      got.literal_length = top->command_literal_length;
-      got.match_length = top->command_match_length;
-      got.match_distance = top->command_match_distance;
-      got.last = top->command_last;
+    // an abort drops every command the unit takes from this cycle on
+    if (top->__SYM__abort && !abort_held && command_page >= 0) {
+      records[command_page].aborted = true;
+    }
+
+    // commands taken from the receive queue
+    if (take) {
+      Command got = receive_queue.front();
+      receive_queue.pop_front();
       if (command_page < 0) {
         global_errors.push_back("command outside a page: " + describe(got));
       } else {
         PageRecord& r = records[command_page];
-        if (r.aborted) {
-          // dropped, as the output unit does after an abort
+        if (r.aborted || r.errored) {
+          // dropped, as the output unit does after an abort or a page error
         } else if (r.accepted >= r.expected.size()) {
           r.error = "extra command " + describe(got);
         } else if (!(got == r.expected[r.accepted])) {
@@ -792,14 +838,22 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
         }
         if (got.last) {
           abort_armed = false;
-          if (r.ended) finish_page(command_page), ++done;
+          if (r.ended && !r.finished) finish_page(command_page), ++done;
           command_page = -1;
         }
       }
     }
-    if (top->__SYM__abort && command_page >= 0) {
-      records[command_page].aborted = true;
-    }
+    take_register = take;
+
+    // the arrival register writes the queue, and takes the engine's command register
+    if (command_arrival.valid) receive_queue.push_back(command_arrival.command);
+    if (receive_queue.size() > 8) global_errors.push_back("command sent without a credit");
+    command_arrival.valid = top->command_valid;
+    command_arrival.command.literal_start = top->command_literal_start;
+    command_arrival.command.literal_length = top->command_literal_length;
+    command_arrival.command.match_length = top->command_match_length;
+    command_arrival.command.match_distance = top->command_match_distance;
+    command_arrival.command.last = top->command_last;
 
     if (top->page_error) {
       if (current < 0) {
@@ -821,10 +875,10 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
           r.error = "flipped bit in copy A word " + std::to_string(page.fault_word) + " gave no page_error";
         if (page.fault == Fault::none && r.errored) r.error = "page_error without a fault";
         r.ended = true;
+        // commands of a stopped page still on their way are dropped until the next page_start
         if (command_page != current || r.aborted || r.errored) {
           finish_page(current);
           ++done;
-          if (command_page == current) command_page = -1;
         }
         current = -1;
       }
@@ -1310,6 +1364,26 @@ int main(int argc, char** argv) {
       if (e.abort_queued == 0) return std::string("no page was aborted with positions queued");
       if (e.parity_queued == 0) return std::string("no parity error stopped a page with positions queued");
       return std::string();
+    };
+  }
+
+  // An abort raised while the unit holds a page's last command and the next
+  // page waits must not reach that next page.
+  {
+    std::vector<TestPage> pages;
+    for (unsigned index = 0; index < 4 * scale; ++index) {
+      TestPage page;
+      const char* classes[] = {"text", "pointer", "zero"};
+      page.bytes = reach_lzo::make_page(classes[index % 3], seed + 800, index);
+      page.stalls = plans[index % 4];
+      if (index % 2 == 0) page.fault = Fault::abort_last;
+      page.name = std::string("abort on last ") + std::to_string(index) + " " + classes[index % 3];
+      pages.push_back(page);
+    }
+    groups.push_back({"abort on the last command", pages});
+    group_checks["abort on the last command"] = [](const Bench::Events& e) {
+      return e.abort_on_last == 0 ? std::string("no abort met a held last command with the next page waiting")
+                                  : std::string();
     };
   }
 

@@ -96,10 +96,20 @@ struct OutputSlot {
   Page page;
 };
 
+// The output unit's side of the completion hop: a post pulse from its
+// register with the word held until the taken pulse has landed in its
+// arrival register, and no further post before that.
 struct Engine {
   OutputSlot slot[2];
   int post_slot = 0;
   int fill_slot = 0;
+  bool waiting = false;
+  bool taken_arrived = false;
+  bool post = false;
+  Page word;
+  int word_slot = 0;
+  unsigned posts = 0;
+  unsigned takens = 0;
 };
 
 Engine engines[8];
@@ -114,9 +124,15 @@ std::vector<int> post_engines;
 double post_rate = 0.0;
 int length_mode = 0;
 bool all_engines_busy = false;
+uint8_t busy_engines = 0;
+bool hold_posts = false;
 bool ready_seen_in_reset = false;
 bool check_ready_in_reset = false;
+bool crossing_reset_seen = false;
 int corrupt_parity_next = 0;
+// Hold the post high until the taken pulse lands, as a held valid would,
+// to show that the queue's checks catch a page posted twice.
+bool held_valid = false;
 
 uint16_t pick_length() {
   switch (length_mode) {
@@ -157,20 +173,18 @@ void make_page(Engine& engine, int slot_index) {
 }
 
 void drive_completions() {
-  uint8_t valid = 0;
+  uint8_t post = 0;
   uint8_t slot_bits = 0;
   for (int e = 0; e < 8; e++) {
     Engine& engine = engines[e];
-    OutputSlot& slot = engine.slot[engine.post_slot];
-    if (slot.state != SLOT_POSTING) continue;
-    valid |= 1 << e;
-    if (engine.post_slot) slot_bits |= 1 << e;
-    put_bits(top->completion_page_id, 32 * e, 32, slot.page.id);
-    put_bits(top->completion_status, 8 * e, 8, slot.page.status);
-    put_bits(top->completion_length, 13 * e, 13, slot.page.length);
-    put_bits(top->completion_crc, 32 * e, 32, slot.page.crc);
+    if (engine.post || (held_valid && engine.waiting)) post |= 1 << e;
+    if (engine.word_slot) slot_bits |= 1 << e;
+    put_bits(top->completion_page_id, 32 * e, 32, engine.word.id);
+    put_bits(top->completion_status, 8 * e, 8, engine.word.status);
+    put_bits(top->completion_length, 13 * e, 13, engine.word.length);
+    put_bits(top->completion_crc, 32 * e, 32, engine.word.crc);
   }
-  top->completion_valid = valid;
+  top->completion_post = post;
   top->completion_slot = slot_bits;
 
   uint16_t occupied = 0;
@@ -184,23 +198,47 @@ void drive_completions() {
 }
 
 void core_edge() {
-  // sample the handshake and the frees before the edge
+  // sample the taken pulses and the frees before the edge
   top->eval();
-  uint8_t handshake = top->completion_valid & top->completion_ready;
+  uint8_t taken = top->completion_taken;
   uint16_t frees = top->output_slot_free;
-  if (check_ready_in_reset && top->core_crossing_reset && top->completion_ready)
-    ready_seen_in_reset = true;
+  // a post that lands in reset must not be taken in the cycle after it
+  if (check_ready_in_reset && crossing_reset_seen && taken) ready_seen_in_reset = true;
+  crossing_reset_seen = top->core_crossing_reset;
+  if (taken & (taken - 1)) error("  error: taken pulses for two engines in one cycle %s\n", fmt("%02llx", taken));
   top->core_clk = 1;
   top->eval();
 
   for (int e = 0; e < 8; e++) {
     Engine& engine = engines[e];
-    if (handshake & (1 << e)) {
-      OutputSlot& slot = engine.slot[engine.post_slot];
-      slot.state = SLOT_POSTED;
-      posted_order.push_back(slot.page.id);
+
+    // the queue's taken pulse lands a cycle before the next post may go, and
+    // the output units share the core reset
+    if (top->core_reset) {
+      engine.waiting = engine.taken_arrived = engine.post = false;
+      continue;
+    }
+    bool can_post = !engine.waiting && !hold_posts;
+    if (engine.taken_arrived) engine.waiting = false;
+    engine.taken_arrived = taken & (1 << e);
+    if (engine.taken_arrived) {
+      engine.takens++;
+      if (!engine.waiting) error("  error: taken pulse with no post waiting %s\n", fmt("engine %llu", e));
+      posted_order.push_back(engine.word.id);
       post_engines.push_back(e);
+    }
+
+    // post the next finished page, its slot counted as posted from here
+    engine.post = false;
+    OutputSlot& posting = engine.slot[engine.post_slot];
+    if (can_post && posting.state == SLOT_POSTING) {
+      posting.state = SLOT_POSTED;
+      engine.post = true;
+      engine.waiting = true;
+      engine.word = posting.page;
+      engine.word_slot = engine.post_slot;
       engine.post_slot ^= 1;
+      engine.posts++;
     }
     for (int s = 0; s < 2; s++)
       if (frees & (1 << (2 * e + s))) {
@@ -210,7 +248,8 @@ void core_edge() {
       }
     // fill free slots in strict alternation
     OutputSlot& next = engine.slot[engine.fill_slot];
-    bool want = all_engines_busy || std::uniform_real_distribution<double>(0, 1)(rng) < post_rate;
+    bool want = all_engines_busy || (busy_engines >> e & 1) ||
+                std::uniform_real_distribution<double>(0, 1)(rng) < post_rate;
     if (next.state == SLOT_FREE && want) {
       make_page(engine, engine.fill_slot);
       engine.fill_slot ^= 1;
@@ -519,9 +558,11 @@ bool wait_link_up(uint64_t limit) {
 }
 
 bool drained() {
-  for (auto& engine : engines)
+  for (auto& engine : engines) {
+    if (engine.waiting) return false;
     for (auto& slot : engine.slot)
       if (slot.state != SLOT_FREE) return false;
+  }
   return decode_state == OUTSIDE;
 }
 
@@ -631,6 +672,77 @@ void test_fairness() {
   check(unfair == 0, fmt("rotating grants, %llu unfair windows", unfair));
   std::printf("  %d windows of eight posts checked\n", windows);
   end_test("fair arbitration with eight posters", true);
+}
+
+// Every page of the test delivered exactly once, and every post answered by
+// exactly one taken pulse
+void check_outcomes(uint32_t first_id, const unsigned* posts_before, const unsigned* takens_before) {
+  int missing = 0;
+  int doubled = 0;
+  for (uint32_t id = first_id; id < next_page_id; id++) {
+    if (delivered[id] == 0) missing++;
+    if (delivered[id] > 1) doubled++;
+  }
+  check(missing == 0, fmt("every page delivered, %llu missing", missing));
+  check(doubled == 0, fmt("no page delivered twice, %llu doubled", doubled));
+  for (int e = 0; e < 8; e++) {
+    unsigned posts = engines[e].posts - posts_before[e];
+    unsigned takens = engines[e].takens - takens_before[e];
+    if (posts != takens) error("  error: posts and taken pulses differ %s\n", fmt("engine %llu: %llu posts, %llu taken", e, posts, takens));
+  }
+}
+
+void test_back_to_back() {
+  begin_test("one engine posting back to back");
+  length_mode = 1;
+  uint32_t first_id = next_page_id;
+  unsigned posts_before[8], takens_before[8];
+  for (int e = 0; e < 8; e++) posts_before[e] = engines[e].posts, takens_before[e] = engines[e].takens;
+  size_t start = delivered_order.size();
+  size_t posted_start = posted_order.size();
+  busy_engines = 1 << 2;
+  run_tx_cycles(20000);
+  busy_engines = 0;
+  check(run_until(drained, 200000), "queue drains");
+  unsigned posts = engines[2].posts - posts_before[2];
+  check(posts > 50, fmt("engine 2 posted %llu pages", posts));
+  std::vector<uint32_t> expected(posted_order.begin() + posted_start, posted_order.end());
+  std::vector<uint32_t> got(delivered_order.begin() + start, delivered_order.end());
+  check(got == expected, fmt("frames in posting order, %llu sent, %llu posted", got.size(), expected.size()));
+  check_outcomes(first_id, posts_before, takens_before);
+  std::printf("  %u pages posted by one engine\n", posts);
+  end_test("one engine posting back to back", true);
+}
+
+void test_all_at_once() {
+  begin_test("eight engines posting in one cycle");
+  length_mode = 1;
+  uint32_t first_id = next_page_id;
+  unsigned posts_before[8], takens_before[8];
+  for (int e = 0; e < 8; e++) posts_before[e] = engines[e].posts, takens_before[e] = engines[e].takens;
+  int rounds = 0;
+  int together = 0;
+  for (int round = 0; round < 20; round++) {
+    // fill both slots of every engine with the posts held, then let them go
+    check(run_until(drained, 200000), "drained before the round");
+    hold_posts = true;
+    all_engines_busy = true;
+    run_until([] {
+      for (auto& engine : engines)
+        if (engine.slot[0].state != SLOT_POSTING || engine.slot[1].state != SLOT_POSTING) return false;
+      return true;
+    }, 2000);
+    all_engines_busy = false;
+    hold_posts = false;
+    run_until([] { return top->completion_post != 0; }, 100);
+    if (top->completion_post == 0xFF) together++;
+    rounds++;
+  }
+  check(run_until(drained, 400000), "queue drains");
+  check(together == rounds, fmt("all eight posted in one cycle in %llu of %llu rounds", together, rounds));
+  check_outcomes(first_id, posts_before, takens_before);
+  std::printf("  %d rounds of eight posts in one cycle, %u pages\n", together, next_page_id - first_id);
+  end_test("eight engines posting in one cycle", true);
 }
 
 void test_throughput() {
@@ -803,10 +915,13 @@ void test_first_cycle_after_reset() {
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   uint64_t seed = 1;
-  for (int index = 1; index < argc; index++)
+  for (int index = 1; index < argc; index++) {
     if (std::string(argv[index]).rfind("+seed=", 0) == 0) seed = std::stoull(argv[index] + 6);
+    if (std::string(argv[index]) == "+held_valid") held_valid = true;
+  }
   rng.seed(seed);
-  std::printf("link_tx testbench, seed %llu\n", (unsigned long long)seed);
+  std::printf("link_tx testbench, seed %llu%s\n", (unsigned long long)seed,
+              held_valid ? ", posts held until taken" : "");
 
   top = new Vtb_link_tx;
   core_clock = {0, 6667, 400, false};
@@ -827,6 +942,8 @@ int main(int argc, char** argv) {
   test_frames("frame format, lengths 0 to 119 and 3977 to 4096", 4, 240);
   test_credits();
   test_fairness();
+  test_back_to_back();
+  test_all_at_once();
   test_throughput();
   test_parity();
   test_xon();

@@ -26,7 +26,7 @@ UNITS = {
             "command_last": (0.3, 0.05),
             "literal_read_grant": (0.3, 0.7),
             "literal_read_parity_error": (0.05, 0.01),
-            "completion_ready": (0.2, 0.6),
+            "completion_taken": (0.2, 0.3),
             "completion_repost": (0.001, 0.05),
             "output_slot_free": (0.05, None),
         },
@@ -61,7 +61,7 @@ UNITS = {
         "resets": {"core_reset": 0.00001, "core_crossing_reset": 0.00002,
                    "tx_crossing_reset": 0.00002, "tx_core_reset": 0.00001},
         "inputs": {
-            "completion_valid": (0.05, None),
+            "completion_post": (0.05, None),
             "completion_slot": (0.05, None),
             "tx_entry_done": (0.1, 0.3),
         },

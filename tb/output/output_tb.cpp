@@ -114,6 +114,7 @@ class Bench {
     frees_.clear();
     tx_queue_.clear();
     tx_ = TxState();
+    queue_ = QueueState();
   }
 
   // Run a list of pages through the unit until every one is read back. The
@@ -153,6 +154,8 @@ class Bench {
     dut_->eval();
     transmit_reset_cycles_ = 6;
     repost_cycles_ = 3;
+    // a post in its register now reaches a queue that was just emptied
+    if (dut_->completion_post) drop_post_ = true;
     for (size_t index : outstanding_) {
       Page& page = (*pages_)[index];
       if (page.read_back) pages_done_--;
@@ -206,6 +209,7 @@ class Bench {
     frees_.clear();
     tx_queue_.clear();
     tx_ = TxState();
+    queue_ = QueueState();
     flag_page_ = nullptr;
     read_taken_ = false;
   }
@@ -216,14 +220,36 @@ class Bench {
   uint64_t count_page_out = 0, count_raw = 0, count_parity = 0, count_bytes = 0;
   uint64_t expect_page_out = 0, expect_raw = 0, expect_parity = 0, expect_bytes = 0;
   unsigned bench_errors = 0;
+  // commands taken on consecutive cycles
+  uint64_t longest_take_run = 0;
 
  private:
+  // The engine stand-in sends from its output register against eight
+  // credits, and each take lands in its arrival register and is counted a
+  // cycle later, as in the engine.
+  static constexpr unsigned COMMAND_CREDITS = 8;
+
   struct EngineState {
-    int page = -1;        // index of the page the engine works on
-    bool open = false;    // page started and not ended
-    size_t command = 0;   // next command to send
-    unsigned gap = 0;     // idle cycles before the next action
-    bool started = false;
+    int page = -1;             // index of the page the engine works on
+    bool open = false;         // page started and not ended
+    size_t command = 0;        // next command to send
+    size_t taken = 0;          // commands of the page taken by the unit
+    unsigned gap = 0;          // idle cycles before the next action
+    unsigned credits = COMMAND_CREDITS;
+    bool taken_arrived = false;
+    unsigned sends_after_abort = 0;
+  };
+
+  // The completion queue stand-in answers every post with one taken pulse,
+  // no sooner than the queue itself does.
+  struct QueueState {
+    bool owed = false;          // a post waits for its taken pulse
+    unsigned wait = 0;          // cycles before the pulse may be sent
+    uint32_t id = 0;            // the word of the post, held until the pulse
+    uint8_t status = 0;
+    unsigned length = 0;
+    uint32_t crc = 0;
+    int slot = 0;
   };
 
   struct TxState {
@@ -248,7 +274,7 @@ class Bench {
     dut_->literal_read_grant = 0;
     dut_->literal_read_data = 0;
     dut_->literal_read_parity_error = 0;
-    dut_->completion_ready = 0;
+    dut_->completion_taken = 0;
     dut_->output_slot_free = 0;
     dut_->output_read_enable = 0;
     dut_->completion_repost = 0;
@@ -302,11 +328,16 @@ class Bench {
 
   void core_edge() {
     // sample what the cycle ending now carried
-    bool command_handshake = dut_->command_valid && dut_->command_ready;
+    bool command_taken = dut_->command_taken;
+    take_run_ = command_taken ? take_run_ + 1 : 0;
+    longest_take_run = std::max(longest_take_run, take_run_);
     bool abort = dut_->__SYM__abort;
+    int abort_slot = dut_->abort_slot;
     bool read_taken = dut_->literal_read_request && dut_->literal_read_grant;
     Read read{read_taken, dut_->literal_read_slot, dut_->literal_read_address};
-    bool completion = dut_->completion_valid && dut_->completion_ready;
+    bool completion = dut_->completion_post && !drop_post_;
+    bool post = dut_->completion_post;
+    drop_post_ = false;
     uint32_t completion_id = dut_->completion_page_id;
     uint8_t completion_status = dut_->completion_status;
     unsigned completion_length = dut_->completion_length;
@@ -340,16 +371,19 @@ class Bench {
     dut_->page_error = 0;
     dut_->output_slot_free = 0;
 
+    dut_->command_valid = 0;
+    dut_->completion_taken = 0;
     if (pages_) {
-      engine_after_edge(command_handshake, abort);
+      engine_after_edge(command_taken, abort, abort_slot);
       reads_after_edge(read);
       completion_after_edge(completion, completion_id, completion_status, completion_length,
                             completion_crc, completion_slot);
       release_after_edge(release, occupied, occupied_id);
       frees_after_edge();
     }
+    queue_after_edge(post, completion_id, completion_status, completion_length, completion_crc,
+                     completion_slot);
     if (repost_cycles_ && --repost_cycles_ == 0) dut_->completion_repost = 0;
-    dut_->completion_ready = chance(completion_ready_chance);
     dut_->eval();
 
     // grant the literal read that the unit now asks for
@@ -360,34 +394,34 @@ class Bench {
     dut_->eval();
   }
 
-  void engine_after_edge(bool handshake, bool abort) {
+  void engine_after_edge(bool command_taken, bool abort, int abort_slot) {
     std::vector<Page>& pages = *pages_;
     EngineState& engine = engine_;
 
-    // an abort drops the rest of the page
-    if (abort) {
-      if (engine.page < 0 || !engine.open) {
-        bench_error("abort while the engine had no page open");
-      } else {
-        pages[engine.page].aborted = true;
-        engine.open = false;
-        dut_->command_valid = 0;
-      }
-    }
+    // count the credit that landed last cycle, and land this one
+    if (engine.taken_arrived) engine.credits++;
+    engine.taken_arrived = command_taken;
+    if (engine.credits > COMMAND_CREDITS) bench_error("more commands taken than sent");
+    if (command_taken && engine.page >= 0) engine.taken++;
 
-    // the command just taken
-    if (handshake && abort) {
-      bench_error("command taken in the cycle of an abort");
-    } else if (handshake) {
-      if (engine.page < 0 || !engine.open) {
-        bench_error("command taken with no page open");
+    // An abort must name the engine's page and come before its last
+    // command is taken, so the next page can never be hit by it.
+    if (abort) {
+      if (engine.page < 0) {
+        bench_error("abort with no page");
       } else {
         Page& page = pages[engine.page];
-        bool last = page.commands[engine.command].last;
-        engine.command++;
-        dut_->command_valid = 0;
-        if (last) engine.open = false;
-        engine.gap = gap_after(page);
+        if (abort_slot != static_cast<int>(engine.page & 1))
+          bench_error("abort names slot " + std::to_string(abort_slot) + ", the page is in slot " +
+                      std::to_string(engine.page & 1));
+        if (engine.taken >= page.commands.size() && page.status == 0)
+          bench_error("abort after the page's last command was taken");
+        page.aborted = true;
+        if (engine.open) {
+          // the engine acts on it two cycles later and may still send meanwhile
+          engine.sends_after_abort = 2;
+          engine.open = false;
+        }
       }
     }
 
@@ -396,9 +430,10 @@ class Bench {
       return;
     }
 
-    // start the next page once its input slot is free again
-    if (!engine.open && next_page_ < pages.size()) {
-      if (dut_->command_valid) return;
+    // Start the next page once its input slot is free again and every
+    // command of the page before has come back as a credit.
+    if (!engine.open && !engine.sends_after_abort && next_page_ < pages.size()) {
+      if (engine.credits != COMMAND_CREDITS || engine.taken_arrived) return;
       Page& page = pages[next_page_];
       int slot = static_cast<int>(next_page_ & 1);
       if (slot_busy_[slot]) return;
@@ -413,16 +448,21 @@ class Bench {
       dut_->page_start_status = page.status;
       engine.page = static_cast<int>(next_page_);
       engine.command = 0;
+      engine.taken = 0;
       engine.open = page.status == 0;
       engine.gap = 1 + below(3);
       next_page_++;
       return;
     }
 
-    // offer the next command, or report a parity error in its place
-    if (engine.open && !dut_->command_valid) {
+    // send the next command, or report a parity error in its place
+    bool sending = engine.open || engine.sends_after_abort;
+    if (engine.sends_after_abort) engine.sends_after_abort--;
+    if (sending && engine.page >= 0 && engine.credits > 0) {
       Page& page = pages[engine.page];
-      if (page.engine_error_at >= 0 && engine.command == static_cast<size_t>(page.engine_error_at)) {
+      if (engine.command >= page.commands.size()) return;
+      if (engine.open && page.engine_error_at >= 0 &&
+          engine.command == static_cast<size_t>(page.engine_error_at)) {
         dut_->page_error = 1;
         engine.open = false;
         return;
@@ -434,6 +474,10 @@ class Bench {
       dut_->command_literal_length = command.literal_length;
       dut_->command_match_length = command.match_length;
       dut_->command_match_distance = command.match_distance;
+      engine.credits--;
+      engine.command++;
+      if (command.last) engine.open = false;
+      engine.gap = gap_after(page);
     }
   }
 
@@ -470,6 +514,30 @@ class Bench {
       dut_->literal_read_parity_error = parity;
     } else {
       dut_->literal_read_data = 0xDEADBEEFDEADBEEFull;
+    }
+  }
+
+  // Answer each post with a taken pulse after the queue's own delay or more,
+  // and check that the unit neither posts again nor changes its word before
+  // the pulse.
+  void queue_after_edge(bool post, uint32_t id, uint8_t status, unsigned length, uint32_t crc, int slot) {
+    QueueState& queue = queue_;
+    if (queue.owed && (id != queue.id || status != queue.status || length != queue.length ||
+                       crc != queue.crc || slot != queue.slot))
+      bench_error("completion word changed before its taken pulse");
+    if (post) {
+      if (queue.owed) bench_error("second post before the taken pulse of the first");
+      queue = QueueState{true, 3, id, status, length, crc, slot};
+      return;
+    }
+    if (!queue.owed) return;
+    if (queue.wait) {
+      queue.wait--;
+      return;
+    }
+    if (chance(completion_ready_chance)) {
+      dut_->completion_taken = 1;
+      queue.owed = false;
     }
   }
 
@@ -662,6 +730,9 @@ class Bench {
   std::deque<size_t> outstanding_;
   unsigned transmit_reset_cycles_ = 0, repost_cycles_ = 0;
   EngineState engine_;
+  QueueState queue_;
+  bool drop_post_ = false;
+  uint64_t take_run_ = 0;
   std::vector<Read> read_pipe_ = std::vector<Read>(1);
   bool slot_busy_[2] = {false, false};
   Page* slot_page_[2] = {nullptr, nullptr};
@@ -1197,6 +1268,8 @@ int main(int argc, char** argv) {
     passed += result.passed;
     failed += result.failed;
   }
+  std::printf("longest run of commands taken in consecutive cycles: %llu\n",
+              static_cast<unsigned long long>(bench.longest_take_run));
   std::printf("%llu core cycles simulated\n", static_cast<unsigned long long>(bench.core_cycle()));
   std::printf("%u passed, %u failed\n", passed, failed);
   return failed ? 1 : 0;

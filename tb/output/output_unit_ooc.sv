@@ -13,9 +13,10 @@ module output_unit_ooc (
   input  logic [7:0]  page_start_status,
   input  logic        page_error,
   output logic        engine_abort,
+  output logic        abort_slot,
 
   input  logic        command_valid,
-  output logic        command_ready,
+  output logic        command_taken,
   input  logic        command_last,
   input  logic [12:0] command_literal_start,
   input  logic [12:0] command_literal_length,
@@ -31,8 +32,8 @@ module output_unit_ooc (
 
   output logic [1:0]  slot_release,
 
-  output logic        completion_valid,
-  input  logic        completion_ready,
+  output logic        completion_post,
+  input  logic        completion_taken,
   output logic [31:0] completion_page_id,
   output logic [7:0]  completion_status,
   output logic [12:0] completion_length,

@@ -92,7 +92,7 @@ module tb_top_xcheck;
     watch(42, "engine_page_start", dut.engine_page_start);
 
     // completions and transmit
-    watch(43, "completion_valid", dut.completion_valid);
+    watch(43, "completion_post", dut.completion_post);
     watch(44, "queue_valid", dut.queue_valid);
     watch(45, "output_read_enable", dut.output_read_enable);
     watch(46, "snapshot_request", dut.snapshot_request);
