@@ -571,8 +571,9 @@ Page sequence
 ^^^^^^^^^^^^^
 
 The engine sends ``page_start`` only after every command of the previous page
-has left its command queue. ``page_end`` pulses in the cycle after the final
-command is queued. Finishing, aborting or failing a page advances the epoch,
+has left its command queue and the output unit has taken each of them, which
+the engine knows when all 8 command credits are back. ``page_end`` pulses in
+the cycle after the final command is queued. Finishing, aborting or failing a page advances the epoch,
 which empties the stream's queue. The next page starts only when all of the
 following hold:
 
@@ -586,11 +587,13 @@ A page with a non-zero receive status gets ``page_start`` only, with no
 commands and no ``page_end``, and the engine does not wait for ``table_ready``
 for it.
 
-The engine acts on ``abort`` only while it scans the page, and an abort that
-arrives after the final command is queued is ignored (the output unit drops that
-command). On an abort, positions not yet decided get ``insert_keep`` at 0 and
-positions already kept still get 1. The command queue is cleared, and
-``page_end`` follows one cycle later.
+The engine acts on ``abort`` only while it scans the page that ``abort_slot``
+names, and an abort that arrives after the final command is queued is ignored
+(the output unit drops that command). The abort lands in a register beside the
+engine and takes effect a cycle later. On an abort, positions not yet decided
+get ``insert_keep`` at 0 and positions already kept still get 1. The command
+queue is cleared, and ``page_end`` follows one cycle later. Commands already
+sent stay on their way and are dropped by the output unit.
 
 Parity is checked a cycle after each read. A failed engine read of the scanned
 slot ends the page, even a speculative read whose data would not have been
@@ -616,15 +619,78 @@ literal run with its length code, plus the 3-byte end marker. It never
 decreases, so an early abort gives the same decision as the finished stream.
 A threshold below 3 aborts the page as soon as it starts.
 
-The output unit sends ``abort`` as a one-cycle pulse, only while the engine is
-still on that page, and holds ``command_ready`` low in that cycle. Commands that
-arrive between an abort and the next ``page_start`` are accepted and dropped.
+The output unit sends ``abort`` as a one-cycle pulse with ``abort_slot``, the
+input slot of the page, only while the engine is still on that page, that is
+before the page's last command is taken. Commands taken between an abort or a
+``page_error`` and the next ``page_start`` are dropped.
 The unit then copies the page from copy A into the output slot and checks the
 parity of copy A itself. ``page_error`` applies to the most recent
 ``page_start``, and one that arrives after an abort is ignored. The raw copy of
 one page overlaps the compression of the next, which the two input and two
 output slots allow. The unit alternates its literal reads between the
 compressor and the raw copy.
+
+Hops to the output unit and the completion queue
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The engine and its output unit sit apart on the device, and so do the output
+units and the completion queue. Every signal between them leaves a register in
+one unit and lands in a register in the other, with no logic between.
+
+The command queue stays beside the engine. The engine sends its head from its
+command register whenever it holds one of 8 command credits. The output unit
+lands the command in its arrival register and writes it into its own 8-entry
+receive queue in the next cycle, and takes commands from there. Each take sets
+``command_taken`` for one cycle, which lands beside the engine and returns the
+credit a cycle later. The loop is 6 cycles.
+
+.. list-table:: Command credit loop
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``t``
+     - the output unit takes a command from its receive queue
+   * - ``t + 1``
+     - ``command_taken`` leaves the output unit's register
+   * - ``t + 2``
+     - it is in the engine's arrival register
+   * - ``t + 3``
+     - the credit is counted and the engine sends the next command
+   * - ``t + 4``
+     - the command leaves the engine's command register
+   * - ``t + 5``
+     - it is in the output unit's arrival register
+   * - ``t + 6``
+     - it heads the receive queue and can be taken
+
+The 8 credits cover the 6 cycles, so the unit can take a command every cycle,
+as it does when it drops the rest of an aborted page. While it compresses, its
+own pipeline takes at most one command in three cycles.
+
+Because commands are still on their way when the engine's queue is empty, the
+engine starts a page only when its queue is empty and all 8 credits are back.
+The output unit then has taken every command of the page before, and it sends
+``abort`` only before it takes a page's last command. An abort raised in cycle
+``a`` leaves the unit's register in ``a + 1`` and acts in the engine in
+``a + 2``. The last command is taken in ``a + 1`` at the earliest, so its credit
+is counted in ``a + 4`` and the next page starts in ``a + 4`` at the earliest.
+The engine also ignores an abort whose ``abort_slot`` is not the slot it
+scans, so an abort can never end the page after the one it was meant for. A
+command sent in the cycle the engine clears its queue still goes, and the
+output unit drops it.
+
+An output unit posts a finished page with a one-cycle ``completion_post`` and
+holds the completion word in its registers until its next post. The
+completion queue lands the pulse and the word, sets a waiting bit for the
+engine, grants one waiting engine in a cycle from those bits and posts the
+granted entry in the next. Posting clears the bit and sends ``completion_taken``
+for one cycle. The output unit lands the pulse and posts again in the cycle
+after that at the earliest, so one engine posts at most once in 7 cycles and
+never has a page queued twice. The waiting bits and their registers are reset
+only by a core reset, so a post that arrives during a transmit reset waits and
+is posted once the transmit side is up. Every post is answered by exactly one
+taken pulse.
 
 Page slots
 ----------
@@ -1104,10 +1170,14 @@ insert is squashed.
      - Dir
      - Width
      - Meaning
-   * - ``command_valid``, ``command_ready``
-     - out, in
-     - 1, 1
-     - valid and ready handshake
+   * - ``command_valid``
+     - out
+     - 1
+     - one-cycle pulse from the command register: a command is sent against a credit
+   * - ``command_taken``
+     - in
+     - 1
+     - one-cycle pulse: the output unit took a command from its receive queue, which returns one of the 8 credits
    * - ``command_last``
      - out
      - 1
@@ -1123,11 +1193,11 @@ insert is squashed.
    * - ``page_start``
      - out
      - 1
-     - pulse with the slot, page identifier, CRC, threshold and status of the next page, sent once the previous page's commands have left the queue
-   * - ``abort``
+     - pulse with the slot, page identifier, CRC, threshold and status of the next page, sent once the previous page's commands have left the queue and every command credit is back
+   * - ``abort``, ``abort_slot``
      - in
-     - 1
-     - one-cycle pulse while the engine is on the page: the stream passed the threshold and the engine drops the rest of the page
+     - 1, 1
+     - one-cycle pulse before the page's last command is taken, with the page's input slot: the stream passed the threshold and the engine drops the rest of the page if it still scans that slot
    * - ``page_error``
      - out
      - 1
@@ -1192,14 +1262,18 @@ it.
      - Dir
      - Width
      - Meaning
-   * - ``completion_valid``, ``completion_ready``
-     - out, in
-     - 1, 1
-     - valid and ready handshake
+   * - ``completion_post``
+     - out
+     - 1
+     - one-cycle pulse: a finished page is posted, sent again only after its ``completion_taken``
+   * - ``completion_taken``
+     - in
+     - 1
+     - one-cycle pulse: the queue has queued the posted page
    * - ``completion_page_id``, ``completion_status``, ``completion_length``, ``completion_crc``, ``completion_slot``
      - out
      - 32, 8, 13, 32, 1
-     - the completion
+     - the completion, from registers held from its post until the next post
    * - ``output_slot_free``
      - in
      - 2
@@ -1207,7 +1281,7 @@ it.
    * - ``completion_repost``
      - in
      - 1
-     - tied low at the top level. While it is high no completion is offered, and slots posted and not freed are offered again when it ends
+     - tied low at the top level. While it is high no completion is posted, and slots posted and not freed are posted again when it ends
    * - ``output_slot_occupied``, ``output_slot_page_id``
      - out
      - 2, 2 x 32
