@@ -57,6 +57,7 @@ which you can make a link to a cache folder.
 | `make model-cycle-compare` | single-stream cycle estimate against the engine RTL, page by page, within 2% per class | no |
 | `make model-cycles-eight` | eight streams against the sixteen banks in the cycle model | no |
 | `make fullrate`, `make hammer`, `make saturate` | full-rate Verilator runs, each page checked against the 5,237-cycle cap (`fullrate-selftest` lowers the cap) | no |
+| `make engine-start-selftest`, `make link-tx-selftest` | the engine bench rejects a page start with commands still on their way, and the transmit bench rejects a completion posted twice | no |
 | `make coverage` | line coverage of the RTL under the top-level bench | no |
 | `make netlist-smoke` | smoke scenario on the synthesized netlist (about 20 minutes) | no |
 | `make ooc` | out-of-context timing of each unit | no |
