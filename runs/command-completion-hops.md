@@ -30,8 +30,8 @@ against netlist, output unit and completion queue included) passes.
 
 ## Runs
 
-All on the working tree over commit 8b2cc91 (before) and commit 570df02 with
-the struct fix (after), Verilator 5.046, Yosys 0.69, nextpnr-ecp5 0.11.1.
+Before is commit 8b2cc91 and after is commit 570df02, which holds the struct
+fix, with Verilator 5.046, Yosys 0.69 and nextpnr-ecp5 0.11.1.
 Passed after the change: `make lint`, `make output-test`, `make engine-test`,
 `make sim` (12 scenarios), `make link-tx-test`, `make output-netlist-test`,
 `make netlist-unit-test` (5 units), `make xcheck-top` (52 checks),
