@@ -170,12 +170,14 @@ void Bench::find_primitives() {
         tap.slot_complete = static_cast<const uint8_t*>(var_typed(scope, "slot_complete", VLVT_UINT8));
       }
     }
-    if (find_var(scope, "lookup_grant") && find_var(scope, "refused") && find_var(scope, "lookup_request")) {
+    if (find_var(scope, "head_banks") && find_var(scope, "second_banks") && find_var(scope, "result_zero")) {
       core_clock_tap_ = static_cast<const uint8_t*>(var_typed(scope, "core_clk", VLVT_UINT8));
-      grant_tap_ = static_cast<const uint8_t*>(var_typed(scope, "lookup_grant", VLVT_UINT8));
-      refused_tap_ = static_cast<const uint8_t*>(var_typed(scope, "refused", VLVT_UINT8));
-      request_tap_ = static_cast<const uint32_t*>(var_typed(scope, "lookup_request", VLVT_WDATA));
-      request_bits_ = find_var(scope, "lookup_request")->entBits();
+      result_valid_tap_ = static_cast<const uint8_t*>(var_typed(scope, "result_valid", VLVT_UINT8));
+      result_zero_tap_ = static_cast<const uint8_t*>(var_typed(scope, "result_zero", VLVT_UINT8));
+      refused_tap_ = static_cast<const uint8_t*>(var_typed(scope, "conflict", VLVT_UINT8));
+      head_tap_ = static_cast<const uint32_t*>(var_typed(scope, "head_banks", VLVT_WDATA));
+      second_tap_ = static_cast<const uint32_t*>(var_typed(scope, "second_banks", VLVT_WDATA));
+      request_bits_ = find_var(scope, "head_banks")->entBits();
     }
     if (find_var(scope, "tap") && find_var(scope, "pin_seen")) {
       delays.push_back({entry.first, var_byte(scope, "pin_seen")});
@@ -207,19 +209,19 @@ void Bench::find_primitives() {
   if (plls_.empty()) report.fail(0, "no EHXPLLL instance found in the design");
 
   // every engine and the hash unit must be complete, or none is used
-  bool complete = core_clock_tap_ && grant_tap_ && refused_tap_ && request_tap_ && !engine_taps_.empty() &&
-                  request_bits_ % engine_taps_.size() == 0;
+  bool complete = core_clock_tap_ && result_valid_tap_ && result_zero_tap_ && refused_tap_ && head_tap_ &&
+                  second_tap_ && !engine_taps_.empty() && request_bits_ % engine_taps_.size() == 0;
   for (const EngineTap& tap : engine_taps_)
     complete = complete && tap.page_start && tap.page_start_id && tap.page_start_status && tap.page_end &&
                tap.page_start_slot && tap.slot_complete;
   if (!complete) {
-    if (!engine_taps_.empty() || grant_tap_)
+    if (!engine_taps_.empty() || result_valid_tap_)
       std::printf("bench: engine or hash unit signals incomplete, engine pages are not timed\n");
     engine_taps_.clear();
-    grant_tap_ = nullptr;
+    result_valid_tap_ = nullptr;
   }
   std::printf("bench: %zu engines timed, lookup grants %s\n", engine_taps_.size(),
-              grant_tap_ ? "visible" : "not visible");
+              result_valid_tap_ ? "visible" : "not visible");
 }
 
 void Bench::pll_update() {
@@ -473,12 +475,17 @@ void Bench::sample_engines() {
       }
     }
 
-    unsigned grant = (*grant_tap_ >> engine) & 1u;
+    // a lookup result is a grant, and a presented head and second each ask once
+    unsigned grant = (*result_valid_tap_ >> engine) & ~(*result_zero_tap_ >> engine) & 1u;
     unsigned refused = (*refused_tap_ >> engine) & 1u;
     unsigned first = engine * bits;
-    bool request = false;
-    for (unsigned bit = first; bit < first + bits; ++bit)
-      request = request || ((request_tap_[bit / 32] >> (bit % 32)) & 1u);
+    bool head = false;
+    bool second = false;
+    for (unsigned bit = first; bit < first + bits; ++bit) {
+      head = head || ((head_tap_[bit / 32] >> (bit % 32)) & 1u);
+      second = second || ((second_tap_[bit / 32] >> (bit % 32)) & 1u);
+    }
+    unsigned request = unsigned(head) + unsigned(second);
     if (!grant && !refused && !request) continue;
     if (tap.current < 0) {
       ++unattributed_lookups_;
@@ -533,7 +540,7 @@ void Bench::step() {
 
   if (osc_edge) pll_update();
   sample_transmit();
-  if (grant_tap_) sample_engines();
+  if (result_valid_tap_) sample_engines();
   if (after_eval) after_eval(now_);
 
   // progress and time-outs

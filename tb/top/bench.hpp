@@ -104,7 +104,7 @@ class Bench {
 
   // Pages timed inside the engines, with the lookup grants and refused
   // heads of each engine's stream until its next page starts.
-  bool engines_visible() const { return !engine_taps_.empty() && grant_tap_ != nullptr; }
+  bool engines_visible() const { return !engine_taps_.empty() && result_valid_tap_ != nullptr; }
   unsigned engine_count() const { return unsigned(engine_taps_.size()); }
   const std::vector<EnginePage>& engine_pages() const { return engine_pages_; }
   uint64_t core_cycles() const { return core_cycles_; }
@@ -188,9 +188,11 @@ class Bench {
   };
   std::vector<EngineTap> engine_taps_;
   const uint8_t* core_clock_tap_ = nullptr;
-  const uint8_t* grant_tap_ = nullptr;
+  const uint8_t* result_valid_tap_ = nullptr;
+  const uint8_t* result_zero_tap_ = nullptr;
   const uint8_t* refused_tap_ = nullptr;
-  const uint32_t* request_tap_ = nullptr;
+  const uint32_t* head_tap_ = nullptr;
+  const uint32_t* second_tap_ = nullptr;
   unsigned request_bits_ = 0;
   bool core_clock_last_ = false;
   uint64_t core_cycles_ = 0;

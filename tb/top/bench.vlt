@@ -18,8 +18,10 @@ public_flat_rd -module "page_engine" -var "page_end"
 public_flat_rd -module "page_engine" -var "page_start_slot"
 public_flat_rd -module "page_engine" -var "slot_complete"
 
-// count each stream's lookup grants and refused queue heads
+// count each stream's presented lookups, lookup results and refused heads
 public_flat_rd -module "hash_unit" -var "core_clk"
-public_flat_rd -module "hash_unit" -var "lookup_request"
-public_flat_rd -module "hash_unit" -var "lookup_grant"
-public_flat_rd -module "hash_unit" -var "refused"
+public_flat_rd -module "hash_unit" -var "head_banks"
+public_flat_rd -module "hash_unit" -var "second_banks"
+public_flat_rd -module "hash_unit" -var "result_valid"
+public_flat_rd -module "hash_unit" -var "result_zero"
+public_flat_rd -module "hash_unit" -var "conflict"

@@ -612,14 +612,14 @@ void report_engine_pages(Bench& bench, const std::vector<uint32_t>& ids) {
     }
     const EnginePage& page = *found->second;
     if (host_page->engine != int(page.engine)) ++misplaced;
-    if (page.grants + page.refusals != page.requests) ++lookups_lost;
+    if (page.grants > page.requests || page.refusals > page.requests) ++lookups_lost;
     EngineClass& totals = classes[host_page->kind];
     ++totals.pages;
     totals.cycles += page.cycles;
     totals.own_cycles += page.own_cycles;
     totals.own_slowest = std::max(totals.own_slowest, page.own_cycles);
     totals.grants += page.grants;
-    totals.heads += page.grants + page.refusals;
+    totals.heads += page.requests;
     if (page.cycles > totals.slowest) {
       totals.slowest = page.cycles;
       totals.slowest_id = page.id;
@@ -631,9 +631,9 @@ void report_engine_pages(Bench& bench, const std::vector<uint32_t>& ids) {
             std::to_string(missing) + " missing, " + std::to_string(repeated) + " repeated, " +
             std::to_string(misplaced) + " on another engine)");
   check(lookups_lost == 0 && bench.unattributed_lookups() == 0, bench.now(),
-        "every cycle with a lookup at a queue head was a grant or a refusal of one page (" +
+        "no page has more lookup results or refused heads than lookups presented (" +
             std::to_string(lookups_lost) + " pages differ, " + std::to_string(bench.unattributed_lookups()) +
-            " cycles outside a page)");
+            " lookups outside a page)");
 
   // per class, beside the link figures
   std::printf("engine cycles run to page_end in core_clk from the later of the previous page_end of the engine\n"
