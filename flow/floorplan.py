@@ -3,18 +3,18 @@ import os
 import re
 
 # Regions in tile columns (x) and rows (y), with the cells each one takes. A
-# cell goes to the first region that matches it. The lookup queues and the
-# banks' arbiters form the grant loop, so they share a small region in the
-# middle of the hash unit, where each stream's request reaches every arbiter
-# and each grant returns to its queue in a short wire. The hash unit is
-# synthesized flat, so its cells are named after the nets they drive, and the
-# arbiters' cells are found by their select, grant and refusal nets. The
+# cell goes to the first region that matches it. The lookup queues with their
+# grant registers and the requests they send share a small region in the
+# middle of the hash unit, where each stream's requests reach every bank's
+# request register and each bank's grants return in a short wire. The
+# arbiters sit beside their banks and are left to the placer. The hash unit
+# is synthesized flat, so its cells are named after the nets they drive, and
+# the request wires and grant gathering are found by their net names. The
 # engines are left to the placer, because tight engine regions packed every
 # unit closer than the placer would and slowed routing about twofold. The
 # hash region spans the three middle block RAM rows with room to spread.
-LOOKUP_CELLS = (r"(queues\[\d+\]\.queue\.|banks\.banks\[\d+\]\.bank\."
-                r"(arbiter\.|select(?!_1)|grant|refused|request_any)|"
-                r"banks\.(bank_grant|lookup_grant|bank_refused)|lookup_grant|lookup_request)")
+LOOKUP_CELLS = (r"(queues\[\d+\]\.queue\.|pair_(head|second)_(request|row)|"
+                r"banks\.(head|second)_grant\b)")
 LOOKUP_CORNERS = (44, 33, 87, 59)
 REGIONS = [
     ("lookup", LOOKUP_CORNERS, r"^table_unit\." + LOOKUP_CELLS),

@@ -47,21 +47,21 @@ HASH_MUTANT_SED_no-cancel := -e 's/slot_stale\[i\] && !slot_cancel\[i\] &&/slot_
 HASH_MUTANT_FILE_no-lookup-cancel := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_no-lookup-cancel := -e 's/!slot_match\[i\] && !row_requested;/!slot_match[i];/'
 HASH_MUTANT_FILE_forget-flushed-arrival := rtl/hash/lookup_queue.sv
-HASH_MUTANT_SED_forget-flushed-arrival := -e 's/arrival_store = arrival_valid && !arrival_dropped;/arrival_store = arrival_valid \&\& !arrival_dropped \&\& !flush;/'
+HASH_MUTANT_SED_forget-flushed-arrival := -e 's/arrival_store   = arrival_valid && !arrival_dropped;/arrival_store = arrival_valid \&\& !arrival_dropped \&\& !flush;/'
 HASH_MUTANT_FILE_skip-no-credit := rtl/hash/lookup_queue.sv
-HASH_MUTANT_SED_skip-no-credit := -e 's/dropped_count + lzo_pkg::CREDIT_BITS/lzo_pkg::CREDIT_BITS/'
+HASH_MUTANT_SED_skip-no-credit := -e 's/ : taken) + dropped_count +$$/ : taken) +/'
 HASH_MUTANT_FILE_keep-arriving-below-skip := rtl/hash/lookup_queue.sv
 HASH_MUTANT_SED_keep-arriving-below-skip := -e 's/arrival_dropped *= arrival_valid && /arrival_dropped = 1'"'"'b0 \&\& /'
 HASH_MUTANT_FILE_hand-back-kept := rtl/hash/hash_bank.sv
-HASH_MUTANT_SED_hand-back-kept := -e 's/!booked_sweep\[lzo_pkg::INSERT_DELAY\]\[p\] && !write_keep\[p\];/!booked_sweep[lzo_pkg::INSERT_DELAY][p];/'
+HASH_MUTANT_SED_hand-back-kept := -e 's/!booked_sweep\[lzo_pkg::INSERT_DELAY\]\[p\] && !booked_keep\[p\];/!booked_sweep[lzo_pkg::INSERT_DELAY][p];/'
 HASH_MUTANT_FILE_arbiter-hand-back-kept := rtl/hash/bank_arbiter.sv
-HASH_MUTANT_SED_arbiter-hand-back-kept := -e 's/!booked_sweep\[p\] &&$$/!booked_sweep[p];/' -e 's/^ *!insert_keep\[booked_stream\[p\]\];$$//'
+HASH_MUTANT_SED_arbiter-hand-back-kept := -e 's/!booked_sweep\[p\] &&$$/!booked_sweep[p];/' -e 's/^ *!booked_keep\[p\];$$//'
 HASH_MUTANT_FILE_zero-before-clear := rtl/hash/lookup_queue.sv
-HASH_MUTANT_SED_zero-before-clear := -e 's/zero_grant      = clear_done && /zero_grant      = /'
+HASH_MUTANT_SED_zero-before-clear := -e 's/head_valid && head_zero && clear_done;/head_valid \&\& head_zero;/'
 HASH_MUTANT_FILE_old-epoch-result := rtl/hash/lookup_queue.sv
-HASH_MUTANT_SED_old-epoch-result := -e 's/epoch_line\[1\] <= arrival_epoch;/epoch_line[1] <= queue_epoch;/'
+HASH_MUTANT_SED_old-epoch-result := -e 's/presented_epoch           <= arrival_epoch;/presented_epoch <= queue_epoch;/'
 HASH_MUTANT_FILE_late-credit := rtl/hash/lookup_queue.sv
-HASH_MUTANT_SED_late-credit := -e 's/credit_count <= granted ?/credit_count <= result_valid ?/'
+HASH_MUTANT_SED_late-credit := -e "s/CREDIT_BITS'(flush ? 2'd0 : taken)/CREDIT_BITS'(line_valid)/"
 
 hash-mutant: $(addprefix hash-mutant-,$(HASH_MUTANTS))
 

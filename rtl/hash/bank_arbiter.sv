@@ -7,27 +7,30 @@ module bank_arbiter
   input  logic                                               core_reset,
 
   input  logic [lzo_pkg::STREAMS-1:0]                        request,
-  input  logic [lzo_pkg::STREAMS-1:0]                        insert_keep,
   input  logic                                               lookup_enable,
   input  logic [1:0]                                         reserved,
   input  logic [1:0]                                         booked_valid,
   input  logic [1:0]                                         booked_sweep,
-  input  logic [1:0][2:0]                                    booked_stream,
+  input  logic [1:0]                                         booked_keep,
 
   output logic [1:0][lzo_pkg::STREAMS-1:0]                   select,
   output logic [lzo_pkg::STREAMS-1:0]                        grant,
-  output logic [lzo_pkg::STREAMS-1:0]                        refused,
   output logic                                               request_any
 );
 
+  // Requester 2j is the head and 2j+1 the second of pair j, which is the
+  // stream of that pair presenting in the cycle before.
+  localparam int PAIRS      = lzo_pkg::STREAMS / 2;
+  localparam int REQUESTERS = lzo_pkg::STREAMS;
+
   // Tell whether any bit and whether two or more bits are set, as a tree of
   // pairs. A population count would map to carry cells, which are slower here.
-  function automatic logic [1:0] any_many(input logic [lzo_pkg::STREAMS-1:0] bits);
-    logic [lzo_pkg::STREAMS-1:0] any;
-    logic [lzo_pkg::STREAMS-1:0] many;
+  function automatic logic [1:0] any_many(input logic [REQUESTERS-1:0] bits);
+    logic [REQUESTERS-1:0] any;
+    logic [REQUESTERS-1:0] many;
     any  = bits;
     many = '0;
-    for (int width = lzo_pkg::STREAMS / 2; width >= 1; width /= 2)
+    for (int width = REQUESTERS / 2; width >= 1; width /= 2)
       for (int i = 0; i < width; i++) begin
         many[i] = many[2*i] || many[2*i+1] || (any[2*i] && any[2*i+1]);
         any[i]  = any[2*i] || any[2*i+1];
@@ -35,25 +38,32 @@ module bank_arbiter
     any_many = {any[0], many[0]};
   endfunction
 
-  // Count the requesters served before each stream in round-robin order,
-  // saturating at two. Bit i of ahead[s] is set when stream i comes before
-  // stream s. Only the bits below the diagonal are held, in order, and the
-  // rest are their inverses.
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::STREAMS-1:0] order;
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::STREAMS-1:0] ahead;
-  logic [lzo_pkg::STREAMS-1:0]                       none_ahead;
-  logic [lzo_pkg::STREAMS-1:0]                       one_ahead;
-  logic                                              several;
+  // Count the requesters served before each one, saturating at two. Pairs
+  // take turns in round-robin order and a head goes before its second. Bit
+  // i of order[j] is set when pair i comes before pair j. Only the bits below
+  // the diagonal are held, and the rest are their inverses. Each phase has
+  // its own order, and the two swap every cycle, so the order in use is
+  // always a register.
+  logic [PAIRS-1:0][PAIRS-1:0]           order;
+  logic [PAIRS-1:0][PAIRS-1:0]           order_other;
+  logic [PAIRS-1:0][PAIRS-1:0]           pair_ahead;
+  logic [REQUESTERS-1:0][REQUESTERS-1:0] ahead;
+  logic [REQUESTERS-1:0]                 none_ahead;
+  logic [REQUESTERS-1:0]                 one_ahead;
+  logic                                  several;
 
   always_comb begin
-    for (int s = 0; s < lzo_pkg::STREAMS; s++)
-      for (int i = 0; i < lzo_pkg::STREAMS; i++)
-        ahead[s][i] = i < s ? order[s][i] : i > s && !order[i][s];
-    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
+    for (int j = 0; j < PAIRS; j++)
+      for (int i = 0; i < PAIRS; i++)
+        pair_ahead[j][i] = i < j ? order[j][i] : i > j && !order[i][j];
+    for (int r = 0; r < REQUESTERS; r++)
+      for (int q = 0; q < REQUESTERS; q++)
+        ahead[r][q] = q / 2 == r / 2 ? q < r : pair_ahead[r/2][q/2];
+    for (int r = 0; r < REQUESTERS; r++) begin
       logic [1:0] count;
-      count         = any_many(request & ahead[s]);
-      none_ahead[s] = !count[1];
-      one_ahead[s]  = count == 2'b10;
+      count         = any_many(request & ahead[r]);
+      none_ahead[r] = !count[1];
+      one_ahead[r]  = count == 2'b10;
     end
     {request_any, several} = any_many(request);
   end
@@ -61,52 +71,58 @@ module bank_arbiter
   // Grant on ports that are neither booked nor reserved. With HAND_BACK a
   // port booked for an insert that arrives as not kept is free again. The
   // bank clears while lookups are disabled, so its clear needs no term here.
-  logic [1:0]                  port_free;
-  logic [1:0]                  hand_back;
-  logic [lzo_pkg::STREAMS-1:0] served;
+  logic [1:0]            port_free;
+  logic [1:0]            hand_back;
+  logic [REQUESTERS-1:0] served;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       hand_back[p] = HAND_BACK && booked_valid[p] && !booked_sweep[p] &&
-                     !insert_keep[booked_stream[p]];
+                     !booked_keep[p];
       port_free[p] = lookup_enable && !reserved[p] && (!booked_valid[p] || hand_back[p]);
     end
-    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      served[s]    = (none_ahead[s] && |port_free) || (one_ahead[s] && &port_free);
-      select[0][s] = port_free[0] && request[s] && none_ahead[s];
-      select[1][s] = port_free[1] && request[s] && (port_free[0] ? one_ahead[s] : none_ahead[s]);
-      grant[s]     = request[s] && served[s];
-      refused[s]   = request[s] && !served[s] && lookup_enable;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      served[r]    = (none_ahead[r] && |port_free) || (one_ahead[r] && &port_free);
+      select[0][r] = port_free[0] && request[r] && none_ahead[r];
+      select[1][r] = port_free[1] && request[r] && (port_free[0] ? one_ahead[r] : none_ahead[r]);
+      grant[r]     = request[r] && served[r];
     end
   end
 
-  // Advance the round-robin pointer past the last granted stream. Any
-  // request is granted while a port is free, and the second requester is
-  // granted last when both ports are free.
-  logic                        granted_any;
-  logic [lzo_pkg::STREAMS-1:0] last_granted;
-  logic [lzo_pkg::STREAMS-1:0] after_grant;
+  // Advance the round-robin order past the pair granted last. Any request
+  // is granted while a port is free, and the second requester is granted
+  // last when both ports are free.
+  logic                  granted_any;
+  logic [REQUESTERS-1:0] last_granted;
+  logic [PAIRS-1:0]      last_pair;
+  logic [PAIRS-1:0]      after_grant;
 
   always_comb begin
     granted_any  = request_any && |port_free;
     last_granted = &port_free && several ? request & one_ahead : request & none_ahead;
-    for (int j = 0; j < lzo_pkg::STREAMS; j++) begin
+    for (int j = 0; j < PAIRS; j++)
+      last_pair[j] = last_granted[2*j] || last_granted[2*j+1];
+    for (int j = 0; j < PAIRS; j++) begin
       after_grant[j] = 1'b0;
       for (int i = 0; i < j; i++)
-        after_grant[j] = after_grant[j] || last_granted[i];
+        after_grant[j] = after_grant[j] || last_pair[i];
     end
   end
 
-  // Put the streams after the last granted one first, in stream order
+  // Put the pairs after the last granted one first, in pair order, and
+  // swap in the other phase's order
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      for (int s = 0; s < lzo_pkg::STREAMS; s++)
-        for (int i = 0; i < lzo_pkg::STREAMS; i++)
-          order[s][i] <= i < s;
-    end else if (granted_any) begin
-      for (int s = 0; s < lzo_pkg::STREAMS; s++)
-        for (int i = 0; i < lzo_pkg::STREAMS; i++)
-          order[s][i] <= i < s && (after_grant[i] || !after_grant[s]);
+      for (int j = 0; j < PAIRS; j++)
+        for (int i = 0; i < PAIRS; i++) begin
+          order[j][i]       <= i < j;
+          order_other[j][i] <= i < j;
+        end
+    end else begin
+      order <= order_other;
+      for (int j = 0; j < PAIRS; j++)
+        for (int i = 0; i < PAIRS; i++)
+          order_other[j][i] <= granted_any ? i < j && (after_grant[i] || !after_grant[j]) : order[j][i];
     end
   end
 

@@ -8,21 +8,26 @@ module hash_bank
   input  logic                                 core_clk,
   input  logic                                 core_reset,
 
-  input  logic [lzo_pkg::STREAMS-1:0]                   lookup_request,
-  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-1:0]    lookup_hash,
-  output logic [lzo_pkg::STREAMS-1:0]                   grant,
-  output logic [lzo_pkg::STREAMS-1:0]                   refused,
+  input  logic [lzo_pkg::STREAMS/2-1:0]                         head_request,
+  input  logic [lzo_pkg::STREAMS/2-1:0]                         second_request,
+  input  logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::HASH_BITS-5:0] head_row,
+  input  logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::HASH_BITS-5:0] second_row,
+  output logic [lzo_pkg::STREAMS/2-1:0]                         head_grant,
+  output logic [lzo_pkg::STREAMS/2-1:0]                         second_grant,
 
-  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-5:0]    granted_hash,
-  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS-1:0]     granted_tag,
-  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS-1:0]     current_tag,
-  input  logic [lzo_pkg::STREAMS-1:0]                   tag_ready,
+  input  logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::TAG_BITS-1:0]  pair_tag,
+  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS-1:0]    current_tag,
+  input  logic [lzo_pkg::STREAMS-1:0]                           tag_ready,
 
-  input  logic [lzo_pkg::STREAMS-1:0]                   insert_keep,
-  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] insert_position,
+  input  logic [lzo_pkg::STREAMS-1:0]                              insert_keep,
+  input  logic [lzo_pkg::STREAMS-1:0]                              insert_second,
+  input  logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::POSITION_BITS-1:0] head_position,
+  input  logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::POSITION_BITS-1:0] second_position,
 
-  output logic [lzo_pkg::STREAMS-1:0]                   stream_hit,
-  output logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] stream_position,
+  output logic [lzo_pkg::STREAMS/2-1:0]                              head_hit,
+  output logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::POSITION_BITS-1:0] head_candidate,
+  output logic [lzo_pkg::STREAMS/2-1:0]                              second_hit,
+  output logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::POSITION_BITS-1:0] second_candidate,
 
   input  logic                                 pass_start,
   output logic                                 pass_done
@@ -59,16 +64,55 @@ module hash_bank
     end
   end
 
+  // Follow the presentation phase
+  logic phase;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) phase <= 1'b0;
+    else            phase <= !phase;
+  end
+
+  // Register the requests beside the arbiter. Requester 2j is the head and
+  // 2j+1 the second of pair j, and each holds its row.
+  localparam int PAIRS      = lzo_pkg::STREAMS / 2;
+  localparam int REQUESTERS = lzo_pkg::STREAMS;
+  localparam int HASH_ROW   = lzo_pkg::HASH_BITS - 4;
+
+  logic [REQUESTERS-1:0]               request;
+  logic [REQUESTERS-1:0][HASH_ROW-1:0] request_row;
+  logic [REQUESTERS-1:0][HASH_ROW-1:0] granted_row;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      request <= '0;
+    end else begin
+      for (int j = 0; j < PAIRS; j++) begin
+        request[2*j]   <= head_request[j];
+        request[2*j+1] <= second_request[j];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < PAIRS; j++) begin
+      request_row[2*j]   <= head_row[j];
+      request_row[2*j+1] <= second_row[j];
+    end
+    granted_row <= request_row;
+  end
+
   // Port pipelines. Stage i holds what the port did i cycles ago, and stage
-  // lzo_pkg::INSERT_DELAY is the port's booking for this cycle. Stage 1 is rebuilt
-  // from the registered grant, so the row multiplexer sits after the register.
+  // lzo_pkg::INSERT_DELAY is the port's booking for this cycle. Stage 1 is
+  // rebuilt from the registered grant, so the row multiplexer sits after the
+  // register.
   logic [lzo_pkg::INSERT_DELAY:1][1:0]                booked_valid;
   logic [lzo_pkg::INSERT_DELAY:1][1:0]                booked_sweep;
+  logic [lzo_pkg::INSERT_DELAY:1][1:0]                booked_second;
   logic [lzo_pkg::INSERT_DELAY:2][1:0][ROW_BITS-1:0]  booked_row;
   logic [1:0][ROW_BITS-1:0]                  row_1;
   logic [1:0]                                release_booking;
-  logic [1:0][lzo_pkg::STREAMS-1:0]                   select_1;
-  logic [1:0][lzo_pkg::TAG_BITS-1:0]                  lookup_tag_1;
+  logic [1:0][REQUESTERS-1:0]                select_1;
+  logic [1:0][lzo_pkg::TAG_BITS-1:0]         lookup_tag_1;
   logic [lzo_pkg::INSERT_DELAY:2][1:0][lzo_pkg::TAG_BITS-1:0] booked_tag;
   logic [ROW_BITS-1:0]                       sweep_row_1;
 
@@ -80,7 +124,7 @@ module hash_bank
   logic [1:0][ROW_BITS-1:0]                  ram_address;
   logic [1:0][ENTRY_BITS-1:0]                ram_q;
   logic [STREAM_BITS+lzo_pkg::TAG_BITS-1:0]  sweep_entry;
-  logic [1:0][lzo_pkg::STREAMS-1:0]                   port_select;
+  logic [1:0][REQUESTERS-1:0]                port_select;
   logic [1:0]                                port_hit;
 
   // Sweep port reservation
@@ -98,23 +142,60 @@ module hash_bank
   logic [SWEEP_SLOTS-1:0]                    slot_stale;
   logic [SWEEP_SLOTS-1:0]                    slot_match;
 
-  // Take the queue heads aimed at this bank
-  logic [lzo_pkg::STREAMS-1:0] request;
-  logic               request_any;
+  // Land the insert decisions beside the bank. A head's decision arrives a
+  // cycle before its booking and is held, a second's arrives in the cycle
+  // of its booking. Each booking takes the keep of its own kind only.
+  logic [lzo_pkg::STREAMS-1:0] keep_arrived;
+  logic [lzo_pkg::STREAMS-1:0] second_arrived;
+  logic [1:0]                  head_kept;
+  logic [1:0][lzo_pkg::STREAMS-1:0] second_booked;
+  logic [1:0][REQUESTERS-1:0]  write_source;
+  logic [1:0]                  booked_keep;
 
-  always_comb request = lookup_request;
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      keep_arrived   <= '0;
+      second_arrived <= '0;
+    end else begin
+      keep_arrived   <= insert_keep;
+      second_arrived <= insert_second;
+    end
+  end
 
-  // Arbitrate among the queue heads. The arbiter is its own instance, so
-  // the floorplan can place it beside the queues, away from the bank.
-  logic [1:0][lzo_pkg::STREAMS-1:0] select;
-  logic [1:0][STREAM_BITS-1:0]      booked_stream;
-  logic [1:0]                       hand_back;
-  logic [1:0]                       write_keep;
+  // Decode the bookings due next cycle
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      head_kept     <= '0;
+      second_booked <= '0;
+      write_source  <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        logic                   lookup;
+        logic [STREAM_BITS-1:0] stream;
+        lookup = booked_valid[lzo_pkg::INSERT_DELAY-1][p] && !booked_sweep[lzo_pkg::INSERT_DELAY-1][p];
+        stream = booked_row[lzo_pkg::INSERT_DELAY-1][p][ROW_BITS-1 -: STREAM_BITS];
+        head_kept[p]     <= lookup && !booked_second[lzo_pkg::INSERT_DELAY-1][p] &&
+                            keep_arrived[stream] && !second_arrived[stream];
+        second_booked[p] <= (lzo_pkg::STREAMS'(1) << stream) &
+                            {lzo_pkg::STREAMS{lookup && booked_second[lzo_pkg::INSERT_DELAY-1][p]}};
+        write_source[p]  <= (REQUESTERS'(1) << {stream[STREAM_BITS-1:1], booked_second[lzo_pkg::INSERT_DELAY-1][p]}) &
+                            {REQUESTERS{lookup}};
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 2; p++)
-      booked_stream[p] = booked_row[lzo_pkg::INSERT_DELAY][p][ROW_BITS-1 -: STREAM_BITS];
+      booked_keep[p] = head_kept[p] || |(second_booked[p] & keep_arrived & second_arrived);
   end
+
+  // Arbitrate among the registered requests. The arbiter is its own
+  // instance beside the bank's request register.
+  logic [1:0][REQUESTERS-1:0] select;
+  logic [REQUESTERS-1:0]      grant;
+  logic                       request_any;
+  logic [1:0]                 hand_back;
+  logic [1:0]                 write_keep;
 
   bank_arbiter #(
     .HAND_BACK (HAND_BACK)
@@ -122,23 +203,28 @@ module hash_bank
     .core_clk      (core_clk),
     .core_reset    (core_reset),
     .request       (request),
-    .insert_keep   (insert_keep),
     .lookup_enable (lookup_enable),
     .reserved      (reserved),
     .booked_valid  (booked_valid[lzo_pkg::INSERT_DELAY]),
     .booked_sweep  (booked_sweep[lzo_pkg::INSERT_DELAY]),
-    .booked_stream (booked_stream),
+    .booked_keep   (booked_keep),
     .select        (select),
     .grant         (grant),
-    .refused       (refused),
     .request_any   (request_any)
   );
+
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++) begin
+      head_grant[j]   = grant[2*j];
+      second_grant[j] = grant[2*j+1];
+    end
+  end
 
   // Free a port booked for an insert that arrives as not kept
   always_comb begin
     for (int p = 0; p < 2; p++)
       hand_back[p] = HAND_BACK && booked_valid[lzo_pkg::INSERT_DELAY][p] &&
-                     !booked_sweep[lzo_pkg::INSERT_DELAY][p] && !write_keep[p];
+                     !booked_sweep[lzo_pkg::INSERT_DELAY][p] && !booked_keep[p];
   end
 
   // Pick a slot to read. A slot reads only after it has watched its row for
@@ -172,18 +258,25 @@ module hash_bank
   // Register the grant
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      booked_valid <= '0;
-      booked_sweep <= '0;
-      select_1     <= '0;
+      booked_valid  <= '0;
+      booked_sweep  <= '0;
+      booked_second <= '0;
+      select_1      <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        booked_valid[1][p] <= (|select[p] || sweep_read[p]) && !clearing;
-        booked_sweep[1][p] <= sweep_read[p];
+        logic second;
+        second = 1'b0;
+        for (int j = 0; j < PAIRS; j++)
+          second = second || select[p][2*j+1];
+        booked_valid[1][p]  <= (|select[p] || sweep_read[p]) && !clearing;
+        booked_sweep[1][p]  <= sweep_read[p];
+        booked_second[1][p] <= second;
       end
       select_1 <= select;
       for (int d = 2; d <= lzo_pkg::INSERT_DELAY; d++) begin
-        booked_valid[d] <= booked_valid[d-1];
-        booked_sweep[d] <= booked_sweep[d-1];
+        booked_valid[d]  <= booked_valid[d-1];
+        booked_sweep[d]  <= booked_sweep[d-1];
+        booked_second[d] <= booked_second[d-1];
       end
       booked_valid[5] <= booked_valid[4] & ~release_booking;
     end
@@ -191,15 +284,17 @@ module hash_bank
 
   always_ff @(posedge core_clk) sweep_row_1 <= slot_row[sweep_slot];
 
-  // Rebuild the granted rows and tags a cycle after the grant
+  // Rebuild the granted rows and tags a cycle after the grant. The granted
+  // pair's stream is the one of the phase that presented, which is the
+  // phase of this cycle.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic [ROW_BITS-1:0] row;
       row             = '0;
       lookup_tag_1[p] = '0;
-      for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-        row             = row | ({ROW_BITS{select_1[p][s]}} & {3'(s), granted_hash[s]});
-        lookup_tag_1[p] = lookup_tag_1[p] | ({lzo_pkg::TAG_BITS{select_1[p][s]}} & granted_tag[s]);
+      for (int r = 0; r < REQUESTERS; r++) begin
+        row             = row | ({ROW_BITS{select_1[p][r]}} & {2'(r / 2), phase, granted_row[r]});
+        lookup_tag_1[p] = lookup_tag_1[p] | ({lzo_pkg::TAG_BITS{select_1[p][r]}} & pair_tag[r/2]);
       end
       row_1[p] = booked_sweep[1][p] ? sweep_row_1 : row;
     end
@@ -228,12 +323,14 @@ module hash_bank
     end
   end
 
-  // Decide the erase due this cycle. A lookup request for the row cancels it,
-  // granted or not, because a read of the row would return undefined data.
-  // The row is registered a cycle ahead, and its stream's request is picked
-  // out before the compare, so that only one compare is needed.
-  logic [ROW_BITS-STREAM_BITS-1:0] erase_row;
-  logic [lzo_pkg::STREAMS-1:0]     erase_stream;
+  // Decide the erase due this cycle. A registered request for the row, head
+  // or second, cancels it, granted or not, because a read of the row would
+  // return undefined data. The row is registered a cycle ahead with its
+  // pair and whether that pair's stream is the one whose requests the
+  // register will hold, so that only two compares are needed.
+  logic [HASH_ROW-1:0]    erase_row;
+  logic [PAIRS-1:0]       erase_pair;
+  logic                   erase_phase;
   logic                   row_requested;
   logic [SWEEP_SLOTS-1:0] slot_writing;
   logic [SWEEP_SLOTS-1:0] slot_erase;
@@ -242,22 +339,29 @@ module hash_bank
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < SWEEP_SLOTS; i++)
       if (slot_state[i] == SLOT_FLIGHT && slot_timer[i] == 4'(lzo_pkg::INSERT_DELAY - 1)) begin
-        erase_row    <= slot_row[i][ROW_BITS-STREAM_BITS-1:0];
-        erase_stream <= lzo_pkg::STREAMS'(1) << slot_row[i][ROW_BITS-1 -: STREAM_BITS];
+        erase_row   <= slot_row[i][HASH_ROW-1:0];
+        erase_pair  <= PAIRS'(1) << slot_row[i][ROW_BITS-1 -: STREAM_BITS-1];
+        erase_phase <= slot_row[i][HASH_ROW] == phase;
       end
   end
 
   always_comb begin
-    logic [ROW_BITS-STREAM_BITS-1:0] requested_row;
-    logic                            stream_requests;
-    requested_row   = '0;
-    stream_requests = 1'b0;
-    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      requested_row   = requested_row |
-                        ({(ROW_BITS-STREAM_BITS){erase_stream[s]}} & lookup_hash[s][lzo_pkg::HASH_BITS-1:4]);
-      stream_requests = stream_requests || (erase_stream[s] && request[s]);
+    logic [HASH_ROW-1:0] head_pick;
+    logic [HASH_ROW-1:0] second_pick;
+    logic                head_asks;
+    logic                second_asks;
+    head_pick   = '0;
+    second_pick = '0;
+    head_asks   = 1'b0;
+    second_asks = 1'b0;
+    for (int j = 0; j < PAIRS; j++) begin
+      head_pick   = head_pick | ({HASH_ROW{erase_pair[j]}} & request_row[2*j]);
+      second_pick = second_pick | ({HASH_ROW{erase_pair[j]}} & request_row[2*j+1]);
+      head_asks   = head_asks || (erase_pair[j] && request[2*j]);
+      second_asks = second_asks || (erase_pair[j] && request[2*j+1]);
     end
-    row_requested = stream_requests && requested_row == erase_row;
+    row_requested = erase_phase && ((head_asks && head_pick == erase_row) ||
+                                    (second_asks && second_pick == erase_row));
     for (int i = 0; i < SWEEP_SLOTS; i++) begin
       slot_writing[i] = slot_state[i] == SLOT_FLIGHT && slot_timer[i] == 4'(lzo_pkg::INSERT_DELAY);
       slot_erase[i]   = slot_writing[i] && slot_stale[i] && !slot_cancel[i] &&
@@ -274,22 +378,30 @@ module hash_bank
         release_booking[slot_port[i]] = 1'b1;
   end
 
-  // Select the booked stream's insert position with a one-hot decode. The
-  // decode is held low for clears and erases, so their data comes out zero.
+  // Select the booked insert's position by its pair and kind. The decode is
+  // held low for clears and erases, so their data comes out zero. When a
+  // head and its second are booked on one row, which only happens in the
+  // same cycle on the two ports, only the second's insert is written if it
+  // is kept, because two writes to one address leave the entry undefined.
   logic [1:0]                                       write_blank;
-  logic [1:0][lzo_pkg::STREAMS-1:0]                 write_select;
   logic [1:0][lzo_pkg::POSITION_BITS-1:0]           write_position;
+  logic                                             same_row;
 
   always_comb begin
+    same_row = &(booked_valid[lzo_pkg::INSERT_DELAY] & ~booked_sweep[lzo_pkg::INSERT_DELAY]) &&
+               booked_row[lzo_pkg::INSERT_DELAY][0] == booked_row[lzo_pkg::INSERT_DELAY][1];
     for (int p = 0; p < 2; p++) begin
       write_blank[p]    = clearing || booked_sweep[lzo_pkg::INSERT_DELAY][p];
-      write_select[p]   = (lzo_pkg::STREAMS'(1) << booked_row[lzo_pkg::INSERT_DELAY][p][ROW_BITS-1 -: STREAM_BITS]) &
-                          {lzo_pkg::STREAMS{!write_blank[p]}};
       write_position[p] = '0;
-      for (int s = 0; s < lzo_pkg::STREAMS; s++)
-        write_position[p] = write_position[p] | ({lzo_pkg::POSITION_BITS{write_select[p][s]}} & insert_position[s]);
-      write_keep[p]     = |(write_select[p] & insert_keep);
+      for (int j = 0; j < PAIRS; j++)
+        write_position[p] = write_position[p] |
+                            ({lzo_pkg::POSITION_BITS{write_source[p][2*j]}} & head_position[j]) |
+                            ({lzo_pkg::POSITION_BITS{write_source[p][2*j+1]}} & second_position[j]);
+      write_position[p] = write_position[p] & {lzo_pkg::POSITION_BITS{!clearing}};
     end
+    for (int p = 0; p < 2; p++)
+      write_keep[p] = booked_keep[p] &&
+                      !(same_row && !booked_second[lzo_pkg::INSERT_DELAY][p] && booked_keep[1-p]);
   end
 
   // Register the writes and clears. Reads and writes both reach the RAM a
@@ -350,15 +462,44 @@ module hash_bank
     else            port_select <= select_1;
   end
 
-  // Hand each stream the result of the port that served it
   always_comb begin
     for (int p = 0; p < 2; p++)
       port_hit[p] = ram_q[p][ENTRY_BITS-1 -: STREAM_BITS] == booked_row[2][p][ROW_BITS-1 -: STREAM_BITS] &&
                     ram_q[p][lzo_pkg::POSITION_BITS +: lzo_pkg::TAG_BITS] == booked_tag[2][p];
-    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      stream_hit[s]      = (port_select[0][s] && port_hit[0]) || (port_select[1][s] && port_hit[1]);
-      stream_position[s] = ({lzo_pkg::POSITION_BITS{port_select[0][s]}} & ram_q[0][lzo_pkg::POSITION_BITS-1:0]) |
-                           ({lzo_pkg::POSITION_BITS{port_select[1][s]}} & ram_q[1][lzo_pkg::POSITION_BITS-1:0]);
+  end
+
+  // Hold each port's result for a second a cycle, so that it follows its
+  // head's result on the same pair wires. A stream's grants are two cycles
+  // apart, so its wires are free then.
+  logic [1:0][PAIRS-1:0]                  second_select;
+  logic [1:0]                             second_port_hit;
+  logic [1:0][lzo_pkg::POSITION_BITS-1:0] second_port_position;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      second_select        <= '0;
+      second_port_hit      <= '0;
+      second_port_position <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        for (int j = 0; j < PAIRS; j++)
+          second_select[p][j] <= port_select[p][2*j+1];
+        second_port_hit[p]      <= port_hit[p];
+        second_port_position[p] <= ram_q[p][lzo_pkg::POSITION_BITS-1:0];
+      end
+    end
+  end
+
+  // Hand each pair the result of the port that served it
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++) begin
+      head_hit[j]         = (port_select[0][2*j] && port_hit[0]) || (port_select[1][2*j] && port_hit[1]);
+      head_candidate[j]   = ({lzo_pkg::POSITION_BITS{port_select[0][2*j]}} & ram_q[0][lzo_pkg::POSITION_BITS-1:0]) |
+                            ({lzo_pkg::POSITION_BITS{port_select[1][2*j]}} & ram_q[1][lzo_pkg::POSITION_BITS-1:0]);
+      second_hit[j]       = (second_select[0][j] && second_port_hit[0]) ||
+                            (second_select[1][j] && second_port_hit[1]);
+      second_candidate[j] = ({lzo_pkg::POSITION_BITS{second_select[0][j]}} & second_port_position[0]) |
+                            ({lzo_pkg::POSITION_BITS{second_select[1][j]}} & second_port_position[1]);
     end
   end
 

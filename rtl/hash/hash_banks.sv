@@ -7,25 +7,28 @@ module hash_banks
   input  logic                                core_clk,
   input  logic                                core_reset,
 
-  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::BANKS-1:0]       lookup_request,
-  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-1:0]   lookup_hash,
-  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] lookup_position,
-  output logic [lzo_pkg::STREAMS-1:0]                  lookup_grant,
+  input  logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::BANKS-1:0]     head_request,
+  input  logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::BANKS-1:0]     second_request,
+  input  logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::HASH_BITS-5:0] head_row,
+  input  logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::HASH_BITS-5:0] second_row,
+  output logic [lzo_pkg::STREAMS/2-1:0]                         head_grant,
+  output logic [lzo_pkg::STREAMS/2-1:0]                         second_grant,
 
   output logic [lzo_pkg::STREAMS-1:0]                  result_hit,
   output logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] result_candidate,
-  output logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] result_position,
 
   input  logic [lzo_pkg::STREAMS-1:0]                  insert_keep,
+  input  logic [lzo_pkg::STREAMS-1:0]                  insert_second,
+  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] insert_position,
   input  logic [lzo_pkg::STREAMS-1:0]                  page_end,
   output logic [lzo_pkg::STREAMS-1:0]                  table_ready,
-  output logic                                clear_done,
-  output logic [lzo_pkg::STREAMS-1:0]                  conflict
+  output logic                                clear_done
 );
 
   localparam int CLEAR_ROW_BITS = lzo_pkg::BANK_ROW_BITS - 1;
   localparam int TAGS           = 1 << lzo_pkg::TAG_BITS;
   localparam int HOLD_CYCLES    = lzo_pkg::INSERT_DELAY + 1;
+  localparam int PAIRS          = lzo_pkg::STREAMS / 2;
 
   // Follow the banks' own clear for clear_done and the first sweep pass
   logic                      clearing;
@@ -45,41 +48,62 @@ module hash_banks
     end
   end
 
-  // Delay each stream's position to its insert slot. The banks carry the
-  // tag taken at the grant with their bookings.
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS-1:0]                      current_tag;
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS-1:0]                      granted_tag;
-  logic [lzo_pkg::INSERT_DELAY:1][lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] position_line;
+  // Follow the presentation phase. Pair j carries stream 2j in phase 0 and
+  // stream 2j+1 in phase 1, and everything handed to the banks by pair is
+  // taken from the stream whose grant, booking or result falls in the cycle.
+  logic phase;
 
-  always_ff @(posedge core_clk) begin
-    granted_tag      <= current_tag;
-    position_line[1] <= lookup_position;
-    for (int d = 2; d <= lzo_pkg::INSERT_DELAY; d++)
-      position_line[d] <= position_line[d-1];
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) phase <= 1'b0;
+    else            phase <= !phase;
   end
 
-  // Keep each request's row for the banks' second cycle
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-5:0] granted_hash;
+  // Take each pair's tag for the grants of this cycle, which the banks
+  // rebuild in the next one, when the granted stream's phase is current
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS-1:0] current_tag;
+  logic [PAIRS-1:0][lzo_pkg::TAG_BITS-1:0]            pair_tag;
 
   always_ff @(posedge core_clk) begin
-    for (int s = 0; s < lzo_pkg::STREAMS; s++)
-      granted_hash[s] <= lookup_hash[s][lzo_pkg::HASH_BITS-1:4];
+    for (int j = 0; j < PAIRS; j++)
+      pair_tag[j] <= phase ? current_tag[2*j] : current_tag[2*j+1];
+  end
+
+  // Land the insert positions and hold each head's for a cycle. The
+  // bookings due in a cycle belong to the streams of its phase, whose heads'
+  // positions arrived in the cycle before and whose seconds' arrive now.
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] position_arrived;
+  logic [PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0]            head_position;
+  logic [PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0]            second_position;
+
+  always_ff @(posedge core_clk) begin
+    position_arrived <= insert_position;
+    for (int j = 0; j < PAIRS; j++)
+      head_position[j] <= phase ? position_arrived[2*j] : position_arrived[2*j+1];
+  end
+
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++)
+      second_position[j] = phase ? position_arrived[2*j+1] : position_arrived[2*j];
   end
 
   // Banks
   logic                                      pass_start;
   logic                                      pass_finish;
   logic [lzo_pkg::BANKS-1:0]                          pass_done;
-  logic [lzo_pkg::BANKS-1:0][lzo_pkg::STREAMS-1:0]             bank_grant;
-  logic [lzo_pkg::BANKS-1:0][lzo_pkg::STREAMS-1:0]             bank_refused;
-  logic [lzo_pkg::BANKS-1:0][lzo_pkg::STREAMS-1:0]             stream_hit;
-  logic [lzo_pkg::BANKS-1:0][lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] stream_position;
+  logic [lzo_pkg::BANKS-1:0][PAIRS-1:0]               bank_head_grant;
+  logic [lzo_pkg::BANKS-1:0][PAIRS-1:0]               bank_second_grant;
+  logic [lzo_pkg::BANKS-1:0][PAIRS-1:0]               bank_head_hit;
+  logic [lzo_pkg::BANKS-1:0][PAIRS-1:0]               bank_second_hit;
+  logic [lzo_pkg::BANKS-1:0][PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0] bank_head_candidate;
+  logic [lzo_pkg::BANKS-1:0][PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0] bank_second_candidate;
 
   for (genvar k = 0; k < lzo_pkg::BANKS; k++) begin : banks
-    logic [lzo_pkg::STREAMS-1:0] bank_request;
+    logic [PAIRS-1:0] bank_head_request;
+    logic [PAIRS-1:0] bank_second_request;
 
-    for (genvar s = 0; s < lzo_pkg::STREAMS; s++) begin : pick
-      assign bank_request[s] = lookup_request[s][k];
+    for (genvar j = 0; j < PAIRS; j++) begin : pick
+      assign bank_head_request[j]   = head_request[j][k];
+      assign bank_second_request[j] = second_request[j][k];
     end
 
     hash_bank #(
@@ -87,53 +111,65 @@ module hash_banks
       .SWEEP_SLOTS (SWEEP_SLOTS),
       .HAND_BACK   (HAND_BACK)
     ) bank (
-      .core_clk      (core_clk),
-      .core_reset    (core_reset),
-      .lookup_request (bank_request),
-      .lookup_hash   (lookup_hash),
-      .granted_hash  (granted_hash),
-      .granted_tag   (granted_tag),
-      .current_tag   (current_tag),
-      .grant         (bank_grant[k]),
-      .refused       (bank_refused[k]),
-      .tag_ready     (table_ready),
-      .insert_keep   (insert_keep),
-      .insert_position (position_line[lzo_pkg::INSERT_DELAY]),
-      .stream_hit      (stream_hit[k]),
-      .stream_position (stream_position[k]),
-      .pass_start    (pass_start),
-      .pass_done     (pass_done[k])
+      .core_clk         (core_clk),
+      .core_reset       (core_reset),
+      .head_request     (bank_head_request),
+      .second_request   (bank_second_request),
+      .head_row         (head_row),
+      .second_row       (second_row),
+      .head_grant       (bank_head_grant[k]),
+      .second_grant     (bank_second_grant[k]),
+      .pair_tag         (pair_tag),
+      .current_tag      (current_tag),
+      .tag_ready        (table_ready),
+      .insert_keep      (insert_keep),
+      .insert_second    (insert_second),
+      .head_position    (head_position),
+      .second_position  (second_position),
+      .head_hit         (bank_head_hit[k]),
+      .head_candidate   (bank_head_candidate[k]),
+      .second_hit       (bank_second_hit[k]),
+      .second_candidate (bank_second_candidate[k]),
+      .pass_start       (pass_start),
+      .pass_done        (pass_done[k])
     );
   end
 
-  // Collect grants and refusals. Each request goes to one bank, so the
-  // refusals are gathered like the grants instead of following them.
+  // Gather the grants for the queues' grant registers. Each request goes to
+  // one bank.
   always_comb begin
-    for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-      logic [lzo_pkg::BANKS-1:0] granted;
-      logic [lzo_pkg::BANKS-1:0] refused;
+    for (int j = 0; j < PAIRS; j++) begin
+      head_grant[j]   = 1'b0;
+      second_grant[j] = 1'b0;
       for (int k = 0; k < lzo_pkg::BANKS; k++) begin
-        granted[k] = bank_grant[k][s];
-        refused[k] = bank_refused[k][s];
+        head_grant[j]   = head_grant[j] || bank_head_grant[k][j];
+        second_grant[j] = second_grant[j] || bank_second_grant[k][j];
       end
-      lookup_grant[s] = |granted;
-      conflict[s]     = |refused;
     end
   end
 
-  // Route port results back to their streams, beside the requested position
-  assign result_position = position_line[lzo_pkg::HASH_RESULT_LATENCY];
-
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::BANKS-1:0]                     hit_by_bank;
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0][lzo_pkg::BANKS-1:0]  position_by_bank;
+  // Gather the port results by pair and hand them to the stream of the pair
+  // whose result is due. A head's result is due two cycles after its grant
+  // and a second's three, so a pair's head and second wires always carry
+  // its two streams in turn.
+  logic [PAIRS-1:0]                             head_hit;
+  logic [PAIRS-1:0]                             second_hit;
+  logic [PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0] head_candidate;
+  logic [PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0] second_candidate;
 
   always_comb begin
-    for (int s = 0; s < lzo_pkg::STREAMS; s++)
+    for (int j = 0; j < PAIRS; j++) begin
+      head_hit[j]         = 1'b0;
+      second_hit[j]       = 1'b0;
+      head_candidate[j]   = '0;
+      second_candidate[j] = '0;
       for (int k = 0; k < lzo_pkg::BANKS; k++) begin
-        hit_by_bank[s][k] = stream_hit[k][s];
-        for (int b = 0; b < lzo_pkg::POSITION_BITS; b++)
-          position_by_bank[s][b][k] = stream_position[k][s][b];
+        head_hit[j]         = head_hit[j] || bank_head_hit[k][j];
+        second_hit[j]       = second_hit[j] || bank_second_hit[k][j];
+        head_candidate[j]   = head_candidate[j] | bank_head_candidate[k][j];
+        second_candidate[j] = second_candidate[j] | bank_second_candidate[k][j];
       end
+    end
   end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -141,10 +177,11 @@ module hash_banks
       result_hit       <= '0;
       result_candidate <= '0;
     end else begin
-      for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
-        result_hit[s] <= |hit_by_bank[s];
-        for (int b = 0; b < lzo_pkg::POSITION_BITS; b++)
-          result_candidate[s][b] <= |position_by_bank[s][b];
+      for (int j = 0; j < PAIRS; j++) begin
+        result_hit[2*j]         <= phase ? head_hit[j] : second_hit[j];
+        result_hit[2*j+1]       <= phase ? second_hit[j] : head_hit[j];
+        result_candidate[2*j]   <= phase ? head_candidate[j] : second_candidate[j];
+        result_candidate[2*j+1] <= phase ? second_candidate[j] : head_candidate[j];
       end
     end
   end

@@ -15,12 +15,15 @@ module hash_unit
   input  logic [lzo_pkg::STREAMS-1:0]                             skip_valid,
   input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] skip_position,
   input  logic [lzo_pkg::STREAMS-1:0]                             insert_keep,
+  input  logic [lzo_pkg::STREAMS-1:0]                             insert_second,
+  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] insert_position,
   input  logic [lzo_pkg::STREAMS-1:0]                             page_end,
 
   output logic [lzo_pkg::STREAMS-1:0][lzo_pkg::CREDIT_BITS-1:0]   credit_count,
   output logic [lzo_pkg::STREAMS-1:0][lzo_pkg::EPOCH_BITS-1:0]    credit_epoch,
   output logic [lzo_pkg::STREAMS-1:0]                             result_valid,
   output logic [lzo_pkg::STREAMS-1:0]                             result_zero,
+  output logic [lzo_pkg::STREAMS-1:0]                             result_second,
   output logic [lzo_pkg::STREAMS-1:0]                             result_hit,
   output logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] result_position,
   output logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] result_candidate,
@@ -30,13 +33,16 @@ module hash_unit
   output logic [lzo_pkg::STREAMS-1:0]                             conflict
 );
 
+  localparam int PAIRS = lzo_pkg::STREAMS / 2;
+
   // Queues
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::BANKS-1:0]         lookup_request;
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-1:0]     lookup_hash;
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] lookup_position;
-  logic [lzo_pkg::STREAMS-1:0]                             lookup_grant;
-  logic [lzo_pkg::STREAMS-1:0]                             keep_arrived;
-  logic [lzo_pkg::STREAMS-1:0]                             page_end_arrived;
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::BANKS-1:0]     head_banks;
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::BANKS-1:0]     second_banks;
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-5:0] head_row;
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-5:0] second_row;
+  logic [PAIRS-1:0]                                    head_grant;
+  logic [PAIRS-1:0]                                    second_grant;
+  logic [lzo_pkg::STREAMS-1:0]                         page_end_arrived;
 
   for (genvar s = 0; s < lzo_pkg::STREAMS; s++) begin : queues
     lookup_queue #(
@@ -52,49 +58,62 @@ module hash_unit
       .request_epoch    (request_epoch[s]),
       .skip_valid       (skip_valid[s]),
       .skip_position    (skip_position[s]),
-      .insert_keep      (insert_keep[s]),
       .page_end         (page_end[s]),
       .credit_count     (credit_count[s]),
       .credit_epoch     (credit_epoch[s]),
       .result_valid     (result_valid[s]),
       .result_zero      (result_zero[s]),
+      .result_second    (result_second[s]),
+      .result_position  (result_position[s]),
       .result_epoch     (result_epoch[s]),
-      .lookup_request   (lookup_request[s]),
-      .lookup_hash      (lookup_hash[s]),
-      .lookup_position  (lookup_position[s]),
-      .lookup_grant     (lookup_grant[s]),
-      .keep_arrived     (keep_arrived[s]),
+      .conflict         (conflict[s]),
+      .head_banks       (head_banks[s]),
+      .second_banks     (second_banks[s]),
+      .head_row         (head_row[s]),
+      .second_row       (second_row[s]),
+      .grant_head       (head_grant[s/2]),
+      .grant_second     (second_grant[s/2]),
       .page_end_arrived (page_end_arrived[s])
     );
   end
 
-  // Banks
-  logic [lzo_pkg::STREAMS-1:0] refused;
+  // Send each pair's requests on one set of wires. Only the stream of the
+  // phase presents, and the other one drives zeros.
+  logic [PAIRS-1:0][lzo_pkg::BANKS-1:0]     pair_head_request;
+  logic [PAIRS-1:0][lzo_pkg::BANKS-1:0]     pair_second_request;
+  logic [PAIRS-1:0][lzo_pkg::HASH_BITS-5:0] pair_head_row;
+  logic [PAIRS-1:0][lzo_pkg::HASH_BITS-5:0] pair_second_row;
 
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++) begin
+      pair_head_request[j]   = head_banks[2*j] | head_banks[2*j+1];
+      pair_second_request[j] = second_banks[2*j] | second_banks[2*j+1];
+      pair_head_row[j]       = head_row[2*j] | head_row[2*j+1];
+      pair_second_row[j]     = second_row[2*j] | second_row[2*j+1];
+    end
+  end
+
+  // Banks
   hash_banks #(
     .SWEEP_SLOTS (SWEEP_SLOTS),
     .HAND_BACK   (HAND_BACK)
   ) banks (
     .core_clk         (core_clk),
     .core_reset       (core_reset),
-    .lookup_request   (lookup_request),
-    .lookup_hash      (lookup_hash),
-    .lookup_position  (lookup_position),
-    .lookup_grant     (lookup_grant),
+    .head_request     (pair_head_request),
+    .second_request   (pair_second_request),
+    .head_row         (pair_head_row),
+    .second_row       (pair_second_row),
+    .head_grant       (head_grant),
+    .second_grant     (second_grant),
     .result_hit       (result_hit),
     .result_candidate (result_candidate),
-    .result_position  (result_position),
-    .insert_keep      (keep_arrived),
+    .insert_keep      (insert_keep),
+    .insert_second    (insert_second),
+    .insert_position  (insert_position),
     .page_end         (page_end_arrived),
     .table_ready      (table_ready),
-    .clear_done       (clear_done),
-    .conflict         (refused)
+    .clear_done       (clear_done)
   );
-
-  // Register the refusals for the counters
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) conflict <= '0;
-    else            conflict <= refused;
-  end
 
 endmodule

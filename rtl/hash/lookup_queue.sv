@@ -14,25 +14,31 @@ module lookup_queue
   input  logic [lzo_pkg::EPOCH_BITS-1:0]       request_epoch,
   input  logic                                 skip_valid,
   input  logic [lzo_pkg::POSITION_BITS-1:0]    skip_position,
-  input  logic                                 insert_keep,
   input  logic                                 page_end,
 
   output logic [lzo_pkg::CREDIT_BITS-1:0]      credit_count,
   output logic [lzo_pkg::EPOCH_BITS-1:0]       credit_epoch,
   output logic                                 result_valid,
   output logic                                 result_zero,
+  output logic                                 result_second,
+  output logic [lzo_pkg::POSITION_BITS-1:0]    result_position,
   output logic [lzo_pkg::EPOCH_BITS-1:0]       result_epoch,
+  output logic                                 conflict,
 
-  output logic [lzo_pkg::BANKS-1:0]            lookup_request,
-  output logic [lzo_pkg::HASH_BITS-1:0]        lookup_hash,
-  output logic [lzo_pkg::POSITION_BITS-1:0]    lookup_position,
-  input  logic                                 lookup_grant,
-  output logic                                 keep_arrived,
+  output logic [lzo_pkg::BANKS-1:0]            head_banks,
+  output logic [lzo_pkg::BANKS-1:0]            second_banks,
+  output logic [lzo_pkg::HASH_BITS-5:0]        head_row,
+  output logic [lzo_pkg::HASH_BITS-5:0]        second_row,
+  input  logic                                 grant_head,
+  input  logic                                 grant_second,
   output logic                                 page_end_arrived
 );
 
-  localparam int INDEX_BITS    = 3;
-  localparam int RING          = 1 << INDEX_BITS;
+  localparam int INDEX_BITS = 3;
+  localparam int RING       = 1 << INDEX_BITS;
+  localparam int COUNT_BITS = INDEX_BITS + 1;
+  localparam int ENTRY_BITS = 1 + lzo_pkg::POSITION_BITS + lzo_pkg::HASH_BITS;
+  localparam bit PHASE      = 1'(STREAM % 2);
 
   // Bank of a hash for this stream, one-hot
   function automatic logic [lzo_pkg::BANKS-1:0] bank_of(input logic [3:0] hash);
@@ -58,7 +64,6 @@ module lookup_queue
       arrival_epoch    <= '0;
       skip_arrived     <= 1'b0;
       skip_target      <= '0;
-      keep_arrived     <= 1'b0;
       page_end_arrived <= 1'b0;
     end else begin
       arrival_valid    <= request_valid;
@@ -68,199 +73,181 @@ module lookup_queue
       arrival_epoch    <= request_epoch;
       skip_arrived     <= skip_valid;
       skip_target      <= skip_position;
-      keep_arrived     <= insert_keep;
       page_end_arrived <= page_end;
     end
   end
 
-  // Queue storage. The ring holds every stored entry, the oldest at
-  // read_index, and the front registers keep copies of the two oldest with
-  // their bank decoded, so the arbiter starts from flip-flops. A head granted
-  // or dropped in a cycle leaves the storage a cycle later, when the
-  // departure comes from a register, and until then the second front entry
-  // is the head. This keeps the queue update off the grant loop. A request
-  // granted straight from the arrival register is stored and leaves the same
-  // way. Credits keep the queue at six entries, so with the departing one
-  // the indices never wrap onto each other.
-  localparam int ENTRY_BITS = 1 + lzo_pkg::POSITION_BITS + lzo_pkg::HASH_BITS;
+  // Follow the presentation phase
+  logic phase;
+  logic present;
 
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) phase <= 1'b0;
+    else            phase <= !phase;
+  end
+
+  assign present = phase == PHASE;
+
+  // Queue storage. The ring holds every stored entry, the oldest at
+  // read_index, and is read at the four oldest places from registered
+  // indices. Entries presented in a cycle stay stored until their grants
+  // come back two cycles later.
   logic [ENTRY_BITS-1:0]                   ring [RING];
   logic [INDEX_BITS-1:0]                   read_index;
   logic [INDEX_BITS-1:0]                   write_index;
-  logic [INDEX_BITS-1:0]                   stored;
-  logic                                    departing;
-  logic [1:0]                              front_zero;
-  logic [1:0][lzo_pkg::POSITION_BITS-1:0]  front_position;
-  logic [1:0][lzo_pkg::HASH_BITS-1:0]      front_hash;
-  logic [1:0][lzo_pkg::BANKS-1:0]          front_banks;
+  logic [3:0][INDEX_BITS-1:0]              front_index;
+  logic [COUNT_BITS-1:0]                   stored;
+  logic [1:0]                              in_flight;
+  logic                                    outcome_void;
   logic [lzo_pkg::POSITION_BITS-1:0]       tail_position;
   logic [lzo_pkg::EPOCH_BITS-1:0]          queue_epoch;
   logic [lzo_pkg::POSITION_BITS-1:0]       skip_bound;
-  logic [1:0]                              front_below;
-  logic                                    tail_below;
+  logic                                    grant_head_q;
+  logic                                    grant_second_q;
 
-  // Present the head, skipping the departing entry
+  logic [3:0]                              front_zero;
+  logic [3:0][lzo_pkg::POSITION_BITS-1:0]  front_position;
+  logic [3:0][lzo_pkg::HASH_BITS-1:0]      front_hash;
+  logic [3:0][lzo_pkg::BANKS-1:0]          front_banks;
+  logic [lzo_pkg::BANKS-1:0]               arrival_banks;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      {front_zero[i], front_position[i], front_hash[i]} = ring[front_index[i]];
+      front_banks[i] = bank_of(front_hash[i][3:0]);
+    end
+    arrival_banks = bank_of(arrival_hash[3:0]);
+  end
+
+  // Take out the entries whose grants arrived. The grant register holds the
+  // grants of this stream only in its own phase, and an outcome made void by
+  // a flush or a drop in the cycle between is ignored.
+  logic                   outcome;
+  logic                   take_head;
+  logic                   take_second;
+  logic [1:0]             taken;
+  logic                   flush;
+  logic [COUNT_BITS-1:0]  remaining;
+  logic                   live;
+
+  always_comb begin
+    outcome     = present && !outcome_void;
+    take_head   = outcome && grant_head_q;
+    take_second = take_head && grant_second_q;
+    taken       = 2'(take_head) + 2'(take_second);
+    flush       = arrival_epoch != queue_epoch;
+    remaining   = flush ? '0 : stored - COUNT_BITS'(taken);
+    live        = remaining != '0;
+  end
+
+  // Drop entries below the skip bound, which is the arriving skip or the
+  // last skip of the epoch. Positions rise along the queue, so a dropped tail
+  // means every entry goes, and otherwise the head alone goes, one a cycle.
+  // Entries waiting for their grants are never dropped one at a time.
+  logic [lzo_pkg::POSITION_BITS-1:0] bound;
+  logic [2:0]                        front_below;
+  logic                              head_below;
+  logic                              tail_below;
+  logic                              all_dropped;
+  logic                              head_dropped;
+  logic                              arrival_dropped;
+  logic                              arrival_store;
+  logic                              void_next;
+
+  always_comb begin
+    bound = skip_arrived ? skip_target : flush ? '0 : skip_bound;
+    for (int i = 0; i < 3; i++)
+      front_below[i] = front_position[i] < bound;
+    head_below      = front_below[taken];
+    tail_below      = tail_position < bound;
+    all_dropped     = live && tail_below;
+    head_dropped    = live && !all_dropped && head_below && (present || in_flight == '0);
+    arrival_dropped = arrival_valid && arrival_position < bound;
+    arrival_store   = arrival_valid && !arrival_dropped;
+    void_next       = !present && in_flight != '0 && (flush || all_dropped);
+  end
+
+  // Present the first two live entries in the stream's phase
   logic                               head_valid;
   logic                               head_zero;
   logic [lzo_pkg::POSITION_BITS-1:0]  head_position;
-  logic [lzo_pkg::HASH_BITS-1:0]      head_hash;
-  logic [lzo_pkg::BANKS-1:0]          head_banks;
-
-  always_comb begin
-    head_valid    = departing ? stored >= INDEX_BITS'(2) : stored != '0;
-    head_zero     = front_zero[departing];
-    head_position = front_position[departing];
-    head_hash     = front_hash[departing];
-    head_banks    = front_banks[departing];
-  end
-
-  // Flush on a new epoch, and drop entries below the skip. The queue keeps
-  // the last skip position of its epoch, and positions rise along the queue,
-  // so a dropped tail means every entry goes, and otherwise only the head is
-  // dropped, one a cycle. The front entries and the tail carry their compare
-  // with the held skip bound in a register, so only the compare with a newly
-  // arrived skip is left on the grant loop.
-  logic       flush;
-  logic       queue_live;
-  logic       arrival_below_target;
-  logic       arrival_below_bound;
-  logic       arrival_dropped;
-  logic [1:0] front_below_target;
-  logic [1:0] front_dropped;
-  logic       tail_below_target;
-  logic       head_dropped;
-  logic       tail_dropped;
-  logic       candidate_valid;
-  logic       candidate_zero;
-  logic       zero_grant;
-  logic       granted;
-
-  always_comb begin
-    flush                = arrival_epoch != queue_epoch;
-    queue_live           = head_valid && !flush;
-    arrival_below_target = arrival_position < skip_target;
-    arrival_below_bound  = arrival_position < skip_bound;
-    arrival_dropped      = arrival_valid && ((skip_arrived && arrival_below_target) ||
-                                             (!flush && arrival_below_bound));
-    for (int f = 0; f < 2; f++) begin
-      front_below_target[f] = front_position[f] < skip_target;
-      front_dropped[f]      = (skip_arrived && front_below_target[f]) || front_below[f];
-    end
-    tail_below_target = tail_position < skip_target;
-    head_dropped      = queue_live && front_dropped[departing];
-    tail_dropped      = queue_live && ((skip_arrived && tail_below_target) || tail_below);
-    candidate_valid   = queue_live ? !head_dropped : arrival_valid && !arrival_dropped;
-    candidate_zero    = queue_live ? head_zero : arrival_zero;
-  end
-
-  // Ask the head's bank, or grant a zero-run head at once
-  always_comb begin
-    if (queue_live)
-      lookup_request = head_banks & {lzo_pkg::BANKS{!head_dropped}};
-    else
-      lookup_request = bank_of(arrival_hash[3:0]) &
-                       {lzo_pkg::BANKS{arrival_valid && !arrival_zero && !arrival_dropped}};
-    lookup_hash     = queue_live ? head_hash : arrival_hash;
-    lookup_position = queue_live ? head_position : arrival_position;
-    zero_grant      = clear_done && candidate_valid && candidate_zero;
-    granted         = lookup_grant || zero_grant;
-  end
-
-  // Take the departing entry out of the storage and append the arriving one.
-  // The entry after the new head comes from the ring, or from the arrival
-  // register when the ring has none.
-  logic                               arrival_store;
-  logic                               restart;
-  logic [INDEX_BITS-1:0]              base_count;
-  logic [ENTRY_BITS-1:0]              third;
+  logic                               second_valid;
   logic                               second_zero;
   logic [lzo_pkg::POSITION_BITS-1:0]  second_position;
-  logic [lzo_pkg::HASH_BITS-1:0]      second_hash;
+  logic [1:0]                         next_index;
 
   always_comb begin
-    arrival_store = arrival_valid && !arrival_dropped;
-    restart       = !queue_live || tail_dropped;
-    base_count    = stored - INDEX_BITS'(departing);
-    third         = ring[read_index + INDEX_BITS'(2)];
-    if (departing ? stored >= INDEX_BITS'(3) : stored >= INDEX_BITS'(2))
-      {second_zero, second_position, second_hash} = departing ? third :
-                                                    {front_zero[1], front_position[1], front_hash[1]};
-    else
-      {second_zero, second_position, second_hash} = {arrival_zero, arrival_position, arrival_hash};
-  end
-
-  // Compare the next front entries and tail with the next skip bound. The
-  // bound becomes the arriving skip, or zero on a flush, so most of the
-  // compares are already made for the drops above.
-  logic [lzo_pkg::POSITION_BITS-1:0] bound_next;
-  logic                              second_below;
-  logic [1:0]                        front_below_next;
-  logic                              tail_below_next;
-
-  always_comb begin
-    bound_next   = skip_arrived ? skip_target : flush ? '0 : skip_bound;
-    second_below = second_position < bound_next;
-    if (restart) begin
-      front_below_next[0] = skip_arrived ? arrival_below_target : !flush && arrival_below_bound;
-      front_below_next[1] = skip_arrived ? front_below_target[1] : !flush && front_below[1];
+    next_index   = taken + 2'd1;
+    head_valid   = present && (live ? !head_below && !all_dropped : arrival_store);
+    second_valid = head_valid && (remaining >= COUNT_BITS'(2) || (remaining == COUNT_BITS'(1) && arrival_store));
+    if (live) begin
+      head_zero     = front_zero[taken];
+      head_position = front_position[taken];
+      head_row      = front_hash[taken][lzo_pkg::HASH_BITS-1:4];
+      head_banks    = front_banks[taken];
     end else begin
-      front_below_next[0] = skip_arrived ? front_below_target[departing] :
-                            !flush && front_below[departing];
-      front_below_next[1] = second_below;
+      head_zero     = arrival_zero;
+      head_position = arrival_position;
+      head_row      = arrival_hash[lzo_pkg::HASH_BITS-1:4];
+      head_banks    = arrival_banks;
     end
-    if (arrival_store)
-      tail_below_next = skip_arrived ? arrival_below_target : !flush && arrival_below_bound;
-    else
-      tail_below_next = skip_arrived ? tail_below_target : !flush && tail_below;
+    if (remaining >= COUNT_BITS'(2)) begin
+      second_zero     = front_zero[next_index];
+      second_position = front_position[next_index];
+      second_row      = front_hash[next_index][lzo_pkg::HASH_BITS-1:4];
+      second_banks    = front_banks[next_index];
+    end else begin
+      second_zero     = arrival_zero;
+      second_position = arrival_position;
+      second_row      = arrival_hash[lzo_pkg::HASH_BITS-1:4];
+      second_banks    = arrival_banks;
+    end
+    head_banks   = head_banks & {lzo_pkg::BANKS{head_valid && !head_zero}};
+    second_banks = second_banks & {lzo_pkg::BANKS{second_valid && !second_zero}};
+    head_row     = head_row & {(lzo_pkg::HASH_BITS-4){present}};
+    second_row   = second_row & {(lzo_pkg::HASH_BITS-4){present}};
   end
 
   // Step the queue
+  logic [INDEX_BITS-1:0] read_next;
+  logic [COUNT_BITS-1:0] stored_next;
+
+  always_comb begin
+    if (flush || all_dropped) begin
+      read_next   = write_index;
+      stored_next = COUNT_BITS'(arrival_store);
+    end else begin
+      read_next   = read_index + INDEX_BITS'(taken) + INDEX_BITS'(head_dropped);
+      stored_next = remaining - COUNT_BITS'(head_dropped) + COUNT_BITS'(arrival_store);
+    end
+  end
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      read_index     <= '0;
-      write_index    <= '0;
-      stored         <= '0;
-      departing      <= 1'b0;
-      front_zero     <= '0;
-      front_position <= '0;
-      front_hash     <= '0;
-      front_banks    <= '0;
-      tail_position  <= '0;
-      queue_epoch    <= '0;
-      skip_bound     <= '0;
-      front_below    <= '0;
-      tail_below     <= 1'b0;
+      read_index    <= '0;
+      write_index   <= '0;
+      front_index   <= {3'd3, 3'd2, 3'd1, 3'd0};
+      stored        <= '0;
+      in_flight     <= '0;
+      outcome_void  <= 1'b0;
+      tail_position <= '0;
+      queue_epoch   <= '0;
+      skip_bound    <= '0;
     end else begin
-      queue_epoch <= arrival_epoch;
-      skip_bound  <= bound_next;
-      front_below <= front_below_next;
-      tail_below  <= tail_below_next;
-
+      read_index  <= read_next;
       write_index <= write_index + INDEX_BITS'(arrival_store);
+      for (int i = 0; i < 4; i++)
+        front_index[i] <= read_next + INDEX_BITS'(i);
+      stored      <= stored_next;
+      if (present)
+        in_flight <= 2'(head_valid) + 2'(second_valid);
+      else if (void_next)
+        in_flight <= '0;
+      outcome_void <= void_next;
       if (arrival_store)
         tail_position <= arrival_position;
-
-      if (restart) begin
-        read_index        <= write_index;
-        stored            <= INDEX_BITS'(arrival_store);
-        departing         <= granted;
-        front_zero[0]     <= arrival_zero;
-        front_position[0] <= arrival_position;
-        front_hash[0]     <= arrival_hash;
-        front_banks[0]    <= bank_of(arrival_hash[3:0]) & {lzo_pkg::BANKS{!arrival_zero}};
-      end else begin
-        read_index        <= read_index + INDEX_BITS'(departing);
-        stored            <= base_count + INDEX_BITS'(arrival_store);
-        departing         <= granted || head_dropped;
-        front_zero[0]     <= head_zero;
-        front_position[0] <= head_position;
-        front_hash[0]     <= head_hash;
-        front_banks[0]    <= head_banks;
-        front_zero[1]     <= second_zero;
-        front_position[1] <= second_position;
-        front_hash[1]     <= second_hash;
-        front_banks[1]    <= bank_of(second_hash[3:0]) & {lzo_pkg::BANKS{!second_zero}};
-      end
+      queue_epoch <= arrival_epoch;
+      skip_bound  <= bound;
     end
   end
 
@@ -269,12 +256,63 @@ module lookup_queue
       ring[write_index] <= {arrival_zero, arrival_position, arrival_hash};
   end
 
-  // Return a credit for every entry that left by a grant or a skip
+  // Register the grants beside the queue. A zero-run head is taken whenever
+  // it is presented after the clear, and a zero-run second with its head.
+  logic zero_head_presented;
+  logic zero_second_presented;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      zero_head_presented   <= 1'b0;
+      zero_second_presented <= 1'b0;
+      grant_head_q          <= 1'b0;
+      grant_second_q        <= 1'b0;
+    end else begin
+      zero_head_presented   <= head_valid && head_zero && clear_done;
+      zero_second_presented <= second_valid && second_zero;
+      grant_head_q          <= grant_head || zero_head_presented;
+      grant_second_q        <= grant_second || zero_second_presented;
+    end
+  end
+
+  // Keep what was presented until its outcome
+  logic                               presented_lookup;
+  logic                               presented_head_zero;
+  logic [lzo_pkg::POSITION_BITS-1:0]  presented_head_position;
+  logic                               presented_second_zero;
+  logic [lzo_pkg::POSITION_BITS-1:0]  presented_second_position;
+  logic [lzo_pkg::EPOCH_BITS-1:0]     presented_epoch;
+  logic                               clear_seen;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      presented_lookup          <= 1'b0;
+      presented_head_zero       <= 1'b0;
+      presented_head_position   <= '0;
+      presented_second_zero     <= 1'b0;
+      presented_second_position <= '0;
+      presented_epoch           <= '0;
+      clear_seen                <= 1'b0;
+    end else begin
+      clear_seen <= clear_done;
+      if (present) begin
+        presented_lookup          <= head_valid && !head_zero;
+        presented_head_zero       <= head_zero;
+        presented_head_position   <= head_position;
+        presented_second_zero     <= second_zero;
+        presented_second_position <= second_position;
+        presented_epoch           <= arrival_epoch;
+      end
+    end
+  end
+
+  // Return a credit for every entry that left by a grant or a skip. Entries
+  // taken from an old epoch are flushed and return none.
   logic [lzo_pkg::CREDIT_BITS-1:0] dropped_count;
 
   always_comb begin
-    if (tail_dropped)
-      dropped_count = lzo_pkg::CREDIT_BITS'(base_count);
+    if (all_dropped)
+      dropped_count = lzo_pkg::CREDIT_BITS'(remaining);
     else
       dropped_count = lzo_pkg::CREDIT_BITS'(head_dropped);
   end
@@ -283,46 +321,67 @@ module lookup_queue
     if (core_reset) begin
       credit_count <= '0;
       credit_epoch <= '0;
+      conflict     <= 1'b0;
     end else begin
-      credit_count <= granted ? lzo_pkg::CREDIT_BITS'(1) :
-                      dropped_count + lzo_pkg::CREDIT_BITS'(arrival_dropped);
+      credit_count <= lzo_pkg::CREDIT_BITS'(flush ? 2'd0 : taken) + dropped_count +
+                      lzo_pkg::CREDIT_BITS'(arrival_dropped);
       credit_epoch <= arrival_epoch;
+      conflict     <= present && presented_lookup && !grant_head_q && clear_seen;
     end
   end
 
 `ifndef SYNTHESIS
-  // flag positions that do not rise along the queue
+  // flag a queue holding more entries than its credits allow
   always_ff @(posedge core_clk) begin
-    if (granted && (tail_dropped || (queue_live && arrival_dropped)))
-      $error("lookup_queue %0d: a skip dropped entries behind a granted head", STREAM);
+    if (stored_next > COUNT_BITS'(lzo_pkg::QUEUE_DEPTH))
+      $error("lookup_queue %0d: more than %0d entries", STREAM, lzo_pkg::QUEUE_DEPTH);
   end
 `endif
 
-  // Carry the grant to the result registers
-  logic [lzo_pkg::HASH_RESULT_LATENCY-1:1]                 valid_line;
-  logic [lzo_pkg::HASH_RESULT_LATENCY-1:1]                 zero_line;
-  logic [lzo_pkg::HASH_RESULT_LATENCY-1:1][lzo_pkg::EPOCH_BITS-1:0] epoch_line;
+  // Carry the taken entries to the result registers, the second a cycle
+  // after its head. The second is held here, because the next presentation
+  // replaces what was presented.
+  logic                               second_due;
+  logic                               second_zero_held;
+  logic [lzo_pkg::POSITION_BITS-1:0]  second_position_held;
+  logic [lzo_pkg::EPOCH_BITS-1:0]     second_epoch_held;
+  logic                               line_valid;
+  logic                               line_zero;
+  logic                               line_second;
+  logic [lzo_pkg::POSITION_BITS-1:0]  line_position;
+  logic [lzo_pkg::EPOCH_BITS-1:0]     line_epoch;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      valid_line   <= '0;
-      zero_line    <= '0;
-      epoch_line   <= '0;
-      result_valid <= 1'b0;
-      result_zero  <= 1'b0;
-      result_epoch <= '0;
+      second_due           <= 1'b0;
+      second_zero_held     <= 1'b0;
+      second_position_held <= '0;
+      second_epoch_held    <= '0;
+      line_valid           <= 1'b0;
+      line_zero            <= 1'b0;
+      line_second          <= 1'b0;
+      line_position        <= '0;
+      line_epoch           <= '0;
+      result_valid         <= 1'b0;
+      result_zero          <= 1'b0;
+      result_second        <= 1'b0;
+      result_position      <= '0;
+      result_epoch         <= '0;
     end else begin
-      valid_line[1] <= granted;
-      zero_line[1]  <= zero_grant;
-      epoch_line[1] <= arrival_epoch;
-      for (int d = 2; d < lzo_pkg::HASH_RESULT_LATENCY; d++) begin
-        valid_line[d] <= valid_line[d-1];
-        zero_line[d]  <= zero_line[d-1];
-        epoch_line[d] <= epoch_line[d-1];
-      end
-      result_valid <= valid_line[lzo_pkg::HASH_RESULT_LATENCY-1];
-      result_zero  <= zero_line[lzo_pkg::HASH_RESULT_LATENCY-1];
-      result_epoch <= epoch_line[lzo_pkg::HASH_RESULT_LATENCY-1];
+      second_due           <= take_second;
+      second_zero_held     <= presented_second_zero;
+      second_position_held <= presented_second_position;
+      second_epoch_held    <= presented_epoch;
+      line_valid           <= take_head || second_due;
+      line_zero            <= second_due ? second_zero_held : presented_head_zero;
+      line_second          <= second_due;
+      line_position        <= second_due ? second_position_held : presented_head_position;
+      line_epoch           <= second_due ? second_epoch_held : presented_epoch;
+      result_valid         <= line_valid;
+      result_zero          <= line_zero;
+      result_second        <= line_second;
+      result_position      <= line_position;
+      result_epoch         <= line_epoch;
     end
   end
 

@@ -20,11 +20,14 @@ module hash_banks_tb
   input  logic [STREAMS-1:0]                    skip_valid,
   input  logic [STREAMS-1:0][POSITION_BITS-1:0] skip_position,
   input  logic [STREAMS-1:0]                    insert_keep,
+  input  logic [STREAMS-1:0]                    insert_second,
+  input  logic [STREAMS-1:0][POSITION_BITS-1:0] insert_position,
   input  logic [STREAMS-1:0]                    page_end,
   output logic [STREAMS-1:0][CREDIT_BITS-1:0]   credit_count,
   output logic [STREAMS-1:0][EPOCH_BITS-1:0]    credit_epoch,
   output logic [STREAMS-1:0]                    result_valid,
   output logic [STREAMS-1:0]                    result_zero,
+  output logic [STREAMS-1:0]                    result_second,
   output logic [STREAMS-1:0]                    result_hit,
   output logic [STREAMS-1:0][POSITION_BITS-1:0] result_position,
   output logic [STREAMS-1:0][POSITION_BITS-1:0] result_candidate,
@@ -34,8 +37,11 @@ module hash_banks_tb
   output logic [STREAMS-1:0]                    conflict,
 
   // internal state for the checks
-  output logic [STREAMS-1:0]                    debug_grant,
-  output logic [STREAMS-1:0]                    debug_lookup,
+  output logic                                  debug_phase,
+  output logic [STREAMS-1:0][3:0]               debug_stored,
+  output logic [BANKS-1:0][STREAMS-1:0]         debug_request,
+  output logic [BANKS-1:0][STREAMS-1:0]         debug_bank_grant,
+  output logic [BANKS-1:0][1:0]                 debug_port_free,
   output logic [BANKS-1:0][1:0]                 debug_hand_back,
   input  logic [BANK_ROW_BITS-1:0]              debug_row,
   output logic [BANKS-1:0][17:0]                debug_entry,
@@ -61,10 +67,10 @@ module hash_banks_tb
 `endif
 
   assign debug_pass_finish = unit.banks.pass_finish;
+  assign debug_phase       = unit.banks.phase;
 
   for (genvar s = 0; s < STREAMS; s++) begin : queues
-    assign debug_grant[s]  = unit.queues[s].queue.granted;
-    assign debug_lookup[s] = |unit.queues[s].queue.lookup_request;
+    assign debug_stored[s] = unit.queues[s].queue.stored;
   end
 
   // Rebuild each tag's state from the counts: the waiting tags are the
@@ -87,6 +93,9 @@ module hash_banks_tb
     assign debug_slot_stale[k]  = unit.banks.banks[k].bank.slot_stale;
     assign debug_ram_write[k]   = unit.banks.banks[k].bank.ram_write_q;
     assign debug_ram_address[k] = unit.banks.banks[k].bank.ram_address;
+    assign debug_request[k]     = unit.banks.banks[k].bank.request;
+    assign debug_bank_grant[k]  = unit.banks.banks[k].bank.grant;
+    assign debug_port_free[k]   = unit.banks.banks[k].bank.arbiter.port_free;
     for (genvar p = 0; p < 2; p++) begin : ports
       assign debug_hand_back[k][p] = unit.banks.banks[k].bank.hand_back[p] &&
                                      |unit.banks.banks[k].bank.select[p];

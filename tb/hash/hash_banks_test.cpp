@@ -19,17 +19,18 @@
 namespace {
 
 constexpr int kStreams = 8;
+constexpr int kPairs = kStreams / 2;
 constexpr int kBanks = 16;
 constexpr int kRows = 1024;
 constexpr int kHashes = 2048;
 constexpr int kResultLatency = 3;
-constexpr int kInsertDelay = 10;
-constexpr int kCredits = 6;
+constexpr int kInsertDelay = 11;
+constexpr int kCredits = 8;
 constexpr int kEpochs = 4;
 constexpr int kClearCycles = 512;
-constexpr int kHistory = 16;
+constexpr int kHistory = 32;
 constexpr int kSettleCycles = 3;
-constexpr int kEpochWait = 6;
+constexpr int kEpochWait = 7;
 #ifndef HAND_BACK
 #define HAND_BACK 1
 #endif
@@ -85,25 +86,40 @@ struct Entry {
 };
 
 struct Expected {
-  uint64_t due;
-  bool zero;
-  int position;
-  int epoch;
-  bool defined;
-  bool hit;
-  int candidate;
+  uint64_t due = 0;
+  bool zero = false;
+  bool second = false;
+  int position = 0;
+  int epoch = 0;
+  bool defined = true;
+  bool hit = false;
+  int candidate = 0;
 };
 
+// A lookup granted by a bank, head (kind 0) or second (kind 1), with its booked insert
 struct GrantRecord {
   bool granted = false;
-  bool zero = false;
+  int bank = 0;
   int hash = 0;
   int position = 0;
   int page = 0;
   bool keep = false;
+  bool hit = false;
+  int candidate = 0;
+  bool defined = true;
+  Entry entry;
 };
 
-// Reference of one stream's queue: the arrival registers and the entries
+// An insert decision the engine sends, naming its grant
+struct Decision {
+  uint64_t cycle = 0;
+  uint64_t grant = 0;
+  int kind = 0;
+  int position = 0;
+};
+
+// Reference of one stream's queue: the arrival registers, the entries and
+// what the last presentation is waiting for
 struct QueueModel {
   bool arrival_valid = false;
   Entry arrival;
@@ -113,6 +129,23 @@ struct QueueModel {
   std::deque<Entry> entries;
   int epoch = 0;
   int bound = 0;
+  int in_flight = 0;
+  bool outcome_void = false;
+  bool grant_head = false;
+  bool grant_second = false;
+
+  // the last presentation
+  bool head_valid = false;
+  bool second_valid = false;
+  Entry head;
+  Entry second;
+  int presented_epoch = 0;
+  bool presented_lookup = false;
+  bool zero_head_taken = false;
+  bool zero_second = false;
+  bool clear_seen = false;
+
+  // registered outputs expected in the next cycle
   int credit = 0;
   int credit_epoch = 0;
   bool conflict = false;
@@ -156,9 +189,12 @@ struct Engine {
   std::vector<int> target_banks;  // empty means any bank
   std::vector<int> fixed_pool;    // used on every page when set
 
-  // statistics
+  // statistics, counted per presentation
   uint64_t lookup_cycles = 0;
   uint64_t lookup_grants = 0;
+  uint64_t second_lookups = 0;
+  uint64_t second_grants = 0;
+  uint64_t discards = 0;
   uint64_t wait = 0;
   uint64_t longest_wait = 0;
   uint64_t credit_stalls = 0;
@@ -180,6 +216,11 @@ struct Coverage {
   uint64_t hand_backs = 0;
   uint64_t squashed_bookings = 0;
   uint64_t arrival_grants = 0;
+  uint64_t pairs_taken = 0;
+  uint64_t discards = 0;
+  uint64_t voided = 0;
+  uint64_t same_row_pairs = 0;
+  uint64_t misnamed_keeps = 0;
 };
 
 class Bench {
@@ -199,7 +240,6 @@ class Bench {
 
   // observations of the last cycle
   std::array<bool, kStreams> granted{};
-  std::array<int, kStreams> granted_position{};
   bool clear_done = false;
   std::array<bool, kStreams> ready{};
   uint64_t pass_finishes = 0;
@@ -207,6 +247,9 @@ class Bench {
   int watch_bank = -1;
   int watch_row = -1;
   int watch_writes = 0;
+
+  // the grant cycle of each stream's first head taken since the array was cleared
+  std::array<uint64_t, kStreams> first_take{};
 
   // the last directed grant, for the sweep tests
   bool directed_granted = false;
@@ -218,6 +261,9 @@ class Bench {
   Vhash_banks_tb& top() { return *top_; }
   double uniform() { return std::uniform_real_distribution<double>(0.0, 1.0)(rng_); }
   int pick(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng_); }
+
+  // phase of the current cycle: stream s presents when it equals s % 2
+  int phase() const { return static_cast<int>((cycle - reset_release_) & 1u); }
 
   void error(const char* format, ...) __attribute__((format(printf, 2, 3))) {
     errors++;
@@ -238,7 +284,8 @@ class Bench {
       drive(keep_requests);
       top_->core_clk = 0;
       top_->eval();
-      if (top_->debug_grant != 0) error("grant during reset");
+      for (int k = 0; k < kBanks; k++)
+        if (get_bits(top_->debug_bank_grant, 8 * k, 8) != 0) error("grant during reset");
       if (top_->table_ready != 0 || top_->clear_done) error("ready during reset");
       if (top_->result_valid != 0) error("result during reset");
       top_->core_clk = 1;
@@ -251,8 +298,10 @@ class Bench {
     top_->eval();
     for (auto& table : table_) table.assign(kHashes, -1);
     for (auto& queue : expected_) queue.clear();
-    for (auto& row : history_) row.fill(GrantRecord{});
+    for (auto& row : history_)
+      for (auto& stream : row) stream.fill(GrantRecord{});
     for (auto& model : model_) model = QueueModel{};
+    for (auto& list : decisions_) list.clear();
     for (auto& engine : engines) {
       if (engine.state != Engine::kOff) engine.state = Engine::kIdle;
       engine.epoch = 0;
@@ -266,6 +315,8 @@ class Bench {
     clear_done = false;
     ready.fill(false);
     last_result_zero_.fill(false);
+    for (auto& bank : last_pair_) bank.fill(kPairs - 1);
+    for (auto& bank : expected_request_) bank = 0;
     reset_release_ = cycle;
   }
 
@@ -340,7 +391,7 @@ class Bench {
   void end_page(int stream) {
     Engine& engine = engines[stream];
     engine.script.clear();
-    run(kInsertDelay + 2);
+    run(kInsertDelay + 3);
     pending_page_end_[stream] = true;
     change_epoch(stream);
     uint64_t end = cycle;
@@ -359,6 +410,9 @@ class Bench {
   bool queue_empty(int stream) const {
     return model_[stream].entries.empty() && !model_[stream].arrival_valid && !model_[stream].next_valid;
   }
+
+  // the model table entry of a stream's hash, -1 when empty
+  int table_entry(int stream, int hash) const { return table_[stream][hash]; }
 
   std::array<int, kBanks> read_row(int row) {
     top_->debug_row = row;
@@ -397,15 +451,20 @@ class Bench {
   std::unique_ptr<Vhash_banks_tb> top_;
   std::array<std::vector<int>, kStreams> table_;
   std::array<std::deque<Expected>, kStreams> expected_;
-  std::array<std::array<GrantRecord, kStreams>, kHistory> history_;
+  std::array<std::array<std::array<GrantRecord, 2>, kStreams>, kHistory> history_;
   std::array<QueueModel, kStreams> model_;
+  std::array<std::deque<Decision>, kStreams> decisions_;
   std::array<bool, kStreams> pending_page_end_{};
   std::array<std::array<int, 2>, kStreams> credit_pipe_{};
   std::array<std::array<int, 2>, kStreams> credit_epoch_pipe_{};
   std::array<std::array<Seen, 2>, kStreams> seen_pipe_{};
   std::array<Seen, kStreams> seen_{};
   std::array<bool, kStreams> last_result_zero_{};
+  std::array<std::array<int, 2>, kBanks> last_pair_{};
+  std::array<uint32_t, kBanks> expected_request_{};
   uint64_t reset_release_ = 0;
+
+  GrantRecord& record(uint64_t grant, int stream, int kind) { return history_[grant % kHistory][stream][kind]; }
 
   void change_epoch(int s) {
     Engine& engine = engines[s];
@@ -425,7 +484,7 @@ class Bench {
 
   // Form the engine's output registers for this cycle
   void drive(bool keep_requests) {
-    uint32_t valid = 0, zero = 0, skip = 0, keep = 0, page_end = 0;
+    uint32_t valid = 0, zero = 0, skip = 0, keep = 0, second = 0, page_end = 0;
     for (int s = 0; s < kStreams; s++) {
       Engine& engine = engines[s];
 
@@ -465,10 +524,26 @@ class Bench {
       model.next_skip = skip_now;
       model.next_skip_position = skip_at;
 
-      // send the insert decision of the lookup granted INSERT_DELAY - 1 cycles ago
-      const GrantRecord& record = history_[(cycle + kHistory - (kInsertDelay - 1)) % kHistory][s];
-      bool value = record.granted ? record.keep : uniform() < 0.5;
+      // Send the insert decision due now. Heads are decided in the stream's
+      // own phase and seconds in the other, so a cycle without a decision
+      // sends a random keep named as the other kind, which must never land.
+      bool value = uniform() < 0.5;
+      bool named_second = phase() == s % 2;
+      int position = pick(0, 4095);
+      while (!decisions_[s].empty() && decisions_[s].front().cycle < cycle) decisions_[s].pop_front();
+      if (!decisions_[s].empty() && decisions_[s].front().cycle == cycle) {
+        const Decision& decision = decisions_[s].front();
+        const GrantRecord& booked = record(decision.grant, s, decision.kind);
+        value = booked.keep;
+        named_second = decision.kind == 1;
+        position = decision.position;
+        decisions_[s].pop_front();
+      } else if (value) {
+        coverage.misnamed_keeps++;
+      }
       if (value) keep |= 1u << s;
+      if (named_second) second |= 1u << s;
+      set_bits(top_->insert_position, 12 * s, 12, position);
       if (pending_page_end_[s]) page_end |= 1u << s;
       pending_page_end_[s] = false;
     }
@@ -476,6 +551,7 @@ class Bench {
     top_->request_zero = zero;
     top_->skip_valid = skip;
     top_->insert_keep = keep;
+    top_->insert_second = second;
     top_->page_end = page_end;
   }
 
@@ -562,7 +638,7 @@ class Bench {
       }
 
       case Engine::kDrain:
-        if (engine.credits == kCredits && cycle >= engine.last_grant + kInsertDelay) {
+        if (engine.credits == kCredits && cycle >= engine.last_grant + kInsertDelay + 1) {
           pending_page_end_[s] = true;
           engine.page_end_cycle = cycle;
           engine.pages++;
@@ -576,7 +652,8 @@ class Bench {
   // Stop the page at once: undecided positions are squashed
   void abort_page(int s) {
     Engine& engine = engines[s];
-    for (int age = 1; age < 7; age++) history_[(cycle + kHistory - age) % kHistory][s].keep = false;
+    for (int age = 0; age <= kInsertDelay; age++)
+      for (int kind = 0; kind < 2; kind++) record(cycle - age, s, kind).keep = false;
     pending_page_end_[s] = true;
     engine.page_end_cycle = cycle;
     engine.pages++;
@@ -586,17 +663,15 @@ class Bench {
 
   void observe() {
     clear_done = top_->clear_done;
-    uint32_t grant = top_->debug_grant;
-    uint32_t lookup = top_->debug_lookup;
     uint32_t hand_back = get_bits(top_->debug_hand_back, 0, 32);
-
-    if (!clear_done && grant) error("grant 0x%02x before clear_done", grant);
+    int now_phase = phase();
+    if (static_cast<int>(top_->debug_phase) != now_phase) error("phase %d, expected %d", top_->debug_phase, now_phase);
 
     for (int s = 0; s < kStreams; s++) {
       QueueModel& model = model_[s];
 
       // credits and conflict registered from the cycle before
-      int credit = get_bits(top_->credit_count, 3 * s, 3);
+      int credit = get_bits(top_->credit_count, 4 * s, 4);
       int credit_epoch = get_bits(top_->credit_epoch, 2 * s, 2);
       if (credit != model.credit || (credit != 0 && credit_epoch != model.credit_epoch))
         error("stream %d credit %d epoch %d, expected %d epoch %d", s, credit, credit_epoch, model.credit,
@@ -621,11 +696,14 @@ class Bench {
       check_pass();
     }
 
-    // bookings due now, for the hand-back check
-    const auto& writing = history_[(cycle + kHistory - kInsertDelay) % kHistory];
+    // bookings due now, for the hand-back check: every granted lookup books
+    // its port, and only those with a named keep are written
     std::array<int, kBanks> squashed{};
     for (int s = 0; s < kStreams; s++)
-      if (writing[s].granted && !writing[s].zero && !writing[s].keep) squashed[bank_of(s, writing[s].hash)]++;
+      for (int kind = 0; kind < 2; kind++) {
+        const GrantRecord& booked = record(cycle - kInsertDelay, s, kind);
+        if (booked.granted && !booked.keep) squashed[booked.bank]++;
+      }
     for (int k = 0; k < kBanks; k++) {
       int used = ((hand_back >> (2 * k)) & 1u) + ((hand_back >> (2 * k + 1)) & 1u);
       coverage.squashed_bookings += squashed[k];
@@ -634,123 +712,250 @@ class Bench {
         error("bank %d handed back %d ports with %d squashed bookings due", k, used, squashed[k]);
     }
 
-    // the head of each queue and its grant
-    auto& now = history_[cycle % kHistory];
+    // the queues hold the entries the model holds
     for (int s = 0; s < kStreams; s++) {
-      QueueModel& model = model_[s];
-      Engine& engine = engines[s];
-      now[s] = GrantRecord{};
-      granted[s] = (grant >> s) & 1u;
+      int stored = get_bits(top_->debug_stored, 4 * s, 4);
+      if (stored != static_cast<int>(model_[s].entries.size()))
+        error("stream %d queue holds %d entries, expected %zu", s, stored, model_[s].entries.size());
+    }
 
-      bool flush = model.arrival_epoch != model.epoch;
-      if (flush && !model.entries.empty()) {
-        coverage.flushes_with_entries++;
-        coverage.flushed += model.entries.size();
-        model.entries.clear();
+    // the queues act on the grants of the cycle before and present
+    std::array<uint32_t, kBanks> requests{};
+    for (int s = 0; s < kStreams; s++) step_queue(s, now_phase == s % 2, requests);
+
+    // every bank arbitrates the requests registered in the cycle before
+    arbitrate(now_phase);
+    expected_request_ = requests;
+
+    // inserts booked now are written after the reads of this cycle's grants,
+    // a second after its head, and only on their own page
+    for (int s = 0; s < kStreams; s++)
+      for (int kind = 0; kind < 2; kind++) {
+        const GrantRecord& booked = record(cycle - kInsertDelay, s, kind);
+        if (booked.granted && booked.keep && booked.page == engines[s].page) table_[s][booked.hash] = booked.position;
       }
-      // an entry goes below the new skip or below the last skip of its epoch
-      auto below = [&](const Entry& entry, bool queued) {
-        return (model.skip && entry.position < model.skip_position) ||
-               ((queued || !flush) && entry.position < model.bound);
-      };
-      bool from_queue = !model.entries.empty();
-      bool head_valid = from_queue || model.arrival_valid;
-      Entry head = from_queue ? model.entries.front() : model.arrival;
-      bool dropped = head_valid && below(head, from_queue);
-      bool all_dropped = from_queue && below(model.entries.back(), true);
-      bool candidate = head_valid && !dropped;
-      bool wants_port = candidate && !head.zero;
-      if (from_queue && dropped && !all_dropped) coverage.held_heads++;
+    for (int s = 0; s < kStreams; s++)
+      for (int kind = 0; kind < 2; kind++) record(cycle - kInsertDelay, s, kind) = GrantRecord{};
 
-      if (((lookup >> s) & 1u) != wants_port)
-        error("stream %d lookup request %d, expected %d", s, (lookup >> s) & 1u, wants_port);
-      if (granted[s] && !candidate) error("stream %d granted with no head", s);
-      if (candidate && head.zero && clear_done && !granted[s]) error("stream %d zero head not granted", s);
-      if (candidate && head.zero && !clear_done && granted[s]) error("stream %d zero head granted in the clear", s);
-      bool take = granted[s] && candidate;
-      model.conflict = wants_port && !granted[s] && clear_done;
+    for (int s = 0; s < kStreams; s++) ready[s] = (top_->table_ready >> s) & 1u;
+  }
 
-      if (wants_port && clear_done) {
+  // Check each bank's grants against a reference round-robin arbiter, one
+  // order per phase, on the ports the bank reports free
+  void arbitrate(int now_phase) {
+    int presented_phase = 1 - now_phase;
+    std::array<bool, kPairs> head_granted{};
+    std::array<bool, kPairs> second_granted{};
+    granted.fill(false);
+    for (int k = 0; k < kBanks; k++) {
+      uint32_t request = get_bits(top_->debug_request, 8 * k, 8);
+      uint32_t grant = get_bits(top_->debug_bank_grant, 8 * k, 8);
+      uint32_t free_ports = get_bits(top_->debug_port_free, 2 * k, 2);
+      if (request != expected_request_[k])
+        error("bank %d request register 0x%02x, expected 0x%02x", k, request, expected_request_[k]);
+      int free = static_cast<int>((free_ports & 1u) + ((free_ports >> 1) & 1u));
+      uint32_t want = 0;
+      int last = -1;
+      for (int turn = 1; turn <= kPairs; turn++) {
+        int pair = (last_pair_[k][now_phase] + turn) % kPairs;
+        for (int kind = 0; kind < 2; kind++) {
+          int requester = 2 * pair + kind;
+          if (!((request >> requester) & 1u) || free == 0) continue;
+          want |= 1u << requester;
+          free--;
+          last = pair;
+        }
+      }
+      if (last >= 0) last_pair_[k][now_phase] = last;
+      if (grant != want) error("bank %d grants 0x%02x, expected 0x%02x (requests 0x%02x, ports 0x%x)", k, grant, want,
+                               request, free_ports);
+
+      // read the table for each granted lookup, a cycle before its bank read
+      for (int pair = 0; pair < kPairs; pair++)
+        for (int kind = 0; kind < 2; kind++) {
+          if (!((grant >> (2 * pair + kind)) & 1u)) continue;
+          int s = 2 * pair + presented_phase;
+          QueueModel& model = model_[s];
+          const Entry& entry = kind == 0 ? model.head : model.second;
+          bool was_presented = kind == 0 ? model.head_valid : model.second_valid;
+          if (!was_presented || entry.zero || bank_of(s, entry.hash) != k) {
+            error("bank %d granted stream %d %s, which did not ask it", k, s, kind ? "second" : "head");
+            continue;
+          }
+          (kind == 0 ? head_granted : second_granted)[pair] = true;
+          GrantRecord& booked = record(cycle, s, kind);
+          booked = GrantRecord{};
+          booked.granted = true;
+          booked.bank = k;
+          booked.hash = entry.hash;
+          booked.position = entry.position;
+          booked.page = entry.page;
+          booked.entry = entry;
+          int stored = table_[s][entry.hash];
+          booked.hit = stored >= 0;
+          booked.candidate = stored;
+          if (kind == 0) granted[s] = true;
+          if (entry.directed) {
+            directed_granted = true;
+            directed_grant_cycle = cycle;
+            if (phase_bank >= 0) phase_at_grant = slot_phase(phase_bank, phase_slot);
+          }
+        }
+    }
+    for (int pair = 0; pair < kPairs; pair++) {
+      QueueModel& model = model_[2 * pair + presented_phase];
+      model.grant_head = head_granted[pair];
+      model.grant_second = second_granted[pair];
+    }
+  }
+
+  // One cycle of a stream's queue, as the grant register, the arrival
+  // registers and the queue contents give it
+  void step_queue(int s, bool present, std::array<uint32_t, kBanks>& requests) {
+    QueueModel& model = model_[s];
+    Engine& engine = engines[s];
+    bool flush = model.arrival_epoch != model.epoch;
+    int bound = model.skip ? model.skip_position : flush ? 0 : model.bound;
+    auto below = [&](const Entry& entry) { return entry.position < bound; };
+
+    // take the entries granted at the last presentation
+    int taken = 0;
+    bool conflict = false;
+    if (present) {
+      conflict = model.presented_lookup && !model.grant_head && model.clear_seen;
+      if (model.presented_lookup && model.clear_seen) {
         engine.lookup_cycles++;
-        if (granted[s]) {
+        if (model.grant_head) {
           engine.lookup_grants++;
           engine.longest_wait = std::max(engine.longest_wait, engine.wait);
           engine.wait = 0;
         } else {
-          engine.wait++;
+          engine.wait += 2;
         }
       }
-
-      // record the grant and its expected result
-      int credit = 0;
-      if (take) {
-        credit = 1;
-        if (!from_queue) coverage.arrival_grants++;
-        granted_position[s] = head.position;
+      if (model.second_valid && !model.second.zero && model.clear_seen) {
+        engine.second_lookups++;
+        if (model.grant_second) engine.second_grants++;
+      }
+    }
+    if (present && model.outcome_void && (model.grant_head || model.grant_second)) coverage.voided++;
+    if (present && !model.outcome_void) {
+      bool take_head = model.grant_head || model.zero_head_taken;
+      bool take_second = take_head && (model.grant_second || model.zero_second);
+      if (take_head && first_take[s] == 0) first_take[s] = cycle - 1;
+      if (model.grant_second && !take_head) {
+        coverage.discards++;
+        engine.discards++;
+      }
+      for (int kind = 0; kind < 2; kind++) {
+        if (!(kind == 0 ? take_head : take_second)) continue;
+        const Entry& entry = kind == 0 ? model.head : model.second;
+        if (model.entries.empty() || model.entries.front().position != entry.position)
+          error("stream %d took an entry that is not at its head", s);
+        if (!model.entries.empty()) model.entries.pop_front();
+        taken++;
         engine.last_grant = cycle;
-        Expected want{cycle + kResultLatency, head.zero, head.position, model.arrival_epoch, true, false, 0};
-        if (head.zero) {
+        Expected want;
+        want.due = cycle + kResultLatency - 1 + kind;
+        want.zero = entry.zero;
+        want.second = kind == 1;
+        want.position = entry.position;
+        want.epoch = model.presented_epoch;
+        if (entry.zero) {
           coverage.zero_grants++;
         } else {
-          bool same_cycle_write = writing[s].granted && !writing[s].zero && writing[s].keep &&
-                                  writing[s].hash == head.hash;
-          int entry = table_[s][head.hash];
-          want.defined = !same_cycle_write;
-          want.hit = entry >= 0;
-          want.candidate = entry;
+          const GrantRecord& booked = record(cycle - 1, s, kind);
+          want.hit = booked.hit;
+          want.candidate = booked.candidate;
+          want.defined = booked.defined;
+
+          // decide the insert and send it when the engine would, a cycle
+          // apart for a head and its second
+          GrantRecord& keep = record(cycle - 1, s, kind);
+          bool choice = entry.keep >= 0 ? entry.keep == 1 : uniform() < engine.keep_probability;
+          if (entry.epoch != engine.epoch) choice = false;
+          keep.keep = choice;
+          decisions_[s].push_back({cycle - 1 + kInsertDelay - 2 + kind, cycle - 1, kind, entry.position});
         }
         expected_[s].push_back(want);
-        bool keep_choice = head.keep >= 0 ? head.keep == 1 : uniform() < engine.keep_probability;
-        if (head.epoch != engine.epoch) keep_choice = false;
-        now[s] = {true, head.zero, head.hash, head.position, head.page, keep_choice};
-        if (head.directed) {
-          directed_granted = true;
-          directed_grant_cycle = cycle;
-          if (phase_bank >= 0) phase_at_grant = slot_phase(phase_bank, phase_slot);
-        }
-        if (from_queue) model.entries.pop_front();
       }
-
-      // skip drops, the arriving entry included: the whole queue when its
-      // newest entry goes, otherwise the head only
-      bool arrival_dropped = model.arrival_valid && below(model.arrival, false);
-      if (!take && from_queue && (all_dropped || dropped)) {
-        int count = all_dropped ? static_cast<int>(model.entries.size()) : 1;
-        for (int i = 0; i < count; i++) model.entries.pop_front();
-        credit += count;
-        coverage.skip_dropped += count;
+      if (take_second) {
+        coverage.pairs_taken++;
+        const GrantRecord& head = record(cycle - 1, s, 0);
+        const GrantRecord& second = record(cycle - 1, s, 1);
+        if (head.granted && second.granted && head.bank == second.bank && head.hash == second.hash)
+          coverage.same_row_pairs++;
       }
-      if (arrival_dropped) {
-        credit++;
-        coverage.skip_dropped++;
-        coverage.skip_dropped_arriving++;
-      }
-      if (model.arrival_valid && !arrival_dropped && !(take && !from_queue)) {
-        model.entries.push_back(model.arrival);
-      }
-      if (model.entries.size() > kCredits) error("stream %d queue holds %zu entries", s, model.entries.size());
-      model.credit = credit;
-      model.credit_epoch = model.arrival_epoch;
-      model.epoch = model.arrival_epoch;
-      if (model.skip)
-        model.bound = model.skip_position;
-      else if (flush)
-        model.bound = 0;
-
-      // the arrival registers take this cycle's engine registers
-      model.arrival_valid = model.next_valid;
-      model.arrival = model.next_entry;
-      model.arrival_epoch = model.next_epoch;
-      model.skip = model.next_skip;
-      model.skip_position = model.next_skip_position;
     }
 
-    // inserts land after this cycle's reads, and only on their own page
-    for (int s = 0; s < kStreams; s++)
-      if (writing[s].granted && !writing[s].zero && writing[s].keep && writing[s].page == engines[s].page)
-        table_[s][writing[s].hash] = writing[s].position;
+    if (flush && !model.entries.empty()) {
+      coverage.flushes_with_entries++;
+      coverage.flushed += model.entries.size();
+      model.entries.clear();
+    }
 
-    for (int s = 0; s < kStreams; s++) ready[s] = (top_->table_ready >> s) & 1u;
+    // drops below the skip bound: the whole queue when its newest entry
+    // goes, otherwise the head, never one waiting for its grant
+    const std::deque<Entry>& remaining = model.entries;
+    bool all_dropped = !remaining.empty() && below(remaining.back());
+    bool head_below = !remaining.empty() && below(remaining.front());
+    bool head_dropped = !all_dropped && head_below && (present || model.in_flight == 0);
+    bool void_next = !present && model.in_flight > 0 && (flush || all_dropped);
+    bool arrival_dropped = model.arrival_valid && below(model.arrival);
+    bool arrival_stored = model.arrival_valid && !arrival_dropped;
+    int credit = (flush ? 0 : taken) + (all_dropped ? static_cast<int>(remaining.size()) : head_dropped ? 1 : 0) +
+                 (arrival_dropped ? 1 : 0);
+    if (all_dropped) coverage.skip_dropped += remaining.size();
+    if (head_dropped) coverage.skip_dropped++;
+    if (arrival_dropped) {
+      coverage.skip_dropped++;
+      coverage.skip_dropped_arriving++;
+    }
+    if (head_below && !all_dropped && !head_dropped) coverage.held_heads++;
+
+    // present the first two live entries
+    if (present) {
+      bool from_queue = !remaining.empty();
+      model.head = from_queue ? remaining[0] : model.arrival;
+      model.head_valid = from_queue ? !head_below && !all_dropped : arrival_stored;
+      model.second_valid = model.head_valid && (remaining.size() >= 2 || (remaining.size() == 1 && arrival_stored));
+      model.second = remaining.size() >= 2 ? remaining[1] : model.arrival;
+      model.presented_epoch = model.arrival_epoch;
+      model.presented_lookup = model.head_valid && !model.head.zero;
+      model.zero_head_taken = model.head_valid && model.head.zero && clear_done;
+      model.zero_second = model.second_valid && model.second.zero;
+      model.in_flight = (model.head_valid ? 1 : 0) + (model.second_valid ? 1 : 0);
+      if (model.head_valid && !from_queue) coverage.arrival_grants++;
+      int pair = s / 2;
+      if (model.head_valid && !model.head.zero) requests[bank_of(s, model.head.hash)] |= 1u << (2 * pair);
+      if (model.second_valid && !model.second.zero)
+        requests[bank_of(s, model.second.hash)] |= 1u << (2 * pair + 1);
+    } else if (void_next) {
+      model.in_flight = 0;
+    }
+    model.outcome_void = void_next;
+    model.grant_head = false;
+    model.grant_second = false;
+
+    if (all_dropped) model.entries.clear();
+    else if (head_dropped) model.entries.pop_front();
+    if (arrival_stored) model.entries.push_back(model.arrival);
+    if (static_cast<int>(model.entries.size()) > kCredits)
+      error("stream %d queue holds %zu entries", s, model.entries.size());
+
+    model.credit = credit;
+    model.credit_epoch = model.arrival_epoch;
+    model.conflict = conflict;
+    model.clear_seen = clear_done;
+    model.epoch = model.arrival_epoch;
+    model.bound = bound;
+
+    // the arrival registers take this cycle's engine registers
+    model.arrival_valid = model.next_valid;
+    model.arrival = model.next_entry;
+    model.arrival_epoch = model.next_epoch;
+    model.skip = model.next_skip;
+    model.skip_position = model.next_skip_position;
   }
 
   void check_result(int s) {
@@ -765,11 +970,12 @@ class Bench {
     Expected want = expected_[s].front();
     expected_[s].pop_front();
     bool zero = (top_->result_zero >> s) & 1u;
+    bool second = (top_->result_second >> s) & 1u;
     int position = get_bits(top_->result_position, 12 * s, 12);
     int epoch = get_bits(top_->result_epoch, 2 * s, 2);
-    if (zero != want.zero || position != want.position || epoch != want.epoch) {
-      error("stream %d result zero %d position %d epoch %d, expected %d %d %d", s, zero, position, epoch,
-            want.zero, want.position, want.epoch);
+    if (zero != want.zero || second != want.second || position != want.position || epoch != want.epoch) {
+      error("stream %d result zero %d second %d position %d epoch %d, expected %d %d %d %d", s, zero, second,
+            position, epoch, want.zero, want.second, want.position, want.epoch);
       return;
     }
     if (epoch != engines[s].epoch) coverage.old_epoch_results++;
@@ -923,6 +1129,7 @@ void test_fairness(Bench& bench, bool same_bank, uint64_t cycles) {
   bench.run(50);
   for (auto& engine : bench.engines) {
     engine.lookup_cycles = engine.lookup_grants = engine.longest_wait = 0;
+    engine.second_lookups = engine.second_grants = engine.discards = 0;
     engine.wait = 0;
   }
   uint64_t hand_backs = bench.coverage.hand_backs;
@@ -944,10 +1151,13 @@ void test_fairness(Bench& bench, bool same_bank, uint64_t cycles) {
     double rate = static_cast<double>(engine.lookup_grants) / static_cast<double>(engine.lookup_cycles);
     lowest = std::min(lowest, rate);
     highest = std::max(highest, rate);
-    std::printf("  stream %d: %llu grants in %llu head cycles, rate %.1f%%, longest wait %llu cycles\n", s,
+    double second_rate = engine.second_lookups == 0 ? 0.0
+                         : static_cast<double>(engine.second_grants) / static_cast<double>(engine.second_lookups);
+    std::printf("  stream %d: %llu head grants in %llu presentations, rate %.1f%%, seconds %.1f%%, "
+                "%llu discarded, longest wait %llu cycles\n", s,
                 static_cast<unsigned long long>(engine.lookup_grants),
-                static_cast<unsigned long long>(engine.lookup_cycles), 100.0 * rate,
-                static_cast<unsigned long long>(engine.longest_wait));
+                static_cast<unsigned long long>(engine.lookup_cycles), 100.0 * rate, 100.0 * second_rate,
+                static_cast<unsigned long long>(engine.discards), static_cast<unsigned long long>(engine.longest_wait));
   }
   std::printf("  %llu ports handed back\n", static_cast<unsigned long long>(bench.coverage.hand_backs - hand_backs));
   bench.quiesce();
@@ -956,6 +1166,97 @@ void test_fairness(Bench& bench, bool same_bank, uint64_t cycles) {
   report(same_bank ? "no stream starved on one bank over 1,000-cycle windows"
                    : "no stream starved under random full load over 1,000-cycle windows",
          !starved && bench.errors == before, detail);
+}
+
+// DR-26: four streams of one phase and one of the other on one bank, every
+// insert kept. With one round-robin order for both phases the order would
+// nearly always restart after the odd stream and starve two even ones.
+void test_phase_order(Bench& bench, uint64_t cycles) {
+  std::printf("test: four even streams and one odd stream on one bank (DR-26)\n");
+  start(bench, false);
+  int before = bench.errors;
+  const std::vector<int> streams = {0, 2, 4, 6, 7};
+  for (int s : streams) {
+    Engine& engine = bench.engines[s];
+    engine.state = Engine::kIdle;
+    engine.min_lookups = engine.max_lookups = 1000000;
+    engine.min_pool = engine.max_pool = 2048;
+    engine.zero_probability = 0.0;
+    engine.skip_probability = 0.0;
+    engine.restart_probability = 0.0;
+    engine.abort_probability = 0.0;
+    engine.keep_probability = 1.0;
+    engine.target_banks = {9};
+  }
+  bench.run(50);
+  for (int s : streams) {
+    Engine& engine = bench.engines[s];
+    engine.lookup_cycles = engine.lookup_grants = engine.longest_wait = engine.wait = 0;
+  }
+  bench.run(cycles);
+  uint64_t longest = 0;
+  uint64_t fewest = cycles;
+  for (int s : streams) {
+    const Engine& engine = bench.engines[s];
+    longest = std::max(longest, std::max(engine.longest_wait, engine.wait));
+    fewest = std::min(fewest, engine.lookup_grants);
+    std::printf("  stream %d: %llu head grants in %llu presentations, longest wait %llu cycles\n", s,
+                static_cast<unsigned long long>(engine.lookup_grants),
+                static_cast<unsigned long long>(engine.lookup_cycles),
+                static_cast<unsigned long long>(std::max(engine.longest_wait, engine.wait)));
+  }
+  bench.quiesce();
+
+  // Four even streams share the odd cycles of the bank. Each grant books a
+  // port 11 cycles on, in the other phase, so the even streams lose at most
+  // the ports the odd stream's bookings take, and each waits for at most
+  // the other three in turn, twice over.
+  const uint64_t bound = 48;
+  report("no stream of either phase starves on one bank, longest wait within 48 cycles",
+         bench.errors == before && fewest > 0 && longest <= bound,
+         "(longest wait " + std::to_string(longest) + " cycles)");
+}
+
+// DR-24: a head and its second on one row are booked on both ports of one
+// address in one cycle, and the second's insert wins when it is kept
+void test_same_row(Bench& bench) {
+  std::printf("test: a head and its second on one row under every keep combination (DR-24)\n");
+  start(bench, false);
+  int before = bench.errors;
+  int checked = 0;
+  int position = 200;
+  for (int round = 0; round < 8; round++) {
+    for (int combination = 0; combination < 4; combination++) {
+      int head_keep = combination & 1;
+      int second_keep = (combination >> 1) & 1;
+      int hash = hash_of(0, (2 * combination + round) % kBanks, 17 + 4 * round + combination);
+      bench.begin_page(0);
+      int earlier = bench.table_entry(0, hash);
+
+      // present both together: issue them back to back while the other phase runs
+      while (bench.phase() != 0) bench.step();
+      int head_position = position++;
+      int second_position = position++;
+      bench.issue(0, hash, head_position, head_keep);
+      bench.issue(0, hash, second_position, second_keep);
+      for (int i = 0; i < 40; i++) bench.step();
+
+      // look the row up again once both inserts are written
+      int want = second_keep ? second_position : head_keep ? head_position : earlier;
+      if (bench.table_entry(0, hash) != want)
+        bench.error("model table holds %d for keeps %d %d, expected %d", bench.table_entry(0, hash), head_keep,
+                    second_keep, want);
+      bench.issue_and_wait(0, hash, position++, 0);
+      for (int i = 0; i < 10; i++) bench.step();
+      checked++;
+      bench.end_page(0);
+    }
+  }
+  bench.quiesce();
+  std::printf("  %d pairs on one row, %llu taken together on both ports\n", checked,
+              static_cast<unsigned long long>(bench.coverage.same_row_pairs));
+  report("a head and its second booked on one row write the second's insert when kept, else the head's",
+         bench.errors == before && bench.coverage.same_row_pairs >= 32);
 }
 
 // DR-22: a stream that is never refused issues a position in every cycle
@@ -1001,14 +1302,15 @@ void test_full_rate(Bench& bench, uint64_t cycles) {
   }
 }
 
-// Find a sweep slot of stream 0 one cycle before the wanted phase on a row holding a stale entry
+// Find a sweep slot of stream 0 on a row holding a stale entry that will be
+// at the wanted phase when a lookup issued now is granted, delay cycles on
 struct Target {
   int bank = -1;
   int slot = -1;
   int row = -1;
 };
 
-Target find_slot(Bench& bench, int phase, const std::vector<std::vector<bool>>& stale_rows) {
+Target find_slot(Bench& bench, int phase, int delay, const std::vector<std::vector<bool>>& stale_rows) {
   for (int k = 0; k < kBanks; k++)
     for (int i = 0; i < 2; i++) {
       int state = bench.slot_state(k, i);
@@ -1017,14 +1319,14 @@ Target find_slot(Bench& bench, int phase, const std::vector<std::vector<bool>>& 
       int entry = bench.read_row(row)[k];
       if ((entry >> 12) != 0) continue;  // only stream 0, tag 0 entries are stale here
       bool match = false;
-      if (phase >= 2 && phase <= kInsertDelay)
-        match = state == kSlotFlight && bench.slot_count(k, i) == phase - 1;
-      else if (phase == 1)
-        match = state == kSlotWatch && bench.slot_age(k, i) >= kInsertDelay;
+      if (phase > delay && phase <= kInsertDelay)
+        match = state == kSlotFlight && bench.slot_count(k, i) == phase - delay;
+      else if (phase >= 1)
+        match = state == kSlotWatch && bench.slot_age(k, i) == kInsertDelay + phase - delay;
       else if (phase == 0)
-        match = state == kSlotWatch && bench.slot_age(k, i) >= kInsertDelay - 2 && bench.slot_age(k, i) < kInsertDelay;
+        match = state == kSlotWatch && bench.slot_age(k, i) == kInsertDelay - 1 - delay;
       else
-        match = state == kSlotWatch && bench.slot_age(k, i) < kInsertDelay - 2;
+        match = state == kSlotWatch && bench.slot_age(k, i) < kInsertDelay - 2 - delay;
       if (match) return {k, i, row};
     }
   return {};
@@ -1073,7 +1375,10 @@ void test_sweep_race(Bench& bench) {
       recheck_at.erase(recheck_at.begin());
       continue;
     }
-    Target target = find_slot(bench, wanted, stale_rows);
+    // a request issued now arrives next cycle and is granted in the cycle
+    // after stream 0 presents it
+    int delay = bench.phase() == 1 ? 2 : 3;
+    Target target = find_slot(bench, wanted, delay, stale_rows);
     if (target.bank < 0) {
       bench.step();
       continue;
@@ -1082,11 +1387,11 @@ void test_sweep_race(Bench& bench) {
     bench.phase_bank = target.bank;
     bench.phase_slot = target.slot;
     bench.phase_at_grant = -99;
+    uint64_t issued = bench.cycle;
     bench.issue(0, hash, position++ & 4095, keep ? 1 : 0);
-    bench.step();
-    bench.step();
+    for (int i = 0; i < delay + 1 && !bench.directed_granted; i++) bench.step();
     bench.phase_bank = -1;
-    if (!bench.directed_granted || bench.directed_grant_cycle != bench.cycle - 1) {
+    if (!bench.directed_granted || bench.directed_grant_cycle != issued + static_cast<uint64_t>(delay)) {
       while (!bench.queue_empty(0)) bench.step();
       continue;
     }
@@ -1174,8 +1479,7 @@ void test_squashed_cancel(Bench& bench) {
   bench.watch_writes = 0;
   if (slot >= 0) {
     bench.issue(0, hash, 78, 0);
-    bench.step();
-    bench.step();
+    for (int i = 0; i < 4 && !bench.directed_granted; i++) bench.step();
     if (!bench.directed_granted) bench.error("directed lookup was not granted");
     for (int i = 0; i < 20 && bench.slot_state(bank, slot) == kSlotFlight; i++) bench.step();
     bench.top().eval();
@@ -1244,25 +1548,37 @@ void test_reset(Bench& bench) {
     for (auto& engine : bench.engines) engine.state = Engine::kOff;
     bench.run(1);
 
-    // lookups and zero entries arriving in the last clear cycle and in the first cycle after it
+    // Lookups and zero entries arriving in the last clear cycle and in the
+    // first cycle after it. A lookup presented in the last clear cycle is
+    // granted in the first one, and a zero entry is taken from its first
+    // presentation after the clear.
+    bench.first_take.fill(0);
+    std::array<uint64_t, kStreams> arrival{};
+    for (int s = 4; s < kStreams; s++) arrival[s] = release;
     bench.issue(0, hash_of(0, 1, 5), 10, 0);
     bench.issue(3, hash_of(3, 4, 5), 10, 0, true);
+    arrival[0] = arrival[3] = bench.cycle + 1;
     bench.step();
     bench.issue(1, hash_of(1, 2, 5), 10, 0);
     bench.issue(2, hash_of(2, 3, 5), 10, 0, true);
+    arrival[1] = arrival[2] = bench.cycle + 1;
     bench.step();
     if (bench.top().clear_done != 1 || bench.clear_done) bench.error("clear_done not first seen %d cycles after reset", kClearCycles);
-    bench.step();
-    if (!bench.clear_done) bench.error("clear_done not seen %llu cycles after reset",
-                                       static_cast<unsigned long long>(bench.cycle - release));
-    int grants = 0;
-    for (int s = 0; s < kStreams; s++)
-      if (bench.granted[s]) grants++;
-    first_cycle_grants += grants;
-    std::printf("  clear_done at cycle %llu, %d of 8 waiting requests granted in its first cycle\n",
-                static_cast<unsigned long long>(bench.cycle - 1), grants);
-    if (grants != kStreams)
-      bench.error("a request arriving at the end of the clear was not granted in the first cycle after it");
+    uint64_t done = bench.cycle;
+    bench.run(6);
+    int on_time = 0;
+    for (int s = 0; s < kStreams; s++) {
+      bool zero = s == 2 || s == 3 || s >= 6;
+      uint64_t presented = std::max(arrival[s], zero ? done : done - 1);
+      if (((presented - release) & 1u) != static_cast<uint64_t>(s % 2)) presented++;
+      if (bench.first_take[s] == presented + 1) on_time++;
+      else bench.error("stream %d taken at cycle %llu, expected %llu", s,
+                       static_cast<unsigned long long>(bench.first_take[s]),
+                       static_cast<unsigned long long>(presented + 1));
+    }
+    first_cycle_grants += on_time;
+    std::printf("  clear_done at cycle %llu, %d of 8 waiting requests granted at their first presentation\n",
+                static_cast<unsigned long long>(done), on_time);
     bench.run(20);
     for (auto& engine : bench.engines) {
       engine.state = Engine::kIdle;
@@ -1273,7 +1589,7 @@ void test_reset(Bench& bench) {
   bench.quiesce();
   report("core reset in mid-traffic clears the table and queues and grants nothing until clear_done",
          bench.errors == before);
-  report("requests arriving at the end of the clear are granted in the first cycle after it",
+  report("requests arriving at the end of the clear are granted at their first presentation after it",
          bench.errors == before && first_cycle_grants == 3 * kStreams);
 }
 
@@ -1296,6 +1612,8 @@ int main(int argc, char** argv) {
   test_hammer(bench, 30000 * scale);
   test_fairness(bench, false, 10000 * scale);
   test_fairness(bench, true, 10000 * scale);
+  test_phase_order(bench, 20000 * scale);
+  test_same_row(bench);
   test_full_rate(bench, 20000 * scale);
   test_sweep_race(bench);
   test_squashed_cancel(bench);
