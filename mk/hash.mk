@@ -9,7 +9,8 @@ HASH_TB_BIN := $(HASH_BUILD)/tb/Vhash_banks_tb
 HASH_TB_PLAIN_BIN := $(HASH_BUILD)/tb-plain/Vhash_banks_tb
 HASH_TEST_ARGS ?= --seed=1
 HASH_MUTANTS := no-cancel no-lookup-cancel forget-flushed-arrival skip-no-credit keep-arriving-below-skip \
-  hand-back-kept arbiter-hand-back-kept zero-before-clear old-epoch-result late-credit
+  hand-back-kept arbiter-hand-back-kept zero-before-clear old-epoch-result late-credit \
+  second-without-head single-order both-write unnamed-second-keep
 HASH_VERILATOR_FLAGS := --cc --exe --build -j 1 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
   --x-assign unique --x-initial unique -CFLAGS "-O2 -std=c++17" -O2 --top-module hash_banks_tb
 
@@ -39,8 +40,9 @@ hash-test-long: $(HASH_TB_BIN)
 	$(HASH_TB_BIN) --long --seed=7 +verilator+rand+reset+2
 
 # Each planted fault must fail the bench: sweep erase cancels, queue flush,
-# skip drops and credits, hand-back, zero entries, result epoch and the
-# credit loop length
+# skip drops and credits, hand-back, zero entries, result epoch, the credit
+# loop length, discarded seconds, the per-phase order, the write of a head
+# and its second on one row and the naming of insert decisions
 HASH_MUTANT_FILE_no-cancel := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_no-cancel := -e 's/slot_stale\[i\] && !slot_cancel\[i\] &&/slot_stale[i] \&\&/' \
   -e 's/!slot_match\[i\] && !row_requested;/1'"'"'b1;/'
@@ -62,6 +64,15 @@ HASH_MUTANT_FILE_old-epoch-result := rtl/hash/lookup_queue.sv
 HASH_MUTANT_SED_old-epoch-result := -e 's/presented_epoch           <= arrival_epoch;/presented_epoch <= queue_epoch;/'
 HASH_MUTANT_FILE_late-credit := rtl/hash/lookup_queue.sv
 HASH_MUTANT_SED_late-credit := -e "s/CREDIT_BITS'(flush ? 2'd0 : taken)/CREDIT_BITS'(line_valid)/"
+
+HASH_MUTANT_FILE_second-without-head := rtl/hash/lookup_queue.sv
+HASH_MUTANT_SED_second-without-head := -e 's/take_second = take_head && grant_second_q;/take_second = outcome \&\& grant_second_q;/'
+HASH_MUTANT_FILE_single-order := rtl/hash/bank_arbiter.sv
+HASH_MUTANT_SED_single-order := -e 's/^      order <= order_other;$$//' -e 's/order_other\[j\]\[i\] <= granted_any/order[j][i] <= granted_any/'
+HASH_MUTANT_FILE_both-write := rtl/hash/hash_bank.sv
+HASH_MUTANT_SED_both-write := -e 's/!(same_row && !booked_second\[lzo_pkg::INSERT_DELAY\]\[p\] && booked_keep\[1-p\]);/1'"'"'b1;/'
+HASH_MUTANT_FILE_unnamed-second-keep := rtl/hash/hash_bank.sv
+HASH_MUTANT_SED_unnamed-second-keep := -e 's/|(second_booked\[p\] & keep_arrived & second_arrived);/|(second_booked[p] \& keep_arrived);/'
 
 hash-mutant: $(addprefix hash-mutant-,$(HASH_MUTANTS))
 

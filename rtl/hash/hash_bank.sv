@@ -268,7 +268,7 @@ module hash_bank
         second = 1'b0;
         for (int j = 0; j < PAIRS; j++)
           second = second || select[p][2*j+1];
-        booked_valid[1][p]  <= (|select[p] || sweep_read[p]) && !clearing;
+        booked_valid[1][p] <= (|select[p] || sweep_read[p]) && !clearing;
         booked_sweep[1][p]  <= sweep_read[p];
         booked_second[1][p] <= second;
       end

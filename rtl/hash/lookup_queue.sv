@@ -158,7 +158,6 @@ module lookup_queue
     bound = skip_arrived ? skip_target : flush ? '0 : skip_bound;
     for (int i = 0; i < 3; i++)
       front_below[i] = front_position[i] < bound;
-    head_below      = front_below[taken];
     tail_below      = tail_position < bound;
     all_dropped     = live && tail_below;
     head_dropped    = live && !all_dropped && head_below && (present || in_flight == '0);
@@ -167,43 +166,56 @@ module lookup_queue
     void_next       = !present && in_flight != '0 && (flush || all_dropped);
   end
 
-  // Present the first two live entries in the stream's phase
+  // Present the first two live entries in the stream's phase. The head is
+  // the oldest entry left after the grants, or the arriving request when
+  // none is left, and the second the entry behind it. Every choice is a
+  // one-hot select of registered or arriving fields, so the path from the
+  // grant register to the request wires stays short.
+  logic [3:0]                         head_pick;
+  logic [3:0]                         second_pick;
+  logic                               head_arrival;
+  logic                               second_arrival;
   logic                               head_valid;
   logic                               head_zero;
   logic [lzo_pkg::POSITION_BITS-1:0]  head_position;
+  logic [lzo_pkg::BANKS-1:0]          head_bank;
   logic                               second_valid;
   logic                               second_zero;
   logic [lzo_pkg::POSITION_BITS-1:0]  second_position;
-  logic [1:0]                         next_index;
+  logic [lzo_pkg::BANKS-1:0]          second_bank;
 
   always_comb begin
-    next_index   = taken + 2'd1;
-    head_valid   = present && (live ? !head_below && !all_dropped : arrival_store);
-    second_valid = head_valid && (remaining >= COUNT_BITS'(2) || (remaining == COUNT_BITS'(1) && arrival_store));
-    if (live) begin
-      head_zero     = front_zero[taken];
-      head_position = front_position[taken];
-      head_row      = front_hash[taken][lzo_pkg::HASH_BITS-1:4];
-      head_banks    = front_banks[taken];
-    end else begin
-      head_zero     = arrival_zero;
-      head_position = arrival_position;
-      head_row      = arrival_hash[lzo_pkg::HASH_BITS-1:4];
-      head_banks    = arrival_banks;
+    for (int i = 0; i < 4; i++) begin
+      head_pick[i]   = i < 3 && live && taken == 2'(i);
+      second_pick[i] = i > 0 && remaining >= COUNT_BITS'(2) && taken == 2'(i - 1);
     end
-    if (remaining >= COUNT_BITS'(2)) begin
-      second_zero     = front_zero[next_index];
-      second_position = front_position[next_index];
-      second_row      = front_hash[next_index][lzo_pkg::HASH_BITS-1:4];
-      second_banks    = front_banks[next_index];
-    end else begin
-      second_zero     = arrival_zero;
-      second_position = arrival_position;
-      second_row      = arrival_hash[lzo_pkg::HASH_BITS-1:4];
-      second_banks    = arrival_banks;
+    head_arrival   = !live;
+    second_arrival = remaining < COUNT_BITS'(2);
+    head_below     = |(front_below & head_pick[2:0]);
+    head_valid     = present && (live ? !head_below && !all_dropped : arrival_store);
+    second_valid   = head_valid && (remaining >= COUNT_BITS'(2) || (remaining == COUNT_BITS'(1) && arrival_store));
+
+    head_zero       = head_arrival && arrival_zero;
+    head_position   = {lzo_pkg::POSITION_BITS{head_arrival}} & arrival_position;
+    head_row        = {(lzo_pkg::HASH_BITS-4){head_arrival}} & arrival_hash[lzo_pkg::HASH_BITS-1:4];
+    head_bank       = {lzo_pkg::BANKS{head_arrival}} & arrival_banks;
+    second_zero     = second_arrival && arrival_zero;
+    second_position = {lzo_pkg::POSITION_BITS{second_arrival}} & arrival_position;
+    second_row      = {(lzo_pkg::HASH_BITS-4){second_arrival}} & arrival_hash[lzo_pkg::HASH_BITS-1:4];
+    second_bank     = {lzo_pkg::BANKS{second_arrival}} & arrival_banks;
+    for (int i = 0; i < 4; i++) begin
+      head_zero       = head_zero || (head_pick[i] && front_zero[i]);
+      head_position   = head_position | ({lzo_pkg::POSITION_BITS{head_pick[i]}} & front_position[i]);
+      head_row        = head_row | ({(lzo_pkg::HASH_BITS-4){head_pick[i]}} & front_hash[i][lzo_pkg::HASH_BITS-1:4]);
+      head_bank       = head_bank | ({lzo_pkg::BANKS{head_pick[i]}} & front_banks[i]);
+      second_zero     = second_zero || (second_pick[i] && front_zero[i]);
+      second_position = second_position | ({lzo_pkg::POSITION_BITS{second_pick[i]}} & front_position[i]);
+      second_row      = second_row | ({(lzo_pkg::HASH_BITS-4){second_pick[i]}} & front_hash[i][lzo_pkg::HASH_BITS-1:4]);
+      second_bank     = second_bank | ({lzo_pkg::BANKS{second_pick[i]}} & front_banks[i]);
     end
-    head_banks   = head_banks & {lzo_pkg::BANKS{head_valid && !head_zero}};
-    second_banks = second_banks & {lzo_pkg::BANKS{second_valid && !second_zero}};
+
+    head_banks   = head_bank & {lzo_pkg::BANKS{head_valid && !head_zero}};
+    second_banks = second_bank & {lzo_pkg::BANKS{second_valid && !second_zero}};
     head_row     = head_row & {(lzo_pkg::HASH_BITS-4){present}};
     second_row   = second_row & {(lzo_pkg::HASH_BITS-4){present}};
   end
