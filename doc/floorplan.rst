@@ -7,12 +7,13 @@ receiver faces the receive pins of bank 7 on the left edge, and the
 transmitter and the completion queue face banks 2 and 3 on the right edge.
 The engines, with their page buffers, output units and slot logic, are left
 to the placer, which puts them around the hash unit. Inside the hash unit,
-the eight lookup queues and the sixteen bank arbiters share a smaller region
-in its middle, because a queue head reaches every arbiter and every arbiter's
-grant returns to its queue within one cycle. ``flow/pnr.sh`` runs
+the eight lookup queues share a smaller region in its middle, because each
+queue's requests reach the request register beside every bank's arbiter, and
+every arbiter's grants return to the queues' grant registers, within one
+cycle each. The arbiters stay beside their banks. ``flow/pnr.sh`` runs
 ``flow/floorplan.py`` before placement, and the script gives nextpnr one
 rectangular region for each of the three placed units and one for the lookup
-queues and arbiters. A cell takes the first region that matches it.
+queues. A cell takes the first region that matches it.
 
 Regions
 -------
@@ -30,11 +31,11 @@ lower engines the rows at y = 70 and 82.
      - x
      - y
    * - lookup
-     - ``table_unit.queues`` and each bank's ``arbiter``
+     - ``table_unit.queues``, the pair request wires and the grant gathering
      - 44 to 87
      - 33 to 59
    * - hash
-     - the rest of ``table_unit`` (``hash_unit``: banks, bookings, sweep, crossbar)
+     - the rest of ``table_unit`` (``hash_unit``: banks, arbiters, bookings, sweep, crossbar)
      - 8 to 118
      - 16 to 78
    * - receiver

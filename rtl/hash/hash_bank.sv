@@ -45,11 +45,14 @@ module hash_bank
 
   // Clear every row after reset, two rows a cycle. Each bank counts for
   // itself, because one shared counter would reach the address and write
-  // logic of all sixteen banks across the device.
+  // logic of all sixteen banks across the device. The registers of this
+  // kind below are kept, or synthesis merges the sixteen banks' copies
+  // back into one.
   logic                lookup_enable;
   logic                clearing;
   logic [ROW_BITS-2:0] clear_row;
 
+  (* keep *)
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       clearing      <= 1'b1;
@@ -67,6 +70,7 @@ module hash_bank
   // Follow the presentation phase
   logic phase;
 
+  (* keep *)
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) phase <= 1'b0;
     else            phase <= !phase;
@@ -82,6 +86,7 @@ module hash_bank
   logic [REQUESTERS-1:0][HASH_ROW-1:0] request_row;
   logic [REQUESTERS-1:0][HASH_ROW-1:0] granted_row;
 
+  (* keep *)
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       request <= '0;
@@ -93,6 +98,7 @@ module hash_bank
     end
   end
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < PAIRS; j++) begin
       request_row[2*j]   <= head_row[j];
@@ -152,6 +158,7 @@ module hash_bank
   logic [1:0][REQUESTERS-1:0]  write_source;
   logic [1:0]                  booked_keep;
 
+  (* keep *)
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       keep_arrived   <= '0;

@@ -77,10 +77,12 @@ module lookup_queue
     end
   end
 
-  // Follow the presentation phase
+  // Follow the presentation phase. The flop is kept, or synthesis merges
+  // every queue's and bank's copy into one that drives them all.
   logic phase;
   logic present;
 
+  (* keep *)
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) phase <= 1'b0;
     else            phase <= !phase;
