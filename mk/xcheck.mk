@@ -114,19 +114,25 @@ netlist-ram-test: $(NETLIST_RAMS) tb/netlist/tb_block_ram.sv $(NETLIST_CELLS)
 	  tb/netlist/tb_block_ram.sv $(NETLIST_RAM_RTL) $(NETLIST_RAMS) $(NETLIST_CELLS)
 	timeout 300 vvp -n $(NETLIST_BUILD)/ram/tb.vvp
 
-# The check must catch a model that reads the upper half of a wide word from the lower row.
+# The check must catch a model that reads the upper half of a wide word from
+# the lower row, and one that skips port B's output register.
+NETLIST_RAM_FAULTS := wide outreg
+NETLIST_RAM_FAULT_wide := s/out_b <= rows\[wide_read_row + 10'd1\];/out_b <= rows[wide_read_row];/
+NETLIST_RAM_FAULT_outreg := s/wire \[17:0\] read_b = REGMODE_B == "OUTREG" ? held_b : out_b;/wire [17:0] read_b = out_b;/
+
 netlist-ram-selftest: $(NETLIST_RAMS) tb/netlist/tb_block_ram.sv $(NETLIST_CELLS)
-	sed "s/out_b <= rows\[wide_read_row + 10'd1\];/out_b <= rows[wide_read_row];/" tb/netlist/DP16KD.v \
-	  > $(NETLIST_BUILD)/ram/DP16KD_planted.v
-	@if cmp -s tb/netlist/DP16KD.v $(NETLIST_BUILD)/ram/DP16KD_planted.v; then \
-	  echo "netlist-ram-selftest: FAIL: the fault was not planted"; exit 1; fi
-	iverilog -g2012 -I$(YOSYS_ECP5) -o $(NETLIST_BUILD)/ram/planted.vvp -s tb_block_ram \
-	  tb/netlist/tb_block_ram.sv $(NETLIST_RAM_RTL) $(NETLIST_RAMS) \
-	  $(filter-out tb/netlist/DP16KD.v,$(NETLIST_CELLS)) $(NETLIST_BUILD)/ram/DP16KD_planted.v
-	@if timeout 300 vvp -n $(NETLIST_BUILD)/ram/planted.vvp > $(NETLIST_BUILD)/ram/planted.log 2>&1; then \
-	  tail -n 2 $(NETLIST_BUILD)/ram/planted.log; echo "netlist-ram-selftest: FAIL: the planted fault passed"; exit 1; \
-	else grep -m 2 "FAIL" $(NETLIST_BUILD)/ram/planted.log; tail -n 3 $(NETLIST_BUILD)/ram/planted.log; \
-	  echo "netlist-ram-selftest: the planted fault was caught"; fi
+	@for fault in $(NETLIST_RAM_FAULTS); do \
+	  case $$fault in wide) script="$(NETLIST_RAM_FAULT_wide)";; outreg) script='$(NETLIST_RAM_FAULT_outreg)';; esac; \
+	  sed "$$script" tb/netlist/DP16KD.v > $(NETLIST_BUILD)/ram/DP16KD_$$fault.v; \
+	  if cmp -s tb/netlist/DP16KD.v $(NETLIST_BUILD)/ram/DP16KD_$$fault.v; then \
+	    echo "netlist-ram-selftest: FAIL: the $$fault fault was not planted"; exit 1; fi; \
+	  iverilog -g2012 -I$(YOSYS_ECP5) -o $(NETLIST_BUILD)/ram/planted-$$fault.vvp -s tb_block_ram \
+	    tb/netlist/tb_block_ram.sv $(NETLIST_RAM_RTL) $(NETLIST_RAMS) \
+	    $(filter-out tb/netlist/DP16KD.v,$(NETLIST_CELLS)) $(NETLIST_BUILD)/ram/DP16KD_$$fault.v || exit 1; \
+	  if timeout 300 vvp -n $(NETLIST_BUILD)/ram/planted-$$fault.vvp > $(NETLIST_BUILD)/ram/planted-$$fault.log 2>&1; then \
+	    tail -n 2 $(NETLIST_BUILD)/ram/planted-$$fault.log; echo "netlist-ram-selftest: FAIL: the planted $$fault fault passed"; exit 1; \
+	  else grep -m 2 "FAIL" $(NETLIST_BUILD)/ram/planted-$$fault.log; tail -n 3 $(NETLIST_BUILD)/ram/planted-$$fault.log; \
+	    echo "netlist-ram-selftest: the planted $$fault fault was caught"; fi; done
 
 # Two definitions of one cell would leave the choice to the simulator, so they stop the build.
 $(NETLIST_BENCH): $(NETLIST_VERILOG) $(NETLIST_LIBRARY) $(SIM_TB_SOURCES) $(SIM_TB_HEADERS) $(MODEL_LIB) $(DECODER_LIB)

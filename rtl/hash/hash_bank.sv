@@ -285,7 +285,7 @@ module hash_bank
         booked_sweep[d]  <= booked_sweep[d-1];
         booked_second[d] <= booked_second[d-1];
       end
-      booked_valid[5] <= booked_valid[4] & ~release_booking;
+      booked_valid[6] <= booked_valid[5] & ~release_booking;
     end
   end
 
@@ -381,7 +381,7 @@ module hash_bank
   always_comb begin
     release_booking = '0;
     for (int i = 0; i < SWEEP_SLOTS; i++)
-      if (slot_state[i] == SLOT_FLIGHT && slot_timer[i] == 4'd4 && !slot_stale[i])
+      if (slot_state[i] == SLOT_FLIGHT && slot_timer[i] == 4'd5 && !slot_stale[i])
         release_booking[slot_port[i]] = 1'b1;
   end
 
@@ -463,16 +463,25 @@ module hash_bank
     .q_b       (ram_q[1])
   );
 
-  // Compare the read entry with the lookup's stream and tag
+  // Compare the read entry with the lookup's stream and tag. The entry
+  // leaves the block RAM's output register two cycles after the read's grant
+  // register.
+  logic [1:0][REQUESTERS-1:0] select_2;
+
   always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) port_select <= '0;
-    else            port_select <= select_1;
+    if (core_reset) begin
+      select_2    <= '0;
+      port_select <= '0;
+    end else begin
+      select_2    <= select_1;
+      port_select <= select_2;
+    end
   end
 
   always_comb begin
     for (int p = 0; p < 2; p++)
-      port_hit[p] = ram_q[p][ENTRY_BITS-1 -: STREAM_BITS] == booked_row[2][p][ROW_BITS-1 -: STREAM_BITS] &&
-                    ram_q[p][lzo_pkg::POSITION_BITS +: lzo_pkg::TAG_BITS] == booked_tag[2][p];
+      port_hit[p] = ram_q[p][ENTRY_BITS-1 -: STREAM_BITS] == booked_row[3][p][ROW_BITS-1 -: STREAM_BITS] &&
+                    ram_q[p][lzo_pkg::POSITION_BITS +: lzo_pkg::TAG_BITS] == booked_tag[3][p];
   end
 
   // Hold each port's result for a second a cycle, so that it follows its
@@ -512,7 +521,7 @@ module hash_bank
 
   // Keep the stream and tag read by the sweep
   always_ff @(posedge core_clk)
-    sweep_entry <= ram_q[booked_sweep[2][1]][ENTRY_BITS-1 -: STREAM_BITS+lzo_pkg::TAG_BITS];
+    sweep_entry <= ram_q[booked_sweep[3][1]][ENTRY_BITS-1 -: STREAM_BITS+lzo_pkg::TAG_BITS];
 
   // Reserve a port for a sweep that has waited too long
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -530,7 +539,7 @@ module hash_bank
     end
   end
 
-  // Judge whether the entry read by the sweep three cycles ago is stale. An
+  // Judge whether the entry read by the sweep four cycles ago is stale. An
   // entry with the current tag counts as stale while its stream waits for
   // table_ready, because the tag can come round again during a pass.
   logic                   found_stale;
@@ -540,8 +549,8 @@ module hash_bank
     logic [STREAM_BITS-1:0] row_stream;
     logic [STREAM_BITS-1:0] entry_stream;
     logic [lzo_pkg::TAG_BITS-1:0]    entry_tag;
-    port         = booked_sweep[3][1];
-    row_stream   = booked_row[3][port][ROW_BITS-1 -: STREAM_BITS];
+    port         = booked_sweep[4][1];
+    row_stream   = booked_row[4][port][ROW_BITS-1 -: STREAM_BITS];
     entry_stream = sweep_entry[lzo_pkg::TAG_BITS +: STREAM_BITS];
     entry_tag    = sweep_entry[lzo_pkg::TAG_BITS-1:0];
     found_stale  = entry_stream == row_stream &&
@@ -604,7 +613,7 @@ module hash_bank
             slot_timer[i] <= slot_timer[i] + 1'b1;
             if (slot_match[i])
               slot_cancel[i] <= 1'b1;
-            if (slot_timer[i] == 4'd3)
+            if (slot_timer[i] == 4'd4)
               slot_stale[i] <= found_stale;
             // revisit a stale row whose erase was cancelled
             if (slot_writing[i]) begin

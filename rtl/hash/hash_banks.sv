@@ -69,8 +69,11 @@ module hash_banks
   end
 
   // Land the insert positions and hold each head's for a cycle. The
-  // bookings due in a cycle belong to the streams of its phase, whose heads'
-  // positions arrived in the cycle before and whose seconds' arrive now.
+  // bookings due in a cycle belong to the streams granted INSERT_DELAY
+  // cycles before, whose heads' positions arrived in the cycle before and
+  // whose seconds' arrive now. The odd streams book in the phase below.
+  localparam bit ODD_BOOKING_PHASE = 1'(lzo_pkg::INSERT_DELAY % 2);
+
   logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] position_arrived;
   logic [PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0]            head_position;
   logic [PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0]            second_position;
@@ -78,12 +81,12 @@ module hash_banks
   always_ff @(posedge core_clk) begin
     position_arrived <= insert_position;
     for (int j = 0; j < PAIRS; j++)
-      head_position[j] <= phase ? position_arrived[2*j] : position_arrived[2*j+1];
+      head_position[j] <= phase == ODD_BOOKING_PHASE ? position_arrived[2*j] : position_arrived[2*j+1];
   end
 
   always_comb begin
     for (int j = 0; j < PAIRS; j++)
-      second_position[j] = phase ? position_arrived[2*j+1] : position_arrived[2*j];
+      second_position[j] = phase == ODD_BOOKING_PHASE ? position_arrived[2*j+1] : position_arrived[2*j];
   end
 
   // Banks
@@ -149,9 +152,12 @@ module hash_banks
   end
 
   // Gather the port results by pair and hand them to the stream of the pair
-  // whose result is due. A head's result is due two cycles after its grant
-  // and a second's three, so a pair's head and second wires always carry
-  // its two streams in turn.
+  // whose result is due. A head's result is on the wires HASH_RESULT_LATENCY
+  // - 1 cycles after its grant and a second's a cycle later, so a pair's
+  // head and second wires always carry its two streams in turn. The even
+  // streams' heads come in the phase below.
+  localparam bit EVEN_HEAD_PHASE = 1'(lzo_pkg::HASH_RESULT_LATENCY % 2);
+
   logic [PAIRS-1:0]                             head_hit;
   logic [PAIRS-1:0]                             second_hit;
   logic [PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0] head_candidate;
@@ -178,10 +184,10 @@ module hash_banks
       result_candidate <= '0;
     end else begin
       for (int j = 0; j < PAIRS; j++) begin
-        result_hit[2*j]         <= phase ? head_hit[j] : second_hit[j];
-        result_hit[2*j+1]       <= phase ? second_hit[j] : head_hit[j];
-        result_candidate[2*j]   <= phase ? head_candidate[j] : second_candidate[j];
-        result_candidate[2*j+1] <= phase ? second_candidate[j] : head_candidate[j];
+        result_hit[2*j]         <= phase == EVEN_HEAD_PHASE ? head_hit[j] : second_hit[j];
+        result_hit[2*j+1]       <= phase == EVEN_HEAD_PHASE ? second_hit[j] : head_hit[j];
+        result_candidate[2*j]   <= phase == EVEN_HEAD_PHASE ? head_candidate[j] : second_candidate[j];
+        result_candidate[2*j+1] <= phase == EVEN_HEAD_PHASE ? second_candidate[j] : head_candidate[j];
       end
     end
   end

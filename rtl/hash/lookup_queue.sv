@@ -354,7 +354,8 @@ module lookup_queue
 
   // Carry the taken entries to the result registers, the second a cycle
   // after its head. The second is held here, because the next presentation
-  // replaces what was presented.
+  // replaces what was presented. The line has two stages, to wait for the
+  // block RAM's output register.
   logic                               second_due;
   logic                               second_zero_held;
   logic [lzo_pkg::POSITION_BITS-1:0]  second_position_held;
@@ -364,6 +365,11 @@ module lookup_queue
   logic                               line_second;
   logic [lzo_pkg::POSITION_BITS-1:0]  line_position;
   logic [lzo_pkg::EPOCH_BITS-1:0]     line_epoch;
+  logic                               late_valid;
+  logic                               late_zero;
+  logic                               late_second;
+  logic [lzo_pkg::POSITION_BITS-1:0]  late_position;
+  logic [lzo_pkg::EPOCH_BITS-1:0]     late_epoch;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -376,6 +382,11 @@ module lookup_queue
       line_second          <= 1'b0;
       line_position        <= '0;
       line_epoch           <= '0;
+      late_valid           <= 1'b0;
+      late_zero            <= 1'b0;
+      late_second          <= 1'b0;
+      late_position        <= '0;
+      late_epoch           <= '0;
       result_valid         <= 1'b0;
       result_zero          <= 1'b0;
       result_second        <= 1'b0;
@@ -391,11 +402,16 @@ module lookup_queue
       line_second          <= second_due;
       line_position        <= second_due ? second_position_held : presented_head_position;
       line_epoch           <= second_due ? second_epoch_held : presented_epoch;
-      result_valid         <= line_valid;
-      result_zero          <= line_zero;
-      result_second        <= line_second;
-      result_position      <= line_position;
-      result_epoch         <= line_epoch;
+      late_valid           <= line_valid;
+      late_zero            <= line_zero;
+      late_second          <= line_second;
+      late_position        <= line_position;
+      late_epoch           <= line_epoch;
+      result_valid         <= late_valid;
+      result_zero          <= late_zero;
+      result_second        <= late_second;
+      result_position      <= late_position;
+      result_epoch         <= late_epoch;
     end
   end
 

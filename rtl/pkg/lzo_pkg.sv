@@ -16,16 +16,18 @@ package lzo_pkg;
   localparam int BANK_ROW_BITS  = 10;
   localparam int TAG_BITS       = 3;
 
-  // Lookup timing. A lookup head granted in cycle t has its result in the
-  // hash unit's output register in t + HASH_RESULT_LATENCY, in the engine's
-  // arrival register in t + RESULT_LATENCY, its decision in t +
-  // DECISION_LATENCY and its insert slot in t + INSERT_DELAY. The second of a
-  // pair comes one cycle later at each step up to its decision, and books its
-  // insert slot at the same distance from the grant.
-  localparam int HASH_RESULT_LATENCY = 3;
-  localparam int RESULT_LATENCY      = 4;
-  localparam int DECISION_LATENCY    = 7;
-  localparam int INSERT_DELAY        = 11;
+  // Lookup timing. A lookup head granted in cycle t is read at the end of t
+  // + 1 and has its result in the hash unit's output register in t +
+  // HASH_RESULT_LATENCY, after the block RAM's output register, in the
+  // engine's arrival register in t + RESULT_LATENCY, its decision in t +
+  // DECISION_LATENCY and its insert slot in t + INSERT_DELAY, written at the
+  // end of t + INSERT_DELAY + 1. The second of a pair comes one cycle later
+  // at each step up to its decision, and books its insert slot at the same
+  // distance from the grant.
+  localparam int HASH_RESULT_LATENCY = 4;
+  localparam int RESULT_LATENCY      = 5;
+  localparam int DECISION_LATENCY    = 8;
+  localparam int INSERT_DELAY        = 12;
 
   // request queues and credits
   localparam int QUEUE_DEPTH    = 8;

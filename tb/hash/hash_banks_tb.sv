@@ -37,6 +37,8 @@ module hash_banks_tb
   output logic [STREAMS-1:0]                    conflict,
 
   // internal state for the checks
+  output logic [3:0]                            debug_result_latency,
+  output logic [3:0]                            debug_insert_delay,
   output logic                                  debug_phase,
   output logic [STREAMS-1:0][3:0]               debug_stored,
   output logic [BANKS-1:0][STREAMS-1:0]         debug_request,
@@ -66,7 +68,9 @@ module hash_banks_tb
   ) lockstep (.*);
 `endif
 
-  assign debug_pass_finish = unit.banks.pass_finish;
+  assign debug_result_latency = 4'(lzo_pkg::HASH_RESULT_LATENCY);
+  assign debug_insert_delay   = 4'(lzo_pkg::INSERT_DELAY);
+  assign debug_pass_finish    = unit.banks.pass_finish;
   assign debug_phase       = unit.banks.phase;
 
   for (genvar s = 0; s < STREAMS; s++) begin : queues

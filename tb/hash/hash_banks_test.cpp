@@ -23,8 +23,8 @@ constexpr int kPairs = kStreams / 2;
 constexpr int kBanks = 16;
 constexpr int kRows = 1024;
 constexpr int kHashes = 2048;
-constexpr int kResultLatency = 3;
-constexpr int kInsertDelay = 11;
+constexpr int kResultLatency = 4;
+constexpr int kInsertDelay = 12;
 constexpr int kCredits = 8;
 constexpr int kEpochs = 4;
 constexpr int kClearCycles = 512;
@@ -87,6 +87,7 @@ struct Entry {
 
 struct Expected {
   uint64_t due = 0;
+  uint64_t grant = 0;
   bool zero = false;
   bool second = false;
   int position = 0;
@@ -104,6 +105,7 @@ struct GrantRecord {
   int position = 0;
   int page = 0;
   bool keep = false;
+  bool sent_keep = false;
   bool hit = false;
   int candidate = 0;
   bool defined = true;
@@ -221,6 +223,7 @@ struct Coverage {
   uint64_t voided = 0;
   uint64_t same_row_pairs = 0;
   uint64_t misnamed_keeps = 0;
+  uint64_t colliding_reads = 0;
 };
 
 class Bench {
@@ -235,6 +238,14 @@ class Bench {
 
   int errors = 0;
   uint64_t cycle = 0;
+
+  // results counted by their distance from the grant
+  struct Timing {
+    std::array<uint64_t, 2> on_time{};
+    uint64_t early = 0;
+    uint64_t late = 0;
+    uint64_t wrong = 0;
+  } timing;
   std::array<Engine, kStreams> engines;
   Coverage coverage;
 
@@ -298,6 +309,7 @@ class Bench {
     top_->eval();
     for (auto& table : table_) table.assign(kHashes, -1);
     for (auto& queue : expected_) queue.clear();
+    missed_.fill(false);
     for (auto& row : history_)
       for (auto& stream : row) stream.fill(GrantRecord{});
     for (auto& model : model_) model = QueueModel{};
@@ -460,6 +472,8 @@ class Bench {
   std::array<std::array<Seen, 2>, kStreams> seen_pipe_{};
   std::array<Seen, kStreams> seen_{};
   std::array<bool, kStreams> last_result_zero_{};
+  std::array<bool, kStreams> missed_{};
+  std::array<uint64_t, kStreams> missed_grant_{};
   std::array<std::array<int, 2>, kBanks> last_pair_{};
   std::array<uint32_t, kBanks> expected_request_{};
   uint64_t reset_release_ = 0;
@@ -524,17 +538,19 @@ class Bench {
       model.next_skip = skip_now;
       model.next_skip_position = skip_at;
 
-      // Send the insert decision due now. Heads are decided in the stream's
-      // own phase and seconds in the other, so a cycle without a decision
-      // sends a random keep named as the other kind, which must never land.
+      // Send the insert decision due now. Heads and seconds are sent in
+      // alternate phases, so a cycle without a decision sends a random keep
+      // named as the other kind, which must never land.
       bool value = uniform() < 0.5;
-      bool named_second = phase() == s % 2;
+      int head_phase = (1 - s % 2) ^ ((kInsertDelay - 2) & 1);
+      bool named_second = phase() == head_phase;
       int position = pick(0, 4095);
       while (!decisions_[s].empty() && decisions_[s].front().cycle < cycle) decisions_[s].pop_front();
       if (!decisions_[s].empty() && decisions_[s].front().cycle == cycle) {
         const Decision& decision = decisions_[s].front();
-        const GrantRecord& booked = record(decision.grant, s, decision.kind);
+        GrantRecord& booked = record(decision.grant, s, decision.kind);
         value = booked.keep;
+        booked.sent_keep = value;
         named_second = decision.kind == 1;
         position = decision.position;
         decisions_[s].pop_front();
@@ -794,6 +810,16 @@ class Bench {
           int stored = table_[s][entry.hash];
           booked.hit = stored >= 0;
           booked.candidate = stored;
+
+          // A kept insert of the same row booked now is written on the other
+          // port as this lookup reads, so its result is undefined and the
+          // engine forwards the position instead. The keep as sent counts,
+          // because an abort squashes the bench's record after it was sent.
+          for (int written = 0; written < 2; written++) {
+            const GrantRecord& insert = record(cycle - kInsertDelay, s, written);
+            if (insert.granted && insert.sent_keep && insert.hash == entry.hash) booked.defined = false;
+          }
+          if (!booked.defined) coverage.colliding_reads++;
           if (kind == 0) granted[s] = true;
           if (entry.directed) {
             directed_granted = true;
@@ -857,6 +883,7 @@ class Bench {
         engine.last_grant = cycle;
         Expected want;
         want.due = cycle + kResultLatency - 1 + kind;
+        want.grant = cycle - 1;
         want.zero = entry.zero;
         want.second = kind == 1;
         want.position = entry.position;
@@ -958,17 +985,39 @@ class Bench {
     model.skip_position = model.next_skip_position;
   }
 
+  // Results one cycle off their due cycle are named as early or late
   void check_result(int s) {
     bool result = (top_->result_valid >> s) & 1u;
     bool due = !expected_[s].empty() && expected_[s].front().due == cycle;
+    bool missed = missed_[s];
+    missed_[s] = false;
+    if (result && !due && missed) {
+      timing.late++;
+      error("stream %d result one cycle late, %llu cycles after its grant", s,
+            static_cast<unsigned long long>(cycle - missed_grant_[s]));
+      return;
+    }
+    if (result && !due && !expected_[s].empty() && expected_[s].front().due == cycle + 1) {
+      timing.early++;
+      error("stream %d result one cycle early, %llu cycles after its grant", s,
+            static_cast<unsigned long long>(cycle - expected_[s].front().grant));
+      expected_[s].pop_front();
+      return;
+    }
     if (result != due) {
       error("stream %d result_valid %d, expected %d", s, result, due);
-      if (due) expected_[s].pop_front();
+      if (due) {
+        missed_[s] = true;
+        missed_grant_[s] = expected_[s].front().grant;
+        expected_[s].pop_front();
+      }
       return;
     }
     if (!due) return;
     Expected want = expected_[s].front();
     expected_[s].pop_front();
+    timing.on_time[want.second ? 1 : 0]++;
+    if (cycle - want.grant != static_cast<uint64_t>(kResultLatency + (want.second ? 1 : 0))) timing.wrong++;
     bool zero = (top_->result_zero >> s) & 1u;
     bool second = (top_->result_second >> s) & 1u;
     int position = get_bits(top_->result_position, 12 * s, 12);
@@ -1073,6 +1122,8 @@ void test_random(Bench& bench, uint64_t cycles) {
               count("grants on arrival", c.arrival_grants - at_start.arrival_grants).c_str(),
               count("hand-backs", c.hand_backs - at_start.hand_backs).c_str(),
               static_cast<unsigned long long>(c.squashed_bookings - at_start.squashed_bookings));
+  std::printf("  %s\n", count("reads colliding with their own row's insert, left to forwarding",
+                              c.colliding_reads - at_start.colliding_reads).c_str());
   char detail[128];
   std::snprintf(detail, sizeof detail, "(%d pages, %llu passes)", pages,
                 static_cast<unsigned long long>(bench.pass_finishes - passes));
@@ -1459,14 +1510,14 @@ void test_squashed_cancel(Bench& bench) {
   bench.end_page(0);
   bench.begin_page(0);
 
-  // wait for the sweep to read that row and find it stale
+  // wait for the sweep to read that row and find it stale, shown from flight count 5
   uint64_t limit = bench.cycle + 200000;
   bool cancelled = false;
   int slot = -1;
   while (bench.cycle < limit) {
     for (int i = 0; i < 2; i++)
       if (bench.slot_state(bank, i) == kSlotFlight && bench.slot_row(bank, i) == row &&
-          bench.slot_count(bank, i) == 4 && bench.slot_stale(bank, i))
+          bench.slot_count(bank, i) == 5 && bench.slot_stale(bank, i))
         slot = i;
     if (slot >= 0) break;
     bench.step();
@@ -1608,6 +1659,14 @@ int main(int argc, char** argv) {
               long_run ? ", long run" : "", kHandBack ? "on" : "off");
   uint64_t scale = long_run ? 10 : 1;
 
+  // Check that the bench times results and bookings by the package
+  bench.top().eval();
+  int package_latency = static_cast<int>(bench.top().debug_result_latency);
+  int package_delay = static_cast<int>(bench.top().debug_insert_delay);
+  report("the bench's result latency and insert delay are the package's", package_latency == kResultLatency &&
+         package_delay == kInsertDelay, count("HASH_RESULT_LATENCY", package_latency) + ", " +
+         count("INSERT_DELAY", package_delay));
+
   test_random(bench, 60000 * scale);
   test_hammer(bench, 30000 * scale);
   test_fairness(bench, false, 10000 * scale);
@@ -1626,6 +1685,13 @@ int main(int argc, char** argv) {
   std::printf("%llu ports handed back to lookups, %llu squashed bookings\n",
               static_cast<unsigned long long>(bench.coverage.hand_backs),
               static_cast<unsigned long long>(bench.coverage.squashed_bookings));
+  const Bench::Timing& timing = bench.timing;
+  std::printf("%llu head results %d cycles after their grant, %llu second results %d cycles after\n",
+              static_cast<unsigned long long>(timing.on_time[0]), kResultLatency,
+              static_cast<unsigned long long>(timing.on_time[1]), kResultLatency + 1);
+  report("every result arrives exactly in its cycle, none early or late",
+         timing.early == 0 && timing.late == 0 && timing.wrong == 0 && timing.on_time[0] > 0 && timing.on_time[1] > 0,
+         count("early", timing.early) + ", " + count("late", timing.late));
   report(kHandBack ? "booked ports are handed back to lookups only when the insert is squashed"
                    : "no booked port is handed back with hand-back off",
          kHandBack ? bench.coverage.hand_backs > 0 : bench.coverage.hand_backs == 0);

@@ -62,6 +62,9 @@ module DP16KD (
   reg  [17:0] out_a;
   reg  [17:0] out_b;
   reg  [17:0] out_wide;
+  reg  [17:0] held_a;
+  reg  [17:0] held_b;
+  reg  [17:0] held_wide;
   integer     row;
 
   // Stop on any setting this model does not cover, so a netlist that needs
@@ -71,8 +74,15 @@ module DP16KD (
     out_a = 18'd0;
     out_b = 18'd0;
     out_wide = 18'd0;
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
-      $fatal(1, "DP16KD %m: output register or chip select not modelled");
+    held_a = 18'd0;
+    held_b = 18'd0;
+    held_wide = 18'd0;
+    if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+      $fatal(1, "DP16KD %m: output register modes %s and %s not modelled", REGMODE_A, REGMODE_B);
+    if (WIDE && REGMODE_A != REGMODE_B)
+      $fatal(1, "DP16KD %m: mixed output register modes in the 36-bit mode not modelled");
+    if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
+      $fatal(1, "DP16KD %m: chip select not modelled");
     if (WIDE ? DATA_WIDTH_B != 36 : DATA_WIDTH_A != DATA_WIDTH_B)
       $fatal(1, "DP16KD %m: widths %0d and %0d not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
     if ((INITVAL_00 | INITVAL_01 | INITVAL_02 | INITVAL_03 | INITVAL_04 | INITVAL_05 | INITVAL_06 | INITVAL_07 |
@@ -190,13 +200,33 @@ module DP16KD (
     end
   end
 
+  // Output registers, loaded from the read latches on every enabled clock.
+  // The 36-bit word is read on port B, so its register runs on port B.
+  always @(posedge clock_a) begin
+    if (RSTA) held_a <= 18'd0;
+    else if (OCEA) held_a <= out_a;
+  end
+
+  always @(posedge clock_b) begin
+    if (RSTB) begin
+      held_b <= 18'd0;
+      held_wide <= 18'd0;
+    end else if (OCEB) begin
+      held_b <= out_b;
+      held_wide <= out_wide;
+    end
+  end
+
+  wire [17:0] read_a = REGMODE_A == "OUTREG" ? (WIDE ? held_wide : held_a) : (WIDE ? out_wide : out_a);
+  wire [17:0] read_b = REGMODE_B == "OUTREG" ? held_b : out_b;
+
   // An asynchronous reset clears the output at once, and the clocked
   // processes keep it clear until the next read.
   wire clear_a = RESETMODE == "ASYNC" && (WIDE ? RSTB : RSTA);
   wire clear_b = RESETMODE == "ASYNC" && RSTB;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = clear_a ? 18'd0 : WIDE ? out_wide : out_a;
+          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = clear_a ? 18'd0 : read_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = clear_b ? 18'd0 : out_b;
+          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = clear_b ? 18'd0 : read_b;
 endmodule

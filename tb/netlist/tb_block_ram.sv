@@ -29,7 +29,8 @@ module tb_block_ram;
     .read_address (page_read_address), .read_data (page_netlist_data)
   );
 
-  // hash bank block, two 18-bit ports on one clock
+  // hash bank block, two 18-bit ports on one clock, read through the block
+  // RAM's output register
   logic [9:0]  hash_address_a = '0;
   logic        hash_write_a = 1'b0;
   logic [17:0] hash_data_a = '0;
@@ -62,9 +63,9 @@ module tb_block_ram;
   logic [511:0]  page_written = '0;
   logic [1023:0] hash_written = '0;
   logic [8:0]    page_last_read;
-  logic [9:0]    hash_last_a;
-  logic [9:0]    hash_last_b;
   logic          page_last_valid = 1'b0;
+  logic          hash_read_a_valid = 1'b0;
+  logic          hash_read_b_valid = 1'b0;
   logic          hash_last_a_valid = 1'b0;
   logic          hash_last_b_valid = 1'b0;
 
@@ -125,8 +126,10 @@ module tb_block_ram;
   always @(posedge clk) begin
     if (hash_write_a) hash_written[hash_address_a] <= 1'b1;
     if (hash_write_b) hash_written[hash_address_b] <= 1'b1;
-    hash_last_a_valid <= !hash_write_a && hash_written[hash_address_a];
-    hash_last_b_valid <= !hash_write_b && hash_written[hash_address_b];
+    hash_read_a_valid <= !hash_write_a && hash_written[hash_address_a];
+    hash_read_b_valid <= !hash_write_b && hash_written[hash_address_b];
+    hash_last_a_valid <= hash_read_a_valid;
+    hash_last_b_valid <= hash_read_b_valid;
   end
 
   initial begin
