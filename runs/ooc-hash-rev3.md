@@ -16,8 +16,8 @@ then placed with one region per bank around a fixed block RAM site.
 | read straight from the DP16KD | lookup region only | 7 | 1 | 74.55 MHz |
 | read straight from the DP16KD | lookup region only | 8 | 1 | 83.4 MHz |
 | DP16KD output register | lookup region only | 7 | 1 | 75.36 MHz |
-| DP16KD output register | one region per bank | 7 | 1 | not finished |
-| DP16KD output register | one region per bank | 8 | 1 | not finished |
+| DP16KD output register | one region per bank | 7 | 1 | stopped in placement |
+| DP16KD output register | one region per bank | 8 | 1 | stopped in placement |
 
 The first two rows come from the unit before this change, with its
 floorplan. Seeds 2 and 3 were not run.
@@ -52,6 +52,10 @@ flip-flops) carry names beginning with ``banks.banks[5].bank.port_hit``.
 They are mostly the result gathering across all banks and the second's
 result registers of the other banks, so the per-bank floorplan puts them in
 bank 5's region (4,260 cells there against about 1,650 in each other bank).
+That region holds about 2,400 LUTs, fewer than the cells given to it, and
+the static placer's overlap stayed at about 32% of the logic cells after 8
+minutes on both grades, so both runs were stopped. The next step is to
+assign such cells by the nets they connect to rather than by name.
 
 ## Size
 
