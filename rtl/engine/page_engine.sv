@@ -26,10 +26,13 @@ module page_engine (
   output logic             skip_valid,
   output logic [11:0]      skip_position,
   output logic             insert_keep,
+  output logic             insert_second,
+  output logic [11:0]      insert_position,
   output logic             page_end,
-  input  logic [2:0]       credit_count,
+  input  logic [lzo_pkg::CREDIT_BITS-1:0] credit_count,
   input  logic [1:0]       credit_epoch,
   input  logic             result_valid,
+  input  logic             result_second,
   input  logic             result_zero,
   input  logic             result_hit,
   input  logic [11:0]      result_position,
@@ -68,13 +71,18 @@ module page_engine (
   // A page waits this many cycles after page_end before it trusts table_ready.
   localparam int SETTLE_CYCLES = 3;
 
-  // A result of the old epoch can arrive up to four cycles after the hash
-  // unit sees the new one, so a page waits this long after the epoch moves.
-  localparam int DRAIN_CYCLES = 5;
+  // The hash unit may grant an entry of the old epoch up to two cycles after
+  // its arrival register holds the new one, four cycles after the epoch
+  // moves here. A second's result of that grant reaches the arrival register
+  // five cycles later, so a page waits nine cycles after the epoch moves.
+  localparam int DRAIN_CYCLES = 9;
 
   localparam int CREDITS       = lzo_pkg::CREDITS;
-  localparam int PENDING_SLOTS = 8;
+  localparam int CREDIT_BITS   = lzo_pkg::CREDIT_BITS;
+  localparam int PENDING_SLOTS = CREDITS + 1;
   localparam int PENDING_BITS  = $clog2(PENDING_SLOTS);
+  localparam int PENDING_ROWS  = 16;
+  localparam int ROW_BITS      = $clog2(PENDING_ROWS);
 
   function automatic logic parity_fails(input logic [63:0] pair, input logic [7:0] parity);
     parity_fails = 1'b0;
@@ -120,8 +128,8 @@ module page_engine (
 
   logic        request_load;
   logic        epoch_advance;
-  logic [2:0]  credits;
-  logic [2:0]  drain;
+  logic [CREDIT_BITS-1:0] credits;
+  logic [3:0]  drain;
 
   logic        extend_busy;
   logic        extend_reading;
@@ -160,9 +168,10 @@ module page_engine (
   //--------------------------------------------------------------------------
   // Arrival registers for the hash unit's outputs
 
-  logic [2:0]  arrived_credit_count;
+  logic [CREDIT_BITS-1:0] arrived_credit_count;
   logic [1:0]  arrived_credit_epoch;
   logic        arrived_valid;
+  logic        arrived_second;
   logic        arrived_zero;
   logic        arrived_hit;
   logic [11:0] arrived_position;
@@ -175,6 +184,7 @@ module page_engine (
       arrived_credit_count <= '0;
       arrived_credit_epoch <= '0;
       arrived_valid        <= 1'b0;
+      arrived_second       <= 1'b0;
       arrived_zero         <= 1'b0;
       arrived_hit          <= 1'b0;
       arrived_position     <= '0;
@@ -185,6 +195,7 @@ module page_engine (
       arrived_credit_count <= credit_count;
       arrived_credit_epoch <= credit_epoch;
       arrived_valid        <= result_valid;
+      arrived_second       <= result_second;
       arrived_zero         <= result_zero;
       arrived_hit          <= result_hit;
       arrived_position     <= result_position;
@@ -209,7 +220,7 @@ module page_engine (
 
   // A page starts once the old epoch has drained and every credit is home.
   assign idle_ready      = !scan_active && !queue_not_empty && tracker_empty && !extend_busy &&
-                           settle == '0 && drain == '0 && credits == 3'(CREDITS);
+                           settle == '0 && drain == '0 && credits == CREDIT_BITS'(CREDITS);
   assign start_candidate = idle_ready && slot_complete[next_slot] && !slot_taken[next_slot];
   assign start_error     = start_candidate && slot_status[next_slot] != 8'h00;
   assign start_scan      = start_candidate && slot_status[next_slot] == 8'h00 && arrived_table_ready;
@@ -671,9 +682,9 @@ module page_engine (
   assign epoch_advance = stop_page || flush || finish;
   assign request_load  = issue && !epoch_advance;
 
-  logic [2:0] credit_returned;
+  logic [CREDIT_BITS-1:0] credit_returned;
 
-  assign credit_returned = arrived_credit_epoch == request_epoch ? arrived_credit_count : 3'd0;
+  assign credit_returned = arrived_credit_epoch == request_epoch ? arrived_credit_count : '0;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -684,7 +695,7 @@ module page_engine (
       request_epoch    <= '0;
       youngest_valid   <= 1'b0;
       youngest         <= '0;
-      credits          <= 3'(CREDITS);
+      credits          <= CREDIT_BITS'(CREDITS);
       drain            <= '0;
     end else begin
       request_valid <= request_load;
@@ -705,10 +716,10 @@ module page_engine (
       // count credits in the current epoch only
       if (epoch_advance) begin
         request_epoch <= request_epoch + 1'b1;
-        credits       <= 3'(CREDITS);
-        drain         <= 3'(DRAIN_CYCLES);
+        credits       <= CREDIT_BITS'(CREDITS);
+        drain         <= 4'(DRAIN_CYCLES);
       end else begin
-        credits <= credits + credit_returned - 3'(request_load);
+        credits <= credits + credit_returned - CREDIT_BITS'(request_load);
         if (drain != '0) drain <= drain - 1'b1;
       end
     end
@@ -722,32 +733,47 @@ module page_engine (
   // belongs to the oldest entry. A skip removes the entries below its
   // position, because the hash unit may drop them and their results would
   // be squashed anyway. The removal lands before any later result can
-  // arrive, since the first one the drop could affect returns four cycles
+  // arrive, since the first one the drop could affect returns five cycles
   // after the skip reaches the hash unit.
   //
-  // Eight entries are enough with the hash unit's timing. A stored entry
-  // was issued two or more cycles ago, its result arrives four cycles after
-  // its grant, and its credit is back two cycles after the grant. At most
-  // three stored entries were granted two to four cycles ago. The others
-  // held credits two cycles ago, together with any entry granted then, so
-  // they are at most six, or five when there was such a grant.
+  // The store holds one entry more than the credits. A credit is back in
+  // the arrival register three cycles after its grant, a head's result four
+  // cycles after it and a second's five, and a skip removes an entry here
+  // before the hash unit's drop returns its credit. So every entry stored at
+  // the end of a cycle held its credit in the cycle before, except the
+  // second of a pair granted four cycles before. Both credits of that pair
+  // are back by then, and when a skip drops the head in its grant cycle the
+  // head's credit is back a cycle early, so issue can have spent both and
+  // all credits can be out beside that second.
   logic [PENDING_SLOTS-1:0]       pending_valid;
   logic [PENDING_SLOTS-1:0][11:0] pending_position;
-  logic [86:0]                    pending_memory [2 * PENDING_SLOTS];
-  logic [PENDING_BITS:0]          pending_write;
-  logic [PENDING_BITS:0]          pending_read;
-  logic [PENDING_BITS:0]          memory_write;
+  logic [86:0]                    pending_memory [PENDING_ROWS];
+  logic [PENDING_BITS-1:0]        pending_write;
+  logic [PENDING_BITS-1:0]        pending_read;
+  logic [ROW_BITS-1:0]            row_write;
+  logic [ROW_BITS-1:0]            row_read;
+  logic [ROW_BITS-1:0]            memory_write;
   logic                           pending_store;
   logic [PENDING_SLOTS-1:0]       prune_mask;
   logic [PENDING_SLOTS-1:0]       pending_pruned;
   logic [PENDING_SLOTS-1:0]       pending_removed;
-  logic [PENDING_BITS:0]          pruned_count;
-  logic [PENDING_BITS:0]          read_after_prune;
+  logic [PENDING_BITS-1:0]        pruned_count;
+  logic [PENDING_BITS-1:0]        read_after_prune;
+  logic [PENDING_BITS-1:0]        read_after_arrival;
   logic                           head_valid;
   logic [11:0]                    head_position;
   logic [63:0]                    head_bytes;
   logic [10:0]                    head_hash;
   logic                           arrival_live;
+
+  // step a slot index round the store
+  function automatic logic [PENDING_BITS-1:0] slot_after(input logic [PENDING_BITS-1:0] slot,
+                                                         input logic [PENDING_BITS-1:0] count);
+    logic [PENDING_BITS:0] sum;
+    sum        = (PENDING_BITS + 1)'(slot) + (PENDING_BITS + 1)'(count);
+    slot_after = sum >= (PENDING_BITS + 1)'(PENDING_SLOTS) ? PENDING_BITS'(sum - (PENDING_BITS + 1)'(PENDING_SLOTS))
+                                                           : PENDING_BITS'(sum);
+  endfunction
 
   // The store is emptied a cycle after the epoch moves, which keeps the
   // decision off its enables. Nothing is issued in that cycle, and a result
@@ -757,17 +783,18 @@ module page_engine (
   assign pending_store = request_valid && !(skip_valid && request_position < skip_position);
 
   // Write the memory row in the issue cycle, at the row the request takes
-  // when it is stored in the next cycle. The memory has twice the rows of
-  // the store, so this row never holds a stored entry, and a request that
-  // is not stored leaves its row to the next one.
-  assign memory_write = pending_write + (PENDING_BITS + 1)'(pending_store);
+  // when it is stored in the next cycle. Rows are taken in the order of the
+  // slots, and the memory has more rows than the store has slots plus this
+  // one, so this row never holds a stored entry, and a request that is not
+  // stored leaves its row to the next one.
+  assign memory_write = row_write + ROW_BITS'(pending_store);
 
   always_ff @(posedge core_clk) begin
     if (issue) pending_memory[memory_write] <= {position_now[11:0], current_hash, current_bytes};
   end
 
-  assign head_valid                             = pending_valid[pending_read[PENDING_BITS-1:0]];
-  assign {head_position, head_hash, head_bytes} = pending_memory[pending_read];
+  assign head_valid                             = pending_valid[pending_read];
+  assign {head_position, head_hash, head_bytes} = pending_memory[row_read];
 
   // A result of another epoch, or of an entry a skip removed, is squashed.
   assign arrival_live = arrived_valid && arrived_epoch == request_epoch && head_valid &&
@@ -779,12 +806,13 @@ module page_engine (
   always_comb begin
     pending_pruned = prune_mask & pending_valid;
     pruned_count   = '0;
-    for (int slot = 0; slot < PENDING_SLOTS; slot++) pruned_count += (PENDING_BITS + 1)'(pending_pruned[slot]);
+    for (int slot = 0; slot < PENDING_SLOTS; slot++) pruned_count += PENDING_BITS'(pending_pruned[slot]);
     pending_removed = pending_pruned;
-    if (arrival_live) pending_removed[pending_read[PENDING_BITS-1:0]] = 1'b1;
+    if (arrival_live) pending_removed[pending_read] = 1'b1;
   end
 
-  assign read_after_prune = pending_read + pruned_count;
+  assign read_after_prune   = slot_after(pending_read, pruned_count);
+  assign read_after_arrival = slot_after(pending_read, pruned_count + 1'b1);
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -792,42 +820,57 @@ module page_engine (
       pending_position <= '0;
       pending_write    <= '0;
       pending_read     <= '0;
+      row_write        <= '0;
+      row_read         <= '0;
       prune_mask       <= '0;
       pending_flush    <= 1'b0;
     end else if (pending_flush) begin
       pending_valid <= '0;
       pending_read  <= pending_write;
+      row_read      <= row_write;
       prune_mask    <= '0;
       pending_flush <= epoch_advance;
     end else begin
       pending_flush <= epoch_advance;
+      // A full store writes the slot whose entry leaves in this cycle, and
+      // the new entry is never below the skip, so that slot is left out.
       for (int slot = 0; slot < PENDING_SLOTS; slot++)
-        prune_mask[slot] <= skip_valid && pending_valid[slot] && pending_position[slot] < skip_position;
+        prune_mask[slot] <= skip_valid && pending_valid[slot] && pending_position[slot] < skip_position &&
+                            !(pending_store && pending_write == PENDING_BITS'(slot));
 
       pending_valid <= pending_valid & ~pending_removed;
-      pending_read  <= arrival_live && !pending_pruned[pending_read[PENDING_BITS-1:0]] ? read_after_prune + 1'b1
-                                                                                        : read_after_prune;
+      if (arrival_live && !pending_pruned[pending_read]) begin
+        pending_read <= read_after_arrival;
+        row_read     <= row_read + ROW_BITS'(pruned_count) + 1'b1;
+      end else begin
+        pending_read <= read_after_prune;
+        row_read     <= row_read + ROW_BITS'(pruned_count);
+      end
       if (pending_store) begin
         for (int slot = 0; slot < PENDING_SLOTS; slot++)
-          if (pending_write[PENDING_BITS-1:0] == PENDING_BITS'(slot)) begin
+          if (pending_write == PENDING_BITS'(slot)) begin
             pending_valid[slot]    <= 1'b1;
             pending_position[slot] <= request_position;
           end
-        pending_write <= pending_write + 1'b1;
+        pending_write <= slot_after(pending_write, PENDING_BITS'(1));
+        row_write     <= row_write + 1'b1;
       end
     end
   end
 
   //--------------------------------------------------------------------------
-  // Positions in flight, indexed by cycles since the grant
+  // Positions in flight, indexed by cycles since the arrival
 
-  // A result arrives 4 cycles after its grant and is decided 3 cycles later.
-  logic [17:5]       flight_valid;
-  logic [17:5]       flight_lookup;
-  logic [17:8]       flight_kept;
+  // Slot n holds the result that arrived n - 4 cycles ago, which is the age
+  // of a head's grant and one less than a second's. Every result is decided
+  // in slot 7.
+  logic [15:5]       flight_valid;
+  logic [15:5]       flight_lookup;
+  logic [18:8]       flight_kept;
   logic [15:5]       flight_squashed;
-  logic [7:5][11:0]  flight_position;
-  logic [14:5][10:0] flight_hash;
+  logic [8:5]        flight_second;
+  logic [8:5][11:0]  flight_position;
+  logic [15:5][10:0] flight_hash;
   logic              flight_zero5;
   logic [63:0]       flight_bytes5;
   logic              entering_squashed;
@@ -851,36 +894,46 @@ module page_engine (
       flight_kept     <= '0;
       flight_squashed <= '0;
       insert_keep     <= 1'b0;
+      insert_second   <= 1'b0;
+      insert_position <= '0;
     end else begin
-      flight_valid    <= {flight_valid[16:5], arrival_live};
-      flight_lookup   <= {flight_lookup[16:5], arrival_live && !arrived_zero};
-      flight_kept     <= {flight_kept[16:8], decide_any && decide_keep};
+      flight_valid    <= {flight_valid[14:5], arrival_live};
+      flight_lookup   <= {flight_lookup[14:5], arrival_live && !arrived_zero};
+      flight_kept     <= {flight_kept[17:8], decide_any && decide_keep};
       flight_squashed <= {flight_squashed[14:8],
                           flight_squashed[7] || (decide_any && !decide_keep) || squash_all,
                           flight_squashed[6:5] | {2{squash_young || squash_all}},
                           entering_squashed};
+
+      // name the booking that the decision answers
       insert_keep     <= flight_valid[8] && flight_lookup[8] && flight_kept[8];
+      insert_second   <= flight_second[8];
+      insert_position <= flight_position[8];
     end
   end
 
   always_ff @(posedge core_clk) begin
-    flight_position <= {flight_position[6:5], arrived_position};
-    flight_hash     <= {flight_hash[13:5], head_hash};
+    flight_second   <= {flight_second[7:5], arrived_second};
+    flight_position <= {flight_position[7:5], arrived_position};
+    flight_hash     <= {flight_hash[14:5], head_hash};
     flight_zero5    <= arrived_zero;
     flight_bytes5   <= head_bytes;
   end
 
   //--------------------------------------------------------------------------
-  // Forwarding from the stream's own positions granted in the last ten cycles
+  // Forwarding from the stream's own positions still in flight
 
-  // Results arrive at a fixed distance from their grants, so the positions
-  // that arrived in the ten cycles before this one are exactly those granted
-  // in the ten cycles before its grant. A forwarded candidate is compared
-  // with the bytes its source was issued with, and both are kept with the
-  // source position by arrival cycle.
-  logic [9:0]        forward_match;
-  logic [9:0]        forward_live;
-  logic [9:0]        forward_pick;
+  // A lookup reads its bank a cycle after its grant, when the inserts of its
+  // stream's grants in the ten cycles before and of its own grant are not
+  // yet written. A stream is granted on alternate cycles, and a second's
+  // result arrives a cycle after its head's, so those are the positions
+  // that arrived in the ten cycles before a head and in the eleven before a
+  // second, its own head included. A forwarded candidate is compared with
+  // the bytes its source was issued with, and both are kept with the source
+  // position by arrival cycle.
+  logic [10:0]       forward_match;
+  logic [10:0]       forward_live;
+  logic [10:0]       forward_pick;
   logic [3:0]        forward_first;
   logic [3:0]        forward_row;
   logic [11:0]       forward_position5;
@@ -891,9 +944,10 @@ module page_engine (
   logic [63:0]       forward_bytes5;
 
   always_ff @(posedge core_clk) begin
-    for (int index = 0; index < 10; index++)
+    for (int index = 0; index < 11; index++)
       forward_match[index] <= flight_valid[index + 5] && flight_lookup[index + 5] &&
-                              !flight_squashed[index + 5] && flight_hash[index + 5] == head_hash;
+                              !flight_squashed[index + 5] && flight_hash[index + 5] == head_hash &&
+                              (index < 10 || arrived_second);
   end
 
   // Let the youngest older position win. Only slots 6 to 8 take new squash
@@ -903,10 +957,10 @@ module page_engine (
     forward_live = forward_match;
     for (int index = 0; index < 3; index++)
       if (flight_squashed[index + 6]) forward_live[index] = 1'b0;
-    forward_pick  = forward_live & ~(forward_live - 10'd1);
+    forward_pick  = forward_live & ~(forward_live - 11'd1);
     forward_first = '0;
     forward_row   = '0;
-    for (int index = 0; index < 10; index++)
+    for (int index = 0; index < 11; index++)
       if (forward_pick[index]) begin
         forward_first = forward_first | 4'(index);
         forward_row   = forward_row | (history_newest - 4'(index));
@@ -1151,7 +1205,7 @@ module page_engine (
 
   always_comb begin
     source_kept = 1'b0;
-    for (int distance = 1; distance <= 10; distance++)
+    for (int distance = 1; distance <= 11; distance++)
       if (decide_forward_distance == 4'(distance)) source_kept = flight_kept[7 + distance];
   end
 

@@ -23,12 +23,12 @@ package lzo_pkg;
   localparam int HASH_RESULT_LATENCY = 3;
   localparam int RESULT_LATENCY      = 4;
   localparam int DECISION_LATENCY    = 7;
-  localparam int INSERT_DELAY        = 10;
+  localparam int INSERT_DELAY        = 11;
 
   // request queues and credits
-  localparam int QUEUE_DEPTH    = 6;
-  localparam int CREDITS        = 6;
-  localparam int CREDIT_BITS    = 3;
+  localparam int QUEUE_DEPTH    = 8;
+  localparam int CREDITS        = 8;
+  localparam int CREDIT_BITS    = 4;
   localparam int EPOCH_BITS     = 2;
 
   // link
