@@ -25,9 +25,9 @@ using reach_lzo::Command;
 namespace {
 
 constexpr unsigned PAGE = 4096;
-constexpr unsigned HASH_RESULT_LATENCY = 3;  // grant to the hash unit's output register
-constexpr unsigned INSERT_DELAY = 10;        // grant to the keep in the hash unit's arrival register
-constexpr unsigned QUEUE_DEPTH = 6;
+constexpr unsigned HASH_RESULT_LATENCY = 3;  // grant to a head's result in the output register, a second's a cycle later
+constexpr unsigned INSERT_DELAY = 11;        // grant to the booked port, for a head and a second alike
+constexpr unsigned QUEUE_DEPTH = 8;
 constexpr unsigned GRANT_HISTORY = 16;
 constexpr uint64_t PAGE_TIMEOUT = 40000;
 
@@ -126,8 +126,9 @@ std::string describe(const Command& c) {
   return text;
 }
 
-// Stand-in for one stream of the hash unit: hop registers, request queue,
-// credits, bank table and insert slots
+// Stand-in for one stream of the hash unit: hop registers, request queue
+// presenting a head and a second on its own phase, request and grant
+// registers, credits, bank table and named insert bookings
 class HashUnit {
  public:
   struct Entry {
@@ -141,9 +142,13 @@ class HashUnit {
     unsigned position = 0;
     unsigned hash = 0;
     unsigned epoch = 0;
+    uint64_t id = 0;
+    unsigned refusals = 0;
   };
-  struct Grant {
-    bool valid = false;
+  // a head or a second of one grant
+  struct Lookup {
+    bool granted = false;  // its bank granted it, or a zero-run entry was taken
+    bool leaves = false;   // it leaves the queue and returns a result (not discarded)
     bool zero = false;
     unsigned position = 0;
     unsigned hash = 0;
@@ -152,42 +157,59 @@ class HashUnit {
     int page = -1;
     bool hit = false;
     unsigned candidate = 0;
+    uint64_t id = 0;
+    bool booked() const { return granted && !zero; }
+  };
+  struct Grant {
+    bool valid = false;
     uint64_t cycle = 0;
+    Lookup head, second;
+  };
+  struct Decision {
+    bool keep = false;
+    bool second = false;
+    unsigned position = 0;
   };
   struct Arrival {
     Request request;
     bool skip = false;
     unsigned skip_position = 0;
-    bool keep = false;
+    Decision decision;
     bool page_end = false;
   };
   struct Write {
-    bool valid = false;
     unsigned hash = 0;
     Entry entry;
-    int page = -1;
   };
 
   Entry table[2048];
   Arrival arrival;
+  Decision held;                    // the head's decision, held a cycle for its booking
   std::deque<Request> queue;
+  std::vector<Request> presented;   // request register beside the arbiters
   unsigned queue_epoch = 0;
   unsigned credit_count = 0;
   unsigned credit_epoch = 0;
+  unsigned stream = 0;
+  uint64_t phase_origin = 0;        // first cycle out of core_reset, phase 0
+  uint64_t next_id = 1;
   Grant grants[GRANT_HISTORY];
-  Write write_now, write_next;
+  std::vector<Write> write_now;
   unsigned tag = 0;
   bool ready = true;
   bool ready_out = true;
   uint64_t ready_at = 0;
-  unsigned head_refusals = 0;
   std::string error;
 
+  bool presents(uint64_t cycle) const { return ((cycle - phase_origin) & 1) == (stream & 1); }
   Grant& grant_at(uint64_t cycle) { return grants[cycle % GRANT_HISTORY]; }
-  const Grant* granted(uint64_t cycle, uint64_t now) {
-    if (now < cycle) return nullptr;
-    const Grant& g = grant_at(now - cycle);
-    return g.valid && g.cycle == now - cycle ? &g : nullptr;
+  Grant* granted(uint64_t age, uint64_t now) {
+    if (now < age) return nullptr;
+    Grant& g = grant_at(now - age);
+    return g.valid && g.cycle == now - age ? &g : nullptr;
+  }
+  void fail(const std::string& text) {
+    if (error.empty()) error = text;
   }
 };
 
@@ -262,7 +284,11 @@ class Bench {
     for (int i = 0; i < 4; ++i) tick();
     top->core_reset = 0;
     top->eval();
+    hash.phase_origin = cycle;
+    hash.stream = rng.below(8);
   }
+
+  unsigned stream() const { return hash.stream; }
 
   // run the final blocks, which report the lock-step comparison
   ~Bench() { top->final(); }
@@ -291,6 +317,10 @@ class Bench {
     unsigned credit_waits = 0;     // issue waited for a credit on a page that is never refused
     unsigned longest_run = 0;      // consecutive issue cycles
     unsigned zero_refusals = 0;    // refusals of a lookup just before a zero run
+    unsigned grants = 0;           // grants with the head taken
+    unsigned pairs = 0;            // ... and the second as well
+    unsigned discards = 0;         // a second granted while its head was refused
+    unsigned same_address_keeps = 0;  // a head and its second both kept on one address
     unsigned restart_request[8] = {};  // cycles from a restart decision to its request, 7 meaning more
     unsigned restart_grant[8] = {};    // ... to its grant
   } events;
@@ -548,8 +578,17 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
     StallPlan stalls = active ? active->stalls : StallPlan{};
     top->credit_count = hash.credit_count;
     top->credit_epoch = hash.credit_epoch;
-    const HashUnit::Grant* returning = hash.granted(HASH_RESULT_LATENCY, cycle);
+    // a head's result three cycles after its grant, a second's four
+    const HashUnit::Lookup* returning = nullptr;
+    bool returning_second = false;
+    if (HashUnit::Grant* g = hash.granted(HASH_RESULT_LATENCY, cycle); g && g->head.leaves) returning = &g->head;
+    if (HashUnit::Grant* g = hash.granted(HASH_RESULT_LATENCY + 1, cycle); g && g->second.leaves) {
+      if (returning) hash.fail("a head's and a second's result in one cycle at cycle " + std::to_string(cycle));
+      returning = &g->second;
+      returning_second = true;
+    }
     top->result_valid = returning != nullptr;
+    top->result_second = returning ? returning_second : rng.below(2);
     if (returning) {
       top->result_zero = returning->zero;
       top->result_hit = returning->hit;
@@ -594,38 +633,61 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
     bool literal_granted = top->literal_read_request && top->literal_read_grant;
     if (literal_granted) literal_checks.push_back({cycle + 2, literal_page, literal_word, records[literal_page].flipped});
 
-    // hash unit stand-in: this cycle's bank accesses, queue and grant
+    // hash unit stand-in: this cycle's bank accesses, queue, presentation and grant
     bool grant = false;
     bool refused = false;
     {
-      // the lookup granted last cycle reads its bank at the end of this cycle
-      HashUnit::Grant& reading = hash.grant_at(cycle - 1);
-      if (reading.valid && reading.cycle == cycle - 1 && !reading.zero) {
-        const HashUnit::Entry& e = hash.table[reading.hash];
-        reading.hit = e.valid && e.tag == reading.tag;
-        reading.candidate = e.position;
-        if (hash.write_now.valid && hash.write_now.hash == reading.hash) {
-          // a read and a write of one address in one cycle return undefined data
-          reading.hit = rng.chance(0.5);
-          reading.candidate = rng.below(PAGE - 4);
-        }
-      }
-
-      // write the insert whose keep arrived last cycle
-      if (hash.write_now.valid) {
-        hash.table[hash.write_now.hash] = hash.write_now.entry;
-        if (hash.write_now.page >= 0) records[hash.write_now.page].kept.push_back(hash.write_now.entry.position);
-      }
-      hash.write_now = HashUnit::Write{};
-
-      // the keep for the lookup granted INSERT_DELAY cycles ago
       HashUnit::Arrival& a = hash.arrival;
-      if (a.keep) {
-        const HashUnit::Grant* booked = hash.granted(INSERT_DELAY, cycle);
-        if (!booked || booked->zero)
-          hash.error = "insert_keep at cycle " + std::to_string(cycle) + " without a lookup granted 10 cycles earlier";
-        else
-          hash.write_now = HashUnit::Write{true, booked->hash, {true, booked->tag, booked->position}, booked->page};
+
+      // the lookups granted last cycle read their bank at the end of this cycle
+      if (HashUnit::Grant* reading = hash.granted(1, cycle))
+        for (HashUnit::Lookup* lookup : {&reading->head, &reading->second}) {
+          if (!lookup->leaves || lookup->zero) continue;
+          const HashUnit::Entry& e = hash.table[lookup->hash];
+          lookup->hit = e.valid && e.tag == lookup->tag;
+          lookup->candidate = e.position;
+          for (const auto& w : hash.write_now)
+            if (w.hash == lookup->hash) {
+              // a read and a write of one address in one cycle return undefined data
+              lookup->hit = rng.chance(0.5);
+              lookup->candidate = rng.below(PAGE - 4);
+            }
+        }
+
+      // write the inserts booked last cycle
+      for (const auto& w : hash.write_now) hash.table[w.hash] = w.entry;
+      hash.write_now.clear();
+
+      // Book the head and the second granted INSERT_DELAY cycles ago. The
+      // head's decision comes from the held register and the second's from
+      // the arrival register, and each keep must name a booking of its own
+      // kind and position.
+      {
+        HashUnit::Grant* booked = hash.granted(INSERT_DELAY, cycle);
+        std::vector<std::pair<HashUnit::Write, int>> writes;
+        auto take = [&](const HashUnit::Decision& decision, const HashUnit::Lookup* lookup, const char* kind) {
+          if (!decision.keep) return;
+          std::string where = std::string("keep for a ") + kind + " at position " + std::to_string(decision.position) +
+                              " in cycle " + std::to_string(cycle);
+          if (!lookup || !lookup->booked())
+            hash.fail(where + " with no " + kind + " booked");
+          else if (!lookup->leaves)
+            hash.fail(where + " for a discarded second");
+          else if (lookup->position != decision.position)
+            hash.fail(where + " names the booking of position " + std::to_string(lookup->position));
+          else
+            writes.push_back({HashUnit::Write{lookup->hash, {true, lookup->tag, decision.position}}, lookup->page});
+        };
+        if (hash.held.keep && !hash.held.second) take(hash.held, booked ? &booked->head : nullptr, "head");
+        if (a.decision.keep && a.decision.second) take(a.decision, booked ? &booked->second : nullptr, "second");
+        for (const auto& [write, page] : writes)
+          if (page >= 0) records[page].kept.push_back(write.entry.position);
+        // both ports of one address: write the second only
+        if (writes.size() == 2 && writes[0].first.hash == writes[1].first.hash) {
+          writes.erase(writes.begin());
+          ++events.same_address_keeps;
+        }
+        for (const auto& [write, page] : writes) hash.write_now.push_back(write);
       }
 
       // a new epoch drops every queued position without a credit
@@ -637,8 +699,21 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
         hash.queue_epoch = a.request.epoch;
       }
 
+      // the grant register: the positions granted last cycle leave the queue
+      if (HashUnit::Grant* last = hash.granted(1, cycle))
+        for (const HashUnit::Lookup* lookup : {&last->head, &last->second}) {
+          if (!lookup->leaves) continue;
+          auto it = std::find_if(hash.queue.begin(), hash.queue.end(),
+                                 [&](const HashUnit::Request& r) { return r.id == lookup->id; });
+          if (it != hash.queue.end()) {
+            hash.queue.erase(it);
+            ++left;
+          }
+        }
+
       // a skip drops the positions below its own, the arriving one included
       HashUnit::Request arriving = a.request;
+      if (arriving.valid) arriving.id = hash.next_id++;
       if (a.skip) {
         unsigned dropped = 0;
         for (auto it = hash.queue.begin(); it != hash.queue.end();) {
@@ -656,64 +731,93 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
         left += dropped;
         if (dropped) {
           ++events.skip_drops;
-          for (unsigned age = 1; age <= 3; ++age) {
-            const HashUnit::Grant* flying = hash.granted(age, cycle);
-            if (flying && flying->epoch == hash.queue_epoch && flying->position < a.skip_position) {
-              ++events.skip_in_flight;
-              break;
-            }
-          }
+          bool flying_below = false;
+          for (unsigned age = 1; age <= 4; ++age)
+            if (const HashUnit::Grant* flying = hash.granted(age, cycle))
+              for (const HashUnit::Lookup* lookup : {&flying->head, &flying->second})
+                if (lookup->leaves && lookup->epoch == hash.queue_epoch && lookup->position < a.skip_position)
+                  flying_below = true;
+          if (flying_below) ++events.skip_in_flight;
         }
       }
+      if (arriving.valid) {
+        hash.queue.push_back(arriving);
+        if (hash.queue.size() > QUEUE_DEPTH)
+          hash.fail("request without a credit at cycle " + std::to_string(cycle) + ": the queue holds " +
+                    std::to_string(hash.queue.size()));
+      }
 
-      // grant the head, the oldest queued position or else the arriving one
       if (burst_left == 0 && stalls.burst > 0 && rng.chance(stalls.burst)) burst_left = stalls.burst_length;
       hash.grant_at(cycle) = HashUnit::Grant{};
-      const HashUnit::Request* head = !hash.queue.empty() ? &hash.queue.front() : arriving.valid ? &arriving : nullptr;
-      if (head) {
-        bool refuse = false;
-        if (!head->zero) {
-          refuse = burst_left > 0 || !rng.chance(stalls.grant) || head->position >= stalls.refuse_from;
-          if (stalls.zero_refusals && issue_page >= 0 && !refuse &&
-              hash.head_refusals < 1 + head->position % stalls.zero_refusals &&
-              before_zero_run(pages[issue_page].bytes.data(), head->position)) {
-            refuse = true;
+      if (hash.presents(cycle)) {
+        // present the first two entries to their banks through the request register
+        hash.presented.assign(hash.queue.begin(), hash.queue.begin() + std::min<size_t>(2, hash.queue.size()));
+      } else if (!hash.presented.empty()) {
+        // grant from the request register: a zero-run head is always taken,
+        // a zero-run second exactly with its head, and a lookup second granted
+        // while its head is refused is discarded and stays queued
+        auto refuse = [&](const HashUnit::Request& r) {
+          bool no = burst_left > 0 || !rng.chance(stalls.grant) || r.position >= stalls.refuse_from;
+          if (stalls.zero_refusals && issue_page >= 0 && !no && r.refusals < 1 + r.position % stalls.zero_refusals &&
+              before_zero_run(pages[issue_page].bytes.data(), r.position)) {
+            no = true;
             ++events.zero_refusals;
           }
-        }
-        if (refuse) {
-          refused = true;
-          ++hash.head_refusals;
-          hash_refused_at = cycle;
-        } else {
-          grant = true;
-          hash.head_refusals = 0;
-          hash.grant_at(cycle) = HashUnit::Grant{true, head->zero, head->position, head->hash, hash.queue_epoch,
-                                                 hash.tag, issue_page, false, 0, cycle};
-          // check the hash against the position, except where a corrupted word may be hashed before its parity error
-          bool corrupted = issue_page >= 0 && (pages[issue_page].fault == Fault::parity_a ||
-                                               pages[issue_page].fault == Fault::parity_b);
-          if (!head->zero && issue_page >= 0 && !corrupted) {
-            const auto& page = pages[issue_page].bytes;
-            if (head->position > PAGE - 4 || reach_lzo::page_hash(page.data(), head->position) != head->hash)
-              records[issue_page].error = "lookup hash does not belong to position " + std::to_string(head->position);
+          if (no) {
+            refused = true;
+            hash_refused_at = cycle;
+            for (auto& queued : hash.queue)
+              if (queued.id == r.id) ++queued.refusals;
           }
-          if (watch.grant && head->position == watch.target && hash.queue_epoch == watch.epoch) {
+          return no;
+        };
+        auto lookup_of = [&](const HashUnit::Request& r, bool granted, bool leaves) {
+          HashUnit::Lookup lookup;
+          lookup.granted = granted;
+          lookup.leaves = leaves;
+          lookup.zero = r.zero;
+          lookup.position = r.position;
+          lookup.hash = r.hash;
+          lookup.epoch = r.epoch;
+          lookup.tag = hash.tag;
+          lookup.page = issue_page;
+          lookup.id = r.id;
+          return lookup;
+        };
+        HashUnit::Grant& now = hash.grant_at(cycle);
+        now.valid = true;
+        now.cycle = cycle;
+        const HashUnit::Request& head = hash.presented[0];
+        bool head_taken = head.zero || !refuse(head);
+        now.head = lookup_of(head, head_taken, head_taken);
+        if (hash.presented.size() == 2) {
+          const HashUnit::Request& second = hash.presented[1];
+          bool second_granted = second.zero ? head_taken : !refuse(second);
+          now.second = lookup_of(second, second_granted, second_granted && head_taken);
+          if (second_granted && !head_taken) ++events.discards;
+        }
+        if (head_taken) ++events.grants;
+        if (now.second.leaves) ++events.pairs;
+
+        // check each hash against its position, except where a corrupted word may be hashed before its parity error
+        bool corrupted = issue_page >= 0 && (pages[issue_page].fault == Fault::parity_a ||
+                                             pages[issue_page].fault == Fault::parity_b);
+        for (const HashUnit::Lookup* lookup : {&now.head, &now.second}) {
+          if (!lookup->leaves) continue;
+          grant = true;
+          if (!lookup->zero && issue_page >= 0 && !corrupted) {
+            const auto& page = pages[issue_page].bytes;
+            if (lookup->position > PAGE - 4 || reach_lzo::page_hash(page.data(), lookup->position) != lookup->hash)
+              records[issue_page].error = "lookup hash does not belong to position " + std::to_string(lookup->position);
+          }
+          if (watch.grant && lookup->position == watch.target && lookup->epoch == watch.epoch) {
             ++events.restart_grant[std::min<uint64_t>(cycle - watch.cycle, 7)];
             watch.grant = false;
           }
-          if (!hash.queue.empty()) hash.queue.pop_front();
-          else arriving.valid = false;
-          ++left;
         }
+        hash.presented.clear();
       }
       if (burst_left) --burst_left;
-      if (arriving.valid) {
-        hash.queue.push_back(arriving);
-        if (hash.queue.size() > QUEUE_DEPTH && hash.error.empty())
-          hash.error = "request without a credit at cycle " + std::to_string(cycle) + ": the queue holds " +
-                       std::to_string(hash.queue.size());
-      }
       hash.credit_count = left;
       hash.credit_epoch = hash.queue_epoch;
 
@@ -725,12 +829,14 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
       }
       hash.ready_out = hash.ready;
 
-      // the arrival registers take the engine's output registers
+      // the held and arrival registers take the engine's output registers
+      hash.held = a.decision;
       a.request = HashUnit::Request{static_cast<bool>(top->request_valid), static_cast<bool>(top->request_zero),
                                     top->request_position, top->request_hash, top->request_epoch};
       a.skip = top->skip_valid;
       a.skip_position = top->skip_position;
-      a.keep = top->insert_keep;
+      a.decision = HashUnit::Decision{static_cast<bool>(top->insert_keep), static_cast<bool>(top->insert_second),
+                                      top->insert_position};
       a.page_end = top->page_end;
     }
 
@@ -1219,6 +1325,12 @@ int main(int argc, char** argv) {
   // without reaching the case it was written for.
   std::map<std::string, std::function<std::string(const Bench::Events&)>> group_checks;
 
+  // a head and its second on one address, both kept
+  group_checks["class text"] = [](const Bench::Events& e) {
+    return e.same_address_keeps == 0 ? std::string("no head and second were both kept on one address")
+                                     : std::string();
+  };
+
   // refusals of the lookup just before each zero-run position
   {
     StallPlan zero_plan{1.0, 0.0, 0, "refusals before zero runs"};
@@ -1281,6 +1393,7 @@ int main(int argc, char** argv) {
     group_checks["drops across grants"] = [](const Bench::Events& e) {
       if (e.skip_in_flight == 0) return std::string("no skip dropped positions while others were in flight");
       if (e.refused_restarts == 0) return std::string("no restart arrived just after a refusal");
+      if (e.discards == 0) return std::string("no second was granted while its head was refused");
       return std::string();
     };
   }
@@ -1336,6 +1449,8 @@ int main(int argc, char** argv) {
 
   Bench bench(seed);
   bench.trace = trace;
+  std::printf("engine: the hash unit presents stream %u's requests in %s cycles\n", bench.stream(),
+              bench.stream() % 2 ? "odd" : "even");
   if (!only.empty()) {
     // one page of one group, for debugging
     size_t colon = only.find(':');
@@ -1439,6 +1554,9 @@ int main(int argc, char** argv) {
                 "", bench.events.skip_drops, bench.events.skip_in_flight, bench.events.epoch_drops,
                 bench.events.refused_restarts, bench.events.finish_queued, bench.events.abort_queued,
                 bench.events.parity_queued, bench.events.zero_refusals, bench.events.longest_run);
+    std::printf("engine: %-26s grants %u, with the second %u, discarded seconds %u, head and second kept on one "
+                "address %u\n",
+                "", bench.events.grants, bench.events.pairs, bench.events.discards, bench.events.same_address_keeps);
     std::printf("engine: %-26s %4zu pages, %u failed (restarts %u, older position reissued %u, "
                 "squashed source %u, zero entries %u, extensions %u, pages ending in a match %u)\n",
                 group.first.c_str(), records.size(), group_failed, bench.events.restarts, bench.events.reissued,
