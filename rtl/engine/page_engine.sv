@@ -1133,6 +1133,7 @@ module page_engine (
   logic [3:0]  decide_issue_ahead;
   logic        decide_issue_far;
   logic [11:0] decide_distance;
+  logic [11:0] decide_room;
   logic [12:0] decide_after_match;
   logic [12:0] decide_after_literal;
   logic        step_one;
@@ -1161,6 +1162,7 @@ module page_engine (
     decide_issue_far        <= issue_ahead6[12:4] != '0 ||
                                (issue && (issued_ahead6[4] || issue_step[11:4] != '0));
     decide_distance         <= flight_position[6] - candidate_position6;
+    decide_room             <= 12'(lzo_pkg::LAST_LOOKUP) - flight_position[6];
   end
 
   // A miss right after a match or a zero run steps by one. Both steps are
@@ -1263,10 +1265,12 @@ module page_engine (
 
     // Test every outcome of a kept step on registers alone, so that the
     // compare with the expected position is the last input of the result.
-    short_end     = decide_after_match > 13'(lzo_pkg::LAST_LOOKUP);
+    // The end tests compare each step with the room left before the last
+    // lookup, which keeps the sums off this path.
+    short_end     = decide_room[11:4] == '0 && decide_length > decide_room[3:0];
     short_ahead   = (decide_ahead_valid && decide_ahead >= 13'(decide_length)) ||
                     (!decide_issue_far && decide_issue_ahead <= decide_length);
-    literal_end   = step_one ? after_one > 13'(lzo_pkg::LAST_LOOKUP) : after_step > 13'(lzo_pkg::LAST_LOOKUP);
+    literal_end   = step_one ? decide_room == '0 : decide_step > decide_room;
     literal_ahead = decide_ahead_valid && (step_one ? decide_ahead != '0 : decide_ahead >= 13'(decide_step));
     step_restarts = decide_match ? !decide_extend && !short_end && !short_ahead
                                  : !literal_end && !literal_ahead;
