@@ -84,6 +84,11 @@ module page_engine (
   localparam int PENDING_ROWS  = 16;
   localparam int ROW_BITS      = $clog2(PENDING_ROWS);
 
+  // A head forwards from the results that arrived in the INSERT_DELAY
+  // cycles before its own, a second from one cycle more.
+  localparam int HEAD_WINDOW   = lzo_pkg::INSERT_DELAY;
+  localparam int SECOND_WINDOW = HEAD_WINDOW + 1;
+
   function automatic logic parity_fails(input logic [63:0] pair, input logic [7:0] parity);
     parity_fails = 1'b0;
     for (int index = 0; index < 8; index++)
@@ -864,16 +869,16 @@ module page_engine (
   // Slot n holds the result that arrived n - 4 cycles ago, which is the age
   // of a head's grant and one less than a second's. Every result is decided
   // in slot 7.
-  logic [15:5]       flight_valid;
-  logic [15:5]       flight_lookup;
-  logic [18:8]       flight_kept;
-  logic [15:5]       flight_squashed;
-  logic [8:5]        flight_second;
-  logic [8:5][11:0]  flight_position;
-  logic [15:5][10:0] flight_hash;
-  logic              flight_zero5;
-  logic [63:0]       flight_bytes5;
-  logic              entering_squashed;
+  logic [SECOND_WINDOW+4:5]       flight_valid;
+  logic [SECOND_WINDOW+4:5]       flight_lookup;
+  logic [SECOND_WINDOW+7:8]       flight_kept;
+  logic [SECOND_WINDOW+4:5]       flight_squashed;
+  logic [8:5]                     flight_second;
+  logic [8:5][11:0]               flight_position;
+  logic [SECOND_WINDOW+4:5][10:0] flight_hash;
+  logic                           flight_zero5;
+  logic [63:0]                    flight_bytes5;
+  logic                           entering_squashed;
 
   logic              decide_keep;
   logic              decide_any;
@@ -897,10 +902,10 @@ module page_engine (
       insert_second   <= 1'b0;
       insert_position <= '0;
     end else begin
-      flight_valid    <= {flight_valid[14:5], arrival_live};
-      flight_lookup   <= {flight_lookup[14:5], arrival_live && !arrived_zero};
-      flight_kept     <= {flight_kept[17:8], decide_any && decide_keep};
-      flight_squashed <= {flight_squashed[14:8],
+      flight_valid    <= {flight_valid[SECOND_WINDOW+3:5], arrival_live};
+      flight_lookup   <= {flight_lookup[SECOND_WINDOW+3:5], arrival_live && !arrived_zero};
+      flight_kept     <= {flight_kept[SECOND_WINDOW+6:8], decide_any && decide_keep};
+      flight_squashed <= {flight_squashed[SECOND_WINDOW+3:8],
                           flight_squashed[7] || (decide_any && !decide_keep) || squash_all,
                           flight_squashed[6:5] | {2{squash_young || squash_all}},
                           entering_squashed};
@@ -915,7 +920,7 @@ module page_engine (
   always_ff @(posedge core_clk) begin
     flight_second   <= {flight_second[7:5], arrived_second};
     flight_position <= {flight_position[7:5], arrived_position};
-    flight_hash     <= {flight_hash[14:5], head_hash};
+    flight_hash     <= {flight_hash[SECOND_WINDOW+3:5], head_hash};
     flight_zero5    <= arrived_zero;
     flight_bytes5   <= head_bytes;
   end
@@ -923,31 +928,32 @@ module page_engine (
   //--------------------------------------------------------------------------
   // Forwarding from the stream's own positions still in flight
 
-  // A lookup reads its bank a cycle after its grant, when the inserts of its
-  // stream's grants in the ten cycles before and of its own grant are not
-  // yet written. A stream is granted on alternate cycles, and a second's
-  // result arrives a cycle after its head's, so those are the positions
-  // that arrived in the ten cycles before a head and in the eleven before a
-  // second, its own head included. A forwarded candidate is compared with
-  // the bytes its source was issued with, and both are kept with the source
-  // position by arrival cycle.
-  logic [10:0]       forward_match;
-  logic [10:0]       forward_live;
-  logic [10:0]       forward_pick;
-  logic [3:0]        forward_first;
-  logic [3:0]        forward_row;
-  logic [11:0]       forward_position5;
-  logic              forward_use5;
-  logic [75:0]       history [16];
-  logic [3:0]        history_slot;
-  logic [3:0]        history_newest;
-  logic [63:0]       forward_bytes5;
+  // A lookup reads its bank at the end of the cycle after its grant. The
+  // inserts of its stream's grants from twelve cycles before up to its own
+  // grant are written at that edge or later, and a read beside a write of
+  // the same row is undefined, so all of them are forwarded. A stream is
+  // granted on alternate cycles, and a second's result arrives a cycle after
+  // its head's, so those are the positions that arrived in the twelve cycles
+  // before a head and in the thirteen before a second, its own head
+  // included. A forwarded candidate is compared with the bytes its source was
+  // issued with, and both are kept with the source position by arrival cycle.
+  logic [SECOND_WINDOW-1:0] forward_match;
+  logic [SECOND_WINDOW-1:0] forward_live;
+  logic [SECOND_WINDOW-1:0] forward_pick;
+  logic [3:0]               forward_first;
+  logic [3:0]               forward_row;
+  logic [11:0]              forward_position5;
+  logic                     forward_use5;
+  logic [75:0]              history [16];
+  logic [3:0]               history_slot;
+  logic [3:0]               history_newest;
+  logic [63:0]              forward_bytes5;
 
   always_ff @(posedge core_clk) begin
-    for (int index = 0; index < 11; index++)
+    for (int index = 0; index < SECOND_WINDOW; index++)
       forward_match[index] <= flight_valid[index + 5] && flight_lookup[index + 5] &&
                               !flight_squashed[index + 5] && flight_hash[index + 5] == head_hash &&
-                              (index < 10 || arrived_second);
+                              (index < HEAD_WINDOW || arrived_second);
   end
 
   // Let the youngest older position win. Only slots 6 to 8 take new squash
@@ -957,10 +963,10 @@ module page_engine (
     forward_live = forward_match;
     for (int index = 0; index < 3; index++)
       if (flight_squashed[index + 6]) forward_live[index] = 1'b0;
-    forward_pick  = forward_live & ~(forward_live - 11'd1);
+    forward_pick  = forward_live & ~(forward_live - SECOND_WINDOW'(1));
     forward_first = '0;
     forward_row   = '0;
-    for (int index = 0; index < 11; index++)
+    for (int index = 0; index < SECOND_WINDOW; index++)
       if (forward_pick[index]) begin
         forward_first = forward_first | 4'(index);
         forward_row   = forward_row | (history_newest - 4'(index));
@@ -1207,7 +1213,7 @@ module page_engine (
 
   always_comb begin
     source_kept = 1'b0;
-    for (int distance = 1; distance <= 11; distance++)
+    for (int distance = 1; distance <= SECOND_WINDOW; distance++)
       if (decide_forward_distance == 4'(distance)) source_kept = flight_kept[7 + distance];
   end
 

@@ -23,7 +23,7 @@ package lzo_pkg;
   localparam int HASH_RESULT_LATENCY = 3;
   localparam int RESULT_LATENCY      = 4;
   localparam int DECISION_LATENCY    = 7;
-  localparam int INSERT_DELAY        = 11;
+  localparam int INSERT_DELAY        = 12;
 
   // request queues and credits
   localparam int QUEUE_DEPTH    = 8;
