@@ -26,7 +26,7 @@ namespace {
 
 constexpr unsigned PAGE = 4096;
 constexpr unsigned HASH_RESULT_LATENCY = 3;  // grant to a head's result in the output register, a second's a cycle later
-constexpr unsigned INSERT_DELAY = 11;        // grant to the booked port, for a head and a second alike
+constexpr unsigned INSERT_DELAY = 12;        // grant to the booked port, for a head and a second alike
 constexpr unsigned QUEUE_DEPTH = 8;
 constexpr unsigned GRANT_HISTORY = 16;
 constexpr uint64_t PAGE_TIMEOUT = 40000;
@@ -184,7 +184,7 @@ class HashUnit {
 
   Entry table[2048];
   Arrival arrival;
-  Decision held;                    // the head's decision, held a cycle for its booking
+  Decision held[2];                 // decisions held one and two cycles, for the second's and the head's booking
   std::deque<Request> queue;
   std::vector<Request> presented;   // request register beside the arbiters
   unsigned queue_epoch = 0;
@@ -505,6 +505,7 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
   unsigned burst_left = 0;
   uint64_t hash_refused_at = ~0ull;
   bool abort_armed = false;
+  bool discarding = false;   // an abort was sent, so commands are dropped until the next page starts
   uint64_t page_deadline = 0;
   struct LiteralCheck {
     uint64_t cycle;
@@ -659,9 +660,8 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
       hash.write_now.clear();
 
       // Book the head and the second granted INSERT_DELAY cycles ago. The
-      // head's decision comes from the held register and the second's from
-      // the arrival register, and each keep must name a booking of its own
-      // kind and position.
+      // head's decision has been held two cycles and the second's one, and
+      // each keep must name a booking of its own kind and position.
       {
         HashUnit::Grant* booked = hash.granted(INSERT_DELAY, cycle);
         std::vector<std::pair<HashUnit::Write, int>> writes;
@@ -678,8 +678,8 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
           else
             writes.push_back({HashUnit::Write{lookup->hash, {true, lookup->tag, decision.position}}, lookup->page});
         };
-        if (hash.held.keep && !hash.held.second) take(hash.held, booked ? &booked->head : nullptr, "head");
-        if (a.decision.keep && a.decision.second) take(a.decision, booked ? &booked->second : nullptr, "second");
+        if (hash.held[1].keep && !hash.held[1].second) take(hash.held[1], booked ? &booked->head : nullptr, "head");
+        if (hash.held[0].keep && hash.held[0].second) take(hash.held[0], booked ? &booked->second : nullptr, "second");
         for (const auto& [write, page] : writes)
           if (page >= 0) records[page].kept.push_back(write.entry.position);
         // both ports of one address: write the second only
@@ -830,7 +830,8 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
       hash.ready_out = hash.ready;
 
       // the held and arrival registers take the engine's output registers
-      hash.held = a.decision;
+      hash.held[1] = hash.held[0];
+      hash.held[0] = a.decision;
       a.request = HashUnit::Request{static_cast<bool>(top->request_valid), static_cast<bool>(top->request_zero),
                                     top->request_position, top->request_hash, top->request_epoch};
       a.skip = top->skip_valid;
@@ -842,6 +843,7 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
 
     // page start
     if (top->page_start) {
+      discarding = false;
       if (engine_page >= pages.size()) {
         global_errors.push_back("page_start with no page waiting");
       } else {
@@ -882,7 +884,9 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
       got.match_distance = top->command_match_distance;
       got.last = top->command_last;
       if (command_page < 0) {
-        global_errors.push_back("command outside a page: " + describe(got));
+        // An abort that arrives after the scan has ended leaves the page's
+        // last command queued, and the output unit drops it.
+        if (!discarding) global_errors.push_back("command outside a page: " + describe(got));
       } else {
         PageRecord& r = records[command_page];
         if (r.aborted) {
@@ -905,6 +909,7 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
     }
     if (top->__SYM__abort && command_page >= 0) {
       records[command_page].aborted = true;
+      discarding = true;
     }
 
     if (top->page_error) {
