@@ -20,10 +20,13 @@ module page_engine_lockstep (
   input  logic             skip_valid,
   input  logic [11:0]      skip_position,
   input  logic             insert_keep,
+  input  logic             insert_second,
+  input  logic [11:0]      insert_position,
   input  logic             page_end,
-  input  logic [2:0]       credit_count,
+  input  logic [lzo_pkg::CREDIT_BITS-1:0] credit_count,
   input  logic [1:0]       credit_epoch,
   input  logic             result_valid,
+  input  logic             result_second,
   input  logic             result_zero,
   input  logic             result_hit,
   input  logic [11:0]      result_position,
@@ -62,6 +65,8 @@ module page_engine_lockstep (
   logic             reference_skip_valid;
   logic [11:0]      reference_skip_position;
   logic             reference_insert_keep;
+  logic             reference_insert_second;
+  logic [11:0]      reference_insert_position;
   logic             reference_page_end;
   logic             reference_page_start;
   logic             reference_page_start_slot;
@@ -101,10 +106,13 @@ module page_engine_lockstep (
     .skip_valid                (reference_skip_valid),
     .skip_position             (reference_skip_position),
     .insert_keep               (reference_insert_keep),
+    .insert_second             (reference_insert_second),
+    .insert_position           (reference_insert_position),
     .page_end                  (reference_page_end),
     .credit_count              (credit_count),
     .credit_epoch              (credit_epoch),
     .result_valid              (result_valid),
+    .result_second             (result_second),
     .result_zero               (result_zero),
     .result_hit                (result_hit),
     .result_position           (result_position),
@@ -135,13 +143,14 @@ module page_engine_lockstep (
   );
 
   // Gather each side's outputs into one word
-  localparam int WIDTH = 249;
+  localparam int WIDTH = 262;
 
   logic [WIDTH-1:0] outputs;
   logic [WIDTH-1:0] reference_outputs;
 
   assign outputs = {request_valid, request_zero, request_position, request_hash, request_epoch,
-                    skip_valid, skip_position, insert_keep, page_end, page_start, page_start_slot,
+                    skip_valid, skip_position, insert_keep, insert_second, insert_position,
+                    page_end, page_start, page_start_slot,
                     page_start_id, page_start_crc, page_start_threshold, page_start_status,
                     page_error, command_valid, command_last, command_literal_start,
                     command_literal_length, command_match_length, command_match_distance,
@@ -149,7 +158,8 @@ module page_engine_lockstep (
   assign reference_outputs = {reference_request_valid, reference_request_zero,
                               reference_request_position, reference_request_hash,
                               reference_request_epoch, reference_skip_valid,
-                              reference_skip_position, reference_insert_keep, reference_page_end,
+                              reference_skip_position, reference_insert_keep,
+                              reference_insert_second, reference_insert_position, reference_page_end,
                               reference_page_start, reference_page_start_slot,
                               reference_page_start_id, reference_page_start_crc,
                               reference_page_start_threshold, reference_page_start_status,
@@ -180,11 +190,12 @@ module page_engine_lockstep (
       if (outputs !== reference_outputs) begin
         mismatches <= mismatches + 1;
         if (mismatches < 10)
-          $display("    ERROR lockstep: cycle %0d: ports differ from the reference: request %b/%b %h/%h epoch %h/%h skip %b/%b %h/%h keep %b/%b start %b/%b end %b/%b error %b/%b command %b/%b %h/%h %h/%h %h/%h %h/%h grant %b/%b literal %h/%h",
+          $display("    ERROR lockstep: cycle %0d: ports differ from the reference: request %b/%b %h/%h epoch %h/%h skip %b/%b %h/%h keep %b/%b %b/%b %h/%h start %b/%b end %b/%b error %b/%b command %b/%b %h/%h %h/%h %h/%h %h/%h grant %b/%b literal %h/%h",
                    compared, request_valid, reference_request_valid, request_position,
                    reference_request_position, request_epoch, reference_request_epoch,
                    skip_valid, reference_skip_valid, skip_position, reference_skip_position,
-                   insert_keep, reference_insert_keep, page_start, reference_page_start,
+                   insert_keep, reference_insert_keep, insert_second, reference_insert_second,
+                   insert_position, reference_insert_position, page_start, reference_page_start,
                    page_end, reference_page_end, page_error, reference_page_error,
                    command_valid, reference_command_valid, command_literal_start,
                    reference_command_literal_start, command_literal_length,
