@@ -79,10 +79,9 @@ module page_engine (
 
   localparam int CREDITS       = lzo_pkg::CREDITS;
   localparam int CREDIT_BITS   = lzo_pkg::CREDIT_BITS;
-  localparam int PENDING_SLOTS = CREDITS + 1;
+  localparam int PENDING_SLOTS = CREDITS + 2;
   localparam int PENDING_BITS  = $clog2(PENDING_SLOTS);
-  localparam int PENDING_ROWS  = 16;
-  localparam int ROW_BITS      = $clog2(PENDING_ROWS);
+  localparam int PENDING_ROWS  = 1 << PENDING_BITS;
 
   // A head forwards from the results that arrived in the INSERT_DELAY
   // cycles before its own, a second from one cycle more.
@@ -741,43 +740,45 @@ module page_engine (
   // arrive, since the first one the drop could affect returns five cycles
   // after the skip reaches the hash unit.
   //
-  // The store holds one entry more than the credits. A credit is back in
-  // the arrival register three cycles after its grant, a head's result four
-  // cycles after it and a second's five, and a skip removes an entry here
-  // before the hash unit's drop returns its credit. So every entry stored at
-  // the end of a cycle held its credit in the cycle before, except the
-  // second of a pair granted four cycles before. Both credits of that pair
-  // are back by then, and when a skip drops the head in its grant cycle the
-  // head's credit is back a cycle early, so issue can have spent both and
-  // all credits can be out beside that second.
+  // The store holds at most one entry more than the credits. A credit is
+  // back in the arrival register three cycles after its grant, a head's
+  // result four cycles after it and a second's five, and a skip removes an
+  // entry here before the hash unit's drop returns its credit. So every
+  // entry stored at the end of a cycle held its credit in the cycle before,
+  // except the second of a pair granted four cycles before. Both credits of
+  // that pair are back by then, and when a skip drops the head in its grant
+  // cycle the head's credit is back a cycle early, so issue can have spent
+  // both and all credits can be out beside that second.
+  //
+  // The ring has one slot more than that bound, and its slots are the rows
+  // of the memory. The slot written in the issue cycle is then never one
+  // that still waits, and the slot being stored is never below a skip.
   logic [PENDING_SLOTS-1:0]       pending_valid;
   logic [PENDING_SLOTS-1:0][11:0] pending_position;
   logic [86:0]                    pending_memory [PENDING_ROWS];
+  logic [PENDING_SLOTS-1:0]       write_select;
   logic [PENDING_BITS-1:0]        pending_write;
+  logic [PENDING_BITS-1:0]        write_after;
+  logic [PENDING_SLOTS-1:0]       read_select;
   logic [PENDING_BITS-1:0]        pending_read;
-  logic [ROW_BITS-1:0]            row_write;
-  logic [ROW_BITS-1:0]            row_read;
-  logic [ROW_BITS-1:0]            memory_write;
+  logic [PENDING_BITS-1:0]        read_after;
+  logic [PENDING_BITS-1:0]        memory_write;
   logic                           pending_store;
   logic [PENDING_SLOTS-1:0]       prune_mask;
   logic [PENDING_SLOTS-1:0]       pending_pruned;
   logic [PENDING_SLOTS-1:0]       pending_removed;
-  logic [PENDING_BITS-1:0]        pruned_count;
-  logic [PENDING_BITS-1:0]        read_after_prune;
-  logic [PENDING_BITS-1:0]        read_after_arrival;
+  logic                           prune_any;
+  logic [PENDING_SLOTS-1:0]       prune_end;
+  logic [PENDING_BITS-1:0]        prune_end_slot;
   logic                           head_valid;
   logic [11:0]                    head_position;
   logic [63:0]                    head_bytes;
   logic [10:0]                    head_hash;
   logic                           arrival_live;
 
-  // step a slot index round the store
-  function automatic logic [PENDING_BITS-1:0] slot_after(input logic [PENDING_BITS-1:0] slot,
-                                                         input logic [PENDING_BITS-1:0] count);
-    logic [PENDING_BITS:0] sum;
-    sum        = (PENDING_BITS + 1)'(slot) + (PENDING_BITS + 1)'(count);
-    slot_after = sum >= (PENDING_BITS + 1)'(PENDING_SLOTS) ? PENDING_BITS'(sum - (PENDING_BITS + 1)'(PENDING_SLOTS))
-                                                           : PENDING_BITS'(sum);
+  // step a slot index round the ring
+  function automatic logic [PENDING_BITS-1:0] slot_after(input logic [PENDING_BITS-1:0] slot);
+    slot_after = slot == PENDING_BITS'(PENDING_SLOTS - 1) ? '0 : slot + 1'b1;
   endfunction
 
   // The store is emptied a cycle after the epoch moves, which keeps the
@@ -787,78 +788,79 @@ module page_engine (
 
   assign pending_store = request_valid && !(skip_valid && request_position < skip_position);
 
-  // Write the memory row in the issue cycle, at the row the request takes
-  // when it is stored in the next cycle. Rows are taken in the order of the
-  // slots, and the memory has more rows than the store has slots plus this
-  // one, so this row never holds a stored entry, and a request that is not
-  // stored leaves its row to the next one.
-  assign memory_write = row_write + ROW_BITS'(pending_store);
+  // Write the memory in the issue cycle, at the slot the request takes when
+  // it is stored in the next cycle. A request that is not stored leaves its
+  // slot to the next one.
+  assign memory_write = pending_store ? write_after : pending_write;
 
   always_ff @(posedge core_clk) begin
     if (issue) pending_memory[memory_write] <= {position_now[11:0], current_hash, current_bytes};
   end
 
-  assign head_valid                             = pending_valid[pending_read];
-  assign {head_position, head_hash, head_bytes} = pending_memory[row_read];
+  assign head_valid                             = |(pending_valid & read_select);
+  assign {head_position, head_hash, head_bytes} = pending_memory[pending_read];
 
   // A result of another epoch, or of an entry a skip removed, is squashed.
   assign arrival_live = arrived_valid && arrived_epoch == request_epoch && head_valid &&
                         head_position == arrived_position;
 
-  // The entries removed in one cycle always run on from the read slot, so
-  // the read slot moves by their count. The count is taken from registers,
-  // and an arriving result adds one unless its entry is pruned as well.
+  // Positions rise through the ring, so the entries a skip removes run on
+  // from the read slot, and the read slot moves to the first slot after
+  // them. The ring is never full, so that slot always exists, and it is
+  // found from registers alone without counting the entries.
   always_comb begin
     pending_pruned = prune_mask & pending_valid;
-    pruned_count   = '0;
-    for (int slot = 0; slot < PENDING_SLOTS; slot++) pruned_count += PENDING_BITS'(pending_pruned[slot]);
-    pending_removed = pending_pruned;
-    if (arrival_live) pending_removed[pending_read] = 1'b1;
+    prune_any      = pending_pruned != '0;
+    prune_end      = {pending_pruned[PENDING_SLOTS-2:0], pending_pruned[PENDING_SLOTS-1]} & ~pending_pruned;
+    prune_end_slot = '0;
+    for (int slot = 0; slot < PENDING_SLOTS; slot++)
+      if (prune_end[slot]) prune_end_slot = prune_end_slot | PENDING_BITS'(slot);
+    pending_removed = pending_pruned | (arrival_live ? read_select : '0);
   end
-
-  assign read_after_prune   = slot_after(pending_read, pruned_count);
-  assign read_after_arrival = slot_after(pending_read, pruned_count + 1'b1);
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       pending_valid    <= '0;
       pending_position <= '0;
+      write_select     <= PENDING_SLOTS'(1);
       pending_write    <= '0;
+      write_after      <= PENDING_BITS'(1);
+      read_select      <= PENDING_SLOTS'(1);
       pending_read     <= '0;
-      row_write        <= '0;
-      row_read         <= '0;
+      read_after       <= PENDING_BITS'(1);
       prune_mask       <= '0;
       pending_flush    <= 1'b0;
     end else if (pending_flush) begin
       pending_valid <= '0;
+      read_select   <= write_select;
       pending_read  <= pending_write;
-      row_read      <= row_write;
+      read_after    <= write_after;
       prune_mask    <= '0;
       pending_flush <= epoch_advance;
     end else begin
       pending_flush <= epoch_advance;
-      // A full store writes the slot whose entry leaves in this cycle, and
-      // the new entry is never below the skip, so that slot is left out.
       for (int slot = 0; slot < PENDING_SLOTS; slot++)
-        prune_mask[slot] <= skip_valid && pending_valid[slot] && pending_position[slot] < skip_position &&
-                            !(pending_store && pending_write == PENDING_BITS'(slot));
+        prune_mask[slot] <= skip_valid && pending_valid[slot] && pending_position[slot] < skip_position;
 
       pending_valid <= pending_valid & ~pending_removed;
-      if (arrival_live && !pending_pruned[pending_read]) begin
-        pending_read <= read_after_arrival;
-        row_read     <= row_read + ROW_BITS'(pruned_count) + 1'b1;
-      end else begin
-        pending_read <= read_after_prune;
-        row_read     <= row_read + ROW_BITS'(pruned_count);
+      if (prune_any) begin
+        read_select  <= prune_end;
+        pending_read <= prune_end_slot;
+        read_after   <= slot_after(prune_end_slot);
+      end else if (arrival_live) begin
+        read_select  <= {read_select[PENDING_SLOTS-2:0], read_select[PENDING_SLOTS-1]};
+        pending_read <= read_after;
+        read_after   <= slot_after(read_after);
       end
       if (pending_store) begin
         for (int slot = 0; slot < PENDING_SLOTS; slot++)
-          if (pending_write == PENDING_BITS'(slot)) begin
+          if (write_select[slot]) begin
             pending_valid[slot]    <= 1'b1;
             pending_position[slot] <= request_position;
           end
-        pending_write <= slot_after(pending_write, PENDING_BITS'(1));
-        row_write     <= row_write + 1'b1;
+        write_select  <= {write_select[PENDING_SLOTS-2:0], write_select[PENDING_SLOTS-1]};
+        pending_write <= write_after;
+        write_after   <= slot_after(write_after);
       end
     end
   end
@@ -1553,11 +1555,13 @@ module page_engine (
   assign command_last           = queue_head[51];
 
 `ifndef SYNTHESIS
-  // flag a store into an entry that still waits for its result
+  // flag more entries than the bound, and a skip that removes other than a
+  // run from the read slot
   always_ff @(posedge core_clk) begin
-    if (!pending_flush && pending_store && pending_valid[pending_write[PENDING_BITS-1:0]] &&
-        !pending_removed[pending_write[PENDING_BITS-1:0]])
+    if ($countones(pending_valid) > CREDITS + 1)
       $error("page_engine: the store of issued positions overflowed");
+    if (!pending_flush && prune_any && ((pending_pruned & read_select) == '0 || !$onehot(prune_end)))
+      $error("page_engine: a skip removed entries that do not run from the read slot");
   end
 `endif
 
