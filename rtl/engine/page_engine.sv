@@ -940,16 +940,21 @@ module page_engine (
   // included. A forwarded candidate is compared with the bytes its source was
   // issued with, and both are kept with the source position by arrival cycle.
   logic [SECOND_WINDOW-1:0] forward_match;
-  logic [SECOND_WINDOW-1:0] forward_live;
-  logic [SECOND_WINDOW-1:0] forward_pick;
+  logic [2:0]               forward_young;
+  logic [SECOND_WINDOW-1:3] forward_old;
+  logic [SECOND_WINDOW-1:3] forward_old_pick;
+  logic [3:0]               forward_old_first;
+  logic [3:0]               forward_old_row;
   logic [3:0]               forward_first;
   logic [3:0]               forward_row;
-  logic [11:0]              forward_position5;
   logic                     forward_use5;
   logic [75:0]              history [16];
   logic [3:0]               history_slot;
   logic [3:0]               history_newest;
-  logic [63:0]              forward_bytes5;
+  logic [3:0]               forward_row6;
+  logic                     forward_compare6;
+  logic [11:0]              forward_position6;
+  logic [63:0]              forward_bytes6;
 
   always_ff @(posedge core_clk) begin
     for (int index = 0; index < SECOND_WINDOW; index++)
@@ -960,25 +965,31 @@ module page_engine (
 
   // Let the youngest older position win. Only slots 6 to 8 take new squash
   // flags, so a match registered from slot 8 or above already holds the
-  // flag of its source.
+  // flag of its source. The older matches are picked from registers alone,
+  // and the three youngest, which may still be squashed, are put in front.
   always_comb begin
-    forward_live = forward_match;
-    for (int index = 0; index < 3; index++)
-      if (flight_squashed[index + 6]) forward_live[index] = 1'b0;
-    forward_pick  = forward_live & ~(forward_live - SECOND_WINDOW'(1));
-    forward_first = '0;
-    forward_row   = '0;
-    for (int index = 0; index < SECOND_WINDOW; index++)
-      if (forward_pick[index]) begin
-        forward_first = forward_first | 4'(index);
-        forward_row   = forward_row | (history_newest - 4'(index));
+    forward_young     = forward_match[2:0] & ~flight_squashed[8:6];
+    forward_old       = forward_match[SECOND_WINDOW-1:3];
+    forward_old_pick  = forward_old & ~(forward_old - (SECOND_WINDOW - 3)'(1));
+    forward_old_first = '0;
+    forward_old_row   = '0;
+    for (int index = 3; index < SECOND_WINDOW; index++)
+      if (forward_old_pick[index]) begin
+        forward_old_first = forward_old_first | 4'(index);
+        forward_old_row   = forward_old_row | (history_newest - 4'(index));
       end
+    if (forward_young[0])      {forward_first, forward_row} = {4'd0, history_newest};
+    else if (forward_young[1]) {forward_first, forward_row} = {4'd1, history_newest - 4'd1};
+    else if (forward_young[2]) {forward_first, forward_row} = {4'd2, history_newest - 4'd2};
+    else                       {forward_first, forward_row} = {forward_old_first, forward_old_row};
   end
 
   // Each possible row is formed from the slot written in the cycle before,
   // so that the pick selects a row directly and no subtraction follows it.
-  assign forward_use5                        = forward_live != '0 && !flight_zero5;
-  assign {forward_position5, forward_bytes5} = history[forward_row];
+  // The row is registered and read a cycle later, beside the compare. The
+  // two rows written meanwhile are older than any row the window reaches.
+  assign forward_use5                        = (forward_young != '0 || forward_old != '0) && !flight_zero5;
+  assign {forward_position6, forward_bytes6} = history[forward_row6];
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -998,7 +1009,7 @@ module page_engine (
   // Candidate read on copy B and the short compare
 
   // The bank candidate is read as the result arrives, and a forwarded
-  // candidate replaces its data a cycle later.
+  // candidate replaces it in the compare two cycles later.
   logic        candidate_valid4;
   logic [11:0] candidate_position4;
 
@@ -1008,6 +1019,7 @@ module page_engine (
   logic        candidate_read5;
 
   logic        candidate_valid6;
+  logic [11:0] candidate_bank6;
   logic [11:0] candidate_position6;
   logic [1:0]  candidate_lane6;
   logic        candidate_blind6;
@@ -1041,17 +1053,20 @@ module page_engine (
     candidate_read5     <= candidate_read && arrival_live;
 
     candidate_valid6    <= candidate_valid5 || forward_use5;
-    candidate_position6 <= forward_use5 ? forward_position5 : candidate_position5;
+    candidate_bank6     <= candidate_position5;
     candidate_lane6     <= forward_use5 ? 2'd0 : candidate_position5[1:0];
     candidate_blind6    <= candidate_blind5;
     forward_valid6      <= forward_use5;
+    forward_compare6    <= forward_use5 && !extend_read_valid;
     forward_distance6   <= forward_first + 4'd1;
-    candidate_data6     <= forward_use5 && !extend_read_valid ? forward_bytes5 : pair_data(scan_b_words, 1'b0);
+    forward_row6        <= forward_row;
+    candidate_data6     <= pair_data(scan_b_words, 1'b0);
     candidate_bits6     <= pair_parity(scan_b_words, 1'b0);
     candidate_check6    <= candidate_read5 && !forward_use5;
   end
 
-  assign copy_b_fails = parity_fails(candidate_data6, candidate_bits6);
+  assign candidate_position6 = forward_valid6 ? forward_position6 : candidate_bank6;
+  assign copy_b_fails        = parity_fails(candidate_data6, candidate_bits6);
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) candidate_parity7 <= 1'b0;
@@ -1080,12 +1095,12 @@ module page_engine (
 
   always_ff @(posedge core_clk) begin
     compare_current  <= extend_read_valid ? scan_a_even_data : flight_bytes5;
-    compare_rotation <= extend_read_valid ? source_start - current_start :
-                        forward_use5      ? 3'd0 : {read_b_swap[scan_slot], candidate_position5[1:0]};
+    compare_rotation <= extend_read_valid ? source_start - current_start
+                                          : {read_b_swap[scan_slot], candidate_position5[1:0]};
     compare_start    <= current_start;
   end
 
-  // rotate copy B and compare lane by lane
+  // rotate copy B and compare lane by lane, or take the forwarded bytes as they are
   always_comb begin
     for (int lane = 0; lane < 8; lane++)
       rotate_four[lane] = compare_rotation[2] ? candidate_data6[8 * ((lane + 4) % 8) +: 8]
@@ -1095,7 +1110,8 @@ module page_engine (
     for (int lane = 0; lane < 8; lane++)
       rotate_one[lane] = compare_rotation[0] ? rotate_two[(lane + 1) % 8] : rotate_two[lane];
     for (int lane = 0; lane < 8; lane++)
-      lane_same[lane] = compare_current[8 * lane +: 8] == rotate_one[lane];
+      lane_same[lane] = forward_compare6 ? compare_current[8 * lane +: 8] == forward_bytes6[8 * lane +: 8]
+                                         : compare_current[8 * lane +: 8] == rotate_one[lane];
   end
 
   // turn the lanes of an extension read into byte order
