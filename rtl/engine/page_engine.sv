@@ -1229,11 +1229,19 @@ module page_engine (
 
   assign decide_position = flight_position[7];
 
-  always_comb begin
-    source_kept = 1'b0;
-    for (int distance = 1; distance <= SECOND_WINDOW; distance++)
-      if (decide_forward_distance == 4'(distance)) source_kept = flight_kept[7 + distance];
+  // A source one cycle older than the decided position was decided in the
+  // cycle before. The flag of any older source is selected a cycle early.
+  logic        source_adjacent;
+  logic        source_older_kept;
+
+  always_ff @(posedge core_clk) begin
+    source_adjacent   <= forward_distance6 == 4'd1;
+    source_older_kept <= 1'b0;
+    for (int distance = 2; distance <= SECOND_WINDOW; distance++)
+      if (forward_distance6 == 4'(distance)) source_older_kept <= flight_kept[6 + distance];
   end
+
+  assign source_kept = source_adjacent ? flight_kept[8] : source_older_kept;
 
   function automatic logic [51:0] command_word(input logic [12:0] run_start,
                                                input logic [12:0] run_length,
@@ -1247,10 +1255,20 @@ module page_engine (
   logic        completing;
   logic        completion_end;
   logic        completion_ahead;
+  logic        completion_issued;
+  logic        keep_short;
+  logic        keep_literal;
+
+  // The decided position is compared with the expected position and the
+  // extension end a cycle early, against each value they can take, and the
+  // flags follow the registers' own updates (see below the decision).
+  logic        expected_below;
+  logic        expected_equal;
+  logic        extend_below;
+  logic        extend_equal;
 
   assign completing       = extend_done && scan_active && !final_pending;
-  assign completion_end   = extend_end > 13'(lzo_pkg::LAST_LOOKUP);
-  assign completion_ahead = youngest_valid && 13'(youngest) >= extend_end;
+  assign completion_ahead = youngest_valid && completion_issued;
 
   always_comb begin : decide
     logic        pending;
@@ -1259,8 +1277,6 @@ module page_engine (
     logic        below_end;
     logic        below;
     logic        equal;
-    logic        keep_short;
-    logic        keep_literal;
     logic        entry_restart;
     logic        short_end;
     logic        short_ahead;
@@ -1274,9 +1290,9 @@ module page_engine (
     entry   = flight_valid[7] && !flight_squashed[7] && scan_active && !final_pending &&
                 !(completing && completion_end);
     bad       = (decide_forward_valid && !source_kept) || decide_blind;
-    below_end = 13'(decide_position) < extend_end;
-    below     = (completing || pending) ? below_end : 13'(decide_position) < expected;
-    equal     = completing ? 13'(decide_position) == extend_end : 13'(decide_position) == expected;
+    below_end = extend_below;
+    below     = (completing || pending) ? below_end : expected_below;
+    equal     = completing ? extend_equal : expected_equal;
 
     // keep the expected position, squash positions inside a match, restart elsewhere
     decide_any    = entry;
@@ -1335,6 +1351,35 @@ module page_engine (
     // start a cycle before it completes, so that a short match decided as it
     // completes finds the push free and its empty literal run in place.
     push = push_final || extend_finishing || keep_short;
+  end
+
+  // Compare the position decided next with the value that the expected
+  // position and the extension end take in the next cycle. A completing
+  // extension has just taken its last step, so its end and issue tests use
+  // the end after that step.
+  logic [12:0] position_next;
+  logic        extend_stepping;
+
+  function automatic logic [1:0] order(input logic [12:0] position, input logic [12:0] bound);
+    order = {position < bound, position == bound};
+  endfunction
+
+  assign position_next   = 13'(flight_position[6]);
+  assign extend_stepping = extend_compare_valid && extend_compare_generation == extend_generation && extend_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (start_scan)        {expected_below, expected_equal} <= order(position_next, 13'd0);
+    else if (keep_short)   {expected_below, expected_equal} <= order(position_next, decide_after_match);
+    else if (keep_literal) {expected_below, expected_equal} <= order(position_next, decide_after_literal);
+    else if (completing)   {expected_below, expected_equal} <= order(position_next, extend_end);
+    else                   {expected_below, expected_equal} <= order(position_next, expected);
+
+    if (extend_start)         {extend_below, extend_equal} <= order(position_next, decide_after_match);
+    else if (extend_stepping) {extend_below, extend_equal} <= order(position_next, extend_end_next);
+    else                      {extend_below, extend_equal} <= order(position_next, extend_end);
+
+    completion_end    <= extend_end_next > 13'(lzo_pkg::LAST_LOOKUP);
+    completion_issued <= (issue ? 13'(position_now[11:0]) : 13'(youngest)) >= extend_end_next;
   end
 
   // The window offset of the match end, counted from the window as it stands

@@ -415,9 +415,9 @@ void Bench::profile_cycle(PageRecord& record, bool grant, bool refused) {
         cause = "source", counter = &p.restart_source;
       else if (r->page_engine__DOT__decide_blind) cause = "blind", counter = &p.restart_blind;
       else cause = "late-short", counter = &p.restart_late_short;
-    } else if (r->page_engine__DOT__decide__DOT__keep_short) {
+    } else if (r->page_engine__DOT__keep_short) {
       cause = "short", counter = &p.restart_short;
-    } else if (r->page_engine__DOT__decide__DOT__keep_literal) {
+    } else if (r->page_engine__DOT__keep_literal) {
       cause = "literal", counter = &p.restart_literal;
     } else if (r->page_engine__DOT__completing) {
       cause = "extension", counter = &p.restart_extension;
