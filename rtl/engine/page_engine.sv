@@ -480,7 +480,8 @@ module page_engine (
 
   // A position past the last lookup is never issued, so the scan simply
   // stops there and the decision finds the end of the page.
-  assign issue_live      = active_now && position_now <= 13'(lzo_pkg::LAST_LOOKUP);
+  assign issue_live      = active_now && (restart_pending ? {1'b0, restart_pending_target} <= 13'(lzo_pkg::LAST_LOOKUP)
+                                                          : issue_position <= 13'(lzo_pkg::LAST_LOOKUP));
   assign issue_step      = 12'd1 + ((position_now[11:0] - literal_start_now) >> 5);
   assign issue_next      = position_now + {1'b0, issue_step};
   assign offset_small    = !far_now;
@@ -1125,6 +1126,7 @@ module page_engine (
   logic [7:0]  compare_usable;
   logic [3:0]  compare_lead;
   logic [3:0]  compare_available;
+  logic [7:0]  compare_reach;
   logic [11:0] page_left6;
   logic [11:0] step6;
 
@@ -1141,6 +1143,8 @@ module page_engine (
       if (!compare_equal[index]) compare_lead = 4'(index);
     if (compare_equal == 8'hFF) compare_lead = 4'd8;
     compare_available = 4'd8 - 4'(candidate_lane6);
+    for (int index = 0; index < 8; index++)
+      compare_reach[index] = 32'(candidate_lane6) + index <= 7;
   end
 
   assign step6 = 12'd1 + ((flight_position[6] - literal_start[11:0]) >> 5);
@@ -1170,9 +1174,9 @@ module page_engine (
   assign issued_ahead6   = 5'(issue_ahead6[3:0]) + 5'(issue_step[3:0]);
 
   always_ff @(posedge core_clk) begin
-    decide_match            <= candidate_valid6 && !candidate_blind6 && compare_lead >= 4'd4;
+    decide_match            <= candidate_valid6 && !candidate_blind6 && compare_equal[3:0] == 4'hF;
     // extend when all usable bytes are equal and the page goes on past them
-    decide_extend           <= compare_lead == compare_available &&
+    decide_extend           <= (lane_same | ~compare_reach) == 8'hFF &&
                                (page_left6[11:3] != '0 || 4'(page_left6[2:0]) >= compare_available);
     decide_length           <= compare_lead;
     decide_blind            <= candidate_valid6 && candidate_blind6;
@@ -1379,16 +1383,24 @@ module page_engine (
     else                      {extend_below, extend_equal} <= order(position_next, extend_end);
 
     completion_end    <= extend_end_next > 13'(lzo_pkg::LAST_LOOKUP);
-    completion_issued <= (issue ? 13'(position_now[11:0]) : 13'(youngest)) >= extend_end_next;
+    completion_issued <= issue ? 13'(position_now[11:0]) >= extend_end_next : 13'(youngest) >= extend_end_next;
   end
 
   // The window offset of the match end, counted from the window as it stands
-  // after this cycle's jump or slide
-  logic [4:0] redirect_base;
+  // after this cycle's jump or slide. The offset is added for each case and
+  // the case selects last, because a pending restart's jump and slide come
+  // late.
+  logic [4:0] redirect_step;
+  logic [4:0] redirect_after_jump;
+  logic [4:0] redirect_after_shift;
+  logic [4:0] redirect_in_place;
 
-  assign redirect_base   = jump_now  ? {2'b00, position_before[2:0]} :
-                           shift_now ? {2'b00, offset_now[2:0]} : {1'b0, offset_now};
-  assign redirect_offset = redirect_base + 5'(decide_length - decide_issue_ahead);
+  assign redirect_step        = 5'(decide_length - decide_issue_ahead);
+  assign redirect_after_jump  = {2'b00, position_before[2:0]} + redirect_step;
+  assign redirect_after_shift = {2'b00, offset_now[2:0]} + redirect_step;
+  assign redirect_in_place    = {1'b0, offset_now} + redirect_step;
+  assign redirect_offset      = jump_now  ? redirect_after_jump :
+                                shift_now ? redirect_after_shift : redirect_in_place;
   assign redirect_target = decide_after_match;
 
   // Select the word from registered state, in the order final run, extension,
