@@ -943,7 +943,10 @@ module page_engine (
   logic [SECOND_WINDOW-1:0] forward_match;
   logic [2:0]               forward_young;
   logic [SECOND_WINDOW-1:3] forward_old;
-  logic [SECOND_WINDOW-1:3] forward_old_pick;
+  logic [3:0]               forward_near_first;
+  logic [3:0]               forward_near_row;
+  logic [3:0]               forward_far_first;
+  logic [3:0]               forward_far_row;
   logic [3:0]               forward_old_first;
   logic [3:0]               forward_old_row;
   logic [3:0]               forward_first;
@@ -971,14 +974,14 @@ module page_engine (
   always_comb begin
     forward_young     = forward_match[2:0] & ~flight_squashed[8:6];
     forward_old       = forward_match[SECOND_WINDOW-1:3];
-    forward_old_pick  = forward_old & ~(forward_old - (SECOND_WINDOW - 3)'(1));
-    forward_old_first = '0;
-    forward_old_row   = '0;
-    for (int index = 3; index < SECOND_WINDOW; index++)
-      if (forward_old_pick[index]) begin
-        forward_old_first = forward_old_first | 4'(index);
-        forward_old_row   = forward_old_row | (history_newest - 4'(index));
-      end
+    {forward_near_first, forward_near_row} = '0;
+    for (int index = 7; index >= 3; index--)
+      if (forward_match[index]) {forward_near_first, forward_near_row} = {4'(index), history_newest - 4'(index)};
+    {forward_far_first, forward_far_row} = '0;
+    for (int index = SECOND_WINDOW - 1; index >= 8; index--)
+      if (forward_match[index]) {forward_far_first, forward_far_row} = {4'(index), history_newest - 4'(index)};
+    {forward_old_first, forward_old_row} = forward_match[7:3] != '0 ? {forward_near_first, forward_near_row}
+                                                                    : {forward_far_first, forward_far_row};
     if (forward_young[0])      {forward_first, forward_row} = {4'd0, history_newest};
     else if (forward_young[1]) {forward_first, forward_row} = {4'd1, history_newest - 4'd1};
     else if (forward_young[2]) {forward_first, forward_row} = {4'd2, history_newest - 4'd2};
@@ -1368,7 +1371,12 @@ module page_engine (
     order = {position < bound, position == bound};
   endfunction
 
+  // Against a stepping extension the position is compared through its
+  // distance past the current end, so the step's adder stays off the path.
+  logic [13:0] extend_past;
+
   assign position_next   = 13'(flight_position[6]);
+  assign extend_past     = 14'(position_next) - 14'(extend_end);
   assign extend_stepping = extend_compare_valid && extend_compare_generation == extend_generation && extend_busy;
 
   always_ff @(posedge core_clk) begin
@@ -1379,8 +1387,9 @@ module page_engine (
     else                   {expected_below, expected_equal} <= order(position_next, expected);
 
     if (extend_start)         {extend_below, extend_equal} <= order(position_next, decide_after_match);
-    else if (extend_stepping) {extend_below, extend_equal} <= order(position_next, extend_end_next);
-    else                      {extend_below, extend_equal} <= order(position_next, extend_end);
+    else if (extend_stepping) {extend_below, extend_equal} <= {extend_past[13] || (extend_past[12:4] == '0 && extend_past[3:0] < extend_compare_lead),
+                                                               extend_past[13:4] == '0 && extend_past[3:0] == extend_compare_lead};
+    else                      {extend_below, extend_equal} <= {extend_past[13], extend_past == '0};
 
     completion_end    <= extend_end_next > 13'(lzo_pkg::LAST_LOOKUP);
     completion_issued <= issue ? 13'(position_now[11:0]) >= extend_end_next : 13'(youngest) >= extend_end_next;
