@@ -1064,8 +1064,8 @@ module page_engine (
     forward_compare6    <= forward_use5 && !extend_read_valid;
     forward_distance6   <= forward_first + 4'd1;
     forward_row6        <= forward_row;
-    candidate_data6     <= pair_data(scan_b_words, 1'b0);
-    candidate_bits6     <= pair_parity(scan_b_words, 1'b0);
+    candidate_data6     <= pair_data(scan_b_words, rotation_next[2]);
+    candidate_bits6     <= pair_parity(scan_b_words, rotation_next[2]);
     candidate_check6    <= candidate_read5 && !forward_use5;
   end
 
@@ -1084,7 +1084,8 @@ module page_engine (
   // difference of the two start lanes and the extension turns the equal
   // lanes back into byte order.
   logic [63:0]      compare_current;
-  logic [2:0]       compare_rotation;
+  logic [2:0]       rotation_next;
+  logic [1:0]       compare_rotation;
   logic [2:0]       compare_start;
   logic [2:0]       source_start;
   logic [2:0]       current_start;
@@ -1097,18 +1098,21 @@ module page_engine (
   assign source_start  = {read_b_swap[scan_slot], extend_read_source_offset};
   assign current_start = {read_a_swap[scan_slot], extend_read_current_offset};
 
+  // Copy B is rotated by four lanes as it is registered, which leaves two
+  // steps for the compare cycle.
+  assign rotation_next = extend_read_valid ? source_start - current_start
+                                           : {read_b_swap[scan_slot], candidate_position5[1:0]};
+
   always_ff @(posedge core_clk) begin
     compare_current  <= extend_read_valid ? scan_a_even_data : flight_bytes5;
-    compare_rotation <= extend_read_valid ? source_start - current_start
-                                          : {read_b_swap[scan_slot], candidate_position5[1:0]};
+    compare_rotation <= rotation_next[1:0];
     compare_start    <= current_start;
   end
 
   // rotate copy B and compare lane by lane, or take the forwarded bytes as they are
   always_comb begin
     for (int lane = 0; lane < 8; lane++)
-      rotate_four[lane] = compare_rotation[2] ? candidate_data6[8 * ((lane + 4) % 8) +: 8]
-                                              : candidate_data6[8 * lane +: 8];
+      rotate_four[lane] = candidate_data6[8 * lane +: 8];
     for (int lane = 0; lane < 8; lane++)
       rotate_two[lane] = compare_rotation[1] ? rotate_four[(lane + 2) % 8] : rotate_four[lane];
     for (int lane = 0; lane < 8; lane++)
