@@ -1093,6 +1093,7 @@ module page_engine (
   logic [7:0][7:0]  rotate_two;
   logic [7:0][7:0]  rotate_one;
   logic [7:0]       lane_same;
+  logic [7:0]       rotated_same;
   logic [7:0]       compare_same;
 
   assign source_start  = {read_b_swap[scan_slot], extend_read_source_offset};
@@ -1117,15 +1118,17 @@ module page_engine (
       rotate_two[lane] = compare_rotation[1] ? rotate_four[(lane + 2) % 8] : rotate_four[lane];
     for (int lane = 0; lane < 8; lane++)
       rotate_one[lane] = compare_rotation[0] ? rotate_two[(lane + 1) % 8] : rotate_two[lane];
-    for (int lane = 0; lane < 8; lane++)
-      lane_same[lane] = forward_compare6 ? compare_current[8 * lane +: 8] == forward_bytes6[8 * lane +: 8]
-                                         : compare_current[8 * lane +: 8] == rotate_one[lane];
+    for (int lane = 0; lane < 8; lane++) begin
+      rotated_same[lane] = compare_current[8 * lane +: 8] == rotate_one[lane];
+      lane_same[lane]    = forward_compare6 ? compare_current[8 * lane +: 8] == forward_bytes6[8 * lane +: 8]
+                                            : rotated_same[lane];
+    end
   end
 
   // turn the lanes of an extension read into byte order
   always_comb begin
     for (int index = 0; index < 8; index++)
-      compare_same[index] = lane_same[(32'(compare_start) + index) % 8];
+      compare_same[index] = rotated_same[(32'(compare_start) + index) % 8];
   end
 
   // compare up to eight bytes, as many as the candidate read holds
@@ -1375,25 +1378,32 @@ module page_engine (
     order = {position < bound, position == bound};
   endfunction
 
-  // Against a stepping extension the position is compared through its
-  // distance past the current end, so the step's adder stays off the path.
+  // order a position given by its signed distance past a base against base + step
+  function automatic logic [1:0] order_past(input logic [13:0] past, input logic [12:0] step);
+    order_past = {past[13] || past[12:0] < step, !past[13] && past[12:0] == step};
+  endfunction
+
+  // A value formed by adding a step to the decided position or to the
+  // extension end is compared through the distance past that base, so the
+  // adders stay off the path.
+  logic [13:0] decided_past;
   logic [13:0] extend_past;
 
   assign position_next   = 13'(flight_position[6]);
+  assign decided_past    = 14'(position_next) - 14'(flight_position[7]);
   assign extend_past     = 14'(position_next) - 14'(extend_end);
   assign extend_stepping = extend_compare_valid && extend_compare_generation == extend_generation && extend_busy;
 
   always_ff @(posedge core_clk) begin
     if (start_scan)        {expected_below, expected_equal} <= order(position_next, 13'd0);
-    else if (keep_short)   {expected_below, expected_equal} <= order(position_next, decide_after_match);
-    else if (keep_literal) {expected_below, expected_equal} <= order(position_next, decide_after_literal);
+    else if (keep_short)   {expected_below, expected_equal} <= order_past(decided_past, 13'(decide_length));
+    else if (keep_literal) {expected_below, expected_equal} <= order_past(decided_past, step_one ? 13'd1 : 13'(decide_step));
     else if (completing)   {expected_below, expected_equal} <= order(position_next, extend_end);
     else                   {expected_below, expected_equal} <= order(position_next, expected);
 
-    if (extend_start)         {extend_below, extend_equal} <= order(position_next, decide_after_match);
-    else if (extend_stepping) {extend_below, extend_equal} <= {extend_past[13] || (extend_past[12:4] == '0 && extend_past[3:0] < extend_compare_lead),
-                                                               extend_past[13:4] == '0 && extend_past[3:0] == extend_compare_lead};
-    else                      {extend_below, extend_equal} <= {extend_past[13], extend_past == '0};
+    if (extend_start)         {extend_below, extend_equal} <= order_past(decided_past, 13'(decide_length));
+    else if (extend_stepping) {extend_below, extend_equal} <= order_past(extend_past, 13'(extend_compare_lead));
+    else                      {extend_below, extend_equal} <= order_past(extend_past, 13'd0);
 
     completion_end    <= extend_end_next > 13'(lzo_pkg::LAST_LOOKUP);
     completion_issued <= issue ? 13'(position_now[11:0]) >= extend_end_next : 13'(youngest) >= extend_end_next;
