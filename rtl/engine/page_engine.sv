@@ -1651,11 +1651,13 @@ module page_engine (
   assign command_last           = queue_head[51];
 
 `ifndef SYNTHESIS
-  // flag more entries than the bound, and a skip that removes other than a
-  // run from the read slot
+  // flag more entries than the bound, a memory write into a slot that still
+  // waits, and a skip that removes other than a run from the read slot
   always_ff @(posedge core_clk) begin
     if ($countones(pending_valid) > CREDITS + 1)
       $error("page_engine: the store of issued positions overflowed");
+    if (!pending_flush && issue && pending_valid[memory_write] && !pending_removed[memory_write])
+      $error("page_engine: an issue overwrote a stored position that still waits");
     if (!pending_flush && prune_any && ((pending_pruned & read_select) == '0 || !$onehot(prune_end)))
       $error("page_engine: a skip removed entries that do not run from the read slot");
   end
