@@ -26,10 +26,13 @@ module page_engine (
   output logic             skip_valid,
   output logic [11:0]      skip_position,
   output logic             insert_keep,
+  output logic             insert_second,
+  output logic [11:0]      insert_position,
   output logic             page_end,
-  input  logic [2:0]       credit_count,
+  input  logic [lzo_pkg::CREDIT_BITS-1:0] credit_count,
   input  logic [1:0]       credit_epoch,
   input  logic             result_valid,
+  input  logic             result_second,
   input  logic             result_zero,
   input  logic             result_hit,
   input  logic [11:0]      result_position,
@@ -69,13 +72,22 @@ module page_engine (
   // A page waits this many cycles after page_end before it trusts table_ready.
   localparam int SETTLE_CYCLES = 3;
 
-  // A result of the old epoch can arrive up to four cycles after the hash
-  // unit sees the new one, so a page waits this long after the epoch moves.
-  localparam int DRAIN_CYCLES = 5;
+  // The hash unit may grant an entry of the old epoch up to two cycles after
+  // its arrival register holds the new one, four cycles after the epoch
+  // moves here. A second's result of that grant reaches the arrival register
+  // five cycles later, so a page waits nine cycles after the epoch moves.
+  localparam int DRAIN_CYCLES = 9;
 
   localparam int CREDITS       = lzo_pkg::CREDITS;
-  localparam int PENDING_SLOTS = 8;
+  localparam int CREDIT_BITS   = lzo_pkg::CREDIT_BITS;
+  localparam int PENDING_SLOTS = CREDITS + 2;
   localparam int PENDING_BITS  = $clog2(PENDING_SLOTS);
+  localparam int PENDING_ROWS  = 1 << PENDING_BITS;
+
+  // A head forwards from the results that arrived in the INSERT_DELAY
+  // cycles before its own, a second from one cycle more.
+  localparam int HEAD_WINDOW   = lzo_pkg::INSERT_DELAY;
+  localparam int SECOND_WINDOW = HEAD_WINDOW + 1;
 
   function automatic logic parity_fails(input logic [63:0] pair, input logic [7:0] parity);
     parity_fails = 1'b0;
@@ -121,8 +133,8 @@ module page_engine (
 
   logic        request_load;
   logic        epoch_advance;
-  logic [2:0]  credits;
-  logic [2:0]  drain;
+  logic [CREDIT_BITS-1:0] credits;
+  logic [3:0]  drain;
 
   logic        extend_busy;
   logic        extend_reading;
@@ -162,9 +174,10 @@ module page_engine (
   //--------------------------------------------------------------------------
   // Arrival registers for the hash unit's outputs
 
-  logic [2:0]  arrived_credit_count;
+  logic [CREDIT_BITS-1:0] arrived_credit_count;
   logic [1:0]  arrived_credit_epoch;
   logic        arrived_valid;
+  logic        arrived_second;
   logic        arrived_zero;
   logic        arrived_hit;
   logic [11:0] arrived_position;
@@ -177,6 +190,7 @@ module page_engine (
       arrived_credit_count <= '0;
       arrived_credit_epoch <= '0;
       arrived_valid        <= 1'b0;
+      arrived_second       <= 1'b0;
       arrived_zero         <= 1'b0;
       arrived_hit          <= 1'b0;
       arrived_position     <= '0;
@@ -187,6 +201,7 @@ module page_engine (
       arrived_credit_count <= credit_count;
       arrived_credit_epoch <= credit_epoch;
       arrived_valid        <= result_valid;
+      arrived_second       <= result_second;
       arrived_zero         <= result_zero;
       arrived_hit          <= result_hit;
       arrived_position     <= result_position;
@@ -213,7 +228,7 @@ module page_engine (
   // the output unit's command credits included, so the output unit has taken
   // every command of the page before and can no longer abort it.
   assign idle_ready      = !scan_active && !queue_not_empty && commands_home && tracker_empty && !extend_busy &&
-                           settle == '0 && drain == '0 && credits == 3'(CREDITS);
+                           settle == '0 && drain == '0 && credits == CREDIT_BITS'(CREDITS);
   assign start_candidate = idle_ready && slot_complete[next_slot] && !slot_taken[next_slot];
   assign start_error     = start_candidate && slot_status[next_slot] != 8'h00;
   assign start_scan      = start_candidate && slot_status[next_slot] == 8'h00 && arrived_table_ready;
@@ -469,7 +484,8 @@ module page_engine (
 
   // A position past the last lookup is never issued, so the scan simply
   // stops there and the decision finds the end of the page.
-  assign issue_live      = active_now && position_now <= 13'(lzo_pkg::LAST_LOOKUP);
+  assign issue_live      = active_now && (restart_pending ? {1'b0, restart_pending_target} <= 13'(lzo_pkg::LAST_LOOKUP)
+                                                          : issue_position <= 13'(lzo_pkg::LAST_LOOKUP));
   assign issue_step      = 12'd1 + ((position_now[11:0] - literal_start_now) >> 5);
   assign issue_next      = position_now + {1'b0, issue_step};
   assign offset_small    = !far_now;
@@ -675,9 +691,9 @@ module page_engine (
   assign epoch_advance = stop_page || flush || finish;
   assign request_load  = issue && !epoch_advance;
 
-  logic [2:0] credit_returned;
+  logic [CREDIT_BITS-1:0] credit_returned;
 
-  assign credit_returned = arrived_credit_epoch == request_epoch ? arrived_credit_count : 3'd0;
+  assign credit_returned = arrived_credit_epoch == request_epoch ? arrived_credit_count : '0;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -688,7 +704,7 @@ module page_engine (
       request_epoch    <= '0;
       youngest_valid   <= 1'b0;
       youngest         <= '0;
-      credits          <= 3'(CREDITS);
+      credits          <= CREDIT_BITS'(CREDITS);
       drain            <= '0;
     end else begin
       request_valid <= request_load;
@@ -709,10 +725,10 @@ module page_engine (
       // count credits in the current epoch only
       if (epoch_advance) begin
         request_epoch <= request_epoch + 1'b1;
-        credits       <= 3'(CREDITS);
-        drain         <= 3'(DRAIN_CYCLES);
+        credits       <= CREDIT_BITS'(CREDITS);
+        drain         <= 4'(DRAIN_CYCLES);
       end else begin
-        credits <= credits + credit_returned - 3'(request_load);
+        credits <= credits + credit_returned - CREDIT_BITS'(request_load);
         if (drain != '0) drain <= drain - 1'b1;
       end
     end
@@ -726,32 +742,49 @@ module page_engine (
   // belongs to the oldest entry. A skip removes the entries below its
   // position, because the hash unit may drop them and their results would
   // be squashed anyway. The removal lands before any later result can
-  // arrive, since the first one the drop could affect returns four cycles
+  // arrive, since the first one the drop could affect returns five cycles
   // after the skip reaches the hash unit.
   //
-  // Eight entries are enough with the hash unit's timing. A stored entry
-  // was issued two or more cycles ago, its result arrives four cycles after
-  // its grant, and its credit is back two cycles after the grant. At most
-  // three stored entries were granted two to four cycles ago. The others
-  // held credits two cycles ago, together with any entry granted then, so
-  // they are at most six, or five when there was such a grant.
+  // The store holds at most one entry more than the credits. A credit is
+  // back in the arrival register three cycles after its grant, a head's
+  // result four cycles after it and a second's five, and a skip removes an
+  // entry here before the hash unit's drop returns its credit. So every
+  // entry stored at the end of a cycle held its credit in the cycle before,
+  // except the second of a pair granted four cycles before. Both credits of
+  // that pair are back by then, and when a skip drops the head in its grant
+  // cycle the head's credit is back a cycle early, so issue can have spent
+  // both and all credits can be out beside that second.
+  //
+  // The ring has one slot more than that bound, and its slots are the rows
+  // of the memory. The slot written in the issue cycle is then never one
+  // that still waits, and the slot being stored is never below a skip.
   logic [PENDING_SLOTS-1:0]       pending_valid;
   logic [PENDING_SLOTS-1:0][11:0] pending_position;
-  logic [86:0]                    pending_memory [2 * PENDING_SLOTS];
-  logic [PENDING_BITS:0]          pending_write;
-  logic [PENDING_BITS:0]          pending_read;
-  logic [PENDING_BITS:0]          memory_write;
+  logic [86:0]                    pending_memory [PENDING_ROWS];
+  logic [PENDING_SLOTS-1:0]       write_select;
+  logic [PENDING_BITS-1:0]        pending_write;
+  logic [PENDING_BITS-1:0]        write_after;
+  logic [PENDING_SLOTS-1:0]       read_select;
+  logic [PENDING_BITS-1:0]        pending_read;
+  logic [PENDING_BITS-1:0]        read_after;
+  logic [PENDING_BITS-1:0]        memory_write;
   logic                           pending_store;
   logic [PENDING_SLOTS-1:0]       prune_mask;
   logic [PENDING_SLOTS-1:0]       pending_pruned;
   logic [PENDING_SLOTS-1:0]       pending_removed;
-  logic [PENDING_BITS:0]          pruned_count;
-  logic [PENDING_BITS:0]          read_after_prune;
+  logic                           prune_any;
+  logic [PENDING_SLOTS-1:0]       prune_end;
+  logic [PENDING_BITS-1:0]        prune_end_slot;
   logic                           head_valid;
   logic [11:0]                    head_position;
   logic [63:0]                    head_bytes;
   logic [10:0]                    head_hash;
   logic                           arrival_live;
+
+  // step a slot index round the ring
+  function automatic logic [PENDING_BITS-1:0] slot_after(input logic [PENDING_BITS-1:0] slot);
+    slot_after = slot == PENDING_BITS'(PENDING_SLOTS - 1) ? '0 : slot + 1'b1;
+  endfunction
 
   // The store is emptied a cycle after the epoch moves, which keeps the
   // decision off its enables. Nothing is issued in that cycle, and a result
@@ -760,47 +793,53 @@ module page_engine (
 
   assign pending_store = request_valid && !(skip_valid && request_position < skip_position);
 
-  // Write the memory row in the issue cycle, at the row the request takes
-  // when it is stored in the next cycle. The memory has twice the rows of
-  // the store, so this row never holds a stored entry, and a request that
-  // is not stored leaves its row to the next one.
-  assign memory_write = pending_write + (PENDING_BITS + 1)'(pending_store);
+  // Write the memory in the issue cycle, at the slot the request takes when
+  // it is stored in the next cycle. A request that is not stored leaves its
+  // slot to the next one.
+  assign memory_write = pending_store ? write_after : pending_write;
 
   always_ff @(posedge core_clk) begin
     if (issue) pending_memory[memory_write] <= {position_now[11:0], current_hash, current_bytes};
   end
 
-  assign head_valid                             = pending_valid[pending_read[PENDING_BITS-1:0]];
+  assign head_valid                             = |(pending_valid & read_select);
   assign {head_position, head_hash, head_bytes} = pending_memory[pending_read];
 
   // A result of another epoch, or of an entry a skip removed, is squashed.
   assign arrival_live = arrived_valid && arrived_epoch == request_epoch && head_valid &&
                         head_position == arrived_position;
 
-  // The entries removed in one cycle always run on from the read slot, so
-  // the read slot moves by their count. The count is taken from registers,
-  // and an arriving result adds one unless its entry is pruned as well.
+  // Positions rise through the ring, so the entries a skip removes run on
+  // from the read slot, and the read slot moves to the first slot after
+  // them. The ring is never full, so that slot always exists, and it is
+  // found from registers alone without counting the entries.
   always_comb begin
     pending_pruned = prune_mask & pending_valid;
-    pruned_count   = '0;
-    for (int slot = 0; slot < PENDING_SLOTS; slot++) pruned_count += (PENDING_BITS + 1)'(pending_pruned[slot]);
-    pending_removed = pending_pruned;
-    if (arrival_live) pending_removed[pending_read[PENDING_BITS-1:0]] = 1'b1;
+    prune_any      = pending_pruned != '0;
+    prune_end      = {pending_pruned[PENDING_SLOTS-2:0], pending_pruned[PENDING_SLOTS-1]} & ~pending_pruned;
+    prune_end_slot = '0;
+    for (int slot = 0; slot < PENDING_SLOTS; slot++)
+      if (prune_end[slot]) prune_end_slot = prune_end_slot | PENDING_BITS'(slot);
+    pending_removed = pending_pruned | (arrival_live ? read_select : '0);
   end
-
-  assign read_after_prune = pending_read + pruned_count;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       pending_valid    <= '0;
       pending_position <= '0;
+      write_select     <= PENDING_SLOTS'(1);
       pending_write    <= '0;
+      write_after      <= PENDING_BITS'(1);
+      read_select      <= PENDING_SLOTS'(1);
       pending_read     <= '0;
+      read_after       <= PENDING_BITS'(1);
       prune_mask       <= '0;
       pending_flush    <= 1'b0;
     end else if (pending_flush) begin
       pending_valid <= '0;
+      read_select   <= write_select;
       pending_read  <= pending_write;
+      read_after    <= write_after;
       prune_mask    <= '0;
       pending_flush <= epoch_advance;
     end else begin
@@ -809,32 +848,44 @@ module page_engine (
         prune_mask[slot] <= skip_valid && pending_valid[slot] && pending_position[slot] < skip_position;
 
       pending_valid <= pending_valid & ~pending_removed;
-      pending_read  <= arrival_live && !pending_pruned[pending_read[PENDING_BITS-1:0]] ? read_after_prune + 1'b1
-                                                                                        : read_after_prune;
+      if (prune_any) begin
+        read_select  <= prune_end;
+        pending_read <= prune_end_slot;
+        read_after   <= slot_after(prune_end_slot);
+      end else if (arrival_live) begin
+        read_select  <= {read_select[PENDING_SLOTS-2:0], read_select[PENDING_SLOTS-1]};
+        pending_read <= read_after;
+        read_after   <= slot_after(read_after);
+      end
       if (pending_store) begin
         for (int slot = 0; slot < PENDING_SLOTS; slot++)
-          if (pending_write[PENDING_BITS-1:0] == PENDING_BITS'(slot)) begin
+          if (write_select[slot]) begin
             pending_valid[slot]    <= 1'b1;
             pending_position[slot] <= request_position;
           end
-        pending_write <= pending_write + 1'b1;
+        write_select  <= {write_select[PENDING_SLOTS-2:0], write_select[PENDING_SLOTS-1]};
+        pending_write <= write_after;
+        write_after   <= slot_after(write_after);
       end
     end
   end
 
   //--------------------------------------------------------------------------
-  // Positions in flight, indexed by cycles since the grant
+  // Positions in flight, indexed by cycles since the arrival
 
-  // A result arrives 4 cycles after its grant and is decided 3 cycles later.
-  logic [17:5]       flight_valid;
-  logic [17:5]       flight_lookup;
-  logic [17:8]       flight_kept;
-  logic [15:5]       flight_squashed;
-  logic [7:5][11:0]  flight_position;
-  logic [14:5][10:0] flight_hash;
-  logic              flight_zero5;
-  logic [63:0]       flight_bytes5;
-  logic              entering_squashed;
+  // Slot n holds the result that arrived n - 4 cycles ago, which is the age
+  // of a head's grant and one less than a second's. Every result is decided
+  // in slot 7.
+  logic [SECOND_WINDOW+4:5]       flight_valid;
+  logic [SECOND_WINDOW+4:5]       flight_lookup;
+  logic [SECOND_WINDOW+7:8]       flight_kept;
+  logic [SECOND_WINDOW+4:5]       flight_squashed;
+  logic [8:5]                     flight_second;
+  logic [8:5][11:0]               flight_position;
+  logic [SECOND_WINDOW+4:5][10:0] flight_hash;
+  logic                           flight_zero5;
+  logic [63:0]                    flight_bytes5;
+  logic                           entering_squashed;
 
   logic              decide_keep;
   logic              decide_any;
@@ -855,72 +906,98 @@ module page_engine (
       flight_kept     <= '0;
       flight_squashed <= '0;
       insert_keep     <= 1'b0;
+      insert_second   <= 1'b0;
+      insert_position <= '0;
     end else begin
-      flight_valid    <= {flight_valid[16:5], arrival_live};
-      flight_lookup   <= {flight_lookup[16:5], arrival_live && !arrived_zero};
-      flight_kept     <= {flight_kept[16:8], decide_any && decide_keep};
-      flight_squashed <= {flight_squashed[14:8],
+      flight_valid    <= {flight_valid[SECOND_WINDOW+3:5], arrival_live};
+      flight_lookup   <= {flight_lookup[SECOND_WINDOW+3:5], arrival_live && !arrived_zero};
+      flight_kept     <= {flight_kept[SECOND_WINDOW+6:8], decide_any && decide_keep};
+      flight_squashed <= {flight_squashed[SECOND_WINDOW+3:8],
                           flight_squashed[7] || (decide_any && !decide_keep) || squash_all,
                           flight_squashed[6:5] | {2{squash_young || squash_all}},
                           entering_squashed};
+
+      // name the booking that the decision answers
       insert_keep     <= flight_valid[8] && flight_lookup[8] && flight_kept[8];
+      insert_second   <= flight_second[8];
+      insert_position <= flight_position[8];
     end
   end
 
   always_ff @(posedge core_clk) begin
-    flight_position <= {flight_position[6:5], arrived_position};
-    flight_hash     <= {flight_hash[13:5], head_hash};
+    flight_second   <= {flight_second[7:5], arrived_second};
+    flight_position <= {flight_position[7:5], arrived_position};
+    flight_hash     <= {flight_hash[SECOND_WINDOW+3:5], head_hash};
     flight_zero5    <= arrived_zero;
     flight_bytes5   <= head_bytes;
   end
 
   //--------------------------------------------------------------------------
-  // Forwarding from the stream's own positions granted in the last ten cycles
+  // Forwarding from the stream's own positions still in flight
 
-  // Results arrive at a fixed distance from their grants, so the positions
-  // that arrived in the ten cycles before this one are exactly those granted
-  // in the ten cycles before its grant. A forwarded candidate is compared
-  // with the bytes its source was issued with, and both are kept with the
-  // source position by arrival cycle.
-  logic [9:0]        forward_match;
-  logic [9:0]        forward_live;
-  logic [9:0]        forward_pick;
-  logic [3:0]        forward_first;
-  logic [3:0]        forward_row;
-  logic [11:0]       forward_position5;
-  logic              forward_use5;
-  logic [75:0]       history [16];
-  logic [3:0]        history_slot;
-  logic [3:0]        history_newest;
-  logic [63:0]       forward_bytes5;
+  // A lookup reads its bank at the end of the cycle after its grant. The
+  // inserts of its stream's grants from twelve cycles before up to its own
+  // grant are written at that edge or later, and a read beside a write of
+  // the same row is undefined, so all of them are forwarded. A stream is
+  // granted on alternate cycles, and a second's result arrives a cycle after
+  // its head's, so those are the positions that arrived in the twelve cycles
+  // before a head and in the thirteen before a second, its own head
+  // included. A forwarded candidate is compared with the bytes its source was
+  // issued with, and both are kept with the source position by arrival cycle.
+  logic [SECOND_WINDOW-1:0] forward_match;
+  logic [2:0]               forward_young;
+  logic [SECOND_WINDOW-1:3] forward_old;
+  logic [3:0]               forward_near_first;
+  logic [3:0]               forward_near_row;
+  logic [3:0]               forward_far_first;
+  logic [3:0]               forward_far_row;
+  logic [3:0]               forward_old_first;
+  logic [3:0]               forward_old_row;
+  logic [3:0]               forward_first;
+  logic [3:0]               forward_row;
+  logic                     forward_use5;
+  logic [75:0]              history [16];
+  logic [3:0]               history_slot;
+  logic [3:0]               history_newest;
+  logic [3:0]               forward_row6;
+  logic                     forward_compare6;
+  logic [11:0]              forward_position6;
+  logic [63:0]              forward_bytes6;
 
   always_ff @(posedge core_clk) begin
-    for (int index = 0; index < 10; index++)
+    for (int index = 0; index < SECOND_WINDOW; index++)
       forward_match[index] <= flight_valid[index + 5] && flight_lookup[index + 5] &&
-                              !flight_squashed[index + 5] && flight_hash[index + 5] == head_hash;
+                              !flight_squashed[index + 5] && flight_hash[index + 5] == head_hash &&
+                              (index < HEAD_WINDOW || arrived_second);
   end
 
   // Let the youngest older position win. Only slots 6 to 8 take new squash
   // flags, so a match registered from slot 8 or above already holds the
-  // flag of its source.
+  // flag of its source. The older matches are picked from registers alone,
+  // and the three youngest, which may still be squashed, are put in front.
   always_comb begin
-    forward_live = forward_match;
-    for (int index = 0; index < 3; index++)
-      if (flight_squashed[index + 6]) forward_live[index] = 1'b0;
-    forward_pick  = forward_live & ~(forward_live - 10'd1);
-    forward_first = '0;
-    forward_row   = '0;
-    for (int index = 0; index < 10; index++)
-      if (forward_pick[index]) begin
-        forward_first = forward_first | 4'(index);
-        forward_row   = forward_row | (history_newest - 4'(index));
-      end
+    forward_young     = forward_match[2:0] & ~flight_squashed[8:6];
+    forward_old       = forward_match[SECOND_WINDOW-1:3];
+    {forward_near_first, forward_near_row} = '0;
+    for (int index = 7; index >= 3; index--)
+      if (forward_match[index]) {forward_near_first, forward_near_row} = {4'(index), history_newest - 4'(index)};
+    {forward_far_first, forward_far_row} = '0;
+    for (int index = SECOND_WINDOW - 1; index >= 8; index--)
+      if (forward_match[index]) {forward_far_first, forward_far_row} = {4'(index), history_newest - 4'(index)};
+    {forward_old_first, forward_old_row} = forward_match[7:3] != '0 ? {forward_near_first, forward_near_row}
+                                                                    : {forward_far_first, forward_far_row};
+    if (forward_young[0])      {forward_first, forward_row} = {4'd0, history_newest};
+    else if (forward_young[1]) {forward_first, forward_row} = {4'd1, history_newest - 4'd1};
+    else if (forward_young[2]) {forward_first, forward_row} = {4'd2, history_newest - 4'd2};
+    else                       {forward_first, forward_row} = {forward_old_first, forward_old_row};
   end
 
   // Each possible row is formed from the slot written in the cycle before,
   // so that the pick selects a row directly and no subtraction follows it.
-  assign forward_use5                        = forward_live != '0 && !flight_zero5;
-  assign {forward_position5, forward_bytes5} = history[forward_row];
+  // The row is registered and read a cycle later, beside the compare. The
+  // two rows written meanwhile are older than any row the window reaches.
+  assign forward_use5                        = (forward_young != '0 || forward_old != '0) && !flight_zero5;
+  assign {forward_position6, forward_bytes6} = history[forward_row6];
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -940,7 +1017,7 @@ module page_engine (
   // Candidate read on copy B and the short compare
 
   // The bank candidate is read as the result arrives, and a forwarded
-  // candidate replaces its data a cycle later.
+  // candidate replaces it in the compare two cycles later.
   logic        candidate_valid4;
   logic [11:0] candidate_position4;
 
@@ -950,6 +1027,7 @@ module page_engine (
   logic        candidate_read5;
 
   logic        candidate_valid6;
+  logic [11:0] candidate_bank6;
   logic [11:0] candidate_position6;
   logic [1:0]  candidate_lane6;
   logic        candidate_blind6;
@@ -983,17 +1061,20 @@ module page_engine (
     candidate_read5     <= candidate_read && arrival_live;
 
     candidate_valid6    <= candidate_valid5 || forward_use5;
-    candidate_position6 <= forward_use5 ? forward_position5 : candidate_position5;
+    candidate_bank6     <= candidate_position5;
     candidate_lane6     <= forward_use5 ? 2'd0 : candidate_position5[1:0];
     candidate_blind6    <= candidate_blind5;
     forward_valid6      <= forward_use5;
+    forward_compare6    <= forward_use5 && !extend_read_valid;
     forward_distance6   <= forward_first + 4'd1;
-    candidate_data6     <= forward_use5 && !extend_read_valid ? forward_bytes5 : pair_data(scan_b_words, 1'b0);
-    candidate_bits6     <= pair_parity(scan_b_words, 1'b0);
+    forward_row6        <= forward_row;
+    candidate_data6     <= pair_data(scan_b_words, rotation_next[2]);
+    candidate_bits6     <= pair_parity(scan_b_words, rotation_next[2]);
     candidate_check6    <= candidate_read5 && !forward_use5;
   end
 
-  assign copy_b_fails = parity_fails(candidate_data6, candidate_bits6);
+  assign candidate_position6 = forward_valid6 ? forward_position6 : candidate_bank6;
+  assign copy_b_fails        = parity_fails(candidate_data6, candidate_bits6);
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) candidate_parity7 <= 1'b0;
@@ -1007,7 +1088,8 @@ module page_engine (
   // difference of the two start lanes and the extension turns the equal
   // lanes back into byte order.
   logic [63:0]      compare_current;
-  logic [2:0]       compare_rotation;
+  logic [2:0]       rotation_next;
+  logic [1:0]       compare_rotation;
   logic [2:0]       compare_start;
   logic [2:0]       source_start;
   logic [2:0]       current_start;
@@ -1015,35 +1097,42 @@ module page_engine (
   logic [7:0][7:0]  rotate_two;
   logic [7:0][7:0]  rotate_one;
   logic [7:0]       lane_same;
+  logic [7:0]       rotated_same;
   logic [7:0]       compare_same;
 
   assign source_start  = {read_b_swap[scan_slot], extend_read_source_offset};
   assign current_start = {read_a_swap[scan_slot], extend_read_current_offset};
 
+  // Copy B is rotated by four lanes as it is registered, which leaves two
+  // steps for the compare cycle.
+  assign rotation_next = extend_read_valid ? source_start - current_start
+                                           : {read_b_swap[scan_slot], candidate_position5[1:0]};
+
   always_ff @(posedge core_clk) begin
     compare_current  <= extend_read_valid ? scan_a_even_data : flight_bytes5;
-    compare_rotation <= extend_read_valid ? source_start - current_start :
-                        forward_use5      ? 3'd0 : {read_b_swap[scan_slot], candidate_position5[1:0]};
+    compare_rotation <= rotation_next[1:0];
     compare_start    <= current_start;
   end
 
-  // rotate copy B and compare lane by lane
+  // rotate copy B and compare lane by lane, or take the forwarded bytes as they are
   always_comb begin
     for (int lane = 0; lane < 8; lane++)
-      rotate_four[lane] = compare_rotation[2] ? candidate_data6[8 * ((lane + 4) % 8) +: 8]
-                                              : candidate_data6[8 * lane +: 8];
+      rotate_four[lane] = candidate_data6[8 * lane +: 8];
     for (int lane = 0; lane < 8; lane++)
       rotate_two[lane] = compare_rotation[1] ? rotate_four[(lane + 2) % 8] : rotate_four[lane];
     for (int lane = 0; lane < 8; lane++)
       rotate_one[lane] = compare_rotation[0] ? rotate_two[(lane + 1) % 8] : rotate_two[lane];
-    for (int lane = 0; lane < 8; lane++)
-      lane_same[lane] = compare_current[8 * lane +: 8] == rotate_one[lane];
+    for (int lane = 0; lane < 8; lane++) begin
+      rotated_same[lane] = compare_current[8 * lane +: 8] == rotate_one[lane];
+      lane_same[lane]    = forward_compare6 ? compare_current[8 * lane +: 8] == forward_bytes6[8 * lane +: 8]
+                                            : rotated_same[lane];
+    end
   end
 
   // turn the lanes of an extension read into byte order
   always_comb begin
     for (int index = 0; index < 8; index++)
-      compare_same[index] = lane_same[(32'(compare_start) + index) % 8];
+      compare_same[index] = rotated_same[(32'(compare_start) + index) % 8];
   end
 
   // compare up to eight bytes, as many as the candidate read holds
@@ -1051,6 +1140,7 @@ module page_engine (
   logic [7:0]  compare_usable;
   logic [3:0]  compare_lead;
   logic [3:0]  compare_available;
+  logic [7:0]  compare_reach;
   logic [11:0] page_left6;
   logic [11:0] step6;
 
@@ -1067,6 +1157,8 @@ module page_engine (
       if (!compare_equal[index]) compare_lead = 4'(index);
     if (compare_equal == 8'hFF) compare_lead = 4'd8;
     compare_available = 4'd8 - 4'(candidate_lane6);
+    for (int index = 0; index < 8; index++)
+      compare_reach[index] = 32'(candidate_lane6) + index <= 7;
   end
 
   assign step6 = 12'd1 + ((flight_position[6] - literal_start[11:0]) >> 5);
@@ -1083,6 +1175,7 @@ module page_engine (
   logic [3:0]  decide_issue_ahead;
   logic        decide_issue_far;
   logic [11:0] decide_distance;
+  logic [11:0] decide_room;
   logic [12:0] decide_after_match;
   logic [12:0] decide_after_literal;
   logic        step_one;
@@ -1095,9 +1188,9 @@ module page_engine (
   assign issued_ahead6   = 5'(issue_ahead6[3:0]) + 5'(issue_step[3:0]);
 
   always_ff @(posedge core_clk) begin
-    decide_match            <= candidate_valid6 && !candidate_blind6 && compare_lead >= 4'd4;
+    decide_match            <= candidate_valid6 && !candidate_blind6 && compare_equal[3:0] == 4'hF;
     // extend when all usable bytes are equal and the page goes on past them
-    decide_extend           <= compare_lead == compare_available &&
+    decide_extend           <= (lane_same | ~compare_reach) == 8'hFF &&
                                (page_left6[11:3] != '0 || 4'(page_left6[2:0]) >= compare_available);
     decide_length           <= compare_lead;
     decide_blind            <= candidate_valid6 && candidate_blind6;
@@ -1111,6 +1204,7 @@ module page_engine (
     decide_issue_far        <= issue_ahead6[12:4] != '0 ||
                                (issue && (issued_ahead6[4] || issue_step[11:4] != '0));
     decide_distance         <= flight_position[6] - candidate_position6;
+    decide_room             <= 12'(lzo_pkg::LAST_LOOKUP) - flight_position[6];
   end
 
   // A miss right after a match or a zero run steps by one. Both steps are
@@ -1153,11 +1247,19 @@ module page_engine (
 
   assign decide_position = flight_position[7];
 
-  always_comb begin
-    source_kept = 1'b0;
-    for (int distance = 1; distance <= 10; distance++)
-      if (decide_forward_distance == 4'(distance)) source_kept = flight_kept[7 + distance];
+  // A source one cycle older than the decided position was decided in the
+  // cycle before. The flag of any older source is selected a cycle early.
+  logic        source_adjacent;
+  logic        source_older_kept;
+
+  always_ff @(posedge core_clk) begin
+    source_adjacent   <= forward_distance6 == 4'd1;
+    source_older_kept <= 1'b0;
+    for (int distance = 2; distance <= SECOND_WINDOW; distance++)
+      if (forward_distance6 == 4'(distance)) source_older_kept <= flight_kept[6 + distance];
   end
+
+  assign source_kept = source_adjacent ? flight_kept[8] : source_older_kept;
 
   function automatic logic [51:0] command_word(input logic [12:0] run_start,
                                                input logic [12:0] run_length,
@@ -1171,10 +1273,20 @@ module page_engine (
   logic        completing;
   logic        completion_end;
   logic        completion_ahead;
+  logic        completion_issued;
+  logic        keep_short;
+  logic        keep_literal;
+
+  // The decided position is compared with the expected position and the
+  // extension end a cycle early, against each value they can take, and the
+  // flags follow the registers' own updates (see below the decision).
+  logic        expected_below;
+  logic        expected_equal;
+  logic        extend_below;
+  logic        extend_equal;
 
   assign completing       = extend_done && scan_active && !final_pending;
-  assign completion_end   = extend_end > 13'(lzo_pkg::LAST_LOOKUP);
-  assign completion_ahead = youngest_valid && 13'(youngest) >= extend_end;
+  assign completion_ahead = youngest_valid && completion_issued;
 
   always_comb begin : decide
     logic        pending;
@@ -1183,8 +1295,6 @@ module page_engine (
     logic        below_end;
     logic        below;
     logic        equal;
-    logic        keep_short;
-    logic        keep_literal;
     logic        entry_restart;
     logic        short_end;
     logic        short_ahead;
@@ -1198,9 +1308,9 @@ module page_engine (
     entry   = flight_valid[7] && !flight_squashed[7] && scan_active && !final_pending &&
                 !(completing && completion_end);
     bad       = (decide_forward_valid && !source_kept) || decide_blind;
-    below_end = 13'(decide_position) < extend_end;
-    below     = (completing || pending) ? below_end : 13'(decide_position) < expected;
-    equal     = completing ? 13'(decide_position) == extend_end : 13'(decide_position) == expected;
+    below_end = extend_below;
+    below     = (completing || pending) ? below_end : expected_below;
+    equal     = completing ? extend_equal : expected_equal;
 
     // keep the expected position, squash positions inside a match, restart elsewhere
     decide_any    = entry;
@@ -1213,10 +1323,12 @@ module page_engine (
 
     // Test every outcome of a kept step on registers alone, so that the
     // compare with the expected position is the last input of the result.
-    short_end     = decide_after_match > 13'(lzo_pkg::LAST_LOOKUP);
+    // The end tests compare each step with the room left before the last
+    // lookup, which keeps the sums off this path.
+    short_end     = decide_room[11:4] == '0 && decide_length > decide_room[3:0];
     short_ahead   = (decide_ahead_valid && decide_ahead >= 13'(decide_length)) ||
                     (!decide_issue_far && decide_issue_ahead <= decide_length);
-    literal_end   = step_one ? after_one > 13'(lzo_pkg::LAST_LOOKUP) : after_step > 13'(lzo_pkg::LAST_LOOKUP);
+    literal_end   = step_one ? decide_room == '0 : decide_step > decide_room;
     literal_ahead = decide_ahead_valid && (step_one ? decide_ahead != '0 : decide_ahead >= 13'(decide_step));
     step_restarts = decide_match ? !decide_extend && !short_end && !short_ahead
                                  : !literal_end && !literal_ahead;
@@ -1259,13 +1371,63 @@ module page_engine (
     push = push_final || extend_finishing || keep_short;
   end
 
-  // The window offset of the match end, counted from the window as it stands
-  // after this cycle's jump or slide
-  logic [4:0] redirect_base;
+  // Compare the position decided next with the value that the expected
+  // position and the extension end take in the next cycle. A completing
+  // extension has just taken its last step, so its end and issue tests use
+  // the end after that step.
+  logic [12:0] position_next;
+  logic        extend_stepping;
 
-  assign redirect_base   = jump_now  ? {2'b00, position_before[2:0]} :
-                           shift_now ? {2'b00, offset_now[2:0]} : {1'b0, offset_now};
-  assign redirect_offset = redirect_base + 5'(decide_length - decide_issue_ahead);
+  function automatic logic [1:0] order(input logic [12:0] position, input logic [12:0] bound);
+    order = {position < bound, position == bound};
+  endfunction
+
+  // order a position given by its signed distance past a base against base + step
+  function automatic logic [1:0] order_past(input logic [13:0] past, input logic [12:0] step);
+    order_past = {past[13] || past[12:0] < step, !past[13] && past[12:0] == step};
+  endfunction
+
+  // A value formed by adding a step to the decided position or to the
+  // extension end is compared through the distance past that base, so the
+  // adders stay off the path.
+  logic [13:0] decided_past;
+  logic [13:0] extend_past;
+
+  assign position_next   = 13'(flight_position[6]);
+  assign decided_past    = 14'(position_next) - 14'(flight_position[7]);
+  assign extend_past     = 14'(position_next) - 14'(extend_end);
+  assign extend_stepping = extend_compare_valid && extend_compare_generation == extend_generation && extend_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (start_scan)        {expected_below, expected_equal} <= order(position_next, 13'd0);
+    else if (keep_short)   {expected_below, expected_equal} <= order_past(decided_past, 13'(decide_length));
+    else if (keep_literal) {expected_below, expected_equal} <= order_past(decided_past, step_one ? 13'd1 : 13'(decide_step));
+    else if (completing)   {expected_below, expected_equal} <= order(position_next, extend_end);
+    else                   {expected_below, expected_equal} <= order(position_next, expected);
+
+    if (extend_start)         {extend_below, extend_equal} <= order_past(decided_past, 13'(decide_length));
+    else if (extend_stepping) {extend_below, extend_equal} <= order_past(extend_past, 13'(extend_compare_lead));
+    else                      {extend_below, extend_equal} <= order_past(extend_past, 13'd0);
+
+    completion_end    <= extend_end_next > 13'(lzo_pkg::LAST_LOOKUP);
+    completion_issued <= issue ? 13'(position_now[11:0]) >= extend_end_next : 13'(youngest) >= extend_end_next;
+  end
+
+  // The window offset of the match end, counted from the window as it stands
+  // after this cycle's jump or slide. The offset is added for each case and
+  // the case selects last, because a pending restart's jump and slide come
+  // late.
+  logic [4:0] redirect_step;
+  logic [4:0] redirect_after_jump;
+  logic [4:0] redirect_after_shift;
+  logic [4:0] redirect_in_place;
+
+  assign redirect_step        = 5'(decide_length - decide_issue_ahead);
+  assign redirect_after_jump  = {2'b00, position_before[2:0]} + redirect_step;
+  assign redirect_after_shift = {2'b00, offset_now[2:0]} + redirect_step;
+  assign redirect_in_place    = {1'b0, offset_now} + redirect_step;
+  assign redirect_offset      = jump_now  ? redirect_after_jump :
+                                shift_now ? redirect_after_shift : redirect_in_place;
   assign redirect_target = decide_after_match;
 
   // Select the word from registered state, in the order final run, extension,
@@ -1532,11 +1694,15 @@ module page_engine (
   end
 
 `ifndef SYNTHESIS
-  // flag a store into an entry that still waits for its result
+  // flag more entries than the bound, a memory write into a slot that still
+  // waits, and a skip that removes other than a run from the read slot
   always_ff @(posedge core_clk) begin
-    if (!pending_flush && pending_store && pending_valid[pending_write[PENDING_BITS-1:0]] &&
-        !pending_removed[pending_write[PENDING_BITS-1:0]])
+    if ($countones(pending_valid) > CREDITS + 1)
       $error("page_engine: the store of issued positions overflowed");
+    if (!pending_flush && issue && pending_valid[memory_write] && !pending_removed[memory_write])
+      $error("page_engine: an issue overwrote a stored position that still waits");
+    if (!pending_flush && prune_any && ((pending_pruned & read_select) == '0 || !$onehot(prune_end)))
+      $error("page_engine: a skip removed entries that do not run from the read slot");
   end
 `endif
 
