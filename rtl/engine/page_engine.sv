@@ -75,12 +75,12 @@ module page_engine (
   // The hash unit may grant an entry of the old epoch up to two cycles after
   // its arrival register holds the new one, four cycles after the epoch
   // moves here. A second's result of that grant reaches the arrival register
-  // five cycles later, so a page waits nine cycles after the epoch moves.
-  localparam int DRAIN_CYCLES = 9;
+  // RESULT_LATENCY + 1 cycles later.
+  localparam int DRAIN_CYCLES = 4 + lzo_pkg::RESULT_LATENCY + 1;
 
   localparam int CREDITS       = lzo_pkg::CREDITS;
   localparam int CREDIT_BITS   = lzo_pkg::CREDIT_BITS;
-  localparam int PENDING_SLOTS = CREDITS + 2;
+  localparam int PENDING_SLOTS = CREDITS + 3;
   localparam int PENDING_BITS  = $clog2(PENDING_SLOTS);
   localparam int PENDING_ROWS  = 1 << PENDING_BITS;
 
@@ -742,18 +742,16 @@ module page_engine (
   // belongs to the oldest entry. A skip removes the entries below its
   // position, because the hash unit may drop them and their results would
   // be squashed anyway. The removal lands before any later result can
-  // arrive, since the first one the drop could affect returns five cycles
+  // arrive, since the first one the drop could affect returns six cycles
   // after the skip reaches the hash unit.
   //
-  // The store holds at most one entry more than the credits. A credit is
+  // The store holds at most two entries more than the credits. A credit is
   // back in the arrival register three cycles after its grant, a head's
-  // result four cycles after it and a second's five, and a skip removes an
-  // entry here before the hash unit's drop returns its credit. So every
-  // entry stored at the end of a cycle held its credit in the cycle before,
-  // except the second of a pair granted four cycles before. Both credits of
-  // that pair are back by then, and when a skip drops the head in its grant
-  // cycle the head's credit is back a cycle early, so issue can have spent
-  // both and all credits can be out beside that second.
+  // result five cycles after it and a second's six, and a stream is granted
+  // only every second cycle, so at most two granted entries whose credits
+  // are back can still wait for their results. A skip that drops a head in
+  // its grant cycle returns its credit a cycle early, which the eight-stream
+  // cycle model covers with the same bound of ten.
   //
   // The ring has one slot more than that bound, and its slots are the rows
   // of the memory. The slot written in the issue cycle is then never one
@@ -1697,7 +1695,7 @@ module page_engine (
   // flag more entries than the bound, a memory write into a slot that still
   // waits, and a skip that removes other than a run from the read slot
   always_ff @(posedge core_clk) begin
-    if ($countones(pending_valid) > CREDITS + 1)
+    if ($countones(pending_valid) > CREDITS + 2)
       $error("page_engine: the store of issued positions overflowed");
     if (!pending_flush && issue && pending_valid[memory_write] && !pending_removed[memory_write])
       $error("page_engine: an issue overwrote a stored position that still waits");

@@ -25,7 +25,7 @@ using reach_lzo::Command;
 namespace {
 
 constexpr unsigned PAGE = 4096;
-constexpr unsigned HASH_RESULT_LATENCY = 3;  // grant to a head's result in the output register, a second's a cycle later
+constexpr unsigned HASH_RESULT_LATENCY = 4;  // grant to a head's result in the output register, a second's a cycle later
 constexpr unsigned INSERT_DELAY = 12;        // grant to the booked port, for a head and a second alike
 constexpr unsigned QUEUE_DEPTH = 8;
 constexpr unsigned GRANT_HISTORY = 16;
@@ -186,7 +186,7 @@ class HashUnit {
 
   Entry table[2048];
   Arrival arrival;
-  Decision held[2];                 // decisions held one and two cycles, for the second's and the head's booking
+  Decision held[2];                 // decisions held one and two cycles, the first for the head's booking
   std::deque<Request> queue;
   std::vector<Request> presented;   // request register beside the arbiters
   unsigned queue_epoch = 0;
@@ -700,8 +700,9 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
       hash.write_now.clear();
 
       // Book the head and the second granted INSERT_DELAY cycles ago. The
-      // head's decision has been held two cycles and the second's one, and
-      // each keep must name a booking of its own kind and position.
+      // head's decision has been held a cycle and the second's is in the
+      // arrival register, and each keep must name a booking of its own kind
+      // and position.
       {
         HashUnit::Grant* booked = hash.granted(INSERT_DELAY, cycle);
         std::vector<std::pair<HashUnit::Write, int>> writes;
@@ -718,8 +719,8 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
           else
             writes.push_back({HashUnit::Write{lookup->hash, {true, lookup->tag, decision.position}}, lookup->page});
         };
-        if (hash.held[1].keep && !hash.held[1].second) take(hash.held[1], booked ? &booked->head : nullptr, "head");
-        if (hash.held[0].keep && hash.held[0].second) take(hash.held[0], booked ? &booked->second : nullptr, "second");
+        if (hash.held[0].keep && !hash.held[0].second) take(hash.held[0], booked ? &booked->head : nullptr, "head");
+        if (a.decision.keep && a.decision.second) take(a.decision, booked ? &booked->second : nullptr, "second");
         for (const auto& [write, page] : writes)
           if (page >= 0) records[page].kept.push_back(write.entry.position);
         // both ports of one address: write the second only
