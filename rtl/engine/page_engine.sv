@@ -1042,7 +1042,6 @@ module page_engine (
   logic        decide_blind;
   logic [11:0] decide_candidate;
   logic        decide_forward_valid;
-  logic [3:0]  decide_forward_distance;
   logic [11:0] decide_step;
 
   assign candidate_valid4    = arrived_zero || arrived_hit;
@@ -1194,7 +1193,6 @@ module page_engine (
     decide_blind            <= candidate_valid6 && candidate_blind6;
     decide_candidate        <= candidate_position6;
     decide_forward_valid    <= forward_valid6;
-    decide_forward_distance <= forward_distance6;
     decide_step             <= step6;
     decide_ahead            <= issue ? issue_ahead6 : youngest_ahead6;
     decide_ahead_valid      <= issue ? !issue_ahead6[12] : youngest_valid && !youngest_ahead6[12];
