@@ -3,7 +3,9 @@
 XCHECK_BUILD := $(BUILD)/xcheck
 XCHECK_DESIGN := $(XCHECK_BUILD)/reach_lzo_elaborated.v
 XCHECK_TB := tb/xcheck/tb_top_xcheck.sv
-XCHECK_MODELS := $(sort $(wildcard sim/ecp5/*.v))
+# The hash banks instantiate the DP16KD in synthesis, and the netlist model
+# stands in for it.
+XCHECK_MODELS := $(sort $(wildcard sim/ecp5/*.v)) tb/netlist/DP16KD.v
 
 .PHONY: xcheck-top xcheck-top-rtl xcheck-top-selftest netlist-smoke
 
@@ -13,7 +15,7 @@ XCHECK_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 $(XCHECK_DESIGN): $(RTL_SOURCES)
 	@mkdir -p $(@D)
 	@echo "xcheck-top: elaborating $(words $(RTL_SOURCES)) sources with Yosys"
-	yosys -q -l $(XCHECK_BUILD)/elaborate.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	yosys -q -l $(XCHECK_BUILD)/elaborate.log -p "read_verilog -lib +/ecp5/cells_bb.v tb/netlist/DP16KD.v; \
 	  read_verilog -sv $(RTL_SOURCES); hierarchy -check -top reach_lzo_top; proc; memory -nomap; \
 	  write_verilog -noattr $@"
 
@@ -41,7 +43,7 @@ XCHECK_HASH_DESIGN := $(XCHECK_BUILD)/hash_unit_elaborated.v
 
 $(XCHECK_HASH_DESIGN): $(RTL_PACKAGE) $(XCHECK_HASH_SOURCES)
 	@mkdir -p $(@D)
-	yosys -q -l $(XCHECK_BUILD)/hash_elaborate.log -p "read_verilog -sv $(RTL_PACKAGE) $(XCHECK_HASH_SOURCES); \
+	yosys -q -l $(XCHECK_BUILD)/hash_elaborate.log -p "read_verilog -lib tb/netlist/DP16KD.v; read_verilog -sv $(RTL_PACKAGE) $(XCHECK_HASH_SOURCES); \
 	  hierarchy -check -top hash_unit; proc; memory -nomap; write_verilog -noattr $@"
 
 $(XCHECK_BUILD)/tb_top_xcheck_rtl.vvp: $(XCHECK_TB) $(RTL_SOURCES) $(XCHECK_HASH_DESIGN) $(XCHECK_MODELS) $(XCHECK_BUILD)/timescale.txt

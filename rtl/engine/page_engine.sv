@@ -1037,6 +1037,12 @@ module page_engine (
   logic        candidate_parity7;
 
   logic        decide_match;
+  // Declare these ahead of their first use, which Icarus needs.
+  logic [2:0]  rotation_next;
+  logic        extend_generation;
+  logic        extend_compare_valid;
+  logic        extend_compare_generation;
+  logic [3:0]  extend_compare_lead;
   logic        decide_extend;
   logic [3:0]  decide_length;
   logic        decide_blind;
@@ -1085,7 +1091,6 @@ module page_engine (
   // difference of the two start lanes and the extension turns the equal
   // lanes back into byte order.
   logic [63:0]      compare_current;
-  logic [2:0]       rotation_next;
   logic [1:0]       compare_rotation;
   logic [2:0]       compare_start;
   logic [2:0]       source_start;
@@ -1475,7 +1480,6 @@ module page_engine (
   // The first read settles most matches. Only when it shows more equal bytes
   // does the extension stream, and then issue stops until the length is known.
   logic        extend_probe;
-  logic        extend_generation;
   logic [1:0]  extend_current_offset;
   logic [1:0]  extend_source_offset;
   logic [3:0]  extend_chunk;
@@ -1489,12 +1493,9 @@ module page_engine (
   logic [3:0]  extend_data_left;
   logic        extend_data_last;
 
-  logic        extend_compare_valid;
-  logic        extend_compare_generation;
   logic [7:0]  extend_compare_equal;
   logic [3:0]  extend_compare_usable;
   logic        extend_compare_page_end;
-  logic [3:0]  extend_compare_lead;
 
   logic        extend_read_generation;
   logic [3:0]  extend_read_chunk;
