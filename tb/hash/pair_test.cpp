@@ -88,7 +88,9 @@ struct Options {
   uint64_t cycles = 0;
   int credits = kCredits;
   Fault fault = Fault::kNone;
-  bool verbose = false;
+  int trace_stream = -1;
+  uint64_t trace_from = 0;
+  uint64_t trace_to = 0;
 };
 
 struct Request {
@@ -183,6 +185,7 @@ struct Stream {
   int zero_left = 0;
   uint64_t page_end_cycle = 0;
   uint64_t last_skip = 0;
+  int skip_bound = 0;
   uint64_t last_restart = 0;
   bool page_end_now = false;
   Profile profile;
@@ -218,6 +221,7 @@ struct Stream {
   uint64_t skip_dropped = 0;
   uint64_t flushed = 0;
   uint64_t skip_credits = 0;
+  uint64_t flush_uncredited = 0;
   uint64_t conflict_cycles = 0;
   std::vector<uint64_t> conflict_log;
 };
@@ -328,6 +332,10 @@ void Bench::reset() {
   top_->page_end = 0;
   top_->request_epoch = 0;
   top_->core_clk = 0;
+  top_->core_reset = 0;
+  top_->eval();
+
+  // raise the asynchronous reset with the clock low
   top_->core_reset = 1;
   top_->eval();
   for (int i = 0; i < 8; i++) tick();
@@ -456,9 +464,29 @@ void Bench::on_result(Stream& stream, bool second, bool zero, bool hit, int posi
   if (grant < entry.issued + 2)
     error(s, "position %d issued in %llu has a result implying grant %llu, before it arrived", position,
           static_cast<unsigned long long>(entry.issued), static_cast<unsigned long long>(grant));
-  if (int reason = drop_reason(stream, entry, grant))
-    error(s, "position %d granted in %llu after it was %s", position, static_cast<unsigned long long>(grant),
-          reason == 1 ? "dropped by a skip" : "flushed by a new epoch");
+  if (int reason = drop_reason(stream, entry, grant)) {
+    uint64_t cause = 0;
+    int bound = 0;
+    if (reason == 1) {
+      for (const Skip& skip : stream.skips)
+        if (skip.epoch_serial == entry.epoch_serial && skip.cycle >= entry.issued && entry.position < skip.position &&
+            skip.cycle + 2 <= grant) {
+          cause = skip.cycle;
+          bound = skip.position;
+          break;
+        }
+    } else {
+      for (const EpochChange& change : stream.epochs)
+        if (change.serial > entry.epoch_serial && change.cycle > entry.issued && change.cycle + 2 <= grant) {
+          cause = change.cycle;
+          break;
+        }
+    }
+    error(s, "position %d (issued %llu) granted in %llu after it was %s driven in %llu%s", position,
+          static_cast<unsigned long long>(entry.issued), static_cast<unsigned long long>(grant),
+          reason == 1 ? "dropped by a skip" : "flushed by a new epoch", static_cast<unsigned long long>(cause),
+          reason == 1 ? (" to position " + std::to_string(bound)).c_str() : "");
+  }
 
   // count the grant for the credit check
   GrantCount& count = stream.grants[grant];
@@ -519,7 +547,14 @@ void Bench::check_credit(Stream& stream, uint64_t cycle) {
   GrantCount granted;
   auto grant = stream.grants.find(cycle - 2);
   if (grant != stream.grants.end()) granted = grant->second;
-  if (seen.count < granted.count) {
+  // A grant leaving in the cycle a new epoch arrives returns its result but no
+  // credit, because the credit would carry the new epoch
+  bool flushed_then = false;
+  for (const EpochChange& change : stream.epochs)
+    if (change.cycle + 2 == cycle) flushed_then = true;
+  if (flushed_then && seen.count == 0 && granted.count > 0) {
+    stream.flush_uncredited += static_cast<uint64_t>(granted.count);
+  } else if (seen.count < granted.count) {
     error(s, "credit_count %d in %llu, expected %d for the grants of %llu", seen.count,
           static_cast<unsigned long long>(cycle), granted.count, static_cast<unsigned long long>(cycle - 2));
   } else if (seen.count > granted.count) {
@@ -591,6 +626,7 @@ void Bench::restart(Stream& stream, int position) {
   stream.epoch_serial++;
   stream.credits = options_.credits;
   stream.next_position = position;
+  stream.skip_bound = 0;
   stream.last_restart = now_;
   stream.epochs.push_back({now_, stream.epoch_serial, stream.epoch});
 }
@@ -725,8 +761,9 @@ void Bench::drive_stream(Stream& stream) {
   // skip past a match
   bool want = chance(profile.activity_percent);
   if (profile.skip_per_mille && now_ > stream.last_restart + 2 && chance_per_mille(profile.skip_per_mille)) {
-    int low = stream.outstanding.empty() ? stream.next_position : stream.outstanding.front().position;
-    int position = std::min(stream.page_last, uniform(low, stream.next_position + 4));
+    // skip positions rise within an epoch, as the ends of matches do
+    int position = std::clamp(stream.next_position + uniform(-6, 4), stream.skip_bound, stream.page_last);
+    stream.skip_bound = position;
     set_bits(top_->skip_valid, s, 1, 1);
     set_bits(top_->skip_position, 12 * s, 12, static_cast<uint32_t>(position));
     stream.skips.push_back({now_, position, stream.epoch_serial});
@@ -768,6 +805,28 @@ void Bench::drive_inputs() {
 void Bench::step() {
   sample_outputs();
   drive_inputs();
+  int s = options_.trace_stream;
+  if (s >= 0 && now_ >= options_.trace_from && now_ <= options_.trace_to) {
+    printf("    trace %llu stream %d:", (unsigned long long)now_, s);
+    if (get_bits(top_->request_valid, s, 1))
+      printf(" request %u%s hash 0x%03x epoch %u", get_bits(top_->request_position, 12 * s, 12),
+             get_bits(top_->request_zero, s, 1) ? " zero" : "", get_bits(top_->request_hash, 11 * s, 11),
+             get_bits(top_->request_epoch, 2 * s, 2));
+    if (get_bits(top_->skip_valid, s, 1)) printf(" skip %u", get_bits(top_->skip_position, 12 * s, 12));
+    if (get_bits(top_->insert_keep, s, 1) || get_bits(top_->insert_second, s, 1))
+      printf(" keep %u second %u position %u", get_bits(top_->insert_keep, s, 1), get_bits(top_->insert_second, s, 1),
+             get_bits(top_->insert_position, 12 * s, 12));
+    if (get_bits(top_->result_valid, s, 1))
+      printf(" | result %u%s%s hit %u candidate %u epoch %u", get_bits(top_->result_position, 12 * s, 12),
+             get_bits(top_->result_second, s, 1) ? " second" : "", get_bits(top_->result_zero, s, 1) ? " zero" : "",
+             get_bits(top_->result_hit, s, 1), get_bits(top_->result_candidate, 12 * s, 12),
+             get_bits(top_->result_epoch, 2 * s, 2));
+    if (get_bits(top_->credit_count, kCreditBits * s, kCreditBits))
+      printf(" | credit %u epoch %u", get_bits(top_->credit_count, kCreditBits * s, kCreditBits),
+             get_bits(top_->credit_epoch, 2 * s, 2));
+    if (get_bits(top_->conflict, s, 1)) printf(" | conflict");
+    printf(" | credits held %d\n", streams_[s].credits);
+  }
   tick();
 }
 
@@ -812,11 +871,11 @@ void Bench::print_summary() {
     const Stream& stream = streams_[s];
     if (!stream.issued_count) continue;
     printf("  stream %d: issued %llu, results %llu (seconds %llu, hits %llu), skip drops %llu, flushed %llu, "
-           "conflicts %llu\n",
+           "granted in a flush cycle without credit %llu, conflicts %llu\n",
            s, (unsigned long long)stream.issued_count, (unsigned long long)stream.result_count,
            (unsigned long long)stream.second_count, (unsigned long long)stream.hit_count,
            (unsigned long long)stream.skip_dropped, (unsigned long long)stream.flushed,
-           (unsigned long long)stream.conflict_cycles);
+           (unsigned long long)stream.flush_uncredited, (unsigned long long)stream.conflict_cycles);
   }
 }
 
@@ -988,18 +1047,24 @@ bool Bench::test_shared_bank(int keep_percent, uint64_t cycles) {
       worst = end - previous;
       worst_at = end;
     }
-    worst_all = std::max(worst_all, (s & 1) ? 0 : worst);
+    worst_all = std::max(worst_all, worst);
     printf("    stream %d: %zu grants, longest wait %llu cycles (ending %llu)", s, grants.size(),
            (unsigned long long)worst, (unsigned long long)worst_at);
     if ((s & 1) == 0) printf(", most other even grants between its own %d", worst_others);
     printf("\n");
     if (grants.empty()) error(s, "never granted in %llu cycles", (unsigned long long)cycles);
   }
-  const uint64_t kWaitBound = 4 * 2 * (kInsertDelay + 1) * 4;
-  printf("    longest wait of an even stream %llu cycles, bound %llu\n", (unsigned long long)worst_all,
+  // With every insert kept, the ports an even-phase cycle t loses are the
+  // ones stream 7 took in t - 11, and stream 7 could only take the ports the
+  // even streams left free in t - 22. An even-phase cycle with a grant is
+  // therefore followed by another 22 cycles later, and a stream granted
+  // after the other three waits at most 4 * 22 cycles. Sweep reservations
+  // on the bank are left out of this bound.
+  const uint64_t kWaitBound = 4 * 2 * kInsertDelay;
+  printf("    longest wait of any stream %llu cycles, bound %llu\n", (unsigned long long)worst_all,
          (unsigned long long)kWaitBound);
   if (worst_all > kWaitBound)
-    error(-1, "an even stream waited %llu cycles, bound %llu", (unsigned long long)worst_all,
+    error(-1, "a stream waited %llu cycles, bound %llu", (unsigned long long)worst_all,
           (unsigned long long)kWaitBound);
   return true;
 }
@@ -1198,6 +1263,13 @@ int main(int argc, char** argv) {
         fprintf(stderr, "unknown fault %s\n", text);
         return 2;
       }
+    } else if (const char* text = value("--trace=")) {
+      // stream:first:last
+      options.trace_stream = atoi(text);
+      const char* first = strchr(text, ':');
+      if (first) options.trace_from = strtoull(first + 1, nullptr, 10);
+      const char* last = first ? strchr(first + 1, ':') : nullptr;
+      options.trace_to = last ? strtoull(last + 1, nullptr, 10) : UINT64_MAX;
     } else if (argument.compare(0, 2, "+v") == 0) {
       continue;
     } else {
