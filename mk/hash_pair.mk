@@ -29,7 +29,17 @@ HASH_PAIR_SELFTESTS := credits-6:--test=single-even,single-odd:--credits=6 \
   swap-naming:--test=pair-keeps:--fault=swap-naming \
   wrong-position:--test=pair-keeps,traffic:--fault=wrong-position
 
-hash-pair-selftest: $(HASH_PAIR_BUILD)/hand-back-1/Vhash_pair_tb
+# the unit without hand-back, checked as if it had it
+$(HASH_PAIR_BUILD)/hand-back-mismatch/Vhash_pair_tb: $(HASH_PAIR_RTL_SOURCES) $(HASH_PAIR_TB) mk/hash_pair.mk
+	@mkdir -p $(HASH_PAIR_BUILD)/hand-back-mismatch
+	verilator $(HASH_PAIR_VERILATOR_FLAGS) -GHAND_BACK=0 -CFLAGS -DHAND_BACK=1 -Mdir $(HASH_PAIR_BUILD)/hand-back-mismatch \
+	  $(HASH_PAIR_RTL_SOURCES) $(HASH_PAIR_TB) > $(HASH_PAIR_BUILD)/hand-back-mismatch/build.log
+
+hash-pair-selftest: $(HASH_PAIR_BUILD)/hand-back-1/Vhash_pair_tb $(HASH_PAIR_BUILD)/hand-back-mismatch/Vhash_pair_tb
+	@log=$(HASH_PAIR_BUILD)/selftest-hand-back.log; \
+	if $(HASH_PAIR_BUILD)/hand-back-mismatch/Vhash_pair_tb --test=discard-even,discard-odd > $$log 2>&1; then \
+	  echo "hash-pair-selftest: FAIL: hand-back passed without hand-back (see $$log)"; exit 1; fi; \
+	grep -E "^    ERROR" $$log | head -2; echo "hash-pair-selftest: hand-back caught"
 	@for case in $(HASH_PAIR_SELFTESTS); do \
 	  name=$${case%%:*}; arguments=$$(echo $${case#*:} | tr ':' ' '); \
 	  log=$(HASH_PAIR_BUILD)/selftest-$$name.log; \
@@ -39,3 +49,40 @@ hash-pair-selftest: $(HASH_PAIR_BUILD)/hand-back-1/Vhash_pair_tb
 	    echo "hash-pair-selftest: FAIL: $$name failed without a check's error (see $$log)"; exit 1; fi; \
 	  grep -E "^    ERROR" $$log | head -3; \
 	  echo "hash-pair-selftest: $$name caught"; done
+
+# Run the bench against the planted faults of the hash unit's own list
+# (HASH_MUTANT_FILE_ and HASH_MUTANT_SED_), each of which it must catch with a
+# check of its own rather than an assertion inside the unit. Three faults of
+# that list are left out. Both ports writing one row is stopped by the block
+# RAM model's own assertion, and with that assertion let through the second's
+# insert still wins in simulation. A second's keep taken without its name
+# cannot be told apart by an engine on the stated timing, because no other
+# decision of the stream can arrive in a second's booking cycle. A zero-run
+# head granted before clear_done is out of reach too, since the bench issues
+# nothing before it.
+HASH_PAIR_MUTANTS ?= second-without-head single-order skip-no-credit late-credit old-epoch-result \
+  forget-flushed-arrival keep-arriving-below-skip hand-back-kept arbiter-hand-back-kept no-cancel \
+  no-lookup-cancel
+HASH_PAIR_MUTANT_ARGS ?= --seed=1
+
+.PHONY: hash-pair-mutant $(addprefix hash-pair-mutant-,$(HASH_PAIR_MUTANTS))
+
+hash-pair-mutant: $(addprefix hash-pair-mutant-,$(HASH_PAIR_MUTANTS))
+
+$(addprefix hash-pair-mutant-,$(HASH_PAIR_MUTANTS)): hash-pair-mutant-%:
+	@test -n "$(HASH_MUTANT_FILE_$*)" || { echo "hash-pair-mutant: FAIL: no planted fault named $*"; exit 1; }
+	@mkdir -p $(HASH_PAIR_BUILD)/mutant-$*/rtl
+	cp $(HASH_PAIR_RTL_SOURCES) $(HASH_PAIR_BUILD)/mutant-$*/rtl/
+	sed $(HASH_MUTANT_SED_$*) $(HASH_PAIR_RTL)/$(HASH_MUTANT_FILE_$*) > $(HASH_PAIR_BUILD)/mutant-$*/rtl/$(notdir $(HASH_MUTANT_FILE_$*))
+	@if cmp -s $(HASH_PAIR_RTL)/$(HASH_MUTANT_FILE_$*) $(HASH_PAIR_BUILD)/mutant-$*/rtl/$(notdir $(HASH_MUTANT_FILE_$*)); then \
+	  echo "hash-pair-mutant: FAIL: $* planted nothing"; exit 1; fi
+	verilator $(HASH_PAIR_VERILATOR_FLAGS) -Wno-fatal -Mdir $(HASH_PAIR_BUILD)/mutant-$*/obj \
+	  $(addprefix $(HASH_PAIR_BUILD)/mutant-$*/rtl/,$(notdir $(HASH_PAIR_RTL_SOURCES))) $(HASH_PAIR_TB) \
+	  > $(HASH_PAIR_BUILD)/mutant-$*/build.log 2>&1
+	@if $(HASH_PAIR_BUILD)/mutant-$*/obj/Vhash_pair_tb $(HASH_PAIR_MUTANT_ARGS) > $(HASH_PAIR_BUILD)/mutant-$*/run.log 2>&1; then \
+	  echo "hash-pair-mutant: FAIL: the bench passed with $*"; exit 1; fi
+	@if ! grep -q "^    ERROR" $(HASH_PAIR_BUILD)/mutant-$*/run.log; then \
+	  echo "hash-pair-mutant: FAIL: $* stopped the run before a check of the bench failed"; \
+	  tail -3 $(HASH_PAIR_BUILD)/mutant-$*/run.log; exit 1; fi
+	@grep -E "^(test |FAIL|    ERROR)" $(HASH_PAIR_BUILD)/mutant-$*/run.log | head -8
+	@echo "hash-pair-mutant: $* caught"

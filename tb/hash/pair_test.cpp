@@ -97,6 +97,8 @@ struct Request {
   bool zero = false;
   int position = 0;
   int hash = 0;
+  int skip = -1;
+  bool valid = true;
 };
 
 // One position as the engine issued it
@@ -121,6 +123,7 @@ struct Skip {
   uint64_t cycle;
   int position;
   int epoch_serial;
+  bool whole = false;
 };
 
 struct EpochChange {
@@ -153,6 +156,7 @@ struct ResultRecord {
   uint64_t grant;
   bool second;
   int position;
+  int epoch_serial;
 };
 
 // Hash choice of a stream under random traffic
@@ -222,6 +226,9 @@ struct Stream {
   uint64_t flushed = 0;
   uint64_t skip_credits = 0;
   uint64_t flush_uncredited = 0;
+  uint64_t epoch_skip_credits = 0;
+  std::vector<Entry> epoch_entries;
+  std::map<int, uint64_t> epoch_grant;
   uint64_t conflict_cycles = 0;
   std::vector<uint64_t> conflict_log;
 };
@@ -293,6 +300,7 @@ class Bench {
   void restart(Stream& stream, int position);
   void start_page(Stream& stream);
   void drive_stream(Stream& stream);
+  void note_skip(Stream& stream);
   void drain(int cycles);
   void finish_checks();
   void run(uint64_t cycles);
@@ -305,6 +313,7 @@ class Bench {
   bool test_shared_bank(int keep_percent, uint64_t cycles);
   bool test_discard(int flip);
   bool test_traffic(uint64_t cycles);
+  bool test_skip_arrival();
 };
 
 void Bench::tick() {
@@ -319,6 +328,7 @@ void Bench::reset() {
   for (int s = 0; s < kStreams; s++) {
     Stream fresh;
     fresh.id = s;
+    fresh.credits = options_.credits;
     streams_[s] = fresh;
   }
   parity_known_ = false;
@@ -494,7 +504,8 @@ void Bench::on_result(Stream& stream, bool second, bool zero, bool hit, int posi
   count.count++;
   count.epoch = entry.epoch;
   if (!second) stream.grant_cycles.push_back(grant);
-  stream.results.push_back({now_, grant, second, position});
+  stream.results.push_back({now_, grant, second, position, entry.epoch_serial});
+  if (entry.epoch_serial == stream.epoch_serial) stream.epoch_grant[position] = grant;
 
   // check the lookup against the sequential table
   if (zero) {
@@ -504,9 +515,10 @@ void Bench::on_result(Stream& stream, bool second, bool zero, bool hit, int posi
     bool expected_hit = lookup(stream, entry.hash, grant, entry.page, expected);
     if (hit) stream.hit_count++;
     if (hit != expected_hit) {
-      error(s, "position %d hash 0x%03x grant %llu: expected %s, got %s (candidate %d)", position, entry.hash,
-            static_cast<unsigned long long>(grant), expected_hit ? "a hit" : "a miss", hit ? "a hit" : "a miss",
-            expected_hit ? expected : candidate);
+      error(s, "position %d hash 0x%03x grant %llu: expected %s, got %s", position, entry.hash,
+            static_cast<unsigned long long>(grant),
+            expected_hit ? ("a hit on " + std::to_string(expected)).c_str() : "a miss",
+            hit ? ("a hit on " + std::to_string(candidate)).c_str() : "a miss");
     } else if (hit && candidate != expected) {
       error(s, "position %d hash 0x%03x grant %llu: expected candidate %d, got %d", position, entry.hash,
             static_cast<unsigned long long>(grant), expected, candidate);
@@ -557,16 +569,36 @@ void Bench::check_credit(Stream& stream, uint64_t cycle) {
   } else if (seen.count < granted.count) {
     error(s, "credit_count %d in %llu, expected %d for the grants of %llu", seen.count,
           static_cast<unsigned long long>(cycle), granted.count, static_cast<unsigned long long>(cycle - 2));
-  } else if (seen.count > granted.count) {
+  }
+
+  if (seen.count > granted.count) {
     bool in_window = false;
     for (const Skip& skip : stream.skips)
       if (cycle >= skip.cycle + 2 && cycle <= skip.cycle + kSkipCreditWindow) in_window = true;
-    if (in_window)
+    if (in_window) {
       stream.skip_credits += static_cast<uint64_t>(seen.count - granted.count);
-    else
+      stream.epoch_skip_credits += static_cast<uint64_t>(seen.count - granted.count);
+    } else
       error(s, "credit_count %d in %llu, expected %d: credit with no grant or skip drop", seen.count,
             static_cast<unsigned long long>(cycle), granted.count);
   }
+  // A skip that comes with a request below it drops the whole queue, so every
+  // entry of the epoch below it that was not granted is credited by then
+  for (const Skip& skip : stream.skips) {
+    if (!skip.whole || skip.cycle + 2 != cycle || skip.epoch_serial != stream.epoch_serial) continue;
+    uint64_t dropped = 0;
+    for (const Entry& entry : stream.epoch_entries) {
+      if (entry.position >= skip.position || entry.issued > skip.cycle) continue;
+      auto grant = stream.epoch_grant.find(entry.position);
+      if (grant == stream.epoch_grant.end() || grant->second > skip.cycle + 1) dropped++;
+    }
+    if (stream.epoch_skip_credits != dropped)
+      error(s, "skip to %d sent in %llu with the request below it: %llu entries of the epoch dropped, %llu credited "
+            "for skips by %llu", skip.position, static_cast<unsigned long long>(skip.cycle),
+            static_cast<unsigned long long>(dropped), static_cast<unsigned long long>(stream.epoch_skip_credits),
+            static_cast<unsigned long long>(cycle));
+  }
+
   if (granted.count > 0 && seen.count > 0 && seen.epoch != granted.epoch)
     error(s, "credit_epoch %d in %llu, the granted entries were of epoch %d", seen.epoch,
           static_cast<unsigned long long>(cycle), granted.epoch);
@@ -614,6 +646,7 @@ void Bench::issue(Stream& stream, const Request& request, bool restart) {
   entry.page = stream.page;
   entry.issued = now_;
   stream.outstanding.push_back(entry);
+  stream.epoch_entries.push_back(entry);
   set_bits(top_->request_valid, s, 1, 1);
   set_bits(top_->request_zero, s, 1, request.zero);
   set_bits(top_->request_position, 12 * s, 12, static_cast<uint32_t>(request.position));
@@ -627,6 +660,9 @@ void Bench::restart(Stream& stream, int position) {
   stream.credits = options_.credits;
   stream.next_position = position;
   stream.skip_bound = 0;
+  stream.epoch_skip_credits = 0;
+  stream.epoch_entries.clear();
+  stream.epoch_grant.clear();
   stream.last_restart = now_;
   stream.epochs.push_back({now_, stream.epoch_serial, stream.epoch});
 }
@@ -702,8 +738,17 @@ void Bench::drive_stream(Stream& stream) {
     case Stream::kScript: {
       auto scripted = stream.script.find(now_);
       if (scripted == stream.script.end()) return;
-      if (stream.credits == 0) error(s, "bench: scripted request at %llu has no credit", (unsigned long long)now_);
-      issue(stream, scripted->second, false);
+      const Request& request = scripted->second;
+      if (request.skip >= 0) {
+        set_bits(top_->skip_valid, s, 1, 1);
+        set_bits(top_->skip_position, 12 * s, 12, static_cast<uint32_t>(request.skip));
+        stream.skips.push_back({now_, request.skip, stream.epoch_serial, false});
+        stream.last_skip = now_;
+      }
+      if (request.valid) {
+        if (stream.credits == 0) error(s, "bench: scripted request at %llu has no credit", (unsigned long long)now_);
+        issue(stream, request, false);
+      }
       stream.script.erase(scripted);
       return;
     }
@@ -766,7 +811,7 @@ void Bench::drive_stream(Stream& stream) {
     stream.skip_bound = position;
     set_bits(top_->skip_valid, s, 1, 1);
     set_bits(top_->skip_position, 12 * s, 12, static_cast<uint32_t>(position));
-    stream.skips.push_back({now_, position, stream.epoch_serial});
+    stream.skips.push_back({now_, position, stream.epoch_serial, false});
     stream.last_skip = now_;
     if (want && stream.credits > 0) {
       // the request in the skip's cycle is dropped when below it
@@ -789,6 +834,15 @@ void Bench::drive_stream(Stream& stream) {
   if (stream.next_position > stream.page_last) stream.mode = Stream::kDrain;
 }
 
+// A request arriving below the skip that comes with it is the newest entry,
+// so every live entry below the skip leaves in the arrival cycle
+void Bench::note_skip(Stream& stream) {
+  Skip& skip = stream.skips.back();
+  if (stream.outstanding.empty()) return;
+  const Entry& newest = stream.outstanding.back();
+  skip.whole = newest.issued == now_ && newest.epoch_serial == skip.epoch_serial && newest.position < skip.position;
+}
+
 void Bench::drive_inputs() {
   top_->request_valid = 0;
   top_->request_zero = 0;
@@ -798,6 +852,7 @@ void Bench::drive_inputs() {
   top_->page_end = 0;
   for (int s = 0; s < kStreams; s++) {
     drive_stream(streams_[s]);
+    if (!streams_[s].skips.empty() && streams_[s].skips.back().cycle == now_) note_skip(streams_[s]);
     set_bits(top_->request_epoch, 2 * s, 2, static_cast<uint32_t>(streams_[s].epoch));
   }
 }
@@ -987,18 +1042,13 @@ bool Bench::test_shared_bank(int keep_percent, uint64_t cycles) {
   uint64_t end = now_ + cycles;
   while (now_ < end) {
     step();
-    // restart at position 0 near the end of the page, with nothing lost
+    // restart at position 0 at the end of the page
     for (int s : members) {
       Stream& stream = streams_[s];
       if (stream.mode == Stream::kDrain) {
         stream.mode = Stream::kRun;
         stream.page_last = kPositions - 1;
-        stream.next_position = 0;
-        stream.epoch = (stream.epoch + 1) & 3;
-        stream.epoch_serial++;
-        stream.epochs.push_back({now_, stream.epoch_serial, stream.epoch});
-        stream.credits = options_.credits;
-        stream.last_restart = now_;
+        restart(stream, 0);
       }
     }
   }
@@ -1138,6 +1188,46 @@ bool Bench::test_discard(int flip) {
   return true;
 }
 
+// A skip arriving with a request below it, into an empty queue and behind
+// queued entries, in and out of the stream's presentation cycle
+bool Bench::test_skip_arrival() {
+  for (int s : {0, 1}) {
+    Stream& stream = streams_[s];
+    stream.mode = Stream::kScript;
+    stream.page = 2;
+    uint64_t base = now_ + 10 + 40 * static_cast<uint64_t>(s);
+    for (int offset = 0; offset < 2; offset++) {
+      int position = 100 + 40 * offset;
+      uint64_t presentation = presentation_at_or_after(s, base + 40 * static_cast<uint64_t>(offset) * 2);
+      uint64_t cycle = presentation - 1 + static_cast<uint64_t>(offset);
+
+      // empty queue: the request arrives with a skip past it
+      Request lone;
+      lone.position = position;
+      lone.hash = hash_for(s, 4, offset);
+      lone.skip = position + 2;
+      stream.script[cycle] = lone;
+
+      // queued entries: two below the skip, the one arriving with it too
+      stream.script[cycle + 20] = {false, position + 10, hash_for(s, 5, offset), -1, true};
+      stream.script[cycle + 21] = {false, position + 11, hash_for(s, 5, offset + 1), -1, true};
+      Request behind;
+      behind.position = position + 12;
+      behind.hash = hash_for(s, 5, offset + 2);
+      behind.skip = position + 14;
+      stream.script[cycle + 22] = behind;
+      stream.script[cycle + 23] = {false, position + 14, hash_for(s, 5, offset + 3), -1, true};
+    }
+  }
+  run(260);
+  drain(60);
+  for (int s : {0, 1})
+    for (const ResultRecord& result : streams_[s].results)
+      if (result.position == 100 || result.position == 140 || result.position == 112 || result.position == 152)
+        error(s, "position %d arrived with a skip past it and still returned a result", result.position);
+  return true;
+}
+
 // Random traffic on all eight streams
 bool Bench::test_traffic(uint64_t cycles) {
   for (int s = 0; s < kStreams; s++) {
@@ -1209,6 +1299,9 @@ bool Bench::run_test(const std::string& name) {
   } else if (name == "discard-even" || name == "discard-odd") {
     calibrate();
     test_discard(name == "discard-even" ? 0 : 1);
+  } else if (name == "skip-arrival") {
+    calibrate();
+    test_skip_arrival();
   } else if (name == "traffic") {
     test_traffic(cycles ? cycles : 200000);
   } else {
@@ -1279,7 +1372,7 @@ int main(int argc, char** argv) {
   }
   if (options.tests.empty())
     options.tests = {"single-even", "single-odd", "pair-keeps", "discard-even", "discard-odd",
-                     "shared-bank", "shared-bank-90", "traffic"};
+                     "skip-arrival", "shared-bank", "shared-bank-90", "traffic"};
   printf("hash-pair-test: seed %u, %d credits, hand-back %d\n", options.seed, options.credits, kHandBack ? 1 : 0);
 
   Bench bench(options, context.get());
