@@ -36,6 +36,8 @@ module hash_pair_tb
 
   // package constants, checked by the bench against the timing it assumes
   output logic [7:0]                            constant_hash_result_latency,
+  output logic [7:0]                            constant_result_latency,
+  output logic [7:0]                            constant_decision_latency,
   output logic [7:0]                            constant_insert_delay,
   output logic [7:0]                            constant_queue_depth,
   output logic [7:0]                            constant_credits,
@@ -73,6 +75,8 @@ module hash_pair_tb
   );
 
   assign constant_hash_result_latency = 8'(lzo_pkg::HASH_RESULT_LATENCY);
+  assign constant_result_latency      = 8'(lzo_pkg::RESULT_LATENCY);
+  assign constant_decision_latency    = 8'(lzo_pkg::DECISION_LATENCY);
   assign constant_insert_delay        = 8'(lzo_pkg::INSERT_DELAY);
   assign constant_queue_depth         = 8'(lzo_pkg::QUEUE_DEPTH);
   assign constant_credits             = 8'(lzo_pkg::CREDITS);

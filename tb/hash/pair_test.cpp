@@ -22,21 +22,28 @@ namespace {
 constexpr int kStreams = 8;
 constexpr int kHashes = 2048;
 constexpr int kPositions = 4096;
-constexpr int kHeadLatency = 3;
-constexpr int kSecondLatency = 4;
-constexpr int kInsertDelay = 11;
+constexpr int kHeadLatency = 4;
+constexpr int kSecondLatency = 5;
+constexpr int kResultLatency = 5;
+constexpr int kDecisionLatency = 8;
+constexpr int kInsertDelay = 12;
 constexpr int kQueueDepth = 8;
 constexpr int kCredits = 8;
 constexpr int kCreditBits = 4;
 
 // Result in the output register in c, decision in the engine's output
-// register in c + 6: head g + 3 to g + 9, second g + 4 to g + 10.
+// register in c + 6: head g + 4 to g + 10, second g + 5 to g + 11.
 constexpr int kDecisionDelay = 6;
 
-// An insert granted in g is written at the end of g + 12 and is seen by a
-// read at the end of g + 13 or later, so a lookup granted in g sees the
-// inserts granted up to g - 12.
+// An insert granted in g' is written at the end of g' + 13 and a lookup
+// granted in g reads at the end of g + 1, so the lookup sees the inserts
+// granted up to g - 13. A kept insert of its own row granted in g - 12 is
+// written in the cycle of the read, which returns undefined data, so that
+// result is left to the engine's forwarding and not checked.
 constexpr int kWriteDelay = kInsertDelay + 1;
+
+// conflict is seen two cycles after the refusing grant
+constexpr int kConflictDelay = 2;
 
 // A skip or restart leaves entries a few cycles after it arrives, so an epoch
 // change is held off this long after a skip to keep the credit count exact.
@@ -80,7 +87,7 @@ void set_bits(T& signal, int lsb, int width, uint32_t value) {
 int hash_for(int stream, int bank, int row) { return ((row & 127) << 4) | ((bank ^ (2 * stream)) & 15); }
 int bank_of(int stream, int hash) { return (hash & 15) ^ (2 * stream); }
 
-enum class Fault { kNone, kSwapNaming, kWrongPosition };
+enum class Fault { kNone, kSwapNaming, kWrongPosition, kNeighbourBanks, kCompanion };
 
 struct Options {
   std::vector<std::string> tests;
@@ -88,6 +95,7 @@ struct Options {
   uint64_t cycles = 0;
   int credits = kCredits;
   Fault fault = Fault::kNone;
+  int write_delay = kWriteDelay;
   int trace_stream = -1;
   uint64_t trace_from = 0;
   uint64_t trace_to = 0;
@@ -113,7 +121,7 @@ struct Entry {
 };
 
 struct Write {
-  uint64_t cycle;
+  uint64_t grant;
   int order;
   int page;
   int position;
@@ -157,6 +165,9 @@ struct ResultRecord {
   bool second;
   int position;
   int epoch_serial;
+  int hash;
+  bool zero;
+  bool keep;
 };
 
 // Hash choice of a stream under random traffic
@@ -171,6 +182,9 @@ struct Profile {
   int page_min = 400;
   int page_max = 2000;
   int keep_percent = 70;
+  // never two consecutive positions on one bank, older hashes reused
+  bool distinct_neighbours = false;
+  int history_percent = 0;
 };
 
 struct Stream {
@@ -186,6 +200,7 @@ struct Stream {
   int next_position = 0;
   int page_last = kPositions - 1;
   int previous_hash = 0;
+  std::deque<int> hash_history;
   int zero_left = 0;
   uint64_t page_end_cycle = 0;
   uint64_t last_skip = 0;
@@ -231,6 +246,8 @@ struct Stream {
   std::map<int, uint64_t> epoch_grant;
   uint64_t conflict_cycles = 0;
   std::vector<uint64_t> conflict_log;
+  uint64_t unchecked_reads = 0;
+  std::set<int> unchecked_positions;
 };
 
 class Bench {
@@ -293,7 +310,8 @@ class Bench {
   void drive_inputs();
   void on_result(Stream& stream, bool second, bool zero, bool hit, int position, int candidate, int epoch);
   int drop_reason(const Stream& stream, const Entry& entry, uint64_t grant) const;
-  bool lookup(const Stream& stream, int hash, uint64_t grant, int page, int& candidate) const;
+  enum Lookup { kMiss, kHit, kUndefined };
+  Lookup lookup(const Stream& stream, int hash, uint64_t grant, int page, int& candidate) const;
   void check_credit(Stream& stream, uint64_t cycle);
   void issue(Stream& stream, const Request& request, bool restart);
   Request next_request(Stream& stream);
@@ -309,6 +327,9 @@ class Bench {
   void print_summary();
 
   bool test_single_stream(int stream, uint64_t cycles);
+  bool test_lone_stream(int stream, uint64_t cycles);
+  bool test_visibility();
+  void check_own_refusals(const Stream& stream);
   bool test_pair_keeps();
   bool test_shared_bank(int keep_percent, uint64_t cycles);
   bool test_discard(int flip);
@@ -371,6 +392,8 @@ void Bench::check_constants() {
     int want;
   } constants[] = {
       {"HASH_RESULT_LATENCY", top_->constant_hash_result_latency, kHeadLatency},
+      {"RESULT_LATENCY", top_->constant_result_latency, kResultLatency},
+      {"DECISION_LATENCY", top_->constant_decision_latency, kDecisionLatency},
       {"INSERT_DELAY", top_->constant_insert_delay, kInsertDelay},
       {"QUEUE_DEPTH", top_->constant_queue_depth, kQueueDepth},
       {"CREDITS", top_->constant_credits, kCredits},
@@ -381,19 +404,23 @@ void Bench::check_constants() {
       error(-1, "package constant %s is %d, the bench expects %d", constant.name, constant.got, constant.want);
 }
 
-// Latest write seen by a read at the end of grant + 1
-bool Bench::lookup(const Stream& stream, int hash, uint64_t grant, int page, int& candidate) const {
+// Latest write seen by a read at the end of grant + 1. Write cycles are
+// counted from the grant by the bench's write delay, the timing's unless a
+// self-test moves it.
+Bench::Lookup Bench::lookup(const Stream& stream, int hash, uint64_t grant, int page, int& candidate) const {
   auto found = stream.table.find(hash);
-  if (found == stream.table.end()) return false;
+  if (found == stream.table.end()) return kMiss;
   const Write* best = nullptr;
   for (const Write& write : found->second) {
-    if (write.cycle > grant) continue;
-    if (!best || write.cycle > best->cycle || (write.cycle == best->cycle && write.order > best->order))
+    uint64_t written = write.grant + static_cast<uint64_t>(options_.write_delay);
+    if (written == grant + 1) return kUndefined;
+    if (written > grant) continue;
+    if (!best || write.grant > best->grant || (write.grant == best->grant && write.order > best->order))
       best = &write;
   }
-  if (!best || best->page != page) return false;
+  if (!best || best->page != page) return kMiss;
   candidate = best->position;
-  return true;
+  return kHit;
 }
 
 // Why an entry may be gone without a result by the presentation before grant:
@@ -504,7 +531,7 @@ void Bench::on_result(Stream& stream, bool second, bool zero, bool hit, int posi
   count.count++;
   count.epoch = entry.epoch;
   if (!second) stream.grant_cycles.push_back(grant);
-  stream.results.push_back({now_, grant, second, position, entry.epoch_serial});
+  stream.results.push_back({now_, grant, second, position, entry.epoch_serial, entry.hash, zero, false});
   if (entry.epoch_serial == stream.epoch_serial) stream.epoch_grant[position] = grant;
 
   // check the lookup against the sequential table
@@ -512,9 +539,13 @@ void Bench::on_result(Stream& stream, bool second, bool zero, bool hit, int posi
     if (hit) error(s, "zero-run result for position %d reports a hit", position);
   } else {
     int expected = -1;
-    bool expected_hit = lookup(stream, entry.hash, grant, entry.page, expected);
+    Lookup expectation = lookup(stream, entry.hash, grant, entry.page, expected);
+    bool expected_hit = expectation == kHit;
     if (hit) stream.hit_count++;
-    if (hit != expected_hit) {
+    if (expectation == kUndefined) {
+      stream.unchecked_reads++;
+      stream.unchecked_positions.insert(position);
+    } else if (hit != expected_hit) {
       error(s, "position %d hash 0x%03x grant %llu: expected %s, got %s", position, entry.hash,
             static_cast<unsigned long long>(grant),
             expected_hit ? ("a hit on " + std::to_string(expected)).c_str() : "a miss",
@@ -548,6 +579,7 @@ void Bench::on_result(Stream& stream, bool second, bool zero, bool hit, int posi
   uint64_t cycle = now_ + kDecisionDelay;
   if (stream.decisions.count(cycle)) error(s, "bench: two insert decisions for cycle %llu", (unsigned long long)cycle);
   stream.decisions[cycle] = {second, keep, position, entry.hash, entry.page, grant};
+  stream.results.back().keep = keep;
 }
 
 // Credit returned in cycle c for the entries that left in c - 1
@@ -687,6 +719,8 @@ Request Bench::next_request(Stream& stream) {
   }
   if (chance(profile.repeat_percent)) {
     request.hash = stream.previous_hash;
+  } else if (!stream.hash_history.empty() && chance(profile.history_percent)) {
+    request.hash = stream.hash_history[static_cast<size_t>(uniform(0, static_cast<int>(stream.hash_history.size()) - 1))];
   } else if (!profile.banks.empty() && chance(profile.bank_percent)) {
     int bank = profile.banks[static_cast<size_t>(uniform(0, static_cast<int>(profile.banks.size()) - 1))];
     request.hash = hash_for(stream.id, bank, uniform(0, 127));
@@ -694,7 +728,13 @@ Request Bench::next_request(Stream& stream) {
     request.hash = uniform(0, kHashes - 1);
   }
   if (request.zero) request.hash = uniform(0, kHashes - 1);
+
+  // move a position off its predecessor's bank
+  while (profile.distinct_neighbours && bank_of(stream.id, request.hash) == bank_of(stream.id, stream.previous_hash))
+    request.hash = uniform(0, kHashes - 1);
   stream.previous_hash = request.hash;
+  stream.hash_history.push_back(request.hash);
+  if (stream.hash_history.size() > 40) stream.hash_history.pop_front();
   return request;
 }
 
@@ -723,7 +763,7 @@ void Bench::drive_stream(Stream& stream) {
     set_bits(top_->insert_position, 12 * s, 12, static_cast<uint32_t>(d.keep ? position : uniform(0, 4095)));
     if (d.keep) {
       auto& writes = stream.table[d.hash];
-      writes.push_back({d.grant + kWriteDelay, d.second ? 1 : 0, d.page, d.position});
+      writes.push_back({d.grant, d.second ? 1 : 0, d.page, d.position});
       if (writes.size() > 8) writes.erase(writes.begin());
     }
     stream.decisions.erase(decision);
@@ -946,10 +986,51 @@ void Bench::calibrate() {
   stream.page++;
 }
 
-// DR-23: one stream alone issues one position every cycle
+// Refusals of a stream alone on the unit. Only its own grants of g - 12
+// book ports in its grant cycle g, so a refused head must find both ports
+// of its bank booked by them, and kept unless hand-back is off.
+void Bench::check_own_refusals(const Stream& stream) {
+  int s = stream.id;
+  const std::vector<ResultRecord>& results = stream.results;
+  for (uint64_t cycle : stream.conflict_log) {
+    uint64_t grant = cycle - kConflictDelay;
+    auto later = std::partition_point(results.begin(), results.end(),
+                                      [&](const ResultRecord& result) { return result.grant <= grant; });
+    if (later == results.end() || later->second) {
+      error(s, "conflict in %llu: no head granted after the refusing grant %llu", (unsigned long long)cycle,
+            (unsigned long long)grant);
+      continue;
+    }
+    int bank = bank_of(s, later->hash);
+    int booked = 0;
+    std::string own;
+    for (auto it = std::partition_point(results.begin(), results.end(),
+                                        [&](const ResultRecord& result) { return result.grant < grant - kInsertDelay; });
+         it != results.end() && it->grant == grant - kInsertDelay; ++it) {
+      own += " " + std::to_string(it->position) + (it->zero ? " zero" : " bank " + std::to_string(bank_of(s, it->hash))) +
+             (it->keep ? " kept" : " squashed");
+      if (!it->zero && bank_of(s, it->hash) == bank && (it->keep || !kHandBack)) booked++;
+    }
+    if (later->zero)
+      error(s, "zero-run head %d refused in grant cycle %llu", later->position, (unsigned long long)grant);
+    else if (booked < 2)
+      error(s, "head %d on bank %d refused in grant cycle %llu with %d of the bank's ports taken by its own grants of "
+            "%llu (%s)", later->position, bank, (unsigned long long)grant, booked,
+            (unsigned long long)(grant - kInsertDelay), own.empty() ? "none" : own.c_str() + 1);
+  }
+}
+
+// DR-23: one stream alone issues one position every cycle. No two
+// consecutive positions share a bank, so a grant books at most one port of
+// any bank and no later lookup of the stream can be refused.
 bool Bench::test_single_stream(int s, uint64_t cycles) {
   Stream& stream = streams_[s];
-  stream.profile.repeat_percent = 5;
+  if (options_.fault == Fault::kNeighbourBanks) {
+    stream.profile.repeat_percent = 5;
+  } else {
+    stream.profile.distinct_neighbours = true;
+    stream.profile.history_percent = 20;
+  }
   stream.profile.keep_percent = 70;
   stream.credits = options_.credits;
   stream.page = 1;
@@ -964,13 +1045,114 @@ bool Bench::test_single_stream(int s, uint64_t cycles) {
   uint64_t span = now_ - start;
   stream.counting = false;
   drain(60);
-  printf("  stream %d with %d credits: %llu positions in %llu cycles, %llu cycles without a credit, %llu conflicts\n",
+
+  // every grant but the first and last carries a head and its second
+  std::vector<uint64_t> lone_heads;
+  std::set<uint64_t> with_second;
+  for (const ResultRecord& result : stream.results) {
+    if (result.second)
+      with_second.insert(result.grant);
+    else
+      lone_heads.push_back(result.grant);
+  }
+  uint64_t refused_seconds = 0;
+  for (size_t k = 1; k + 1 < lone_heads.size(); k++)
+    if (!with_second.count(lone_heads[k])) {
+      if (refused_seconds++ < 5) error(s, "grant %llu carried a head without its second", (unsigned long long)lone_heads[k]);
+    }
+  printf("  stream %d with %d credits: %llu positions in %llu cycles, %llu cycles without a credit, %llu conflicts, "
+         "%llu grants without a second, %llu reads left to forwarding\n",
          s, options_.credits, (unsigned long long)stream.issued_count, (unsigned long long)span,
-         (unsigned long long)stream.stall_cycles, (unsigned long long)stream.conflict_cycles);
+         (unsigned long long)stream.stall_cycles, (unsigned long long)stream.conflict_cycles,
+         (unsigned long long)refused_seconds, (unsigned long long)stream.unchecked_reads);
   if (stream.stall_cycles != 0)
     error(s, "%llu of %llu cycles without a credit, expected none", (unsigned long long)stream.stall_cycles,
           (unsigned long long)stream.counted_cycles);
   if (stream.conflict_cycles != 0) error(s, "a lone stream was refused %llu times", (unsigned long long)stream.conflict_cycles);
+  check_own_refusals(stream);
+  return true;
+}
+
+// One stream alone on random hashes over several pages. Its own kept
+// inserts can refuse it, and nothing else may.
+bool Bench::test_lone_stream(int s, uint64_t cycles) {
+  std::vector<int> members = {s};
+  if (options_.fault == Fault::kCompanion) members.push_back((s + 2) % kStreams);
+  for (int m : members) {
+    Stream& stream = streams_[m];
+    stream.profile.repeat_percent = 5;
+    stream.profile.history_percent = 10;
+    stream.profile.keep_percent = 70;
+    stream.page = 1;
+    stream.page_last = uniform(stream.profile.page_min, stream.profile.page_max);
+    stream.mode = Stream::kRun;
+  }
+  run(cycles);
+  drain(80);
+  for (int m : members) {
+    const Stream& stream = streams_[m];
+    uint64_t heads = stream.result_count - stream.second_count;
+    printf("  stream %d: %llu heads granted, %llu refused (%.2f%%), %d pages, %llu reads left to forwarding\n", m,
+           (unsigned long long)heads, (unsigned long long)stream.conflict_cycles,
+           heads ? 100.0 * static_cast<double>(stream.conflict_cycles) / static_cast<double>(heads) : 0.0,
+           stream.page - 1, (unsigned long long)stream.unchecked_reads);
+    check_own_refusals(stream);
+  }
+  return true;
+}
+
+// A read in the cycle of its own row's write is left to forwarding, and the
+// write is seen two grants later, for a head and for a second
+bool Bench::test_visibility() {
+  for (int s : {2, 3}) {
+    Stream& stream = streams_[s];
+    stream.mode = Stream::kScript;
+    stream.page = 4;
+    uint64_t g = presentation_at_or_after(s, now_ + 10 + 3 * static_cast<uint64_t>(s)) + 1;
+    int row = hash_for(s, 5, 33);
+    int pair_row = hash_for(s, 7, 44);
+
+    // heads alone: written, read in the write's cycle, read after it
+    stream.script[g - 2] = {false, 10, row};
+    stream.script[g + 10] = {false, 11, row};
+    stream.script[g + 12] = {false, 12, row};
+    stream.keep_override[10] = 1;
+    stream.keep_override[11] = 0;
+    stream.keep_override[12] = 0;
+    stream.expect_grant[10] = g;
+    stream.expect_grant[11] = g + 12;
+    stream.expect_grant[12] = g + 14;
+    stream.expect_candidate[12] = 10;
+
+    // seconds: the same after a head written in g + 22
+    stream.script[g + 20] = {false, 20, pair_row};
+    stream.script[g + 31] = {false, 21, hash_for(s, 9, 1)};
+    stream.script[g + 32] = {false, 22, pair_row};
+    stream.script[g + 33] = {false, 23, hash_for(s, 11, 2)};
+    stream.script[g + 34] = {false, 24, pair_row};
+    stream.keep_override[20] = 1;
+    for (int position : {21, 22, 23, 24}) stream.keep_override[position] = 0;
+    stream.expect_grant[20] = g + 22;
+    stream.expect_grant[21] = g + 34;
+    stream.expect_grant[22] = g + 34;
+    stream.expect_grant[23] = g + 36;
+    stream.expect_grant[24] = g + 36;
+    stream.expect_candidate[24] = 20;
+  }
+  run(120);
+  drain(40);
+  for (int s : {2, 3}) {
+    const Stream& stream = streams_[s];
+    for (int position : {11, 22})
+      if (!stream.unchecked_positions.count(position))
+        error(s, "position %d was read in its row's write cycle but its result was checked", position);
+    for (const auto& wanted : stream.expect_grant) {
+      bool seen = false;
+      for (const ResultRecord& result : stream.results)
+        if (result.position == wanted.first) seen = true;
+      if (!seen) error(s, "directed position %d returned no result", wanted.first);
+    }
+  }
   return true;
 }
 
@@ -1103,13 +1285,23 @@ bool Bench::test_shared_bank(int keep_percent, uint64_t cycles) {
     if ((s & 1) == 0) printf(", most other even grants between its own %d", worst_others);
     printf("\n");
     if (grants.empty()) error(s, "never granted in %llu cycles", (unsigned long long)cycles);
+
+    // Stream 7 is alone in its phase, so only its own grant of t - 12 can
+    // take both ports in t. A run of refusals in t, t + 2, ... needs a run of
+    // grants 12 cycles earlier, so it is at most 6 long and the stream waits
+    // at most 14 cycles. Sweep reservations are left out here too.
+    const uint64_t kLoneWaitBound = kInsertDelay + 2;
+    if ((s & 1) == 1 && worst > kLoneWaitBound)
+      error(s, "waited %llu cycles for a grant alone in its phase, bound %llu (ending %llu)", (unsigned long long)worst,
+            (unsigned long long)kLoneWaitBound, (unsigned long long)worst_at);
   }
   // With every insert kept, the ports an even-phase cycle t loses are the
-  // ones stream 7 took in t - 11, and stream 7 could only take the ports the
-  // even streams left free in t - 22. An even-phase cycle with a grant is
-  // therefore followed by another 22 cycles later, and a stream granted
-  // after the other three waits at most 4 * 22 cycles. Sweep reservations
-  // on the bank are left out of this bound.
+  // ones the even streams took in t - 12, which they could only take where
+  // t - 24 had left them free. An even-phase cycle with no grant is
+  // therefore followed by one with a grant 12 cycles later, so grants come
+  // at least every 24 cycles and a stream granted after the other three
+  // waits at most 4 * 24 cycles. Sweep reservations on the bank are left out
+  // of this bound.
   const uint64_t kWaitBound = 4 * 2 * kInsertDelay;
   printf("    longest wait of any stream %llu cycles, bound %llu\n", (unsigned long long)worst_all,
          (unsigned long long)kWaitBound);
@@ -1122,9 +1314,11 @@ bool Bench::test_shared_bank(int keep_percent, uint64_t cycles) {
 // A second granted while its head is refused: no result, no credit, and its
 // booking handed back
 bool Bench::test_discard(int flip) {
-  const int a = 0 + flip, d = 2 + flip, e = 1 - flip, f = 3 - flip, c = 5 - flip;
+  // every stream here is of one phase, because bookings land in their own
+  // phase's grant cycles; e asks again later as c
+  const int a = 0 + flip, d = 2 + flip, e = 4 + flip, f = 6 + flip, c = e;
   const int bank_b = 6, bank_head = 11;
-  for (int s : {a, d, e, f, c}) {
+  for (int s : {a, d, e, f}) {
     streams_[s].mode = Stream::kScript;
     streams_[s].page = 3;
   }
@@ -1133,12 +1327,12 @@ bool Bench::test_discard(int flip) {
   uint64_t g = presentation_at_or_after(a, now_ + 30) + 1;
 
   // e and f fill both ports of the head's bank for cycle g with kept inserts
-  streams_[e].script[g - 13] = {false, 50, hash_for(e, bank_head, 5)};
-  streams_[f].script[g - 13] = {false, 50, hash_for(f, bank_head, 6)};
+  streams_[e].script[g - 14] = {false, 50, hash_for(e, bank_head, 5)};
+  streams_[f].script[g - 14] = {false, 50, hash_for(f, bank_head, 6)};
   streams_[e].keep_override[50] = 1;
   streams_[f].keep_override[50] = 1;
-  streams_[e].expect_grant[50] = g - 11;
-  streams_[f].expect_grant[50] = g - 11;
+  streams_[e].expect_grant[50] = g - kInsertDelay;
+  streams_[f].expect_grant[50] = g - kInsertDelay;
 
   // a presents its head (refused) and second (granted, discarded); d takes
   // the other port of bank b with an insert it keeps
@@ -1152,14 +1346,17 @@ bool Bench::test_discard(int flip) {
   streams_[d].keep_override[70] = 1;
   streams_[d].expect_grant[70] = g;
 
-  // c asks bank b in the booking cycle of the discarded second
-  streams_[c].script[g + 9] = {false, 80, hash_for(c, bank_b, 10)};
+  // c asks bank b in the booking cycle of the discarded second. Without
+  // hand-back it waits for g + 14, where a's second granted in g + 2 holds
+  // one port.
+  uint64_t booking = g + kInsertDelay;
+  streams_[c].script[booking - 2] = {false, 80, hash_for(c, bank_b, 10)};
   streams_[c].keep_override[80] = 0;
-  streams_[c].expect_grant[80] = kHandBack ? g + 11 : g + 13;
+  streams_[c].expect_grant[80] = kHandBack ? booking : booking + 2;
   printf("  discard in cycle %llu: stream %d head on bank %d refused, second on bank %d; stream %d asks bank %d "
          "in %llu, expected grant %llu\n",
-         (unsigned long long)g, a, bank_head, bank_b, c, bank_b, (unsigned long long)(g + 11),
-         (unsigned long long)(kHandBack ? g + 11 : g + 13));
+         (unsigned long long)g, a, bank_head, bank_b, c, bank_b, (unsigned long long)booking,
+         (unsigned long long)(kHandBack ? booking : booking + 2));
 
   uint64_t credits_at_refusal = 0;
   while (now_ < g + 40) {
@@ -1174,7 +1371,7 @@ bool Bench::test_discard(int flip) {
   drain(40);
 
   // every directed position returned a result in its expected grant
-  for (int s : {a, d, e, f, c})
+  for (int s : {a, d, e, f})
     for (const auto& wanted : streams_[s].expect_grant) {
       bool seen = false;
       for (const ResultRecord& result : streams_[s].results)
@@ -1184,6 +1381,10 @@ bool Bench::test_discard(int flip) {
   int refusals = 0;
   for (uint64_t cycle : streams_[a].conflict_log)
     if (cycle >= g && cycle <= g + 4) refusals++;
+  for (uint64_t cycle : streams_[a].conflict_log)
+    if (cycle >= g && cycle <= g + 4 && cycle != g + kConflictDelay)
+      error(a, "conflict in %llu for the head refused in %llu, expected in %llu", (unsigned long long)cycle,
+            (unsigned long long)g, (unsigned long long)(g + kConflictDelay));
   if (refusals != 1) error(a, "%d conflict cycles after the refused head, expected 1", refusals);
   return true;
 }
@@ -1289,6 +1490,11 @@ bool Bench::run_test(const std::string& name) {
   if (name == "single-even" || name == "single-odd") {
     calibrate();
     test_single_stream(name == "single-even" ? 2 : 3, cycles ? cycles : 4096);
+  } else if (name == "lone-even" || name == "lone-odd") {
+    test_lone_stream(name == "lone-even" ? 4 : 5, cycles ? cycles : 60000);
+  } else if (name == "visibility") {
+    calibrate();
+    test_visibility();
   } else if (name == "pair-keeps") {
     calibrate();
     test_pair_keeps();
@@ -1335,6 +1541,8 @@ int main(int argc, char** argv) {
       options.seed = static_cast<uint32_t>(strtoul(text, nullptr, 10));
     } else if (const char* text = value("--cycles=")) {
       options.cycles = strtoull(text, nullptr, 10);
+    } else if (const char* text = value("--write-delay=")) {
+      options.write_delay = atoi(text);
     } else if (const char* text = value("--credits=")) {
       options.credits = atoi(text);
     } else if (const char* text = value("--test=")) {
@@ -1352,6 +1560,10 @@ int main(int argc, char** argv) {
         options.fault = Fault::kSwapNaming;
       } else if (fault == "wrong-position") {
         options.fault = Fault::kWrongPosition;
+      } else if (fault == "neighbour-banks") {
+        options.fault = Fault::kNeighbourBanks;
+      } else if (fault == "companion") {
+        options.fault = Fault::kCompanion;
       } else {
         fprintf(stderr, "unknown fault %s\n", text);
         return 2;
@@ -1371,9 +1583,10 @@ int main(int argc, char** argv) {
     }
   }
   if (options.tests.empty())
-    options.tests = {"single-even", "single-odd", "pair-keeps", "discard-even", "discard-odd",
-                     "skip-arrival", "shared-bank", "shared-bank-90", "traffic"};
-  printf("hash-pair-test: seed %u, %d credits, hand-back %d\n", options.seed, options.credits, kHandBack ? 1 : 0);
+    options.tests = {"single-even", "single-odd", "lone-even", "lone-odd", "visibility", "pair-keeps",
+                     "discard-even", "discard-odd", "skip-arrival", "shared-bank", "shared-bank-90", "traffic"};
+  printf("hash-pair-test: seed %u, %d credits, hand-back %d, inserts seen %d cycles after their grant\n", options.seed,
+         options.credits, kHandBack ? 1 : 0, options.write_delay);
 
   Bench bench(options, context.get());
   int failed = 0;
