@@ -23,9 +23,16 @@ hash-pair-test: $(HASH_PAIR_BUILD)/hand-back-1/Vhash_pair_tb $(HASH_PAIR_BUILD)/
 	$(HASH_PAIR_BUILD)/hand-back-1/Vhash_pair_tb $(HASH_PAIR_ARGS) +verilator+rand+reset+2
 	$(HASH_PAIR_BUILD)/hand-back-0/Vhash_pair_tb $(HASH_PAIR_ARGS) +verilator+rand+reset+2
 
-# Each run must fail: too few credits for the issue loop, insert decisions
-# named for the wrong entry, and a wrong insert position
+# Each run must fail: too few credits for the issue loop, neighbouring
+# positions on one bank in the never-refused test, a second stream of the
+# phase beside the lone one, inserts taken as seen by a read in the write's
+# own cycle or only one grant of the stream later than they are, insert
+# decisions named for the wrong entry, and a wrong insert position
 HASH_PAIR_SELFTESTS := credits-6:--test=single-even,single-odd:--credits=6 \
+  neighbour-banks:--test=single-even,single-odd:--fault=neighbour-banks \
+  companion:--test=lone-even:--fault=companion \
+  seen-early:--test=visibility,traffic:--write-delay=12 \
+  seen-late:--test=visibility,traffic:--write-delay=17 \
   swap-naming:--test=pair-keeps:--fault=swap-naming \
   wrong-position:--test=pair-keeps,traffic:--fault=wrong-position
 
@@ -50,31 +57,45 @@ hash-pair-selftest: $(HASH_PAIR_BUILD)/hand-back-1/Vhash_pair_tb $(HASH_PAIR_BUI
 	  grep -E "^    ERROR" $$log | head -3; \
 	  echo "hash-pair-selftest: $$name caught"; done
 
-# Run the bench against the planted faults of the hash unit's own list
-# (HASH_MUTANT_FILE_ and HASH_MUTANT_SED_), each of which it must catch with a
-# check of its own rather than an assertion inside the unit. Three faults of
-# that list are left out. Both ports writing one row is stopped by the block
-# RAM model's own assertion, and with that assertion let through the second's
-# insert still wins in simulation. A second's keep taken without its name
-# cannot be told apart by an engine on the stated timing, because no other
-# decision of the stream can arrive in a second's booking cycle. A zero-run
-# head granted before clear_done is out of reach too, since the bench issues
-# nothing before it.
-HASH_PAIR_MUTANTS ?= second-without-head single-order skip-no-credit late-credit old-epoch-result \
-  forget-flushed-arrival keep-arriving-below-skip hand-back-kept arbiter-hand-back-kept no-cancel \
-  no-lookup-cancel
+# Run the bench against the planted faults of the hash unit's own list,
+# read from mk/hash.mk of the tree under test so that the faults match its
+# RTL. Each must be caught by a check of the bench rather than an assertion
+# inside the unit. Three faults of that list are left out. Both ports
+# writing one row is stopped by the block RAM model's own assertion, and with
+# that assertion let through the second's insert still wins in simulation. A
+# second's keep taken without its name cannot be told apart by an engine on
+# the stated timing, because the only decision of the stream that can arrive
+# in a second's booking cycle is that second's. A zero-run head granted
+# before clear_done is out of reach too, since the bench issues nothing
+# before it.
+HASH_PAIR_FAULT_LIST := $(HASH_PAIR_BUILD)/faults.mk
+HASH_PAIR_MUTANTS_LEFT_OUT := both-write unnamed-second-keep zero-before-clear
 HASH_PAIR_MUTANT_ARGS ?= --seed=1
 
-.PHONY: hash-pair-mutant $(addprefix hash-pair-mutant-,$(HASH_PAIR_MUTANTS))
+$(HASH_PAIR_FAULT_LIST): $(HASH_PAIR_RTL)/mk/hash.mk mk/hash_pair.mk
+	@mkdir -p $(@D)
+	awk '/^HASH_MUTANT(S|_FILE_|_SED_)/ { copy = 1 } copy { print } !/\\$$/ { copy = 0 }' $< | \
+	  sed -e 's/^HASH_MUTANTS/HASH_PAIR_PLANTED/' -e 's/^HASH_MUTANT_/HASH_PAIR_PLANTED_/' > $@
 
-hash-pair-mutant: $(addprefix hash-pair-mutant-,$(HASH_PAIR_MUTANTS))
+ifneq ($(filter hash-pair-mutant%,$(MAKECMDGOALS)),)
+include $(HASH_PAIR_FAULT_LIST)
+endif
 
-$(addprefix hash-pair-mutant-,$(HASH_PAIR_MUTANTS)): hash-pair-mutant-%:
-	@test -n "$(HASH_MUTANT_FILE_$*)" || { echo "hash-pair-mutant: FAIL: no planted fault named $*"; exit 1; }
+HASH_PAIR_MUTANTS = $(filter-out $(HASH_PAIR_MUTANTS_LEFT_OUT),$(HASH_PAIR_PLANTED))
+
+.PHONY: hash-pair-mutant
+
+hash-pair-mutant: $(HASH_PAIR_FAULT_LIST)
+	@test -n "$(HASH_PAIR_MUTANTS)" || { echo "hash-pair-mutant: FAIL: no planted faults in $(HASH_PAIR_RTL)/mk/hash.mk"; exit 1; }
+	@echo "hash-pair-mutant: $(words $(HASH_PAIR_MUTANTS)) faults of $(HASH_PAIR_RTL)/mk/hash.mk, left out: $(HASH_PAIR_MUTANTS_LEFT_OUT)"
+	@$(MAKE) --no-print-directory $(addprefix hash-pair-mutant-,$(HASH_PAIR_MUTANTS))
+
+hash-pair-mutant-%: $(HASH_PAIR_FAULT_LIST)
+	@test -n "$(HASH_PAIR_PLANTED_FILE_$*)" || { echo "hash-pair-mutant: FAIL: no planted fault named $*"; exit 1; }
 	@mkdir -p $(HASH_PAIR_BUILD)/mutant-$*/rtl
 	cp $(HASH_PAIR_RTL_SOURCES) $(HASH_PAIR_BUILD)/mutant-$*/rtl/
-	sed $(HASH_MUTANT_SED_$*) $(HASH_PAIR_RTL)/$(HASH_MUTANT_FILE_$*) > $(HASH_PAIR_BUILD)/mutant-$*/rtl/$(notdir $(HASH_MUTANT_FILE_$*))
-	@if cmp -s $(HASH_PAIR_RTL)/$(HASH_MUTANT_FILE_$*) $(HASH_PAIR_BUILD)/mutant-$*/rtl/$(notdir $(HASH_MUTANT_FILE_$*)); then \
+	sed $(HASH_PAIR_PLANTED_SED_$*) $(HASH_PAIR_RTL)/$(HASH_PAIR_PLANTED_FILE_$*) > $(HASH_PAIR_BUILD)/mutant-$*/rtl/$(notdir $(HASH_PAIR_PLANTED_FILE_$*))
+	@if cmp -s $(HASH_PAIR_RTL)/$(HASH_PAIR_PLANTED_FILE_$*) $(HASH_PAIR_BUILD)/mutant-$*/rtl/$(notdir $(HASH_PAIR_PLANTED_FILE_$*)); then \
 	  echo "hash-pair-mutant: FAIL: $* planted nothing"; exit 1; fi
 	verilator $(HASH_PAIR_VERILATOR_FLAGS) -Wno-fatal -Mdir $(HASH_PAIR_BUILD)/mutant-$*/obj \
 	  $(addprefix $(HASH_PAIR_BUILD)/mutant-$*/rtl/,$(notdir $(HASH_PAIR_RTL_SOURCES))) $(HASH_PAIR_TB) \
