@@ -23,6 +23,8 @@ hash-pair-test: $(HASH_PAIR_BUILD)/hand-back-1/Vhash_pair_tb $(HASH_PAIR_BUILD)/
 	$(HASH_PAIR_BUILD)/hand-back-1/Vhash_pair_tb $(HASH_PAIR_ARGS) +verilator+rand+reset+2
 	$(HASH_PAIR_BUILD)/hand-back-0/Vhash_pair_tb $(HASH_PAIR_ARGS) +verilator+rand+reset+2
 
+unit-test: hash-pair-test
+
 # Each run must fail: too few credits for the issue loop, neighbouring
 # positions on one bank in the never-refused test, a second stream of the
 # phase beside the lone one, inserts taken as seen by a read in the write's
