@@ -4,7 +4,7 @@ FORMAL_BUILD := $(BUILD)/formal
 FORMAL_RUN := FORMAL_BUILD=$(FORMAL_BUILD) sh formal/run_model.sh
 SLOT_MODEL := formal/murphi/slot_protocol.m
 PIPELINE_MODEL := formal/murphi/lookup_pipeline.m
-PIPELINE_SHORT := RESULT_LATENCY=2 DECISION_LATENCY=3 KEEP_LATENCY=1 INSERT_DELAY=5 FORWARD_WINDOW=4 START_WAIT=5
+PIPELINE_SHORT := RESULT_LATENCY=1 DECISION_LATENCY=2 KEEP_LATENCY=3 INSERT_DELAY=6 FORWARD_WINDOW=6 START_WAIT=4
 
 .PHONY: model model-bad
 
@@ -40,7 +40,8 @@ model-bad:
 	$(FORMAL_RUN) pipeline_discarded_booking_written $(PIPELINE_MODEL) fail VARIANT=17
 	$(FORMAL_RUN) pipeline_second_misses_head $(PIPELINE_MODEL) fail VARIANT=18
 	$(FORMAL_RUN) pipeline_sweep_ignores_second $(PIPELINE_MODEL) fail VARIANT=19
-	$(FORMAL_RUN) pipeline_forward_window_short $(PIPELINE_MODEL) fail FORWARD_WINDOW=5
+	$(FORMAL_RUN) pipeline_forward_window_short $(PIPELINE_MODEL) fail FORWARD_WINDOW=11
 	$(FORMAL_RUN) pipeline_queue_below_loop $(PIPELINE_MODEL) fail QUEUE_DEPTH=4 CREDITS=4 SKIP_SHIFT=2
-	$(FORMAL_RUN) pipeline_keep_after_booking $(PIPELINE_MODEL) fail INSERT_DELAY=10 FORWARD_WINDOW=9
+	$(FORMAL_RUN) pipeline_keep_after_booking $(PIPELINE_MODEL) fail INSERT_DELAY=10 FORWARD_WINDOW=10
+	$(FORMAL_RUN) pipeline_odd_booking_distance $(PIPELINE_MODEL) fail INSERT_DELAY=11 FORWARD_WINDOW=11 KEEP_LATENCY=2
 	@echo "model-bad: every broken variant gave a counterexample"

@@ -17,12 +17,12 @@ const
   EPOCHS: 4;
   QUEUE_DEPTH: 8;
   CREDITS: 8;
-  RESULT_LATENCY: 4;
-  DECISION_LATENCY: 7;
+  RESULT_LATENCY: 5;
+  DECISION_LATENCY: 8;
   KEEP_LATENCY: 3;
-  INSERT_DELAY: 11;
-  FORWARD_WINDOW: 10;
-  START_WAIT: 7;
+  INSERT_DELAY: 12;
+  FORWARD_WINDOW: 12;
+  START_WAIT: 8;
   ERASE_DELAY: 2;
   HAND_BACK: 1;
   REFUSALS: 1;
@@ -925,6 +925,24 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
           round_robin[c][arbitrated] := (last + PHASES) % STREAMS;
           while phase_of(round_robin[c][arbitrated]) != arbitrated do
             round_robin[c][arbitrated] := (round_robin[c][arbitrated] + PHASES) % STREAMS;
+          end;
+        end;
+      end;
+    end;
+
+    -- Bookings fall in the grant cycles of their own phase, which the
+    -- round-robin order of each phase relies on. A lookup must never lose
+    -- its port to a booking of the other phase.
+    for t: Stream do
+      if phase_of(t) = arbitrated then
+        for k: Kind do
+          for c: Bank do
+            if asks(t, k, c) & !granted[t][k] & !(k = 0 & ((refuse_mask >> t) & 1) = 1) &
+               exists u: Stream do phase_of(u) != arbitrated &
+                 exists j: Kind do holds_port(window[u][INSERT_DELAY][j]) &
+                   bank_of(window[u][INSERT_DELAY][j].hash) = c endexists endexists then
+              error "a lookup lost its port to a booking of the other phase";
+            end;
           end;
         end;
       end;
