@@ -1437,26 +1437,36 @@ recorded in runs/murphi-protocol.md and runs/murphi-pipeline-rev3.md.
      - slot ownership, credit count, each page in at most one slot, completions accepted only for outstanding pages, deadlock, and that every state can finish
    * - ``formal/murphi/lookup_pipeline.m``
      - request queues with credits, the hops, the two presentation phases with head and second, the request and grant registers, a round-robin order per phase, discarded seconds, epoch and skip drops arriving in either phase, zero-run entries, lookup, forwarding, squash, named inserts, the single write for a pair on one row, hand-back, the sweep and tags, cycle by cycle
-     - three streams (two in one phase), two banks, 6-position pages, 8 queue entries and credits, 1-bit hash, 2 tags, the design's delays (``INSERT_DELAY`` 11), at most one forced refusal of a registered head
-     - every decision against the sequential parse, no insert decision after its booked cycle, no read of a row written or erased in the same cycle, no more accesses than ports, results in issue order, no credit wait without a refused entry, no stream refused twice in a row on a bank while a stream of its phase is granted there, and that every stream makes progress within 64 cycles
+     - three streams (two in one phase), two banks, 6-position pages, 8 queue entries and credits, 1-bit hash, 2 tags, the design's delays (``RESULT_LATENCY`` 5, ``DECISION_LATENCY`` 8, ``INSERT_DELAY`` 12, a window of 12), at most one forced refusal of a registered head and of its second on the same bank
+     - every decision against the sequential parse, no insert decision after its booked cycle, no read of a row written or erased in the same cycle, no more accesses than ports, results in issue order, no credit wait without a refused entry, no stream refused twice in a row on a bank while a stream of its phase is granted there, no lookup refused for a booking of the other phase, and that every stream makes progress within 64 cycles
 
-The protocol run takes 25 s with 1.6 million states. The five pipeline runs
-of ``make model`` take 90 s to 170 s each on two threads, with 2.4 to 4.1
+The protocol run takes 29 s with 1.6 million states. The five pipeline runs
+of ``make model`` take 91 s to 205 s each on two threads, with 2.3 to 4.0
 million states: the design, and one run each with a skip shift of 2 (five
 lookups an epoch), without hand-back, with a slow sweep and with short
 latencies. The short run scales the result, decision and keep delays, the
-booking distance (5) and the window (4), but not the hops, the phases or the
-registers, and the booking distance stays odd, so its grants, decisions, keeps
-and writes come in the same order as at the design's delays. The broken
-variants reproduce the failing cases of the design review, and the models pass
-with each fix. A single round-robin order for both phases lets a stream be
-passed over twice in a row, writing both inserts of a pair on one row or the
-booking of a discarded second fails the data check, a discarded second's
-result breaks the result order, and a forwarding window of 5 cycles, an
-``INSERT_DELAY`` of 10 and 4 credits each end in a counterexample. A restart's
-lookup is granted 12 cycles after the grant of the position whose decision
-caused it, a cycle after that position's insert is written, and the drops may
-act only on entries still queued.
+booking distance (6) and the window (6), but not the hops, the phases or the
+registers. Its booking distance and decision latency stay even, so its grants,
+decisions, restarts, keeps and writes come in the same order as at the
+design's delays. The broken variants reproduce the failing cases of the design
+review, and the models pass with each fix. A single round-robin order for both
+phases lets a stream be passed over twice in a row, writing both inserts of a
+pair on one row or the booking of a discarded second fails the data check, a
+discarded second's result breaks the result order, and a forwarding window of
+11 cycles, an ``INSERT_DELAY`` of 10 and 4 credits each end in a
+counterexample.
+
+A head is decided in its stream's grant phase, so its restart reaches the
+queue in a presentation cycle and is granted 4 cycles after the decision, at
+``g + 12``. That is the head's booked cycle, so the restart's read meets the
+head's write and the window must reach ``g - 12``. A second's restart arrives
+off-phase and is granted 5 cycles after its decision, at ``g + 14``, after the
+write. The drops may act only on entries still queued. An odd ``INSERT_DELAY``
+puts every booking in the other phase's grant cycles, where it takes ports
+from streams that the phase's round-robin order cannot protect. With 11, and
+the keep brought a cycle earlier so that it is still on time, every other check
+passes, the bounded wait among them, and only the check that no lookup loses
+its port to a booking of the other phase ends in a counterexample.
 
 The protocol model leaves out page data, CRCs, XON, the supervisor's timing, a
 host reset and more than one engine. Training is a single step in which both
@@ -1467,13 +1477,15 @@ reservation, the engine's store of issued positions and more than one row a
 stream in a bank. Streams 1 and 2 run one page each on two fixed patterns. It
 checks progress over 64 cycles in place of a liveness property, and fairness as
 a bounded wait, because its pages are finite and a stream that is passed over
-for good cannot be shown. Its pages issue at most 5 lookups an epoch, so no
-forwarding source is older than 6 cycles and credits of 5 to 8 behave alike.
-The window of 10 cycles and the 8 credits are therefore left to the hash and
-engine unit tests. It books the sweep erase 2 cycles after the read and
-cancels it on an insert between read and erase, which the RTL reaches with the
-watch and the lookup cancel of the section Shared hash banks. The variant that
-keeps such an erase no longer fails in this model and is not run.
+for good cannot be shown. Its pages issue at most 5 lookups an epoch, so
+credits of 5 to 8 behave alike, and the 8 credits are left to the engine unit
+tests. For the same reason the model cannot show the engine's page start wait
+of 9 cycles after its last decision, and waits of 5 and 8 cycles pass as well.
+It books
+the sweep erase 2 cycles after the read and cancels it on an insert between
+read and erase, which the RTL reaches with the watch of ``INSERT_DELAY``
+cycles and the lookup cancel of the section Shared hash banks. The variant that
+keeps such an erase does not fail in this model and is not run.
 
 The models found the following rules, which are given in the sections named.
 
@@ -1519,3 +1531,9 @@ The models found the following rules, which are given in the sections named.
    * - the sweep never reads a row written in the same cycle
      - Shared hash banks
      - done by the watch before each read
+   * - a head's restart is granted in the head's booked cycle, so forwarding covers the grants of ``g - 12`` to ``g``
+     - Shared hash banks
+     - open
+   * - ``INSERT_DELAY`` is even, so every booking falls in a grant cycle of its own phase
+     - Shared hash banks
+     - open

@@ -656,7 +656,14 @@ begin
 end;
 
 -- Other streams' traffic can refuse a registered lookup head for a cycle.
--- The number of refusals in a run is bounded.
+-- It then refuses a second on the head's bank as well, because a bank
+-- grants a stream's head before its second. The number of refusals in a
+-- run is bounded.
+function forced(mask: 0..(1 << STREAMS) - 1; s: Stream; c: Bank): boolean;
+begin
+  return ((mask >> s) & 1) = 1 & asks(s, 0, c);
+end;
+
 ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
   rule "clock"
     (exists s: Stream do engine[s] != FINISHED | in_flight(s) endexists) &
@@ -907,7 +914,7 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
         s := (first + j) % STREAMS;
         if phase_of(s) = arbitrated then
           for k: Kind do
-            if asks(s, k, c) & !(k = 0 & ((refuse_mask >> s) & 1) = 1) then
+            if asks(s, k, c) & !forced(refuse_mask, s, c) then
               if free_ports[c] > 0 then
                 granted[s][k] := true;
                 free_ports[c] := free_ports[c] - 1;
@@ -937,7 +944,7 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
       if phase_of(t) = arbitrated then
         for k: Kind do
           for c: Bank do
-            if asks(t, k, c) & !granted[t][k] & !(k = 0 & ((refuse_mask >> t) & 1) = 1) &
+            if asks(t, k, c) & !granted[t][k] & !forced(refuse_mask, t, c) &
                exists u: Stream do phase_of(u) != arbitrated &
                  exists j: Kind do holds_port(window[u][INSERT_DELAY][j]) &
                    bank_of(window[u][INSERT_DELAY][j].hash) = c endexists endexists then
@@ -989,8 +996,11 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
           look_up(t, 1, presented[t][1], presented_epoch[t], DISCARDED);
         end;
 
-        -- The page start rule leaves no insert of the previous page to land.
-        if exists a: Age do exists k: Kind do a > 0 & kept_insert(window[t][a][k]) &
+        -- The page start rule leaves no insert of the previous page to land
+        -- under a grant of the new page. A late grant of the ended page
+        -- takes the new tag but is never kept.
+        if exists j: Kind do window[t][0][j].valid & window[t][0][j].epoch = epoch[t] endexists &
+           exists a: Age do exists k: Kind do a > 0 & kept_insert(window[t][a][k]) &
            window[t][a][k].tag != current_tag[t] endexists endexists then
           error "a grant met a pending insert of the previous page";
         end;

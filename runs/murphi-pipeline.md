@@ -1,5 +1,7 @@
 # Murphi run: lookup pipeline with the registered crossbar
 
+This record describes the earlier pipeline model, with one queue head a stream and a booking at `g+10`, which the model of the run record "Murphi run: lookup pipeline with two presentation phases" has replaced.
+
 The pipeline model `formal/murphi/lookup_pipeline.m` steps two streams and two hash banks cycle by cycle through the registered lookup crossbar. Each stream has an engine and a request queue in the hash unit, joined by one-cycle hops. The engine issues one position a cycle while it holds a credit, on the assumption that every older position is a literal, and marks a zero-run position from its bytes. The request, the epoch level, the skip and the page end cross from the engine's output registers to the hash unit's arrival registers, and credits and `table_ready` cross back. The queue head is the oldest entry of the queue and the arrival register. A zero-run head is granted without a port, and a lookup head competes round-robin for the ports of its bank that no insert or erase has booked. A refused head stays and competes again.
 
 Times are counted from the grant `g`. The result reaches the engine in `g+4` and the engine decides in `g+7`, in grant order. A position is kept when it is the next position of the sequential parse and the position it forwarded from was kept. A position below the next parse position lies inside a match and is squashed. Any other failure restarts at the next parse position with a new epoch. The restart request and a match's skip are formed in the decision cycle `d`, leave the engine's output registers in `d+2` and reach the hash unit in `d+3`, where the new epoch empties the queue and the skip drops the queued entries below its position. The insert decision reaches the bank in `g+10`, its booked cycle, and a booking that is not kept is handed back to lookups in that cycle. A lookup forwards from the stream's own grants of `g-10` to `g-1`. The sweep reads one row a bank on a port that is neither granted nor booked, books its erase 2 cycles later and cancels it as before, with the lookup cancel taken from the queue head.
