@@ -17,12 +17,12 @@ const
   EPOCHS: 4;
   QUEUE_DEPTH: 8;
   CREDITS: 8;
-  RESULT_LATENCY: 4;
-  DECISION_LATENCY: 7;
+  RESULT_LATENCY: 5;
+  DECISION_LATENCY: 8;
   KEEP_LATENCY: 3;
-  INSERT_DELAY: 11;
-  FORWARD_WINDOW: 10;
-  START_WAIT: 7;
+  INSERT_DELAY: 12;
+  FORWARD_WINDOW: 12;
+  START_WAIT: 8;
   ERASE_DELAY: 2;
   HAND_BACK: 1;
   REFUSALS: 1;
@@ -656,7 +656,14 @@ begin
 end;
 
 -- Other streams' traffic can refuse a registered lookup head for a cycle.
--- The number of refusals in a run is bounded.
+-- It then refuses a second on the head's bank as well, because a bank
+-- grants a stream's head before its second. The number of refusals in a
+-- run is bounded.
+function forced(mask: 0..(1 << STREAMS) - 1; s: Stream; c: Bank): boolean;
+begin
+  return ((mask >> s) & 1) = 1 & asks(s, 0, c);
+end;
+
 ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
   rule "clock"
     (exists s: Stream do engine[s] != FINISHED | in_flight(s) endexists) &
@@ -907,7 +914,7 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
         s := (first + j) % STREAMS;
         if phase_of(s) = arbitrated then
           for k: Kind do
-            if asks(s, k, c) & !(k = 0 & ((refuse_mask >> s) & 1) = 1) then
+            if asks(s, k, c) & !forced(refuse_mask, s, c) then
               if free_ports[c] > 0 then
                 granted[s][k] := true;
                 free_ports[c] := free_ports[c] - 1;
@@ -925,6 +932,24 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
           round_robin[c][arbitrated] := (last + PHASES) % STREAMS;
           while phase_of(round_robin[c][arbitrated]) != arbitrated do
             round_robin[c][arbitrated] := (round_robin[c][arbitrated] + PHASES) % STREAMS;
+          end;
+        end;
+      end;
+    end;
+
+    -- Bookings fall in the grant cycles of their own phase, which the
+    -- round-robin order of each phase relies on. A lookup must never lose
+    -- its port to a booking of the other phase.
+    for t: Stream do
+      if phase_of(t) = arbitrated then
+        for k: Kind do
+          for c: Bank do
+            if asks(t, k, c) & !granted[t][k] & !forced(refuse_mask, t, c) &
+               exists u: Stream do phase_of(u) != arbitrated &
+                 exists j: Kind do holds_port(window[u][INSERT_DELAY][j]) &
+                   bank_of(window[u][INSERT_DELAY][j].hash) = c endexists endexists then
+              error "a lookup lost its port to a booking of the other phase";
+            end;
           end;
         end;
       end;
@@ -971,8 +996,11 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
           look_up(t, 1, presented[t][1], presented_epoch[t], DISCARDED);
         end;
 
-        -- The page start rule leaves no insert of the previous page to land.
-        if exists a: Age do exists k: Kind do a > 0 & kept_insert(window[t][a][k]) &
+        -- The page start rule leaves no insert of the previous page to land
+        -- under a grant of the new page. A late grant of the ended page
+        -- takes the new tag but is never kept.
+        if exists j: Kind do window[t][0][j].valid & window[t][0][j].epoch = epoch[t] endexists &
+           exists a: Age do exists k: Kind do a > 0 & kept_insert(window[t][a][k]) &
            window[t][a][k].tag != current_tag[t] endexists endexists then
           error "a grant met a pending insert of the previous page";
         end;
