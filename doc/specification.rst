@@ -1727,8 +1727,8 @@ The models found the following rules, which are given in the sections named.
      - Shared hash banks
      - done by the watch before each read
    * - a head's restart is granted in the head's booked cycle, so forwarding covers the grants of ``g - 12`` to ``g``
-     - Shared hash banks
-     - open
+     - Lookup pipeline
+     - done, the engine forwards over 12 arrival cycles before a head and 13 before a second
    * - ``INSERT_DELAY`` is even, so every booking falls in a grant cycle of its own phase
-     - Shared hash banks
-     - open
+     - Grants and results
+     - done, inserts are booked 12 cycles after the grant
