@@ -143,3 +143,50 @@ design built before it.
      - With four queue entries and a credit loop of exactly four cycles, one more register at either end makes the loop five cycles, and a stream that is never refused issues only four positions in five cycles.
      - Each queue holds 6 entries against a 4-cycle credit loop, and the loop length is stated in the specification and used by the pipeline model, the hash testbench and the cycle model.
      - ``make engine-test``, group unrefused stream (no credit wait with no refusals, 4,093 positions in consecutive cycles), and ``make hash-test``, one and eight streams issuing every cycle for 20,000 cycles with no credit stall, and ``make hash-mutant``, mutant late-credit. ``make model-test``, crossbar_tests (fails with fewer credits than the loop). ``make model-bad``, run pipeline_queue_below_loop.
+
+Two-cycle grant loop
+--------------------
+
+The change to a grant loop with a register at each end was worked through the
+plan, the specification and the cycle model of the paired loop. The findings
+below were fixed in the specification before the hash unit's RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-23
+     - high
+     - One stream alone on a text page. With the request register a pair is granted a cycle after it is presented, so with six credits the credits spent in the first six cycles come back only from the eighth, and one cycle in eight issues nothing. A head's restart also reaches its queue outside its phase. The earlier paired cycle model granted in the presentation cycle, so its margin did not describe this design.
+     - Queues and credits of 8 against a credit loop of 6 or 7 cycles, the engine's store of issued positions to match (10 entries), and the restart stated from each kind of decision. The cycle model carries the request register, and the gate is judged on it.
+     - ``make model-test``, crossbar_tests group request register, one stream (fails with 6 credits). ``make engine-test``, group unrefused stream (no credit wait, fails with 6 credits). ``make hash-test``, one and eight streams that are never refused issue every cycle. ``make model-cycles-eight`` (runs/model-rev3-grant-loop.md).
+   * - DR-24
+     - high
+     - A run of spaces starts at a head ``p`` with ``p + 1`` its second on the same row. ``p`` is kept as a literal and ``p + 1`` matches by forwarding, so both inserts are booked on the two ports of one address in one cycle, which the block RAM leaves undefined.
+     - When both ports of a bank are booked for one row by a head and its second, the bank writes the second's insert when it is kept and otherwise the head's.
+     - ``make hash-test``, check that a head and its second booked on one row write the second's insert when kept, else the head's, under all four keep combinations, and ``make hash-mutant``, mutant both-write. ``make engine-test``, text pages with a head and its second kept on one address. ``make model-bad``, the pipeline variant that writes both inserts. crossbar_tests, a head and its second on one row write once.
+   * - DR-25
+     - high
+     - An engine holds ``completion_valid`` until it sees ``completion_ready``. Through a hop each way the queue still sees the valid in the two cycles after it posts, and posts the same page again, so two frames go out for one page and its slot is freed twice.
+     - A one-cycle post pulse with its word, a waiting bit per engine at the queue, and a taken pulse back, with no further post before it arrives.
+     - ``make link-tx-test``, tests one engine posting back to back and eight engines posting in one cycle (every page delivered once, every post answered by one taken pulse), and ``make link-tx-selftest``, which holds the post until taken and must fail. ``make sim``, every page has exactly one outcome.
+   * - DR-26
+     - high
+     - Even streams 0, 2, 4 and 6 and odd stream 7 on one bank, each presenting a head and a second every time. With one round-robin order per bank, the last stream granted before each even arbitration is 7, so the order starts at stream 0 every time and streams 4 and 6 can wait without bound.
+     - One round-robin order per phase in each bank. The cycle model then showed a second starvation, through the inserts. An insert booked an odd number of cycles after its grant lands in the other phase's arbitration cycle, so a phase that keeps its inserts holds the ports the other phase needs. Inserts are therefore booked 12 cycles after the grant, in the stream's own phase.
+     - ``make hash-test``, no stream of either phase starves on one bank (longest wait within 48 cycles), and ``make hash-mutant``, mutant single-order. crossbar_tests group random pages on streams 0, 2, 4 and 6 and text on stream 7, all on one bank (fails with one order and with a booking 11 cycles after the grant). ``make model-bad``, the pipeline variant with one order for both phases.
+   * - DR-27
+     - high
+     - Page N's last command is queued and page N + 1 waits in the other slot. The output unit takes the command before the last and the last leaves the registered queue two cycles later, so the engine sees an empty queue and starts page N + 1, and the output unit's abort for page N ends page N + 1.
+     - The engine starts a page only when its command queue is empty and every command credit is back, and ``abort`` carries the slot of its page, which the engine ignores for a slot it is not scanning.
+     - ``make engine-test``, group abort on the last command (an abort raised while the output unit holds a page's last command and the next page waits), and ``make engine-start-selftest``, which leaves the credit condition out and must fail.
+   * - DR-28
+     - low
+     - The page cap was derived from frames 838 ``tx_clk`` cycles apart, but the transmitter's read register made them 839, and counted from its own start a page's wait behind the previous page in its engine was left out of the bound.
+     - The cap is derived from the measured frame spacing, 839 cycles, which gives 5,234 cycles, and a page is counted from the later of the end of the previous page in its engine and its slot's completion.
+     - ``make link-tx-test``, back-to-back full-size frames at most 839 cycles apart (fails at 838). ``make fullrate``, ``make hammer`` and ``make saturate``, every page against 5,234 cycles counted that way. ``make model-cycles-eight``, slowest page per class against the cap.
