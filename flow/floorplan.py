@@ -2,59 +2,108 @@
 import os
 import re
 
-# Regions in tile columns (x) and rows (y), with the cells each one takes. A
-# cell goes to the first region that matches it. The hash unit is
-# synthesized flat, so its cells are named after the nets they drive.
-#
-# Each hash bank's block RAM is fixed to one site of the block RAM rows at y =
-# 46 and y = 70, eight banks to a row, and the bank's request register,
-# arbiter, bookings and sweep take a region around it. The lookup queues,
-# their grant registers and the result registers share a region between the
-# two rows. The requests and grants are registered at both ends, so only the
-# wires between the lookup region and a bank cross a distance. The engines
-# are left to the placer, because tight engine regions packed every unit
-# closer than the placer would and slowed routing about twofold.
-BANK_COLUMNS = (13, 26, 40, 53, 71, 84, 98, 111)
-BANK_EDGES = (6, 20, 33, 47, 62, 78, 91, 105, 119)
-BANK_ROWS = ((46, 36, 56), (70, 60, 80))
-LOOKUP_CORNERS = (44, 50, 83, 66)
+# Regions in tile columns (x) and rows (y). The lookup region holds the whole
+# grant loop: the lookup queues with their grant registers, and every bank's
+# arbiter with its request register and its own copies of the bank state it
+# reads. Both hops of the loop are then short, and only registers cross the
+# device between the lookup region and the banks, which the placer puts
+# around it. The engines are left to the placer, because tight engine regions
+# packed every unit closer than the placer would and slowed routing about
+# twofold.
+LOOKUP_CORNERS = (44, 33, 87, 59)
 
-
-def hash_regions(prefix):
-    regions = []
-    for bank in range(16):
-        column = bank % 8
-        row, top, bottom = BANK_ROWS[bank // 8]
-        ram_site = BANK_COLUMNS[column]
-        bank_cells = prefix + r"banks\.banks\[" + str(bank) + r"\]\.bank\."
-        regions.append((f"ram{bank}", (ram_site, row, ram_site, row), bank_cells + r"ram\.block$"))
-        regions.append((f"bank{bank}", (BANK_EDGES[column], top, BANK_EDGES[column + 1] - 1, bottom), bank_cells))
-    regions.append(("lookup", LOOKUP_CORNERS, prefix))
-    return regions
-
-
-REGIONS = hash_regions(r"^table_unit\.") + [
-    ("receiver", (1, 4, 40, 66), r"^receiver\b"),
-    ("transmitter", (86, 4, 125, 66), r"^(transmitter|queue)\b"),
-]
-
-# time the hash unit alone in its own regions
-if os.environ.get("FLOORPLAN_UNIT") == "hash_unit":
-    REGIONS = hash_regions(r"^")
+# Yosys names a mapped cell after a neighbouring net, so names do not tell
+# which instance a logic cell belongs to. The loop's registers are found by
+# the source file recorded on each flip-flop instead, and the queue rings by
+# name. A logic cell joins them when every input it has comes from the region
+# or from a port, which takes the arbiters, the grant gathering and the
+# queues' own logic, and leaves out the bank logic that loads the copies.
+LOOP_SOURCES = re.compile(r"^rtl/hash/(lookup_queue|bank_arbiter)\.sv:")
+RING_CELLS = re.compile(r"queues\[\d+\]\.queue\.ring")
+HASH_CELLS = {"full": r"^table_unit\.", "hash_unit": r"^"}
 
 # I/O cells, clock cells and PLLs stay where the constraints and the packer put them
 FIXED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "IDDRX2F",
                "ODDRX2F", "DELAYF", "DELAYG", "ECLKBRIDGECS", "DQSBUFM", "OSCG", "GSR", "SEDGA",
                "TRELLIS_ECLKBUF", "ECLKDDR", "DDRDLL", "DLLDELD"}
+CONSTANT_DRIVERS = {"VCC", "GND"}
+
+
+def attribute(cell, key):
+    for name, value in cell.attrs:
+        if str(name) == key:
+            return str(value)
+    return ""
+
+
+def parameter(cell, key):
+    for name, value in cell.params:
+        if str(name) == key:
+            return str(value)
+    return ""
+
+
+# Find the loop's registers and queue rings
+unit = os.environ.get("FLOORPLAN_UNIT", "full")
+hash_prefix = re.compile(HASH_CELLS["hash_unit" if unit == "hash_unit" else "full"])
+loop = set()
+found = {"queue and arbiter registers": 0, "queue ring cells": 0, "loop logic cells": 0}
+for name, cell in ctx.cells:
+    if not hash_prefix.search(name):
+        continue
+    if cell.type == "TRELLIS_FF" and LOOP_SOURCES.search(attribute(cell, "src")):
+        loop.add(name)
+        found["queue and arbiter registers"] += 1
+    elif RING_CELLS.search(name) and (cell.type == "TRELLIS_RAMW" or parameter(cell, "MODE") == "DPRAM"):
+        loop.add(name)
+        found["queue ring cells"] += 1
+
+# Add the logic fed only from the loop, until nothing changes
+logic = []
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_COMB" and parameter(cell, "MODE") in ("", "LOGIC") and hash_prefix.search(name):
+        drivers = []
+        for port, info in cell.ports:
+            if str(info.type) == "PortType.PORT_IN" and info.net is not None:
+                driver = info.net.driver.cell
+                if driver is not None and driver.type not in CONSTANT_DRIVERS:
+                    drivers.append(driver.name)
+        logic.append((name, drivers))
+
+changed = True
+while changed:
+    changed = False
+    for name, drivers in logic:
+        if name not in loop and drivers and all(driver in loop for driver in drivers):
+            loop.add(name)
+            found["loop logic cells"] += 1
+            changed = True
+
+for kind, count in found.items():
+    print(f"floorplan: lookup takes {count} {kind}")
+
+# Make the regions. In the whole design the rest of the hash unit, the
+# receiver and the transmitter take regions of their own.
+REGIONS = [("lookup", LOOKUP_CORNERS, None)]
+if unit != "hash_unit":
+    REGIONS += [
+        ("hash", (8, 16, 118, 78), r"^(table_unit|table_banks)\b"),
+        ("receiver", (1, 4, 40, 66), r"^receiver\b"),
+        ("transmitter", (86, 4, 125, 66), r"^(transmitter|queue)\b"),
+    ]
 
 counts = {}
-for name, corner in ((entry[0], entry[1]) for entry in REGIONS):
-    ctx.createRectangularRegion(name, *corner)
-    counts[name] = 0
+for region, corners, _ in REGIONS:
+    ctx.createRectangularRegion(region, *corners)
+    counts[region] = 0
 
-patterns = [(name, re.compile(pattern)) for name, _, pattern in REGIONS]
+patterns = [(region, re.compile(pattern)) for region, _, pattern in REGIONS if pattern]
 for cell_name, cell in ctx.cells:
     if cell.type in FIXED_TYPES:
+        continue
+    if cell_name in loop:
+        ctx.constrainCellToRegion(cell_name, "lookup")
+        counts["lookup"] += 1
         continue
     for region, pattern in patterns:
         if pattern.search(cell_name):

@@ -6,22 +6,72 @@ module bank_arbiter
   input  logic                                               core_clk,
   input  logic                                               core_reset,
 
-  input  logic [lzo_pkg::STREAMS-1:0]                        request,
-  input  logic                                               lookup_enable,
-  input  logic [1:0]                                         reserved,
-  input  logic [1:0]                                         booked_valid,
-  input  logic [1:0]                                         booked_sweep,
-  input  logic [1:0]                                         booked_keep,
+  input  logic [lzo_pkg::STREAMS-1:0]                        request_next,
+  input  logic                                               enable_next,
+  input  logic [1:0]                                         reserved_next,
+  input  logic [1:0]                                         booked_valid_next,
+  input  logic [1:0]                                         booked_sweep_next,
+  input  logic [1:0]                                         head_kept_next,
+  input  logic [1:0][lzo_pkg::STREAMS-1:0]                   second_booked_next,
+  input  logic [lzo_pkg::STREAMS-1:0]                        insert_keep,
+  input  logic [lzo_pkg::STREAMS-1:0]                        insert_second,
 
-  output logic [1:0][lzo_pkg::STREAMS-1:0]                   select,
   output logic [lzo_pkg::STREAMS-1:0]                        grant,
-  output logic                                               request_any
+  output logic [1:0][lzo_pkg::STREAMS-1:0]                   granted_select,
+  output logic [1:0]                                         granted_lookup,
+  output logic [1:0]                                         granted_second
 );
 
   // Requester 2j is the head and 2j+1 the second of pair j, which is the
   // stream of that pair presenting in the cycle before.
   localparam int PAIRS      = lzo_pkg::STREAMS / 2;
   localparam int REQUESTERS = lzo_pkg::STREAMS;
+
+  // Load the arbiter's own copies of the bank state it reads. They take the
+  // same inputs as the bank's registers, a stage early, so the arbiter sits
+  // with the queues and only registers cross the device. The copies are
+  // kept, or synthesis merges them with the bank's own.
+  logic [REQUESTERS-1:0]            request;
+  logic                             lookup_enable;
+  logic [1:0]                       reserved;
+  logic [1:0]                       booked_valid;
+  logic [1:0]                       booked_sweep;
+  logic [1:0]                       head_kept;
+  logic [1:0][lzo_pkg::STREAMS-1:0] second_booked;
+  logic [lzo_pkg::STREAMS-1:0]      keep_arrived;
+  logic [lzo_pkg::STREAMS-1:0]      second_arrived;
+  logic [1:0]                       booked_keep;
+
+  (* keep *)
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      request        <= '0;
+      lookup_enable  <= 1'b0;
+      reserved       <= '0;
+      booked_valid   <= '0;
+      booked_sweep   <= '0;
+      head_kept      <= '0;
+      second_booked  <= '0;
+      keep_arrived   <= '0;
+      second_arrived <= '0;
+    end else begin
+      request        <= request_next;
+      lookup_enable  <= enable_next;
+      reserved       <= reserved_next;
+      booked_valid   <= booked_valid_next;
+      booked_sweep   <= booked_sweep_next;
+      head_kept      <= head_kept_next;
+      second_booked  <= second_booked_next;
+      keep_arrived   <= insert_keep;
+      second_arrived <= insert_second;
+    end
+  end
+
+  // Name the keep of each booking
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      booked_keep[p] = head_kept[p] || |(second_booked[p] & keep_arrived & second_arrived);
+  end
 
   // Tell whether any bit and whether two or more bits are set, as a tree of
   // pairs. A population count would map to carry cells, which are slower here.
@@ -51,6 +101,7 @@ module bank_arbiter
   logic [REQUESTERS-1:0]                 none_ahead;
   logic [REQUESTERS-1:0]                 one_ahead;
   logic                                  several;
+  logic                                  request_any;
 
   always_comb begin
     for (int j = 0; j < PAIRS; j++)
@@ -71,9 +122,10 @@ module bank_arbiter
   // Grant on ports that are neither booked nor reserved. With HAND_BACK a
   // port booked for an insert that arrives as not kept is free again. The
   // bank clears while lookups are disabled, so its clear needs no term here.
-  logic [1:0]            port_free;
-  logic [1:0]            hand_back;
-  logic [REQUESTERS-1:0] served;
+  logic [1:0]                 port_free;
+  logic [1:0]                 hand_back;
+  logic [REQUESTERS-1:0]      served;
+  logic [1:0][REQUESTERS-1:0] select;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -106,6 +158,26 @@ module bank_arbiter
       after_grant[j] = 1'b0;
       for (int i = 0; i < j; i++)
         after_grant[j] = after_grant[j] || last_pair[i];
+    end
+  end
+
+  // Register the port selects for the bank
+  (* keep *)
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      granted_select <= '0;
+      granted_lookup <= '0;
+      granted_second <= '0;
+    end else begin
+      granted_select <= select;
+      for (int p = 0; p < 2; p++) begin
+        logic second;
+        second = 1'b0;
+        for (int j = 0; j < PAIRS; j++)
+          second = second || select[p][2*j+1];
+        granted_lookup[p] <= |select[p];
+        granted_second[p] <= second;
+      end
     end
   end
 

@@ -49,8 +49,11 @@ module hash_bank
   // kind below are kept, or synthesis merges the sixteen banks' copies
   // back into one.
   logic                lookup_enable;
+  logic                enable_next;
   logic                clearing;
   logic [ROW_BITS-2:0] clear_row;
+
+  assign enable_next = lookup_enable || (clearing && &clear_row);
 
   (* keep *)
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -82,21 +85,26 @@ module hash_bank
   localparam int REQUESTERS = lzo_pkg::STREAMS;
   localparam int HASH_ROW   = lzo_pkg::HASH_BITS - 4;
 
+  logic [REQUESTERS-1:0]               request_next;
   logic [REQUESTERS-1:0]               request;
+  logic                                request_any;
   logic [REQUESTERS-1:0][HASH_ROW-1:0] request_row;
   logic [REQUESTERS-1:0][HASH_ROW-1:0] granted_row;
 
-  (* keep *)
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) begin
-      request <= '0;
-    end else begin
-      for (int j = 0; j < PAIRS; j++) begin
-        request[2*j]   <= head_request[j];
-        request[2*j+1] <= second_request[j];
-      end
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++) begin
+      request_next[2*j]   = head_request[j];
+      request_next[2*j+1] = second_request[j];
     end
   end
+
+  (* keep *)
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) request <= '0;
+    else            request <= request_next;
+  end
+
+  assign request_any = |request;
 
   (* keep *)
   always_ff @(posedge core_clk) begin
@@ -111,9 +119,11 @@ module hash_bank
   // lzo_pkg::INSERT_DELAY is the port's booking for this cycle. Stage 1 is
   // rebuilt from the registered grant, so the row multiplexer sits after the
   // register.
-  logic [lzo_pkg::INSERT_DELAY:1][1:0]                booked_valid;
+  logic [1:0]                                booked_valid_1;
+  logic [lzo_pkg::INSERT_DELAY:2][1:0]                booked_valid;
   logic [lzo_pkg::INSERT_DELAY:1][1:0]                booked_sweep;
-  logic [lzo_pkg::INSERT_DELAY:1][1:0]                booked_second;
+  logic [1:0]                                booked_second_1;
+  logic [lzo_pkg::INSERT_DELAY:2][1:0]                booked_second;
   logic [lzo_pkg::INSERT_DELAY:2][1:0][ROW_BITS-1:0]  booked_row;
   logic [1:0][ROW_BITS-1:0]                  row_1;
   logic [1:0]                                release_booking;
@@ -135,6 +145,7 @@ module hash_bank
 
   // Sweep port reservation
   logic [1:0]                                reserved;
+  logic [1:0]                                reserved_next;
   logic [3:0]                                starve_count;
 
   // Sweep walker and slots. Each slot's timer counts its watch age, then
@@ -154,7 +165,9 @@ module hash_bank
   logic [lzo_pkg::STREAMS-1:0] keep_arrived;
   logic [lzo_pkg::STREAMS-1:0] second_arrived;
   logic [1:0]                  head_kept;
+  logic [1:0]                  head_kept_next;
   logic [1:0][lzo_pkg::STREAMS-1:0] second_booked;
+  logic [1:0][lzo_pkg::STREAMS-1:0] second_booked_next;
   logic [1:0][REQUESTERS-1:0]  write_source;
   logic [1:0]                  booked_keep;
 
@@ -170,24 +183,32 @@ module hash_bank
   end
 
   // Decode the bookings due next cycle
+  logic [1:0][REQUESTERS-1:0] write_source_next;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic                   lookup;
+      logic [STREAM_BITS-1:0] stream;
+      lookup = booked_valid[lzo_pkg::INSERT_DELAY-1][p] && !booked_sweep[lzo_pkg::INSERT_DELAY-1][p];
+      stream = booked_row[lzo_pkg::INSERT_DELAY-1][p][ROW_BITS-1 -: STREAM_BITS];
+      head_kept_next[p]     = lookup && !booked_second[lzo_pkg::INSERT_DELAY-1][p] &&
+                              keep_arrived[stream] && !second_arrived[stream];
+      second_booked_next[p] = (lzo_pkg::STREAMS'(1) << stream) &
+                              {lzo_pkg::STREAMS{lookup && booked_second[lzo_pkg::INSERT_DELAY-1][p]}};
+      write_source_next[p]  = (REQUESTERS'(1) << {stream[STREAM_BITS-1:1], booked_second[lzo_pkg::INSERT_DELAY-1][p]}) &
+                              {REQUESTERS{lookup}};
+    end
+  end
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       head_kept     <= '0;
       second_booked <= '0;
       write_source  <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        logic                   lookup;
-        logic [STREAM_BITS-1:0] stream;
-        lookup = booked_valid[lzo_pkg::INSERT_DELAY-1][p] && !booked_sweep[lzo_pkg::INSERT_DELAY-1][p];
-        stream = booked_row[lzo_pkg::INSERT_DELAY-1][p][ROW_BITS-1 -: STREAM_BITS];
-        head_kept[p]     <= lookup && !booked_second[lzo_pkg::INSERT_DELAY-1][p] &&
-                            keep_arrived[stream] && !second_arrived[stream];
-        second_booked[p] <= (lzo_pkg::STREAMS'(1) << stream) &
-                            {lzo_pkg::STREAMS{lookup && booked_second[lzo_pkg::INSERT_DELAY-1][p]}};
-        write_source[p]  <= (REQUESTERS'(1) << {stream[STREAM_BITS-1:1], booked_second[lzo_pkg::INSERT_DELAY-1][p]}) &
-                            {REQUESTERS{lookup}};
-      end
+      head_kept     <= head_kept_next;
+      second_booked <= second_booked_next;
+      write_source  <= write_source_next;
     end
   end
 
@@ -197,27 +218,32 @@ module hash_bank
   end
 
   // Arbitrate among the registered requests. The arbiter is its own
-  // instance beside the bank's request register.
-  logic [1:0][REQUESTERS-1:0] select;
+  // instance, placed with the lookup queues, and keeps its own registered
+  // copy of every input, loaded a stage early from the same sources as the
+  // bank's. Its port selects come back to the bank through a register.
   logic [REQUESTERS-1:0]      grant;
-  logic                       request_any;
+  logic [1:0]                 granted_lookup;
   logic [1:0]                 hand_back;
   logic [1:0]                 write_keep;
 
   bank_arbiter #(
     .HAND_BACK (HAND_BACK)
   ) arbiter (
-    .core_clk      (core_clk),
-    .core_reset    (core_reset),
-    .request       (request),
-    .lookup_enable (lookup_enable),
-    .reserved      (reserved),
-    .booked_valid  (booked_valid[lzo_pkg::INSERT_DELAY]),
-    .booked_sweep  (booked_sweep[lzo_pkg::INSERT_DELAY]),
-    .booked_keep   (booked_keep),
-    .select        (select),
-    .grant         (grant),
-    .request_any   (request_any)
+    .core_clk           (core_clk),
+    .core_reset         (core_reset),
+    .request_next       (request_next),
+    .enable_next        (enable_next),
+    .reserved_next      (reserved_next),
+    .booked_valid_next  (booked_valid[lzo_pkg::INSERT_DELAY-1]),
+    .booked_sweep_next  (booked_sweep[lzo_pkg::INSERT_DELAY-1]),
+    .head_kept_next     (head_kept_next),
+    .second_booked_next (second_booked_next),
+    .insert_keep        (insert_keep),
+    .insert_second      (insert_second),
+    .grant              (grant),
+    .granted_select     (select_1),
+    .granted_lookup     (granted_lookup),
+    .granted_second     (booked_second_1)
   );
 
   always_comb begin
@@ -262,27 +288,26 @@ module hash_bank
                     (!request_any && !booked_valid[lzo_pkg::INSERT_DELAY][1]));
   end
 
-  // Register the grant
+  // Register the grant. The lookups of stage 1 come from the arbiter's
+  // registered selects.
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      booked_valid_1[p] = (granted_lookup[p] || booked_sweep[1][p]) && !clearing;
+  end
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       booked_valid  <= '0;
       booked_sweep  <= '0;
       booked_second <= '0;
-      select_1      <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        logic second;
-        second = 1'b0;
-        for (int j = 0; j < PAIRS; j++)
-          second = second || select[p][2*j+1];
-        booked_valid[1][p] <= (|select[p] || sweep_read[p]) && !clearing;
-        booked_sweep[1][p]  <= sweep_read[p];
-        booked_second[1][p] <= second;
-      end
-      select_1 <= select;
-      for (int d = 2; d <= lzo_pkg::INSERT_DELAY; d++) begin
+      booked_sweep[1] <= sweep_read;
+      booked_valid[2]  <= booked_valid_1;
+      booked_second[2] <= booked_second_1;
+      for (int d = 2; d <= lzo_pkg::INSERT_DELAY; d++)
+        booked_sweep[d] <= booked_sweep[d-1];
+      for (int d = 3; d <= lzo_pkg::INSERT_DELAY; d++) begin
         booked_valid[d]  <= booked_valid[d-1];
-        booked_sweep[d]  <= booked_sweep[d-1];
         booked_second[d] <= booked_second[d-1];
       end
       booked_valid[6] <= booked_valid[5] & ~release_booking;
@@ -324,7 +349,7 @@ module hash_bank
       for (int i = 0; i < SWEEP_SLOTS; i++) begin
         slot_match[i] <= 1'b0;
         for (int p = 0; p < 2; p++)
-          if (booked_valid[1][p] && !booked_sweep[1][p] && row_1[p] == slot_row[i])
+          if (booked_valid_1[p] && !booked_sweep[1][p] && row_1[p] == slot_row[i])
             slot_match[i] <= 1'b1;
       end
     end
@@ -524,6 +549,12 @@ module hash_bank
     sweep_entry <= ram_q[booked_sweep[3][1]][ENTRY_BITS-1 -: STREAM_BITS+lzo_pkg::TAG_BITS];
 
   // Reserve a port for a sweep that has waited too long
+  always_comb begin
+    reserved_next[0] = starve_count == 4'hF && !booked_valid[lzo_pkg::INSERT_DELAY-1][0];
+    reserved_next[1] = starve_count == 4'hF && booked_valid[lzo_pkg::INSERT_DELAY-1][0] &&
+                       !booked_valid[lzo_pkg::INSERT_DELAY-1][1];
+  end
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       starve_count <= '0;
@@ -533,9 +564,7 @@ module hash_bank
         starve_count <= starve_count == 4'hF ? starve_count : starve_count + 1'b1;
       else
         starve_count <= '0;
-      reserved[0] <= starve_count == 4'hF && !booked_valid[lzo_pkg::INSERT_DELAY-1][0];
-      reserved[1] <= starve_count == 4'hF && booked_valid[lzo_pkg::INSERT_DELAY-1][0] &&
-                     !booked_valid[lzo_pkg::INSERT_DELAY-1][1];
+      reserved <= reserved_next;
     end
   end
 

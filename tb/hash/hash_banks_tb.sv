@@ -102,7 +102,7 @@ module hash_banks_tb
     assign debug_port_free[k]   = unit.banks.banks[k].bank.arbiter.port_free;
     for (genvar p = 0; p < 2; p++) begin : ports
       assign debug_hand_back[k][p] = unit.banks.banks[k].bank.hand_back[p] &&
-                                     |unit.banks.banks[k].bank.select[p];
+                                     |unit.banks.banks[k].bank.arbiter.select[p];
     end
   end
 
