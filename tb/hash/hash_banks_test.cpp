@@ -189,6 +189,8 @@ struct Engine {
   int max_pool = 300;
   int page_limit = -1;
   std::vector<int> target_banks;  // empty means any bank
+  bool alternate_banks = false;   // never the bank of the position before
+  int last_bank = -1;
   std::vector<int> fixed_pool;    // used on every page when set
 
   // statistics, counted per presentation
@@ -200,6 +202,8 @@ struct Engine {
   uint64_t wait = 0;
   uint64_t longest_wait = 0;
   uint64_t credit_stalls = 0;
+  uint64_t refusals = 0;
+  uint64_t own_refusals = 0;
   uint64_t issued = 0;
   uint64_t run_cycles = 0;
   uint64_t ready_wait = 0;
@@ -487,12 +491,19 @@ class Bench {
     engine.epoch_change_cycle = cycle;
   }
 
-  int draw_hash(const Engine& engine, int stream) {
+  int draw_hash(Engine& engine, int stream) {
     int hash = engine.pool[pick(0, static_cast<int>(engine.pool.size()) - 1)];
-    if (!engine.target_banks.empty()) {
-      int bank = engine.target_banks[pick(0, static_cast<int>(engine.target_banks.size()) - 1)];
+    std::vector<int> banks = engine.target_banks;
+    if (engine.alternate_banks) {
+      if (banks.empty())
+        for (int k = 0; k < kBanks; k++) banks.push_back(k);
+      banks.erase(std::remove(banks.begin(), banks.end(), engine.last_bank), banks.end());
+    }
+    if (!banks.empty()) {
+      int bank = banks[pick(0, static_cast<int>(banks.size()) - 1)];
       hash = (hash & ~15) | (bank ^ (2 * stream));
     }
+    engine.last_bank = bank_of(stream, hash);
     return hash;
   }
 
@@ -828,6 +839,21 @@ class Bench {
           }
         }
     }
+    // Count each refused head, and whether both ports of its bank were
+    // booked by the stream's own grants INSERT_DELAY cycles before
+    for (int pair = 0; pair < kPairs; pair++) {
+      int s = 2 * pair + presented_phase;
+      const QueueModel& model = model_[s];
+      if (!model.head_valid || model.head.zero || !model.clear_seen || head_granted[pair]) continue;
+      int own = 0;
+      for (int kind = 0; kind < 2; kind++) {
+        const GrantRecord& booked = record(cycle - kInsertDelay, s, kind);
+        if (booked.granted && booked.bank == bank_of(s, model.head.hash)) own++;
+      }
+      engines[s].refusals++;
+      if (own == 2) engines[s].own_refusals++;
+    }
+
     for (int pair = 0; pair < kPairs; pair++) {
       QueueModel& model = model_[2 * pair + presented_phase];
       model.grant_head = head_granted[pair];
@@ -1310,7 +1336,11 @@ void test_same_row(Bench& bench) {
          bench.errors == before && bench.coverage.same_row_pairs >= 32);
 }
 
-// DR-22: a stream that is never refused issues a position in every cycle
+// DR-22: a stream that is never refused issues a position in every cycle.
+// Each stream's consecutive positions go to different banks, so a head and
+// its second never share a bank and the stream's own bookings hold at most
+// one port of a bank in any of its grant cycles. No lookup can then be
+// refused, kept or squashed, with or without hand-back.
 void test_full_rate(Bench& bench, uint64_t cycles) {
   std::printf("test: never-refused streams issue every cycle (DR-22)\n");
   for (int streams : {1, 8}) {
@@ -1325,32 +1355,62 @@ void test_full_rate(Bench& bench, uint64_t cycles) {
       engine.restart_probability = 0.0;
       engine.abort_probability = 0.0;
       engine.zero_probability = 0.2;
-      engine.keep_probability = 0.0;
-      // each stream owns two banks, and squashed bookings leave the sweep room
+      engine.keep_probability = 0.5;
+      engine.alternate_banks = true;
+      // each stream owns two banks, and the sweep reads in the other phase
       if (streams > 1) engine.target_banks = {2 * s, 2 * s + 1};
     }
     bench.run(100);
     uint64_t stalls = 0, issued = 0, refusals = 0;
     for (int s = 0; s < streams; s++) {
-      bench.engines[s].credit_stalls = 0;
-      bench.engines[s].issued = 0;
-      bench.engines[s].lookup_cycles = bench.engines[s].lookup_grants = 0;
+      Engine& engine = bench.engines[s];
+      engine.credit_stalls = engine.issued = 0;
+      engine.lookup_cycles = engine.lookup_grants = engine.second_lookups = engine.second_grants = 0;
     }
     bench.run(cycles);
     for (int s = 0; s < streams; s++) {
-      stalls += bench.engines[s].credit_stalls;
-      issued += bench.engines[s].issued;
-      refusals += bench.engines[s].lookup_cycles - bench.engines[s].lookup_grants;
+      const Engine& engine = bench.engines[s];
+      stalls += engine.credit_stalls;
+      issued += engine.issued;
+      refusals += engine.lookup_cycles - engine.lookup_grants + engine.second_lookups - engine.second_grants;
     }
     bench.quiesce();
-    std::printf("  %d stream%s: %llu positions in %llu cycles, %llu credit stalls, %llu refusals\n", streams,
-                streams > 1 ? "s" : "", static_cast<unsigned long long>(issued),
+    std::printf("  %d stream%s: %llu positions in %llu cycles, %llu credit stalls, %llu refused heads and seconds\n",
+                streams, streams > 1 ? "s" : "", static_cast<unsigned long long>(issued),
                 static_cast<unsigned long long>(cycles), static_cast<unsigned long long>(stalls),
                 static_cast<unsigned long long>(refusals));
     std::string name = std::to_string(streams) + (streams > 1 ? " streams" : " stream") +
-                       " on their own banks issue one position every cycle";
-    report(name.c_str(), bench.errors == before && stalls == 0 && issued == cycles * streams);
+                       " never refused issue one position every cycle";
+    report(name.c_str(), bench.errors == before && refusals == 0 && stalls == 0 && issued == cycles * streams);
   }
+
+  // A lone stream on any bank, its head and second free to share one, with
+  // every insert squashed. Only its own bookings can refuse it: with
+  // hand-back none do, and without, a head is refused only when both ports
+  // of its bank are booked by its own head and second of INSERT_DELAY
+  // cycles before.
+  start(bench, false);
+  int before = bench.errors;
+  Engine& engine = bench.engines[0];
+  engine.state = Engine::kIdle;
+  engine.min_lookups = engine.max_lookups = 1000000;
+  engine.min_pool = engine.max_pool = 2048;
+  engine.skip_probability = 0.0;
+  engine.restart_probability = 0.0;
+  engine.abort_probability = 0.0;
+  engine.zero_probability = 0.2;
+  engine.keep_probability = 0.0;
+  bench.run(100);
+  engine.credit_stalls = engine.issued = engine.refusals = engine.own_refusals = 0;
+  bench.run(cycles);
+  bench.quiesce();
+  std::printf("  lone stream on any bank: %llu positions in %llu cycles, %llu refused heads, %llu of them on "
+              "ports its own bookings hold\n",
+              static_cast<unsigned long long>(engine.issued), static_cast<unsigned long long>(cycles),
+              static_cast<unsigned long long>(engine.refusals), static_cast<unsigned long long>(engine.own_refusals));
+  bool expected = kHandBack ? engine.refusals == 0 && engine.issued == cycles : engine.own_refusals == engine.refusals;
+  report("a lone stream is refused only where its own bookings hold both ports of its bank",
+         bench.errors == before && expected);
 }
 
 // Find a sweep slot of stream 0 on a row holding a stale entry that will be
