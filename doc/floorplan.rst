@@ -8,25 +8,25 @@ transmitter and the completion queue face banks 2 and 3 on the right edge.
 The engines, with their page buffers, output units and slot logic, are left
 to the placer, which puts them around the hash unit.
 
-Inside the hash unit, each of the sixteen banks has its block RAM fixed to
-one site and its request register, arbiter, bookings and sweep in a region
-around that site, so the arbiter's grant and the read address never leave
-the bank. The eight lookup queues, their grant registers and the result
-registers share a region between the two block RAM rows that hold the banks.
-A queue's requests reach every bank's request register, and every bank's
-grants and results come back, each in a whole cycle, because both ends are
-registered. ``flow/pnr.sh`` and ``flow/ooc.sh`` run ``flow/floorplan.py``
-before placement, and the script gives nextpnr one rectangular region for
-each bank, its block RAM, the lookup queues and the two link units. A cell
-takes the first region that matches it.
+Inside the hash unit, the lookup region holds the whole grant loop: the
+eight lookup queues with their grant registers, and every bank's arbiter with
+its request register. Each arbiter keeps its own registered copies of the
+bank state it reads (the booked ports due, the sweep's reserved ports, the
+landed insert decisions for hand-back and the lookup enable), loaded a stage
+early from the same sources as the bank's own registers, and its port
+selects return to the bank through a register. Both hops of the loop, from
+the queues to the request registers and from the arbiters to the grant
+registers, therefore stay inside the region, and only registered wires cross
+to the banks, which the placer puts around it. ``flow/pnr.sh`` and
+``flow/ooc.sh`` run ``flow/floorplan.py`` before placement, and the script
+gives nextpnr one rectangular region for the lookup loop, one for the rest of
+the hash unit and one for each link unit.
 
 Regions
 -------
 
 Coordinates are tile columns (x, 0 to 126) and rows (y, 0 to 95). Block RAM
-rows lie at y = 22, 46, 70 and 82. Banks 0 to 7 use the row at y = 46 and
-banks 8 to 15 the row at y = 70, so the upper engines keep the row at y = 22
-and the lower engines the row at y = 82.
+rows lie at y = 22, 46, 70 and 82.
 
 .. list-table::
    :header-rows: 1
@@ -35,18 +35,14 @@ and the lower engines the row at y = 82.
      - Cells
      - x
      - y
-   * - ram\ *k*
-     - the DP16KD of bank *k* (``table_unit.banks.banks[k].bank.ram.block``)
-     - 13, 26, 40, 53, 71, 84, 98, 111 for *k* mod 8 = 0 to 7
-     - 46 for *k* below 8, else 70
-   * - bank\ *k*
-     - the rest of ``table_unit.banks.banks[k].bank`` (request register, arbiter, bookings, sweep)
-     - 6 to 19, 20 to 32, 33 to 46, 47 to 61, 62 to 77, 78 to 90, 91 to 104, 105 to 118
-     - 36 to 56 for *k* below 8, else 60 to 80
    * - lookup
-     - the rest of ``table_unit`` (queues, grant registers, result gathering and registers, tags)
-     - 44 to 83
-     - 50 to 66
+     - the flip-flops of the lookup queues and bank arbiters, the queue rings, and every logic cell fed only from them
+     - 44 to 87
+     - 33 to 59
+   * - hash
+     - the rest of ``table_unit`` (banks, bookings, sweep, result gathering, tags)
+     - 8 to 118
+     - 16 to 78
    * - receiver
      - ``receiver`` (training, framing, dispatcher, CRC)
      - 1 to 40
@@ -56,20 +52,25 @@ and the lower engines the row at y = 82.
      - 86 to 125
      - 4 to 66
 
-The hash unit is synthesized flat, so its cells carry the names of the nets
-they drive, and a bank's cells are found by its instance name in them. Note
-that Yosys names a cell it created after a neighbouring net, so a few
-thousand cells of the result gathering are named after one bank and placed
-in its region (see the run record of the hash unit out of context).
+Yosys names a mapped cell after a neighbouring net, so in the flat hash unit
+a cell's name does not tell which instance it belongs to. The script
+therefore finds the loop's flip-flops by the source file that Yosys records
+on each of them (``rtl/hash/lookup_queue.sv`` and ``rtl/hash/bank_arbiter.sv``)
+and the queue rings by name. It then adds every logic cell whose inputs all
+come from the region or from a port, until none is left, which takes the
+arbiters, the grant gathering and the queues' own logic. The bank logic that
+loads the arbiters' copies reads bank registers, so it stays out. Carry
+chains are left to the placer. The script prints how many cells of each kind
+the region took. On the whole design at commit 1c3f9e6 it took 2,809
+registers, 960 ring cells and 4,023 logic cells, and out of context 2,841,
+960 and 3,983.
 
-The receiver and transmitter regions overlap the outer bank regions.
-The I/O cells, PLLs and clock cells stay where the constraints and the
-packer put them. The script stops place and route when a region matches no
-cell, so a renamed instance cannot drop the floorplan unnoticed.
-
-The bank regions hold about 2,400 LUTs each for about 1,200 LUTs of a bank,
-and the lookup region about 5,400 LUTs for the queues and the gathering.
-The lookup region overlaps the inner bank regions.
+The lookup region holds about 9,500 LUTs for about 4,000 logic cells. The
+receiver and transmitter regions overlap the hash region at its sides. The
+I/O cells, PLLs and clock cells stay where the constraints and the packer put
+them. The script stops place and route when a region matches no cell, so a
+renamed instance cannot drop the floorplan unnoticed. Out of context
+(``FLOORPLAN_UNIT=hash_unit``) only the lookup region is made.
 
 Effect on routing
 -----------------
@@ -85,8 +86,8 @@ placer would on its own, and the hash region took about 30,700 cells in
 3,075 tiles. The engine regions were therefore dropped and the other three
 widened.
 
-With the earlier regions, one for the whole hash unit and one for the
-lookup queues, four seeds of the same netlist had 60,000 to
+With an earlier form of these regions, whose lookup region held only the
+queues, four seeds of the same netlist had 60,000 to
 91,000 arcs left in the router's queue after half an hour, against 83,000
 and 145,000 without regions on seeds 1 and 2, and seed 4 finished routing in
 2.2 hours (runs/pnr-grade8-congestion.md). The regions also raised the

@@ -97,3 +97,84 @@ register.
 Not run: the whole-design flow with the new floorplan, the full netlist
 smoke test and `make hash-lockstep`, whose reference commit has the old
 latencies, so it cannot match.
+
+## The whole grant loop in one lookup region
+
+The per-bank floorplan was dropped. Each bank arbiter now registers its own
+copies of what it reads from the bank (requests, lookup enable, reserved
+ports, the bookings due and the landed keep and second flags), loaded a
+stage early from the same sources as the bank's registers, and returns its
+port selects and booking flags to the bank through a register. One central
+lookup region (x 44 to 87, y 33 to 59) takes the queues and all sixteen
+arbiters. Its flip-flops are found by the source file Yosys records on
+them, not by name, and a logic cell joins when all its inputs come from the
+region. The script reports:
+
+    floorplan: lookup takes 2841 queue and arbiter registers
+    floorplan: lookup takes 960 queue ring cells
+    floorplan: lookup takes 3983 loop logic cells
+    floorplan: lookup holds 7784 cells
+
+On the whole-design netlist of the same commit it takes 2,809, 960 and
+4,023 cells, and the hash, receiver and transmitter regions take 29,371,
+4,600 and 4,240 (checked before placement only).
+
+    SPEED=7 SEED=1 make hash-ooc    (seeds 1 to 3)
+    SPEED=8 SEED=1 make hash-ooc
+
+| Floorplan | Grade | Seed | Routed |
+|---|---:|---:|---:|
+| lookup region holding the queues only | 7 | 1 | 75.36 MHz |
+| lookup region holding the whole loop | 7 | 1 | 85.55 MHz |
+| lookup region holding the whole loop | 7 | 2 | not finished (still routing after 29 minutes, 3,595 wires overused) |
+| lookup region holding the whole loop | 7 | 3 | 83.7 MHz |
+| lookup region holding the whole loop | 8 | 1 | 95.5 MHz |
+
+The grant loop no longer appears among the worst paths. On seed 1 the worst
+path (11.69 ns, 9.36 ns routing, 9 LUTs) stays inside bank 7, from a sweep
+register at (47,32) through the reservation and sweep read logic, which the
+placer spread to (75,35), (95,57) and (100,65). On seed 3 it (11.94 ns, 9.28
+ns routing, 9 LUTs) runs from queue 0's front index at (48,35) through a ring
+read and a carry chain at (46,24), outside the region because carry chains
+are left to the placer, into the request lines of banks 2 and 10 and a
+request register at (57,54).
+
+On grade 8 the worst path (10.47 ns, 8.46 ns routing, 9 LUTs) is the first
+hop of the loop inside the region: queue 4's outcome register at (66,43)
+through the take, a ring read, a carry chain and the head selection into
+bank 8's arbiter request register at (80,50).
+
+This was the first of the three attempts on grade 7. The next steps, not yet
+taken: hold each bank's sweep and booking logic
+together (by connectivity from its block RAM, since names cannot be
+trusted), and take the queues' carry chains into the lookup region.
+
+## Size after the change
+
+| Cells | Before | After |
+|---|---:|---:|
+| LUT4 | 19,454 | 19,914 |
+| CCU2C | 541 | 541 |
+| LUT equivalents | 20,536 | 20,996 |
+| TRELLIS_FF | 14,429 | 14,829 |
+| TRELLIS_DPR16X4 | 192 | 192 |
+
+The 460 LUTs are each arbiter's own keep decode and booking flags and each
+bank's own request OR. The limit is 21,449.
+
+## Full-rate test restated
+
+The test that failed with hand-back off now asserts what the specification
+claims. Each stream's consecutive positions go to different banks, so a head
+and its second never share a bank and no lookup can be refused. One stream
+and eight streams issued 20,000 and 160,000 positions in 20,000 cycles with
+no refused head or second and no credit stall, with hand-back on and off. A
+lone stream on any bank with every insert squashed is checked apart: with
+hand-back on it was never refused, and with it off 13 heads were refused,
+all 13 with both ports of their bank booked by the stream's own head and
+second of 12 cycles before. `make hash-test` passes 21 of 21 with each
+setting, and `make hash-mutant` catches all 16 planted faults.
+
+A copy of the bench with 6 credits fails all three checks (17,504 positions
+in 20,000 cycles, 2,496 credit stalls). With 7 credits the bench still
+passes, so the loop needs 7 credits and 8 leave one spare.
