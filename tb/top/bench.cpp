@@ -168,6 +168,7 @@ void Bench::find_primitives() {
         tap.page_end = static_cast<const uint8_t*>(var_typed(scope, "page_end", VLVT_UINT8));
         tap.page_start_slot = static_cast<const uint8_t*>(var_typed(scope, "page_start_slot", VLVT_UINT8));
         tap.slot_complete = static_cast<const uint8_t*>(var_typed(scope, "slot_complete", VLVT_UINT8));
+        tap.table_ready = static_cast<const uint8_t*>(var_typed(scope, "table_ready", VLVT_UINT8));
       }
     }
     if (find_var(scope, "head_banks") && find_var(scope, "second_banks") && find_var(scope, "result_zero")) {
@@ -213,7 +214,7 @@ void Bench::find_primitives() {
                   second_tap_ && !engine_taps_.empty() && request_bits_ % engine_taps_.size() == 0;
   for (const EngineTap& tap : engine_taps_)
     complete = complete && tap.page_start && tap.page_start_id && tap.page_start_status && tap.page_end &&
-               tap.page_start_slot && tap.slot_complete;
+               tap.page_start_slot && tap.slot_complete && tap.table_ready;
   if (!complete) {
     if (!engine_taps_.empty() || result_valid_tap_)
       std::printf("bench: engine or hash unit signals incomplete, engine pages are not timed\n");
@@ -450,6 +451,9 @@ void Bench::sample_engines() {
       if (((complete_now >> slot) & 1u) && !((tap.complete_last >> slot) & 1u)) tap.complete_rise[slot] = core_cycles_;
     tap.complete_last = complete_now;
 
+    // count the cycles without table_ready while the engine has no open page
+    if (tap.open < 0 && !(*tap.table_ready & 1u)) ++tap.table_low;
+
     if ((*tap.page_end & 1u) && tap.open >= 0) {
       EnginePage& page = engine_pages_[size_t(tap.open)];
       page.cycles = core_cycles_ - page.start;
@@ -467,6 +471,8 @@ void Bench::sample_engines() {
       page.status = *tap.page_start_status;
       page.own_start = core_cycles_;
       page.start = std::max(tap.last_end, tap.complete_rise[*tap.page_start_slot & 1u]);
+      page.table_wait = tap.table_low;
+      tap.table_low = 0;
       engine_pages_.push_back(page);
       int index = int(engine_pages_.size() - 1);
       if (page.status == 0) {

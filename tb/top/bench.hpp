@@ -46,6 +46,7 @@ struct EnginePage {
   uint64_t own_start = 0;
   uint64_t cycles = 0;
   uint64_t own_cycles = 0;
+  uint64_t table_wait = 0;
   bool ended = false;
   uint64_t grants = 0;
   uint64_t refusals = 0;
@@ -180,6 +181,8 @@ class Bench {
     const uint8_t* page_end = nullptr;
     const uint8_t* page_start_slot = nullptr;
     const uint8_t* slot_complete = nullptr;
+    const uint8_t* table_ready = nullptr;
+    uint64_t table_low = 0;
     uint8_t complete_last = 0;
     uint64_t complete_rise[2] = {0, 0};
     uint64_t last_end = 0;

@@ -17,6 +17,7 @@ public_flat_rd -module "page_engine" -var "page_start_status"
 public_flat_rd -module "page_engine" -var "page_end"
 public_flat_rd -module "page_engine" -var "page_start_slot"
 public_flat_rd -module "page_engine" -var "slot_complete"
+public_flat_rd -module "page_engine" -var "table_ready"
 
 // count each stream's presented lookups, lookup results and refused heads
 public_flat_rd -module "hash_unit" -var "core_clk"

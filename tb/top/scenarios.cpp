@@ -672,9 +672,12 @@ void report_engine_pages(Bench& bench, const std::vector<uint32_t>& ids) {
       slowest_class = entry.first;
     }
   for (size_t index = 0; index < over_cap.size() && index < 5; ++index)
-    std::printf("page %u (%s) on engine %u took %llu engine cycles, over the %u-cycle cap\n",
+    std::printf("page %u (%s) on engine %u took %llu engine cycles, over the %u-cycle cap, %llu from its page_start "
+                "and %llu idle without table_ready before it\n",
                 over_cap[index].first->id, over_cap[index].second.c_str(), over_cap[index].first->engine,
-                (unsigned long long)over_cap[index].first->cycles, options.page_cycle_cap);
+                (unsigned long long)over_cap[index].first->cycles, options.page_cycle_cap,
+                (unsigned long long)over_cap[index].first->own_cycles,
+                (unsigned long long)over_cap[index].first->table_wait);
   char text[200];
   std::snprintf(text, sizeof text, "%zu of %zu pages over the %u-cycle cap, the slowest page %u (%s) at %llu cycles",
                 over_cap.size(), ids.size(), options.page_cycle_cap, slowest_id, slowest_class.c_str(),
