@@ -69,14 +69,16 @@ each routed run. About half of the hash unit is the crossbar's multiplexers,
 because a LUT4 holds at most two select-and-data pairs while each of the 32
 bank ports selects 22 bits from eight queue heads and each stream selects 13
 result bits from 32 ports. The rest is the sixteen banks' arbiters, sweeps and
-RAM port logic and the eight request queues, so the unit is near 17,000 LUTs
-rather than the 6,000 expected. Each engine needs about 3,100 LUTs against
-3,200, including the bytes of every issued position kept until its result
-returns and a history of the bytes that forwarding compares. Each output unit
-needs about 1,450 LUTs against 900, most of them in the packer's rotation and
-byte enables, the slot selects with their parity and the length and match
-codes. The whole design comes to about 64,000 LUTs, 77% of the device, and
-the packer fills 83% of its logic cells, which slows routing.
+RAM port logic and the eight request queues, so the unit is near 21,000 LUT
+equivalents rather than the 6,000 expected. Each engine needs about 3,360
+against 3,200, including the bytes of every issued position kept until its
+result returns and a history of the bytes that forwarding compares. Each
+output unit needs about 1,460 against 900, most of them in the packer's
+rotation and byte enables, the slot selects with their parity and the length
+and match codes. The whole design comes to about 68,000 LUT equivalents and
+48,000 flip-flops, and the packer fills about 89% of the logic cells, which
+slows routing. The registers of the two-cycle grant loop and the hops added
+about 7,500 flip-flops against release 1.0.
 
 The floorplan differs from the plan. The plan gives each engine a region with
 its page buffers and output unit around the hash unit. On the registered
@@ -1052,10 +1054,13 @@ Grant rate
 ^^^^^^^^^^
 
 In the hash unit testbench (``make hash-test``), random load on all eight
-streams with 70% of the inserts kept gave each stream's lookup head a grant on
-89.4% to 90.1% of its cycles, and 84.8% to 86.0% with ``HAND_BACK`` off. With
-all eight streams on one bank the figures were 14.3% and 12.2%, and no head
-waited more than 14 cycles.
+streams gave each stream 90.2% to 91.6% of its presented lookups as grants,
+and 85.1% to 86.8% with ``HAND_BACK`` off. With all eight streams on one bank
+the figures were 20.1% to 20.3% and 13.3%. With streams 0, 2, 4 and 6 and
+stream 7 on one bank, each presenting a head and a second every time, no head
+waited more than 18 cycles. At 120,000 pages a second the top-level bench
+measured grant rates of 94.3% on text pages and 94.7% on pointer pages of the
+mixed corpus, and 90.4% and 91.0% on the hammer corpus (runs/full-size-runs-rev3.md).
 
 Unit interfaces
 ---------------
