@@ -1060,7 +1060,7 @@ the figures were 20.1% to 20.3% and 13.3%. With streams 0, 2, 4 and 6 and
 stream 7 on one bank, each presenting a head and a second every time, no head
 waited more than 18 cycles. At 120,000 pages a second the top-level bench
 measured grant rates of 94.3% on text pages and 94.7% on pointer pages of the
-mixed corpus, and 90.4% and 91.0% on the hammer corpus (runs/full-size-runs-rev3.md).
+mixed corpus, and 90.4% and 91.0% on the hammer corpus (runs/full-size-runs-96fda14.md).
 
 Unit interfaces
 ---------------
