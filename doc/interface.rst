@@ -541,7 +541,7 @@ it says that the order is free, and a test must accept either result.
    * - which engine takes a page
      - An engine with both slots free goes first, otherwise the next engine in turn whose next slot is free. The choice depends on timing, so the engine number in the completion header is free. The payload does not depend on it.
    * - two pages finishing in the same cycle on different engines
-     - The completion queue takes one completion a ``core_clk`` cycle, round-robin from the engine after the one that posted last, so a completion waits behind at most seven others. Frames go out in the queue's order. The pages of one engine are posted in request order.
+     - Each output unit posts a finished page once, and the completion queue holds it as waiting until it is queued. The queue grants one waiting engine a ``core_clk`` cycle, round-robin from the engine after the one granted last, and queues the granted page in the next cycle, so a completion waits behind at most seven others. Frames go out in the queue's order. The pages of one engine are posted in request order, and an engine posts its next page only after the queue has answered the last one.
    * - a counter read while it counts
      - The 32 bits are coherent. The value may lag the events by the crossing latency in the next table.
    * - a register access during a domain reset
