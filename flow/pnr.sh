@@ -8,6 +8,10 @@ constraints=$2
 out=$3
 shift 3
 speed=${SPEED:-8}
+case "$speed" in
+  7 | 8) ;;
+  *) echo "pnr: FAIL: speed grade $speed, the design closes on grades 8 and 7 only"; exit 1 ;;
+esac
 seed=${SEED:-1}
 router=${ROUTER:-router1}
 mkdir -p "$out"
