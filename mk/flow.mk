@@ -67,7 +67,7 @@ timing-selftest:
 	@if flow/pnr.sh $(BUILD)/timing/none.json $(LPF) $(BUILD)/timing/pnr --timing-allow-fail > $(BUILD)/timing/option.txt; then \
 	  echo "timing-selftest: FAIL: --timing-allow-fail was passed to nextpnr"; exit 1; \
 	else echo "timing-selftest: --timing-allow-fail is refused"; fi
-	@if SPEED=6 flow/pnr.sh $(BUILD)/timing/none.json $(LPF) $(BUILD)/timing/pnr > $(BUILD)/timing/grade.txt; then \
+	@if env SPEED\=6 flow/pnr.sh $(BUILD)/timing/none.json $(LPF) $(BUILD)/timing/pnr > $(BUILD)/timing/grade.txt; then \
 	  echo "timing-selftest: FAIL: speed grade 6 was passed to nextpnr"; exit 1; \
 	else grep "speed grade 6" $(BUILD)/timing/grade.txt; echo "timing-selftest: a grade other than 8 and 7 is refused"; fi
 
