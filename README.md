@@ -38,14 +38,15 @@ which you can make a link to a cache folder.
 | `make lint` | Verilator lint of the whole design | yes |
 | `make constraints-check` | LPF against the pin and bank plan, the package database and the clock plan, flow settings against the device and grade | yes |
 | `make pin-plan-selftest` | the pin plan check rejects a wrong complement pin and a wrong bank count | yes |
+| `make pinout-check`, `make pinout-selftest` | the LPF's ports, sites and I/O settings against the release 1.0 pinout, and a moved pin and a changed standard rejected | yes |
 | `make model-test` | bit-exact model tests, fixed vectors and the liblzo2 round trip | yes |
 | `make decoder-test` | independent decoder tests and the round trip of every model stream | yes |
-| `make unit-test` | unit testbenches of the engine, output unit, hash banks, receiver, transmitter and registers | yes |
+| `make unit-test` | unit testbenches of the engine, output unit, hash unit (its own bench and the paired-lookup bench written from the specification, `hash-pair-test`), receiver, transmitter and registers | yes |
 | `make sim` | twelve top-level scenarios through the pins | yes |
 | `make synth` | Yosys `synth_ecp5` of the whole design | yes |
 | `make resets` | no domain reset enables a flop in the netlist, and a planted case is rejected (`resets-selftest`) | yes |
 | `make crossings-selftest` | the routed crossing check rejects an unlisted and a late crossing | yes |
-| `make timing-selftest` | the routed timing check rejects a hold violation, a cut log and an allow-fail option | yes |
+| `make timing-selftest` | the routed timing check rejects a hold violation, a cut log, an allow-fail option and a speed grade other than 8 and 7 | yes |
 | `make pack-check` | pin plan check, a planted pin fault, nextpnr pack | yes |
 | `make xcheck-top` | Icarus four-state run of the top level through reset | yes |
 | `make netlist-ram-test` | block RAM netlist model against the RTL memories | yes |
@@ -56,12 +57,13 @@ which you can make a link to a cache folder.
 | `make model-report` | compression and cycle estimate over 10,000 pages | no |
 | `make model-cycle-compare` | single-stream cycle estimate against the engine RTL, page by page, within 2% per class | no |
 | `make model-cycles-eight` | eight streams against the sixteen banks in the cycle model | no |
-| `make fullrate`, `make hammer`, `make saturate` | full-rate Verilator runs, each page checked against the 5,237-cycle cap (`fullrate-selftest` lowers the cap) | no |
+| `make fullrate`, `make hammer`, `make saturate` | full-rate Verilator runs, each page checked against the 5,234-cycle cap counted from the later of its engine's previous page end and its slot's completion (`fullrate-selftest` lowers the cap) | no |
+| `make hash-pair-selftest`, `make hash-pair-mutant` | the paired-lookup bench rejects planted inputs, and the hash unit's planted faults | no |
 | `make engine-start-selftest`, `make link-tx-selftest` | the engine bench rejects a page start with commands still on their way, and the transmit bench rejects a completion posted twice | no |
 | `make coverage` | line coverage of the RTL under the top-level bench | no |
 | `make netlist-smoke` | smoke scenario on the synthesized netlist (about 20 minutes) | no |
 | `make ooc` | out-of-context timing of each unit | no |
-| `make engine-lockstep`, `make hash-lockstep`, `make output-lockstep` | the unit beside its own sources at an earlier commit on its bench's traffic, every output compared in every cycle | no |
+| `make engine-lockstep`, `make hash-lockstep`, `make output-lockstep` | the unit beside its own sources at an earlier commit on its bench's traffic, every output compared in every cycle (their references predate the final revision-3 timing and ports and no longer match, see the known issues) | no |
 | `make link-tx-lockstep` | the transmitter beside the netlist of its sources at commit d7f6ad3 on the lock-step bench's traffic, every output compared in every cycle | no |
 | `make pnr SEED=n SPEED=8` | place and route in the floorplan with router1, then the pin, crossing, timing and hold checks | no |
 | `make bitstream`, `make flash-image` | pack the routed configuration, and assemble and read back the flash image | no |
