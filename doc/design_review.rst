@@ -164,12 +164,12 @@ below were fixed in the specification before the hash unit's RTL changed.
      - high
      - One stream alone on a text page. With the request register a pair is granted a cycle after it is presented, so with six credits the credits spent in the first six cycles come back only from the eighth, and one cycle in eight issues nothing. A head's restart also reaches its queue outside its phase. The earlier paired cycle model granted in the presentation cycle, so its margin did not describe this design.
      - Queues and credits of 8 against a credit loop of 6 or 7 cycles, the engine's store of issued positions to match (10 entries), and the restart stated from each kind of decision. The cycle model carries the request register, and the gate is judged on it.
-     - ``make model-test``, crossbar_tests group request register, one stream (fails with 6 credits). ``make engine-test``, group unrefused stream (no credit wait, fails with 6 credits). ``make hash-test``, one and eight streams that are never refused issue every cycle. ``make model-cycles-eight`` (runs/model-rev3-grant-loop.md).
+     - ``make model-test``, crossbar_tests group request register, one stream (fails with 6 credits). ``make engine-test``, group unrefused stream (no credit wait, fails with 6 credits). ``make hash-test``, one and eight streams that are never refused issue every cycle, and ``make hash-pair-test``, a lone stream in each phase issues 4,096 positions in 4,096 cycles (fails with 6 credits). ``make model-cycles-eight`` (runs/model-rev3-grant-loop.md).
    * - DR-24
      - high
      - A run of spaces starts at a head ``p`` with ``p + 1`` its second on the same row. ``p`` is kept as a literal and ``p + 1`` matches by forwarding, so both inserts are booked on the two ports of one address in one cycle, which the block RAM leaves undefined.
      - When both ports of a bank are booked for one row by a head and its second, the bank writes the second's insert when it is kept and otherwise the head's.
-     - ``make hash-test``, check that a head and its second booked on one row write the second's insert when kept, else the head's, under all four keep combinations, and ``make hash-mutant``, mutant both-write. ``make engine-test``, text pages with a head and its second kept on one address. ``make model-bad``, the pipeline variant that writes both inserts. crossbar_tests, a head and its second on one row write once.
+     - ``make hash-test``, check that a head and its second booked on one row write the second's insert when kept, else the head's, and ``make hash-mutant``, mutant both-write. ``make hash-pair-test``, the same row under all four keep combinations, read back by a later lookup. ``make engine-test``, text pages with a head and its second kept on one address. ``make model-bad``, the pipeline variant that writes both inserts. crossbar_tests, a head and its second on one row write once.
    * - DR-25
      - high
      - An engine holds ``completion_valid`` until it sees ``completion_ready``. Through a hop each way the queue still sees the valid in the two cycles after it posts, and posts the same page again, so two frames go out for one page and its slot is freed twice.

@@ -76,101 +76,93 @@ Commit 921c21e is release 1.0. Its release runs were made from a clean
 checkout: place and route on seeds 1 to 4, the full-rate, hammer and
 saturation runs, the models, the netlist smoke test, coverage, the four-state
 run, the bitstream and the flash image (runs/release-runs-921c21e.md). The
-pinout is frozen at this release. Commits after 921c21e shrink the hash and
-output units, place the lookup queues and the bank arbiters in a region of
-their own, synthesize the hash unit flat, and shorten the transmitter's
-paths, each with the unit's ports unchanged cycle for cycle. The one
-exception is the slot handshake, which registers its claim decision and
-raises the claim request one `rx_clk` cycle later (specification, section
-Page slots). The latest full-size runs are those of commit 2386688
-(runs/full-size-runs-2386688.md) and of commit 12664fa
-(runs/full-size-runs-12664fa.md). The design and flow files on this branch
-are those of commit 2386688; the commits after it change only run records
-and this guide. Every figure below names the run that made it, and each run
-record gives its commit.
+pinout is frozen at this release, and `make pinout-check` holds the LPF to
+it.
+
+This branch carries revision 3 of the lookup timing, which takes the grant
+out of a single cycle. Streams present in two phases, each its queue's head
+and the entry behind it, the requests are registered beside the bank
+arbiters and the grants beside the queues, each bank keeps a round-robin
+order per phase, and every insert is booked 12 cycles after its grant with a
+decision that names its booking. The hash banks read through the block RAM's
+output register, and the engine's command queue and the completion queue are
+reached through registered hops with credits and one-cycle posts. The
+specification, the eight-stream cycle model and the pipeline Murphi model
+were brought to these rules before the RTL (runs/model-rev3-grant-loop.md,
+runs/murphi-pipeline-rev3.md), and the design review's findings DR-23 to
+DR-28 each name their test. The full-size runs of this revision are those of
+commit 96fda14 (runs/full-size-runs-96fda14.md); the commits after it change
+only tests, flow checks, run records and documents. Release 1.1 is not
+recorded, because grade 8 has not closed. Every figure below names the run
+that made it, and each run record gives its commit.
 
 ### Met
 
 - The whole product is built in SystemVerilog at full size: eight engines,
-  the hash unit with sixteen shared banks behind a registered crossbar with
-  one request queue per stream, ten lanes each way with DELAYF, IDDRX2F and
-  ODDRX2F cells, two PLLs and the SPI register port.
+  the hash unit with sixteen shared banks behind the two-phase registered
+  grant loop with one request queue per stream, ten lanes each way with
+  DELAYF, IDDRX2F and ODDRX2F cells, two PLLs and the SPI register port.
 - The RTL matches the bit-exact model byte for byte on every page of every
   top-level scenario and unit testbench, and every stream round-trips through
   the project's own decoder and liblzo2 (`make sim`, `make model-test`,
   `make decoder-test`).
 - The model reports compression ratio and fallback share over 10,000
   generated pages: a stream ratio of 1.67 and 20.2% raw pages at the default
-  threshold of 3,584 (runs/model-report.md, commit 12664fa, the figures of
-  commit 75f7034).
-- The eight-stream cycle model, run before the crossbar RTL, gives text pages
-  4,609 cycles and pointer pages 4,463 on 4,000 hammer pages, with the slowest
-  page at 4,783 against the 5,237-cycle cap and both means under the 4,700
-  aim (runs/model-cycle-eight-streams.md, commit e71397d).
-- In Verilator at a 75 MHz `core_clk`, the full-rate mixed corpus completes
-  120,000 pages a second at 120,000 offered with the largest latency 86.4 us,
-  the hammer corpus 120,007 with 66.9 us, and the hammer corpus offered at
-  140,000 completes 133,561 pages a second with 151.3 us. Every page stays
-  under the 5,237-cycle cap, the slowest at 4,681 engine cycles, and text and
-  pointer pages average 4,356 to 4,535 and 4,244 to 4,432 cycles at grant
-  rates of 92.5% to 96.9% (runs/full-size-runs-12664fa.md, commit 12664fa;
-  the same figures on release 1.0 and on commit 2386688).
-- Both Murphi models pass, and each reviewed failure case, the crossbar's
-  included, ends in a counterexample with its fix removed
-  (runs/murphi-protocol.md, runs/murphi-pipeline.md). The four findings of the
-  protocol model are in the RTL, each with a directed test that fails on the
-  earlier RTL (runs/protocol-findings.md).
+  threshold of 3,584 (runs/model-report.md).
+- The eight-stream cycle model with the revision-3 timing meets the gate at
+  120,000 pages a second: on 4,000 hammer pages text pages average 4,802
+  cycles and pointer pages 4,547, the slowest 5,067, and on the mixed corpus
+  4,641 and 4,377, the slowest 5,002, all under the 5,234-cycle cap and the
+  4,995-cycle mean (runs/model-rev3-grant-loop.md).
+- In Verilator at a 75 MHz `core_clk` on commit 96fda14, the hammer corpus
+  completes 120,008 pages a second at 120,000 offered with the largest
+  latency 72.9 us and every page under the cap (slowest 5,134 cycles), and
+  the mixed corpus completes 119,991 pages a second with the largest latency
+  155.6 us. Text and pointer pages average 4,719 and 4,516 cycles on the
+  hammer corpus and 4,552 and 4,359 on the mixed one, at grant rates of 90.4%
+  to 94.7% (runs/full-size-runs-96fda14.md).
+- Both Murphi models pass within five minutes a run, and every broken variant
+  ends in a counterexample, the revision-3 ones included: one round-robin
+  order for both phases, both inserts of a head and its second on one row,
+  a discarded second's booking written, a booking distance of 11 and a
+  forwarding window of 11 (runs/murphi-pipeline-rev3.md,
+  runs/murphi-protocol.md).
+- The paired-lookup bench, written from the specification alone, passes on
+  the hash unit with hand-back on and off: a never-refused stream issues one
+  position a cycle, a head and its second on one row leave the entry the
+  sequential table holds under every keep combination, no stream waits more
+  than 20 cycles with four streams of one phase and one of the other on one
+  bank, and discarded seconds return nothing (runs/hash-pair-rev3.md).
 - The top-level bench covers 99.3% of the RTL lines with coverage points
-  (96.0% of all lines), and 99.5% (96.2%) with the unit benches, on commit
-  12664fa. A four-state Icarus run shows no unknown control signal after
+  (96.4% of all lines), and 99.5% (96.5%) with the unit benches, on commit
+  96fda14. A four-state Icarus run shows no unknown control signal after
   reset, and the smoke scenario passes on the synthesized netlist
-  (runs/full-size-runs-12664fa.md, runs/release-runs-921c21e.md,
-  runs/netlist-smoke.md).
-- The whole design routes on grade 8 on every seed run, with no hold
-  violation, every pin where the pin plan puts it and every routed clock
-  crossing within its bound. On all four seeds of commit 2386688, `rx_clk`
-  (148.17 to 168.24 MHz), `tx_clk` (125.79 to 136.52) and `osc_clk` are met
-  with hold, and only `core_clk` misses (runs/full-size-runs-2386688.md).
-  `make bitstream` and
-  `make flash-image` packed seed 4 of release 1.0 into a bitstream and a
-  read-back flash image (runs/release-runs-921c21e.md).
-- The engine, hash unit and output unit each have a lock-step check against
-  their own sources at an earlier commit, every port compared in every cycle,
-  and each check fails on a planted change (runs/ooc-engine-grade8.md,
-  runs/ooc-hash-grade8.md, runs/ooc-output-grade8.md). The transmitter is
-  compared the same way with the netlist of its sources at commit d7f6ad3
-  (`make link-tx-lockstep`, runs/tx-visit-copy.md).
-- The output unit, transmitter, completion queue and snapshot units match
-  their own netlists in lock step in CI, which catches the Yosys front-end
-  fault that had made the netlist send engine 0's payload for every page
-  (runs/netlist-smoke.md).
+  (runs/full-size-runs-96fda14.md).
 - Every clock crossing is listed in the clock and reset plan, and `make pnr`
   fails on a routed crossing whose capture cell the table lacks or whose delay
   exceeds a period of the faster clock, on any hold violation and on a log
   without the final timing report (runs/signoff-checks.md).
 - Every port has its pin, bank, pair, I/O standard and VCCIO in the pin and
   bank plan, checked against the LPF and the Trellis database
-  (`make constraints-check`), and the netlist packs for the device.
+  (`make constraints-check`), the LPF is the release 1.0 pinout
+  (`make pinout-check`), and the netlist packs for the device.
 - `make flash-image` assembles the primary and golden images of a routed
-  configuration with `ecpmulti` and reads every image back (doc/interface.rst,
-  section Configuration flash), shown on the routed configuration of release
-  1.0 (runs/release-runs-921c21e.md). CI shows the flow and its check on an
-  empty configuration.
+  configuration with `ecpmulti` and reads every image back, shown on the
+  routed configuration of release 1.0 (runs/release-runs-921c21e.md).
 - Planted faults in the engine, hash banks, output unit, receiver, pin
   constraints and flow settings are each caught (`make mutation-test`,
   tests/mutation/faults.tsv).
 
 ### Open
 
-Timing closure on grade 8 is open. `core_clk` misses 75 MHz on every seed:
-the best routed figure is 71.81 MHz (seed 3 of commit 5cad05c,
-runs/pnr-grade8-flat-hash.md), and the four seeds of commit 12664fa reach
-67.02 to 70.83 MHz, limited by the hash unit's grant loop and the sweep
-decision that hangs on it, and by an engine's command push routed to its
-command queue beside the output unit. The four seeds of commit 2386688 reach
-68.53 to 69.27 MHz with every other clock met, `tx_clk` by only 0.6% and
-0.9% on seeds 3 and 4 (runs/full-size-runs-2386688.md). Grade 7 is routed only to its
-first figures. Everything open is in the known issues below.
+Timing closure on grade 8 is open and release 1.1 is not recorded. The
+revision-3 RTL places on grade 8, but none of its four seeds had finished
+routing when they were stopped, at 89% of the logic cells, so no routed
+figure exists for it; the placer's `core_clk` estimates are below those of
+the previous design (runs/full-size-runs-96fda14.md). Grade 7 is not closed.
+The whole design grows against release 1.0, the out-of-context targets of
+grade 7 are missed, and one page of the mixed full-rate run waits past the
+cap for `table_ready`. Everything open is in the known issues below.
 
 ## Known issues
 
@@ -179,25 +171,27 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met: `core_clk` misses 75 MHz on every seed. Four well-founded changes were each routed on several seeds. The size work and registered unit ports brought the one-cycle grant round trip through the engines to 47.26 MHz (runs/pnr-grade8-routed.md). The registered crossbar took the engines off the loop with hops, request queues and a floorplan: 53.84 to 55.40 MHz on release 1.0 and 52.48 to 56.81 MHz on commit a86a8c9 (runs/release-runs-921c21e.md, runs/full-size-runs-a86a8c9.md). The lookup region for the queues and arbiters gave 62.83 to 64.63 MHz (commit 136d242, runs/full-size-runs-136d242.md). Synthesizing the hash unit flat gave 70.42 and 71.81 MHz, the best figure, on seeds 1 and 3 of commit 5cad05c (runs/pnr-grade8-flat-hash.md), and 66.75 to 70.83 MHz on the four seeds each of commits 4132452, 12664fa and 2386688, whose changes touch only the transmitter (runs/full-size-runs-4132452.md, runs/full-size-runs-12664fa.md, runs/full-size-runs-2386688.md). The worst paths are 14.1 to 15.0 ns, 11 to 12 ns of it routing, at 83% of the logic cells. Most run through the grant loop: a queue's entry through its skip compare, its request, a bank's arbiter, and the grant back into another queue, or on through the bank's sweep decision, which waits for the same cycle's requests, into a bank's flops outside the lookup region. The rest run from an engine's match decision to its command push, placed beside the engine's output unit up to 75 tiles away, because the output unit reads the command queue's RAM without a register. Seed 2 of commit 2386688 adds an output unit's completion valid across the device into the completion queue's ten LUT levels of posting and engine grant (14.56 ns). The next steps are a grant that does not feed the next head in the same cycle and a sweep decision taken from registered requests, which change the specification's lookup timing and need the models and a review again, a register between the engine's command queue and its output unit, and a registered completion valid at the completion queue. |
-| Routing effort | Router1 needs 65 to 103 minutes on each seed of commits 4132452, 12664fa and 2386688 at 83% of the logic cells, measured while up to eleven runs shared the machine (runs/full-size-runs-4132452.md, runs/full-size-runs-12664fa.md, runs/full-size-runs-2386688.md), against 15 to 40 minutes at 69% before the crossbar change. A router2 congestion map shows the overuse spread over the whole device, with the output units about 1.4 times as congested as their size (runs/pnr-grade8-congestion.md). The first floorplan's engine regions halved the router's progress and were dropped (doc/floorplan.rst). Router2 turned back up after five iterations on the one seed tried. |
-| Grade 7 | Not closed. Seeds 1 and 2 of commit 12664fa route on grade 7 with `core_clk` at 59.69 and 59.62 MHz, `rx_clk` at 107.55 (missed, on the framer's header acceptance into the held completion CRC's enable) and 129.37, `tx_clk` at 112.45 and 95.30 (missed, on the visit select that commit 2386688 removes) and `osc_clk` met, with no hold violation and every crossing within its bound (runs/full-size-runs-12664fa.md); the earlier first routes had the held claim crossing over its bound (runs/pnr-grade7-first.md). Out of context on grade 7 the engine reaches 93.1 MHz, the hash unit 57.82 to 59.52, the receiver 171.9 to 175.8, the transmitter 139.3 to 155.9 against about 166 and the output unit's read side 163.3 to 164.5 against 165 (runs/ooc-*-grade7.md). |
-| Hash unit out of context | Synthesized flat in its lookup region, the unit alone routes at 69.26 MHz on seed 1 of grade 8 (70.55 and 73.77 MHz without the region at commit 760c00c) against the 100 MHz aim, and at 57.82 to 59.52 MHz on grade 7 at commit 969ee5b, below `core_clk` on both grades (runs/ooc-hash-grade8.md, runs 10 and 11, runs/ooc-hash-grade7.md). See the timing closure row. |
-| Unit sizes against the estimates | Recorded, not padded or cut. In LUT equivalents at commit 2386688: engines 24,816 against 25,600, hash unit 19,570 against 4,500 (about 6,000 expected), output units 11,544 against 7,200, receiver and slot handshakes 3,190 against 5,300, transmitter, queue and snapshot 3,723 against 2,200, control 1,409 against 2,000. The whole design is 64,313 against 52,000, 83% of the logic cells once packed (runs/full-size-runs-2386688.md, runs/full-size-runs-12664fa.md). The hash unit is large because of its crossbar, about 7,000 LUTs of multiplexers between eight streams and 32 RAM ports, and its sixteen arbiters and sweeps (runs/ooc-hash-grade8.md). |
-| Tag waits for back-to-back short pages | The eight-stream cycle model, fed pages back to back faster than 120,000 a second, makes streams wait for `table_ready` after runs of short zero and random pages, because a sweep pass takes 11,300 to 17,800 cycles and a stream reuses a tag only after two (runs/model-cycle-eight-streams.md). The full-rate runs at the real rate show no page over the cap, and the latency derivation does not cover such bursts. More sweep slots or more tags would need the pipeline model and a review again. |
-| Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the new timing. |
-| Pipeline model limits | The pipeline model checks progress over 64 cycles in place of a liveness property, which did not finish. The variant that let a stream wait for its tag before the last insert of a page landed no longer fails at the new timing and was removed. The queue-order, grant-order and page-start checks were never seen to fire, because no broken variant targets them. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline.md). |
+| Timing closure on grade 8 | Not met, and not yet measured on revision 3. The four grade-8 seeds of commit 96fda14 had not finished routing when they were stopped after about 110 minutes, with 18,000 to 30,000 arcs left, so no routed figure exists; the placer estimated `core_clk` at 40.43 to 43.59 MHz, against 49.10 to 54.49 MHz for commit 2386688, which routed at 68.53 to 69.27 MHz, and `tx_clk` at 83.93 to 91.60 MHz (runs/full-size-runs-96fda14.md). The estimated worst paths are not known, because nextpnr writes no path report without routing. Revision 3 is the first well-founded attempt on the new RTL; the best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md), limited then by the one-cycle grant loop that revision 3 removes. Release 1.1 is not recorded. |
+| Routing effort | At 89% of the logic cells router1 no longer finishes within two hours: every seed of commit 96fda14 still had 18,000 to 30,000 arcs left after about 110 minutes, against 71 to 83 minutes for a whole route of commit 2386688 at 83% (runs/full-size-runs-96fda14.md, runs/full-size-runs-2386688.md). The added registers of revision 3 are the cause of the growth (see the design size row). |
+| Grade 7 | Not closed. Seeds 1 and 2 of commit 96fda14 were placed on grade 7 with `core_clk` estimated at 40.22 and 38.36 MHz and stopped during routing (runs/full-size-runs-96fda14.md). The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). The receiver's framer now loads the completion word from two flops recording its decisions, and the transmitter's visit register takes its load and shift from flops beside it, both aimed at the paths that missed on grade 7, but neither was routed at full size (runs/ooc-rx-grade7.md, runs/ooc-tx-grade7.md). The I/O budgets, the hand-off documents and release 2.0 for grade 7 are not done. |
+| Transmit and receive clocks | Not measured on revision 3, whose routes did not finish. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold, `tx_clk` by only 0.6% and 0.9% on seeds 3 and 4 on the visit's shift register, which revision 3 now loads and shifts from local flops (runs/full-size-runs-2386688.md, runs/tx-visit-copy.md). |
+| Held data crossings | Not measured on revision 3. On commits 12664fa and 2386688 the largest held-word paths were 5.46 to 6.55 ns from `rx_clk` into `core_clk` and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md). |
+| Design size | Not met for the whole design. No unit grows by more than a tenth over release 1.0 (engines 8.4%, hash unit 7.8%, output units 1.0%, link units 0.9% and 1.0%), but the whole design grows from 64,230 to 68,017 LUT equivalents (5.9%) and from 40,811 to 48,371 flip-flops, and packs into 89% of the logic cells against 83% (runs/full-size-runs-96fda14.md). The growth is the registers of revision 3: the request and grant registers and the arbiters' local copies of bank state in the hash unit, the engine's longer forwarding window and its store of ten positions, and the command hops' receive queues. No unit was padded or cut. |
+| Out-of-context targets | Not met on grade 7. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 92.0 to 99.6 MHz on five seeds, with about six groups of endpoints within 0.5 ns of each other, the worst from the forwarded byte compare into the decided length (runs/ooc-engine-rev3.md). The hash unit reaches 85.55 and 83.7 MHz on seeds 1 and 3 (95.5 MHz on grade 8), limited by a bank's sweep reservation and read logic spread across the device and by a queue's ring read through a carry chain outside the lookup region; only one of three planned attempts was made (runs/ooc-hash-rev3.md). The transmitter reaches 153.9 to 163.3 MHz, the output unit's read side 149.1 to 155.7 MHz, the receiver 169.3 and 173.1 MHz and the completion queue 104.1 MHz (runs/ooc-tx-grade7.md, runs/command-completion-hops.md, runs/ooc-rx-grade7.md). |
+| Tag waits | At 120,000 pages a second one page of 2,000 on the mixed corpus took 11,046 engine cycles against the 5,234-cycle cap, 4,323 of them its own and 9,374 idle before it while its engine waited for `table_ready`, because runs of short zero and random pages spend a stream's eight tags before a sweep pass frees them (runs/full-size-runs-96fda14.md). Its latency, 155.6 us at most, stays within 200 us, but the latency derivation does not cover such waits. The cycle model shows the same waits when pages come back to back (runs/model-rev3-grant-loop.md). Faster sweep passes (more rows in progress a bank) or more tags would remove them; they need the specification, the models and a review, and were not started. |
+| Saturation run | `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completes 128,148 pages a second, holding 120,000, but its largest latency reaches 254.4 us against 200 us and three pages pass the cap, two of them after waits for `table_ready` and one by 9 cycles of its own (5,243). Revision 3 adds cycles to each page (a result a cycle later, a second's restart a cycle longer), so the backlog of an over-rate load grows faster than on commit 2386688, which completed 133,561 pages a second there with 151.3 us (runs/full-size-runs-96fda14.md). |
+| Design aim | Text pages on the hammer corpus average 4,719 engine cycles in the RTL and 4,802 in the cycle model, above the 4,700-cycle aim and within the 4,995-cycle limit (runs/full-size-runs-96fda14.md, runs/model-rev3-grant-loop.md). |
+| Paired-lookup bench | `make hash-pair-mutant` catches 12 of 13 planted faults. It misses no-lookup-cancel at seed 1, because the erased entry reads as a miss unless its inverted tag matches; seed 4 over 400,000 cycles caught it once. A directed lookup in the erase cycle is needed. The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
+| Pipeline model limits | The pipeline model's 6-position pages cannot show that the forwarding window must reach 12 cycles or that 8 credits are needed: 5 to 8 credits pass alike. An odd booking distance is caught only by a check written for it, because the pages are too short to starve a stream. The sweep's port reservation, its 16-cycle timer and the tag hold are not modelled, and the page-start wait cannot be bounded from below. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline-rev3.md). |
+| Lock-step checks | `make engine-lockstep`, `make hash-lockstep` and `make output-lockstep` compare each unit with its own sources at an earlier commit, and their references (commit f787027 for the engine, before the block RAM output register, and older ones for the hash and output units) have other ports or timing, so none of them matches now. The engine's check matched on every output bit through its timing work at commit f787027 (runs/ooc-engine-rev3.md). Each needs a reference at the revision-3 timing. The checks are not equivalence proofs. |
+| Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the revision-3 timing. |
 | Resync snapshot and late headers | A header accepted more than 8 `rx_clk` cycles after a snapshot capture is claimed but not listed. The protocol relies on the host cutting such a frame, which is a framing loss and brings a second resync that lists the page. The bench host does not cut frames, so the receiver test reports these cases without failing (runs/protocol-findings.md). |
 | Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
-| Four-state run of the hash unit as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
-| Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). No routed seed of grade 8 since release 1.0 has one, the four of commit 2386688 included, nor the two grade-7 seeds of commit 12664fa (runs/full-size-runs-2386688.md, runs/full-size-runs-12664fa.md). |
-| Held data crossings | The crossing check bounds a word held under a handshake by one period of the faster clock, like a Gray count. On commits 12664fa and 2386688 the largest such paths are 5.46 to 6.55 ns from `rx_clk` into `core_clk` on the held claim and completion words, and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md); commit 4132452, whose visit read the far occupancy word directly, reached 7.01 to 7.96 ns on the latter (runs/full-size-runs-12664fa.md, runs/full-size-runs-4132452.md). On grade 7 the held claim data exceeded the bound by 0.2 to 0.5 ns on the RTL before the registered claim decision (runs/pnr-grade7-first.md). |
-| Output unit on grade 7 | The read side reaches 163.3 to 164.5 MHz out of context against 165, limited by the block RAM's own 5 ns read delay, because Yosys 0.69 maps no DP16KD output register (runs/ooc-output-grade7.md). |
+| Four-state run of the hash unit as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, with the block RAM model for the DP16KD, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
+| Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). |
+| Output unit block RAM | The output buffer still reads its block RAM without the DP16KD output register, which Yosys does not map, and its read side reaches 149.1 to 155.7 MHz out of context on grade 7 against about 166 (runs/command-completion-hops.md). |
 | Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
-| Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. |
-| Transmit clock | Met on all four seeds of commit 2386688 at 125.79 to 136.52 MHz, with only 0.6% and 0.9% to spare on seeds 3 and 4. The worst path of every seed runs from the transmitter's state flops through the visit's step decision into the enable of the visit's shift register, whose flops the placer pulls up to 55 tiles towards the far occupancy word (runs/full-size-runs-2386688.md). Loading the shift register straight from the occupancy word or a tighter transmitter region would keep them local; neither was run. Before it, release 1.0 missed on three seeds on the parity flag, commit a86a8c9 met all four, commit 136d242 missed three and commit 4132452 all four on the visit's 32-way occupancy select and the end-of-frame strobe, and commit 12664fa, with an occupancy copy and a flopped strobe, met seeds 1 and 4 and missed seeds 2 and 3 at 118.12 and 112.46 MHz on the select (runs/release-runs-921c21e.md, runs/full-size-runs-a86a8c9.md, runs/full-size-runs-136d242.md, runs/full-size-runs-4132452.md, runs/full-size-runs-12664fa.md). |
-| Receive clock margin | `rx_clk` is met on every routed seed since the claim decision was registered (commit 05467db): 133.64 to 168.24 MHz on the four seeds each of commits 136d242, 4132452, 12664fa and 2386688 and two of 5cad05c (runs/full-size-runs-2386688.md, runs/full-size-runs-136d242.md, runs/full-size-runs-4132452.md, runs/full-size-runs-12664fa.md, runs/pnr-grade8-flat-hash.md). Before it, seed 4 of commit a86a8c9 missed at 121.51 MHz on the held claim identifier's enable (runs/full-size-runs-a86a8c9.md). |
-| Lock-step checks | The engine, hash unit, output unit and transmitter lock-step checks compare each unit with its earlier sources on their own bench's traffic. They are not equivalence proofs. The transmitter's bench changes the snapshot's occupancy word only while the snapshot handshake is idle, as the snapshot's contract gives, so the visit's copy is not compared under a broken contract; a simulation check stops any bench in which the word changes during a visit (runs/tx-visit-copy.md). The engine's store of issued positions has 8 entries, which the hash unit's credit and result timing bounds, and a simulation-only check stops any bench on an overflow (runs/ooc-engine-grade8.md). |
+| Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. The routed configuration of revision 3 has not been packed into a flash image. |
 
 Figures in this guide come from the runs named with them. The commit of each
 run is given in its record in runs/.
