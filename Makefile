@@ -15,7 +15,8 @@ include $(filter-out mk/rtl.mk,$(sort $(wildcard mk/*.mk)))
 # run what CI runs
 TEST_STAGES := lint constraints-check model-test decoder-test unit-test sim xcheck-top xcheck-top-selftest \
   netlist-ram-test netlist-ram-selftest netlist-unit-test netlist-unit-selftest synth resets resets-selftest \
-  crossings-selftest timing-selftest pack-check pin-plan-selftest pinout-selftest flash-selftest mutation-test
+  crossings-selftest timing-selftest pack-check pin-plan-selftest pinout-selftest io-delays io-delays-selftest \
+  flash-selftest mutation-test
 
 test: $(TEST_STAGES)
 	@echo "make test: all $(words $(TEST_STAGES)) stages finished"

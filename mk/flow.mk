@@ -109,3 +109,46 @@ bitstream:
 	@test -s $(PNR_DIR)/reach_lzo.config || { echo "bitstream: FAIL: no routed configuration in $(PNR_DIR), run make pnr first"; exit 1; }
 	ecppack --input $(PNR_DIR)/reach_lzo.config --bit $(PNR_DIR)/reach_lzo.bit
 	@echo "bitstream: $(PNR_DIR)/reach_lzo.bit"
+
+# I/O cell figures of grades 8 and 7 behind the link and SPI budgets
+IO_TIMING := $(firstword $(wildcard $(TRELLIS_DB)/ECP5/timing /usr/local/share/trellis/database/ECP5/timing \
+  /usr/share/trellis/database/ECP5/timing))
+
+.PHONY: io-delays io-delays-selftest
+io-delays:
+	python3 flow/io_cell_delays.py
+
+# a missing database, cell or entry must be caught
+io-delays-selftest:
+	@test -n "$(IO_TIMING)" || { echo "io-delays-selftest: FAIL: no Trellis timing database"; exit 1; }
+	@mkdir -p $(BUILD)/io-delays
+	@if python3 flow/io_cell_delays.py --database $(BUILD)/io-delays/none > $(BUILD)/io-delays/none.txt 2>&1; then \
+	  echo "io-delays-selftest: FAIL: a missing database was accepted"; exit 1; fi
+	@tail -1 $(BUILD)/io-delays/none.txt
+	sed 's/"IOLOGIC:MODE=IDDRX2F"/"IOLOGIC:MODE=IDDRX4F"/' flow/io_cell_delays.py > $(BUILD)/io-delays/wrong_cell.py
+	@if python3 $(BUILD)/io-delays/wrong_cell.py > $(BUILD)/io-delays/wrong_cell.txt 2>&1 || \
+	  ! grep -q "no cell IOLOGIC:MODE=IDDRX4F" $(BUILD)/io-delays/wrong_cell.txt; then \
+	  echo "io-delays-selftest: FAIL: a cell missing from the database was accepted"; exit 1; fi
+	@tail -1 $(BUILD)/io-delays/wrong_cell.txt
+	@mkdir -p $(BUILD)/io-delays/cut/ECP5/timing/speed_8 $(BUILD)/io-delays/cut/ECP5/timing/speed_7
+	cp $(IO_TIMING)/speed_8/cells.json $(BUILD)/io-delays/cut/ECP5/timing/speed_8/cells.json
+	python3 -c "import json, sys; cells = json.load(open(sys.argv[1])); \
+	  cells['IOLOGIC:MODE=IDDRX2F'] = [entry for entry in cells['IOLOGIC:MODE=IDDRX2F'] if entry.get('pin') != 'DI']; \
+	  json.dump(cells, open(sys.argv[2], 'w'))" \
+	  $(IO_TIMING)/speed_7/cells.json $(BUILD)/io-delays/cut/ECP5/timing/speed_7/cells.json
+	@if python3 flow/io_cell_delays.py --database $(BUILD)/io-delays/cut > $(BUILD)/io-delays/cut.txt 2>&1 || \
+	  ! grep -q "grade 7: no setup entry ECLK to DI" $(BUILD)/io-delays/cut.txt; then \
+	  echo "io-delays-selftest: FAIL: a grade-7 database without the IDDRX2F data setup was accepted"; exit 1; fi
+	@tail -1 $(BUILD)/io-delays/cut.txt
+	@mkdir -p $(BUILD)/io-delays/slow/ECP5/timing/speed_8 $(BUILD)/io-delays/slow/ECP5/timing/speed_7
+	cp $(IO_TIMING)/speed_8/cells.json $(BUILD)/io-delays/slow/ECP5/timing/speed_8/cells.json
+	python3 -c "import json, sys; cells = json.load(open(sys.argv[1])); \
+	  [entry.update(setup=[1000, 1000, 1000]) for entry in cells['IOLOGIC:MODE=IDDRX2F'] if entry.get('pin') == 'DI']; \
+	  json.dump(cells, open(sys.argv[2], 'w'))" \
+	  $(IO_TIMING)/speed_7/cells.json $(BUILD)/io-delays/slow/ECP5/timing/speed_7/cells.json
+	@if python3 flow/io_cell_delays.py --database $(BUILD)/io-delays/slow > $(BUILD)/io-delays/slow.txt 2>&1 || \
+	  ! grep -q "below the 16 taps training accepts" $(BUILD)/io-delays/slow.txt; then \
+	  echo "io-delays-selftest: FAIL: a grade-7 IDDRX2F data setup of 1000 ps was accepted"; exit 1; fi
+	@grep "grade 7 receive: window" $(BUILD)/io-delays/slow.txt
+	@tail -1 $(BUILD)/io-delays/slow.txt
+	@echo "io-delays-selftest: a missing database, cell and entry and a slow capture cell are each rejected"
