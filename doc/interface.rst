@@ -138,137 +138,222 @@ so it constrains only the host's transmitter.
 Timing budgets
 ^^^^^^^^^^^^^^
 
-Figures marked assumed are not measured on this board. The DDR cell figures are
-the worked examples at 400 MHz in the ECP5 and ECP5-5G High-Speed I/O Interface
-technical note, sections Receive Aligned Interface and DDR Clock to Out
-Constraints for Transmit Interfaces, used here unscaled at 250 MHz.
+The budgets below hold on speed grades 8 and 7. The device's cell figures of
+each grade come from the Project Trellis timing database, and ``make
+io-delays`` prints those that the budgets use and works the arithmetic below
+(runs/io-budgets-grade7.md). The database holds no jitter and no figure for the
+DELAYF, the edge clocks or the routing, so those terms are assumed, as are the
+host's and the board's. The device's skew and capture window are the worked
+examples at 400 MHz in the ECP5 and ECP5-5G High-Speed I/O Interface technical
+note, sections Receive Aligned Interface and DDR Clock to Out Constraints for
+Transmit Interfaces. They are taken as grade-8 figures and scaled for grade 7
+by the largest grade-7 to grade-8 ratio among the database figures of the
+cells in their path, 1.285 on receive (IDDRX2F data setup, 365 against 284 ps)
+and 1.168 on transmit (ODDRX2F edge clock to output, 1,141 against 977 ps).
+Figures marked assumed are not measured on this board.
 
 .. list-table:: Receive lane budget
    :header-rows: 1
 
    * - Term
-     - Figure
+     - Grade 8
+     - Grade 7
      - Basis
    * - unit interval at 500 Mb/s
      - 2,000 ps
-     - specification
+     - 2,000 ps
+     - specification, the same on both grades
    * - host output skew, data against forwarded clock, ±160 ps
      - 320 ps
-     - assumed, aligned transmit example
+     - 320 ps
+     - assumed, aligned transmit example, for the host's cells and so independent of the device's grade
    * - host clock jitter not shared by clock and data
      - 100 ps peak to peak
-     - assumed
+     - 100 ps peak to peak
+     - assumed, for the host's clock and so independent of the device's grade
    * - intersymbol interference on the board
      - 100 ps
-     - assumed
+     - 100 ps
+     - assumed, for the board and so independent of the device's grade
+   * - LVDS input buffers, data against forwarded clock
+     - 0 ps
+     - 2 ps
+     - spread of the buffer's delay (437 ps on grade 8, 465 to 467 ps on grade 7), ``make io-delays``
    * - capture window of the DELAYF and IDDRX2F path
      - 688 ps
-     - assumed, aligned receive example (valid-after to hold-after)
+     - 885 ps
+     - assumed, aligned receive example (valid-after to hold-after), scaled by 1.285 on grade 7. It covers the IDDRX2F setup and hold of 382 and 420 ps, ``make io-delays``
    * - eye left for the sampling point
      - 792 ps (31 taps)
-     - 2,000 - 320 - 100 - 100 - 688
+     - 593 ps (23 taps)
+     - 2,000 ps less the terms above, counted in whole taps of the next row
+   * - DELAYF tap
+     - 25 ps
+     - 25 ps
+     - assumed, the specification's figure, because the database holds no DELAYF delay
    * - margin on each side of the chosen tap
      - 15 taps (375 ps)
-     - half the eye, whole taps
+     - 11 taps (275 ps)
+     - half the eye in whole taps, less the centre tap
    * - margin at the smallest eye that training accepts
      - 7 taps (175 ps)
-     - 16-tap eye, centre at its eighth tap
+     - 7 taps (175 ps)
+     - 16-tap eye, centre at its eighth tap, set by training alone
+
+The grade-7 eye of 23 taps is 7 taps wider than the 16 taps that training
+accepts, so training accepts a grade-7 lane with every term at its budget
+figure. It would still accept it with any tap delay from 14.9 to 37.0 ps
+(12.8 to 49.5 ps for the 31 taps of grade 8), so the assumed tap is not
+critical.
 
 Static skew between a lane and the forwarded clock, from the board, the host's
-output cells or the clock's insertion delay, moves the lane's eye but does not
-narrow it. The scan covers 3,175 ps, so an eye up to 3,175 - 2,000 = 1,175 ps
-wide always lies wholly inside it, whatever the static skew. Drift of the clock
-and data paths with temperature and voltage after training is not
-characterized. It must stay within the margin above, because the receiver does
-not retrain while the link is up. Drift beyond it shows as link CRC errors or
-framing losses, and a framing loss retrains.
+output cells or the clock's insertion delay through the ECLKSYNCB and the edge
+clock, moves the lane's eye but does not narrow it. The scan covers 3,175 ps,
+so an eye up to 3,175 - 2,000 = 1,175 ps wide always lies wholly inside it,
+whatever the static skew. The budget's eyes of 792 and 593 ps do, and a wider
+eye cut by the end of the scan still leaves a run of at least 1,175 ps. A
+change of grade changes these insertion delays and so only moves the eye,
+which the scan takes up as it takes up any static skew. The bit slip and the
+word delay act on whole bits and words after that. Every lane passes through
+the same cells on the same edge clock, so a change of grade moves all lanes
+together. The largest grade-7 change on the receive path in the database, 81 ps
+of IDDRX2F data setup, is also far below one bit (2,000 ps), so the bit slip
+and the lane skew tolerance above hold on both grades.
+
+Drift of the clock and data paths with temperature and voltage after training
+is not characterized. It must stay within the margin above, because the
+receiver does not retrain while the link is up. Drift beyond it shows as link
+CRC errors or framing losses, and a framing loss retrains.
 
 .. list-table:: Transmit lane budget
    :header-rows: 1
 
    * - Term
-     - Figure
+     - Grade 8
+     - Grade 7
      - Basis
    * - unit interval at 500 Mb/s
      - 2,000 ps
-     - specification
-   * - device output skew, data against ``tx_lane_clk``, ±160 ps
-     - 320 ps
-     - assumed, aligned transmit example
+     - 2,000 ps
+     - specification, the same on both grades
+   * - device output skew, data against ``tx_lane_clk``
+     - 320 ps (±160 ps)
+     - 374 ps (±187 ps)
+     - assumed, aligned transmit example, scaled by 1.168 on grade 7
+   * - ODDRX2F and LVDS output buffers, data against ``tx_lane_clk``
+     - 6 ps
+     - 12 ps
+     - spread of the two cells' delays, ``make io-delays``. Data and clock pass through the same cells, so only the spread remains of their 1,936 ps (grade 8) and 2,154 ps (grade 7)
    * - jitter of the transmit edge clock from ``osc_clk`` and the PLL
      - 100 ps peak to peak
-     - assumed
+     - 100 ps peak to peak
+     - assumed. The database holds no jitter figure, and the same figure is taken on both grades
    * - intersymbol interference on the board
      - 100 ps
-     - assumed
+     - 100 ps
+     - assumed, for the board and so independent of the device's grade
    * - eye at the host's pins
-     - 1,480 ps
-     - 2,000 - 320 - 100 - 100
+     - 1,474 ps
+     - 1,414 ps
+     - 2,000 ps less the terms above
    * - static skew between the lanes of bank 2 and bank 3
+     - not characterized
      - not characterized
      - removed by the host's per-lane training
 
-The host's receiver must train on this eye as the device's receiver does, with
-a delay range above one unit interval and the lane skew tolerance given above.
+The host's receiver must train on the grade-7 eye of 1,414 ps as the device's
+receiver does, with a delay range above one unit interval and the lane skew
+tolerance given above.
 
 The SPI port has no clock of its own inside the device. ``spi_sck``,
 ``spi_cs_n`` and ``spi_mosi`` pass together through a two-flop synchronizer in
 ``osc_clk``, and the port acts on a rising edge of ``spi_sck`` 2 to 3
 ``osc_clk`` cycles (80 to 120 ns) after it. At the 5 MHz limit each bit lasts
 200 ns, which is 25 MHz / 5 MHz = 5 samples, and each half period 2.5 samples.
+Every figure counted in ``osc_clk`` cycles is the same on both grades. The
+grade enters only through the skew between the input pins and the device
+delay from ``spi_sck`` to ``spi_miso``. That delay is made of the ``spi_sck``
+input buffer and route to the synchronizer, the clock to output of the
+flip-flop that drives ``spi_miso``, and its route and output buffer. The
+insertion delay of ``osc_clk`` drops out, because it delays the sampling and
+the output flip-flop alike.
 
 .. list-table:: SPI budget
    :header-rows: 1
 
    * - Parameter
-     - Limit or figure
+     - Grade 8
+     - Grade 7
      - Basis
    * - ``spi_sck`` frequency
+     - at most 5 MHz
      - at most 5 MHz
      - specification
    * - ``spi_sck`` high time and low time
      - at least 60 ns each
+     - at least 60 ns each
      - one ``osc_clk`` period (40 ns) with margin, so every level is sampled
    * - ``spi_cs_n`` low before the first rising edge of ``spi_sck``
+     - at least 40 ns
      - at least 40 ns
      - one ``osc_clk`` period
    * - ``spi_cs_n`` low after the last rising edge of ``spi_sck``
      - at least 40 ns
+     - at least 40 ns
      - one ``osc_clk`` period, so the port sees the 40th edge
    * - ``spi_cs_n`` high between transfers
+     - at least 80 ns
      - at least 80 ns
      - two ``osc_clk`` periods, so the port sees the end of the transfer
    * - ``spi_mosi`` sampling point
      - 0 to 40 ns after the rising edge of ``spi_sck``
+     - 0 to 40 ns after the rising edge of ``spi_sck``
      - the ``osc_clk`` edge that first sees ``spi_sck`` high
+   * - LVCMOS33 input buffers, ``spi_sck`` against ``spi_mosi``
+     - 0.05 ns
+     - 0.10 ns
+     - spread of the buffer's delay (0.92 to 0.97 ns on grade 8, 0.96 to 1.06 ns on grade 7), ``make io-delays``
    * - ``spi_mosi`` setup before the rising edge
      - 5 ns
-     - assumed skew between ``spi_sck`` and ``spi_mosi``
+     - 5 ns
+     - assumed skew between ``spi_sck`` and ``spi_mosi`` at the synchronizer, board and routes included, which holds the buffers' spread above
    * - ``spi_mosi`` hold after the rising edge
      - 45 ns
+     - 45 ns
      - 40 ns sampling window and the assumed 5 ns skew
+   * - device delay from ``spi_sck`` to ``spi_miso`` beyond the ``osc_clk`` cycles
+     - 15 ns
+     - 15 ns
+     - assumed. The buffers and the flip-flop take 3.56 ns on grade 8 and 3.95 ns on grade 7 (``make io-delays``), which leaves 11.4 and 11.1 ns for the two routes. In the routed grade-8 design no path from an ``osc_clk`` flip-flop to an asynchronous endpoint, output pins included, takes more than 4.01 ns with the clock to output (runs/pnr-grade8-routed.md, Clock crossings)
    * - ``spi_miso`` change after the rising edge
-     - 80 to 130 ns
-     - 2 to 3 ``osc_clk`` cycles and an assumed 10 ns output delay
+     - 80 to 135 ns
+     - 80 to 135 ns
+     - 2 to 3 ``osc_clk`` cycles and the device delay
    * - ``spi_miso`` change against the falling edge at 5 MHz
-     - 20 ns before to 30 ns after
+     - 20 ns before to 35 ns after
+     - 20 ns before to 35 ns after
      - falling edge 100 ns after the rising edge
    * - ``spi_miso`` setup at the host's next rising edge
-     - 60 ns
-     - 200 - 130 ns, less an assumed 10 ns host setup
+     - 55 ns
+     - 55 ns
+     - 200 - 135 ns, less an assumed 10 ns host setup
    * - ``spi_miso`` hold after the host's rising edge
+     - at least 80 ns
      - at least 80 ns
      - 2 ``osc_clk`` cycles
    * - first transfer after ``rst_n`` rises
+     - at least 200 ns later
      - at least 200 ns later
      - the first ``osc_clk`` edge after the rise must see ``spi_cs_n`` high (40 ns), with margin
 
 A host that changes ``spi_mosi`` on the falling edge of ``spi_sck`` leaves 55 ns
 of hold margin at 5 MHz. ``spi_miso`` changes near the falling edge, as mode 0
 expects, but it follows the rising edge that the port saw, not the falling edge
-itself. At a lower frequency it still changes 80 to 130 ns after the rising
-edge. The port would work up to about 7 MHz (a 140 ns period), so the 5 MHz
-limit leaves 60 ns of margin.
+itself. At a lower frequency it still changes 80 to 135 ns after the rising
+edge. The port would work up to about 6.9 MHz (a 145 ns period), so the 5 MHz
+limit leaves 55 ns of margin. At 5 MHz the host's setup still holds with a
+device delay of up to 70 ns, so the assumed 15 ns is not critical on either
+grade.
 
 ``rst_n`` is asserted asynchronously and has no glitch filter, so a low pulse of
 any width resets the device. Hold it low for at least 80 ns and keep it free of
