@@ -140,8 +140,8 @@ Timing budgets
 
 The budgets below hold on speed grades 8 and 7. The device's cell figures of
 each grade come from the Project Trellis timing database, and ``make
-io-delays`` prints those that the budgets use and works the arithmetic below
-(runs/io-budgets-grade7.md). The database holds no jitter and no figure for the
+io-delays`` prints those that the budgets use and works the lane budgets below
+from them (runs/io-budgets-grade7.md). The database holds no jitter and no figure for the
 DELAYF, the edge clocks or the routing, so those terms are assumed, as are the
 host's and the board's. The device's skew and capture window are the worked
 examples at 400 MHz in the ECP5 and ECP5-5G High-Speed I/O Interface technical
