@@ -141,16 +141,16 @@ Timing budgets
 The budgets below hold on speed grades 8 and 7. The device's cell figures of
 each grade come from the Project Trellis timing database, and ``make
 io-delays`` prints those that the budgets use and works the lane budgets below
-from them (runs/io-budgets-grade7.md). The database holds no jitter and no figure for the
-DELAYF, the edge clocks or the routing, so those terms are assumed, as are the
-host's and the board's. The device's skew and capture window are the worked
-examples at 400 MHz in the ECP5 and ECP5-5G High-Speed I/O Interface technical
-note, sections Receive Aligned Interface and DDR Clock to Out Constraints for
-Transmit Interfaces. They are taken as grade-8 figures and scaled for grade 7
-by the largest grade-7 to grade-8 ratio among the database figures of the
-cells in their path, 1.285 on receive (IDDRX2F data setup, 365 against 284 ps)
-and 1.168 on transmit (ODDRX2F edge clock to output, 1,141 against 977 ps).
-Figures marked assumed are not measured on this board.
+from them (runs/io-budgets-grade7.md). The database holds no jitter and no
+figure for the DELAYF, the edge clocks or the routing, so those terms are
+assumed, as are the host's and the board's. The device's skew and capture
+window are the worked examples at 400 MHz in the ECP5 and ECP5-5G High-Speed
+I/O Interface technical note, sections Receive Aligned Interface and DDR Clock
+to Out Constraints for Transmit Interfaces. They are taken as grade-8 figures
+and scaled for grade 7 by the largest grade-7 to grade-8 ratio among the
+database figures of the cells in their path, 1.285 on receive (IDDRX2F data
+setup, 365 against 284 ps) and 1.168 on transmit (ODDRX2F edge clock to output,
+1,141 against 977 ps). Figures marked assumed are not measured on this board.
 
 .. list-table:: Receive lane budget
    :header-rows: 1
