@@ -92,6 +92,29 @@ if unit != "hash_unit":
         ("transmitter", (86, 4, 125, 66), r"^(transmitter|queue)\b"),
     ]
 
+# Hold each engine's page buffer block RAMs on one stretch of a block RAM
+# row, the first four engines on the row at y = 22 and the others at y = 70.
+# Left to itself the placer scattered an engine's block RAMs along a row and
+# split its logic between them, so paths inside one engine crossed the device.
+ENGINE_RAM_ROWS = (22, 70)
+ENGINE_RAM_SPANS = ((4, 31), (33, 60), (62, 91), (93, 120))
+ENGINE_RAMS = re.compile(r"^engines\[(\d)\]\.engine\.")
+
+anchored = 0
+if unit != "hash_unit":
+    for engine in range(8):
+        first, last = ENGINE_RAM_SPANS[engine % 4]
+        row = ENGINE_RAM_ROWS[engine // 4]
+        ctx.createRectangularRegion(f"engine{engine}_rams", first, row, last, row)
+    for cell_name, cell in ctx.cells:
+        match = ENGINE_RAMS.match(cell_name)
+        if cell.type == "DP16KD" and match:
+            ctx.constrainCellToRegion(cell_name, f"engine{match.group(1)}_rams")
+            anchored += 1
+    print(f"floorplan: {anchored} page buffer block RAMs held with their engines")
+    if anchored != 64:
+        raise RuntimeError(f"floorplan: {anchored} page buffer block RAMs found, 64 expected")
+
 counts = {}
 for region, corners, _ in REGIONS:
     ctx.createRectangularRegion(region, *corners)

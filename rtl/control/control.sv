@@ -195,13 +195,24 @@ module control (
     .target_count     (conflict_count)
   );
 
-  // Sum payload bytes in tx_clk
-  logic [31:0] bytes_out_tx;
-  logic [31:0] bytes_out;
+  // Sum payload bytes in tx_clk. The sent frame is registered beside the
+  // sum first, because the transmitter sits across the device from the
+  // register block and the wire would otherwise feed the carry chain.
+  logic                           sent_pulse;
+  logic [lzo_pkg::LENGTH_BITS-1:0] sent_length;
+  logic [31:0]                    bytes_out_tx;
+  logic [31:0]                    bytes_out;
 
   always_ff @(posedge tx_clk or posedge tx_count_reset) begin
-    if (tx_count_reset)  bytes_out_tx <= '0;
-    else if (frame_sent) bytes_out_tx <= bytes_out_tx + 32'(frame_sent_length);
+    if (tx_count_reset) begin
+      sent_pulse   <= 1'b0;
+      sent_length  <= '0;
+      bytes_out_tx <= '0;
+    end else begin
+      sent_pulse  <= frame_sent;
+      sent_length <= frame_sent_length;
+      if (sent_pulse) bytes_out_tx <= bytes_out_tx + 32'(sent_length);
+    end
   end
 
   word_sync #(.WIDTH(32)) bytes_out_sync (

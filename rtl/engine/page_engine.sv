@@ -261,15 +261,19 @@ module page_engine (
 
       if (settle != '0) settle <= settle - 1'b1;
 
+      // Present the next slot's record every cycle. The output unit takes it
+      // only with page_start, and the record's flops then need no enable from
+      // the start decision, which reaches them across the device.
+      page_start_slot      <= next_slot;
+      page_start_id        <= slot_page_id[next_slot];
+      page_start_crc       <= slot_crc[next_slot];
+      page_start_threshold <= slot_threshold[next_slot];
+      page_start_status    <= slot_status[next_slot];
+
       // take the next slot in turn
       if (start_error || start_scan) begin
         slot_taken[next_slot] <= 1'b1;
         next_slot             <= !next_slot;
-        page_start_slot       <= next_slot;
-        page_start_id         <= slot_page_id[next_slot];
-        page_start_crc        <= slot_crc[next_slot];
-        page_start_threshold  <= slot_threshold[next_slot];
-        page_start_status     <= slot_status[next_slot];
       end
       if (start_scan) begin
         scan_active <= 1'b1;
@@ -691,6 +695,17 @@ module page_engine (
   assign epoch_advance = stop_page || flush || finish;
   assign request_load  = issue && !epoch_advance;
 
+  // Keep a copy of the request position for the store. The request register
+  // itself is placed towards the hash unit's queue, which would stretch the
+  // skip compare and the store's write across the device.
+  logic [11:0] stored_position;
+
+  (* keep *)
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) stored_position <= '0;
+    else if (issue) stored_position <= position_now[11:0];
+  end
+
   logic [CREDIT_BITS-1:0] credit_returned;
 
   assign credit_returned = arrived_credit_epoch == request_epoch ? arrived_credit_count : '0;
@@ -789,7 +804,7 @@ module page_engine (
   // of the old epoch never matches.
   logic pending_flush;
 
-  assign pending_store = request_valid && !(skip_valid && request_position < skip_position);
+  assign pending_store = request_valid && !(skip_valid && stored_position < skip_position);
 
   // Write the memory in the issue cycle, at the slot the request takes when
   // it is stored in the next cycle. A request that is not stored leaves its
@@ -859,7 +874,7 @@ module page_engine (
         for (int slot = 0; slot < PENDING_SLOTS; slot++)
           if (write_select[slot]) begin
             pending_valid[slot]    <= 1'b1;
-            pending_position[slot] <= request_position;
+            pending_position[slot] <= stored_position;
           end
         write_select  <= {write_select[PENDING_SLOTS-2:0], write_select[PENDING_SLOTS-1]};
         pending_write <= write_after;
