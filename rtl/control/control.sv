@@ -167,18 +167,40 @@ module control (
     .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (control_crc_steps)
   );
 
+  // Register each sent frame beside the counters first. The transmitter sits
+  // across the device from the register block, and its wires would otherwise
+  // feed the counters' enables and the byte sum's carry chain.
+  logic                            sent_pulse;
+  logic                            sent_raw;
+  logic                            sent_error;
+  logic [lzo_pkg::LENGTH_BITS-1:0] sent_length;
+
+  always_ff @(posedge tx_clk or posedge tx_count_reset) begin
+    if (tx_count_reset) begin
+      sent_pulse  <= 1'b0;
+      sent_raw    <= 1'b0;
+      sent_error  <= 1'b0;
+      sent_length <= '0;
+    end else begin
+      sent_pulse  <= frame_sent;
+      sent_raw    <= frame_sent_raw;
+      sent_error  <= frame_sent_error;
+      sent_length <= frame_sent_length;
+    end
+  end
+
   event_step_sync #(.WIDTH(STEP_BITS)) page_out_sync (
-    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_event (frame_sent),
+    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_event (sent_pulse),
     .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (page_out_steps)
   );
 
   event_step_sync #(.WIDTH(STEP_BITS)) raw_sync (
-    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_event (frame_sent && frame_sent_raw),
+    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_event (sent_pulse && sent_raw),
     .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (raw_steps)
   );
 
   event_step_sync #(.WIDTH(STEP_BITS)) parity_sync (
-    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_event (frame_sent && frame_sent_error),
+    .source_clk (tx_clk), .source_reset (tx_count_reset), .source_event (sent_pulse && sent_error),
     .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (parity_steps)
   );
 
@@ -195,24 +217,13 @@ module control (
     .target_count     (conflict_count)
   );
 
-  // Sum payload bytes in tx_clk. The sent frame is registered beside the
-  // sum first, because the transmitter sits across the device from the
-  // register block and the wire would otherwise feed the carry chain.
-  logic                           sent_pulse;
-  logic [lzo_pkg::LENGTH_BITS-1:0] sent_length;
-  logic [31:0]                    bytes_out_tx;
-  logic [31:0]                    bytes_out;
+  // Sum payload bytes in tx_clk
+  logic [31:0] bytes_out_tx;
+  logic [31:0] bytes_out;
 
   always_ff @(posedge tx_clk or posedge tx_count_reset) begin
-    if (tx_count_reset) begin
-      sent_pulse   <= 1'b0;
-      sent_length  <= '0;
-      bytes_out_tx <= '0;
-    end else begin
-      sent_pulse  <= frame_sent;
-      sent_length <= frame_sent_length;
-      if (sent_pulse) bytes_out_tx <= bytes_out_tx + 32'(sent_length);
-    end
+    if (tx_count_reset)  bytes_out_tx <= '0;
+    else if (sent_pulse) bytes_out_tx <= bytes_out_tx + 32'(sent_length);
   end
 
   word_sync #(.WIDTH(32)) bytes_out_sync (
