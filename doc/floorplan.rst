@@ -5,8 +5,10 @@ The hash unit sits in the middle of the LFE5U-85F, because every engine
 sends its requests there and takes its results back, one hop each way. The
 receiver faces the receive pins of bank 7 on the left edge, and the
 transmitter and the completion queue face banks 2 and 3 on the right edge.
-The engines, with their page buffers, output units and slot logic, are left
-to the placer, which puts them around the hash unit.
+Each engine's eight page buffer block RAMs are held on one stretch of a
+block RAM row, engines 0 to 3 on the row above the hash unit and engines 4 to
+7 on the row below it. The engines' logic, output units and slot logic are
+left to the placer, which gathers each engine around its page buffers.
 
 Inside the hash unit, the lookup region holds the whole grant loop: the
 eight lookup queues with their grant registers, and every bank's arbiter with
@@ -51,6 +53,18 @@ rows lie at y = 22, 46, 70 and 82.
      - ``transmitter`` and ``queue`` (completion queue)
      - 86 to 125
      - 4 to 66
+   * - engine0_rams to engine3_rams
+     - the page buffer DP16KD of engines 0 to 3, in turn
+     - 4 to 31, 33 to 60, 62 to 91 and 93 to 120
+     - 22
+   * - engine4_rams to engine7_rams
+     - the page buffer DP16KD of engines 4 to 7, in turn
+     - as engines 0 to 3
+     - 70
+
+Each of these stretches holds 13 block RAM sites for an engine's 8. The
+output units' block RAMs are left free, and the placer puts them near the
+transmitter, which reads them in ``tx_clk``.
 
 Yosys names a mapped cell after a neighbouring net, so in the flat hash unit
 a cell's name does not tell which instance it belongs to. The script
@@ -94,6 +108,18 @@ and 145,000 without regions on seeds 1 and 2, and seed 4 finished routing in
 placer's estimate for ``core_clk`` by about a fifth. They lowered the estimate
 for ``rx_clk``, which still routed at 144.89 MHz on seed 4. You can skip the
 regions with ``FLOORPLAN=none make pnr``.
+
+Without the page buffer rows, the placer scattered each engine's block RAMs
+along a row and split the engine's logic between them and the hash unit, so
+that paths inside one engine ran across the device. On seed 1 of commit
+96fda14 the placed estimate of ``core_clk`` was 43.48 MHz, and its worst
+estimated paths ran from an engine's slot flags to logic 74 columns away and
+back. Holding the page buffers together raised the estimate to 62.76 MHz on
+the same netlist, and the other fixes of commit fe6f1f7 to 78.80 MHz
+(runs/placement-estimates-rev3.md). ``make placed-paths`` places a seed
+without routing and ranks its estimated worst paths with
+``flow/placed_paths.py``, because nextpnr writes no path report for a
+placement alone.
 
 Placement
 ---------

@@ -152,3 +152,21 @@ io-delays-selftest:
 	@grep "grade 7 receive: window" $(BUILD)/io-delays/slow.txt
 	@tail -1 $(BUILD)/io-delays/slow.txt
 	@echo "io-delays-selftest: a missing database, cell and entry and a slow capture cell are each rejected"
+
+# Place without routing and rank the estimated worst paths, for a quick look
+# at a floorplan or a change before the hours that routing takes
+PLACED_DIR = $(BUILD)/placed-grade$(SPEED)-seed$(SEED)
+
+.PHONY: placed-paths placed-paths-selftest
+placed-paths: $(NETLIST)
+	flow/pnr.sh $(NETLIST) $(LPF) $(PLACED_DIR) --no-route --write $(PLACED_DIR)/placed.json
+	python3 flow/placed_paths.py $(PLACED_DIR)/placed.json $(SPEED) > $(PLACED_DIR)/paths.txt
+	@grep "Max frequency" $(PLACED_DIR)/pnr.log
+	@grep -E "^ *[0-9.]+ ns" $(PLACED_DIR)/paths.txt | head -12
+
+# a netlist without placement must be refused
+placed-paths-selftest: $(NETLIST)
+	@if python3 flow/placed_paths.py $(NETLIST) $(SPEED) > $(BUILD)/placed-paths-selftest.txt 2>&1; then \
+	  echo "placed-paths-selftest: FAIL: a netlist without placement was timed"; exit 1; fi
+	@tail -1 $(BUILD)/placed-paths-selftest.txt
+	@echo "placed-paths-selftest: a netlist without placement is refused"
