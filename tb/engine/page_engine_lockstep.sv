@@ -40,9 +40,10 @@ module page_engine_lockstep (
   input  logic [12:0]      page_start_threshold,
   input  logic [7:0]       page_start_status,
   input  logic             abort,
+  input  logic             abort_slot,
   input  logic             page_error,
   input  logic             command_valid,
-  input  logic             command_ready,
+  input  logic             command_taken,
   input  logic             command_last,
   input  logic [12:0]      command_literal_start,
   input  logic [12:0]      command_literal_length,
@@ -126,9 +127,10 @@ module page_engine_lockstep (
     .page_start_threshold      (reference_page_start_threshold),
     .page_start_status         (reference_page_start_status),
     .abort                     (abort),
+    .abort_slot                (abort_slot),
     .page_error                (reference_page_error),
     .command_valid             (reference_command_valid),
-    .command_ready             (command_ready),
+    .command_taken             (command_taken),
     .command_last              (reference_command_last),
     .command_literal_start     (reference_command_literal_start),
     .command_literal_length    (reference_command_literal_length),
@@ -143,59 +145,76 @@ module page_engine_lockstep (
   );
 
   // Gather each side's outputs into one word
-  localparam int WIDTH = 262;
+  localparam int WIDTH = 176;
 
   logic [WIDTH-1:0] outputs;
   logic [WIDTH-1:0] reference_outputs;
 
   assign outputs = {request_valid, request_zero, request_position, request_hash, request_epoch,
                     skip_valid, skip_position, insert_keep, insert_second, insert_position,
-                    page_end, page_start, page_start_slot,
-                    page_start_id, page_start_crc, page_start_threshold, page_start_status,
-                    page_error, command_valid, command_last, command_literal_start,
-                    command_literal_length, command_match_length, command_match_distance,
-                    literal_read_grant, literal_read_data, literal_read_parity_error};
+                    page_end, page_start, page_error, command_valid, command_last,
+                    command_literal_start, command_literal_length, command_match_length,
+                    command_match_distance, literal_read_grant, literal_read_data,
+                    literal_read_parity_error};
   assign reference_outputs = {reference_request_valid, reference_request_zero,
                               reference_request_position, reference_request_hash,
                               reference_request_epoch, reference_skip_valid,
                               reference_skip_position, reference_insert_keep,
                               reference_insert_second, reference_insert_position, reference_page_end,
-                              reference_page_start, reference_page_start_slot,
-                              reference_page_start_id, reference_page_start_crc,
-                              reference_page_start_threshold, reference_page_start_status,
-                              reference_page_error, reference_command_valid,
+                              reference_page_start, reference_page_error, reference_command_valid,
                               reference_command_last, reference_command_literal_start,
                               reference_command_literal_length, reference_command_match_length,
                               reference_command_match_distance, reference_literal_read_grant,
                               reference_literal_read_data, reference_literal_read_parity_error};
+
+  // Gather the page start record
+  localparam int RECORD_WIDTH = 86;
+
+  logic [RECORD_WIDTH-1:0] record;
+  logic [RECORD_WIDTH-1:0] reference_record;
+  logic                    record_differs;
+
+  assign record = {page_start_slot, page_start_id, page_start_crc, page_start_threshold,
+                   page_start_status};
+  assign reference_record = {reference_page_start_slot, reference_page_start_id,
+                             reference_page_start_crc, reference_page_start_threshold,
+                             reference_page_start_status};
+
+  // The record is defined only with page_start, and the output unit samples
+  // it only then, so it is compared in those cycles alone.
+  assign record_differs = (page_start || reference_page_start) && record !== reference_record;
 
   // Compare every port in every cycle out of reset
   longint compared;
   longint mismatches;
   longint requests;
   longint commands;
+  longint starts;
 
   initial begin
     compared   = 0;
     mismatches = 0;
     requests   = 0;
     commands   = 0;
+    starts     = 0;
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_reset) begin
       compared <= compared + 1;
       requests <= requests + longint'(request_valid);
-      commands <= commands + longint'(command_valid && command_ready);
-      if (outputs !== reference_outputs) begin
+      commands <= commands + longint'(command_valid);
+      starts   <= starts + longint'(page_start);
+      if (outputs !== reference_outputs || record_differs) begin
         mismatches <= mismatches + 1;
         if (mismatches < 10)
-          $display("    ERROR lockstep: cycle %0d: ports differ from the reference: request %b/%b %h/%h epoch %h/%h skip %b/%b %h/%h keep %b/%b %b/%b %h/%h start %b/%b end %b/%b error %b/%b command %b/%b %h/%h %h/%h %h/%h %h/%h grant %b/%b literal %h/%h",
+          $display("    ERROR lockstep: cycle %0d: ports differ from the reference: request %b/%b %h/%h epoch %h/%h skip %b/%b %h/%h keep %b/%b %b/%b %h/%h start %b/%b %h/%h end %b/%b error %b/%b command %b/%b %h/%h %h/%h %h/%h %h/%h grant %b/%b literal %h/%h",
                    compared, request_valid, reference_request_valid, request_position,
                    reference_request_position, request_epoch, reference_request_epoch,
                    skip_valid, reference_skip_valid, skip_position, reference_skip_position,
                    insert_keep, reference_insert_keep, insert_second, reference_insert_second,
                    insert_position, reference_insert_position, page_start, reference_page_start,
+                   record, reference_record,
                    page_end, reference_page_end, page_error, reference_page_error,
                    command_valid, reference_command_valid, command_literal_start,
                    reference_command_literal_start, command_literal_length,
@@ -211,9 +230,9 @@ module page_engine_lockstep (
 
   // Report at the end, failing on any difference or on no comparison
   final begin
-    $display("lockstep: %0d cycles compared, %0d requests, %0d commands, %0d cycles with a difference",
-             compared, requests, commands, mismatches);
-    if (mismatches != 0 || compared == 0 || requests == 0 || commands == 0)
+    $display("lockstep: %0d cycles compared, %0d requests, %0d commands, %0d page starts, %0d cycles with a difference",
+             compared, requests, commands, starts, mismatches);
+    if (mismatches != 0 || compared == 0 || requests == 0 || commands == 0 || starts == 0)
       $display("FAIL: lockstep against the reference engine");
     else
       $display("PASS: lockstep against the reference engine");
