@@ -98,11 +98,13 @@ $(addprefix hash-mutant-,$(HASH_MUTANTS)): hash-mutant-%:
 	  echo "hash-mutant: mutant $* caught"; fi
 
 # Compare the unit port for port with its own sources at an earlier commit
-# (HASH_REFERENCE_COMMIT, the last unit timed in full) on the bench's random
-# traffic, with and without hand-back. The reference modules are renamed on
-# the way in, so both versions build into one model.
-HASH_REFERENCE_COMMIT ?= a86a8c9
+# (HASH_REFERENCE_COMMIT) on the bench's random traffic, with and without
+# hand-back. The reference modules are renamed on the way in, so both versions
+# build into one model. HASH_LOCKSTEP_RTL can name other unit sources, such as
+# a planted copy.
+HASH_REFERENCE_COMMIT ?= 96fda14
 HASH_REFERENCE ?= $(BUILD)/hash-ref/$(HASH_REFERENCE_COMMIT)
+HASH_LOCKSTEP_RTL ?= $(HASH_SOURCES)
 HASH_LOCKSTEP_BUILD ?= $(HASH_BUILD)/lockstep
 HASH_LOCKSTEP_SEEDS ?= 1 2
 HASH_LOCKSTEP_HAND_BACK ?= 1 0
@@ -119,10 +121,11 @@ hash-lockstep:
 	    $$file > $(HASH_LOCKSTEP_BUILD)/reference/$$(basename $$file) || exit 1; done
 	for back in $(HASH_LOCKSTEP_HAND_BACK); do \
 	  verilator $(HASH_VERILATOR_FLAGS) -Wno-SYNCASYNCNET -GHAND_BACK=$$back -CFLAGS -DHAND_BACK=$$back +define+HASH_LOCKSTEP \
-	    -Mdir $(HASH_LOCKSTEP_BUILD)/hand-back-$$back rtl/pkg/lzo_pkg.sv $(HASH_SOURCES) \
+	    -Mdir $(HASH_LOCKSTEP_BUILD)/hand-back-$$back rtl/pkg/lzo_pkg.sv $(HASH_LOCKSTEP_RTL) \
 	    $(HASH_LOCKSTEP_BUILD)/reference/*.sv \
 	    tb/hash/hash_unit_lockstep.sv $(HASH_TB_SOURCES) $(HASH_TB_MAIN) \
 	    > $(HASH_LOCKSTEP_BUILD)/hand-back-$$back.build.log || exit 1; done
+	@echo "hash-lockstep: $(HASH_LOCKSTEP_RTL) against commit $(HASH_REFERENCE_COMMIT)"
 	@for back in $(HASH_LOCKSTEP_HAND_BACK); do for seed in $(HASH_LOCKSTEP_SEEDS); do \
 	  log=$(HASH_LOCKSTEP_BUILD)/hand-back-$$back-seed-$$seed.log; \
 	  $(HASH_LOCKSTEP_BUILD)/hand-back-$$back/Vhash_banks_tb --seed=$$seed +verilator+rand+reset+2 > $$log 2>&1; \
