@@ -12,8 +12,9 @@ module output_unit_lockstep (
   input  logic [7:0]            page_start_status,
   input  logic                  page_error,
   input  logic                  abort,
+  input  logic                  abort_slot,
   input  logic                  command_valid,
-  input  logic                  command_ready,
+  input  logic                  command_taken,
   input  logic                  command_last,
   input  logic [12:0]           command_literal_start,
   input  logic [12:0]           command_literal_length,
@@ -26,8 +27,8 @@ module output_unit_lockstep (
   input  logic [63:0]           literal_read_data,
   input  logic                  literal_read_parity_error,
   input  logic [1:0]            slot_release,
-  input  logic                  completion_valid,
-  input  logic                  completion_ready,
+  input  logic                  completion_post,
+  input  logic                  completion_taken,
   input  logic [31:0]           completion_page_id,
   input  logic [7:0]            completion_status,
   input  logic [12:0]           completion_length,
@@ -50,12 +51,13 @@ module output_unit_lockstep (
 
   // Run the reference unit on the same inputs
   logic                  reference_abort;
-  logic                  reference_command_ready;
+  logic                  reference_abort_slot;
+  logic                  reference_command_taken;
   logic                  reference_literal_read_request;
   logic                  reference_literal_read_slot;
   logic [9:0]            reference_literal_read_address;
   logic [1:0]            reference_slot_release;
-  logic                  reference_completion_valid;
+  logic                  reference_completion_post;
   logic [31:0]           reference_completion_page_id;
   logic [7:0]            reference_completion_status;
   logic [12:0]           reference_completion_length;
@@ -83,8 +85,9 @@ module output_unit_lockstep (
     .page_start_status         (page_start_status),
     .page_error                (page_error),
     .abort                     (reference_abort),
+    .abort_slot                (reference_abort_slot),
     .command_valid             (command_valid),
-    .command_ready             (reference_command_ready),
+    .command_taken             (reference_command_taken),
     .command_last              (command_last),
     .command_literal_start     (command_literal_start),
     .command_literal_length    (command_literal_length),
@@ -97,8 +100,8 @@ module output_unit_lockstep (
     .literal_read_data         (literal_read_data),
     .literal_read_parity_error (literal_read_parity_error),
     .slot_release              (reference_slot_release),
-    .completion_valid          (reference_completion_valid),
-    .completion_ready          (completion_ready),
+    .completion_post           (reference_completion_post),
+    .completion_taken          (completion_taken),
     .completion_page_id        (reference_completion_page_id),
     .completion_status         (reference_completion_status),
     .completion_length         (reference_completion_length),
@@ -120,21 +123,21 @@ module output_unit_lockstep (
   );
 
   // Gather each side's outputs into one word
-  localparam int WIDTH = 250;
+  localparam int WIDTH = 251;
 
   logic [WIDTH-1:0] outputs;
   logic [WIDTH-1:0] reference_outputs;
 
-  assign outputs = {abort, command_ready, literal_read_request, literal_read_slot,
-                    literal_read_address, slot_release, completion_valid, completion_page_id,
+  assign outputs = {abort, abort_slot, command_taken, literal_read_request, literal_read_slot,
+                    literal_read_address, slot_release, completion_post, completion_page_id,
                     completion_status, completion_length, completion_crc, completion_slot,
                     output_read_data, output_read_parity_error, output_slot_occupied,
                     output_slot_page_id, count_page_out, count_raw_fallback, count_parity_error,
                     count_bytes_out};
-  assign reference_outputs = {reference_abort, reference_command_ready,
+  assign reference_outputs = {reference_abort, reference_abort_slot, reference_command_taken,
                               reference_literal_read_request, reference_literal_read_slot,
                               reference_literal_read_address, reference_slot_release,
-                              reference_completion_valid, reference_completion_page_id,
+                              reference_completion_post, reference_completion_page_id,
                               reference_completion_status, reference_completion_length,
                               reference_completion_crc, reference_completion_slot,
                               reference_output_read_data, reference_output_read_parity_error,
@@ -163,11 +166,12 @@ module output_unit_lockstep (
 
   function automatic void report(input string clock, input longint cycle);
     if (core_mismatches + tx_mismatches < 10)
-      $display("    ERROR lockstep: %s cycle %0d: ports differ from the reference: abort %b/%b ready %b/%b read %b/%b %b/%b %h/%h release %b/%b completion %b/%b %h/%h %h/%h %h/%h %h/%h %b/%b data %h/%h parity %b/%b occupied %b/%b ids %h/%h counts %b%b%b/%b%b%b %h/%h",
-               clock, cycle, abort, reference_abort, command_ready, reference_command_ready,
+      $display("    ERROR lockstep: %s cycle %0d: ports differ from the reference: abort %b/%b %b/%b taken %b/%b read %b/%b %b/%b %h/%h release %b/%b completion %b/%b %h/%h %h/%h %h/%h %h/%h %b/%b data %h/%h parity %b/%b occupied %b/%b ids %h/%h counts %b%b%b/%b%b%b %h/%h",
+               clock, cycle, abort, reference_abort, abort_slot, reference_abort_slot, command_taken,
+               reference_command_taken,
                literal_read_request, reference_literal_read_request, literal_read_slot,
                reference_literal_read_slot, literal_read_address, reference_literal_read_address,
-               slot_release, reference_slot_release, completion_valid, reference_completion_valid,
+               slot_release, reference_slot_release, completion_post, reference_completion_post,
                completion_page_id, reference_completion_page_id, completion_status,
                reference_completion_status, completion_length, reference_completion_length,
                completion_crc, reference_completion_crc, completion_slot, reference_completion_slot,
@@ -181,8 +185,8 @@ module output_unit_lockstep (
 
   always_ff @(posedge core_clk) begin
     core_compared <= core_compared + 1;
-    commands      <= commands + longint'(command_valid && command_ready);
-    completions   <= completions + longint'(completion_valid && completion_ready);
+    commands      <= commands + longint'(command_taken);
+    completions   <= completions + longint'(completion_post);
     if (outputs !== reference_outputs) begin
       core_mismatches <= core_mismatches + 1;
       report("core", core_compared);
