@@ -77,14 +77,16 @@ netlist-unit-selftest: rtl/link/completion_queue.sv $(UNIT_NETLIST_COMMON) tb/ne
 
 # Compare the transmitter with its own sources at an earlier commit, taken
 # through the same netlist flow, so that a restructured RTL is shown to keep
-# every output in every cycle of the bench's traffic.
-LINK_TX_REFERENCE_COMMIT ?= d7f6ad3
-LINK_TX_LOCKSTEP_BUILD := $(BUILD)/link-tx-lockstep/$(LINK_TX_REFERENCE_COMMIT)
+# every output in every cycle of the bench's traffic. LINK_TX_LOCKSTEP_RTL can
+# name other transmitter sources, such as a planted copy.
+LINK_TX_REFERENCE_COMMIT ?= 96fda14
+LINK_TX_LOCKSTEP_RTL ?= $(UNIT_NETLIST_SOURCES_link_tx)
+LINK_TX_LOCKSTEP_BUILD ?= $(BUILD)/link-tx-lockstep/$(LINK_TX_REFERENCE_COMMIT)
 LINK_TX_LOCKSTEP_SEEDS ?= 1 2
 
 .PHONY: link-tx-lockstep
 
-link-tx-lockstep: $(UNIT_NETLIST_COMMON) $(UNIT_NETLIST_SOURCES_link_tx) tb/netlist/lockstep.py
+link-tx-lockstep: $(UNIT_NETLIST_COMMON) $(LINK_TX_LOCKSTEP_RTL) tb/netlist/lockstep.py
 	@mkdir -p $(LINK_TX_LOCKSTEP_BUILD)
 	git show $(LINK_TX_REFERENCE_COMMIT):rtl/link/link_tx.sv > $(LINK_TX_LOCKSTEP_BUILD)/link_tx.sv
 	git show $(LINK_TX_REFERENCE_COMMIT):rtl/link/tx_gearbox.sv > $(LINK_TX_LOCKSTEP_BUILD)/tx_gearbox.sv
@@ -93,8 +95,9 @@ link-tx-lockstep: $(UNIT_NETLIST_COMMON) $(UNIT_NETLIST_SOURCES_link_tx) tb/netl
 	  synth_ecp5 -top link_tx -noflatten -nowidelut; flatten; opt_clean; rename link_tx link_tx_netlist; \
 	  write_json $(LINK_TX_LOCKSTEP_BUILD)/netlist.json; write_verilog -noattr $(LINK_TX_LOCKSTEP_BUILD)/netlist.v"
 	python3 tb/netlist/lockstep.py link_tx $(LINK_TX_LOCKSTEP_BUILD)/netlist.json $(LINK_TX_LOCKSTEP_BUILD)/lockstep.sv
+	@echo "link-tx-lockstep: $(LINK_TX_LOCKSTEP_RTL) against commit $(LINK_TX_REFERENCE_COMMIT)"
 	$(UNIT_NETLIST_VERILATOR) --top-module lockstep_link_tx --Mdir $(LINK_TX_LOCKSTEP_BUILD)/obj -o ../lockstep \
-	  -I$(YOSYS_ECP5) $(LINK_TX_LOCKSTEP_BUILD)/lockstep.sv $(UNIT_NETLIST_COMMON) $(UNIT_NETLIST_SOURCES_link_tx) \
+	  -I$(YOSYS_ECP5) $(LINK_TX_LOCKSTEP_BUILD)/lockstep.sv $(UNIT_NETLIST_COMMON) $(LINK_TX_LOCKSTEP_RTL) \
 	  $(LINK_TX_LOCKSTEP_BUILD)/netlist.v $(UNIT_NETLIST_CELLS) > $(LINK_TX_LOCKSTEP_BUILD)/build.log 2>&1 \
 	  || { tail -n 30 $(LINK_TX_LOCKSTEP_BUILD)/build.log; exit 1; }
 	@for seed in $(LINK_TX_LOCKSTEP_SEEDS); do \
