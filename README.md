@@ -63,8 +63,8 @@ which you can make a link to a cache folder.
 | `make coverage` | line coverage of the RTL under the top-level bench | no |
 | `make netlist-smoke` | smoke scenario on the synthesized netlist (about 20 minutes) | no |
 | `make ooc` | out-of-context timing of each unit | no |
-| `make engine-lockstep`, `make hash-lockstep`, `make output-lockstep` | the unit beside its own sources at an earlier commit on its bench's traffic, every output compared in every cycle (their references predate the final revision-3 timing and ports and no longer match, see the known issues) | no |
-| `make link-tx-lockstep` | the transmitter beside the netlist of its sources at commit d7f6ad3 on the lock-step bench's traffic, every output compared in every cycle | no |
+| `make engine-lockstep`, `make hash-lockstep`, `make output-lockstep` | the unit beside its own sources at commit 96fda14 on its bench's traffic, every output compared in every cycle (the engine's page start record only with `page_start`) | no |
+| `make link-tx-lockstep` | the transmitter beside the netlist of its sources at commit 96fda14 on the lock-step bench's traffic, every output compared in every cycle | no |
 | `make pnr SEED=n SPEED=8` | place and route in the floorplan with router1, then the pin, crossing, timing and hold checks | no |
 | `make bitstream`, `make flash-image` | pack the routed configuration, and assemble and read back the flash image | no |
 | `make release-pnr` | place and route on seeds 1 to 4 (use `-j4`) | no |
@@ -183,7 +183,7 @@ here with its reason.
 | Design aim | Text pages on the hammer corpus average 4,719 engine cycles in the RTL and 4,802 in the cycle model, above the 4,700-cycle aim and within the 4,995-cycle limit (runs/full-size-runs-96fda14.md, runs/model-rev3-grant-loop.md). |
 | Paired-lookup bench | `make hash-pair-mutant` catches 12 of 13 planted faults. It misses no-lookup-cancel at seed 1, because the erased entry reads as a miss unless its inverted tag matches; seed 4 over 400,000 cycles caught it once. A directed lookup in the erase cycle is needed. The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
 | Pipeline model limits | The pipeline model's 6-position pages cannot show that the forwarding window must reach 12 cycles or that 8 credits are needed: 5 to 8 credits pass alike. An odd booking distance is caught only by a check written for it, because the pages are too short to starve a stream. The sweep's port reservation, its 16-cycle timer and the tag hold are not modelled, and the page-start wait cannot be bounded from below. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline-rev3.md). |
-| Lock-step checks | `make engine-lockstep`, `make hash-lockstep` and `make output-lockstep` compare each unit with its own sources at an earlier commit, and their references (commit f787027 for the engine, before the block RAM output register, and older ones for the hash and output units) have other ports or timing, so none of them matches now. The engine's check matched on every output bit through its timing work at commit f787027 (runs/ooc-engine-rev3.md). Each needs a reference at the revision-3 timing. The checks are not equivalence proofs. |
+| Lock-step checks | The four lock-step checks take their references from commit 96fda14 and pass. The hash unit, output unit and transmitter RTL is still that of 96fda14, so for now those three compare a unit with its own copy and only guard later changes. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks are not equivalence proofs (runs/lockstep-rev3.md). |
 | Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the revision-3 timing. |
 | Resync snapshot and late headers | A header accepted more than 8 `rx_clk` cycles after a snapshot capture is claimed but not listed. The protocol relies on the host cutting such a frame, which is a framing loss and brings a second resync that lists the page. The bench host does not cut frames, so the receiver test reports these cases without failing (runs/protocol-findings.md). |
 | Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
