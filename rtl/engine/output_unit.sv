@@ -61,6 +61,37 @@ module output_unit (
   output logic [12:0]           count_bytes_out
 );
 
+  // Land the engine's page start, its record and page_error beside the unit.
+  // The engine keeps the record with its own start logic, and these flops
+  // take the hop. Every page signal is delayed alike, so their order holds,
+  // and a page's first command follows its start by far more than a cycle.
+  logic        landed_page_start;
+  logic        landed_page_start_slot;
+  logic [31:0] landed_page_start_id;
+  logic [31:0] landed_page_start_crc;
+  logic [12:0] landed_page_start_threshold;
+  logic [7:0]  landed_page_start_status;
+  logic        landed_page_error;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      landed_page_start <= 1'b0;
+      landed_page_error <= 1'b0;
+    end else begin
+      landed_page_start <= page_start;
+      landed_page_error <= page_error;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    landed_page_start_slot      <= page_start_slot;
+    landed_page_start_id        <= page_start_id;
+    landed_page_start_crc       <= page_start_crc;
+    landed_page_start_threshold <= page_start_threshold;
+    landed_page_start_status    <= page_start_status;
+  end
+
+
   // Code of one length or match token: a lead byte, a run of zero bytes and
   // up to three tail bytes.
   typedef struct packed {
@@ -221,7 +252,7 @@ module output_unit (
     end else begin
       for (int entry = 0; entry < 2; entry++) begin
         // mark the youngest waiting page
-        if (page_error && queue_youngest == 1'(entry) && queue_valid[entry])
+        if (landed_page_error && queue_youngest == 1'(entry) && queue_valid[entry])
           queue_error[entry] <= 1'b1;
 
         // release the head
@@ -229,13 +260,13 @@ module output_unit (
           queue_valid[entry] <= 1'b0;
 
         // append a new page behind the survivors
-        if (page_start && queue_entry == 1'(entry)) begin
+        if (landed_page_start && queue_entry == 1'(entry)) begin
           queue_valid[entry]     <= 1'b1;
-          queue_slot[entry]      <= page_start_slot;
-          queue_id[entry]        <= page_start_id;
-          queue_crc[entry]       <= page_start_crc;
-          queue_threshold[entry] <= page_start_threshold;
-          queue_status[entry]    <= page_start_status;
+          queue_slot[entry]      <= landed_page_start_slot;
+          queue_id[entry]        <= landed_page_start_id;
+          queue_crc[entry]       <= landed_page_start_crc;
+          queue_threshold[entry] <= landed_page_start_threshold;
+          queue_status[entry]    <= landed_page_start_status;
           queue_error[entry]     <= 1'b0;
         end
       end
@@ -369,7 +400,7 @@ module output_unit (
   logic        engine_abort;
 
   // start the next page once its output slot is free
-  assign activate = !active && |queue_valid && !page_error &&
+  assign activate = !active && |queue_valid && !landed_page_error &&
                     slot_state[assign_pointer] == SLOT_FREE;
   assign queue_pop = activate;
   assign activate_status = head_status != 8'h00 ? head_status : lzo_pkg::STATUS_PARITY;
@@ -382,7 +413,7 @@ module output_unit (
 
   // Tell the engine only while it still works on this page, so an abort can
   // never reach the page after it.
-  assign engine_abort = engine_open && !last_taken && !page_error &&
+  assign engine_abort = engine_open && !last_taken && !landed_page_error &&
                         (activate ? (activate_raw && !(&queue_valid))
                                   : ((compress_abort || compress_error) && !(|queue_valid)));
 
@@ -405,14 +436,14 @@ module output_unit (
       abort_slot <= activate ? head_slot : active_input;
 
       // follow the engine's current page
-      if (page_start)                                   engine_open <= 1'b1;
-      else if (last_taken || engine_abort || page_error) engine_open <= 1'b0;
+      if (landed_page_start)                                    engine_open <= 1'b1;
+      else if (last_taken || engine_abort || landed_page_error) engine_open <= 1'b0;
 
       // Drop what the engine sent between an abort or a page error and its
       // next page. The engine starts that page only once every command has
       // come back as a credit, so none of the old page is left behind it.
-      if (page_start)                      discard <= 1'b0;
-      else if (engine_abort || page_error) discard <= 1'b1;
+      if (landed_page_start)                      discard <= 1'b0;
+      else if (engine_abort || landed_page_error) discard <= 1'b1;
 
       if (command_take && !discard) begin
         first_command <= 1'b0;
@@ -752,7 +783,7 @@ module output_unit (
   end
 
   assign compress_error = active && ((s3_valid && s3_parity_error) ||
-                                     (page_error && !(|queue_valid)));
+                                     (landed_page_error && !(|queue_valid)));
 
   //--------------------------------------------------------------------------
   // Packer

@@ -224,12 +224,22 @@ module page_engine (
   logic        start_scan;
   logic        push_final;
 
+  // Take the slot flags through a register. The slot logic sits between the
+  // receiver, this engine and the transmitter's snapshot, so the flags come
+  // from across the device, and only the start decision reads them.
+  logic [1:0] slot_complete_seen;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) slot_complete_seen <= '0;
+    else            slot_complete_seen <= slot_complete;
+  end
+
   // A page starts once the old epoch has drained and every credit is home,
   // the output unit's command credits included, so the output unit has taken
   // every command of the page before and can no longer abort it.
   assign idle_ready      = !scan_active && !queue_not_empty && commands_home && tracker_empty && !extend_busy &&
                            settle == '0 && drain == '0 && credits == CREDIT_BITS'(CREDITS);
-  assign start_candidate = idle_ready && slot_complete[next_slot] && !slot_taken[next_slot];
+  assign start_candidate = idle_ready && slot_complete_seen[next_slot] && !slot_taken[next_slot];
   assign start_error     = start_candidate && slot_status[next_slot] != 8'h00;
   assign start_scan      = start_candidate && slot_status[next_slot] == 8'h00 && arrived_table_ready;
   assign push_final      = final_pending && !stop_page;
@@ -257,7 +267,7 @@ module page_engine (
 
       // forget a slot once its page has left it
       for (int slot = 0; slot < 2; slot++)
-        if (!slot_complete[slot]) slot_taken[slot] <= 1'b0;
+        if (!slot_complete_seen[slot]) slot_taken[slot] <= 1'b0;
 
       if (settle != '0) settle <= settle - 1'b1;
 
