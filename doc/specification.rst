@@ -626,7 +626,9 @@ following hold:
   page can still arrive. The hash unit sees the new epoch 2 cycles after it
   advances, a grant from an older presentation can still follow 2 cycles
   later, and a second's result arrives 6 cycles after its grant,
-* all 8 credits are back.
+* all 8 credits are back,
+* the slot's ``slot_complete`` is high in the engine's register, which takes it
+  from the slot logic a cycle after it rises.
 
 A page with a non-zero receive status gets ``page_start`` only, with no
 commands and no ``page_end``, and the engine does not wait for ``table_ready``
@@ -708,6 +710,13 @@ credit a cycle later. The loop is 6 cycles.
      - it is in the output unit's arrival register
    * - ``t + 6``
      - it heads the receive queue and can be taken
+
+``page_start`` with its record and ``page_error`` leave the engine's registers
+and land together in the output unit's registers a cycle later, so the unit
+sees them in the order the engine sent them. A page's first command follows
+its ``page_start`` by far more than that cycle, because the page's first
+decision alone comes 8 cycles after its first grant, so no command reaches the
+unit ahead of its page.
 
 The 8 credits cover the 6 cycles, so the unit can take a command every cycle,
 as it does when it drops the rest of an aborted page. While it compresses, its
