@@ -226,12 +226,20 @@ module page_engine (
 
   // Take the slot flags through a register. The slot logic sits between the
   // receiver, this engine and the transmitter's snapshot, so the flags come
-  // from across the device, and only the start decision reads them.
+  // from across the device. The start decision reads only these copies, and
+  // a slot's status is settled by the time its complete flag is seen.
   logic [1:0] slot_complete_seen;
+  logic [1:0] slot_failed_seen;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) slot_complete_seen <= '0;
-    else            slot_complete_seen <= slot_complete;
+    if (core_reset) begin
+      slot_complete_seen <= '0;
+      slot_failed_seen   <= '0;
+    end else begin
+      slot_complete_seen <= slot_complete;
+      for (int slot = 0; slot < 2; slot++)
+        slot_failed_seen[slot] <= slot_status[slot] != 8'h00;
+    end
   end
 
   // A page starts once the old epoch has drained and every credit is home,
@@ -240,8 +248,8 @@ module page_engine (
   assign idle_ready      = !scan_active && !queue_not_empty && commands_home && tracker_empty && !extend_busy &&
                            settle == '0 && drain == '0 && credits == CREDIT_BITS'(CREDITS);
   assign start_candidate = idle_ready && slot_complete_seen[next_slot] && !slot_taken[next_slot];
-  assign start_error     = start_candidate && slot_status[next_slot] != 8'h00;
-  assign start_scan      = start_candidate && slot_status[next_slot] == 8'h00 && arrived_table_ready;
+  assign start_error     = start_candidate && slot_failed_seen[next_slot];
+  assign start_scan      = start_candidate && !slot_failed_seen[next_slot] && arrived_table_ready;
   assign push_final      = final_pending && !stop_page;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
