@@ -716,12 +716,19 @@ module page_engine (
   // Keep a copy of the request position for the store. The request register
   // itself is placed towards the hash unit's queue, which would stretch the
   // skip compare and the store's write across the device.
+  // Both registers are kept, or synthesis merges them back into one.
   logic [11:0] stored_position;
 
   (* keep *)
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) stored_position <= '0;
     else if (issue) stored_position <= position_now[11:0];
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) request_position <= '0;
+    else if (issue) request_position <= position_now[11:0];
   end
 
   logic [CREDIT_BITS-1:0] credit_returned;
@@ -732,7 +739,6 @@ module page_engine (
     if (core_reset) begin
       request_valid    <= 1'b0;
       request_zero     <= 1'b0;
-      request_position <= '0;
       request_hash     <= '0;
       request_epoch    <= '0;
       youngest_valid   <= 1'b0;
@@ -747,7 +753,6 @@ module page_engine (
       // enables.
       if (issue) begin
         request_zero     <= zero_entry;
-        request_position <= position_now[11:0];
         request_hash     <= current_hash;
         youngest         <= position_now[11:0];
       end
