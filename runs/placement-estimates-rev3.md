@@ -56,6 +56,19 @@ Variant A was kept. Holding the output units' block RAMs beside the engines
 (B) pulled the `tx_clk` read side away from the transmitter, and narrowing
 the hash region (C) cost `core_clk` as well.
 
+`flow/unit_picture.py` paints each tile in the colour of the unit with most
+cells there: the hash unit grey, its lookup queues black, the engines in
+eight colours (each engine with its output unit and slot logic), the
+receiver navy and the transmitter and completion queue maroon. Seed 1 of
+commit 96fda14 in its floorplan, with engine 2 (blue) split between the
+lower left and right corners:
+
+![Units of seed 1, commit 96fda14](pictures/units-grade8-96fda14-seed1.png)
+
+Seed 3 of commit 344f867 with the page buffer rows:
+
+![Units of seed 3, commit 344f867](pictures/units-grade8-344f867-seed3.png)
+
 ## Fixes to the RTL
 
 With variant A, the worst estimated paths were inside engines again, but
