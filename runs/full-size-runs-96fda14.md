@@ -118,6 +118,21 @@ region is not what lowers the estimate. They were stopped during routing. A
 placement without routing (`--no-route`) on seed 1 gave the same estimate but
 writes no path report, so the estimated worst paths are not known.
 
+The same netlist was routed again on the same seeds, which place exactly as
+before, and stopped at these points:
+
+| Grade, seed | Routing time at the stop | Arcs left |
+|---|---:|---:|
+| 8, 1 | 6,228 s | 45,734 |
+| 8, 2 | 10,144 s | 17,737 |
+| 8, 3 | 10,223 s | 16,856 |
+| 8, 4 | 6,176 s | 41,269 |
+| 7, 1 | 6,251 s | 41,782 |
+
+Seeds 2 and 3 cleared only about 1,000 arcs in their last 1,000 seconds, so
+neither would have finished within hours. The placement of this netlist
+splits every engine across the device (runs/placement-estimates-rev3.md).
+
 ![placement, grade 8, seed 4](pictures/placement-grade8-96fda14-seed4.png)
 
 The picture (`flow/placement_png.py`) shows seed 4 after placement.
