@@ -93,9 +93,16 @@ reached through registered hops with credits and one-cycle posts. The
 specification, the eight-stream cycle model and the pipeline Murphi model
 were brought to these rules before the RTL (runs/model-rev3-grant-loop.md,
 runs/murphi-pipeline-rev3.md), and the design review's findings DR-23 to
-DR-28 each name their test. The full-size runs of this revision are those of
-commit 96fda14 (runs/full-size-runs-96fda14.md); the commits after it change
-only tests, flow checks, run records and documents. Release 1.1 is not
+DR-28 each name their test.
+
+The first full-size runs of the revision are those of commit 96fda14
+(runs/full-size-runs-96fda14.md). Its placements split every engine across
+the device, which `flow/placed_paths.py` showed from the placed netlist, and
+commit 344f867 holds each engine's page buffers on one stretch of a block RAM
+row and moves the page start record and the transmit counters off the long
+wires (runs/placement-estimates-rev3.md). Its placed `core_clk` estimates
+rose from 40.43 to 43.59 MHz to 66.73 to 77.29 MHz, but none of its routes
+finished either (runs/full-size-runs-344f867.md). Release 1.1 is not
 recorded, because grade 8 has not closed. Every figure below names the run
 that made it, and each run record gives its commit.
 
@@ -159,13 +166,13 @@ that made it, and each run record gives its commit.
 ### Open
 
 Timing closure on grade 8 is open and release 1.1 is not recorded. The
-revision-3 RTL places on grade 8, but none of its four seeds had finished
-routing when they were stopped, at 89% of the logic cells, so no routed
-figure exists for it; the placer's `core_clk` estimates are below those of
-the previous design (runs/full-size-runs-96fda14.md). Grade 7 is not closed.
-The whole design grows against release 1.0, the out-of-context targets of
-grade 7 are missed, and one page of the mixed full-rate run waits past the
-cap for `table_ready`. Everything open is in the known issues below.
+revision-3 RTL places on both grades, with `core_clk` estimated at 66.73 to
+77.29 MHz on grade 8 since commit 344f867, but at 90% of the logic cells no
+route has finished, so no routed figure exists for the revision
+(runs/full-size-runs-344f867.md). Grade 7 is not closed. The whole design
+grows against release 1.0, the out-of-context targets of grade 7 are missed,
+and one page of the mixed full-rate run waits past the cap for `table_ready`.
+Everything open is in the known issues below.
 
 ## Known issues
 
@@ -174,12 +181,12 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met, and not yet measured on revision 3. The four grade-8 seeds of commit 96fda14 had not finished routing when they were stopped after about 110 minutes, with 18,000 to 30,000 arcs left, so no routed figure exists; the placer estimated `core_clk` at 40.43 to 43.59 MHz, against 49.10 to 54.49 MHz for commit 2386688, which routed at 68.53 to 69.27 MHz, and `tx_clk` at 83.93 to 91.60 MHz (runs/full-size-runs-96fda14.md). The estimated worst paths are not known, because nextpnr writes no path report without routing. Revision 3 is the first well-founded attempt on the new RTL; the best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md), limited then by the one-cycle grant loop that revision 3 removes. Release 1.1 is not recorded. |
-| Routing effort | At 89% of the logic cells router1 no longer finishes within two hours: every seed of commit 96fda14 still had 18,000 to 30,000 arcs left after about 110 minutes, against 71 to 83 minutes for a whole route of commit 2386688 at 83% (runs/full-size-runs-96fda14.md, runs/full-size-runs-2386688.md). The added registers of revision 3 are the cause of the growth (see the design size row). |
-| Grade 7 | Not closed. Seeds 1 and 2 of commit 96fda14 were placed on grade 7 with `core_clk` estimated at 40.22 and 38.36 MHz and stopped during routing (runs/full-size-runs-96fda14.md). The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). The receiver's framer now loads the completion word from two flops recording its decisions, and the transmitter's visit register takes its load and shift from flops beside it, both aimed at the paths that missed on grade 7, but neither was routed at full size (runs/ooc-rx-grade7.md, runs/ooc-tx-grade7.md). The I/O budgets, the hand-off documents and release 2.0 for grade 7 are not done. |
+| Timing closure on grade 8 | Not met, and not yet measured on revision 3. No route of the revision has finished: the four grade-8 seeds of commit 96fda14 were stopped with 16,856 to 45,734 arcs left after 1.7 to 2.8 hours of routing, and those of commit 344f867 with ARCS_RANGE_8 left after ROUTE_HOURS hours (runs/full-size-runs-96fda14.md, runs/full-size-runs-344f867.md). The placer estimates `core_clk` at 66.73 to 77.29 MHz on commit 344f867, against 40.43 to 43.59 MHz on commit 96fda14 and 49.10 to 54.49 MHz on commit 2386688, which routed at 68.53 to 69.27 MHz. Two full-size attempts have been made on the revision-3 RTL, neither with a routed result. The best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md). Release 1.1 is not recorded. |
+| Routing effort | Not met. At 89% to 90% of the logic cells router1 no longer finishes: every seed of commits 96fda14 and 344f867 was stopped after 1.7 to 2.8 hours of routing with thousands of arcs left, clearing only a few hundred arcs a minute towards the end, against 71 to 83 minutes for a whole route of commit 2386688 at 83% (runs/full-size-runs-344f867.md, runs/full-size-runs-2386688.md). router2 diverged on commit 344f867 as on earlier commits. A better placement did not route faster, so the design must take fewer logic cells to be routed, and the growth of revision 3 is the cause (see the design size row). |
+| Grade 7 | Not closed. Seeds 1 and 2 of commit 344f867 placed `core_clk` at 66.40 and 55.45 MHz on grade 7 and did not finish routing (runs/full-size-runs-344f867.md). The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). The receiver's framer loads the completion word from two flops recording its decisions, and the transmitter's visit register takes its load and shift from flops beside it, both aimed at the paths that missed on grade 7, but neither was routed at full size (runs/ooc-rx-grade7.md, runs/ooc-tx-grade7.md). The I/O budgets of doc/interface.rst now hold on grade 7 (runs/io-budgets-grade7.md). The hand-off documents for grade 7, the grade-7 flash image and release 2.0 are not done. |
 | Transmit and receive clocks | Not measured on revision 3, whose routes did not finish. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold, `tx_clk` by only 0.6% and 0.9% on seeds 3 and 4 on the visit's shift register, which revision 3 now loads and shifts from local flops (runs/full-size-runs-2386688.md, runs/tx-visit-copy.md). |
 | Held data crossings | Not measured on revision 3. On commits 12664fa and 2386688 the largest held-word paths were 5.46 to 6.55 ns from `rx_clk` into `core_clk` and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md). |
-| Design size | Not met for the whole design. No unit grows by more than a tenth over release 1.0 (engines 8.4%, hash unit 7.8%, output units 1.0%, link units 0.9% and 1.0%), but the whole design grows from 64,230 to 68,017 LUT equivalents (5.9%) and from 40,811 to 48,371 flip-flops, and packs into 89% of the logic cells against 83% (runs/full-size-runs-96fda14.md). The growth is the registers of revision 3: the request and grant registers and the arbiters' local copies of bank state in the hash unit, the engine's longer forwarding window and its store of ten positions, and the command hops' receive queues. No unit was padded or cut. |
+| Design size | Not met for the whole design. On commit 344f867 no unit grows by more than a tenth over release 1.0 (engines 9.7%, hash unit 7.3%, output units 1.0%), but the whole design grows from 64,230 to 68,269 LUT equivalents (6.3%) and from 40,811 to 48,387 flip-flops, and packs into 90% of the logic cells against 83% (runs/full-size-runs-344f867.md). The growth is the registers of revision 3: the request and grant registers and the arbiters' local copies of bank state in the hash unit, the engine's longer forwarding window and its store of ten positions, and the command hops' receive queues. The engines' figure moves by a few hundred LUT equivalents between commits from the mapper's choices alone. No unit was padded or cut. |
 | Out-of-context targets | Not met on grade 7. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 92.0 to 99.6 MHz on five seeds, with about six groups of endpoints within 0.5 ns of each other, the worst from the forwarded byte compare into the decided length (runs/ooc-engine-rev3.md). The hash unit reaches 85.55 and 83.7 MHz on seeds 1 and 3 (95.5 MHz on grade 8), limited by a bank's sweep reservation and read logic spread across the device and by a queue's ring read through a carry chain outside the lookup region; only one of three planned attempts was made (runs/ooc-hash-rev3.md). The transmitter reaches 153.9 to 163.3 MHz, the output unit's read side 149.1 to 155.7 MHz, the receiver 169.3 and 173.1 MHz and the completion queue 104.1 MHz (runs/ooc-tx-grade7.md, runs/command-completion-hops.md, runs/ooc-rx-grade7.md). |
 | Tag waits | At 120,000 pages a second one page of 2,000 on the mixed corpus took 11,046 engine cycles against the 5,234-cycle cap, 4,323 of them its own and 9,374 idle before it while its engine waited for `table_ready`, because runs of short zero and random pages spend a stream's eight tags before a sweep pass frees them (runs/full-size-runs-96fda14.md). Its latency, 155.6 us at most, stays within 200 us, but the latency derivation does not cover such waits. The cycle model shows the same waits when pages come back to back (runs/model-rev3-grant-loop.md). Faster sweep passes (more rows in progress a bank) or more tags would remove them; they need the specification, the models and a review, and were not started. |
 | Saturation run | `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completes 128,148 pages a second, holding 120,000, but its largest latency reaches 254.4 us against 200 us and three pages pass the cap, two of them after waits for `table_ready` and one by 9 cycles of its own (5,243). Revision 3 adds cycles to each page (a result a cycle later, a second's restart a cycle longer), so the backlog of an over-rate load grows faster than on commit 2386688, which completed 133,561 pages a second there with 151.3 us (runs/full-size-runs-96fda14.md). |
