@@ -159,6 +159,13 @@ that made it, and each run record gives its commit.
 - `make flash-image` assembles the primary and golden images of a routed
   configuration with `ecpmulti` and reads every image back, shown on the
   routed configuration of release 1.0 (runs/release-runs-921c21e.md).
+- The receive, transmit and SPI budgets of doc/interface.rst hold on grade 8
+  and on grade 7 with the I/O cell figures that `make io-delays` reads from
+  the Trellis timing database, each assumed figure marked
+  (runs/io-budgets-grade7.md).
+- The engine, hash unit, output unit and transmitter each run in lock step
+  with their own sources at commit 96fda14 on their benches' traffic, and a
+  planted off-by-one compare fails each check (runs/lockstep-rev3.md).
 - Planted faults in the engine, hash banks, output unit, receiver, pin
   constraints and flow settings are each caught (`make mutation-test`,
   tests/mutation/faults.tsv).
