@@ -180,6 +180,11 @@ void Bench::find_primitives() {
       second_tap_ = static_cast<const uint32_t*>(var_typed(scope, "second_banks", VLVT_WDATA));
       request_bits_ = find_var(scope, "head_banks")->entBits();
     }
+    if (find_var(scope, "pass_start") && find_var(scope, "pass_done")) {
+      pass_start_tap_ = static_cast<const uint8_t*>(var_typed(scope, "pass_start", VLVT_UINT8));
+      pass_done_tap_ = static_cast<const uint16_t*>(var_typed(scope, "pass_done", VLVT_UINT16));
+      if (!pass_done_tap_) pass_start_tap_ = nullptr;
+    }
     if (find_var(scope, "tap") && find_var(scope, "pin_seen")) {
       delays.push_back({entry.first, var_byte(scope, "pin_seen")});
       delay_taps.push_back(var_byte(scope, "tap"));
@@ -221,8 +226,8 @@ void Bench::find_primitives() {
     engine_taps_.clear();
     result_valid_tap_ = nullptr;
   }
-  std::printf("bench: %zu engines timed, lookup grants %s\n", engine_taps_.size(),
-              result_valid_tap_ ? "visible" : "not visible");
+  std::printf("bench: %zu engines timed, lookup grants %s, sweep passes %s\n", engine_taps_.size(),
+              result_valid_tap_ ? "visible" : "not visible", pass_start_tap_ ? "visible" : "not visible");
 }
 
 void Bench::pll_update() {
@@ -438,6 +443,32 @@ void Bench::sample_engines() {
   core_clock_last_ = clock;
   if (!rising) return;
   ++core_cycles_;
+
+  // time the sweep passes, ignoring the done flags of the pass before for
+  // the cycles they take to clear
+  if (pass_start_tap_) {
+    if (*pass_start_tap_ & 1u) {
+      if (pass_seen_) {
+        uint64_t length = core_cycles_ - pass_begin_;
+        ++sweep_passes_.passes;
+        sweep_passes_.cycles += length;
+        sweep_passes_.longest = std::max(sweep_passes_.longest, length);
+      }
+      pass_seen_ = true;
+      pass_begin_ = core_cycles_;
+      banks_finished_ = 0;
+    } else if (pass_seen_ && core_cycles_ > pass_begin_ + 4) {
+      uint16_t rising_done = *pass_done_tap_ & ~banks_finished_;
+      for (unsigned bank = 0; bank < 16; ++bank)
+        if ((rising_done >> bank) & 1u) {
+          uint64_t length = core_cycles_ - pass_begin_;
+          ++sweep_passes_.bank_passes;
+          sweep_passes_.bank_cycles += length;
+          sweep_passes_.bank_longest = std::max(sweep_passes_.bank_longest, length);
+        }
+      banks_finished_ |= *pass_done_tap_;
+    }
+  }
 
   // The page registers hold their pulses for the cycle after this edge, and
   // the grants and refusals are the ones the next edge will take.

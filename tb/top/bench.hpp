@@ -111,6 +111,19 @@ class Bench {
   uint64_t core_cycles() const { return core_cycles_; }
   uint64_t unattributed_lookups() const { return unattributed_lookups_; }
 
+  // Sweep passes seen so far: each from one pass_start to the next, and each
+  // bank's part from the pass_start to its own pass_done.
+  struct SweepPasses {
+    uint64_t passes = 0;
+    uint64_t cycles = 0;
+    uint64_t longest = 0;
+    uint64_t bank_passes = 0;
+    uint64_t bank_cycles = 0;
+    uint64_t bank_longest = 0;
+  };
+  bool sweep_visible() const { return pass_start_tap_ != nullptr; }
+  const SweepPasses& sweep_passes() const { return sweep_passes_; }
+
   HostLink host;
   Options options;
   std::mt19937_64 random;
@@ -201,6 +214,12 @@ class Bench {
   uint64_t core_cycles_ = 0;
   uint64_t unattributed_lookups_ = 0;
   std::vector<EnginePage> engine_pages_;
+  const uint8_t* pass_start_tap_ = nullptr;
+  const uint16_t* pass_done_tap_ = nullptr;
+  uint64_t pass_begin_ = 0;
+  bool pass_seen_ = false;
+  uint16_t banks_finished_ = 0;
+  SweepPasses sweep_passes_;
 
   // register port
   std::deque<std::shared_ptr<SpiTransfer>> spi_queue_;

@@ -26,3 +26,7 @@ public_flat_rd -module "hash_unit" -var "second_banks"
 public_flat_rd -module "hash_unit" -var "result_valid"
 public_flat_rd -module "hash_unit" -var "result_zero"
 public_flat_rd -module "hash_unit" -var "conflict"
+
+// time the sweep passes of every bank
+public_flat_rd -module "hash_banks" -var "pass_start"
+public_flat_rd -module "hash_banks" -var "pass_done"

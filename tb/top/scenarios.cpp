@@ -733,6 +733,15 @@ void scenario_full_rate(Bench& bench, const std::string& mix) {
     check(bench.host.completion_rate() >= 118800.0, bench.now(), text);
   }
   report_engine_pages(bench, ids);
+  if (bench.sweep_visible()) {
+    const Bench::SweepPasses& sweep = bench.sweep_passes();
+    std::printf("sweep passes %llu, %.0f cycles from one pass_start to the next on average, longest %llu; "
+                "a bank's pass %.0f cycles on average, longest %llu\n",
+                (unsigned long long)sweep.passes, sweep.passes ? double(sweep.cycles) / sweep.passes : 0.0,
+                (unsigned long long)sweep.longest,
+                sweep.bank_passes ? double(sweep.bank_cycles) / sweep.bank_passes : 0.0,
+                (unsigned long long)sweep.bank_longest);
+  }
 }
 
 }  // namespace
