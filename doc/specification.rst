@@ -810,11 +810,12 @@ Shared hash banks
 -----------------
 
 Sixteen 1Kx18 true dual-port banks hold the entries. An entry is
-``{stream[2:0], tag[2:0], position[11:0]}``. Stream ``s`` uses bank
-``hash[3:0] ^ (2 * s)`` and row ``{s, hash[10:4]}``, so each stream owns 128
-rows in every bank and no stream's output depends on another's traffic. An
-erased entry in a row of stream ``s`` is ``{~s, 0, 0}``. The all-zero word
-cannot serve, because it is a valid entry at position 0 for stream 0 and tag 0.
+``{valid, tag[3:0], position[11:0]}`` in the low 17 bits of the word, and
+the top bit is written as 0. Stream ``s`` uses bank ``hash[3:0] ^ (2 * s)``
+and row ``{s, hash[10:4]}``, so each stream owns 128 rows in every bank and no
+stream's output depends on another's traffic. The row already names its
+stream, so the entry does not hold it. An erased entry has ``valid`` at 0 and
+the rest of the word at 0.
 
 The banks sit in the hash unit (``hash_unit``) behind one request queue per
 stream. Every input from an engine lands in an arrival register and every
@@ -943,7 +944,7 @@ the bank, so only one-way paths cross between the two. Its own copy of the
 hand-back test leaves out the bank's clear, because lookups are disabled while
 a bank clears.
 
-A lookup hits when the entry holds the stream and the tag the stream had at the
+A lookup hits when the entry is valid and holds the tag the stream had at the
 grant. An insert is written with the tag taken at its grant, because the
 stream's tag can advance before the insert lands. Results of one stream return
 in grant order, the head's before its second's, and results of an old epoch
@@ -1000,24 +1001,26 @@ engine.
 Tags and the sweep
 ^^^^^^^^^^^^^^^^^^
 
-Each stream has a current 3-bit page tag, which advances with its ``page_end``.
-An entry is stale when it belongs to the row's stream and does not have both
+Each stream has a current 4-bit page tag (``TAG_BITS``), which advances with
+its ``page_end``. An entry is stale when it is valid and does not have both
 the stream's current tag and ``table_ready``. While a stream waits for
 ``table_ready``, every entry in its rows is therefore stale. Comparing the tag
 alone is not enough, because a stream's tag can come round to ``t`` again while
 a pass is running, and the pass would then keep the entries of the earlier page
 with tag ``t``.
 
-A sweep walks every row of every bank, with two rows in progress in each bank.
-It reads a row only after watching it for ``INSERT_DELAY`` cycles with no
-lookup granted to it, so no insert granted before the read can land between the
-read and the erase. A discarded second counts as a lookup of its row. The sweep
-decides from the registered requests. It reads only in a cycle in which no
-registered request, head or second, asks for its bank and the port is not
-booked. After waiting 16 cycles it reserves a port for one cycle, which lookups
-then lose, so a bank under constant requests cannot starve the sweep. The read
-books its port ``INSERT_DELAY`` cycles later for the erase, and a read that
-finds nothing stale gives that booking back.
+A sweep walks every row of every bank, with two rows in progress in each bank,
+each held by a slot. A slot reads its row only after watching it for
+``INSERT_DELAY`` cycles with no lookup granted to it, so no insert granted
+before the read can land between the read and the erase. A discarded second
+counts as a lookup of its row. The sweep decides from the registered requests.
+It reads only in a cycle in which no registered request, head or second, asks
+for its bank and the port is not booked. After waiting 16 cycles it reserves a
+port for one cycle, which lookups then lose, so a bank under constant requests
+cannot starve the sweep. The read books its port ``INSERT_DELAY`` cycles later
+for the erase. A read that finds nothing stale gives that booking back and
+frees its slot 5 cycles after the read, when the entry has been judged,
+because there is nothing left for the slot to erase or to cancel.
 
 .. list-table:: Sweep erase cancelled
    :header-rows: 1
@@ -1036,6 +1039,24 @@ tag only if it starts at least ``INSERT_DELAY + 1`` cycles after the arriving
 ``page_end`` of the page that last used the tag, so that every insert of that
 page is written before the pass begins. A stream may start a page with tag
 ``t`` only after such a pass has finished, and ``table_ready`` reports this.
+
+A slot spends at least 26 cycles on a stale row: one to take it, 12 watching
+it, the read and 12 more until the erase. Two slots a bank therefore take about
+1,024 x 26 / 2 = 13,312 cycles a pass, and a tag comes free one to two passes
+after its page ends. With eight tags and every row holding its slot to the
+erase cycle, the top-level bench measured passes of 13,792 cycles on average
+at 120,000 pages a second on the mixed corpus, and a stream that ended eight
+short zero and random pages within two passes waited up to 9,374 cycles for
+``table_ready`` before its next page (runs/sweep-tags.md). Two changes remove
+these waits. A stream has 16 tags, so it must end 16 pages within two passes
+before it waits, and a 4-bit tag fits the 18-bit word because the entry no
+longer holds its stream. A clean row frees its slot 5 cycles after the read,
+which shortens a pass over an idle table from 13,317 to 9,733 cycles and a
+loaded pass by 11 to 13%. With both, the cycle model shows no page waiting for
+``table_ready`` on the hammer and mixed corpora at 120,000 pages a second,
+back to back and through the receiver's dispatch. A third slot a bank would
+shorten passes by a third, but it costs about 1,170 LUT equivalents, more than
+the hash unit has left below its size limit.
 
 Reset
 ^^^^^
