@@ -17,7 +17,6 @@ namespace {
 
 constexpr unsigned RING = 64;
 constexpr unsigned ROWS = 1024;
-constexpr unsigned TAGS = 8;
 
 struct QueueEntry {
   unsigned position;
@@ -73,6 +72,20 @@ struct SweepSlot {
   bool cancel = false;
 };
 
+// A slot of the registered sweep. Unit A watches or has its rows in flight,
+// and with overlap unit B watches the next row meanwhile.
+struct ExactSlot {
+  SlotState state = SlotState::idle;
+  unsigned row = 0;
+  unsigned timer = 0;
+  unsigned read_cycle = 0;
+  bool stale[2] = {false, false};
+  bool cancel = false;
+  bool next_valid = false;
+  unsigned next_row = 0;
+  unsigned next_timer = 0;
+};
+
 struct Bank {
   unsigned pointer = 0;
   bool priority_valid = false;
@@ -85,6 +98,12 @@ struct Bank {
   unsigned starve = 0;
   unsigned reserved = 0;
   std::vector<Booking> bookings[RING];
+
+  // registered sweep
+  std::vector<ExactSlot> exact;
+  std::vector<unsigned> granted_rows[3];
+  bool done = false;
+  bool done_seen = false;
 };
 
 struct Request {
@@ -128,13 +147,28 @@ struct Stream {
   unsigned grant_count = 0;
   uint64_t grant_id[2] = {0, 0};
   std::deque<NamedKeep> keeps;
+
+  // tag counts of the hash unit, and table_ready as the engine sees it
+  unsigned dirty = 0;
+  unsigned waiting = 0;
+  unsigned hold = 0;
+  bool hash_ready = true;
+  bool ready_history[2] = {true, true};
+  bool end_arriving = false;
+
+  // pages handed out by the receiver: index and the cycle the page is ready
+  std::deque<std::pair<size_t, unsigned>> assigned;
 };
 
 }  // namespace
 
-CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_pages,
-                         const CrossbarParams& params) {
+namespace {
+
+CrossbarRun run_model(const std::vector<std::vector<const uint8_t*>>& stream_pages,
+                      const std::vector<const uint8_t*>* dispatch_pages, unsigned frame_cycles,
+                      const CrossbarParams& params) {
   const CycleParams& engine_params = params.engine;
+  const bool dispatch = dispatch_pages != nullptr;
   const unsigned insert_delay = engine_params.insert_delay;
   const unsigned hold = insert_delay + 1;
   const unsigned keep_hold = insert_delay - (engine_params.decision + 3);
@@ -147,7 +181,18 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
   if (params.paired && insert_delay < engine_params.decision + 2)
     throw std::invalid_argument("run_crossbar: the second of a pair must be decided before its booked port");
   for (const auto& list : stream_pages)
-    if (list.empty()) throw std::invalid_argument("run_crossbar: a stream has no pages");
+    if (list.empty() && !dispatch) throw std::invalid_argument("run_crossbar: a stream has no pages");
+  const bool exact_sweep = params.registered && params.sweep;
+  const unsigned watch = params.sweep_quick ? insert_delay - 1 : insert_delay;
+  const bool release = exact_sweep && !params.sweep_hold;
+  const unsigned rows_a_read = params.sweep_pairs ? 2 : 1;
+  const unsigned TAGS = params.tags ? params.tags : exact_sweep ? 16 : 8;
+  if (TAGS != 8 && !exact_sweep) throw std::invalid_argument("run_crossbar: other tag counts need the registered sweep");
+  if (exact_sweep && (params.sweep_slots < 1 || params.sweep_slots > 8 || watch > 15))
+    throw std::invalid_argument("run_crossbar: 1 to 8 sweep slots and a watch of at most 15 cycles");
+  if (!exact_sweep && (params.flush || params.sweep_pairs || params.sweep_hold || params.sweep_overlap ||
+                       params.sweep_quick || params.sweep_slots != 2))
+    throw std::invalid_argument("run_crossbar: the sweep options need the request register");
 
   CrossbarRun run;
   CrossbarTotals& totals = run.totals;
@@ -156,14 +201,37 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
   unsigned pass_start = 0;
   bool pass_running = true;
   unsigned pass_next = 0;
-  unsigned unfinished = params.streams;
+  unsigned unfinished = dispatch ? static_cast<unsigned>(dispatch_pages->size()) : params.streams;
+  if (exact_sweep)
+    for (Bank& bank : banks) bank.exact.resize(params.sweep_slots);
+
+  // registered sweep passes, and the flush of a stream out of tags
+  bool exact_pass_start = true;
+  bool all_done = false;
+  unsigned pass_guard = 0;
+  unsigned exact_pass_begin = 0;
+  int flush_stream = -1;
+  unsigned flush_from = 0;
+  unsigned flush_clear = 0;
+  unsigned flush_end = 0;
+  auto lookups_enabled = [&](unsigned cycle) {
+    return flush_stream < 0 || cycle < flush_from || cycle > flush_end;
+  };
+
+  // receiver
+  size_t next_claim = 0;
+  bool claimed_once = false;
+  unsigned last_claim = 0;
+  unsigned turn = 0;
 
   auto bank_of = [&](unsigned stream, unsigned hash) {
     if (params.shared_bank_streams >> stream & 1) return params.shared_bank;
     return (hash & 15u) ^ ((2 * stream) & 15u);
   };
   auto row_of = [&](unsigned stream, unsigned hash) { return (stream << 7) | (hash >> 4); };
-  auto table_ready = [&](const Stream& s) { return s.dirty_ends.size() < TAGS; };
+  auto table_ready = [&](const Stream& s) {
+    return exact_sweep ? s.ready_history[1] : s.dirty_ends.size() < TAGS;
+  };
   std::vector<Request> requests;
   std::vector<int> head_request, second_request;
   std::vector<uint8_t> head_zero, second_zero, presented, bank_streams;
@@ -188,6 +256,27 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
     }
     const unsigned slot_now = now % RING;
 
+    // claim slots for arriving pages, an idle engine first
+    while (dispatch && next_claim < dispatch_pages->size()) {
+      unsigned claim_at = static_cast<unsigned>(next_claim) * params.page_interval;
+      if (claimed_once) claim_at = std::max(claim_at, last_claim + frame_cycles);
+      if (now < claim_at) break;
+      int idle = -1, free = -1;
+      for (unsigned k = 0; k < params.streams; ++k) {
+        unsigned s = (turn + k) % params.streams;
+        size_t held = streams[s].assigned.size() + (streams[s].engine ? 1 : 0);
+        if (held == 0 && idle < 0) idle = static_cast<int>(s);
+        if (held < 2 && free < 0) free = static_cast<int>(s);
+      }
+      int choice = idle >= 0 ? idle : free;
+      if (choice < 0) break;
+      streams[choice].assigned.push_back({next_claim, now + frame_cycles});
+      turn = (static_cast<unsigned>(choice) + 1) % params.streams;
+      last_claim = now;
+      claimed_once = true;
+      ++next_claim;
+    }
+
     // start a page where the previous one has drained
     for (unsigned s = 0; s < params.streams; ++s) {
       Stream& stream = streams[s];
@@ -204,10 +293,35 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
         throw std::logic_error("run_crossbar: a page starts with a result in flight");
       settled = settled && settled_epoch;
       if (!settled || !drained) continue;
-      unsigned arrival = (stream.started_pages * params.streams + s) * params.page_interval;
+      if (dispatch && (stream.assigned.empty() || now < stream.assigned.front().second)) continue;
+      unsigned arrival = dispatch ? stream.assigned.front().second
+                                  : (stream.started_pages * params.streams + s) * params.page_interval;
       if (now < arrival) continue;
       if (!table_ready(stream)) {
         ++stream.table_wait;
+        continue;
+      }
+      if (dispatch) {
+        size_t index = stream.assigned.front().first;
+        stream.assigned.pop_front();
+        stream.engine = std::make_unique<CycleEngine>((*dispatch_pages)[index], engine_params,
+                                                      mix_seed(params.seed, index), nullptr);
+        stream.page_start = now;
+        stream.finish_sent = false;
+        stream.epoch_base = stream.next_epoch;
+        stream.queue_epoch = stream.epoch_base;
+        stream.credits.clear();
+        CrossbarPage page;
+        page.stream = s;
+        page.page = index;
+        page.ready = std::max(arrival, stream.started_once ? stream.previous_end + 1 : 0);
+        page.start = now;
+        page.table_wait = stream.table_wait;
+        stream.record = static_cast<long>(run.pages.size());
+        run.pages.push_back(page);
+        stream.started_once = true;
+        ++stream.started_pages;
+        stream.table_wait = 0;
         continue;
       }
       if (stream.next_page == stream_pages[s].size()) {
@@ -341,7 +455,7 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
           }
           ++totals.inserts;
           bank.written[booking.row] = 1;
-          bank.tag[booking.row] = static_cast<uint8_t>(booking.tag);
+          bank.tag[booking.row] = static_cast<uint8_t>(booking.tag % TAGS);
         } else if (params.hand_back) {
           ++handed[b];
           ++totals.handed_back;
@@ -451,6 +565,7 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
       Bank& bank = banks[b];
       unsigned used = booked[b] + bank.reserved;
       unsigned free = used >= params.ports ? 0 : params.ports - used;
+      if (!lookups_enabled(now)) free = 0;
       unsigned phase = params.registered ? (now + 1) % 2 : 0;
       unsigned& pointer = params.registered ? bank.phase_pointer[phase] : bank.pointer;
       bool& priority_valid = params.registered ? bank.phase_valid[phase] : bank.priority_valid;
@@ -567,7 +682,235 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
     }
 
     // walk the sweep on ports that lookups leave free
-    if (params.sweep) {
+    if (exact_sweep) {
+      // tag counts: a page end arrives a cycle after the engine sends it
+      bool pass_finish = all_done && pass_guard == 0 && !exact_pass_start;
+      if (pass_finish) {
+        ++totals.passes;
+        // from its pass_start to the next one, which follows a cycle later
+        unsigned length = now + 1 - exact_pass_begin;
+        totals.pass_cycles += length;
+        totals.longest_pass = std::max(totals.longest_pass, length);
+        totals.shortest_pass = totals.shortest_pass ? std::min(totals.shortest_pass, length) : length;
+      }
+      bool flush_done = flush_stream >= 0 && now == flush_end;
+      for (unsigned s = 0; s < params.streams; ++s) {
+        Stream& stream = streams[s];
+        unsigned dirty = pass_finish ? stream.waiting : stream.dirty;
+        unsigned waiting = exact_pass_start && stream.hold == 0 ? 0 : stream.waiting;
+        if (stream.end_arriving) {
+          if (dirty != TAGS) ++dirty;
+          if (waiting != TAGS) ++waiting;
+        }
+        if (flush_done && static_cast<int>(s) == flush_stream) dirty = waiting = 0;
+        stream.ready_history[1] = stream.ready_history[0];
+        stream.ready_history[0] = dirty != TAGS;
+        stream.dirty = dirty;
+        stream.waiting = waiting;
+        stream.hash_ready = dirty != TAGS;
+        if (stream.end_arriving) stream.hold = hold;
+        else if (stream.hold) --stream.hold;
+        stream.end_arriving = false;
+      }
+
+      // flush a stream that has no clean tag left
+      if (flush_done) {
+        for (Bank& bank : banks)
+          for (unsigned row = 0; row < 128; ++row) bank.written[(unsigned(flush_stream) << 7) | row] = 0;
+        flush_stream = -1;
+      }
+      if (params.flush && flush_stream < 0)
+        for (unsigned s = 0; s < params.streams; ++s)
+          if (streams[s].dirty == TAGS) {
+            flush_stream = static_cast<int>(s);
+            flush_from = now + 2;
+            flush_clear = flush_from + params.flush_drain;
+            flush_end = flush_clear + params.flush_rows - 1;
+            ++totals.flushes;
+            totals.flush_stall += flush_end + 1 - flush_from;
+            break;
+          }
+      bool enabled = lookups_enabled(now);
+      bool clearing = flush_stream >= 0 && now >= flush_clear && now <= flush_end;
+
+      bool every_bank_done = true;
+      for (unsigned b = 0; b < params.banks; ++b) {
+        Bank& bank = banks[b];
+        std::vector<unsigned>& granted_now = bank.granted_rows[now % 3];
+        const std::vector<unsigned>& granted_seen = bank.granted_rows[(now + 1) % 3];
+        auto seen = [&](unsigned row) {
+          for (unsigned granted : granted_seen)
+            if ((params.sweep_pairs ? granted & ~1u : granted) == row) return true;
+          return false;
+        };
+        auto asked = [&](unsigned row) {
+          for (const Request& request : requests)
+            if (request.bank == b && (params.sweep_pairs ? request.row & ~1u : request.row) == row) return true;
+          return false;
+        };
+        unsigned due = booked[b] + handed[b];
+        if (clearing && due) throw std::logic_error("run_crossbar: a booking met the flush");
+
+        // the pass is done in a bank once every row is handed out and every slot is idle
+        bool idle = bank.walk_row >= ROWS;
+        for (const ExactSlot& slot : bank.exact) idle = idle && slot.state == SlotState::idle && !slot.next_valid;
+        every_bank_done = every_bank_done && bank.done;
+        if (bank.done && !bank.done_seen) {
+          bank.done_seen = true;
+          unsigned length = now - exact_pass_begin;
+          totals.bank_pass_cycles += length;
+          ++totals.bank_passes;
+          totals.longest_bank_pass = std::max(totals.longest_bank_pass, length);
+        }
+        bank.done = idle && !exact_pass_start;
+
+        // pick the slot to read, the lowest ready one
+        int ready = -1;
+        bool ready_next = false;
+        for (unsigned i = 0; i < bank.exact.size() && ready < 0; ++i) {
+          const ExactSlot& slot = bank.exact[i];
+          if (!enabled) break;
+          if (slot.state == SlotState::watch && slot.timer >= watch && !seen(slot.row)) ready = static_cast<int>(i);
+          else if (slot.state == SlotState::idle && slot.next_valid && slot.next_timer >= watch && !seen(slot.next_row)) {
+            ready = static_cast<int>(i);
+            ready_next = true;
+          }
+        }
+        bool port_ok = params.sweep_pairs ? bank.reserved == 2 || (!requested[b] && due == 0)
+                                          : bank.reserved > 0 || (!requested[b] && due < params.ports);
+        bool read = ready >= 0 && port_ok;
+
+        // the slot that takes the next rows, an idle one first, decided before the slots step
+        int take = -1;
+        bool take_next = false;
+        for (unsigned i = 0; i < bank.exact.size() && enabled && !exact_pass_start && bank.walk_row < ROWS; ++i) {
+          const ExactSlot& slot = bank.exact[i];
+          if (slot.state == SlotState::idle && !slot.next_valid) {
+            take = static_cast<int>(i);
+            break;
+          }
+          bool erased = !slot.cancel && !seen(slot.row) && !asked(slot.row);
+          if (params.sweep_quick && slot.state == SlotState::flight && slot.timer == insert_delay &&
+              !slot.next_valid && (erased || (!slot.stale[0] && !slot.stale[1]))) {
+            take = static_cast<int>(i);
+            break;
+          }
+          if (params.sweep_overlap && slot.state == SlotState::flight && !slot.next_valid && take < 0) {
+            take = static_cast<int>(i);
+            take_next = true;
+          }
+        }
+
+        // step the slots
+        for (unsigned i = 0; i < bank.exact.size(); ++i) {
+          ExactSlot& slot = bank.exact[i];
+          if (slot.next_valid) slot.next_timer = seen(slot.next_row) ? 0 : std::min(slot.next_timer + 1, 15u);
+          if (slot.state == SlotState::watch) {
+            slot.timer = seen(slot.row) ? 0 : std::min(slot.timer + 1, 15u);
+          } else if (slot.state == SlotState::flight) {
+            unsigned owner_stream = slot.row >> 7;
+            const Stream& owner = streams[owner_stream];
+            if (slot.timer == 4)
+              for (unsigned k = 0; k < rows_a_read; ++k) {
+                unsigned row = slot.row + k;
+                slot.stale[k] = bank.written[row] && !(bank.tag[row] == owner.current_tag % TAGS && owner.hash_ready);
+              }
+            if (slot.timer == 5) {
+              for (unsigned k = 0; k < rows_a_read; ++k) {
+                if (slot.stale[k]) continue;
+                std::vector<Booking>& ring = bank.bookings[(slot.read_cycle + insert_delay) % RING];
+                for (size_t j = 0; j < ring.size(); ++j)
+                  if (ring[j].erase && ring[j].slot == static_cast<int>(i) && ring[j].row == slot.row + k) {
+                    ring.erase(ring.begin() + static_cast<long>(j));
+                    break;
+                  }
+              }
+              if (release && !slot.stale[0] && !slot.stale[1]) {
+                slot.state = SlotState::idle;
+                slot.timer = 0;
+                continue;
+              }
+            }
+            if (slot.timer == insert_delay) {
+              bool erase = !slot.cancel && !seen(slot.row) && !asked(slot.row);
+              bool left = false;
+              for (unsigned k = 0; k < rows_a_read; ++k) {
+                if (!slot.stale[k]) continue;
+                if (erase) {
+                  bank.written[slot.row + k] = 0;
+                  ++totals.erases;
+                } else {
+                  left = true;
+                }
+              }
+              slot.state = left ? SlotState::watch : SlotState::idle;
+              slot.timer = 0;
+              continue;
+            }
+            if (seen(slot.row)) slot.cancel = true;
+            ++slot.timer;
+          }
+        }
+        if (read) {
+          ExactSlot& slot = bank.exact[ready];
+          if (ready_next) {
+            slot.row = slot.next_row;
+            slot.next_valid = false;
+          }
+          slot.state = SlotState::flight;
+          slot.timer = 1;
+          slot.read_cycle = now;
+          slot.cancel = false;
+          slot.stale[0] = slot.stale[1] = false;
+          ++totals.sweep_reads;
+          unsigned erase_due = now + insert_delay;
+          for (unsigned k = 0; k < rows_a_read; ++k)
+            bank.bookings[erase_due % RING].push_back({erase_due, slot.row >> 7, now, slot.row + k, 0, true, ready});
+        }
+        totals.reserved_ports += bank.reserved;
+
+        // reserve a port, or both for a pair read, after a long wait
+        unsigned booked_next = 0;
+        for (const Booking& booking : bank.bookings[(now + 1) % RING]) booked_next += booking.cycle == now + 1;
+        unsigned wanted = params.sweep_pairs ? 2 : 1;
+        bank.reserved = bank.starve == params.starve_limit - 1 && booked_next + wanted <= params.ports && enabled &&
+                                lookups_enabled(now + 1)
+                            ? wanted
+                            : 0;
+        bank.starve = ready >= 0 && !read ? std::min(bank.starve + 1, params.starve_limit - 1) : 0;
+
+        // hand out the next rows of the pass
+        if (take >= 0) {
+          ExactSlot& slot = bank.exact[take];
+          if (take_next) {
+            slot.next_valid = true;
+            slot.next_row = bank.walk_row;
+            slot.next_timer = 0;
+          } else {
+            slot.state = SlotState::watch;
+            slot.row = bank.walk_row;
+            slot.timer = 0;
+          }
+          bank.walk_row += rows_a_read;
+        }
+        if (exact_pass_start) {
+          bank.walk_row = 0;
+          bank.done_seen = false;
+        }
+
+        // remember the rows granted this cycle, which the slots see two cycles later
+        granted_now.clear();
+        for (const Request& request : requests)
+          if (request.bank == b && request.granted) granted_now.push_back(request.row);
+      }
+
+      // start the next pass two cycles after the last bank finishes
+      if (exact_pass_start) exact_pass_begin = now;
+      bool start_next = pass_finish;
+      pass_guard = exact_pass_start ? 3 : pass_guard ? pass_guard - 1 : 0;
+      exact_pass_start = start_next;
+      all_done = every_bank_done;
+    } else if (params.sweep) {
       bool all_done = true;
       for (unsigned b = 0; b < params.banks; ++b) {
         Bank& bank = banks[b];
@@ -718,6 +1061,8 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
         stream.engine.reset();
         stream.previous_end = end;
         stream.dirty_ends.push_back(end);
+        stream.end_arriving = true;
+        if (dispatch) --unfinished;
         ++stream.current_tag;
         if (stream.record >= 0) {
           CrossbarPage& page = run.pages[stream.record];
@@ -736,6 +1081,20 @@ CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_
                                  [](const CrossbarPage& page) { return page.end == 0; }),
                   run.pages.end());
   return run;
+}
+
+}  // namespace
+
+CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_pages,
+                         const CrossbarParams& params) {
+  return run_model(stream_pages, nullptr, 0, params);
+}
+
+CrossbarRun run_crossbar_dispatched(const std::vector<const uint8_t*>& pages, const CrossbarParams& params,
+                                    unsigned frame_cycles) {
+  if (pages.empty()) throw std::invalid_argument("run_crossbar: no pages to dispatch");
+  std::vector<std::vector<const uint8_t*>> none(params.streams);
+  return run_model(none, &pages, frame_cycles, params);
 }
 
 }  // namespace reach_lzo

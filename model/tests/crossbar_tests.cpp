@@ -425,6 +425,28 @@ static void test_registered_named() {
   }
 }
 
+// Zero pages on one stream leave the table all but idle. A slot then spends
+// 19 cycles a row, or 26 when it holds a clean row to its erase cycle, and a
+// pass ends 5 cycles after the last row is taken, as in the hash bench.
+static void test_registered_sweep() {
+  group("request register, sweep passes over an idle table");
+  std::vector<Bytes> pages(60, Bytes(4096, 0));
+  std::vector<std::vector<const uint8_t*>> lists(1);
+  for (const Bytes& page : pages) lists[0].push_back(page.data());
+  for (bool hold : {false, true}) {
+    CrossbarParams params = registered(quiet(1));
+    params.sweep = true;
+    params.sweep_hold = hold;
+    params.cycle_limit = 40000;
+    CrossbarRun run = run_crossbar(lists, params);
+    unsigned expected = 512 * (hold ? 26 : 19) + 5;
+    check(run.totals.passes >= 2 && run.totals.shortest_pass == expected,
+          std::string(hold ? "holding clean rows" : "freeing clean rows") + ": the shortest pass takes " +
+              figure(run.totals.shortest_pass) + " cycles (" + figure(expected) + " expected, " +
+              figure(run.totals.passes) + " passes)");
+  }
+}
+
 int main(int argc, char** argv) {
   for (int i = 1; i < argc; ++i) {
     std::string arg = argv[i];
@@ -446,6 +468,7 @@ int main(int argc, char** argv) {
     test_registered_alone();
     test_registered_phases();
     test_registered_named();
+    test_registered_sweep();
   } catch (const std::exception& error) {
     std::printf("  FAIL unexpected exception: %s\n", error.what());
     ++failed;

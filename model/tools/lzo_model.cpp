@@ -26,7 +26,9 @@ static int usage() {
                "       lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--literal-load L]\n"
                "                        [--steps] [--seed S] CORPUS.bin\n"
                "       lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--paired] [--registered]\n"
-               "                       [--interval N] [--depth N] [--insert-delay K] [--streams N] [--pages N] [--threshold N] [--seed S] CORPUS.bin\n"
+               "                       [--interval N] [--depth N] [--insert-delay K] [--streams N] [--pages N] [--threshold N] [--seed S]\n"
+               "                       [--dispatch] [--frame N] [--sweep-slots N] [--sweep-hold] [--sweep-pairs] [--sweep-overlap] [--sweep-quick]\n"
+               "                       [--flush] [--tags N] [--worst N] CORPUS.bin\n"
                "       lzo_model eight-report [--pages N] [--threshold N] [--seed S] [--revision TEXT] CORPUS.bin...\n");
   return 2;
 }
@@ -69,6 +71,16 @@ struct Options {
   unsigned streams = 8;
   long pages = -1;
   unsigned insert_delay = 0;
+  bool dispatch = false;
+  unsigned frame = 500;
+  unsigned sweep_slots = 2;
+  bool sweep_pairs = false;
+  bool sweep_hold = false;
+  bool sweep_overlap = false;
+  bool sweep_quick = false;
+  bool flush = false;
+  unsigned tags = 0;
+  unsigned worst = 0;
   double literal_load = 0.15;
   long page = -1;
   long id = -1;
@@ -118,6 +130,16 @@ static Options parse_options(int argc, char** argv) {
     else if (arg == "--pages") options.pages = std::stol(value());
     else if (arg == "--insert-delay") options.insert_delay = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--literal-load") options.literal_load = std::stod(value());
+    else if (arg == "--dispatch") options.dispatch = true;
+    else if (arg == "--frame") options.frame = static_cast<unsigned>(std::stoul(value()));
+    else if (arg == "--sweep-slots") options.sweep_slots = static_cast<unsigned>(std::stoul(value()));
+    else if (arg == "--sweep-pairs") options.sweep_pairs = true;
+    else if (arg == "--sweep-hold") options.sweep_hold = true;
+    else if (arg == "--sweep-overlap") options.sweep_overlap = true;
+    else if (arg == "--sweep-quick") options.sweep_quick = true;
+    else if (arg == "--flush") options.flush = true;
+    else if (arg == "--tags") options.tags = static_cast<unsigned>(std::stoul(value()));
+    else if (arg == "--worst") options.worst = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--seed") options.seed = std::stoull(value());
     else if (arg == "--revision") options.revision = value();
     else if (!arg.empty() && arg[0] == '-') throw std::invalid_argument("unknown option " + arg);
@@ -407,24 +429,47 @@ struct EightClass {
 struct EightFigures {
   std::map<std::string, EightClass> classes;
   CrossbarTotals totals;
+  std::vector<CrossbarPage> slowest;
+  std::vector<size_t> slowest_index;
+  unsigned over_cap = 0;
+  unsigned waited = 0;
+  unsigned longest_wait = 0;
 };
 
 static const std::vector<std::string> eight_classes = {"zero", "text", "pointer", "random"};
 
-static EightFigures run_eight(const std::vector<CorpusPage>& corpus, long count, const CrossbarParams& params) {
+static EightFigures run_eight(const std::vector<CorpusPage>& corpus, long count, const CrossbarParams& params,
+                              bool dispatch = false, unsigned frame = 500, unsigned worst = 0) {
   size_t used = count < 0 ? corpus.size() : std::min(corpus.size(), static_cast<size_t>(count));
   if (used < params.streams) throw std::invalid_argument("eight needs at least one page a stream");
   std::vector<std::vector<const uint8_t*>> lists(params.streams);
   std::vector<std::vector<size_t>> where(params.streams);
+  std::vector<const uint8_t*> arriving;
   for (size_t i = 0; i < used; ++i) {
     lists[i % params.streams].push_back(corpus[i].bytes.data());
     where[i % params.streams].push_back(i);
+    arriving.push_back(corpus[i].bytes.data());
   }
-  CrossbarRun run = run_crossbar(lists, params);
+  CrossbarRun run = dispatch ? run_crossbar_dispatched(arriving, params, frame) : run_crossbar(lists, params);
   EightFigures figures;
   figures.totals = run.totals;
+  std::vector<std::pair<unsigned, size_t>> order;
+  for (size_t k = 0; k < run.pages.size(); ++k) {
+    const CrossbarPage& page = run.pages[k];
+    unsigned period = page.end + 1 - page.ready;
+    order.push_back({period, k});
+    if (period > PAGE_CAP) ++figures.over_cap;
+    if (page.table_wait) ++figures.waited;
+    figures.longest_wait = std::max(figures.longest_wait, page.table_wait);
+  }
+  std::sort(order.rbegin(), order.rend());
+  for (size_t k = 0; k < order.size() && k < worst; ++k) {
+    const CrossbarPage& page = run.pages[order[k].second];
+    figures.slowest.push_back(page);
+    figures.slowest_index.push_back(dispatch ? page.page : where[page.stream][page.page]);
+  }
   for (const CrossbarPage& page : run.pages) {
-    size_t index = where[page.stream][page.page];
+    size_t index = dispatch ? page.page : where[page.stream][page.page];
     EightClass& c = figures.classes[corpus[index].page_class];
     unsigned period = page.end + 1 - page.ready;
     ++c.pages;
@@ -534,7 +579,14 @@ static int eight(const Options& options) {
   params.page_interval = options.interval;
   if (options.insert_delay) params.engine.insert_delay = options.insert_delay;
   params.streams = options.streams;
-  EightFigures figures = run_eight(corpus, options.pages, params);
+  params.sweep_slots = options.sweep_slots;
+  params.sweep_pairs = options.sweep_pairs;
+  params.sweep_hold = options.sweep_hold;
+  params.sweep_overlap = options.sweep_overlap;
+  params.sweep_quick = options.sweep_quick;
+  params.flush = options.flush;
+  params.tags = options.tags;
+  EightFigures figures = run_eight(corpus, options.pages, params, options.dispatch, options.frame, options.worst);
   std::printf("%s", eight_header);
   std::string label = std::string(options.registered ? "request register, " : options.paired ? "two-cycle loop, " : "") +
                       "R = " + std::to_string(options.restart);
@@ -558,6 +610,20 @@ static int eight(const Options& options) {
                 (unsigned long long)t.kept_decisions, (unsigned long long)t.misnamed_keeps,
                 (unsigned long long)t.lost_keeps, (unsigned long long)t.same_row_pairs,
                 (unsigned long long)t.suppressed_writes, t.store_peak);
+  if (options.registered && t.passes)
+    std::printf("sweep passes %u, mean %.0f, shortest %u, longest %u cycles; a bank's pass mean %.0f, longest %u; "
+                "flushes %u, %llu cycles without grants\n",
+                t.passes, double(t.pass_cycles) / t.passes, t.shortest_pass, t.longest_pass,
+                t.bank_passes ? double(t.bank_pass_cycles) / t.bank_passes : 0.0, t.longest_bank_pass, t.flushes,
+                (unsigned long long)t.flush_stall);
+  std::printf("pages over the %u-cycle cap %u, pages that waited for table_ready %u, longest wait %u\n", PAGE_CAP,
+              figures.over_cap, figures.waited, figures.longest_wait);
+  for (size_t k = 0; k < figures.slowest.size(); ++k) {
+    const CrossbarPage& page = figures.slowest[k];
+    std::printf("page %zu (%s) on stream %u: %u cycles, %u from its start, %u waiting for table_ready\n",
+                figures.slowest_index[k], corpus[figures.slowest_index[k]].page_class.c_str(), page.stream,
+                page.end + 1 - page.ready, page.stats.cycles, page.table_wait);
+  }
   std::printf("gate: %s (aim %s)\n", eight_gate(figures, false) ? "met" : "missed",
               eight_gate(figures, true) ? "met" : "missed");
   return 0;

@@ -52,6 +52,35 @@ struct CrossbarParams {
   // record presentations and results
   std::vector<CrossbarEvent>* events = nullptr;
 
+  // Sweep of the registered variant, cycle by cycle as the hash bank runs
+  // it. A slot takes a row, watches it for INSERT_DELAY cycles without a
+  // grant, reads it and erases it INSERT_DELAY cycles after the read. A read
+  // that finds nothing stale frees its slot once the entry is judged, unless
+  // sweep_hold keeps it to the erase cycle as before. Tags are 16 behind the
+  // request register and 8 otherwise, unless tags says otherwise. The other
+  // options are alternatives compared in runs/sweep-tags.md: with pairs a
+  // slot takes two adjacent rows and reads them on both ports at once, with
+  // overlap a slot watches its next row while the last one is in flight, and
+  // with quick a slot watches one cycle less and takes its next row in its
+  // erase cycle.
+  unsigned sweep_slots = 2;
+  unsigned tags = 0;
+  bool sweep_hold = false;
+  bool sweep_pairs = false;
+  bool sweep_overlap = false;
+  bool sweep_quick = false;
+
+  // Clear the rows of a stream that has no clean tag left: every bank stops
+  // granting for flush_drain cycles, so that the bookings already made are
+  // written, then clears the stream's 128 rows on both ports, and the
+  // stream's tags are all clean after it.
+  bool flush = false;
+  unsigned flush_drain = 12;
+  unsigned flush_rows = 64;
+
+  // Hand the pages to the engines as the link receiver does, see
+  // run_crossbar_dispatched.
+
   unsigned streams = 8;
   unsigned banks = 16;
   unsigned ports = 2;
@@ -129,6 +158,15 @@ struct CrossbarTotals {
   unsigned passes = 0;
   unsigned longest_pass = 0;
 
+  // passes of the registered sweep, from pass_start to each bank's end
+  uint64_t pass_cycles = 0;
+  uint64_t bank_pass_cycles = 0;
+  uint64_t bank_passes = 0;
+  unsigned longest_bank_pass = 0;
+  unsigned shortest_pass = 0;
+  unsigned flushes = 0;
+  uint64_t flush_stall = 0;
+
   // named insert decisions behind the request register
   uint64_t kept_decisions = 0;
   uint64_t misnamed_keeps = 0;
@@ -140,6 +178,7 @@ struct CrossbarTotals {
 };
 
 struct CrossbarRun {
+  // with dispatch, page is the index in the list handed to run_crossbar_dispatched
   std::vector<CrossbarPage> pages;
   CrossbarTotals totals;
   bool finished = true;
@@ -150,5 +189,13 @@ struct CrossbarRun {
 // until every stream has finished its list, so the load stays on to the end.
 CrossbarRun run_crossbar(const std::vector<std::vector<const uint8_t*>>& stream_pages,
                          const CrossbarParams& params);
+
+// Hand the pages to the engines as the link receiver does. Page i is claimed
+// no earlier than cycle i x page_interval and frame_cycles after the claim
+// before it, by an engine with both slots free, the next in turn after the
+// last one chosen, or else by one with a free slot, and is ready to start
+// frame_cycles after its claim. The run ends when every page has finished.
+CrossbarRun run_crossbar_dispatched(const std::vector<const uint8_t*>& pages, const CrossbarParams& params,
+                                    unsigned frame_cycles = 500);
 
 }  // namespace reach_lzo

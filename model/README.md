@@ -50,6 +50,7 @@ The engine and completion functions are declared in `reach_lzo/model.hpp`, the c
 | `request_frame(id, page)`, `completion_frame(completion)` | frames as 40-bit link words |
 | `estimate_cycles(page, params, seed, timings)` | the engine cycle estimate below, with the grant cycle of each parse step when `timings` is given |
 | `run_crossbar(stream_pages, params)` | the eight-stream crossbar model below, in `reach_lzo/crossbar.hpp` |
+| `run_crossbar_dispatched(pages, params, frame_cycles)` | the same model with the pages handed to the engines as the link receiver hands them out |
 
 A `Command` holds one literal run and the match after it. The last command of a page has `last` set, and its run reaches the end of the page with the match fields at 0. A zero run is a match at distance 1, exactly as the engine hands it to the output unit. A first command always has literals, because position 0 cannot start a match.
 
@@ -65,10 +66,12 @@ A `Command` holds one literal run and the match after it. The last command of a 
     lzo_model cycles [--threshold N] [--no-abort] [--grant G] [--decision D] [--result-latency R]
                      [--insert-delay K] [--literal-load L] [--steps] [--seed S] CORPUS.bin
     lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--pages N] [--paired] [--registered]
-                    [--interval N] [--depth N] [--streams N] [--threshold N] [--seed S] CORPUS.bin
+                    [--interval N] [--depth N] [--streams N] [--threshold N] [--seed S] [--dispatch] [--frame N]
+                    [--tags N] [--sweep-hold] [--sweep-slots N] [--sweep-pairs] [--sweep-overlap] [--sweep-quick]
+                    [--flush] [--worst N] CORPUS.bin
     lzo_model eight-report [--pages N] [--threshold N] [--seed S] [--revision TEXT] CORPUS.bin...
 
-`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default). `--insert-delay` sets the grant-to-insert delay and with it the forwarding window (the decision latency plus 2 by default). `eight` runs one corpus through the crossbar model below and prints each class's figures and the gate. `--paired` selects the two-cycle grant loop with paired requests (runs/model-two-cycle-grant.md), `--registered` adds the request register beside the arbiters (section Request register below, queues of 8 unless `--depth` is given), `--interval N` starts page i of the corpus no earlier than cycle N x i (625 is 120,000 pages a second at 75 MHz), `--depth` sets the queue depth and `--streams` the number of engines, and `eight-report` runs every recovery step at restart latencies 3 and 4 over each corpus and prints the Markdown report of `make model-cycles-eight`.
+`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default). `--insert-delay` sets the grant-to-insert delay and with it the forwarding window (the decision latency plus 2 by default). `eight` runs one corpus through the crossbar model below and prints each class's figures and the gate. `--paired` selects the two-cycle grant loop with paired requests (runs/model-two-cycle-grant.md), `--registered` adds the request register beside the arbiters (section Request register below, queues of 8 unless `--depth` is given), `--interval N` starts page i of the corpus no earlier than cycle N x i (625 is 120,000 pages a second at 75 MHz), `--depth` sets the queue depth and `--streams` the number of engines, `--dispatch` hands the pages out as the receiver does (section Dispatch below) with `--frame` cycles between claims, and `--worst N` lists the N slowest pages with their waits for `table_ready`. `--tags`, `--sweep-hold`, `--sweep-slots`, `--sweep-pairs`, `--sweep-overlap`, `--sweep-quick` and `--flush` change the sweep of the registered variant (section Sweep and tags below), and `eight-report` runs every recovery step at restart latencies 3 and 4 over each corpus and prints the Markdown report of `make model-cycles-eight`.
 
 ## Corpus generator
 
@@ -158,8 +161,28 @@ With `CrossbarParams::registered` (`--registered`) the model follows the two-cyc
 | Store of issued positions | an issued position stays in the engine's store until its result arrives, a skip removes it or the epoch moves. The store holds at most the credits plus 2 (10), and the engine stops the run if it would hold more |
 | Restart | arrival 3 cycles after the decision, granted 4 cycles after a second's decision and 5 after a head's, because the head's restart arrives in the other phase |
 | Page boundary | a page starts 8 cycles after the last epoch change (the second's result of a grant in the cycle the epoch arrives) |
-| Sweep | decides from the registered requests of the grant cycle. A discarded second counts as a lookup of its row |
+| Sweep | as the hash bank runs it, section Sweep and tags below |
 
 `crossbar_tests` checks these rules with one stream (no credit wait with 8 credits, one position issued and granted a cycle, grants one cycle after their last presentation, the store bound), with streams 0, 2, 4, 6 and 7 sharing one bank (every stream granted and no entry waiting more than 64 cycles), and with eight streams on hammer pages (no keep on another position's booking, none lost, one write for a head and its second on one row). The figures are in runs/model-rev3-grant-loop.md.
 
-The sweep is simplified in three places. A slot sees a grant to its row in the cycle of the grant, where the bank sees it 2 cycles later. The read judges staleness in its own cycle and books the erase only when it finds a stale entry, where the bank books it with the read and releases it 4 cycles later. A new pass starts 3 cycles after the last bank finishes. The output unit's back-pressure and the command queue are not modelled, as in the single-stream estimate.
+The output unit's back-pressure and the command queue are not modelled, as in the single-stream estimate.
+
+### Sweep and tags
+
+With the request register the sweep follows the hash bank cycle by cycle. Each bank has two slots. An idle slot takes the next row of the pass, watches it for `INSERT_DELAY` cycles and reads it on a port that neither a registered request nor a booking due in the cycle needs, or on a port reserved after 16 cycles of waiting. A slot sees each grant to its row 2 cycles late, a discarded second included. The read books its erase `INSERT_DELAY` cycles later. The entry is judged 4 cycles after the read, and a row with nothing stale hands its booking back and frees its slot a cycle later. The erase is cancelled by a grant to the row seen during the flight and by a registered request for the row in the erase cycle, and a cancelled stale row is watched again. A bank's pass ends when every row is handed out and both slots are idle, and the next pass starts 3 cycles after the last bank ends, through the registers of `hash_banks`. Each stream keeps the counts of `hash_banks`: its dirty tags, and the waiting ones among them, which join a pass only when it starts at least `INSERT_DELAY + 1` cycles after the stream's last page end arrived. `table_ready` reaches the engine 2 cycles after the counts change. A stream has 16 tags.
+
+The report prints the passes, from one start to the next and each bank's part, and the flushes. These options change the sweep for comparison, and runs/sweep-tags.md gives their figures.
+
+| Option | Sweep |
+|---|---|
+| `--tags N` | N tags a stream (8 before the entry lost its stream field) |
+| `--sweep-hold` | a slot keeps a clean row until its erase cycle, as before |
+| `--sweep-slots N` | N slots a bank |
+| `--sweep-pairs` | a slot takes two adjacent rows and reads them on both ports in one cycle, and a reservation takes both ports |
+| `--sweep-overlap` | a slot watches its next row while the last is in flight |
+| `--sweep-quick` | a slot watches 11 cycles and takes its next row in its erase cycle |
+| `--flush` | a stream with no clean tag left is cleared: every bank grants nothing for 12 cycles, then clears the stream's 128 rows on both ports in 64 cycles |
+
+### Dispatch
+
+`run_crossbar_dispatched` hands the pages to the engines as the link receiver does. Page i is claimed no earlier than cycle i x `page_interval` and `frame_cycles` (500 by default, one request frame) after the claim before it. The claim goes to an engine with both slots free, the first in turn after the last one chosen, or else to one with a free slot, and the page is ready to start `frame_cycles` after its claim. An engine holds at most two pages, the one it compresses and the next. A page is counted from the later of its ready cycle and the end of the page before it in its engine, as the top-level bench counts it.
