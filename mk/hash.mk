@@ -10,7 +10,7 @@ HASH_TB_PLAIN_BIN := $(HASH_BUILD)/tb-plain/Vhash_banks_tb
 HASH_TEST_ARGS ?= --seed=1
 HASH_MUTANTS := no-cancel no-lookup-cancel forget-flushed-arrival skip-no-credit keep-arriving-below-skip \
   hand-back-kept arbiter-hand-back-kept zero-before-clear old-epoch-result late-credit \
-  second-without-head single-order both-write unnamed-second-keep early-result late-result
+  second-without-head single-order both-write unnamed-second-keep early-result late-result hold-clean-slot
 HASH_VERILATOR_FLAGS := --cc --exe --build -j 1 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
   --x-assign unique --x-initial unique -CFLAGS "-O2 -std=c++17" -O2 --top-module hash_banks_tb
 
@@ -42,8 +42,8 @@ hash-test-long: $(HASH_TB_BIN)
 # Each planted fault must fail the bench: sweep erase cancels, queue flush,
 # skip drops and credits, hand-back, zero entries, result epoch, the credit
 # loop length, discarded seconds, the per-phase order, the write of a head
-# and its second on one row, the naming of insert decisions and a result
-# valid one cycle early or late
+# and its second on one row, the naming of insert decisions, a result
+# valid one cycle early or late and a clean row holding its slot
 HASH_MUTANT_FILE_no-cancel := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_no-cancel := -e 's/slot_stale\[i\] && !slot_cancel\[i\] &&/slot_stale[i] \&\&/' \
   -e 's/!slot_match\[i\] && !row_requested;/1'"'"'b1;/'
@@ -72,6 +72,8 @@ HASH_MUTANT_FILE_single-order := rtl/hash/bank_arbiter.sv
 HASH_MUTANT_SED_single-order := -e 's/^      order <= order_other;$$//' -e 's/order_other\[j\]\[i\] <= granted_any/order[j][i] <= granted_any/'
 HASH_MUTANT_FILE_both-write := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_both-write := -e 's/!(same_row && !booked_second\[lzo_pkg::INSERT_DELAY\]\[p\] && booked_keep\[1-p\]);/1'"'"'b1;/'
+HASH_MUTANT_FILE_hold-clean-slot := rtl/hash/hash_bank.sv
+HASH_MUTANT_SED_hold-clean-slot := -e "s/if (slot_timer\[i\] == 4'd5 && !slot_stale\[i\]) begin/if (1'b0) begin/"
 HASH_MUTANT_FILE_unnamed-second-keep := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_unnamed-second-keep := -e 's/|(second_booked\[p\] & keep_arrived & second_arrived);/|(second_booked[p] \& keep_arrived);/'
 HASH_MUTANT_FILE_early-result := rtl/hash/lookup_queue.sv

@@ -34,7 +34,7 @@ module hash_bank
 );
 
   localparam int ROW_BITS    = lzo_pkg::BANK_ROW_BITS;
-  localparam int ENTRY_BITS  = 3 + lzo_pkg::TAG_BITS + lzo_pkg::POSITION_BITS;
+  localparam int ENTRY_BITS  = 1 + lzo_pkg::TAG_BITS + lzo_pkg::POSITION_BITS;
   localparam int STREAM_BITS = 3;
   localparam int ROWS        = 1 << ROW_BITS;
   localparam int SLOT_BITS   = SWEEP_SLOTS > 1 ? $clog2(SWEEP_SLOTS) : 1;
@@ -139,7 +139,7 @@ module hash_bank
   logic [1:0][ENTRY_BITS-1:0]                ram_data_q;
   logic [1:0][ROW_BITS-1:0]                  ram_address;
   logic [1:0][ENTRY_BITS-1:0]                ram_q;
-  logic [STREAM_BITS+lzo_pkg::TAG_BITS-1:0]  sweep_entry;
+  logic [lzo_pkg::TAG_BITS:0]                sweep_entry;
   logic [1:0][REQUESTERS-1:0]                port_select;
   logic [1:0]                                port_hit;
 
@@ -453,15 +453,11 @@ module hash_bank
     end
   end
 
-  // An erased entry carries the inverse of its row's stream, so it can never
-  // match a lookup or look stale to the sweep. An all-zero word would read as
-  // a valid entry at position 0 for stream 0 and tag 0.
+  // Write clears and erases as all zero, valid bit included
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 2; p++) begin
-      logic [ROW_BITS-1:0] address;
-      address = clearing ? {clear_row, 1'(p)} : booked_row[lzo_pkg::INSERT_DELAY][p];
-      write_address_q[p] <= address;
-      ram_data_q[p]      <= {address[ROW_BITS-1 -: STREAM_BITS] ^ {STREAM_BITS{write_blank[p]}},
+      write_address_q[p] <= clearing ? {clear_row, 1'(p)} : booked_row[lzo_pkg::INSERT_DELAY][p];
+      ram_data_q[p]      <= {!write_blank[p],
                              booked_tag[lzo_pkg::INSERT_DELAY][p] & {lzo_pkg::TAG_BITS{!write_blank[p]}},
                              write_position[p]};
     end
@@ -488,7 +484,7 @@ module hash_bank
     .q_b       (ram_q[1])
   );
 
-  // Compare the read entry with the lookup's stream and tag. The entry
+  // Compare the read entry with the lookup's tag. The entry
   // leaves the block RAM's output register two cycles after the read's grant
   // register.
   logic [1:0][REQUESTERS-1:0] select_2;
@@ -505,7 +501,7 @@ module hash_bank
 
   always_comb begin
     for (int p = 0; p < 2; p++)
-      port_hit[p] = ram_q[p][ENTRY_BITS-1 -: STREAM_BITS] == booked_row[3][p][ROW_BITS-1 -: STREAM_BITS] &&
+      port_hit[p] = ram_q[p][ENTRY_BITS-1] &&
                     ram_q[p][lzo_pkg::POSITION_BITS +: lzo_pkg::TAG_BITS] == booked_tag[3][p];
   end
 
@@ -544,9 +540,9 @@ module hash_bank
     end
   end
 
-  // Keep the stream and tag read by the sweep
+  // Keep the valid bit and tag read by the sweep
   always_ff @(posedge core_clk)
-    sweep_entry <= ram_q[booked_sweep[3][1]][ENTRY_BITS-1 -: STREAM_BITS+lzo_pkg::TAG_BITS];
+    sweep_entry <= ram_q[booked_sweep[3][1]][ENTRY_BITS-1 -: 1+lzo_pkg::TAG_BITS];
 
   // Reserve a port for a sweep that has waited too long
   always_comb begin
@@ -576,13 +572,11 @@ module hash_bank
   always_comb begin
     logic                   port;
     logic [STREAM_BITS-1:0] row_stream;
-    logic [STREAM_BITS-1:0] entry_stream;
     logic [lzo_pkg::TAG_BITS-1:0]    entry_tag;
     port         = booked_sweep[4][1];
     row_stream   = booked_row[4][port][ROW_BITS-1 -: STREAM_BITS];
-    entry_stream = sweep_entry[lzo_pkg::TAG_BITS +: STREAM_BITS];
     entry_tag    = sweep_entry[lzo_pkg::TAG_BITS-1:0];
-    found_stale  = entry_stream == row_stream &&
+    found_stale  = sweep_entry[lzo_pkg::TAG_BITS] &&
                    !(entry_tag == current_tag[row_stream] && tag_ready[row_stream]);
   end
 
@@ -644,6 +638,12 @@ module hash_bank
               slot_cancel[i] <= 1'b1;
             if (slot_timer[i] == 4'd4)
               slot_stale[i] <= found_stale;
+
+            // free the slot once its row is judged clean
+            if (slot_timer[i] == 4'd5 && !slot_stale[i]) begin
+              slot_state[i] <= SLOT_IDLE;
+              slot_timer[i] <= '0;
+            end
             // revisit a stale row whose erase was cancelled
             if (slot_writing[i]) begin
               slot_state[i] <= slot_stale[i] && !slot_erase[i] ? SLOT_WATCH : SLOT_IDLE;

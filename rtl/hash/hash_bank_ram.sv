@@ -89,8 +89,9 @@ module hash_bank_ram #(
 
   // The block RAM returns undefined data when one port reads the address the
   // other port writes. Return a corrupted word here so that any dependence on
-  // such a read shows up in simulation.
-  localparam logic [DATA_BITS-1:0] COLLISION_MASK = {3'b000, 3'b111, {(DATA_BITS - 6){1'b1}}};
+  // such a read shows up in simulation. The top bit is kept, so a valid
+  // entry still reads as one with a wrong tag and position.
+  localparam logic [DATA_BITS-1:0] COLLISION_MASK = {1'b0, {(DATA_BITS - 1){1'b1}}};
   logic collide_a;
   logic collide_b;
 

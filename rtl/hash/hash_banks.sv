@@ -26,7 +26,6 @@ module hash_banks
 );
 
   localparam int CLEAR_ROW_BITS = lzo_pkg::BANK_ROW_BITS - 1;
-  localparam int TAGS           = 1 << lzo_pkg::TAG_BITS;
   localparam int HOLD_CYCLES    = lzo_pkg::INSERT_DELAY + 1;
   localparam int PAIRS          = lzo_pkg::STREAMS / 2;
 
@@ -217,12 +216,21 @@ module hash_banks
   // the older ones in the running pass. A tag becomes clean after a
   // pass that started at least HOLD_CYCLES after its page ended, so inserts
   // still in flight at the page end are written before that pass begins.
-  logic [lzo_pkg::STREAMS-1:0][3:0] dirty_count;
-  logic [lzo_pkg::STREAMS-1:0][3:0] waiting_count;
-  logic [lzo_pkg::STREAMS-1:0][3:0] dirty_next;
-  logic [lzo_pkg::STREAMS-1:0][3:0] waiting_next;
-  logic [lzo_pkg::STREAMS-1:0]      ready_next;
-  logic [lzo_pkg::STREAMS-1:0][3:0] hold_count;
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS:0] dirty_count;
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS:0] waiting_count;
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS:0] dirty_next;
+  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::TAG_BITS:0] waiting_next;
+  logic [lzo_pkg::STREAMS-1:0]                      ready_next;
+  logic [lzo_pkg::STREAMS-1:0][3:0]                 hold_count;
+
+  // Count a tag in, stopping at all of them. The top bit is set at all tags
+  // and only then, so the low bits count without a carry into it. Written
+  // this way the counts stay in LUTs, where a plain 5-bit add is put on a
+  // carry chain.
+  function automatic logic [lzo_pkg::TAG_BITS:0] count_in(input logic [lzo_pkg::TAG_BITS:0] count);
+    count_in = count[lzo_pkg::TAG_BITS] ? count :
+               {&count[lzo_pkg::TAG_BITS-1:0], count[lzo_pkg::TAG_BITS-1:0] + 1'b1};
+  endfunction
 
   always_comb begin
     for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
@@ -231,13 +239,11 @@ module hash_banks
 
       // add the ended page's tag, which is already counted once all are dirty
       if (page_end[s]) begin
-        if (dirty_next[s] != 4'(TAGS))
-          dirty_next[s] = dirty_next[s] + 1'b1;
-        if (waiting_next[s] != 4'(TAGS))
-          waiting_next[s] = waiting_next[s] + 1'b1;
+        dirty_next[s]   = count_in(dirty_next[s]);
+        waiting_next[s] = count_in(waiting_next[s]);
       end
 
-      ready_next[s] = dirty_next[s] != 4'(TAGS);
+      ready_next[s] = !dirty_next[s][lzo_pkg::TAG_BITS];
     end
   end
 

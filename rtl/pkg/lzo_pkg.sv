@@ -14,7 +14,7 @@ package lzo_pkg;
   localparam int HASH_BITS      = 11;
   localparam int BANKS          = 16;
   localparam int BANK_ROW_BITS  = 10;
-  localparam int TAG_BITS       = 3;
+  localparam int TAG_BITS       = 4;
 
   // Lookup timing. A lookup head granted in cycle t is read at the end of t
   // + 1 and has its result in the hash unit's output register in t +

@@ -6,6 +6,7 @@ import lzo_pkg::POSITION_BITS;
 import lzo_pkg::BANK_ROW_BITS;
 import lzo_pkg::EPOCH_BITS;
 import lzo_pkg::CREDIT_BITS;
+import lzo_pkg::TAG_BITS;
 module hash_banks_tb
 #(
   parameter bit HAND_BACK = 1'b1
@@ -48,7 +49,7 @@ module hash_banks_tb
   input  logic [BANK_ROW_BITS-1:0]              debug_row,
   output logic [BANKS-1:0][17:0]                debug_entry,
   output logic                                  debug_pass_finish,
-  output logic [STREAMS-1:0][15:0]              debug_tag_state,
+  output logic [STREAMS-1:0][(2<<TAG_BITS)-1:0]  debug_tag_state,
   output logic [BANKS-1:0][1:0][1:0]            debug_slot_state,
   output logic [BANKS-1:0][1:0][BANK_ROW_BITS-1:0] debug_slot_row,
   output logic [BANKS-1:0][1:0][3:0]            debug_slot_count,
@@ -80,16 +81,16 @@ module hash_banks_tb
   // Rebuild each tag's state from the counts: the waiting tags are the
   // newest below the current tag, the tags in the pass the ones below them
   for (genvar s = 0; s < STREAMS; s++) begin : tags
-    for (genvar t = 0; t < 8; t++) begin : tag
-      logic [3:0] distance;
-      assign distance = 4'(3'(unit.banks.current_tag[s] - 3'(t) - 3'd1)) + 4'd1;
+    for (genvar t = 0; t < (1 << TAG_BITS); t++) begin : tag
+      logic [TAG_BITS:0] distance;
+      assign distance = (TAG_BITS+1)'(TAG_BITS'(unit.banks.current_tag[s] - TAG_BITS'(t) - 1'b1)) + 1'b1;
       assign debug_tag_state[s][2*t +: 2] = distance <= unit.banks.waiting_count[s] ? 2'd1 :
                                             distance <= unit.banks.dirty_count[s]   ? 2'd2 : 2'd0;
     end
   end
 
   for (genvar k = 0; k < BANKS; k++) begin : peek
-    assign debug_entry[k]       = unit.banks.banks[k].bank.ram.memory[debug_row];
+    assign debug_entry[k]       = 18'(unit.banks.banks[k].bank.ram.memory[debug_row]);
     assign debug_slot_state[k]  = unit.banks.banks[k].bank.slot_state;
     assign debug_slot_row[k]    = unit.banks.banks[k].bank.slot_row;
     assign debug_slot_count[k]  = unit.banks.banks[k].bank.slot_timer;

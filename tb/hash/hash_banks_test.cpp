@@ -40,6 +40,7 @@ constexpr int kSlotIdle = 0;
 constexpr int kSlotWatch = 1;
 constexpr int kSlotFlight = 2;
 constexpr int kTagInPass = 2;
+constexpr int kTags = 16;
 
 // Read and write bit fields of Verilator signals
 template <typename T>
@@ -445,7 +446,7 @@ class Bench {
   bool slot_stale(int bank, int slot) { return get_bits(top_->debug_slot_stale, 2 * bank + slot, 1); }
   bool ram_write(int bank, int port) { return get_bits(top_->debug_ram_write, 2 * bank + port, 1); }
   int ram_address(int bank, int port) { return get_bits(top_->debug_ram_address, 20 * bank + 10 * port, 10); }
-  int tag_state(int stream, int tag) { return get_bits(top_->debug_tag_state, 16 * stream + 2 * tag, 2); }
+  int tag_state(int stream, int tag) { return get_bits(top_->debug_tag_state, 2 * kTags * stream + 2 * tag, 2); }
 
   // the phase of a watched sweep slot: its flight count, 0 about to read, -1 early in its watch
   int slot_phase(int bank, int slot) {
@@ -1070,10 +1071,10 @@ class Bench {
   }
 
   void check_pass() {
-    std::array<std::array<bool, 8>, kStreams> cleaning{};
+    std::array<std::array<bool, kTags>, kStreams> cleaning{};
     bool any = false;
     for (int s = 0; s < kStreams; s++)
-      for (int t = 0; t < 8; t++) {
+      for (int t = 0; t < kTags; t++) {
         cleaning[s][t] = tag_state(s, t) == kTagInPass;
         any = any || cleaning[s][t];
       }
@@ -1082,9 +1083,9 @@ class Bench {
     for (int row = 0; row < kRows; row++) {
       auto entries = read_row(row);
       for (int k = 0; k < kBanks; k++) {
-        int stream = entries[k] >> 15;
-        int tag = (entries[k] >> 12) & 7;
-        if (stream != (row >> 7)) continue;
+        int stream = row >> 7;
+        int tag = (entries[k] >> 12) & (kTags - 1);
+        if (!(entries[k] >> 16)) continue;
         stale_erases_checked++;
         if (cleaning[stream][tag])
           error("pass finished with stale entry bank %d row %d stream %d tag %d", k, row, stream, tag);
@@ -1428,7 +1429,7 @@ Target find_slot(Bench& bench, int phase, int delay, const std::vector<std::vect
       int row = bench.slot_row(k, i);
       if ((row >> 7) != 0 || !stale_rows[k][row]) continue;
       int entry = bench.read_row(row)[k];
-      if ((entry >> 12) != 0) continue;  // only stream 0, tag 0 entries are stale here
+      if ((entry >> 12) != kTags) continue;  // only valid tag 0 entries are stale here
       bool match = false;
       if (phase > delay && phase <= kInsertDelay)
         match = state == kSlotFlight && bench.slot_count(k, i) == phase - delay;
@@ -1601,7 +1602,7 @@ void test_squashed_cancel(Bench& bench) {
   bool erased_before_finish = bench.watch_writes == 1;
   bench.watch_bank = -1;
   auto entries = bench.read_row(row);
-  bool gone = (entries[bank] >> 15) != 0;
+  bool gone = (entries[bank] >> 16) == 0;
   bench.quiesce();
   std::printf("  slot found %d, cancelled %d, erased before the pass ended %d, entry gone %d\n", slot >= 0,
               cancelled, erased_before_finish, gone);
@@ -1633,6 +1634,26 @@ void test_tag_reuse(Bench& bench) {
   report("24 pages per stream reuse tags with no alias hit",
          bench.errors == before && bench.engines[0].pages >= 24 && bench.engines[1].pages >= 24,
          "(" + std::to_string(waits) + " cycles waiting for table_ready)");
+}
+
+// A pass over an idle table. Each slot takes a row, watches it for
+// INSERT_DELAY cycles, reads it, and is free again 6 cycles after the read
+// when nothing is stale, 19 cycles a row. The two slots take turns, and the
+// pass ends 5 cycles after the last take of its last row.
+void test_idle_pass(Bench& bench) {
+  std::printf("test: sweep pass over an idle table\n");
+  start(bench, false);
+  int before = bench.errors;
+  constexpr uint64_t kIdlePass = kRows / 2 * (1 + kInsertDelay + 6) + 5;
+  uint64_t limit = bench.cycle + 4 * kIdlePass;
+  uint64_t passes = bench.pass_finishes;
+  while (bench.pass_finishes == passes && bench.cycle < limit) bench.step();
+  uint64_t first = bench.cycle;
+  while (bench.pass_finishes == passes + 1 && bench.cycle < limit) bench.step();
+  uint64_t length = bench.cycle - first;
+  report("a sweep pass over an idle table frees each slot 6 cycles after its read",
+         bench.errors == before && length == kIdlePass,
+         "(" + std::to_string(length) + " cycles, " + std::to_string(kIdlePass) + " expected)");
 }
 
 // Core reset in mid-traffic, requests in the last clear cycle and the first cycle after it
@@ -1737,6 +1758,7 @@ int main(int argc, char** argv) {
   test_sweep_race(bench);
   test_squashed_cancel(bench);
   test_tag_reuse(bench);
+  test_idle_pass(bench);
   test_reset(bench);
 
   std::printf("%llu sweep passes checked, %llu entries inspected at pass ends\n",
