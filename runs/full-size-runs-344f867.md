@@ -78,4 +78,4 @@ crossing delay or configuration for this commit, and `make bitstream` and
 Yosys merged the request position register into the copy kept for the store,
 because only the copy carried the keep attribute, so the placed netlist has
 one set of those flops and the estimated path through the skip compare was
-not shortened. Commit ATT3_KEEP keeps both registers.
+not shortened. Commit 8b4ad08 keeps both registers.

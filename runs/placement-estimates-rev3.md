@@ -91,7 +91,59 @@ length across the device into a 32-bit carry chain and the counters' enables
 pulse, length and flags beside the counters, which now count a `tx_clk`
 cycle later.
 
+## Placements of commit 344f867
+
+The worst estimated paths of seeds 3 (grade 8) and 1 (grade 7) of commit
+344f867 still ran from an engine's slot flags and next slot into the start
+decision. Synthesis had shared the next-slot select of the slot status
+between the start decision and the page start record, and the placer put
+that select beside the output unit with the record:
+
+    16.32 ns  $glbnet$core_clk  8 nets
+            from engines[4].engine.next_slot_TRELLIS_FF_Q (TRELLIS_FF) at (28, 79)
+        5.84  (68, 63)  engines[4].engine.page_start_status_TRELLIS_FF_Q_DI[2]
+        6.85  (68, 62)  engines[4].engine.table_ready_TRELLIS_FF_DI_Q[1]
+       13.28  (23, 86)  engines[4].engine.commands_push_LUT4_Z_D[0]
+
+Three changes followed. The output unit lands `page_start`, its record and
+`page_error` in its own flops a cycle later (commit 3c54538), so the record
+feeds one register each and stays with the engine. The engine takes
+`slot_complete` through a register and decides a page's start from
+registered flags of each slot's status (commits 3c54538 and 7b260ba), so a
+page starts a cycle later than before. Both request position registers are
+now kept (commit 8b4ad08), because synthesis had merged the request register
+into its copy.
+
+| Commit | Seed | `core_clk` | `rx_clk` | `tx_clk` |
+|---|---|---:|---:|---:|
+| 344f867 | grade 8, seed 2 | 68.72 | 114.09 | 112.98 |
+| 344f867 | grade 8, seed 3 | 66.73 | 112.50 | 115.81 |
+| 344f867 | grade 7, seed 1 | 66.40 | 98.21 | 89.67 |
+| 344f867 | grade 7, seed 2 | 55.45 | 103.96 | 89.68 |
+| 3c54538 | grade 8, seed 3 | 68.99 | 110.95 | 108.85 |
+| 7b260ba | grade 8, seed 2 | 82.88 | 101.84 | 115.14 |
+| 7b260ba | grade 8, seed 3 | 81.63 | 108.71 | 106.11 |
+| 7b260ba | grade 7, seed 1 | 71.60 | 94.22 | 91.84 |
+| 8b4ad08 | grade 8, seed 3 | 79.22 | 109.45 | 100.13 |
+| 8b4ad08 | grade 7, seed 2 | 68.07 | 86.69 | 99.70 |
+
+Figures in MHz, placed estimates from `make placed-paths`. The worst
+estimated `core_clk` paths are now a lookup queue's own loop, from its front
+index through a ring read, the drop compare's carry chain and the index step
+(20 nets), and an engine's skip compare into its store (17 to 18 nets). A
+floorplan that also takes every carry chain the lookup loop feeds into the
+lookup region (720 cells) raised seed 3 of commit 7b260ba to 84.67 MHz, but
+its wire length rose from about 592,000 to 621,000, and it was not adopted,
+because routing time, not the estimate, is what now stops every run
+(runs/full-size-runs-344f867.md).
+
+`rx_clk` and `tx_clk` are estimated at 86.69 to 115.14 MHz against 125. On
+earlier commits their routed figures ran 30% to 60% above the placer's
+estimate (runs/full-size-runs-2386688.md), but none of these placements was
+routed.
+
 ## Not checked
 
-The estimates are not routed figures. The routed runs of commit 344f867 are
-in runs/full-size-runs-344f867.md.
+The estimates are not routed figures, and no placement of commits 3c54538 to
+8b4ad08 was routed. The routes of commit 344f867 did not finish
+(runs/full-size-runs-344f867.md).
