@@ -137,10 +137,11 @@ its wire length rose from about 592,000 to 621,000, and it was not adopted,
 because routing time, not the estimate, is what now stops every run
 (runs/full-size-runs-344f867.md).
 
-`rx_clk` and `tx_clk` are estimated at 86.69 to 115.14 MHz against 125. On
-earlier commits their routed figures ran 30% to 60% above the placer's
-estimate (runs/full-size-runs-2386688.md), but none of these placements was
-routed.
+`rx_clk` and `tx_clk` are estimated at 86.69 to 115.14 MHz against 125.
+Commit 2386688 routed them at 148.17 to 168.24 MHz and 125.79 to 136.52 MHz
+(runs/full-size-runs-2386688.md), but its placed estimates for these clocks
+were not recorded, and none of these placements was routed, so whether they
+close is not known.
 
 ## Not checked
 
