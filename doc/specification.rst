@@ -1018,9 +1018,10 @@ It reads only in a cycle in which no registered request, head or second, asks
 for its bank and the port is not booked. After waiting 16 cycles it reserves a
 port for one cycle, which lookups then lose, so a bank under constant requests
 cannot starve the sweep. The read books its port ``INSERT_DELAY`` cycles later
-for the erase. A read that finds nothing stale gives that booking back and
-frees its slot 5 cycles after the read, when the entry has been judged,
-because there is nothing left for the slot to erase or to cancel.
+for the erase. A read that finds nothing stale gives that booking back 5
+cycles after the read, when the entry has been judged, and its slot takes the
+next row a cycle later, because there is nothing left for it to erase or to
+cancel.
 
 .. list-table:: Sweep erase cancelled
    :header-rows: 1
@@ -1050,7 +1051,7 @@ short zero and random pages within two passes waited up to 9,374 cycles for
 ``table_ready`` before its next page (runs/sweep-tags.md). Two changes remove
 these waits. A stream has 16 tags, so it must end 16 pages within two passes
 before it waits, and a 4-bit tag fits the 18-bit word because the entry no
-longer holds its stream. A clean row frees its slot 5 cycles after the read,
+longer holds its stream. A clean row frees its slot 6 cycles after the read,
 which shortens a pass over an idle table from 13,317 to 9,733 cycles and a
 loaded pass by 11 to 13%. With both, the cycle model shows no page waiting for
 ``table_ready`` on the hammer and mixed corpora at 120,000 pages a second,
@@ -1625,17 +1626,15 @@ engine rules of this specification for all eight streams against the sixteen
 banks with the real bank mapping, the request queues and credits, the two
 presentation phases with the request and grant registers, the per-phase
 round-robin orders, the booked insert ports, the block RAM output register
-and the sweep. At 120,000 pages a second on 4,000 hammer pages it gives text
-pages 4,802 cycles on average and pointer pages 4,547, with the slowest page at
-5,067, and on the mixed fullrate corpus 4,641 and 4,377, with the slowest at
-5,002. Both meet the cap and the 4,995-cycle mean, and text pages on the hammer
-corpus miss the 4,700-cycle aim by 102 cycles. Fed back to back, faster than
-the requirement, short zero and random pages use up a stream's eight tags
-before the sweep frees them, so the next page waits for ``table_ready``, and
-on the hammer corpus 5 of 4,000 pages waited up to 1,624 cycles at the end of a
-long sweep pass. The figures are in
-runs/model-rev3-grant-loop.md. The full-rate runs check every page against the
-cap at the real rate.
+and the sweep as the banks run it. At 120,000 pages a second on 4,000 hammer
+pages it gives text pages 4,793 cycles on average and pointer pages 4,543, with
+the slowest page at 5,107, and on the mixed fullrate corpus 4,639 and 4,377,
+with the slowest at 4,950. Both meet the cap and the 4,995-cycle mean, and text
+pages on the hammer corpus miss the 4,700-cycle aim by 93 cycles. Fed back to
+back, faster than the requirement, or with the pages handed out as the
+receiver hands them, no page waits for ``table_ready``, and back to back the
+slowest page takes 5,108 cycles. The figures are in runs/sweep-tags.md. The
+full-rate runs check every page against the cap at the real rate.
 
 Protocol and pipeline models
 ----------------------------

@@ -109,18 +109,20 @@ that made it, and each run record gives its commit.
 - The model reports compression ratio and fallback share over 10,000
   generated pages: a stream ratio of 1.67 and 20.2% raw pages at the default
   threshold of 3,584 (runs/model-report.md).
-- The eight-stream cycle model with the revision-3 timing meets the gate at
-  120,000 pages a second: on 4,000 hammer pages text pages average 4,802
-  cycles and pointer pages 4,547, the slowest 5,067, and on the mixed corpus
-  4,641 and 4,377, the slowest 5,002, all under the 5,234-cycle cap and the
-  4,995-cycle mean (runs/model-rev3-grant-loop.md).
-- In Verilator at a 75 MHz `core_clk` on commit 96fda14, the hammer corpus
-  completes 120,008 pages a second at 120,000 offered with the largest
-  latency 72.9 us and every page under the cap (slowest 5,134 cycles), and
-  the mixed corpus completes 119,991 pages a second with the largest latency
-  155.6 us. Text and pointer pages average 4,719 and 4,516 cycles on the
-  hammer corpus and 4,552 and 4,359 on the mixed one, at grant rates of 90.4%
-  to 94.7% (runs/full-size-runs-96fda14.md).
+- The eight-stream cycle model with the revision-3 timing and the sweep as
+  the banks run it meets the gate at 120,000 pages a second: on 4,000 hammer
+  pages text pages average 4,793 cycles and pointer pages 4,543, the slowest
+  5,107, and on the mixed corpus 4,639 and 4,377, the slowest 4,950, all
+  under the 5,234-cycle cap and the 4,995-cycle mean, with no page waiting
+  for `table_ready`, back to back either (runs/sweep-tags.md).
+- In Verilator at a 75 MHz `core_clk` with 16 tags, the hammer corpus
+  completes 120,010 pages a second at 120,000 offered with the largest
+  latency 72.3 us and every page under the cap (slowest 5,094 cycles), and
+  the mixed corpus completes 119,987 pages a second with the largest latency
+  113.7 us and every page under the cap (slowest 4,818 cycles). Text and
+  pointer pages average 4,723 and 4,524 cycles on the hammer corpus and 4,557
+  and 4,346 on the mixed one, at grant rates of 90.3% to 94.7%
+  (runs/sweep-tags.md).
 - Both Murphi models pass within five minutes a run, and every broken variant
   ends in a counterexample, the revision-3 ones included: one round-robin
   order for both phases, both inserts of a head and its second on one row,
@@ -161,8 +163,8 @@ routing when they were stopped, at 89% of the logic cells, so no routed
 figure exists for it; the placer's `core_clk` estimates are below those of
 the previous design (runs/full-size-runs-96fda14.md). Grade 7 is not closed.
 The whole design grows against release 1.0, the out-of-context targets of
-grade 7 are missed, and one page of the mixed full-rate run waits past the
-cap for `table_ready`. Everything open is in the known issues below.
+grade 7 are missed, and one page of the saturation run passes the cap by its
+own cycles. Everything open is in the known issues below.
 
 ## Known issues
 
@@ -176,12 +178,12 @@ here with its reason.
 | Grade 7 | Not closed. Seeds 1 and 2 of commit 96fda14 were placed on grade 7 with `core_clk` estimated at 40.22 and 38.36 MHz and stopped during routing (runs/full-size-runs-96fda14.md). The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). The receiver's framer now loads the completion word from two flops recording its decisions, and the transmitter's visit register takes its load and shift from flops beside it, both aimed at the paths that missed on grade 7, but neither was routed at full size (runs/ooc-rx-grade7.md, runs/ooc-tx-grade7.md). The I/O budgets, the hand-off documents and release 2.0 for grade 7 are not done. |
 | Transmit and receive clocks | Not measured on revision 3, whose routes did not finish. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold, `tx_clk` by only 0.6% and 0.9% on seeds 3 and 4 on the visit's shift register, which revision 3 now loads and shifts from local flops (runs/full-size-runs-2386688.md, runs/tx-visit-copy.md). |
 | Held data crossings | Not measured on revision 3. On commits 12664fa and 2386688 the largest held-word paths were 5.46 to 6.55 ns from `rx_clk` into `core_clk` and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md). |
-| Design size | Not met for the whole design. No unit grows by more than a tenth over release 1.0 (engines 8.4%, hash unit 7.8%, output units 1.0%, link units 0.9% and 1.0%), but the whole design grows from 64,230 to 68,017 LUT equivalents (5.9%) and from 40,811 to 48,371 flip-flops, and packs into 89% of the logic cells against 83% (runs/full-size-runs-96fda14.md). The growth is the registers of revision 3: the request and grant registers and the arbiters' local copies of bank state in the hash unit, the engine's longer forwarding window and its store of ten positions, and the command hops' receive queues. No unit was padded or cut. |
+| Design size | Not met for the whole design. No unit grows by more than a tenth over release 1.0 (engines 8.4%, hash unit 7.8%, output units 1.0%, link units 0.9% and 1.0%), but the whole design grows from 64,230 to 68,017 LUT equivalents (5.9%) and from 40,811 to 48,371 flip-flops, and packs into 89% of the logic cells against 83% (runs/full-size-runs-96fda14.md). The 16 tags and freed sweep slots add 329 more: on commit 344f867 the hash unit synthesized to 20,922 and now to 21,251, 9.0% above release 1.0 and within its limit of 21,449 (runs/sweep-tags.md). The growth is the registers of revision 3: the request and grant registers and the arbiters' local copies of bank state in the hash unit, the engine's longer forwarding window and its store of ten positions, and the command hops' receive queues. No unit was padded or cut. |
 | Out-of-context targets | Not met on grade 7. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 92.0 to 99.6 MHz on five seeds, with about six groups of endpoints within 0.5 ns of each other, the worst from the forwarded byte compare into the decided length (runs/ooc-engine-rev3.md). The hash unit reaches 85.55 and 83.7 MHz on seeds 1 and 3 (95.5 MHz on grade 8), limited by a bank's sweep reservation and read logic spread across the device and by a queue's ring read through a carry chain outside the lookup region; only one of three planned attempts was made (runs/ooc-hash-rev3.md). The transmitter reaches 153.9 to 163.3 MHz, the output unit's read side 149.1 to 155.7 MHz, the receiver 169.3 and 173.1 MHz and the completion queue 104.1 MHz (runs/ooc-tx-grade7.md, runs/command-completion-hops.md, runs/ooc-rx-grade7.md). |
-| Tag waits | At 120,000 pages a second one page of 2,000 on the mixed corpus took 11,046 engine cycles against the 5,234-cycle cap, 4,323 of them its own and 9,374 idle before it while its engine waited for `table_ready`, because runs of short zero and random pages spend a stream's eight tags before a sweep pass frees them (runs/full-size-runs-96fda14.md). Its latency, 155.6 us at most, stays within 200 us, but the latency derivation does not cover such waits. The cycle model shows the same waits when pages come back to back (runs/model-rev3-grant-loop.md). Faster sweep passes (more rows in progress a bank) or more tags would remove them; they need the specification, the models and a review, and were not started. |
-| Saturation run | `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completes 128,148 pages a second, holding 120,000, but its largest latency reaches 254.4 us against 200 us and three pages pass the cap, two of them after waits for `table_ready` and one by 9 cycles of its own (5,243). Revision 3 adds cycles to each page (a result a cycle later, a second's restart a cycle longer), so the backlog of an over-rate load grows faster than on commit 2386688, which completed 133,561 pages a second there with 151.3 us (runs/full-size-runs-96fda14.md). |
-| Design aim | Text pages on the hammer corpus average 4,719 engine cycles in the RTL and 4,802 in the cycle model, above the 4,700-cycle aim and within the 4,995-cycle limit (runs/full-size-runs-96fda14.md, runs/model-rev3-grant-loop.md). |
-| Paired-lookup bench | `make hash-pair-mutant` catches 12 of 13 planted faults. It misses no-lookup-cancel at seed 1, because the erased entry reads as a miss unless its inverted tag matches; seed 4 over 400,000 cycles caught it once. A directed lookup in the erase cycle is needed. The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
+| Tag waits | Removed in the runs. With eight tags one page of `make fullrate` waited 9,374 cycles for `table_ready` and took 11,046 against the 5,234-cycle cap, because short zero and random pages spent a stream's tags within the two sweep passes, of about 13,800 cycles each, that free a tag. A stream now has 16 tags and a clean sweep read frees its slot, and neither `make fullrate`, `make hammer` nor `make saturate` has a page waiting for `table_ready`; the cycle model shows none at 120,000 pages a second, back to back or through the receiver's dispatch (runs/sweep-tags.md). The latency derivation still does not cover such a wait, so a load that ends 16 pages a stream within two passes would again pass the cap. |
+| Saturation run | `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completes 128,191 pages a second with a largest latency of 134.2 us, but one page passes the cap by its own cycles: 5,254 from its start, 5,264 in all (5,243 and 5,253 before the 16 tags, when the run also had two pages over the cap after waits for `table_ready` and a latency of 254.4 us). Revision 3 adds cycles to each page (a result a cycle later, a second's restart a cycle longer), and the cycle model gives a pointer page 5,200 cycles at this load (runs/sweep-tags.md, runs/full-size-runs-96fda14.md). |
+| Design aim | Text pages on the hammer corpus average 4,723 engine cycles in the RTL and 4,793 in the cycle model, above the 4,700-cycle aim and within the 4,995-cycle limit (runs/sweep-tags.md). |
+| Paired-lookup bench | `make hash-pair-mutant` catches the 13 planted faults it runs. It catches no-lookup-cancel at seed 1 only by two chance hits in its random traffic, where the block RAM model's corrupted read of a row being erased gave the looked-up tag, and before the 16 tags it missed that fault at seed 1. A directed lookup in the erase cycle is still needed. Four faults of the hash unit's list are left out, each with its reason in mk/hash_pair.mk, the new hold-clean-slot among them because the bench does not time sweep passes (runs/sweep-tags.md). The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
 | Pipeline model limits | The pipeline model's 6-position pages cannot show that the forwarding window must reach 12 cycles or that 8 credits are needed: 5 to 8 credits pass alike. An odd booking distance is caught only by a check written for it, because the pages are too short to starve a stream. The sweep's port reservation, its 16-cycle timer and the tag hold are not modelled, and the page-start wait cannot be bounded from below. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline-rev3.md). |
 | Lock-step checks | `make engine-lockstep`, `make hash-lockstep` and `make output-lockstep` compare each unit with its own sources at an earlier commit, and their references (commit f787027 for the engine, before the block RAM output register, and older ones for the hash and output units) have other ports or timing, so none of them matches now. The engine's check matched on every output bit through its timing work at commit f787027 (runs/ooc-engine-rev3.md). Each needs a reference at the revision-3 timing. The checks are not equivalence proofs. |
 | Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the revision-3 timing. |
