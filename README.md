@@ -165,9 +165,10 @@ that made it, and each run record gives its commit.
   and on grade 7 with the I/O cell figures that `make io-delays` reads from
   the Trellis timing database, each assumed figure marked
   (runs/io-budgets-grade7.md).
-- The engine, hash unit, output unit and transmitter each run in lock step
-  with their own sources at commit 96fda14 on their benches' traffic, and a
-  planted off-by-one compare fails each check (runs/lockstep-rev3.md).
+- On commit fe6f1f7 the engine, hash unit, output unit and transmitter each
+  ran in lock step with their own sources at commit 96fda14 on their benches'
+  traffic, and a planted off-by-one compare failed each check
+  (runs/lockstep-rev3.md).
 - Planted faults in the engine, hash banks, output unit, receiver, pin
   constraints and flow settings are each caught (`make mutation-test`,
   tests/mutation/faults.tsv).
