@@ -102,8 +102,15 @@ commit 344f867 holds each engine's page buffers on one stretch of a block RAM
 row and moves the page start record and the transmit counters off the long
 wires (runs/placement-estimates-rev3.md). Its placed `core_clk` estimates
 rose from 40.43 to 43.59 MHz to 66.73 to 77.29 MHz, but none of its routes
-finished either (runs/full-size-runs-344f867.md). Release 1.1 is not
-recorded, because grade 8 has not closed. Every figure below names the run
+finished either (runs/full-size-runs-344f867.md). Commits 3c54538 to 8b4ad08
+land the page signals beside the output unit, take the slot flags into the
+engine through registers and keep the request registers apart, which raised
+the estimates to 79.22 to 82.88 MHz on the seeds placed. Commit ade8677
+gives each stream 16 tags and frees a sweep slot on a clean read, after
+which no page of the full-rate runs waits for `table_ready`
+(runs/sweep-tags.md). Commit 813bea6 joins these, and its checks are in
+runs/checks-813bea6.md. Release 1.1 is not recorded, because grade 8 has not
+closed. Every figure below names the run
 that made it, and each run record gives its commit.
 
 ### Met
