@@ -208,6 +208,7 @@ here with its reason.
 | Out-of-context targets | Not met on grade 7. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 92.0 to 99.6 MHz on five seeds, with about six groups of endpoints within 0.5 ns of each other, the worst from the forwarded byte compare into the decided length (runs/ooc-engine-rev3.md). The hash unit reaches 85.55 and 83.7 MHz on seeds 1 and 3 (95.5 MHz on grade 8), limited by a bank's sweep reservation and read logic spread across the device and by a queue's ring read through a carry chain outside the lookup region; only one of three planned attempts was made (runs/ooc-hash-rev3.md). The transmitter reaches 153.9 to 163.3 MHz, the output unit's read side 149.1 to 155.7 MHz, the receiver 169.3 and 173.1 MHz and the completion queue 104.1 MHz (runs/ooc-tx-grade7.md, runs/command-completion-hops.md, runs/ooc-rx-grade7.md). |
 | Tag waits | Removed in the runs. With eight tags one page of `make fullrate` waited 9,374 cycles for `table_ready` and took 11,046 against the 5,234-cycle cap, because short zero and random pages spent a stream's tags within the two sweep passes, of about 13,800 cycles each, that free a tag. A stream now has 16 tags and a clean sweep read frees its slot, and neither `make fullrate`, `make hammer` nor `make saturate` has a page waiting for `table_ready`; the cycle model shows none at 120,000 pages a second, back to back or through the receiver's dispatch (runs/sweep-tags.md). The latency derivation still does not cover such a wait, so a load that ends 16 pages a stream within two passes would again pass the cap. |
 | Saturation run | `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completes 128,131 pages a second on commit 813bea6 with a largest latency of 132.4 us, but one page passes the cap by its own cycles: 5,261 from its start, 5,271 in all (runs/checks-813bea6.md). With eight tags the run also had two pages over the cap after waits for `table_ready` and a latency of 254.4 us (runs/full-size-runs-96fda14.md). Revision 3 adds cycles to each page (a result a cycle later, a second's restart a cycle longer), and the cycle model gives a pointer page 5,200 cycles at this load (runs/sweep-tags.md). |
+| 16-tag entry | The hash entry now holds a valid bit, a 4-bit tag and the position, in place of the stored stream and a 3-bit tag. It was specified, modelled and tested (runs/sweep-tags.md), but it came after the design review of doc/design_review.rst, and no finding was revisited for it. `make model` passes unchanged, because the pipeline model's two tags stand for any count. Out-of-context timing and place and route of the change were not run, and the freed slot adds a term to each sweep slot's next state, whose logic is already on the hash unit's worst grade-7 paths. |
 | Design aim | Text pages on the hammer corpus average 4,723 engine cycles in the RTL and 4,793 in the cycle model, above the 4,700-cycle aim and within the 4,995-cycle limit (runs/sweep-tags.md). |
 | Paired-lookup bench | `make hash-pair-mutant` catches the 13 planted faults it runs. It catches no-lookup-cancel at seed 1 only by two chance hits in its random traffic, where the block RAM model's corrupted read of a row being erased gave the looked-up tag, and before the 16 tags it missed that fault at seed 1. A directed lookup in the erase cycle is still needed. Four faults of the hash unit's list are left out, each with its reason in mk/hash_pair.mk, the new hold-clean-slot among them because the bench does not time sweep passes (runs/sweep-tags.md). The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
 | Pipeline model limits | The pipeline model's 6-position pages cannot show that the forwarding window must reach 12 cycles or that 8 credits are needed: 5 to 8 credits pass alike. An odd booking distance is caught only by a check written for it, because the pages are too short to starve a stream. The sweep's port reservation, its 16-cycle timer and the tag hold are not modelled, and the page-start wait cannot be bounded from below. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline-rev3.md). |
