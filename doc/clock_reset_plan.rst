@@ -73,6 +73,13 @@ a reported path whose capture cell matches no row of its pair, and on a delay
 above the bound of its row. nextpnr reports only the worst path of each pair,
 so the other paths of a pair are covered by its bound alone.
 
+The clocks and their frequencies are the same on grade 7, so every bound in
+the table holds for both grades, and ``make pnr SPEED=7`` applies the same
+check. The routed crossing delays of revision 3 are not known on either
+grade, because no route of the revision has finished
+(runs/full-size-runs-344f867.md). The last routed figures are those of
+commit 2386688 on grade 8 (runs/full-size-runs-2386688.md).
+
 .. list-table:: Clock crossings
    :header-rows: 1
    :name: clock-crossings

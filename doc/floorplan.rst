@@ -121,6 +121,17 @@ without routing and ranks its estimated worst paths with
 ``flow/placed_paths.py``, because nextpnr writes no path report for a
 placement alone.
 
+Grade 7
+-------
+
+Grade 7 uses the same regions and page buffer rows, because the device,
+package and pins are the same, and ``flow/pnr.sh`` builds both grades from
+one script. Placed on grade 7, seeds 1 and 2 of commit 344f867 estimated
+``core_clk`` at 66.40 and 55.45 MHz, and seeds 1 and 2 of commits 7b260ba and
+8b4ad08 at 71.60 and 68.07 MHz (runs/placement-estimates-rev3.md). No grade-7
+route of the revision has finished, so no region has been changed for grade
+7.
+
 Placement
 ---------
 

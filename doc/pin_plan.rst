@@ -8,6 +8,11 @@ the interrupt in banks 0 and 1 on the top side. Bank 8 holds only the
 dedicated configuration pins and carries no design port. The pinout is frozen
 at release 1.0, because the grade-7 build uses the same board.
 
+Grade 7 uses every site, bank, pair, I/O standard and VCCIO below unchanged,
+and ``make pinout-check`` holds the LPF to the release 1.0 pinout on both
+grades. Only the I/O cells' delays differ, and the link and SPI budgets of
+doc/interface.rst give them for both grades.
+
 Banks
 -----
 
