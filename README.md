@@ -153,10 +153,10 @@ that made it, and each run record gives its commit.
   than 20 cycles with four streams of one phase and one of the other on one
   bank, and discarded seconds return nothing (runs/hash-pair-rev3.md).
 - The top-level bench covers 99.3% of the RTL lines with coverage points
-  (96.4% of all lines), and 99.5% (96.5%) with the unit benches, on commit
-  96fda14. A four-state Icarus run shows no unknown control signal after
+  (96.4% of all lines), and 99.5% (96.6%) with the unit benches, on commit
+  813bea6. A four-state Icarus run shows no unknown control signal after
   reset, and the smoke scenario passes on the synthesized netlist
-  (runs/full-size-runs-96fda14.md).
+  (runs/checks-813bea6.md).
 - Every clock crossing is listed in the clock and reset plan, and `make pnr`
   fails on a routed crossing whose capture cell the table lacks or whose delay
   exceeds a period of the faster clock, on any hold violation and on a log
