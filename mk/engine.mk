@@ -52,7 +52,7 @@ engine-selftest: $(ENGINE_SOURCES) tb/engine/engine_tb.cpp $(ENGINE_MODEL_LIB)
 # port in every cycle. The reference modules are renamed on the way in and
 # bound into the engine, so the bench and its probes stay as they are.
 # ENGINE_LOCKSTEP_RTL can name another engine source, such as a planted copy.
-ENGINE_REFERENCE_COMMIT ?= 96fda14
+ENGINE_REFERENCE_COMMIT ?= 813bea6
 ENGINE_REFERENCE ?= $(BUILD)/engine-ref/$(ENGINE_REFERENCE_COMMIT)
 ENGINE_LOCKSTEP_RTL ?= rtl/engine/page_engine.sv
 ENGINE_LOCKSTEP_BUILD ?= $(ENGINE_DIR)/lockstep

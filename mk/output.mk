@@ -76,7 +76,7 @@ output-netlist-test: $(OUTPUT_NETLIST_SIM)
 # port at every edge of both clocks. The reference modules are renamed on the
 # way in and bound into the unit, so the testbench and its probes stay as they
 # are. OUTPUT_LOCKSTEP_RTL can name other unit sources, such as a planted copy.
-OUTPUT_REFERENCE_COMMIT ?= 96fda14
+OUTPUT_REFERENCE_COMMIT ?= 813bea6
 OUTPUT_REFERENCE ?= $(BUILD)/output-ref/$(OUTPUT_REFERENCE_COMMIT)
 OUTPUT_LOCKSTEP_RTL ?= $(OUTPUT_SOURCES)
 OUTPUT_LOCKSTEP_BUILD ?= $(OUTPUT_DIR)/lockstep

@@ -119,3 +119,30 @@ are not equivalence proofs. The transmitter's reference is a netlist of the
 96fda14 sources, so the check also relies on the synthesis flow. The planted
 hash fault was run with hand-back on and seed 1 only, and each other planted
 fault on one seed.
+
+## References moved to commit 813bea6
+
+After the 16 tags, the landed page signals and the registered slot flags
+changed the hash unit, output unit and engine, the references of their
+checks were moved to commit 813bea6, whose RTL of these units is the current
+one, so the checks now compare each unit with its own copy and guard later
+changes.
+
+    make -j3 -k engine-lockstep hash-lockstep output-lockstep
+
+| Check | Result |
+|---|---|
+| `make engine-lockstep` | passed: seed 1 compared 3,379,564 cycles with no difference, and seeds 2 and 7 (long) matched |
+| `make output-lockstep` | passed: seeds 1, 2 and 3 (long), up to 1,531,069 `core_clk` and 2,551,685 `tx_clk` cycles with no difference |
+| `make hash-lockstep` | failed: hand-back on, seed 1 matched; seed 2 compared 335,376 cycles with no difference, but the bench's own checks failed two tests, so the target stopped there |
+
+The failure is the hash bench's, not the compare's. At seed 2 its test "core
+reset in mid-traffic" (DR-09) sees stream 3 hold 10 credits for about 20
+cycles after the reset, and the test of requests arriving at the end of the
+clear fails with it. The plain bench (`Vhash_banks_tb --seed=2
++verilator+rand+reset+2`) fails the same way on commit 813bea6, passes all
+21 tests on commit 344f867 with eight tags, and passes all 22 on commit
+813bea6 at seeds 3 to 6. CI runs seed 1, which passes. The cause was not
+found: the sweep's timing changes the traffic at the moment of the reset, so
+the 16-tag change may only have exposed it. It is listed in the README's
+known issues.
