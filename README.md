@@ -199,8 +199,8 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met, and not yet measured on revision 3. No route of the revision has finished: the four grade-8 seeds of commit 96fda14 were stopped with 16,856 to 45,734 arcs left after 1.7 to 2.8 hours of routing, and those of commit 344f867 with ARCS_RANGE_8 left after ROUTE_HOURS hours (runs/full-size-runs-96fda14.md, runs/full-size-runs-344f867.md). The placer estimates `core_clk` at 66.73 to 77.29 MHz on commit 344f867, against 40.43 to 43.59 MHz on commit 96fda14 and 49.10 to 54.49 MHz on commit 2386688, which routed at 68.53 to 69.27 MHz. Two full-size attempts have been made on the revision-3 RTL, neither with a routed result. The best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md). Release 1.1 is not recorded. |
-| Routing effort | Not met. At 89% to 90% of the logic cells router1 no longer finishes: every seed of commits 96fda14 and 344f867 was stopped after 1.7 to 2.8 hours of routing with thousands of arcs left, clearing only a few hundred arcs a minute towards the end, against 71 to 83 minutes for a whole route of commit 2386688 at 83% (runs/full-size-runs-344f867.md, runs/full-size-runs-2386688.md). router2 diverged on commit 344f867 as on earlier commits. A better placement did not route faster, so the design must take fewer logic cells to be routed, and the growth of revision 3 is the cause (see the design size row). |
+| Timing closure on grade 8 | Not met, and not yet measured on revision 3. No route of the revision has finished: the four grade-8 seeds of commit 96fda14 were stopped with 16,856 to 45,734 arcs left after 1.7 to 2.8 hours of routing, and those of commit 344f867 with 27,884 to 60,755 arcs left after 3.1 hours (runs/full-size-runs-96fda14.md, runs/full-size-runs-344f867.md). The placer estimates `core_clk` at 66.73 to 77.29 MHz on commit 344f867, against 40.43 to 43.59 MHz on commit 96fda14 and 49.10 to 54.49 MHz on commit 2386688, which routed at 68.53 to 69.27 MHz. Two full-size attempts have been made on the revision-3 RTL, neither with a routed result. The best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md). Release 1.1 is not recorded. |
+| Routing effort | Not met. At 89% to 90% of the logic cells router1 no longer finishes: every seed of commits 96fda14 and 344f867 was stopped after 1.7 to 3.1 hours of routing with thousands of arcs left, clearing only a few hundred arcs a minute towards the end, against 71 to 83 minutes for a whole route of commit 2386688 at 83% (runs/full-size-runs-344f867.md, runs/full-size-runs-2386688.md). router2 diverged on commit 344f867 as on earlier commits. A better placement did not route faster, so the design must take fewer logic cells to be routed, and the growth of revision 3 is the cause (see the design size row). |
 | Grade 7 | Not closed. Seeds 1 and 2 of commit 344f867 placed `core_clk` at 66.40 and 55.45 MHz on grade 7 and did not finish routing (runs/full-size-runs-344f867.md), and the engine changes after it placed them at 71.60 and 68.07 MHz (runs/placement-estimates-rev3.md). The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). The receiver's framer loads the completion word from two flops recording its decisions, and the transmitter's visit register takes its load and shift from flops beside it, both aimed at the paths that missed on grade 7, but neither was routed at full size (runs/ooc-rx-grade7.md, runs/ooc-tx-grade7.md). The I/O budgets of doc/interface.rst now hold on grade 7 (runs/io-budgets-grade7.md). The pin plan, the floorplan and the clock and reset plan say what holds on grade 7, but the routed grade-7 crossing delays they must give are not known, and the grade-7 flash image and release 2.0 are not done. |
 | Transmit and receive clocks | Not measured on revision 3, whose routes did not finish. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold, `tx_clk` by only 0.6% and 0.9% on seeds 3 and 4 on the visit's shift register, which revision 3 now loads and shifts from local flops (runs/full-size-runs-2386688.md, runs/tx-visit-copy.md). |
 | Held data crossings | Not measured on revision 3. On commits 12664fa and 2386688 the largest held-word paths were 5.46 to 6.55 ns from `rx_clk` into `core_clk` and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md). |

@@ -50,12 +50,12 @@ the router's arcs left when the runs were stopped.
 
 | Grade, seed | `core_clk` (75) | `rx_clk` (125) | `tx_clk` (125) | `osc_clk` (25) | Routing time at the stop | Arcs left |
 |---|---:|---:|---:|---:|---:|---:|
-| 8, 1 | 67.01 | 107.26 | 101.60 | 131.25 | STOP_8_1 | ARCS_8_1 |
-| 8, 2 | 68.72 | 114.09 | 112.98 | 116.18 | STOP_8_2 | ARCS_8_2 |
-| 8, 3 | 66.73 | 112.50 | 115.81 | 124.18 | STOP_8_3 | ARCS_8_3 |
-| 8, 4 | 77.29 | 104.48 | 100.19 | 125.14 | STOP_8_4 | ARCS_8_4 |
-| 7, 1 | 66.40 | 98.21 | 89.67 | 103.30 | STOP_7_1 | ARCS_7_1 |
-| 7, 2 | 55.45 | 103.96 | 89.68 | 114.18 | STOP_7_2 | ARCS_7_2 |
+| 8, 1 | 67.01 | 107.26 | 101.60 | 131.25 | 11,135 s | 36,990 |
+| 8, 2 | 68.72 | 114.09 | 112.98 | 116.18 | 11,128 s | 60,755 |
+| 8, 3 | 66.73 | 112.50 | 115.81 | 124.18 | 11,281 s | 27,884 |
+| 8, 4 | 77.29 | 104.48 | 100.19 | 125.14 | 11,340 s | 58,476 |
+| 7, 1 | 66.40 | 98.21 | 89.67 | 103.30 | 11,211 s | 47,582 |
+| 7, 2 | 55.45 | 103.96 | 89.68 | 114.18 | 11,309 s | 47,227 |
 
 The placed `core_clk` estimates rose from 40.43 to 43.59 MHz on commit
 96fda14 to 66.73 to 77.29 MHz. Routing did not get faster: each seed started
@@ -63,7 +63,9 @@ with about 315,500 arcs, as before, and after 100 minutes still had 57,000 to
 79,000 left, against 37,000 to 46,000 for commit 96fda14 at the same point.
 At 90% of the logic cells router1 spends most of its iterations ripping up
 arcs in congested tiles, and the remaining count fell by only a few hundred
-arcs a minute towards the end.
+arcs a minute towards the end. After about 3.1 hours of routing the best
+seed, 8-3, still had 27,884 arcs left and was clearing about 5,000 in 15
+minutes, so none would have finished within the working day.
 
 Seed 3 was placed again and routed with router2 (`ROUTER=router2`, two
 threads). Its overuse rose from 39,092 wires at iteration 8 to 49,323 at
