@@ -65,7 +65,7 @@ At 90% of the logic cells router1 spends most of its iterations ripping up
 arcs in congested tiles, and the remaining count fell by only a few hundred
 arcs a minute towards the end. After about 3.1 hours of routing the best
 seed, 8-3, still had 27,884 arcs left and was clearing about 5,000 in 15
-minutes, so none would have finished within the working day.
+minutes, so none would have finished for hours.
 
 Seed 3 was placed again and routed with router2 (`ROUTER=router2`, two
 threads). Its overuse rose from 39,092 wires at iteration 8 to 49,323 at
