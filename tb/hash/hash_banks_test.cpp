@@ -296,6 +296,16 @@ class Bench {
   // Hold reset for a few cycles, optionally with requests still arriving
   void reset(int cycles, bool keep_requests) {
     top_->core_reset = 1;
+
+    // Clear the engines' arrival registers with the reset. A credit left in
+    // them would be counted in epoch 0 after the reset and leave the stream
+    // holding more than 8.
+    for (int s = 0; s < kStreams; s++) {
+      credit_pipe_[s].fill(0);
+      credit_epoch_pipe_[s].fill(0);
+      seen_pipe_[s].fill(Seen{});
+    }
+
     for (int i = 0; i < cycles; i++) {
       drive(keep_requests);
       top_->core_clk = 0;
@@ -304,6 +314,7 @@ class Bench {
         if (get_bits(top_->debug_bank_grant, 8 * k, 8) != 0) error("grant during reset");
       if (top_->table_ready != 0 || top_->clear_done) error("ready during reset");
       if (top_->result_valid != 0) error("result during reset");
+      if (get_bits(top_->credit_count, 0, 32) != 0) error("credit during reset");
       top_->core_clk = 1;
       top_->eval();
       cycle++;
