@@ -166,7 +166,7 @@ $(COVERAGE_DIR)/link_tx/link_tx.dat: $(COVERAGE_DIR)/link_tx/obj/bench
 	$(call COVERAGE_RUN,transmitter unit test,$@,$< +seed=$(LINK_TX_SEED))
 
 $(COVERAGE_DIR)/hash/hash.dat: $(COVERAGE_DIR)/hash/obj/bench
-	$(call COVERAGE_RUN,hash bank unit test,$@,$< $(HASH_TEST_ARGS) +verilator+rand+reset+2)
+	$(call COVERAGE_RUN,hash bank unit test,$@,$< --seed=$(firstword $(HASH_TEST_SEEDS)) +verilator+rand+reset+2)
 
 coverage-units: $(COVERAGE_UNIT_DATA)
 

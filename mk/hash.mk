@@ -7,7 +7,7 @@ HASH_TB_SOURCES := tb/hash/hash_banks_tb.sv
 HASH_TB_MAIN := tb/hash/hash_banks_test.cpp
 HASH_TB_BIN := $(HASH_BUILD)/tb/Vhash_banks_tb
 HASH_TB_PLAIN_BIN := $(HASH_BUILD)/tb-plain/Vhash_banks_tb
-HASH_TEST_ARGS ?= --seed=1
+HASH_TEST_SEEDS ?= 1 2
 HASH_MUTANTS := no-cancel no-lookup-cancel forget-flushed-arrival skip-no-credit keep-arriving-below-skip \
   hand-back-kept arbiter-hand-back-kept zero-before-clear old-epoch-result late-credit \
   second-without-head single-order both-write unnamed-second-keep early-result late-result hold-clean-slot
@@ -32,9 +32,12 @@ $(HASH_TB_PLAIN_BIN): rtl/pkg/lzo_pkg.sv $(HASH_SOURCES) $(HASH_TB_SOURCES) $(HA
 	  rtl/pkg/lzo_pkg.sv $(HASH_SOURCES) $(HASH_TB_SOURCES) $(HASH_TB_MAIN) > $(HASH_BUILD)/tb-plain/build.log
 	@echo "hash-test: built $@"
 
+# Seed 2 ends the reset test's first reset after one cycle with an old-epoch
+# credit on its way to stream 3, which the engine must not count afterwards.
 hash-test: $(HASH_TB_BIN) $(HASH_TB_PLAIN_BIN)
-	$(HASH_TB_BIN) $(HASH_TEST_ARGS) +verilator+rand+reset+2
-	$(HASH_TB_PLAIN_BIN) $(HASH_TEST_ARGS) +verilator+rand+reset+2
+	@for seed in $(HASH_TEST_SEEDS); do for bench in $^; do \
+	  echo "hash-test: $$bench at seed $$seed"; \
+	  $$bench --seed=$$seed +verilator+rand+reset+2 || exit 1; done; done
 
 hash-test-long: $(HASH_TB_BIN)
 	$(HASH_TB_BIN) --long --seed=7 +verilator+rand+reset+2
