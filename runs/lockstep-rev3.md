@@ -146,3 +146,61 @@ clear fails with it. The plain bench (`Vhash_banks_tb --seed=2
 found: the sweep's timing changes the traffic at the moment of the reset, so
 the 16-tag change may only have exposed it. It is listed in the README's
 known issues.
+
+## Hash bench at seed 2
+
+The failure at seed 2 was in the hash bench, not in the hash unit. The bench's
+engine stand-in keeps the engine's arrival registers for `credit_count` and
+`table_ready` as a two-entry pipe, and its reset routine did not clear it. The
+test "core reset in mid-traffic" holds the reset for one to five cycles, and a
+one-cycle reset empties only one entry. At seed 2 the first reset of that test
+lasted one cycle, and the other entry still held the 2 credits that
+`credit_count` had returned for stream 3 in the cycle before the reset, in
+epoch 0 while the stream was in epoch 1. After the reset the stand-in was in
+epoch 0 with 8 credits, counted the old credits as its own and held 10.
+
+    reset 0 at cycle 319493
+      ERROR at cycle 319494: stream 3 holds 10 credits
+
+In the design a core reset clears the hash unit's `credit_count` and the
+engine's `arrived_credit_count` and `arrived_credit_epoch`, as the
+specification's section Reset requires, so no credit crosses a reset. The
+bench now clears the stand-in's arrival registers when the reset is asserted
+and checks that `credit_count` is 0 for every stream in each reset cycle.
+`make hash-test` runs seeds 1 and 2 (`HASH_TEST_SEEDS`), each with and without
+hand-back, and the coverage run keeps the first seed. No RTL changed.
+
+The 16 tags did not cause the fault but made it likely. With eight tags
+(commit 344f867) none of the 160 resets of seeds 1 to 10 met a credit in the
+stand-in's arrival registers, while on commit f558445 12 of 170 did. The
+bench of commit 344f867 has the same fault, but at seeds 1 to 40 no one-cycle
+reset met such a credit.
+
+| Bench | Seeds | Hand-back on | Hand-back off |
+|---|---|---|---|
+| commit f558445 | 1 to 8 | fails at 2 and 8 | fails at 6 |
+| commit f558445 | 9 to 40 | fails at 9 | fails at 34 and 36 |
+| commit 344f867 | 1 to 40 | passes | not run |
+| this change | 1 to 40 | passes, 22 of 22 tests | passes, 22 of 22 tests |
+
+Every failure on commit f558445 is the same test with a stream holding 9 to
+12 credits. Two planted faults show the checks fail:
+
+| Planted fault | Result |
+|---|---|
+| the bench before this change, built by `make hash-test` in its own build folder | seed 1 passes, seed 2 fails 2 tests and make stops with an error |
+| `credit_count <= '0` in the reset branch of a copy of `lookup_queue` replaced by `credit_count <= credit_count` | "credit during reset" at seeds 1 and 2, 2 tests fail at each |
+
+After the change, on the RTL of commit f558445:
+
+| Command | Time | Result |
+|---|---|---|
+| `make hash-test` | 14 s | seeds 1 and 2, 22 of 22 with and without hand-back |
+| `make hash-lockstep` | 3 min 41 s | 333,657 to 335,753 cycles compared per run, seeds 1 and 2, hand-back on and off, no difference |
+| `make hash-mutant` | 7 min 22 s | 17 of 17 faults caught (seed 1) |
+| `make hash-test-long` | 23 s | seed 7, 22 of 22 with hand-back |
+| `make hash-pair-test` | in `make test` | 12 of 12 with and without hand-back |
+| `make test` | 5 min 40 s | 25 stages finished, `mutation-test` 7 rows caught and M003 skipped as equivalent |
+
+The mutants and the paired-lookup bench run at seed 1 only. Seeds 3 to 40
+were run by hand, not by a make target.
