@@ -110,6 +110,13 @@ module page_engine (
     pair_parity = swap ? {straight[3:0], straight[7:4]} : straight;
   endfunction
 
+  // Test a position against the last lookup with gates, since a compare
+  // with a constant would take a carry chain. The last lookup lies in the
+  // page's top word.
+  function automatic logic past_last(input logic [12:0] position);
+    past_last = position[12] || (&position[11:2] && position[1:0] > 2'(lzo_pkg::LAST_LOOKUP));
+  endfunction
+
   //--------------------------------------------------------------------------
   // Declarations shared between the sections
 
@@ -506,8 +513,8 @@ module page_engine (
 
   // A position past the last lookup is never issued, so the scan simply
   // stops there and the decision finds the end of the page.
-  assign issue_live      = active_now && (restart_pending ? {1'b0, restart_pending_target} <= 13'(lzo_pkg::LAST_LOOKUP)
-                                                          : issue_position <= 13'(lzo_pkg::LAST_LOOKUP));
+  assign issue_live      = active_now && !(restart_pending ? past_last({1'b0, restart_pending_target})
+                                                           : past_last(issue_position));
   assign issue_step      = 12'd1 + ((position_now[11:0] - literal_start_now) >> 5);
   assign issue_next      = position_now + {1'b0, issue_step};
   assign offset_small    = !far_now;
@@ -1086,7 +1093,7 @@ module page_engine (
   logic        decide_blind;
   logic [11:0] decide_candidate;
   logic        decide_forward_valid;
-  logic [11:0] decide_step;
+  logic [7:0]  decide_step;
 
   assign candidate_valid4    = arrived_zero || arrived_hit;
   assign candidate_position4 = arrived_zero ? arrived_position - 12'd1 : arrived_candidate;
@@ -1236,7 +1243,7 @@ module page_engine (
     decide_blind            <= candidate_valid6 && candidate_blind6;
     decide_candidate        <= candidate_position6;
     decide_forward_valid    <= forward_valid6;
-    decide_step             <= step6;
+    decide_step             <= step6[7:0];
     decide_ahead            <= issue ? issue_ahead6 : youngest_ahead6;
     decide_ahead_valid      <= issue ? !issue_ahead6[12] : youngest_valid && !youngest_ahead6[12];
     decide_issue_ahead      <= issue ? issued_ahead6[3:0] : issue_ahead6[3:0];
@@ -1365,10 +1372,11 @@ module page_engine (
     // The end tests compare each step with the room left before the last
     // lookup, which keeps the sums off this path.
     short_end     = decide_room[11:4] == '0 && decide_length > decide_room[3:0];
-    short_ahead   = (decide_ahead_valid && decide_ahead >= 13'(decide_length)) ||
+    short_ahead   = (decide_ahead_valid && (decide_ahead[12:4] != '0 || decide_ahead[3:0] >= decide_length)) ||
                     (!decide_issue_far && decide_issue_ahead <= decide_length);
-    literal_end   = step_one ? decide_room == '0 : decide_step > decide_room;
-    literal_ahead = decide_ahead_valid && (step_one ? decide_ahead != '0 : decide_ahead >= 13'(decide_step));
+    literal_end   = step_one ? decide_room == '0 : decide_room[11:8] == '0 && decide_step > decide_room[7:0];
+    literal_ahead = decide_ahead_valid && (step_one ? decide_ahead != '0
+                                                    : decide_ahead[12:8] != '0 || decide_ahead[7:0] >= decide_step);
     step_restarts = decide_match ? !decide_extend && !short_end && !short_ahead
                                  : !literal_end && !literal_ahead;
     step_ends     = decide_match ? !decide_extend && short_end : literal_end;
@@ -1421,9 +1429,17 @@ module page_engine (
     order = {position < bound, position == bound};
   endfunction
 
-  // order a position given by its signed distance past a base against base + step
-  function automatic logic [1:0] order_past(input logic [13:0] past, input logic [12:0] step);
-    order_past = {past[13] || past[12:0] < step, !past[13] && past[12:0] == step};
+  // Order a position given by its signed distance past a base against base
+  // + step. Steps stay below 256, and lengths below 16, so the compares are
+  // cut to those widths.
+  function automatic logic [1:0] order_past(input logic [13:0] past, input logic [7:0] step);
+    order_past = {past[13] || (past[12:8] == '0 && past[7:0] < step),
+                  !past[13] && past[12:8] == '0 && past[7:0] == step};
+  endfunction
+
+  function automatic logic [1:0] order_near(input logic [13:0] past, input logic [3:0] length);
+    order_near = {past[13] || (past[12:4] == '0 && past[3:0] < length),
+                  !past[13] && past[12:4] == '0 && past[3:0] == length};
   endfunction
 
   // A value formed by adding a step to the decided position or to the
@@ -1439,16 +1455,16 @@ module page_engine (
 
   always_ff @(posedge core_clk) begin
     if (start_scan)        {expected_below, expected_equal} <= order(position_next, 13'd0);
-    else if (keep_short)   {expected_below, expected_equal} <= order_past(decided_past, 13'(decide_length));
-    else if (keep_literal) {expected_below, expected_equal} <= order_past(decided_past, step_one ? 13'd1 : 13'(decide_step));
+    else if (keep_short)   {expected_below, expected_equal} <= order_near(decided_past, decide_length);
+    else if (keep_literal) {expected_below, expected_equal} <= order_past(decided_past, step_one ? 8'd1 : decide_step);
     else if (completing)   {expected_below, expected_equal} <= order(position_next, extend_end);
     else                   {expected_below, expected_equal} <= order(position_next, expected);
 
-    if (extend_start)         {extend_below, extend_equal} <= order_past(decided_past, 13'(decide_length));
-    else if (extend_stepping) {extend_below, extend_equal} <= order_past(extend_past, 13'(extend_compare_lead));
-    else                      {extend_below, extend_equal} <= order_past(extend_past, 13'd0);
+    if (extend_start)         {extend_below, extend_equal} <= order_near(decided_past, decide_length);
+    else if (extend_stepping) {extend_below, extend_equal} <= order_near(extend_past, extend_compare_lead);
+    else                      {extend_below, extend_equal} <= order_near(extend_past, 4'd0);
 
-    completion_end    <= extend_end_next > 13'(lzo_pkg::LAST_LOOKUP);
+    completion_end    <= past_last(extend_end_next);
     completion_issued <= issue ? 13'(position_now[11:0]) >= extend_end_next : 13'(youngest) >= extend_end_next;
   end
 
