@@ -473,7 +473,9 @@ module page_engine (
   logic [11:0]      restart_pending_target;
   logic [11:0]      restart_pending_literal_start;
 
-  logic [11:0]      issue_step;
+  logic [6:0]       issue_quotient;
+  logic [3:0]       issue_step_low;
+  logic             issue_step_wide;
   logic [12:0]      issue_next;
   logic             offset_small;
   logic             upper_half;
@@ -515,8 +517,8 @@ module page_engine (
   // stops there and the decision finds the end of the page.
   assign issue_live      = active_now && !(restart_pending ? past_last({1'b0, restart_pending_target})
                                                            : past_last(issue_position));
-  assign issue_step      = 12'd1 + ((position_now[11:0] - literal_start_now) >> 5);
-  assign issue_next      = position_now + {1'b0, issue_step};
+  assign issue_quotient  = 7'((position_now[11:0] - literal_start_now) >> 5);
+  assign issue_next      = position_now + 13'(issue_quotient) + 13'd1;
   assign offset_small    = !far_now;
   assign upper_half      = offset_now[3];
   assign covered         = issue_live && offset_small &&
@@ -636,7 +638,7 @@ module page_engine (
   // larger offset, which makes the window jump. An issue from the upper half
   // always slides the window, so the offset past the slide is the step plus
   // the low three bits, and a step is at most 128.
-  assign issue_offset = issue_step[7:0] + 8'(offset_now[2:0]);
+  assign issue_offset = 8'(issue_quotient) + 8'(offset_now[2:0]) + 8'd1;
 
   // A restart's offset target - 1 - 4 * base is formed in the decision cycle
   // against the window of that cycle, and corrected here for a slide in it.
@@ -1093,7 +1095,7 @@ module page_engine (
   logic        decide_blind;
   logic [11:0] decide_candidate;
   logic        decide_forward_valid;
-  logic [7:0]  decide_step;
+  logic [6:0]  decide_quotient;
 
   assign candidate_valid4    = arrived_zero || arrived_hit;
   assign candidate_position4 = arrived_zero ? arrived_position - 12'd1 : arrived_candidate;
@@ -1189,7 +1191,7 @@ module page_engine (
   logic [3:0]  compare_available;
   logic [7:0]  compare_reach;
   logic [11:0] page_left6;
-  logic [11:0] step6;
+  logic [6:0]  quotient6;
 
   assign page_left6 = ~flight_position[6];
 
@@ -1208,7 +1210,7 @@ module page_engine (
       compare_reach[index] = 32'(candidate_lane6) + index <= 7;
   end
 
-  assign step6 = 12'd1 + ((flight_position[6] - literal_start[11:0]) >> 5);
+  assign quotient6 = 7'((flight_position[6] - literal_start[11:0]) >> 5);
 
   // Sums and distances for the decision are formed a cycle early. The issue
   // distances take the youngest and the issue position as they stand in the
@@ -1226,13 +1228,14 @@ module page_engine (
   logic [12:0] decide_after_match;
   logic [12:0] decide_after_literal;
   logic        step_one;
-  logic [12:0] after_one;
-  logic [12:0] after_step;
+  logic [6:0]  step_quotient;
 
   // a difference is negative when the position lies behind
   assign youngest_ahead6 = 13'(youngest) - 13'(flight_position[6]);
   assign issue_ahead6    = position_now - 13'(flight_position[6]);
-  assign issued_ahead6   = 5'(issue_ahead6[3:0]) + 5'(issue_step[3:0]);
+  assign issue_step_low  = issue_quotient[3:0] + 4'd1;
+  assign issue_step_wide = issue_quotient[6:4] != '0 || issue_quotient[3:0] == 4'hF;
+  assign issued_ahead6   = 5'(issue_ahead6[3:0]) + 5'(issue_step_low);
 
   always_ff @(posedge core_clk) begin
     decide_match            <= candidate_valid6 && !candidate_blind6 && compare_equal[3:0] == 4'hF;
@@ -1243,25 +1246,25 @@ module page_engine (
     decide_blind            <= candidate_valid6 && candidate_blind6;
     decide_candidate        <= candidate_position6;
     decide_forward_valid    <= forward_valid6;
-    decide_step             <= step6[7:0];
+    decide_quotient         <= quotient6;
     decide_ahead            <= issue ? issue_ahead6 : youngest_ahead6;
     decide_ahead_valid      <= issue ? !issue_ahead6[12] : youngest_valid && !youngest_ahead6[12];
     decide_issue_ahead      <= issue ? issued_ahead6[3:0] : issue_ahead6[3:0];
     decide_issue_far        <= issue_ahead6[12:4] != '0 ||
-                               (issue && (issued_ahead6[4] || issue_step[11:4] != '0));
+                               (issue && (issued_ahead6[4] || issue_step_wide));
     decide_distance         <= flight_position[6] - candidate_position6;
     decide_room             <= 12'(lzo_pkg::LAST_LOOKUP) - flight_position[6];
   end
 
-  // A miss right after a match or a zero run steps by one. Both steps are
-  // added and tested from registers, and step_one selects last, because it
-  // follows the decision of the cycle before.
+  // A miss right after a match or a zero run steps by one. The step is held
+  // less one, and the one enters as the adder's carry. The tests on the
+  // step select by step_one last, because it follows the decision of the
+  // cycle before.
   always_comb begin
     step_one             = literal_start_moved || extend_done;
-    after_one            = 13'(flight_position[7]) + 13'd1;
-    after_step           = 13'(flight_position[7]) + 13'(decide_step);
+    step_quotient        = step_one ? 7'd0 : decide_quotient;
     decide_after_match   = 13'(flight_position[7]) + 13'(decide_length);
-    decide_after_literal = step_one ? after_one : after_step;
+    decide_after_literal = 13'(flight_position[7]) + 13'(step_quotient) + 13'd1;
   end
 
   // form each possible restart offset from registers
@@ -1374,9 +1377,9 @@ module page_engine (
     short_end     = decide_room[11:4] == '0 && decide_length > decide_room[3:0];
     short_ahead   = (decide_ahead_valid && (decide_ahead[12:4] != '0 || decide_ahead[3:0] >= decide_length)) ||
                     (!decide_issue_far && decide_issue_ahead <= decide_length);
-    literal_end   = step_one ? decide_room == '0 : decide_room[11:8] == '0 && decide_step > decide_room[7:0];
+    literal_end   = step_one ? decide_room == '0 : decide_room[11:8] == '0 && 8'(decide_quotient) >= decide_room[7:0];
     literal_ahead = decide_ahead_valid && (step_one ? decide_ahead != '0
-                                                    : decide_ahead[12:8] != '0 || decide_ahead[7:0] >= decide_step);
+                                                    : decide_ahead[12:8] != '0 || decide_ahead[7:0] > 8'(decide_quotient));
     step_restarts = decide_match ? !decide_extend && !short_end && !short_ahead
                                  : !literal_end && !literal_ahead;
     step_ends     = decide_match ? !decide_extend && short_end : literal_end;
@@ -1430,13 +1433,7 @@ module page_engine (
   endfunction
 
   // Order a position given by its signed distance past a base against base
-  // + step. Steps stay below 256, and lengths below 16, so the compares are
-  // cut to those widths.
-  function automatic logic [1:0] order_past(input logic [13:0] past, input logic [7:0] step);
-    order_past = {past[13] || (past[12:8] == '0 && past[7:0] < step),
-                  !past[13] && past[12:8] == '0 && past[7:0] == step};
-  endfunction
-
+  // + length. Lengths stay below 16, so the compare is cut to four bits.
   function automatic logic [1:0] order_near(input logic [13:0] past, input logic [3:0] length);
     order_near = {past[13] || (past[12:4] == '0 && past[3:0] < length),
                   !past[13] && past[12:4] == '0 && past[3:0] == length};
@@ -1456,8 +1453,10 @@ module page_engine (
   always_ff @(posedge core_clk) begin
     if (start_scan)        {expected_below, expected_equal} <= order(position_next, 13'd0);
     else if (keep_short)   {expected_below, expected_equal} <= order_near(decided_past, decide_length);
-    else if (keep_literal) {expected_below, expected_equal} <= order_past(decided_past, step_one ? 8'd1 : decide_step);
-    else if (completing)   {expected_below, expected_equal} <= order(position_next, extend_end);
+    else if (keep_literal) {expected_below, expected_equal} <= {decided_past[13] || (decided_past[12:8] == '0 &&
+                                                                 decided_past[7:0] <= 8'(step_quotient)),
+                                                                position_next == decide_after_literal};
+    else if (completing)   {expected_below, expected_equal} <= order_near(extend_past, 4'd0);
     else                   {expected_below, expected_equal} <= order(position_next, expected);
 
     if (extend_start)         {extend_below, extend_equal} <= order_near(decided_past, decide_length);
