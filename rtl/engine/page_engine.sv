@@ -1267,18 +1267,17 @@ module page_engine (
     decide_after_literal = 13'(flight_position[7]) + 13'(step_quotient) + 13'd1;
   end
 
-  // form each possible restart offset from registers
+  // Form each possible restart offset from registers. The targets that
+  // do not follow this cycle's decision share one adder.
   logic [11:0] window_term;
-  logic [11:0] offset_expected;
+  logic [11:0] offset_held;
   logic [11:0] offset_after_match;
   logic [11:0] offset_after_literal;
-  logic [11:0] offset_extend_end;
 
   assign window_term          = ~{window_base, 2'b00};
-  assign offset_expected      = expected[11:0] + window_term;
+  assign offset_held          = (completing ? extend_end[11:0] : expected[11:0]) + window_term;
   assign offset_after_match   = decide_after_match[11:0] + window_term;
   assign offset_after_literal = decide_after_literal[11:0] + window_term;
-  assign offset_extend_end    = extend_end[11:0] + window_term;
 
   //--------------------------------------------------------------------------
   // In-order decision
@@ -1322,7 +1321,7 @@ module page_engine (
   logic        completing;
   logic        completion_end;
   logic        completion_ahead;
-  logic        completion_issued;
+  logic [12:0] completion_bound;
   logic        keep_short;
   logic        keep_literal;
 
@@ -1335,7 +1334,9 @@ module page_engine (
   logic        extend_equal;
 
   assign completing       = extend_done && scan_active && !final_pending;
-  assign completion_ahead = youngest_valid && completion_issued;
+  // The youngest position is tested against the extension end of the cycle
+  // before, which is where the finished extension settles.
+  assign completion_ahead = youngest_valid && 13'(youngest) >= completion_bound;
 
   always_comb begin : decide
     logic        pending;
@@ -1409,10 +1410,9 @@ module page_engine (
     flush   = restart || (entry && pending && !below_end);
 
     restart_target        = expected_next[11:0];
-    restart_offset        = keep_short   ? offset_after_match :
-                            keep_literal ? offset_after_literal :
-                            completing   ? offset_extend_end : offset_expected;
     restart_literal_start = literal_start_next[11:0];
+    restart_offset        = keep_short   ? offset_after_match :
+                            keep_literal ? offset_after_literal : offset_held;
 
     // Push one command a cycle: an extension at its last compare, a short
     // match or the final run. The extension pushes and moves the literal
@@ -1464,24 +1464,18 @@ module page_engine (
     else                      {extend_below, extend_equal} <= order_near(extend_past, 4'd0);
 
     completion_end    <= past_last(extend_end_next);
-    completion_issued <= issue ? 13'(position_now[11:0]) >= extend_end_next : 13'(youngest) >= extend_end_next;
+    completion_bound  <= extend_end_next;
   end
 
   // The window offset of the match end, counted from the window as it stands
-  // after this cycle's jump or slide. The offset is added for each case and
-  // the case selects last, because a pending restart's jump and slide come
-  // late.
+  // after this cycle's jump or slide
   logic [4:0] redirect_step;
-  logic [4:0] redirect_after_jump;
-  logic [4:0] redirect_after_shift;
-  logic [4:0] redirect_in_place;
+  logic [4:0] redirect_base;
 
   assign redirect_step        = 5'(decide_length - decide_issue_ahead);
-  assign redirect_after_jump  = {2'b00, position_before[2:0]} + redirect_step;
-  assign redirect_after_shift = {2'b00, offset_now[2:0]} + redirect_step;
-  assign redirect_in_place    = {1'b0, offset_now} + redirect_step;
-  assign redirect_offset      = jump_now  ? redirect_after_jump :
-                                shift_now ? redirect_after_shift : redirect_in_place;
+  assign redirect_base        = {1'b0, !jump_now && !shift_now && offset_now[3],
+                                 jump_now ? position_before[2:0] : offset_now[2:0]};
+  assign redirect_offset      = redirect_base + redirect_step;
   assign redirect_target = decide_after_match;
 
   // Select the word from registered state, in the order final run, extension,
