@@ -343,18 +343,19 @@ module page_engine (
   logic [1:0]      read_b_odd_first;
 
   // Word w is in the even block at row (w + 1) / 2 and in the odd block at
-  // row w / 2. The rows are formed before the requester is selected, so the
-  // increment stays off the arbitration path. The window only reads pairs
-  // that start on an even word.
+  // row w / 2. The copy A rows are formed before the requester is selected,
+  // so the increment stays off the arbitration path. Copy B has no
+  // arbitration, so its word is selected first and takes one increment. The
+  // window only reads pairs that start on an even word.
   logic [8:0]  literal_even_row;
   logic [8:0]  extend_current_even_row;
-  logic [8:0]  extend_source_even_row;
-  logic [8:0]  candidate_even_row;
+  logic [9:0]  copy_b_word;
+  logic [8:0]  copy_b_even_row;
 
   assign literal_even_row        = 9'((literal_read_address + 10'd1) >> 1);
   assign extend_current_even_row = 9'((extend_current[11:2] + 10'd1) >> 1);
-  assign extend_source_even_row  = 9'((extend_source[11:2] + 10'd1) >> 1);
-  assign candidate_even_row      = 9'((candidate_word + 10'd1) >> 1);
+  assign copy_b_word             = extend_read ? extend_source[11:2] : candidate_word;
+  assign copy_b_even_row         = 9'((copy_b_word + 10'd1) >> 1);
 
   // The extension owns both copies while it reads. Otherwise the output
   // unit and the window fill take turns on copy A of the scanned slot.
@@ -379,9 +380,9 @@ module page_engine (
     assign read_a_odd_first[slot] = literal_slot ? literal_read_address[0] :
                                     extend_read  && extend_current[2];
     assign read_b_enable[slot]    = scan_here && (extend_read || candidate_read);
-    assign read_b_even_row[slot]  = extend_read ? extend_source_even_row : candidate_even_row;
-    assign read_b_odd_row[slot]   = extend_read ? extend_source[11:3] : candidate_word[9:1];
-    assign read_b_odd_first[slot] = extend_read ? extend_source[2] : candidate_word[0];
+    assign read_b_even_row[slot]  = copy_b_even_row;
+    assign read_b_odd_row[slot]   = copy_b_word[9:1];
+    assign read_b_odd_first[slot] = copy_b_word[0];
   end
 
   page_buffer buffer (
@@ -459,6 +460,7 @@ module page_engine (
   logic [7:0]       issue_offset;
   logic [11:0]      issue_literal_start;
   logic [9:0]       window_base;
+  logic [8:0]       window_next_row;
   logic [2:0][63:0] window_pair;
   logic [2:0]       window_valid;
   logic [2:0]       window_pending;
@@ -541,8 +543,11 @@ module page_engine (
   assign shift_read        = issue_active && !window_far && window_offset[3] && window_valid[1] && window_valid[2];
   assign window_wants_read = scan_active && !final_pending &&
                              (restart_pending || (!shift_read && (jump_read || fill_need != '0)));
-  assign window_read_row   = restart_pending || jump_read ? position_before[11:3]
-                                                          : window_base[9:1] + {7'd0, fill_index};
+  assign window_read_row   = restart_pending || jump_read ? position_before[11:3] : window_next_row;
+
+  // The fill row adder also steps the base when the window slides. No fill
+  // is read then, and a pending restart reads from its own target.
+  assign window_next_row   = window_base[9:1] + (restart_pending || shift_read ? 9'd1 : 9'(fill_index));
 
   // pick the nine bytes from p - 1
   assign source_bytes = upper_half ? {window_pair[2], window_pair[1]}
@@ -607,7 +612,7 @@ module page_engine (
         fill_target    <= window_read_grant ? 3'b001 : 3'b000;
       end else if (shift_now) begin
         // no fill is asked for while the window slides
-        window_base    <= window_base + 10'd2;
+        window_base    <= {window_next_row, 1'b0};
         window_valid   <= {1'b0, window_valid[2:1]};
         window_pending <= {1'b0, window_pending[2:1]};
       end else begin
@@ -1550,6 +1555,8 @@ module page_engine (
   logic        extend_read_last;
   logic        extend_parity;
 
+  // The source stays the match distance behind the current position.
+  assign extend_source         = extend_current[11:0] - extend_distance;
   assign extend_current_offset = extend_current[1:0];
   assign extend_source_offset  = extend_source[1:0];
   assign extend_chunk          = 4'd8 - 4'((extend_current_offset > extend_source_offset) ?
@@ -1581,7 +1588,6 @@ module page_engine (
       extend_read_valid <= extend_read;
       if (extend_read) begin
         extend_current <= extend_current + 13'(extend_chunk);
-        extend_source  <= extend_source + 12'(extend_chunk);
         if (extend_probe) extend_reading <= 1'b0;
       end
 
@@ -1615,7 +1621,6 @@ module page_engine (
         extend_streaming  <= 1'b0;
         extend_generation <= !extend_generation;
         extend_current    <= 13'(decide_position) + 13'(decide_length);
-        extend_source     <= decide_candidate + 12'(decide_length);
         extend_end        <= 13'(decide_position) + 13'(decide_length);
         extend_position   <= decide_position;
         extend_distance   <= decide_distance;
