@@ -110,6 +110,14 @@ module page_engine (
     pair_parity = swap ? {straight[3:0], straight[7:4]} : straight;
   endfunction
 
+  // Add two nibbles in gates and recover the carry from the top bits, since
+  // a five-bit sum would take a carry chain.
+  function automatic logic [4:0] nibble_sum(input logic [3:0] a, input logic [3:0] b, input logic carry);
+    logic [3:0] sum;
+    sum        = a + b + 4'(carry);
+    nibble_sum = {(a[3] && b[3]) || ((a[3] ^ b[3]) && !sum[3]), sum};
+  endfunction
+
   // Test a position against the last lookup with gates, since a compare
   // with a constant would take a carry chain. The last lookup lies in the
   // page's top word.
@@ -457,7 +465,7 @@ module page_engine (
   logic             restart_window_jumped;
   logic [3:0]       restart_offset_now;
   logic             restart_far_now;
-  logic [7:0]       issue_offset;
+  logic [4:0]       issue_offset;
   logic [11:0]      issue_literal_start;
   logic [9:0]       window_base;
   logic [8:0]       window_next_row;
@@ -643,7 +651,7 @@ module page_engine (
   // larger offset, which makes the window jump. An issue from the upper half
   // always slides the window, so the offset past the slide is the step plus
   // the low three bits, and a step is at most 128.
-  assign issue_offset = 8'(issue_quotient) + 8'(offset_now[2:0]) + 8'd1;
+  assign issue_offset = nibble_sum(issue_quotient[3:0], {1'b0, offset_now[2:0]}, 1'b1);
 
   // A restart's offset target - 1 - 4 * base is formed in the decision cycle
   // against the window of that cycle, and corrected here for a slide in it.
@@ -703,7 +711,7 @@ module page_engine (
           window_far    <= 1'b0;
         end else if (issue) begin
           window_offset <= issue_offset[3:0];
-          window_far    <= issue_offset[7:4] != '0;
+          window_far    <= issue_offset[4] || issue_quotient[6:4] != '0;
         end else if (shift_now) begin
           window_offset <= {1'b0, offset_now[2:0]};
         end else if (restart_pending) begin
@@ -841,7 +849,33 @@ module page_engine (
   // of the old epoch never matches.
   logic pending_flush;
 
-  assign pending_store = request_valid && !(skip_valid && stored_position < skip_position);
+  // Compare the request and every stored position with the skip in one
+  // carry chain, which saves the ends of eleven short ones. Each field
+  // subtracts the skip from a position above a top bit that is skip_valid
+  // in the position and its inverse in the skip. While a skip is present
+  // that bit takes the field's borrow and passes none into the next field.
+  // Without a skip the fields run together, and every use of a result is
+  // gated by skip_valid.
+  localparam int FIELD = 13;
+
+  logic [(PENDING_SLOTS+1)*FIELD-1:0] skip_operand;
+  logic [(PENDING_SLOTS+1)*FIELD-1:0] position_operand;
+  logic [(PENDING_SLOTS+1)*FIELD-1:0] skip_sum;
+  logic [PENDING_SLOTS:0]             below_skip;
+
+  always_comb begin
+    position_operand[FIELD-1:0] = {skip_valid, stored_position};
+    skip_operand[FIELD-1:0]     = {!skip_valid, skip_position};
+    for (int slot = 0; slot < PENDING_SLOTS; slot++) begin
+      position_operand[FIELD * (slot + 1) +: FIELD] = {skip_valid, pending_position[slot]};
+      skip_operand[FIELD * (slot + 1) +: FIELD]     = {!skip_valid, skip_position};
+    end
+    skip_sum = position_operand - skip_operand;
+    for (int field = 0; field <= PENDING_SLOTS; field++)
+      below_skip[field] = !skip_sum[FIELD * field + FIELD - 1];
+  end
+
+  assign pending_store = request_valid && !(skip_valid && below_skip[0]);
 
   // Write the memory in the issue cycle, at the slot the request takes when
   // it is stored in the next cycle. A request that is not stored leaves its
@@ -895,7 +929,7 @@ module page_engine (
     end else begin
       pending_flush <= epoch_advance;
       for (int slot = 0; slot < PENDING_SLOTS; slot++)
-        prune_mask[slot] <= skip_valid && pending_valid[slot] && pending_position[slot] < skip_position;
+        prune_mask[slot] <= skip_valid && pending_valid[slot] && below_skip[slot + 1];
 
       pending_valid <= pending_valid & ~pending_removed;
       if (prune_any) begin
@@ -1098,7 +1132,6 @@ module page_engine (
   logic        decide_extend;
   logic [3:0]  decide_length;
   logic        decide_blind;
-  logic [11:0] decide_candidate;
   logic        decide_forward_valid;
   logic [6:0]  decide_quotient;
 
@@ -1240,7 +1273,7 @@ module page_engine (
   assign issue_ahead6    = position_now - 13'(flight_position[6]);
   assign issue_step_low  = issue_quotient[3:0] + 4'd1;
   assign issue_step_wide = issue_quotient[6:4] != '0 || issue_quotient[3:0] == 4'hF;
-  assign issued_ahead6   = 5'(issue_ahead6[3:0]) + 5'(issue_step_low);
+  assign issued_ahead6   = nibble_sum(issue_ahead6[3:0], issue_step_low, 1'b0);
 
   always_ff @(posedge core_clk) begin
     decide_match            <= candidate_valid6 && !candidate_blind6 && compare_equal[3:0] == 4'hF;
@@ -1249,7 +1282,6 @@ module page_engine (
                                (page_left6[11:3] != '0 || 4'(page_left6[2:0]) >= compare_available);
     decide_length           <= compare_lead;
     decide_blind            <= candidate_valid6 && candidate_blind6;
-    decide_candidate        <= candidate_position6;
     decide_forward_valid    <= forward_valid6;
     decide_quotient         <= quotient6;
     decide_ahead            <= issue ? issue_ahead6 : youngest_ahead6;
@@ -1474,13 +1506,13 @@ module page_engine (
 
   // The window offset of the match end, counted from the window as it stands
   // after this cycle's jump or slide
-  logic [4:0] redirect_step;
-  logic [4:0] redirect_base;
+  logic [3:0] redirect_step;
+  logic [3:0] redirect_base;
 
-  assign redirect_step        = 5'(decide_length - decide_issue_ahead);
-  assign redirect_base        = {1'b0, !jump_now && !shift_now && offset_now[3],
+  assign redirect_step        = decide_length - decide_issue_ahead;
+  assign redirect_base        = {!jump_now && !shift_now && offset_now[3],
                                  jump_now ? position_before[2:0] : offset_now[2:0]};
-  assign redirect_offset      = redirect_base + redirect_step;
+  assign redirect_offset      = nibble_sum(redirect_base, redirect_step, 1'b0);
   assign redirect_target = decide_after_match;
 
   // Select the word from registered state, in the order final run, extension,
