@@ -1371,8 +1371,8 @@ module page_engine (
   logic        extend_equal;
 
   assign completing       = extend_done && scan_active && !final_pending;
-  // The youngest position is tested against the extension end of the cycle
-  // before, which is where the finished extension settles.
+  // Compare the youngest position with the end that the extension's last
+  // step formed in the cycle before, where a finished extension settles.
   assign completion_ahead = youngest_valid && 13'(youngest) >= completion_bound;
 
   always_comb begin : decide
@@ -1478,7 +1478,8 @@ module page_engine (
 
   // A value formed by adding a step to the decided position or to the
   // extension end is compared through the distance past that base, so the
-  // adders stay off the path.
+  // adders stay off the path. Only the equal test of a literal step takes
+  // its sum, which is formed from registers.
   logic [13:0] decided_past;
   logic [13:0] extend_past;
 
@@ -1505,7 +1506,8 @@ module page_engine (
   end
 
   // The window offset of the match end, counted from the window as it stands
-  // after this cycle's jump or slide
+  // after this cycle's jump or slide. A redirect follows only an issue that
+  // lies behind the match end, so its step fits four bits.
   logic [3:0] redirect_step;
   logic [3:0] redirect_base;
 
