@@ -110,6 +110,21 @@ module page_engine (
     pair_parity = swap ? {straight[3:0], straight[7:4]} : straight;
   endfunction
 
+  // Add two nibbles in gates and recover the carry from the top bits, since
+  // a five-bit sum would take a carry chain.
+  function automatic logic [4:0] nibble_sum(input logic [3:0] a, input logic [3:0] b, input logic carry);
+    logic [3:0] sum;
+    sum        = a + b + 4'(carry);
+    nibble_sum = {(a[3] && b[3]) || ((a[3] ^ b[3]) && !sum[3]), sum};
+  endfunction
+
+  // Test a position against the last lookup with gates, since a compare
+  // with a constant would take a carry chain. The last lookup lies in the
+  // page's top word.
+  function automatic logic past_last(input logic [12:0] position);
+    past_last = position[12] || (&position[11:2] && position[1:0] > 2'(lzo_pkg::LAST_LOOKUP));
+  endfunction
+
   //--------------------------------------------------------------------------
   // Declarations shared between the sections
 
@@ -336,18 +351,19 @@ module page_engine (
   logic [1:0]      read_b_odd_first;
 
   // Word w is in the even block at row (w + 1) / 2 and in the odd block at
-  // row w / 2. The rows are formed before the requester is selected, so the
-  // increment stays off the arbitration path. The window only reads pairs
-  // that start on an even word.
+  // row w / 2. The copy A rows are formed before the requester is selected,
+  // so the increment stays off the arbitration path. Copy B has no
+  // arbitration, so its word is selected first and takes one increment. The
+  // window only reads pairs that start on an even word.
   logic [8:0]  literal_even_row;
   logic [8:0]  extend_current_even_row;
-  logic [8:0]  extend_source_even_row;
-  logic [8:0]  candidate_even_row;
+  logic [9:0]  copy_b_word;
+  logic [8:0]  copy_b_even_row;
 
   assign literal_even_row        = 9'((literal_read_address + 10'd1) >> 1);
   assign extend_current_even_row = 9'((extend_current[11:2] + 10'd1) >> 1);
-  assign extend_source_even_row  = 9'((extend_source[11:2] + 10'd1) >> 1);
-  assign candidate_even_row      = 9'((candidate_word + 10'd1) >> 1);
+  assign copy_b_word             = extend_read ? extend_source[11:2] : candidate_word;
+  assign copy_b_even_row         = 9'((copy_b_word + 10'd1) >> 1);
 
   // The extension owns both copies while it reads. Otherwise the output
   // unit and the window fill take turns on copy A of the scanned slot.
@@ -372,9 +388,9 @@ module page_engine (
     assign read_a_odd_first[slot] = literal_slot ? literal_read_address[0] :
                                     extend_read  && extend_current[2];
     assign read_b_enable[slot]    = scan_here && (extend_read || candidate_read);
-    assign read_b_even_row[slot]  = extend_read ? extend_source_even_row : candidate_even_row;
-    assign read_b_odd_row[slot]   = extend_read ? extend_source[11:3] : candidate_word[9:1];
-    assign read_b_odd_first[slot] = extend_read ? extend_source[2] : candidate_word[0];
+    assign read_b_even_row[slot]  = copy_b_even_row;
+    assign read_b_odd_row[slot]   = copy_b_word[9:1];
+    assign read_b_odd_first[slot] = copy_b_word[0];
   end
 
   page_buffer buffer (
@@ -449,9 +465,10 @@ module page_engine (
   logic             restart_window_jumped;
   logic [3:0]       restart_offset_now;
   logic             restart_far_now;
-  logic [7:0]       issue_offset;
+  logic [4:0]       issue_offset;
   logic [11:0]      issue_literal_start;
   logic [9:0]       window_base;
+  logic [8:0]       window_next_row;
   logic [2:0][63:0] window_pair;
   logic [2:0]       window_valid;
   logic [2:0]       window_pending;
@@ -466,7 +483,9 @@ module page_engine (
   logic [11:0]      restart_pending_target;
   logic [11:0]      restart_pending_literal_start;
 
-  logic [11:0]      issue_step;
+  logic [6:0]       issue_quotient;
+  logic [3:0]       issue_step_low;
+  logic             issue_step_wide;
   logic [12:0]      issue_next;
   logic             offset_small;
   logic             upper_half;
@@ -506,10 +525,10 @@ module page_engine (
 
   // A position past the last lookup is never issued, so the scan simply
   // stops there and the decision finds the end of the page.
-  assign issue_live      = active_now && (restart_pending ? {1'b0, restart_pending_target} <= 13'(lzo_pkg::LAST_LOOKUP)
-                                                          : issue_position <= 13'(lzo_pkg::LAST_LOOKUP));
-  assign issue_step      = 12'd1 + ((position_now[11:0] - literal_start_now) >> 5);
-  assign issue_next      = position_now + {1'b0, issue_step};
+  assign issue_live      = active_now && !(restart_pending ? past_last({1'b0, restart_pending_target})
+                                                           : past_last(issue_position));
+  assign issue_quotient  = 7'((position_now[11:0] - literal_start_now) >> 5);
+  assign issue_next      = position_now + 13'(issue_quotient) + 13'd1;
   assign offset_small    = !far_now;
   assign upper_half      = offset_now[3];
   assign covered         = issue_live && offset_small &&
@@ -532,8 +551,11 @@ module page_engine (
   assign shift_read        = issue_active && !window_far && window_offset[3] && window_valid[1] && window_valid[2];
   assign window_wants_read = scan_active && !final_pending &&
                              (restart_pending || (!shift_read && (jump_read || fill_need != '0)));
-  assign window_read_row   = restart_pending || jump_read ? position_before[11:3]
-                                                          : window_base[9:1] + {7'd0, fill_index};
+  assign window_read_row   = restart_pending || jump_read ? position_before[11:3] : window_next_row;
+
+  // The fill row adder also steps the base when the window slides. No fill
+  // is read then, and a pending restart reads from its own target.
+  assign window_next_row   = window_base[9:1] + (restart_pending || shift_read ? 9'd1 : 9'(fill_index));
 
   // pick the nine bytes from p - 1
   assign source_bytes = upper_half ? {window_pair[2], window_pair[1]}
@@ -598,7 +620,7 @@ module page_engine (
         fill_target    <= window_read_grant ? 3'b001 : 3'b000;
       end else if (shift_now) begin
         // no fill is asked for while the window slides
-        window_base    <= window_base + 10'd2;
+        window_base    <= {window_next_row, 1'b0};
         window_valid   <= {1'b0, window_valid[2:1]};
         window_pending <= {1'b0, window_pending[2:1]};
       end else begin
@@ -629,7 +651,7 @@ module page_engine (
   // larger offset, which makes the window jump. An issue from the upper half
   // always slides the window, so the offset past the slide is the step plus
   // the low three bits, and a step is at most 128.
-  assign issue_offset = issue_step[7:0] + 8'(offset_now[2:0]);
+  assign issue_offset = nibble_sum(issue_quotient[3:0], {1'b0, offset_now[2:0]}, 1'b1);
 
   // A restart's offset target - 1 - 4 * base is formed in the decision cycle
   // against the window of that cycle, and corrected here for a slide in it.
@@ -689,7 +711,7 @@ module page_engine (
           window_far    <= 1'b0;
         end else if (issue) begin
           window_offset <= issue_offset[3:0];
-          window_far    <= issue_offset[7:4] != '0;
+          window_far    <= issue_offset[4] || issue_quotient[6:4] != '0;
         end else if (shift_now) begin
           window_offset <= {1'b0, offset_now[2:0]};
         end else if (restart_pending) begin
@@ -827,7 +849,33 @@ module page_engine (
   // of the old epoch never matches.
   logic pending_flush;
 
-  assign pending_store = request_valid && !(skip_valid && stored_position < skip_position);
+  // Compare the request and every stored position with the skip in one
+  // carry chain, which saves the ends of eleven short ones. Each field
+  // subtracts the skip from a position above a top bit that is skip_valid
+  // in the position and its inverse in the skip. While a skip is present
+  // that bit takes the field's borrow and passes none into the next field.
+  // Without a skip the fields run together, and every use of a result is
+  // gated by skip_valid.
+  localparam int FIELD = 13;
+
+  logic [(PENDING_SLOTS+1)*FIELD-1:0] skip_operand;
+  logic [(PENDING_SLOTS+1)*FIELD-1:0] position_operand;
+  logic [(PENDING_SLOTS+1)*FIELD-1:0] skip_sum;
+  logic [PENDING_SLOTS:0]             below_skip;
+
+  always_comb begin
+    position_operand[FIELD-1:0] = {skip_valid, stored_position};
+    skip_operand[FIELD-1:0]     = {!skip_valid, skip_position};
+    for (int slot = 0; slot < PENDING_SLOTS; slot++) begin
+      position_operand[FIELD * (slot + 1) +: FIELD] = {skip_valid, pending_position[slot]};
+      skip_operand[FIELD * (slot + 1) +: FIELD]     = {!skip_valid, skip_position};
+    end
+    skip_sum = position_operand - skip_operand;
+    for (int field = 0; field <= PENDING_SLOTS; field++)
+      below_skip[field] = !skip_sum[FIELD * field + FIELD - 1];
+  end
+
+  assign pending_store = request_valid && !(skip_valid && below_skip[0]);
 
   // Write the memory in the issue cycle, at the slot the request takes when
   // it is stored in the next cycle. A request that is not stored leaves its
@@ -881,7 +929,7 @@ module page_engine (
     end else begin
       pending_flush <= epoch_advance;
       for (int slot = 0; slot < PENDING_SLOTS; slot++)
-        prune_mask[slot] <= skip_valid && pending_valid[slot] && pending_position[slot] < skip_position;
+        prune_mask[slot] <= skip_valid && pending_valid[slot] && below_skip[slot + 1];
 
       pending_valid <= pending_valid & ~pending_removed;
       if (prune_any) begin
@@ -1084,9 +1132,8 @@ module page_engine (
   logic        decide_extend;
   logic [3:0]  decide_length;
   logic        decide_blind;
-  logic [11:0] decide_candidate;
   logic        decide_forward_valid;
-  logic [11:0] decide_step;
+  logic [6:0]  decide_quotient;
 
   assign candidate_valid4    = arrived_zero || arrived_hit;
   assign candidate_position4 = arrived_zero ? arrived_position - 12'd1 : arrived_candidate;
@@ -1182,7 +1229,7 @@ module page_engine (
   logic [3:0]  compare_available;
   logic [7:0]  compare_reach;
   logic [11:0] page_left6;
-  logic [11:0] step6;
+  logic [6:0]  quotient6;
 
   assign page_left6 = ~flight_position[6];
 
@@ -1201,7 +1248,7 @@ module page_engine (
       compare_reach[index] = 32'(candidate_lane6) + index <= 7;
   end
 
-  assign step6 = 12'd1 + ((flight_position[6] - literal_start[11:0]) >> 5);
+  assign quotient6 = 7'((flight_position[6] - literal_start[11:0]) >> 5);
 
   // Sums and distances for the decision are formed a cycle early. The issue
   // distances take the youngest and the issue position as they stand in the
@@ -1219,13 +1266,14 @@ module page_engine (
   logic [12:0] decide_after_match;
   logic [12:0] decide_after_literal;
   logic        step_one;
-  logic [12:0] after_one;
-  logic [12:0] after_step;
+  logic [6:0]  step_quotient;
 
   // a difference is negative when the position lies behind
   assign youngest_ahead6 = 13'(youngest) - 13'(flight_position[6]);
   assign issue_ahead6    = position_now - 13'(flight_position[6]);
-  assign issued_ahead6   = 5'(issue_ahead6[3:0]) + 5'(issue_step[3:0]);
+  assign issue_step_low  = issue_quotient[3:0] + 4'd1;
+  assign issue_step_wide = issue_quotient[6:4] != '0 || issue_quotient[3:0] == 4'hF;
+  assign issued_ahead6   = nibble_sum(issue_ahead6[3:0], issue_step_low, 1'b0);
 
   always_ff @(posedge core_clk) begin
     decide_match            <= candidate_valid6 && !candidate_blind6 && compare_equal[3:0] == 4'hF;
@@ -1234,41 +1282,39 @@ module page_engine (
                                (page_left6[11:3] != '0 || 4'(page_left6[2:0]) >= compare_available);
     decide_length           <= compare_lead;
     decide_blind            <= candidate_valid6 && candidate_blind6;
-    decide_candidate        <= candidate_position6;
     decide_forward_valid    <= forward_valid6;
-    decide_step             <= step6;
+    decide_quotient         <= quotient6;
     decide_ahead            <= issue ? issue_ahead6 : youngest_ahead6;
     decide_ahead_valid      <= issue ? !issue_ahead6[12] : youngest_valid && !youngest_ahead6[12];
     decide_issue_ahead      <= issue ? issued_ahead6[3:0] : issue_ahead6[3:0];
     decide_issue_far        <= issue_ahead6[12:4] != '0 ||
-                               (issue && (issued_ahead6[4] || issue_step[11:4] != '0));
+                               (issue && (issued_ahead6[4] || issue_step_wide));
     decide_distance         <= flight_position[6] - candidate_position6;
     decide_room             <= 12'(lzo_pkg::LAST_LOOKUP) - flight_position[6];
   end
 
-  // A miss right after a match or a zero run steps by one. Both steps are
-  // added and tested from registers, and step_one selects last, because it
-  // follows the decision of the cycle before.
+  // A miss right after a match or a zero run steps by one. The step is held
+  // less one, and the one enters as the adder's carry. The tests on the
+  // step select by step_one last, because it follows the decision of the
+  // cycle before.
   always_comb begin
     step_one             = literal_start_moved || extend_done;
-    after_one            = 13'(flight_position[7]) + 13'd1;
-    after_step           = 13'(flight_position[7]) + 13'(decide_step);
+    step_quotient        = step_one ? 7'd0 : decide_quotient;
     decide_after_match   = 13'(flight_position[7]) + 13'(decide_length);
-    decide_after_literal = step_one ? after_one : after_step;
+    decide_after_literal = 13'(flight_position[7]) + 13'(step_quotient) + 13'd1;
   end
 
-  // form each possible restart offset from registers
+  // Form each possible restart offset from registers. The targets that
+  // do not follow this cycle's decision share one adder.
   logic [11:0] window_term;
-  logic [11:0] offset_expected;
+  logic [11:0] offset_held;
   logic [11:0] offset_after_match;
   logic [11:0] offset_after_literal;
-  logic [11:0] offset_extend_end;
 
   assign window_term          = ~{window_base, 2'b00};
-  assign offset_expected      = expected[11:0] + window_term;
+  assign offset_held          = (completing ? extend_end[11:0] : expected[11:0]) + window_term;
   assign offset_after_match   = decide_after_match[11:0] + window_term;
   assign offset_after_literal = decide_after_literal[11:0] + window_term;
-  assign offset_extend_end    = extend_end[11:0] + window_term;
 
   //--------------------------------------------------------------------------
   // In-order decision
@@ -1312,7 +1358,7 @@ module page_engine (
   logic        completing;
   logic        completion_end;
   logic        completion_ahead;
-  logic        completion_issued;
+  logic [12:0] completion_bound;
   logic        keep_short;
   logic        keep_literal;
 
@@ -1325,7 +1371,9 @@ module page_engine (
   logic        extend_equal;
 
   assign completing       = extend_done && scan_active && !final_pending;
-  assign completion_ahead = youngest_valid && completion_issued;
+  // Compare the youngest position with the end that the extension's last
+  // step formed in the cycle before, where a finished extension settles.
+  assign completion_ahead = youngest_valid && 13'(youngest) >= completion_bound;
 
   always_comb begin : decide
     logic        pending;
@@ -1365,10 +1413,11 @@ module page_engine (
     // The end tests compare each step with the room left before the last
     // lookup, which keeps the sums off this path.
     short_end     = decide_room[11:4] == '0 && decide_length > decide_room[3:0];
-    short_ahead   = (decide_ahead_valid && decide_ahead >= 13'(decide_length)) ||
+    short_ahead   = (decide_ahead_valid && (decide_ahead[12:4] != '0 || decide_ahead[3:0] >= decide_length)) ||
                     (!decide_issue_far && decide_issue_ahead <= decide_length);
-    literal_end   = step_one ? decide_room == '0 : decide_step > decide_room;
-    literal_ahead = decide_ahead_valid && (step_one ? decide_ahead != '0 : decide_ahead >= 13'(decide_step));
+    literal_end   = step_one ? decide_room == '0 : decide_room[11:8] == '0 && 8'(decide_quotient) >= decide_room[7:0];
+    literal_ahead = decide_ahead_valid && (step_one ? decide_ahead != '0
+                                                    : decide_ahead[12:8] != '0 || decide_ahead[7:0] > 8'(decide_quotient));
     step_restarts = decide_match ? !decide_extend && !short_end && !short_ahead
                                  : !literal_end && !literal_ahead;
     step_ends     = decide_match ? !decide_extend && short_end : literal_end;
@@ -1398,10 +1447,9 @@ module page_engine (
     flush   = restart || (entry && pending && !below_end);
 
     restart_target        = expected_next[11:0];
-    restart_offset        = keep_short   ? offset_after_match :
-                            keep_literal ? offset_after_literal :
-                            completing   ? offset_extend_end : offset_expected;
     restart_literal_start = literal_start_next[11:0];
+    restart_offset        = keep_short   ? offset_after_match :
+                            keep_literal ? offset_after_literal : offset_held;
 
     // Push one command a cycle: an extension at its last compare, a short
     // match or the final run. The extension pushes and moves the literal
@@ -1421,14 +1469,17 @@ module page_engine (
     order = {position < bound, position == bound};
   endfunction
 
-  // order a position given by its signed distance past a base against base + step
-  function automatic logic [1:0] order_past(input logic [13:0] past, input logic [12:0] step);
-    order_past = {past[13] || past[12:0] < step, !past[13] && past[12:0] == step};
+  // Order a position given by its signed distance past a base against base
+  // + length. Lengths stay below 16, so the compare is cut to four bits.
+  function automatic logic [1:0] order_near(input logic [13:0] past, input logic [3:0] length);
+    order_near = {past[13] || (past[12:4] == '0 && past[3:0] < length),
+                  !past[13] && past[12:4] == '0 && past[3:0] == length};
   endfunction
 
   // A value formed by adding a step to the decided position or to the
   // extension end is compared through the distance past that base, so the
-  // adders stay off the path.
+  // adders stay off the path. Only the equal test of a literal step takes
+  // its sum, which is formed from registers.
   logic [13:0] decided_past;
   logic [13:0] extend_past;
 
@@ -1439,34 +1490,31 @@ module page_engine (
 
   always_ff @(posedge core_clk) begin
     if (start_scan)        {expected_below, expected_equal} <= order(position_next, 13'd0);
-    else if (keep_short)   {expected_below, expected_equal} <= order_past(decided_past, 13'(decide_length));
-    else if (keep_literal) {expected_below, expected_equal} <= order_past(decided_past, step_one ? 13'd1 : 13'(decide_step));
-    else if (completing)   {expected_below, expected_equal} <= order(position_next, extend_end);
+    else if (keep_short)   {expected_below, expected_equal} <= order_near(decided_past, decide_length);
+    else if (keep_literal) {expected_below, expected_equal} <= {decided_past[13] || (decided_past[12:8] == '0 &&
+                                                                 decided_past[7:0] <= 8'(step_quotient)),
+                                                                position_next == decide_after_literal};
+    else if (completing)   {expected_below, expected_equal} <= order_near(extend_past, 4'd0);
     else                   {expected_below, expected_equal} <= order(position_next, expected);
 
-    if (extend_start)         {extend_below, extend_equal} <= order_past(decided_past, 13'(decide_length));
-    else if (extend_stepping) {extend_below, extend_equal} <= order_past(extend_past, 13'(extend_compare_lead));
-    else                      {extend_below, extend_equal} <= order_past(extend_past, 13'd0);
+    if (extend_start)         {extend_below, extend_equal} <= order_near(decided_past, decide_length);
+    else if (extend_stepping) {extend_below, extend_equal} <= order_near(extend_past, extend_compare_lead);
+    else                      {extend_below, extend_equal} <= order_near(extend_past, 4'd0);
 
-    completion_end    <= extend_end_next > 13'(lzo_pkg::LAST_LOOKUP);
-    completion_issued <= issue ? 13'(position_now[11:0]) >= extend_end_next : 13'(youngest) >= extend_end_next;
+    completion_end    <= past_last(extend_end_next);
+    completion_bound  <= extend_end_next;
   end
 
   // The window offset of the match end, counted from the window as it stands
-  // after this cycle's jump or slide. The offset is added for each case and
-  // the case selects last, because a pending restart's jump and slide come
-  // late.
-  logic [4:0] redirect_step;
-  logic [4:0] redirect_after_jump;
-  logic [4:0] redirect_after_shift;
-  logic [4:0] redirect_in_place;
+  // after this cycle's jump or slide. A redirect follows only an issue that
+  // lies behind the match end, so its step fits four bits.
+  logic [3:0] redirect_step;
+  logic [3:0] redirect_base;
 
-  assign redirect_step        = 5'(decide_length - decide_issue_ahead);
-  assign redirect_after_jump  = {2'b00, position_before[2:0]} + redirect_step;
-  assign redirect_after_shift = {2'b00, offset_now[2:0]} + redirect_step;
-  assign redirect_in_place    = {1'b0, offset_now} + redirect_step;
-  assign redirect_offset      = jump_now  ? redirect_after_jump :
-                                shift_now ? redirect_after_shift : redirect_in_place;
+  assign redirect_step        = decide_length - decide_issue_ahead;
+  assign redirect_base        = {!jump_now && !shift_now && offset_now[3],
+                                 jump_now ? position_before[2:0] : offset_now[2:0]};
+  assign redirect_offset      = nibble_sum(redirect_base, redirect_step, 1'b0);
   assign redirect_target = decide_after_match;
 
   // Select the word from registered state, in the order final run, extension,
@@ -1541,6 +1589,8 @@ module page_engine (
   logic        extend_read_last;
   logic        extend_parity;
 
+  // The source stays the match distance behind the current position.
+  assign extend_source         = extend_current[11:0] - extend_distance;
   assign extend_current_offset = extend_current[1:0];
   assign extend_source_offset  = extend_source[1:0];
   assign extend_chunk          = 4'd8 - 4'((extend_current_offset > extend_source_offset) ?
@@ -1572,7 +1622,6 @@ module page_engine (
       extend_read_valid <= extend_read;
       if (extend_read) begin
         extend_current <= extend_current + 13'(extend_chunk);
-        extend_source  <= extend_source + 12'(extend_chunk);
         if (extend_probe) extend_reading <= 1'b0;
       end
 
@@ -1606,7 +1655,6 @@ module page_engine (
         extend_streaming  <= 1'b0;
         extend_generation <= !extend_generation;
         extend_current    <= 13'(decide_position) + 13'(decide_length);
-        extend_source     <= decide_candidate + 12'(decide_length);
         extend_end        <= 13'(decide_position) + 13'(decide_length);
         extend_position   <= decide_position;
         extend_distance   <= decide_distance;
