@@ -5,9 +5,7 @@ module output_packer (
   input  logic        clear,
 
   input  logic        item_valid,
-  input  logic        item_literal,
-  input  logic [63:0] literal_data,
-  input  logic [31:0] code_data,
+  input  logic [63:0] item_data,
   input  logic [1:0]  item_offset,
   input  logic [3:0]  item_count,
   input  logic        item_final,
@@ -29,11 +27,7 @@ module output_packer (
   logic [7:0][7:0]  rotate_one;
   logic [7:0][7:0]  rotate_two;
   logic [15:0]      byte_enable;
-  logic [63:0]      item_data;
   logic [3:0]       total;
-
-  // take the literal word or the code word
-  assign item_data = item_literal ? literal_data : {32'b0, code_data};
 
   // Rotate the item so its first byte lands on the head, in three steps.
   // Lane indices wrap with a plain modulo, because Yosys ignores a size cast

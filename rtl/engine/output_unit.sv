@@ -710,12 +710,12 @@ module output_unit (
   // Item pipeline, two cycles to match the literal read latency
 
   logic        s1_valid, s2_valid, s3_valid;
-  logic        s1_literal, s2_literal, s3_literal;
+  logic        s1_literal, s2_literal;
   logic        s1_final, s2_final, s3_final;
   logic [31:0] s1_data, s2_data;
-  logic [31:0] s3_data;
-  logic [1:0]  s1_keep, s2_keep, s3_keep;
+  logic [1:0]  s1_keep, s2_keep;
   logic [63:0] literal_data;
+  logic [63:0] item_data;
   logic [1:0]  s1_offset, s2_offset, s3_offset;
   logic [3:0]  s1_count, s2_count, s3_count;
   logic        s3_parity_error;
@@ -728,16 +728,13 @@ module output_unit (
       s3_valid        <= 1'b0;
       s1_literal      <= 1'b0;
       s2_literal      <= 1'b0;
-      s3_literal      <= 1'b0;
       s1_final        <= 1'b0;
       s2_final        <= 1'b0;
       s3_final        <= 1'b0;
       s1_data         <= '0;
       s2_data         <= '0;
-      s3_data         <= '0;
       s1_keep         <= '0;
       s2_keep         <= '0;
-      s3_keep         <= '0;
       s1_offset       <= '0;
       s2_offset       <= '0;
       s3_offset       <= '0;
@@ -766,20 +763,31 @@ module output_unit (
       // pass the code word along the literal read latency
       s3_valid        <= !kill && s2_valid;
       s3_final        <= s2_final;
-      s3_literal      <= s2_literal;
-      s3_data         <= s2_data;
-      s3_keep         <= s2_keep;
       s3_offset       <= s2_offset;
       s3_count        <= s2_count;
       s3_parity_error <= s2_literal && literal_read_parity_error;
     end
   end
 
-  // The literal data is captured once for the packer and the raw copy,
-  // because each read belongs to one of them.
+  // capture the literal data for the raw copy
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) literal_data <= '0;
     else            literal_data <= literal_read_data;
+  end
+
+  // Capture the packer's item, a literal word or the code word with its
+  // unkept bytes cleared. These flops have no reset, so the clearing maps to
+  // their synchronous reset instead of a LUT per bit. The packer writes no
+  // byte of an item that is not valid.
+  always_ff @(posedge core_clk) begin
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      if (!s2_literal && (byte_index > 3 || !s2_keep[byte_index == 0 ? 0 : 1]))
+        item_data[8*byte_index +: 8] <= 8'h00;
+      else if (s2_literal)
+        item_data[8*byte_index +: 8] <= literal_read_data[8*byte_index +: 8];
+      else
+        item_data[8*byte_index +: 8] <= s2_data[8*(byte_index % 4) +: 8];
+    end
   end
 
   assign compress_error = active && ((s3_valid && s3_parity_error) ||
@@ -797,9 +805,7 @@ module output_unit (
     .core_reset    (core_reset),
     .clear         (activate || kill),
     .item_valid    (s3_valid && !s3_parity_error),
-    .item_literal  (s3_literal),
-    .literal_data  (literal_data),
-    .code_data     (s3_data & {{24{s3_keep[1]}}, {8{s3_keep[0]}}}),
+    .item_data     (item_data),
     .item_offset   (s3_offset),
     .item_count    (s3_count),
     .item_final    (s3_final),
