@@ -516,7 +516,6 @@ module output_unit (
       p1_exceed       <= 1'b0;
       held_valid      <= 1'b0;
       held_token      <= '0;
-      base            <= 14'd3;
     end else begin
       // capture a command
       if (command_take && !discard) begin
@@ -554,7 +553,6 @@ module output_unit (
 
       // hold the match until the next run is known
       if (p1_load) begin
-        base       <= p1_bound;
         held_valid <= !p1_last;
         held_token <= p1_token;
       end
@@ -564,11 +562,15 @@ module output_unit (
         p1_valid <= 1'b0;
       end
 
-      if (activate) begin
-        base       <= 14'd3;
-        held_valid <= 1'b0;
-      end
+      if (activate) held_valid <= 1'b0;
     end
+  end
+
+  // Every page start sets the base before it is read, so it has no reset
+  // and the start value maps to the flops' own synchronous set and reset.
+  always_ff @(posedge core_clk) begin
+    if (activate)     base <= 14'd3;
+    else if (p1_load) base <= p1_bound;
   end
 
   //--------------------------------------------------------------------------
@@ -843,7 +845,6 @@ module output_unit (
       raw_busy          <= 1'b0;
       raw_output        <= 1'b0;
       raw_input         <= 1'b0;
-      raw_issued        <= '0;
       raw_error         <= 1'b0;
       r1_valid          <= 1'b0;
       r2_valid          <= 1'b0;
@@ -857,14 +858,12 @@ module output_unit (
         raw_busy   <= 1'b1;
         raw_output <= raw_pick;
         raw_input  <= slot_input[raw_pick];
-        raw_issued <= '0;
         raw_error  <= 1'b0;
       end else if (raw_done) begin
         raw_busy <= 1'b0;
       end
 
       // read eight bytes a cycle
-      if (raw_taken) raw_issued <= next_pair;
       r1_valid   <= raw_taken;
       r1_address <= raw_issued[8:0];
       r2_valid   <= r1_valid;
@@ -875,6 +874,13 @@ module output_unit (
       raw_write_address <= r2_address;
       if (r2_valid && literal_read_parity_error) raw_error <= 1'b1;
     end
+  end
+
+  // Step the read address. It counts only while the copy is busy, and every
+  // copy starts it at zero, so it needs no reset.
+  always_ff @(posedge core_clk) begin
+    if (raw_start)      raw_issued <= '0;
+    else if (raw_taken) raw_issued <= next_pair;
   end
 
   //--------------------------------------------------------------------------
@@ -971,20 +977,18 @@ module output_unit (
   // before the done, so the base still holds it.
   assign record_length = activate || compress_error ? 13'd0 : base[12:0];
 
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) begin
-      slot_status <= '0;
-      slot_length <= '0;
-    end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        // record the finished page
-        if (raw_done && raw_output == 1'(slot)) begin
-          slot_status[slot] <= raw_error ? lzo_pkg::STATUS_PARITY : lzo_pkg::STATUS_RAW;
-          slot_length[slot] <= raw_error ? 13'd0 : 13'd4096;
-        end else if ((activate ? assign_pointer : active_output) == 1'(slot)) begin
-          if (record_status_write) slot_status[slot] <= record_status;
-          if (record_length_write) slot_length[slot] <= record_length;
-        end
+  // A slot's status and length are read only once its page has written
+  // them, so they need no reset, and a zero written maps to the flops' own
+  // synchronous reset.
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      // record the finished page
+      if (raw_done && raw_output == 1'(slot)) begin
+        slot_status[slot] <= raw_error ? lzo_pkg::STATUS_PARITY : lzo_pkg::STATUS_RAW;
+        slot_length[slot] <= raw_error ? 13'd0 : 13'd4096;
+      end else if ((activate ? assign_pointer : active_output) == 1'(slot)) begin
+        if (record_status_write) slot_status[slot] <= record_status;
+        if (record_length_write) slot_length[slot] <= record_length;
       end
     end
   end
