@@ -70,22 +70,17 @@ module output_packer (
   // byte that wraps into it in that cycle lands only after the write.
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      head          <= '0;
       flush_pending <= 1'b0;
       emit          <= 1'b0;
       emit_half     <= 1'b0;
       emit_count    <= '0;
       emit_final    <= 1'b0;
-      write_address <= '0;
     end else begin
-      if (emit) write_address <= write_address + 1'b1;
       emit       <= 1'b0;
       emit_final <= 1'b0;
 
       if (clear) begin
-        head          <= '0;
         flush_pending <= 1'b0;
-        write_address <= '0;
       end else if (flush_pending) begin
         emit          <= 1'b1;
         emit_half     <= head[3];
@@ -93,7 +88,6 @@ module output_packer (
         emit_final    <= 1'b1;
         flush_pending <= 1'b0;
       end else if (item_valid) begin
-        head <= head + item_count;
         if (total >= 4'd8) begin
           emit          <= 1'b1;
           emit_half     <= head[3];
@@ -108,6 +102,16 @@ module output_packer (
         end
       end
     end
+  end
+
+  // Every page clears the head and the write address before its first item,
+  // so they need no reset and the clear maps to the flops' own reset.
+  always_ff @(posedge core_clk) begin
+    if (clear)           head <= '0;
+    else if (item_valid && !flush_pending) head <= head + item_count;
+
+    if (clear)     write_address <= '0;
+    else if (emit) write_address <= write_address + 1'b1;
   end
 
   // Bytes past the end of the stream are written as zeros, so the last word
