@@ -129,26 +129,36 @@ module output_unit (
                   sum[7:0] + (borrow ? 8'(9'd256 - base) : 8'(9'd257 - base))};
   endfunction
 
-  // Bytes past the tail count are never sent, so they are left unmasked.
+  // Bytes past the tail count are never sent, so they are left unmasked. A
+  // short run is below 256, where the split's sum equals the count, so the
+  // split's adder forms the short code too.
   function automatic code_t literal_code(input logic [12:0] count, input logic first);
-    code_t       result;
-    logic [11:0] split;
+    code_t      result;
+    logic [8:0] sum;
+    logic       borrow;
+    logic       short_run;
+    logic [7:0] last;
     result       = '0;
-    split        = split_long(count, 9'd19);
-    result.tail0 = split[7:0];
+    short_run    = first ? at_most({3'b0, count}, 16'd238) : at_most({3'b0, count}, 16'd18);
+    sum          = {1'b0, count[7:0]} + {4'b0, count[12:8]};
+    borrow       = at_most({7'b0, sum}, 16'd18);
+    last         = sum[7:0] + (short_run ? (first ? 8'd17 : 8'd253) : borrow ? 8'd237 : 8'd238);
+    result.tail0 = last;
     if (count == 13'd0 || (!first && count[12:2] == 11'd0)) begin
       result.length = 5'd0;
-    end else if (first ? at_most({3'b0, count}, 16'd238) : at_most({3'b0, count}, 16'd18)) begin
+    end else if (short_run) begin
       result.length = 5'd1;
-      result.lead   = count[7:0] + (first ? 8'd17 : 8'd253);
+      result.lead   = last;
     end else begin
-      result.zeros      = split[11:8];
+      result.zeros      = count[11:8] - {3'b0, borrow};
       result.tail_count = 2'd1;
-      result.length     = 5'd2 + {1'b0, split[11:8]};
+      result.length     = 5'd2 + {1'b0, result.zeros};
     end
     literal_code = result;
   endfunction
 
+  // A match lies 1 to 4,095 bytes back, so a distance up to 2,048 is an
+  // offset below 2,048.
   function automatic code_t match_code(input logic [12:0] length, input logic [11:0] distance);
     code_t       result;
     logic [11:0] offset;
@@ -158,7 +168,7 @@ module output_unit (
     split        = split_long(length, 9'd34);
     result.tail1 = {2'b00, offset[11:6]};
     result.tail2 = {2'b00, offset[11:6]};
-    if (at_most({3'b0, length}, 16'd8) && at_most({4'b0, distance}, 16'd2048)) begin
+    if (at_most({3'b0, length}, 16'd8) && !offset[11]) begin
       result.lead       = {length[2:0] - 3'd1, offset[2:0], 2'b00};
       result.tail0      = offset[10:3];
       result.tail_count = 2'd1;
@@ -424,7 +434,6 @@ module output_unit (
       active           <= 1'b0;
       active_output    <= 1'b0;
       active_input     <= 1'b0;
-      active_threshold <= '0;
       last_accepted    <= 1'b0;
       first_command    <= 1'b0;
       engine_open      <= 1'b0;
@@ -454,13 +463,20 @@ module output_unit (
         active           <= 1'b1;
         active_output    <= assign_pointer;
         active_input     <= head_slot;
-        active_threshold <= head_threshold;
         last_accepted    <= 1'b0;
         first_command    <= 1'b1;
       end else if (kill || compress_done) begin
         active <= 1'b0;
       end
     end
+  end
+
+  // A threshold above 4,096 counts as 4,096, as the register stores it, so a
+  // compressed stream always fits its slot. It is read only while a page is
+  // active and needs no reset, so the clamp maps to the flops' own reset.
+  always_ff @(posedge core_clk) begin
+    if (activate && !activate_error && !activate_raw)
+      active_threshold <= head_threshold[12] ? 13'd4096 : head_threshold;
   end
 
   //--------------------------------------------------------------------------
@@ -483,10 +499,7 @@ module output_unit (
   assign bound  = base + {1'b0, p1_literal} + {8'b0, code_bytes};
   assign margin = {2'b0, active_threshold} - {1'b0, p1_bound};
 
-  // A threshold above 4,096 counts as 4,096, as the register stores it, so
-  // a compressed stream always fits its slot. The bound is tested against
-  // both instead of clamping the threshold.
-  assign exceed = margin[14] || !at_most({2'b0, p1_bound}, 16'd4096);
+  assign exceed = margin[14];
   assign compress_abort = active && p1_valid && p1_checked && p1_exceed;
 
   logic [3:0] job_pending;
