@@ -307,7 +307,6 @@ module output_unit (
   logic [11:0] p0_distance;
 
   logic        p1_valid;
-  logic        p1_first;
   logic        p1_last;
   logic [11:0] p1_start;
   logic [12:0] p1_literal;
@@ -517,7 +516,6 @@ module output_unit (
       p0_match_length <= '0;
       p0_distance     <= '0;
       p1_valid        <= 1'b0;
-      p1_first        <= 1'b0;
       p1_last         <= 1'b0;
       p1_start        <= '0;
       p1_literal      <= '0;
@@ -548,7 +546,6 @@ module output_unit (
         p1_valid       <= 1'b1;
         p1_summed      <= 1'b0;
         p1_checked     <= 1'b0;
-        p1_first       <= p0_first;
         p1_last        <= p0_last;
         p1_start       <= p0_start;
         p1_literal     <= p0_literal;
@@ -597,6 +594,7 @@ module output_unit (
   logic [9:0]  next_pair;
   logic [1:0]  job_offset;
   logic [12:0] job_remaining;
+  logic        run_merged;
   logic [1:0]  merge_count;
 
   logic        phase_head;
@@ -669,7 +667,10 @@ module output_unit (
   assign emit_code      = active && (phase_head || phase_length || phase_end);
   assign phase_finished = (emit_code && code_finished) || (literal_taken && literal_finished);
 
-  assign merge_count = (!p1_first && p1_literal[12:2] == 11'd0) ? p1_literal[1:0] : 2'd0;
+  // A run without its own length code is empty or one to three literals
+  // after a match, so its code length tells both.
+  assign run_merged  = p1_length_code.length == 5'd0;
+  assign merge_count = run_merged ? p1_literal[1:0] : 2'd0;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -684,7 +685,7 @@ module output_unit (
     end else if (kill) begin
       job_pending <= '0;
     end else if (p1_load) begin
-      job_pending     <= {p1_last, p1_literal != 13'd0, p1_length_code.length != 5'd0, held_valid};
+      job_pending     <= {p1_last, !run_merged || p1_literal[1:0] != 2'd0, !run_merged, held_valid};
       job_head        <= merge_run(held_token, merge_count);
       job_length_code <= p1_length_code;
       job_stage       <= STAGE_LEAD;
