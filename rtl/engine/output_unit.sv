@@ -747,8 +747,6 @@ module output_unit (
       s1_final        <= 1'b0;
       s2_final        <= 1'b0;
       s3_final        <= 1'b0;
-      s1_data         <= '0;
-      s2_data         <= '0;
       s1_keep         <= '0;
       s2_keep         <= '0;
       s1_offset       <= '0;
@@ -763,7 +761,6 @@ module output_unit (
       s1_valid   <= !kill && (emit_code || literal_taken);
       s1_literal <= phase_literal;
       s1_final   <= phase_end;
-      s1_data    <= code_data;
       s1_keep    <= code_keep;
       s1_offset  <= phase_literal ? job_offset : code_offset;
       s1_count   <= phase_literal ? literal_count : code_count;
@@ -771,7 +768,6 @@ module output_unit (
       s2_valid   <= !kill && s1_valid;
       s2_literal <= s1_literal;
       s2_final   <= s1_final;
-      s2_data    <= s1_data;
       s2_keep    <= s1_keep;
       s2_offset  <= s1_offset;
       s2_count   <= s1_count;
@@ -783,6 +779,13 @@ module output_unit (
       s3_count        <= s2_count;
       s3_parity_error <= s2_literal && literal_read_parity_error;
     end
+  end
+
+  // The code word needs no reset, because only valid items reach the ring.
+  // Its unused tail bytes then clear through the flops' own reset.
+  always_ff @(posedge core_clk) begin
+    s1_data <= code_data;
+    s2_data <= s1_data;
   end
 
   // capture the literal data for the raw copy
