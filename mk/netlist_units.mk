@@ -106,3 +106,33 @@ link-tx-lockstep: $(UNIT_NETLIST_COMMON) $(LINK_TX_LOCKSTEP_RTL) tb/netlist/lock
 	  if ! grep -q "^1 passed, 0 failed$$" $(LINK_TX_LOCKSTEP_BUILD)/seed-$$seed.log; then \
 	    echo "link-tx-lockstep: FAIL: seed $$seed against $(LINK_TX_REFERENCE_COMMIT)"; exit 1; fi; \
 	  echo "link-tx-lockstep: seed $$seed matches commit $(LINK_TX_REFERENCE_COMMIT)"; done
+
+# Compare the completion queue with its own source at an earlier commit in the
+# same way. QUEUE_LOCKSTEP_RTL can name another queue source, such as a
+# planted copy.
+QUEUE_REFERENCE_COMMIT ?= 813bea6
+QUEUE_LOCKSTEP_RTL ?= $(UNIT_NETLIST_SOURCES_completion_queue)
+QUEUE_LOCKSTEP_BUILD ?= $(BUILD)/queue-lockstep/$(QUEUE_REFERENCE_COMMIT)
+QUEUE_LOCKSTEP_SEEDS ?= 1 2 3
+
+.PHONY: completion-queue-lockstep
+
+completion-queue-lockstep: $(UNIT_NETLIST_COMMON) $(QUEUE_LOCKSTEP_RTL) tb/netlist/lockstep.py
+	@mkdir -p $(QUEUE_LOCKSTEP_BUILD)
+	git show $(QUEUE_REFERENCE_COMMIT):rtl/link/completion_queue.sv > $(QUEUE_LOCKSTEP_BUILD)/completion_queue.sv
+	yosys -q -l $(QUEUE_LOCKSTEP_BUILD)/synth.log -p "read_verilog -sv $(UNIT_NETLIST_COMMON) \
+	  $(QUEUE_LOCKSTEP_BUILD)/completion_queue.sv; synth_ecp5 -top completion_queue -noflatten -nowidelut; \
+	  flatten; opt_clean; rename completion_queue completion_queue_netlist; \
+	  write_json $(QUEUE_LOCKSTEP_BUILD)/netlist.json; write_verilog -noattr $(QUEUE_LOCKSTEP_BUILD)/netlist.v"
+	python3 tb/netlist/lockstep.py completion_queue $(QUEUE_LOCKSTEP_BUILD)/netlist.json $(QUEUE_LOCKSTEP_BUILD)/lockstep.sv
+	@echo "completion-queue-lockstep: $(QUEUE_LOCKSTEP_RTL) against commit $(QUEUE_REFERENCE_COMMIT)"
+	$(UNIT_NETLIST_VERILATOR) --top-module lockstep_completion_queue --Mdir $(QUEUE_LOCKSTEP_BUILD)/obj -o ../lockstep \
+	  -I$(YOSYS_ECP5) $(QUEUE_LOCKSTEP_BUILD)/lockstep.sv $(UNIT_NETLIST_COMMON) $(QUEUE_LOCKSTEP_RTL) \
+	  $(QUEUE_LOCKSTEP_BUILD)/netlist.v $(UNIT_NETLIST_CELLS) > $(QUEUE_LOCKSTEP_BUILD)/build.log 2>&1 \
+	  || { tail -n 30 $(QUEUE_LOCKSTEP_BUILD)/build.log; exit 1; }
+	@for seed in $(QUEUE_LOCKSTEP_SEEDS); do \
+	  timeout 600 $(QUEUE_LOCKSTEP_BUILD)/lockstep +seed=$$seed > $(QUEUE_LOCKSTEP_BUILD)/seed-$$seed.log 2>&1; \
+	  grep -E "output samples|FAIL" $(QUEUE_LOCKSTEP_BUILD)/seed-$$seed.log | head -6; \
+	  if ! grep -q "^1 passed, 0 failed$$" $(QUEUE_LOCKSTEP_BUILD)/seed-$$seed.log; then \
+	    echo "completion-queue-lockstep: FAIL: seed $$seed against $(QUEUE_REFERENCE_COMMIT)"; exit 1; fi; \
+	  echo "completion-queue-lockstep: seed $$seed matches commit $(QUEUE_REFERENCE_COMMIT)"; done
