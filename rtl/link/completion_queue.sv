@@ -61,11 +61,8 @@ module completion_queue (
 
   // Land the posts. An output unit holds its word from a post until the
   // taken pulse has come back, so the word registers here are stable from
-  // the cycle the post pulse lands until the entry is written. Only the
-  // engine granted next lands its word, and the others clear theirs through
-  // the flops' own reset, so the record select below is a plain OR.
+  // the cycle the post pulse lands until the entry is written.
   logic [lzo_pkg::STREAMS-1:0]                           post_arrived;
-  logic [lzo_pkg::STREAMS-1:0]                           grant_next;
   logic [lzo_pkg::STREAMS-1:0]                           waiting;
   logic [lzo_pkg::STREAMS-1:0][31:0]                     arrived_page_id;
   logic [lzo_pkg::STREAMS-1:0][7:0]                      arrived_status;
@@ -74,21 +71,11 @@ module completion_queue (
   logic [lzo_pkg::STREAMS-1:0]                           arrived_slot;
 
   always_ff @(posedge core_clk) begin
-    for (int engine = 0; engine < lzo_pkg::STREAMS; engine++) begin
-      if (grant_next[engine]) begin
-        arrived_page_id[engine] <= completion_page_id[engine];
-        arrived_status[engine]  <= completion_status[engine];
-        arrived_length[engine]  <= completion_length[engine];
-        arrived_crc[engine]     <= completion_crc[engine];
-        arrived_slot[engine]    <= completion_slot[engine];
-      end else begin
-        arrived_page_id[engine] <= '0;
-        arrived_status[engine]  <= '0;
-        arrived_length[engine]  <= '0;
-        arrived_crc[engine]     <= '0;
-        arrived_slot[engine]    <= 1'b0;
-      end
-    end
+    arrived_page_id <= completion_page_id;
+    arrived_status  <= completion_status;
+    arrived_length  <= completion_length;
+    arrived_crc     <= completion_crc;
+    arrived_slot    <= completion_slot;
   end
 
   // Pick the work of this cycle
@@ -140,8 +127,7 @@ module completion_queue (
   assign {engine_after_post, grant_after_post} = pick(waiting & ~grant, grant_engine + 3'd1);
   assign {engine_held, grant_held}             = pick(waiting, priority_start);
 
-  assign pending    = held & ~queued & ~freed;
-  assign grant_next = post ? grant_after_post : grant_held;
+  assign pending = held & ~queued & ~freed;
   assign write_pointer_next = write_pointer + {4'd0, post || repost_now};
 
   always_ff @(posedge core_clk or posedge core_crossing_reset) begin
@@ -156,7 +142,7 @@ module completion_queue (
       open         <= transmit_alive_synced &&
                       !((write_pointer_next[4] != read_pointer_synced[4]) &&
                         (write_pointer_next[3:0] == read_pointer_synced[3:0]));
-      grant        <= grant_next;
+      grant        <= post ? grant_after_post : grant_held;
       grant_engine <= post ? engine_after_post : engine_held;
       // pause a cycle after each repost, so that pending sees it queued
       repost       <= !repost_now && |pending;
@@ -170,16 +156,16 @@ module completion_queue (
   logic                   post_slot;
   logic [RECORD_BITS-1:0] post_record;
 
-  // Select the posted record. The landed words of the engines not granted
-  // are zero. A crossing reset can leave one word landed while it holds the
-  // grant at zero, but no post is made then.
+  // Select the posted record with the one-hot grant, which takes about two
+  // thirds of the LUTs of an 8:1 multiplexer on the engine number.
   always_comb begin
     post_slot   = 1'b0;
     post_record = '0;
     for (int engine = 0; engine < lzo_pkg::STREAMS; engine++) begin
-      post_slot   = post_slot | arrived_slot[engine];
-      post_record = post_record | {arrived_crc[engine], arrived_length[engine],
-                                   arrived_status[engine], arrived_page_id[engine]};
+      post_slot   = post_slot | (grant[engine] & arrived_slot[engine]);
+      post_record = post_record | ({RECORD_BITS{grant[engine]}} &
+                                   {arrived_crc[engine], arrived_length[engine],
+                                    arrived_status[engine], arrived_page_id[engine]});
     end
   end
 
