@@ -210,7 +210,7 @@ module link_tx (
   logic [7:0]                      frame_status;
   logic [lzo_pkg::LENGTH_BITS-1:0] frame_length;
   logic [31:0]                     frame_page_crc;
-  logic [9:0]                      words_total;
+  logic [9:0]                      words_last;
   logic [3:0]                      last_count;
   logic                            prepared;
   logic [111:0]                    header_fields;
@@ -265,7 +265,7 @@ module link_tx (
   logic [lzo_pkg::STREAMS-1:0] frame_select;
 
   assign issue      = prepared && !issue_done && (occupancy < 5'd14);
-  assign issue_last = words_issued == words_total - 10'd1;
+  assign issue_last = words_issued == words_last;
 
   always_comb begin
     read_data = '0;
@@ -579,7 +579,7 @@ module link_tx (
       frame_status   <= '0;
       frame_length   <= '0;
       frame_page_crc <= '0;
-      words_total    <= '0;
+      words_last     <= '1;
       last_count     <= '0;
       last_mask      <= '0;
       header_crc     <= 16'hFFFF;
@@ -595,7 +595,7 @@ module link_tx (
       frame_status   <= queue_status;
       frame_length   <= queue_length;
       frame_page_crc <= queue_crc;
-      words_total    <= 10'((queue_length + 13'd7) >> 3);
+      words_last     <= 10'((queue_length - 13'd1) >> 3);
       last_count     <= (queue_length[2:0] == 3'd0) ? 4'd8 : {1'b0, queue_length[2:0]};
       last_mask      <= (queue_length[2:0] == 3'd0) ? '1 : ~(64'hFFFFFFFFFFFFFFFF << (8 * queue_length[2:0]));
       header_crc     <= 16'hFFFF;
@@ -649,7 +649,7 @@ module link_tx (
       output_read_slot    <= frame_slot;
       if (issue) issue_done <= issue_last;
       if (return_valid) returns_done <= return_last;
-      if (fifo_pop) feed_done <= words_fed == words_total - 10'd1;
+      if (fifo_pop) feed_done <= words_fed == words_last;
 
       // The parity flag of a word arrives with the word's return register.
       if (return_valid && |(output_read_parity_error & frame_select)) payload_error <= 1'b1;
