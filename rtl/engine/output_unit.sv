@@ -519,8 +519,6 @@ module output_unit (
       p1_last         <= 1'b0;
       p1_start        <= '0;
       p1_literal      <= '0;
-      p1_length_code  <= '0;
-      p1_token        <= '0;
       p1_bound        <= '0;
       p1_summed       <= 1'b0;
       p1_checked      <= 1'b0;
@@ -549,8 +547,6 @@ module output_unit (
         p1_last        <= p0_last;
         p1_start       <= p0_start;
         p1_literal     <= p0_literal;
-        p1_length_code <= p0_length_code;
-        p1_token       <= p0_token;
       end else if (p1_load) begin
         p1_valid <= 1'b0;
       end else if (p1_valid && !p1_summed) begin
@@ -573,6 +569,15 @@ module output_unit (
       end
 
       if (activate) held_valid <= 1'b0;
+    end
+  end
+
+  // The codes are read only with their command, so they need no reset, and
+  // the fields that a code leaves zero map to the flops' own reset.
+  always_ff @(posedge core_clk) begin
+    if (p0_valid && (!p1_valid || p1_load)) begin
+      p1_length_code <= p0_length_code;
+      p1_token       <= p0_token;
     end
   end
 
