@@ -11,7 +11,6 @@ module output_packer (
   input  logic        item_final,
 
   output logic        write_enable,
-  output logic [8:0]  write_address,
   output logic [63:0] write_data,
   output logic        done
 );
@@ -104,14 +103,11 @@ module output_packer (
     end
   end
 
-  // Every page clears the head and the write address before its first item,
-  // so they need no reset and the clear maps to the flops' own reset.
+  // Every page clears the head before its first item, so it needs no reset
+  // and the clear maps to the flops' own reset.
   always_ff @(posedge core_clk) begin
-    if (clear)           head <= '0;
+    if (clear)                             head <= '0;
     else if (item_valid && !flush_pending) head <= head + item_count;
-
-    if (clear)     write_address <= '0;
-    else if (emit) write_address <= write_address + 1'b1;
   end
 
   // Bytes past the end of the stream are written as zeros, so the last word

@@ -821,7 +821,6 @@ module output_unit (
   // Packer
 
   logic        packer_write_enable;
-  logic [8:0]  packer_write_address;
   logic [63:0] packer_write_data;
 
   output_packer packer (
@@ -834,7 +833,6 @@ module output_unit (
     .item_count    (s3_count),
     .item_final    (s3_final),
     .write_enable  (packer_write_enable),
-    .write_address (packer_write_address),
     .write_data    (packer_write_data),
     .done          (compress_done)
   );
@@ -847,9 +845,8 @@ module output_unit (
   logic        raw_input;
   logic [9:0]  raw_issued;
   logic        raw_error;
-  logic [8:0]  r1_address, r2_address;
+  logic        raw_returned;
   logic        raw_write_enable;
-  logic [8:0]  raw_write_address;
   logic        raw_want;
   logic        raw_taken;
   logic        raw_start;
@@ -870,10 +867,8 @@ module output_unit (
       raw_error         <= 1'b0;
       r1_valid          <= 1'b0;
       r2_valid          <= 1'b0;
-      r1_address        <= '0;
-      r2_address        <= '0;
+      raw_returned      <= 1'b0;
       raw_write_enable  <= 1'b0;
-      raw_write_address <= '0;
     end else begin
       // take the waiting page
       if (raw_start) begin
@@ -886,14 +881,12 @@ module output_unit (
       end
 
       // read eight bytes a cycle
-      r1_valid   <= raw_taken;
-      r1_address <= raw_issued[8:0];
-      r2_valid   <= r1_valid;
-      r2_address <= r1_address;
+      r1_valid <= raw_taken;
+      r2_valid <= r1_valid;
 
       // write them into the same word of the output slot
-      raw_write_enable  <= r2_valid && !literal_read_parity_error;
-      raw_write_address <= r2_address;
+      raw_returned     <= r2_valid;
+      raw_write_enable <= r2_valid && !literal_read_parity_error;
       if (r2_valid && literal_read_parity_error) raw_error <= 1'b1;
     end
   end
@@ -939,15 +932,36 @@ module output_unit (
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       if (raw_write_enable && raw_output == 1'(slot)) begin
-        buffer_write_enable[slot]  = 1'b1;
-        buffer_write_address[slot] = raw_write_address;
-        buffer_write_data[slot]    = literal_data;
+        buffer_write_enable[slot] = 1'b1;
+        buffer_write_data[slot]   = literal_data;
       end else begin
-        buffer_write_enable[slot]  = packer_write_enable && active_output == 1'(slot);
-        buffer_write_address[slot] = packer_write_address;
-        buffer_write_data[slot]    = packer_write_data;
+        buffer_write_enable[slot] = packer_write_enable && active_output == 1'(slot);
+        buffer_write_data[slot]   = packer_write_data;
       end
     end
+  end
+
+  // Keep one write address per output slot. The packer and the raw copy
+  // never own a slot at once, so the slot's address serves whichever does.
+  // The raw copy steps it on every returned read, written or not, as its
+  // read addresses step. The incrementer is written out in gates, because a
+  // carry chain this short costs more cells than its LUTs.
+  function automatic logic [8:0] next_address(input logic [8:0] address);
+    logic carry;
+    carry = 1'b1;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      next_address[bit_index] = address[bit_index] ^ carry;
+      carry                   = carry & address[bit_index];
+    end
+  endfunction
+
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < 2; slot++)
+      if ((activate && assign_pointer == 1'(slot)) || (raw_start && raw_pick == 1'(slot)))
+        buffer_write_address[slot] <= '0;
+      else if ((packer_write_enable && active_output == 1'(slot)) ||
+               (raw_returned && raw_output == 1'(slot)))
+        buffer_write_address[slot] <= next_address(buffer_write_address[slot]);
   end
 
   output_buffer buffer (
