@@ -804,13 +804,13 @@ module output_unit (
   // their synchronous reset instead of a LUT per bit. The packer writes no
   // byte of an item that is not valid.
   always_ff @(posedge core_clk) begin
-    for (int byte_index = 0; byte_index < 8; byte_index++) begin
-      if (!s2_literal && (byte_index > 3 || !s2_keep[byte_index == 0 ? 0 : 1]))
-        item_data[8*byte_index +: 8] <= 8'h00;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!s2_literal && (lane > 3 || !s2_keep[lane == 0 ? 0 : 1]))
+        item_data[8*lane +: 8] <= 8'h00;
       else if (s2_literal)
-        item_data[8*byte_index +: 8] <= literal_read_data[8*byte_index +: 8];
+        item_data[8*lane +: 8] <= literal_read_data[8*lane +: 8];
       else
-        item_data[8*byte_index +: 8] <= s2_data[8*(byte_index % 4) +: 8];
+        item_data[8*lane +: 8] <= s2_data[8*(lane % 4) +: 8];
     end
   end
 
