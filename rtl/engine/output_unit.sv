@@ -400,7 +400,6 @@ module output_unit (
   logic        activate;
   logic        activate_raw;
   logic        activate_error;
-  logic [7:0]  activate_status;
   logic        compress_abort;
   logic        compress_error;
   logic        compress_done;
@@ -412,7 +411,6 @@ module output_unit (
   assign activate = !active && |queue_valid && !landed_page_error &&
                     slot_state[assign_pointer] == SLOT_FREE;
   assign queue_pop = activate;
-  assign activate_status = head_status != 8'h00 ? head_status : lzo_pkg::STATUS_PARITY;
   assign activate_error  = head_status != 8'h00 || head_error;
   assign activate_raw    = !activate_error && at_most({3'b0, head_threshold}, 16'd2);
 
@@ -996,36 +994,66 @@ module output_unit (
     .out   (repost)
   );
 
-  logic        record_status_write;
-  logic        record_length_write;
-  logic [7:0]  record_status;
-  logic [12:0] record_length;
+  logic       record_status_write;
+  logic       record_length_write;
+  logic       record_empty;
+  logic [1:0] raw_record;
+  logic [1:0] own_record;
+  logic [1:0][7:0] start_status;
+
+  localparam logic [7:0] FIXED_STATUS_BITS = lzo_pkg::STATUS_COMPRESSED | lzo_pkg::STATUS_RAW |
+                                             lzo_pkg::STATUS_PARITY;
 
   // The compressor side never finishes a page in the cycle a page starts,
   // so it writes one status and length at a time. The raw copy writes its
-  // own slot beside it.
+  // own slot beside it. The last load sets the base to the stream length,
+  // and no page starts before the done, so the base still holds it.
   assign record_status_write = (activate && activate_error) || compress_error ||
                                (compress_done && !compress_abort);
   assign record_length_write = activate || compress_error || (compress_done && !compress_abort);
-  assign record_status = activate       ? activate_status :
-                         compress_error ? lzo_pkg::STATUS_PARITY : lzo_pkg::STATUS_COMPRESSED;
-  // The last load sets the base to the stream length, and no page starts
-  // before the done, so the base still holds it.
-  assign record_length = activate || compress_error ? 13'd0 : base[12:0];
+  assign record_empty        = activate || compress_error;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      raw_record[slot] = raw_done && raw_output == 1'(slot);
+      own_record[slot] = !raw_record[slot] && (activate ? assign_pointer : active_output) == 1'(slot);
+      start_status[slot] = queue_status[slot] != 8'h00 ? queue_status[slot] : lzo_pkg::STATUS_PARITY;
+    end
+  end
 
   // A slot's status and length are read only once its page has written
-  // them, so they need no reset, and a zero written maps to the flops' own
-  // synchronous reset.
+  // them, so they need no reset. Each zero written is the flops' own
+  // synchronous reset. A page that starts in error records the status of
+  // its queue entry, whose index is the slot's.
   always_ff @(posedge core_clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      // record the finished page
-      if (raw_done && raw_output == 1'(slot)) begin
-        slot_status[slot] <= raw_error ? lzo_pkg::STATUS_PARITY : lzo_pkg::STATUS_RAW;
-        slot_length[slot] <= raw_error ? 13'd0 : 13'd4096;
-      end else if ((activate ? assign_pointer : active_output) == 1'(slot)) begin
-        if (record_status_write) slot_status[slot] <= record_status;
-        if (record_length_write) slot_length[slot] <= record_length;
-      end
+      // length: zero, 4,096 for a raw page or the stream length
+      if (raw_record[slot] || (own_record[slot] && record_empty))
+        slot_length[slot][11:0] <= '0;
+      else if (own_record[slot] && record_length_write)
+        slot_length[slot][11:0] <= base[11:0];
+
+      if (raw_record[slot])
+        slot_length[slot][12] <= !raw_error;
+      else if (own_record[slot] && record_length_write)
+        slot_length[slot][12] <= !record_empty && base[12];
+
+      // Status: the start status, parity error, raw or compressed. A bit
+      // that no fixed status sets is the start status's own or zero.
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        if (!FIXED_STATUS_BITS[bit_index]) begin
+          if (raw_record[slot] || (own_record[slot] && record_status_write && !activate))
+            slot_status[slot][bit_index] <= 1'b0;
+          else if (own_record[slot] && record_status_write)
+            slot_status[slot][bit_index] <= queue_status[slot][bit_index];
+        end else if (raw_record[slot]) begin
+          slot_status[slot][bit_index] <= raw_error ? lzo_pkg::STATUS_PARITY[bit_index]
+                                                    : lzo_pkg::STATUS_RAW[bit_index];
+        end else if (own_record[slot] && record_status_write) begin
+          slot_status[slot][bit_index] <= activate       ? start_status[slot][bit_index] :
+                                          compress_error ? lzo_pkg::STATUS_PARITY[bit_index]
+                                                         : lzo_pkg::STATUS_COMPRESSED[bit_index];
+        end
     end
   end
 
