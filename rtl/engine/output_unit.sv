@@ -342,9 +342,8 @@ module output_unit (
   logic                    command_arrived_valid;
   logic [50:0]             command_arrived;
   logic [50:0]             receive_entries [0:(1 << RECEIVE_BITS) - 1];
-  logic [RECEIVE_BITS-1:0] receive_write;
-  logic [RECEIVE_BITS-1:0] receive_read;
-  logic [RECEIVE_BITS:0]   receive_count;
+  logic [RECEIVE_BITS:0]   receive_write;
+  logic [RECEIVE_BITS:0]   receive_read;
   logic [50:0]             receive_head;
   logic                    receive_valid;
   logic                    receive_last;
@@ -359,7 +358,7 @@ module output_unit (
   always_ff @(posedge core_clk) begin
     command_arrived <= {command_last, command_match_distance, command_match_length,
                         command_literal_length, command_literal_start[11:0]};
-    if (command_arrived_valid) receive_entries[receive_write] <= command_arrived;
+    if (command_arrived_valid) receive_entries[receive_write[RECEIVE_BITS-1:0]] <= command_arrived;
   end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -368,19 +367,17 @@ module output_unit (
       command_taken         <= 1'b0;
       receive_write         <= '0;
       receive_read          <= '0;
-      receive_count         <= '0;
     end else begin
       command_arrived_valid <= command_valid;
       command_taken         <= command_take;
       if (command_arrived_valid) receive_write <= receive_write + 1'b1;
       if (command_take)          receive_read  <= receive_read + 1'b1;
-      receive_count <= receive_count + (RECEIVE_BITS + 1)'(command_arrived_valid) -
-                       (RECEIVE_BITS + 1)'(command_take);
     end
   end
 
-  assign receive_head  = receive_entries[receive_read];
-  assign receive_valid = receive_count != '0;
+  // The pointers carry a wrap bit, so equal pointers mean an empty queue.
+  assign receive_head  = receive_entries[receive_read[RECEIVE_BITS-1:0]];
+  assign receive_valid = receive_write != receive_read;
 
   assign {receive_last, receive_distance, receive_match_length, receive_literal_length,
           receive_literal_start} = receive_head;
