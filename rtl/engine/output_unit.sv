@@ -907,8 +907,18 @@ module output_unit (
   assign literal_read_address = select_raw ? {raw_issued[8:0], 1'b0} : job_word;
 
   // Only one of the two reads is granted in a cycle, so both step their
-  // pair address from the one on the port.
-  assign next_pair = {1'b0, literal_read_address[9:1]} + 10'd1;
+  // pair address from the one on the port. The step is written in gates,
+  // because a carry chain this short costs more cells than its LUTs.
+  always_comb begin : step_pair
+    logic carry;
+    carry = 1'b1;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      next_pair[bit_index] = literal_read_address[bit_index + 1] ^ carry;
+      carry                = carry & literal_read_address[bit_index + 1];
+    end
+    next_pair[9] = carry;
+  end
+
   assign raw_taken            = select_raw && literal_read_grant;
   assign literal_taken        = !select_raw && literal_want && literal_read_grant;
 
