@@ -331,7 +331,7 @@ module link_tx (
   end
 
   // Choose the state and the word of this cycle
-  logic [12:0] bytes_left;
+  logic [12:0] payload_left;
   logic        data_last;
   logic        frame_ready;
   logic        frame_ready_early;
@@ -486,7 +486,7 @@ module link_tx (
       tx_word           <= '0;
       entry_count       <= '0;
       entry_read        <= '0;
-      bytes_left        <= '0;
+      payload_left      <= '0;
       data_last         <= 1'b0;
       frame_ready_early <= 1'b0;
       abort             <= 1'b0;
@@ -557,13 +557,16 @@ module link_tx (
       frame_ready_early <= prepared && !prepare && !queue_done && !abort && header_done &&
                            (crc_done || fifo_count >= 5'd6) && host_xon_synced;
 
-      // count the bytes of a completion frame
+      // Count the bytes of a completion frame less its 16 header bytes.
+      // The frame has at most 10 bytes left when this count, taken modulo
+      // 8,192, lies from -16 to -6, which is a test of the top nine bits
+      // and a nibble instead of an adder for the header and a compare.
       if (state == FRAME_START) begin
-        bytes_left <= 13'(frame_length) + 13'd16;
-        data_last  <= 1'b0;
+        payload_left <= 13'(frame_length);
+        data_last    <= 1'b0;
       end else if (state == FRAME_DATA) begin
-        bytes_left <= bytes_left - 13'd5;
-        data_last  <= bytes_left <= 13'd10;
+        payload_left <= payload_left - 13'd5;
+        data_last    <= &payload_left[12:4] && payload_left[3:0] <= 4'd10;
       end
     end
   end
