@@ -144,6 +144,17 @@ module link_tx (
       crc8_control[output_bit] = ^(data & CRC8_MASKS[32*output_bit +: 32]);
   endfunction
 
+  // Add one in gates, because a carry chain this short costs more cells
+  // than its LUTs.
+  function automatic logic [9:0] increment(input logic [9:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      increment[bit_index] = value[bit_index] ^ carry;
+      carry                = carry & value[bit_index];
+    end
+  endfunction
+
   function automatic logic [39:0] control_word(input logic [7:0] code, input logic [23:0] payload);
     control_word = {code, payload, crc8_control({code, payload})};
   endfunction
@@ -532,7 +543,7 @@ module link_tx (
           SNAP_FETCH:
             snap_step <= SNAP_LOAD;
           SNAP_LOAD: begin
-            entry_count <= entry_count + 6'd1;
+            entry_count <= 6'(increment(10'(entry_count)));
             snap_step   <= SNAP_BYTES;
           end
           SNAP_BYTES:
@@ -548,7 +559,7 @@ module link_tx (
       if (state == LINKUP)
         entry_read <= '0;
       else if (state == RESYNC_ENTRY && entries_left)
-        entry_read <= entry_read + 6'd1;
+        entry_read <= 6'(increment(10'(entry_read)));
 
       // Start a frame once six payload words are buffered or the whole
       // payload is read. Reads then stay far enough ahead of the gearbox
@@ -677,13 +688,13 @@ module link_tx (
     end else begin
       if (issue) begin
         output_read_address <= words_issued[8:0];
-        words_issued        <= words_issued + 10'd1;
+        words_issued        <= increment(words_issued);
       end
       occupancy <= occupancy + {4'd0, issue} - {4'd0, fifo_pop};
       if (return_valid) fifo_write <= fifo_write + 4'd1;
       if (fifo_pop) begin
         fifo_read <= fifo_read + 4'd1;
-        words_fed <= words_fed + 10'd1;
+        words_fed <= increment(words_fed);
       end
       fifo_count <= fifo_count + {4'd0, return_valid} - {4'd0, fifo_pop};
     end
