@@ -54,6 +54,17 @@ module completion_queue (
     gray_to_binary = binary;
   endfunction
 
+  // Step a pointer in gates, because a carry chain this short costs more
+  // cells than its LUTs.
+  function automatic logic [4:0] step_pointer(input logic [4:0] pointer, input logic step);
+    logic carry;
+    carry = step;
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      step_pointer[bit_index] = pointer[bit_index] ^ carry;
+      carry                   = carry & pointer[bit_index];
+    end
+  endfunction
+
   always_ff @(posedge core_clk or posedge core_crossing_reset) begin
     if (core_crossing_reset) read_pointer_synced <= '0;
     else                     read_pointer_synced <= gray_to_binary(read_gray_synced);
@@ -128,7 +139,7 @@ module completion_queue (
   assign {engine_held, grant_held}             = pick(waiting, priority_start);
 
   assign pending = held & ~queued & ~freed;
-  assign write_pointer_next = write_pointer + {4'd0, post || repost_now};
+  assign write_pointer_next = step_pointer(write_pointer, post || repost_now);
 
   always_ff @(posedge core_clk or posedge core_crossing_reset) begin
     if (core_crossing_reset) begin
