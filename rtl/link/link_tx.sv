@@ -609,7 +609,8 @@ module link_tx (
       frame_status   <= queue_status;
       frame_length   <= queue_length;
       frame_page_crc <= queue_crc;
-      words_last     <= 10'((queue_length - 13'd1) >> 3);
+      // last word index (length - 1) / 8, with the decrement in gates
+      words_last     <= queue_length[2:0] == 3'd0 ? ~increment(~queue_length[12:3]) : queue_length[12:3];
       last_count     <= (queue_length[2:0] == 3'd0) ? 4'd8 : {1'b0, queue_length[2:0]};
       last_mask      <= (queue_length[2:0] == 3'd0) ? '1 : ~(64'hFFFFFFFFFFFFFFFF << (8 * queue_length[2:0]));
       header_crc     <= 16'hFFFF;
