@@ -4,7 +4,26 @@ The output unit was made smaller with the same behaviour at its ports in
 every cycle. It packs into 1,428 logic cells instead of 1,588, 10.1% fewer,
 so the eight units save 1,280 cells. The core clock gained out of context on
 every seed, and the transmit read side, whose logic did not change, stayed
-within its placement spread.
+within its placement spread. The completion queue went from 935 to 928
+cells and the transmitter from 2,289 to 2,217, both level or faster out of
+context.
+
+## Whole design
+
+The whole design was synthesized and packed by `make synth` and the pack of
+`make pack-check` at the starting point and at commit 6537db4:
+
+| Commit | TRELLIS_COMB | TRELLIS_FF |
+|---|---:|---:|
+| f558445 | 75,720 (90.5%) | 49,207 |
+| 6537db4 | 74,392 (88.9%) | 49,295 |
+
+The units' own figures below add up to 1,359 cells (1,280 for the eight
+output units, 7 for the queue and 72 for the transmitter). The whole-design
+run maps every module again, a few LUTs apart from the unit runs, and its
+count fell by 1,328. The flop count grew by 88, 11 per output unit, mostly
+for the packer's item word. Place and route of the whole design was not
+run.
 
 ## Measure
 
@@ -90,45 +109,75 @@ MHz loss on seed 1 is placement. Grade 7 was not run.
 | `make build/netlist-units/output_unit/run.log` | 6,300,000 output samples, 0 differences |
 | `make lint` | clean |
 | `make mutation-check` | table well formed, row M004 untouched |
+| `make test` at commit 6537db4 | all 25 stages finished, 8 min 21 s |
 
 The specification (section "Encoding") gives a match of at least 4 bytes at
 a distance of 1 to 4,095, and the short match test relies on it: a distance
 of 0 on a command that is not the last would now be coded as a longer match.
 
-## Completion queue and transmitter
+## Completion queue
 
-The completion queue lands all eight engines' completion words and selects
-the granted one with an AND-OR on the one-hot grant, about 425 LUTs. Landing
-only the next granted engine's word, with the other words cleared through
-the flops' reset, made the select a plain OR and the queue 756 cells instead
-of 935. It passed a new lock-step check against commit 813bea6, but the next
-grant then drives the reset of 86 flops per engine, and the queue fell from
-119.0, 115.4 and 119.3 MHz to 106.6, 101.4 and 103.5 MHz out of context
-(grade 8, seeds 1 to 3, `flow/ooc.sh completion_queue 100`). The change was
-taken back (commits 4f5eceb and 1b8d18b), and the queue is as it was.
+The queue lands all eight engines' completion words and selects the granted
+one with an AND-OR on the one-hot grant, about 425 LUTs. Landing only the
+next granted engine's word, with the other words cleared through the flops'
+reset, made the select a plain OR and the queue 756 cells instead of 935,
+and it passed the lock-step check below. But the next grant then drives the
+reset of 86 flops per engine, and the queue fell from 119.0, 115.4 and 119.3
+MHz to 106.6, 101.4 and 103.5 MHz out of context (grade 8, seeds 1 to 3,
+`flow/ooc.sh completion_queue 100`), so the change was taken back (commits
+4f5eceb and 1b8d18b).
 
-The lock-step check stays as `make completion-queue-lockstep`. It builds the
-queue at commit 813bea6 through the netlist flow and compares it with the
-current source on three seeds, 2,700,000 output samples each. It failed on
-two planted copies, one that landed the words by the current grant instead
-of the next and one whose slot bit ignored the grant.
+What stays is the write pointer stepped in gates, because a five-bit carry
+chain costs ten cells with its ends:
 
-The transmitter keeps the index of its last payload word, (length - 1) / 8,
-instead of the word count, so one subtraction replaces the rounding addition
-and the decrement on both compares. It packs into 2,276 cells instead of
-2,289. `make link-tx-lockstep` passed against 96fda14 and against 813bea6
-(4,800,000 output samples per seed, seeds 1 and 2), and `make link-tx-test`
-passed (16 passed). Out of context (`flow/ooc.sh link_tx 166`, grade 8) it
-is level within placement spread:
+| Commit | Change | Logic cells | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---|---:|---:|---:|---:|---:|
+| f558445 | starting point | 935 | 745 | 15 | 23 | 881 |
+| 21ac816 | write pointer stepped in gates | 928 | 748 | 12 | 23 | 881 |
+
+| Seed | core_clk before | core_clk after | tx_clk before | tx_clk after |
+|---|---:|---:|---:|---:|
+| 1 | 119.0 MHz | 127.4 MHz | 199.8 MHz | 218.2 MHz |
+| 2 | 115.4 MHz | 127.5 MHz | 216.5 MHz | 207.9 MHz |
+| 3 | 119.3 MHz | 122.0 MHz | 208.4 MHz | 212.5 MHz |
+
+Both clocks are held to 100 MHz by the shared script, and every run met it.
+
+`make completion-queue-lockstep` is a new target. It builds the queue at
+commit 813bea6 through the netlist flow and compares it with the current
+source on seeds 1 to 3, 2,700,000 output samples each, with 0 differences
+after both steps. It failed on two planted copies, one that landed the words
+by the current grant instead of the next and one whose slot bit ignored the
+grant. The README's target table does not list it yet.
+
+## Transmitter
+
+The transmitter's short counters and its frame byte count were carry chains
+that cost more than their logic:
+
+| Commit | Change | Logic cells | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---|---:|---:|---:|---:|---:|
+| f558445 | starting point | 2,289 | 1,937 | 55 | 32 | 843 |
+| 6f177dc | last word index instead of the word count | 2,276 | 1,938 | 50 | 32 | 843 |
+| 3de5c7d | frame bytes counted without the header | 2,263 | 1,955 | 39 | 32 | 843 |
+| 4502960 | word and entry counters stepped in gates | 2,223 | 1,963 | 23 | 32 | 843 |
+| 6537db4 | last word index formed in gates | 2,217 | 1,975 | 16 | 32 | 843 |
+
+The figures include `tx_gearbox` (342 LUT4, unchanged). The last word index
+is (length - 1) / 8 and equals the old word count less one for every length,
+0 included. The frame byte count now starts at the payload length, and the
+test for at most 10 bytes left is a test of its top nine bits and a nibble.
+Every step passed `make link-tx-lockstep` against 96fda14 (4,800,000 output
+samples per seed, seeds 1 and 2) and `make link-tx-test` (16 passed), and
+the first, second and last also passed the lock-step against 813bea6.
+
+Out of context (`flow/ooc.sh link_tx 166`, grade 8):
 
 | Seed | tx_clk before | tx_clk after |
 |---|---:|---:|
-| 1 | 187.0 MHz | 182.8 MHz |
-| 2 | 184.3 MHz | 184.7 MHz |
-| 3 | 175.4 MHz | 180.9 MHz |
+| 1 | 187.0 MHz | 192.4 MHz |
+| 2 | 184.3 MHz | 187.0 MHz |
+| 3 | 175.4 MHz | 186.1 MHz |
 
-The worst path on seed 1 after the change runs from the state register
-through the CRC restart into the issue logic and does not touch the last
-word index. The transmitter's largest blocks, the eight-way read data select
-(about 320 LUTs), the gearbox's byte select and the CRC trees, were not
-changed.
+The transmitter's largest blocks, the eight-way read data select (about 320
+LUTs), the gearbox's byte select and the CRC trees, were not changed.
