@@ -95,7 +95,10 @@ transmitter's read flops was placed with seeds 2 and 3 by the same commands
 | with read flops | 2 | 138.7 MHz | 144.4 MHz | 176.2 MHz | 190.4 MHz |
 | with read flops | 3 | 134.4 MHz | 146.2 MHz | 172.7 MHz | 191.6 MHz |
 
-Every run met 100 MHz on `core_clk` and 165 MHz on `tx_clk`. The transmit
+Every run met 100 MHz on `core_clk` and 165 MHz on `tx_clk`. The
+out-of-context flow flattens the unit, and flattened it packs into 1,423
+cells against 1,547, 8.0% fewer, because Yosys then folds part of the old
+logic across the module boundaries. The transmit
 read path (block RAM, copy flops, slot select) is unchanged RTL, so its 1.9
 MHz loss on seed 1 is placement. Grade 7 was not run.
 
