@@ -5,15 +5,12 @@ module output_packer (
   input  logic        clear,
 
   input  logic        item_valid,
-  input  logic        item_literal,
-  input  logic [63:0] literal_data,
-  input  logic [31:0] code_data,
+  input  logic [63:0] item_data,
   input  logic [1:0]  item_offset,
   input  logic [3:0]  item_count,
   input  logic        item_final,
 
   output logic        write_enable,
-  output logic [8:0]  write_address,
   output logic [63:0] write_data,
   output logic        done
 );
@@ -29,11 +26,7 @@ module output_packer (
   logic [7:0][7:0]  rotate_one;
   logic [7:0][7:0]  rotate_two;
   logic [15:0]      byte_enable;
-  logic [63:0]      item_data;
   logic [3:0]       total;
-
-  // take the literal word or the code word
-  assign item_data = item_literal ? literal_data : {32'b0, code_data};
 
   // Rotate the item so its first byte lands on the head, in three steps.
   // Lane indices wrap with a plain modulo, because Yosys ignores a size cast
@@ -76,22 +69,17 @@ module output_packer (
   // byte that wraps into it in that cycle lands only after the write.
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      head          <= '0;
       flush_pending <= 1'b0;
       emit          <= 1'b0;
       emit_half     <= 1'b0;
       emit_count    <= '0;
       emit_final    <= 1'b0;
-      write_address <= '0;
     end else begin
-      if (emit) write_address <= write_address + 1'b1;
       emit       <= 1'b0;
       emit_final <= 1'b0;
 
       if (clear) begin
-        head          <= '0;
         flush_pending <= 1'b0;
-        write_address <= '0;
       end else if (flush_pending) begin
         emit          <= 1'b1;
         emit_half     <= head[3];
@@ -99,7 +87,6 @@ module output_packer (
         emit_final    <= 1'b1;
         flush_pending <= 1'b0;
       end else if (item_valid) begin
-        head <= head + item_count;
         if (total >= 4'd8) begin
           emit          <= 1'b1;
           emit_half     <= head[3];
@@ -114,6 +101,13 @@ module output_packer (
         end
       end
     end
+  end
+
+  // Every page clears the head before its first item, so it needs no reset
+  // and the clear maps to the flops' own reset.
+  always_ff @(posedge core_clk) begin
+    if (clear)                             head <= '0;
+    else if (item_valid && !flush_pending) head <= head + item_count;
   end
 
   // Bytes past the end of the stream are written as zeros, so the last word

@@ -129,26 +129,36 @@ module output_unit (
                   sum[7:0] + (borrow ? 8'(9'd256 - base) : 8'(9'd257 - base))};
   endfunction
 
-  // Bytes past the tail count are never sent, so they are left unmasked.
+  // Bytes past the tail count are never sent, so they are left unmasked. A
+  // short run is below 256, where the split's sum equals the count, so the
+  // split's adder forms the short code too.
   function automatic code_t literal_code(input logic [12:0] count, input logic first);
-    code_t       result;
-    logic [11:0] split;
+    code_t      result;
+    logic [8:0] sum;
+    logic       borrow;
+    logic       short_run;
+    logic [7:0] last;
     result       = '0;
-    split        = split_long(count, 9'd19);
-    result.tail0 = split[7:0];
+    short_run    = first ? at_most({3'b0, count}, 16'd238) : at_most({3'b0, count}, 16'd18);
+    sum          = {1'b0, count[7:0]} + {4'b0, count[12:8]};
+    borrow       = at_most({7'b0, sum}, 16'd18);
+    last         = sum[7:0] + (short_run ? (first ? 8'd17 : 8'd253) : borrow ? 8'd237 : 8'd238);
+    result.tail0 = last;
     if (count == 13'd0 || (!first && count[12:2] == 11'd0)) begin
       result.length = 5'd0;
-    end else if (first ? at_most({3'b0, count}, 16'd238) : at_most({3'b0, count}, 16'd18)) begin
+    end else if (short_run) begin
       result.length = 5'd1;
-      result.lead   = count[7:0] + (first ? 8'd17 : 8'd253);
+      result.lead   = last;
     end else begin
-      result.zeros      = split[11:8];
+      result.zeros      = count[11:8] - {3'b0, borrow};
       result.tail_count = 2'd1;
-      result.length     = 5'd2 + {1'b0, split[11:8]};
+      result.length     = 5'd2 + {1'b0, result.zeros};
     end
     literal_code = result;
   endfunction
 
+  // A match lies 1 to 4,095 bytes back, so a distance up to 2,048 is an
+  // offset below 2,048.
   function automatic code_t match_code(input logic [12:0] length, input logic [11:0] distance);
     code_t       result;
     logic [11:0] offset;
@@ -158,7 +168,7 @@ module output_unit (
     split        = split_long(length, 9'd34);
     result.tail1 = {2'b00, offset[11:6]};
     result.tail2 = {2'b00, offset[11:6]};
-    if (at_most({3'b0, length}, 16'd8) && at_most({4'b0, distance}, 16'd2048)) begin
+    if (at_most({3'b0, length}, 16'd8) && !offset[11]) begin
       result.lead       = {length[2:0] - 3'd1, offset[2:0], 2'b00};
       result.tail0      = offset[10:3];
       result.tail_count = 2'd1;
@@ -297,7 +307,6 @@ module output_unit (
   logic [11:0] p0_distance;
 
   logic        p1_valid;
-  logic        p1_first;
   logic        p1_last;
   logic [11:0] p1_start;
   logic [12:0] p1_literal;
@@ -333,9 +342,8 @@ module output_unit (
   logic                    command_arrived_valid;
   logic [50:0]             command_arrived;
   logic [50:0]             receive_entries [0:(1 << RECEIVE_BITS) - 1];
-  logic [RECEIVE_BITS-1:0] receive_write;
-  logic [RECEIVE_BITS-1:0] receive_read;
-  logic [RECEIVE_BITS:0]   receive_count;
+  logic [RECEIVE_BITS:0]   receive_write;
+  logic [RECEIVE_BITS:0]   receive_read;
   logic [50:0]             receive_head;
   logic                    receive_valid;
   logic                    receive_last;
@@ -350,7 +358,7 @@ module output_unit (
   always_ff @(posedge core_clk) begin
     command_arrived <= {command_last, command_match_distance, command_match_length,
                         command_literal_length, command_literal_start[11:0]};
-    if (command_arrived_valid) receive_entries[receive_write] <= command_arrived;
+    if (command_arrived_valid) receive_entries[receive_write[RECEIVE_BITS-1:0]] <= command_arrived;
   end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -359,19 +367,17 @@ module output_unit (
       command_taken         <= 1'b0;
       receive_write         <= '0;
       receive_read          <= '0;
-      receive_count         <= '0;
     end else begin
       command_arrived_valid <= command_valid;
       command_taken         <= command_take;
       if (command_arrived_valid) receive_write <= receive_write + 1'b1;
       if (command_take)          receive_read  <= receive_read + 1'b1;
-      receive_count <= receive_count + (RECEIVE_BITS + 1)'(command_arrived_valid) -
-                       (RECEIVE_BITS + 1)'(command_take);
     end
   end
 
-  assign receive_head  = receive_entries[receive_read];
-  assign receive_valid = receive_count != '0;
+  // The pointers carry a wrap bit, so equal pointers mean an empty queue.
+  assign receive_head  = receive_entries[receive_read[RECEIVE_BITS-1:0]];
+  assign receive_valid = receive_write != receive_read;
 
   assign {receive_last, receive_distance, receive_match_length, receive_literal_length,
           receive_literal_start} = receive_head;
@@ -391,7 +397,6 @@ module output_unit (
   logic        activate;
   logic        activate_raw;
   logic        activate_error;
-  logic [7:0]  activate_status;
   logic        compress_abort;
   logic        compress_error;
   logic        compress_done;
@@ -403,7 +408,6 @@ module output_unit (
   assign activate = !active && |queue_valid && !landed_page_error &&
                     slot_state[assign_pointer] == SLOT_FREE;
   assign queue_pop = activate;
-  assign activate_status = head_status != 8'h00 ? head_status : lzo_pkg::STATUS_PARITY;
   assign activate_error  = head_status != 8'h00 || head_error;
   assign activate_raw    = !activate_error && at_most({3'b0, head_threshold}, 16'd2);
 
@@ -424,7 +428,6 @@ module output_unit (
       active           <= 1'b0;
       active_output    <= 1'b0;
       active_input     <= 1'b0;
-      active_threshold <= '0;
       last_accepted    <= 1'b0;
       first_command    <= 1'b0;
       engine_open      <= 1'b0;
@@ -454,13 +457,20 @@ module output_unit (
         active           <= 1'b1;
         active_output    <= assign_pointer;
         active_input     <= head_slot;
-        active_threshold <= head_threshold;
         last_accepted    <= 1'b0;
         first_command    <= 1'b1;
       end else if (kill || compress_done) begin
         active <= 1'b0;
       end
     end
+  end
+
+  // A threshold above 4,096 counts as 4,096, as the register stores it, so a
+  // compressed stream always fits its slot. It is read only while a page is
+  // active and needs no reset, so the clamp maps to the flops' own reset.
+  always_ff @(posedge core_clk) begin
+    if (activate && !activate_error && !activate_raw)
+      active_threshold <= head_threshold[12] ? 13'd4096 : head_threshold;
   end
 
   //--------------------------------------------------------------------------
@@ -483,10 +493,7 @@ module output_unit (
   assign bound  = base + {1'b0, p1_literal} + {8'b0, code_bytes};
   assign margin = {2'b0, active_threshold} - {1'b0, p1_bound};
 
-  // A threshold above 4,096 counts as 4,096, as the register stores it, so
-  // a compressed stream always fits its slot. The bound is tested against
-  // both instead of clamping the threshold.
-  assign exceed = margin[14] || !at_most({2'b0, p1_bound}, 16'd4096);
+  assign exceed = margin[14];
   assign compress_abort = active && p1_valid && p1_checked && p1_exceed;
 
   logic [3:0] job_pending;
@@ -504,19 +511,15 @@ module output_unit (
       p0_match_length <= '0;
       p0_distance     <= '0;
       p1_valid        <= 1'b0;
-      p1_first        <= 1'b0;
       p1_last         <= 1'b0;
       p1_start        <= '0;
       p1_literal      <= '0;
-      p1_length_code  <= '0;
-      p1_token        <= '0;
       p1_bound        <= '0;
       p1_summed       <= 1'b0;
       p1_checked      <= 1'b0;
       p1_exceed       <= 1'b0;
       held_valid      <= 1'b0;
       held_token      <= '0;
-      base            <= 14'd3;
     end else begin
       // capture a command
       if (command_take && !discard) begin
@@ -536,12 +539,9 @@ module output_unit (
         p1_valid       <= 1'b1;
         p1_summed      <= 1'b0;
         p1_checked     <= 1'b0;
-        p1_first       <= p0_first;
         p1_last        <= p0_last;
         p1_start       <= p0_start;
         p1_literal     <= p0_literal;
-        p1_length_code <= p0_length_code;
-        p1_token       <= p0_token;
       end else if (p1_load) begin
         p1_valid <= 1'b0;
       end else if (p1_valid && !p1_summed) begin
@@ -554,7 +554,6 @@ module output_unit (
 
       // hold the match until the next run is known
       if (p1_load) begin
-        base       <= p1_bound;
         held_valid <= !p1_last;
         held_token <= p1_token;
       end
@@ -564,11 +563,24 @@ module output_unit (
         p1_valid <= 1'b0;
       end
 
-      if (activate) begin
-        base       <= 14'd3;
-        held_valid <= 1'b0;
-      end
+      if (activate) held_valid <= 1'b0;
     end
+  end
+
+  // The codes are read only with their command, so they need no reset, and
+  // the fields that a code leaves zero map to the flops' own reset.
+  always_ff @(posedge core_clk) begin
+    if (p0_valid && (!p1_valid || p1_load)) begin
+      p1_length_code <= p0_length_code;
+      p1_token       <= p0_token;
+    end
+  end
+
+  // Every page start sets the base before it is read, so it has no reset
+  // and the start value maps to the flops' own synchronous set and reset.
+  always_ff @(posedge core_clk) begin
+    if (activate)     base <= 14'd3;
+    else if (p1_load) base <= p1_bound;
   end
 
   //--------------------------------------------------------------------------
@@ -582,6 +594,7 @@ module output_unit (
   logic [9:0]  next_pair;
   logic [1:0]  job_offset;
   logic [12:0] job_remaining;
+  logic        run_merged;
   logic [1:0]  merge_count;
 
   logic        phase_head;
@@ -654,7 +667,10 @@ module output_unit (
   assign emit_code      = active && (phase_head || phase_length || phase_end);
   assign phase_finished = (emit_code && code_finished) || (literal_taken && literal_finished);
 
-  assign merge_count = (!p1_first && p1_literal[12:2] == 11'd0) ? p1_literal[1:0] : 2'd0;
+  // A run without its own length code is empty or one to three literals
+  // after a match, so its code length tells both.
+  assign run_merged  = p1_length_code.length == 5'd0;
+  assign merge_count = run_merged ? p1_literal[1:0] : 2'd0;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -669,7 +685,7 @@ module output_unit (
     end else if (kill) begin
       job_pending <= '0;
     end else if (p1_load) begin
-      job_pending     <= {p1_last, p1_literal != 13'd0, p1_length_code.length != 5'd0, held_valid};
+      job_pending     <= {p1_last, !run_merged || p1_literal[1:0] != 2'd0, !run_merged, held_valid};
       job_head        <= merge_run(held_token, merge_count);
       job_length_code <= p1_length_code;
       job_stage       <= STAGE_LEAD;
@@ -710,12 +726,12 @@ module output_unit (
   // Item pipeline, two cycles to match the literal read latency
 
   logic        s1_valid, s2_valid, s3_valid;
-  logic        s1_literal, s2_literal, s3_literal;
+  logic        s1_literal, s2_literal;
   logic        s1_final, s2_final, s3_final;
   logic [31:0] s1_data, s2_data;
-  logic [31:0] s3_data;
-  logic [1:0]  s1_keep, s2_keep, s3_keep;
+  logic [1:0]  s1_keep, s2_keep;
   logic [63:0] literal_data;
+  logic [63:0] item_data;
   logic [1:0]  s1_offset, s2_offset, s3_offset;
   logic [3:0]  s1_count, s2_count, s3_count;
   logic        s3_parity_error;
@@ -728,16 +744,11 @@ module output_unit (
       s3_valid        <= 1'b0;
       s1_literal      <= 1'b0;
       s2_literal      <= 1'b0;
-      s3_literal      <= 1'b0;
       s1_final        <= 1'b0;
       s2_final        <= 1'b0;
       s3_final        <= 1'b0;
-      s1_data         <= '0;
-      s2_data         <= '0;
-      s3_data         <= '0;
       s1_keep         <= '0;
       s2_keep         <= '0;
-      s3_keep         <= '0;
       s1_offset       <= '0;
       s2_offset       <= '0;
       s3_offset       <= '0;
@@ -750,7 +761,6 @@ module output_unit (
       s1_valid   <= !kill && (emit_code || literal_taken);
       s1_literal <= phase_literal;
       s1_final   <= phase_end;
-      s1_data    <= code_data;
       s1_keep    <= code_keep;
       s1_offset  <= phase_literal ? job_offset : code_offset;
       s1_count   <= phase_literal ? literal_count : code_count;
@@ -758,7 +768,6 @@ module output_unit (
       s2_valid   <= !kill && s1_valid;
       s2_literal <= s1_literal;
       s2_final   <= s1_final;
-      s2_data    <= s1_data;
       s2_keep    <= s1_keep;
       s2_offset  <= s1_offset;
       s2_count   <= s1_count;
@@ -766,20 +775,38 @@ module output_unit (
       // pass the code word along the literal read latency
       s3_valid        <= !kill && s2_valid;
       s3_final        <= s2_final;
-      s3_literal      <= s2_literal;
-      s3_data         <= s2_data;
-      s3_keep         <= s2_keep;
       s3_offset       <= s2_offset;
       s3_count        <= s2_count;
       s3_parity_error <= s2_literal && literal_read_parity_error;
     end
   end
 
-  // The literal data is captured once for the packer and the raw copy,
-  // because each read belongs to one of them.
+  // The code word needs no reset, because only valid items reach the ring.
+  // Its unused tail bytes then clear through the flops' own reset.
+  always_ff @(posedge core_clk) begin
+    s1_data <= code_data;
+    s2_data <= s1_data;
+  end
+
+  // capture the literal data for the raw copy
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) literal_data <= '0;
     else            literal_data <= literal_read_data;
+  end
+
+  // Capture the packer's item, a literal word or the code word with its
+  // unkept bytes cleared. These flops have no reset, so the clearing maps to
+  // their synchronous reset instead of a LUT per bit. The packer writes no
+  // byte of an item that is not valid.
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!s2_literal && (lane > 3 || !s2_keep[lane == 0 ? 0 : 1]))
+        item_data[8*lane +: 8] <= 8'h00;
+      else if (s2_literal)
+        item_data[8*lane +: 8] <= literal_read_data[8*lane +: 8];
+      else
+        item_data[8*lane +: 8] <= s2_data[8*(lane % 4) +: 8];
+    end
   end
 
   assign compress_error = active && ((s3_valid && s3_parity_error) ||
@@ -789,7 +816,6 @@ module output_unit (
   // Packer
 
   logic        packer_write_enable;
-  logic [8:0]  packer_write_address;
   logic [63:0] packer_write_data;
 
   output_packer packer (
@@ -797,14 +823,11 @@ module output_unit (
     .core_reset    (core_reset),
     .clear         (activate || kill),
     .item_valid    (s3_valid && !s3_parity_error),
-    .item_literal  (s3_literal),
-    .literal_data  (literal_data),
-    .code_data     (s3_data & {{24{s3_keep[1]}}, {8{s3_keep[0]}}}),
+    .item_data     (item_data),
     .item_offset   (s3_offset),
     .item_count    (s3_count),
     .item_final    (s3_final),
     .write_enable  (packer_write_enable),
-    .write_address (packer_write_address),
     .write_data    (packer_write_data),
     .done          (compress_done)
   );
@@ -817,9 +840,8 @@ module output_unit (
   logic        raw_input;
   logic [9:0]  raw_issued;
   logic        raw_error;
-  logic [8:0]  r1_address, r2_address;
+  logic        raw_returned;
   logic        raw_write_enable;
-  logic [8:0]  raw_write_address;
   logic        raw_want;
   logic        raw_taken;
   logic        raw_start;
@@ -837,38 +859,38 @@ module output_unit (
       raw_busy          <= 1'b0;
       raw_output        <= 1'b0;
       raw_input         <= 1'b0;
-      raw_issued        <= '0;
       raw_error         <= 1'b0;
       r1_valid          <= 1'b0;
       r2_valid          <= 1'b0;
-      r1_address        <= '0;
-      r2_address        <= '0;
+      raw_returned      <= 1'b0;
       raw_write_enable  <= 1'b0;
-      raw_write_address <= '0;
     end else begin
       // take the waiting page
       if (raw_start) begin
         raw_busy   <= 1'b1;
         raw_output <= raw_pick;
         raw_input  <= slot_input[raw_pick];
-        raw_issued <= '0;
         raw_error  <= 1'b0;
       end else if (raw_done) begin
         raw_busy <= 1'b0;
       end
 
       // read eight bytes a cycle
-      if (raw_taken) raw_issued <= next_pair;
-      r1_valid   <= raw_taken;
-      r1_address <= raw_issued[8:0];
-      r2_valid   <= r1_valid;
-      r2_address <= r1_address;
+      r1_valid <= raw_taken;
+      r2_valid <= r1_valid;
 
       // write them into the same word of the output slot
-      raw_write_enable  <= r2_valid && !literal_read_parity_error;
-      raw_write_address <= r2_address;
+      raw_returned     <= r2_valid;
+      raw_write_enable <= r2_valid && !literal_read_parity_error;
       if (r2_valid && literal_read_parity_error) raw_error <= 1'b1;
     end
+  end
+
+  // Step the read address. It counts only while the copy is busy, and every
+  // copy starts it at zero, so it needs no reset.
+  always_ff @(posedge core_clk) begin
+    if (raw_start)      raw_issued <= '0;
+    else if (raw_taken) raw_issued <= next_pair;
   end
 
   //--------------------------------------------------------------------------
@@ -885,8 +907,18 @@ module output_unit (
   assign literal_read_address = select_raw ? {raw_issued[8:0], 1'b0} : job_word;
 
   // Only one of the two reads is granted in a cycle, so both step their
-  // pair address from the one on the port.
-  assign next_pair = {1'b0, literal_read_address[9:1]} + 10'd1;
+  // pair address from the one on the port. The step is written in gates,
+  // because a carry chain this short costs more cells than its LUTs.
+  always_comb begin : step_pair
+    logic carry;
+    carry = 1'b1;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      next_pair[bit_index] = literal_read_address[bit_index + 1] ^ carry;
+      carry                = carry & literal_read_address[bit_index + 1];
+    end
+    next_pair[9] = carry;
+  end
+
   assign raw_taken            = select_raw && literal_read_grant;
   assign literal_taken        = !select_raw && literal_want && literal_read_grant;
 
@@ -905,15 +937,36 @@ module output_unit (
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       if (raw_write_enable && raw_output == 1'(slot)) begin
-        buffer_write_enable[slot]  = 1'b1;
-        buffer_write_address[slot] = raw_write_address;
-        buffer_write_data[slot]    = literal_data;
+        buffer_write_enable[slot] = 1'b1;
+        buffer_write_data[slot]   = literal_data;
       end else begin
-        buffer_write_enable[slot]  = packer_write_enable && active_output == 1'(slot);
-        buffer_write_address[slot] = packer_write_address;
-        buffer_write_data[slot]    = packer_write_data;
+        buffer_write_enable[slot] = packer_write_enable && active_output == 1'(slot);
+        buffer_write_data[slot]   = packer_write_data;
       end
     end
+  end
+
+  // Keep one write address per output slot. The packer and the raw copy
+  // never own a slot at once, so the slot's address serves whichever does.
+  // The raw copy steps it on every returned read, written or not, as its
+  // read addresses step. The incrementer is written out in gates, because a
+  // carry chain this short costs more cells than its LUTs.
+  function automatic logic [8:0] next_address(input logic [8:0] address);
+    logic carry;
+    carry = 1'b1;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      next_address[bit_index] = address[bit_index] ^ carry;
+      carry                   = carry & address[bit_index];
+    end
+  endfunction
+
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < 2; slot++)
+      if ((activate && assign_pointer == 1'(slot)) || (raw_start && raw_pick == 1'(slot)))
+        buffer_write_address[slot] <= '0;
+      else if ((packer_write_enable && active_output == 1'(slot)) ||
+               (raw_returned && raw_output == 1'(slot)))
+        buffer_write_address[slot] <= next_address(buffer_write_address[slot]);
   end
 
   output_buffer buffer (
@@ -948,38 +1001,66 @@ module output_unit (
     .out   (repost)
   );
 
-  logic        record_status_write;
-  logic        record_length_write;
-  logic [7:0]  record_status;
-  logic [12:0] record_length;
+  logic       record_status_write;
+  logic       record_length_write;
+  logic       record_empty;
+  logic [1:0] raw_record;
+  logic [1:0] own_record;
+  logic [1:0][7:0] start_status;
+
+  localparam logic [7:0] FIXED_STATUS_BITS = lzo_pkg::STATUS_COMPRESSED | lzo_pkg::STATUS_RAW |
+                                             lzo_pkg::STATUS_PARITY;
 
   // The compressor side never finishes a page in the cycle a page starts,
   // so it writes one status and length at a time. The raw copy writes its
-  // own slot beside it.
+  // own slot beside it. The last load sets the base to the stream length,
+  // and no page starts before the done, so the base still holds it.
   assign record_status_write = (activate && activate_error) || compress_error ||
                                (compress_done && !compress_abort);
   assign record_length_write = activate || compress_error || (compress_done && !compress_abort);
-  assign record_status = activate       ? activate_status :
-                         compress_error ? lzo_pkg::STATUS_PARITY : lzo_pkg::STATUS_COMPRESSED;
-  // The last load sets the base to the stream length, and no page starts
-  // before the done, so the base still holds it.
-  assign record_length = activate || compress_error ? 13'd0 : base[12:0];
+  assign record_empty        = activate || compress_error;
 
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) begin
-      slot_status <= '0;
-      slot_length <= '0;
-    end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        // record the finished page
-        if (raw_done && raw_output == 1'(slot)) begin
-          slot_status[slot] <= raw_error ? lzo_pkg::STATUS_PARITY : lzo_pkg::STATUS_RAW;
-          slot_length[slot] <= raw_error ? 13'd0 : 13'd4096;
-        end else if ((activate ? assign_pointer : active_output) == 1'(slot)) begin
-          if (record_status_write) slot_status[slot] <= record_status;
-          if (record_length_write) slot_length[slot] <= record_length;
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      raw_record[slot] = raw_done && raw_output == 1'(slot);
+      own_record[slot] = !raw_record[slot] && (activate ? assign_pointer : active_output) == 1'(slot);
+      start_status[slot] = queue_status[slot] != 8'h00 ? queue_status[slot] : lzo_pkg::STATUS_PARITY;
+    end
+  end
+
+  // A slot's status and length are read only once its page has written
+  // them, so they need no reset. Each zero written is the flops' own
+  // synchronous reset. A page that starts in error records the status of
+  // its queue entry, whose index is the slot's.
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      // length: zero, 4,096 for a raw page or the stream length
+      if (raw_record[slot] || (own_record[slot] && record_empty))
+        slot_length[slot][11:0] <= '0;
+      else if (own_record[slot] && record_length_write)
+        slot_length[slot][11:0] <= base[11:0];
+
+      if (raw_record[slot])
+        slot_length[slot][12] <= !raw_error;
+      else if (own_record[slot] && record_length_write)
+        slot_length[slot][12] <= !record_empty && base[12];
+
+      // Status: the start status, parity error, raw or compressed. A bit
+      // that no fixed status sets is the start status's own or zero.
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        if (!FIXED_STATUS_BITS[bit_index]) begin
+          if (raw_record[slot] || (own_record[slot] && record_status_write && !activate))
+            slot_status[slot][bit_index] <= 1'b0;
+          else if (own_record[slot] && record_status_write)
+            slot_status[slot][bit_index] <= queue_status[slot][bit_index];
+        end else if (raw_record[slot]) begin
+          slot_status[slot][bit_index] <= raw_error ? lzo_pkg::STATUS_PARITY[bit_index]
+                                                    : lzo_pkg::STATUS_RAW[bit_index];
+        end else if (own_record[slot] && record_status_write) begin
+          slot_status[slot][bit_index] <= activate       ? start_status[slot][bit_index] :
+                                          compress_error ? lzo_pkg::STATUS_PARITY[bit_index]
+                                                         : lzo_pkg::STATUS_COMPRESSED[bit_index];
         end
-      end
     end
   end
 

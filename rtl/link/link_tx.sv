@@ -144,6 +144,17 @@ module link_tx (
       crc8_control[output_bit] = ^(data & CRC8_MASKS[32*output_bit +: 32]);
   endfunction
 
+  // Add one in gates, because a carry chain this short costs more cells
+  // than its LUTs.
+  function automatic logic [9:0] increment(input logic [9:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      increment[bit_index] = value[bit_index] ^ carry;
+      carry                = carry & value[bit_index];
+    end
+  endfunction
+
   function automatic logic [39:0] control_word(input logic [7:0] code, input logic [23:0] payload);
     control_word = {code, payload, crc8_control({code, payload})};
   endfunction
@@ -210,7 +221,7 @@ module link_tx (
   logic [7:0]                      frame_status;
   logic [lzo_pkg::LENGTH_BITS-1:0] frame_length;
   logic [31:0]                     frame_page_crc;
-  logic [9:0]                      words_total;
+  logic [9:0]                      words_last;
   logic [3:0]                      last_count;
   logic                            prepared;
   logic [111:0]                    header_fields;
@@ -265,7 +276,7 @@ module link_tx (
   logic [lzo_pkg::STREAMS-1:0] frame_select;
 
   assign issue      = prepared && !issue_done && (occupancy < 5'd14);
-  assign issue_last = words_issued == words_total - 10'd1;
+  assign issue_last = words_issued == words_last;
 
   always_comb begin
     read_data = '0;
@@ -331,7 +342,7 @@ module link_tx (
   end
 
   // Choose the state and the word of this cycle
-  logic [12:0] bytes_left;
+  logic [12:0] payload_left;
   logic        data_last;
   logic        frame_ready;
   logic        frame_ready_early;
@@ -486,7 +497,7 @@ module link_tx (
       tx_word           <= '0;
       entry_count       <= '0;
       entry_read        <= '0;
-      bytes_left        <= '0;
+      payload_left      <= '0;
       data_last         <= 1'b0;
       frame_ready_early <= 1'b0;
       abort             <= 1'b0;
@@ -532,7 +543,7 @@ module link_tx (
           SNAP_FETCH:
             snap_step <= SNAP_LOAD;
           SNAP_LOAD: begin
-            entry_count <= entry_count + 6'd1;
+            entry_count <= 6'(increment(10'(entry_count)));
             snap_step   <= SNAP_BYTES;
           end
           SNAP_BYTES:
@@ -548,7 +559,7 @@ module link_tx (
       if (state == LINKUP)
         entry_read <= '0;
       else if (state == RESYNC_ENTRY && entries_left)
-        entry_read <= entry_read + 6'd1;
+        entry_read <= 6'(increment(10'(entry_read)));
 
       // Start a frame once six payload words are buffered or the whole
       // payload is read. Reads then stay far enough ahead of the gearbox
@@ -557,13 +568,16 @@ module link_tx (
       frame_ready_early <= prepared && !prepare && !queue_done && !abort && header_done &&
                            (crc_done || fifo_count >= 5'd6) && host_xon_synced;
 
-      // count the bytes of a completion frame
+      // Count the bytes of a completion frame less its 16 header bytes.
+      // The frame has at most 10 bytes left when this count, taken modulo
+      // 8,192, lies from -16 to -6, which is a test of the top nine bits
+      // and a nibble instead of an adder for the header and a compare.
       if (state == FRAME_START) begin
-        bytes_left <= 13'(frame_length) + 13'd16;
-        data_last  <= 1'b0;
+        payload_left <= 13'(frame_length);
+        data_last    <= 1'b0;
       end else if (state == FRAME_DATA) begin
-        bytes_left <= bytes_left - 13'd5;
-        data_last  <= bytes_left <= 13'd10;
+        payload_left <= payload_left - 13'd5;
+        data_last    <= &payload_left[12:4] && payload_left[3:0] <= 4'd10;
       end
     end
   end
@@ -579,7 +593,7 @@ module link_tx (
       frame_status   <= '0;
       frame_length   <= '0;
       frame_page_crc <= '0;
-      words_total    <= '0;
+      words_last     <= '1;
       last_count     <= '0;
       last_mask      <= '0;
       header_crc     <= 16'hFFFF;
@@ -595,7 +609,8 @@ module link_tx (
       frame_status   <= queue_status;
       frame_length   <= queue_length;
       frame_page_crc <= queue_crc;
-      words_total    <= 10'((queue_length + 13'd7) >> 3);
+      // last word index (length - 1) / 8, with the decrement in gates
+      words_last     <= queue_length[2:0] == 3'd0 ? ~increment(~queue_length[12:3]) : queue_length[12:3];
       last_count     <= (queue_length[2:0] == 3'd0) ? 4'd8 : {1'b0, queue_length[2:0]};
       last_mask      <= (queue_length[2:0] == 3'd0) ? '1 : ~(64'hFFFFFFFFFFFFFFFF << (8 * queue_length[2:0]));
       header_crc     <= 16'hFFFF;
@@ -649,7 +664,7 @@ module link_tx (
       output_read_slot    <= frame_slot;
       if (issue) issue_done <= issue_last;
       if (return_valid) returns_done <= return_last;
-      if (fifo_pop) feed_done <= words_fed == words_total - 10'd1;
+      if (fifo_pop) feed_done <= words_fed == words_last;
 
       // The parity flag of a word arrives with the word's return register.
       if (return_valid && |(output_read_parity_error & frame_select)) payload_error <= 1'b1;
@@ -674,13 +689,13 @@ module link_tx (
     end else begin
       if (issue) begin
         output_read_address <= words_issued[8:0];
-        words_issued        <= words_issued + 10'd1;
+        words_issued        <= increment(words_issued);
       end
       occupancy <= occupancy + {4'd0, issue} - {4'd0, fifo_pop};
       if (return_valid) fifo_write <= fifo_write + 4'd1;
       if (fifo_pop) begin
         fifo_read <= fifo_read + 4'd1;
-        words_fed <= words_fed + 10'd1;
+        words_fed <= increment(words_fed);
       end
       fifo_count <= fifo_count + {4'd0, return_valid} - {4'd0, fifo_pop};
     end
