@@ -387,7 +387,10 @@ asserted. Data registers that no load reads during a reset clear on the first
 clock edge inside it, through the flops' synchronous set-reset input, so that
 input stays free for their other clears. At a port this is seen only in the
 receiver's slot CRC and status, the lane taps and the transmitter's read
-address, and only while the reset is asserted. The soft receive reset acts through the link
+address, and only while the reset is asserted. The output unit's slot records,
+stream base, codes, code-word stages, packer head and held threshold are
+always written before they are read and have no reset at all, which removes
+the logic in front of their flops. None of them drives a port. The soft receive reset acts through the link
 supervisor, which holds the receive domain in reset while the bit is 1 and then
 runs the clock start-up sequence of the section Link states and
 resynchronization.
