@@ -67,6 +67,7 @@ which you can make a link to a cache folder.
 | `make ooc` | out-of-context timing of each unit | no |
 | `make engine-lockstep`, `make hash-lockstep`, `make output-lockstep` | the unit beside its own sources at commit 813bea6 on its bench's traffic, every output compared in every cycle (the engine's page start record only with `page_start`) | no |
 | `make link-tx-lockstep` | the transmitter beside the netlist of its sources at commit 96fda14 on the lock-step bench's traffic, every output compared in every cycle | no |
+| `make completion-queue-lockstep` | the completion queue beside the netlist of its sources at commit 813bea6 on three seeds of the netlist bench's traffic, every output compared in every cycle | no |
 | `make pnr SEED=n SPEED=8` | place and route in the floorplan with router1, then the pin, crossing, timing and hold checks | no |
 | `make bitstream`, `make flash-image` | pack the routed configuration, and assemble and read back the flash image | no |
 | `make release-pnr` | place and route on seeds 1 to 4 (use `-j4`) | no |
