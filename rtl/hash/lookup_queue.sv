@@ -42,8 +42,8 @@ module lookup_queue
 
   // Bank of a hash for this stream, one-hot
   function automatic logic [lzo_pkg::BANKS-1:0] bank_of(input logic [3:0] hash);
-    bank_of = '0;
-    bank_of[hash ^ 4'(2 * STREAM)] = 1'b1;
+    for (int b = 0; b < lzo_pkg::BANKS; b++)
+      bank_of[b] = hash == 4'(b ^ (2 * STREAM));
   endfunction
 
   // Arrival registers
@@ -110,15 +110,10 @@ module lookup_queue
   logic [3:0]                              front_zero;
   logic [3:0][lzo_pkg::POSITION_BITS-1:0]  front_position;
   logic [3:0][lzo_pkg::HASH_BITS-1:0]      front_hash;
-  logic [3:0][lzo_pkg::BANKS-1:0]          front_banks;
-  logic [lzo_pkg::BANKS-1:0]               arrival_banks;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 4; i++)
       {front_zero[i], front_position[i], front_hash[i]} = ring[front_index[i]];
-      front_banks[i] = bank_of(front_hash[i][3:0]);
-    end
-    arrival_banks = bank_of(arrival_hash[3:0]);
   end
 
   // Take out the entries whose grants arrived. The grant register holds the
@@ -172,7 +167,8 @@ module lookup_queue
   // the oldest entry left after the grants, or the arriving request when
   // none is left, and the second the entry behind it. Every choice is a
   // one-hot select of registered or arriving fields, so the path from the
-  // grant register to the request wires stays short.
+  // grant register to the request wires stays short. The bank is decoded
+  // after the select, from four hash bits instead of sixteen bank lines.
   logic [3:0]                         head_pick;
   logic [3:0]                         second_pick;
   logic                               head_arrival;
@@ -180,11 +176,11 @@ module lookup_queue
   logic                               head_valid;
   logic                               head_zero;
   logic [lzo_pkg::POSITION_BITS-1:0]  head_position;
-  logic [lzo_pkg::BANKS-1:0]          head_bank;
+  logic [lzo_pkg::HASH_BITS-1:0]      head_hash;
   logic                               second_valid;
   logic                               second_zero;
   logic [lzo_pkg::POSITION_BITS-1:0]  second_position;
-  logic [lzo_pkg::BANKS-1:0]          second_bank;
+  logic [lzo_pkg::HASH_BITS-1:0]      second_hash;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -199,27 +195,23 @@ module lookup_queue
 
     head_zero       = head_arrival && arrival_zero;
     head_position   = {lzo_pkg::POSITION_BITS{head_arrival}} & arrival_position;
-    head_row        = {(lzo_pkg::HASH_BITS-4){head_arrival}} & arrival_hash[lzo_pkg::HASH_BITS-1:4];
-    head_bank       = {lzo_pkg::BANKS{head_arrival}} & arrival_banks;
+    head_hash       = {lzo_pkg::HASH_BITS{head_arrival}} & arrival_hash;
     second_zero     = second_arrival && arrival_zero;
     second_position = {lzo_pkg::POSITION_BITS{second_arrival}} & arrival_position;
-    second_row      = {(lzo_pkg::HASH_BITS-4){second_arrival}} & arrival_hash[lzo_pkg::HASH_BITS-1:4];
-    second_bank     = {lzo_pkg::BANKS{second_arrival}} & arrival_banks;
+    second_hash     = {lzo_pkg::HASH_BITS{second_arrival}} & arrival_hash;
     for (int i = 0; i < 4; i++) begin
       head_zero       = head_zero || (head_pick[i] && front_zero[i]);
       head_position   = head_position | ({lzo_pkg::POSITION_BITS{head_pick[i]}} & front_position[i]);
-      head_row        = head_row | ({(lzo_pkg::HASH_BITS-4){head_pick[i]}} & front_hash[i][lzo_pkg::HASH_BITS-1:4]);
-      head_bank       = head_bank | ({lzo_pkg::BANKS{head_pick[i]}} & front_banks[i]);
+      head_hash       = head_hash | ({lzo_pkg::HASH_BITS{head_pick[i]}} & front_hash[i]);
       second_zero     = second_zero || (second_pick[i] && front_zero[i]);
       second_position = second_position | ({lzo_pkg::POSITION_BITS{second_pick[i]}} & front_position[i]);
-      second_row      = second_row | ({(lzo_pkg::HASH_BITS-4){second_pick[i]}} & front_hash[i][lzo_pkg::HASH_BITS-1:4]);
-      second_bank     = second_bank | ({lzo_pkg::BANKS{second_pick[i]}} & front_banks[i]);
+      second_hash     = second_hash | ({lzo_pkg::HASH_BITS{second_pick[i]}} & front_hash[i]);
     end
 
-    head_banks   = head_bank & {lzo_pkg::BANKS{head_valid && !head_zero}};
-    second_banks = second_bank & {lzo_pkg::BANKS{second_valid && !second_zero}};
-    head_row     = head_row & {(lzo_pkg::HASH_BITS-4){present}};
-    second_row   = second_row & {(lzo_pkg::HASH_BITS-4){present}};
+    head_banks   = bank_of(head_hash[3:0]) & {lzo_pkg::BANKS{head_valid && !head_zero}};
+    second_banks = bank_of(second_hash[3:0]) & {lzo_pkg::BANKS{second_valid && !second_zero}};
+    head_row     = head_hash[lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
+    second_row   = second_hash[lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
   end
 
   // Step the queue
