@@ -318,7 +318,8 @@ module hash_bank
 
   // Rebuild the granted rows and tags a cycle after the grant. The granted
   // pair's stream is the one of the phase that presented, which is the
-  // phase of this cycle.
+  // phase of this cycle. A port reads for a lookup or for the sweep, never
+  // both, so the sweep's row joins the OR.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic [ROW_BITS-1:0] row;
@@ -328,7 +329,7 @@ module hash_bank
         row             = row | ({ROW_BITS{select_1[p][r]}} & {2'(r / 2), phase, granted_row[r]});
         lookup_tag_1[p] = lookup_tag_1[p] | ({lzo_pkg::TAG_BITS{select_1[p][r]}} & pair_tag[r/2]);
       end
-      row_1[p] = booked_sweep[1][p] ? sweep_row_1 : row;
+      row_1[p] = row | ({ROW_BITS{booked_sweep[1][p]}} & sweep_row_1);
     end
   end
 
@@ -411,10 +412,11 @@ module hash_bank
   end
 
   // Select the booked insert's position by its pair and kind. The decode is
-  // held low for clears and erases, so their data comes out zero. When a
-  // head and its second are booked on one row, which only happens in the
-  // same cycle on the two ports, only the second's insert is written if it
-  // is kept, because two writes to one address leave the entry undefined.
+  // low for erases, and for clears because no lookup is booked while the
+  // bank clears, so their data comes out zero. When a head and its second
+  // are booked on one row, which only happens in the same cycle on the two
+  // ports, only the second's insert is written if it is kept, because two
+  // writes to one address leave the entry undefined.
   logic [1:0]                                       write_blank;
   logic [1:0][lzo_pkg::POSITION_BITS-1:0]           write_position;
   logic                                             same_row;
@@ -429,7 +431,6 @@ module hash_bank
         write_position[p] = write_position[p] |
                             ({lzo_pkg::POSITION_BITS{write_source[p][2*j]}} & head_position[j]) |
                             ({lzo_pkg::POSITION_BITS{write_source[p][2*j+1]}} & second_position[j]);
-      write_position[p] = write_position[p] & {lzo_pkg::POSITION_BITS{!clearing}};
     end
     for (int p = 0; p < 2; p++)
       write_keep[p] = booked_keep[p] &&
@@ -439,13 +440,20 @@ module hash_bank
   // Register the writes and clears. Reads and writes both reach the RAM a
   // cycle after their grant or booking, so their order is unchanged. A
   // handed-back port reads for its new lookup instead.
+  logic [1:0] write_slot;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      write_slot[p] = clearing || (booked_valid[lzo_pkg::INSERT_DELAY][p] && !hand_back[p]);
+  end
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       write_slot_q <= '0;
       ram_write_q  <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        write_slot_q[p] <= clearing || (booked_valid[lzo_pkg::INSERT_DELAY][p] && !hand_back[p]);
+        write_slot_q[p] <= write_slot[p];
         ram_write_q[p]  <= clearing ||
                            (booked_valid[lzo_pkg::INSERT_DELAY][p] &&
                             (booked_sweep[lzo_pkg::INSERT_DELAY][p] ? erase_now : write_keep[p]));
@@ -453,21 +461,37 @@ module hash_bank
     end
   end
 
-  // Write clears and erases as all zero, valid bit included
+  // Write clears and erases as all zero, valid bit included. The write
+  // address is zero on a port without a write.
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 2; p++) begin
-      write_address_q[p] <= clearing ? {clear_row, 1'(p)} : booked_row[lzo_pkg::INSERT_DELAY][p];
+      write_address_q[p] <= !write_slot[p] ? '0 :
+                            clearing ? {clear_row, 1'(p)} : booked_row[lzo_pkg::INSERT_DELAY][p];
       ram_data_q[p]      <= {!write_blank[p],
                              booked_tag[lzo_pkg::INSERT_DELAY][p] & {lzo_pkg::TAG_BITS{!write_blank[p]}},
                              write_position[p]};
     end
   end
 
-  // Read the rows granted last cycle on ports without a write
+  // Read the rows granted last cycle on ports without a write. A port with
+  // a write is granted neither a lookup nor a sweep read, so its read row is
+  // zero and the two addresses merge by an OR.
   always_comb begin
     for (int p = 0; p < 2; p++)
-      ram_address[p] = write_slot_q[p] ? write_address_q[p] : row_1[p];
+      ram_address[p] = write_address_q[p] | row_1[p];
   end
+
+`ifndef SYNTHESIS
+  // flag a port given a write and a read, or a lookup and a sweep read
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (write_slot_q[p] && (select_1[p] != '0 || booked_sweep[1][p]))
+        $error("hash_bank %0d: port %0d reads and writes in one cycle", BANK, p);
+      if (booked_sweep[1][p] && select_1[p] != '0)
+        $error("hash_bank %0d: port %0d takes a lookup and a sweep read", BANK, p);
+    end
+  end
+`endif
 
   hash_bank_ram #(
     .ADDRESS_BITS (ROW_BITS),
