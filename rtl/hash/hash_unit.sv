@@ -36,8 +36,10 @@ module hash_unit
   localparam int PAIRS = lzo_pkg::STREAMS / 2;
 
   // Queues
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::BANKS-1:0]     head_banks;
-  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::BANKS-1:0]     second_banks;
+  logic [lzo_pkg::STREAMS-1:0]                         head_request;
+  logic [lzo_pkg::STREAMS-1:0]                         second_request;
+  logic [lzo_pkg::STREAMS-1:0][3:0]                    head_bank;
+  logic [lzo_pkg::STREAMS-1:0][3:0]                    second_bank;
   logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-5:0] head_row;
   logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-5:0] second_row;
   logic [PAIRS-1:0]                                    head_grant;
@@ -67,8 +69,10 @@ module hash_unit
       .result_position  (result_position[s]),
       .result_epoch     (result_epoch[s]),
       .conflict         (conflict[s]),
-      .head_banks       (head_banks[s]),
-      .second_banks     (second_banks[s]),
+      .head_request     (head_request[s]),
+      .second_request   (second_request[s]),
+      .head_bank        (head_bank[s]),
+      .second_bank      (second_bank[s]),
       .head_row         (head_row[s]),
       .second_row       (second_row[s]),
       .grant_head       (head_grant[s/2]),
@@ -78,7 +82,8 @@ module hash_unit
   end
 
   // Send each pair's requests on one set of wires. Only the stream of the
-  // phase presents, and the other one drives zeros.
+  // phase presents, and the other one drives zeros, so the pair's bank is
+  // decoded once from the OR of the two bank numbers.
   logic [PAIRS-1:0][lzo_pkg::BANKS-1:0]     pair_head_request;
   logic [PAIRS-1:0][lzo_pkg::BANKS-1:0]     pair_second_request;
   logic [PAIRS-1:0][lzo_pkg::HASH_BITS-5:0] pair_head_row;
@@ -86,10 +91,14 @@ module hash_unit
 
   always_comb begin
     for (int j = 0; j < PAIRS; j++) begin
-      pair_head_request[j]   = head_banks[2*j] | head_banks[2*j+1];
-      pair_second_request[j] = second_banks[2*j] | second_banks[2*j+1];
-      pair_head_row[j]       = head_row[2*j] | head_row[2*j+1];
-      pair_second_row[j]     = second_row[2*j] | second_row[2*j+1];
+      for (int b = 0; b < lzo_pkg::BANKS; b++) begin
+        pair_head_request[j][b]   = (head_request[2*j] || head_request[2*j+1]) &&
+                                    (head_bank[2*j] | head_bank[2*j+1]) == 4'(b);
+        pair_second_request[j][b] = (second_request[2*j] || second_request[2*j+1]) &&
+                                    (second_bank[2*j] | second_bank[2*j+1]) == 4'(b);
+      end
+      pair_head_row[j]   = head_row[2*j] | head_row[2*j+1];
+      pair_second_row[j] = second_row[2*j] | second_row[2*j+1];
     end
   end
 

@@ -25,8 +25,10 @@ module lookup_queue
   output logic [lzo_pkg::EPOCH_BITS-1:0]       result_epoch,
   output logic                                 conflict,
 
-  output logic [lzo_pkg::BANKS-1:0]            head_banks,
-  output logic [lzo_pkg::BANKS-1:0]            second_banks,
+  output logic                                 head_request,
+  output logic                                 second_request,
+  output logic [3:0]                           head_bank,
+  output logic [3:0]                           second_bank,
   output logic [lzo_pkg::HASH_BITS-5:0]        head_row,
   output logic [lzo_pkg::HASH_BITS-5:0]        second_row,
   input  logic                                 grant_head,
@@ -39,12 +41,6 @@ module lookup_queue
   localparam int COUNT_BITS = INDEX_BITS + 1;
   localparam int ENTRY_BITS = 1 + lzo_pkg::POSITION_BITS + lzo_pkg::HASH_BITS;
   localparam bit PHASE      = 1'(STREAM % 2);
-
-  // Bank of a hash for this stream, one-hot
-  function automatic logic [lzo_pkg::BANKS-1:0] bank_of(input logic [3:0] hash);
-    for (int b = 0; b < lzo_pkg::BANKS; b++)
-      bank_of[b] = hash == 4'(b ^ (2 * STREAM));
-  endfunction
 
   // Arrival registers
   logic                               arrival_valid;
@@ -167,8 +163,8 @@ module lookup_queue
   // the oldest entry left after the grants, or the arriving request when
   // none is left, and the second the entry behind it. Every choice is a
   // one-hot select of registered or arriving fields, so the path from the
-  // grant register to the request wires stays short. The bank is decoded
-  // after the select, from four hash bits instead of sixteen bank lines.
+  // grant register to the request wires stays short. The bank number and
+  // row are zero outside the stream's phase.
   logic [3:0]                         head_pick;
   logic [3:0]                         second_pick;
   logic                               head_arrival;
@@ -208,10 +204,12 @@ module lookup_queue
       second_hash     = second_hash | ({lzo_pkg::HASH_BITS{second_pick[i]}} & front_hash[i]);
     end
 
-    head_banks   = bank_of(head_hash[3:0]) & {lzo_pkg::BANKS{head_valid && !head_zero}};
-    second_banks = bank_of(second_hash[3:0]) & {lzo_pkg::BANKS{second_valid && !second_zero}};
-    head_row     = head_hash[lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
-    second_row   = second_hash[lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
+    head_request   = head_valid && !head_zero;
+    second_request = second_valid && !second_zero;
+    head_bank      = (head_hash[3:0] ^ 4'(2 * STREAM)) & {4{present}};
+    second_bank    = (second_hash[3:0] ^ 4'(2 * STREAM)) & {4{present}};
+    head_row       = head_hash[lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
+    second_row     = second_hash[lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
   end
 
   // Step the queue

@@ -171,14 +171,14 @@ void Bench::find_primitives() {
         tap.table_ready = static_cast<const uint8_t*>(var_typed(scope, "table_ready", VLVT_UINT8));
       }
     }
-    if (find_var(scope, "head_banks") && find_var(scope, "second_banks") && find_var(scope, "result_zero")) {
+    if (find_var(scope, "head_request") && find_var(scope, "second_request") && find_var(scope, "result_zero")) {
       core_clock_tap_ = static_cast<const uint8_t*>(var_typed(scope, "core_clk", VLVT_UINT8));
       result_valid_tap_ = static_cast<const uint8_t*>(var_typed(scope, "result_valid", VLVT_UINT8));
       result_zero_tap_ = static_cast<const uint8_t*>(var_typed(scope, "result_zero", VLVT_UINT8));
       refused_tap_ = static_cast<const uint8_t*>(var_typed(scope, "conflict", VLVT_UINT8));
-      head_tap_ = static_cast<const uint32_t*>(var_typed(scope, "head_banks", VLVT_WDATA));
-      second_tap_ = static_cast<const uint32_t*>(var_typed(scope, "second_banks", VLVT_WDATA));
-      request_bits_ = find_var(scope, "head_banks")->entBits();
+      head_tap_ = static_cast<const uint8_t*>(var_typed(scope, "head_request", VLVT_UINT8));
+      second_tap_ = static_cast<const uint8_t*>(var_typed(scope, "second_request", VLVT_UINT8));
+      request_bits_ = find_var(scope, "head_request")->entBits();
     }
     if (find_var(scope, "pass_start") && find_var(scope, "pass_done")) {
       pass_start_tap_ = static_cast<const uint8_t*>(var_typed(scope, "pass_start", VLVT_UINT8));
@@ -519,8 +519,8 @@ void Bench::sample_engines() {
     bool head = false;
     bool second = false;
     for (unsigned bit = first; bit < first + bits; ++bit) {
-      head = head || ((head_tap_[bit / 32] >> (bit % 32)) & 1u);
-      second = second || ((second_tap_[bit / 32] >> (bit % 32)) & 1u);
+      head = head || ((head_tap_[bit / 8] >> (bit % 8)) & 1u);
+      second = second || ((second_tap_[bit / 8] >> (bit % 8)) & 1u);
     }
     unsigned request = unsigned(head) + unsigned(second);
     if (!grant && !refused && !request) continue;

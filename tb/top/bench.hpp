@@ -207,8 +207,8 @@ class Bench {
   const uint8_t* result_valid_tap_ = nullptr;
   const uint8_t* result_zero_tap_ = nullptr;
   const uint8_t* refused_tap_ = nullptr;
-  const uint32_t* head_tap_ = nullptr;
-  const uint32_t* second_tap_ = nullptr;
+  const uint8_t* head_tap_ = nullptr;
+  const uint8_t* second_tap_ = nullptr;
   unsigned request_bits_ = 0;
   bool core_clock_last_ = false;
   uint64_t core_cycles_ = 0;

@@ -21,8 +21,8 @@ public_flat_rd -module "page_engine" -var "table_ready"
 
 // count each stream's presented lookups, lookup results and refused heads
 public_flat_rd -module "hash_unit" -var "core_clk"
-public_flat_rd -module "hash_unit" -var "head_banks"
-public_flat_rd -module "hash_unit" -var "second_banks"
+public_flat_rd -module "hash_unit" -var "head_request"
+public_flat_rd -module "hash_unit" -var "second_request"
 public_flat_rd -module "hash_unit" -var "result_valid"
 public_flat_rd -module "hash_unit" -var "result_zero"
 public_flat_rd -module "hash_unit" -var "conflict"
