@@ -52,8 +52,16 @@ module hash_bank
   logic                enable_next;
   logic                clearing;
   logic [ROW_BITS-2:0] clear_row;
+  logic                clear_low_zero;
+  logic                clear_last;
 
-  assign enable_next = lookup_enable || (clearing && &clear_row);
+  // Step the clear row as a shift register with feedback from bits 8 and 4,
+  // plus the all-zero test that makes it visit every one of the 512 rows,
+  // from row 0 to row 256. The order of the clear does not matter, and the
+  // shift takes a few LUTs where a counter took a carry chain.
+  assign clear_low_zero = clear_row[ROW_BITS-3:0] == '0;
+  assign clear_last     = clear_row[ROW_BITS-2] && clear_low_zero;
+  assign enable_next    = lookup_enable || (clearing && clear_last);
 
   (* keep *)
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -62,13 +70,21 @@ module hash_bank
       clear_row     <= '0;
       lookup_enable <= 1'b0;
     end else if (clearing) begin
-      clear_row <= clear_row + 1'b1;
-      if (&clear_row) begin
+      clear_row <= {clear_row[ROW_BITS-3:0], clear_row[ROW_BITS-2] ^ clear_row[4] ^ clear_low_zero};
+      if (clear_last) begin
         clearing      <= 1'b0;
         lookup_enable <= 1'b1;
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // flag a row width the clear sequence was not built for
+  initial begin
+    if (ROW_BITS != 10)
+      $fatal(1, "hash_bank: the clear sequence covers 512 rows, not %0d", 1 << (ROW_BITS - 1));
+  end
+`endif
 
   // Follow the presentation phase
   logic phase;
@@ -319,17 +335,16 @@ module hash_bank
   // Rebuild the granted rows and tags a cycle after the grant. The granted
   // pair's stream is the one of the phase that presented, which is the
   // phase of this cycle. A port reads for a lookup or for the sweep, never
-  // both, so the sweep's row joins the OR.
+  // both, so the sweep's row joins the OR. The tag is picked by the row's
+  // pair bits, and a port without a lookup never uses it.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic [ROW_BITS-1:0] row;
-      row             = '0;
-      lookup_tag_1[p] = '0;
-      for (int r = 0; r < REQUESTERS; r++) begin
-        row             = row | ({ROW_BITS{select_1[p][r]}} & {2'(r / 2), phase, granted_row[r]});
-        lookup_tag_1[p] = lookup_tag_1[p] | ({lzo_pkg::TAG_BITS{select_1[p][r]}} & pair_tag[r/2]);
-      end
-      row_1[p] = row | ({ROW_BITS{booked_sweep[1][p]}} & sweep_row_1);
+      row = '0;
+      for (int r = 0; r < REQUESTERS; r++)
+        row = row | ({ROW_BITS{select_1[p][r]}} & {2'(r / 2), phase, granted_row[r]});
+      row_1[p]        = row | ({ROW_BITS{booked_sweep[1][p]}} & sweep_row_1);
+      lookup_tag_1[p] = pair_tag[row_1[p][ROW_BITS-1 -: STREAM_BITS-1]];
     end
   end
 

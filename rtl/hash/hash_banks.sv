@@ -29,9 +29,15 @@ module hash_banks
   localparam int HOLD_CYCLES    = lzo_pkg::INSERT_DELAY + 1;
   localparam int PAIRS          = lzo_pkg::STREAMS / 2;
 
-  // Follow the banks' own clear for clear_done and the first sweep pass
+  // Follow the banks' own clear for clear_done and the first sweep pass,
+  // with the same row sequence
   logic                      clearing;
   logic [CLEAR_ROW_BITS-1:0] clear_row;
+  logic                      clear_low_zero;
+  logic                      clear_last;
+
+  assign clear_low_zero = clear_row[CLEAR_ROW_BITS-2:0] == '0;
+  assign clear_last     = clear_row[CLEAR_ROW_BITS-1] && clear_low_zero;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -39,8 +45,8 @@ module hash_banks
       clear_row  <= '0;
       clear_done <= 1'b0;
     end else if (clearing) begin
-      clear_row <= clear_row + 1'b1;
-      if (&clear_row) begin
+      clear_row <= {clear_row[CLEAR_ROW_BITS-2:0], clear_row[CLEAR_ROW_BITS-1] ^ clear_row[4] ^ clear_low_zero};
+      if (clear_last) begin
         clearing   <= 1'b0;
         clear_done <= 1'b1;
       end
@@ -205,7 +211,7 @@ module hash_banks
     end else begin
       all_done   <= &pass_done;
       pass_guard <= pass_start ? 2'd3 : pass_guard - (pass_guard != '0);
-      pass_start <= (clearing && &clear_row) || pass_finish;
+      pass_start <= (clearing && clear_last) || pass_finish;
     end
   end
 
@@ -257,7 +263,7 @@ module hash_banks
     end else begin
       dirty_count   <= dirty_next;
       waiting_count <= waiting_next;
-      table_ready   <= ready_next & {lzo_pkg::STREAMS{clear_done || (clearing && &clear_row)}};
+      table_ready   <= ready_next & {lzo_pkg::STREAMS{clear_done || (clearing && clear_last)}};
       for (int s = 0; s < lzo_pkg::STREAMS; s++) begin
         if (page_end[s]) begin
           current_tag[s] <= current_tag[s] + 1'b1;
