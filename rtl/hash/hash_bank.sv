@@ -198,23 +198,45 @@ module hash_bank
     end
   end
 
-  // Decode the bookings due next cycle
+  // Decode the bookings due next cycle. A lookup's row carries the phase
+  // of its grant's presentation, and the phase register shows that value
+  // again, or its inverse for an odd delay, when the booking is one cycle
+  // ahead. The keep of a head booking is therefore picked per pair by the
+  // phase register and then by the row's pair bits.
+  localparam bit BOOKING_PHASE_FLIP = 1'((lzo_pkg::INSERT_DELAY - 2) % 2);
+
   logic [1:0][REQUESTERS-1:0] write_source_next;
+  logic [PAIRS-1:0]           pair_head_keep;
+  logic                       booking_phase;
 
   always_comb begin
+    booking_phase = phase ^ BOOKING_PHASE_FLIP;
+    for (int j = 0; j < PAIRS; j++)
+      pair_head_keep[j] = booking_phase ? keep_arrived[2*j+1] && !second_arrived[2*j+1] :
+                                          keep_arrived[2*j] && !second_arrived[2*j];
     for (int p = 0; p < 2; p++) begin
       logic                   lookup;
       logic [STREAM_BITS-1:0] stream;
       lookup = booked_valid[lzo_pkg::INSERT_DELAY-1][p] && !booked_sweep[lzo_pkg::INSERT_DELAY-1][p];
       stream = booked_row[lzo_pkg::INSERT_DELAY-1][p][ROW_BITS-1 -: STREAM_BITS];
       head_kept_next[p]     = lookup && !booked_second[lzo_pkg::INSERT_DELAY-1][p] &&
-                              keep_arrived[stream] && !second_arrived[stream];
+                              pair_head_keep[stream[STREAM_BITS-1:1]];
       second_booked_next[p] = (lzo_pkg::STREAMS'(1) << stream) &
                               {lzo_pkg::STREAMS{lookup && booked_second[lzo_pkg::INSERT_DELAY-1][p]}};
       write_source_next[p]  = (REQUESTERS'(1) << {stream[STREAM_BITS-1:1], booked_second[lzo_pkg::INSERT_DELAY-1][p]}) &
                               {REQUESTERS{lookup}};
     end
   end
+
+`ifndef SYNTHESIS
+  // flag a lookup booking whose row carries the other phase
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 2; p++)
+      if (booked_valid[lzo_pkg::INSERT_DELAY-1][p] && !booked_sweep[lzo_pkg::INSERT_DELAY-1][p] &&
+          booked_row[lzo_pkg::INSERT_DELAY-1][p][HASH_ROW] != booking_phase)
+        $error("hash_bank %0d: port %0d books a lookup of the other phase", BANK, p);
+  end
+`endif
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
