@@ -364,7 +364,8 @@ module hash_bank
       logic [ROW_BITS-1:0] row;
       row = '0;
       for (int r = 0; r < REQUESTERS; r++)
-        row = row | ({ROW_BITS{select_1[p][r]}} & {2'(r / 2), phase, granted_row[r]});
+        row = row | ({ROW_BITS{select_1[p][r]}} & {2'(r / 2), 1'b0, granted_row[r]});
+      row[HASH_ROW] = granted_lookup[p] && phase;
       row_1[p]        = row | ({ROW_BITS{booked_sweep[1][p]}} & sweep_row_1);
       lookup_tag_1[p] = pair_tag[row_1[p][ROW_BITS-1 -: STREAM_BITS-1]];
     end
@@ -387,7 +388,8 @@ module hash_bank
       for (int i = 0; i < SWEEP_SLOTS; i++) begin
         slot_match[i] <= 1'b0;
         for (int p = 0; p < 2; p++)
-          if (booked_valid_1[p] && !booked_sweep[1][p] && row_1[p] == slot_row[i])
+          if (booked_valid_1[p] && !booked_sweep[1][p] &&
+              {row_1[p][ROW_BITS-1 -: STREAM_BITS-1], phase, row_1[p][HASH_ROW-1:0]} == slot_row[i])
             slot_match[i] <= 1'b1;
       end
     end
@@ -460,7 +462,9 @@ module hash_bank
 
   always_comb begin
     same_row = &(booked_valid[lzo_pkg::INSERT_DELAY] & ~booked_sweep[lzo_pkg::INSERT_DELAY]) &&
-               booked_row[lzo_pkg::INSERT_DELAY][0] == booked_row[lzo_pkg::INSERT_DELAY][1];
+               booked_row[lzo_pkg::INSERT_DELAY][0][ROW_BITS-1 -: STREAM_BITS-1] ==
+               booked_row[lzo_pkg::INSERT_DELAY][1][ROW_BITS-1 -: STREAM_BITS-1] &&
+               booked_row[lzo_pkg::INSERT_DELAY][0][HASH_ROW-1:0] == booked_row[lzo_pkg::INSERT_DELAY][1][HASH_ROW-1:0];
     for (int p = 0; p < 2; p++) begin
       write_blank[p]    = clearing || booked_sweep[lzo_pkg::INSERT_DELAY][p];
       write_position[p] = '0;
