@@ -83,19 +83,23 @@ module hash_unit
 
   // Send each pair's requests on one set of wires. Only the stream of the
   // phase presents, and the other one drives zeros, so the pair's bank is
-  // decoded once from the OR of the two bank numbers.
+  // decoded once from the OR of the two bank numbers. The decoded banks are
+  // kept as nets, so that the late request flags pass a single LUT on their
+  // way to the arbiters.
   logic [PAIRS-1:0][lzo_pkg::BANKS-1:0]     pair_head_request;
   logic [PAIRS-1:0][lzo_pkg::BANKS-1:0]     pair_second_request;
   logic [PAIRS-1:0][lzo_pkg::HASH_BITS-5:0] pair_head_row;
   logic [PAIRS-1:0][lzo_pkg::HASH_BITS-5:0] pair_second_row;
+  (* keep *) logic [PAIRS-1:0][lzo_pkg::BANKS-1:0] pair_head_bank;
+  (* keep *) logic [PAIRS-1:0][lzo_pkg::BANKS-1:0] pair_second_bank;
 
   always_comb begin
     for (int j = 0; j < PAIRS; j++) begin
       for (int b = 0; b < lzo_pkg::BANKS; b++) begin
-        pair_head_request[j][b]   = (head_request[2*j] || head_request[2*j+1]) &&
-                                    (head_bank[2*j] | head_bank[2*j+1]) == 4'(b);
-        pair_second_request[j][b] = (second_request[2*j] || second_request[2*j+1]) &&
-                                    (second_bank[2*j] | second_bank[2*j+1]) == 4'(b);
+        pair_head_bank[j][b]      = (head_bank[2*j] | head_bank[2*j+1]) == 4'(b);
+        pair_second_bank[j][b]    = (second_bank[2*j] | second_bank[2*j+1]) == 4'(b);
+        pair_head_request[j][b]   = (head_request[2*j] || head_request[2*j+1]) && pair_head_bank[j][b];
+        pair_second_request[j][b] = (second_request[2*j] || second_request[2*j+1]) && pair_second_bank[j][b];
       end
       pair_head_row[j]   = head_row[2*j] | head_row[2*j+1];
       pair_second_row[j] = second_row[2*j] | second_row[2*j+1];
