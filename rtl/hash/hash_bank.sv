@@ -648,6 +648,17 @@ module hash_bank
   // Hand out rows and step the slots
   logic [SWEEP_SLOTS-1:0] slot_take;
 
+  // Count the walk up in LUTs. An adder would take a carry chain, and the
+  // restart at a pass start would need a gate per bit behind it.
+  function automatic logic [ROW_BITS:0] walk_step(input logic [ROW_BITS:0] row);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i <= ROW_BITS; i++) begin
+      walk_step[i] = row[i] ^ carry;
+      carry        = carry && row[i];
+    end
+  endfunction
+
   always_comb begin
     logic taken;
     taken = 1'b0;
@@ -671,7 +682,7 @@ module hash_bank
       if (pass_start)
         walk_row <= '0;
       else if (|slot_take)
-        walk_row <= walk_row + 1'b1;
+        walk_row <= walk_step(walk_row);
 
       for (int i = 0; i < SWEEP_SLOTS; i++) begin
         case (slot_state[i])
