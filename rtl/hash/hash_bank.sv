@@ -55,10 +55,10 @@ module hash_bank
   logic                clear_low_zero;
   logic                clear_last;
 
-  // Step the clear row as a shift register with feedback from bits 8 and 4,
-  // plus the all-zero test that makes it visit every one of the 512 rows,
-  // from row 0 to row 256. The order of the clear does not matter, and the
-  // shift takes a few LUTs where a counter took a carry chain.
+  // Step the clear row as a shift register fed back from bits 8 and 4 and
+  // from a zero test of the low bits, which visits all 512 rows from row 0
+  // to row 256. The order of the clear does not matter, and the shift takes
+  // a few LUTs where a counter took a carry chain.
   assign clear_low_zero = clear_row[ROW_BITS-3:0] == '0;
   assign clear_last     = clear_row[ROW_BITS-2] && clear_low_zero;
   assign enable_next    = lookup_enable || (clearing && clear_last);
@@ -198,11 +198,11 @@ module hash_bank
     end
   end
 
-  // Decode the bookings due next cycle. A lookup's row carries the phase
-  // of its grant's presentation, and the phase register shows that value
-  // again, or its inverse for an odd delay, when the booking is one cycle
-  // ahead. The keep of a head booking is therefore picked per pair by the
-  // phase register and then by the row's pair bits.
+  // Decode the bookings due next cycle. A lookup's row carries the phase of
+  // its presentation, and one cycle before the booking the phase register
+  // holds that value again (its inverse for an odd INSERT_DELAY). The keep
+  // of a head booking is therefore picked per pair by the phase register and
+  // then by the row's pair bits.
   localparam bit BOOKING_PHASE_FLIP = 1'((lzo_pkg::INSERT_DELAY - 2) % 2);
 
   logic [1:0][REQUESTERS-1:0] write_source_next;
@@ -365,7 +365,7 @@ module hash_bank
       row = '0;
       for (int r = 0; r < REQUESTERS; r++)
         row = row | ({ROW_BITS{select_1[p][r]}} & {2'(r / 2), 1'b0, granted_row[r]});
-      row[HASH_ROW] = granted_lookup[p] && phase;
+      row[HASH_ROW]   = granted_lookup[p] && phase;
       row_1[p]        = row | ({ROW_BITS{booked_sweep[1][p]}} & sweep_row_1);
       lookup_tag_1[p] = pair_tag[row_1[p][ROW_BITS-1 -: STREAM_BITS-1]];
     end
