@@ -52,8 +52,16 @@ module hash_bank
   logic                enable_next;
   logic                clearing;
   logic [ROW_BITS-2:0] clear_row;
+  logic                clear_low_zero;
+  logic                clear_last;
 
-  assign enable_next = lookup_enable || (clearing && &clear_row);
+  // Step the clear row as a shift register fed back from bits 8 and 4 and
+  // from a zero test of the low bits, which visits all 512 rows from row 0
+  // to row 256. The order of the clear does not matter, and the shift takes
+  // a few LUTs where a counter took a carry chain.
+  assign clear_low_zero = clear_row[ROW_BITS-3:0] == '0;
+  assign clear_last     = clear_row[ROW_BITS-2] && clear_low_zero;
+  assign enable_next    = lookup_enable || (clearing && clear_last);
 
   (* keep *)
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -62,13 +70,21 @@ module hash_bank
       clear_row     <= '0;
       lookup_enable <= 1'b0;
     end else if (clearing) begin
-      clear_row <= clear_row + 1'b1;
-      if (&clear_row) begin
+      clear_row <= {clear_row[ROW_BITS-3:0], clear_row[ROW_BITS-2] ^ clear_row[4] ^ clear_low_zero};
+      if (clear_last) begin
         clearing      <= 1'b0;
         lookup_enable <= 1'b1;
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // flag a row width the clear sequence was not built for
+  initial begin
+    if (ROW_BITS != 10)
+      $fatal(1, "hash_bank: the clear sequence covers 512 rows, not %0d", 1 << (ROW_BITS - 1));
+  end
+`endif
 
   // Follow the presentation phase
   logic phase;
@@ -182,23 +198,45 @@ module hash_bank
     end
   end
 
-  // Decode the bookings due next cycle
+  // Decode the bookings due next cycle. A lookup's row carries the phase of
+  // its presentation, and one cycle before the booking the phase register
+  // holds that value again (its inverse for an odd INSERT_DELAY). The keep
+  // of a head booking is therefore picked per pair by the phase register and
+  // then by the row's pair bits.
+  localparam bit BOOKING_PHASE_FLIP = 1'((lzo_pkg::INSERT_DELAY - 2) % 2);
+
   logic [1:0][REQUESTERS-1:0] write_source_next;
+  logic [PAIRS-1:0]           pair_head_keep;
+  logic                       booking_phase;
 
   always_comb begin
+    booking_phase = phase ^ BOOKING_PHASE_FLIP;
+    for (int j = 0; j < PAIRS; j++)
+      pair_head_keep[j] = booking_phase ? keep_arrived[2*j+1] && !second_arrived[2*j+1] :
+                                          keep_arrived[2*j] && !second_arrived[2*j];
     for (int p = 0; p < 2; p++) begin
       logic                   lookup;
       logic [STREAM_BITS-1:0] stream;
       lookup = booked_valid[lzo_pkg::INSERT_DELAY-1][p] && !booked_sweep[lzo_pkg::INSERT_DELAY-1][p];
       stream = booked_row[lzo_pkg::INSERT_DELAY-1][p][ROW_BITS-1 -: STREAM_BITS];
       head_kept_next[p]     = lookup && !booked_second[lzo_pkg::INSERT_DELAY-1][p] &&
-                              keep_arrived[stream] && !second_arrived[stream];
+                              pair_head_keep[stream[STREAM_BITS-1:1]];
       second_booked_next[p] = (lzo_pkg::STREAMS'(1) << stream) &
                               {lzo_pkg::STREAMS{lookup && booked_second[lzo_pkg::INSERT_DELAY-1][p]}};
       write_source_next[p]  = (REQUESTERS'(1) << {stream[STREAM_BITS-1:1], booked_second[lzo_pkg::INSERT_DELAY-1][p]}) &
                               {REQUESTERS{lookup}};
     end
   end
+
+`ifndef SYNTHESIS
+  // flag a lookup booking whose row carries the other phase
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 2; p++)
+      if (booked_valid[lzo_pkg::INSERT_DELAY-1][p] && !booked_sweep[lzo_pkg::INSERT_DELAY-1][p] &&
+          booked_row[lzo_pkg::INSERT_DELAY-1][p][HASH_ROW] != booking_phase)
+        $error("hash_bank %0d: port %0d books a lookup of the other phase", BANK, p);
+  end
+`endif
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -318,17 +356,18 @@ module hash_bank
 
   // Rebuild the granted rows and tags a cycle after the grant. The granted
   // pair's stream is the one of the phase that presented, which is the
-  // phase of this cycle.
+  // phase of this cycle. A port reads for a lookup or for the sweep, never
+  // both, so the sweep's row joins the OR. The tag is picked by the row's
+  // pair bits, and a port without a lookup never uses it.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic [ROW_BITS-1:0] row;
-      row             = '0;
-      lookup_tag_1[p] = '0;
-      for (int r = 0; r < REQUESTERS; r++) begin
-        row             = row | ({ROW_BITS{select_1[p][r]}} & {2'(r / 2), phase, granted_row[r]});
-        lookup_tag_1[p] = lookup_tag_1[p] | ({lzo_pkg::TAG_BITS{select_1[p][r]}} & pair_tag[r/2]);
-      end
-      row_1[p] = booked_sweep[1][p] ? sweep_row_1 : row;
+      row = '0;
+      for (int r = 0; r < REQUESTERS; r++)
+        row = row | ({ROW_BITS{select_1[p][r]}} & {2'(r / 2), 1'b0, granted_row[r]});
+      row[HASH_ROW]   = granted_lookup[p] && phase;
+      row_1[p]        = row | ({ROW_BITS{booked_sweep[1][p]}} & sweep_row_1);
+      lookup_tag_1[p] = pair_tag[row_1[p][ROW_BITS-1 -: STREAM_BITS-1]];
     end
   end
 
@@ -349,7 +388,8 @@ module hash_bank
       for (int i = 0; i < SWEEP_SLOTS; i++) begin
         slot_match[i] <= 1'b0;
         for (int p = 0; p < 2; p++)
-          if (booked_valid_1[p] && !booked_sweep[1][p] && row_1[p] == slot_row[i])
+          if (booked_valid_1[p] && !booked_sweep[1][p] &&
+              {row_1[p][ROW_BITS-1 -: STREAM_BITS-1], phase, row_1[p][HASH_ROW-1:0]} == slot_row[i])
             slot_match[i] <= 1'b1;
       end
     end
@@ -411,17 +451,20 @@ module hash_bank
   end
 
   // Select the booked insert's position by its pair and kind. The decode is
-  // held low for clears and erases, so their data comes out zero. When a
-  // head and its second are booked on one row, which only happens in the
-  // same cycle on the two ports, only the second's insert is written if it
-  // is kept, because two writes to one address leave the entry undefined.
+  // low for erases, and for clears because no lookup is booked while the
+  // bank clears, so their data comes out zero. When a head and its second
+  // are booked on one row, which only happens in the same cycle on the two
+  // ports, only the second's insert is written if it is kept, because two
+  // writes to one address leave the entry undefined.
   logic [1:0]                                       write_blank;
   logic [1:0][lzo_pkg::POSITION_BITS-1:0]           write_position;
   logic                                             same_row;
 
   always_comb begin
     same_row = &(booked_valid[lzo_pkg::INSERT_DELAY] & ~booked_sweep[lzo_pkg::INSERT_DELAY]) &&
-               booked_row[lzo_pkg::INSERT_DELAY][0] == booked_row[lzo_pkg::INSERT_DELAY][1];
+               booked_row[lzo_pkg::INSERT_DELAY][0][ROW_BITS-1 -: STREAM_BITS-1] ==
+               booked_row[lzo_pkg::INSERT_DELAY][1][ROW_BITS-1 -: STREAM_BITS-1] &&
+               booked_row[lzo_pkg::INSERT_DELAY][0][HASH_ROW-1:0] == booked_row[lzo_pkg::INSERT_DELAY][1][HASH_ROW-1:0];
     for (int p = 0; p < 2; p++) begin
       write_blank[p]    = clearing || booked_sweep[lzo_pkg::INSERT_DELAY][p];
       write_position[p] = '0;
@@ -429,7 +472,6 @@ module hash_bank
         write_position[p] = write_position[p] |
                             ({lzo_pkg::POSITION_BITS{write_source[p][2*j]}} & head_position[j]) |
                             ({lzo_pkg::POSITION_BITS{write_source[p][2*j+1]}} & second_position[j]);
-      write_position[p] = write_position[p] & {lzo_pkg::POSITION_BITS{!clearing}};
     end
     for (int p = 0; p < 2; p++)
       write_keep[p] = booked_keep[p] &&
@@ -439,13 +481,20 @@ module hash_bank
   // Register the writes and clears. Reads and writes both reach the RAM a
   // cycle after their grant or booking, so their order is unchanged. A
   // handed-back port reads for its new lookup instead.
+  logic [1:0] write_slot;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      write_slot[p] = clearing || (booked_valid[lzo_pkg::INSERT_DELAY][p] && !hand_back[p]);
+  end
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       write_slot_q <= '0;
       ram_write_q  <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        write_slot_q[p] <= clearing || (booked_valid[lzo_pkg::INSERT_DELAY][p] && !hand_back[p]);
+        write_slot_q[p] <= write_slot[p];
         ram_write_q[p]  <= clearing ||
                            (booked_valid[lzo_pkg::INSERT_DELAY][p] &&
                             (booked_sweep[lzo_pkg::INSERT_DELAY][p] ? erase_now : write_keep[p]));
@@ -453,21 +502,37 @@ module hash_bank
     end
   end
 
-  // Write clears and erases as all zero, valid bit included
+  // Write clears and erases as all zero, valid bit included. The write
+  // address is zero on a port without a write.
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 2; p++) begin
-      write_address_q[p] <= clearing ? {clear_row, 1'(p)} : booked_row[lzo_pkg::INSERT_DELAY][p];
+      write_address_q[p] <= !write_slot[p] ? '0 :
+                            clearing ? {clear_row, 1'(p)} : booked_row[lzo_pkg::INSERT_DELAY][p];
       ram_data_q[p]      <= {!write_blank[p],
                              booked_tag[lzo_pkg::INSERT_DELAY][p] & {lzo_pkg::TAG_BITS{!write_blank[p]}},
                              write_position[p]};
     end
   end
 
-  // Read the rows granted last cycle on ports without a write
+  // Read the rows granted last cycle on ports without a write. A port with
+  // a write is granted neither a lookup nor a sweep read, so its read row is
+  // zero and the two addresses merge by an OR.
   always_comb begin
     for (int p = 0; p < 2; p++)
-      ram_address[p] = write_slot_q[p] ? write_address_q[p] : row_1[p];
+      ram_address[p] = write_address_q[p] | row_1[p];
   end
+
+`ifndef SYNTHESIS
+  // flag a port given a write and a read, or a lookup and a sweep read
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (write_slot_q[p] && (select_1[p] != '0 || booked_sweep[1][p]))
+        $error("hash_bank %0d: port %0d reads and writes in one cycle", BANK, p);
+      if (booked_sweep[1][p] && select_1[p] != '0)
+        $error("hash_bank %0d: port %0d takes a lookup and a sweep read", BANK, p);
+    end
+  end
+`endif
 
   hash_bank_ram #(
     .ADDRESS_BITS (ROW_BITS),
@@ -583,6 +648,17 @@ module hash_bank
   // Hand out rows and step the slots
   logic [SWEEP_SLOTS-1:0] slot_take;
 
+  // Count the walk up in LUTs. An adder would take a carry chain, and the
+  // restart at a pass start would need a gate per bit behind it.
+  function automatic logic [ROW_BITS:0] walk_step(input logic [ROW_BITS:0] row);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i <= ROW_BITS; i++) begin
+      walk_step[i] = row[i] ^ carry;
+      carry        = carry && row[i];
+    end
+  endfunction
+
   always_comb begin
     logic taken;
     taken = 1'b0;
@@ -606,7 +682,7 @@ module hash_bank
       if (pass_start)
         walk_row <= '0;
       else if (|slot_take)
-        walk_row <= walk_row + 1'b1;
+        walk_row <= walk_step(walk_row);
 
       for (int i = 0; i < SWEEP_SLOTS; i++) begin
         case (slot_state[i])
