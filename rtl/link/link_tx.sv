@@ -201,9 +201,20 @@ module link_tx (
   logic        entries_left;
   logic        snap_start;
 
-  assign entries_left   = entry_read != entry_count;
   assign snap_start     = state == SNAPSHOT && snap_step == SNAP_REQUEST &&
                           snapshot_request && snapshot_acknowledge;
+
+  // Keep the entries-left test in a flop, because the compare sits in front
+  // of the resync word and the state's wide enables. The flop is exact only
+  // in RESYNC_ENTRY, the one state that reads it. The list is read from entry
+  // 0 after RESYNC_START and steps by one a cycle, and entry_count holds still
+  // from SNAP_DONE on.
+  always_ff @(posedge tx_clk or posedge tx_reset) begin
+    if (tx_reset)                    entries_left <= 1'b0;
+    else if (state == RESYNC_ENTRY)  entries_left <= entries_left &&
+                                                     6'(increment(10'(entry_read))) != entry_count;
+    else                             entries_left <= entry_count != '0;
+  end
 
   always_ff @(posedge tx_clk or posedge tx_reset) begin
     if (tx_reset) fetch_id <= '0;
@@ -531,7 +542,6 @@ module link_tx (
         case (snap_step)
           SNAP_REQUEST: begin
             if (!snapshot_request && !snapshot_acknowledge) snapshot_request <= 1'b1;
-            entry_count <= '0;
             if (snap_start) begin
               snap_step  <= SNAP_VISIT;
               visit_load <= 1'b0;
@@ -542,10 +552,8 @@ module link_tx (
             else if (visit_index == 5'd31) snap_step <= SNAP_DONE;
           SNAP_FETCH:
             snap_step <= SNAP_LOAD;
-          SNAP_LOAD: begin
-            entry_count <= 6'(increment(10'(entry_count)));
-            snap_step   <= SNAP_BYTES;
-          end
+          SNAP_LOAD:
+            snap_step <= SNAP_BYTES;
           SNAP_BYTES:
             if (tail_count == 4'd1) begin
               if (visit_index == 5'd31) snap_step <= SNAP_DONE;
@@ -554,6 +562,13 @@ module link_tx (
           default: ;
         endcase
       end
+
+      // count the listed entries apart from the request chain above, which
+      // is false in every linked SNAPSHOT cycle
+      if (link_good && state == SNAPSHOT && snap_step == SNAP_REQUEST)
+        entry_count <= '0;
+      else if (link_good && state == SNAPSHOT && snap_step == SNAP_LOAD)
+        entry_count <= 6'(increment(10'(entry_count)));
 
       // read the entry list back
       if (state == LINKUP)
@@ -731,11 +746,14 @@ module link_tx (
   // The resync entries use the byte path too, before LINKUP is sent. A
   // word's data term is applied a cycle after it returns, which is also
   // the first cycle a tail loaded behind it can start, so they never meet.
+  // The resync CRC restarts in every cycle of the request step, not only at
+  // the handshake, which keeps the acknowledge off the CRC's enables. Nothing
+  // reads the CRC or the tail before the step ends.
   logic crc_restart;
   logic tail_load;
   logic tail_entry;
 
-  assign crc_restart = frame_clear || prepare || snap_start;
+  assign crc_restart = frame_clear || prepare || (state == SNAPSHOT && visit_load);
   assign tail_entry  = state == SNAPSHOT && snap_step == SNAP_LOAD;
   assign tail_load   = return_valid && return_last && last_count != 4'd8;
 
@@ -788,7 +806,7 @@ module link_tx (
 `ifndef SYNTHESIS
   // The visit reads the occupancy copy, one cycle behind the held word,
   // through the shift register, and flops stand in for the decodes of the
-  // end state and the request step. Flag any cycle where one differs from
+  // end state, the request step and the entries left. Flag any cycle where one differs from
   // what it stands for.
   // The check waits for the first clock edge, because until then the flops
   // can hold random start values in simulation.
@@ -806,6 +824,8 @@ module link_tx (
       $error("link_tx: the visit load flag differs from the step");
     if (clocked && at_frame_end != (state == FRAME_END))
       $error("link_tx: end-state flag differs from the state");
+    if (clocked && state == RESYNC_ENTRY && entries_left != (entry_read != entry_count))
+      $error("link_tx: entries-left flag differs from the list counts");
   end
 `endif
 
