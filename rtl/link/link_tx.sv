@@ -197,7 +197,8 @@ module link_tx (
   logic [31:0] fetch_id;
   logic [31:0] entry_list [32];
   logic [5:0]  entry_count;
-  logic [5:0]  entry_read;
+  logic [5:0]  entry_fetch;
+  logic [31:0] entry_id;
   logic        entries_left;
   logic        snap_start;
 
@@ -211,8 +212,7 @@ module link_tx (
   // from SNAP_DONE on.
   always_ff @(posedge tx_clk or posedge tx_reset) begin
     if (tx_reset)                    entries_left <= 1'b0;
-    else if (state == RESYNC_ENTRY)  entries_left <= entries_left &&
-                                                     6'(increment(10'(entry_read))) != entry_count;
+    else if (state == RESYNC_ENTRY)  entries_left <= entries_left && entry_fetch != entry_count;
     else                             entries_left <= entry_count != '0;
   end
 
@@ -223,6 +223,13 @@ module link_tx (
 
   always_ff @(posedge tx_clk) begin
     if (state == SNAPSHOT && snap_step == SNAP_LOAD) entry_list[entry_count[4:0]] <= fetch_id;
+  end
+
+  // Read the list one entry ahead of the resync word, so that the word takes
+  // the entry from a flop instead of through the list's read port. The list
+  // is not written in the resync states.
+  always_ff @(posedge tx_clk) begin
+    entry_id <= entry_list[entry_fetch[4:0]];
   end
 
   // Frame record and its header check
@@ -237,6 +244,7 @@ module link_tx (
   logic                            prepared;
   logic [111:0]                    header_fields;
   logic [15:0]                     header_pair;
+  logic [15:0]                     header_pair_next;
   logic [15:0]                     header_crc;
   logic [2:0]                      header_steps;
   logic                            header_done;
@@ -249,11 +257,13 @@ module link_tx (
   assign header_fields = {16'd0, frame_page_crc, 3'd0, frame_length, 5'd0, frame_engine, frame_status,
                           frame_page_id};
 
-  // pick the header pair of this step from the held record
+  // Pick the header pair of the next step from the held record. The pair is
+  // registered a step ahead, so that the select and the CRC fall in separate
+  // cycles, and the first pair is taken from the queue with the record.
   always_comb begin
-    header_pair = '0;
-    for (int step = 0; step < 7; step++)
-      if (header_steps == 3'(step)) header_pair = header_fields[16*step +: 16];
+    header_pair_next = '0;
+    for (int step = 0; step < 6; step++)
+      if (header_steps == 3'(step)) header_pair_next = header_fields[16*(step + 1) +: 16];
   end
 
   // Payload reader
@@ -309,6 +319,7 @@ module link_tx (
   logic        word_term_valid;
   logic [63:0] tail_data;
   logic [3:0]  tail_count;
+  logic        tail_busy;
   logic        crc_done;
 
   assign crc_done = returns_done && (tail_count == 4'd0) && !word_term_valid;
@@ -399,7 +410,7 @@ module link_tx (
       end
       RESYNC_ENTRY: begin
         if (entries_left) begin
-          word_decoded = {lzo_pkg::CODE_ENTRY, entry_list[entry_read[4:0]]};
+          word_decoded = {lzo_pkg::CODE_ENTRY, entry_id};
         end else begin
           word_decoded  = {lzo_pkg::CODE_END_OK, ~payload_crc};
           state_decoded = IDLE;
@@ -507,7 +518,7 @@ module link_tx (
       sequence_number   <= 3'd1;
       tx_word           <= '0;
       entry_count       <= '0;
-      entry_read        <= '0;
+      entry_fetch       <= '0;
       payload_left      <= '0;
       data_last         <= 1'b0;
       frame_ready_early <= 1'b0;
@@ -570,11 +581,11 @@ module link_tx (
       else if (link_good && state == SNAPSHOT && snap_step == SNAP_LOAD)
         entry_count <= 6'(increment(10'(entry_count)));
 
-      // read the entry list back
+      // step the list's read index from RESYNC_START on
       if (state == LINKUP)
-        entry_read <= '0;
-      else if (state == RESYNC_ENTRY && entries_left)
-        entry_read <= 6'(increment(10'(entry_read)));
+        entry_fetch <= '0;
+      else if (state == RESYNC_START || (state == RESYNC_ENTRY && entries_left))
+        entry_fetch <= 6'(increment(10'(entry_fetch)));
 
       // Start a frame once six payload words are buffered or the whole
       // payload is read. Reads then stay far enough ahead of the gearbox
@@ -613,6 +624,7 @@ module link_tx (
       last_mask      <= '0;
       header_crc     <= 16'hFFFF;
       header_steps   <= '0;
+      header_pair    <= '0;
     end else if (abort || queue_done) begin
       prepared <= 1'b0;
     end else if (prepare) begin
@@ -630,9 +642,11 @@ module link_tx (
       last_mask      <= (queue_length[2:0] == 3'd0) ? '1 : ~(64'hFFFFFFFFFFFFFFFF << (8 * queue_length[2:0]));
       header_crc     <= 16'hFFFF;
       header_steps   <= '0;
+      header_pair    <= queue_page_id[15:0];
     end else if (prepared && !header_done) begin
       header_crc   <= crc16_pair(header_crc, header_pair);
       header_steps <= header_steps + 3'd1;
+      header_pair  <= header_pair_next;
     end
   end
 
@@ -761,10 +775,12 @@ module link_tx (
     if (tx_reset) begin
       tail_data       <= '0;
       tail_count      <= '0;
+      tail_busy       <= 1'b0;
       word_term       <= '0;
       word_term_valid <= 1'b0;
     end else if (crc_restart) begin
       tail_count      <= '0;
+      tail_busy       <= 1'b0;
       word_term_valid <= 1'b0;
     end else begin
       word_term       <= crc32_word_data(crc_data);
@@ -772,26 +788,32 @@ module link_tx (
       if (tail_entry) begin
         tail_data  <= {24'd0, lzo_pkg::CODE_ENTRY, fetch_id};
         tail_count <= 4'd5;
-      end else if (tail_count != 4'd0) begin
+        tail_busy  <= 1'b1;
+      end else if (tail_busy) begin
         tail_data   <= tail_data >> 8;
         tail_count  <= tail_count - 4'd1;
+        tail_busy   <= tail_count != 4'd1;
       end
       if (tail_load) begin
         tail_data  <= crc_data;
         tail_count <= last_count;
+        tail_busy  <= last_count != 4'd0;
       end
     end
   end
 
   // The CRC has no reset, because every use follows a restart. The restart
   // is synchronous, so it takes the flops' set input instead of a LUT level
-  // in front of every bit.
+  // in front of every bit. The steps are chosen from flops alone. A resync
+  // entry is loaded only after the tail before it has ended, and no word
+  // returns while the snapshot is visited, so the load cycle needs no term
+  // of its own.
   always_ff @(posedge tx_clk) begin
     if (crc_restart)
       payload_crc <= 32'hFFFFFFFF;
-    else if (!tail_entry && tail_count != 4'd0)
+    else if (tail_busy)
       payload_crc <= crc32_byte(payload_crc, tail_data[7:0]);
-    else if (!tail_entry && word_term_valid)
+    else if (word_term_valid)
       payload_crc <= crc32_word_state(payload_crc) ^ word_term;
   end
 
@@ -806,7 +828,8 @@ module link_tx (
 `ifndef SYNTHESIS
   // The visit reads the occupancy copy, one cycle behind the held word,
   // through the shift register, and flops stand in for the decodes of the
-  // end state, the request step and the entries left. Flag any cycle where one differs from
+  // end state, the request step, the entries left, the resync entry and the
+  // tail count. Flag any cycle where one differs from
   // what it stands for.
   // The check waits for the first clock edge, because until then the flops
   // can hold random start values in simulation.
@@ -824,8 +847,14 @@ module link_tx (
       $error("link_tx: the visit load flag differs from the step");
     if (clocked && at_frame_end != (state == FRAME_END))
       $error("link_tx: end-state flag differs from the state");
-    if (clocked && state == RESYNC_ENTRY && entries_left != (entry_read != entry_count))
+    if (clocked && state == RESYNC_ENTRY && entries_left != (entry_fetch != 6'(entry_count + 6'd1)))
       $error("link_tx: entries-left flag differs from the list counts");
+    if (clocked && state == RESYNC_ENTRY && entries_left && entry_id != entry_list[5'(entry_fetch - 6'd1)])
+      $error("link_tx: the registered entry differs from the list");
+    if (clocked && tail_busy != (tail_count != 4'd0))
+      $error("link_tx: tail-busy flag differs from the tail count");
+    if (clocked && tail_entry && (tail_busy || word_term_valid))
+      $error("link_tx: a resync entry is loaded while the CRC is still stepping");
   end
 `endif
 
