@@ -190,3 +190,28 @@ below were fixed in the specification before the hash unit's RTL changed.
      - The page cap was derived from frames 838 ``tx_clk`` cycles apart, but the transmitter's read register made them 839, and counted from its own start a page's wait behind the previous page in its engine was left out of the bound.
      - The cap is derived from the measured frame spacing, 839 cycles, which gives 5,234 cycles, and a page is counted from the later of the end of the previous page in its engine and its slot's completion.
      - ``make link-tx-test``, back-to-back full-size frames at most 839 cycles apart (fails at 838). ``make fullrate``, ``make hammer`` and ``make saturate``, every page against 5,234 cycles counted that way. ``make model-cycles-eight``, slowest page per class against the cap.
+
+The 16-tag entry
+----------------
+
+The hash entry changed after the findings above were written. It now holds a
+valid bit, a 4-bit tag and the position, in place of the stored stream and a
+3-bit tag, so each stream has 16 tags, and a sweep read that finds nothing
+stale frees its slot at once instead of holding it to the erase cycle. Three
+findings rest on the entry and the sweep, and their tests run on the new
+entry:
+
+- DR-02. ``make hash-test``, check "inserts racing the sweep at every phase
+  keep their entries", and ``make hash-mutant``, mutant no-cancel.
+- DR-09. ``make hash-test``, check "24 pages per stream reuse tags with no
+  alias hit", which still wraps every stream's tags because 24 pages pass 16
+  tags, and the mid-traffic reset checks, which run at seeds 1 and 2.
+- DR-17. The freed slot is a new way out of the sweep. ``make hash-test``,
+  check "a sweep pass over an idle table frees each slot 6 cycles after its
+  read", and ``make hash-mutant``, mutant hold-clean-slot, which keeps a clean
+  row's slot to its erase cycle and lengthens the idle pass from 9,733 to
+  13,317 cycles.
+
+The pipeline Murphi model's two tags stand for any count, because the rule it
+checks, that a tag is reused only after a pass that began after the tag's last
+insert, does not depend on it, so ``make model`` runs unchanged.
