@@ -750,12 +750,19 @@ Page slots
 ----------
 
 Each engine has two slots, and the dispatcher claims, fills and the engine
-compresses and releases them in strict alternation, 0, 1, 0, 1. A slot is four
-512x36 block RAMs, two copies of the page, each split into even and odd 32-bit
-words with one parity bit per byte (even parity, so each byte and its parity
-bit have an even number of ones). Copy A serves the sequential scan, the
-current side of match extension and the literal and raw copies. Copy B serves
-candidate reads and the candidate side of match extension.
+compresses and releases them in strict alternation, 0, 1, 0, 1. Each slot holds
+two copies of the page, each split into even and odd 32-bit words with one
+parity bit per byte (even parity, so each byte and its parity bit have an even
+number of ones). Copy A serves the sequential scan, the current side of match
+extension and the literal and raw copies. Copy B serves candidate reads and the
+candidate side of match extension.
+
+Copy A is two 512x36 block RAMs per slot, because the output unit reads the
+literals of one slot while the engine scans the other. Only the scanned slot
+ever reads copy B, so the copy B halves of both slots share one 1024x36 memory
+per half (two block RAMs in 1024x18 mode), with the slot as the top row bit.
+This removes the slot select from the candidate path. Every engine uses eight
+block RAMs either way.
 
 The slot state (free, claimed, complete, compressing) is a level owned in
 ``core_clk`` and synchronized into ``rx_clk``. Two events cross from the

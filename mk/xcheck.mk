@@ -108,7 +108,15 @@ $(NETLIST_BUILD)/ram/%_netlist.v: $(RTL_SOURCES)
 	yosys -q -l $(NETLIST_BUILD)/ram/$*.log -p "read_verilog -sv $(filter %/$*.sv,$(RTL_SOURCES)); \
 	  synth_ecp5 -top $* -nowidelut; rename $* $*_netlist; write_verilog -noattr $@"
 
-NETLIST_RAMS := $(NETLIST_BUILD)/ram/page_buffer_ram_netlist.v $(NETLIST_BUILD)/ram/hash_bank_ram_netlist.v
+# copy B of the page buffer, the same block with both slots in 1024 rows
+$(NETLIST_BUILD)/ram/page_buffer_ram_wide_netlist.v: rtl/engine/page_buffer_ram.sv
+	@mkdir -p $(@D)
+	yosys -q -l $(NETLIST_BUILD)/ram/page_buffer_ram_wide.log -p "read_verilog -sv $<; \
+	  chparam -set ROW_BITS 10 page_buffer_ram; synth_ecp5 -top page_buffer_ram -nowidelut; \
+	  rename page_buffer_ram page_buffer_ram_wide_netlist; write_verilog -noattr $@"
+
+NETLIST_RAMS := $(NETLIST_BUILD)/ram/page_buffer_ram_netlist.v $(NETLIST_BUILD)/ram/page_buffer_ram_wide_netlist.v \
+  $(NETLIST_BUILD)/ram/hash_bank_ram_netlist.v
 NETLIST_RAM_RTL := rtl/engine/page_buffer_ram.sv rtl/hash/hash_bank_ram.sv
 
 netlist-ram-test: $(NETLIST_RAMS) tb/netlist/tb_block_ram.sv $(NETLIST_CELLS)

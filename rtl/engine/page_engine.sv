@@ -180,8 +180,8 @@ module page_engine (
 
   logic [1:0][71:0] read_a_words;
   logic [1:0]       read_a_swap;
-  logic [1:0][71:0] read_b_words;
-  logic [1:0]       read_b_swap;
+  logic [71:0]      read_b_words;
+  logic             read_b_swap;
   logic [71:0]      scan_a_words;
   logic [71:0]      scan_b_words;
   logic [63:0]      scan_a_even_data;
@@ -345,10 +345,7 @@ module page_engine (
   logic [1:0][8:0] read_a_even_row;
   logic [1:0][8:0] read_a_odd_row;
   logic [1:0]      read_a_odd_first;
-  logic [1:0]      read_b_enable;
-  logic [1:0][8:0] read_b_even_row;
-  logic [1:0][8:0] read_b_odd_row;
-  logic [1:0]      read_b_odd_first;
+  logic            read_b_enable;
 
   // Word w is in the even block at row (w + 1) / 2 and in the odd block at
   // row w / 2. The copy A rows are formed before the requester is selected,
@@ -387,11 +384,9 @@ module page_engine (
                                     extend_read  ? extend_current[11:3] : window_read_row;
     assign read_a_odd_first[slot] = literal_slot ? literal_read_address[0] :
                                     extend_read  && extend_current[2];
-    assign read_b_enable[slot]    = scan_here && (extend_read || candidate_read);
-    assign read_b_even_row[slot]  = copy_b_even_row;
-    assign read_b_odd_row[slot]   = copy_b_word[9:1];
-    assign read_b_odd_first[slot] = copy_b_word[0];
   end
+
+  assign read_b_enable = scan_active && (extend_read || candidate_read);
 
   page_buffer buffer (
     .rx_clk              (rx_clk),
@@ -407,9 +402,10 @@ module page_engine (
     .read_a_words        (read_a_words),
     .read_a_swap         (read_a_swap),
     .read_b_enable       (read_b_enable),
-    .read_b_even_row     (read_b_even_row),
-    .read_b_odd_row      (read_b_odd_row),
-    .read_b_odd_first    (read_b_odd_first),
+    .read_b_slot         (scan_slot),
+    .read_b_even_row     (copy_b_even_row),
+    .read_b_odd_row      (copy_b_word[9:1]),
+    .read_b_odd_first    (copy_b_word[0]),
     .read_b_words        (read_b_words),
     .read_b_swap         (read_b_swap)
   );
@@ -417,7 +413,7 @@ module page_engine (
   // select the scanned slot
   assign scan_a_words     = read_a_words[scan_slot];
   assign scan_a_even_data = pair_data(scan_a_words, 1'b0);
-  assign scan_b_words     = read_b_words[scan_slot];
+  assign scan_b_words     = read_b_words;
 
   // return literal data two cycles after the grant
   logic literal_stage;
@@ -1187,13 +1183,13 @@ module page_engine (
   logic [7:0]       rotated_same;
   logic [7:0]       compare_same;
 
-  assign source_start  = {read_b_swap[scan_slot], extend_read_source_offset};
+  assign source_start  = {read_b_swap, extend_read_source_offset};
   assign current_start = {read_a_swap[scan_slot], extend_read_current_offset};
 
   // Copy B is rotated by four lanes as it is registered, which leaves two
   // steps for the compare cycle.
   assign rotation_next = extend_read_valid ? source_start - current_start
-                                           : {read_b_swap[scan_slot], candidate_position5[1:0]};
+                                           : {read_b_swap, candidate_position5[1:0]};
 
   always_ff @(posedge core_clk) begin
     compare_current  <= extend_read_valid ? scan_a_even_data : flight_bytes5;

@@ -445,18 +445,15 @@ uint64_t& Bench::stored_word(unsigned slot, bool copy_b, unsigned word) {
   auto* root = top->rootp;
   bool odd = word & 1;
   unsigned row = word >> 1;
-  if (slot == 0) {
-    if (!copy_b)
-      return odd ? root->page_engine__DOT__buffer__DOT__slots__BRA__0__KET____DOT__copy_a_odd__DOT__memory[row]
-                 : root->page_engine__DOT__buffer__DOT__slots__BRA__0__KET____DOT__copy_a_even__DOT__memory[row];
-    return odd ? root->page_engine__DOT__buffer__DOT__slots__BRA__0__KET____DOT__copy_b_odd__DOT__memory[row]
-               : root->page_engine__DOT__buffer__DOT__slots__BRA__0__KET____DOT__copy_b_even__DOT__memory[row];
-  }
-  if (!copy_b)
-    return odd ? root->page_engine__DOT__buffer__DOT__slots__BRA__1__KET____DOT__copy_a_odd__DOT__memory[row]
-               : root->page_engine__DOT__buffer__DOT__slots__BRA__1__KET____DOT__copy_a_even__DOT__memory[row];
-  return odd ? root->page_engine__DOT__buffer__DOT__slots__BRA__1__KET____DOT__copy_b_odd__DOT__memory[row]
-             : root->page_engine__DOT__buffer__DOT__slots__BRA__1__KET____DOT__copy_b_even__DOT__memory[row];
+  // copy B holds both slots, the slot in the top row bit
+  if (copy_b)
+    return odd ? root->page_engine__DOT__buffer__DOT__copy_b_odd__DOT__memory[slot << 9 | row]
+               : root->page_engine__DOT__buffer__DOT__copy_b_even__DOT__memory[slot << 9 | row];
+  if (slot == 0)
+    return odd ? root->page_engine__DOT__buffer__DOT__slots__BRA__0__KET____DOT__copy_a_odd__DOT__memory[row]
+               : root->page_engine__DOT__buffer__DOT__slots__BRA__0__KET____DOT__copy_a_even__DOT__memory[row];
+  return odd ? root->page_engine__DOT__buffer__DOT__slots__BRA__1__KET____DOT__copy_a_odd__DOT__memory[row]
+             : root->page_engine__DOT__buffer__DOT__slots__BRA__1__KET____DOT__copy_a_even__DOT__memory[row];
 }
 
 void Bench::flip_bit(unsigned slot, bool copy_b, unsigned word, unsigned bit) {

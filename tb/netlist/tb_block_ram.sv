@@ -29,6 +29,24 @@ module tb_block_ram;
     .read_address (page_read_address), .read_data (page_netlist_data)
   );
 
+  // copy B of the page buffer, both slots in 1024 rows
+  logic [9:0]  wide_write_address;
+  logic [9:0]  wide_read_address;
+  logic [35:0] wide_rtl_data;
+  logic [35:0] wide_netlist_data;
+
+  page_buffer_ram #(.ROW_BITS (10)) wide_rtl (
+    .write_clk (clk), .write_enable (page_write_enable), .write_address (wide_write_address),
+    .write_data (page_write_data), .read_clk (read_clk), .read_enable (page_read_enable),
+    .read_address (wide_read_address), .read_data (wide_rtl_data)
+  );
+
+  page_buffer_ram_wide_netlist wide_netlist (
+    .write_clk (clk), .write_enable (page_write_enable), .write_address (wide_write_address),
+    .write_data (page_write_data), .read_clk (read_clk), .read_enable (page_read_enable),
+    .read_address (wide_read_address), .read_data (wide_netlist_data)
+  );
+
   // hash bank block, two 18-bit ports on one clock, read through the block
   // RAM's output register
   logic [9:0]  hash_address_a = '0;
@@ -62,8 +80,9 @@ module tb_block_ram;
   // Compare only reads of written words, because the RTL memories start unknown.
   logic [511:0]  page_written = '0;
   logic [1023:0] hash_written = '0;
-  logic [8:0]    page_last_read;
+  logic [1023:0] wide_written = '0;
   logic          page_last_valid = 1'b0;
+  logic          wide_last_valid = 1'b0;
   logic          hash_read_a_valid = 1'b0;
   logic          hash_read_b_valid = 1'b0;
   logic          hash_last_a_valid = 1'b0;
@@ -81,6 +100,7 @@ module tb_block_ram;
   always @(posedge read_clk) begin
     #0.1;
     if (page_last_valid) compare("page buffer", page_rtl_data, page_netlist_data);
+    if (wide_last_valid) compare("page buffer copy B", wide_rtl_data, wide_netlist_data);
   end
 
   always @(posedge clk) begin
@@ -94,19 +114,26 @@ module tb_block_ram;
     page_write_enable  = $urandom_range(0, 1);
     page_write_address = $urandom_range(0, 63);
     page_write_data    = {$urandom, $urandom};
+    wide_write_address = {1'($urandom), 3'd0, page_write_address[5:0]};
   end
 
-  always @(posedge clk) if (page_write_enable) page_written[page_write_address] <= 1'b1;
+  always @(posedge clk) begin
+    if (page_write_enable) page_written[page_write_address] <= 1'b1;
+    if (page_write_enable) wide_written[wide_write_address] <= 1'b1;
+  end
 
   // drive the page buffer read port, away from the address being written
   always @(negedge read_clk) begin
     page_read_enable  = $urandom_range(0, 3) != 0;
     page_read_address = $urandom_range(0, 63);
+    wide_read_address = {1'($urandom), 3'd0, page_read_address[5:0]};
   end
 
   always @(posedge read_clk) begin
     page_last_valid <= page_read_enable && page_written[page_read_address] &&
                        !(page_write_enable && page_write_address == page_read_address);
+    wide_last_valid <= page_read_enable && wide_written[wide_read_address] &&
+                       !(page_write_enable && wide_write_address == wide_read_address);
   end
 
   // drive both hash ports without collisions
