@@ -1259,10 +1259,11 @@ module page_engine (
   logic        decide_issue_far;
   logic [11:0] decide_distance;
   logic [11:0] decide_room;
-  logic [12:0] decide_after_match;
-  logic [12:0] decide_after_literal;
+  logic [12:0] decide_after;
   logic        step_one;
   logic [6:0]  step_quotient;
+  logic [6:0]  decide_step;
+  logic [13:0] decide_after_carry;
 
   // a difference is negative when the position lies behind
   assign youngest_ahead6 = 13'(youngest) - 13'(flight_position[6]);
@@ -1292,25 +1293,26 @@ module page_engine (
   // A miss right after a match or a zero run steps by one. The step is held
   // less one, and the one enters as the adder's carry. The tests on the
   // step select by step_one last, because it follows the decision of the
-  // cycle before.
+  // cycle before. A kept match and a kept literal step share one adder
+  // selected by decide_match, because each is used only after its own kind
+  // of decision. The extra low bit carries the one of a literal step.
   always_comb begin
-    step_one             = literal_start_moved || extend_done;
-    step_quotient        = step_one ? 7'd0 : decide_quotient;
-    decide_after_match   = 13'(flight_position[7]) + 13'(decide_length);
-    decide_after_literal = 13'(flight_position[7]) + 13'(step_quotient) + 13'd1;
+    step_one           = literal_start_moved || extend_done;
+    step_quotient      = step_one ? 7'd0 : decide_quotient;
+    decide_step        = decide_match ? 7'(decide_length) : step_quotient;
+    decide_after_carry = {flight_position[7], 1'b1} + {7'd0, decide_step, !decide_match};
+    decide_after       = decide_after_carry[13:1];
   end
 
   // Form each possible restart offset from registers. The targets that
   // do not follow this cycle's decision share one adder.
   logic [11:0] window_term;
   logic [11:0] offset_held;
-  logic [11:0] offset_after_match;
-  logic [11:0] offset_after_literal;
+  logic [11:0] offset_after;
 
   assign window_term          = ~{window_base, 2'b00};
   assign offset_held          = (completing ? extend_end[11:0] : expected[11:0]) + window_term;
-  assign offset_after_match   = decide_after_match[11:0] + window_term;
-  assign offset_after_literal = decide_after_literal[11:0] + window_term;
+  assign offset_after = decide_after[11:0] + window_term;
 
   //--------------------------------------------------------------------------
   // In-order decision
@@ -1426,11 +1428,10 @@ module page_engine (
 
     expected_moved = completing || keep_short || keep_literal;
     match_settled  = completing || keep_short;
-    expected_next  = keep_short   ? decide_after_match :
-                     keep_literal ? decide_after_literal :
-                     completing   ? extend_end : expected;
+    expected_next  = keep_short || keep_literal ? decide_after :
+                     completing                 ? extend_end : expected;
     literal_start_update       = completing || keep_short;
-    literal_start_next         = keep_short       ? decide_after_match :
+    literal_start_next         = keep_short       ? decide_after :
                                  extend_finishing ? extend_end_next : literal_start;
     literal_start_update_value = literal_start_next[11:0];
 
@@ -1444,8 +1445,7 @@ module page_engine (
 
     restart_target        = expected_next[11:0];
     restart_literal_start = literal_start_next[11:0];
-    restart_offset        = keep_short   ? offset_after_match :
-                            keep_literal ? offset_after_literal : offset_held;
+    restart_offset        = keep_short || keep_literal ? offset_after : offset_held;
 
     // Push one command a cycle: an extension at its last compare, a short
     // match or the final run. The extension pushes and moves the literal
@@ -1489,7 +1489,7 @@ module page_engine (
     else if (keep_short)   {expected_below, expected_equal} <= order_near(decided_past, decide_length);
     else if (keep_literal) {expected_below, expected_equal} <= {decided_past[13] || (decided_past[12:8] == '0 &&
                                                                  decided_past[7:0] <= 8'(step_quotient)),
-                                                                position_next == decide_after_literal};
+                                                                position_next == decide_after};
     else if (completing)   {expected_below, expected_equal} <= order_near(extend_past, 4'd0);
     else                   {expected_below, expected_equal} <= order(position_next, expected);
 
@@ -1511,7 +1511,7 @@ module page_engine (
   assign redirect_base        = {!jump_now && !shift_now && offset_now[3],
                                  jump_now ? position_before[2:0] : offset_now[2:0]};
   assign redirect_offset      = nibble_sum(redirect_base, redirect_step, 1'b0);
-  assign redirect_target = decide_after_match;
+  assign redirect_target = decide_after;
 
   // Select the word from registered state, in the order final run, extension,
   // short match. It is written only with push.
