@@ -1263,7 +1263,6 @@ module page_engine (
   logic        step_one;
   logic [6:0]  step_quotient;
   logic [6:0]  decide_step;
-  logic [13:0] decide_after_carry;
 
   // a difference is negative when the position lies behind
   assign youngest_ahead6 = 13'(youngest) - 13'(flight_position[6]);
@@ -1300,8 +1299,7 @@ module page_engine (
     step_one           = literal_start_moved || extend_done;
     step_quotient      = step_one ? 7'd0 : decide_quotient;
     decide_step        = decide_match ? 7'(decide_length) : step_quotient;
-    decide_after_carry = {flight_position[7], 1'b1} + {7'd0, decide_step, !decide_match};
-    decide_after       = decide_after_carry[13:1];
+    decide_after       = 13'(({1'b0, flight_position[7], 1'b1} + {6'd0, decide_step, !decide_match}) >> 1);
   end
 
   // Form each possible restart offset from registers. The targets that

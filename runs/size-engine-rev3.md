@@ -53,7 +53,7 @@ Grade 7 was run as well (`SPEED=7`, same flow), although it is not part of this 
 
 The eleven compares of the stored positions with the skip cannot be narrowed, because an extension can end a skip anywhere in the page. They now form one carry chain whose fields are topped by a bit that holds `skip_valid` in both operands, which saves the chain ends.
 
-One further candidate was not taken. Copy B could be one 1024-row memory per half with the slot as its top address bit, because only the scanned slot ever reads it. That removes the slot multiplexer of the candidate path (about 72 LUT4), but the blocks would no longer be the 512x36 blocks of the specification's section "Page slots", which the netlist RAM model also assumes.
+One further candidate was not taken in this round. Copy B could be one 1024-row memory per half with the slot as its top address bit, because only the scanned slot ever reads it. That removes the slot multiplexer of the candidate path (about 72 LUT4), but the blocks would no longer be the 512x36 blocks of the specification's section "Page slots", which the netlist RAM model also assumes. The second round below takes it.
 
 ## Checks
 
@@ -68,3 +68,51 @@ One further candidate was not taken. Copy B could be one 1024-row memory per hal
 | `make test` | `all 25 stages finished`, every planted fault caught |
 
 The source of each commit passed the same lock-step runs before it was committed. For 417b242 that was its source before two changes that alter no logic (an unused register removed and a constant bit of the redirect base dropped, both found by `make lint`). The bench's trace now derives the decided candidate from the decided position and distance, because the register that held it had no other reader.
+
+## Second round
+
+The second round starts from commit 015f2d8, whose engine logic is that of 417b242, and is counted and checked in the same way. The two steps save 108 logic cells an engine, 864 for eight engines. The engine now stands at 3,549 logic cells, 397 or 10.1% fewer than at f558445.
+
+| Commit | Change | Logic cells | LUT4 | CCU2C | DPR16X4 | FF | MHz, seeds 1 / 2 / 3 |
+|---|---|---:|---:|---:|---:|---:|---:|
+| 015f2d8 | start | 3,657 | 2,679 | 262 | 54 | 1,631 | 115.2 / 117.7 / 117.4 |
+| 13dc19b | copy B of both slots in one 1024-row memory per half | 3,575 | 2,597 | 262 | 54 | 1,630 | 115.3 / 115.3 / 114.4 |
+| aa353d5 | one adder for the kept match end and the literal step, one restart offset adder | 3,558 | 2,596 | 256 | 54 | 1,630 | 114.2 / 109.5 / 116.0 |
+| the next commit | the same sum written without an unused low bit, which `make lint` reported | 3,549 | 2,587 | 256 | 54 | 1,630 | 114.7 / 116.6 / 114.6 |
+
+The timing of each row comes from `SEED=n flow/ooc.sh page_engine 100 OUT` on a copy of the row's source, grade 8. The start row is the first round's result.
+
+### Copy B in one memory per half
+
+Only the scanned slot reads copy B, so the copy B halves of both slots now share one 1024x36 memory per half, with the slot as the top row bit. Yosys maps each of them to two DP16KD in 1024x18 mode, so the engine still has eight block RAMs. The 72-bit slot select in front of the candidate compare, the second swap register and the per-slot enables go, 82 cells in all. The write port takes `{write_slot, write_address}` and is enabled by every page write. The specification's section "Page slots" now describes the blocks of both copies. The bench's parity faults address copy B at the new row, and the netlist RAM check compares a 1024-row block with its synthesized netlist as well, with the slot bit of the rows drawn at random.
+
+A read of copy B leaves its output register holding that read, whichever slot it came from, where before each slot held its own. The engine takes copy B data only in the cycle after a read, which the lock-step runs confirm.
+
+### One adder for the next expected position
+
+The kept match end (decided position plus length) and the next literal position (decided position plus quotient plus one) were two 13-bit adders, each followed by its own 12-bit restart offset adder. A kept match uses only the first and a kept literal step only the second, so one adder now takes `decide_match ? decide_length : step_quotient`, with the one of a literal step entering through an extra low bit. The operand select is one LUT on registers, the level that already selected the step. It saves two carry chains, six CCU2C and the selects of the expected position and the restart offset. At seed 2 the worst path (8.57 ns) now runs from the extension flags through this adder and the equal test into `expected_equal`. At seeds 1 and 3 it runs from the forwarding history into `decide_length` and from `flight_valid` to the window fill enables, logic that this round did not change, and at those seeds 6.4 and 6.9 ns of the path is routing.
+
+The lowest of the three seeds drops from 115.2 to 114.6 MHz. At aa353d5 seed 2 reached only 109.5 MHz, on the unchanged path from the forwarding history into `decide_length`, and the next commit, with the same logic, reaches 116.6 MHz there. Differences of this size follow the placement rather than the logic.
+
+### Distributed RAMs
+
+The engine's 54 TRELLIS_DPR16X4 hold the pending store (22), the forwarding history (19) and the command queue (13). No stored bit goes unread. The pending store's position feeds the arrival test, its hash the forwarding compares and its bytes the history. The history's position becomes the forwarded candidate and its bytes are compared. The five fields of a command all leave on the command port. Reading the pending position from the ring's position registers instead would take an 11-way select of 12 bits, and deriving a command's literal start from the command before it would take a three-operand adder at the queue head. Each costs more than the three TRELLIS_DPR16X4 it would save, so neither was tried.
+
+### Tried and dropped
+
+- Forming the ring's next read and write slots from the one-hot selects instead of the two after-slot registers and their wrap-around increments saved 8 FF but cost 6 LUT4 more, 6 logic cells in all (3,564 against 3,558).
+
+The 32 carry chains left are the eleven-field skip compare (78 CCU2C), the subtractions from the position decided next, the issue step and quotient, the extension end and length, the command lengths and the row increments of copy A and copy B. The first round found no saving in merging the subtractions, and the row increments in gates cost timing.
+
+### Checks
+
+| Command | Result |
+|---|---|
+| `make engine-lockstep` (against 813bea6) | seeds 1 and 2: 852 pages, seed 7 long: 8,212 pages, `0 cycles with a difference` in each, for every row |
+| `make engine-test` | `852 passed, 0 failed` |
+| `make netlist-ram-test` | `5981 reads compared, 0 differ`, `2 passed, 0 failed` |
+| `make netlist-ram-selftest` | both planted model faults caught |
+| `make mutation-check` | `8 rows, 4 in the RTL, 3 in constraints and flow settings`, `table is well formed` |
+| `make lint` | `lint: clean` |
+
+The new compare of the netlist RAM check was seen to fail once. A copy of its testbench that flips the slot bit of the netlist's read row reported `1 passed, 1 failed` and `block RAM model differs from the RTL`.
