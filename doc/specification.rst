@@ -757,7 +757,7 @@ number of ones). Copy A serves the sequential scan, the current side of match
 extension and the literal and raw copies. Copy B serves candidate reads and the
 candidate side of match extension.
 
-Copy A is two 512x36 block RAMs per slot, because the output unit reads the
+Copy A is two 512x36 block RAMs per slot, because the output unit can read the
 literals of one slot while the engine scans the other. Only the scanned slot
 ever reads copy B, so the copy B halves of both slots share one 1024x36 memory
 per half (two block RAMs in 1024x18 mode), with the slot as the top row bit.

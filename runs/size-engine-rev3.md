@@ -78,7 +78,7 @@ The second round starts from commit 015f2d8, whose engine logic is that of 417b2
 | 015f2d8 | start | 3,657 | 2,679 | 262 | 54 | 1,631 | 115.2 / 117.7 / 117.4 |
 | 13dc19b | copy B of both slots in one 1024-row memory per half | 3,575 | 2,597 | 262 | 54 | 1,630 | 115.3 / 115.3 / 114.4 |
 | aa353d5 | one adder for the kept match end and the literal step, one restart offset adder | 3,558 | 2,596 | 256 | 54 | 1,630 | 114.2 / 109.5 / 116.0 |
-| the next commit | the same sum written without an unused low bit, which `make lint` reported | 3,549 | 2,587 | 256 | 54 | 1,630 | 114.7 / 116.6 / 114.6 |
+| 4ee8be4 | the same sum written without an unused low bit, which `make lint` reported | 3,549 | 2,587 | 256 | 54 | 1,630 | 114.7 / 116.6 / 114.6 |
 
 The timing of each row comes from `SEED=n flow/ooc.sh page_engine 100 OUT` on a copy of the row's source, grade 8. The start row is the first round's result.
 
@@ -92,7 +92,7 @@ A read of copy B leaves its output register holding that read, whichever slot it
 
 The kept match end (decided position plus length) and the next literal position (decided position plus quotient plus one) were two 13-bit adders, each followed by its own 12-bit restart offset adder. A kept match uses only the first and a kept literal step only the second, so one adder now takes `decide_match ? decide_length : step_quotient`, with the one of a literal step entering through an extra low bit. The operand select is one LUT on registers, the level that already selected the step. It saves two carry chains, six CCU2C and the selects of the expected position and the restart offset. At seed 2 the worst path (8.57 ns) now runs from the extension flags through this adder and the equal test into `expected_equal`. At seeds 1 and 3 it runs from the forwarding history into `decide_length` and from `flight_valid` to the window fill enables, logic that this round did not change, and at those seeds 6.4 and 6.9 ns of the path is routing.
 
-The lowest of the three seeds drops from 115.2 to 114.6 MHz. At aa353d5 seed 2 reached only 109.5 MHz, on the unchanged path from the forwarding history into `decide_length`, and the next commit, with the same logic, reaches 116.6 MHz there. Differences of this size follow the placement rather than the logic.
+The lowest of the three seeds drops from 115.2 to 114.6 MHz. At aa353d5 seed 2 reached only 109.5 MHz, on the unchanged path from the forwarding history into `decide_length`, and 4ee8be4, with the same logic, reaches 116.6 MHz there. Differences of this size follow the placement rather than the logic.
 
 ### Distributed RAMs
 
@@ -114,5 +114,11 @@ The 32 carry chains left are the eleven-field skip compare (78 CCU2C), the subtr
 | `make netlist-ram-selftest` | both planted model faults caught |
 | `make mutation-check` | `8 rows, 4 in the RTL, 3 in constraints and flow settings`, `table is well formed` |
 | `make lint` | `lint: clean` |
+| `make netlist-smoke` | flow synthesis 133 s, bench built in 491 s, `10 passed, 0 failed`, `the smoke scenario passed on the synthesized netlist` (112 DP16KD, 783 TRELLIS_DPR16X4 in the netlist) |
+| `make test` | `all 25 stages finished`, every planted fault caught |
+
+In the whole design (`make pack-check` within `make test`, on the source of 4ee8be4) the count is 72,542 of 83,640 logic cells, 86% of the device. That figure also holds whatever else main gained since the first round, so only the engine's own count above belongs to these steps.
+
+`make netlist-unit-test` covers the output path units and not the engine, so it adds nothing here beyond its run within `make test`. The three seeds of the out-of-context flow ran on copies of each row's source, and `make engine-ooc` itself was not run again.
 
 The new compare of the netlist RAM check was seen to fail once. A copy of its testbench that flips the slot bit of the netlist's read row reported `1 passed, 1 failed` and `block RAM model differs from the RTL`.
