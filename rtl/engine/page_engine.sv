@@ -180,8 +180,8 @@ module page_engine (
 
   logic [1:0][71:0] read_a_words;
   logic [1:0]       read_a_swap;
-  logic [1:0][71:0] read_b_words;
-  logic [1:0]       read_b_swap;
+  logic [71:0]      read_b_words;
+  logic             read_b_swap;
   logic [71:0]      scan_a_words;
   logic [71:0]      scan_b_words;
   logic [63:0]      scan_a_even_data;
@@ -345,10 +345,7 @@ module page_engine (
   logic [1:0][8:0] read_a_even_row;
   logic [1:0][8:0] read_a_odd_row;
   logic [1:0]      read_a_odd_first;
-  logic [1:0]      read_b_enable;
-  logic [1:0][8:0] read_b_even_row;
-  logic [1:0][8:0] read_b_odd_row;
-  logic [1:0]      read_b_odd_first;
+  logic            read_b_enable;
 
   // Word w is in the even block at row (w + 1) / 2 and in the odd block at
   // row w / 2. The copy A rows are formed before the requester is selected,
@@ -387,11 +384,9 @@ module page_engine (
                                     extend_read  ? extend_current[11:3] : window_read_row;
     assign read_a_odd_first[slot] = literal_slot ? literal_read_address[0] :
                                     extend_read  && extend_current[2];
-    assign read_b_enable[slot]    = scan_here && (extend_read || candidate_read);
-    assign read_b_even_row[slot]  = copy_b_even_row;
-    assign read_b_odd_row[slot]   = copy_b_word[9:1];
-    assign read_b_odd_first[slot] = copy_b_word[0];
   end
+
+  assign read_b_enable = scan_active && (extend_read || candidate_read);
 
   page_buffer buffer (
     .rx_clk              (rx_clk),
@@ -407,9 +402,10 @@ module page_engine (
     .read_a_words        (read_a_words),
     .read_a_swap         (read_a_swap),
     .read_b_enable       (read_b_enable),
-    .read_b_even_row     (read_b_even_row),
-    .read_b_odd_row      (read_b_odd_row),
-    .read_b_odd_first    (read_b_odd_first),
+    .read_b_slot         (scan_slot),
+    .read_b_even_row     (copy_b_even_row),
+    .read_b_odd_row      (copy_b_word[9:1]),
+    .read_b_odd_first    (copy_b_word[0]),
     .read_b_words        (read_b_words),
     .read_b_swap         (read_b_swap)
   );
@@ -417,7 +413,7 @@ module page_engine (
   // select the scanned slot
   assign scan_a_words     = read_a_words[scan_slot];
   assign scan_a_even_data = pair_data(scan_a_words, 1'b0);
-  assign scan_b_words     = read_b_words[scan_slot];
+  assign scan_b_words     = read_b_words;
 
   // return literal data two cycles after the grant
   logic literal_stage;
@@ -1187,13 +1183,13 @@ module page_engine (
   logic [7:0]       rotated_same;
   logic [7:0]       compare_same;
 
-  assign source_start  = {read_b_swap[scan_slot], extend_read_source_offset};
+  assign source_start  = {read_b_swap, extend_read_source_offset};
   assign current_start = {read_a_swap[scan_slot], extend_read_current_offset};
 
   // Copy B is rotated by four lanes as it is registered, which leaves two
   // steps for the compare cycle.
   assign rotation_next = extend_read_valid ? source_start - current_start
-                                           : {read_b_swap[scan_slot], candidate_position5[1:0]};
+                                           : {read_b_swap, candidate_position5[1:0]};
 
   always_ff @(posedge core_clk) begin
     compare_current  <= extend_read_valid ? scan_a_even_data : flight_bytes5;
@@ -1263,10 +1259,10 @@ module page_engine (
   logic        decide_issue_far;
   logic [11:0] decide_distance;
   logic [11:0] decide_room;
-  logic [12:0] decide_after_match;
-  logic [12:0] decide_after_literal;
+  logic [12:0] decide_after;
   logic        step_one;
   logic [6:0]  step_quotient;
+  logic [6:0]  decide_step;
 
   // a difference is negative when the position lies behind
   assign youngest_ahead6 = 13'(youngest) - 13'(flight_position[6]);
@@ -1296,25 +1292,25 @@ module page_engine (
   // A miss right after a match or a zero run steps by one. The step is held
   // less one, and the one enters as the adder's carry. The tests on the
   // step select by step_one last, because it follows the decision of the
-  // cycle before.
+  // cycle before. A kept match and a kept literal step share one adder
+  // selected by decide_match, because each is used only after its own kind
+  // of decision. The extra low bit carries the one of a literal step.
   always_comb begin
-    step_one             = literal_start_moved || extend_done;
-    step_quotient        = step_one ? 7'd0 : decide_quotient;
-    decide_after_match   = 13'(flight_position[7]) + 13'(decide_length);
-    decide_after_literal = 13'(flight_position[7]) + 13'(step_quotient) + 13'd1;
+    step_one           = literal_start_moved || extend_done;
+    step_quotient      = step_one ? 7'd0 : decide_quotient;
+    decide_step        = decide_match ? 7'(decide_length) : step_quotient;
+    decide_after       = 13'(({1'b0, flight_position[7], 1'b1} + {6'd0, decide_step, !decide_match}) >> 1);
   end
 
   // Form each possible restart offset from registers. The targets that
   // do not follow this cycle's decision share one adder.
   logic [11:0] window_term;
   logic [11:0] offset_held;
-  logic [11:0] offset_after_match;
-  logic [11:0] offset_after_literal;
+  logic [11:0] offset_after;
 
   assign window_term          = ~{window_base, 2'b00};
   assign offset_held          = (completing ? extend_end[11:0] : expected[11:0]) + window_term;
-  assign offset_after_match   = decide_after_match[11:0] + window_term;
-  assign offset_after_literal = decide_after_literal[11:0] + window_term;
+  assign offset_after = decide_after[11:0] + window_term;
 
   //--------------------------------------------------------------------------
   // In-order decision
@@ -1430,11 +1426,10 @@ module page_engine (
 
     expected_moved = completing || keep_short || keep_literal;
     match_settled  = completing || keep_short;
-    expected_next  = keep_short   ? decide_after_match :
-                     keep_literal ? decide_after_literal :
-                     completing   ? extend_end : expected;
+    expected_next  = keep_short || keep_literal ? decide_after :
+                     completing                 ? extend_end : expected;
     literal_start_update       = completing || keep_short;
-    literal_start_next         = keep_short       ? decide_after_match :
+    literal_start_next         = keep_short       ? decide_after :
                                  extend_finishing ? extend_end_next : literal_start;
     literal_start_update_value = literal_start_next[11:0];
 
@@ -1448,8 +1443,7 @@ module page_engine (
 
     restart_target        = expected_next[11:0];
     restart_literal_start = literal_start_next[11:0];
-    restart_offset        = keep_short   ? offset_after_match :
-                            keep_literal ? offset_after_literal : offset_held;
+    restart_offset        = keep_short || keep_literal ? offset_after : offset_held;
 
     // Push one command a cycle: an extension at its last compare, a short
     // match or the final run. The extension pushes and moves the literal
@@ -1493,7 +1487,7 @@ module page_engine (
     else if (keep_short)   {expected_below, expected_equal} <= order_near(decided_past, decide_length);
     else if (keep_literal) {expected_below, expected_equal} <= {decided_past[13] || (decided_past[12:8] == '0 &&
                                                                  decided_past[7:0] <= 8'(step_quotient)),
-                                                                position_next == decide_after_literal};
+                                                                position_next == decide_after};
     else if (completing)   {expected_below, expected_equal} <= order_near(extend_past, 4'd0);
     else                   {expected_below, expected_equal} <= order(position_next, expected);
 
@@ -1515,7 +1509,7 @@ module page_engine (
   assign redirect_base        = {!jump_now && !shift_now && offset_now[3],
                                  jump_now ? position_before[2:0] : offset_now[2:0]};
   assign redirect_offset      = nibble_sum(redirect_base, redirect_step, 1'b0);
-  assign redirect_target = decide_after_match;
+  assign redirect_target = decide_after;
 
   // Select the word from registered state, in the order final run, extension,
   // short match. It is written only with push.
