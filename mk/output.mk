@@ -46,27 +46,28 @@ output-ooc: $(OUTPUT_SOURCES) tb/output/output_unit_ooc.sv tb/output/ooc_clocks.
 	python3 tb/output/check_clocks.py $(OUTPUT_OOC_CLOCKS)/report.json core_clk=100 tx_clk=165
 
 # The same testbench on the Yosys netlist, to catch a front-end reading that
-# differs from the simulator's. Internal probes and the read-side bit flips
-# are left out, because the netlist renames the memories.
+# differs from the simulator's. The output buffer's DP16KD stays a cell there
+# and runs on the netlist tests' block RAM model. Internal probes and the
+# read-side bit flips are left out, because the netlist renames the memories.
 OUTPUT_NETLIST := $(OUTPUT_DIR)/netlist/output_unit_netlist.v
 OUTPUT_NETLIST_SIM := $(OUTPUT_DIR)/netlist/obj/Voutput_unit
 OUTPUT_SMOKE := branches,thresholds,parity,status,overlap,resets
 
 .PHONY: output-netlist-test
 
-$(OUTPUT_NETLIST): $(OUTPUT_SOURCES)
+$(OUTPUT_NETLIST): $(OUTPUT_SOURCES) tb/netlist/DP16KD.v
 	@mkdir -p $(dir $@)
-	yosys -q -l $(OUTPUT_DIR)/netlist/yosys.log -p "read_verilog -sv $(OUTPUT_SOURCES); \
+	yosys -q -l $(OUTPUT_DIR)/netlist/yosys.log -p "read_verilog -lib tb/netlist/DP16KD.v; read_verilog -sv $(OUTPUT_SOURCES); \
 	  synth -flatten -top output_unit -run :fine; memory -nomap; opt -full; techmap; opt -fast; \
 	  abc -g AND,NAND,OR,NOR,XOR,XNOR,MUX; opt_clean; write_verilog -noattr $@"
 
-$(OUTPUT_NETLIST_SIM): $(OUTPUT_NETLIST) $(OUTPUT_TB) $(MODEL_LIB)
+$(OUTPUT_NETLIST_SIM): $(OUTPUT_NETLIST) tb/netlist/DP16KD.v $(OUTPUT_TB) $(MODEL_LIB)
 	@mkdir -p $(OUTPUT_DIR)/netlist/obj
 	verilator --cc --exe --build -j 4 --top-module output_unit -Wno-fatal -Wno-lint -Wno-style \
 	  --Mdir $(OUTPUT_DIR)/netlist/obj -o Voutput_unit \
 	  -CFLAGS "-O1 -std=c++17 -DOUTPUT_NETLIST -I$(abspath $(MODEL_INCLUDE))" \
 	  -LDFLAGS "$(abspath $(MODEL_LIB))" \
-	  $(OUTPUT_NETLIST) $(abspath $(OUTPUT_TB)) > $(OUTPUT_DIR)/netlist/verilator.log
+	  $(OUTPUT_NETLIST) tb/netlist/DP16KD.v $(abspath $(OUTPUT_TB)) > $(OUTPUT_DIR)/netlist/verilator.log
 
 output-netlist-test: $(OUTPUT_NETLIST_SIM)
 	$(OUTPUT_NETLIST_SIM) --seed $(OUTPUT_SEED) --only $(OUTPUT_SMOKE)
