@@ -1443,11 +1443,16 @@ after it, and a credit 3 cycles after it.
      - enable, slot, address (9), data (64), parity error
      - ``tx_clk`` read port, data two cycles after the enable and parity error one cycle after its data, reset by ``tx_reset``
 
-The data of ``output_read_*`` is registered once more after the block RAM, so
-the block RAM's clock-to-output and the slot select take separate cycles. The
-parity flag trails its data by a cycle, because each byte is checked from that
-register. The transmitter registers the word and checks the flag in the
-following cycle, together with the registered word.
+The data of ``output_read_*`` leaves the block RAM's output register (each
+DP16KD is instantiated with ``REGMODE`` ``OUTREG`` on its read port), so the
+block RAM's clock-to-output and the slot select take separate cycles. Without
+the register, the 5.05 ns clock-to-output on grade 7 left too little of the
+``tx_clk`` cycle for the route to a fabric flop (runs/ooc-output-outreg.md). The
+register loads in every ``tx_clk`` cycle and is never reset, so a word read
+stays there until its slot is read again. The parity flag trails its data by a
+cycle, because each byte of both slots is checked from that register and the
+answering slot's result is kept. The transmitter registers the word and checks
+the flag in the following cycle, together with the registered word.
 ``completion_repost`` is tied low because the completion queue keeps its own
 record for each output slot and queues the unsent ones again after a transmit
 reset. Each completion not yet freed is then queued once.

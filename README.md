@@ -206,7 +206,7 @@ here with its reason.
 | Transmit and receive clocks | Not measured on revision 3, whose routes did not finish. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold, `tx_clk` by only 0.6% and 0.9% on seeds 3 and 4 on the visit's shift register, which revision 3 now loads and shifts from local flops (runs/full-size-runs-2386688.md, runs/tx-visit-copy.md). |
 | Held data crossings | Not measured on revision 3. On commits 12664fa and 2386688 the largest held-word paths were 5.46 to 6.55 ns from `rx_clk` into `core_clk` and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md). |
 | Design size | Not met for the whole design. On commit 813bea6 no unit grows by more than a tenth over release 1.0 (engines 8.5%, hash unit 8.7% against its limit of 21,449 LUT equivalents, output units 1.1%), but the whole design grows from 64,230 to 68,239 LUT equivalents (6.2%) and from 40,811 to 49,551 flip-flops, and packs into about 90% of the logic cells against 83% (runs/checks-813bea6.md). The growth is the registers of revision 3: the request and grant registers and the arbiters' local copies of bank state in the hash unit, the engine's longer forwarding window and its store of ten positions, and the command hops' receive queues. The 16 tags and freed sweep slots added about 300 to the hash unit (runs/sweep-tags.md). The engines' figure moves by a few hundred LUT equivalents between commits from the mapper's choices alone. No unit was padded or cut. |
-| Out-of-context targets | Not met on grade 7. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 92.0 to 99.6 MHz on five seeds, with about six groups of endpoints within 0.5 ns of each other, the worst from the forwarded byte compare into the decided length (runs/ooc-engine-rev3.md). The hash unit reaches 85.55 and 83.7 MHz on seeds 1 and 3 (95.5 MHz on grade 8), limited by a bank's sweep reservation and read logic spread across the device and by a queue's ring read through a carry chain outside the lookup region; only one of three planned attempts was made (runs/ooc-hash-rev3.md). The transmitter reaches 153.9 to 163.3 MHz, the output unit's read side 149.1 to 155.7 MHz, the receiver 169.3 and 173.1 MHz and the completion queue 104.1 MHz (runs/ooc-tx-grade7.md, runs/command-completion-hops.md, runs/ooc-rx-grade7.md). |
+| Out-of-context targets | Not met on grade 7. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 92.0 to 99.6 MHz on five seeds, with about six groups of endpoints within 0.5 ns of each other, the worst from the forwarded byte compare into the decided length (runs/ooc-engine-rev3.md). The hash unit reaches 85.55 and 83.7 MHz on seeds 1 and 3 (95.5 MHz on grade 8), limited by a bank's sweep reservation and read logic spread across the device and by a queue's ring read through a carry chain outside the lookup region; only one of three planned attempts was made (runs/ooc-hash-rev3.md). The transmitter reaches 153.9 to 163.3 MHz, the receiver 169.3 and 173.1 MHz and the completion queue 104.1 MHz (runs/ooc-tx-grade7.md, runs/command-completion-hops.md, runs/ooc-rx-grade7.md). The output unit's read side, now read through the DP16KD output register, reaches 172.9 to 200.4 MHz against 165 (runs/ooc-output-outreg.md). |
 | Tag waits | Removed in the runs. With eight tags one page of `make fullrate` waited 9,374 cycles for `table_ready` and took 11,046 against the 5,234-cycle cap, because short zero and random pages spent a stream's tags within the two sweep passes, of about 13,800 cycles each, that free a tag. A stream now has 16 tags and a clean sweep read frees its slot, and neither `make fullrate`, `make hammer` nor `make saturate` has a page waiting for `table_ready`; the cycle model shows none at 120,000 pages a second, back to back or through the receiver's dispatch (runs/sweep-tags.md). The latency derivation still does not cover such a wait, so a load that ends 16 pages a stream within two passes would again pass the cap. |
 | Saturation run | `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completes 128,131 pages a second on commit 813bea6 with a largest latency of 132.4 us, but one page passes the cap by its own cycles: 5,261 from its start, 5,271 in all (runs/checks-813bea6.md). With eight tags the run also had two pages over the cap after waits for `table_ready` and a latency of 254.4 us (runs/full-size-runs-96fda14.md). Revision 3 adds cycles to each page (a result a cycle later, a second's restart a cycle longer), and the cycle model gives a pointer page 5,200 cycles at this load (runs/sweep-tags.md). |
 | 16-tag entry | The hash entry now holds a valid bit, a 4-bit tag and the position, in place of the stored stream and a 3-bit tag. It was specified, modelled and tested (runs/sweep-tags.md), but it came after the design review of doc/design_review.rst, and no finding was revisited for it. `make model` passes unchanged, because the pipeline model's two tags stand for any count. Out-of-context timing and place and route of the change were not run, and the freed slot adds a term to each sweep slot's next state, whose logic is already on the hash unit's worst grade-7 paths. |
@@ -219,7 +219,7 @@ here with its reason.
 | Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
 | Four-state run of the hash unit as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, with the block RAM model for the DP16KD, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
 | Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). |
-| Output unit block RAM | The output buffer still reads its block RAM without the DP16KD output register, which Yosys does not map, and its read side reaches 149.1 to 155.7 MHz out of context on grade 7 against about 166 (runs/command-completion-hops.md). |
+| Output unit block RAM | The output buffer now reads its DP16KD through the output register, instantiated because Yosys does not map it, and its read side meets 165 MHz out of context on grade 7 on three seeds. The parity check behind it costs 15 to 23 more logic cells per output unit, and the whole design was not packed or routed with the change (runs/ooc-output-outreg.md). |
 | Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
 | Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. The routed configuration of revision 3 has not been packed into a flash image. |
 
