@@ -45,6 +45,8 @@ module output_buffer (
 
     // The 36-bit mode writes on port A with the byte enables on address bits
     // 3 to 0 and reads on port B, whose controls run the output register.
+    // Both output enables are tied high all the same, so the register loads
+    // in every cycle whichever enable the device takes for the low half.
     assign write_word = {write_address[slot], 5'b01111};
     assign read_word  = {read_address, 5'b00000};
     assign slot_read  = read_taken && read_slot == slot;
@@ -73,7 +75,7 @@ module output_buffer (
         .WRITEMODE_B         ("NORMAL"),
         .GSR                 ("AUTO")
       ) block (
-        .CLKA (core_clk), .CEA (write_enable[slot]), .OCEA (1'b0), .WEA (1'b1), .RSTA (1'b0),
+        .CLKA (core_clk), .CEA (write_enable[slot]), .OCEA (1'b1), .WEA (1'b1), .RSTA (1'b0),
         .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
         .ADA13 (write_word[13]), .ADA12 (write_word[12]), .ADA11 (write_word[11]),
         .ADA10 (write_word[10]), .ADA9 (write_word[9]), .ADA8 (write_word[8]), .ADA7 (write_word[7]),
