@@ -9,7 +9,8 @@ Yosys 0.69 and nextpnr-ecp5 0.11.1, each run in its own build folder:
 The figures before the change are those of commit e77bde4 in
 runs/ooc-tx-grade7-rev3.md. The output unit's sources and its timing wrapper
 did not change between that commit and 96e53b6, where this work starts. The
-figures after it are from commit d5615aa.
+figures after it are from commit 5178d6f, and commit d5615aa, which differs
+only in a tied-off output enable, gave the same figures.
 
 ## Cause
 
@@ -25,11 +26,14 @@ with `REGMODE_A` and `REGMODE_B` both `OUTREG`. In that mode the word is read
 on port B, whose `CLKB`, `OCEB` and `RSTB` run the output register. `CEB` is
 the slot's read enable, `OCEB` is tied high and `RSTB` low, so the register
 loads the read latch in every cycle and is never reset, exactly as the fabric
-copy did. The block RAM model of the netlist tests already had this mode, and
-nextpnr's ECP5 packer sets both register modes alike when it converts a
-36-bit PDPW16KD. The simulation branch of the buffer keeps its arrays, with the read
-latch and a flop standing for the output register, so the output unit's
-testbench flips stored bits as before.
+copy did. `OCEA` is tied high and `RSTA` low as well, because no document at
+hand says which port's controls the device takes for the low half of a 36-bit
+word. nextpnr's ECP5 packer, converting a 36-bit PDPW16KD, sets both register
+modes alike and wires the reset to both ports, but the output enable to port B
+only. The block RAM model of the netlist tests already had this mode. The
+simulation branch of the buffer keeps its arrays, with the read latch and a
+flop standing for the output register, so the output unit's testbench flips
+stored bits as before.
 
 The first trial kept the parity check behind the slot select. With the
 check's start points fixed at the block RAM sites, ABC mapped the select and
@@ -38,8 +42,15 @@ and 2. Checking both slots straight from their registers, masked by a flop
 that marks the answering slot, still came out six levels deep (152.2 and
 153.4 MHz). The check now holds four LUT levels with keep attributes: two
 4-bit parities per byte, the byte's error masked by its slot, and two levels
-of OR. Each masking flop equals `copy_done` together with the old slot select for
-its slot in every cycle, so the flag is unchanged.
+of OR. Each masking flop equals `copy_done` together with the old slot select
+for its slot in every cycle, so the flag is unchanged.
+
+A cheaper form was tried as well. It kept the check behind the shared slot
+select and held select and check at five levels with keep attributes, for 6
+more cells than before the change. It reached 167.6, 167.8 and 168.8 MHz on
+seeds 1 to 3, but with `OCEA` tied high and the same logic written slightly
+differently it fell to 161.2, 166.4 and 163.7 MHz (192.8 on grade 8), so its
+slack of about 0.1 ns depends on placement alone. It was not kept.
 
 Seed 1's worst path after the change:
 
@@ -72,10 +83,13 @@ Packed alone (`synth_ecp5 -nowidelut` of the unit, then `nextpnr-ecp5 --85k
 | hierarchy kept | 1,428 | 1,443 | 1,491 | 1,348 |
 
 The flops fall by 143: the 144 copy flops and `copy_done` are gone, and two
-masking flops were added. The logic grows by 15 to 23 cells, more than planned, because
-each slot's bytes now have their own parity trees (16 instead of 8) where the
-old check shared the slot select with the read data. The first trial, which
-kept the shared select, grew by 5 cells and missed timing.
+masking flops were added. The logic grows by 15 to 23 cells, which misses the
+aim of a growth of no more than a few cells. Each slot's bytes now have their
+own parity trees (16 instead of 8), where the old check shared the slot select
+with the read data. The two forms that kept the shared select grew by 5 and 6
+cells and missed timing or closed only by chance, as described above. Across
+the eight output units the change adds 120 to 184 cells and removes 1,144
+flops.
 
 ## Checks
 
@@ -91,10 +105,10 @@ Run on the final source:
 | `make lint` | clean |
 | `make mutation-check` | table well formed, no row names the buffer |
 
-The netlist test was seen to fail once with the register modes set to `NOREG`
-in a copy of the buffer (266 of 289 tests failed on wrong payload bytes). The
-output test was seen to fail once with the two masking flops swapped in a copy
-(8 tests failed with a flipped bit not flagged).
+The netlist test was seen to fail with the register modes set to `NOREG` in a
+copy of the buffer (266 of 289 tests failed on wrong payload bytes). The
+output test was seen to fail with the two masking flops swapped in a copy (8
+tests failed with a flipped bit not flagged).
 
 ## Not run
 
