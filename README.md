@@ -110,7 +110,14 @@ the estimates to 79.22 to 82.88 MHz on the seeds placed. Commit ade8677
 gives each stream 16 tags and frees a sweep slot on a clean read, after
 which no page of the full-rate runs waits for `table_ready`
 (runs/sweep-tags.md). Commit 813bea6 joins these, and its checks are in
-runs/checks-813bea6.md. Release 1.1 is not recorded, because grade 8 has not
+runs/checks-813bea6.md. Commits up to 9a686ad then take the design from 90%
+back to 83% of the logic cells with no change at any unit's ports, each step
+checked in lock step against commit 813bea6 (runs/size-engine-rev3.md,
+runs/size-hash-rev3.md, runs/size-output-rev3.md), but its routes did not
+finish either (runs/full-size-runs-9a686ad.md). Commit 9729aa5 adds the
+transmitter's grade-7 timing work, the output buffer's block RAM output
+register and a second engine size round, and its checks are in
+runs/checks-9729aa5.md. Release 1.1 is not recorded, because grade 8 has not
 closed. Every figure below names the run
 that made it, and each run record gives its commit.
 
@@ -133,14 +140,15 @@ that made it, and each run record gives its commit.
   5,107, and on the mixed corpus 4,639 and 4,377, the slowest 4,950, all
   under the 5,234-cycle cap and the 4,995-cycle mean, with no page waiting
   for `table_ready`, back to back either (runs/sweep-tags.md).
-- In Verilator at a 75 MHz `core_clk` on commit 813bea6, with 16 tags, the
+- In Verilator at a 75 MHz `core_clk` on commits 813bea6 and 9729aa5, with 16 tags, the
   hammer corpus completes 120,006 pages a second at 120,000 offered with the
   largest latency 72.0 us and every page under the cap (slowest 5,070
   cycles), and the mixed corpus completes 119,986 pages a second with the
   largest latency 114.1 us and every page under the cap (slowest 4,814
   cycles). Text and pointer pages average 4,723 and 4,523 cycles on the
   hammer corpus and 4,557 and 4,347 on the mixed one, at grant rates of
-  90.3% to 94.7% (runs/checks-813bea6.md, runs/sweep-tags.md).
+  90.3% to 94.7% (runs/checks-813bea6.md, runs/checks-9729aa5.md,
+  runs/sweep-tags.md).
 - Both Murphi models pass within five minutes a run, and every broken variant
   ends in a counterexample, the revision-3 ones included: one round-robin
   order for both phases, both inserts of a head and its second on one row,
@@ -154,10 +162,10 @@ that made it, and each run record gives its commit.
   than 20 cycles with four streams of one phase and one of the other on one
   bank, and discarded seconds return nothing (runs/hash-pair-rev3.md).
 - The top-level bench covers 99.3% of the RTL lines with coverage points
-  (96.4% of all lines), and 99.5% (96.6%) with the unit benches, on commit
-  813bea6. A four-state Icarus run shows no unknown control signal after
+  (96.5% of all lines), and 99.5% (96.6%) with the unit benches, on commit
+  9729aa5. A four-state Icarus run shows no unknown control signal after
   reset, and the smoke scenario passes on the synthesized netlist
-  (runs/checks-813bea6.md).
+  (runs/checks-9729aa5.md).
 - Every clock crossing is listed in the clock and reset plan, and `make pnr`
   fails on a routed crossing whose capture cell the table lacks or whose delay
   exceeds a period of the faster clock, on any hold violation and on a log
@@ -177,6 +185,14 @@ that made it, and each run record gives its commit.
   ran in lock step with their own sources at commit 96fda14 on their benches'
   traffic, and a planted off-by-one compare failed each check
   (runs/lockstep-rev3.md).
+- On commit 9729aa5 the whole design takes 62,861 LUT equivalents, 2.1%
+  fewer than release 1.0, and no unit grows by more than a tenth over its
+  release 1.0 figure. The size work saved 6,810 logic cells with every
+  unit's ports unchanged cycle by cycle against commit 813bea6
+  (runs/checks-9729aa5.md).
+- Out of context on grade 7 the transmitter reaches 169.6 to 175.0 MHz and
+  the output unit's read side 172.9 to 200.4 MHz against about 166, on
+  three seeds each (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md).
 - Planted faults in the engine, hash banks, output unit, receiver, pin
   constraints and flow settings are each caught (`make mutation-test`,
   tests/mutation/faults.tsv).
@@ -184,13 +200,14 @@ that made it, and each run record gives its commit.
 ### Open
 
 Timing closure on grade 8 is open and release 1.1 is not recorded. The
-revision-3 RTL places on both grades, with `core_clk` estimated at 66.73 to
-82.88 MHz on grade 8 since commit 344f867, but at 90% of the logic cells no
-route has finished, so no routed figure exists for the revision
-(runs/full-size-runs-344f867.md, runs/placement-estimates-rev3.md). Grade 7
-is not closed. The whole design grows against release 1.0, the
-out-of-context targets of grade 7 are missed, and one page of the saturation
-run passes the cap by its own cycles. Everything open is in the known issues
+revision-3 RTL places on both grades, with `core_clk` estimated at 73.12 to
+79.61 MHz on grade 8 on commit 9a686ad, but no route of the revision has
+finished in three full-size attempts, the last at the 83% density at which
+release 1.0 routed, so no routed figure exists for the revision
+(runs/full-size-runs-9a686ad.md). Grade 7 is not closed. The hash unit and
+the engine miss their grade-7 out-of-context targets, the flip-flops grow
+against release 1.0, and one page of the saturation run passes the cap by
+its own cycles. Everything open is in the known issues
 below.
 
 ## Known issues
@@ -200,26 +217,26 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met, and not yet measured on revision 3. No route of the revision has finished: the four grade-8 seeds of commit 96fda14 were stopped with 16,856 to 45,734 arcs left after 1.7 to 2.8 hours of routing, and those of commit 344f867 with 27,884 to 60,755 arcs left after 3.1 hours (runs/full-size-runs-96fda14.md, runs/full-size-runs-344f867.md). The placer estimates `core_clk` at 66.73 to 77.29 MHz on commit 344f867, against 40.43 to 43.59 MHz on commit 96fda14 and 49.10 to 54.49 MHz on commit 2386688, which routed at 68.53 to 69.27 MHz. Two full-size attempts have been made on the revision-3 RTL, neither with a routed result. The best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md). Release 1.1 is not recorded. |
-| Routing effort | Not met. At 89% to 90% of the logic cells router1 no longer finishes: every seed of commits 96fda14 and 344f867 was stopped after 1.7 to 3.1 hours of routing with thousands of arcs left, clearing only a few hundred arcs a minute towards the end, against 71 to 83 minutes for a whole route of commit 2386688 at 83% (runs/full-size-runs-344f867.md, runs/full-size-runs-2386688.md). router2 diverged on commit 344f867 as on earlier commits. A better placement did not route faster, so the design must take fewer logic cells to be routed, and the growth of revision 3 is the cause (see the design size row). |
-| Grade 7 | Not closed. Seeds 1 and 2 of commit 344f867 placed `core_clk` at 66.40 and 55.45 MHz on grade 7 and did not finish routing (runs/full-size-runs-344f867.md), and the engine changes after it placed them at 71.60 and 68.07 MHz (runs/placement-estimates-rev3.md). The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). The receiver's framer loads the completion word from two flops recording its decisions, and the transmitter's visit register takes its load and shift from flops beside it, both aimed at the paths that missed on grade 7, but neither was routed at full size (runs/ooc-rx-grade7.md, runs/ooc-tx-grade7.md). The I/O budgets of doc/interface.rst now hold on grade 7 (runs/io-budgets-grade7.md). The pin plan, the floorplan and the clock and reset plan say what holds on grade 7, but the routed grade-7 crossing delays they must give are not known, and the grade-7 flash image and release 2.0 are not done. |
+| Timing closure on grade 8 | Not met, and not measured on revision 3. No route of the revision has finished in three full-size attempts: the grade-8 seeds of commit 96fda14 were stopped with 16,856 to 45,734 arcs left after 1.7 to 2.8 hours of routing, those of commit 344f867 with 27,884 to 60,755 left after 3.1 hours, and those of commit 9a686ad, at 83% of the logic cells, with 91,932 to 94,436 left after about 87 minutes (runs/full-size-runs-96fda14.md, runs/full-size-runs-344f867.md, runs/full-size-runs-9a686ad.md). The placer estimates `core_clk` at 73.12 to 79.61 MHz on commit 9a686ad. The best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md), and the cause of the misses before revision 3 was the grant loop that the revision takes out of one cycle. Release 1.1 is not recorded. |
+| Routing effort | Not met. router1 finishes no route of the revision-3 netlist. At 89% to 90% of the logic cells every seed of commits 96fda14 and 344f867 was stopped after 1.7 to 3.1 hours of routing with thousands of arcs left. The size work brought commit 9a686ad to 83%, the density at which release 1.0 routed in 70 to 93 minutes, but after an hour its seeds still had 92,000 to 105,000 arcs queued against 13,103 to 21,801 for release 1.0, and the queue fell by only a few thousand arcs in ten minutes (runs/full-size-runs-9a686ad.md). Density is therefore not the only cause. The netlist has about 7,500 more flip-flops than release 1.0, most in registered hops across the device, and the placer's wirelength rose from about 600,000 to 623,000 to 635,000. Where the overused wires sit was not mapped for this netlist. router2 diverged on commit 344f867 and, with its alternate weights, stalled at an overuse of about 35,000 on commit f558445. |
+| Grade 7 | Not closed. Seeds 1 and 2 of commit 9a686ad placed `core_clk` at 64.91 and 59.48 MHz on grade 7 and were stopped with 90,071 and 81,780 arcs left after about 87 minutes of routing (runs/full-size-runs-9a686ad.md); seeds 1 and 2 of commit 344f867 did not finish either. The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). Out of context, the transmitter and the output unit's read side now reach their grade-7 targets (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md), and the receiver's framer and the transmitter's visit, the paths that missed on the first grade-7 routes, were changed but not routed at full size. The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The pin plan, the floorplan and the clock and reset plan say what holds on grade 7, but the routed grade-7 crossing delays they must give are not known, and the grade-7 flash image and release 2.0 are not done. |
 | Transmit and receive clocks | Not measured on revision 3, whose routes did not finish. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold, `tx_clk` by only 0.6% and 0.9% on seeds 3 and 4 on the visit's shift register, which revision 3 now loads and shifts from local flops (runs/full-size-runs-2386688.md, runs/tx-visit-copy.md). |
 | Held data crossings | Not measured on revision 3. On commits 12664fa and 2386688 the largest held-word paths were 5.46 to 6.55 ns from `rx_clk` into `core_clk` and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md). |
-| Design size | Not met for the whole design. On commit 813bea6 no unit grows by more than a tenth over release 1.0 (engines 8.5%, hash unit 8.7% against its limit of 21,449 LUT equivalents, output units 1.1%), but the whole design grows from 64,230 to 68,239 LUT equivalents (6.2%) and from 40,811 to 49,551 flip-flops, and packs into about 90% of the logic cells against 83% (runs/checks-813bea6.md). The growth is the registers of revision 3: the request and grant registers and the arbiters' local copies of bank state in the hash unit, the engine's longer forwarding window and its store of ten positions, and the command hops' receive queues. The 16 tags and freed sweep slots added about 300 to the hash unit (runs/sweep-tags.md). The engines' figure moves by a few hundred LUT equivalents between commits from the mapper's choices alone. No unit was padded or cut. |
-| Out-of-context targets | Not met on grade 7. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 92.0 to 99.6 MHz on five seeds, with about six groups of endpoints within 0.5 ns of each other, the worst from the forwarded byte compare into the decided length (runs/ooc-engine-rev3.md). The hash unit reaches 85.55 and 83.7 MHz on seeds 1 and 3 (95.5 MHz on grade 8), limited by a bank's sweep reservation and read logic spread across the device and by a queue's ring read through a carry chain outside the lookup region; only one of three planned attempts was made (runs/ooc-hash-rev3.md). The transmitter reaches 153.9 to 163.3 MHz, the receiver 169.3 and 173.1 MHz and the completion queue 104.1 MHz (runs/ooc-tx-grade7.md, runs/command-completion-hops.md, runs/ooc-rx-grade7.md). The output unit's read side, now read through the DP16KD output register, reaches 172.9 to 200.4 MHz against 165 (runs/ooc-output-outreg.md). |
+| Design size | Met in LUT equivalents, not in flip-flops. On commit 9729aa5 the whole design takes 62,861 LUT equivalents against 64,230 at release 1.0 (-2.1%), and no unit grows by more than a tenth: engines 24,688 against 24,816, hash unit 19,183 against 19,499, output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 68,910 logic cells (82%). The flip-flops grew from 40,811 to 48,393 (+18.6%), the registers of revision 3's hops, and may be behind the routing effort above (runs/checks-9729aa5.md). No function was cut and nothing was padded. |
+| Out-of-context targets | Not met on grade 7 for the engine and the hash unit. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. On commit 9729aa5 the engine reaches 97.0 and 99.2 MHz on seeds 1 and 2, its worst path from the forwarding history's distributed RAM into the decided length with 7.2 to 7.4 ns of routing in 10.1 to 10.3 ns, as on earlier commits (runs/checks-9729aa5.md, runs/ooc-engine-rev3.md). The hash unit of commit 9a686ad reaches 81.0 and 85.6 MHz on seeds 1 and 3 (85.55 and 83.7 MHz before its size work), limited by a bank's sweep logic and by a queue's ring read through a carry chain (runs/checks-9729aa5.md, runs/ooc-hash-rev3.md); only one of three planned attempts on its grade-7 paths was made. The transmitter reaches 169.6 to 175.0 MHz, the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |
 | Tag waits | Removed in the runs. With eight tags one page of `make fullrate` waited 9,374 cycles for `table_ready` and took 11,046 against the 5,234-cycle cap, because short zero and random pages spent a stream's tags within the two sweep passes, of about 13,800 cycles each, that free a tag. A stream now has 16 tags and a clean sweep read frees its slot, and neither `make fullrate`, `make hammer` nor `make saturate` has a page waiting for `table_ready`; the cycle model shows none at 120,000 pages a second, back to back or through the receiver's dispatch (runs/sweep-tags.md). The latency derivation still does not cover such a wait, so a load that ends 16 pages a stream within two passes would again pass the cap. |
-| Saturation run | `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completes 128,131 pages a second on commit 813bea6 with a largest latency of 132.4 us, but one page passes the cap by its own cycles: 5,261 from its start, 5,271 in all (runs/checks-813bea6.md). With eight tags the run also had two pages over the cap after waits for `table_ready` and a latency of 254.4 us (runs/full-size-runs-96fda14.md). Revision 3 adds cycles to each page (a result a cycle later, a second's restart a cycle longer), and the cycle model gives a pointer page 5,200 cycles at this load (runs/sweep-tags.md). |
-| 16-tag entry | The hash entry now holds a valid bit, a 4-bit tag and the position, in place of the stored stream and a 3-bit tag. It was specified, modelled and tested (runs/sweep-tags.md), but it came after the design review of doc/design_review.rst, and no finding was revisited for it. `make model` passes unchanged, because the pipeline model's two tags stand for any count. Out-of-context timing and place and route of the change were not run, and the freed slot adds a term to each sweep slot's next state, whose logic is already on the hash unit's worst grade-7 paths. |
+| Saturation run | `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completes 128,131 pages a second on commits 813bea6 and 9729aa5 with a largest latency of 132.4 us, but one page passes the cap by its own cycles: 5,261 from its start, 5,271 in all (runs/checks-813bea6.md). With eight tags the run also had two pages over the cap after waits for `table_ready` and a latency of 254.4 us (runs/full-size-runs-96fda14.md). Revision 3 adds cycles to each page (a result a cycle later, a second's restart a cycle longer), and the cycle model gives a pointer page 5,200 cycles at this load (runs/sweep-tags.md). |
+| 16-tag entry | The hash entry holds a valid bit, a 4-bit tag and the position, in place of the stored stream and a 3-bit tag. It was specified, modelled and tested (runs/sweep-tags.md), and doc/design_review.rst now names the tests of DR-02, DR-09 and DR-17 that run on it. `make model` passes unchanged, because the pipeline model's two tags stand for any count. It was placed on grades 8 and 7 with commit 9a686ad, whose routes did not finish, so its routed timing is unknown. The freed slot adds a term to each sweep slot's next state, on logic that is already on the hash unit's worst grade-7 paths. |
 | Design aim | Text pages on the hammer corpus average 4,723 engine cycles in the RTL and 4,793 in the cycle model, above the 4,700-cycle aim and within the 4,995-cycle limit (runs/sweep-tags.md). |
 | Paired-lookup bench | `make hash-pair-mutant` catches the 13 planted faults it runs. It catches no-lookup-cancel at seed 1 only by two chance hits in its random traffic, where the block RAM model's corrupted read of a row being erased gave the looked-up tag, and before the 16 tags it missed that fault at seed 1. A directed lookup in the erase cycle is still needed. Four faults of the hash unit's list are left out, each with its reason in mk/hash_pair.mk, the new hold-clean-slot among them because the bench does not time sweep passes (runs/sweep-tags.md). The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
 | Pipeline model limits | The pipeline model's 6-position pages cannot show that the forwarding window must reach 12 cycles or that 8 credits are needed: 5 to 8 credits pass alike. An odd booking distance is caught only by a check written for it, because the pages are too short to starve a stream. The sweep's port reservation, its 16-cycle timer and the tag hold are not modelled, and the page-start wait cannot be bounded from below. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline-rev3.md). |
-| Lock-step checks | The lock-step checks take their references from commit 813bea6, so the engine, hash unit and output unit now compare with their own copies and only guard later changes. `make engine-lockstep` and `make output-lockstep` pass. `make hash-lockstep` passes at seeds 1 and 2 with and without hand-back. The transmitter's check keeps commit 96fda14 and last passed on commit fe6f1f7. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks are not equivalence proofs (runs/lockstep-rev3.md). |
+| Lock-step checks | The engine, hash unit and output unit checks take their references from commit 813bea6, and every step of the size work passed them with no difference; on commit 9729aa5 they pass. `make hash-lockstep` passes at seeds 1 and 2 with and without hand-back since the hash bench's reset fix. The transmitter's check keeps commit 96fda14 and passed on the transmitter's grade-7 work, and the new `make completion-queue-lockstep` compares the completion queue with its netlist at commit 813bea6. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks run bench traffic and are not equivalence proofs (runs/lockstep-rev3.md). |
 | Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the revision-3 timing. |
 | Resync snapshot and late headers | A header accepted more than 8 `rx_clk` cycles after a snapshot capture is claimed but not listed. The protocol relies on the host cutting such a frame, which is a framing loss and brings a second resync that lists the page. The bench host does not cut frames, so the receiver test reports these cases without failing (runs/protocol-findings.md). |
 | Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
 | Four-state run of the hash unit as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, with the block RAM model for the DP16KD, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
 | Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). |
-| Output unit block RAM | The output buffer now reads its DP16KD through the output register, instantiated because Yosys does not map it, and its read side meets 165 MHz out of context on grade 7 on three seeds. The parity check behind it costs 15 to 23 more logic cells per output unit, and the whole design was not packed or routed with the change (runs/ooc-output-outreg.md). |
+| Output unit block RAM | The output buffer reads its DP16KD through the output register, instantiated because Yosys does not map it, and its read side meets 165 MHz out of context on grade 7 on three seeds. The parity check behind it costs 15 to 23 more logic cells per output unit (runs/ooc-output-outreg.md). The whole design with the change packs into 68,910 logic cells but was not routed. |
 | Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
 | Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. The routed configuration of revision 3 has not been packed into a flash image. |
 
