@@ -73,10 +73,9 @@ device (the request and grant registers of the lookup loop, the arbiters'
 local copies of bank state, the command and completion hops), and the
 placer's wirelength rose from 590,000 to 605,000 on commit 344f867 to
 623,000 on commit f558445 and stayed at 622,000 to 635,000 here, although
-the logic cells fell by 5,800. Where the overused
-wires sit was not mapped for this netlist; a router2 heat map of the
-placement, as in runs/pnr-grade8-congestion.md, is the next step, together
-with a floorplan run that frees the engines' page buffer rows.
+the logic cells fell by 5,800. The router2 heat map
+below puts most of the overuse on the hash banks' result and insert wires and
+the output units' buffer writes.
 
 With no route finished there is no routed figure, worst path, hold result,
 crossing delay or configuration for this commit.
@@ -85,6 +84,36 @@ The placement of seed 3 of grade 8, from `python3 flow/placement_png.py
 build/pnr-grade8-seed3/placed.svg runs/pictures/placement-grade8-9a686ad-seed3.png 3`:
 
 ![Placement density, commit 9a686ad, grade 8, seed 3](pictures/placement-grade8-9a686ad-seed3.png)
+
+## Congestion map
+
+The netlist was placed again on seed 3 of grade 8 and routed with router2 and
+`--router2-heatmap`, only to read where the overuse sits, as was done for
+commit 23149ca (runs/pnr-grade8-congestion.md). Overuse by the unit of the
+net, against the unit's share of the LUT equivalents:
+
+| Unit | Iteration 1 | Iteration 3 | Iteration 5 | Share of LUT equivalents |
+|---|---:|---:|---:|---:|
+| hash banks (`table_unit.banks`) | 23.8% | 27.3% | 29.7% | about 24% |
+| output units (`engines[i].packer`) | 19.5% | 21.2% | 23.4% | 16% |
+| engines (`engines[i].engine`) | 29.5% | 21.8% | 14.8% | 40% |
+| lookup queues (`table_unit.queues`) | 4.4% | 5.0% | 5.2% | 4% |
+| transmitter | 2.6% | 2.9% | 3.0% | 3% |
+
+    Info:     iter=5 wires=1482154 overused=43154 overuse=44699 archfail=NA
+
+The overused wires concentrate on the hash banks' result and insert side,
+not on the grant loop: at iteration 5 the busiest nets are each bank's
+`port_hit` (5,498), its insert position select `write_position` (3,597), its
+read data `ram_q` (2,679) and the head positions brought to every bank
+(1,490), then the output units' buffer write data (4,479 over two names). By
+place, the densest 10 by 10 tile windows lie right of the lookup region
+(x 85 to 100, y 30 to 50, 4.0% of the overuse in one window) and on the
+left at x 15 to 30, y 55 to 65. The positions of every pair go to all
+sixteen banks and every bank's results to every pair, so these nets cross
+the hash region whatever the placement, and the next attempt should start
+there: fewer position bits carried to the banks or a local copy per group of
+banks.
 
 ## Router2 on the 90% netlist
 
