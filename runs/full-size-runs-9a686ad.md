@@ -44,15 +44,15 @@ minutes. The placer's estimates, in MHz:
 
 No route finished. Arcs left in router1's queue by router time:
 
-| Grade, seed | 15 minutes | 30 minutes | 1 hour | At the stop |
-|---|---:|---:|---:|---:|
-| 8, 1 | 168,305 | 138,367 | 104,841 | 93,164 at 88 minutes |
-| 8, 2 | 143,657 | 119,070 | 97,006 | 94,436 at 86 minutes |
-| 8, 3 | 148,010 | 122,592 | 101,437 | 91,932 at 88 minutes |
-| 8, 4 | 144,213 | 125,405 | 104,375 | 94,173 at 87 minutes |
-| 7, 1 | 166,557 | 132,663 | 98,319 | 90,071 at 87 minutes |
-| 7, 2 | 144,926 | 111,349 | 92,079 | 81,780 at 87 minutes |
-| release 1.0, grade 8, seeds 1 and 2 | 79,100 to 109,425 | 41,578 to 62,063 | 13,103 to 21,801 | routed in 70 and 93 minutes |
+| Grade, seed | 15 minutes | 30 minutes | 1 hour | 1.5 hours | At the stop |
+|---|---:|---:|---:|---:|---:|
+| 8, 1 | 168,305 | 138,367 | 104,841 | 93,085 | 87,396 at 122 minutes |
+| 8, 2 | 143,657 | 119,070 | 97,006 | 94,438 | 86,415 at 122 minutes |
+| 8, 3 | 148,010 | 122,592 | 101,437 | 90,573 | 84,393 at 122 minutes |
+| 8, 4 | 144,213 | 125,405 | 104,375 | 94,112 | 87,415 at 123 minutes |
+| 7, 1 | 166,557 | 132,663 | 98,319 | 89,391 | 83,247 at 122 minutes |
+| 7, 2 | 144,926 | 111,349 | 92,079 | 81,254 | 75,584 at 120 minutes |
+| release 1.0, grade 8, seeds 1 and 2 | 79,100 to 109,425 | 41,578 to 62,063 | 13,103 to 21,801 | | routed in 70 and 93 minutes |
 
 The netlist of commit edf1973 (86%, before the hash unit's size work) was
 placed and routed in the same way first and stopped after about 33 minutes of
@@ -64,8 +64,9 @@ to 79.69 MHz on grade 8 and 64.34 MHz on grade 7.
 
 At the density of release 1.0 the revision-3 netlist routes no faster than
 it did at 90%: after an hour each seed still has 92,000 to 105,000 arcs in the
-queue, five to seven times as many as release 1.0 at the same time, and the
-queue falls by only a few thousand arcs in ten minutes. Density is therefore
+queue, five to seven times as many as release 1.0 at the same time, and in
+the last half hour before the stop the queue fell by only 3,000 to 7,000
+arcs. Density is therefore
 not the only cause, and the conclusion of runs/full-size-runs-344f867.md that
 fewer cells would be enough does not hold. The netlist has 7,500 more
 flip-flops than release 1.0, most of them registered hops that cross the
