@@ -218,7 +218,7 @@ here with its reason.
 | Item | Status and reason |
 |---|---|
 | Timing closure on grade 8 | Not met, and not measured on revision 3. No route of the revision has finished in three full-size attempts: the grade-8 seeds of commit 96fda14 were stopped with 16,856 to 45,734 arcs left after 1.7 to 2.8 hours of routing, those of commit 344f867 with 27,884 to 60,755 left after 3.1 hours, and those of commit 9a686ad, at 83% of the logic cells, with 84,393 to 87,415 left after about two hours (runs/full-size-runs-96fda14.md, runs/full-size-runs-344f867.md, runs/full-size-runs-9a686ad.md). The placer estimates `core_clk` at 73.12 to 79.61 MHz on commit 9a686ad. The best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md), and the cause of the misses before revision 3 was the grant loop that the revision takes out of one cycle. Release 1.1 is not recorded. |
-| Routing effort | Not met. router1 finishes no route of the revision-3 netlist. At 89% to 90% of the logic cells every seed of commits 96fda14 and 344f867 was stopped after 1.7 to 3.1 hours of routing with thousands of arcs left. The size work brought commit 9a686ad to 83%, the density at which release 1.0 routed in 70 to 93 minutes, but after an hour its seeds still had 92,000 to 105,000 arcs queued against 13,103 to 21,801 for release 1.0, and in the last half hour before the stop, at about two hours, the queue fell by only 3,000 to 7,000 arcs (runs/full-size-runs-9a686ad.md). Density is therefore not the only cause. The netlist has about 7,500 more flip-flops than release 1.0, most in registered hops across the device, and the placer's wirelength rose from about 600,000 to 623,000 to 635,000. A router2 heat map of its placement puts the overuse on the hash banks' result and insert wires (each bank's hit flags, read data and insert position select, the positions brought to every bank) and on the output units' buffer writes, at 1.2 and 1.5 times their share of the logic, while the engines stay well under theirs. router2 diverged on commit 344f867 and, with its alternate weights, stalled at an overuse of about 35,000 on commit f558445. |
+| Routing effort | Not met. router1 finishes no route of the revision-3 netlist. At 89% to 90% of the logic cells every seed of commits 96fda14 and 344f867 was stopped after 1.7 to 3.1 hours of routing with thousands of arcs left. The size work brought commit 9a686ad to 83%, the density at which release 1.0 routed in 70 to 93 minutes, but after an hour its seeds still had 92,000 to 105,000 arcs queued against 13,103 to 21,801 for release 1.0, and in the last half hour before the stop, at about two hours, the queue fell by only 5,700 to 8,000 arcs (runs/full-size-runs-9a686ad.md). Density is therefore not the only cause. The netlist has about 7,500 more flip-flops than release 1.0, most in registered hops across the device, and the placer's wirelength rose from about 600,000 to 623,000 to 635,000. A router2 heat map of its placement puts the overuse on the hash banks' result and insert wires (each bank's hit flags, read data and insert position select, the positions brought to every bank) and on the output units' buffer writes, at 1.2 and 1.5 times their share of the logic, while the engines stay well under theirs. router2 diverged on commit 344f867 and, with its alternate weights, stalled at an overuse of about 35,000 on commit f558445. |
 | Grade 7 | Not closed. Seeds 1 and 2 of commit 9a686ad placed `core_clk` at 64.91 and 59.48 MHz on grade 7 and were stopped with 83,247 and 75,584 arcs left after about two hours of routing (runs/full-size-runs-9a686ad.md); seeds 1 and 2 of commit 344f867 did not finish either. The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). Out of context, the transmitter and the output unit's read side now reach their grade-7 targets (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md), and the receiver's framer and the transmitter's visit, the paths that missed on the first grade-7 routes, were changed but not routed at full size. The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The pin plan, the floorplan and the clock and reset plan say what holds on grade 7, but the routed grade-7 crossing delays they must give are not known, and the grade-7 flash image and release 2.0 are not done. |
 | Transmit and receive clocks | Not measured on revision 3, whose routes did not finish. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold, `tx_clk` by only 0.6% and 0.9% on seeds 3 and 4 on the visit's shift register, which revision 3 now loads and shifts from local flops (runs/full-size-runs-2386688.md, runs/tx-visit-copy.md). |
 | Held data crossings | Not measured on revision 3. On commits 12664fa and 2386688 the largest held-word paths were 5.46 to 6.55 ns from `rx_clk` into `core_clk` and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md). |

@@ -65,7 +65,7 @@ to 79.69 MHz on grade 8 and 64.34 MHz on grade 7.
 At the density of release 1.0 the revision-3 netlist routes no faster than
 it did at 90%: after an hour each seed still has 92,000 to 105,000 arcs in the
 queue, five to seven times as many as release 1.0 at the same time, and in
-the last half hour before the stop the queue fell by only 3,000 to 7,000
+the last half hour before the stop the queue fell by only 5,700 to 8,000
 arcs. Density is therefore
 not the only cause, and the conclusion of runs/full-size-runs-344f867.md that
 fewer cells would be enough does not hold. The netlist has 7,500 more
