@@ -25,7 +25,7 @@ if [ -n "${FLOORPLAN:-}" ]; then floorplan_option=(--pre-place "$FLOORPLAN"); fi
 echo "ooc: placing and routing $top at $freq MHz, grade $speed, seed $seed, floorplan ${FLOORPLAN:-none}"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
   --json "$out/$top.json" --out-of-context --placer static "${floorplan_option[@]}" \
-  --freq "$freq" --report "$out/report.json" --log "$out/pnr.log" --quiet || true
+  --freq "$freq" --report "$out/report.json" --detailed-timing-report --log "$out/pnr.log" --quiet || true
 
 # fail on a missing report, never read it as a pass
 if [ ! -s "$out/report.json" ]; then
