@@ -76,7 +76,7 @@ HASH_MUTANT_SED_single-order := -e 's/^      order <= order_other;$$//' -e 's/or
 HASH_MUTANT_FILE_both-write := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_both-write := -e 's/!(same_row && !booked_second\[lzo_pkg::INSERT_DELAY\]\[p\] && booked_keep\[1-p\]);/1'"'"'b1;/'
 HASH_MUTANT_FILE_hold-clean-slot := rtl/hash/hash_bank.sv
-HASH_MUTANT_SED_hold-clean-slot := -e "s/if (slot_timer\[i\] == 4'd5 && !slot_stale\[i\]) begin/if (1'b0) begin/"
+HASH_MUTANT_SED_hold-clean-slot := -e "s/if (slot_timer\[i\] == 4'd5 && !stale_found) begin/if (1'b0) begin/"
 HASH_MUTANT_FILE_unnamed-second-keep := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_unnamed-second-keep := -e 's/|(second_booked\[p\] & keep_arrived & second_arrived);/|(second_booked[p] \& keep_arrived);/'
 HASH_MUTANT_FILE_early-result := rtl/hash/lookup_queue.sv

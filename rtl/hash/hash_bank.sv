@@ -446,7 +446,7 @@ module hash_bank
   always_comb begin
     release_booking = '0;
     for (int i = 0; i < SWEEP_SLOTS; i++)
-      if (slot_state[i] == SLOT_FLIGHT && slot_timer[i] == 4'd5 && !slot_stale[i])
+      if (slot_state[i] == SLOT_FLIGHT && slot_timer[i] == 4'd5 && !stale_found)
         release_booking[slot_port[i]] = 1'b1;
   end
 
@@ -605,9 +605,13 @@ module hash_bank
     end
   end
 
-  // Keep the valid bit and tag read by the sweep
-  always_ff @(posedge core_clk)
-    sweep_entry <= ram_q[booked_sweep[3][1]][ENTRY_BITS-1 -: 1+lzo_pkg::TAG_BITS];
+  // Keep the valid bit and tag read by the sweep, with the row's stream
+  logic [STREAM_BITS-1:0] sweep_stream;
+
+  always_ff @(posedge core_clk) begin
+    sweep_entry  <= ram_q[booked_sweep[3][1]][ENTRY_BITS-1 -: 1+lzo_pkg::TAG_BITS];
+    sweep_stream <= booked_row[3][booked_sweep[3][1]][ROW_BITS-1 -: STREAM_BITS];
+  end
 
   // Reserve a port for a sweep that has waited too long
   always_comb begin
@@ -631,19 +635,18 @@ module hash_bank
 
   // Judge whether the entry read by the sweep four cycles ago is stale. An
   // entry with the current tag counts as stale while its stream waits for
-  // table_ready, because the tag can come round again during a pass.
-  logic                   found_stale;
+  // table_ready, because the tag can come round again during a pass. The
+  // judgement is registered and used by the slot a cycle later, so the tag
+  // select and compare end at a register of their own.
+  logic found_stale;
+  logic stale_found;
 
   always_comb begin
-    logic                   port;
-    logic [STREAM_BITS-1:0] row_stream;
-    logic [lzo_pkg::TAG_BITS-1:0]    entry_tag;
-    port         = booked_sweep[4][1];
-    row_stream   = booked_row[4][port][ROW_BITS-1 -: STREAM_BITS];
-    entry_tag    = sweep_entry[lzo_pkg::TAG_BITS-1:0];
-    found_stale  = sweep_entry[lzo_pkg::TAG_BITS] &&
-                   !(entry_tag == current_tag[row_stream] && tag_ready[row_stream]);
+    found_stale = sweep_entry[lzo_pkg::TAG_BITS] &&
+                  !(sweep_entry[lzo_pkg::TAG_BITS-1:0] == current_tag[sweep_stream] && tag_ready[sweep_stream]);
   end
+
+  always_ff @(posedge core_clk) stale_found <= found_stale;
 
   // Hand out rows and step the slots
   logic [SWEEP_SLOTS-1:0] slot_take;
@@ -712,11 +715,11 @@ module hash_bank
             slot_timer[i] <= slot_timer[i] + 1'b1;
             if (slot_match[i])
               slot_cancel[i] <= 1'b1;
-            if (slot_timer[i] == 4'd4)
-              slot_stale[i] <= found_stale;
+            if (slot_timer[i] == 4'd5)
+              slot_stale[i] <= stale_found;
 
             // free the slot once its row is judged clean
-            if (slot_timer[i] == 4'd5 && !slot_stale[i]) begin
+            if (slot_timer[i] == 4'd5 && !stale_found) begin
               slot_state[i] <= SLOT_IDLE;
               slot_timer[i] <= '0;
             end

@@ -95,7 +95,12 @@ module hash_banks_tb
     assign debug_slot_row[k]    = unit.banks.banks[k].bank.slot_row;
     assign debug_slot_count[k]  = unit.banks.banks[k].bank.slot_timer;
     assign debug_slot_age[k]    = unit.banks.banks[k].bank.slot_timer;
-    assign debug_slot_stale[k]  = unit.banks.banks[k].bank.slot_stale;
+    // show a flight's judgement from count 5, the cycle it is used in
+    for (genvar i = 0; i < 2; i++) begin : stale
+      assign debug_slot_stale[k][i] = unit.banks.banks[k].bank.slot_state[i] == 2'd2 &&
+                                      unit.banks.banks[k].bank.slot_timer[i] == 4'd5 ?
+                                      unit.banks.banks[k].bank.stale_found : unit.banks.banks[k].bank.slot_stale[i];
+    end
     assign debug_ram_write[k]   = unit.banks.banks[k].bank.ram_write_q;
     assign debug_ram_address[k] = unit.banks.banks[k].bank.ram_address;
     assign debug_request[k]     = unit.banks.banks[k].bank.request;
