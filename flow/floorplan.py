@@ -27,6 +27,7 @@ FIXED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", 
                "ODDRX2F", "DELAYF", "DELAYG", "ECLKBRIDGECS", "DQSBUFM", "OSCG", "GSR", "SEDGA",
                "TRELLIS_ECLKBUF", "ECLKDDR", "DDRDLL", "DLLDELD"}
 CONSTANT_DRIVERS = {"VCC", "GND"}
+PACKER_CONSTANTS = ("$PACKER_VCC", "$PACKER_GND")
 
 
 def attribute(cell, key):
@@ -47,7 +48,7 @@ def parameter(cell, key):
 unit = os.environ.get("FLOORPLAN_UNIT", "full")
 hash_prefix = re.compile(HASH_CELLS["hash_unit" if unit == "hash_unit" else "full"])
 loop = set()
-found = {"queue and arbiter registers": 0, "queue ring cells": 0, "loop logic cells": 0}
+found = {"queue and arbiter registers": 0, "queue ring cells": 0, "loop logic cells": 0, "loop carry cells": 0}
 for name, cell in ctx.cells:
     if not hash_prefix.search(name):
         continue
@@ -58,25 +59,61 @@ for name, cell in ctx.cells:
         loop.add(name)
         found["queue ring cells"] += 1
 
-# Add the logic fed only from the loop, until nothing changes
+# Add the logic fed only from the loop, until nothing changes. A carry
+# chain is one piece, which joins when every input of every cell in it comes
+# from the loop, so the queues' compares sit beside the ring and registers
+# they read. Chains fed from elsewhere, such as the banks' counters, stay with
+# the placer.
 logic = []
+chain_of = {}
+carry_driver = {}
 for name, cell in ctx.cells:
-    if cell.type == "TRELLIS_COMB" and parameter(cell, "MODE") in ("", "LOGIC") and hash_prefix.search(name):
-        drivers = []
-        for port, info in cell.ports:
-            if str(info.type) == "PortType.PORT_IN" and info.net is not None:
-                driver = info.net.driver.cell
-                if driver is not None and driver.type not in CONSTANT_DRIVERS:
-                    drivers.append(driver.name)
-        logic.append((name, drivers))
+    if cell.type != "TRELLIS_COMB" or not hash_prefix.search(name):
+        continue
+    mode = parameter(cell, "MODE")
+    if mode not in ("", "LOGIC", "CCU2"):
+        continue
+    drivers = []
+    for port, info in cell.ports:
+        if str(info.type) == "PortType.PORT_IN" and info.net is not None:
+            driver = info.net.driver.cell
+            if driver is not None and driver.type not in CONSTANT_DRIVERS and \
+                    not driver.name.startswith(PACKER_CONSTANTS):
+                drivers.append(driver.name)
+                if str(port) == "FCI":
+                    carry_driver[name] = driver.name
+    logic.append((name, drivers))
+    if mode == "CCU2":
+        chain_of[name] = name
+
+# Join the cells of each carry chain along their carry nets
+def chain_root(name):
+    while chain_of[name] != name:
+        chain_of[name] = chain_of[chain_of[name]]
+        name = chain_of[name]
+    return name
+
+for name, driver in carry_driver.items():
+    if name in chain_of and driver in chain_of:
+        chain_of[chain_root(name)] = chain_root(driver)
+
+pieces = {}
+for name, drivers in logic:
+    key = chain_root(name) if name in chain_of else name
+    cells, inputs = pieces.setdefault(key, ([], set()))
+    cells.append(name)
+    inputs.update(drivers)
+for cells, inputs in pieces.values():
+    inputs.difference_update(cells)
 
 changed = True
 while changed:
     changed = False
-    for name, drivers in logic:
-        if name not in loop and drivers and all(driver in loop for driver in drivers):
-            loop.add(name)
-            found["loop logic cells"] += 1
+    for cells, inputs in pieces.values():
+        if cells[0] not in loop and inputs and all(driver in loop for driver in inputs):
+            loop.update(cells)
+            kind = "loop carry cells" if cells[0] in chain_of else "loop logic cells"
+            found[kind] += len(cells)
             changed = True
 
 for kind, count in found.items():
