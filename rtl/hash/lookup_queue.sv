@@ -95,6 +95,7 @@ module lookup_queue
   logic [INDEX_BITS-1:0]                   write_index;
   logic [3:0][INDEX_BITS-1:0]              front_index;
   logic [COUNT_BITS-1:0]                   stored;
+  logic [3:0]                              filled;
   logic [1:0]                              in_flight;
   logic                                    outcome_void;
   logic [lzo_pkg::POSITION_BITS-1:0]       tail_position;
@@ -114,30 +115,43 @@ module lookup_queue
 
   // Take out the entries whose grants arrived. The grant register holds the
   // grants of this stream only in its own phase, and an outcome made void by
-  // a flush or a drop in the cycle between is ignored.
+  // a flush or a drop in the cycle between is ignored. The entries left are
+  // told by the registered flags filled (bit k set when more than k entries
+  // are stored), so no subtraction lies between the grant register and the
+  // request wires.
   logic                   outcome;
   logic                   take_head;
   logic                   take_second;
   logic [1:0]             taken;
+  logic [2:0]             taken_one;
   logic                   flush;
   logic [COUNT_BITS-1:0]  remaining;
   logic                   live;
+  logic                   two_left;
+  logic                   one_left;
 
   always_comb begin
     outcome     = present && !outcome_void;
     take_head   = outcome && grant_head_q;
     take_second = take_head && grant_second_q;
     taken       = 2'(take_head) + 2'(take_second);
+    taken_one   = {take_second, take_head && !take_second, !take_head};
     flush       = arrival_epoch != queue_epoch;
     remaining   = flush ? '0 : stored - COUNT_BITS'(taken);
-    live        = remaining != '0;
+    live        = !flush && |(taken_one & filled[2:0]);
+    two_left    = !flush && |(taken_one & filled[3:1]);
+    one_left    = live && !two_left;
   end
 
   // Drop entries below the skip bound, which is the arriving skip or the
   // last skip of the epoch. Positions rise along the queue, so a dropped tail
   // means every entry goes, and otherwise the head alone goes, one a cycle.
-  // Entries waiting for their grants are never dropped one at a time.
+  // Entries waiting for their grants are never dropped one at a time. The
+  // compares take the bound without the flush, which leaves no entry live
+  // and lets every arrival stay, so the epoch compare is not in front of the
+  // carry chains.
   logic [lzo_pkg::POSITION_BITS-1:0] bound;
+  logic [lzo_pkg::POSITION_BITS-1:0] compare_bound;
   logic [2:0]                        front_below;
   logic                              head_below;
   logic                              tail_below;
@@ -148,13 +162,14 @@ module lookup_queue
   logic                              void_next;
 
   always_comb begin
-    bound = skip_arrived ? skip_target : flush ? '0 : skip_bound;
+    bound         = skip_arrived ? skip_target : flush ? '0 : skip_bound;
+    compare_bound = skip_arrived ? skip_target : skip_bound;
     for (int i = 0; i < 3; i++)
-      front_below[i] = front_position[i] < bound;
-    tail_below      = tail_position < bound;
+      front_below[i] = front_position[i] < compare_bound;
+    tail_below      = tail_position < compare_bound;
     all_dropped     = live && tail_below;
     head_dropped    = live && !all_dropped && head_below && (present || in_flight == '0);
-    arrival_dropped = arrival_valid && arrival_position < bound;
+    arrival_dropped = arrival_valid && arrival_position < compare_bound && (skip_arrived || !flush);
     arrival_store   = arrival_valid && !arrival_dropped;
     void_next       = !present && in_flight != '0 && (flush || all_dropped);
   end
@@ -179,15 +194,13 @@ module lookup_queue
   logic [lzo_pkg::HASH_BITS-1:0]      second_hash;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      head_pick[i]   = i < 3 && live && taken == 2'(i);
-      second_pick[i] = i > 0 && remaining >= COUNT_BITS'(2) && taken == 2'(i - 1);
-    end
+    head_pick      = {1'b0, {3{!flush}} & filled[2:0] & taken_one};
+    second_pick    = {{3{!flush}} & filled[3:1] & taken_one, 1'b0};
     head_arrival   = !live;
-    second_arrival = remaining < COUNT_BITS'(2);
+    second_arrival = !two_left;
     head_below     = |(front_below & head_pick[2:0]);
     head_valid     = present && (live ? !head_below && !all_dropped : arrival_store);
-    second_valid   = head_valid && (remaining >= COUNT_BITS'(2) || (remaining == COUNT_BITS'(1) && arrival_store));
+    second_valid   = head_valid && (two_left || (one_left && arrival_store));
 
     head_zero       = head_arrival && arrival_zero;
     head_position   = {lzo_pkg::POSITION_BITS{head_arrival}} & arrival_position;
@@ -232,6 +245,7 @@ module lookup_queue
       write_index   <= '0;
       front_index   <= {3'd3, 3'd2, 3'd1, 3'd0};
       stored        <= '0;
+      filled        <= '0;
       in_flight     <= '0;
       outcome_void  <= 1'b0;
       tail_position <= '0;
@@ -243,6 +257,8 @@ module lookup_queue
       for (int i = 0; i < 4; i++)
         front_index[i] <= read_next + INDEX_BITS'(i);
       stored      <= stored_next;
+      for (int k = 0; k < 4; k++)
+        filled[k] <= stored_next > COUNT_BITS'(k);
       if (present)
         in_flight <= 2'(head_valid) + 2'(second_valid);
       else if (void_next)
