@@ -49,7 +49,7 @@ module lookup_queue
   logic [lzo_pkg::HASH_BITS-1:0]      arrival_hash;
   logic [lzo_pkg::EPOCH_BITS-1:0]     arrival_epoch;
   logic                               skip_arrived;
-  logic [lzo_pkg::POSITION_BITS-1:0]  skip_target;
+  logic [lzo_pkg::POSITION_BITS-1:0]  compare_bound;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -59,7 +59,7 @@ module lookup_queue
       arrival_hash     <= '0;
       arrival_epoch    <= '0;
       skip_arrived     <= 1'b0;
-      skip_target      <= '0;
+      compare_bound    <= '0;
       page_end_arrived <= 1'b0;
     end else begin
       arrival_valid    <= request_valid;
@@ -68,7 +68,7 @@ module lookup_queue
       arrival_hash     <= request_hash;
       arrival_epoch    <= request_epoch;
       skip_arrived     <= skip_valid;
-      skip_target      <= skip_position;
+      compare_bound    <= skip_valid ? skip_position : bound;
       page_end_arrived <= page_end;
     end
   end
@@ -100,7 +100,6 @@ module lookup_queue
   logic                                    outcome_void;
   logic [lzo_pkg::POSITION_BITS-1:0]       tail_position;
   logic [lzo_pkg::EPOCH_BITS-1:0]          queue_epoch;
-  logic [lzo_pkg::POSITION_BITS-1:0]       skip_bound;
   logic                                    grant_head_q;
   logic                                    grant_second_q;
 
@@ -148,10 +147,9 @@ module lookup_queue
   // means every entry goes, and otherwise the head alone goes, one a cycle.
   // Entries waiting for their grants are never dropped one at a time. The
   // compares take the bound without the flush, which leaves no entry live
-  // and lets every arrival stay, so the epoch compare is not in front of the
-  // carry chains.
+  // and lets every arrival stay. That bound is loaded with the arriving skip
+  // beside the arrival registers, so the carry chains start at a register.
   logic [lzo_pkg::POSITION_BITS-1:0] bound;
-  logic [lzo_pkg::POSITION_BITS-1:0] compare_bound;
   logic [2:0]                        front_below;
   logic                              head_below;
   logic                              tail_below;
@@ -162,8 +160,7 @@ module lookup_queue
   logic                              void_next;
 
   always_comb begin
-    bound         = skip_arrived ? skip_target : flush ? '0 : skip_bound;
-    compare_bound = skip_arrived ? skip_target : skip_bound;
+    bound = flush && !skip_arrived ? '0 : compare_bound;
     for (int i = 0; i < 3; i++)
       front_below[i] = front_position[i] < compare_bound;
     tail_below      = tail_position < compare_bound;
@@ -250,7 +247,6 @@ module lookup_queue
       outcome_void  <= 1'b0;
       tail_position <= '0;
       queue_epoch   <= '0;
-      skip_bound    <= '0;
     end else begin
       read_index  <= read_next;
       write_index <= write_index + INDEX_BITS'(arrival_store);
@@ -267,7 +263,6 @@ module lookup_queue
       if (arrival_store)
         tail_position <= arrival_position;
       queue_epoch <= arrival_epoch;
-      skip_bound  <= bound;
     end
   end
 
