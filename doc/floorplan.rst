@@ -38,7 +38,7 @@ rows lie at y = 22, 46, 70 and 82.
      - x
      - y
    * - lookup
-     - the flip-flops of the lookup queues and bank arbiters, the queue rings, and every logic cell fed only from them
+     - the flip-flops of the lookup queues and bank arbiters, the queue rings, and every logic cell and carry chain fed only from them
      - 44 to 87
      - 33 to 59
    * - hash
@@ -73,11 +73,15 @@ on each of them (``rtl/hash/lookup_queue.sv`` and ``rtl/hash/bank_arbiter.sv``)
 and the queue rings by name. It then adds every logic cell whose inputs all
 come from the region or from a port, until none is left, which takes the
 arbiters, the grant gathering and the queues' own logic. The bank logic that
-loads the arbiters' copies reads bank registers, so it stays out. Carry
-chains are left to the placer. The script prints how many cells of each kind
-the region took. On the whole design at commit 1c3f9e6 it took 2,809
-registers, 960 ring cells and 4,023 logic cells, and out of context 2,841,
-960 and 3,983.
+loads the arbiters' copies reads bank registers, so it stays out. A carry
+chain joins as one piece, with the cell that the packer adds at its end, when
+every input of every cell in it comes from the region. This takes the five
+position compares of each queue, so they sit beside the ring and registers
+they read, and leaves every other chain of the design to the placer. The
+script prints how many cells of each kind the region took. On the whole
+design at commit 9729aa5 it took 2,841 registers, 960 ring cells, 4,790 logic
+cells and 640 carry cells, and out of context on the sources of the grade-7
+work (runs/ooc-hash-grade7-rev3.md) 2,777, 960, 4,693 and 640.
 
 The lookup region holds about 9,500 LUTs for about 4,000 logic cells. The
 receiver and transmitter regions overlap the hash region at its sides. The

@@ -28,6 +28,8 @@ FIXED_TYPES = {"TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", 
                "TRELLIS_ECLKBUF", "ECLKDDR", "DDRDLL", "DLLDELD"}
 CONSTANT_DRIVERS = {"VCC", "GND"}
 PACKER_CONSTANTS = ("$PACKER_VCC", "$PACKER_GND")
+# the packer adds a cell of its own at the end of each carry chain
+PACKER_CHAIN_ENDS = "$nextpnr_CCU2C"
 
 
 def attribute(cell, key):
@@ -68,10 +70,12 @@ logic = []
 chain_of = {}
 carry_driver = {}
 for name, cell in ctx.cells:
-    if cell.type != "TRELLIS_COMB" or not hash_prefix.search(name):
+    if cell.type != "TRELLIS_COMB":
         continue
     mode = parameter(cell, "MODE")
     if mode not in ("", "LOGIC", "CCU2"):
+        continue
+    if not hash_prefix.search(name) and not (mode == "CCU2" and name.startswith(PACKER_CHAIN_ENDS)):
         continue
     drivers = []
     for port, info in cell.ports:
