@@ -83,7 +83,7 @@ design at commit 9729aa5 it took 2,841 registers, 960 ring cells, 4,790 logic
 cells and 640 carry cells, and out of context on the sources of the grade-7
 work (runs/ooc-hash-grade7-rev3.md) 2,777, 960, 4,693 and 640.
 
-The lookup region holds about 9,500 LUTs for about 4,000 logic cells. The
+The lookup region holds about 9,500 LUTs, of which the cells it takes fill about 6,400. The
 receiver and transmitter regions overlap the hash region at its sides. The
 I/O cells, PLLs and clock cells stay where the constraints and the packer put
 them. The script stops place and route when a region matches no cell, so a
