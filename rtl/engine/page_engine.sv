@@ -1235,14 +1235,22 @@ module page_engine (
                               (page_left6[11:3] != '0 || 3'(index) <= page_left6[2:0]);
       compare_equal[index]  = compare_usable[index] && lane_same[index];
     end
-    compare_lead = 4'd0;
-    for (int index = 7; index >= 0; index--)
-      if (!compare_equal[index]) compare_lead = 4'(index);
-    if (compare_equal == 8'hFF) compare_lead = 4'd8;
     compare_available = 4'd8 - 4'(candidate_lane6);
     for (int index = 0; index < 8; index++)
       compare_reach[index] = 32'(candidate_lane6) + index <= 7;
   end
+
+  // Count the equal bytes of a match from its first four, which are equal
+  // whenever the length is used. The count is written in gates, because a
+  // priority select ending in a constant is mapped to the flip-flop's
+  // synchronous reset, which is slower than its data input.
+  logic [3:0] compare_more;
+
+  assign compare_more = compare_equal[7:4];
+  assign compare_lead = {&compare_more,
+                         !(&compare_more),
+                         &compare_more[1:0] && !(&compare_more[3:2]),
+                         (compare_more[0] && !compare_more[1]) || (&compare_more[2:0] && !compare_more[3])};
 
   assign quotient6 = 7'((flight_position[6] - literal_start[11:0]) >> 5);
 
