@@ -370,20 +370,29 @@ module page_engine (
                               (!literal_here || (!extend_read && (!window_wants_read || literal_turn)));
   assign window_read_grant  = window_wants_read && !extend_read && !(literal_here && literal_read_grant);
 
+  // Enable and address copy A from the requests rather than the grants, so
+  // the arbitration stays off the block's address. Wherever the grants
+  // enable a read, these select the granted row.
   for (genvar slot = 0; slot < 2; slot++) begin : read_ports
-    logic literal_slot;
+    logic literal_asks;
     logic scan_here;
+    logic extend_here;
+    logic literal_first;
+    logic window_row_used;
 
-    assign literal_slot = literal_read_grant && literal_read_slot == slot[0];
-    assign scan_here    = scan_active && scan_slot == slot[0];
+    assign literal_asks    = literal_read_request && literal_read_slot == slot[0];
+    assign scan_here       = scan_active && scan_slot == slot[0];
+    assign extend_here     = scan_here && extend_read;
+    assign literal_first   = !scan_here || (literal_asks && literal_turn);
+    assign window_row_used = !literal_first && window_wants_read;
 
-    assign read_a_enable[slot]    = literal_slot || (scan_here && (extend_read || window_read_grant));
-    assign read_a_even_row[slot]  = literal_slot ? literal_even_row :
-                                    extend_read  ? extend_current_even_row : window_read_row;
-    assign read_a_odd_row[slot]   = literal_slot ? literal_read_address[9:1] :
-                                    extend_read  ? extend_current[11:3] : window_read_row;
-    assign read_a_odd_first[slot] = literal_slot ? literal_read_address[0] :
-                                    extend_read  && extend_current[2];
+    assign read_a_enable[slot]    = literal_asks || (scan_here && (extend_read || window_wants_read));
+    assign read_a_even_row[slot]  = extend_here     ? extend_current_even_row :
+                                    window_row_used ? window_read_row : literal_even_row;
+    assign read_a_odd_row[slot]   = extend_here     ? extend_current[11:3] :
+                                    window_row_used ? window_read_row : literal_read_address[9:1];
+    assign read_a_odd_first[slot] = extend_here     ? extend_current[2] :
+                                    !window_row_used && literal_read_address[0];
   end
 
   assign read_b_enable = scan_active && (extend_read || candidate_read);
