@@ -1195,10 +1195,6 @@ module page_engine (
   logic [2:0]       compare_start;
   logic [2:0]       source_start;
   logic [2:0]       current_start;
-  logic [7:0][7:0]  rotate_four;
-  logic [7:0][7:0]  rotate_two;
-  logic [7:0][7:0]  rotate_one;
-  logic [7:0]       lane_same;
   logic [7:0]       rotated_same;
   logic [7:0]       compare_same;
 
@@ -1216,21 +1212,6 @@ module page_engine (
     compare_start    <= current_start;
   end
 
-  // rotate copy B and compare lane by lane, or take the forwarded bytes as they are
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++)
-      rotate_four[lane] = candidate_data6[8 * lane +: 8];
-    for (int lane = 0; lane < 8; lane++)
-      rotate_two[lane] = compare_rotation[1] ? rotate_four[(lane + 2) % 8] : rotate_four[lane];
-    for (int lane = 0; lane < 8; lane++)
-      rotate_one[lane] = compare_rotation[0] ? rotate_two[(lane + 1) % 8] : rotate_two[lane];
-    for (int lane = 0; lane < 8; lane++) begin
-      rotated_same[lane] = compare_current[8 * lane +: 8] == rotate_one[lane];
-      lane_same[lane]    = forward_compare6 ? compare_current[8 * lane +: 8] == forward_bytes6[8 * lane +: 8]
-                                            : rotated_same[lane];
-    end
-  end
-
   // turn the lanes of an extension read into byte order
   always_comb begin
     for (int index = 0; index < 8; index++)
@@ -1238,38 +1219,25 @@ module page_engine (
   end
 
   // compare up to eight bytes, as many as the candidate read holds
-  logic [7:0]  compare_equal;
-  logic [7:0]  compare_usable;
+  logic        compare_match;
+  logic        compare_extend;
   logic [3:0]  compare_lead;
-  logic [3:0]  compare_available;
-  logic [7:0]  compare_reach;
-  logic [11:0] page_left6;
   logic [6:0]  quotient6;
 
-  assign page_left6 = ~flight_position[6];
-
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      compare_usable[index] = 32'(candidate_lane6) + index <= 7 &&
-                              (page_left6[11:3] != '0 || 3'(index) <= page_left6[2:0]);
-      compare_equal[index]  = compare_usable[index] && lane_same[index];
-    end
-    compare_available = 4'd8 - 4'(candidate_lane6);
-    for (int index = 0; index < 8; index++)
-      compare_reach[index] = 32'(candidate_lane6) + index <= 7;
-  end
-
-  // Count the equal bytes of a match from its first four, which are equal
-  // whenever the length is used. The count is written in gates, because a
-  // priority select ending in a constant is mapped to the flip-flop's
-  // synchronous reset, which is slower than its data input.
-  logic [3:0] compare_more;
-
-  assign compare_more = compare_equal[7:4];
-  assign compare_lead = {&compare_more,
-                         !(&compare_more),
-                         &compare_more[1:0] && !(&compare_more[3:2]),
-                         (compare_more[0] && !compare_more[1]) || (&compare_more[2:0] && !compare_more[3])};
+  candidate_compare compare (
+    .current       (compare_current),
+    .copy_b        (candidate_data6),
+    .rotation      (compare_rotation),
+    .forwarded     (forward_bytes6),
+    .use_forwarded (forward_compare6),
+    .candidate     (candidate_valid6 && !candidate_blind6),
+    .lane          (candidate_lane6),
+    .page_left     (~flight_position[6]),
+    .rotated_same  (rotated_same),
+    .match         (compare_match),
+    .extend        (compare_extend),
+    .length        (compare_lead)
+  );
 
   assign quotient6 = 7'((flight_position[6] - literal_start[11:0]) >> 5);
 
@@ -1299,10 +1267,8 @@ module page_engine (
   assign issued_ahead6   = nibble_sum(issue_ahead6[3:0], issue_step_low, 1'b0);
 
   always_ff @(posedge core_clk) begin
-    decide_match            <= candidate_valid6 && !candidate_blind6 && compare_equal[3:0] == 4'hF;
-    // extend when all usable bytes are equal and the page goes on past them
-    decide_extend           <= (lane_same | ~compare_reach) == 8'hFF &&
-                               (page_left6[11:3] != '0 || 4'(page_left6[2:0]) >= compare_available);
+    decide_match            <= compare_match;
+    decide_extend           <= compare_extend;
     decide_length           <= compare_lead;
     decide_blind            <= candidate_valid6 && candidate_blind6;
     decide_forward_valid    <= forward_valid6;
@@ -1809,5 +1775,82 @@ module page_engine (
       $error("page_engine: a skip removed entries that do not run from the read slot");
   end
 `endif
+
+endmodule
+
+
+// Candidate byte compare
+//
+// Synthesis maps this block apart from the engine, so that its compares are
+// mapped at their least depth. Inside the engine they were mapped up to nine
+// LUTs deep after the history memory, because the mapper counts the
+// memory's read as free and saw the path as shorter than the engine's
+// longest.
+(* keep_hierarchy *)
+module candidate_compare (
+  input  logic [63:0] current,
+  input  logic [63:0] copy_b,
+  input  logic [1:0]  rotation,
+  input  logic [63:0] forwarded,
+  input  logic        use_forwarded,
+  input  logic        candidate,
+  input  logic [1:0]  lane,
+  input  logic [11:0] page_left,
+  output logic [7:0]  rotated_same,
+  output logic        match,
+  output logic        extend,
+  output logic [3:0]  length
+);
+
+  logic [7:0][7:0] rotate_four;
+  logic [7:0][7:0] rotate_two;
+  logic [7:0][7:0] rotate_one;
+  logic [7:0]      lane_same;
+  logic [7:0]      usable;
+  logic [7:0]      reach;
+  logic [7:0]      equal;
+  logic [3:0]      available;
+  logic [3:0]      more;
+
+  // rotate copy B and compare lane by lane, or take the forwarded bytes as they are
+  always_comb begin
+    for (int index = 0; index < 8; index++)
+      rotate_four[index] = copy_b[8 * index +: 8];
+    for (int index = 0; index < 8; index++)
+      rotate_two[index] = rotation[1] ? rotate_four[(index + 2) % 8] : rotate_four[index];
+    for (int index = 0; index < 8; index++)
+      rotate_one[index] = rotation[0] ? rotate_two[(index + 1) % 8] : rotate_two[index];
+    for (int index = 0; index < 8; index++) begin
+      rotated_same[index] = current[8 * index +: 8] == rotate_one[index];
+      lane_same[index]    = use_forwarded ? current[8 * index +: 8] == forwarded[8 * index +: 8]
+                                          : rotated_same[index];
+    end
+  end
+
+  // count only the bytes that the read holds and the page has
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      reach[index]  = 32'(lane) + index <= 7;
+      usable[index] = reach[index] && (page_left[11:3] != '0 || 3'(index) <= page_left[2:0]);
+      equal[index]  = usable[index] && lane_same[index];
+    end
+    available = 4'd8 - 4'(lane);
+  end
+
+  assign match = candidate && equal[3:0] == 4'hF;
+
+  // extend when all usable bytes are equal and the page goes on past them
+  assign extend = (lane_same | ~reach) == 8'hFF &&
+                  (page_left[11:3] != '0 || 4'(page_left[2:0]) >= available);
+
+  // Count the equal bytes of a match from its first four, which are equal
+  // whenever the length is used. The count is written in gates, because a
+  // priority select ending in a constant is mapped to the flip-flop's
+  // synchronous reset, which is slower than its data input.
+  assign more   = equal[7:4];
+  assign length = {&more,
+                   !(&more),
+                   &more[1:0] && !(&more[3:2]),
+                   (more[0] && !more[1]) || (&more[2:0] && !more[3])};
 
 endmodule
