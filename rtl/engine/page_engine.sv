@@ -701,16 +701,14 @@ module page_engine (
         issue_active <= 1'b1;
       end
 
-      if (restart && scan_active && !stop_page) begin
-        restart_pending               <= 1'b1;
-        restart_pending_target        <= restart_target;
-        restart_pending_literal_start <= restart_literal_start;
-        restart_pending_offset        <= restart_offset;
-        restart_window_shifted        <= shift_now;
-        restart_window_jumped         <= jump_now;
-      end else begin
-        restart_pending <= 1'b0;
-      end
+      // Take the restart fields in every cycle. They are read only while
+      // restart_pending is set, so the decision stays off their enables.
+      restart_pending               <= restart && scan_active && !stop_page;
+      restart_pending_target        <= restart_target;
+      restart_pending_literal_start <= restart_literal_start;
+      restart_pending_offset        <= restart_offset;
+      restart_window_shifted        <= shift_now;
+      restart_window_jumped         <= jump_now;
 
       if (start_scan) begin
         issue_position      <= '0;
