@@ -15,9 +15,10 @@ These runs bring the page engine of commit 9729aa5 to 100 MHz out of context on 
 | a73ab27, match length in gates | 100.6 / 95.4 / 101.8 | 2,583 | 256 | 3,095 | 3,545 |
 | 825eaaf, copy A addressed from the requests | 101.8 / 103.3 / 97.4 | 2,606 | 256 | 3,118 | 3,568 |
 | 69cc48c, zero run tested before the offset select | 101.7 / 104.6 / 99.3 | 2,649 | 256 | 3,161 | 3,611 |
-| f517fd2, candidate compare mapped on its own | 105.6 / 110.3 / 100.1 | 2,683 | 256 | 3,195 | 3,645 |
+| f517fd2, candidate compare mapped on its own | 105.6 / 110.3 / 100.1 (104.5 / 103.1) | 2,683 | 256 | 3,195 | 3,645 |
+| 8e3519b, restart fields without an enable | 101.4 / 104.5 / 105.3 (102.4 / 104.3) | 2,681 | 256 | 3,193 | 3,643 |
 
-The figures are in MHz. At f517fd2 every seed tried on grade 7 meets 100 MHz, and seeds 4 and 5 reach 104.5 and 103.1 MHz. Grade 8 at seed 1 reaches 116.8 MHz, against 114.7 MHz for 9729aa5. The engine grows by 96 LUT equivalents and 96 logic cells (2.7%) and stays 217 LUT equivalents under the limit. No flip-flop or block RAM was added, and no wire leaves the engine that did not leave it before.
+The figures are in MHz, with seeds 4 and 5 in parentheses. From f517fd2 on every seed tried on grade 7 meets 100 MHz, and at 8e3519b the slowest of five seeds reaches 101.4 MHz. Grade 8 at seed 1 reaches 116.6 MHz at 8e3519b (116.8 at f517fd2), against 114.7 MHz for 9729aa5. The engine grows by 94 LUT equivalents and 94 logic cells (2.6%) and stays 219 LUT equivalents under the limit. No flip-flop or block RAM was added, and no wire leaves the engine that did not leave it before.
 
 ## Causes and fixes
 
@@ -35,17 +36,17 @@ The zero-run test then failed (seed 3, 10.26 ns). It took the forty bits from p 
 
 With those two groups moved, the forwarded compare was again the worst path at seed 3 (10.07 ns into `decide_extend`). Within the engine the mapper placed the lane compares in chains of up to nine LUTs after the history RAM, because it treats the RAM's read as free and so saw the path as shorter than the engine's longest. The copy B rotation, the forwarded compare, the usable lanes and the three decision flags now form a block of their own (`candidate_compare`, kept apart in synthesis), which is mapped at its least depth. The whole-design synthesis already keeps the engine's hierarchy, so it maps the block the same way.
 
-At f517fd2 the worst paths of seeds 1 and 3 run from the flight valid flags through the decision into the enables of the issue registers (9.47 and 9.99 ns, 8 to 9 LUTs). Seed 2 ends at `request_zero` (9.06 ns), seed 4 at the command credits and seed 5 in the store of issued positions:
+At f517fd2 the worst paths of seeds 1 and 3 ran from the flight valid flags through the decision into the enables of the issue registers (9.47 and 9.99 ns, 8 to 9 LUTs), so seed 3 met with 0.1% margin:
 
     clk-to-q  0.46  0.46 Source flight_valid_TRELLIS_FF_Q_3.Q
     setup     0.00  9.99 Source position_now_LUT4_Z_B_TRELLIS_FF_Q_1.CE
     2.33 ns logic, 7.66 ns routing
 
-Seed 3 therefore meets with 0.1% margin. The decision into the issue registers is the next group to work on.
+The restart fields (target, literal start, offset and the window's shift and jump flags) were written only on a restart. They are read only while `restart_pending` is set, which follows the restart by exactly one cycle, so they are now written in every cycle and the decision no longer drives their enables. At 8e3519b seed 1 still ends at an issue register's enable (9.87 ns), seed 2 runs from `decide_length` into `expected_equal` (9.57 ns) and seed 3 from an issue register through the byte shift into the write data of the store's distributed RAM (9.50 ns). Routing is 72 to 82% of each of these paths.
 
 ## Cycle equality and tests
 
-`make engine-lockstep` compares all output ports against commit 813bea6 in every cycle. Each of the four commits passed at seeds 1 and 2 and on seed 7's long run (35,026,027 cycles, 1,802,171 commands) with no cycle that differs, and `make engine-test` passed at seed 1 (852 of 852) after each step. At f517fd2 `make engine-selftest`, `make lint` and `make mutation-check` pass.
+`make engine-lockstep` compares all output ports against commit 813bea6 in every cycle. Each of the five commits passed at seeds 1 and 2 and on seed 7's long run (35,026,027 cycles, 1,802,171 commands) with no cycle that differs, and `make engine-test` passed at seed 1 (852 of 852) after each step. At 8e3519b `make engine-test` also passes at seeds 2 and 3, and `make engine-selftest`, `make lint` and `make mutation-check` pass.
 
 Copies of f517fd2 with a planted fault were run through the lock-step at seed 1:
 
@@ -57,4 +58,4 @@ Copies of f517fd2 with a planted fault were run through the lock-step at seed 1:
 
 ## Not run
 
-The engine was not placed inside a routed full design, and `make synth`, `make sim`, `make hammer`, `make coverage` and `make engine-test-long` were not run. Grade 8 was routed only at seed 1, for the start and the result. Grade 7 seeds 4 and 5 were routed only for f517fd2.
+The engine was not placed inside a routed full design, and `make synth`, `make sim`, `make hammer`, `make coverage` and `make engine-test-long` were not run. Grade 8 was routed only at seed 1, for the start and the last two sources. Grade 7 seeds 4 and 5 were routed only for the last two sources. No fault was planted for the restart fields, whose change the lock-step covers.
