@@ -501,10 +501,11 @@ module page_engine (
   logic             shift_now;
   logic [2:0]       fill_need;
   logic [1:0]       fill_index;
-  logic [119:0]     source_bytes;
-  logic [10:0][7:0] shift_four_bytes;
-  logic [8:0][7:0]  shift_two_bytes;
+  logic [127:0]     source_bytes;
+  logic [11:0][7:0] shift_four_bytes;
+  logic [9:0][7:0]  shift_two_bytes;
   logic [63:0]      current_bytes;
+  logic [7:0]       previous_byte;
   logic             zero_entry;
   logic [10:0]      current_hash;
   logic             issue_room;
@@ -561,35 +562,24 @@ module page_engine (
   // is read then, and a pending restart reads from its own target.
   assign window_next_row   = window_base[9:1] + (restart_pending || shift_read ? 9'd1 : 9'(fill_index));
 
-  // pick the eight bytes from p, which start past the first byte of the half
-  assign source_bytes = upper_half ? {window_pair[2], window_pair[1][63:8]}
-                                   : {window_pair[1], window_pair[0][63:8]};
+  // pick the nine bytes from p - 1
+  assign source_bytes = upper_half ? {window_pair[2], window_pair[1]}
+                                   : {window_pair[1], window_pair[0]};
 
   // shift by the offset in three steps, the largest first
   always_comb begin
-    for (int index = 0; index < 11; index++)
+    for (int index = 0; index < 12; index++)
       shift_four_bytes[index] = offset_now[2] ? source_bytes[8 * index + 32 +: 8]
                                                  : source_bytes[8 * index +: 8];
-    for (int index = 0; index < 9; index++)
+    for (int index = 0; index < 10; index++)
       shift_two_bytes[index] = offset_now[1] ? shift_four_bytes[index + 2] : shift_four_bytes[index];
     for (int index = 0; index < 8; index++)
-      current_bytes[8 * index +: 8] = offset_now[0] ? shift_two_bytes[index + 1]
-                                                       : shift_two_bytes[index];
+      current_bytes[8 * index +: 8] = offset_now[0] ? shift_two_bytes[index + 2]
+                                                       : shift_two_bytes[index + 1];
+    previous_byte = offset_now[0] ? shift_two_bytes[1] : shift_two_bytes[0];
   end
 
-  // Test the five bytes from p - 1 for zero on the window itself, for every
-  // offset, so that only the offset select follows the issue state.
-  logic [19:0] window_byte_zero;
-  logic [15:0] window_run_zero;
-
-  always_comb begin
-    for (int index = 0; index < 20; index++)
-      window_byte_zero[index] = window_pair[index / 8][8 * (index % 8) +: 8] == '0;
-    for (int offset = 0; offset < 16; offset++)
-      window_run_zero[offset] = &window_byte_zero[offset +: 5];
-  end
-
-  assign zero_entry   = position_now[11:0] != '0 && window_run_zero[offset_now];
+  assign zero_entry   = position_now[11:0] != '0 && {current_bytes[31:0], previous_byte} == '0;
   assign current_hash = 11'(current_bytes[31:0] ^ (current_bytes[31:0] >> 11) ^
                             (current_bytes[31:0] >> 21));
 
