@@ -37,7 +37,7 @@ The next failing group was the copy A read address (seed 2, 10.48 ns), where the
 
 The zero-run test then failed (seed 3, 10.26 ns). It takes the forty bits from p - 1 after the three-step byte shift by the issue offset. Commit 69cc48c tested each of the window's twenty low bytes for zero and each offset's five bytes ahead of the select, so that only a 16-way select followed the issue state. It cost 43 LUT4 and 43 logic cells. Once the two steps below were in, the grade-7 runs met on all five seeds without it, so 8de0ac0 takes it back and saves 58 logic cells an engine. The zero test then ends the worst path only at seed 4.
 
-With those two groups moved, the forwarded compare was again the worst path at seed 3 (10.07 ns into `decide_extend`). Within the engine the mapper placed the lane compares in chains of up to nine LUTs after the history RAM, because it treats the RAM's read as free and so saw the path as shorter than the engine's longest. The copy B rotation, the forwarded compare, the usable lanes and the three decision flags now form a block of their own (`candidate_compare`, kept apart in synthesis), which is mapped at its least depth. The whole-design synthesis already keeps the engine's hierarchy, so it maps the block the same way.
+With those two groups moved, the forwarded compare was again the worst path at seed 3 (10.07 ns into `decide_extend`). Within the engine the mapper placed the lane compares in chains of up to nine LUTs after the history RAM, most likely because it counts the RAM's read as free and so saw the path as shorter than the engine's longest, where it trades depth for area. This cause was inferred from the netlists and not confirmed in the mapper. The copy B rotation, the forwarded compare, the usable lanes and the three decision flags now form a block of their own (`candidate_compare`, kept apart in synthesis), which is mapped at its least depth. The whole-design synthesis already keeps the engine's hierarchy, so it maps the block the same way.
 
 At f517fd2 the worst paths of seeds 1 and 3 ran from the flight valid flags through the decision into the enables of the issue registers (9.47 and 9.99 ns, 8 to 9 LUTs), so seed 3 met with 0.1% margin:
 
