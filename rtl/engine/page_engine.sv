@@ -1771,9 +1771,8 @@ endmodule
 //
 // Synthesis maps this block apart from the engine, so that its compares are
 // mapped at their least depth. Inside the engine they were mapped up to nine
-// LUTs deep after the history memory, because the mapper counts the
-// memory's read as free and saw the path as shorter than the engine's
-// longest.
+// LUTs deep after the history memory, which grade 7 could not route in one
+// cycle.
 (* keep_hierarchy *)
 module candidate_compare (
   input  logic [63:0] current,
