@@ -370,20 +370,29 @@ module page_engine (
                               (!literal_here || (!extend_read && (!window_wants_read || literal_turn)));
   assign window_read_grant  = window_wants_read && !extend_read && !(literal_here && literal_read_grant);
 
+  // Enable and address copy A from the requests rather than the grants, so
+  // the arbitration stays off the block's address. Wherever the grants
+  // enable a read, these select the granted row.
   for (genvar slot = 0; slot < 2; slot++) begin : read_ports
-    logic literal_slot;
+    logic literal_asks;
     logic scan_here;
+    logic extend_here;
+    logic literal_first;
+    logic window_row_used;
 
-    assign literal_slot = literal_read_grant && literal_read_slot == slot[0];
-    assign scan_here    = scan_active && scan_slot == slot[0];
+    assign literal_asks    = literal_read_request && literal_read_slot == slot[0];
+    assign scan_here       = scan_active && scan_slot == slot[0];
+    assign extend_here     = scan_here && extend_read;
+    assign literal_first   = !scan_here || (literal_asks && literal_turn);
+    assign window_row_used = !literal_first && window_wants_read;
 
-    assign read_a_enable[slot]    = literal_slot || (scan_here && (extend_read || window_read_grant));
-    assign read_a_even_row[slot]  = literal_slot ? literal_even_row :
-                                    extend_read  ? extend_current_even_row : window_read_row;
-    assign read_a_odd_row[slot]   = literal_slot ? literal_read_address[9:1] :
-                                    extend_read  ? extend_current[11:3] : window_read_row;
-    assign read_a_odd_first[slot] = literal_slot ? literal_read_address[0] :
-                                    extend_read  && extend_current[2];
+    assign read_a_enable[slot]    = literal_asks || (scan_here && (extend_read || window_wants_read));
+    assign read_a_even_row[slot]  = extend_here     ? extend_current_even_row :
+                                    window_row_used ? window_read_row : literal_even_row;
+    assign read_a_odd_row[slot]   = extend_here     ? extend_current[11:3] :
+                                    window_row_used ? window_read_row : literal_read_address[9:1];
+    assign read_a_odd_first[slot] = extend_here     ? extend_current[2] :
+                                    !window_row_used && literal_read_address[0];
   end
 
   assign read_b_enable = scan_active && (extend_read || candidate_read);
@@ -682,16 +691,14 @@ module page_engine (
         issue_active <= 1'b1;
       end
 
-      if (restart && scan_active && !stop_page) begin
-        restart_pending               <= 1'b1;
-        restart_pending_target        <= restart_target;
-        restart_pending_literal_start <= restart_literal_start;
-        restart_pending_offset        <= restart_offset;
-        restart_window_shifted        <= shift_now;
-        restart_window_jumped         <= jump_now;
-      end else begin
-        restart_pending <= 1'b0;
-      end
+      // Take the restart fields in every cycle. They are read only while
+      // restart_pending is set, so the decision stays off their enables.
+      restart_pending               <= restart && scan_active && !stop_page;
+      restart_pending_target        <= restart_target;
+      restart_pending_literal_start <= restart_literal_start;
+      restart_pending_offset        <= restart_offset;
+      restart_window_shifted        <= shift_now;
+      restart_window_jumped         <= jump_now;
 
       if (start_scan) begin
         issue_position      <= '0;
@@ -1176,10 +1183,6 @@ module page_engine (
   logic [2:0]       compare_start;
   logic [2:0]       source_start;
   logic [2:0]       current_start;
-  logic [7:0][7:0]  rotate_four;
-  logic [7:0][7:0]  rotate_two;
-  logic [7:0][7:0]  rotate_one;
-  logic [7:0]       lane_same;
   logic [7:0]       rotated_same;
   logic [7:0]       compare_same;
 
@@ -1197,21 +1200,6 @@ module page_engine (
     compare_start    <= current_start;
   end
 
-  // rotate copy B and compare lane by lane, or take the forwarded bytes as they are
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++)
-      rotate_four[lane] = candidate_data6[8 * lane +: 8];
-    for (int lane = 0; lane < 8; lane++)
-      rotate_two[lane] = compare_rotation[1] ? rotate_four[(lane + 2) % 8] : rotate_four[lane];
-    for (int lane = 0; lane < 8; lane++)
-      rotate_one[lane] = compare_rotation[0] ? rotate_two[(lane + 1) % 8] : rotate_two[lane];
-    for (int lane = 0; lane < 8; lane++) begin
-      rotated_same[lane] = compare_current[8 * lane +: 8] == rotate_one[lane];
-      lane_same[lane]    = forward_compare6 ? compare_current[8 * lane +: 8] == forward_bytes6[8 * lane +: 8]
-                                            : rotated_same[lane];
-    end
-  end
-
   // turn the lanes of an extension read into byte order
   always_comb begin
     for (int index = 0; index < 8; index++)
@@ -1219,30 +1207,25 @@ module page_engine (
   end
 
   // compare up to eight bytes, as many as the candidate read holds
-  logic [7:0]  compare_equal;
-  logic [7:0]  compare_usable;
+  logic        compare_match;
+  logic        compare_extend;
   logic [3:0]  compare_lead;
-  logic [3:0]  compare_available;
-  logic [7:0]  compare_reach;
-  logic [11:0] page_left6;
   logic [6:0]  quotient6;
 
-  assign page_left6 = ~flight_position[6];
-
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      compare_usable[index] = 32'(candidate_lane6) + index <= 7 &&
-                              (page_left6[11:3] != '0 || 3'(index) <= page_left6[2:0]);
-      compare_equal[index]  = compare_usable[index] && lane_same[index];
-    end
-    compare_lead = 4'd0;
-    for (int index = 7; index >= 0; index--)
-      if (!compare_equal[index]) compare_lead = 4'(index);
-    if (compare_equal == 8'hFF) compare_lead = 4'd8;
-    compare_available = 4'd8 - 4'(candidate_lane6);
-    for (int index = 0; index < 8; index++)
-      compare_reach[index] = 32'(candidate_lane6) + index <= 7;
-  end
+  candidate_compare compare (
+    .current       (compare_current),
+    .copy_b        (candidate_data6),
+    .rotation      (compare_rotation),
+    .forwarded     (forward_bytes6),
+    .use_forwarded (forward_compare6),
+    .candidate     (candidate_valid6 && !candidate_blind6),
+    .lane          (candidate_lane6),
+    .page_left     (~flight_position[6]),
+    .rotated_same  (rotated_same),
+    .match         (compare_match),
+    .extend        (compare_extend),
+    .length        (compare_lead)
+  );
 
   assign quotient6 = 7'((flight_position[6] - literal_start[11:0]) >> 5);
 
@@ -1272,10 +1255,8 @@ module page_engine (
   assign issued_ahead6   = nibble_sum(issue_ahead6[3:0], issue_step_low, 1'b0);
 
   always_ff @(posedge core_clk) begin
-    decide_match            <= candidate_valid6 && !candidate_blind6 && compare_equal[3:0] == 4'hF;
-    // extend when all usable bytes are equal and the page goes on past them
-    decide_extend           <= (lane_same | ~compare_reach) == 8'hFF &&
-                               (page_left6[11:3] != '0 || 4'(page_left6[2:0]) >= compare_available);
+    decide_match            <= compare_match;
+    decide_extend           <= compare_extend;
     decide_length           <= compare_lead;
     decide_blind            <= candidate_valid6 && candidate_blind6;
     decide_forward_valid    <= forward_valid6;
@@ -1782,5 +1763,81 @@ module page_engine (
       $error("page_engine: a skip removed entries that do not run from the read slot");
   end
 `endif
+
+endmodule
+
+
+// Candidate byte compare
+//
+// Synthesis maps this block apart from the engine, so that its compares are
+// mapped at their least depth. Inside the engine they were mapped up to nine
+// LUTs deep after the history memory, which grade 7 could not route in one
+// cycle.
+(* keep_hierarchy *)
+module candidate_compare (
+  input  logic [63:0] current,
+  input  logic [63:0] copy_b,
+  input  logic [1:0]  rotation,
+  input  logic [63:0] forwarded,
+  input  logic        use_forwarded,
+  input  logic        candidate,
+  input  logic [1:0]  lane,
+  input  logic [11:0] page_left,
+  output logic [7:0]  rotated_same,
+  output logic        match,
+  output logic        extend,
+  output logic [3:0]  length
+);
+
+  logic [7:0][7:0] rotate_four;
+  logic [7:0][7:0] rotate_two;
+  logic [7:0][7:0] rotate_one;
+  logic [7:0]      lane_same;
+  logic [7:0]      usable;
+  logic [7:0]      reach;
+  logic [7:0]      equal;
+  logic [3:0]      available;
+  logic [3:0]      more;
+
+  // rotate copy B and compare lane by lane, or take the forwarded bytes as they are
+  always_comb begin
+    for (int index = 0; index < 8; index++)
+      rotate_four[index] = copy_b[8 * index +: 8];
+    for (int index = 0; index < 8; index++)
+      rotate_two[index] = rotation[1] ? rotate_four[(index + 2) % 8] : rotate_four[index];
+    for (int index = 0; index < 8; index++)
+      rotate_one[index] = rotation[0] ? rotate_two[(index + 1) % 8] : rotate_two[index];
+    for (int index = 0; index < 8; index++) begin
+      rotated_same[index] = current[8 * index +: 8] == rotate_one[index];
+      lane_same[index]    = use_forwarded ? current[8 * index +: 8] == forwarded[8 * index +: 8]
+                                          : rotated_same[index];
+    end
+  end
+
+  // count only the bytes that the read holds and the page has
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      reach[index]  = 32'(lane) + index <= 7;
+      usable[index] = reach[index] && (page_left[11:3] != '0 || 3'(index) <= page_left[2:0]);
+      equal[index]  = usable[index] && lane_same[index];
+    end
+    available = 4'd8 - 4'(lane);
+  end
+
+  assign match = candidate && equal[3:0] == 4'hF;
+
+  // extend when all usable bytes are equal and the page goes on past them
+  assign extend = (lane_same | ~reach) == 8'hFF &&
+                  (page_left[11:3] != '0 || 4'(page_left[2:0]) >= available);
+
+  // Count the equal bytes of a match from its first four, which are equal
+  // whenever the length is used. The count is written in gates, because a
+  // priority select ending in a constant is mapped to the flip-flop's
+  // synchronous reset, which is slower than its data input.
+  assign more   = equal[7:4];
+  assign length = {&more,
+                   !(&more),
+                   &more[1:0] && !(&more[3:2]),
+                   (more[0] && !more[1]) || (&more[2:0] && !more[3])};
 
 endmodule
