@@ -62,7 +62,7 @@ endef
 $(COVERAGE_DIR)/%/inline.vlt: mk/coverage.mk
 	$(shell mkdir -p $(@D))$(file > $@,$(call COVERAGE_INLINE,$(COVERAGE_INLINE_$*)))
 
-COVERAGE_INLINE_engine := page_engine page_buffer page_buffer_ram
+COVERAGE_INLINE_engine := page_engine candidate_compare page_buffer page_buffer_ram
 COVERAGE_INLINE_output := output_unit output_buffer sync_bit
 
 COVERAGE_BIND_top := reach_lzo_top
