@@ -169,6 +169,54 @@ void Bench::find_primitives() {
         tap.page_start_slot = static_cast<const uint8_t*>(var_typed(scope, "page_start_slot", VLVT_UINT8));
         tap.slot_complete = static_cast<const uint8_t*>(var_typed(scope, "slot_complete", VLVT_UINT8));
         tap.table_ready = static_cast<const uint8_t*>(var_typed(scope, "table_ready", VLVT_UINT8));
+        if (find_var(scope, "issue") && find_var(scope, "credit_ready")) {
+          tap.issue = static_cast<const uint8_t*>(var_typed(scope, "issue", VLVT_UINT8));
+          tap.covered = static_cast<const uint8_t*>(var_typed(scope, "covered", VLVT_UINT8));
+          tap.scan_active = static_cast<const uint8_t*>(var_typed(scope, "scan_active", VLVT_UINT8));
+          tap.final_pending = static_cast<const uint8_t*>(var_typed(scope, "final_pending", VLVT_UINT8));
+          tap.extend_streaming = static_cast<const uint8_t*>(var_typed(scope, "extend_streaming", VLVT_UINT8));
+          tap.issue_room = static_cast<const uint8_t*>(var_typed(scope, "issue_room", VLVT_UINT8));
+          tap.credit_ready = static_cast<const uint8_t*>(var_typed(scope, "credit_ready", VLVT_UINT8));
+          tap.restart_pending = static_cast<const uint8_t*>(var_typed(scope, "restart_pending", VLVT_UINT8));
+          tap.issue_active = static_cast<const uint8_t*>(var_typed(scope, "issue_active", VLVT_UINT8));
+          tap.issue_live = static_cast<const uint8_t*>(var_typed(scope, "issue_live", VLVT_UINT8));
+          tap.restart = static_cast<const uint8_t*>(var_typed(scope, "restart", VLVT_UINT8));
+          tap.flush = static_cast<const uint8_t*>(var_typed(scope, "flush", VLVT_UINT8));
+          tap.skip_valid = static_cast<const uint8_t*>(var_typed(scope, "skip_valid", VLVT_UINT8));
+          tap.queue_count = static_cast<const uint8_t*>(var_typed(scope, "queue_count", VLVT_UINT8));
+          tap.credits = static_cast<const uint8_t*>(var_typed(scope, "credits", VLVT_UINT8));
+          tap.window_wants_read = static_cast<const uint8_t*>(var_typed(scope, "window_wants_read", VLVT_UINT8));
+          tap.window_read_grant = static_cast<const uint8_t*>(var_typed(scope, "window_read_grant", VLVT_UINT8));
+          tap.command_credits = static_cast<const uint8_t*>(var_typed(scope, "command_credits", VLVT_UINT8));
+          tap.issue_position = static_cast<const uint16_t*>(var_typed(scope, "issue_position", VLVT_UINT16));
+        }
+      }
+    }
+    if (find_var(scope, "booked_keep") && find_var(scope, "lookup_enable") && find_var(scope, "select")) {
+      int bank = generate_index(name, "banks");
+      if (bank >= 0 && bank < 64) {
+        if (unsigned(bank) >= arbiter_taps_.size()) arbiter_taps_.resize(bank + 1);
+        ArbiterTap& tap = arbiter_taps_[bank];
+        tap.request = static_cast<const uint8_t*>(var_typed(scope, "request", VLVT_UINT8));
+        tap.grant = static_cast<const uint8_t*>(var_typed(scope, "grant", VLVT_UINT8));
+        tap.select = static_cast<const uint16_t*>(var_typed(scope, "select", VLVT_UINT16));
+        tap.lookup_enable = static_cast<const uint8_t*>(var_typed(scope, "lookup_enable", VLVT_UINT8));
+        tap.reserved = static_cast<const uint8_t*>(var_typed(scope, "reserved", VLVT_UINT8));
+        tap.booked_valid = static_cast<const uint8_t*>(var_typed(scope, "booked_valid", VLVT_UINT8));
+        tap.booked_sweep = static_cast<const uint8_t*>(var_typed(scope, "booked_sweep", VLVT_UINT8));
+        tap.booked_keep = static_cast<const uint8_t*>(var_typed(scope, "booked_keep", VLVT_UINT8));
+        for (auto& ports : tap.granted_stream) ports[0] = ports[1] = -1;
+      }
+    }
+    if (find_var(scope, "phase") && find_var(scope, "pass_start")) phase_tap_ = var_byte(scope, "phase");
+    if (find_var(scope, "grant_head_q") && find_var(scope, "outcome")) {
+      int stream = generate_index(name, "queues");
+      if (stream >= 0 && stream < 64) {
+        if (unsigned(stream) >= engine_taps_.size()) engine_taps_.resize(stream + 1);
+        EngineTap& tap = engine_taps_[stream];
+        tap.outcome = static_cast<const uint8_t*>(var_typed(scope, "outcome", VLVT_UINT8));
+        tap.grant_head = static_cast<const uint8_t*>(var_typed(scope, "grant_head_q", VLVT_UINT8));
+        tap.grant_second = static_cast<const uint8_t*>(var_typed(scope, "grant_second_q", VLVT_UINT8));
       }
     }
     if (find_var(scope, "head_request") && find_var(scope, "second_request") && find_var(scope, "result_zero")) {
@@ -470,6 +518,8 @@ void Bench::sample_engines() {
     }
   }
 
+  if (options.breakdown && phase_tap_ && !arbiter_taps_.empty()) sample_arbiters();
+
   // The page registers hold their pulses for the cycle after this edge, and
   // the grants and refusals are the ones the next edge will take.
   unsigned bits = request_bits_ / unsigned(engine_taps_.size());
@@ -512,6 +562,42 @@ void Bench::sample_engines() {
       }
     }
 
+    // judge what held the issue in this cycle of the open page
+    if (options.breakdown && tap.open >= 0 && tap.issue && tap.outcome) {
+      EnginePage& page = engine_pages_[size_t(tap.open)];
+      IssueHold hold = hold_other;
+      if (*tap.issue & 1u) hold = hold_issued;
+      else if (!(*tap.scan_active & 1u) || (*tap.final_pending & 1u)) hold = hold_final;
+      else if (*tap.extend_streaming & 1u) hold = hold_extension;
+      else if (!(*tap.covered & 1u)) {
+        if (*tap.restart_pending & 1u) hold = hold_restart;
+        else if (!(*tap.issue_active & 1u)) hold = hold_flushed;
+        else if (!(*tap.issue_live & 1u)) hold = hold_tail;
+        else hold = hold_window;
+      } else if (!(*tap.issue_room & 1u)) hold = hold_command_queue;
+      else if (!(*tap.credit_ready & 1u)) hold = hold_credits;
+      ++page.held[hold];
+      page.restarts += *tap.restart & *tap.scan_active & 1u;
+      page.flushes += *tap.flush & *tap.scan_active & 1u;
+      page.skips += *tap.skip_valid & 1u;
+      bool discard = (*tap.outcome & 1u) && (*tap.grant_second & 1u) && !(*tap.grant_head & 1u);
+      page.discards += discard;
+      page.lone_heads += (*tap.outcome & 1u) && (*tap.grant_head & 1u) && !(*tap.grant_second & 1u);
+      if (options.trace_page && page.id == options.trace_page) {
+        static const char letters[hold_kinds + 1] = "icqxrfwtdo";
+        std::printf("trace %u %llu %c pos %u credits %u queue %u command_credits %u restart %u flush %u skip %u "
+                    "window %u/%u result %u refused %u granted %u/%u discard %u\n",
+                    page.id, (unsigned long long)(core_cycles_ - page.own_start), letters[hold],
+                    unsigned(*tap.issue_position), unsigned(*tap.credits), unsigned(*tap.queue_count),
+                    unsigned(*tap.command_credits), unsigned(*tap.restart & 1u), unsigned(*tap.flush & 1u),
+                    unsigned(*tap.skip_valid & 1u), unsigned(*tap.window_wants_read & 1u),
+                    unsigned(*tap.window_read_grant & 1u),
+                    unsigned((*result_valid_tap_ >> engine) & ~(*result_zero_tap_ >> engine) & 1u),
+                    unsigned((*refused_tap_ >> engine) & 1u), unsigned(*tap.outcome & *tap.grant_head & 1u),
+                    unsigned(*tap.outcome & *tap.grant_second & 1u), unsigned(discard));
+      }
+    }
+
     // a lookup result is a grant, and a presented head and second each ask once
     unsigned grant = (*result_valid_tap_ >> engine) & ~(*result_zero_tap_ >> engine) & 1u;
     unsigned refused = (*refused_tap_ >> engine) & 1u;
@@ -532,6 +618,62 @@ void Bench::sample_engines() {
     page.grants += grant;
     page.refusals += refused;
     page.requests += request;
+  }
+}
+
+// Requester 2j of an arbiter is the head of pair j, whose stream presented
+// in the cycle before. A port booked for an insert was granted INSERT_DELAY
+// cycles before on the same port.
+void Bench::sample_arbiters() {
+  constexpr unsigned INSERT_DELAY = 12;
+  unsigned slot = unsigned(core_cycles_ % 16);
+  unsigned booked_slot = unsigned((core_cycles_ + 16 - INSERT_DELAY) % 16);
+  unsigned presented_phase = phase_last_;
+  phase_last_ = *phase_tap_ & 1u;
+  // a second granted while its head, a lookup, is refused everywhere is discarded
+  unsigned heads_asked = 0;
+  unsigned heads_granted = 0;
+  for (const ArbiterTap& tap : arbiter_taps_) {
+    if (!tap.request) continue;
+    heads_asked |= *tap.request & 0x55u;
+    heads_granted |= *tap.grant & 0x55u;
+  }
+  unsigned heads_refused = heads_asked & ~heads_granted;
+
+  for (ArbiterTap& tap : arbiter_taps_) {
+    if (!tap.request) continue;
+    unsigned request = *tap.request;
+    unsigned grant = *tap.grant;
+    unsigned select = *tap.select;
+    for (unsigned port = 0; port < 2; ++port) {
+      unsigned granted = (select >> (8 * port)) & 0xFFu;
+      int stream = -1;
+      for (unsigned requester = 0; requester < 8; ++requester)
+        if ((granted >> requester) & 1u) stream = int(2 * (requester / 2) + presented_phase);
+      tap.granted_stream[slot][port] = stream;
+    }
+    for (unsigned pair = 0; pair < 4; ++pair) {
+      unsigned head = 2 * pair;
+      if (!((request >> head) & 1u) || ((grant >> head) & 1u)) continue;
+      unsigned stream = 2 * pair + presented_phase;
+      if (stream >= engine_taps_.size() || engine_taps_[stream].open < 0) continue;
+      PortCause cause[2];
+      for (unsigned port = 0; port < 2; ++port) {
+        int booked_by = tap.granted_stream[booked_slot][port];
+        if (!(*tap.lookup_enable & 1u)) cause[port] = port_disabled;
+        else if ((*tap.reserved >> port) & 1u) cause[port] = port_reserved;
+        else if (((*tap.booked_valid >> port) & 1u) && ((*tap.booked_sweep >> port) & 1u)) cause[port] = port_erase;
+        else if (((*tap.booked_valid >> port) & 1u) && ((*tap.booked_keep >> port) & 1u))
+          cause[port] = booked_by == int(stream) ? port_own_insert : port_other_insert;
+        else {
+          unsigned granted = (select >> (8 * port)) & 0xFFu;
+          cause[port] = (granted & (heads_refused << 1)) ? port_discarded : port_taken;
+        }
+      }
+      EnginePage& page = engine_pages_[size_t(engine_taps_[stream].open)];
+      ++page.refused_heads;
+      ++page.refused_by[std::min(cause[0], cause[1])][std::max(cause[0], cause[1])];
+    }
   }
 }
 

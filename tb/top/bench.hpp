@@ -35,6 +35,37 @@ struct Options {
   // cycles is 0.82 bytes a cycle, the rate at 120,000 pages a second.
   unsigned page_cycle_cap = 5234;
   double mean_cycle_cap = 4995.0;
+
+  // print what held each page's issue, and every cycle of one page
+  bool breakdown = false;
+  uint32_t trace_page = 0;
+};
+
+// What an engine did in a cycle of its page, judged from its issue condition
+enum IssueHold : unsigned {
+  hold_issued,
+  hold_credits,
+  hold_command_queue,
+  hold_extension,
+  hold_restart,
+  hold_flushed,
+  hold_window,
+  hold_tail,
+  hold_final,
+  hold_other,
+  hold_kinds
+};
+
+// Why a bank port was not there for a refused head
+enum PortCause : unsigned {
+  port_taken,
+  port_discarded,
+  port_own_insert,
+  port_other_insert,
+  port_erase,
+  port_reserved,
+  port_disabled,
+  port_causes
 };
 
 // One page as its engine saw it, in core_clk cycles
@@ -51,6 +82,14 @@ struct EnginePage {
   uint64_t grants = 0;
   uint64_t refusals = 0;
   uint64_t requests = 0;
+  uint64_t discards = 0;
+  uint64_t lone_heads = 0;
+  uint64_t restarts = 0;
+  uint64_t flushes = 0;
+  uint64_t skips = 0;
+  uint64_t held[hold_kinds] = {};
+  uint64_t refused_by[port_causes][port_causes] = {};
+  uint64_t refused_heads = 0;
 };
 
 struct SpiTransfer {
@@ -195,6 +234,28 @@ class Bench {
     const uint8_t* page_start_slot = nullptr;
     const uint8_t* slot_complete = nullptr;
     const uint8_t* table_ready = nullptr;
+    const uint8_t* issue = nullptr;
+    const uint8_t* covered = nullptr;
+    const uint8_t* scan_active = nullptr;
+    const uint8_t* final_pending = nullptr;
+    const uint8_t* extend_streaming = nullptr;
+    const uint8_t* issue_room = nullptr;
+    const uint8_t* credit_ready = nullptr;
+    const uint8_t* restart_pending = nullptr;
+    const uint8_t* issue_active = nullptr;
+    const uint8_t* issue_live = nullptr;
+    const uint8_t* restart = nullptr;
+    const uint8_t* flush = nullptr;
+    const uint8_t* skip_valid = nullptr;
+    const uint8_t* queue_count = nullptr;
+    const uint8_t* credits = nullptr;
+    const uint8_t* window_wants_read = nullptr;
+    const uint8_t* window_read_grant = nullptr;
+    const uint8_t* command_credits = nullptr;
+    const uint16_t* issue_position = nullptr;
+    const uint8_t* outcome = nullptr;
+    const uint8_t* grant_head = nullptr;
+    const uint8_t* grant_second = nullptr;
     uint64_t table_low = 0;
     uint8_t complete_last = 0;
     uint64_t complete_rise[2] = {0, 0};
@@ -203,6 +264,23 @@ class Bench {
     int current = -1;
   };
   std::vector<EngineTap> engine_taps_;
+
+  // each bank's arbiter, and the stream granted on each port in the last 16 cycles
+  struct ArbiterTap {
+    const uint8_t* request = nullptr;
+    const uint8_t* grant = nullptr;
+    const uint16_t* select = nullptr;
+    const uint8_t* lookup_enable = nullptr;
+    const uint8_t* reserved = nullptr;
+    const uint8_t* booked_valid = nullptr;
+    const uint8_t* booked_sweep = nullptr;
+    const uint8_t* booked_keep = nullptr;
+    int granted_stream[16][2] = {};
+  };
+  std::vector<ArbiterTap> arbiter_taps_;
+  const uint8_t* phase_tap_ = nullptr;
+  uint8_t phase_last_ = 0;
+  void sample_arbiters();
   const uint8_t* core_clock_tap_ = nullptr;
   const uint8_t* result_valid_tap_ = nullptr;
   const uint8_t* result_zero_tap_ = nullptr;

@@ -30,3 +30,36 @@ public_flat_rd -module "hash_unit" -var "conflict"
 // time the sweep passes of every bank
 public_flat_rd -module "hash_banks" -var "pass_start"
 public_flat_rd -module "hash_banks" -var "pass_done"
+
+// break each page's cycles down by what held its issue (--breakdown, --trace-page)
+public_flat_rd -module "page_engine" -var "issue"
+public_flat_rd -module "page_engine" -var "covered"
+public_flat_rd -module "page_engine" -var "scan_active"
+public_flat_rd -module "page_engine" -var "final_pending"
+public_flat_rd -module "page_engine" -var "extend_streaming"
+public_flat_rd -module "page_engine" -var "issue_room"
+public_flat_rd -module "page_engine" -var "credit_ready"
+public_flat_rd -module "page_engine" -var "restart_pending"
+public_flat_rd -module "page_engine" -var "issue_active"
+public_flat_rd -module "page_engine" -var "issue_live"
+public_flat_rd -module "page_engine" -var "restart"
+public_flat_rd -module "page_engine" -var "flush"
+public_flat_rd -module "page_engine" -var "skip_valid"
+public_flat_rd -module "page_engine" -var "queue_count"
+public_flat_rd -module "page_engine" -var "credits"
+public_flat_rd -module "page_engine" -var "window_wants_read"
+public_flat_rd -module "page_engine" -var "window_read_grant"
+public_flat_rd -module "page_engine" -var "command_credits"
+public_flat_rd -module "page_engine" -var "issue_position"
+public_flat_rd -module "lookup_queue" -var "outcome"
+public_flat_rd -module "lookup_queue" -var "grant_head_q"
+public_flat_rd -module "lookup_queue" -var "grant_second_q"
+public_flat_rd -module "hash_banks" -var "phase"
+public_flat_rd -module "bank_arbiter" -var "request"
+public_flat_rd -module "bank_arbiter" -var "grant"
+public_flat_rd -module "bank_arbiter" -var "select"
+public_flat_rd -module "bank_arbiter" -var "lookup_enable"
+public_flat_rd -module "bank_arbiter" -var "reserved"
+public_flat_rd -module "bank_arbiter" -var "booked_valid"
+public_flat_rd -module "bank_arbiter" -var "booked_sweep"
+public_flat_rd -module "bank_arbiter" -var "booked_keep"

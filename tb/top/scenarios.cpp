@@ -582,6 +582,96 @@ struct EngineClass {
   uint64_t heads = 0;
 };
 
+// Print, per class and for the slowest pages, where the cycles of a page
+// went: cycles that issued a position, and cycles held by spent credits, a
+// full command queue, a match extension, a restart on its way, a flush
+// waiting for its restart, the scan window, the tail after the last
+// position and the final command.
+void report_breakdown(const std::map<uint32_t, const EnginePage*>& by_id, const std::vector<uint32_t>& ids,
+                      Bench& bench, const std::vector<std::pair<const EnginePage*, std::string>>& over_cap) {
+  static const char* names[hold_kinds] = {"issued", "credits", "cmdq", "extend", "restart",
+                                          "flushed", "window", "tail", "final", "other"};
+  auto header = [&](const char* first) {
+    std::printf("%-16s %6s %6s %6s", first, "cycles", "start", "own");
+    for (unsigned kind = 0; kind < hold_kinds; ++kind) std::printf(" %7s", names[kind]);
+    std::printf(" %8s %7s %7s %6s %7s %8s %6s\n", "restarts", "flushes", "skips", "grants", "refused", "discards",
+                "alone");
+  };
+  auto row = [&](const std::string& label, double pages, double cycles, double own, const double* held,
+                 double restarts, double flushes, double skips, double grants, double refusals, double discards,
+                 double alone) {
+    std::printf("%-16s %6.0f %6.1f %6.0f", label.c_str(), cycles / pages, (cycles - own) / pages, own / pages);
+    for (unsigned kind = 0; kind < hold_kinds; ++kind) std::printf(" %7.1f", held[kind] / pages);
+    std::printf(" %8.1f %7.1f %7.1f %6.0f %7.1f %8.1f %6.1f\n", restarts / pages, flushes / pages, skips / pages,
+                grants / pages, refusals / pages, discards / pages, alone / pages);
+  };
+  auto page_row = [&](const EnginePage& page, const std::string& kind) {
+    double held[hold_kinds];
+    for (unsigned kind_index = 0; kind_index < hold_kinds; ++kind_index) held[kind_index] = double(page.held[kind_index]);
+    row(std::to_string(page.id) + " " + kind + " e" + std::to_string(page.engine), 1.0, double(page.cycles),
+        double(page.own_cycles), held, double(page.restarts), double(page.flushes), double(page.skips),
+        double(page.grants), double(page.refusals), double(page.discards), double(page.lone_heads));
+  };
+
+  std::printf("breakdown of engine cycles a page, own cycles from page_start\n");
+  header("class");
+  std::map<std::string, std::vector<const EnginePage*>> pages_of;
+  for (uint32_t id : ids) {
+    const Page* host_page = bench.host.find_page(id);
+    auto found = by_id.find(id);
+    if (host_page && found != by_id.end() && found->second->ended) pages_of[host_page->kind].push_back(found->second);
+  }
+  for (auto& entry : pages_of) {
+    double held[hold_kinds] = {};
+    double cycles = 0, own = 0, restarts = 0, flushes = 0, skips = 0, grants = 0, refusals = 0, discards = 0;
+    double alone = 0;
+    for (const EnginePage* page : entry.second) {
+      for (unsigned kind = 0; kind < hold_kinds; ++kind) held[kind] += double(page->held[kind]);
+      cycles += double(page->cycles);
+      own += double(page->own_cycles);
+      restarts += double(page->restarts);
+      flushes += double(page->flushes);
+      skips += double(page->skips);
+      grants += double(page->grants);
+      refusals += double(page->refusals);
+      discards += double(page->discards);
+      alone += double(page->lone_heads);
+    }
+    row(entry.first + " mean", double(entry.second.size()), cycles, own, held, restarts, flushes, skips, grants,
+        refusals, discards, alone);
+  }
+
+  // the five slowest of each class and every page over the cap
+  for (auto& entry : pages_of) {
+    std::vector<const EnginePage*> sorted = entry.second;
+    std::sort(sorted.begin(), sorted.end(),
+              [](const EnginePage* left, const EnginePage* right) { return left->cycles > right->cycles; });
+    for (size_t index = 0; index < sorted.size() && index < 5; ++index) page_row(*sorted[index], entry.first);
+  }
+  for (const auto& entry : over_cap) page_row(*entry.first, entry.second + " over");
+
+  // why the refused heads found no port, as the two ports' causes
+  static const char* causes[port_causes] = {"taken", "discarded second", "own insert", "other insert", "erase", "reserved", "disabled"};
+  auto cause_rows = [&](const std::string& label, const std::vector<const EnginePage*>& pages) {
+    uint64_t total = 0;
+    uint64_t counts[port_causes][port_causes] = {};
+    for (const EnginePage* page : pages) {
+      total += page->refused_heads;
+      for (unsigned first = 0; first < port_causes; ++first)
+        for (unsigned second = 0; second < port_causes; ++second) counts[first][second] += page->refused_by[first][second];
+    }
+    std::printf("refused heads of %s: %.1f a page", label.c_str(), double(total) / double(pages.size()));
+    for (unsigned first = 0; first < port_causes; ++first)
+      for (unsigned second = first; second < port_causes; ++second)
+        if (counts[first][second])
+          std::printf(", %s and %s %.1f", causes[first], causes[second],
+                      double(counts[first][second]) / double(pages.size()));
+    std::printf("\n");
+  };
+  for (auto& entry : pages_of) cause_rows(entry.first + " mean", entry.second);
+  for (const auto& entry : over_cap) cause_rows("page " + std::to_string(entry.first->id), {entry.first});
+}
+
 // engine cycles, grant rates and the specification's per-page cap
 void report_engine_pages(Bench& bench, const std::vector<uint32_t>& ids) {
   const Options& options = bench.options;
@@ -678,6 +768,8 @@ void report_engine_pages(Bench& bench, const std::vector<uint32_t>& ids) {
                 (unsigned long long)over_cap[index].first->cycles, options.page_cycle_cap,
                 (unsigned long long)over_cap[index].first->own_cycles,
                 (unsigned long long)over_cap[index].first->table_wait);
+  if (options.breakdown) report_breakdown(by_id, ids, bench, over_cap);
+
   char text[200];
   std::snprintf(text, sizeof text, "%zu of %zu pages over the %u-cycle cap, the slowest page %u (%s) at %llu cycles",
                 over_cap.size(), ids.size(), options.page_cycle_cap, slowest_id, slowest_class.c_str(),
@@ -768,6 +860,11 @@ int main(int argc, char** argv) {
     else if (argument == "--corrupt-completion") options.corrupt_completion = true;
     else if (argument == "--page-cycle-cap") options.page_cycle_cap = unsigned(std::stoul(value()));
     else if (argument == "--mean-cycle-cap") options.mean_cycle_cap = std::stod(value());
+    else if (argument == "--breakdown") options.breakdown = true;
+    else if (argument == "--trace-page") {
+      options.trace_page = uint32_t(std::stoul(value()));
+      options.breakdown = true;
+    }
     else if (argument.rfind("+verilator", 0) == 0) continue;
     else {
       std::fprintf(stderr, "unknown argument %s\n", argument.c_str());
