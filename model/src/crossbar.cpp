@@ -571,11 +571,15 @@ CrossbarRun run_model(const std::vector<std::vector<const uint8_t*>>& stream_pag
       bool& priority_valid = params.registered ? bank.phase_valid[phase] : bank.priority_valid;
       unsigned first = priority_valid ? (pointer + 1) % params.streams : 0;
       int last = -1;
+      // With heads first every head of the order is served before any second.
+      unsigned passes = params.heads_first ? 2 : 1;
+      for (unsigned pass = 0; pass < passes; ++pass)
       for (unsigned k = 0; k < params.streams && bank_streams[b]; ++k) {
         unsigned s = (first + k) % params.streams;
         if (!(bank_streams[b] >> s & 1)) continue;
         for (int index : {head_request[s], second_request[s]}) {
           if (index < 0 || requests[index].bank != b) continue;
+          if (params.heads_first && requests[index].second != (pass == 1)) continue;
           requested[b] = true;
           if (lookups_granted[b] < free) {
             requests[index].granted = true;

@@ -667,7 +667,9 @@ void Bench::sample_arbiters() {
           cause[port] = booked_by == int(stream) ? port_own_insert : port_other_insert;
         else {
           unsigned granted = (select >> (8 * port)) & 0xFFu;
-          cause[port] = (granted & (heads_refused << 1)) ? port_discarded : port_taken;
+          cause[port] = (granted & (heads_refused << 1)) ? port_discarded
+                        : (granted & 0xAAu)                ? port_second
+                                                           : port_taken;
         }
       }
       EnginePage& page = engine_pages_[size_t(engine_taps_[stream].open)];

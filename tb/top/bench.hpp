@@ -56,9 +56,11 @@ enum IssueHold : unsigned {
   hold_kinds
 };
 
-// Why a bank port was not there for a refused head
+// Why a bank port was not there for a refused head: granted to another
+// head, to a second, to a second that is discarded, or not free
 enum PortCause : unsigned {
   port_taken,
+  port_second,
   port_discarded,
   port_own_insert,
   port_other_insert,

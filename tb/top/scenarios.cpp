@@ -651,7 +651,7 @@ void report_breakdown(const std::map<uint32_t, const EnginePage*>& by_id, const 
   for (const auto& entry : over_cap) page_row(*entry.first, entry.second + " over");
 
   // why the refused heads found no port, as the two ports' causes
-  static const char* causes[port_causes] = {"taken", "discarded second", "own insert", "other insert", "erase", "reserved", "disabled"};
+  static const char* causes[port_causes] = {"head", "second", "discarded second", "own insert", "other insert", "erase", "reserved", "disabled"};
   auto cause_rows = [&](const std::string& label, const std::vector<const EnginePage*>& pages) {
     uint64_t total = 0;
     uint64_t counts[port_causes][port_causes] = {};

@@ -37,6 +37,10 @@ struct CrossbarParams {
   // insert lands only with the keep decision named for its own booking.
   bool registered = false;
 
+  // Each bank serves the heads of every stream in its order before any
+  // second, so a second never takes the port a head of another stream needs.
+  bool heads_first = false;
+
   // send every lookup of these streams to one bank, for arbiter tests
   unsigned shared_bank_streams = 0;
   unsigned shared_bank = 0;
