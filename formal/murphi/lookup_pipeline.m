@@ -897,9 +897,9 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
       end;
     end;
 
-    -- Grant the registered requests of the other phase, round-robin over
-    -- its streams from the one after the stream of that phase granted last,
-    -- head before second within a stream.
+    -- Grant the registered requests of the other phase, every head before
+    -- any second, each kind round-robin over its streams from the one after
+    -- the stream of that phase granted last.
     for t: Stream do
       for k: Kind do granted[t][k] := false; end;
     end;
@@ -910,10 +910,10 @@ ruleset refuse_mask: 0..(1 << STREAMS) - 1 do
       else
         first := round_robin[c][arbitrated];
       end;
-      for j: Stream do
-        s := (first + j) % STREAMS;
-        if phase_of(s) = arbitrated then
-          for k: Kind do
+      for k: Kind do
+        for j: Stream do
+          s := (first + j) % STREAMS;
+          if phase_of(s) = arbitrated then
             if asks(s, k, c) & !forced(refuse_mask, s, c) then
               if free_ports[c] > 0 then
                 granted[s][k] := true;

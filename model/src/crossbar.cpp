@@ -558,7 +558,7 @@ CrossbarRun run_model(const std::vector<std::vector<const uint8_t*>>& stream_pag
       }
     }
 
-    // grant round-robin from the stream after the one granted last, head before second
+    // grant round-robin from the stream after the one granted last, heads before seconds
     std::vector<bool> requested(params.banks, false);
     std::vector<unsigned> lookups_granted(params.banks, 0);
     for (unsigned b = 0; b < params.banks; ++b) {
@@ -571,22 +571,24 @@ CrossbarRun run_model(const std::vector<std::vector<const uint8_t*>>& stream_pag
       bool& priority_valid = params.registered ? bank.phase_valid[phase] : bank.priority_valid;
       unsigned first = priority_valid ? (pointer + 1) % params.streams : 0;
       int last = -1;
-      // With heads first every head of the order is served before any second.
-      unsigned passes = params.heads_first ? 2 : 1;
-      for (unsigned pass = 0; pass < passes; ++pass)
-      for (unsigned k = 0; k < params.streams && bank_streams[b]; ++k) {
-        unsigned s = (first + k) % params.streams;
-        if (!(bank_streams[b] >> s & 1)) continue;
-        for (int index : {head_request[s], second_request[s]}) {
-          if (index < 0 || requests[index].bank != b) continue;
-          if (params.heads_first && requests[index].second != (pass == 1)) continue;
-          requested[b] = true;
-          if (lookups_granted[b] < free) {
-            requests[index].granted = true;
-            ++lookups_granted[b];
-            last = static_cast<int>(s);
-          } else {
-            ++totals.refusals;
+      // serve every head of the order before any second
+      bool heads_first = params.registered && params.heads_first;
+      unsigned passes = heads_first ? 2 : 1;
+      for (unsigned pass = 0; pass < passes; ++pass) {
+        for (unsigned k = 0; k < params.streams && bank_streams[b]; ++k) {
+          unsigned s = (first + k) % params.streams;
+          if (!(bank_streams[b] >> s & 1)) continue;
+          for (int index : {head_request[s], second_request[s]}) {
+            if (index < 0 || requests[index].bank != b) continue;
+            if (heads_first && requests[index].second != (pass == 1)) continue;
+            requested[b] = true;
+            if (lookups_granted[b] < free) {
+              requests[index].granted = true;
+              ++lookups_granted[b];
+              last = static_cast<int>(s);
+            } else {
+              ++totals.refusals;
+            }
           }
         }
       }

@@ -79,7 +79,7 @@ struct Options {
   bool sweep_overlap = false;
   bool sweep_quick = false;
   bool flush = false;
-  bool heads_first = false;
+  bool pair_order = false;
   unsigned tags = 0;
   unsigned worst = 0;
   double literal_load = 0.15;
@@ -139,7 +139,7 @@ static Options parse_options(int argc, char** argv) {
     else if (arg == "--sweep-overlap") options.sweep_overlap = true;
     else if (arg == "--sweep-quick") options.sweep_quick = true;
     else if (arg == "--flush") options.flush = true;
-    else if (arg == "--heads-first") options.heads_first = true;
+    else if (arg == "--pair-order") options.pair_order = true;
     else if (arg == "--tags") options.tags = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--worst") options.worst = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--seed") options.seed = std::stoull(value());
@@ -512,6 +512,7 @@ static CrossbarParams eight_params(const Options& options, unsigned restart, boo
   params.skip_drop = skip_drop;
   params.sweep = !options.no_sweep;
   params.seed = options.seed;
+  params.heads_first = !options.pair_order;
   return params;
 }
 
@@ -588,7 +589,6 @@ static int eight(const Options& options) {
   params.sweep_quick = options.sweep_quick;
   params.flush = options.flush;
   params.tags = options.tags;
-  params.heads_first = options.heads_first;
   EightFigures figures = run_eight(corpus, options.pages, params, options.dispatch, options.frame, options.worst);
   std::printf("%s", eight_header);
   std::string label = std::string(options.registered ? "request register, " : options.paired ? "two-cycle loop, " : "") +

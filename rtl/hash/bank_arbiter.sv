@@ -88,8 +88,10 @@ module bank_arbiter
     any_many = {any[0], many[0]};
   endfunction
 
-  // Count the requesters served before each one, saturating at two. Pairs
-  // take turns in round-robin order and a head goes before its second. Bit
+  // Count the requesters served before each one, saturating at two. Every
+  // head goes before every second, so a second never takes the port that
+  // another stream's head needs, and within each kind the pairs take turns
+  // in round-robin order. Bit
   // i of order[j] is set when pair i comes before pair j. Only the bits below
   // the diagonal are held, and the rest are their inverses. Each phase has
   // its own order, and the two swap every cycle, so the order in use is
@@ -109,7 +111,7 @@ module bank_arbiter
         pair_ahead[j][i] = i < j ? order[j][i] : i > j && !order[i][j];
     for (int r = 0; r < REQUESTERS; r++)
       for (int q = 0; q < REQUESTERS; q++)
-        ahead[r][q] = q / 2 == r / 2 ? q < r : pair_ahead[r/2][q/2];
+        ahead[r][q] = q % 2 == r % 2 ? pair_ahead[r/2][q/2] : q % 2 == 0;
     for (int r = 0; r < REQUESTERS; r++) begin
       logic [1:0] count;
       count         = any_many(request & ahead[r]);

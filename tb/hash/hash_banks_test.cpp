@@ -780,7 +780,8 @@ class Bench {
   }
 
   // Check each bank's grants against a reference round-robin arbiter, one
-  // order per phase, on the ports the bank reports free
+  // order per phase and every head before any second, on the ports the bank
+  // reports free
   void arbitrate(int now_phase) {
     int presented_phase = 1 - now_phase;
     std::array<bool, kPairs> head_granted{};
@@ -795,16 +796,15 @@ class Bench {
       int free = static_cast<int>((free_ports & 1u) + ((free_ports >> 1) & 1u));
       uint32_t want = 0;
       int last = -1;
-      for (int turn = 1; turn <= kPairs; turn++) {
-        int pair = (last_pair_[k][now_phase] + turn) % kPairs;
-        for (int kind = 0; kind < 2; kind++) {
+      for (int kind = 0; kind < 2; kind++)
+        for (int turn = 1; turn <= kPairs; turn++) {
+          int pair = (last_pair_[k][now_phase] + turn) % kPairs;
           int requester = 2 * pair + kind;
           if (!((request >> requester) & 1u) || free == 0) continue;
           want |= 1u << requester;
           free--;
           last = pair;
         }
-      }
       if (last >= 0) last_pair_[k][now_phase] = last;
       if (grant != want) error("bank %d grants 0x%02x, expected 0x%02x (requests 0x%02x, ports 0x%x)", k, grant, want,
                                request, free_ports);

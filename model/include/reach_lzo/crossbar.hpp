@@ -37,9 +37,11 @@ struct CrossbarParams {
   // insert lands only with the keep decision named for its own booking.
   bool registered = false;
 
-  // Each bank serves the heads of every stream in its order before any
-  // second, so a second never takes the port a head of another stream needs.
-  bool heads_first = false;
+  // In the registered variant each bank serves the heads of every stream in
+  // its order before any second, so a second never takes the port a head of
+  // another stream needs. Off, a stream's head and its second take one turn
+  // together, the order the banks used before (--pair-order).
+  bool heads_first = true;
 
   // send every lookup of these streams to one bank, for arbiter tests
   unsigned shared_bank_streams = 0;
