@@ -82,7 +82,7 @@ HASH_MUTANT_SED_hold-clean-slot := -e "s/if (slot_timer\[i\] == 4'd5 && !slot_st
 HASH_MUTANT_FILE_unnamed-second-keep := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_unnamed-second-keep := -e 's/|(second_booked\[p\] & keep_arrived & second_arrived);/|(second_booked[p] \& keep_arrived);/'
 HASH_MUTANT_FILE_pair-order := rtl/hash/bank_arbiter.sv
-HASH_MUTANT_SED_pair-order := -e 's|ahead\[r\]\[q\] = q % 2 == r % 2 ? pair_ahead\[r/2\]\[q/2\] : q % 2 == 0;|ahead[r][q] = q / 2 == r / 2 ? q < r : pair_ahead[r/2][q/2];|'
+HASH_MUTANT_SED_pair-order := -e 's/none_ahead\[r\] = !heads_any && !count\[1\];/none_ahead[r] = !count[1];/'
 HASH_MUTANT_FILE_early-result := rtl/hash/lookup_queue.sv
 HASH_MUTANT_SED_early-result := -e 's/result_valid         <= late_valid;/result_valid <= line_valid;/'
 HASH_MUTANT_FILE_late-result := rtl/hash/lookup_queue.sv

@@ -91,11 +91,11 @@ module bank_arbiter
   // Count the requesters served before each one, saturating at two. Every
   // head goes before every second, so a second never takes the port that
   // another stream's head needs, and within each kind the pairs take turns
-  // in round-robin order. Bit
-  // i of order[j] is set when pair i comes before pair j. Only the bits below
-  // the diagonal are held, and the rest are their inverses. Each phase has
-  // its own order, and the two swap every cycle, so the order in use is
-  // always a register.
+  // in round-robin order. A second therefore counts every head and the
+  // seconds of the pairs before it. Bit i of order[j] is set when pair i
+  // comes before pair j. Only the bits below the diagonal are held, and the
+  // rest are their inverses. Each phase has its own order, and the two swap
+  // every cycle, so the order in use is always a register.
   logic [PAIRS-1:0][PAIRS-1:0]           order;
   logic [PAIRS-1:0][PAIRS-1:0]           order_other;
   logic [PAIRS-1:0][PAIRS-1:0]           pair_ahead;
@@ -104,6 +104,10 @@ module bank_arbiter
   logic [REQUESTERS-1:0]                 one_ahead;
   logic                                  several;
   logic                                  request_any;
+  logic                                  heads_any;
+  logic                                  heads_many;
+
+  localparam logic [REQUESTERS-1:0] HEADS = {PAIRS{2'b01}};
 
   always_comb begin
     for (int j = 0; j < PAIRS; j++)
@@ -111,12 +115,18 @@ module bank_arbiter
         pair_ahead[j][i] = i < j ? order[j][i] : i > j && !order[i][j];
     for (int r = 0; r < REQUESTERS; r++)
       for (int q = 0; q < REQUESTERS; q++)
-        ahead[r][q] = q % 2 == r % 2 ? pair_ahead[r/2][q/2] : q % 2 == 0;
+        ahead[r][q] = q % 2 == r % 2 && pair_ahead[r/2][q/2];
+    {heads_any, heads_many} = any_many(request & HEADS);
     for (int r = 0; r < REQUESTERS; r++) begin
       logic [1:0] count;
-      count         = any_many(request & ahead[r]);
-      none_ahead[r] = !count[1];
-      one_ahead[r]  = count == 2'b10;
+      count = any_many(request & ahead[r]);
+      if (r % 2 == 0) begin
+        none_ahead[r] = !count[1];
+        one_ahead[r]  = count == 2'b10;
+      end else begin
+        none_ahead[r] = !heads_any && !count[1];
+        one_ahead[r]  = heads_any ? !heads_many && !count[1] : count == 2'b10;
+      end
     end
     {request_any, several} = any_many(request);
   end
