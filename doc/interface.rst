@@ -600,7 +600,7 @@ it says that the order is free, and a test must accept either result.
    * - Where requests meet
      - Outcome
    * - lookups of several streams on one hash bank
-     - Streams present in two phases, the even streams in even ``core_clk`` cycles and the odd streams in odd ones, so a bank only ever arbitrates the four streams of one phase at a time. Each bank grants up to two requests a cycle, on ports not taken by an insert or sweep erase due in that cycle or reserved for a waiting sweep read, round-robin from the stream after the one of the same phase it granted last, with a stream's head ahead of its second. A port booked for an insert that arrives as not kept is free for a lookup in its booked cycle. A refused head stays at the front of its stream's queue and is presented again two cycles later, and its engine keeps issuing until its eight credits are spent. Every ``core_clk`` cycle in which any presented head is refused counts once in the bank conflict register. Streams never share rows, so a refusal changes timing and never a completion.
+     - Streams present in two phases, the even streams in even ``core_clk`` cycles and the odd streams in odd ones, so a bank only ever arbitrates the four streams of one phase at a time. Each bank grants up to two requests a cycle, on ports not taken by an insert or sweep erase due in that cycle or reserved for a waiting sweep read, every presented head before any second, and among each kind round-robin from the stream after the one of the same phase it granted last. A port booked for an insert that arrives as not kept is free for a lookup in its booked cycle. A refused head stays at the front of its stream's queue and is presented again two cycles later. The queue hands out at most two entries per presentation, so the delay is never made up, and the engine loses two issue cycles for each refused head and one for each head granted without its second. Every ``core_clk`` cycle in which any presented head is refused counts once in the bank conflict register. Streams never share rows, so a refusal changes timing and never a completion.
    * - a head and its second on one bank, or the second granted alone
      - When both are granted they take the two ports of the bank and both read in the same cycle. A second granted while its head is refused at another bank is discarded: it stays queued, returns nothing and its insert port is left idle or handed to another lookup. The second is never decided before its head.
    * - a head and its second on one row

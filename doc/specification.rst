@@ -596,7 +596,7 @@ holds 16 commands, and issue stops while more than 6 are waiting.
    * - Event
      - Cost
    * - issued position, kept or squashed
-     - 1, and a refusal delays only its grant until the 8 credits are spent
+     - 1, and 2 more for a refused head and 1 for a head granted without the entry behind it (section Request queues)
    * - match settled by the candidate read (up to ``8 - c mod 4`` bytes)
      - 1 for each position issued inside it. Issue that has not reached ``p + L`` moves straight to it, and a restart follows only when issue stepped past ``p + L`` without issuing it
    * - match settled by the first extension read
@@ -882,7 +882,13 @@ grants therefore fall in the cycles after its presentation cycles.
 
 The loop is 6 cycles when ``i + 1`` is a presentation cycle of the stream and
 7 otherwise. Eight credits cover it, so a stream that is never refused issues
-one position every cycle, and the spare entry absorbs a refusal.
+one position every cycle. They leave no room to catch up, though. A queue
+hands out at most two entries per presentation, which is the issue rate, so
+an entry that leaves late delays every entry behind it, and the engine waits
+for credits until the delay is made up. A refused head therefore costs its
+engine 2 issue cycles and a head granted without its second costs 1. In the
+saturation run these two terms predict a page's credit waits to within 1%
+(1,139 against 1,128 cycles on its slowest page, runs/saturate-cap-rev3.md).
 
 A zero-run head (``request_zero``) is taken whenever it is presented, once
 ``clear_done`` is high, and uses no bank port. A zero-run second is taken
@@ -918,12 +924,18 @@ The requests of a presentation cycle are registered beside each bank's arbiter,
 one head bit and one second bit for each stream with the row of each, and the
 bank grants in the next cycle ``g``. Each bank grants at most two requests a
 cycle, from the four streams of the phase, on ports that are neither booked
-for an insert or erase due in that cycle nor reserved for the sweep. Within a
-stream the head comes before its second. Between streams the order is
-round-robin, and each bank keeps one order for each phase, which starts from
-the stream after the one of that phase it granted last. A single order would
-nearly always start after a stream of the other phase and could starve two
-streams of one phase for good.
+for an insert or erase due in that cycle nor reserved for the sweep. Every
+head is served before any second. Among the heads, and then among the
+seconds, the order is round-robin, and each bank keeps one order for each
+phase, which starts from the stream after the one of that phase it granted
+last. A single order would nearly always start after a stream of the other
+phase and could starve two streams of one phase for good.
+
+Heads go first because a refused head costs its engine twice what a refused
+second costs (section Request queues). When a head and its second took one
+turn together, another stream's second took the port that a head needed in
+57% of the refusals of the slowest page of the saturation run, whose lookups
+fall on one bank 38% of the time.
 
 A granted lookup books a port of its bank exactly ``INSERT_DELAY`` (12) cycles
 after the grant, and the insert decision of its position says in that cycle
@@ -1648,14 +1660,30 @@ banks with the real bank mapping, the request queues and credits, the two
 presentation phases with the request and grant registers, the per-phase
 round-robin orders, the booked insert ports, the block RAM output register
 and the sweep as the banks run it. At 120,000 pages a second on 4,000 hammer
-pages it gives text pages 4,793 cycles on average and pointer pages 4,543, with
-the slowest page at 5,107, and on the mixed fullrate corpus 4,639 and 4,377,
-with the slowest at 4,950. Both meet the cap and the 4,995-cycle mean, and text
-pages on the hammer corpus miss the 4,700-cycle aim by 93 cycles. Fed back to
-back, faster than the requirement, or with the pages handed out as the
-receiver hands them, no page waits for ``table_ready``, and back to back the
-slowest page takes 5,108 cycles. The figures are in runs/sweep-tags.md. The
+pages it gives text pages 4,751 cycles on average and pointer pages 4,487, with
+the slowest page at 5,002, and on the mixed fullrate corpus 4,617 and 4,348,
+with the slowest at 4,911. Both meet the cap and the 4,995-cycle mean, and text
+pages on the hammer corpus miss the 4,700-cycle aim by 51 cycles in the model
+(the RTL's hammer run gives 4,678). Fed back to back, faster than the
+requirement, the slowest page takes 5,038 cycles on the hammer corpus and
+5,000 on the mixed one, where one short page waits 4,219 cycles for
+``table_ready`` and still ends within the cap. The figures are in
+runs/saturate-cap-rev3.md. The
 full-rate runs check every page against the cap at the real rate.
+
+Nothing above bounds the cycles that a page loses to refusals, and the cap is
+met on the corpora rather than guaranteed. A page's own cycles are about 4,100
+issued positions, 10 between pages and a few dozen for extensions and the
+tail, which leaves about 1,090 cycles for refusals at 2 cycles a refused head
+and 1 a lone head. Refusals depend on how the lookups of the streams of one
+phase fall on the banks. A pointer page whose repeated high bytes put a third
+of its lookups on one bank, beside another such page of the same phase on the
+same bank, comes near that budget. In the model at 120,000 pages a second such
+a pair now takes 5,015 cycles at the slowest (5,274 with a head and its second
+served together), and four such pages of one phase on one bank take 5,258,
+with 11 of 160 pointer pages over the cap and a pointer mean of 5,186 cycles,
+above the 4,995-cycle limit (model/tools/hot_bank_feed.py builds these feeds,
+runs/saturate-cap-rev3.md).
 
 Protocol and pipeline models
 ----------------------------

@@ -206,9 +206,9 @@ finished in three full-size attempts, the last at the 83% density at which
 release 1.0 routed, so no routed figure exists for the revision
 (runs/full-size-runs-9a686ad.md). Grade 7 is not closed. The hash unit and
 the engine miss their grade-7 out-of-context targets, the flip-flops grow
-against release 1.0, and one page of the saturation run passes the cap by
-its own cycles. Everything open is in the known issues
-below.
+against release 1.0, and the page cap is met on the corpora but not
+guaranteed, because nothing bounds the cycles a page loses to bank
+conflicts. Everything open is in the known issues below.
 
 ## Known issues
 
@@ -225,9 +225,10 @@ here with its reason.
 | Design size | Met in LUT equivalents, not in flip-flops. On commit 9729aa5 the whole design takes 62,861 LUT equivalents against 64,230 at release 1.0 (-2.1%), and no unit grows by more than a tenth: engines 24,688 against 24,816, hash unit 19,183 against 19,499, output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 68,910 logic cells (82%). The flip-flops grew from 40,811 to 48,393 (+18.6%), the registers of revision 3's hops, and may be behind the routing effort above (runs/checks-9729aa5.md). No function was cut and nothing was padded. |
 | Out-of-context targets | Not met on grade 7 for the engine and the hash unit. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. On commit 9729aa5 the engine reaches 97.0 and 99.2 MHz on seeds 1 and 2, its worst path from the forwarding history's distributed RAM into the decided length with 7.2 to 7.4 ns of routing in 10.1 to 10.3 ns, as on earlier commits (runs/checks-9729aa5.md, runs/ooc-engine-rev3.md). The hash unit of commit 9a686ad reaches 81.0 and 85.6 MHz on seeds 1 and 3 (85.55 and 83.7 MHz before its size work), limited by a bank's sweep logic and by a queue's ring read through a carry chain (runs/checks-9729aa5.md, runs/ooc-hash-rev3.md); only one of three planned attempts on its grade-7 paths was made. The transmitter reaches 169.6 to 175.0 MHz, the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |
 | Tag waits | Removed in the runs. With eight tags one page of `make fullrate` waited 9,374 cycles for `table_ready` and took 11,046 against the 5,234-cycle cap, because short zero and random pages spent a stream's tags within the two sweep passes, of about 13,800 cycles each, that free a tag. A stream now has 16 tags and a clean sweep read frees its slot, and neither `make fullrate`, `make hammer` nor `make saturate` has a page waiting for `table_ready`; the cycle model shows none at 120,000 pages a second, back to back or through the receiver's dispatch (runs/sweep-tags.md). The latency derivation still does not cover such a wait, so a load that ends 16 pages a stream within two passes would again pass the cap. |
-| Saturation run | `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completes 128,131 pages a second on commits 813bea6 and 9729aa5 with a largest latency of 132.4 us, but one page passes the cap by its own cycles: 5,261 from its start, 5,271 in all (runs/checks-813bea6.md). With eight tags the run also had two pages over the cap after waits for `table_ready` and a latency of 254.4 us (runs/full-size-runs-96fda14.md). Revision 3 adds cycles to each page (a result a cycle later, a second's restart a cycle longer), and the cycle model gives a pointer page 5,200 cycles at this load (runs/sweep-tags.md). |
+| Saturation run | Passes since the banks serve every head before any second. Before, `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completed 128,131 pages a second with one page over the cap by its own cycles: pointer page 69943, 5,261 from its start and 5,271 in all, of which 1,128 were waits for credits after 373 refused heads against 144 on an average pointer page (runs/checks-813bea6.md). Its lookups fall on one bank 38% of the time, and so do those of a pointer page on another stream of its phase. Now the run completes 129,557 pages a second, the same page takes 5,111 cycles and no page passes the cap (runs/saturate-cap-rev3.md). |
+| Bank-conflict term | Not bounded. A refused head costs its engine 2 issue cycles and a head granted without its second 1, and nothing in the latency derivation limits how many a page meets. The specification's section Throughput and latency gives the budget (about 1,090 cycles a page) and the feeds that pass it in the cycle model: four pointer pages of one phase with 28% of their lookups on one bank take up to 5,258 cycles at 120,000 pages a second, and their mean of 5,186 cycles is above the 4,995-cycle limit. The generated corpora do not reach it (runs/saturate-cap-rev3.md). |
 | 16-tag entry | The hash entry holds a valid bit, a 4-bit tag and the position, in place of the stored stream and a 3-bit tag. It was specified, modelled and tested (runs/sweep-tags.md), and doc/design_review.rst now names the tests of DR-02, DR-09 and DR-17 that run on it. `make model` passes unchanged, because the pipeline model's two tags stand for any count. It was placed on grades 8 and 7 with commit 9a686ad, whose routes did not finish, so its routed timing is unknown. The freed slot adds a term to each sweep slot's next state, on logic that is already on the hash unit's worst grade-7 paths. |
-| Design aim | Text pages on the hammer corpus average 4,723 engine cycles in the RTL and 4,793 in the cycle model, above the 4,700-cycle aim and within the 4,995-cycle limit (runs/sweep-tags.md). |
+| Design aim | Met in the RTL's hammer run, where text pages average 4,678 engine cycles, and missed in the cycle model, which gives them 4,751 against the 4,700-cycle aim. Both are within the 4,995-cycle limit (runs/saturate-cap-rev3.md). |
 | Paired-lookup bench | `make hash-pair-mutant` catches the 13 planted faults it runs. It catches no-lookup-cancel at seed 1 only by two chance hits in its random traffic, where the block RAM model's corrupted read of a row being erased gave the looked-up tag, and before the 16 tags it missed that fault at seed 1. A directed lookup in the erase cycle is still needed. Four faults of the hash unit's list are left out, each with its reason in mk/hash_pair.mk, the new hold-clean-slot among them because the bench does not time sweep passes (runs/sweep-tags.md). The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
 | Pipeline model limits | The pipeline model's 6-position pages cannot show that the forwarding window must reach 12 cycles or that 8 credits are needed: 5 to 8 credits pass alike. An odd booking distance is caught only by a check written for it, because the pages are too short to starve a stream. The sweep's port reservation, its 16-cycle timer and the tag hold are not modelled, and the page-start wait cannot be bounded from below. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline-rev3.md). |
 | Lock-step checks | The engine, hash unit and output unit checks take their references from commit 813bea6, and every step of the size work passed them with no difference; on commit 9729aa5 they pass. `make hash-lockstep` passes at seeds 1 and 2 with and without hand-back since the hash bench's reset fix. The transmitter's check keeps commit 96fda14 and passed on the transmitter's grade-7 work, and the new `make completion-queue-lockstep` compares the completion queue with its netlist at commit 813bea6. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks run bench traffic and are not equivalence proofs (runs/lockstep-rev3.md). |

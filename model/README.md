@@ -68,10 +68,10 @@ A `Command` holds one literal run and the match after it. The last command of a 
     lzo_model eight [--restart R] [--hand-back] [--skip-drop] [--no-sweep] [--pages N] [--paired] [--registered]
                     [--interval N] [--depth N] [--streams N] [--threshold N] [--seed S] [--dispatch] [--frame N]
                     [--tags N] [--sweep-hold] [--sweep-slots N] [--sweep-pairs] [--sweep-overlap] [--sweep-quick]
-                    [--flush] [--worst N] CORPUS.bin
+                    [--flush] [--pair-order] [--worst N] CORPUS.bin
     lzo_model eight-report [--pages N] [--threshold N] [--seed S] [--revision TEXT] CORPUS.bin...
 
-`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default). `--insert-delay` sets the grant-to-insert delay and with it the forwarding window (the decision latency plus 2 by default). `eight` runs one corpus through the crossbar model below and prints each class's figures and the gate. `--paired` selects the two-cycle grant loop with paired requests (runs/model-two-cycle-grant.md), `--registered` adds the request register beside the arbiters (section Request register below, queues of 8 unless `--depth` is given), `--interval N` starts page i of the corpus no earlier than cycle N x i (625 is 120,000 pages a second at 75 MHz), `--depth` sets the queue depth and `--streams` the number of engines, `--dispatch` hands the pages out as the receiver does (section Dispatch below) with `--frame` cycles between claims, and `--worst N` lists the N slowest pages with their waits for `table_ready`. `--tags`, `--sweep-hold`, `--sweep-slots`, `--sweep-pairs`, `--sweep-overlap`, `--sweep-quick` and `--flush` change the sweep of the registered variant (section Sweep and tags below), and `eight-report` runs every recovery step at restart latencies 3 and 4 over each corpus and prints the Markdown report of `make model-cycles-eight`.
+`compress` writes the LZO1X stream of one page. IN is a 4,096-byte file, or a corpus with `--page` selecting a page. `commands` prints the command stream, one command a line (literal start, literal length, match length, distance). `completion` writes the 16-byte completion header followed by its payload. `report` prints a Markdown report of compression ratio, raw share and cycle estimate per class, with the first threshold used for the cycle estimate. `--result-latency` (3 by default) sets the cycle after the grant in which a position reads its candidate, and `--squash-all` restarts issue after every match, both for comparison only. `cycles` prints the estimate of every page of a corpus, one tab-separated line a page with its restarts by cause, and with `--steps` also the grant cycle of every parse step. `--no-abort` runs raw pages to their end, as the engine testbench does. `--literal-load` is the share of cycles in which the output unit asks for copy A (0.15 by default). `--insert-delay` sets the grant-to-insert delay and with it the forwarding window (the decision latency plus 2 by default). `eight` runs one corpus through the crossbar model below and prints each class's figures and the gate. `--paired` selects the two-cycle grant loop with paired requests (runs/model-two-cycle-grant.md), `--registered` adds the request register beside the arbiters (section Request register below, queues of 8 unless `--depth` is given), `--interval N` starts page i of the corpus no earlier than cycle N x i (625 is 120,000 pages a second at 75 MHz), `--depth` sets the queue depth and `--streams` the number of engines, `--dispatch` hands the pages out as the receiver does (section Dispatch below) with `--frame` cycles between claims, and `--worst N` lists the N slowest pages with their waits for `table_ready`. `--tags`, `--sweep-hold`, `--sweep-slots`, `--sweep-pairs`, `--sweep-overlap`, `--sweep-quick` and `--flush` change the sweep of the registered variant (section Sweep and tags below), `--pair-order` lets a stream's head and its second take one turn together in each bank's order, as the banks did before they served every head first, and `eight-report` runs every recovery step at restart latencies 3 and 4 over each corpus and prints the Markdown report of `make model-cycles-eight`.
 
 ## Corpus generator
 
@@ -111,6 +111,12 @@ The boundary set holds the pages below, each checked against the model when it i
 | `stream-N` | a text, pointer or zero head and a random tail, with a stream of N bytes for N one below, at and one above each threshold (2,048, 3,584, 4,077, 4,095 and 4,096 unless `--threshold` gives others), or within 3 bytes of it where no page hits it exactly |
 
 Some encodings cannot come out of the parse. The longest distance is 4,092, because a match starts at 4,092 at the latest. After a miss the scan looks up only certain offsets from the literal start (0 to 32, then 34, 36 and so on, with 237, 245, 270 and 279 among them), so a first run of exactly 238 or 239 and a run of exactly 273 or 274 before a match never occur. The unit tests cover these values with hand-built command lists through `encode_commands`.
+
+## Hot-bank feeds
+
+    model/tools/hot_bank_feed.py POINTER.bin TEXT.bin BANK STREAMS ROUNDS OUT.bin
+
+The script writes a corpus for `lzo_model eight` without `--dispatch`, in which stream s takes pages 8k + s. Each stream named in STREAMS (for example `5,7`) gets the pointer page of POINTER.bin that puts the largest share of its lookups on bank BANK, and the other streams get the pages of TEXT.bin in turn. Such pages come from the pointer class's common high bytes, and the feed shows what the bank conflicts between streams of one phase cost (specification, section Throughput and latency).
 
 ## Cycle estimate
 
