@@ -231,7 +231,7 @@ here with its reason.
 | Design aim | Met in the RTL's hammer run, where text pages average 4,678 engine cycles, and missed in the cycle model, which gives them 4,751 against the 4,700-cycle aim. Both are within the 4,995-cycle limit (runs/saturate-cap-rev3.md). |
 | Paired-lookup bench | `make hash-pair-mutant` catches the 13 planted faults it runs. It catches no-lookup-cancel at seed 1 only by two chance hits in its random traffic, where the block RAM model's corrupted read of a row being erased gave the looked-up tag, and before the 16 tags it missed that fault at seed 1. A directed lookup in the erase cycle is still needed. Four faults of the hash unit's list are left out, each with its reason in mk/hash_pair.mk, the new hold-clean-slot among them because the bench does not time sweep passes (runs/sweep-tags.md). The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
 | Pipeline model limits | The pipeline model's 6-position pages cannot show that the forwarding window must reach 12 cycles or that 8 credits are needed: 5 to 8 credits pass alike. An odd booking distance is caught only by a check written for it, because the pages are too short to starve a stream. The sweep's port reservation, its 16-cycle timer and the tag hold are not modelled, and the page-start wait cannot be bounded from below. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline-rev3.md). |
-| Lock-step checks | The engine, hash unit and output unit checks take their references from commit 813bea6, and every step of the size work passed them with no difference; on commit 9729aa5 they pass. `make hash-lockstep` passes at seeds 1 and 2 with and without hand-back since the hash bench's reset fix. The transmitter's check keeps commit 96fda14 and passed on the transmitter's grade-7 work, and the new `make completion-queue-lockstep` compares the completion queue with its netlist at commit 813bea6. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks run bench traffic and are not equivalence proofs (runs/lockstep-rev3.md). |
+| Lock-step checks | The engine, hash unit and output unit checks take their references from commit 813bea6, and every step of the size work passed them with no difference; on commit 9729aa5 they pass. Since the banks serve every head before any second, `make hash-lockstep` differs from that reference by design, in the grants and through them in the credits, results and conflict flags, so its reference must move to the commit that brings the new order (runs/saturate-cap-rev3.md). `make hash-lockstep` passes at seeds 1 and 2 with and without hand-back since the hash bench's reset fix. The transmitter's check keeps commit 96fda14 and passed on the transmitter's grade-7 work, and the new `make completion-queue-lockstep` compares the completion queue with its netlist at commit 813bea6. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks run bench traffic and are not equivalence proofs (runs/lockstep-rev3.md). |
 | Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the revision-3 timing. |
 | Resync snapshot and late headers | A header accepted more than 8 `rx_clk` cycles after a snapshot capture is claimed but not listed. The protocol relies on the host cutting such a frame, which is a framing loss and brings a second resync that lists the page. The bench host does not cut frames, so the receiver test reports these cases without failing (runs/protocol-findings.md). |
 | Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
