@@ -47,8 +47,8 @@ hash-test-long: $(HASH_TB_BIN)
 # skip drops and credits, hand-back, zero entries, result epoch, the credit
 # loop length, discarded seconds, the per-phase order, the write of a head
 # and its second on one row, the naming of insert decisions, a result
-# valid one cycle early or late, a clean row holding its slot and a second
-# served before another stream's head
+# valid one cycle early or late, a clean row holding its slot and the order
+# in which a stream's head and its second took one turn together
 HASH_MUTANT_FILE_no-cancel := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_no-cancel := -e 's/slot_stale\[i\] && !slot_cancel\[i\] &&/slot_stale[i] \&\&/' \
   -e 's/!slot_match\[i\] && !row_requested;/1'"'"'b1;/'
@@ -82,7 +82,8 @@ HASH_MUTANT_SED_hold-clean-slot := -e "s/if (slot_timer\[i\] == 4'd5 && !slot_st
 HASH_MUTANT_FILE_unnamed-second-keep := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_unnamed-second-keep := -e 's/|(second_booked\[p\] & keep_arrived & second_arrived);/|(second_booked[p] \& keep_arrived);/'
 HASH_MUTANT_FILE_pair-order := rtl/hash/bank_arbiter.sv
-HASH_MUTANT_SED_pair-order := -e 's/none_ahead\[r\] = !heads_any && !count\[1\];/none_ahead[r] = !count[1];/'
+HASH_MUTANT_SED_pair-order := -e 's|ahead\[r\]\[q\] = q % 2 == r % 2 && pair_ahead\[r/2\]\[q/2\];|ahead[r][q] = q / 2 == r / 2 ? q < r : pair_ahead[r/2][q/2];|' \
+  -e 's/if (r % 2 == 0) begin/if (1'"'"'b1) begin/'
 HASH_MUTANT_FILE_early-result := rtl/hash/lookup_queue.sv
 HASH_MUTANT_SED_early-result := -e 's/result_valid         <= late_valid;/result_valid <= line_valid;/'
 HASH_MUTANT_FILE_late-result := rtl/hash/lookup_queue.sv

@@ -62,7 +62,7 @@ hash-pair-selftest: $(HASH_PAIR_BUILD)/hand-back-1/Vhash_pair_tb $(HASH_PAIR_BUI
 # Run the bench against the planted faults of the hash unit's own list,
 # read from mk/hash.mk of the tree under test so that the faults match its
 # RTL. Each must be caught by a check of the bench rather than an assertion
-# inside the unit. Four faults of that list are left out. Both ports
+# inside the unit. Five faults of that list are left out. Both ports
 # writing one row is stopped by the block RAM model's own assertion, and with
 # that assertion let through the second's insert still wins in simulation. A
 # second's keep taken without its name cannot be told apart by an engine on
@@ -70,9 +70,11 @@ hash-pair-selftest: $(HASH_PAIR_BUILD)/hand-back-1/Vhash_pair_tb $(HASH_PAIR_BUI
 # in a second's booking cycle is that second's. A zero-run head granted
 # before clear_done is out of reach too, since the bench issues nothing
 # before it. A clean sweep row that holds its slot to the erase cycle only
-# lengthens the passes, which the bench does not time.
+# lengthens the passes, which the bench does not time. The order in which a
+# stream's head and its second took one turn together is the banks' earlier
+# order and legal, and the bench checks no grant order.
 HASH_PAIR_FAULT_LIST := $(HASH_PAIR_BUILD)/faults.mk
-HASH_PAIR_MUTANTS_LEFT_OUT := both-write unnamed-second-keep zero-before-clear hold-clean-slot
+HASH_PAIR_MUTANTS_LEFT_OUT := both-write unnamed-second-keep zero-before-clear hold-clean-slot pair-order
 HASH_PAIR_MUTANT_ARGS ?= --seed=1
 
 $(HASH_PAIR_FAULT_LIST): $(HASH_PAIR_RTL)/mk/hash.mk mk/hash_pair.mk

@@ -163,7 +163,7 @@ no wire between units.
     make saturate ; make hammer ; make fullrate
     build/sim/obj/bench --scenario hammer --seed 1 --pages 2000 --offered-rate 140000 --breakdown [--trace-page 69943]
     make hash-test hash-pair-test model-test
-    make hash-mutant-pair-order
+    make hash-mutant-pair-order ; make hash-pair-mutant
     make -j2 test
     make model
     make mutation-check
@@ -173,11 +173,15 @@ no wire between units.
 hash-pair-test` all 12 tests at both settings (longest wait of any stream 18
 to 20 cycles against the bound of 96), `make model-test` 58 tests, and
 `make -j2 test` finished all 25 stages. The new planted fault pair-order of
-`make hash-mutant` lets a second go ahead of the heads, and the bench's
-reference arbiter rejects it:
+`make hash-mutant` puts back the order in which a stream's head and its
+second took one turn together, and the bench's reference arbiter rejects it:
 
-    ERROR at cycle 538: bank 4 grants 0x34, expected 0x14 (requests 0x34, ports 0x3)
+    ERROR at cycle 599: bank 12 grants 0x02, expected 0x04 (requests 0x06, ports 0x2)
     hash-mutant: mutant pair-order caught
+
+The paired-lookup bench passed with the old order and checks no grant order,
+so `make hash-pair-mutant` leaves this fault out, with its reason in
+mk/hash_pair.mk.
 
 `make mutation-check` passes; no row of tests/mutation/faults.tsv names a
 line of the arbiter.
@@ -215,6 +219,7 @@ The change was not reviewed the way the design review covers changes to the
 architecture. Place and route and out-of-context timing of the hash unit were
 not run, and the arbiter's grant path now has a head count in front of each
 second's count. The transmitter and completion queue lock-step checks were
-not run, because their units did not change. `make hash-pair-mutant`,
-`make model-cycles-eight` (runs/model-cycles-eight.md keeps the old order's
-figures), `make model-bad` and `make coverage` were not run.
+not run, because their units did not change. `make model-cycles-eight`
+(runs/model-cycles-eight.md keeps the old order's figures), `make model-bad`,
+`make coverage` and `make netlist-smoke` were not run. The runs above were
+made on one seed.
