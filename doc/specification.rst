@@ -1668,8 +1668,8 @@ pages on the hammer corpus miss the 4,700-cycle aim by 51 cycles in the model
 requirement, the slowest page takes 5,038 cycles on the hammer corpus and
 5,000 on the mixed one, where one short page waits 4,219 cycles for
 ``table_ready`` and still ends within the cap. The figures are in
-runs/saturate-cap-rev3.md. The
-full-rate runs check every page against the cap at the real rate.
+runs/saturate-cap-rev3.md. The full-rate runs check every page against the
+cap at the real rate.
 
 Nothing above bounds the cycles that a page loses to refusals, and the cap is
 met on the corpora rather than guaranteed. A page's own cycles are about 4,100
