@@ -181,7 +181,18 @@ second took one turn together, and the bench's reference arbiter rejects it:
 
 The paired-lookup bench passed with the old order and checks no grant order,
 so `make hash-pair-mutant` leaves this fault out, with its reason in
-mk/hash_pair.mk.
+mk/hash_pair.mk. `make -k -j3 hash-pair-mutant` then fails on two of its 14
+faults:
+
+    hash-pair-mutant: FAIL: the bench passed with no-lookup-cancel
+    hash-pair-mutant: FAIL: arbiter-hand-back-kept stopped the run before a check of the bench failed
+
+The bench caught no-lookup-cancel at seed 1 only by chance hits in its random
+traffic, which the new grant order no longer makes. Seeds 2 and 3 still catch
+it (`expected a miss, got a hit`), and on commit 117ec11 seed 1 catches it.
+The seed was left at 1 and the miss is listed in the README. The second miss
+is older: on commit 117ec11 the fault also stops the run on the bank's
+assertion that a port is read and written in one cycle.
 
 `make mutation-check` passes; no row of tests/mutation/faults.tsv names a
 line of the arbiter.
