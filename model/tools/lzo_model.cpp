@@ -79,6 +79,7 @@ struct Options {
   bool sweep_overlap = false;
   bool sweep_quick = false;
   bool flush = false;
+  bool pair_order = false;
   unsigned tags = 0;
   unsigned worst = 0;
   double literal_load = 0.15;
@@ -138,6 +139,7 @@ static Options parse_options(int argc, char** argv) {
     else if (arg == "--sweep-overlap") options.sweep_overlap = true;
     else if (arg == "--sweep-quick") options.sweep_quick = true;
     else if (arg == "--flush") options.flush = true;
+    else if (arg == "--pair-order") options.pair_order = true;
     else if (arg == "--tags") options.tags = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--worst") options.worst = static_cast<unsigned>(std::stoul(value()));
     else if (arg == "--seed") options.seed = std::stoull(value());
@@ -510,6 +512,7 @@ static CrossbarParams eight_params(const Options& options, unsigned restart, boo
   params.skip_drop = skip_drop;
   params.sweep = !options.no_sweep;
   params.seed = options.seed;
+  params.heads_first = !options.pair_order;
   return params;
 }
 
