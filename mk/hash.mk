@@ -112,7 +112,7 @@ $(addprefix hash-mutant-,$(HASH_MUTANTS)): hash-mutant-%:
 # hand-back. The reference modules are renamed on the way in, so both versions
 # build into one model. HASH_LOCKSTEP_RTL can name other unit sources, such as
 # a planted copy.
-HASH_REFERENCE_COMMIT ?= 813bea6
+HASH_REFERENCE_COMMIT ?= dfcd3fd
 HASH_REFERENCE ?= $(BUILD)/hash-ref/$(HASH_REFERENCE_COMMIT)
 HASH_LOCKSTEP_RTL ?= $(HASH_SOURCES)
 HASH_LOCKSTEP_BUILD ?= $(HASH_BUILD)/lockstep
