@@ -178,8 +178,8 @@ below were fixed in the specification before the hash unit's RTL changed.
    * - DR-26
      - high
      - Even streams 0, 2, 4 and 6 and odd stream 7 on one bank, each presenting a head and a second every time. With one round-robin order per bank, the last stream granted before each even arbitration is 7, so the order starts at stream 0 every time and streams 4 and 6 can wait without bound.
-     - One round-robin order per phase in each bank. The cycle model then showed a second starvation, through the inserts. An insert booked an odd number of cycles after its grant lands in the other phase's arbitration cycle, so a phase that keeps its inserts holds the ports the other phase needs. Inserts are therefore booked 12 cycles after the grant, in the stream's own phase.
-     - ``make hash-test``, no stream of either phase starves on one bank (longest wait within 48 cycles), and ``make hash-mutant``, mutant single-order. crossbar_tests group random pages on streams 0, 2, 4 and 6 and text on stream 7, all on one bank (fails with one order and with a booking 11 cycles after the grant). ``make model-bad``, the pipeline variant with one order for both phases.
+     - One round-robin order per phase in each bank. The cycle model then showed a second starvation, through the inserts. An insert booked an odd number of cycles after its grant lands in the other phase's arbitration cycle, so a phase that keeps its inserts holds the ports the other phase needs. Inserts are therefore booked 12 cycles after the grant, in the stream's own phase. Within each order every head is served before any second, because a head that lost its port to another stream's second cost a pointer page of the saturation run its place under the cap.
+     - ``make hash-test``, no stream of either phase starves on one bank (longest wait within 48 cycles), and ``make hash-mutant``, mutant single-order. crossbar_tests group random pages on streams 0, 2, 4 and 6 and text on stream 7, all on one bank (fails with one order and with a booking 11 cycles after the grant). ``make model-bad``, the pipeline variant with one order for both phases. ``make hash-mutant``, mutant pair-order (a head and its second granted in one turn), and ``make saturate``, no page over the cap.
    * - DR-27
      - high
      - Page N's last command is queued and page N + 1 waits in the other slot. The output unit takes the command before the last and the last leaves the registered queue two cycles later, so the engine sees an empty queue and starts page N + 1, and the output unit's abort for page N ends page N + 1.
