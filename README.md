@@ -65,7 +65,7 @@ which you can make a link to a cache folder.
 | `make coverage` | line coverage of the RTL under the top-level bench | no |
 | `make netlist-smoke` | smoke scenario on the synthesized netlist (about 20 minutes) | no |
 | `make ooc` | out-of-context timing of each unit | no |
-| `make engine-lockstep`, `make hash-lockstep`, `make output-lockstep` | the unit beside its own sources at commit 813bea6 on its bench's traffic, every output compared in every cycle (the engine's page start record only with `page_start`) | no |
+| `make engine-lockstep`, `make hash-lockstep`, `make output-lockstep` | the unit beside its own sources at commit 813bea6 (the hash unit at commit dfcd3fd) on its bench's traffic, every output compared in every cycle (the engine's page start record only with `page_start`) | no |
 | `make link-tx-lockstep` | the transmitter beside the netlist of its sources at commit 96fda14 on the lock-step bench's traffic, every output compared in every cycle | no |
 | `make completion-queue-lockstep` | the completion queue beside the netlist of its sources at commit 813bea6 on three seeds of the netlist bench's traffic, every output compared in every cycle | no |
 | `make pnr SEED=n SPEED=8` | place and route in the floorplan with router1, then the pin, crossing, timing and hold checks | no |
@@ -117,8 +117,15 @@ runs/size-hash-rev3.md, runs/size-output-rev3.md), but its routes did not
 finish either (runs/full-size-runs-9a686ad.md). Commit 9729aa5 adds the
 transmitter's grade-7 timing work, the output buffer's block RAM output
 register and a second engine size round, and its checks are in
-runs/checks-9729aa5.md. Release 1.1 is not recorded, because grade 8 has not
-closed. Every figure below names the run
+runs/checks-9729aa5.md. Commit c8760d6 then brings the engine to 100 MHz out
+of context on grade 7, shortens the hash unit's grade-7 paths, and has each
+bank serve every head before any second, which brings the saturation run
+within the cap (runs/ooc-engine-grade7-rev3.md, runs/ooc-hash-grade7-rev3.md,
+runs/saturate-cap-rev3.md). Its checks are in runs/checks-c8760d6.md. The
+routes that did not finish were traced to the revision's wiring of the hash
+banks and output units, not to the floorplan or the placer
+(runs/routing-cause-rev3.md). Release 1.1 is not recorded, because grade 8
+has not closed. Every figure below names the run
 that made it, and each run record gives its commit.
 
 ### Met
@@ -134,21 +141,25 @@ that made it, and each run record gives its commit.
 - The model reports compression ratio and fallback share over 10,000
   generated pages: a stream ratio of 1.67 and 20.2% raw pages at the default
   threshold of 3,584 (runs/model-report.md).
-- The eight-stream cycle model with the revision-3 timing and the sweep as
-  the banks run it meets the gate at 120,000 pages a second: on 4,000 hammer
-  pages text pages average 4,793 cycles and pointer pages 4,543, the slowest
-  5,107, and on the mixed corpus 4,639 and 4,377, the slowest 4,950, all
-  under the 5,234-cycle cap and the 4,995-cycle mean, with no page waiting
-  for `table_ready`, back to back either (runs/sweep-tags.md).
-- In Verilator at a 75 MHz `core_clk` on commits 813bea6 and 9729aa5, with 16 tags, the
-  hammer corpus completes 120,006 pages a second at 120,000 offered with the
-  largest latency 72.0 us and every page under the cap (slowest 5,070
-  cycles), and the mixed corpus completes 119,986 pages a second with the
-  largest latency 114.1 us and every page under the cap (slowest 4,814
-  cycles). Text and pointer pages average 4,723 and 4,523 cycles on the
-  hammer corpus and 4,557 and 4,347 on the mixed one, at grant rates of
-  90.3% to 94.7% (runs/checks-813bea6.md, runs/checks-9729aa5.md,
-  runs/sweep-tags.md).
+- The eight-stream cycle model with the revision-3 timing, the sweep as
+  the banks run it and heads granted before seconds meets the gate at
+  120,000 pages a second: on 4,000 hammer pages text pages average 4,751
+  cycles and pointer pages 4,487, the slowest 5,002, and on the mixed corpus
+  4,617 and 4,348, the slowest 4,911, all under the 5,234-cycle cap and the
+  4,995-cycle mean (runs/model-cycles-eight.md, generated on commit c8760d6,
+  and runs/saturate-cap-rev3.md). Back to back on the mixed corpus one short
+  page waits 4,219 cycles for `table_ready` and still ends within the cap.
+- In Verilator at a 75 MHz `core_clk` on commit c8760d6, with 16 tags, the
+  hammer corpus completes 120,008 pages a second at 120,000 offered with the
+  largest latency 70.2 us and every page under the cap (slowest 4,937
+  cycles), and the mixed corpus completes 119,989 pages a second with the
+  largest latency 113.5 us and every page under the cap (slowest 4,819
+  cycles). Text and pointer pages average 4,678 and 4,468 cycles on the
+  hammer corpus and 4,537 and 4,321 on the mixed one, at grant rates of
+  91.3% to 96.7%. The saturation run, at 140,000 pages a second offered,
+  completes 129,557 with the largest latency 134.5 us and no page over the
+  cap (slowest 5,111 cycles) (runs/checks-c8760d6.md,
+  runs/saturate-cap-rev3.md).
 - Both Murphi models pass within five minutes a run, and every broken variant
   ends in a counterexample, the revision-3 ones included: one round-robin
   order for both phases, both inserts of a head and its second on one row,
@@ -185,14 +196,16 @@ that made it, and each run record gives its commit.
   ran in lock step with their own sources at commit 96fda14 on their benches'
   traffic, and a planted off-by-one compare failed each check
   (runs/lockstep-rev3.md).
-- On commit 9729aa5 the whole design takes 62,861 LUT equivalents, 2.1%
+- On commit c8760d6 the whole design takes 63,282 LUT equivalents, 1.5%
   fewer than release 1.0, and no unit grows by more than a tenth over its
-  release 1.0 figure. The size work saved 6,810 logic cells with every
-  unit's ports unchanged cycle by cycle against commit 813bea6
-  (runs/checks-9729aa5.md).
-- Out of context on grade 7 the transmitter reaches 169.6 to 175.0 MHz and
-  the output unit's read side 172.9 to 200.4 MHz against about 166, on
-  three seeds each (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md).
+  release 1.0 figure (runs/checks-c8760d6.md). The size work of commits up
+  to 9729aa5 saved 6,810 logic cells with every unit's ports unchanged cycle
+  by cycle against commit 813bea6 (runs/checks-9729aa5.md).
+- Out of context on grade 7 the engine reaches 100.7 to 104.4 MHz against
+  100 on five seeds (runs/ooc-engine-grade7-rev3.md), and the transmitter
+  169.6 to 175.0 MHz and the output unit's read side 172.9 to 200.4 MHz
+  against about 166, on three seeds each (runs/ooc-tx-grade7-rev3.md,
+  runs/ooc-output-outreg.md).
 - Planted faults in the engine, hash banks, output unit, receiver, pin
   constraints and flow settings are each caught (`make mutation-test`,
   tests/mutation/faults.tsv).
@@ -204,11 +217,12 @@ revision-3 RTL places on both grades, with `core_clk` estimated at 73.12 to
 79.61 MHz on grade 8 on commit 9a686ad, but no route of the revision has
 finished in three full-size attempts, the last at the 83% density at which
 release 1.0 routed, so no routed figure exists for the revision
-(runs/full-size-runs-9a686ad.md). Grade 7 is not closed. The hash unit and
-the engine miss their grade-7 out-of-context targets, the flip-flops grow
-against release 1.0, and the page cap is met on the corpora but not
-guaranteed, because nothing bounds the cycles a page loses to bank
-conflicts. Everything open is in the known issues below.
+(runs/full-size-runs-9a686ad.md). The cause is the wiring of the revision-3 hash banks
+and output units, which the next attempt must reduce
+(runs/routing-cause-rev3.md). Grade 7 is not closed. The hash unit misses its
+grade-7 out-of-context target, the flip-flops grow against release 1.0, and
+the page cap is met on the corpora but not guaranteed, because nothing
+bounds the cycles a page loses to bank conflicts. Everything open is in the known issues below.
 
 ## Known issues
 
@@ -217,21 +231,21 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met, and not measured on revision 3. No route of the revision has finished in three full-size attempts: the grade-8 seeds of commit 96fda14 were stopped with 16,856 to 45,734 arcs left after 1.7 to 2.8 hours of routing, those of commit 344f867 with 27,884 to 60,755 left after 3.1 hours, and those of commit 9a686ad, at 83% of the logic cells, with 84,393 to 87,415 left after about two hours (runs/full-size-runs-96fda14.md, runs/full-size-runs-344f867.md, runs/full-size-runs-9a686ad.md). The placer estimates `core_clk` at 73.12 to 79.61 MHz on commit 9a686ad. The best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md), and the cause of the misses before revision 3 was the grant loop that the revision takes out of one cycle. Release 1.1 is not recorded. |
-| Routing effort | Not met. router1 finishes no route of the revision-3 netlist. At 89% to 90% of the logic cells every seed of commits 96fda14 and 344f867 was stopped after 1.7 to 3.1 hours of routing with thousands of arcs left. The size work brought commit 9a686ad to 83%, the density at which release 1.0 routed in 70 to 93 minutes, but after an hour its seeds still had 92,000 to 105,000 arcs queued against 13,103 to 21,801 for release 1.0, and in the last half hour before the stop, at about two hours, the queue fell by only 5,700 to 8,000 arcs (runs/full-size-runs-9a686ad.md). Density is therefore not the only cause. The netlist has about 7,500 more flip-flops than release 1.0, most in registered hops across the device, and the placer's wirelength rose from about 600,000 to 623,000 to 635,000. A router2 heat map of its placement puts the overuse on the hash banks' result and insert wires (each bank's hit flags, read data and insert position select, the positions brought to every bank) and on the output units' buffer writes, at 1.2 and 1.5 times their share of the logic, while the engines stay well under theirs. router2 diverged on commit 344f867 and, with its alternate weights, stalled at an overuse of about 35,000 on commit f558445. |
-| Grade 7 | Not closed. Seeds 1 and 2 of commit 9a686ad placed `core_clk` at 64.91 and 59.48 MHz on grade 7 and were stopped with 83,247 and 75,584 arcs left after about two hours of routing (runs/full-size-runs-9a686ad.md); seeds 1 and 2 of commit 344f867 did not finish either. The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). Out of context, the transmitter and the output unit's read side now reach their grade-7 targets (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md), and the receiver's framer and the transmitter's visit, the paths that missed on the first grade-7 routes, were changed but not routed at full size. The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The pin plan, the floorplan and the clock and reset plan say what holds on grade 7, but the routed grade-7 crossing delays they must give are not known, and the grade-7 flash image and release 2.0 are not done. |
+| Timing closure on grade 8 | Not met, and not measured on revision 3. No route of the revision has finished in three full-size attempts: the grade-8 seeds of commit 96fda14 were stopped with 16,856 to 45,734 arcs left after 1.7 to 2.8 hours of routing, those of commit 344f867 with 27,884 to 60,755 left after 3.1 hours, and those of commit 9a686ad, at 83% of the logic cells, with 84,393 to 87,415 left after about two hours (runs/full-size-runs-96fda14.md, runs/full-size-runs-344f867.md, runs/full-size-runs-9a686ad.md). The placer estimates `core_clk` at 73.12 to 79.61 MHz on commit 9a686ad and 76.29 MHz on seed 3 of commit c8760d6 (runs/checks-c8760d6.md). The routes stall on the revision's wiring, not on its density, regions or placer (runs/routing-cause-rev3.md). The best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md), and the cause of the misses before revision 3 was the grant loop that the revision takes out of one cycle. Release 1.1 is not recorded. |
+| Routing effort | Not met. router1 finishes no route of the revision-3 netlist. At 89% to 90% of the logic cells every seed of commits 96fda14 and 344f867 was stopped after 1.7 to 3.1 hours of routing with thousands of arcs left. The size work brought commit 9a686ad to 83%, the density at which release 1.0 routed in 70 to 93 minutes, but after an hour its seeds still had 92,000 to 105,000 arcs queued against 13,103 to 21,801 for release 1.0, and in the last half hour before the stop, at about two hours, the queue fell by only 5,700 to 8,000 arcs (runs/full-size-runs-9a686ad.md). Density is therefore not the only cause. The netlist has about 7,500 more flip-flops than release 1.0, most in registered hops across the device, and the placer's wirelength rose from about 600,000 to 623,000 to 635,000. A router2 heat map of its placement puts the overuse on the hash banks' result and insert wires (each bank's hit flags, read data and insert position select, the positions brought to every bank) and on the output units' buffer writes, at 1.2 and 1.5 times their share of the logic, while the engines stay well under theirs. router2 diverged on commit 344f867 and, with its alternate weights, stalled at an overuse of about 35,000 on commit f558445. On commit 9729aa5 five region sets and the HeAP placer were tried beside the netlist of release 1.0 under the same load: release 1.0 left 54,942 arcs after 1,200 seconds of routing and finished in 4,070 seconds, every revision-3 variant 113,000 to 134,000 (HeAP 255,291 after 600 seconds), and router2 on the same placement stalled at about 35,000 overused wires with either weighting. The two netlists have about the same number of sinks (5% more), but the revision-3 placement has 11% more wire, almost all of it in the hash banks, the hash unit's position and result registers and the output units, so the next attempt must take wire out of those units (runs/routing-cause-rev3.md). |
+| Grade 7 | Not closed. Seeds 1 and 2 of commit 9a686ad placed `core_clk` at 64.91 and 59.48 MHz on grade 7 and were stopped with 83,247 and 75,584 arcs left after about two hours of routing (runs/full-size-runs-9a686ad.md); seeds 1 and 2 of commit 344f867 did not finish either. Seed 1 of commit c8760d6 places `core_clk` at 66.52 MHz on grade 7 (runs/checks-c8760d6.md). The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). Out of context, the transmitter and the output unit's read side now reach their grade-7 targets (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md), and the receiver's framer and the transmitter's visit, the paths that missed on the first grade-7 routes, were changed but not routed at full size. The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The pin plan, the floorplan and the clock and reset plan say what holds on grade 7, but the routed grade-7 crossing delays they must give are not known, and the grade-7 flash image and release 2.0 are not done. |
 | Transmit and receive clocks | Not measured on revision 3, whose routes did not finish. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold, `tx_clk` by only 0.6% and 0.9% on seeds 3 and 4 on the visit's shift register, which revision 3 now loads and shifts from local flops (runs/full-size-runs-2386688.md, runs/tx-visit-copy.md). |
 | Held data crossings | Not measured on revision 3. On commits 12664fa and 2386688 the largest held-word paths were 5.46 to 6.55 ns from `rx_clk` into `core_clk` and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md). |
-| Design size | Met in LUT equivalents, not in flip-flops. On commit 9729aa5 the whole design takes 62,861 LUT equivalents against 64,230 at release 1.0 (-2.1%), and no unit grows by more than a tenth: engines 24,688 against 24,816, hash unit 19,183 against 19,499, output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 68,910 logic cells (82%). The flip-flops grew from 40,811 to 48,393 (+18.6%), the registers of revision 3's hops, and may be behind the routing effort above (runs/checks-9729aa5.md). No function was cut and nothing was padded. |
-| Out-of-context targets | Not met on grade 7 for the engine and the hash unit. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. On commit 9729aa5 the engine reaches 97.0 and 99.2 MHz on seeds 1 and 2, its worst path from the forwarding history's distributed RAM into the decided length with 7.2 to 7.4 ns of routing in 10.1 to 10.3 ns, as on earlier commits (runs/checks-9729aa5.md, runs/ooc-engine-rev3.md). The hash unit of commit 9a686ad reaches 81.0 and 85.6 MHz on seeds 1 and 3 (85.55 and 83.7 MHz before its size work), limited by a bank's sweep logic and by a queue's ring read through a carry chain (runs/checks-9729aa5.md, runs/ooc-hash-rev3.md); only one of three planned attempts on its grade-7 paths was made. The transmitter reaches 169.6 to 175.0 MHz, the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |
-| Tag waits | Removed in the runs. With eight tags one page of `make fullrate` waited 9,374 cycles for `table_ready` and took 11,046 against the 5,234-cycle cap, because short zero and random pages spent a stream's tags within the two sweep passes, of about 13,800 cycles each, that free a tag. A stream now has 16 tags and a clean sweep read frees its slot, and neither `make fullrate`, `make hammer` nor `make saturate` has a page waiting for `table_ready`; the cycle model shows none at 120,000 pages a second, back to back or through the receiver's dispatch (runs/sweep-tags.md). The latency derivation still does not cover such a wait, so a load that ends 16 pages a stream within two passes would again pass the cap. |
+| Design size | Met in LUT equivalents, not in flip-flops. On commit c8760d6 the whole design takes 63,282 LUT equivalents against 64,230 at release 1.0 (-1.5%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,196 against 19,499, output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,331 logic cells (83%). The flip-flops grew from 40,811 to 48,393 (+18.6%), the registers of revision 3's hops (runs/checks-c8760d6.md). No function was cut and nothing was padded. |
+| Out-of-context targets | Not met on grade 7 for the hash unit. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine now reaches 100.7 to 104.4 MHz on five seeds, with 0.7% margin on seed 1, after its compare block was kept as a hierarchy of its own and its decided length taken off the flip-flop's reset input (runs/ooc-engine-grade7-rev3.md). The hash unit was given two attempts on its grade-7 paths. The second registered the sweep's stale judgement and started the queues' position compares from registers, and reached 85.5, 86.8 and 87.4 MHz on seeds 1 to 3 (81.0 to 85.6 before), with every worst path in a queue, from its ring read through the position compare's carry chain into a bank's request register (runs/ooc-hash-grade7-rev3.md). With the heads-first arbiter joined, commit c8760d6 reaches 80.7, 85.6 and 76.7 MHz on the same path (runs/checks-c8760d6.md). A compare made a cycle ahead on the entries the ring presents next is the next step. The transmitter reaches 169.6 to 175.0 MHz, the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |
+| Tag waits | Removed in the runs. With eight tags one page of `make fullrate` waited 9,374 cycles for `table_ready` and took 11,046 against the 5,234-cycle cap, because short zero and random pages spent a stream's tags within the two sweep passes, of about 13,800 cycles each, that free a tag. A stream now has 16 tags and a clean sweep read frees its slot, and neither `make fullrate`, `make hammer` nor `make saturate` has a page waiting for `table_ready`; the cycle model showed none at 120,000 pages a second, back to back or through the receiver's dispatch (runs/sweep-tags.md). Since heads are granted before seconds, one short page of the mixed corpus run back to back in the cycle model waits 4,219 cycles for `table_ready` and still ends within the cap (runs/saturate-cap-rev3.md). The latency derivation still does not cover such a wait, so a load that ends 16 pages a stream within two passes would again pass the cap. |
 | Saturation run | Passes since the banks serve every head before any second. Before, `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completed 128,131 pages a second with one page over the cap by its own cycles: pointer page 69943, 5,261 from its start and 5,271 in all, of which 1,128 were waits for credits after 373 refused heads against 144 on an average pointer page (runs/checks-813bea6.md). Its lookups fall on one bank 38% of the time, and so do those of a pointer page on another stream of its phase. Now the run completes 129,557 pages a second, the same page takes 5,111 cycles and no page passes the cap (runs/saturate-cap-rev3.md). |
 | Bank-conflict term | Not bounded. A refused head costs its engine 2 issue cycles and a head granted without its second 1, and nothing in the latency derivation limits how many a page meets. The specification's section Throughput and latency gives the budget (about 1,090 cycles a page) and the feeds that pass it in the cycle model: four pointer pages of one phase with 28% of their lookups on one bank take up to 5,258 cycles at 120,000 pages a second, and their mean of 5,186 cycles is above the 4,995-cycle limit. The generated corpora do not reach it (runs/saturate-cap-rev3.md). |
 | 16-tag entry | The hash entry holds a valid bit, a 4-bit tag and the position, in place of the stored stream and a 3-bit tag. It was specified, modelled and tested (runs/sweep-tags.md), and doc/design_review.rst now names the tests of DR-02, DR-09 and DR-17 that run on it. `make model` passes unchanged, because the pipeline model's two tags stand for any count. It was placed on grades 8 and 7 with commit 9a686ad, whose routes did not finish, so its routed timing is unknown. The freed slot adds a term to each sweep slot's next state, on logic that is already on the hash unit's worst grade-7 paths. |
 | Design aim | Met in the RTL's hammer run, where text pages average 4,678 engine cycles, and missed in the cycle model, which gives them 4,751 against the 4,700-cycle aim. Both are within the 4,995-cycle limit (runs/saturate-cap-rev3.md). |
 | Paired-lookup bench | `make hash-pair-mutant` fails on two of the 14 faults it runs. It caught no-lookup-cancel at seed 1 only by two chance hits in its random traffic, where the block RAM model's corrupted read of a row being erased gave the looked-up tag. Since the banks serve heads first the traffic at seed 1 makes no such hit and the fault passes, while seeds 2 and 3 still catch it the same way. A directed lookup in the erase cycle is still needed. arbiter-hand-back-kept stops the run on the bank's own assertion (a port read and written in one cycle) before a check of the bench fails, on commit 117ec11 as well. Five faults of the hash unit's list are left out, each with its reason in mk/hash_pair.mk, among them hold-clean-slot, because the bench does not time sweep passes, and pair-order, because the bench checks no grant order (runs/sweep-tags.md, runs/saturate-cap-rev3.md). The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
 | Pipeline model limits | The pipeline model's 6-position pages cannot show that the forwarding window must reach 12 cycles or that 8 credits are needed: 5 to 8 credits pass alike. An odd booking distance is caught only by a check written for it, because the pages are too short to starve a stream. The sweep's port reservation, its 16-cycle timer and the tag hold are not modelled, and the page-start wait cannot be bounded from below. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline-rev3.md). |
-| Lock-step checks | The engine, hash unit and output unit checks take their references from commit 813bea6, and every step of the size work passed them with no difference; on commit 9729aa5 they pass. Since the banks serve every head before any second, `make hash-lockstep` differs from that reference by design, in the grants and through them in the credits, results and conflict flags, so its reference must move to the commit that brings the new order (runs/saturate-cap-rev3.md). `make hash-lockstep` passes at seeds 1 and 2 with and without hand-back since the hash bench's reset fix. The transmitter's check keeps commit 96fda14 and passed on the transmitter's grade-7 work, and the new `make completion-queue-lockstep` compares the completion queue with its netlist at commit 813bea6. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks run bench traffic and are not equivalence proofs (runs/lockstep-rev3.md). |
+| Lock-step checks | The engine and output unit checks take their references from commit 813bea6, and every step of the size work passed them with no difference. Since the banks serve every head before any second, the hash unit's grants differ from that commit by design, so `make hash-lockstep` now takes commit dfcd3fd, the first with the new order, as its reference; on commit c8760d6 it passes at seeds 1 and 2 with and without hand-back (runs/checks-c8760d6.md). The order change itself is covered by the hash bench, its planted fault pair-order, the models and the full-rate runs, not by a lock-step check (runs/saturate-cap-rev3.md). The transmitter's check keeps commit 96fda14 and passed on the transmitter's grade-7 work, and the new `make completion-queue-lockstep` compares the completion queue with its netlist at commit 813bea6. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks run bench traffic and are not equivalence proofs (runs/lockstep-rev3.md). |
 | Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the revision-3 timing. |
 | Resync snapshot and late headers | A header accepted more than 8 `rx_clk` cycles after a snapshot capture is claimed but not listed. The protocol relies on the host cutting such a frame, which is a framing loss and brings a second resync that lists the page. The bench host does not cut frames, so the receiver test reports these cases without failing (runs/protocol-findings.md). |
 | Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
