@@ -107,7 +107,9 @@ def arrive(bit):
         for input_bit in bits:
             if isinstance(input_bit, str) or input_bit not in driver or constant(driver[input_bit][0]):
                 continue
-            value = arrive(input_bit) + wire_delay(location(cells[driver[input_bit][0]]), here)
+            # carries run on the chain's own wires, not the routing
+            hop = 0.0 if input_port == "FCI" else wire_delay(location(cells[driver[input_bit][0]]), here)
+            value = arrive(input_bit) + hop
             if value > latest:
                 latest, latest_bit = value, input_bit
     delay = 0.0 if cell["type"] == "TRELLIS_RAMW" else (0.05 if port == "FCO" else 0.20)

@@ -102,6 +102,22 @@ queues' carry chains, in 1,188 tiles):
 No route was started for this commit, because the routes of its wiring do
 not finish (runs/routing-cause-rev3.md).
 
+`flow/placed_paths.py` first ranked a 49.82 ns path on the grade-8
+placement, through 78 CCU2C in a row, and ranked the same path on commit
+9729aa5. The chain is the engine's skip compare, which packs the stored
+position and every pending position into one subtraction on purpose, and
+the script had charged each carry hop a routing delay although carries run
+on the chain's own wires. With the carry hops taken at the cell delay alone,
+the worst estimated path is 14.33 ns, from engine 4's extension compare
+through its command push, against nextpnr's 13.11 ns:
+
+     14.33 ns  $glbnet$core_clk  14 nets
+            from engines[4].engine.extend_compare_equal_TRELLIS_FF_Q_7 (TRELLIS_FF) at (7, 93)
+            to engines[4].engine.commands.count_TRELLIS_FF_Q_1.DI at (23, 90)
+
+Rankings made by the script before this fix overstate paths through long
+carry chains.
+
 ## Hash unit out of context on grade 7
 
 | Seed | Commit 117ec11 | Hash unit's second round alone | Commit c8760d6 |
