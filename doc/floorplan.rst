@@ -113,6 +113,14 @@ placer's estimate for ``core_clk`` by about a fifth. They lowered the estimate
 for ``rx_clk``, which still routed at 144.89 MHz on seed 4. You can skip the
 regions with ``FLOORPLAN=none make pnr``.
 
+On the revision-3 netlist the regions are not what slows routing. Without
+the lookup region, without the page buffer rows, with the regions of
+release 1.0 or with none at all, router1 still has 113,000 to 134,000 arcs
+queued after 20 minutes, where the netlist of release 1.0 has 55,000, and
+the lookup region alone is worth 23 MHz of placed ``core_clk``
+(runs/routing-cause-rev3.md). The added wire lies in the hash banks and the
+output units, and ``flow/wire_by_unit.py`` measures it on a placed netlist.
+
 Without the page buffer rows, the placer scattered each engine's block RAMs
 along a row and split the engine's logic between them and the hash unit, so
 that paths inside one engine ran across the device. On seed 1 of commit

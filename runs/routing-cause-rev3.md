@@ -37,8 +37,8 @@ during placement, and HeAP's `--placer-heap-beta 0.7` placed exactly as its
 default did.
 
 No floorplan comes near release 1.0. Every region set leaves 113,000 to
-134,000 arcs after 1,200 seconds, against 55,000, while the lookup region is
-worth 20 to 28 MHz of placed `core_clk`. The floorplan is therefore kept, and
+134,000 arcs after 1,200 seconds, against 55,000, while the lookup region
+alone is worth 23 MHz of placed `core_clk` (81.54 against 58.54 MHz). The floorplan is therefore kept, and
 the cause lies in the netlist.
 
 ## What the netlist adds
@@ -95,6 +95,22 @@ about 15 minutes, before a route is tried. It refuses a netlist without
 placement:
 
     wire_by_unit: FAIL: 0 of 108822 cells are placed in build/synth/reach_lzo.json
+
+## Commit c8760d6
+
+The netlist of commit c8760d6, whose lookup region also takes the queues'
+carry chains (9,117 cells), was placed and routed in the same way, once in
+the floorplan of doc/floorplan.rst and once with the lookup region widened
+by four columns and two rows on each side (x 40 to 91, y 31 to 61). Both
+were stopped after about 30 minutes.
+
+| Run | Placed wirelength | Placed `core_clk` (MHz) | 600 s | 1,200 s | 1,500 s |
+|---|---:|---:|---:|---:|---:|
+| lookup region x 44 to 87, y 33 to 59 | 587,238 | 76.29 | 173,281 | 127,596 | 115,933 |
+| lookup region x 40 to 91, y 31 to 61 | 576,686 | 72.20 | 165,396 | 116,427 | 106,978 |
+
+The wider region routes a little faster and costs 4 MHz of placed
+`core_clk`, and neither comes near release 1.0, so the region stays as it is.
 
 ## router2
 
