@@ -90,8 +90,12 @@ must take wire out of those two units at unchanged behaviour, for example a
 request row register shared by a group of banks instead of one in every
 bank, a per-port result bus gathered at the queues instead of a per-pair one
 gathered at the banks, and output buffer write data that leaves the packer
-once. `flow/wire_by_unit.py` can check each change on a placed netlist in
-about 15 minutes, before a route is tried. It refuses a netlist without
+once. The 32-bit page identifiers and CRCs that travel from the receiver
+through the slot logic, engine, output unit and resync identifiers are
+another candidate: the net groups named after them take 73,510 tiles on the
+placement of commit c8760d6 against 55,537 at release 1.0, and a slot
+number could travel in their place. `flow/wire_by_unit.py` can check each
+change on a placed netlist in about 15 minutes, before a route is tried. It refuses a netlist without
 placement:
 
     wire_by_unit: FAIL: 0 of 108822 cells are placed in build/synth/reach_lzo.json
