@@ -162,6 +162,28 @@ module hash_banks
   // head and second wires always carry its two streams in turn. The even
   // streams' heads come in the phase below.
   localparam bit EVEN_HEAD_PHASE = 1'(lzo_pkg::HASH_RESULT_LATENCY % 2);
+  localparam int GROUPS          = lzo_pkg::BANKS / 4;
+
+  logic [GROUPS-1:0][PAIRS-1:0]                             group_head_hit;
+  logic [GROUPS-1:0][PAIRS-1:0]                             group_second_hit;
+  logic [GROUPS-1:0][PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0] group_head_candidate;
+  logic [GROUPS-1:0][PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0] group_second_candidate;
+
+  // Merge the results of every four banks first. Each group is its own
+  // block, so its OR is placed with its banks and only the group results
+  // cross to the output register.
+  for (genvar g = 0; g < GROUPS; g++) begin : groups
+    bank_group_results gather (
+      .bank_head_hit         (bank_head_hit[4*g +: 4]),
+      .bank_second_hit       (bank_second_hit[4*g +: 4]),
+      .bank_head_candidate   (bank_head_candidate[4*g +: 4]),
+      .bank_second_candidate (bank_second_candidate[4*g +: 4]),
+      .head_hit              (group_head_hit[g]),
+      .second_hit            (group_second_hit[g]),
+      .head_candidate        (group_head_candidate[g]),
+      .second_candidate      (group_second_candidate[g])
+    );
+  end
 
   logic [PAIRS-1:0]                             head_hit;
   logic [PAIRS-1:0]                             second_hit;
@@ -174,11 +196,11 @@ module hash_banks
       second_hit[j]       = 1'b0;
       head_candidate[j]   = '0;
       second_candidate[j] = '0;
-      for (int k = 0; k < lzo_pkg::BANKS; k++) begin
-        head_hit[j]         = head_hit[j] || bank_head_hit[k][j];
-        second_hit[j]       = second_hit[j] || bank_second_hit[k][j];
-        head_candidate[j]   = head_candidate[j] | bank_head_candidate[k][j];
-        second_candidate[j] = second_candidate[j] | bank_second_candidate[k][j];
+      for (int g = 0; g < GROUPS; g++) begin
+        head_hit[j]         = head_hit[j] || group_head_hit[g][j];
+        second_hit[j]       = second_hit[j] || group_second_hit[g][j];
+        head_candidate[j]   = head_candidate[j] | group_head_candidate[g][j];
+        second_candidate[j] = second_candidate[j] | group_second_candidate[g][j];
       end
     end
   end
@@ -272,6 +294,39 @@ module hash_banks
           hold_count[s] <= hold_count[s] - 1'b1;
         end
       end
+    end
+  end
+
+endmodule
+
+// Result gathering of four banks
+//
+// Synthesis maps this block apart from the hash unit. Flattened into the OR
+// across all sixteen banks, the gathering was mapped as one block of about
+// 2,600 LUTs, which the placer put beside one bank, and the read data of
+// every other bank crossed the bank area to reach it.
+(* keep_hierarchy *)
+module bank_group_results (
+  input  logic [3:0][lzo_pkg::STREAMS/2-1:0]                             bank_head_hit,
+  input  logic [3:0][lzo_pkg::STREAMS/2-1:0]                             bank_second_hit,
+  input  logic [3:0][lzo_pkg::STREAMS/2-1:0][lzo_pkg::POSITION_BITS-1:0] bank_head_candidate,
+  input  logic [3:0][lzo_pkg::STREAMS/2-1:0][lzo_pkg::POSITION_BITS-1:0] bank_second_candidate,
+  output logic [lzo_pkg::STREAMS/2-1:0]                                  head_hit,
+  output logic [lzo_pkg::STREAMS/2-1:0]                                  second_hit,
+  output logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::POSITION_BITS-1:0]      head_candidate,
+  output logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::POSITION_BITS-1:0]      second_candidate
+);
+
+  always_comb begin
+    head_hit         = '0;
+    second_hit       = '0;
+    head_candidate   = '0;
+    second_candidate = '0;
+    for (int k = 0; k < 4; k++) begin
+      head_hit         = head_hit | bank_head_hit[k];
+      second_hit       = second_hit | bank_second_hit[k];
+      head_candidate   = head_candidate | bank_head_candidate[k];
+      second_candidate = second_candidate | bank_second_candidate[k];
     end
   end
 
