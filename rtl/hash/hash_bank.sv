@@ -10,8 +10,7 @@ module hash_bank
 
   input  logic [lzo_pkg::STREAMS/2-1:0]                         head_request,
   input  logic [lzo_pkg::STREAMS/2-1:0]                         second_request,
-  input  logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::HASH_BITS-5:0] head_row,
-  input  logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::HASH_BITS-5:0] second_row,
+  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-5:0]   request_row,
   output logic [lzo_pkg::STREAMS/2-1:0]                         head_grant,
   output logic [lzo_pkg::STREAMS/2-1:0]                         second_grant,
 
@@ -96,7 +95,8 @@ module hash_bank
   end
 
   // Register the requests beside the arbiter. Requester 2j is the head and
-  // 2j+1 the second of pair j, and each holds its row.
+  // 2j+1 the second of pair j. Their rows arrive registered by the bank's
+  // group and are held once more here for the grant.
   localparam int PAIRS      = lzo_pkg::STREAMS / 2;
   localparam int REQUESTERS = lzo_pkg::STREAMS;
   localparam int HASH_ROW   = lzo_pkg::HASH_BITS - 4;
@@ -104,7 +104,6 @@ module hash_bank
   logic [REQUESTERS-1:0]               request_next;
   logic [REQUESTERS-1:0]               request;
   logic                                request_any;
-  logic [REQUESTERS-1:0][HASH_ROW-1:0] request_row;
   logic [REQUESTERS-1:0][HASH_ROW-1:0] granted_row;
 
   always_comb begin
@@ -123,13 +122,7 @@ module hash_bank
   assign request_any = |request;
 
   (* keep *)
-  always_ff @(posedge core_clk) begin
-    for (int j = 0; j < PAIRS; j++) begin
-      request_row[2*j]   <= head_row[j];
-      request_row[2*j+1] <= second_row[j];
-    end
-    granted_row <= request_row;
-  end
+  always_ff @(posedge core_clk) granted_row <= request_row;
 
   // Port pipelines. Stage i holds what the port did i cycles ago, and stage
   // lzo_pkg::INSERT_DELAY is the port's booking for this cycle. Stage 1 is

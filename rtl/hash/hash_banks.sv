@@ -105,6 +105,23 @@ module hash_banks
   logic [lzo_pkg::BANKS-1:0][PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0] bank_head_candidate;
   logic [lzo_pkg::BANKS-1:0][PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0] bank_second_candidate;
 
+  // Register the request rows once for every group of four banks, which
+  // share them. The copies are kept apart, so that each stays with its
+  // group.
+  localparam int GROUPS = lzo_pkg::BANKS / 4;
+
+  logic [GROUPS-1:0][lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-5:0] request_row;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : rows
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      for (int j = 0; j < PAIRS; j++) begin
+        request_row[g][2*j]   <= head_row[j];
+        request_row[g][2*j+1] <= second_row[j];
+      end
+    end
+  end
+
   for (genvar k = 0; k < lzo_pkg::BANKS; k++) begin : banks
     logic [PAIRS-1:0] bank_head_request;
     logic [PAIRS-1:0] bank_second_request;
@@ -123,8 +140,7 @@ module hash_banks
       .core_reset       (core_reset),
       .head_request     (bank_head_request),
       .second_request   (bank_second_request),
-      .head_row         (head_row),
-      .second_row       (second_row),
+      .request_row      (request_row[k/4]),
       .head_grant       (bank_head_grant[k]),
       .second_grant     (bank_second_grant[k]),
       .pair_tag         (pair_tag),
@@ -162,7 +178,6 @@ module hash_banks
   // head and second wires always carry its two streams in turn. The even
   // streams' heads come in the phase below.
   localparam bit EVEN_HEAD_PHASE = 1'(lzo_pkg::HASH_RESULT_LATENCY % 2);
-  localparam int GROUPS          = lzo_pkg::BANKS / 4;
 
   logic [GROUPS-1:0][PAIRS-1:0]                             group_head_hit;
   logic [GROUPS-1:0][PAIRS-1:0]                             group_second_hit;
