@@ -26,10 +26,14 @@ yosys -l "$out/synth.log" -q -p "
 
 # fail on a netlist without logic rather than report zeros
 test -s "$out/reach_lzo.json"
-luts=$(awk '/ LUT4$/ {print $1; exit}' "$out/stat.txt")
+# take the totals, which follow the per-module counts when a block keeps its
+# own hierarchy
+totals=$(awk '/^=== design hierarchy ===/ {found = 1} found' "$out/stat.txt")
+if [ -z "$totals" ]; then totals=$(cat "$out/stat.txt"); fi
+luts=$(awk '/ LUT4$/ {print $1; exit}' <<< "$totals")
 if [ -z "$luts" ]; then
   echo "synth: FAIL: no LUT4 count in $out/stat.txt"
   exit 1
 fi
 echo "synth: $luts LUT4 in the flattened netlist"
-grep -E "TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|IDDRX2F|ODDRX2F|DELAYF" "$out/stat.txt" | sed 's/^ */synth: /'
+grep -E "TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|IDDRX2F|ODDRX2F|DELAYF" <<< "$totals" | sed 's/^ */synth: /'
