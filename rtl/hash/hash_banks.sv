@@ -73,31 +73,25 @@ module hash_banks
       pair_tag[j] <= phase ? current_tag[2*j] : current_tag[2*j+1];
   end
 
-  // Land the insert positions, then pick and hold each head's for a cycle
-  // in every group of four banks. The bookings due in a cycle belong to the
-  // streams granted INSERT_DELAY cycles before, whose heads' positions
-  // arrived in the cycle before and whose seconds' arrive now. The odd
-  // streams book in the phase below. Each group picks its own copy, so the
-  // picked positions are not brought to all sixteen banks.
+  // Land the insert positions and hold each head's for a cycle. The
+  // bookings due in a cycle belong to the streams granted INSERT_DELAY
+  // cycles before, whose heads' positions arrived in the cycle before and
+  // whose seconds' arrive now. The odd streams book in the phase below.
   localparam bit ODD_BOOKING_PHASE = 1'(lzo_pkg::INSERT_DELAY % 2);
-  localparam int GROUPS            = lzo_pkg::BANKS / 4;
 
   logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0] position_arrived;
-  logic [GROUPS-1:0][PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0] head_position;
-  logic [GROUPS-1:0][PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0] second_position;
+  logic [PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0]            head_position;
+  logic [PAIRS-1:0][lzo_pkg::POSITION_BITS-1:0]            second_position;
 
-  always_ff @(posedge core_clk) position_arrived <= insert_position;
+  always_ff @(posedge core_clk) begin
+    position_arrived <= insert_position;
+    for (int j = 0; j < PAIRS; j++)
+      head_position[j] <= phase == ODD_BOOKING_PHASE ? position_arrived[2*j] : position_arrived[2*j+1];
+  end
 
-  for (genvar g = 0; g < GROUPS; g++) begin : positions
-    group_positions #(
-      .ODD_BOOKING_PHASE (ODD_BOOKING_PHASE)
-    ) pick (
-      .core_clk         (core_clk),
-      .phase            (phase),
-      .position_arrived (position_arrived),
-      .head_position    (head_position[g]),
-      .second_position  (second_position[g])
-    );
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++)
+      second_position[j] = phase == ODD_BOOKING_PHASE ? position_arrived[2*j+1] : position_arrived[2*j];
   end
 
   // Banks
@@ -114,6 +108,7 @@ module hash_banks
   // Register the request rows once for every group of four banks, which
   // share them. The copies are kept apart, so that each stays with its
   // group.
+  localparam int GROUPS = lzo_pkg::BANKS / 4;
 
   logic [GROUPS-1:0][lzo_pkg::STREAMS-1:0][lzo_pkg::HASH_BITS-5:0] request_row;
 
@@ -153,8 +148,8 @@ module hash_banks
       .tag_ready        (table_ready),
       .insert_keep      (insert_keep),
       .insert_second    (insert_second),
-      .head_position    (head_position[k/4]),
-      .second_position  (second_position[k/4]),
+      .head_position    (head_position),
+      .second_position  (second_position),
       .head_hit         (bank_head_hit[k]),
       .head_candidate   (bank_head_candidate[k]),
       .second_hit       (bank_second_hit[k]),
@@ -315,34 +310,6 @@ module hash_banks
         end
       end
     end
-  end
-
-endmodule
-
-// Insert positions of four banks
-//
-// Synthesis maps this block apart from the hash unit, so that the copies of
-// the four groups are not merged into one.
-(* keep_hierarchy *)
-module group_positions
-#(
-  parameter bit ODD_BOOKING_PHASE = 1'b0
-) (
-  input  logic                                                       core_clk,
-  input  logic                                                       phase,
-  input  logic [lzo_pkg::STREAMS-1:0][lzo_pkg::POSITION_BITS-1:0]   position_arrived,
-  output logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::POSITION_BITS-1:0] head_position,
-  output logic [lzo_pkg::STREAMS/2-1:0][lzo_pkg::POSITION_BITS-1:0] second_position
-);
-
-  always_ff @(posedge core_clk) begin
-    for (int j = 0; j < lzo_pkg::STREAMS / 2; j++)
-      head_position[j] <= phase == ODD_BOOKING_PHASE ? position_arrived[2*j] : position_arrived[2*j+1];
-  end
-
-  always_comb begin
-    for (int j = 0; j < lzo_pkg::STREAMS / 2; j++)
-      second_position[j] = phase == ODD_BOOKING_PHASE ? position_arrived[2*j+1] : position_arrived[2*j];
   end
 
 endmodule
