@@ -17,6 +17,11 @@ router2's largest overuse.
 | c3dacf2 | The request rows are registered once per group of four banks instead of in every bank (4 copies of 56 flip-flops, kept apart, instead of 16). Each bank keeps its own granted-row register, which drives the block RAM address. |
 | 2deed69 | Each group picks its head and second insert positions from the one landing register, so the picked positions reach 4 banks instead of 16. Taken back in ae8d07a (see below). |
 
+`flow/synth.sh` now reports the LUT and register totals of the whole
+hierarchy (ed40168). It took the first LUT count in the statistics, which
+was the top's alone and, once a kept block sorted ahead of the top, that
+block's own.
+
 The groups are banks 0 to 3, 4 to 7, 8 to 11 and 12 to 15. The bank block
 RAMs are not held to sites, so the placer is free to put each group's four
 block RAMs together. Every port of the unit stays cycle-identical: the
@@ -34,8 +39,8 @@ repository:
 | 7a3c60d | 2,427 | 4 (96), 8 (8) |
 | c3dacf2 | 2,429 | 4 (96), 8 (8) |
 
-The 8-level paths are the hit flags, which start at the tag register of the
-hit compare. The candidate paths are one LUT in the bank, one in the group
+The 8-level paths are the 8 hit flags, which start at a bank register in
+front of the hit compare. The candidate paths are one LUT in the bank, one in the group
 and two at the result register.
 
 ## Results
@@ -72,12 +77,12 @@ Largest router2 overuse groups after iteration 5:
 
 | Net group | c8760d6 | 7a3c60d | c3dacf2 | 2deed69 |
 |---|---:|---:|---:|---:|
-| bank `port_hit` | 5,086 | 253 | 212 | |
-| result gathering, all nets (`port_hit`, bank and group results) | 5,317 | 3,497 | 2,907 | |
+| bank `port_hit` | 5,086 | 253 | 212 | 206 |
+| result gathering, all nets (`port_hit`, bank and group results) | 5,317 | 3,497 | 2,907 | 2,771 |
 | bank `write_position` | 3,693 | 3,030 | 2,405 | 1,922 |
 | bank `ram_q` | 3,050 | 1,820 | 1,302 | 1,647 |
-| bank `erase_phase` | 1,378 | 1,481 | 992 | |
-| request rows | 868 | 839 | 987 | |
+| bank `erase_phase` | 1,378 | 1,481 | 992 | 1,017 |
+| request rows | 868 | 839 | 987 | 765 |
 
 The per-group position pick of 2deed69 took overuse off `write_position`,
 but added 231 logic cells and 144 registers, raised the placed wire by
