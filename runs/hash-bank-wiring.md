@@ -60,12 +60,15 @@ Hash unit out of context at 100 MHz (`make hash-ooc`), seed 1:
 | Netlist | Grade 8 | Grade 7 | TRELLIS_COMB | TRELLIS_FF |
 |---|---:|---:|---:|---:|
 | c8760d6 (main) | 91.3 MHz | 80.7 MHz | 20,537 | 15,129 |
-| 7a3c60d | 96.1 MHz | not run | 20,454 | 15,129 |
+| 7a3c60d | 96.1 MHz | 77.9 MHz | 20,454 | 15,129 |
 | c3dacf2 | 100.7 MHz | 81.1 MHz | 20,470 | 14,457 |
 | 2deed69 | 101.7 MHz | 86.1 MHz | 20,641 | 14,601 |
 
 The grade-7 figure of c8760d6 is from "Checks of commit c8760d6", section
-"Hash unit out of context on grade 7", and was not repeated here.
+"Hash unit out of context on grade 7", and was not repeated here. The sources
+of c3dacf2 reach 87.0 MHz on grade 7, seed 2, where that record gives
+85.6 MHz for c8760d6. 7a3c60d alone lost 2.8 MHz on grade 7, seed 1, within
+the 4 MHz that seeds vary by there, and the request rows of c3dacf2 won it back.
 
 The placed `core_clk` of c3dacf2 falls to 71.24 MHz on a path inside
 engine 4, from its completion register at (24, 88) through the command push
@@ -117,8 +120,8 @@ seeds with 0 cycles of difference after each commit.
   RAM pins and read data, the booking pipeline (`booked_row`, `row_1`) and
   the arbiters' `granted_select`.
 - No route was finished. The placed `core_clk` estimates are nextpnr's.
-- Grade 7 out of context was not run for 7a3c60d, and seeds 2 and 3 were not
-  run for any commit.
+- Out of context, seed 2 was run only for c3dacf2 on grade 7, and seed 3
+  not at all.
 - The c8760d6 placed wire is its seed-3 placement measured with the current
   `flow/wire_by_unit.py` (584,903 tiles, where 587,238 was recorded
   before).
