@@ -68,7 +68,7 @@ module lookup_queue
       arrival_hash     <= request_hash;
       arrival_epoch    <= request_epoch;
       skip_arrived     <= skip_valid;
-      compare_bound    <= skip_valid ? skip_position : bound;
+      compare_bound    <= bound_next;
       page_end_arrived <= page_end;
     end
   end
@@ -147,8 +147,9 @@ module lookup_queue
   // means every entry goes, and otherwise the head alone goes, one a cycle.
   // Entries waiting for their grants are never dropped one at a time. The
   // compares take the bound without the flush, which leaves no entry live
-  // and lets every arrival stay. That bound is loaded with the arriving skip
-  // beside the arrival registers, so the carry chains start at a register.
+  // and lets every arrival stay. The front and tail compares are made a
+  // cycle ahead into registered flags (see below), so neither a ring read
+  // nor a carry chain lies between a register and the request wires.
   logic [lzo_pkg::POSITION_BITS-1:0] bound;
   logic [2:0]                        front_below;
   logic                              head_below;
@@ -161,9 +162,6 @@ module lookup_queue
 
   always_comb begin
     bound = flush && !skip_arrived ? '0 : compare_bound;
-    for (int i = 0; i < 3; i++)
-      front_below[i] = front_position[i] < compare_bound;
-    tail_below      = tail_position < compare_bound;
     all_dropped     = live && tail_below;
     head_dropped    = live && !all_dropped && head_below && (present || in_flight == '0);
     arrival_dropped = arrival_valid && arrival_position < compare_bound && (skip_arrived || !flush);
@@ -225,15 +223,52 @@ module lookup_queue
   // Step the queue
   logic [INDEX_BITS-1:0] read_next;
   logic [COUNT_BITS-1:0] stored_next;
+  logic [1:0]            advance;
 
   always_comb begin
+    advance = taken + 2'(head_dropped);
     if (flush || all_dropped) begin
       read_next   = write_index;
       stored_next = COUNT_BITS'(arrival_store);
     end else begin
-      read_next   = read_index + INDEX_BITS'(taken) + INDEX_BITS'(head_dropped);
+      read_next   = read_index + INDEX_BITS'(advance);
       stored_next = remaining - COUNT_BITS'(head_dropped) + COUNT_BITS'(arrival_store);
     end
+  end
+
+  // Compare a cycle ahead. Every entry that can be a front entry in the
+  // next cycle is compared now against the bound of the next cycle
+  // (bound_next, the value compare_bound loads), from the four ring reads,
+  // with the arriving entry in place of the slot it is written to. The queue
+  // advances by at most one entry in a cycle outside the stream's phase, and
+  // the cycle after a presentation uses only the first front entry, so the
+  // four reads cover every flag that is used. A flush or a dropped tail
+  // leaves the arriving entry alone at the front.
+  logic [lzo_pkg::POSITION_BITS-1:0] bound_next;
+  logic [3:0]                        ahead_below;
+  logic                              arrival_below_next;
+  logic [2:0]                        front_below_next;
+  logic                              tail_below_next;
+
+  always_comb begin
+    bound_next         = skip_valid ? skip_position : bound;
+    arrival_below_next = arrival_position < bound_next;
+    for (int k = 0; k < 4; k++) begin
+      if (arrival_store && write_index == front_index[k])
+        ahead_below[k] = arrival_below_next;
+      else
+        ahead_below[k] = front_position[k] < bound_next;
+    end
+    if (flush || all_dropped)
+      front_below_next = {2'b00, arrival_below_next};
+    else
+      case (advance)
+        2'd0:    front_below_next = ahead_below[2:0];
+        2'd1:    front_below_next = ahead_below[3:1];
+        2'd2:    front_below_next = {2'b00, ahead_below[2]};
+        default: front_below_next = {2'b00, ahead_below[3]};
+      endcase
+    tail_below_next = arrival_store ? arrival_below_next : tail_position < bound_next;
   end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -247,6 +282,8 @@ module lookup_queue
       outcome_void  <= 1'b0;
       tail_position <= '0;
       queue_epoch   <= '0;
+      front_below   <= '0;
+      tail_below    <= 1'b0;
     end else begin
       read_index  <= read_next;
       write_index <= write_index + INDEX_BITS'(arrival_store);
@@ -263,6 +300,8 @@ module lookup_queue
       if (arrival_store)
         tail_position <= arrival_position;
       queue_epoch <= arrival_epoch;
+      front_below <= front_below_next;
+      tail_below  <= tail_below_next;
     end
   end
 
@@ -350,6 +389,15 @@ module lookup_queue
   always_ff @(posedge core_clk) begin
     if (stored_next > COUNT_BITS'(lzo_pkg::QUEUE_DEPTH))
       $error("lookup_queue %0d: more than %0d entries", STREAM, lzo_pkg::QUEUE_DEPTH);
+  end
+
+  // check every flag that can be used against the direct compare
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < 3; i++)
+      if (filled[i] && (i == 0 || present) && front_below[i] != (front_position[i] < compare_bound))
+        $error("lookup_queue %0d: front entry %0d flag differs from its compare", STREAM, i);
+    if (tail_below != (tail_position < compare_bound))
+      $error("lookup_queue %0d: tail flag differs from its compare", STREAM);
   end
 `endif
 
