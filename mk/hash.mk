@@ -11,7 +11,7 @@ HASH_TEST_SEEDS ?= 1 2
 HASH_MUTANTS := no-cancel no-lookup-cancel forget-flushed-arrival skip-no-credit keep-arriving-below-skip \
   hand-back-kept arbiter-hand-back-kept zero-before-clear old-epoch-result late-credit \
   second-without-head single-order both-write unnamed-second-keep early-result late-result hold-clean-slot \
-  pair-order
+  pair-order ahead-without-arrival
 HASH_VERILATOR_FLAGS := --cc --exe --build -j 1 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
   --x-assign unique --x-initial unique -CFLAGS "-O2 -std=c++17" -O2 --top-module hash_banks_tb
 
@@ -47,8 +47,9 @@ hash-test-long: $(HASH_TB_BIN)
 # skip drops and credits, hand-back, zero entries, result epoch, the credit
 # loop length, discarded seconds, the per-phase order, the write of a head
 # and its second on one row, the naming of insert decisions, a result
-# valid one cycle early or late, a clean row holding its slot and the order
-# in which a stream's head and its second took one turn together
+# valid one cycle early or late, a clean row holding its slot, the order
+# in which a stream's head and its second took one turn together and a
+# compare made a cycle ahead that misses the entry written in that cycle
 HASH_MUTANT_FILE_no-cancel := rtl/hash/hash_bank.sv
 HASH_MUTANT_SED_no-cancel := -e 's/slot_stale\[i\] && !slot_cancel\[i\] &&/slot_stale[i] \&\&/' \
   -e 's/!slot_match\[i\] && !row_requested;/1'"'"'b1;/'
@@ -84,6 +85,8 @@ HASH_MUTANT_SED_unnamed-second-keep := -e 's/|(second_booked\[p\] & keep_arrived
 HASH_MUTANT_FILE_pair-order := rtl/hash/bank_arbiter.sv
 HASH_MUTANT_SED_pair-order := -e 's|ahead\[r\]\[q\] = q % 2 == r % 2 && pair_ahead\[r/2\]\[q/2\];|ahead[r][q] = q / 2 == r / 2 ? q < r : pair_ahead[r/2][q/2];|' \
   -e 's/if (r % 2 == 0) begin/if (1'"'"'b1) begin/'
+HASH_MUTANT_FILE_ahead-without-arrival := rtl/hash/lookup_queue.sv
+HASH_MUTANT_SED_ahead-without-arrival := -e 's/if (arrival_store && write_index == front_index\[k\])/if (1'"'"'b0)/'
 HASH_MUTANT_FILE_early-result := rtl/hash/lookup_queue.sv
 HASH_MUTANT_SED_early-result := -e 's/result_valid         <= late_valid;/result_valid <= line_valid;/'
 HASH_MUTANT_FILE_late-result := rtl/hash/lookup_queue.sv
