@@ -50,6 +50,7 @@ module lookup_queue
   logic [lzo_pkg::EPOCH_BITS-1:0]     arrival_epoch;
   logic                               skip_arrived;
   logic [lzo_pkg::POSITION_BITS-1:0]  compare_bound;
+  logic                               arrival_below;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -60,6 +61,7 @@ module lookup_queue
       arrival_epoch    <= '0;
       skip_arrived     <= 1'b0;
       compare_bound    <= '0;
+      arrival_below    <= 1'b0;
       page_end_arrived <= 1'b0;
     end else begin
       arrival_valid    <= request_valid;
@@ -69,6 +71,7 @@ module lookup_queue
       arrival_epoch    <= request_epoch;
       skip_arrived     <= skip_valid;
       compare_bound    <= bound_next;
+      arrival_below    <= request_position < bound_next;
       page_end_arrived <= page_end;
     end
   end
@@ -147,9 +150,10 @@ module lookup_queue
   // means every entry goes, and otherwise the head alone goes, one a cycle.
   // Entries waiting for their grants are never dropped one at a time. The
   // compares take the bound without the flush, which leaves no entry live
-  // and lets every arrival stay. The front and tail compares are made a
-  // cycle ahead into registered flags (see below), so neither a ring read
-  // nor a carry chain lies between a register and the request wires.
+  // and lets every arrival stay. Every compare is made a cycle ahead into a
+  // registered flag (the arrival's beside the arrival registers, the front's
+  // and tail's below), so neither a ring read nor a carry chain lies between
+  // a register and the request wires.
   logic [lzo_pkg::POSITION_BITS-1:0] bound;
   logic [2:0]                        front_below;
   logic                              head_below;
@@ -164,7 +168,7 @@ module lookup_queue
     bound = flush && !skip_arrived ? '0 : compare_bound;
     all_dropped     = live && tail_below;
     head_dropped    = live && !all_dropped && head_below && (present || in_flight == '0);
-    arrival_dropped = arrival_valid && arrival_position < compare_bound && (skip_arrived || !flush);
+    arrival_dropped = arrival_valid && arrival_below && (skip_arrived || !flush);
     arrival_store   = arrival_valid && !arrival_dropped;
     void_next       = !present && in_flight != '0 && (flush || all_dropped);
   end
@@ -398,6 +402,8 @@ module lookup_queue
         $error("lookup_queue %0d: front entry %0d flag differs from its compare", STREAM, i);
     if (tail_below != (tail_position < compare_bound))
       $error("lookup_queue %0d: tail flag differs from its compare", STREAM);
+    if (arrival_below != (arrival_position < compare_bound))
+      $error("lookup_queue %0d: arrival flag differs from its compare", STREAM);
   end
 `endif
 
