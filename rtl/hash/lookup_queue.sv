@@ -175,9 +175,7 @@ module lookup_queue
 
   // Present the first two live entries in the stream's phase. The head is
   // the oldest entry left after the grants, or the arriving request when
-  // none is left, and the second the entry behind it. Every choice is a
-  // one-hot select of registered or arriving fields, so the path from the
-  // grant register to the request wires stays short. The bank number and
+  // none is left, and the second the entry behind it. The bank number and
   // row are zero outside the stream's phase.
   logic [3:0]                         head_pick;
   logic [3:0]                         second_pick;
@@ -186,11 +184,9 @@ module lookup_queue
   logic                               head_valid;
   logic                               head_zero;
   logic [lzo_pkg::POSITION_BITS-1:0]  head_position;
-  logic [lzo_pkg::HASH_BITS-1:0]      head_hash;
   logic                               second_valid;
   logic                               second_zero;
   logic [lzo_pkg::POSITION_BITS-1:0]  second_position;
-  logic [lzo_pkg::HASH_BITS-1:0]      second_hash;
 
   always_comb begin
     head_pick      = {1'b0, {3{!flush}} & filled[2:0] & taken_one};
@@ -203,25 +199,73 @@ module lookup_queue
 
     head_zero       = head_arrival && arrival_zero;
     head_position   = {lzo_pkg::POSITION_BITS{head_arrival}} & arrival_position;
-    head_hash       = {lzo_pkg::HASH_BITS{head_arrival}} & arrival_hash;
     second_zero     = second_arrival && arrival_zero;
     second_position = {lzo_pkg::POSITION_BITS{second_arrival}} & arrival_position;
-    second_hash     = {lzo_pkg::HASH_BITS{second_arrival}} & arrival_hash;
     for (int i = 0; i < 4; i++) begin
       head_zero       = head_zero || (head_pick[i] && front_zero[i]);
       head_position   = head_position | ({lzo_pkg::POSITION_BITS{head_pick[i]}} & front_position[i]);
-      head_hash       = head_hash | ({lzo_pkg::HASH_BITS{head_pick[i]}} & front_hash[i]);
       second_zero     = second_zero || (second_pick[i] && front_zero[i]);
       second_position = second_position | ({lzo_pkg::POSITION_BITS{second_pick[i]}} & front_position[i]);
-      second_hash     = second_hash | ({lzo_pkg::HASH_BITS{second_pick[i]}} & front_hash[i]);
+    end
+  end
+
+  // Form the request wires for each number of entries the grants can take
+  // (none, the head, or the head and its second) from registered fields
+  // alone, and choose among them by the grant register last. The choices
+  // are kept as nets, so that synthesis does not fold the grants back in
+  // ahead of the entry selects.
+  logic [2:0]                                   live_after;
+  logic [2:0]                                   two_left_after;
+  logic [2:0]                                   head_valid_after;
+  logic [2:0]                                   second_valid_after;
+  logic [2:0][lzo_pkg::HASH_BITS-1:0]           head_hash_after;
+  logic [2:0][lzo_pkg::HASH_BITS-1:0]           second_hash_after;
+  (* keep *) logic [2:0]                        head_request_after;
+  (* keep *) logic [2:0]                        second_request_after;
+  (* keep *) logic [2:0][3:0]                   head_bank_after;
+  (* keep *) logic [2:0][3:0]                   second_bank_after;
+  (* keep *) logic [2:0][lzo_pkg::HASH_BITS-5:0] head_row_after;
+  (* keep *) logic [2:0][lzo_pkg::HASH_BITS-5:0] second_row_after;
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      live_after[t]         = !flush && filled[t];
+      two_left_after[t]     = !flush && filled[t+1];
+      head_valid_after[t]   = present && (live_after[t] ? !front_below[t] && !tail_below : arrival_store);
+      second_valid_after[t] = head_valid_after[t] && (two_left_after[t] || (live_after[t] && arrival_store));
+      head_hash_after[t]    = live_after[t] ? front_hash[t] : arrival_hash;
+      second_hash_after[t]  = two_left_after[t] ? front_hash[t+1] : arrival_hash;
+
+      head_request_after[t]   = head_valid_after[t] && !(live_after[t] ? front_zero[t] : arrival_zero);
+      second_request_after[t] = second_valid_after[t] && !(two_left_after[t] ? front_zero[t+1] : arrival_zero);
+      head_bank_after[t]      = (head_hash_after[t][3:0] ^ 4'(2 * STREAM)) & {4{present}};
+      second_bank_after[t]    = (second_hash_after[t][3:0] ^ 4'(2 * STREAM)) & {4{present}};
+      head_row_after[t]       = head_hash_after[t][lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
+      second_row_after[t]     = second_hash_after[t][lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
     end
 
-    head_request   = head_valid && !head_zero;
-    second_request = second_valid && !second_zero;
-    head_bank      = (head_hash[3:0] ^ 4'(2 * STREAM)) & {4{present}};
-    second_bank    = (second_hash[3:0] ^ 4'(2 * STREAM)) & {4{present}};
-    head_row       = head_hash[lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
-    second_row     = second_hash[lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
+    if (take_second) begin
+      head_request   = head_request_after[2];
+      second_request = second_request_after[2];
+      head_bank      = head_bank_after[2];
+      second_bank    = second_bank_after[2];
+      head_row       = head_row_after[2];
+      second_row     = second_row_after[2];
+    end else if (take_head) begin
+      head_request   = head_request_after[1];
+      second_request = second_request_after[1];
+      head_bank      = head_bank_after[1];
+      second_bank    = second_bank_after[1];
+      head_row       = head_row_after[1];
+      second_row     = second_row_after[1];
+    end else begin
+      head_request   = head_request_after[0];
+      second_request = second_request_after[0];
+      head_bank      = head_bank_after[0];
+      second_bank    = second_bank_after[0];
+      head_row       = head_row_after[0];
+      second_row     = second_row_after[0];
+    end
   end
 
   // Step the queue
@@ -316,22 +360,35 @@ module lookup_queue
 
   // Register the grants beside the queue. A zero-run head is taken whenever
   // it is presented after the clear, and a zero-run second with its head.
+  // The zero-run terms are delayed on their own and joined after the grant
+  // register, so the banks' grants reach it through no further LUT.
   logic zero_head_presented;
   logic zero_second_presented;
+  logic zero_head_taken;
+  logic zero_second_taken;
+  logic bank_grant_head;
+  logic bank_grant_second;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       zero_head_presented   <= 1'b0;
       zero_second_presented <= 1'b0;
-      grant_head_q          <= 1'b0;
-      grant_second_q        <= 1'b0;
+      zero_head_taken       <= 1'b0;
+      zero_second_taken     <= 1'b0;
+      bank_grant_head       <= 1'b0;
+      bank_grant_second     <= 1'b0;
     end else begin
       zero_head_presented   <= head_valid && head_zero && clear_done;
       zero_second_presented <= second_valid && second_zero;
-      grant_head_q          <= grant_head || zero_head_presented;
-      grant_second_q        <= grant_second || zero_second_presented;
+      zero_head_taken       <= zero_head_presented;
+      zero_second_taken     <= zero_second_presented;
+      bank_grant_head       <= grant_head;
+      bank_grant_second     <= grant_second;
     end
   end
+
+  assign grant_head_q   = bank_grant_head || zero_head_taken;
+  assign grant_second_q = bank_grant_second || zero_second_taken;
 
   // Keep what was presented until its outcome
   logic                               presented_lookup;
