@@ -51,6 +51,7 @@ module lookup_queue
   logic                               skip_arrived;
   logic [lzo_pkg::POSITION_BITS-1:0]  compare_bound;
   logic                               arrival_below;
+  logic                               epoch_changed;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -62,6 +63,7 @@ module lookup_queue
       skip_arrived     <= 1'b0;
       compare_bound    <= '0;
       arrival_below    <= 1'b0;
+      epoch_changed    <= 1'b0;
       page_end_arrived <= 1'b0;
     end else begin
       arrival_valid    <= request_valid;
@@ -72,6 +74,7 @@ module lookup_queue
       skip_arrived     <= skip_valid;
       compare_bound    <= bound_next;
       arrival_below    <= request_position < bound_next;
+      epoch_changed    <= request_epoch != arrival_epoch;
       page_end_arrived <= page_end;
     end
   end
@@ -120,7 +123,8 @@ module lookup_queue
   // a flush or a drop in the cycle between is ignored. The entries left are
   // told by the registered flags filled (bit k set when more than k entries
   // are stored), so no subtraction lies between the grant register and the
-  // request wires.
+  // request wires. A flush is told by epoch_changed, which is registered
+  // beside the arrival registers from the arriving epoch.
   logic                   outcome;
   logic                   take_head;
   logic                   take_second;
@@ -138,7 +142,7 @@ module lookup_queue
     take_second = take_head && grant_second_q;
     taken       = 2'(take_head) + 2'(take_second);
     taken_one   = {take_second, take_head && !take_second, !take_head};
-    flush       = arrival_epoch != queue_epoch;
+    flush       = epoch_changed;
     remaining   = flush ? '0 : stored - COUNT_BITS'(taken);
     live        = !flush && |(taken_one & filled[2:0]);
     two_left    = !flush && |(taken_one & filled[3:1]);
@@ -461,6 +465,8 @@ module lookup_queue
       $error("lookup_queue %0d: tail flag differs from its compare", STREAM);
     if (arrival_below != (arrival_position < compare_bound))
       $error("lookup_queue %0d: arrival flag differs from its compare", STREAM);
+    if (epoch_changed != (arrival_epoch != queue_epoch))
+      $error("lookup_queue %0d: epoch change flag differs from its compare", STREAM);
   end
 `endif
 
