@@ -50,6 +50,8 @@ module lookup_queue
   logic [lzo_pkg::EPOCH_BITS-1:0]     arrival_epoch;
   logic                               skip_arrived;
   logic [lzo_pkg::POSITION_BITS-1:0]  compare_bound;
+  logic                               arrival_below;
+  logic                               epoch_changed;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -60,6 +62,8 @@ module lookup_queue
       arrival_epoch    <= '0;
       skip_arrived     <= 1'b0;
       compare_bound    <= '0;
+      arrival_below    <= 1'b0;
+      epoch_changed    <= 1'b0;
       page_end_arrived <= 1'b0;
     end else begin
       arrival_valid    <= request_valid;
@@ -68,7 +72,9 @@ module lookup_queue
       arrival_hash     <= request_hash;
       arrival_epoch    <= request_epoch;
       skip_arrived     <= skip_valid;
-      compare_bound    <= skip_valid ? skip_position : bound;
+      compare_bound    <= bound_next;
+      arrival_below    <= request_position < bound_next;
+      epoch_changed    <= request_epoch != arrival_epoch;
       page_end_arrived <= page_end;
     end
   end
@@ -117,7 +123,8 @@ module lookup_queue
   // a flush or a drop in the cycle between is ignored. The entries left are
   // told by the registered flags filled (bit k set when more than k entries
   // are stored), so no subtraction lies between the grant register and the
-  // request wires.
+  // request wires. A flush is told by epoch_changed, which is registered
+  // beside the arrival registers from the arriving epoch.
   logic                   outcome;
   logic                   take_head;
   logic                   take_second;
@@ -135,7 +142,7 @@ module lookup_queue
     take_second = take_head && grant_second_q;
     taken       = 2'(take_head) + 2'(take_second);
     taken_one   = {take_second, take_head && !take_second, !take_head};
-    flush       = arrival_epoch != queue_epoch;
+    flush       = epoch_changed;
     remaining   = flush ? '0 : stored - COUNT_BITS'(taken);
     live        = !flush && |(taken_one & filled[2:0]);
     two_left    = !flush && |(taken_one & filled[3:1]);
@@ -147,8 +154,10 @@ module lookup_queue
   // means every entry goes, and otherwise the head alone goes, one a cycle.
   // Entries waiting for their grants are never dropped one at a time. The
   // compares take the bound without the flush, which leaves no entry live
-  // and lets every arrival stay. That bound is loaded with the arriving skip
-  // beside the arrival registers, so the carry chains start at a register.
+  // and lets every arrival stay. Every compare is made a cycle ahead into a
+  // registered flag (the arrival's beside the arrival registers, the front's
+  // and tail's below), so neither a ring read nor a carry chain lies between
+  // a register and the request wires.
   logic [lzo_pkg::POSITION_BITS-1:0] bound;
   logic [2:0]                        front_below;
   logic                              head_below;
@@ -161,21 +170,16 @@ module lookup_queue
 
   always_comb begin
     bound = flush && !skip_arrived ? '0 : compare_bound;
-    for (int i = 0; i < 3; i++)
-      front_below[i] = front_position[i] < compare_bound;
-    tail_below      = tail_position < compare_bound;
     all_dropped     = live && tail_below;
     head_dropped    = live && !all_dropped && head_below && (present || in_flight == '0);
-    arrival_dropped = arrival_valid && arrival_position < compare_bound && (skip_arrived || !flush);
+    arrival_dropped = arrival_valid && arrival_below && (skip_arrived || !flush);
     arrival_store   = arrival_valid && !arrival_dropped;
     void_next       = !present && in_flight != '0 && (flush || all_dropped);
   end
 
   // Present the first two live entries in the stream's phase. The head is
   // the oldest entry left after the grants, or the arriving request when
-  // none is left, and the second the entry behind it. Every choice is a
-  // one-hot select of registered or arriving fields, so the path from the
-  // grant register to the request wires stays short. The bank number and
+  // none is left, and the second the entry behind it. The bank number and
   // row are zero outside the stream's phase.
   logic [3:0]                         head_pick;
   logic [3:0]                         second_pick;
@@ -184,11 +188,9 @@ module lookup_queue
   logic                               head_valid;
   logic                               head_zero;
   logic [lzo_pkg::POSITION_BITS-1:0]  head_position;
-  logic [lzo_pkg::HASH_BITS-1:0]      head_hash;
   logic                               second_valid;
   logic                               second_zero;
   logic [lzo_pkg::POSITION_BITS-1:0]  second_position;
-  logic [lzo_pkg::HASH_BITS-1:0]      second_hash;
 
   always_comb begin
     head_pick      = {1'b0, {3{!flush}} & filled[2:0] & taken_one};
@@ -201,39 +203,124 @@ module lookup_queue
 
     head_zero       = head_arrival && arrival_zero;
     head_position   = {lzo_pkg::POSITION_BITS{head_arrival}} & arrival_position;
-    head_hash       = {lzo_pkg::HASH_BITS{head_arrival}} & arrival_hash;
     second_zero     = second_arrival && arrival_zero;
     second_position = {lzo_pkg::POSITION_BITS{second_arrival}} & arrival_position;
-    second_hash     = {lzo_pkg::HASH_BITS{second_arrival}} & arrival_hash;
     for (int i = 0; i < 4; i++) begin
       head_zero       = head_zero || (head_pick[i] && front_zero[i]);
       head_position   = head_position | ({lzo_pkg::POSITION_BITS{head_pick[i]}} & front_position[i]);
-      head_hash       = head_hash | ({lzo_pkg::HASH_BITS{head_pick[i]}} & front_hash[i]);
       second_zero     = second_zero || (second_pick[i] && front_zero[i]);
       second_position = second_position | ({lzo_pkg::POSITION_BITS{second_pick[i]}} & front_position[i]);
-      second_hash     = second_hash | ({lzo_pkg::HASH_BITS{second_pick[i]}} & front_hash[i]);
+    end
+  end
+
+  // Form the request wires for each number of entries the grants can take
+  // (none, the head, or the head and its second) from registered fields
+  // alone, and choose among them by the grant register last. The choices
+  // are kept as nets, so that synthesis does not fold the grants back in
+  // ahead of the entry selects.
+  logic [2:0]                                   live_after;
+  logic [2:0]                                   two_left_after;
+  logic [2:0]                                   head_valid_after;
+  logic [2:0]                                   second_valid_after;
+  logic [2:0][lzo_pkg::HASH_BITS-1:0]           head_hash_after;
+  logic [2:0][lzo_pkg::HASH_BITS-1:0]           second_hash_after;
+  (* keep *) logic [2:0]                        head_request_after;
+  (* keep *) logic [2:0]                        second_request_after;
+  (* keep *) logic [2:0][3:0]                   head_bank_after;
+  (* keep *) logic [2:0][3:0]                   second_bank_after;
+  (* keep *) logic [2:0][lzo_pkg::HASH_BITS-5:0] head_row_after;
+  (* keep *) logic [2:0][lzo_pkg::HASH_BITS-5:0] second_row_after;
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      live_after[t]         = !flush && filled[t];
+      two_left_after[t]     = !flush && filled[t+1];
+      head_valid_after[t]   = present && (live_after[t] ? !front_below[t] && !tail_below : arrival_store);
+      second_valid_after[t] = head_valid_after[t] && (two_left_after[t] || (live_after[t] && arrival_store));
+      head_hash_after[t]    = live_after[t] ? front_hash[t] : arrival_hash;
+      second_hash_after[t]  = two_left_after[t] ? front_hash[t+1] : arrival_hash;
+
+      head_request_after[t]   = head_valid_after[t] && !(live_after[t] ? front_zero[t] : arrival_zero);
+      second_request_after[t] = second_valid_after[t] && !(two_left_after[t] ? front_zero[t+1] : arrival_zero);
+      head_bank_after[t]      = (head_hash_after[t][3:0] ^ 4'(2 * STREAM)) & {4{present}};
+      second_bank_after[t]    = (second_hash_after[t][3:0] ^ 4'(2 * STREAM)) & {4{present}};
+      head_row_after[t]       = head_hash_after[t][lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
+      second_row_after[t]     = second_hash_after[t][lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
     end
 
-    head_request   = head_valid && !head_zero;
-    second_request = second_valid && !second_zero;
-    head_bank      = (head_hash[3:0] ^ 4'(2 * STREAM)) & {4{present}};
-    second_bank    = (second_hash[3:0] ^ 4'(2 * STREAM)) & {4{present}};
-    head_row       = head_hash[lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
-    second_row     = second_hash[lzo_pkg::HASH_BITS-1:4] & {(lzo_pkg::HASH_BITS-4){present}};
+    if (take_second) begin
+      head_request   = head_request_after[2];
+      second_request = second_request_after[2];
+      head_bank      = head_bank_after[2];
+      second_bank    = second_bank_after[2];
+      head_row       = head_row_after[2];
+      second_row     = second_row_after[2];
+    end else if (take_head) begin
+      head_request   = head_request_after[1];
+      second_request = second_request_after[1];
+      head_bank      = head_bank_after[1];
+      second_bank    = second_bank_after[1];
+      head_row       = head_row_after[1];
+      second_row     = second_row_after[1];
+    end else begin
+      head_request   = head_request_after[0];
+      second_request = second_request_after[0];
+      head_bank      = head_bank_after[0];
+      second_bank    = second_bank_after[0];
+      head_row       = head_row_after[0];
+      second_row     = second_row_after[0];
+    end
   end
 
   // Step the queue
   logic [INDEX_BITS-1:0] read_next;
   logic [COUNT_BITS-1:0] stored_next;
+  logic [1:0]            advance;
 
   always_comb begin
+    advance = taken + 2'(head_dropped);
     if (flush || all_dropped) begin
       read_next   = write_index;
       stored_next = COUNT_BITS'(arrival_store);
     end else begin
-      read_next   = read_index + INDEX_BITS'(taken) + INDEX_BITS'(head_dropped);
+      read_next   = read_index + INDEX_BITS'(advance);
       stored_next = remaining - COUNT_BITS'(head_dropped) + COUNT_BITS'(arrival_store);
     end
+  end
+
+  // Compare a cycle ahead. Every entry that can be a front entry in the
+  // next cycle is compared now against the bound of the next cycle
+  // (bound_next, the value compare_bound loads), from the four ring reads,
+  // with the arriving entry in place of the slot it is written to. The queue
+  // advances by at most one entry in a cycle outside the stream's phase, and
+  // the cycle after a presentation uses only the first front entry, so the
+  // four reads cover every flag that is used. A flush or a dropped tail
+  // leaves the arriving entry alone at the front.
+  logic [lzo_pkg::POSITION_BITS-1:0] bound_next;
+  logic [3:0]                        ahead_below;
+  logic                              arrival_below_next;
+  logic [2:0]                        front_below_next;
+  logic                              tail_below_next;
+
+  always_comb begin
+    bound_next         = skip_valid ? skip_position : bound;
+    arrival_below_next = arrival_position < bound_next;
+    for (int k = 0; k < 4; k++) begin
+      if (arrival_store && write_index == front_index[k])
+        ahead_below[k] = arrival_below_next;
+      else
+        ahead_below[k] = front_position[k] < bound_next;
+    end
+    if (flush || all_dropped)
+      front_below_next = {2'b00, arrival_below_next};
+    else
+      case (advance)
+        2'd0:    front_below_next = ahead_below[2:0];
+        2'd1:    front_below_next = ahead_below[3:1];
+        2'd2:    front_below_next = {2'b00, ahead_below[2]};
+        default: front_below_next = {2'b00, ahead_below[3]};
+      endcase
+    tail_below_next = arrival_store ? arrival_below_next : tail_position < bound_next;
   end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -247,6 +334,8 @@ module lookup_queue
       outcome_void  <= 1'b0;
       tail_position <= '0;
       queue_epoch   <= '0;
+      front_below   <= '0;
+      tail_below    <= 1'b0;
     end else begin
       read_index  <= read_next;
       write_index <= write_index + INDEX_BITS'(arrival_store);
@@ -263,6 +352,8 @@ module lookup_queue
       if (arrival_store)
         tail_position <= arrival_position;
       queue_epoch <= arrival_epoch;
+      front_below <= front_below_next;
+      tail_below  <= tail_below_next;
     end
   end
 
@@ -273,22 +364,35 @@ module lookup_queue
 
   // Register the grants beside the queue. A zero-run head is taken whenever
   // it is presented after the clear, and a zero-run second with its head.
+  // The zero-run terms are delayed on their own and joined after the grant
+  // register, so the banks' grants reach it through no further LUT.
   logic zero_head_presented;
   logic zero_second_presented;
+  logic zero_head_taken;
+  logic zero_second_taken;
+  logic bank_grant_head;
+  logic bank_grant_second;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       zero_head_presented   <= 1'b0;
       zero_second_presented <= 1'b0;
-      grant_head_q          <= 1'b0;
-      grant_second_q        <= 1'b0;
+      zero_head_taken       <= 1'b0;
+      zero_second_taken     <= 1'b0;
+      bank_grant_head       <= 1'b0;
+      bank_grant_second     <= 1'b0;
     end else begin
       zero_head_presented   <= head_valid && head_zero && clear_done;
       zero_second_presented <= second_valid && second_zero;
-      grant_head_q          <= grant_head || zero_head_presented;
-      grant_second_q        <= grant_second || zero_second_presented;
+      zero_head_taken       <= zero_head_presented;
+      zero_second_taken     <= zero_second_presented;
+      bank_grant_head       <= grant_head;
+      bank_grant_second     <= grant_second;
     end
   end
+
+  assign grant_head_q   = bank_grant_head || zero_head_taken;
+  assign grant_second_q = bank_grant_second || zero_second_taken;
 
   // Keep what was presented until its outcome
   logic                               presented_lookup;
@@ -350,6 +454,19 @@ module lookup_queue
   always_ff @(posedge core_clk) begin
     if (stored_next > COUNT_BITS'(lzo_pkg::QUEUE_DEPTH))
       $error("lookup_queue %0d: more than %0d entries", STREAM, lzo_pkg::QUEUE_DEPTH);
+  end
+
+  // check every flag that can be used against the direct compare
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < 3; i++)
+      if (filled[i] && (i == 0 || present) && front_below[i] != (front_position[i] < compare_bound))
+        $error("lookup_queue %0d: front entry %0d flag differs from its compare", STREAM, i);
+    if (tail_below != (tail_position < compare_bound))
+      $error("lookup_queue %0d: tail flag differs from its compare", STREAM);
+    if (arrival_below != (arrival_position < compare_bound))
+      $error("lookup_queue %0d: arrival flag differs from its compare", STREAM);
+    if (epoch_changed != (arrival_epoch != queue_epoch))
+      $error("lookup_queue %0d: epoch change flag differs from its compare", STREAM);
   end
 `endif
 
