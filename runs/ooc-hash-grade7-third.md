@@ -42,8 +42,8 @@ equals the direct compare it replaces. The checked flags are
 `front_below[2]` in presentation cycles while those entries are stored,
 `tail_below`, `arrival_below` and `epoch_changed`. The new planted fault
 `ahead-without-arrival` leaves the arriving entry out of the compare a cycle
-ahead. `make hash-mutant-ahead-without-arrival` fails at the first cycle of
-the random traffic test, on the check:
+ahead. `make hash-mutant-ahead-without-arrival` fails in the random
+traffic test on the check, before any other check of the bench:
 
     [0] %Error: lookup_queue.sv:463: Assertion failed in TOP.hash_banks_tb.unit.queues[2].queue.unnamedblk7: lookup_queue 2: front entry 0 flag differs from its compare
 
