@@ -114,8 +114,9 @@ and `hash-mutant-second-without-head` were caught.
 
 These were not run: the other planted faults of `make hash-mutant`, grade 8
 for step 1 and step 4, grade 7 seed 2 for commit c8760d6, and the
-whole-design placement and its route. Grade 7 seed 2 of step 4 had not
-finished placing when this record was written. Steps 3 and 4 were measured
+whole-design placement and its route. Grade 7 seed 2 of step 4 was still in
+placement after 33 minutes (the other seeds took about 16 minutes in all),
+so it was stopped without a result. Steps 3 and 4 were measured
 only together with the steps before them. Step 3 alone did not raise the
 lowest seed (90.1 MHz against 89.9), and it lowered grade 8 seed 1 from
 109.6 to 103.7 MHz. It is kept because it shortens the queue-side
