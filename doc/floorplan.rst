@@ -7,8 +7,10 @@ receiver faces the receive pins of bank 7 on the left edge, and the
 transmitter and the completion queue face banks 2 and 3 on the right edge.
 Each engine's eight page buffer block RAMs are held on one stretch of a
 block RAM row, engines 0 to 3 on the row above the hash unit and engines 4 to
-7 on the row below it. The engines' logic, output units and slot logic are
-left to the placer, which gathers each engine around its page buffers.
+7 on the row below it. Each output unit's four buffer block RAMs are held on
+four neighbouring sites beside the transmitter. The engines' logic, output
+units and slot logic are left to the placer, which gathers each engine around
+its page buffers and each output unit around its buffer.
 
 Inside the hash unit, the lookup region holds the whole grant loop: the
 eight lookup queues with their grant registers, and every bank's arbiter with
@@ -61,10 +63,25 @@ rows lie at y = 22, 46, 70 and 82.
      - the page buffer DP16KD of engines 4 to 7, in turn
      - as engines 0 to 3
      - 70
+   * - output0_rams to output3_rams
+     - the output buffer DP16KD of the output units of engines 0 to 3, in turn
+     - 87 to 93, 96 to 102, 105 to 111 and 114 to 120
+     - 46
+   * - output4_rams to output7_rams
+     - the output buffer DP16KD of the output units of engines 4 to 7, in turn
+     - as units 0 to 3
+     - 82
 
-Each of these stretches holds 13 block RAM sites for an engine's 8. The
-output units' block RAMs are left free, and the placer puts them near the
-transmitter, which reads them in ``tx_clk``.
+Each engine stretch holds 13 block RAM sites for an engine's 8, and each
+output stretch holds exactly the unit's 4. Without the output stretches the
+placer spread a unit's block RAMs over two or three rows, for example at
+(64, 70), (71, 70), (78, 46) and (87, 82), so the slot write data, the slot
+select and the parity check of one unit each ran 24 to 36 rows. On one
+stretch beside the transmitter, which reads them in ``tx_clk``, the unit's
+logic gathers between them and its engine. Holding units 4 to 7 on the row
+at y = 70 instead would take sites from the engines' stretches, and placing
+the units between the engines on the engine rows left the placer unable to
+legalize in 36 minutes.
 
 Yosys names a mapped cell after a neighbouring net, so in the flat hash unit
 a cell's name does not tell which instance it belongs to. The script

@@ -141,20 +141,38 @@ ENGINE_RAM_ROWS = (22, 70)
 ENGINE_RAM_SPANS = ((4, 31), (33, 60), (62, 91), (93, 120))
 ENGINE_RAMS = re.compile(r"^engines\[(\d)\]\.engine\.")
 
-anchored = 0
+# Hold each output unit's four buffer block RAMs on four neighbouring sites,
+# units 0 to 3 on the row at y = 46 and units 4 to 7 on the row at y = 82, in
+# the columns beside the transmitter. Left to itself the placer spread a
+# unit's block RAMs over two or three rows, so the buffer write data, the
+# slot select and the parity check each spanned 24 to 36 rows.
+OUTPUT_RAM_ROWS = (46, 82)
+OUTPUT_RAM_SPANS = ((87, 93), (96, 102), (105, 111), (114, 120))
+OUTPUT_RAMS = re.compile(r"^engines\[(\d)\]\.packer\.buffer\.")
+
+anchored = {"engine": 0, "output": 0}
 if unit != "hash_unit":
     for engine in range(8):
         first, last = ENGINE_RAM_SPANS[engine % 4]
         row = ENGINE_RAM_ROWS[engine // 4]
         ctx.createRectangularRegion(f"engine{engine}_rams", first, row, last, row)
+        first, last = OUTPUT_RAM_SPANS[engine % 4]
+        row = OUTPUT_RAM_ROWS[engine // 4]
+        ctx.createRectangularRegion(f"output{engine}_rams", first, row, last, row)
     for cell_name, cell in ctx.cells:
-        match = ENGINE_RAMS.match(cell_name)
-        if cell.type == "DP16KD" and match:
-            ctx.constrainCellToRegion(cell_name, f"engine{match.group(1)}_rams")
-            anchored += 1
-    print(f"floorplan: {anchored} page buffer block RAMs held with their engines")
-    if anchored != 64:
-        raise RuntimeError(f"floorplan: {anchored} page buffer block RAMs found, 64 expected")
+        if cell.type != "DP16KD":
+            continue
+        for kind, pattern in (("engine", ENGINE_RAMS), ("output", OUTPUT_RAMS)):
+            match = pattern.match(cell_name)
+            if match:
+                ctx.constrainCellToRegion(cell_name, f"{kind}{match.group(1)}_rams")
+                anchored[kind] += 1
+    print(f"floorplan: {anchored['engine']} page buffer block RAMs held with their engines")
+    print(f"floorplan: {anchored['output']} output buffer block RAMs held by unit")
+    if anchored["engine"] != 64:
+        raise RuntimeError(f"floorplan: {anchored['engine']} page buffer block RAMs found, 64 expected")
+    if anchored["output"] != 32:
+        raise RuntimeError(f"floorplan: {anchored['output']} output buffer block RAMs found, 32 expected")
 
 counts = {}
 for region, corners, _ in REGIONS:
