@@ -137,6 +137,10 @@ queued after 20 minutes, where the netlist of release 1.0 has 55,000, and
 the lookup region alone is worth 23 MHz of placed ``core_clk``
 (runs/routing-cause-rev3.md). The added wire lies in the hash banks and the
 output units, and ``flow/wire_by_unit.py`` measures it on a placed netlist.
+Holding each output unit's block RAMs together took the output units' placed
+wire on seed 3 from 130,033 to 107,854 tiles and router2's overuse after
+five iterations from 39,130 to 34,932, but lowered the placed ``core_clk``
+estimate from 76.29 to 71.81 MHz (runs/output-unit-wiring.md).
 
 Without the page buffer rows, the placer scattered each engine's block RAMs
 along a row and split the engine's logic between them and the hash unit, so
