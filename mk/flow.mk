@@ -164,6 +164,32 @@ placed-paths: $(NETLIST)
 	@grep "Max frequency" $(PLACED_DIR)/pnr.log
 	@grep -E "^ *[0-9.]+ ns" $(PLACED_DIR)/paths.txt | head -12
 
+# Route a few router2 iterations and map the overuse by unit, net group and
+# place, to compare netlists before the hours a full route takes
+HEAT_DIR = $(BUILD)/congestion-grade$(SPEED)-seed$(SEED)
+HEAT_ITERATIONS ?= 5
+
+.PHONY: congestion-map congestion-map-selftest
+congestion-map: $(NETLIST)
+	flow/congestion_run.sh $(NETLIST) $(LPF) $(HEAT_DIR) $(HEAT_ITERATIONS)
+	python3 flow/congestion_map.py $(HEAT_DIR)/heat $(HEAT_ITERATIONS) 40 | tee $(HEAT_DIR)/map.txt
+
+# a missing map and an unparsed value must be refused
+congestion-map-selftest:
+	@mkdir -p $(BUILD)/congestion-selftest
+	@printf '0,1,\n2,3,\n' > $(BUILD)/congestion-selftest/heat_congestion_by_coordinate_1.csv
+	@printf 'a.b,4\n' > $(BUILD)/congestion-selftest/heat_congestion_by_net_1.csv
+	@python3 flow/congestion_map.py $(BUILD)/congestion-selftest/heat 1 > $(BUILD)/congestion-selftest/good.txt || \
+	  { echo "congestion-map-selftest: FAIL: a well-formed map was refused"; exit 1; }
+	@if python3 flow/congestion_map.py $(BUILD)/congestion-selftest/heat 2 > $(BUILD)/congestion-selftest/missing.txt 2>&1; then \
+	  echo "congestion-map-selftest: FAIL: a missing map was accepted"; exit 1; fi
+	@tail -1 $(BUILD)/congestion-selftest/missing.txt
+	@printf '0,x,\n' > $(BUILD)/congestion-selftest/heat_congestion_by_coordinate_1.csv
+	@if python3 flow/congestion_map.py $(BUILD)/congestion-selftest/heat 1 > $(BUILD)/congestion-selftest/bad.txt 2>&1; then \
+	  echo "congestion-map-selftest: FAIL: an unparsed value was accepted"; exit 1; fi
+	@tail -1 $(BUILD)/congestion-selftest/bad.txt
+	@echo "congestion-map-selftest: a missing map and an unparsed value are refused"
+
 # a netlist without placement must be refused
 placed-paths-selftest: $(NETLIST)
 	@if python3 flow/placed_paths.py $(NETLIST) $(SPEED) > $(BUILD)/placed-paths-selftest.txt 2>&1; then \

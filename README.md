@@ -50,6 +50,7 @@ which you can make a link to a cache folder.
 | `make pack-check` | pin plan check, a planted pin fault, nextpnr pack | yes |
 | `make io-delays`, `make io-delays-selftest` | the grade-8 and grade-7 I/O cell figures from the Trellis timing database and the link budgets worked from them, and a missing database, cell and entry and a slow capture cell rejected | yes |
 | `make placed-paths-selftest` | the placement path report refuses a netlist without placement | yes |
+| `make congestion-map-selftest` | the congestion map refuses a missing map and an unparsed value | yes |
 | `make xcheck-top` | Icarus four-state run of the top level through reset | yes |
 | `make netlist-ram-test` | block RAM netlist model against the RTL memories | yes |
 | `make netlist-unit-test` | output unit, transmitter, completion queue and snapshot units in lock step with their own netlists, with a planted fault (`netlist-unit-selftest`) | yes |
@@ -72,6 +73,7 @@ which you can make a link to a cache folder.
 | `make bitstream`, `make flash-image` | pack the routed configuration, and assemble and read back the flash image | no |
 | `make release-pnr` | place and route on seeds 1 to 4 (use `-j4`) | no |
 | `make placed-paths SEED=n SPEED=8` | place without routing and rank the estimated worst paths (`flow/placed_paths.py`) | no |
+| `make congestion-map SEED=n SPEED=8` | place, route five router2 iterations and sum the overuse by unit, net group and place (`flow/congestion_map.py`) | no |
 | `make results`, `make release` | every recorded result from committed files, and with it the bitstream and flash image | no |
 
 ## Status
