@@ -126,7 +126,15 @@ within the cap (runs/ooc-engine-grade7-rev3.md, runs/ooc-hash-grade7-rev3.md,
 runs/saturate-cap-rev3.md). Its checks are in runs/checks-c8760d6.md. The
 routes that did not finish were traced to the revision's wiring of the hash
 banks and output units, not to the floorplan or the placer
-(runs/routing-cause-rev3.md). Release 1.1 is not recorded, because grade 8
+(runs/routing-cause-rev3.md). A router2 congestion map then placed the
+excess on the hash banks' result gathering and the output units' block RAMs
+(runs/congestion-map-c8760d6.md), and commit e1fa016 takes most of it out,
+with every unit's ports unchanged cycle by cycle, while the lookup queues
+compare a cycle ahead for the hash unit's grade-7 timing
+(runs/hash-bank-wiring.md, runs/output-unit-wiring.md,
+runs/ooc-hash-grade7-third.md). Its checks are in runs/checks-e1fa016.md and
+its routes, which came much closer to the end but did not finish, in
+runs/full-size-runs-e1fa016.md. Release 1.1 is not recorded, because grade 8
 has not closed. Every figure below names the run
 that made it, and each run record gives its commit.
 
@@ -198,9 +206,9 @@ that made it, and each run record gives its commit.
   ran in lock step with their own sources at commit 96fda14 on their benches'
   traffic, and a planted off-by-one compare failed each check
   (runs/lockstep-rev3.md).
-- On commit c8760d6 the whole design takes 63,282 LUT equivalents, 1.5%
+- On commit e1fa016 the whole design takes 63,862 LUT equivalents, 0.6%
   fewer than release 1.0, and no unit grows by more than a tenth over its
-  release 1.0 figure (runs/checks-c8760d6.md). The size work of commits up
+  release 1.0 figure (runs/checks-e1fa016.md). The size work of commits up
   to 9729aa5 saved 6,810 logic cells with every unit's ports unchanged cycle
   by cycle against commit 813bea6 (runs/checks-9729aa5.md).
 - Out of context on grade 7 the engine reaches 100.7 to 104.4 MHz against
@@ -217,11 +225,11 @@ that made it, and each run record gives its commit.
 Timing closure on grade 8 is open and release 1.1 is not recorded. The
 revision-3 RTL places on both grades, with `core_clk` estimated at 73.12 to
 79.61 MHz on grade 8 on commit 9a686ad, but no route of the revision has
-finished in three full-size attempts, the last at the 83% density at which
-release 1.0 routed, so no routed figure exists for the revision
-(runs/full-size-runs-9a686ad.md). The cause is the wiring of the revision-3 hash banks
-and output units, which the next attempt must reduce
-(runs/routing-cause-rev3.md). Grade 7 is not closed. The hash unit misses its
+finished, so no routed figure exists for the revision. The cause is the
+wiring of the revision-3 hash banks and output units (runs/routing-cause-rev3.md,
+runs/congestion-map-c8760d6.md). Commit e1fa016 reduces it, and its routes
+came much closer to the end than any before but were stopped unfinished
+(runs/full-size-runs-e1fa016.md). Grade 7 is not closed. The hash unit misses its
 grade-7 out-of-context target, the flip-flops grow against release 1.0, and
 the page cap is met on the corpora but not guaranteed, because nothing
 bounds the cycles a page loses to bank conflicts. Everything open is in the known issues below.
@@ -233,9 +241,9 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met, and not measured on revision 3. No route of the revision has finished in three full-size attempts: the grade-8 seeds of commit 96fda14 were stopped with 16,856 to 45,734 arcs left after 1.7 to 2.8 hours of routing, those of commit 344f867 with 27,884 to 60,755 left after 3.1 hours, and those of commit 9a686ad, at 83% of the logic cells, with 84,393 to 87,415 left after about two hours (runs/full-size-runs-96fda14.md, runs/full-size-runs-344f867.md, runs/full-size-runs-9a686ad.md). The placer estimates `core_clk` at 73.12 to 79.61 MHz on commit 9a686ad and 76.29 MHz on seed 3 of commit c8760d6 (runs/checks-c8760d6.md). The routes stall on the revision's wiring, not on its density, regions or placer (runs/routing-cause-rev3.md). The best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md), and the cause of the misses before revision 3 was the grant loop that the revision takes out of one cycle. Release 1.1 is not recorded. |
-| Routing effort | Not met. router1 finishes no route of the revision-3 netlist. At 89% to 90% of the logic cells every seed of commits 96fda14 and 344f867 was stopped after 1.7 to 3.1 hours of routing with thousands of arcs left. The size work brought commit 9a686ad to 83%, the density at which release 1.0 routed in 70 to 93 minutes, but after an hour its seeds still had 92,000 to 105,000 arcs queued against 13,103 to 21,801 for release 1.0, and in the last half hour before the stop, at about two hours, the queue fell by only 5,700 to 8,000 arcs (runs/full-size-runs-9a686ad.md). Density is therefore not the only cause. The netlist has about 7,500 more flip-flops than release 1.0, most in registered hops across the device, and the placer's wirelength rose from about 600,000 to 623,000 to 635,000. A router2 heat map of its placement puts the overuse on the hash banks' result and insert wires (each bank's hit flags, read data and insert position select, the positions brought to every bank) and on the output units' buffer writes, at 1.2 and 1.5 times their share of the logic, while the engines stay well under theirs. router2 diverged on commit 344f867 and, with its alternate weights, stalled at an overuse of about 35,000 on commit f558445. On commit 9729aa5 five region sets and the HeAP placer were tried beside the netlist of release 1.0 under the same load: release 1.0 left 54,942 arcs after 1,200 seconds of routing and finished in 4,070 seconds, every revision-3 variant 113,000 to 134,000 (HeAP 255,291 after 600 seconds), and router2 on the same placement stalled at about 35,000 overused wires with either weighting. The two netlists have about the same number of sinks (5% more), but the revision-3 placement has 11% more wire, almost all of it in the hash banks, the hash unit's position and result registers and the output units, so the next attempt must take wire out of those units (runs/routing-cause-rev3.md). |
-| Grade 7 | Not closed. Seeds 1 and 2 of commit 9a686ad placed `core_clk` at 64.91 and 59.48 MHz on grade 7 and were stopped with 83,247 and 75,584 arcs left after about two hours of routing (runs/full-size-runs-9a686ad.md); seeds 1 and 2 of commit 344f867 did not finish either. Seed 1 of commit c8760d6 places `core_clk` at 66.52 MHz on grade 7 (runs/checks-c8760d6.md). The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). Out of context, the transmitter and the output unit's read side now reach their grade-7 targets (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md), and the receiver's framer and the transmitter's visit, the paths that missed on the first grade-7 routes, were changed but not routed at full size. The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The pin plan, the floorplan and the clock and reset plan say what holds on grade 7, but the routed grade-7 crossing delays they must give are not known, and the grade-7 flash image and release 2.0 are not done. |
+| Timing closure on grade 8 | Not met, and not measured on revision 3, because no route of the revision has finished. Commit e1fa016 took most of the added congestion out of the hash banks and the output units (below), and its grade-8 seeds 1 and 3 were left with 6,203 and 9,233 arcs after 2.6 hours of routing when the runs were stopped, against 68,382 and 70,065 for commit c8760d6 after two hours (runs/full-size-runs-e1fa016.md). The placer estimates `core_clk` at 73.12, 75.93, 66.21 and 61.19 MHz on seeds 1 to 4 of commit e1fa016. Holding the output buffers beside the transmitter costs about 4.5 MHz of the estimate on seed 3, on the output units' literal read request and grant, which go to the engine's page buffers and back in one cycle (runs/output-unit-wiring.md). The best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md), and the cause of the misses before revision 3 was the grant loop that the revision takes out of one cycle. Release 1.1 is not recorded. |
+| Routing effort | Not met. router1 has finished no route of the revision-3 netlist. At 89% to 90% of the logic cells (commits 96fda14 and 344f867) every seed was stopped after 1.7 to 3.1 hours with thousands of arcs left, and at 83% (commits 9a686ad and c8760d6), the density at which release 1.0 routed in 68 to 93 minutes, the seeds still had 68,000 to 87,000 arcs after two hours (runs/full-size-runs-9a686ad.md, runs/full-size-runs-e1fa016.md). The placed wire, not the density, the regions or the placer, was found to differ from release 1.0 (runs/routing-cause-rev3.md), and a router2 congestion map (`make congestion-map`) put the excess on the hash banks, whose per-pair results synthesis had merged into one block of about 2,600 LUTs beside one bank, and on the output units, whose four block RAMs the placer spread over two or three rows (runs/congestion-map-c8760d6.md). Commit e1fa016 gathers the bank results in four kept groups, registers the request rows once per group and holds each output unit's block RAMs together beside the transmitter. Router2's overuse after five iterations fell from 39,130 to 30,450 (release 1.0: 25,140), and router1 is left with 6,203 and 9,233 arcs on seeds 1 and 3 after 2.6 hours, 35,961 and 33,342 on seeds 2 and 4 after 2.0 hours. With the floorplan of commit c8760d6 the same netlist still had 114,929 arcs on seed 1 after 1,200 seconds, as before, so the block RAM stretches are the larger part of the gain (runs/full-size-runs-e1fa016.md). The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
+| Grade 7 | Not closed. Seed 1 of commit e1fa016 places `core_clk` at 62.62 MHz on grade 7 and was left with 27,656 arcs after 2.0 hours of routing when it was stopped (runs/full-size-runs-e1fa016.md). Seeds 1 and 2 of commits 9a686ad and 344f867 did not finish either (runs/full-size-runs-9a686ad.md). The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). Out of context, the transmitter and the output unit's read side reach their grade-7 targets (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md), and the receiver's framer and the transmitter's visit, the paths that missed on the first grade-7 routes, were changed but not routed at full size. The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The pin plan, the floorplan and the clock and reset plan say what holds on grade 7, but the routed grade-7 crossing delays they must give are not known, and the grade-7 flash image and release 2.0 are not done. |
 | Transmit and receive clocks | Not measured on revision 3, whose routes did not finish. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold, `tx_clk` by only 0.6% and 0.9% on seeds 3 and 4 on the visit's shift register, which revision 3 now loads and shifts from local flops (runs/full-size-runs-2386688.md, runs/tx-visit-copy.md). |
 | Held data crossings | Not measured on revision 3. On commits 12664fa and 2386688 the largest held-word paths were 5.46 to 6.55 ns from `rx_clk` into `core_clk` and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md). |
 | Design size | Met in LUT equivalents, not in flip-flops. On commit e1fa016 the whole design takes 63,862 LUT equivalents against 64,230 at release 1.0 (-0.6%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,776 against 19,499 (+1.4%), output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,975 logic cells (83%). The flip-flops grew from 40,811 to 47,777 (+17.1%), the registers of revision 3's hops (runs/checks-e1fa016.md). No function was cut and nothing was padded. |
@@ -247,7 +255,7 @@ here with its reason.
 | Design aim | Met in the RTL's hammer run, where text pages average 4,678 engine cycles, and missed in the cycle model, which gives them 4,751 against the 4,700-cycle aim. Both are within the 4,995-cycle limit (runs/saturate-cap-rev3.md). |
 | Paired-lookup bench | `make hash-pair-mutant` fails on two of the 14 faults it runs. It caught no-lookup-cancel at seed 1 only by two chance hits in its random traffic, where the block RAM model's corrupted read of a row being erased gave the looked-up tag. Since the banks serve heads first the traffic at seed 1 makes no such hit and the fault passes, while seeds 2 and 3 still catch it the same way. A directed lookup in the erase cycle is still needed. arbiter-hand-back-kept stops the run on the bank's own assertion (a port read and written in one cycle) before a check of the bench fails, on commit 117ec11 as well. Five faults of the hash unit's list are left out, each with its reason in mk/hash_pair.mk, among them hold-clean-slot, because the bench does not time sweep passes, and pair-order, because the bench checks no grant order (runs/sweep-tags.md, runs/saturate-cap-rev3.md). The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
 | Pipeline model limits | The pipeline model's 6-position pages cannot show that the forwarding window must reach 12 cycles or that 8 credits are needed: 5 to 8 credits pass alike. An odd booking distance is caught only by a check written for it, because the pages are too short to starve a stream. The sweep's port reservation, its 16-cycle timer and the tag hold are not modelled, and the page-start wait cannot be bounded from below. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline-rev3.md). |
-| Lock-step checks | The engine and output unit checks take their references from commit 813bea6, and every step of the size work passed them with no difference. Since the banks serve every head before any second, the hash unit's grants differ from that commit by design, so `make hash-lockstep` now takes commit dfcd3fd, the first with the new order, as its reference; on commit c8760d6 it passes at seeds 1 and 2 with and without hand-back (runs/checks-c8760d6.md). The order change itself is covered by the hash bench, its planted fault pair-order, the models and the full-rate runs, not by a lock-step check (runs/saturate-cap-rev3.md). The transmitter's check keeps commit 96fda14 and passed on the transmitter's grade-7 work, and the new `make completion-queue-lockstep` compares the completion queue with its netlist at commit 813bea6. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks run bench traffic and are not equivalence proofs (runs/lockstep-rev3.md). |
+| Lock-step checks | The engine and output unit checks take their references from commit 813bea6, and every step of the size work passed them with no difference. Since the banks serve every head before any second, the hash unit's grants differ from that commit by design, so `make hash-lockstep` now takes commit dfcd3fd, the first with the new order, as its reference; on commits c8760d6 and e1fa016 it passes at seeds 1 and 2 with and without hand-back (runs/checks-c8760d6.md, runs/checks-e1fa016.md). The order change itself is covered by the hash bench, its planted fault pair-order, the models and the full-rate runs, not by a lock-step check (runs/saturate-cap-rev3.md). The transmitter's check keeps commit 96fda14 and passed on the transmitter's grade-7 work, and the new `make completion-queue-lockstep` compares the completion queue with its netlist at commit 813bea6. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks run bench traffic and are not equivalence proofs (runs/lockstep-rev3.md). |
 | Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the revision-3 timing. |
 | Resync snapshot and late headers | A header accepted more than 8 `rx_clk` cycles after a snapshot capture is claimed but not listed. The protocol relies on the host cutting such a frame, which is a framing loss and brings a second resync that lists the page. The bench host does not cut frames, so the receiver test reports these cases without failing (runs/protocol-findings.md). |
 | Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
