@@ -133,8 +133,9 @@ with every unit's ports unchanged cycle by cycle, while the lookup queues
 compare a cycle ahead for the hash unit's grade-7 timing
 (runs/hash-bank-wiring.md, runs/output-unit-wiring.md,
 runs/ooc-hash-grade7-third.md). Its checks are in runs/checks-e1fa016.md and
-its routes, which came much closer to the end but did not finish, in
-runs/full-size-runs-e1fa016.md. Release 1.1 is not recorded, because grade 8
+its routes in runs/full-size-runs-e1fa016.md: seed 1 on grade 8 is the
+revision's first finished route and meets every clock with hold, `core_clk`
+at 86.81 MHz. Release 1.1 is not recorded, because grade 8
 has not closed. Every figure below names the run
 that made it, and each run record gives its commit.
 
@@ -222,14 +223,12 @@ that made it, and each run record gives its commit.
 
 ### Open
 
-Timing closure on grade 8 is open and release 1.1 is not recorded. The
-revision-3 RTL places on both grades, with `core_clk` estimated at 73.12 to
-79.61 MHz on grade 8 on commit 9a686ad, but no route of the revision has
-finished, so no routed figure exists for the revision. The cause is the
-wiring of the revision-3 hash banks and output units (runs/routing-cause-rev3.md,
-runs/congestion-map-c8760d6.md). Commit e1fa016 reduces it, and its routes
-came much closer to the end than any before but were stopped unfinished
-(runs/full-size-runs-e1fa016.md). Grade 7 is not closed. The hash unit misses its
+Grade 8 now meets every clock with hold on seed 1 of commit e1fa016, the
+first finished route of revision 3 (runs/full-size-runs-e1fa016.md), but no
+second seed has finished and release 1.1 is not recorded. The routes of
+earlier revision-3 commits stalled on the wiring of the hash banks and
+output units (runs/routing-cause-rev3.md, runs/congestion-map-c8760d6.md),
+which commit e1fa016 reduces. Grade 7 is not closed. The hash unit misses its
 grade-7 out-of-context target, the flip-flops grow against release 1.0, and
 the page cap is met on the corpora but not guaranteed, because nothing
 bounds the cycles a page loses to bank conflicts. Everything open is in the known issues below.
@@ -241,11 +240,11 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Not met, and not measured on revision 3, because no route of the revision has finished. Commit e1fa016 took most of the added congestion out of the hash banks and the output units (below), and its grade-8 seeds 1 and 3 were left with 6,203 and 9,233 arcs after 2.6 hours of routing when the runs were stopped, against 68,382 and 70,065 for commit c8760d6 after two hours (runs/full-size-runs-e1fa016.md). The placer estimates `core_clk` at 73.12, 75.93, 66.21 and 61.19 MHz on seeds 1 to 4 of commit e1fa016. Holding the output buffers beside the transmitter costs about 4.5 MHz of the estimate on seed 3, on the output units' literal read request and grant, which go to the engine's page buffers and back in one cycle (runs/output-unit-wiring.md). The best routed `core_clk` figure of any commit is still 71.81 MHz (seed 3 of commit 5cad05c, runs/pnr-grade8-flat-hash.md), and the cause of the misses before revision 3 was the grant loop that the revision takes out of one cycle. Release 1.1 is not recorded. |
-| Routing effort | Not met. router1 has finished no route of the revision-3 netlist. At 89% to 90% of the logic cells (commits 96fda14 and 344f867) every seed was stopped after 1.7 to 3.1 hours with thousands of arcs left, and at 83% (commits 9a686ad and c8760d6), the density at which release 1.0 routed in 68 to 93 minutes, the seeds still had 68,000 to 87,000 arcs after two hours (runs/full-size-runs-9a686ad.md, runs/full-size-runs-e1fa016.md). The placed wire, not the density, the regions or the placer, was found to differ from release 1.0 (runs/routing-cause-rev3.md), and a router2 congestion map (`make congestion-map`) put the excess on the hash banks, whose per-pair results synthesis had merged into one block of about 2,600 LUTs beside one bank, and on the output units, whose four block RAMs the placer spread over two or three rows (runs/congestion-map-c8760d6.md). Commit e1fa016 gathers the bank results in four kept groups, registers the request rows once per group and holds each output unit's block RAMs together beside the transmitter. Router2's overuse after five iterations fell from 39,130 to 30,450 (release 1.0: 25,140), and router1 is left with 6,203 and 9,233 arcs on seeds 1 and 3 after 2.6 hours, 35,961 and 33,342 on seeds 2 and 4 after 2.0 hours. With the floorplan of commit c8760d6 the same netlist still had 114,929 arcs on seed 1 after 1,200 seconds, as before, so the block RAM stretches are the larger part of the gain (runs/full-size-runs-e1fa016.md). The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
+| Timing closure on grade 8 | Met on one seed, not yet on a second, and not recorded as a release. Seed 1 of commit e1fa016 is the first route of revision 3 to finish, after 10,115 seconds, and meets every clock with hold: `core_clk` 86.81 MHz against 75, `rx_clk` 146.09, `tx_clk` 150.06 and `osc_clk` 106.25, with all 11 crossings within their bounds (runs/full-size-runs-e1fa016.md). Seed 3 had 4,806 arcs left and seeds 2 and 4 about 34,000 to 36,000 when the runs were stopped. The placer estimates `core_clk` at 73.12, 75.93, 66.21 and 61.19 MHz on seeds 1 to 4. Holding the output buffers beside the transmitter costs about 4.5 MHz of the estimate on seed 3, on the output units' literal read request and grant, which go to the engine's page buffers and back in one cycle (runs/output-unit-wiring.md). Release 1.1 needs a second seed and the release runs from a clean checkout, and is not recorded. |
+| Routing effort | Not met on every seed. router1 finished a revision-3 route for the first time on seed 1 of commit e1fa016, in 10,115 seconds against 4,070 for release 1.0, and every earlier revision-3 netlist stalled. At 89% to 90% of the logic cells (commits 96fda14 and 344f867) every seed was stopped after 1.7 to 3.1 hours with thousands of arcs left, and at 83% (commits 9a686ad and c8760d6), the density at which release 1.0 routed in 68 to 93 minutes, the seeds still had 68,000 to 87,000 arcs after two hours (runs/full-size-runs-9a686ad.md, runs/full-size-runs-e1fa016.md). The placed wire, not the density, the regions or the placer, was found to differ from release 1.0 (runs/routing-cause-rev3.md), and a router2 congestion map (`make congestion-map`) put the excess on the hash banks, whose per-pair results synthesis had merged into one block of about 2,600 LUTs beside one bank, and on the output units, whose four block RAMs the placer spread over two or three rows (runs/congestion-map-c8760d6.md). Commit e1fa016 gathers the bank results in four kept groups, registers the request rows once per group and holds each output unit's block RAMs together beside the transmitter. Router2's overuse after five iterations fell from 39,130 to 30,450 (release 1.0: 25,140), and router1 finishes seed 1 in 10,115 seconds and leaves 4,806 arcs on seed 3 after 2.8 hours, 35,961 and 33,342 on seeds 2 and 4 after 2.0 hours. With the floorplan of commit c8760d6 the same netlist still had 114,929 arcs on seed 1 after 1,200 seconds, as before, so the block RAM stretches are the larger part of the gain (runs/full-size-runs-e1fa016.md). The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
 | Grade 7 | Not closed. Seed 1 of commit e1fa016 places `core_clk` at 62.62 MHz on grade 7 and was left with 27,656 arcs after 2.0 hours of routing when it was stopped (runs/full-size-runs-e1fa016.md). Seeds 1 and 2 of commits 9a686ad and 344f867 did not finish either (runs/full-size-runs-9a686ad.md). The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). Out of context, the transmitter and the output unit's read side reach their grade-7 targets (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md), and the receiver's framer and the transmitter's visit, the paths that missed on the first grade-7 routes, were changed but not routed at full size. The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The pin plan, the floorplan and the clock and reset plan say what holds on grade 7, but the routed grade-7 crossing delays they must give are not known, and the grade-7 flash image and release 2.0 are not done. |
-| Transmit and receive clocks | Not measured on revision 3, whose routes did not finish. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold, `tx_clk` by only 0.6% and 0.9% on seeds 3 and 4 on the visit's shift register, which revision 3 now loads and shifts from local flops (runs/full-size-runs-2386688.md, runs/tx-visit-copy.md). |
-| Held data crossings | Not measured on revision 3. On commits 12664fa and 2386688 the largest held-word paths were 5.46 to 6.55 ns from `rx_clk` into `core_clk` and 2.89 to 4.87 ns from `core_clk` into `tx_clk`, against the 8 ns bound (runs/full-size-runs-2386688.md). |
+| Transmit and receive clocks | Met on the one finished revision-3 route, seed 1 of commit e1fa016 on grade 8: `rx_clk` 146.09 MHz and `tx_clk` 150.06 MHz against 125, hold included (runs/full-size-runs-e1fa016.md). The other seeds of the revision have not finished. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold (runs/full-size-runs-2386688.md). |
+| Held data crossings | Within their bounds on the one finished revision-3 route, seed 1 of commit e1fa016: the largest held-word paths are 6.60 ns from `rx_clk` into `core_clk` and 4.09 ns from `core_clk` into `tx_clk`, against 8 ns (runs/full-size-runs-e1fa016.md). No other revision-3 seed and no grade-7 route has finished. |
 | Design size | Met in LUT equivalents, not in flip-flops. On commit e1fa016 the whole design takes 63,862 LUT equivalents against 64,230 at release 1.0 (-0.6%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,776 against 19,499 (+1.4%), output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,975 logic cells (83%). The flip-flops grew from 40,811 to 47,777 (+17.1%), the registers of revision 3's hops (runs/checks-e1fa016.md). No function was cut and nothing was padded. |
 | Out-of-context targets | Not met on grade 7 for the hash unit, after three attempts. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 100.7 to 104.4 MHz on five seeds, with 0.7% margin on seed 1 (runs/ooc-engine-grade7-rev3.md). The hash unit's first two attempts took the sweep's stale judgement and the queues' carry chains off its paths and reached 85.5 to 87.4 MHz alone and 76.7 to 85.6 MHz with the heads-first arbiter (runs/ooc-hash-grade7-rev3.md, runs/checks-c8760d6.md). The third compares each queue's entries against the next skip bound a cycle ahead, so no ring read or position carry chain is left between a register and the request wires, and reaches 93.3 and 98.3 MHz on seeds 1 and 3 (seed 2 did not finish placing in 33 minutes), at 700 more logic cells (runs/ooc-hash-grade7-third.md). Its worst paths now run through the bank arbiters and the grant OR into the queues' grant registers, from the grant registers into the arbiters' request registers, and inside the banks, each with about 8 ns of routing across the lookup region. The compares a cycle ahead put 12-bit carry chains on the engine-to-hash hop of the skip and request positions, which the out-of-context runs do not time. The transmitter reaches 169.6 to 175.0 MHz, the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |
 | Tag waits | Removed in the runs. With eight tags one page of `make fullrate` waited 9,374 cycles for `table_ready` and took 11,046 against the 5,234-cycle cap, because short zero and random pages spent a stream's tags within the two sweep passes, of about 13,800 cycles each, that free a tag. A stream now has 16 tags and a clean sweep read frees its slot, and neither `make fullrate`, `make hammer` nor `make saturate` has a page waiting for `table_ready`; the cycle model showed none at 120,000 pages a second, back to back or through the receiver's dispatch (runs/sweep-tags.md). Since heads are granted before seconds, one short page of the mixed corpus run back to back in the cycle model waits 4,219 cycles for `table_ready` and still ends within the cap (runs/saturate-cap-rev3.md). The latency derivation still does not cover such a wait, so a load that ends 16 pages a stream within two passes would again pass the cap. |
