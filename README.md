@@ -188,6 +188,10 @@ that made it, and each run record gives its commit.
   9729aa5. A four-state Icarus run shows no unknown control signal after
   reset, and the smoke scenario passes on the synthesized netlist
   (runs/checks-9729aa5.md).
+- On grade 8, seed 1 of commit e1fa016 routes and meets every clock with
+  hold: `core_clk` 86.81 MHz against 75, `rx_clk` 146.09 and `tx_clk` 150.06
+  against 125, `osc_clk` 106.25 against 25, with all 11 crossings within
+  their bounds (runs/full-size-runs-e1fa016.md). No second seed has finished.
 - Every clock crossing is listed in the clock and reset plan, and `make pnr`
   fails on a routed crossing whose capture cell the table lacks or whose delay
   exceeds a period of the faster clock, on any hold violation and on a log
