@@ -647,10 +647,15 @@ slot ends the page, even a speculative read whose data would not have been
 used. ``page_error`` and ``page_end`` then pulse together and the command queue
 is cleared.
 
-The literal read grant is combinational. Data and parity flag are valid two
-cycles after the grant and hold until the next read. On the scanned slot a
-match extension is served first, and the output unit and the window fill take
-turns.
+The engine sends one ready bit for each slot, formed from its own state
+alone, and a literal read is granted in the cycle in which it is requested and
+the ready bit of its slot is 1. The engine and the output unit each form this
+grant, and both must give the same value in every cycle. The output unit's
+grant therefore never waits on a reply from the engine, which sits across the
+device. Data and parity flag are valid two cycles after the grant and hold until
+the next read. A slot that the engine is not scanning is always ready. On the
+scanned slot a match extension is served first, and the output unit and the
+window fill take turns.
 
 Threshold and raw fallback
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1371,8 +1376,8 @@ insert is squashed.
      - pulse with ``page_end``: a parity error was read in the current page, no further command follows
    * - ``literal_read_*``
      - in/out
-     - request, slot, word address (10), grant, data (64), parity error
-     - reads two words ``w`` and ``w+1`` of copy A. The grant is combinational, the request need not be held until granted, and data and parity flag come two cycles after the grant and hold until the next read
+     - request, slot, word address (10), ready (2), data (64), parity error
+     - reads two words ``w`` and ``w+1`` of copy A. ``literal_read_ready`` is out, one bit per slot from the engine's state alone, and never depends on the request. The read is granted when ``literal_read_request`` is 1 and the ready bit of ``literal_read_slot`` is 1, and both units form this grant on their own side, with the same value in every cycle. The request need not be held until granted, and data and parity flag come two cycles after the grant and hold until the next read
 
 .. list-table:: ``page_engine`` to ``hash_unit``
    :header-rows: 1

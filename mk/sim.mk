@@ -78,3 +78,24 @@ fullrate-selftest: $(SIM_BIN)
 	  && grep -q "FAIL.*pointer pages average .* over the 3000-cycle limit" $(SIM_DIR)/fullrate-selftest.log; \
 	then echo "fullrate-selftest: the lowered page cap and class mean limit were both reported"; \
 	else echo "fullrate-selftest: FAIL: a lowered cycle limit was not reported (log $(SIM_DIR)/fullrate-selftest.log)"; exit 1; fi
+
+# The bench must catch an output unit whose literal read grant differs from
+# its engine's, planted by holding the ready bit of slot 1 high.
+GRANT_SELFTEST_DIR := $(SIM_DIR)/grant-selftest
+
+.PHONY: sim-grant-selftest
+
+sim-grant-selftest: $(RTL_SOURCES)
+	@mkdir -p $(GRANT_SELFTEST_DIR)
+	sed 's/literal_read_request \&\& literal_read_ready\[literal_read_slot\];/literal_read_request \&\& (literal_read_ready[literal_read_slot] || literal_read_slot);/' \
+	  rtl/engine/output_unit.sv > $(GRANT_SELFTEST_DIR)/output_unit.sv
+	@if cmp -s rtl/engine/output_unit.sv $(GRANT_SELFTEST_DIR)/output_unit.sv; then \
+	  echo "sim-grant-selftest: FAIL: the planted bug did not apply"; exit 1; fi
+	$(MAKE) --no-print-directory $(GRANT_SELFTEST_DIR)/obj/bench SIM_OBJ=$(GRANT_SELFTEST_DIR)/obj \
+	  SIM_DUT="$(filter-out rtl/engine/output_unit.sv,$(RTL_SOURCES)) $(GRANT_SELFTEST_DIR)/output_unit.sv"
+	@( $(GRANT_SELFTEST_DIR)/obj/bench --scenario classes --seed $(SEED); echo $$? > $(GRANT_SELFTEST_DIR)/run.rc ) \
+	  > $(GRANT_SELFTEST_DIR)/run.log 2>&1
+	@grep -m 3 "FAIL" $(GRANT_SELFTEST_DIR)/run.log; grep "^literal read grants" $(GRANT_SELFTEST_DIR)/run.log || true
+	@if test "$$(cat $(GRANT_SELFTEST_DIR)/run.rc)" != 0 && grep -q "FAIL.*literal read grant" $(GRANT_SELFTEST_DIR)/run.log; \
+	then echo "sim-grant-selftest: the differing grant was caught"; \
+	else echo "sim-grant-selftest: FAIL: the differing grant passed"; exit 1; fi

@@ -30,7 +30,7 @@ module output_unit (
   output logic                  literal_read_request,
   output logic                  literal_read_slot,
   output logic [9:0]            literal_read_address,
-  input  logic                  literal_read_grant,
+  input  logic [1:0]            literal_read_ready,
   input  logic [63:0]           literal_read_data,
   input  logic                  literal_read_parity_error,
 
@@ -898,6 +898,7 @@ module output_unit (
 
   logic prefer_raw;
   logic select_raw;
+  logic literal_read_grant;
 
   // Alternate while both ask, so a compressor read that the engine holds
   // back never stops the raw copy.
@@ -919,6 +920,9 @@ module output_unit (
     next_pair[9] = carry;
   end
 
+  // Grant here from the engine's ready bits, exactly as the engine grants
+  // its own copy, so the request does not wait on a reply from the engine.
+  assign literal_read_grant   = literal_read_request && literal_read_ready[literal_read_slot];
   assign raw_taken            = select_raw && literal_read_grant;
   assign literal_taken        = !select_raw && literal_want && literal_read_grant;
 

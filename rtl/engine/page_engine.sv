@@ -60,7 +60,7 @@ module page_engine (
   input  logic             literal_read_request,
   input  logic             literal_read_slot,
   input  logic [9:0]       literal_read_address,
-  output logic             literal_read_grant,
+  output logic [1:0]       literal_read_ready,
   output logic [63:0]      literal_read_data,
   output logic             literal_read_parity_error
 );
@@ -339,6 +339,7 @@ module page_engine (
   logic        window_read_grant;
   logic        literal_here;
   logic        literal_turn;
+  logic        literal_read_grant;
   logic        candidate_read;
   logic [9:0]  candidate_word;
   logic [1:0]      read_a_enable;
@@ -366,8 +367,16 @@ module page_engine (
   // unit and the window fill take turns on copy A of the scanned slot.
   assign extend_read        = extend_busy && extend_reading && !extend_current[12] && scan_active;
   assign literal_here       = scan_active && literal_read_slot == scan_slot;
-  assign literal_read_grant = literal_read_request &&
-                              (!literal_here || (!extend_read && (!window_wants_read || literal_turn)));
+
+  // Send a ready bit for each slot from this engine's state alone. The
+  // output unit forms the same grant from its own request, so the grant
+  // never makes the round trip across the device.
+  for (genvar slot = 0; slot < 2; slot++) begin : literal_ready_bits
+    assign literal_read_ready[slot] = !(scan_active && scan_slot == slot[0]) ||
+                                      (!extend_read && (!window_wants_read || literal_turn));
+  end
+
+  assign literal_read_grant = literal_read_request && literal_read_ready[literal_read_slot];
   assign window_read_grant  = window_wants_read && !extend_read && !(literal_here && literal_read_grant);
 
   // Enable and address copy A from the requests rather than the grants, so

@@ -366,7 +366,7 @@ module reach_lzo_top (
   logic [ENGINES-1:0] engine_literal_read_request;
   logic [ENGINES-1:0] engine_literal_read_slot;
   logic [ENGINES-1:0][9:0] engine_literal_read_address;
-  logic [ENGINES-1:0] engine_literal_read_grant;
+  logic [ENGINES-1:0][1:0] engine_literal_read_ready;
   logic [ENGINES-1:0][63:0] engine_literal_read_data;
   logic [ENGINES-1:0] engine_literal_read_parity_error;
 
@@ -488,7 +488,7 @@ module reach_lzo_top (
       .literal_read_request      (engine_literal_read_request[stream]),
       .literal_read_slot         (engine_literal_read_slot[stream]),
       .literal_read_address      (engine_literal_read_address[stream]),
-      .literal_read_grant        (engine_literal_read_grant[stream]),
+      .literal_read_ready        (engine_literal_read_ready[stream]),
       .literal_read_data         (engine_literal_read_data[stream]),
       .literal_read_parity_error (engine_literal_read_parity_error[stream])
     );
@@ -517,7 +517,7 @@ module reach_lzo_top (
       .literal_read_request      (engine_literal_read_request[stream]),
       .literal_read_slot         (engine_literal_read_slot[stream]),
       .literal_read_address      (engine_literal_read_address[stream]),
-      .literal_read_grant        (engine_literal_read_grant[stream]),
+      .literal_read_ready        (engine_literal_read_ready[stream]),
       .literal_read_data         (engine_literal_read_data[stream]),
       .literal_read_parity_error (engine_literal_read_parity_error[stream]),
       .slot_release              (engine_slot_release[stream]),

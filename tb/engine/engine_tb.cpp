@@ -668,7 +668,10 @@ void Bench::run(std::vector<TestPage>& pages, std::vector<PageRecord>& records) 
     top->eval();
 
     // sample the combinational outputs
-    bool literal_granted = top->literal_read_request && top->literal_read_grant;
+    bool literal_granted = top->literal_read_request && (top->literal_read_ready >> literal_slot & 1u);
+    if (bool(top->rootp->page_engine__DOT__literal_read_grant) != literal_granted && global_errors.size() < 10)
+      global_errors.push_back("engine's literal read grant differs from request and ready bit at cycle " +
+                              std::to_string(cycle));
     if (literal_granted) literal_checks.push_back({cycle + 2, literal_page, literal_word, records[literal_page].flipped});
 
     // hash unit stand-in: this cycle's bank accesses, queue, presentation and grant

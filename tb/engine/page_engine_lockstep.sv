@@ -52,7 +52,7 @@ module page_engine_lockstep (
   input  logic             literal_read_request,
   input  logic             literal_read_slot,
   input  logic [9:0]       literal_read_address,
-  input  logic             literal_read_grant,
+  input  logic [1:0]       literal_read_ready,
   input  logic [63:0]      literal_read_data,
   input  logic             literal_read_parity_error
 );
@@ -144,6 +144,12 @@ module page_engine_lockstep (
     .literal_read_parity_error (reference_literal_read_parity_error)
   );
 
+  // Form the grant from the ready bits, as the output unit does, to compare
+  // it with the reference's grant
+  logic formed_literal_read_grant;
+
+  assign formed_literal_read_grant = literal_read_request && literal_read_ready[literal_read_slot];
+
   // Gather each side's outputs into one word
   localparam int WIDTH = 176;
 
@@ -154,7 +160,7 @@ module page_engine_lockstep (
                     skip_valid, skip_position, insert_keep, insert_second, insert_position,
                     page_end, page_start, page_error, command_valid, command_last,
                     command_literal_start, command_literal_length, command_match_length,
-                    command_match_distance, literal_read_grant, literal_read_data,
+                    command_match_distance, formed_literal_read_grant, literal_read_data,
                     literal_read_parity_error};
   assign reference_outputs = {reference_request_valid, reference_request_zero,
                               reference_request_position, reference_request_hash,
@@ -220,7 +226,7 @@ module page_engine_lockstep (
                    reference_command_literal_start, command_literal_length,
                    reference_command_literal_length, command_match_length,
                    reference_command_match_length, command_match_distance,
-                   reference_command_match_distance, literal_read_grant,
+                   reference_command_match_distance, formed_literal_read_grant,
                    reference_literal_read_grant, literal_read_data, reference_literal_read_data);
       end
       if (compared % 64'd1000000 == 0 && compared != 0)

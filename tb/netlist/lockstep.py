@@ -24,7 +24,7 @@ UNITS = {
             "page_start_status": (0.02, None),
             "command_valid": (0.3, 0.7),
             "command_last": (0.3, 0.05),
-            "literal_read_grant": (0.3, 0.7),
+            "literal_read_ready": (0.3, None),
             "literal_read_parity_error": (0.05, 0.01),
             "completion_taken": (0.2, 0.3),
             "completion_repost": (0.001, 0.05),

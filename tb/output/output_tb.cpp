@@ -271,7 +271,7 @@ class Bench {
     dut_->page_start = 0;
     dut_->page_error = 0;
     dut_->command_valid = 0;
-    dut_->literal_read_grant = 0;
+    dut_->literal_read_ready = 0;
     dut_->literal_read_data = 0;
     dut_->literal_read_parity_error = 0;
     dut_->completion_taken = 0;
@@ -333,7 +333,7 @@ class Bench {
     longest_take_run = std::max(longest_take_run, take_run_);
     bool abort = dut_->__SYM__abort;
     int abort_slot = dut_->abort_slot;
-    bool read_taken = dut_->literal_read_request && dut_->literal_read_grant;
+    bool read_taken = dut_->literal_read_request && (dut_->literal_read_ready >> dut_->literal_read_slot & 1u);
     Read read{read_taken, dut_->literal_read_slot, dut_->literal_read_address};
     bool completion = dut_->completion_post && !drop_post_;
     bool post = dut_->completion_post;
@@ -355,6 +355,10 @@ class Bench {
     count_parity += dut_->count_parity_error;
 
 #ifndef OUTPUT_NETLIST
+    // check the unit's own grant against the one the engine forms
+    if (bool(root_->output_unit__DOT__literal_read_grant) != read_taken)
+      bench_error("literal read grant differs from request and ready bit");
+
     // no write may land in a slot the transmitter still owns
     unsigned writes = root_->output_unit__DOT__buffer_write_enable;
     for (int slot = 0; slot < 2; slot++)
@@ -386,8 +390,17 @@ class Bench {
     if (repost_cycles_ && --repost_cycles_ == 0) dut_->completion_repost = 0;
     dut_->eval();
 
-    // grant the literal read that the unit now asks for
-    dut_->literal_read_grant = dut_->literal_read_request && chance(grant_chance);
+    // Offer ready bits for the read the unit now asks for. The asked slot
+    // draws from the main generator exactly as a grant did before, so the
+    // traffic of a seed is unchanged, and the other bits are noise.
+    {
+      unsigned ready = static_cast<unsigned>(ready_noise_() & 3u);
+      if (dut_->literal_read_request) {
+        unsigned asked = 1u << dut_->literal_read_slot;
+        ready = chance(grant_chance) ? ready | asked : ready & ~asked;
+      }
+      dut_->literal_read_ready = ready;
+    }
     dut_->eval();
 
     dut_->core_clk = 0;
@@ -721,6 +734,7 @@ class Bench {
   }
 
   std::mt19937_64 rng_;
+  std::mt19937_64 ready_noise_{0x5EADull};
   std::unique_ptr<Voutput_unit> dut_;
   [[maybe_unused]] Voutput_unit___024root* root_;
   uint64_t core_time_ = 0, tx_time_ = 4000, tx_count_ = 0, core_cycle_ = 0;

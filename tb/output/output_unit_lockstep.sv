@@ -23,7 +23,7 @@ module output_unit_lockstep (
   input  logic                  literal_read_request,
   input  logic                  literal_read_slot,
   input  logic [9:0]            literal_read_address,
-  input  logic                  literal_read_grant,
+  input  logic [1:0]            literal_read_ready,
   input  logic [63:0]           literal_read_data,
   input  logic                  literal_read_parity_error,
   input  logic [1:0]            slot_release,
@@ -56,6 +56,7 @@ module output_unit_lockstep (
   logic                  reference_literal_read_request;
   logic                  reference_literal_read_slot;
   logic [9:0]            reference_literal_read_address;
+  logic                  reference_literal_read_grant;
   logic [1:0]            reference_slot_release;
   logic                  reference_completion_post;
   logic [31:0]           reference_completion_page_id;
@@ -96,7 +97,7 @@ module output_unit_lockstep (
     .literal_read_request      (reference_literal_read_request),
     .literal_read_slot         (reference_literal_read_slot),
     .literal_read_address      (reference_literal_read_address),
-    .literal_read_grant        (literal_read_grant),
+    .literal_read_grant        (reference_literal_read_grant),
     .literal_read_data         (literal_read_data),
     .literal_read_parity_error (literal_read_parity_error),
     .slot_release              (reference_slot_release),
@@ -121,6 +122,11 @@ module output_unit_lockstep (
     .count_parity_error        (reference_count_parity_error),
     .count_bytes_out           (reference_count_bytes_out)
   );
+
+  // Grant the reference from its own request and the engine's ready bits,
+  // as the engine does, since the reference takes a grant and not the bits.
+  assign reference_literal_read_grant = reference_literal_read_request &&
+                                        literal_read_ready[reference_literal_read_slot];
 
   // Gather each side's outputs into one word
   localparam int WIDTH = 251;

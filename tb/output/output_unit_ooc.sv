@@ -26,7 +26,7 @@ module output_unit_ooc (
   output logic        literal_read_request,
   output logic        literal_read_slot,
   output logic [9:0]  literal_read_address,
-  input  logic        literal_read_grant,
+  input  logic [1:0]  literal_read_ready,
   input  logic [63:0] literal_read_data,
   input  logic        literal_read_parity_error,
 

@@ -192,6 +192,17 @@ void Bench::find_primitives() {
         }
       }
     }
+    if (find_var(scope, "literal_read_grant")) {
+      int engine = generate_index(name, "engines");
+      if (engine < 0 || engine >= 64) {
+        report.fail(0, "no engine number in scope " + name);
+      } else {
+        if (unsigned(engine) >= grant_taps_.size()) grant_taps_.resize(engine + 1);
+        const uint8_t* grant = static_cast<const uint8_t*>(var_typed(scope, "literal_read_grant", VLVT_UINT8));
+        if (find_var(scope, "page_end")) grant_taps_[engine].engine = grant;
+        else grant_taps_[engine].output = grant;
+      }
+    }
     if (find_var(scope, "booked_keep") && find_var(scope, "lookup_enable") && find_var(scope, "select")) {
       int bank = generate_index(name, "banks");
       if (bank >= 0 && bank < 64) {
@@ -274,6 +285,13 @@ void Bench::find_primitives() {
     engine_taps_.clear();
     result_valid_tap_ = nullptr;
   }
+  // the grant check cannot be left out
+  for (size_t engine = 0; engine < grant_taps_.size(); ++engine)
+    if (!grant_taps_[engine].engine || !grant_taps_[engine].output)
+      report.fail(0, "literal read grant of engine " + std::to_string(engine) + " not visible on both sides");
+  if (grant_taps_.empty()) report.fail(0, "no literal read grant visible");
+  std::printf("bench: literal read grants compared on %zu engines\n", grant_taps_.size());
+
   std::printf("bench: %zu engines timed, lookup grants %s, sweep passes %s\n", engine_taps_.size(),
               result_valid_tap_ ? "visible" : "not visible", pass_start_tap_ ? "visible" : "not visible");
 }
@@ -491,6 +509,7 @@ void Bench::sample_engines() {
   core_clock_last_ = clock;
   if (!rising) return;
   ++core_cycles_;
+  compare_grants();
 
   // time the sweep passes, ignoring the done flags of the pass before for
   // the cycles they take to clear
@@ -676,6 +695,23 @@ void Bench::sample_arbiters() {
       ++page.refused_heads;
       ++page.refused_by[std::min(cause[0], cause[1])][std::max(cause[0], cause[1])];
     }
+  }
+}
+
+// Each output unit grants its literal read from the engine's ready bits, and
+// the engine grants its own copy. Both must agree in every cycle.
+void Bench::compare_grants() {
+  ++grant_cycles_;
+  for (size_t engine = 0; engine < grant_taps_.size(); ++engine) {
+    const GrantTap& tap = grant_taps_[engine];
+    if (!tap.engine || !tap.output) continue;
+    bool engine_grant = *tap.engine & 1u;
+    bool output_grant = *tap.output & 1u;
+    grants_ += engine_grant;
+    if (engine_grant == output_grant) continue;
+    if (++grant_mismatches_ <= 5)
+      report.fail(now_, "engine " + std::to_string(engine) + " literal read grant " + std::to_string(engine_grant) +
+                            " but its output unit's " + std::to_string(output_grant));
   }
 }
 

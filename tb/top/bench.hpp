@@ -152,6 +152,11 @@ class Bench {
   uint64_t core_cycles() const { return core_cycles_; }
   uint64_t unattributed_lookups() const { return unattributed_lookups_; }
 
+  // Literal read grants compared between each engine and its output unit
+  uint64_t grant_cycles() const { return grant_cycles_; }
+  uint64_t grants() const { return grants_; }
+  uint64_t grant_mismatches() const { return grant_mismatches_; }
+
   // Sweep passes seen so far: each from one pass_start to the next, and each
   // bank's part from the pass_start to its own pass_done.
   struct SweepPasses {
@@ -266,6 +271,17 @@ class Bench {
     int current = -1;
   };
   std::vector<EngineTap> engine_taps_;
+
+  // literal read grant of each engine and of its output unit
+  struct GrantTap {
+    const uint8_t* engine = nullptr;
+    const uint8_t* output = nullptr;
+  };
+  std::vector<GrantTap> grant_taps_;
+  uint64_t grant_cycles_ = 0;
+  uint64_t grants_ = 0;
+  uint64_t grant_mismatches_ = 0;
+  void compare_grants();
 
   // each bank's arbiter, and the stream granted on each port in the last 16 cycles
   struct ArbiterTap {

@@ -31,6 +31,10 @@ public_flat_rd -module "hash_unit" -var "conflict"
 public_flat_rd -module "hash_banks" -var "pass_start"
 public_flat_rd -module "hash_banks" -var "pass_done"
 
+// compare the literal read grant formed on each side
+public_flat_rd -module "page_engine" -var "literal_read_grant"
+public_flat_rd -module "output_unit" -var "literal_read_grant"
+
 // break each page's cycles down by what held its issue (--breakdown, --trace-page)
 public_flat_rd -module "page_engine" -var "issue"
 public_flat_rd -module "page_engine" -var "covered"

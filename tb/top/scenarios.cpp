@@ -912,6 +912,14 @@ int main(int argc, char** argv) {
   check(bench.host.queued() == 0 && bench.host.outstanding() == 0, bench.now(),
         "every page has exactly one outcome");
   bench.host.print_summary(bench.now(), 75.0);
+
+  // A run that compared no grant fails, since the check did not run. A pass
+  // adds no count, so the figures match those of earlier runs.
+  std::printf("literal read grants: %llu cycles compared, %llu grants, %llu cycles with a difference\n",
+              (unsigned long long)bench.grant_cycles(), (unsigned long long)bench.grants(),
+              (unsigned long long)bench.grant_mismatches());
+  if (bench.grant_cycles() == 0) report.fail(bench.now(), "no literal read grant was compared");
+  if (bench.grant_mismatches() != 0) report.fail(bench.now(), "literal read grants of an engine and its output unit differ");
   std::printf("%u passed, %u failed\n", report.passed, report.failed);
   return report.failed ? 1 : 0;
 }

@@ -63,6 +63,7 @@ which you can make a link to a cache folder.
 | `make fullrate`, `make hammer`, `make saturate` | full-rate Verilator runs, each page checked against the 5,234-cycle cap counted from the later of its engine's previous page end and its slot's completion (`fullrate-selftest` lowers the cap) | no |
 | `make hash-pair-selftest`, `make hash-pair-mutant` | the paired-lookup bench rejects planted inputs, and the hash unit's planted faults | no |
 | `make engine-start-selftest`, `make link-tx-selftest` | the engine bench rejects a page start with commands still on their way, and the transmit bench rejects a completion posted twice | no |
+| `make sim-grant-selftest` | the top-level bench rejects an output unit whose literal read grant differs from its engine's | no |
 | `make coverage` | line coverage of the RTL under the top-level bench | no |
 | `make netlist-smoke` | smoke scenario on the synthesized netlist (about 20 minutes) | no |
 | `make ooc` | out-of-context timing of each unit | no |
