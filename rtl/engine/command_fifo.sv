@@ -17,10 +17,19 @@ module command_fifo #(
   logic [WIDTH-1:0]      entries [0:(1 << DEPTH_BITS) - 1];
   logic [DEPTH_BITS-1:0] write_pointer;
   logic [DEPTH_BITS-1:0] read_pointer;
+  logic [DEPTH_BITS:0]   count_pushed;
+  logic [DEPTH_BITS:0]   count_held;
 
+  // Write the entry at the write pointer in every cycle in which it is free,
+  // so push drives no write enable. A full queue frees its head with a pop.
+  // The entry is read only after a push has written it.
   always_ff @(posedge clk) begin
-    if (push) entries[write_pointer] <= push_data;
+    if (!count[DEPTH_BITS] || pop) entries[write_pointer] <= push_data;
   end
+
+  // form both counts from registers and select with the push last
+  assign count_pushed = count + 1'b1 - (DEPTH_BITS + 1)'(pop);
+  assign count_held   = count - (DEPTH_BITS + 1)'(pop);
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -34,11 +43,29 @@ module command_fifo #(
     end else begin
       if (push) write_pointer <= write_pointer + 1'b1;
       if (pop)  read_pointer  <= read_pointer + 1'b1;
-      count <= count + (DEPTH_BITS + 1)'(push) - (DEPTH_BITS + 1)'(pop);
+      count <= push ? count_pushed : count_held;
     end
   end
 
   assign head      = entries[read_pointer];
   assign not_empty = count != '0;
+
+`ifndef SYNTHESIS
+  // Flag a push into a full queue. The check waits for the first reset,
+  // because until then the count can hold a random start value in
+  // simulation.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or posedge reset) begin
+    if (reset) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && push && !pop && count[DEPTH_BITS])
+      $error("command_fifo: a push into a full queue");
+  end
+`endif
 
 endmodule

@@ -614,7 +614,7 @@ module page_engine (
       fill_check       <= fill_target != '0;
       fill_parity      <= fill_check && copy_a_fails;
 
-      if (start_scan || !scan_active) begin
+      if (!scan_active) begin
         window_base    <= 10'h3FE;
         window_valid   <= '0;
         window_pending <= '0;
@@ -700,7 +700,9 @@ module page_engine (
       restart_window_shifted        <= shift_now;
       restart_window_jumped         <= jump_now;
 
-      if (start_scan) begin
+      // Reset the issue state through the idle time, which keeps the start
+      // decision off these enables. Nothing reads it before the scan starts.
+      if (!scan_active) begin
         issue_position      <= '0;
         window_offset       <= 4'd7;
         window_far          <= 1'b0;
@@ -754,6 +756,16 @@ module page_engine (
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) request_position <= '0;
     else if (issue) request_position <= position_now[11:0];
+  end
+
+  // Take the hash and bytes in every cycle for the store, which writes them
+  // a cycle after the issue. Without an enable they add no load to issue.
+  logic [10:0] stored_hash;
+  logic [63:0] stored_bytes;
+
+  always_ff @(posedge core_clk) begin
+    stored_hash  <= current_hash;
+    stored_bytes <= current_bytes;
   end
 
   logic [CREDIT_BITS-1:0] credit_returned;
@@ -817,18 +829,17 @@ module page_engine (
   // cycle model covers with the same bound of ten.
   //
   // The ring has one slot more than that bound, and its slots are the rows
-  // of the memory. The slot written in the issue cycle is then never one
-  // that still waits, and the slot being stored is never below a skip.
+  // of the memories. The write slot is then never one that still waits, and
+  // the slot being stored is never below a skip.
   logic [PENDING_SLOTS-1:0]       pending_valid;
   logic [PENDING_SLOTS-1:0][11:0] pending_position;
-  logic [86:0]                    pending_memory [PENDING_ROWS];
+  logic [74:0]                    pending_memory [PENDING_ROWS];
   logic [PENDING_SLOTS-1:0]       write_select;
   logic [PENDING_BITS-1:0]        pending_write;
   logic [PENDING_BITS-1:0]        write_after;
   logic [PENDING_SLOTS-1:0]       read_select;
   logic [PENDING_BITS-1:0]        pending_read;
   logic [PENDING_BITS-1:0]        read_after;
-  logic [PENDING_BITS-1:0]        memory_write;
   logic                           pending_store;
   logic [PENDING_SLOTS-1:0]       prune_mask;
   logic [PENDING_SLOTS-1:0]       pending_pruned;
@@ -880,17 +891,26 @@ module page_engine (
 
   assign pending_store = request_valid && !(skip_valid && below_skip[0]);
 
-  // Write the memory in the issue cycle, at the slot the request takes when
-  // it is stored in the next cycle. A request that is not stored leaves its
-  // slot to the next one.
-  assign memory_write = pending_store ? write_after : pending_write;
-
+  // Write the free slot from registers in every cycle. The issue logic then
+  // reaches neither the memory's data nor its enable, which pulled the
+  // shift and hash across to the memory. A stored request takes the slot in
+  // the cycle it is written, and a result reads it no sooner than the cycle
+  // after.
   always_ff @(posedge core_clk) begin
-    if (issue) pending_memory[memory_write] <= {position_now[11:0], current_hash, current_bytes};
+    pending_memory[pending_write] <= {stored_hash, stored_bytes};
   end
 
-  assign head_valid                             = |(pending_valid & read_select);
-  assign {head_position, head_hash, head_bytes} = pending_memory[pending_read];
+  // Keep the positions in a memory of their own, three blocks wide, which
+  // is placed beside the arrival test rather than spread with the bytes.
+  logic [11:0] position_memory [PENDING_ROWS];
+
+  always_ff @(posedge core_clk) begin
+    position_memory[pending_write] <= stored_position;
+  end
+
+  assign head_valid              = |(pending_valid & read_select);
+  assign {head_hash, head_bytes} = pending_memory[pending_read];
+  assign head_position           = position_memory[pending_read];
 
   // A result of another epoch, or of an entry a skip removed, is squashed.
   assign arrival_live = arrived_valid && arrived_epoch == request_epoch && head_valid &&
@@ -1464,7 +1484,7 @@ module page_engine (
   assign extend_stepping = extend_compare_valid && extend_compare_generation == extend_generation && extend_busy;
 
   always_ff @(posedge core_clk) begin
-    if (start_scan)        {expected_below, expected_equal} <= order(position_next, 13'd0);
+    if (!scan_active)      {expected_below, expected_equal} <= order(position_next, 13'd0);
     else if (keep_short)   {expected_below, expected_equal} <= order_near(decided_past, decide_length);
     else if (keep_literal) {expected_below, expected_equal} <= {decided_past[13] || (decided_past[12:8] == '0 &&
                                                                  decided_past[7:0] <= 8'(step_quotient)),
@@ -1512,7 +1532,7 @@ module page_engine (
       expected            <= '0;
       literal_start       <= '0;
       literal_start_moved <= 1'b0;
-    end else if (start_scan) begin
+    end else if (!scan_active) begin
       expected            <= '0;
       literal_start       <= '0;
       literal_start_moved <= 1'b0;
@@ -1752,15 +1772,34 @@ module page_engine (
   end
 
 `ifndef SYNTHESIS
+  // The checks of the store slot and the scan state wait for the first
+  // reset, because until then the flops hold random start values in
+  // simulation.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) reset_seen <= 1'b1;
+  end
+
   // flag more entries than the bound, a memory write into a slot that still
   // waits, and a skip that removes other than a run from the read slot
   always_ff @(posedge core_clk) begin
     if ($countones(pending_valid) > CREDITS + 2)
       $error("page_engine: the store of issued positions overflowed");
-    if (!pending_flush && issue && pending_valid[memory_write] && !pending_removed[memory_write])
-      $error("page_engine: an issue overwrote a stored position that still waits");
+    if (reset_seen && pending_valid[pending_write])
+      $error("page_engine: the store wrote a slot that still waits");
     if (!pending_flush && prune_any && ((pending_pruned & read_select) == '0 || !$onehot(prune_end)))
       $error("page_engine: a skip removed entries that do not run from the read slot");
+  end
+
+  // The issue, expected and literal start registers are reset through the
+  // idle time, which is exact only while nothing moves them outside a scan.
+  always_ff @(posedge core_clk) begin
+    if (reset_seen && !scan_active && (issue_active || restart_pending || extend_busy || redirect ||
+                                        literal_start_update || expected_moved || extend_finishing))
+      $error("page_engine: scan state moved outside a scan");
   end
 `endif
 
