@@ -703,8 +703,20 @@ module link_tx (
   // The read counters clear through the flops' synchronous reset, in every
   // cycle of a reset and the one after it, and at each frame clear.
   logic counters_clear;
+  logic [4:0] occupancy_up;
+  logic [4:0] occupancy_down;
+  logic [4:0] fifo_count_up;
+  logic [4:0] fifo_count_down;
 
   assign counters_clear = !transmit_up || frame_clear || prepare;
+
+  // Step the counts from registers and select with the issue, return and
+  // pop last, because the pop follows the synchronized link level late in
+  // the cycle.
+  assign occupancy_up    = occupancy + 5'd1;
+  assign occupancy_down  = occupancy - 5'd1;
+  assign fifo_count_up   = fifo_count + 5'd1;
+  assign fifo_count_down = fifo_count - 5'd1;
 
   always_ff @(posedge tx_clk) begin
     if (counters_clear) begin
@@ -720,13 +732,15 @@ module link_tx (
         output_read_address <= words_issued[8:0];
         words_issued        <= increment(words_issued);
       end
-      occupancy <= occupancy + {4'd0, issue} - {4'd0, fifo_pop};
+      if (issue && !fifo_pop)      occupancy <= occupancy_up;
+      else if (fifo_pop && !issue) occupancy <= occupancy_down;
       if (return_valid) fifo_write <= fifo_write + 4'd1;
       if (fifo_pop) begin
         fifo_read <= fifo_read + 4'd1;
         words_fed <= increment(words_fed);
       end
-      fifo_count <= fifo_count + {4'd0, return_valid} - {4'd0, fifo_pop};
+      if (return_valid && !fifo_pop)      fifo_count <= fifo_count_up;
+      else if (fifo_pop && !return_valid) fifo_count <= fifo_count_down;
     end
   end
 
