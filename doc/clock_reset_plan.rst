@@ -75,10 +75,28 @@ so the other paths of a pair are covered by its bound alone.
 
 The clocks and their frequencies are the same on grade 7, so every bound in
 the table holds for both grades, and ``make pnr SPEED=7`` applies the same
-check. The routed crossing delays of revision 3 are not known on either
-grade, because no route of the revision has finished
-(runs/full-size-runs-344f867.md). The last routed figures are those of
-commit 2386688 on grade 8 (runs/full-size-runs-2386688.md).
+check. The largest routed delays of the two held-word crossings at release
+1.1 (runs/release-runs-cae9c42.md) are these:
+
+.. list-table:: Routed held-word crossings at release 1.1
+   :header-rows: 1
+
+   * - Crossing
+     - Bound (ns)
+     - Grade 8, seeds 1, 3, 4 (ns)
+     - Grade 7, seeds 1 to 4 (ns)
+   * - ``rx_clk`` to ``core_clk``
+     - 8.00
+     - 5.96 to 6.60
+     - 6.94 to 7.48
+   * - ``core_clk`` to ``tx_clk``
+     - 8.00
+     - 3.93 to 4.09
+     - 4.35 to 5.19
+
+Grade 7 leaves 0.52 ns of the ``rx_clk`` to ``core_clk`` bound on seed 1,
+against 1.40 ns on grade 8, so a placement that stretches the slot
+handshakes further from their engines is caught there first.
 
 .. list-table:: Clock crossings
    :header-rows: 1

@@ -161,9 +161,12 @@ Grade 7 uses the same regions and page buffer rows, because the device,
 package and pins are the same, and ``flow/pnr.sh`` builds both grades from
 one script. Placed on grade 7, seeds 1 and 2 of commit 344f867 estimated
 ``core_clk`` at 66.40 and 55.45 MHz, and seeds 1 and 2 of commits 7b260ba and
-8b4ad08 at 71.60 and 68.07 MHz (runs/placement-estimates-rev3.md). No grade-7
-route of the revision has finished, so no region has been changed for grade
-7.
+8b4ad08 at 71.60 and 68.07 MHz (runs/placement-estimates-rev3.md). At
+release 1.1 the same regions give routed ``core_clk`` figures of 69.68 to
+75.41 MHz on grade 7, seed 1 meeting every clock. The paths that missed are
+an engine's command queue count, the output unit's literal read grant and
+two transmitter paths, which commit 6912a39 changes in the RTL
+(runs/release-runs-cae9c42.md). No region has been changed for grade 7.
 
 Placement
 ---------

@@ -79,12 +79,18 @@ which you can make a link to a cache folder.
 
 ## Status
 
-Commit 921c21e is release 1.0. Its release runs were made from a clean
-checkout: place and route on seeds 1 to 4, the full-rate, hammer and
-saturation runs, the models, the netlist smoke test, coverage, the four-state
-run, the bitstream and the flash image (runs/release-runs-921c21e.md). The
-pinout is frozen at this release, and `make pinout-check` holds the LPF to
-it.
+Commit cae9c42 is release 1.1, the grade-8 release of revision 3. Its
+release runs were made from a clean checkout: place and route on seeds 1 to
+4 of both grades, the full-rate, hammer and saturation runs, the models, the
+netlist smoke test, coverage, the four-state run, the bitstreams and the
+flash images (runs/release-runs-cae9c42.md). On grade 8, seeds 1, 3 and 4
+meet every clock with hold, `core_clk` at 86.81, 85.03 and 85.71 MHz against
+75. On grade 7, seed 1 meets every clock with hold, `core_clk` at 75.41 MHz,
+but seeds 2 to 4 miss `core_clk` (69.68 to 74.60 MHz) and seeds 2 and 3 miss
+`tx_clk`, so grade 7 is not closed and release 2.0 is not recorded.
+
+Commit 921c21e is release 1.0 (runs/release-runs-921c21e.md). The pinout is
+frozen at that release, and `make pinout-check` holds the LPF to it.
 
 This branch carries revision 3 of the lookup timing, which takes the grant
 out of a single cycle. Streams present in two phases, each its queue's head
@@ -135,10 +141,15 @@ compare a cycle ahead for the hash unit's grade-7 timing
 (runs/hash-bank-wiring.md, runs/output-unit-wiring.md,
 runs/ooc-hash-grade7-third.md). Its checks are in runs/checks-e1fa016.md and
 its routes in runs/full-size-runs-e1fa016.md: seed 1 on grade 8 is the
-revision's first finished route and meets every clock with hold, `core_clk`
-at 86.81 MHz. Release 1.1 is not recorded, because grade 8
-has not closed. Every figure below names the run
-that made it, and each run record gives its commit.
+revision's first finished route. Commit cae9c42 carries the RTL of commit
+e1fa016 and is release 1.1. Commit 6912a39, after it, shortens the paths
+that limit grade 7 without changing a cycle at any unit's port: the output
+unit forms the literal read grant from per-slot ready bits of its engine,
+the engine's command queue, start values and position store leave its issue
+paths, and the transmitter's FIFO counts select with the pop last
+(runs/literal-read-grant.md, runs/engine-paths-grade7.md). Its routes are
+in runs/grade7-routes-6912a39.md. Every figure below names the run that made
+it, and each run record gives its commit.
 
 ### Met
 
@@ -189,10 +200,16 @@ that made it, and each run record gives its commit.
   9729aa5. A four-state Icarus run shows no unknown control signal after
   reset, and the smoke scenario passes on the synthesized netlist
   (runs/checks-9729aa5.md).
-- On grade 8, seed 1 of commit e1fa016 routes and meets every clock with
-  hold: `core_clk` 86.81 MHz against 75, `rx_clk` 146.09 and `tx_clk` 150.06
-  against 125, `osc_clk` 106.25 against 25, with all 11 crossings within
-  their bounds (runs/full-size-runs-e1fa016.md). No second seed has finished.
+- Grade 8 closes at release 1.1 (commit cae9c42, from a clean checkout):
+  seeds 1, 3 and 4 meet every clock with hold, `core_clk` 86.81, 85.03 and
+  85.71 MHz against 75, `rx_clk` 146.09 to 155.09 and `tx_clk` 141.76 to
+  150.06 against 125, with all 11 crossings within their bounds, the largest
+  6.60 ns from `rx_clk` into `core_clk` against 8 ns. Seed 2 had not finished
+  routing when the record was written (runs/release-runs-cae9c42.md).
+- On grade 7, seed 1 of commit cae9c42, the committed seed, meets every clock
+  with hold: `core_clk` 75.41 MHz, `rx_clk` 135.63, `tx_clk` 131.68 and
+  `osc_clk` 87.54, with all 11 crossings within their bounds, the largest
+  7.48 ns from `rx_clk` into `core_clk` (runs/release-runs-cae9c42.md).
 - Every clock crossing is listed in the clock and reset plan, and `make pnr`
   fails on a routed crossing whose capture cell the table lacks or whose delay
   exceeds a period of the faster clock, on any hold violation and on a log
@@ -203,7 +220,8 @@ that made it, and each run record gives its commit.
   (`make pinout-check`), and the netlist packs for the device.
 - `make flash-image` assembles the primary and golden images of a routed
   configuration with `ecpmulti` and reads every image back, shown on the
-  routed configuration of release 1.0 (runs/release-runs-921c21e.md).
+  routed grade-8 and grade-7 configurations of seed 1 of release 1.1
+  (runs/release-runs-cae9c42.md).
 - The receive, transmit and SPI budgets of doc/interface.rst hold on grade 8
   and on grade 7 with the I/O cell figures that `make io-delays` reads from
   the Trellis timing database, each assumed figure marked
@@ -228,15 +246,14 @@ that made it, and each run record gives its commit.
 
 ### Open
 
-Grade 8 now meets every clock with hold on seed 1 of commit e1fa016, the
-first finished route of revision 3 (runs/full-size-runs-e1fa016.md), but no
-second seed has finished and release 1.1 is not recorded. The routes of
-earlier revision-3 commits stalled on the wiring of the hash banks and
-output units (runs/routing-cause-rev3.md, runs/congestion-map-c8760d6.md),
-which commit e1fa016 reduces. Grade 7 is not closed. The hash unit misses its
-grade-7 out-of-context target, the flip-flops grow against release 1.0, and
-the page cap is met on the corpora but not guaranteed, because nothing
-bounds the cycles a page loses to bank conflicts. Everything open is in the known issues below.
+Grade 8 is closed at release 1.1. Grade 7 meets every clock with hold on the
+committed seed of that release but on none of the other three seeds, so
+release 2.0 is not recorded; commit 6912a39 shortens the paths that missed
+(runs/release-runs-cae9c42.md, runs/grade7-routes-6912a39.md). The hash
+unit misses its grade-7 out-of-context target, the flip-flops grow against
+release 1.0, and the page cap is met on the corpora but not guaranteed,
+because nothing bounds the cycles a page loses to bank conflicts. Everything
+open is in the known issues below.
 
 ## Known issues
 
@@ -245,13 +262,13 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Met on one seed, not yet on a second, and not recorded as a release. Seed 1 of commit e1fa016 is the first route of revision 3 to finish, after 10,115 seconds, and meets every clock with hold: `core_clk` 86.81 MHz against 75, `rx_clk` 146.09, `tx_clk` 150.06 and `osc_clk` 106.25, with all 11 crossings within their bounds (runs/full-size-runs-e1fa016.md). Seed 3 had 4,806 arcs left and seeds 2 and 4 about 34,000 to 36,000 when the runs were stopped. The placer estimates `core_clk` at 73.12, 75.93, 66.21 and 61.19 MHz on seeds 1 to 4. Holding the output buffers beside the transmitter costs about 4.5 MHz of the estimate on seed 3, on the output units' literal read request and grant, which go to the engine's page buffers and back in one cycle (runs/output-unit-wiring.md). Release 1.1 needs a second seed and the release runs from a clean checkout, and is not recorded. |
-| Routing effort | Not met on every seed. router1 finished a revision-3 route for the first time on seed 1 of commit e1fa016, in 10,115 seconds against 4,070 for release 1.0, and every earlier revision-3 netlist stalled. At 89% to 90% of the logic cells (commits 96fda14 and 344f867) every seed was stopped after 1.7 to 3.1 hours with thousands of arcs left, and at 83% (commits 9a686ad and c8760d6), the density at which release 1.0 routed in 68 to 93 minutes, the seeds still had 68,000 to 87,000 arcs after two hours (runs/full-size-runs-9a686ad.md, runs/full-size-runs-e1fa016.md). The placed wire, not the density, the regions or the placer, was found to differ from release 1.0 (runs/routing-cause-rev3.md), and a router2 congestion map (`make congestion-map`) put the excess on the hash banks, whose per-pair results synthesis had merged into one block of about 2,600 LUTs beside one bank, and on the output units, whose four block RAMs the placer spread over two or three rows (runs/congestion-map-c8760d6.md). Commit e1fa016 gathers the bank results in four kept groups, registers the request rows once per group and holds each output unit's block RAMs together beside the transmitter. Router2's overuse after five iterations fell from 39,130 to 30,450 (release 1.0: 25,140), and router1 finishes seed 1 in 10,115 seconds and leaves 4,806 arcs on seed 3 after 2.8 hours, 35,961 and 33,342 on seeds 2 and 4 after 2.0 hours. With the floorplan of commit c8760d6 the same netlist still had 114,929 arcs on seed 1 after 1,200 seconds, as before, so the block RAM stretches are the larger part of the gain (runs/full-size-runs-e1fa016.md). The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
-| Grade 7 | Not closed. Seed 1 of commit e1fa016 places `core_clk` at 62.62 MHz on grade 7 and was left with 27,656 arcs after 2.0 hours of routing when it was stopped (runs/full-size-runs-e1fa016.md). Seeds 1 and 2 of commits 9a686ad and 344f867 did not finish either (runs/full-size-runs-9a686ad.md). The last routed grade-7 figures are those of commit 12664fa, `core_clk` 59.69 and 59.62 MHz (runs/full-size-runs-12664fa.md). Out of context, the transmitter and the output unit's read side reach their grade-7 targets (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md), and the receiver's framer and the transmitter's visit, the paths that missed on the first grade-7 routes, were changed but not routed at full size. The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The pin plan, the floorplan and the clock and reset plan say what holds on grade 7, but the routed grade-7 crossing delays they must give are not known, and the grade-7 flash image and release 2.0 are not done. |
-| Transmit and receive clocks | Met on the one finished revision-3 route, seed 1 of commit e1fa016 on grade 8: `rx_clk` 146.09 MHz and `tx_clk` 150.06 MHz against 125, hold included (runs/full-size-runs-e1fa016.md). The other seeds of the revision have not finished. On all four grade-8 seeds of commit 2386688 `rx_clk` (148.17 to 168.24 MHz) and `tx_clk` (125.79 to 136.52 MHz) were met with hold (runs/full-size-runs-2386688.md). |
-| Held data crossings | Within their bounds on the one finished revision-3 route, seed 1 of commit e1fa016: the largest held-word paths are 6.60 ns from `rx_clk` into `core_clk` and 4.09 ns from `core_clk` into `tx_clk`, against 8 ns (runs/full-size-runs-e1fa016.md). No other revision-3 seed and no grade-7 route has finished. |
-| Design size | Met in LUT equivalents, not in flip-flops. On commit e1fa016 the whole design takes 63,862 LUT equivalents against 64,230 at release 1.0 (-0.6%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,776 against 19,499 (+1.4%), output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,975 logic cells (83%). The flip-flops grew from 40,811 to 47,777 (+17.1%), the registers of revision 3's hops (runs/checks-e1fa016.md). No function was cut and nothing was padded. |
-| Out-of-context targets | Not met on grade 7 for the hash unit, after three attempts. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 100.7 to 104.4 MHz on five seeds, with 0.7% margin on seed 1 (runs/ooc-engine-grade7-rev3.md). The hash unit's first two attempts took the sweep's stale judgement and the queues' carry chains off its paths and reached 85.5 to 87.4 MHz alone and 76.7 to 85.6 MHz with the heads-first arbiter (runs/ooc-hash-grade7-rev3.md, runs/checks-c8760d6.md). The third compares each queue's entries against the next skip bound a cycle ahead, so no ring read or position carry chain is left between a register and the request wires, and reaches 93.3 and 98.3 MHz on seeds 1 and 3 (seed 2 did not finish placing in 33 minutes), at 700 more logic cells (runs/ooc-hash-grade7-third.md). Its worst paths now run through the bank arbiters and the grant OR into the queues' grant registers, from the grant registers into the arbiters' request registers, and inside the banks, each with about 8 ns of routing across the lookup region. The compares a cycle ahead put 12-bit carry chains on the engine-to-hash hop of the skip and request positions, which the out-of-context runs do not time. The transmitter reaches 169.6 to 175.0 MHz, the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |
+| Timing closure on grade 8 | Met at release 1.1. From a clean checkout of commit cae9c42, seeds 1, 3 and 4 meet every clock with hold: `core_clk` 86.81, 85.03 and 85.71 MHz against 75 (runs/release-runs-cae9c42.md). Seed 2, whose placement the placer estimated best (75.93 MHz), had not finished routing when the record was written. Every finished seed's worst `core_clk` path is an engine's issue decision into its command queue's count (11.52 to 11.76 ns), which commit 6912a39 shortens. Commit 6912a39 itself has no grade-8 route. |
+| Routing effort | Met on three of four grade-8 seeds, slowly. router1 finishes seeds 1, 3 and 4 of commit cae9c42 in 7,087 to 10,760 seconds with up to sixteen nextpnr runs and simulations sharing the 15 cores, against 3,967 to 5,553 seconds for release 1.0, and seed 2 had about 10,000 arcs left after 10,800 seconds (runs/release-runs-cae9c42.md). Grade 7 finishes in 8,065 to 10,665 seconds. The earlier revision-3 netlists stalled, which runs/routing-cause-rev3.md and runs/congestion-map-c8760d6.md trace to the hash banks' result gathering and the spread of the output units' block RAMs, both changed in commit e1fa016. The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
+| Grade 7 | Not closed. From a clean checkout of commit cae9c42, seed 1 meets every clock with hold on grade 7 (`core_clk` 75.41 MHz, `rx_clk` 135.63, `tx_clk` 131.68), but seeds 2, 3 and 4 miss `core_clk` at 74.60, 73.83 and 69.68 MHz, on the engine's command queue count (seeds 2 and 3) and the output unit's literal read grant (seed 4), and seeds 2 and 3 miss `tx_clk` at 119.82 and 120.11 MHz (runs/release-runs-cae9c42.md). Commit 6912a39 shortens those paths without changing a port cycle, and its placements on grade 7 estimate `core_clk` at 64.00 to 70.48 MHz against 49.09 to 62.62 for commit cae9c42; its routes are in runs/grade7-routes-6912a39.md. The completion queue's record read into the transmitter's issue logic, which limits `tx_clk` on seed 2, is not changed. The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The grade-7 flash image is assembled from the routed configuration of seed 1, but release 2.0 is not recorded. |
+| Transmit and receive clocks | Met on grade 8 on every finished seed of release 1.1: `rx_clk` 146.09 to 155.09 MHz and `tx_clk` 141.76 to 150.06 MHz against 125, hold included. On grade 7 `rx_clk` is met on every finished seed (130.50 to 135.63 MHz) and `tx_clk` on seed 1 (131.68 MHz) but not on seeds 2 and 3 (119.82 and 120.11 MHz), on the completion queue's record read into the transmitter's issue logic and on the synchronized link level into the payload FIFO's count (runs/release-runs-cae9c42.md). Commit 6912a39 selects the FIFO's count with the pop last; its routes are in runs/grade7-routes-6912a39.md. |
+| Held data crossings | Within their bounds on every finished route of release 1.1: the largest held-word paths are 5.96 to 6.60 ns from `rx_clk` into `core_clk` and 3.93 to 4.09 ns from `core_clk` into `tx_clk` on grade 8, and 6.94 to 7.48 ns and 4.35 to 5.19 ns on grade 7, against 8 ns (runs/release-runs-cae9c42.md). The grade-7 margin into `core_clk` is 0.52 ns on seed 1. |
+| Design size | Met in LUT equivalents, not in flip-flops. On commit e1fa016 the whole design takes 63,862 LUT equivalents against 64,230 at release 1.0 (-0.6%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,776 against 19,499 (+1.4%), output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,975 logic cells (83%). The flip-flops grew from 40,811 to 47,777 (+17.1%), the registers of revision 3's hops (runs/checks-e1fa016.md). On commit 6912a39 the whole design takes 64,051 LUT equivalents (-0.3%), the engines 25,168 (+1.4%), the output units 10,712 and the transmitter group 3,703 (+0.5%), with 48,377 flip-flops (+18.5%), the 600 more being the engines' registered store writes (runs/grade7-routes-6912a39.md). No function was cut and nothing was padded. |
+| Out-of-context targets | Not met on grade 7 for the hash unit, after three attempts. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 100.7 to 104.4 MHz on five seeds, with 0.7% margin on seed 1 (runs/ooc-engine-grade7-rev3.md), and 104.3 to 105.6 MHz on seeds 1 to 3 of commit 6912a39 (runs/engine-paths-grade7.md). The hash unit's first two attempts took the sweep's stale judgement and the queues' carry chains off its paths and reached 85.5 to 87.4 MHz alone and 76.7 to 85.6 MHz with the heads-first arbiter (runs/ooc-hash-grade7-rev3.md, runs/checks-c8760d6.md). The third compares each queue's entries against the next skip bound a cycle ahead, so no ring read or position carry chain is left between a register and the request wires, and reaches 93.3 and 98.3 MHz on seeds 1 and 3 (seed 2 did not finish placing in 33 minutes), at 700 more logic cells (runs/ooc-hash-grade7-third.md). Its worst paths now run through the bank arbiters and the grant OR into the queues' grant registers, from the grant registers into the arbiters' request registers, and inside the banks, each with about 8 ns of routing across the lookup region. The compares a cycle ahead put 12-bit carry chains on the engine-to-hash hop of the skip and request positions, which the out-of-context runs do not time. The transmitter reaches 169.6 to 175.0 MHz, the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |
 | Tag waits | Removed in the runs. With eight tags one page of `make fullrate` waited 9,374 cycles for `table_ready` and took 11,046 against the 5,234-cycle cap, because short zero and random pages spent a stream's tags within the two sweep passes, of about 13,800 cycles each, that free a tag. A stream now has 16 tags and a clean sweep read frees its slot, and neither `make fullrate`, `make hammer` nor `make saturate` has a page waiting for `table_ready`; the cycle model showed none at 120,000 pages a second, back to back or through the receiver's dispatch (runs/sweep-tags.md). Since heads are granted before seconds, one short page of the mixed corpus run back to back in the cycle model waits 4,219 cycles for `table_ready` and still ends within the cap (runs/saturate-cap-rev3.md). The latency derivation still does not cover such a wait, so a load that ends 16 pages a stream within two passes would again pass the cap. |
 | Saturation run | Passes since the banks serve every head before any second. Before, `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completed 128,131 pages a second with one page over the cap by its own cycles: pointer page 69943, 5,261 from its start and 5,271 in all, of which 1,128 were waits for credits after 373 refused heads against 144 on an average pointer page (runs/checks-813bea6.md). Its lookups fall on one bank 38% of the time, and so do those of a pointer page on another stream of its phase. Now the run completes 129,557 pages a second, the same page takes 5,111 cycles and no page passes the cap (runs/saturate-cap-rev3.md). |
 | Bank-conflict term | Not bounded. A refused head costs its engine 2 issue cycles and a head granted without its second 1, and nothing in the latency derivation limits how many a page meets. The specification's section Throughput and latency gives the budget (about 1,090 cycles a page) and the feeds that pass it in the cycle model: four pointer pages of one phase with 28% of their lookups on one bank take up to 5,258 cycles at 120,000 pages a second, and their mean of 5,186 cycles is above the 4,995-cycle limit. The generated corpora do not reach it (runs/saturate-cap-rev3.md). |
@@ -267,7 +284,7 @@ here with its reason.
 | Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). |
 | Output unit block RAM | The output buffer reads its DP16KD through the output register, instantiated because Yosys does not map it, and its read side meets 165 MHz out of context on grade 7 on three seeds. The parity check behind it costs 15 to 23 more logic cells per output unit (runs/ooc-output-outreg.md). The whole design with the change packs into 68,910 logic cells but was not routed. |
 | Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
-| Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. The routed configuration of revision 3 has not been packed into a flash image. |
+| Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. The flash images of release 1.1 were assembled from the routed grade-8 and grade-7 configurations of seed 1 (runs/release-runs-cae9c42.md). |
 
 Figures in this guide come from the runs named with them. The commit of each
 run is given in its record in runs/.

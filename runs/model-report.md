@@ -2,7 +2,7 @@
 
 This run record holds the compression ratio, raw fallback share and engine cycle estimate that the bit-exact model gives over generated corpora. The cycle estimate is described in the model's README, section Cycle estimate.
 
-Revision: 12664fa04dad7652549a47e86076669abc28303d
+Revision: cae9c42dd4ab1cae3808fd5b89b394d1fabe798f
 
 The corpora and the tables were made with these commands, run from the repository root with the tools in `build/model/` (`make model-report` runs them all):
 

@@ -1,0 +1,89 @@
+# Grade-7 routes of commit 6912a39
+
+The release 1.1 routes of commit cae9c42 meet every clock on grade 7 on
+seed 1 only (runs/release-runs-cae9c42.md). Seeds 2 and 3 miss `core_clk`
+on an engine's issue decision into its command queue count, seed 4 on the
+output unit's literal read request and grant, which cross the device twice
+in one cycle, and seeds 2 and 3 miss `tx_clk`. Commit 6912a39 changes the
+RTL behind those paths without changing a cycle at any unit's port:
+
+- the engine sends a ready bit per page buffer slot and the output unit forms
+  its literal read grant from it, so the grant no longer goes to the engine
+  and back (runs/literal-read-grant.md),
+- the engine's command queue writes its free entry in every free cycle and
+  selects its next count by the push last, the issue and expected-position
+  registers take their start values through the idle time, and the store of
+  issued positions is written a cycle later from registers
+  (runs/engine-paths-grade7.md),
+- the transmitter's payload FIFO and occupancy counts step from registers
+  and select with the pop last, because the pop follows the synchronized
+  link level late in the cycle.
+
+Its tree is that of commit 79db518, and the tree of commit 2907840 is the
+same without the transmitter change.
+
+## Checks
+
+On commit 2907840, `make test` finished all 26 stages, `make hammer` gave
+the figures of commit cae9c42 to the last digit (120,008 pages/s, 70.2 us,
+slowest page 4,937 cycles) and `make engine-lockstep` (seeds 1 and 2, seed 7
+long) and `make output-lockstep` (seeds 1 and 2, seed 3 long) found no cycle
+with a difference. On commit 79db518 the transmitter's bench passed (16
+passed) and `make link-tx-lockstep` against commit 96fda14 found no
+difference on seeds 1 and 2. `make test` on commit 6912a39 is the CI run of
+its landing.
+
+## Size
+
+`flow/unit_utilization.py` on the netlist of commit 79db518 (57,471 LUT4,
+48,033 flip-flops after `synth_ecp5`, 112 DP16KD):
+
+| Unit | LUT equivalent | Commit cae9c42 | Release 1.0 | Change against release 1.0 |
+|---|---:|---:|---:|---:|
+| page_engine (8) | 25,168 | 25,096 | 24,816 | +1.4% |
+| hash_unit | 19,772 | 19,776 | 19,499 | +1.4% |
+| output_unit (8) | 10,712 | 10,632 | 11,584 | -7.5% |
+| link_tx | 2,043 | 2,002 | | |
+| whole design | 64,051 | 63,862 | 64,230 | -0.3% |
+
+The flip-flops of the whole design are 48,377 in the hierarchy count, 600
+more than commit cae9c42 and 18.5% above release 1.0.
+
+## Out of context
+
+The engine reaches 105.6, 104.9 and 104.3 MHz on grade 7 seeds 1 to 3,
+against 100.7, 104.4 and 103.5 before (runs/engine-paths-grade7.md). The
+output unit meets its targets (runs/literal-read-grant.md). The transmitter
+alone reaches 169.1 MHz on grade 7 seed 1 against 170.7 MHz on commit
+2907840, both above the 166 MHz target; out of context it is not spread
+across the device, so the change shows only at full size.
+
+## Placement on grade 7
+
+The placer's `core_clk` estimates, with those of commit cae9c42 on the same
+seeds:
+
+| Seed | Commit cae9c42 | Commit 2907840 | Commit 79db518 |
+|---:|---:|---:|---:|
+| 1 | 62.62 | 64.00 | 67.44 |
+| 2 | 59.45 | 65.80 | |
+| 3 | 57.98 | 68.69 | 70.48 |
+| 4 | 49.09 | 67.05 | |
+
+## Routes on grade 7
+
+Seeds 1 to 4 of commit 2907840 and seeds 1 and 3 of commit 79db518 were
+placed and routed with `make pnr SPEED=7` in worktrees of the commits, beside
+the release runs, and had not finished when this record was first written.
+
+## Tried and not adopted
+
+A variant of the output unit that selects each reader's ready bit by its own
+slot, instead of the bit of the slot on the port, was cycle-identical and 5
+LUT4 smaller per unit, but its placements moved the output unit's families
+by 1 to 3 ns either way (seed 3 69.06 MHz, seed 4 65.49 MHz against 69.05
+and 67.42), so it was left out. The output unit's `page_error` to
+`queue_id` path (17.4 to 19.4 ns placed) stays: a late write of `queue_id`
+is read in the next cycle when the queue was empty, and an exact bypass cost
+121 LUT4 per unit, which would take the whole design over its release 1.0
+size.
