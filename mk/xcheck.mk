@@ -154,7 +154,7 @@ $(NETLIST_BENCH): $(NETLIST_VERILOG) $(NETLIST_LIBRARY) $(SIM_TB_SOURCES) $(SIM_
 	@echo "netlist-smoke: building the bench on the netlist"
 	@date +%s > $(NETLIST_OBJ)/build.start
 	verilator $(NETLIST_VERILATOR_FLAGS) -I$(YOSYS_ECP5) --Mdir $(NETLIST_OBJ) -o bench \
-	  -CFLAGS "-O1 -std=c++17 -I$(abspath tb/top) -I$(abspath $(MODEL_INCLUDE)) -I$(abspath decoder/include)" \
+	  -CFLAGS "-O1 -std=c++17 -DNETLIST_BENCH -I$(abspath tb/top) -I$(abspath $(MODEL_INCLUDE)) -I$(abspath decoder/include)" \
 	  -LDFLAGS "$(abspath $(MODEL_LIB)) $(abspath $(DECODER_LIB))" \
 	  $(NETLIST_VERILOG) $(NETLIST_LIBRARY) -v $(NETLIST_GENERIC) $(abspath $(SIM_TB_SOURCES)) > $(NETLIST_OBJ)/build.log 2>&1 \
 	  || { tail -n 40 $(NETLIST_OBJ)/build.log; exit 1; }
