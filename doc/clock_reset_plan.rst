@@ -83,7 +83,7 @@ check. The largest routed delays of the two held-word crossings at release
 
    * - Crossing
      - Bound (ns)
-     - Grade 8, seeds 1, 3, 4 (ns)
+     - Grade 8, seeds 1 to 4 (ns)
      - Grade 7, seeds 1 to 4 (ns)
    * - ``rx_clk`` to ``core_clk``
      - 8.00
@@ -91,7 +91,7 @@ check. The largest routed delays of the two held-word crossings at release
      - 6.94 to 7.48
    * - ``core_clk`` to ``tx_clk``
      - 8.00
-     - 3.93 to 4.09
+     - 3.79 to 4.09
      - 4.35 to 5.19
 
 Grade 7 leaves 0.52 ns of the ``rx_clk`` to ``core_clk`` bound on seed 1,

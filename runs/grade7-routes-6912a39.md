@@ -25,13 +25,35 @@ same without the transmitter change.
 ## Checks
 
 On commit 2907840, `make test` finished all 26 stages, `make hammer` gave
-the figures of commit cae9c42 to the last digit (120,008 pages/s, 70.2 us,
-slowest page 4,937 cycles) and `make engine-lockstep` (seeds 1 and 2, seed 7
-long) and `make output-lockstep` (seeds 1 and 2, seed 3 long) found no cycle
-with a difference. On commit 79db518 the transmitter's bench passed (16
-passed) and `make link-tx-lockstep` against commit 96fda14 found no
-difference on seeds 1 and 2. `make test` on commit 6912a39 is the CI run of
-its landing.
+the figures of commit cae9c42 to the last digit, and `make engine-lockstep`
+and `make output-lockstep` found no cycle with a difference. On commit
+79db518 the transmitter's bench passed (16 passed) and `make link-tx-lockstep`
+found no difference on seeds 1 and 2.
+
+A clean clone of commit b4092e8, whose RTL is that of commit 6912a39, then
+ran the full-rate runs, the lock-step checks, the netlist smoke test and
+coverage:
+
+| Check | Result |
+|---|---|
+| `make fullrate` | 119,989 pages/s, largest latency 113.5 us, slowest page 4,819 cycles, as commit cae9c42 |
+| `make hammer` | 120,008 pages/s, 70.2 us, 4,937 cycles, as commit cae9c42 |
+| `make saturate` | 129,557 pages/s, 134.5 us, 5,111 cycles, as commit cae9c42 |
+| `make engine-lockstep`, `make output-lockstep` | no difference (seeds 1 and 2, and a long run) |
+| `make link-tx-lockstep`, `make completion-queue-lockstep` | no difference (seeds 1 and 2, and 1 to 3) |
+| `make coverage` | 99.3% of the lines with points (96.6% of all), 99.5% with the unit benches |
+| `make netlist-smoke` | failed, then passed with commit f8910b4 |
+
+The netlist smoke test failed because the top-level bench fails a run in
+which it cannot see both copies of the literal read grant, and the flattened
+netlist keeps neither:
+
+    FAIL t=0.000 us: no literal read grant visible
+    netlist-smoke: FAILED (log build/netlist/smoke.log)
+
+Commit f8910b4 leaves the comparison out of the netlist build, which says so
+in its log, and the smoke scenario then passed (10 passed, 0 failed). The
+grant comparison runs on the RTL bench only.
 
 ## Size
 
@@ -74,7 +96,26 @@ seeds:
 
 Seeds 1 to 4 of commit 2907840 and seeds 1 and 3 of commit 79db518 were
 placed and routed with `make pnr SPEED=7` in worktrees of the commits, beside
-the release runs, and had not finished when this record was first written.
+the release runs. The netlists were synthesized there (MD5
+3f90da98b080c7914af4fa2ece9fa2a0 and 89a999d50058f11923fb7d69961dbffa).
+
+| Commit | Seed | `core_clk` (75) | `rx_clk` (125) | `tx_clk` (125) | `osc_clk` (25) | Hold | Router time (s) |
+|---|---:|---:|---:|---:|---:|---|---:|
+@ROWS@
+
+On seed 3, `core_clk` rises from 73.83 MHz on commit cae9c42 to 78.08 MHz:
+the command queue path is gone, and the worst path now runs from the
+engine's restart decision through the ready bits into the output unit's
+parity flag enable (12.81 ns, 10.06 ns of it routing). `tx_clk` still
+misses, on the completion queue's read pointer through its order and record
+memories into the transmitter's issue logic, the path of seed 2 of commit
+cae9c42, which this commit does not change:
+
+    Info:    routing  2.14  2.60 Net queue.read_pointer[1] (123,63) -> (113,53)
+    Info:    routing  0.56  4.57 Net queue_length[1] (112,53) -> (112,53)
+    Info:      setup  0.00  8.22 Source transmitter.issue_last_LUT4_Z_D_LUT4_Z_2_A_LUT4_B_1_Z_LUT4_Z_2_B_LUT4_B_Z_TRELLIS_FF_Q.DI
+
+@ROUTETEXT@
 
 ## Tried and not adopted
 
@@ -87,3 +128,13 @@ and 67.42), so it was left out. The output unit's `page_error` to
 is read in the next cycle when the queue was empty, and an exact bypass cost
 121 LUT4 per unit, which would take the whole design over its release 1.0
 size.
+
+A completion queue that keeps its head's index and length in flops a cycle
+ahead took the two chained memory reads off that `tx_clk` path: joined
+port to port with the transmitter out of context on grade 7 it reached
+133.2 to 145.9 MHz against 123.1 to 143.3. It passed `make test`, the
+transmitter's bench and its lock-step check, but `make
+completion-queue-lockstep` found 3,535 to 3,628 differing cycles, because
+that bench posts into records the queue still holds, which no output unit
+does, and the registered head then differs at the ports. It was not adopted
+and was not placed at full size.

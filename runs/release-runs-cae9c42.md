@@ -52,19 +52,19 @@ floorplan are the same.
 | Seed | Placed `core_clk` (MHz) | `core_clk` (75) | `rx_clk` (125) | `tx_clk` (125) | `osc_clk` (25) | Hold | Router time (s) |
 |---:|---:|---:|---:|---:|---:|---|---:|
 | 1 | 73.12 | 86.81 | 146.09 | 150.06 | 106.25 | no violation | 7,087 |
-| 2 | 75.93 | not finished | | | | | 9,371 arcs left after 11,150 |
+| 2 | 75.93 | 84.46 | 141.08 | 146.65 | 105.52 | no violation | 14,381 |
 | 3 | 66.21 | 85.03 | 155.09 | 143.41 | 99.68 | no violation | 7,820 |
 | 4 | 61.19 | 85.71 | 153.89 | 141.76 | 102.38 | no violation | 10,760 |
 
-Figures in MHz. Seeds 1, 3 and 4 meet every clock with hold, which is the
+Figures in MHz. Every seed meets every clock with hold, which passes the
 release condition: the committed seed (1, the default of `make pnr`) and at
 least one of the three others. Seed 1 repeats the route of the working copy to the
 last figure, in 7,087 seconds of routing against 10,115 there under a
-heavier load. Seed 2, whose placement the placer estimated best, was still
-routing when this record was written, with 9,371 arcs left after 11,150
-seconds and falling by about 300 a minute.
+heavier load. Seed 2, whose placement the placer estimated best, took the
+longest to route, with about 10,000 arcs left after 10,800 seconds that fell
+by about 300 a minute.
 
-`make pnr` ran its checks on the three finished seeds and passed them: the pin
+`make pnr` ran its checks on every seed and passed them: the pin
 check, the crossing check and the timing check.
 
     check_crossings: all 11 crossings listed and within their bounds
@@ -74,14 +74,15 @@ check, the crossing check and the timing check.
 | Seed | Largest `rx_clk` to `core_clk` crossing (ns, bound 8.00) | Largest `core_clk` to `tx_clk` crossing (ns, bound 8.00) |
 |---:|---:|---:|
 | 1 | 6.60 | 4.09 |
+| 2 | 6.29 | 3.79 |
 | 3 | 5.96 | 3.96 |
 | 4 | 6.58 | 3.93 |
 
-The worst `core_clk` path of every finished seed is the one of
+The worst `core_clk` path of every seed is the one of
 runs/full-size-runs-e1fa016.md: an engine's issue decision into its command
 queue's push and through the queue's count carry chain (engine 4 on seed 1,
-engine 5 on seed 3), with three quarters of it routing (11.52, 11.76 and
-11.67 ns on seeds 1, 3 and 4):
+engine 5 on seed 3), with three quarters of it routing (11.52, 11.84, 11.76
+and 11.67 ns on seeds 1 to 4):
 
     Info:      setup  0.00 11.76 Source engines[5].engine.commands.count_TRELLIS_FF_Q.DI
     Info: 2.93 ns logic, 8.83 ns routing
