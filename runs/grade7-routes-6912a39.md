@@ -101,7 +101,12 @@ the release runs. The netlists were synthesized there (MD5
 
 | Commit | Seed | `core_clk` (75) | `rx_clk` (125) | `tx_clk` (125) | `osc_clk` (25) | Hold | Router time (s) |
 |---|---:|---:|---:|---:|---:|---|---:|
-@ROWS@
+| 2907840 | 1 | not finished | | | | | 16,837 arcs left after 10,940 |
+| 2907840 | 2 | 86.15 | 135.15 | 129.94 | 93.22 | no violation | 10,916 |
+| 2907840 | 3 | 78.08 | 128.72 | 121.67, missed | 88.23 | no violation | 6,509 |
+| 2907840 | 4 | 79.59 | 132.56 | 130.17 | 97.29 | no violation | 9,170 |
+| 79db518 | 1 | not finished | | | | | 25,402 arcs left after 7,226 |
+| 79db518 | 3 | not finished | | | | | 27,368 arcs left after 7,262 |
 
 On seed 3, `core_clk` rises from 73.83 MHz on commit cae9c42 to 78.08 MHz:
 the command queue path is gone, and the worst path now runs from the
@@ -115,7 +120,25 @@ cae9c42, which this commit does not change:
     Info:    routing  0.56  4.57 Net queue_length[1] (112,53) -> (112,53)
     Info:      setup  0.00  8.22 Source transmitter.issue_last_LUT4_Z_D_LUT4_Z_2_A_LUT4_B_1_Z_LUT4_Z_2_B_LUT4_B_Z_TRELLIS_FF_Q.DI
 
-@ROUTETEXT@
+Seeds 2 and 4 meet every clock with hold, where commit cae9c42 missed
+`core_clk` at 74.60 and 69.68 MHz on the command queue count and the literal
+read round trip. The worst `core_clk` path of seed 2 (11.61 ns) now lies in
+the hash unit, from a group's registered request row into a bank's block RAM
+write enable. On seed 4 it is the one of seed 3 (12.56 ns), and the worst `tx_clk` path runs from the
+completion queue's read pointer through its slot record into the free
+toggles (7.68 ns). The largest crossings are 7.24 and 4.59 ns on seed 2,
+6.96 and 4.36 ns on seed 3 and 7.51 and 4.53 ns on seed 4, from `rx_clk`
+into `core_clk` and from `core_clk` into `tx_clk`, all within their 8 ns
+bounds, and the pin check passed on each.
+
+Seed 1, the committed seed, stalled near 16,800 arcs from about 10,000
+seconds of routing, and the routes of commit 79db518, started an hour
+later, had 25,000 to 27,000 arcs left; all three were stopped unfinished.
+Grade 7 therefore has two finished seeds that meet every clock on this RTL
+but not the committed one, and the transmitter's count change of commit
+79db518, which targets the `tx_clk` miss of seed 3 of commit cae9c42, has no
+routed figure. The `tx_clk` miss of seed 3 here is on the completion queue,
+which it does not change.
 
 ## Tried and not adopted
 
