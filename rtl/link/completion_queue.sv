@@ -28,11 +28,16 @@ module completion_queue (
   localparam int ENTRIES     = lzo_pkg::STREAMS * lzo_pkg::SLOTS;
   localparam int RECORD_BITS = 32 + 8 + lzo_pkg::LENGTH_BITS + 32;
 
+  localparam int LENGTH_BITS = lzo_pkg::LENGTH_BITS;
+  localparam int FIELD_BITS  = RECORD_BITS - LENGTH_BITS;
+
   // Records are indexed by {engine, slot} and written in core_clk. The
   // transmit side reads them without a synchronizer, because a record is
   // stable from the write pointer update that announces it until its slot
-  // is freed.
-  logic [RECORD_BITS-1:0] records [ENTRIES];
+  // is freed. The length has a memory of its own, because it is read at two
+  // indices and the other fields at one.
+  logic [FIELD_BITS-1:0]  records [ENTRIES];
+  logic [LENGTH_BITS-1:0] lengths [ENTRIES];
   logic [3:0]             order   [ENTRIES];
 
   logic [ENTRIES-1:0] held;
@@ -183,8 +188,10 @@ module completion_queue (
   assign post_index = {post_engine, post_slot};
 
   always_ff @(posedge core_clk) begin
-    if (post)
-      records[post_index] <= post_record;
+    if (post) begin
+      records[post_index] <= {post_record[RECORD_BITS-1 -: 32], post_record[39:0]};
+      lengths[post_index] <= post_record[40 +: LENGTH_BITS];
+    end
     if (post)
       order[write_pointer[3:0]] <= post_index;
     else if (repost_now)
@@ -261,19 +268,6 @@ module completion_queue (
     else                   write_pointer_synced <= gray_to_binary(write_gray_synced);
   end
 
-  // Present the head record
-  logic [3:0]             head_index;
-  logic [RECORD_BITS-1:0] head_record;
-
-  assign head_index       = order[read_pointer[3:0]];
-  assign head_record      = records[head_index];
-  assign tx_entry_engine  = head_index[3:1];
-  assign tx_entry_slot    = head_index[0];
-  assign tx_entry_page_id = head_record[31:0];
-  assign tx_entry_status  = head_record[39:32];
-  assign tx_entry_length  = head_record[40 +: lzo_pkg::LENGTH_BITS];
-  assign tx_entry_crc     = head_record[RECORD_BITS-1 -: 32];
-
   // Pop the head once its end word is sent. The valid flag is registered
   // from the next read pointer, so it is never stale after a pop. Both
   // outcomes are compared from flops, and the end strobe, which arrives late
@@ -282,11 +276,13 @@ module completion_queue (
   // three LUT levels behind it.
   (* keep *) logic pop;
   logic [4:0] read_pointer_step;
+  logic [3:0] read_pointer_skip;
   (* keep *) logic valid_after_hold;
   (* keep *) logic valid_after_pop;
 
   assign pop               = tx_entry_done && tx_entry_valid;
   assign read_pointer_step = read_pointer + 5'd1;
+  assign read_pointer_skip = read_pointer[3:0] + 4'd2;
   assign valid_after_hold  = read_pointer != write_pointer_synced;
   assign valid_after_pop   = read_pointer_step != write_pointer_synced;
 
@@ -307,6 +303,31 @@ module completion_queue (
       tx_entry_valid <= transmit_alive && (pop ? valid_after_pop : valid_after_hold);
     end
   end
+
+  // Present the head record. The head's index and length are registered a
+  // cycle ahead, beside the index after the head, so the pop only selects
+  // between flops and single memory reads. An entry is written at least two
+  // tx_clk edges before the valid flag that announces it, because its write
+  // pointer passes three flops first, so the copies are exact whenever the
+  // valid flag is high. They may lag the memories by a cycle while it is low.
+  logic [3:0]             head_index;
+  logic [3:0]             following_index;
+  logic [LENGTH_BITS-1:0] head_length;
+  logic [FIELD_BITS-1:0]  head_record;
+
+  always_ff @(posedge tx_clk) begin
+    head_index      <= pop ? following_index : order[read_pointer[3:0]];
+    following_index <= pop ? order[read_pointer_skip] : order[read_pointer_step[3:0]];
+    head_length     <= pop ? lengths[following_index] : lengths[head_index];
+  end
+
+  assign head_record      = records[head_index];
+  assign tx_entry_engine  = head_index[3:1];
+  assign tx_entry_slot    = head_index[0];
+  assign tx_entry_page_id = head_record[31:0];
+  assign tx_entry_status  = head_record[39:32];
+  assign tx_entry_length  = head_length;
+  assign tx_entry_crc     = head_record[FIELD_BITS-1 -: 32];
 
   // The slot-free toggles are reset only with the core, so a free already
   // sent when a transmit reset arrives still reaches its output unit.
@@ -335,5 +356,39 @@ module completion_queue (
 
   assign freed            = free_toggle_synced ^ free_toggle_seen;
   assign output_slot_free = freed;
+
+`ifndef SYNTHESIS
+  // Flag a valid head that differs from the memories, and a post into a
+  // record still held, which breaks the rule the registered head relies on.
+  // The checks wait for the first reset of their side, because the
+  // top-level bench starts every flop at a random value.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge tx_clk or posedge tx_crossing_reset) begin
+    if (tx_crossing_reset) reset_seen <= 1'b1;
+  end
+
+  logic core_reset_seen;
+
+  initial core_reset_seen = 1'b0;
+
+  always @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) core_reset_seen <= 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_reset_seen && post && held[post_index] && !freed[post_index])
+      $error("completion_queue: record %0d posted again while still held", post_index);
+  end
+
+  always @(posedge tx_clk) begin
+    if (reset_seen && tx_entry_valid && head_index != order[read_pointer[3:0]])
+      $error("completion_queue: the registered head index differs from the order");
+    if (reset_seen && tx_entry_valid && head_length != lengths[order[read_pointer[3:0]]])
+      $error("completion_queue: the registered head length differs from the record");
+  end
+`endif
 
 endmodule
