@@ -358,36 +358,28 @@ module completion_queue (
   assign output_slot_free = freed;
 
 `ifndef SYNTHESIS
-  // Flag a valid head that differs from the memories, and a post into a
-  // record still held, which breaks the rule the registered head relies on.
-  // The checks wait for the first reset of their side, because the
+  // Flag a post into a record still held, which breaks the rule the
+  // registered head relies on, and a valid head that differs from the
+  // memories. Each check waits for the first reset of its side, because the
   // top-level bench starts every flop at a random value.
-  logic reset_seen;
+  bit core_side_reset;
+  bit transmit_side_reset;
 
-  initial reset_seen = 1'b0;
-
-  always @(posedge tx_clk or posedge tx_crossing_reset) begin
-    if (tx_crossing_reset) reset_seen <= 1'b1;
-  end
-
-  logic core_reset_seen;
-
-  initial core_reset_seen = 1'b0;
-
-  always @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) core_reset_seen <= 1'b1;
-  end
+  always @(posedge core_reset)        core_side_reset     <= 1'b1;
+  always @(posedge tx_crossing_reset) transmit_side_reset <= 1'b1;
 
   always @(posedge core_clk) begin
-    if (core_reset_seen && post && held[post_index] && !freed[post_index])
+    if (core_side_reset && post && held[post_index] && !freed[post_index])
       $error("completion_queue: record %0d posted again while still held", post_index);
   end
 
   always @(posedge tx_clk) begin
-    if (reset_seen && tx_entry_valid && head_index != order[read_pointer[3:0]])
-      $error("completion_queue: the registered head index differs from the order");
-    if (reset_seen && tx_entry_valid && head_length != lengths[order[read_pointer[3:0]]])
-      $error("completion_queue: the registered head length differs from the record");
+    if (transmit_side_reset && tx_entry_valid) begin
+      if (head_index != order[read_pointer[3:0]])
+        $error("completion_queue: the registered head index differs from the order");
+      if (head_length != lengths[order[read_pointer[3:0]]])
+        $error("completion_queue: the registered head length differs from the record");
+    end
   end
 `endif
 
