@@ -1437,7 +1437,7 @@ after it, and a credit 3 cycles after it.
    * - ``completion_post``
      - out
      - 1
-     - one-cycle pulse: a finished page is posted, sent again only after its ``completion_taken``
+     - one-cycle pulse: a finished page is posted, sent again only after its ``completion_taken``. A slot is posted again only after its ``output_slot_free``
    * - ``completion_taken``
      - in
      - 1
@@ -1449,7 +1449,7 @@ after it, and a credit 3 cycles after it.
    * - ``output_slot_free``
      - in
      - 2
-     - pulse: the transmitter has sent the slot's end word
+     - one-cycle pulse: the transmitter has sent the slot's end word, and the slot may take a new page
    * - ``completion_repost``
      - in
      - 1
@@ -1480,6 +1480,43 @@ the flag in the following cycle, together with the registered word.
 ``completion_repost`` is tied low because the completion queue keeps its own
 record for each output slot and queues the unsent ones again after a transmit
 reset. Each completion not yet freed is then queued once.
+
+The output unit holds a posted slot until its ``output_slot_free`` arrives and
+claims only a free slot for a new page, so a record is never posted while the
+queue still holds it. A core reset resets the output units and both sides of
+the queue together. It clears the queue's waiting posts, taken pulses, held
+records and slot-free toggles, and every output slot returns to free.
+
+.. list-table:: ``completion_queue`` to ``link_tx`` (``tx_clk``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``tx_entry_valid``
+     - out
+     - 1
+     - the queue has an entry at its head, from a register
+   * - ``tx_entry_engine``, ``tx_entry_slot``
+     - out
+     - 3, 1
+     - the engine and output slot of the head entry
+   * - ``tx_entry_page_id``, ``tx_entry_status``, ``tx_entry_length``, ``tx_entry_crc``
+     - out
+     - 32, 8, 13, 32
+     - the head entry's completion
+   * - ``tx_entry_done``
+     - in
+     - 1
+     - pulse: the end word of the head entry's frame is sent, and the head is removed. Ignored while ``tx_entry_valid`` is low
+
+The fields of the head entry are defined only while ``tx_entry_valid`` is
+high, and may take any value while it is low. The transmitter (ports
+``queue_*`` of ``link_tx``) is their only reader. It registers its prepare
+step from ``tx_entry_valid`` and takes the fields in the next cycle, and the
+flag is still high then, because only a removed head or a transmit reset
+lowers it. It raises ``tx_entry_done`` only at the end of a frame it took.
 
 .. list-table:: ``resync_snapshot``
    :header-rows: 1

@@ -10,6 +10,9 @@ UNIT_NETLIST_SOURCES_snapshot_slice := rtl/link/snapshot_slice.sv
 UNIT_NETLIST_SOURCES_resync_snapshot := rtl/link/resync_snapshot.sv
 UNIT_NETLIST_SEED ?= $(SEED)
 
+# The completion queue's bench checks its own stimulus against the port rules.
+UNIT_NETLIST_CHECKS_completion_queue := tb/netlist/completion_port_check.sv
+
 # Each netlist is made by the flow's synthesis steps, with the hierarchy kept
 # and flattened afterwards, and simulated on the same cell models as the
 # netlist smoke test. The RTL starts from zeros, as the netlist's block RAMs do.
@@ -17,7 +20,7 @@ UNIT_NETLIST_CELLS = $(YOSYS_ECP5)/common_sim.vh $(YOSYS_ECP5)/ccu2c_sim.vh tb/n
 UNIT_NETLIST_VERILATOR := verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --x-assign 0 --x-initial 0 -CFLAGS -O1
 
-.PHONY: netlist-unit-test netlist-unit-selftest
+.PHONY: netlist-unit-test netlist-unit-selftest netlist-unit-rule-selftest
 
 # synthesize, write the bench and build it for one unit
 define unit_netlist_rules
@@ -27,11 +30,12 @@ $(UNIT_NETLIST_BUILD)/$(1)/netlist.v: $(UNIT_NETLIST_COMMON) $(UNIT_NETLIST_SOUR
 	yosys -q -l $$(@D)/synth.log -p "read_verilog -sv $$^; synth_ecp5 -top $(1) -noflatten -nowidelut; \
 	  flatten; opt_clean; rename $(1) $(1)_netlist; write_json $$(@D)/netlist.json; write_verilog -noattr $$@"
 
-$(UNIT_NETLIST_BUILD)/$(1)/lockstep: $(UNIT_NETLIST_BUILD)/$(1)/netlist.v tb/netlist/lockstep.py tb/netlist/DP16KD.v
+$(UNIT_NETLIST_BUILD)/$(1)/lockstep: $(UNIT_NETLIST_BUILD)/$(1)/netlist.v tb/netlist/lockstep.py tb/netlist/DP16KD.v \
+  $(UNIT_NETLIST_CHECKS_$(1))
 	python3 tb/netlist/lockstep.py $(1) $(UNIT_NETLIST_BUILD)/$(1)/netlist.json $(UNIT_NETLIST_BUILD)/$(1)/lockstep.sv
 	$(UNIT_NETLIST_VERILATOR) --top-module lockstep_$(1) --Mdir $(UNIT_NETLIST_BUILD)/$(1)/obj -o ../lockstep \
-	  -I$$(YOSYS_ECP5) $(UNIT_NETLIST_BUILD)/$(1)/lockstep.sv $(UNIT_NETLIST_COMMON) $(UNIT_NETLIST_SOURCES_$(1)) \
-	  $$< $$(UNIT_NETLIST_CELLS) > $(UNIT_NETLIST_BUILD)/$(1)/build.log 2>&1 \
+	  -I$$(YOSYS_ECP5) $(UNIT_NETLIST_BUILD)/$(1)/lockstep.sv $(UNIT_NETLIST_CHECKS_$(1)) $(UNIT_NETLIST_COMMON) \
+	  $(UNIT_NETLIST_SOURCES_$(1)) $$< $$(UNIT_NETLIST_CELLS) > $(UNIT_NETLIST_BUILD)/$(1)/build.log 2>&1 \
 	  || { tail -n 30 $(UNIT_NETLIST_BUILD)/$(1)/build.log; exit 1; }
 
 # A run counts only with its closing line, so a crash or a time-out fails too.
@@ -48,11 +52,26 @@ netlist-unit-test: $(foreach unit,$(UNIT_NETLIST_NAMES),$(UNIT_NETLIST_BUILD)/$(
 	@echo "netlist-unit-test: $(words $^) units match their netlists"
 	@echo "$(words $^) passed, 0 failed"
 
+# The completion queue's bench must catch its own stimulus when it breaks a
+# port rule on purpose: a post into a slot not yet freed, a post before the
+# last one's taken pulse, or a completion word changed between posts.
+UNIT_NETLIST_BROKEN_RULES := held early words
+
+netlist-unit-rule-selftest: $(UNIT_NETLIST_BUILD)/completion_queue/lockstep
+	@for rule in $(UNIT_NETLIST_BROKEN_RULES); do \
+	  log=$(UNIT_NETLIST_BUILD)/completion_queue/break-$$rule.log; \
+	  timeout 600 $< +seed=$(UNIT_NETLIST_SEED) +break=$$rule > $$log 2>&1; \
+	  grep -m 1 "FAIL: completion port rule" $$log; grep "port rule violations" $$log; \
+	  if grep -q "FAIL: completion port rule" $$log && grep -q "^0 passed, 1 failed$$" $$log; \
+	  then echo "netlist-unit-rule-selftest: the broken $$rule rule was caught"; \
+	  else echo "netlist-unit-rule-selftest: FAIL: the broken $$rule rule passed"; exit 1; fi; done
+
 # The check must catch the completion queue's engine number lost in synthesis,
 # planted by writing the grant as a sized constant shifted by the loop index.
 UNIT_NETLIST_PLANTED := $(UNIT_NETLIST_BUILD)/planted
 
-netlist-unit-selftest: rtl/link/completion_queue.sv $(UNIT_NETLIST_COMMON) tb/netlist/lockstep.py
+netlist-unit-selftest: rtl/link/completion_queue.sv $(UNIT_NETLIST_COMMON) tb/netlist/lockstep.py \
+  $(UNIT_NETLIST_CHECKS_completion_queue) | netlist-unit-rule-selftest
 	@mkdir -p $(UNIT_NETLIST_PLANTED)
 	sed "s/pick          = {3'(index), single};/pick = {3'(index), lzo_pkg::STREAMS'(1) << index};/" \
 	  rtl/link/completion_queue.sv > $(UNIT_NETLIST_PLANTED)/completion_queue.sv
@@ -64,7 +83,8 @@ netlist-unit-selftest: rtl/link/completion_queue.sv $(UNIT_NETLIST_COMMON) tb/ne
 	  write_json $(UNIT_NETLIST_PLANTED)/netlist.json; write_verilog -noattr $(UNIT_NETLIST_PLANTED)/netlist.v"
 	python3 tb/netlist/lockstep.py completion_queue $(UNIT_NETLIST_PLANTED)/netlist.json $(UNIT_NETLIST_PLANTED)/lockstep.sv
 	$(UNIT_NETLIST_VERILATOR) --top-module lockstep_completion_queue --Mdir $(UNIT_NETLIST_PLANTED)/obj -o ../lockstep \
-	  -I$(YOSYS_ECP5) $(UNIT_NETLIST_PLANTED)/lockstep.sv $(UNIT_NETLIST_COMMON) $(UNIT_NETLIST_PLANTED)/completion_queue.sv \
+	  -I$(YOSYS_ECP5) $(UNIT_NETLIST_PLANTED)/lockstep.sv $(UNIT_NETLIST_CHECKS_completion_queue) $(UNIT_NETLIST_COMMON) \
+	  $(UNIT_NETLIST_PLANTED)/completion_queue.sv \
 	  $(UNIT_NETLIST_PLANTED)/netlist.v $(UNIT_NETLIST_CELLS) > $(UNIT_NETLIST_PLANTED)/build.log 2>&1 \
 	  || { tail -n 30 $(UNIT_NETLIST_PLANTED)/build.log; exit 1; }
 	@( timeout 600 $(UNIT_NETLIST_PLANTED)/lockstep +seed=$(UNIT_NETLIST_SEED); echo $$? > $(UNIT_NETLIST_PLANTED)/run.rc ) \
@@ -108,8 +128,10 @@ link-tx-lockstep: $(UNIT_NETLIST_COMMON) $(LINK_TX_LOCKSTEP_RTL) tb/netlist/lock
 	  echo "link-tx-lockstep: seed $$seed matches commit $(LINK_TX_REFERENCE_COMMIT)"; done
 
 # Compare the completion queue with its own source at an earlier commit in the
-# same way. QUEUE_LOCKSTEP_RTL can name another queue source, such as a
-# planted copy.
+# same way, on the bench's stimulus that keeps the output units' port rules.
+# The entry fields are compared only while tx_entry_valid is high, because
+# the transmitter reads them only then. QUEUE_LOCKSTEP_RTL can name another
+# queue source, such as a planted copy.
 QUEUE_REFERENCE_COMMIT ?= 813bea6
 QUEUE_LOCKSTEP_RTL ?= $(UNIT_NETLIST_SOURCES_completion_queue)
 QUEUE_LOCKSTEP_BUILD ?= $(BUILD)/queue-lockstep/$(QUEUE_REFERENCE_COMMIT)
@@ -117,7 +139,8 @@ QUEUE_LOCKSTEP_SEEDS ?= 1 2 3
 
 .PHONY: completion-queue-lockstep
 
-completion-queue-lockstep: $(UNIT_NETLIST_COMMON) $(QUEUE_LOCKSTEP_RTL) tb/netlist/lockstep.py
+completion-queue-lockstep: $(UNIT_NETLIST_COMMON) $(QUEUE_LOCKSTEP_RTL) tb/netlist/lockstep.py \
+  $(UNIT_NETLIST_CHECKS_completion_queue)
 	@mkdir -p $(QUEUE_LOCKSTEP_BUILD)
 	git show $(QUEUE_REFERENCE_COMMIT):rtl/link/completion_queue.sv > $(QUEUE_LOCKSTEP_BUILD)/completion_queue.sv
 	yosys -q -l $(QUEUE_LOCKSTEP_BUILD)/synth.log -p "read_verilog -sv $(UNIT_NETLIST_COMMON) \
@@ -127,7 +150,8 @@ completion-queue-lockstep: $(UNIT_NETLIST_COMMON) $(QUEUE_LOCKSTEP_RTL) tb/netli
 	python3 tb/netlist/lockstep.py completion_queue $(QUEUE_LOCKSTEP_BUILD)/netlist.json $(QUEUE_LOCKSTEP_BUILD)/lockstep.sv
 	@echo "completion-queue-lockstep: $(QUEUE_LOCKSTEP_RTL) against commit $(QUEUE_REFERENCE_COMMIT)"
 	$(UNIT_NETLIST_VERILATOR) --top-module lockstep_completion_queue --Mdir $(QUEUE_LOCKSTEP_BUILD)/obj -o ../lockstep \
-	  -I$(YOSYS_ECP5) $(QUEUE_LOCKSTEP_BUILD)/lockstep.sv $(UNIT_NETLIST_COMMON) $(QUEUE_LOCKSTEP_RTL) \
+	  -I$(YOSYS_ECP5) $(QUEUE_LOCKSTEP_BUILD)/lockstep.sv $(UNIT_NETLIST_CHECKS_completion_queue) \
+	  $(UNIT_NETLIST_COMMON) $(QUEUE_LOCKSTEP_RTL) \
 	  $(QUEUE_LOCKSTEP_BUILD)/netlist.v $(UNIT_NETLIST_CELLS) > $(QUEUE_LOCKSTEP_BUILD)/build.log 2>&1 \
 	  || { tail -n 30 $(QUEUE_LOCKSTEP_BUILD)/build.log; exit 1; }
 	@for seed in $(QUEUE_LOCKSTEP_SEEDS); do \

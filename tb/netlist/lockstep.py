@@ -58,13 +58,26 @@ UNITS = {
     },
     "completion_queue": {
         "duration": 300000,
-        "resets": {"core_reset": 0.00001, "core_crossing_reset": 0.00002,
-                   "tx_crossing_reset": 0.00002, "tx_core_reset": 0.00001},
+        # A core reset request resets both sides of the queue, and a transmit
+        # reset request only the crossing, as the reset supervisor does. Each
+        # reset is released up to 15 ns after its request ends, standing in
+        # for the synchronizers of the two clocks.
+        "resets": ["core_reset", "core_crossing_reset", "tx_crossing_reset", "tx_core_reset"],
+        "reset_requests": {
+            "core_request": (0.00001, ["core_reset", "core_crossing_reset", "tx_crossing_reset", "tx_core_reset"]),
+            "transmit_request": (0.00002, ["core_crossing_reset", "tx_crossing_reset"]),
+        },
         "inputs": {
-            "completion_post": (0.05, None),
-            "completion_slot": (0.05, None),
             "tx_entry_done": (0.1, 0.3),
         },
+        # The output units' ports follow their rules, so posts and words
+        # come from a driver block and a checker watches them.
+        "driver": "completion_driver",
+        "post_rate": 0.3,
+        # The transmitter reads the entry fields only while the valid flag
+        # is high, so they are compared only then.
+        "qualified": {"tx_entry_valid": ["tx_entry_engine", "tx_entry_slot", "tx_entry_page_id",
+                                         "tx_entry_status", "tx_entry_length", "tx_entry_crc"]},
     },
     "snapshot_slice": {
         "duration": 100000,
@@ -86,6 +99,84 @@ UNITS = {
 }
 
 
+# Completion ports of the eight output units, driven by their rules: a
+# one-cycle post for a slot the unit holds free, the word and slot held until
+# the next post, no post before the last one's taken pulse, and a slot busy
+# from its post until its free pulse. A core reset clears every engine's state.
+# The pulses are landed from the samples taken before each core_clk edge, as
+# the output unit's registers land them. +break=held, +break=early and
+# +break=words break one rule on purpose, for the checker's self-test. The
+# checker, tb/netlist/completion_port_check.sv, watches the same ports.
+def completion_driver(config, widths, emit_declaration, emit_drive, emit_report):
+    streams = widths["completion_post"]
+    length_bits = widths["completion_length"] // streams
+    emit_declaration(f"  logic [{streams - 1}:0] post_outstanding = '0;")
+    emit_declaration(f"  logic [{2 * streams - 1}:0] slot_busy = '0;")
+    emit_declaration("  logic core_clk_seen = 1'b0;")
+    emit_declaration("  string break_rule = \"\";")
+    emit_declaration("  int posts = 0;")
+    emit_declaration("  int core_cycles = 0;")
+    emit_declaration("  int every_slot_busy = 0;")
+    emit_declaration("  int rule_violations;")
+    emit_declaration("")
+
+    # check the stimulus against the same rules, written apart from the driver
+    emit_declaration(f"  completion_port_check #(.STREAMS({streams}), .LENGTH_BITS({length_bits})) check (")
+    names = ["core_clk", "core_reset", "completion_post", "completion_slot", "completion_page_id",
+             "completion_status", "completion_length", "completion_crc"]
+    connections = [f".{name}({name})" for name in names]
+    connections += [".completion_taken(rtl_completion_taken)", ".output_slot_free(rtl_output_slot_free)",
+                    ".violations(rule_violations)"]
+    emit_declaration("    " + ",\n    ".join(connections))
+    emit_declaration("  );")
+
+    emit_drive("    // land the pulses and post at each core_clk edge")
+    emit_drive("    if (core_reset) begin")
+    emit_drive("      completion_post  = '0;")
+    emit_drive("      post_outstanding = '0;")
+    emit_drive("      slot_busy        = '0;")
+    emit_drive("    end else if (core_clk && !core_clk_seen) begin")
+    emit_drive("      core_cycles++;")
+    emit_drive("      completion_post  = '0;")
+    emit_drive("      post_outstanding = post_outstanding & ~last_completion_taken;")
+    emit_drive("      slot_busy        = slot_busy & ~last_output_slot_free;")
+    emit_drive("      if (&slot_busy) every_slot_busy++;")
+    emit_drive(f"      for (int engine = 0; engine < {streams}; engine++) begin")
+    emit_drive("        logic [1:0] free_slots;")
+    emit_drive("        logic       slot;")
+    emit_drive("        free_slots = break_rule == \"held\" ? 2'b11 : ~slot_busy[2*engine +: 2];")
+    emit_drive("        if (break_rule == \"words\" && chance(0.001))")
+    emit_drive("          completion_crc[32*engine +: 32] = $urandom;")
+    emit_drive("        if (post_outstanding[engine] && break_rule != \"early\") continue;")
+    emit_drive(f"        if (free_slots == 2'b00 || !chance({config['post_rate']})) continue;")
+    emit_drive("        slot = free_slots == 2'b11 ? 1'($urandom % 2) : free_slots[1];")
+    emit_drive("        completion_post[engine]       = 1'b1;")
+    emit_drive("        completion_slot[engine]       = slot;")
+    emit_drive("        completion_page_id[32*engine +: 32] = $urandom;")
+    emit_drive("        completion_status[8*engine +: 8]    = chance(0.8) ? 8'($urandom % 8) : 8'($urandom);")
+    emit_drive(f"        completion_length[{length_bits}*engine +: {length_bits}] = "
+               f"chance(0.1) ? {length_bits}'($urandom % 8) : {length_bits}'($urandom);")
+    emit_drive("        completion_crc[32*engine +: 32]     = $urandom;")
+    emit_drive("        post_outstanding[engine]      = 1'b1;")
+    emit_drive("        slot_busy[2*engine + slot]    = 1'b1;")
+    emit_drive("        posts++;")
+    emit_drive("      end")
+    emit_drive("    end")
+    emit_drive("    core_clk_seen = core_clk;")
+
+    emit_report("    $display(\"lockstep completion_queue: %0d posts in %0d core_clk cycles, every slot busy in %0d\",")
+    emit_report("             posts, core_cycles, every_slot_busy);")
+    emit_report("    if (rule_violations != 0) begin")
+    emit_report("      $display(\"lockstep completion_queue: FAIL: %0d port rule violations in the stimulus\", rule_violations);")
+    emit_report("      differences += rule_violations;")
+    emit_report("    end")
+    return ["completion_post", "completion_slot", "completion_page_id", "completion_status",
+            "completion_length", "completion_crc"]
+
+
+DRIVERS = {"completion_driver": completion_driver}
+
+
 def main():
     unit, netlist_json, out_path = sys.argv[1:4]
     config = UNITS[unit]
@@ -100,7 +191,11 @@ def main():
     inputs = [(name, width) for name, direction, width in ports
               if direction == "input" and name not in clocks and name not in resets]
     outputs = [(name, width) for name, direction, width in ports if direction == "output"]
+    qualified = config.get("qualified", {})
+    qualifier = {field: valid for valid, fields in qualified.items() for field in fields}
+    requested = [name for _, members in config.get("reset_requests", {}).values() for name in members]
     missing = [name for name in list(resets) + list(config["inputs"]) + list(config.get("guards", {}))
+               + requested + list(qualified) + list(qualifier)
                if name not in {port[0] for port in ports}]
     if any(width > 1024 for _, width in inputs):
         sys.exit(f"lockstep: FAIL: {unit} has an input wider than the 1,024 bits drawn")
@@ -109,6 +204,15 @@ def main():
 
     def rate(name):
         return config["inputs"].get(name, (1.0, 0.5))
+
+    # Let a unit's driver block take over some inputs
+    widths = {name: width for name, _, width in ports}
+    declarations, driver_lines, report_lines = [], [], []
+    driven = []
+    if "driver" in config:
+        driven = DRIVERS[config["driver"]](config, widths, declarations.append, driver_lines.append,
+                                           report_lines.append)
+    generic = [(name, width) for name, width in inputs if name not in driven]
 
     lines = []
     emit = lines.append
@@ -130,6 +234,11 @@ def main():
         emit(f"  logic [{width - 1}:0] last_{name} = '0;")
         emit(f"  int changes_{name} = 0;")
         emit(f"  int differences_{name} = 0;")
+    requests = config.get("reset_requests", {})
+    for request in requests:
+        emit(f"  int {request}s = 0;")
+    for line in declarations:
+        emit(line)
     emit("")
 
     for kind, prefix in ((unit, "rtl"), (f"{unit}_netlist", "netlist")):
@@ -153,17 +262,34 @@ def main():
     emit("  int unsigned seed = 1;")
     emit(f"  int duration = {config['duration']};")
     emit("  int differences = 0;")
-    emit("  int compared = 0;")
+    emit("  int compared_always = 0;")
+    emit("  int compared_qualified = 0;")
+    if qualified:
+        emit("  int differences_unread = 0;")
     emit("")
     emit("  // change the inputs")
     emit("  task automatic drive();")
-    for name, probability in resets.items():
-        emit(f"    if ({name}_hold > 0) {name}_hold--;")
-        emit(f"    else if (chance({probability})) {name}_hold = 2 + $urandom % 30;")
-        emit(f"    {name} = {name}_hold > 0;")
+    if requests:
+        emit("    int length;")
+        for name in resets:
+            emit(f"    if ({name}_hold > 0) {name}_hold--;")
+        for request, (probability, members) in requests.items():
+            emit(f"    if (chance({probability})) begin")
+            emit("      length = 2 + $urandom % 30;")
+            emit(f"      {request}s++;")
+            for name in members:
+                emit(f"      {name}_hold = {name}_hold > length ? {name}_hold : length + $urandom % 16;")
+            emit("    end")
+        for name in resets:
+            emit(f"    {name} = {name}_hold > 0;")
+    else:
+        for name, probability in resets.items():
+            emit(f"    if ({name}_hold > 0) {name}_hold--;")
+            emit(f"    else if (chance({probability})) {name}_hold = 2 + $urandom % 30;")
+            emit(f"    {name} = {name}_hold > 0;")
     small = config.get("small", {})
     guards = config.get("guards", {})
-    for name, width in inputs:
+    for name, width in generic:
         change, ones = rate(name)
         guard = f"({guards[name]}) && " if name in guards else ""
         emit(f"    if ({guard}chance({change})) begin")
@@ -175,13 +301,21 @@ def main():
         else:
             emit(f"      {name} = {width}'(draw());")
         emit("    end")
+    for line in driver_lines:
+        emit(line)
     emit("  endtask")
     emit("")
-    emit("  // compare every output")
+    emit("  // compare the outputs")
     emit("  task automatic compare();")
     for name, width in outputs:
-        emit(f"    compared++;")
-        emit(f"    if (rtl_{name} !== netlist_{name}) begin")
+        condition = f"rtl_{name} !== netlist_{name}"
+        if name in qualifier:
+            emit(f"    if (rtl_{qualifier[name]} === 1'b1) compared_qualified++;")
+            emit(f"    else if ({condition}) differences_unread++;")
+            condition = f"rtl_{qualifier[name]} === 1'b1 && {condition}"
+        else:
+            emit("    compared_always++;")
+        emit(f"    if ({condition}) begin")
         emit("      differences++;")
         emit(f"      differences_{name}++;")
         emit("      if (differences <= 10)")
@@ -210,11 +344,27 @@ def main():
     arguments = ", ".join(f"changes_{name}" for name, _ in outputs)
     emit(f"    $display(\"lockstep {unit}: changes {summary}\", {arguments});")
     emit("    if (idle != 0) differences += 1;")
+    if qualified:
+        always = len(outputs) - len(qualifier)
+        for valid, fields in qualified.items():
+            emit(f"    $display(\"lockstep {unit}: %0d samples of {always} outputs in every cycle, "
+                 f"%0d samples of {len(fields)} fields while {valid} is high\", compared_always, compared_qualified);")
+            emit(f"    $display(\"lockstep {unit}: %0d field samples differ while {valid} is low, not counted\", "
+                 "differences_unread);")
+    if requests:
+        summary = ", ".join(f"%0d {request}s" for request in requests)
+        arguments = ", ".join(f"{request}s" for request in requests)
+        emit(f"    $display(\"lockstep {unit}: {summary}\", {arguments});")
+    for line in report_lines:
+        emit(line)
     emit("  endtask")
     emit("")
     emit("  initial begin")
     emit("    void'($value$plusargs(\"seed=%d\", seed));")
     emit("    void'($value$plusargs(\"duration=%d\", duration));")
+    if driven:
+        emit("    if ($value$plusargs(\"break=%s\", break_rule))")
+        emit(f"      $display(\"lockstep {unit}: stimulus breaks the %0s rule on purpose\", break_rule);")
     emit("    void'($urandom(seed));")
     emit(f"    $display(\"lockstep {unit}: seed %0d, %0d ns\", seed, duration);")
     emit("    #0.5;")
@@ -226,7 +376,7 @@ def main():
     emit("      if (step % 100000 == 99999)")
     emit(f"        $display(\"lockstep {unit}: %0d ns, %0d differences\", step + 1, differences);")
     emit("    end")
-    emit(f"    $display(\"lockstep {unit}: %0d output samples, %0d differences\", compared, differences);")
+    emit(f"    $display(\"lockstep {unit}: %0d output samples, %0d differences\", compared_always + compared_qualified, differences);")
     emit("    report();")
     emit("    if (differences == 0) $display(\"1 passed, 0 failed\");")
     emit("    else $display(\"0 passed, 1 failed\");")
