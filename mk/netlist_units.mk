@@ -54,15 +54,17 @@ netlist-unit-test: $(foreach unit,$(UNIT_NETLIST_NAMES),$(UNIT_NETLIST_BUILD)/$(
 
 # The completion queue's bench must catch its own stimulus when it breaks a
 # port rule on purpose: a post into a slot not yet freed, a post before the
-# last one's taken pulse, or a completion word changed between posts.
+# last one's taken pulse, or a completion word changed between posts. The
+# queue's own check can stop a held post before the bench's closing line.
 UNIT_NETLIST_BROKEN_RULES := held early words
 
 netlist-unit-rule-selftest: $(UNIT_NETLIST_BUILD)/completion_queue/lockstep
 	@for rule in $(UNIT_NETLIST_BROKEN_RULES); do \
 	  log=$(UNIT_NETLIST_BUILD)/completion_queue/break-$$rule.log; \
-	  timeout 600 $< +seed=$(UNIT_NETLIST_SEED) +break=$$rule > $$log 2>&1; \
-	  grep -m 1 "FAIL: completion port rule" $$log; grep "port rule violations" $$log; \
-	  if grep -q "FAIL: completion port rule" $$log && grep -q "^0 passed, 1 failed$$" $$log; \
+	  timeout 600 $< +seed=$(UNIT_NETLIST_SEED) +break=$$rule > $$log 2>&1; status=$$?; \
+	  grep -m 1 "FAIL: completion port rule" $$log; grep "port rule violations\|posted again" $$log; \
+	  if grep -q "FAIL: completion port rule" $$log && { grep -q "^0 passed, 1 failed$$" $$log || \
+	    { test $$status != 0 && grep -q "posted again while still held" $$log; }; }; \
 	  then echo "netlist-unit-rule-selftest: the broken $$rule rule was caught"; \
 	  else echo "netlist-unit-rule-selftest: FAIL: the broken $$rule rule passed"; exit 1; fi; done
 
