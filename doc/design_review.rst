@@ -100,7 +100,7 @@ test is not yet written says so.
      - high
      - A sweep erase on a row looked up in the same cycle gives an undefined read, and an erase cancelled by an insert that is later squashed leaves a stale entry behind a finished pass.
      - The erase is also cancelled by a lookup of its row in the same cycle, a cancelled row is revisited, and a pass finishes only when every stale entry is erased.
-     - ``make hash-test``, checks "a lookup in the erase cycle cancels the erase and the row is revisited" and "a squashed insert cancels the erase, the row is revisited and erased before the pass ends". ``make hash-mutant``, mutant no-lookup-cancel. ``make model-bad``, run pipeline_erase_on_head.
+     - ``make hash-test``, checks "a lookup in the erase cycle cancels the erase and the row is revisited" and "a squashed insert cancels the erase, the row is revisited and erased before the pass ends". ``make hash-mutant``, mutant no-lookup-cancel. ``make hash-pair-test``, tests erase-even and erase-odd, and ``make hash-pair-mutant``, mutant no-lookup-cancel. ``make model-bad``, run pipeline_erase_on_head.
    * - DR-18
      - high
      - A kept younger position is decided before a reissued older one, so the in-order rule breaks (page with ``xyabQababcR`` and later ``xyabababcS``).

@@ -77,6 +77,13 @@ HASH_PAIR_FAULT_LIST := $(HASH_PAIR_BUILD)/faults.mk
 HASH_PAIR_MUTANTS_LEFT_OUT := both-write unnamed-second-keep zero-before-clear hold-clean-slot pair-order
 HASH_PAIR_MUTANT_ARGS ?= --seed=1
 
+# Two faults trip the unit's own checks before their effect reaches a port.
+# A kept insert's port given to a lookup is a port read and written in one
+# cycle, and a cycle-ahead compare that misses the arriving entry leaves a
+# queue flag that differs from its compare. These runs let up to 100 of the
+# unit's assertions through, so that a check of the bench still has to fail.
+HASH_PAIR_ASSERTIONS_THROUGH := arbiter-hand-back-kept ahead-without-arrival
+
 $(HASH_PAIR_FAULT_LIST): $(HASH_PAIR_RTL)/mk/hash.mk mk/hash_pair.mk
 	@mkdir -p $(@D)
 	awk '/^HASH_MUTANT(S|_FILE_|_SED_)/ { copy = 1 } copy { print } !/\\$$/ { copy = 0 }' $< | \
@@ -105,7 +112,9 @@ hash-pair-mutant-%: $(HASH_PAIR_FAULT_LIST)
 	verilator $(HASH_PAIR_VERILATOR_FLAGS) -Wno-fatal -Mdir $(HASH_PAIR_BUILD)/mutant-$*/obj \
 	  $(addprefix $(HASH_PAIR_BUILD)/mutant-$*/rtl/,$(notdir $(HASH_PAIR_RTL_SOURCES))) $(HASH_PAIR_TB) \
 	  > $(HASH_PAIR_BUILD)/mutant-$*/build.log 2>&1
-	@if $(HASH_PAIR_BUILD)/mutant-$*/obj/Vhash_pair_tb $(HASH_PAIR_MUTANT_ARGS) > $(HASH_PAIR_BUILD)/mutant-$*/run.log 2>&1; then \
+	@if $(HASH_PAIR_BUILD)/mutant-$*/obj/Vhash_pair_tb $(HASH_PAIR_MUTANT_ARGS) \
+	  $(if $(filter $*,$(HASH_PAIR_ASSERTIONS_THROUGH)),+verilator+error+limit+100) \
+	  > $(HASH_PAIR_BUILD)/mutant-$*/run.log 2>&1; then \
 	  echo "hash-pair-mutant: FAIL: the bench passed with $*"; exit 1; fi
 	@if ! grep -q "^    ERROR" $(HASH_PAIR_BUILD)/mutant-$*/run.log; then \
 	  echo "hash-pair-mutant: FAIL: $* stopped the run before a check of the bench failed"; \

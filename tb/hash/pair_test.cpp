@@ -107,6 +107,7 @@ struct Request {
   int hash = 0;
   int skip = -1;
   bool valid = true;
+  bool end_page = false;
 };
 
 // One position as the engine issued it
@@ -168,6 +169,7 @@ struct ResultRecord {
   int hash;
   bool zero;
   bool keep;
+  bool hit;
 };
 
 // Hash choice of a stream under random traffic
@@ -335,6 +337,7 @@ class Bench {
   bool test_discard(int flip);
   bool test_traffic(uint64_t cycles);
   bool test_skip_arrival();
+  bool test_erase_lookup(int target);
 };
 
 void Bench::tick() {
@@ -531,7 +534,7 @@ void Bench::on_result(Stream& stream, bool second, bool zero, bool hit, int posi
   count.count++;
   count.epoch = entry.epoch;
   if (!second) stream.grant_cycles.push_back(grant);
-  stream.results.push_back({now_, grant, second, position, entry.epoch_serial, entry.hash, zero, false});
+  stream.results.push_back({now_, grant, second, position, entry.epoch_serial, entry.hash, zero, false, hit});
   if (entry.epoch_serial == stream.epoch_serial) stream.epoch_grant[position] = grant;
 
   // check the lookup against the sequential table
@@ -779,6 +782,11 @@ void Bench::drive_stream(Stream& stream) {
       auto scripted = stream.script.find(now_);
       if (scripted == stream.script.end()) return;
       const Request& request = scripted->second;
+      if (request.end_page) {
+        set_bits(top_->page_end, s, 1, 1);
+        stream.page_end_cycle = now_;
+        stream.page++;
+      }
       if (request.skip >= 0) {
         set_bits(top_->skip_valid, s, 1, 1);
         set_bits(top_->skip_position, 12 * s, 12, static_cast<uint32_t>(request.skip));
@@ -1429,6 +1437,85 @@ bool Bench::test_skip_arrival() {
   return true;
 }
 
+// A lookup registered in the cycle of its row's sweep erase must cancel the
+// erase and read the stale entry as a miss. The target stream writes one
+// entry in each of four banks, ends its page and then looks the rows up
+// every 28 cycles without keeping them. Four streams of the other phase ask
+// the same banks in each of their presentations, so the sweep reads only in
+// the target's phase. In this unit a read then comes 16 cycles after the
+// last lookup of its row, and the erase 12 cycles later falls on the next
+// lookup. A lookup between the read and the erase cancels the erase instead,
+// and the next read then comes 2 cycles later against the lookups, so every
+// row settles on lookups in its erase cycle within six reads.
+bool Bench::test_erase_lookup(int target) {
+  const int banks[4] = {1, 5, 9, 13};
+  const int row = 64;
+  const int period = 28;
+  const uint64_t span = 3600;
+  Stream& stream = streams_[target];
+  stream.mode = Stream::kScript;
+
+  // keep the other phase on the four banks
+  for (int k = 0; k < 4; k++) {
+    Stream& filler = streams_[2 * k + (1 - target)];
+    filler.profile.banks = {banks[k]};
+    filler.profile.bank_percent = 100;
+    filler.profile.keep_percent = 0;
+    filler.page = 1;
+    filler.page_last = kPositions - 4;
+    filler.mode = Stream::kRun;
+  }
+
+  // end seven empty pages, so the entries are written under tag 7
+  Request end;
+  end.valid = false;
+  end.end_page = true;
+  uint64_t cycle = now_ + 4;
+  for (int k = 0; k < 7; k++) stream.script[cycle + 4 * static_cast<uint64_t>(k)] = end;
+
+  // write one entry in each bank
+  cycle += 40;
+  int position = 1;
+  for (int k = 0; k < 4; k++) {
+    stream.script[cycle + 3 * static_cast<uint64_t>(k)] = {false, position, hash_for(target, banks[k], row)};
+    stream.keep_override[position] = 1;
+    position++;
+  }
+
+  // Make the entries stale under tag 8. The block RAM model returns a row
+  // read in the cycle of its erase with tag and position inverted, so an
+  // erase that goes ahead reads as a hit.
+  cycle += 40;
+  stream.script[cycle] = end;
+
+  // look the rows up, one bank every 7 cycles
+  const int first = 10;
+  position = first;
+  for (uint64_t round = cycle + 10; round + period < cycle + span; round += period)
+    for (int k = 0; k < 4; k++) {
+      stream.script[round + 7 * static_cast<uint64_t>(k)] = {false, position, hash_for(target, banks[k], row)};
+      stream.keep_override[position] = 0;
+      position++;
+    }
+  run(span + 100);
+  drain(80);
+
+  // require a miss from every lookup of the stale rows
+  int looked = 0;
+  for (const ResultRecord& result : stream.results) {
+    if (result.position < first) continue;
+    looked++;
+    if (result.hit)
+      error(target, "lookup %d of the stale row on bank %d, granted in %llu, hit, so the sweep erased the row "
+            "under a request for it", result.position, bank_of(target, result.hash),
+            static_cast<unsigned long long>(result.grant));
+  }
+  if (looked != position - first)
+    error(target, "%d lookups of the stale rows returned a result, %d were issued", looked, position - first);
+  printf("  stream %d: %d lookups of stale rows on banks 1, 5, 9 and 13\n", target, looked);
+  return true;
+}
+
 // Random traffic on all eight streams
 bool Bench::test_traffic(uint64_t cycles) {
   for (int s = 0; s < kStreams; s++) {
@@ -1508,6 +1595,8 @@ bool Bench::run_test(const std::string& name) {
   } else if (name == "skip-arrival") {
     calibrate();
     test_skip_arrival();
+  } else if (name == "erase-even" || name == "erase-odd") {
+    test_erase_lookup(name == "erase-even" ? 0 : 1);
   } else if (name == "traffic") {
     test_traffic(cycles ? cycles : 200000);
   } else {
@@ -1584,7 +1673,8 @@ int main(int argc, char** argv) {
   }
   if (options.tests.empty())
     options.tests = {"single-even", "single-odd", "lone-even", "lone-odd", "visibility", "pair-keeps",
-                     "discard-even", "discard-odd", "skip-arrival", "shared-bank", "shared-bank-90", "traffic"};
+                     "discard-even", "discard-odd", "skip-arrival", "erase-even", "erase-odd", "shared-bank",
+                     "shared-bank-90", "traffic"};
   printf("hash-pair-test: seed %u, %d credits, hand-back %d, inserts seen %d cycles after their grant\n", options.seed,
          options.credits, kHandBack ? 1 : 0, options.write_delay);
 

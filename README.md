@@ -200,6 +200,8 @@ it, and each run record gives its commit.
   sequential table holds under every keep combination, no stream waits more
   than 20 cycles with four streams of one phase and one of the other on one
   bank, and discarded seconds return nothing (runs/hash-pair-rev3.md).
+  Lookups of stale rows registered in their sweep erase cycles miss
+  (runs/hash-pair-erase-lookup.md).
 - The top-level bench covers 99.3% of the RTL lines with coverage points
   (96.5% of all lines), and 99.5% (96.6%) with the unit benches, on commit
   9729aa5. A four-state Icarus run shows no unknown control signal after
@@ -282,7 +284,7 @@ here with its reason.
 | Bank-conflict term | Not bounded. A refused head costs its engine 2 issue cycles and a head granted without its second 1, and nothing in the latency derivation limits how many a page meets. The specification's section Throughput and latency gives the budget (about 1,090 cycles a page) and the feeds that pass it in the cycle model: four pointer pages of one phase with 28% of their lookups on one bank take up to 5,258 cycles at 120,000 pages a second, and their mean of 5,186 cycles is above the 4,995-cycle limit. The generated corpora do not reach it (runs/saturate-cap-rev3.md). |
 | 16-tag entry | The hash entry holds a valid bit, a 4-bit tag and the position, in place of the stored stream and a 3-bit tag. It was specified, modelled and tested (runs/sweep-tags.md), and doc/design_review.rst now names the tests of DR-02, DR-09 and DR-17 that run on it. `make model` passes unchanged, because the pipeline model's two tags stand for any count. It was placed on grades 8 and 7 with commit 9a686ad, whose routes did not finish, so its routed timing is unknown. The freed slot adds a term to each sweep slot's next state, on logic that is already on the hash unit's worst grade-7 paths. |
 | Design aim | Met in the RTL's hammer run, where text pages average 4,678 engine cycles, and missed in the cycle model, which gives them 4,751 against the 4,700-cycle aim. Both are within the 4,995-cycle limit (runs/saturate-cap-rev3.md). |
-| Paired-lookup bench | `make hash-pair-mutant` fails on two of the 14 faults it runs. It caught no-lookup-cancel at seed 1 only by two chance hits in its random traffic, where the block RAM model's corrupted read of a row being erased gave the looked-up tag. Since the banks serve heads first the traffic at seed 1 makes no such hit and the fault passes, while seeds 2 and 3 still catch it the same way. A directed lookup in the erase cycle is still needed. arbiter-hand-back-kept stops the run on the bank's own assertion (a port read and written in one cycle) before a check of the bench fails, on commit 117ec11 as well. Five faults of the hash unit's list are left out, each with its reason in mk/hash_pair.mk, among them hold-clean-slot, because the bench does not time sweep passes, and pair-order, because the bench checks no grant order (runs/sweep-tags.md, runs/saturate-cap-rev3.md). The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
+| Paired-lookup bench | `make hash-pair-mutant` catches all 14 faults it runs at seed 1 (runs/hash-pair-erase-lookup.md). The directed tests erase-even and erase-odd put lookups of stale rows in their sweep erase cycles and catch no-lookup-cancel at every seed tried, 1 to 8, without chance hits. They reach the erase cycle only through this unit's sweep timing and see the fault only through the block RAM model's inverted read, so a change of either can leave them passing on the design without reaching that cycle, and only the mutant run would show it. arbiter-hand-back-kept and ahead-without-arrival trip the unit's own checks (a port read and written in one cycle, a queue flag that differs from its compare) before their effect reaches a port. Their runs therefore let up to 100 of the unit's assertions through and still need a check of the bench to fail. On commit 82988da the queue's check also stopped the run of ahead-without-arrival before a check of the bench failed. Five faults of the hash unit's list are left out, each with its reason in mk/hash_pair.mk, among them hold-clean-slot, because the bench does not time sweep passes, and pair-order, because the bench checks no grant order (runs/sweep-tags.md, runs/saturate-cap-rev3.md). The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
 | Pipeline model limits | The pipeline model's 6-position pages cannot show that the forwarding window must reach 12 cycles or that 8 credits are needed: 5 to 8 credits pass alike. An odd booking distance is caught only by a check written for it, because the pages are too short to starve a stream. The sweep's port reservation, its 16-cycle timer and the tag hold are not modelled, and the page-start wait cannot be bounded from below. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline-rev3.md). |
 | Lock-step checks | The engine and output unit checks take their references from commit 813bea6, and every step of the size work passed them with no difference. Since the banks serve every head before any second, the hash unit's grants differ from that commit by design, so `make hash-lockstep` now takes commit dfcd3fd, the first with the new order, as its reference; on commits c8760d6 and e1fa016 it passes at seeds 1 and 2 with and without hand-back (runs/checks-c8760d6.md, runs/checks-e1fa016.md). The order change itself is covered by the hash bench, its planted fault pair-order, the models and the full-rate runs, not by a lock-step check (runs/saturate-cap-rev3.md). The transmitter's check keeps commit 96fda14 and passed on the transmitter's grade-7 work, and the new `make completion-queue-lockstep` compares the completion queue with its netlist at commit 813bea6. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks run bench traffic and are not equivalence proofs (runs/lockstep-rev3.md). |
 | Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the revision-3 timing. |
