@@ -315,10 +315,24 @@ module completion_queue (
   logic [LENGTH_BITS-1:0] head_length;
   logic [FIELD_BITS-1:0]  head_record;
 
+  // Read every candidate on its own port and select with the pop in gates.
+  // Yosys turns a multiplexer between two reads of one memory into a single
+  // read with a multiplexed address, which put the late pop ahead of a
+  // LUT-RAM read on tx_clk.
+  (* keep *) logic [3:0]             order_at_step;
+  (* keep *) logic [3:0]             order_at_skip;
+  (* keep *) logic [LENGTH_BITS-1:0] length_at_head;
+  (* keep *) logic [LENGTH_BITS-1:0] length_at_following;
+
+  assign order_at_step       = order[read_pointer_step[3:0]];
+  assign order_at_skip       = order[read_pointer_skip];
+  assign length_at_head      = lengths[head_index];
+  assign length_at_following = lengths[following_index];
+
   always_ff @(posedge tx_clk) begin
     head_index      <= pop ? following_index : order[read_pointer[3:0]];
-    following_index <= pop ? order[read_pointer_skip] : order[read_pointer_step[3:0]];
-    head_length     <= pop ? lengths[following_index] : lengths[head_index];
+    following_index <= ({4{pop}} & order_at_skip) | ({4{!pop}} & order_at_step);
+    head_length     <= ({LENGTH_BITS{pop}} & length_at_following) | ({LENGTH_BITS{!pop}} & length_at_head);
   end
 
   assign head_record      = records[head_index];
