@@ -182,3 +182,11 @@ ns, next to the family above. That path has no memory read and was not
 changed. On seed 2 after
 the change the worst path is the transmitter's state into `tx_word`, which
 holds no memory read or synchronized level either.
+
+## Routes
+
+The grade-7 routes of the change (runs/grade7-routes-99a9c5d.md) took the
+record read off `tx_clk`, but the pop then reached the order memory's read
+address, because Yosys merged the two reads that the pop selects into one read
+with a multiplexed address. Seeds 1 and 2 missed `tx_clk` at 111.42 and 112.66
+MHz on that path. Commit 7a60de1 keeps each read on its own port.
