@@ -153,7 +153,12 @@ off the transmitter's `tx_clk` paths (runs/tx-paths-grade7.md). The head is
 exact whenever its valid flag is high, which is when the transmitter reads
 it, so the queue's lock-step bench now follows the output units' port rules
 and compares the entry fields under that flag
-(runs/queue-lockstep-protocol.md). Every figure below names the run that made
+(runs/queue-lockstep-protocol.md). Its grade-7 routes meet `core_clk` on every
+finished seed, but the pop then reached the order memory's read address and
+seeds 1 and 2 missed `tx_clk`, while seed 4 met every clock; on grade 8 seeds
+1 and 3 meet every clock at `core_clk` 93.55 and 94.36 MHz
+(runs/grade7-routes-99a9c5d.md). Commit 7a60de1 keeps each of those reads on
+its own port. Every figure below names the run that made
 it, and each run record gives its commit.
 
 ### Met
@@ -253,17 +258,18 @@ it, and each run record gives its commit.
 
 ### Open
 
-Grade 8 is closed at release 1.1. Grade 7 meets every clock with hold on the
-committed seed of that release but on none of the other three seeds, so
-release 2.0 is not recorded. Commit 6912a39 shortens the paths that missed,
-and its RTL without the transmitter's count change meets every clock on
-grade-7 seeds 2 and 4, but its committed seed did not finish routing and the
-completion queue's record read still limits `tx_clk` on seed 3
-(runs/release-runs-cae9c42.md, runs/grade7-routes-6912a39.md). The hash
-unit misses its grade-7 out-of-context target, the flip-flops grow against
-release 1.0, and the page cap is met on the corpora but not guaranteed,
-because nothing bounds the cycles a page loses to bank conflicts. Everything
-open is in the known issues below.
+Grade 8 is closed at release 1.1. Grade 7 is not closed and release 2.0 is
+not recorded. The committed seed met every clock at release 1.1 but the
+other three seeds did not. Of the later commits, commit 99a9c5d meets every
+clock on grade-7 seed 4 and `core_clk` on every finished seed, but its
+committed seed misses `tx_clk` on the completion queue's pop, which commit
+7a60de1 takes off the memory read (runs/grade7-routes-99a9c5d.md). Commit
+7a60de1 passes every release check from a clean checkout, but its grade-7
+routes had not finished (runs/checks-7a60de1.md). The hash unit misses its
+grade-7 out-of-context target, the flip-flops grow against release 1.0, and
+the page cap is met on the corpora but not guaranteed, because nothing bounds
+the cycles a page loses to bank conflicts. Everything open is in the known
+issues below.
 
 ## Known issues
 
@@ -272,12 +278,12 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Met at release 1.1. From a clean checkout of commit cae9c42, seeds 1 to 4 all meet every clock with hold, `core_clk` 84.46 to 86.81 MHz against 75 (runs/release-runs-cae9c42.md). Every seed's worst `core_clk` path is an engine's issue decision into its command queue's count (11.52 to 11.84 ns), which commit 6912a39 shortens. Commit 6912a39 itself has no grade-8 route. |
+| Timing closure on grade 8 | Met at release 1.1. From a clean checkout of commit cae9c42, seeds 1 to 4 all meet every clock with hold, `core_clk` 84.46 to 86.81 MHz against 75 (runs/release-runs-cae9c42.md). Every seed's worst `core_clk` path is an engine's issue decision into its command queue's count (11.52 to 11.84 ns), which commit 6912a39 shortens. Commit 99a9c5d meets every clock with hold on grade-8 seeds 1 and 3, `core_clk` 93.55 and 94.36 MHz, its worst path an engine's issue decision through its literal read ready bits into the output unit (runs/grade7-routes-99a9c5d.md). |
 | Routing effort | Met, slowly. router1 finishes all four grade-8 seeds of commit cae9c42 in 7,087 to 14,381 seconds with up to sixteen nextpnr runs and simulations sharing the 15 cores, against 3,967 to 5,553 seconds for release 1.0, and the grade-7 seeds in 8,065 to 11,031 seconds (runs/release-runs-cae9c42.md). The earlier revision-3 netlists stalled, which runs/routing-cause-rev3.md and runs/congestion-map-c8760d6.md trace to the hash banks' result gathering and the spread of the output units' block RAMs, both changed in commit e1fa016. The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
-| Grade 7 | Not closed. From a clean checkout of commit cae9c42, seed 1 meets every clock with hold on grade 7 (`core_clk` 75.41 MHz, `rx_clk` 135.63, `tx_clk` 131.68), but seeds 2, 3 and 4 miss `core_clk` at 74.60, 73.83 and 69.68 MHz, on the engine's command queue count (seeds 2 and 3) and the output unit's literal read grant (seed 4), and seeds 2 and 3 miss `tx_clk` at 119.82 and 120.11 MHz (runs/release-runs-cae9c42.md). Commit 6912a39 shortens those paths without changing a port cycle, and its placements on grade 7 estimate `core_clk` at 64.00 to 70.48 MHz against 49.09 to 62.62 for commit cae9c42. Its RTL without the transmitter's count change (commit 2907840) routes seeds 2, 3 and 4 to `core_clk` 86.15, 78.08 and 79.59 MHz, and seeds 2 and 4 meet every clock with hold, but seed 3 misses `tx_clk` at 121.67 MHz on the completion queue's record read, and seed 1, the committed seed, stalled with about 16,800 arcs left after 10,900 seconds and was stopped. The routes of commit 6912a39's own tree (commit 79db518) were stopped unfinished (runs/grade7-routes-6912a39.md). Commit 99a9c5d takes the completion queue's record read, which limits `tx_clk` on seed 2 of commit cae9c42 and seed 3 of commit 2907840, out of the transmitter's `tx_clk` paths (runs/tx-paths-grade7.md). The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The grade-7 flash image is assembled from the routed configuration of seed 1, but release 2.0 is not recorded. |
-| Transmit and receive clocks | Met on grade 8 on every seed of release 1.1: `rx_clk` 141.08 to 155.09 MHz and `tx_clk` 141.76 to 150.06 MHz against 125, hold included. On grade 7 `rx_clk` is met on every finished seed (130.50 to 135.63 MHz) and `tx_clk` on seed 1 (131.68 MHz) but not on seeds 2 and 3 (119.82 and 120.11 MHz), on the completion queue's record read into the transmitter's issue logic and on the synchronized link level into the payload FIFO's count (runs/release-runs-cae9c42.md). Commit 6912a39 selects the FIFO's count with the pop last; its routes are in runs/grade7-routes-6912a39.md. Commit 99a9c5d registers the queue's head index and length a cycle ahead (runs/tx-paths-grade7.md). |
+| Grade 7 | Not closed. From a clean checkout of commit cae9c42, seed 1 meets every clock with hold on grade 7 (`core_clk` 75.41 MHz, `rx_clk` 135.63, `tx_clk` 131.68), but seeds 2, 3 and 4 miss `core_clk` at 74.60, 73.83 and 69.68 MHz, on the engine's command queue count (seeds 2 and 3) and the output unit's literal read grant (seed 4), and seeds 2 and 3 miss `tx_clk` at 119.82 and 120.11 MHz (runs/release-runs-cae9c42.md). Commit 6912a39 shortens those paths without changing a port cycle, and its placements on grade 7 estimate `core_clk` at 64.00 to 70.48 MHz against 49.09 to 62.62 for commit cae9c42. Its RTL without the transmitter's count change (commit 2907840) routes seeds 2, 3 and 4 to `core_clk` 86.15, 78.08 and 79.59 MHz, and seeds 2 and 4 meet every clock with hold, but seed 3 misses `tx_clk` at 121.67 MHz on the completion queue's record read, and seed 1, the committed seed, stalled with about 16,800 arcs left after 10,900 seconds and was stopped. The routes of commit 6912a39's own tree (commit 79db518) were stopped unfinished (runs/grade7-routes-6912a39.md). Commit 99a9c5d takes the completion queue's record read, which limits `tx_clk` on seed 2 of commit cae9c42 and seed 3 of commit 2907840, out of the transmitter's `tx_clk` paths (runs/tx-paths-grade7.md). The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The grade-7 flash image is assembled from the routed configuration of seed 1, but release 2.0 is not recorded. Commit 1f615fe (the RTL of commit 6912a39) routed seed 1 to `core_clk` 88.65 MHz but missed `rx_clk` (120.25) and `tx_clk` (122.53) on routing-dominated paths in the framer and the gearbox, and seeds 2 to 4 stopped with 13,563 to 15,753 arcs left after 11,150 seconds. Commit 99a9c5d met `core_clk` on seeds 1, 2 and 4 (79.55, 81.79 and 86.53 MHz) and `rx_clk` on all three, and seed 4 met every clock with hold, but seeds 1 and 2 missed `tx_clk` at 111.42 and 112.66 MHz, where the completion queue's pop reached the order memory's read address; seed 3 stopped with 36,837 arcs left (runs/grade7-routes-99a9c5d.md). Commit 7a60de1 keeps each read on its own port. Its placements estimate `core_clk` at 69.36 to 71.94 MHz on seeds 1 to 4, and its routes had not finished when these figures were written (runs/checks-7a60de1.md). |
+| Transmit and receive clocks | Met on grade 8 on every seed of release 1.1: `rx_clk` 141.08 to 155.09 MHz and `tx_clk` 141.76 to 150.06 MHz against 125, hold included. On grade 7 `rx_clk` is met on every finished seed (130.50 to 135.63 MHz) and `tx_clk` on seed 1 (131.68 MHz) but not on seeds 2 and 3 (119.82 and 120.11 MHz), on the completion queue's record read into the transmitter's issue logic and on the synchronized link level into the payload FIFO's count (runs/release-runs-cae9c42.md). Commit 6912a39 selects the FIFO's count with the pop last; its routes are in runs/grade7-routes-6912a39.md. Commit 99a9c5d registers the queue's head index and length a cycle ahead (runs/tx-paths-grade7.md). On commit 99a9c5d `tx_clk` is missed at 111.42 and 112.66 MHz on grade-7 seeds 1 and 2 on the queue's pop into the order memory's read address, and met at 125.68 MHz on seed 4 on the same path; commit 7a60de1 takes the pop off the read (runs/grade7-routes-99a9c5d.md). |
 | Held data crossings | Within their bounds on every route of release 1.1: the largest held-word paths are 5.96 to 6.60 ns from `rx_clk` into `core_clk` and 3.79 to 4.09 ns from `core_clk` into `tx_clk` on grade 8, and 6.94 to 7.48 ns and 4.35 to 5.19 ns on grade 7, against 8 ns (runs/release-runs-cae9c42.md). The grade-7 margin into `core_clk` is 0.52 ns on seed 1. |
-| Design size | Met in LUT equivalents, not in flip-flops. On commit e1fa016 the whole design takes 63,862 LUT equivalents against 64,230 at release 1.0 (-0.6%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,776 against 19,499 (+1.4%), output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,975 logic cells (83%). The flip-flops grew from 40,811 to 47,777 (+17.1%), the registers of revision 3's hops (runs/checks-e1fa016.md). On commit 6912a39 the whole design takes 64,051 LUT equivalents (-0.3%), the engines 25,168 (+1.4%), the output units 10,712 and the transmitter group 3,703 (+0.5%), with 48,377 flip-flops (+18.5%), the 600 more being the engines' registered store writes (runs/grade7-routes-6912a39.md). No function was cut and nothing was padded. |
+| Design size | Met in LUT equivalents, not in flip-flops. On commit e1fa016 the whole design takes 63,862 LUT equivalents against 64,230 at release 1.0 (-0.6%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,776 against 19,499 (+1.4%), output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,975 logic cells (83%). The flip-flops grew from 40,811 to 47,777 (+17.1%), the registers of revision 3's hops (runs/checks-e1fa016.md). On commit 6912a39 the whole design takes 64,051 LUT equivalents (-0.3%), the engines 25,168 (+1.4%), the output units 10,712 and the transmitter group 3,703 (+0.5%), with 48,377 flip-flops (+18.5%), the 600 more being the engines' registered store writes (runs/grade7-routes-6912a39.md). On commit 7a60de1 the whole design takes 64,065 LUT equivalents (-0.3%), the transmitter group 3,722 (+1.0%), with 48,398 flip-flops (+18.6%) (runs/checks-7a60de1.md). No function was cut and nothing was padded. |
 | Out-of-context targets | Not met on grade 7 for the hash unit, after three attempts. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 100.7 to 104.4 MHz on five seeds, with 0.7% margin on seed 1 (runs/ooc-engine-grade7-rev3.md), and 104.3 to 105.6 MHz on seeds 1 to 3 of commit 6912a39 (runs/engine-paths-grade7.md). The hash unit's first two attempts took the sweep's stale judgement and the queues' carry chains off its paths and reached 85.5 to 87.4 MHz alone and 76.7 to 85.6 MHz with the heads-first arbiter (runs/ooc-hash-grade7-rev3.md, runs/checks-c8760d6.md). The third compares each queue's entries against the next skip bound a cycle ahead, so no ring read or position carry chain is left between a register and the request wires, and reaches 93.3 and 98.3 MHz on seeds 1 and 3 (seed 2 did not finish placing in 33 minutes), at 700 more logic cells (runs/ooc-hash-grade7-third.md). Its worst paths now run through the bank arbiters and the grant OR into the queues' grant registers, from the grant registers into the arbiters' request registers, and inside the banks, each with about 8 ns of routing across the lookup region. The compares a cycle ahead put 12-bit carry chains on the engine-to-hash hop of the skip and request positions, which the out-of-context runs do not time. The transmitter reaches 169.6 to 175.0 MHz, the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |
 | Tag waits | Removed in the runs. With eight tags one page of `make fullrate` waited 9,374 cycles for `table_ready` and took 11,046 against the 5,234-cycle cap, because short zero and random pages spent a stream's tags within the two sweep passes, of about 13,800 cycles each, that free a tag. A stream now has 16 tags and a clean sweep read frees its slot, and neither `make fullrate`, `make hammer` nor `make saturate` has a page waiting for `table_ready`; the cycle model showed none at 120,000 pages a second, back to back or through the receiver's dispatch (runs/sweep-tags.md). Since heads are granted before seconds, one short page of the mixed corpus run back to back in the cycle model waits 4,219 cycles for `table_ready` and still ends within the cap (runs/saturate-cap-rev3.md). The latency derivation still does not cover such a wait, so a load that ends 16 pages a stream within two passes would again pass the cap. |
 | Saturation run | Passes since the banks serve every head before any second. Before, `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completed 128,131 pages a second with one page over the cap by its own cycles: pointer page 69943, 5,261 from its start and 5,271 in all, of which 1,128 were waits for credits after 373 refused heads against 144 on an average pointer page (runs/checks-813bea6.md). Its lookups fall on one bank 38% of the time, and so do those of a pointer page on another stream of its phase. Now the run completes 129,557 pages a second, the same page takes 5,111 cycles and no page passes the cap (runs/saturate-cap-rev3.md). |
