@@ -264,8 +264,10 @@ other three seeds did not. Of the later commits, commit 99a9c5d meets every
 clock on grade-7 seed 4 and `core_clk` on every finished seed, but its
 committed seed misses `tx_clk` on the completion queue's pop, which commit
 7a60de1 takes off the memory read (runs/grade7-routes-99a9c5d.md). Commit
-7a60de1 passes every release check from a clean checkout, but its grade-7
-routes had not finished (runs/checks-7a60de1.md). The hash unit misses its
+7a60de1 passes every release check from a clean checkout, and on grade 7 its
+seed 2 meets every clock with hold and seeds 3 and 4 meet `core_clk` but miss
+`tx_clk` on the output buffers' read data into the transmitter's CRC, while
+its committed seed had not finished routing (runs/checks-7a60de1.md). The hash unit misses its
 grade-7 out-of-context target, the flip-flops grow against release 1.0, and
 the page cap is met on the corpora but not guaranteed, because nothing bounds
 the cycles a page loses to bank conflicts. Everything open is in the known
@@ -280,8 +282,8 @@ here with its reason.
 |---|---|
 | Timing closure on grade 8 | Met at release 1.1. From a clean checkout of commit cae9c42, seeds 1 to 4 all meet every clock with hold, `core_clk` 84.46 to 86.81 MHz against 75 (runs/release-runs-cae9c42.md). Every seed's worst `core_clk` path is an engine's issue decision into its command queue's count (11.52 to 11.84 ns), which commit 6912a39 shortens. Commit 99a9c5d meets every clock with hold on grade-8 seeds 1 and 3, `core_clk` 93.55 and 94.36 MHz, its worst path an engine's issue decision through its literal read ready bits into the output unit (runs/grade7-routes-99a9c5d.md). |
 | Routing effort | Met, slowly. router1 finishes all four grade-8 seeds of commit cae9c42 in 7,087 to 14,381 seconds with up to sixteen nextpnr runs and simulations sharing the 15 cores, against 3,967 to 5,553 seconds for release 1.0, and the grade-7 seeds in 8,065 to 11,031 seconds (runs/release-runs-cae9c42.md). The earlier revision-3 netlists stalled, which runs/routing-cause-rev3.md and runs/congestion-map-c8760d6.md trace to the hash banks' result gathering and the spread of the output units' block RAMs, both changed in commit e1fa016. The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
-| Grade 7 | Not closed. From a clean checkout of commit cae9c42, seed 1 meets every clock with hold on grade 7 (`core_clk` 75.41 MHz, `rx_clk` 135.63, `tx_clk` 131.68), but seeds 2, 3 and 4 miss `core_clk` at 74.60, 73.83 and 69.68 MHz, on the engine's command queue count (seeds 2 and 3) and the output unit's literal read grant (seed 4), and seeds 2 and 3 miss `tx_clk` at 119.82 and 120.11 MHz (runs/release-runs-cae9c42.md). Commit 6912a39 shortens those paths without changing a port cycle, and its placements on grade 7 estimate `core_clk` at 64.00 to 70.48 MHz against 49.09 to 62.62 for commit cae9c42. Its RTL without the transmitter's count change (commit 2907840) routes seeds 2, 3 and 4 to `core_clk` 86.15, 78.08 and 79.59 MHz, and seeds 2 and 4 meet every clock with hold, but seed 3 misses `tx_clk` at 121.67 MHz on the completion queue's record read, and seed 1, the committed seed, stalled with about 16,800 arcs left after 10,900 seconds and was stopped. The routes of commit 6912a39's own tree (commit 79db518) were stopped unfinished (runs/grade7-routes-6912a39.md). Commit 99a9c5d takes the completion queue's record read, which limits `tx_clk` on seed 2 of commit cae9c42 and seed 3 of commit 2907840, out of the transmitter's `tx_clk` paths (runs/tx-paths-grade7.md). The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The grade-7 flash image is assembled from the routed configuration of seed 1, but release 2.0 is not recorded. Commit 1f615fe (the RTL of commit 6912a39) routed seed 1 to `core_clk` 88.65 MHz but missed `rx_clk` (120.25) and `tx_clk` (122.53) on routing-dominated paths in the framer and the gearbox, and seeds 2 to 4 stopped with 13,563 to 15,753 arcs left after 11,150 seconds. Commit 99a9c5d met `core_clk` on seeds 1, 2 and 4 (79.55, 81.79 and 86.53 MHz) and `rx_clk` on all three, and seed 4 met every clock with hold, but seeds 1 and 2 missed `tx_clk` at 111.42 and 112.66 MHz, where the completion queue's pop reached the order memory's read address; seed 3 stopped with 36,837 arcs left (runs/grade7-routes-99a9c5d.md). Commit 7a60de1 keeps each read on its own port. Its placements estimate `core_clk` at 69.36 to 71.94 MHz on seeds 1 to 4, and its routes had not finished when these figures were written (runs/checks-7a60de1.md). |
-| Transmit and receive clocks | Met on grade 8 on every seed of release 1.1: `rx_clk` 141.08 to 155.09 MHz and `tx_clk` 141.76 to 150.06 MHz against 125, hold included. On grade 7 `rx_clk` is met on every finished seed (130.50 to 135.63 MHz) and `tx_clk` on seed 1 (131.68 MHz) but not on seeds 2 and 3 (119.82 and 120.11 MHz), on the completion queue's record read into the transmitter's issue logic and on the synchronized link level into the payload FIFO's count (runs/release-runs-cae9c42.md). Commit 6912a39 selects the FIFO's count with the pop last; its routes are in runs/grade7-routes-6912a39.md. Commit 99a9c5d registers the queue's head index and length a cycle ahead (runs/tx-paths-grade7.md). On commit 99a9c5d `tx_clk` is missed at 111.42 and 112.66 MHz on grade-7 seeds 1 and 2 on the queue's pop into the order memory's read address, and met at 125.68 MHz on seed 4 on the same path; commit 7a60de1 takes the pop off the read (runs/grade7-routes-99a9c5d.md). |
+| Grade 7 | Not closed. From a clean checkout of commit cae9c42, seed 1 meets every clock with hold on grade 7 (`core_clk` 75.41 MHz, `rx_clk` 135.63, `tx_clk` 131.68), but seeds 2, 3 and 4 miss `core_clk` at 74.60, 73.83 and 69.68 MHz, on the engine's command queue count (seeds 2 and 3) and the output unit's literal read grant (seed 4), and seeds 2 and 3 miss `tx_clk` at 119.82 and 120.11 MHz (runs/release-runs-cae9c42.md). Commit 6912a39 shortens those paths without changing a port cycle, and its placements on grade 7 estimate `core_clk` at 64.00 to 70.48 MHz against 49.09 to 62.62 for commit cae9c42. Its RTL without the transmitter's count change (commit 2907840) routes seeds 2, 3 and 4 to `core_clk` 86.15, 78.08 and 79.59 MHz, and seeds 2 and 4 meet every clock with hold, but seed 3 misses `tx_clk` at 121.67 MHz on the completion queue's record read, and seed 1, the committed seed, stalled with about 16,800 arcs left after 10,900 seconds and was stopped. The routes of commit 6912a39's own tree (commit 79db518) were stopped unfinished (runs/grade7-routes-6912a39.md). Commit 99a9c5d takes the completion queue's record read, which limits `tx_clk` on seed 2 of commit cae9c42 and seed 3 of commit 2907840, out of the transmitter's `tx_clk` paths (runs/tx-paths-grade7.md). The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The grade-7 flash image is assembled from the routed configuration of seed 1, but release 2.0 is not recorded. Commit 1f615fe (the RTL of commit 6912a39) routed seed 1 to `core_clk` 88.65 MHz but missed `rx_clk` (120.25) and `tx_clk` (122.53) on routing-dominated paths in the framer and the gearbox, and seeds 2 to 4 stopped with 13,563 to 15,753 arcs left after 11,150 seconds. Commit 99a9c5d met `core_clk` on seeds 1, 2 and 4 (79.55, 81.79 and 86.53 MHz) and `rx_clk` on all three, and seed 4 met every clock with hold, but seeds 1 and 2 missed `tx_clk` at 111.42 and 112.66 MHz, where the completion queue's pop reached the order memory's read address; seed 3 stopped with 36,837 arcs left (runs/grade7-routes-99a9c5d.md). Commit 7a60de1 keeps each read on its own port. From a clean checkout its seed 2 meets every clock with hold on grade 7 (`core_clk` 86.47 MHz, `rx_clk` 131.70, `tx_clk` 131.22), seeds 3 and 4 meet `core_clk` (85.02, 86.39) and `rx_clk` but miss `tx_clk` at 115.00 and 122.32 MHz on an output buffer's block RAM output register through the transmitter's engine select into its CRC data register (7 ns of routing), and seed 1, the committed seed, was stopped with 10,180 arcs left after 9,599 seconds of routing (runs/checks-7a60de1.md). |
+| Transmit and receive clocks | Met on grade 8 on every seed of release 1.1: `rx_clk` 141.08 to 155.09 MHz and `tx_clk` 141.76 to 150.06 MHz against 125, hold included. On grade 7 `rx_clk` is met on every finished seed (130.50 to 135.63 MHz) and `tx_clk` on seed 1 (131.68 MHz) but not on seeds 2 and 3 (119.82 and 120.11 MHz), on the completion queue's record read into the transmitter's issue logic and on the synchronized link level into the payload FIFO's count (runs/release-runs-cae9c42.md). Commit 6912a39 selects the FIFO's count with the pop last; its routes are in runs/grade7-routes-6912a39.md. Commit 99a9c5d registers the queue's head index and length a cycle ahead (runs/tx-paths-grade7.md). On commit 99a9c5d `tx_clk` is missed at 111.42 and 112.66 MHz on grade-7 seeds 1 and 2 on the queue's pop into the order memory's read address, and met at 125.68 MHz on seed 4 on the same path; commit 7a60de1 takes the pop off the read (runs/grade7-routes-99a9c5d.md). On commit 7a60de1 no finished grade-7 seed's worst `tx_clk` path runs through the queue; seed 2 meets `tx_clk` at 131.22 MHz, and seeds 3 and 4 miss it at 115.00 and 122.32 MHz on an output buffer's read data through the transmitter's engine select into its CRC data register, which has no fix yet (runs/checks-7a60de1.md). |
 | Held data crossings | Within their bounds on every route of release 1.1: the largest held-word paths are 5.96 to 6.60 ns from `rx_clk` into `core_clk` and 3.79 to 4.09 ns from `core_clk` into `tx_clk` on grade 8, and 6.94 to 7.48 ns and 4.35 to 5.19 ns on grade 7, against 8 ns (runs/release-runs-cae9c42.md). The grade-7 margin into `core_clk` is 0.52 ns on seed 1. |
 | Design size | Met in LUT equivalents, not in flip-flops. On commit e1fa016 the whole design takes 63,862 LUT equivalents against 64,230 at release 1.0 (-0.6%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,776 against 19,499 (+1.4%), output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,975 logic cells (83%). The flip-flops grew from 40,811 to 47,777 (+17.1%), the registers of revision 3's hops (runs/checks-e1fa016.md). On commit 6912a39 the whole design takes 64,051 LUT equivalents (-0.3%), the engines 25,168 (+1.4%), the output units 10,712 and the transmitter group 3,703 (+0.5%), with 48,377 flip-flops (+18.5%), the 600 more being the engines' registered store writes (runs/grade7-routes-6912a39.md). On commit 7a60de1 the whole design takes 64,065 LUT equivalents (-0.3%), the transmitter group 3,722 (+1.0%), with 48,398 flip-flops (+18.6%) (runs/checks-7a60de1.md). No function was cut and nothing was padded. |
 | Out-of-context targets | Not met on grade 7 for the hash unit, after three attempts. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 100.7 to 104.4 MHz on five seeds, with 0.7% margin on seed 1 (runs/ooc-engine-grade7-rev3.md), and 104.3 to 105.6 MHz on seeds 1 to 3 of commit 6912a39 (runs/engine-paths-grade7.md). The hash unit's first two attempts took the sweep's stale judgement and the queues' carry chains off its paths and reached 85.5 to 87.4 MHz alone and 76.7 to 85.6 MHz with the heads-first arbiter (runs/ooc-hash-grade7-rev3.md, runs/checks-c8760d6.md). The third compares each queue's entries against the next skip bound a cycle ahead, so no ring read or position carry chain is left between a register and the request wires, and reaches 93.3 and 98.3 MHz on seeds 1 and 3 (seed 2 did not finish placing in 33 minutes), at 700 more logic cells (runs/ooc-hash-grade7-third.md). Its worst paths now run through the bank arbiters and the grant OR into the queues' grant registers, from the grant registers into the arbiters' request registers, and inside the banks, each with about 8 ns of routing across the lookup region. The compares a cycle ahead put 12-bit carry chains on the engine-to-hash hop of the skip and request positions, which the out-of-context runs do not time. The transmitter reaches 169.6 to 175.0 MHz, the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |

@@ -86,3 +86,40 @@ top-level bench alone and the second adds the unit benches:
 The four grade-7 seeds were placed in the floorplan of doc/floorplan.rst. The
 placer estimated `core_clk` at 69.36, 71.94, 71.16 and 70.76 MHz on seeds 1
 to 4, against 68.35, 65.01, 70.45 and 68.69 for commit 99a9c5d.
+The routes ran side by side with router1, at most four nextpnr runs sharing
+the cores after the routes of runs/grade7-routes-99a9c5d.md ended.
+
+| Seed | Placed `core_clk` | `core_clk` (75) | `rx_clk` (125) | `tx_clk` (125) | `osc_clk` (25) | Hold | Router time (s) |
+|---:|---:|---:|---:|---:|---:|---|---:|
+| 1 | 69.36 | stopped with 10,180 arcs left | | | | | 9,599 |
+| 2 | 71.94 | 86.47 | 131.70 | 131.22 | 88.66 | no violation | 6,974 |
+| 3 | 71.16 | 85.02 | 129.94 | 115.00, missed | 89.24 | no violation | 9,179 |
+| 4 | 70.76 | 86.39 | 132.56 | 122.32, missed | 90.11 | no violation | 8,076 |
+
+Figures in MHz. Seed 2 meets every clock with hold on grade 7, and every
+finished seed meets `core_clk` and `rx_clk`. The route of seed 1, the
+committed seed, had not finished when the runs were stopped, so grade 7 is
+not closed on this commit and release 2.0 is not recorded. Every finished
+seed passed the pin and crossing checks, with the largest crossings 6.95 to
+7.24 ns from `rx_clk` into `core_clk` and 4.36 to 4.42 ns from `core_clk`
+into `tx_clk`, against 8 ns.
+
+No finished seed's worst `tx_clk` path runs through the completion queue. On
+seeds 3 and 4 it runs from an output buffer's block RAM output register
+through the transmitter's one-hot engine select of the read data into its CRC
+data register, with most of it routing across the device:
+
+    clk-to-q  0.84  0.84 Source engines[6].packer.buffer.gen_slot[0].gen_half[0].block.DOB16
+    setup     0.00  8.70 Source transmitter.crc_data_TRELLIS_FF_Q_35.M
+    1.67 ns logic, 7.03 ns routing
+
+The same path is the worst on seed 2, at 7.62 ns. The worst `core_clk` path
+of every finished seed is an engine's issue decision through its literal read
+ready bits into the output unit (11.56 ns on seed 2, 8.82 ns of it routing).
+
+## Not run
+
+The route of seed 1 did not finish, so `make bitstream SPEED=7 SEED=1` and
+`make flash-image SPEED=7 SEED=1` were not run on this commit, and no grade-8
+route of this commit was made. No per-unit count after placement was taken,
+because nextpnr reports packed totals only. No board was programmed.
