@@ -299,10 +299,19 @@ module link_tx (
   assign issue      = prepared && !issue_done && (occupancy < 5'd14);
   assign issue_last = words_issued == words_last;
 
+  // The read data crosses the device from the far engines' buffers, so the
+  // select is held to two LUT levels: each kept pair term takes two engines'
+  // selects and bits, and the last level ORs the four terms. Left to itself,
+  // ABC maps most bits three levels deep.
+  (* keep *) logic [lzo_pkg::STREAMS/2-1:0][63:0] read_pair;
+
   always_comb begin
+    for (int pair = 0; pair < lzo_pkg::STREAMS / 2; pair++)
+      read_pair[pair] = ({64{frame_select[2*pair]}} & output_read_data[2*pair]) |
+                        ({64{frame_select[2*pair+1]}} & output_read_data[2*pair+1]);
     read_data = '0;
-    for (int engine = 0; engine < lzo_pkg::STREAMS; engine++)
-      read_data = read_data | ({64{frame_select[engine]}} & output_read_data[engine]);
+    for (int pair = 0; pair < lzo_pkg::STREAMS / 2; pair++)
+      read_data = read_data | read_pair[pair];
   end
 
   // Payload FIFO
