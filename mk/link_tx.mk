@@ -61,3 +61,35 @@ link-tx-selftest: $(LINK_TX_BUILD)/Vtb_link_tx
 	  && grep -q "FAIL: eight engines posting in one cycle" $(LINK_TX_BUILD)/selftest.log; \
 	then echo "link-tx-selftest: both completion queue tests reject a post held until taken"; \
 	else echo "link-tx-selftest: FAIL: a post held until taken was not caught (log $(LINK_TX_BUILD)/selftest.log)"; exit 1; fi
+
+# The transmitter selects the output buffers' words in two LUT levels, the
+# far engines' words crossing most of the device in that cycle. The check
+# counts the levels in the unit's netlist, and its self-test plants a copy
+# without the kept pair terms, which ABC maps three levels deep.
+LINK_TX_LEVEL_SOURCES := rtl/pkg/lzo_pkg.sv rtl/common/sync_bit.sv rtl/link/tx_gearbox.sv
+LINK_TX_LEVELS := $(LINK_TX_BUILD)/levels
+
+.PHONY: tx-read-levels tx-read-levels-selftest
+
+tx-read-levels: $(LINK_TX_LEVEL_SOURCES) rtl/link/link_tx.sv flow/lut_levels.py
+	@mkdir -p $(LINK_TX_LEVELS)
+	yosys -q -l $(LINK_TX_LEVELS)/synth.log -p "read_verilog -sv $(LINK_TX_LEVEL_SOURCES) rtl/link/link_tx.sv; \
+	  synth_ecp5 -top link_tx -nowidelut -json $(LINK_TX_LEVELS)/link_tx.json"
+	python3 flow/lut_levels.py $(LINK_TX_LEVELS)/link_tx.json link_tx output_read_data 2
+
+tx-read-levels-selftest: $(LINK_TX_LEVEL_SOURCES) rtl/link/link_tx.sv flow/lut_levels.py
+	@mkdir -p $(LINK_TX_LEVELS)/planted
+	sed 's/(\* keep \*) logic \[lzo_pkg::STREAMS\/2-1:0\]/logic [lzo_pkg::STREAMS\/2-1:0]/' rtl/link/link_tx.sv \
+	  > $(LINK_TX_LEVELS)/planted/link_tx.sv
+	@if cmp -s rtl/link/link_tx.sv $(LINK_TX_LEVELS)/planted/link_tx.sv; then \
+	  echo "tx-read-levels-selftest: FAIL: the kept pair terms were not found to plant the fault"; exit 1; fi
+	yosys -q -l $(LINK_TX_LEVELS)/planted/synth.log -p "read_verilog -sv $(LINK_TX_LEVEL_SOURCES) \
+	  $(LINK_TX_LEVELS)/planted/link_tx.sv; synth_ecp5 -top link_tx -nowidelut -json $(LINK_TX_LEVELS)/planted/link_tx.json"
+	@if python3 flow/lut_levels.py $(LINK_TX_LEVELS)/planted/link_tx.json link_tx output_read_data 2 \
+	  > $(LINK_TX_LEVELS)/planted/levels.txt 2>&1; then \
+	  cat $(LINK_TX_LEVELS)/planted/levels.txt; \
+	  echo "tx-read-levels-selftest: FAIL: the select without kept terms passed"; exit 1; fi
+	@cat $(LINK_TX_LEVELS)/planted/levels.txt
+	@grep -q "FAIL: output_read_data lies 3 LUT levels" $(LINK_TX_LEVELS)/planted/levels.txt \
+	  || { echo "tx-read-levels-selftest: FAIL: the planted select failed for another reason"; exit 1; }
+	@echo "tx-read-levels-selftest: the select without kept terms is rejected"

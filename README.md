@@ -54,6 +54,7 @@ which you can make a link to a cache folder.
 | `make xcheck-top` | Icarus four-state run of the top level through reset | yes |
 | `make netlist-ram-test` | block RAM netlist model against the RTL memories | yes |
 | `make netlist-unit-test` | output unit, transmitter, completion queue and snapshot units in lock step with their own netlists, with a planted fault and the completion bench's three broken port rules (`netlist-unit-selftest`) | yes |
+| `make tx-read-levels`, `make tx-read-levels-selftest` | the transmitter's read-data select within two LUT levels of the output buffers' words in the unit's netlist, and a copy without the kept terms rejected | yes |
 | `make flash-selftest` | the flash image check rejects a flipped golden byte and a wrong jump | yes |
 | `make mutation-test` | planted faults in copies of the design, each must be caught | yes |
 | `make model` | Murphi protocol and pipeline models | no |
