@@ -1476,7 +1476,11 @@ register loads in every ``tx_clk`` cycle and is never reset, so a word read
 stays there until its slot is read again. The parity flag trails its data by a
 cycle, because each byte of both slots is checked from that register and the
 answering slot's result is kept. The transmitter registers the word and checks
-the flag in the following cycle, together with the registered word.
+the flag in the following cycle, together with the registered word. It
+selects the answering engine's word with its one-hot copy of the frame's
+engine in two LUT levels, four kept terms of two engines each and their OR,
+because the word of the farthest engine crosses most of the device in that
+cycle (runs/tx-read-select.md).
 ``completion_repost`` is tied low because the completion queue keeps its own
 record for each output slot and queues the unsent ones again after a transmit
 reset. Each completion not yet freed is then queued once.
