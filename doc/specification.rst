@@ -1521,6 +1521,10 @@ high, and may take any value while it is low. The transmitter (ports
 step from ``tx_entry_valid`` and takes the fields in the next cycle, and the
 flag is still high then, because only a removed head or a transmit reset
 lowers it. It raises ``tx_entry_done`` only at the end of a frame it took.
+The pulse lasts one cycle, comes only while ``tx_entry_valid`` is high, and
+comes no earlier than the sixth cycle in which its entry is at the head with
+the flag high, because a completion frame takes at least its ``START`` word,
+four words of header and its end word.
 
 .. list-table:: ``resync_snapshot``
    :header-rows: 1

@@ -10,8 +10,9 @@ UNIT_NETLIST_SOURCES_snapshot_slice := rtl/link/snapshot_slice.sv
 UNIT_NETLIST_SOURCES_resync_snapshot := rtl/link/resync_snapshot.sv
 UNIT_NETLIST_SEED ?= $(SEED)
 
-# The completion queue's bench checks its own stimulus against the port rules.
-UNIT_NETLIST_CHECKS_completion_queue := tb/netlist/completion_port_check.sv
+# The completion queue's bench checks its own stimulus against the port rules
+# of the output units and of the transmitter.
+UNIT_NETLIST_CHECKS_completion_queue := tb/netlist/completion_port_check.sv tb/netlist/entry_done_check.sv
 
 # Each netlist is made by the flow's synthesis steps, with the hierarchy kept
 # and flattened afterwards, and simulated on the same cell models as the
@@ -54,17 +55,19 @@ netlist-unit-test: $(foreach unit,$(UNIT_NETLIST_NAMES),$(UNIT_NETLIST_BUILD)/$(
 
 # The completion queue's bench must catch its own stimulus when it breaks a
 # port rule on purpose: a post into a slot not yet freed, a post before the
-# last one's taken pulse, or a completion word changed between posts. The
-# queue's own check can stop a held post before the bench's closing line.
-UNIT_NETLIST_BROKEN_RULES := held early words
+# last one's taken pulse, a completion word changed between posts, a done
+# pulse while tx_entry_valid is low, a done pulse held for two cycles, a
+# frame ended too soon, or a done pulse during a transmit reset. The queue's
+# own checks can stop a held post before the bench's closing line.
+UNIT_NETLIST_BROKEN_RULES := held early words empty doubled soon reset
 
 netlist-unit-rule-selftest: $(UNIT_NETLIST_BUILD)/completion_queue/lockstep
 	@for rule in $(UNIT_NETLIST_BROKEN_RULES); do \
 	  log=$(UNIT_NETLIST_BUILD)/completion_queue/break-$$rule.log; \
 	  timeout 600 $< +seed=$(UNIT_NETLIST_SEED) +break=$$rule > $$log 2>&1; status=$$?; \
-	  grep -m 1 "FAIL: completion port rule" $$log; grep "port rule violations\|posted again" $$log; \
+	  grep -m 1 "FAIL: completion port rule" $$log; grep "port rule violations\|rtl: completion_queue:" $$log; \
 	  if grep -q "FAIL: completion port rule" $$log && { grep -q "^0 passed, 1 failed$$" $$log || \
-	    { test $$status != 0 && grep -q "posted again while still held" $$log; }; }; \
+	    { test $$status != 0 && grep -q "Assertion failed in lockstep_completion_queue.rtl: completion_queue:" $$log; }; }; \
 	  then echo "netlist-unit-rule-selftest: the broken $$rule rule was caught"; \
 	  else echo "netlist-unit-rule-selftest: FAIL: the broken $$rule rule passed"; exit 1; fi; done
 

@@ -57,7 +57,7 @@ UNITS = {
         "guards": {"snapshot_occupied": "!rtl_snapshot_request && !snapshot_acknowledge"},
     },
     "completion_queue": {
-        "duration": 300000,
+        "duration": 1200000,
         # A core reset request resets both sides of the queue, and a transmit
         # reset request only the crossing, as the reset supervisor does. Each
         # reset is released up to 15 ns after its request ends, standing in
@@ -65,15 +65,26 @@ UNITS = {
         "resets": ["core_reset", "core_crossing_reset", "tx_crossing_reset", "tx_core_reset"],
         "reset_requests": {
             "core_request": (0.00001, ["core_reset", "core_crossing_reset", "tx_crossing_reset", "tx_core_reset"]),
-            "transmit_request": (0.00002, ["core_crossing_reset", "tx_crossing_reset"]),
+            "transmit_request": (0.00005, ["core_crossing_reset", "tx_crossing_reset"]),
         },
-        "inputs": {
-            "tx_entry_done": (0.1, 0.3),
-        },
-        # The output units' ports follow their rules, so posts and words
-        # come from a driver block and a checker watches them.
-        "driver": "completion_driver",
-        "post_rate": 0.3,
+        "inputs": {},
+        # The output units' and the transmitter's ports follow their rules,
+        # so posts, words and done pulses come from driver blocks, and
+        # checkers watch them.
+        "drivers": ["completion_driver", "entry_done_driver"],
+        # Posts come in busy and quiet spells, so that the queue also drains
+        # to empty. Each core_clk cycle may change the spell.
+        "post_rates": [0.3, 0.01],
+        "post_spell_change": 0.0005,
+        # A completion frame is at least its START word, four header words
+        # and its end word. The frame pace changes with a chance per tx_clk
+        # cycle between short frames, which drain the queue, mixed ones, and
+        # long ones up to a full-size frame and its gap, which fill it. The
+        # shares are percentages of the pace changes.
+        "frame_minimum": 6,
+        "frame_spread": [4, 40, 900],
+        "pace_change": 0.0005,
+        "pace_shares": [50, 35, 15],
         # The transmitter reads the entry fields only while the valid flag
         # is high, so they are compared only then.
         "qualified": {"tx_entry_valid": ["tx_entry_engine", "tx_entry_slot", "tx_entry_page_id",
@@ -113,7 +124,9 @@ def completion_driver(config, widths, emit_declaration, emit_drive, emit_report)
     emit_declaration(f"  logic [{streams - 1}:0] post_outstanding = '0;")
     emit_declaration(f"  logic [{2 * streams - 1}:0] slot_busy = '0;")
     emit_declaration("  logic core_clk_seen = 1'b0;")
-    emit_declaration("  string break_rule = \"\";")
+    emit_declaration("  logic post_quiet = 1'b0;")
+    emit_declaration(f"  real post_rate = {config['post_rates'][0]};")
+    emit_declaration("  int quiet_cycles = 0;")
     emit_declaration("  int posts = 0;")
     emit_declaration("  int core_cycles = 0;")
     emit_declaration("  int every_slot_busy = 0;")
@@ -137,6 +150,9 @@ def completion_driver(config, widths, emit_declaration, emit_drive, emit_report)
     emit_drive("      slot_busy        = '0;")
     emit_drive("    end else if (core_clk && !core_clk_seen) begin")
     emit_drive("      core_cycles++;")
+    emit_drive(f"      if (chance({config['post_spell_change']})) post_quiet = $urandom % 2;")
+    emit_drive(f"      post_rate = post_quiet ? {config['post_rates'][1]} : {config['post_rates'][0]};")
+    emit_drive("      if (post_quiet) quiet_cycles++;")
     emit_drive("      completion_post  = '0;")
     emit_drive("      post_outstanding = post_outstanding & ~last_completion_taken;")
     emit_drive("      slot_busy        = slot_busy & ~last_output_slot_free;")
@@ -148,7 +164,7 @@ def completion_driver(config, widths, emit_declaration, emit_drive, emit_report)
     emit_drive("        if (break_rule == \"words\" && chance(0.001))")
     emit_drive("          completion_crc[32*engine +: 32] = $urandom;")
     emit_drive("        if (post_outstanding[engine] && break_rule != \"early\") continue;")
-    emit_drive(f"        if (free_slots == 2'b00 || !chance({config['post_rate']})) continue;")
+    emit_drive("        if (free_slots == 2'b00 || !chance(post_rate)) continue;")
     emit_drive("        slot = free_slots == 2'b11 ? 1'($urandom % 2) : free_slots[1];")
     emit_drive("        completion_post[engine]       = 1'b1;")
     emit_drive("        completion_slot[engine]       = slot;")
@@ -166,6 +182,7 @@ def completion_driver(config, widths, emit_declaration, emit_drive, emit_report)
 
     emit_report("    $display(\"lockstep completion_queue: %0d posts in %0d core_clk cycles, every slot busy in %0d\",")
     emit_report("             posts, core_cycles, every_slot_busy);")
+    emit_report("    $display(\"lockstep completion_queue: %0d core_clk cycles in quiet spells of posts\", quiet_cycles);")
     emit_report("    if (rule_violations != 0) begin")
     emit_report("      $display(\"lockstep completion_queue: FAIL: %0d port rule violations in the stimulus\", rule_violations);")
     emit_report("      differences += rule_violations;")
@@ -174,7 +191,89 @@ def completion_driver(config, widths, emit_declaration, emit_drive, emit_report)
             "completion_length", "completion_crc"]
 
 
-DRIVERS = {"completion_driver": completion_driver}
+# The transmitter's done pulse for the queue's head entry, by its rule: one
+# cycle, only while tx_entry_valid is high, and only once the entry has been
+# at the head for a frame's length, drawn at or above the shortest frame. A
+# transmit reset also resets the transmitter, so it ends the frame without a
+# pulse. +break=empty pulses with the valid flag low, +break=doubled holds a
+# pulse for two cycles, +break=soon ends frames too early and +break=reset
+# pulses during a transmit reset, for the checker's self-test. The checker,
+# tb/netlist/entry_done_check.sv, watches the same ports.
+def entry_done_driver(config, widths, emit_declaration, emit_drive, emit_report):
+    minimum = config["frame_minimum"]
+    spread = config["frame_spread"]
+    shares = config["pace_shares"]
+    emit_declaration("  logic tx_clk_seen = 1'b0;")
+    emit_declaration("  int head_cycles = 0;")
+    emit_declaration("  int frame_cycles = 0;")
+    emit_declaration("  int frame_pace = 0;")
+    emit_declaration("  int pace_draw;")
+    emit_declaration("  int done_pulses = 0;")
+    emit_declaration("  int tx_cycles = 0;")
+    emit_declaration("  int empty_cycles = 0;")
+    emit_declaration("  int drained = 0;")
+    emit_declaration("  int pace_cycles [3] = '{0, 0, 0};")
+    emit_declaration("  int shortest_frame = 1000000;")
+    emit_declaration("  int longest_frame = 0;")
+    emit_declaration("  int done_rule_violations;")
+    emit_declaration("")
+    emit_declaration("  entry_done_check check_done (")
+    emit_declaration("    .tx_clk(tx_clk),\n    .tx_crossing_reset(tx_crossing_reset),\n"
+                     "    .tx_entry_valid(rtl_tx_entry_valid),\n    .tx_entry_done(tx_entry_done),\n"
+                     "    .violations(done_rule_violations)")
+    emit_declaration("  );")
+
+    emit_drive("    // end the head entry's frame at each tx_clk edge")
+    emit_drive("    if (tx_crossing_reset) begin")
+    emit_drive("      tx_entry_done = break_rule == \"reset\" && chance(0.1);")
+    emit_drive("      head_cycles   = 0;")
+    emit_drive("    end else if (tx_clk && !tx_clk_seen) begin")
+    emit_drive("      tx_cycles++;")
+    emit_drive(f"      if (chance({config['pace_change']})) begin")
+    emit_drive("        pace_draw  = $urandom % 100;")
+    emit_drive(f"        frame_pace = pace_draw < {shares[0]} ? 0 : pace_draw < {shares[0] + shares[1]} ? 1 : 2;")
+    emit_drive("      end")
+    emit_drive("      pace_cycles[frame_pace]++;")
+    emit_drive("      if (tx_entry_done && !rtl_tx_entry_valid) drained++;")
+    emit_drive("      if (!(break_rule == \"doubled\" && tx_entry_done && chance(0.05))) tx_entry_done = 1'b0;")
+    emit_drive("      if (!rtl_tx_entry_valid) begin")
+    emit_drive("        empty_cycles++;")
+    emit_drive("        head_cycles = 0;")
+    emit_drive("        if (break_rule == \"empty\" && chance(0.01)) tx_entry_done = 1'b1;")
+    emit_drive("      end else begin")
+    emit_drive("        head_cycles++;")
+    emit_drive("        if (head_cycles == 1) begin")
+    emit_drive(f"          frame_cycles = {minimum} + $urandom % (frame_pace == 0 ? {spread[0]} : "
+               f"frame_pace == 1 ? {spread[1]} : {spread[2]});")
+    emit_drive(f"          if (break_rule == \"soon\" && chance(0.1)) frame_cycles = 1 + $urandom % {minimum - 1};")
+    emit_drive("        end")
+    emit_drive("        if (head_cycles >= frame_cycles) begin")
+    emit_drive("          tx_entry_done = 1'b1;")
+    emit_drive("          done_pulses++;")
+    emit_drive("          if (head_cycles < shortest_frame) shortest_frame = head_cycles;")
+    emit_drive("          if (head_cycles > longest_frame) longest_frame = head_cycles;")
+    emit_drive("          head_cycles = 0;")
+    emit_drive("        end")
+    emit_drive("      end")
+    emit_drive("    end")
+    emit_drive("    tx_clk_seen = tx_clk;")
+
+    emit_report("    $display(\"lockstep completion_queue: %0d done pulses in %0d tx_clk cycles out of reset, frames of %0d to %0d cycles\",")
+    emit_report("             done_pulses, tx_cycles, shortest_frame, longest_frame);")
+    emit_report("    $display(\"lockstep completion_queue: tx_clk cycles at short, mixed and long frame pace %0d, %0d, %0d\",")
+    emit_report("             pace_cycles[0], pace_cycles[1], pace_cycles[2]);")
+    emit_report("    $display(\"lockstep completion_queue: queue emptied by a done pulse %0d times\", drained);")
+    emit_report("    $display(\"lockstep completion_queue: tx_entry_valid low in %0d tx_clk cycles out of reset\",")
+    emit_report("             empty_cycles);")
+    emit_report("    if (done_rule_violations != 0) begin")
+    emit_report("      $display(\"lockstep completion_queue: FAIL: %0d entry port rule violations in the stimulus\",")
+    emit_report("               done_rule_violations);")
+    emit_report("      differences += done_rule_violations;")
+    emit_report("    end")
+    return ["tx_entry_done"]
+
+
+DRIVERS = {"completion_driver": completion_driver, "entry_done_driver": entry_done_driver}
 
 
 def main():
@@ -209,9 +308,11 @@ def main():
     widths = {name: width for name, _, width in ports}
     declarations, driver_lines, report_lines = [], [], []
     driven = []
-    if "driver" in config:
-        driven = DRIVERS[config["driver"]](config, widths, declarations.append, driver_lines.append,
-                                           report_lines.append)
+    for driver in config.get("drivers", []):
+        driven += DRIVERS[driver](config, widths, declarations.append, driver_lines.append,
+                                  report_lines.append)
+    if driven:
+        declarations.append("  string break_rule = \"\";")
     generic = [(name, width) for name, width in inputs if name not in driven]
 
     lines = []

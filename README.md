@@ -53,7 +53,7 @@ which you can make a link to a cache folder.
 | `make congestion-map-selftest` | the congestion map refuses a missing map and an unparsed value | yes |
 | `make xcheck-top` | Icarus four-state run of the top level through reset | yes |
 | `make netlist-ram-test` | block RAM netlist model against the RTL memories | yes |
-| `make netlist-unit-test` | output unit, transmitter, completion queue and snapshot units in lock step with their own netlists, with a planted fault and the completion bench's three broken port rules (`netlist-unit-selftest`) | yes |
+| `make netlist-unit-test` | output unit, transmitter, completion queue and snapshot units in lock step with their own netlists, with a planted fault and the completion bench's seven broken port rules (`netlist-unit-selftest`) | yes |
 | `make tx-read-levels`, `make tx-read-levels-selftest` | the transmitter's read-data select within two LUT levels of the output buffers' words in the unit's netlist, and a copy without the kept terms rejected | yes |
 | `make flash-selftest` | the flash image check rejects a flipped golden byte and a wrong jump | yes |
 | `make mutation-test` | planted faults in copies of the design, each must be caught | yes |
@@ -70,7 +70,7 @@ which you can make a link to a cache folder.
 | `make ooc` | out-of-context timing of each unit | no |
 | `make engine-lockstep`, `make hash-lockstep`, `make output-lockstep` | the unit beside its own sources at commit 813bea6 (the hash unit at commit dfcd3fd) on its bench's traffic, every output compared in every cycle (the engine's page start record only with `page_start`) | no |
 | `make link-tx-lockstep` | the transmitter beside the netlist of its sources at commit 96fda14 on the lock-step bench's traffic, every output compared in every cycle | no |
-| `make completion-queue-lockstep` | the completion queue beside the netlist of its sources at commit 813bea6 on three seeds of the netlist bench's traffic, which keeps the output units' port rules. `tx_entry_valid`, `completion_taken` and `output_slot_free` are compared in every cycle and the entry fields in every cycle with `tx_entry_valid` high (runs/queue-lockstep-protocol.md) | no |
+| `make completion-queue-lockstep` | the completion queue beside the netlist of its sources at commit 813bea6 on three seeds of the netlist bench's traffic, which keeps the port rules of the output units and of the transmitter's `tx_entry_done`. `tx_entry_valid`, `completion_taken` and `output_slot_free` are compared in every cycle and the entry fields in every cycle with `tx_entry_valid` high (runs/queue-lockstep-protocol.md) | no |
 | `make pnr SEED=n SPEED=8` | place and route in the floorplan with router1, then the pin, crossing, timing and hold checks | no |
 | `make bitstream`, `make flash-image` | pack the routed configuration, and assemble and read back the flash image | no |
 | `make release-pnr` | place and route on seeds 1 to 4 (use `-j4`) | no |
