@@ -98,6 +98,38 @@ Grade 7 leaves 0.52 ns of the ``rx_clk`` to ``core_clk`` bound on seed 1,
 against 1.40 ns on grade 8, so a placement that stretches the slot
 handshakes further from their engines is caught there first.
 
+At release 2.0 (runs/release-runs-f2b59b4.md) the grade-7 routes give these
+delays. Seed 2 leaves 0.29 ns of the ``rx_clk`` to ``core_clk`` bound, the
+least of the four. On grade 8, seeds 1 and 3 of the same
+netlist give 6.23 and 6.10 ns from ``rx_clk`` into ``core_clk`` and 3.81 and
+4.11 ns from ``core_clk`` into ``tx_clk``.
+
+.. list-table:: Routed held-word crossings at release 2.0, grade 7
+   :header-rows: 1
+
+   * - Crossing
+     - Bound (ns)
+     - Seed 1 (ns)
+     - Seed 2 (ns)
+     - Seed 3 (ns)
+     - Seed 4 (ns)
+   * - ``rx_clk`` to ``core_clk``
+     - 8.00
+     - 7.36
+     - 7.71
+     - 6.57
+     - 7.38
+   * - ``core_clk`` to ``tx_clk``
+     - 8.00
+     - 4.39
+     - 4.42
+     - 4.39
+     - 4.51
+
+Grade 7 differs from grade 8 only in these delays and in the margins they
+leave. The clocks, the synchronizers, the reset plan and the bounds are the
+same on both grades.
+
 .. list-table:: Clock crossings
    :header-rows: 1
    :name: clock-crossings

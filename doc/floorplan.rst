@@ -166,7 +166,11 @@ release 1.1 the same regions give routed ``core_clk`` figures of 69.68 to
 75.41 MHz on grade 7, seed 1 meeting every clock. The paths that missed are
 an engine's command queue count, the output unit's literal read grant and
 two transmitter paths, which commit 6912a39 changes in the RTL
-(runs/release-runs-cae9c42.md). No region has been changed for grade 7.
+(runs/release-runs-cae9c42.md). At release 2.0 (commit f2b59b4) the same
+regions give routed ``core_clk`` figures of 79.25 to 85.19 MHz on grade 7,
+all four seeds meeting every clock (runs/release-runs-f2b59b4.md). No
+region has been changed for grade 7, and no floorplan setting differs between
+the grades.
 
 Placement
 ---------

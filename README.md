@@ -80,6 +80,15 @@ which you can make a link to a cache folder.
 
 ## Status
 
+Commit f2b59b4 is release 2.0, the grade-7 release of revision 3. Its
+release runs were made from a clean checkout: place and route on grade-7
+seeds 1 to 4 and grade-8 seeds 1 and 3, the full-rate, hammer and saturation
+runs, the models, the netlist smoke test, coverage, the four-state run, the
+grade-7 bitstream and flash image (runs/release-runs-f2b59b4.md). On grade 7,
+all four seeds meet every clock with hold, `core_clk` at 79.25 to 85.19 MHz
+against 75. The commits after it add checks,
+benches and records, and change no RTL.
+
 Commit cae9c42 is release 1.1, the grade-8 release of revision 3. Its
 release runs were made from a clean checkout: place and route on seeds 1 to
 4 of both grades, the full-rate, hammer and saturation runs, the models, the
@@ -87,7 +96,7 @@ netlist smoke test, coverage, the four-state run, the bitstreams and the
 flash images (runs/release-runs-cae9c42.md). On grade 8, every seed meets
 every clock with hold, `core_clk` at 84.46 to 86.81 MHz against 75. On grade 7, seed 1 meets every clock with hold, `core_clk` at 75.41 MHz,
 but seeds 2 to 4 miss `core_clk` (69.68 to 74.60 MHz) and seeds 2 and 3 miss
-`tx_clk`, so grade 7 is not closed and release 2.0 is not recorded.
+`tx_clk`, so grade 7 was not closed at release 1.1.
 
 Commit 921c21e is release 1.0 (runs/release-runs-921c21e.md). The pinout is
 frozen at that release, and `make pinout-check` holds the LPF to it.
@@ -159,7 +168,10 @@ finished seed, but the pop then reached the order memory's read address and
 seeds 1 and 2 missed `tx_clk`, while seed 4 met every clock; on grade 8 seeds
 1 and 3 meet every clock at `core_clk` 93.55 and 94.36 MHz
 (runs/grade7-routes-99a9c5d.md). Commit 7a60de1 keeps each of those reads on
-its own port. Every figure below names the run that made
+its own port, after which grade-7 seeds 3 and 4 missed `tx_clk` on the output
+buffers' read data into the transmitter (runs/checks-7a60de1.md). Commit
+f2b59b4 holds the transmitter's select of that data to two LUT levels
+(runs/tx-read-select.md) and is release 2.0. Every figure below names the run that made
 it, and each run record gives its commit.
 
 ### Met
@@ -219,6 +231,14 @@ it, and each run record gives its commit.
   against 125, with all 11 crossings within their bounds, the largest 6.60
   ns from `rx_clk` into `core_clk` against 8 ns
   (runs/release-runs-cae9c42.md).
+- Grade 7 closes at release 2.0 (commit f2b59b4, from a clean checkout):
+  seed 1, the committed seed, meets every clock with hold, `core_clk` 79.25
+  MHz, `rx_clk` 138.50, `tx_clk` 126.79 and `osc_clk` 96.40, and so do seeds
+  2, 3 and 4 (`core_clk` 85.19, 84.57 and 83.52 MHz), with the release 1.0 pinout and
+  all 11 crossings within their bounds, the largest 7.71 ns from `rx_clk`
+  into `core_clk` against 8 ns. On grade 8, seeds 1 and 3 of the same
+  netlist meet every clock with hold, `core_clk` 97.61 and 95.36 MHz
+  (runs/release-runs-f2b59b4.md).
 - On grade 7, seed 1 of commit cae9c42, the committed seed, meets every clock
   with hold: `core_clk` 75.41 MHz, `rx_clk` 135.63, `tx_clk` 131.68 and
   `osc_clk` 87.54, with all 11 crossings within their bounds, the largest
@@ -234,7 +254,8 @@ it, and each run record gives its commit.
 - `make flash-image` assembles the primary and golden images of a routed
   configuration with `ecpmulti` and reads every image back, shown on the
   routed grade-8 and grade-7 configurations of seed 1 of release 1.1
-  (runs/release-runs-cae9c42.md).
+  (runs/release-runs-cae9c42.md) and on the routed grade-7 configuration of
+  seed 1 of release 2.0 (runs/release-runs-f2b59b4.md).
 - The receive, transmit and SPI budgets of doc/interface.rst hold on grade 8
   and on grade 7 with the I/O cell figures that `make io-delays` reads from
   the Trellis timing database, each assumed figure marked
@@ -243,6 +264,10 @@ it, and each run record gives its commit.
   ran in lock step with their own sources at commit 96fda14 on their benches'
   traffic, and a planted off-by-one compare failed each check
   (runs/lockstep-rev3.md).
+- At release 2.0 (commit f2b59b4) the whole design takes 64,017 LUT
+  equivalents, 0.3% fewer than release 1.0, and no unit grows by more than a
+  tenth over its release 1.0 figure, the engines and the hash unit most at
+  +1.4% (runs/release-runs-f2b59b4.md).
 - On commit e1fa016 the whole design takes 63,862 LUT equivalents, 0.6%
   fewer than release 1.0, and no unit grows by more than a tenth over its
   release 1.0 figure (runs/checks-e1fa016.md). The size work of commits up
@@ -252,26 +277,22 @@ it, and each run record gives its commit.
   100 on five seeds (runs/ooc-engine-grade7-rev3.md), and the transmitter
   169.6 to 175.0 MHz and the output unit's read side 172.9 to 200.4 MHz
   against about 166, on three seeds each (runs/ooc-tx-grade7-rev3.md,
-  runs/ooc-output-outreg.md).
+  runs/ooc-output-outreg.md). With its two-level read-data select the
+  transmitter reaches 175.9 MHz on seed 1 (runs/tx-read-select.md).
 - Planted faults in the engine, hash banks, output unit, receiver, pin
   constraints and flow settings are each caught (`make mutation-test`,
   tests/mutation/faults.tsv).
 
 ### Open
 
-Grade 8 is closed at release 1.1. Grade 7 is not closed and release 2.0 is
-not recorded. The committed seed met every clock at release 1.1 but the
-other three seeds did not. Of the later commits, commit 99a9c5d meets every
-clock on grade-7 seed 4 and `core_clk` on every finished seed, but its
-committed seed misses `tx_clk` on the completion queue's pop, which commit
-7a60de1 takes off the memory read (runs/grade7-routes-99a9c5d.md). Commit
-7a60de1 passes every release check from a clean checkout, and on grade 7 its
-seed 2 meets every clock with hold and seeds 3 and 4 meet `core_clk` but miss
-`tx_clk` on the output buffers' read data into the transmitter's CRC, while
-its committed seed had not finished routing (runs/checks-7a60de1.md). The hash unit misses its
-grade-7 out-of-context target, the flip-flops grow against release 1.0, and
-the page cap is met on the corpora but not guaranteed, because nothing bounds
-the cycles a page loses to bank conflicts. Everything open is in the known
+Grade 8 is closed at release 1.1 and grade 7 at release 2.0, each on its
+committed seed and at least one other. The grade-7 margins are small: seed 1
+meets `tx_clk` with 1.4% to spare and `core_clk` with 5.7%, and seed 2 leaves
+0.29 ns of the 8 ns bound from `rx_clk` into `core_clk`. A grade-7 route
+takes 1 to 3 hours of routing. The hash unit misses its grade-7 out-of-context target, the
+flip-flops grow against release 1.0, and the page cap is met on the corpora
+but not guaranteed, because nothing bounds the cycles a page loses to bank
+conflicts. Everything open is in the known
 issues below.
 
 ## Known issues
@@ -281,13 +302,13 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Met at release 1.1. From a clean checkout of commit cae9c42, seeds 1 to 4 all meet every clock with hold, `core_clk` 84.46 to 86.81 MHz against 75 (runs/release-runs-cae9c42.md). Every seed's worst `core_clk` path is an engine's issue decision into its command queue's count (11.52 to 11.84 ns), which commit 6912a39 shortens. Commit 99a9c5d meets every clock with hold on grade-8 seeds 1 and 3, `core_clk` 93.55 and 94.36 MHz, its worst path an engine's issue decision through its literal read ready bits into the output unit (runs/grade7-routes-99a9c5d.md). |
-| Routing effort | Met, slowly. router1 finishes all four grade-8 seeds of commit cae9c42 in 7,087 to 14,381 seconds with up to sixteen nextpnr runs and simulations sharing the 15 cores, against 3,967 to 5,553 seconds for release 1.0, and the grade-7 seeds in 8,065 to 11,031 seconds (runs/release-runs-cae9c42.md). The earlier revision-3 netlists stalled, which runs/routing-cause-rev3.md and runs/congestion-map-c8760d6.md trace to the hash banks' result gathering and the spread of the output units' block RAMs, both changed in commit e1fa016. The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
-| Grade 7 | Not closed. From a clean checkout of commit cae9c42, seed 1 meets every clock with hold on grade 7 (`core_clk` 75.41 MHz, `rx_clk` 135.63, `tx_clk` 131.68), but seeds 2, 3 and 4 miss `core_clk` at 74.60, 73.83 and 69.68 MHz, on the engine's command queue count (seeds 2 and 3) and the output unit's literal read grant (seed 4), and seeds 2 and 3 miss `tx_clk` at 119.82 and 120.11 MHz (runs/release-runs-cae9c42.md). Commit 6912a39 shortens those paths without changing a port cycle, and its placements on grade 7 estimate `core_clk` at 64.00 to 70.48 MHz against 49.09 to 62.62 for commit cae9c42. Its RTL without the transmitter's count change (commit 2907840) routes seeds 2, 3 and 4 to `core_clk` 86.15, 78.08 and 79.59 MHz, and seeds 2 and 4 meet every clock with hold, but seed 3 misses `tx_clk` at 121.67 MHz on the completion queue's record read, and seed 1, the committed seed, stalled with about 16,800 arcs left after 10,900 seconds and was stopped. The routes of commit 6912a39's own tree (commit 79db518) were stopped unfinished (runs/grade7-routes-6912a39.md). Commit 99a9c5d takes the completion queue's record read, which limits `tx_clk` on seed 2 of commit cae9c42 and seed 3 of commit 2907840, out of the transmitter's `tx_clk` paths (runs/tx-paths-grade7.md). The I/O budgets of doc/interface.rst hold on grade 7 (runs/io-budgets-grade7.md). The grade-7 flash image is assembled from the routed configuration of seed 1, but release 2.0 is not recorded. Commit 1f615fe (the RTL of commit 6912a39) routed seed 1 to `core_clk` 88.65 MHz but missed `rx_clk` (120.25) and `tx_clk` (122.53) on routing-dominated paths in the framer and the gearbox, and seeds 2 to 4 stopped with 13,563 to 15,753 arcs left after 11,150 seconds. Commit 99a9c5d met `core_clk` on seeds 1, 2 and 4 (79.55, 81.79 and 86.53 MHz) and `rx_clk` on all three, and seed 4 met every clock with hold, but seeds 1 and 2 missed `tx_clk` at 111.42 and 112.66 MHz, where the completion queue's pop reached the order memory's read address; seed 3 stopped with 36,837 arcs left (runs/grade7-routes-99a9c5d.md). Commit 7a60de1 keeps each read on its own port. From a clean checkout its seed 2 meets every clock with hold on grade 7 (`core_clk` 86.47 MHz, `rx_clk` 131.70, `tx_clk` 131.22), seeds 3 and 4 meet `core_clk` (85.02, 86.39) and `rx_clk` but miss `tx_clk` at 115.00 and 122.32 MHz on an output buffer's block RAM output register through the transmitter's engine select into its CRC data register (7 ns of routing), and seed 1, the committed seed, was stopped with 10,180 arcs left after 9,599 seconds of routing (runs/checks-7a60de1.md). |
-| Transmit and receive clocks | Met on grade 8 on every seed of release 1.1: `rx_clk` 141.08 to 155.09 MHz and `tx_clk` 141.76 to 150.06 MHz against 125, hold included. On grade 7 `rx_clk` is met on every finished seed (130.50 to 135.63 MHz) and `tx_clk` on seed 1 (131.68 MHz) but not on seeds 2 and 3 (119.82 and 120.11 MHz), on the completion queue's record read into the transmitter's issue logic and on the synchronized link level into the payload FIFO's count (runs/release-runs-cae9c42.md). Commit 6912a39 selects the FIFO's count with the pop last; its routes are in runs/grade7-routes-6912a39.md. Commit 99a9c5d registers the queue's head index and length a cycle ahead (runs/tx-paths-grade7.md). On commit 99a9c5d `tx_clk` is missed at 111.42 and 112.66 MHz on grade-7 seeds 1 and 2 on the queue's pop into the order memory's read address, and met at 125.68 MHz on seed 4 on the same path; commit 7a60de1 takes the pop off the read (runs/grade7-routes-99a9c5d.md). On commit 7a60de1 no finished grade-7 seed's worst `tx_clk` path runs through the queue; seed 2 meets `tx_clk` at 131.22 MHz, and seeds 3 and 4 miss it at 115.00 and 122.32 MHz on an output buffer's read data through the transmitter's engine select into its CRC data register, which has no fix yet (runs/checks-7a60de1.md). |
+| Timing closure on grade 8 | Met at release 1.1. From a clean checkout of commit cae9c42, seeds 1 to 4 all meet every clock with hold, `core_clk` 84.46 to 86.81 MHz against 75 (runs/release-runs-cae9c42.md). Every seed's worst `core_clk` path is an engine's issue decision into its command queue's count (11.52 to 11.84 ns), which commit 6912a39 shortens. Commit 99a9c5d meets every clock with hold on grade-8 seeds 1 and 3, `core_clk` 93.55 and 94.36 MHz, its worst path an engine's issue decision through its literal read ready bits into the output unit (runs/grade7-routes-99a9c5d.md). At release 2.0 (commit f2b59b4) grade-8 seeds 1 and 3 meet every clock with hold, `core_clk` 97.61 and 95.36 MHz, `rx_clk` 154.56 and 162.15, `tx_clk` 151.22 and 148.63 (runs/release-runs-f2b59b4.md). |
+| Routing effort | Met, slowly. router1 finishes all four grade-8 seeds of commit cae9c42 in 7,087 to 14,381 seconds with up to sixteen nextpnr runs and simulations sharing the 15 cores, against 3,967 to 5,553 seconds for release 1.0, and the grade-7 seeds in 8,065 to 11,031 seconds (runs/release-runs-cae9c42.md). The earlier revision-3 netlists stalled, which runs/routing-cause-rev3.md and runs/congestion-map-c8760d6.md trace to the hash banks' result gathering and the spread of the output units' block RAMs, both changed in commit e1fa016. At release 2.0 the grade-7 seeds took 3,678 to 10,646 seconds of routing and the grade-8 seeds 1 and 3 took 8,469 and 6,186 seconds, with up to eight nextpnr runs sharing the cores (runs/release-runs-f2b59b4.md). The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
+| Grade 7 | Met at release 2.0. From a clean checkout of commit f2b59b4, seed 1, the committed seed, meets every clock with hold on grade 7 (`core_clk` 79.25 MHz, `rx_clk` 138.50, `tx_clk` 126.79, `osc_clk` 96.40), and so do seeds 2, 3 and 4 (`core_clk` 85.19, 84.57 and 83.52 MHz), with the release 1.0 pinout, every crossing within its bound and no unit grown by more than a tenth (runs/release-runs-f2b59b4.md). The margins are small: seed 1 meets `tx_clk` with 1.4% to spare, on the synchronized link level into the completion queue's valid flag, and the worst `core_clk` path of every seed is an engine's issue decision through its literal read ready bits into the output unit (11.74 to 12.62 ns, three quarters routing). The way there: at release 1.1 (commit cae9c42) only seed 1 met every clock on grade 7 (`core_clk` 75.41 MHz), seeds 2 to 4 missing `core_clk` at 69.68 to 74.60 MHz on the engine's command queue count and the output unit's literal read grant, and seeds 2 and 3 missing `tx_clk` (runs/release-runs-cae9c42.md). Commit 6912a39 shortened those paths (runs/grade7-routes-6912a39.md), commit 99a9c5d took the completion queue's chained memory reads off `tx_clk` (runs/tx-paths-grade7.md, runs/grade7-routes-99a9c5d.md), commit 7a60de1 kept the queue's next-head reads on separate ports, after which seeds 3 and 4 missed `tx_clk` at 115.00 and 122.32 MHz on the output buffers' read data into the transmitter (runs/checks-7a60de1.md), and commit f2b59b4 holds that select to two LUT levels (runs/tx-read-select.md). |
+| Transmit and receive clocks | Met on both grades. On grade 8 every seed of release 1.1 meets `rx_clk` (141.08 to 155.09 MHz) and `tx_clk` (141.76 to 150.06 MHz) against 125, hold included (runs/release-runs-cae9c42.md). On grade 7 every finished seed of release 2.0 meets `rx_clk` (134.32 to 138.50 MHz) and `tx_clk` (126.79 to 136.72 MHz) (runs/release-runs-f2b59b4.md). The first grade-7 routes missed `rx_clk` on the framer's header acceptance and `tx_clk` on the transmitter's visit of the snapshot (runs/pnr-grade7-first.md), and later ones missed `tx_clk` on the completion queue's record read and pop and on the output buffers' read data. Each was changed in the RTL (runs/tx-paths-grade7.md, runs/grade7-routes-99a9c5d.md, runs/tx-read-select.md). `tx_clk` on grade-7 seed 1 has 1.4% to spare. |
 | Held data crossings | Within their bounds on every route of release 1.1: the largest held-word paths are 5.96 to 6.60 ns from `rx_clk` into `core_clk` and 3.79 to 4.09 ns from `core_clk` into `tx_clk` on grade 8, and 6.94 to 7.48 ns and 4.35 to 5.19 ns on grade 7, against 8 ns (runs/release-runs-cae9c42.md). The grade-7 margin into `core_clk` is 0.52 ns on seed 1. |
-| Design size | Met in LUT equivalents, not in flip-flops. On commit e1fa016 the whole design takes 63,862 LUT equivalents against 64,230 at release 1.0 (-0.6%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,776 against 19,499 (+1.4%), output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,975 logic cells (83%). The flip-flops grew from 40,811 to 47,777 (+17.1%), the registers of revision 3's hops (runs/checks-e1fa016.md). On commit 6912a39 the whole design takes 64,051 LUT equivalents (-0.3%), the engines 25,168 (+1.4%), the output units 10,712 and the transmitter group 3,703 (+0.5%), with 48,377 flip-flops (+18.5%), the 600 more being the engines' registered store writes (runs/grade7-routes-6912a39.md). On commit 7a60de1 the whole design takes 64,065 LUT equivalents (-0.3%), the transmitter group 3,722 (+1.0%), with 48,398 flip-flops (+18.6%) (runs/checks-7a60de1.md). No function was cut and nothing was padded. |
-| Out-of-context targets | Not met on grade 7 for the hash unit, after three attempts. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 100.7 to 104.4 MHz on five seeds, with 0.7% margin on seed 1 (runs/ooc-engine-grade7-rev3.md), and 104.3 to 105.6 MHz on seeds 1 to 3 of commit 6912a39 (runs/engine-paths-grade7.md). The hash unit's first two attempts took the sweep's stale judgement and the queues' carry chains off its paths and reached 85.5 to 87.4 MHz alone and 76.7 to 85.6 MHz with the heads-first arbiter (runs/ooc-hash-grade7-rev3.md, runs/checks-c8760d6.md). The third compares each queue's entries against the next skip bound a cycle ahead, so no ring read or position carry chain is left between a register and the request wires, and reaches 93.3 and 98.3 MHz on seeds 1 and 3 (seed 2 did not finish placing in 33 minutes), at 700 more logic cells (runs/ooc-hash-grade7-third.md). Its worst paths now run through the bank arbiters and the grant OR into the queues' grant registers, from the grant registers into the arbiters' request registers, and inside the banks, each with about 8 ns of routing across the lookup region. The compares a cycle ahead put 12-bit carry chains on the engine-to-hash hop of the skip and request positions, which the out-of-context runs do not time. The transmitter reaches 169.6 to 175.0 MHz, the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |
+| Design size | Met in LUT equivalents, not in flip-flops. On commit e1fa016 the whole design takes 63,862 LUT equivalents against 64,230 at release 1.0 (-0.6%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,776 against 19,499 (+1.4%), output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,975 logic cells (83%). The flip-flops grew from 40,811 to 47,777 (+17.1%), the registers of revision 3's hops (runs/checks-e1fa016.md). On commit 6912a39 the whole design takes 64,051 LUT equivalents (-0.3%), the engines 25,168 (+1.4%), the output units 10,712 and the transmitter group 3,703 (+0.5%), with 48,377 flip-flops (+18.5%), the 600 more being the engines' registered store writes (runs/grade7-routes-6912a39.md). On commit 7a60de1 the whole design takes 64,065 LUT equivalents (-0.3%), the transmitter group 3,722 (+1.0%), with 48,398 flip-flops (+18.6%) (runs/checks-7a60de1.md). At release 2.0 (commit f2b59b4) the whole design takes 64,017 LUT equivalents (-0.3%), the transmitter group 3,678 (-0.2%), with 48,398 flip-flops (+18.6%), and packs into 70,206 logic cells (83%) (runs/release-runs-f2b59b4.md). No function was cut and nothing was padded. |
+| Out-of-context targets | Not met on grade 7 for the hash unit, after three attempts. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 100.7 to 104.4 MHz on five seeds, with 0.7% margin on seed 1 (runs/ooc-engine-grade7-rev3.md), and 104.3 to 105.6 MHz on seeds 1 to 3 of commit 6912a39 (runs/engine-paths-grade7.md). The hash unit's first two attempts took the sweep's stale judgement and the queues' carry chains off its paths and reached 85.5 to 87.4 MHz alone and 76.7 to 85.6 MHz with the heads-first arbiter (runs/ooc-hash-grade7-rev3.md, runs/checks-c8760d6.md). The third compares each queue's entries against the next skip bound a cycle ahead, so no ring read or position carry chain is left between a register and the request wires, and reaches 93.3 and 98.3 MHz on seeds 1 and 3 (seed 2 did not finish placing in 33 minutes), at 700 more logic cells (runs/ooc-hash-grade7-third.md). Its worst paths now run through the bank arbiters and the grant OR into the queues' grant registers, from the grant registers into the arbiters' request registers, and inside the banks, each with about 8 ns of routing across the lookup region. The compares a cycle ahead put 12-bit carry chains on the engine-to-hash hop of the skip and request positions, which the out-of-context runs do not time. The transmitter reaches 169.6 to 175.0 MHz, and 175.9 MHz on seed 1 with its two-level read-data select (runs/tx-read-select.md), the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |
 | Tag waits | Removed in the runs. With eight tags one page of `make fullrate` waited 9,374 cycles for `table_ready` and took 11,046 against the 5,234-cycle cap, because short zero and random pages spent a stream's tags within the two sweep passes, of about 13,800 cycles each, that free a tag. A stream now has 16 tags and a clean sweep read frees its slot, and neither `make fullrate`, `make hammer` nor `make saturate` has a page waiting for `table_ready`; the cycle model showed none at 120,000 pages a second, back to back or through the receiver's dispatch (runs/sweep-tags.md). Since heads are granted before seconds, one short page of the mixed corpus run back to back in the cycle model waits 4,219 cycles for `table_ready` and still ends within the cap (runs/saturate-cap-rev3.md). The latency derivation still does not cover such a wait, so a load that ends 16 pages a stream within two passes would again pass the cap. |
 | Saturation run | Passes since the banks serve every head before any second. Before, `make saturate`, which offers 140,000 pages a second, above the engines' capacity, completed 128,131 pages a second with one page over the cap by its own cycles: pointer page 69943, 5,261 from its start and 5,271 in all, of which 1,128 were waits for credits after 373 refused heads against 144 on an average pointer page (runs/checks-813bea6.md). Its lookups fall on one bank 38% of the time, and so do those of a pointer page on another stream of its phase. Now the run completes 129,557 pages a second, the same page takes 5,111 cycles and no page passes the cap (runs/saturate-cap-rev3.md). |
 | Bank-conflict term | Not bounded. A refused head costs its engine 2 issue cycles and a head granted without its second 1, and nothing in the latency derivation limits how many a page meets. The specification's section Throughput and latency gives the budget (about 1,090 cycles a page) and the feeds that pass it in the cycle model: four pointer pages of one phase with 28% of their lookups on one bank take up to 5,258 cycles at 120,000 pages a second, and their mean of 5,186 cycles is above the 4,995-cycle limit. The generated corpora do not reach it (runs/saturate-cap-rev3.md). |
@@ -295,7 +316,7 @@ here with its reason.
 | Design aim | Met in the RTL's hammer run, where text pages average 4,678 engine cycles, and missed in the cycle model, which gives them 4,751 against the 4,700-cycle aim. Both are within the 4,995-cycle limit (runs/saturate-cap-rev3.md). |
 | Paired-lookup bench | `make hash-pair-mutant` catches all 14 faults it runs at seed 1 (runs/hash-pair-erase-lookup.md). The directed tests erase-even and erase-odd put lookups of stale rows in their sweep erase cycles and catch no-lookup-cancel at every seed tried, 1 to 8, without chance hits. They reach the erase cycle only through this unit's sweep timing and see the fault only through the block RAM model's inverted read, so a change of either can leave them passing on the design without reaching that cycle, and only the mutant run would show it. arbiter-hand-back-kept and ahead-without-arrival trip the unit's own checks (a port read and written in one cycle, a queue flag that differs from its compare) before their effect reaches a port. Their runs therefore let up to 100 of the unit's assertions through and still need a check of the bench to fail. On commit 82988da the queue's check also stopped the run of ahead-without-arrival before a check of the bench failed. Five faults of the hash unit's list are left out, each with its reason in mk/hash_pair.mk, among them hold-clean-slot, because the bench does not time sweep passes, and pair-order, because the bench checks no grant order (runs/sweep-tags.md, runs/saturate-cap-rev3.md). The bench's wait bounds for four streams of one phase and one of the other on one bank (96 and 14 cycles) were never seen to fail (runs/hash-pair-rev3.md). |
 | Pipeline model limits | The pipeline model's 6-position pages cannot show that the forwarding window must reach 12 cycles or that 8 credits are needed: 5 to 8 credits pass alike. An odd booking distance is caught only by a check written for it, because the pages are too short to starve a stream. The sweep's port reservation, its 16-cycle timer and the tag hold are not modelled, and the page-start wait cannot be bounded from below. `formal/run_model.sh` stops a run at 600 s, so the five-minute limit is met by the recorded times, not enforced (runs/murphi-pipeline-rev3.md). |
-| Lock-step checks | The engine and output unit checks take their references from commit 813bea6, and every step of the size work passed them with no difference. Since the banks serve every head before any second, the hash unit's grants differ from that commit by design, so `make hash-lockstep` now takes commit dfcd3fd, the first with the new order, as its reference; on commits c8760d6 and e1fa016 it passes at seeds 1 and 2 with and without hand-back (runs/checks-c8760d6.md, runs/checks-e1fa016.md). The order change itself is covered by the hash bench, its planted fault pair-order, the models and the full-rate runs, not by a lock-step check (runs/saturate-cap-rev3.md). The transmitter's check keeps commit 96fda14 and passed on the transmitter's grade-7 work, and the new `make completion-queue-lockstep` compares the completion queue with its netlist at commit 813bea6. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The checks run bench traffic and are not equivalence proofs (runs/lockstep-rev3.md). |
+| Lock-step checks | The engine and output unit checks take their references from commit 813bea6, and every step of the size work passed them with no difference. Since the banks serve every head before any second, the hash unit's grants differ from that commit by design, so `make hash-lockstep` now takes commit dfcd3fd, the first with the new order, as its reference; on commits c8760d6 and e1fa016 it passes at seeds 1 and 2 with and without hand-back (runs/checks-c8760d6.md, runs/checks-e1fa016.md). The order change itself is covered by the hash bench, its planted fault pair-order, the models and the full-rate runs, not by a lock-step check (runs/saturate-cap-rev3.md). The transmitter's check keeps commit 96fda14 and passed on the transmitter's grade-7 work, and the new `make completion-queue-lockstep` compares the completion queue with its netlist at commit 813bea6. The hash check and the transmitter's reference netlist read the current `lzo_pkg`, so a changed package constant reaches both sides unseen. The completion queue's bench keeps the transmitter's rule for `tx_entry_done` (one pulse, with `tx_entry_valid` high, no earlier than a frame's six words), so it no longer shows that the queue ignores a done pulse with the valid flag low; a planted queue that pops on such a pulse passes `make completion-queue-lockstep` and is caught only by the bench's own rule check when the rule is broken on purpose. Its six-cycle minimum frame is shorter than the transmitter's real one, and a frame resent after a link drop appears only as a long wait (runs/queue-lockstep-protocol.md). The checks run bench traffic and are not equivalence proofs (runs/lockstep-rev3.md). |
 | Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the revision-3 timing. |
 | Resync snapshot and late headers | A header accepted more than 8 `rx_clk` cycles after a snapshot capture is claimed but not listed. The protocol relies on the host cutting such a frame, which is a framing loss and brings a second resync that lists the page. The bench host does not cut frames, so the receiver test reports these cases without failing (runs/protocol-findings.md). |
 | Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
@@ -303,7 +324,7 @@ here with its reason.
 | Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). |
 | Output unit block RAM | The output buffer reads its DP16KD through the output register, instantiated because Yosys does not map it, and its read side meets 165 MHz out of context on grade 7 on three seeds. The parity check behind it costs 15 to 23 more logic cells per output unit (runs/ooc-output-outreg.md). The whole design with the change packs into 68,910 logic cells but was not routed. |
 | Slowest legal word rate | The specification gives no host clock tolerance, so the slow-host test uses 250 ppm. |
-| Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. The flash images of release 1.1 were assembled from the routed grade-8 and grade-7 configurations of seed 1 (runs/release-runs-cae9c42.md). |
+| Configuration flash | The flash image is assembled and read back, but no board was programmed, so the dual-boot fallback itself is not exercised. The flash images of release 1.1 were assembled from the routed grade-8 and grade-7 configurations of seed 1 (runs/release-runs-cae9c42.md), and that of release 2.0 from the routed grade-7 configuration of seed 1 (runs/release-runs-f2b59b4.md). |
 
 Figures in this guide come from the runs named with them. The commit of each
 run is given in its record in runs/.

@@ -2,7 +2,7 @@
 
 This run record holds the compression ratio, raw fallback share and engine cycle estimate that the bit-exact model gives over generated corpora. The cycle estimate is described in the model's README, section Cycle estimate.
 
-Revision: cae9c42dd4ab1cae3808fd5b89b394d1fabe798f
+Revision: f2b59b4e2e18e1e2a22eab9ff10e11b9d85fab63
 
 The corpora and the tables were made with these commands, run from the repository root with the tools in `build/model/` (`make model-report` runs them all):
 

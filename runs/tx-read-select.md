@@ -57,6 +57,21 @@ no difference. `make link-tx-ooc SPEED=7` gave the transmitter 175.9 MHz
 against 166 on seed 1, against 169.6 to 175.0 MHz before
 (runs/ooc-tx-grade7-rev3.md). The whole design loses 48 LUT4.
 
+## Routes
+
+The grade-7 routes of both commits came from clean clones
+(runs/checks-7a60de1.md, runs/release-runs-f2b59b4.md). Each netlist places
+differently on the same seed, so a seed's change is not the select's alone.
+
+| Grade-7 seed | `tx_clk` at 7a60de1 (MHz) | `tx_clk` at f2b59b4 (MHz) |
+|---:|---:|---:|
+| 1 | not finished | 126.79 |
+| 2 | 131.22 | 129.43 |
+| 3 | 115.00, missed | 136.72 |
+| 4 | 122.32, missed | 131.42 |
+
+On commit f2b59b4 no seed's worst `tx_clk` path runs through the read data.
+
 ## Not run
 
 Only seed 1 of the out-of-context run was made. The check counts LUT levels
