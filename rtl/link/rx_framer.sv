@@ -234,7 +234,7 @@ module rx_framer (
     end else begin
       word_held      <= word;
       word_training  <= (word == {lzo_pkg::LANES{word[3:0]}});
-      word_advances  <= (word[3:0] == {word_held[3], word_held[2:0] + 3'd1});
+      word_advances  <= (word[2:0] == word_held[2:0] + 3'd1);
       word_crc_good  <= (crc8_word(word[39:8]) == word[7:0]);
       word_idle      <= (word[39:32] == lzo_pkg::CODE_IDLE);
       word_start     <= (word[39:32] == lzo_pkg::CODE_START);

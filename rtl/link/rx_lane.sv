@@ -15,13 +15,16 @@ module rx_lane (
   logic [3:0]      raw_previous;
   logic [7:0]      history;
   logic [3:0][3:0] candidate;
-  logic [3:0][3:0] candidate_previous;
+  logic [3:0][2:0] candidate_sequence;
+  logic [3:0][2:0] sequence_previous;
   logic [6:0][3:0] delay_line;
   logic [7:0][3:0] delay_taps;
 
-  // step a training nibble
-  function automatic logic [3:0] advance(input logic [3:0] nibble);
-    advance = {nibble[3], nibble[2:0] + 3'd1};
+  // step a training sequence
+  // The locked bit of a nibble may change at any word, so only the sequence
+  // bits are compared.
+  function automatic logic [2:0] advance(input logic [2:0] sequence_bits);
+    advance = sequence_bits + 3'd1;
   endfunction
 
   // register two cell nibbles
@@ -39,21 +42,23 @@ module rx_lane (
   assign history = {raw_current, raw_previous};
 
   always_comb begin
-    for (int offset = 0; offset < 4; offset++)
-      candidate[offset] = history[offset +: 4];
+    for (int offset = 0; offset < 4; offset++) begin
+      candidate[offset]          = history[offset +: 4];
+      candidate_sequence[offset] = history[offset +: 3];
+    end
   end
 
   // test each slip
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
-      candidate_previous <= '0;
-      check_stable       <= '0;
+      sequence_previous <= '0;
+      check_stable      <= '0;
     end else begin
-      candidate_previous <= candidate;
+      sequence_previous <= candidate_sequence;
       for (int offset = 0; offset < 4; offset++) begin
         if (check_clear)
           check_stable[offset] <= 1'b1;
-        else if (candidate[offset] != advance(candidate_previous[offset]))
+        else if (candidate_sequence[offset] != advance(sequence_previous[offset]))
           check_stable[offset] <= 1'b0;
       end
     end

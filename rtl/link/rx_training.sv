@@ -84,12 +84,11 @@ module rx_training #(
   logic [LANES-1:0][2:0]  lane_lead;
   logic [LANES-1:0][2:0]  lead_queue;
   logic signed [2:0]      least_lead;
-  logic [3:0]             previous_nibble;
+  logic [2:0]             previous_sequence;
   logic                   word_uniform;
   logic                   word_good;
 
   assign delay_direction = '0;
-  assign trained         = (state == TRAINED);
 
   // The timer counts down to -1, so its top bit alone says that it expired.
   assign timer_done = timer[TIMER_BITS-1];
@@ -144,11 +143,11 @@ module rx_training #(
 
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
-      previous_nibble <= '0;
-      word_good       <= 1'b0;
+      previous_sequence <= '0;
+      word_good         <= 1'b0;
     end else begin
-      previous_nibble <= word[0];
-      word_good       <= word_uniform && word[0] == {previous_nibble[3], previous_nibble[2:0] + 3'd1};
+      previous_sequence <= word[0][2:0];
+      word_good         <= word_uniform && word[0][2:0] == previous_sequence + 3'd1;
     end
   end
 
@@ -244,9 +243,13 @@ module rx_training #(
   end
 
   // sequence the search
+  // The trained level has a flop of its own, set and cleared with the state,
+  // because other domains synchronize it and a decode of the state can glitch
+  // while several state bits change.
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
       state        <= WAIT_HOST;
+      trained      <= 1'b0;
       timer        <= TIMER_BITS'(WAIT_CYCLES - 1);
       scan_tap     <= '0;
       centre_step  <= '0;
@@ -265,6 +268,7 @@ module rx_training #(
 
       if (restart) begin
         state      <= WAIT_HOST;
+        trained    <= 1'b0;
         timer      <= TIMER_BITS'(WAIT_CYCLES - 1);
       end else begin
         case (state)
@@ -369,7 +373,8 @@ module rx_training #(
             if (word_good) good_count <= good_count + 1'b1;
             else           good_count <= '0;
             if (word_good && good_count == 5'(GOOD_WORDS - 1)) begin
-              state <= TRAINED;
+              state   <= TRAINED;
+              trained <= 1'b1;
             end else if (verify_count == 9'(VERIFY_LIMIT - 1)) begin
               state <= WAIT_HOST;
               timer <= TIMER_BITS'(WAIT_CYCLES - 1);
@@ -386,5 +391,18 @@ module rx_training #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // flag a trained level that differs from the state, once clocked
+  logic clocked;
+
+  initial clocked = 1'b0;
+
+  always @(posedge rx_clk) begin
+    clocked <= 1'b1;
+    if (clocked && trained != (state == TRAINED))
+      $error("rx_training: trained level differs from the state");
+  end
+`endif
 
 endmodule

@@ -839,8 +839,8 @@ int main(int argc, char** argv) {
   // The host's locked words still in flight when the receiver has trained
   // again, such as the tail of the host's previous training, must not count
   // the host as trained. The host stops its locked words a few words after
-  // the receiver trains. The switch to unlocked words is a framing loss, so
-  // the receiver trains once more for the next case.
+  // the receiver trains. A skipped sequence number then makes a framing loss,
+  // so the receiver trains once more for the next case.
   {
     int errors = bench.errors_;
     bench.host_hold_training_ = true;
@@ -864,6 +864,7 @@ int main(int argc, char** argv) {
           bench.error("locked words in flight with %d more sent counted the host as trained", tail);
         std::printf("  locked words in flight and %d more, then unlocked: host counted as trained %d times\n", tail,
                     bench.host_trained_rises_);
+        bench.host_sequence_++;
       }
     }
     bench.tail_after_training_ = -1;
