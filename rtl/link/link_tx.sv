@@ -840,9 +840,16 @@ module link_tx (
       payload_crc <= crc32_word_state(payload_crc) ^ word_term;
   end
 
+  // Keep the link level in a flop that follows the state into and out of
+  // IDLE, FRAME_START, FRAME_DATA and FRAME_END, because the register block
+  // synchronizes it and a decode of the state can glitch between frames.
+  // Those four states are entered only from RESYNC_ENTRY and left only to TRAIN.
+  always_ff @(posedge tx_clk or posedge tx_reset) begin
+    if (tx_reset) link_up <= 1'b0;
+    else          link_up <= link_good && (link_up || (state == RESYNC_ENTRY && !entries_left));
+  end
+
   // Report sent frames
-  assign link_up           = (state == IDLE) || (state == FRAME_START) ||
-                             (state == FRAME_DATA) || (state == FRAME_END);
   assign frame_sent        = queue_done;
   assign frame_sent_length = frame_length;
   assign frame_sent_raw    = frame_status == lzo_pkg::STATUS_RAW && !payload_error;
@@ -851,9 +858,9 @@ module link_tx (
 `ifndef SYNTHESIS
   // The visit reads the occupancy copy, one cycle behind the held word,
   // through the shift register, and flops stand in for the decodes of the
-  // end state, the request step, the entries left, the resync entry and the
-  // tail count. Flag any cycle where one differs from
-  // what it stands for.
+  // end state, the link level, the request step, the entries left, the resync
+  // entry and the tail count. Flag any cycle where one differs from what it
+  // stands for.
   // The check waits for the first clock edge, because until then the flops
   // can hold random start values in simulation.
   logic clocked;
@@ -870,6 +877,8 @@ module link_tx (
       $error("link_tx: the visit load flag differs from the step");
     if (clocked && at_frame_end != (state == FRAME_END))
       $error("link_tx: end-state flag differs from the state");
+    if (clocked && link_up != (state == IDLE || state == FRAME_START || state == FRAME_DATA || state == FRAME_END))
+      $error("link_tx: link level differs from the state");
     if (clocked && state == RESYNC_ENTRY && entries_left != (entry_fetch != 6'(entry_count + 6'd1)))
       $error("link_tx: entries-left flag differs from the list counts");
     if (clocked && state == RESYNC_ENTRY && entries_left && entry_id != entry_list[5'(entry_fetch - 6'd1)])

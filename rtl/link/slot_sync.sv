@@ -285,6 +285,17 @@ module slot_sync (
     end
   end
 
+  // Register the free levels for the receive side, because a decode of the
+  // state bits can glitch while a slot steps from COMPLETE to FREE. The level
+  // lags the state by a cycle, which is far shorter than the claim handshake
+  // that a slot's next claim waits for.
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) slot_free <= '1;
+    else
+      for (int slot = 0; slot < SLOTS; slot++)
+        slot_free[slot] <= (state[slot] == FREE);
+  end
+
   // The CRC registers clear synchronously, while core_up is low and for a
   // lost link, so that both share the flops' set-reset input instead of a LUT
   // in front of each bit. No slot is claimed in the first cycle after a reset,
@@ -317,7 +328,6 @@ module slot_sync (
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_free[slot]     = (state[slot] == FREE);
       slot_complete[slot] = (state[slot] == COMPLETE) || (state[slot] == COMPRESSING);
       slot_occupied[slot] = (state[slot] != FREE);
     end
