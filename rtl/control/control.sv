@@ -147,23 +147,45 @@ module control (
   logic [STEP_BITS-1:0] raw_steps;
   logic [STEP_BITS-1:0] parity_steps;
 
+  // Register the receive events under the counters' reset first. The receive
+  // reset clears their source flops at any phase of rx_clk, and a counter
+  // that took such a clear straight into its enable could load a torn count.
+  logic page_in_event;
+  logic link_crc_event;
+  logic framing_event;
+  logic control_crc_event;
+
+  always_ff @(posedge rx_clk or posedge rx_count_reset) begin
+    if (rx_count_reset) begin
+      page_in_event     <= 1'b0;
+      link_crc_event    <= 1'b0;
+      framing_event     <= 1'b0;
+      control_crc_event <= 1'b0;
+    end else begin
+      page_in_event     <= rx_page_accepted;
+      link_crc_event    <= rx_link_crc_error;
+      framing_event     <= rx_framing_loss;
+      control_crc_event <= rx_control_crc_error;
+    end
+  end
+
   event_step_sync #(.WIDTH(STEP_BITS)) page_in_sync (
-    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (rx_page_accepted),
+    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (page_in_event),
     .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (page_in_steps)
   );
 
   event_step_sync #(.WIDTH(STEP_BITS)) link_crc_sync (
-    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (rx_link_crc_error),
+    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (link_crc_event),
     .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (link_crc_steps)
   );
 
   event_step_sync #(.WIDTH(STEP_BITS)) framing_sync (
-    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (rx_framing_loss),
+    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (framing_event),
     .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (framing_steps)
   );
 
   event_step_sync #(.WIDTH(STEP_BITS)) control_crc_sync (
-    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (rx_control_crc_error),
+    .source_clk (rx_clk), .source_reset (rx_count_reset), .source_event (control_crc_event),
     .target_clk (osc_clk), .target_reset (osc_reset), .target_steps (control_crc_steps)
   );
 
@@ -205,12 +227,20 @@ module control (
   );
 
   // Count conflict cycles in core_clk
+  // A soft core reset clears the queues' conflict flops at any phase, so the
+  // count takes them through a flop of its own reset.
   logic [31:0] conflict_count;
+  logic        conflict_event;
+
+  always_ff @(posedge core_clk or posedge core_count_reset) begin
+    if (core_count_reset) conflict_event <= 1'b0;
+    else                  conflict_event <= core_conflict;
+  end
 
   gray_count_sync #(.WIDTH(32)) conflict_sync (
     .source_clk       (core_clk),
     .source_reset     (core_count_reset),
-    .source_increment (core_conflict),
+    .source_increment (conflict_event),
     .source_count     (),
     .target_clk       (osc_clk),
     .target_reset     (osc_reset),

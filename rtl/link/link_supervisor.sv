@@ -224,10 +224,28 @@ module link_supervisor #(
 
   assign receive_trained = trained_seen && !receive_down;
 
+  // Register the receive events under the monitor's reset first, because the
+  // receive reset clears their source flops at any phase of rx_clk.
+  logic framing_event;
+  logic control_crc_event;
+  logic dispatch_event;
+
+  always_ff @(posedge rx_clk or posedge monitor_reset) begin
+    if (monitor_reset) begin
+      framing_event     <= 1'b0;
+      control_crc_event <= 1'b0;
+      dispatch_event    <= 1'b0;
+    end else begin
+      framing_event     <= rx_framing_loss;
+      control_crc_event <= rx_control_crc_error;
+      dispatch_event    <= rx_dispatch_error;
+    end
+  end
+
   gray_count_sync #(.WIDTH(COUNT_BITS)) framing_loss_count (
     .source_clk       (rx_clk),
     .source_reset     (monitor_reset),
-    .source_increment (rx_framing_loss),
+    .source_increment (framing_event),
     .source_count     (),
     .target_clk       (osc_clk),
     .target_reset     (osc_reset),
@@ -237,7 +255,7 @@ module link_supervisor #(
   gray_count_sync #(.WIDTH(COUNT_BITS)) control_crc_count (
     .source_clk       (rx_clk),
     .source_reset     (monitor_reset),
-    .source_increment (rx_control_crc_error),
+    .source_increment (control_crc_event),
     .source_count     (),
     .target_clk       (osc_clk),
     .target_reset     (osc_reset),
@@ -247,7 +265,7 @@ module link_supervisor #(
   gray_count_sync #(.WIDTH(COUNT_BITS)) dispatch_error_count (
     .source_clk       (rx_clk),
     .source_reset     (monitor_reset),
-    .source_increment (rx_dispatch_error),
+    .source_increment (dispatch_event),
     .source_count     (),
     .target_clk       (osc_clk),
     .target_reset     (osc_reset),
