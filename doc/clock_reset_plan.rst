@@ -58,6 +58,14 @@ so the receiving side may sample it directly once the synchronized request or
 acknowledge has arrived. Reset requests are asserted asynchronously and
 released through two flops of the receiving clock.
 
+A synchronizer's first flop takes a flop of the sending domain directly, or a
+pin or a PLL lock output, and never a decode, because a decode of several flops
+can pulse while they change and the synchronizer can capture the pulse. A
+counter that crosses counts events from flops cleared by its own reset alone.
+An event flop on another reset can be cleared in the counter's setup window,
+and the count can then load a value that is neither the old one nor the next.
+``make sync-sources`` checks both rules on the synthesized netlist.
+
 The routed delay of each crossing must stay within one period of the faster
 clock of its pair, given in the last column. A Gray code whose bits arrive
 further apart than that can be sampled with two bits in flight, and a held word
@@ -281,8 +289,8 @@ same on both grades.
    * - completion records and posting order
      - ``core_clk``
      - ``tx_clk``
-     - held from the write pointer update that announces them until the slot is freed
-     - ``transmitter.*``, ``queue.free_toggle*``
+     - held from the write pointer update that announces them until the slot is freed. The queue's head registers (``head_index``, ``following_index``, ``head_length``) sample the order and length memories in every cycle. An entry is written at least two ``tx_clk`` edges before the valid flag that announces it, because its write pointer passes three flops first, so they are exact whenever the flag is high
+     - ``transmitter.*``, ``queue.free_toggle*``, ``queue.head_index*``, ``queue.following_index*``, ``queue.head_length*``
      - 8.00
    * - credit count
      - ``core_clk``
