@@ -15,6 +15,7 @@ include $(filter-out mk/rtl.mk,$(sort $(wildcard mk/*.mk)))
 # run what CI runs
 TEST_STAGES := lint constraints-check model-test decoder-test unit-test sim xcheck-top xcheck-top-selftest \
   netlist-ram-test netlist-ram-selftest netlist-unit-test netlist-unit-selftest synth resets resets-selftest \
+  sync-sources sync-sources-selftest \
   crossings-selftest timing-selftest pack-check pin-plan-selftest pinout-selftest placed-paths-selftest congestion-map-selftest io-delays io-delays-selftest \
   tx-read-levels tx-read-levels-selftest flash-selftest mutation-test
 

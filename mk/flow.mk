@@ -4,7 +4,8 @@ SYNTH_DIR := $(BUILD)/synth
 PNR_DIR = $(BUILD)/pnr-grade$(SPEED)-seed$(SEED)
 NETLIST := $(SYNTH_DIR)/reach_lzo.json
 
-.PHONY: synth pins pack-check pnr bitstream pins-selftest resets resets-selftest crossings-selftest timing-selftest
+.PHONY: synth pins pack-check pnr bitstream pins-selftest resets resets-selftest sync-sources sync-sources-selftest \
+  crossings-selftest timing-selftest
 
 $(NETLIST): $(RTL_SOURCES) flow/synth.sh
 	flow/synth.sh $(SYNTH_DIR) $(RTL_SOURCES)
@@ -34,6 +35,41 @@ resets-selftest:
 	@if python3 flow/check_resets.py $(BUILD)/resets/reset_as_enable.json core_reset > $(BUILD)/resets/selftest.txt; then \
 	  echo "resets-selftest: FAIL: a flop enabled by core_reset was accepted"; exit 1; \
 	else echo "resets-selftest: a flop enabled by core_reset is rejected"; fi
+
+# synchronizers take flops, pins or a PLL lock, and crossing counters take
+# flops cleared with them
+sync-sources: $(NETLIST)
+	python3 flow/check_sync_sources.py $(NETLIST)
+
+# a state decode into a synchronizer and an event on another reset into a
+# counter must be caught, and their registered versions accepted
+SYNC_CASE_SOURCES := rtl/common/sync_bit.sv rtl/common/gray_count_sync.sv rtl/common/event_count_sync.sv \
+  tests/cases/flow/sync_sources.sv
+
+sync-sources-selftest:
+	@mkdir -p $(BUILD)/sync-sources
+	@rm -f $(BUILD)/sync-sources/none.json
+	yosys -q -p "read_verilog -sv $(SYNC_CASE_SOURCES); synth_ecp5 -top sync_sources; \
+	  write_json $(BUILD)/sync-sources/registered.json"
+	yosys -q -p "read_verilog -sv $(SYNC_CASE_SOURCES); chparam -set DECODED_LEVEL 1 sync_sources; \
+	  synth_ecp5 -top sync_sources; write_json $(BUILD)/sync-sources/decoded.json"
+	yosys -q -p "read_verilog -sv $(SYNC_CASE_SOURCES); chparam -set EVENT_ON_OTHER_RESET 1 sync_sources; \
+	  synth_ecp5 -top sync_sources; write_json $(BUILD)/sync-sources/other_reset.json"
+	@python3 flow/check_sync_sources.py $(BUILD)/sync-sources/registered.json > $(BUILD)/sync-sources/registered.txt || \
+	  { cat $(BUILD)/sync-sources/registered.txt; echo "sync-sources-selftest: FAIL: a registered level and event were rejected"; exit 1; }
+	@echo "sync-sources-selftest: a registered level and an event registered on the counter's reset are accepted"
+	@if python3 flow/check_sync_sources.py $(BUILD)/sync-sources/decoded.json > $(BUILD)/sync-sources/decoded.txt || \
+	  ! grep -q "first synchronizer flop .* has DI from LUT4 .*logic and not a flop" $(BUILD)/sync-sources/decoded.txt; then \
+	  cat $(BUILD)/sync-sources/decoded.txt; echo "sync-sources-selftest: FAIL: a state decode into sync_bit was accepted"; exit 1; \
+	else echo "sync-sources-selftest: a state decode into sync_bit is rejected"; fi
+	@if python3 flow/check_sync_sources.py $(BUILD)/sync-sources/other_reset.json > $(BUILD)/sync-sources/other_reset.txt || \
+	  ! grep -q "counter .* on count_reset takes source flop .* on another reset, source_reset" \
+	  $(BUILD)/sync-sources/other_reset.txt; then \
+	  cat $(BUILD)/sync-sources/other_reset.txt; echo "sync-sources-selftest: FAIL: a counter fed from another reset was accepted"; exit 1; \
+	else echo "sync-sources-selftest: a counter fed from a flop on another reset is rejected"; fi
+	@if python3 flow/check_sync_sources.py $(BUILD)/sync-sources/none.json > $(BUILD)/sync-sources/none.txt; then \
+	  echo "sync-sources-selftest: FAIL: a missing netlist was accepted"; exit 1; \
+	else echo "sync-sources-selftest: a missing netlist is refused"; fi
 
 # an unlisted crossing and a crossing over its bound must be caught
 crossings-selftest:

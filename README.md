@@ -45,6 +45,7 @@ which you can make a link to a cache folder.
 | `make sim` | twelve top-level scenarios through the pins | yes |
 | `make synth` | Yosys `synth_ecp5` of the whole design | yes |
 | `make resets` | no domain reset enables a flop in the netlist, and a planted case is rejected (`resets-selftest`) | yes |
+| `make sync-sources`, `make sync-sources-selftest` | every synchronizer's first flop in the netlist is fed by a flop, a pin, a PLL lock or a constant, and every crossing counter only by flops on its own reset or none, and a state decode into `sync_bit` and a counter fed across resets rejected | yes |
 | `make crossings-selftest` | the routed crossing check rejects an unlisted and a late crossing | yes |
 | `make timing-selftest` | the routed timing check rejects a hold violation, a cut log, an allow-fail option and a speed grade other than 8 and 7 | yes |
 | `make pack-check` | pin plan check, a planted pin fault, nextpnr pack | yes |

@@ -15,6 +15,8 @@ Each `.bin` file holds 4,096-byte pages back to back. Its `.classes` file lists 
 
 `flow/reset_as_enable.sv` is written by hand. It holds a register left out of its block's reset branch, which `make resets-selftest` synthesizes to show that `flow/check_resets.py` rejects a flop enabled by a reset.
 
+`flow/sync_sources.sv` is written by hand. It takes a registered state level into `sync_bit`, and counts an error event in `gray_count_sync` and `event_count_sync` after registering it again on the counters' own reset. `make sync-sources-selftest` synthesizes it three times. As written, `flow/check_sync_sources.py` accepts it. With `DECODED_LEVEL` set, the synchronizer takes a decode of the state register, and with `EVENT_ON_OTHER_RESET` set, the Gray counter takes the event flop cleared by `source_reset`. Both are rejected.
+
 `flow/crossings_late.txt` is written by hand with the lines that nextpnr writes after routing, with a crossing from `rx_clk` to `core_clk` longer than the 8 ns period of `rx_clk`. `make crossings-selftest` shows that `flow/check_crossings.py` rejects it.
 
 `flow/routed_met.txt` is the end of a routed nextpnr log, shortened by hand from seed 2 of commit 93b51b4 to one segment and the endpoint of each path, with `core_clk` edited to meet 75 MHz. `flow/timing_met.json` is the matching report. Both checks accept them. `flow/routed_hold.txt` adds two hold violations in nextpnr's format, and `flow/crossings_unlisted.txt` replaces the worst `core_clk` to `tx_clk` path by one that ends at the completion queue's write pointer without its synchronizer. `make timing-selftest` shows that `flow/check_timing.py` rejects the hold violations and the log cut before its final report, and `make crossings-selftest` that `flow/check_crossings.py` rejects the unlisted capture cell.
