@@ -10,7 +10,7 @@ SIM_TB_SOURCES := $(sort $(wildcard tb/top/*.cpp))
 SIM_TB_HEADERS := $(wildcard tb/top/*.hpp)
 SIM_TB_CONFIG := tb/top/bench.vlt
 SIM_SCENARIOS := smoke classes threshold flow errors clockstop resets boardreset txrepost framing parity \
-  training
+  training latelock lockgaps
 DECODER_LIB := $(BUILD)/decoder/libreach_lzo_decoder.a
 FULLRATE_PAGES ?= 2000
 

@@ -208,8 +208,12 @@ void HostLink::start_frame(Time now) {
 
 uint64_t HostLink::next_word(Time now) {
   if (state_ == State::training) {
-    uint64_t word = training_word(rx_trained_);
-    if (rx_trained_) ++locked_words_sent_;
+    // Scenarios can hold the locked bit at 0, or drop it for the last word of
+    // every period, while the sequence runs on.
+    bool locked = rx_trained_ && !hold_unlocked_;
+    if (unlocked_period_ > 0 && training_sequence_ % unlocked_period_ == unlocked_period_ - 1) locked = false;
+    uint64_t word = training_word(locked);
+    if (locked) ++locked_words_sent_;
     else locked_words_sent_ = 0;
 
     // Keep sending locked training words for a while after both ends are

@@ -85,6 +85,8 @@ class HostLink {
   void set_xon(bool xon) { xon_ = xon; }
   void set_credit_hold(Time hold) { credit_hold_ = hold; }
   void send_bad_idle(unsigned count) { bad_idle_words_ += count; }
+  void hold_unlocked(bool hold) { hold_unlocked_ = hold; }
+  void set_unlocked_period(unsigned words) { unlocked_period_ = words; }
   unsigned bad_idle_pending() const { return bad_idle_words_; }
   bool xoff_sent() const { return !xon_sent_; }
   size_t frame_position() const { return frame_position_ < frame_.size() ? frame_position_ : 0; }
@@ -164,6 +166,8 @@ class HostLink {
   uint32_t frame_page_ = 0;
   unsigned training_sequence_ = 0;
   unsigned locked_words_sent_ = 0;
+  bool hold_unlocked_ = false;
+  unsigned unlocked_period_ = 0;
   bool xon_ = true;
   Time xoff_since_ = -1;
   bool xon_sent_ = true;

@@ -35,4 +35,12 @@ constexpr uint32_t CONTROL_RESET_RECEIVE = 1u << 1;
 constexpr uint32_t CONTROL_RESET_CORE = 1u << 2;
 constexpr uint32_t CONTROL_RESET_TRANSMIT = 1u << 3;
 
+// status bits
+constexpr uint32_t STATUS_RECEIVER_TRAINED = 1u << 1;
+constexpr uint32_t STATUS_HOST_TRAINED = 1u << 2;
+constexpr uint32_t STATUS_LINK_UP = 1u << 3;
+
+// interrupt status bits
+constexpr uint32_t INTERRUPT_FRAMING_LOSS = 1u << 3;
+
 }  // namespace tb

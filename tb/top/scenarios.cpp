@@ -520,6 +520,7 @@ constexpr int TRAINING_WAIT = 0;
 constexpr int TRAINING_CENTRE = 5;
 constexpr int TRAINING_SLIP_TEST = 8;
 constexpr int TRAINING_VERIFY = 12;
+constexpr int TRAINING_TRAINED = 13;
 
 // one failed training attempt per check, each retried from the wait
 void scenario_training(Bench& bench) {
@@ -565,6 +566,115 @@ void scenario_training(Bench& bench) {
   for (unsigned count = 0; count < 8; ++count)
     bench.host.queue_page(corpus_page(CLASSES[count % 4], bench.options.seed, 1100 + count), CLASSES[count % 4]);
   drain(bench, 1000 * US);
+}
+
+// The receive domain leaves reset after a clock start-up of up to 11.4 us, and
+// one training attempt takes up to 99.3 us.
+constexpr Time TRAINING_LIMIT = 110700 * NS;
+
+// a receive soft reset, after which the receiver trains on the host's words again
+Time reset_receiver(Bench& bench) {
+  std::printf("t=%.3f us bench: receive soft reset\n", to_us(bench.now()));
+  bench.spi_write(REG_CONTROL, CONTROL_LINK_ENABLE | CONTROL_RESET_RECEIVE);
+  bench.run_for(2 * US);
+  bench.spi_write(REG_CONTROL, CONTROL_LINK_ENABLE);
+  check(bench.training_step() != TRAINING_TRAINED, bench.now(), "receiver untrained after the receive reset");
+  return bench.now();
+}
+
+void check_no_framing_loss(Bench& bench, uint32_t losses_before) {
+  uint32_t losses = bench.spi_read(REG_FRAMING_LOSSES);
+  check(losses == losses_before, bench.now(),
+        "framing loss counter reads " + std::to_string(losses) + ", " + std::to_string(losses_before) +
+            " after the receive reset");
+  uint32_t interrupts = bench.spi_read(REG_INTERRUPT_STATUS);
+  check(!(interrupts & INTERRUPT_FRAMING_LOSS), bench.now(), "interrupt status shows no framing loss");
+}
+
+// host words locked only after the receiver has trained on unlocked ones
+void scenario_late_lock(Bench& bench) {
+  unsigned link_ups = bench.host.link_ups();
+  bench.host.hold_unlocked(true);
+  Time released = reset_receiver(bench);
+  clear_interrupts(bench);
+  uint32_t losses = bench.spi_read(REG_FRAMING_LOSSES);
+
+  // poll the status register until the receiver is trained
+  uint32_t status = 0;
+  while (!(status & STATUS_RECEIVER_TRAINED) && bench.now() - released < 1000 * US)
+    status = bench.spi_read(REG_STATUS);
+  char text[160];
+  std::snprintf(text, sizeof text, "receiver trained on unlocked host words, seen %.1f us after the receive reset",
+                to_us(bench.now() - released));
+  check(status & STATUS_RECEIVER_TRAINED, bench.now(), text);
+  check(!(status & STATUS_HOST_TRAINED), bench.now(), "host not counted as trained while its words are unlocked");
+
+  // Turn the words locked and read the status at once. The register port
+  // takes the read value after the eight command bits, 1.6 us into the read.
+  Time locked_from = bench.now();
+  std::printf("t=%.3f us bench: host training words turn locked\n", to_us(locked_from));
+  bench.host.hold_unlocked(false);
+  status = bench.spi_read(REG_STATUS);
+  check(status & STATUS_HOST_TRAINED, bench.now(),
+        "host trained in the status read started as its words turned locked");
+
+  // poll through link up and one page of each class
+  unsigned reads = 1;
+  unsigned untrained_reads = (status & STATUS_RECEIVER_TRAINED) ? 0 : 1;
+  auto poll = [&] {
+    status = bench.spi_read(REG_STATUS);
+    ++reads;
+    if (!(status & STATUS_RECEIVER_TRAINED)) ++untrained_reads;
+  };
+  while (bench.host.link_ups() == link_ups && bench.now() - locked_from < 1000 * US) poll();
+  bool up = bench.host.link_ups() > link_ups;
+  std::snprintf(text, sizeof text, "link up %.1f us after the host's words turned locked",
+                to_us((up ? bench.host.last_link_up() : bench.now()) - locked_from));
+  check(up, bench.now(), text);
+  for (unsigned count = 0; count < 4; ++count)
+    bench.host.queue_page(corpus_page(CLASSES[count], bench.options.seed, 1200 + count), CLASSES[count]);
+  while ((bench.host.queued() > 0 || bench.host.outstanding() > 0) && bench.now() - locked_from < 1500 * US) poll();
+  drain(bench, 400 * US);
+  poll();
+  check(untrained_reads == 0, bench.now(),
+        "receiver trained in all " + std::to_string(reads) + " status reads after the words turned locked (" +
+            std::to_string(untrained_reads) + " untrained)");
+  check(status & STATUS_LINK_UP, bench.now(), "status shows the link up");
+  check_no_framing_loss(bench, losses);
+}
+
+// host words unlocked one in every 16 while their sequence runs on
+void scenario_lock_gaps(Bench& bench) {
+  unsigned link_ups = bench.host.link_ups();
+  bench.host.set_unlocked_period(16);
+  std::printf("t=%.3f us bench: host training words unlocked one in 16\n", to_us(bench.now()));
+  Time released = reset_receiver(bench);
+  clear_interrupts(bench);
+  uint32_t losses = bench.spi_read(REG_FRAMING_LOSSES);
+
+  auto trained = [&] { return bench.training_step() == TRAINING_TRAINED; };
+  if (bench.run_until(trained, 1000 * US, "the receiver to train")) {
+    char text[160];
+    std::snprintf(text, sizeof text, "receiver trained %.1f us after the receive reset, within %.1f us",
+                  to_us(bench.now() - released), to_us(TRAINING_LIMIT));
+    check(bench.now() - released <= TRAINING_LIMIT, bench.now(), text);
+  }
+
+  // keep the gaps going with the receiver trained
+  bench.run_for(40 * US);
+  uint32_t status = bench.spi_read(REG_STATUS);
+  check(status & STATUS_RECEIVER_TRAINED, bench.now(), "status shows the receiver trained");
+  check(!(status & STATUS_HOST_TRAINED), bench.now(), "host not counted as trained on runs of 15 locked words");
+  check_no_framing_loss(bench, losses);
+
+  // lock every word and bring the link up
+  bench.host.set_unlocked_period(0);
+  std::printf("t=%.3f us bench: host training words locked throughout\n", to_us(bench.now()));
+  wait_link_up(bench, link_ups, "link up once the host's words stay locked");
+  for (unsigned count = 0; count < 4; ++count)
+    bench.host.queue_page(corpus_page(CLASSES[count], bench.options.seed, 1300 + count), CLASSES[count]);
+  drain(bench, 400 * US);
+  check_no_framing_loss(bench, losses);
 }
 
 // ---------------------------------------------------------------- release scenarios
@@ -874,6 +984,7 @@ int main(int argc, char** argv) {
   static const std::set<std::string> known = {"smoke",     "classes",   "threshold", "flow",
                                               "errors",    "clockstop", "resets",    "boardreset",
                                               "txrepost",  "framing",   "parity",    "training",
+                                              "latelock",  "lockgaps",
                                               "fullrate",  "hammer"};
   if (!known.count(options.scenario)) {
     std::fprintf(stderr, "unknown scenario %s\n", options.scenario.c_str());
@@ -906,6 +1017,8 @@ int main(int argc, char** argv) {
   else if (options.scenario == "framing") scenario_framing(bench);
   else if (options.scenario == "parity") scenario_parity(bench);
   else if (options.scenario == "training") scenario_training(bench);
+  else if (options.scenario == "latelock") scenario_late_lock(bench);
+  else if (options.scenario == "lockgaps") scenario_lock_gaps(bench);
   else scenario_full_rate(bench, options.scenario == "fullrate" ? "fullrate" : "hammer");
 
   // every page accounted for

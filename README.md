@@ -42,7 +42,7 @@ which you can make a link to a cache folder.
 | `make model-test` | bit-exact model tests, fixed vectors and the liblzo2 round trip | yes |
 | `make decoder-test` | independent decoder tests and the round trip of every model stream | yes |
 | `make unit-test` | unit testbenches of the engine, output unit, hash unit (its own bench and the paired-lookup bench written from the specification, `hash-pair-test`), receiver, transmitter and registers | yes |
-| `make sim` | twelve top-level scenarios through the pins | yes |
+| `make sim` | fourteen top-level scenarios through the pins | yes |
 | `make synth` | Yosys `synth_ecp5` of the whole design | yes |
 | `make resets` | no domain reset enables a flop in the netlist, and a planted case is rejected (`resets-selftest`) | yes |
 | `make sync-sources`, `make sync-sources-selftest` | every synchronizer's first flop in the netlist is fed by a flop, a pin, a PLL lock or a constant, and every crossing counter only by flops on its own reset or none, and a state decode into `sync_bit` and a counter fed across resets rejected | yes |
