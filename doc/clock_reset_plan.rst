@@ -181,7 +181,7 @@ same on both grades.
    * - receive edge clock stop
      - ``osc_clk``
      - asynchronous
-     - sequenced by the link supervisor, 16 ``osc_clk`` cycles a step
+     - sequenced by the link supervisor, 9 ``osc_clk`` cycles a step
      - ``receive_cells.*``
      - none
    * - transmit edge clock stop

@@ -433,7 +433,7 @@ clock. A register fed from a domain in reset keeps its last value.
      - 12:0
      - R/W
      - 3,584
-     - longest compressed stream in bytes, latched into each page when its header is accepted. A write above 4,096 stores 4,096
+     - longest compressed stream in bytes, latched into each page when its header is accepted. The whole 32-bit value written is compared, so any write above 4,096 (0x2000 included) stores 4,096
    * - 0x03
      - status
      - 0
@@ -608,7 +608,7 @@ it says that the order is free, and a test must accept either result.
    * - heads and seconds of two streams on one bank in one cycle
      - Streams never share rows, so they only compete for the two ports. Which stream is served first follows the round-robin order of their phase, and the completions do not depend on it.
    * - a restart or skip of a stream and its queued requests
-     - The restart drops every request of the stream still queued, and a skip drops those below its position. A request granted before the drop arrives is returned and squashed by its engine, and its insert port is left idle or handed to another head. Either way the parse and every completion stay those of the sequential model.
+     - The restart drops every request of the stream still queued, and a skip drops those below its position. A request granted before the drop arrives is returned and squashed by its engine, and its insert port is left idle or handed to another head. A restart, or a skip that drops every queued request, that arrives in the cycle in which requests are granted wins over those grants. The requests return nothing and count no conflict, and a skip returns their credits while a restart does not. Either way the parse and every completion stay those of the sequential model.
    * - a sweep visit and a lookup or insert on one row
      - The lookup or insert wins. A sweep reads a row only after 12 cycles without a granted lookup of that row, a discarded second included, and only in a cycle in which no registered request, head or second, asks for the bank, unless it has waited 16 cycles, when it reserves one port for a cycle. Its erase is cancelled by a lookup of the row granted between its read and its write, or by a registered request for the row, head or second, in the cycle of the write, and the row is visited again. A sweep never changes a lookup's result, so at the pins it shows only in the conflict count.
    * - a threshold write with pages in flight

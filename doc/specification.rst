@@ -857,9 +857,10 @@ position you issue, zero-run positions included, and you get it back through
 queue saw in the cycle before, with ``credit_epoch`` the epoch they belonged
 to.
 
-The streams present to the banks in two phases. A phase bit, 0 after a core
-reset, toggles every cycle, and stream ``s`` presents in the cycles in which it
-equals ``s mod 2``. In such a cycle the queue presents its first two entries,
+The streams present to the banks in two phases. A phase bit is 0 while the
+core reset is held and toggles at every rising edge of ``core_clk`` after the
+release, and stream ``s`` presents in the cycles in which it equals
+``s mod 2``. In such a cycle the queue presents its first two entries,
 the head and the second, each to the bank of its own hash. The arriving request
 counts as an entry in the cycle its arrival register holds it, so a request can
 be presented in its arrival cycle. Off-phase cycles present nothing. A stream's
@@ -914,13 +915,18 @@ cycle. A ``skip_valid`` drops every entry below ``skip_position``, the request
 arriving with it included, and returns a credit for each. The queue keeps the
 last skip position of its epoch and drops entries against it. Positions rise
 along the queue, so when the newest entry is below the skip position the whole
-queue goes at once. Otherwise the entries below it go one a cycle from the
-head. An epoch change or a skip that arrives in an off-phase cycle acts on the
+queue goes at once. Otherwise the entries below it go from the head, and how
+fast they go is free. An entry below the skip position is not presented after
+the skip arrives, so the queue presents nothing while one is at its head. An
+epoch change or a skip that arrives in an off-phase cycle acts on the
 queue in that cycle and is seen at the next presentation, so a restart request
-that arrives off-phase waits one cycle. A dropped entry is never granted and
-never returns a result. You must therefore issue positions in rising order
-within an epoch and never issue a position below a skip position you have sent
-in the same epoch.
+that arrives off-phase waits one cycle. A dropped entry never returns a
+result. An epoch change, or a skip that takes the whole queue, that arrives in
+the grant cycle ``g`` of presented entries drops them too. Their grants are
+discarded, so they return no result and count no conflict, and a skip returns
+their credits while an epoch change does not. You must therefore issue
+positions in rising order within an epoch and never issue a position below a
+skip position you have sent in the same epoch.
 
 Grants and results
 ^^^^^^^^^^^^^^^^^^
@@ -932,8 +938,9 @@ cycle, from the four streams of the phase, on ports that are neither booked
 for an insert or erase due in that cycle nor reserved for the sweep. Every
 head is served before any second. Among the heads, and then among the
 seconds, the order is round-robin, and each bank keeps one order for each
-phase, which starts from the stream after the one of that phase it granted
-last. A single order would nearly always start after a stream of the other
+phase, which starts from the stream after the last requester of that phase
+that the bank granted, head or second, whether or not its queue keeps the
+grant. A single order would nearly always start after a stream of the other
 phase and could starve two streams of one phase for good.
 
 Heads go first because a refused head costs its engine twice what a refused
@@ -1003,7 +1010,7 @@ result, and the timing below includes it.
    * - ``g + 1``
      - the grant register beside the queue, and the bank read, at the end of the cycle
    * - ``g + 2``
-     - the entry in the block RAM's output register
+     - the entry in the block RAM's output register. A head refused in ``g`` instead shows as ``conflict`` on the port in this cycle
    * - ``g + 4`` (``HASH_RESULT_LATENCY``)
      - a head's result in the hash unit's output registers, a second's in ``g + 5``
    * - ``g + 5`` (``RESULT_LATENCY``)
@@ -1025,8 +1032,9 @@ is per stream. The window would also cover grants of the stream's previous
 page, whose inserts can be written in the cycle of the read. The engine avoids
 this by starting a page only when no grant of its previous page is in flight.
 
-``conflict`` is set for one cycle for each presentation whose lookup head was
-refused, a cycle after the grant. It is held low until ``clear_done``.
+``conflict`` is high for one cycle for each presentation whose lookup head was
+refused, and for a head refused in ``g`` it is on the port in ``g + 2``. It is
+held low until ``clear_done``.
 ``table_ready`` is registered from the arriving ``page_end``, so it is up to
 date in the engine's arrival register 3 cycles after ``page_end`` left the
 engine.
@@ -1100,10 +1108,13 @@ registers, the arrival and output registers and the tags. Every entry is then
 cleared, 512 cycles on both ports of the sixteen banks, because the bank
 contents survive a reset. ``clear_done`` and ``table_ready`` rise together at
 the end of the clear, so you issue nothing before it. A request that arrives
-during the clear waits in its queue and is neither presented nor counted as a
-conflict, and a head waiting at the end of the clear is presented in the
-first presentation cycle of its stream with ``clear_done`` high. The table
-then behaves exactly as if it were cleared before every page.
+during the clear waits in its queue and counts no conflict. The arbiters
+follow the clear's own end flag, which reaches the ``clear_done`` port a cycle
+later, so a lookup head waiting at the end of the clear is presented from the
+cycle before ``clear_done`` rises at the port and can be granted in the cycle
+it rises. A zero-run head is taken only from a presentation with
+``clear_done`` high. The table then behaves exactly as if it were cleared
+before every page.
 
 Grant rate
 ^^^^^^^^^^
@@ -1177,7 +1188,7 @@ stream are packed arrays ``[7:0]``.
    * - ``conflict``
      - out
      - 1 per stream
-     - pulse: a presented lookup head was refused, held low until ``clear_done``
+     - pulse in ``g + 2``: the lookup head presented in ``g - 1`` was refused in ``g``. Held low until ``clear_done``
 
 Every input is registered on arrival and every output leaves from a register.
 The parameter ``HAND_BACK`` (default 1) lets a lookup take a booked port whose
