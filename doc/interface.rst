@@ -93,8 +93,8 @@ Training
 The device's receiver places the sampling point of each lane itself. Each data
 lane passes through a DELAYF of 128 taps of 25 ps (3,175 ps in all, 1.59 unit
 intervals) before its IDDRX2F, and the forwarded clock is not delayed. Training
-scans every tap, takes the widest run of taps on which the lane's training
-nibbles advance correctly, and sets the lane to the middle of that run. It then
+scans every tap, takes the widest run of taps on which the sequence of the
+lane's training nibbles advances correctly, and sets the lane to the middle of that run. It then
 chooses a bit slip of 0 to 3 bits for each lane and a delay of 0 to 7 words that
 lines the lanes up on the training sequence. The taps chosen can be read from
 the lane tap registers.
@@ -125,7 +125,7 @@ A failed step, an eye narrower than 16 taps or a framing loss restarts the
 attempt from the wait. You must therefore send training words without a break
 while your own receiver is untrained and while the device's training words have
 ``locked`` at 0. A training word whose sequence does not advance by one is a
-framing loss. When both sides are trained, send ``IDLE`` words, and send no
+framing loss, and a change of ``locked`` alone is not. When both sides are trained, send ``IDLE`` words, and send no
 request frame until you have received ``LINKUP``.
 
 Each lane must arrive between 3 words (24 ns) ahead of lane 0 and 4 words
@@ -608,7 +608,7 @@ it says that the order is free, and a test must accept either result.
    * - heads and seconds of two streams on one bank in one cycle
      - Streams never share rows, so they only compete for the two ports. Which stream is served first follows the round-robin order of their phase, and the completions do not depend on it.
    * - a restart or skip of a stream and its queued requests
-     - The restart drops every request of the stream still queued, and a skip drops those below its position. A request granted before the drop arrives is returned and squashed by its engine, and its insert port is left idle or handed to another head. A restart, or a skip that drops every queued request, that arrives in the cycle in which requests are granted wins over those grants. The requests return nothing and count no conflict, and a skip returns their credits while a restart does not. Either way the parse and every completion stay those of the sequential model.
+     - The restart drops every request of the stream still queued, and a skip drops those below its position. A request granted before the drop arrives is returned and squashed by its engine, and its insert port is left idle or handed to another head. A restart, or a skip that drops every queued request, that arrives in the cycle in which requests are granted wins over those grants. The requests return nothing and count no conflict, and a skip returns their credits while a restart does not. A skip that leaves requests queued takes back no grant of its own cycle, and those requests are returned and squashed. Either way the parse and every completion stay those of the sequential model.
    * - a sweep visit and a lookup or insert on one row
      - The lookup or insert wins. A sweep reads a row only after 12 cycles without a granted lookup of that row, a discarded second included, and only in a cycle in which no registered request, head or second, asks for the bank, unless it has waited 16 cycles, when it reserves one port for a cycle. Its erase is cancelled by a lookup of the row granted between its read and its write, or by a registered request for the row, head or second, in the cycle of the write, and the row is visited again. A sweep never changes a lookup's result, so at the pins it shows only in the conflict count.
    * - a threshold write with pages in flight

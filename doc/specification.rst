@@ -154,9 +154,12 @@ Training word
 A training word has every one of its ten nibbles equal to
 ``{locked, sequence[2:0]}``, where ``sequence`` advances by one each word and
 ``locked`` says that the sender's own receiver is trained. Training words are
-recognized only outside frames. Nibble alignment is found where successive
-nibbles of a lane advance by exactly one, and lane alignment where all ten
-lanes show the same sequence value. While the transmit domain is in reset the
+recognized only outside frames. Nibble alignment is found where the sequence
+of successive nibbles of a lane advances by exactly one, and lane alignment
+where all ten lanes show the same sequence value. The ``locked`` bit is not
+part of the sequence. It can change at any word, and the receiver's tests
+compare only ``sequence``, so the host's words turning locked after the
+device's receiver has trained cause no framing loss. While the transmit domain is in reset the
 transmitter sends the all-zero word, which is the training word with sequence
 0 and ``locked`` at 0.
 
@@ -924,7 +927,9 @@ that arrives off-phase waits one cycle. A dropped entry never returns a
 result. An epoch change, or a skip that takes the whole queue, that arrives in
 the grant cycle ``g`` of presented entries drops them too. Their grants are
 discarded, so they return no result and count no conflict, and a skip returns
-their credits while an epoch change does not. You must therefore issue
+their credits while an epoch change does not. A skip that leaves entries
+queued takes back no grant of the cycle it arrives in, so those entries
+return results, which their engine squashes. You must therefore issue
 positions in rising order within an epoch and never issue a position below a
 skip position you have sent in the same epoch.
 
