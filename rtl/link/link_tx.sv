@@ -184,7 +184,21 @@ module link_tx (
     .out   ({rx_trained_synced, host_trained_synced, host_xon_synced})
   );
 
-  assign link_good = rx_trained_synced && host_trained_synced;
+  // Form the link level in a pipeline of its own beside the synchronizer, in
+  // step with its output, so that the level leaves a flop that can be placed
+  // beside the gearbox and the FIFO rather than a LUT behind the far
+  // synchronizer flops. The inputs are tx_clk flops at the top level.
+  logic link_good_early;
+
+  always_ff @(posedge tx_clk or posedge tx_reset) begin
+    if (tx_reset) begin
+      link_good_early <= 1'b0;
+      link_good       <= 1'b0;
+    end else begin
+      link_good_early <= rx_trained && host_trained;
+      link_good       <= link_good_early;
+    end
+  end
 
   // Visit every snapshot entry in index order before LINKUP, add each
   // occupied one to the CRC and copy it to a list, so that the resync frame
@@ -858,7 +872,7 @@ module link_tx (
 `ifndef SYNTHESIS
   // The visit reads the occupancy copy, one cycle behind the held word,
   // through the shift register, and flops stand in for the decodes of the
-  // end state, the link level, the request step, the entries left, the resync
+  // end state, the link levels, the request step, the entries left, the resync
   // entry and the tail count. Flag any cycle where one differs from what it
   // stands for.
   // The check waits for the first clock edge, because until then the flops
@@ -877,6 +891,8 @@ module link_tx (
       $error("link_tx: the visit load flag differs from the step");
     if (clocked && at_frame_end != (state == FRAME_END))
       $error("link_tx: end-state flag differs from the state");
+    if (clocked && link_good != (rx_trained_synced && host_trained_synced))
+      $error("link_tx: link level differs from the synchronized levels");
     if (clocked && link_up != (state == IDLE || state == FRAME_START || state == FRAME_DATA || state == FRAME_END))
       $error("link_tx: link level differs from the state");
     if (clocked && state == RESYNC_ENTRY && entries_left != (entry_fetch != 6'(entry_count + 6'd1)))
