@@ -16,15 +16,16 @@ simulations of runs/levels-and-counts.md on the 15 cores:
 | 7 | 2 | 65.80 | 84.83 | 125.98 | 126.26 | 83.59 | 6,939 |
 | 7 | 3 | 65.19 | 80.49 | 131.56 | 135.17 | 84.78 | 6,244 |
 | 7 | 4 | 65.19 | 82.22 | 128.83 | **118.62** | 79.13 | 5,153 |
+| 8 | 1 | 71.43 | 93.87 | 150.44 | 158.73 | 95.00 | 8,334 |
 | 8 | 2 | 74.40 | 98.69 | 159.92 | 148.94 | 97.46 | 4,661 |
 | 8 | 3 | 74.74 | 96.87 | 145.31 | 143.78 | 108.23 | 5,831 |
 | 8 | 4 | 75.19 | 95.86 | 151.22 | 153.33 | 94.98 | 4,294 |
 
 Figures in MHz. Every finished seed passed the pin check, listed all 11
 crossings within their bounds and had no hold violation. Grade-7 seeds 2
-and 3 and grade-8 seeds 2 to 4 meet every clock. Grade-7 seed 1, the
+and 3 and all four grade-8 seeds meet every clock. Grade-7 seed 1, the
 committed seed, and seed 4 miss `tx_clk`, so this netlist does not close
-grade 7. Grade-8 seed 1 was still routing when the fix below was made.
+grade 7. Grade-8 seed 1 finished after the fix below was made.
 
 ## Cause
 
