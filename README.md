@@ -87,8 +87,20 @@ seeds 1 to 4 and grade-8 seeds 1 and 3, the full-rate, hammer and saturation
 runs, the models, the netlist smoke test, coverage, the four-state run, the
 grade-7 bitstream and flash image (runs/release-runs-f2b59b4.md). On grade 7,
 all four seeds meet every clock with hold, `core_clk` at 79.25 to 85.19 MHz
-against 75. The commits after it add checks,
-benches and records, and change no RTL.
+against 75.
+
+The commits after release 2.0 mend three faults at the domain edges
+(runs/levels-and-counts.md). The receiver compares only the sequence bits of
+training words, so a host whose `locked` bit turns on after the device's
+receiver has trained, or changes at any word, causes no framing loss, which
+the top-level scenarios `latelock` and `lockgaps` show. The transmitter's
+link level and the slot handshakes' free levels leave flops before their
+synchronizers, and every crossing counter takes its events from a flop of
+its own reset, which `make sync-sources` checks on the synthesized netlist.
+The routes of commit 2cd1c2d met every clock on all four grade-8 seeds and on
+grade-7 seeds 2 and 3, but grade-7 seeds 1 and 4 missed `tx_clk` at 121.80
+and 118.62 MHz (runs/routes-2cd1c2d.md). Commit 64d2843 forms the
+transmitter's link level in flops of its own, beside the logic it gates.
 
 Commit cae9c42 is release 1.1, the grade-8 release of revision 3. Its
 release runs were made from a clean checkout: place and route on seeds 1 to
@@ -244,6 +256,10 @@ it, and each run record gives its commit.
   with hold: `core_clk` 75.41 MHz, `rx_clk` 135.63, `tx_clk` 131.68 and
   `osc_clk` 87.54, with all 11 crossings within their bounds, the largest
   7.48 ns from `rx_clk` into `core_clk` (runs/release-runs-cae9c42.md).
+- Every synchronizer's first flop in the synthesized netlist takes a flop, a
+  pin, a PLL lock or a constant, and every crossing counter takes only flops
+  on its own reset (`make sync-sources`, which fails on the release 2.0
+  netlist with 46 findings, runs/levels-and-counts.md).
 - Every clock crossing is listed in the clock and reset plan, and `make pnr`
   fails on a routed crossing whose capture cell the table lacks or whose delay
   exceeds a period of the faster clock, on any hold violation and on a log
@@ -321,6 +337,10 @@ here with its reason.
 | Single-stream cycle estimate | `make model-cycle-compare` still passes within 2% per class, but the single-stream estimate models the timing before the crossbar, and the agreement is partly offsetting differences in the restart counts (runs/model-cycle-estimate.md). The eight-stream model has the revision-3 timing. |
 | Resync snapshot and late headers | A header accepted more than 8 `rx_clk` cycles after a snapshot capture is claimed but not listed. The protocol relies on the host cutting such a frame, which is a framing loss and brings a second resync that lists the page. The bench host does not cut frames, so the receiver test reports these cases without failing (runs/protocol-findings.md). |
 | Unreachable framer guard | `rx_framer.sv` completes a page on a framing loss after its header was accepted, but no such loss can occur in that state, so the branch is never reached (runs/coverage.md). |
+| Bench seeds | The top-level bench stops at the first `core_clk` edge on most seeds other than 1, on simulation checks in `lookup_queue.sv` ("more than 8 entries") and `page_engine.sv` ("a skip removed entries that do not run from the read slot") that are not held off until the flops have taken their reset values, so they see the random start values of `--x-initial unique`. Of seeds 1 to 30, only 1, 22, 28 and 29 passed the bring-up. CI and every recorded run use seed 1. A copy of the queue's check held off for one edge moved the stop to the engine's check, which was run by hand and not kept. |
+| Locked-bit scenarios | `latelock` cannot tell whether the host was counted as trained by its 16 locked words or by its first `IDLE` word, which follows 32 locked words. `lockgaps` trains in 107.0 us against the 110.7 us bound of one attempt, so a first attempt that fails for another reason would fail it (runs/levels-and-counts.md). |
+| Link supervisor counts | The supervisor's framing loss, control CRC and dispatch error counts have no load at the top level, so synthesis removes them and `make sync-sources` cannot check their inputs. Their event flops on the monitor's reset are in the RTL. |
+| Lane tap registers in a receive reset | The lane tap values are cleared in `rx_clk` while training is down, so during a receive soft reset, with `rx_clk` running, the tap registers can read 0 rather than the value before the reset that the interface's register rule gives. This was found by reading the RTL and was not run. |
 | Four-state run of the hash unit as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, with the block RAM model for the DP16KD, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
 | Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). |
 | Output unit block RAM | The output buffer reads its DP16KD through the output register, instantiated because Yosys does not map it, and its read side meets 165 MHz out of context on grade 7 on three seeds. The parity check behind it costs 15 to 23 more logic cells per output unit (runs/ooc-output-outreg.md). The whole design with the change packs into 68,910 logic cells but was not routed. |
