@@ -27,6 +27,11 @@ and 3 and all four grade-8 seeds meet every clock. Grade-7 seed 1, the
 committed seed, and seed 4 miss `tx_clk`, so this netlist does not close
 grade 7. Grade-8 seed 1 finished after the fix below was made.
 
+The placement of grade-7 seed 1, made with `python3 flow/placement_png.py
+build/pnr-grade7-seed1/placed.svg runs/pictures/placement-grade7-2cd1c2d-seed1.png 2`:
+
+![Placement density, commit 2cd1c2d, grade 7, seed 1](pictures/placement-grade7-2cd1c2d-seed1.png)
+
 ## Cause
 
 On grade-7 seed 1 the worst `tx_clk` path leaves the transmitter's receive
