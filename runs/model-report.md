@@ -2,7 +2,7 @@
 
 This run record holds the compression ratio, raw fallback share and engine cycle estimate that the bit-exact model gives over generated corpora. The cycle estimate is described in the model's README, section Cycle estimate.
 
-Revision: f2b59b4e2e18e1e2a22eab9ff10e11b9d85fab63
+Revision: 64d2843ad4c25ba9ddd905fe1f7e668c7af1e9e7
 
 The corpora and the tables were made with these commands, run from the repository root with the tools in `build/model/` (`make model-report` runs them all):
 

@@ -1,0 +1,160 @@
+# Routes and checks of commit 64d2843
+
+Commit 64d2843 carries the receiver's sequence-only compare, the registered
+link and free levels and the counters' own event flops
+(runs/levels-and-counts.md), and the transmitter's link level formed in
+flops of its own after the routes of commit 2cd1c2d (runs/routes-2cd1c2d.md).
+The runs were made from clean clones of the commit into empty build folders
+with the tools on this machine (Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator
+5.046, Icarus Verilog 13.0 and the Trellis database on PATH). Nothing was
+edited in the clones. The commands were:
+
+    make synth
+    make -j4 release-pnr SPEED=7 ; make -j4 release-pnr SPEED=8   (side by side)
+    make -k -j4 model model-report model-cycles-eight fullrate hammer saturate fullrate-selftest \
+      coverage netlist-smoke link-tx-lockstep completion-queue-lockstep xcheck-top
+    make -k -j3 link-tx-ooc SPEED=7
+    make bitstream SPEED=7 SEED=1 ; make flash-image SPEED=7 SEED=1 ; make pinout-check
+
+Eight nextpnr runs shared the 15 cores with the simulations, so the router
+times are wall-clock times under load. `make ooc` (grade 8) and the grade-7
+runs of the receiver and register block were made on commit 3fa5abb, whose
+sources of those units are the same (runs/routes-2cd1c2d.md).
+
+## Synthesis
+
+`flow/synth.sh` gave 57,719 LUT4, 3,162 CCU2C, 48,425 flip-flops and 112
+DP16KD in the hierarchy (MD5 of the netlist
+32c423824aba3bdd41ad08e0d790e8b4). The same netlist goes to both grades.
+nextpnr packs it into 70,232 of 83,640 logic cells (84%), 48,076
+flip-flops and 112 of 208 DP16KD.
+
+| Unit | Instances | LUT equivalent | Flip-flops | DP16KD | Release 1.0 | Change |
+|---|---:|---:|---:|---:|---:|---:|
+| page_engine | 8 | 25,168 | 13,640 | 64 | 24,816 | +1.4% |
+| hash_unit | 1 | 19,809 | 14,513 | 16 | 19,499 | +1.6% |
+| output_unit | 8 | 10,712 | 10,784 | 32 | 11,584 | -7.5% |
+| link_rx and slot_sync | 1 and 8 | 3,158 | 4,379 | 0 | 3,174 | -0.5% |
+| link_tx, completion_queue, resync_snapshot, snapshot_slice | 1, 1, 1 and 8 | 3,704 | 3,137 | 0 | 3,686 | +0.5% |
+| control, link_supervisor, counts | 1 each | 1,428 | 1,337 | 0 | 1,409 | +1.3% |
+| whole design | | 64,043 | 48,425 | 112 | 64,230 | -0.3% |
+
+The figures come from `python3 flow/unit_utilization.py
+build/synth/hierarchy_stat.txt`. No unit grows by more than a tenth over
+release 1.0 (commit 921c21e). The flip-flops are 18.7% above release 1.0
+(40,811). The hash unit's sources are those of release 2.0, and its 36 more
+LUT equivalents than there come from the mapping.
+
+## Place and route
+
+| Grade | Seed | Placed `core_clk` | `core_clk` (75) | `rx_clk` (125) | `tx_clk` (125) | `osc_clk` (25) | Router time (s) |
+|---:|---:|---:|---:|---:|---:|---:|---:|
+| 7 | 1 | 68.09 | 82.47 | 131.77 | 131.72 | 84.85 | 7,197 |
+| 7 | 2 | 68.42 | 83.06 | 133.92 | 130.82 | 96.29 | 6,083 |
+| 8 | 2 | 80.01 | 96.43 | 158.23 | 153.89 | 100.09 | 6,682 |
+| 8 | 3 | 80.77 | 97.55 | 154.01 | 142.11 | 104.24 | 5,872 |
+
+Figures in MHz. Every finished seed meets every clock with hold and passed
+the pin, crossing and timing checks of `make pnr`:
+
+    check_pins: pass
+    check_crossings: all 11 crossings listed and within their bounds
+    check_timing: tx_clk ($glbnet$tx_clk) 131.72 MHz against 125.00 MHz met
+    check_timing: hold: no violation after routing (nextpnr lists hold paths only when they fail, so no slack is given)
+
+On grade 7, seed 1, the committed seed, and seed 2 meet every clock with
+hold, which passes the release condition for grade 7 once all four seeds are
+reported, and two of them were not finished (below). Seed 1 now meets
+`tx_clk` with 5.1% to spare, against 1.4% at release 2.0.
+
+Grade-7 seeds 3 and 4 and grade-8 seeds 1 and 4 had not finished routing at
+the last reading before the runs were ended, so they give no timing:
+
+| Grade | Seed | Placed `core_clk` | Arcs left | After router time (s) |
+|---:|---:|---:|---:|---:|
+| 7 | 3 | 72.58 | 5,742 | 9,104 |
+| 7 | 4 | 69.36 | 16,451 | 8,986 |
+| 8 | 1 | 77.62 | 10,117 | 8,980 |
+| 8 | 4 | 79.22 | 15,991 | 9,046 |
+
+Grade 8 therefore has no finished route of its committed seed on this
+commit, and its release condition is not met here. Seed 1 of commit 2cd1c2d,
+whose netlist differs only in the transmitter's link-level flops, met every
+clock on grade 8 (runs/routes-2cd1c2d.md), but that is a different netlist.
+
+| Grade | Seed | Largest `rx_clk` to `core_clk` crossing (ns, bound 8.00) | Largest `core_clk` to `tx_clk` crossing (ns, bound 8.00) |
+|---:|---:|---:|---:|
+| 7 | 1 | 6.91 | 4.59 |
+| 7 | 2 | 7.51 | 4.57 |
+| 8 | 2 | 6.52 | 3.89 |
+| 8 | 3 | 6.32 | 3.91 |
+
+No worst `tx_clk` path leaves the transmitter's receive synchronizer any
+more. On grade-7 seed 1 it is the gearbox's output data into the transmitted
+word (7.59 ns), and on grade-7 seed 2 and grade-8 seeds 2 and 3 the credit
+count's synchronized Gray code into the next word (7.64, 6.50 and 7.04 ns).
+The worst `core_clk` paths of grade-7 seeds 1 and 2 run from a lookup
+queue's registers into a bank (12.13 and 12.04 ns), four fifths of each
+routing:
+
+    clk-to-q  0.46  0.46 Source table_unit.queues[3].queue.arrival_epoch_LUT4_B_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    setup     0.00 12.13 Source table_unit.banks.banks[4].bank.erase_phase_..._TRELLIS_FF_Q.M
+    2.33 ns logic, 9.79 ns routing
+
+The placement of grade-7 seed 1, made with `python3 flow/placement_png.py
+build/pnr-grade7-seed1/placed.svg runs/pictures/placement-grade7-64d2843-seed1.png 2`:
+
+![Placement density, commit 64d2843, grade 7, seed 1](pictures/placement-grade7-64d2843-seed1.png)
+
+## Full-rate runs
+
+| Run | Offered | Completed (pages/s) | Largest latency | Slowest page (cycles, cap 5,234) |
+|---|---:|---:|---:|---:|
+| `make fullrate` | 120,000 | 119,989 | 113.5 us | 4,819 (pointer) |
+| `make hammer` | 120,000 | 120,008 | 70.2 us | 4,937 (pointer) |
+| `make saturate` | 140,000 | 129,614 | 131.9 us | 5,111 (pointer) |
+
+Every page stayed under the cap, and the text and pointer means are within
+the 4,995-cycle limit in every run (text 4,537 on the mixed corpus). The
+fullrate and hammer figures are those of release 2.0, and the saturation
+figures those of commit 3fa5abb (runs/routes-2cd1c2d.md), since the
+link-level change keeps every cycle at the transmitter's ports.
+`make fullrate-selftest` lowered the cap and the class mean limit to 3,000
+cycles and failed as it must, with 136 of 200 pages over the cap.
+
+## Models, lock step, netlist, four-state run and coverage
+
+`make model` passed every Murphi run, the longest in 240 s:
+
+    model: lookup_pipeline_long_epoch: pass, 4098959 states in 240 s
+    model: all runs passed
+
+`make model-report` and `make model-cycles-eight` regenerated their records
+with the same figures, only the revision line changing, and the regenerated
+records are committed. `make link-tx-lockstep` matched commit 96fda14 on
+seeds 1 and 2 (4,800,000 output samples each, 0 differences) and
+`make completion-queue-lockstep` matched commit 813bea6 on seeds 1 to 3.
+`make netlist-smoke` passed the smoke scenario on the synthesized netlist.
+The four-state run of `make xcheck-top` found no unknown control signal after
+reset. `make pinout-check` found the LPF's 29 ports with the sites and I/O
+settings of release 1.0. `make link-tx-ooc SPEED=7` gave the transmitter
+170.7 MHz against 166. `make coverage` passed every scenario and unit bench,
+the top-level bench alone first:
+
+    coverage-summary: 3506 of 3629 RTL lines hit with nothing left out, 96.6%
+    coverage-summary: 3502 of 3525 RTL lines hit, 99.3%
+    coverage-summary: 3512 of 3629 RTL lines hit with nothing left out, 96.8%
+    coverage-summary: 3508 of 3525 RTL lines hit, 99.5%
+
+`.ci/run` passed on a clean clone of commit a838f5d, whose sources are those
+of this commit.
+
+## Bitstream and flash image
+
+`make bitstream SPEED=7 SEED=1` packed the routed grade-7 configuration of
+seed 1 and `make flash-image SPEED=7 SEED=1` assembled and read back the
+primary and golden images. No file is committed.
+
+    check_flash: primary at 0x000000, 2187337 bytes, same configuration as the primary input, boot address 0x400000
+    check_flash: golden at 0x400000, 2187337 bytes, same configuration as the golden input, boot address 0x800000
+    check_flash: layout and every image read back as packed
