@@ -105,9 +105,15 @@ routes from a clean checkout meet every clock with hold on grade-7 seeds 1
 and 2, `core_clk` 82.47 and 83.06 MHz and `tx_clk` 131.72 and 130.82, and on
 grade-8 seeds 2 and 3, `core_clk` 96.43 and 97.55 MHz, with its full-rate
 runs, models, netlist smoke test, coverage, four-state run and grade-7 flash
-image (runs/routes-64d2843.md). Grade-8 seed 1, the committed seed, and seed 4, and grade-7 seeds 3 and 4,
-had not finished routing when the runs were ended, so neither grade has all
-four seeds reported on this commit and grade 8 is not closed on it.
+image (runs/routes-64d2843.md). Routed again from a clean checkout, grade-8
+seed 1, the committed seed, meets every clock with hold, `core_clk` 93.93
+MHz, `rx_clk` 147.41, `tx_clk` 156.13 and `osc_clk` 93.03, with all 11
+crossings within their bounds, after 15,627 seconds of routing. So on this
+commit each grade meets every clock on its committed seed and at least one
+other. Grade-7 seed 3 finished too and misses `rx_clk` at 121.67 MHz, but
+grade-8 seed 4 and grade-7 seed 4 had not finished routing when the runs were
+ended, so not all four seeds of each grade are reported and the commit is not
+declared a release.
 
 Commit cae9c42 is release 1.1, the grade-8 release of revision 3. Its
 release runs were made from a clean checkout: place and route on seeds 1 to
@@ -255,8 +261,10 @@ it, and each run record gives its commit.
   seed, meets every clock with hold, `core_clk` 82.47 MHz, `rx_clk`
   131.77, `tx_clk` 131.72 and `osc_clk` 84.85, and so does seed 2 (`core_clk`
   83.06 MHz), with the release 1.0 pinout, all 11 crossings within their
-  bounds and no unit grown by more than a tenth over release 1.0
-  (runs/routes-64d2843.md).
+  bounds and no unit grown by more than a tenth over release 1.0. On
+  grade 8 seed 1, the committed seed, meets every clock with hold,
+  `core_clk` 93.93 MHz, `rx_clk` 147.41 and `tx_clk` 156.13, and so do seeds
+  2 and 3 (`core_clk` 96.43 and 97.55 MHz) (runs/routes-64d2843.md).
 - Grade 7 closes at release 2.0 (commit f2b59b4, from a clean checkout):
   seed 1, the committed seed, meets every clock with hold, `core_clk` 79.25
   MHz, `rx_clk` 138.50, `tx_clk` 126.79 and `osc_clk` 96.40, and so do seeds
@@ -318,10 +326,11 @@ it, and each run record gives its commit.
 Grade 8 is closed at release 1.1 and grade 7 at release 2.0, each on its
 committed seed and at least one other. With the domain-edge fixes, commit
 64d2843 meets every clock on grade-7 seeds 1 and 2, seed 1 meeting `tx_clk`
-with 5.1% of the period to spare, while its grade-7 seeds 3 and 4 were not
-finished. On grade 8 its seeds 2 and 3 meet every clock, but seed 1, the
-committed seed, did not finish routing, so grade 8 rests on release 1.1 until
-it does. The grade-7 margins of release 2.0 are small: seed 1
+with 5.1% of the period to spare, and on grade-8 seeds 1, 2 and 3. Its
+grade-7 seed 3 misses `rx_clk` at 121.67 MHz, and grade-8 seed 4 and
+grade-7 seed 4 did not finish routing in the time the runs had, so the
+commit is not yet a release: all four seeds of each grade are to be
+reported. The grade-7 margins of release 2.0 are small: seed 1
 meets `tx_clk` with 1.4% to spare and `core_clk` with 5.7%, and seed 2 leaves
 0.29 ns of the 8 ns bound from `rx_clk` into `core_clk`. A grade-7 route
 takes 1 to 3 hours of routing. The hash unit misses its grade-7 out-of-context target, the
@@ -337,11 +346,11 @@ here with its reason.
 
 | Item | Status and reason |
 |---|---|
-| Timing closure on grade 8 | Met at release 1.1. From a clean checkout of commit cae9c42, seeds 1 to 4 all meet every clock with hold, `core_clk` 84.46 to 86.81 MHz against 75 (runs/release-runs-cae9c42.md). Every seed's worst `core_clk` path is an engine's issue decision into its command queue's count (11.52 to 11.84 ns), which commit 6912a39 shortens. Commit 99a9c5d meets every clock with hold on grade-8 seeds 1 and 3, `core_clk` 93.55 and 94.36 MHz, its worst path an engine's issue decision through its literal read ready bits into the output unit (runs/grade7-routes-99a9c5d.md). At release 2.0 (commit f2b59b4) grade-8 seeds 1 and 3 meet every clock with hold, `core_clk` 97.61 and 95.36 MHz, `rx_clk` 154.56 and 162.15, `tx_clk` 151.22 and 148.63 (runs/release-runs-f2b59b4.md). |
-| Routing effort | Met, slowly. router1 finishes all four grade-8 seeds of commit cae9c42 in 7,087 to 14,381 seconds with up to sixteen nextpnr runs and simulations sharing the 15 cores, against 3,967 to 5,553 seconds for release 1.0, and the grade-7 seeds in 8,065 to 11,031 seconds (runs/release-runs-cae9c42.md). The earlier revision-3 netlists stalled, which runs/routing-cause-rev3.md and runs/congestion-map-c8760d6.md trace to the hash banks' result gathering and the spread of the output units' block RAMs, both changed in commit e1fa016. At release 2.0 the grade-7 seeds took 3,678 to 10,646 seconds of routing and the grade-8 seeds 1 and 3 took 8,469 and 6,186 seconds, with up to eight nextpnr runs sharing the cores (runs/release-runs-f2b59b4.md). Commit 2cd1c2d took 4,294 to 8,334 seconds on the eight seeds of both grades (runs/routes-2cd1c2d.md), and commit 64d2843 5,872 to 7,197 seconds on its finished seeds (runs/routes-64d2843.md). The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
+| Timing closure on grade 8 | Met at release 1.1. From a clean checkout of commit cae9c42, seeds 1 to 4 all meet every clock with hold, `core_clk` 84.46 to 86.81 MHz against 75 (runs/release-runs-cae9c42.md). Every seed's worst `core_clk` path is an engine's issue decision into its command queue's count (11.52 to 11.84 ns), which commit 6912a39 shortens. Commit 99a9c5d meets every clock with hold on grade-8 seeds 1 and 3, `core_clk` 93.55 and 94.36 MHz, its worst path an engine's issue decision through its literal read ready bits into the output unit (runs/grade7-routes-99a9c5d.md). At release 2.0 (commit f2b59b4) grade-8 seeds 1 and 3 meet every clock with hold, `core_clk` 97.61 and 95.36 MHz, `rx_clk` 154.56 and 162.15, `tx_clk` 151.22 and 148.63 (runs/release-runs-f2b59b4.md). On commit 64d2843 seeds 1 to 3 meet every clock with hold, `core_clk` 93.93, 96.43 and 97.55 MHz, and seed 4 did not finish routing (runs/routes-64d2843.md). |
+| Routing effort | Slow, and not every seed finishes in the time a run has. router1 finishes all four grade-8 seeds of commit cae9c42 in 7,087 to 14,381 seconds with up to sixteen nextpnr runs and simulations sharing the 15 cores, against 3,967 to 5,553 seconds for release 1.0, and the grade-7 seeds in 8,065 to 11,031 seconds (runs/release-runs-cae9c42.md). The earlier revision-3 netlists stalled, which runs/routing-cause-rev3.md and runs/congestion-map-c8760d6.md trace to the hash banks' result gathering and the spread of the output units' block RAMs, both changed in commit e1fa016. At release 2.0 the grade-7 seeds took 3,678 to 10,646 seconds of routing and the grade-8 seeds 1 and 3 took 8,469 and 6,186 seconds, with up to eight nextpnr runs sharing the cores (runs/release-runs-f2b59b4.md). Commit 2cd1c2d took 4,294 to 8,334 seconds on the eight seeds of both grades (runs/routes-2cd1c2d.md), and commit 64d2843 5,872 to 7,197 seconds on four of its seeds (runs/routes-64d2843.md). Its grade-8 seed 1 took 1,072,282 router iterations, 15,627 seconds with four runs on the cores of a slower machine, and its grade-8 seed 4 and grade-7 seed 4 still had 677 and 7,256 arcs left after about 18,500 seconds, so routing effort is no longer met on every seed. A stop of the runs before they finish loses them, since nextpnr keeps no routing state. The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
 | Grade 7 | Met at release 2.0. From a clean checkout of commit f2b59b4, seed 1, the committed seed, meets every clock with hold on grade 7 (`core_clk` 79.25 MHz, `rx_clk` 138.50, `tx_clk` 126.79, `osc_clk` 96.40), and so do seeds 2, 3 and 4 (`core_clk` 85.19, 84.57 and 83.52 MHz), with the release 1.0 pinout, every crossing within its bound and no unit grown by more than a tenth (runs/release-runs-f2b59b4.md). The margins are small: seed 1 meets `tx_clk` with 1.4% to spare, on the synchronized link level into the completion queue's valid flag, and the worst `core_clk` path of every seed is an engine's issue decision through its literal read ready bits into the output unit (11.74 to 12.62 ns, three quarters routing). The way there: at release 1.1 (commit cae9c42) only seed 1 met every clock on grade 7 (`core_clk` 75.41 MHz), seeds 2 to 4 missing `core_clk` at 69.68 to 74.60 MHz on the engine's command queue count and the output unit's literal read grant, and seeds 2 and 3 missing `tx_clk` (runs/release-runs-cae9c42.md). Commit 6912a39 shortened those paths (runs/grade7-routes-6912a39.md), commit 99a9c5d took the completion queue's chained memory reads off `tx_clk` (runs/tx-paths-grade7.md, runs/grade7-routes-99a9c5d.md), commit 7a60de1 kept the queue's next-head reads on separate ports, after which seeds 3 and 4 missed `tx_clk` at 115.00 and 122.32 MHz on the output buffers' read data into the transmitter (runs/checks-7a60de1.md), and commit f2b59b4 holds that select to two LUT levels (runs/tx-read-select.md). |
-| Grade 8 and 7 after release 2.0 | The commits after release 2.0 change the RTL at the domain edges (runs/levels-and-counts.md). Commit 2cd1c2d met every clock on all four grade-8 seeds and on grade-7 seeds 2 and 3, but grade-7 seed 1, the committed seed, missed `tx_clk` at 121.80 MHz on the transmitter's receive synchronizer and seed 4 at 118.62 MHz on an output buffer's parity check (runs/routes-2cd1c2d.md). Commit 64d2843 meets every clock with hold on grade-7 seeds 1 and 2 and on grade-8 seeds 2 and 3 (runs/routes-64d2843.md). Grade-8 seeds 1 (the committed seed) and 4 and grade-7 seeds 3 and 4 had not finished routing when the runs were ended, with 5,742 to 16,451 arcs left after about 9,000 seconds, so grade 8 is not closed on this commit and neither grade has all four seeds reported. The output buffer's parity check into `read_parity_error` was not changed and is the worst `tx_clk` path of grade-7 seeds 3 and 4 of commit 2cd1c2d (7.40 and 8.43 ns). |
-| Transmit and receive clocks | Met on both grades. On grade 8 every seed of release 1.1 meets `rx_clk` (141.08 to 155.09 MHz) and `tx_clk` (141.76 to 150.06 MHz) against 125, hold included (runs/release-runs-cae9c42.md). On grade 7 every finished seed of release 2.0 meets `rx_clk` (134.32 to 138.50 MHz) and `tx_clk` (126.79 to 136.72 MHz) (runs/release-runs-f2b59b4.md). The first grade-7 routes missed `rx_clk` on the framer's header acceptance and `tx_clk` on the transmitter's visit of the snapshot (runs/pnr-grade7-first.md), and later ones missed `tx_clk` on the completion queue's record read and pop and on the output buffers' read data. Each was changed in the RTL (runs/tx-paths-grade7.md, runs/grade7-routes-99a9c5d.md, runs/tx-read-select.md). `tx_clk` on grade-7 seed 1 has 1.4% to spare. |
+| Grade 8 and 7 after release 2.0 | The commits after release 2.0 change the RTL at the domain edges (runs/levels-and-counts.md). Commit 2cd1c2d met every clock on all four grade-8 seeds and on grade-7 seeds 2 and 3, but grade-7 seed 1, the committed seed, missed `tx_clk` at 121.80 MHz on the transmitter's receive synchronizer and seed 4 at 118.62 MHz on an output buffer's parity check (runs/routes-2cd1c2d.md). Commit 64d2843 meets every clock with hold on grade-7 seeds 1 and 2 and on grade-8 seeds 1 (the committed seed, routed in a second run), 2 and 3 (runs/routes-64d2843.md). Grade-7 seed 3, routed in a second run, misses `rx_clk` at 121.67 MHz on a slot handshake's ready level into the framer. Grade-8 seed 4 and grade-7 seed 4 had not finished routing in either run, with 677 and 7,256 arcs left after about 18,500 seconds in the second, so neither grade has all four seeds reported on this commit and it is not declared a release. The output buffer's parity check into `read_parity_error` was not changed and is the worst `tx_clk` path of grade-7 seeds 3 and 4 of commit 2cd1c2d (7.40 and 8.43 ns). |
+| Transmit and receive clocks | Met on both grades at their releases. On grade 8 every seed of release 1.1 meets `rx_clk` (141.08 to 155.09 MHz) and `tx_clk` (141.76 to 150.06 MHz) against 125, hold included (runs/release-runs-cae9c42.md). On grade 7 every finished seed of release 2.0 meets `rx_clk` (134.32 to 138.50 MHz) and `tx_clk` (126.79 to 136.72 MHz) (runs/release-runs-f2b59b4.md). The first grade-7 routes missed `rx_clk` on the framer's header acceptance and `tx_clk` on the transmitter's visit of the snapshot (runs/pnr-grade7-first.md), and later ones missed `tx_clk` on the completion queue's record read and pop and on the output buffers' read data. Each was changed in the RTL (runs/tx-paths-grade7.md, runs/grade7-routes-99a9c5d.md, runs/tx-read-select.md). At release 2.0 `tx_clk` on grade-7 seed 1 has 1.4% to spare, and on commit 64d2843 5.1%. On commit 64d2843 grade-7 seed 3 misses `rx_clk` at 121.67 MHz, on the path from engine 6's slot handshake through its completion ready level to the framer's acceptance register, 6.51 ns of it routing, which a ready level formed in `rx_clk` flops next to the framer would shorten (runs/routes-64d2843.md). |
 | Held data crossings | Within their bounds on every route of release 1.1: the largest held-word paths are 5.96 to 6.60 ns from `rx_clk` into `core_clk` and 3.79 to 4.09 ns from `core_clk` into `tx_clk` on grade 8, and 6.94 to 7.48 ns and 4.35 to 5.19 ns on grade 7, against 8 ns (runs/release-runs-cae9c42.md). The grade-7 margin into `core_clk` is 0.52 ns on seed 1. |
 | Design size | Met in LUT equivalents, not in flip-flops. On commit e1fa016 the whole design takes 63,862 LUT equivalents against 64,230 at release 1.0 (-0.6%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,776 against 19,499 (+1.4%), output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,975 logic cells (83%). The flip-flops grew from 40,811 to 47,777 (+17.1%), the registers of revision 3's hops (runs/checks-e1fa016.md). On commit 6912a39 the whole design takes 64,051 LUT equivalents (-0.3%), the engines 25,168 (+1.4%), the output units 10,712 and the transmitter group 3,703 (+0.5%), with 48,377 flip-flops (+18.5%), the 600 more being the engines' registered store writes (runs/grade7-routes-6912a39.md). On commit 7a60de1 the whole design takes 64,065 LUT equivalents (-0.3%), the transmitter group 3,722 (+1.0%), with 48,398 flip-flops (+18.6%) (runs/checks-7a60de1.md). At release 2.0 (commit f2b59b4) the whole design takes 64,017 LUT equivalents (-0.3%), the transmitter group 3,678 (-0.2%), with 48,398 flip-flops (+18.6%), and packs into 70,206 logic cells (83%) (runs/release-runs-f2b59b4.md). On commit 64d2843 the whole design takes 64,043 LUT equivalents (-0.3%), the hash unit 19,809 (+1.6%) and the transmitter group 3,704 (+0.5%), with 48,425 flip-flops (+18.7%), and packs into 70,232 logic cells (84%) (runs/routes-64d2843.md). No function was cut and nothing was padded. |
 | Out-of-context targets | Not met on grade 7 for the hash unit, after three attempts. The revision asks every `core_clk` unit to reach 100 MHz and every `rx_clk` and `tx_clk` unit about 166 MHz out of context on grade 7. The engine reaches 100.7 to 104.4 MHz on five seeds, with 0.7% margin on seed 1 (runs/ooc-engine-grade7-rev3.md), and 104.3 to 105.6 MHz on seeds 1 to 3 of commit 6912a39 (runs/engine-paths-grade7.md). The hash unit's first two attempts took the sweep's stale judgement and the queues' carry chains off its paths and reached 85.5 to 87.4 MHz alone and 76.7 to 85.6 MHz with the heads-first arbiter (runs/ooc-hash-grade7-rev3.md, runs/checks-c8760d6.md). The third compares each queue's entries against the next skip bound a cycle ahead, so no ring read or position carry chain is left between a register and the request wires, and reaches 93.3 and 98.3 MHz on seeds 1 and 3 (seed 2 did not finish placing in 33 minutes), at 700 more logic cells (runs/ooc-hash-grade7-third.md). Its worst paths now run through the bank arbiters and the grant OR into the queues' grant registers, from the grant registers into the arbiters' request registers, and inside the banks, each with about 8 ns of routing across the lookup region. The compares a cycle ahead put 12-bit carry chains on the engine-to-hash hop of the skip and request positions, which the out-of-context runs do not time. The transmitter reaches 169.6 to 175.0 MHz, and 175.9 MHz on seed 1 with its two-level read-data select (runs/tx-read-select.md), the output unit's read side 172.9 to 200.4 MHz, the receiver 169.3 MHz, the completion queue 111.0 MHz and the register block its target (runs/ooc-tx-grade7-rev3.md, runs/ooc-output-outreg.md, runs/checks-9729aa5.md). |

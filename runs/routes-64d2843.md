@@ -77,10 +77,86 @@ the last reading before the runs were ended, so they give no timing:
 | 8 | 1 | 77.62 | 10,117 | 8,980 |
 | 8 | 4 | 79.22 | 15,991 | 9,046 |
 
-Grade 8 therefore has no finished route of its committed seed on this
-commit, and its release condition is not met here. Seed 1 of commit 2cd1c2d,
-whose netlist differs only in the transmitter's link-level flops, met every
-clock on grade 8 (runs/routes-2cd1c2d.md), but that is a different netlist.
+These four seeds were routed again later (next section). Grade-8 seed 1
+meets every clock with hold there.
+
+### Second route of the unfinished seeds
+
+Grade-8 seeds 1 and 4 and grade-7 seeds 3 and 4 were placed and routed again
+from a fresh clean clone of the commit into an empty build folder, with
+`make synth` and then `make pnr SPEED=g SEED=s` for the four side by side
+and no other run on the 15 cores (an Intel Xeon at 2.0 GHz, slower per
+router iteration than the first run's machine). The netlist had the same MD5,
+and each seed had the same placed `core_clk` as in the first run. The router
+retraced the first run's iterations: grade-8 seed 1 had 9,266 arcs left at
+iteration 1,030,000 in both runs. A run in between
+was ended at about 8,850 seconds of routing with 18,261 to 26,884 arcs left
+and gave nothing else.
+
+| Grade | Seed | `core_clk` (75) | `rx_clk` (125) | `tx_clk` (125) | `osc_clk` (25) | Router iterations | Router time (s) |
+|---:|---:|---:|---:|---:|---:|---:|---:|
+| 8 | 1 | 93.93 | 147.41 | 156.13 | 93.03 | 1,072,282 | 15,627 |
+| 7 | 3 | 79.26 | **121.67** | 132.98 | 83.65 | 1,096,539 | 16,855 |
+
+Grade-8 seed 1, the committed seed, meets every clock with hold and passed
+the pin, crossing and timing checks of `make pnr`:
+
+    check_pins: pass
+    check_crossings: ok: rx_clk -> core_clk 6.42 ns at engines[5].slots.slot_page_id_TRELLIS_FF_Q_33 (...), bound 8.00 ns
+    check_crossings: ok: core_clk -> tx_clk 4.03 ns at engines[1].snapshot_ids.tx_page_id_TRELLIS_FF_Q_3 (...), bound 8.00 ns
+    check_crossings: all 11 crossings listed and within their bounds
+    check_timing: core_clk ($glbnet$core_clk) 93.93 MHz against 75.00 MHz met
+    check_timing: hold: no violation after routing (nextpnr lists hold paths only when they fail, so no slack is given)
+
+Its worst `core_clk` path runs from a lookup queue's grant register into a
+bank's erase phase, as on grade-7 seeds 1 and 2, and the worst `rx_clk` and
+`tx_clk` paths end in the framer's word rotation and the transmitted word:
+
+    clk-to-q  0.40  0.40 Source table_unit.queues[6].queue.grant_head_TRELLIS_FF_DI.Q
+    setup     0.00 10.65 Source table_unit.banks.banks[4].bank.erase_phase_..._TRELLIS_FF_Q_2.M
+    2.02 ns logic, 8.63 ns routing
+    rx_clk: 6.78 ns, engines[3].slots.claim_request -> receiver.framer.rotation_..., 1.48 ns logic, 5.31 ns routing
+    tx_clk: 6.41 ns, transmitter.gearbox.out_enable_... -> transmitter.tx_word_TRELLIS_FF_Q_1, 1.48 ns logic, 4.93 ns routing
+
+Grade-7 seed 3 misses `rx_clk` by 0.22 ns (8.22 ns against 8.00) and meets
+the other clocks with hold, with all 11 crossings within their bounds
+(largest 7.11 ns from `rx_clk` into `core_clk`). Its worst path starts at
+the synchronized completion request of engine 6's slot handshake, placed
+beside the engine, passes two LUTs to the handshake's `rx_complete_ready`,
+crosses 2.07 ns of routing to the framer and passes four more LUTs into the
+clock enable of the framer's acceptance register:
+
+    clk-to-q  0.46  0.46 Source engines[6].slots.complete_request_TRELLIS_FF_Q.Q
+    routing   2.07  4.31 Net complete_ready[6] (58,36) -> (39,32)
+    setup     0.00  8.22 Source receiver.framer.accepted_..._TRELLIS_FF_Q_1.CE
+    1.71 ns logic, 6.51 ns routing
+
+On the routes of commit 2cd1c2d, whose handshake and framer are the same,
+grade-7 seed 3 met `rx_clk`, so this is a placement of seed 3 that puts
+engine 6 far from the framer. A ready level formed in `rx_clk` flops
+next to the framer would take the distance out of the path, but that changes
+the RTL and needs a new layout of both grades, so it was not made.
+
+Grade-8 seed 4 and grade-7 seed 4 had not finished routing at the last
+reading before the runs were ended:
+
+| Grade | Seed | Router iterations | Arcs left | After router time (s) |
+|---:|---:|---:|---:|---:|
+| 8 | 4 | 1,172,000 | 677 | 18,547 |
+| 7 | 4 | 1,249,000 | 7,256 | 18,424 |
+
+So grade 8 meets every clock with hold on its committed seed and on seeds 2
+and 3 of this commit, and grade 7 on its committed seed and seed 2, which is
+the release condition of each grade except that not all four seeds are
+reported. Grade-7 seed 3 misses `rx_clk`, and grade-8 seed 4 and grade-7
+seed 4 have no finished route. Seed 1 of commit 2cd1c2d, whose
+netlist differs only in the transmitter's link-level flops, also met every
+clock on grade 8 (runs/routes-2cd1c2d.md).
+
+The placement of grade-8 seed 1, made with `python3 flow/placement_png.py
+build/pnr-grade8-seed1/placed.svg runs/pictures/placement-grade8-64d2843-seed1.png 2`:
+
+![Placement density, commit 64d2843, grade 8, seed 1](pictures/placement-grade8-64d2843-seed1.png)
 
 | Grade | Seed | Largest `rx_clk` to `core_clk` crossing (ns, bound 8.00) | Largest `core_clk` to `tx_clk` crossing (ns, bound 8.00) |
 |---:|---:|---:|---:|
@@ -88,6 +164,8 @@ clock on grade 8 (runs/routes-2cd1c2d.md), but that is a different netlist.
 | 7 | 2 | 7.51 | 4.57 |
 | 8 | 2 | 6.52 | 3.89 |
 | 8 | 3 | 6.32 | 3.91 |
+| 8 | 1 | 6.42 | 4.03 |
+| 7 | 3 | 7.11 | 4.15 |
 
 No worst `tx_clk` path leaves the transmitter's receive synchronizer any
 more. On grade-7 seed 1 it is the gearbox's output data into the transmitted
