@@ -386,7 +386,8 @@ A read is served from a copy latched in ``osc_clk`` in one cycle, when the port
 sees the 8th rising edge of ``spi_sck``, so all 32 bits belong to one moment.
 The registers live in ``osc_clk``, which only ``rst_n`` resets, so the port
 answers during a reset of any other domain and no access waits for another
-clock. A register fed from a domain in reset keeps its last value.
+clock. A register fed from a domain in reset keeps its last value, except the
+lane tap registers (see their row).
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +560,7 @@ clock. A register fed from a domain in reset keeps its last value.
      - 6:0
      - R
      - 0
-     - DELAYF tap of receive lane n (n = 0 to 9), 0 to 127
+     - DELAYF tap of receive lane n (n = 0 to 9), 0 to 127. While control bit 1 is 1 or control bit 0 is 0, the receive domain is held in reset with ``rx_clk`` stopped, and the register reads either its last value or 0, as the phase of its crossing when the clock stopped decides. While the forwarded clock is lost it keeps its last value. In the clock start-up sequence that follows either, ``rx_clk`` runs with the domain still in reset and the register reads 0 until training moves the tap
 
 Unlisted addresses and unlisted bits read 0, and writes to them and to
 read-only registers are ignored. The control register is written whole, so
@@ -608,7 +609,7 @@ it says that the order is free, and a test must accept either result.
    * - heads and seconds of two streams on one bank in one cycle
      - Streams never share rows, so they only compete for the two ports. Which stream is served first follows the round-robin order of their phase, and the completions do not depend on it.
    * - a restart or skip of a stream and its queued requests
-     - The restart drops every request of the stream still queued, and a skip drops those below its position. A request granted before the drop arrives is returned and squashed by its engine, and its insert port is left idle or handed to another head. A restart, or a skip that drops every queued request, that arrives in the cycle in which requests are granted wins over those grants. The requests return nothing and count no conflict, and a skip returns their credits while a restart does not. A skip that leaves requests queued takes back no grant of its own cycle, and those requests are returned and squashed. Either way the parse and every completion stay those of the sequential model.
+     - The restart drops every request of the stream still queued, and a skip drops those below its position. A request granted before the drop arrives is returned and squashed by its engine, and its insert port is left idle or handed to another head. A restart, or a skip above every request stored before it, not counting the request that arrives with it, that arrives in the cycle in which requests are granted wins over those grants. The requests return nothing, and a head refused in that cycle still counts a conflict; a skip returns their credits while a restart does not. A skip that leaves stored requests queued takes back no grant of its own cycle, and those requests are returned and squashed. Either way the parse and every completion stay those of the sequential model.
    * - a sweep visit and a lookup or insert on one row
      - The lookup or insert wins. A sweep reads a row only after 12 cycles without a granted lookup of that row, a discarded second included, and only in a cycle in which no registered request, head or second, asks for the bank, unless it has waited 16 cycles, when it reserves one port for a cycle. Its erase is cancelled by a lookup of the row granted between its read and its write, or by a registered request for the row, head or second, in the cycle of the write, and the row is visited again. A sweep never changes a lookup's result, so at the pins it shows only in the conflict count.
    * - a threshold write with pages in flight
@@ -630,7 +631,7 @@ it says that the order is free, and a test must accept either result.
    * - a counter read while it counts
      - The 32 bits are coherent. The value may lag the events by the crossing latency in the next table.
    * - a register access during a domain reset
-     - It is answered normally and never waits. The status register shows the reset, and a register fed from the domain in reset keeps its last value. During ``rst_n`` the port itself is in reset and ignores transfers, and a transfer still under way when ``rst_n`` rises is ignored to its end.
+     - It is answered normally and never waits. The status register shows the reset, and a register fed from the domain in reset keeps its last value, except the lane tap registers (see their row). During ``rst_n`` the port itself is in reset and ignores transfers, and a transfer still under way when ``rst_n`` rises is ignored to its end.
    * - a soft reset written while another is held
      - Each domain follows its own bit. A core or transmit reset both hold the completion queue, the transmitter and every crossing between ``core_clk`` and ``tx_clk``, and these leave reset only when both bits are 0. The receive reset is independent of the other two.
    * - an interrupt event and a write that clears its bit, in one ``osc_clk`` cycle

@@ -924,12 +924,14 @@ the skip arrives, so the queue presents nothing while one is at its head. An
 epoch change or a skip that arrives in an off-phase cycle acts on the
 queue in that cycle and is seen at the next presentation, so a restart request
 that arrives off-phase waits one cycle. A dropped entry never returns a
-result. An epoch change, or a skip that takes the whole queue, that arrives in
-the grant cycle ``g`` of presented entries drops them too. Their grants are
-discarded, so they return no result and count no conflict, and a skip returns
-their credits while an epoch change does not. A skip that leaves entries
-queued takes back no grant of the cycle it arrives in, so those entries
-return results, which their engine squashes. You must therefore issue
+result. An epoch change, or a skip above every entry stored before its cycle
+(the request arriving with it is not counted), that arrives in the grant cycle
+``g`` of presented entries drops them too. Their grants are discarded, so they
+return no result, and a head refused in ``g`` still counts a conflict, since
+the refusal happened; only a head that was granted and then discarded counts
+none. A skip returns their credits while an epoch change does not. A skip that
+leaves stored entries takes back no grant of the cycle it arrives in, so those
+entries return results, which their engine squashes. You must therefore issue
 positions in rising order within an epoch and never issue a position below a
 skip position you have sent in the same epoch.
 

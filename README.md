@@ -368,7 +368,6 @@ here with its reason.
 | Bench seeds | The top-level bench stops at the first `core_clk` edge on most seeds other than 1, on simulation checks in `lookup_queue.sv` ("more than 8 entries") and `page_engine.sv` ("a skip removed entries that do not run from the read slot") that are not held off until the flops have taken their reset values, so they see the random start values of `--x-initial unique`. Of seeds 1 to 30, only 1, 22, 28 and 29 passed the bring-up. CI and every recorded run use seed 1. A copy of the queue's check held off for one edge moved the stop to the engine's check, which was run by hand and not kept. |
 | Locked-bit scenarios | `latelock` cannot tell whether the host was counted as trained by its 16 locked words or by its first `IDLE` word, which follows 32 locked words. `lockgaps` trains in 107.0 us against the 110.7 us bound of one attempt, so a first attempt that fails for another reason would fail it (runs/levels-and-counts.md). |
 | Link supervisor counts | The supervisor's framing loss, control CRC and dispatch error counts have no load at the top level, so synthesis removes them and `make sync-sources` cannot check their inputs. Their event flops on the monitor's reset are in the RTL. |
-| Lane tap registers in a receive reset | The lane tap values are cleared in `rx_clk` while training is down, so during a receive soft reset, with `rx_clk` running, the tap registers can read 0 rather than the value before the reset that the interface's register rule gives. This was found by reading the RTL and was not run. |
 | Four-state run of the hash unit as RTL | Icarus cannot elaborate rtl/hash as written, so the four-state run takes that unit as Yosys writes it after `proc`, with the block RAM model for the DP16KD, which is the stricter form (runs/xcheck-top.md). The run sends no pages and applies no soft reset. |
 | Hold timing | nextpnr-ecp5 0.11.1 checks hold after routing and prints the violating paths only when there are some, so a clean run gives no hold slack. `make pnr` fails on any hold violation (runs/signoff-checks.md). |
 | Output unit block RAM | The output buffer reads its DP16KD through the output register, instantiated because Yosys does not map it, and its read side meets 165 MHz out of context on grade 7 on three seeds. The parity check behind it costs 15 to 23 more logic cells per output unit (runs/ooc-output-outreg.md). The whole design with the change packs into 68,910 logic cells but was not routed. |
