@@ -112,8 +112,10 @@ crossings within their bounds, after 15,627 seconds of routing. So on this
 commit each grade meets every clock on its committed seed and at least one
 other. Grade-7 seed 3 finished too and misses `rx_clk` at 121.67 MHz, but
 grade-8 seed 4 and grade-7 seed 4 had not finished routing when the runs were
-ended, so not all four seeds of each grade are reported and the commit is not
-declared a release.
+ended, in four runs. In the last, the third route from a clean checkout, they had 1,629 and 9,690 arcs left after 19,412
+and 19,454 seconds of routing; from the progress of the route before it they need at least
+about 20,000 and 22,000 seconds on a 2.0 GHz machine. So not all four seeds of
+each grade are reported and the commit is not declared a release.
 
 Commit cae9c42 is release 1.1, the grade-8 release of revision 3. Its
 release runs were made from a clean checkout: place and route on seeds 1 to
@@ -328,9 +330,10 @@ committed seed and at least one other. With the domain-edge fixes, commit
 64d2843 meets every clock on grade-7 seeds 1 and 2, seed 1 meeting `tx_clk`
 with 5.1% of the period to spare, and on grade-8 seeds 1, 2 and 3. Its
 grade-7 seed 3 misses `rx_clk` at 121.67 MHz, and grade-8 seed 4 and
-grade-7 seed 4 did not finish routing in the time the runs had, so the
-commit is not yet a release: all four seeds of each grade are to be
-reported. The grade-7 margins of release 2.0 are small: seed 1
+grade-7 seed 4 did not finish routing in any of four runs, which were
+ended after at most about 19,500 seconds of routing, so the commit is not yet
+a release: all four seeds of each grade are to be reported, and these two
+need runs of more than 20,000 seconds of routing on a 2.0 GHz machine. The grade-7 margins of release 2.0 are small: seed 1
 meets `tx_clk` with 1.4% to spare and `core_clk` with 5.7%, and seed 2 leaves
 0.29 ns of the 8 ns bound from `rx_clk` into `core_clk`. A grade-7 route
 takes 1 to 3 hours of routing. The hash unit misses its grade-7 out-of-context target, the
@@ -347,9 +350,9 @@ here with its reason.
 | Item | Status and reason |
 |---|---|
 | Timing closure on grade 8 | Met at release 1.1. From a clean checkout of commit cae9c42, seeds 1 to 4 all meet every clock with hold, `core_clk` 84.46 to 86.81 MHz against 75 (runs/release-runs-cae9c42.md). Every seed's worst `core_clk` path is an engine's issue decision into its command queue's count (11.52 to 11.84 ns), which commit 6912a39 shortens. Commit 99a9c5d meets every clock with hold on grade-8 seeds 1 and 3, `core_clk` 93.55 and 94.36 MHz, its worst path an engine's issue decision through its literal read ready bits into the output unit (runs/grade7-routes-99a9c5d.md). At release 2.0 (commit f2b59b4) grade-8 seeds 1 and 3 meet every clock with hold, `core_clk` 97.61 and 95.36 MHz, `rx_clk` 154.56 and 162.15, `tx_clk` 151.22 and 148.63 (runs/release-runs-f2b59b4.md). On commit 64d2843 seeds 1 to 3 meet every clock with hold, `core_clk` 93.93, 96.43 and 97.55 MHz, and seed 4 did not finish routing (runs/routes-64d2843.md). |
-| Routing effort | Slow, and not every seed finishes in the time a run has. router1 finishes all four grade-8 seeds of commit cae9c42 in 7,087 to 14,381 seconds with up to sixteen nextpnr runs and simulations sharing the 15 cores, against 3,967 to 5,553 seconds for release 1.0, and the grade-7 seeds in 8,065 to 11,031 seconds (runs/release-runs-cae9c42.md). The earlier revision-3 netlists stalled, which runs/routing-cause-rev3.md and runs/congestion-map-c8760d6.md trace to the hash banks' result gathering and the spread of the output units' block RAMs, both changed in commit e1fa016. At release 2.0 the grade-7 seeds took 3,678 to 10,646 seconds of routing and the grade-8 seeds 1 and 3 took 8,469 and 6,186 seconds, with up to eight nextpnr runs sharing the cores (runs/release-runs-f2b59b4.md). Commit 2cd1c2d took 4,294 to 8,334 seconds on the eight seeds of both grades (runs/routes-2cd1c2d.md), and commit 64d2843 5,872 to 7,197 seconds on four of its seeds (runs/routes-64d2843.md). Its grade-8 seed 1 took 1,072,282 router iterations, 15,627 seconds with four runs on the cores of a slower machine, and its grade-8 seed 4 and grade-7 seed 4 still had 677 and 7,256 arcs left after about 18,500 seconds, so routing effort is no longer met on every seed. A stop of the runs before they finish loses them, since nextpnr keeps no routing state. The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
+| Routing effort | Slow, and not every seed finishes in the time a run has. router1 finishes all four grade-8 seeds of commit cae9c42 in 7,087 to 14,381 seconds with up to sixteen nextpnr runs and simulations sharing the 15 cores, against 3,967 to 5,553 seconds for release 1.0, and the grade-7 seeds in 8,065 to 11,031 seconds (runs/release-runs-cae9c42.md). The earlier revision-3 netlists stalled, which runs/routing-cause-rev3.md and runs/congestion-map-c8760d6.md trace to the hash banks' result gathering and the spread of the output units' block RAMs, both changed in commit e1fa016. At release 2.0 the grade-7 seeds took 3,678 to 10,646 seconds of routing and the grade-8 seeds 1 and 3 took 8,469 and 6,186 seconds, with up to eight nextpnr runs sharing the cores (runs/release-runs-f2b59b4.md). Commit 2cd1c2d took 4,294 to 8,334 seconds on the eight seeds of both grades (runs/routes-2cd1c2d.md), and commit 64d2843 5,872 to 7,197 seconds on four of its seeds (runs/routes-64d2843.md). Its grade-8 seed 1 took 1,072,282 router iterations, 15,627 seconds with four runs on the cores of a slower machine, and its grade-8 seed 4 and grade-7 seed 4 still had 677 and 7,256 arcs left after about 18,500 seconds, and in a later run, which retraced the second iteration by iteration, 1,629 and 9,690 after 19,412 and 19,454 seconds, so routing effort is no longer met on every seed. A stop of the runs before they finish loses them, since nextpnr keeps no routing state. The insert position select of the banks and the output units' slot write data are the largest congested groups left. |
 | Grade 7 | Met at release 2.0. From a clean checkout of commit f2b59b4, seed 1, the committed seed, meets every clock with hold on grade 7 (`core_clk` 79.25 MHz, `rx_clk` 138.50, `tx_clk` 126.79, `osc_clk` 96.40), and so do seeds 2, 3 and 4 (`core_clk` 85.19, 84.57 and 83.52 MHz), with the release 1.0 pinout, every crossing within its bound and no unit grown by more than a tenth (runs/release-runs-f2b59b4.md). The margins are small: seed 1 meets `tx_clk` with 1.4% to spare, on the synchronized link level into the completion queue's valid flag, and the worst `core_clk` path of every seed is an engine's issue decision through its literal read ready bits into the output unit (11.74 to 12.62 ns, three quarters routing). The way there: at release 1.1 (commit cae9c42) only seed 1 met every clock on grade 7 (`core_clk` 75.41 MHz), seeds 2 to 4 missing `core_clk` at 69.68 to 74.60 MHz on the engine's command queue count and the output unit's literal read grant, and seeds 2 and 3 missing `tx_clk` (runs/release-runs-cae9c42.md). Commit 6912a39 shortened those paths (runs/grade7-routes-6912a39.md), commit 99a9c5d took the completion queue's chained memory reads off `tx_clk` (runs/tx-paths-grade7.md, runs/grade7-routes-99a9c5d.md), commit 7a60de1 kept the queue's next-head reads on separate ports, after which seeds 3 and 4 missed `tx_clk` at 115.00 and 122.32 MHz on the output buffers' read data into the transmitter (runs/checks-7a60de1.md), and commit f2b59b4 holds that select to two LUT levels (runs/tx-read-select.md). |
-| Grade 8 and 7 after release 2.0 | The commits after release 2.0 change the RTL at the domain edges (runs/levels-and-counts.md). Commit 2cd1c2d met every clock on all four grade-8 seeds and on grade-7 seeds 2 and 3, but grade-7 seed 1, the committed seed, missed `tx_clk` at 121.80 MHz on the transmitter's receive synchronizer and seed 4 at 118.62 MHz on an output buffer's parity check (runs/routes-2cd1c2d.md). Commit 64d2843 meets every clock with hold on grade-7 seeds 1 and 2 and on grade-8 seeds 1 (the committed seed, routed in a second run), 2 and 3 (runs/routes-64d2843.md). Grade-7 seed 3, routed in a second run, misses `rx_clk` at 121.67 MHz on a slot handshake's ready level into the framer. Grade-8 seed 4 and grade-7 seed 4 had not finished routing in either run, with 677 and 7,256 arcs left after about 18,500 seconds in the second, so neither grade has all four seeds reported on this commit and it is not declared a release. The output buffer's parity check into `read_parity_error` was not changed and is the worst `tx_clk` path of grade-7 seeds 3 and 4 of commit 2cd1c2d (7.40 and 8.43 ns). |
+| Grade 8 and 7 after release 2.0 | The commits after release 2.0 change the RTL at the domain edges (runs/levels-and-counts.md). Commit 2cd1c2d met every clock on all four grade-8 seeds and on grade-7 seeds 2 and 3, but grade-7 seed 1, the committed seed, missed `tx_clk` at 121.80 MHz on the transmitter's receive synchronizer and seed 4 at 118.62 MHz on an output buffer's parity check (runs/routes-2cd1c2d.md). Commit 64d2843 meets every clock with hold on grade-7 seeds 1 and 2 and on grade-8 seeds 1 (the committed seed, routed in a second run), 2 and 3 (runs/routes-64d2843.md). Grade-7 seed 3, routed in a second run, misses `rx_clk` at 121.67 MHz on a slot handshake's ready level into the framer. Grade-8 seed 4 and grade-7 seed 4 had not finished routing in any of four runs, with 677 and 7,256 arcs left after about 18,500 seconds in the second and 1,629 and 9,690 after 19,412 and 19,454 seconds in the last, so neither grade has all four seeds reported on this commit and it is not declared a release. The output buffer's parity check into `read_parity_error` was not changed and is the worst `tx_clk` path of grade-7 seeds 3 and 4 of commit 2cd1c2d (7.40 and 8.43 ns). |
 | Transmit and receive clocks | Met on both grades at their releases. On grade 8 every seed of release 1.1 meets `rx_clk` (141.08 to 155.09 MHz) and `tx_clk` (141.76 to 150.06 MHz) against 125, hold included (runs/release-runs-cae9c42.md). On grade 7 every finished seed of release 2.0 meets `rx_clk` (134.32 to 138.50 MHz) and `tx_clk` (126.79 to 136.72 MHz) (runs/release-runs-f2b59b4.md). The first grade-7 routes missed `rx_clk` on the framer's header acceptance and `tx_clk` on the transmitter's visit of the snapshot (runs/pnr-grade7-first.md), and later ones missed `tx_clk` on the completion queue's record read and pop and on the output buffers' read data. Each was changed in the RTL (runs/tx-paths-grade7.md, runs/grade7-routes-99a9c5d.md, runs/tx-read-select.md). At release 2.0 `tx_clk` on grade-7 seed 1 has 1.4% to spare, and on commit 64d2843 5.1%. On commit 64d2843 grade-7 seed 3 misses `rx_clk` at 121.67 MHz, on the path from engine 6's slot handshake through its completion ready level to the framer's acceptance register, 6.51 ns of it routing, which a ready level formed in `rx_clk` flops next to the framer would shorten (runs/routes-64d2843.md). |
 | Held data crossings | Within their bounds on every route of release 1.1: the largest held-word paths are 5.96 to 6.60 ns from `rx_clk` into `core_clk` and 3.79 to 4.09 ns from `core_clk` into `tx_clk` on grade 8, and 6.94 to 7.48 ns and 4.35 to 5.19 ns on grade 7, against 8 ns (runs/release-runs-cae9c42.md). The grade-7 margin into `core_clk` is 0.52 ns on seed 1. |
 | Design size | Met in LUT equivalents, not in flip-flops. On commit e1fa016 the whole design takes 63,862 LUT equivalents against 64,230 at release 1.0 (-0.6%), and no unit grows by more than a tenth: engines 25,096 against 24,816 (+1.1%), hash unit 19,776 against 19,499 (+1.4%), output units 10,632 against 11,584, the receiver with its slot handshakes 3,204 against 3,174 (+0.9%), the transmitter with the completion queue and snapshots 3,662 against 3,686, the register block and supervisors 1,428 against 1,409 (+1.3%). It packs into 69,975 logic cells (83%). The flip-flops grew from 40,811 to 47,777 (+17.1%), the registers of revision 3's hops (runs/checks-e1fa016.md). On commit 6912a39 the whole design takes 64,051 LUT equivalents (-0.3%), the engines 25,168 (+1.4%), the output units 10,712 and the transmitter group 3,703 (+0.5%), with 48,377 flip-flops (+18.5%), the 600 more being the engines' registered store writes (runs/grade7-routes-6912a39.md). On commit 7a60de1 the whole design takes 64,065 LUT equivalents (-0.3%), the transmitter group 3,722 (+1.0%), with 48,398 flip-flops (+18.6%) (runs/checks-7a60de1.md). At release 2.0 (commit f2b59b4) the whole design takes 64,017 LUT equivalents (-0.3%), the transmitter group 3,678 (-0.2%), with 48,398 flip-flops (+18.6%), and packs into 70,206 logic cells (83%) (runs/release-runs-f2b59b4.md). On commit 64d2843 the whole design takes 64,043 LUT equivalents (-0.3%), the hash unit 19,809 (+1.6%) and the transmitter group 3,704 (+0.5%), with 48,425 flip-flops (+18.7%), and packs into 70,232 logic cells (84%) (runs/routes-64d2843.md). No function was cut and nothing was padded. |

@@ -145,6 +145,31 @@ reading before the runs were ended:
 | 8 | 4 | 1,172,000 | 677 | 18,547 |
 | 7 | 4 | 1,249,000 | 7,256 | 18,424 |
 
+### Third route of grade-8 seed 4 and grade-7 seed 4
+
+The two seeds were placed and routed once more, in the folder of the second
+route's clone (netlist MD5 32c423824aba3bdd41ad08e0d790e8b4), with `make pnr
+SPEED=g SEED=4` for the two side by side and no other nextpnr run on the
+machine. Placement gave the same placed `core_clk` as before (79.22 MHz on
+grade 8, 69.36 MHz on grade 7), and the router retraced the second run
+iteration by iteration (grade-8 seed 4: 15,902 arcs left at iteration
+1,066,000 in both runs; grade-7 seed 4: 15,711 at 1,166,000 in both), 2% to
+7% slower per iteration than the second run. Routing started about 17
+minutes after `make pnr`. The runs were ended before either finished:
+
+| Grade | Seed | Router iterations | Arcs left | After router time (s) |
+|---:|---:|---:|---:|---:|
+| 8 | 4 | 1,162,000 | 1,629 | 19,412 |
+| 7 | 4 | 1,227,000 | 9,690 | 19,454 |
+
+In the second run, grade-8 seed 4 was still between 613 and 1,016 arcs
+from iteration 1,172,000 to 1,177,000 (19,125 s), and grade-7 seed 4 fell
+from 7,089 arcs at iteration 1,250,000 to 4,402 at 1,261,000 (19,086 s).
+Grade-8 seed 1, which finished, went from 869 arcs to none in the last 4,300
+iterations. So the two seeds need at least about 20,000 and 22,000 seconds
+of routing on this machine, which with placement is longer than any of the
+four runs of these seeds was given before it was ended. Neither is reported.
+
 So grade 8 meets every clock with hold on its committed seed and on seeds 2
 and 3 of this commit, and grade 7 on its committed seed and seed 2, which is
 the release condition of each grade except that not all four seeds are
